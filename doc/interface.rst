@@ -34,8 +34,8 @@ engine does the following, in this order:
   page, and precede the data reads that depend on them,
 * accepts completions in any order,
 * sends the command's units to the back end in unit order,
-* posts one status entry after the last unit has been sent, and counts the
-  command slot as freed.
+* posts one status entry after the flash side has acknowledged the last
+  frame of the command, and counts the command slot as freed.
 
 At most 32 tags are live or quarantined on a port. The completion credit of
 352 receive-FIFO beats limits the reads in flight, to eight when they are
@@ -96,11 +96,73 @@ A link loss while whole TLPs wait in the receive FIFO           They are all pro
 A link loss while a TLP is partly published                     The partial TLP is discarded. If it was a command, it was not committed, and the bridge resends it.
 A link loss while a status entry is being sent                  The entry is not covered by the bridge's count, so it is sent again after the link trains.
 Two reads of one host address by different commands             Independent. The order is free.
-A register access while the register's domain is in reset       The register bus is not built yet. The rule will be that the access completes, reads return zero and writes are dropped.
+A register access while the core domain is in reset              The access completes with status ``0x01``, a read returns 0 and a write is dropped. ``SOFT_RESET`` and ``RESET_STATUS`` answer normally.
 =============================================================== =================================================================
 
-Registers
----------
+Registers and the USB bridge
+----------------------------
 
-The register map is in the specification. The register bus and USB bridge
-are not built yet, so every register holds its reset value.
+The register map is in the specification. You reach it, and the trace ring,
+through the USB FIFO bridge chip in its synchronous 245 FIFO mode. The chip
+drives ``usb_clock`` at 60 MHz and the engine works on its rising edge.
+
+Pins
+~~~~
+
+============= ========= ===========================================================
+Pin           Direction Behaviour
+============= ========= ===========================================================
+``usb_rxf_n`` in        low while the chip holds a byte from the host
+``usb_txe_n`` in        low while the chip can take a byte for the host
+``usb_oe_n``  out       low makes the chip drive ``usb_data``, at least one clock before ``usb_rd_n`` falls
+``usb_rd_n``  out       a byte moves from the chip at every rising edge with ``usb_rd_n`` and ``usb_rxf_n`` low
+``usb_wr_n``  out       a byte moves to the chip at every rising edge with ``usb_wr_n`` and ``usb_txe_n`` low
+``usb_data``  inout     driven by the engine only while ``usb_oe_n`` is high, with one idle clock at each turnaround
+============= ========= ===========================================================
+
+Requests
+~~~~~~~~
+
+The host sends requests and the engine answers each one. Fields of several
+bytes are sent most significant byte first, and a register address is the
+byte offset of the register map (bits 1:0 are ignored).
+
+=============== =================================================== ===============================================
+Request         Bytes from the host                                 Response
+=============== =================================================== ===============================================
+register write  ``0x01``, address (2 bytes), data (4 bytes)         ``0x81``, status
+register read   ``0x02``, address (2 bytes)                         ``0x82``, status, data (4 bytes)
+trace readout   ``0x03``, first record (3 bytes), count (2 bytes)   ``0x83``, status, then the records when status is 0
+other           one byte                                            ``0xEE``
+=============== =================================================== ===============================================
+
+====== ============================================================
+Status Meaning
+====== ============================================================
+0x00   done
+0x01   the core domain is in reset: a read returns 0 and a write is dropped
+0x02   the SDRAM is not initialised: a readout sends no records
+====== ============================================================
+
+A readout of count ``N`` sends records ``first`` to ``first + N - 1``, wrapping
+at the end of the ring, as ``16 N`` bytes in address order, so the first byte
+is bits 7:0 of the first record's DW0. A count of 0 sends no records. The
+first record index uses bits 21:0, and bits 23:22 are ignored.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+====================================================== =======================================================================
+Case                                                   Outcome
+====================================================== =======================================================================
+A request sent while the previous one is answered      The bridge takes the first byte of a request only after the last byte of the previous response has moved to the chip, so requests are answered strictly in order. A register access sent during a readout is answered after the readout's last record.
+The host stops reading in the middle of a response     ``usb_txe_n`` stays high, and the bridge holds the next byte. The response continues where it stopped, with no byte lost or repeated, and capture goes on meanwhile.
+Capture overwrites records that a readout will send     The readout reads the SDRAM at most 256 records ahead of the byte on the pins. A record already read keeps its old contents, and a later one is sent as the ring holds it when read. You check ``TRACE_WRAPS`` to know whether a range was overwritten.
+A register write and a register read of one register   In request order. The read returns the written value.
+A register access and a counter update in one clock    The read returns the value before or after the update. The order is free.
+A request whose bytes arrive with gaps                 The bridge waits for the rest with no time limit.
+The core domain in reset                               Register accesses other than ``SOFT_RESET`` and ``RESET_STATUS`` complete with status ``0x01``. The access in the first core clock after the reset ends is taken normally.
+The SDRAM domain reset in the middle of a readout      The rest of the readout is sent as zero bytes, so the host always receives the length that it asked for.
+The USB domain reset                                   A partial request is discarded and a response in progress is cut. The bridge then waits for the first byte of a new request.
+``SOFT_RESET`` of the USB domain itself                The response ``0x81, 0x00`` is written before the reset starts.
+====================================================== =======================================================================

@@ -263,7 +263,7 @@ Entry DW   Bits      Field
 ========== ========= ===========================================================
 
 The logical block size is 4 KB, so a command moves ``NLB + 1`` units. NLB may
-be 0 to 255.
+be 0 to 1023, so the maximum data transfer size is 4 MB (1024 units).
 
 Status entries
 ~~~~~~~~~~~~~~
@@ -289,9 +289,9 @@ Entry DW  Bits      Field
 ===== ============================ ==========================================================
 SC    Name                         Cause
 ===== ============================ ==========================================================
-0x00  Success                      every unit was sent to the back end
+0x00  Success                      every frame of the command was acknowledged by the flash side
 0x01  Invalid opcode               opcode other than ``0x01``
-0x02  Invalid field                PSDT ``10`` or ``11``, NLB above 255
+0x02  Invalid field                PSDT ``10`` or ``11``, NLB above 1023
 0x04  Data transfer error          poisoned, unsuccessful or malformed completion
 0x0D  Invalid SGL segment          misaligned segment or data block, segment limit exceeded
 0x0F  Invalid data SGL length      SGL data blocks shorter or longer than the command
@@ -322,9 +322,6 @@ is a bad pointer (SC ``0x13``).
 
 SGL
 ~~~
-
-The SGL walker is not built yet. Its rules are fixed here so that the
-testbench can generate SGL commands.
 
 The command carries one SGL descriptor. A descriptor is 16 bytes: address in
 bytes 0 to 7, length in bytes 8 to 11, and type in bits 7:4 of byte 15.
@@ -481,18 +478,22 @@ significant bit first.
 Symbols
 ~~~~~~~
 
-===================== ============================================================
+===================== ==================================================================
 Symbol                Value
-===================== ============================================================
+===================== ==================================================================
 Training pattern      ``0x111_1111_1111``
 Lane marker           ``0x777_7777_7777``
 Idle                  ``0xBCC_CCCC_CCCC``
-Start                 ``{0xFB, type[3:0], 32'h0}``, type 1 data, 2 abort, 3 restart
-===================== ============================================================
+Start                 ``{0xFB, type[3:0], replay[3:0], 28'h0}``, type 1 data, 2 abort, 3 restart
+===================== ==================================================================
+
+The ``replay`` field of the start symbol is the engine's count of replays
+started, modulo 16 (see Acknowledgement and replay). It is not covered by the
+CRC.
 
 Training uses blocks of six training patterns and one lane marker, sent from
-reset until the credit receiver has locked, and again whenever the credit
-receiver loses lock.
+reset until the credit receiver has locked, again whenever the credit receiver
+loses lock, and after four replays without progress.
 
 Data frame
 ~~~~~~~~~~
@@ -512,11 +513,12 @@ Symbol     Content
 Header bits  Field
 ============ ===================================
 43           port, 0 for A, 1 for B
-42:40        0
-39:24        CID
-23:16        unit index within the command
-15           last unit of the command
-14:0         0
+42:31        sequence number
+30:15        CID
+14           0
+13:4         unit index within the command, 0 to 1023
+3            last unit of the command
+2:0          0
 ============ ===================================
 
 The 4096 payload bytes form a 32768-bit vector with byte ``b`` in bits
@@ -525,48 +527,247 @@ The 4096 payload bytes form a 32768-bit vector with byte ``b`` in bits
 
 The CRC-32 uses the polynomial ``0x04C11DB7``, an initial value of
 ``0xFFFF_FFFF``, no reflection and no final XOR. It covers the header symbol
-and the 745 payload symbols, each taken most significant bit first. The single symbol
-``0x000_0000_0000`` gives ``0x620F_CF1C``, and ``0x123_4567_89AB`` gives
-``0x9852_1C77``.
+and the 745 payload symbols, each taken most significant bit first. The single
+symbol ``0x000_0000_0000`` gives ``0x620F_CF1C``, and ``0x123_4567_89AB``
+gives ``0x9852_1C77``.
 
 Abort frame
 ~~~~~~~~~~~
 
-An abort frame is three symbols: start with type 2, a header whose unit index
-is the number of units of the command already sent, and the CRC symbol over
-the header. It tells the flash side to discard the command. An abort frame
-neither needs nor consumes a credit, and the flash side must always accept
-one.
+An abort frame is three symbols: start with type 2, a header, and the CRC
+symbol over the header. It tells the flash side to discard the command. An
+abort frame neither needs nor consumes a credit.
+
+============ ===================================
+Header bits  Field
+============ ===================================
+43           port
+42:31        sequence number
+30:15        CID
+14:4         units of the command already sent, 1 to 1024
+3:0          0
+============ ===================================
+
+Restart frame
+~~~~~~~~~~~~~
+
+A restart frame is three symbols like an abort frame: start with type 3, a
+header of all zeros (sequence number 0), and the CRC symbol. It is sent only
+after a core reset (see Core restart).
+
+Acknowledgement and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data and abort frames are numbered consecutively modulo 4096. The first frame
+after a restart frame is number 1. The flash side holds the next number that
+it expects (``E``) and treats each frame as follows.
+
+=========================================================== ==========================================
+Frame                                                       Flash side
+=========================================================== ==========================================
+good CRC, restart                                           accepted whatever its number (see Core restart)
+good CRC, data or abort, number ``E``                       accepted, ``E`` advances by one
+good CRC, number behind ``E`` (``E - 2048`` to ``E - 1``)   duplicate, discarded and not counted
+good CRC, number ahead of ``E``                             rejected
+bad CRC                                                     rejected
+=========================================================== ==========================================
+
+The flash side counts a rejection only when the pair of ``E`` and the start
+symbol's ``replay`` field differs from that of the last rejection that it
+counted. One error therefore counts once, however many frames behind it are
+already on the wire, and again only after a replay has started. A frame whose
+start symbol is lost is never seen, and only the acknowledgement timeout
+recovers it.
+
+The engine keeps every data and abort frame until it is acknowledged. A data
+frame's write-buffer slot stays owned by the drain arbiter, and an abort
+frame's header is held. A frame is acknowledged when the acknowledgement field
+of a credit message has moved past its number. At most 16 data frames (eight
+slots per port) and 64 abort frames (32 command slots per port) are
+outstanding, far inside the 2048-frame window.
+
+The engine replays every unacknowledged frame, oldest first and with its own
+number, when either of the following occurs:
+
+* the rejection count of a credit message differs from the last one seen,
+* frames are outstanding and the acknowledgement has not moved for
+  ``ACK_TIMEOUT`` core clocks.
+
+A replay starts after the frame on the wire ends, and new frames wait until
+it has been sent. A replayed data frame uses the credit that it already holds.
+The timer restarts when a replay starts and holds while a replay is queued or
+running and while the transmitter trains. A replay after one error behind a
+full frame FIFO takes about four frame times (24 us) to be acknowledged, so
+``ACK_TIMEOUT`` must be at least five frame times (30 us). Its reset value is
+1600 core clocks (32 us). After four replays in a row without the
+acknowledgement moving, the transmitter sends two training blocks before the
+next replay.
+
+A command's success status is posted only after every frame of the command
+has been acknowledged, and an error status only after its abort frame has
+been acknowledged. A failed command that sent no unit sends no abort frame.
 
 Credit message
 ~~~~~~~~~~~~~~
 
-The credit lane repeats a 32-bit message, most significant bit first, four
-bits per 125 MHz clock.
+The credit lane repeats a 64-bit message, most significant bit first, four
+bits per 125 MHz clock, so a message takes 16 clocks.
 
 ======= ========================================================
 Bits    Field
 ======= ========================================================
-31:24   sync, ``0xB5``
-23:8    cumulative count of freed unit buffers, modulo 65536
-7:0     CRC-8 of bits 23:8, polynomial ``0x07``, initial value 0
+63:56   sync, ``0xB5``
+55:40   cumulative count of freed unit buffers, modulo 65536
+39:28   acknowledgement, the next sequence number expected
+27:20   cumulative count of rejections, modulo 256
+19:16   cumulative count of restart frames accepted, modulo 16
+15:8    0
+7:0     CRC-8 of bits 55:8, polynomial ``0x07``, initial value 0
 ======= ========================================================
 
-A count of ``0x0010`` has the check value ``0x70``.
+A message with a freed count of ``0x0010`` and every other field zero has the
+check value ``0x32``. Freed count ``0x1234``, acknowledgement ``0x5A3``,
+rejections ``0x7F`` and restarts ``0x9`` give ``0x2B``.
 
-The count starts at the number of unit buffers on the flash side. The engine
-may start a data frame only while ``freed count - frames sent`` is above
-zero. Because the count is cumulative, a lost message costs no credit. The
-credit receiver locks after four consecutive good messages and loses lock
-after 16 message times without a good one. Lost lock counts as withheld
-credit. Before its receiver is aligned, the flash side sends the training
-pattern ``0x1111_1111`` on the credit lane instead of messages. The credit
-receiver searches its eye like a host-link receiver, and a tap also passes when
-four consecutive good messages decode.
+The freed count starts, at each restart, at the number of unit buffers that
+are free on the flash side. The engine may start a new data frame only while
+``freed count - data frames sent`` is above zero, where both count from the
+last restart and a replayed frame is not sent again for this purpose. Every
+field is cumulative, so a lost message costs nothing. The credit receiver
+locks after four consecutive good messages and loses lock after 16 message
+times without a good one. Lost lock counts as withheld credit and stops the
+acknowledgement timer. Before its receiver is aligned, the flash side sends
+the training pattern ``0x1111_1111_1111_1111`` on the credit lane instead of
+messages. The credit receiver searches its eye like a host-link receiver, and
+a tap also passes when four consecutive good messages decode.
 
 When the credit receiver loses lock in the middle of a frame, the frame
 finishes and training blocks start at the next frame boundary. Training blocks
 are always sent whole.
+
+Trace
+-----
+
+The trace unit writes a 16-byte record for each engine event into a ring of
+4,194,304 records (64 MB) in the SDRAM. Record ``i`` occupies bytes ``16i``
+to ``16i + 15``. The writer accepts at most one record every five core clocks
+(160 MB/s), so the trace never needs more SDRAM bandwidth than that and never
+stalls the data path.
+
+Record format
+~~~~~~~~~~~~~
+
+A record is four doublewords, DW0 at the lowest address.
+
+========= ========= ==========================================================
+DW        Bits      Field
+========= ========= ==========================================================
+0         31:0      timestamp, core clocks since the core's reset, wrapping
+1         31:24     event code
+1         23:22     0
+1         21        port, 0 for A, 1 for B, 0 for back-end events
+1         20:16     command slot, or 0
+1         15:0      CID, or 0
+2         31:0      first event field
+3         31:0      second event field
+========= ========= ==========================================================
+
+==== ============================ ==================================== ====================================
+Code Event                        DW2                                  DW3
+==== ============================ ==================================== ====================================
+0x01 command started              units (NLB + 1)                      bit 0 set for an SGL command
+0x02 command ended, status posted status code (SC)                     units acknowledged by the flash side
+0x03 read done, at its last piece 31:24 tag, 23:16 pieces, 11:0 bytes  0
+0x04 link up                      link losses of the port              0
+0x05 link down                    link losses of the port              0
+0x06 back-end credit stall starts data frames sent                     0
+0x07 back-end credit stall ends   data frames sent                     0
+0x08 credit receiver lost lock    data frames sent                     0
+0x09 credit receiver locked       freed count                          0
+0x0A queued units withdrawn       units withdrawn                      units sent before the withdrawal
+0x10 poisoned completion          tag                                  0
+0x11 unsuccessful completion      tag                                  completion status
+0x12 malformed completion         tag                                  0
+0x13 completion timeout           tag                                  0
+0x14 completion dropped           tag                                  0
+0x18 back-end rejection counted   rejection count                      acknowledgement
+0x19 back-end replay started      first number replayed                frames replayed
+0x1A acknowledgement timeout      acknowledgement                      0
+0x1B back-end retrain             acknowledgement                      0
+0x1C back-end restart accepted    restart count                        freed count
+0xFE trace started                0                                    0
+0xFF drop marker                  events dropped since the last marker events dropped in total
+==== ============================ ==================================== ====================================
+
+A read is recorded once, when its last piece is placed, so 64-byte splits do
+not multiply the record rate. A descriptor fetch is recorded like a data read.
+The command slot of a read record is the slot of the command that owns the
+read. The CID field of the read and completion records is 0.
+
+Rate limit and drops
+~~~~~~~~~~~~~~~~~~~~
+
+Events wait in a queue of 16 entries. When several events occur in one clock
+they enter the queue in the order port A, port B, back end. An event that
+finds the queue full is dropped and counted, and the next record written after
+one or more drops is a drop marker, written ahead of the next event record.
+Every event is therefore either in a record or counted in a marker, and
+``TRACE_RECORDS`` counts event records and markers together.
+
+The trace starts with a ``0xFE`` record after the ring is cleared and when
+``TRACE_CONTROL`` enables it. While it is disabled, events are neither
+recorded nor counted.
+
+Ring
+~~~~
+
+``TRACE_WRITE_POINTER`` holds the index of the next record. It wraps from
+4,194,303 to 0, and ``TRACE_WRAPS`` counts the wraps. A record is in the ring
+when the write pointer has passed it, so you read the ring up to the write
+pointer. The writer never waits for the reader, so records older than one
+ring are overwritten. The ring holds 0.42 s at the 160 MB/s peak.
+
+SDRAM
+-----
+
+The trace ring is in a 512-Mbit SDR SDRAM organised as 16M x 32 bits, with
+four banks of 8192 rows and 512 columns, at 100 MHz. The clock enable is tied
+high on the board. Word ``w`` (bits 23:0) lies at column ``w[8:0]``, bank
+``w[10:9]`` and row ``w[23:11]``, so a sequential stream moves to the next
+bank every 2 KB, and record ``i`` is words ``4i`` to ``4i + 3`` with DW0
+first.
+
+The controller uses the following figures. Every one of them is assumed: they
+are those of a typical part of this size and speed class, to be checked
+against the chosen part's data sheet. The SDRAM model of the testbench checks
+every one of them.
+
+================ =========================== ========================
+Parameter        Assumed value               At 100 MHz
+================ =========================== ========================
+CAS latency      3                           3 clocks
+tRCD             18 ns                       2 clocks
+tRP              18 ns                       2 clocks
+tRAS             42 ns to 100 us             5 clocks to 10000 clocks
+tRC              60 ns                       6 clocks
+tRFC             66 ns                       7 clocks
+tRRD             12 ns                       2 clocks
+tWR              12 ns                       2 clocks
+tMRD             2 clocks                    2 clocks
+Refresh interval 7.8 us (8192 rows in 64 ms) 781 clocks at most
+Power-up wait    200 us                      20000 clocks
+================ =========================== ========================
+
+Initialisation waits for the power-up time with the command inputs at NOP (or
+inhibit), then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE
+REGISTER with burst length 8, sequential bursts, CAS latency 3 and burst
+writes. Every read and write is a burst of eight words. A refresh has priority
+over every access, and no refresh interval may exceed 7.8 us.
+
+The controller keeps a row open while the stream stays in it. Capture at the
+160 MB/s peak and a USB readout at 40 MB/s need 200 of the 400 MB/s raw, and
+the controller's row and refresh overhead must leave at least 280 MB/s usable
+for a sequential stream.
 
 Core interfaces
 ---------------
@@ -604,33 +805,62 @@ two counts it sends in its flow-control word as held levels
 Registers
 ---------
 
-The register bus is not built yet. Until it is, every register holds its
-reset value.
+The register bus is reached over the USB bridge (see the interface
+description). Registers are 32 bits at doubleword offsets. Reads of an
+offset that is not listed return 0 and writes to it are ignored. ``SOFT_RESET``
+and ``RESET_STATUS`` are held in the USB domain and answer whatever the state
+of the other domains. Every other register is in the core domain, and an
+access while the core is in reset completes with an error status, read data 0
+and no write. Counters are cumulative and wrap.
 
-======= ====================== ======= ===================== ====================================
-Offset  Name                   Access  Reset                 Meaning
-======= ====================== ======= ===================== ====================================
-0x000   ``ID``                 RO      ``0x4E56_4D01``       design identifier and revision
-0x004   ``CONTROL``            RW      ``0x0000_0000``       bit 0 port A retrain, bit 1 port B retrain
-0x010   ``REQUESTER_ID_A``     RW      ``0x0000_0100``       port A requester ID
-0x014   ``REQUESTER_ID_B``     RW      ``0x0000_0200``       port B requester ID
-0x020   ``COMMAND_WINDOW``     RW      ``0xFEE0_0000``       command window base, both ports
-0x028   ``STATUS_ADDRESS_LO``  RW      ``0xFEE0_1000``       status address bits 31:0
-0x02C   ``STATUS_ADDRESS_HI``  RW      ``0x0000_0000``       status address bits 63:32
-0x030   ``MRRS``               RW      ``0x0000_0200``       maximum read request size in bytes
-0x034   ``CPL_TIMEOUT``        RW      ``0x0000_0C80``       completion timeout in core clocks
-0x038   ``SGL_SEGMENT_LIMIT``  RW      ``0x0000_0010``       segments walked per command
-0x040   ``TAGS_FREE_A``        RO                            free tags, port A
-0x044   ``TAGS_FREE_B``        RO                            free tags, port B
-0x048   ``CREDIT_FREE_A``      RO                            free credit beats, port A
-0x04C   ``CREDIT_FREE_B``      RO                            free credit beats, port B
-0x050   ``SLOTS_FREE``         RO                            free write-buffer slots, B in 15:8, A in 7:0
-0x054   ``BACKEND_CREDIT``     RO                            back-end credit held
-0x060   ``DROPPED_CPL_A``      RO      0                     completions dropped, port A
-0x064   ``DROPPED_CPL_B``      RO      0                     completions dropped, port B
-0x068   ``LINK_LOSS_A``        RO      0                     link losses, port A
-0x06C   ``LINK_LOSS_B``        RO      0                     link losses, port B
-======= ====================== ======= ===================== ====================================
+======= ======================== ======= ===================== ===============================================
+Offset  Name                     Access  Reset                 Meaning
+======= ======================== ======= ===================== ===============================================
+0x000   ``ID``                   RO      ``0x4E56_4D02``       design identifier and revision
+0x004   ``CONTROL``              RW      ``0x0000_0000``       bit 0 port A retrain, bit 1 port B retrain, self-clearing
+0x008   ``SOFT_RESET``           WO      ``0x0000_0000``       writing 1 to a bit resets one domain, see Resets
+0x00C   ``RESET_STATUS``         RO                            bit set while the domain of the ``SOFT_RESET`` bit is in reset
+0x010   ``REQUESTER_ID_A``       RW      ``0x0000_0100``       port A requester ID
+0x014   ``REQUESTER_ID_B``       RW      ``0x0000_0200``       port B requester ID
+0x020   ``COMMAND_WINDOW``       RW      ``0xFEE0_0000``       command window base, both ports
+0x028   ``STATUS_ADDRESS_LO``    RW      ``0xFEE0_1000``       status address bits 31:0
+0x02C   ``STATUS_ADDRESS_HI``    RW      ``0x0000_0000``       status address bits 63:32
+0x030   ``MRRS``                 RW      ``0x0000_0200``       maximum read request size in bytes
+0x034   ``CPL_TIMEOUT``          RW      ``0x0000_0C80``       completion timeout in core clocks
+0x038   ``SGL_SEGMENT_LIMIT``    RW      ``0x0000_0010``       segments walked per command
+0x03C   ``ACK_TIMEOUT``          RW      ``0x0000_0640``       back-end acknowledgement timeout in core clocks
+0x040   ``TAGS_FREE_A``          RO      32                    free tags, port A
+0x044   ``TAGS_FREE_B``          RO      32                    free tags, port B
+0x048   ``CREDIT_FREE_A``        RO      352                   free credit beats, port A
+0x04C   ``CREDIT_FREE_B``        RO      352                   free credit beats, port B
+0x050   ``SLOTS_FREE``           RO      ``0x0808``            free write-buffer slots, B in 15:8, A in 7:0
+0x054   ``BACKEND_CREDIT``       RO      0                     back-end credit held
+0x058   ``COMMANDS_ACTIVE``      RO      0                     command slots in use, B in 15:8, A in 7:0
+0x05C   ``FRAMES_UNACKED``       RO      0                     data and abort frames held for acknowledgement
+0x060   ``DROPPED_CPL_A``        RO      0                     completions dropped, port A
+0x064   ``DROPPED_CPL_B``        RO      0                     completions dropped, port B
+0x068   ``LINK_LOSS_A``          RO      0                     link losses, port A
+0x06C   ``LINK_LOSS_B``          RO      0                     link losses, port B
+0x070   ``BACKEND_REPLAYS``      RO      0                     replays started
+0x074   ``BACKEND_REJECTIONS``   RO      0                     rejection count of the last good credit message
+0x078   ``BACKEND_ACK_TIMEOUTS`` RO      0                     acknowledgement timeouts
+0x07C   ``BACKEND_RESTARTS``     RO      0                     restart count of the last good credit message
+0x080   ``TRACE_CONTROL``        RW      ``0x0000_0001``       bit 0 enable, bit 1 clear the ring (self-clearing)
+0x084   ``TRACE_WRITE_POINTER``  RO      0                     index of the next record
+0x088   ``TRACE_WRAPS``          RO      0                     ring wraps
+0x08C   ``TRACE_RECORDS``        RO      0                     records written, markers included
+0x090   ``TRACE_DROPPED``        RO      0                     events dropped
+0x094   ``SDRAM_STATUS``         RO      0                     bit 0 initialised, bits 31:16 refreshes issued
+======= ======================== ======= ===================== ===============================================
+
+``SOFT_RESET`` bits are, from bit 0: ``core_clk``, ``port_a_rx_clk``,
+``port_b_rx_clk``, ``tx_left_clk``, ``tx_right_clk``, ``credit_rx_clk``,
+``sdram_clk`` and ``usb_clk``. ``RESET_STATUS`` uses the same bits.
+
+The trace registers are kept in the SDRAM domain and read through a
+synchronized copy, so a read may lag the ring by up to 1 us. When capture has
+stopped they settle, and ``TRACE_RECORDS`` then equals the records that a
+readout finds.
 
 Device pins
 -----------
@@ -679,10 +909,10 @@ or its forwarded clock runs.
 The SDRAM clock enable is tied high on the board, because its ball was needed
 for the USB bridge, which sits beside the clock-capable input of bank 1.
 
-Until their controllers are built, the SDRAM pins idle with the chip select
-and command strobes high, ``sdram_dqm`` high and ``sdram_dq``
-released, and the USB pins idle with ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
-high and ``usb_data`` released.
+While its domain is in reset, the SDRAM pins idle with the chip select and
+command strobes high, ``sdram_dqm`` high and ``sdram_dq`` released, and the
+USB pins idle with ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` high and
+``usb_data`` released.
 
 Clocks
 ------
@@ -709,34 +939,55 @@ Resets
 ------
 
 Every clock domain has its own reset, asserted asynchronously and released
-synchronously two clocks after its source is stable. The source is the lock
-of the domain's PLL, or for a receive domain the forwarded clock being seen
-by the core's clock-activity monitor. No port accepts a transfer while the
-logic behind it is in reset: a FIFO side whose other side is in reset reads
-as empty or full.
+synchronously two clocks after its source is stable. The sources of a
+domain's reset are the lock of its PLL, for a receive domain the forwarded
+clock being seen by the core's clock-activity monitor, and its bit of
+``SOFT_RESET``. A write of 1 to a ``SOFT_RESET`` bit holds that domain in
+reset for 16 ``usb_clk`` cycles (267 ns), and the pulse is generated in the
+USB domain by logic that the ``usb_clk`` bit itself does not reset. No port
+accepts a transfer while the logic behind it is in reset: a FIFO or handshake
+side whose other side is in reset reads as empty, full or busy, and the first
+transfer after the reset ends is taken normally.
 
-================== ====================================================================
+================== ==========================================================================================
 Domain reset alone Effect
-================== ====================================================================
-``port_a_rx_clk``  link loss on port A (the same for ``port_b_rx_clk`` and port B)
-``tx_right_clk``   link loss on port B
-``tx_left_clk``    link loss on port A, and the back-end transmitter trains again. A frame cut by the reset fails its CRC at the flash side.
-``credit_rx_clk``  the credit receiver loses lock, which counts as withheld credit. The cumulative count is read again after lock, so no credit is lost.
+================== ==========================================================================================
 ``core_clk``       a core restart, described below
-``sdram_clk``      the trace writer stops and the ring is empty afterwards
-``usb_clk``        the register bus and trace readout stop; the core keeps running
-================== ====================================================================
+``port_a_rx_clk``  link loss on port A, and the same for ``port_b_rx_clk`` and port B
+``tx_left_clk``    link loss on port A, and the back-end transmitter trains again. A frame cut by the reset is rejected by the flash side and replayed, so no unit is lost.
+``tx_right_clk``   link loss on port B
+``credit_rx_clk``  the credit receiver loses lock, which counts as withheld credit. Every field of the credit message is cumulative and is read again after lock, so no credit or acknowledgement is lost.
+``sdram_clk``      the trace writer stops, and the ring is empty afterwards. Events meanwhile are dropped and counted. A readout burst in progress is completed with zero bytes.
+``usb_clk``        the register bus and trace readout stop, and a response in progress is lost. The core keeps running. The bridge then waits for the first byte of a new request.
+================== ==========================================================================================
 
-A reset of ``tx_left_clk`` or ``tx_right_clk`` alone is used only at power-up
-and on loss of PLL lock. A port's relink uses the transmitter's own link reset,
-which never touches the shared domain.
+A reset of ``tx_left_clk`` or ``tx_right_clk`` alone is used at power-up, on
+loss of PLL lock and by ``SOFT_RESET``. A port's relink uses the transmitter's
+own link reset, which never touches the shared domain.
 
-A core reset loses the command slots, the status queue and every count, so it
-cannot be recovered like a link loss. After a core reset the engine sends
-training blocks with state ``0x5`` (restart) on both host links until each
-link is up again. A bridge that receives state ``0x5`` fails every command it
-has sent without a status, and both sides restart their flow-control counts
-from zero. On the back end the first frame after a core reset is a restart
-frame (start symbol type 3, three symbols like an abort frame). The flash side
-then discards every partial command and restarts its freed-unit count from
-its number of unit buffers. The core restart is not built yet.
+Core restart
+~~~~~~~~~~~~
+
+A core reset, by power-up, PLL loss or ``SOFT_RESET``, loses the command
+slots, the status queue, the write buffers and every count, so it is a restart
+of all three links and not a link loss.
+
+On both host links the engine sends training blocks with state ``0x5`` until
+the link is up again. A bridge that receives state ``0x5`` fails every command
+that it has sent without a status, and both sides count commands, slots and
+status entries from zero.
+
+On the back end the engine waits for credit-receiver lock, notes the restart
+count of the credit message, and sends a restart frame. It sends another
+after each ``ACK_TIMEOUT`` until the restart count changes, and no data frame
+leaves before that. The flash side accepts a restart frame with a good CRC
+whatever the number it expects, counts it as a restart and never as a
+rejection, discards every partial command (one whose last unit or abort frame
+has not arrived), and then expects number 1. Its freed count restarts from
+the number of unit buffers that are free after the discard, and the buffers
+of complete commands are added as they free. The engine counts data frames
+sent from zero and takes credit only from messages that carry the new restart
+count.
+
+Power-up is a core reset, so the first frame on the back end is always a
+restart frame.

@@ -28,6 +28,7 @@ package engine_pkg;
 
   localparam logic [3:0] STATE_TRAINING = 4'h0;
   localparam logic [3:0] STATE_ALIGNED  = 4'h3;
+  localparam logic [3:0] STATE_RESTART  = 4'h5;
   localparam logic [3:0] STATE_UP       = 4'hF;
 
   // back-end symbols
@@ -37,6 +38,8 @@ package engine_pkg;
   localparam logic [7:0]  SYMBOL_START    = 8'hFB;
   localparam logic [3:0]  FRAME_DATA      = 4'h1;
   localparam logic [3:0]  FRAME_ABORT     = 4'h2;
+  localparam logic [3:0]  FRAME_RESTART   = 4'h3;
+  localparam int          SEQUENCE_BITS   = 12;
   localparam logic [7:0]  CREDIT_SYNC     = 8'hB5;
 
   // TLP header fields
@@ -66,6 +69,7 @@ package engine_pkg;
   localparam logic [12:0] MRRS_BYTES       = 13'd512;
   localparam logic [31:0] CPL_TIMEOUT      = 32'd3200;
   localparam logic [7:0]  SGL_SEGMENT_LIMIT = 8'd16;
+  localparam logic [31:0] ACK_TIMEOUT      = 32'd1600;
 
   // tag table entry
   typedef enum logic [1:0] {
@@ -87,5 +91,39 @@ package engine_pkg;
     logic [5:0]  credit;
     logic [7:0]  issue_time;
   } tag_entry_t;
+
+  // trace events, one record each
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  code;
+    logic        port;
+    logic [4:0]  command;
+    logic [15:0] cid;
+    logic [31:0] field0;
+    logic [31:0] field1;
+  } trace_event_t;
+
+  localparam logic [7:0] TRACE_COMMAND_START   = 8'h01;
+  localparam logic [7:0] TRACE_COMMAND_END     = 8'h02;
+  localparam logic [7:0] TRACE_READ_DONE       = 8'h03;
+  localparam logic [7:0] TRACE_LINK_UP         = 8'h04;
+  localparam logic [7:0] TRACE_LINK_DOWN       = 8'h05;
+  localparam logic [7:0] TRACE_STALL_START     = 8'h06;
+  localparam logic [7:0] TRACE_STALL_END       = 8'h07;
+  localparam logic [7:0] TRACE_CREDIT_LOST     = 8'h08;
+  localparam logic [7:0] TRACE_CREDIT_LOCKED   = 8'h09;
+  localparam logic [7:0] TRACE_WITHDRAWN       = 8'h0A;
+  localparam logic [7:0] TRACE_POISONED        = 8'h10;
+  localparam logic [7:0] TRACE_UNSUCCESSFUL    = 8'h11;
+  localparam logic [7:0] TRACE_MALFORMED       = 8'h12;
+  localparam logic [7:0] TRACE_TIMEOUT         = 8'h13;
+  localparam logic [7:0] TRACE_DROPPED         = 8'h14;
+  localparam logic [7:0] TRACE_REJECTION       = 8'h18;
+  localparam logic [7:0] TRACE_REPLAY          = 8'h19;
+  localparam logic [7:0] TRACE_ACK_TIMEOUT     = 8'h1A;
+  localparam logic [7:0] TRACE_RETRAIN         = 8'h1B;
+  localparam logic [7:0] TRACE_RESTART         = 8'h1C;
+  localparam logic [7:0] TRACE_STARTED         = 8'hFE;
+  localparam logic [7:0] TRACE_DROP_MARKER     = 8'hFF;
 
 endpackage
