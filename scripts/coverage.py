@@ -16,6 +16,13 @@ import run_tests  # noqa: E402
 TARGET = 90.0
 
 
+
+def rtl_folders():
+    """Every RTL folder, relative to the checkout."""
+    root = os.path.join(ROOT, "rtl")
+    return sorted(os.path.join("rtl", name) for name in os.listdir(root)
+                  if os.path.isdir(os.path.join(root, name)))
+
 def build(build_dir, jobs):
     binary = run_tests.build(build_dir, jobs, ["--coverage-line"])
     if binary is None:
@@ -76,7 +83,7 @@ def summarize(annotated):
             if "rtl" not in relative.split(os.sep) and not os.path.exists(os.path.join(ROOT, "rtl")):
                 continue
             source = None
-            for candidate in ("rtl/pkg", "rtl/lib", "rtl/ecp5", "rtl/link", "rtl/core", "rtl/top"):
+            for candidate in rtl_folders():
                 if os.path.exists(os.path.join(ROOT, candidate, name)):
                     source = os.path.join(candidate, name)
             if source is None:
@@ -129,7 +136,7 @@ def main():
     if not rows:
         sys.exit("coverage: no RTL lines found in the annotation")
     measured = {row[0] for row in rows}
-    for folder in ("rtl/pkg", "rtl/lib", "rtl/ecp5", "rtl/link", "rtl/core", "rtl/top"):
+    for folder in rtl_folders():
         for name in sorted(os.listdir(os.path.join(ROOT, folder))):
             source = os.path.join(folder, name)
             if name.endswith(".sv") and source not in measured:

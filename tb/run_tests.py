@@ -10,7 +10,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RTL_FOLDERS = ["rtl/pkg", "rtl/lib", "rtl/ecp5", "rtl/link", "rtl/core", "rtl/top"]
+RTL_FOLDERS = ["rtl/pkg", "rtl/lib", "rtl/ecp5", "rtl/link", "rtl/core", "rtl/trace", "rtl/control", "rtl/top"]
 TB_FOLDERS = ["tb/cells", "tb/models"]
 RESULT = re.compile(r"^(PASS|FAIL) (\S+) seed (\d+)")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -7,7 +7,7 @@ UNIT_SEEDS ?= 1 2 3
 
 TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
                $(filter-out rtl/pkg/engine_pkg.sv,$(wildcard rtl/pkg/*.sv)) \
-               $(wildcard rtl/lib/*.sv rtl/ecp5/*.sv rtl/link/*.sv rtl/core/*.sv rtl/top/*.sv)
+               $(wildcard rtl/lib/*.sv rtl/ecp5/*.sv rtl/link/*.sv rtl/core/*.sv rtl/trace/*.sv rtl/control/*.sv rtl/top/*.sv)
 
 HOST_UNIT_SOURCES := tb/models/scoreboard_pkg.sv tb/models/host_memory.sv tb/models/scoreboard.sv \
                      tb/unit/host/host_unit_tb.sv
