@@ -16,12 +16,12 @@ import run_tests  # noqa: E402
 TARGET = 90.0
 
 
-
 def rtl_folders():
     """Every RTL folder, relative to the checkout."""
     root = os.path.join(ROOT, "rtl")
     return sorted(os.path.join("rtl", name) for name in os.listdir(root)
                   if os.path.isdir(os.path.join(root, name)))
+
 
 def build(build_dir, jobs):
     binary = run_tests.build(build_dir, jobs, ["--coverage-line"])
