@@ -2,14 +2,15 @@
 # Planted-bug draw and check
 
 import argparse
+import concurrent.futures
 import difflib
 import os
 import random
 import re
-import shutil
-import subprocess
 import sys
 import time
+
+import plant
 
 TABLE = "tests/planted_bugs.tsv"
 COLUMNS = ["id", "file", "occurrence", "operator", "check", "line"]
@@ -117,22 +118,35 @@ def locate(lines, row):
     return index, True
 
 
-def mutate(root, row):
-    path = os.path.join(root, row["file"])
-    lines = open(path).read().split("\n")
-    index, fuzzy = locate(lines, row)
-    if index is None:
-        raise RuntimeError("%s: line not found in %s" % (row["id"], row["file"]))
-    operators = {name: (pattern, apply) for name, pattern, apply in OPERATORS}
-    pattern, apply = operators[row["operator"]]
-    if not pattern.search(lines[index]):
-        raise RuntimeError("%s: operator %s no longer fits line %d" % (row["id"], row["operator"], index + 1))
-    before = lines[index]
-    lines[index] = apply(before)
-    if lines[index] == before:
-        raise RuntimeError("%s: operator %s changed nothing" % (row["id"], row["operator"]))
-    open(path, "w").write("\n".join(lines))
-    return index + 1, before.strip(), lines[index].strip(), fuzzy
+def mutate(row):
+    """Give an edit of the copy that applies the row's operator to its drawn line."""
+    def edit(root, path):
+        lines = open(os.path.join(root, path)).read().split("\n")
+        index, fuzzy = locate(lines, row)
+        if index is None:
+            raise plant.NotPlanted(f"line not found in {path}")
+        operators = {name: (pattern, apply) for name, pattern, apply in OPERATORS}
+        pattern, apply = operators[row["operator"]]
+        if not pattern.search(lines[index]):
+            raise plant.NotPlanted(f"operator {row['operator']} no longer fits line {index + 1}")
+        before = lines[index]
+        lines[index] = apply(before)
+        if lines[index] == before:
+            raise plant.NotPlanted(f"operator {row['operator']} changed nothing")
+        open(os.path.join(root, path), "w").write("\n".join(lines))
+        note = " (line moved or rewritten, closest match)" if fuzzy else ""
+        return f"{path}:{index + 1} {row['operator']}{note}\n    - {before.strip()}\n    + {lines[index].strip()}"
+    return edit
+
+
+def check(row, base, timeout):
+    """Plant one row in its own copy and run its check there."""
+    started = time.time()
+    caught = plant.plant(row["id"], os.path.join(base, row["id"]), row["file"], mutate(row), "make -s " + row["check"],
+                         timeout=timeout, folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug")
+    print(f"{row['id']}: {'caught' if caught else 'MISSED'} by '{row['check']}' ({time.time() - started:.0f} s)",
+          flush=True)
+    return caught
 
 
 def run(args):
@@ -147,42 +161,12 @@ def run(args):
         sys.exit("fewer than three planted bugs left to run")
     base = os.path.abspath(args.work)
     os.makedirs(base, exist_ok=True)
-    processes = []
-    for row in selected:
-        root = os.path.join(base, row["id"])
-        shutil.rmtree(root, ignore_errors=True)
-        os.makedirs(root)
-        for folder in COPY_DIRS:
-            if os.path.isdir(folder):
-                shutil.copytree(folder, os.path.join(root, folder), symlinks=True)
-        for name in COPY_FILES:
-            shutil.copy(name, root)
-        os.makedirs(os.path.join(root, "build"))
-        line, before, after, fuzzy = mutate(root, row)
-        note = " (line moved or rewritten, closest match)" if fuzzy else ""
-        print("%s: %s:%d %s%s" % (row["id"], row["file"], line, row["operator"], note), flush=True)
-        print("    - %s" % before)
-        print("    + %s" % after, flush=True)
-        log = open(os.path.join(root, "check.log"), "w")
-        command = "make -s " + row["check"]
-        processes.append((row, subprocess.Popen(command, shell=True, cwd=root, stdout=log, stderr=subprocess.STDOUT), time.time()))
-    caught = missed = 0
-    for row, process, start in processes:
-        try:
-            code = process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            code = None
-        elapsed = time.time() - start
-        if code is None:
-            print("%s: check timed out after %.0f s, counted as missed" % (row["id"], elapsed))
-            missed += 1
-        elif code != 0:
-            print("%s: caught by '%s' (exit %d, %.0f s)" % (row["id"], row["check"], code, elapsed))
-            caught += 1
-        else:
-            print("%s: MISSED, '%s' passed on the planted bug (%.0f s)" % (row["id"], row["check"], elapsed))
-            missed += 1
+
+    # Run the checks at once, each in its own copy.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(selected)) as pool:
+        verdicts = list(pool.map(lambda row: check(row, base, args.timeout), selected))
+    caught = sum(verdicts)
+    missed = len(verdicts) - caught
     print("%d passed, %d failed" % (caught, missed))
     return 1 if missed else 0
 
@@ -198,6 +182,7 @@ def main():
     run_parser.add_argument("--work", default="build/planted")
     run_parser.add_argument("--timeout", type=int, default=3000)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--jobs", type=int, help="checks run at once, all of them if not given")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -5,49 +5,24 @@ set -u
 
 only=${1:-}
 build=build/sgl/planted
-mkdir -p "$build"
-source=rtl/core/prp_sgl_walker.sv
 common="rtl/pkg/engine_pkg.sv rtl/lib/ram_block.sv rtl/lib/ram_distributed.sv"
 passed=0
 failed=0
 
-# Edit a copy of the walker, run the SGL test on it and look for the expected line.
+# Edit the walker in a copy of the tree, run the SGL test on it and look for the expected line.
+# Compile without optimization, which saves a third of the build and costs little run time.
 # plant <name> <sed expression> <expected line>
 plant() {
-  name=$1
-  expression=$2
-  expected=$3
-  work=$build/$name
-  if [ -n "$only" ] && [ "$only" != "$name" ]; then
+  if [ -n "$only" ] && [ "$only" != "$1" ]; then
     return
   fi
-  mkdir -p "$work"
-  echo "planted fault $name: $expression"
-
-  sed -e "$expression" "$source" > "$work/prp_sgl_walker.sv"
-  if cmp -s "$source" "$work/prp_sgl_walker.sv"; then
-    echo "planted fault $name: the edit did not apply, FAIL"
-    failed=$((failed + 1))
-    return
-  fi
-
-  # Compile without optimization, which saves a third of the build and costs little run time.
-  if ! verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -j 2 --top-module sgl_tb -Mdir "$work/obj" \
-         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-         -GSEGMENT_LIMIT=16 -GCOMMANDS=300 $common "$work/prp_sgl_walker.sv" tb/unit/context/sgl_tb.sv \
-         > "$work/build.log" 2>&1; then
-    echo "planted fault $name: does not build, FAIL"
-    failed=$((failed + 1))
-    return
-  fi
-  timeout 600 "$work/obj/Vsgl_tb" +seed=1 > "$work/run.log" 2>&1
-  tally=$(grep -E 'passed, [0-9]+ failed$' "$work/run.log" | tail -n 1)
-  if grep -Eq -- "$expected" "$work/run.log"; then
-    echo "planted fault $name: caught, ${tally:-no tally}"
-    grep -E -m 1 -- "$expected" "$work/run.log" | cut -c 1-160
+  if python3 scripts/plant.py "$1" --work "$build/$1" --file rtl/core/prp_sgl_walker.sv --sed "$2" \
+       --build "verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -j 2 --top-module sgl_tb -Mdir build/obj \
+                -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -GSEGMENT_LIMIT=16 -GCOMMANDS=300 \
+                $common rtl/core/prp_sgl_walker.sv tb/unit/context/sgl_tb.sv" \
+       --run "build/obj/Vsgl_tb +seed=1" --timeout 600 --expect "$3"; then
     passed=$((passed + 1))
   else
-    echo "planted fault $name: not caught, ${tally:-no tally}, FAIL"
     failed=$((failed + 1))
   fi
 }

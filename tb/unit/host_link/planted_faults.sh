@@ -4,57 +4,24 @@
 set -u
 
 build=${PLANT_BUILD:-build/link2/unit/planted}
-mkdir -p "$build"
+flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps"
 common="rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv tb/unit/host_link/ecp5_stand_ins.sv"
 passed=0
 failed=0
 
-# Edit a copy of one source, run the unit test on it and look for the expected line.
+# Edit one source in a copy of the tree, run the unit test on it and look for the expected line.
 # plant <name> <source> <sed expression> <testbench top> <expected line>
 plant() {
-  name=$1
-  source=$2
-  expression=$3
-  top=$4
-  expected=$5
-  work=$build/$name
-  mkdir -p "$work"
-  echo "planted fault $name: $expression in $source"
-
-  sed -e "$expression" "$source" > "$work/$(basename "$source")"
-  if cmp -s "$source" "$work/$(basename "$source")"; then
-    echo "planted fault $name: the edit did not apply, FAIL"
-    failed=$((failed + 1))
-    return
-  fi
-
-  # take the unit and its testbench, with the edited copy in place of its source
-  case $top in
+  case $4 in
     host_link_rx_tb) unit=rtl/link/host_link_rx.sv ;;
     host_link_tx_tb) unit=rtl/link/host_link_tx.sv ;;
     *)               unit= ;;
   esac
-  sources=""
-  for file in rtl/lib/*.sv $unit "tb/unit/host_link/$top.sv"; do
-    if [ "$file" = "$source" ]; then
-      sources="$sources $work/$(basename "$source")"
-    else
-      sources="$sources $file"
-    fi
-  done
-
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps \
-         -Mdir "$work/obj" --top-module "$top" -o simulation $common $sources > "$work/build.log" 2>&1; then
-    echo "planted fault $name: does not build, FAIL"
-    failed=$((failed + 1))
-    return
-  fi
-  "$work/obj/simulation" > "$work/run.log" 2>&1
-  if grep -q -- "$expected" "$work/run.log"; then
-    echo "planted fault $name: caught ($expected)"
+  if python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
+       --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
+       --run "build/obj/simulation" --expect "$5"; then
     passed=$((passed + 1))
   else
-    echo "planted fault $name: not caught, FAIL"
     failed=$((failed + 1))
   fi
 }

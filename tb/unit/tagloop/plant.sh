@@ -7,45 +7,22 @@
 set -u
 
 build=${PLANT_BUILD:-build/tagloop/planted}
-mkdir -p "$build"
+sources="rtl/pkg/engine_pkg.sv rtl/lib/ram_block.sv rtl/lib/ram_distributed.sv rtl/core/read_issuer.sv \
+         rtl/core/completion_reorder.sv tb/unit/tagloop/tagloop_tb.sv"
 caught=0
 missed=0
 
-# name, file, group, then pairs of original text and replacement
+# name, file in rtl/core, group, then pairs of original text and replacement
 plant() {
   name=$1 file=$2 group=$3
   shift 3
-  work=$build/$name
-  rm -rf "$work"
-  mkdir -p "$work"
-  cp rtl/core/read_issuer.sv rtl/core/completion_reorder.sv "$work/"
-  python3 - "$work/$file" "$@" <<'PYTHON' || { echo "plant: $name: text not found, FAIL"; missed=$((missed + 1)); return; }
-import sys
-path, pairs = sys.argv[1], sys.argv[2:]
-text = open(path).read()
-for original, replacement in zip(pairs[0::2], pairs[1::2]):
-    if text.count(original) != 1:
-        sys.exit(1)
-    text = text.replace(original, replacement)
-open(path, "w").write(text)
-PYTHON
-  echo "plant: $name: building"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg -j 2 \
-      --top-module tagloop_tb -Mdir "$work/sim" rtl/pkg/engine_pkg.sv rtl/lib/ram_block.sv rtl/lib/ram_distributed.sv \
-      "$work/read_issuer.sv" "$work/completion_reorder.sv" tb/unit/tagloop/tagloop_tb.sv > "$work/build.log" 2>&1; then
-    echo "plant: $name: does not build, FAIL"
-    missed=$((missed + 1))
-    return
-  fi
-  timeout 1200 "$work/sim/Vtagloop_tb" +test="$group" +seed=1 > "$work/run.log" 2>&1
-  last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/run.log" | tail -n 1)
-  first=$(grep -m 1 '^FAIL' "$work/run.log")
-  if echo "$last" | grep -Eq ' 0 failed$'; then
-    echo "plant: $name: not caught ($last), FAIL"
-    missed=$((missed + 1))
-  else
-    echo "plant: $name: caught (${last:-no result line}), first: $first"
+  if python3 scripts/plant.py --prefix plant: --work "$build/$name" --file "rtl/core/$file" \
+       --build "verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg -j 2 \
+                --top-module tagloop_tb -Mdir build/sim $sources" \
+       --run "build/sim/Vtagloop_tb +test=$group +seed=1" --timeout 1200 --failures -- "$name" "$@"; then
     caught=$((caught + 1))
+  else
+    missed=$((missed + 1))
   fi
 }
 

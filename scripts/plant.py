@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# Planted fault in a copy of the tree
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SUMMARY = re.compile(r"^[0-9]+ passed, [0-9]+ failed$")
+
+
+class NotPlanted(Exception):
+    pass
+
+
+def copy_tree(work, folders, files=()):
+    """Make work a fresh copy of the given folders and files of the repository."""
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    for folder in folders:
+        if os.path.isdir(os.path.join(ROOT, folder)):
+            shutil.copytree(os.path.join(ROOT, folder), os.path.join(work, folder), symlinks=True)
+    for name in files:
+        shutil.copy(os.path.join(ROOT, name), os.path.join(work, name))
+    os.makedirs(os.path.join(work, "build"))
+
+
+def sed_edit(expression):
+    """Give an edit that runs one sed expression on a file of the copy."""
+    def edit(work, path):
+        target = os.path.join(work, path)
+        result = subprocess.run(["sed", "-e", expression, target], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise NotPlanted(f"sed failed: {result.stderr.strip()}")
+        with open(target, encoding="utf-8") as source:
+            unchanged = source.read() == result.stdout
+        if unchanged:
+            raise NotPlanted("the edit did not apply")
+        with open(target, "w", encoding="utf-8") as output:
+            output.write(result.stdout)
+        return f"{expression} in {path}"
+    return edit
+
+
+def replace_edit(pairs):
+    """Give an edit that replaces each original text, found exactly once, by its replacement."""
+    def edit(work, path):
+        target = os.path.join(work, path)
+        with open(target, encoding="utf-8") as source:
+            text = source.read()
+        for original, replacement in pairs:
+            if text.count(original) != 1:
+                raise NotPlanted("text not found")
+            text = text.replace(original, replacement)
+        with open(target, "w", encoding="utf-8") as output:
+            output.write(text)
+        return f"{len(pairs)} text{'s' if len(pairs) > 1 else ''} replaced in {path}"
+    return edit
+
+
+def run_step(work, command, log_name, timeout):
+    """Run a shell command in the copy and give its exit code, None on a time-out, and its log."""
+    log_path = os.path.join(work, log_name)
+    with open(log_path, "w", encoding="utf-8") as log:
+        process = subprocess.Popen(command, shell=True, cwd=work, stdout=log, stderr=subprocess.STDOUT,
+                                   env=dict(os.environ, TMPDIR="/tmp"), start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # Stop the whole process group, because a make or a shell leaves its children running.
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = None
+    with open(log_path, encoding="utf-8", errors="replace") as log:
+        return code, [line.rstrip("\n") for line in log]
+
+
+def judge(verdict, pattern, code, lines):
+    """Give (caught, note) for one run."""
+    tally = [line for line in lines if SUMMARY.match(line)]
+    last = tally[-1] if tally else ""
+
+    # exit: caught on a nonzero exit, a time-out is a miss
+    if verdict == "exit":
+        if code is None:
+            return False, "timed out"
+        return code != 0, f"exit {code}"
+
+    # failures: caught unless the last tally has no failure
+    if verdict == "failures":
+        return not last.endswith(" 0 failed"), last or "no result line"
+
+    # match: caught when a line of the log matches the pattern
+    matches = [line for line in lines if re.search(pattern, line)]
+    if matches:
+        return True, matches[0][:160]
+    return False, last or (lines[-1][:160] if lines else "no output")
+
+
+def plant(name, work, path, edit, run, verdict="exit", pattern=None, build=None, timeout=None,
+          folders=("rtl", "tb"), files=(), prefix="planted fault"):
+    """Copy the tree, apply one fault, build and run in the copy, report and give True when caught.
+
+    The time limit applies to the run alone, and the verdict is one of exit, failures or match."""
+    copy_tree(work, folders, files)
+    try:
+        description = edit(work, path)
+    except NotPlanted as error:
+        print(f"{prefix} {name}: {error}, FAIL", flush=True)
+        return False
+    print(f"{prefix} {name}: {description}", flush=True)
+
+    if build is not None:
+        code, lines = run_step(work, build, "build.log", None)
+        if code != 0:
+            print(f"{prefix} {name}: does not build, FAIL", flush=True)
+            for line in [line for line in lines if "rror" in line][:5]:
+                print(f"    {line[:160]}")
+            return False
+
+    code, lines = run_step(work, run, "run.log", timeout)
+    caught, note = judge(verdict, pattern, code, lines)
+    if caught:
+        print(f"{prefix} {name}: caught ({note})", flush=True)
+    else:
+        print(f"{prefix} {name}: not caught ({note}), FAIL", flush=True)
+    return caught
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plant one fault in a copy of the tree and run a check on it.")
+    parser.add_argument("name")
+    parser.add_argument("--work", required=True, help="folder of the copy, emptied first")
+    parser.add_argument("--file", required=True, help="file to edit, relative to the repository")
+    parser.add_argument("--sed", help="sed expression that plants the fault")
+    parser.add_argument("texts", nargs="*", metavar="ORIGINAL REPLACEMENT",
+                        help="pairs of a text found exactly once and its replacement, instead of --sed")
+    parser.add_argument("--copy", nargs="+", default=["rtl", "tb"], help="folders copied")
+    parser.add_argument("--build", help="build command, run in the copy; a failure is a miss")
+    parser.add_argument("--run", required=True, help="check command, run in the copy")
+    parser.add_argument("--timeout", type=int, help="seconds allowed for the run")
+    parser.add_argument("--expect", help="regular expression of a log line that shows the fault was caught")
+    parser.add_argument("--failures", action="store_true", help="caught unless the last tally reports 0 failed")
+    parser.add_argument("--prefix", default="planted fault", help="start of every progress line")
+    arguments = parser.parse_args()
+
+    if (arguments.sed is None) == (not arguments.texts) or len(arguments.texts) % 2:
+        parser.error("give either --sed or pairs of original text and replacement")
+    if arguments.expect is not None and arguments.failures:
+        parser.error("give at most one of --expect and --failures")
+    edit = sed_edit(arguments.sed) if arguments.sed is not None else replace_edit(list(zip(arguments.texts[0::2], arguments.texts[1::2])))
+    verdict = "match" if arguments.expect is not None else "failures" if arguments.failures else "exit"
+    caught = plant(arguments.name, os.path.abspath(arguments.work), arguments.file, edit, arguments.run,
+                   verdict, arguments.expect, arguments.build, arguments.timeout, arguments.copy,
+                   prefix=arguments.prefix)
+    return 0 if caught else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
