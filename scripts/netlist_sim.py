@@ -114,40 +114,17 @@ def prepare_netlist(json_path, build_dir):
 
 
 def build(verilog, build_dir, jobs, optimization):
-    """Verilate tb_top around the netlist and give the binary path."""
-    object_dir = os.path.join(build_dir, "obj")
-    os.makedirs(object_dir, exist_ok=True)
-    models = glob.glob(os.path.join(ROOT, "tb", "models", "*.sv"))
-    packages = []
-    for name in models:
-        with open(name, encoding="utf-8") as source:
-            if re.search(r"^\s*package\s+\w+\s*;", source.read(), re.MULTILINE):
-                packages.append(name)
-    sources = (sorted(packages) + sorted(set(models) - set(packages)) + model_sources() + [verilog]
-               + [os.path.join(ROOT, "tb", "tb_top.sv")])
+    """Verilate tb_top around the netlist with the runner's own build and give the binary path."""
+    sources = run_tests.source_files(["tb/models"], model_sources() + [verilog])
 
     # Simulate every explicit X of the netlist (unused RAM inputs, the released
     # pads) as 0, so that a run repeats exactly.
-    command = ["verilator", "--binary", "--timing", "--assert", "--top-module", "tb_top", "--timescale", "1ps/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
-               "-Werror-MODDUP", "--x-assign", "0", "+define+NETLIST", "+define+NO_INCLUDES", f"-I{YOSYS_MODELS}",
-               "-CFLAGS", optimization, "-j", str(jobs), "-Mdir", object_dir, "-o", "Vtb_top"] + sources
-    log_path = os.path.join(build_dir, "build.log")
-    print(f"netlist: building the testbench into {object_dir} ({len(sources)} sources, {optimization})", flush=True)
-    started = time.time()
-    with open(log_path, "w", encoding="utf-8") as log:
-        log.write(" ".join(command) + "\n")
-        log.flush()
-        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
-                                env=dict(os.environ, TMPDIR="/tmp"))
-    binary = os.path.join(object_dir, "Vtb_top")
-    if result.returncode != 0 or not os.path.exists(binary):
-        with open(log_path, encoding="utf-8", errors="replace") as log:
-            errors = [line.rstrip() for line in log if "%Error" in line or "error:" in line]
-        for line in errors[:20]:
-            print(line)
-        fail(f"build failed after {time.time() - started:.0f} s, see {log_path}")
-    print(f"netlist: built in {time.time() - started:.0f} s", flush=True)
+    flags = ["-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-Werror-MODDUP", "--x-assign", "0", "+define+NETLIST",
+             "+define+NO_INCLUDES", f"-I{YOSYS_MODELS}", "-CFLAGS", optimization]
+    print(f"netlist: building the testbench around {verilog} ({optimization})", flush=True)
+    binary = run_tests.build(build_dir, jobs, flags, sources)
+    if binary is None:
+        fail(f"the testbench did not build around the netlist, see {build_dir}/build.log")
     return binary
 
 

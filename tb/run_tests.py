@@ -16,27 +16,26 @@ RESULT = re.compile(r"^(PASS|FAIL) (\S+) seed (\d+)")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
-def source_files():
-    """List the sources, packages first, then in folder order."""
+def source_files(folders=RTL_FOLDERS + TB_FOLDERS, extra=()):
+    """List the sources of the folders, packages first, then in folder order, then extra and tb_top."""
     files = []
-    for folder in RTL_FOLDERS + TB_FOLDERS:
+    for folder in folders:
         path = os.path.join(ROOT, folder)
         if os.path.isdir(path):
             files += sorted(os.path.join(path, name) for name in os.listdir(path) if name.endswith(".sv"))
-    files.append(os.path.join(ROOT, "tb", "tb_top.sv"))
     packages = []
     for name in files:
         with open(name, encoding="utf-8") as source:
             if re.search(r"^\s*package\s+\w+\s*;", source.read(), re.MULTILINE):
                 packages.append(name)
-    return packages + [name for name in files if name not in packages]
+    return packages + [name for name in files if name not in packages] + list(extra) + [os.path.join(ROOT, "tb", "tb_top.sv")]
 
 
-def build(build_dir, jobs, extra_flags=()):
-    """Verilate tb_top into build_dir/obj and give the binary path."""
+def build(build_dir, jobs, extra_flags=(), sources=None):
+    """Verilate tb_top into build_dir/obj and give the binary path, None if the build failed."""
     object_dir = os.path.join(build_dir, "obj")
     os.makedirs(object_dir, exist_ok=True)
-    sources = source_files()
+    sources = source_files() if sources is None else list(sources)
     command = ["verilator", "--binary", "--timing", "--assert", "--no-skip-identical", "--top-module", "tb_top",
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "-j", str(jobs), "-Mdir", object_dir, "-o", "Vtb_top"] + list(extra_flags) + sources
@@ -50,8 +49,8 @@ def build(build_dir, jobs, extra_flags=()):
                                 env=dict(os.environ, TMPDIR="/tmp"))
     binary = os.path.join(object_dir, "Vtb_top")
     if result.returncode != 0 or not os.path.exists(binary):
-        with open(log_path, encoding="utf-8") as log:
-            errors = [line.rstrip() for line in log if "%Error" in line]
+        with open(log_path, encoding="utf-8", errors="replace") as log:
+            errors = [line.rstrip() for line in log if "%Error" in line or "error:" in line]
         for line in errors[:20]:
             print(line)
         print(f"build failed after {time.time() - started:.0f} s, see {log_path}")
