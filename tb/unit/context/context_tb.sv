@@ -3,6 +3,8 @@
 module context_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   parameter int PORT = 1;
 
   localparam int BRIDGE_DELAY = 24;
@@ -104,8 +106,6 @@ module context_tb;
   flight_t    in_flight [$];
   int         slot_owner [32];
   int         cycle;
-  int         passed;
-  int         failed;
   int         problems;
   int         total;
   int         submitted;
@@ -441,8 +441,7 @@ module context_tb;
       failed++;
     else
       passed++;
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

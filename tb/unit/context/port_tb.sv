@@ -3,6 +3,8 @@
 module port_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   logic clock = 1'b0;
   logic reset = 1'b1;
   always #5 clock = !clock;
@@ -46,23 +48,15 @@ module port_tb;
 
   port_engine #(.PORT(1)) dut (.*);
 
-  int passed;
-  int failed;
   int requests_seen;
   int statuses_seen;
   int status_code [int];
   bit in_tlp;
   int tlp_beats;
 
-  task automatic check(input bit condition, input string text);
-    if (condition) begin
-      passed++;
-      $display("pass: %s", text);
-    end else begin
-      failed++;
-      $display("FAIL: %s", text);
-    end
-  endtask
+  function automatic void expect_that(input bit condition, input string text);
+    tally(condition, {"pass: ", text}, {"FAIL: ", text});
+  endfunction
 
   // send one TLP, header then payload doublewords
   task automatic send_tlp(input logic [127:0] header, input int header_dwords, input logic [31:0] payload [$]);
@@ -113,8 +107,7 @@ module port_tb;
   always @(posedge clock) begin
     if (!reset && tx_valid && tx_ready) begin
       if (tx_sop == in_tlp) begin
-        failed++;
-        $display("FAIL: transmit beats interleaved or out of frame");
+        fail_check("FAIL: transmit beats interleaved or out of frame");
       end
       in_tlp = !tx_eop;
       if (tx_sop && tx_data[28:24] == TYPE_MEMORY && !tx_data[30])
@@ -150,12 +143,12 @@ module port_tb;
     send_tlp({32'h0200_0100, 32'h0000_0020, 32'h0000_0020, FMT_3DW_DATA, TYPE_COMPLETION, 14'h0, 10'd8}, 3, completion);
 
     repeat (50) @(negedge clock);
-    check(dut.walker.extent_valid == 1'b0 && dut.issuer.extents_taken == 1, "one extent from the good command");
-    check(requests_seen == 1, "one read request on the transmit stream");
-    check(dut.reorder.tlps_taken == 1 && dut.reorder.beats_taken == 3, "completion passed whole");
-    check(dut.dispatch.requests_dropped == 3, $sformatf("three requests dropped (%0d)", dut.dispatch.requests_dropped));
-    check(tx_commands_committed == 2, $sformatf("two commands committed (%0d)", tx_commands_committed));
-    check(status_code.exists(16'h0022) && status_code[16'h0022] == int'(SC_INVALID_OPCODE), "refused command posts SC 0x01");
+    expect_that(dut.walker.extent_valid == 1'b0 && dut.issuer.extents_taken == 1, "one extent from the good command");
+    expect_that(requests_seen == 1, "one read request on the transmit stream");
+    expect_that(dut.reorder.tlps_taken == 1 && dut.reorder.beats_taken == 3, "completion passed whole");
+    expect_that(dut.dispatch.requests_dropped == 3, $sformatf("three requests dropped (%0d)", dut.dispatch.requests_dropped));
+    expect_that(tx_commands_committed == 2, $sformatf("two commands committed (%0d)", tx_commands_committed));
+    expect_that(status_code.exists(16'h0022) && status_code[16'h0022] == int'(SC_INVALID_OPCODE), "refused command posts SC 0x01");
 
     // the drain reports the unit sent
     @(negedge clock);
@@ -164,16 +157,15 @@ module port_tb;
     @(negedge clock);
     unit_sent_valid = 1'b0;
     repeat (50) @(negedge clock);
-    check(status_code.exists(16'h0011) && status_code[16'h0011] == int'(SC_SUCCESS), "good command posts success");
-    check(tx_slots_freed == 2 && dut.commands.commands_active == 0, "both slots freed");
+    expect_that(status_code.exists(16'h0011) && status_code[16'h0011] == int'(SC_SUCCESS), "good command posts success");
+    expect_that(tx_slots_freed == 2 && dut.commands.commands_active == 0, "both slots freed");
 
     // a 4 DW command header
     send_command(8'h01, 16'h0055, 64'h0000_0000_7000_0000, 16, {32'h0000_0001, 32'h0});
     repeat (20) @(negedge clock);
-    check(dut.dispatch.requests_dropped == 4, "a command outside the window with a 4 DW header is dropped");
+    expect_that(dut.dispatch.requests_dropped == 4, "a command outside the window with a 4 DW header is dropped");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

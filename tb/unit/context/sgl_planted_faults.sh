@@ -17,8 +17,8 @@ plant() {
     return
   fi
   if python3 scripts/plant.py "$1" --work "$build/$1" --file rtl/core/prp_sgl_walker.sv --sed "$2" \
-       --build "verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -j 2 --top-module sgl_tb -Mdir build/obj \
-                -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -GSEGMENT_LIMIT=16 -GCOMMANDS=300 \
+       --build "verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -Itb/unit/common -Itb/unit/context -j 2 \
+                --top-module sgl_tb -Mdir build/obj -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -GSEGMENT_LIMIT=16 -GCOMMANDS=300 \
                 $common rtl/core/prp_sgl_walker.sv tb/unit/context/sgl_tb.sv" \
        --run "build/obj/Vsgl_tb +seed=1" --timeout 600 --expect "$3"; then
     passed=$((passed + 1))

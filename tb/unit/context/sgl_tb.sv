@@ -3,77 +3,22 @@
 module sgl_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   parameter int SEGMENT_LIMIT = 16;
   parameter int COMMANDS = 800;
 
   localparam int HANG_CYCLES = 400000;
 
-  logic clock = 1'b0;
-  logic reset = 1'b1;
-  always #5 clock = !clock;
+  logic walk_sgl = 1'b1;
 
-  logic         walk_valid = 1'b0;
-  logic         walk_ready;
-  logic [4:0]   walk_command;
-  logic [15:0]  walk_cid;
-  logic         walk_sgl = 1'b1;
-  logic [63:0]  walk_pointer1;
-  logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
-
-  logic         extent_valid;
-  logic         extent_ready = 1'b0;
-  logic [4:0]   extent_command;
-  logic [15:0]  extent_cid;
-  logic [63:0]  extent_address;
-  logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
-  logic [11:0]  extent_unit_offset;
-  logic         extent_unit_last;
-
-  logic         fetch_valid;
-  logic         fetch_ready = 1'b0;
-  logic [4:0]   fetch_command;
-  logic [63:0]  fetch_address;
-  logic [9:0]   fetch_bytes;
-  logic         fetch_buffer;
-
-  logic         descriptor_write_valid = 1'b0;
-  logic         descriptor_write_buffer = 1'b0;
-  logic [4:0]   descriptor_write_beat = '0;
-  logic [127:0] descriptor_write_data = '0;
-  logic [3:0]   descriptor_write_enable = '0;
-  logic         descriptor_done_valid = 1'b0;
-  logic         descriptor_done_buffer = 1'b0;
-  logic         descriptor_done_error = 1'b0;
-
-  logic         command_abort_valid = 1'b0;
-  logic [4:0]   command_abort_slot = '0;
-
-  logic         walker_error_valid;
-  logic [4:0]   walker_error_command;
-  logic [7:0]   walker_error_code;
+  `include "walker_bench.svh"
 
   prp_sgl_walker #(.SEGMENT_LIMIT(SEGMENT_LIMIT)) dut (.*);
 
   localparam logic [3:0] DATA_BLOCK   = 4'h0;
   localparam logic [3:0] SEGMENT      = 4'h2;
   localparam logic [3:0] LAST_SEGMENT = 4'h3;
-
-  typedef struct {
-    logic [63:0] address;
-    int          bytes;
-    int          unit;
-    int          unit_offset;
-    bit          unit_last;
-  } extent_t;
-
-  typedef struct {
-    logic [63:0] address;
-    int          bytes;
-    bit          buffer;
-    int          serial;
-  } fetch_t;
 
   typedef struct {
     logic [63:0] address;
@@ -117,8 +62,6 @@ module sgl_tb;
   int           fetch_total;
   bit           fetch_failed;
   logic [31:0]  page_counter;
-  int           passed;
-  int           failed;
   string        problem;
   bit           trace = $test$plusargs("trace");
   bit           reserved_noise;
@@ -618,11 +561,6 @@ module sgl_tb;
       pointer2[59:32] = 28'($urandom);
   endtask
 
-  function automatic bit same_extent(extent_t a, extent_t b);
-    return a.address == b.address && a.bytes == b.bytes && a.unit == b.unit
-           && a.unit_offset == b.unit_offset && a.unit_last == b.unit_last;
-  endfunction
-
   // Check that the fetches read the walked segments in order, each one whole
   // when the list was good, and never anything else.
   function automatic string check_fetches(input bit complete);
@@ -649,22 +587,6 @@ module sgl_tb;
       return $sformatf("fetches stop in segment %0d of %0d", segment, walked.size());
     return "";
   endfunction
-
-  task automatic pulse_abort(input logic [4:0] slot);
-    @(negedge clock);
-    command_abort_valid = 1'b1;
-    command_abort_slot  = slot;
-    @(negedge clock);
-    command_abort_valid = 1'b0;
-  endtask
-
-  task automatic restart();
-    @(negedge clock);
-    reset = 1'b1;
-    walk_valid = 1'b0;
-    repeat (4) @(negedge clock);
-    reset = 1'b0;
-  endtask
 
   function automatic int kind_code(input case_kind_t kind);
     case (kind)
@@ -715,8 +637,7 @@ module sgl_tb;
     @(negedge clock);
     walk_valid = 1'b0;
     if (waited > HANG_CYCLES) begin
-      failed++;
-      $display("FAIL command %0d: %s, walker never ready for it", index, kind.name());
+      fail_check($sformatf("FAIL command %0d: %s, walker never ready for it", index, kind.name()));
       restart();
       return;
     end
@@ -804,12 +725,8 @@ module sgl_tb;
     end
 
     kind_count[kind]++;
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      $display("FAIL command %0d: %s, units %0d, %0d segments: %s", index, kind.name(), units, chain_length, problem);
-    end
+    tally(ok, "", $sformatf("FAIL command %0d: %s, units %0d, %0d segments: %s", index, kind.name(), units, chain_length,
+                            problem));
     if (index % 100 == 0 || !ok)
       $display("command %0d: %s units %0d, %0d segments, %0d extents, %0d fetches", index, kind.name(), units,
                chain_length, received.size(), fetched.size());
@@ -831,8 +748,6 @@ module sgl_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    passed = 0;
-    failed = 0;
     page_counter = 32'h100;
     $display("SGL walker test, segment limit %0d, seed %0d", SEGMENT_LIMIT, seed);
     repeat (5) @(negedge clock);
@@ -858,8 +773,7 @@ module sgl_tb;
       $display("%s: %0d commands", kind.name(), kind_count[kind]);
     $display("%0d segments across a page boundary, %0d segments of more than 32 descriptors, %0d failed fetches",
              crossing_segments, long_segments, fetch_failures);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

@@ -1,7 +1,7 @@
 # Command path unit tests
 
 CONTEXT_BUILD     := build/context
-CONTEXT_VERILATOR := verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -j 2
+CONTEXT_VERILATOR := verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -Itb/unit/common -Itb/unit/context -j 2
 CONTEXT_LIB       := rtl/pkg/engine_pkg.sv rtl/lib/ram_block.sv rtl/lib/ram_distributed.sv
 
 # Run a test binary and pass only on a closing line with no failure.

@@ -3,73 +3,18 @@
 module walker_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   parameter int LIST_ENTRIES = 512;
   parameter int COMMANDS = 600;
 
   localparam int HANG_CYCLES = 200000;
 
-  logic clock = 1'b0;
-  logic reset = 1'b1;
-  always #5 clock = !clock;
+  logic walk_sgl = 1'b0;
 
-  logic         walk_valid = 1'b0;
-  logic         walk_ready;
-  logic [4:0]   walk_command;
-  logic [15:0]  walk_cid;
-  logic         walk_sgl = 1'b0;
-  logic [63:0]  walk_pointer1;
-  logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
-
-  logic         extent_valid;
-  logic         extent_ready = 1'b0;
-  logic [4:0]   extent_command;
-  logic [15:0]  extent_cid;
-  logic [63:0]  extent_address;
-  logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
-  logic [11:0]  extent_unit_offset;
-  logic         extent_unit_last;
-
-  logic         fetch_valid;
-  logic         fetch_ready = 1'b0;
-  logic [4:0]   fetch_command;
-  logic [63:0]  fetch_address;
-  logic [9:0]   fetch_bytes;
-  logic         fetch_buffer;
-
-  logic         descriptor_write_valid = 1'b0;
-  logic         descriptor_write_buffer = 1'b0;
-  logic [4:0]   descriptor_write_beat = '0;
-  logic [127:0] descriptor_write_data = '0;
-  logic [3:0]   descriptor_write_enable = '0;
-  logic         descriptor_done_valid = 1'b0;
-  logic         descriptor_done_buffer = 1'b0;
-  logic         descriptor_done_error = 1'b0;
-
-  logic         command_abort_valid = 1'b0;
-  logic [4:0]   command_abort_slot = '0;
-
-  logic         walker_error_valid;
-  logic [4:0]   walker_error_command;
-  logic [7:0]   walker_error_code;
+  `include "walker_bench.svh"
 
   prp_sgl_walker #(.LIST_ENTRIES(LIST_ENTRIES)) dut (.*);
-
-  typedef struct {
-    logic [63:0] address;
-    int          bytes;
-    int          unit;
-    int          unit_offset;
-    bit          unit_last;
-  } extent_t;
-
-  typedef struct {
-    logic [63:0] address;
-    int          bytes;
-    bit          buffer;
-    int          serial;
-  } fetch_t;
 
   // bad pointer placements
   typedef enum int {
@@ -95,8 +40,6 @@ module walker_tb;
   bit          fail_next_fetch;
   bit          fetch_failed;
   logic [31:0] page_counter;
-  int          passed;
-  int          failed;
   string       problem;
   bit          trace = $test$plusargs("trace");
   int          serial;
@@ -335,27 +278,6 @@ module walker_tb;
     end
   endtask
 
-  function automatic bit same_extent(extent_t a, extent_t b);
-    return a.address == b.address && a.bytes == b.bytes && a.unit == b.unit
-           && a.unit_offset == b.unit_offset && a.unit_last == b.unit_last;
-  endfunction
-
-  task automatic pulse_abort(input logic [4:0] slot);
-    @(negedge clock);
-    command_abort_valid = 1'b1;
-    command_abort_slot  = slot;
-    @(negedge clock);
-    command_abort_valid = 1'b0;
-  endtask
-
-  task automatic restart();
-    @(negedge clock);
-    reset = 1'b1;
-    walk_valid = 1'b0;
-    repeat (4) @(negedge clock);
-    reset = 1'b0;
-  endtask
-
   // run one command and judge it
   task automatic run_command(input int index, input int units, input int offset, input case_kind_t requested);
     logic [63:0] pointer1;
@@ -464,12 +386,7 @@ module walker_tb;
     end
 
     kind_count[kind]++;
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      $display("FAIL command %0d: %s, units %0d offset %0d: %s", index, kind.name(), units, offset, problem);
-    end
+    tally(ok, "", $sformatf("FAIL command %0d: %s, units %0d offset %0d: %s", index, kind.name(), units, offset, problem));
     if (index % 100 == 0 || !ok)
       $display("command %0d: %s units %0d offset %0d, %0d extents, %0d fetches", index, kind.name(), units, offset,
                received.size(), fetches_seen);
@@ -500,8 +417,6 @@ module walker_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    passed = 0;
-    failed = 0;
     page_counter = 32'h100;
     $display("walker test, %0d list entries per page, seed %0d", LIST_ENTRIES, seed);
     repeat (5) @(negedge clock);
@@ -541,8 +456,7 @@ module walker_tb;
 
     foreach (kind_count[kind])
       $display("%s: %0d commands", kind.name(), kind_count[kind]);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

@@ -185,18 +185,7 @@ endmodule
 
 module async_fifo_tb;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string name);
-    if (condition) begin
-      passed++;
-      $display("[%0t ns] pass: %s", $time / 1000, name);
-    end else begin
-      failed++;
-      $display("[%0t ns] FAIL: %s", $time / 1000, name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   bit done [2];
   int errors [2];
@@ -249,24 +238,20 @@ module async_fifo_tb;
     $display("async_fifo unit test");
     wait (done[0] && done[1]);
     for (int bench = 0; bench < 2; bench++) begin
-      check(received[bench] == WORDS && errors[bench] == 0,
-            $sformatf("%s: %0d words arrive in order and intact (%0d errors)", NAMES[bench], received[bench], errors[bench]));
-      check(full_clocks[bench] > 0 && most_held[bench] <= DEPTHS[bench] + SKIDS[bench],
-            $sformatf("%s: fills and holds at most %0d words (%0d)", NAMES[bench], DEPTHS[bench] + SKIDS[bench], most_held[bench]));
-      check(rate_percent[bench] >= 95,
-            $sformatf("%s: the slower side moves a word on %0d%% of its clocks at full rate", NAMES[bench], rate_percent[bench]));
-      check(reset_errors[bench] == 0, $sformatf("%s: no transfer offered in reset", NAMES[bench]));
+      check_at(received[bench] == WORDS && errors[bench] == 0,
+               $sformatf("%s: %0d words arrive in order and intact (%0d errors)", NAMES[bench], received[bench], errors[bench]));
+      check_at(full_clocks[bench] > 0 && most_held[bench] <= DEPTHS[bench] + SKIDS[bench],
+               $sformatf("%s: fills and holds at most %0d words (%0d)", NAMES[bench], DEPTHS[bench] + SKIDS[bench], most_held[bench]));
+      check_at(rate_percent[bench] >= 95,
+               $sformatf("%s: the slower side moves a word on %0d%% of its clocks at full rate", NAMES[bench], rate_percent[bench]));
+      check_at(reset_errors[bench] == 0, $sformatf("%s: no transfer offered in reset", NAMES[bench]));
     end
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
   initial begin
     #(20ms);
-    $display("[%0t ns] FAIL: test timed out", $time / 1000);
-    failed++;
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    abandon_test({time_stamp(), "FAIL: test timed out"});
   end
 
 endmodule

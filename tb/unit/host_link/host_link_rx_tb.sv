@@ -12,18 +12,7 @@ module host_link_rx_tb;
   localparam int  CORE_HALF_PS = 10000;
   localparam int  TLP_COUNT    = 300;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string name);
-    if (condition) begin
-      passed++;
-      $display("[%0t ns] pass: %s", $time / 1000, name);
-    end else begin
-      failed++;
-      $display("[%0t ns] FAIL: %s", $time / 1000, name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   // ---------------------------------------------------------------------
   // Device under test
@@ -334,13 +323,13 @@ module host_link_rx_tb;
     $display("host_link_rx unit test, UI %.1f ps", UI_PS);
 
     // CRC-16 check values from the specification
-    check(crc16_dword(CRC_SEED, 32'h0) == 16'h84C0, "CRC-16 of one zero doubleword is 0x84C0");
+    check_at(crc16_dword(CRC_SEED, 32'h0) == 16'h84C0, "CRC-16 of one zero doubleword is 0x84C0");
     crc_check = CRC_SEED;
     foreach (check_bytes[index])
       for (int bit_index = 7; bit_index >= 0; bit_index--)
         crc_check = {crc_check[14:0], 1'b0} ^ ((crc_check[15] ^ check_bytes[index][bit_index]) ? 16'h1021 : 16'h0);
-    check(crc_check == 16'h29B1, "bitwise CRC-16 of 123456789 is 0x29B1");
-    check(crc16_dword(CRC_SEED, 32'h3132_3334) == 16'(bitwise_crc(32'h3132_3334)), "doubleword CRC matches the bitwise form");
+    check_at(crc_check == 16'h29B1, "bitwise CRC-16 of 123456789 is 0x29B1");
+    check_at(crc16_dword(CRC_SEED, 32'h3132_3334) == 16'(bitwise_crc(32'h3132_3334)), "doubleword CRC matches the bitwise form");
 
     // skew each lane by up to one UI
     foreach (lane_skew[lane]) begin
@@ -354,12 +343,12 @@ module host_link_rx_tb;
     $display("[%0t ns] training", $time / 1000);
     wait_link_up(400, result);
     trained_at = $realtime;
-    check(result, "link trains and comes up");
+    check_at(result, "link trains and comes up");
     $display("[%0t ns] link up after %.1f us", $time / 1000, trained_at / 1.0e6);
     for (int lane = 0; lane < 8; lane++)
       $display("lane %0d skew %0d ps, centre tap %0d, sampling %0d ps after its bit edge", lane, lane_skew[lane],
                dut.window_centre[lane], (lane_skew[lane] + 25 * dut.window_centre[lane]) % 2000);
-    check(dut.peer_state == STATE_UP || dut.peer_state == STATE_ALIGNED, "peer state received");
+    check_at(dut.peer_state == STATE_UP || dut.peer_state == STATE_ALIGNED, "peer state received");
 
     // random TLPs with backpressure
     $display("[%0t ns] sending %0d random TLPs", $time / 1000, TLP_COUNT);
@@ -373,11 +362,11 @@ module host_link_rx_tb;
         $display("[%0t ns] %0d TLPs queued, %0d delivered", $time / 1000, index + 1, delivered);
     end
     wait_drained(200);
-    check(expected_lengths.size() == 0 && delivered == TLP_COUNT, $sformatf("all %0d TLPs delivered (%0d)", TLP_COUNT, delivered));
-    check(stream_errors == 0, "receive stream matches the bridge byte for byte");
-    check(fc_seen_commands == fc_sent_commands && fc_seen_status == fc_sent_status,
-          $sformatf("flow-control counts cross (%0d updates)", fc_updates));
-    check(rx_link_up && link_losses == 0, "link stays up through traffic");
+    check_at(expected_lengths.size() == 0 && delivered == TLP_COUNT, $sformatf("all %0d TLPs delivered (%0d)", TLP_COUNT, delivered));
+    check_at(stream_errors == 0, "receive stream matches the bridge byte for byte");
+    check_at(fc_seen_commands == fc_sent_commands && fc_seen_status == fc_sent_status,
+             $sformatf("flow-control counts cross (%0d updates)", fc_updates));
+    check_at(rx_link_up && link_losses == 0, "link stays up through traffic");
 
     // a CRC error loses the link, and TLPs before it still arrive
     $display("[%0t ns] CRC error", $time / 1000);
@@ -387,12 +376,12 @@ module host_link_rx_tb;
       push_random_tlp();
     push_tlp(3, 16, 1'b1);
     wait_link_down(50, result);
-    check(result, "CRC error takes the link down");
+    check_at(result, "CRC error takes the link down");
     wait_link_up(400, result);
-    check(result, "link retrains after the CRC error");
-    check(link_losses == losses_before + 1, "link loss counted");
-    check(delivered == delivered_before + 5 && expected_lengths.size() == 0, "TLPs before the error delivered, bad TLP dropped");
-    check(stream_errors == 0, "no stream errors across the loss");
+    check_at(result, "link retrains after the CRC error");
+    check_at(link_losses == losses_before + 1, "link loss counted");
+    check_at(delivered == delivered_before + 5 && expected_lengths.size() == 0, "TLPs before the error delivered, bad TLP dropped");
+    check_at(stream_errors == 0, "no stream errors across the loss");
 
     // stop the receive clock while a TLP is partly published
     $display("[%0t ns] clock stop during publication", $time / 1000);
@@ -409,7 +398,7 @@ module host_link_rx_tb;
     clock_hold = 1'b1;
     $display("[%0t ns] clock held with %0d beats unpublished", $time / 1000, dut.commit_pointer - dut.publish_pointer);
     wait_link_down(10, result);
-    check(result, "stopped clock takes the link down");
+    check_at(result, "stopped clock takes the link down");
     #(20us);
     word_queue.delete();
     peer_up       = 1'b0;
@@ -418,11 +407,11 @@ module host_link_rx_tb;
     peer_blocks   = 0;
     clock_hold    = 1'b0;
     wait_link_up(400, result);
-    check(result, "link retrains after the clock returns");
-    check(link_losses == losses_before + 1, "clock loss counted");
-    check(dropped_tlps == dropped_before + 1, $sformatf("partly published TLP dropped and counted (%0d)", dropped_tlps));
-    check(delivered == delivered_before + 3 && expected_lengths.size() == 0, "whole TLPs before the stop delivered");
-    check(stream_errors == 0, "no stream errors across the clock stop");
+    check_at(result, "link retrains after the clock returns");
+    check_at(link_losses == losses_before + 1, "clock loss counted");
+    check_at(dropped_tlps == dropped_before + 1, $sformatf("partly published TLP dropped and counted (%0d)", dropped_tlps));
+    check_at(delivered == delivered_before + 3 && expected_lengths.size() == 0, "whole TLPs before the stop delivered");
+    check_at(stream_errors == 0, "no stream errors across the clock stop");
 
     // a retrain request from the core
     $display("[%0t ns] retrain request", $time / 1000);
@@ -431,7 +420,7 @@ module host_link_rx_tb;
     retrain_request <= 1'b1;
     wait_link_down(10, result);
     retrain_request <= 1'b0;
-    check(result, "retrain request takes the link down");
+    check_at(result, "retrain request takes the link down");
 
     // Put every lane's first tap just after a bit edge, so each window
     // closes near tap 80 and the sweep must stop there.
@@ -439,9 +428,9 @@ module host_link_rx_tb;
       lane_skew[lane] = 1900 + 10 * lane;
     skew_version++;
     wait_link_up(400, result);
-    check(result, "link retrains after the request");
-    check(link_losses == losses_before + 1, "requested retrain counted");
-    check(sweep_end < 100, $sformatf("sweep stops once every window is found (tap %0d)", sweep_end));
+    check_at(result, "link retrains after the request");
+    check_at(link_losses == losses_before + 1, "requested retrain counted");
+    check_at(sweep_end < 100, $sformatf("sweep stops once every window is found (tap %0d)", sweep_end));
 
     // Stall the core behind 60 TLPs of 10 beats. The first 51 fit in the
     // FIFO, and every later one is dropped and counted, with the link up.
@@ -461,10 +450,10 @@ module host_link_rx_tb;
       @(posedge core_clk);
     end
     repeat (200) @(posedge core_clk);
-    check(delivered == delivered_before + 51 && dropped_tlps == dropped_before + 9 && stream_errors == 0,
-          $sformatf("overflow keeps 51 whole TLPs and drops 9 (%0d kept, %0d dropped)",
-                    delivered - delivered_before, dropped_tlps - dropped_before));
-    check(rx_link_up && link_losses == losses_before, "overflow leaves the link up");
+    check_at(delivered == delivered_before + 51 && dropped_tlps == dropped_before + 9 && stream_errors == 0,
+             $sformatf("overflow keeps 51 whole TLPs and drops 9 (%0d kept, %0d dropped)",
+                       delivered - delivered_before, dropped_tlps - dropped_before));
+    check_at(rx_link_up && link_losses == losses_before, "overflow leaves the link up");
     expected_words.delete();
     expected_lengths.delete();
 
@@ -473,12 +462,11 @@ module host_link_rx_tb;
     for (int index = 0; index < 40; index++)
       push_random_tlp();
     wait_drained(100);
-    check(delivered == delivered_before + 40 && stream_errors == 0, "traffic flows after every relink");
-    check(trainings == 4 && training_longest < 50.0e6,
-          $sformatf("%0d trainings, each below 50 us (longest %.1f us)", trainings, training_longest / 1.0e6));
+    check_at(delivered == delivered_before + 40 && stream_errors == 0, "traffic flows after every relink");
+    check_at(trainings == 4 && training_longest < 50.0e6,
+             $sformatf("%0d trainings, each below 50 us (longest %.1f us)", trainings, training_longest / 1.0e6));
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
   function automatic logic [15:0] bitwise_crc(input logic [31:0] value);
@@ -491,10 +479,7 @@ module host_link_rx_tb;
 
   initial begin
     #(3ms);
-    $display("[%0t ns] FAIL: test timed out", $time / 1000);
-    failed++;
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    abandon_test({time_stamp(), "FAIL: test timed out"});
   end
 
 endmodule

@@ -17,18 +17,7 @@ module host_link_tx_tb;
   localparam logic [3:0] RECEIVER_UP       = 4'b0011;
   localparam logic [3:0] RECEIVER_LEAVING  = 4'b0010;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string name);
-    if (condition) begin
-      passed++;
-      $display("[%0t ns] pass: %s", $time / 1000, name);
-    end else begin
-      failed++;
-      $display("[%0t ns] FAIL: %s", $time / 1000, name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   // ---------------------------------------------------------------------
   // Device under test
@@ -278,10 +267,10 @@ module host_link_tx_tb;
 
     // training blocks carry the receiver state
     wait_clocks(200);
-    check(locked && status_words[STATE_TRAINING] > 4 && last_status == STATE_TRAINING, "training blocks carry state 0x0");
+    check_at(locked && status_words[STATE_TRAINING] > 4 && last_status == STATE_TRAINING, "training blocks carry state 0x0");
     receiver_state = RECEIVER_ALIGNED;
     wait_clocks(100);
-    check(last_status == STATE_ALIGNED && decode_errors == 0, "training blocks carry state 0x3");
+    check_at(last_status == STATE_ALIGNED && decode_errors == 0, "training blocks carry state 0x3");
 
     // link up, two blocks with 0xF, then the flow-control word
     tx_commands_committed = 16'h0012;
@@ -290,8 +279,8 @@ module host_link_tx_tb;
     receiver_state = RECEIVER_UP;
     link_up        = 1'b1;
     wait_clocks(100);
-    check(status_words[STATE_UP] - status_before >= 2, $sformatf("blocks with state 0xF before the flow-control word (%0d)", status_words[STATE_UP] - status_before));
-    check(fc_words >= 1 && fc_last == 32'h0012_0005, $sformatf("flow-control word after link up (%h)", fc_last));
+    check_at(status_words[STATE_UP] - status_before >= 2, $sformatf("blocks with state 0xF before the flow-control word (%0d)", status_words[STATE_UP] - status_before));
+    check_at(fc_words >= 1 && fc_last == 32'h0012_0005, $sformatf("flow-control word after link up (%h)", fc_last));
 
     // random TLPs
     $display("[%0t ns] sending %0d TLPs", $time / 1000, TLP_COUNT);
@@ -305,11 +294,11 @@ module host_link_tx_tb;
         $display("[%0t ns] %0d TLPs accepted, %0d received", $time / 1000, index + 1, tlps_received);
     end
     wait_clocks(2000);
-    check(tlps_received == TLP_COUNT && expected_lengths.size() == 0, $sformatf("all %0d TLPs sent (%0d)", TLP_COUNT, tlps_received));
-    check(decode_errors == 0, "line stream decodes with good CRCs");
-    check(fc_last == {tx_commands_committed, tx_slots_freed}, "flow-control word follows the counts");
-    check(fc_gap_max > 0 && fc_gap_max <= 1024, $sformatf("flow-control word at least every 1024 clocks (%0d)", fc_gap_max));
-    check(clock_toggles > 1000, "forwarded clock runs");
+    check_at(tlps_received == TLP_COUNT && expected_lengths.size() == 0, $sformatf("all %0d TLPs sent (%0d)", TLP_COUNT, tlps_received));
+    check_at(decode_errors == 0, "line stream decodes with good CRCs");
+    check_at(fc_last == {tx_commands_committed, tx_slots_freed}, "flow-control word follows the counts");
+    check_at(fc_gap_max > 0 && fc_gap_max <= 1024, $sformatf("flow-control word at least every 1024 clocks (%0d)", fc_gap_max));
+    check_at(clock_toggles > 1000, "forwarded clock runs");
 
     // lose the link with TLPs queued
     $display("[%0t ns] link loss", $time / 1000);
@@ -338,8 +327,8 @@ module host_link_tx_tb;
         status_before = status_words[STATE_UP];
         training_before = status_words[STATE_TRAINING];
         wait_clocks(200);
-        check(status_words[STATE_UP] == status_before && status_words[STATE_TRAINING] > training_before,
-              "training blocks carry 0x0 while the receiver flags are stale");
+        check_at(status_words[STATE_UP] == status_before && status_words[STATE_TRAINING] > training_before,
+                 "training blocks carry 0x0 while the receiver flags are stale");
 
         // the receiver is reset and steps its flags down one at a time
         receiver_state = RECEIVER_LEAVING;
@@ -348,8 +337,8 @@ module host_link_tx_tb;
         wait_clocks(50);
         status_before = status_words[STATE_TRAINING];
         wait_clocks(100);
-        check(status_words[STATE_TRAINING] > status_before, "training resumes after the loss");
-        check(dut.flush_state == 2'd3, "transmit FIFO flushed in sequence");
+        check_at(status_words[STATE_TRAINING] > status_before, "training resumes after the loss");
+        check_at(dut.flush_state == 2'd3, "transmit FIFO flushed in sequence");
         receiver_state = RECEIVER_ALIGNED;
         wait_clocks(100);
         received_before = tlps_received;
@@ -361,25 +350,21 @@ module host_link_tx_tb;
       end
     join
     wait_clocks(2000);
-    check(!ready_while_down, "no TLP accepted while the link is down");
-    check(fc_words > fc_before, "flow-control word resent after relink");
-    check(cut_tlps == 1, $sformatf("one TLP cut by the loss (%0d)", cut_tlps));
-    check(tlps_received > received_before && expected_lengths.size() == 0, "only TLPs accepted after relink are sent");
-    check(decode_errors == 0, "no decode errors across the loss");
-    check(status_words[1] + status_words[2] + status_words[4] + status_words[5] + status_words[6] + status_words[7]
-          + status_words[8] + status_words[9] + status_words[10] + status_words[11] + status_words[12] + status_words[13]
-          + status_words[14] == 0, "status words carry only 0x0, 0x3 and 0xF");
+    check_at(!ready_while_down, "no TLP accepted while the link is down");
+    check_at(fc_words > fc_before, "flow-control word resent after relink");
+    check_at(cut_tlps == 1, $sformatf("one TLP cut by the loss (%0d)", cut_tlps));
+    check_at(tlps_received > received_before && expected_lengths.size() == 0, "only TLPs accepted after relink are sent");
+    check_at(decode_errors == 0, "no decode errors across the loss");
+    check_at(status_words[1] + status_words[2] + status_words[4] + status_words[5] + status_words[6] + status_words[7]
+             + status_words[8] + status_words[9] + status_words[10] + status_words[11] + status_words[12] + status_words[13]
+             + status_words[14] == 0, "status words carry only 0x0, 0x3 and 0xF");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
   initial begin
     #(2ms);
-    $display("[%0t ns] FAIL: test timed out", $time / 1000);
-    failed++;
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    abandon_test({time_stamp(), "FAIL: test timed out"});
   end
 
 endmodule

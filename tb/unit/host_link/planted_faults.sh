@@ -4,7 +4,8 @@
 set -u
 
 build=${PLANT_BUILD:-build/link2/unit/planted}
-flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps"
+flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps \
+       -Itb/unit/common"
 common="rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv tb/unit/host_link/ecp5_stand_ins.sv"
 passed=0
 failed=0
@@ -18,7 +19,8 @@ plant() {
     *)               unit= ;;
   esac
   if python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
-       --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
+       --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
+                $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
        --run "build/obj/simulation" --expect "$5"; then
     passed=$((passed + 1))
   else

@@ -1,7 +1,8 @@
 # Host link unit tests
 
 HOST_LINK_BUILD := build/link2/unit
-HOST_LINK_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps
+HOST_LINK_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps \
+                   -Itb/unit/common
 HOST_LINK_COMMON := rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv $(wildcard rtl/lib/*.sv) \
                     tb/unit/host_link/ecp5_stand_ins.sv
 

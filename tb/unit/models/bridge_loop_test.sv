@@ -9,18 +9,7 @@ module bridge_loop_test;
   localparam logic [31:0] MARKER = 32'h7777_7777;
   localparam logic [31:0] IDLE = 32'hBCCC_CFFF;
 
-  integer passed = 0;
-  integer failed = 0;
-
-  task automatic check(input bit ok, input string name);
-    if (ok) begin
-      passed = passed + 1;
-      $display("PASS %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   wire       bridge_clock;
   wire [7:0] bridge_data;
@@ -307,9 +296,7 @@ module bridge_loop_test;
   // Fail a run that stops making progress
   initial begin
     #(400000000);
-    $display("FAIL bridge_loop_test timed out at 400 us");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    abandon_test("FAIL bridge_loop_test timed out at 400 us");
   end
 
   initial begin
@@ -423,8 +410,7 @@ module bridge_loop_test;
     #(5000000);
     check(bridge.errors == 1, $sformatf("bridge reports the bad outbound CRC as an error, %0d", bridge.errors));
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

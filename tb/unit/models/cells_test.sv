@@ -3,18 +3,7 @@
 
 module cells_test;
 
-  integer passed = 0;
-  integer failed = 0;
-
-  task automatic check(input bit ok, input string name);
-    if (ok) begin
-      passed = passed + 1;
-      $display("PASS %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   // Oscillator and PLL
   logic osc = 1'b0;
@@ -323,8 +312,7 @@ module cells_test;
     #10;
     check(buffer_out === 1'b1 && tristate_out === 1'b1 && bidir_out === 1'b1 && bidir_pad === 1'b1, "OB, OBZ and BB drive");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

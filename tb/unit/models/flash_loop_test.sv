@@ -9,18 +9,7 @@ module flash_loop_test;
   localparam logic [43:0] MARKER = 44'h777_7777_7777;
   localparam logic [43:0] IDLE = 44'hBCC_CCCC_CCCC;
 
-  integer passed = 0;
-  integer failed = 0;
-
-  task automatic check(input bit ok, input string name);
-    if (ok) begin
-      passed = passed + 1;
-      $display("PASS %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   logic        link_clock = 1'b0;
   logic [10:0] link_data = '0;
@@ -97,9 +86,7 @@ module flash_loop_test;
   // Fail a run that stops making progress
   initial begin
     #(600000000);
-    $display("FAIL flash_loop_test timed out at 600 us");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    abandon_test("FAIL flash_loop_test timed out at 600 us");
   end
 
   int         port, cid, unit;
@@ -159,8 +146,7 @@ module flash_loop_test;
     #(120000000);
     check(flash.errors == 1, $sformatf("frame sent without credit is reported, %0d errors", flash.errors));
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

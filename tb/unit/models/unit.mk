@@ -22,10 +22,10 @@ flash_loop_test_SOURCES := $(MODELS_CRC) $(MODELS_DESERIALIZER) tb/models/flash_
 .SECONDEXPANSION:
 
 # Build each test
-$(MODELS_BUILD)/%/run: $$(%_SOURCES)
+$(MODELS_BUILD)/%/run: $$(%_SOURCES) tb/unit/common/unit_harness.svh
 	@echo "unit-models: building $*"
 	@mkdir -p $(MODELS_BUILD)/$*
-	$(MODELS_VERILATOR) --top-module $* -Mdir $(MODELS_BUILD)/$* -o run $($*_SOURCES) > $(MODELS_BUILD)/$*/build.log 2>&1 \
+	$(MODELS_VERILATOR) -Itb/unit/common --top-module $* -Mdir $(MODELS_BUILD)/$* -o run $($*_SOURCES) > $(MODELS_BUILD)/$*/build.log 2>&1 \
 	  || { cat $(MODELS_BUILD)/$*/build.log; exit 1; }
 
 # Run every test and count the checks; a test that cannot build or run, or
@@ -52,7 +52,7 @@ unit-models: $(foreach test,$(MODELS_TESTS),$(MODELS_BUILD)/$(test)/run)
 unit-models-icarus:
 	@echo "unit-models: cells_test under Icarus"
 	@mkdir -p $(MODELS_BUILD)/icarus
-	iverilog -g2012 -o $(MODELS_BUILD)/icarus/cells_test.vvp $(cells_test_SOURCES)
+	iverilog -g2012 -Itb/unit/common -o $(MODELS_BUILD)/icarus/cells_test.vvp $(cells_test_SOURCES)
 	@timeout $(MODELS_TIMEOUT) vvp -n $(MODELS_BUILD)/icarus/cells_test.vvp > $(MODELS_BUILD)/icarus/run.log 2>&1; \
 	status=$$?; cat $(MODELS_BUILD)/icarus/run.log; \
 	grep -qE '^[0-9]+ passed, 0 failed$$' $(MODELS_BUILD)/icarus/run.log && [ $$status -eq 0 ]

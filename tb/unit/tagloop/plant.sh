@@ -17,8 +17,8 @@ plant() {
   name=$1 file=$2 group=$3
   shift 3
   if python3 scripts/plant.py --prefix plant: --work "$build/$name" --file "rtl/core/$file" \
-       --build "verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg -j 2 \
-                --top-module tagloop_tb -Mdir build/sim $sources" \
+       --build "verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg \
+                -Itb/unit/common -j 2 --top-module tagloop_tb -Mdir build/sim $sources" \
        --run "build/sim/Vtagloop_tb +test=$group +seed=1" --timeout 1200 --failures -- "$name" "$@"; then
     caught=$((caught + 1))
   else

@@ -3,6 +3,8 @@
 module tagloop_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   parameter int TIMEOUT = 1600;
 
   localparam logic [15:0] REQUESTER = 16'h0100;
@@ -132,18 +134,11 @@ module tagloop_tb;
   );
 
   // results
-  int passed = 0;
-  int failed = 0;
   string test_name;
 
-  task automatic check(input bit condition, input string message);
-    if (condition) begin
-      passed++;
-    end else begin
-      failed++;
-      $display("FAIL %s: %s (time %0t)", test_name, message, $time);
-    end
-  endtask
+  function automatic void expect_that(input bit condition, input string message);
+    tally(condition, "", $sformatf("FAIL %s: %s (time %0t)", test_name, message, $time));
+  endfunction
 
   // Host memory holds a fixed pattern, so that a byte shifted by any
   // doubleword or placed in another read's range shows up.
@@ -332,7 +327,7 @@ module tagloop_tb;
     end
     if (take_fetch) begin
       automatic fetch_t fetch = fetch_queue.pop_front();
-      check(!fetch_pending[fetch.buffer], "fetch into a buffer still being fetched");
+      expect_that(!fetch_pending[fetch.buffer], "fetch into a buffer still being fetched");
       fetch_open[fetch.buffer]    = fetch;
       fetch_pending[fetch.buffer] = 1;
     end
@@ -345,7 +340,7 @@ module tagloop_tb;
             = descriptor_write_data[32*lane +: 32];
     if (descriptor_done_valid) begin
       automatic fetch_t fetch = fetch_open[descriptor_done_buffer];
-      check(fetch_pending[descriptor_done_buffer], "descriptor done for a buffer with no fetch");
+      expect_that(fetch_pending[descriptor_done_buffer], "descriptor done for a buffer with no fetch");
       fetch_pending[descriptor_done_buffer] = 0;
       if (descriptor_done_error) begin
         fetches_failed++;
@@ -354,7 +349,7 @@ module tagloop_tb;
         for (int b = 0; b < fetch.bytes; b++)
           if (walker_buffer[fetch.buffer][b / 16][8 * (b % 16) +: 8] != host_byte(fetch.address + 64'(b)))
             good = 0;
-        check(good, $sformatf("descriptor data of fetch at %h", fetch.address));
+        expect_that(good, $sformatf("descriptor data of fetch at %h", fetch.address));
         fetches_done++;
       end
     end
@@ -368,11 +363,11 @@ module tagloop_tb;
   always @(posedge clock) begin
     command_abort_valid <= 1'b0;
     if (issuer_error_valid) begin
-      check(issuer_error_code == SC_TRANSPORT, "issuer error code");
+      expect_that(issuer_error_code == SC_TRANSPORT, "issuer error code");
       note_error(int'(issuer_error_command), issuer_error_code);
     end
     if (reorder_error_valid) begin
-      check(reorder_error_code == SC_DATA_TRANSFER, "reorder error code");
+      expect_that(reorder_error_code == SC_DATA_TRANSFER, "reorder error code");
       note_error(int'(reorder_error_command), reorder_error_code);
     end
     if (abort_queue.size() != 0) begin
@@ -426,12 +421,12 @@ module tagloop_tb;
     if (unit_valid && unit_ready) begin
       automatic queued_t queued = '{slot: int'(unit_slot), command: int'(unit_command), unit: int'(unit_index)};
       automatic command_t command = commands[unit_command];
-      check(command.active, "unit of an inactive command");
-      check(!command.aborted, $sformatf("unit %0d of command %0d handed after its abort", unit_index, unit_command));
-      check(int'(unit_index) == command.next_unit, $sformatf("command %0d unit %0d handed, expected %0d",
-            unit_command, unit_index, command.next_unit));
-      check(unit_cid == command.cid, "unit identifier");
-      check(unit_last == (int'(unit_index) == command.units - 1), "last unit flag");
+      expect_that(command.active, "unit of an inactive command");
+      expect_that(!command.aborted, $sformatf("unit %0d of command %0d handed after its abort", unit_index, unit_command));
+      expect_that(int'(unit_index) == command.next_unit, $sformatf("command %0d unit %0d handed, expected %0d",
+                  unit_command, unit_index, command.next_unit));
+      expect_that(unit_cid == command.cid, "unit identifier");
+      expect_that(unit_last == (int'(unit_index) == command.units - 1), "last unit flag");
       commands[unit_command].next_unit = int'(unit_index) + 1;
       drain_queue.push_back(queued);
     end
@@ -480,7 +475,7 @@ module tagloop_tb;
                        expected_unit_byte(queued.command, queued.unit, b));
             good = 0;
           end
-        check(good, $sformatf("unit %0d of command %0d byte for byte", queued.unit, queued.command));
+        expect_that(good, $sformatf("unit %0d of command %0d byte for byte", queued.unit, queued.command));
         units_checked++;
         commands[queued.command].units_drained++;
         void'(drain_queue.pop_front());
@@ -576,29 +571,29 @@ module tagloop_tb;
       read_t request;
       logic [2:0] fmt;
       fmt = mrd_data[31:29];
-      check(fmt == FMT_3DW_NODATA || fmt == FMT_4DW_NODATA, "request format");
-      check(mrd_data[28:24] == TYPE_MEMORY, "request type");
-      check(mrd_data[63:48] == REQUESTER, "request requester ID");
-      check(mrd_data[35:32] == 4'hF, "first byte enable");
+      expect_that(fmt == FMT_3DW_NODATA || fmt == FMT_4DW_NODATA, "request format");
+      expect_that(mrd_data[28:24] == TYPE_MEMORY, "request type");
+      expect_that(mrd_data[63:48] == REQUESTER, "request requester ID");
+      expect_that(mrd_data[35:32] == 4'hF, "first byte enable");
       request.length = mrd_data[9:0] == 0 ? 4096 : 4 * int'(mrd_data[9:0]);
-      check(mrd_data[39:36] == (request.length == 4 ? 4'h0 : 4'hF), "last byte enable");
+      expect_that(mrd_data[39:36] == (request.length == 4 ? 4'h0 : 4'hF), "last byte enable");
       request.tag = mrd_data[47:40];
       request.size = request.length;
       if (fmt == FMT_4DW_NODATA) begin
         request.address = {mrd_data[95:64], mrd_data[127:98], 2'b00};
-        check(mrd_data[95:64] != 0, "4 DW request for an address below 4 GB");
-        check(mrd_last_dwords == 2'd3, "4 DW request beat length");
+        expect_that(mrd_data[95:64] != 0, "4 DW request for an address below 4 GB");
+        expect_that(mrd_last_dwords == 2'd3, "4 DW request beat length");
       end else begin
         request.address = {32'h0, mrd_data[95:66], 2'b00};
-        check(mrd_last_dwords == 2'd2, "3 DW request beat length");
+        expect_that(mrd_last_dwords == 2'd2, "3 DW request beat length");
       end
-      check(request.length <= 512, "read above the maximum read request size");
-      check(request.address[63:12] == (request.address + 64'(request.length) - 1) >> 12, "read crosses a page");
+      expect_that(request.length <= 512, "read above the maximum read request size");
+      expect_that(request.address[63:12] == (request.address + 64'(request.length) - 1) >> 12, "read crosses a page");
       request.credit = reservation(request.address, request.length);
       request.descriptor = 0;
       foreach (reads[i])
-        check(!(reads[i].tag[4:0] == request.tag[4:0] && reads[i].length != 0),
-              "tag index reused while its read is outstanding");
+        expect_that(!(reads[i].tag[4:0] == request.tag[4:0] && reads[i].length != 0),
+                    "tag index reused while its read is outstanding");
       reads.push_back(request);
       reads_in_flight++;
       if (reads_in_flight > max_reads_in_flight)
@@ -613,8 +608,8 @@ module tagloop_tb;
   // the reservation check at every grant
   always @(posedge clock)
     if (!reset && issuer.grant)
-      check(int'(issuer.request_credit) == reservation(issuer.request_address, int'(issuer.request_length)),
-            $sformatf("reservation of %0d bytes at %h", issuer.request_length, issuer.request_address));
+      expect_that(int'(issuer.request_credit) == reservation(issuer.request_address, int'(issuer.request_length)),
+                  $sformatf("reservation of %0d bytes at %h", issuer.request_length, issuer.request_address));
 
   function automatic bit read_held(input int read);
     foreach (held_reads[i])
@@ -802,26 +797,26 @@ module tagloop_tb;
       clocks(1);
       waited++;
     end
-    check(waited < limit, "traffic did not drain");
+    expect_that(waited < limit, "traffic did not drain");
   endtask
 
   task automatic check_returned();
-    check(issuer.tags_free == 6'd32, $sformatf("tags_free %0d at the end", issuer.tags_free));
-    check(issuer.credit_free == 10'd352, $sformatf("credit_free %0d at the end", issuer.credit_free));
-    check(issuer.quarantined == 6'd0, $sformatf("quarantined %0d at the end", issuer.quarantined));
-    check(reorder.slots_free == 4'd8, $sformatf("slots_free %0d at the end", reorder.slots_free));
-    check(command_busy == 0, "command_busy clear at the end");
+    expect_that(issuer.tags_free == 6'd32, $sformatf("tags_free %0d at the end", issuer.tags_free));
+    expect_that(issuer.credit_free == 10'd352, $sformatf("credit_free %0d at the end", issuer.credit_free));
+    expect_that(issuer.quarantined == 6'd0, $sformatf("quarantined %0d at the end", issuer.quarantined));
+    expect_that(reorder.slots_free == 4'd8, $sformatf("slots_free %0d at the end", reorder.slots_free));
+    expect_that(command_busy == 0, "command_busy clear at the end");
   endtask
 
   task automatic check_outcome(input int command, input logic [7:0] code);
     if (code == SC_SUCCESS) begin
-      check(!commands[command].failed, $sformatf("command %0d failed with %h", command, commands[command].code));
-      check(commands[command].units_drained == commands[command].units,
-            $sformatf("command %0d drained %0d of %0d units", command, commands[command].units_drained,
-                      commands[command].units));
+      expect_that(!commands[command].failed, $sformatf("command %0d failed with %h", command, commands[command].code));
+      expect_that(commands[command].units_drained == commands[command].units,
+                  $sformatf("command %0d drained %0d of %0d units", command, commands[command].units_drained,
+                            commands[command].units));
     end else begin
-      check(commands[command].failed && commands[command].code == code,
-            $sformatf("command %0d ended with %h, expected %h", command, commands[command].code, code));
+      expect_that(commands[command].failed && commands[command].code == code,
+                  $sformatf("command %0d ended with %h, expected %h", command, commands[command].code, code));
     end
   endtask
 
@@ -865,7 +860,7 @@ module tagloop_tb;
       clocks(1);
       waited++;
     end
-    check(reads.size() >= count, $sformatf("%0d reads issued, expected %0d", reads.size(), count));
+    expect_that(reads.size() >= count, $sformatf("%0d reads issued, expected %0d", reads.size(), count));
   endtask
 
   // fill the rest of a unit so that it can complete
@@ -901,7 +896,7 @@ module tagloop_tb;
     for (int c = 0; c < 32; c++)
       if (commands[c].active)
         check_outcome(c, SC_SUCCESS);
-    check(units_checked > 0, "units drained");
+    expect_that(units_checked > 0, "units drained");
     check_returned();
     $display("tagloop: %0d units checked, %0d reads in flight at most", units_checked, max_reads_in_flight);
   endtask
@@ -966,7 +961,7 @@ module tagloop_tb;
         check_outcome(c, SC_SUCCESS);
     auto_retrain = 0;
     check_returned();
-    check(successes > 0 && failures > 0, "both outcomes seen");
+    expect_that(successes > 0 && failures > 0, "both outcomes seen");
     $display("tagloop: %0d commands succeeded, %0d failed, %0d units checked, %0d pieces lost, %0d link losses, %0d retrains",
              successes, failures, units_checked, lost_pieces, losses, retrains);
   endtask
@@ -980,22 +975,22 @@ module tagloop_tb;
     wait_reads(1, 400);
     first_tag = reads[0].tag;
     clocks(TIMEOUT + 4 * TICK);
-    check(commands[0].failed && commands[0].code == SC_TRANSPORT, "timed-out command fails with 0x22");
-    check(issuer.quarantined == 6'd1, "timed-out tag quarantined");
-    check(issuer.tags_free == 6'd31, "quarantined tag kept out of the pool");
-    check(issuer.credit_free == 10'(352 - 40), "quarantined tag keeps its credit");
+    expect_that(commands[0].failed && commands[0].code == SC_TRANSPORT, "timed-out command fails with 0x22");
+    expect_that(issuer.quarantined == 6'd1, "timed-out tag quarantined");
+    expect_that(issuer.tags_free == 6'd31, "quarantined tag kept out of the pool");
+    expect_that(issuer.credit_free == 10'(352 - 40), "quarantined tag keeps its credit");
     hold_all = 0;
     for (int c = 1; c <= 4; c++)
       start_single(c, 64'h0000_0000_0010_0000 + 64'(c) * 64'h1000, 4096);
     clocks(40);
     foreach (reads[i])
       if (i > 0)
-        check(reads[i].tag[4:0] != first_tag[4:0], "quarantined index granted again");
+        expect_that(reads[i].tag[4:0] != first_tag[4:0], "quarantined index granted again");
     begin
       int dropped = int'(reorder.completions_dropped);
       release_read(0);
       wait_idle(100000);
-      check(int'(reorder.completions_dropped) > dropped, "late completion dropped and counted");
+      expect_that(int'(reorder.completions_dropped) > dropped, "late completion dropped and counted");
     end
     for (int c = 1; c <= 4; c++)
       check_outcome(c, SC_SUCCESS);
@@ -1010,11 +1005,11 @@ module tagloop_tb;
       start_single(c, 64'h0000_0000_0020_0000 + 64'(c) * 64'h1000 + 64'h4, 508);
     wait_reads(3, 400);
     clocks(TIMEOUT + 4 * TICK);
-    check(issuer.quarantined == 6'd3, "three tags quarantined");
-    check(issuer.credit_free == 10'(352 - 3 * reservation(64'h4, 508)), "credit held by quarantined tags");
+    expect_that(issuer.quarantined == 6'd3, "three tags quarantined");
+    expect_that(issuer.credit_free == 10'(352 - 3 * reservation(64'h4, 508)), "credit held by quarantined tags");
     relink(100);
     clocks(20);
-    check(issuer.quarantined == 6'd0 && issuer.credit_free == 10'd352, "credit returned at training");
+    expect_that(issuer.quarantined == 6'd0 && issuer.credit_free == 10'd352, "credit returned at training");
     check_returned();
   endtask
 
@@ -1025,8 +1020,8 @@ module tagloop_tb;
     start_prp_command(0, 2, 64'h0000_0001_2345_6104);
     wait_idle(100000);
     check_outcome(0, SC_SUCCESS);
-    check(reads[0].address == 64'h0000_0001_2345_6104 && reads[0].size == 512,
-          $sformatf("first read at PRP1, %0d bytes at %h", reads[0].size, reads[0].address));
+    expect_that(reads[0].address == 64'h0000_0001_2345_6104 && reads[0].size == 512,
+                $sformatf("first read at PRP1, %0d bytes at %h", reads[0].size, reads[0].address));
     check_returned();
   endtask
 
@@ -1043,9 +1038,9 @@ module tagloop_tb;
     wait_idle(100000);
     check_outcome(0, SC_SUCCESS);
     foreach (reads[i])
-      check(reads[i].address >= 64'h0050_0000 || reads[i].address + 64'(reads[i].size) <= 64'h0030_0000 + 1000,
-            "read crosses the end of its extent");
-    check(reads.size() == 2 + 7, $sformatf("%0d reads for 1000 + 3096 bytes", reads.size()));
+      expect_that(reads[i].address >= 64'h0050_0000 || reads[i].address + 64'(reads[i].size) <= 64'h0030_0000 + 1000,
+                  "read crosses the end of its extent");
+    expect_that(reads.size() == 2 + 7, $sformatf("%0d reads for 1000 + 3096 bytes", reads.size()));
     check_returned();
   endtask
 
@@ -1059,12 +1054,12 @@ module tagloop_tb;
     start_single(1, 64'h0000_0000_0060_0004, 2048);
     start_single(2, 64'h0000_0000_0070_0004, 512);
     clocks(400);
-    check(reads.size() == 8, $sformatf("%0d reads in flight, expected 8", reads.size()));
-    check(issuer.credit_free == 10'(352 - 8 * 42), $sformatf("credit_free %0d with eight reads out", issuer.credit_free));
+    expect_that(reads.size() == 8, $sformatf("%0d reads in flight, expected 8", reads.size()));
+    expect_that(issuer.credit_free == 10'(352 - 8 * 42), $sformatf("credit_free %0d with eight reads out", issuer.credit_free));
     beats = 0;
     foreach (pieces[i])
       beats += 1 + (pieces[i].bytes + 15) / 16;
-    check(beats == 8 * 42, $sformatf("%0d completion beats at 64-byte splits, reserved %0d", beats, 8 * 42));
+    expect_that(beats == 8 * 42, $sformatf("%0d completion beats at 64-byte splits, reserved %0d", beats, 8 * 42));
     hold_all = 0;
     foreach (reads[i])
       release_read(i);
@@ -1086,8 +1081,8 @@ module tagloop_tb;
     start_single(0, 64'h0000_0000_0090_0000, 64);
     wait_reads(1, 400);
     clocks(TIMEOUT + 3 * TICK);
-    check(issuer.quarantined == 6'd1, "tag quarantined after the first timeout");
-    check(!retrain_request, "no retrain after one timeout");
+    expect_that(issuer.quarantined == 6'd1, "tag quarantined after the first timeout");
+    expect_that(!retrain_request, "no retrain after one timeout");
     if (with_live_read) begin
       clocks(TIMEOUT / 2);
       start_single(1, 64'h0000_0000_00A0_0000, 64);
@@ -1097,15 +1092,15 @@ module tagloop_tb;
       clocks(1);
       waited++;
     end
-    check(retrain_request, "retrain requested one timeout after quarantine");
-    check(issuer.live_map == '0, "no live read when the retrain is requested");
-    check(waited > TIMEOUT / 4, "retrain not requested early");
+    expect_that(retrain_request, "retrain requested one timeout after quarantine");
+    expect_that(issuer.live_map == '0, "no live read when the retrain is requested");
+    expect_that(waited > TIMEOUT / 4, "retrain not requested early");
     if (with_live_read) begin
       clocks(4);
-      check(commands[1].failed && issuer.quarantined == 6'd2, "live read timed out before the retrain");
+      expect_that(commands[1].failed && issuer.quarantined == 6'd2, "live read timed out before the retrain");
     end
     relink(60);
-    check(!retrain_request, "retrain request dropped with the link");
+    expect_that(!retrain_request, "retrain request dropped with the link");
     clocks(40);
     check_returned();
   endtask
@@ -1123,9 +1118,9 @@ module tagloop_tb;
     end
     wait_reads(9, 800);
     clocks(TIMEOUT + 3 * TICK);
-    check(issuer.quarantined == 6'd9, $sformatf("%0d tags quarantined", issuer.quarantined));
+    expect_that(issuer.quarantined == 6'd9, $sformatf("%0d tags quarantined", issuer.quarantined));
     clocks(4);
-    check(retrain_request, "retrain requested with nine quarantined tags");
+    expect_that(retrain_request, "retrain requested with nine quarantined tags");
     relink(60);
     clocks(40);
     check_returned();
@@ -1149,7 +1144,7 @@ module tagloop_tb;
       end
     wait_idle(100000);
     check_outcome(0, SC_DATA_TRANSFER);
-    check(commands[0].units_drained == 0, "failed command hands off no unit");
+    expect_that(commands[0].units_drained == 0, "failed command hands off no unit");
     check_outcome(1, SC_SUCCESS);
     check_returned();
   endtask
@@ -1168,15 +1163,15 @@ module tagloop_tb;
       wait_reads(2, 400);
       release_read(0);
       clocks(TIMEOUT + 4 * TICK + 100);
-      check(fetches_done == 1 && fetches_failed == 1, "one fetch done, the timed-out one reported failed");
+      expect_that(fetches_done == 1 && fetches_failed == 1, "one fetch done, the timed-out one reported failed");
       check_outcome(3, SC_TRANSPORT);
       relink(100);
     end else begin
       wait_idle(100000);
-      check(fetches_done == 2, "both fetches done");
+      expect_that(fetches_done == 2, "both fetches done");
     end
     clocks(40);
-    check(fetch_pending[0] == 0 && fetch_pending[1] == 0, "every fetch got its done");
+    expect_that(fetch_pending[0] == 0 && fetch_pending[1] == 0, "every fetch got its done");
     check_returned();
   endtask
 
@@ -1190,12 +1185,12 @@ module tagloop_tb;
     wait_reads(1, 400);
     clocks(TIMEOUT + 4 * TICK);
     check_outcome(0, SC_TRANSPORT);
-    check(issuer.quarantined == 6'd1, "tag quarantined");
-    check(issuer.tags_free == 6'd31 && issuer.credit_free == 10'd347, "neither tags nor credit rise");
+    expect_that(issuer.quarantined == 6'd1, "tag quarantined");
+    expect_that(issuer.tags_free == 6'd31 && issuer.credit_free == 10'd347, "neither tags nor credit rise");
     dropped = int'(reorder.completions_dropped);
     release_read(0);
     clocks(100);
-    check(int'(reorder.completions_dropped) == dropped + 1, "late completion dropped and counted");
+    expect_that(int'(reorder.completions_dropped) == dropped + 1, "late completion dropped and counted");
     check_returned();
   endtask
 
@@ -1207,7 +1202,7 @@ module tagloop_tb;
     rx_link_up <= 1'b0;
     clocks(60);
     check_outcome(0, SC_TRANSPORT);
-    check(issuer.credit_free == 10'd347, "credit 5 beats short while the link is down");
+    expect_that(issuer.credit_free == 10'd347, "credit 5 beats short while the link is down");
     relink(10);
     clocks(20);
     check_returned();
@@ -1222,9 +1217,9 @@ module tagloop_tb;
       discard_read(i);
     clocks(TIMEOUT + 3 * TICK);
     check_outcome(0, SC_TRANSPORT);
-    check(!retrain_request, "no retrain at the first timeout");
+    expect_that(!retrain_request, "no retrain at the first timeout");
     clocks(TIMEOUT + 3 * TICK + 64);
-    check(retrain_request, "retrain one further timeout later");
+    expect_that(retrain_request, "retrain one further timeout later");
     relink(60);
     clocks(20);
     check_returned();
@@ -1238,7 +1233,7 @@ module tagloop_tb;
     start_single(0, 64'h0000_0000_0103_0000, 128);
     wait_reads(1, 400);
     dropped = int'(reorder.completions_dropped);
-    check(pieces.size() == 2 && pieces[1].byte_count == 64, "read split into byte counts 128 and 64");
+    expect_that(pieces.size() == 2 && pieces[1].byte_count == 64, "read split into byte counts 128 and 64");
     pieces[1].due = cycle;
     pieces[0].due = cycle + 30;
     held_reads.delete();
@@ -1247,7 +1242,7 @@ module tagloop_tb;
     finish_unit(0, 64'h0000_0000_0104_0000, 128);
     wait_idle(100000);
     check_outcome(0, SC_SUCCESS);
-    check(int'(reorder.completions_dropped) == dropped, "nothing dropped");
+    expect_that(int'(reorder.completions_dropped) == dropped, "nothing dropped");
     check_returned();
   endtask
 
@@ -1261,8 +1256,8 @@ module tagloop_tb;
     relink(60);
     clocks(20);
     check_outcome(0, SC_TRANSPORT);
-    check(pieces.size() == 0, "held completion discarded at training");
-    check(int'(reorder.completions_dropped) == dropped, "nothing delivered");
+    expect_that(pieces.size() == 0, "held completion discarded at training");
+    expect_that(int'(reorder.completions_dropped) == dropped, "nothing delivered");
     check_returned();
   endtask
 
@@ -1277,7 +1272,7 @@ module tagloop_tb;
     hold_all = 0;
     start_single(1, 64'h0000_0000_0107_0000, 4096);
     wait_reads(2, 400);
-    check(reads[1].tag[4:0] != first_tag[4:0], "second read takes another index");
+    expect_that(reads[1].tag[4:0] != first_tag[4:0], "second read takes another index");
     release_read(0);
     wait_idle(100000);
     check_outcome(0, SC_TRANSPORT);
@@ -1295,7 +1290,7 @@ module tagloop_tb;
     bridge_in_order = 1;
     start_single(0, 64'h0000_0000_0108_0030, 32);
     wait_reads(1, 400);
-    check(pieces.size() == 2 && pieces[0].bytes == 16 && pieces[1].bytes == 16, "two 16-byte pieces");
+    expect_that(pieces.size() == 2 && pieces[0].bytes == 16 && pieces[1].bytes == 16, "two 16-byte pieces");
     hold_all = 0;
     release_read(0);
     for (int t = 0; t < 40; t++) begin
@@ -1305,7 +1300,7 @@ module tagloop_tb;
       if (issuer.release_valid)
         freed_at = t;
     end
-    check(second_update >= 0 && freed_at == second_update + 1, "tag freed in the clock after the last update");
+    expect_that(second_update >= 0 && freed_at == second_update + 1, "tag freed in the clock after the last update");
     finish_unit(0, 64'h0000_0000_0109_0000, 32);
     wait_idle(100000);
     check_outcome(0, SC_SUCCESS);
@@ -1332,17 +1327,17 @@ module tagloop_tb;
       end
       if (hit) begin
         hits++;
-        check(!commands[0].failed, "no timeout for a tag with no bytes outstanding");
+        expect_that(!commands[0].failed, "no timeout for a tag with no bytes outstanding");
       end
-      check(issuer.quarantined == 0 || commands[0].failed, "quarantine only with a timeout");
+      expect_that(issuer.quarantined == 0 || commands[0].failed, "quarantine only with a timeout");
       foreach (reads[i])
         discard_read(i);
       close_commands();
       wait_idle(2000);
-      check(issuer.tags_free == 6'd32 && issuer.credit_free == 10'd352 && reorder.slots_free == 4'd8
-            && issuer.quarantined == 6'd0, "counts return after the sweep point");
+      expect_that(issuer.tags_free == 6'd32 && issuer.credit_free == 10'd352 && reorder.slots_free == 4'd8
+                  && issuer.quarantined == 6'd0, "counts return after the sweep point");
     end
-    check(hits > 0, "sweep met the scan at zero remaining");
+    expect_that(hits > 0, "sweep met the scan at zero remaining");
   endtask
 
   // Drop the link at every clock around the grant of a read.
@@ -1359,7 +1354,7 @@ module tagloop_tb;
       clocks(40);
       if (reads.size() != 0) begin
         granted_before++;
-        check(issuer.quarantined == 6'd1, "tag granted before the link loss is quarantined");
+        expect_that(issuer.quarantined == 6'd1, "tag granted before the link loss is quarantined");
         check_outcome(0, SC_TRANSPORT);
       end
       relink(20);
@@ -1367,7 +1362,7 @@ module tagloop_tb;
       close_commands();
       check_returned();
     end
-    check(granted_before > 0 && granted_before < 10, "link lost both before and after the grant");
+    expect_that(granted_before > 0 && granted_before < 10, "link lost both before and after the grant");
   endtask
 
   task automatic model_train_with_update_in_flight();
@@ -1390,7 +1385,7 @@ module tagloop_tb;
     foreach (reads[i])
       discard_read(i);
     clocks(20);
-    check(issuer.tags_free == 6'd32 && issuer.credit_free == 10'd352, "tags and credit return once");
+    expect_that(issuer.tags_free == 6'd32 && issuer.credit_free == 10'd352, "tags and credit return once");
     close_commands();
     check_returned();
   endtask
@@ -1416,16 +1411,16 @@ module tagloop_tb;
       end
       if (hit)
         hits++;
-      check(issuer.credit_free == 10'd347, $sformatf("credit_free %0d with the second read out", issuer.credit_free));
+      expect_that(issuer.credit_free == 10'd347, $sformatf("credit_free %0d with the second read out", issuer.credit_free));
       foreach (reads[i])
         release_read(i);
       hold_all = 0;
       clocks(200);
-      check(issuer.credit_free == 10'd352, "credit_free 352 after both reads");
+      expect_that(issuer.credit_free == 10'd352, "credit_free 352 after both reads");
       close_commands();
-      check(reorder.slots_free == 4'd8, "slots return after the sweep point");
+      expect_that(reorder.slots_free == 4'd8, "slots return after the sweep point");
     end
-    check(hits > 0, "a release met a grant in one clock");
+    expect_that(hits > 0, "a release met a grant in one clock");
   endtask
 
   // No tag stays live once the link has been down for a few clocks.
@@ -1434,7 +1429,7 @@ module tagloop_tb;
   always @(posedge clock) begin
     link_down_clocks <= rx_link_up ? 0 : link_down_clocks + 1;
     if (!reset && link_down_clocks >= 3)
-      check(issuer.live_map == '0, "live tag while the link is down");
+      expect_that(issuer.live_map == '0, "live tag while the link is down");
   end
 
   // Every accepted completion of a healthy command must be placed and counted.
@@ -1443,8 +1438,8 @@ module tagloop_tb;
         && commands[reorder.entry.command].active && !commands[reorder.entry.command].failed
         && !commands[reorder.entry.command].aborted
         && !(reorder_error_valid && reorder_error_command == reorder.entry.command))
-      check(reorder.place, $sformatf("completion of command %0d not placed (failed flag %0d, failed before %0d)",
-            reorder.entry.command, reorder.command_failed[reorder.entry.command], reorder.failed_before));
+      expect_that(reorder.place, $sformatf("completion of command %0d not placed (failed flag %0d, failed before %0d)",
+                  reorder.entry.command, reorder.command_failed[reorder.entry.command], reorder.failed_before));
 
   // optional trace of the tag loop
   bit trace = 0;
@@ -1522,8 +1517,7 @@ module tagloop_tb;
       model_credit_counter_priority();
     end
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
   initial begin
@@ -1542,8 +1536,8 @@ module tagloop_tb;
     for (int slot = 0; slot < 8; slot++)
       $display("  slot %0d state %0d command %0d bytes %0d", slot, reorder.slot_state[slot],
                reorder.slot_command[slot], reorder.slot_bytes[slot]);
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    failed++;
+    finish_test();
   end
 
 endmodule

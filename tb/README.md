@@ -226,3 +226,51 @@ idle word, and the back end when all eleven lanes carry the idle symbol.
 transmitter, an undriven USB strobe and an unknown USB output enable in
 copies of the RTL, and passes only if each of them fails the run with the
 pin it affects.
+
+## Unit tests
+
+`make unit` runs the unit testbenches under `tb/unit`, each area from its own
+`unit.mk`. Every testbench includes `tb/unit/common/unit_harness.svh` in its
+module body, so the harness runs in the testbench's own time unit and counts
+into the testbench's own `passed` and `failed`. You build with
+`-Itb/unit/common`.
+
+| Routine | Action |
+|---|---|
+| `tally(condition, pass_line, fail_line)` | counts one check and prints the line of its outcome, nothing for an empty pass line |
+| `fail_check(line)` | counts one failure and prints its line |
+| `check(condition, name)` | prints `PASS name` or `FAIL name` |
+| `check_at(condition, name)` | prints `[t ns] pass: name` or `[t ns] FAIL: name` |
+| `finish_test()` | prints `N passed, N failed` and ends the simulation |
+| `abandon_test(line)` | counts one failure, prints its line and ends, for a time limit or a hang |
+
+A testbench with another line format wraps `tally` in its own routine. The
+make targets pass a unit test only on its closing `N passed, 0 failed` line,
+so a crash or a missing line fails it. The walker and SGL testbenches also
+share the walker's signals and their reset and abort routines in
+`tb/unit/context/walker_bench.svh`.
+
+## Planted faults
+
+`scripts/plant.py` plants one fault. It copies `rtl` and `tb` into a fresh
+work folder, applies one sed expression (`--sed`) or text replacements (each
+original text must occur exactly once), runs the `--build` and `--run`
+commands inside the copy and prints `caught` or `not caught`. It exits with 0
+only when the fault was caught. An edit that changes nothing and a build that
+fails count as missed.
+
+| Verdict | Caught when |
+|---|---|
+| `--expect REGEX` | a line of the run's log matches, even after a time-out |
+| `--failures` | the last `N passed, N failed` line has failures, or there is none |
+| neither | the run exits nonzero within `--timeout` |
+
+These scripts call it, each with its own list of faults:
+
+| Script | Check |
+|---|---|
+| `tb/fourstate/planted_x.sh` | the four-state run names the affected pin |
+| `tb/unit/host_link/planted_faults.sh` | the host link and FIFO unit tests (part of `make unit`) |
+| `tb/unit/context/sgl_planted_faults.sh` | the SGL unit test (`make context-sgl-planted`) |
+| `tb/unit/tagloop/plant.sh` | a tag loop test group (`make unit-tagloop-planted`) |
+| `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) |
