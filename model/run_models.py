@@ -8,6 +8,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+import plant  # noqa: E402
+
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
 MODELS = ["tag_messages", "tag_pipeline"]
 TIME_LIMIT = 300
@@ -171,24 +174,13 @@ def bugs(work):
     failures = 0
     for bug in BUGS:
         name = f"{bug['model']}_{bug['name']}"
-        text = (MODEL_DIR / f"{bug['model']}.m").read_text()
-        count = text.count(bug["old"])
-        if count != 1:
-            print(f"bug {name}: FAIL, anchor found {count} times")
-            failures += 1
-            continue
-        source = work / f"{name}.m"
-        source.write_text(text.replace(bug["old"], bug["new"]))
-        print(f"bug {name}: checking", flush=True)
         # run one thread so that the counterexample is the same on every run
-        code, output, seconds = check_model(source, work, name, 1)
-        if code is None:
-            print(f"bug {name}: FAIL, {output}")
-            failures += 1
-        elif code != 0 and bug["expect"] in output:
-            print(f"bug {name}: caught, {bug['expect']}, {seconds:.0f} s")
-        else:
-            print(f"bug {name}: FAIL, not caught as expected ({bug['expect']}), see {work / name}.log")
+        build = (f"rumur --threads 1 --output build/{name}.c model/{bug['model']}.m"
+                 f" && cc -O2 -mcx16 -o build/{name} build/{name}.c -lpthread")
+        edit = plant.replace_edit([(bug["old"], bug["new"])])
+        if not plant.plant(name, str((work / name).resolve()), f"model/{bug['model']}.m", edit, f"build/{name}",
+                           "failed-match", re.escape(bug["expect"]), build, TIME_LIMIT, folders=["model"],
+                           prefix="bug"):
             failures += 1
     return failures
 

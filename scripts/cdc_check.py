@@ -1102,22 +1102,18 @@ PLANTED = [
 
 
 def planted(arguments):
-    import shutil
     import subprocess
+    import plant
     failures = 0
     for name, path, text, replacement, source_pattern, problem_pattern in PLANTED:
         work = os.path.join(arguments.work, name)
-        shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree("rtl", os.path.join(work, "rtl"))
-        target = os.path.join(work, path)
-        with open(target) as handle:
-            original = handle.read()
-        if original.count(text) != 1:
-            print(f"cdc: planted {name}: FAIL, the text to replace occurs {original.count(text)} times in {path}")
+        plant.copy_tree(work, ["rtl"])
+        try:
+            plant.replace_edit([(text, replacement)])(work, path)
+        except plant.NotPlanted as error:
+            print(f"cdc: planted {name}: FAIL, {error} in {path}")
             failures += 1
             continue
-        with open(target, "w") as handle:
-            handle.write(original.replace(text, replacement))
         sources = [os.path.join(work, source) for source in arguments.sources]
         netlist = os.path.join(work, "netlist.json")
         print(f"cdc: planted {name}: {path}")

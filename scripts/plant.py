@@ -54,7 +54,7 @@ def replace_edit(pairs):
             text = source.read()
         for original, replacement in pairs:
             if text.count(original) != 1:
-                raise NotPlanted("text not found")
+                raise NotPlanted(f"text to replace found {text.count(original)} times, not once")
             text = text.replace(original, replacement)
         with open(target, "w", encoding="utf-8") as output:
             output.write(text)
@@ -94,10 +94,12 @@ def judge(verdict, pattern, code, lines):
     if verdict == "failures":
         return not last.endswith(" 0 failed"), last or "no result line"
 
-    # match: caught when a line of the log matches the pattern
+    # match: caught when a line of the log matches the pattern, failed-match also needs a failing exit
     matches = [line for line in lines if re.search(pattern, line)]
+    if verdict == "failed-match" and (code is None or code == 0):
+        return False, "timed out" if code is None else "exit 0"
     if matches:
-        return True, matches[0][:160]
+        return True, matches[0].strip()[:160]
     return False, last or (lines[-1][:160] if lines else "no output")
 
 
@@ -105,7 +107,7 @@ def plant(name, work, path, edit, run, verdict="exit", pattern=None, build=None,
           folders=("rtl", "tb"), files=(), prefix="planted fault"):
     """Copy the tree, apply one fault, build and run in the copy, report and give True when caught.
 
-    The time limit applies to the run alone, and the verdict is one of exit, failures or match."""
+    The time limit applies to the run alone, and the verdict is one of exit, failures, match or failed-match."""
     copy_tree(work, folders, files)
     try:
         description = edit(work, path)
@@ -152,7 +154,10 @@ def main():
         parser.error("give either --sed or pairs of original text and replacement")
     if arguments.expect is not None and arguments.failures:
         parser.error("give at most one of --expect and --failures")
-    edit = sed_edit(arguments.sed) if arguments.sed is not None else replace_edit(list(zip(arguments.texts[0::2], arguments.texts[1::2])))
+    if arguments.sed is not None:
+        edit = sed_edit(arguments.sed)
+    else:
+        edit = replace_edit(list(zip(arguments.texts[0::2], arguments.texts[1::2])))
     verdict = "match" if arguments.expect is not None else "failures" if arguments.failures else "exit"
     caught = plant(arguments.name, os.path.abspath(arguments.work), arguments.file, edit, arguments.run,
                    verdict, arguments.expect, arguments.build, arguments.timeout, arguments.copy,

@@ -159,6 +159,8 @@ def run(args):
     selected = [row for row in rows if (not args.only or row["id"] in args.only) and row["id"] not in equivalent]
     if not args.only and len(selected) < 3:
         sys.exit("fewer than three planted bugs left to run")
+    if not selected:
+        sys.exit("no planted bug selected to run")
     base = os.path.abspath(args.work)
     os.makedirs(base, exist_ok=True)
 

@@ -252,18 +252,22 @@ share the walker's signals and their reset and abort routines in
 
 ## Planted faults
 
-`scripts/plant.py` plants one fault. It copies `rtl` and `tb` into a fresh
-work folder, applies one sed expression (`--sed`) or text replacements (each
-original text must occur exactly once), runs the `--build` and `--run`
-commands inside the copy and prints `caught` or `not caught`. It exits with 0
-only when the fault was caught. An edit that changes nothing and a build that
-fails count as missed.
+`scripts/plant.py` plants one fault. It copies `rtl` and `tb` (or the folders
+given with `--copy`) into a fresh work folder, applies one sed expression
+(`--sed`) or text replacements (each original text must occur exactly once),
+runs the `--build` and `--run` commands inside the copy and prints `caught` or
+`not caught`. It exits with 0 only when the fault was caught. An edit that
+changes nothing and a build that fails count as missed. A run that reaches
+`--timeout` is stopped with all its child processes.
 
 | Verdict | Caught when |
 |---|---|
 | `--expect REGEX` | a line of the run's log matches, even after a time-out |
 | `--failures` | the last `N passed, N failed` line has failures, or there is none |
 | neither | the run exits nonzero within `--timeout` |
+
+The Python scripts import it as a module. There, the verdict `failed-match`
+also needs the run to exit nonzero within the time limit.
 
 These scripts call it, each with its own list of faults:
 
@@ -274,3 +278,5 @@ These scripts call it, each with its own list of faults:
 | `tb/unit/context/sgl_planted_faults.sh` | the SGL unit test (`make context-sgl-planted`) |
 | `tb/unit/tagloop/plant.sh` | a tag loop test group (`make unit-tagloop-planted`) |
 | `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) |
+| `model/run_models.py bugs` | the Murphi model run reports the expected invariant (`make model-check-bugs`) |
+| `scripts/cdc_check.py planted` | the crossing check of the copy's netlist (`make cdc`), which takes only the copy and the edit from `plant.py` and judges inside the script |
