@@ -140,3 +140,7 @@ These are the known issues, each with its reason. Work may land with them.
     outstanding, because an MRd reached the model after it had forgotten the
     port's reads at the link loss. Whether the model or the engine is wrong is
     not decided (`runs/05-final-rates`).
+15. The four-state planted fault `usb_data_enable` no longer applies, because
+    the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
+    bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
+    fails (`runs/06-shared-verification-scripts`).
