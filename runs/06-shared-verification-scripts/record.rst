@@ -55,7 +55,9 @@ testbench models       59 passed, 0 failed
 ``make netlist-smoke`` passed ``smoke_a`` on the synthesized netlist both
 times (``PASS smoke_a seed 1``, 204 us simulated). The build took 650 s
 before and 1359 s after, on a more heavily loaded machine. The netlist was
-synthesized once and used by both runs.
+synthesized once and used by both runs. After merging ``main``, whose SDRAM
+model joins the testbench sources (15 instead of 14), the smoke test passed
+again (808 s build).
 
 The plant-bug rows were run with ``TB_JOBS=1`` before, and the after run
 split the rows into two invocations (``--only P05`` with ``TB_JOBS=3`` before
