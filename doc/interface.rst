@@ -95,6 +95,7 @@ Credit returned in the clock a frame could start                The frame starts
 A link loss while whole TLPs wait in the receive FIFO           They are all processed. Completions of retired tags are dropped.
 A link loss while a TLP is partly published                     The partial TLP is discarded. If it was a command, it was not committed, and the bridge resends it.
 A link loss while a status entry is being sent                  The entry is not covered by the bridge's count, so it is sent again after the link trains.
+An MRd granted in the last clock before a link loss             It is discarded before it reaches the pins, and its tag is retired with the others. No TLP queued before a loss leaves after the relink.
 Two reads of one host address by different commands             Independent. The order is free.
 A register access while the core domain is in reset              The access completes with status ``0x01``, a read returns 0 and a write is dropped. ``SOFT_RESET`` and ``RESET_STATUS`` answer normally.
 =============================================================== =================================================================

@@ -183,7 +183,10 @@ and ``credit_freed[15:0]``.
 
 Link state (``host_link_rx`` to the core): ``rx_link_up``, a level in
 ``core_clk``. The issuer drives ``retrain_request``, held until
-``rx_link_up`` falls.
+``rx_link_up`` falls. While ``rx_link_up`` is low, the issuer empties its
+MRd queue, ``port_tx_mux`` drops the beat it holds and takes no other, and the
+status sender in ``command_context`` returns to idle, so nothing queued before
+a loss is sent after the relink.
 
 Wrappers
 --------

@@ -161,6 +161,21 @@ the section on resets, and trains again. The bridge is assumed to return no
 completion, after a link trains, for a read issued before it. The link budget
 marks that figure as assumed.
 
+Seen from the bridge, a read belongs to the link on which its MRd arrived. The
+bridge forgets every read whose MRd it received before it saw the link go
+down, which is when it finds an error itself or receives a training word from
+the port. It answers every MRd that it receives after its link is up again,
+and it drops a TLP cut by the loss, whose CRC fails.
+
+The port sends no TLP between its loss and the relink, and it never sends
+after the relink a TLP that it had queued before the loss. In every clock with
+the link down, the read issuer empties its MRd queue, the transmit merge drops
+the beat it holds, the status sender abandons an entry in progress, and the
+transmitter flushes its FIFO. A read granted in the last clock before the loss
+is therefore discarded with its retired tag, and a status entry is sent again
+from the bridge's count. Every MRd that the bridge answers carries a tag that
+the port granted after the relink and still holds live.
+
 Flow control and resend
 ~~~~~~~~~~~~~~~~~~~~~~~
 

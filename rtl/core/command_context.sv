@@ -456,6 +456,11 @@ module command_context
 
         default: send_state <= SEND_IDLE;
       endcase
+
+      // Abandon an entry cut by a link loss. The transmit path drops its
+      // beats, and the rewind after the relink sends it again.
+      if (!rx_link_up)
+        send_state <= SEND_IDLE;
     end
   end
 

@@ -240,6 +240,7 @@ module port_engine
   // transmit merge
   port_tx_mux tx_mux (
     .clock, .reset,
+    .link_up (rx_link_up),
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
     .status_valid, .status_ready, .status_data, .status_sop, .status_eop, .status_last_dwords,
     .tx_valid, .tx_ready, .tx_data, .tx_sop, .tx_eop, .tx_last_dwords

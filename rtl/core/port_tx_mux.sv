@@ -3,6 +3,7 @@
 module port_tx_mux (
   input  logic         clock,
   input  logic         reset,
+  input  logic         link_up,
 
   // read requests, one beat each
   input  logic         mrd_valid,
@@ -33,7 +34,7 @@ module port_tx_mux (
   logic pick_status;
   logic pick_request;
 
-  assign load = !tx_valid || tx_ready;
+  assign load = link_up && (!tx_valid || tx_ready);
 
   // Keep a status TLP together once its first beat is out, and alternate
   // between the sources at TLP boundaries when both wait.
@@ -53,8 +54,11 @@ module port_tx_mux (
   assign status_ready = load && pick_status;
   assign mrd_ready    = load && pick_request;
 
+  // Drop a held beat at a link loss. Its read's tag is retired and a status
+  // entry is sent again from the bridge's count, so neither may leave after
+  // the relink.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || !link_up) begin
       tx_valid      <= 1'b0;
       status_locked <= 1'b0;
       status_turn   <= 1'b0;

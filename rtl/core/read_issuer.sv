@@ -668,8 +668,9 @@ module read_issuer
   assign {mrd_last_dwords, mrd_data} = mrd_queue[mrd_head];
   assign mrd_pop = mrd_valid && mrd_ready;
 
+  // Empty the queue while the link is down, because its tags are retired.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || !rx_link_up) begin
       mrd_count <= '0;
       mrd_head  <= 1'b0;
       mrd_tail  <= 1'b0;
