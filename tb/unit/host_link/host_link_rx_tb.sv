@@ -291,6 +291,40 @@ module host_link_rx_tb;
              ($realtime - training_started) / 1.0e6, sweep_end);
   end
 
+  // Watch the receive clock around a link loss. The clock of the CRC verdict
+  // and the first clock in training are counted for the race below. Once the
+  // link side has raised its loss, even for one clock, the commit and publish
+  // pointers must hold until the link reset.
+  bit      race_armed = 1'b0;
+  longint  link_cycle = 0;
+  longint  verdict_cycle = -1;
+  longint  loss_cycle = -1;
+  int      moved_after_loss = 0;
+  bit      loss_raised = 1'b0;
+  int      publish_last = 0;
+  int      commit_last = 0;
+
+  always @(posedge dut.link_clock) begin
+    link_cycle++;
+    if (race_armed && dut.check_end && !dut.check_fc && verdict_cycle < 0)
+      verdict_cycle = link_cycle;
+    if (race_armed && !dut.aligned && loss_cycle < 0)
+      loss_cycle = link_cycle;
+    if (dut.link_reset) begin
+      loss_raised = 1'b0;
+    end else begin
+      if (loss_raised && (int'(dut.publish_pointer) != publish_last || int'(dut.commit_pointer) != commit_last)) begin
+        moved_after_loss++;
+        $display("[%0t ns] published %0d and committed %0d after the link loss, was %0d and %0d", $time / 1000,
+                 dut.publish_pointer, dut.commit_pointer, publish_last, commit_last);
+      end
+      if (dut.link_lost)
+        loss_raised = 1'b1;
+    end
+    publish_last = int'(dut.publish_pointer);
+    commit_last  = int'(dut.commit_pointer);
+  end
+
   // ---------------------------------------------------------------------
   // Sequence
 
@@ -323,6 +357,10 @@ module host_link_rx_tb;
   endtask
 
   bit          result;
+  int          race_offset;
+  int          race_trigger;
+  int          race_reached [int];
+  int          race_bad_tlps;
   int          losses_before;
   int          dropped_before;
   int          delivered_before;
@@ -476,6 +514,66 @@ module host_link_rx_tb;
     check(delivered == delivered_before + 40 && stream_errors == 0, "traffic flows after every relink");
     check(trainings == 4 && training_longest < 50.0e6,
           $sformatf("%0d trainings, each below 50 us (longest %.1f us)", trainings, training_longest / 1.0e6));
+
+    // Race a requested retrain against the CRC verdict of a 35 DW TLP, so that
+    // the receiver enters training one clock before, in or after the verdict's
+    // clock. The retrain is requested when the TLP has a chosen number of
+    // doublewords left, and that number is moved until the loss lands.
+    $display("[%0t ns] link loss against the CRC verdict", $time / 1000);
+    race_trigger   = 6;
+    race_bad_tlps = 0;
+    foreach (race_reached[offset])
+      race_reached.delete(offset);
+    for (int target = -1; target <= 1; target++) begin
+      for (int attempt = 0; attempt < 8 && !race_reached.exists(target); attempt++) begin
+        wait_drained(50);
+        delivered_before = delivered;
+        verdict_cycle    = -1;
+        loss_cycle       = -1;
+        race_armed       = 1'b1;
+        push_tlp(3, 32, 1'b0);
+        do @(posedge dut.link_clock);
+        while (!(dut.tlp_active && !dut.tlp_is_fc && int'(dut.tlp_remaining) == race_trigger));
+        @(posedge core_clk);
+        retrain_request <= 1'b1;
+        wait_link_down(10, result);
+        retrain_request <= 1'b0;
+        repeat (400) begin
+          if (loss_cycle >= 0 && link_cycle > loss_cycle + 10) break;
+          @(posedge dut.link_clock);
+        end
+        race_armed = 1'b0;
+        wait_link_up(400, result);
+        check(result, $sformatf("link retrains after the loss with %0d DW left", race_trigger));
+        wait_drained(50);
+
+        // a TLP with a verdict is delivered whole, one without it is dropped whole
+        if (verdict_cycle < 0) begin
+          $display("[%0t ns] loss with %0d DW left came before the verdict, TLP dropped", $time / 1000, race_trigger);
+          if (delivered != delivered_before) race_bad_tlps++;
+          expected_words.delete();
+          expected_lengths.delete();
+          race_trigger = race_trigger > 1 ? race_trigger - 1 : 1;
+          continue;
+        end
+        race_offset = int'(loss_cycle - verdict_cycle);
+        $display("[%0t ns] loss with %0d DW left entered training %0d clocks after the verdict, %0d TLP delivered",
+                 $time / 1000, race_trigger, race_offset, delivered - delivered_before);
+        if (delivered != delivered_before + 1 || expected_lengths.size() != 0) begin
+          race_bad_tlps++;
+          expected_words.delete();
+          expected_lengths.delete();
+        end
+        race_reached[race_offset] = 1;
+        race_trigger = race_trigger + race_offset - target;
+        if (race_trigger < 1) race_trigger = 1;
+        if (race_trigger > 30) race_trigger = 30;
+      end
+      check(race_reached.exists(target), $sformatf("a link loss lands %0d clocks after the CRC verdict", target));
+    end
+    check(race_bad_tlps == 0 && stream_errors == 0, "every TLP around the loss is delivered whole or dropped whole");
+    check(moved_after_loss == 0,
+          $sformatf("no beat published or committed after the link loss (%0d moves)", moved_after_loss));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -63,6 +63,10 @@ plant whole_tlp_publish rtl/link/host_link_rx.sv \
   's/publish_gray    <= to_gray(publish_pointer + 1.b1);/publish_gray    <= to_gray(commit_pointer);/; s/publish_pointer <= publish_pointer + 1.b1;/publish_pointer <= commit_pointer;/' \
   host_link_rx_tb 'published pointer moved'
 
+plant loss_ignores_verdict rtl/link/host_link_rx.sv \
+  's/ && !tlp_end && !check_end;/ \&\& !tlp_end;/' \
+  host_link_rx_tb 'FAIL: no beat published or committed after the link loss'
+
 plant state_as_nibble rtl/link/host_link_rx.sv \
   's/assign receiver_state = {2.b00, state_up, state_aligned};/assign receiver_state = {state_up, state_up, state_aligned, state_aligned};/' \
   host_link_rx_tb 'receiver state moved'
