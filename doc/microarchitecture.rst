@@ -70,7 +70,7 @@ Signal              Bits  Meaning
 ``walk_sgl``        1     PSDT is SGL
 ``walk_pointer1``   64    PRP1, or SGL descriptor bytes 0 to 7
 ``walk_pointer2``   64    PRP2, or SGL descriptor bytes 8 to 15
-``walk_units``      9     units in the command, 1 to 256
+``walk_units``      11    units in the command, 1 to 1024
 =================== ===== ===============================================
 
 Extents (``prp_sgl_walker`` to ``read_issuer``). An extent is a run of host
@@ -86,7 +86,7 @@ Signal                  Bits  Meaning
 ``extent_cid``          16    command identifier
 ``extent_address``      64    host address, DW aligned
 ``extent_bytes``        13    4 to 4096, DW multiple
-``extent_unit``         8     unit index within the command
+``extent_unit``         10    unit index within the command
 ``extent_unit_offset``  12    byte offset of the extent within its unit
 ``extent_unit_last``    1     the unit is the command's last
 ======================= ===== ===============================================
@@ -147,7 +147,7 @@ Signal              Bits  Meaning
 ``unit_slot``       3     write-buffer slot
 ``unit_command``    5     command slot
 ``unit_cid``        16
-``unit_index``      8
+``unit_index``      10
 ``unit_last``       1
 =================== ===== ===============================================
 

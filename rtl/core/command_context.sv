@@ -21,7 +21,7 @@ module command_context
   output logic         walk_sgl,
   output logic [63:0]  walk_pointer1,
   output logic [63:0]  walk_pointer2,
-  output logic [8:0]   walk_units,
+  output logic [10:0]  walk_units,
 
   // command errors
   input  logic         reorder_error_valid,
@@ -95,7 +95,7 @@ module command_context
 
   slot_state_t slot_state [SLOTS];
   logic [7:0]  slot_status [SLOTS];
-  logic [8:0]  units_left [SLOTS];
+  logic [10:0] units_left [SLOTS];
   logic [SLOTS-1:0] walked;
 
   // slot requests by state
@@ -136,7 +136,7 @@ module command_context
   always_comb begin
     if (intake_opcode != 8'h01)
       intake_code = SC_INVALID_OPCODE;
-    else if (intake_psdt[1] || intake_nlb > 16'd255)
+    else if (intake_psdt[1] || intake_nlb > 16'(MAX_UNITS - 1))
       intake_code = SC_INVALID_FIELD;
     else
       intake_code = SC_SUCCESS;
@@ -144,16 +144,16 @@ module command_context
 
   // command parameters, read by the walk start
   logic [4:0]   walk_head_slot;
-  logic [153:0] parameter_read;
+  logic [155:0] parameter_read;
 
   ram_distributed #(
-    .WIDTH (154),
+    .WIDTH (156),
     .DEPTH (SLOTS)
   ) parameters (
     .clock         (clock),
     .write_enable  (intake),
     .write_address (free_pick[4:0]),
-    .write_data    ({intake_cid, 9'(intake_nlb[7:0]) + 9'd1, intake_psdt[0],
+    .write_data    ({intake_cid, 11'(intake_nlb[9:0]) + 11'd1, intake_psdt[0],
                      cmd_entry[32*6 +: 64], cmd_entry[32*8 +: 64]}),
     .read_address  (walk_head_slot),
     .read_data     (parameter_read)
@@ -270,7 +270,7 @@ module command_context
         else
           slot_state[free_pick[4:0]] <= SLOT_POST;
         slot_status[free_pick[4:0]] <= intake_code;
-        units_left[free_pick[4:0]]  <= 9'(intake_nlb[7:0]) + 9'd1;
+        units_left[free_pick[4:0]]  <= 11'(intake_nlb[9:0]) + 11'd1;
         walked[free_pick[4:0]]      <= 1'b0;
         tx_commands_committed       <= tx_commands_committed + 16'd1;
       end
@@ -281,7 +281,7 @@ module command_context
 
       // count sent units
       if (unit_sent_valid && units_left[unit_sent_command] != 0)
-        units_left[unit_sent_command] <= units_left[unit_sent_command] - 9'd1;
+        units_left[unit_sent_command] <= units_left[unit_sent_command] - 11'd1;
 
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_state[slot] == SLOT_ACTIVE && walked[slot]

@@ -29,7 +29,7 @@ module completion_reorder
   input  logic         slot_allocate,
   input  logic [4:0]   slot_allocate_command,
   input  logic [15:0]  slot_allocate_cid,
-  input  logic [7:0]   slot_allocate_unit,
+  input  logic [9:0]   slot_allocate_unit,
   input  logic         slot_allocate_last,
 
   // descriptor data
@@ -55,7 +55,7 @@ module completion_reorder
   output logic [2:0]   unit_slot,
   output logic [4:0]   unit_command,
   output logic [15:0]  unit_cid,
-  output logic [7:0]   unit_index,
+  output logic [9:0]   unit_index,
   output logic         unit_last,
 
   // write-buffer read and slot release
@@ -408,7 +408,7 @@ module completion_reorder
       end
 
       // stop placing for an aborted command, and forget the flag at its next start
-      if (slot_allocate && slot_allocate_unit == 8'd0)
+      if (slot_allocate && slot_allocate_unit == 10'd0)
         command_failed[slot_allocate_command] <= 1'b0;
       if (command_abort_valid)
         command_failed[command_abort_slot] <= 1'b1;
@@ -442,7 +442,7 @@ module completion_reorder
   slot_state_t slot_state [BUFFER_SLOTS];
   logic [4:0]  slot_command [BUFFER_SLOTS];
   logic [15:0] slot_cid [BUFFER_SLOTS];
-  logic [7:0]  slot_unit [BUFFER_SLOTS];
+  logic [9:0]  slot_unit [BUFFER_SLOTS];
   logic        slot_last [BUFFER_SLOTS];
   logic [12:0] slot_bytes [BUFFER_SLOTS];
 

@@ -38,7 +38,7 @@ module port_engine
   output logic [2:0]   unit_slot,
   output logic [4:0]   unit_command,
   output logic [15:0]  unit_cid,
-  output logic [7:0]   unit_index,
+  output logic [9:0]   unit_index,
   output logic         unit_last,
 
   // write-buffer read and slot release
@@ -94,7 +94,7 @@ module port_engine
   logic         walk_sgl;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
 
   // command errors and abort
   logic         reorder_error_valid;
@@ -146,7 +146,7 @@ module port_engine
   logic [15:0]  extent_cid;
   logic [63:0]  extent_address;
   logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
+  logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
   logic         fetch_valid;
@@ -185,7 +185,7 @@ module port_engine
   logic         slot_allocate;
   logic [4:0]   slot_allocate_command;
   logic [15:0]  slot_allocate_cid;
-  logic [7:0]   slot_allocate_unit;
+  logic [9:0]   slot_allocate_unit;
   logic         slot_allocate_last;
 
   // tag table

@@ -17,7 +17,7 @@ module prp_sgl_walker
   input  logic         walk_sgl,
   input  logic [63:0]  walk_pointer1,
   input  logic [63:0]  walk_pointer2,
-  input  logic [8:0]   walk_units,
+  input  logic [10:0]  walk_units,
 
   // extents
   output logic         extent_valid,
@@ -26,7 +26,7 @@ module prp_sgl_walker
   output logic [15:0]  extent_cid,
   output logic [63:0]  extent_address,
   output logic [12:0]  extent_bytes,
-  output logic [7:0]   extent_unit,
+  output logic [9:0]   extent_unit,
   output logic [11:0]  extent_unit_offset,
   output logic         extent_unit_last,
 
@@ -96,12 +96,12 @@ module prp_sgl_walker
   // command
   logic [4:0]  command;
   logic [15:0] cid;
-  logic [8:0]  units;
+  logic [10:0] units;
   logic [11:0] offset;
   logic [63:0] pointer1;
   logic [63:0] pointer2;
-  logic [8:0]  entry_index;
-  logic [8:0]  entry_count;
+  logic [10:0] entry_index;
+  logic [10:0] entry_count;
   logic [63:0] entry_value;
   logic        list_mode;
   logic        halted;
@@ -109,7 +109,7 @@ module prp_sgl_walker
   // list fetch cursor
   logic [51:0]           list_page;
   logic [INDEX_BITS-1:0] fetch_index;
-  logic [8:0]            fetch_remaining;
+  logic [10:0]           fetch_remaining;
   logic                  chain_wait;
   logic                  fetch_select;
   logic                  fetch_valid_q;
@@ -136,9 +136,9 @@ module prp_sgl_walker
   logic [8:0]  segments_walked;
 
   // SGL data position
-  logic [20:0] data_done;
-  logic [20:0] data_left;
-  logic [7:0]  last_unit;
+  logic [22:0] data_done;
+  logic [22:0] data_left;
+  logic [9:0]  last_unit;
   logic        final_held;
 
   // descriptor buffer memory
@@ -237,7 +237,7 @@ module prp_sgl_walker
   logic last_entry;
   assign need_a         = entry_index != 0 && offset != 0;
   assign need_b_after_a = entry_index < units;
-  assign last_entry     = entry_index == entry_count - 9'd1;
+  assign last_entry     = entry_index == entry_count - 11'd1;
 
   // SGL descriptor checks
   logic        descriptor_aligned;
@@ -282,8 +282,8 @@ module prp_sgl_walker
   logic        extent_final;
 
   assign unit_space   = 13'h1000 - {1'b0, data_done[11:0]};
-  assign block_extent = descriptor_length[20:0] < 21'(unit_space) ? 13'(descriptor_length) : unit_space;
-  assign extent_final = 21'(block_extent) == data_left;
+  assign block_extent = descriptor_length[22:0] < 23'(unit_space) ? 13'(descriptor_length) : unit_space;
+  assign extent_final = 23'(block_extent) == data_left;
 
   // abandon the walk
   logic abandon;
@@ -343,7 +343,7 @@ module prp_sgl_walker
         buffer_chain[fetch_select] <= chunk_chain;
         fetch_select    <= !fetch_select;
         fetch_index     <= fetch_index + INDEX_BITS'(chunk);
-        fetch_remaining <= fetch_remaining - 9'(chunk_data);
+        fetch_remaining <= fetch_remaining - 11'(chunk_data);
         if (chunk_chain)
           chain_wait <= 1'b1;
       end
@@ -372,8 +372,8 @@ module prp_sgl_walker
             pointer1    <= walk_pointer1;
             pointer2    <= walk_pointer2;
             offset      <= {walk_pointer1[11:2], 2'b00};
-            entry_count <= walk_pointer1[11:2] != 0 ? walk_units + 9'd1 : walk_units;
-            list_mode   <= !walk_sgl && (walk_pointer1[11:2] != 0 ? walk_units + 9'd1 : walk_units) > 9'd2;
+            entry_count <= walk_pointer1[11:2] != 0 ? walk_units + 11'd1 : walk_units;
+            list_mode   <= !walk_sgl && (walk_pointer1[11:2] != 0 ? walk_units + 11'd1 : walk_units) > 11'd2;
             sgl_mode    <= walk_sgl;
             state       <= SETTLE;
           end
@@ -384,7 +384,7 @@ module prp_sgl_walker
           if (buffer_state[0] != BUFFER_FETCHING && buffer_state[1] != BUFFER_FETCHING && !start_bad_list) begin
             list_page       <= pointer2[63:12];
             fetch_index     <= '0;
-            fetch_remaining <= list_mode ? entry_count - 9'd1 : 9'd0;
+            fetch_remaining <= list_mode ? entry_count - 11'd1 : 11'd0;
             chain_wait      <= 1'b0;
             fetch_select    <= 1'b0;
             consume_select  <= 1'b0;
@@ -406,7 +406,7 @@ module prp_sgl_walker
             segments_walked    <= '0;
             data_done          <= '0;
             data_left          <= {units, 12'h000};
-            last_unit          <= 8'(units - 9'd1);
+            last_unit          <= 10'(units - 11'd1);
             final_held         <= 1'b0;
           end
         end
@@ -451,16 +451,16 @@ module prp_sgl_walker
           if (need_a) begin
             extent_address     <= {entry_value[63:12], 12'h000};
             extent_bytes       <= {1'b0, offset};
-            extent_unit        <= 8'(entry_index - 9'd1);
+            extent_unit        <= 10'(entry_index - 11'd1);
             extent_unit_offset <= 12'(13'h1000 - {1'b0, offset});
             extent_unit_last   <= entry_index == units;
             state              <= EMIT_A;
           end else begin
             extent_address     <= {entry_value[63:12], offset};
             extent_bytes       <= 13'h1000 - {1'b0, offset};
-            extent_unit        <= entry_index[7:0];
+            extent_unit        <= entry_index[9:0];
             extent_unit_offset <= '0;
-            extent_unit_last   <= entry_index == units - 9'd1;
+            extent_unit_last   <= entry_index == units - 11'd1;
             state              <= EMIT_B;
           end
         end
@@ -471,9 +471,9 @@ module prp_sgl_walker
               extent_valid_q     <= 1'b1;
               extent_address     <= {entry_value[63:12], offset};
               extent_bytes       <= 13'h1000 - {1'b0, offset};
-              extent_unit        <= entry_index[7:0];
+              extent_unit        <= entry_index[9:0];
               extent_unit_offset <= '0;
-              extent_unit_last   <= entry_index == units - 9'd1;
+              extent_unit_last   <= entry_index == units - 11'd1;
               state              <= EMIT_B;
             end else begin
               state <= IDLE;
@@ -486,7 +486,7 @@ module prp_sgl_walker
             if (last_entry) begin
               state <= IDLE;
             end else begin
-              entry_index <= entry_index + 9'd1;
+              entry_index <= entry_index + 11'd1;
               state       <= ENTRY;
             end
           end
@@ -534,19 +534,19 @@ module prp_sgl_walker
         // Hold back the extent that completes the command until the end of the
         // list has been reached, so that a descriptor found past the command's
         // length still fails it before its last unit can be sent. The block
-        // length fits in 21 bits here, because it was checked against data_left.
+        // length fits in 23 bits here, because it was checked against data_left.
         SGL_EMIT: begin
           extent_command     <= command;
           extent_cid         <= cid;
           extent_address     <= descriptor_address;
           extent_bytes       <= block_extent;
-          extent_unit        <= data_done[19:12];
+          extent_unit        <= data_done[21:12];
           extent_unit_offset <= data_done[11:0];
-          extent_unit_last   <= data_done[19:12] == last_unit;
+          extent_unit_last   <= data_done[21:12] == last_unit;
           descriptor_address <= descriptor_address + 64'(block_extent);
-          descriptor_length  <= 32'(descriptor_length[20:0] - 21'(block_extent));
-          data_done          <= data_done + 21'(block_extent);
-          data_left          <= data_left - 21'(block_extent);
+          descriptor_length  <= 32'(descriptor_length[22:0] - 23'(block_extent));
+          data_done          <= data_done + 23'(block_extent);
+          data_left          <= data_left - 23'(block_extent);
           if (extent_final && !descriptor_last) begin
             final_held <= 1'b1;
             state      <= SGL_NEXT;
@@ -558,7 +558,7 @@ module prp_sgl_walker
 
         SGL_WAIT: begin
           if (extent_taken) begin
-            if (descriptor_length[20:0] != 0)
+            if (descriptor_length[22:0] != 0)
               state <= SGL_EMIT;
             else if (descriptor_last)
               state <= SGL_END;

@@ -17,7 +17,7 @@ module read_issuer
   input  logic [15:0]  extent_cid,
   input  logic [63:0]  extent_address,
   input  logic [12:0]  extent_bytes,
-  input  logic [7:0]   extent_unit,
+  input  logic [9:0]   extent_unit,
   input  logic [11:0]  extent_unit_offset,
   input  logic         extent_unit_last,
 
@@ -35,7 +35,7 @@ module read_issuer
   output logic         slot_allocate,
   output logic [4:0]   slot_allocate_command,
   output logic [15:0]  slot_allocate_cid,
-  output logic [7:0]   slot_allocate_unit,
+  output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
 
   // tag table
@@ -142,7 +142,7 @@ module read_issuer
   logic [15:0] cursor_cid;
   logic [63:0] cursor_address;
   logic [12:0] cursor_bytes;
-  logic [7:0]  cursor_unit;
+  logic [9:0]  cursor_unit;
   logic [11:0] cursor_offset;
   logic        cursor_unit_last;
 
@@ -155,7 +155,7 @@ module read_issuer
   logic [63:0] sized_address;
   logic [9:0]  sized_length;
   logic        sized_unit_start;
-  logic [7:0]  sized_unit;
+  logic [9:0]  sized_unit;
   logic        sized_unit_last;
   logic [9:0]  sized_slot_offset;
 
@@ -169,7 +169,7 @@ module read_issuer
   logic [9:0]  request_length;
   logic [5:0]  request_credit;
   logic        request_unit_start;
-  logic [7:0]  request_unit;
+  logic [9:0]  request_unit;
   logic        request_unit_last;
   logic [9:0]  request_slot_offset;
 

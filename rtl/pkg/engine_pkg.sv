@@ -8,7 +8,7 @@ package engine_pkg;
   localparam int BUFFER_SLOTS     = 8;
   localparam int UNIT_BYTES       = 4096;
   localparam int UNIT_BEATS       = 256;
-  localparam int MAX_UNITS        = 256;
+  localparam int MAX_UNITS        = 1024;
   localparam int MAX_PAYLOAD      = 128;
   localparam int RX_FIFO_BEATS    = 512;
   localparam int COMMAND_RESERVE  = 160;

@@ -58,7 +58,7 @@ module engine_core
   logic [1:0][2:0]   unit_slot;
   logic [1:0][4:0]   unit_command;
   logic [1:0][15:0]  unit_cid;
-  logic [1:0][7:0]   unit_index;
+  logic [1:0][9:0]   unit_index;
   logic [1:0]        buffer_read_enable;
   logic [1:0][2:0]   buffer_read_slot;
   logic [1:0][7:0]   buffer_read_beat;
@@ -164,7 +164,8 @@ module engine_core
     .unit_slot          (unit_slot),
     .unit_command       (unit_command),
     .unit_cid           (unit_cid),
-    .unit_index         (unit_index),
+    // The drain arbiter's frame header holds eight bits of the unit index.
+    .unit_index         ({unit_index[1][7:0], unit_index[0][7:0]}),
     .unit_last          (unit_last),
     .buffer_read_enable (buffer_read_enable),
     .buffer_read_slot   (buffer_read_slot),

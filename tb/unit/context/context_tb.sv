@@ -23,7 +23,7 @@ module context_tb;
   logic         walk_sgl;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
 
   logic         reorder_error_valid = 1'b0;
   logic [4:0]   reorder_error_command = '0;
@@ -157,7 +157,7 @@ module context_tb;
       entry[31:16] = 16'(cid);
       entry[32*12 +: 16] = 16'($urandom % 6);
       if ($urandom % 10 == 0)
-        entry[32*12 +: 16] = 16'($urandom % 256);
+        entry[32*12 +: 16] = 16'($urandom % MAX_UNITS);
       if (pick < 4) begin
         entry[7:0] = 8'(2 + $urandom % 250);
         item.code  = SC_INVALID_OPCODE;
@@ -165,7 +165,7 @@ module context_tb;
         entry[15:14] = 2'(2 + $urandom % 2);
         item.code    = SC_INVALID_FIELD;
       end else if (pick < 10) begin
-        entry[32*12 +: 16] = 16'(256 + $urandom % 65280);
+        entry[32*12 +: 16] = 16'(MAX_UNITS + $urandom % (65536 - MAX_UNITS));
         item.code          = SC_INVALID_FIELD;
       end else if (pick < 13) begin
         entry[15:14] = 2'b01;
@@ -181,7 +181,7 @@ module context_tb;
           item.code        = item.fail_code;
         end
       end
-      item.units    = int'(entry[32*12 +: 8]) + 1;
+      item.units    = int'(entry[32*12 +: 10]) + 1;
       item.fail_after = $urandom % item.units;
       item.pointer1 = entry[32*6 +: 64];
       item.pointer2 = entry[32*8 +: 64];
@@ -219,7 +219,7 @@ module context_tb;
       end else begin
         job_t job;
         void'(walk_expected.pop_front());
-        if (walk_units != 9'(commands[cid].units) || walk_pointer1 != commands[cid].pointer1
+        if (walk_units != 11'(commands[cid].units) || walk_pointer1 != commands[cid].pointer1
             || walk_pointer2 != commands[cid].pointer2 || walk_sgl != commands[cid].sgl)
           report_problem($sformatf("walk of cid %0d has wrong fields", cid));
         job = '{default: 0};

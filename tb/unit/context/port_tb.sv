@@ -30,7 +30,7 @@ module port_tb;
   logic [2:0]   unit_slot;
   logic [4:0]   unit_command;
   logic [15:0]  unit_cid;
-  logic [7:0]   unit_index;
+  logic [9:0]   unit_index;
   logic         unit_last;
   logic         buffer_read_enable = 1'b0;
   logic [2:0]   buffer_read_slot = '0;

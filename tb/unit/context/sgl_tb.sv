@@ -19,7 +19,7 @@ module sgl_tb;
   logic         walk_sgl = 1'b1;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
 
   logic         extent_valid;
   logic         extent_ready = 1'b0;
@@ -27,7 +27,7 @@ module sgl_tb;
   logic [15:0]  extent_cid;
   logic [63:0]  extent_address;
   logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
+  logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
 
@@ -706,7 +706,7 @@ module sgl_tb;
     walk_cid      = current_cid;
     walk_pointer1 = pointer1;
     walk_pointer2 = pointer2;
-    walk_units    = 9'(units);
+    walk_units    = 11'(units);
     waited        = 0;
     do begin
       @(posedge clock);
@@ -821,7 +821,7 @@ module sgl_tb;
     case ($urandom % 5)
       0:       return 1;
       1:       return 1 + $urandom % 3;
-      2:       return 256 - $urandom % 3;
+      2:       return MAX_UNITS - $urandom % 3;
       default: return 1 + $urandom % 64;
     endcase
   endfunction
@@ -840,7 +840,7 @@ module sgl_tb;
 
     // directed cases
     run_command(0, 1, GOOD);
-    run_command(1, 256, GOOD);
+    run_command(1, MAX_UNITS, GOOD);
     run_command(2, 3, R10_LOOP);
     run_command(3, 2, LOOP);
     run_command(4, 4, OVER_LIMIT);

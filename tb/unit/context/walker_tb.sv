@@ -19,7 +19,7 @@ module walker_tb;
   logic         walk_sgl = 1'b0;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
 
   logic         extent_valid;
   logic         extent_ready = 1'b0;
@@ -27,7 +27,7 @@ module walker_tb;
   logic [15:0]  extent_cid;
   logic [63:0]  extent_address;
   logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
+  logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
 
@@ -389,7 +389,7 @@ module walker_tb;
     walk_cid      = current_cid;
     walk_pointer1 = pointer1;
     walk_pointer2 = pointer2;
-    walk_units    = 9'(units);
+    walk_units    = 11'(units);
     walk_sgl      = kind == SGL_REJECT;
     do @(posedge clock); while (!walk_ready);
     @(negedge clock);
@@ -477,13 +477,17 @@ module walker_tb;
       restart();
   endtask
 
+  // Draw sizes near the ends of the range and of one or two list pages.
   function automatic int random_units();
-    case ($urandom % 6)
-      0:       return 1 + $urandom % 3;
-      1:       return 256 - $urandom % 3;
-      2:       return LIST_ENTRIES - 1 + $urandom % 4 > 256 ? 1 + $urandom % 256 : LIST_ENTRIES - 1 + $urandom % 4;
-      default: return 1 + $urandom % 256;
+    int units;
+    case ($urandom % 7)
+      0:       units = 1 + $urandom % 3;
+      1:       units = MAX_UNITS - $urandom % 3;
+      2:       units = (LIST_ENTRIES - 1) * (1 + $urandom % 2) - 1 + $urandom % 4;
+      3:       units = 1 + $urandom % MAX_UNITS;
+      default: units = 1 + $urandom % 256;
     endcase
+    return units > MAX_UNITS ? 1 + $urandom % MAX_UNITS : units;
   endfunction
 
   function automatic int random_offset();
@@ -525,9 +529,13 @@ module walker_tb;
     run_command(14, 100, 0, ABORT_MIDWAY);
     run_command(15, 100, 12, FETCH_ERROR);
     run_command(16, 4, 0, SGL_REJECT);
+    run_command(17, MAX_UNITS, 0, GOOD);
+    run_command(18, MAX_UNITS, 2048, GOOD);
+    run_command(19, MAX_UNITS, 4, BAD_CHAIN);
+    run_command(20, 2 * LIST_ENTRIES - 2, 8, BAD_CHAIN);
 
     // random shapes
-    for (int index = 17; index < COMMANDS; index++) begin
+    for (int index = 21; index < COMMANDS; index++) begin
       case_kind_t kind;
       case ($urandom % 10)
         0:       kind = BAD_PRP1;
