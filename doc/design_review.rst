@@ -55,7 +55,7 @@ Findings
      - A token error while committed commands sit in the receive FIFO. Flushing loses them, and a status entry in the transmit FIFO is lost.
      - high
      - Committed TLPs are drained. Cumulative counts are exchanged at training, and each side resends what the other has not counted.
-     - ``error_link_loss``. ``unit-context`` (45 link drops with resend). Bridge-model loopback test.
+     - ``error_link_loss``, ``full_mixed`` (an MRd granted in the clock of a loss must not leave after the relink). ``unit-context`` (45 link drops with resend). Bridge-model loopback test.
    * - R8
      - The receive clock stops and its side of a FIFO is reset, so the gray pointer clears several bits at once.
      - high
@@ -110,7 +110,7 @@ Findings
      - The receive clock stops while a passed TLP is being published, and the core waits for its missing beats.
      - high
      - The core starts a TLP only when all its beats are published. A partial TLP is discarded at link loss, and a command counts as committed only when the context has accepted it.
-     - ``unit-host-link`` receiver test (clock stopped with 7 beats unpublished).
+     - ``unit-host-link`` receiver test (clock stopped with 7 beats unpublished, and a link loss one clock before, in and one clock after a TLP's CRC verdict, with its planted fault that ignores the verdict).
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high

@@ -235,9 +235,10 @@ DW, bits  Field                 Check
 ========= ===================== ==================================================
 
 A completion is malformed when its Fmt, Type, TD or BCM is wrong, when its
-Length field does not match its payload, when its byte count exceeds the
-read's length, when its payload exceeds its byte count or the bytes still
-expected for its tag, or when its lower address differs from
+Length field does not match its payload, when its payload exceeds 128 bytes
+(the maximum payload size), when its byte count exceeds the read's length,
+when its payload exceeds its byte count or the bytes still expected for its
+tag, or when its lower address differs from
 ``(host address + request length - byte count) mod 128``. A completion with
 a good requester ID whose tag is not live, or whose generation differs, is
 dropped and counted. A completion that fails a check other than the tag

@@ -93,6 +93,7 @@ module tb_top;
   real         target_mbps = 0.0;
   int          expect_reads_in_flight = 0;
   int          expect_commands_queued = 0;
+  int          expect_chain_reads = 0;
   longint      credit_loss_time_ns [$];
   int          credit_loss_duration_ns [$];
   longint      drain_us = 60;
@@ -216,7 +217,7 @@ module tb_top;
       "commands":               commands = number;
       "min_units":              host.min_units = number;
       "max_units":              host.max_units = number;
-      "list_chain":             host.list_chain = number != 0;
+      "list_chain":             host.list_chain = number;
       "min_delay_ns":           host.min_delay_ns = number;
       "max_delay_ns":           host.max_delay_ns = number;
       "reorder":                host.reorder = number != 0;
@@ -237,6 +238,7 @@ module tb_top;
       "free_delay_ns":          free_delay_ns = number;
       "expect_reads_in_flight": expect_reads_in_flight = number;
       "expect_commands_queued": expect_commands_queued = number;
+      "expect_chain_reads":     expect_chain_reads = number;
       "progress_every":         progress_every = number;
       "window":                 window = number;
       "drain_us":               drain_us = number;
@@ -245,15 +247,21 @@ module tb_top;
         host.directed_prp1_valid = 1;
         host.directed_prp1 = number;
       end
-      "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "target_mbps": begin
+      "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
           "bad_status_rate":  host.bad_status_rate = rate;
           "drop_rate":        host.drop_rate = rate;
           "bad_pointer_rate": host.bad_pointer_rate = rate;
+          "oversize_rate":    host.oversize_rate = rate;
           default:            target_mbps = rate;
         endcase
+        return;
+      end
+      "bad_pointer_kind": begin
+        if (value != "any" && value != "chain") check(0, $sformatf("%s: bad_pointer_kind must be any or chain", where));
+        host.bad_chain_only = value == "chain";
         return;
       end
       "ports": begin
@@ -329,6 +337,10 @@ module tb_top;
       end
     endcase
     if (!number_ok) check(0, $sformatf("%s: %s needs an integer, not '%s'", where, key, value));
+    if ((key == "min_units" || key == "max_units") && (number < 1 || number > MAX_UNITS))
+      check(0, $sformatf("%s: %s must be 1 to %0d", where, key, MAX_UNITS));
+    if (key == "list_chain" && (number < 0 || number > 2))
+      check(0, $sformatf("%s: list_chain must be 0, 1 or 2", where));
   endfunction
 
   // Read the case file named by +case=
@@ -764,6 +776,10 @@ module tb_top;
             check(max_commands_queued[port] >= expect_commands_queued,
                   $sformatf("port %0d had at most %0d commands sent and not freed, expected %0d", port,
                             max_commands_queued[port], expect_commands_queued));
+      if (expect_chain_reads > 0)
+        check(host.chain_reads[0] + host.chain_reads[1] >= expect_chain_reads,
+              $sformatf("%0d list fetches held a chain pointer, expected %0d", host.chain_reads[0] + host.chain_reads[1],
+                        expect_chain_reads));
       report_throughput();
     end
 
@@ -777,6 +793,9 @@ module tb_top;
                  max_commands_queued[port], link_losses[port]);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
+    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains > 0)
+      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers",
+               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains);
     passed = harness_passed + score.passed + host.reads[0] + host.reads[1];
     failed = failures_seen();
     if (failed == 0) begin

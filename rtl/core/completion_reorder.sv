@@ -102,7 +102,8 @@ module completion_reorder
       arriving_bytes = '0;
     arriving_header_bad = arriving_fmt != FMT_3DW_DATA || cpl_data[28:24] != TYPE_COMPLETION
                           || cpl_data[15] || cpl_data[44] || cpl_data[95:80] != requester_id
-                          || arriving_bytes > arriving_byte_count || (arriving_bytes != 13'd0 && cpl_eop);
+                          || arriving_bytes > arriving_byte_count || arriving_bytes > 13'(MAX_PAYLOAD)
+                          || (arriving_bytes != 13'd0 && cpl_eop);
   end
 
   always_ff @(posedge clock) begin

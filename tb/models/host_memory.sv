@@ -10,7 +10,7 @@ module host_memory;
   int          min_units          = 1;
   int          max_units          = 4;
   bit          prp_offset_random  = 1;
-  bit          list_chain         = 0;
+  int          list_chain         = 0;
   int          split              = 0;
   int          min_delay_ns       = 100;
   int          max_delay_ns       = 2000;
@@ -19,6 +19,8 @@ module host_memory;
   real         bad_status_rate    = 0.0;
   real         drop_rate          = 0.0;
   real         bad_pointer_rate   = 0.0;
+  bit          bad_chain_only     = 0;
+  real         oversize_rate      = 0.0;
   bit          late_after_timeout = 0;
   bit          sgl                = 0;
   bit          sgl_cycle          = 0;
@@ -39,7 +41,9 @@ module host_memory;
   int     max_full_reads_in_flight [2];
   int     credit_in_flight [2];
   int     max_credit_in_flight [2];
-  int     poisoned, bad_status, dropped, late;
+  int     poisoned, bad_status, dropped, late, oversized;
+  int     chain_reads [2];
+  int     bad_chains;
   int     first_read_seen [2];
 
   // failures
@@ -59,6 +63,7 @@ module host_memory;
 
   host_word_t      memory [longint unsigned];
   bit              page_used [longint unsigned];
+  bit              chain_word [longint unsigned];
 
   // commands
   int              command_port [int];
@@ -91,7 +96,7 @@ module host_memory;
     logic [31:0]       header1;
     logic [31:0]       header2;
     logic [5:0]        words;
-    logic [31:0][31:0] payload;
+    logic [35:0][31:0] payload;
   } completion_t;
 
   completion_t     pending [$];
@@ -170,6 +175,7 @@ module host_memory;
     longint unsigned entry [$];
     longint unsigned page;
     longint unsigned list_page;
+    longint unsigned pointer;
     int offset;
     int entries;
     int total;
@@ -180,13 +186,24 @@ module host_memory;
     int slot;
     int list_index;
     int bad_kind;
+    int chains;
+    int chain_index;
+    int bad_chain;
     logic [63:0] prp1;
 
     total = units * UNIT_BYTES;
     offset = prp_offset_random ? 4 * $urandom_range(1023, 0) : 0;
     if (directed_prp1_valid && key == 0) offset = int'(directed_prp1 & 64'hFFF);
     entries = units + (offset != 0 ? 1 : 0);
+
+    // count the chain pointers, 511 entries a page until the rest fit in one
+    chains = 0;
+    for (int left = entries - 1; left > 512; left -= 511) chains++;
+
+    // choose the bad pointer, a chain pointer half the time when the list chains
     bad_kind = !bad ? -1 : (entries == 1 ? 0 : $urandom_range(entries >= 3 ? 2 : 1, 0));
+    if (bad && chains > 0 && (bad_chain_only || $urandom_range(1, 0) == 0)) bad_kind = 3;
+    bad_chain = bad_kind == 3 ? $urandom_range(chains - 1, 0) : -1;
 
     // place the data pages
     data_byte = 0;
@@ -234,12 +251,21 @@ module host_memory;
     end
     next = 1;
     list_index = 0;
+    chain_index = 0;
     slot = 0;
     while (next < entries) begin
       if (slot == 511 && entries - next > 1) begin
         page = allocate_pages(key, 1);
-        place_descriptor(key, list_page * PAGE_BYTES + 4088, page * PAGE_BYTES, list_index);
-        place_descriptor(key, list_page * PAGE_BYTES + 4092, (page * PAGE_BYTES) >> 32, list_index);
+        pointer = page * PAGE_BYTES;
+        if (chain_index == bad_chain) begin
+          pointer = pointer | longint'($urandom_range(4095, 1));
+          mask[SC_PRP_OFFSET] = 1'b1;
+          bad_chains++;
+        end
+        place_descriptor(key, list_page * PAGE_BYTES + 4088, pointer, list_index);
+        place_descriptor(key, list_page * PAGE_BYTES + 4092, pointer >> 32, list_index);
+        chain_word[(list_page * PAGE_BYTES + 4088) >> 2] = 1'b1;
+        chain_index++;
         list_page = page;
         list_index++;
         slot = 0;
@@ -412,7 +438,8 @@ module host_memory;
     bit bad;
 
     units = $urandom_range(max_units, min_units < max_units ? min_units : max_units);
-    if (list_chain && max_units >= 3 && units < 3) units = 3;
+    if (list_chain >= 1 && max_units >= 3 && units < 3) units = 3;
+    if (list_chain >= 2 && max_units >= 514 && units < 514) units = 514;
     if (directed_prp1_valid && key == 0 && units < 2) units = 2;
     bad = chance(bad_pointer_rate);
     command_port[key] = port;
@@ -445,6 +472,7 @@ module host_memory;
     for (int p = 0; p < page_count[key]; p++) begin
       page = owned_page[longint'(key) * 4096 + p];
       for (int w = 0; w < 1024; w++) memory.delete(page * 1024 + w);
+      chain_word.delete(page * 1024 + 1022);
       page_used.delete(page);
       owned_page.delete(longint'(key) * 4096 + p);
     end
@@ -467,6 +495,7 @@ module host_memory;
     int poison_piece;
     int status_piece;
     int drop_piece;
+    int oversize_piece;
     int boundary;
     longint unsigned piece_ends [$];
     longint unsigned position;
@@ -583,6 +612,8 @@ module host_memory;
     // record the read
     reads[port]++;
     if (descriptor) descriptor_reads[port]++;
+    for (int i = 0; i < words; i++)
+      if (chain_word.exists((address >> 2) + i)) chain_reads[port]++;
     credit_in_flight[port] += credit;
     reads_in_flight[port]++;
     if (bytes == MRRS) full_reads_in_flight[port]++;
@@ -601,6 +632,21 @@ module host_memory;
       position = piece_end;
     end
     pieces = piece_ends.size();
+
+    // Stretch one piece to a doubleword beyond the maximum payload size. It keeps
+    // a true byte count and lower address, so only its length makes it malformed.
+    if (bytes > MAX_PAYLOAD && chance(oversize_rate)) begin
+      do oversize_piece = $urandom_range(pieces - 1, 0);
+      while ((oversize_piece == 0 ? address : piece_ends[oversize_piece - 1]) + MAX_PAYLOAD + 4 > address + bytes);
+      piece_end = (oversize_piece == 0 ? address : piece_ends[oversize_piece - 1]) + MAX_PAYLOAD + 4;
+      while (piece_ends.size() > oversize_piece && piece_ends[oversize_piece] <= piece_end)
+        piece_ends.delete(oversize_piece);
+      piece_ends.insert(oversize_piece, piece_end);
+      pieces = piece_ends.size();
+      oversized++;
+      injected_key.push_back(first.key);
+      injected_code.push_back(SC_DATA_TRANSFER);
+    end
 
     // choose the injected errors of this read
     poison_piece = chance(poison_rate) ? $urandom_range(pieces - 1, 0) : -1;

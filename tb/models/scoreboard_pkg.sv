@@ -16,6 +16,7 @@ package scoreboard_pkg;
   localparam int          CREDIT_BEATS    = 352;
   localparam int          BUFFER_SLOTS    = 8;
   localparam int          MAX_PAYLOAD     = 128;
+  localparam int          MAX_UNITS       = 1024;
 
   // status codes
   localparam int SC_SUCCESS        = 'h00;

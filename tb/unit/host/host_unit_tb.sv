@@ -14,6 +14,8 @@ module host_unit_tb;
   int          tests_failed = 0;
   int          next_tag [2];
   int          completions_checked = 0;
+  int          oversize_seen = 0;
+  bit          transfer_error = 0;
 
   // reads issued and not yet collected
   longint unsigned read_address [$];
@@ -83,11 +85,16 @@ module host_unit_tb;
         foreach (read_tag[r]) if (read_tag[r] == tlp[2][15:8]) index = r;
         bytes = 4 * tlp[0][9:0];
         first_byte = read_address[index] + read_bytes[index] - tlp[1][11:0];
+        if (bytes > MAX_PAYLOAD && host.oversize_rate > 0.0) begin
+          oversize_seen++;
+          transfer_error = 1;
+        end
         if (tlp[0][31:24] != {FMT_3DW_DATA, TYPE_COMPLETION} || tlp[2][31:16] != REQUESTER_ID[port] ||
             tlp[1][11:0] != remaining[tlp[2][15:8]] && host.reorder == 0 ||
-            tlp[1][11:0] > read_bytes[index] || bytes > MAX_PAYLOAD ||
+            tlp[1][11:0] > read_bytes[index] || bytes > MAX_PAYLOAD + 4 ||
+            (bytes > MAX_PAYLOAD && host.oversize_rate == 0.0) ||
             tlp[2][6:0] != first_byte[6:0] || tlp.size() != 3 + bytes / 4 ||
-            ((first_byte + bytes) % 64 != 0 && tlp[1][11:0] != bytes))
+            ((first_byte + bytes) % 64 != 0 && tlp[1][11:0] != bytes && bytes <= MAX_PAYLOAD))
           report(0, $sformatf("completion %08h %08h %08h breaks the completion rules", tlp[0], tlp[1], tlp[2]));
         for (int i = 0; i < bytes / 4; i++)
           buffer[base[tlp[2][15:8]] + (read_bytes[index] - tlp[1][11:0]) / 4 + i] = tlp[3 + i];
@@ -254,6 +261,7 @@ module host_unit_tb;
 
     host.build_command(port, key, cid, tlp, units, mask);
     score.add_command(key, port, cid, key + 1, units, mask);
+    transfer_error = 0;
     if (tlp.size() != 19 || tlp[0] != 32'h4000_0010 || tlp[2] != COMMAND_WINDOW[31:0] ||
         tlp[3][7:0] != 8'h01 || tlp[3][31:16] != 16'(cid) || tlp[15][15:0] != 16'(units - 1))
       report(0, $sformatf("command TLP of key %0d is malformed", key));
@@ -285,9 +293,12 @@ module host_unit_tb;
       end
       collect(port, part);
       foreach (part[i]) data.push_back(part[i]);
+      while (host.injected_key.size() > 0)
+        score.add_injection(host.injected_key.pop_front(), host.injected_code.pop_front());
 
-      // hand whole units to the scoreboard
-      for (int u = 0; u < units; u++) begin
+      // hand whole units to the scoreboard, or fail a command with an oversized completion
+      if (transfer_error) code = SC_DATA_TRANSFER;
+      else for (int u = 0; u < units; u++) begin
         for (int b = 0; b < 4096; b++) payload[b] = 8'(data[u * 1024 + b / 4] >> (8 * (b % 4)));
         score.check_frame(port, cid, u, u == units - 1, 1'b0, 1'b1, payload);
       end
@@ -355,6 +366,36 @@ module host_unit_tb;
     end
     host.max_units = 6;
     report(host.errors == 0 && score.failed == 0, "PRP lists up to 256 units");
+
+    // run chained PRP lists of up to 1024 units, one with a misaligned chain pointer
+    host.min_units = 1000;
+    host.max_units = 1024;
+    host.list_chain = 2;
+    run_command(0, key, 16'h1000 + key);
+    key++;
+    host.bad_pointer_rate = 1.0;
+    host.bad_chain_only = 1;
+    run_command(1, key, 16'h1000 + key);
+    key++;
+    host.bad_pointer_rate = 0.0;
+    host.bad_chain_only = 0;
+    host.list_chain = 0;
+    host.min_units = 1;
+    host.max_units = 6;
+    report(host.errors == 0 && score.failed == 0 && host.chain_reads[0] >= 1 && host.chain_reads[1] == 1
+           && host.bad_chains == 1,
+           $sformatf("chained PRP lists, %0d and %0d chain pointers read, %0d bad", host.chain_reads[0],
+                     host.chain_reads[1], host.bad_chains));
+
+    // run completions stretched beyond the maximum payload size
+    host.oversize_rate = 0.2;
+    for (int i = 0; i < 6; i++) begin
+      run_command(i % 2, key, 16'h1000 + key);
+      key++;
+    end
+    host.oversize_rate = 0.0;
+    report(host.errors == 0 && score.failed == 0 && oversize_seen == host.oversized && oversize_seen > 0,
+           $sformatf("%0d completions of 132 bytes, each counted as injected", oversize_seen));
 
     // run random SGL commands
     host.sgl = 1;

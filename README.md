@@ -107,12 +107,16 @@ These are the known issues, each with its reason. Work may land with them.
    the engine, which has already freed the slot and may post success (second
    review case S3). The credit message has no accepted count or reject flag.
 4. SGL Bit Bucket descriptors are not built.
-5. A PRP list never chains at the top level, because a command moves at most
-   256 units (NLB up to 255) and a list page holds 512 entries. The chaining
-   logic is tested only in the walker's unit test with 8-entry pages.
+5. A command moves up to 1024 units, so its PRP list chains over up to three
+   list pages. The walker's unit test walks such lists with 512-entry and
+   8-entry pages. At the top level the drain arbiter still takes eight bits
+   of the unit index, so every unit from 256 on leaves with a wrong index in
+   its frame header and `prp_chain_4mb` of the full list fails. A chained
+   command takes about 10 ms of simulated time, more than 800 s of wall time,
+   so no chained case is in CI.
 6. An exact duplicate of one completion piece that arrives while other pieces
    of the same read are missing is counted as those bytes and is not
-   detected. A completion of more than 128 bytes is accepted.
+   detected.
 7. The LUT and block RAM counts differ from the estimates: 38,412 LUT4
    (estimate 44,500) and 52 DP16KD (estimate 130), because the units are
    built as the specification needs them, and nothing was padded. The read
@@ -132,11 +136,3 @@ These are the known issues, each with its reason. Work may land with them.
     clocks a descriptor with no bound other than its length, and SGL lists
     whose blocks average below about 48 bytes cannot reach 400 MB/s
     (estimated, not measured).
-13. The receiver's unit test does not catch a link loss that ignores the clock
-    of the CRC verdict (a planted fault of that kind was missed), so that
-    one-clock race is untested.
-14. `full_mixed` seed 104 of the full list fails. After a bad token on port A
-    the engine reuses a tag index that the host model still counts as
-    outstanding, because an MRd reached the model after it had forgotten the
-    port's reads at the link loss. Whether the model or the engine is wrong is
-    not decided (`runs/05-final-rates`).

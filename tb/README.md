@@ -54,9 +54,9 @@ comment. An unknown key or a value that does not parse fails the run.
 | `seed` | 1 | seed, replaced by `+seed=<n>` or `--seed` |
 | `ports` | `a` | `a`, `b` or `both` |
 | `commands` | 8 | commands on each port in use |
-| `min_units`, `max_units` | 1, 4 | units per command drawn from this range (at most 256) |
+| `min_units`, `max_units` | 1, 4 | units per command drawn from this range, 1 to 1024 |
 | `prp_offset` | `random` | PRP1 at a random doubleword offset of its page, or `zero` |
-| `list_chain` | 0 | 1 gives every command at least three PRP entries, so PRP2 is a list pointer |
+| `list_chain` | 0 | 1 gives every command at least three PRP entries, so PRP2 is a list pointer, and 2 gives it at least 514 units, so its list chains to a second page |
 | `prp1` | | PRP1 of the first command of the run |
 | `split` | `mixed` | completions split at 64-byte or 128-byte host boundaries, or either at random |
 | `min_delay_ns`, `max_delay_ns` | 100, 2000 | delay of each completion, drawn evenly |
@@ -67,6 +67,8 @@ comment. An unknown key or a value that does not parse fails the run.
 | `late_after_timeout` | 0 | 1 sends a dropped completion 1.125 to 1.375 completion timeouts after the read |
 | `cpl_timeout_us` | 64 | the engine's completion timeout, used to time late completions |
 | `bad_pointer_rate` | 0 | share of commands with one bad PRP pointer or SGL descriptor |
+| `bad_pointer_kind` | `any` | `chain` spoils a chain pointer of every bad command whose list chains, `any` does so half the time |
+| `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
@@ -82,6 +84,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `expect_first_read` | | `address:bytes` that the first data read of the run must have |
 | `expect_reads_in_flight` | | fewest 512-byte reads that must be seen in flight at once on each port |
 | `expect_commands_queued` | | fewest commands sent and not yet freed that must be seen at once on each port |
+| `expect_chain_reads` | | fewest list fetches, over both ports, that must include a chain pointer |
 | `target_mbps` | | lowest total back-end throughput that passes |
 | `window` | 48 | commands built ahead of their status on each port |
 | `progress_every` | 16 | status entries between progress lines |
@@ -98,7 +101,11 @@ Every command gets its own pages, drawn at random below the command window
 and anywhere in a 48-bit space above 4 GB, so reads use both the 3 DW and the
 4 DW MRd form. Data doubleword `i` of command `k` is a hash of the seed, `k`
 and `i`, so the scoreboard knows the expected stream without storing it. PRP
-data pages are scattered, and PRP lists follow the specification's layout. An
+data pages are scattered, and PRP lists follow the specification's layout,
+chaining to a new list page after 511 entries when more than one entry is
+left, so a 4 MB command with PRP1 at a doubleword offset needs three list
+pages. A bad chain pointer has some of its bits 11:0 set. The model keeps
+every data word of a live command, so long commands need a small `window`. An
 SGL command has up to 48 data blocks of random doubleword-aligned length and
 address, spread over up to 15 segments. A command's memory is freed when its
 status arrives.
@@ -118,10 +125,15 @@ The model fails the run on any MRd that breaks these rules:
   most 352 beats.
 
 Each read is cut into completions at 64-byte or 128-byte host boundaries, and
-every completion gets its own delay. With `reorder 1` the pieces of all
-outstanding reads leave in the order of their delays. When a port's link goes
-down, its pending completions and outstanding reads are forgotten, because
-the bridge returns nothing after a retrain for a read issued before it.
+every completion gets its own delay. An oversized completion (`oversize_rate`)
+is one piece stretched to 132 bytes with a true byte count and lower address,
+so only its length breaks the rules. With `reorder 1` the pieces of all
+outstanding reads leave in the order of their delays. When a port's bridge
+sees its link go down, the model forgets the port's pending completions and
+outstanding reads, and drops every MRd that the bridge received before the
+loss, as the specification's link-loss rules say. It answers every MRd that
+arrives after the relink, so an MRd queued before the loss and sent after the
+relink is answered, and it fails the run once its tag index is granted again.
 
 ## Expected status
 
@@ -131,9 +143,9 @@ these codes:
 | Command | Status accepted |
 |---|---|
 | no injected error | success, with every unit exact and in order |
-| a poisoned or bad-status completion | SC 0x04 |
+| a poisoned, bad-status or oversized completion | SC 0x04 |
 | a dropped completion, late or not | SC 0x22 |
-| a bad PRP pointer | SC 0x13 |
+| a bad PRP pointer, chain pointers included | SC 0x13 |
 | an unknown SGL descriptor type | SC 0x11 |
 | a misaligned SGL segment, or a segment chain over the limit | SC 0x0D |
 | SGL data blocks that do not add up to the command | SC 0x0F |
