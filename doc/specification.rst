@@ -173,8 +173,8 @@ the link down, the read issuer empties its MRd queue, the transmit merge drops
 the beat it holds, the status sender abandons an entry in progress, and the
 transmitter flushes its FIFO. A read granted in the last clock before the loss
 is therefore discarded with its retired tag, and a status entry is sent again
-from the bridge's count. Every MRd that the bridge answers carries a tag that
-the port granted after the relink and still holds live.
+from the bridge's count. Every MRd that the bridge answers therefore carries
+a tag that the port granted after the last relink.
 
 Flow control and resend
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -74,8 +74,8 @@ simulation logs come from `tb/run_tests.py`.
 |---|---|---|
 | 400 MB/s of write payload per port alone | port A 433.6 MB/s, port B 433.4 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/05-final-rates`, commit `f087fe9` |
 | 640 MB/s on both ports together | 676.4 MB/s (348.0 and 328.4) | `full_both_640`, `runs/05-final-rates`, commit `f087fe9` |
-| Back-end stream equal to the host model byte for byte on every command, all tags and credits returned | every case of `tests/ci.list` (18), and 8 of the 9 runs of `tests/full.list` (see the open list) | CI list at commit `364196e`, full list at `f087fe9` |
-| Errors end the command with a status, never a hang | poisoned, unsuccessful and dropped completions, late completions after a timeout, bad PRP pointers, SGL errors, link loss on both ports, credit stalls and credit-lane loss | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `full_mixed` |
+| Back-end stream equal to the host model byte for byte on every command, all tags and credits returned | every case of `tests/ci.list` (19). Of `tests/full.list`, the rate runs and `smoke_both` passed before the link-loss fix and were not run after it, `full_mixed` (seeds 104 to 106) and `error_link_loss` pass with it, and `prp_chain_4mb` fails (see the open list) | CI list at `b5ff6a0`, rate runs at `f087fe9`, `runs/06-link-loss-reads` |
+| Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized and dropped completions, late completions after a timeout, bad PRP pointers, SGL errors, link loss on both ports, credit stalls and credit-lane loss | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `full_mixed` |
 | Every built clock meets its target, hold too, on the committed seed and one other | all four seeds pass; seed 1: core 60.8 MHz, receive 150.9 and 175.8, credit 179.0, transmit 138.0 and 150.4 MHz | `runs/04-receive-clock-margin`, commit `a0d613e` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 54 crossings, structural check clean; routed delays of seed 1 within bound | `make cdc`, `make cdc-routed`, commit `a0d613e` |
