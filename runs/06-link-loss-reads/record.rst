@@ -66,4 +66,6 @@ error_link_loss 15  pass (CI list)               pass
 =================== ============================ ======================
 
 The runs after the fix took 1305 to 1349 s each, three at a time on a shared
-machine. The other entries of the full list were not run again here.
+machine. ``full_mixed`` seed 104 and ``error_link_loss`` seeds 204 and 205
+passed again on ``b5ff6a0``, which adds the 4 MB commands and the payload-size
+check. The other entries of the full list were not run again here.
