@@ -111,9 +111,12 @@ These are the known issues, each with its reason. Work may land with them.
    list pages. The walker's unit test walks such lists with 512-entry and
    8-entry pages. At the top level the drain arbiter still takes eight bits
    of the unit index, so every unit from 256 on leaves with a wrong index in
-   its frame header and `prp_chain_4mb` of the full list fails. A chained
-   command takes about 10 ms of simulated time, more than 800 s of wall time,
-   so no chained case is in CI.
+   its frame header and `prp_chain_4mb` of the full list fails. With the
+   scoreboard comparing unit indices modulo 256, in a copy of the tree at
+   `b5ff6a0`, the same case passed: a 1024-unit command over three list
+   pages, and one that failed with SC 0x13 on its chain pointer after 504
+   units. A chained command takes about 10 ms of simulated time, more than
+   800 s of wall time, so no chained case is in CI.
 6. An exact duplicate of one completion piece that arrives while other pieces
    of the same read are missing is counted as those bytes and is not
    detected.
