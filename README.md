@@ -74,8 +74,8 @@ simulation logs come from `tb/run_tests.py`.
 |---|---|---|
 | 400 MB/s of write payload per port alone | port A 433.6 MB/s, port B 433.4 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/05-final-rates`, commit `f087fe9` |
 | 640 MB/s on both ports together | 676.4 MB/s (348.0 and 328.4) | `full_both_640`, `runs/05-final-rates`, commit `f087fe9` |
-| Back-end stream equal to the host model byte for byte on every command, all tags and credits returned | every case of `tests/ci.list` (18), and 8 of the 9 runs of `tests/full.list` (see the open list) | CI list at commit `364196e`, full list at `f087fe9` |
-| Errors end the command with a status, never a hang | poisoned, unsuccessful and dropped completions, late completions after a timeout, bad PRP pointers, SGL errors, link loss on both ports, credit stalls and credit-lane loss | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `full_mixed` |
+| Back-end stream equal to the host model byte for byte on every command, all tags and credits returned | every case of `tests/ci.list` (19). Of `tests/full.list`, the rate runs and `smoke_both` passed before the link-loss fix and were not run after it, `full_mixed` (seeds 104 to 106) and `error_link_loss` pass with it, and `prp_chain_4mb` fails (see the open list) | CI list at `b5ff6a0`, rate runs at `f087fe9`, `runs/06-link-loss-reads` |
+| Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized and dropped completions, late completions after a timeout, bad PRP pointers, SGL errors, link loss on both ports, credit stalls and credit-lane loss | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `full_mixed` |
 | Every built clock meets its target, hold too, on the committed seed and one other | all four seeds pass; seed 1: core 60.8 MHz, receive 150.9 and 175.8, credit 179.0, transmit 138.0 and 150.4 MHz | `runs/04-receive-clock-margin`, commit `a0d613e` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 54 crossings, structural check clean; routed delays of seed 1 within bound | `make cdc`, `make cdc-routed`, commit `a0d613e` |
@@ -107,12 +107,19 @@ These are the known issues, each with its reason. Work may land with them.
    the engine, which has already freed the slot and may post success (second
    review case S3). The credit message has no accepted count or reject flag.
 4. SGL Bit Bucket descriptors are not built.
-5. A PRP list never chains at the top level, because a command moves at most
-   256 units (NLB up to 255) and a list page holds 512 entries. The chaining
-   logic is tested only in the walker's unit test with 8-entry pages.
+5. A command moves up to 1024 units, so its PRP list chains over up to three
+   list pages. The walker's unit test walks such lists with 512-entry and
+   8-entry pages. At the top level the drain arbiter still takes eight bits
+   of the unit index, so every unit from 256 on leaves with a wrong index in
+   its frame header and `prp_chain_4mb` of the full list fails. With the
+   scoreboard comparing unit indices modulo 256, in a copy of the tree at
+   `b5ff6a0`, the same case passed: a 1024-unit command over three list
+   pages, and one that failed with SC 0x13 on its chain pointer after 504
+   units. A chained command takes about 10 ms of simulated time, more than
+   800 s of wall time, so no chained case is in CI.
 6. An exact duplicate of one completion piece that arrives while other pieces
    of the same read are missing is counted as those bytes and is not
-   detected. A completion of more than 128 bytes is accepted.
+   detected.
 7. The LUT and block RAM counts differ from the estimates: 38,412 LUT4
    (estimate 44,500) and 52 DP16KD (estimate 130), because the units are
    built as the specification needs them, and nothing was padded. The read
@@ -132,15 +139,7 @@ These are the known issues, each with its reason. Work may land with them.
     clocks a descriptor with no bound other than its length, and SGL lists
     whose blocks average below about 48 bytes cannot reach 400 MB/s
     (estimated, not measured).
-13. The receiver's unit test does not catch a link loss that ignores the clock
-    of the CRC verdict (a planted fault of that kind was missed), so that
-    one-clock race is untested.
-14. `full_mixed` seed 104 of the full list fails. After a bad token on port A
-    the engine reuses a tag index that the host model still counts as
-    outstanding, because an MRd reached the model after it had forgotten the
-    port's reads at the link loss. Whether the model or the engine is wrong is
-    not decided (`runs/05-final-rates`).
-15. The four-state planted fault `usb_data_enable` no longer applies, because
+13. The four-state planted fault `usb_data_enable` no longer applies, because
     the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
     bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
     fails (`runs/06-shared-verification-scripts`).
