@@ -556,3 +556,94 @@ module BB (
   assign B = T ? 1'bz : I;
   assign O = B;
 endmodule
+
+// 1:1 DDR output
+//
+// Follows the ECP5 and ECP5-5G High-Speed I/O Interface technical note,
+// section on the generic DDR X1 transmit interface (ODDRX1F). D0 and D1 are
+// taken on each rising SCLK edge, D0 is sent while SCLK is high and D1 while
+// it is low. RST clears the output.
+module ODDRX1F (
+  input  SCLK,
+  input  RST,
+  input  D0,
+  input  D1,
+  output Q
+);
+
+  logic first;
+  logic second;
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST === 1'b1) begin
+      first  <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first  <= D0;
+      second <= D1;
+    end
+  end
+
+  assign Q = SCLK ? first : second;
+
+endmodule
+
+// I/O cell registers
+//
+// Follow the ECP5 and ECP5-5G sysI/O Usage Guide, section on the input and
+// output registers, and the FPGA Libraries Reference Guide entries for the
+// cells. SP is the clock enable. The B cells preset asynchronously on PD, the
+// D cells clear asynchronously on CD.
+module OFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input      PD,
+  input      D,
+  input      SP,
+  input      SCLK,
+  output reg Q
+);
+
+  always @(posedge SCLK or posedge PD)
+    if (PD)
+      Q <= 1'b1;
+    else if (SP)
+      Q <= D;
+
+endmodule
+
+module OFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input      CD,
+  input      D,
+  input      SP,
+  input      SCLK,
+  output reg Q
+);
+
+  always @(posedge SCLK or posedge CD)
+    if (CD)
+      Q <= 1'b0;
+    else if (SP)
+      Q <= D;
+
+endmodule
+
+module IFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input      CD,
+  input      D,
+  input      SP,
+  input      SCLK,
+  output reg Q
+);
+
+  always @(posedge SCLK or posedge CD)
+    if (CD)
+      Q <= 1'b0;
+    else if (SP)
+      Q <= D;
+
+endmodule

@@ -1,0 +1,401 @@
+// SDR SDRAM controller, BL8
+
+module sdram_controller #(
+  parameter int POWER_UP_CLOCKS   = 20000,
+  parameter int REFRESH_CLOCKS    = 740,
+  parameter int READ_CAPTURE_EDGE = 4
+) (
+  input  logic         clock,
+  input  logic         reset,
+  output logic         initialised,
+  output logic [15:0]  refreshes,
+
+  // bursts of eight words, word n of the burst in bits 32n+31:32n
+  input  logic         access_valid,
+  output logic         access_ready,
+  input  logic         access_write,
+  input  logic [20:0]  access_burst,
+  input  logic [255:0] access_data,
+  input  logic [7:0]   access_word_enable,
+  output logic         read_valid,
+  output logic [31:0]  read_data,
+
+  // pins
+  output logic         sdram_clock,
+  output logic         sdram_cs_n,
+  output logic         sdram_ras_n,
+  output logic         sdram_cas_n,
+  output logic         sdram_we_n,
+  output logic [1:0]   sdram_ba,
+  output logic [12:0]  sdram_address,
+  inout  wire  [31:0]  sdram_dq,
+  output logic [3:0]   sdram_dqm
+);
+
+  // clock counts at 100 MHz
+  localparam int T_RCD   = 2;
+  localparam int T_RP    = 2;
+  localparam int T_RAS   = 5;
+  localparam int T_RC    = 6;
+  localparam int T_RFC   = 7;
+  localparam int T_RRD   = 2;
+  localparam int T_MRD   = 2;
+  localparam int BURST   = 8;
+  localparam int INIT_REFRESHES = 8;
+
+  // Close a bank no earlier than ten clocks after its last READ or WRITE,
+  // which covers the write recovery after the last data word (7 + tWR) and
+  // the end of a read burst.
+  localparam int ACCESS_TO_PRECHARGE = 10;
+
+  // Start a write no earlier than 13 clocks after a read, so that the
+  // SDRAM has released the data bus after its last word (CL + BL, and up to
+  // tHZ after the next SDRAM clock edge) before the engine drives it.
+  localparam int READ_TO_WRITE = 13;
+
+  // burst length 8, sequential, CAS latency 3, burst writes
+  localparam logic [12:0] MODE = 13'b000_0_00_011_0_011;
+
+  localparam logic [3:0] COMMAND_NOP       = 4'b0111;
+  localparam logic [3:0] COMMAND_ACTIVE    = 4'b0011;
+  localparam logic [3:0] COMMAND_READ      = 4'b0101;
+  localparam logic [3:0] COMMAND_WRITE     = 4'b0100;
+  localparam logic [3:0] COMMAND_PRECHARGE = 4'b0010;
+  localparam logic [3:0] COMMAND_REFRESH   = 4'b0001;
+  localparam logic [3:0] COMMAND_MODE      = 4'b0000;
+
+  typedef enum logic [2:0] {
+    POWER_UP,
+    INIT_PRECHARGE,
+    INIT_REFRESH,
+    INIT_MODE,
+    INIT_WAIT,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic [14:0] power_up_count;
+  logic [3:0]  init_refreshes;
+
+  // bank state and timers
+  logic        bank_open [4];
+  logic [12:0] bank_row [4];
+  logic [3:0]  precharge_wait [4];
+  logic [3:0]  activate_wait [4];
+  logic [3:0]  access_wait [4];
+  logic [3:0]  activate_any_wait;
+  logic [3:0]  read_wait;
+  logic [3:0]  write_wait;
+  logic [3:0]  command_wait;
+  logic [9:0]  refresh_count;
+  logic        refresh_due;
+
+  // request fields
+  logic [1:0]  request_bank;
+  logic [12:0] request_row;
+  logic [8:0]  request_column;
+
+  assign request_bank   = access_burst[7:6];
+  assign request_row    = access_burst[20:8];
+  assign request_column = {access_burst[5:0], 3'b000};
+
+  // choose this clock's command
+  logic [3:0]  next_command;
+  logic [1:0]  next_bank;
+  logic [12:0] next_address;
+  logic        issue_activate;
+  logic        issue_read;
+  logic        issue_write;
+  logic        issue_precharge;
+  logic        issue_precharge_all;
+  logic        issue_refresh;
+  logic        issue_mode;
+  logic        any_open;
+  logic        all_precharge_ready;
+  logic        all_activate_ready;
+  logic        row_hit;
+
+  always_comb begin
+    any_open            = 1'b0;
+    all_precharge_ready = 1'b1;
+    all_activate_ready  = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      any_open            = any_open || bank_open[bank];
+      all_precharge_ready = all_precharge_ready && precharge_wait[bank] == 0;
+      all_activate_ready  = all_activate_ready && activate_wait[bank] == 0;
+    end
+  end
+
+  assign row_hit = bank_open[request_bank] && bank_row[request_bank] == request_row;
+
+  always_comb begin
+    issue_activate      = 1'b0;
+    issue_read          = 1'b0;
+    issue_write         = 1'b0;
+    issue_precharge     = 1'b0;
+    issue_precharge_all = 1'b0;
+    issue_refresh       = 1'b0;
+    issue_mode          = 1'b0;
+    if (command_wait == 0) begin
+      case (state)
+        INIT_PRECHARGE: issue_precharge_all = 1'b1;
+        INIT_REFRESH:   issue_refresh = all_activate_ready;
+        INIT_MODE:      issue_mode = 1'b1;
+        RUN: begin
+          if (refresh_due) begin
+            if (any_open)
+              issue_precharge_all = all_precharge_ready;
+            else
+              issue_refresh = all_activate_ready;
+          end else if (access_valid) begin
+            if (row_hit) begin
+              if (access_wait[request_bank] == 0) begin
+                issue_write = access_write && write_wait == 0;
+                issue_read  = !access_write && read_wait == 0;
+              end
+            end else if (bank_open[request_bank]) begin
+              issue_precharge = precharge_wait[request_bank] == 0;
+            end else begin
+              issue_activate = activate_wait[request_bank] == 0 && activate_any_wait == 0;
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign access_ready = issue_read || issue_write;
+
+  always_comb begin
+    next_command = COMMAND_NOP;
+    next_bank    = request_bank;
+    next_address = '0;
+    if (issue_activate) begin
+      next_command = COMMAND_ACTIVE;
+      next_address = request_row;
+    end else if (issue_read || issue_write) begin
+      next_command = issue_write ? COMMAND_WRITE : COMMAND_READ;
+      next_address = {4'b0000, request_column};
+    end else if (issue_precharge) begin
+      next_command = COMMAND_PRECHARGE;
+    end else if (issue_precharge_all) begin
+      next_command = COMMAND_PRECHARGE;
+      next_bank    = 2'b00;
+      next_address = 13'h0400;
+    end else if (issue_refresh) begin
+      next_command = COMMAND_REFRESH;
+      next_bank    = 2'b00;
+    end else if (issue_mode) begin
+      next_command = COMMAND_MODE;
+      next_bank    = 2'b00;
+      next_address = MODE;
+    end
+  end
+
+  function automatic logic [3:0] count_down(input logic [3:0] count, input int start);
+    logic [3:0] lowered;
+    lowered = count == 0 ? 4'd0 : count - 1'b1;
+    if (start > 0 && 4'(start - 1) > lowered)
+      return 4'(start - 1);
+    return lowered;
+  endfunction
+
+  // sequence, bank state and timers
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      state             <= POWER_UP;
+      power_up_count    <= '0;
+      init_refreshes    <= '0;
+      initialised       <= 1'b0;
+      refreshes         <= '0;
+      refresh_count     <= '0;
+      refresh_due       <= 1'b0;
+      activate_any_wait <= '0;
+      read_wait         <= '0;
+      write_wait        <= '0;
+      command_wait      <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_open[bank]      <= 1'b0;
+        bank_row[bank]       <= '0;
+        precharge_wait[bank] <= '0;
+        activate_wait[bank]  <= '0;
+        access_wait[bank]    <= '0;
+      end
+    end else begin
+      // initialisation
+      case (state)
+        POWER_UP: begin
+          power_up_count <= power_up_count + 1'b1;
+          if (power_up_count == 15'(POWER_UP_CLOCKS - 1))
+            state <= INIT_PRECHARGE;
+        end
+        INIT_PRECHARGE: if (issue_precharge_all) state <= INIT_REFRESH;
+        INIT_REFRESH: if (issue_refresh) begin
+          init_refreshes <= init_refreshes + 1'b1;
+          if (init_refreshes == 4'(INIT_REFRESHES - 1))
+            state <= INIT_MODE;
+        end
+        INIT_MODE: if (issue_mode) state <= INIT_WAIT;
+        INIT_WAIT: if (command_wait == 0) begin
+          state       <= RUN;
+          initialised <= 1'b1;
+        end
+        default: ;
+      endcase
+
+      // refresh interval, counted from each REFRESH command
+      if (issue_refresh) begin
+        refresh_count <= '0;
+        refresh_due   <= 1'b0;
+        refreshes     <= refreshes + 1'b1;
+      end else begin
+        if (refresh_count != 10'h3FF)
+          refresh_count <= refresh_count + 1'b1;
+        if (state == RUN && refresh_count >= 10'(REFRESH_CLOCKS - 1))
+          refresh_due <= 1'b1;
+      end
+
+      // shared timers
+      activate_any_wait <= count_down(activate_any_wait, issue_activate ? T_RRD : 0);
+      read_wait         <= count_down(read_wait, (issue_read || issue_write) ? BURST : 0);
+      write_wait        <= count_down(write_wait, issue_read ? READ_TO_WRITE : issue_write ? BURST : 0);
+      command_wait      <= count_down(command_wait, issue_refresh ? T_RFC : issue_mode ? T_MRD : 0);
+
+      // bank timers
+      for (int bank = 0; bank < 4; bank++) begin
+        logic selected;
+        selected = request_bank == 2'(bank);
+        precharge_wait[bank] <= count_down(precharge_wait[bank],
+                                           (selected && issue_activate) ? T_RAS :
+                                           (selected && access_ready) ? ACCESS_TO_PRECHARGE : 0);
+        activate_wait[bank]  <= count_down(activate_wait[bank],
+                                           (selected && issue_activate) ? T_RC :
+                                           ((selected && issue_precharge) || issue_precharge_all) ? T_RP : 0);
+        access_wait[bank]    <= count_down(access_wait[bank], (selected && issue_activate) ? T_RCD : 0);
+        if (selected && issue_activate) begin
+          bank_open[bank] <= 1'b1;
+          bank_row[bank]  <= request_row;
+        end else if ((selected && issue_precharge) || issue_precharge_all) begin
+          bank_open[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // command, address and write data registers
+  logic [3:0]   command_register;
+  logic [1:0]   bank_register;
+  logic [12:0]  address_register;
+  logic [3:0]   mask_register;
+  logic [31:0]  data_register;
+  logic         drive_register;
+  logic [223:0] write_words;
+  logic [6:0]   write_enables;
+  logic [2:0]   write_left;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      command_register <= COMMAND_NOP;
+      bank_register    <= '0;
+      address_register <= '0;
+      mask_register    <= '1;
+      data_register    <= '0;
+      drive_register   <= 1'b0;
+      write_words      <= '0;
+      write_enables    <= '0;
+      write_left       <= '0;
+    end else begin
+      command_register <= next_command;
+      bank_register    <= next_bank;
+      address_register <= next_address;
+
+      // send the burst's words on the clocks after its WRITE
+      if (issue_write) begin
+        data_register  <= access_data[31:0];
+        mask_register  <= {4{!access_word_enable[0]}};
+        drive_register <= 1'b1;
+        write_words    <= access_data[255:32];
+        write_enables  <= access_word_enable[7:1];
+        write_left     <= 3'(BURST - 1);
+      end else if (write_left != 0) begin
+        data_register  <= write_words[31:0];
+        mask_register  <= {4{!write_enables[0]}};
+        drive_register <= 1'b1;
+        write_words    <= {32'd0, write_words[223:32]};
+        write_enables  <= {1'b0, write_enables[6:1]};
+        write_left     <= write_left - 1'b1;
+      end else begin
+        mask_register  <= {4{!initialised}};
+        drive_register <= 1'b0;
+      end
+    end
+  end
+
+  // The input registers take word 0 on the READ_CAPTURE_EDGE-th edge after
+  // the READ leaves its output register, which is one clock behind the
+  // command register here.
+  localparam int READ_DELAY = READ_CAPTURE_EDGE + 1;
+
+  logic [READ_DELAY-1:0] read_pipe;
+  logic [3:0]            read_left;
+  logic [31:0]           captured;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      read_pipe <= '0;
+      read_left <= '0;
+    end else begin
+      read_pipe <= {read_pipe[READ_DELAY-2:0], issue_read};
+      if (read_pipe[READ_DELAY-1])
+        read_left <= 4'(BURST);
+      else if (read_left != 0)
+        read_left <= read_left - 1'b1;
+    end
+  end
+
+  assign read_valid = read_left != 0;
+  assign read_data  = captured;
+
+  sdram_io pins (
+    .clock         (clock),
+    .reset         (reset),
+    .command       (command_register),
+    .bank          (bank_register),
+    .address       (address_register),
+    .mask          (mask_register),
+    .write_data    (data_register),
+    .write_drive   (drive_register),
+    .read_data     (captured),
+    .sdram_clock   (sdram_clock),
+    .sdram_cs_n    (sdram_cs_n),
+    .sdram_ras_n   (sdram_ras_n),
+    .sdram_cas_n   (sdram_cas_n),
+    .sdram_we_n    (sdram_we_n),
+    .sdram_ba      (sdram_ba),
+    .sdram_address (sdram_address),
+    .sdram_dq      (sdram_dq),
+    .sdram_dqm     (sdram_dqm)
+  );
+
+`ifndef SYNTHESIS
+  // check the refresh interval, 781 clocks at most
+  int unsigned since_refresh;
+  logic        refreshed_once;
+
+  always @(posedge clock or posedge reset) begin
+    if (reset) begin
+      since_refresh  <= 0;
+      refreshed_once <= 1'b0;
+    end else if (issue_refresh) begin
+      since_refresh  <= 0;
+      refreshed_once <= 1'b1;
+    end else begin
+      since_refresh <= since_refresh + 1;
+      if (refreshed_once && state == RUN && since_refresh == 781)
+        $error("sdram_controller %m: no REFRESH for 781 clocks");
+    end
+  end
+`endif
+
+endmodule
