@@ -208,7 +208,79 @@ Module                      Ports and parameters
 ``edge_clock_buffer``       ``clock_in``, ``stop``, ``edge_clock``. ECLKSYNCB alone, for an edge clock whose slow clock comes from its PLL.
 ``pll``                     parameters for the dividers, ``clock_in``, ``reset``, ``clock_out[3:0]``, ``locked``. EHXPLLL.
 ``global_buffer``           ``clock_in``, ``enable``, ``clock_out``. DCCA, the clock enable of a global clock.
+``sdram_io``                ``clock``, ``reset``, ``command[3:0]`` (``{cs_n, ras_n, cas_n, we_n}``), ``bank``, ``address``, ``mask``, ``write_data``, ``write_drive``, ``read_data``, and the SDRAM pins. OFS1P3BX, OFS1P3DX, IFS1P3DX and BB per pin, ODDRX1F for ``sdram_clock``.
 =========================== ===========================================================================
+
+Each flip-flop of ``sdram_io`` drives only its pin or takes only its pin, so
+nextpnr packs it into the pin's I/O cell (it packs a flip-flop marked
+``syn_useioff``, which the Diamond I/O register cells carry after
+``synth_ecp5``). Every data pin has its own release register, because a
+shared output-enable flip-flop cannot be packed into 32 cells. The Yosys
+black-box library that the flow reads lacks these four cells, so
+``sdram_io`` declares them as black boxes when ``SYNTHESIS`` is defined.
+
+Trace subsystem
+---------------
+
+``trace_unit`` holds the trace path from the engine's events to the SDRAM and
+back to the USB bridge. Events stay in ``core_clk``, the ring and the SDRAM in
+``sdram_clk``, and the readout words reach ``usb_clk``.
+
+======================== ============= ===================================================================
+Unit                     Clock         Job
+======================== ============= ===================================================================
+``trace_capture``        ``core_clk``  event queue, drops and markers, start records, one record every five clocks
+``trace_ring``           ``sdram_clk`` record pairs to SDRAM bursts, ring registers, readout reader and its staging buffer
+``sdram_controller``     ``sdram_clk`` initialisation, refresh, open rows, BL8 reads and writes
+``sdram_io``             ``sdram_clk`` I/O registers and the forwarded clock
+======================== ============= ===================================================================
+
+``trace_capture`` keeps one LUT RAM of 16 events per source and a LUT RAM of
+16 groups, where a group is the set of sources that had an event in one
+clock, with that clock's timestamp. The head group's lowest remaining source
+is loaded into a head register, so the queue drains in arrival order and
+source order with a single read port per store. The 16-entry limit is an
+occupancy count over all stores and the head register. Each record leaves as
+a 130-bit word, with a clear flag in bit 129, a store flag in bit 128 and the
+record in bits 127:0 (DW0 in bits 31:0). A clear crosses in this word, so it
+always reaches the ring ahead of the ``0xFE`` record that follows it.
+
+``trace_ring`` fills a pair buffer from the records, and asks the controller
+for a write burst when the odd record is in, or when a lone even record has
+waited 64 clocks. The readout reader reads whole bursts, keeps the words of
+the requested records, and issues a burst only while its 32-word staging
+buffer has room for every word in flight. The staging buffer and the
+512-word readout FIFO hold 136 records, well below the 256 that a readout
+may read ahead. The ring gives the reader up to four bursts in a row when
+both wait.
+
+``sdram_controller`` takes one burst request at a time (``access_valid``,
+``access_ready``, ``access_write``, ``access_burst[20:0]`` as word address
+bits 23:3, ``access_data[255:0]`` with word *n* in bits ``32n+31:32n``,
+``access_word_enable[7:0]``) and returns read words on ``read_valid`` and
+``read_data``, eight clocks in a row per burst. It decides one command per
+clock from per-bank timers and drives ``sdram_io`` one clock ahead of the
+pins. ``POWER_UP_CLOCKS`` (20000) and ``READ_CAPTURE_EDGE`` (4) are
+parameters for simulation and for the board.
+
+Every crossing of the subsystem follows the clocking rules:
+
+=============================== ======================= ==========================================
+Crossing                        Kind                    Reset of either side
+=============================== ======================= ==========================================
+records, core to SDRAM          ``async_fifo``, 16 x 130 both sides held in reset
+ring registers, SDRAM to core   ``sync_handshake``      core copies read 0 while SDRAM is in reset
+readout request, USB to SDRAM   ``sync_handshake``      USB side held in reset while SDRAM is
+readout words, SDRAM to USB     ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
+SDRAM initialised, to USB       ``sync_level``          ``readout_sdram_ready`` low
+domain resets                   ``reset_sync``          asserted at once, released two clocks later
+=============================== ======================= ==========================================
+
+Each FIFO side is held in reset while the other side's domain is, through a
+``reset_sync`` of that domain's reset, because a FIFO whose write pointer
+returns to zero alone would show its read side stale words. The USB side
+takes a readout request only when the previous readout's words have all
+left, so the reader is always idle when a request arrives.
 
 Instance names
 --------------

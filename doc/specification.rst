@@ -707,16 +707,38 @@ read. The CID field of the read and completion records is 0.
 Rate limit and drops
 ~~~~~~~~~~~~~~~~~~~~
 
-Events wait in a queue of 16 entries. When several events occur in one clock
-they enter the queue in the order port A, port B, back end. An event that
-finds the queue full is dropped and counted, and the next record written after
-one or more drops is a drop marker, written ahead of the next event record.
-Every event is therefore either in a record or counted in a marker, and
-``TRACE_RECORDS`` counts event records and markers together.
+Events wait in a queue of 16 entries, which includes the event that is next
+to be written. When several events occur in one clock they enter the queue in
+the order port A, port B, back end, and within a port in the order link,
+command started, completion, timeout, command ended. The free entries are
+counted at the start of the clock, so when ``n`` entries are free the first
+``n`` events of that clock enter and the rest are dropped. A dropped event is
+counted, and the next record written after one or more drops is a drop
+marker, written ahead of the next event record. After a marker the oldest
+queued event is written before another marker, and drops in between are
+counted in that later marker. A queue that drops events in every clock
+therefore still drains, with markers and event records taking turns. Every
+event is either in a record or counted in a marker, and ``TRACE_RECORDS``
+counts event records and markers together.
 
-The trace starts with a ``0xFE`` record after the ring is cleared and when
-``TRACE_CONTROL`` enables it. While it is disabled, events are neither
-recorded nor counted.
+An event record carries the core clock in which the event occurred. A start
+record and a drop marker carry the clock in which they are written.
+
+The trace starts with a ``0xFE`` record when the core leaves reset with the
+trace enabled, when ``TRACE_CONTROL`` enables it, after a clear and after a
+reset of the ``sdram_clk`` domain. While the trace is disabled, events are
+neither recorded nor counted, and events still in the queue when it is
+disabled are discarded the same way. A clear empties the ring
+(``TRACE_WRITE_POINTER``, ``TRACE_WRAPS`` and ``TRACE_RECORDS`` return to 0),
+sets ``TRACE_DROPPED`` to 0 and discards the queue, and the ``0xFE`` record is
+then record 0. A clear written while the trace is disabled empties the ring at
+once, and the ``0xFE`` record follows when the trace is enabled.
+
+While the ``sdram_clk`` domain is in reset, every event is dropped and
+counted, and so are the events still queued when the reset begins. Records
+already on their way to the ring are lost with it. When the reset ends the
+ring is empty, and it begins with the ``0xFE`` record followed by a drop
+marker that counts those events.
 
 Ring
 ~~~~
@@ -726,6 +748,14 @@ Ring
 when the write pointer has passed it, so you read the ring up to the write
 pointer. The writer never waits for the reader, so records older than one
 ring are overwritten. The ring holds 0.42 s at the 160 MB/s peak.
+
+Records are written in pairs, one burst of eight words holding an even record
+and the odd record after it. A record that has waited 64 ``sdram_clk`` cycles
+without its partner is written alone, with ``sdram_dqm`` masking the other
+four words of the burst, and the write pointer passes it. Its partner is then
+written into the same burst with the first four words masked. A record
+therefore reaches the ring within about 1 us of its event when the queue is
+empty.
 
 SDRAM
 -----
@@ -768,6 +798,45 @@ The controller keeps a row open while the stream stays in it. Capture at the
 160 MB/s peak and a USB readout at 40 MB/s need 200 of the 400 MB/s raw, and
 the controller's row and refresh overhead must leave at least 280 MB/s usable
 for a sequential stream.
+
+Commands
+~~~~~~~~
+
+Every command, address, mask and data bit is registered in its I/O cell, and
+``sdram_clock`` is forwarded from its own I/O cell at 180 degrees, so the
+SDRAM samples each command in the middle of its clock. Between commands the
+controller sends NOP, and ``sdram_dqm`` is low except on masked write words.
+Besides the table above, it keeps these spacings:
+
+============================== ========= =====================================================
+Between                        Clocks    Reason
+============================== ========= =====================================================
+READ or WRITE and PRECHARGE    10        last write word plus tWR, and the end of a read burst
+READ and WRITE                 13        the SDRAM releases the data bus after CL + BL
+WRITE and READ, equal commands 8         one burst on the data bus
+AUTO REFRESH and the next one  752       740 counted, and up to 12 waiting for the banks
+============================== ========= =====================================================
+
+With CAS latency 3 the SDRAM drives read word 0 after its clock edge two
+clocks after the READ and holds it until after the next edge. Counting the
+timing budget's read edge 2 from that edge, the controller takes word 0 on
+the fourth ``sdram_clk`` edge after the edge that launches the READ from its
+I/O register, and one word on every edge after that. The SDRAM timing budget
+names the fifth edge because it counts from the edge CL clocks after the
+READ, which is one edge late for the data sheet's definition of CAS latency. A
+testbench model sees the same edge only if it delays ``sdram_clock`` and the
+read data by about the budget's 3.3 ns and 1.5 ns and drives each word tAC
+after its clock edge.
+
+A sequential stream of bursts in one direction runs back to back. When the
+stream enters the next bank, the PRECHARGE and ACTIVE of that bank fit in the
+eight clocks of the burst before, so a row change costs nothing. Each refresh
+stops the data bus for 13 clocks (10 to PRECHARGE ALL, 2 to AUTO REFRESH, 7
+to ACTIVE and 2 to the access, less the 8 of the last burst), once every 752
+clocks at most. The usable bandwidth is therefore 400 MB/s x (1 - 13/752) =
+393 MB/s, above the 280 MB/s required. Each change from reading to writing
+costs another 5 clocks, and the readout therefore takes up to four bursts in
+a row while capture records wait.
 
 Core interfaces
 ---------------
@@ -857,10 +926,13 @@ Offset  Name                     Access  Reset                 Meaning
 ``port_b_rx_clk``, ``tx_left_clk``, ``tx_right_clk``, ``credit_rx_clk``,
 ``sdram_clk`` and ``usb_clk``. ``RESET_STATUS`` uses the same bits.
 
-The trace registers are kept in the SDRAM domain and read through a
-synchronized copy, so a read may lag the ring by up to 1 us. When capture has
-stopped they settle, and ``TRACE_RECORDS`` then equals the records that a
-readout finds.
+``TRACE_WRITE_POINTER``, ``TRACE_WRAPS``, ``TRACE_RECORDS`` and
+``SDRAM_STATUS`` are kept in the SDRAM domain and read through a synchronized
+copy, so a read may lag the ring by up to 1 us. ``TRACE_DROPPED`` is counted
+in the core domain, where the events are dropped. When capture has stopped the
+registers settle, and ``TRACE_RECORDS`` then equals the records that a
+readout finds as long as ``TRACE_WRAPS`` is 0. While the ``sdram_clk`` domain
+is in reset the SDRAM-domain copies read 0.
 
 Device pins
 -----------

@@ -64,7 +64,8 @@ module command_context
   input  logic [15:0]  rx_status_received,
   output logic [15:0]  tx_commands_committed,
   output logic [15:0]  tx_slots_freed,
-  output logic [5:0]   commands_active
+  output logic [5:0]   commands_active,
+  output trace_event_t trace_end
 );
 
   localparam int SLOTS = COMMAND_SLOTS;
@@ -324,6 +325,31 @@ module command_context
       if (slot_release)
         slot_state[slot_release_index] <= SLOT_FREE;
     end
+  end
+
+  // trace each status as it is queued
+  logic [8:0] post_units;
+
+  ram_distributed #(
+    .WIDTH (9),
+    .DEPTH (SLOTS)
+  ) unit_counts (
+    .clock         (clock),
+    .write_enable  (intake),
+    .write_address (free_pick[4:0]),
+    .write_data    (9'(intake_nlb[7:0]) + 9'd1),
+    .read_address  (post_slot),
+    .read_data     (post_units)
+  );
+
+  always_comb begin
+    trace_end         = '0;
+    trace_end.valid   = post_stage;
+    trace_end.code    = TRACE_COMMAND_END;
+    trace_end.command = post_slot;
+    trace_end.cid     = post_cid;
+    trace_end.field0  = 32'(post_code);
+    trace_end.field1  = 32'(post_units - units_left[post_slot]);
   end
 
   // status queue

@@ -64,7 +64,8 @@ module completion_reorder
   input  logic [7:0]   buffer_read_beat,
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
-  input  logic [2:0]   slot_release_index
+  input  logic [2:0]   slot_release_index,
+  output trace_event_t trace_completion
 );
 
   typedef enum logic [2:0] {
@@ -282,6 +283,51 @@ module completion_reorder
                        && !(reported[scan_index] && reported_generation[scan_index] == entry.generation);
   assign scan_take   = scan_report && !(finish_valid && finish_done);
   assign scan_clear  = !header && (entry.state == TAG_FREE || reported_generation[scan_index] != entry.generation);
+
+  // Trace one event per header. A read is traced once, at its last piece,
+  // with the pieces counted since its first.
+  logic [7:0] pieces [TAGS];
+  logic [7:0] pieces_now;
+
+  assign pieces_now = remaining_bytes == length_bytes ? 8'd1 : pieces[header_index] + 8'd1;
+
+  always_ff @(posedge clock) begin
+    if (header && tag_match && (fits || unsuccessful))
+      pieces[header_index] <= pieces_now;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      trace_completion.valid <= 1'b0;
+    end else begin
+      trace_completion.valid   <= 1'b0;
+      trace_completion.port    <= 1'b0;
+      trace_completion.cid     <= '0;
+      trace_completion.command <= tag_match ? entry.command : 5'd0;
+      trace_completion.field0  <= {24'd0, header_generation, header_index};
+      trace_completion.field1  <= '0;
+      if (header) begin
+        if (!tag_match || tag_quarantined) begin
+          trace_completion.valid <= 1'b1;
+          trace_completion.code  <= TRACE_DROPPED;
+        end else if (tag_live && unsuccessful) begin
+          trace_completion.valid  <= 1'b1;
+          trace_completion.code   <= TRACE_UNSUCCESSFUL;
+          trace_completion.field1 <= 32'(header_status);
+        end else if (tag_live && malformed) begin
+          trace_completion.valid <= 1'b1;
+          trace_completion.code  <= TRACE_MALFORMED;
+        end else if (tag_live && header_ep) begin
+          trace_completion.valid <= 1'b1;
+          trace_completion.code  <= TRACE_POISONED;
+        end else if (tag_live && last_piece && !failed_before) begin
+          trace_completion.valid  <= 1'b1;
+          trace_completion.code   <= TRACE_READ_DONE;
+          trace_completion.field0 <= {header_generation, header_index, pieces_now, 4'd0, length_bytes[11:0]};
+        end
+      end
+    end
+  end
 
   logic [15:0] completions_dropped;
 

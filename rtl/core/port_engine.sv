@@ -54,7 +54,10 @@ module port_engine
   input  logic [4:0]   unit_sent_command,
   output logic         withdraw_valid,
   output logic [4:0]   withdraw_command,
-  input  logic         withdraw_done
+  input  logic         withdraw_done,
+
+  // trace events, in queue order
+  output trace_event_t [PORT_TRACE_SOURCES-1:0] trace_events
 );
 
   // settings at their register reset values
@@ -96,6 +99,11 @@ module port_engine
   logic [63:0]  walk_pointer2;
   logic [8:0]   walk_units;
 
+  // unit trace events
+  trace_event_t trace_end;
+  trace_event_t trace_timeout;
+  trace_event_t trace_completion;
+
   // command errors and abort
   logic         reorder_error_valid;
   logic [4:0]   reorder_error_command;
@@ -136,7 +144,8 @@ module port_engine
     .requester_id, .status_address,
     .rx_link_up, .rx_fc_valid, .rx_status_received,
     .tx_commands_committed, .tx_slots_freed,
-    .commands_active ()
+    .commands_active (),
+    .trace_end
   );
 
   // extents and descriptor fetches
@@ -216,7 +225,8 @@ module port_engine
     .command_busy,
     .command_abort_valid, .command_abort_slot,
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
-    .rx_link_up, .retrain_request
+    .rx_link_up, .retrain_request,
+    .trace_timeout
   );
 
   completion_reorder reorder (
@@ -234,8 +244,53 @@ module port_engine
     .command_abort_valid, .command_abort_slot,
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
-    .slot_release_valid, .slot_release_index
+    .slot_release_valid, .slot_release_index,
+    .trace_completion
   );
+
+  // Count link losses from the falling edges of the link state, and trace
+  // every change of it.
+  logic        link_seen;
+  logic [31:0] link_losses;
+  logic        link_falls;
+
+  assign link_falls = link_seen && !rx_link_up;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_seen   <= 1'b0;
+      link_losses <= '0;
+    end else begin
+      link_seen <= rx_link_up;
+      if (link_falls)
+        link_losses <= link_losses + 1'b1;
+    end
+  end
+
+  trace_event_t trace_link;
+  trace_event_t trace_start;
+
+  always_comb begin
+    trace_link        = '0;
+    trace_link.valid  = link_seen != rx_link_up;
+    trace_link.code   = rx_link_up ? TRACE_LINK_UP : TRACE_LINK_DOWN;
+    trace_link.field0 = link_falls ? link_losses + 1'b1 : link_losses;
+
+    trace_start         = '0;
+    trace_start.valid   = walk_valid && walk_ready;
+    trace_start.code    = TRACE_COMMAND_START;
+    trace_start.command = walk_command;
+    trace_start.cid     = walk_cid;
+    trace_start.field0  = 32'(walk_units);
+    trace_start.field1  = 32'(walk_sgl);
+  end
+
+  // mark the port on every event
+  always_comb begin
+    trace_events = {trace_end, trace_timeout, trace_completion, trace_start, trace_link};
+    for (int source = 0; source < PORT_TRACE_SOURCES; source++)
+      trace_events[source].port = 1'(PORT);
+  end
 
   // transmit merge
   port_tx_mux tx_mux (

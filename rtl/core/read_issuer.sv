@@ -62,7 +62,8 @@ module read_issuer
 
   // link state
   input  logic         rx_link_up,
-  output logic         retrain_request
+  output logic         retrain_request,
+  output trace_event_t trace_timeout
 );
 
   localparam int READ_BYTES   = (READ_LIMIT > 512 || READ_LIMIT < 4) ? 512 : (READ_LIMIT / 4) * 4;
@@ -374,6 +375,28 @@ module read_issuer
   assign timeout            = link_up && scan_expired && live_map[scan_index] && remaining[scan_index] != 0
                               && !(tag_update_valid && tag_update_index == scan_index);
   assign quarantine_expired = link_up && scan_expired && quarantine_map[scan_index] && !retire_map[scan_index];
+
+  // trace each timeout with its command
+  logic [4:0] timeout_command;
+
+  ram_distributed #(.WIDTH (5), .DEPTH (TAGS)) trace_table (
+    .clock (clock), .write_enable (grant), .write_address (pick[4:0]), .write_data (request_command),
+    .read_address (scan_index), .read_data (timeout_command)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      trace_timeout.valid <= 1'b0;
+    end else begin
+      trace_timeout.valid   <= timeout;
+      trace_timeout.code    <= TRACE_TIMEOUT;
+      trace_timeout.port    <= 1'b0;
+      trace_timeout.command <= timeout_command;
+      trace_timeout.cid     <= '0;
+      trace_timeout.field0  <= {24'd0, generation[scan_index], scan_index};
+      trace_timeout.field1  <= '0;
+    end
+  end
 
   // Retire every live tag with bytes outstanding in each clock while the
   // link is down, so that a tag granted in the clock of the loss is caught too.

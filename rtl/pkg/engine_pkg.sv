@@ -126,4 +126,7 @@ package engine_pkg;
   localparam logic [7:0] TRACE_STARTED         = 8'hFE;
   localparam logic [7:0] TRACE_DROP_MARKER     = 8'hFF;
 
+  // trace sources of each port, in queue order
+  localparam int PORT_TRACE_SOURCES = 5;
+
 endpackage

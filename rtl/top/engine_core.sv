@@ -50,7 +50,10 @@ module engine_core
   output logic         frame_sop,
   output logic         frame_eop,
   input  logic         credit_locked,
-  input  logic [15:0]  credit_freed
+  input  logic [15:0]  credit_freed,
+
+  // trace events of both ports, port A first
+  output trace_event_t [2*PORT_TRACE_SOURCES-1:0] port_trace_events
 );
 
   // drain interfaces, index 0 for port A and 1 for port B
@@ -110,7 +113,8 @@ module engine_core
     .unit_sent_command     (unit_sent_command[0]),
     .withdraw_valid        (withdraw_valid[0]),
     .withdraw_command      (withdraw_command[0]),
-    .withdraw_done         (withdraw_done[0])
+    .withdraw_done         (withdraw_done[0]),
+    .trace_events          (port_trace_events[PORT_TRACE_SOURCES-1:0])
   );
 
   port_engine #(
@@ -153,7 +157,8 @@ module engine_core
     .unit_sent_command     (unit_sent_command[1]),
     .withdraw_valid        (withdraw_valid[1]),
     .withdraw_command      (withdraw_command[1]),
-    .withdraw_done         (withdraw_done[1])
+    .withdraw_done         (withdraw_done[1]),
+    .trace_events          (port_trace_events[2*PORT_TRACE_SOURCES-1:PORT_TRACE_SOURCES])
   );
 
   drain_arbiter drain (

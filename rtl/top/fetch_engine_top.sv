@@ -262,7 +262,8 @@ module fetch_engine_top
     .frame_sop                 (frame_sop),
     .frame_eop                 (frame_eop),
     .credit_locked             (credit_locked),
-    .credit_freed              (credit_freed)
+    .credit_freed              (credit_freed),
+    .port_trace_events         ()
   );
 
   logic        sdram_dq_drive;

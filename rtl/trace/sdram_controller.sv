@@ -20,16 +20,14 @@ module sdram_controller #(
   output logic         read_valid,
   output logic [31:0]  read_data,
 
-  // pins
-  output logic         sdram_clock,
-  output logic         sdram_cs_n,
-  output logic         sdram_ras_n,
-  output logic         sdram_cas_n,
-  output logic         sdram_we_n,
-  output logic [1:0]   sdram_ba,
-  output logic [12:0]  sdram_address,
-  inout  wire  [31:0]  sdram_dq,
-  output logic [3:0]   sdram_dqm
+  // to the I/O registers of sdram_io, one clock ahead of the pins
+  output logic [3:0]   io_command,
+  output logic [1:0]   io_bank,
+  output logic [12:0]  io_address,
+  output logic [3:0]   io_mask,
+  output logic [31:0]  io_write_data,
+  output logic         io_write_drive,
+  input  logic [31:0]  io_read_data
 );
 
   // clock counts at 100 MHz
@@ -339,7 +337,6 @@ module sdram_controller #(
 
   logic [READ_DELAY-1:0] read_pipe;
   logic [3:0]            read_left;
-  logic [31:0]           captured;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -355,28 +352,14 @@ module sdram_controller #(
   end
 
   assign read_valid = read_left != 0;
-  assign read_data  = captured;
+  assign read_data  = io_read_data;
 
-  sdram_io pins (
-    .clock         (clock),
-    .reset         (reset),
-    .command       (command_register),
-    .bank          (bank_register),
-    .address       (address_register),
-    .mask          (mask_register),
-    .write_data    (data_register),
-    .write_drive   (drive_register),
-    .read_data     (captured),
-    .sdram_clock   (sdram_clock),
-    .sdram_cs_n    (sdram_cs_n),
-    .sdram_ras_n   (sdram_ras_n),
-    .sdram_cas_n   (sdram_cas_n),
-    .sdram_we_n    (sdram_we_n),
-    .sdram_ba      (sdram_ba),
-    .sdram_address (sdram_address),
-    .sdram_dq      (sdram_dq),
-    .sdram_dqm     (sdram_dqm)
-  );
+  assign io_command     = command_register;
+  assign io_bank        = bank_register;
+  assign io_address     = address_register;
+  assign io_mask        = mask_register;
+  assign io_write_data  = data_register;
+  assign io_write_drive = drive_register;
 
 `ifndef SYNTHESIS
   // check the refresh interval, 781 clocks at most

@@ -148,6 +148,13 @@ module trace_unit
   logic [7:0]   access_word_enable;
   logic         read_valid;
   logic [31:0]  read_data;
+  logic [3:0]   io_command;
+  logic [1:0]   io_bank;
+  logic [12:0]  io_address;
+  logic [3:0]   io_mask;
+  logic [31:0]  io_write_data;
+  logic         io_write_drive;
+  logic [31:0]  io_read_data;
 
   trace_ring ring (
     .clock              (sdram_clk),
@@ -190,15 +197,34 @@ module trace_unit
     .access_word_enable (access_word_enable),
     .read_valid         (read_valid),
     .read_data          (read_data),
-    .sdram_clock        (sdram_clock),
-    .sdram_cs_n         (sdram_cs_n),
-    .sdram_ras_n        (sdram_ras_n),
-    .sdram_cas_n        (sdram_cas_n),
-    .sdram_we_n         (sdram_we_n),
-    .sdram_ba           (sdram_ba),
-    .sdram_address      (sdram_address),
-    .sdram_dq           (sdram_dq),
-    .sdram_dqm          (sdram_dqm)
+    .io_command         (io_command),
+    .io_bank            (io_bank),
+    .io_address         (io_address),
+    .io_mask            (io_mask),
+    .io_write_data      (io_write_data),
+    .io_write_drive     (io_write_drive),
+    .io_read_data       (io_read_data)
+  );
+
+  sdram_io pins (
+    .clock         (sdram_clk),
+    .reset         (sdram_reset),
+    .command       (io_command),
+    .bank          (io_bank),
+    .address       (io_address),
+    .mask          (io_mask),
+    .write_data    (io_write_data),
+    .write_drive   (io_write_drive),
+    .read_data     (io_read_data),
+    .sdram_clock   (sdram_clock),
+    .sdram_cs_n    (sdram_cs_n),
+    .sdram_ras_n   (sdram_ras_n),
+    .sdram_cas_n   (sdram_cas_n),
+    .sdram_we_n    (sdram_we_n),
+    .sdram_ba      (sdram_ba),
+    .sdram_address (sdram_address),
+    .sdram_dq      (sdram_dq),
+    .sdram_dqm     (sdram_dqm)
   );
 
   // readout words to the USB domain

@@ -61,6 +61,7 @@ module context_tb;
   logic [15:0]  tx_commands_committed;
   logic [15:0]  tx_slots_freed;
   logic [5:0]   commands_active;
+  trace_event_t trace_end;
 
   command_context #(.PORT(PORT)) dut (.*);
 

@@ -50,7 +50,8 @@ module completion_reorder
   input  logic [7:0]   buffer_read_beat,
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
-  input  logic [2:0]   slot_release_index
+  input  logic [2:0]   slot_release_index,
+  output trace_event_t trace_completion
 );
 
   // count completion beats and TLPs
@@ -58,6 +59,7 @@ module completion_reorder
   int tlps_taken;
 
   assign cpl_ready = 1'b1;
+  assign trace_completion = '0;
   assign lookup_index = '0;
   assign tag_update_valid = 1'b0;
   assign tag_update_index = '0;

@@ -45,7 +45,8 @@ module read_issuer
   output logic [127:0] mrd_data,
   output logic [1:0]   mrd_last_dwords,
   input  logic         rx_link_up,
-  output logic         retrain_request
+  output logic         retrain_request,
+  output trace_event_t trace_timeout
 );
 
   // take every extent and turn it into one request header
@@ -65,6 +66,7 @@ module read_issuer
   assign issuer_error_code = '0;
   assign command_busy = '0;
   assign retrain_request = 1'b0;
+  assign trace_timeout = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
