@@ -25,6 +25,7 @@ module trace_capture
   localparam int EVENT_BITS    = $bits(trace_event_t) - 1;
   localparam int COUNT_BITS    = $clog2(SOURCES + 1);
   localparam int SOURCE_BITS   = SOURCES > 1 ? $clog2(SOURCES) : 1;
+  localparam int DROP_BITS     = $clog2(SOURCES + QUEUE_DEPTH + 1);
 
   // timestamp
   logic [31:0] timestamp;
@@ -193,25 +194,35 @@ module trace_capture
     end
   end
 
-  // drop counts
+  // Count the drops of each clock first and add them to the totals a clock
+  // later, to keep the 32-bit adders off the admission path. A marker takes
+  // the drops still in that register with it.
+  logic [DROP_BITS-1:0] dropped_now;
+  logic [DROP_BITS-1:0] dropped_last;
   logic [31:0] dropped_total;
   logic [31:0] dropped_since_marker;
-  logic [31:0] dropped_now;
+  logic [31:0] marker_total;
+  logic [31:0] marker_since;
   logic        marker_emit;
 
-  assign dropped_now = 32'(event_count) - 32'(accept_count)
-                     + (flush_counted ? 32'(occupancy) : 32'd0);
+  assign dropped_now  = DROP_BITS'(event_count) - DROP_BITS'(accept_count)
+                      + (flush_counted ? DROP_BITS'(occupancy) : DROP_BITS'(0));
+  assign marker_total = dropped_total + 32'(dropped_last);
+  assign marker_since = dropped_since_marker + 32'(dropped_last);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
+      dropped_last         <= '0;
       dropped_total        <= '0;
       dropped_since_marker <= '0;
     end else if (trace_clear) begin
+      dropped_last         <= '0;
       dropped_total        <= '0;
       dropped_since_marker <= '0;
     end else begin
-      dropped_total        <= dropped_total + dropped_now;
-      dropped_since_marker <= (marker_emit ? 32'd0 : dropped_since_marker) + dropped_now;
+      dropped_last         <= dropped_now;
+      dropped_total        <= marker_total;
+      dropped_since_marker <= marker_emit ? 32'd0 : marker_since;
     end
   end
 
@@ -248,6 +259,7 @@ module trace_capture
   // Space the records five clocks apart. After a marker the head event goes
   // first, so that a queue kept full by drops still drains.
   logic [2:0] spacing;
+  logic       active;
   logic       slot_open;
   logic       marker_last;
   logic       start_select;
@@ -255,7 +267,7 @@ module trace_capture
   logic       marker_select;
   logic       head_select;
 
-  assign slot_open = spacing == 0 && !sink_down && !trace_clear;
+  assign slot_open = active && spacing == 0 && !sink_down && !trace_clear;
 
   always_comb begin
     start_select  = 1'b0;
@@ -269,7 +281,7 @@ module trace_capture
       end else if (trace_enable) begin
         if (start_pending)
           start_select = 1'b1;
-        else if (dropped_since_marker != 0 && !(marker_last && head_full))
+        else if ((dropped_since_marker != 0 || dropped_last != 0) && !(marker_last && head_full))
           marker_select = 1'b1;
         else if (head_full)
           head_select = 1'b1;
@@ -285,9 +297,11 @@ module trace_capture
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
+      active      <= 1'b0;
       spacing     <= '0;
       marker_last <= 1'b0;
     end else begin
+      active <= 1'b1;
       if (record_valid && record_ready)
         spacing <= 3'(RECORD_CLOCKS - 1);
       else if (spacing != 0)
@@ -309,7 +323,7 @@ module trace_capture
     if (start_select)
       record = {32'd0, 32'd0, TRACE_STARTED, 24'd0, timestamp};
     else if (marker_select)
-      record = {dropped_total, dropped_since_marker, TRACE_DROP_MARKER, 24'd0, timestamp};
+      record = {marker_total, marker_since, TRACE_DROP_MARKER, 24'd0, timestamp};
     else
       record = {head.field1, head.field0, head.code, 2'b00, head.port, head.command, head.cid, head_time};
   end
