@@ -251,8 +251,10 @@ waited 64 clocks. The readout reader reads whole bursts, keeps the words of
 the requested records, and issues a burst only while its 32-word staging
 buffer has room for every word in flight. The staging buffer and the
 512-word readout FIFO hold 136 records, well below the 256 that a readout
-may read ahead. The ring gives the reader up to four bursts in a row when
-both wait.
+may read ahead. The writer is served first whenever it holds or waits for
+records, because it must never fall behind the capture. Once the reader has
+the controller it keeps it for up to four bursts, so a readout turns the data
+bus around at most once every four bursts.
 
 ``sdram_controller`` takes one burst request at a time (``access_valid``,
 ``access_ready``, ``access_write``, ``access_burst[20:0]`` as word address

@@ -835,8 +835,9 @@ stops the data bus for 13 clocks (10 to PRECHARGE ALL, 2 to AUTO REFRESH, 7
 to ACTIVE and 2 to the access, less the 8 of the last burst), once every 752
 clocks at most. The usable bandwidth is therefore 400 MB/s x (1 - 13/752) =
 393 MB/s, above the 280 MB/s required. Each change from reading to writing
-costs another 5 clocks, and the readout therefore takes up to four bursts in
-a row while capture records wait.
+costs another 5 clocks, so the readout takes up to four bursts in a row
+before waiting capture records are written, and the capture records are
+otherwise written first.
 
 Core interfaces
 ---------------

@@ -213,22 +213,27 @@ module trace_ring (
     end
   end
 
-  // Give the reader up to four bursts in a row, so that a readout does not
-  // turn the data bus around and reopen rows for every burst.
+  // Serve the writer first while it holds or waits for records, because it
+  // must never fall behind the capture. Once the reader has the controller it
+  // keeps it for up to four bursts, so that a readout does not turn the data
+  // bus around for every burst.
+  logic        writer_wants;
   logic        reader_selected;
   logic [1:0]  reader_streak;
   logic [21:0] last_record;
   logic        choose_reader;
 
+  assign writer_wants = write_request || record_valid;
+
   always_comb begin
     if (access_valid && !access_ready)
       choose_reader = reader_selected;
-    else if (!write_request)
-      choose_reader = read_request;
-    else if (!read_request)
+    else if (reader_selected && read_request && reader_streak != 2'(READER_STREAK - 1))
+      choose_reader = 1'b1;
+    else if (writer_wants)
       choose_reader = 1'b0;
     else
-      choose_reader = reader_selected && reader_streak != 2'(READER_STREAK - 1);
+      choose_reader = read_request;
   end
 
   always_ff @(posedge clock or posedge reset) begin
