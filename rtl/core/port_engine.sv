@@ -269,28 +269,38 @@ module port_engine
 
   trace_event_t trace_link;
   trace_event_t trace_start;
+  trace_event_t end_marked;
+  trace_event_t timeout_marked;
+  trace_event_t completion_marked;
 
   always_comb begin
     trace_link        = '0;
     trace_link.valid  = link_seen != rx_link_up;
+    trace_link.port   = 1'(PORT);
     trace_link.code   = rx_link_up ? TRACE_LINK_UP : TRACE_LINK_DOWN;
     trace_link.field0 = link_falls ? link_losses + 1'b1 : link_losses;
 
     trace_start         = '0;
     trace_start.valid   = walk_valid && walk_ready;
     trace_start.code    = TRACE_COMMAND_START;
+    trace_start.port    = 1'(PORT);
     trace_start.command = walk_command;
     trace_start.cid     = walk_cid;
     trace_start.field0  = 32'(walk_units);
     trace_start.field1  = 32'(walk_sgl);
   end
 
-  // mark the port on every event
+  // mark the port on the units' events
   always_comb begin
-    trace_events = {trace_end, trace_timeout, trace_completion, trace_start, trace_link};
-    for (int source = 0; source < PORT_TRACE_SOURCES; source++)
-      trace_events[source].port = 1'(PORT);
+    end_marked             = trace_end;
+    end_marked.port        = 1'(PORT);
+    timeout_marked         = trace_timeout;
+    timeout_marked.port    = 1'(PORT);
+    completion_marked      = trace_completion;
+    completion_marked.port = 1'(PORT);
   end
+
+  assign trace_events = {end_marked, timeout_marked, completion_marked, trace_start, trace_link};
 
   // transmit merge
   port_tx_mux tx_mux (
