@@ -185,6 +185,21 @@ Link state (``host_link_rx`` to the core): ``rx_link_up``, a level in
 ``core_clk``. The issuer drives ``retrain_request``, held until
 ``rx_link_up`` falls.
 
+Trace events (``port_engine`` to the trace unit): ``trace_events``, an array
+of ``PORT_TRACE_SOURCES`` (5) ``trace_event_t``, each valid for one clock and
+never stalled. ``engine_core`` carries both ports on ``port_trace_events``,
+port A in sources 4 to 0 and port B in 9 to 5.
+
+============ ======================= ===========================================================
+Source       From                    Events
+============ ======================= ===========================================================
+0            ``port_engine``         link up and link down, on each change of ``rx_link_up``
+1            ``port_engine``         command started, at the walk hand-off
+2            ``completion_reorder``  read done, poisoned, unsuccessful, malformed or dropped, one per header
+3            ``read_issuer``         completion timeout, in the clock that the scan retires the tag
+4            ``command_context``     command ended, when the status is queued for posting
+============ ======================= ===========================================================
+
 Wrappers
 --------
 

@@ -738,7 +738,9 @@ While the ``sdram_clk`` domain is in reset, every event is dropped and
 counted, and so are the events still queued when the reset begins. Records
 already on their way to the ring are lost with it. When the reset ends the
 ring is empty, and it begins with the ``0xFE`` record followed by a drop
-marker that counts those events.
+marker that counts those events. Until the SDRAM is initialised, 200 us after
+that reset ends and after power-up, the first records wait in the 16-record
+crossing FIFO and the queue, and later events are dropped and counted.
 
 Ring
 ~~~~
@@ -792,7 +794,9 @@ Initialisation waits for the power-up time with the command inputs at NOP (or
 inhibit), then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE
 REGISTER with burst length 8, sequential bursts, CAS latency 3 and burst
 writes. Every read and write is a burst of eight words. A refresh has priority
-over every access, and no refresh interval may exceed 7.8 us.
+over every access, and no refresh interval may exceed 7.8 us. The refresh
+count of ``SDRAM_STATUS`` includes the eight refreshes of initialisation, and
+its bit 0 is set once LOAD MODE REGISTER and tMRD have passed.
 
 The controller keeps a row open while the stream stays in it. Capture at the
 160 MB/s peak and a USB readout at 40 MB/s need 200 of the 400 MB/s raw, and
