@@ -41,6 +41,7 @@ module trace_ring (
   // writer pair buffer
   logic [255:0] pair_data;
   logic [1:0]   pair_filled;
+  logic [20:0]  pair_burst;
   logic [21:0]  fill_pointer;
   logic [6:0]   lone_count;
   logic         write_request;
@@ -57,6 +58,7 @@ module trace_ring (
     if (reset) begin
       pair_data     <= '0;
       pair_filled   <= '0;
+      pair_burst    <= '0;
       fill_pointer  <= '0;
       lone_count    <= '0;
       write_pointer <= '0;
@@ -70,6 +72,7 @@ module trace_ring (
       if (record_valid && record_ready) begin
         if (clear_record) begin
           pair_filled   <= {1'b0, store_record};
+          pair_burst    <= '0;
           fill_pointer  <= 22'(store_record);
           write_pointer <= '0;
           wraps         <= '0;
@@ -79,6 +82,7 @@ module trace_ring (
             pair_data[127:0] <= record_data[127:0];
         end else if (store_record) begin
           pair_filled[fill_pointer[0]] <= 1'b1;
+          pair_burst                   <= fill_pointer[21:1];
           fill_pointer                 <= fill_pointer + 1'b1;
           if (fill_pointer[0])
             pair_data[255:128] <= record_data[127:0];
@@ -220,7 +224,6 @@ module trace_ring (
   logic        writer_wants;
   logic        reader_selected;
   logic [1:0]  reader_streak;
-  logic [21:0] last_record;
   logic        choose_reader;
 
   assign writer_wants = write_request || record_valid;
@@ -251,8 +254,7 @@ module trace_ring (
 
   assign access_valid       = reader_selected ? read_request : write_request;
   assign access_write       = !reader_selected;
-  assign last_record        = fill_pointer - 1'b1;
-  assign access_burst       = reader_selected ? read_record[21:1] : last_record[21:1];
+  assign access_burst       = reader_selected ? read_record[21:1] : pair_burst;
   assign access_data        = pair_data;
   assign access_word_enable = {{4{pair_filled[1]}}, {4{pair_filled[0]}}};
   assign write_accept       = access_ready && !reader_selected;
