@@ -88,14 +88,23 @@ module sdram_controller #(
   logic [9:0]  refresh_count;
   logic        refresh_due;
 
-  // request fields
-  logic [1:0]  request_bank;
-  logic [12:0] request_row;
-  logic [8:0]  request_column;
+  // Take each request into a register of its own, so that the command
+  // decision starts from flops here and ready is a flop too. The next request
+  // arrives two clocks after a READ or WRITE, early enough to open its row
+  // within the eight clocks of the burst.
+  logic         request_valid;
+  logic         request_write;
+  logic [20:0]  request_burst;
+  logic [255:0] request_data;
+  logic [7:0]   request_enable;
+  logic [1:0]   request_bank;
+  logic [12:0]  request_row;
+  logic [8:0]   request_column;
 
-  assign request_bank   = access_burst[7:6];
-  assign request_row    = access_burst[20:8];
-  assign request_column = {access_burst[5:0], 3'b000};
+  assign access_ready   = !request_valid;
+  assign request_bank   = request_burst[7:6];
+  assign request_row    = request_burst[20:8];
+  assign request_column = {request_burst[5:0], 3'b000};
 
   // choose this clock's command
   logic [3:0]  next_command;
@@ -145,11 +154,11 @@ module sdram_controller #(
               issue_precharge_all = all_precharge_ready;
             else
               issue_refresh = all_activate_ready;
-          end else if (access_valid) begin
+          end else if (request_valid) begin
             if (row_hit) begin
               if (access_wait[request_bank] == 0) begin
-                issue_write = access_write && write_wait == 0;
-                issue_read  = !access_write && read_wait == 0;
+                issue_write = request_write && write_wait == 0;
+                issue_read  = !request_write && read_wait == 0;
               end
             end else if (bank_open[request_bank]) begin
               issue_precharge = precharge_wait[request_bank] == 0;
@@ -163,7 +172,25 @@ module sdram_controller #(
     end
   end
 
-  assign access_ready = issue_read || issue_write;
+
+  // hold the request until its READ or WRITE
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      request_valid <= 1'b0;
+    else if (access_valid && access_ready)
+      request_valid <= 1'b1;
+    else if (issue_read || issue_write)
+      request_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (access_valid && access_ready) begin
+      request_write  <= access_write;
+      request_burst  <= access_burst;
+      request_data   <= access_data;
+      request_enable <= access_word_enable;
+    end
+  end
 
   always_comb begin
     next_command = COMMAND_NOP;
@@ -266,7 +293,7 @@ module sdram_controller #(
         selected = request_bank == 2'(bank);
         precharge_wait[bank] <= count_down(precharge_wait[bank],
                                            (selected && issue_activate) ? T_RAS :
-                                           (selected && access_ready) ? ACCESS_TO_PRECHARGE : 0);
+                                           (selected && (issue_read || issue_write)) ? ACCESS_TO_PRECHARGE : 0);
         activate_wait[bank]  <= count_down(activate_wait[bank],
                                            (selected && issue_activate) ? T_RC :
                                            ((selected && issue_precharge) || issue_precharge_all) ? T_RP : 0);
@@ -310,11 +337,11 @@ module sdram_controller #(
 
       // send the burst's words on the clocks after its WRITE
       if (issue_write) begin
-        data_register  <= access_data[31:0];
-        mask_register  <= {4{!access_word_enable[0]}};
+        data_register  <= request_data[31:0];
+        mask_register  <= {4{!request_enable[0]}};
         drive_register <= 1'b1;
-        write_words    <= access_data[255:32];
-        write_enables  <= access_word_enable[7:1];
+        write_words    <= request_data[255:32];
+        write_enables  <= request_enable[7:1];
         write_left     <= 3'(BURST - 1);
       end else if (write_left != 0) begin
         data_register  <= write_words[31:0];

@@ -257,7 +257,7 @@ module trace_ring (
   assign access_burst       = reader_selected ? read_record[21:1] : pair_burst;
   assign access_data        = pair_data;
   assign access_word_enable = {{4{pair_filled[1]}}, {4{pair_filled[0]}}};
-  assign write_accept       = access_ready && !reader_selected;
-  assign read_accept        = access_ready && reader_selected;
+  assign write_accept       = access_valid && access_ready && !reader_selected;
+  assign read_accept        = access_valid && access_ready && reader_selected;
 
 endmodule
