@@ -264,21 +264,23 @@ always reaches the ring ahead of the ``0xFE`` record that follows it.
 for a write burst when the odd record is in, or when a lone even record has
 waited 64 clocks. The readout reader reads whole bursts, keeps the words of
 the requested records, and issues a burst only while its 32-word staging
-buffer has room for every word in flight. The staging buffer and the
-512-word readout FIFO hold 136 records, well below the 256 that a readout
-may read ahead. The writer is served first whenever it holds or waits for
+buffer has room for every word in flight. The staging buffer, the 512-word
+readout FIFO and its output stage hold at most 137 records, well below the
+256 that a readout may read ahead. The writer is served first whenever it holds or waits for
 records, because it must never fall behind the capture. Once the reader has
 the controller it keeps it for up to four bursts, so a readout turns the data
 bus around at most once every four bursts.
 
-``sdram_controller`` takes one burst request at a time (``access_valid``,
-``access_ready``, ``access_write``, ``access_burst[20:0]`` as word address
-bits 23:3, ``access_data[255:0]`` with word *n* in bits ``32n+31:32n``,
-``access_word_enable[7:0]``) and returns read words on ``read_valid`` and
-``read_data``, eight clocks in a row per burst. It decides one command per
-clock from per-bank timers and drives ``sdram_io`` one clock ahead of the
-pins. ``POWER_UP_CLOCKS`` (20000) and ``READ_CAPTURE_EDGE`` (4) are
-parameters for simulation and for the board.
+``sdram_controller`` takes one burst request at a time into a register of
+its own, with ``access_ready`` a flop. The request is ``access_valid``,
+``access_write``, ``access_burst[20:0]`` (word address bits 23:3),
+``access_data[255:0]`` (word *n* in bits ``32n+31:32n``) and
+``access_word_enable[7:0]``. Read words return on ``read_valid`` and
+``read_data``, eight clocks in a row per burst. The controller decides one
+command per clock from per-bank timers and drives ``sdram_io`` one clock
+ahead of the pins. ``POWER_UP_CLOCKS`` (20000), ``REFRESH_CLOCKS`` (740) and
+``READ_CAPTURE_EDGE`` (4) are parameters, so that a unit test can shorten the
+power-up wait. ``trace_unit`` passes ``POWER_UP_CLOCKS`` through.
 
 Every crossing of the subsystem follows the clocking rules:
 
