@@ -808,8 +808,10 @@ Commands
 
 Every command, address, mask and data bit is registered in its I/O cell, and
 ``sdram_clock`` is forwarded from its own I/O cell at 180 degrees, so the
-SDRAM samples each command in the middle of its clock. Between commands the
-controller sends NOP, and ``sdram_dqm`` is low except on masked write words.
+SDRAM samples each command in the middle of its clock. The chip select stays
+high, with ``sdram_dqm`` high, through the power-up wait. After it the
+controller sends NOP between commands, and ``sdram_dqm`` is low except on
+masked write words.
 Besides the table above, it keeps these spacings:
 
 ============================== ========= =====================================================

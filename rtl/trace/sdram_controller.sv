@@ -54,6 +54,7 @@ module sdram_controller #(
   // burst length 8, sequential, CAS latency 3, burst writes
   localparam logic [12:0] MODE = 13'b000_0_00_011_0_011;
 
+  localparam logic [3:0] COMMAND_INHIBIT   = 4'b1111;
   localparam logic [3:0] COMMAND_NOP       = 4'b0111;
   localparam logic [3:0] COMMAND_ACTIVE    = 4'b0011;
   localparam logic [3:0] COMMAND_READ      = 4'b0101;
@@ -192,8 +193,9 @@ module sdram_controller #(
     end
   end
 
+  // Keep the chip deselected through the power-up wait, as in reset.
   always_comb begin
-    next_command = COMMAND_NOP;
+    next_command = state == POWER_UP ? COMMAND_INHIBIT : COMMAND_NOP;
     next_bank    = request_bank;
     next_address = '0;
     if (issue_activate) begin
@@ -321,7 +323,7 @@ module sdram_controller #(
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      command_register <= COMMAND_NOP;
+      command_register <= COMMAND_INHIBIT;
       bank_register    <= '0;
       address_register <= '0;
       mask_register    <= '1;
