@@ -829,10 +829,13 @@ timing budget's read edge 2 from that edge, the controller takes word 0 on
 the fourth ``sdram_clk`` edge after the edge that launches the READ from its
 I/O register, and one word on every edge after that. The SDRAM timing budget
 names the fifth edge because it counts from the edge CL clocks after the
-READ, which is one edge late for the data sheet's definition of CAS latency. A
-testbench model sees the same edge only if it delays ``sdram_clock`` and the
-read data by about the budget's 3.3 ns and 1.5 ns and drives each word tAC
-after its clock edge.
+READ, which is one edge late for the data sheet's definition of CAS latency.
+The fourth edge relies on the delay of the board and pads, so a testbench
+must give it too. The testbench's SDRAM model, which changes each word tOH
+after its clock edge, lines up with the fourth edge when ``sdram_clock``
+reaches it 3.3 ns late (the budget's clock path). Without that delay each
+word has already given way to the next one at the fourth edge, and the
+controller reads word *n* + 1 as word *n*.
 
 A sequential stream of bursts in one direction runs back to back. When the
 stream enters the next bank, the PRECHARGE and ACTIVE of that bank fit in the
