@@ -232,9 +232,12 @@ module trace_capture
   // ring side leaves reset. A clear crosses with the records, so it always
   // lands ahead of the start record that follows it.
   logic start_pending;
+  logic start_request;
   logic clear_pending;
   logic start_emit;
   logic clear_emit;
+
+  assign start_request = trace_clear || (trace_enable && !enable_seen) || (sink_seen && !sink_down);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -245,7 +248,7 @@ module trace_capture
     end else begin
       enable_seen <= trace_enable;
       sink_seen   <= sink_down;
-      if (trace_clear || (trace_enable && !enable_seen) || (sink_seen && !sink_down))
+      if (start_request)
         start_pending <= 1'b1;
       else if (start_emit)
         start_pending <= 1'b0;
@@ -256,8 +259,9 @@ module trace_capture
     end
   end
 
-  // Space the records five clocks apart. After a marker the head event goes
-  // first, so that a queue kept full by drops still drains.
+  // Space the records five clocks apart, and hold them in a clock that asks
+  // for a start record so that it is written once. After a marker the head
+  // event goes first, so that a queue kept full by drops still drains.
   logic [2:0] spacing;
   logic       active;
   logic       slot_open;
@@ -267,7 +271,7 @@ module trace_capture
   logic       marker_select;
   logic       head_select;
 
-  assign slot_open = active && spacing == 0 && !sink_down && !trace_clear;
+  assign slot_open = active && spacing == 0 && !sink_down && !start_request;
 
   always_comb begin
     start_select  = 1'b0;

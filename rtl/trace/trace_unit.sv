@@ -55,6 +55,16 @@ module trace_unit
   reset_sync usb_in_sdram  (.clock (sdram_clk), .reset_in (usb_reset),   .reset_out (usb_down_sdram));
   reset_sync sdram_in_usb  (.clock (usb_clk),   .reset_in (sdram_reset), .reset_out (sdram_down_usb));
 
+  // Logic that reacts to another domain's reset takes it through two more
+  // flops, because the reset synchronizers assert asynchronously and are
+  // meant for reset inputs only. The levels say that the other side is up,
+  // so that they read as down while they leave their own reset.
+  logic sdram_up_seen;
+  logic usb_up_seen;
+
+  sync_level sdram_up_level (.clock (core_clk),  .reset (core_reset),  .data_in (!sdram_down_core), .data_out (sdram_up_seen));
+  sync_level usb_up_level   (.clock (sdram_clk), .reset (sdram_reset), .data_in (!usb_down_sdram),  .data_out (usb_up_seen));
+
   logic record_write_reset;
   logic record_read_reset;
   logic readout_write_reset;
@@ -78,7 +88,7 @@ module trace_unit
     .trace_events  (trace_events),
     .trace_enable  (trace_enable),
     .trace_clear   (trace_clear),
-    .sink_down     (sdram_down_core),
+    .sink_down     (!sdram_up_seen),
     .record_valid  (capture_valid),
     .record_ready  (capture_ready),
     .record_data   (capture_data),
@@ -165,7 +175,7 @@ module trace_unit
     .write_pointer      (write_pointer),
     .wraps              (wraps),
     .records            (records),
-    .readout_abort      (usb_down_sdram),
+    .readout_abort      (!usb_up_seen),
     .readout_start      (request_start),
     .readout_first      (request_data[37:16]),
     .readout_count      (request_data[15:0]),
