@@ -293,11 +293,14 @@ readout request, USB to SDRAM   ``sync_handshake``      USB side held in reset w
 readout words, SDRAM to USB     ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
 SDRAM initialised, to USB       ``sync_level``          ``readout_sdram_ready`` low
 domain resets                   ``reset_sync``          asserted at once, released two clocks later
+other side up, to logic         ``sync_level``          reads as down in its own reset
 =============================== ======================= ==========================================
 
 Each FIFO side is held in reset while the other side's domain is, through a
 ``reset_sync`` of that domain's reset, because a FIFO whose write pointer
-returns to zero alone would show its read side stale words. The USB side
+returns to zero alone would show its read side stale words. The capture and
+the readout reader see the other side's reset through a ``sync_level`` of
+the ``reset_sync`` output, because that output asserts asynchronously. The USB side
 takes a readout request only when the previous readout's words have all
 left, so the reader is always idle when a request arrives.
 
