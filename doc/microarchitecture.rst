@@ -232,7 +232,8 @@ nextpnr packs it into the pin's I/O cell (it packs a flip-flop marked
 ``synth_ecp5``). Every data pin has its own release register, because a
 shared output-enable flip-flop cannot be packed into 32 cells. The Yosys
 black-box library that the flow reads lacks these four cells, so
-``sdram_io`` declares them as black boxes when ``SYNTHESIS`` is defined.
+``rtl/ecp5/io_cells.sv`` declares them as black boxes when ``SYNTHESIS`` is
+defined, once for every wrapper that needs them.
 
 Trace subsystem
 ---------------
