@@ -38,7 +38,7 @@ module trace_capture
   end
 
   // Flush the queue when the trace is disabled or cleared, and while the
-  // ring side is in reset, because the ring starts empty after each of them.
+  // ring side is in reset. Only the last case counts the flushed events.
   logic enable_seen;
   logic sink_seen;
   logic flush;
