@@ -9,7 +9,7 @@ import sys
 import time
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
-MODELS = ["tag_messages", "tag_pipeline"]
+MODELS = ["tag_messages", "tag_pipeline", "backend_messages"]
 TIME_LIMIT = 300
 MODEL_THREADS = 2
 
@@ -115,6 +115,44 @@ BUGS = [
                "    end;\n",
         "expect": 'invariant "credit conserved" failed',
     },
+    {
+        "name": "duplicate_counted_as_rejection",
+        "model": "backend_messages",
+        "old": '      cover "duplicate discarded" true;\n',
+        "new": '      cover "duplicate discarded" true;\n'
+               '      count_rejection(arrived.replay, true, arrived.frame.ordinal);\n',
+        "expect": "good frame already accepted counted as a rejection",
+    },
+    {
+        "name": "timer_runs_during_replay",
+        "model": "backend_messages",
+        "old": "  phase = ENGINE_RUNNING & locked & retained_count > 0 & replay_next = retained_count\n"
+               "  & settled()\n",
+        "new": "  phase = ENGINE_RUNNING & locked & retained_count > 0\n"
+               "  & acknowledgement_seen = expected\n",
+        "expect": "acknowledgement timeout replays a frame that was not lost",
+    },
+    {
+        "name": "freed_count_restarts_full",
+        "model": "backend_messages",
+        "old": "  freed_ahead := free_buffers();\n",
+        "new": "  freed_ahead := FLASH_BUFFERS;\n",
+        "expect": 'invariant "credit within the free buffers" failed',
+    },
+    {
+        "name": "restart_frame_needs_sequence",
+        "model": "backend_messages",
+        "old": "  elsif arrived.frame.kind = FRAME_RESTART then\n"
+               "    accept_restart(arrived.frame);\n",
+        "new": "  elsif arrived.frame.kind = FRAME_RESTART then\n"
+               "    if arrived.frame.sequence = expected then\n"
+               "      accept_restart(arrived.frame);\n"
+               "    end;\n",
+        "expect": 'liveness property "every frame acknowledged when traffic stops" failed',
+        # a liveness failure needs the whole state space, so this one runs
+        # on three threads to stay inside the time limit
+        "threads": 3,
+    },
 ]
 
 
@@ -149,9 +187,9 @@ def summary(output):
     return f"{match.group(1)} states, {match.group(2)} rules" if match else "no state count"
 
 
-def models(work):
+def models(work, only):
     failures = 0
-    for name in MODELS:
+    for name in [model for model in MODELS if not only or only in model]:
         print(f"model {name}: building and checking", flush=True)
         code, output, seconds = check_model(MODEL_DIR / f"{name}.m", work, name, MODEL_THREADS)
         if code is None:
@@ -167,10 +205,12 @@ def models(work):
     return failures
 
 
-def bugs(work):
+def bugs(work, only):
     failures = 0
     for bug in BUGS:
         name = f"{bug['model']}_{bug['name']}"
+        if only and only not in name:
+            continue
         text = (MODEL_DIR / f"{bug['model']}.m").read_text()
         count = text.count(bug["old"])
         if count != 1:
@@ -181,7 +221,7 @@ def bugs(work):
         source.write_text(text.replace(bug["old"], bug["new"]))
         print(f"bug {name}: checking", flush=True)
         # run one thread so that the counterexample is the same on every run
-        code, output, seconds = check_model(source, work, name, 1)
+        code, output, seconds = check_model(source, work, name, bug.get("threads", 1))
         if code is None:
             print(f"bug {name}: FAIL, {output}")
             failures += 1
@@ -197,9 +237,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=["models", "bugs"])
     parser.add_argument("--work", required=True, type=pathlib.Path)
+    parser.add_argument("--only", help="run the models or bugs whose name contains this text")
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
-    failures = models(args.work) if args.mode == "models" else bugs(args.work)
+    failures = models(args.work, args.only) if args.mode == "models" else bugs(args.work, args.only)
     if failures:
         print(f"{failures} failure(s)")
         return 1
