@@ -39,9 +39,9 @@ module command_context
   output logic         command_abort_valid,
   output logic [4:0]   command_abort_slot,
 
-  // sent units and withdrawal
-  input  logic         unit_sent_valid,
-  input  logic [4:0]   unit_sent_command,
+  // acknowledged units and withdrawal
+  input  logic         unit_acked_valid,
+  input  logic [4:0]   unit_acked_command,
   output logic         withdraw_valid,
   output logic [4:0]   withdraw_command,
   input  logic         withdraw_done,
@@ -279,9 +279,9 @@ module command_context
       if (walk_valid_q && walk_ready)
         walked[walk_command] <= 1'b1;
 
-      // count sent units
-      if (unit_sent_valid && units_left[unit_sent_command] != 0)
-        units_left[unit_sent_command] <= units_left[unit_sent_command] - 9'd1;
+      // count acknowledged units
+      if (unit_acked_valid && units_left[unit_acked_command] != 0)
+        units_left[unit_acked_command] <= units_left[unit_acked_command] - 9'd1;
 
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_state[slot] == SLOT_ACTIVE && walked[slot]

@@ -2,7 +2,9 @@
 
 module drain_arbiter
   import engine_pkg::*;
-(
+#(
+  parameter int RESTART_SETTLE = 512
+) (
   input  logic              core_clk,
   input  logic              core_reset,
 
@@ -12,7 +14,7 @@ module drain_arbiter
   input  logic [1:0][2:0]   unit_slot,
   input  logic [1:0][4:0]   unit_command,
   input  logic [1:0][15:0]  unit_cid,
-  input  logic [1:0][7:0]   unit_index,
+  input  logic [1:0][9:0]   unit_index,
   input  logic [1:0]        unit_last,
 
   // write-buffer read, data two clocks after the enable
@@ -21,10 +23,11 @@ module drain_arbiter
   output logic [1:0][7:0]   buffer_read_beat,
   input  logic [1:0][127:0] buffer_read_data,
 
+  // slots and units, released when the flash side acknowledges them
   output logic [1:0]        slot_release_valid,
   output logic [1:0][2:0]   slot_release_index,
-  output logic [1:0]        unit_sent_valid,
-  output logic [1:0][4:0]   unit_sent_command,
+  output logic [1:0]        unit_acked_valid,
+  output logic [1:0][4:0]   unit_acked_command,
 
   // withdrawal of a failed command's queued units
   input  logic [1:0]        withdraw_valid,
@@ -39,31 +42,80 @@ module drain_arbiter
   output logic              frame_sop,
   output logic              frame_eop,
 
-  // back-end credit, synchronized to core_clk
+  // credit message, held data in core_clk, renewed at each update
   input  logic              credit_locked,
+  input  logic              credit_update,
   input  logic [15:0]       credit_freed,
+  input  logic [11:0]       credit_acknowledgement,
+  input  logic [7:0]        credit_rejections,
+  input  logic [3:0]        credit_restarts,
+  input  logic [31:0]       ack_timeout,
+
+  // counters and trace
   output logic [15:0]       credit_held,
-  output logic [15:0]       frames_sent
+  output logic [15:0]       frames_sent,
+  output logic [6:0]        frames_unacked,
+  output logic [31:0]       replays_started,
+  output logic [7:0]        rejection_count,
+  output logic [31:0]       ack_timeouts,
+  output logic [3:0]        restart_count,
+  output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events
 );
 
-  localparam int QUEUE_DEPTH = BUFFER_SLOTS;
-  localparam int SKID_DEPTH  = 4;
+  localparam int QUEUE_DEPTH    = BUFFER_SLOTS;
+  localparam int SKID_DEPTH     = 4;
+  localparam int RETAINED       = 64;
+  localparam int TRAINING_AFTER = 4;
 
   typedef struct packed {
     logic [2:0]  slot;
     logic [4:0]  command;
     logic [15:0] cid;
-    logic [7:0]  index;
+    logic [9:0]  index;
     logic        last;
   } unit_t;
+
+  // A retained frame. The field holds the unit index of a data frame or the
+  // units sent of an abort frame.
+  typedef struct packed {
+    logic        data;
+    logic        port;
+    logic [2:0]  slot;
+    logic [4:0]  command;
+    logic [15:0] cid;
+    logic [10:0] field;
+    logic        last;
+  } retained_t;
 
   // Declared here rather than in the port loop, because Icarus does not
   // find enum labels declared inside a generate block.
   typedef enum logic [1:0] {
     WITHDRAW_IDLE,
     WITHDRAW_SCAN,
-    WITHDRAW_ABORT
+    WITHDRAW_ABORT,
+    WITHDRAW_ACK
   } withdraw_state_t;
+
+  typedef enum logic [1:0] {
+    PHASE_SETTLE,
+    PHASE_NOTE,
+    PHASE_RESTART,
+    PHASE_RUNNING
+  } phase_t;
+
+  function automatic trace_event_t trace(input logic [7:0] code, input logic port, input logic [4:0] command,
+                                         input logic [15:0] cid, input logic [31:0] field0,
+                                         input logic [31:0] field1);
+    trace_event_t event_record;
+    event_record.valid   = 1'b1;
+    event_record.code    = code;
+    event_record.port    = port;
+    event_record.command = command;
+    event_record.cid     = cid;
+    event_record.field0  = field0;
+    event_record.field1  = field1;
+    return event_record;
+  endfunction
 
   logic active;
 
@@ -71,7 +123,21 @@ module drain_arbiter
     if (core_reset) active <= 1'b0;
     else            active <= 1'b1;
 
-  // Hold credit as freed count less frames sent, withheld without lock
+  // Restart handshake. Wait for lock and then long enough for any frame
+  // sent before the reset to have landed, so that the restart count noted
+  // next cannot be moved by an old restart frame.
+  phase_t      phase;
+  logic [3:0]  noted_restarts;
+  logic [9:0]  settle_count;
+  logic        restart_due;
+  logic        restart_taken;
+  logic        running;
+  logic        credit_current;
+
+  assign running        = phase == PHASE_RUNNING;
+  assign credit_current = running && credit_locked && credit_restarts != noted_restarts;
+
+  // Credit is the freed count less the data frames sent since the restart
   logic [15:0] credit_difference;
   logic        credit_available;
 
@@ -79,9 +145,21 @@ module drain_arbiter
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) credit_held <= '0;
-    else            credit_held <= (credit_locked && !credit_difference[15]) ? credit_difference : 16'd0;
+    else            credit_held <= (credit_current && !credit_difference[15]) ? credit_difference : 16'd0;
 
   assign credit_available = credit_held != 16'd0;
+  assign rejection_count  = credit_rejections;
+  assign restart_count    = credit_restarts;
+
+  // Sequence numbers of the oldest unacknowledged frame and the next new one
+  logic [11:0] head_number;
+  logic [11:0] tail_number;
+  logic [11:0] outstanding;
+  logic        table_room;
+
+  assign outstanding    = tail_number - head_number;
+  assign table_room     = outstanding < 12'(RETAINED);
+  assign frames_unacked = 7'(outstanding);
 
   // Sender state shared by both ports
   logic        sending;
@@ -100,7 +178,7 @@ module drain_arbiter
   logic [4:0]  stage_command [3];
   logic        stage_sop     [3];
   logic        stage_eop     [3];
-  logic [47:0] stage_start   [3];
+  logic [51:0] stage_start   [3];
 
   // Output skid buffer
   logic [129:0] skid_data;
@@ -126,24 +204,88 @@ module drain_arbiter
   logic [1:0]        head_blocked;
   logic [1:0]        start_pop;
   logic [1:0]        abort_pending;
-  logic [1:0][43:0]  abort_header;
+  logic [1:0][26:0]  abort_fields;
   logic [1:0]        abort_taken;
-  logic [1:0]        frame_end;
-  logic [1:0]        frame_busy;
+  logic [1:0]        abort_acked;
+  logic [1:0]        dropping;
   logic [1:0]        sent_write;
 
-  // Decide the next beat
+  // Replay state
+  logic        replay_queued;
+  logic        replaying;
+  logic [11:0] replay_pointer;
+  logic [11:0] replay_end;
+  logic [11:0] replay_number;
+  logic [11:0] replay_remaining;
+  logic        replay_left;
+  logic        replay_start;
+  logic        replay_busy;
+  logic [2:0]  replays_idle;
+  logic        train_pending;
+  logic [3:0]  replay_field;
+
+  assign replay_field = replays_started[3:0];
+
+  // Skip frames that were acknowledged while the replay was under way
+  assign replay_number    = (replay_pointer - head_number) >= 12'd2048 ? head_number : replay_pointer;
+  assign replay_remaining = replay_end - replay_number;
+  assign replay_left      = replaying && replay_remaining != 12'd0 && !replay_remaining[11];
+  assign replay_busy      = replay_queued || replay_left || train_pending;
+  assign replay_start     = replay_queued && !sending && active;
+
+  // Retained frames in sequence order, one copy read at the head and one at
+  // the replay pointer
+  retained_t   head_entry;
+  retained_t   replay_entry;
+  retained_t   new_entry;
+  logic        table_write;
+
+  ram_distributed #(
+    .WIDTH ($bits(retained_t)),
+    .DEPTH (RETAINED)
+  ) head_table (
+    .clock         (core_clk),
+    .write_enable  (table_write),
+    .write_address (tail_number[5:0]),
+    .write_data    (new_entry),
+    .read_address  (head_number[5:0]),
+    .read_data     (head_entry)
+  );
+
+  ram_distributed #(
+    .WIDTH ($bits(retained_t)),
+    .DEPTH (RETAINED)
+  ) replay_table (
+    .clock         (core_clk),
+    .write_enable  (table_write),
+    .write_address (tail_number[5:0]),
+    .write_data    (new_entry),
+    .read_address  (replay_number[5:0]),
+    .read_data     (replay_entry)
+  );
+
+  // Decide the next frame
+  logic        choose_restart;
+  logic        choose_train;
+  logic        choose_replay;
   logic        choose_abort;
   logic        abort_port;
   logic        choose_unit;
   logic        unit_port;
   logic [1:0]  eligible;
+  logic        issue_free;
 
-  assign eligible     = head_live & ~head_blocked & {2{credit_available}};
-  assign choose_abort = !sending && issue_room && active && (abort_pending != 2'b00);
-  assign abort_port   = !abort_pending[0];
-  assign choose_unit  = !sending && issue_room && active && !choose_abort && (eligible != 2'b00);
-  assign unit_port    = (eligible == 2'b11) ? !last_port : eligible[1];
+  assign issue_free     = !sending && issue_room && active;
+  assign eligible       = head_live & ~head_blocked & {2{credit_available}};
+  assign choose_restart = issue_free && restart_due;
+  assign choose_train   = issue_free && !restart_due && train_pending;
+  assign choose_replay  = issue_free && !restart_due && !train_pending && !replay_queued && replay_left;
+  assign choose_abort   = issue_free && running && !replay_busy && table_room && (abort_pending != 2'b00);
+  assign abort_port     = !abort_pending[0];
+  assign choose_unit    = issue_free && running && !replay_busy && table_room && !choose_abort
+                       && (eligible != 2'b00);
+  assign unit_port      = (eligible == 2'b11) ? !last_port : eligible[1];
+  assign restart_taken  = choose_restart;
 
   for (genvar port = 0; port < 2; port++) begin : taken
     assign abort_taken[port] = choose_abort && abort_port == port;
@@ -151,30 +293,89 @@ module drain_arbiter
     assign sent_write[port]  = start_pop[port];
   end
 
+  // Record each new frame at the tail
+  assign table_write = choose_abort || choose_unit;
+
+  always_comb begin
+    new_entry = '0;
+    if (choose_abort) begin
+      new_entry.port    = abort_port;
+      new_entry.cid     = abort_fields[abort_port][15:0];
+      new_entry.field   = abort_fields[abort_port][26:16];
+    end else begin
+      new_entry.data    = 1'b1;
+      new_entry.port    = unit_port;
+      new_entry.slot    = head_unit[unit_port].slot;
+      new_entry.command = head_unit[unit_port].command;
+      new_entry.cid     = head_unit[unit_port].cid;
+      new_entry.field   = {1'b0, head_unit[unit_port].index};
+      new_entry.last    = head_unit[unit_port].last;
+    end
+  end
+
+  // Headers from a retained frame and its number
+  function automatic logic [43:0] frame_header(input retained_t entry, input logic [11:0] number);
+    if (entry.data)
+      return {entry.port, number, entry.cid, 1'b0, entry.field[9:0], entry.last, 3'b000};
+    else
+      return {entry.port, number, entry.cid, entry.field, 4'h0};
+  endfunction
+
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       sending     <= 1'b0;
       last_port   <= 1'b1;
       frames_sent <= '0;
+      tail_number <= 12'd1;
       for (int stage = 0; stage < 3; stage++) stage_valid[stage] <= 1'b0;
     end else begin
       stage_valid[0] <= 1'b0;
 
-      if (choose_abort) begin
+      if (choose_restart) begin
+        stage_valid[0]   <= 1'b1;
+        stage_payload[0] <= 1'b0;
+        stage_port[0]    <= 1'b0;
+        stage_sop[0]     <= 1'b1;
+        stage_eop[0]     <= 1'b1;
+        stage_start[0]   <= {4'h0, FRAME_RESTART, 44'h0};
+      end else if (choose_train) begin
+        // A start beat of type 0 asks the transmitter for two training blocks
+        stage_valid[0]   <= 1'b1;
+        stage_payload[0] <= 1'b0;
+        stage_port[0]    <= 1'b0;
+        stage_sop[0]     <= 1'b1;
+        stage_eop[0]     <= 1'b1;
+        stage_start[0]   <= 52'h0;
+      end else if (choose_replay) begin
+        stage_valid[0]   <= 1'b1;
+        stage_payload[0] <= 1'b0;
+        stage_port[0]    <= replay_entry.port;
+        stage_sop[0]     <= 1'b1;
+        stage_eop[0]     <= !replay_entry.data;
+        stage_start[0]   <= {replay_field, replay_entry.data ? FRAME_DATA : FRAME_ABORT,
+                             frame_header(replay_entry, replay_number)};
+        if (replay_entry.data) begin
+          sending      <= 1'b1;
+          send_port    <= replay_entry.port;
+          send_slot    <= replay_entry.slot;
+          send_command <= replay_entry.command;
+          send_beat    <= '0;
+        end
+      end else if (choose_abort) begin
         stage_valid[0]   <= 1'b1;
         stage_payload[0] <= 1'b0;
         stage_port[0]    <= abort_port;
         stage_sop[0]     <= 1'b1;
         stage_eop[0]     <= 1'b1;
-        stage_start[0]   <= {FRAME_ABORT, abort_header[abort_port]};
+        stage_start[0]   <= {replay_field, FRAME_ABORT, frame_header(new_entry, tail_number)};
+        tail_number      <= tail_number + 12'd1;
       end else if (choose_unit) begin
         stage_valid[0]   <= 1'b1;
         stage_payload[0] <= 1'b0;
         stage_port[0]    <= unit_port;
         stage_sop[0]     <= 1'b1;
         stage_eop[0]     <= 1'b0;
-        stage_start[0]   <= {FRAME_DATA, unit_port, 3'b000, head_unit[unit_port].cid,
-                             head_unit[unit_port].index, head_unit[unit_port].last, 15'h0};
+        stage_start[0]   <= {replay_field, FRAME_DATA, frame_header(new_entry, tail_number)};
         sending          <= 1'b1;
         send_port        <= unit_port;
         send_slot        <= head_unit[unit_port].slot;
@@ -182,6 +383,7 @@ module drain_arbiter
         send_beat        <= '0;
         last_port        <= unit_port;
         frames_sent      <= frames_sent + 16'd1;
+        tail_number      <= tail_number + 12'd1;
       end else if (sending && issue_room) begin
         stage_valid[0]   <= 1'b1;
         stage_payload[0] <= 1'b1;
@@ -234,17 +436,183 @@ module drain_arbiter
     .write_enable  (skid_push),
     .write_address (skid_tail),
     .write_data    ({stage_eop[2], stage_sop[2],
-                     stage_payload[2] ? buffer_read_data[stage_port[2]] : {80'h0, stage_start[2]}}),
+                     stage_payload[2] ? buffer_read_data[stage_port[2]] : {76'h0, stage_start[2]}}),
     .read_address  (skid_head),
     .read_data     (skid_data)
   );
 
-  // A data frame ends when its last beat meets its data
-  for (genvar port = 0; port < 2; port++) begin : ending
-    assign frame_end[port] = stage_valid[2] && stage_payload[2] && stage_eop[2] && stage_port[2] == port;
+  // Acknowledgement. The flash side's next expected number retires every
+  // frame below it, one a clock, oldest first.
+  logic [11:0] ack_target;
+  logic [11:0] ack_distance;
+  logic        ack_moved;
+  logic        ack_valid;
+  logic        rejection_changed;
+  logic [7:0]  rejections_acted;
+  logic        retire_wanted;
+  logic        retire_blocked;
+  logic        retire;
+
+  assign ack_distance      = credit_acknowledgement - head_number;
+  assign ack_valid         = ack_distance <= outstanding;
+  assign ack_moved         = credit_update && credit_current && ack_valid && credit_acknowledgement != ack_target;
+  assign rejection_changed = credit_update && credit_current && credit_rejections != rejections_acted;
+  assign retire_wanted     = running && ack_target != head_number && outstanding != 12'd0
+                          && (ack_target - head_number) <= outstanding;
+
+  // Hold a data frame's slot while a replay of it is still being read, and
+  // while a withdrawal drops a unit on the same port, because each port
+  // releases one slot a clock.
+  always_comb begin
+    retire_blocked = head_entry.data && dropping[head_entry.port];
+    if (head_entry.data && sending && send_port == head_entry.port && send_slot == head_entry.slot)
+      retire_blocked = 1'b1;
+    for (int stage = 0; stage < 3; stage++)
+      if (head_entry.data && stage_valid[stage] && stage_payload[stage]
+          && stage_port[stage] == head_entry.port && stage_slot[stage] == head_entry.slot)
+        retire_blocked = 1'b1;
+  end
+
+  assign retire = retire_wanted && !retire_blocked;
+
+  for (genvar port = 0; port < 2; port++) begin : acked
+    assign abort_acked[port] = retire && !head_entry.data && head_entry.port == port;
+  end
+
+  // Acknowledgement timer, in core clocks. It counts while frames wait for
+  // their acknowledgement, restarts when the acknowledgement moves or a
+  // replay starts, and holds while a replay is queued or running and while
+  // the credit receiver has no lock.
+  logic [31:0] timer;
+  logic        timer_clear;
+  logic        timer_run;
+  logic        timer_expired;
+
+  assign timer_clear   = running ? (outstanding == 12'd0 || ack_moved || replay_start)
+                                 : (restart_taken || phase != PHASE_RESTART);
+  assign timer_run     = running ? (credit_locked && !replay_busy)
+                                 : (phase == PHASE_RESTART && credit_locked && !restart_due);
+  assign timer_expired = timer_run && !timer_clear && timer >= ack_timeout;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)       timer <= '0;
+    else if (timer_clear) timer <= '0;
+    else if (timer_run && !timer_expired) timer <= timer + 32'd1;
+
+  // Phase, replay and retirement bookkeeping
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      phase            <= PHASE_SETTLE;
+      noted_restarts   <= '0;
+      settle_count     <= '0;
+      restart_due      <= 1'b0;
+      head_number      <= 12'd1;
+      ack_target       <= 12'd1;
+      rejections_acted <= '0;
+      replay_queued    <= 1'b0;
+      replaying        <= 1'b0;
+      replay_pointer   <= '0;
+      replay_end       <= '0;
+      replays_idle     <= '0;
+      train_pending    <= 1'b0;
+      replays_started  <= '0;
+      ack_timeouts     <= '0;
+    end else begin
+      case (phase)
+        PHASE_SETTLE:
+          if (!credit_locked)
+            settle_count <= '0;
+          else if (settle_count == 10'(RESTART_SETTLE - 1))
+            phase <= PHASE_NOTE;
+          else
+            settle_count <= settle_count + 10'd1;
+
+        PHASE_NOTE:
+          if (credit_update && credit_locked) begin
+            noted_restarts <= credit_restarts;
+            restart_due    <= 1'b1;
+            phase          <= PHASE_RESTART;
+          end
+
+        PHASE_RESTART: begin
+          if (restart_taken) restart_due <= 1'b0;
+          if (timer_expired) restart_due <= 1'b1;
+          if (credit_update && credit_locked && credit_restarts != noted_restarts) begin
+            restart_due      <= 1'b0;
+            ack_target       <= credit_acknowledgement;
+            rejections_acted <= credit_rejections;
+            phase            <= PHASE_RUNNING;
+          end
+        end
+
+        default: begin
+          if (ack_moved) begin
+            ack_target   <= credit_acknowledgement;
+            replays_idle <= '0;
+          end
+          if (rejection_changed) rejections_acted <= credit_rejections;
+
+          // Queue a replay on a new rejection or an expired timer
+          if ((rejection_changed || timer_expired) && outstanding != 12'd0)
+            replay_queued <= 1'b1;
+          if (timer_expired && !rejection_changed) ack_timeouts <= ack_timeouts + 32'd1;
+
+          // Start it once no data frame is being read out
+          if (replay_start) begin
+            replay_queued   <= 1'b0;
+            replaying       <= 1'b1;
+            replay_pointer  <= head_number;
+            replay_end      <= tail_number;
+            replays_started <= replays_started + 32'd1;
+            if (replays_idle == 3'(TRAINING_AFTER)) begin
+              train_pending <= 1'b1;
+              replays_idle  <= 3'd1;
+            end else begin
+              replays_idle  <= replays_idle + 3'd1;
+            end
+          end
+          if (choose_train) train_pending <= 1'b0;
+          if (choose_replay) replay_pointer <= replay_number + 12'd1;
+          if (replaying && !replay_left && !replay_start) replaying <= 1'b0;
+
+          if (retire) head_number <= head_number + 12'd1;
+        end
+      endcase
+    end
+
+  // Release slots and report units as the acknowledgement retires them
+  logic [1:0]      drop_release;
+  logic [1:0][2:0] drop_slot;
+
+  for (genvar port = 0; port < 2; port++) begin : release_port
+    logic       release_valid;
+    logic [2:0] release_index;
+    logic       valid;
+    logic [4:0] command;
+
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) begin
+        release_valid <= 1'b0;
+        valid         <= 1'b0;
+      end else begin
+        release_valid <= drop_release[port] || (retire && head_entry.data && head_entry.port == port);
+        valid         <= retire && head_entry.data && head_entry.port == port;
+      end
+
+    always_ff @(posedge core_clk) begin
+      release_index <= drop_release[port] ? drop_slot[port] : head_entry.slot;
+      command       <= head_entry.command;
+    end
+
+    assign slot_release_valid[port] = release_valid;
+    assign slot_release_index[port] = release_index;
+    assign unit_acked_valid[port]   = valid;
+    assign unit_acked_command[port] = command;
   end
 
   // Per-port queue, sent-unit table and withdrawal
+  trace_event_t [1:0] withdraw_event;
+
   for (genvar port = 0; port < 2; port++) begin : port_side
 
     unit_t      entry [QUEUE_DEPTH];
@@ -266,8 +634,14 @@ module drain_arbiter
     logic [4:0]             withdraw_target;
     logic [QUEUE_DEPTH-1:0] match;
     logic [QUEUE_DEPTH-1:0] drop;
-    logic                   dropping;
-    logic [2:0]             drop_slot;
+    logic                   frame_busy;
+    logic [2:0]             slot_dropped;
+    logic [15:0]            cid_dropped;
+    logic [3:0]             units_dropped;
+    logic [15:0]            target_cid;
+    trace_event_t           event_out;
+
+    assign withdraw_event[port] = event_out;
 
     // Icarus cannot select a field of an unpacked array element, so each
     // entry is read through a plain struct first.
@@ -278,24 +652,31 @@ module drain_arbiter
         scanned  = entry[i];
         match[i] = entry_live[i] && scanned.command == withdraw_target;
       end
-      drop      = match & (~match + 1'b1);
-      drop_slot = '0;
+      drop         = match & (~match + 1'b1);
+      slot_dropped = '0;
+      cid_dropped  = '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         scanned = entry[i];
-        if (drop[i]) drop_slot = scanned.slot;
+        if (drop[i]) begin
+          slot_dropped = scanned.slot;
+          cid_dropped  = scanned.cid;
+        end
       end
     end
 
-    assign dropping = withdraw_state == WITHDRAW_SCAN && match != '0 && !frame_end[port];
+    assign dropping[port]     = withdraw_state == WITHDRAW_SCAN && match != '0;
+    assign drop_release[port] = dropping[port];
+    assign drop_slot[port]    = slot_dropped;
     assign head_blocked[port] = withdraw_state != WITHDRAW_IDLE && head_unit[port].command == withdraw_target;
 
-    // A frame of the target is busy from its start until its last beat lands
+    // A new frame of the target is busy from its start until its last beat
+    // lands, so its unit is counted as sent before the abort is built.
     always_comb begin
-      frame_busy[port] = sending && send_port == port && send_command == withdraw_target;
+      frame_busy = sending && send_port == port && send_command == withdraw_target;
       for (int stage = 0; stage < 3; stage++)
         if (stage_valid[stage] && stage_payload[stage] && stage_port[stage] == port
             && stage_command[stage] == withdraw_target)
-          frame_busy[port] = 1'b1;
+          frame_busy = 1'b1;
     end
 
     // Queue pointers and live flags
@@ -310,7 +691,7 @@ module drain_arbiter
         if (push) tail <= tail + 3'd1;
         if (start_pop[port] || hole) head <= head + 3'd1;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if (dropping && drop[i]) entry_live[i] <= 1'b0;
+          if (dropping[port] && drop[i]) entry_live[i] <= 1'b0;
           if ((start_pop[port] || hole) && head == 3'(i)) entry_live[i] <= 1'b0;
           if (push && tail == 3'(i)) entry_live[i] <= 1'b1;
         end
@@ -331,61 +712,80 @@ module drain_arbiter
 
     // Units sent per command, as the index after the latest unit started
     logic [31:0] sent_known;
-    logic [23:0] sent_entry;
+    logic [26:0] sent_entry;
     logic [15:0] sent_cid;
-    logic [7:0]  sent_units;
+    logic [10:0] sent_units;
 
     ram_distributed #(
-      .WIDTH (24),
+      .WIDTH (27),
       .DEPTH (COMMAND_SLOTS)
     ) sent_table (
       .clock         (core_clk),
       .write_enable  (sent_write[port]),
       .write_address (head_unit[port].command),
-      .write_data    ({head_unit[port].cid, head_unit[port].index + 8'd1}),
+      .write_data    ({head_unit[port].cid, 11'(head_unit[port].index) + 11'd1}),
       .read_address  (withdraw_target),
       .read_data     (sent_entry)
     );
 
-    assign sent_cid   = sent_entry[23:8];
-    assign sent_units = sent_known[withdraw_target] ? sent_entry[7:0] : 8'd0;
+    assign sent_cid   = sent_entry[26:11];
+    assign sent_units = sent_known[withdraw_target] ? sent_entry[10:0] : 11'd0;
 
-    // Withdraw: drop queued units, wait out a started frame, then abort
+    // Withdraw: drop queued units, wait out a started frame, then send an
+    // abort frame and answer once it is acknowledged
     logic        done;
     logic        done_sent;
     logic        pending;
-    logic [43:0] header;
+    logic [26:0] fields;
 
     assign withdraw_done[port] = done;
     assign withdraw_sent[port] = done_sent;
     assign abort_pending[port] = pending;
-    assign abort_header[port]  = header;
+    assign abort_fields[port]  = fields;
 
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
-        withdraw_state  <= WITHDRAW_IDLE;
-        withdraw_target <= '0;
-        done            <= 1'b0;
-        done_sent       <= 1'b0;
-        pending         <= 1'b0;
-        sent_known      <= '0;
+        withdraw_state       <= WITHDRAW_IDLE;
+        withdraw_target      <= '0;
+        done                 <= 1'b0;
+        done_sent            <= 1'b0;
+        pending              <= 1'b0;
+        sent_known           <= '0;
+        units_dropped        <= '0;
+        target_cid           <= '0;
+        event_out            <= '0;
       end else begin
-        done <= 1'b0;
+        done      <= 1'b0;
+        event_out <= '0;
+
+        // Keep a command's count from its first unit until its last unit is
+        // acknowledged, so a failure after every unit has left still aborts
         if (sent_write[port])
-          sent_known[head_unit[port].command] <= !head_unit[port].last;
+          sent_known[head_unit[port].command] <= 1'b1;
+        if (retire && head_entry.data && head_entry.last && head_entry.port == port)
+          sent_known[head_entry.command] <= 1'b0;
+
         case (withdraw_state)
           // A request may be held until its answer, so skip the clock of
           // an answer to avoid taking the same request twice.
           WITHDRAW_IDLE:
             if (withdraw_valid[port] && !done) begin
               withdraw_target <= withdraw_command[port];
+              units_dropped   <= '0;
+              target_cid      <= '0;
               withdraw_state  <= WITHDRAW_SCAN;
             end
           WITHDRAW_SCAN:
-            if (match == '0 && !frame_busy[port]) begin
-              if (sent_units != 8'd0) begin
+            if (match != '0) begin
+              units_dropped <= units_dropped + 4'd1;
+              target_cid    <= cid_dropped;
+            end else if (!frame_busy) begin
+              event_out <= trace(TRACE_WITHDRAWN, 1'(port), withdraw_target,
+                                 sent_units != 11'd0 ? sent_cid : target_cid,
+                                 32'(units_dropped), 32'(sent_units));
+              if (sent_units != 11'd0) begin
                 pending        <= 1'b1;
-                header         <= {1'(port), 3'b000, sent_cid, sent_units, 1'b0, 15'h0};
+                fields         <= {sent_units, sent_cid};
                 withdraw_state <= WITHDRAW_ABORT;
               end else begin
                 done           <= 1'b1;
@@ -397,39 +797,63 @@ module drain_arbiter
             if (abort_taken[port]) begin
               pending                     <= 1'b0;
               sent_known[withdraw_target] <= 1'b0;
-              done                        <= 1'b1;
-              done_sent                   <= 1'b1;
-              withdraw_state              <= WITHDRAW_IDLE;
+              withdraw_state              <= WITHDRAW_ACK;
+            end
+          WITHDRAW_ACK:
+            if (abort_acked[port]) begin
+              done           <= 1'b1;
+              done_sent      <= 1'b1;
+              withdraw_state <= WITHDRAW_IDLE;
             end
           default: withdraw_state <= WITHDRAW_IDLE;
         endcase
       end
 
-    // Release a slot at the end of its frame or when its unit is dropped
-    logic       release_valid;
-    logic [2:0] release_index;
-    logic       sent_valid;
-    logic [4:0] sent_command;
-
-    assign slot_release_valid[port] = release_valid;
-    assign slot_release_index[port] = release_index;
-    assign unit_sent_valid[port]    = sent_valid;
-    assign unit_sent_command[port]  = sent_command;
-
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) begin
-        release_valid <= 1'b0;
-        sent_valid    <= 1'b0;
-      end else begin
-        release_valid <= frame_end[port] || dropping;
-        sent_valid    <= frame_end[port];
-      end
-
-    always_ff @(posedge core_clk) begin
-      release_index <= frame_end[port] ? stage_slot[2] : drop_slot;
-      sent_command  <= stage_command[2];
-    end
-
   end
+
+  // Trace events, one source per entry
+  logic        stalled;
+  logic        stall_now;
+  logic        locked_before;
+
+  assign stall_now = running && (head_live & ~head_blocked) != 2'b00 && !credit_available && !replay_busy;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      stalled              <= 1'b0;
+      locked_before        <= 1'b0;
+      backend_trace_events <= '0;
+    end else begin
+      stalled              <= stall_now;
+      locked_before        <= credit_locked;
+      backend_trace_events <= '0;
+
+      if (stall_now && !stalled)
+        backend_trace_events[0] <= trace(TRACE_STALL_START, 1'b0, 5'd0, 16'd0, 32'(frames_sent), 32'd0);
+      else if (!stall_now && stalled)
+        backend_trace_events[0] <= trace(TRACE_STALL_END, 1'b0, 5'd0, 16'd0, 32'(frames_sent), 32'd0);
+
+      if (!credit_locked && locked_before)
+        backend_trace_events[1] <= trace(TRACE_CREDIT_LOST, 1'b0, 5'd0, 16'd0, 32'(frames_sent), 32'd0);
+      else if (credit_locked && !locked_before)
+        backend_trace_events[1] <= trace(TRACE_CREDIT_LOCKED, 1'b0, 5'd0, 16'd0, 32'(credit_freed), 32'd0);
+
+      backend_trace_events[3:2] <= withdraw_event;
+
+      if (rejection_changed)
+        backend_trace_events[4] <= trace(TRACE_REJECTION, 1'b0, 5'd0, 16'd0, 32'(credit_rejections),
+                                         32'(credit_acknowledgement));
+      else if (running && timer_expired)
+        backend_trace_events[4] <= trace(TRACE_ACK_TIMEOUT, 1'b0, 5'd0, 16'd0, 32'(ack_target), 32'd0);
+      else if (phase == PHASE_RESTART && credit_update && credit_locked && credit_restarts != noted_restarts)
+        backend_trace_events[4] <= trace(TRACE_RESTART, 1'b0, 5'd0, 16'd0, 32'(credit_restarts),
+                                         32'(credit_freed));
+
+      if (replay_start)
+        backend_trace_events[5] <= trace(TRACE_REPLAY, 1'b0, 5'd0, 16'd0, 32'(head_number), 32'(outstanding));
+
+      if (replay_start && replays_idle == 3'(TRAINING_AFTER))
+        backend_trace_events[6] <= trace(TRACE_RETRAIN, 1'b0, 5'd0, 16'd0, 32'(ack_target), 32'd0);
+    end
 
 endmodule

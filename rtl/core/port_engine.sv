@@ -49,9 +49,9 @@ module port_engine
   input  logic         slot_release_valid,
   input  logic [2:0]   slot_release_index,
 
-  // sent units and withdrawal
-  input  logic         unit_sent_valid,
-  input  logic [4:0]   unit_sent_command,
+  // acknowledged units and withdrawal
+  input  logic         unit_acked_valid,
+  input  logic [4:0]   unit_acked_command,
   output logic         withdraw_valid,
   output logic [4:0]   withdraw_command,
   input  logic         withdraw_done
@@ -130,7 +130,7 @@ module port_engine
     .walker_error_valid, .walker_error_command, .walker_error_code,
     .command_busy,
     .command_abort_valid, .command_abort_slot,
-    .unit_sent_valid, .unit_sent_command,
+    .unit_acked_valid, .unit_acked_command,
     .withdraw_valid, .withdraw_command, .withdraw_done,
     .status_valid, .status_ready, .status_data, .status_sop, .status_eop, .status_last_dwords,
     .requester_id, .status_address,

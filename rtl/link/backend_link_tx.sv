@@ -146,11 +146,13 @@ module backend_link_tx
     SEND_IDLE,
     SEND_HEADER,
     SEND_PAYLOAD,
-    SEND_CHECK
+    SEND_CHECK,
+    SEND_RETRAIN
   } send_state_t;
 
   send_state_t send_state;
   logic [2:0]  training_count;
+  logic        second_block;
   logic [9:0]  payload_count;
   logic [43:0] header;
   logic        data_frame;
@@ -300,6 +302,7 @@ module backend_link_tx
     if (link_reset) begin
       send_state     <= SEND_TRAINING;
       training_count <= '0;
+      second_block   <= 1'b0;
       payload_count  <= '0;
       frames_started <= '0;
       data_frame     <= 1'b0;
@@ -329,8 +332,15 @@ module backend_link_tx
             symbol         <= SYMBOL_TRAINING;
             training_count <= 3'd1;
             send_state     <= SEND_TRAINING;
+          end else if (frame_start && head_data[47:44] == 4'h0) begin
+            // A start beat of type 0 asks for two training blocks in line
+            symbol         <= SYMBOL_TRAINING;
+            training_count <= 3'd1;
+            second_block   <= 1'b0;
+            frames_started <= frames_started + 10'd1;
+            send_state     <= SEND_RETRAIN;
           end else if (frame_start) begin
-            symbol         <= {SYMBOL_START, head_data[47:44], 32'h0};
+            symbol         <= {SYMBOL_START, head_data[47:44], head_data[51:48], 28'h0};
             header         <= head_data[43:0];
             data_frame     <= head_data[47:44] == FRAME_DATA;
             frames_started <= frames_started + 10'd1;
@@ -356,6 +366,14 @@ module backend_link_tx
         SEND_CHECK: begin
           crc_insert <= 1'b1;
           send_state <= SEND_IDLE;
+        end
+        SEND_RETRAIN: begin
+          symbol         <= (training_count == 3'd6) ? SYMBOL_MARKER : SYMBOL_TRAINING;
+          training_count <= (training_count == 3'd6) ? 3'd0 : training_count + 3'd1;
+          if (training_count == 3'd6) begin
+            second_block <= 1'b1;
+            if (second_block) send_state <= SEND_IDLE;
+          end
         end
         default: send_state <= SEND_TRAINING;
       endcase

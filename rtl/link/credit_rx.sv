@@ -4,7 +4,7 @@ module credit_rx
   import engine_pkg::*;
 #(
   parameter int SETTLE_CLOCKS  = 16,
-  parameter int OBSERVE_CLOCKS = 64,
+  parameter int OBSERVE_CLOCKS = 96,
   parameter int ALIGN_LIMIT    = 512
 ) (
   // credit domain, 125 MHz and its 250 MHz edge clock from PLL_LL
@@ -17,7 +17,11 @@ module credit_rx
   input  logic        core_clk,
   input  logic        core_reset,
   output logic        credit_locked,
-  output logic [15:0] credit_freed
+  output logic        credit_update,
+  output logic [15:0] credit_freed,
+  output logic [11:0] credit_acknowledgement,
+  output logic [7:0]  credit_rejections,
+  output logic [3:0]  credit_restarts
 );
 
   localparam int TAPS        = 128;
@@ -40,24 +44,24 @@ module credit_rx
     .data           (sample)
   );
 
-  // Keep 36 bits of history, newest bit in bit 0
-  logic [35:0] history;
+  // Keep 68 bits of history, newest bit in bit 0
+  logic [67:0] history;
 
   always_ff @(posedge credit_clk or posedge credit_reset)
     if (credit_reset) history <= '0;
-    else              history <= {history[31:0], sample[0], sample[1], sample[2], sample[3]};
+    else              history <= {history[63:0], sample[0], sample[1], sample[2], sample[3]};
 
   // Check a message at each of the four bit offsets
-  function automatic logic [7:0] crc8(input logic [15:0] data);
+  function automatic logic [7:0] crc8(input logic [47:0] data);
     logic [7:0] crc;
     crc = 8'h00;
-    for (int i = 15; i >= 0; i--)
+    for (int i = 47; i >= 0; i--)
       crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[i]) ? 8'h07 : 8'h00);
     return crc;
   endfunction
 
   logic [3:0]       good;
-  logic [3:0][15:0] count_at;
+  logic [3:0][39:0] fields_at;
   logic             stable;
 
   always_ff @(posedge credit_clk or posedge credit_reset)
@@ -66,27 +70,27 @@ module credit_rx
       stable <= 1'b0;
     end else begin
       for (int offset = 0; offset < 4; offset++)
-        good[offset] <= history[31+offset -: 8] == CREDIT_SYNC
-                     && crc8(history[23+offset -: 16]) == history[7+offset -: 8];
+        good[offset] <= history[63+offset -: 8] == CREDIT_SYNC
+                     && crc8(history[55+offset -: 48]) == history[7+offset -: 8];
       stable <= history[3:0] == history[35:32];
     end
 
   always_ff @(posedge credit_clk)
     for (int offset = 0; offset < 4; offset++)
-      count_at[offset] <= history[23+offset -: 16];
+      fields_at[offset] <= history[55+offset -: 40];
 
-  // Message alignment: find a good message, then expect one every 8 clocks
-  logic       align_restart;
-  logic       aligned;
-  logic [1:0] align_offset;
-  logic [2:0] align_phase;
-  logic [2:0] good_run;
-  logic [4:0] misses;
-  logic       message_due;
-  logic       message_good;
-  logic [15:0] message_count;
+  // Message alignment: find a good message, then expect one every 16 clocks
+  logic        align_restart;
+  logic        aligned;
+  logic [1:0]  align_offset;
+  logic [3:0]  align_phase;
+  logic [2:0]  good_run;
+  logic [4:0]  misses;
+  logic        message_due;
+  logic        message_good;
+  logic [39:0] message_fields;
 
-  assign message_due  = aligned && align_phase == 3'd7;
+  assign message_due  = aligned && align_phase == 4'd15;
   assign message_good = good[align_offset];
 
   always_ff @(posedge credit_clk or posedge credit_reset)
@@ -108,7 +112,7 @@ module credit_rx
         good_run     <= 3'd1;
       end
     end else begin
-      align_phase <= align_phase + 3'd1;
+      align_phase <= align_phase + 4'd1;
       if (message_due) begin
         if (message_good) begin
           misses <= '0;
@@ -122,16 +126,16 @@ module credit_rx
       end
     end
 
-  // Take the count only from messages at a held alignment
+  // Take the fields only from messages at a held alignment
   logic count_valid;
 
   always_ff @(posedge credit_clk or posedge credit_reset)
     if (credit_reset) begin
-      message_count <= '0;
-      count_valid   <= 1'b0;
+      message_fields <= '0;
+      count_valid    <= 1'b0;
     end else if (message_due && message_good && good_run >= 3'(LOCK_GOOD - 1)) begin
-      message_count <= count_at[align_offset];
-      count_valid   <= 1'b1;
+      message_fields <= fields_at[align_offset];
+      count_valid    <= 1'b1;
     end
 
   // Training. A tap passes when, over its observation window, every sample
@@ -275,11 +279,12 @@ module credit_rx
       endcase
     end
 
-  // Cross to core_clk. The count is sent again whenever the handshake is
-  // free, so a reset of either side alone is followed by a fresh count.
+  // Cross to core_clk as one held word of every field. It is sent again
+  // whenever the handshake is free, so a reset of either side alone is
+  // followed by a fresh word.
   logic        locked_seen;
   logic        count_arrived;
-  logic [15:0] count_seen;
+  logic [39:0] count_seen;
   logic        count_known;
   logic        count_busy;
 
@@ -290,11 +295,11 @@ module credit_rx
     .data_out (locked_seen)
   );
 
-  sync_handshake #(.WIDTH(16)) count_sync (
+  sync_handshake #(.WIDTH(40)) count_sync (
     .source_clock      (credit_clk),
     .source_reset      (credit_reset),
     .source_load       (count_valid),
-    .source_data       (message_count),
+    .source_data       (message_fields),
     .source_busy       (count_busy),
     .destination_clock (core_clk),
     .destination_reset (core_reset),
@@ -313,6 +318,10 @@ module credit_rx
     if (core_reset) credit_locked <= 1'b0;
     else            credit_locked <= locked_seen && count_known;
 
-  assign credit_freed  = count_seen;
+  assign credit_update          = count_arrived && credit_locked;
+  assign credit_freed           = count_seen[39:24];
+  assign credit_acknowledgement = count_seen[23:12];
+  assign credit_rejections      = count_seen[11:4];
+  assign credit_restarts        = count_seen[3:0];
 
 endmodule

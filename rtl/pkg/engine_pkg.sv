@@ -126,4 +126,7 @@ package engine_pkg;
   localparam logic [7:0] TRACE_STARTED         = 8'hFE;
   localparam logic [7:0] TRACE_DROP_MARKER     = 8'hFF;
 
+  // back-end trace sources, one entry each in the drain arbiter's output
+  localparam int BACKEND_TRACE_EVENTS = 7;
+
 endpackage

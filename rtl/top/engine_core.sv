@@ -50,7 +50,20 @@ module engine_core
   output logic         frame_sop,
   output logic         frame_eop,
   input  logic         credit_locked,
-  input  logic [15:0]  credit_freed
+  input  logic         credit_update,
+  input  logic [15:0]  credit_freed,
+  input  logic [11:0]  credit_acknowledgement,
+  input  logic [7:0]   credit_rejections,
+  input  logic [3:0]   credit_restarts,
+  input  logic [31:0]  ack_timeout,
+
+  output logic [15:0]  backend_credit,
+  output logic [6:0]   frames_unacked,
+  output logic [31:0]  backend_replays,
+  output logic [7:0]   backend_rejections,
+  output logic [31:0]  backend_ack_timeouts,
+  output logic [3:0]   backend_restarts,
+  output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events
 );
 
   // drain interfaces, index 0 for port A and 1 for port B
@@ -58,17 +71,22 @@ module engine_core
   logic [1:0][2:0]   unit_slot;
   logic [1:0][4:0]   unit_command;
   logic [1:0][15:0]  unit_cid;
-  logic [1:0][7:0]   unit_index;
+  logic [1:0][9:0]   unit_index;
   logic [1:0]        buffer_read_enable;
   logic [1:0][2:0]   buffer_read_slot;
   logic [1:0][7:0]   buffer_read_beat;
   logic [1:0][127:0] buffer_read_data;
   logic [1:0]        slot_release_valid;
   logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_sent_valid;
-  logic [1:0][4:0]   unit_sent_command;
+  logic [1:0]        unit_acked_valid;
+  logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid, withdraw_done, withdraw_sent;
   logic [1:0][4:0]   withdraw_command;
+
+  // The port engines hand off 8-bit unit indices until the source side is
+  // widened for 1024-unit commands
+  assign unit_index[0][9:8] = 2'b00;
+  assign unit_index[1][9:8] = 2'b00;
 
   port_engine #(
     .PORT (0)
@@ -98,7 +116,7 @@ module engine_core
     .unit_slot             (unit_slot[0]),
     .unit_command          (unit_command[0]),
     .unit_cid              (unit_cid[0]),
-    .unit_index            (unit_index[0]),
+    .unit_index            (unit_index[0][7:0]),
     .unit_last             (unit_last[0]),
     .buffer_read_enable    (buffer_read_enable[0]),
     .buffer_read_slot      (buffer_read_slot[0]),
@@ -106,8 +124,8 @@ module engine_core
     .buffer_read_data      (buffer_read_data[0]),
     .slot_release_valid    (slot_release_valid[0]),
     .slot_release_index    (slot_release_index[0]),
-    .unit_sent_valid       (unit_sent_valid[0]),
-    .unit_sent_command     (unit_sent_command[0]),
+    .unit_acked_valid      (unit_acked_valid[0]),
+    .unit_acked_command    (unit_acked_command[0]),
     .withdraw_valid        (withdraw_valid[0]),
     .withdraw_command      (withdraw_command[0]),
     .withdraw_done         (withdraw_done[0])
@@ -141,7 +159,7 @@ module engine_core
     .unit_slot             (unit_slot[1]),
     .unit_command          (unit_command[1]),
     .unit_cid              (unit_cid[1]),
-    .unit_index            (unit_index[1]),
+    .unit_index            (unit_index[1][7:0]),
     .unit_last             (unit_last[1]),
     .buffer_read_enable    (buffer_read_enable[1]),
     .buffer_read_slot      (buffer_read_slot[1]),
@@ -149,8 +167,8 @@ module engine_core
     .buffer_read_data      (buffer_read_data[1]),
     .slot_release_valid    (slot_release_valid[1]),
     .slot_release_index    (slot_release_index[1]),
-    .unit_sent_valid       (unit_sent_valid[1]),
-    .unit_sent_command     (unit_sent_command[1]),
+    .unit_acked_valid      (unit_acked_valid[1]),
+    .unit_acked_command    (unit_acked_command[1]),
     .withdraw_valid        (withdraw_valid[1]),
     .withdraw_command      (withdraw_command[1]),
     .withdraw_done         (withdraw_done[1])
@@ -172,8 +190,8 @@ module engine_core
     .buffer_read_data   (buffer_read_data),
     .slot_release_valid (slot_release_valid),
     .slot_release_index (slot_release_index),
-    .unit_sent_valid    (unit_sent_valid),
-    .unit_sent_command  (unit_sent_command),
+    .unit_acked_valid   (unit_acked_valid),
+    .unit_acked_command (unit_acked_command),
     .withdraw_valid     (withdraw_valid),
     .withdraw_command   (withdraw_command),
     .withdraw_done      (withdraw_done),
@@ -183,10 +201,21 @@ module engine_core
     .frame_data         (frame_data),
     .frame_sop          (frame_sop),
     .frame_eop          (frame_eop),
-    .credit_locked      (credit_locked),
-    .credit_freed       (credit_freed),
-    .credit_held        (),
-    .frames_sent        ()
+    .credit_locked          (credit_locked),
+    .credit_update          (credit_update),
+    .credit_freed           (credit_freed),
+    .credit_acknowledgement (credit_acknowledgement),
+    .credit_rejections      (credit_rejections),
+    .credit_restarts        (credit_restarts),
+    .ack_timeout            (ack_timeout),
+    .credit_held            (backend_credit),
+    .frames_sent            (),
+    .frames_unacked         (frames_unacked),
+    .replays_started        (backend_replays),
+    .rejection_count        (backend_rejections),
+    .ack_timeouts           (backend_ack_timeouts),
+    .restart_count          (backend_restarts),
+    .backend_trace_events   (backend_trace_events)
   );
 
 endmodule

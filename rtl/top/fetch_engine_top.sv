@@ -98,8 +98,11 @@ module fetch_engine_top
 
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
-  logic         credit_locked;
+  logic         credit_locked, credit_update;
   logic [15:0]  credit_freed;
+  logic [11:0]  credit_acknowledgement;
+  logic [7:0]   credit_rejections;
+  logic [3:0]   credit_restarts;
 
   // port A link
   host_link_rx link_a_rx (
@@ -212,8 +215,12 @@ module fetch_engine_top
     .backend_credit_data (backend_credit_data),
     .core_clk            (core_clk),
     .core_reset          (core_reset),
-    .credit_locked       (credit_locked),
-    .credit_freed        (credit_freed)
+    .credit_locked          (credit_locked),
+    .credit_update          (credit_update),
+    .credit_freed           (credit_freed),
+    .credit_acknowledgement (credit_acknowledgement),
+    .credit_rejections      (credit_rejections),
+    .credit_restarts        (credit_restarts)
   );
 
   // port engines and drain arbiter
@@ -262,7 +269,19 @@ module fetch_engine_top
     .frame_sop                 (frame_sop),
     .frame_eop                 (frame_eop),
     .credit_locked             (credit_locked),
-    .credit_freed              (credit_freed)
+    .credit_update             (credit_update),
+    .credit_freed              (credit_freed),
+    .credit_acknowledgement    (credit_acknowledgement),
+    .credit_rejections         (credit_rejections),
+    .credit_restarts           (credit_restarts),
+    .ack_timeout               (ACK_TIMEOUT),
+    .backend_credit            (),
+    .frames_unacked            (),
+    .backend_replays           (),
+    .backend_rejections        (),
+    .backend_ack_timeouts      (),
+    .backend_restarts          (),
+    .backend_trace_events      ()
   );
 
   logic        sdram_dq_drive;

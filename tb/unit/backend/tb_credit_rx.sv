@@ -16,7 +16,11 @@ module tb_credit_rx;
   logic        core_reset = 1'b1;
   logic        backend_credit_data = 1'b0;
   logic        credit_locked;
+  logic        credit_update;
   logic [15:0] credit_freed;
+  logic [11:0] credit_acknowledgement;
+  logic [7:0]  credit_rejections;
+  logic [3:0]  credit_restarts;
 
   credit_rx dut (.*);
 
@@ -42,16 +46,23 @@ module tb_credit_rx;
     errors = 0;
   endtask
 
-  // CRC-8 from the specification, polynomial 0x07, initial value 0
-  function automatic logic [7:0] crc8(input logic [15:0] count);
+  // CRC-8 from the specification, polynomial 0x07, initial value 0, over
+  // message bits 55:8
+  function automatic logic [7:0] crc8(input logic [47:0] fields);
     logic [7:0] crc = 8'h00;
-    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 47; bit_index >= 0; bit_index--) begin
       logic feedback;
-      feedback = crc[7] ^ count[bit_index];
+      feedback = crc[7] ^ fields[bit_index];
       crc = crc << 1;
       if (feedback) crc = crc ^ 8'h07;
     end
     return crc;
+  endfunction
+
+  // Acknowledgement, rejections and restarts follow the count, so that the
+  // whole word is seen to cross together
+  function automatic logic [23:0] other_fields(input logic [15:0] value);
+    return {value[11:0] ^ 12'h5A3, value[7:0] ^ 8'h7F, value[3:0] ^ 4'h9};
   endfunction
 
   // Flash-side sender: training nibbles, messages, a dead lane or bad CRCs
@@ -69,19 +80,21 @@ module tb_credit_rx;
     #(phase);
     forever begin
       if (bits.size() == 0) begin
-        logic [31:0] message;
+        logic [63:0] message;
+        logic [47:0] fields;
         case (mode)
-          SEND_TRAINING: message = 32'h1111_1111;
+          SEND_TRAINING: message = 64'h1111_1111_1111_1111;
           SEND_MESSAGES: begin
-            message = {8'hB5, count, crc8(count)};
+            fields  = {count, other_fields(count), 8'h00};
+            message = {8'hB5, fields, crc8(fields)};
             if (corrupt > 0) begin
               message[0] = ~message[0];
               corrupt--;
             end
           end
-          default: message = 32'h0;
+          default: message = 64'h0;
         endcase
-        for (int b = 31; b >= 0; b--) bits.push_back(message[b]);
+        for (int b = 63; b >= 0; b--) bits.push_back(message[b]);
       end
       backend_credit_data = bits.pop_front();
       #2;
@@ -103,6 +116,9 @@ module tb_credit_rx;
       bit known = 0;
       foreach (counts_sent[i]) if (counts_sent[i] == credit_freed) known = 1;
       check(known, $sformatf("core sees count %h, never sent", credit_freed));
+      check({credit_acknowledgement, credit_rejections, credit_restarts} == other_fields(credit_freed),
+            $sformatf("fields %h %h %h do not belong to count %h", credit_acknowledgement,
+                      credit_rejections, credit_restarts, credit_freed));
     end
 
   // Sampling point, in ns after the latest data transition
@@ -129,7 +145,8 @@ module tb_credit_rx;
     time loss_seen;
     $display("credit_rx unit test");
 
-    check(crc8(16'h0010) == 8'h70, "CRC-8 of count 0x0010");
+    check(crc8({16'h0010, 32'h0}) == 8'h32, "CRC-8 of freed count 0x0010");
+    check(crc8({16'h1234, 12'h5A3, 8'h7F, 4'h9, 8'h00}) == 8'h2B, "CRC-8 of the second example");
     finish_test("model CRC-8 matches the specification check value");
 
     // Train on the pattern, then lock on messages
@@ -179,8 +196,8 @@ module tb_credit_rx;
     wait (!credit_locked);
     loss_seen = $time;
     $display("  lock dropped %0d ns after the lane stopped", (loss_seen - lost_at) / 1ns);
-    check(loss_seen - lost_at >= 15 * 64ns, "lock dropped before 16 message times");
-    check(loss_seen - lost_at <= 17 * 64ns + 200ns, "lock held too long after the lane stopped");
+    check(loss_seen - lost_at >= 15 * 128ns, "lock dropped before 16 message times");
+    check(loss_seen - lost_at <= 17 * 128ns + 200ns, "lock held too long after the lane stopped");
     #5us;
     mode = SEND_MESSAGES;
     set_count(count + 16'd7);

@@ -13,7 +13,7 @@ module tb_drain_arbiter;
   logic [1:0][2:0]   unit_slot = '0;
   logic [1:0][4:0]   unit_command = '0;
   logic [1:0][15:0]  unit_cid = '0;
-  logic [1:0][7:0]   unit_index = '0;
+  logic [1:0][9:0]   unit_index = '0;
   logic [1:0]        unit_last = '0;
   logic [1:0]        buffer_read_enable;
   logic [1:0][2:0]   buffer_read_slot;
@@ -21,8 +21,8 @@ module tb_drain_arbiter;
   logic [1:0][127:0] buffer_read_data;
   logic [1:0]        slot_release_valid;
   logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_sent_valid;
-  logic [1:0][4:0]   unit_sent_command;
+  logic [1:0]        unit_acked_valid;
+  logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid;
   logic [1:0][4:0]   withdraw_command;
   logic [1:0]        pulse_valid = '0;
@@ -37,11 +37,45 @@ module tb_drain_arbiter;
   logic              frame_sop;
   logic              frame_eop;
   logic              credit_locked = 1'b0;
+  logic              credit_update = 1'b0;
   logic [15:0]       credit_freed = '0;
+  logic [11:0]       credit_acknowledgement;
+  logic [7:0]        credit_rejections;
+  logic [3:0]        credit_restarts;
+  logic [31:0]       ack_timeout = 32'd100000;
   logic [15:0]       credit_held;
   logic [15:0]       frames_sent;
+  logic [6:0]        frames_unacked;
+  logic [31:0]       replays_started;
+  logic [7:0]        rejection_count;
+  logic [31:0]       ack_timeouts;
+  logic [3:0]        restart_count;
+  engine_pkg::trace_event_t [engine_pkg::BACKEND_TRACE_EVENTS-1:0] backend_trace_events;
 
-  drain_arbiter dut (.*);
+  drain_arbiter #(.RESTART_SETTLE(16)) dut (.*);
+
+  // Flash-side stand-in: accepts every frame in sequence, counts restart
+  // frames and repeats its counts every eight clocks while locked
+  logic [11:0] flash_expected = 12'd0;
+  logic [3:0]  flash_restarts = 4'd0;
+  int          restart_frames = 0;
+
+  assign credit_acknowledgement = flash_expected;
+  assign credit_rejections      = 8'd0;
+  assign credit_restarts        = flash_restarts;
+
+  always @(posedge core_clk) begin
+    credit_update <= credit_locked && $time / 20ns % 8 == 0;
+    if (frame_valid && frame_ready && frame_sop) begin
+      if (frame_data[47:44] == 4'd3) begin
+        flash_restarts <= flash_restarts + 4'd1;
+        flash_expected <= 12'd1;
+        restart_frames++;
+      end else if (frame_data[42:31] == flash_expected) begin
+        flash_expected <= flash_expected + 12'd1;
+      end
+    end
+  end
 
   int passed = 0;
   int failed = 0;
@@ -67,10 +101,10 @@ module tb_drain_arbiter;
 
   // Payload of a unit, a hash of where it belongs
   function automatic logic [127:0] beat_value(input int port, input logic [15:0] cid,
-                                              input logic [7:0] index, input int beat);
+                                              input logic [9:0] index, input int beat);
     logic [31:0] seed;
     logic [127:0] value;
-    seed = {cid, index, 8'(beat)} ^ (port << 31);
+    seed = {cid, index[7:0], 8'(beat)} ^ (port << 31) ^ (32'(index[9:8]) << 29);
     for (int i = 0; i < 4; i++) begin
       seed = seed * 32'h9E37_79B1 + 32'h7F4A_7C15;
       value[32*i +: 32] = seed ^ (seed >> 15);
@@ -98,7 +132,7 @@ module tb_drain_arbiter;
     int          slot;
     logic [4:0]  command;
     logic [15:0] cid;
-    logic [7:0]  index;
+    logic [9:0]  index;
     bit          last;
     bit          withdrawn;
   } unit_record_t;
@@ -116,7 +150,7 @@ module tb_drain_arbiter;
 
   // Hand off one unit and wait for it to be taken
   task automatic hand_off(input int port, input logic [4:0] command, input logic [15:0] cid,
-                          input logic [7:0] index, input bit last);
+                          input logic [9:0] index, input bit last);
     int slot;
     unit_record_t record;
     while (slots_free[port].size() == 0) @(posedge core_clk);
@@ -148,7 +182,7 @@ module tb_drain_arbiter;
         slots_free[port].push_back(slot);
         released[port]++;
       end
-      if (unit_sent_valid[port]) sent_reports[port]++;
+      if (unit_acked_valid[port]) sent_reports[port]++;
       if (withdraw_done[port]) answers[port]++;
     end
   end
@@ -168,33 +202,36 @@ module tb_drain_arbiter;
         check(beat_count < 0, "start beat inside a frame");
         header     = frame_data[43:0];
         frame_port = header[43];
-        check(frame_data[127:48] == '0, "start beat bits above the type are not zero");
-        check(header[42:40] == 3'b000 && header[14:0] == '0, "reserved header bits set");
-        if (frame_data[47:44] == 4'd2) begin
+        check(frame_data[127:52] == '0, "start beat bits above the replay field are not zero");
+        if (frame_data[47:44] == 4'd3) begin
+          check(frame_eop && header == '0, "restart frame not a bare start beat");
+        end else if (frame_data[47:44] == 4'd2) begin
+          check(header[3:0] == '0, "reserved abort header bits set");
           check(frame_eop, "abort frame longer than its start beat");
           abort_frames[frame_port]++;
           last_abort[frame_port] = header;
         end else begin
           check(frame_data[47:44] == 4'd1, $sformatf("frame type %0d", frame_data[47:44]));
           check(!frame_eop, "data frame ends at its start beat");
+          check(header[14] == 1'b0 && header[2:0] == '0, "reserved header bits set");
           // Skip units withdrawn before they started
           while (outstanding[frame_port].size() != 0
                  && outstanding[frame_port][0].withdrawn
-                 && (outstanding[frame_port][0].cid != header[39:24]
-                     || outstanding[frame_port][0].index != header[23:16]))
+                 && (outstanding[frame_port][0].cid != header[30:15]
+                     || outstanding[frame_port][0].index != header[13:4]))
             void'(outstanding[frame_port].pop_front());
           check(outstanding[frame_port].size() != 0, "data frame with no unit outstanding");
           if (outstanding[frame_port].size() != 0) begin
             current = outstanding[frame_port].pop_front();
-            check(current.cid == header[39:24] && current.index == header[23:16] && current.last == header[15],
+            check(current.cid == header[30:15] && current.index == header[13:4] && current.last == header[3],
                   $sformatf("port %0d header cid %h unit %0d last %0d, want cid %h unit %0d last %0d",
-                            frame_port, header[39:24], header[23:16], header[15],
+                            frame_port, header[30:15], header[13:4], header[3],
                             current.cid, current.index, current.last));
           end
           data_frames[frame_port]++;
           frame_order.push_back(frame_port);
-          if (!sent_of_cid[frame_port].exists(int'(header[39:24]))) sent_of_cid[frame_port][int'(header[39:24])] = 0;
-          sent_of_cid[frame_port][int'(header[39:24])]++;
+          if (!sent_of_cid[frame_port].exists(int'(header[30:15]))) sent_of_cid[frame_port][int'(header[30:15])] = 0;
+          sent_of_cid[frame_port][int'(header[30:15])]++;
           beat_count = 0;
         end
       end else begin
@@ -306,8 +343,8 @@ module tb_drain_arbiter;
     credit_locked = 1'b1;
     give_credit(64);
     fork
-      for (int i = 0; i < 3; i++) hand_off(0, 5'd4, 16'hA004, 8'(i), i == 2);
-      for (int i = 0; i < 3; i++) hand_off(1, 5'd9, 16'hB009, 8'(i), i == 2);
+      for (int i = 0; i < 3; i++) hand_off(0, 5'd4, 16'hA004, 10'(i), i == 2);
+      for (int i = 0; i < 3; i++) hand_off(1, 5'd9, 16'hB009, 10'(i), i == 2);
     join
     wait_idle(5000);
     check(data_frames[0] == 3 && data_frames[1] == 3, "six data frames");
@@ -324,8 +361,8 @@ module tb_drain_arbiter;
       time started;
       frame_order.delete();
       fork
-        for (int i = 0; i < 8; i++) hand_off(0, 5'd5, 16'hA005, 8'(i), i == 7);
-        for (int i = 0; i < 8; i++) hand_off(1, 5'd6, 16'hB006, 8'(i), i == 7);
+        for (int i = 0; i < 8; i++) hand_off(0, 5'd5, 16'hA005, 10'(i), i == 7);
+        for (int i = 0; i < 8; i++) hand_off(1, 5'd6, 16'hB006, 10'(i), i == 7);
       join_none
       repeat (40) @(posedge core_clk);
       started = $time;
@@ -343,7 +380,7 @@ module tb_drain_arbiter;
     credit_freed = frames_sent;
     sent_before = frames_sent;
     fork
-      for (int i = 0; i < 4; i++) hand_off(0, 5'd7, 16'hA007, 8'(i), i == 3);
+      for (int i = 0; i < 4; i++) hand_off(0, 5'd7, 16'hA007, 10'(i), i == 3);
     join_none
     repeat (3000) @(posedge core_clk);
     check(frames_sent == sent_before, "frame started at zero credit");
@@ -365,14 +402,14 @@ module tb_drain_arbiter;
     // Withdrawal at zero credit after two units left: abort with unit index 2
     credit_freed = frames_sent + 16'd2;
     sent_before = frames_sent;
-    for (int i = 0; i < 5; i++) hand_off(1, 5'd12, 16'hB012, 8'(i), i == 4);
+    for (int i = 0; i < 5; i++) hand_off(1, 5'd12, 16'hB012, 10'(i), i == 4);
     repeat (2000) @(posedge core_clk);
     check(frames_sent == sent_before + 2, "two frames against two credits");
     withdraw(1, 5'd12, 16'hB012, sent);
     repeat (20) @(posedge core_clk);
     check(sent, "withdraw_sent low after units left");
     check(abort_frames[1] == 1, $sformatf("%0d abort frames", abort_frames[1]));
-    check(last_abort[1] == {1'b1, 3'b000, 16'hB012, 8'd2, 1'b0, 15'h0},
+    check(last_abort[1][43] == 1'b1 && last_abort[1][30:15] == 16'hB012 && last_abort[1][14:4] == 11'd2,
           $sformatf("abort header %h", last_abort[1]));
     check(frames_sent == sent_before + 2, "abort frame consumed credit");
     check(released[1] == handed_off[1], "dropped slots not released");
@@ -382,7 +419,7 @@ module tb_drain_arbiter;
 
     // Withdrawal with nothing sent: no abort frame
     credit_freed = frames_sent;
-    for (int i = 0; i < 3; i++) hand_off(0, 5'd13, 16'hA013, 8'(i), i == 2);
+    for (int i = 0; i < 3; i++) hand_off(0, 5'd13, 16'hA013, 10'(i), i == 2);
     withdraw(0, 5'd13, 16'hA013, sent);
     repeat (20) @(posedge core_clk);
     check(!sent, "withdraw_sent high with nothing sent");
@@ -394,15 +431,15 @@ module tb_drain_arbiter;
     // Withdrawal during a frame of the same command: the frame finishes
     give_credit(8);
     ready_percent = 100;
-    for (int i = 0; i < 4; i++) hand_off(0, 5'd14, 16'hA014, 8'(i), i == 3);
+    for (int i = 0; i < 4; i++) hand_off(0, 5'd14, 16'hA014, 10'(i), i == 3);
     wait (frames_sent != 16'(credit_freed - 16'd8));
     repeat (100) @(posedge core_clk);
     withdraw(0, 5'd14, 16'hA014, sent);
     wait_idle(2000);
     check(sent, "withdraw_sent low");
     check(abort_frames[0] == 1, "no abort frame");
-    check(last_abort[0][23:16] == 8'(sent_of_cid[0][16'hA014]),
-          $sformatf("abort unit index %0d, %0d units left", last_abort[0][23:16], sent_of_cid[0][16'hA014]));
+    check(last_abort[0][14:4] == 11'(sent_of_cid[0][16'hA014]),
+          $sformatf("abort units sent %0d, %0d units left", last_abort[0][14:4], sent_of_cid[0][16'hA014]));
     check(beat_count < 0, "frame cut");
     check(released[0] == handed_off[0], "slots not all released");
     finish_test("withdrawal lets a started frame finish");
@@ -413,8 +450,8 @@ module tb_drain_arbiter;
     begin
       int released_before;
       released_before = released[1];
-      for (int i = 0; i < 2; i++) hand_off(1, 5'd20, 16'hB020, 8'(i), 0);
-      for (int i = 0; i < 2; i++) hand_off(1, 5'd21, 16'hB021, 8'(i), 0);
+      for (int i = 0; i < 2; i++) hand_off(1, 5'd20, 16'hB020, 10'(i), 0);
+      for (int i = 0; i < 2; i++) hand_off(1, 5'd21, 16'hB021, 10'(i), 0);
       foreach (outstanding[1][i]) outstanding[1][i].withdrawn = 1;
       withdraw_held_pair(1, 5'd20, 5'd21);
       repeat (4) @(posedge core_clk);
@@ -443,7 +480,7 @@ module tb_drain_arbiter;
               automatic logic [4:0] slot = 5'(command % 32);
               for (int unit = 0; unit < units; unit++) begin
                 if (unit == fail_at) break;
-                hand_off(p, slot, cid, 8'(unit), unit == units - 1);
+                hand_off(p, slot, cid, 10'(unit), unit == units - 1);
                 repeat ($urandom_range(30)) @(posedge core_clk);
               end
               if (fail_at >= 0) begin
