@@ -56,10 +56,44 @@ Reads in flight per port         4 KB       4096 B / 400 MB/s is 10.2 us, agains
 Completion credit                352 beats  512 FIFO beats less 160 for 32 commands of 5 beats. Eight 512-byte reads need 8 x 42 = 336.
 Worst-case beats of one read     42         a DW-aligned 512-byte read touches at most 9 64-byte blocks, so 9 header beats and at most 33 payload beats
 Tags per port                    32         8 data reads, 2 descriptor fetches and up to 8 quarantined tags, with 14 spare
-Write-buffer slots per port      8          2 filling (4 KB in flight spans at most two units), 6 queued behind the other port and credit stalls
+Write-buffer slots per port      8          2 filling (4 KB in flight spans at most two units), about 3 awaiting acknowledgement (below), 3 queued behind the other port and credit stalls
+Retained back-end frames         64         16 data frames (8 slots per port) and the abort frames of failed commands, far inside the 2048-frame window
 Receive FIFO                     512 x 144  4 block RAMs, 8 KB, the credit above
 Back-end frame FIFO              512 x 144  4 block RAMs, two frames
 ================================ ========== ==================================================================
+
+Slots held for acknowledgement
+------------------------------
+
+A slot now stays with the drain arbiter until the flash side acknowledges its
+frame, so each unit holds its slot through its readout, its wait in the
+frame FIFO, its time on the link and the acknowledgement delay. With both
+ports busy the frame FIFO holds two frames ahead of the one being read, so
+the slot life from the start of the readout is about
+
+=============================================== ==========
+Part                                            Time
+=============================================== ==========
+Readout at the link rate                        6.0 us
+Two frames ahead in the frame FIFO              12.0 us
+Frame on the link                               6.0 us
+CRC check, credit message and synchronization   about 1 us
+Total                                           about 25 us
+=============================================== ==========
+
+At 433 MB/s a port hands over 433 / 4.096 = 105,700 units a second, and
+Little's law gives 105,700 x 25 us = 2.64 slots held on average. Before
+acknowledgement the slot was freed at the end of the readout (6 us), which
+held 0.63 slots, so the acknowledgement costs about two more. About three of
+the eight slots of each port are therefore held for acknowledgement, two are
+filling, and three remain to ride out the other port's frames and short
+credit stalls. A single rejected frame holds the slots behind it for about
+four more frame times (24 us) until its replay is acknowledged. The back
+end's margin over 640 MB/s (683.6 against 640 MB/s, 6.4%) is about 10,600
+frame times a second, and a rejection replays about four frames (the one
+rejected and those behind it in the FIFO and on the link), so the margin
+absorbs about 2,700 rejections a second. The rate runs must confirm the figure, and
+they have not been run against the acknowledging design yet.
 
 Trace depth
 -----------

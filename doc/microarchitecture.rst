@@ -147,7 +147,7 @@ Signal              Bits  Meaning
 ``unit_slot``       3     write-buffer slot
 ``unit_command``    5     command slot
 ``unit_cid``        16
-``unit_index``      8
+``unit_index``      10    unit within the command, 0 to 1023
 ``unit_last``       1
 =================== ===== ===============================================
 
@@ -164,22 +164,77 @@ Withdrawal (``command_context`` to ``drain_arbiter``, one per port):
 ``withdraw_done``, which carries ``withdraw_sent`` when a unit of the command
 had left. One withdrawal is outstanding per port. A unit has left once its
 start beat is in the frame stream, and the abort frame carries the number of
-units sent with the last-unit flag clear.
+units sent in 11 bits. When an abort frame is sent, ``withdraw_done`` waits
+until the flash side has acknowledged it, so the error status is posted after
+that acknowledgement. A command's count of units sent is kept from its first
+unit until its last unit is acknowledged, so a failure after every unit has
+left still sends an abort frame.
 
 Write-buffer read (``drain_arbiter`` to ``completion_reorder``):
 ``buffer_read_enable``, ``buffer_read_slot[2:0]``, ``buffer_read_beat[7:0]``,
 and ``buffer_read_data[127:0]`` two clocks after the enable. Slot release:
-``slot_release_valid``, ``slot_release_index[2:0]``. Sent units (to
-``command_context``): ``unit_sent_valid``, ``unit_sent_command[4:0]``.
+``slot_release_valid``, ``slot_release_index[2:0]``, when the flash side has
+acknowledged the unit's frame or a withdrawal drops the unit. Acknowledged
+units (to ``command_context``): ``unit_acked_valid``,
+``unit_acked_command[4:0]``, one pulse for each data frame acknowledged, so a
+command's success status waits for the acknowledgement of its last frame.
 
 Frame stream (``drain_arbiter`` to ``backend_link_tx``): ``frame_valid``,
 ``frame_ready``, ``frame_data[127:0]``, ``frame_sop``, ``frame_eop``. The
-start beat carries the header symbol in bits 43:0 and the frame type in bits
-47:44, and the 256 payload beats follow. An abort frame is the start beat
-alone.
+start beat carries the header symbol in bits 43:0, the frame type in bits
+47:44 and the start symbol's replay field in bits 51:48, and the 256 payload
+beats follow. An abort or restart frame is the start beat alone. A start beat
+of type 0 is not a frame: it asks the transmitter for two training blocks at
+that point of the stream, and the drain arbiter places one ahead of the
+replay that follows four replays without progress.
 
-Credit (``credit_rx`` to ``drain_arbiter``, synchronized): ``credit_locked``
-and ``credit_freed[15:0]``.
+Credit (``credit_rx`` to ``drain_arbiter``): ``credit_locked``, and the
+fields of the last good message as one held word that crosses by
+``sync_handshake``: ``credit_freed[15:0]``, ``credit_acknowledgement[11:0]``,
+``credit_rejections[7:0]`` and ``credit_restarts[3:0]``. ``credit_update``
+pulses for one ``core_clk`` when a new word has arrived.
+
+Back-end acknowledgement (``drain_arbiter``). Data and abort frames are kept
+in a table of 64 entries indexed by the low six bits of their sequence
+number, so at most 64 frames are outstanding and a new abort frame waits when
+the table is full. The table holds the port, slot, command, CID, unit index or
+units sent and the last-unit flag, and the header is rebuilt from it for a
+replay. Each credit update moves the acknowledgement target, and the oldest
+frame below it is retired one per clock: its slot is released and its unit
+reported. A data frame is not retired while its slot is being read for a
+replay, or while a withdrawal drops a unit of the same port in that clock.
+A replay is queued on a change of the rejection count or an expired
+acknowledgement timer, starts when no data frame is being read out, and
+sends the retained frames from the oldest with their own numbers, skipping
+any that are acknowledged meanwhile. New frames wait until it has been sent.
+The timer counts core clocks while frames are outstanding, the credit
+receiver is locked and no replay is queued or running, and it clears when
+the acknowledgement moves, when a replay starts and when no frame is
+outstanding. ``ack_timeout[31:0]`` is the ``ACK_TIMEOUT`` register.
+
+After a core reset the drain arbiter waits until the credit receiver has
+been locked for 512 core clocks (``RESTART_SETTLE``), notes the restart count
+of the next credit word, and sends restart frames, one per expiry of the
+timer, until a word with another restart count arrives. Frames are then
+numbered from 1, and credit, acknowledgements and rejections are taken only
+from words whose restart count differs from the noted one.
+
+Back-end trace (``drain_arbiter`` to the trace unit):
+``backend_trace_events[BACKEND_TRACE_EVENTS-1:0]``, an array of
+``trace_event_t``, each entry valid for one clock. Entries that are valid in
+the same clock are in the order of the index.
+
+===== ======================================================================
+Entry Events
+===== ======================================================================
+0     credit stall starts (0x06) or ends (0x07)
+1     credit receiver lost lock (0x08) or locked (0x09)
+2     port A queued units withdrawn (0x0A)
+3     port B queued units withdrawn (0x0A)
+4     rejection counted (0x18), acknowledgement timeout (0x1A) or restart accepted (0x1C)
+5     replay started (0x19)
+6     back-end retrain (0x1B)
+===== ======================================================================
 
 Link state (``host_link_rx`` to the core): ``rx_link_up``, a level in
 ``core_clk``. The issuer drives ``retrain_request``, held until
@@ -224,6 +279,6 @@ Path below ``fetch_engine_top``                     Contents
 ``core.port_a.reorder``                             ``completion_reorder``, ``slots_free[3:0]``
 ``core.port_a.commands``                            ``command_context``, ``commands_active[5:0]``
 ``core.port_a.walker``                              ``prp_sgl_walker``
-``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
+``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
 ``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit``  link units
 =================================================== ======================================

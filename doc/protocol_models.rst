@@ -7,13 +7,17 @@ messages model (``model/tag_messages.m``) follows reads and their completions
 as messages between the engine and the bridge. The pipeline model
 (``model/tag_pipeline.m``) follows the tag loop clock by clock, with the tag
 table, free pool, credit counter, slot counter and quarantine counter, and
-only the stalls the specification states. Both are checked with Rumur.
+only the stalls the specification states. A third model
+(``model/backend_messages.m``) follows the back-end frames, their
+acknowledgement and replay, the credit messages and the core restart between
+the drain arbiter and the flash side. All three are checked with Rumur.
 
 Running the models
 ------------------
 
-You run both models with ``make model`` and the planted bugs with ``make
-model-check-bugs``. The targets live in ``model/model.mk``, which the top
+You run the models with ``make model`` and the planted bugs with ``make
+model-check-bugs``. ``model/run_models.py --only <text>`` runs the models or
+bugs whose name contains the text. The targets live in ``model/model.mk``, which the top
 Makefile includes, and ``make -f model/model.mk model`` works alone from the
 repository root. Generated verifiers and logs go to ``build/model``. The
 verifier C code is compiled with ``cc -O2 -mcx16`` and runs two threads.
@@ -105,25 +109,107 @@ live tag at link training                   link loss retires every live tag
 tags and credit return when traffic stops   liveness, as in the messages model
 =========================================== ===================================================
 
+Back-end messages model
+-----------------------
+
+The engine side holds a table of retained frames in sequence order, sends
+new data frames against its credit and abort frames without credit, replays
+every retained frame from the oldest, and runs the restart handshake after a
+core reset. The flash side holds its expected number, the pair of expected
+number and replay field of the last rejection it counted, its unit buffers
+(free, partial or complete) and its freed count. Between them the link is an
+ordered channel of two frames on which a frame can be corrupted or lose its
+start symbol, which covers a corrupted data, abort or restart frame.
+
+A command has one or two units and may fail after at least one unit has
+left, which sends an abort frame. The flash side frees the buffers of a
+complete command at any time, discards a partial command on its abort frame,
+and on a restart frame discards every partial command and restarts its freed
+count from the buffers then free. A core reset loses every engine table while
+the frames already on the wire still arrive.
+
+The sizes are the smallest at which frames collide across a wrap and a
+replay: sequence numbers modulo 6 with a window of 3, two retained frames,
+two engine slots, two flash buffers, and a replay field modulo 2. The
+rejection and restart counts are compared only for a change, so the model
+keeps each as a flag that is set while the flash side's count differs from
+the engine's copy, which is the count modulo 2. The credit difference (freed
+count less data frames sent) is kept modulo 6.
+
+Credit messages are cumulative and arrive in order, so a message is modelled
+as a read of the flash side's counts at any moment. A late message is a read
+taken before later frames arrive, and a lost one is a read never taken. The
+credit lane can lose lock, which stops sending, reading and the timer.
+
+The acknowledgement timer is not counted. An expiry is allowed only when no
+replay is queued or running, the lock is held, and every frame sent has landed
+with its counts seen by the engine. That is what the timer rules give, because
+the timeout is at least five frame times, restarts when a replay starts, and
+a held lock shows every count within 2 us. A separate fault, an early
+timeout while the engine's counts lag, stands for an ``ACK_TIMEOUT`` below
+five frame times or a long burst of credit-lane errors. It is the only
+source of duplicate frames in the model. The engine sends a further restart
+frame only when no restart frame is on the wire and none has been accepted
+since it noted the count, which the timer gives in the same way.
+
+Faults (corruption, a lost start symbol, lost lock, a core reset and an early
+timeout) are limited to two in each busy period, which ends when traffic
+stops and every frame is acknowledged. Ghost state gives every frame its
+place in the engine's stream (modulo 12), marks the frames sent before the
+latest core reset, and counts restart frames since it.
+
+=============================================== ===================================================
+Check                                           Meaning
+=============================================== ===================================================
+frame accepted out of order                     the flash side accepts exactly the engine's stream, in order, with no loss or duplicate
+data frame accepted with no free buffer         no data frame finds the flash buffers full
+credit within the free buffers                  engine credit plus its data frames not yet accepted never exceeds the free buffers
+data frame sent without a free buffer           the same check, made when a new data frame leaves
+frame acknowledged before the flash side        a retired frame, and so a posted status, was accepted by the flash side
+accepted it
+good frame already accepted counted as a        a duplicate is never counted as a rejection
+rejection
+acknowledgement timeout replays a frame that    a timeout replays only frames that were lost, never one on its way or accepted
+was not lost
+restart handshake ends after one frame per      each restart frame that is neither lost nor corrupted is accepted
+fault
+no more frames held than the window             the retained frames fit the sequence window
+engine slots hold every unacknowledged data     a data frame keeps its slot until acknowledged
+frame
+every frame acknowledged when traffic stops     liveness: from every state the engine can return to running with nothing outstanding
+=============================================== ===================================================
+
+The status of a command is posted when its last data frame or its abort frame
+is retired, so the retirement check covers the rule that a status follows the
+acknowledgement of every frame of its command.
+
 Results
 -------
 
-The runs below used Rumur v2025.02.02 with two threads. Run times vary by a
-few seconds with the machine's load.
+The runs below used Rumur v2025.02.02 with two threads. Run times vary with
+the machine's load. The tag models were first run in 49 s and 46 s, and took
+79 s and 81 s on a busier machine in the run that added the back-end model.
 
-============== ========= =========== ======== =========================================
-Model          States    Rules fired Time     Result
-============== ========= =========== ======== =========================================
-tag_messages   213,408   1,437,772   49 s     no error, liveness proved
-tag_pipeline   41,486    2,167,285   46 s     no error, liveness proved
-============== ========= =========== ======== =========================================
+================ ========= =========== ======== =========================================
+Model            States    Rules fired Time     Result
+================ ========= =========== ======== =========================================
+tag_messages     213,408   1,437,772   79 s     no error, liveness proved
+tag_pipeline     41,486    2,167,285   81 s     no error, liveness proved
+backend_messages 8,396,568 36,135,814  187 s    no error, liveness proved
+================ ========= =========== ======== =========================================
+
+Every cover point of the back-end model was hit, among them a replay during a
+credit stall (704,448 times), a restart that discards a partial command
+(7,392), a restart with a complete command held (16,800), a sequence number
+wrap (273,632), a duplicate discarded (3,329,472) and an acknowledgement
+timeout (81,984).
 
 Every cover point was hit in both models, among them a piece placed ahead of
 an earlier piece (10,944 times), a late completion dropped (347,424), the
 quarantine limit forcing a retrain (51,840), a timeout with the last update in
 flight (75,882) and a tag granted in the clock the link is lost (7,272).
 
-``make model-check-bugs`` plants eleven bugs, each one text replacement in a
+``make model-check-bugs`` plants fifteen bugs, each one text replacement in a
 copy of a model made by ``model/run_models.py``, and runs each with one
 thread so the counterexample is the same every time. Every bug was caught.
 
@@ -141,7 +227,20 @@ timeout_at_zero_remaining      pipeline      out-of-range write of slots_free   
 retire_on_link_loss_edge       pipeline      live tag at link training                        < 1 s
 train_with_update_in_flight    pipeline      update of a free tag                             1 s
 credit_counter_priority        pipeline      credit conserved                                 1 s
+duplicate_counted_as_rejection back end      good frame already accepted counted as a         < 1 s
+                                             rejection
+timer_runs_during_replay       back end      acknowledgement timeout replays a frame that     < 1 s
+                                             was not lost
+freed_count_restarts_full      back end      credit within the free buffers                   < 1 s
+restart_frame_needs_sequence   back end      restart handshake ends after one frame per fault < 1 s
 ============================== ============= ================================================ ========
+
+The four back-end bugs are the review's faults T1 to T4. The duplicate bug
+counts a frame behind ``E`` as a rejection (T1), the timer bug lets the
+timeout fire whenever the acknowledgement has not moved, also during a
+replay and while frames are on the wire (T3), the freed-count bug restarts
+the count at the full buffer count (T4), and the restart bug accepts a
+restart frame only when its number is the expected one (T2).
 
 What the models found
 ---------------------
@@ -169,6 +268,56 @@ so no further 512-byte read can issue while the count rule (more than eight)
 cannot fire. Progress then rests on the quarantine timeout alone, and the
 ``no_quarantine_timeout`` bug deadlocks. A port can stall for up to one
 completion timeout (64 us) in this case.
+
+What the back-end model found
+-----------------------------
+
+The first runs let the engine send a further restart frame whenever none was
+on the wire. Four restart frames were then accepted before the engine read a
+count, the restart count (modulo 4 in the model, 16 in the design) came back
+to the noted value, and the engine never left the handshake. The design is
+safe only because it resends after ``ACK_TIMEOUT``, by which time a held lock
+has shown it every accepted restart. The model now allows a further restart
+frame only when none has been accepted since the count was noted.
+
+The engine must not note the restart count while a frame sent before the
+core reset can still land, because an old restart frame accepted after the
+noting looks like the answer to the new one, and the flash side would then
+expect number 1 while new frames count from an earlier point. The model
+notes the count only when no such frame is on the wire. The specification
+now makes the engine wait 512 core clocks (10 us) of lock, more than one
+frame time, before it notes the count.
+
+Under the timer rules no duplicate reaches the flash side at all, because a
+timeout needs every frame landed and every count seen. Duplicates appear only
+with an early timeout (an ``ACK_TIMEOUT`` below five frame times, or counts
+held back by credit-lane errors), which the model keeps as a fault. The T1
+rule is what keeps such a timeout harmless.
+
+The flash side's last counted pair (``E`` and the replay field) outlives
+``E``. After the numbers wrap with no replay in between, a new error at the
+same ``E`` and replay field is not counted, and only the timeout recovers it.
+The model clears the pair when ``E`` advances, and the specification now
+says so.
+
+What the back-end model leaves out
+----------------------------------
+
+The back-end model has one port and one command at a time, of one or two
+units. It has no payload and no CRC values, only a corrupt flag. Sequence
+numbers are modulo 6 with two frames retained, so the design's 12-bit numbers,
+64-entry table and 16-data-frame limit are checked only in this scaled form.
+The replay field is modulo 2 and the rejection and restart counts modulo 2,
+so a wrap of those counts is covered but their design widths are not. At
+most two faults occur in each busy period. The training blocks after four
+replays without progress are not modelled, because they only delay the
+replay. A command that fails after its last unit has left, the abort frame's
+unit count, the withdrawal of queued units and the credit stall events are
+not modelled. Credit messages are reads of the flash side's counts, so a
+message that carries a count older than one already read cannot occur, as on
+the real lane. Time is not modelled, and the timer is the abstraction given
+above, so the model shows that a timeout during a replay replays frames that
+were not lost but not how much rate that costs.
 
 Rules for the specification
 ---------------------------
@@ -278,3 +427,30 @@ credit_counter_priority
   Queue a second 64-byte read behind a first so that the first tag is freed
   in the clock the second is granted. ``CREDIT_FREE_A`` is 5 beats below 352
   while the second read is outstanding and 352 after it.
+
+The back-end counterexamples give the directed tests below. Their case files
+are not written yet, and each needs the flash model's fault controls.
+
+duplicate_counted_as_rejection
+  Set ``ACK_TIMEOUT`` below one frame time (200 core clocks), send one
+  single-unit command and let the flash side accept its frame. The timeout replays the frame, the
+  flash side discards the copy as a duplicate, ``BACKEND_REJECTIONS`` stays
+  0, no second replay starts and the command succeeds.
+
+timer_runs_during_replay
+  Send one single-unit command with ``ACK_TIMEOUT`` at its reset value and no
+  fault. ``BACKEND_ACK_TIMEOUTS`` and ``BACKEND_REPLAYS`` stay 0. Then
+  corrupt one frame with two frames behind it, and check that the replay
+  that follows is the only one and that no acknowledgement timeout occurs.
+
+freed_count_restarts_full
+  With two flash buffers, complete a single-unit command whose buffer the
+  flash side keeps, then reset the core. After the restart the freed count
+  is 1, one frame leaves, and the second waits until the flash side frees
+  the held buffer.
+
+restart_frame_needs_sequence
+  Send frames until the flash side expects a number other than 0 or 1, then
+  reset the core. The first restart frame is accepted, ``BACKEND_RESTARTS``
+  advances by one, exactly one restart frame is sent, and frames start again
+  from number 1.

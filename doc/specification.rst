@@ -575,7 +575,9 @@ bad CRC                                                     rejected
 The flash side counts a rejection only when the pair of ``E`` and the start
 symbol's ``replay`` field differs from that of the last rejection that it
 counted. One error therefore counts once, however many frames behind it are
-already on the wire, and again only after a replay has started. A frame whose
+already on the wire, and again only after a replay has started. The flash
+side forgets that pair when ``E`` advances and at a restart, so a pair left
+from 4096 frames earlier never hides a new error. A frame whose
 start symbol is lost is never seen, and only the acknowledgement timeout
 recovers it.
 
@@ -977,8 +979,10 @@ the link is up again. A bridge that receives state ``0x5`` fails every command
 that it has sent without a status, and both sides count commands, slots and
 status entries from zero.
 
-On the back end the engine waits for credit-receiver lock, notes the restart
-count of the credit message, and sends a restart frame. It sends another
+On the back end the engine waits until the credit receiver has held lock for
+512 core clocks (10 us), notes the restart count of the next credit message,
+and sends a restart frame. The wait is longer than a frame time, so a frame
+sent before the reset has landed and cannot move the count once it is noted. It sends another
 after each ``ACK_TIMEOUT`` until the restart count changes, and no data frame
 leaves before that. The flash side accepts a restart frame with a good CRC
 whatever the number it expects, counts it as a restart and never as a

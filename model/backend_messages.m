@@ -93,6 +93,7 @@ var
   next_ordinal: Ordinal;
   expected_ordinal: Ordinal;
   faults: 0..FAULT_LIMIT;
+  restart_attempts: 0..FAULT_LIMIT + 2;
   quiet: boolean;
 
 -- arithmetic on numbers that wrap
@@ -389,6 +390,7 @@ begin
 
   expected_ordinal := 0;
   faults := 0;
+  restart_attempts := 0;
   quiet := false;
 end;
 
@@ -512,6 +514,9 @@ begin
   frame.last := false;
   frame.ordinal := next_ordinal;
   send(frame);
+  if restart_attempts <= FAULT_LIMIT + 1 then
+    restart_attempts := restart_attempts + 1;
+  end;
 end;
 
 -- Credit messages are cumulative and arrive in order, so a message is taken
@@ -532,6 +537,7 @@ begin
   elsif phase = ENGINE_RESTARTING then
     if restart_unseen then
       phase := ENGINE_RUNNING;
+      restart_attempts := 0;
       credit_seen := freed_ahead;
       acknowledgement_seen := expected;
       rejection_unseen := false;
@@ -645,6 +651,7 @@ rule "core reset"
 ==>
 begin
   faults := faults + 1;
+  restart_attempts := 0;
   reset_engine();
   for w: ChannelIndex do
     if w < wire_count then
@@ -658,6 +665,11 @@ end;
 invariant "credit within the free buffers"
   phase = ENGINE_RUNNING & !old_on_wire()
   -> credit() + data_not_accepted() <= free_buffers();
+
+-- Every restart frame that is neither lost nor corrupted is accepted, so
+-- the handshake needs one frame more than the faults since the core reset.
+invariant "restart handshake ends after one frame per fault"
+  restart_attempts <= FAULT_LIMIT + 1;
 
 invariant "no more frames held than the window"
   retained_count < WINDOW;

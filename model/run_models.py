@@ -148,10 +148,7 @@ BUGS = [
                "    if arrived.frame.sequence = expected then\n"
                "      accept_restart(arrived.frame);\n"
                "    end;\n",
-        "expect": 'liveness property "every frame acknowledged when traffic stops" failed',
-        # a liveness failure needs the whole state space, so this one runs
-        # on three threads to stay inside the time limit
-        "threads": 3,
+        "expect": 'invariant "restart handshake ends after one frame per fault" failed',
     },
 ]
 
@@ -221,7 +218,7 @@ def bugs(work, only):
         source.write_text(text.replace(bug["old"], bug["new"]))
         print(f"bug {name}: checking", flush=True)
         # run one thread so that the counterexample is the same on every run
-        code, output, seconds = check_model(source, work, name, bug.get("threads", 1))
+        code, output, seconds = check_model(source, work, name, 1)
         if code is None:
             print(f"bug {name}: FAIL, {output}")
             failures += 1

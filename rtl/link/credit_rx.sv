@@ -60,24 +60,60 @@ module credit_rx
     return crc;
   endfunction
 
+  // The CRC is linear with a zero start, so each half of the 48 bits is
+  // checked in its own clock and the halves are combined in the next. This
+  // keeps the 167 MHz path to three LUT levels. The good flags and the
+  // fields are both one clock later than the history, so they still agree.
+  // Each CRC bit of a half is the parity of a fixed set of its bits, written
+  // as a mask so that synthesis builds balanced XOR trees. Flat for Icarus,
+  // 24 bits per CRC bit.
+  function automatic logic [8*24-1:0] crc8_masks(input bit high);
+    logic [8*24-1:0] masks;
+    logic [23:0]     unit_vector;
+    logic [7:0]      column;
+    for (int j = 0; j < 24; j++) begin
+      unit_vector = 24'(1) << j;
+      column = high ? crc8({unit_vector, 24'h0}) : crc8({24'h0, unit_vector});
+      for (int i = 0; i < 8; i++) masks[24 * i + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [8*24-1:0] CRC_HIGH_MASKS = crc8_masks(1'b1);
+  localparam logic [8*24-1:0] CRC_LOW_MASKS  = crc8_masks(1'b0);
+
+  logic [3:0]       sync_match;
+  logic [3:0][7:0]  crc_high;
+  logic [3:0][7:0]  crc_low;
+  logic [3:0][7:0]  crc_field;
+  logic [3:0][39:0] fields_staged;
   logic [3:0]       good;
   logic [3:0][39:0] fields_at;
   logic             stable;
 
   always_ff @(posedge credit_clk or posedge credit_reset)
     if (credit_reset) begin
-      good   <= '0;
-      stable <= 1'b0;
+      sync_match <= '0;
+      good       <= '0;
+      stable     <= 1'b0;
     end else begin
-      for (int offset = 0; offset < 4; offset++)
-        good[offset] <= history[63+offset -: 8] == CREDIT_SYNC
-                     && crc8(history[55+offset -: 48]) == history[7+offset -: 8];
+      for (int offset = 0; offset < 4; offset++) begin
+        sync_match[offset] <= history[63+offset -: 8] == CREDIT_SYNC;
+        good[offset]       <= sync_match[offset] && (crc_high[offset] ^ crc_low[offset]) == crc_field[offset];
+      end
       stable <= history[3:0] == history[35:32];
     end
 
   always_ff @(posedge credit_clk)
-    for (int offset = 0; offset < 4; offset++)
-      fields_at[offset] <= history[55+offset -: 40];
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int i = 0; i < 8; i++) begin
+        crc_high[offset][i] <= ^(history[55+offset -: 24] & CRC_HIGH_MASKS[24 * i +: 24]);
+        crc_low[offset][i]  <= ^(history[31+offset -: 24] & CRC_LOW_MASKS[24 * i +: 24]);
+      end
+      crc_field[offset]     <= history[7+offset -: 8];
+      fields_staged[offset] <= history[55+offset -: 40];
+      fields_at[offset]     <= fields_staged[offset];
+    end
 
   // Message alignment: find a good message, then expect one every 16 clocks
   logic        align_restart;
