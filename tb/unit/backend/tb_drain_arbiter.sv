@@ -54,25 +54,50 @@ module tb_drain_arbiter;
 
   drain_arbiter #(.RESTART_SETTLE(16)) dut (.*);
 
-  // Flash-side stand-in: accepts every frame in sequence, counts restart
-  // frames and repeats its counts every eight clocks while locked
+  // Flash-side stand-in: accepts frames in sequence, counts restart frames
+  // and repeats its counts every eight clocks while locked. It can reject
+  // or lose the next frames that carry the expected number, and counts a
+  // rejection once for each pair of expected number and replay field.
   logic [11:0] flash_expected = 12'd0;
   logic [3:0]  flash_restarts = 4'd0;
+  logic [7:0]  flash_rejections = 8'd0;
+  logic [15:0] counted_pair = 16'hFFFF;
   int          restart_frames = 0;
+  int          training_requests = 0;
+  int          reject_next = 0;
+  int          lose_next = 0;
 
   assign credit_acknowledgement = flash_expected;
-  assign credit_rejections      = 8'd0;
+  assign credit_rejections      = flash_rejections;
   assign credit_restarts        = flash_restarts;
+
+  task automatic count_rejection(input logic [3:0] replay);
+    if (counted_pair != {flash_expected, replay}) begin
+      flash_rejections = flash_rejections + 8'd1;
+      counted_pair     = {flash_expected, replay};
+    end
+  endtask
 
   always @(posedge core_clk) begin
     credit_update <= credit_locked && $time / 20ns % 8 == 0;
     if (frame_valid && frame_ready && frame_sop) begin
-      if (frame_data[47:44] == 4'd3) begin
-        flash_restarts <= flash_restarts + 4'd1;
-        flash_expected <= 12'd1;
+      if (frame_data[47:44] == 4'd0) begin
+        training_requests++;
+      end else if (frame_data[47:44] == 4'd3) begin
+        flash_restarts = flash_restarts + 4'd1;
+        flash_expected = 12'd1;
+        counted_pair   = 16'hFFFF;
         restart_frames++;
+      end else if (frame_data[42:31] == flash_expected && lose_next > 0) begin
+        lose_next--;
+      end else if (frame_data[42:31] == flash_expected && reject_next > 0) begin
+        reject_next--;
+        count_rejection(frame_data[51:48]);
       end else if (frame_data[42:31] == flash_expected) begin
-        flash_expected <= flash_expected + 12'd1;
+        flash_expected = flash_expected + 12'd1;
+        counted_pair   = 16'hFFFF;
+      end else if (12'(frame_data[42:31] - flash_expected) < 12'd2048) begin
+        count_rejection(frame_data[51:48]);
       end
     end
   end
@@ -187,13 +212,16 @@ module tb_drain_arbiter;
     end
   end
 
-  // Frame stream checker
+  // Frame stream checker. A replayed data frame must carry the header and
+  // payload of its first sending.
   int           beat_count = -1;
   logic [43:0]  header;
   int           frame_port;
   unit_record_t current;
   int           frame_order [$];
   int           ready_percent = 100;
+  unit_record_t first_sent [int];
+  int           replayed_frames = 0;
 
   always @(posedge core_clk) begin
     frame_ready <= $urandom_range(99) < ready_percent;
@@ -203,7 +231,9 @@ module tb_drain_arbiter;
         header     = frame_data[43:0];
         frame_port = header[43];
         check(frame_data[127:52] == '0, "start beat bits above the replay field are not zero");
-        if (frame_data[47:44] == 4'd3) begin
+        if (frame_data[47:44] == 4'd0) begin
+          check(frame_eop && frame_data[51:0] == '0, "training request not a bare start beat");
+        end else if (frame_data[47:44] == 4'd3) begin
           check(frame_eop && header == '0, "restart frame not a bare start beat");
         end else if (frame_data[47:44] == 4'd2) begin
           check(header[3:0] == '0, "reserved abort header bits set");
@@ -214,6 +244,15 @@ module tb_drain_arbiter;
           check(frame_data[47:44] == 4'd1, $sformatf("frame type %0d", frame_data[47:44]));
           check(!frame_eop, "data frame ends at its start beat");
           check(header[14] == 1'b0 && header[2:0] == '0, "reserved header bits set");
+        end
+        if (frame_data[47:44] == 4'd1 && first_sent.exists(int'(header[42:31]))
+            && first_sent[int'(header[42:31])].cid == header[30:15]
+            && first_sent[int'(header[42:31])].index == header[13:4]) begin
+          current = first_sent[int'(header[42:31])];
+          check(current.last == header[3], "replayed frame changed its last-unit flag");
+          replayed_frames++;
+          beat_count = 0;
+        end else if (frame_data[47:44] == 4'd1) begin
           // Skip units withdrawn before they started
           while (outstanding[frame_port].size() != 0
                  && outstanding[frame_port][0].withdrawn
@@ -223,6 +262,7 @@ module tb_drain_arbiter;
           check(outstanding[frame_port].size() != 0, "data frame with no unit outstanding");
           if (outstanding[frame_port].size() != 0) begin
             current = outstanding[frame_port].pop_front();
+            first_sent[int'(header[42:31])] = current;
             check(current.cid == header[30:15] && current.index == header[13:4] && current.last == header[3],
                   $sformatf("port %0d header cid %h unit %0d last %0d, want cid %h unit %0d last %0d",
                             frame_port, header[30:15], header[13:4], header[3],
@@ -463,6 +503,59 @@ module tb_drain_arbiter;
                                                  answers[1], requests[1]));
     end
     finish_test("withdrawal requests held until answered, back to back");
+
+    // A rejected frame is replayed with the frames behind it, oldest first
+    credit_freed = frames_sent + 16'd8;
+    ready_percent = 100;
+    begin
+      int replays_before, replayed_before;
+      replays_before  = replays_started;
+      replayed_before = replayed_frames;
+      reject_next = 1;
+      for (int i = 0; i < 3; i++) hand_off(0, 5'd22, 16'hA022, 10'(i), i == 2);
+      wait_idle(10000);
+      repeat (2000) @(posedge core_clk);
+      check(replays_started == replays_before + 1, $sformatf("%0d replays", replays_started - replays_before));
+      check(replayed_frames > replayed_before, "no frame replayed");
+      check(frames_unacked == 0, "frames left unacknowledged");
+      check(released[0] == handed_off[0], "slots not released after the replay");
+      check(sent_reports[0] == data_frames[0], "acknowledged units differ from data frames");
+      $display("  %0d frames replayed", replayed_frames - replayed_before);
+    end
+    finish_test("a rejected frame is replayed with the frames behind it");
+
+    // A lost frame with nothing behind it is replayed after the timeout
+    ack_timeout = 32'd3000;
+    begin
+      int replays_before, timeouts_before;
+      replays_before  = replays_started;
+      timeouts_before = ack_timeouts;
+      lose_next = 1;
+      hand_off(0, 5'd23, 16'hA023, 10'd0, 1'b1);
+      repeat (5000) @(posedge core_clk);
+      check(ack_timeouts == timeouts_before + 1, $sformatf("%0d timeouts", ack_timeouts - timeouts_before));
+      check(replays_started == replays_before + 1, "no replay after the timeout");
+      check(frames_unacked == 0, "frame left unacknowledged");
+      check(released[0] == handed_off[0], "slot not released after the replay");
+    end
+    ack_timeout = 32'd100000;
+    finish_test("a lost frame is replayed after the acknowledgement timeout");
+
+    // Four replays without progress, then two training blocks before the next
+    begin
+      int replays_before, training_before;
+      replays_before  = replays_started;
+      training_before = training_requests;
+      reject_next = 5;
+      hand_off(1, 5'd24, 16'hB024, 10'd0, 1'b1);
+      repeat (4000) @(posedge core_clk);
+      check(replays_started == replays_before + 5, $sformatf("%0d replays", replays_started - replays_before));
+      check(training_requests == training_before + 1,
+            $sformatf("%0d training requests", training_requests - training_before));
+      check(frames_unacked == 0, "frame left unacknowledged");
+      check(released[1] == handed_off[1], "slot not released");
+    end
+    finish_test("training requested after four replays without progress");
 
     // Random traffic with withdrawals and stalls on both ports
     ready_percent = 60;

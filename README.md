@@ -83,7 +83,7 @@ simulation logs come from `tb/run_tests.py`.
 | Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of the final RTL | `make netlist-smoke` from a clean clone, commit `a0d613e` plus the tristate cell model |
 | Four-state run shows no unknown control output after reset | 7 of 7 checks, every output and output enable from reset release to 20 us after training | `make fourstate` on the working tree after commit `e108265` |
 | Bitstream packs | `ecppack` on the routed seed 1 | `make bitstream`, commit `a0d613e` |
-| Protocol models | both Murphi models pass in under a minute each, 11 planted bugs caught | `make model`, `doc/protocol_models.rst` |
+| Protocol models | the two tag models pass in under 90 s each and the back-end model in 187 s, 15 planted bugs caught | `make model` and `make model-check-bugs` on the working tree after commit `566fe27`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | P02 to P05 caught, P01 argued equivalent | `make planted` in `.ci/run` on a clean clone of `a0d613e`, 17.7 min for the whole CI |
 
 ### Open
@@ -98,14 +98,20 @@ These are the known issues, each with its reason. Work may land with them.
    both domains as open. The release criterion that nextpnr meets every clock
    is therefore not met for those two domains. Review finding R12 (trace
    rate) is not covered.
-2. Per-domain resets are not built beyond power-up and PLL lock. The core
-   restart that the specification defines is not built (second review case
-   S5), and no test resets a domain alone in mid-traffic or accesses a port in
-   the first clock after a reset. A reset of a transmit domain alone resets
+2. Per-domain resets are not built beyond power-up and PLL lock. Of the core
+   restart only the back end's half is built (the restart frame handshake of
+   the drain arbiter), and no test resets a domain alone in mid-traffic or
+   accesses a port in the first clock after a reset. A reset of a transmit domain alone resets
    only the read side of that transmitter's FIFO.
-3. A back-end frame that the flash side rejects on its CRC is not reported to
-   the engine, which has already freed the slot and may post success (second
-   review case S3). The credit message has no accepted count or reject flag.
+3. The back end now holds every frame until the flash side acknowledges it,
+   replays on rejection or timeout and restarts after a core reset, but the
+   testbench's flash model still speaks the earlier credit format, so the
+   top-level cases do not pass against this RTL until the flash model is
+   rewritten from the specification. Only the unit tests and the protocol
+   model cover acknowledgement, replay and restart so far. The drain
+   arbiter's out-of-context build is 3,698 LUT4 and 117 LUT RAM cells, which
+   with the transmitter (2,061) and credit receiver exceeds the estimate of
+   3,000 LUTs for the back end.
 4. SGL Bit Bucket descriptors are not built.
 5. A PRP list never chains at the top level, because a command moves at most
    256 units (NLB up to 255) and a list page holds 512 entries. The chaining
@@ -123,8 +129,9 @@ These are the known issues, each with its reason. Work may land with them.
     by the open tools, so the SDRAM and USB budgets give ranges.
 9. Planted bug P01 was not caught by the CI tests. It is argued, not proved,
     to be equivalent, because it only moves a withdrawal by one clock.
-10. A command withdrawn after its last unit has started reports no unit sent,
-    so no abort frame follows. Only a link loss can fail a command that late.
+10. A command withdrawn after its last unit has been acknowledged reports no
+    unit sent, so no abort frame follows, although the flash side holds the
+    whole command. Before that acknowledgement an abort frame is sent.
 11. With 64-byte completions the port's raw rate gives exactly 400 MB/s and no
     margin. The stated rate assumes 128-byte completions, which the full runs
     use.
