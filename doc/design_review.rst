@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan and the requirements added cases S1 to S5. Each row
+second reading of the plan and the requirements added cases S1 to S5, and a
+review of the back-end acknowledgement and core restart added T1 to T6. Each row
 gives the failing case on the unfixed plan, its severity, the fix now in the
 specification, and the tests or runs that would fail on the unfixed design.
 Test names are case files in ``tests/cases`` (top level), make targets (unit
@@ -104,8 +105,8 @@ Findings
    * - S3
      - A corrupted back-end frame fails its CRC at the flash side, but the engine has freed the slot and reports success.
      - high
-     - Not fixed. It needs an accepted-frame count and a reject flag in the credit message, and slots held until acceptance.
-     - Not covered, listed as open. Planned test: the flash model corrupts one payload bit of a frame, and the command must not end with success unless the unit is resent.
+     - Every frame is numbered and held, with its slot, until the credit message's acknowledgement passes it, and is replayed on a rejection or an acknowledgement timeout. Success is posted only after every frame of the command is acknowledged.
+     - Back-end model, every check. ``unit-backend`` replay after a rejection and after a timeout. Top-level cases wait for the rewritten flash model.
    * - S4
      - The receive clock stops while a passed TLP is being published, and the core waits for its missing beats.
      - high
@@ -114,5 +115,35 @@ Findings
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high
-     - The specification defines a core restart signalled on all three links. Not built.
-     - Not covered, listed as open. Planned test: a core reset in mid-traffic on both ports, after which every command ends exactly once (resent by the bridge or failed), and the back-end credit never exceeds the flash side's buffers.
+     - The specification defines a core restart signalled on all three links. The back end's restart frame handshake is built, the host links' restart state is not.
+     - Back-end model, core reset at any point, check ``credit within the free buffers``. Not covered at the top level. Planned test: a core reset in mid-traffic on both ports, after which every command ends exactly once (resent by the bridge or failed), and the back-end credit never exceeds the flash side's buffers.
+   * - T1
+     - A duplicate counted as a rejection makes every frame go out twice while the acknowledgement still moves.
+     - high
+     - A frame behind the expected number is discarded and acknowledged again, never counted.
+     - Back-end model, bug ``duplicate_counted_as_rejection``.
+   * - T2
+     - Restart frames numbered 0 are discarded as out of sequence, and no data frame ever leaves.
+     - medium
+     - A restart frame with a good CRC is accepted whatever the expected number.
+     - Back-end model, bug ``restart_frame_needs_sequence``.
+   * - T3
+     - The acknowledgement timeout fires during an ordinary replay and replays frames already accepted.
+     - medium
+     - The timer restarts when a replay starts and holds while a replay is queued or running or the link trains. The timeout is at least five frame times.
+     - Back-end model, bug ``timer_runs_during_replay``. ``unit-backend`` timeout replay.
+   * - T4
+     - The freed count restarts at the full buffer count and over-credits the flash side.
+     - medium
+     - The count restarts from the buffers free after the discard of partial commands.
+     - Back-end model, bug ``freed_count_restarts_full``.
+   * - T5
+     - The abort frame's unit count overflows at 1024 units.
+     - low
+     - The abort frame carries the units sent in 11 bits.
+     - ``unit-backend`` abort header checks (below 1024 units only).
+   * - T6
+     - A core reset was called both a link loss and a restart.
+     - low
+     - A core reset is a core restart only.
+     - Specification text, no test.

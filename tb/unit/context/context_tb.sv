@@ -39,8 +39,8 @@ module context_tb;
   logic         command_abort_valid;
   logic [4:0]   command_abort_slot;
 
-  logic         unit_sent_valid = 1'b0;
-  logic [4:0]   unit_sent_command = '0;
+  logic         unit_acked_valid = 1'b0;
+  logic [4:0]   unit_acked_command = '0;
   logic         withdraw_valid;
   logic [4:0]   withdraw_command;
   logic         withdraw_done = 1'b0;
@@ -242,7 +242,7 @@ module context_tb;
   initial begin
     forever begin
       @(negedge clock);
-      unit_sent_valid     = 1'b0;
+      unit_acked_valid     = 1'b0;
       reorder_error_valid = 1'b0;
       issuer_error_valid  = 1'b0;
       walker_error_valid  = 1'b0;
@@ -268,11 +268,11 @@ module context_tb;
                  walker_error_code = item.fail_code; jobs[cid].failing = 1'b1;
                end
           endcase
-        end else if (!unit_sent_valid && jobs[cid].units_sent < jobs[cid].units_to_send
+        end else if (!unit_acked_valid && jobs[cid].units_sent < jobs[cid].units_to_send
                      && (!jobs[cid].failing || !jobs[cid].abort_seen) && $urandom % 6 == 0
                      && !(item.fail_source != 0 && jobs[cid].units_sent >= item.fail_after && !jobs[cid].failing)) begin
-          unit_sent_valid   = 1'b1;
-          unit_sent_command = 5'(jobs[cid].slot);
+          unit_acked_valid   = 1'b1;
+          unit_acked_command = 5'(jobs[cid].slot);
           jobs[cid].units_sent++;
         end
 

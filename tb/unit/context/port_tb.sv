@@ -38,8 +38,8 @@ module port_tb;
   logic [127:0] buffer_read_data;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
-  logic         unit_sent_valid = 1'b0;
-  logic [4:0]   unit_sent_command = '0;
+  logic         unit_acked_valid = 1'b0;
+  logic [4:0]   unit_acked_command = '0;
   logic         withdraw_valid;
   logic [4:0]   withdraw_command;
   logic         withdraw_done = 1'b0;
@@ -159,10 +159,10 @@ module port_tb;
 
     // the drain reports the unit sent
     @(negedge clock);
-    unit_sent_valid   = 1'b1;
-    unit_sent_command = dut.issuer.last_command;
+    unit_acked_valid   = 1'b1;
+    unit_acked_command = dut.issuer.last_command;
     @(negedge clock);
-    unit_sent_valid = 1'b0;
+    unit_acked_valid = 1'b0;
     repeat (50) @(negedge clock);
     check(status_code.exists(16'h0011) && status_code[16'h0011] == int'(SC_SUCCESS), "good command posts success");
     check(tx_slots_freed == 2 && dut.commands.commands_active == 0, "both slots freed");
