@@ -66,6 +66,7 @@ module tb_backend_link_tx;
   logic [43:0]  expected[$];
   logic [129:0] beats[$];
   int           frames_queued = 0;
+  int           replay_field = 0;
 
   task automatic queue_frame(input int frame_type, input bit port, input logic [15:0] cid,
                              input logic [7:0] unit, input bit last, input int pattern);
@@ -83,7 +84,7 @@ module tb_backend_link_tx;
         default: payload[b] = 8'($urandom);
       endcase
 
-    beats.push_back({2'b01, 80'h0, 4'(frame_type), header});
+    beats.push_back({2'b01, 76'h0, 4'(replay_field), 4'(frame_type), header});
     if (frame_type == 1)
       for (int i = 0; i < 256; i++) begin
         for (int j = 0; j < 16; j++) beat[8*j +: 8] = payload[16*i + j];
@@ -92,7 +93,7 @@ module tb_backend_link_tx;
     else
       beats[$][129] = 1'b1;
 
-    expected.push_back({8'hFB, 4'(frame_type), 32'h0});
+    expected.push_back({8'hFB, 4'(frame_type), 4'(replay_field), 28'h0});
     expected.push_back(header);
     crc = crc32_symbol(32'hFFFF_FFFF, header);
     if (frame_type == 1)
@@ -258,6 +259,24 @@ module tb_backend_link_tx;
     check(expected.size() == 0, "model symbols left over");
     finish_test("random data, abort and restart frames");
 
+    // A start beat of type 0 gives two training blocks in line, and the next
+    // start symbol carries the replay field
+    begin
+      int training_before;
+      training_before = training_symbols;
+      allow_training  = 1;
+      beats.push_back({2'b11, 128'h0});
+      replay_field = 5;
+      queue_frame(1, 0, 16'h5A5A, 8'd7, 1, 0);
+      replay_field = 0;
+      wait_drained(5000);
+      allow_training = 0;
+      check(training_symbols - training_before == 14,
+            $sformatf("%0d training symbols, want 14", training_symbols - training_before));
+      check(frames_checked == 16, $sformatf("%0d frames checked, want 16", frames_checked));
+    end
+    finish_test("training request gives two blocks, start symbol carries the replay field");
+
     // Back to back at full rate
     gap_percent = 0;
     idle_between.delete();
@@ -269,7 +288,7 @@ module tb_backend_link_tx;
       start_symbol = symbol_count;
       wait_drained(20000);
       elapsed = symbol_count - start_symbol;
-      check(frames_checked == 31, $sformatf("%0d frames checked, want 31", frames_checked));
+      check(frames_checked == 32, $sformatf("%0d frames checked, want 32", frames_checked));
       check(idle_between.size() == 15, $sformatf("%0d gaps measured", idle_between.size()));
       foreach (idle_between[i])
         check(idle_between[i] == 0, $sformatf("gap of %0d idle symbols", idle_between[i]));
