@@ -83,7 +83,7 @@ simulation logs come from `tb/run_tests.py`.
 | Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of the final RTL | `make netlist-smoke` from a clean clone, commit `a0d613e` plus the tristate cell model |
 | Four-state run shows no unknown control output after reset | 7 of 7 checks, every output and output enable from reset release to 20 us after training | `make fourstate` on the working tree after commit `e108265` |
 | Bitstream packs | `ecppack` on the routed seed 1 | `make bitstream`, commit `a0d613e` |
-| Protocol models | the two tag models pass in under 90 s each and the back-end model in 187 s, 15 planted bugs caught | `make model` and `make model-check-bugs` on the working tree after commit `566fe27`, `doc/protocol_models.rst` |
+| Protocol models | the two tag models pass in under 90 s each and the back-end model in 187 s, 15 planted bugs caught | `make model` and `make model-check-bugs` on the model of commit `c06b00e`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | P02 to P05 caught, P01 argued equivalent | `make planted` in `.ci/run` on a clean clone of `a0d613e`, 17.7 min for the whole CI |
 
 ### Open
