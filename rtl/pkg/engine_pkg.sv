@@ -129,4 +129,7 @@ package engine_pkg;
   // trace sources of each port, in queue order
   localparam int PORT_TRACE_SOURCES = 5;
 
+  // back-end trace sources, one entry each in the drain arbiter's output
+  localparam int BACKEND_TRACE_EVENTS = 7;
+
 endpackage

@@ -50,7 +50,20 @@ module engine_core
   output logic         frame_sop,
   output logic         frame_eop,
   input  logic         credit_locked,
+  input  logic         credit_update,
   input  logic [15:0]  credit_freed,
+  input  logic [11:0]  credit_acknowledgement,
+  input  logic [7:0]   credit_rejections,
+  input  logic [3:0]   credit_restarts,
+  input  logic [31:0]  ack_timeout,
+
+  output logic [15:0]  backend_credit,
+  output logic [6:0]   frames_unacked,
+  output logic [31:0]  backend_replays,
+  output logic [7:0]   backend_rejections,
+  output logic [31:0]  backend_ack_timeouts,
+  output logic [3:0]   backend_restarts,
+  output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events,
 
   // trace events of both ports, port A first
   output trace_event_t [2*PORT_TRACE_SOURCES-1:0] port_trace_events
@@ -68,8 +81,8 @@ module engine_core
   logic [1:0][127:0] buffer_read_data;
   logic [1:0]        slot_release_valid;
   logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_sent_valid;
-  logic [1:0][4:0]   unit_sent_command;
+  logic [1:0]        unit_acked_valid;
+  logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid, withdraw_done, withdraw_sent;
   logic [1:0][4:0]   withdraw_command;
 
@@ -109,8 +122,8 @@ module engine_core
     .buffer_read_data      (buffer_read_data[0]),
     .slot_release_valid    (slot_release_valid[0]),
     .slot_release_index    (slot_release_index[0]),
-    .unit_sent_valid       (unit_sent_valid[0]),
-    .unit_sent_command     (unit_sent_command[0]),
+    .unit_acked_valid      (unit_acked_valid[0]),
+    .unit_acked_command    (unit_acked_command[0]),
     .withdraw_valid        (withdraw_valid[0]),
     .withdraw_command      (withdraw_command[0]),
     .withdraw_done         (withdraw_done[0]),
@@ -153,8 +166,8 @@ module engine_core
     .buffer_read_data      (buffer_read_data[1]),
     .slot_release_valid    (slot_release_valid[1]),
     .slot_release_index    (slot_release_index[1]),
-    .unit_sent_valid       (unit_sent_valid[1]),
-    .unit_sent_command     (unit_sent_command[1]),
+    .unit_acked_valid      (unit_acked_valid[1]),
+    .unit_acked_command    (unit_acked_command[1]),
     .withdraw_valid        (withdraw_valid[1]),
     .withdraw_command      (withdraw_command[1]),
     .withdraw_done         (withdraw_done[1]),
@@ -170,7 +183,7 @@ module engine_core
     .unit_command       (unit_command),
     .unit_cid           (unit_cid),
     // The drain arbiter's frame header holds eight bits of the unit index.
-    .unit_index         ({unit_index[1][7:0], unit_index[0][7:0]}),
+    .unit_index         (unit_index),
     .unit_last          (unit_last),
     .buffer_read_enable (buffer_read_enable),
     .buffer_read_slot   (buffer_read_slot),
@@ -178,8 +191,8 @@ module engine_core
     .buffer_read_data   (buffer_read_data),
     .slot_release_valid (slot_release_valid),
     .slot_release_index (slot_release_index),
-    .unit_sent_valid    (unit_sent_valid),
-    .unit_sent_command  (unit_sent_command),
+    .unit_acked_valid   (unit_acked_valid),
+    .unit_acked_command (unit_acked_command),
     .withdraw_valid     (withdraw_valid),
     .withdraw_command   (withdraw_command),
     .withdraw_done      (withdraw_done),
@@ -189,10 +202,21 @@ module engine_core
     .frame_data         (frame_data),
     .frame_sop          (frame_sop),
     .frame_eop          (frame_eop),
-    .credit_locked      (credit_locked),
-    .credit_freed       (credit_freed),
-    .credit_held        (),
-    .frames_sent        ()
+    .credit_locked          (credit_locked),
+    .credit_update          (credit_update),
+    .credit_freed           (credit_freed),
+    .credit_acknowledgement (credit_acknowledgement),
+    .credit_rejections      (credit_rejections),
+    .credit_restarts        (credit_restarts),
+    .ack_timeout            (ack_timeout),
+    .credit_held            (backend_credit),
+    .frames_sent            (),
+    .frames_unacked         (frames_unacked),
+    .replays_started        (backend_replays),
+    .rejection_count        (backend_rejections),
+    .ack_timeouts           (backend_ack_timeouts),
+    .restart_count          (backend_restarts),
+    .backend_trace_events   (backend_trace_events)
   );
 
 endmodule

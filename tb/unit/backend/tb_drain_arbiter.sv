@@ -13,7 +13,7 @@ module tb_drain_arbiter;
   logic [1:0][2:0]   unit_slot = '0;
   logic [1:0][4:0]   unit_command = '0;
   logic [1:0][15:0]  unit_cid = '0;
-  logic [1:0][7:0]   unit_index = '0;
+  logic [1:0][9:0]   unit_index = '0;
   logic [1:0]        unit_last = '0;
   logic [1:0]        buffer_read_enable;
   logic [1:0][2:0]   buffer_read_slot;
@@ -21,8 +21,8 @@ module tb_drain_arbiter;
   logic [1:0][127:0] buffer_read_data;
   logic [1:0]        slot_release_valid;
   logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_sent_valid;
-  logic [1:0][4:0]   unit_sent_command;
+  logic [1:0]        unit_acked_valid;
+  logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid;
   logic [1:0][4:0]   withdraw_command;
   logic [1:0]        pulse_valid = '0;
@@ -37,11 +37,70 @@ module tb_drain_arbiter;
   logic              frame_sop;
   logic              frame_eop;
   logic              credit_locked = 1'b0;
+  logic              credit_update = 1'b0;
   logic [15:0]       credit_freed = '0;
+  logic [11:0]       credit_acknowledgement;
+  logic [7:0]        credit_rejections;
+  logic [3:0]        credit_restarts;
+  logic [31:0]       ack_timeout = 32'd100000;
   logic [15:0]       credit_held;
   logic [15:0]       frames_sent;
+  logic [6:0]        frames_unacked;
+  logic [31:0]       replays_started;
+  logic [7:0]        rejection_count;
+  logic [31:0]       ack_timeouts;
+  logic [3:0]        restart_count;
+  engine_pkg::trace_event_t [engine_pkg::BACKEND_TRACE_EVENTS-1:0] backend_trace_events;
 
-  drain_arbiter dut (.*);
+  drain_arbiter #(.RESTART_SETTLE(16)) dut (.*);
+
+  // Flash-side stand-in: accepts frames in sequence, counts restart frames
+  // and repeats its counts every eight clocks while locked. It can reject
+  // or lose the next frames that carry the expected number, and counts a
+  // rejection once for each pair of expected number and replay field.
+  logic [11:0] flash_expected = 12'd0;
+  logic [3:0]  flash_restarts = 4'd0;
+  logic [7:0]  flash_rejections = 8'd0;
+  logic [15:0] counted_pair = 16'hFFFF;
+  int          restart_frames = 0;
+  int          training_requests = 0;
+  int          reject_next = 0;
+  int          lose_next = 0;
+
+  assign credit_acknowledgement = flash_expected;
+  assign credit_rejections      = flash_rejections;
+  assign credit_restarts        = flash_restarts;
+
+  task automatic count_rejection(input logic [3:0] replay);
+    if (counted_pair != {flash_expected, replay}) begin
+      flash_rejections = flash_rejections + 8'd1;
+      counted_pair     = {flash_expected, replay};
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    credit_update <= credit_locked && $time / 20ns % 8 == 0;
+    if (frame_valid && frame_ready && frame_sop) begin
+      if (frame_data[47:44] == 4'd0) begin
+        training_requests++;
+      end else if (frame_data[47:44] == 4'd3) begin
+        flash_restarts = flash_restarts + 4'd1;
+        flash_expected = 12'd1;
+        counted_pair   = 16'hFFFF;
+        restart_frames++;
+      end else if (frame_data[42:31] == flash_expected && lose_next > 0) begin
+        lose_next--;
+      end else if (frame_data[42:31] == flash_expected && reject_next > 0) begin
+        reject_next--;
+        count_rejection(frame_data[51:48]);
+      end else if (frame_data[42:31] == flash_expected) begin
+        flash_expected = flash_expected + 12'd1;
+        counted_pair   = 16'hFFFF;
+      end else if (12'(frame_data[42:31] - flash_expected) < 12'd2048) begin
+        count_rejection(frame_data[51:48]);
+      end
+    end
+  end
 
   int passed = 0;
   int failed = 0;
@@ -67,10 +126,10 @@ module tb_drain_arbiter;
 
   // Payload of a unit, a hash of where it belongs
   function automatic logic [127:0] beat_value(input int port, input logic [15:0] cid,
-                                              input logic [7:0] index, input int beat);
+                                              input logic [9:0] index, input int beat);
     logic [31:0] seed;
     logic [127:0] value;
-    seed = {cid, index, 8'(beat)} ^ (port << 31);
+    seed = {cid, index[7:0], 8'(beat)} ^ (port << 31) ^ (32'(index[9:8]) << 29);
     for (int i = 0; i < 4; i++) begin
       seed = seed * 32'h9E37_79B1 + 32'h7F4A_7C15;
       value[32*i +: 32] = seed ^ (seed >> 15);
@@ -98,7 +157,7 @@ module tb_drain_arbiter;
     int          slot;
     logic [4:0]  command;
     logic [15:0] cid;
-    logic [7:0]  index;
+    logic [9:0]  index;
     bit          last;
     bit          withdrawn;
   } unit_record_t;
@@ -116,7 +175,7 @@ module tb_drain_arbiter;
 
   // Hand off one unit and wait for it to be taken
   task automatic hand_off(input int port, input logic [4:0] command, input logic [15:0] cid,
-                          input logic [7:0] index, input bit last);
+                          input logic [9:0] index, input bit last);
     int slot;
     unit_record_t record;
     while (slots_free[port].size() == 0) @(posedge core_clk);
@@ -148,18 +207,21 @@ module tb_drain_arbiter;
         slots_free[port].push_back(slot);
         released[port]++;
       end
-      if (unit_sent_valid[port]) sent_reports[port]++;
+      if (unit_acked_valid[port]) sent_reports[port]++;
       if (withdraw_done[port]) answers[port]++;
     end
   end
 
-  // Frame stream checker
+  // Frame stream checker. A replayed data frame must carry the header and
+  // payload of its first sending.
   int           beat_count = -1;
   logic [43:0]  header;
   int           frame_port;
   unit_record_t current;
   int           frame_order [$];
   int           ready_percent = 100;
+  unit_record_t first_sent [int];
+  int           replayed_frames = 0;
 
   always @(posedge core_clk) begin
     frame_ready <= $urandom_range(99) < ready_percent;
@@ -168,33 +230,48 @@ module tb_drain_arbiter;
         check(beat_count < 0, "start beat inside a frame");
         header     = frame_data[43:0];
         frame_port = header[43];
-        check(frame_data[127:48] == '0, "start beat bits above the type are not zero");
-        check(header[42:40] == 3'b000 && header[14:0] == '0, "reserved header bits set");
-        if (frame_data[47:44] == 4'd2) begin
+        check(frame_data[127:52] == '0, "start beat bits above the replay field are not zero");
+        if (frame_data[47:44] == 4'd0) begin
+          check(frame_eop && frame_data[51:0] == '0, "training request not a bare start beat");
+        end else if (frame_data[47:44] == 4'd3) begin
+          check(frame_eop && header == '0, "restart frame not a bare start beat");
+        end else if (frame_data[47:44] == 4'd2) begin
+          check(header[3:0] == '0, "reserved abort header bits set");
           check(frame_eop, "abort frame longer than its start beat");
           abort_frames[frame_port]++;
           last_abort[frame_port] = header;
         end else begin
           check(frame_data[47:44] == 4'd1, $sformatf("frame type %0d", frame_data[47:44]));
           check(!frame_eop, "data frame ends at its start beat");
+          check(header[14] == 1'b0 && header[2:0] == '0, "reserved header bits set");
+        end
+        if (frame_data[47:44] == 4'd1 && first_sent.exists(int'(header[42:31]))
+            && first_sent[int'(header[42:31])].cid == header[30:15]
+            && first_sent[int'(header[42:31])].index == header[13:4]) begin
+          current = first_sent[int'(header[42:31])];
+          check(current.last == header[3], "replayed frame changed its last-unit flag");
+          replayed_frames++;
+          beat_count = 0;
+        end else if (frame_data[47:44] == 4'd1) begin
           // Skip units withdrawn before they started
           while (outstanding[frame_port].size() != 0
                  && outstanding[frame_port][0].withdrawn
-                 && (outstanding[frame_port][0].cid != header[39:24]
-                     || outstanding[frame_port][0].index != header[23:16]))
+                 && (outstanding[frame_port][0].cid != header[30:15]
+                     || outstanding[frame_port][0].index != header[13:4]))
             void'(outstanding[frame_port].pop_front());
           check(outstanding[frame_port].size() != 0, "data frame with no unit outstanding");
           if (outstanding[frame_port].size() != 0) begin
             current = outstanding[frame_port].pop_front();
-            check(current.cid == header[39:24] && current.index == header[23:16] && current.last == header[15],
+            first_sent[int'(header[42:31])] = current;
+            check(current.cid == header[30:15] && current.index == header[13:4] && current.last == header[3],
                   $sformatf("port %0d header cid %h unit %0d last %0d, want cid %h unit %0d last %0d",
-                            frame_port, header[39:24], header[23:16], header[15],
+                            frame_port, header[30:15], header[13:4], header[3],
                             current.cid, current.index, current.last));
           end
           data_frames[frame_port]++;
           frame_order.push_back(frame_port);
-          if (!sent_of_cid[frame_port].exists(int'(header[39:24]))) sent_of_cid[frame_port][int'(header[39:24])] = 0;
-          sent_of_cid[frame_port][int'(header[39:24])]++;
+          if (!sent_of_cid[frame_port].exists(int'(header[30:15]))) sent_of_cid[frame_port][int'(header[30:15])] = 0;
+          sent_of_cid[frame_port][int'(header[30:15])]++;
           beat_count = 0;
         end
       end else begin
@@ -306,8 +383,8 @@ module tb_drain_arbiter;
     credit_locked = 1'b1;
     give_credit(64);
     fork
-      for (int i = 0; i < 3; i++) hand_off(0, 5'd4, 16'hA004, 8'(i), i == 2);
-      for (int i = 0; i < 3; i++) hand_off(1, 5'd9, 16'hB009, 8'(i), i == 2);
+      for (int i = 0; i < 3; i++) hand_off(0, 5'd4, 16'hA004, 10'(i), i == 2);
+      for (int i = 0; i < 3; i++) hand_off(1, 5'd9, 16'hB009, 10'(i), i == 2);
     join
     wait_idle(5000);
     check(data_frames[0] == 3 && data_frames[1] == 3, "six data frames");
@@ -324,8 +401,8 @@ module tb_drain_arbiter;
       time started;
       frame_order.delete();
       fork
-        for (int i = 0; i < 8; i++) hand_off(0, 5'd5, 16'hA005, 8'(i), i == 7);
-        for (int i = 0; i < 8; i++) hand_off(1, 5'd6, 16'hB006, 8'(i), i == 7);
+        for (int i = 0; i < 8; i++) hand_off(0, 5'd5, 16'hA005, 10'(i), i == 7);
+        for (int i = 0; i < 8; i++) hand_off(1, 5'd6, 16'hB006, 10'(i), i == 7);
       join_none
       repeat (40) @(posedge core_clk);
       started = $time;
@@ -343,7 +420,7 @@ module tb_drain_arbiter;
     credit_freed = frames_sent;
     sent_before = frames_sent;
     fork
-      for (int i = 0; i < 4; i++) hand_off(0, 5'd7, 16'hA007, 8'(i), i == 3);
+      for (int i = 0; i < 4; i++) hand_off(0, 5'd7, 16'hA007, 10'(i), i == 3);
     join_none
     repeat (3000) @(posedge core_clk);
     check(frames_sent == sent_before, "frame started at zero credit");
@@ -365,14 +442,14 @@ module tb_drain_arbiter;
     // Withdrawal at zero credit after two units left: abort with unit index 2
     credit_freed = frames_sent + 16'd2;
     sent_before = frames_sent;
-    for (int i = 0; i < 5; i++) hand_off(1, 5'd12, 16'hB012, 8'(i), i == 4);
+    for (int i = 0; i < 5; i++) hand_off(1, 5'd12, 16'hB012, 10'(i), i == 4);
     repeat (2000) @(posedge core_clk);
     check(frames_sent == sent_before + 2, "two frames against two credits");
     withdraw(1, 5'd12, 16'hB012, sent);
     repeat (20) @(posedge core_clk);
     check(sent, "withdraw_sent low after units left");
     check(abort_frames[1] == 1, $sformatf("%0d abort frames", abort_frames[1]));
-    check(last_abort[1] == {1'b1, 3'b000, 16'hB012, 8'd2, 1'b0, 15'h0},
+    check(last_abort[1][43] == 1'b1 && last_abort[1][30:15] == 16'hB012 && last_abort[1][14:4] == 11'd2,
           $sformatf("abort header %h", last_abort[1]));
     check(frames_sent == sent_before + 2, "abort frame consumed credit");
     check(released[1] == handed_off[1], "dropped slots not released");
@@ -382,7 +459,7 @@ module tb_drain_arbiter;
 
     // Withdrawal with nothing sent: no abort frame
     credit_freed = frames_sent;
-    for (int i = 0; i < 3; i++) hand_off(0, 5'd13, 16'hA013, 8'(i), i == 2);
+    for (int i = 0; i < 3; i++) hand_off(0, 5'd13, 16'hA013, 10'(i), i == 2);
     withdraw(0, 5'd13, 16'hA013, sent);
     repeat (20) @(posedge core_clk);
     check(!sent, "withdraw_sent high with nothing sent");
@@ -394,15 +471,15 @@ module tb_drain_arbiter;
     // Withdrawal during a frame of the same command: the frame finishes
     give_credit(8);
     ready_percent = 100;
-    for (int i = 0; i < 4; i++) hand_off(0, 5'd14, 16'hA014, 8'(i), i == 3);
+    for (int i = 0; i < 4; i++) hand_off(0, 5'd14, 16'hA014, 10'(i), i == 3);
     wait (frames_sent != 16'(credit_freed - 16'd8));
     repeat (100) @(posedge core_clk);
     withdraw(0, 5'd14, 16'hA014, sent);
     wait_idle(2000);
     check(sent, "withdraw_sent low");
     check(abort_frames[0] == 1, "no abort frame");
-    check(last_abort[0][23:16] == 8'(sent_of_cid[0][16'hA014]),
-          $sformatf("abort unit index %0d, %0d units left", last_abort[0][23:16], sent_of_cid[0][16'hA014]));
+    check(last_abort[0][14:4] == 11'(sent_of_cid[0][16'hA014]),
+          $sformatf("abort units sent %0d, %0d units left", last_abort[0][14:4], sent_of_cid[0][16'hA014]));
     check(beat_count < 0, "frame cut");
     check(released[0] == handed_off[0], "slots not all released");
     finish_test("withdrawal lets a started frame finish");
@@ -413,8 +490,8 @@ module tb_drain_arbiter;
     begin
       int released_before;
       released_before = released[1];
-      for (int i = 0; i < 2; i++) hand_off(1, 5'd20, 16'hB020, 8'(i), 0);
-      for (int i = 0; i < 2; i++) hand_off(1, 5'd21, 16'hB021, 8'(i), 0);
+      for (int i = 0; i < 2; i++) hand_off(1, 5'd20, 16'hB020, 10'(i), 0);
+      for (int i = 0; i < 2; i++) hand_off(1, 5'd21, 16'hB021, 10'(i), 0);
       foreach (outstanding[1][i]) outstanding[1][i].withdrawn = 1;
       withdraw_held_pair(1, 5'd20, 5'd21);
       repeat (4) @(posedge core_clk);
@@ -426,6 +503,59 @@ module tb_drain_arbiter;
                                                  answers[1], requests[1]));
     end
     finish_test("withdrawal requests held until answered, back to back");
+
+    // A rejected frame is replayed with the frames behind it, oldest first
+    credit_freed = frames_sent + 16'd8;
+    ready_percent = 100;
+    begin
+      int replays_before, replayed_before;
+      replays_before  = replays_started;
+      replayed_before = replayed_frames;
+      reject_next = 1;
+      for (int i = 0; i < 3; i++) hand_off(0, 5'd22, 16'hA022, 10'(i), i == 2);
+      wait_idle(10000);
+      repeat (2000) @(posedge core_clk);
+      check(replays_started == replays_before + 1, $sformatf("%0d replays", replays_started - replays_before));
+      check(replayed_frames > replayed_before, "no frame replayed");
+      check(frames_unacked == 0, "frames left unacknowledged");
+      check(released[0] == handed_off[0], "slots not released after the replay");
+      check(sent_reports[0] == data_frames[0], "acknowledged units differ from data frames");
+      $display("  %0d frames replayed", replayed_frames - replayed_before);
+    end
+    finish_test("a rejected frame is replayed with the frames behind it");
+
+    // A lost frame with nothing behind it is replayed after the timeout
+    ack_timeout = 32'd3000;
+    begin
+      int replays_before, timeouts_before;
+      replays_before  = replays_started;
+      timeouts_before = ack_timeouts;
+      lose_next = 1;
+      hand_off(0, 5'd23, 16'hA023, 10'd0, 1'b1);
+      repeat (5000) @(posedge core_clk);
+      check(ack_timeouts == timeouts_before + 1, $sformatf("%0d timeouts", ack_timeouts - timeouts_before));
+      check(replays_started == replays_before + 1, "no replay after the timeout");
+      check(frames_unacked == 0, "frame left unacknowledged");
+      check(released[0] == handed_off[0], "slot not released after the replay");
+    end
+    ack_timeout = 32'd100000;
+    finish_test("a lost frame is replayed after the acknowledgement timeout");
+
+    // Four replays without progress, then two training blocks before the next
+    begin
+      int replays_before, training_before;
+      replays_before  = replays_started;
+      training_before = training_requests;
+      reject_next = 5;
+      hand_off(1, 5'd24, 16'hB024, 10'd0, 1'b1);
+      repeat (4000) @(posedge core_clk);
+      check(replays_started == replays_before + 5, $sformatf("%0d replays", replays_started - replays_before));
+      check(training_requests == training_before + 1,
+            $sformatf("%0d training requests", training_requests - training_before));
+      check(frames_unacked == 0, "frame left unacknowledged");
+      check(released[1] == handed_off[1], "slot not released");
+    end
+    finish_test("training requested after four replays without progress");
 
     // Random traffic with withdrawals and stalls on both ports
     ready_percent = 60;
@@ -443,7 +573,7 @@ module tb_drain_arbiter;
               automatic logic [4:0] slot = 5'(command % 32);
               for (int unit = 0; unit < units; unit++) begin
                 if (unit == fail_at) break;
-                hand_off(p, slot, cid, 8'(unit), unit == units - 1);
+                hand_off(p, slot, cid, 10'(unit), unit == units - 1);
                 repeat ($urandom_range(30)) @(posedge core_clk);
               end
               if (fail_at >= 0) begin
