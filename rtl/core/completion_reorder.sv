@@ -64,7 +64,11 @@ module completion_reorder
   input  logic [7:0]   buffer_read_beat,
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
-  input  logic [2:0]   slot_release_index
+  input  logic [2:0]   slot_release_index,
+
+  // counters
+  output logic [3:0]   slots_free,
+  output logic [15:0]  completions_dropped
 );
 
   typedef enum logic [2:0] {
@@ -283,8 +287,6 @@ module completion_reorder
   assign scan_take   = scan_report && !(finish_valid && finish_done);
   assign scan_clear  = !header && (entry.state == TAG_FREE || reported_generation[scan_index] != entry.generation);
 
-  logic [15:0] completions_dropped;
-
   always_ff @(posedge clock) begin
     if (reset) begin
       tag_update_valid      <= 1'b0;
@@ -447,7 +449,6 @@ module completion_reorder
   logic [12:0] slot_bytes [BUFFER_SLOTS];
 
   logic [BUFFER_SLOTS-1:0] slot_free_map;
-  logic [3:0]              slots_free;
 
   always_comb begin
     for (int slot = 0; slot < BUFFER_SLOTS; slot++)

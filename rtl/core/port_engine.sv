@@ -8,6 +8,14 @@ module port_engine
   input  logic         clock,
   input  logic         reset,
 
+  // register settings and counters
+  input  engine_config_t engine_config,
+  output logic [5:0]   tags_free,
+  output logic [9:0]   credit_free,
+  output logic [3:0]   slots_free,
+  output logic [5:0]   commands_active,
+  output logic [15:0]  completions_dropped,
+
   // receive stream
   input  logic         rx_valid,
   output logic         rx_ready,
@@ -57,13 +65,25 @@ module port_engine
   input  logic         withdraw_done
 );
 
-  // settings at their register reset values
+  // Register the port's own settings once more here, because the register
+  // bus sits apart from both ports. A change takes effect a clock later.
   logic [15:0] requester_id;
   logic [63:0] command_window;
   logic [63:0] status_address;
-  assign requester_id   = PORT == 0 ? REQUESTER_ID_A : REQUESTER_ID_B;
-  assign command_window = COMMAND_WINDOW;
-  assign status_address = STATUS_ADDRESS;
+  logic [31:0] mrrs;
+  logic [31:0] completion_timeout;
+  logic [31:0] segment_limit;
+  logic        retrain_command;
+
+  always_ff @(posedge clock) begin
+    requester_id       <= engine_config.requester_id[PORT];
+    command_window     <= {32'h0, engine_config.command_window};
+    status_address     <= engine_config.status_address;
+    mrrs               <= engine_config.mrrs;
+    completion_timeout <= engine_config.cpl_timeout;
+    segment_limit      <= engine_config.sgl_segment_limit;
+    retrain_command    <= engine_config.retrain[PORT] && !reset;
+  end
 
   // receive split
   logic         cmd_valid;
@@ -136,7 +156,7 @@ module port_engine
     .requester_id, .status_address,
     .rx_link_up, .rx_fc_valid, .rx_status_received,
     .tx_commands_committed, .tx_slots_freed,
-    .commands_active ()
+    .commands_active
   );
 
   // extents and descriptor fetches
@@ -168,6 +188,7 @@ module port_engine
 
   prp_sgl_walker walker (
     .clock, .reset,
+    .segment_limit,
     .walk_valid, .walk_ready, .walk_command, .walk_cid, .walk_sgl, .walk_pointer1, .walk_pointer2, .walk_units,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
@@ -204,7 +225,7 @@ module port_engine
 
   read_issuer issuer (
     .clock, .reset,
-    .requester_id,
+    .requester_id, .mrrs, .completion_timeout, .retrain_command,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
@@ -216,7 +237,8 @@ module port_engine
     .command_busy,
     .command_abort_valid, .command_abort_slot,
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
-    .rx_link_up, .retrain_request
+    .rx_link_up, .retrain_request,
+    .tags_free, .credit_free
   );
 
   completion_reorder reorder (
@@ -234,7 +256,8 @@ module port_engine
     .command_abort_valid, .command_abort_slot,
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
-    .slot_release_valid, .slot_release_index
+    .slot_release_valid, .slot_release_index,
+    .slots_free, .completions_dropped
   );
 
   // transmit merge

@@ -3,11 +3,11 @@
 module prp_sgl_walker
   import engine_pkg::*;
 #(
-  parameter int LIST_ENTRIES  = 512,
-  parameter int SEGMENT_LIMIT = int'(SGL_SEGMENT_LIMIT)
+  parameter int LIST_ENTRIES  = 512
 ) (
   input  logic         clock,
   input  logic         reset,
+  input  logic [31:0]  segment_limit,
 
   // walk start
   input  logic         walk_valid,
@@ -135,6 +135,13 @@ module prp_sgl_walker
   logic        last_segment;
   logic [8:0]  segments_walked;
 
+  // Saturate the segment limit at the count's own range, so that a larger
+  // register value cannot let the count wrap.
+  logic [8:0] segment_bound;
+
+  always_ff @(posedge clock)
+    segment_bound <= segment_limit > 32'd511 ? 9'd511 : segment_limit[8:0];
+
   // SGL data position
   logic [20:0] data_done;
   logic [20:0] data_left;
@@ -248,7 +255,7 @@ module prp_sgl_walker
   assign descriptor_aligned = descriptor_address[1:0] == 2'b00 && descriptor_length[1:0] == 2'b00;
   assign segment_legal      = descriptor_last && !last_segment && descriptor_address[3:0] == 4'h0
                               && descriptor_length[3:0] == 4'h0 && descriptor_length != 32'd0
-                              && segments_walked < 9'(SEGMENT_LIMIT);
+                              && segments_walked < segment_bound;
 
   always_comb begin
     sgl_bad  = 1'b0;

@@ -2,13 +2,13 @@
 
 module read_issuer
   import engine_pkg::*;
-#(
-  parameter int READ_LIMIT     = int'(MRRS_BYTES),
-  parameter int TIMEOUT_CLOCKS = int'(CPL_TIMEOUT)
-) (
+(
   input  logic         clock,
   input  logic         reset,
   input  logic [15:0]  requester_id,
+  input  logic [31:0]  mrrs,
+  input  logic [31:0]  completion_timeout,
+  input  logic         retrain_command,
 
   // extents
   input  logic         extent_valid,
@@ -62,12 +62,13 @@ module read_issuer
 
   // link state
   input  logic         rx_link_up,
-  output logic         retrain_request
+  output logic         retrain_request,
+
+  // counters
+  output logic [5:0]   tags_free,
+  output logic [9:0]   credit_free
 );
 
-  localparam int READ_BYTES   = (READ_LIMIT > 512 || READ_LIMIT < 4) ? 512 : (READ_LIMIT / 4) * 4;
-  localparam int TICK_CLOCKS  = (TIMEOUT_CLOCKS + 15) / 16 < 1 ? 1 : (TIMEOUT_CLOCKS + 15) / 16;
-  localparam int TICK_BITS    = $clog2(TICK_CLOCKS + 1);
   localparam logic [7:0] EXPIRED_TICKS = 8'd17;
 
   // Isolate the lowest request on the carry chain and encode it with OR trees,
@@ -109,8 +110,6 @@ module read_issuer
   logic [9:0]      remaining [TAGS];
   logic [7:0]      stamp [TAGS];
 
-  logic [5:0] tags_free;
-  logic [9:0] credit_free;
   logic [5:0] quarantined;
 
   assign tags_free   = 6'($countones(free_map));
@@ -120,19 +119,33 @@ module read_issuer
   logic link_up;
   logic retrain_pending;
 
+  // Take the read limit and the timeout tick from the registers, clamped to
+  // 4 to 512 bytes and to a tick of at least one clock. A tick is a sixteenth
+  // of the completion timeout, rounded up.
+  logic [9:0]  read_bytes;
+  logic [28:0] tick_last;
+  logic [28:0] tick_clocks;
+
+  assign tick_clocks = 29'(({1'b0, completion_timeout} + 33'd15) >> 4);
+
+  always_ff @(posedge clock) begin
+    read_bytes <= (mrrs > 32'd512 || mrrs < 32'd4) ? 10'd512 : {mrrs[9:2], 2'b00};
+    tick_last  <= tick_clocks > 29'd1 ? tick_clocks - 29'd1 : 29'd0;
+  end
+
   // coarse timestamps
-  logic [TICK_BITS-1:0] tick_count;
-  logic [7:0]           now;
+  logic [28:0] tick_count;
+  logic [7:0]  now;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       tick_count <= '0;
       now        <= '0;
-    end else if (tick_count == TICK_BITS'(TICK_CLOCKS - 1)) begin
+    end else if (tick_count >= tick_last) begin
       tick_count <= '0;
       now        <= now + 8'd1;
     end else begin
-      tick_count <= tick_count + TICK_BITS'(1);
+      tick_count <= tick_count + 29'd1;
     end
   end
 
@@ -183,8 +196,8 @@ module read_issuer
     cursor_size = cursor_bytes;
     if (page_left < cursor_size)
       cursor_size = page_left;
-    if (13'(READ_BYTES) < cursor_size)
-      cursor_size = 13'(READ_BYTES);
+    if (13'(read_bytes) < cursor_size)
+      cursor_size = 13'(read_bytes);
     cursor_length = cursor_size[9:0];
   end
 
@@ -595,7 +608,7 @@ module read_issuer
         link_up <= 1'b1;
 
       // forced retrain
-      if (link_up && (quarantined > 6'(QUARANTINE_LIMIT) || quarantine_expired))
+      if (link_up && (quarantined > 6'(QUARANTINE_LIMIT) || quarantine_expired || retrain_command))
         retrain_pending <= 1'b1;
       if (!rx_link_up)
         retrain_request <= 1'b0;

@@ -71,6 +71,38 @@ package engine_pkg;
   localparam logic [7:0]  SGL_SEGMENT_LIMIT = 8'd16;
   localparam logic [31:0] ACK_TIMEOUT      = 32'd1600;
 
+  // register settings, index 0 for port A and 1 for port B
+  typedef struct packed {
+    logic [1:0]       retrain;
+    logic [1:0][15:0] requester_id;
+    logic [31:0]      command_window;
+    logic [63:0]      status_address;
+    logic [31:0]      mrrs;
+    logic [31:0]      cpl_timeout;
+    logic [31:0]      sgl_segment_limit;
+    logic [31:0]      ack_timeout;
+  } engine_config_t;
+
+  localparam engine_config_t CONFIG_AT_RESET = {2'b00, REQUESTER_ID_B, REQUESTER_ID_A, COMMAND_WINDOW[31:0],
+                                                STATUS_ADDRESS, 32'(MRRS_BYTES), CPL_TIMEOUT,
+                                                32'(SGL_SEGMENT_LIMIT), ACK_TIMEOUT};
+
+  // counters and levels seen through the registers
+  typedef struct packed {
+    logic [1:0][5:0]  tags_free;
+    logic [1:0][9:0]  credit_free;
+    logic [1:0][3:0]  slots_free;
+    logic [15:0]      backend_credit;
+    logic [1:0][5:0]  commands_active;
+    logic [15:0]      frames_unacked;
+    logic [1:0][15:0] dropped_completions;
+    logic [1:0][15:0] link_losses;
+    logic [31:0]      backend_replays;
+    logic [31:0]      backend_rejections;
+    logic [31:0]      backend_ack_timeouts;
+    logic [31:0]      backend_restarts;
+  } engine_status_t;
+
   // tag table entry
   typedef enum logic [1:0] {
     TAG_FREE        = 2'd0,

@@ -6,6 +6,11 @@ module engine_core
   input  logic         core_clk,
   input  logic         core_reset,
 
+  input  engine_config_t engine_config,
+  output engine_status_t engine_status,
+  input  logic [15:0]  a_link_losses,
+  input  logic [15:0]  b_link_losses,
+
   input  logic         a_rx_valid,
   output logic         a_rx_ready,
   input  logic [127:0] a_rx_data,
@@ -75,6 +80,12 @@ module engine_core
   ) port_a (
     .clock                 (core_clk),
     .reset                 (core_reset),
+    .engine_config         (engine_config),
+    .tags_free             (engine_status.tags_free[0]),
+    .credit_free           (engine_status.credit_free[0]),
+    .slots_free            (engine_status.slots_free[0]),
+    .commands_active       (engine_status.commands_active[0]),
+    .completions_dropped   (engine_status.dropped_completions[0]),
     .rx_valid              (a_rx_valid),
     .rx_ready              (a_rx_ready),
     .rx_data               (a_rx_data),
@@ -118,6 +129,12 @@ module engine_core
   ) port_b (
     .clock                 (core_clk),
     .reset                 (core_reset),
+    .engine_config         (engine_config),
+    .tags_free             (engine_status.tags_free[1]),
+    .credit_free           (engine_status.credit_free[1]),
+    .slots_free            (engine_status.slots_free[1]),
+    .commands_active       (engine_status.commands_active[1]),
+    .completions_dropped   (engine_status.dropped_completions[1]),
     .rx_valid              (b_rx_valid),
     .rx_ready              (b_rx_ready),
     .rx_data               (b_rx_data),
@@ -185,8 +202,18 @@ module engine_core
     .frame_eop          (frame_eop),
     .credit_locked      (credit_locked),
     .credit_freed       (credit_freed),
-    .credit_held        (),
+    .credit_held        (engine_status.backend_credit),
     .frames_sent        ()
   );
+
+  assign engine_status.link_losses = {b_link_losses, a_link_losses};
+
+  // The acknowledgement and replay counters belong to the drain arbiter's
+  // replay logic, which is not built yet.
+  assign engine_status.frames_unacked       = '0;
+  assign engine_status.backend_replays      = '0;
+  assign engine_status.backend_rejections   = '0;
+  assign engine_status.backend_ack_timeouts = '0;
+  assign engine_status.backend_restarts     = '0;
 
 endmodule

@@ -96,6 +96,8 @@ module fetch_engine_top
   logic [1:0]   b_tx_last_dwords;
   logic [15:0]  b_tx_commands_committed, b_tx_slots_freed;
 
+  logic [15:0]  a_link_losses, b_link_losses;
+
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
   logic         credit_locked;
@@ -118,7 +120,7 @@ module fetch_engine_top
     .rx_status_received (a_rx_status_received),
     .rx_link_up         (a_rx_link_up),
     .retrain_request    (a_retrain_request),
-    .link_losses        (),
+    .link_losses        (a_link_losses),
     .dropped_tlps       (),
     .receiver_state     (a_receiver_state),
     .peer_state         ()
@@ -161,7 +163,7 @@ module fetch_engine_top
     .rx_status_received (b_rx_status_received),
     .rx_link_up         (b_rx_link_up),
     .retrain_request    (b_retrain_request),
-    .link_losses        (),
+    .link_losses        (b_link_losses),
     .dropped_tlps       (),
     .receiver_state     (b_receiver_state),
     .peer_state         ()
@@ -217,9 +219,16 @@ module fetch_engine_top
   );
 
   // port engines and drain arbiter
+  engine_config_t engine_config;
+  engine_status_t engine_status;
+
   engine_core core (
     .core_clk                  (core_clk),
     .core_reset                (core_reset),
+    .engine_config             (engine_config),
+    .engine_status             (engine_status),
+    .a_link_losses             (a_link_losses),
+    .b_link_losses             (b_link_losses),
     .a_rx_valid                (a_rx_valid),
     .a_rx_ready                (a_rx_ready),
     .a_rx_data                 (a_rx_data),
@@ -286,12 +295,127 @@ module fetch_engine_top
   assign sdram_dq_out   = '0;
   assign sdram_dq       = sdram_dq_drive ? sdram_dq_out : 'z;
 
-  // USB idle drive until its bridge is built
-  assign usb_rd_n = 1'b1;
-  assign usb_wr_n = 1'b1;
-  assign usb_oe_n = 1'b1;
-  assign usb_data_drive = 1'b0;
-  assign usb_data_out   = '0;
-  assign usb_data       = usb_data_drive ? usb_data_out : 'z;
+  // trace unit readout and counters, tied off until the trace unit is built
+  logic        readout_request_valid;
+  logic        readout_request_ready;
+  logic [21:0] readout_first;
+  logic [15:0] readout_count;
+  logic        readout_valid;
+  logic        readout_ready;
+  logic [31:0] readout_data;
+  logic        readout_sdram_ready;
+  logic [21:0] trace_write_pointer;
+  logic [31:0] trace_wraps;
+  logic [31:0] trace_records;
+  logic [31:0] trace_dropped;
+  logic        sdram_initialised;
+  logic [15:0] sdram_refreshes;
+  logic        trace_enable;
+  logic        trace_clear;
+
+  assign readout_request_ready = 1'b0;
+  assign readout_valid         = 1'b0;
+  assign readout_data          = '0;
+  assign readout_sdram_ready   = 1'b0;
+  assign trace_write_pointer   = '0;
+  assign trace_wraps           = '0;
+  assign trace_records         = '0;
+  assign trace_dropped         = '0;
+  assign sdram_initialised     = 1'b0;
+  assign sdram_refreshes       = '0;
+
+  // register file
+  logic        access_valid;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_write_data;
+  logic        access_done;
+  logic [31:0] access_read_data;
+
+  register_bus registers (
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .access_valid        (access_valid),
+    .access_write        (access_write),
+    .access_address      (access_address),
+    .access_write_data   (access_write_data),
+    .access_done         (access_done),
+    .access_read_data    (access_read_data),
+    .engine_config       (engine_config),
+    .engine_status       (engine_status),
+    .trace_write_pointer (trace_write_pointer),
+    .trace_wraps         (trace_wraps),
+    .trace_records       (trace_records),
+    .trace_dropped       (trace_dropped),
+    .sdram_initialised   (sdram_initialised),
+    .sdram_refreshes     (sdram_refreshes),
+    .trace_enable        (trace_enable),
+    .trace_clear         (trace_clear)
+  );
+
+  // USB inputs through the last delay tap, as the USB timing budget needs
+  logic [7:0] usb_data_delayed;
+  logic       usb_rxf_delayed;
+  logic       usb_txe_delayed;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_data_input
+    input_delay usb_data_delay (
+      .pad     (usb_data[bit_index]),
+      .delayed (usb_data_delayed[bit_index])
+    );
+  end
+
+  input_delay usb_rxf_delay (
+    .pad     (usb_rxf_n),
+    .delayed (usb_rxf_delayed)
+  );
+
+  input_delay usb_txe_delay (
+    .pad     (usb_txe_n),
+    .delayed (usb_txe_delayed)
+  );
+
+  // The receive domains are reset together with core_clk today, so their
+  // RESET_STATUS bits follow core_reset. The soft resets are not yet taken
+  // by clock_reset, and the USB domain has no reset but its power-up one.
+  logic [7:0] soft_reset;
+  logic [7:0] domain_in_reset;
+
+  assign domain_in_reset = {usb_reset, sdram_reset, credit_rx_reset, tx_right_reset, tx_left_reset,
+                            core_reset, core_reset, core_reset};
+
+  usb_bridge usb (
+    .usb_clk               (usb_clk),
+    .usb_reset             (usb_reset),
+    .power_reset           (usb_reset),
+    .pin_data_in           (usb_data_delayed),
+    .pin_data_out          (usb_data_out),
+    .pin_data_drive        (usb_data_drive),
+    .pin_rxf_n             (usb_rxf_delayed),
+    .pin_txe_n             (usb_txe_delayed),
+    .pin_rd_n              (usb_rd_n),
+    .pin_wr_n              (usb_wr_n),
+    .pin_oe_n              (usb_oe_n),
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .access_valid          (access_valid),
+    .access_write          (access_write),
+    .access_address        (access_address),
+    .access_write_data     (access_write_data),
+    .access_done           (access_done),
+    .access_read_data      (access_read_data),
+    .readout_request_valid (readout_request_valid),
+    .readout_request_ready (readout_request_ready),
+    .readout_first         (readout_first),
+    .readout_count         (readout_count),
+    .readout_valid         (readout_valid),
+    .readout_ready         (readout_ready),
+    .readout_data          (readout_data),
+    .readout_sdram_ready   (readout_sdram_ready),
+    .soft_reset            (soft_reset),
+    .domain_in_reset       (domain_in_reset)
+  );
+
+  assign usb_data = usb_data_drive ? usb_data_out : 'z;
 
 endmodule

@@ -5,6 +5,14 @@ module port_tb;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
+
+  // register settings at their reset values, and the counters
+  engine_config_t engine_config = CONFIG_AT_RESET;
+  logic [5:0]     tags_free;
+  logic [9:0]     credit_free;
+  logic [3:0]     slots_free;
+  logic [5:0]     commands_active;
+  logic [15:0]    completions_dropped;
   always #5 clock = !clock;
 
   logic         rx_valid = 1'b0;

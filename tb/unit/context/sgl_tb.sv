@@ -10,6 +10,7 @@ module sgl_tb;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
+  logic [31:0] segment_limit = 32'(SEGMENT_LIMIT);
   always #5 clock = !clock;
 
   logic         walk_valid = 1'b0;
@@ -54,7 +55,7 @@ module sgl_tb;
   logic [4:0]   walker_error_command;
   logic [7:0]   walker_error_code;
 
-  prp_sgl_walker #(.SEGMENT_LIMIT(SEGMENT_LIMIT)) dut (.*);
+  prp_sgl_walker dut (.*);
 
   localparam logic [3:0] DATA_BLOCK   = 4'h0;
   localparam logic [3:0] SEGMENT      = 4'h2;

@@ -50,7 +50,9 @@ module completion_reorder
   input  logic [7:0]   buffer_read_beat,
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
-  input  logic [2:0]   slot_release_index
+  input  logic [2:0]   slot_release_index,
+  output logic [3:0]   slots_free,
+  output logic [15:0]  completions_dropped
 );
 
   // count completion beats and TLPs
@@ -83,6 +85,8 @@ module completion_reorder
   assign unit_index = '0;
   assign unit_last = 1'b0;
   assign buffer_read_data = '0;
+  assign slots_free = 4'(BUFFER_SLOTS);
+  assign completions_dropped = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin

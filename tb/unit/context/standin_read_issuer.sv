@@ -6,6 +6,9 @@ module read_issuer
   input  logic         clock,
   input  logic         reset,
   input  logic [15:0]  requester_id,
+  input  logic [31:0]  mrrs,
+  input  logic [31:0]  completion_timeout,
+  input  logic         retrain_command,
   input  logic         extent_valid,
   output logic         extent_ready,
   input  logic [4:0]   extent_command,
@@ -45,7 +48,9 @@ module read_issuer
   output logic [127:0] mrd_data,
   output logic [1:0]   mrd_last_dwords,
   input  logic         rx_link_up,
-  output logic         retrain_request
+  output logic         retrain_request,
+  output logic [5:0]   tags_free,
+  output logic [9:0]   credit_free
 );
 
   // take every extent and turn it into one request header
@@ -65,6 +70,8 @@ module read_issuer
   assign issuer_error_code = '0;
   assign command_busy = '0;
   assign retrain_request = 1'b0;
+  assign tags_free = 6'(TAGS);
+  assign credit_free = 10'(CREDIT_BEATS);
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -10,6 +10,7 @@ module walker_tb;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
+  logic [31:0] segment_limit = 32'(SGL_SEGMENT_LIMIT);
   always #5 clock = !clock;
 
   logic         walk_valid = 1'b0;

@@ -94,11 +94,12 @@ module tagloop_tb;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
 
-  read_issuer #(
-    .TIMEOUT_CLOCKS (TIMEOUT)
-  ) issuer (
+  read_issuer issuer (
     .clock, .reset,
     .requester_id (REQUESTER),
+    .mrrs (32'd512),
+    .completion_timeout (32'(TIMEOUT)),
+    .retrain_command (1'b0),
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
@@ -110,7 +111,8 @@ module tagloop_tb;
     .command_busy,
     .command_abort_valid, .command_abort_slot,
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
-    .rx_link_up, .retrain_request
+    .rx_link_up, .retrain_request,
+    .tags_free (), .credit_free ()
   );
 
   completion_reorder reorder (
@@ -128,7 +130,8 @@ module tagloop_tb;
     .command_abort_valid, .command_abort_slot,
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
-    .slot_release_valid, .slot_release_index
+    .slot_release_valid, .slot_release_index,
+    .slots_free (), .completions_dropped ()
   );
 
   // results

@@ -1,0 +1,464 @@
+// USB FIFO bridge
+
+module usb_bridge (
+  input  logic        usb_clk,
+  input  logic        usb_reset,
+  input  logic        power_reset,
+
+  // pins, after the input delay and ahead of the output buffers
+  input  logic [7:0]  pin_data_in,
+  output logic [7:0]  pin_data_out,
+  output logic        pin_data_drive,
+  input  logic        pin_rxf_n,
+  input  logic        pin_txe_n,
+  output logic        pin_rd_n,
+  output logic        pin_wr_n,
+  output logic        pin_oe_n,
+
+  // register access, core_clk side
+  input  logic        core_clk,
+  input  logic        core_reset,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_write_data,
+  input  logic        access_done,
+  input  logic [31:0] access_read_data,
+
+  // trace readout
+  output logic        readout_request_valid,
+  input  logic        readout_request_ready,
+  output logic [21:0] readout_first,
+  output logic [15:0] readout_count,
+  input  logic        readout_valid,
+  output logic        readout_ready,
+  input  logic [31:0] readout_data,
+  input  logic        readout_sdram_ready,
+
+  // domain resets
+  output logic [7:0]  soft_reset,
+  input  logic [7:0]  domain_in_reset
+);
+
+  localparam logic [7:0] OPCODE_WRITE   = 8'h01;
+  localparam logic [7:0] OPCODE_READ    = 8'h02;
+  localparam logic [7:0] OPCODE_READOUT = 8'h03;
+  localparam logic [7:0] ANSWER_UNKNOWN = 8'hEE;
+
+  localparam logic [7:0] STATUS_DONE       = 8'h00;
+  localparam logic [7:0] STATUS_CORE_RESET = 8'h01;
+  localparam logic [7:0] STATUS_NO_SDRAM   = 8'h02;
+
+  localparam logic [13:0] INDEX_SOFT_RESET   = 14'h002;
+  localparam logic [13:0] INDEX_RESET_STATUS = 14'h003;
+
+  typedef enum logic [1:0] {
+    RECEIVE,
+    EXECUTE,
+    SEND
+  } phase_t;
+
+  phase_t phase;
+
+  // I/O cell registers
+  (* syn_useioff *) logic [7:0] data_sample;
+  (* syn_useioff *) logic       rxf_sample;
+  (* syn_useioff *) logic       txe_sample;
+  (* syn_useioff *) logic       rd_n;
+  (* syn_useioff *) logic       wr_n;
+  (* syn_useioff *) logic       oe_n;
+  (* syn_useioff *) logic [7:0] data_out;
+  logic                         data_drive;
+
+  always_ff @(posedge usb_clk or posedge usb_reset) begin
+    if (usb_reset) begin
+      data_sample <= '0;
+      rxf_sample  <= 1'b1;
+      txe_sample  <= 1'b1;
+    end else begin
+      data_sample <= pin_data_in;
+      rxf_sample  <= pin_rxf_n;
+      txe_sample  <= pin_txe_n;
+    end
+  end
+
+  assign pin_rd_n       = rd_n;
+  assign pin_wr_n       = wr_n;
+  assign pin_oe_n       = oe_n;
+  assign pin_data_out   = data_out;
+  assign pin_data_drive = data_drive;
+
+  // The strobes seen by the chip at the edge just sampled, so that a byte is
+  // known to have moved only where the strobe and the flag were both low.
+  logic rd_last;
+  logic wr_last;
+  logic byte_taken;
+  logic byte_sent;
+
+  always_ff @(posedge usb_clk or posedge usb_reset) begin
+    if (usb_reset) begin
+      rd_last <= 1'b1;
+      wr_last <= 1'b1;
+    end else begin
+      rd_last <= rd_n;
+      wr_last <= wr_n;
+    end
+  end
+
+  assign byte_taken = !rd_last && !rxf_sample;
+  assign byte_sent  = !wr_last && !txe_sample;
+
+  // request bytes
+  logic [7:0]  opcode;
+  logic [47:0] body;
+  logic        opcode_known;
+  logic [2:0]  wanted;
+  logic [2:0]  wanted_next;
+  logic [2:0]  in_flight;
+  logic        request_complete;
+
+  function automatic logic [2:0] body_bytes(input logic [7:0] code);
+    case (code)
+      OPCODE_WRITE:   body_bytes = 3'd6;
+      OPCODE_READ:    body_bytes = 3'd2;
+      OPCODE_READOUT: body_bytes = 3'd5;
+      default:        body_bytes = 3'd0;
+    endcase
+  endfunction
+
+  // A strobe already launched for the next edge may still take a byte, so
+  // it counts against the bytes wanted and the request is never overread.
+  always_comb begin
+    wanted_next = wanted;
+    if (byte_taken)
+      wanted_next = opcode_known ? wanted - 3'd1 : body_bytes(data_sample);
+    in_flight        = rd_n ? 3'd0 : 3'd1;
+    request_complete = phase == RECEIVE && byte_taken && wanted_next == 3'd0;
+  end
+
+  // register access crossing
+  logic        core_in_reset;
+  logic [7:0]  reset_status;
+  logic        request_hold;
+  logic        request_busy;
+  logic        access_launch;
+  logic [1:0]  access_tag;
+  logic        response_valid;
+  logic [1:0]  response_tag;
+  logic [31:0] response_data;
+
+  sync_level #(
+    .WIDTH (8)
+  ) reset_status_sync (
+    .clock    (usb_clk),
+    .reset    (usb_reset),
+    .data_in  (domain_in_reset),
+    .data_out (reset_status)
+  );
+
+  assign core_in_reset = reset_status[0];
+
+  // Hold the request side in reset while the core is, so that a request cut
+  // by a core reset is dropped and never taken after the reset ends.
+  always_ff @(posedge usb_clk or posedge usb_reset) begin
+    if (usb_reset)
+      request_hold <= 1'b1;
+    else
+      request_hold <= core_in_reset;
+  end
+
+  // request decode
+  logic [13:0] index;
+  logic        local_register;
+  logic        core_access;
+  logic        launched;
+
+  assign index          = opcode == OPCODE_WRITE ? body[47:34] : body[15:2];
+  assign local_register = index == INDEX_SOFT_RESET || index == INDEX_RESET_STATUS;
+  assign core_access    = (opcode == OPCODE_WRITE || opcode == OPCODE_READ) && !local_register;
+  assign access_launch  = phase == EXECUTE && core_access && !launched && !core_in_reset
+                          && !request_hold && !request_busy;
+
+  logic [1:0]  core_tag;
+  logic [13:0] core_index;
+
+  sync_handshake #(
+    .WIDTH (49)
+  ) request_crossing (
+    .source_clock      (usb_clk),
+    .source_reset      (request_hold),
+    .source_load       (access_launch),
+    .source_data       ({access_tag, opcode == OPCODE_WRITE, index, body[31:0]}),
+    .source_busy       (request_busy),
+    .destination_clock (core_clk),
+    .destination_reset (core_reset),
+    .destination_valid (access_valid),
+    .destination_data  ({core_tag, access_write, core_index, access_write_data})
+  );
+
+  assign access_address = {core_index, 2'b00};
+
+  // hold the answer until the crossing is free
+  logic        response_pending;
+  logic        response_busy;
+  logic [33:0] response_held;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      response_pending <= 1'b0;
+      response_held    <= '0;
+    end else if (access_done) begin
+      response_pending <= 1'b1;
+      response_held    <= {core_tag, access_read_data};
+    end else if (!response_busy) begin
+      response_pending <= 1'b0;
+    end
+  end
+
+  sync_handshake #(
+    .WIDTH (34)
+  ) response_crossing (
+    .source_clock      (core_clk),
+    .source_reset      (core_reset),
+    .source_load       (response_pending),
+    .source_data       (response_held),
+    .source_busy       (response_busy),
+    .destination_clock (usb_clk),
+    .destination_reset (usb_reset),
+    .destination_valid (response_valid),
+    .destination_data  ({response_tag, response_data})
+  );
+
+  // response bytes, most significant first
+  logic [47:0] response;
+  logic [2:0]  response_left;
+  logic        stream;
+  logic [17:0] words_left;
+  logic        zero_fill;
+  logic [7:0]  soft_request;
+  logic        soft_start;
+  logic [7:0]  soft_start_mask;
+
+  // byte queue ahead of the pins, head first
+  logic [7:0] queue [2];
+  logic [1:0] queue_count;
+  logic [1:0] queue_after_send;
+  logic       push;
+  logic [7:0] push_byte;
+  logic       send_done;
+
+  // stream word being split into bytes, bits 7:0 first
+  logic [31:0] word;
+  logic [1:0]  word_byte;
+  logic        word_valid;
+  logic        word_load;
+
+  assign queue_after_send = queue_count - 2'(byte_sent);
+  assign word_load        = phase == SEND && stream && response_left == 3'd0 && !word_valid
+                            && words_left != 18'd0 && (zero_fill || readout_valid);
+  assign readout_ready    = phase == SEND && stream && response_left == 3'd0 && !word_valid
+                            && words_left != 18'd0 && !zero_fill;
+
+  always_comb begin
+    push      = 1'b0;
+    push_byte = word[7:0];
+    if (phase == SEND && queue_after_send != 2'd2) begin
+      if (response_left != 3'd0) begin
+        push      = 1'b1;
+        push_byte = response[47:40];
+      end else if (word_valid) begin
+        push      = 1'b1;
+        push_byte = word[8 * word_byte +: 8];
+      end
+    end
+  end
+
+  assign send_done = phase == SEND && response_left == 3'd0 && queue_count == 2'd0 && wr_n
+                     && !(stream && (word_valid || words_left != 18'd0));
+
+  // request, execute and send
+  always_ff @(posedge usb_clk or posedge usb_reset) begin
+    if (usb_reset) begin
+      phase                 <= RECEIVE;
+      opcode                <= '0;
+      body                  <= '0;
+      opcode_known          <= 1'b0;
+      wanted                <= 3'd1;
+      launched              <= 1'b0;
+      access_tag            <= '0;
+      response              <= '0;
+      response_left         <= '0;
+      stream                <= 1'b0;
+      words_left            <= '0;
+      zero_fill             <= 1'b0;
+      readout_request_valid <= 1'b0;
+      readout_first         <= '0;
+      readout_count         <= '0;
+      soft_request          <= '0;
+      soft_start            <= 1'b0;
+      soft_start_mask       <= '0;
+      word                  <= '0;
+      word_byte             <= '0;
+      word_valid            <= 1'b0;
+    end else begin
+      soft_start <= 1'b0;
+
+      // collect the request
+      if (phase == RECEIVE && byte_taken) begin
+        wanted <= wanted_next;
+        if (opcode_known)
+          body <= {body[39:0], data_sample};
+        else
+          opcode <= data_sample;
+        opcode_known <= 1'b1;
+      end
+      if (request_complete)
+        phase <= EXECUTE;
+
+      // answer locally, from the core or from the trace
+      if (phase == EXECUTE) begin
+        stream <= 1'b0;
+        case (opcode)
+          OPCODE_WRITE, OPCODE_READ: begin
+            if (local_register) begin
+              response <= {opcode | 8'h80, STATUS_DONE,
+                           opcode == OPCODE_READ && index == INDEX_RESET_STATUS ? {24'h0, reset_status} : 32'h0};
+              if (opcode == OPCODE_WRITE && index == INDEX_SOFT_RESET)
+                soft_request <= body[7:0];
+              phase <= SEND;
+            end else if (launched && response_valid && response_tag == access_tag) begin
+              response <= {opcode | 8'h80, STATUS_DONE, opcode == OPCODE_READ ? response_data : 32'h0};
+              phase    <= SEND;
+            end else if (core_in_reset) begin
+              response <= {opcode | 8'h80, STATUS_CORE_RESET, 32'h0};
+              phase    <= SEND;
+            end
+            response_left <= opcode == OPCODE_READ ? 3'd6 : 3'd2;
+          end
+
+          OPCODE_READOUT: begin
+            if (readout_sdram_ready) begin
+              response   <= {OPCODE_READOUT | 8'h80, STATUS_DONE, 32'h0};
+              stream     <= body[15:0] != 16'h0;
+              words_left <= {body[15:0], 2'b00};
+              zero_fill  <= 1'b0;
+              readout_request_valid <= body[15:0] != 16'h0;
+              readout_first         <= body[37:16];
+              readout_count         <= body[15:0];
+            end else begin
+              response <= {OPCODE_READOUT | 8'h80, STATUS_NO_SDRAM, 32'h0};
+            end
+            response_left <= 3'd2;
+            phase         <= SEND;
+          end
+
+          default: begin
+            response      <= {ANSWER_UNKNOWN, 40'h0};
+            response_left <= 3'd1;
+            phase         <= SEND;
+          end
+        endcase
+        if (access_launch)
+          launched <= 1'b1;
+      end
+
+      // hand out the response header, then the records
+      if (push && response_left != 3'd0) begin
+        response      <= {response[39:0], 8'h00};
+        response_left <= response_left - 3'd1;
+      end
+
+      if (readout_request_valid && (readout_request_ready || !readout_sdram_ready))
+        readout_request_valid <= 1'b0;
+      if (phase == SEND && stream && !readout_sdram_ready)
+        zero_fill <= 1'b1;
+
+      if (push && response_left == 3'd0) begin
+        word_byte <= word_byte + 2'd1;
+        if (word_byte == 2'd3)
+          word_valid <= 1'b0;
+      end
+      if (word_load) begin
+        word       <= zero_fill ? 32'h0 : readout_data;
+        word_byte  <= '0;
+        word_valid <= 1'b1;
+        words_left <= words_left - 18'd1;
+      end
+
+      // Start the requested domain resets once the last byte of the
+      // response has moved, so a reset of this domain cannot cut it.
+      if (send_done) begin
+        phase        <= RECEIVE;
+        opcode_known <= 1'b0;
+        wanted       <= 3'd1;
+        launched     <= 1'b0;
+        stream       <= 1'b0;
+        soft_start      <= soft_request != 8'h00;
+        soft_start_mask <= soft_request;
+        soft_request    <= '0;
+        if (launched)
+          access_tag <= access_tag + 2'd1;
+      end
+    end
+  end
+
+  // byte queue
+  always_ff @(posedge usb_clk or posedge usb_reset) begin
+    if (usb_reset) begin
+      queue_count <= '0;
+      queue[0]    <= '0;
+      queue[1]    <= '0;
+    end else begin
+      queue_count <= queue_after_send + 2'(push);
+      if (byte_sent)
+        queue[0] <= queue[1];
+      if (push && queue_after_send == 2'd0)
+        queue[0] <= push_byte;
+      if (push && queue_after_send == 2'd1)
+        queue[1] <= push_byte;
+    end
+  end
+
+  // Drive the pins. A write strobe is never launched in two clocks running,
+  // because the flag that refuses a byte is seen only after the next strobe
+  // has left, and a byte taken after a refused one would reorder the stream.
+  // OE# is raised for a clock before the engine drives the bus, and the bus
+  // is released for a clock before OE# falls again.
+  always_ff @(posedge usb_clk or posedge usb_reset) begin
+    if (usb_reset) begin
+      rd_n       <= 1'b1;
+      wr_n       <= 1'b1;
+      oe_n       <= 1'b1;
+      data_out   <= '0;
+      data_drive <= 1'b0;
+    end else begin
+      rd_n       <= !(phase == RECEIVE && !request_complete && !oe_n && wanted_next > in_flight);
+      oe_n       <= !(phase == RECEIVE && !request_complete && !data_drive && (!oe_n || !rxf_sample));
+      data_drive <= phase == SEND && oe_n && !send_done;
+      wr_n       <= !(data_drive && wr_n && queue_after_send != 2'd0);
+      if (data_drive && wr_n && queue_after_send != 2'd0)
+        data_out <= byte_sent ? queue[1] : queue[0];
+    end
+  end
+
+  // SOFT_RESET pulses, kept outside the reset of this domain
+  logic [7:0] soft_mask;
+  logic [4:0] soft_count;
+
+  always_ff @(posedge usb_clk or posedge power_reset) begin
+    if (power_reset) begin
+      soft_mask  <= '0;
+      soft_count <= '0;
+    end else if (soft_start) begin
+      soft_mask  <= soft_start_mask | (soft_count != 5'd0 ? soft_mask : 8'h00);
+      soft_count <= 5'd16;
+    end else if (soft_count != 5'd0) begin
+      soft_count <= soft_count - 5'd1;
+      if (soft_count == 5'd1)
+        soft_mask <= '0;
+    end
+  end
+
+  assign soft_reset = soft_mask;
+
+endmodule
