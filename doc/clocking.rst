@@ -147,8 +147,10 @@ Instance                                       Synchronizer          From       
 ``backend_tx.locked_sync``                     level                 core_clk      tx_left_clk   1    8.0        pass
 ``clocks.core_sync``                           reset_sync            PLL lock      core_clk      1               pass
 ``clocks.credit_sync``                         reset_sync            PLL lock      credit_rx_clk 1               pass
+``clocks.sdram_sync``                          reset_sync            PLL lock      sdram_clk     1               pass
 ``clocks.tx_left_sync``                        reset_sync            PLL lock      tx_left_clk   1               pass
 ``clocks.tx_right_sync``                       reset_sync            PLL lock      tx_right_clk  1               pass
+``clocks.usb_sync``                            reset_sync            PLL lock      usb_clk       1               pass
 ``credit.count_sync``                          held data             credit_rx_clk core_clk      16   40.0       pass
 ``credit.count_sync.acknowledge_sync``         handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
 ``credit.count_sync.request_sync``             handshake request     credit_rx_clk core_clk      1    8.0        pass
@@ -193,6 +195,17 @@ Instance                                       Synchronizer          From       
 ``link_b_tx.tlp_fifo``                         FIFO storage          core_clk      tx_right_clk                  pass
 ``link_b_tx.tlp_fifo.read_pointer_sync``       gray pointer          tx_right_clk  core_clk      5    8.0        pass
 ``link_b_tx.tlp_fifo.write_pointer_sync``      gray pointer          core_clk      tx_right_clk  5    8.0        pass
+``usb.request_crossing``                       held data             usb_clk       core_clk      49   40.0       pass
+``usb.request_crossing.acknowledge_sync``      handshake acknowledge core_clk      usb_clk       1    16.7       pass
+``usb.request_crossing.request_sync``          handshake request     usb_clk       core_clk      1    16.7       pass
+``usb.reset_status_sync``                      level                 core_clk      usb_clk       3    16.7       pass
+``usb.reset_status_sync``                      level                 credit_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                      level                 sdram_clk     usb_clk       1    10.0       pass
+``usb.reset_status_sync``                      level                 tx_left_clk   usb_clk       1    8.0        pass
+``usb.reset_status_sync``                      level                 tx_right_clk  usb_clk       1    8.0        pass
+``usb.response_crossing``                      held data             core_clk      usb_clk       34   33.3       pass
+``usb.response_crossing.acknowledge_sync``     handshake acknowledge usb_clk       core_clk      1    16.7       pass
+``usb.response_crossing.request_sync``         handshake request     core_clk      usb_clk       1    16.7       pass
 ============================================== ===================== ============= ============= ==== ========== =====
 
 .. crossing table end

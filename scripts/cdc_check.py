@@ -39,6 +39,15 @@ CODED_LEVELS = {
     ("host_link_tx", "control_sync"): "two independent levels",
     ("host_link_tx", "state_sync"): "two flags that step in the order 00, 01, 11, 10",
     ("backend_link_tx", "frames_sync"): "gray pointer counting whole frames",
+    ("usb_bridge", "reset_status_sync"): "independent reset levels, one per domain",
+}
+
+# Input pads launched by an external chip on one of the planned clocks. Their
+# capture is timed by the interface's timing budget, not by a synchronizer.
+SYNCHRONOUS_PADS = {
+    "usb_data": "usb_clk",
+    "usb_rxf_n": "usb_clk",
+    "usb_txe_n": "usb_clk",
 }
 
 # Clock cells: what passes a clock through and what starts a new one
@@ -311,8 +320,12 @@ class Analysis:
 
         for bit, name in self.design.ports.items():
             if bit not in self.state_driver and self.design.readers.get(bit):
-                self.state_driver[bit] = self.add_node(f"pad {name}", "pad", self.pseudo_domain(f"pad {name}"),
-                                                       "", "")
+                clock = SYNCHRONOUS_PADS.get(name.split("[")[0])
+                if clock is not None and clock in self.domain_names:
+                    domain = self.domain_names.index(clock)
+                else:
+                    domain = self.pseudo_domain(f"pad {name}")
+                self.state_driver[bit] = self.add_node(f"pad {name}", "pad", domain, "", "")
 
     def add_memory(self, cell_name, cell, module):
         connections = cell["connections"]

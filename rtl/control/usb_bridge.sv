@@ -5,15 +5,15 @@ module usb_bridge (
   input  logic        usb_reset,
   input  logic        power_reset,
 
-  // pins, after the input delay and ahead of the output buffers
-  input  logic [7:0]  pin_data_in,
-  output logic [7:0]  pin_data_out,
-  output logic        pin_data_drive,
-  input  logic        pin_rxf_n,
-  input  logic        pin_txe_n,
-  output logic        pin_rd_n,
-  output logic        pin_wr_n,
-  output logic        pin_oe_n,
+  // pins, sampled and launched by the I/O cell registers
+  input  logic [7:0]  data_sample,
+  input  logic        rxf_sample,
+  input  logic        txe_sample,
+  output logic        read_strobe_next,
+  output logic        write_strobe_next,
+  output logic        output_enable_next,
+  output logic [7:0]  data_next,
+  output logic        drive,
 
   // register access, core_clk side
   input  logic        core_clk,
@@ -60,53 +60,29 @@ module usb_bridge (
 
   phase_t phase;
 
-  // I/O cell registers
-  (* syn_useioff *) logic [7:0] data_sample;
-  (* syn_useioff *) logic       rxf_sample;
-  (* syn_useioff *) logic       txe_sample;
-  (* syn_useioff *) logic       rd_n;
-  (* syn_useioff *) logic       wr_n;
-  (* syn_useioff *) logic       oe_n;
-  (* syn_useioff *) logic [7:0] data_out;
-  logic                         data_drive;
-
-  always_ff @(posedge usb_clk or posedge usb_reset) begin
-    if (usb_reset) begin
-      data_sample <= '0;
-      rxf_sample  <= 1'b1;
-      txe_sample  <= 1'b1;
-    end else begin
-      data_sample <= pin_data_in;
-      rxf_sample  <= pin_rxf_n;
-      txe_sample  <= pin_txe_n;
-    end
-  end
-
-  assign pin_rd_n       = rd_n;
-  assign pin_wr_n       = wr_n;
-  assign pin_oe_n       = oe_n;
-  assign pin_data_out   = data_out;
-  assign pin_data_drive = data_drive;
-
-  // The strobes seen by the chip at the edge just sampled, so that a byte is
-  // known to have moved only where the strobe and the flag were both low.
-  logic rd_last;
-  logic wr_last;
+  // Copies of the I/O cell's output registers, active high, for the edge
+  // to come and for the edge just sampled. A byte is known to have moved
+  // only where the strobe and the flag were both low at that edge.
+  logic read_strobe;
+  logic write_strobe;
+  logic output_enable;
+  logic read_seen;
+  logic write_seen;
   logic byte_taken;
   logic byte_sent;
 
   always_ff @(posedge usb_clk or posedge usb_reset) begin
     if (usb_reset) begin
-      rd_last <= 1'b1;
-      wr_last <= 1'b1;
+      read_seen  <= 1'b0;
+      write_seen <= 1'b0;
     end else begin
-      rd_last <= rd_n;
-      wr_last <= wr_n;
+      read_seen  <= read_strobe;
+      write_seen <= write_strobe;
     end
   end
 
-  assign byte_taken = !rd_last && !rxf_sample;
-  assign byte_sent  = !wr_last && !txe_sample;
+  assign byte_taken = read_seen && !rxf_sample;
+  assign byte_sent  = write_seen && !txe_sample;
 
   // request bytes
   logic [7:0]  opcode;
@@ -132,7 +108,7 @@ module usb_bridge (
     wanted_next = wanted;
     if (byte_taken)
       wanted_next = opcode_known ? wanted - 3'd1 : body_bytes(data_sample);
-    in_flight        = rd_n ? 3'd0 : 3'd1;
+    in_flight        = read_strobe ? 3'd1 : 3'd0;
     request_complete = phase == RECEIVE && byte_taken && wanted_next == 3'd0;
   end
 
@@ -273,7 +249,7 @@ module usb_bridge (
     end
   end
 
-  assign send_done = phase == SEND && response_left == 3'd0 && queue_count == 2'd0 && wr_n
+  assign send_done = phase == SEND && response_left == 3'd0 && queue_count == 2'd0 && !write_strobe
                      && !(stream && (word_valid || words_left != 18'd0));
 
   // request, execute and send
@@ -424,20 +400,22 @@ module usb_bridge (
   // has left, and a byte taken after a refused one would reorder the stream.
   // OE# is raised for a clock before the engine drives the bus, and the bus
   // is released for a clock before OE# falls again.
+  assign read_strobe_next   = phase == RECEIVE && !request_complete && output_enable && wanted_next > in_flight;
+  assign output_enable_next = phase == RECEIVE && !request_complete && !drive && (output_enable || !rxf_sample);
+  assign write_strobe_next  = drive && !write_strobe && queue_after_send != 2'd0;
+  assign data_next          = byte_sent ? queue[1] : queue[0];
+
   always_ff @(posedge usb_clk or posedge usb_reset) begin
     if (usb_reset) begin
-      rd_n       <= 1'b1;
-      wr_n       <= 1'b1;
-      oe_n       <= 1'b1;
-      data_out   <= '0;
-      data_drive <= 1'b0;
+      read_strobe   <= 1'b0;
+      write_strobe  <= 1'b0;
+      output_enable <= 1'b0;
+      drive         <= 1'b0;
     end else begin
-      rd_n       <= !(phase == RECEIVE && !request_complete && !oe_n && wanted_next > in_flight);
-      oe_n       <= !(phase == RECEIVE && !request_complete && !data_drive && (!oe_n || !rxf_sample));
-      data_drive <= phase == SEND && oe_n && !send_done;
-      wr_n       <= !(data_drive && wr_n && queue_after_send != 2'd0);
-      if (data_drive && wr_n && queue_after_send != 2'd0)
-        data_out <= byte_sent ? queue[1] : queue[0];
+      read_strobe   <= read_strobe_next;
+      write_strobe  <= write_strobe_next;
+      output_enable <= output_enable_next;
+      drive         <= phase == SEND && !output_enable && !send_done;
     end
   end
 

@@ -276,8 +276,6 @@ module fetch_engine_top
 
   logic        sdram_dq_drive;
   logic [31:0] sdram_dq_out;
-  logic        usb_data_drive;
-  logic [7:0]  usb_data_out;
 
   // SDRAM idle drive until its controller is built
   assign sdram_clock   = sdram_clock_shifted;
@@ -353,27 +351,38 @@ module fetch_engine_top
     .trace_clear         (trace_clear)
   );
 
-  // USB inputs through the last delay tap, as the USB timing budget needs
-  logic [7:0] usb_data_delayed;
-  logic       usb_rxf_delayed;
-  logic       usb_txe_delayed;
+  // USB pins and their I/O cell registers
+  logic [7:0] usb_data_sample;
+  logic       usb_rxf_sample;
+  logic       usb_txe_sample;
+  logic       usb_read_strobe_next;
+  logic       usb_write_strobe_next;
+  logic       usb_output_enable_next;
+  logic [7:0] usb_data_next;
+  logic       usb_drive;
+  logic [7:0] usb_data_out;
 
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_data_input
-    input_delay usb_data_delay (
-      .pad     (usb_data[bit_index]),
-      .delayed (usb_data_delayed[bit_index])
-    );
-  end
-
-  input_delay usb_rxf_delay (
-    .pad     (usb_rxf_n),
-    .delayed (usb_rxf_delayed)
+  usb_io usb_pins (
+    .clock              (usb_clk),
+    .reset              (usb_reset),
+    .usb_data_in        (usb_data),
+    .usb_data_out       (usb_data_out),
+    .usb_rxf_n          (usb_rxf_n),
+    .usb_txe_n          (usb_txe_n),
+    .usb_rd_n           (usb_rd_n),
+    .usb_wr_n           (usb_wr_n),
+    .usb_oe_n           (usb_oe_n),
+    .data_sample        (usb_data_sample),
+    .rxf_sample         (usb_rxf_sample),
+    .txe_sample         (usb_txe_sample),
+    .read_strobe_next   (usb_read_strobe_next),
+    .write_strobe_next  (usb_write_strobe_next),
+    .output_enable_next (usb_output_enable_next),
+    .data_next          (usb_data_next)
   );
 
-  input_delay usb_txe_delay (
-    .pad     (usb_txe_n),
-    .delayed (usb_txe_delayed)
-  );
+  // drive the data bus only while a response is sent
+  assign usb_data = usb_drive ? usb_data_out : 'z;
 
   // The receive domains are reset together with core_clk today, so their
   // RESET_STATUS bits follow core_reset. The soft resets are not yet taken
@@ -388,14 +397,14 @@ module fetch_engine_top
     .usb_clk               (usb_clk),
     .usb_reset             (usb_reset),
     .power_reset           (usb_reset),
-    .pin_data_in           (usb_data_delayed),
-    .pin_data_out          (usb_data_out),
-    .pin_data_drive        (usb_data_drive),
-    .pin_rxf_n             (usb_rxf_delayed),
-    .pin_txe_n             (usb_txe_delayed),
-    .pin_rd_n              (usb_rd_n),
-    .pin_wr_n              (usb_wr_n),
-    .pin_oe_n              (usb_oe_n),
+    .data_sample           (usb_data_sample),
+    .rxf_sample            (usb_rxf_sample),
+    .txe_sample            (usb_txe_sample),
+    .read_strobe_next      (usb_read_strobe_next),
+    .write_strobe_next     (usb_write_strobe_next),
+    .output_enable_next    (usb_output_enable_next),
+    .data_next             (usb_data_next),
+    .drive                 (usb_drive),
     .core_clk              (core_clk),
     .core_reset            (core_reset),
     .access_valid          (access_valid),
@@ -415,7 +424,5 @@ module fetch_engine_top
     .soft_reset            (soft_reset),
     .domain_in_reset       (domain_in_reset)
   );
-
-  assign usb_data = usb_data_drive ? usb_data_out : 'z;
 
 endmodule
