@@ -1,9 +1,9 @@
 Clock and reset plan
 ====================
 
-The engine runs in six clock domains that carry logic today, and two more
-(``sdram_clk`` and ``usb_clk``) are built but have no logic until the SDRAM
-controller and the USB bridge exist. Every signal that passes from one domain
+The engine runs in seven clock domains that carry logic today, and one more
+(``sdram_clk``) is built but has no logic until the SDRAM controller
+exists. Every signal that passes from one domain
 to another goes through one of the synchronizers in ``rtl/lib``, and a
 structural check finds every such crossing in the netlist and rejects any
 other. What each clock and each reset does is stated in the specification's
@@ -28,7 +28,7 @@ Clock             MHz Source                                                    
 ``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
 ``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
 ``sdram_clk``     100 PLL_UL CLKOS                                                        none, no logic yet                                                               0
-``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       none, no logic yet                                                               0
+``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       no routed run contains the USB bridge yet                                        325
 ================= === =================================================================== ================================================================================ =========
 
 Each 125 MHz clock has a 250 MHz edge clock that drives the gearing cells of its
@@ -58,7 +58,7 @@ Domain            Synchronizer                       Asserted while             
 ================= ================================== ========================================================== =====================================================
 ``core_clk``      ``clocks.core_sync``               PLL_UL is not locked                                       the whole core (``core_reset``)
 ``sdram_clk``     ``clocks.sdram_sync``              PLL_UL is not locked                                       nothing yet
-``usb_clk``       ``clocks.usb_sync``                PLL_UL is not locked                                       nothing yet
+``usb_clk``       ``clocks.usb_sync``                PLL_UL is not locked                                       ``usb_bridge`` and ``usb_io``
 ``tx_left_clk``   ``clocks.tx_left_sync``            PLL_UL is not locked                                       ``tx_left_reset``: back-end training and lane cells
 ``tx_left_clk``   ``link_a_tx.link_reset_sync``      ``tx_left_reset`` or ``core_reset``                        port A transmitter logic
 ``tx_left_clk``   ``backend_tx.frame_reset_sync``    ``tx_left_reset`` or ``core_reset``                        back-end frame path and frame FIFO read side
@@ -390,5 +390,14 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* Crossings into ``sdram_clk`` and ``usb_clk`` do not exist yet and are not
-  covered until those domains have logic.
+* Crossings into ``sdram_clk`` do not exist yet and are not covered until
+  that domain has logic.
+* The USB inputs are launched by the bridge chip on ``usb_clock`` and taken
+  by I/O registers in ``usb_clk``. The check counts them as ``usb_clk``
+  signals (``SYNCHRONOUS_PADS`` in ``scripts/cdc_check.py``), and the USB
+  timing budget, not this check, covers their capture.
+* The request side of ``usb.request_crossing`` is reset by a ``usb_clk`` flop
+  that follows the synchronized core reset. That reset stays inside
+  ``usb_clk`` and is not listed as a crossing.
+* The routed delays of the ``usb_clk`` crossings have not been measured,
+  because no routed run contains the USB bridge yet.

@@ -120,6 +120,52 @@ Pin           Direction Behaviour
 ``usb_data``  inout     driven by the engine only while ``usb_oe_n`` is high, with one idle clock at each turnaround
 ============= ========= ===========================================================
 
+Pin timing
+~~~~~~~~~~
+
+Every engine output changes only just after a rising edge of ``usb_clock``,
+from a register in its I/O cell, and every input is sampled at a rising edge
+through a fixed input delay (see the timing budgets). The rules below are
+stated at the rising edges at which the chip samples the pins, so an edge
+with ``usb_rd_n`` low means that ``usb_rd_n`` was low in the clock before it.
+
+The engine takes a request as follows.
+
+1. ``usb_oe_n`` falls after the engine has seen ``usb_rxf_n`` low at an edge,
+   and only while it waits for a request. It stays low until the last byte of
+   the request has moved, also when the host leaves a gap between bytes.
+2. ``usb_rd_n`` is low only at edges at which ``usb_oe_n`` is low and was
+   already low at the edge before.
+3. The engine counts a byte at every edge with ``usb_rd_n`` and ``usb_rxf_n``
+   both low, and samples ``usb_data`` at that edge. ``usb_rd_n`` may be low at
+   an edge with ``usb_rxf_n`` high, where no byte moves.
+4. The engine never holds ``usb_rd_n`` low at an edge after the one at which
+   the last byte of the request moves, so it never takes a byte of the next
+   request early. It learns the length of a request from its first byte, so
+   ``usb_rd_n`` is high for at least one edge after the first byte.
+5. While bytes keep arriving, the engine reads one byte per clock.
+
+The engine sends a response as follows.
+
+1. ``usb_oe_n`` is high at the edge after the last request byte moved. The
+   engine drives ``usb_data`` from at least one clock after the edge at which
+   ``usb_oe_n`` was first high, so the bus is released by both sides for at
+   least one clock.
+2. A byte moves at every edge with ``usb_wr_n`` and ``usb_txe_n`` both low.
+   ``usb_wr_n`` is never low at two edges in a row, and a byte refused at an
+   edge (``usb_txe_n`` high) is offered again at the next edge with
+   ``usb_wr_n`` low, so no byte is lost or repeated whatever ``usb_txe_n``
+   does. The engine therefore sends at most one byte every two clocks
+   (30 MB/s), because it sees ``usb_txe_n`` only after it has launched the
+   strobe for the next edge.
+3. After the last response byte has moved, the engine releases ``usb_data``
+   at most two clocks later and pulls ``usb_oe_n`` low no earlier than one
+   clock after it released the bus.
+
+While the USB domain is in reset, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
+are high and ``usb_data`` is released. With ``usb_rxf_n`` high the engine
+keeps the pins in that state.
+
 Requests
 ~~~~~~~~
 
@@ -148,6 +194,17 @@ A readout of count ``N`` sends records ``first`` to ``first + N - 1``, wrapping
 at the end of the ring, as ``16 N`` bytes in address order, so the first byte
 is bits 7:0 of the first record's DW0. A count of 0 sends no records. The
 first record index uses bits 21:0, and bits 23:22 are ignored.
+
+The status of a readout is 0x02 when the SDRAM is not initialised or its
+domain is in reset at the time the request's last byte arrives.
+
+``SOFT_RESET`` and ``RESET_STATUS`` are answered by the bridge itself. A write
+to ``SOFT_RESET`` starts its resets once the last byte of the response has
+moved, and every domain whose bit is 1 is then held in reset for 16
+``usb_clock`` cycles. A second write while the resets are held adds its bits
+and holds all of them for 16 cycles from then. ``SOFT_RESET`` reads as 0.
+``RESET_STATUS`` shows each domain's reset through two synchronizing flops,
+so a reset shorter than two ``usb_clock`` cycles may not be seen.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

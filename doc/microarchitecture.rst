@@ -17,6 +17,7 @@ Folder              Contents
 ``rtl/ecp5``        ECP5 wrappers: I/O cells, PLL, edge clock and divider, clock buffer
 ``rtl/link``        ``host_link_rx``, ``host_link_tx``, ``backend_link_tx``, ``credit_rx``
 ``rtl/core``        per-port units, ``port_engine``, ``drain_arbiter``
+``rtl/control``     ``usb_bridge`` and ``register_bus``
 ``rtl/top``         ``fetch_engine_top`` (device top level), ``clock_reset``
 ``constraints``     LPF, arranged by clock and interface
 ``tb``              testbench, ECP5 cell models, bridge, host memory and flash models
@@ -185,6 +186,126 @@ Link state (``host_link_rx`` to the core): ``rx_link_up``, a level in
 ``core_clk``. The issuer drives ``retrain_request``, held until
 ``rx_link_up`` falls.
 
+Settings and counters (``register_bus`` and ``engine_core``):
+``engine_config`` (``engine_config_t``) carries every read-write register
+value and the retrain pulses of ``CONTROL``, and ``engine_status``
+(``engine_status_t``) carries every counter that the registers show. Both are
+``core_clk`` signals from flops. Each ``port_engine`` registers its own
+fields once more, so a register write takes effect two clocks after the
+access. The read issuer clamps ``MRRS`` to 4 to 512 bytes in whole
+doublewords and takes a timestamp tick of a sixteenth of ``CPL_TIMEOUT``
+(at least one clock), and the walker saturates ``SGL_SEGMENT_LIMIT`` at 511.
+A retrain pulse makes the issuer stop granting, wait for its live tags and
+raise ``retrain_request``, as a forced retrain does. The back-end fields of
+``engine_status_t`` (frames unacknowledged, replays, rejections,
+acknowledgement timeouts, restarts) are tied to zero in ``engine_core``
+until the drain arbiter's replay logic drives them, and ``ACK_TIMEOUT`` has
+no user yet.
+
+Control
+-------
+
+The register path runs from the USB pins to ``register_bus`` in
+``core_clk``. ``usb_io`` (an ECP5 wrapper) holds every USB register in its
+I/O cell, ``usb_bridge`` runs the chip's handshake, parses the requests and
+builds the responses in ``usb_clk``, and it crosses each register access to
+``core_clk`` and back.
+
+``usb_bridge``
+~~~~~~~~~~~~~~
+
+The bridge works in three phases: it receives a request, executes it, and
+sends the response. It reads one byte per clock and writes at most one byte
+every two clocks. Its I/O registers sit in ``usb_io``, so the bridge gives
+the next value of each strobe (``read_strobe_next``, ``write_strobe_next``,
+``output_enable_next``, active high) and of the data byte, and keeps its own
+copies of the strobes. ``drive`` is a fabric flop that enables the data
+pads.
+
+Both directions see a flag two clocks after the decision that depends on
+it, because the flag is sampled at the edge at which the chip acts on the
+strobe launched a clock earlier. The bridge therefore keeps for each strobe
+the value that the chip saw at the edge just sampled. A byte is counted in
+only where that strobe and the flag were both low. On the read side a strobe
+already launched counts against the bytes still wanted, so ``usb_rd_n`` is
+never low beyond the request. On the write side the next byte may be
+launched only after the previous strobe's outcome is known, so
+``usb_wr_n`` is low at most every second edge. A two-byte queue ahead of the
+pins holds the byte on offer and the next one, so the refused byte is
+offered again without a gap.
+
+A register access crosses to ``core_clk`` through ``sync_handshake``
+(``usb.request_crossing``, 49 bits: a 2-bit tag, write, the doubleword index
+and the data) and returns through a second one (``usb.response_crossing``,
+34 bits: the tag and the read data). The core side holds the answer until
+its crossing is free. The bridge synchronizes the eight ``domain_in_reset``
+levels for ``RESET_STATUS``, and bit 0 is also the core-in-reset level. While
+it is high, the request side of the crossing is held in reset, so a request
+cut by a core reset is dropped and never delivered after the reset. An
+access sees the core in reset, before or while it waits, and then completes
+with status 0x01. The tag keeps a late answer of a cut access out of the
+next one. The scheme assumes that every core reset lasts at least two
+``usb_clk`` cycles, which power-up, PLL loss and ``SOFT_RESET`` all do.
+
+A readout asks the trace unit for its records with
+``readout_request_valid`` and streams 32-bit words through
+``readout_valid``/``readout_ready``, bits 7:0 first. When
+``readout_sdram_ready`` is low as the request is decoded, the status is
+0x02. When it falls during the readout, the bridge drops a pending request,
+stops taking words and sends zero words for the rest. The trace unit must
+then discard what remains of that readout. The bridge holds at most one
+word and two bytes.
+
+``SOFT_RESET`` pulses come from ``soft_mask`` and ``soft_count``, which only
+``power_reset`` resets. A write sets the pending bits, and the pulse starts
+in the clock after the last response byte has moved, so a reset of the USB
+domain itself never cuts its own answer.
+
+================================ ======= ========= ================================================
+Port                             Bits    Clock     Meaning
+================================ ======= ========= ================================================
+``usb_reset``                    1       usb_clk   USB domain reset, its own ``SOFT_RESET`` bit included
+``power_reset``                  1       usb_clk   USB domain reset without its ``SOFT_RESET`` bit
+``data_sample``, ``rxf_sample``, 8, 1, 1 usb_clk   input registers of ``usb_io``
+``txe_sample``
+``read_strobe_next``,            1 each  usb_clk   next strobe levels, active high
+``write_strobe_next``,
+``output_enable_next``
+``data_next``                    8       usb_clk   next data byte
+``drive``                        1       usb_clk   drive ``usb_data``
+``access_valid``                 1       core_clk  one-clock access request
+``access_write``                 1       core_clk
+``access_address``               16      core_clk  byte offset, bits 1:0 zero
+``access_write_data``            32      core_clk
+``access_done``                  1       core_clk  one-clock answer
+``access_read_data``             32      core_clk  held with ``access_done``
+``readout_request_valid``,       1 each  usb_clk   readout request, held until accepted
+``readout_request_ready``
+``readout_first``                22      usb_clk   first record
+``readout_count``                16      usb_clk   records, never 0
+``readout_valid``,               1 each  usb_clk   record words
+``readout_ready``
+``readout_data``                 32      usb_clk   DW0 of the first record first
+``readout_sdram_ready``          1       usb_clk   SDRAM initialised and its domain out of reset
+``soft_reset``                   8       usb_clk   ``SOFT_RESET`` levels, from flops
+``domain_in_reset``              8       async     reset levels, ``SOFT_RESET`` bit order
+================================ ======= ========= ================================================
+
+``register_bus``
+~~~~~~~~~~~~~~~~
+
+The register file holds every register of the specification's map except
+``SOFT_RESET`` and ``RESET_STATUS``, which the bridge answers. It takes one
+access per ``access_valid`` and answers with ``access_done`` in the next
+clock, with the read data registered. Every read-write register keeps all 32
+bits, so a read returns the value written. ``CONTROL`` bits 1:0 and
+``TRACE_CONTROL`` bit 1 clear in the clock after their write, so each is a
+one-clock pulse and reads back as 0. The counters come from
+``engine_status`` and from the trace unit (``trace_write_pointer``,
+``trace_wraps``, ``trace_records``, ``trace_dropped``, ``sdram_initialised``,
+``sdram_refreshes``), all in ``core_clk``, and ``trace_enable`` and
+``trace_clear`` go back to it.
+
 Wrappers
 --------
 
@@ -208,6 +329,8 @@ Module                      Ports and parameters
 ``edge_clock_buffer``       ``clock_in``, ``stop``, ``edge_clock``. ECLKSYNCB alone, for an edge clock whose slow clock comes from its PLL.
 ``pll``                     parameters for the dividers, ``clock_in``, ``reset``, ``clock_out[3:0]``, ``locked``. EHXPLLL.
 ``global_buffer``           ``clock_in``, ``enable``, ``clock_out``. DCCA, the clock enable of a global clock.
+``input_delay``             ``#(STEPS = 127)``, ``pad``, ``delayed``. DELAYF held at a fixed tap.
+``usb_io``                  ``clock``, ``reset``, the USB pads, the sampled inputs and the next output values of ``usb_bridge``. Input delays and the I/O cell registers of the USB pins.
 =========================== ===========================================================================
 
 Instance names
@@ -216,14 +339,15 @@ Instance names
 The testbench reads a few counters by hierarchical name, so these instance
 names are fixed.
 
-=================================================== ======================================
-Path below ``fetch_engine_top``                     Contents
-=================================================== ======================================
-``core.port_a``, ``core.port_b``                    ``port_engine``
-``core.port_a.issuer``                              ``read_issuer``, ``tags_free[5:0]``, ``credit_free[9:0]``, ``quarantined[5:0]``
-``core.port_a.reorder``                             ``completion_reorder``, ``slots_free[3:0]``
-``core.port_a.commands``                            ``command_context``, ``commands_active[5:0]``
-``core.port_a.walker``                              ``prp_sgl_walker``
-``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
-``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit``  link units
-=================================================== ======================================
+====================================================================================== ===============================================================================
+Path below ``fetch_engine_top``                                                        Contents
+====================================================================================== ===============================================================================
+``core.port_a``, ``core.port_b``                                                       ``port_engine``
+``core.port_a.issuer``                                                                 ``read_issuer``, ``tags_free[5:0]``, ``credit_free[9:0]``, ``quarantined[5:0]``
+``core.port_a.reorder``                                                                ``completion_reorder``, ``slots_free[3:0]``
+``core.port_a.commands``                                                               ``command_context``, ``commands_active[5:0]``
+``core.port_a.walker``                                                                 ``prp_sgl_walker``
+``core.drain``                                                                         ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
+``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit`` link units
+``registers``, ``usb``, ``usb_pins``                                                   ``register_bus``, ``usb_bridge``, ``usb_io``
+====================================================================================== ===============================================================================

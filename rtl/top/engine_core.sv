@@ -58,6 +58,14 @@ module engine_core
   input  logic [15:0]  credit_freed
 );
 
+  // counters, index 0 for port A and 1 for port B
+  logic [1:0][5:0]  tags_free;
+  logic [1:0][9:0]  credit_free;
+  logic [1:0][3:0]  slots_free;
+  logic [1:0][5:0]  commands_active;
+  logic [1:0][15:0] completions_dropped;
+  logic [15:0]      backend_credit;
+
   // drain interfaces, index 0 for port A and 1 for port B
   logic [1:0]        unit_valid, unit_ready, unit_last;
   logic [1:0][2:0]   unit_slot;
@@ -81,11 +89,11 @@ module engine_core
     .clock                 (core_clk),
     .reset                 (core_reset),
     .engine_config         (engine_config),
-    .tags_free             (engine_status.tags_free[0]),
-    .credit_free           (engine_status.credit_free[0]),
-    .slots_free            (engine_status.slots_free[0]),
-    .commands_active       (engine_status.commands_active[0]),
-    .completions_dropped   (engine_status.dropped_completions[0]),
+    .tags_free             (tags_free[0]),
+    .credit_free           (credit_free[0]),
+    .slots_free            (slots_free[0]),
+    .commands_active       (commands_active[0]),
+    .completions_dropped   (completions_dropped[0]),
     .rx_valid              (a_rx_valid),
     .rx_ready              (a_rx_ready),
     .rx_data               (a_rx_data),
@@ -130,11 +138,11 @@ module engine_core
     .clock                 (core_clk),
     .reset                 (core_reset),
     .engine_config         (engine_config),
-    .tags_free             (engine_status.tags_free[1]),
-    .credit_free           (engine_status.credit_free[1]),
-    .slots_free            (engine_status.slots_free[1]),
-    .commands_active       (engine_status.commands_active[1]),
-    .completions_dropped   (engine_status.dropped_completions[1]),
+    .tags_free             (tags_free[1]),
+    .credit_free           (credit_free[1]),
+    .slots_free            (slots_free[1]),
+    .commands_active       (commands_active[1]),
+    .completions_dropped   (completions_dropped[1]),
     .rx_valid              (b_rx_valid),
     .rx_ready              (b_rx_ready),
     .rx_data               (b_rx_data),
@@ -202,11 +210,17 @@ module engine_core
     .frame_eop          (frame_eop),
     .credit_locked      (credit_locked),
     .credit_freed       (credit_freed),
-    .credit_held        (engine_status.backend_credit),
+    .credit_held        (backend_credit),
     .frames_sent        ()
   );
 
-  assign engine_status.link_losses = {b_link_losses, a_link_losses};
+  assign engine_status.tags_free           = tags_free;
+  assign engine_status.credit_free         = credit_free;
+  assign engine_status.slots_free          = slots_free;
+  assign engine_status.commands_active     = commands_active;
+  assign engine_status.dropped_completions = completions_dropped;
+  assign engine_status.backend_credit      = backend_credit;
+  assign engine_status.link_losses         = {b_link_losses, a_link_losses};
 
   // The acknowledgement and replay counters belong to the drain arbiter's
   // replay logic, which is not built yet.

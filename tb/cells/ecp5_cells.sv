@@ -385,6 +385,10 @@ module DELAYF #(
   end
   /* verilator lint_on ZERODLY */
 
+  // Take the level that the input holds from time zero, because an
+  // initialised variable raises no event in Icarus.
+  initial #1 delayed = A;
+
   assign Z = delayed;
   assign CFLAG = decrease ? (tap == 0) : (tap == TAPS - 1);
 

@@ -5,7 +5,7 @@ set -u
 
 build=${FOURSTATE_BUILD:-build/fourstate}/planted
 mkdir -p "$build"
-rtl="rtl/pkg/engine_pkg.sv $(ls rtl/lib/*.sv rtl/ecp5/*.sv rtl/link/*.sv rtl/core/*.sv rtl/top/*.sv)"
+rtl="rtl/pkg/engine_pkg.sv $(ls rtl/*/*.sv | grep -v '^rtl/pkg/')"
 bench="tb/cells/ecp5_cells.sv tb/fourstate/training_driver.sv tb/fourstate/fourstate_tb.sv"
 passed=0
 failed=0
@@ -58,10 +58,10 @@ plant() {
 }
 
 plant backend_training_count rtl/link/backend_link_tx.sv "/^      training_count <= '0;\$/d" backend_tx_data
-plant usb_oe_undriven rtl/top/fetch_engine_top.sv \
-  "s/assign usb_oe_n = 1'b1;/logic usb_oe_level; assign usb_oe_n = usb_oe_level;/" usb_oe_n
+plant usb_oe_from_bus rtl/ecp5/usb_io.sv \
+  "s/      oe_out   <= !output_enable_next;/      oe_out   <= !output_enable_next ^ data_in[0];/" usb_oe_n
 plant usb_data_enable rtl/top/fetch_engine_top.sv \
-  "s/assign usb_data = 'z;/logic [7:0] usb_data_out; assign usb_data = usb_data_out;/" "sdram_dq or usb_data enable"
+  "s/assign usb_data = usb_drive ? usb_data_out : 'z;/assign usb_data = usb_data_out;/" "sdram_dq or usb_data enable"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -90,14 +90,22 @@ simulation logs come from `tb/run_tests.py`.
 
 These are the known issues, each with its reason. Work may land with them.
 
-1. The SDRAM controller, trace capture, USB bridge and register bus are not
-   built. The registers hold their reset values, the testbench reads the tag,
-   credit and slot counters by hierarchical name instead of over the USB
-   model, and `sdram_clk` and `usb_clk` carry no logic, so their clock
-   constraints are written as comments and the place-and-route report lists
-   both domains as open. The release criterion that nextpnr meets every clock
-   is therefore not met for those two domains. Review finding R12 (trace
+1. The SDRAM controller and trace capture are not built. The USB bridge and
+   register bus are built and the engine takes its settings from the
+   registers, but the top-level testbench has no USB chip model yet, so it
+   still reads the tag, credit and slot counters by hierarchical name and no
+   top-level case reaches a register. The trace unit's side of the bridge and
+   register file is tied off, so a readout answers status 0x02. `sdram_clk`
+   carries no logic, so its clock constraint is written as a comment and the
+   place-and-route report lists it as open, and no routed run contains the
+   USB bridge yet. The release criterion that nextpnr meets every clock is
+   therefore not shown for those two domains. The soft resets leave the
+   bridge but are not yet taken by `clock_reset`. Review finding R12 (trace
    rate) is not covered.
+15. The USB bridge sends at most one byte every two clocks (30 MB/s), because
+    it sees `usb_txe_n` only after the strobe for the next edge has left.
+    That is below the 40 MB/s readout that the SDRAM bandwidth budget allows
+    for, which only lowers the SDRAM load.
 2. Per-domain resets are not built beyond power-up and PLL lock. The core
    restart that the specification defines is not built (second review case
    S5), and no test resets a domain alone in mid-traffic or accesses a port in
