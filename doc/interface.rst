@@ -147,10 +147,10 @@ The engine takes a request as follows.
 
 The engine sends a response as follows.
 
-1. ``usb_oe_n`` is high at the edge after the last request byte moved. The
-   engine drives ``usb_data`` from at least one clock after the edge at which
-   ``usb_oe_n`` was first high, so the bus is released by both sides for at
-   least one clock.
+1. ``usb_oe_n`` rises just after the edge that follows the edge at which the
+   last request byte moved. The engine drives ``usb_data`` no earlier than one
+   clock after the first edge with ``usb_oe_n`` high, so the bus is released
+   by both sides for at least one clock.
 2. A byte moves at every edge with ``usb_wr_n`` and ``usb_txe_n`` both low.
    ``usb_wr_n`` is never low at two edges in a row, and a byte refused at an
    edge (``usb_txe_n`` high) is offered again at the next edge with

@@ -223,6 +223,6 @@ idle word, and the back end when all eleven lanes carry the idle symbol.
 | end of run | 77 us, about 50 s of wall time |
 
 `tb/fourstate/planted_x.sh` plants an unreset register in the back-end
-transmitter, an undriven USB strobe and an unknown USB output enable in
-copies of the RTL, and passes only if each of them fails the run with the
-pin it affects.
+transmitter, a USB output enable that depends on the released data bus, and
+a USB data bus that is always driven, each in a copy of the RTL, and passes
+only if each of them fails the run with the pin it affects.
