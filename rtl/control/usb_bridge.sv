@@ -364,11 +364,11 @@ module usb_bridge (
       // Start the requested domain resets once the last byte of the
       // response has moved, so a reset of this domain cannot cut it.
       if (send_done) begin
-        phase        <= RECEIVE;
-        opcode_known <= 1'b0;
-        wanted       <= 3'd1;
-        launched     <= 1'b0;
-        stream       <= 1'b0;
+        phase           <= RECEIVE;
+        opcode_known    <= 1'b0;
+        wanted          <= 3'd1;
+        launched        <= 1'b0;
+        stream          <= 1'b0;
         soft_start      <= soft_request != 8'h00;
         soft_start_mask <= soft_request;
         soft_request    <= '0;
