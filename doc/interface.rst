@@ -163,8 +163,8 @@ The engine sends a response as follows.
    clock after it released the bus.
 
 While the USB domain is in reset, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
-are high and ``usb_data`` is released. With ``usb_rxf_n`` high the engine
-keeps the pins in that state.
+are high and ``usb_data`` is released. Between requests the pins stay in
+that state until the engine sees ``usb_rxf_n`` low.
 
 Requests
 ~~~~~~~~
