@@ -1,8 +1,8 @@
 Clock and reset plan
 ====================
 
-The engine runs in seven clock domains that carry logic today, and one more
-(``sdram_clk``) is built but has no logic until the SDRAM controller
+The engine runs in eight clock domains. ``sdram_clk`` carries only its
+reset synchronizer, which ``RESET_STATUS`` reads, until the SDRAM controller
 exists. Every signal that passes from one domain
 to another goes through one of the synchronizers in ``rtl/lib``, and a
 structural check finds every such crossing in the netlist and rejects any
@@ -28,7 +28,7 @@ Clock             MHz Source                                                    
 ``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
 ``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
 ``sdram_clk``     100 PLL_UL CLKOS                                                        none, no logic yet                                                               0
-``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       no routed run contains the USB bridge yet                                        325
+``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       seed 1 routed, sites not recorded                                                325
 ================= === =================================================================== ================================================================================ =========
 
 Each 125 MHz clock has a 250 MHz edge clock that drives the gearing cells of its
@@ -399,5 +399,6 @@ Known gaps
 * The request side of ``usb.request_crossing`` is reset by a ``usb_clk`` flop
   that follows the synchronized core reset. That reset stays inside
   ``usb_clk`` and is not listed as a crossing.
-* The routed delays of the ``usb_clk`` crossings have not been measured,
-  because no routed run contains the USB bridge yet.
+* The routed delays of the ``usb_clk`` crossings have not been measured.
+  A routed run of seed 1 with the bridge exists (``usb_clk`` 130.96 MHz
+  against 60 MHz), but ``make cdc-routed`` was not run on it.

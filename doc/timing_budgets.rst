@@ -283,9 +283,10 @@ on its rising edge. Bank 4 has no clock-capable input, so ``usb_clock``
 reaches its DCCA through general routing. The routed probe measures that
 route at 2.00 ns from ball AA22, against 0.25 ns from the PCLKT1_0 ball D13
 of bank 1. The USB bridge is built with every USB register in its I/O cell
-(``usb_io``) and its inputs behind DELAYF at tap 127, but no routed run of
-the whole design contains it yet. The last routed run contains the
-``usb_clock`` pad but no DCCA for it, because synthesis removed the then
+(``usb_io``) and its inputs behind DELAYF at tap 127. One routed run of the
+whole design with the bridge (seed 1) placed the ``usb_clock`` DCCA at
+TDCC1, but its pad-to-DCCA route was not measured. The earlier runs contain
+the ``usb_clock`` pad but no DCCA for it, because synthesis removed the then
 unused domain. The probe places only the USB
 and SDRAM I/O registers with the real PLL and clock buffers on the balls of
 the pin plan, so the full design should see a similar pad-to-DCCA route as

@@ -109,10 +109,9 @@ CLOCKS = [
 
 # Clocks of domains that have no logic yet. nextpnr ignores a constraint on a
 # net that does not exist, and the pack check fails on that, so these are
-# written as comments until the SDRAM controller is built.
-PENDING_CLOCKS = {
-    "sdram_clk": "no logic in this domain until the SDRAM controller is built",
-}
+# written as comments. Every domain has logic now, at least its reset
+# synchronizer, which RESET_STATUS reads.
+PENDING_CLOCKS = {}
 
 
 def frequency_line(kind, name, mhz):

@@ -63,10 +63,7 @@ def load_report(path):
 # Domains whose logic is not built yet. They are reported as open, never as
 # met, and a domain listed here that has gained logic fails the report until
 # it is taken off the list.
-NOT_BUILT = {
-    "sdram_clk": "SDRAM controller and trace unit not built",
-    "usb_clk": "USB bridge and register bus not built",
-}
+NOT_BUILT = {}
 
 
 def check_clocks(report):

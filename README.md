@@ -96,12 +96,12 @@ These are the known issues, each with its reason. Work may land with them.
    still reads the tag, credit and slot counters by hierarchical name and no
    top-level case reaches a register. The trace unit's side of the bridge and
    register file is tied off, so a readout answers status 0x02. `sdram_clk`
-   carries no logic, so its clock constraint is written as a comment and the
-   place-and-route report lists it as open, and no routed run contains the
-   USB bridge yet. The release criterion that nextpnr meets every clock is
-   therefore not shown for those two domains. The soft resets leave the
-   bridge but are not yet taken by `clock_reset`. Review finding R12 (trace
-   rate) is not covered.
+   carries only its reset synchronizer, which `RESET_STATUS` reads. One
+   routed run of seed 1 contains the USB bridge (`usb_clk` 130.96 MHz against
+   60 MHz, `core_clk` 63.75 MHz, every built clock met, hold clean), but no
+   other seed and no routed crossing check was run on it. The soft resets
+   leave the bridge but are not yet taken by `clock_reset`. Review finding
+   R12 (trace rate) is not covered.
 15. The USB bridge sends at most one byte every two clocks (30 MB/s), because
     it sees `usb_txe_n` only after the strobe for the next edge has left.
     That is below the 40 MB/s readout that the SDRAM bandwidth budget allows
