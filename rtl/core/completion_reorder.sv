@@ -29,7 +29,7 @@ module completion_reorder
   input  logic         slot_allocate,
   input  logic [4:0]   slot_allocate_command,
   input  logic [15:0]  slot_allocate_cid,
-  input  logic [7:0]   slot_allocate_unit,
+  input  logic [9:0]   slot_allocate_unit,
   input  logic         slot_allocate_last,
 
   // descriptor data
@@ -55,7 +55,7 @@ module completion_reorder
   output logic [2:0]   unit_slot,
   output logic [4:0]   unit_command,
   output logic [15:0]  unit_cid,
-  output logic [7:0]   unit_index,
+  output logic [9:0]   unit_index,
   output logic         unit_last,
 
   // write-buffer read and slot release
@@ -106,7 +106,8 @@ module completion_reorder
       arriving_bytes = '0;
     arriving_header_bad = arriving_fmt != FMT_3DW_DATA || cpl_data[28:24] != TYPE_COMPLETION
                           || cpl_data[15] || cpl_data[44] || cpl_data[95:80] != requester_id
-                          || arriving_bytes > arriving_byte_count || (arriving_bytes != 13'd0 && cpl_eop);
+                          || arriving_bytes > arriving_byte_count || arriving_bytes > 13'(MAX_PAYLOAD)
+                          || (arriving_bytes != 13'd0 && cpl_eop);
   end
 
   always_ff @(posedge clock) begin
@@ -410,7 +411,7 @@ module completion_reorder
       end
 
       // stop placing for an aborted command, and forget the flag at its next start
-      if (slot_allocate && slot_allocate_unit == 8'd0)
+      if (slot_allocate && slot_allocate_unit == 10'd0)
         command_failed[slot_allocate_command] <= 1'b0;
       if (command_abort_valid)
         command_failed[command_abort_slot] <= 1'b1;
@@ -444,7 +445,7 @@ module completion_reorder
   slot_state_t slot_state [BUFFER_SLOTS];
   logic [4:0]  slot_command [BUFFER_SLOTS];
   logic [15:0] slot_cid [BUFFER_SLOTS];
-  logic [7:0]  slot_unit [BUFFER_SLOTS];
+  logic [9:0]  slot_unit [BUFFER_SLOTS];
   logic        slot_last [BUFFER_SLOTS];
   logic [12:0] slot_bytes [BUFFER_SLOTS];
 

@@ -3,74 +3,19 @@
 module walker_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   parameter int LIST_ENTRIES = 512;
   parameter int COMMANDS = 600;
 
   localparam int HANG_CYCLES = 200000;
 
-  logic clock = 1'b0;
-  logic reset = 1'b1;
+  logic walk_sgl = 1'b0;
   logic [31:0] segment_limit = 32'(SGL_SEGMENT_LIMIT);
-  always #5 clock = !clock;
 
-  logic         walk_valid = 1'b0;
-  logic         walk_ready;
-  logic [4:0]   walk_command;
-  logic [15:0]  walk_cid;
-  logic         walk_sgl = 1'b0;
-  logic [63:0]  walk_pointer1;
-  logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
-
-  logic         extent_valid;
-  logic         extent_ready = 1'b0;
-  logic [4:0]   extent_command;
-  logic [15:0]  extent_cid;
-  logic [63:0]  extent_address;
-  logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
-  logic [11:0]  extent_unit_offset;
-  logic         extent_unit_last;
-
-  logic         fetch_valid;
-  logic         fetch_ready = 1'b0;
-  logic [4:0]   fetch_command;
-  logic [63:0]  fetch_address;
-  logic [9:0]   fetch_bytes;
-  logic         fetch_buffer;
-
-  logic         descriptor_write_valid = 1'b0;
-  logic         descriptor_write_buffer = 1'b0;
-  logic [4:0]   descriptor_write_beat = '0;
-  logic [127:0] descriptor_write_data = '0;
-  logic [3:0]   descriptor_write_enable = '0;
-  logic         descriptor_done_valid = 1'b0;
-  logic         descriptor_done_buffer = 1'b0;
-  logic         descriptor_done_error = 1'b0;
-
-  logic         command_abort_valid = 1'b0;
-  logic [4:0]   command_abort_slot = '0;
-
-  logic         walker_error_valid;
-  logic [4:0]   walker_error_command;
-  logic [7:0]   walker_error_code;
+  `include "walker_bench.svh"
 
   prp_sgl_walker #(.LIST_ENTRIES(LIST_ENTRIES)) dut (.*);
-
-  typedef struct {
-    logic [63:0] address;
-    int          bytes;
-    int          unit;
-    int          unit_offset;
-    bit          unit_last;
-  } extent_t;
-
-  typedef struct {
-    logic [63:0] address;
-    int          bytes;
-    bit          buffer;
-    int          serial;
-  } fetch_t;
 
   // bad pointer placements
   typedef enum int {
@@ -96,8 +41,6 @@ module walker_tb;
   bit          fail_next_fetch;
   bit          fetch_failed;
   logic [31:0] page_counter;
-  int          passed;
-  int          failed;
   string       problem;
   bit          trace = $test$plusargs("trace");
   int          serial;
@@ -336,27 +279,6 @@ module walker_tb;
     end
   endtask
 
-  function automatic bit same_extent(extent_t a, extent_t b);
-    return a.address == b.address && a.bytes == b.bytes && a.unit == b.unit
-           && a.unit_offset == b.unit_offset && a.unit_last == b.unit_last;
-  endfunction
-
-  task automatic pulse_abort(input logic [4:0] slot);
-    @(negedge clock);
-    command_abort_valid = 1'b1;
-    command_abort_slot  = slot;
-    @(negedge clock);
-    command_abort_valid = 1'b0;
-  endtask
-
-  task automatic restart();
-    @(negedge clock);
-    reset = 1'b1;
-    walk_valid = 1'b0;
-    repeat (4) @(negedge clock);
-    reset = 1'b0;
-  endtask
-
   // run one command and judge it
   task automatic run_command(input int index, input int units, input int offset, input case_kind_t requested);
     logic [63:0] pointer1;
@@ -390,7 +312,7 @@ module walker_tb;
     walk_cid      = current_cid;
     walk_pointer1 = pointer1;
     walk_pointer2 = pointer2;
-    walk_units    = 9'(units);
+    walk_units    = 11'(units);
     walk_sgl      = kind == SGL_REJECT;
     do @(posedge clock); while (!walk_ready);
     @(negedge clock);
@@ -465,12 +387,7 @@ module walker_tb;
     end
 
     kind_count[kind]++;
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      $display("FAIL command %0d: %s, units %0d offset %0d: %s", index, kind.name(), units, offset, problem);
-    end
+    tally(ok, "", $sformatf("FAIL command %0d: %s, units %0d offset %0d: %s", index, kind.name(), units, offset, problem));
     if (index % 100 == 0 || !ok)
       $display("command %0d: %s units %0d offset %0d, %0d extents, %0d fetches", index, kind.name(), units, offset,
                received.size(), fetches_seen);
@@ -478,13 +395,17 @@ module walker_tb;
       restart();
   endtask
 
+  // Draw sizes near the ends of the range and of one or two list pages.
   function automatic int random_units();
-    case ($urandom % 6)
-      0:       return 1 + $urandom % 3;
-      1:       return 256 - $urandom % 3;
-      2:       return LIST_ENTRIES - 1 + $urandom % 4 > 256 ? 1 + $urandom % 256 : LIST_ENTRIES - 1 + $urandom % 4;
-      default: return 1 + $urandom % 256;
+    int units;
+    case ($urandom % 7)
+      0:       units = 1 + $urandom % 3;
+      1:       units = MAX_UNITS - $urandom % 3;
+      2:       units = (LIST_ENTRIES - 1) * (1 + $urandom % 2) - 1 + $urandom % 4;
+      3:       units = 1 + $urandom % MAX_UNITS;
+      default: units = 1 + $urandom % 256;
     endcase
+    return units > MAX_UNITS ? 1 + $urandom % MAX_UNITS : units;
   endfunction
 
   function automatic int random_offset();
@@ -501,8 +422,6 @@ module walker_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    passed = 0;
-    failed = 0;
     page_counter = 32'h100;
     $display("walker test, %0d list entries per page, seed %0d", LIST_ENTRIES, seed);
     repeat (5) @(negedge clock);
@@ -526,9 +445,13 @@ module walker_tb;
     run_command(14, 100, 0, ABORT_MIDWAY);
     run_command(15, 100, 12, FETCH_ERROR);
     run_command(16, 4, 0, SGL_REJECT);
+    run_command(17, MAX_UNITS, 0, GOOD);
+    run_command(18, MAX_UNITS, 2048, GOOD);
+    run_command(19, MAX_UNITS, 4, BAD_CHAIN);
+    run_command(20, 2 * LIST_ENTRIES - 2, 8, BAD_CHAIN);
 
     // random shapes
-    for (int index = 17; index < COMMANDS; index++) begin
+    for (int index = 21; index < COMMANDS; index++) begin
       case_kind_t kind;
       case ($urandom % 10)
         0:       kind = BAD_PRP1;
@@ -542,8 +465,7 @@ module walker_tb;
 
     foreach (kind_count[kind])
       $display("%s: %0d commands", kind.name(), kind_count[kind]);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule
