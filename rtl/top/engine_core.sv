@@ -6,6 +6,11 @@ module engine_core
   input  logic         core_clk,
   input  logic         core_reset,
 
+  input  engine_config_t engine_config,
+  output engine_status_t engine_status,
+  input  logic [15:0]  a_link_losses,
+  input  logic [15:0]  b_link_losses,
+
   input  logic         a_rx_valid,
   output logic         a_rx_ready,
   input  logic [127:0] a_rx_data,
@@ -55,19 +60,25 @@ module engine_core
   input  logic [11:0]  credit_acknowledgement,
   input  logic [7:0]   credit_rejections,
   input  logic [3:0]   credit_restarts,
-  input  logic [31:0]  ack_timeout,
 
-  output logic [15:0]  backend_credit,
-  output logic [6:0]   frames_unacked,
-  output logic [31:0]  backend_replays,
-  output logic [7:0]   backend_rejections,
-  output logic [31:0]  backend_ack_timeouts,
-  output logic [3:0]   backend_restarts,
   output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events,
 
   // trace events of both ports, port A first
   output trace_event_t [2*PORT_TRACE_SOURCES-1:0] port_trace_events
 );
+
+  // counters, index 0 for port A and 1 for port B
+  logic [1:0][5:0]  tags_free;
+  logic [1:0][9:0]  credit_free;
+  logic [1:0][3:0]  slots_free;
+  logic [1:0][5:0]  commands_active;
+  logic [1:0][15:0] completions_dropped;
+  logic [15:0]      backend_credit;
+  logic [6:0]       frames_unacked;
+  logic [31:0]      backend_replays;
+  logic [7:0]       backend_rejections;
+  logic [31:0]      backend_ack_timeouts;
+  logic [3:0]       backend_restarts;
 
   // drain interfaces, index 0 for port A and 1 for port B
   logic [1:0]        unit_valid, unit_ready, unit_last;
@@ -91,6 +102,12 @@ module engine_core
   ) port_a (
     .clock                 (core_clk),
     .reset                 (core_reset),
+    .engine_config         (engine_config),
+    .tags_free             (tags_free[0]),
+    .credit_free           (credit_free[0]),
+    .slots_free            (slots_free[0]),
+    .commands_active       (commands_active[0]),
+    .completions_dropped   (completions_dropped[0]),
     .rx_valid              (a_rx_valid),
     .rx_ready              (a_rx_ready),
     .rx_data               (a_rx_data),
@@ -135,6 +152,12 @@ module engine_core
   ) port_b (
     .clock                 (core_clk),
     .reset                 (core_reset),
+    .engine_config         (engine_config),
+    .tags_free             (tags_free[1]),
+    .credit_free           (credit_free[1]),
+    .slots_free            (slots_free[1]),
+    .commands_active       (commands_active[1]),
+    .completions_dropped   (completions_dropped[1]),
     .rx_valid              (b_rx_valid),
     .rx_ready              (b_rx_ready),
     .rx_data               (b_rx_data),
@@ -208,7 +231,7 @@ module engine_core
     .credit_acknowledgement (credit_acknowledgement),
     .credit_rejections      (credit_rejections),
     .credit_restarts        (credit_restarts),
-    .ack_timeout            (ack_timeout),
+    .ack_timeout            (engine_config.ack_timeout),
     .credit_held            (backend_credit),
     .frames_sent            (),
     .frames_unacked         (frames_unacked),
@@ -218,5 +241,19 @@ module engine_core
     .restart_count          (backend_restarts),
     .backend_trace_events   (backend_trace_events)
   );
+
+  assign engine_status.tags_free           = tags_free;
+  assign engine_status.credit_free         = credit_free;
+  assign engine_status.slots_free          = slots_free;
+  assign engine_status.commands_active     = commands_active;
+  assign engine_status.dropped_completions = completions_dropped;
+  assign engine_status.backend_credit      = backend_credit;
+  assign engine_status.link_losses         = {b_link_losses, a_link_losses};
+
+  assign engine_status.frames_unacked       = 16'(frames_unacked);
+  assign engine_status.backend_replays      = backend_replays;
+  assign engine_status.backend_rejections   = 32'(backend_rejections);
+  assign engine_status.backend_ack_timeouts = backend_ack_timeouts;
+  assign engine_status.backend_restarts     = 32'(backend_restarts);
 
 endmodule

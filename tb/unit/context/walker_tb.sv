@@ -11,6 +11,7 @@ module walker_tb;
   localparam int HANG_CYCLES = 200000;
 
   logic walk_sgl = 1'b0;
+  logic [31:0] segment_limit = 32'(SGL_SEGMENT_LIMIT);
 
   `include "walker_bench.svh"
 
