@@ -18,10 +18,8 @@ module sdram_model #(
   parameter int T_MRD                = 2,
   parameter int REFRESH_INTERVAL_MAX = 781,
   // Read data changes this long after the SDRAM clock edge (tOH of the
-  // budget). A nonzero READ_INVALID_PS drives X for that long before each
-  // change, to show where a controller samples in the data eye.
-  parameter int READ_DELAY_PS        = 2500,
-  parameter int READ_INVALID_PS      = 0
+  // timing budget), so it is stable for a whole clock in zero-delay runs
+  parameter int READ_DELAY_PS        = 2500
 ) (
   input  logic        sdram_clock,
   input  logic        sdram_cs_n,
@@ -614,8 +612,6 @@ module sdram_model #(
         schedule_edge[slot] = -1;
         words_read = words_read + 1;
       end
-      if (READ_INVALID_PS > 0 && READ_INVALID_PS < READ_DELAY_PS && (enable != 4'h0 || drive_enable != 4'h0))
-        drive_value <= #(READ_DELAY_PS - READ_INVALID_PS) 'x;
       drive_value <= #(READ_DELAY_PS) value;
       drive_enable <= #(READ_DELAY_PS) enable;
     end
