@@ -17,9 +17,14 @@ module sdram_model #(
   parameter int T_WR                 = 2,
   parameter int T_MRD                = 2,
   parameter int REFRESH_INTERVAL_MAX = 781,
-  // Read data changes this long after the SDRAM clock edge (tOH of the
-  // timing budget), so it is stable for a whole clock in zero-delay runs
-  parameter int READ_DELAY_PS        = 2500
+  // Board and part delays of the SDRAM timing budget: the clock pin to the
+  // SDRAM, tAC and tOH of the part, and read data back to the controller's
+  // pins. Commands are taken on the delayed clock, and each read word is
+  // driven from tAC to tOH after the next edge, with a wrong value between.
+  parameter int CLOCK_DELAY_PS       = 3300,
+  parameter int ACCESS_TIME_PS       = 5400,
+  parameter int HOLD_TIME_PS         = 2500,
+  parameter int RETURN_DELAY_PS      = 1500
 ) (
   input  logic        sdram_clock,
   input  logic        sdram_cs_n,
@@ -113,6 +118,10 @@ module sdram_model #(
   // Read data driver
   logic [31:0] drive_value = '0;
   logic [3:0]  drive_enable = '0;
+
+  // Clock as the SDRAM sees it
+  logic clock;
+  assign #(CLOCK_DELAY_PS) clock = sdram_clock;
 
   genvar lane;
   generate
@@ -553,15 +562,13 @@ module sdram_model #(
   endfunction
 
   // Sample the pins on every rising edge
-  always @(posedge sdram_clock) begin
+  always @(posedge clock) begin
     cycle = cycle + 1;
     apply_auto_precharge();
 
     // Check the bus before this edge's updates
     for (int b = 0; b < 4; b++) begin
-      if (drive_enable[b] && controller_drive)
-        violation("bus contention", $sformatf("controller drives DQ byte %0d with the SDRAM", b));
-      else if (drive_enable[b] && !$isunknown(drive_value[8 * b +: 8]) && sdram_dq[8 * b +: 8] !== drive_value[8 * b +: 8])
+      if (drive_enable[b] && !$isunknown(drive_value[8 * b +: 8]) && sdram_dq[8 * b +: 8] !== drive_value[8 * b +: 8])
         violation("bus contention", $sformatf("DQ byte %0d reads %b while the SDRAM drives %b", b,
                                               sdram_dq[8 * b +: 8], drive_value[8 * b +: 8]));
     end
@@ -612,9 +619,35 @@ module sdram_model #(
         schedule_edge[slot] = -1;
         words_read = words_read + 1;
       end
-      drive_value <= #(READ_DELAY_PS) value;
-      drive_enable <= #(READ_DELAY_PS) enable;
+      present_word(value, enable);
     end
+  end
+
+  // Hold the last word for tOH, then drive a wrong value until tAC. Verilator
+  // has no X, so it sees the inverted word, which fails any data check.
+  task automatic present_word(input logic [31:0] value, input logic [3:0] enable);
+    fork
+      begin
+        #(HOLD_TIME_PS + RETURN_DELAY_PS);
+        if (drive_enable != 4'h0 || enable != 4'h0) begin
+          drive_enable = drive_enable | enable;
+`ifdef VERILATOR
+          drive_value = ~value;
+`else
+          drive_value = 'x;
+`endif
+        end
+        #(ACCESS_TIME_PS - HOLD_TIME_PS);
+        drive_value = value;
+        drive_enable = enable;
+      end
+    join_none
+  endtask
+
+  // Contention whenever both sides drive
+  always @(drive_enable or controller_drive) begin
+    if (drive_enable != 4'h0 && controller_drive === 1'b1)
+      violation("bus contention", "controller drives DQ while the SDRAM drives read data");
   end
 
   // Summary for the end of a run

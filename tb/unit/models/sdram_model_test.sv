@@ -315,9 +315,10 @@ module sdram_scenario;
           end
         end
         READ_BURST, CONTENTION: begin
-          for (int k = -3; k < 8 + step.clocks; k++) begin
+          // Word 0 is taken on the fourth edge after the READ
+          for (int k = -3; k < 9 + step.clocks; k++) begin
             @(posedge clock);
-            if (k >= 0 && k < 8) words[k] = dq;
+            if (k >= 1 && k < 9) words[k - 1] = dq;
             cs_n <= k != -3;
             {ras_n, cas_n, we_n} <= k == -3 ? READ : NOP;
             ba <= step.bank;
