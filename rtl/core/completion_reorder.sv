@@ -65,7 +65,10 @@ module completion_reorder
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
   input  logic [2:0]   slot_release_index,
-  output trace_event_t trace_completion
+  output trace_event_t trace_completion,
+  // counters
+  output logic [3:0]   slots_free,
+  output logic [15:0]  completions_dropped
 );
 
   typedef enum logic [2:0] {
@@ -329,8 +332,6 @@ module completion_reorder
     end
   end
 
-  logic [15:0] completions_dropped;
-
   always_ff @(posedge clock) begin
     if (reset) begin
       tag_update_valid      <= 1'b0;
@@ -493,7 +494,6 @@ module completion_reorder
   logic [12:0] slot_bytes [BUFFER_SLOTS];
 
   logic [BUFFER_SLOTS-1:0] slot_free_map;
-  logic [3:0]              slots_free;
 
   always_comb begin
     for (int slot = 0; slot < BUFFER_SLOTS; slot++)

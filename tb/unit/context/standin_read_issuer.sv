@@ -6,6 +6,9 @@ module read_issuer
   input  logic         clock,
   input  logic         reset,
   input  logic [15:0]  requester_id,
+  input  logic [31:0]  mrrs,
+  input  logic [31:0]  completion_timeout,
+  input  logic         retrain_command,
   input  logic         extent_valid,
   output logic         extent_ready,
   input  logic [4:0]   extent_command,
@@ -46,7 +49,9 @@ module read_issuer
   output logic [1:0]   mrd_last_dwords,
   input  logic         rx_link_up,
   output logic         retrain_request,
-  output trace_event_t trace_timeout
+  output trace_event_t trace_timeout,
+  output logic [5:0]   tags_free,
+  output logic [9:0]   credit_free
 );
 
   // take every extent and turn it into one request header
@@ -67,6 +72,8 @@ module read_issuer
   assign command_busy = '0;
   assign retrain_request = 1'b0;
   assign trace_timeout = '0;
+  assign tags_free = 6'(TAGS);
+  assign credit_free = 10'(CREDIT_BEATS);
 
   always_ff @(posedge clock) begin
     if (reset) begin
