@@ -18,6 +18,8 @@ include tb/unit/backend/unit.mk
 include tb/unit/context/unit.mk
 include tb/unit/tagloop/unit.mk
 include tb/unit/models/unit.mk
+include tb/unit/trace/unit.mk
+include tb/unit/control/unit.mk
 
 # lint
 lint:
@@ -32,7 +34,7 @@ budget-check:
 	python3 scripts/budget.py --check doc/timing_budgets.rst
 
 # unit tests
-unit: unit-host-link unit-backend unit-context unit-tagloop unit-models
+unit: unit-host-link unit-backend unit-context unit-tagloop unit-models unit-trace unit-control
 
 # planted bugs
 planted:
