@@ -18,7 +18,11 @@ module usb_chip_model #(
   parameter int RECEIVE_BUFFER_BYTES = 1024,
   parameter int SEND_BUFFER_BYTES   = 1024,
   parameter int HOST_BYTE_PS        = 25000,
-  parameter int SEED                = 1
+  parameter int SEED                = 1,
+  // Edges that a bridge with registered flag inputs and strobe outputs
+  // needs to react to RXF# or TXE# rising. A strobe low at a later edge with
+  // the flag still high breaks the rule.
+  parameter int FLAG_REACTION_EDGES = 2
 ) (
   output logic       usb_clock,
   inout  wire  [7:0] usb_data,
@@ -86,8 +90,8 @@ module usb_chip_model #(
 
   // Pins as sampled at the previous edge
   logic previous_oe_n = 1'b1;
-  logic previous_rxf_n = 1'b1;
-  logic previous_txe_n = 1'b1;
+  int   rxf_high_edges = 0;
+  int   txe_high_edges = 0;
   logic previous_engine_drive = 1'b0;
   bit   started = 1'b0;
 
@@ -224,10 +228,12 @@ module usb_chip_model #(
       violation("bus contention", $sformatf("bus reads %b while the chip drives %b", data, chip_value));
 
     // Strobes against the flags
-    if (rd_n === 1'b0 && usb_rxf_n && previous_rxf_n)
-      violation("RD# while RXF# high", "RD# low with RXF# high at this and the previous edge");
-    if (wr_n === 1'b0 && usb_txe_n && previous_txe_n)
-      violation("WR# while TXE# high", "WR# low with TXE# high at this and the previous edge");
+    rxf_high_edges = usb_rxf_n ? rxf_high_edges + 1 : 0;
+    txe_high_edges = usb_txe_n ? txe_high_edges + 1 : 0;
+    if (rd_n === 1'b0 && rxf_high_edges > FLAG_REACTION_EDGES)
+      violation("RD# while RXF# high", $sformatf("RD# low with RXF# high for %0d edges", rxf_high_edges));
+    if (wr_n === 1'b0 && txe_high_edges > FLAG_REACTION_EDGES)
+      violation("WR# while TXE# high", $sformatf("WR# low with TXE# high for %0d edges", txe_high_edges));
 
     // Byte to the engine
     if (rd_n === 1'b0 && !usb_rxf_n) begin
@@ -251,8 +257,6 @@ module usb_chip_model #(
     end
 
     previous_oe_n = oe_n;
-    previous_rxf_n = usb_rxf_n;
-    previous_txe_n = usb_txe_n;
     previous_engine_drive = drive;
 
     // Bytes from the host into the chip

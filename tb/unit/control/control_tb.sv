@@ -1,0 +1,533 @@
+// USB bridge and register bus unit test
+`timescale 1ps / 1ps
+
+module control_tb;
+
+  import engine_pkg::*;
+
+  int passed = 0;
+  bit verbose_times = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string name);
+    if (ok) begin
+      passed = passed + 1;
+      $display("PASS %s", name);
+      if (verbose_times) $display("  at %0t", $time);
+    end else begin
+      failed = failed + 1;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // Clocks. usb_clk is the chip's CLKOUT, as at the top level.
+  logic core_clk = 1'b0;
+  logic sdram_clk = 1'b0;
+  wire  usb_clk;
+  always #10000 core_clk = ~core_clk;
+  always #5000 sdram_clk = ~sdram_clk;
+
+  // Domain resets as the clock and reset unit makes them: a power-up or
+  // PLL-loss source, here from the testbench, or the domain's SOFT_RESET bit,
+  // through a reset synchronizer of the domain's clock
+  logic [7:0] power_reset = 8'hFF;
+  logic [7:0] soft_reset;
+  logic [7:0] domain_in_reset;
+  logic       core_reset, sdram_reset, usb_reset;
+
+  reset_sync core_sync (.clock(core_clk), .reset_in(power_reset[0] | soft_reset[0]), .reset_out(core_reset));
+  reset_sync sdram_sync (.clock(sdram_clk), .reset_in(power_reset[6] | soft_reset[6]), .reset_out(sdram_reset));
+  reset_sync usb_sync (.clock(usb_clk), .reset_in(power_reset[7] | soft_reset[7]), .reset_out(usb_reset));
+
+  // Domains with no logic here keep only their reset, in core_clk
+  logic [5:1] other_reset;
+  for (genvar domain = 1; domain < 6; domain++) begin : others
+    reset_sync sync (.clock(core_clk), .reset_in(power_reset[domain] | soft_reset[domain]),
+                     .reset_out(other_reset[domain]));
+  end
+  assign domain_in_reset = {usb_reset, sdram_reset, other_reset, core_reset};
+
+  // The USB domain's own power-up reset, which SOFT_RESET does not touch
+  logic usb_power_reset;
+  reset_sync usb_power_sync (.clock(usb_clk), .reset_in(power_reset[7]), .reset_out(usb_power_reset));
+
+  // Pins
+  wire  [7:0]  usb_data;
+  wire         usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
+  logic [7:0]  usb_data_out;
+  logic        usb_data_drive;
+  logic [7:0]  usb_data_delayed;
+  logic        usb_rxf_delayed, usb_txe_delayed;
+  wire         sdram_clock, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_address;
+  wire  [31:0] sdram_dq;
+  wire  [3:0]  sdram_dqm;
+
+  // Inputs through the last delay tap, as at the top level
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_data_input
+    input_delay usb_data_delay (.pad(usb_data[bit_index]), .delayed(usb_data_delayed[bit_index]));
+  end
+  input_delay usb_rxf_delay (.pad(usb_rxf_n), .delayed(usb_rxf_delayed));
+  input_delay usb_txe_delay (.pad(usb_txe_n), .delayed(usb_txe_delayed));
+  assign usb_data = usb_data_drive ? usb_data_out : 8'hzz;
+
+  usb_chip_model #(.RECEIVE_BUFFER_BYTES(256), .CLOCK_JITTER_PS(200)) chip (
+    .usb_clock(usb_clk), .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
+    .engine_drive(usb_data_drive)
+  );
+
+  // Bridge, registers, trace unit
+  logic        access_valid, access_write, access_done;
+  logic [15:0] access_address;
+  logic [31:0] access_write_data, access_read_data;
+  logic        readout_request_valid, readout_request_ready, readout_valid, readout_ready, readout_sdram_ready;
+  logic [21:0] readout_first;
+  logic [15:0] readout_count;
+  logic [31:0] readout_data;
+  engine_config_t engine_config;
+  engine_status_t engine_status;
+  logic [21:0] trace_write_pointer;
+  logic [31:0] trace_wraps, trace_records, trace_dropped;
+  logic        sdram_initialised;
+  logic [15:0] sdram_refreshes;
+  logic        trace_enable, trace_clear;
+  trace_event_t [2:0] trace_events = '0;
+
+  usb_bridge bridge (
+    .usb_clk, .usb_reset, .power_reset(usb_power_reset),
+    .pin_data_in(usb_data_delayed), .pin_data_out(usb_data_out), .pin_data_drive(usb_data_drive),
+    .pin_rxf_n(usb_rxf_delayed), .pin_txe_n(usb_txe_delayed), .pin_rd_n(usb_rd_n), .pin_wr_n(usb_wr_n),
+    .pin_oe_n(usb_oe_n),
+    .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
+    .access_read_data,
+    .readout_request_valid, .readout_request_ready, .readout_first, .readout_count, .readout_valid,
+    .readout_ready, .readout_data, .readout_sdram_ready,
+    .soft_reset, .domain_in_reset
+  );
+
+  register_bus registers (
+    .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
+    .access_read_data, .engine_config, .engine_status,
+    .trace_write_pointer, .trace_wraps, .trace_records, .trace_dropped, .sdram_initialised, .sdram_refreshes,
+    .trace_enable, .trace_clear
+  );
+
+  trace_unit #(.SOURCES(3)) trace (
+    .core_clk, .core_reset, .trace_events, .trace_enable, .trace_clear,
+    .trace_write_pointer, .trace_wraps, .trace_records, .trace_dropped, .sdram_initialised, .sdram_refreshes,
+    .sdram_clk, .sdram_reset, .sdram_clock, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_address, .sdram_dq, .sdram_dqm,
+    .usb_clk, .usb_reset, .readout_request_valid, .readout_request_ready, .readout_first, .readout_count,
+    .readout_valid, .readout_ready, .readout_data, .readout_sdram_ready
+  );
+
+  sdram_model sdram (
+    .sdram_clock, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_address,
+    .sdram_dq, .sdram_dqm, .controller_drive(!trace.pins.data[0].release_out)
+  );
+
+  // Engine counters with a distinct value in every field, so that each
+  // register shows which field it reads
+  initial begin
+    engine_status.tags_free[0] = 6'd32;
+    engine_status.tags_free[1] = 6'd31;
+    engine_status.credit_free[0] = 10'd352;
+    engine_status.credit_free[1] = 10'd351;
+    engine_status.slots_free[0] = 4'd8;
+    engine_status.slots_free[1] = 4'd7;
+    engine_status.backend_credit = 16'd16;
+    engine_status.commands_active[0] = 6'd3;
+    engine_status.commands_active[1] = 6'd5;
+    engine_status.frames_unacked = 16'd9;
+    engine_status.dropped_completions[0] = 16'h0A0A;
+    engine_status.dropped_completions[1] = 16'h0B0B;
+    engine_status.link_losses[0] = 16'h0C0C;
+    engine_status.link_losses[1] = 16'h0D0D;
+    engine_status.backend_replays = 32'h7000_0001;
+    engine_status.backend_rejections = 32'h7400_0002;
+    engine_status.backend_ack_timeouts = 32'h7800_0003;
+    engine_status.backend_restarts = 32'h7C00_0004;
+  end
+
+  // Sparse events while capture is on, each carrying its sequence number
+  bit load = 1'b0;
+  int unsigned random_state = 32'h2468_ACE1;
+  int events_sent = 0;
+  always @(posedge core_clk) begin
+    trace_event_t next;
+    trace_events <= '0;
+    random_state = random_state * 1664525 + 1013904223;
+    if (load && !core_reset && random_state[31:26] == 0) begin
+      next = '0;
+      next.valid = 1'b1;
+      next.code = TRACE_READ_DONE;
+      next.field0 = events_sent;
+      next.field1 = random_state;
+      trace_events[0] <= next;
+      events_sent = events_sent + 1;
+    end
+  end
+
+  // Register map of the specification: offset, access, reset value, and
+  // whether the reset value is the register bus's own (the counters show
+  // the engine's values above)
+  typedef struct {
+    logic [15:0] offset;
+    string       name;
+    string       access;
+    logic [31:0] reset_value;
+  } register_t;
+  register_t map [$];
+
+  function automatic void add(input logic [15:0] offset, input string name, input string access,
+                              input logic [31:0] reset_value);
+    register_t entry;
+    entry.offset = offset;
+    entry.name = name;
+    entry.access = access;
+    entry.reset_value = reset_value;
+    map.push_back(entry);
+  endfunction
+
+  initial begin
+    add(16'h000, "ID", "RO", 32'h4E56_4D02);
+    add(16'h004, "CONTROL", "RW", 32'h0000_0000);
+    add(16'h010, "REQUESTER_ID_A", "RW", 32'h0000_0100);
+    add(16'h014, "REQUESTER_ID_B", "RW", 32'h0000_0200);
+    add(16'h020, "COMMAND_WINDOW", "RW", 32'hFEE0_0000);
+    add(16'h028, "STATUS_ADDRESS_LO", "RW", 32'hFEE0_1000);
+    add(16'h02C, "STATUS_ADDRESS_HI", "RW", 32'h0000_0000);
+    add(16'h030, "MRRS", "RW", 32'h0000_0200);
+    add(16'h034, "CPL_TIMEOUT", "RW", 32'h0000_0C80);
+    add(16'h038, "SGL_SEGMENT_LIMIT", "RW", 32'h0000_0010);
+    add(16'h03C, "ACK_TIMEOUT", "RW", 32'h0000_0640);
+    add(16'h040, "TAGS_FREE_A", "RO", 32'd32);
+    add(16'h044, "TAGS_FREE_B", "RO", 32'd31);
+    add(16'h048, "CREDIT_FREE_A", "RO", 32'd352);
+    add(16'h04C, "CREDIT_FREE_B", "RO", 32'd351);
+    add(16'h050, "SLOTS_FREE", "RO", 32'h0000_0708);
+    add(16'h054, "BACKEND_CREDIT", "RO", 32'd16);
+    add(16'h058, "COMMANDS_ACTIVE", "RO", 32'h0000_0503);
+    add(16'h05C, "FRAMES_UNACKED", "RO", 32'd9);
+    add(16'h060, "DROPPED_CPL_A", "RO", 32'h0A0A);
+    add(16'h064, "DROPPED_CPL_B", "RO", 32'h0B0B);
+    add(16'h068, "LINK_LOSS_A", "RO", 32'h0C0C);
+    add(16'h06C, "LINK_LOSS_B", "RO", 32'h0D0D);
+    add(16'h070, "BACKEND_REPLAYS", "RO", 32'h7000_0001);
+    add(16'h074, "BACKEND_REJECTIONS", "RO", 32'h7400_0002);
+    add(16'h078, "BACKEND_ACK_TIMEOUTS", "RO", 32'h7800_0003);
+    add(16'h07C, "BACKEND_RESTARTS", "RO", 32'h7C00_0004);
+    add(16'h080, "TRACE_CONTROL", "RW", 32'h0000_0001);
+  end
+
+  // Wait for core clocks
+  task automatic core_clocks(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Length of the next pulse of one SOFT_RESET output, in usb_clk cycles
+  int pulse_clocks [8];
+  for (genvar domain = 0; domain < 8; domain++) begin : pulses
+    initial begin
+      forever begin
+        int count;
+        @(posedge usb_clk iff soft_reset[domain] === 1'b1);
+        count = 0;
+        while (soft_reset[domain] === 1'b1) begin
+          count = count + 1;
+          @(posedge usb_clk);
+        end
+        pulse_clocks[domain] = count;
+      end
+    end
+  end
+
+  // First register access after the core's reset, in core clocks
+  int first_access_clock = -1;
+  int clocks_since_core_reset = 0;
+  always @(posedge core_clk) begin
+    if (core_reset) clocks_since_core_reset <= 0;
+    else clocks_since_core_reset <= clocks_since_core_reset + 1;
+    if (!core_reset && access_valid && first_access_clock < 0) first_access_clock = clocks_since_core_reset;
+  end
+
+  // Records as the SDRAM holds them
+  function automatic logic [127:0] ring_record(input int index);
+    logic [127:0] record;
+    int unsigned word;
+    for (int w = 0; w < 4; w++) begin
+      word = int'((index * 4 + w) % (4194304 * 4));
+      record[32 * w +: 32] = sdram.word_present(word) ? sdram.stored_word(word) : 32'hDEAD_DEAD;
+    end
+    return record;
+  endfunction
+
+  logic [127:0] snapshot [$];
+  logic [15:0] unmapped [8] = '{16'h018, 16'h01C, 16'h024, 16'h098, 16'h0FC, 16'h100, 16'h800, 16'hFFFC};
+
+  initial begin
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [127:0] records [];
+    bit ok;
+    string bad;
+    $display("usb bridge and register bus test");
+
+    // Power-up: every domain but the SDRAM's is released early
+    #300000;
+    power_reset = 8'h00;
+    #2_000_000;
+
+    // Readout before the SDRAM is initialised
+    chip.trace_readout(24'h0, 4, records, status);
+    check(status == 8'h02 && records.size() == 0,
+          $sformatf("readout before SDRAM initialisation answers status 0x%02h with %0d records", status, records.size()));
+
+    // Reset values and access types
+    ok = 1'b1;
+    bad = "";
+    foreach (map[i]) begin
+      chip.register_read(map[i].offset, data, status);
+      if (status != 8'h00 || data !== map[i].reset_value) begin
+        ok = 1'b0;
+        bad = {bad, $sformatf(" %s=0x%08h/%02h", map[i].name, data, status)};
+      end
+    end
+    check(ok, {"every register reads its reset value", bad});
+    chip.register_read(16'h008, data, status);
+    check(status == 8'h00 && data == 32'h0, $sformatf("SOFT_RESET reads 0x%08h", data));
+    chip.register_read(16'h00C, data, status);
+    check(status == 8'h00 && data == 32'h0, $sformatf("RESET_STATUS reads 0x%08h with every domain running", data));
+
+    // Write and read back, RO registers unchanged by a write
+    ok = 1'b1;
+    bad = "";
+    foreach (map[i]) begin
+      logic [31:0] pattern;
+      logic [31:0] want;
+      pattern = 32'hA5C3_0000 | 32'(map[i].offset);
+      if (map[i].name == "TRACE_CONTROL") pattern = 32'h0000_0001;
+      chip.register_write(map[i].offset, pattern, status);
+      if (status != 8'h00) begin
+        ok = 1'b0;
+        bad = {bad, $sformatf(" %s write status %02h", map[i].name, status)};
+      end
+      chip.register_read(map[i].offset, data, status);
+      want = map[i].access == "RW" ? pattern : map[i].reset_value;
+      if (map[i].name == "CONTROL") want = pattern & ~32'h3;
+      if (data !== want || status != 8'h00) begin
+        ok = 1'b0;
+        bad = {bad, $sformatf(" %s=0x%08h want 0x%08h", map[i].name, data, want)};
+      end
+    end
+    check(ok, {"RW registers read back what was written, RO ones ignore writes", bad});
+    check(engine_config.requester_id[0] == 16'h0010 && engine_config.requester_id[1] == 16'h0014,
+          $sformatf("requester IDs reach the engine (0x%04h, 0x%04h)", engine_config.requester_id[0],
+                    engine_config.requester_id[1]));
+
+    // Address bits 1:0 are ignored
+    chip.register_read(16'h0013, data, status);
+    check(status == 8'h00 && data == (32'hA5C3_0000 | 32'h10), $sformatf("offset 0x013 reads REQUESTER_ID_B 0x%08h", data));
+
+    // Unmapped offsets
+    ok = 1'b1;
+    foreach (unmapped[i]) begin
+      logic [15:0] offset;
+      offset = unmapped[i];
+      chip.register_write(offset, 32'hFFFF_FFFF, status);
+      ok &= status == 8'h00;
+      chip.register_read(offset, data, status);
+      ok &= status == 8'h00 && data == 32'h0;
+    end
+    chip.register_read(16'h010, data, status);
+    check(ok && data == (32'hA5C3_0000 | 32'h10), "unmapped offsets read 0, take writes with status 0, and change nothing");
+
+    // Unknown request byte and a request with gaps between its bytes
+    begin
+      bit answered;
+      chip.unknown_request(8'h42, answered);
+      check(answered, "an unknown first byte is answered with 0xEE");
+    end
+
+    // Restore the reset values before the trace tests
+    power_reset[0] = 1'b1;
+    core_clocks(4);
+    power_reset[0] = 1'b0;
+    core_clocks(10);
+
+    // Trace capture, then readouts
+    wait (sdram_initialised === 1'b1);
+    load = 1'b1;
+    core_clocks(20000);
+    chip.register_read(16'h094, data, status);
+    check(status == 8'h00 && data[0] && data[31:16] > 0, $sformatf("SDRAM_STATUS 0x%08h shows initialised and refreshes", data));
+    chip.register_read(16'h084, data, status);
+    check(status == 8'h00 && data > 100, $sformatf("TRACE_WRITE_POINTER reads %0d during capture", data));
+
+    // Readout while capture runs, with the host pausing mid-burst
+    fork
+      chip.trace_readout(24'h0, 200, records, status);
+      begin
+        #(6_000_000);
+        chip.pause_reading(20_000_000);
+      end
+    join
+    ok = status == 8'h00 && records.size() == 200;
+    foreach (records[i]) if (records[i] !== ring_record(i)) ok = 1'b0;
+    check(ok, $sformatf("paused readout of 200 records during capture equals the SDRAM (%0d stalls)", chip.write_stalls));
+
+    // A register read sent during a readout is answered after it
+    fork
+      chip.trace_readout(24'h10, 64, records, status);
+      begin
+        logic [7:0] read_status;
+        logic [31:0] read_data;
+        #(2_000_000);
+        chip.register_read(16'h000, read_data, read_status);
+        check(read_status == 8'h00 && read_data == 32'h4E56_4D02, "register read queued behind a readout answered after it");
+      end
+    join
+    ok = status == 8'h00 && records.size() == 64;
+    foreach (records[i]) if (records[i] !== ring_record(16 + i)) ok = 1'b0;
+    check(ok, "readout ahead of the register read is whole");
+    load = 1'b0;
+
+    // SDRAM domain reset during a readout: the rest comes as zero bytes
+    snapshot.delete();
+    for (int i = 0; i < 300; i++) snapshot.push_back(ring_record(i));
+    fork
+      chip.trace_readout(24'h0, 300, records, status);
+      begin
+        #(20_000_000);
+        sdram.expect_reinitialise();
+        power_reset[6] = 1'b1;
+        #(300_000);
+        power_reset[6] = 1'b0;
+      end
+    join
+    begin
+      int good_bytes;
+      bit cut;
+      bit rest_zero;
+      good_bytes = 0;
+      cut = 1'b0;
+      rest_zero = 1'b1;
+      foreach (records[i]) begin
+        for (int b = 0; b < 16; b++) begin
+          if (!cut && records[i][8 * b +: 8] === snapshot[i][8 * b +: 8]) good_bytes = good_bytes + 1;
+          else begin
+            cut = 1'b1;
+            if (records[i][8 * b +: 8] !== 8'h00) rest_zero = 1'b0;
+          end
+        end
+      end
+      check(status == 8'h00 && records.size() == 300 && good_bytes > 0 && rest_zero,
+            $sformatf("readout cut by an SDRAM reset: %0d records, %0d bytes as in the ring, the rest %s",
+                      records.size(), good_bytes, rest_zero ? "zero" : "not zero"));
+    end
+    chip.register_read(16'h084, data, status);
+    check(status == 8'h00 && data < 10, $sformatf("TRACE_WRITE_POINTER after the SDRAM reset reads %0d", data));
+
+    // Core domain in reset, then the first access after it
+    power_reset[0] = 1'b1;
+    core_clocks(4);
+    chip.register_read(16'h000, data, status);
+    check(status == 8'h01 && data == 32'h0, $sformatf("read while the core is in reset: status 0x%02h data 0x%08h", status, data));
+    chip.register_write(16'h010, 32'h1234, status);
+    check(status == 8'h01, $sformatf("write while the core is in reset: status 0x%02h", status));
+    chip.register_read(16'h00C, data, status);
+    check(status == 8'h00 && data[0] == 1'b1, $sformatf("RESET_STATUS answers during the core reset: 0x%08h", data));
+    begin
+      int normal;
+      int in_reset;
+      bit order_ok;
+      normal = 0;
+      in_reset = 0;
+      order_ok = 1'b1;
+      first_access_clock = -1;
+      fork
+        begin
+          #(1_000_000);
+          power_reset[0] = 1'b0;
+        end
+        for (int i = 0; i < 40; i++) begin
+          chip.register_read(16'h000, data, status);
+          if (status == 8'h01 && data == 0 && normal == 0) in_reset = in_reset + 1;
+          else if (status == 8'h00 && data == 32'h4E56_4D02) normal = normal + 1;
+          else order_ok = 1'b0;
+        end
+      join
+      check(order_ok && in_reset > 0 && normal > 0,
+            $sformatf("reads across the core reset release: %0d with status 0x01, then %0d normal", in_reset, normal));
+      $display("first register access taken %0d core clocks after the core reset ended", first_access_clock);
+      chip.register_read(16'h010, data, status);
+      check(status == 8'h00 && data == 32'h0000_0100, $sformatf("dropped write left REQUESTER_ID_A at 0x%08h", data));
+    end
+
+    // SOFT_RESET pulse length and RESET_STATUS, one domain at a time
+    for (int domain = 0; domain < 7; domain++) begin
+      pulse_clocks[domain] = 0;
+      if (domain == 6) sdram.expect_reinitialise();
+      chip.register_write(16'h008, 32'(1) << domain, status);
+      chip.register_read(16'h00C, data, status);
+      #(2_000_000);
+      check(pulse_clocks[domain] == 16 && status == 8'h00,
+            $sformatf("SOFT_RESET bit %0d: pulse of %0d usb_clk cycles, RESET_STATUS read right after 0x%08h",
+                      domain, pulse_clocks[domain], data));
+    end
+    chip.register_read(16'h00C, data, status);
+    check(status == 8'h00 && data == 32'h0, $sformatf("RESET_STATUS 0x%08h once every domain is back", data));
+
+    // USB domain reset in the middle of a request
+    chip.send_bytes('{8'h02, 8'h00}, 0);
+    #(1_000_000);
+    power_reset[7] = 1'b1;
+    #(300_000);
+    chip.purge();
+    power_reset[7] = 1'b0;
+    #(1_000_000);
+    chip.register_read(16'h000, data, status);
+    check(status == 8'h00 && data == 32'h4E56_4D02, "partial request discarded by a USB domain reset");
+
+    // USB domain reset in the middle of a response
+    fork
+      chip.trace_readout(24'h0, 100, records, status);
+      begin
+        #(10_000_000);
+        power_reset[7] = 1'b1;
+        #(300_000);
+        chip.purge();
+        power_reset[7] = 1'b0;
+      end
+    join
+    #(1_000_000);
+    chip.register_read(16'h000, data, status);
+    check(status == 8'h00 && data == 32'h4E56_4D02, "a response cut by a USB domain reset leaves the bridge waiting for a new request");
+
+    // SOFT_RESET of the USB domain itself
+    chip.register_write(16'h008, 32'h80, status);
+    check(status == 8'h00, $sformatf("SOFT_RESET of usb_clk answered 0x81 0x%02h before the reset", status));
+    #(2_000_000);
+    check(pulse_clocks[7] == 16, $sformatf("usb_clk reset pulse of %0d cycles", pulse_clocks[7]));
+    chip.register_read(16'h000, data, status);
+    check(status == 8'h00 && data == 32'h4E56_4D02, "bridge answers after its own soft reset");
+
+    // Model and SDRAM checks over the whole run
+    check(chip.errors == 0, $sformatf("USB pins kept the protocol (%0d violations, %s)", chip.errors, chip.first_error));
+    check(sdram.errors == 0, $sformatf("SDRAM kept every rule (%0d violations, %s)", sdram.errors, sdram.first_error));
+    $display("%s", chip.summary());
+    $display("%s", sdram.summary());
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // Bound the run
+  initial begin
+    #50_000_000_000;
+    $display("FAIL control test timed out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+# USB bridge and register bus unit test
+
+CONTROL_BUILD ?= build/control/unit
+CONTROL_UNIT  := tb/unit/control
+CONTROL_TIMEOUT ?= 300
+
+CONTROL_SOURCES := rtl/pkg/engine_pkg.sv \
+	$(addprefix rtl/lib/,reset_sync.sv sync_level.sv sync_handshake.sv ram_block.sv ram_distributed.sv async_fifo.sv) \
+	rtl/ecp5/sdram_io.sv rtl/ecp5/input_delay.sv $(wildcard rtl/trace/*.sv) $(wildcard rtl/control/*.sv) \
+	tb/cells/ecp5_cells.sv tb/models/sdram_model.sv tb/models/usb_chip_model.sv $(CONTROL_UNIT)/control_tb.sv
+
+CONTROL_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	--timescale 1ps/1ps -Irtl/pkg
+
+.PHONY: unit-control
+
+$(CONTROL_BUILD)/obj/Vcontrol_tb: $(CONTROL_SOURCES) $(CONTROL_UNIT)/unit.mk
+	@echo "unit-control: building control_tb"
+	@mkdir -p $(CONTROL_BUILD)
+	@verilator $(CONTROL_VERILATOR_FLAGS) --top-module control_tb -Mdir $(CONTROL_BUILD)/obj $(CONTROL_SOURCES) \
+	  > $(CONTROL_BUILD)/build.log 2>&1 || { cat $(CONTROL_BUILD)/build.log; exit 1; }
+
+# Run the test and pass only on its own count line with no failure
+unit-control: $(CONTROL_BUILD)/obj/Vcontrol_tb
+	@echo "unit-control: running control_tb"
+	@timeout $(CONTROL_TIMEOUT) $< +verilator+quiet > $(CONTROL_BUILD)/run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/run.log; \
+	  grep -m 5 'ERROR' $(CONTROL_BUILD)/run.log; \
+	  [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/run.log | tail -n 1 | grep -q ' 0 failed$$' \
+	  || { echo "unit-control: failed (exit $$status)"; exit 1; }
