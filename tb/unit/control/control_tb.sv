@@ -127,6 +127,42 @@ module control_tb;
     .sdram_dq, .sdram_dqm, .controller_drive(!trace.pins.data[0].release_out)
   );
 
+  // A second register bus, driven directly, for an access in the very first
+  // core clock after its reset, which the bridge's crossing cannot reach
+  logic        direct_reset = 1'b1;
+  logic        direct_valid = 1'b0;
+  logic        direct_write = 1'b0;
+  logic [15:0] direct_address = '0;
+  logic [31:0] direct_write_data = '0;
+  logic        direct_done;
+  logic [31:0] direct_read_data;
+
+  register_bus direct (
+    .core_clk, .core_reset(direct_reset), .access_valid(direct_valid), .access_write(direct_write),
+    .access_address(direct_address), .access_write_data(direct_write_data), .access_done(direct_done),
+    .access_read_data(direct_read_data), .engine_config(), .engine_status,
+    .trace_write_pointer, .trace_wraps, .trace_records, .trace_dropped, .sdram_initialised, .sdram_refreshes,
+    .trace_enable(), .trace_clear()
+  );
+
+  // Write in the first clock out of reset, then read back in the next
+  task automatic first_clock_access(output bit write_done, output bit read_ok);
+    @(negedge core_clk);
+    direct_reset = 1'b1;
+    repeat (3) @(negedge core_clk);
+    direct_reset = 1'b0;
+    direct_valid = 1'b1;
+    direct_write = 1'b1;
+    direct_address = 16'h030;
+    direct_write_data = 32'h0000_0080;
+    @(negedge core_clk);
+    write_done = direct_done;
+    direct_write = 1'b0;
+    @(negedge core_clk);
+    direct_valid = 1'b0;
+    read_ok = direct_done && direct_read_data == 32'h0000_0080;
+  endtask
+
   // Engine counters with a distinct value in every field, so that each
   // register shows which field it reads
   initial begin
@@ -463,6 +499,13 @@ module control_tb;
       $display("first register access taken %0d core clocks after the core reset ended", first_access_clock);
       chip.register_read(16'h010, data, status);
       check(status == 8'h00 && data == 32'h0000_0100, $sformatf("dropped write left REQUESTER_ID_A at 0x%08h", data));
+    end
+
+    begin
+      bit write_done;
+      bit read_ok;
+      first_clock_access(write_done, read_ok);
+      check(write_done && read_ok, "register bus takes a write in the first core clock after its reset, and reads it back");
     end
 
     // SOFT_RESET pulse length and RESET_STATUS, one domain at a time

@@ -1,0 +1,52 @@
+#!/bin/sh
+# Planted faults for the trace and control unit tests
+#
+# Each fault is one text replacement in a copy of the tree's rtl and tb
+# folders. A fault counts as caught only when the named check of its test
+# reports FAIL.
+
+set -u
+
+build=${PLANT_BUILD:-build/trace/planted}
+mkdir -p "$build"
+caught=0
+missed=0
+
+# name, test (trace or control), file, expected FAIL text, original, replacement
+plant() {
+  name=$1 test=$2 file=$3 expect=$4 original=$5 replacement=$6
+  work=$build/$name
+  rm -rf "$work"
+  mkdir -p "$work"
+  cp -r rtl tb "$work/"
+  python3 - "$work/$file" "$original" "$replacement" <<'PYTHON' || { echo "plant: $name: text not found, FAIL"; missed=$((missed + 1)); return; }
+import sys
+path, original, replacement = sys.argv[1:4]
+text = open(path).read()
+if text.count(original) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(original, replacement))
+PYTHON
+  echo "plant: $name: building and running unit-$test"
+  upper=$(echo "$test" | tr a-z A-Z)
+  (cd "$work" && make -f "tb/unit/$test/unit.mk" "unit-$test" "${upper}_BUILD=build" > make.log 2>&1)
+  if grep -q "^FAIL .*$expect" "$work/build/run.log" 2>/dev/null; then
+    echo "plant: $name: caught by \"$(grep -m 1 "^FAIL .*$expect" "$work/build/run.log")\""
+    caught=$((caught + 1))
+  else
+    echo "plant: $name: MISSED"
+    missed=$((missed + 1))
+  fi
+}
+
+plant rate_four trace rtl/trace/trace_capture.sv "flood writes" \
+  "spacing <= 3'(RECORD_CLOCKS - 1);" "spacing <= 3'(RECORD_CLOCKS - 2);"
+plant refresh_late trace rtl/trace/sdram_controller.sv "no SDRAM violation" \
+  "parameter int REFRESH_CLOCKS    = 740," "parameter int REFRESH_CLOCKS    = 800,"
+plant mrrs_reset control rtl/control/register_bus.sv "every register reads its reset value" \
+  "mrrs              <= 32'(MRRS_BYTES);" "mrrs              <= 32'(MRRS_BYTES) + 1;"
+plant core_reset_status control rtl/control/usb_bridge.sv "read while the core is in reset" \
+  "response <= {opcode | 8'h80, STATUS_CORE_RESET, 32'h0};" "response <= {opcode | 8'h80, STATUS_DONE, 32'h0};"
+
+echo "$caught caught, $missed missed"
+[ "$missed" -eq 0 ]

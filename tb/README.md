@@ -196,6 +196,94 @@ and sent 64 abort frames, and every outcome was accepted.
 
 The four-state run passes, see below.
 
+## SDRAM and USB chip models
+
+`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM on the device pins. It
+stores words sparsely, indexed by word address `{row, bank, column}`, so word
+`w` of the specification's SDRAM mapping is index `w`. It takes commands on
+`sdram_clock` delayed by `CLOCK_DELAY_PS` and checks every figure of the
+specification's SDRAM table and every command rule: the power-up wait, the
+initialisation order and mode register, tRCD, tRP, tRAS minimum and maximum,
+tRC, tRFC, tRRD, tWR, tMRD, the refresh interval after initialisation, READ
+or WRITE only to an open row, ACTIVE only on a precharged bank, AUTO REFRESH
+and LOAD MODE REGISTER only with every bank precharged, bursts of eight that
+are cut, a WRITE whose data meets read data, DQ driven by both sides, and X
+or Z on a command or address pin while CS# is low. Each broken rule prints a
+line `<time> sdram ERROR <rule>: <detail>` and counts in `errors`. DQM masks
+write bytes at once and read bytes two clocks later. Read word 0 is driven
+from tAC to tOH after the edge CAS latency 3 after the READ, plus the clock
+and return delays, which are the SDRAM timing budget's figures:
+
+| Parameter | Default | Meaning |
+|---|---|---|
+| `CLOCK_DELAY_PS` | 3300 | `sdram_clock` pin to the SDRAM |
+| `ACCESS_TIME_PS`, `HOLD_TIME_PS` | 5400, 2500 | tAC and tOH of the part |
+| `RETURN_DELAY_PS` | 1500 | read data back to the controller's pins |
+
+With these figures and the 180 degree `sdram_clock`, a controller takes read
+word 0 on the fourth `sdram_clk` edge after the edge that puts the READ on
+the pins. Between tOH and tAC the model drives a wrong value (the inverted
+word under Verilator, X under Icarus), so a controller that samples on
+another edge fails its data checks. Connect `controller_drive` to the
+controller's DQ output enable where you can reach it, because Verilator
+cannot show two drivers on one wire. Call `expect_reinitialise()` when you
+reset the controller's domain: the refresh interval and tRAS maximum are then
+not checked until the controller has loaded the mode register again, which
+it must do within the power-up wait plus four refresh intervals.
+`read_word`, `write_word`, `stored_word` and `word_present` give a test
+direct access to the contents.
+
+`tb/models/usb_chip_model.sv` is the FT232H-class chip in synchronous 245
+FIFO mode. It drives `usb_clock` (period, offset, frequency offset and edge
+jitter are parameters), `usb_rxf_n`, `usb_txe_n` and `usb_data` while it
+sees OE# low, and changes its outputs `OUTPUT_DELAY_PS` after the rising
+edge. The timing parameters are the figures of the FT232H data sheet, Table
+4.1. It fails the run on RD# without OE# low at that and the previous edge,
+WR# with OE# low, the engine driving the bus without an idle clock at each
+turnaround, both sides driving the bus, RD# or WR# low more than two edges
+after RXF# or TXE# rose (two edges allow for registered flags and strobes),
+an engine output that changes within the 7.5 ns setup time, and unknown
+strobes or write data. The host side has `register_write`,
+`register_read`, `trace_readout`, `unknown_request`, `send_bytes`,
+`pause_reading` (TXE# high for a time), `purge` and a receive buffer size
+(`receive_buffer_bytes`). Every byte that reaches the host is checked
+against the responses of the requests in flight, in request order, and an
+unexpected byte is an error. Connect `engine_drive` to the bridge's data
+output enable.
+
+`make unit-models` runs the self-tests of both models. Each rule is broken
+once by a stand-in controller or bridge and must be reported, and legal
+traffic must pass. The SDRAM self-test also runs under Icarus, because only a
+four-state simulator can put X on a pin.
+
+## Trace and control unit tests
+
+`make unit-trace` runs `tb/unit/trace/trace_tb.sv`: `trace_unit` with the
+SDRAM model on its pins, an event generator on `trace_events` and the
+readout port driven directly. It checks that records hold the events in
+order with a constant timestamp offset, that at the rate limit every event
+is in a record or counted in a marker and that records are written at one
+per five core clocks, that readouts (stalled or not, during capture, across
+the end of the ring) equal the SDRAM contents, that refresh keeps every rule
+under capture, and that an SDRAM domain reset empties the ring, which then
+starts with the `0xFE` record and a marker.
+
+`make unit-control` runs `tb/unit/control/control_tb.sv`: `usb_bridge`,
+`register_bus` and `trace_unit` with the USB chip and SDRAM models, wired as
+at the top level. It checks every register's reset value, access type and
+write-back, unmapped offsets, request order when a register read meets a
+readout, a readout paused by the host, status `0x01` during a core reset and
+an access in the first core clock after it, status `0x02` before the SDRAM is
+initialised, a readout cut by an SDRAM reset, USB domain resets in a request
+and in a response, `SOFT_RESET` pulse lengths and `RESET_STATUS`.
+
+The ring holds 4,194,304 records and `trace_unit` has no parameter to make
+it smaller, so no test fills it. Only the readout's wrap from the last
+record to record 0 is tested, from words loaded into the model.
+`tb/unit/trace/plant.sh` plants one fault each in copies of the trace
+capture, SDRAM controller, register bus and USB bridge, and passes only if
+the named check of each test fails.
+
 ## Four-state test
 
 `make fourstate` builds the RTL, the cell models and `tb/fourstate` with
