@@ -1,9 +1,9 @@
 Clock and reset plan
 ====================
 
-The engine runs in six clock domains that carry logic today, and two more
-(``sdram_clk`` and ``usb_clk``) are built but have no logic until the SDRAM
-controller and the USB bridge exist. Every signal that passes from one domain
+The engine runs in seven clock domains that carry logic today, and one more
+(``sdram_clk``) is built but has no logic until the SDRAM controller
+exists. Every signal that passes from one domain
 to another goes through one of the synchronizers in ``rtl/lib``, and a
 structural check finds every such crossing in the netlist and rejects any
 other. What each clock and each reset does is stated in the specification's
@@ -28,7 +28,7 @@ Clock             MHz Source                                                    
 ``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
 ``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
 ``sdram_clk``     100 PLL_UL CLKOS                                                        none, no logic yet                                                               0
-``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       none, no logic yet                                                               0
+``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       no routed run contains the USB bridge yet                                        325
 ================= === =================================================================== ================================================================================ =========
 
 Each 125 MHz clock has a 250 MHz edge clock that drives the gearing cells of its
@@ -58,7 +58,7 @@ Domain            Synchronizer                       Asserted while             
 ================= ================================== ========================================================== =====================================================
 ``core_clk``      ``clocks.core_sync``               PLL_UL is not locked                                       the whole core (``core_reset``)
 ``sdram_clk``     ``clocks.sdram_sync``              PLL_UL is not locked                                       nothing yet
-``usb_clk``       ``clocks.usb_sync``                PLL_UL is not locked                                       nothing yet
+``usb_clk``       ``clocks.usb_sync``                PLL_UL is not locked                                       ``usb_bridge`` and ``usb_io``
 ``tx_left_clk``   ``clocks.tx_left_sync``            PLL_UL is not locked                                       ``tx_left_reset``: back-end training and lane cells
 ``tx_left_clk``   ``link_a_tx.link_reset_sync``      ``tx_left_reset`` or ``core_reset``                        port A transmitter logic
 ``tx_left_clk``   ``backend_tx.frame_reset_sync``    ``tx_left_reset`` or ``core_reset``                        back-end frame path and frame FIFO read side
@@ -147,8 +147,10 @@ Instance                                       Synchronizer          From       
 ``backend_tx.locked_sync``                     level                 core_clk      tx_left_clk   1    8.0        pass
 ``clocks.core_sync``                           reset_sync            PLL lock      core_clk      1               pass
 ``clocks.credit_sync``                         reset_sync            PLL lock      credit_rx_clk 1               pass
+``clocks.sdram_sync``                          reset_sync            PLL lock      sdram_clk     1               pass
 ``clocks.tx_left_sync``                        reset_sync            PLL lock      tx_left_clk   1               pass
 ``clocks.tx_right_sync``                       reset_sync            PLL lock      tx_right_clk  1               pass
+``clocks.usb_sync``                            reset_sync            PLL lock      usb_clk       1               pass
 ``credit.count_sync``                          held data             credit_rx_clk core_clk      16   40.0       pass
 ``credit.count_sync.acknowledge_sync``         handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
 ``credit.count_sync.request_sync``             handshake request     credit_rx_clk core_clk      1    8.0        pass
@@ -193,6 +195,17 @@ Instance                                       Synchronizer          From       
 ``link_b_tx.tlp_fifo``                         FIFO storage          core_clk      tx_right_clk                  pass
 ``link_b_tx.tlp_fifo.read_pointer_sync``       gray pointer          tx_right_clk  core_clk      5    8.0        pass
 ``link_b_tx.tlp_fifo.write_pointer_sync``      gray pointer          core_clk      tx_right_clk  5    8.0        pass
+``usb.request_crossing``                       held data             usb_clk       core_clk      49   40.0       pass
+``usb.request_crossing.acknowledge_sync``      handshake acknowledge core_clk      usb_clk       1    16.7       pass
+``usb.request_crossing.request_sync``          handshake request     usb_clk       core_clk      1    16.7       pass
+``usb.reset_status_sync``                      level                 core_clk      usb_clk       3    16.7       pass
+``usb.reset_status_sync``                      level                 credit_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                      level                 sdram_clk     usb_clk       1    10.0       pass
+``usb.reset_status_sync``                      level                 tx_left_clk   usb_clk       1    8.0        pass
+``usb.reset_status_sync``                      level                 tx_right_clk  usb_clk       1    8.0        pass
+``usb.response_crossing``                      held data             core_clk      usb_clk       34   33.3       pass
+``usb.response_crossing.acknowledge_sync``     handshake acknowledge usb_clk       core_clk      1    16.7       pass
+``usb.response_crossing.request_sync``         handshake request     core_clk      usb_clk       1    16.7       pass
 ============================================== ===================== ============= ============= ==== ========== =====
 
 .. crossing table end
@@ -377,5 +390,14 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* Crossings into ``sdram_clk`` and ``usb_clk`` do not exist yet and are not
-  covered until those domains have logic.
+* Crossings into ``sdram_clk`` do not exist yet and are not covered until
+  that domain has logic.
+* The USB inputs are launched by the bridge chip on ``usb_clock`` and taken
+  by I/O registers in ``usb_clk``. The check counts them as ``usb_clk``
+  signals (``SYNCHRONOUS_PADS`` in ``scripts/cdc_check.py``), and the USB
+  timing budget, not this check, covers their capture.
+* The request side of ``usb.request_crossing`` is reset by a ``usb_clk`` flop
+  that follows the synchronized core reset. That reset stays inside
+  ``usb_clk`` and is not listed as a crossing.
+* The routed delays of the ``usb_clk`` crossings have not been measured,
+  because no routed run contains the USB bridge yet.

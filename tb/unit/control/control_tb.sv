@@ -55,26 +55,28 @@ module control_tb;
   wire  [7:0]  usb_data;
   wire         usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
   logic [7:0]  usb_data_out;
-  logic        usb_data_drive;
-  logic [7:0]  usb_data_delayed;
-  logic        usb_rxf_delayed, usb_txe_delayed;
+  logic        usb_drive;
+  logic [7:0]  usb_data_sample, usb_data_next;
+  logic        usb_rxf_sample, usb_txe_sample;
+  logic        usb_read_strobe_next, usb_write_strobe_next, usb_output_enable_next;
   wire         sdram_clock, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire  [1:0]  sdram_ba;
   wire  [12:0] sdram_address;
   wire  [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
 
-  // Inputs through the last delay tap, as at the top level
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_data_input
-    input_delay usb_data_delay (.pad(usb_data[bit_index]), .delayed(usb_data_delayed[bit_index]));
-  end
-  input_delay usb_rxf_delay (.pad(usb_rxf_n), .delayed(usb_rxf_delayed));
-  input_delay usb_txe_delay (.pad(usb_txe_n), .delayed(usb_txe_delayed));
-  assign usb_data = usb_data_drive ? usb_data_out : 8'hzz;
+  // I/O cells as at the top level
+  usb_io pins (
+    .clock(usb_clk), .reset(usb_reset), .usb_data_in(usb_data), .usb_data_out, .usb_rxf_n, .usb_txe_n,
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .data_sample(usb_data_sample), .rxf_sample(usb_rxf_sample),
+    .txe_sample(usb_txe_sample), .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
+    .output_enable_next(usb_output_enable_next), .data_next(usb_data_next)
+  );
+  assign usb_data = usb_drive ? usb_data_out : 8'hzz;
 
   usb_chip_model #(.RECEIVE_BUFFER_BYTES(256), .CLOCK_JITTER_PS(200)) chip (
     .usb_clock(usb_clk), .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
-    .engine_drive(usb_data_drive)
+    .engine_drive(usb_drive)
   );
 
   // Bridge, registers, trace unit
@@ -96,9 +98,9 @@ module control_tb;
 
   usb_bridge bridge (
     .usb_clk, .usb_reset, .power_reset(usb_power_reset),
-    .pin_data_in(usb_data_delayed), .pin_data_out(usb_data_out), .pin_data_drive(usb_data_drive),
-    .pin_rxf_n(usb_rxf_delayed), .pin_txe_n(usb_txe_delayed), .pin_rd_n(usb_rd_n), .pin_wr_n(usb_wr_n),
-    .pin_oe_n(usb_oe_n),
+    .data_sample(usb_data_sample), .rxf_sample(usb_rxf_sample), .txe_sample(usb_txe_sample),
+    .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
+    .output_enable_next(usb_output_enable_next), .data_next(usb_data_next), .drive(usb_drive),
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
     .access_read_data,
     .readout_request_valid, .readout_request_ready, .readout_first, .readout_count, .readout_valid,

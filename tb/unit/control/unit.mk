@@ -6,10 +6,11 @@ CONTROL_TIMEOUT ?= 300
 
 CONTROL_SOURCES := rtl/pkg/engine_pkg.sv \
 	$(addprefix rtl/lib/,reset_sync.sv sync_level.sv sync_handshake.sv ram_block.sv ram_distributed.sv async_fifo.sv) \
-	rtl/ecp5/sdram_io.sv rtl/ecp5/input_delay.sv $(wildcard rtl/trace/*.sv) $(wildcard rtl/control/*.sv) \
+	rtl/ecp5/sdram_io.sv rtl/ecp5/input_delay.sv rtl/ecp5/usb_io.sv $(wildcard rtl/trace/*.sv) $(wildcard rtl/control/*.sv) \
 	tb/cells/ecp5_cells.sv tb/models/sdram_model.sv tb/models/usb_chip_model.sv $(CONTROL_UNIT)/control_tb.sv
 
-CONTROL_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+CONTROL_ASSERT ?= --assert
+CONTROL_VERILATOR_FLAGS := --binary --timing $(CONTROL_ASSERT) -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--timescale 1ps/1ps -Irtl/pkg
 
 .PHONY: unit-control
