@@ -9,8 +9,7 @@ CONTROL_SOURCES := rtl/pkg/engine_pkg.sv \
 	rtl/ecp5/sdram_io.sv rtl/ecp5/input_delay.sv rtl/ecp5/usb_io.sv $(wildcard rtl/trace/*.sv) $(wildcard rtl/control/*.sv) \
 	tb/cells/ecp5_cells.sv tb/models/sdram_model.sv tb/models/usb_chip_model.sv $(CONTROL_UNIT)/control_tb.sv
 
-CONTROL_ASSERT ?= --assert
-CONTROL_VERILATOR_FLAGS := --binary --timing $(CONTROL_ASSERT) -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+CONTROL_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--timescale 1ps/1ps -Irtl/pkg
 
 .PHONY: unit-control

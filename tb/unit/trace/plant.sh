@@ -12,10 +12,9 @@ mkdir -p "$build"
 caught=0
 missed=0
 
-# name, test (trace or control), file, expected FAIL text, original,
-# replacement, and make settings
+# name, test (trace or control), file, expected FAIL text, original, replacement
 plant() {
-  name=$1 test=$2 file=$3 expect=$4 original=$5 replacement=$6 settings=${7:-}
+  name=$1 test=$2 file=$3 expect=$4 original=$5 replacement=$6
   work=$build/$name
   rm -rf "$work"
   mkdir -p "$work"
@@ -30,7 +29,7 @@ open(path, "w").write(text.replace(original, replacement))
 PYTHON
   echo "plant: $name: building and running unit-$test"
   upper=$(echo "$test" | tr a-z A-Z)
-  (cd "$work" && make -f "tb/unit/$test/unit.mk" "unit-$test" "${upper}_BUILD=build" $settings > make.log 2>&1)
+  (cd "$work" && make -f "tb/unit/$test/unit.mk" "unit-$test" "${upper}_BUILD=build" > make.log 2>&1)
   if grep -q "^FAIL .*$expect" "$work/build/run.log" 2>/dev/null; then
     echo "plant: $name: caught by \"$(grep -m 1 "^FAIL .*$expect" "$work/build/run.log")\""
     caught=$((caught + 1))
@@ -42,10 +41,10 @@ PYTHON
 
 plant rate_four trace rtl/trace/trace_capture.sv "flood writes" \
   "spacing <= 3'(RECORD_CLOCKS - 1);" "spacing <= 3'(RECORD_CLOCKS - 2);"
-# The controller's own refresh assertion would stop the run first, so this
-# one runs without RTL assertions to show the SDRAM model's check.
-plant refresh_late trace rtl/trace/sdram_controller.sv "no SDRAM violation" \
-  "parameter int REFRESH_CLOCKS    = 740," "parameter int REFRESH_CLOCKS    = 800," "TRACE_ASSERT="
+plant trcd_short trace rtl/trace/sdram_controller.sv "no SDRAM violation" \
+  "localparam int T_RCD   = 2;" "localparam int T_RCD   = 1;"
+plant read_to_write_short trace rtl/trace/sdram_controller.sv "no SDRAM violation" \
+  "localparam int READ_TO_WRITE = 13;" "localparam int READ_TO_WRITE = 9;"
 plant mrrs_reset control rtl/control/register_bus.sv "every register reads its reset value" \
   "mrrs              <= 32'(MRRS_BYTES);" "mrrs              <= 32'(MRRS_BYTES) + 1;"
 plant core_reset_status control rtl/control/usb_bridge.sv "read while the core is in reset" \

@@ -9,8 +9,7 @@ TRACE_SOURCES := rtl/pkg/engine_pkg.sv \
 	rtl/ecp5/sdram_io.sv $(wildcard rtl/trace/*.sv) tb/cells/ecp5_cells.sv tb/models/sdram_model.sv \
 	$(TRACE_UNIT)/trace_tb.sv
 
-TRACE_ASSERT ?= --assert
-TRACE_VERILATOR_FLAGS := --binary --timing $(TRACE_ASSERT) -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+TRACE_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--timescale 1ps/1ps -Irtl/pkg
 
 .PHONY: unit-trace

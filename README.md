@@ -50,7 +50,7 @@ minutes on 15 cores.
 | Target | Action |
 |---|---|
 | `make lint` | Verilator and `read_slang` lint of the RTL |
-| `make unit` | unit tests of the link units, back end, command path, tag loop and testbench models |
+| `make unit` | unit tests of the link units, back end, command path, tag loop, trace subsystem, USB bridge and register bus, and testbench models |
 | `make test-ci` | the short top-level cases, in parallel |
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree |
@@ -148,3 +148,13 @@ These are the known issues, each with its reason. Work may land with them.
     outstanding, because an MRd reached the model after it had forgotten the
     port's reads at the link loss. Whether the model or the engine is wrong is
     not decided (`runs/05-final-rates`).
+15. `make unit` fails in `unit-control`. While the host stops reading during
+    a trace readout, the USB bridge drives WR# low on every second clock with
+    TXE# high, for as long as the pause lasts (625 edges in a 20 us pause).
+    The chip takes no byte then and the readout arrives whole, but the FT232H
+    data sheet forbids a write while TXE# is high. The USB chip model allows
+    WR# low for two edges after TXE# rises, which a bridge with registered
+    flags and strobes needs.
+16. The trace ring's wrap is not tested, because the ring holds 4,194,304
+    records and `trace_unit` has no parameter to make it smaller. Only a
+    readout across the end of the ring is tested.
