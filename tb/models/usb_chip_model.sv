@@ -160,6 +160,10 @@ module usb_chip_model #(
     period = CLOCK_PERIOD_PS * (1.0 - CLOCK_PPM * 1.0e-6);
     high = CLOCK_PERIOD_PS / 2;
     if (high < CLOCK_HIGH_MIN_PS || high > CLOCK_HIGH_MAX_PS) $fatal(1, "usb model: clock high time out of range");
+    if (OUTPUT_DELAY_PS <= 0 || OUTPUT_DELAY_PS > OUTPUT_VALID_MAX_PS)
+      $fatal(1, "usb model: output delay outside 0 to %0d ps", OUTPUT_VALID_MAX_PS);
+    // Pins are taken 1 ps before the edge, which is right for a zero hold time only
+    if (INPUT_HOLD_PS != 0) $fatal(1, "usb model: only a zero hold time is modelled");
     usb_clock = 1'b0;
     rise = CLOCK_OFFSET_PS;
     for (longint n = 1; ; n++) begin
