@@ -355,7 +355,8 @@ nextpnr packs it into the pin's I/O cell (it packs a flip-flop marked
 ``synth_ecp5``). Every data pin has its own release register, because a
 shared output-enable flip-flop cannot be packed into 32 cells. The Yosys
 black-box library that the flow reads lacks these four cells, so
-``sdram_io`` declares them as black boxes when ``SYNTHESIS`` is defined.
+``rtl/ecp5/io_cells.sv`` declares them as black boxes when ``SYNTHESIS`` is
+defined, once for every wrapper that needs them.
 
 Trace subsystem
 ---------------
@@ -416,11 +417,14 @@ readout request, USB to SDRAM   ``sync_handshake``      USB side held in reset w
 readout words, SDRAM to USB     ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
 SDRAM initialised, to USB       ``sync_level``          ``readout_sdram_ready`` low
 domain resets                   ``reset_sync``          asserted at once, released two clocks later
+other side up, to logic         ``sync_level``          reads as down in its own reset
 =============================== ======================= ==========================================
 
 Each FIFO side is held in reset while the other side's domain is, through a
 ``reset_sync`` of that domain's reset, because a FIFO whose write pointer
-returns to zero alone would show its read side stale words. The USB side
+returns to zero alone would show its read side stale words. The capture and
+the readout reader see the other side's reset through a ``sync_level`` of
+the ``reset_sync`` output, because that output asserts asynchronously. The USB side
 takes a readout request only when the previous readout's words have all
 left, so the reader is always idle when a request arrives.
 
