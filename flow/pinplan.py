@@ -100,7 +100,6 @@ CLOCKS = [
     ("usb_clock", "PORT", 60.0),
     ("core_clk", "NET", 50.0),
     ("sdram_clk", "NET", 100.0),
-    ("sdram_clock_shifted", "NET", 100.0),
     ("tx_left_clk", "NET", 125.0),
     ("tx_right_clk", "NET", 125.0),
     ("credit_rx_clk", "NET", 125.0),

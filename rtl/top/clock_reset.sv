@@ -10,7 +10,6 @@ module clock_reset (
   output logic core_reset,
   output logic sdram_clk,
   output logic sdram_reset,
-  output logic sdram_clock_shifted,
   output logic usb_clk,
   output logic usb_reset,
 
@@ -34,18 +33,15 @@ module clock_reset (
   logic       lower_left_locked;
 
   // PLL_UL, VCO 500 MHz from osc_left
-  // The SDRAM pin clock lags sdram_clk by 2.5 VCO periods (180 degrees), so
-  // commands and write data launched on sdram_clk are centred on the SDRAM's
-  // sampling edge. The SDRAM timing budget must confirm this phase.
+  // The SDRAM pin clock is forwarded by the trace unit's own ODDRX1F from
+  // sdram_clk, so the PLL has no shifted output.
   pll #(
-    .INPUT_DIVIDER       (1),
-    .FEEDBACK_DIVIDER    (10),
-    .OUTPUT_DIVIDER_0    (2),
-    .OUTPUT_DIVIDER_1    (5),
-    .OUTPUT_DIVIDER_2    (10),
-    .OUTPUT_DIVIDER_3    (5),
-    .OUTPUT_PHASE_3      (2),
-    .OUTPUT_FINE_PHASE_3 (4)
+    .INPUT_DIVIDER    (1),
+    .FEEDBACK_DIVIDER (10),
+    .OUTPUT_DIVIDER_0 (2),
+    .OUTPUT_DIVIDER_1 (5),
+    .OUTPUT_DIVIDER_2 (10),
+    .OUTPUT_ENABLE_3  (1'b0)
   ) upper_left (
     .clock_in  (osc_left),
     .reset     (1'b0),
@@ -108,8 +104,6 @@ module clock_reset (
     .enable    (1'b1),
     .clock_out (usb_clk)
   );
-
-  assign sdram_clock_shifted = upper_left_clock[3];
 
   // The credit edge clock takes its own ECLKSYNCB, and no divider because
   // credit_rx_clk comes from the same PLL. Without the ECLKSYNCB the router

@@ -2,7 +2,10 @@
 
 module fetch_engine_top
   import engine_pkg::*;
-(
+#(
+  // Lowered only by a testbench, to shorten the SDRAM power-up wait
+  parameter int SDRAM_POWER_UP_CLOCKS = 20000
+) (
   input  logic        osc_left,
   input  logic        osc_right,
 
@@ -42,7 +45,7 @@ module fetch_engine_top
 
   // clocks and resets
   logic core_clk, core_reset;
-  logic sdram_clk, sdram_reset, sdram_clock_shifted;
+  logic sdram_clk, sdram_reset;
   logic usb_clk, usb_reset;
   logic tx_left_edge, tx_left_clk, tx_left_reset;
   logic tx_right_edge, tx_right_clk, tx_right_reset;
@@ -57,7 +60,6 @@ module fetch_engine_top
     .core_reset           (core_reset),
     .sdram_clk            (sdram_clk),
     .sdram_reset          (sdram_reset),
-    .sdram_clock_shifted  (sdram_clock_shifted),
     .usb_clk              (usb_clk),
     .usb_reset            (usb_reset),
     .tx_left_edge         (tx_left_edge),
@@ -228,6 +230,8 @@ module fetch_engine_top
   // port engines and drain arbiter
   engine_config_t engine_config;
   engine_status_t engine_status;
+  trace_event_t [2*PORT_TRACE_SOURCES-1:0] port_trace_events;
+  trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events;
 
   engine_core core (
     .core_clk                  (core_clk),
@@ -283,30 +287,11 @@ module fetch_engine_top
     .credit_acknowledgement    (credit_acknowledgement),
     .credit_rejections         (credit_rejections),
     .credit_restarts           (credit_restarts),
-    .backend_trace_events      (),
-    .port_trace_events         ()
+    .backend_trace_events      (backend_trace_events),
+    .port_trace_events         (port_trace_events)
   );
 
-  logic        sdram_dq_drive;
-  logic [31:0] sdram_dq_out;
-
-  // SDRAM idle drive until its controller is built
-  assign sdram_clock   = sdram_clock_shifted;
-  assign sdram_cs_n    = 1'b1;
-  assign sdram_ras_n   = 1'b1;
-  assign sdram_cas_n   = 1'b1;
-  assign sdram_we_n    = 1'b1;
-  assign sdram_ba      = '0;
-  assign sdram_address = '0;
-  assign sdram_dqm     = '1;
-
-  // A constant 'z is read as X and would make the pins outputs, so the
-  // released bus is written as a tristate driver that is never enabled.
-  assign sdram_dq_drive = 1'b0;
-  assign sdram_dq_out   = '0;
-  assign sdram_dq       = sdram_dq_drive ? sdram_dq_out : 'z;
-
-  // trace unit readout and counters, tied off until the trace unit is built
+  // trace capture, SDRAM ring and readout
   logic        readout_request_valid;
   logic        readout_request_ready;
   logic [21:0] readout_first;
@@ -324,16 +309,50 @@ module fetch_engine_top
   logic        trace_enable;
   logic        trace_clear;
 
-  assign readout_request_ready = 1'b0;
-  assign readout_valid         = 1'b0;
-  assign readout_data          = '0;
-  assign readout_sdram_ready   = 1'b0;
-  assign trace_write_pointer   = '0;
-  assign trace_wraps           = '0;
-  assign trace_records         = '0;
-  assign trace_dropped         = '0;
-  assign sdram_initialised     = 1'b0;
-  assign sdram_refreshes       = '0;
+  localparam int TRACE_SOURCES = 2 * PORT_TRACE_SOURCES + BACKEND_TRACE_EVENTS;
+
+  // queue order: port A, port B, back end
+  trace_event_t [TRACE_SOURCES-1:0] trace_events;
+
+  assign trace_events = {backend_trace_events, port_trace_events};
+
+  trace_unit #(
+    .SOURCES         (TRACE_SOURCES),
+    .POWER_UP_CLOCKS (SDRAM_POWER_UP_CLOCKS)
+  ) trace (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .trace_events          (trace_events),
+    .trace_enable          (trace_enable),
+    .trace_clear           (trace_clear),
+    .trace_write_pointer   (trace_write_pointer),
+    .trace_wraps           (trace_wraps),
+    .trace_records         (trace_records),
+    .trace_dropped         (trace_dropped),
+    .sdram_initialised     (sdram_initialised),
+    .sdram_refreshes       (sdram_refreshes),
+    .sdram_clk             (sdram_clk),
+    .sdram_reset           (sdram_reset),
+    .sdram_clock           (sdram_clock),
+    .sdram_cs_n            (sdram_cs_n),
+    .sdram_ras_n           (sdram_ras_n),
+    .sdram_cas_n           (sdram_cas_n),
+    .sdram_we_n            (sdram_we_n),
+    .sdram_ba              (sdram_ba),
+    .sdram_address         (sdram_address),
+    .sdram_dq              (sdram_dq),
+    .sdram_dqm             (sdram_dqm),
+    .usb_clk               (usb_clk),
+    .usb_reset             (usb_reset),
+    .readout_request_valid (readout_request_valid),
+    .readout_request_ready (readout_request_ready),
+    .readout_first         (readout_first),
+    .readout_count         (readout_count),
+    .readout_valid         (readout_valid),
+    .readout_ready         (readout_ready),
+    .readout_data          (readout_data),
+    .readout_sdram_ready   (readout_sdram_ready)
+  );
 
   // register file
   logic        access_valid;
