@@ -195,6 +195,23 @@ Instance                                       Synchronizer          From       
 ``link_b_tx.tlp_fifo``                         FIFO storage          core_clk      tx_right_clk                  pass
 ``link_b_tx.tlp_fifo.read_pointer_sync``       gray pointer          tx_right_clk  core_clk      5    8.0        pass
 ``link_b_tx.tlp_fifo.write_pointer_sync``      gray pointer          core_clk      tx_right_clk  5    8.0        pass
+``trace.core_in_sdram``                        reset_sync            core_clk      sdram_clk     1               pass
+``trace.initialised_in_usb``                   level                 sdram_clk     usb_clk       1    10.0       pass
+``trace.readout_fifo``                         FIFO storage          sdram_clk     usb_clk                       pass
+``trace.readout_fifo.read_pointer_sync``       gray pointer          usb_clk       sdram_clk     10   10.0       pass
+``trace.readout_fifo.write_pointer_sync``      gray pointer          sdram_clk     usb_clk       10   10.0       pass
+``trace.record_fifo``                          FIFO storage          core_clk      sdram_clk                     pass
+``trace.record_fifo.read_pointer_sync``        gray pointer          sdram_clk     core_clk      5    10.0       pass
+``trace.record_fifo.write_pointer_sync``       gray pointer          core_clk      sdram_clk     5    10.0       pass
+``trace.request_sync``                         held data             usb_clk       sdram_clk     38   20.0       pass
+``trace.request_sync.acknowledge_sync``        handshake acknowledge sdram_clk     usb_clk       1    10.0       pass
+``trace.request_sync.request_sync``            handshake request     usb_clk       sdram_clk     1    10.0       pass
+``trace.sdram_in_core``                        reset_sync            sdram_clk     core_clk      1               pass
+``trace.sdram_in_usb``                         reset_sync            sdram_clk     usb_clk       1               pass
+``trace.status_sync``                          held data             sdram_clk     core_clk      103  40.0       pass
+``trace.status_sync.acknowledge_sync``         handshake acknowledge core_clk      sdram_clk     1    10.0       pass
+``trace.status_sync.request_sync``             handshake request     sdram_clk     core_clk      1    10.0       pass
+``trace.usb_in_sdram``                         reset_sync            usb_clk       sdram_clk     1               pass
 ``usb.request_crossing``                       held data             usb_clk       core_clk      49   40.0       pass
 ``usb.request_crossing.acknowledge_sync``      handshake acknowledge core_clk      usb_clk       1    16.7       pass
 ``usb.request_crossing.request_sync``          handshake request     usb_clk       core_clk      1    16.7       pass

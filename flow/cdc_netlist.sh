@@ -16,6 +16,7 @@ cells=/usr/local/share/yosys/ecp5/cells_bb.v
 echo "cdc: elaborating $# source files into $output"
 TMPDIR=/tmp yosys -q -l "${output%.json}.log" -p "
   read_slang -v $cells --empty-blackboxes $* --top fetch_engine_top;
+  flatten;
   proc;
   opt_clean;
   memory_collect;

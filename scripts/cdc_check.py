@@ -48,6 +48,15 @@ SYNCHRONOUS_PADS = {
     "usb_data": "usb_clk",
     "usb_rxf_n": "usb_clk",
     "usb_txe_n": "usb_clk",
+    "sdram_dq": "sdram_clk",
+}
+
+# I/O cell registers: clock, data and enable inputs, and the asynchronous
+# set or clear
+IO_REGISTERS = {
+    "OFS1P3BX": ("SCLK", "D", "SP", "PD"),
+    "OFS1P3DX": ("SCLK", "D", "SP", "CD"),
+    "IFS1P3DX": ("SCLK", "D", "SP", "CD"),
 }
 
 # Clock cells: what passes a clock through and what starts a new one
@@ -85,6 +94,17 @@ def parameter_bit(cell, name, index):
     return int(value[-1 - index]) if index < len(value) else 0
 
 
+# Give a cell of a module that Yosys flattened (one with an inout port,
+# which read_slang keeps as a module) the name that read_slang gives it.
+def flat_name(name):
+    if name.startswith("$flatten\\"):
+        name = name[len("$flatten\\"):]
+        if "$driver$" in name:
+            prefix, register = name.split("$driver$", 1)
+            name = f"$driver${prefix}{register}"
+    return name
+
+
 class Design:
     def __init__(self, path):
         with open(path) as handle:
@@ -94,7 +114,7 @@ class Design:
         if len(tops) != 1:
             raise CheckError(f"expected one top module in {path}, found {tops}")
         self.top = netlist["modules"][tops[0]]
-        self.cells = self.top["cells"]
+        self.cells = {flat_name(name): cell for name, cell in self.top["cells"].items()}
         self.names = defaultdict(list)
         for name, net in self.top["netnames"].items():
             for bit in net["bits"]:
@@ -288,6 +308,38 @@ class Analysis:
                 node = self.add_node(f"{cell_name}", "gearbox", domain, cell_name, module)
                 for port in ("D0", "D1", "D2", "D3", "RST"):
                     self.add_sink(node, domain, port, list(connections[port]), cell_name, module, f"{cell_name}.{port}")
+            elif kind in IO_REGISTERS:
+                clock, data, enable, clear = IO_REGISTERS[kind]
+                domain = self.domain_of(connections[clock][0], cell_name)
+                for bit in connections["Q"]:
+                    label = design.net_name(bit, cell.get("attributes", {}).get("src"))
+                    node = self.add_node(label, "flop", domain, cell_name, module)
+                    self.nodes[node]["bit"] = bit
+                    self.flop_count[domain] += 1
+                    self.state_driver[bit] = node
+                    self.add_sink(node, domain, "D", list(connections[data]), cell_name, module, label)
+                    self.add_sink(node, domain, "EN", list(connections[enable]), cell_name, module, label)
+                    self.add_sink(node, domain, "ARST", list(connections[clear]), cell_name, module, label)
+            elif kind == "ODDRX1F":
+                domain = self.domain_of(connections["SCLK"][0], cell_name)
+                node = self.add_node(f"{cell_name}", "gearbox", domain, cell_name, module)
+                for port in ("D0", "D1", "RST"):
+                    self.add_sink(node, domain, port, list(connections[port]), cell_name, module, f"{cell_name}.{port}")
+            elif kind == "BB":
+                # The pad's input side is launched by the chip on the bus,
+                # like an input port.
+                pad = [bit for bit in connections["B"] if isinstance(bit, int)]
+                name = design.ports.get(pad[0]) if pad else None
+                if name is None:
+                    raise CheckError(f"{cell_name}: BB pad is not a device port")
+                clock = SYNCHRONOUS_PADS.get(name.split("[")[0])
+                if clock is not None and clock in self.domain_names:
+                    domain = self.domain_names.index(clock)
+                else:
+                    domain = self.pseudo_domain(f"pad {name}")
+                for bit in connections["O"]:
+                    if isinstance(bit, int):
+                        self.state_driver[bit] = self.add_node(f"pad {name}", "pad", domain, cell_name, module)
             elif kind == "EHXPLLL":
                 lock = self.pseudo_domain("PLL lock")
                 for bit in connections.get("LOCK", []):
