@@ -32,15 +32,25 @@ module tb_top;
   wire  [12:0] sdram_address;
   wire  [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
-  logic        usb_clock = 1'b0;
+  wire         usb_clock;
   wire  [7:0]  usb_data;
-  logic        usb_rxf_n = 1'b1;
-  logic        usb_txe_n = 1'b1;
+  wire         usb_rxf_n;
+  wire         usb_txe_n;
   wire         usb_rd_n;
   wire         usb_wr_n;
   wire         usb_oe_n;
 
+  // The SDRAM power-up wait is cut from 200 us to 20 us to save run time, in
+  // this testbench only. A netlist keeps the full wait.
+`ifdef NETLIST
+  localparam int SDRAM_POWER_UP_CLOCKS = 20000;
+
   fetch_engine_top dut (
+`else
+  localparam int SDRAM_POWER_UP_CLOCKS = 2000;
+
+  fetch_engine_top #(.SDRAM_POWER_UP_CLOCKS(SDRAM_POWER_UP_CLOCKS)) dut (
+`endif
     .osc_left, .osc_right,
     .port_a_rx_clock, .port_a_rx_data, .port_a_tx_clock, .port_a_tx_data,
     .port_b_rx_clock, .port_b_rx_data, .port_b_tx_clock, .port_b_tx_data,
@@ -63,6 +73,27 @@ module tb_top;
   flash_model flash (
     .link_clock(backend_tx_clock), .link_data(backend_tx_data),
     .credit_clock(backend_credit_clock), .credit_data(backend_credit_data)
+  );
+
+  // The model delays sdram_clock by the board's 3.3 ns clock path itself
+  // (CLOCK_DELAY_PS), which the controller's fourth read edge relies on.
+  sdram_model #(.POWER_UP_CLOCKS(SDRAM_POWER_UP_CLOCKS)) sdram (
+    .sdram_clock, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_address, .sdram_dq,
+    .sdram_dqm,
+`ifdef NETLIST
+    .controller_drive(1'b0)
+`else
+    .controller_drive(!dut.trace.pins.data[0].release_out)
+`endif
+  );
+
+  usb_chip_model chip (
+    .usb_clock, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
+`ifdef NETLIST
+    .engine_drive(1'b0)
+`else
+    .engine_drive(dut.usb_drive)
+`endif
   );
 
   host_memory host ();
@@ -111,6 +142,8 @@ module tb_top;
   int          harness_passed = 0;
   int          harness_failed = 0;
   string       harness_failure = "";
+
+  `include "tb_trace_usb.svh"
 
   // Count one harness check
   function automatic void check(input bit ok, input string message);
@@ -243,6 +276,10 @@ module tb_top;
       "window":                 window = number;
       "drain_us":               drain_us = number;
       "link_up_timeout_us":     link_up_timeout_us = number;
+      "trace_readout":          trace_readout = number != 0;
+      "trace_readouts_during":  trace_readouts_during = number;
+      "trace_readout_every_us": trace_readout_every_us = number;
+      "expect_refreshes":       expect_refreshes = number;
       "prp1": begin
         host.directed_prp1_valid = 1;
         host.directed_prp1 = number;
@@ -432,15 +469,6 @@ module tb_top;
     end
   end
 
-  initial begin : usb_oscillator
-    real edge_time;
-    edge_time = 3000.0;
-    forever begin
-      #(longint'(edge_time) - $time);
-      usb_clock = ~usb_clock;
-      edge_time = edge_time + 1.0e6 / 120.0;
-    end
-  end
   /* verilator lint_on ZERODLY */
 
   // Hand outbound TLPs to the host model or the status scoreboard
@@ -570,7 +598,8 @@ module tb_top;
 
   // Give the number of failures seen so far
   function automatic int failures_seen();
-    return harness_failed + score.failed + host.errors + bridge_a.errors + bridge_b.errors + flash.errors;
+    return harness_failed + score.failed + host.errors + bridge_a.errors + bridge_b.errors + flash.errors +
+           sdram.errors + chip.errors;
   endfunction
 
   // Give the first failure seen
@@ -581,6 +610,8 @@ module tb_top;
     if (bridge_a.errors > 0) return {"bridge a: ", bridge_a.last_error};
     if (bridge_b.errors > 0) return {"bridge b: ", bridge_b.last_error};
     if (flash.errors > 0) return {"flash: ", flash.last_error};
+    if (sdram.errors > 0) return {"sdram: ", sdram.first_error};
+    if (chip.errors > 0) return {"usb: ", chip.first_error};
     return "";
   endfunction
 
@@ -763,6 +794,8 @@ module tb_top;
         #(US);
       #(10 * US);
       check_returns();
+      check_returns_over_usb();
+      check_trace();
       score.final_check();
       if (expect_reads_in_flight > 0)
         for (int port = 0; port < 2; port++)

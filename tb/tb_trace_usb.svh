@@ -1,0 +1,337 @@
+// Register and trace checks over the USB model
+
+  localparam logic [15:0] REG_TAGS_FREE_A        = 16'h040;
+  localparam logic [15:0] REG_TAGS_FREE_B        = 16'h044;
+  localparam logic [15:0] REG_CREDIT_FREE_A      = 16'h048;
+  localparam logic [15:0] REG_CREDIT_FREE_B      = 16'h04C;
+  localparam logic [15:0] REG_SLOTS_FREE         = 16'h050;
+  localparam logic [15:0] REG_COMMANDS_ACTIVE    = 16'h058;
+  localparam logic [15:0] REG_FRAMES_UNACKED     = 16'h05C;
+  localparam logic [15:0] REG_DROPPED_CPL_A      = 16'h060;
+  localparam logic [15:0] REG_DROPPED_CPL_B      = 16'h064;
+  localparam logic [15:0] REG_LINK_LOSS_A        = 16'h068;
+  localparam logic [15:0] REG_LINK_LOSS_B        = 16'h06C;
+  localparam logic [15:0] REG_TRACE_WRITE_POINTER = 16'h084;
+  localparam logic [15:0] REG_TRACE_WRAPS        = 16'h088;
+  localparam logic [15:0] REG_TRACE_RECORDS      = 16'h08C;
+  localparam logic [15:0] REG_TRACE_DROPPED      = 16'h090;
+  localparam logic [15:0] REG_SDRAM_STATUS       = 16'h094;
+
+  localparam int READOUT_CHUNK = 256;
+
+  // case settings of this part
+  bit          trace_readout = 1;
+  int          trace_readouts_during = 0;
+  longint      trace_readout_every_us = 100;
+  int          expect_refreshes = 0;
+  real         trace_max_mbps = 160.0;
+
+  // ring contents read so far, and the events seen at the capture input
+  logic [127:0] ring [$];
+  int           ring_read_to = 0;
+  logic [129:0] trace_seen [$];
+  logic [127:0] seen_port_a [$];
+  logic [127:0] seen_port_b [$];
+  logic [127:0] seen_backend [$];
+  longint       trace_events_seen = 0;
+  longint       trace_first_event_clock = -1;
+  longint       trace_last_event_time = 0;
+  longint       trace_writes = 0;
+  longint       trace_min_write_spacing = 1 << 30;
+  longint       trace_last_write_clock = -1;
+  longint       core_clocks = 0;
+
+  // Read one register over USB, failing the run on a bad status
+  task automatic usb_read(input logic [15:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    chip.register_read(address, data, status);
+    check(status == 8'h00, $sformatf("USB read of 0x%03h answered status 0x%02h", address, status));
+  endtask
+
+  task automatic usb_expect(input logic [15:0] address, input string name, input longint expected);
+    logic [31:0] data;
+    usb_read(address, data);
+    check(data == 32'(expected), $sformatf("%s read 0x%0h over USB, expected 0x%0h", name, data, expected));
+  endtask
+
+`ifndef NETLIST
+  // Record every event at the trace unit's input, by source group
+  always @(posedge dut.core_clk) begin : trace_probe
+    engine_pkg::trace_event_t event_entry;
+    int group;
+    if (dut.core_reset) begin
+      core_clocks <= 0;
+    end else begin
+      core_clocks <= core_clocks + 1;
+      if (dut.trace_enable)
+        for (int source = 0; source < 2 * engine_pkg::PORT_TRACE_SOURCES + engine_pkg::BACKEND_TRACE_EVENTS; source++) begin
+          event_entry = dut.trace_events[source];
+          if (!event_entry.valid) continue;
+          group = source < engine_pkg::PORT_TRACE_SOURCES ? 0 : source < 2 * engine_pkg::PORT_TRACE_SOURCES ? 1 : 2;
+          trace_seen.push_back({2'(group), event_entry.field1, event_entry.field0, event_entry.code, 2'b00,
+                                       event_entry.port, event_entry.command, event_entry.cid,
+                                       dut.trace.capture.timestamp});
+          trace_events_seen = trace_events_seen + 1;
+          trace_last_event_time = $time;
+          if (trace_first_event_clock < 0) trace_first_event_clock = core_clocks;
+        end
+      // spacing of the records handed to the SDRAM side
+      if (dut.trace.capture_valid && dut.trace.capture_ready) begin
+        if (trace_last_write_clock >= 0 && core_clocks - trace_last_write_clock < trace_min_write_spacing)
+          trace_min_write_spacing = core_clocks - trace_last_write_clock;
+        trace_last_write_clock = core_clocks;
+        trace_writes++;
+      end
+    end
+  end
+`endif
+
+  // Read the ring from where the last readout stopped up to the write pointer
+  task automatic read_ring_to_pointer();
+    logic [31:0] pointer;
+    logic [31:0] wraps;
+    logic [127:0] records [];
+    logic [7:0] status;
+    int count;
+    usb_read(REG_TRACE_WRITE_POINTER, pointer);
+    usb_read(REG_TRACE_WRAPS, wraps);
+    check(wraps == 0, $sformatf("TRACE_WRAPS %0d, the ring must not wrap in a testbench run", wraps));
+    while (ring_read_to < int'(pointer) && failures_seen() == 0) begin
+      count = int'(pointer) - ring_read_to;
+      if (count > READOUT_CHUNK) count = READOUT_CHUNK;
+      chip.trace_readout(24'(ring_read_to), count, records, status);
+      check(status == 8'h00, $sformatf("readout of %0d records at %0d answered status 0x%02h", count, ring_read_to,
+                                       status));
+      check(records.size() == count, $sformatf("readout of %0d records at %0d gave %0d", count, ring_read_to,
+                                               records.size()));
+      if (status != 8'h00 || records.size() != count) return;
+      foreach (records[i]) ring.push_back(records[i]);
+      ring_read_to += count;
+    end
+  endtask
+
+  // Read the ring out now and then while the traffic runs
+  initial begin : readouts_during_traffic
+    wait (configured);
+    if (trace_readouts_during > 0) begin
+      wait (first_command_time >= 0);
+      for (int readout = 0; readout < trace_readouts_during && !traffic_done && failures_seen() == 0; readout++) begin
+        #(trace_readout_every_us * US);
+        if (traffic_done) break;
+        read_ring_to_pointer();
+        $display("[%9.1f us] trace: readout %0d during traffic, %0d records read", $time / 1.0e6, readout + 1,
+                 ring_read_to);
+      end
+    end
+  end
+
+  // Give the source group of a ring record, 3 for a start or drop record
+  function automatic int record_group(input logic [127:0] record);
+    logic [7:0] code;
+    code = record[63:56];
+    if (code == engine_pkg::TRACE_STARTED || code == engine_pkg::TRACE_DROP_MARKER) return 3;
+    if (code inside {[8'h06:8'h0A], [8'h18:8'h1C]}) return 2;
+    return record[53] ? 1 : 0;
+  endfunction
+
+  // Count the events of one code and group among those seen
+  function automatic int seen_count(input int group, input logic [7:0] code);
+    int count;
+    count = 0;
+    foreach (trace_seen[i]) if (trace_seen[i][129:128] == group && trace_seen[i][63:56] == code) count++;
+    return count;
+  endfunction
+
+  // Split the events seen by source group
+  function automatic void split_seen();
+    seen_port_a.delete();
+    seen_port_b.delete();
+    seen_backend.delete();
+    foreach (trace_seen[i])
+      case (trace_seen[i][129:128])
+        2'd0:    seen_port_a.push_back(trace_seen[i][127:0]);
+        2'd1:    seen_port_b.push_back(trace_seen[i][127:0]);
+        default: seen_backend.push_back(trace_seen[i][127:0]);
+      endcase
+  endfunction
+
+  function automatic int seen_size(input int group);
+    return group == 0 ? seen_port_a.size() : group == 1 ? seen_port_b.size() : seen_backend.size();
+  endfunction
+
+  function automatic logic [127:0] seen_at(input int group, input int index);
+    return group == 0 ? seen_port_a[index] : group == 1 ? seen_port_b[index] : seen_backend[index];
+  endfunction
+
+  // Compare the ring with the events seen
+  task automatic check_trace();
+    logic [31:0] records_register;
+    logic [31:0] dropped_register;
+    logic [31:0] pointer;
+    logic [31:0] sdram_status;
+    logic [31:0] previous;
+    int position [3];
+    longint unmatched;
+    longint marker_total;
+    longint event_records;
+    bit found;
+    real seconds;
+    real records_per_second;
+
+    // let the last records reach the ring and the copies settle
+    while ($time - trace_last_event_time < 10 * US) #(US);
+    previous = 32'hFFFF_FFFF;
+    usb_read(REG_TRACE_RECORDS, records_register);
+    while (records_register != previous) begin
+      previous = records_register;
+      #(4 * US);
+      usb_read(REG_TRACE_RECORDS, records_register);
+    end
+    usb_read(REG_TRACE_DROPPED, dropped_register);
+    usb_read(REG_TRACE_WRITE_POINTER, pointer);
+    usb_read(REG_SDRAM_STATUS, sdram_status);
+    check(sdram_status[0], "SDRAM_STATUS says the SDRAM is not initialised");
+    check(pointer == records_register, $sformatf("TRACE_WRITE_POINTER %0d differs from TRACE_RECORDS %0d", pointer,
+                                                 records_register));
+    $display("trace: %0d records, %0d events dropped, %0d events seen, %0d SDRAM refreshes", records_register,
+             dropped_register, trace_events_seen, sdram_status[31:16]);
+    if (expect_refreshes > 0)
+      check(sdram_status[31:16] >= expect_refreshes, $sformatf("%0d SDRAM refreshes, expected at least %0d",
+                                                               sdram_status[31:16], expect_refreshes));
+
+`ifndef NETLIST
+    // writer rate
+    if (trace_writes > 1) begin
+      seconds = real'(trace_last_write_clock - trace_first_event_clock) * 20.0e-9;
+      records_per_second = seconds > 0.0 ? real'(records_register) / seconds : 0.0;
+      $display("trace: %0d records handed to the ring, at least %0d core clocks apart, %0.3f M records/s (%0.1f MB/s) over %0.1f us, so the ring holds %0.2f s at this rate",
+               trace_writes, trace_min_write_spacing, records_per_second / 1.0e6, records_per_second * 16.0 / 1.0e6,
+               seconds * 1.0e6, records_per_second > 0.0 ? 4194304.0 / records_per_second : 0.0);
+      check(trace_min_write_spacing >= 5, $sformatf("two records handed to the ring %0d core clocks apart, below 5",
+                                                    trace_min_write_spacing));
+      check(records_per_second * 16.0 / 1.0e6 <= trace_max_mbps,
+            $sformatf("trace writer at %0.1f MB/s, above %0.1f MB/s", records_per_second * 16.0 / 1.0e6,
+                      trace_max_mbps));
+    end
+`endif
+
+    if (!trace_readout) begin
+      $display("trace: ring not read out in this case");
+      return;
+    end
+    read_ring_to_pointer();
+    check(ring.size() == int'(records_register), $sformatf("read %0d records, TRACE_RECORDS is %0d", ring.size(),
+                                                          records_register));
+    if (ring.size() == 0) begin
+      check(0, "trace ring is empty");
+      return;
+    end
+    check(ring[0][63:56] == engine_pkg::TRACE_STARTED, $sformatf("record 0 has code 0x%02h, not the start record",
+                                                     ring[0][63:56]));
+
+`ifdef NETLIST
+    $display("netlist: trace records not compared with events, because the netlist has no trace_events hierarchy");
+`else
+    // match every event record, per source group in order, and count the gaps
+    split_seen();
+    position = '{0, 0, 0};
+    unmatched = 0;
+    marker_total = 0;
+    event_records = 0;
+    for (int i = 1; i < ring.size(); i++) begin
+      int group;
+      group = record_group(ring[i]);
+      if (group == 3) begin
+        if (ring[i][63:56] == engine_pkg::TRACE_STARTED) begin
+          check(0, $sformatf("record %0d is a second start record", i));
+          continue;
+        end
+        marker_total += ring[i][95:64];
+        check(ring[i][127:96] == 32'(marker_total),
+              $sformatf("drop marker %0d gives %0d dropped in total, the markers so far add up to %0d", i,
+                        ring[i][127:96], marker_total));
+        continue;
+      end
+      event_records++;
+      found = 0;
+      for (int j = position[group]; j < seen_size(group); j++)
+        if (seen_at(group, j) == ring[i]) begin
+          for (int k = position[group]; k < j && unmatched + k - position[group] < 12; k++)
+            $display("trace: event %032h on %s not in the ring before record %0d", seen_at(group, k),
+                     group == 2 ? "the back end" : group == 1 ? "port b" : "port a", i);
+          unmatched += j - position[group];
+          position[group] = j + 1;
+          found = 1;
+          break;
+        end
+      check(found, $sformatf("record %0d (%032h) is no event seen in order on %s", i, ring[i],
+                             group == 2 ? "the back end" : group == 1 ? "port b" : "port a"));
+      if (!found) return;
+    end
+    for (int group = 0; group < 3; group++) begin
+      $display("trace: %s, %0d events seen, %0d matched up to the last record",
+               group == 2 ? "back end" : group == 1 ? "port b" : "port a", seen_size(group), position[group]);
+      unmatched += seen_size(group) - position[group];
+    end
+    $display("trace: %0d event records and %0d drop markers compared with %0d events, %0d events not recorded",
+             event_records, ring.size() - 1 - event_records, trace_events_seen, unmatched);
+    check(unmatched == marker_total && unmatched == dropped_register,
+          $sformatf("%0d events not recorded, markers count %0d, TRACE_DROPPED %0d", unmatched, marker_total,
+                    dropped_register));
+    check(event_records + dropped_register == trace_events_seen,
+          $sformatf("%0d event records and %0d dropped, %0d events seen", event_records, dropped_register,
+                    trace_events_seen));
+
+    // events against the models
+    for (int port = 0; port < 2; port++) begin
+      check(seen_count(port, engine_pkg::TRACE_COMMAND_END) == score.statuses[port],
+            $sformatf("port %0d: %0d command-ended events, the scoreboard saw %0d status entries", port,
+                      seen_count(port, engine_pkg::TRACE_COMMAND_END), score.statuses[port]));
+      check(seen_count(port, engine_pkg::TRACE_LINK_DOWN) == link_losses[port],
+            $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times", port,
+                      seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port]));
+      if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains == 0 &&
+          link_losses[0] + link_losses[1] == 0 && host.bad_pointer_rate == 0.0)
+        check(seen_count(port, engine_pkg::TRACE_READ_DONE) == host.reads[port],
+              $sformatf("port %0d: %0d read-done events, the host answered %0d reads", port,
+                        seen_count(port, engine_pkg::TRACE_READ_DONE), host.reads[port]));
+    end
+    if (link_losses[0] + link_losses[1] == 0) begin
+      check(seen_count(0, engine_pkg::TRACE_POISONED) + seen_count(1, engine_pkg::TRACE_POISONED) == host.poisoned,
+            $sformatf("%0d poisoned-completion events, %0d injected", seen_count(0, engine_pkg::TRACE_POISONED) +
+                      seen_count(1, engine_pkg::TRACE_POISONED), host.poisoned));
+      check(seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) + seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL) == host.bad_status,
+            $sformatf("%0d unsuccessful-completion events, %0d injected", seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) +
+                      seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL), host.bad_status));
+      check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,
+            $sformatf("%0d completion-timeout events, %0d completions dropped", seen_count(0, engine_pkg::TRACE_TIMEOUT) +
+                      seen_count(1, engine_pkg::TRACE_TIMEOUT), host.dropped));
+    end
+`endif
+  endtask
+
+  // Read the end-of-run counters over USB
+  task automatic check_returns_over_usb();
+    usb_expect(REG_TAGS_FREE_A, "TAGS_FREE_A", TAG_COUNT);
+    usb_expect(REG_TAGS_FREE_B, "TAGS_FREE_B", TAG_COUNT);
+    usb_expect(REG_CREDIT_FREE_A, "CREDIT_FREE_A", CREDIT_BEATS);
+    usb_expect(REG_CREDIT_FREE_B, "CREDIT_FREE_B", CREDIT_BEATS);
+    usb_expect(REG_SLOTS_FREE, "SLOTS_FREE", {8'(BUFFER_SLOTS), 8'(BUFFER_SLOTS)});
+    usb_expect(REG_COMMANDS_ACTIVE, "COMMANDS_ACTIVE", 0);
+    usb_expect(REG_FRAMES_UNACKED, "FRAMES_UNACKED", 0);
+    usb_expect(REG_LINK_LOSS_A, "LINK_LOSS_A", link_losses[0]);
+    usb_expect(REG_LINK_LOSS_B, "LINK_LOSS_B", link_losses[1]);
+    if (host.late == 0 && link_losses[0] + link_losses[1] == 0) begin
+      usb_expect(REG_DROPPED_CPL_A, "DROPPED_CPL_A", 0);
+      usb_expect(REG_DROPPED_CPL_B, "DROPPED_CPL_B", 0);
+    end else begin
+      logic [31:0] dropped [2];
+      usb_read(REG_DROPPED_CPL_A, dropped[0]);
+      usb_read(REG_DROPPED_CPL_B, dropped[1]);
+      $display("usb: DROPPED_CPL_A %0d, DROPPED_CPL_B %0d, with %0d late completions sent", dropped[0], dropped[1],
+               host.late);
+      check(dropped[0] + dropped[1] <= 32'(host.late + host.completions[0] + host.completions[1]),
+            "more dropped completions than completions sent");
+    end
+    $display("usb: %s", chip.summary());
+  endtask
