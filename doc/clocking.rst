@@ -27,7 +27,7 @@ Clock             MHz Source                                                    
 ``port_a_rx_clk`` 125 ``port_a_rx_clock`` (N6, PCLKT7_0), ECLKSYNCB, CLKDIVF              ECLKSYNC1_BK7 X0/Y46, CLKDIV1 X0/Y46, DCCA X3/Y46/LDCC1                          1188
 ``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
 ``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
-``sdram_clk``     100 PLL_UL CLKOS                                                        none, no logic yet                                                               0
+``sdram_clk``     100 PLL_UL CLKOS                                                        not yet routed with the trace unit                                               1703
 ``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       seed 1 routed, sites not recorded                                                325
 ================= === =================================================================== ================================================================================ =========
 
@@ -36,7 +36,8 @@ lanes. ``tx_left_edge`` reaches bank 6 and bank 7 on ECLK0 (ECLKBUF0 at
 X0/Y47 and X0/Y46), ``tx_right_edge`` reaches bank 2 on ECLK0, the two receive
 edge clocks use ECLK1 of banks 7 and 2, and ``credit_rx_edge`` (PLL_LL CLKOP)
 uses ECLK1 of bank 6 through its own ECLKSYNCB (ECLKSYNC1_BK6 at X0/Y47).
-``sdram_clock_shifted`` (PLL_UL CLKOS3) drives only the SDRAM clock pin.
+``sdram_clock`` is forwarded from ``sdram_clk`` by the ODDRX1F in its own I/O
+cell, so PLL_UL CLKOS3 is not used.
 
 ``core_clk``, ``sdram_clk`` and ``tx_left_clk`` come from one VCO, so their
 edges keep a fixed relation. The design does not rely on it. Every crossing

@@ -845,10 +845,7 @@ With CAS latency 3 the SDRAM drives read word 0 after its clock edge two
 clocks after the READ and holds it until after the next edge. Counting the
 timing budget's read edge 2 from that edge, the controller takes word 0 on
 the fourth ``sdram_clk`` edge after the edge that launches the READ from its
-I/O register, and one word on every edge after that. The SDRAM timing budget
-names the fifth edge because it counts from the edge CL clocks after the
-READ, which is one edge late for the data sheet's definition of CAS latency.
-The fourth edge relies on the delay of the board and pads, so a testbench
+I/O register, and one word on every edge after that. The fourth edge relies on the delay of the board and pads, so a testbench
 must give it too. The testbench's SDRAM model, which changes each word tOH
 after its clock edge, lines up with the fourth edge when ``sdram_clock``
 reaches it 3.3 ns late (the budget's clock path). Without that delay each
@@ -1021,7 +1018,7 @@ Clocks
 Clock               Frequency  Source
 =================== ========== ==========================================================
 ``core_clk``        50 MHz     PLL_UL from ``osc_left`` (VCO 500 MHz)
-``sdram_clk``       100 MHz    PLL_UL, and a phase-shifted copy forwarded to ``sdram_clock``
+``sdram_clk``       100 MHz    PLL_UL, forwarded to ``sdram_clock`` by an ODDRX1F at 180 degrees
 ``usb_clk``         60 MHz     ``usb_clock``
 ``port_a_rx_clk``   125 MHz    ``port_a_rx_clock`` through bank 7 ECLKSYNCB and CLKDIVF
 ``port_b_rx_clk``   125 MHz    ``port_b_rx_clock`` through bank 2 ECLKSYNCB and CLKDIVF

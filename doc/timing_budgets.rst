@@ -180,11 +180,12 @@ Margin either side of the trained centre            268 ps  sum
 SDRAM
 -----
 
-The SDRAM controller is not built. This budget is for the planned interface:
-every address, command, mask and data register sits in its I/O cell and is
-clocked by ``sdram_clk`` (PLL_UL CLKOS through a DCCA), and the SDRAM clock is
-PLL_UL CLKOS3, 180 degrees later, driven to ``sdram_clock`` as the RTL does
-now. The budget uses CAS latency 3. At CAS latency 2 the access time grows by
+Every address, command, mask and data register sits in its I/O cell and is
+clocked by ``sdram_clk`` (PLL_UL CLKOS through a DCCA). The RTL forwards the
+SDRAM clock from an ODDRX1F in the ``sdram_clock`` I/O cell, clocked by
+``sdram_clk`` with D0 low and D1 high, so it lags by 180 degrees (the ODDRX1F
+rows below). The PLL output rows are kept for the earlier CLKOS3 forwarding,
+which the RTL no longer uses. The budget uses CAS latency 3. At CAS latency 2 the access time grows by
 1.1 ns and every read setup slack below shrinks by the same amount.
 
 .. budget table sdram_figures
@@ -222,9 +223,11 @@ The write path is met when the SDRAM clock rises between tIS after the
 command changes at the SDRAM and tIH before it changes again. The read path
 takes the SDRAM's data on the ``sdram_clk`` edge that gives the larger of the
 two slacks. The read edge column counts from the ``sdram_clk`` edge whose
-shifted copy clocks the data out of the SDRAM, so with CAS latency 3 the
-controller must take read data on the fifth ``sdram_clk`` edge after the one
-that launched the READ command.
+shifted copy clocks the data out of the SDRAM. With CAS latency 3 the SDRAM
+drives word 0 after the shifted edge two clocks after the one that samples the
+READ, so read edge 2 is the fourth ``sdram_clk`` edge after the one that
+launched the READ command, which is where the controller takes it
+(``READ_CAPTURE_EDGE``).
 
 .. budget table sdram_slack
 
@@ -266,14 +269,11 @@ Phase (degrees) Write setup Write hold Read, worst Worst
 
 .. end budget table
 
-Note that the present SDRAM clock reaches its pad through 3.3 ns of general
-routing, which nextpnr neither times nor holds fixed between runs, while the
-commands go through the global network. A change of that route by more than
-2 ns uses up the write hold slack at low insertion delay. The SDRAM
-controller should therefore forward the clock with an ODDRX1F in the
-``sdram_clock`` I/O cell, clocked by ``sdram_clk`` with D0 low and D1 high.
-That keeps 180 degrees, frees CLKOS3, and makes every slack independent of
-the insertion delay, as the ODDRX1F rows show.
+The CLKOS3 forwarding reached its pad through 3.3 ns of general routing,
+which nextpnr neither times nor holds fixed between runs, and a change of
+that route by more than 2 ns used up the write hold slack at low insertion
+delay. The ODDRX1F forwarding keeps 180 degrees, frees CLKOS3, and makes every
+slack independent of the insertion delay, as the ODDRX1F rows show.
 
 USB synchronous FIFO
 --------------------

@@ -91,6 +91,10 @@ comment. An unknown key or a value that does not parse fails the run.
 | `timeout_us` | 2000 | simulated time limit of the run |
 | `link_up_timeout_us` | 400 | simulated time by which the links must be up |
 | `drain_us` | 60 | simulated time allowed for the back end, late completions and a forced retrain to settle (up to six times this) |
+| `trace_readout` | 1 | 1 reads the whole trace ring over USB at the end of the run and compares it with the events, 0 checks only the trace registers and the writer rate |
+| `trace_readouts_during` | 0 | readouts of the new part of the ring while the traffic runs |
+| `trace_readout_every_us` | 100 | time between those readouts |
+| `expect_refreshes` | | fewest SDRAM refreshes that `SDRAM_STATUS` must count at the end |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
@@ -179,9 +183,59 @@ When the time limit is reached, the testbench prints these counters, each
 port's `commands_active`, the bridges' flow-control counts and the flash
 side's alignment, to show where traffic stopped.
 
+The testbench then reads the same figures over the USB chip model, and a
+read that times out or is not answered with status 0 fails the run:
+
+| Register | Expected |
+|---|---|
+| `TAGS_FREE_A`, `TAGS_FREE_B` | 32 |
+| `CREDIT_FREE_A`, `CREDIT_FREE_B` | 352 |
+| `SLOTS_FREE` | `0x0808` |
+| `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
+| `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge |
+| `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
+
 The throughput line gives the back-end payload of each port over the time
 from the first command to the last frame. With `target_mbps` set, a lower
 total fails the run.
+
+## Trace comparison
+
+The testbench records every valid entry of `dut.trace_events` in each core
+clock while `TRACE_CONTROL` enables the trace, with the capture's timestamp of
+that clock, and sorts the events into three source groups: port A, port B and
+the back end. When the run has drained, it waits until `TRACE_RECORDS` stops
+changing and reads `TRACE_RECORDS`, `TRACE_WRITE_POINTER`, `TRACE_WRAPS`,
+`TRACE_DROPPED` and `SDRAM_STATUS` over USB. With `trace_readout 1` it reads
+the ring up to the write pointer in readouts of 256 records, and checks:
+
+* record 0 is the start record and no other start record follows,
+* every event record equals, all 16 bytes, the next event of its source group
+  in the order seen, where the events that it skips count as not recorded,
+* each drop marker's total equals the sum of the markers so far,
+* the events not recorded equal the markers' total and `TRACE_DROPPED`, and
+  the event records plus `TRACE_DROPPED` equal the events seen,
+* `TRACE_RECORDS` equals the write pointer and the records read, and
+  `TRACE_WRAPS` is 0.
+
+The events are also checked against the models: the command-ended events of
+each port equal the status entries of the scoreboard and its link-down events
+the losses that the bridge saw. Without any injected error or link loss, the
+read-done events of each port equal the reads that the host answered, and
+without a link loss the poisoned, unsuccessful and timeout events equal the
+injected poisoned, bad-status and dropped completions.
+
+The testbench also times every record that the capture hands to the SDRAM
+side. Two records less than five core clocks apart, or an average writer rate
+above 160 MB/s from the first event to the last record, fail the run. The
+line `trace: ... records/s` gives the rate and the ring depth in seconds at it.
+
+Note that the comparison takes the expected events from the engine's own
+trace event ports. It checks capture, queue, drops, ring and readout exactly,
+but it checks the events themselves only through the counts above. The
+position of each drop within its marker interval is not checked, only the
+totals. A readout costs about 0.55 us of simulated time per record, so a
+case that records thousands of events sets `trace_readout 0`.
 
 ## Measured runs
 
@@ -210,7 +264,16 @@ The four-state run passes, see below.
 
 ## SDRAM and USB chip models
 
-`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM on the device pins. It
+`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM on the device pins
+(`sdram` in `tb_top`), and `tb/models/usb_chip_model.sv` is the USB FIFO
+bridge chip on the USB pins (`chip`). The top-level testbench shortens the
+SDRAM power-up wait to 2000 clocks (20 us) through the parameter
+`SDRAM_POWER_UP_CLOCKS` of `fetch_engine_top`, in the testbench only, and a
+netlist run keeps the full 20000 clocks. No extra clock delay is placed in
+`tb_top`, because the model's own `CLOCK_DELAY_PS` of 3.3 ns is the board's
+clock path on which the controller's fourth read edge relies.
+
+`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM. It
 stores words sparsely, indexed by word address `{row, bank, column}`, so word
 `w` of the specification's SDRAM mapping is index `w`. It takes commands on
 `sdram_clock` delayed by `CLOCK_DELAY_PS` and checks every figure of the
