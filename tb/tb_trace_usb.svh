@@ -96,7 +96,7 @@
     usb_read(REG_TRACE_WRITE_POINTER, pointer);
     usb_read(REG_TRACE_WRAPS, wraps);
     check(wraps == 0, $sformatf("TRACE_WRAPS %0d, the ring must not wrap in a testbench run", wraps));
-    while (ring_read_to < int'(pointer) && failures_seen() == 0) begin
+    while (ring_read_to < int'(pointer)) begin
       count = int'(pointer) - ring_read_to;
       if (count > READOUT_CHUNK) count = READOUT_CHUNK;
       chip.trace_readout(24'(ring_read_to), count, records, status);
