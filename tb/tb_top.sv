@@ -97,6 +97,11 @@ module tb_top;
   int          credit_loss_duration_ns [$];
   longint      drain_us = 60;
   longint      link_up_timeout_us = 400;
+  int          expect_duplicates = 0;
+  int          expect_rejections = 0;
+  int          expect_training_blocks = 0;
+  int          max_timeout_replays = -1;
+  real         max_frames_per_unit = 0.0;
 
   // run state
   bit          configured = 0;
@@ -241,17 +246,71 @@ module tb_top;
       "window":                 window = number;
       "drain_us":               drain_us = number;
       "link_up_timeout_us":     link_up_timeout_us = number;
+      "flash_expected":         flash.initial_expected = number;
+      "flash_restarts":         flash.initial_restarts = number;
+      "expect_duplicates":      expect_duplicates = number;
+      "expect_rejections":      expect_rejections = number;
+      "expect_training_blocks": expect_training_blocks = number;
+      "max_timeout_replays":    max_timeout_replays = number;
+      "flip_frame", "lose_start", "corrupt_abort": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          if (!parse_number(words[w], number) || number < 1) begin
+            check(0, $sformatf("%s: %s entry '%s' is not a frame count from 1", where, key, words[w]));
+            continue;
+          end
+          case (key)
+            "flip_frame": flash.flip_frames.push_back(number);
+            "lose_start": flash.lose_starts.push_back(number);
+            default:      flash.corrupt_aborts.push_back(number);
+          endcase
+        end
+        return;
+      end
+      "reject_repeat", "ack_hold", "credit_drop": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          longint first;
+          longint second;
+          colon[0] = -1;
+          for (int i = 0; i < words[w].len(); i++) if (words[w].getc(i) == ":") colon[0] = i;
+          if (colon[0] < 1 || !parse_number(words[w].substr(0, colon[0] - 1), first) ||
+              !parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), second) || first < 0 || second < 1 ||
+              key == "reject_repeat" && (words.size() > 1 || first < 1)) begin
+            check(0, $sformatf("%s: %s entry '%s' does not parse", where, key, words[w]));
+            continue;
+          end
+          case (key)
+            "reject_repeat": begin
+              flash.reject_frame = first;
+              flash.reject_times = second;
+            end
+            "ack_hold": begin
+              flash.ack_hold_start.push_back(1.0e6 * first);
+              flash.ack_hold_end.push_back(1.0e6 * (first + second));
+            end
+            default: begin
+              flash.drop_start.push_back(1.0e6 * first);
+              flash.drop_count.push_back(second);
+            end
+          endcase
+        end
+        return;
+      end
       "prp1": begin
         host.directed_prp1_valid = 1;
         host.directed_prp1 = number;
       end
-      "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "target_mbps": begin
+      "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "target_mbps", "flip_rate",
+      "max_frames_per_unit": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
           "bad_status_rate":  host.bad_status_rate = rate;
           "drop_rate":        host.drop_rate = rate;
           "bad_pointer_rate": host.bad_pointer_rate = rate;
+          "flip_rate":        flash.flip_rate = rate;
+          "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
         endcase
         return;
@@ -450,10 +509,25 @@ module tb_top;
     end
     key = score.check_status(port, tlp);
     if (key >= 0) begin
+      check_acknowledged(port, key);
       host.retire(key);
       if ((score.statuses[0] + score.statuses[1]) % progress_every == 0) show_progress();
     end
   endtask
+
+  // Check that a status follows the acknowledgement of the command's last frame
+  function automatic void check_acknowledged(input int port, input int key);
+    int cid;
+    bit success;
+    cid = score.cid_of[key];
+    success = score.status_code[key] == SC_SUCCESS;
+    if (!success && score.units_seen[key] == 0) return;
+    check(flash.command_acknowledged(port, cid) && (success ? score.units_seen[key] == score.units_of[key]
+                                                            : score.aborted[key]),
+          $sformatf("port %0d CID 0x%04h has %s status with %0d of %0d units and %s accepted, acknowledged %0d", port,
+                    cid, success ? "a success" : "an error", score.units_seen[key], score.units_of[key],
+                    score.aborted[key] ? "its abort frame" : "no abort frame", flash.command_acknowledged(port, cid)));
+  endfunction
 
   // Serve one port: outbound TLPs, completions and link-loss bookkeeping
   task automatic serve_port(input int port);
@@ -633,6 +707,7 @@ module tb_top;
 `endif
     check(flash.all_buffers_free(), $sformatf("flash side still holds %0d unit buffers", flash.buffers_in_use));
     check(flash.frames_bad_crc == 0, $sformatf("%0d back-end frames failed their CRC-32", flash.frames_bad_crc));
+    flash.final_check();
     for (int port = 0; port < 2; port++) begin
       check(host.reads_in_flight[port] == 0 && host.pending_count(port) == 0,
             $sformatf("port %0d: %0d reads still outstanding at the host, %0d completions queued", port,
@@ -661,6 +736,33 @@ module tb_top;
       check(total >= target_mbps, $sformatf("throughput %0.1f MB/s below the target of %0.1f MB/s", total,
                                             target_mbps));
   endtask
+
+  // Report the back end's replays and check the case's limits on them
+  function automatic void check_back_end();
+    int units;
+    units = score.frames[0] + score.frames[1];
+    $display("back end: %0d data frames on the wire for %0d units, %0d abort frames, %0d rejections counted (%0d frames rejected), %0d duplicates, %0d replays (%0d on timeout), %0d training blocks after the restart, %0d restarts",
+             flash.data_frames_on_wire, units, flash.abort_frames_on_wire, flash.rejections, flash.rejected_frames,
+             flash.duplicates, flash.replays, flash.timeout_replays, flash.retraining_blocks, flash.restarts);
+    $display("back end faults: %0d bits flipped, %0d start symbols destroyed, %0d abort frames corrupted, %0d forced rejections, %0d credit messages dropped, %0d acknowledgement holds",
+             flash.flips_done, flash.starts_lost, flash.aborts_corrupted, flash.forced_rejections,
+             flash.messages_dropped, flash.ack_holds_done);
+    check(flash.duplicates >= expect_duplicates,
+          $sformatf("%0d duplicate frames, expected at least %0d", flash.duplicates, expect_duplicates));
+    check(flash.rejections >= expect_rejections,
+          $sformatf("%0d rejections counted, expected at least %0d", flash.rejections, expect_rejections));
+    check(flash.retraining_blocks >= expect_training_blocks,
+          $sformatf("%0d training blocks after the restart, expected at least %0d", flash.retraining_blocks,
+                    expect_training_blocks));
+    if (max_timeout_replays >= 0)
+      check(flash.timeout_replays <= max_timeout_replays,
+            $sformatf("%0d replays without a new rejection, at most %0d allowed", flash.timeout_replays,
+                      max_timeout_replays));
+    if (max_frames_per_unit > 0.0)
+      check(units > 0 && real'(flash.data_frames_on_wire) < max_frames_per_unit * units,
+            $sformatf("%0d data frames on the wire for %0d units, limit %0.2f per unit", flash.data_frames_on_wire,
+                      units, max_frames_per_unit));
+  endfunction
 
   // Run the case
   initial begin : main
@@ -765,6 +867,7 @@ module tb_top;
                   $sformatf("port %0d had at most %0d commands sent and not freed, expected %0d", port,
                             max_commands_queued[port], expect_commands_queued));
       report_throughput();
+      check_back_end();
     end
 
     // report

@@ -13,34 +13,75 @@ module flash_model (
   localparam logic [43:0] TRAINING = 44'h111_1111_1111;
   localparam logic [43:0] MARKER = 44'h777_7777_7777;
   localparam logic [43:0] IDLE = 44'hBCC_CCCC_CCCC;
-  localparam logic [31:0] CREDIT_TRAINING = 32'h1111_1111;
+  localparam logic [63:0] CREDIT_TRAINING = 64'h1111_1111_1111_1111;
+  localparam logic [7:0]  CREDIT_SYNC = 8'hB5;
   localparam int PAYLOAD_SYMBOLS = 745;
   localparam int PAYLOAD_BYTES = 4096;
   localparam int REALIGN_AFTER = 4;
+  localparam int NUMBER_WINDOW = 2048;
+  localparam int TYPE_DATA = 1;
+  localparam int TYPE_ABORT = 2;
+  localparam int TYPE_RESTART = 3;
   localparam real NOMINAL_UI_PS = 2000.0;
 
-  // Settings and counts of the model API
-  int buffers = 16;
-  bit withhold = 1'b0;
-  int free_delay_ns = 2000;
-  int frames_ok = 0;
-  int frames_bad_crc = 0;
-  int aborts = 0;
+  // Settings of the model API
+  int  buffers = 16;
+  bit  withhold = 1'b0;
+  int  free_delay_ns = 2000;
+  int  ppm = 80;
+  bit  verbose = 1'b0;
+  bit  allow_cut_frames = 1'b0;
+  int  initial_expected = -1;
+  int  initial_restarts = -1;
 
-  // Further settings and counts
-  int    ppm = 80;
+  // Faults injected on request. Data and abort frames are counted on the
+  // wire from 1, replayed copies included.
+  int  flip_frames[$];
+  real flip_rate = 0.0;
+  int  lose_starts[$];
+  int  corrupt_aborts[$];
+  int  reject_frame = 0;
+  int  reject_times = 0;
+  real ack_hold_start[$];
+  real ack_hold_end[$];
+  real drop_start[$];
+  int  drop_count[$];
+
+  // Counts
   int    errors = 0;
   string last_error = "";
+  int    frames_ok = 0;
+  int    aborts = 0;
+  int    frames_bad_crc = 0;
+  int    frames_cut = 0;
   int    data_frames = 0;
+  int    data_frames_on_wire = 0;
+  int    abort_frames_on_wire = 0;
+  int    rejections = 0;
+  int    rejected_frames = 0;
+  int    duplicates = 0;
+  int    replays = 0;
+  int    timeout_replays = 0;
+  int    restarts = 0;
+  int    training_blocks = 0;
+  int    retraining_blocks = 0;
   int    buffers_in_use = 0;
   int    buffers_freed = 0;
+  int    free_at_restart = 0;
+  int    partial_commands_discarded = 0;
   int    alignments = 0;
   bit    aligned = 1'b0;
-  bit    verbose = 1'b0;
+  int    flips_done = 0;
+  int    starts_lost = 0;
+  int    aborts_corrupted = 0;
+  int    forced_rejections = 0;
+  int    messages_sent = 0;
+  int    messages_dropped = 0;
+  int    ack_holds_done = 0;
 
   function automatic void report_error(input string message);
     errors = errors + 1;
-    last_error = message;
+    if (errors == 1) last_error = message;
     $display("%t flash ERROR: %s", $realtime, message);
   endfunction
 
@@ -48,13 +89,22 @@ module flash_model (
     if (verbose) $display("%t flash: %s", $realtime, message);
   endfunction
 
-  // Cumulative freed count carried by the credit messages
+  // Cumulative freed count since the last restart
   function automatic int freed_count();
-    return buffers + buffers_freed;
+    return free_at_restart + buffers_freed;
   endfunction
 
   function automatic bit all_buffers_free();
     return buffers_in_use == 0;
+  endfunction
+
+  function automatic int distance(input int from, input int to);
+    return (to - from) & 32'hFFF;
+  endfunction
+
+  function automatic bit listed(input int list[$], input int value);
+    foreach (list[index]) if (list[index] == value) return 1'b1;
+    return 1'b0;
   endfunction
 
   // Stop credit messages for a while
@@ -65,13 +115,12 @@ module flash_model (
     credit_stop_until = $realtime + 1000.0 * duration_ns;
   endtask
 
-  // Decoded frames
+  // Accepted frames for the scoreboard
   int          frame_port[$];
   int          frame_cid[$];
   int          frame_unit[$];
   bit          frame_last[$];
   bit          frame_abort[$];
-  bit          frame_crc_ok[$];
   logic [7:0]  frame_bytes[$];
 
   function automatic bit receive_frame(output int port, output int cid, output int unit, output bit last,
@@ -90,30 +139,117 @@ module flash_model (
     unit = frame_unit.pop_front();
     last = frame_last.pop_front();
     abort = frame_abort.pop_front();
-    crc_ok = frame_crc_ok.pop_front();
+    crc_ok = 1'b1;
     if (!abort)
       for (int index = 0; index < PAYLOAD_BYTES; index++) payload[index] = frame_bytes.pop_front();
     return 1'b1;
   endfunction
 
+  // Link state of the flash side
+  int  expected = 0;
+  bit  restarted = 1'b0;
+  int  restart_count = 0;
+  bit  restart_pending = 1'b0;
+  int  restart_base = 0;
+  int  last_counted_expected = -1;
+  int  last_counted_replay = -1;
+  int  forced_number = -1;
+  int  forced_left = 0;
+  longint accepted_total = 0;
+
+  // Open commands and the unit buffers they hold
+  int  command_instance[int];
+  int  next_unit[int];
+  int  instances = 0;
+  real free_time[$];
+  int  free_owner[$];
+  bit  owner_open[int];
+
+  // What the engine may know, from the last credit message that left whole
+  int     published_freed = 0;
+  int     published_rejections = 0;
+  int     published_restarts = -1;
+  int     published_expected = -1;
+  longint published_accepted = 0;
+  longint closing_index[int];
+  int     rejections_at_replay = 0;
+
+  // Engine's numbering as seen on the wire, true content before any fault
+  int  highest = 0;
+  int  last_number = 0;
+  int  last_replay = -1;
+  int  expected_at_replay = -1;
+  int  replays_in_row = 0;
+  int  blocks_since_replay = 0;
+  int  training_run = 0;
+  bit  frame_new = 1'b0;
+  logic [43:0] sent_header[int];
+  logic [31:0] sent_crc[int];
+
+  // Tell whether every frame of a command has been acknowledged in a credit message
+  function automatic bit command_acknowledged(input int port, input int cid);
+    int key;
+    key = port * 65536 + cid;
+    return closing_index.exists(key) && published_accepted >= closing_index[key];
+  endfunction
+
+  // Check that nothing was left unsent, unaccepted or not injected
+  function automatic void final_check();
+    if (restarted && expected != distance(0, highest + 1))
+      report_error($sformatf("the engine numbered frames up to %0d, the flash side expects %0d", highest,
+                             expected));
+    if (restarted && published_expected != expected)
+      report_error($sformatf("the last credit message acknowledges %0d, the flash side expects %0d",
+                             published_expected, expected));
+    if (flips_done < flip_frames.size())
+      report_error($sformatf("only %0d of %0d requested payload bit flips were made", flips_done,
+                             flip_frames.size()));
+    if (starts_lost < lose_starts.size())
+      report_error($sformatf("only %0d of %0d requested start symbols were destroyed", starts_lost,
+                             lose_starts.size()));
+    if (aborts_corrupted < corrupt_aborts.size())
+      report_error($sformatf("only %0d of %0d requested abort frames were corrupted", aborts_corrupted,
+                             corrupt_aborts.size()));
+    if (forced_rejections < reject_times)
+      report_error($sformatf("only %0d of %0d requested forced rejections were made", forced_rejections,
+                             reject_times));
+    if (messages_dropped < total_drops())
+      report_error($sformatf("only %0d of %0d requested credit messages were dropped", messages_dropped,
+                             total_drops()));
+    if (ack_holds_done < ack_hold_start.size())
+      report_error($sformatf("only %0d of %0d requested acknowledgement holds took place", ack_holds_done,
+                             ack_hold_start.size()));
+  endfunction
+
+  function automatic int total_drops();
+    int total;
+    total = 0;
+    foreach (drop_count[index]) total = total + drop_count[index];
+    return total;
+  endfunction
+
   // Back-end receiver
   link_deserializer #(.LANES(11)) deserializer (.clock(link_clock), .data(link_data));
 
-  typedef enum int {FRAME_IDLE, FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC} frame_state_t;
+  typedef enum int {FRAME_IDLE, FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC, FRAME_SKIP} frame_state_t;
 
   frame_state_t frame_state = FRAME_IDLE;
   bit           checking = 1'b0;
   int           check_position = 0;
   int           check_blocks = 0;
   bit           was_locked = 1'b0;
-  bit           frame_is_abort = 1'b0;
+  int           frame_type = 0;
+  int           frame_replay = 0;
   logic [43:0]  header;
+  logic [43:0]  true_header;
   logic [31:0]  frame_crc;
   int           payload_index = 0;
   logic [7:0]   payload_buffer[PAYLOAD_BYTES];
   bit           spare_bits_zero = 1'b1;
   int           unknown_symbols = 0;
-  real          free_time[$];
+  int           skip_left = 0;
+  int           flip_position = -1;
+  bit           corrupt_header = 1'b0;
 
   function automatic void realign(input string reason);
     note($sformatf("realigning: %s", reason));
@@ -122,6 +258,7 @@ module flash_model (
     was_locked = 1'b0;
     frame_state = FRAME_IDLE;
     unknown_symbols = 0;
+    training_run = 0;
     deserializer.restart();
   endfunction
 
@@ -138,34 +275,274 @@ module flash_model (
     payload_index = payload_index + 1;
   endfunction
 
+  // Count a rejection once per pair of expected number and replay field
+  function automatic void reject(input string reason);
+    rejected_frames = rejected_frames + 1;
+    if (expected != last_counted_expected || frame_replay != last_counted_replay) begin
+      rejections = rejections + 1;
+      last_counted_expected = expected;
+      last_counted_replay = frame_replay;
+      note($sformatf("rejection %0d counted at %0d, replay %0d: %s", rejections, expected, frame_replay, reason));
+    end else begin
+      note($sformatf("rejected again at %0d, replay %0d: %s", expected, frame_replay, reason));
+    end
+  endfunction
+
+  // Discard partial commands and count credit afresh
+  function automatic void accept_restart();
+    real kept[$];
+    int kept_owner[$];
+    restarts = restarts + 1;
+    if (!restart_pending) restart_base = restart_count;
+    restart_pending = 1'b1;
+    restart_count = (restart_count + 1) % 16;
+    restarted = 1'b1;
+    foreach (free_time[index]) begin
+      if (owner_open.exists(free_owner[index])) begin
+        buffers_in_use = buffers_in_use - 1;
+      end else begin
+        kept.push_back(free_time[index]);
+        kept_owner.push_back(free_owner[index]);
+      end
+    end
+    free_time = kept;
+    free_owner = kept_owner;
+    partial_commands_discarded = partial_commands_discarded + owner_open.num();
+    owner_open.delete();
+    command_instance.delete();
+    next_unit.delete();
+    free_at_restart = buffers - buffers_in_use;
+    buffers_freed = 0;
+    published_freed = 0;
+    data_frames = 0;
+    expected = 1;
+    highest = 0;
+    last_number = 0;
+    last_counted_expected = -1;
+    sent_header.delete();
+    sent_crc.delete();
+    note($sformatf("restart %0d accepted, %0d buffers free", restarts, free_at_restart));
+  endfunction
+
+  // Take a frame that is next in sequence
+  function automatic void accept(input bit abort);
+    int key;
+    int port;
+    int cid;
+    int unit;
+    bit last;
+    port = int'(header[43]);
+    cid = int'(header[30:15]);
+    key = port * 65536 + cid;
+    expected = distance(0, expected + 1);
+    accepted_total = accepted_total + 1;
+    if (!command_instance.exists(key)) begin
+      instances = instances + 1;
+      command_instance[key] = instances;
+      next_unit[key] = 0;
+      owner_open[instances] = 1'b1;
+    end
+    if (abort) begin
+      unit = int'(header[14:4]);
+      last = 1'b0;
+      if (unit != next_unit[key] || unit == 0)
+        report_error($sformatf("abort frame of port %0d CID %h says %0d units sent, %0d were accepted", port, cid,
+                               unit, next_unit[key]));
+      aborts = aborts + 1;
+    end else begin
+      unit = int'(header[13:4]);
+      last = header[3];
+      if (unit != next_unit[key])
+        report_error($sformatf("data frame of port %0d CID %h carries unit %0d, expected unit %0d", port, cid,
+                               unit, next_unit[key]));
+      if (buffers_in_use >= buffers)
+        report_error($sformatf("data frame of port %0d CID %h finds all %0d buffers in use", port, cid, buffers));
+      next_unit[key] = next_unit[key] + 1;
+      buffers_in_use = buffers_in_use + 1;
+      free_time.push_back($realtime + 1000.0 * free_delay_ns * (0.5 + ($urandom % 1001) / 1000.0));
+      free_owner.push_back(command_instance[key]);
+      frames_ok = frames_ok + 1;
+      for (int index = 0; index < PAYLOAD_BYTES; index++) frame_bytes.push_back(payload_buffer[index]);
+    end
+    if (abort || last) begin
+      owner_open.delete(command_instance[key]);
+      command_instance.delete(key);
+      next_unit.delete(key);
+      closing_index[key] = accepted_total;
+    end
+    frame_port.push_back(port);
+    frame_cid.push_back(cid);
+    frame_unit.push_back(unit);
+    frame_last.push_back(last);
+    frame_abort.push_back(abort);
+    note($sformatf("accepted %s %0d, port %0d CID %h unit %0d last %0d", abort ? "abort" : "data",
+                   header[42:31], port, cid, unit, last));
+  endfunction
+
+  // Check the engine's numbering and replay rules on the frame as sent
+  function automatic void check_sequence(input int number, input bit abort);
+    int gap;
+
+    // first frame of a replay
+    if (frame_replay != last_replay) begin
+      replays = replays + 1;
+      replays_in_row = expected == expected_at_replay ? replays_in_row + 1 : 1;
+      if (replays_in_row == 5 && blocks_since_replay < 2)
+        report_error($sformatf("fifth replay without progress at %0d after %0d training blocks, expected 2",
+                               expected, blocks_since_replay));
+      if (published_rejections != rejections_at_replay) rejections_at_replay = published_rejections;
+      else timeout_replays = timeout_replays + 1;
+      gap = distance(expected, number);
+      if (gap != 0 && gap < NUMBER_WINDOW)
+        report_error($sformatf("replay %0d starts at frame %0d, after the oldest unaccepted frame %0d",
+                               frame_replay, number, expected));
+      note($sformatf("replay %0d starts at frame %0d, %0d in a row", frame_replay, number, replays_in_row));
+      expected_at_replay = expected;
+      blocks_since_replay = 0;
+    end else if (number != distance(0, last_number + 1)) begin
+      report_error($sformatf("frame %0d follows frame %0d within replay %0d", number, last_number,
+                             frame_replay));
+    end
+    last_replay = frame_replay;
+    last_number = number;
+
+    // new frame or a copy of one
+    gap = distance(highest, number);
+    frame_new = gap == 1;
+    if (gap == 1) begin
+      highest = number;
+      sent_header[number] = true_header;
+      if (!abort) begin
+        data_frames = data_frames + 1;
+        if (data_frames > published_freed)
+          report_error($sformatf("new data frame %0d is data frame %0d against a freed count of %0d", number,
+                                 data_frames, published_freed));
+      end
+    end else if (gap != 0 && gap < NUMBER_WINDOW) begin
+      report_error($sformatf("frame %0d skips ahead of the last new frame %0d", number, highest));
+    end else if (sent_header.exists(number) && sent_header[number] != true_header) begin
+      report_error($sformatf("replayed frame %0d has header %h, first sent as %h", number, true_header,
+                             sent_header[number]));
+    end
+  endfunction
+
+  // Act on a whole frame
   function automatic void finish_frame(input logic [43:0] symbol);
     bit crc_ok;
+    int number;
+    int gap;
     crc_ok = symbol[43:32] == 12'h000 && symbol[31:0] == frame_crc;
-    if (crc_ok && (header[42:40] != 3'b000 || header[14:0] != 15'h0000))
-      report_error($sformatf("frame header %h has reserved bits set", header));
-    if (crc_ok && !frame_is_abort && !spare_bits_zero)
-      report_error("frame payload spare bits are not zero");
-    frame_port.push_back(int'(header[43]));
-    frame_cid.push_back(int'(header[39:24]));
-    frame_unit.push_back(int'(header[23:16]));
-    frame_last.push_back(header[15]);
-    frame_abort.push_back(frame_is_abort);
-    frame_crc_ok.push_back(crc_ok);
-    if (!frame_is_abort)
-      for (int index = 0; index < PAYLOAD_BYTES; index++) frame_bytes.push_back(payload_buffer[index]);
-    if (!crc_ok) frames_bad_crc = frames_bad_crc + 1;
-    else if (frame_is_abort) aborts = aborts + 1;
-    else frames_ok = frames_ok + 1;
-    note($sformatf("%s frame port %0d CID %h unit %0d last %0d crc %s", frame_is_abort ? "abort" : "data",
-                   header[43], header[39:24], header[23:16], header[15], crc_ok ? "good" : "bad"));
-
-    // Hold a unit buffer for every data frame
-    if (!frame_is_abort) begin
-      real delay;
-      delay = 1000.0 * free_delay_ns * (0.5 + ($urandom % 1001) / 1000.0);
-      free_time.push_back($realtime + delay);
-    end
+    number = int'(true_header[42:31]);
     frame_state = FRAME_IDLE;
+
+    // restart frame
+    if (frame_type == TYPE_RESTART) begin
+      if (true_header != 44'h0) report_error($sformatf("restart frame header %h is not zero", true_header));
+      if (!crc_ok) begin
+        frames_bad_crc = frames_bad_crc + 1;
+        report_error("restart frame failed its CRC-32");
+        return;
+      end
+      last_replay = frame_replay;
+      accept_restart();
+      return;
+    end
+
+    // data or abort frame as the engine sent it
+    if (frame_new) sent_crc.delete(number);
+    if (!corrupt_header && flip_position < 0 && !crc_ok) begin
+      frames_bad_crc = frames_bad_crc + 1;
+      report_error($sformatf("frame %0d failed its CRC-32 without an injected fault", number));
+    end else if (!sent_crc.exists(number)) begin
+      sent_crc[number] = symbol[31:0];
+    end else if (sent_crc[number] != symbol[31:0]) begin
+      report_error($sformatf("replayed frame %0d has CRC %h, first sent with %h", number, symbol[31:0],
+                             sent_crc[number]));
+    end
+    if (crc_ok && (frame_type == TYPE_DATA ? header[14] != 1'b0 || header[2:0] != 3'b000 : header[3:0] != 4'h0))
+      report_error($sformatf("frame header %h has reserved bits set", header));
+    if (crc_ok && frame_type == TYPE_DATA && !spare_bits_zero)
+      report_error("frame payload spare bits are not zero");
+
+    // acceptance
+    gap = distance(expected, number);
+    if (!crc_ok) begin
+      reject("bad CRC");
+    end else if (gap == 0 && forced_number == number && forced_left > 0) begin
+      forced_left = forced_left - 1;
+      forced_rejections = forced_rejections + 1;
+      reject("forced");
+    end else if (gap == 0) begin
+      accept(frame_type == TYPE_ABORT);
+    end else if (gap >= NUMBER_WINDOW) begin
+      duplicates = duplicates + 1;
+      note($sformatf("duplicate %0d discarded, expecting %0d", number, expected));
+    end else begin
+      reject($sformatf("frame %0d ahead of %0d", number, expected));
+    end
+  endfunction
+
+  // Decide the faults of a frame at its start
+  function automatic bit start_frame(input logic [43:0] symbol);
+    frame_type = int'(symbol[35:32]);
+    frame_replay = int'(symbol[31:28]);
+    flip_position = -1;
+    corrupt_header = 1'b0;
+    if (frame_type == TYPE_DATA) begin
+      data_frames_on_wire = data_frames_on_wire + 1;
+      if (listed(lose_starts, data_frames_on_wire)) begin
+        starts_lost = starts_lost + 1;
+        note($sformatf("start symbol of data frame %0d on the wire destroyed", data_frames_on_wire));
+        return 1'b0;
+      end
+      if (listed(flip_frames, data_frames_on_wire) || flip_rate > 0.0 && ($urandom % 1000000) < flip_rate * 1.0e6)
+        flip_position = int'($urandom % (8 * PAYLOAD_BYTES));
+    end else if (frame_type == TYPE_ABORT) begin
+      abort_frames_on_wire = abort_frames_on_wire + 1;
+      if (listed(corrupt_aborts, abort_frames_on_wire)) corrupt_header = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Take the header, check the engine's rules and note any forced rejection
+  function automatic void take_header(input logic [43:0] symbol);
+    int number;
+    true_header = symbol;
+    header = corrupt_header ? symbol ^ 44'h1 : symbol;
+    number = int'(symbol[42:31]);
+    if (corrupt_header) begin
+      aborts_corrupted = aborts_corrupted + 1;
+      note($sformatf("header of abort frame %0d corrupted", number));
+    end
+    if (frame_type != TYPE_RESTART) begin
+      if (!restarted) report_error($sformatf("frame %0d sent before any restart frame", number));
+      else if (restart_pending) report_error($sformatf("frame %0d sent before the restart count advanced", number));
+      check_sequence(number, frame_type == TYPE_ABORT);
+      if (frame_type == TYPE_DATA && reject_times > 0 && data_frames_on_wire == reject_frame) begin
+        forced_number = number;
+        forced_left = reject_times;
+      end
+    end
+    frame_crc = crc32_symbol(32'hFFFF_FFFF, header);
+    payload_index = 0;
+    spare_bits_zero = 1'b1;
+    frame_state = frame_type == TYPE_DATA ? FRAME_PAYLOAD : FRAME_CRC;
+  endfunction
+
+  // Count training blocks outside frames
+  function automatic void take_training(input logic [43:0] symbol);
+    if (symbol == TRAINING) begin
+      training_run = training_run + 1;
+    end else if (symbol == MARKER) begin
+      if (training_run >= 6) begin
+        training_blocks = training_blocks + 1;
+        blocks_since_replay = blocks_since_replay + 1;
+        if (restarted) retraining_blocks = retraining_blocks + 1;
+      end
+      training_run = 0;
+    end else begin
+      training_run = 0;
+    end
   endfunction
 
   // Decode one symbol
@@ -186,42 +563,51 @@ module flash_model (
       return;
     end
 
+    // A training symbol inside a frame means the frame was cut.
+    if ((symbol == TRAINING || symbol == MARKER) && frame_state inside {FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC}) begin
+      frames_cut = frames_cut + 1;
+      if (!allow_cut_frames) report_error($sformatf("frame cut by a training symbol in state %s", frame_state.name()));
+      reject("cut by training");
+      frame_state = FRAME_IDLE;
+    end
+
     case (frame_state)
       FRAME_IDLE: begin
+        take_training(symbol);
         if (symbol == IDLE || symbol == TRAINING || symbol == MARKER) begin
           unknown_symbols = 0;
-        end else if (symbol[43:36] == 8'hFB && symbol[31:0] == 32'h0
-                     && (symbol[35:32] == 4'h1 || symbol[35:32] == 4'h2)) begin
+        end else if (symbol[43:36] == 8'hFB && symbol[27:0] == 28'h0 && symbol[35:32] inside {4'h1, 4'h2, 4'h3}) begin
           unknown_symbols = 0;
-          frame_is_abort = symbol[35:32] == 4'h2;
-          frame_state = FRAME_HEADER;
+          if (start_frame(symbol)) begin
+            frame_state = FRAME_HEADER;
+          end else begin
+            skip_left = frame_type == TYPE_DATA ? 747 : 2;
+            frame_state = FRAME_SKIP;
+          end
         end else begin
           report_error($sformatf("symbol %h outside a frame", symbol));
           unknown_symbols = unknown_symbols + 1;
           if (unknown_symbols >= REALIGN_AFTER) realign("unknown symbols");
         end
       end
-      FRAME_HEADER: begin
-        header = symbol;
-        frame_crc = crc32_symbol(32'hFFFF_FFFF, symbol);
-        payload_index = 0;
-        spare_bits_zero = 1'b1;
-        if (frame_is_abort) begin
-          frame_state = FRAME_CRC;
-        end else begin
-          data_frames = data_frames + 1;
-          buffers_in_use = buffers_in_use + 1;
-          if (data_frames > freed_count())
-            report_error($sformatf("data frame %0d sent against a freed count of %0d", data_frames, freed_count()));
-          frame_state = FRAME_PAYLOAD;
-        end
-      end
+      FRAME_HEADER: take_header(symbol);
       FRAME_PAYLOAD: begin
-        frame_crc = crc32_symbol(frame_crc, symbol);
-        take_payload(symbol);
+        logic [43:0] received;
+        received = symbol;
+        if (flip_position >= 0 && flip_position / 44 == payload_index) begin
+          received[flip_position % 44] = ~received[flip_position % 44];
+          flips_done = flips_done + 1;
+          note($sformatf("payload bit %0d of frame %0d flipped", flip_position, header[42:31]));
+        end
+        frame_crc = crc32_symbol(frame_crc, received);
+        take_payload(received);
         if (payload_index == PAYLOAD_SYMBOLS) frame_state = FRAME_CRC;
       end
       FRAME_CRC: finish_frame(symbol);
+      FRAME_SKIP: begin
+        skip_left = skip_left - 1;
+        if (skip_left == 0) frame_state = FRAME_IDLE;
+      end
       default: ;
     endcase
   endfunction
@@ -244,6 +630,7 @@ module flash_model (
       for (int index = free_time.size() - 1; index >= 0; index--) begin
         if (free_time[index] <= $realtime) begin
           free_time.delete(index);
+          free_owner.delete(index);
           buffers_in_use = buffers_in_use - 1;
           buffers_freed = buffers_freed + 1;
         end
@@ -251,29 +638,110 @@ module flash_model (
     end
   end
 
+  // Give the acknowledgement that the engine may see now
+  int     held_expected = 0;
+  longint held_accepted = 0;
+  int     hold_index = -1;
+
+  function automatic void acknowledgement(output int ack, output longint covered);
+    int active;
+    active = -1;
+    foreach (ack_hold_start[index])
+      if ($realtime >= ack_hold_start[index] && $realtime < ack_hold_end[index]) active = index;
+    if (active < 0) begin
+      hold_index = -1;
+      ack = expected;
+      covered = accepted_total;
+      return;
+    end
+    if (active != hold_index) begin
+      hold_index = active;
+      held_expected = expected;
+      held_accepted = accepted_total;
+      ack_holds_done = ack_holds_done + 1;
+      note($sformatf("acknowledgement held at %0d", expected));
+    end
+    ack = held_expected;
+    covered = held_accepted;
+  endfunction
+
+  // Tell whether a requested drop covers the next message
+  int drop_left = 0;
+  int drop_taken = -1;
+
+  function automatic bit drop_message();
+    foreach (drop_start[index])
+      if (index > drop_taken && $realtime >= drop_start[index]) begin
+        drop_taken = index;
+        drop_left = drop_left + drop_count[index];
+      end
+    if (drop_left == 0) return 1'b0;
+    drop_left = drop_left - 1;
+    messages_dropped = messages_dropped + 1;
+    return 1'b1;
+  endfunction
+
   // Credit lane from the flash board's own clock
   logic        clock_line = 1'b0;
   logic        data_line = 1'b0;
   real         edge_time;
-  logic [31:0] message;
-  logic [15:0] count;
+  logic [63:0] message;
+  bit          message_good;
+  int          ack;
+  longint      covered;
+  int          freed;
+  int          message_restarts;
+
+  function automatic logic [7:0] message_crc(input logic [47:0] fields);
+    logic [7:0] crc;
+    crc = 8'h00;
+    for (int index = 47; index >= 0; index--)
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ fields[index]) ? 8'h07 : 8'h00);
+    return crc;
+  endfunction
 
   /* verilator lint_off ZERODLY */
   initial begin
     edge_time = 1500.0;
+    #1;
+    expected = initial_expected >= 0 ? initial_expected % 4096 : int'($urandom % 4096);
+    restart_count = initial_restarts >= 0 ? initial_restarts % 16 : int'($urandom % 16);
+    free_at_restart = buffers;
     forever begin
-      count = 16'(freed_count());
-      if ($realtime < credit_stop_until)
-        message = 32'h0000_0000;
-      else if (!aligned)
+      message_good = 1'b0;
+      acknowledgement(ack, covered);
+      freed = freed_count();
+      message_restarts = restart_count;
+      if ($realtime < credit_stop_until) begin
+        message = 64'h0;
+      end else if (!aligned) begin
         message = CREDIT_TRAINING;
-      else
-        message = {8'hB5, count, crc8_count(count)};
-      for (int slot = 31; slot >= 0; slot--) begin
+      end else begin
+        message[63:8] = {CREDIT_SYNC, 16'(freed), 12'(ack), 8'(rejections), 4'(restart_count), 8'h00};
+        message[7:0] = message_crc(message[55:8]);
+        message_good = 1'b1;
+        if (drop_message()) begin
+          message[7:0] = ~message[7:0];
+          message_good = 1'b0;
+          note("credit message dropped");
+        end
+      end
+      for (int slot = 63; slot >= 0; slot--) begin
         #(edge_time - $realtime);
         clock_line = ~clock_line;
         data_line = message[slot];
         edge_time = edge_time + NOMINAL_UI_PS / (1.0 + ppm * 1.0e-6);
+      end
+
+      // publish what the engine can now know
+      if (message_good) begin
+        messages_sent = messages_sent + 1;
+        if (restart_pending && message_restarts != restart_base) restart_pending = 1'b0;
+        published_restarts = message_restarts;
+        if (message_restarts == restart_count) published_freed = freed;
+        published_expected = ack;
+        published_accepted = covered;
+        published_rejections = rejections % 256;
       end
     end
   end

@@ -88,9 +88,75 @@ comment. An unknown key or a value that does not parse fails the run.
 | `timeout_us` | 2000 | simulated time limit of the run |
 | `link_up_timeout_us` | 400 | simulated time by which the links must be up |
 | `drain_us` | 60 | simulated time allowed for the back end, late completions and a forced retrain to settle (up to six times this) |
+| `flash_expected` | random | the number that the flash side expects before the first restart frame |
+| `flash_restarts` | random | the flash side's restart count before the first restart frame |
+| `flip_frame` | | list of data frames, counted on the wire from 1, that get one payload bit flipped |
+| `flip_rate` | 0 | share of data frames on the wire that get one payload bit flipped |
+| `lose_start` | | list of data frames, counted on the wire from 1, whose start symbol is destroyed |
+| `corrupt_abort` | | list of abort frames, counted on the wire from 1, whose header gets one bit flipped |
+| `reject_repeat` | | `frame:times`, the data frame at that count on the wire and its copies are rejected this many times |
+| `ack_hold` | | list of `time_us:duration_us` during which the acknowledgement field stays where it was |
+| `credit_drop` | | list of `time_us:count`, that many credit messages from that time on fail their CRC-8 |
+| `expect_duplicates` | 0 | fewest duplicate frames that the flash side must discard |
+| `expect_rejections` | 0 | fewest rejections that the flash side must count |
+| `expect_training_blocks` | 0 | fewest back-end training blocks after the first restart frame |
+| `max_timeout_replays` | | most replays that may start without a new rejection count |
+| `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
+
+## Flash model
+
+The flash model (`tb/models/flash_model.sv`) deserializes the eleven back-end
+lanes and sends the 64-bit credit message on its own clock. It holds the next
+number that it expects and treats every frame by the rules of the
+specification's section on acknowledgement and replay. Only accepted data and
+abort frames reach the scoreboard, so the stream check stays byte for byte.
+Every accepted data frame holds one of `flash_buffers` unit buffers for half to
+one and a half times `free_delay_ns`, and the freed count of the credit
+message counts the buffers as they free. A restart frame with a good CRC
+counts as a restart, discards the buffers of every command whose last unit or
+abort frame has not arrived, and starts the freed count again from the
+buffers that are then free. Before the first restart frame the flash side
+expects a random number and reports a random restart count, so the engine
+cannot rely on either.
+
+The model reads every frame as the engine sent it, before any fault that it
+injects itself, and fails the run on any of these breaches:
+
+* a frame before the first restart frame, or before a credit message with an
+  advanced restart count has left the flash side,
+* a new data frame beyond the freed count of the last credit message that
+  left whole (replayed frames are not counted),
+* a frame number that is not one above the previous frame's within one
+  value of the start symbol's replay field, or a new frame more than one
+  above the last new one,
+* a replay (a change of the replay field) that starts after the oldest frame
+  that the flash side has not accepted,
+* a replayed frame whose header or CRC differs from its first copy,
+* a fifth replay in a row without the expected number moving that has fewer
+  than two training blocks before it,
+* a unit index out of order within a command, or an abort frame whose count
+  of units sent differs from the units accepted,
+* a CRC error, a training symbol inside a frame, or a symbol outside a frame
+  that the model did not cause.
+
+A status entry is checked against the flash side as it arrives at the bridge
+model. A success needs every unit of the command accepted and a credit message
+that left whole with an acknowledgement past its last frame. An error status
+of a command that sent units needs its abort frame accepted and acknowledged
+in the same way.
+
+Faults are injected only where a case asks for them. A flipped payload bit or
+a corrupted abort header makes the frame fail its CRC. A destroyed start
+symbol hides the whole frame, so only the engine's acknowledgement timeout
+recovers it. A forced rejection treats a good frame as a bad one. An
+acknowledgement hold freezes the acknowledgement field, and the
+acknowledged-command check with it, while the flash side goes on accepting,
+so a hold longer than `ACK_TIMEOUT` makes the engine replay frames that were
+accepted. A requested fault that never found its frame or message fails the
+run at its end.
 
 ## Host memory model
 
@@ -142,8 +208,11 @@ these codes:
 
 A command with two injected errors may end with the code of either. A
 failing command may have sent some units, and the flash side must then see
-them in order followed by one abort frame whose unit index is the number of
-units sent. A failing command that sent no unit must send no abort frame.
+them in order followed by one abort frame whose count of units sent is the
+number of units accepted. A failing command that sent no unit must send no
+abort frame. A success must follow the acknowledgement of the command's last
+frame, and an error after units were sent the acknowledgement of its abort
+frame.
 
 ## End-of-run checks
 
@@ -159,9 +228,17 @@ for the back end to drain. It then reads these counters by hierarchical name:
 | `dut.core.drain.credit_held` | the flash side's buffer count |
 
 It also checks that the flash side holds no unit buffer, that no frame
-failed its CRC, that the host has no read outstanding, and that each bridge
-counted as many status entries as the scoreboard. If one of these names does
-not exist in the RTL, the build fails.
+failed its CRC unless the model made it fail, that the flash side expects the
+number after the last new frame and the last credit message acknowledges it,
+that every requested back-end fault was injected, that the host has no read
+outstanding, and that each bridge counted as many status entries as the
+scoreboard. If one of these names does not exist in the RTL, the build fails.
+
+The back-end line gives the data frames on the wire against the units
+delivered, the rejections counted, the duplicates, the replays and those that
+started without a new rejection count (on the acknowledgement timeout), and
+the training blocks after the first restart frame. The `expect_*` and `max_*`
+keys of the back end fail the run when these counts miss their bounds.
 
 When the time limit is reached, the testbench prints these counters, each
 port's `commands_active`, the bridges' flow-control counts and the flash
