@@ -101,6 +101,8 @@ module tb_top;
   int          expect_rejections = 0;
   int          expect_training_blocks = 0;
   int          max_timeout_replays = -1;
+  int          expect_timeout_replays = 0;
+  int          expect_abort_units = 0;
   real         max_frames_per_unit = 0.0;
 
   // run state
@@ -252,6 +254,9 @@ module tb_top;
       "expect_rejections":      expect_rejections = number;
       "expect_training_blocks": expect_training_blocks = number;
       "max_timeout_replays":    max_timeout_replays = number;
+      "expect_timeout_replays": expect_timeout_replays = number;
+      "expect_abort_units":     expect_abort_units = number;
+      "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
       "flip_frame", "lose_start", "corrupt_abort": begin
         split_words(value, words);
         foreach (words[w]) begin
@@ -754,6 +759,13 @@ module tb_top;
     check(flash.retraining_blocks >= expect_training_blocks,
           $sformatf("%0d training blocks after the restart, expected at least %0d", flash.retraining_blocks,
                     expect_training_blocks));
+    check(flash.timeout_replays >= expect_timeout_replays,
+          $sformatf("%0d replays without a new rejection, expected at least %0d", flash.timeout_replays,
+                    expect_timeout_replays));
+    if (expect_abort_units > 0)
+      check(flash.largest_abort == expect_abort_units,
+            $sformatf("largest abort frame counts %0d units sent, expected %0d", flash.largest_abort,
+                      expect_abort_units));
     if (max_timeout_replays >= 0)
       check(flash.timeout_replays <= max_timeout_replays,
             $sformatf("%0d replays without a new rejection, at most %0d allowed", flash.timeout_replays,

@@ -52,6 +52,7 @@ module flash_model (
   string last_error = "";
   int    frames_ok = 0;
   int    aborts = 0;
+  int    largest_abort = 0;
   int    frames_bad_crc = 0;
   int    frames_cut = 0;
   int    data_frames = 0;
@@ -349,6 +350,7 @@ module flash_model (
         report_error($sformatf("abort frame of port %0d CID %h says %0d units sent, %0d were accepted", port, cid,
                                unit, next_unit[key]));
       aborts = aborts + 1;
+      if (unit > largest_abort) largest_abort = unit;
     end else begin
       unit = int'(header[13:4]);
       last = header[3];

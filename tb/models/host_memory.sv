@@ -22,6 +22,7 @@ module host_memory;
   bit          late_after_timeout = 0;
   bit          sgl                = 0;
   bit          sgl_cycle          = 0;
+  int          sgl_late_tail_ns   = 0;
   longint      timeout_ns         = 64000;
   bit          directed_prp1_valid = 0;
   longint unsigned directed_prp1  = 0;
@@ -64,6 +65,7 @@ module host_memory;
   int              command_port [int];
   int              command_units [int];
   int              command_extra_words [int];
+  int              late_region [int];
   int              page_count [int];
   longint unsigned owned_page [longint];
 
@@ -324,6 +326,18 @@ module host_memory;
       data_byte += bytes;
     end
 
+    // Add a 4-byte block beyond the command's length in a last segment of its
+    // own, whose fetch is answered late, so the command fails on SGL length
+    // only after its data has been read.
+    if (sgl_late_tail_ns > 0 && !bad) begin
+      offset = 4 * $urandom_range(1023, 0);
+      page = allocate_pages(key, 1);
+      place_data(key, page * PAGE_BYTES + offset, total / 4, 1, block_bytes.size());
+      block_address.push_back(page * PAGE_BYTES + offset);
+      block_bytes.push_back(4);
+      mask[SC_SGL_LENGTH] = 1'b1;
+    end
+
     // spoil one descriptor for a bad-pointer command
     bad_kind = bad ? $urandom_range(3, 0) : -1;
     spoiled = $urandom_range(block_bytes.size() - 1, 0);
@@ -347,7 +361,7 @@ module host_memory;
     end
 
     // one data block can sit in the command itself
-    if (block_bytes.size() == 1 && bad_kind < 0 && $urandom_range(1, 0) == 0) begin
+    if (block_bytes.size() == 1 && bad_kind < 0 && mask == 0 && $urandom_range(1, 0) == 0) begin
       word0 = block_address[0];
       word1 = {4'h0, 28'h0, 32'(block_bytes[0])};
       return;
@@ -355,12 +369,15 @@ module host_memory;
 
     // share the blocks out over a chain of segments
     segments = $urandom_range(block_bytes.size() < 15 ? block_bytes.size() : 15, 1);
+    if (mask[SC_SGL_LENGTH] && bad_kind < 0 && segments < 2) segments = 2;
     for (int s = 0, b = 0; s < segments; s++) begin
       segment_first.push_back(b);
       if (s == segments - 1) segment_blocks.push_back(block_bytes.size() - b);
+      else if (mask[SC_SGL_LENGTH] && bad_kind < 0 && s == segments - 2) segment_blocks.push_back(block_bytes.size() - 1 - b);
       else segment_blocks.push_back($urandom_range((block_bytes.size() - b) - (segments - 1 - s), 0));
       b += segment_blocks[s];
     end
+    if (mask[SC_SGL_LENGTH] && bad_kind < 0) late_region[key] = segments - 1;
 
     for (int s = 0; s < segments; s++) begin
       descriptors = segment_blocks[s] + (s < segments - 1 ? 1 : 0);
@@ -651,6 +668,8 @@ module host_memory;
         completion.payload[i] = memory[(position >> 2) + i].data;
 
       due = longint'($time) + 1000 * longint'($urandom_range(max_delay_ns, min_delay_ns));
+      if (descriptor && late_region.exists(first.key) && first.region == (DESCRIPTOR_REGION | late_region[first.key]))
+        due = due + 1000 * longint'(sgl_late_tail_ns);
       if (!reorder && due < last_due[port]) due = last_due[port];
       if (piece == drop_piece) begin
         if (late_after_timeout) begin

@@ -384,6 +384,17 @@ module host_unit_tb;
     host.sgl_cycle = 0;
     report(host.errors == 0 && score.failed == 0, "cyclic SGL segment ends on the segment limit");
 
+    // run SGL commands with a late last segment beyond the command's length
+    host.sgl = 1;
+    host.sgl_late_tail_ns = 1;
+    for (int i = 0; i < commands / 2; i++) begin
+      run_command(i % 2, key, 16'h1000 + key);
+      key++;
+    end
+    host.sgl = 0;
+    host.sgl_late_tail_ns = 0;
+    report(host.errors == 0 && score.failed == 0, $sformatf("%0d SGL commands with a late last segment", commands / 2));
+
     // check the outcome of every command
     score.final_check();
     report(score.failed == 0, $sformatf("every command has one status and its whole stream (%0d checks)",

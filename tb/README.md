@@ -69,6 +69,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `bad_pointer_rate` | 0 | share of commands with one bad PRP pointer or SGL descriptor |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
+| `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
 | `credit_lane_loss` | | list of `time_us:duration_ns` at which the credit lane stops |
@@ -101,6 +102,8 @@ comment. An unknown key or a value that does not parse fails the run.
 | `expect_rejections` | 0 | fewest rejections that the flash side must count |
 | `expect_training_blocks` | 0 | fewest back-end training blocks after the first restart frame |
 | `max_timeout_replays` | | most replays that may start without a new rejection count |
+| `expect_timeout_replays` | 0 | fewest replays that must start without a new rejection count |
+| `expect_abort_units` | | the largest count of units sent in an accepted abort frame must be this |
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
