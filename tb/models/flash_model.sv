@@ -40,6 +40,7 @@ module flash_model (
   real flip_rate = 0.0;
   int  lose_starts[$];
   int  corrupt_aborts[$];
+  int  lose_restarts = 0;
   int  reject_frame = 0;
   int  reject_times = 0;
   real ack_hold_start[$];
@@ -58,6 +59,10 @@ module flash_model (
   int    data_frames = 0;
   int    data_frames_on_wire = 0;
   int    abort_frames_on_wire = 0;
+  int    restart_frames_on_wire = 0;
+  real   lost_times[$];
+  real   replay_times[$];
+  real   restart_times[$];
   int    rejections = 0;
   int    rejected_frames = 0;
   int    duplicates = 0;
@@ -173,6 +178,7 @@ module flash_model (
   int     published_expected = -1;
   longint published_accepted = 0;
   longint closing_index[int];
+  longint frame_index[longint];
   int     rejections_at_replay = 0;
 
   // Engine's numbering as seen on the wire, true content before any fault
@@ -192,6 +198,17 @@ module flash_model (
     int key;
     key = port * 65536 + cid;
     return closing_index.exists(key) && published_accepted >= closing_index[key];
+  endfunction
+
+  // Tell whether one data frame was accepted, and whether a credit message acknowledged it
+  function automatic bit frame_accepted(input int port, input int cid, input int unit);
+    return frame_index.exists((longint'(port * 65536 + cid) << 11) + unit);
+  endfunction
+
+  function automatic bit frame_acknowledged(input int port, input int cid, input int unit);
+    longint key;
+    key = (longint'(port * 65536 + cid) << 11) + unit;
+    return frame_index.exists(key) && published_accepted >= frame_index[key];
   endfunction
 
   // Check that nothing was left unsent, unaccepted or not injected
@@ -214,6 +231,9 @@ module flash_model (
     if (forced_rejections < reject_times)
       report_error($sformatf("only %0d of %0d requested forced rejections were made", forced_rejections,
                              reject_times));
+    if (restart_frames_on_wire < lose_restarts)
+      report_error($sformatf("only %0d of %0d restart frames to destroy were sent", restart_frames_on_wire,
+                             lose_restarts));
     if (messages_dropped < total_drops())
       report_error($sformatf("only %0d of %0d requested credit messages were dropped", messages_dropped,
                              total_drops()));
@@ -366,6 +386,7 @@ module flash_model (
       frames_ok = frames_ok + 1;
       for (int index = 0; index < PAYLOAD_BYTES; index++) frame_bytes.push_back(payload_buffer[index]);
     end
+    frame_index[(longint'(key) << 11) + (abort ? 2047 : unit)] = accepted_total;
     if (abort || last) begin
       owner_open.delete(command_instance[key]);
       command_instance.delete(key);
@@ -388,6 +409,7 @@ module flash_model (
     // first frame of a replay
     if (frame_replay != last_replay) begin
       replays = replays + 1;
+      replay_times.push_back($realtime);
       replays_in_row = expected == expected_at_replay ? replays_in_row + 1 : 1;
       if (replays_in_row == 5 && blocks_since_replay < 2)
         report_error($sformatf("fifth replay without progress at %0d after %0d training blocks, expected 2",
@@ -490,9 +512,18 @@ module flash_model (
     frame_replay = int'(symbol[31:28]);
     flip_position = -1;
     corrupt_header = 1'b0;
-    if (frame_type == TYPE_DATA) begin
+    if (frame_type == TYPE_RESTART) begin
+      restart_frames_on_wire = restart_frames_on_wire + 1;
+      restart_times.push_back($realtime);
+      if (restart_frames_on_wire <= lose_restarts) begin
+        lost_times.push_back($realtime);
+        note($sformatf("start symbol of restart frame %0d destroyed", restart_frames_on_wire));
+        return 1'b0;
+      end
+    end else if (frame_type == TYPE_DATA) begin
       data_frames_on_wire = data_frames_on_wire + 1;
       if (listed(lose_starts, data_frames_on_wire)) begin
+        lost_times.push_back($realtime);
         starts_lost = starts_lost + 1;
         note($sformatf("start symbol of data frame %0d on the wire destroyed", data_frames_on_wire));
         return 1'b0;

@@ -2,7 +2,7 @@
 
 BACKEND_BUILD := build/backend/unit
 BACKEND_UNIT  := tb/unit/backend
-BACKEND_TESTS := backend_link_tx drain_arbiter credit_rx
+BACKEND_TESTS := backend_link_tx drain_arbiter credit_rx backend_replay
 
 BACKEND_LIB   := $(addprefix rtl/lib/,sync_level.sv sync_handshake.sv reset_sync.sv ram_block.sv ram_distributed.sv async_fifo.sv)
 BACKEND_CELLS := rtl/ecp5/lvds_tx_lane.sv tb/cells/ecp5_cells.sv
@@ -34,6 +34,11 @@ $(eval $(call backend_simulation,drain_arbiter,rtl/core/drain_arbiter.sv))
 # Verilator, which kills the lane beyond 80 taps, so the credit receiver is
 # tested with its own lane stand-in.
 $(eval $(call backend_simulation,credit_rx,rtl/link/credit_rx.sv $(BACKEND_UNIT)/credit_lane_model.sv))
+# The replay test runs the three back-end units together against the flash
+# model, with the top level's clocks and resets and the ECP5 cell models.
+$(eval $(call backend_simulation,backend_replay,tb/models/link_crc.sv rtl/link/backend_link_tx.sv rtl/link/credit_rx.sv \
+	rtl/core/drain_arbiter.sv rtl/top/clock_reset.sv $(wildcard rtl/ecp5/*.sv) tb/cells/ecp5_cells.sv \
+	tb/models/link_deserializer.sv tb/models/flash_model.sv))
 
 # Run a test and keep its log only when it ends with a count line
 $(BACKEND_BUILD)/%.log: $(BACKEND_BUILD)/%/simulation

@@ -1,0 +1,428 @@
+// Back-end replay testbench
+`timescale 1ps / 1ps
+
+module tb_backend_replay;
+
+  localparam longint US = 1000000;
+  localparam real    ACK_TIMEOUT_US = 32.0;
+  localparam real    FRAME_US = 748 * 0.008;
+
+  // Board clocks
+  logic osc_left = 1'b0;
+  logic osc_right = 1'b0;
+  logic usb_clock = 1'b0;
+  always #20000 osc_left = ~osc_left;
+  initial begin
+    #7000;
+    forever #20001 osc_right = ~osc_right;
+  end
+  always #8333 usb_clock = ~usb_clock;
+
+  wire        backend_tx_clock;
+  wire [10:0] backend_tx_data;
+  wire        backend_credit_clock;
+  wire        backend_credit_data;
+
+  logic core_clk, core_reset;
+  logic tx_left_edge, tx_left_clk, tx_left_reset;
+  logic credit_rx_edge, credit_rx_clk, credit_rx_reset;
+
+  clock_reset clocks (
+    .osc_left             (osc_left),
+    .osc_right            (osc_right),
+    .backend_credit_clock (backend_credit_clock),
+    .usb_clock            (usb_clock),
+    .core_clk             (core_clk),
+    .core_reset           (core_reset),
+    .sdram_clk            (),
+    .sdram_reset          (),
+    .sdram_clock_shifted  (),
+    .usb_clk              (),
+    .usb_reset            (),
+    .tx_left_edge         (tx_left_edge),
+    .tx_left_clk          (tx_left_clk),
+    .tx_left_reset        (tx_left_reset),
+    .tx_right_edge        (),
+    .tx_right_clk         (),
+    .tx_right_reset       (),
+    .credit_rx_edge       (credit_rx_edge),
+    .credit_rx_clk        (credit_rx_clk),
+    .credit_rx_reset      (credit_rx_reset)
+  );
+
+  // Core side of the drain arbiter
+  logic [1:0]        unit_valid = '0;
+  logic [1:0]        unit_ready;
+  logic [1:0][2:0]   unit_slot = '0;
+  logic [1:0][4:0]   unit_command = '0;
+  logic [1:0][15:0]  unit_cid = '0;
+  logic [1:0][7:0]   unit_index = '0;
+  logic [1:0]        unit_last = '0;
+  logic [1:0]        buffer_read_enable;
+  logic [1:0][2:0]   buffer_read_slot;
+  logic [1:0][7:0]   buffer_read_beat;
+  logic [1:0][127:0] buffer_read_data;
+  logic [1:0]        slot_release_valid;
+  logic [1:0][2:0]   slot_release_index;
+  logic [1:0]        unit_sent_valid;
+  logic [1:0][4:0]   unit_sent_command;
+  logic [1:0]        withdraw_valid = '0;
+  logic [1:0][4:0]   withdraw_command = '0;
+  logic [1:0]        withdraw_done;
+  logic [1:0]        withdraw_sent;
+
+  // Back-end chain, wired as in the top level
+  logic         frame_valid, frame_ready, frame_sop, frame_eop;
+  logic [127:0] frame_data;
+  logic         credit_locked;
+  logic [15:0]  credit_freed;
+
+  drain_arbiter drain (
+    .core_clk, .core_reset,
+    .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
+    .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
+    .slot_release_valid, .slot_release_index, .unit_sent_valid, .unit_sent_command,
+    .withdraw_valid, .withdraw_command, .withdraw_done, .withdraw_sent,
+    .frame_valid, .frame_ready, .frame_data, .frame_sop, .frame_eop,
+    .credit_locked, .credit_freed,
+    .credit_held (), .frames_sent ()
+  );
+
+  backend_link_tx backend_tx (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .frame_valid      (frame_valid),
+    .frame_ready      (frame_ready),
+    .frame_data       (frame_data),
+    .frame_sop        (frame_sop),
+    .frame_eop        (frame_eop),
+    .tx_clk           (tx_left_clk),
+    .tx_edge_clk      (tx_left_edge),
+    .tx_reset         (tx_left_reset),
+    .credit_locked    (credit_locked),
+    .backend_tx_clock (backend_tx_clock),
+    .backend_tx_data  (backend_tx_data),
+    .underrun         ()
+  );
+
+  credit_rx credit (
+    .credit_clk          (credit_rx_clk),
+    .credit_edge_clk     (credit_rx_edge),
+    .credit_reset        (credit_rx_reset),
+    .backend_credit_data (backend_credit_data),
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .credit_locked       (credit_locked),
+    .credit_freed        (credit_freed)
+  );
+
+  flash_model flash (
+    .link_clock(backend_tx_clock), .link_data(backend_tx_data),
+    .credit_clock(backend_credit_clock), .credit_data(backend_credit_data)
+  );
+
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      errors++;
+      if (errors <= 10) $display("  error at %0t: %s", $time, message);
+    end
+  endtask
+
+  task automatic finish_test(input string name);
+    if (errors == 0 && flash.errors == flash_errors) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors, %0d flash errors: %s)", name, errors, flash.errors - flash_errors,
+               flash.last_error);
+    end
+    errors = 0;
+    flash_errors = flash.errors;
+  endtask
+
+  int flash_errors = 0;
+
+  // Payload of a unit, a hash of where it belongs
+  function automatic logic [127:0] beat_value(input int port, input logic [15:0] cid,
+                                              input int index, input int beat);
+    logic [31:0] seed;
+    logic [127:0] value;
+    seed = {cid, 8'(index), 8'(beat)} ^ (port << 31);
+    for (int i = 0; i < 4; i++) begin
+      seed = seed * 32'h9E37_79B1 + 32'h7F4A_7C15;
+      value[32*i +: 32] = seed ^ (seed >> 15);
+    end
+    return value;
+  endfunction
+
+  // Write buffers with their two-clock read and slot ownership
+  logic [127:0] buffer [2][8][256];
+  logic [127:0] read_stage [2];
+  bit           slot_owned [2][8];
+  int           slot_cid [2][8];
+  int           slot_unit [2][8];
+  int           slots_free [2][$];
+  int           released [2];
+  int           withdrawals_done [2];
+
+  for (genvar port = 0; port < 2; port++) begin : buffer_model
+    always @(posedge core_clk) begin
+      read_stage[port] <= buffer_read_enable[port]
+                        ? buffer[port][buffer_read_slot[port]][buffer_read_beat[port]] : 'x;
+      buffer_read_data[port] <= read_stage[port];
+    end
+
+    // Release a slot only once, and only after its frame was acknowledged
+    always @(posedge core_clk) begin
+      if (slot_release_valid[port]) begin
+        int slot;
+        slot = slot_release_index[port];
+        check(slot_owned[port][slot], $sformatf("port %0d slot %0d released but not owned", port, slot));
+        if (flash.frame_accepted(port, slot_cid[port][slot], slot_unit[port][slot]))
+          check(flash.frame_acknowledged(port, slot_cid[port][slot], slot_unit[port][slot]),
+                $sformatf("port %0d slot %0d released before CID %h unit %0d was acknowledged", port, slot,
+                          slot_cid[port][slot], slot_unit[port][slot]));
+        slot_owned[port][slot] = 0;
+        for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = {4{32'hDEAD_BEEF}};
+        slots_free[port].push_back(slot);
+        released[port]++;
+      end
+      if (withdraw_done[port]) withdrawals_done[port]++;
+    end
+  end
+
+  // Hand off one unit and wait for it to be taken
+  int handed_off [2];
+
+  task automatic hand_off(input int port, input logic [4:0] command, input logic [15:0] cid,
+                          input int index, input bit last);
+    int slot;
+    while (slots_free[port].size() == 0) @(posedge core_clk);
+    slot = slots_free[port].pop_front();
+    slot_owned[port][slot] = 1;
+    slot_cid[port][slot] = cid;
+    slot_unit[port][slot] = index;
+    for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = beat_value(port, cid, index, beat);
+    handed_off[port]++;
+    unit_valid[port]   <= 1'b1;
+    unit_slot[port]    <= 3'(slot);
+    unit_command[port] <= command;
+    unit_cid[port]     <= cid;
+    unit_index[port]   <= 8'(index);
+    unit_last[port]    <= last;
+    do @(posedge core_clk); while (!unit_ready[port]);
+    unit_valid[port] <= 1'b0;
+  endtask
+
+  task automatic command(input int port, input logic [4:0] slot, input logic [15:0] cid, input int units);
+    for (int index = 0; index < units; index++) hand_off(port, slot, cid, index, index == units - 1);
+  endtask
+
+  // Withdraw a command the way a command context does
+  task automatic withdraw(input int port, input logic [4:0] slot, output bit sent);
+    withdraw_valid[port]   <= 1'b1;
+    withdraw_command[port] <= slot;
+    do @(posedge core_clk); while (!withdraw_done[port]);
+    sent = withdraw_sent[port];
+    withdraw_valid[port] <= 1'b0;
+  endtask
+
+  // Check every accepted frame against the unit it carries
+  int accepted_units [2];
+  int accepted_aborts [2];
+  int next_unit [int];
+
+  initial begin : frame_checker
+    int port, cid, unit;
+    bit last, abort, crc_ok;
+    logic [7:0] payload [4096];
+    logic [127:0] beat;
+    forever begin
+      #(64000);
+      while (flash.receive_frame(port, cid, unit, last, abort, crc_ok, payload)) begin
+        if (abort) begin
+          accepted_aborts[port]++;
+          continue;
+        end
+        for (int b = 0; b < 4096; b++) begin
+          if (b % 16 == 0) beat = beat_value(port, 16'(cid), unit, b / 16);
+          if (payload[b] !== beat[8 * (b % 16) +: 8]) begin
+            check(0, $sformatf("port %0d CID %h unit %0d byte %0d is %h, expected %h", port, cid, unit, b,
+                               payload[b], beat[8 * (b % 16) +: 8]));
+            break;
+          end
+        end
+        accepted_units[port]++;
+      end
+    end
+  end
+
+  // Wait until every handed-off unit was accepted and released
+  task automatic wait_delivered(input real limit_us);
+    real start;
+    start = $realtime;
+    while ((accepted_units[0] < handed_off[0] || accepted_units[1] < handed_off[1] ||
+            released[0] < handed_off[0] || released[1] < handed_off[1]) && $realtime - start < limit_us * US)
+      #(US);
+    check(accepted_units[0] == handed_off[0] && accepted_units[1] == handed_off[1],
+          $sformatf("units accepted %0d and %0d of %0d and %0d handed off", accepted_units[0], accepted_units[1],
+                    handed_off[0], handed_off[1]));
+    check(released[0] == handed_off[0] && released[1] == handed_off[1],
+          $sformatf("slots released %0d and %0d of %0d and %0d", released[0], released[1], handed_off[0],
+                    handed_off[1]));
+  endtask
+
+  task automatic traffic(input logic [15:0] cid, input int units_a, input int units_b);
+    fork
+      command(0, 5'd1, cid, units_a);
+      command(1, 5'd2, cid | 16'h8000, units_b);
+    join_none
+  endtask
+
+  // Fail a run that stops making progress
+  initial begin
+    #(longint'(3000) * US);
+    $display("FAIL tb_backend_replay timed out at 3 ms");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  initial begin
+    int replays;
+    int timeouts;
+    int blocks;
+    int frames;
+    real gap;
+    bit sent;
+    $display("back-end replay unit test");
+    for (int port = 0; port < 2; port++)
+      for (int slot = 0; slot < 8; slot++) slots_free[port].push_back(slot);
+    flash.initial_expected = 'h5A3;
+    flash.lose_restarts = 1;
+
+    // Restart handshake
+    wait (flash.restarts == 1);
+    #(2 * US);
+    check(flash.restart_frames_on_wire == 2, $sformatf("%0d restart frames sent, expected 2", flash.restart_frames_on_wire));
+    if (flash.restart_times.size() >= 2) begin
+      gap = (flash.restart_times[1] - flash.restart_times[0]) / US;
+      check(gap >= ACK_TIMEOUT_US - 0.5 && gap <= ACK_TIMEOUT_US + 8.0,
+            $sformatf("second restart frame %0.1f us after the lost one, expected the acknowledgement timeout", gap));
+    end
+    traffic(16'h0100, 3, 3);
+    wait_delivered(200);
+    check(flash.restart_frames_on_wire == 2 && flash.replays == 0, "no further restart frame, no replay");
+    finish_test("restart frame sent again after the timeout, then data in sequence from number 1");
+
+    // Rejection count
+    replays = flash.replays;
+    timeouts = flash.timeout_replays;
+    flash.flip_frames.push_back(flash.data_frames_on_wire + 3);
+    traffic(16'h0200, 6, 6);
+    wait_delivered(400);
+    check(flash.replays == replays + 1 && flash.timeout_replays == timeouts,
+          $sformatf("%0d replays, %0d on timeout, expected one on the rejection count",
+                    flash.replays - replays, flash.timeout_replays - timeouts));
+    finish_test("a rejection count change replays every unacknowledged frame, oldest first");
+
+    // Timeout on a lone frame
+    replays = flash.replays;
+    timeouts = flash.timeout_replays;
+    flash.lose_starts.push_back(flash.data_frames_on_wire + 1);
+    traffic(16'h0300, 1, 0);
+    wait_delivered(200);
+    check(flash.timeout_replays == timeouts + 1, $sformatf("%0d timeout replays", flash.timeout_replays - timeouts));
+    if (flash.replay_times.size() > replays && flash.lost_times.size() >= 2) begin
+      gap = (flash.replay_times[replays] - flash.lost_times[1]) / US;
+      check(gap >= ACK_TIMEOUT_US - 0.5 && gap <= ACK_TIMEOUT_US + FRAME_US + 2.0,
+            $sformatf("replay %0.1f us after the lost frame, expected the acknowledgement timeout", gap));
+    end
+    finish_test("a frame whose start symbol is lost is replayed after the acknowledgement timeout");
+
+    // Timer held during a replay behind a full frame FIFO
+    timeouts = flash.timeout_replays;
+    flash.flip_frames.push_back(flash.data_frames_on_wire + 2);
+    traffic(16'h0400, 8, 8);
+    wait_delivered(600);
+    check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays during an ordinary replay",
+                                                       flash.timeout_replays - timeouts));
+    finish_test("the timer restarts at the replay and holds while it is queued or running");
+
+    // Timer held while the credit receiver is out of lock
+    timeouts = flash.timeout_replays;
+    blocks = flash.retraining_blocks;
+    traffic(16'h0500, 8, 8);
+    #(15 * US);
+    flash.drop_start.push_back($realtime);
+    flash.drop_count.push_back(330);
+    wait_delivered(600);
+    check(flash.retraining_blocks >= blocks + 2, $sformatf("%0d training blocks while out of lock",
+                                                           flash.retraining_blocks - blocks));
+    check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays after 42 us out of lock",
+                                                       flash.timeout_replays - timeouts));
+    finish_test("the timer holds while the transmitter trains");
+
+    // Acknowledgement held past the timeout
+    timeouts = flash.timeout_replays;
+    frames = flash.data_frames_on_wire;
+    flash.ack_hold_start.push_back($realtime + 10.0 * US);
+    flash.ack_hold_end.push_back($realtime + 55.0 * US);
+    traffic(16'h0600, 8, 8);
+    wait_delivered(600);
+    check(flash.timeout_replays > timeouts && flash.duplicates > 0,
+          $sformatf("%0d timeout replays and %0d duplicates", flash.timeout_replays - timeouts, flash.duplicates));
+    check(flash.data_frames_on_wire - frames <= 16 + 16,
+          $sformatf("%0d data frames for 16 units", flash.data_frames_on_wire - frames));
+    finish_test("duplicates are acknowledged again and release nothing twice");
+
+    // Four replays without progress
+    blocks = flash.retraining_blocks;
+    flash.reject_frame = flash.data_frames_on_wire + 2;
+    flash.reject_times = 5;
+    traffic(16'h0700, 4, 0);
+    wait_delivered(600);
+    check(flash.forced_rejections >= 5 && flash.retraining_blocks >= blocks + 2,
+          $sformatf("%0d forced rejections, %0d training blocks", flash.forced_rejections,
+                    flash.retraining_blocks - blocks));
+    finish_test("four replays without progress, two training blocks, then the fifth replay");
+
+    // Credit spent only on new frames
+    flash.withhold = 1'b1;
+    flash.flip_frames.push_back(flash.data_frames_on_wire + 2);
+    flash.flip_frames.push_back(flash.data_frames_on_wire + 5);
+    traffic(16'h0800, 12, 12);
+    #(250 * US);
+    check(flash.published_freed == flash.data_frames,
+          $sformatf("engine stopped with %0d of %0d credits spent", flash.data_frames, flash.published_freed));
+    flash.withhold = 1'b0;
+    wait_delivered(600);
+    finish_test("a replayed data frame uses the credit that it already holds");
+
+    // Corrupted abort frame
+    flash.corrupt_aborts.push_back(flash.abort_frames_on_wire + 1);
+    fork
+      for (int index = 0; index < 3; index++) hand_off(0, 5'd3, 16'h0900, index, 1'b0);
+    join_none
+    #(40 * US);
+    wait_delivered(200);
+    withdraw(0, 5'd3, sent);
+    #(60 * US);
+    check(sent && accepted_aborts[0] == 1 && flash.aborts_corrupted == 1,
+          $sformatf("withdrawal sent %0d, %0d abort frames accepted", sent, accepted_aborts[0]));
+    finish_test("a corrupted abort frame is replayed");
+
+    // End of run
+    flash.final_check();
+    check(flash.all_buffers_free(), "flash side holds no buffer");
+    finish_test("end of run: every frame accepted and acknowledged, every fault injected");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
