@@ -306,7 +306,8 @@ module tb_backend_replay;
     flash.lose_restarts = 1;
 
     // Restart handshake
-    wait (flash.restarts == 1);
+    while (flash.restarts == 0 && $realtime < 400.0 * US) #(US);
+    check(flash.restarts == 1, $sformatf("%0d restarts accepted by 400 us", flash.restarts));
     #(2 * US);
     check(flash.restart_frames_on_wire == 2, $sformatf("%0d restart frames sent, expected 2", flash.restart_frames_on_wire));
     if (flash.restart_times.size() >= 2) begin
