@@ -200,14 +200,18 @@ module flash_model (
     return closing_index.exists(key) && published_accepted >= closing_index[key];
   endfunction
 
+  function automatic longint frame_key(input int port, input int cid, input int unit);
+    return {port[15:0], cid[15:0], 21'(0), unit[10:0]};
+  endfunction
+
   // Tell whether one data frame was accepted, and whether a credit message acknowledged it
   function automatic bit frame_accepted(input int port, input int cid, input int unit);
-    return frame_index.exists((longint'(port * 65536 + cid) << 11) + unit);
+    return frame_index.exists(frame_key(port, cid, unit));
   endfunction
 
   function automatic bit frame_acknowledged(input int port, input int cid, input int unit);
     longint key;
-    key = (longint'(port * 65536 + cid) << 11) + unit;
+    key = frame_key(port, cid, unit);
     return frame_index.exists(key) && published_accepted >= frame_index[key];
   endfunction
 
@@ -252,7 +256,7 @@ module flash_model (
   // Back-end receiver
   link_deserializer #(.LANES(11)) deserializer (.clock(link_clock), .data(link_data));
 
-  typedef enum int {FRAME_IDLE, FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC, FRAME_SKIP} frame_state_t;
+  typedef enum int {FRAME_IDLE, FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC} frame_state_t;
 
   frame_state_t frame_state = FRAME_IDLE;
   bit           checking = 1'b0;
@@ -268,7 +272,7 @@ module flash_model (
   logic [7:0]   payload_buffer[PAYLOAD_BYTES];
   bit           spare_bits_zero = 1'b1;
   int           unknown_symbols = 0;
-  int           skip_left = 0;
+  bit           hidden = 1'b0;
   int           flip_position = -1;
   bit           corrupt_header = 1'b0;
 
@@ -386,7 +390,7 @@ module flash_model (
       frames_ok = frames_ok + 1;
       for (int index = 0; index < PAYLOAD_BYTES; index++) frame_bytes.push_back(payload_buffer[index]);
     end
-    frame_index[(longint'(key) << 11) + (abort ? 2047 : unit)] = accepted_total;
+    frame_index[frame_key(port, cid, abort ? 2047 : unit)] = accepted_total;
     if (abort || last) begin
       owner_open.delete(command_instance[key]);
       command_instance.delete(key);
@@ -460,6 +464,7 @@ module flash_model (
     frame_state = FRAME_IDLE;
 
     // restart frame
+    if (frame_type == TYPE_RESTART && hidden) return;
     if (frame_type == TYPE_RESTART) begin
       if (true_header != 44'h0) report_error($sformatf("restart frame header %h is not zero", true_header));
       if (!crc_ok) begin
@@ -471,6 +476,8 @@ module flash_model (
       accept_restart();
       return;
     end
+
+    if (hidden) return;
 
     // data or abort frame as the engine sent it
     if (frame_new) sent_crc.delete(number);
@@ -506,12 +513,14 @@ module flash_model (
     end
   endfunction
 
-  // Decide the faults of a frame at its start
+  // Decide the faults of a frame at its start. A frame whose start symbol is
+  // destroyed is still read, for the checks on the engine, but never acted on.
   function automatic bit start_frame(input logic [43:0] symbol);
     frame_type = int'(symbol[35:32]);
     frame_replay = int'(symbol[31:28]);
     flip_position = -1;
     corrupt_header = 1'b0;
+    hidden = 1'b0;
     if (frame_type == TYPE_RESTART) begin
       restart_frames_on_wire = restart_frames_on_wire + 1;
       restart_times.push_back($realtime);
@@ -600,7 +609,7 @@ module flash_model (
     if ((symbol == TRAINING || symbol == MARKER) && frame_state inside {FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC}) begin
       frames_cut = frames_cut + 1;
       if (!allow_cut_frames) report_error($sformatf("frame cut by a training symbol in state %s", frame_state.name()));
-      reject("cut by training");
+      if (!hidden) reject("cut by training");
       frame_state = FRAME_IDLE;
     end
 
@@ -611,12 +620,8 @@ module flash_model (
           unknown_symbols = 0;
         end else if (symbol[43:36] == 8'hFB && symbol[27:0] == 28'h0 && symbol[35:32] inside {4'h1, 4'h2, 4'h3}) begin
           unknown_symbols = 0;
-          if (start_frame(symbol)) begin
-            frame_state = FRAME_HEADER;
-          end else begin
-            skip_left = frame_type == TYPE_DATA ? 747 : 2;
-            frame_state = FRAME_SKIP;
-          end
+          hidden = !start_frame(symbol);
+          frame_state = FRAME_HEADER;
         end else begin
           report_error($sformatf("symbol %h outside a frame", symbol));
           unknown_symbols = unknown_symbols + 1;
@@ -637,10 +642,6 @@ module flash_model (
         if (payload_index == PAYLOAD_SYMBOLS) frame_state = FRAME_CRC;
       end
       FRAME_CRC: finish_frame(symbol);
-      FRAME_SKIP: begin
-        skip_left = skip_left - 1;
-        if (skip_left == 0) frame_state = FRAME_IDLE;
-      end
       default: ;
     endcase
   endfunction

@@ -71,6 +71,23 @@ module tb_backend_replay;
   logic [1:0]        withdraw_done;
   logic [1:0]        withdraw_sent;
 
+`ifdef REFERENCE_BACKEND
+  // Reference back end in place of the RTL, for the testbench's own planted faults
+  reference_backend reference (
+    .core_clk, .backend_tx_clock, .backend_tx_data, .backend_credit_clock, .backend_credit_data,
+    .slot_release_valid, .slot_release_index
+  );
+
+  initial begin
+    reference.plant_newest_first = $test$plusargs("plant_newest_first");
+    reference.plant_timer_runs_unlocked = $test$plusargs("plant_timer_runs_unlocked");
+    reference.plant_credit_on_replay = $test$plusargs("plant_credit_on_replay");
+    reference.plant_no_training = $test$plusargs("plant_no_training");
+    reference.plant_early_release = $test$plusargs("plant_early_release");
+    reference.plant_no_restart_resend = $test$plusargs("plant_no_restart_resend");
+  end
+
+`else
   // Back-end chain, wired as in the top level
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
@@ -115,6 +132,7 @@ module tb_backend_replay;
     .credit_locked       (credit_locked),
     .credit_freed        (credit_freed)
   );
+`endif
 
   flash_model flash (
     .link_clock(backend_tx_clock), .link_data(backend_tx_data),
@@ -168,6 +186,7 @@ module tb_backend_replay;
   int           slot_unit [2][8];
   int           slots_free [2][$];
   int           released [2];
+  bit           withdrawn [2][int];
   int           withdrawals_done [2];
 
   for (genvar port = 0; port < 2; port++) begin : buffer_model
@@ -183,7 +202,8 @@ module tb_backend_replay;
         int slot;
         slot = slot_release_index[port];
         check(slot_owned[port][slot], $sformatf("port %0d slot %0d released but not owned", port, slot));
-        if (flash.frame_accepted(port, slot_cid[port][slot], slot_unit[port][slot]))
+        if (!withdrawn[port].exists(slot_cid[port][slot]) ||
+            flash.frame_accepted(port, slot_cid[port][slot], slot_unit[port][slot]))
           check(flash.frame_acknowledged(port, slot_cid[port][slot], slot_unit[port][slot]),
                 $sformatf("port %0d slot %0d released before CID %h unit %0d was acknowledged", port, slot,
                           slot_cid[port][slot], slot_unit[port][slot]));
@@ -209,6 +229,11 @@ module tb_backend_replay;
     slot_unit[port][slot] = index;
     for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = beat_value(port, cid, index, beat);
     handed_off[port]++;
+`ifdef REFERENCE_BACKEND
+    reference.take_unit(port, slot, command, cid, index, last, buffer[port][slot]);
+    @(posedge core_clk);
+    return;
+`endif
     unit_valid[port]   <= 1'b1;
     unit_slot[port]    <= 3'(slot);
     unit_command[port] <= command;
@@ -224,7 +249,12 @@ module tb_backend_replay;
   endtask
 
   // Withdraw a command the way a command context does
-  task automatic withdraw(input int port, input logic [4:0] slot, output bit sent);
+  task automatic withdraw(input int port, input logic [4:0] slot, input logic [15:0] cid, output bit sent);
+    withdrawn[port][int'(cid)] = 1'b1;
+`ifdef REFERENCE_BACKEND
+    sent = reference.withdraw(port, slot);
+    return;
+`endif
     withdraw_valid[port]   <= 1'b1;
     withdraw_command[port] <= slot;
     do @(posedge core_clk); while (!withdraw_done[port]);
@@ -262,22 +292,26 @@ module tb_backend_replay;
     end
   end
 
-  // Wait until every handed-off unit was accepted and released
+  // Wait until every unit of the test was handed off, accepted and released
+  int planned [2];
+
   task automatic wait_delivered(input real limit_us);
     real start;
     start = $realtime;
-    while ((accepted_units[0] < handed_off[0] || accepted_units[1] < handed_off[1] ||
-            released[0] < handed_off[0] || released[1] < handed_off[1]) && $realtime - start < limit_us * US)
+    while ((accepted_units[0] < planned[0] || accepted_units[1] < planned[1] ||
+            released[0] < planned[0] || released[1] < planned[1]) && $realtime - start < limit_us * US)
       #(US);
-    check(accepted_units[0] == handed_off[0] && accepted_units[1] == handed_off[1],
-          $sformatf("units accepted %0d and %0d of %0d and %0d handed off", accepted_units[0], accepted_units[1],
-                    handed_off[0], handed_off[1]));
-    check(released[0] == handed_off[0] && released[1] == handed_off[1],
-          $sformatf("slots released %0d and %0d of %0d and %0d", released[0], released[1], handed_off[0],
-                    handed_off[1]));
+    check(accepted_units[0] == planned[0] && accepted_units[1] == planned[1],
+          $sformatf("units accepted %0d and %0d of %0d and %0d", accepted_units[0], accepted_units[1],
+                    planned[0], planned[1]));
+    check(released[0] == planned[0] && released[1] == planned[1],
+          $sformatf("slots released %0d and %0d of %0d and %0d", released[0], released[1], planned[0],
+                    planned[1]));
   endtask
 
   task automatic traffic(input logic [15:0] cid, input int units_a, input int units_b);
+    planned[0] += units_a;
+    planned[1] += units_b;
     fork
       command(0, 5'd1, cid, units_a);
       command(1, 5'd2, cid | 16'h8000, units_b);
@@ -354,17 +388,21 @@ module tb_backend_replay;
                                                        flash.timeout_replays - timeouts));
     finish_test("the timer restarts at the replay and holds while it is queued or running");
 
-    // Timer held while the credit receiver is out of lock
+    // Timer held while the credit receiver is out of lock. The acknowledgement
+    // stays put for 40 us around a 26 us loss of lock, so only a timer that
+    // runs while the transmitter trains reaches the timeout.
     timeouts = flash.timeout_replays;
     blocks = flash.retraining_blocks;
     traffic(16'h0500, 8, 8);
     #(15 * US);
-    flash.drop_start.push_back($realtime);
-    flash.drop_count.push_back(330);
+    flash.ack_hold_start.push_back($realtime);
+    flash.ack_hold_end.push_back($realtime + 40.0 * US);
+    flash.drop_start.push_back($realtime + 4.0 * US);
+    flash.drop_count.push_back(200);
     wait_delivered(600);
     check(flash.retraining_blocks >= blocks + 2, $sformatf("%0d training blocks while out of lock",
                                                            flash.retraining_blocks - blocks));
-    check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays after 42 us out of lock",
+    check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays across 26 us out of lock",
                                                        flash.timeout_replays - timeouts));
     finish_test("the timer holds while the transmitter trains");
 
@@ -406,12 +444,13 @@ module tb_backend_replay;
 
     // Corrupted abort frame
     flash.corrupt_aborts.push_back(flash.abort_frames_on_wire + 1);
+    planned[0] += 3;
     fork
       for (int index = 0; index < 3; index++) hand_off(0, 5'd3, 16'h0900, index, 1'b0);
     join_none
     #(40 * US);
     wait_delivered(200);
-    withdraw(0, 5'd3, sent);
+    withdraw(0, 5'd3, 16'h0900, sent);
     #(60 * US);
     check(sent && accepted_aborts[0] == 1 && flash.aborts_corrupted == 1,
           $sformatf("withdrawal sent %0d, %0d abort frames accepted", sent, accepted_aborts[0]));

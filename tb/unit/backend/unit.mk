@@ -96,3 +96,30 @@ endef
 $(eval $(call backend_timing,backend_link_tx,rtl/link/backend_link_tx.sv,tx_clk 167 core_clk 67))
 $(eval $(call backend_timing,drain_arbiter,rtl/core/drain_arbiter.sv,core_clk 67))
 $(eval $(call backend_timing,credit_rx,rtl/link/credit_rx.sv,credit_clk 167 core_clk 67))
+
+# The replay test against the reference back end must pass, and fail with each
+# fault planted in the reference, so its checks are seen to catch them.
+BACKEND_PLANTS := plant_newest_first plant_timer_runs_unlocked plant_credit_on_replay plant_no_training \
+	plant_early_release plant_no_restart_resend
+
+$(BACKEND_BUILD)/reference/simulation: rtl/pkg/engine_pkg.sv tb/models/link_crc.sv $(BACKEND_LIB) rtl/top/clock_reset.sv \
+		$(wildcard rtl/ecp5/*.sv) tb/cells/ecp5_cells.sv tb/models/link_deserializer.sv tb/models/flash_model.sv \
+		$(BACKEND_UNIT)/reference_backend.sv $(BACKEND_UNIT)/tb_backend_replay.sv $(BACKEND_UNIT)/unit.mk
+	@echo "unit-backend: building the replay test against the reference back end"
+	@mkdir -p $(dir $@)
+	@$(VERILATOR) $(BACKEND_VERILATOR_FLAGS) -DREFERENCE_BACKEND --Mdir $(dir $@) --top-module tb_backend_replay \
+		-o Vtb_backend_replay $(filter %.sv,$^) > $(dir $@)verilator.log 2>&1 || { cat $(dir $@)verilator.log; exit 1; }
+	@touch $@
+
+.PHONY: unit-backend-reference
+unit-backend-reference: $(BACKEND_BUILD)/reference/simulation
+	@echo "unit-backend: replay test against the reference back end"
+	@timeout 600 $(dir $<)Vtb_backend_replay +verilator+quiet > $(dir $<)clean.log 2>&1; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(dir $<)clean.log || { cat $(dir $<)clean.log; echo "unit-backend: the reference back end failed"; exit 1; }
+	@for plant in $(BACKEND_PLANTS); do \
+	  timeout 600 $(dir $<)Vtb_backend_replay +verilator+quiet +$$plant > $(dir $<)$$plant.log 2>&1; \
+	  if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(dir $<)$$plant.log; then \
+	    echo "unit-backend: $$plant caught by: $$(grep -m1 '^FAIL' $(dir $<)$$plant.log | cut -c6-)"; \
+	  else echo "unit-backend: $$plant was not caught"; exit 1; fi; \
+	done
+	@echo "unit-backend: the reference back end passes and every planted fault is caught"

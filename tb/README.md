@@ -306,3 +306,35 @@ idle word, and the back end when all eleven lanes carry the idle symbol.
 transmitter, an undriven USB strobe and an unknown USB output enable in
 copies of the RTL, and passes only if each of them fails the run with the
 pin it affects.
+
+## Back-end replay test
+
+`tb/unit/backend/tb_backend_replay.sv` runs the drain arbiter, the back-end
+transmitter and the credit receiver together, with the top level's clocks,
+against the flash model, and drives the drain arbiter's core side with a
+write-buffer model. It is part of `make unit-backend`. In order, it loses the
+first restart frame at power-up, flips a payload bit, destroys the start
+symbol of a lone frame, rejects a frame behind a full frame FIFO, holds the
+acknowledgement across a 26 us loss of credit lock, holds it past the
+timeout, rejects one frame five times, replays while freed buffers are
+withheld, and corrupts an abort frame. Besides the flash model's own checks,
+a slot may be released only after the frame that it carried was
+acknowledged, and every unit must be accepted exactly once and byte for byte.
+
+`make unit-backend-reference` runs the same test against
+`tb/unit/backend/reference_backend.sv`, a behavioural back end written from
+the specification, where it must pass, and then with each of six faults
+planted in that reference, where it must fail:
+
+| Planted fault | First failing test |
+|---|---|
+| replay newest first | rejection count replays oldest first |
+| acknowledgement timer runs while out of lock | timer holds while the transmitter trains |
+| replayed frames spend credit | four replays without progress (units stall) |
+| no training after four replays | four replays without progress |
+| slots released when sent | restart test (slot released before acknowledgement) |
+| restart frame never sent again | restart frame sent again after the timeout |
+
+The hold of the timer while a replay is queued or running is exercised only
+weakly at the reset value of `ACK_TIMEOUT`, because a queued replay waits at
+most one frame time. No planted fault of that kind is caught.
