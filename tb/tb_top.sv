@@ -529,9 +529,9 @@ module tb_top;
     if (!success && score.units_seen[key] == 0) return;
     check(flash.command_acknowledged(port, cid) && (success ? score.units_seen[key] == score.units_of[key]
                                                             : score.aborted[key]),
-          $sformatf("port %0d CID 0x%04h has %s status with %0d of %0d units and %s accepted, acknowledged %0d", port,
-                    cid, success ? "a success" : "an error", score.units_seen[key], score.units_of[key],
-                    score.aborted[key] ? "its abort frame" : "no abort frame", flash.command_acknowledged(port, cid)));
+          $sformatf("port %0d CID 0x%04h has %s status with %0d of %0d units accepted, abort frame %0d, acknowledged %0d",
+                    port, cid, success ? "a success" : "an error", score.units_seen[key], score.units_of[key],
+                    score.aborted[key], flash.command_acknowledged(port, cid)));
   endfunction
 
   // Serve one port: outbound TLPs, completions and link-loss bookkeeping

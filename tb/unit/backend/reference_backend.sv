@@ -43,6 +43,8 @@ module reference_backend (
   logic [127:0]    payload [2][8][256];
   frame_t          kept [$];
   int              sent_of_command [2][int];
+  int              acknowledged_units [2][$];
+  int              acknowledged_aborts [2][$];
   int              cid_of_command [2][int];
   int              release_queue [2][$];
 
@@ -154,6 +156,8 @@ module reference_backend (
       foreach (kept[index])
         if (((ack - kept[index].number) & 32'hFFF) != 0 && ((ack - kept[index].number) & 32'hFFF) < 2048) begin
           if (!kept[index].abort && !plant_early_release) release_queue[kept[index].port].push_back(kept[index].slot);
+          if (kept[index].abort) acknowledged_aborts[kept[index].port].push_back(kept[index].command);
+          else acknowledged_units[kept[index].port].push_back(kept[index].command);
         end else begin
           keep.push_back(kept[index]);
         end
@@ -295,10 +299,10 @@ module reference_backend (
         frame.number = next_number;
         next_number = (next_number + 1) % 4096;
         new_data_frames = new_data_frames + 1;
-        if (!sent_of_command[frame.port].exists(frame.command)) sent_of_command[frame.port][frame.command] = 0;
+        if (!sent_of_command[frame.port].exists(frame.command) || frame.unit == 0)
+          sent_of_command[frame.port][frame.command] = 0;
         sent_of_command[frame.port][frame.command] = sent_of_command[frame.port][frame.command] + 1;
         cid_of_command[frame.port][frame.command] = frame.cid;
-        if (frame.last) sent_of_command[frame.port].delete(frame.command);
         if (kept.size() == 0) timer_start = $realtime;
         kept.push_back(frame);
         if (plant_early_release) release_queue[frame.port].push_back(frame.slot);
