@@ -56,7 +56,7 @@ module tb_backend_replay;
   logic [1:0][2:0]   unit_slot = '0;
   logic [1:0][4:0]   unit_command = '0;
   logic [1:0][15:0]  unit_cid = '0;
-  logic [1:0][7:0]   unit_index = '0;
+  logic [1:0][9:0]   unit_index = '0;
   logic [1:0]        unit_last = '0;
   logic [1:0]        buffer_read_enable;
   logic [1:0][2:0]   buffer_read_slot;
@@ -64,8 +64,8 @@ module tb_backend_replay;
   logic [1:0][127:0] buffer_read_data;
   logic [1:0]        slot_release_valid;
   logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_sent_valid;
-  logic [1:0][4:0]   unit_sent_command;
+  logic [1:0]        unit_acked_valid;
+  logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid = '0;
   logic [1:0][4:0]   withdraw_command = '0;
   logic [1:0]        withdraw_done;
@@ -92,17 +92,23 @@ module tb_backend_replay;
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
   logic         credit_locked;
+  logic         credit_update;
   logic [15:0]  credit_freed;
+  logic [11:0]  credit_acknowledgement;
+  logic [7:0]   credit_rejections;
+  logic [3:0]   credit_restarts;
 
   drain_arbiter drain (
     .core_clk, .core_reset,
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
-    .slot_release_valid, .slot_release_index, .unit_sent_valid, .unit_sent_command,
+    .slot_release_valid, .slot_release_index, .unit_acked_valid, .unit_acked_command,
     .withdraw_valid, .withdraw_command, .withdraw_done, .withdraw_sent,
     .frame_valid, .frame_ready, .frame_data, .frame_sop, .frame_eop,
-    .credit_locked, .credit_freed,
-    .credit_held (), .frames_sent ()
+    .credit_locked, .credit_update, .credit_freed, .credit_acknowledgement, .credit_rejections, .credit_restarts,
+    .ack_timeout (32'd1600),
+    .credit_held (), .frames_sent (), .frames_unacked (), .replays_started (), .rejection_count (),
+    .ack_timeouts (), .restart_count (), .backend_trace_events ()
   );
 
   backend_link_tx backend_tx (
@@ -129,8 +135,12 @@ module tb_backend_replay;
     .backend_credit_data (backend_credit_data),
     .core_clk            (core_clk),
     .core_reset          (core_reset),
-    .credit_locked       (credit_locked),
-    .credit_freed        (credit_freed)
+    .credit_locked          (credit_locked),
+    .credit_update          (credit_update),
+    .credit_freed           (credit_freed),
+    .credit_acknowledgement (credit_acknowledgement),
+    .credit_rejections      (credit_rejections),
+    .credit_restarts        (credit_restarts)
   );
 `endif
 
@@ -216,12 +226,41 @@ module tb_backend_replay;
     end
   end
 
-  // Hand off one unit and wait for it to be taken
-  int handed_off [2];
+  // Hand off one unit and wait for it to be taken. A clocked driver presents
+  // the units, so the hand-off is sampled like any flop.
+  typedef struct {
+    int          slot;
+    logic [4:0]  command;
+    logic [15:0] cid;
+    int          index;
+    bit          last;
+  } hand_off_t;
+
+  hand_off_t pending [2][$];
+  int        handed_off [2];
+  int        taken [2];
+
+  for (genvar port = 0; port < 2; port++) begin : hand_off_driver
+    always @(posedge core_clk) begin
+      if (unit_valid[port] && unit_ready[port]) begin
+        void'(pending[port].pop_front());
+        taken[port]++;
+      end
+      unit_valid[port] <= pending[port].size() > 0;
+      if (pending[port].size() > 0) begin
+        unit_slot[port]    <= 3'(pending[port][0].slot);
+        unit_command[port] <= pending[port][0].command;
+        unit_cid[port]     <= pending[port][0].cid;
+        unit_index[port]   <= 10'(pending[port][0].index);
+        unit_last[port]    <= pending[port][0].last;
+      end
+    end
+  end
 
   task automatic hand_off(input int port, input logic [4:0] command, input logic [15:0] cid,
                           input int index, input bit last);
     int slot;
+    int ticket;
     while (slots_free[port].size() == 0) @(posedge core_clk);
     slot = slots_free[port].pop_front();
     slot_owned[port][slot] = 1;
@@ -234,32 +273,46 @@ module tb_backend_replay;
     @(posedge core_clk);
     return;
 `endif
-    unit_valid[port]   <= 1'b1;
-    unit_slot[port]    <= 3'(slot);
-    unit_command[port] <= command;
-    unit_cid[port]     <= cid;
-    unit_index[port]   <= 8'(index);
-    unit_last[port]    <= last;
-    do @(posedge core_clk); while (!unit_ready[port]);
-    unit_valid[port] <= 1'b0;
+    ticket = handed_off[port];
+    pending[port].push_back('{slot: slot, command: command, cid: cid, index: index, last: last});
+    wait (taken[port] >= ticket);
   endtask
 
   task automatic command(input int port, input logic [4:0] slot, input logic [15:0] cid, input int units);
     for (int index = 0; index < units; index++) hand_off(port, slot, cid, index, index == units - 1);
   endtask
 
-  // Withdraw a command the way a command context does
+  // Withdraw a command the way a command context does: the request is held
+  // until the one-clock answer
+  int withdraw_request [2] = '{-1, -1};
+  int withdraw_answers [2];
+  bit withdraw_answer_sent [2];
+
+  for (genvar port = 0; port < 2; port++) begin : withdraw_driver
+    always @(posedge core_clk) begin
+      if (withdraw_valid[port] && withdraw_done[port]) begin
+        withdraw_answer_sent[port] = withdraw_sent[port];
+        withdraw_answers[port]++;
+        withdraw_request[port] = -1;
+        withdraw_valid[port] <= 1'b0;
+      end else if (withdraw_request[port] >= 0) begin
+        withdraw_valid[port]   <= 1'b1;
+        withdraw_command[port] <= 5'(withdraw_request[port]);
+      end
+    end
+  end
+
   task automatic withdraw(input int port, input logic [4:0] slot, input logic [15:0] cid, output bit sent);
+    int answers;
     withdrawn[port][int'(cid)] = 1'b1;
 `ifdef REFERENCE_BACKEND
     sent = reference.withdraw(port, slot);
     return;
 `endif
-    withdraw_valid[port]   <= 1'b1;
-    withdraw_command[port] <= slot;
-    do @(posedge core_clk); while (!withdraw_done[port]);
-    sent = withdraw_sent[port];
-    withdraw_valid[port] <= 1'b0;
+    answers = withdraw_answers[port];
+    withdraw_request[port] = int'(slot);
+    wait (withdraw_answers[port] > answers);
+    sent = withdraw_answer_sent[port];
   endtask
 
   // Check every accepted frame against the unit it carries
@@ -336,6 +389,7 @@ module tb_backend_replay;
     $display("back-end replay unit test");
     for (int port = 0; port < 2; port++)
       for (int slot = 0; slot < 8; slot++) slots_free[port].push_back(slot);
+    flash.verbose = $test$plusargs("verbose");
     flash.initial_expected = 'h5A3;
     flash.lose_restarts = 1;
 
