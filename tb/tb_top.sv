@@ -103,6 +103,7 @@ module tb_top;
   int          max_timeout_replays = -1;
   int          expect_timeout_replays = 0;
   int          expect_abort_units = 0;
+  int          expect_aborts = 0;
   real         max_frames_per_unit = 0.0;
 
   // run state
@@ -256,6 +257,7 @@ module tb_top;
       "max_timeout_replays":    max_timeout_replays = number;
       "expect_timeout_replays": expect_timeout_replays = number;
       "expect_abort_units":     expect_abort_units = number;
+      "expect_aborts":          expect_aborts = number;
       "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
       "flip_frame", "lose_start", "corrupt_abort": begin
         split_words(value, words);
@@ -762,6 +764,8 @@ module tb_top;
     check(flash.timeout_replays >= expect_timeout_replays,
           $sformatf("%0d replays without a new rejection, expected at least %0d", flash.timeout_replays,
                     expect_timeout_replays));
+    check(flash.aborts >= expect_aborts,
+          $sformatf("%0d abort frames accepted, expected at least %0d", flash.aborts, expect_aborts));
     if (expect_abort_units > 0)
       check(flash.largest_abort == expect_abort_units,
             $sformatf("largest abort frame counts %0d units sent, expected %0d", flash.largest_abort,

@@ -104,6 +104,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `max_timeout_replays` | | most replays that may start without a new rejection count |
 | `expect_timeout_replays` | 0 | fewest replays that must start without a new rejection count |
 | `expect_abort_units` | | the largest count of units sent in an accepted abort frame must be this |
+| `expect_aborts` | 0 | fewest abort frames that the flash side must accept |
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
