@@ -62,6 +62,7 @@ module flash_model (
   int    restart_frames_on_wire = 0;
   real   lost_times[$];
   real   replay_times[$];
+  int    replay_sizes[$];
   real   restart_times[$];
   int    rejections = 0;
   int    rejected_frames = 0;
@@ -414,6 +415,7 @@ module flash_model (
     if (frame_replay != last_replay) begin
       replays = replays + 1;
       replay_times.push_back($realtime);
+      replay_sizes.push_back(0);
       replays_in_row = expected == expected_at_replay ? replays_in_row + 1 : 1;
       if (replays_in_row == 5 && blocks_since_replay < 2)
         report_error($sformatf("fifth replay without progress at %0d after %0d training blocks, expected 2",
@@ -437,6 +439,7 @@ module flash_model (
     // new frame or a copy of one
     gap = distance(highest, number);
     frame_new = gap == 1;
+    if (!frame_new && replay_sizes.size() > 0) replay_sizes[replay_sizes.size() - 1] += 1;
     if (gap == 1) begin
       highest = number;
       sent_header[number] = true_header;

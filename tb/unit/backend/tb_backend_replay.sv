@@ -460,18 +460,29 @@ module tb_backend_replay;
                                                        flash.timeout_replays - timeouts));
     finish_test("the timer holds while the transmitter trains");
 
-    // Acknowledgement held past the timeout
+    // Acknowledgement held for two timeouts and the replay between them. The
+    // second timeout may only follow the first replay by the timeout, because
+    // the timer restarts at the replay and holds while it runs. The bound
+    // allows the two frames of the frame FIFO, which the replay may have left
+    // before they reach the wire.
     timeouts = flash.timeout_replays;
+    replays = flash.replays;
     frames = flash.data_frames_on_wire;
     flash.ack_hold_start.push_back($realtime + 10.0 * US);
-    flash.ack_hold_end.push_back($realtime + 55.0 * US);
+    flash.ack_hold_end.push_back($realtime + 190.0 * US);
     traffic(16'h0600, 8, 8);
-    wait_delivered(600);
-    check(flash.timeout_replays > timeouts && flash.duplicates > 0,
+    wait_delivered(800);
+    check(flash.timeout_replays >= timeouts + 2 && flash.duplicates > 0,
           $sformatf("%0d timeout replays and %0d duplicates", flash.timeout_replays - timeouts, flash.duplicates));
-    check(flash.data_frames_on_wire - frames <= 16 + 16,
+    check(flash.data_frames_on_wire - frames <= 16 + 3 * 16,
           $sformatf("%0d data frames for 16 units", flash.data_frames_on_wire - frames));
-    finish_test("duplicates are acknowledged again and release nothing twice");
+    if (flash.replay_times.size() >= replays + 2) begin
+      gap = (flash.replay_times[replays + 1] - flash.replay_times[replays]) / US;
+      check(gap >= (flash.replay_sizes[replays] - 2) * FRAME_US + ACK_TIMEOUT_US - 2.0,
+            $sformatf("second timeout replay %0.1f us after a replay of %0d frames", gap, flash.replay_sizes[replays]));
+      $display("  second timeout replay %0.1f us after a replay of %0d frames", gap, flash.replay_sizes[replays]);
+    end
+    finish_test("the timer holds during a replay, and duplicates release nothing twice");
 
     // Four replays without progress
     blocks = flash.retraining_blocks;

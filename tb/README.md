@@ -316,9 +316,11 @@ against the flash model, and drives the drain arbiter's core side with a
 write-buffer model. It is part of `make unit-backend`. In order, it loses the
 first restart frame at power-up, flips a payload bit, destroys the start
 symbol of a lone frame, rejects a frame behind a full frame FIFO, holds the
-acknowledgement across a 26 us loss of credit lock, holds it past the
-timeout, rejects one frame five times, replays while freed buffers are
-withheld, and corrupts an abort frame. Besides the flash model's own checks,
+acknowledgement across a 26 us loss of credit lock, holds it for two
+timeouts and the replay between them, rejects one frame five times, replays
+while freed buffers are withheld, and corrupts an abort frame. The second
+timeout replay must follow the first replay's start by at least the
+timeout plus the replay's length less the two frames of the frame FIFO. Besides the flash model's own checks,
 a slot may be released only after the frame that it carried was
 acknowledged, and every unit must be accepted exactly once and byte for byte.
 
@@ -331,11 +333,13 @@ planted in that reference, where it must fail:
 |---|---|
 | replay newest first | rejection count replays oldest first |
 | acknowledgement timer runs while out of lock | timer holds while the transmitter trains |
-| replayed frames spend credit | four replays without progress (units stall) |
+| replayed frames spend credit | timer holds during a replay (units stall) |
 | no training after four replays | four replays without progress |
 | slots released when sent | restart test (slot released before acknowledgement) |
 | restart frame never sent again | restart frame sent again after the timeout |
 
-The hold of the timer while a replay is queued or running is exercised only
-weakly at the reset value of `ACK_TIMEOUT`, because a queued replay waits at
-most one frame time. No planted fault of that kind is caught.
+Three faults were also planted by hand in copies of the drain arbiter and
+each was caught: a timer that runs while the credit receiver is out of lock,
+a timer that runs during a replay, and no training after four replays. The
+hold while a replay is only queued is not exercised on its own, because a
+queued replay waits at most one frame time.
