@@ -140,3 +140,12 @@ These are the known issues, each with its reason. Work may land with them.
     outstanding, because an MRd reached the model after it had forgotten the
     port's reads at the link loss. Whether the model or the engine is wrong is
     not decided (`runs/05-final-rates`).
+15. `error_link_loss` seed 15 of the CI list fails with the back-end
+    acknowledgement and replay merged: port B issues an MRd with a tag index
+    that the host model still counts as outstanding after a link loss. It
+    passes on the main branch without them. The symptom is that of item 14,
+    and the cause is not decided.
+16. `t5_abort_1024_units` (review case T5) cannot run, because the engine
+    takes at most 256 units. At 256 units its stimulus, a late last SGL
+    segment, fails the command with 255 units sent, so the abort of a command
+    after every unit has left is not covered.

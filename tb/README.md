@@ -262,6 +262,33 @@ second. The list was not timed on six processes. The longest cases are
 `prp_lists` (59 to 70 s), `r11_credit_budget` (47 to 64 s) and
 `error_link_loss` (35 to 48 s).
 
+With the back-end acknowledgement and replay, the CI list of 25 cases was
+run once on two processes (362 s of wall time). 24 passed, and
+`error_link_loss` seed 15 failed on a reused tag index (see the README's open
+list). The back-end cases gave these counts on seed 1:
+
+| Case | Units | Frames on the wire | Rejections | Duplicates | Replays (timeout) | Wall |
+|---|---|---|---|---|---|---|
+| `s3_payload_bit_flip` | 9 | 12 | 1 | 0 | 1 (0) | 24 s |
+| `backend_lost_start` | 3 | 4 | 0 | 0 | 1 (1) | 26 s |
+| `backend_abort_corrupt` | 14, 2 aborts | 14 | 1 | 0 | 1 (0) | 34 s |
+| `backend_credit_lost` | 23 | 23 | 0 | 0 | 0 (0) | 44 s |
+| `t3_rejection_full_fifo` | 32 | 40 | 2 | 0 | 2 (0) | 44 s |
+| `backend_replay_failing` | 31, 1 abort | 43 | 3 | 0 | 3 (0) | 38 s |
+| `backend_four_replays` | 9 | 28 | 5 | 0 | 5 (0) | 39 s |
+| `t1_duplicate_frames` (full list) | 104 | 112 | 0 | 8 | 1 (1) | 90 s |
+
+`backend_four_replays` saw its two training blocks before the fifth replay,
+and `backend_credit_lost` about 1,400 training blocks while the credit
+receiver searched its eye again. `t5_abort_1024_units` cannot run yet,
+because the engine on the main branch takes at most 256 units. The same case
+at 256 units fails: its late last segment (60 us, below the 64 us completion
+timeout) arrived while the last unit was still in the write buffer, so the
+abort frame counted 255 units. The walker reaches the last segment with up to
+eight units still in flight, which takes longer to drain than the completion
+timeout allows, so this stimulus cannot make a command fail after every unit
+has left.
+
 The full-rate runs give these figures:
 
 | Case | Commands | Frames | Throughput | Target | Simulated | Wall |
