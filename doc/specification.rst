@@ -161,6 +161,21 @@ the section on resets, and trains again. The bridge is assumed to return no
 completion, after a link trains, for a read issued before it. The link budget
 marks that figure as assumed.
 
+Seen from the bridge, a read belongs to the link on which its MRd arrived. The
+bridge forgets every read whose MRd it received before it saw the link go
+down, which is when it finds an error itself or receives a training word from
+the port. It answers every MRd that it receives after its link is up again,
+and it drops a TLP cut by the loss, whose CRC fails.
+
+The port sends no TLP between its loss and the relink, and it never sends
+after the relink a TLP that it had queued before the loss. In every clock with
+the link down, the read issuer empties its MRd queue, the transmit merge drops
+the beat it holds, the status sender abandons an entry in progress, and the
+transmitter flushes its FIFO. A read granted in the last clock before the loss
+is therefore discarded with its retired tag, and a status entry is sent again
+from the bridge's count. Every MRd that the bridge answers therefore carries
+a tag that the port granted after the last relink.
+
 Flow control and resend
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -220,9 +235,10 @@ DW, bits  Field                 Check
 ========= ===================== ==================================================
 
 A completion is malformed when its Fmt, Type, TD or BCM is wrong, when its
-Length field does not match its payload, when its byte count exceeds the
-read's length, when its payload exceeds its byte count or the bytes still
-expected for its tag, or when its lower address differs from
+Length field does not match its payload, when its payload exceeds 128 bytes
+(the maximum payload size), when its byte count exceeds the read's length,
+when its payload exceeds its byte count or the bytes still expected for its
+tag, or when its lower address differs from
 ``(host address + request length - byte count) mod 128``. A completion with
 a good requester ID whose tag is not live, or whose generation differs, is
 dropped and counted. A completion that fails a check other than the tag

@@ -182,7 +182,8 @@ module engine_core
     .unit_slot          (unit_slot),
     .unit_command       (unit_command),
     .unit_cid           (unit_cid),
-    .unit_index         (unit_index),
+    // The drain arbiter's frame header holds eight bits of the unit index.
+    .unit_index         ({unit_index[1][7:0], unit_index[0][7:0]}),
     .unit_last          (unit_last),
     .buffer_read_enable (buffer_read_enable),
     .buffer_read_slot   (buffer_read_slot),

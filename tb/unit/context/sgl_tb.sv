@@ -628,7 +628,7 @@ module sgl_tb;
     walk_cid      = current_cid;
     walk_pointer1 = pointer1;
     walk_pointer2 = pointer2;
-    walk_units    = 9'(units);
+    walk_units    = 11'(units);
     waited        = 0;
     do begin
       @(posedge clock);
@@ -738,7 +738,7 @@ module sgl_tb;
     case ($urandom % 5)
       0:       return 1;
       1:       return 1 + $urandom % 3;
-      2:       return 256 - $urandom % 3;
+      2:       return MAX_UNITS - $urandom % 3;
       default: return 1 + $urandom % 64;
     endcase
   endfunction
@@ -755,7 +755,7 @@ module sgl_tb;
 
     // directed cases
     run_command(0, 1, GOOD);
-    run_command(1, 256, GOOD);
+    run_command(1, MAX_UNITS, GOOD);
     run_command(2, 3, R10_LOOP);
     run_command(3, 2, LOOP);
     run_command(4, 4, OVER_LIMIT);

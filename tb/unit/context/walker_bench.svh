@@ -11,7 +11,7 @@
   logic [15:0]  walk_cid;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
 
   logic         extent_valid;
   logic         extent_ready = 1'b0;
@@ -19,7 +19,7 @@
   logic [15:0]  extent_cid;
   logic [63:0]  extent_address;
   logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
+  logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
 
