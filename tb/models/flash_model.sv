@@ -439,7 +439,7 @@ module flash_model (
     // new frame or a copy of one
     gap = distance(highest, number);
     frame_new = gap == 1;
-    if (!frame_new && replay_sizes.size() > 0) replay_sizes[replay_sizes.size() - 1] += 1;
+    if (!frame_new && replays > 0) replay_sizes[replays - 1] = replay_sizes[replays - 1] + 1;
     if (gap == 1) begin
       highest = number;
       sent_header[number] = true_header;
