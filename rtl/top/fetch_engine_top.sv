@@ -281,7 +281,8 @@ module fetch_engine_top
     .backend_rejections        (),
     .backend_ack_timeouts      (),
     .backend_restarts          (),
-    .backend_trace_events      ()
+    .backend_trace_events      (),
+    .port_trace_events         ()
   );
 
   logic        sdram_dq_drive;
