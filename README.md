@@ -150,12 +150,7 @@ These are the known issues, each with its reason. Work may land with them.
     the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
     bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
     fails (`runs/06-shared-verification-scripts`).
-16. `error_link_loss` seed 15 of the CI list fails with the back-end
-    acknowledgement and replay merged: port B issues an MRd with a tag index
-    that the host model still counts as outstanding after a link loss. It
-    passes on the main branch without them. The symptom is that of item 14,
-    and the cause is not decided.
-17. `t5_abort_1024_units` (review case T5) cannot run, because the engine
+16. `t5_abort_1024_units` (review case T5) cannot run, because the engine
     takes at most 256 units. At 256 units its stimulus, a late last SGL
     segment, fails the command with 255 units sent, so the abort of a command
     after every unit has left is not covered.

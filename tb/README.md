@@ -274,10 +274,12 @@ second. The list was not timed on six processes. The longest cases are
 `prp_lists` (59 to 70 s), `r11_credit_budget` (47 to 64 s) and
 `error_link_loss` (35 to 48 s).
 
-With the back-end acknowledgement and replay, the CI list of 25 cases was
-run once on two processes (362 s of wall time). 24 passed, and
-`error_link_loss` seed 15 failed on a reused tag index (see the README's open
-list). The back-end cases gave these counts on seed 1:
+With the back-end acknowledgement and replay merged with the main branch,
+the CI list of 26 cases was run on two processes (358 s of wall time). 25
+passed, and `backend_replay_failing` failed its own bound because no failing
+command had sent a unit. Its commands were then made longer than the eight
+write-buffer slots, and it passed on its own. The back-end cases gave these
+counts on seed 1 before that merge (`backend_replay_failing` after it):
 
 | Case | Units | Frames on the wire | Rejections | Duplicates | Replays (timeout) | Wall |
 |---|---|---|---|---|---|---|
@@ -286,7 +288,7 @@ list). The back-end cases gave these counts on seed 1:
 | `backend_abort_corrupt` | 14, 2 aborts | 14 | 1 | 0 | 1 (0) | 34 s |
 | `backend_credit_lost` | 23 | 23 | 0 | 0 | 0 (0) | 44 s |
 | `t3_rejection_full_fifo` | 32 | 40 | 2 | 0 | 2 (0) | 44 s |
-| `backend_replay_failing` | 31, 1 abort | 43 | 3 | 0 | 3 (0) | 38 s |
+| `backend_replay_failing` | 47, 3 aborts | 62 | 4 | 0 | 4 (0) | 53 s |
 | `backend_four_replays` | 9 | 28 | 5 | 0 | 5 (0) | 39 s |
 | `t1_duplicate_frames` (full list) | 104 | 112 | 0 | 8 | 1 (1) | 90 s |
 
