@@ -103,12 +103,13 @@ These are the known issues, each with its reason. Work may land with them.
    the drain arbiter), and no test resets a domain alone in mid-traffic or
    accesses a port in the first clock after a reset. A reset of a transmit domain alone resets
    only the read side of that transmitter's FIFO.
-3. The back end now holds every frame until the flash side acknowledges it,
-   replays on rejection or timeout and restarts after a core reset, but the
-   testbench's flash model still speaks the earlier credit format, so the
-   top-level cases do not pass against this RTL until the flash model is
-   rewritten from the specification. Only the unit tests and the protocol
-   model cover acknowledgement, replay and restart so far. The drain
+3. The back end holds every frame until the flash side acknowledges it,
+   replays on rejection or timeout and restarts after a core reset. The flash
+   model speaks the new formats, and the back-end cases of the CI list
+   (corrupted payload, lost start symbol, corrupted abort frame, lost credit
+   messages, rejection behind a full frame FIFO, replays while commands fail,
+   four replays without progress) pass, as does `t1_duplicate_frames` of the
+   full list. A core reset in mid-traffic is not covered. The drain
    arbiter's out-of-context build is 3,698 LUT4 and 117 LUT RAM cells, which
    with the transmitter (2,061) and credit receiver exceeds the estimate of
    3,000 LUTs for the back end.
@@ -150,7 +151,7 @@ These are the known issues, each with its reason. Work may land with them.
     the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
     bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
     fails (`runs/06-shared-verification-scripts`).
-16. `t5_abort_1024_units` (review case T5) cannot run, because the engine
+14. `t5_abort_1024_units` (review case T5) cannot run, because the engine
     takes at most 256 units. At 256 units its stimulus, a late last SGL
     segment, fails the command with 255 units sent, so the abort of a command
     after every unit has left is not covered.
