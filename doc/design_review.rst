@@ -106,7 +106,7 @@ Findings
      - A corrupted back-end frame fails its CRC at the flash side, but the engine has freed the slot and reports success.
      - high
      - Every frame is numbered and held, with its slot, until the credit message's acknowledgement passes it, and is replayed on a rejection or an acknowledgement timeout. Success is posted only after every frame of the command is acknowledged.
-     - Back-end model, every check. ``unit-backend`` replay after a rejection and after a timeout. Top-level cases wait for the rewritten flash model.
+     - Back-end model, every check. ``unit-backend`` replay after a rejection and after a timeout. ``s3_payload_bit_flip``, ``backend_lost_start``, ``backend_abort_corrupt``, ``backend_replay_failing``, where the testbench also fails a status that arrives before its frames are acknowledged.
    * - S4
      - The receive clock stops while a passed TLP is being published, and the core waits for its missing beats.
      - high
@@ -121,27 +121,27 @@ Findings
      - A duplicate counted as a rejection makes every frame go out twice while the acknowledgement still moves.
      - high
      - A frame behind the expected number is discarded and acknowledged again, never counted.
-     - Back-end model, bug ``duplicate_counted_as_rejection``.
+     - Back-end model, bug ``duplicate_counted_as_rejection``. Flash model loopback test. ``t1_duplicate_frames`` (full list): acknowledgements held past the timeout, 8 duplicates, 112 frames for 104 units.
    * - T2
      - Restart frames numbered 0 are discarded as out of sequence, and no data frame ever leaves.
      - medium
      - A restart frame with a good CRC is accepted whatever the expected number.
-     - Back-end model, bug ``restart_frame_needs_sequence``.
+     - Back-end model, bug ``restart_frame_needs_sequence``. The flash model expects a random number before the first restart frame in every top-level case.
    * - T3
      - The acknowledgement timeout fires during an ordinary replay and replays frames already accepted.
      - medium
      - The timer restarts when a replay starts and holds while a replay is queued or running or the link trains. The timeout is at least five frame times.
-     - Back-end model, bug ``timer_runs_during_replay``. ``unit-backend`` timeout replay.
+     - Back-end model, bug ``timer_runs_during_replay``. ``unit-backend`` timeout replay, and the replay test's held acknowledgement (a timer planted to run during a replay is caught). ``t3_rejection_full_fifo``, which allows no timeout replay.
    * - T4
      - The freed count restarts at the full buffer count and over-credits the flash side.
      - medium
      - The count restarts from the buffers free after the discard of partial commands.
-     - Back-end model, bug ``freed_count_restarts_full``.
+     - Back-end model, bug ``freed_count_restarts_full``. Flash model loopback test (a planted full restart of the count is caught). No top-level case resets the core in mid-traffic.
    * - T5
      - The abort frame's unit count overflows at 1024 units.
      - low
      - The abort frame carries the units sent in 11 bits.
-     - ``unit-backend`` abort header checks (below 1024 units only).
+     - ``unit-backend`` abort header checks (below 1024 units only). ``t5_abort_1024_units`` (full list) does not pass, see the README.
    * - T6
      - A core reset was called both a link loss and a restart.
      - low
