@@ -151,7 +151,12 @@ These are the known issues, each with its reason. Work may land with them.
     the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
     bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
     fails (`runs/06-shared-verification-scripts`).
-14. `t5_abort_1024_units` (review case T5) cannot run, because the engine
-    takes at most 256 units. At 256 units its stimulus, a late last SGL
-    segment, fails the command with 255 units sent, so the abort of a command
-    after every unit has left is not covered.
+14. `t5_abort_1024_units` (review case T5, full list) fails. Its stimulus, a
+    late last SGL segment answered 60 us after the fetch (below the 64 us
+    completion timeout), ends the 1024-unit command with SC 0x0F while its
+    last unit is still in the write buffer, so the abort frame correctly
+    counts 1023 units and the 11-bit count of 1024 is never sent. The walker
+    reaches the last segment with up to eight units still to drain, which
+    takes longer than the completion timeout allows. The cause is the
+    stimulus, not the RTL, and the abort of a command after every unit has
+    left is not covered.
