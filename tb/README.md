@@ -294,7 +294,9 @@ counts on seed 1 before that merge (`backend_replay_failing` after it):
 
 `backend_four_replays` saw its two training blocks before the fifth replay,
 and `backend_credit_lost` about 1,400 training blocks while the credit
-receiver searched its eye again. `t5_abort_1024_units` ran once after the merge of 1024-unit commands (786 s
+receiver searched its eye again.
+
+`t5_abort_1024_units` ran once after the merge of 1024-unit commands (786 s
 of wall time, 10.1 ms simulated). Its command failed with SC 0x0F and an
 abort frame of 1023 units, because the late last segment (60 us, below the
 64 us completion timeout) arrived while the last unit was still in the write
