@@ -2,7 +2,7 @@
 
 BACKEND_BUILD := build/backend/unit
 BACKEND_UNIT  := tb/unit/backend
-BACKEND_TESTS := backend_link_tx drain_arbiter credit_rx
+BACKEND_TESTS := backend_link_tx drain_arbiter credit_rx backend_replay
 
 BACKEND_LIB   := $(addprefix rtl/lib/,sync_level.sv sync_handshake.sv reset_sync.sv ram_block.sv ram_distributed.sv async_fifo.sv)
 BACKEND_CELLS := rtl/ecp5/lvds_tx_lane.sv tb/cells/ecp5_cells.sv
@@ -34,6 +34,11 @@ $(eval $(call backend_simulation,drain_arbiter,rtl/core/drain_arbiter.sv))
 # Verilator, which kills the lane beyond 80 taps, so the credit receiver is
 # tested with its own lane stand-in.
 $(eval $(call backend_simulation,credit_rx,rtl/link/credit_rx.sv $(BACKEND_UNIT)/credit_lane_model.sv))
+# The replay test runs the three back-end units together against the flash
+# model, with the top level's clocks and resets and the ECP5 cell models.
+$(eval $(call backend_simulation,backend_replay,tb/models/link_crc.sv rtl/link/backend_link_tx.sv rtl/link/credit_rx.sv \
+	rtl/core/drain_arbiter.sv rtl/top/clock_reset.sv $(wildcard rtl/ecp5/*.sv) tb/cells/ecp5_cells.sv \
+	tb/models/link_deserializer.sv tb/models/flash_model.sv))
 
 # Run a test and keep its log only when it ends with a count line
 $(BACKEND_BUILD)/%.log: $(BACKEND_BUILD)/%/simulation
@@ -91,3 +96,30 @@ endef
 $(eval $(call backend_timing,backend_link_tx,rtl/link/backend_link_tx.sv,tx_clk 167 core_clk 67))
 $(eval $(call backend_timing,drain_arbiter,rtl/core/drain_arbiter.sv,core_clk 67))
 $(eval $(call backend_timing,credit_rx,rtl/link/credit_rx.sv,credit_clk 167 core_clk 67))
+
+# The replay test against the reference back end must pass, and fail with each
+# fault planted in the reference, so its checks are seen to catch them.
+BACKEND_PLANTS := plant_newest_first plant_timer_runs_unlocked plant_credit_on_replay plant_no_training \
+	plant_early_release plant_no_restart_resend
+
+$(BACKEND_BUILD)/reference/simulation: rtl/pkg/engine_pkg.sv tb/models/link_crc.sv $(BACKEND_LIB) rtl/top/clock_reset.sv \
+		$(wildcard rtl/ecp5/*.sv) tb/cells/ecp5_cells.sv tb/models/link_deserializer.sv tb/models/flash_model.sv \
+		$(BACKEND_UNIT)/reference_backend.sv $(BACKEND_UNIT)/tb_backend_replay.sv $(BACKEND_UNIT)/unit.mk
+	@echo "unit-backend: building the replay test against the reference back end"
+	@mkdir -p $(dir $@)
+	@$(VERILATOR) $(BACKEND_VERILATOR_FLAGS) -DREFERENCE_BACKEND --Mdir $(dir $@) --top-module tb_backend_replay \
+		-o Vtb_backend_replay $(filter %.sv,$^) > $(dir $@)verilator.log 2>&1 || { cat $(dir $@)verilator.log; exit 1; }
+	@touch $@
+
+.PHONY: unit-backend-reference
+unit-backend-reference: $(BACKEND_BUILD)/reference/simulation
+	@echo "unit-backend: replay test against the reference back end"
+	@timeout 600 $(dir $<)Vtb_backend_replay +verilator+quiet > $(dir $<)clean.log 2>&1; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(dir $<)clean.log || { cat $(dir $<)clean.log; echo "unit-backend: the reference back end failed"; exit 1; }
+	@for plant in $(BACKEND_PLANTS); do \
+	  timeout 600 $(dir $<)Vtb_backend_replay +verilator+quiet +$$plant > $(dir $<)$$plant.log 2>&1; \
+	  if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(dir $<)$$plant.log; then \
+	    echo "unit-backend: $$plant caught by: $$(grep -m1 '^FAIL' $(dir $<)$$plant.log | cut -c6-)"; \
+	  else echo "unit-backend: $$plant was not caught"; exit 1; fi; \
+	done
+	@echo "unit-backend: the reference back end passes and every planted fault is caught"

@@ -71,6 +71,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
+| `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
 | `credit_lane_loss` | | list of `time_us:duration_ns` at which the credit lane stops |
@@ -95,9 +96,78 @@ comment. An unknown key or a value that does not parse fails the run.
 | `trace_readouts_during` | 0 | readouts of the new part of the ring while the traffic runs |
 | `trace_readout_every_us` | 100 | time between those readouts |
 | `expect_refreshes` | | fewest SDRAM refreshes that `SDRAM_STATUS` must count at the end |
+| `flash_expected` | random | the number that the flash side expects before the first restart frame |
+| `flash_restarts` | random | the flash side's restart count before the first restart frame |
+| `flip_frame` | | list of data frames, counted on the wire from 1, that get one payload bit flipped |
+| `flip_rate` | 0 | share of data frames on the wire that get one payload bit flipped |
+| `lose_start` | | list of data frames, counted on the wire from 1, whose start symbol is destroyed |
+| `corrupt_abort` | | list of abort frames, counted on the wire from 1, whose header gets one bit flipped |
+| `reject_repeat` | | `frame:times`, the data frame at that count on the wire and its copies are rejected this many times |
+| `ack_hold` | | list of `time_us:duration_us` during which the acknowledgement field stays where it was |
+| `credit_drop` | | list of `time_us:count`, that many credit messages from that time on fail their CRC-8 |
+| `expect_duplicates` | 0 | fewest duplicate frames that the flash side must discard |
+| `expect_rejections` | 0 | fewest rejections that the flash side must count |
+| `expect_training_blocks` | 0 | fewest back-end training blocks after the first restart frame |
+| `max_timeout_replays` | | most replays that may start without a new rejection count |
+| `expect_timeout_replays` | 0 | fewest replays that must start without a new rejection count |
+| `expect_abort_units` | | the largest count of units sent in an accepted abort frame must be this |
+| `expect_aborts` | 0 | fewest abort frames that the flash side must accept |
+| `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
+
+## Flash model
+
+The flash model (`tb/models/flash_model.sv`) deserializes the eleven back-end
+lanes and sends the 64-bit credit message on its own clock. It holds the next
+number that it expects and treats every frame by the rules of the
+specification's section on acknowledgement and replay. Only accepted data and
+abort frames reach the scoreboard, so the stream check stays byte for byte.
+Every accepted data frame holds one of `flash_buffers` unit buffers for half to
+one and a half times `free_delay_ns`, and the freed count of the credit
+message counts the buffers as they free. A restart frame with a good CRC
+counts as a restart, discards the buffers of every command whose last unit or
+abort frame has not arrived, and starts the freed count again from the
+buffers that are then free. Before the first restart frame the flash side
+expects a random number and reports a random restart count, so the engine
+cannot rely on either.
+
+The model reads every frame as the engine sent it, before any fault that it
+injects itself, and fails the run on any of these breaches:
+
+* a frame before the first restart frame, or before a credit message with an
+  advanced restart count has left the flash side,
+* a new data frame beyond the freed count of the last credit message that
+  left whole (replayed frames are not counted),
+* a frame number that is not one above the previous frame's within one
+  value of the start symbol's replay field, or a new frame more than one
+  above the last new one,
+* a replay (a change of the replay field) that starts after the oldest frame
+  that the flash side has not accepted,
+* a replayed frame whose header or CRC differs from its first copy,
+* a fifth replay in a row without the expected number moving that has fewer
+  than two training blocks before it,
+* a unit index out of order within a command, or an abort frame whose count
+  of units sent differs from the units accepted,
+* a CRC error, a training symbol inside a frame, or a symbol outside a frame
+  that the model did not cause.
+
+A status entry is checked against the flash side as it arrives at the bridge
+model. A success needs every unit of the command accepted and a credit message
+that left whole with an acknowledgement past its last frame. An error status
+of a command that sent units needs its abort frame accepted and acknowledged
+in the same way.
+
+Faults are injected only where a case asks for them. A flipped payload bit or
+a corrupted abort header makes the frame fail its CRC. A destroyed start
+symbol hides the whole frame, so only the engine's acknowledgement timeout
+recovers it. A forced rejection treats a good frame as a bad one. An
+acknowledgement hold freezes the acknowledgement field, and the
+acknowledged-command check with it, while the flash side goes on accepting,
+so a hold longer than `ACK_TIMEOUT` makes the engine replay frames that were
+accepted. A requested fault that never found its frame or message fails the
+run at its end.
 
 ## Host memory model
 
@@ -158,8 +228,11 @@ these codes:
 
 A command with two injected errors may end with the code of either. A
 failing command may have sent some units, and the flash side must then see
-them in order followed by one abort frame whose unit index is the number of
-units sent. A failing command that sent no unit must send no abort frame.
+them in order followed by one abort frame whose count of units sent is the
+number of units accepted. A failing command that sent no unit must send no
+abort frame. A success must follow the acknowledgement of the command's last
+frame, and an error after units were sent the acknowledgement of its abort
+frame.
 
 ## End-of-run checks
 
@@ -175,9 +248,17 @@ for the back end to drain. It then reads these counters by hierarchical name:
 | `dut.core.drain.credit_held` | the flash side's buffer count |
 
 It also checks that the flash side holds no unit buffer, that no frame
-failed its CRC, that the host has no read outstanding, and that each bridge
-counted as many status entries as the scoreboard. If one of these names does
-not exist in the RTL, the build fails.
+failed its CRC unless the model made it fail, that the flash side expects the
+number after the last new frame and the last credit message acknowledges it,
+that every requested back-end fault was injected, that the host has no read
+outstanding, and that each bridge counted as many status entries as the
+scoreboard. If one of these names does not exist in the RTL, the build fails.
+
+The back-end line gives the data frames on the wire against the units
+delivered, the rejections counted, the duplicates, the replays and those that
+started without a new rejection count (on the acknowledgement timeout), and
+the training blocks after the first restart frame. The `expect_*` and `max_*`
+keys of the back end fail the run when these counts miss their bounds.
 
 When the time limit is reached, the testbench prints these counters, each
 port's `commands_active`, the bridges' flow-control counts and the flash
@@ -246,6 +327,37 @@ longer link training. The simulation runs at 11 to 13 us of simulated time a
 second. The list was not timed on six processes. The longest cases are
 `prp_lists` (59 to 70 s), `r11_credit_budget` (47 to 64 s) and
 `error_link_loss` (35 to 48 s).
+
+With the back-end acknowledgement and replay merged with the main branch,
+the CI list of 26 cases was run on two processes (358 s of wall time). 25
+passed, and `backend_replay_failing` failed its own bound because no failing
+command had sent a unit. Its commands were then made longer than the eight
+write-buffer slots, and it passed on its own. The back-end cases gave these
+counts on seed 1 before that merge (`backend_replay_failing` after it):
+
+| Case | Units | Frames on the wire | Rejections | Duplicates | Replays (timeout) | Wall |
+|---|---|---|---|---|---|---|
+| `s3_payload_bit_flip` | 9 | 12 | 1 | 0 | 1 (0) | 24 s |
+| `backend_lost_start` | 3 | 4 | 0 | 0 | 1 (1) | 26 s |
+| `backend_abort_corrupt` | 14, 2 aborts | 14 | 1 | 0 | 1 (0) | 34 s |
+| `backend_credit_lost` | 23 | 23 | 0 | 0 | 0 (0) | 44 s |
+| `t3_rejection_full_fifo` | 32 | 40 | 2 | 0 | 2 (0) | 44 s |
+| `backend_replay_failing` | 47, 3 aborts | 62 | 4 | 0 | 4 (0) | 53 s |
+| `backend_four_replays` | 9 | 28 | 5 | 0 | 5 (0) | 39 s |
+| `t1_duplicate_frames` (full list) | 104 | 112 | 0 | 8 | 1 (1) | 90 s |
+
+`backend_four_replays` saw its two training blocks before the fifth replay,
+and `backend_credit_lost` about 1,400 training blocks while the credit
+receiver searched its eye again.
+
+`t5_abort_1024_units` ran once after the merge of 1024-unit commands (786 s
+of wall time, 10.1 ms simulated). Its command failed with SC 0x0F and an
+abort frame of 1023 units, because the late last segment (60 us, below the
+64 us completion timeout) arrived while the last unit was still in the write
+buffer. The walker reaches the last segment with up to eight units still in
+flight, which takes longer to drain than the completion timeout allows, so
+this stimulus cannot make a command fail after every unit has left. The same
+case at 256 units ended with 255 units sent.
 
 The full-rate runs give these figures:
 
@@ -443,3 +555,39 @@ These scripts call it, each with its own list of faults:
 | `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) |
 | `model/run_models.py bugs` | the Murphi model run reports the expected invariant (`make model-check-bugs`) |
 | `scripts/cdc_check.py planted` | the crossing check of the copy's netlist (`make cdc`), which takes only the copy and the edit from `plant.py` and judges inside the script |
+
+## Back-end replay test
+
+`tb/unit/backend/tb_backend_replay.sv` runs the drain arbiter, the back-end
+transmitter and the credit receiver together, with the top level's clocks,
+against the flash model, and drives the drain arbiter's core side with a
+write-buffer model. It is part of `make unit-backend`. In order, it loses the
+first restart frame at power-up, flips a payload bit, destroys the start
+symbol of a lone frame, rejects a frame behind a full frame FIFO, holds the
+acknowledgement across a 26 us loss of credit lock, holds it for two
+timeouts and the replay between them, rejects one frame five times, replays
+while freed buffers are withheld, and corrupts an abort frame. The second
+timeout replay must follow the first replay's start by at least the
+timeout plus the replay's length less the two frames of the frame FIFO. Besides the flash model's own checks,
+a slot may be released only after the frame that it carried was
+acknowledged, and every unit must be accepted exactly once and byte for byte.
+
+`make unit-backend-reference` runs the same test against
+`tb/unit/backend/reference_backend.sv`, a behavioural back end written from
+the specification, where it must pass, and then with each of six faults
+planted in that reference, where it must fail:
+
+| Planted fault | First failing test |
+|---|---|
+| replay newest first | rejection count replays oldest first |
+| acknowledgement timer runs while out of lock | timer holds while the transmitter trains |
+| replayed frames spend credit | timer holds during a replay (units stall) |
+| no training after four replays | four replays without progress |
+| slots released when sent | restart test (slot released before acknowledgement) |
+| restart frame never sent again | restart frame sent again after the timeout |
+
+Three faults were also planted by hand in copies of the drain arbiter and
+each was caught: a timer that runs while the credit receiver is out of lock,
+a timer that runs during a replay, and no training after four replays. The
+hold while a replay is only queued is not exercised on its own, because a
+queued replay waits at most one frame time.
