@@ -767,7 +767,14 @@ Ring
 4,194,303 to 0, and ``TRACE_WRAPS`` counts the wraps. A record is in the ring
 when the write pointer has passed it, so you read the ring up to the write
 pointer. The writer never waits for the reader, so records older than one
-ring are overwritten. The ring holds 0.42 s at the 160 MB/s peak.
+ring are overwritten.
+
+The ring holds 4,194,304 x 16 bytes (67.1 MB), which is 0.42 s at the
+160 MB/s peak. Traffic at the full host rate records far less than that,
+because a read is recorded once and not per completion. The top-level case
+``r12_trace_rate`` (both ports, 64-byte completions, 668 MB/s of payload)
+wrote 2,872 records in 1,859 us, which is 1.55 million records a second
+(24.7 MB/s), so the ring holds 2.7 s at that rate.
 
 Records are written in pairs, one burst of eight words holding an even record
 and the odd record after it. A record that has waited 64 ``sdram_clk`` cycles
