@@ -40,6 +40,10 @@
   longint       trace_min_write_spacing = 1 << 30;
   longint       trace_last_write_clock = -1;
   longint       core_clocks = 0;
+  int           trace_handed [3] = '{0, 0, 0};
+  longint       trace_dropped_at_cut = 0;
+  int           sdram_resets_seen = 0;
+  bit           sink_was_up = 0;
 
   // Read one register over USB, failing the run on a bad status
   task automatic usb_read(input logic [15:0] address, output logic [31:0] data);
@@ -75,8 +79,35 @@
           trace_last_event_time = $time;
           if (trace_first_event_clock < 0) trace_first_event_clock = core_clocks;
         end
+      // A reset of the SDRAM domain empties the ring, and records on their
+      // way to it are lost uncounted, so the comparison restarts with the
+      // events not yet handed to the SDRAM side.
+      if (sink_was_up && !dut.trace.sdram_up_seen) begin
+        logic [129:0] kept [$];
+        int skipped [3];
+        skipped = '{0, 0, 0};
+        foreach (trace_seen[i])
+          if (skipped[trace_seen[i][129:128]] < trace_handed[trace_seen[i][129:128]])
+            skipped[trace_seen[i][129:128]]++;
+          else
+            kept.push_back(trace_seen[i]);
+        trace_seen = kept;
+        trace_handed = '{0, 0, 0};
+        trace_events_seen = kept.size();
+        trace_dropped_at_cut = dut.trace.trace_dropped;
+        ring.delete();
+        ring_read_to = 0;
+        sdram_resets_seen++;
+        sdram.expect_reinitialise();
+        $display("[%9.1f us] trace: sdram_clk reset seen by the capture, %0d events still expected, %0d dropped so far",
+                 $time / 1.0e6, kept.size(), trace_dropped_at_cut);
+      end
+      sink_was_up <= dut.trace.sdram_up_seen;
+
       // spacing of the records handed to the SDRAM side
       if (dut.trace.capture_valid && dut.trace.capture_ready) begin
+        if (record_group(dut.trace.capture_data[127:0]) < 3)
+          trace_handed[record_group(dut.trace.capture_data[127:0])]++;
         if (trace_last_write_clock >= 0 && core_clocks - trace_last_write_clock < trace_min_write_spacing)
           trace_min_write_spacing = core_clocks - trace_last_write_clock;
         trace_last_write_clock = core_clocks;
@@ -236,7 +267,7 @@
     split_seen();
     position = '{0, 0, 0};
     unmatched = 0;
-    marker_total = 0;
+    marker_total = trace_dropped_at_cut;
     event_records = 0;
     for (int i = 1; i < ring.size(); i++) begin
       int group;
@@ -268,6 +299,7 @@
                              group == 2 ? "the back end" : group == 1 ? "port b" : "port a"));
       if (!found) return;
     end
+    marker_total -= trace_dropped_at_cut;
     for (int group = 0; group < 3; group++) begin
       $display("trace: %s, %0d events seen, %0d matched up to the last record",
                group == 2 ? "back end" : group == 1 ? "port b" : "port a", seen_size(group), position[group]);
@@ -275,11 +307,11 @@
     end
     $display("trace: %0d event records and %0d drop markers compared with %0d events, %0d events not recorded",
              event_records, ring.size() - 1 - event_records, trace_events_seen, unmatched);
-    check(unmatched == marker_total && unmatched == dropped_register,
-          $sformatf("%0d events not recorded, markers count %0d, TRACE_DROPPED %0d", unmatched, marker_total,
-                    dropped_register));
-    check(event_records + dropped_register == trace_events_seen,
-          $sformatf("%0d event records and %0d dropped, %0d events seen", event_records, dropped_register,
+    check(unmatched == marker_total && unmatched + trace_dropped_at_cut == dropped_register,
+          $sformatf("%0d events not recorded, markers count %0d, TRACE_DROPPED %0d (%0d before an SDRAM reset)",
+                    unmatched, marker_total, dropped_register, trace_dropped_at_cut));
+    check(event_records + marker_total == trace_events_seen,
+          $sformatf("%0d event records and %0d dropped, %0d events seen", event_records, marker_total,
                     trace_events_seen));
 
     // events against the models

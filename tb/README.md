@@ -306,6 +306,15 @@ read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
 injected poisoned, bad-status and dropped completions.
 
+When the capture sees the `sdram_clk` domain go down
+(`dut.trace.sdram_up_seen` falls), the ring is empty afterwards and records
+already handed to the SDRAM side are lost uncounted. The testbench therefore
+drops from its expectations every event already handed over, keeps the
+events still queued and those that follow, empties what it has read of the
+ring, notes `TRACE_DROPPED` at that clock as the base of the markers' totals,
+and calls `sdram.expect_reinitialise()`. The ring must then begin with the
+start record, and every check above applies to the events after the cut.
+
 The testbench also times every record that the capture hands to the SDRAM
 side. Two records less than five core clocks apart, or an average writer rate
 above 160 MB/s from the first event to the last record, fail the run. The
