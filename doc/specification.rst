@@ -771,10 +771,12 @@ ring are overwritten.
 
 The ring holds 4,194,304 x 16 bytes (67.1 MB), which is 0.42 s at the
 160 MB/s peak. Traffic at the full host rate records far less than that,
-because a read is recorded once and not per completion. The top-level case
-``r12_trace_rate`` (both ports, 64-byte completions, 668 MB/s of payload)
-wrote 2,872 records in 1,859 us, which is 1.55 million records a second
-(24.7 MB/s), so the ring holds 2.7 s at that rate.
+because a read is recorded once and not per completion. The full-rate run
+``full_both_640`` (both ports, 673 MB/s of payload) wrote 17,563 records
+(``TRACE_RECORDS``) in 11.1 ms, which is 1.58 million records a second
+(25.3 MB/s), so the ring holds 2.65 s at that rate. The case
+``r12_trace_rate``, with 64-byte completions at 668 MB/s, gave 1.55 million
+records a second (2.7 s).
 
 Records are written in pairs, one burst of eight words holding an even record
 and the odd record after it. A record that has waited 64 ``sdram_clk`` cycles

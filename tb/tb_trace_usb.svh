@@ -314,6 +314,13 @@
           $sformatf("%0d event records and %0d dropped, %0d events seen", event_records, marker_total,
                     trace_events_seen));
 
+    // link events, with the engine's loss count that each carries
+    foreach (trace_seen[i])
+      if (trace_seen[i][63:56] inside {engine_pkg::TRACE_LINK_UP, engine_pkg::TRACE_LINK_DOWN})
+        $display("trace: port %s link %s at core clock %0d, %0d link losses", trace_seen[i][53] ? "b" : "a",
+                 trace_seen[i][63:56] == engine_pkg::TRACE_LINK_UP ? "up" : "down", trace_seen[i][31:0],
+                 trace_seen[i][95:64]);
+
     // events against the models
     for (int port = 0; port < 2; port++) begin
       check(seen_count(port, engine_pkg::TRACE_COMMAND_END) == score.statuses[port],
