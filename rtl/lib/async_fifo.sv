@@ -34,6 +34,28 @@ module async_fifo #(
     return binary;
   endfunction
 
+  // Hold each side in reset while the other side is, so both pointers restart
+  // together and neither side takes a word that the other cannot see.
+  logic write_side_reset;
+  logic read_side_reset;
+  logic read_reset_seen;
+  logic write_reset_seen;
+
+  reset_sync read_reset_sync (
+    .clock     (write_clock),
+    .reset_in  (read_reset),
+    .reset_out (read_reset_seen)
+  );
+
+  reset_sync write_reset_sync (
+    .clock     (read_clock),
+    .reset_in  (write_reset),
+    .reset_out (write_reset_seen)
+  );
+
+  assign write_side_reset = write_reset | read_reset_seen;
+  assign read_side_reset  = read_reset | write_reset_seen;
+
   // write side
   logic [ADDRESS_BITS:0] write_binary;
   logic [ADDRESS_BITS:0] write_gray;
@@ -44,7 +66,7 @@ module async_fifo #(
 
   sync_level #(.WIDTH(ADDRESS_BITS + 1)) read_pointer_sync (
     .clock    (write_clock),
-    .reset    (write_reset),
+    .reset    (write_side_reset),
     .data_in  (read_gray),
     .data_out (read_gray_seen)
   );
@@ -52,8 +74,8 @@ module async_fifo #(
   assign write_ready = write_active && (write_gray != (read_gray_seen ^ FULL_MASK));
   assign write_push  = write_valid && write_ready;
 
-  always_ff @(posedge write_clock or posedge write_reset) begin
-    if (write_reset) begin
+  always_ff @(posedge write_clock or posedge write_side_reset) begin
+    if (write_side_reset) begin
       write_active <= 1'b0;
       write_binary <= '0;
       write_gray   <= '0;
@@ -120,7 +142,7 @@ module async_fifo #(
 
   sync_level #(.WIDTH(ADDRESS_BITS + 1)) write_pointer_sync (
     .clock    (read_clock),
-    .reset    (read_reset),
+    .reset    (read_side_reset),
     .data_in  (write_gray),
     .data_out (write_gray_seen)
   );
@@ -137,8 +159,8 @@ module async_fifo #(
   assign fetch      = read_active && (read_gray != write_gray_seen)
                    && (3'(held_count) + 3'(flight_count) - 3'(pop) < 3'(SKID));
 
-  always_ff @(posedge read_clock or posedge read_reset) begin
-    if (read_reset) begin
+  always_ff @(posedge read_clock or posedge read_side_reset) begin
+    if (read_side_reset) begin
       read_active <= 1'b0;
       read_binary <= '0;
       read_gray   <= '0;
@@ -154,8 +176,8 @@ module async_fifo #(
   end
 
   // catch the fetched words
-  always_ff @(posedge read_clock or posedge read_reset) begin
-    if (read_reset) begin
+  always_ff @(posedge read_clock or posedge read_side_reset) begin
+    if (read_side_reset) begin
       held_count <= '0;
       skid_head  <= '0;
       skid_tail  <= '0;
@@ -194,6 +216,18 @@ module async_fifo #(
     if (read_active && (read_step & (read_step - 1'b1)) != 0)
       $error("async_fifo %m: read pointer moved %b to %b in one clock", read_gray_last, read_gray);
   end
+
+  // check that neither side takes a word while the other side is in reset
+  // The reset is sampled here only to check it.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge write_clock)
+    assert (!(write_push && read_reset))
+      else $error("async_fifo %m: write accepted while the read side is in reset");
+
+  always @(posedge read_clock)
+    assert (!((pop || fetch) && write_reset))
+      else $error("async_fifo %m: read accepted while the write side is in reset");
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
 endmodule

@@ -36,15 +36,6 @@ module backend_link_tx
   logic [9:0] frames_written;
   logic [9:0] frames_written_gray;
 
-  always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) begin
-      frames_written      <= '0;
-      frames_written_gray <= '0;
-    end else if (frame_valid && frame_ready && frame_eop) begin
-      frames_written      <= frames_written + 10'd1;
-      frames_written_gray <= (frames_written + 10'd1) ^ ((frames_written + 10'd1) >> 1);
-    end
-
   // Restart the frame path on a core reset too, so the frame counts agree.
   // Training and lock follow the transmit domain reset alone.
   logic link_reset;
@@ -58,6 +49,49 @@ module backend_link_tx
     .reset_out (frame_reset)
   );
 
+  // The frame FIFO empties on either side's reset, so the core side restarts
+  // its frame count with the transmit side and drops the tail of a frame cut
+  // by that reset, up to the next start.
+  logic count_reset;
+  logic frame_reset_seen;
+  logic writing_frame;
+  logic discarding;
+  logic discard_beat;
+  logic fifo_write_ready;
+
+  reset_sync frame_reset_core_sync (
+    .clock     (core_clk),
+    .reset_in  (frame_reset),
+    .reset_out (frame_reset_seen)
+  );
+
+  assign count_reset  = core_reset | frame_reset_seen;
+  assign discard_beat = discarding && !frame_sop;
+  assign frame_ready  = discard_beat || fifo_write_ready;
+
+  always_ff @(posedge core_clk or posedge count_reset)
+    if (count_reset) begin
+      frames_written      <= '0;
+      frames_written_gray <= '0;
+    end else if (frame_valid && frame_ready && !discard_beat && frame_eop) begin
+      frames_written      <= frames_written + 10'd1;
+      frames_written_gray <= (frames_written + 10'd1) ^ ((frames_written + 10'd1) >> 1);
+    end
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      writing_frame <= 1'b0;
+      discarding    <= 1'b0;
+    end else if (frame_reset_seen) begin
+      discarding    <= discarding || writing_frame;
+      writing_frame <= 1'b0;
+    end else if (frame_valid && frame_ready) begin
+      if (discarding && frame_sop)
+        discarding <= 1'b0;
+      if (!discard_beat)
+        writing_frame <= !frame_eop;
+    end
+
   // Frame FIFO
   logic         fifo_valid;
   logic         fifo_ready;
@@ -70,8 +104,8 @@ module backend_link_tx
   ) frame_fifo (
     .write_clock (core_clk),
     .write_reset (core_reset),
-    .write_valid (frame_valid),
-    .write_ready (frame_ready),
+    .write_valid (frame_valid && !discard_beat),
+    .write_ready (fifo_write_ready),
     .write_data  ({frame_eop, frame_sop, frame_data}),
     .read_clock  (tx_clk),
     .read_reset  (frame_reset),

@@ -315,4 +315,14 @@ module credit_rx
 
   assign credit_freed  = count_seen;
 
+`ifndef SYNTHESIS
+  // check that no count lands while the credit side is in reset
+  // The reset is sampled here only to check it.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk)
+    assert (!(count_arrived && credit_reset))
+      else $error("credit_rx %m: count taken while the credit receiver is in reset");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
 endmodule

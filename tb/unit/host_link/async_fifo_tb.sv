@@ -17,7 +17,10 @@ module async_fifo_bench #(
   output int most_held,
   output int full_clocks,
   output int rate_percent,
-  output int reset_errors
+  output int reset_errors,
+  output int side_resets,
+  output int other_side_errors,
+  output int after_reset
 );
 
   localparam int WIDTH = 40;
@@ -99,10 +102,13 @@ module async_fifo_bench #(
     return phase_index == 0 ? 10 : (phase_index == 1 ? 80 : 100);
   endfunction
 
+  // The last phase resets one side at a time in mid-stream and sends more words.
+  int word_limit = WORDS;
+
   // writer: drive on the falling edge, hold the word until it is taken
   always @(negedge write_clock) begin
     if (!write_valid || write_ready_taken) begin
-      if (sent < WORDS && $urandom_range(99) < valid_percent()) begin
+      if (sent < word_limit && $urandom_range(99) < valid_percent()) begin
         write_data  = {8'(sent), $urandom};
         write_valid = 1'b1;
       end else begin
@@ -130,6 +136,8 @@ module async_fifo_bench #(
     end
     if (write_reset && write_ready)
       reset_errors++;
+    if (write_valid && write_ready && read_reset)
+      other_side_errors++;
   end
 
   // reader: random ready, and every taken word checked in order
@@ -143,6 +151,10 @@ module async_fifo_bench #(
     end
     if (read_reset && read_valid)
       reset_errors++;
+    if (read_valid && read_ready && write_reset)
+      other_side_errors++;
+    if (read_valid && read_ready && phase_index == 3)
+      after_reset++;
     if (read_valid && read_ready) begin
       if (expected.size() == 0) begin
         errors++;
@@ -151,7 +163,8 @@ module async_fifo_bench #(
         errors++;
         $display("%s: word %h out of order or corrupted", NAME, read_data);
       end
-      received++;
+      if (phase_index != 3)
+        received++;
       held--;
     end
   end
@@ -178,6 +191,31 @@ module async_fifo_bench #(
     wait ((sent == WORDS && expected.size() == 0) || errors != 0 || reset_errors != 0);
     repeat (20) @(posedge read_clock);
     rate_percent = rate_clocks == 0 ? 0 : 100 * rate_transfers / rate_clocks;
+
+    // Reset each side alone in mid-stream. Every word in the FIFO is lost
+    // then, and the words after it must arrive in order.
+    $display("%s: resetting each side alone in mid-stream", NAME);
+    phase_index = 3;
+    word_limit  = WORDS + 2000;
+    for (int round = 0; round < 8; round++) begin
+      #($urandom_range(3000, 300) * 1000);
+      expected.delete();
+      held = 0;
+      side_resets++;
+      if (round % 2 == 0) begin
+        write_reset = 1'b1;
+        #($urandom_range(200, 20) * 1000);
+        @(negedge write_clock);
+        write_reset = 1'b0;
+      end else begin
+        read_reset = 1'b1;
+        #($urandom_range(200, 20) * 1000);
+        @(negedge read_clock);
+        read_reset = 1'b0;
+      end
+    end
+    wait ((sent == word_limit && expected.size() == 0) || errors != 0);
+    repeat (20) @(posedge read_clock);
     done = 1'b1;
   end
 
@@ -205,6 +243,9 @@ module async_fifo_tb;
   int full_clocks [2];
   int rate_percent [2];
   int reset_errors [2];
+  int side_resets [2];
+  int other_side_errors [2];
+  int after_reset [2];
 
   // core clock into a transmit clock, distributed RAM, as in host_link_tx
   async_fifo_bench #(
@@ -220,7 +261,10 @@ module async_fifo_tb;
     .most_held    (most_held[0]),
     .full_clocks  (full_clocks[0]),
     .rate_percent (rate_percent[0]),
-    .reset_errors (reset_errors[0])
+    .reset_errors (reset_errors[0]),
+    .side_resets  (side_resets[0]),
+    .other_side_errors (other_side_errors[0]),
+    .after_reset  (after_reset[0])
   );
 
   // a receive clock into the core clock, block RAM
@@ -237,7 +281,10 @@ module async_fifo_tb;
     .most_held    (most_held[1]),
     .full_clocks  (full_clocks[1]),
     .rate_percent (rate_percent[1]),
-    .reset_errors (reset_errors[1])
+    .reset_errors (reset_errors[1]),
+    .side_resets  (side_resets[1]),
+    .other_side_errors (other_side_errors[1]),
+    .after_reset  (after_reset[1])
   );
 
   localparam int WORDS = 4000;
@@ -256,6 +303,11 @@ module async_fifo_tb;
       check(rate_percent[bench] >= 95,
             $sformatf("%s: the slower side moves a word on %0d%% of its clocks at full rate", NAMES[bench], rate_percent[bench]));
       check(reset_errors[bench] == 0, $sformatf("%s: no transfer offered in reset", NAMES[bench]));
+      check(side_resets[bench] == 8 && other_side_errors[bench] == 0,
+            $sformatf("%s: no word taken while the other side is in reset (%0d resets, %0d taken)", NAMES[bench],
+                      side_resets[bench], other_side_errors[bench]));
+      check(after_reset[bench] > 1000 && errors[bench] == 0,
+            $sformatf("%s: words flow in order after each side's reset (%0d)", NAMES[bench], after_reset[bench]));
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
