@@ -9,6 +9,8 @@ module host_link_rx
 
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         soft_reset,
+  output logic         link_in_reset,
 
   output logic         rx_valid,
   input  logic         rx_ready,
@@ -90,6 +92,8 @@ module host_link_rx
     .reset_in  (core_reset | link_reset_request),
     .reset_out (link_reset)
   );
+
+  assign link_in_reset = link_reset;
 
   // ---------------------------------------------------------------------
   // Lanes
@@ -941,6 +945,18 @@ module host_link_rx
     .data_out (publish_gray_seen)
   );
 
+  // A soft reset of the receive domain runs the link-loss sequence, like a
+  // stopped clock, because resetting the link side first would clear its
+  // published pointer under a running reader.
+  logic soft_reset_seen;
+
+  sync_level soft_reset_sync (
+    .clock    (core_clk),
+    .reset    (core_reset),
+    .data_in  (soft_reset),
+    .data_out (soft_reset_seen)
+  );
+
   // watch the receive clock
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -1049,7 +1065,7 @@ module host_link_rx
       case (recovery)
         RUN: begin
           rx_link_up <= link_up_seen && !link_lost_seen && !clock_stopped;
-          if (link_lost_seen || clock_stopped || (retrain_request && rx_link_up)) begin
+          if (link_lost_seen || clock_stopped || soft_reset_seen || (retrain_request && rx_link_up)) begin
             if (rx_link_up)
               link_losses <= link_losses + 1'b1;
             rx_link_up   <= 1'b0;
@@ -1079,7 +1095,7 @@ module host_link_rx
 
         // reset the core side first, then the link side
         RESET_LINK: begin
-          if (!link_ready_seen) begin
+          if (!link_ready_seen && !soft_reset_seen) begin
             link_reset_request <= 1'b0;
             recovery           <= RELEASE;
           end
@@ -1099,6 +1115,14 @@ module host_link_rx
   end
 
 `ifndef SYNTHESIS
+  // check that the core sees no beat while the link side is in reset
+  // The reset is sampled here only to check it.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk)
+    assert (!(rx_valid && link_reset))
+      else $error("host_link_rx %m: beat presented while the link side is in reset");
+  /* verilator lint_on SYNCASYNCNET */
+
   // check the training flags kept beside the state, the timer and the tap results
   always @(posedge link_clock) begin
     if (link_ready && timer_zero != (timer == 8'd0))

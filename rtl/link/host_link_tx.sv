@@ -43,6 +43,16 @@ module host_link_tx
     .reset_out (link_reset)
   );
 
+  // A core reset alone marks a core restart, which a reset of the transmit
+  // domain must not clear.
+  logic restart_reset;
+
+  reset_sync restart_reset_sync (
+    .clock     (slow_clock),
+    .reset_in  (core_reset),
+    .reset_out (restart_reset)
+  );
+
   // ---------------------------------------------------------------------
   // Core side
 
@@ -113,26 +123,16 @@ module host_link_tx
     end
   end
 
-  // flow-control counts as held data
-  logic [31:0] counts_loaded;
+  // Send the flow-control counts as held data whenever the handshake is
+  // free, so the transmit side has them again after a reset of either side.
   logic        counts_busy;
   logic        counts_valid;
   logic [31:0] counts_received;
-  logic        counts_load;
-
-  assign counts_load = !counts_busy && counts_loaded != {tx_commands_committed, tx_slots_freed};
-
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset)
-      counts_loaded <= '0;
-    else if (counts_load)
-      counts_loaded <= {tx_commands_committed, tx_slots_freed};
-  end
 
   sync_handshake #(.WIDTH(32)) counts_crossing (
     .source_clock      (core_clk),
     .source_reset      (core_reset),
-    .source_load       (counts_load),
+    .source_load       (!counts_busy),
     .source_data       ({tx_commands_committed, tx_slots_freed}),
     .source_busy       (counts_busy),
     .destination_clock (slow_clock),
@@ -180,10 +180,12 @@ module host_link_tx
     .data_out ({flush_seen, up_seen})
   );
 
-  // host_link_rx sends its state as two flags that change one at a time
+  // host_link_rx sends its state as two flags that change one at a time.
+  // The synchronizer keeps its value through a link reset, so the flags of
+  // a receiver that is still up read as stale and not as training.
   sync_level #(.WIDTH(4)) state_sync (
     .clock    (slow_clock),
-    .reset    (link_reset),
+    .reset    (1'b0),
     .data_in  (receiver_state),
     .data_out (receiver_seen)
   );
@@ -377,11 +379,12 @@ module host_link_tx
   logic [10:0] fc_timer;
   logic        link_lost;
   logic [3:0]  block_state;
+  logic        restart_pending;
 
   assign sender_active = send_state == TRAFFIC;
   assign link_lost     = send_state != TRAINING
                        && (flush_seen || !up_seen || (send_state == TRAFFIC && receiver_status != STATE_UP));
-  assign block_state   = send_state == UP_BLOCKS ? STATE_UP : receiver_status;
+  assign block_state   = send_state == UP_BLOCKS ? STATE_UP : restart_pending ? STATE_RESTART : receiver_status;
   assign descriptor_pop = byte_index == 2'd3 && send_state == TRAFFIC && !link_lost && choice == SEND_TLP_TOKEN;
 
   // choose the word that follows
@@ -417,7 +420,7 @@ module host_link_tx
       fc_timer       <= '0;
       choice         <= SEND_IDLE;
       buffer_read    <= '0;
-      status_stale   <= 1'b0;
+      status_stale   <= 1'b1;
     end else begin
       byte_index <= byte_index + 1'b1;
 
@@ -502,6 +505,14 @@ module host_link_tx
     end
   end
 
+  // send the restart state until the link is up
+  always_ff @(posedge slow_clock or posedge restart_reset) begin
+    if (restart_reset)
+      restart_pending <= 1'b1;
+    else if (send_state == UP_BLOCKS)
+      restart_pending <= 1'b0;
+  end
+
   // ---------------------------------------------------------------------
   // Lanes
 
@@ -541,5 +552,15 @@ module host_link_tx
     .data       (4'b0101),
     .pad        (pad_clock)
   );
+
+`ifndef SYNTHESIS
+  // check that the core writes no beat while the link side is in reset
+  // The reset is sampled here only to check it.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk)
+    assert (!(write_beat && link_reset))
+      else $error("host_link_tx %m: beat accepted while the link side is in reset");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -6,6 +6,12 @@ module clock_reset (
   input  logic backend_credit_clock,
   input  logic usb_clock,
 
+  // SOFT_RESET bits, usb_clk levels, and the domains' reset levels in the same order
+  input  logic [7:0] soft_reset,
+  input  logic       port_a_rx_reset,
+  input  logic       port_b_rx_reset,
+  output logic [7:0] domain_in_reset,
+
   output logic core_clk,
   output logic core_reset,
   output logic sdram_clk,
@@ -138,42 +144,47 @@ module clock_reset (
     .slow_clock (tx_right_clk)
   );
 
-  // domain resets, held until the source PLL locks
+  // Domain resets, held until the source PLL locks and while the domain's
+  // SOFT_RESET bit is set. The port receive domains take their bits in
+  // host_link_rx.
   reset_sync core_sync (
     .clock     (core_clk),
-    .reset_in  (~upper_left_locked),
+    .reset_in  (~upper_left_locked | soft_reset[0]),
     .reset_out (core_reset)
   );
 
   reset_sync sdram_sync (
     .clock     (sdram_clk),
-    .reset_in  (~upper_left_locked),
+    .reset_in  (~upper_left_locked | soft_reset[6]),
     .reset_out (sdram_reset)
   );
 
   reset_sync tx_left_sync (
     .clock     (tx_left_clk),
-    .reset_in  (~upper_left_locked),
+    .reset_in  (~upper_left_locked | soft_reset[3]),
     .reset_out (tx_left_reset)
   );
 
   reset_sync tx_right_sync (
     .clock     (tx_right_clk),
-    .reset_in  (~upper_right_locked),
+    .reset_in  (~upper_right_locked | soft_reset[4]),
     .reset_out (tx_right_reset)
   );
 
   reset_sync credit_sync (
     .clock     (credit_rx_clk),
-    .reset_in  (~lower_left_locked),
+    .reset_in  (~lower_left_locked | soft_reset[5]),
     .reset_out (credit_rx_reset)
   );
 
   // The USB domain has no PLL of its own and follows the board oscillator.
   reset_sync usb_sync (
     .clock     (usb_clk),
-    .reset_in  (~upper_left_locked),
+    .reset_in  (~upper_left_locked | soft_reset[7]),
     .reset_out (usb_reset)
   );
+
+  assign domain_in_reset = {usb_reset, sdram_reset, credit_rx_reset, tx_right_reset, tx_left_reset,
+                            port_b_rx_reset, port_a_rx_reset, core_reset};
 
 endmodule

@@ -40,6 +40,13 @@ module fetch_engine_top
   output logic        usb_oe_n
 );
 
+  // SOFT_RESET and RESET_STATUS levels, held at zero until the USB bridge drives them
+  logic [7:0] soft_reset;
+  logic [7:0] domain_in_reset;
+  logic       a_link_in_reset, b_link_in_reset;
+
+  assign soft_reset = '0;
+
   // clocks and resets
   logic core_clk, core_reset;
   logic sdram_clk, sdram_reset, sdram_clock_shifted;
@@ -53,6 +60,10 @@ module fetch_engine_top
     .osc_right            (osc_right),
     .backend_credit_clock (backend_credit_clock),
     .usb_clock            (usb_clock),
+    .soft_reset           (soft_reset),
+    .port_a_rx_reset      (a_link_in_reset),
+    .port_b_rx_reset      (b_link_in_reset),
+    .domain_in_reset      (domain_in_reset),
     .core_clk             (core_clk),
     .core_reset           (core_reset),
     .sdram_clk            (sdram_clk),
@@ -107,6 +118,8 @@ module fetch_engine_top
     .pad_data           (port_a_rx_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .soft_reset         (soft_reset[1]),
+    .link_in_reset      (a_link_in_reset),
     .rx_valid           (a_rx_valid),
     .rx_ready           (a_rx_ready),
     .rx_data            (a_rx_data),
@@ -150,6 +163,8 @@ module fetch_engine_top
     .pad_data           (port_b_rx_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .soft_reset         (soft_reset[2]),
+    .link_in_reset      (b_link_in_reset),
     .rx_valid           (b_rx_valid),
     .rx_ready           (b_rx_ready),
     .rx_data            (b_rx_data),

@@ -54,6 +54,8 @@ module host_link_rx_tb;
     .pad_data           (pad_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .soft_reset         (1'b0),
+    .link_in_reset      (),
     .rx_valid           (rx_valid),
     .rx_ready           (rx_ready),
     .rx_data            (rx_data),

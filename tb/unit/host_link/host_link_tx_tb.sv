@@ -276,12 +276,14 @@ module host_link_tx_tb;
     wait_clocks(4);
     core_reset = 1'b0;
 
-    // training blocks carry the receiver state
+    // power-up is a core restart, so training blocks carry 0x5 until link up
     wait_clocks(200);
-    check(locked && status_words[STATE_TRAINING] > 4 && last_status == STATE_TRAINING, "training blocks carry state 0x0");
+    check(locked && status_words[STATE_RESTART] > 4 && last_status == STATE_RESTART,
+          "training blocks after a core reset carry state 0x5");
     receiver_state = RECEIVER_ALIGNED;
     wait_clocks(100);
-    check(last_status == STATE_ALIGNED && decode_errors == 0, "training blocks carry state 0x3");
+    check(last_status == STATE_RESTART && status_words[STATE_ALIGNED] == 0 && decode_errors == 0,
+          "training blocks keep state 0x5 with the receiver aligned");
 
     // link up, two blocks with 0xF, then the flow-control word
     tx_commands_committed = 16'h0012;
@@ -352,6 +354,7 @@ module host_link_tx_tb;
         check(dut.flush_state == 2'd3, "transmit FIFO flushed in sequence");
         receiver_state = RECEIVER_ALIGNED;
         wait_clocks(100);
+        check(last_status == STATE_ALIGNED, "training blocks carry 0x3 after a link loss");
         received_before = tlps_received;
         fc_before       = fc_words;
         expected_words.delete();
@@ -366,9 +369,9 @@ module host_link_tx_tb;
     check(cut_tlps == 1, $sformatf("one TLP cut by the loss (%0d)", cut_tlps));
     check(tlps_received > received_before && expected_lengths.size() == 0, "only TLPs accepted after relink are sent");
     check(decode_errors == 0, "no decode errors across the loss");
-    check(status_words[1] + status_words[2] + status_words[4] + status_words[5] + status_words[6] + status_words[7]
+    check(status_words[1] + status_words[2] + status_words[4] + status_words[6] + status_words[7]
           + status_words[8] + status_words[9] + status_words[10] + status_words[11] + status_words[12] + status_words[13]
-          + status_words[14] == 0, "status words carry only 0x0, 0x3 and 0xF");
+          + status_words[14] == 0, "status words carry only 0x0, 0x3, 0x5 and 0xF");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

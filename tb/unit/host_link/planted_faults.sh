@@ -101,7 +101,7 @@ plant loss_between_tlps tb/unit/host_link/host_link_tx_tb.sv \
 
 plant aligned_as_0x1 rtl/link/host_link_tx.sv \
   's/receiver_status <= STATE_ALIGNED;/receiver_status <= 4'"'"'h1;/' \
-  host_link_tx_tb 'FAIL: status words carry only 0x0, 0x3 and 0xF'
+  host_link_tx_tb 'FAIL: status words carry only 0x0, 0x3, 0x5 and 0xF'
 
 plant full_never_seen rtl/lib/async_fifo.sv \
   's/(write_gray != (read_gray_seen ^ FULL_MASK))/1'"'"'b1/' \
@@ -114,6 +114,22 @@ plant short_skid rtl/lib/async_fifo.sv \
 plant ready_in_reset rtl/lib/async_fifo.sv \
   's/assign write_ready = write_active \&\& /assign write_ready = /' \
   async_fifo_tb 'FAIL: distributed: no transfer offered in reset'
+
+plant one_sided_write_reset rtl/lib/async_fifo.sv \
+  's/assign write_side_reset = write_reset | read_reset_seen;/assign write_side_reset = write_reset;/' \
+  async_fifo_tb 'write accepted while the read side is in reset'
+
+plant one_sided_read_reset rtl/lib/async_fifo.sv \
+  's/assign read_side_reset  = read_reset | write_reset_seen;/assign read_side_reset  = read_reset;/' \
+  async_fifo_tb 'read accepted while the write side is in reset'
+
+plant load_into_reset rtl/lib/sync_handshake.sv \
+  's/assign source_side_reset      = source_reset | destination_reset_seen;/assign source_side_reset      = source_reset;/' \
+  sync_handshake_tb 'load accepted while the destination is in reset'
+
+plant capture_from_reset rtl/lib/sync_handshake.sv \
+  's/assign destination_side_reset = destination_reset | source_reset_seen;/assign destination_side_reset = destination_reset;/' \
+  sync_handshake_tb 'data captured while the source is in reset'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
