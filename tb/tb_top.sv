@@ -97,6 +97,10 @@ module tb_top;
   int          credit_loss_duration_ns [$];
   longint      drain_us = 60;
   longint      link_up_timeout_us = 400;
+  int          reset_domain [$];
+  longint      reset_time_ns [$];
+  bit          reset_at_pin [$];
+  int          reset_duration_ns = 5000;
 
   // run state
   bit          configured = 0;
@@ -197,6 +201,15 @@ module tb_top;
     return 1;
   endfunction
 
+  // Give the SOFT_RESET bit of a clock domain, or -1
+  localparam string DOMAIN_NAMES [8] = '{"core_clk", "port_a_rx_clk", "port_b_rx_clk", "tx_left_clk",
+                                         "tx_right_clk", "credit_rx_clk", "sdram_clk", "usb_clk"};
+
+  function automatic int domain_index(input string name);
+    foreach (DOMAIN_NAMES[i]) if (DOMAIN_NAMES[i] == name) return i;
+    return -1;
+  endfunction
+
   // Read one key of the case file
   function automatic void take_setting(input int line_number, input string key, input string value);
     longint number;
@@ -241,6 +254,7 @@ module tb_top;
       "window":                 window = number;
       "drain_us":               drain_us = number;
       "link_up_timeout_us":     link_up_timeout_us = number;
+      "domain_reset_duration_ns": reset_duration_ns = number;
       "prp1": begin
         host.directed_prp1_valid = 1;
         host.directed_prp1 = number;
@@ -300,6 +314,35 @@ module tb_top;
           if (!parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), number) || number <= 0)
             check(0, $sformatf("%s: credit_lane_loss entry '%s' has a bad duration", where, words[w]));
           credit_loss_duration_ns.push_back(number);
+        end
+        return;
+      end
+      "domain_reset": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          string fields [$];
+          int domain;
+          fields.delete();
+          count = 0;
+          for (int i = 0; i <= words[w].len(); i++) begin
+            if (i == words[w].len() || words[w].getc(i) == ":") begin
+              fields.push_back(words[w].substr(count, i - 1));
+              count = i + 1;
+            end
+          end
+          domain = domain_index(fields.size() > 0 ? fields[0] : "");
+          if (fields.size() < 2 || fields.size() > 3 || domain < 0 || !parse_number(fields[1], number)) begin
+            check(0, $sformatf("%s: domain_reset entry '%s' is not domain:time_us[:soft|pin]", where, words[w]));
+            continue;
+          end
+          reset_domain.push_back(domain);
+          reset_time_ns.push_back(1000 * number);
+          reset_at_pin.push_back(fields.size() == 3 && fields[2] == "pin");
+          if (fields.size() == 3 && fields[2] != "pin" && fields[2] != "soft")
+            check(0, $sformatf("%s: domain_reset entry '%s' has a mode other than soft or pin", where, words[w]));
+          if (fields.size() == 3 && fields[2] == "pin" && !(domain inside {1, 2, 4, 5}))
+            check(0, $sformatf("%s: domain_reset entry '%s': %s has no reset source at the pins of its own",
+                               where, words[w], fields[0]));
         end
         return;
       end
@@ -396,14 +439,16 @@ module tb_top;
   endfunction
 
   function automatic int bridge_commands_sent(input int port);
-    return port == 0 ? bridge_a.commands_sent : bridge_b.commands_sent;
+    return port == 0 ? bridge_a.commands_sent_total() : bridge_b.commands_sent_total();
   endfunction
 
   function automatic int bridge_commands_queued(input int port);
     return port == 0 ? bridge_a.commands_sent - bridge_a.slots_freed : bridge_b.commands_sent - bridge_b.slots_freed;
   endfunction
 
-  // oscillators, osc_right with its own offset
+  // oscillators, osc_right with its own offset and a stop for a domain reset
+  real osc_right_stop_until = 0.0;
+
   initial begin : left_oscillator
     forever #20000 osc_left = ~osc_left;
   end
@@ -415,7 +460,7 @@ module tb_top;
     edge_time = 7000.0;
     forever begin
       #(longint'(edge_time) - $time);
-      osc_right = ~osc_right;
+      if ($realtime >= osc_right_stop_until) osc_right = ~osc_right;
       edge_time = edge_time + 20000.0 * (1.0 - osc_ppm * 1.0e-6);
     end
   end
@@ -451,9 +496,20 @@ module tb_top;
     key = score.check_status(port, tlp);
     if (key >= 0) begin
       host.retire(key);
-      if ((score.statuses[0] + score.statuses[1]) % progress_every == 0) show_progress();
+      if ((score.ended(0) + score.ended(1)) % progress_every == 0) show_progress();
     end
   endtask
+
+  // End the commands that a bridge failed after an engine restart
+  function automatic void take_bridge_failures(input int port);
+    int key;
+    int cid;
+    while (port == 0 ? bridge_a.failed_cids.size() > 0 : bridge_b.failed_cids.size() > 0) begin
+      cid = port == 0 ? bridge_a.failed_cids.pop_front() : bridge_b.failed_cids.pop_front();
+      key = score.bridge_failed(port, cid);
+      if (key >= 0) host.retire(key);
+    end
+  endfunction
 
   // Serve one port: outbound TLPs, completions and link-loss bookkeeping
   task automatic serve_port(input int port);
@@ -471,6 +527,7 @@ module tb_top;
       end
       was_up = up;
       if (bridge_commands_queued(port) > max_commands_queued[port]) max_commands_queued[port] = bridge_commands_queued(port);
+      take_bridge_failures(port);
       while (bridge_receive(port, tlp)) take_outbound(port, tlp, up);
       while (host.pop_completion(port, tlp)) if (up) bridge_send_completion(port, tlp);
     end
@@ -485,7 +542,7 @@ module tb_top;
     int cid;
     cid = $urandom_range(16'hFF00, 0);
     for (int number = 1; number <= commands; number++) begin
-      while (built[port] - score.statuses[port] >= window) #(POLL_PS * 8);
+      while (built[port] - score.ended(port) >= window) #(POLL_PS * 8);
       key = next_key++;
       cid = (cid + 1) % 65536;
       host.build_command(port, key, cid, tlp, units, mask);
@@ -541,6 +598,188 @@ module tb_top;
     flash.credit_lane_loss(duration_ns);
   endtask
 
+  // Reset one clock domain at its pins or through SOFT_RESET, in mid-traffic
+  logic [7:0] soft_reset_value = '0;
+  int         core_restarts = 0;
+
+  task automatic inject_domain_reset(input int domain, input longint time_ns, input bit at_pin);
+    #(1000 * time_ns - $time);
+    if (at_pin) $display("[%0t ps] tb: %s reset at its pins", $time, DOMAIN_NAMES[domain]);
+    else $display("[%0t ps] tb: %s reset by SOFT_RESET", $time, DOMAIN_NAMES[domain]);
+    if (domain == 0) core_restarts++;
+`ifdef NETLIST
+    check(0, "domain_reset needs the RTL hierarchy, which the netlist does not have");
+`else
+    fork
+      watch_reset(domain);
+    join_none
+    if (!at_pin) begin
+      // Until the USB bridge drives it, the SOFT_RESET level is forced at the
+      // top level for the 16 usb_clk cycles of the register's pulse.
+      @(posedge usb_clock);
+      soft_reset_value = 8'(1 << domain);
+      force dut.soft_reset = soft_reset_value;
+      repeat (16) @(posedge usb_clock);
+      release dut.soft_reset;
+      soft_reset_value = '0;
+    end else begin
+      case (domain)
+        1: bridge_a.link_loss(0, reset_duration_ns);
+        2: bridge_b.link_loss(0, reset_duration_ns);
+        4: osc_right_stop_until = $realtime + 1000.0 * reset_duration_ns;
+        default: flash.credit_clock_stop(reset_duration_ns);
+      endcase
+    end
+`endif
+  endtask
+
+`ifndef NETLIST
+  // Check that RESET_STATUS shows the reset, then probe the first access after it
+  task automatic watch_reset(input int domain);
+    longint deadline;
+    deadline = $time + 1000 * longint'(reset_duration_ns) + 20 * US;
+    while (!dut.domain_in_reset[domain] && $time < deadline) #(1000);
+    check(dut.domain_in_reset[domain], $sformatf("%s: RESET_STATUS bit %0d never set", DOMAIN_NAMES[domain], domain));
+    if (!dut.domain_in_reset[domain]) return;
+    $display("[%0t ps] tb: %s in reset", $time, DOMAIN_NAMES[domain]);
+    deadline = $time + 1000 * longint'(reset_duration_ns) + 100 * US;
+    while (dut.domain_in_reset[domain] && $time < deadline) #(1000);
+    check(!dut.domain_in_reset[domain], $sformatf("%s: still in reset after %0d us", DOMAIN_NAMES[domain],
+                                                  reset_duration_ns / 1000 + 100));
+    if (dut.domain_in_reset[domain]) return;
+    $display("[%0t ps] tb: %s reset released", $time, DOMAIN_NAMES[domain]);
+    case (domain)
+      0: begin
+        fork
+          if (use_port[0]) probe_core_command(0);
+          if (use_port[1]) probe_core_command(1);
+        join
+      end
+      1: probe_receive_token(0);
+      2: probe_receive_token(1);
+      3: probe_transmit_token(0);
+      4: probe_transmit_token(1);
+      5: probe_credit_message();
+      default: check(0, $sformatf("%s: no first-access probe, because the unit behind it is not built",
+                                  DOMAIN_NAMES[domain]));
+    endcase
+  endtask
+
+  // The core takes the first command after its restart in the clock it is presented.
+  // Every probe samples on the falling edge, which shows what the next rising edge takes.
+  task automatic probe_core_command(input int port);
+    longint deadline;
+    bit valid;
+    deadline = $time + link_up_timeout_us * US;
+    forever begin
+      @(negedge dut.core_clk);
+      valid = port == 0 ? dut.a_rx_valid : dut.b_rx_valid;
+      if (valid) begin
+        check((port == 0 ? dut.a_rx_ready && dut.a_rx_sop : dut.b_rx_ready && dut.b_rx_sop),
+              $sformatf("port %0d: first TLP after the core restart not taken in the clock it was presented", port));
+        $display("[%0t ps] tb: port %0d first TLP after the core restart taken in its first clock", $time, port);
+        return;
+      end
+      if ($time > deadline) begin
+        check(0, $sformatf("port %0d: no TLP reached the core after its restart", port));
+        return;
+      end
+    end
+  endtask
+
+  // The receiver takes the bridge's first token in the word right after its last training block.
+  task automatic probe_receive_token(input int port);
+    longint deadline;
+    bit previous_status;
+    bit token;
+    bit open;
+    deadline = $time + link_up_timeout_us * US;
+    previous_status = 1'b0;
+    forever begin
+      if (port == 0) begin
+        @(negedge dut.link_a_rx.link_clock);
+        open  = dut.link_a_rx.aligned && !dut.link_a_rx.tlp_active;
+        token = open && dut.link_a_rx.link_up && !dut.link_a_rx.link_traffic
+                && (dut.link_a_rx.word_tlp || dut.link_a_rx.word_fc);
+      end else begin
+        @(negedge dut.link_b_rx.link_clock);
+        open  = dut.link_b_rx.aligned && !dut.link_b_rx.tlp_active;
+        token = open && dut.link_b_rx.link_up && !dut.link_b_rx.link_traffic
+                && (dut.link_b_rx.word_tlp || dut.link_b_rx.word_fc);
+      end
+      if (token) begin
+        check(previous_status && !(port == 0 ? dut.link_a_rx.framing_error : dut.link_b_rx.framing_error),
+              $sformatf("port %0d: first token after the receive reset not taken right after training", port));
+        if (port == 0) @(negedge dut.link_a_rx.link_clock);
+        else @(negedge dut.link_b_rx.link_clock);
+        check(port == 0 ? dut.link_a_rx.tlp_active : dut.link_b_rx.tlp_active,
+              $sformatf("port %0d: first token after the receive reset did not open its TLP", port));
+        $display("[%0t ps] tb: port %0d receiver took its first token in the first word after training", $time, port);
+        return;
+      end
+      if (open) previous_status = port == 0 ? dut.link_a_rx.word_status : dut.link_b_rx.word_status;
+      if ($time > deadline) begin
+        check(0, $sformatf("port %0d: no token after the receive reset", port));
+        return;
+      end
+    end
+  endtask
+
+  // The transmitter sends its flow-control token as the first word after its training blocks.
+  task automatic probe_transmit_token(input int port);
+    longint deadline;
+    bit closing;
+    int state;
+    deadline = $time + link_up_timeout_us * US;
+    closing = 1'b0;
+    forever begin
+      if (port == 0) @(negedge dut.link_a_tx.slow_clock);
+      else @(negedge dut.link_b_tx.slow_clock);
+      state = port == 0 ? int'(dut.link_a_tx.send_state) : int'(dut.link_b_tx.send_state);
+      if (state == 1) closing = 1'b1;
+      if (closing && state == 2 && (port == 0 ? dut.link_a_tx.byte_index : dut.link_b_tx.byte_index) == 2'd3) begin
+        check((port == 0 ? dut.link_a_tx.next_word[31:16] : dut.link_b_tx.next_word[31:16]) == 16'hFC01,
+              $sformatf("port %0d: first word after the transmit reset and training is not the flow-control token",
+                        port));
+        $display("[%0t ps] tb: port %0d transmitter sent its flow-control token in the first word after training",
+                 $time, port);
+        return;
+      end
+      if ($time > deadline) begin
+        check(0, $sformatf("port %0d: transmitter did not finish training after its reset", port));
+        return;
+      end
+    end
+  endtask
+
+  // The credit receiver takes the count of the message that completes its lock in that clock.
+  task automatic probe_credit_message();
+    longint deadline;
+    logic [15:0] lock_count;
+    bit counted;
+    deadline = $time + link_up_timeout_us * US;
+    counted = 1'b0;
+    forever begin
+      @(negedge dut.credit.credit_clk);
+      if (dut.credit.locked) begin
+        check(counted && dut.credit.count_valid && dut.credit.message_count == lock_count,
+              $sformatf("credit receiver locked with count %0d, but the message that locked it carried %0d",
+                        dut.credit.message_count, lock_count));
+        $display("[%0t ps] tb: credit receiver took the count %0d of the message that locked it", $time, lock_count);
+        return;
+      end
+      if (dut.credit.message_due && dut.credit.message_good) begin
+        lock_count = dut.credit.count_at[dut.credit.align_offset];
+        counted = 1'b1;
+      end
+      if ($time > deadline) begin
+        check(0, "credit receiver did not lock again after its reset");
+        return;
+      end
+    end
+  endtask
+`endif
+
   // Give a rate in MB/s
   function automatic real rate_mbps(input longint bytes, input longint span_ps);
     if (span_ps <= 0) return 0.0;
@@ -551,7 +790,7 @@ module tb_top;
     longint delivered;
     delivered = score.bytes_delivered[0] + score.bytes_delivered[1];
     $display("[%9.1f us] a %0d/%0d, b %0d/%0d commands done, %0d KB delivered, %0.1f MB/s", $time / 1.0e6,
-             score.statuses[0], use_port[0] ? commands : 0, score.statuses[1], use_port[1] ? commands : 0,
+             score.ended(0), use_port[0] ? commands : 0, score.ended(1), use_port[1] ? commands : 0,
              delivered / 1024, rate_mbps(delivered, $time - first_command_time));
     $fflush();
   endfunction
@@ -638,9 +877,9 @@ module tb_top;
             $sformatf("port %0d: %0d reads still outstanding at the host, %0d completions queued", port,
                       host.reads_in_flight[port], host.pending_count(port)));
     end
-    check(bridge_a.status_received == score.statuses[0] && bridge_b.status_received == score.statuses[1],
+    check(bridge_a.status_entries == score.statuses[0] && bridge_b.status_entries == score.statuses[1],
           $sformatf("bridges counted %0d and %0d status entries, the scoreboard %0d and %0d",
-                    bridge_a.status_received, bridge_b.status_received, score.statuses[0], score.statuses[1]));
+                    bridge_a.status_entries, bridge_b.status_entries, score.statuses[0], score.statuses[1]));
   endtask
 
   // Report throughput against the target
@@ -705,6 +944,11 @@ module tb_top;
         automatic int index = i;
         inject_credit_loss(credit_loss_time_ns[index], credit_loss_duration_ns[index]);
       join_none
+    foreach (reset_domain[i])
+      fork
+        automatic int index = i;
+        inject_domain_reset(reset_domain[index], reset_time_ns[index], reset_at_pin[index]);
+      join_none
     fork
       serve_port(0);
       serve_port(1);
@@ -725,11 +969,11 @@ module tb_top;
       if (use_port[0]) fork generate_commands(0); join_none
       if (use_port[1]) fork generate_commands(1); join_none
       while (failures_seen() == 0 &&
-             (score.statuses[0] < (use_port[0] ? commands : 0) || score.statuses[1] < (use_port[1] ? commands : 0))) begin
+             (score.ended(0) < (use_port[0] ? commands : 0) || score.ended(1) < (use_port[1] ? commands : 0))) begin
         #(US);
         if ($time > timeout_us * US) begin
           check(0, $sformatf("time limit of %0d us reached with %0d and %0d of %0d commands done", timeout_us,
-                             score.statuses[0], score.statuses[1], commands));
+                             score.ended(0), score.ended(1), commands));
           show_counters();
         end
       end
@@ -765,6 +1009,11 @@ module tb_top;
                   $sformatf("port %0d had at most %0d commands sent and not freed, expected %0d", port,
                             max_commands_queued[port], expect_commands_queued));
       report_throughput();
+      for (int port = 0; port < 2; port++)
+        if (use_port[port])
+          check((port == 0 ? bridge_a.restarts : bridge_b.restarts) == 1 + core_restarts,
+                $sformatf("bridge %0d saw %0d engine restarts, expected %0d (power-up and %0d core resets)", port,
+                          port == 0 ? bridge_a.restarts : bridge_b.restarts, 1 + core_restarts, core_restarts));
     end
 
     // report
@@ -775,6 +1024,10 @@ module tb_top;
                  score.frames[port], score.aborts[port], host.reads[port], host.descriptor_reads[port],
                  host.completions[port], host.max_reads_in_flight[port], host.max_credit_in_flight[port],
                  max_commands_queued[port], link_losses[port]);
+    for (int port = 0; port < 2; port++)
+      if (use_port[port] && score.bridge_failures[port] > 0)
+        $display("port %0d: %0d commands failed by the bridge after an engine restart", port,
+                 score.bridge_failures[port]);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
     passed = harness_passed + score.passed + host.reads[0] + host.reads[1];

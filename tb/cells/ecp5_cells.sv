@@ -151,7 +151,10 @@ module EHXPLLL #(
           stable_cycles = 0;
           locked <= 1'b0;
         end
-        input_period = measured_period;
+        // Keep the period from before a stopped reference, so the outputs
+        // restart at their own rate while the lock count starts again.
+        if (!(input_period > 0.0 && measured_period > 3.0 * input_period))
+          input_period = measured_period;
         running <= 1'b1;
       end
       last_input_edge = $realtime;

@@ -45,6 +45,9 @@ module bridge_model #(
   int    completions_discarded = 0;
   int    tlps_received = 0;
   int    retrains_seen = 0;
+  int    restarts = 0;
+  int    status_entries = 0;
+  int    failed_cids[$];
   bit    verbose = 1'b0;
 
   initial
@@ -87,6 +90,9 @@ module bridge_model #(
   int          command_start[$];
   int          command_length[$];
   int          next_command = 1;
+  int          command_base = 0;
+  int          command_cid[$];
+  bit          command_has_status[int];
   bit          engine_counts_seen = 1'b0;
   logic [31:0] completion_words[$];
   int          completion_length[$];
@@ -107,6 +113,7 @@ module bridge_model #(
     end
     command_start.push_back(command_words.size());
     command_length.push_back(tlp.size());
+    command_cid.push_back(int'(tlp[3][31:16]));
     foreach (tlp[index]) command_words.push_back(tlp[index]);
     commands_queued = commands_queued + 1;
   endtask
@@ -197,7 +204,39 @@ module bridge_model #(
 
   function automatic bit command_allowed();
     return engine_counts_seen && next_command <= command_start.size()
-           && next_command - 1 - slots_freed < SLOTS;
+           && next_command - command_base - 1 - slots_freed < SLOTS;
+  endfunction
+
+  // Commands sent since power-up, for the testbench
+  function automatic int commands_sent_total();
+    return command_base + commands_sent;
+  endfunction
+
+  // Fail every command sent without a status and count from zero again
+  function automatic void engine_restarted();
+    int failed;
+    failed = 0;
+    for (int number = command_base + 1; number <= command_base + commands_sent; number++) begin
+      if (!command_has_status.exists(command_cid[number - 1])) begin
+        failed_cids.push_back(command_cid[number - 1]);
+        failed = failed + 1;
+      end
+    end
+    if (commands_sent != 0 || status_received != 0 || commands_committed != 0 || slots_freed != 0 || failed != 0
+        || restarts == 0) begin
+      restarts = restarts + 1;
+      $display("%t bridge %s: engine restart, %0d commands failed, counting from command %0d", $realtime,
+               PORT == 0 ? "A" : "B", failed, command_base + commands_sent + 1);
+    end
+    command_base = command_base + commands_sent;
+    next_command = command_base + 1;
+    commands_sent = 0;
+    commands_committed = 0;
+    slots_freed = 0;
+    status_received = 0;
+    flow_control_commands = -1;
+    flow_control_status = -1;
+    engine_counts_seen = 1'b0;
   endfunction
 
   function automatic void queue_command();
@@ -207,8 +246,8 @@ module bridge_model #(
     for (int index = 0; index < command_length[next_command - 1]; index++)
       words.push_back(command_words[start + index]);
     queue_tlp(words);
-    if (next_command <= commands_sent) commands_resent = commands_resent + 1;
-    else commands_sent = next_command;
+    if (next_command - command_base <= commands_sent) commands_resent = commands_resent + 1;
+    else commands_sent = next_command - command_base;
     next_command = next_command + 1;
   endfunction
 
@@ -366,9 +405,9 @@ module bridge_model #(
     slots_freed = widen(word[15:0], slots_freed);
     if (!engine_counts_seen) begin
       engine_counts_seen = 1'b1;
-      if (commands_committed + 1 < next_command) begin
+      if (commands_committed + 1 < next_command - command_base) begin
         note($sformatf("resending from command %0d", commands_committed + 1));
-        next_command = commands_committed + 1;
+        next_command = command_base + commands_committed + 1;
       end
     end
   endfunction
@@ -389,7 +428,11 @@ module bridge_model #(
     received_length.push_back(tlp_words.size());
     foreach (tlp_words[index]) received_words.push_back(tlp_words[index]);
     tlps_received = tlps_received + 1;
-    if (tlp_words[0][30] && tlp_words[0][28:24] == 5'b00000) status_received = status_received + 1;
+    if (tlp_words[0][30] && tlp_words[0][28:24] == 5'b00000) begin
+      status_received = status_received + 1;
+      status_entries = status_entries + 1;
+      if (tlp_words.size() == 7) command_has_status[int'(tlp_words[6][15:0])] = 1'b1;
+    end
   endfunction
 
   // Decode one doubleword after alignment
@@ -405,7 +448,7 @@ module bridge_model #(
     end else if (word == TRAINING || word == MARKER) begin
       if (peer_in_traffic) start_fault("training word after link up", 1'b1);
     end else if (status_word(word, state)) begin
-      if (state == 4'h0 || state != 4'hF && peer_in_traffic)
+      if (state == 4'h0 || state == 4'h5 || state != 4'hF && peer_in_traffic)
         start_fault($sformatf("status %h after link up", state), 1'b1);
       else if (state != 4'h3 && state != 4'hF)
         start_fault($sformatf("status word %h", word), 1'b0);
@@ -435,7 +478,7 @@ module bridge_model #(
         bit good;
         case (check_position)
           6: good = word == MARKER;
-          7: good = status_word(word, state) && (state == 4'h0 || state == 4'h3 || state == 4'hF);
+          7: good = status_word(word, state) && (state == 4'h0 || state == 4'h3 || state == 4'h5 || state == 4'hF);
           default: good = word == TRAINING;
         endcase
         if (!good) begin
@@ -444,6 +487,7 @@ module bridge_model #(
           return;
         end
         if (check_position == 7) begin
+          if (state == 4'h5) engine_restarted();
           peer_ready = state == 4'h3 || state == 4'hF;
           check_blocks = check_blocks + 1;
           if (check_blocks > CHECK_BLOCKS) begin
@@ -461,8 +505,9 @@ module bridge_model #(
           timing_errors_seen = deserializer.timing_errors;
         end
         if (!link_up) begin
-          if (status_word(word, state) && (state == 4'h0 || state == 4'h3 || state == 4'hF)) begin
-            peer_ready = state != 4'h0;
+          if (status_word(word, state) && (state == 4'h0 || state == 4'h3 || state == 4'h5 || state == 4'hF)) begin
+            if (state == 4'h5) engine_restarted();
+            peer_ready = state == 4'h3 || state == 4'hF;
           end else if (word != TRAINING && word != MARKER) begin
             note($sformatf("word %h before link up", word));
             restart_receiver_alignment();

@@ -65,6 +65,14 @@ module flash_model (
     credit_stop_until = $realtime + 1000.0 * duration_ns;
   endtask
 
+  // Stop the forwarded credit clock for a while
+  real credit_clock_stop_until = 0.0;
+
+  task automatic credit_clock_stop(input int duration_ns);
+    note($sformatf("credit clock stopped for %0d ns", duration_ns));
+    credit_clock_stop_until = $realtime + 1000.0 * duration_ns;
+  endtask
+
   // Decoded frames
   int          frame_port[$];
   int          frame_cid[$];
@@ -271,7 +279,7 @@ module flash_model (
         message = {8'hB5, count, crc8_count(count)};
       for (int slot = 31; slot >= 0; slot--) begin
         #(edge_time - $realtime);
-        clock_line = ~clock_line;
+        if ($realtime >= credit_clock_stop_until) clock_line = ~clock_line;
         data_line = message[slot];
         edge_time = edge_time + NOMINAL_UI_PS / (1.0 + ppm * 1.0e-6);
       end

@@ -22,12 +22,14 @@ module scoreboard;
   int          units_seen [int];
   bit          aborted [int];
   bit          has_status [int];
+  bit          failed_by_bridge [int];
   int          status_code [int];
   int          key_of [int];
 
   // totals
   int          commands [2];
   int          statuses [2];
+  int          bridge_failures [2];
   int          successes [2];
   int          failures [2];
   int          frames [2];
@@ -59,6 +61,7 @@ module scoreboard;
     units_seen[key] = 0;
     aborted[key] = 0;
     has_status[key] = 0;
+    failed_by_bridge[key] = 0;
     key_of[port * 65536 + cid] = key;
     commands[port]++;
   endfunction
@@ -79,6 +82,27 @@ module scoreboard;
       end
     $display("[%0t ps] scoreboard: port %0d link lost, %0d active commands may end with SC 0x22",
              $time, port, count);
+  endfunction
+
+  // Give the commands of a port that have ended, by status or by the bridge
+  function automatic int ended(input int port);
+    return statuses[port] + bridge_failures[port];
+  endfunction
+
+  // End a command that the bridge failed after an engine restart, and give its key or -1
+  function automatic int bridge_failed(input int port, input int cid);
+    int key;
+    if (!key_of.exists(port * 65536 + cid)) begin
+      check(0, $sformatf("port %0d: the bridge failed CID 0x%04h, which was never sent", port, cid));
+      return -1;
+    end
+    key = key_of[port * 65536 + cid];
+    check(!has_status[key] && !failed_by_bridge[key],
+          $sformatf("port %0d CID 0x%04h failed by the bridge after it already ended", port, cid));
+    if (has_status[key] || failed_by_bridge[key]) return -1;
+    failed_by_bridge[key] = 1'b1;
+    bridge_failures[port]++;
+    return key;
   endfunction
 
   // Check one back-end frame against the command's data
@@ -160,7 +184,9 @@ module scoreboard;
     key = key_of[port * 65536 + cid];
     check(!has_status[key], $sformatf("port %0d CID 0x%04h has a second status (SC %s)", port, cid,
                                       code_name(code)));
-    if (has_status[key]) return -1;
+    check(!failed_by_bridge[key], $sformatf("port %0d CID 0x%04h has a status (SC %s) after the bridge failed it",
+                                            port, cid, code_name(code)));
+    if (has_status[key] || failed_by_bridge[key]) return -1;
     has_status[key] = 1'b1;
     status_code[key] = code;
     statuses[port]++;
@@ -189,7 +215,10 @@ module scoreboard;
   // Check every command's outcome at the end of the run
   function automatic void final_check();
     foreach (port_of[key]) begin
-      if (!has_status[key]) begin
+      if (failed_by_bridge[key]) begin
+        // An engine restart ended it, and the flash side discards what it sent.
+        passed++;
+      end else if (!has_status[key]) begin
         check(0, $sformatf("port %0d CID 0x%04h has no status, %0d of %0d units seen", port_of[key],
                            cid_of[key], units_seen[key], units_of[key]));
       end else if (status_code[key] == SC_SUCCESS) begin

@@ -74,6 +74,8 @@ comment. An unknown key or a value that does not parse fails the run.
 | `credit_lane_loss` | | list of `time_us:duration_ns` at which the credit lane stops |
 | `link_loss` | | list of `port:time_us:mode`, for example `a:150:0 b:250:1` |
 | `link_loss_duration_ns` | 5000 | how long a mode 0 link loss stops the forwarded clock |
+| `domain_reset` | | list of `domain:time_us[:mode]` that reset one clock domain, for example `core_clk:160 tx_right_clk:300:pin` |
+| `domain_reset_duration_ns` | 5000 | how long a `pin` domain reset stops its clock |
 | `ppm_a`, `ppm_b` | 150, -220 | bridge clock offsets |
 | `drift_ppm` | 20 | bound of each bridge's random drift |
 | `osc_ppm` | 30 | offset of `osc_right` against `osc_left` |
@@ -91,6 +93,60 @@ comment. An unknown key or a value that does not parse fails the run.
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
+
+## Domain resets
+
+A `domain_reset` entry names a domain by its clock, in the bit order of
+`SOFT_RESET`: `core_clk`, `port_a_rx_clk`, `port_b_rx_clk`, `tx_left_clk`,
+`tx_right_clk`, `credit_rx_clk`, `sdram_clk` and `usb_clk`. Mode `soft`, the
+default, sets the domain's `SOFT_RESET` bit for 16 `usb_clk` cycles. Until the
+USB bridge drives it, the testbench does this by a `force` on the `soft_reset`
+net of `fetch_engine_top`. Mode `pin` stops the reset source at the pins for
+`domain_reset_duration_ns`, and exists only where a domain has a source of its
+own:
+
+| Domain | Source stopped |
+|---|---|
+| `port_a_rx_clk`, `port_b_rx_clk` | the bridge's forwarded clock (link loss mode 0) |
+| `tx_right_clk` | `osc_right`, so PLL_UR loses lock |
+| `credit_rx_clk` | `backend_credit_clock`, so PLL_LL loses lock |
+
+Stopping `osc_left` would reset `core_clk`, `tx_left_clk`, `sdram_clk` and
+`usb_clk` together, so those domains are reset only by `soft`. The PLL model
+of `tb/cells` drops its lock three input periods after its input stops and
+locks again 32 stable input cycles after it returns.
+
+For every entry the testbench checks that the domain's bit of
+`domain_in_reset` (the `RESET_STATUS` levels) rises within 20 us and falls
+again within 100 us, and then probes the first access across the domain's
+boundary. Each probe samples on the falling edge of the clock that takes the
+access, so it sees what the next rising edge takes, and it fails the run if
+the access is not taken in that clock or does not come within
+`link_up_timeout_us`.
+
+| Domain | First access | Taken in the first clock when |
+|---|---|---|
+| `core_clk` | the first TLP that each port in use presents to the core | `rx_ready` is high in the clock of the first `rx_valid`, on a header beat |
+| `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the bridge's last training block, with no framing error |
+| `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
+| `credit_rx_clk` | the credit message that completes the receiver's lock | the count of that message is the receiver's count in the clock that it locks |
+| `sdram_clk`, `usb_clk` | none yet | the run fails, because the unit behind the domain is not built |
+
+A `tx_left_clk` entry probes port A's transmitter. The back-end
+transmitter shares the domain, and its first frame after the reset is checked
+only by the flash model and the scoreboard.
+
+## Core restart
+
+After a core reset the engine sends state `0x5` in its training blocks until
+each link is up. The bridge model then fails every command that it has sent
+without a status, hands their CIDs to the scoreboard, and counts commands,
+slots and status entries from zero, so a command queued but not yet sent is
+sent afterwards with a new number. The scoreboard accepts exactly one end per
+command, a status entry or a failure by the bridge, and fails the run on a
+status for a command that the bridge has failed. Each bridge counts the
+restarts that it sees, power-up included, and the run fails unless each port
+in use saw one more than the case's `core_clk` resets.
 
 ## Host memory model
 
@@ -139,6 +195,7 @@ these codes:
 | SGL data blocks that do not add up to the command | SC 0x0F |
 | a misaligned SGL data block | SC 0x0D or SC 0x13 |
 | sent before a link loss of its port and without status then | also SC 0x22, or success |
+| sent before a core restart and without status then | failed by the bridge, and no status |
 
 A command with two injected errors may end with the code of either. A
 failing command may have sent some units, and the flash side must then see
