@@ -53,27 +53,51 @@ There is no reset pin. Every reset below is asserted asynchronously and
 released through a ``reset_sync`` (two flops) in its own clock, so it is
 released only while that clock runs.
 
-================= ================================== ========================================================== =====================================================
-Domain            Synchronizer                       Asserted while                                             Resets
-================= ================================== ========================================================== =====================================================
-``core_clk``      ``clocks.core_sync``               PLL_UL is not locked                                       the whole core (``core_reset``)
-``sdram_clk``     ``clocks.sdram_sync``              PLL_UL is not locked                                       nothing yet
-``usb_clk``       ``clocks.usb_sync``                PLL_UL is not locked                                       nothing yet
-``tx_left_clk``   ``clocks.tx_left_sync``            PLL_UL is not locked                                       ``tx_left_reset``: back-end training and lane cells
-``tx_left_clk``   ``link_a_tx.link_reset_sync``      ``tx_left_reset`` or ``core_reset``                        port A transmitter logic
-``tx_left_clk``   ``backend_tx.frame_reset_sync``    ``tx_left_reset`` or ``core_reset``                        back-end frame path and frame FIFO read side
-``tx_right_clk``  ``clocks.tx_right_sync``           PLL_UR is not locked                                       ``tx_right_reset``: port B lane cells
-``tx_right_clk``  ``link_b_tx.link_reset_sync``      ``tx_right_reset`` or ``core_reset``                       port B transmitter logic
-``credit_rx_clk`` ``clocks.credit_sync``             PLL_LL is not locked                                       the credit receiver
-``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``    ``core_reset``                                             clock-activity counter and link-up flag
-``port_a_rx_clk`` ``link_a_rx.link_reset_sync``      ``core_reset`` or the link-loss sequence's reset request   the rest of the receiver and the FIFO write side
+================= ===================================== ================================================================= =========================================================
+Domain            Synchronizer                          Asserted while                                                    Resets
+================= ===================================== ================================================================= =========================================================
+``core_clk``      ``clocks.core_sync``                  PLL_UL is not locked, or ``SOFT_RESET`` bit 0                     the whole core (``core_reset``)
+``sdram_clk``     ``clocks.sdram_sync``                 PLL_UL is not locked, or bit 6                                    nothing yet
+``usb_clk``       ``clocks.usb_sync``                   PLL_UL is not locked, or bit 7                                    nothing yet
+``tx_left_clk``   ``clocks.tx_left_sync``               PLL_UL is not locked, or bit 3                                    ``tx_left_reset``: back-end training and lane cells
+``tx_left_clk``   ``link_a_tx.link_reset_sync``         ``tx_left_reset`` or ``core_reset``                               port A transmitter logic
+``tx_left_clk``   ``link_a_tx.restart_reset_sync``      ``core_reset``                                                    port A restart flag (state ``0x5``)
+``tx_left_clk``   ``backend_tx.frame_reset_sync``       ``tx_left_reset`` or ``core_reset``                               back-end frame path and frame FIFO read side
+``core_clk``      ``backend_tx.frame_reset_core_sync``  the back-end frame path is in reset                                back-end frame count and the tail of a cut frame
+``tx_right_clk``  ``clocks.tx_right_sync``              PLL_UR is not locked, or bit 4                                    ``tx_right_reset``: port B lane cells
+``tx_right_clk``  ``link_b_tx.link_reset_sync``         ``tx_right_reset`` or ``core_reset``                              port B transmitter logic
+``tx_right_clk``  ``link_b_tx.restart_reset_sync``      ``core_reset``                                                    port B restart flag (state ``0x5``)
+``credit_rx_clk`` ``clocks.credit_sync``                PLL_LL is not locked, or bit 5                                    the credit receiver
+``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity counter and link-up flag
+``port_a_rx_clk`` ``link_a_rx.link_reset_sync``         ``core_reset`` or the link-loss sequence's reset request           the rest of the receiver and the FIFO write side
 ``port_b_rx_clk`` as port A, in ``link_b_rx``
-================= ================================== ========================================================== =====================================================
+================= ===================================== ================================================================= =========================================================
 
 The two transmit-side synchronizers of ``tx_left_clk`` have identical inputs,
 so synthesis merges ``link_a_tx.link_reset_sync`` and
 ``backend_tx.frame_reset_sync`` into one pair of flops. That is harmless,
 because they must behave the same.
+
+Every ``async_fifo`` and ``sync_handshake`` also takes the other side's reset
+through a ``reset_sync`` of its own (``read_reset_sync`` and
+``write_reset_sync``, ``destination_reset_sync`` and ``source_reset_sync``)
+and holds its own side in reset while the other side's reset is asserted. A
+FIFO therefore empties on the reset of either side, with both pointers
+restarting together, and a handshake source reads as busy while its
+destination is in reset. The held data of a handshake keeps only its own
+side's reset, because the destination's copy is read as a level. In
+simulation every FIFO, handshake and stream port asserts that no transfer is
+taken while the other side is in reset.
+
+The ``SOFT_RESET`` bits are ``usb_clk`` levels that enter each domain through
+the asynchronous input of its ``reset_sync``. Bits 1 and 2 do not reset a
+receive domain directly. The core side of ``host_link_rx`` synchronizes the
+bit and runs the link-loss sequence below, as for a stopped clock, and holds
+the link side in reset until the bit has dropped, because resetting the link
+side first would clear its published pointer under a running reader.
+``domain_in_reset`` returns every domain's reset level in the bit order of
+``SOFT_RESET`` for ``RESET_STATUS``. Its bits come from eight domains, and
+the USB bridge must synchronize each bit on its own.
 
 A receive domain has no PLL. After a core reset, or when the link-loss
 sequence of the specification's "Resets" section asks for it, the receive

@@ -944,17 +944,20 @@ domain's reset are the lock of its PLL, for a receive domain the forwarded
 clock being seen by the core's clock-activity monitor, and its bit of
 ``SOFT_RESET``. A write of 1 to a ``SOFT_RESET`` bit holds that domain in
 reset for 16 ``usb_clk`` cycles (267 ns), and the pulse is generated in the
-USB domain by logic that the ``usb_clk`` bit itself does not reset. No port
-accepts a transfer while the logic behind it is in reset: a FIFO or handshake
-side whose other side is in reset reads as empty, full or busy, and the first
-transfer after the reset ends is taken normally.
+USB domain by logic that the ``usb_clk`` bit itself does not reset. The bit of
+a receive domain starts the link-loss sequence instead of resetting the domain
+at once, so the core side of the port's FIFO is reset first, and the link side
+stays in reset until the bit has dropped. No port accepts a transfer while the
+logic behind it is in reset: a FIFO or handshake side whose other side is in
+reset reads as empty, full or busy, a FIFO empties on the reset of either
+side, and the first transfer after the reset ends is taken normally.
 
 ================== ==========================================================================================
 Domain reset alone Effect
 ================== ==========================================================================================
 ``core_clk``       a core restart, described below
 ``port_a_rx_clk``  link loss on port A, and the same for ``port_b_rx_clk`` and port B
-``tx_left_clk``    link loss on port A, and the back-end transmitter trains again. A frame cut by the reset is rejected by the flash side and replayed, so no unit is lost.
+``tx_left_clk``    link loss on port A, and the back-end transmitter trains again. The frame FIFO empties. A frame cut by the reset or lost with the FIFO is rejected or missed by the flash side and replayed, so no unit is lost.
 ``tx_right_clk``   link loss on port B
 ``credit_rx_clk``  the credit receiver loses lock, which counts as withheld credit. Every field of the credit message is cumulative and is read again after lock, so no credit or acknowledgement is lost.
 ``sdram_clk``      the trace writer stops, and the ring is empty afterwards. Events meanwhile are dropped and counted. A readout burst in progress is completed with zero bytes.

@@ -601,6 +601,7 @@ module tb_top;
   // Reset one clock domain at its pins or through SOFT_RESET, in mid-traffic
   logic [7:0] soft_reset_value = '0;
   int         core_restarts = 0;
+  int         probes_open = 0;
 
   task automatic inject_domain_reset(input int domain, input longint time_ns, input bit at_pin);
     #(1000 * time_ns - $time);
@@ -636,6 +637,12 @@ module tb_top;
 `ifndef NETLIST
   // Check that RESET_STATUS shows the reset, then probe the first access after it
   task automatic watch_reset(input int domain);
+    probes_open++;
+    watch_one_reset(domain);
+    probes_open--;
+  endtask
+
+  task automatic watch_one_reset(input int domain);
     longint deadline;
     deadline = $time + 1000 * longint'(reset_duration_ns) + 20 * US;
     while (!dut.domain_in_reset[domain] && $time < deadline) #(1000);
@@ -651,8 +658,12 @@ module tb_top;
     case (domain)
       0: begin
         fork
-          if (use_port[0]) probe_core_command(0);
-          if (use_port[1]) probe_core_command(1);
+          begin
+            if (use_port[0]) probe_core_command(0);
+          end
+          begin
+            if (use_port[1]) probe_core_command(1);
+          end
         join
       end
       1: probe_receive_token(0);
@@ -1009,6 +1020,7 @@ module tb_top;
                   $sformatf("port %0d had at most %0d commands sent and not freed, expected %0d", port,
                             max_commands_queued[port], expect_commands_queued));
       report_throughput();
+      check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)
         if (use_port[port])
           check((port == 0 ? bridge_a.restarts : bridge_b.restarts) == 1 + core_restarts,

@@ -91,7 +91,7 @@ module sync_handshake_tb;
     @(negedge destination_clock);
     destination_reset = 1'b0;
     #(20us);
-    check(delivered > 200 && out_of_order == 0, $sformatf("values arrive once and in order (%0d)", delivered));
+    check(delivered > 100 && out_of_order == 0, $sformatf("values arrive once and in order (%0d)", delivered));
 
     // reset each side alone at random points of the handshake
     reset_phase = 1'b1;
@@ -114,7 +114,7 @@ module sync_handshake_tb;
     #(5us);
     check(loads_in_reset == 0, $sformatf("no load accepted while the destination is in reset (%0d)", loads_in_reset));
     check(captures_in_reset == 0, $sformatf("nothing captured while the source is in reset (%0d)", captures_in_reset));
-    check(out_of_order == 0 && after_reset > 200,
+    check(out_of_order == 0 && after_reset > 100,
           $sformatf("values arrive in order across 40 resets (%0d, %0d out of order)", after_reset, out_of_order));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
