@@ -60,12 +60,12 @@ Findings
      - The receive clock stops and its side of a FIFO is reset, so the gray pointer clears several bits at once.
      - high
      - Each port FIFO resets in sequence, core side first, released on a synchronized ready from the link side.
-     - ``unit-host-link`` receiver test (clock stopped with a TLP partly published).
+     - ``unit-host-link`` receiver test (clock stopped with a TLP partly published). ``reset_port_a_rx`` (a soft reset and a stopped clock in mid-traffic) and ``reset_port_b_rx``. ``unit-host-link`` FIFO and handshake tests reset each side alone in mid-stream, and the planted one-sided resets fire their assertions.
    * - R9
      - Port A's relink resets the shared ``tx_left_clk`` domain and cuts a port B frame at symbol 300.
      - medium
      - Each host transmitter has its own link reset. The domain reset is used only at power-up and on PLL loss.
-     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink.
+     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink. ``reset_tx_left`` resets the shared domain itself in mid-traffic and needs the back end's replay, which it does not have yet, so it fails.
    * - R10
      - An SGL Segment descriptor that points to itself never ends.
      - medium
@@ -114,5 +114,5 @@ Findings
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high
-     - The specification defines a core restart signalled on all three links. Not built.
-     - Not covered, listed as open. Planned test: a core reset in mid-traffic on both ports, after which every command ends exactly once (resent by the bridge or failed), and the back-end credit never exceeds the flash side's buffers.
+     - The specification defines a core restart signalled on all three links. The host links send state 0x5 and the bridge fails every command sent without a status. The back-end restart frame is not built.
+     - ``reset_core`` (a core reset in mid-traffic on both ports, every command ends exactly once), ``restart_sequence`` (T2) and ``restart_flash_buffers`` (T4). All three fail until the back end sends its restart frame, because the engine's credit restarts above the flash side's buffers.

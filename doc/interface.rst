@@ -97,6 +97,9 @@ A link loss while a TLP is partly published                     The partial TLP 
 A link loss while a status entry is being sent                  The entry is not covered by the bridge's count, so it is sent again after the link trains.
 Two reads of one host address by different commands             Independent. The order is free.
 A register access while the core domain is in reset              The access completes with status ``0x01``, a read returns 0 and a write is dropped. ``SOFT_RESET`` and ``RESET_STATUS`` answer normally.
+A core reset with commands active on a port                     The port's transmitter sends training blocks with state ``0x5`` until its link is up. The bridge fails every command that it sent without a status, and both sides count commands, slots and status entries from zero.
+A reset of a port's receive or transmit domain alone            A link loss of that port alone. Its transmitter sends state ``0x0``, never ``0x5``, and the other port keeps running.
+A transfer offered while the other side is in reset             It waits at a FIFO or handshake, because that side reads as full or busy. Words already in the FIFO are lost, and the first transfer after both sides leave reset is taken normally.
 =============================================================== =================================================================
 
 Registers and the USB bridge

@@ -185,6 +185,15 @@ Link state (``host_link_rx`` to the core): ``rx_link_up``, a level in
 ``core_clk``. The issuer drives ``retrain_request``, held until
 ``rx_link_up`` falls.
 
+Resets (``clock_reset`` and ``host_link_rx``): ``soft_reset[7:0]`` takes the
+``SOFT_RESET`` levels in ``usb_clk``, in the register's bit order, and
+``domain_in_reset[7:0]`` returns every domain's reset level in the same order
+for ``RESET_STATUS``. Bits 1 and 2 go to ``host_link_rx`` as ``soft_reset``,
+which returns its link reset as ``link_in_reset`` to ``clock_reset``
+(``port_a_rx_reset``, ``port_b_rx_reset``). ``fetch_engine_top`` holds
+``soft_reset`` at zero until the USB bridge drives it, and the testbench
+forces that net.
+
 Wrappers
 --------
 
@@ -199,8 +208,8 @@ Module                      Ports and parameters
 ``ram_block``               ``#(WIDTH, DEPTH, BYTE_WIDTH)``, ``write_clock``, ``write_enable[WIDTH/BYTE_WIDTH]``, ``write_address``, ``write_data``, ``read_clock``, ``read_enable``, ``read_address``, ``read_data``. Read data two clocks after ``read_enable`` (registered output). Block RAM.
 ``ram_distributed``         ``#(WIDTH, DEPTH)``, ``clock``, ``write_enable``, ``write_address``, ``write_data``, ``read_address``, ``read_data`` (combinational read). LUT RAM.
 ``sync_level``              ``#(WIDTH = 1)``, ``clock``, ``reset``, ``data_in``, ``data_out``. Two flops per bit, for levels and gray codes only.
-``sync_handshake``          ``#(WIDTH)``, ``source_clock``, ``source_reset``, ``source_load``, ``source_data``, ``source_busy``, ``destination_clock``, ``destination_reset``, ``destination_valid``, ``destination_data``. Request and acknowledge with held data.
-``async_fifo``              ``#(WIDTH, ADDRESS_BITS, BLOCK_RAM)``, ``write_clock``, ``write_reset``, ``write_valid``, ``write_ready``, ``write_data``, ``read_clock``, ``read_reset``, ``read_valid``, ``read_ready``, ``read_data``. Gray pointers, asserts one bit change per source clock.
+``sync_handshake``          ``#(WIDTH)``, ``source_clock``, ``source_reset``, ``source_load``, ``source_data``, ``source_busy``, ``destination_clock``, ``destination_reset``, ``destination_valid``, ``destination_data``. Request and acknowledge with held data. Either side's reset holds the other side's control in reset, so the source reads as busy.
+``async_fifo``              ``#(WIDTH, ADDRESS_BITS, BLOCK_RAM)``, ``write_clock``, ``write_reset``, ``write_valid``, ``write_ready``, ``write_data``, ``read_clock``, ``read_reset``, ``read_valid``, ``read_ready``, ``read_data``. Gray pointers, asserts one bit change per source clock. Either side's reset resets both sides, and no word is taken while the other side is in reset.
 ``reset_sync``              ``clock``, ``reset_in``, ``reset_out``. Asserted asynchronously, released after two clocks.
 ``lvds_rx_lane``            ``pad``, ``edge_clock``, ``slow_clock``, ``reset``, ``delay_load``, ``delay_move``, ``delay_increase``, ``data[3:0]`` (``data[0]`` the earliest bit). DELAYF and IDDRX2F.
 ``lvds_tx_lane``            ``edge_clock``, ``slow_clock``, ``reset``, ``data[3:0]`` (``data[0]`` sent first), ``pad``. ODDRX2F.
@@ -227,3 +236,11 @@ Path below ``fetch_engine_top``                     Contents
 ``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
 ``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit``  link units
 =================================================== ======================================
+
+The domain-reset cases also force ``soft_reset`` and read ``domain_in_reset``
+of the top level, and their probes read the receivers' word flags
+(``aligned``, ``link_up``, ``link_traffic``, ``tlp_active``, ``word_tlp``,
+``word_fc``, ``word_status``, ``framing_error``), the transmitters'
+``send_state``, ``byte_index`` and ``next_word``, and the credit receiver's
+``locked``, ``message_due``, ``message_good``, ``count_at``,
+``align_offset``, ``count_valid`` and ``message_count``.

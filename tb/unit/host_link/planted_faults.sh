@@ -111,9 +111,10 @@ plant short_skid rtl/lib/async_fifo.sv \
   's/localparam int SKID    = LATENCY + 1;/localparam int SKID    = LATENCY;/' \
   async_fifo_tb 'FAIL: block RAM: the slower side moves a word'
 
+# The FIFO's own assertion stops this run before the bench's reset check.
 plant ready_in_reset rtl/lib/async_fifo.sv \
   's/assign write_ready = write_active \&\& /assign write_ready = /' \
-  async_fifo_tb 'FAIL: distributed: no transfer offered in reset'
+  async_fifo_tb 'write accepted while the read side is in reset'
 
 plant one_sided_write_reset rtl/lib/async_fifo.sv \
   's/assign write_side_reset = write_reset | read_reset_seen;/assign write_side_reset = write_reset;/' \
