@@ -698,14 +698,17 @@ module tb_top;
     end
   endtask
 
-  // The receiver takes the bridge's first token in the word right after its last training block.
+  // The receiver takes the bridge's first token in the word right after its last training block,
+  // whose last two words are a lane marker and a status word. The idle word is a status word too.
   task automatic probe_receive_token(input int port);
     longint deadline;
-    bit previous_status;
+    bit previous_marker;
+    bit block_end;
     bit token;
     bit open;
     deadline = $time + link_up_timeout_us * US;
-    previous_status = 1'b0;
+    previous_marker = 1'b0;
+    block_end = 1'b0;
     forever begin
       if (port == 0) begin
         @(negedge dut.link_a_rx.link_clock);
@@ -719,7 +722,7 @@ module tb_top;
                 && (dut.link_b_rx.word_tlp || dut.link_b_rx.word_fc);
       end
       if (token) begin
-        check(previous_status && !(port == 0 ? dut.link_a_rx.framing_error : dut.link_b_rx.framing_error),
+        check(block_end && !(port == 0 ? dut.link_a_rx.framing_error : dut.link_b_rx.framing_error),
               $sformatf("port %0d: first token after the receive reset not taken right after training", port));
         if (port == 0) @(negedge dut.link_a_rx.link_clock);
         else @(negedge dut.link_b_rx.link_clock);
@@ -728,7 +731,10 @@ module tb_top;
         $display("[%0t ps] tb: port %0d receiver took its first token in the first word after training", $time, port);
         return;
       end
-      if (open) previous_status = port == 0 ? dut.link_a_rx.word_status : dut.link_b_rx.word_status;
+      if (open) begin
+        block_end = previous_marker && (port == 0 ? dut.link_a_rx.word_status : dut.link_b_rx.word_status);
+        previous_marker = port == 0 ? dut.link_a_rx.word_marker : dut.link_b_rx.word_marker;
+      end
       if ($time > deadline) begin
         check(0, $sformatf("port %0d: no token after the receive reset", port));
         return;
@@ -776,7 +782,8 @@ module tb_top;
         check(counted && dut.credit.count_valid && dut.credit.message_count == lock_count,
               $sformatf("credit receiver locked with count %0d, but the message that locked it carried %0d",
                         dut.credit.message_count, lock_count));
-        $display("[%0t ps] tb: credit receiver took the count %0d of the message that locked it", $time, lock_count);
+        if (counted && dut.credit.count_valid && dut.credit.message_count == lock_count)
+          $display("[%0t ps] tb: credit receiver took the count %0d of the message that locked it", $time, lock_count);
         return;
       end
       if (dut.credit.message_due && dut.credit.message_good) begin

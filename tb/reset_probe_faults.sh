@@ -1,0 +1,76 @@
+#!/bin/sh
+# Planted faults for the domain-reset checks of the top-level testbench
+
+set -u
+
+work=${RESET_FAULT_BUILD:-build/reset_faults}
+jobs=${RESET_FAULT_JOBS:-3}
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+only="$*"
+passed=0
+failed=0
+
+# Run one case on a copy of the tree with one source edited, and look for the expected line.
+# plant <name> <source> <sed expression> <case> <expected line, extended regular expression>
+plant() {
+  name=$1
+  source=$2
+  expression=$3
+  case=$4
+  expected=$5
+  copy=$work/$name
+  if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
+    return
+  fi
+  echo "planted fault $name: $expression in $source"
+
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl tb tests "$copy/"
+  sed -e "$expression" "$source" > "$copy/$source"
+  if cmp -s "$source" "$copy/$source"; then
+    echo "planted fault $name: the edit did not apply, FAIL"
+    failed=$((failed + 1))
+    return
+  fi
+
+  python3 "$copy/tb/run_tests.py" --build-dir "$copy/build" --build-jobs "$jobs" --jobs 1 "$copy/tests/cases/$case.case" \
+    > "$copy/run.log" 2>&1
+  if grep -Eq -- "$expected" "$copy/build/logs/$case.log" 2>/dev/null; then
+    echo "planted fault $name: caught ($(grep -Em1 -- "$expected" "$copy/build/logs/$case.log"))"
+    passed=$((passed + 1))
+  else
+    echo "planted fault $name: not caught, FAIL (see $copy/run.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+plant idle_before_first_token tb/models/bridge_model.sv \
+  's/            transmit_state = TX_TRAFFIC;/            transmit_state = TX_TRAFFIC; transmit_pending.push_back(IDLE);/' \
+  reset_port_b_rx 'first token after the receive reset not taken right after training'
+
+plant idle_before_flow_control rtl/link/host_link_tx.sv \
+  's/                fc_sent    <= ~fc_counts;/                fc_sent    <= fc_counts; fc_timer <= 11'"'"'d0;/' \
+  reset_tx_right 'is not the flow-control token'
+
+plant count_never_taken rtl/link/credit_rx.sv \
+  's/good_run >= 3.(LOCK_GOOD - 1)/good_run >= 3'"'"'(LOCK_GOOD + 2)/' \
+  reset_credit_rx 'credit receiver locked with count'
+
+# Known miss: a count taken one message after the lock is not seen, because
+# the freed count seldom changes while the credit receiver trains again.
+plant count_after_lock rtl/link/credit_rx.sv \
+  's/good_run >= 3.(LOCK_GOOD - 1)/good_run >= 3'"'"'(LOCK_GOOD)/' \
+  reset_credit_rx 'credit receiver locked with count'
+
+plant status_bits_swapped rtl/top/clock_reset.sv \
+  's/credit_rx_reset, tx_right_reset, tx_left_reset,/credit_rx_reset, tx_left_reset, tx_right_reset,/' \
+  reset_tx_right 'RESET_STATUS bit 4 never set'
+
+plant restart_on_transmit_reset rtl/link/host_link_tx.sv \
+  's/    .reset_in  (core_reset),/    .reset_in  (core_reset | slow_reset),/' \
+  reset_tx_right 'engine restarts, expected|after the bridge failed it|of no live command'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

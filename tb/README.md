@@ -127,7 +127,7 @@ the access is not taken in that clock or does not come within
 | Domain | First access | Taken in the first clock when |
 |---|---|---|
 | `core_clk` | the first TLP that each port in use presents to the core | `rx_ready` is high in the clock of the first `rx_valid`, on a header beat |
-| `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the bridge's last training block, with no framing error |
+| `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the lane marker and status word that end the bridge's last training block, with no framing error |
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the count of that message is the receiver's count in the clock that it locks |
 | `sdram_clk`, `usb_clk` | none yet | the run fails, because the unit behind the domain is not built |
