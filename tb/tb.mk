@@ -12,7 +12,7 @@ TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
 HOST_UNIT_SOURCES := tb/models/scoreboard_pkg.sv tb/models/host_memory.sv tb/models/scoreboard.sv \
                      tb/unit/host/host_unit_tb.sv
 
-.PHONY: tb-build test-ci test-full test-unit-host fourstate
+.PHONY: tb-build test-ci test-full test-unit-host fourstate reset-probe-faults
 
 tb-build:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --build-only
@@ -22,6 +22,10 @@ test-ci:
 
 test-full:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --timeout 21600 --list tests/full.list
+
+# planted faults that the domain-reset checks must catch, outside CI
+reset-probe-faults:
+	tb/reset_probe_faults.sh
 
 # host memory model and scoreboard alone, against a reference walker
 test-unit-host:

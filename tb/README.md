@@ -132,6 +132,26 @@ the access is not taken in that clock or does not come within
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the count of that message is the receiver's count in the clock that it locks |
 | `sdram_clk`, `usb_clk` | none yet | the run fails, because the unit behind the domain is not built |
 
+`make reset-probe-faults` (`tb/reset_probe_faults.sh`) runs one reset case on
+an edited copy of the tree for each planted fault and passes only if the
+run's log shows the expected failure. It takes about two minutes a fault and
+is not part of CI.
+
+| Fault | Case | Caught by |
+|---|---|---|
+| an idle word between the bridge's last training block and its first token | `reset_port_b_rx` | the receive probe |
+| an idle word before the transmitter's first flow-control token | `reset_tx_right` | the transmit probe |
+| the credit count never taken into the receiver | `reset_credit_rx` | the credit probe |
+| the count taken one message after the lock | `reset_credit_rx` | not caught, see below |
+| two `RESET_STATUS` bits swapped | `reset_tx_right` | the `RESET_STATUS` check |
+| the restart state sent after a transmit reset | `reset_tx_right` | the bridge's restart count, or the host model when the engine fetches for a command that the bridge failed |
+
+The credit probe compares counts, and the freed count seldom changes while
+the credit receiver trains again, so a count taken one message late is not
+seen. The core probe has not been seen to fail on a planted fault, because
+the core restart cases fail earlier until the back end sends its restart
+frame.
+
 A `tx_left_clk` entry probes port A's transmitter. The back-end
 transmitter shares the domain, and its first frame after the reset is checked
 only by the flash model and the scoreboard.
