@@ -242,5 +242,5 @@ of the top level, and their probes read the receivers' word flags
 (``aligned``, ``link_up``, ``link_traffic``, ``tlp_active``, ``word_tlp``,
 ``word_fc``, ``word_status``, ``framing_error``), the transmitters'
 ``send_state``, ``byte_index`` and ``next_word``, and the credit receiver's
-``locked``, ``message_due``, ``message_good``, ``count_at``,
-``align_offset``, ``count_valid`` and ``message_count``.
+``locked``, ``message_due``, ``message_good``, ``fields_at``,
+``align_offset``, ``count_valid`` and ``message_fields``.

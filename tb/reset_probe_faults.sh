@@ -56,13 +56,13 @@ plant idle_before_flow_control rtl/link/host_link_tx.sv \
 
 plant count_never_taken rtl/link/credit_rx.sv \
   's/good_run >= 3.(LOCK_GOOD - 1)/good_run >= 3'"'"'(LOCK_GOOD + 2)/' \
-  reset_credit_rx 'credit receiver locked with count'
+  reset_credit_rx 'credit receiver locked with fields'
 
 # Known miss: a count taken one message after the lock is not seen, because
 # the freed count seldom changes while the credit receiver trains again.
 plant count_after_lock rtl/link/credit_rx.sv \
   's/good_run >= 3.(LOCK_GOOD - 1)/good_run >= 3'"'"'(LOCK_GOOD)/' \
-  reset_credit_rx 'credit receiver locked with count'
+  reset_credit_rx 'credit receiver locked with fields'
 
 plant status_bits_swapped rtl/top/clock_reset.sv \
   's/credit_rx_reset, tx_right_reset, tx_left_reset,/credit_rx_reset, tx_left_reset, tx_right_reset,/' \

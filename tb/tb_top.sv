@@ -101,6 +101,13 @@ module tb_top;
   longint      reset_time_ns [$];
   bit          reset_at_pin [$];
   int          reset_duration_ns = 5000;
+  int          expect_duplicates = 0;
+  int          expect_rejections = 0;
+  int          expect_training_blocks = 0;
+  int          max_timeout_replays = -1;
+  int          expect_timeout_replays = 0;
+  int          expect_abort_units = 0;
+  real         max_frames_per_unit = 0.0;
 
   // run state
   bit          configured = 0;
@@ -255,17 +262,74 @@ module tb_top;
       "drain_us":               drain_us = number;
       "link_up_timeout_us":     link_up_timeout_us = number;
       "domain_reset_duration_ns": reset_duration_ns = number;
+      "flash_expected":         flash.initial_expected = number;
+      "flash_restarts":         flash.initial_restarts = number;
+      "expect_duplicates":      expect_duplicates = number;
+      "expect_rejections":      expect_rejections = number;
+      "expect_training_blocks": expect_training_blocks = number;
+      "max_timeout_replays":    max_timeout_replays = number;
+      "expect_timeout_replays": expect_timeout_replays = number;
+      "expect_abort_units":     expect_abort_units = number;
+      "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
+      "flip_frame", "lose_start", "corrupt_abort": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          if (!parse_number(words[w], number) || number < 1) begin
+            check(0, $sformatf("%s: %s entry '%s' is not a frame count from 1", where, key, words[w]));
+            continue;
+          end
+          case (key)
+            "flip_frame": flash.flip_frames.push_back(number);
+            "lose_start": flash.lose_starts.push_back(number);
+            default:      flash.corrupt_aborts.push_back(number);
+          endcase
+        end
+        return;
+      end
+      "reject_repeat", "ack_hold", "credit_drop": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          longint first;
+          longint second;
+          colon[0] = -1;
+          for (int i = 0; i < words[w].len(); i++) if (words[w].getc(i) == ":") colon[0] = i;
+          if (colon[0] < 1 || !parse_number(words[w].substr(0, colon[0] - 1), first) ||
+              !parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), second) || first < 0 || second < 1 ||
+              key == "reject_repeat" && (words.size() > 1 || first < 1)) begin
+            check(0, $sformatf("%s: %s entry '%s' does not parse", where, key, words[w]));
+            continue;
+          end
+          case (key)
+            "reject_repeat": begin
+              flash.reject_frame = first;
+              flash.reject_times = second;
+            end
+            "ack_hold": begin
+              flash.ack_hold_start.push_back(1.0e6 * first);
+              flash.ack_hold_end.push_back(1.0e6 * (first + second));
+            end
+            default: begin
+              flash.drop_start.push_back(1.0e6 * first);
+              flash.drop_count.push_back(second);
+            end
+          endcase
+        end
+        return;
+      end
       "prp1": begin
         host.directed_prp1_valid = 1;
         host.directed_prp1 = number;
       end
-      "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "target_mbps": begin
+      "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "target_mbps", "flip_rate",
+      "max_frames_per_unit": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
           "bad_status_rate":  host.bad_status_rate = rate;
           "drop_rate":        host.drop_rate = rate;
           "bad_pointer_rate": host.bad_pointer_rate = rate;
+          "flip_rate":        flash.flip_rate = rate;
+          "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
         endcase
         return;
@@ -495,6 +559,7 @@ module tb_top;
     end
     key = score.check_status(port, tlp);
     if (key >= 0) begin
+      check_acknowledged(port, key);
       host.retire(key);
       if ((score.ended(0) + score.ended(1)) % progress_every == 0) show_progress();
     end
@@ -509,6 +574,20 @@ module tb_top;
       key = score.bridge_failed(port, cid);
       if (key >= 0) host.retire(key);
     end
+  endfunction
+
+  // Check that a status follows the acknowledgement of the command's last frame
+  function automatic void check_acknowledged(input int port, input int key);
+    int cid;
+    bit success;
+    cid = score.cid_of[key];
+    success = score.status_code[key] == SC_SUCCESS;
+    if (!success && score.units_seen[key] == 0) return;
+    check(flash.command_acknowledged(port, cid) && (success ? score.units_seen[key] == score.units_of[key]
+                                                            : score.aborted[key]),
+          $sformatf("port %0d CID 0x%04h has %s status with %0d of %0d units and %s accepted, acknowledged %0d", port,
+                    cid, success ? "a success" : "an error", score.units_seen[key], score.units_of[key],
+                    score.aborted[key] ? "its abort frame" : "no abort frame", flash.command_acknowledged(port, cid)));
   endfunction
 
   // Serve one port: outbound TLPs, completions and link-loss bookkeeping
@@ -769,25 +848,26 @@ module tb_top;
     end
   endtask
 
-  // The credit receiver takes the count of the message that completes its lock in that clock.
+  // The credit receiver takes the fields of the message that completes its lock in that clock.
   task automatic probe_credit_message();
     longint deadline;
-    logic [15:0] lock_count;
+    logic [39:0] lock_fields;
     bit counted;
     deadline = $time + link_up_timeout_us * US;
     counted = 1'b0;
     forever begin
       @(negedge dut.credit.credit_clk);
       if (dut.credit.locked) begin
-        check(counted && dut.credit.count_valid && dut.credit.message_count == lock_count,
-              $sformatf("credit receiver locked with count %0d, but the message that locked it carried %0d",
-                        dut.credit.message_count, lock_count));
-        if (counted && dut.credit.count_valid && dut.credit.message_count == lock_count)
-          $display("[%0t ps] tb: credit receiver took the count %0d of the message that locked it", $time, lock_count);
+        check(counted && dut.credit.count_valid && dut.credit.message_fields == lock_fields,
+              $sformatf("credit receiver locked with fields 0x%010h, but the message that locked it carried 0x%010h",
+                        dut.credit.message_fields, lock_fields));
+        if (counted && dut.credit.count_valid && dut.credit.message_fields == lock_fields)
+          $display("[%0t ps] tb: credit receiver took the fields 0x%010h of the message that locked it", $time,
+                   lock_fields);
         return;
       end
       if (dut.credit.message_due && dut.credit.message_good) begin
-        lock_count = dut.credit.count_at[dut.credit.align_offset];
+        lock_fields = dut.credit.fields_at[dut.credit.align_offset];
         counted = 1'b1;
       end
       if ($time > deadline) begin
@@ -890,6 +970,7 @@ module tb_top;
 `endif
     check(flash.all_buffers_free(), $sformatf("flash side still holds %0d unit buffers", flash.buffers_in_use));
     check(flash.frames_bad_crc == 0, $sformatf("%0d back-end frames failed their CRC-32", flash.frames_bad_crc));
+    flash.final_check();
     for (int port = 0; port < 2; port++) begin
       check(host.reads_in_flight[port] == 0 && host.pending_count(port) == 0,
             $sformatf("port %0d: %0d reads still outstanding at the host, %0d completions queued", port,
@@ -918,6 +999,40 @@ module tb_top;
       check(total >= target_mbps, $sformatf("throughput %0.1f MB/s below the target of %0.1f MB/s", total,
                                             target_mbps));
   endtask
+
+  // Report the back end's replays and check the case's limits on them
+  function automatic void check_back_end();
+    int units;
+    units = score.frames[0] + score.frames[1];
+    $display("back end: %0d data frames on the wire for %0d units, %0d abort frames, %0d rejections counted (%0d frames rejected), %0d duplicates, %0d replays (%0d on timeout), %0d training blocks after the restart, %0d restarts",
+             flash.data_frames_on_wire, units, flash.abort_frames_on_wire, flash.rejections, flash.rejected_frames,
+             flash.duplicates, flash.replays, flash.timeout_replays, flash.retraining_blocks, flash.restarts);
+    $display("back end faults: %0d bits flipped, %0d start symbols destroyed, %0d abort frames corrupted, %0d forced rejections, %0d credit messages dropped, %0d acknowledgement holds",
+             flash.flips_done, flash.starts_lost, flash.aborts_corrupted, flash.forced_rejections,
+             flash.messages_dropped, flash.ack_holds_done);
+    check(flash.duplicates >= expect_duplicates,
+          $sformatf("%0d duplicate frames, expected at least %0d", flash.duplicates, expect_duplicates));
+    check(flash.rejections >= expect_rejections,
+          $sformatf("%0d rejections counted, expected at least %0d", flash.rejections, expect_rejections));
+    check(flash.retraining_blocks >= expect_training_blocks,
+          $sformatf("%0d training blocks after the restart, expected at least %0d", flash.retraining_blocks,
+                    expect_training_blocks));
+    check(flash.timeout_replays >= expect_timeout_replays,
+          $sformatf("%0d replays without a new rejection, expected at least %0d", flash.timeout_replays,
+                    expect_timeout_replays));
+    if (expect_abort_units > 0)
+      check(flash.largest_abort == expect_abort_units,
+            $sformatf("largest abort frame counts %0d units sent, expected %0d", flash.largest_abort,
+                      expect_abort_units));
+    if (max_timeout_replays >= 0)
+      check(flash.timeout_replays <= max_timeout_replays,
+            $sformatf("%0d replays without a new rejection, at most %0d allowed", flash.timeout_replays,
+                      max_timeout_replays));
+    if (max_frames_per_unit > 0.0)
+      check(units > 0 && real'(flash.data_frames_on_wire) < max_frames_per_unit * units,
+            $sformatf("%0d data frames on the wire for %0d units, limit %0.2f per unit", flash.data_frames_on_wire,
+                      units, max_frames_per_unit));
+  endfunction
 
   // Run the case
   initial begin : main
@@ -1033,6 +1148,7 @@ module tb_top;
           check((port == 0 ? bridge_a.restarts : bridge_b.restarts) == 1 + core_restarts,
                 $sformatf("bridge %0d saw %0d engine restarts, expected %0d (power-up and %0d core resets)", port,
                           port == 0 ? bridge_a.restarts : bridge_b.restarts, 1 + core_restarts, core_restarts));
+      check_back_end();
     end
 
     // report
