@@ -693,6 +693,10 @@ module tb_top;
     fork
       watch_reset(domain);
     join_none
+    if (domain == 0 || domain == 3)
+      fork
+        allow_cut_frames(domain);
+      join_none
     if (!at_pin) begin
       // Until the USB bridge drives it, the SOFT_RESET level is forced at the
       // top level for the 16 usb_clk cycles of the register's pulse.
@@ -719,6 +723,23 @@ module tb_top;
     probes_open++;
     watch_one_reset(domain);
     probes_open--;
+  endtask
+
+  // A core or tx_left_clk reset cuts the back-end frame on the wire, so the
+  // flash model takes a cut or failing frame without an error until 20 us
+  // after the reset ends. The replay must still deliver every unit.
+  int cut_windows = 0;
+
+  task automatic allow_cut_frames(input int domain);
+    longint deadline;
+    cut_windows++;
+    flash.allow_cut_frames = 1'b1;
+    #(1000);
+    deadline = $time + 1000 * longint'(reset_duration_ns) + 100 * US;
+    while (dut.domain_in_reset[domain] && $time < deadline) #(1000);
+    #(20 * US);
+    cut_windows--;
+    if (cut_windows == 0) flash.allow_cut_frames = 1'b0;
   endtask
 
   task automatic watch_one_reset(input int domain);

@@ -51,6 +51,9 @@ module drain_arbiter
   input  logic [3:0]        credit_restarts,
   input  logic [31:0]       ack_timeout,
 
+  // the transmitter's frame path has been reset, and its FIFO emptied
+  input  logic              frame_path_reset,
+
   // counters and trace
   output logic [15:0]       credit_held,
   output logic [15:0]       frames_sent,
@@ -457,6 +460,17 @@ module drain_arbiter
   assign ack_valid         = ack_distance <= outstanding;
   assign ack_moved         = credit_update && credit_current && ack_valid && credit_acknowledgement != ack_target;
   assign rejection_changed = credit_update && credit_current && credit_rejections != rejections_acted;
+
+  // Replay once when the transmitter's frame path leaves reset, because the
+  // frames in its FIFO were lost and the next new frame would skip them.
+  logic frame_path_reset_last;
+  logic frame_path_released;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) frame_path_reset_last <= 1'b0;
+    else            frame_path_reset_last <= frame_path_reset;
+
+  assign frame_path_released = frame_path_reset_last && !frame_path_reset;
   assign retire_wanted     = running && ack_target != head_number && outstanding != 12'd0
                           && (ack_target - head_number) <= outstanding;
 
@@ -553,7 +567,7 @@ module drain_arbiter
           if (rejection_changed) rejections_acted <= credit_rejections;
 
           // Queue a replay on a new rejection or an expired timer
-          if ((rejection_changed || timer_expired) && outstanding != 12'd0)
+          if ((rejection_changed || timer_expired || frame_path_released) && outstanding != 12'd0)
             replay_queued <= 1'b1;
           if (timer_expired && !rejection_changed) ack_timeouts <= ack_timeouts + 32'd1;
 

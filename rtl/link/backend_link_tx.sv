@@ -22,7 +22,10 @@ module backend_link_tx
 
   output logic         backend_tx_clock,
   output logic [10:0]  backend_tx_data,
-  output logic         underrun
+  output logic         underrun,
+
+  // the frame path is in reset, a core_clk level
+  output logic         frame_path_reset
 );
 
   localparam int LANES        = 11;
@@ -65,7 +68,8 @@ module backend_link_tx
     .reset_out (frame_reset_seen)
   );
 
-  assign count_reset  = core_reset | frame_reset_seen;
+  assign count_reset      = core_reset | frame_reset_seen;
+  assign frame_path_reset = frame_reset_seen;
   assign discard_beat = discarding && !frame_sop;
   assign frame_ready  = discard_beat || fifo_write_ready;
 

@@ -56,6 +56,7 @@ module engine_core
   input  logic [7:0]   credit_rejections,
   input  logic [3:0]   credit_restarts,
   input  logic [31:0]  ack_timeout,
+  input  logic         frame_path_reset,
 
   output logic [15:0]  backend_credit,
   output logic [6:0]   frames_unacked,
@@ -208,6 +209,7 @@ module engine_core
     .credit_rejections      (credit_rejections),
     .credit_restarts        (credit_restarts),
     .ack_timeout            (ack_timeout),
+    .frame_path_reset       (frame_path_reset),
     .credit_held            (backend_credit),
     .frames_sent            (),
     .frames_unacked         (frames_unacked),

@@ -110,6 +110,7 @@ module fetch_engine_top
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
   logic         credit_locked, credit_update;
+  logic         frame_path_reset;
   logic [15:0]  credit_freed;
   logic [11:0]  credit_acknowledgement;
   logic [7:0]   credit_rejections;
@@ -220,7 +221,8 @@ module fetch_engine_top
     .credit_locked    (credit_locked),
     .backend_tx_clock (backend_tx_clock),
     .backend_tx_data  (backend_tx_data),
-    .underrun         ()
+    .underrun         (),
+    .frame_path_reset (frame_path_reset)
   );
 
   credit_rx credit (
@@ -290,6 +292,7 @@ module fetch_engine_top
     .credit_rejections         (credit_rejections),
     .credit_restarts           (credit_restarts),
     .ack_timeout               (ACK_TIMEOUT),
+    .frame_path_reset          (frame_path_reset),
     .backend_credit            (),
     .frames_unacked            (),
     .backend_replays           (),

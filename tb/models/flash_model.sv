@@ -489,7 +489,10 @@ module flash_model (
 
     // data or abort frame as the engine sent it
     if (frame_new) sent_crc.delete(number);
-    if (!corrupt_header && flip_position < 0 && !crc_ok) begin
+    if (!corrupt_header && flip_position < 0 && !crc_ok && allow_cut_frames) begin
+      frames_cut = frames_cut + 1;
+      note($sformatf("frame %0d failed its CRC-32 while the engine's frame path was reset", number));
+    end else if (!corrupt_header && flip_position < 0 && !crc_ok) begin
       frames_bad_crc = frames_bad_crc + 1;
       report_error($sformatf("frame %0d failed its CRC-32 without an injected fault", number));
     end else if (!sent_crc.exists(number)) begin
@@ -631,7 +634,7 @@ module flash_model (
           hidden = !start_frame(symbol);
           frame_state = FRAME_HEADER;
         end else begin
-          report_error($sformatf("symbol %h outside a frame", symbol));
+          if (!allow_cut_frames) report_error($sformatf("symbol %h outside a frame", symbol));
           unknown_symbols = unknown_symbols + 1;
           if (unknown_symbols >= REALIGN_AFTER) realign("unknown symbols");
         end

@@ -23,6 +23,7 @@ module tb_backend_link_tx;
   logic         backend_tx_clock;
   logic [10:0]  backend_tx_data;
   logic         underrun;
+  logic         frame_path_reset;
 
   backend_link_tx dut (.*);
 

@@ -43,6 +43,7 @@ module tb_drain_arbiter;
   logic [7:0]        credit_rejections;
   logic [3:0]        credit_restarts;
   logic [31:0]       ack_timeout = 32'd100000;
+  logic              frame_path_reset = 1'b0;
   logic [15:0]       credit_held;
   logic [15:0]       frames_sent;
   logic [6:0]        frames_unacked;
