@@ -176,7 +176,7 @@ Instance                                             Synchronizer          From 
 ``clocks.credit_sync``                               reset_sync            PLL lock      credit_rx_clk 1               pass
 ``clocks.tx_left_sync``                              reset_sync            PLL lock      tx_left_clk   1               pass
 ``clocks.tx_right_sync``                             reset_sync            PLL lock      tx_right_clk  1               pass
-``credit.count_sync``                                held data             credit_rx_clk core_clk      16   40.0       pass
+``credit.count_sync``                                held data             credit_rx_clk core_clk      40   40.0       pass
 ``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
 ``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      credit_rx_clk 1               pass
 ``credit.count_sync.request_sync``                   handshake request     credit_rx_clk core_clk      1    8.0        pass
