@@ -65,7 +65,7 @@ Findings
      - Port A's relink resets the shared ``tx_left_clk`` domain and cuts a port B frame at symbol 300.
      - medium
      - Each host transmitter has its own link reset. The domain reset is used only at power-up and on PLL loss.
-     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink. ``reset_tx_left`` resets the shared domain itself in mid-traffic and needs the back end's replay, which it does not have yet, so it fails.
+     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink. ``reset_tx_left`` resets the shared domain itself in mid-traffic, and the frames lost with the frame FIFO are replayed.
    * - R10
      - An SGL Segment descriptor that points to itself never ends.
      - medium
@@ -114,5 +114,5 @@ Findings
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high
-     - The specification defines a core restart signalled on all three links. The host links send state 0x5 and the bridge fails every command sent without a status. The back-end restart frame is not built.
-     - ``reset_core`` (a core reset in mid-traffic on both ports, every command ends exactly once), ``restart_sequence`` (T2) and ``restart_flash_buffers`` (T4). All three fail until the back end sends its restart frame, because the engine's credit restarts above the flash side's buffers.
+     - The specification defines a core restart signalled on all three links. The host links send state 0x5, the bridge fails every command sent without a status, and the back end sends a restart frame.
+     - ``reset_core`` (a core reset in mid-traffic on both ports, every command ends exactly once), ``restart_sequence`` (T2, the flash side expects a number far from 1) and ``restart_flash_buffers`` (T4, the flash side holds complete and partial commands).

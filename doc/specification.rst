@@ -587,11 +587,13 @@ slots per port) and 64 abort frames (32 command slots per port) are
 outstanding, far inside the 2048-frame window.
 
 The engine replays every unacknowledged frame, oldest first and with its own
-number, when either of the following occurs:
+number, when one of the following occurs:
 
 * the rejection count of a credit message differs from the last one seen,
 * frames are outstanding and the acknowledgement has not moved for
-  ``ACK_TIMEOUT`` core clocks.
+  ``ACK_TIMEOUT`` core clocks,
+* frames are outstanding and the transmitter's frame path leaves a reset of
+  ``tx_left_clk``, which empties the frame FIFO.
 
 A replay starts after the frame on the wire ends, and new frames wait until
 it has been sent. A replayed data frame uses the credit that it already holds.
@@ -957,7 +959,7 @@ Domain reset alone Effect
 ================== ==========================================================================================
 ``core_clk``       a core restart, described below
 ``port_a_rx_clk``  link loss on port A, and the same for ``port_b_rx_clk`` and port B
-``tx_left_clk``    link loss on port A, and the back-end transmitter trains again. The frame FIFO empties. A frame cut by the reset or lost with the FIFO is rejected or missed by the flash side and replayed, so no unit is lost.
+``tx_left_clk``    link loss on port A, and the back-end transmitter trains again. The frame FIFO empties, and the engine replays every unacknowledged frame when the frame path leaves reset, so no unit is lost.
 ``tx_right_clk``   link loss on port B
 ``credit_rx_clk``  the credit receiver loses lock, which counts as withheld credit. Every field of the credit message is cumulative and is read again after lock, so no credit or acknowledgement is lost.
 ``sdram_clk``      the trace writer stops, and the ring is empty afterwards. Events meanwhile are dropped and counted. A readout burst in progress is completed with zero bytes.

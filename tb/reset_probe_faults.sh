@@ -72,5 +72,9 @@ plant restart_on_transmit_reset rtl/link/host_link_tx.sv \
   's/    .reset_in  (core_reset),/    .reset_in  (core_reset | slow_reset),/' \
   reset_tx_right 'engine restarts, expected|after the bridge failed it|of no live command'
 
+plant first_beat_refused rtl/core/port_dispatch.sv \
+  's/assign rx_ready   = held != 2.d2;/assign rx_ready   = held != 2'"'"'d2 \&\& held != 2'"'"'d0;/' \
+  reset_core 'first TLP after the core restart not taken'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

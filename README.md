@@ -98,16 +98,13 @@ These are the known issues, each with its reason. Work may land with them.
    both domains as open. The release criterion that nextpnr meets every clock
    is therefore not met for those two domains. Review finding R12 (trace
    rate) is not covered.
-2. The back-end half of the core restart (the restart frame, second review
-   case S5) is not built. The host links send the restart state and the
-   bridge model fails the commands, but the back-end credit restarts above
-   the flash side's buffers, so `reset_core`, `restart_sequence` and
-   `restart_flash_buffers` fail. `reset_tx_left` fails because a frame cut or
-   dropped by the transmit reset is not replayed. The other domain resets
-   (`reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_right`,
-   `reset_credit_rx`) pass. The `sdram_clk` and `usb_clk` resets have no
-   first-access probe until their units are built, and `SOFT_RESET` is
-   driven by a `force` in the testbench until the USB bridge drives it.
+2. The `sdram_clk` and `usb_clk` resets have no first-access probe until
+   their units are built, and `SOFT_RESET` is driven by a `force` in the
+   testbench until the USB bridge drives it. The core restart cases
+   (`reset_core`, `restart_sequence`, `restart_flash_buffers`) take 130 to
+   150 s of wall time on a loaded machine, above the 60 s aimed at for CI.
+   The credit probe does not see a count taken one message after the lock
+   (a planted fault of that kind was missed).
 3. A back-end frame that the flash side rejects on its CRC is not reported to
    the engine, which has already freed the slot and may post success (second
    review case S3). The credit message has no accepted count or reject flag.

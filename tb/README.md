@@ -162,12 +162,11 @@ is not part of CI.
 | the count taken one message after the lock | `reset_credit_rx` | not caught, see below |
 | two `RESET_STATUS` bits swapped | `reset_tx_right` | the `RESET_STATUS` check |
 | the restart state sent after a transmit reset | `reset_tx_right` | the bridge's restart count, or the host model when the engine fetches for a command that the bridge failed |
+| the core refusing a TLP beat while it holds none | `reset_core` | the core probe |
 
 The credit probe compares the message fields, which seldom change while
 the credit receiver trains again, so a count taken one message late is not
-seen. The core probe has not been seen to fail on a planted fault, because
-the core restart cases fail earlier until the back end sends its restart
-frame.
+seen.
 
 A `tx_left_clk` entry probes port A's transmitter. The back-end
 transmitter shares the domain, and its first frame after the reset is checked
