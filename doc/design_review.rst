@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan and the requirements added cases S1 to S5. Each row
+second reading of the plan and the requirements added cases S1 to S5, and a
+review of the back-end acknowledgement and core restart added T1 to T6. Each row
 gives the failing case on the unfixed plan, its severity, the fix now in the
 specification, and the tests or runs that would fail on the unfixed design.
 Test names are case files in ``tests/cases`` (top level), make targets (unit
@@ -55,7 +56,7 @@ Findings
      - A token error while committed commands sit in the receive FIFO. Flushing loses them, and a status entry in the transmit FIFO is lost.
      - high
      - Committed TLPs are drained. Cumulative counts are exchanged at training, and each side resends what the other has not counted.
-     - ``error_link_loss``. ``unit-context`` (45 link drops with resend). Bridge-model loopback test.
+     - ``error_link_loss``, ``full_mixed`` (an MRd granted in the clock of a loss must not leave after the relink). ``unit-context`` (45 link drops with resend). Bridge-model loopback test.
    * - R8
      - The receive clock stops and its side of a FIFO is reset, so the gray pointer clears several bits at once.
      - high
@@ -104,15 +105,45 @@ Findings
    * - S3
      - A corrupted back-end frame fails its CRC at the flash side, but the engine has freed the slot and reports success.
      - high
-     - Not fixed. It needs an accepted-frame count and a reject flag in the credit message, and slots held until acceptance.
-     - Not covered, listed as open. Planned test: the flash model corrupts one payload bit of a frame, and the command must not end with success unless the unit is resent.
+     - Every frame is numbered and held, with its slot, until the credit message's acknowledgement passes it, and is replayed on a rejection or an acknowledgement timeout. Success is posted only after every frame of the command is acknowledged.
+     - Back-end model, every check. ``unit-backend`` replay after a rejection and after a timeout. Top-level cases wait for the rewritten flash model.
    * - S4
      - The receive clock stops while a passed TLP is being published, and the core waits for its missing beats.
      - high
      - The core starts a TLP only when all its beats are published. A partial TLP is discarded at link loss, and a command counts as committed only when the context has accepted it.
-     - ``unit-host-link`` receiver test (clock stopped with 7 beats unpublished).
+     - ``unit-host-link`` receiver test (clock stopped with 7 beats unpublished, and a link loss one clock before, in and one clock after a TLP's CRC verdict, with its planted fault that ignores the verdict).
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high
      - The specification defines a core restart signalled on all three links. The host links send state 0x5, the bridge fails every command sent without a status, and the back end sends a restart frame.
      - ``reset_core`` (a core reset in mid-traffic on both ports, every command ends exactly once), ``restart_sequence`` (T2, the flash side expects a number far from 1) and ``restart_flash_buffers`` (T4, the flash side holds complete and partial commands).
+   * - T1
+     - A duplicate counted as a rejection makes every frame go out twice while the acknowledgement still moves.
+     - high
+     - A frame behind the expected number is discarded and acknowledged again, never counted.
+     - Back-end model, bug ``duplicate_counted_as_rejection``.
+   * - T2
+     - Restart frames numbered 0 are discarded as out of sequence, and no data frame ever leaves.
+     - medium
+     - A restart frame with a good CRC is accepted whatever the expected number.
+     - Back-end model, bug ``restart_frame_needs_sequence``. ``restart_sequence`` (a core restart at the top level while the flash side expects a number far from 1).
+   * - T3
+     - The acknowledgement timeout fires during an ordinary replay and replays frames already accepted.
+     - medium
+     - The timer restarts when a replay starts and holds while a replay is queued or running or the link trains. The timeout is at least five frame times.
+     - Back-end model, bug ``timer_runs_during_replay``. ``unit-backend`` timeout replay.
+   * - T4
+     - The freed count restarts at the full buffer count and over-credits the flash side.
+     - medium
+     - The count restarts from the buffers free after the discard of partial commands.
+     - Back-end model, bug ``freed_count_restarts_full``. ``restart_flash_buffers`` (a core restart at the top level with complete and partial commands in the flash buffers).
+   * - T5
+     - The abort frame's unit count overflows at 1024 units.
+     - low
+     - The abort frame carries the units sent in 11 bits.
+     - ``unit-backend`` abort header checks (below 1024 units only).
+   * - T6
+     - A core reset was called both a link loss and a restart.
+     - low
+     - A core reset is a core restart only.
+     - Specification text, no test.

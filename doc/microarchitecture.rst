@@ -70,7 +70,7 @@ Signal              Bits  Meaning
 ``walk_sgl``        1     PSDT is SGL
 ``walk_pointer1``   64    PRP1, or SGL descriptor bytes 0 to 7
 ``walk_pointer2``   64    PRP2, or SGL descriptor bytes 8 to 15
-``walk_units``      9     units in the command, 1 to 256
+``walk_units``      11    units in the command, 1 to 1024
 =================== ===== ===============================================
 
 Extents (``prp_sgl_walker`` to ``read_issuer``). An extent is a run of host
@@ -86,7 +86,7 @@ Signal                  Bits  Meaning
 ``extent_cid``          16    command identifier
 ``extent_address``      64    host address, DW aligned
 ``extent_bytes``        13    4 to 4096, DW multiple
-``extent_unit``         8     unit index within the command
+``extent_unit``         10    unit index within the command
 ``extent_unit_offset``  12    byte offset of the extent within its unit
 ``extent_unit_last``    1     the unit is the command's last
 ======================= ===== ===============================================
@@ -147,7 +147,7 @@ Signal              Bits  Meaning
 ``unit_slot``       3     write-buffer slot
 ``unit_command``    5     command slot
 ``unit_cid``        16
-``unit_index``      8
+``unit_index``      10    unit within the command, 0 to 1023
 ``unit_last``       1
 =================== ===== ===============================================
 
@@ -164,26 +164,99 @@ Withdrawal (``command_context`` to ``drain_arbiter``, one per port):
 ``withdraw_done``, which carries ``withdraw_sent`` when a unit of the command
 had left. One withdrawal is outstanding per port. A unit has left once its
 start beat is in the frame stream, and the abort frame carries the number of
-units sent with the last-unit flag clear.
+units sent in 11 bits. When an abort frame is sent, ``withdraw_done`` waits
+until the flash side has acknowledged it, so the error status is posted after
+that acknowledgement. A command's count of units sent is kept from its first
+unit until its last unit is acknowledged, so a failure after every unit has
+left still sends an abort frame.
 
 Write-buffer read (``drain_arbiter`` to ``completion_reorder``):
 ``buffer_read_enable``, ``buffer_read_slot[2:0]``, ``buffer_read_beat[7:0]``,
 and ``buffer_read_data[127:0]`` two clocks after the enable. Slot release:
-``slot_release_valid``, ``slot_release_index[2:0]``. Sent units (to
-``command_context``): ``unit_sent_valid``, ``unit_sent_command[4:0]``.
+``slot_release_valid``, ``slot_release_index[2:0]``, when the flash side has
+acknowledged the unit's frame or a withdrawal drops the unit. Acknowledged
+units (to ``command_context``): ``unit_acked_valid``,
+``unit_acked_command[4:0]``, one pulse for each data frame acknowledged, so a
+command's success status waits for the acknowledgement of its last frame.
 
 Frame stream (``drain_arbiter`` to ``backend_link_tx``): ``frame_valid``,
 ``frame_ready``, ``frame_data[127:0]``, ``frame_sop``, ``frame_eop``. The
-start beat carries the header symbol in bits 43:0 and the frame type in bits
-47:44, and the 256 payload beats follow. An abort frame is the start beat
-alone.
+start beat carries the header symbol in bits 43:0, the frame type in bits
+47:44 and the start symbol's replay field in bits 51:48, and the 256 payload
+beats follow. An abort or restart frame is the start beat alone. A start beat
+of type 0 is not a frame: it asks the transmitter for two training blocks at
+that point of the stream, and the drain arbiter places one ahead of the
+replay that follows four replays without progress.
 
-Credit (``credit_rx`` to ``drain_arbiter``, synchronized): ``credit_locked``
-and ``credit_freed[15:0]``.
+Credit (``credit_rx`` to ``drain_arbiter``): ``credit_locked``, and the
+fields of the last good message as one held word that crosses by
+``sync_handshake``: ``credit_freed[15:0]``, ``credit_acknowledgement[11:0]``,
+``credit_rejections[7:0]`` and ``credit_restarts[3:0]``. ``credit_update``
+pulses for one ``core_clk`` when a new word has arrived.
+
+Back-end acknowledgement (``drain_arbiter``). Data and abort frames are kept
+in a table of 64 entries indexed by the low six bits of their sequence
+number, so at most 64 frames are outstanding and a new abort frame waits when
+the table is full. The table holds the port, slot, command, CID, unit index or
+units sent and the last-unit flag, and the header is rebuilt from it for a
+replay. Each credit update moves the acknowledgement target, and the oldest
+frame below it is retired one per clock: its slot is released and its unit
+reported. A data frame is not retired while its slot is being read for a
+replay, or while a withdrawal drops a unit of the same port in that clock.
+A replay is queued on a change of the rejection count or an expired
+acknowledgement timer, starts when no data frame is being read out, and
+sends the retained frames from the oldest with their own numbers, skipping
+any that are acknowledged meanwhile. New frames wait until it has been sent.
+The timer counts core clocks while frames are outstanding, the credit
+receiver is locked and no replay is queued or running, and it clears when
+the acknowledgement moves, when a replay starts and when no frame is
+outstanding. ``ack_timeout[31:0]`` is the ``ACK_TIMEOUT`` register.
+
+After a core reset the drain arbiter waits until the credit receiver has
+been locked for 512 core clocks (``RESTART_SETTLE``), notes the restart count
+of the next credit word, and sends restart frames, one per expiry of the
+timer, until a word with another restart count arrives. Frames are then
+numbered from 1, and credit, acknowledgements and rejections are taken only
+from words whose restart count differs from the noted one.
+
+Back-end trace (``drain_arbiter`` to the trace unit):
+``backend_trace_events[BACKEND_TRACE_EVENTS-1:0]``, an array of
+``trace_event_t``, each entry valid for one clock. Entries that are valid in
+the same clock are in the order of the index.
+
+===== ======================================================================
+Entry Events
+===== ======================================================================
+0     credit stall starts (0x06) or ends (0x07)
+1     credit receiver lost lock (0x08) or locked (0x09)
+2     port A queued units withdrawn (0x0A)
+3     port B queued units withdrawn (0x0A)
+4     rejection counted (0x18), acknowledgement timeout (0x1A) or restart accepted (0x1C)
+5     replay started (0x19)
+6     back-end retrain (0x1B)
+===== ======================================================================
 
 Link state (``host_link_rx`` to the core): ``rx_link_up``, a level in
 ``core_clk``. The issuer drives ``retrain_request``, held until
-``rx_link_up`` falls.
+``rx_link_up`` falls. While ``rx_link_up`` is low, the issuer empties its
+MRd queue, ``port_tx_mux`` drops the beat it holds and takes no other, and the
+status sender in ``command_context`` returns to idle, so nothing queued before
+a loss is sent after the relink.
+
+Trace events (``port_engine`` to the trace unit): ``trace_events``, an array
+of ``PORT_TRACE_SOURCES`` (5) ``trace_event_t``, each valid for one clock and
+never stalled. ``engine_core`` carries both ports on ``port_trace_events``,
+port A in sources 4 to 0 and port B in 9 to 5.
+
+============ ======================= ===========================================================
+Source       From                    Events
+============ ======================= ===========================================================
+0            ``port_engine``         link up and link down, on each change of ``rx_link_up``
+1            ``port_engine``         command started, at the walk hand-off
+2            ``completion_reorder``  read done, poisoned, unsuccessful, malformed or dropped, one per header
+3            ``read_issuer``         completion timeout, in the clock that the scan retires the tag
+4            ``command_context``     command ended, when the status is queued for posting
+============ ======================= ===========================================================
 
 Resets (``clock_reset`` and ``host_link_rx``): ``soft_reset[7:0]`` takes the
 ``SOFT_RESET`` levels in ``usb_clk``, in the register's bit order, and
@@ -217,7 +290,87 @@ Module                      Ports and parameters
 ``edge_clock_buffer``       ``clock_in``, ``stop``, ``edge_clock``. ECLKSYNCB alone, for an edge clock whose slow clock comes from its PLL.
 ``pll``                     parameters for the dividers, ``clock_in``, ``reset``, ``clock_out[3:0]``, ``locked``. EHXPLLL.
 ``global_buffer``           ``clock_in``, ``enable``, ``clock_out``. DCCA, the clock enable of a global clock.
+``sdram_io``                ``clock``, ``reset``, ``command[3:0]`` (``{cs_n, ras_n, cas_n, we_n}``), ``bank``, ``address``, ``mask``, ``write_data``, ``write_drive``, ``read_data``, and the SDRAM pins. OFS1P3BX, OFS1P3DX, IFS1P3DX and BB per pin, ODDRX1F for ``sdram_clock``.
 =========================== ===========================================================================
+
+Each flip-flop of ``sdram_io`` drives only its pin or takes only its pin, so
+nextpnr packs it into the pin's I/O cell (it packs a flip-flop marked
+``syn_useioff``, which the Diamond I/O register cells carry after
+``synth_ecp5``). Every data pin has its own release register, because a
+shared output-enable flip-flop cannot be packed into 32 cells. The Yosys
+black-box library that the flow reads lacks these four cells, so
+``rtl/ecp5/io_cells.sv`` declares them as black boxes when ``SYNTHESIS`` is
+defined, once for every wrapper that needs them.
+
+Trace subsystem
+---------------
+
+``trace_unit`` holds the trace path from the engine's events to the SDRAM and
+back to the USB bridge. Events stay in ``core_clk``, the ring and the SDRAM in
+``sdram_clk``, and the readout words reach ``usb_clk``.
+
+======================== ============= ===================================================================
+Unit                     Clock         Job
+======================== ============= ===================================================================
+``trace_capture``        ``core_clk``  event queue, drops and markers, start records, one record every five clocks
+``trace_ring``           ``sdram_clk`` record pairs to SDRAM bursts, ring registers, readout reader and its staging buffer
+``sdram_controller``     ``sdram_clk`` initialisation, refresh, open rows, BL8 reads and writes
+``sdram_io``             ``sdram_clk`` I/O registers and the forwarded clock
+======================== ============= ===================================================================
+
+``trace_capture`` keeps one LUT RAM of 16 events per source and a LUT RAM of
+16 groups, where a group is the set of sources that had an event in one
+clock, with that clock's timestamp. The head group's lowest remaining source
+is loaded into a head register, so the queue drains in arrival order and
+source order with a single read port per store. The 16-entry limit is an
+occupancy count over all stores and the head register. Each record leaves as
+a 130-bit word, with a clear flag in bit 129, a store flag in bit 128 and the
+record in bits 127:0 (DW0 in bits 31:0). A clear crosses in this word, so it
+always reaches the ring ahead of the ``0xFE`` record that follows it.
+
+``trace_ring`` fills a pair buffer from the records, and asks the controller
+for a write burst when the odd record is in, or when a lone even record has
+waited 64 clocks. The readout reader reads whole bursts, keeps the words of
+the requested records, and issues a burst only while its 32-word staging
+buffer has room for every word in flight. The staging buffer, the 512-word
+readout FIFO and its output stage hold at most 137 records, well below the
+256 that a readout may read ahead. The writer is served first whenever it holds or waits for
+records, because it must never fall behind the capture. Once the reader has
+the controller it keeps it for up to four bursts, so a readout turns the data
+bus around at most once every four bursts.
+
+``sdram_controller`` takes one burst request at a time into a register of
+its own, with ``access_ready`` a flop. The request is ``access_valid``,
+``access_write``, ``access_burst[20:0]`` (word address bits 23:3),
+``access_data[255:0]`` (word *n* in bits ``32n+31:32n``) and
+``access_word_enable[7:0]``. Read words return on ``read_valid`` and
+``read_data``, eight clocks in a row per burst. The controller decides one
+command per clock from per-bank timers and drives ``sdram_io`` one clock
+ahead of the pins. ``POWER_UP_CLOCKS`` (20000), ``REFRESH_CLOCKS`` (740) and
+``READ_CAPTURE_EDGE`` (4) are parameters, so that a unit test can shorten the
+power-up wait. ``trace_unit`` passes ``POWER_UP_CLOCKS`` through.
+
+Every crossing of the subsystem follows the clocking rules:
+
+=============================== ======================= ==========================================
+Crossing                        Kind                    Reset of either side
+=============================== ======================= ==========================================
+records, core to SDRAM          ``async_fifo``, 16 x 130 both sides held in reset
+ring registers, SDRAM to core   ``sync_handshake``      core copies read 0 while SDRAM is in reset
+readout request, USB to SDRAM   ``sync_handshake``      USB side held in reset while SDRAM is
+readout words, SDRAM to USB     ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
+SDRAM initialised, to USB       ``sync_level``          ``readout_sdram_ready`` low
+domain resets                   ``reset_sync``          asserted at once, released two clocks later
+other side up, to logic         ``sync_level``          reads as down in its own reset
+=============================== ======================= ==========================================
+
+Each FIFO side is held in reset while the other side's domain is, through a
+``reset_sync`` of that domain's reset, because a FIFO whose write pointer
+returns to zero alone would show its read side stale words. The capture and
+the readout reader see the other side's reset through a ``sync_level`` of
+the ``reset_sync`` output, because that output asserts asynchronously. The USB side
+takes a readout request only when the previous readout's words have all
+left, so the reader is always idle when a request arrives.
 
 Instance names
 --------------
@@ -233,7 +386,7 @@ Path below ``fetch_engine_top``                     Contents
 ``core.port_a.reorder``                             ``completion_reorder``, ``slots_free[3:0]``
 ``core.port_a.commands``                            ``command_context``, ``commands_active[5:0]``
 ``core.port_a.walker``                              ``prp_sgl_walker``
-``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
+``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
 ``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit``  link units
 =================================================== ======================================
 

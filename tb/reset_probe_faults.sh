@@ -5,43 +5,22 @@ set -u
 
 work=${RESET_FAULT_BUILD:-build/reset_faults}
 jobs=${RESET_FAULT_JOBS:-3}
-mkdir -p "$work"
-work=$(cd "$work" && pwd)
 only="$*"
 passed=0
 failed=0
 
-# Run one case on a copy of the tree with one source edited, and look for the expected line.
+# Run one case on a copy of the tree with one source edited, and look for the expected line
+# in the runner's output or the case's log.
 # plant <name> <source> <sed expression> <case> <expected line, extended regular expression>
 plant() {
-  name=$1
-  source=$2
-  expression=$3
-  case=$4
-  expected=$5
-  copy=$work/$name
-  if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
+  if [ -n "$only" ] && ! echo " $only " | grep -q " $1 "; then
     return
   fi
-  echo "planted fault $name: $expression in $source"
-
-  rm -rf "$copy"
-  mkdir -p "$copy"
-  cp -r rtl tb tests "$copy/"
-  sed -e "$expression" "$source" > "$copy/$source"
-  if cmp -s "$source" "$copy/$source"; then
-    echo "planted fault $name: the edit did not apply, FAIL"
-    failed=$((failed + 1))
-    return
-  fi
-
-  python3 "$copy/tb/run_tests.py" --build-dir "$copy/build" --build-jobs "$jobs" --jobs 1 "$copy/tests/cases/$case.case" \
-    > "$copy/run.log" 2>&1
-  if grep -Eq -- "$expected" "$copy/build/logs/$case.log" 2>/dev/null; then
-    echo "planted fault $name: caught ($(grep -Em1 -- "$expected" "$copy/build/logs/$case.log"))"
+  if python3 scripts/plant.py "$1" --work "$work/$1" --file "$2" --sed "$3" --copy rtl tb tests \
+       --run "python3 tb/run_tests.py --build-dir build --build-jobs $jobs --jobs 1 $4; cat build/logs/$4.log" \
+       --timeout 1800 --expect "$5"; then
     passed=$((passed + 1))
   else
-    echo "planted fault $name: not caught, FAIL (see $copy/run.log)"
     failed=$((failed + 1))
   fi
 }

@@ -21,7 +21,7 @@ module command_context
   output logic         walk_sgl,
   output logic [63:0]  walk_pointer1,
   output logic [63:0]  walk_pointer2,
-  output logic [8:0]   walk_units,
+  output logic [10:0]  walk_units,
 
   // command errors
   input  logic         reorder_error_valid,
@@ -64,7 +64,8 @@ module command_context
   input  logic [15:0]  rx_status_received,
   output logic [15:0]  tx_commands_committed,
   output logic [15:0]  tx_slots_freed,
-  output logic [5:0]   commands_active
+  output logic [5:0]   commands_active,
+  output trace_event_t trace_end
 );
 
   localparam int SLOTS = COMMAND_SLOTS;
@@ -95,7 +96,7 @@ module command_context
 
   slot_state_t slot_state [SLOTS];
   logic [7:0]  slot_status [SLOTS];
-  logic [8:0]  units_left [SLOTS];
+  logic [10:0] units_left [SLOTS];
   logic [SLOTS-1:0] walked;
 
   // slot requests by state
@@ -136,7 +137,7 @@ module command_context
   always_comb begin
     if (intake_opcode != 8'h01)
       intake_code = SC_INVALID_OPCODE;
-    else if (intake_psdt[1] || intake_nlb > 16'd255)
+    else if (intake_psdt[1] || intake_nlb > 16'(MAX_UNITS - 1))
       intake_code = SC_INVALID_FIELD;
     else
       intake_code = SC_SUCCESS;
@@ -144,16 +145,16 @@ module command_context
 
   // command parameters, read by the walk start
   logic [4:0]   walk_head_slot;
-  logic [153:0] parameter_read;
+  logic [155:0] parameter_read;
 
   ram_distributed #(
-    .WIDTH (154),
+    .WIDTH (156),
     .DEPTH (SLOTS)
   ) parameters (
     .clock         (clock),
     .write_enable  (intake),
     .write_address (free_pick[4:0]),
-    .write_data    ({intake_cid, 9'(intake_nlb[7:0]) + 9'd1, intake_psdt[0],
+    .write_data    ({intake_cid, 11'(intake_nlb[9:0]) + 11'd1, intake_psdt[0],
                      cmd_entry[32*6 +: 64], cmd_entry[32*8 +: 64]}),
     .read_address  (walk_head_slot),
     .read_data     (parameter_read)
@@ -270,7 +271,7 @@ module command_context
         else
           slot_state[free_pick[4:0]] <= SLOT_POST;
         slot_status[free_pick[4:0]] <= intake_code;
-        units_left[free_pick[4:0]]  <= 9'(intake_nlb[7:0]) + 9'd1;
+        units_left[free_pick[4:0]]  <= 11'(intake_nlb[9:0]) + 11'd1;
         walked[free_pick[4:0]]      <= 1'b0;
         tx_commands_committed       <= tx_commands_committed + 16'd1;
       end
@@ -281,7 +282,7 @@ module command_context
 
       // count acknowledged units
       if (unit_acked_valid && units_left[unit_acked_command] != 0)
-        units_left[unit_acked_command] <= units_left[unit_acked_command] - 9'd1;
+        units_left[unit_acked_command] <= units_left[unit_acked_command] - 11'd1;
 
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_state[slot] == SLOT_ACTIVE && walked[slot]
@@ -324,6 +325,31 @@ module command_context
       if (slot_release)
         slot_state[slot_release_index] <= SLOT_FREE;
     end
+  end
+
+  // trace each status as it is queued
+  logic [8:0] post_units;
+
+  ram_distributed #(
+    .WIDTH (9),
+    .DEPTH (SLOTS)
+  ) unit_counts (
+    .clock         (clock),
+    .write_enable  (intake),
+    .write_address (free_pick[4:0]),
+    .write_data    (9'(intake_nlb[7:0]) + 9'd1),
+    .read_address  (post_slot),
+    .read_data     (post_units)
+  );
+
+  always_comb begin
+    trace_end         = '0;
+    trace_end.valid   = post_stage;
+    trace_end.code    = TRACE_COMMAND_END;
+    trace_end.command = post_slot;
+    trace_end.cid     = post_cid;
+    trace_end.field0  = 32'(post_code);
+    trace_end.field1  = 32'(post_units - units_left[post_slot]);
   end
 
   // status queue
@@ -456,6 +482,11 @@ module command_context
 
         default: send_state <= SEND_IDLE;
       endcase
+
+      // Abandon an entry cut by a link loss. The transmit path drops its
+      // beats, and the rewind after the relink sends it again.
+      if (!rx_link_up)
+        send_state <= SEND_IDLE;
     end
   end
 

@@ -29,7 +29,7 @@ module completion_reorder
   input  logic         slot_allocate,
   input  logic [4:0]   slot_allocate_command,
   input  logic [15:0]  slot_allocate_cid,
-  input  logic [7:0]   slot_allocate_unit,
+  input  logic [9:0]   slot_allocate_unit,
   input  logic         slot_allocate_last,
 
   // descriptor data
@@ -55,7 +55,7 @@ module completion_reorder
   output logic [2:0]   unit_slot,
   output logic [4:0]   unit_command,
   output logic [15:0]  unit_cid,
-  output logic [7:0]   unit_index,
+  output logic [9:0]   unit_index,
   output logic         unit_last,
 
   // write-buffer read and slot release
@@ -64,7 +64,8 @@ module completion_reorder
   input  logic [7:0]   buffer_read_beat,
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
-  input  logic [2:0]   slot_release_index
+  input  logic [2:0]   slot_release_index,
+  output trace_event_t trace_completion
 );
 
   typedef enum logic [2:0] {
@@ -102,7 +103,8 @@ module completion_reorder
       arriving_bytes = '0;
     arriving_header_bad = arriving_fmt != FMT_3DW_DATA || cpl_data[28:24] != TYPE_COMPLETION
                           || cpl_data[15] || cpl_data[44] || cpl_data[95:80] != requester_id
-                          || arriving_bytes > arriving_byte_count || (arriving_bytes != 13'd0 && cpl_eop);
+                          || arriving_bytes > arriving_byte_count || arriving_bytes > 13'(MAX_PAYLOAD)
+                          || (arriving_bytes != 13'd0 && cpl_eop);
   end
 
   always_ff @(posedge clock) begin
@@ -283,6 +285,51 @@ module completion_reorder
   assign scan_take   = scan_report && !(finish_valid && finish_done);
   assign scan_clear  = !header && (entry.state == TAG_FREE || reported_generation[scan_index] != entry.generation);
 
+  // Trace one event per header. A read is traced once, at its last piece,
+  // with the pieces counted since its first.
+  logic [7:0] pieces [TAGS];
+  logic [7:0] pieces_now;
+
+  assign pieces_now = remaining_bytes == length_bytes ? 8'd1 : pieces[header_index] + 8'd1;
+
+  always_ff @(posedge clock) begin
+    if (header && tag_match && (fits || unsuccessful))
+      pieces[header_index] <= pieces_now;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      trace_completion.valid <= 1'b0;
+    end else begin
+      trace_completion.valid   <= 1'b0;
+      trace_completion.port    <= 1'b0;
+      trace_completion.cid     <= '0;
+      trace_completion.command <= tag_match ? entry.command : 5'd0;
+      trace_completion.field0  <= {24'd0, header_generation, header_index};
+      trace_completion.field1  <= '0;
+      if (header) begin
+        if (!tag_match || tag_quarantined) begin
+          trace_completion.valid <= 1'b1;
+          trace_completion.code  <= TRACE_DROPPED;
+        end else if (tag_live && unsuccessful) begin
+          trace_completion.valid  <= 1'b1;
+          trace_completion.code   <= TRACE_UNSUCCESSFUL;
+          trace_completion.field1 <= 32'(header_status);
+        end else if (tag_live && malformed) begin
+          trace_completion.valid <= 1'b1;
+          trace_completion.code  <= TRACE_MALFORMED;
+        end else if (tag_live && header_ep) begin
+          trace_completion.valid <= 1'b1;
+          trace_completion.code  <= TRACE_POISONED;
+        end else if (tag_live && last_piece && !failed_before) begin
+          trace_completion.valid  <= 1'b1;
+          trace_completion.code   <= TRACE_READ_DONE;
+          trace_completion.field0 <= {header_generation, header_index, pieces_now, 4'd0, length_bytes[11:0]};
+        end
+      end
+    end
+  end
+
   logic [15:0] completions_dropped;
 
   always_ff @(posedge clock) begin
@@ -408,7 +455,7 @@ module completion_reorder
       end
 
       // stop placing for an aborted command, and forget the flag at its next start
-      if (slot_allocate && slot_allocate_unit == 8'd0)
+      if (slot_allocate && slot_allocate_unit == 10'd0)
         command_failed[slot_allocate_command] <= 1'b0;
       if (command_abort_valid)
         command_failed[command_abort_slot] <= 1'b1;
@@ -442,7 +489,7 @@ module completion_reorder
   slot_state_t slot_state [BUFFER_SLOTS];
   logic [4:0]  slot_command [BUFFER_SLOTS];
   logic [15:0] slot_cid [BUFFER_SLOTS];
-  logic [7:0]  slot_unit [BUFFER_SLOTS];
+  logic [9:0]  slot_unit [BUFFER_SLOTS];
   logic        slot_last [BUFFER_SLOTS];
   logic [12:0] slot_bytes [BUFFER_SLOTS];
 

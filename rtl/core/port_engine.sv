@@ -38,7 +38,7 @@ module port_engine
   output logic [2:0]   unit_slot,
   output logic [4:0]   unit_command,
   output logic [15:0]  unit_cid,
-  output logic [7:0]   unit_index,
+  output logic [9:0]   unit_index,
   output logic         unit_last,
 
   // write-buffer read and slot release
@@ -54,7 +54,10 @@ module port_engine
   input  logic [4:0]   unit_acked_command,
   output logic         withdraw_valid,
   output logic [4:0]   withdraw_command,
-  input  logic         withdraw_done
+  input  logic         withdraw_done,
+
+  // trace events, in queue order
+  output trace_event_t [PORT_TRACE_SOURCES-1:0] trace_events
 );
 
   // settings at their register reset values
@@ -94,7 +97,12 @@ module port_engine
   logic         walk_sgl;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
+
+  // unit trace events
+  trace_event_t trace_end;
+  trace_event_t trace_timeout;
+  trace_event_t trace_completion;
 
   // command errors and abort
   logic         reorder_error_valid;
@@ -136,7 +144,8 @@ module port_engine
     .requester_id, .status_address,
     .rx_link_up, .rx_fc_valid, .rx_status_received,
     .tx_commands_committed, .tx_slots_freed,
-    .commands_active ()
+    .commands_active (),
+    .trace_end
   );
 
   // extents and descriptor fetches
@@ -146,7 +155,7 @@ module port_engine
   logic [15:0]  extent_cid;
   logic [63:0]  extent_address;
   logic [12:0]  extent_bytes;
-  logic [7:0]   extent_unit;
+  logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
   logic         fetch_valid;
@@ -185,7 +194,7 @@ module port_engine
   logic         slot_allocate;
   logic [4:0]   slot_allocate_command;
   logic [15:0]  slot_allocate_cid;
-  logic [7:0]   slot_allocate_unit;
+  logic [9:0]   slot_allocate_unit;
   logic         slot_allocate_last;
 
   // tag table
@@ -216,7 +225,8 @@ module port_engine
     .command_busy,
     .command_abort_valid, .command_abort_slot,
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
-    .rx_link_up, .retrain_request
+    .rx_link_up, .retrain_request,
+    .trace_timeout
   );
 
   completion_reorder reorder (
@@ -234,12 +244,68 @@ module port_engine
     .command_abort_valid, .command_abort_slot,
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
-    .slot_release_valid, .slot_release_index
+    .slot_release_valid, .slot_release_index,
+    .trace_completion
   );
+
+  // Count link losses from the falling edges of the link state, and trace
+  // every change of it.
+  logic        link_seen;
+  logic [31:0] link_losses;
+  logic        link_falls;
+
+  assign link_falls = link_seen && !rx_link_up;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_seen   <= 1'b0;
+      link_losses <= '0;
+    end else begin
+      link_seen <= rx_link_up;
+      if (link_falls)
+        link_losses <= link_losses + 1'b1;
+    end
+  end
+
+  trace_event_t trace_link;
+  trace_event_t trace_start;
+  trace_event_t end_marked;
+  trace_event_t timeout_marked;
+  trace_event_t completion_marked;
+
+  always_comb begin
+    trace_link        = '0;
+    trace_link.valid  = link_seen != rx_link_up;
+    trace_link.port   = 1'(PORT);
+    trace_link.code   = rx_link_up ? TRACE_LINK_UP : TRACE_LINK_DOWN;
+    trace_link.field0 = link_falls ? link_losses + 1'b1 : link_losses;
+
+    trace_start         = '0;
+    trace_start.valid   = walk_valid && walk_ready;
+    trace_start.code    = TRACE_COMMAND_START;
+    trace_start.port    = 1'(PORT);
+    trace_start.command = walk_command;
+    trace_start.cid     = walk_cid;
+    trace_start.field0  = 32'(walk_units);
+    trace_start.field1  = 32'(walk_sgl);
+  end
+
+  // mark the port on the units' events
+  always_comb begin
+    end_marked             = trace_end;
+    end_marked.port        = 1'(PORT);
+    timeout_marked         = trace_timeout;
+    timeout_marked.port    = 1'(PORT);
+    completion_marked      = trace_completion;
+    completion_marked.port = 1'(PORT);
+  end
+
+  assign trace_events = {end_marked, timeout_marked, completion_marked, trace_start, trace_link};
 
   // transmit merge
   port_tx_mux tx_mux (
     .clock, .reset,
+    .link_up (rx_link_up),
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
     .status_valid, .status_ready, .status_data, .status_sop, .status_eop, .status_last_dwords,
     .tx_valid, .tx_ready, .tx_data, .tx_sop, .tx_eop, .tx_last_dwords

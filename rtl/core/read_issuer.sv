@@ -17,7 +17,7 @@ module read_issuer
   input  logic [15:0]  extent_cid,
   input  logic [63:0]  extent_address,
   input  logic [12:0]  extent_bytes,
-  input  logic [7:0]   extent_unit,
+  input  logic [9:0]   extent_unit,
   input  logic [11:0]  extent_unit_offset,
   input  logic         extent_unit_last,
 
@@ -35,7 +35,7 @@ module read_issuer
   output logic         slot_allocate,
   output logic [4:0]   slot_allocate_command,
   output logic [15:0]  slot_allocate_cid,
-  output logic [7:0]   slot_allocate_unit,
+  output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
 
   // tag table
@@ -62,7 +62,8 @@ module read_issuer
 
   // link state
   input  logic         rx_link_up,
-  output logic         retrain_request
+  output logic         retrain_request,
+  output trace_event_t trace_timeout
 );
 
   localparam int READ_BYTES   = (READ_LIMIT > 512 || READ_LIMIT < 4) ? 512 : (READ_LIMIT / 4) * 4;
@@ -142,7 +143,7 @@ module read_issuer
   logic [15:0] cursor_cid;
   logic [63:0] cursor_address;
   logic [12:0] cursor_bytes;
-  logic [7:0]  cursor_unit;
+  logic [9:0]  cursor_unit;
   logic [11:0] cursor_offset;
   logic        cursor_unit_last;
 
@@ -155,7 +156,7 @@ module read_issuer
   logic [63:0] sized_address;
   logic [9:0]  sized_length;
   logic        sized_unit_start;
-  logic [7:0]  sized_unit;
+  logic [9:0]  sized_unit;
   logic        sized_unit_last;
   logic [9:0]  sized_slot_offset;
 
@@ -169,7 +170,7 @@ module read_issuer
   logic [9:0]  request_length;
   logic [5:0]  request_credit;
   logic        request_unit_start;
-  logic [7:0]  request_unit;
+  logic [9:0]  request_unit;
   logic        request_unit_last;
   logic [9:0]  request_slot_offset;
 
@@ -374,6 +375,28 @@ module read_issuer
   assign timeout            = link_up && scan_expired && live_map[scan_index] && remaining[scan_index] != 0
                               && !(tag_update_valid && tag_update_index == scan_index);
   assign quarantine_expired = link_up && scan_expired && quarantine_map[scan_index] && !retire_map[scan_index];
+
+  // trace each timeout with its command
+  logic [4:0] timeout_command;
+
+  ram_distributed #(.WIDTH (5), .DEPTH (TAGS)) trace_table (
+    .clock (clock), .write_enable (grant), .write_address (pick[4:0]), .write_data (request_command),
+    .read_address (scan_index), .read_data (timeout_command)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      trace_timeout.valid <= 1'b0;
+    end else begin
+      trace_timeout.valid   <= timeout;
+      trace_timeout.code    <= TRACE_TIMEOUT;
+      trace_timeout.port    <= 1'b0;
+      trace_timeout.command <= timeout_command;
+      trace_timeout.cid     <= '0;
+      trace_timeout.field0  <= {24'd0, generation[scan_index], scan_index};
+      trace_timeout.field1  <= '0;
+    end
+  end
 
   // Retire every live tag with bytes outstanding in each clock while the
   // link is down, so that a tag granted in the clock of the loss is caught too.
@@ -668,8 +691,9 @@ module read_issuer
   assign {mrd_last_dwords, mrd_data} = mrd_queue[mrd_head];
   assign mrd_pop = mrd_valid && mrd_ready;
 
+  // Empty the queue while the link is down, because its tags are retired.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || !rx_link_up) begin
       mrd_count <= '0;
       mrd_head  <= 1'b0;
       mrd_tail  <= 1'b0;

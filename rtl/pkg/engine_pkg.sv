@@ -8,7 +8,7 @@ package engine_pkg;
   localparam int BUFFER_SLOTS     = 8;
   localparam int UNIT_BYTES       = 4096;
   localparam int UNIT_BEATS       = 256;
-  localparam int MAX_UNITS        = 256;
+  localparam int MAX_UNITS        = 1024;
   localparam int MAX_PAYLOAD      = 128;
   localparam int RX_FIFO_BEATS    = 512;
   localparam int COMMAND_RESERVE  = 160;
@@ -125,6 +125,9 @@ package engine_pkg;
   localparam logic [7:0] TRACE_RESTART         = 8'h1C;
   localparam logic [7:0] TRACE_STARTED         = 8'hFE;
   localparam logic [7:0] TRACE_DROP_MARKER     = 8'hFF;
+
+  // trace sources of each port, in queue order
+  localparam int PORT_TRACE_SOURCES = 5;
 
   // back-end trace sources, one entry each in the drain arbiter's output
   localparam int BACKEND_TRACE_EVENTS = 7;

@@ -64,7 +64,10 @@ module engine_core
   output logic [7:0]   backend_rejections,
   output logic [31:0]  backend_ack_timeouts,
   output logic [3:0]   backend_restarts,
-  output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events
+  output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events,
+
+  // trace events of both ports, port A first
+  output trace_event_t [2*PORT_TRACE_SOURCES-1:0] port_trace_events
 );
 
   // drain interfaces, index 0 for port A and 1 for port B
@@ -83,11 +86,6 @@ module engine_core
   logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid, withdraw_done, withdraw_sent;
   logic [1:0][4:0]   withdraw_command;
-
-  // The port engines hand off 8-bit unit indices until the source side is
-  // widened for 1024-unit commands
-  assign unit_index[0][9:8] = 2'b00;
-  assign unit_index[1][9:8] = 2'b00;
 
   port_engine #(
     .PORT (0)
@@ -117,7 +115,7 @@ module engine_core
     .unit_slot             (unit_slot[0]),
     .unit_command          (unit_command[0]),
     .unit_cid              (unit_cid[0]),
-    .unit_index            (unit_index[0][7:0]),
+    .unit_index            (unit_index[0]),
     .unit_last             (unit_last[0]),
     .buffer_read_enable    (buffer_read_enable[0]),
     .buffer_read_slot      (buffer_read_slot[0]),
@@ -129,7 +127,8 @@ module engine_core
     .unit_acked_command    (unit_acked_command[0]),
     .withdraw_valid        (withdraw_valid[0]),
     .withdraw_command      (withdraw_command[0]),
-    .withdraw_done         (withdraw_done[0])
+    .withdraw_done         (withdraw_done[0]),
+    .trace_events          (port_trace_events[PORT_TRACE_SOURCES-1:0])
   );
 
   port_engine #(
@@ -160,7 +159,7 @@ module engine_core
     .unit_slot             (unit_slot[1]),
     .unit_command          (unit_command[1]),
     .unit_cid              (unit_cid[1]),
-    .unit_index            (unit_index[1][7:0]),
+    .unit_index            (unit_index[1]),
     .unit_last             (unit_last[1]),
     .buffer_read_enable    (buffer_read_enable[1]),
     .buffer_read_slot      (buffer_read_slot[1]),
@@ -172,7 +171,8 @@ module engine_core
     .unit_acked_command    (unit_acked_command[1]),
     .withdraw_valid        (withdraw_valid[1]),
     .withdraw_command      (withdraw_command[1]),
-    .withdraw_done         (withdraw_done[1])
+    .withdraw_done         (withdraw_done[1]),
+    .trace_events          (port_trace_events[2*PORT_TRACE_SOURCES-1:PORT_TRACE_SOURCES])
   );
 
   drain_arbiter drain (
@@ -183,6 +183,7 @@ module engine_core
     .unit_slot          (unit_slot),
     .unit_command       (unit_command),
     .unit_cid           (unit_cid),
+    // The drain arbiter's frame header holds eight bits of the unit index.
     .unit_index         (unit_index),
     .unit_last          (unit_last),
     .buffer_read_enable (buffer_read_enable),

@@ -3,6 +3,8 @@
 module context_tb;
   import engine_pkg::*;
 
+  `include "unit_harness.svh"
+
   parameter int PORT = 1;
 
   localparam int BRIDGE_DELAY = 24;
@@ -23,7 +25,7 @@ module context_tb;
   logic         walk_sgl;
   logic [63:0]  walk_pointer1;
   logic [63:0]  walk_pointer2;
-  logic [8:0]   walk_units;
+  logic [10:0]  walk_units;
 
   logic         reorder_error_valid = 1'b0;
   logic [4:0]   reorder_error_command = '0;
@@ -39,8 +41,8 @@ module context_tb;
   logic         command_abort_valid;
   logic [4:0]   command_abort_slot;
 
-  logic         unit_sent_valid = 1'b0;
-  logic [4:0]   unit_sent_command = '0;
+  logic         unit_acked_valid = 1'b0;
+  logic [4:0]   unit_acked_command = '0;
   logic         withdraw_valid;
   logic [4:0]   withdraw_command;
   logic         withdraw_done = 1'b0;
@@ -61,6 +63,7 @@ module context_tb;
   logic [15:0]  tx_commands_committed;
   logic [15:0]  tx_slots_freed;
   logic [5:0]   commands_active;
+  trace_event_t trace_end;
 
   command_context #(.PORT(PORT)) dut (.*);
 
@@ -104,8 +107,6 @@ module context_tb;
   flight_t    in_flight [$];
   int         slot_owner [32];
   int         cycle;
-  int         passed;
-  int         failed;
   int         problems;
   int         total;
   int         submitted;
@@ -157,7 +158,7 @@ module context_tb;
       entry[31:16] = 16'(cid);
       entry[32*12 +: 16] = 16'($urandom % 6);
       if ($urandom % 10 == 0)
-        entry[32*12 +: 16] = 16'($urandom % 256);
+        entry[32*12 +: 16] = 16'($urandom % MAX_UNITS);
       if (pick < 4) begin
         entry[7:0] = 8'(2 + $urandom % 250);
         item.code  = SC_INVALID_OPCODE;
@@ -165,7 +166,7 @@ module context_tb;
         entry[15:14] = 2'(2 + $urandom % 2);
         item.code    = SC_INVALID_FIELD;
       end else if (pick < 10) begin
-        entry[32*12 +: 16] = 16'(256 + $urandom % 65280);
+        entry[32*12 +: 16] = 16'(MAX_UNITS + $urandom % (65536 - MAX_UNITS));
         item.code          = SC_INVALID_FIELD;
       end else if (pick < 13) begin
         entry[15:14] = 2'b01;
@@ -181,7 +182,7 @@ module context_tb;
           item.code        = item.fail_code;
         end
       end
-      item.units    = int'(entry[32*12 +: 8]) + 1;
+      item.units    = int'(entry[32*12 +: 10]) + 1;
       item.fail_after = $urandom % item.units;
       item.pointer1 = entry[32*6 +: 64];
       item.pointer2 = entry[32*8 +: 64];
@@ -219,7 +220,7 @@ module context_tb;
       end else begin
         job_t job;
         void'(walk_expected.pop_front());
-        if (walk_units != 9'(commands[cid].units) || walk_pointer1 != commands[cid].pointer1
+        if (walk_units != 11'(commands[cid].units) || walk_pointer1 != commands[cid].pointer1
             || walk_pointer2 != commands[cid].pointer2 || walk_sgl != commands[cid].sgl)
           report_problem($sformatf("walk of cid %0d has wrong fields", cid));
         job = '{default: 0};
@@ -242,7 +243,7 @@ module context_tb;
   initial begin
     forever begin
       @(negedge clock);
-      unit_sent_valid     = 1'b0;
+      unit_acked_valid     = 1'b0;
       reorder_error_valid = 1'b0;
       issuer_error_valid  = 1'b0;
       walker_error_valid  = 1'b0;
@@ -268,11 +269,11 @@ module context_tb;
                  walker_error_code = item.fail_code; jobs[cid].failing = 1'b1;
                end
           endcase
-        end else if (!unit_sent_valid && jobs[cid].units_sent < jobs[cid].units_to_send
+        end else if (!unit_acked_valid && jobs[cid].units_sent < jobs[cid].units_to_send
                      && (!jobs[cid].failing || !jobs[cid].abort_seen) && $urandom % 6 == 0
                      && !(item.fail_source != 0 && jobs[cid].units_sent >= item.fail_after && !jobs[cid].failing)) begin
-          unit_sent_valid   = 1'b1;
-          unit_sent_command = 5'(jobs[cid].slot);
+          unit_acked_valid   = 1'b1;
+          unit_acked_command = 5'(jobs[cid].slot);
           jobs[cid].units_sent++;
         end
 
@@ -441,8 +442,7 @@ module context_tb;
       failed++;
     else
       passed++;
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

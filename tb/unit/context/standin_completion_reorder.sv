@@ -23,7 +23,7 @@ module completion_reorder
   input  logic         slot_allocate,
   input  logic [4:0]   slot_allocate_command,
   input  logic [15:0]  slot_allocate_cid,
-  input  logic [7:0]   slot_allocate_unit,
+  input  logic [9:0]   slot_allocate_unit,
   input  logic         slot_allocate_last,
   output logic         descriptor_write_valid,
   output logic         descriptor_write_buffer,
@@ -43,14 +43,15 @@ module completion_reorder
   output logic [2:0]   unit_slot,
   output logic [4:0]   unit_command,
   output logic [15:0]  unit_cid,
-  output logic [7:0]   unit_index,
+  output logic [9:0]   unit_index,
   output logic         unit_last,
   input  logic         buffer_read_enable,
   input  logic [2:0]   buffer_read_slot,
   input  logic [7:0]   buffer_read_beat,
   output logic [127:0] buffer_read_data,
   input  logic         slot_release_valid,
-  input  logic [2:0]   slot_release_index
+  input  logic [2:0]   slot_release_index,
+  output trace_event_t trace_completion
 );
 
   // count completion beats and TLPs
@@ -58,6 +59,7 @@ module completion_reorder
   int tlps_taken;
 
   assign cpl_ready = 1'b1;
+  assign trace_completion = '0;
   assign lookup_index = '0;
   assign tag_update_valid = 1'b0;
   assign tag_update_index = '0;

@@ -12,7 +12,7 @@ module read_issuer
   input  logic [15:0]  extent_cid,
   input  logic [63:0]  extent_address,
   input  logic [12:0]  extent_bytes,
-  input  logic [7:0]   extent_unit,
+  input  logic [9:0]   extent_unit,
   input  logic [11:0]  extent_unit_offset,
   input  logic         extent_unit_last,
   input  logic         fetch_valid,
@@ -26,7 +26,7 @@ module read_issuer
   output logic         slot_allocate,
   output logic [4:0]   slot_allocate_command,
   output logic [15:0]  slot_allocate_cid,
-  output logic [7:0]   slot_allocate_unit,
+  output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
   input  logic [4:0]   lookup_index,
   output tag_entry_t   lookup_entry,
@@ -45,7 +45,8 @@ module read_issuer
   output logic [127:0] mrd_data,
   output logic [1:0]   mrd_last_dwords,
   input  logic         rx_link_up,
-  output logic         retrain_request
+  output logic         retrain_request,
+  output trace_event_t trace_timeout
 );
 
   // take every extent and turn it into one request header
@@ -65,6 +66,7 @@ module read_issuer
   assign issuer_error_code = '0;
   assign command_busy = '0;
   assign retrain_request = 1'b0;
+  assign trace_timeout = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin

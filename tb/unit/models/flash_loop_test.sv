@@ -10,18 +10,7 @@ module flash_loop_test;
   localparam logic [43:0] IDLE = 44'hBCC_CCCC_CCCC;
   localparam longint US = 1000000;
 
-  integer passed = 0;
-  integer failed = 0;
-
-  task automatic check(input bit ok, input string name);
-    if (ok) begin
-      passed = passed + 1;
-      $display("PASS %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "unit_harness.svh"
 
   logic        link_clock = 1'b0;
   logic [10:0] link_data = '0;
@@ -144,9 +133,7 @@ module flash_loop_test;
   // Fail a run that stops making progress
   initial begin
     #(longint'(2000) * US);
-    $display("FAIL flash_loop_test timed out at 2 ms");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    abandon_test("FAIL flash_loop_test timed out at 2 ms");
   end
 
   int         port, cid, unit;
@@ -377,8 +364,7 @@ module flash_loop_test;
     flash.final_check();
     check(flash.errors == count + 1, "end-of-run check fails on a fault that was never injected");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule
