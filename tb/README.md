@@ -109,6 +109,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `max_timeout_replays` | | most replays that may start without a new rejection count |
 | `expect_timeout_replays` | 0 | fewest replays that must start without a new rejection count |
 | `expect_abort_units` | | the largest count of units sent in an accepted abort frame must be this |
+| `expect_aborts` | 0 | fewest abort frames that the flash side must accept |
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
@@ -349,6 +350,33 @@ second. The list was not timed on six processes. The longest cases are
 `prp_lists` (59 to 70 s), `r11_credit_budget` (47 to 64 s) and
 `error_link_loss` (35 to 48 s).
 
+With the back-end acknowledgement and replay, the CI list of 25 cases was
+run once on two processes (362 s of wall time). 24 passed, and
+`error_link_loss` seed 15 failed on a reused tag index (see the README's open
+list). The back-end cases gave these counts on seed 1:
+
+| Case | Units | Frames on the wire | Rejections | Duplicates | Replays (timeout) | Wall |
+|---|---|---|---|---|---|---|
+| `s3_payload_bit_flip` | 9 | 12 | 1 | 0 | 1 (0) | 24 s |
+| `backend_lost_start` | 3 | 4 | 0 | 0 | 1 (1) | 26 s |
+| `backend_abort_corrupt` | 14, 2 aborts | 14 | 1 | 0 | 1 (0) | 34 s |
+| `backend_credit_lost` | 23 | 23 | 0 | 0 | 0 (0) | 44 s |
+| `t3_rejection_full_fifo` | 32 | 40 | 2 | 0 | 2 (0) | 44 s |
+| `backend_replay_failing` | 31, 1 abort | 43 | 3 | 0 | 3 (0) | 38 s |
+| `backend_four_replays` | 9 | 28 | 5 | 0 | 5 (0) | 39 s |
+| `t1_duplicate_frames` (full list) | 104 | 112 | 0 | 8 | 1 (1) | 90 s |
+
+`backend_four_replays` saw its two training blocks before the fifth replay,
+and `backend_credit_lost` about 1,400 training blocks while the credit
+receiver searched its eye again. `t5_abort_1024_units` cannot run yet,
+because the engine on the main branch takes at most 256 units. The same case
+at 256 units fails: its late last segment (60 us, below the 64 us completion
+timeout) arrived while the last unit was still in the write buffer, so the
+abort frame counted 255 units. The walker reaches the last segment with up to
+eight units still in flight, which takes longer to drain than the completion
+timeout allows, so this stimulus cannot make a command fail after every unit
+has left.
+
 The full-rate runs give these figures:
 
 | Case | Commands | Frames | Throughput | Target | Simulated | Wall |
@@ -394,38 +422,6 @@ idle word, and the back end when all eleven lanes carry the idle symbol.
 transmitter, an undriven USB strobe and an unknown USB output enable in
 copies of the RTL, and passes only if each of them fails the run with the
 pin it affects.
-
-## Back-end replay test
-
-`tb/unit/backend/tb_backend_replay.sv` runs the drain arbiter, the back-end
-transmitter and the credit receiver together, with the top level's clocks,
-against the flash model, and drives the drain arbiter's core side with a
-write-buffer model. It is part of `make unit-backend`. In order, it loses the
-first restart frame at power-up, flips a payload bit, destroys the start
-symbol of a lone frame, rejects a frame behind a full frame FIFO, holds the
-acknowledgement across a 26 us loss of credit lock, holds it past the
-timeout, rejects one frame five times, replays while freed buffers are
-withheld, and corrupts an abort frame. Besides the flash model's own checks,
-a slot may be released only after the frame that it carried was
-acknowledged, and every unit must be accepted exactly once and byte for byte.
-
-`make unit-backend-reference` runs the same test against
-`tb/unit/backend/reference_backend.sv`, a behavioural back end written from
-the specification, where it must pass, and then with each of six faults
-planted in that reference, where it must fail:
-
-| Planted fault | First failing test |
-|---|---|
-| replay newest first | rejection count replays oldest first |
-| acknowledgement timer runs while out of lock | timer holds while the transmitter trains |
-| replayed frames spend credit | four replays without progress (units stall) |
-| no training after four replays | four replays without progress |
-| slots released when sent | restart test (slot released before acknowledgement) |
-| restart frame never sent again | restart frame sent again after the timeout |
-
-The hold of the timer while a replay is queued or running is exercised only
-weakly at the reset value of `ACK_TIMEOUT`, because a queued replay waits at
-most one frame time. No planted fault of that kind is caught.
 
 ## Unit tests
 
@@ -480,3 +476,39 @@ These scripts call it, each with its own list of faults:
 | `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) |
 | `model/run_models.py bugs` | the Murphi model run reports the expected invariant (`make model-check-bugs`) |
 | `scripts/cdc_check.py planted` | the crossing check of the copy's netlist (`make cdc`), which takes only the copy and the edit from `plant.py` and judges inside the script |
+
+## Back-end replay test
+
+`tb/unit/backend/tb_backend_replay.sv` runs the drain arbiter, the back-end
+transmitter and the credit receiver together, with the top level's clocks,
+against the flash model, and drives the drain arbiter's core side with a
+write-buffer model. It is part of `make unit-backend`. In order, it loses the
+first restart frame at power-up, flips a payload bit, destroys the start
+symbol of a lone frame, rejects a frame behind a full frame FIFO, holds the
+acknowledgement across a 26 us loss of credit lock, holds it for two
+timeouts and the replay between them, rejects one frame five times, replays
+while freed buffers are withheld, and corrupts an abort frame. The second
+timeout replay must follow the first replay's start by at least the
+timeout plus the replay's length less the two frames of the frame FIFO. Besides the flash model's own checks,
+a slot may be released only after the frame that it carried was
+acknowledged, and every unit must be accepted exactly once and byte for byte.
+
+`make unit-backend-reference` runs the same test against
+`tb/unit/backend/reference_backend.sv`, a behavioural back end written from
+the specification, where it must pass, and then with each of six faults
+planted in that reference, where it must fail:
+
+| Planted fault | First failing test |
+|---|---|
+| replay newest first | rejection count replays oldest first |
+| acknowledgement timer runs while out of lock | timer holds while the transmitter trains |
+| replayed frames spend credit | timer holds during a replay (units stall) |
+| no training after four replays | four replays without progress |
+| slots released when sent | restart test (slot released before acknowledgement) |
+| restart frame never sent again | restart frame sent again after the timeout |
+
+Three faults were also planted by hand in copies of the drain arbiter and
+each was caught: a timer that runs while the credit receiver is out of lock,
+a timer that runs during a replay, and no training after four replays. The
+hold while a replay is only queued is not exercised on its own, because a
+queued replay waits at most one frame time.
