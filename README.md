@@ -101,8 +101,8 @@ These are the known issues, each with its reason. Work may land with them.
 2. The `sdram_clk` and `usb_clk` resets have no first-access probe until
    their units are built, and `SOFT_RESET` is driven by a `force` in the
    testbench until the USB bridge drives it. The core restart cases
-   (`reset_core`, `restart_sequence`, `restart_flash_buffers`) take 130 to
-   150 s of wall time on a loaded machine, above the 60 s aimed at for CI.
+   (`reset_core`, `restart_sequence`, `restart_flash_buffers`) take 77 to
+   150 s of wall time, above the 60 s aimed at for CI.
    The credit probe does not see a count taken one message after the lock
    (a planted fault of that kind was missed).
 3. The drain arbiter's out-of-context build is 3,698 LUT4 and 117 LUT RAM
