@@ -1,9 +1,9 @@
 Clock and reset plan
 ====================
 
-The engine runs in six clock domains that carry logic today, and two more
-(``sdram_clk`` and ``usb_clk``) are built but have no logic until the SDRAM
-controller and the USB bridge exist. Every signal that passes from one domain
+The engine runs in eight clock domains. ``sdram_clk`` carries only its
+reset synchronizer, which ``RESET_STATUS`` reads, until the SDRAM controller
+exists. Every signal that passes from one domain
 to another goes through one of the synchronizers in ``rtl/lib``, and a
 structural check finds every such crossing in the netlist and rejects any
 other. What each clock and each reset does is stated in the specification's
@@ -58,7 +58,8 @@ Domain            Synchronizer                          Asserted while          
 ================= ===================================== ================================================================= =========================================================
 ``core_clk``      ``clocks.core_sync``                  PLL_UL is not locked, or ``SOFT_RESET`` bit 0                     the whole core (``core_reset``)
 ``sdram_clk``     ``clocks.sdram_sync``                 PLL_UL is not locked, or bit 6                                    nothing yet
-``usb_clk``       ``clocks.usb_sync``                   PLL_UL is not locked, or bit 7                                    nothing yet
+``usb_clk``       ``clocks.usb_sync``                   PLL_UL is not locked, or bit 7                                    the USB bridge and register path (``usb_reset``)
+``usb_clk``       ``clocks.usb_power_sync``             PLL_UL is not locked                                              the ``SOFT_RESET`` pulse generator of the USB bridge
 ``tx_left_clk``   ``clocks.tx_left_sync``               PLL_UL is not locked, or bit 3                                    ``tx_left_reset``: back-end training and lane cells
 ``tx_left_clk``   ``link_a_tx.link_reset_sync``         ``tx_left_reset`` or ``core_reset``                               port A transmitter logic
 ``tx_left_clk``   ``link_a_tx.restart_reset_sync``      ``core_reset``                                                    port A restart flag (state ``0x5``)
@@ -173,9 +174,17 @@ Instance                                             Synchronizer          From 
 ``backend_tx.frames_sync``                           gray pointer          core_clk      tx_left_clk   10   8.0        pass
 ``backend_tx.locked_sync``                           level                 core_clk      tx_left_clk   1    8.0        pass
 ``clocks.core_sync``                                 reset_sync            PLL lock      core_clk      1               pass
+``clocks.core_sync``                                 reset_sync            usb_clk       core_clk      1               pass
 ``clocks.credit_sync``                               reset_sync            PLL lock      credit_rx_clk 1               pass
+``clocks.credit_sync``                               reset_sync            usb_clk       credit_rx_clk 1               pass
+``clocks.sdram_sync``                                reset_sync            PLL lock      sdram_clk     1               pass
+``clocks.sdram_sync``                                reset_sync            usb_clk       sdram_clk     1               pass
 ``clocks.tx_left_sync``                              reset_sync            PLL lock      tx_left_clk   1               pass
+``clocks.tx_left_sync``                              reset_sync            usb_clk       tx_left_clk   1               pass
 ``clocks.tx_right_sync``                             reset_sync            PLL lock      tx_right_clk  1               pass
+``clocks.tx_right_sync``                             reset_sync            usb_clk       tx_right_clk  1               pass
+``clocks.usb_power_sync``                            reset_sync            PLL lock      usb_clk       1               pass
+``clocks.usb_sync``                                  reset_sync            PLL lock      usb_clk       1               pass
 ``credit.count_sync``                                held data             credit_rx_clk core_clk      40   40.0       pass
 ``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
 ``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      credit_rx_clk 1               pass
@@ -192,6 +201,7 @@ Instance                                             Synchronizer          From 
 ``link_a_rx.fifo_ram``                               FIFO storage          port_a_rx_clk core_clk                      pass
 ``link_a_rx.link_reset_sync``                        reset_sync            core_clk      port_a_rx_clk 1               pass
 ``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk core_clk      10   8.0        pass
+``link_a_rx.soft_reset_sync``                        level                 usb_clk       core_clk      1    16.7       pass
 ``link_a_rx.status_sync``                            level                 port_a_rx_clk core_clk      8    8.0        pass
 ``link_a_rx.stop_sync``                              level                 core_clk      port_a_rx_clk 1    8.0        pass
 ``link_a_tx.control_sync``                           level                 core_clk      tx_left_clk   2    8.0        pass
@@ -219,6 +229,7 @@ Instance                                             Synchronizer          From 
 ``link_b_rx.fifo_ram``                               FIFO storage          port_b_rx_clk core_clk                      pass
 ``link_b_rx.link_reset_sync``                        reset_sync            core_clk      port_b_rx_clk 1               pass
 ``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk core_clk      10   8.0        pass
+``link_b_rx.soft_reset_sync``                        level                 usb_clk       core_clk      1    16.7       pass
 ``link_b_rx.status_sync``                            level                 port_b_rx_clk core_clk      8    8.0        pass
 ``link_b_rx.stop_sync``                              level                 core_clk      port_b_rx_clk 1    8.0        pass
 ``link_b_tx.control_sync``                           level                 core_clk      tx_right_clk  2    8.0        pass
@@ -236,6 +247,23 @@ Instance                                             Synchronizer          From 
 ``link_b_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_right_clk  core_clk      1               pass
 ``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_right_clk  5    8.0        pass
 ``link_b_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_right_clk  1               pass
+``usb.request_crossing``                             held data             usb_clk       core_clk      49   40.0       pass
+``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      usb_clk       1    16.7       pass
+``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      usb_clk       1               pass
+``usb.request_crossing.request_sync``                handshake request     usb_clk       core_clk      1    16.7       pass
+``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       core_clk      1               pass
+``usb.reset_status_sync``                            level                 core_clk      usb_clk       1    16.7       pass
+``usb.reset_status_sync``                            level                 credit_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 port_a_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 port_b_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 sdram_clk     usb_clk       1    10.0       pass
+``usb.reset_status_sync``                            level                 tx_left_clk   usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 tx_right_clk  usb_clk       1    8.0        pass
+``usb.response_crossing``                            held data             core_clk      usb_clk       34   33.3       pass
+``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       core_clk      1    16.7       pass
+``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       core_clk      1               pass
+``usb.response_crossing.request_sync``               handshake request     core_clk      usb_clk       1    16.7       pass
+``usb.response_crossing.source_reset_sync``          reset_sync            core_clk      usb_clk       1               pass
 ==================================================== ===================== ============= ============= ==== ========== =====
 
 .. crossing table end

@@ -11,6 +11,7 @@ module clock_reset (
   input  logic       port_a_rx_reset,
   input  logic       port_b_rx_reset,
   output logic [7:0] domain_in_reset,
+  output logic       usb_power_reset,
 
   output logic core_clk,
   output logic core_reset,
@@ -182,6 +183,14 @@ module clock_reset (
     .clock     (usb_clk),
     .reset_in  (~upper_left_locked | soft_reset[7]),
     .reset_out (usb_reset)
+  );
+
+  // The SOFT_RESET pulse generator must not be reset by its own usb_clk bit,
+  // so it takes a USB reset of the PLL lock alone.
+  reset_sync usb_power_sync (
+    .clock     (usb_clk),
+    .reset_in  (~upper_left_locked),
+    .reset_out (usb_power_reset)
   );
 
   assign domain_in_reset = {usb_reset, sdram_reset, credit_rx_reset, tx_right_reset, tx_left_reset,

@@ -11,10 +11,11 @@ module sgl_tb;
   localparam int HANG_CYCLES = 400000;
 
   logic walk_sgl = 1'b1;
+  logic [31:0] segment_limit = 32'(SEGMENT_LIMIT);
 
   `include "walker_bench.svh"
 
-  prp_sgl_walker #(.SEGMENT_LIMIT(SEGMENT_LIMIT)) dut (.*);
+  prp_sgl_walker dut (.*);
 
   localparam logic [3:0] DATA_BLOCK   = 4'h0;
   localparam logic [3:0] SEGMENT      = 4'h2;
