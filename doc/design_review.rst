@@ -61,12 +61,12 @@ Findings
      - The receive clock stops and its side of a FIFO is reset, so the gray pointer clears several bits at once.
      - high
      - Each port FIFO resets in sequence, core side first, released on a synchronized ready from the link side.
-     - ``unit-host-link`` receiver test (clock stopped with a TLP partly published).
+     - ``unit-host-link`` receiver test (clock stopped with a TLP partly published). ``reset_port_a_rx`` (a soft reset and a stopped clock in mid-traffic) and ``reset_port_b_rx``. ``unit-host-link`` FIFO and handshake tests reset each side alone in mid-stream, and the planted one-sided resets fire their assertions.
    * - R9
      - Port A's relink resets the shared ``tx_left_clk`` domain and cuts a port B frame at symbol 300.
      - medium
      - Each host transmitter has its own link reset. The domain reset is used only at power-up and on PLL loss.
-     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink.
+     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink. ``reset_tx_left`` resets the shared domain itself in mid-traffic, and the frames lost with the frame FIFO are replayed.
    * - R10
      - An SGL Segment descriptor that points to itself never ends.
      - medium
@@ -115,8 +115,8 @@ Findings
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high
-     - The specification defines a core restart signalled on all three links. The back end's restart frame handshake is built, the host links' restart state is not.
-     - Back-end model, core reset at any point, check ``credit within the free buffers``. Not covered at the top level. Planned test: a core reset in mid-traffic on both ports, after which every command ends exactly once (resent by the bridge or failed), and the back-end credit never exceeds the flash side's buffers.
+     - The specification defines a core restart signalled on all three links. The host links send state 0x5, the bridge fails every command sent without a status, and the back end sends a restart frame.
+     - ``reset_core`` (a core reset in mid-traffic on both ports, every command ends exactly once), ``restart_sequence`` (T2, the flash side expects a number far from 1) and ``restart_flash_buffers`` (T4, the flash side holds complete and partial commands).
    * - T1
      - A duplicate counted as a rejection makes every frame go out twice while the acknowledgement still moves.
      - high
@@ -126,7 +126,7 @@ Findings
      - Restart frames numbered 0 are discarded as out of sequence, and no data frame ever leaves.
      - medium
      - A restart frame with a good CRC is accepted whatever the expected number.
-     - Back-end model, bug ``restart_frame_needs_sequence``. The flash model expects a random number before the first restart frame in every top-level case.
+     - Back-end model, bug ``restart_frame_needs_sequence``. The flash model expects a random number before the first restart frame in every top-level case. ``restart_sequence`` (a core restart at the top level while the flash side expects a number far from 1).
    * - T3
      - The acknowledgement timeout fires during an ordinary replay and replays frames already accepted.
      - medium
@@ -136,7 +136,7 @@ Findings
      - The freed count restarts at the full buffer count and over-credits the flash side.
      - medium
      - The count restarts from the buffers free after the discard of partial commands.
-     - Back-end model, bug ``freed_count_restarts_full``. Flash model loopback test (a planted full restart of the count is caught). No top-level case resets the core in mid-traffic.
+     - Back-end model, bug ``freed_count_restarts_full``. Flash model loopback test (a planted full restart of the count is caught). ``restart_flash_buffers`` (a core restart at the top level with complete and partial commands in the flash buffers).
    * - T5
      - The abort frame's unit count overflows at 1024 units.
      - low

@@ -43,6 +43,12 @@ module fetch_engine_top
   output logic        usb_oe_n
 );
 
+  // SOFT_RESET levels from the USB bridge, and RESET_STATUS levels to it
+  logic [7:0] soft_reset;
+  logic [7:0] domain_in_reset;
+  logic       a_link_in_reset, b_link_in_reset;
+  logic       usb_power_reset;
+
   // clocks and resets
   logic core_clk, core_reset;
   logic sdram_clk, sdram_reset;
@@ -56,6 +62,11 @@ module fetch_engine_top
     .osc_right            (osc_right),
     .backend_credit_clock (backend_credit_clock),
     .usb_clock            (usb_clock),
+    .soft_reset           (soft_reset),
+    .port_a_rx_reset      (a_link_in_reset),
+    .port_b_rx_reset      (b_link_in_reset),
+    .domain_in_reset      (domain_in_reset),
+    .usb_power_reset      (usb_power_reset),
     .core_clk             (core_clk),
     .core_reset           (core_reset),
     .sdram_clk            (sdram_clk),
@@ -103,6 +114,7 @@ module fetch_engine_top
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
   logic         credit_locked, credit_update;
+  logic         frame_path_reset;
   logic [15:0]  credit_freed;
   logic [11:0]  credit_acknowledgement;
   logic [7:0]   credit_rejections;
@@ -114,6 +126,8 @@ module fetch_engine_top
     .pad_data           (port_a_rx_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .soft_reset         (soft_reset[1]),
+    .link_in_reset      (a_link_in_reset),
     .rx_valid           (a_rx_valid),
     .rx_ready           (a_rx_ready),
     .rx_data            (a_rx_data),
@@ -157,6 +171,8 @@ module fetch_engine_top
     .pad_data           (port_b_rx_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .soft_reset         (soft_reset[2]),
+    .link_in_reset      (b_link_in_reset),
     .rx_valid           (b_rx_valid),
     .rx_ready           (b_rx_ready),
     .rx_data            (b_rx_data),
@@ -209,7 +225,8 @@ module fetch_engine_top
     .credit_locked    (credit_locked),
     .backend_tx_clock (backend_tx_clock),
     .backend_tx_data  (backend_tx_data),
-    .underrun         ()
+    .underrun         (),
+    .frame_path_reset (frame_path_reset)
   );
 
   credit_rx credit (
@@ -287,6 +304,7 @@ module fetch_engine_top
     .credit_acknowledgement    (credit_acknowledgement),
     .credit_rejections         (credit_rejections),
     .credit_restarts           (credit_restarts),
+    .frame_path_reset          (frame_path_reset),
     .backend_trace_events      (backend_trace_events),
     .port_trace_events         (port_trace_events)
   );
@@ -416,19 +434,10 @@ module fetch_engine_top
   // drive the data bus only while a response is sent
   assign usb_data = usb_drive ? usb_data_out : 'z;
 
-  // The receive domains are reset together with core_clk today, so their
-  // RESET_STATUS bits follow core_reset. The soft resets are not yet taken
-  // by clock_reset, and the USB domain has no reset but its power-up one.
-  logic [7:0] soft_reset;
-  logic [7:0] domain_in_reset;
-
-  assign domain_in_reset = {usb_reset, sdram_reset, credit_rx_reset, tx_right_reset, tx_left_reset,
-                            core_reset, core_reset, core_reset};
-
   usb_bridge usb (
     .usb_clk               (usb_clk),
     .usb_reset             (usb_reset),
-    .power_reset           (usb_reset),
+    .power_reset           (usb_power_reset),
     .data_sample           (usb_data_sample),
     .rxf_sample            (usb_rxf_sample),
     .txe_sample            (usb_txe_sample),

@@ -122,6 +122,14 @@ module flash_model (
     credit_stop_until = $realtime + 1000.0 * duration_ns;
   endtask
 
+  // Stop the forwarded credit clock for a while
+  real credit_clock_stop_until = 0.0;
+
+  task automatic credit_clock_stop(input int duration_ns);
+    note($sformatf("credit clock stopped for %0d ns", duration_ns));
+    credit_clock_stop_until = $realtime + 1000.0 * duration_ns;
+  endtask
+
   // Accepted frames for the scoreboard
   int          frame_port[$];
   int          frame_cid[$];
@@ -484,7 +492,10 @@ module flash_model (
 
     // data or abort frame as the engine sent it
     if (frame_new) sent_crc.delete(number);
-    if (!corrupt_header && flip_position < 0 && !crc_ok) begin
+    if (!corrupt_header && flip_position < 0 && !crc_ok && allow_cut_frames) begin
+      frames_cut = frames_cut + 1;
+      note($sformatf("frame %0d failed its CRC-32 while the engine's frame path was reset", number));
+    end else if (!corrupt_header && flip_position < 0 && !crc_ok) begin
       frames_bad_crc = frames_bad_crc + 1;
       report_error($sformatf("frame %0d failed its CRC-32 without an injected fault", number));
     end else if (!sent_crc.exists(number)) begin
@@ -626,7 +637,7 @@ module flash_model (
           hidden = !start_frame(symbol);
           frame_state = FRAME_HEADER;
         end else begin
-          report_error($sformatf("symbol %h outside a frame", symbol));
+          if (!allow_cut_frames) report_error($sformatf("symbol %h outside a frame", symbol));
           unknown_symbols = unknown_symbols + 1;
           if (unknown_symbols >= REALIGN_AFTER) realign("unknown symbols");
         end
@@ -765,7 +776,7 @@ module flash_model (
       end
       for (int slot = 63; slot >= 0; slot--) begin
         #(edge_time - $realtime);
-        clock_line = ~clock_line;
+        if ($realtime >= credit_clock_stop_until) clock_line = ~clock_line;
         data_line = message[slot];
         edge_time = edge_time + NOMINAL_UI_PS / (1.0 + ppm * 1.0e-6);
       end
