@@ -124,9 +124,10 @@ clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
 A `domain_reset` entry names a domain by its clock, in the bit order of
 `SOFT_RESET`: `core_clk`, `port_a_rx_clk`, `port_b_rx_clk`, `tx_left_clk`,
 `tx_right_clk`, `credit_rx_clk`, `sdram_clk` and `usb_clk`. Mode `soft`, the
-default, sets the domain's `SOFT_RESET` bit for 16 `usb_clk` cycles. Until the
-USB bridge drives it, the testbench does this by a `force` on the `soft_reset`
-net of `fetch_engine_top`. Mode `pin` stops the reset source at the pins for
+default, writes the domain's bit to `SOFT_RESET` over the USB chip model,
+which holds the domain in reset for 16 `usb_clk` cycles. For `usb_clk` the
+testbench queues a read of `ID` right after the write, so that RXF# is low
+when the domain leaves reset. Mode `pin` stops the reset source at the pins for
 `domain_reset_duration_ns`, and exists only where a domain has a source of its
 own:
 
@@ -155,7 +156,8 @@ the access is not taken in that clock or does not come within
 | `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the lane marker and status word that end the bridge's last training block, with no framing error |
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
-| `sdram_clk`, `usb_clk` | none yet | the run fails, because the unit behind the domain is not built |
+| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D02` with status 0 |
+| `sdram_clk` | none yet | the run fails, because no probe of the SDRAM domain is written |
 
 `make reset-probe-faults` (`tb/reset_probe_faults.sh`) runs one reset case on
 an edited copy of the tree for each planted fault and passes only if the
