@@ -816,7 +816,7 @@ module tb_top;
       4: probe_transmit_token(1);
       5: probe_credit_message();
       7: probe_usb_request();
-      default: check(0, $sformatf("%s: no first-access probe, because the unit behind it is not built",
+      default: check(0, $sformatf("%s: no first-access probe is written for this domain",
                                   DOMAIN_NAMES[domain]));
     endcase
   endtask

@@ -47,7 +47,15 @@ checked by the model. It was run with ``trace_readout 0`` added to a copy of
 its case file, so its ring was not read out. At the 160 MB/s peak the ring
 holds 0.42 s.
 
-``make synth`` and ``make pack`` passed (33,969 LUT4, 22,375 flip-flops, 53
+``reset_usb_clk`` passed (77 s): the ``SOFT_RESET`` write over USB reset the
+USB domain in mid-traffic, the read of ``ID`` queued during the reset had its
+RXF# taken at the first ``usb_clk`` edge after the release, and every command
+completed. ``reset_sdram_clk`` failed, because no probe of the first
+``sdram_clk`` access is written and that check ends the run, so the ring
+after an SDRAM reset was not compared.
+
+``make synth`` and ``make pack`` passed before the merge with the per-domain
+resets (33,969 LUT4, 22,375 flip-flops, 53
 DP16KD). Place and route with the trace unit was not run, and neither was the
 out-of-context timing of the capture with its 17 sources (the earlier run
 used 14).

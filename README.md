@@ -90,14 +90,21 @@ simulation logs come from `tb/run_tests.py`.
 
 These are the known issues, each with its reason. Work may land with them.
 
-1. The SDRAM controller, trace capture, USB bridge and register bus are not
-   built. The registers hold their reset values, the testbench reads the tag,
-   credit and slot counters by hierarchical name instead of over the USB
-   model, and `sdram_clk` and `usb_clk` carry no logic, so their clock
-   constraints are written as comments and the place-and-route report lists
-   both domains as open. The release criterion that nextpnr meets every clock
-   is therefore not met for those two domains. Review finding R12 (trace
-   rate) is not covered.
+1. The trace unit, USB bridge and register bus are built and joined at the
+   top level, and every run reads the end-of-run counters over the USB model
+   and compares the trace ring with the engine's events
+   (`runs/07-trace-integration`). Review finding R12 is covered by
+   `r12_trace_rate` (1.55 M records/s, no drop). Place and route with the
+   trace unit was not run, so `sdram_clk` and `usb_clk` are constrained but
+   their timing is not yet shown, and the capture's out-of-context timing
+   used 14 sources, not the 17 now built. `error_link_loss` fails:
+   `LINK_LOSS_A` reads 1 after two link losses on port A, because the
+   receiver counts a loss only while `rx_link_up` is still high. No probe of
+   the first access after an `sdram_clk` reset is written, so
+   `reset_sdram_clk` fails on that check, which ends the run before the ring
+   after the reset is compared. `reset_usb_clk` passes: SOFT_RESET written
+   over USB in mid-traffic, the first request taken in the first clock after
+   the release, and the data path untouched.
 2. Per-domain resets are not built beyond power-up and PLL lock. Of the core
    restart only the back end's half is built (the restart frame handshake of
    the drain arbiter), and no test resets a domain alone in mid-traffic or
