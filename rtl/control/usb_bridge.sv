@@ -396,13 +396,17 @@ module usb_bridge (
   end
 
   // Drive the pins. A write strobe is never launched in two clocks running,
-  // because the flag that refuses a byte is seen only after the next strobe
-  // has left, and a byte taken after a refused one would reorder the stream.
+  // because TXE# may be high for a single edge, and a byte taken at the
+  // edge after a refused one would reorder the stream. The refusal is seen
+  // only after the next strobe has left. No strobe is launched while TXE# is
+  // seen high, so WR# rises at most two edges after TXE# does. RD# follows
+  // RXF# in the same way, so a gap inside a request leaves it high.
   // OE# is raised for a clock before the engine drives the bus, and the bus
   // is released for a clock before OE# falls again.
-  assign read_strobe_next   = phase == RECEIVE && !request_complete && output_enable && wanted_next > in_flight;
+  assign read_strobe_next   = phase == RECEIVE && !request_complete && output_enable && !rxf_sample
+                              && wanted_next > in_flight;
   assign output_enable_next = phase == RECEIVE && !request_complete && !drive && (output_enable || !rxf_sample);
-  assign write_strobe_next  = drive && !write_strobe && queue_after_send != 2'd0;
+  assign write_strobe_next  = drive && !write_strobe && !txe_sample && queue_after_send != 2'd0;
   assign data_next          = byte_sent ? queue[1] : queue[0];
 
   always_ff @(posedge usb_clk or posedge usb_reset) begin
