@@ -139,7 +139,8 @@ The engine takes a request as follows.
    already low at the edge before.
 3. The engine counts a byte at every edge with ``usb_rd_n`` and ``usb_rxf_n``
    both low, and samples ``usb_data`` at that edge. ``usb_rd_n`` may be low at
-   an edge with ``usb_rxf_n`` high, where no byte moves.
+   the first two edges of a stretch with ``usb_rxf_n`` high, where no byte
+   moves, and is high from the third.
 4. The engine never holds ``usb_rd_n`` low at an edge after the one at which
    the last byte of the request moves, so it never takes a byte of the next
    request early. It learns the length of a request from its first byte, so
@@ -153,13 +154,16 @@ The engine sends a response as follows.
    clock after the first edge with ``usb_oe_n`` high, so the bus is released
    by both sides for at least one clock.
 2. A byte moves at every edge with ``usb_wr_n`` and ``usb_txe_n`` both low.
-   ``usb_wr_n`` is never low at two edges in a row, and a byte refused at an
-   edge (``usb_txe_n`` high) is offered again at the next edge with
-   ``usb_wr_n`` low, so no byte is lost or repeated whatever ``usb_txe_n``
-   does. The engine therefore sends at most one byte every two clocks
-   (30 MB/s), because it sees ``usb_txe_n`` only after it has launched the
-   strobe for the next edge.
-3. After the last response byte has moved, the engine releases ``usb_data``
+   ``usb_wr_n`` may be low at the first two edges of a stretch with
+   ``usb_txe_n`` high and is high from the third. A byte refused at an edge
+   is offered again at the next edge with ``usb_wr_n`` low, so no byte is
+   lost, reordered or repeated whatever ``usb_txe_n`` does.
+3. ``usb_wr_n`` is never low at two edges in a row, so the engine sends at
+   most one byte every two clocks (30 MB/s). The engine sees ``usb_txe_n``
+   at an edge only after it has launched the strobe for the next edge, and
+   ``usb_txe_n`` may be high at a single edge, so a byte offered at the edge
+   after a refused one could be taken ahead of it.
+4. After the last response byte has moved, the engine releases ``usb_data``
    at most two clocks later and pulls ``usb_oe_n`` low no earlier than one
    clock after it released the bus.
 

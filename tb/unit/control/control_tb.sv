@@ -415,9 +415,19 @@ module control_tb;
     foreach (records[i]) if (records[i] !== ring_record(i)) ok = 1'b0;
     check(ok, $sformatf("paused readout of 200 records during capture equals the SDRAM (%0d stalls)", chip.write_stalls));
 
-    // A register read sent during a readout is answered after it
+    // A register read sent during a readout is answered after it. Time the
+    // readout from its request to its last byte at the host.
     fork
-      chip.trace_readout(24'h10, 64, records, status);
+      begin
+        realtime start;
+        longint bytes;
+        start = $realtime;
+        bytes = chip.bytes_to_host;
+        chip.trace_readout(24'h10, 64, records, status);
+        bytes = chip.bytes_to_host - bytes;
+        $display("readout of 64 records: %0d bytes in %0.2f us, %0.1f MB/s", bytes, ($realtime - start) / 1.0e6,
+                 bytes * 1.0e6 / ($realtime - start));
+      end
       begin
         logic [7:0] read_status;
         logic [31:0] read_data;
