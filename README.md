@@ -150,3 +150,11 @@ These are the known issues, each with its reason. Work may land with them.
     the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
     bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
     fails (`runs/06-shared-verification-scripts`).
+14. The USB bridge writes at most one byte every two clocks, and a 64-record
+    trace readout in the control unit test runs at 29.6 MB/s, below the
+    40 MB/s that the SDRAM budget allows for. The chip may hold TXE# high at
+    a single edge, and with registered flags and strobes the strobe for the
+    next edge has left before that refusal is seen, so a byte launched on
+    every clock can overtake a refused one. A full-rate launch with a replay
+    of the bytes in flight reordered the readout in the control test
+    (`runs/07-usb-write-rate`).
