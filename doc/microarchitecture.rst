@@ -303,8 +303,8 @@ while its flag is seen high, so ``usb_rd_n`` and ``usb_wr_n`` rise at most
 two edges after ``usb_rxf_n`` or ``usb_txe_n`` does. On the read side a
 strobe already launched counts against the bytes still wanted, so
 ``usb_rd_n`` is never low beyond the request. A read strobe that meets
-``usb_rxf_n`` high moves nothing and costs nothing, so reads go at one byte
-per clock.
+``usb_rxf_n`` high moves nothing, so the read side launches on every clock
+and reads one byte per clock while ``usb_rxf_n`` stays low.
 
 On the write side a refused byte must be offered again before any later
 byte. The outcome of the strobe at edge n is known only after the strobe for
@@ -316,17 +316,14 @@ two-byte queue ahead of the pins holds the byte on offer and the next one,
 so the refused byte is offered again without a gap.
 
 One byte per clock cannot be reached with registered flags and strobes
-against a chip that may hold ``usb_txe_n`` high for one edge. A launch
-register that keeps a replay queue of the two bytes in flight, and rewinds
-to the refused byte, was simulated in the control unit test. With the chip
-model's 256-byte buffer drained by the host every 25 ns, ``usb_txe_n`` rose
-for single edges, 836 of 839 refused bytes were followed by a byte taken at
-the next edge, and the first long readout came back reordered. Writing at
-one byte per clock needs either the decision for edge n+1 to see
-``usb_txe_n`` of edge n, which is a path from the pad through the fabric to
-the output registers inside one clock that the timing budget does not
-cover, or a chip that keeps ``usb_txe_n`` high for at least two edges,
-which the data sheet does not state.
+against a chip that may hold ``usb_txe_n`` high at one edge. A launch on
+every clock with a replay of the two bytes in flight reordered the readout
+of the control unit test (``runs/07-usb-write-rate``). Writing at one byte
+per clock needs either the decision for edge n+1 to see ``usb_txe_n`` of
+edge n, which is a path from the pad through the fabric to the output
+registers within one clock that the timing budget does not cover, or a chip
+that keeps ``usb_txe_n`` high for at least two edges, which the data sheet
+does not state.
 
 A register access crosses to ``core_clk`` through ``sync_handshake``
 (``usb.request_crossing``, 49 bits: a 2-bit tag, write, the doubleword index

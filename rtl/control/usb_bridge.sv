@@ -395,12 +395,11 @@ module usb_bridge (
     end
   end
 
-  // Drive the pins. A write strobe is never launched in two clocks running,
-  // because TXE# may be high for a single edge, and a byte taken at the
-  // edge after a refused one would reorder the stream. The refusal is seen
-  // only after the next strobe has left. No strobe is launched while TXE# is
-  // seen high, so WR# rises at most two edges after TXE# does. RD# follows
-  // RXF# in the same way, so a gap inside a request leaves it high.
+  // Drive the pins. No write strobe is launched in two clocks running,
+  // because TXE# may be high at a single edge and its refusal is seen only
+  // after the next strobe has left, so that next byte could overtake the
+  // refused one. Both strobes are held while their flag is seen high, so
+  // each rises at most two edges after its flag.
   // OE# is raised for a clock before the engine drives the bus, and the bus
   // is released for a clock before OE# falls again.
   assign read_strobe_next   = phase == RECEIVE && !request_complete && output_enable && !rxf_sample
