@@ -296,12 +296,18 @@ module drain_arbiter
   // Record each new frame at the tail
   assign table_write = choose_abort || choose_unit;
 
+  // Pick the abort fields first, because Icarus cannot elaborate a part
+  // select after a variable index.
+  logic [26:0] abort_chosen;
+
+  assign abort_chosen = abort_fields[abort_port];
+
   always_comb begin
     new_entry = '0;
     if (choose_abort) begin
       new_entry.port    = abort_port;
-      new_entry.cid     = abort_fields[abort_port][15:0];
-      new_entry.field   = abort_fields[abort_port][26:16];
+      new_entry.cid     = abort_chosen[15:0];
+      new_entry.field   = abort_chosen[26:16];
     end else begin
       new_entry.data    = 1'b1;
       new_entry.port    = unit_port;

@@ -104,12 +104,17 @@ module credit_rx
       stable <= history[3:0] == history[35:32];
     end
 
+  // Fold a 24-bit window through the eight CRC bit masks. A function keeps
+  // the bit index off the two-level select, which Icarus cannot elaborate.
+  function automatic logic [7:0] crc_half(input logic [23:0] window, input logic [8*24-1:0] masks);
+    for (int i = 0; i < 8; i++)
+      crc_half[i] = ^(window & masks[24 * i +: 24]);
+  endfunction
+
   always_ff @(posedge credit_clk)
     for (int offset = 0; offset < 4; offset++) begin
-      for (int i = 0; i < 8; i++) begin
-        crc_high[offset][i] <= ^(history[55+offset -: 24] & CRC_HIGH_MASKS[24 * i +: 24]);
-        crc_low[offset][i]  <= ^(history[31+offset -: 24] & CRC_LOW_MASKS[24 * i +: 24]);
-      end
+      crc_high[offset]      <= crc_half(history[55+offset -: 24], CRC_HIGH_MASKS);
+      crc_low[offset]       <= crc_half(history[31+offset -: 24], CRC_LOW_MASKS);
       crc_field[offset]     <= history[7+offset -: 8];
       fields_staged[offset] <= history[55+offset -: 40];
       fields_at[offset]     <= fields_staged[offset];
