@@ -71,3 +71,18 @@ budget allows for. One byte per clock needs either a path from the TXE# pad
 through the fabric to the WR# and data output registers inside one clock,
 which the timing budget does not cover and nextpnr does not time, or a chip
 that keeps TXE# high for at least two edges. Neither was built.
+
+Four-state run
+--------------
+
+``make fourstate`` did not build under Icarus 13, which rejects a bit or
+part select after a variable index in ``credit_rx`` and ``drain_arbiter``
+(eight elaboration errors). Both were rewritten without changing their
+logic (``make unit-backend`` passes, ``credit_rx`` times at 189.25 MHz
+against 167 MHz out of context). The run then failed one of its seven
+checks, ``the back end did not leave training``, because the four-state
+bench still repeated the earlier 32-bit credit message. With the
+specification's 64-bit message (freed count 16, check value 0x32) it passes
+7 of 7, with the back end idle at 78 us. ``tb/fourstate/planted_x.sh``
+catches all three of its planted unknown values, ``usb_data_enable``
+included, since that plant now edits the driven bus line.

@@ -73,16 +73,17 @@ module fourstate_tb;
   always #20003 osc_right = ~osc_right;
   always #8333 usb_clock = ~usb_clock;
 
-  // Repeat the credit message for 16 free buffers (CRC-8 of 0x0010 is 0x70)
-  reg [31:0] credit_message = 32'hB500_1070;
-  integer    credit_bit = 31;
+  // Repeat the credit message for 16 free buffers, every other field zero
+  // (check value 0x32)
+  reg [63:0] credit_message = 64'hB500_1000_0000_0032;
+  integer    credit_bit = 63;
 
   initial begin
     #1500;
     forever begin
       credit_clock = ~credit_clock;
       credit_data = credit_message[credit_bit];
-      credit_bit = credit_bit == 0 ? 31 : credit_bit - 1;
+      credit_bit = credit_bit == 0 ? 63 : credit_bit - 1;
       #2000;
     end
   end

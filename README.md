@@ -81,7 +81,7 @@ simulation logs come from `tb/run_tests.py`.
 | Every clock crossing listed, synchronized and bounded in the routed delays | 54 crossings, structural check clean; routed delays of seed 1 within bound | `make cdc`, `make cdc-routed`, commit `a0d613e` |
 | Line coverage of the RTL by the testbench at least 90% | 94.0% of the 1,984 measured RTL lines (CI list) | `make coverage`, `runs/05-final-rates`, commit `f087fe9` |
 | Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of the final RTL | `make netlist-smoke` from a clean clone, commit `a0d613e` plus the tristate cell model |
-| Four-state run shows no unknown control output after reset | 7 of 7 checks, every output and output enable from reset release to 20 us after training | `make fourstate` on the working tree after commit `e108265` |
+| Four-state run shows no unknown control output after reset | 7 of 7 checks, every output and output enable from reset release to 20 us after training (back end idle at 78 us), and 3 of 3 planted unknown values caught | `make fourstate` and `tb/fourstate/planted_x.sh` with the 64-bit credit message, `runs/07-usb-write-rate` |
 | Bitstream packs | `ecppack` on the routed seed 1 | `make bitstream`, commit `a0d613e` |
 | Protocol models | the two tag models pass in under 90 s each and the back-end model in 187 s, 15 planted bugs caught | `make model` and `make model-check-bugs` on the model of commit `c06b00e`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | P02 to P05 caught, P01 argued equivalent | `make planted` in `.ci/run` on a clean clone of `a0d613e`, 17.7 min for the whole CI |
@@ -146,11 +146,7 @@ These are the known issues, each with its reason. Work may land with them.
     clocks a descriptor with no bound other than its length, and SGL lists
     whose blocks average below about 48 bytes cannot reach 400 MB/s
     (estimated, not measured).
-13. The four-state planted fault `usb_data_enable` no longer applies, because
-    the line it edits (`assign usb_data = 'z;`) was replaced when the USB data
-    bus became driven. `tb/fourstate/planted_x.sh` counts it as missed and
-    fails (`runs/06-shared-verification-scripts`).
-14. The USB bridge writes at most one byte every two clocks, and a 64-record
+13. The USB bridge writes at most one byte every two clocks, and a 64-record
     trace readout in the control unit test runs at 29.6 MB/s, below the
     40 MB/s that the SDRAM budget allows for. The chip may hold TXE# high at
     a single edge, and with registered flags and strobes the strobe for the
