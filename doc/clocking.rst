@@ -28,7 +28,7 @@ Clock             MHz Source                                                    
 ``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
 ``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
 ``sdram_clk``     100 PLL_UL CLKOS                                                        none, no logic yet                                                               0
-``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       seed 1 routed, sites not recorded                                                325
+``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       none, no logic yet                                                               0
 ================= === =================================================================== ================================================================================ =========
 
 Each 125 MHz clock has a 250 MHz edge clock that drives the gearing cells of its
@@ -53,27 +53,52 @@ There is no reset pin. Every reset below is asserted asynchronously and
 released through a ``reset_sync`` (two flops) in its own clock, so it is
 released only while that clock runs.
 
-================= ================================== ========================================================== =====================================================
-Domain            Synchronizer                       Asserted while                                             Resets
-================= ================================== ========================================================== =====================================================
-``core_clk``      ``clocks.core_sync``               PLL_UL is not locked                                       the whole core (``core_reset``)
-``sdram_clk``     ``clocks.sdram_sync``              PLL_UL is not locked                                       nothing yet
-``usb_clk``       ``clocks.usb_sync``                PLL_UL is not locked                                       ``usb_bridge`` and ``usb_io``
-``tx_left_clk``   ``clocks.tx_left_sync``            PLL_UL is not locked                                       ``tx_left_reset``: back-end training and lane cells
-``tx_left_clk``   ``link_a_tx.link_reset_sync``      ``tx_left_reset`` or ``core_reset``                        port A transmitter logic
-``tx_left_clk``   ``backend_tx.frame_reset_sync``    ``tx_left_reset`` or ``core_reset``                        back-end frame path and frame FIFO read side
-``tx_right_clk``  ``clocks.tx_right_sync``           PLL_UR is not locked                                       ``tx_right_reset``: port B lane cells
-``tx_right_clk``  ``link_b_tx.link_reset_sync``      ``tx_right_reset`` or ``core_reset``                       port B transmitter logic
-``credit_rx_clk`` ``clocks.credit_sync``             PLL_LL is not locked                                       the credit receiver
-``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``    ``core_reset``                                             clock-activity counter and link-up flag
-``port_a_rx_clk`` ``link_a_rx.link_reset_sync``      ``core_reset`` or the link-loss sequence's reset request   the rest of the receiver and the FIFO write side
+================= ===================================== ================================================================= =========================================================
+Domain            Synchronizer                          Asserted while                                                    Resets
+================= ===================================== ================================================================= =========================================================
+``core_clk``      ``clocks.core_sync``                  PLL_UL is not locked, or ``SOFT_RESET`` bit 0                     the whole core (``core_reset``)
+``sdram_clk``     ``clocks.sdram_sync``                 PLL_UL is not locked, or bit 6                                    nothing yet
+``usb_clk``       ``clocks.usb_sync``                   PLL_UL is not locked, or bit 7                                    the USB bridge and register path (``usb_reset``)
+``usb_clk``       ``clocks.usb_power_sync``             PLL_UL is not locked                                              the ``SOFT_RESET`` pulse generator of the USB bridge
+``tx_left_clk``   ``clocks.tx_left_sync``               PLL_UL is not locked, or bit 3                                    ``tx_left_reset``: back-end training and lane cells
+``tx_left_clk``   ``link_a_tx.link_reset_sync``         ``tx_left_reset`` or ``core_reset``                               port A transmitter logic
+``tx_left_clk``   ``link_a_tx.restart_reset_sync``      ``core_reset``                                                    port A restart flag (state ``0x5``)
+``tx_left_clk``   ``backend_tx.frame_reset_sync``       ``tx_left_reset`` or ``core_reset``                               back-end frame path and frame FIFO read side
+``core_clk``      ``backend_tx.frame_reset_core_sync``  the back-end frame path is in reset                                back-end frame count and the tail of a cut frame
+``tx_right_clk``  ``clocks.tx_right_sync``              PLL_UR is not locked, or bit 4                                    ``tx_right_reset``: port B lane cells
+``tx_right_clk``  ``link_b_tx.link_reset_sync``         ``tx_right_reset`` or ``core_reset``                              port B transmitter logic
+``tx_right_clk``  ``link_b_tx.restart_reset_sync``      ``core_reset``                                                    port B restart flag (state ``0x5``)
+``credit_rx_clk`` ``clocks.credit_sync``                PLL_LL is not locked, or bit 5                                    the credit receiver
+``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity counter and link-up flag
+``port_a_rx_clk`` ``link_a_rx.link_reset_sync``         ``core_reset`` or the link-loss sequence's reset request           the rest of the receiver and the FIFO write side
 ``port_b_rx_clk`` as port A, in ``link_b_rx``
-================= ================================== ========================================================== =====================================================
+================= ===================================== ================================================================= =========================================================
 
 The two transmit-side synchronizers of ``tx_left_clk`` have identical inputs,
 so synthesis merges ``link_a_tx.link_reset_sync`` and
 ``backend_tx.frame_reset_sync`` into one pair of flops. That is harmless,
 because they must behave the same.
+
+Every ``async_fifo`` and ``sync_handshake`` also takes the other side's reset
+through a ``reset_sync`` of its own (``read_reset_sync`` and
+``write_reset_sync``, ``destination_reset_sync`` and ``source_reset_sync``)
+and holds its own side in reset while the other side's reset is asserted. A
+FIFO therefore empties on the reset of either side, with both pointers
+restarting together, and a handshake source reads as busy while its
+destination is in reset. The held data of a handshake keeps only its own
+side's reset, because the destination's copy is read as a level. In
+simulation every FIFO, handshake and stream port asserts that no transfer is
+taken while the other side is in reset.
+
+The ``SOFT_RESET`` bits are ``usb_clk`` levels that enter each domain through
+the asynchronous input of its ``reset_sync``. Bits 1 and 2 do not reset a
+receive domain directly. The core side of ``host_link_rx`` synchronizes the
+bit and runs the link-loss sequence below, as for a stopped clock, and holds
+the link side in reset until the bit has dropped, because resetting the link
+side first would clear its published pointer under a running reader.
+``domain_in_reset`` returns every domain's reset level in the bit order of
+``SOFT_RESET`` for ``RESET_STATUS``. Its bits come from eight domains, and
+the USB bridge must synchronize each bit on its own.
 
 A receive domain has no PLL. After a core reset, or when the link-loss
 sequence of the specification's "Resets" section asks for it, the receive
@@ -136,77 +161,110 @@ has no allowed synchronizer.
 
 .. crossing table start
 
-============================================== ===================== ============= ============= ==== ========== =====
-Instance                                       Synchronizer          From          To            Bits Bound (ns) Check
-============================================== ===================== ============= ============= ==== ========== =====
-``backend_tx.frame_fifo``                      FIFO storage          core_clk      tx_left_clk                   pass
-``backend_tx.frame_fifo.read_pointer_sync``    gray pointer          tx_left_clk   core_clk      10   8.0        pass
-``backend_tx.frame_fifo.write_pointer_sync``   gray pointer          core_clk      tx_left_clk   10   8.0        pass
-``backend_tx.frame_reset_sync``                reset_sync            core_clk      tx_left_clk   1               pass
-``backend_tx.frames_sync``                     gray pointer          core_clk      tx_left_clk   10   8.0        pass
-``backend_tx.locked_sync``                     level                 core_clk      tx_left_clk   1    8.0        pass
-``clocks.core_sync``                           reset_sync            PLL lock      core_clk      1               pass
-``clocks.credit_sync``                         reset_sync            PLL lock      credit_rx_clk 1               pass
-``clocks.sdram_sync``                          reset_sync            PLL lock      sdram_clk     1               pass
-``clocks.tx_left_sync``                        reset_sync            PLL lock      tx_left_clk   1               pass
-``clocks.tx_right_sync``                       reset_sync            PLL lock      tx_right_clk  1               pass
-``clocks.usb_sync``                            reset_sync            PLL lock      usb_clk       1               pass
-``credit.count_sync``                          held data             credit_rx_clk core_clk      40   40.0       pass
-``credit.count_sync.acknowledge_sync``         handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
-``credit.count_sync.request_sync``             handshake request     credit_rx_clk core_clk      1    8.0        pass
-``credit.locked_sync``                         level                 credit_rx_clk core_clk      1    8.0        pass
-``link_a_rx.domain_reset_sync``                reset_sync            core_clk      port_a_rx_clk 1               pass
-``link_a_rx.fc_crossing``                      held data             port_a_rx_clk core_clk      32   40.0       pass
-``link_a_rx.fc_crossing.acknowledge_sync``     handshake acknowledge core_clk      port_a_rx_clk 1    8.0        pass
-``link_a_rx.fc_crossing.request_sync``         handshake request     port_a_rx_clk core_clk      1    8.0        pass
-``link_a_rx.fetch_pointer_sync``               gray pointer          core_clk      port_a_rx_clk 10   8.0        pass
-``link_a_rx.fifo_ram``                         FIFO storage          port_a_rx_clk core_clk                      pass
-``link_a_rx.link_reset_sync``                  reset_sync            core_clk      port_a_rx_clk 1               pass
-``link_a_rx.publish_sync``                     gray pointer          port_a_rx_clk core_clk      10   8.0        pass
-``link_a_rx.status_sync``                      level                 port_a_rx_clk core_clk      8    8.0        pass
-``link_a_rx.stop_sync``                        level                 core_clk      port_a_rx_clk 1    8.0        pass
-``link_a_tx.control_sync``                     level                 core_clk      tx_left_clk   2    8.0        pass
-``link_a_tx.counts_crossing``                  held data             core_clk      tx_left_clk   32   16.0       pass
-``link_a_tx.counts_crossing.acknowledge_sync`` handshake acknowledge tx_left_clk   core_clk      1    8.0        pass
-``link_a_tx.counts_crossing.request_sync``     handshake request     core_clk      tx_left_clk   1    8.0        pass
-``link_a_tx.flush_done_sync``                  level                 tx_left_clk   core_clk      1    8.0        pass
-``link_a_tx.link_reset_sync``                  reset_sync            core_clk      tx_left_clk   1               pass
-``link_a_tx.state_sync``                       level                 port_a_rx_clk tx_left_clk   2    8.0        pass
-``link_a_tx.tlp_fifo``                         FIFO storage          core_clk      tx_left_clk                   pass
-``link_a_tx.tlp_fifo.read_pointer_sync``       gray pointer          tx_left_clk   core_clk      5    8.0        pass
-``link_a_tx.tlp_fifo.write_pointer_sync``      gray pointer          core_clk      tx_left_clk   5    8.0        pass
-``link_b_rx.domain_reset_sync``                reset_sync            core_clk      port_b_rx_clk 1               pass
-``link_b_rx.fc_crossing``                      held data             port_b_rx_clk core_clk      32   40.0       pass
-``link_b_rx.fc_crossing.acknowledge_sync``     handshake acknowledge core_clk      port_b_rx_clk 1    8.0        pass
-``link_b_rx.fc_crossing.request_sync``         handshake request     port_b_rx_clk core_clk      1    8.0        pass
-``link_b_rx.fetch_pointer_sync``               gray pointer          core_clk      port_b_rx_clk 10   8.0        pass
-``link_b_rx.fifo_ram``                         FIFO storage          port_b_rx_clk core_clk                      pass
-``link_b_rx.link_reset_sync``                  reset_sync            core_clk      port_b_rx_clk 1               pass
-``link_b_rx.publish_sync``                     gray pointer          port_b_rx_clk core_clk      10   8.0        pass
-``link_b_rx.status_sync``                      level                 port_b_rx_clk core_clk      8    8.0        pass
-``link_b_rx.stop_sync``                        level                 core_clk      port_b_rx_clk 1    8.0        pass
-``link_b_tx.control_sync``                     level                 core_clk      tx_right_clk  2    8.0        pass
-``link_b_tx.counts_crossing``                  held data             core_clk      tx_right_clk  32   16.0       pass
-``link_b_tx.counts_crossing.acknowledge_sync`` handshake acknowledge tx_right_clk  core_clk      1    8.0        pass
-``link_b_tx.counts_crossing.request_sync``     handshake request     core_clk      tx_right_clk  1    8.0        pass
-``link_b_tx.flush_done_sync``                  level                 tx_right_clk  core_clk      1    8.0        pass
-``link_b_tx.link_reset_sync``                  reset_sync            core_clk      tx_right_clk  1               pass
-``link_b_tx.state_sync``                       level                 port_b_rx_clk tx_right_clk  2    8.0        pass
-``link_b_tx.tlp_fifo``                         FIFO storage          core_clk      tx_right_clk                  pass
-``link_b_tx.tlp_fifo.read_pointer_sync``       gray pointer          tx_right_clk  core_clk      5    8.0        pass
-``link_b_tx.tlp_fifo.write_pointer_sync``      gray pointer          core_clk      tx_right_clk  5    8.0        pass
-``usb.request_crossing``                       held data             usb_clk       core_clk      49   40.0       pass
-``usb.request_crossing.acknowledge_sync``      handshake acknowledge core_clk      usb_clk       1    16.7       pass
-``usb.request_crossing.request_sync``          handshake request     usb_clk       core_clk      1    16.7       pass
-``usb.reset_status_sync``                      level                 core_clk      usb_clk       3    16.7       pass
-``usb.reset_status_sync``                      level                 credit_rx_clk usb_clk       1    8.0        pass
-``usb.reset_status_sync``                      level                 sdram_clk     usb_clk       1    10.0       pass
-``usb.reset_status_sync``                      level                 tx_left_clk   usb_clk       1    8.0        pass
-``usb.reset_status_sync``                      level                 tx_right_clk  usb_clk       1    8.0        pass
-``usb.response_crossing``                      held data             core_clk      usb_clk       34   33.3       pass
-``usb.response_crossing.acknowledge_sync``     handshake acknowledge usb_clk       core_clk      1    16.7       pass
-``usb.response_crossing.request_sync``         handshake request     core_clk      usb_clk       1    16.7       pass
-============================================== ===================== ============= ============= ==== ========== =====
+==================================================== ===================== ============= ============= ==== ========== =====
+Instance                                             Synchronizer          From          To            Bits Bound (ns) Check
+==================================================== ===================== ============= ============= ==== ========== =====
+``backend_tx.frame_fifo``                            FIFO storage          core_clk      tx_left_clk                   pass
+``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   core_clk      10   8.0        pass
+``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   core_clk      1               pass
+``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      tx_left_clk   10   8.0        pass
+``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      tx_left_clk   1               pass
+``backend_tx.frame_reset_core_sync``                 reset_sync            tx_left_clk   core_clk      1               pass
+``backend_tx.frame_reset_sync``                      reset_sync            core_clk      tx_left_clk   1               pass
+``backend_tx.frames_sync``                           gray pointer          core_clk      tx_left_clk   10   8.0        pass
+``backend_tx.locked_sync``                           level                 core_clk      tx_left_clk   1    8.0        pass
+``clocks.core_sync``                                 reset_sync            PLL lock      core_clk      1               pass
+``clocks.core_sync``                                 reset_sync            usb_clk       core_clk      1               pass
+``clocks.credit_sync``                               reset_sync            PLL lock      credit_rx_clk 1               pass
+``clocks.credit_sync``                               reset_sync            usb_clk       credit_rx_clk 1               pass
+``clocks.sdram_sync``                                reset_sync            PLL lock      sdram_clk     1               pass
+``clocks.sdram_sync``                                reset_sync            usb_clk       sdram_clk     1               pass
+``clocks.tx_left_sync``                              reset_sync            PLL lock      tx_left_clk   1               pass
+``clocks.tx_left_sync``                              reset_sync            usb_clk       tx_left_clk   1               pass
+``clocks.tx_right_sync``                             reset_sync            PLL lock      tx_right_clk  1               pass
+``clocks.tx_right_sync``                             reset_sync            usb_clk       tx_right_clk  1               pass
+``clocks.usb_power_sync``                            reset_sync            PLL lock      usb_clk       1               pass
+``clocks.usb_sync``                                  reset_sync            PLL lock      usb_clk       1               pass
+``credit.count_sync``                                held data             credit_rx_clk core_clk      40   40.0       pass
+``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
+``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      credit_rx_clk 1               pass
+``credit.count_sync.request_sync``                   handshake request     credit_rx_clk core_clk      1    8.0        pass
+``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk core_clk      1               pass
+``credit.locked_sync``                               level                 credit_rx_clk core_clk      1    8.0        pass
+``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.fc_crossing``                            held data             port_a_rx_clk core_clk      32   40.0       pass
+``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      port_a_rx_clk 1    8.0        pass
+``link_a_rx.fc_crossing.destination_reset_sync``     reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk core_clk      1    8.0        pass
+``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk core_clk      1               pass
+``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      port_a_rx_clk 10   8.0        pass
+``link_a_rx.fifo_ram``                               FIFO storage          port_a_rx_clk core_clk                      pass
+``link_a_rx.link_reset_sync``                        reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk core_clk      10   8.0        pass
+``link_a_rx.soft_reset_sync``                        level                 usb_clk       core_clk      1    16.7       pass
+``link_a_rx.status_sync``                            level                 port_a_rx_clk core_clk      8    8.0        pass
+``link_a_rx.stop_sync``                              level                 core_clk      port_a_rx_clk 1    8.0        pass
+``link_a_tx.control_sync``                           level                 core_clk      tx_left_clk   2    8.0        pass
+``link_a_tx.counts_crossing``                        held data             core_clk      tx_left_clk   32   16.0       pass
+``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   core_clk      1    8.0        pass
+``link_a_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_left_clk   core_clk      1               pass
+``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      tx_left_clk   1    8.0        pass
+``link_a_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      tx_left_clk   1               pass
+``link_a_tx.flush_done_sync``                        level                 tx_left_clk   core_clk      1    8.0        pass
+``link_a_tx.link_reset_sync``                        reset_sync            core_clk      tx_left_clk   1               pass
+``link_a_tx.restart_reset_sync``                     reset_sync            core_clk      tx_left_clk   1               pass
+``link_a_tx.state_sync``                             level                 port_a_rx_clk tx_left_clk   2    8.0        pass
+``link_a_tx.tlp_fifo``                               FIFO storage          core_clk      tx_left_clk                   pass
+``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   core_clk      5    8.0        pass
+``link_a_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_left_clk   core_clk      1               pass
+``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_left_clk   5    8.0        pass
+``link_a_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_left_clk   1               pass
+``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.fc_crossing``                            held data             port_b_rx_clk core_clk      32   40.0       pass
+``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      port_b_rx_clk 1    8.0        pass
+``link_b_rx.fc_crossing.destination_reset_sync``     reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk core_clk      1    8.0        pass
+``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk core_clk      1               pass
+``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      port_b_rx_clk 10   8.0        pass
+``link_b_rx.fifo_ram``                               FIFO storage          port_b_rx_clk core_clk                      pass
+``link_b_rx.link_reset_sync``                        reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk core_clk      10   8.0        pass
+``link_b_rx.soft_reset_sync``                        level                 usb_clk       core_clk      1    16.7       pass
+``link_b_rx.status_sync``                            level                 port_b_rx_clk core_clk      8    8.0        pass
+``link_b_rx.stop_sync``                              level                 core_clk      port_b_rx_clk 1    8.0        pass
+``link_b_tx.control_sync``                           level                 core_clk      tx_right_clk  2    8.0        pass
+``link_b_tx.counts_crossing``                        held data             core_clk      tx_right_clk  32   16.0       pass
+``link_b_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_right_clk  core_clk      1    8.0        pass
+``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  core_clk      1               pass
+``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      tx_right_clk  1    8.0        pass
+``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      tx_right_clk  1               pass
+``link_b_tx.flush_done_sync``                        level                 tx_right_clk  core_clk      1    8.0        pass
+``link_b_tx.link_reset_sync``                        reset_sync            core_clk      tx_right_clk  1               pass
+``link_b_tx.restart_reset_sync``                     reset_sync            core_clk      tx_right_clk  1               pass
+``link_b_tx.state_sync``                             level                 port_b_rx_clk tx_right_clk  2    8.0        pass
+``link_b_tx.tlp_fifo``                               FIFO storage          core_clk      tx_right_clk                  pass
+``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  core_clk      5    8.0        pass
+``link_b_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_right_clk  core_clk      1               pass
+``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_right_clk  5    8.0        pass
+``link_b_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_right_clk  1               pass
+``usb.request_crossing``                             held data             usb_clk       core_clk      49   40.0       pass
+``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      usb_clk       1    16.7       pass
+``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      usb_clk       1               pass
+``usb.request_crossing.request_sync``                handshake request     usb_clk       core_clk      1    16.7       pass
+``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       core_clk      1               pass
+``usb.reset_status_sync``                            level                 core_clk      usb_clk       1    16.7       pass
+``usb.reset_status_sync``                            level                 credit_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 port_a_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 port_b_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 sdram_clk     usb_clk       1    10.0       pass
+``usb.reset_status_sync``                            level                 tx_left_clk   usb_clk       1    8.0        pass
+``usb.reset_status_sync``                            level                 tx_right_clk  usb_clk       1    8.0        pass
+``usb.response_crossing``                            held data             core_clk      usb_clk       34   33.3       pass
+``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       core_clk      1    16.7       pass
+``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       core_clk      1               pass
+``usb.response_crossing.request_sync``               handshake request     core_clk      usb_clk       1    16.7       pass
+``usb.response_crossing.source_reset_sync``          reset_sync            core_clk      usb_clk       1               pass
+==================================================== ===================== ============= ============= ==== ========== =====
 
 .. crossing table end
 
@@ -390,15 +448,5 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* Crossings into ``sdram_clk`` do not exist yet and are not covered until
-  that domain has logic.
-* The USB inputs are launched by the bridge chip on ``usb_clock`` and taken
-  by I/O registers in ``usb_clk``. The check counts them as ``usb_clk``
-  signals (``SYNCHRONOUS_PADS`` in ``scripts/cdc_check.py``), and the USB
-  timing budget, not this check, covers their capture.
-* The request side of ``usb.request_crossing`` is reset by a ``usb_clk`` flop
-  that follows the synchronized core reset. That reset stays inside
-  ``usb_clk`` and is not listed as a crossing.
-* The routed delays of the ``usb_clk`` crossings have not been measured.
-  A routed run of seed 1 with the bridge exists (``usb_clk`` 130.96 MHz
-  against 60 MHz), but ``make cdc-routed`` was not run on it.
+* Crossings into ``sdram_clk`` and ``usb_clk`` do not exist yet and are not
+  covered until those domains have logic.

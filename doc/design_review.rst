@@ -61,12 +61,12 @@ Findings
      - The receive clock stops and its side of a FIFO is reset, so the gray pointer clears several bits at once.
      - high
      - Each port FIFO resets in sequence, core side first, released on a synchronized ready from the link side.
-     - ``unit-host-link`` receiver test (clock stopped with a TLP partly published).
+     - ``unit-host-link`` receiver test (clock stopped with a TLP partly published). ``reset_port_a_rx`` (a soft reset and a stopped clock in mid-traffic) and ``reset_port_b_rx``. ``unit-host-link`` FIFO and handshake tests reset each side alone in mid-stream, and the planted one-sided resets fire their assertions.
    * - R9
      - Port A's relink resets the shared ``tx_left_clk`` domain and cuts a port B frame at symbol 300.
      - medium
      - Each host transmitter has its own link reset. The domain reset is used only at power-up and on PLL loss.
-     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink.
+     - ``error_link_loss`` (port A loses its link twice while both ports drain). ``unit-host-link`` transmitter relink. ``reset_tx_left`` resets the shared domain itself in mid-traffic, and the frames lost with the frame FIFO are replayed.
    * - R10
      - An SGL Segment descriptor that points to itself never ends.
      - medium
@@ -106,7 +106,7 @@ Findings
      - A corrupted back-end frame fails its CRC at the flash side, but the engine has freed the slot and reports success.
      - high
      - Every frame is numbered and held, with its slot, until the credit message's acknowledgement passes it, and is replayed on a rejection or an acknowledgement timeout. Success is posted only after every frame of the command is acknowledged.
-     - Back-end model, every check. ``unit-backend`` replay after a rejection and after a timeout. Top-level cases wait for the rewritten flash model.
+     - Back-end model, every check. ``unit-backend`` replay after a rejection and after a timeout. ``s3_payload_bit_flip``, ``backend_lost_start``, ``backend_abort_corrupt``, ``backend_replay_failing``, where the testbench also fails a status that arrives before its frames are acknowledged.
    * - S4
      - The receive clock stops while a passed TLP is being published, and the core waits for its missing beats.
      - high
@@ -115,33 +115,33 @@ Findings
    * - S5
      - A core reset loses the slots, the status queue and the counts, so the relink cannot restore them, and the back end sees false credit.
      - high
-     - The specification defines a core restart signalled on all three links. The back end's restart frame handshake is built, the host links' restart state is not.
-     - Back-end model, core reset at any point, check ``credit within the free buffers``. Not covered at the top level. Planned test: a core reset in mid-traffic on both ports, after which every command ends exactly once (resent by the bridge or failed), and the back-end credit never exceeds the flash side's buffers.
+     - The specification defines a core restart signalled on all three links. The host links send state 0x5, the bridge fails every command sent without a status, and the back end sends a restart frame.
+     - ``reset_core`` (a core reset in mid-traffic on both ports, every command ends exactly once), ``restart_sequence`` (T2, the flash side expects a number far from 1) and ``restart_flash_buffers`` (T4, the flash side holds complete and partial commands).
    * - T1
      - A duplicate counted as a rejection makes every frame go out twice while the acknowledgement still moves.
      - high
      - A frame behind the expected number is discarded and acknowledged again, never counted.
-     - Back-end model, bug ``duplicate_counted_as_rejection``.
+     - Back-end model, bug ``duplicate_counted_as_rejection``. Flash model loopback test. ``t1_duplicate_frames`` (full list): acknowledgements held past the timeout, 8 duplicates, 112 frames for 104 units.
    * - T2
      - Restart frames numbered 0 are discarded as out of sequence, and no data frame ever leaves.
      - medium
      - A restart frame with a good CRC is accepted whatever the expected number.
-     - Back-end model, bug ``restart_frame_needs_sequence``.
+     - Back-end model, bug ``restart_frame_needs_sequence``. The flash model expects a random number before the first restart frame in every top-level case. ``restart_sequence`` (a core restart at the top level while the flash side expects a number far from 1).
    * - T3
      - The acknowledgement timeout fires during an ordinary replay and replays frames already accepted.
      - medium
      - The timer restarts when a replay starts and holds while a replay is queued or running or the link trains. The timeout is at least five frame times.
-     - Back-end model, bug ``timer_runs_during_replay``. ``unit-backend`` timeout replay.
+     - Back-end model, bug ``timer_runs_during_replay``. ``unit-backend`` timeout replay, and the replay test's held acknowledgement (a timer planted to run during a replay is caught). ``t3_rejection_full_fifo``, which allows no timeout replay.
    * - T4
      - The freed count restarts at the full buffer count and over-credits the flash side.
      - medium
      - The count restarts from the buffers free after the discard of partial commands.
-     - Back-end model, bug ``freed_count_restarts_full``.
+     - Back-end model, bug ``freed_count_restarts_full``. Flash model loopback test (a planted full restart of the count is caught). ``restart_flash_buffers`` (a core restart at the top level with complete and partial commands in the flash buffers).
    * - T5
      - The abort frame's unit count overflows at 1024 units.
      - low
      - The abort frame carries the units sent in 11 bits.
-     - ``unit-backend`` abort header checks (below 1024 units only).
+     - ``unit-backend`` abort header checks (below 1024 units only). ``t5_abort_1024_units`` (full list) does not pass, see the README.
    * - T6
      - A core reset was called both a link loss and a restart.
      - low

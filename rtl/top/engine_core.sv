@@ -60,6 +60,7 @@ module engine_core
   input  logic [11:0]  credit_acknowledgement,
   input  logic [7:0]   credit_rejections,
   input  logic [3:0]   credit_restarts,
+  input  logic         frame_path_reset,
 
   output trace_event_t [BACKEND_TRACE_EVENTS-1:0] backend_trace_events,
 
@@ -232,6 +233,7 @@ module engine_core
     .credit_rejections      (credit_rejections),
     .credit_restarts        (credit_restarts),
     .ack_timeout            (engine_config.ack_timeout),
+    .frame_path_reset       (frame_path_reset),
     .credit_held            (backend_credit),
     .frames_sent            (),
     .frames_unacked         (frames_unacked),

@@ -73,8 +73,7 @@ module fourstate_tb;
   always #20003 osc_right = ~osc_right;
   always #8333 usb_clock = ~usb_clock;
 
-  // Repeat the credit message for 16 free buffers, every other field zero
-  // (check value 0x32)
+  // Repeat the credit message for 16 free buffers, every other field zero (check value 0x32)
   reg [63:0] credit_message = 64'hB500_1000_0000_0032;
   integer    credit_bit = 63;
 
