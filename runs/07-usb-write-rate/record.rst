@@ -48,11 +48,14 @@ Figure                                        Before                       After
 USB pin violations                            625                          0
 Refused strobes up to the paused readout      600                          1
 64-record readout, request to last host byte  not printed                  1026 bytes in 34.65 us, 29.6 MB/s
-``usb_bridge`` out of context, ``usb_clk``    not run                      145.58 MHz (target 80)
-``usb_bridge_ooc``, I/O registers as flops    not run                      171.00 MHz (target 80)
+``usb_bridge`` out of context, ``usb_clk``    not run                      164.12 MHz (target 80)
+``usb_bridge_ooc``, I/O registers as flops    not run                      143.12 MHz (target 80)
 ============================================= ============================ =================
 
-The out-of-context runs used seed 1 with ``core_clk`` at 67 MHz as well::
+The out-of-context figures are from the tree merged with ``main``, seed 1,
+with ``core_clk`` at 67 MHz as well (386.40 and 359.45 MHz). Before the
+merge, which changed ``sync_handshake``, the same runs gave 145.58 and
+171.00 MHz. The commands were::
 
   flow/ooc.sh usb_bridge usb_clk 80 core_clk 67
   OOC_EXTRA_SOURCES=tb/unit/control/usb_bridge_ooc.sv flow/ooc.sh usb_bridge_ooc usb_clk 80 core_clk 67
@@ -86,3 +89,22 @@ specification's 64-bit message (freed count 16, check value 0x32) it passes
 7 of 7, with the back end idle at 78 us. ``tb/fourstate/planted_x.sh``
 catches all three of its planted unknown values, ``usb_data_enable``
 included, since that plant now edits the driven bus line.
+
+Checks on the merged tree
+-------------------------
+
+================================= ===============================================
+Check                             Result
+================================= ===============================================
+``make lint``                     Verilator 0 errors, ``read_slang`` clean
+``make unit-control``             37 passed, 0 failed
+``make unit-models``              150 passed, 0 failed
+``make unit-backend``             all tests passed
+``make cdc``                      100 crossings, 0 failing, 6 of 6 planted faults caught
+``make fourstate``                7 passed, 0 failed
+``tb/fourstate/planted_x.sh``     3 passed, 0 failed
+================================= ===============================================
+
+``make unit`` as a whole passed before the merge and was not rerun after
+it. The top-level cases (``make test-ci``), synthesis and place and route
+were not run for this change.
