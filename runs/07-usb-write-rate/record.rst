@@ -105,6 +105,7 @@ Check                             Result
 ``tb/fourstate/planted_x.sh``     3 passed, 0 failed
 ================================= ===============================================
 
-``make unit`` as a whole passed before the merge and was not rerun after
-it. The top-level cases (``make test-ci``), synthesis and place and route
-were not run for this change.
+``tests/ci.list`` through ``tb/run_tests.py`` passed 34 of 34 on the merged
+tree. ``make unit`` as a whole passed before the merge and was not rerun
+after it. Synthesis, packing and place and route were not run for this
+change.
