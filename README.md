@@ -93,7 +93,7 @@ These are the known issues, each with its reason. Work may land with them.
 1. The trace unit, USB bridge and register bus are built and joined at the
    top level, and every run reads the end-of-run counters over the USB model
    and compares the trace ring with the engine's events
-   (`runs/07-trace-integration`). Review finding R12 is covered by
+   (`runs/08-trace-integration`). Review finding R12 is covered by
    `r12_trace_rate` (1.55 M records/s, no drop). Place and route with the
    trace unit was not run, so `sdram_clk` and `usb_clk` are constrained but
    their timing is not yet shown, and the capture's out-of-context timing
