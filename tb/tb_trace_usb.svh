@@ -65,6 +65,7 @@
     int group;
     if (dut.core_reset) begin
       core_clocks <= 0;
+      sink_was_up <= 1'b0;
     end else begin
       core_clocks <= core_clocks + 1;
       if (dut.trace_enable)
@@ -259,6 +260,11 @@
     end
     check(ring[0][63:56] == engine_pkg::TRACE_STARTED, $sformatf("record 0 has code 0x%02h, not the start record",
                                                      ring[0][63:56]));
+
+    if (core_restarts > 0) begin
+      $display("trace: ring not compared with the events, because a core restart starts the trace again");
+      return;
+    end
 
 `ifdef NETLIST
     $display("netlist: trace records not compared with events, because the netlist has no trace_events hierarchy");

@@ -54,8 +54,20 @@ completed. ``reset_sdram_clk`` failed, because no probe of the first
 ``sdram_clk`` access is written and that check ends the run, so the ring
 after an SDRAM reset was not compared.
 
-``make synth`` and ``make pack`` passed before the merge with the per-domain
-resets (33,969 LUT4, 22,375 flip-flops, 53
-DP16KD). Place and route with the trace unit was not run, and neither was the
+``make synth`` and ``make pack`` passed on the tree with the per-domain
+resets (33,920 LUT4, 22,388 flip-flops, 53 DP16KD), before the USB bridge's
+write strobe fix was merged. Place and route with the trace unit was not run, and neither was the
 out-of-context timing of the capture with its 17 sources (the earlier run
 used 14).
+
+The CI list before the merge with the per-domain resets passed 26 of 27
+cases, ``error_link_loss`` failing as above. On the tree with the resets, 29
+of the first 29 cases finished before the session ended with four failures:
+``error_link_loss``, and ``reset_core``, ``restart_sequence`` and
+``restart_flash_buffers`` on ``ACTIVE before LOAD MODE REGISTER`` from the
+SDRAM model. The testbench had taken the capture's view of the SDRAM domain,
+which reads as down while the core is in reset, for an SDRAM reset and told
+the model to expect a new initialisation. The probe now ignores the core's
+own reset, and the ring is not compared after a core restart, because the
+capture starts the trace again. That fix was run only on ``reset_core``.
+
