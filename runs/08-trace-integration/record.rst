@@ -61,8 +61,9 @@ out-of-context timing of the capture with its 17 sources (the earlier run
 used 14).
 
 The CI list before the merge with the per-domain resets passed 26 of 27
-cases, ``error_link_loss`` failing as above. On the tree with the resets, 29
-of the first 29 cases finished before the session ended with four failures:
+cases, ``error_link_loss`` failing as above. On the tree with the resets,
+before the USB bridge's strobe fix, 31 of 35 passed (1472 s on two
+processes) and four failed:
 ``error_link_loss``, and ``reset_core``, ``restart_sequence`` and
 ``restart_flash_buffers`` on ``ACTIVE before LOAD MODE REGISTER`` from the
 SDRAM model. The testbench had taken the capture's view of the SDRAM domain,
