@@ -55,23 +55,71 @@ module trace_capture
 
   assign free_entries = 5'(QUEUE_DEPTH) - occupancy;
 
-  // rank the events of this clock in source order
+  // Register the events, so that their ranking starts from flops, and keep
+  // the clock that each one arrived in for its timestamp.
+  logic [SOURCES-1:0]                 events_in_valid;
+  logic [SOURCES-1:0][EVENT_BITS-1:0] events_in;
+  logic [31:0]                        events_time;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      events_in_valid <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++)
+        events_in_valid[source] <= trace_events[source].valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int source = 0; source < SOURCES; source++)
+      events_in[source] <= trace_events[source][EVENT_BITS-1:0];
+    events_time <= timestamp;
+  end
+
+  // Rank the events of this clock in source order. The sources are counted
+  // in groups of four and the group counts added in a short chain, because
+  // one running sum over every source was the longest path of the core.
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (SOURCES + GROUP - 1) / GROUP;
+
   logic [SOURCES-1:0]    event_valid;
   logic [SOURCES-1:0]    event_accept;
   logic [COUNT_BITS-1:0] event_count;
   logic [COUNT_BITS-1:0] accept_count;
+  logic [GROUPS-1:0][2:0]            group_count;
+  logic [GROUPS:0][COUNT_BITS-1:0]   group_base;
+  logic [SOURCES-1:0][COUNT_BITS-1:0] rank;
 
   always_comb begin
-    logic [COUNT_BITS-1:0] rank;
-    rank         = '0;
-    accept_count = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      event_valid[source]  = trace_events[source].valid && trace_enable && !trace_clear;
-      event_accept[source] = event_valid[source] && !sink_down && (5'(rank) < free_entries);
-      rank         = rank + COUNT_BITS'(event_valid[source]);
-      accept_count = accept_count + COUNT_BITS'(event_accept[source]);
+    for (int source = 0; source < SOURCES; source++)
+      event_valid[source] = events_in_valid[source] && trace_enable && !trace_clear;
+
+    for (int group = 0; group < GROUPS; group++) begin
+      group_count[group] = '0;
+      for (int member = 0; member < GROUP; member++)
+        if (group * GROUP + member < SOURCES)
+          group_count[group] = group_count[group] + 3'(event_valid[group * GROUP + member]);
     end
-    event_count = rank;
+
+    group_base[0] = '0;
+    for (int group = 0; group < GROUPS; group++)
+      group_base[group + 1] = group_base[group] + COUNT_BITS'(group_count[group]);
+
+    for (int source = 0; source < SOURCES; source++) begin
+      rank[source] = group_base[source / GROUP];
+      for (int member = source - source % GROUP; member < source; member++)
+        rank[source] = rank[source] + COUNT_BITS'(event_valid[member]);
+      event_accept[source] = event_valid[source] && !sink_down && (5'(rank[source]) < free_entries);
+    end
+
+    // the accepted events are the first ones up to the free entries
+    event_count  = group_base[GROUPS];
+    if (sink_down)
+      accept_count = '0;
+    else if (5'(event_count) < free_entries)
+      accept_count = event_count;
+    else
+      accept_count = COUNT_BITS'(free_entries);
   end
 
   // per-source event stores
@@ -87,7 +135,7 @@ module trace_capture
       .clock         (clock),
       .write_enable  (event_accept[source]),
       .write_address (write_pointer[source]),
-      .write_data    (trace_events[source][EVENT_BITS-1:0]),
+      .write_data    (events_in[source]),
       .read_address  (read_pointer[source]),
       .read_data     (stored_event[source])
     );
@@ -108,7 +156,7 @@ module trace_capture
   logic               group_pop;
   logic               head_load;
 
-  assign group_push = accept_count != 0;
+  assign group_push = |event_accept;
 
   ram_distributed #(
     .WIDTH (SOURCES + 32),
@@ -117,7 +165,7 @@ module trace_capture
     .clock         (clock),
     .write_enable  (group_push),
     .write_address (group_write),
-    .write_data    ({event_accept, timestamp}),
+    .write_data    ({event_accept, events_time}),
     .read_address  (group_read),
     .read_data     ({group_sources, group_time})
   );

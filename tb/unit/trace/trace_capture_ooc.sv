@@ -1,11 +1,11 @@
-// Trace capture with fourteen sources, for out-of-context timing
+// Trace capture with seventeen sources, as at the top level, for out-of-context timing
 
 module trace_capture_ooc
   import engine_pkg::*;
 (
   input  logic                  clock,
   input  logic                  reset,
-  input  trace_event_t [13:0]   trace_events,
+  input  trace_event_t [16:0]   trace_events,
   input  logic                  trace_enable,
   input  logic                  trace_clear,
   input  logic                  sink_down,
@@ -15,9 +15,9 @@ module trace_capture_ooc
   output logic [31:0]           trace_dropped
 );
 
-  // ten port sources and four back-end sources
+  // ten port sources and seven back-end sources
   trace_capture #(
-    .SOURCES (14)
+    .SOURCES (17)
   ) capture (.*);
 
 endmodule
