@@ -1040,6 +1040,7 @@ module host_link_rx
 
   recovery_state_t recovery;
   logic [2:0]      drain_timer;
+  logic            link_up_last;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -1050,11 +1051,18 @@ module host_link_rx
       drain_timer        <= '0;
       rx_link_up         <= 1'b0;
       link_losses        <= '0;
+      link_up_last       <= 1'b0;
       dropped_tlps       <= '0;
       overflow_taken     <= '0;
     end else begin
       if (drain_timer != 3'd0)
         drain_timer <= drain_timer - 1'b1;
+
+      // Count every fall of rx_link_up as one loss. The link side can drop
+      // its link-up level a clock before its loss flag arrives.
+      link_up_last <= rx_link_up;
+      if (link_up_last && !rx_link_up)
+        link_losses <= link_losses + 1'b1;
 
       // count TLPs dropped for lack of space
       if (recovery != RESET_LINK && recovery != RELEASE && overflow_seen != overflow_taken) begin
@@ -1066,8 +1074,6 @@ module host_link_rx
         RUN: begin
           rx_link_up <= link_up_seen && !link_lost_seen && !clock_stopped;
           if (link_lost_seen || clock_stopped || soft_reset_seen || (retrain_request && rx_link_up)) begin
-            if (rx_link_up)
-              link_losses <= link_losses + 1'b1;
             rx_link_up   <= 1'b0;
             stop_request <= 1'b1;
             recovery     <= DRAIN;
