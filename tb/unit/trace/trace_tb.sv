@@ -144,6 +144,7 @@ module trace_tb;
   // totals. Event records must hold events in generated order.
   int     found_events;
   int     found_markers;
+  int     found_starts;
   longint marker_sum;
   longint timestamp_offset;
   string  ring_error;
@@ -156,6 +157,7 @@ module trace_tb;
     ring_error = "";
     found_events = 0;
     found_markers = 0;
+    found_starts = 0;
     marker_sum = 0;
     previous = longint'(first_event) - 1;
     offset_known = 1'b0;
@@ -170,6 +172,7 @@ module trace_tb;
         return;
       end
       if (code == TRACE_STARTED) begin
+        found_starts = found_starts + 1;
         if (record[127:64] != 64'h0 || record[55:32] != 24'h0) begin
           ok = 1'b0;
           ring_error = $sformatf("start record %0d has fields 0x%032h", i, record);
@@ -374,6 +377,63 @@ module trace_tb;
                       generated.size() - events_before_reset, found_events, marker_sum, trace_dropped - last_marker_total));
       check(trace_write_pointer < pointer_before + 1000 && trace_records == trace_write_pointer,
             $sformatf("ring emptied by the reset: %0d records after it, %0d before", trace_write_pointer, pointer_before));
+    end
+
+    // Clear in mid-capture
+    $display("%t clear during capture", $realtime);
+    load = SPARSE;
+    sparse_per_mille = 30;
+    core_clocks(3000);
+    begin
+      longint clear_cycle;
+      int pointer_at_clear;
+      int dropped_at_clear;
+      int first_after;
+      int after_clear;
+      int at_clear;
+      longint start_time;
+      logic [127:0] first_record;
+      pointer_at_clear = int'(trace_write_pointer);
+      dropped_at_clear = int'(trace_dropped);
+      @(negedge core_clk);
+      clear_cycle = core_cycle;
+      trace_clear = 1'b1;
+      @(negedge core_clk);
+      trace_clear = 1'b0;
+      core_clocks(4);
+      check(dropped_at_clear > 0 && trace_dropped == 0,
+            $sformatf("TRACE_DROPPED goes from %0d to 0 at the clear (%0d)", dropped_at_clear, trace_dropped));
+      core_clocks(20000);
+      load = QUIET;
+      core_clocks(3000);
+
+      // Split the events at the clear, where the clock of the clear itself may go either way
+      first_after = generated.size();
+      for (int i = 0; i < generated.size(); i++)
+        if (generated_cycle[i] >= clear_cycle) begin
+          first_after = i;
+          break;
+        end
+      after_clear = 0;
+      at_clear = 0;
+      foreach (generated_cycle[i]) begin
+        if (generated_cycle[i] > clear_cycle) after_clear = after_clear + 1;
+        if (generated_cycle[i] == clear_cycle) at_clear = at_clear + 1;
+      end
+
+      first_record = ring_record(0);
+      scan_ring(0, int'(trace_write_pointer), first_after, 1'b1, ok);
+      start_time = longint'(first_record[31:0]) - timestamp_offset;
+      check(ok && found_starts == 1 && found_markers == 0 && start_time >= clear_cycle,
+            $sformatf("after the clear record 0 is the only 0xFE record, written %0d clocks after the clear, %0d starts, %0d markers (%s)",
+                      start_time - clear_cycle, found_starts, found_markers, ring_error));
+      check(found_events >= after_clear && found_events <= after_clear + at_clear,
+            $sformatf("every event after the clear is recorded: %0d records, %0d events after it, %0d in its clock",
+                      found_events, after_clear, at_clear));
+      check(trace_write_pointer == 1 + found_events && trace_records == trace_write_pointer && trace_wraps == 0
+            && trace_dropped == 0,
+            $sformatf("ring restarts at the clear: write pointer %0d (%0d before), records %0d, wraps %0d, dropped %0d",
+                      trace_write_pointer, pointer_at_clear, trace_records, trace_wraps, trace_dropped));
     end
 
     $display("%s", sdram.summary());
