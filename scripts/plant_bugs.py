@@ -142,7 +142,8 @@ def mutate(row):
 def check(row, base, timeout):
     """Plant one row in its own copy and run its check there."""
     started = time.time()
-    caught = plant.plant(row["id"], os.path.join(base, row["id"]), row["file"], mutate(row), "make -s " + row["check"],
+    caught = plant.plant(row["id"], os.path.join(base, row["id"]), row["file"], mutate(row),
+                         "make -s TB_STOP_ON_FAIL=1 " + row["check"],
                          timeout=timeout, folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug")
     print(f"{row['id']}: {'caught' if caught else 'MISSED'} by '{row['check']}' ({time.time() - started:.0f} s)",
           flush=True)

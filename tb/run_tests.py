@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -83,23 +84,37 @@ def case_path(name):
     return os.path.join(ROOT, "tests", "cases", name + ".case")
 
 
-def run_case(binary, case, seed, log_dir, timeout):
-    """Run one case and give (ok, name, seed, summary line, seconds, log path)."""
+def run_case(binary, case, seed, log_dir, timeout, stop=None):
+    """Run one case and give (ok, name, seed, summary line, seconds, log path).
+
+    A set stop event ends the case, which then counts as failed."""
     name = os.path.basename(case)[:-len(".case")]
     log_path = os.path.join(log_dir, f"{name}{'' if seed is None else '_' + seed}.log")
     command = [binary, f"+case={case}"] + ([] if seed is None else [f"+seed={seed}"])
     started = time.time()
     if not os.path.exists(case):
         return False, name, seed, "case file missing", 0.0, log_path
+    if stop is not None and stop.is_set():
+        return False, name, seed, "not started, an earlier case failed", 0.0, log_path
+    stopped = False
     with open(log_path, "w", encoding="utf-8") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
-        try:
-            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = None
+        process = subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        code = None
+        while code is None and time.time() - started < timeout:
+            try:
+                code = process.wait(timeout=1)
+            except subprocess.TimeoutExpired:
+                if stop is not None and stop.is_set():
+                    stopped = True
+                    break
+        if code is None:
+            process.kill()
+            process.wait()
     seconds = time.time() - started
+    if stopped:
+        return False, name, seed, "stopped, an earlier case failed", seconds, log_path
     with open(log_path, encoding="utf-8", errors="replace") as log:
         lines = [line.rstrip("\n") for line in log]
     verdicts = [line for line in lines if RESULT.match(line)]
@@ -128,6 +143,8 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the existing binary")
     parser.add_argument("--build-only", action="store_true", help="build the testbench and stop")
     parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit per case in seconds")
+    parser.add_argument("--stop-on-fail", action="store_true",
+                        help="once a case fails, start no more cases and end the running ones (each counts as failed)")
     arguments = parser.parse_args()
 
     if arguments.build_only:
@@ -164,8 +181,9 @@ def main():
     passed = 0
     failed = 0
     started = time.time()
+    stop = threading.Event() if arguments.stop_on_fail else None
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_case, binary, case, seed, log_dir, arguments.timeout) for case, seed in entries]
+        futures = [pool.submit(run_case, binary, case, seed, log_dir, arguments.timeout, stop) for case, seed in entries]
         for done, future in enumerate(concurrent.futures.as_completed(futures), 1):
             ok, name, seed, verdict, seconds, log_path = future.result()
             if ok:
@@ -176,6 +194,9 @@ def main():
                   f" ({seconds:.1f} s)", flush=True)
             if not ok:
                 print(f"    log: {log_path}", flush=True)
+                if stop is not None and not stop.is_set():
+                    stop.set()
+                    print("stopping: a case failed and --stop-on-fail is set", flush=True)
     print(f"simulation wall time {time.time() - started:.0f} s")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

@@ -3,6 +3,7 @@
 PYTHON    ?= python3
 TB_BUILD  ?= build/tb
 TB_JOBS   ?= 6
+TB_STOP_ON_FAIL ?= 0
 UNIT_SEEDS ?= 1 2 3
 
 TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
@@ -18,7 +19,7 @@ tb-build:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --build-only
 
 test-ci:
-	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --list tests/ci.list
+	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) $(if $(filter 1,$(TB_STOP_ON_FAIL)),--stop-on-fail) --list tests/ci.list
 
 test-full:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --timeout 21600 --list tests/full.list
