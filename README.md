@@ -53,7 +53,7 @@ minutes on 15 cores.
 | `make unit` | unit tests of the link units, back end, command path, tag loop and testbench models |
 | `make test-ci` | the short top-level cases, in parallel |
 | `make synth`, `make pack` | whole-design synthesis and packing |
-| `make planted` | the planted bugs, each in its own copy of the tree |
+| `make planted` | the planted bugs, each in its own copy of the tree. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`) |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays, the bitstream, the four-state run and the netlist smoke test |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
@@ -135,8 +135,11 @@ These are the known issues, each with its reason. Work may land with them.
 8. The timing budgets of the LVDS links rest on assumed bridge, cable and
     flash-board figures, and the global clock insertion delay is not modelled
     by the open tools, so the SDRAM and USB budgets give ranges.
-9. Planted bug P01 was not caught by the CI tests. It is argued, not proved,
-    to be equivalent, because it only moves a withdrawal by one clock.
+9. Planted bugs P01 and P09 were not caught by the CI tests. Both are argued,
+    not proved, to be equivalent. P01 only moves a withdrawal by one clock.
+    P09 writes index 3 of three-entry arrays, which is ignored, and Yosys
+    gives the mutant exactly the cell counts of the original, but a SAT
+    equivalence run did not finish in 28 minutes. P12 was drawn in its place.
 10. A command withdrawn after its last unit has been acknowledged reports no
     unit sent, so no abort frame follows, although the flash side holds the
     whole command. Before that acknowledgement an abort frame is sent.
@@ -164,3 +167,8 @@ These are the known issues, each with its reason. Work may land with them.
     every clock can overtake a refused one. A full-rate launch with a replay
     of the bytes in flight reordered the readout in the control test
     (`runs/07-usb-write-rate`).
+15. Planted bug P10 (`credit_rx`, the good-message run restarting at 2
+    instead of 1) is not caught. All 34 cases of `test-ci` pass with it
+    (`scripts/plant_bugs.py run --only P10`). The rows P06 to P08 and P11 to
+    P14 were caught in runs of their own, and a whole `make planted` has not
+    been run since they were drawn.
