@@ -36,6 +36,10 @@ with a seed). The runner prints one line per case as it finishes and ends with
 `N passed, N failed`. It exits nonzero on any failing case and on any case
 that did not end with its own `PASS` line, so a crash, a wall-clock time-out
 (`--timeout`, 1800 s by default) or a build failure counts as a failure.
+With `--stop-on-fail` the runner starts no more cases after the first
+failure and ends the running ones, and each case stopped or not started
+counts as failed. `make test-ci TB_STOP_ON_FAIL=1` passes it, and the planted
+bug runs use it so that a caught row ends early.
 
 A simulation ends with one line `PASS <case> seed <n>` or
 `FAIL <case> seed <n>: <reason>`, followed by `N passed, N failed` for the
