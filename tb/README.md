@@ -98,6 +98,10 @@ comment. An unknown key or a value that does not parse fails the run.
 | `timeout_us` | 2000 | simulated time limit of the run |
 | `link_up_timeout_us` | 400 | simulated time by which the links must be up |
 | `drain_us` | 60 | simulated time allowed for the back end, late completions and a forced retrain to settle (up to six times this) |
+| `trace_readout` | 1 | 1 reads the whole trace ring over USB at the end of the run and compares it with the events, 0 checks only the trace registers and the writer rate |
+| `trace_readouts_during` | 0 | readouts of the new part of the ring while the traffic runs |
+| `trace_readout_every_us` | 100 | time between those readouts |
+| `expect_refreshes` | | fewest SDRAM refreshes that `SDRAM_STATUS` must count at the end |
 | `flash_expected` | random | the number that the flash side expects before the first restart frame |
 | `flash_restarts` | random | the flash side's restart count before the first restart frame |
 | `flip_frame` | | list of data frames, counted on the wire from 1, that get one payload bit flipped |
@@ -124,9 +128,10 @@ clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
 A `domain_reset` entry names a domain by its clock, in the bit order of
 `SOFT_RESET`: `core_clk`, `port_a_rx_clk`, `port_b_rx_clk`, `tx_left_clk`,
 `tx_right_clk`, `credit_rx_clk`, `sdram_clk` and `usb_clk`. Mode `soft`, the
-default, sets the domain's `SOFT_RESET` bit for 16 `usb_clk` cycles. Until the
-USB bridge drives it, the testbench does this by a `force` on the `soft_reset`
-net of `fetch_engine_top`. Mode `pin` stops the reset source at the pins for
+default, writes the domain's bit to `SOFT_RESET` over the USB chip model,
+which holds the domain in reset for 16 `usb_clk` cycles. For `usb_clk` the
+testbench queues a read of `ID` right after the write, so that RXF# is low
+when the domain leaves reset. Mode `pin` stops the reset source at the pins for
 `domain_reset_duration_ns`, and exists only where a domain has a source of its
 own:
 
@@ -155,7 +160,8 @@ the access is not taken in that clock or does not come within
 | `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the lane marker and status word that end the bridge's last training block, with no framing error |
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
-| `sdram_clk`, `usb_clk` | none yet | the run fails, because the unit behind the domain is not built |
+| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D02` with status 0 |
+| `sdram_clk` | none yet | the run fails, because no probe of the SDRAM domain is written |
 
 `make reset-probe-faults` (`tb/reset_probe_faults.sh`) runs one reset case on
 an edited copy of the tree for each planted fault and passes only if the
@@ -340,9 +346,68 @@ When the time limit is reached, the testbench prints these counters, each
 port's `commands_active`, the bridges' flow-control counts and the flash
 side's alignment, to show where traffic stopped.
 
+The testbench then reads the same figures over the USB chip model, and a
+read that times out or is not answered with status 0 fails the run:
+
+| Register | Expected |
+|---|---|
+| `TAGS_FREE_A`, `TAGS_FREE_B` | 32 |
+| `CREDIT_FREE_A`, `CREDIT_FREE_B` | 352 |
+| `SLOTS_FREE` | `0x0808` |
+| `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
+| `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge |
+| `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
+
 The throughput line gives the back-end payload of each port over the time
 from the first command to the last frame. With `target_mbps` set, a lower
 total fails the run.
+
+## Trace comparison
+
+The testbench records every valid entry of `dut.trace_events` in each core
+clock while `TRACE_CONTROL` enables the trace, with the capture's timestamp of
+that clock, and sorts the events into three source groups: port A, port B and
+the back end. When the run has drained, it waits until `TRACE_RECORDS` stops
+changing and reads `TRACE_RECORDS`, `TRACE_WRITE_POINTER`, `TRACE_WRAPS`,
+`TRACE_DROPPED` and `SDRAM_STATUS` over USB. With `trace_readout 1` it reads
+the ring up to the write pointer in readouts of 256 records, and checks:
+
+* record 0 is the start record and no other start record follows,
+* every event record equals, all 16 bytes, the next event of its source group
+  in the order seen, where the events that it skips count as not recorded,
+* each drop marker's total equals the sum of the markers so far,
+* the events not recorded equal the markers' total and `TRACE_DROPPED`, and
+  the event records plus `TRACE_DROPPED` equal the events seen,
+* `TRACE_RECORDS` equals the write pointer and the records read, and
+  `TRACE_WRAPS` is 0.
+
+The events are also checked against the models: the command-ended events of
+each port equal the status entries of the scoreboard and its link-down events
+the losses that the bridge saw. Without any injected error or link loss, the
+read-done events of each port equal the reads that the host answered, and
+without a link loss the poisoned, unsuccessful and timeout events equal the
+injected poisoned, bad-status and dropped completions.
+
+When the capture sees the `sdram_clk` domain go down
+(`dut.trace.sdram_up_seen` falls), the ring is empty afterwards and records
+already handed to the SDRAM side are lost uncounted. The testbench therefore
+drops from its expectations every event already handed over, keeps the
+events still queued and those that follow, empties what it has read of the
+ring, notes `TRACE_DROPPED` at that clock as the base of the markers' totals,
+and calls `sdram.expect_reinitialise()`. The ring must then begin with the
+start record, and every check above applies to the events after the cut.
+
+The testbench also times every record that the capture hands to the SDRAM
+side. Two records less than five core clocks apart, or an average writer rate
+above 160 MB/s from the first event to the last record, fail the run. The
+line `trace: ... records/s` gives the rate and the ring depth in seconds at it.
+
+Note that the comparison takes the expected events from the engine's own
+trace event ports. It checks capture, queue, drops, ring and readout exactly,
+but it checks the events themselves only through the counts above. The
+position of each drop within its marker interval is not checked, only the
+totals. A readout costs about 0.55 us of simulated time per record, so a
+case that records thousands of events sets `trace_readout 0`.
 
 ## Measured runs
 
@@ -402,7 +467,16 @@ The four-state run passes, see below.
 
 ## SDRAM and USB chip models
 
-`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM on the device pins. It
+`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM on the device pins
+(`sdram` in `tb_top`), and `tb/models/usb_chip_model.sv` is the USB FIFO
+bridge chip on the USB pins (`chip`). The top-level testbench shortens the
+SDRAM power-up wait to 2000 clocks (20 us) through the parameter
+`SDRAM_POWER_UP_CLOCKS` of `fetch_engine_top`, in the testbench only, and a
+netlist run keeps the full 20000 clocks. No extra clock delay is placed in
+`tb_top`, because the model's own `CLOCK_DELAY_PS` of 3.3 ns is the board's
+clock path on which the controller's fourth read edge relies.
+
+`tb/models/sdram_model.sv` is a 16M x 32 SDR SDRAM. It
 stores words sparsely, indexed by word address `{row, bank, column}`, so word
 `w` of the specification's SDRAM mapping is index `w`. It takes commands on
 `sdram_clock` delayed by `CLOCK_DELAY_PS` and checks every figure of the
