@@ -256,6 +256,7 @@ module tb_top;
       "flash_ppm":              flash_ppm = number;
       "lane_skew_ps":           lane_skew_ps = number;
       "flash_buffers":          flash_buffers = number;
+      "credit_short_runs_us":   flash.short_runs_ns = 1000 * number;
       "free_delay_ns":          free_delay_ns = number;
       "expect_reads_in_flight": expect_reads_in_flight = number;
       "expect_commands_queued": expect_commands_queued = number;
@@ -717,9 +718,11 @@ module tb_top;
       @(posedge usb_clock);
       soft_reset_value = 8'(1 << domain);
       force dut.soft_reset = soft_reset_value;
+      if (domain == 5) flash.credit_receiver_reset();
       repeat (16) @(posedge usb_clock);
       release dut.soft_reset;
       soft_reset_value = '0;
+      if (domain == 5) flash.credit_receiver_reset();
     end else begin
       case (domain)
         1: bridge_a.link_loss(0, reset_duration_ns);

@@ -33,6 +33,7 @@ module flash_model (
   bit  allow_cut_frames = 1'b0;
   int  initial_expected = -1;
   int  initial_restarts = -1;
+  int  short_runs_ns = 0;
 
   // Faults injected on request. Data and abort frames are counted on the
   // wire from 1, replayed copies included.
@@ -226,6 +227,8 @@ module flash_model (
 
   // Check that nothing was left unsent, unaccepted or not injected
   function automatic void final_check();
+    if (aligned && training_exits == 0)
+      report_error("the back end never left training, so the credit lock check did not run");
     if (restarted && expected != distance(0, highest + 1))
       report_error($sformatf("the engine numbered frames up to %0d, the flash side expects %0d", highest,
                              expected));
@@ -262,6 +265,61 @@ module flash_model (
     return total;
   endfunction
 
+  // Credit messages as sent, newest last, for the lock check. A message
+  // counts as good only if the credit clock ran and the credit receiver was
+  // not reset while it was sent.
+  localparam int  LOCK_GOOD = 4;
+  localparam int  MESSAGE_RECORD = 64;
+  localparam real LOCK_LATENCY_PS = 28000.0;
+
+  real message_last_bit[$];
+  bit  message_counted[$];
+  bit  receiver_reset_seen = 1'b0;
+  bit  engine_training = 1'b0;
+  int  training_exits = 0;
+  real lock_margin = 1.0e15;
+  real short_runs_until = 0.0;
+  int  short_run = 0;
+
+  function automatic void credit_receiver_reset();
+    receiver_reset_seen = 1'b1;
+  endfunction
+
+  // Check that four consecutive good messages had reached the engine before
+  // it left training. The symbol is taken up to one poll after it arrived,
+  // so the check errs on the lenient side.
+  function automatic void check_training_exit(input logic [43:0] symbol);
+    real limit;
+    int  newest;
+    int  oldest;
+    int  run;
+    real margin;
+    limit = $realtime - LOCK_LATENCY_PS;
+    training_exits = training_exits + 1;
+
+    // find the run of good messages whose last bit left before the limit
+    newest = message_last_bit.size() - 1;
+    while (newest >= 0 && message_last_bit[newest] > limit) newest = newest - 1;
+    oldest = newest;
+    while (oldest >= 0 && message_counted[oldest]) oldest = oldest - 1;
+    oldest = oldest + 1;
+    run = newest - oldest + 1;
+
+    if (run < LOCK_GOOD) begin
+      report_error($sformatf("back end sent %h to leave training after a run of %0d good credit messages, %0d needed",
+                             symbol, run, LOCK_GOOD));
+      return;
+    end
+    margin = limit - message_last_bit[oldest + LOCK_GOOD - 1];
+    if (oldest > 0 || message_last_bit.size() < MESSAGE_RECORD) begin
+      if (margin < lock_margin) lock_margin = margin;
+      $display("%t flash: back end left training %0.1f ns after the fourth of %0d good credit messages, margin %0.1f ns",
+               $realtime, (margin + LOCK_LATENCY_PS) / 1000.0, run, margin / 1000.0);
+    end else begin
+      $display("%t flash: back end left training after at least %0d good credit messages", $realtime, run);
+    end
+  endfunction
+
   // Back-end receiver
   link_deserializer #(.LANES(11)) deserializer (.clock(link_clock), .data(link_data));
 
@@ -293,6 +351,7 @@ module flash_model (
     frame_state = FRAME_IDLE;
     unknown_symbols = 0;
     training_run = 0;
+    engine_training = 1'b0;
     deserializer.restart();
   endfunction
 
@@ -592,6 +651,7 @@ module flash_model (
     end else if (symbol == MARKER) begin
       if (training_run >= 6) begin
         training_blocks = training_blocks + 1;
+        engine_training = 1'b1;
         blocks_since_replay = blocks_since_replay + 1;
         if (restarted) retraining_blocks = retraining_blocks + 1;
       end
@@ -612,7 +672,9 @@ module flash_model (
       if (check_position == 6 && check_blocks > 1) begin
         checking = 1'b0;
         aligned = 1'b1;
+        engine_training = 1'b1;
         alignments = alignments + 1;
+        if (alignments == 1) short_runs_until = $realtime + 1000.0 * short_runs_ns;
         note("receiver aligned");
       end
       check_position = (check_position + 1) % 7;
@@ -630,6 +692,10 @@ module flash_model (
     case (frame_state)
       FRAME_IDLE: begin
         take_training(symbol);
+        if (engine_training && (symbol == IDLE || symbol[43:36] == 8'hFB)) begin
+          engine_training = 1'b0;
+          check_training_exit(symbol);
+        end
         if (symbol == IDLE || symbol == TRAINING || symbol == MARKER) begin
           unknown_symbols = 0;
         end else if (symbol[43:36] == 8'hFB && symbol[27:0] == 28'h0 && symbol[35:32] inside {4'h1, 4'h2, 4'h3}) begin
@@ -739,6 +805,7 @@ module flash_model (
   longint      covered;
   int          freed;
   int          message_restarts;
+  bit          clock_ran;
 
   function automatic logic [7:0] message_crc(input logic [47:0] fields);
     logic [7:0] crc;
@@ -768,17 +835,39 @@ module flash_model (
         message[63:8] = {CREDIT_SYNC, 16'(freed), 12'(ack), 8'(rejections), 4'(restart_count), 8'h00};
         message[7:0] = message_crc(message[55:8]);
         message_good = 1'b1;
-        if (drop_message()) begin
+        // Spoil every fourth message for a while after the first alignment,
+        // so that only a receiver locking early can lock then.
+        if ($realtime >= short_runs_until) begin
+          short_run = 0;
+        end else if (short_run == LOCK_GOOD - 1) begin
+          message[7:0] = ~message[7:0];
+          message_good = 1'b0;
+          short_run = 0;
+        end else begin
+          short_run = short_run + 1;
+        end
+        if (message_good && drop_message()) begin
           message[7:0] = ~message[7:0];
           message_good = 1'b0;
           note("credit message dropped");
         end
       end
+      clock_ran = 1'b1;
       for (int slot = 63; slot >= 0; slot--) begin
         #(edge_time - $realtime);
         if ($realtime >= credit_clock_stop_until) clock_line = ~clock_line;
+        else clock_ran = 1'b0;
         data_line = message[slot];
         edge_time = edge_time + NOMINAL_UI_PS / (1.0 + ppm * 1.0e-6);
+      end
+
+      // record the message for the lock check
+      message_last_bit.push_back(edge_time - NOMINAL_UI_PS / (1.0 + ppm * 1.0e-6));
+      message_counted.push_back(message_good && clock_ran && !receiver_reset_seen);
+      receiver_reset_seen = 1'b0;
+      if (message_last_bit.size() > MESSAGE_RECORD) begin
+        void'(message_last_bit.pop_front());
+        void'(message_counted.pop_front());
       end
 
       // publish what the engine can now know

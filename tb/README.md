@@ -103,6 +103,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `reject_repeat` | | `frame:times`, the data frame at that count on the wire and its copies are rejected this many times |
 | `ack_hold` | | list of `time_us:duration_us` during which the acknowledgement field stays where it was |
 | `credit_drop` | | list of `time_us:count`, that many credit messages from that time on fail their CRC-8 |
+| `credit_short_runs_us` | 0 | for this long after the flash side first aligns, every fourth credit message fails its CRC-8 |
 | `expect_duplicates` | 0 | fewest duplicate frames that the flash side must discard |
 | `expect_rejections` | 0 | fewest rejections that the flash side must count |
 | `expect_training_blocks` | 0 | fewest back-end training blocks after the first restart frame |
@@ -222,7 +223,39 @@ injects itself, and fails the run on any of these breaches:
 * a unit index out of order within a command, or an abort frame whose count
   of units sent differs from the units accepted,
 * a CRC error, a training symbol inside a frame, or a symbol outside a frame
-  that the model did not cause.
+  that the model did not cause,
+* an end of training (the first idle or start symbol after a training block)
+  before four consecutive good credit messages could have reached the engine.
+
+The last check keeps the last 64 credit messages as sent, each with the time
+at which its last bit left and whether it was good. A message counts as bad
+when its CRC-8 was spoiled, when the credit lane or the credit clock was
+stopped during it, or when the testbench reset `credit_rx_clk` through
+`SOFT_RESET` during it. When the back end leaves training at time `t`, the run
+of good messages whose last bit left by `t - 28 ns` must be at least four long.
+The bound is derived as follows.
+
+| Step | Delay at least |
+|---|---|
+| the fourth message of the run is decoded, at the earliest when its last bit is in | 0 |
+| `credit.locked_sync` brings the lock into `core_clk` through two flops | 20 ns, one `core_clk` period |
+| `backend_tx.locked_sync` brings it into `tx_left_clk` through two flops | 8 ns, one transmit clock |
+| the training block on the wire finishes whole | 0 |
+
+The observed time is later than the launch at the engine's pins by the
+model's deserializer and its 8 ns poll, so the check errs on the lenient
+side by up to about 12 ns. A message takes 128 ns, so a receiver that
+locked after three messages is caught whenever the run is short.
+
+In the ordinary cases the flash side sends good messages during the whole
+eye search of the credit receiver, and every end of training in the CI list
+follows a run of more than 64 good messages. The receiver restarts its
+message count when it enters alignment, which the flash side cannot see, so
+there the check cannot tell a receiver that locks after three messages from
+a correct one. `credit_short_runs_us` therefore spoils every fourth message
+for a while after the flash side first aligns. During that time only a
+receiver that locks early can lock, and it fails the check. Case
+`credit_lock_runs` of the CI list uses it.
 
 A status entry is checked against the flash side as it arrives at the bridge
 model. A success needs every unit of the command accepted and a credit message
