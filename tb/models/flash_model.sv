@@ -277,7 +277,6 @@ module flash_model (
   bit  receiver_reset_seen = 1'b0;
   bit  engine_training = 1'b0;
   int  training_exits = 0;
-  real lock_margin = 1.0e15;
   real short_runs_until = 0.0;
   int  short_run = 0;
 
@@ -312,7 +311,6 @@ module flash_model (
     end
     margin = limit - message_last_bit[oldest + LOCK_GOOD - 1];
     if (oldest > 0 || message_last_bit.size() < MESSAGE_RECORD) begin
-      if (margin < lock_margin) lock_margin = margin;
       $display("%t flash: back end left training %0.1f ns after the fourth of %0d good credit messages, margin %0.1f ns",
                $realtime, (margin + LOCK_LATENCY_PS) / 1000.0, run, margin / 1000.0);
     end else begin

@@ -249,7 +249,8 @@ locked after three messages is caught whenever the run is short.
 
 In the ordinary cases the flash side sends good messages during the whole
 eye search of the credit receiver, and every end of training in the CI list
-follows a run of more than 64 good messages. The receiver restarts its
+followed a run of at least 63 good messages, which is as far as the record
+reaches. The receiver restarts its
 message count when it enters alignment, which the flash side cannot see, so
 there the check cannot tell a receiver that locks after three messages from
 a correct one. `credit_short_runs_us` therefore spoils every fourth message
