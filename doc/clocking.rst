@@ -27,8 +27,8 @@ Clock             MHz Source                                                    
 ``port_a_rx_clk`` 125 ``port_a_rx_clock`` (N6, PCLKT7_0), ECLKSYNCB, CLKDIVF              ECLKSYNC1_BK7 X0/Y46, CLKDIV1 X0/Y46, DCCA X3/Y46/LDCC1                          1188
 ``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
 ``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
-``sdram_clk``     100 PLL_UL CLKOS                                                        none, no logic yet                                                               0
-``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       none, no logic yet                                                               0
+``sdram_clk``     100 PLL_UL CLKOS                                                        not yet routed with the trace unit                                               1703
+``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       seed 1 routed, sites not recorded                                                325
 ================= === =================================================================== ================================================================================ =========
 
 Each 125 MHz clock has a 250 MHz edge clock that drives the gearing cells of its
@@ -36,7 +36,8 @@ lanes. ``tx_left_edge`` reaches bank 6 and bank 7 on ECLK0 (ECLKBUF0 at
 X0/Y47 and X0/Y46), ``tx_right_edge`` reaches bank 2 on ECLK0, the two receive
 edge clocks use ECLK1 of banks 7 and 2, and ``credit_rx_edge`` (PLL_LL CLKOP)
 uses ECLK1 of bank 6 through its own ECLKSYNCB (ECLKSYNC1_BK6 at X0/Y47).
-``sdram_clock_shifted`` (PLL_UL CLKOS3) drives only the SDRAM clock pin.
+``sdram_clock`` is forwarded from ``sdram_clk`` by the ODDRX1F in its own I/O
+cell, so PLL_UL CLKOS3 is not used.
 
 ``core_clk``, ``sdram_clk`` and ``tx_left_clk`` come from one VCO, so their
 edges keep a fixed relation. The design does not rely on it. Every crossing
@@ -247,6 +248,31 @@ Instance                                             Synchronizer          From 
 ``link_b_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_right_clk  core_clk      1               pass
 ``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_right_clk  5    8.0        pass
 ``link_b_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_right_clk  1               pass
+``trace.core_in_sdram``                              reset_sync            core_clk      sdram_clk     1               pass
+``trace.initialised_in_usb``                         level                 sdram_clk     usb_clk       1    10.0       pass
+``trace.readout_fifo``                               FIFO storage          sdram_clk     usb_clk                       pass
+``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       sdram_clk     10   10.0       pass
+``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       sdram_clk     1               pass
+``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     usb_clk       10   10.0       pass
+``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     usb_clk       1               pass
+``trace.record_fifo``                                FIFO storage          core_clk      sdram_clk                     pass
+``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     core_clk      5    10.0       pass
+``trace.record_fifo.read_reset_sync``                reset_sync            sdram_clk     core_clk      1               pass
+``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      sdram_clk     5    10.0       pass
+``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      sdram_clk     1               pass
+``trace.request_sync``                               held data             usb_clk       sdram_clk     38   20.0       pass
+``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     usb_clk       1    10.0       pass
+``trace.request_sync.destination_reset_sync``        reset_sync            sdram_clk     usb_clk       1               pass
+``trace.request_sync.request_sync``                  handshake request     usb_clk       sdram_clk     1    10.0       pass
+``trace.request_sync.source_reset_sync``             reset_sync            usb_clk       sdram_clk     1               pass
+``trace.sdram_in_core``                              reset_sync            sdram_clk     core_clk      1               pass
+``trace.sdram_in_usb``                               reset_sync            sdram_clk     usb_clk       1               pass
+``trace.status_sync``                                held data             sdram_clk     core_clk      103  40.0       pass
+``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      sdram_clk     1    10.0       pass
+``trace.status_sync.destination_reset_sync``         reset_sync            core_clk      sdram_clk     1               pass
+``trace.status_sync.request_sync``                   handshake request     sdram_clk     core_clk      1    10.0       pass
+``trace.status_sync.source_reset_sync``              reset_sync            sdram_clk     core_clk      1               pass
+``trace.usb_in_sdram``                               reset_sync            usb_clk       sdram_clk     1               pass
 ``usb.request_crossing``                             held data             usb_clk       core_clk      49   40.0       pass
 ``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      usb_clk       1    16.7       pass
 ``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      usb_clk       1               pass

@@ -769,7 +769,16 @@ Ring
 4,194,303 to 0, and ``TRACE_WRAPS`` counts the wraps. A record is in the ring
 when the write pointer has passed it, so you read the ring up to the write
 pointer. The writer never waits for the reader, so records older than one
-ring are overwritten. The ring holds 0.42 s at the 160 MB/s peak.
+ring are overwritten.
+
+The ring holds 4,194,304 x 16 bytes (67.1 MB), which is 0.42 s at the
+160 MB/s peak. Traffic at the full host rate records far less than that,
+because a read is recorded once and not per completion. The full-rate run
+``full_both_640`` (both ports, 673 MB/s of payload) wrote 17,563 records
+(``TRACE_RECORDS``) in 11.1 ms, which is 1.58 million records a second
+(25.3 MB/s), so the ring holds 2.65 s at that rate. The case
+``r12_trace_rate``, with 64-byte completions at 668 MB/s, gave 1.55 million
+records a second (2.7 s).
 
 Records are written in pairs, one burst of eight words holding an even record
 and the odd record after it. A record that has waited 64 ``sdram_clk`` cycles
@@ -847,10 +856,7 @@ With CAS latency 3 the SDRAM drives read word 0 after its clock edge two
 clocks after the READ and holds it until after the next edge. Counting the
 timing budget's read edge 2 from that edge, the controller takes word 0 on
 the fourth ``sdram_clk`` edge after the edge that launches the READ from its
-I/O register, and one word on every edge after that. The SDRAM timing budget
-names the fifth edge because it counts from the edge CL clocks after the
-READ, which is one edge late for the data sheet's definition of CAS latency.
-The fourth edge relies on the delay of the board and pads, so a testbench
+I/O register, and one word on every edge after that. The fourth edge relies on the delay of the board and pads, so a testbench
 must give it too. The testbench's SDRAM model, which changes each word tOH
 after its clock edge, lines up with the fourth edge when ``sdram_clock``
 reaches it 3.3 ns late (the budget's clock path). Without that delay each
@@ -1023,7 +1029,7 @@ Clocks
 Clock               Frequency  Source
 =================== ========== ==========================================================
 ``core_clk``        50 MHz     PLL_UL from ``osc_left`` (VCO 500 MHz)
-``sdram_clk``       100 MHz    PLL_UL, and a phase-shifted copy forwarded to ``sdram_clock``
+``sdram_clk``       100 MHz    PLL_UL, forwarded to ``sdram_clock`` by an ODDRX1F at 180 degrees
 ``usb_clk``         60 MHz     ``usb_clock``
 ``port_a_rx_clk``   125 MHz    ``port_a_rx_clock`` through bank 7 ECLKSYNCB and CLKDIVF
 ``port_b_rx_clk``   125 MHz    ``port_b_rx_clock`` through bank 2 ECLKSYNCB and CLKDIVF
