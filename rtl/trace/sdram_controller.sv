@@ -196,16 +196,19 @@ module sdram_controller #(
   // Keep the chip deselected through the power-up wait, as in reset.
   always_comb begin
     next_command = state == POWER_UP ? COMMAND_INHIBIT : COMMAND_NOP;
-    next_bank    = request_bank;
+    next_bank    = 2'b00;
     next_address = '0;
     if (issue_activate) begin
       next_command = COMMAND_ACTIVE;
+      next_bank    = request_bank;
       next_address = request_row;
     end else if (issue_read || issue_write) begin
       next_command = issue_write ? COMMAND_WRITE : COMMAND_READ;
+      next_bank    = request_bank;
       next_address = {4'b0000, request_column};
     end else if (issue_precharge) begin
       next_command = COMMAND_PRECHARGE;
+      next_bank    = request_bank;
     end else if (issue_precharge_all) begin
       next_command = COMMAND_PRECHARGE;
       next_bank    = 2'b00;

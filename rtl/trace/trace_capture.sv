@@ -57,22 +57,24 @@ module trace_capture
 
   // Register the events, so that their ranking starts from flops, and keep
   // the clock that each one arrived in for its timestamp.
-  logic [SOURCES-1:0]                 events_in_valid;
-  logic [SOURCES-1:0][EVENT_BITS-1:0] events_in;
-  logic [31:0]                        events_time;
+  logic [SOURCES-1:0]         incoming_valid;
+  logic [SOURCES-1:0]         events_in_valid;
+  trace_event_t [SOURCES-1:0] events_in;
+  logic [31:0]                events_time;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : incoming
+    assign incoming_valid[source] = trace_events[source].valid;
+  end
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
+    if (reset)
       events_in_valid <= '0;
-    end else begin
-      for (int source = 0; source < SOURCES; source++)
-        events_in_valid[source] <= trace_events[source].valid;
-    end
+    else
+      events_in_valid <= incoming_valid;
   end
 
   always_ff @(posedge clock) begin
-    for (int source = 0; source < SOURCES; source++)
-      events_in[source] <= trace_events[source][EVENT_BITS-1:0];
+    events_in   <= trace_events;
     events_time <= timestamp;
   end
 
@@ -135,7 +137,7 @@ module trace_capture
       .clock         (clock),
       .write_enable  (event_accept[source]),
       .write_address (write_pointer[source]),
-      .write_data    (events_in[source]),
+      .write_data    (events_in[source][EVENT_BITS-1:0]),
       .read_address  (read_pointer[source]),
       .read_data     (stored_event[source])
     );
