@@ -81,6 +81,9 @@ def prepare_netlist(json_path, build_dir):
     missing = []
     for cell_type in sorted(counts, key=lambda name: -counts[name]):
         owner = owners.get(cell_type)
+        if cell_type == "$scopeinfo":
+            print(f"  {cell_type:18} {counts[cell_type]:7}  no logic, deleted before the netlist is written")
+            continue
         if owner is None:
             where = "no model"
         elif owner.startswith(ROOT + os.sep):
@@ -102,7 +105,7 @@ def prepare_netlist(json_path, build_dir):
     print(f"netlist: writing {verilog}", flush=True)
     started = time.time()
     result = subprocess.run(["yosys", "-q", "-l", os.path.join(build_dir, "write_verilog.log"), "-p",
-                             f"read_json {copy}; write_verilog -noattr {verilog}.partial"],
+                             f"read_json {copy}; delete t:$scopeinfo; write_verilog -noattr {verilog}.partial"],
                             cwd=ROOT, env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:
         fail(f"yosys could not write the Verilog netlist, see {build_dir}/write_verilog.log")
