@@ -55,5 +55,9 @@ plant first_beat_refused rtl/core/port_dispatch.sv \
   's/assign rx_ready   = held != 2.d2;/assign rx_ready   = held != 2'"'"'d2 \&\& held != 2'"'"'d0;/' \
   reset_core 'first TLP after the core restart not taken'
 
+plant power_up_one_clock_long rtl/trace/sdram_controller.sv \
+  's/if (power_up_count == 15.(POWER_UP_CLOCKS - 1))/if (power_up_count == 15'"'"'(POWER_UP_CLOCKS))/' \
+  reset_sdram_clk 'sdram_clk: first command'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

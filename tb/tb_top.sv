@@ -139,6 +139,7 @@ module tb_top;
   int          max_timeout_replays = -1;
   int          expect_timeout_replays = 0;
   int          expect_abort_units = 0;
+  longint      cpl_timeout_us = 0;
   int          expect_aborts = 0;
   real         max_frames_per_unit = 0.0;
 
@@ -148,6 +149,11 @@ module tb_top;
   int          next_key = 0;
   int          built [2];
   int          link_losses [2];
+  // A core restart takes each link down too, but it clears the engine's
+  // counts and is no link loss, so the losses from its relink on are kept apart.
+  bit          restart_pending [2];
+  int          restart_losses [2];
+  int          losses_before_restart [2];
   int          reads_at_link_down [2];
   int          max_commands_queued [2];
   longint      first_command_time = -1;
@@ -278,7 +284,10 @@ module tb_top;
       "late_after_timeout":     host.late_after_timeout = number != 0;
       "sgl":                    host.sgl = number != 0;
       "sgl_cycle":              host.sgl_cycle = number != 0;
-      "cpl_timeout_us":         host.timeout_ns = 1000 * number;
+      "cpl_timeout_us":         begin
+                                  host.timeout_ns = 1000 * number;
+                                  cpl_timeout_us = number;
+                                end
       "credit_stall":           credit_stall = number != 0;
       "link_loss_duration_ns":  loss_duration_ns = number;
       "timeout_us":             timeout_us = number;
@@ -643,8 +652,13 @@ module tb_top;
       up = bridge_link_up(port);
       if (was_up && !up) begin
         link_losses[port]++;
+        if (restart_pending[port]) restart_losses[port]++;
         score.link_lost(port, bridge_commands_sent(port));
         host.link_lost(port);
+      end
+      if (!was_up && up && restart_pending[port]) begin
+        restart_pending[port] = 1'b0;
+        losses_before_restart[port] = link_losses[port];
       end
       was_up = up;
       if (bridge_commands_queued(port) > max_commands_queued[port]) max_commands_queued[port] = bridge_commands_queued(port);
@@ -728,7 +742,10 @@ module tb_top;
     #(1000 * time_ns - $time);
     if (at_pin) $display("[%0t ps] tb: %s reset at its pins", $time, DOMAIN_NAMES[domain]);
     else $display("[%0t ps] tb: %s reset by SOFT_RESET", $time, DOMAIN_NAMES[domain]);
-    if (domain == 0) core_restarts++;
+    if (domain == 0) begin
+      core_restarts++;
+      restart_pending = '{1'b1, 1'b1};
+    end
 `ifdef NETLIST
     check(0, "domain_reset needs the RTL hierarchy, which the netlist does not have");
 `else
@@ -815,10 +832,45 @@ module tb_top;
       3: probe_transmit_token(0);
       4: probe_transmit_token(1);
       5: probe_credit_message();
+      6: probe_sdram_command();
       7: probe_usb_request();
       default: check(0, $sformatf("%s: no first-access probe is written for this domain",
                                   DOMAIN_NAMES[domain]));
     endcase
+  endtask
+
+  // The SDRAM controller holds the chip deselected for exactly the power-up
+  // wait after the release, and its first command, PRECHARGE ALL, is taken by
+  // the I/O register at the next sdram_clk edge.
+  task automatic probe_sdram_command();
+    int edge_count;
+    logic [3:0] command;
+    edge_count = 0;
+    check(!dut.sdram_reset, "sdram_clk: the probe did not start in the first clock after the release");
+    forever begin
+      @(negedge dut.sdram_clk);
+      edge_count++;
+      command = dut.trace.controller.next_command;
+      if (command != 4'b1111 && command != 4'b0111) begin
+        check(edge_count == SDRAM_POWER_UP_CLOCKS + 1 && command == 4'b0010 &&
+              dut.trace.controller.next_address[10],
+              $sformatf("sdram_clk: first command 0x%1h (A10 %0d) at edge %0d after the release, expected PRECHARGE ALL at edge %0d",
+                        command, dut.trace.controller.next_address[10], edge_count, SDRAM_POWER_UP_CLOCKS + 1));
+        if (edge_count == SDRAM_POWER_UP_CLOCKS + 1 && command == 4'b0010)
+          $display("[%0t ps] tb: sdram_clk first command PRECHARGE ALL taken at the first edge after the power-up wait",
+                   $time);
+        return;
+      end
+      if (command == 4'b0111 && edge_count <= SDRAM_POWER_UP_CLOCKS) begin
+        check(0, $sformatf("sdram_clk: chip selected at edge %0d, inside the power-up wait", edge_count));
+        return;
+      end
+      if (edge_count > SDRAM_POWER_UP_CLOCKS + 1) begin
+        check(0, $sformatf("sdram_clk: no command at edge %0d, the first after the power-up wait of %0d clocks",
+                           edge_count, SDRAM_POWER_UP_CLOCKS));
+        return;
+      end
+    end
   endtask
 
   // The bridge's I/O register takes RXF# at the first usb_clk edge after the
@@ -1188,6 +1240,20 @@ module tb_top;
     end
     if (failures_seen() == 0) $display("[%9.1f us] links up", $time / 1.0e6);
     $fflush();
+
+    // set the completion timeout, in core clocks at 50 MHz
+    if (failures_seen() == 0 && cpl_timeout_us > 0) begin
+      logic [7:0] status;
+      logic [31:0] readback;
+      chip.register_write(16'h034, 32'(50 * cpl_timeout_us), status);
+      check(status == 8'h00, $sformatf("CPL_TIMEOUT write answered status 0x%02h", status));
+      chip.register_read(16'h034, readback, status);
+      check(status == 8'h00 && readback == 32'(50 * cpl_timeout_us),
+            $sformatf("CPL_TIMEOUT reads 0x%08h, status 0x%02h, after writing %0d us", readback, status,
+                      cpl_timeout_us));
+      $display("[%9.1f us] CPL_TIMEOUT set to %0d core clocks (%0d us)", $time / 1.0e6, 50 * cpl_timeout_us,
+               cpl_timeout_us);
+    end
 
     // run the traffic
     if (failures_seen() == 0) begin

@@ -44,6 +44,9 @@
   longint       trace_dropped_at_cut = 0;
   int           sdram_resets_seen = 0;
   bit           sink_was_up = 0;
+  logic [129:0] trace_seen_earlier [$];
+  int           trace_restarts = 0;
+  bit           core_was_running = 0;
 
   // Read one register over USB, failing the run on a bad status
   task automatic usb_read(input logic [15:0] address, output logic [31:0] data);
@@ -64,9 +67,24 @@
     engine_pkg::trace_event_t event_entry;
     int group;
     if (dut.core_reset) begin
-      core_clocks <= 0;
       sink_was_up <= 1'b0;
+      // A core restart starts the trace again with restarted timestamps and
+      // a cleared TRACE_DROPPED, and whatever was queued or crossing is lost
+      // uncounted. The earlier events are kept for an in-order match only.
+      if (core_was_running) begin
+        foreach (trace_seen[i]) trace_seen_earlier.push_back(trace_seen[i]);
+        trace_seen.delete();
+        trace_events_seen = 0;
+        trace_handed = '{0, 0, 0};
+        trace_dropped_at_cut = 0;
+        trace_last_write_clock = -1;
+        trace_restarts++;
+        $display("[%9.1f us] trace: core restart seen by the capture, %0d earlier events kept", $time / 1.0e6,
+                 trace_seen_earlier.size());
+      end
+      core_was_running <= 1'b0;
     end else begin
+      core_was_running <= 1'b1;
       core_clocks <= core_clocks + 1;
       if (dut.trace_enable)
         for (int source = 0; source < 2 * engine_pkg::PORT_TRACE_SOURCES + engine_pkg::BACKEND_TRACE_EVENTS; source++) begin
@@ -98,6 +116,8 @@
         trace_dropped_at_cut = dut.trace.trace_dropped;
         ring.delete();
         ring_read_to = 0;
+        trace_seen_earlier.delete();
+        trace_restarts = 0;
         sdram_resets_seen++;
         sdram.expect_reinitialise();
         $display("[%9.1f us] trace: sdram_clk reset seen by the capture, %0d events still expected, %0d dropped so far",
@@ -171,6 +191,8 @@
     int count;
     count = 0;
     foreach (trace_seen[i]) if (trace_seen[i][129:128] == group && trace_seen[i][63:56] == code) count++;
+    foreach (trace_seen_earlier[i])
+      if (trace_seen_earlier[i][129:128] == group && trace_seen_earlier[i][63:56] == code) count++;
     return count;
   endfunction
 
@@ -203,6 +225,9 @@
     logic [31:0] sdram_status;
     logic [31:0] previous;
     int position [3];
+    int last_start;
+    int starts;
+    int earlier_records;
     longint unmatched;
     longint marker_total;
     longint event_records;
@@ -261,21 +286,51 @@
     check(ring[0][63:56] == engine_pkg::TRACE_STARTED, $sformatf("record 0 has code 0x%02h, not the start record",
                                                      ring[0][63:56]));
 
-    if (core_restarts > 0) begin
-      $display("trace: ring not compared with the events, because a core restart starts the trace again");
-      return;
-    end
-
 `ifdef NETLIST
     $display("netlist: trace records not compared with events, because the netlist has no trace_events hierarchy");
 `else
-    // match every event record, per source group in order, and count the gaps
+    // find the start record of each core restart
+    last_start = 0;
+    starts = 1;
+    for (int i = 1; i < ring.size(); i++)
+      if (ring[i][63:56] == engine_pkg::TRACE_STARTED) begin
+        starts++;
+        last_start = i;
+      end
+    check(starts == 1 + trace_restarts, $sformatf("%0d start records in the ring, expected %0d (%0d core restarts)",
+                                                  starts, 1 + trace_restarts, trace_restarts));
+
+    // match the records before the last restart in order only, because the
+    // records queued or crossing at a core reset are lost uncounted
+    position = '{0, 0, 0};
+    earlier_records = 0;
+    for (int i = 1; i < last_start; i++) begin
+      int group;
+      group = record_group(ring[i]);
+      if (group == 3) continue;
+      found = 0;
+      for (int j = position[group]; j < trace_seen_earlier.size(); j++)
+        if (trace_seen_earlier[j][129:128] == group && trace_seen_earlier[j][127:0] == ring[i]) begin
+          position[group] = j + 1;
+          found = 1;
+          break;
+        end
+      check(found, $sformatf("record %0d (%032h), before the last core restart, is no earlier event seen in order", i,
+                             ring[i]));
+      if (!found) return;
+      earlier_records++;
+    end
+    if (trace_restarts > 0)
+      $display("trace: %0d records before the start record %0d matched in order among %0d events before the core restart",
+               earlier_records, last_start, trace_seen_earlier.size());
+
+    // match every event record since the last start, per source group in order, and count the gaps
     split_seen();
     position = '{0, 0, 0};
     unmatched = 0;
     marker_total = trace_dropped_at_cut;
     event_records = 0;
-    for (int i = 1; i < ring.size(); i++) begin
+    for (int i = last_start + 1; i < ring.size(); i++) begin
       int group;
       group = record_group(ring[i]);
       if (group == 3) begin
@@ -312,7 +367,7 @@
       unmatched += seen_size(group) - position[group];
     end
     $display("trace: %0d event records and %0d drop markers compared with %0d events, %0d events not recorded",
-             event_records, ring.size() - 1 - event_records, trace_events_seen, unmatched);
+             event_records, ring.size() - 1 - last_start - event_records, trace_events_seen, unmatched);
     check(unmatched == marker_total && unmatched + trace_dropped_at_cut == dropped_register,
           $sformatf("%0d events not recorded, markers count %0d, TRACE_DROPPED %0d (%0d before an SDRAM reset)",
                     unmatched, marker_total, dropped_register, trace_dropped_at_cut));
@@ -329,12 +384,21 @@
 
     // events against the models
     for (int port = 0; port < 2; port++) begin
-      check(seen_count(port, engine_pkg::TRACE_COMMAND_END) == score.statuses[port],
-            $sformatf("port %0d: %0d command-ended events, the scoreboard saw %0d status entries", port,
-                      seen_count(port, engine_pkg::TRACE_COMMAND_END), score.statuses[port]));
-      check(seen_count(port, engine_pkg::TRACE_LINK_DOWN) == link_losses[port],
-            $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times", port,
-                      seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port]));
+      // a status posted just before a core restart can be lost with the
+      // status queue, and the bridge then fails its command
+      if (trace_restarts == 0)
+        check(seen_count(port, engine_pkg::TRACE_COMMAND_END) == score.statuses[port],
+              $sformatf("port %0d: %0d command-ended events, the scoreboard saw %0d status entries", port,
+                        seen_count(port, engine_pkg::TRACE_COMMAND_END), score.statuses[port]));
+      else
+        check(seen_count(port, engine_pkg::TRACE_COMMAND_END) >= score.statuses[port] &&
+              seen_count(port, engine_pkg::TRACE_COMMAND_END) <= score.statuses[port] + score.bridge_failures[port],
+              $sformatf("port %0d: %0d command-ended events, the scoreboard saw %0d status entries and %0d commands failed by the bridge",
+                        port, seen_count(port, engine_pkg::TRACE_COMMAND_END), score.statuses[port],
+                        score.bridge_failures[port]));
+      check(seen_count(port, engine_pkg::TRACE_LINK_DOWN) == link_losses[port] - restart_losses[port],
+            $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times, %0d of them in a core restart",
+                      port, seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port], restart_losses[port]));
       if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains == 0 &&
           link_losses[0] + link_losses[1] == 0 && host.bad_pointer_rate == 0.0)
         check(seen_count(port, engine_pkg::TRACE_READ_DONE) == host.reads[port],
@@ -364,8 +428,9 @@
     usb_expect(REG_SLOTS_FREE, "SLOTS_FREE", {8'(BUFFER_SLOTS), 8'(BUFFER_SLOTS)});
     usb_expect(REG_COMMANDS_ACTIVE, "COMMANDS_ACTIVE", 0);
     usb_expect(REG_FRAMES_UNACKED, "FRAMES_UNACKED", 0);
-    usb_expect(REG_LINK_LOSS_A, "LINK_LOSS_A", link_losses[0]);
-    usb_expect(REG_LINK_LOSS_B, "LINK_LOSS_B", link_losses[1]);
+    // a core restart clears the counts
+    usb_expect(REG_LINK_LOSS_A, "LINK_LOSS_A", link_losses[0] - losses_before_restart[0]);
+    usb_expect(REG_LINK_LOSS_B, "LINK_LOSS_B", link_losses[1] - losses_before_restart[1]);
     if (host.late == 0 && link_losses[0] + link_losses[1] == 0) begin
       usb_expect(REG_DROPPED_CPL_A, "DROPPED_CPL_A", 0);
       usb_expect(REG_DROPPED_CPL_B, "DROPPED_CPL_B", 0);

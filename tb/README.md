@@ -69,7 +69,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `bad_status_rate` | 0 | share of reads with one completion of status UR or CA |
 | `drop_rate` | 0 | share of reads with one completion never sent |
 | `late_after_timeout` | 0 | 1 sends a dropped completion 1.125 to 1.375 completion timeouts after the read |
-| `cpl_timeout_us` | 64 | the engine's completion timeout, used to time late completions |
+| `cpl_timeout_us` | 64 | the engine's completion timeout, used to time late completions, and when given written to `CPL_TIMEOUT` over USB (in core clocks at 50 MHz) once the links are up and before the first command |
 | `bad_pointer_rate` | 0 | share of commands with one bad PRP pointer or SGL descriptor |
 | `bad_pointer_kind` | `any` | `chain` spoils a chain pointer of every bad command whose list chains, `any` does so half the time |
 | `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
@@ -161,7 +161,7 @@ the access is not taken in that clock or does not come within
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
 | `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D02` with status 0 |
-| `sdram_clk` | none yet | the run fails, because no probe of the SDRAM domain is written |
+| `sdram_clk` | the SDRAM controller's first command after its power-up wait (`SDRAM_POWER_UP_CLOCKS`, 2000 clocks in the testbench) | the chip stays deselected for exactly the wait, and PRECHARGE ALL with A10 high is taken by the I/O register at the first `sdram_clk` edge after it, edge 2001 after the release |
 
 `make reset-probe-faults` (`tb/reset_probe_faults.sh`) runs one reset case on
 an edited copy of the tree for each planted fault and passes only if the
@@ -177,6 +177,7 @@ is not part of CI.
 | two `RESET_STATUS` bits swapped | `reset_tx_right` | the `RESET_STATUS` check |
 | the restart state sent after a transmit reset | `reset_tx_right` | the bridge's restart count, or the host model when the engine fetches for a command that the bridge failed |
 | the core refusing a TLP beat while it holds none | `reset_core` | the core probe |
+| the SDRAM power-up wait one clock long | `reset_sdram_clk` | the SDRAM probe |
 
 The credit probe compares the message fields, which seldom change while
 the credit receiver trains again, so a count taken one message late is not
@@ -355,7 +356,7 @@ read that times out or is not answered with status 0 fails the run:
 | `CREDIT_FREE_A`, `CREDIT_FREE_B` | 352 |
 | `SLOTS_FREE` | `0x0808` |
 | `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
-| `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge |
+| `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge since the link came up after the last core restart, because a core restart clears every count and is no link loss |
 | `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
 
 The throughput line gives the back-end payload of each port over the time
@@ -387,6 +388,20 @@ the losses that the bridge saw. Without any injected error or link loss, the
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
 injected poisoned, bad-status and dropped completions.
+
+A core restart starts the trace again. The ring keeps what was written, the
+capture writes a new start record when the core leaves reset, its timestamps
+count from the restart, and `TRACE_DROPPED` starts from 0. Events queued or
+crossing to the SDRAM side at the reset are lost uncounted. The ring must
+hold one start record more than the core restarts, and the checks above apply
+to the records after the last start record and the events seen since the
+last restart. The records before it must be events seen before the restart,
+in order within their source group, but gaps there are not counted. The
+writer spacing is timed in core clocks that do not restart. With a core
+restart, the command-ended events may exceed the status entries by up to the
+commands that the bridges failed, because a status posted just before the
+reset can be lost with the status queue, and the link-down events exclude
+the losses that the bridges saw during the restart.
 
 When the capture sees the `sdram_clk` domain go down
 (`dut.trace.sdram_up_seen` falls), the ring is empty afterwards and records
