@@ -45,6 +45,7 @@
   int           sdram_resets_seen = 0;
   bit           sink_was_up = 0;
   logic [129:0] trace_seen_earlier [$];
+  logic [129:0] trace_seen_lost [$];
   int           trace_restarts = 0;
   bit           core_was_running = 0;
 
@@ -106,10 +107,13 @@
         int skipped [3];
         skipped = '{0, 0, 0};
         foreach (trace_seen[i])
-          if (skipped[trace_seen[i][129:128]] < trace_handed[trace_seen[i][129:128]])
+          if (skipped[trace_seen[i][129:128]] < trace_handed[trace_seen[i][129:128]]) begin
             skipped[trace_seen[i][129:128]]++;
-          else
+            trace_seen_lost.push_back(trace_seen[i]);
+          end else begin
             kept.push_back(trace_seen[i]);
+          end
+        foreach (trace_seen_earlier[i]) trace_seen_lost.push_back(trace_seen_earlier[i]);
         trace_seen = kept;
         trace_handed = '{0, 0, 0};
         trace_events_seen = kept.size();
@@ -186,13 +190,15 @@
     return record[53] ? 1 : 0;
   endfunction
 
-  // Count the events of one code and group among those seen
+  // Count the events of one code and group among those seen, in the ring or lost with it
   function automatic int seen_count(input int group, input logic [7:0] code);
     int count;
     count = 0;
     foreach (trace_seen[i]) if (trace_seen[i][129:128] == group && trace_seen[i][63:56] == code) count++;
     foreach (trace_seen_earlier[i])
       if (trace_seen_earlier[i][129:128] == group && trace_seen_earlier[i][63:56] == code) count++;
+    foreach (trace_seen_lost[i])
+      if (trace_seen_lost[i][129:128] == group && trace_seen_lost[i][63:56] == code) count++;
     return count;
   endfunction
 

@@ -410,7 +410,9 @@ drops from its expectations every event already handed over, keeps the
 events still queued and those that follow, empties what it has read of the
 ring, notes `TRACE_DROPPED` at that clock as the base of the markers' totals,
 and calls `sdram.expect_reinitialise()`. The ring must then begin with the
-start record, and every check above applies to the events after the cut.
+start record, and every check above applies to the events after the cut. The
+comparisons with the models still count every event seen, those lost with
+the ring included.
 
 The testbench also times every record that the capture hands to the SDRAM
 side. Two records less than five core clocks apart, or an average writer rate
