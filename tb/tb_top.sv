@@ -298,6 +298,7 @@ module tb_top;
       "flash_ppm":              flash_ppm = number;
       "lane_skew_ps":           lane_skew_ps = number;
       "flash_buffers":          flash_buffers = number;
+      "credit_short_runs_us":   flash.short_runs_ns = 1000 * number;
       "free_delay_ns":          free_delay_ns = number;
       "expect_reads_in_flight": expect_reads_in_flight = number;
       "expect_commands_queued": expect_commands_queued = number;
@@ -759,6 +760,7 @@ module tb_top;
     if (!at_pin) begin
       logic [7:0] status;
       soft_reset_value = 8'(1 << domain);
+      if (domain == 5) flash.credit_receiver_reset();
       chip.register_write(16'h008, 32'(soft_reset_value), status);
       check(status == 8'h00, $sformatf("SOFT_RESET write answered status 0x%02h", status));
       // queue a request, so that RXF# is low when the USB domain leaves reset
@@ -767,6 +769,16 @@ module tb_top;
           usb_first_request();
         join_none
       soft_reset_value = '0;
+
+      // mark the credit messages under the 16-clock pulse as lost
+      if (domain == 5)
+        fork
+          begin
+            flash.credit_receiver_reset();
+            repeat (16) @(posedge usb_clock);
+            flash.credit_receiver_reset();
+          end
+        join_none
     end else begin
       case (domain)
         1: bridge_a.link_loss(0, reset_duration_ns);
