@@ -81,7 +81,7 @@ Findings
      - 64-byte completions on both ports give 231 MB/s of completion records.
      - medium
      - One record per read and a writer limited to 160 MB/s.
-     - Not covered. The trace unit is not built. Planned test: both ports at line rate with 64-byte completions, counting records written and dropped against 160 MB/s.
+     - ``r12_trace_rate`` (full list): both ports at line rate with 64-byte completions, every event counted as a record or in a drop marker, the writer's spacing at least five core clocks and its rate at or below 160 MB/s. ``unit-trace`` flood at the rate limit, with drop markers.
    * - R13
      - 748 symbols less 4 overhead symbols leave 4092 bytes.
      - low

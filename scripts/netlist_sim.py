@@ -118,7 +118,9 @@ def prepare_netlist(json_path, build_dir):
 
 def build(verilog, build_dir, jobs, optimization):
     """Verilate tb_top around the netlist with the runner's own build and give the binary path."""
-    sources = run_tests.source_files(["tb/models"], model_sources() + [verilog])
+    # The testbench names the engine's trace event type, so the package comes
+    # along with the netlist.
+    sources = run_tests.source_files(["rtl/pkg", "tb/models"], model_sources() + [verilog])
 
     # Simulate every explicit X of the netlist (unused RAM inputs, the released
     # pads) as 0, so that a run repeats exactly.

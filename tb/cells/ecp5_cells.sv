@@ -570,7 +570,9 @@ endmodule
 // section on the generic DDR X1 transmit interface (ODDRX1F). D0 and D1 are
 // taken on each rising SCLK edge, D0 is sent while SCLK is high and D1 while
 // it is low. RST clears the output.
-module ODDRX1F (
+module ODDRX1F #(
+  parameter string GSR = "ENABLED"
+) (
   input  SCLK,
   input  RST,
   input  D0,
