@@ -64,6 +64,32 @@ routing when it was stopped to free the machine.
 Release runs
 ------------
 
+The final RTL (``e47a34c``) was placed and routed on four seeds. Seed 2
+finished first and met every clock, hold too (``placement_final_seed2.png``).
+
+=============== ======= ==========================
+Clock           Target  Seed 2, routed
+=============== ======= ==========================
+core_clk        50      55.93 MHz
+sdram_clk       100     102.06 MHz
+usb_clk         60      127.55 MHz
+port_a_rx_clk   125     171.03 MHz
+port_b_rx_clk   125     171.44 MHz
+credit_rx_clk   125     137.55 MHz
+tx_left_clk     125     129.48 MHz
+tx_right_clk    125     151.22 MHz
+=============== ======= ==========================
+
+It used 49,464 LUT4 (59.1%), 22,790 flip-flops, 1,229 LUT RAM cells and
+53 DP16KD. Its worst slack was 0.20 ns in ``sdram_clk``, from the SDRAM
+controller's request register to its address register. Seeds 1, 3 and 4
+were still routing when these changes landed, with about 18,000 and 102,000
+overused wires left on two of them.
+
+The netlist smoke test did not build: Verilator stops on the tristate
+buffers of the SDRAM data pads in the netlist (``Unsupported: tristate in
+top-level IO``).
+
 The figures below come from the commits named in each row. The RTL did not
 change after ``e47a34c``, and the RTL of ``612fff3`` differs from it only in
 the trace capture's input register (``ca9f25e``, ``e47a34c``), the SDRAM bank

@@ -91,24 +91,28 @@ commit `e47a34c`; later commits change the testbench, scripts and documents.
 
 These are the known issues, each with its reason. Work may land with them.
 
-1. Place and route of the final RTL on four seeds was still running when
-   this landed. Seed 1 of the integration RTL with the final trace capture
-   met every clock, hold too (core 54.88, SDRAM 104.41, USB 113.62 MHz,
-   `runs/09-trace-timing-and-release`), but the other seeds of that RTL were
-   not routed, routing now takes about 40 minutes a seed, and the placement
-   estimates of the final four-seed run were 38.7 to 48.4 MHz for
-   `core_clk`. So the release criterion that every clock meets on the
-   committed seed and one other is not shown for the final RTL, and the
-   routed crossing delays and the bitstream were not run on it.
+1. Place and route of the final RTL (commit `e47a34c`) on four seeds was
+   still running on seeds 1, 3 and 4 when this landed. Seed 2 met every
+   clock, hold too: core 55.93, SDRAM 102.06, USB 127.55, receive 171.03 and
+   171.44, credit 137.55, transmit 129.48 and 151.22 MHz, with 49,464 LUT4
+   (59.1%) and 53 DP16KD (`runs/09-trace-timing-and-release`). The committed
+   seed 1 met every clock on the integration RTL with the final trace
+   capture (core 54.88 MHz), but its run of the final RTL had not finished,
+   so the release criterion (the committed seed and one other) is not yet
+   shown on one RTL. Routing now takes about 40 minutes a seed because of
+   congestion, the routed crossing delays and the bitstream were not run on
+   the final RTL.
 2. `full_both_640` (640 MB/s on both ports), `prp_chain_4mb`,
    `sdram_refresh_capture` and `t5_abort_1024_units` had not finished on the
    final tree when this landed. The last 640 MB/s figure, 676.4 MB/s, is from
    `runs/05-final-rates` (commit `f087fe9`), before slots were held until
    acknowledgement. `t5_abort_1024_units` now sets `CPL_TIMEOUT` over USB so
    that every unit leaves before the late segment; its result is not known.
-3. The netlist smoke test was not run to the end on this RTL. Its build
-   needed the engine package and a GSR parameter on the ODDRX1F model, both
-   added.
+3. The netlist smoke test does not build on this RTL. After the engine
+   package and a GSR parameter on the ODDRX1F model were added, Verilator
+   stops on the SDRAM data pads' tristate buffers in the netlist
+   (`Unsupported: tristate in top-level IO`). The last pass is that of
+   commit `a0d613e`.
 4. The trace queue is 17 stores of 16 entries and their ranking, about 4,000
    LUTs with the LUT RAM, against 4,000 for the whole trace and SDRAM unit in
    the estimate. It is what raised routing time and congestion.
