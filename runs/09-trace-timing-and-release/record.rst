@@ -64,27 +64,31 @@ routing when it was stopped to free the machine.
 Release runs
 ------------
 
-The final RTL (``e47a34c``) was placed and routed on four seeds. Seed 2
-finished first and met every clock, hold too (``placement_final_seed2.png``).
+The final RTL (``e47a34c``) was placed and routed on four seeds. Hold had no
+violation on any seed. ``sdram_clk`` met its target only on seed 2, so the
+committed seed fails.
 
-=============== ======= ==========================
-Clock           Target  Seed 2, routed
-=============== ======= ==========================
-core_clk        50      55.93 MHz
-sdram_clk       100     102.06 MHz
-usb_clk         60      127.55 MHz
-port_a_rx_clk   125     171.03 MHz
-port_b_rx_clk   125     171.44 MHz
-credit_rx_clk   125     137.55 MHz
-tx_left_clk     125     129.48 MHz
-tx_right_clk    125     151.22 MHz
-=============== ======= ==========================
+=============== ======= ======== ======== ======== ========
+Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4
+=============== ======= ======== ======== ======== ========
+core_clk        50      50.96    55.93    56.46    54.87
+sdram_clk       100     99.53    102.06   95.01    99.30
+usb_clk         60      119.67   127.55   124.70   120.47
+port_a_rx_clk   125     172.89   171.03   149.68   165.40
+port_b_rx_clk   125     160.33   171.44   172.86   159.64
+credit_rx_clk   125     143.68   137.55   134.41   130.70
+tx_left_clk     125     134.84   129.48   125.44   130.21
+tx_right_clk    125     141.24   151.22   136.97   141.58
+=============== ======= ======== ======== ======== ========
 
-It used 49,464 LUT4 (59.1%), 22,790 flip-flops, 1,229 LUT RAM cells and
-53 DP16KD. Its worst slack was 0.20 ns in ``sdram_clk``, from the SDRAM
-controller's request register to its address register. Seeds 1, 3 and 4
-were still routing when these changes landed, with about 18,000 and 102,000
-overused wires left on two of them.
+The design used 49,464 LUT4 (59.1%), 22,790 flip-flops, 1,229 LUT RAM cells
+and 53 DP16KD. ``placement_final_seed2.png`` is seed 2. Its worst slack was
+0.20 ns in ``sdram_clk``, from the SDRAM controller's request register to its
+address register in 31 steps, and the same path limits the failing seeds.
+The controller times at 143.7 MHz out of context, so the loss is in the
+spread of the full design's placement. Registering the decoded row, column
+and bank of a request, and the issue decision, one clock earlier is the
+planned fix, not yet made.
 
 The netlist smoke test did not build: Verilator stops on the tristate
 buffers of the SDRAM data pads in the netlist (``Unsupported: tristate in

@@ -91,17 +91,20 @@ commit `e47a34c`; later commits change the testbench, scripts and documents.
 
 These are the known issues, each with its reason. Work may land with them.
 
-1. Place and route of the final RTL (commit `e47a34c`) on four seeds was
-   still running on seeds 1, 3 and 4 when this landed. Seed 2 met every
-   clock, hold too: core 55.93, SDRAM 102.06, USB 127.55, receive 171.03 and
-   171.44, credit 137.55, transmit 129.48 and 151.22 MHz, with 49,464 LUT4
-   (59.1%) and 53 DP16KD (`runs/09-trace-timing-and-release`). The committed
-   seed 1 met every clock on the integration RTL with the final trace
-   capture (core 54.88 MHz), but its run of the final RTL had not finished,
-   so the release criterion (the committed seed and one other) is not yet
-   shown on one RTL. Routing now takes about 40 minutes a seed because of
-   congestion, the routed crossing delays and the bitstream were not run on
-   the final RTL.
+1. Place and route of the final RTL (commit `e47a34c`) on four seeds met
+   `core_clk` on every seed (50.96, 55.93, 56.46 and 54.87 MHz) and hold on
+   every seed, but `sdram_clk` only on seed 2 (99.53, 102.06, 95.01 and
+   99.30 MHz against 100 MHz), so the committed seed 1 fails by 0.05 ns and
+   the release criterion is not met. Every other clock meets on every seed
+   (`runs/09-trace-timing-and-release`). The SDRAM controller times at
+   143.7 MHz out of context, and in the full design its worst path runs from
+   the request register through the command decision to the address
+   register in 31 steps. Registering the decoded row, column and bank of a
+   request, and the issue decision, a clock earlier is the planned fix. This
+   is one attempt: the first routed runs failed `core_clk` at 35 to 39 MHz on
+   the trace capture's admission path, which was fixed. Routing now takes
+   about 40 minutes a seed because of congestion, and the routed crossing
+   delays and the bitstream were not run on the final RTL.
 2. `full_both_640` (640 MB/s on both ports), `prp_chain_4mb`,
    `sdram_refresh_capture` and `t5_abort_1024_units` had not finished on the
    final tree when this landed. The last 640 MB/s figure, 676.4 MB/s, is from
