@@ -104,6 +104,7 @@ Run                                 Result                                      
 =================================== ============================================ ==========
 ``full_a_400``                      433.9 MB/s, pass                             ``612fff3``
 ``full_b_400``                      433.3 MB/s, pass                             ``612fff3``
+``full_both_640``                   681.6 MB/s, pass                             ``612fff3``
 ``full_mixed`` seed 104             634.7 MB/s with link losses and errors, pass ``612fff3``
 ``r12_trace_rate``                  668.1 MB/s, 2,872 records, 1.545 M/s, no drop ``612fff3``
 ``smoke_both`` 201 to 203           pass                                         ``612fff3``
@@ -112,6 +113,7 @@ Run                                 Result                                      
 ``reset_usb_clk``                   pass                                         ``612fff3``
 ``reset_sdram_clk``                 pass                                         ``4f1e88d``
 Line coverage, CI list              91.0% of 2,160 lines                         ``0cf29e8``
+``.ci/run``, clean clone            pass, 23.0 minutes                           ``4f1e88d``
 ``make fourstate``                  7 of 7                                       ``e47a34c``
 =================================== ============================================ ==========
 

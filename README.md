@@ -73,7 +73,8 @@ commit `e47a34c`; later commits change the testbench, scripts and documents.
 | Requirement | Result | Run |
 |---|---|---|
 | 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.9 MB/s, port B 433.3 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/09-trace-timing-and-release`, commit `612fff3` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (36); of `tests/full.list` the rate runs, `full_mixed` seed 104, `smoke_both`, `error_link_loss`, `t1_duplicate_frames`, `r12_trace_rate`, `reset_usb_clk` and `reset_sdram_clk` | CI list in `.ci/run` at commit `4f1e88d`, full list at `612fff3` and `4f1e88d` |
+| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (343.9 and 337.7) | `full_both_640`, `runs/09-trace-timing-and-release`, commit `612fff3` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (36); of `tests/full.list` the three rate runs, `full_mixed` seed 104, `smoke_both`, `error_link_loss`, `t1_duplicate_frames`, `r12_trace_rate`, `reset_usb_clk` and `reset_sdram_clk` | CI list in `.ci/run` at commit `4f1e88d`, full list at `612fff3` and `4f1e88d` |
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
 | Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe | CI list at `4f1e88d` |
@@ -105,12 +106,13 @@ These are the known issues, each with its reason. Work may land with them.
    the trace capture's admission path, which was fixed. Routing now takes
    about 40 minutes a seed because of congestion, and the routed crossing
    delays and the bitstream were not run on the final RTL.
-2. `full_both_640` (640 MB/s on both ports), `prp_chain_4mb`,
-   `sdram_refresh_capture` and `t5_abort_1024_units` had not finished on the
-   final tree when this landed. The last 640 MB/s figure, 676.4 MB/s, is from
-   `runs/05-final-rates` (commit `f087fe9`), before slots were held until
-   acknowledgement. `t5_abort_1024_units` now sets `CPL_TIMEOUT` over USB so
-   that every unit leaves before the late segment; its result is not known.
+2. `prp_chain_4mb` and `t5_abort_1024_units` of the full list had not
+   finished on the final tree when this landed, so the chained PRP lists at
+   the top level and review case T5 are not shown by a finished run here.
+   `t5_abort_1024_units` now sets `CPL_TIMEOUT` over USB so that every unit
+   can leave before the late segment arrives. In its one run so far the
+   1024-unit command ended after 4092 KB had reached the flash side, which
+   suggests 1023 units again, so T5 may still be uncovered.
 3. The netlist smoke test does not build on this RTL. After the engine
    package and a GSR parameter on the ODDRX1F model were added, Verilator
    stops on the SDRAM data pads' tristate buffers in the netlist
@@ -156,4 +158,5 @@ These are the known issues, each with its reason. Work may land with them.
     comparison matches the records before the last start record in order
     only, because events in flight at the reset are lost uncounted.
 15. The restart cases take 77 to 330 s of wall time, above the 60 s aimed
-    at for a CI case, and CI on 15 cores takes longer than 20 minutes.
+    at for a CI case, and `.ci/run` on a clean clone of `4f1e88d` took 23.0
+    minutes on 15 cores, above the 20 minutes aimed at.
