@@ -106,7 +106,7 @@ Run                                 Result                                      
 ``full_b_400``                      433.3 MB/s, pass                             ``612fff3``
 ``full_both_640``                   681.6 MB/s, pass                             ``612fff3``
 ``full_mixed`` seed 104             634.7 MB/s with link losses and errors, pass ``612fff3``
-``r12_trace_rate``                  668.1 MB/s, 2,872 records, no drop          ``612fff3``
+``r12_trace_rate``                  668.1 MB/s, 2,872 records, no drop           ``612fff3``
 ``smoke_both`` 201 to 203           pass                                         ``612fff3``
 ``error_link_loss`` 204, 205        pass                                         ``612fff3``
 ``t1_duplicate_frames``             pass                                         ``612fff3``
