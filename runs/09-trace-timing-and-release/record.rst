@@ -110,6 +110,7 @@ Run                                 Result                                      
 ``smoke_both`` 201 to 203           pass                                         ``612fff3``
 ``error_link_loss`` 204, 205        pass                                         ``612fff3``
 ``t1_duplicate_frames``             pass                                         ``612fff3``
+``prp_chain_4mb``                   1024 units over three list pages, pass       ``612fff3``
 ``reset_usb_clk``                   pass                                         ``612fff3``
 ``reset_sdram_clk``                 pass                                         ``4f1e88d``
 Line coverage, CI list              91.0% of 2,160 lines                         ``0cf29e8``

@@ -78,7 +78,7 @@ commit `e47a34c`; later commits change the testbench, scripts and documents.
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
 | Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe | CI list at `4f1e88d` |
-| PRP lists chain at the top level | 1024-unit commands over three list pages, and a misaligned chain pointer failing with SC 0x13 | `prp_chain_4mb` (full list), `unit-context` walker with 512-entry pages |
+| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `612fff3`; `unit-context` walker with 512-entry pages |
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `unit-trace`, `unit-control` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
@@ -106,13 +106,14 @@ These are the known issues, each with its reason. Work may land with them.
    the trace capture's admission path, which was fixed. Routing now takes
    about 40 minutes a seed because of congestion, and the routed crossing
    delays and the bitstream were not run on the final RTL.
-2. `prp_chain_4mb` and `t5_abort_1024_units` of the full list had not
-   finished on the final tree when this landed, so the chained PRP lists at
-   the top level and review case T5 are not shown by a finished run here.
-   `t5_abort_1024_units` now sets `CPL_TIMEOUT` over USB so that every unit
-   can leave before the late segment arrives. In its one run so far the
-   1024-unit command ended after 4092 KB had reached the flash side, which
-   suggests 1023 units again, so T5 may still be uncovered.
+2. `t5_abort_1024_units` (review case T5) had not finished on the final
+   tree when this landed. It now sets `CPL_TIMEOUT` over USB so that every
+   unit can leave before the late segment arrives, but in its one run so far
+   the 1024-unit command ended after 4092 KB had reached the flash side,
+   which suggests 1023 units again, so T5 may still be uncovered. The full
+   list of commit `612fff3` passed 14 of 16 entries: its `t5_abort_1024_units`
+   (the earlier stimulus) was stopped, and its `reset_sdram_clk` lacked the
+   probe that passes at `4f1e88d`.
 3. The netlist smoke test does not build on this RTL. After the engine
    package and a GSR parameter on the ODDRX1F model were added, Verilator
    stops on the SDRAM data pads' tristate buffers in the netlist
