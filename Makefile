@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 export TMPDIR := /tmp
 
-.PHONY: all ci full lint unit planted pins-check budget-check coverage
+.PHONY: all ci full lint unit planted pins-check budget-check budget-routed coverage
 
 all: ci
 
@@ -33,6 +33,20 @@ pins-check:
 budget-check:
 	python3 scripts/budget.py --check doc/timing_budgets.rst
 
+# SDRAM and USB budgets against the routed design of one seed
+BUDGET_SEED_DIR ?= build/flow/seed$(SEED)
+BUDGET_DIR      ?= build/budget/routed
+
+budget-routed:
+	@if [ ! -f $(BUDGET_SEED_DIR)/routed.json ]; then \
+	  echo "budget-routed: FAIL, no $(BUDGET_SEED_DIR)/routed.json"; exit 1; fi
+	@mkdir -p $(BUDGET_DIR) && rm -f $(BUDGET_DIR)/delays.json
+	BUDGET_DELAYS=$(BUDGET_DIR)/delays.json \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUDGET_SEED_DIR)/routed.json \
+	  --no-pack --no-place --no-route --run scripts/budget_routed_delays.py -q -l $(BUDGET_DIR)/delays.log
+	scripts/budget_routed.py --routed $(BUDGET_SEED_DIR)/routed.json --delays $(BUDGET_DIR)/delays.json \
+	  --lpf constraints/fetch_engine.lpf --summary $(BUDGET_DIR)/summary.json --plant
+
 # unit tests
 unit: unit-host-link unit-backend unit-context unit-tagloop unit-models unit-trace unit-control
 
@@ -48,4 +62,4 @@ coverage:
 ci: lint pins-check budget-check cdc unit test-ci synth pack planted
 
 # full-size runs, outside CI
-full: test-full coverage pnr-seeds cdc-routed bitstream fourstate netlist-smoke
+full: test-full coverage pnr-seeds cdc-routed budget-routed bitstream fourstate netlist-smoke

@@ -13,11 +13,9 @@ The tables are written by ``scripts/budget.py``, which holds every figure
 and computes every sum. Run ``scripts/budget.py --write doc/timing_budgets.rst``
 after you change a figure, and ``scripts/budget.py --check
 doc/timing_budgets.rst`` to confirm that the tables match the script. The
-figures marked PR come from a small routed design, ``scripts/budget_probe.py``,
-that places only the USB and SDRAM I/O registers, their clocks and the real
-PLL on the balls of the pin plan. ``scripts/budget.py --probe
-build/budget/probe`` fails if a fresh probe run gives a figure that differs
-from the one the budget uses by more than 10 ps.
+figures marked RT are the routed delays of the whole design, and ``make
+budget-routed`` fails when a new place and route no longer matches them (see
+Routed figures below).
 
 Sources
 -------
@@ -29,7 +27,9 @@ DS     ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, g
        DDRX2 figures at 400 MHz as quoted in the ECP5 and ECP5-5G High-Speed I/O Interface
        technical note, section on timing analysis of high-speed interfaces
 TM     Speed grade 8 cell delays of the device timing database that nextpnr uses (Project
-       Trellis), cells PIO and IOLOGIC
+       Trellis), cells PIO, IOLOGIC and SLICE
+RT     Routed whole design, nextpnr-ecp5 0.11.1, RTL of commit e47a34c, worst over the
+       SDRAM and USB pins and seeds 1 to 4
 PR     Routed probe, nextpnr-ecp5 0.11.1, seed 1
 SD     IS42S32160B 16M x 32 512Mb Synchronous DRAM data sheet, Key Timing Parameters,
        grade -7
@@ -184,33 +184,37 @@ Every address, command, mask and data register sits in its I/O cell and is
 clocked by ``sdram_clk`` (PLL_UL CLKOS through a DCCA). The RTL forwards the
 SDRAM clock from an ODDRX1F in the ``sdram_clock`` I/O cell, clocked by
 ``sdram_clk`` with D0 low and D1 high, so it lags by 180 degrees (the ODDRX1F
-rows below). The PLL output rows are kept for the earlier CLKOS3 forwarding,
-which the RTL no longer uses. The budget uses CAS latency 3. At CAS latency 2 the access time grows by
-1.1 ns and every read setup slack below shrinks by the same amount.
+rows below). Each data pin also has its output-enable register in its I/O
+cell. The PLL output rows are kept for the earlier CLKOS3 forwarding, which
+the RTL no longer uses. The budget uses CAS latency 3. At CAS latency 2 the
+access time grows by 1.1 ns and every read setup slack below shrinks by the
+same amount.
 
 .. budget table sdram_figures
 
-===================================================== ================== =============
-Item                                                  Value              Source
-===================================================== ================== =============
-Clock period                                          10.00 ns           specification
-tAC, access time from clock, CAS latency 3            5.40 ns            SD
-tAC, access time from clock, CAS latency 2 at 100 MHz 6.50 ns            SD
-tOH, output data hold                                 2.50 ns            A
-tIS, address, command and data setup                  1.50 ns            A
-tIH, address, command and data hold                   0.80 ns            A
-PLL CLKOS to the sdram_clk DCCA                       0.15 ns            PR
-PLL CLKOS3 to the sdram_clock pad, general routing    3.31 ns            PR
-Global clock insertion, DCCA to I/O register          0 to 3 ns          E
-Output register, clock to IOLDO                       1.02 ns            TM
-ODDRX1F, clock to IOLDO                               0.74 ns            TM
-I/O cell to pad and pad to I/O cell                   0.10 ns, 0.05 ns   PR
-LVCMOS33 output buffer                                1.82 ns to 2.19 ns TM
-LVCMOS33 input buffer                                 0.92 ns to 0.97 ns TM
-Input register setup and hold                         0.32 ns, 0.26 ns   TM
-Board trace, clock and each signal                    0.50 ns            A
-Board trace mismatch, clock to any signal             0.10 ns            A
-===================================================== ================== =============
+============================================================ ================== =============
+Item                                                         Value              Source
+============================================================ ================== =============
+Clock period                                                 10.00 ns           specification
+tAC, access time from clock, CAS latency 3                   5.40 ns            SD
+tAC, access time from clock, CAS latency 2 at 100 MHz        6.50 ns            SD
+tOH, output data hold                                        2.50 ns            A
+tIS, address, command and data setup                         1.50 ns            A
+tIH, address, command and data hold                          0.80 ns            A
+PLL CLKOS to the sdram_clk DCCA                              0.15 ns            RT
+PLL CLKOS to the sdram_clock pad, routing only               0.25 ns            RT
+PLL CLKOS3 to the sdram_clock pad, general routing, not used 3.31 ns            PR
+Global clock insertion, DCCA to I/O register                 0 to 3 ns          E
+Output register, clock to IOLDO                              1.02 ns            TM
+ODDRX1F, clock to IOLDO                                      0.74 ns            TM
+Output and output-enable register to pad                     0.10 ns, 0.05 ns   RT
+Pad to input register                                        0.05 ns            RT
+LVCMOS33 output buffer                                       1.82 ns to 2.19 ns TM
+LVCMOS33 input buffer                                        0.92 ns to 0.97 ns TM
+Input register setup and hold                                0.32 ns, 0.26 ns   TM
+Board trace, clock and each signal                           0.50 ns            A
+Board trace mismatch, clock to any signal                    0.10 ns            A
+============================================================ ================== =============
 
 .. end budget table
 
@@ -281,37 +285,38 @@ USB synchronous FIFO
 The bridge drives CLKOUT at 60 MHz and samples RD#, OE#, WR# and the data
 on its rising edge. Bank 4 has no clock-capable input, so ``usb_clock``
 reaches its DCCA through general routing. The routed probe measures that
-route at 2.00 ns from ball AA22, against 0.25 ns from the PCLKT1_0 ball D13
-of bank 1. The USB bridge is built with every USB register in its I/O cell
-(``usb_io``) and its inputs behind DELAYF at tap 127. One routed run of the
-whole design with the bridge (seed 1) placed the ``usb_clock`` DCCA at
-TDCC1, but its pad-to-DCCA route was not measured. The earlier runs contain
-the ``usb_clock`` pad but no DCCA for it, because synthesis removed the then
-unused domain. The probe places only the USB
-and SDRAM I/O registers with the real PLL and clock buffers on the balls of
-the pin plan, so the full design should see a similar pad-to-DCCA route as
-long as the same DCC site (BDCC0) stays free.
+route at 2.00 ns from ball AA22, and the whole design routes the PCLKT1_0
+ball D13 of bank 1 to its DCCA in 0.25 ns on every seed. Every USB output
+and input register is in its I/O cell (``usb_io``), and the inputs pass a
+DELAYF at tap 127. The output enable of the data bus is the exception. It
+comes from the ``usb_drive`` flop of the bridge through one LUT and general
+routing to the pads, so its figure changes with every place and route.
 
 .. budget table usb_figures
 
-======================================================== ================== ======
-Item                                                     Value              Source
-======================================================== ================== ======
-t1, CLKOUT period                                        16.67 ns           FT
-t2, CLKOUT high period                                   7.50 ns to 9.17 ns FT
-t4, t5, t11, CLKOUT to RXF#, data and TXE# valid         0 to 9.00 ns       FT
-t7, t9, t12, t14, OE#, RD#, data and WR# setup           7.50 ns            FT
-t8, t10, t13, t15, hold of the same                      0.00 ns            FT
-Board trace, CLKOUT and each signal                      0.25 ns            A
-usb_clock pad to DCCA, bank 4 ball AA22, general routing 2.00 ns            PR
-usb_clock pad to DCCA, bank 1 ball D13 (PCLKT1_0)        0.25 ns            PR
-Global clock insertion, DCCA to I/O register             not modelled       E
-Output register to pad                                   1.12 ns            TM
-LVCMOS33 output buffer                                   1.82 ns to 2.19 ns TM
-LVCMOS33 input buffer and pad to register                1.02 ns            TM
-Input register setup and hold                            0.32 ns, 0.26 ns   TM
-Input delay, 127 DELAYF steps                            3.17 ns            D
-======================================================== ================== ======
+========================================================== ================== ======
+Item                                                       Value              Source
+========================================================== ================== ======
+t1, CLKOUT period                                          16.67 ns           FT
+t2, CLKOUT high period                                     7.50 ns to 9.17 ns FT
+t4, t5, t11, CLKOUT to RXF#, data and TXE# valid           0 to 9.00 ns       FT
+t7, t9, t12, t14, OE#, RD#, data and WR# setup             7.50 ns            FT
+t8, t10, t13, t15, hold of the same                        0.00 ns            FT
+Board trace, CLKOUT and each signal                        0.25 ns            A
+usb_clock pad to DCCA, bank 4 ball AA22, general routing   2.00 ns            PR
+usb_clock pad to DCCA, bank 1 ball D13 (PCLKT1_0)          0.25 ns            RT
+Global clock insertion, DCCA to I/O register               not modelled       E
+Output register, clock to IOLDO                            1.02 ns            TM
+Output register to pad                                     0.10 ns            RT
+LVCMOS33 output buffer                                     1.82 ns to 2.19 ns TM
+LVCMOS33 output enable and release                         2.54 ns            TM
+LVCMOS33 input buffer                                      0.92 ns to 0.97 ns TM
+Pad to DELAYF, DELAYF to input register                    0.05 ns, 0.10 ns   RT
+Input register setup and hold                              0.32 ns, 0.26 ns   TM
+Input delay, 127 DELAYF steps                              3.17 ns            D
+usb_drive flop, clock to output, and one LUT               0.40 ns, 0.18 ns   TM
+usb_drive to the data pads' output enable, general routing 2.42 ns            RT
+========================================================== ================== ======
 
 .. end budget table
 
@@ -326,11 +331,13 @@ insertion delay over which each path closes.
 Placement Path                                Setup slack Hold slack Closes for insertion
 ========= =================================== =========== ========== ====================
 bank 4    outputs, rising edge                2.39 ns     6.36 ns    below 2.39 ns
-bank 4    inputs, rising edge, 3.175 ns delay 5.88 ns     1.17 ns    below 1.17 ns
+bank 4    inputs, rising edge, 3.175 ns delay 5.78 ns     1.27 ns    below 1.27 ns
 bank 4    inputs, falling edge                -0.12 ns    5.50 ns    0.12 ns to 5.50 ns
 bank 1    outputs, rising edge                4.14 ns     4.61 ns    below 4.14 ns
-bank 1    inputs, rising edge, 3.175 ns delay 4.13 ns     2.92 ns    below 2.92 ns
+bank 1    inputs, rising edge, 3.175 ns delay 4.03 ns     3.02 ns    below 3.02 ns
 bank 1    inputs, falling edge                -1.87 ns    7.24 ns    1.87 ns to 7.24 ns
+bank 1    data bus driven, two clocks         18.59 ns    -          below 18.59 ns
+bank 1    data bus released before OE# falls  14.02 ns    -          any
 ========= =================================== =========== ========== ====================
 
 .. end budget table
@@ -357,6 +364,63 @@ insertion delay had been bounded below about 1.9 ns (0.5 ns of margin), or by
 feeding ``usb_clock`` to the unused PLL_LR with feedback from the global
 network, which cancels the insertion delay at the cost of a PLL lock in the
 USB domain's reset.
+
+The data bus enable has two clocks in each direction. The bridge raises
+``usb_drive`` at least one clock before it launches WR#, and the chip takes
+the first byte at the edge after that, so the bus must be driven 7.5 ns before
+the second edge after ``usb_drive`` rises. When the engine turns the bus
+around, OE# falls one clock after ``usb_drive``, so the bus must be released
+at the chip before the earliest OE# fall there. Both the release and the OE#
+fall come from the same clock edge, so the insertion delay cancels. The chip's
+own turn-off time after OE# rises is not budgeted.
+
+Routed figures
+--------------
+
+The figures marked RT are routed delays of the whole design, the worst over
+every SDRAM and USB pin of the pin plan and over seeds 1 to 4. Run ``make
+budget-routed SEED=n`` after place and route to tie the budgets to the result
+in ``build/flow/seed<n>/routed.json``. nextpnr loads the routed design without
+packing, placing or routing it again and runs ``scripts/budget_routed_delays.py``,
+which asks it for the routed delay of every connection that reaches an I/O
+cell, a DCCA or a PLL. That delay is the sum of the timing database's wire and
+switch delays along the route that the router bound, which is the figure that
+nextpnr's timing analysis takes for a routed connection.
+``scripts/budget_routed.py`` then reads the routed JSON and fails in the
+following cases:
+
+* a pin's ball differs from the pin plan (``constraints/fetch_engine.lpf``),
+* an output, output-enable or input register that the budget places in the
+  I/O cell is not in the IOLOGIC beside the pad, or the pad is driven from the
+  fabric, or the USB input register does not sit behind the DELAYF at the
+  budget's tap,
+* the I/O registers of one bus are not all on one DCCA fed from the expected
+  source (PLL CLKOS for ``sdram_clk``, the ``usb_clock`` pad for ``usb_clk``),
+* a pad reaches the fabric through general routing that no budget figure
+  covers,
+* a routed figure is missing, or is worse than the budget's figure by more
+  than 10 ps, or the routed global clock delay lies outside the insertion
+  range over which the budget closes,
+* a cell delay marked TM differs from the timing database.
+
+With ``--plant`` (which the make target passes) the script also runs itself
+on copies of the design and figures that have an SDRAM output register moved
+to the fabric, a USB IOLOGIC missing, one routed delay missing, one budget
+figure 20 ps below the routed one and one cell delay changed, and fails
+unless each of them is caught. The target fails when the routed JSON is
+missing. If a new routing gives a worse figure, copy the figure from
+``build/budget/routed/summary.json`` into ``ROUTED_FIGURES`` of
+``scripts/budget.py`` and rewrite this document.
+
+The figures marked PR come from a small routed design,
+``scripts/budget_probe.py``, that places only the USB and SDRAM I/O registers,
+their clocks and the real PLL on the balls of the pin plan. They are kept for
+the two placements that the design does not use (``usb_clock`` on bank 4 and
+the SDRAM clock forwarded from CLKOS3), for which no routed whole design
+exists. ``scripts/budget.py --probe build/budget/probe`` fails if a fresh
+probe run gives a figure that differs from the one the budget uses by more
+than 10 ps. Every figure that both designs give (PLL to DCCA, I/O cell to pad,
+pad to I/O cell and ``usb_clock`` from D13 to its DCCA) is the same in both.
 
 Pinout confirmation
 -------------------
@@ -388,7 +452,14 @@ What was not checked
   found in the data sheet.
 * The SDRAM's tOH, tIS and tIH were not read from the 16M x 32 part's own
   AC table.
-* The probe routes one seed on an otherwise empty device. In the full design
-  the USB and SDRAM DCCAs may take other sites and the CLKOS3 route may
-  change.
-* Output-enable turnaround on the SDRAM and USB data buses is not budgeted.
+* The routed figures are nextpnr's routed delays, which give the global
+  clock network no delay. ``make budget-routed`` therefore shows only that
+  the routed insertion delay (0 ns) lies in the budgets' range, not what the
+  real insertion delay is. The fixed delay of a DELAYF at tap 0 is not in the
+  timing model either.
+* The routed figures were taken from RTL commit e47a34c. A later place and
+  route must pass ``make budget-routed``, and the USB output-enable route,
+  which is general routing, can exceed its figure on a new seed.
+* The figures marked PR come from a probe routed on one seed on an otherwise
+  empty device, for placements that the design does not use.
+* Output-enable turnaround on the SDRAM data bus is not budgeted.

@@ -12,6 +12,7 @@ import sys
 # Sources, cited in the tables by their key
 DATA_SHEET = "DS"
 TIMING_MODEL = "TM"
+ROUTED = "RT"
 PROBE = "PR"
 SDRAM_SHEET = "SD"
 USB_SHEET = "FT"
@@ -19,7 +20,24 @@ ASSUMED = "A"
 ESTIMATE = "E"
 DESIGN = "D"
 
-# Figures of the routed probe, checked against a fresh run with --probe
+# Routed delays of the whole design, worst over every SDRAM and USB pin of
+# seeds 1 to 4, checked against a routed run with scripts/budget_routed.py
+ROUTED_FIGURES = {
+    "sdram/pll_to_dcca": 0.150,
+    "sdram/iol_to_pad": 0.100,
+    "sdram/tsreg_to_pad": 0.050,
+    "sdram/pad_to_iol": 0.050,
+    "sdram/clock_pad_route": 0.250,
+    "usb/pad_to_dcca": 0.250,
+    "usb/iol_to_pad": 0.100,
+    "usb/pad_to_iol": 0.050,
+    "usb/delay_to_iol": 0.100,
+    "usb/enable_route": 2.417,
+    "usb/enable_logic": 1,
+}
+
+# Figures of the routed probe for placements that the design does not use,
+# checked against a fresh probe run with --probe
 PROBE_FIGURES = {
     "bank4/usb_pad_to_dcca": 1.998,
     "bank1/usb_pad_to_dcca": 0.250,
@@ -38,16 +56,25 @@ PROBE_FIGURES = {
 }
 
 # speed grade 8 timing model, in ns
-INPUT_BUFFER = PROBE_FIGURES["bank4/cell_input_buffer"]
-INPUT_BUFFER_MIN = PROBE_FIGURES["bank4/cell_input_buffer_min"]
-OUTPUT_BUFFER = PROBE_FIGURES["bank4/cell_output_buffer"]
-OUTPUT_BUFFER_MIN = PROBE_FIGURES["bank4/cell_output_buffer_min"]
-OREG_CLOCK_TO_OUT = PROBE_FIGURES["bank4/cell_oreg_clock_to_out"]
+INPUT_BUFFER = 0.970
+INPUT_BUFFER_MIN = 0.921
+OUTPUT_BUFFER = 2.193
+OUTPUT_BUFFER_MIN = 1.819
+OUTPUT_ENABLE = 2.542
+OREG_CLOCK_TO_OUT = 1.018
 ODDRX1F_CLOCK_TO_OUT = 0.743
-IREG_SETUP = PROBE_FIGURES["bank4/cell_ireg_setup"]
-IREG_HOLD = PROBE_FIGURES["bank4/cell_ireg_hold"]
-IOL_TO_PAD = PROBE_FIGURES["bank4/usb_oreg_to_pad"]
-PAD_TO_IOL = PROBE_FIGURES["bank4/usb_pad_to_ireg"]
+IREG_SETUP = 0.317
+IREG_HOLD = 0.258
+FLOP_CLOCK_TO_OUT = 0.395
+LUT_DELAY = 0.180
+
+# I/O cell routing of the whole design
+SDRAM_IOL_TO_PAD = ROUTED_FIGURES["sdram/iol_to_pad"]
+SDRAM_PAD_TO_IOL = ROUTED_FIGURES["sdram/pad_to_iol"]
+SDRAM_PLL_TO_DCCA = ROUTED_FIGURES["sdram/pll_to_dcca"]
+USB_IOL_TO_PAD = ROUTED_FIGURES["usb/iol_to_pad"]
+USB_PAD_TO_IOL = ROUTED_FIGURES["usb/pad_to_iol"]
+USB_DELAY_TO_IOL = ROUTED_FIGURES["usb/delay_to_iol"]
 
 
 def ps(value):
@@ -165,10 +192,10 @@ def sdram_paths(phase_ns, insertion, access, forwarded_by_ddr):
     the SDRAM clock either through the PLL's shifted output and general
     routing, or through an ODDRX1F in its own I/O cell.
     """
-    pll_to_dcca = PROBE_FIGURES["bank4/sdram_pll_to_dcca"]
-    command_at_pin = pll_to_dcca + insertion + OREG_CLOCK_TO_OUT + IOL_TO_PAD
+    pll_to_dcca = SDRAM_PLL_TO_DCCA
+    command_at_pin = pll_to_dcca + insertion + OREG_CLOCK_TO_OUT + SDRAM_IOL_TO_PAD
     if forwarded_by_ddr:
-        clock_at_pin = phase_ns + pll_to_dcca + insertion + ODDRX1F_CLOCK_TO_OUT + IOL_TO_PAD
+        clock_at_pin = phase_ns + pll_to_dcca + insertion + ODDRX1F_CLOCK_TO_OUT + SDRAM_IOL_TO_PAD
     else:
         clock_at_pin = phase_ns + PROBE_FIGURES["bank4/sdram_pll_to_clock_pad"]
 
@@ -184,7 +211,7 @@ def sdram_paths(phase_ns, insertion, access, forwarded_by_ddr):
                 + BOARD_SIGNAL - BOARD_MISMATCH)
     best = None
     for edge in range(1, 6):
-        capture = edge * SDRAM_PERIOD + pll_to_dcca + insertion - PAD_TO_IOL
+        capture = edge * SDRAM_PERIOD + pll_to_dcca + insertion - SDRAM_PAD_TO_IOL
         setup = capture - INPUT_BUFFER - IREG_SETUP - valid_from
         hold = valid_to - (capture - INPUT_BUFFER_MIN) - IREG_HOLD
         if best is None or min(setup, hold) > min(best[1], best[2]):
@@ -193,8 +220,11 @@ def sdram_paths(phase_ns, insertion, access, forwarded_by_ddr):
             "read_setup": best[1], "read_hold": best[2]}
 
 
+SDRAM_INSERTIONS = (0.0, 1.0, 2.0, 3.0)
+
+
 def sdram():
-    insertions = (0.0, 1.0, 2.0, 3.0)
+    insertions = SDRAM_INSERTIONS
     rows = []
     for forwarded_by_ddr, label in ((False, "PLL output, 180 degrees"), (True, "ODDRX1F, 180 degrees")):
         for insertion in insertions:
@@ -228,12 +258,17 @@ def sdram():
         ("tOH, output data hold", ns(SDRAM_OUTPUT_HOLD), ASSUMED),
         ("tIS, address, command and data setup", ns(SDRAM_SETUP), ASSUMED),
         ("tIH, address, command and data hold", ns(SDRAM_HOLD), ASSUMED),
-        ("PLL CLKOS to the sdram_clk DCCA", ns(PROBE_FIGURES["bank4/sdram_pll_to_dcca"]), PROBE),
-        ("PLL CLKOS3 to the sdram_clock pad, general routing", ns(PROBE_FIGURES["bank4/sdram_pll_to_clock_pad"]), PROBE),
+        ("PLL CLKOS to the sdram_clk DCCA", ns(SDRAM_PLL_TO_DCCA), ROUTED),
+        ("PLL CLKOS to the sdram_clock pad, routing only",
+         ns(ROUTED_FIGURES["sdram/clock_pad_route"]), ROUTED),
+        ("PLL CLKOS3 to the sdram_clock pad, general routing, not used",
+         ns(PROBE_FIGURES["bank4/sdram_pll_to_clock_pad"]), PROBE),
         ("Global clock insertion, DCCA to I/O register", "0 to 3 ns", ESTIMATE),
         ("Output register, clock to IOLDO", ns(OREG_CLOCK_TO_OUT), TIMING_MODEL),
         ("ODDRX1F, clock to IOLDO", ns(ODDRX1F_CLOCK_TO_OUT), TIMING_MODEL),
-        ("I/O cell to pad and pad to I/O cell", "%s, %s" % (ns(IOL_TO_PAD), ns(PAD_TO_IOL)), PROBE),
+        ("Output and output-enable register to pad",
+         "%s, %s" % (ns(SDRAM_IOL_TO_PAD), ns(ROUTED_FIGURES["sdram/tsreg_to_pad"])), ROUTED),
+        ("Pad to input register", ns(SDRAM_PAD_TO_IOL), ROUTED),
         ("LVCMOS33 output buffer", "%s to %s" % (ns(OUTPUT_BUFFER_MIN), ns(OUTPUT_BUFFER)), TIMING_MODEL),
         ("LVCMOS33 input buffer", "%s to %s" % (ns(INPUT_BUFFER_MIN), ns(INPUT_BUFFER)), TIMING_MODEL),
         ("Input register setup and hold", "%s, %s" % (ns(IREG_SETUP), ns(IREG_HOLD)), TIMING_MODEL),
@@ -254,28 +289,52 @@ USB_INPUT_HOLD = 0.0
 USB_BOARD = 0.25
 
 
+USB_DELAY_STEPS = 127
+USB_DELAY = USB_DELAY_STEPS * 25 / 1000.0
+USB_CLOCK_BALL = "D13"
+
+
 def usb_paths(pad_to_dcca, insertion, input_delay):
     clock_at_register = USB_BOARD + INPUT_BUFFER + pad_to_dcca + insertion
+    clock_at_register_min = USB_BOARD + INPUT_BUFFER_MIN + pad_to_dcca + insertion
 
     # outputs launched on the rising edge, taken by the bridge on the next one
-    output_arrival = clock_at_register + OREG_CLOCK_TO_OUT + IOL_TO_PAD + OUTPUT_BUFFER + USB_BOARD
+    output_arrival = clock_at_register + OREG_CLOCK_TO_OUT + USB_IOL_TO_PAD + OUTPUT_BUFFER + USB_BOARD
     output_setup = USB_PERIOD - USB_INPUT_SETUP - output_arrival
-    output_hold = (USB_BOARD + INPUT_BUFFER_MIN + pad_to_dcca + insertion + OREG_CLOCK_TO_OUT
-                   + IOL_TO_PAD + OUTPUT_BUFFER_MIN + USB_BOARD) - USB_INPUT_HOLD
+    output_hold = (clock_at_register_min + OREG_CLOCK_TO_OUT + USB_IOL_TO_PAD + OUTPUT_BUFFER_MIN
+                   + USB_BOARD) - USB_INPUT_HOLD
 
     # inputs taken on the rising edge through an input delay
-    data_late = USB_BOARD + USB_OUTPUT_VALID + USB_BOARD + INPUT_BUFFER + PAD_TO_IOL + input_delay
-    data_early = USB_BOARD + USB_BOARD + INPUT_BUFFER_MIN + PAD_TO_IOL + input_delay
+    data_late = (USB_BOARD + USB_OUTPUT_VALID + USB_BOARD + INPUT_BUFFER + USB_PAD_TO_IOL + input_delay
+                 + USB_DELAY_TO_IOL)
+    data_early = USB_BOARD + USB_BOARD + INPUT_BUFFER_MIN + USB_PAD_TO_IOL + input_delay + USB_DELAY_TO_IOL
     rise_setup = USB_PERIOD + clock_at_register - IREG_SETUP - data_late
     rise_hold = data_early - clock_at_register - IREG_HOLD
 
     # inputs taken on the falling edge without delay
-    data_late = USB_BOARD + USB_OUTPUT_VALID + USB_BOARD + INPUT_BUFFER + PAD_TO_IOL
-    data_early = USB_BOARD + USB_BOARD + INPUT_BUFFER_MIN + PAD_TO_IOL
+    data_late = USB_BOARD + USB_OUTPUT_VALID + USB_BOARD + INPUT_BUFFER + USB_PAD_TO_IOL
+    data_early = USB_BOARD + USB_BOARD + INPUT_BUFFER_MIN + USB_PAD_TO_IOL
     fall_setup = USB_HIGH_MIN + clock_at_register - IREG_SETUP - data_late
     fall_hold = USB_PERIOD + data_early - (USB_HIGH_MAX + clock_at_register) - IREG_HOLD
+
+    # Data bus enable from the usb_drive flop through the fabric. The bridge
+    # takes the first byte two edges after drive rises, and OE# falls at the
+    # chip no earlier than one clock after drive falls.
+    enable_logic = ROUTED_FIGURES["usb/enable_logic"] * LUT_DELAY
+    enable_arrival = (clock_at_register + FLOP_CLOCK_TO_OUT + enable_logic + ROUTED_FIGURES["usb/enable_route"]
+                      + OUTPUT_ENABLE + USB_BOARD)
+    enable_setup = 2 * USB_PERIOD - USB_INPUT_SETUP - enable_arrival
+    output_enable_fall = USB_PERIOD + output_hold + USB_INPUT_HOLD
+    release = output_enable_fall - enable_arrival
     return {"output_setup": output_setup, "output_hold": output_hold, "rise_setup": rise_setup,
-            "rise_hold": rise_hold, "fall_setup": fall_setup, "fall_hold": fall_hold}
+            "rise_hold": rise_hold, "fall_setup": fall_setup, "fall_hold": fall_hold,
+            "enable_setup": enable_setup, "release": release}
+
+
+def usb_limits():
+    """Insertion delay below which every path that the design uses closes."""
+    zero = usb_paths(ROUTED_FIGURES["usb/pad_to_dcca"], 0.0, USB_DELAY)
+    return min(zero["output_setup"], zero["rise_hold"], zero["enable_setup"])
 
 
 def usb():
@@ -288,34 +347,53 @@ def usb():
         ("Board trace, CLKOUT and each signal", ns(USB_BOARD), ASSUMED),
         ("usb_clock pad to DCCA, bank 4 ball AA22, general routing",
          ns(PROBE_FIGURES["bank4/usb_pad_to_dcca"]), PROBE),
-        ("usb_clock pad to DCCA, bank 1 ball D13 (PCLKT1_0)", ns(PROBE_FIGURES["bank1/usb_pad_to_dcca"]), PROBE),
+        ("usb_clock pad to DCCA, bank 1 ball D13 (PCLKT1_0)", ns(ROUTED_FIGURES["usb/pad_to_dcca"]), ROUTED),
         ("Global clock insertion, DCCA to I/O register", "not modelled", ESTIMATE),
-        ("Output register to pad", ns(OREG_CLOCK_TO_OUT + IOL_TO_PAD), TIMING_MODEL),
+        ("Output register, clock to IOLDO", ns(OREG_CLOCK_TO_OUT), TIMING_MODEL),
+        ("Output register to pad", ns(USB_IOL_TO_PAD), ROUTED),
         ("LVCMOS33 output buffer", "%s to %s" % (ns(OUTPUT_BUFFER_MIN), ns(OUTPUT_BUFFER)), TIMING_MODEL),
-        ("LVCMOS33 input buffer and pad to register", ns(INPUT_BUFFER + PAD_TO_IOL), TIMING_MODEL),
+        ("LVCMOS33 output enable and release", ns(OUTPUT_ENABLE), TIMING_MODEL),
+        ("LVCMOS33 input buffer", "%s to %s" % (ns(INPUT_BUFFER_MIN), ns(INPUT_BUFFER)), TIMING_MODEL),
+        ("Pad to DELAYF, DELAYF to input register", "%s, %s" % (ns(USB_PAD_TO_IOL), ns(USB_DELAY_TO_IOL)),
+         ROUTED),
         ("Input register setup and hold", "%s, %s" % (ns(IREG_SETUP), ns(IREG_HOLD)), TIMING_MODEL),
-        ("Input delay, 127 DELAYF steps", ns(3.175), DESIGN),
+        ("Input delay, %d DELAYF steps" % USB_DELAY_STEPS, ns(USB_DELAY), DESIGN),
+        ("usb_drive flop, clock to output, and one LUT", "%s, %s" % (ns(FLOP_CLOCK_TO_OUT), ns(LUT_DELAY)),
+         TIMING_MODEL),
+        ("usb_drive to the data pads' output enable, general routing",
+         ns(ROUTED_FIGURES["usb/enable_route"]), ROUTED),
     ]
     rows = []
     limits = {}
-    for bank, key in (("4", "bank4"), ("1", "bank1")):
-        pad = PROBE_FIGURES[key + "/usb_pad_to_dcca"]
-        zero = usb_paths(pad, 0.0, 3.175)
+    for bank, pad in (("4", PROBE_FIGURES["bank4/usb_pad_to_dcca"]), ("1", ROUTED_FIGURES["usb/pad_to_dcca"])):
+        zero = usb_paths(pad, 0.0, USB_DELAY)
         # insertion at which each path runs out of slack
         output_limit = zero["output_setup"]
         rise_limit = zero["rise_hold"]
         fall_low = -zero["fall_setup"]
         fall_limit = zero["fall_hold"]
-        limits[key] = output_limit
+        limits[bank] = output_limit
         rows.append(("bank " + bank, "outputs, rising edge", ns(zero["output_setup"]), ns(zero["output_hold"]),
                      "below %s" % ns(output_limit)))
-        rows.append(("bank " + bank, "inputs, rising edge, 3.175 ns delay", ns(zero["rise_setup"]),
+        rows.append(("bank " + bank, "inputs, rising edge, %.3f ns delay" % USB_DELAY, ns(zero["rise_setup"]),
                      ns(zero["rise_hold"]), "below %s" % ns(rise_limit)))
         rows.append(("bank " + bank, "inputs, falling edge", ns(zero["fall_setup"]), ns(zero["fall_hold"]),
                      "%s to %s" % (ns(max(fall_low, 0.0)), ns(fall_limit))))
+    rows.append(("bank 1", "data bus driven, two clocks", ns(zero["enable_setup"]), "-",
+                 "below %s" % ns(zero["enable_setup"])))
+    rows.append(("bank 1", "data bus released before OE# falls", ns(zero["release"]), "-", "any"))
     slack_table = table(("Placement", "Path", "Setup slack", "Hold slack", "Closes for insertion"), rows)
     return {"usb_figures": table(("Item", "Value", "Source"), figures), "usb_slack": slack_table}, {
-        "usb_bank4_insertion_limit_ns": limits["bank4"], "usb_bank1_insertion_limit_ns": limits["bank1"]}
+        "usb_bank4_insertion_limit_ns": limits["4"], "usb_bank1_insertion_limit_ns": limits["1"],
+        "usb_bank1_enable_setup_ns": zero["enable_setup"], "usb_bank1_release_ns": zero["release"]}
+
+
+def routed_limits():
+    """Limits that a routed design is checked against, in ns."""
+    limits = dict(ROUTED_FIGURES)
+    limits["sdram/insertion"] = max(SDRAM_INSERTIONS)
+    limits["usb/insertion"] = usb_limits()
+    return limits
 
 
 def generate():
