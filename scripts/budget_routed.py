@@ -395,7 +395,7 @@ def plants(design, pins, figures, measured):
         pio = io_cell(target, "sdram_address[3]", "sdram_address", 3)
         iol = iologic_of(target, pio)
         fabric = target.net(iol, "TXDATA0")
-        del target.own(iol)["parameters"]["OUTREG.OUTREGMODE"]
+        target.own(iol)["parameters"].pop("OUTREG.OUTREGMODE", None)
         target.cells[iol]["connections"]["IOLDO"] = []
         target.own(pio)["parameters"]["DATAMUX_OREG"] = "PADDO"
         target.cells[pio]["connections"]["I"] = [fabric]
@@ -410,7 +410,7 @@ def plants(design, pins, figures, measured):
     def delay_missing(target):
         pio = io_cell(target, "sdram_dq[7]", "sdram_dq", 7)
         iol = iologic_of(target, pio)
-        del target.delays[(pio, "O", iol, "PADDI")]
+        target.delays.pop((pio, "O", iol, "PADDI"), None)
         return figures, "sdram_dq[7]"
 
     def register_in_fabric(target):
@@ -425,7 +425,12 @@ def plants(design, pins, figures, measured):
                         ("routed delay missing", delay_missing),
                         ("USB IOLOGIC missing", register_in_fabric)):
         target = design.copy()
-        planted_figures, marker = plant(target)
+        try:
+            planted_figures, marker = plant(target)
+        except (KeyError, TypeError) as error:
+            print("budget-routed: planted %s: could not be planted (%s)" % (name, error))
+            missed += 1
+            continue
         check = run_check(target, pins, planted_figures, quiet=True)
         caught = any(marker in error for error in check.errors)
         print("budget-routed: planted %s: %s" % (name, "caught" if caught else "MISSED"))
