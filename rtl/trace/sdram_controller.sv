@@ -89,6 +89,16 @@ module sdram_controller #(
   logic [9:0]  refresh_count;
   logic        refresh_due;
 
+  // Keep a flag beside each timer that is set when the timer reads zero, so
+  // that the command decision starts from single flops.
+  logic        precharge_ready [4];
+  logic        activate_ready [4];
+  logic        access_allowed [4];
+  logic        activate_any_ready;
+  logic        read_ready;
+  logic        write_ready;
+  logic        command_ready;
+
   // Take each request into a register of its own, so that the command
   // decision starts from flops here and ready is a flop too. The next request
   // arrives two clocks after a READ or WRITE, early enough to open its row
@@ -101,6 +111,8 @@ module sdram_controller #(
   logic [1:0]   request_bank;
   logic [12:0]  request_row;
   logic [8:0]   request_column;
+  logic         request_open;
+  logic         request_hit;
 
   assign access_ready   = !request_valid;
   assign request_bank   = request_burst[7:6];
@@ -129,12 +141,12 @@ module sdram_controller #(
     all_activate_ready  = 1'b1;
     for (int bank = 0; bank < 4; bank++) begin
       any_open            = any_open || bank_open[bank];
-      all_precharge_ready = all_precharge_ready && precharge_wait[bank] == 0;
-      all_activate_ready  = all_activate_ready && activate_wait[bank] == 0;
+      all_precharge_ready = all_precharge_ready && precharge_ready[bank];
+      all_activate_ready  = all_activate_ready && activate_ready[bank];
     end
   end
 
-  assign row_hit = bank_open[request_bank] && bank_row[request_bank] == request_row;
+  assign row_hit = request_hit;
 
   always_comb begin
     issue_activate      = 1'b0;
@@ -144,7 +156,7 @@ module sdram_controller #(
     issue_precharge_all = 1'b0;
     issue_refresh       = 1'b0;
     issue_mode          = 1'b0;
-    if (command_wait == 0) begin
+    if (command_ready) begin
       case (state)
         INIT_PRECHARGE: issue_precharge_all = 1'b1;
         INIT_REFRESH:   issue_refresh = all_activate_ready;
@@ -157,14 +169,14 @@ module sdram_controller #(
               issue_refresh = all_activate_ready;
           end else if (request_valid) begin
             if (row_hit) begin
-              if (access_wait[request_bank] == 0) begin
-                issue_write = request_write && write_wait == 0;
-                issue_read  = !request_write && read_wait == 0;
+              if (access_allowed[request_bank]) begin
+                issue_write = request_write && write_ready;
+                issue_read  = !request_write && read_ready;
               end
-            end else if (bank_open[request_bank]) begin
-              issue_precharge = precharge_wait[request_bank] == 0;
+            end else if (request_open) begin
+              issue_precharge = precharge_ready[request_bank];
             end else begin
-              issue_activate = activate_wait[request_bank] == 0 && activate_any_wait == 0;
+              issue_activate = activate_ready[request_bank] && activate_any_ready;
             end
           end
         end
@@ -182,6 +194,26 @@ module sdram_controller #(
       request_valid <= 1'b1;
     else if (issue_read || issue_write)
       request_valid <= 1'b0;
+  end
+
+  // Compare the new request's row with its bank as it is taken, and follow
+  // the bank while the request waits, so that no row compare sits in front
+  // of the command decision.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      request_open <= 1'b0;
+      request_hit  <= 1'b0;
+    end else if (access_valid && access_ready) begin
+      request_open <= bank_open[access_burst[7:6]] && !issue_precharge_all;
+      request_hit  <= bank_open[access_burst[7:6]] && !issue_precharge_all
+                      && bank_row[access_burst[7:6]] == access_burst[20:8];
+    end else if (issue_activate) begin
+      request_open <= 1'b1;
+      request_hit  <= 1'b1;
+    end else if (issue_precharge || issue_precharge_all) begin
+      request_open <= 1'b0;
+      request_hit  <= 1'b0;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -231,6 +263,11 @@ module sdram_controller #(
     return lowered;
   endfunction
 
+  // zero flag of count_down's result, for starts of two or more
+  function automatic logic reads_zero(input logic [3:0] count, input logic started);
+    return !started && count <= 4'd1;
+  endfunction
+
   // sequence, bank state and timers
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -245,12 +282,19 @@ module sdram_controller #(
       read_wait         <= '0;
       write_wait        <= '0;
       command_wait      <= '0;
+      activate_any_ready <= 1'b1;
+      read_ready         <= 1'b1;
+      write_ready        <= 1'b1;
+      command_ready      <= 1'b1;
       for (int bank = 0; bank < 4; bank++) begin
-        bank_open[bank]      <= 1'b0;
-        bank_row[bank]       <= '0;
-        precharge_wait[bank] <= '0;
-        activate_wait[bank]  <= '0;
-        access_wait[bank]    <= '0;
+        bank_open[bank]       <= 1'b0;
+        bank_row[bank]        <= '0;
+        precharge_wait[bank]  <= '0;
+        activate_wait[bank]   <= '0;
+        access_wait[bank]     <= '0;
+        precharge_ready[bank] <= 1'b1;
+        activate_ready[bank]  <= 1'b1;
+        access_allowed[bank]     <= 1'b1;
       end
     end else begin
       // initialisation
@@ -267,7 +311,7 @@ module sdram_controller #(
             state <= INIT_MODE;
         end
         INIT_MODE: if (issue_mode) state <= INIT_WAIT;
-        INIT_WAIT: if (command_wait == 0) begin
+        INIT_WAIT: if (command_ready) begin
           state       <= RUN;
           initialised <= 1'b1;
         end
@@ -292,6 +336,11 @@ module sdram_controller #(
       write_wait        <= count_down(write_wait, issue_read ? READ_TO_WRITE : issue_write ? BURST : 0);
       command_wait      <= count_down(command_wait, issue_refresh ? T_RFC : issue_mode ? T_MRD : 0);
 
+      activate_any_ready <= reads_zero(activate_any_wait, issue_activate);
+      read_ready         <= reads_zero(read_wait, issue_read || issue_write);
+      write_ready        <= reads_zero(write_wait, issue_read || issue_write);
+      command_ready      <= reads_zero(command_wait, issue_refresh || issue_mode);
+
       // bank timers
       for (int bank = 0; bank < 4; bank++) begin
         logic selected;
@@ -303,6 +352,11 @@ module sdram_controller #(
                                            (selected && issue_activate) ? T_RC :
                                            ((selected && issue_precharge) || issue_precharge_all) ? T_RP : 0);
         access_wait[bank]    <= count_down(access_wait[bank], (selected && issue_activate) ? T_RCD : 0);
+
+        precharge_ready[bank] <= reads_zero(precharge_wait[bank], selected && (issue_activate || issue_read || issue_write));
+        activate_ready[bank]  <= reads_zero(activate_wait[bank],
+                                            (selected && (issue_activate || issue_precharge)) || issue_precharge_all);
+        access_allowed[bank]     <= reads_zero(access_wait[bank], selected && issue_activate);
         if (selected && issue_activate) begin
           bank_open[bank] <= 1'b1;
           bank_row[bank]  <= request_row;
@@ -394,6 +448,30 @@ module sdram_controller #(
   assign io_write_drive = drive_register;
 
 `ifndef SYNTHESIS
+  // check the flags against the timers and rows that they stand for
+  logic reset_seen = 1'b0;
+
+  always @(posedge clock or posedge reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        assert (precharge_ready[bank] == (precharge_wait[bank] == 0))
+          else $error("sdram_controller %m: precharge flag of bank %0d", bank);
+        assert (activate_ready[bank] == (activate_wait[bank] == 0))
+          else $error("sdram_controller %m: activate flag of bank %0d", bank);
+        assert (access_allowed[bank] == (access_wait[bank] == 0))
+          else $error("sdram_controller %m: access flag of bank %0d", bank);
+      end
+      assert (activate_any_ready == (activate_any_wait == 0) && read_ready == (read_wait == 0)
+              && write_ready == (write_wait == 0) && command_ready == (command_wait == 0))
+        else $error("sdram_controller %m: shared timer flag");
+      assert (!request_valid || (request_open == bank_open[request_bank]
+              && request_hit == (bank_open[request_bank] && bank_row[request_bank] == request_row)))
+        else $error("sdram_controller %m: request row flags");
+    end
+  end
+
   // check the refresh interval, 781 clocks at most
   int unsigned since_refresh;
   logic        refreshed_once;
