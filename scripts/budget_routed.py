@@ -125,7 +125,7 @@ class Check:
             self.figures[key] = (value, pin)
 
 
-def io_cell(design, pin, port, index):
+def io_cell(design, port, index):
     bits = design.ports.get(port, {}).get("bits")
     if bits is None or index >= len(bits):
         return None
@@ -346,7 +346,7 @@ def run_check(design, pins, figures, quiet=False):
         if wanted is None:
             check.fail("%s: no rule for this pin" % pin)
             continue
-        pio = io_cell(design, pin, port, index)
+        pio = io_cell(design, port, index)
         if pio is None:
             check.fail("%s: no I/O cell in the routed design" % pin)
             continue
@@ -392,7 +392,7 @@ def compare(check, figures):
 # faults in copies of the design and figures that the check must catch
 def plants(design, pins, figures, measured):
     def output_register_moved(target):
-        pio = io_cell(target, "sdram_address[3]", "sdram_address", 3)
+        pio = io_cell(target, "sdram_address", 3)
         iol = iologic_of(target, pio)
         fabric = target.net(iol, "TXDATA0")
         target.own(iol)["parameters"].pop("OUTREG.OUTREGMODE", None)
@@ -408,13 +408,13 @@ def plants(design, pins, figures, measured):
         return lowered, "sdram/pad_to_iol"
 
     def delay_missing(target):
-        pio = io_cell(target, "sdram_dq[7]", "sdram_dq", 7)
+        pio = io_cell(target, "sdram_dq", 7)
         iol = iologic_of(target, pio)
         target.delays.pop((pio, "O", iol, "PADDI"), None)
         return figures, "sdram_dq[7]"
 
     def register_in_fabric(target):
-        pio = io_cell(target, "usb_rxf_n", "usb_rxf_n", 0)
+        pio = io_cell(target, "usb_rxf_n", 0)
         iol = iologic_of(target, pio)
         del target.by_bel[target.cells[iol]["attributes"]["NEXTPNR_BEL"]]
         return figures, "usb_rxf_n"
