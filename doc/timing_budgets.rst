@@ -457,6 +457,10 @@ What was not checked
   the routed insertion delay (0 ns) lies in the budgets' range, not what the
   real insertion delay is. The fixed delay of a DELAYF at tap 0 is not in the
   timing model either.
+* nextpnr gives one delay for each routed connection, and the hold slacks
+  use the same routed figures as the setup slacks. A shorter delay at a fast
+  corner is not covered, which is at most the 0.15 ns of I/O cell routing on
+  the USB input path.
 * The routed figures were taken from RTL commit e47a34c. A later place and
   route must pass ``make budget-routed``, and the USB output-enable route,
   which is general routing, can exceed its figure on a new seed.
