@@ -2,7 +2,7 @@
 # SDRAM and USB budgets against the routed design
 #
 # Usage: scripts/budget_routed.py --routed ROUTED_JSON --delays DELAYS_JSON
-#        [--lpf constraints/fetch_engine.lpf] [--plant]
+#        [--lpf constraints/fetch_engine.lpf] [--summary FILE] [--plant]
 
 import argparse
 import copy
@@ -21,8 +21,8 @@ PIN = re.compile(r"^(\w+?)(?:\[(\d+)\])?$")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/(?:PIO|S?IOLOGIC)([A-D])$")
 IOLOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
 
-# Registers that the budgets place in the I/O cell of each pin, and whether
-# its input passes the DELAYF
+# Registers that the budgets place in the I/O cell of each pin, whether its
+# input passes the DELAYF, and whether its output enable comes from the fabric
 SDRAM_OUTPUTS = ("sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n", "sdram_ba", "sdram_address",
                  "sdram_dqm")
 USB_OUTPUTS = ("usb_rd_n", "usb_wr_n", "usb_oe_n")
@@ -458,7 +458,12 @@ def main():
         routed = json.load(handle)
     with open(args.delays) as handle:
         delays = json.load(handle)
-    design = Design(routed, delays)
+    try:
+        design = Design(routed, delays)
+    except (KeyError, TypeError) as error:
+        print("budget-routed: FAIL, %s or %s is not a routed design and its delays (%s)"
+              % (args.routed, args.delays, error))
+        return 1
     pins = load_pins(args.lpf)
     if not pins:
         print("budget-routed: FAIL, no SDRAM or USB pins in " + args.lpf)
