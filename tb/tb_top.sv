@@ -372,7 +372,7 @@ module tb_top;
         host.directed_prp1 = number;
       end
       "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps", "flip_rate",
-      "max_frames_per_unit": begin
+      "max_frames_per_unit", "duplicate_piece_rate": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
@@ -380,6 +380,7 @@ module tb_top;
           "drop_rate":        host.drop_rate = rate;
           "bad_pointer_rate": host.bad_pointer_rate = rate;
           "oversize_rate":    host.oversize_rate = rate;
+          "duplicate_piece_rate": host.duplicate_piece_rate = rate;
           "flip_rate":        flash.flip_rate = rate;
           "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
@@ -1317,6 +1318,8 @@ module tb_top;
         check(host.chain_reads[0] + host.chain_reads[1] >= expect_chain_reads,
               $sformatf("%0d list fetches held a chain pointer, expected %0d", host.chain_reads[0] + host.chain_reads[1],
                         expect_chain_reads));
+      if (host.duplicate_piece_rate > 0.0)
+        check(host.duplicated > 0, "duplicate_piece_rate is set but no piece was sent twice");
       report_throughput();
       check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)
@@ -1341,9 +1344,9 @@ module tb_top;
                  score.bridge_failures[port]);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
-    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains > 0)
-      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers",
-               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains);
+    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated > 0)
+      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers, %0d pieces sent twice",
+               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains, host.duplicated);
     passed = harness_passed + score.passed + host.reads[0] + host.reads[1];
     failed = failures_seen();
     if (failed == 0) begin

@@ -405,7 +405,8 @@
       check(seen_count(port, engine_pkg::TRACE_LINK_DOWN) == link_losses[port] - restart_losses[port],
             $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times, %0d of them in a core restart",
                       port, seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port], restart_losses[port]));
-      if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains == 0 &&
+      if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains +
+          host.duplicated == 0 &&
           link_losses[0] + link_losses[1] == 0 && host.bad_pointer_rate == 0.0)
         check(seen_count(port, engine_pkg::TRACE_READ_DONE) == host.reads[port],
               $sformatf("port %0d: %0d read-done events, the host answered %0d reads", port,
@@ -418,6 +419,11 @@
       check(seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) + seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL) == host.bad_status,
             $sformatf("%0d unsuccessful-completion events, %0d injected", seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) +
                       seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL), host.bad_status));
+      check(seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED) ==
+            host.oversized + host.duplicated,
+            $sformatf("%0d malformed-completion events, %0d oversized and %0d repeated pieces injected",
+                      seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED),
+                      host.oversized, host.duplicated));
       check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,
             $sformatf("%0d completion-timeout events, %0d completions dropped", seen_count(0, engine_pkg::TRACE_TIMEOUT) +
                       seen_count(1, engine_pkg::TRACE_TIMEOUT), host.dropped));

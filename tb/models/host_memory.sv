@@ -21,6 +21,7 @@ module host_memory;
   real         bad_pointer_rate   = 0.0;
   bit          bad_chain_only     = 0;
   real         oversize_rate      = 0.0;
+  real         duplicate_piece_rate = 0.0;
   bit          late_after_timeout = 0;
   bit          sgl                = 0;
   bit          sgl_cycle          = 0;
@@ -42,7 +43,7 @@ module host_memory;
   int     max_full_reads_in_flight [2];
   int     credit_in_flight [2];
   int     max_credit_in_flight [2];
-  int     poisoned, bad_status, dropped, late, oversized;
+  int     poisoned, bad_status, dropped, late, oversized, duplicated;
   int     chain_reads [2];
   int     bad_chains;
   int     first_read_seen [2];
@@ -513,7 +514,13 @@ module host_memory;
     int status_piece;
     int drop_piece;
     int oversize_piece;
+    int duplicate_piece;
+    bit stretched;
+    int held_piece;
+    int spare_beats;
+    int held_order;
     int boundary;
+    longint unsigned duplicate_due;
     longint unsigned piece_ends [$];
     longint unsigned position;
     longint unsigned piece_end;
@@ -652,6 +659,7 @@ module host_memory;
 
     // Stretch one piece to a doubleword beyond the maximum payload size. It keeps
     // a true byte count and lower address, so only its length makes it malformed.
+    stretched = 0;
     if (bytes > MAX_PAYLOAD && chance(oversize_rate)) begin
       do oversize_piece = $urandom_range(pieces - 1, 0);
       while ((oversize_piece == 0 ? address : piece_ends[oversize_piece - 1]) + MAX_PAYLOAD + 4 > address + bytes);
@@ -661,6 +669,7 @@ module host_memory;
       piece_ends.insert(oversize_piece, piece_end);
       pieces = piece_ends.size();
       oversized++;
+      stretched = 1;
       injected_key.push_back(first.key);
       injected_code.push_back(SC_DATA_TRANSFER);
     end
@@ -685,12 +694,45 @@ module host_memory;
       injected_code.push_back(SC_TRANSPORT);
     end
 
+    // Send one piece of a data read twice, the copy ahead of another piece of
+    // the read that is held back until after it. Only a piece whose beats fit
+    // in the read's unused credit is repeated, so the receive FIFO stays within
+    // the reservation. Reads with another injected error are left alone.
+    duplicate_piece = -1;
+    held_piece = -1;
+    if (!descriptor && pieces > 1 && poison_piece < 0 && status_piece < 0 && drop_piece < 0
+        && !stretched && chance(duplicate_piece_rate)) begin
+      int candidates [$];
+      spare_beats = credit;
+      position = address;
+      foreach (piece_ends[piece]) begin
+        spare_beats -= 1 + int'((piece_ends[piece] - position + 15) / 16);
+        position = piece_ends[piece];
+      end
+      position = address;
+      foreach (piece_ends[piece]) begin
+        if (1 + int'((piece_ends[piece] - position + 15) / 16) <= spare_beats) candidates.push_back(piece);
+        position = piece_ends[piece];
+      end
+      if (candidates.size() > 0) begin
+        duplicate_piece = candidates[$urandom_range(candidates.size() - 1, 0)];
+        do held_piece = $urandom_range(pieces - 1, 0);
+        while (held_piece == duplicate_piece);
+        duplicated++;
+        injected_key.push_back(first.key);
+        injected_code.push_back(SC_DATA_TRANSFER);
+      end
+    end
+    held_order = -1;
+    duplicate_due = 0;
+
     // A dropped piece that never comes keeps pieces_left above zero, so the read stays
     // outstanding, as its tag stays quarantined in the engine, until the link is lost.
     // A completer that answers with an unsuccessful status sends nothing more for the
     // read, so such a read is answered by its status piece alone.
     outstanding[slot] = '{address: address, bytes: bytes, key: first.key, tag: tag, credit: credit,
-                          pieces_left: status_piece >= 0 ? 1 : pieces, full: bytes == MRRS};
+                          pieces_left: status_piece >= 0 ? 1 : pieces + (duplicate_piece >= 0 ? 1 : 0),
+                          full: bytes == MRRS};
     outstanding_valid[slot] = 1'b1;
 
     // build and schedule the pieces
@@ -732,10 +774,28 @@ module host_memory;
       if (due != 0) begin
         completion.due = due;
         completion.order = order_counter++;
+        if (piece == held_piece) held_order = int'(completion.order);
         pending.push_back(completion);
+      end
+
+      // queue the copy shortly after the original
+      if (piece == duplicate_piece) begin
+        completion.due = due + 1000 * longint'($urandom_range(400, 50));
+        completion.order = order_counter++;
+        duplicate_due = completion.due;
+        pending.push_back(completion);
+        if (!reorder && completion.due > last_due[port]) last_due[port] = completion.due;
       end
       position = piece_end;
     end
+
+    // hold the other piece back until after the copy
+    if (duplicate_piece >= 0)
+      foreach (pending[i])
+        if (int'(pending[i].order) == held_order && pending[i].due <= duplicate_due) begin
+          pending[i].due = duplicate_due + 1000 * longint'($urandom_range(400, 100));
+          if (!reorder && pending[i].due > last_due[port]) last_due[port] = pending[i].due;
+        end
   endfunction
 
   // Give the next completion that is due on a port

@@ -1152,6 +1152,35 @@ module tagloop_tb;
     check_returned();
   endtask
 
+  // One piece sent twice while the last piece of its read is held back. The
+  // copy must fail its command and must not count against the bytes remaining,
+  // so that the held piece still fits and the tag returns without a timeout.
+  task automatic test_repeated_piece(input int grain, input int repeated);
+    piece_t copy;
+    int read_pieces [$];
+    start_test($sformatf("piece %0d sent twice, %0d-byte split", repeated, grain));
+    split_mode = grain == 64 ? 1 : 2;
+    delay_min = 300;
+    delay_max = 400;
+    start_single(0, 64'h0000_0000_00C0_0104, 4096);
+    start_single(1, 64'h0000_0000_00D0_0044, 4096);
+    wait_reads(1, 400);
+    foreach (pieces[i])
+      if (pieces[i].read == 0)
+        read_pieces.push_back(i);
+    expect_that(read_pieces.size() > repeated + 1 && pieces[read_pieces[0]].due > cycle,
+                $sformatf("read 0 has %0d pieces, none sent", read_pieces.size()));
+    pieces[read_pieces[read_pieces.size() - 1]].due = cycle + 900;
+    copy = pieces[read_pieces[repeated]];
+    copy.due = copy.due + 100;
+    pieces.push_back(copy);
+    wait_idle(100000);
+    check_outcome(0, SC_DATA_TRANSFER);
+    expect_that(commands[0].units_drained == 0, "failed command hands off no unit");
+    check_outcome(1, SC_SUCCESS);
+    check_returned();
+  endtask
+
   // descriptor fetches, completed and timed out
   task automatic test_fetches(input bit lose);
     fetch_t fetch;
@@ -1497,6 +1526,9 @@ module tagloop_tb;
       test_poisoned(0);
       test_poisoned(1);
       test_poisoned(2);
+      test_repeated_piece(64, 0);
+      test_repeated_piece(64, 3);
+      test_repeated_piece(128, 1);
       test_fetches(0);
       test_fetches(1);
     end
