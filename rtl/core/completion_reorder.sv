@@ -80,6 +80,9 @@ module completion_reorder
     SLOT_DEAD
   } slot_state_t;
 
+  // A 512-byte read at any doubleword offset touches at most nine 64-byte blocks.
+  localparam int READ_BLOCKS = 9;
+
   // receive stage
   logic         beat_valid;
   logic [127:0] beat_data;
@@ -88,6 +91,10 @@ module completion_reorder
   logic [1:0]   beat_last_dwords;
   logic [12:0]  beat_bytes;
   logic         beat_header_bad;
+  logic [READ_BLOCKS-1:0] beat_blocks;
+  logic [READ_BLOCKS-1:0] beat_received;
+  logic         beat_overlap;
+  logic         beat_repeat;
 
   assign cpl_ready = !reset;
 
@@ -111,6 +118,52 @@ module completion_reorder
                           || (arriving_bytes != 13'd0 && cpl_eop);
   end
 
+  // Number the 64-byte host blocks of a read back from its last one, so that
+  // a piece's blocks follow from its own byte count, lower address and length
+  // and no tag entry is needed. Block k holds the bytes whose distance to the
+  // read's end, plus the end's offset in its block, lies in [64k, 64k + 63].
+  logic [12:0]            arriving_first_distance;
+  logic [12:0]            arriving_span;
+  logic [6:0]             arriving_first_block;
+  logic [6:0]             arriving_last_block;
+  logic [READ_BLOCKS-1:0] arriving_blocks;
+
+  assign arriving_first_distance = 13'(cpl_data[69:64]) + arriving_byte_count - 13'd1;
+  assign arriving_span           = 13'(cpl_data[69:64]) + arriving_bytes - 13'd1;
+  assign arriving_first_block    = arriving_first_distance[12:6];
+  assign arriving_last_block     = arriving_first_block - arriving_span[12:6];
+
+  always_comb begin
+    for (int block = 0; block < READ_BLOCKS; block++)
+      arriving_blocks[block] = 7'(block) <= arriving_first_block && 7'(block) >= arriving_last_block;
+  end
+
+  // Blocks already received by each tag, with the generation that received
+  // them, so a new grant of the index starts empty. The scan clears the
+  // record of a free tag before its generation can come round again.
+  logic                   record_write;
+  logic [4:0]             record_write_index;
+  logic [READ_BLOCKS+2:0] record_write_data;
+  logic [2:0]             arriving_record_generation;
+  logic [READ_BLOCKS-1:0] arriving_record_blocks;
+  logic [READ_BLOCKS-1:0] arriving_received;
+  logic                   arriving_overlap;
+  logic                   arriving_repeat;
+
+  ram_distributed #(.WIDTH (READ_BLOCKS + 3), .DEPTH (TAGS)) received_blocks (
+    .clock (clock), .write_enable (record_write), .write_address (record_write_index),
+    .write_data (record_write_data), .read_address (cpl_data[76:72]),
+    .read_data ({arriving_record_generation, arriving_record_blocks})
+  );
+
+  // Check against the record a clock early. The header of the same tag before
+  // this one was judged at least a clock ago, because every piece that marks
+  // blocks has a payload beat. A piece that brings no new block is a repeat
+  // and is not counted, so the real piece still fits.
+  assign arriving_received = arriving_record_generation == cpl_data[79:77] ? arriving_record_blocks : '0;
+  assign arriving_overlap  = (arriving_received & arriving_blocks) != '0;
+  assign arriving_repeat   = arriving_overlap && (arriving_blocks & ~arriving_received) == '0;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       beat_valid <= 1'b0;
@@ -123,6 +176,10 @@ module completion_reorder
         beat_last_dwords <= cpl_last_dwords;
         beat_bytes       <= arriving_bytes;
         beat_header_bad  <= arriving_header_bad;
+        beat_blocks      <= arriving_blocks;
+        beat_received    <= arriving_received;
+        beat_overlap     <= arriving_overlap;
+        beat_repeat      <= arriving_repeat;
       end
     end
   end
@@ -185,6 +242,8 @@ module completion_reorder
   logic        place;
   logic        last_piece;
   logic        report_done;
+  logic        count_piece;
+  logic        mark_blocks;
 
   assign entry = lookup_entry;
 
@@ -199,7 +258,7 @@ module completion_reorder
     offset_bytes    = entry.length - header_byte_count[9:0];
     unsuccessful    = header_status != 3'b000;
     malformed       = beat_header_bad || header_byte_count > length_bytes || !fits
-                      || header_lower_address != expected_lower;
+                      || header_lower_address != expected_lower || beat_overlap;
     fail            = unsuccessful || header_ep || malformed;
     failed_before   = tag_failed[header_index] && tag_failed_generation[header_index] == header_generation;
     place           = tag_live && !fail && !failed_before
@@ -207,6 +266,8 @@ module completion_reorder
     last_piece      = unsuccessful || (fits && header_bytes == remaining_bytes);
     report_done     = tag_live && entry.descriptor && (fail || last_piece)
                       && !(reported[header_index] && reported_generation[header_index] == header_generation);
+    count_piece     = tag_match && (unsuccessful || (fits && !beat_repeat));
+    mark_blocks     = header && tag_match && !unsuccessful && !malformed;
   end
 
   // completion being placed
@@ -297,9 +358,16 @@ module completion_reorder
   assign pieces_now = remaining_bytes == length_bytes ? 8'd1 : pieces[header_index] + 8'd1;
 
   always_ff @(posedge clock) begin
-    if (header && tag_match && (fits || unsuccessful))
+    if (header && count_piece)
       pieces[header_index] <= pieces_now;
   end
+
+  // Mark the blocks of every good piece in its header clock, and clear a free
+  // tag's record in a scan clock. A malformed piece marks nothing, because an
+  // oversized piece would otherwise make the next real piece a repeat.
+  assign record_write       = mark_blocks || (!header && entry.state == TAG_FREE);
+  assign record_write_index = header ? header_index : scan_index;
+  assign record_write_data  = header ? {header_generation, beat_received | beat_blocks} : '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -359,7 +427,7 @@ module completion_reorder
       // judge a header and start its update
       header_only_finish <= header && beat_eop;
       if (header) begin
-        if (tag_match && (fits || unsuccessful)) begin
+        if (count_piece) begin
           tag_update_valid     <= 1'b1;
           tag_update_index     <= header_index;
           tag_update_remaining <= unsuccessful ? 10'd0 : 10'(remaining_bytes - header_bytes);
