@@ -1320,6 +1320,11 @@ module tb_top;
                         expect_chain_reads));
       if (host.duplicate_piece_rate > 0.0)
         check(host.duplicated > 0, "duplicate_piece_rate is set but no piece was sent twice");
+      // A forced retrain needs a quarantined tag, which only a dropped completion makes.
+      if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0)
+        check(link_losses[0] + link_losses[1] == 0,
+              $sformatf("host links lost %0d times with no link loss, domain reset or dropped completion in the case",
+                        link_losses[0] + link_losses[1]));
       report_throughput();
       check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)

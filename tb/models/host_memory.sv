@@ -517,7 +517,6 @@ module host_memory;
     int duplicate_piece;
     bit stretched;
     int held_piece;
-    int spare_beats;
     int held_order;
     int boundary;
     longint unsigned duplicate_due;
@@ -695,33 +694,31 @@ module host_memory;
     end
 
     // Send one piece of a data read twice, the copy ahead of another piece of
-    // the read that is held back until after it. Only a piece whose beats fit
-    // in the read's unused credit is repeated, so the receive FIFO stays within
-    // the reservation. Reads with another injected error are left alone.
+    // the read that is held back until after it. Three times in four the held
+    // piece has the copy's length where one does, so that a count of bytes
+    // alone would take the read as complete. The copy goes beyond the read's
+    // credit reservation by up to one piece, which the receive FIFO absorbs
+    // because the core empties it faster than the link fills it. Reads with
+    // another injected error are left alone.
     duplicate_piece = -1;
     held_piece = -1;
     if (!descriptor && pieces > 1 && poison_piece < 0 && status_piece < 0 && drop_piece < 0
         && !stretched && chance(duplicate_piece_rate)) begin
       int candidates [$];
-      spare_beats = credit;
-      position = address;
-      foreach (piece_ends[piece]) begin
-        spare_beats -= 1 + int'((piece_ends[piece] - position + 15) / 16);
-        position = piece_ends[piece];
-      end
-      position = address;
-      foreach (piece_ends[piece]) begin
-        if (1 + int'((piece_ends[piece] - position + 15) / 16) <= spare_beats) candidates.push_back(piece);
-        position = piece_ends[piece];
-      end
-      if (candidates.size() > 0) begin
-        duplicate_piece = candidates[$urandom_range(candidates.size() - 1, 0)];
+      duplicate_piece = $urandom_range(pieces - 1, 0);
+      foreach (piece_ends[piece])
+        if (piece != duplicate_piece && piece_bytes(address, piece_ends, piece) ==
+            piece_bytes(address, piece_ends, duplicate_piece))
+          candidates.push_back(piece);
+      if (candidates.size() > 0 && $urandom_range(3, 0) != 0) begin
+        held_piece = candidates[$urandom_range(candidates.size() - 1, 0)];
+      end else begin
         do held_piece = $urandom_range(pieces - 1, 0);
         while (held_piece == duplicate_piece);
-        duplicated++;
-        injected_key.push_back(first.key);
-        injected_code.push_back(SC_DATA_TRANSFER);
       end
+      duplicated++;
+      injected_key.push_back(first.key);
+      injected_code.push_back(SC_DATA_TRANSFER);
     end
     held_order = -1;
     duplicate_due = 0;
@@ -796,6 +793,12 @@ module host_memory;
           pending[i].due = duplicate_due + 1000 * longint'($urandom_range(400, 100));
           if (!reorder && pending[i].due > last_due[port]) last_due[port] = pending[i].due;
         end
+  endfunction
+
+  // Give the length of one piece of a read
+  function automatic longint unsigned piece_bytes(input longint unsigned address,
+                                                  input longint unsigned piece_ends [$], input int piece);
+    return piece_ends[piece] - (piece == 0 ? address : piece_ends[piece - 1]);
   endfunction
 
   // Give the next completion that is due on a port

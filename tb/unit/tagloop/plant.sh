@@ -52,6 +52,10 @@ plant no_retired_fetch_done completion_reorder.sv directed \
   "assign scan_report = !header &&" "assign scan_report = 1'b0 &&"
 plant abort_keeps_slots completion_reorder.sv directed \
   "slot_state[slot] <= SLOT_DEAD;" "slot_state[slot] <= slot_state[slot];"
+plant no_block_check completion_reorder.sv directed \
+  "header_lower_address != expected_lower || beat_overlap;" "header_lower_address != expected_lower;"
+plant repeat_counted completion_reorder.sv directed \
+  "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)"
 
 echo "plant: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -1152,13 +1152,15 @@ module tagloop_tb;
     check_returned();
   endtask
 
-  // One piece sent twice while the last piece of its read is held back. The
-  // copy must fail its command and must not count against the bytes remaining,
-  // so that the held piece still fits and the tag returns without a timeout.
-  task automatic test_repeated_piece(input int grain, input int repeated);
+  // One piece sent twice while another piece of its read is held back, the
+  // last piece when held is negative. The copy must fail its command and must
+  // not count against the bytes remaining, so that the held piece still fits
+  // and the tag returns without a timeout. A held piece of the copy's length
+  // is the case that a count of bytes alone takes as a complete read.
+  task automatic test_repeated_piece(input int grain, input int repeated, input int held);
     piece_t copy;
     int read_pieces [$];
-    start_test($sformatf("piece %0d sent twice, %0d-byte split", repeated, grain));
+    start_test($sformatf("piece %0d sent twice, piece %0d held, %0d-byte split", repeated, held, grain));
     split_mode = grain == 64 ? 1 : 2;
     delay_min = 300;
     delay_max = 400;
@@ -1168,9 +1170,11 @@ module tagloop_tb;
     foreach (pieces[i])
       if (pieces[i].read == 0)
         read_pieces.push_back(i);
-    expect_that(read_pieces.size() > repeated + 1 && pieces[read_pieces[0]].due > cycle,
-                $sformatf("read 0 has %0d pieces, none sent", read_pieces.size()));
-    pieces[read_pieces[read_pieces.size() - 1]].due = cycle + 900;
+    if (held < 0)
+      held = read_pieces.size() - 1;
+    expect_that(read_pieces.size() > repeated && read_pieces.size() > held && held != repeated
+                && pieces[read_pieces[0]].due > cycle, $sformatf("read 0 has %0d pieces, none sent", read_pieces.size()));
+    pieces[read_pieces[held]].due = cycle + 900;
     copy = pieces[read_pieces[repeated]];
     copy.due = copy.due + 100;
     pieces.push_back(copy);
@@ -1526,9 +1530,10 @@ module tagloop_tb;
       test_poisoned(0);
       test_poisoned(1);
       test_poisoned(2);
-      test_repeated_piece(64, 0);
-      test_repeated_piece(64, 3);
-      test_repeated_piece(128, 1);
+      test_repeated_piece(64, 0, -1);
+      test_repeated_piece(64, 2, 5);
+      test_repeated_piece(128, 1, 2);
+      test_repeated_piece(128, 4, 0);
       test_fetches(0);
       test_fetches(1);
     end
