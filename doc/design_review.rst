@@ -4,7 +4,9 @@ Design review
 The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements added cases S1 to S5, and a
-review of the back-end acknowledgement and core restart added T1 to T6. Each row
+review of the back-end acknowledgement and core restart added T1 to T6. Row C1
+is a fault of the landed design, listed among its known issues, and not a
+review finding. Each row
 gives the failing case on the unfixed plan, its severity, the fix now in the
 specification, and the tests or runs that would fail on the unfixed design.
 Test names are case files in ``tests/cases`` (top level), make targets (unit
@@ -147,3 +149,8 @@ Findings
      - low
      - A core reset is a core restart only.
      - Specification text, no test.
+   * - C1
+     - A 512-byte read split at 64-byte boundaries. Piece 3 arrives twice while piece 6 of the same length is still missing. Byte count, lower address and payload all pass, the copy is counted as piece 6's bytes, and the read completes with 64 bytes missing, so a wrong unit is drained with a success status. The late real piece is then dropped, or fails as too long when the lengths differ.
+     - high
+     - Each tag records the 64-byte host blocks that its good completions brought. A completion that carries a byte of a recorded block is malformed (SC 0x04), and one that brings no new block is left out of the bytes remaining, so the read still completes and its tag returns.
+     - ``error_duplicate_completion`` (fails on the unfixed design with a wrong byte in a drained unit). ``unit-tagloop`` directed, four repeated-piece tests, and its planted faults ``no_block_check`` and ``repeat_counted``.

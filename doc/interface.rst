@@ -83,7 +83,7 @@ Requests that meet
 Case                                                            Outcome
 =============================================================== =================================================================
 Two completions for one write-buffer slot                       Processed in arrival order, one per clock. Their byte ranges are disjoint, so the result does not depend on the order.
-Two completions covering the same bytes of one read             Malformed only when the payload exceeds the bytes still expected. An exact duplicate of one piece that arrives while other pieces are still missing is counted as those bytes and is not detected, so the read completes with a piece missing. This is a bridge fault that the engine does not catch.
+Two completions covering the same bytes of one read             The second to arrive carries a byte of a 64-byte host block that the first brought, so it is malformed and the command fails with SC 04, also while other pieces of the read are missing. If it brings no new block it is not counted, so the read's missing pieces still complete it and its tag returns without a timeout. A first completion that was itself malformed has already failed the command and records no block.
 A completion and the timeout of its tag in the same clock       The timeout wins. The completion is dropped and counted, and its bytes count toward the quarantined tag's release.
 A completion for a quarantined tag                              Dropped and counted. When the tag's last bytes have arrived it leaves quarantine and its credit returns.
 A completion after the link has trained again                   The tag was released at relink. It is dropped if its generation differs, otherwise it would be accepted, which is why the specification assumes that the bridge returns no completion for a read issued before the relink.

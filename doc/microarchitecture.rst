@@ -132,6 +132,28 @@ A tag whose remaining bytes reach zero is freed, and its credit returned, in
 the clock after the update. A quarantined tag that reaches zero leaves
 quarantine in the same way.
 
+``completion_reorder`` keeps the blocks received of each tag itself, in a
+LUT RAM of 32 rows, each holding a 3-bit generation and nine block bits. The
+blocks of a read are numbered back from its last 64-byte host block, so a
+completion with byte count ``BC``, payload ``P`` bytes and lower address
+``LA`` covers blocks ``(LA[5:0] + BC - 1) / 64`` down to
+``(LA[5:0] + BC - 1) / 64 - (LA[5:0] + P - 1) / 64``. These need none of the
+tag entry, so the block mask, the row read (addressed by the arriving tag
+index) and the overlap and repeat flags are computed as the header beat
+arrives and registered with it, and the header clock only adds the
+registered overlap to its malformed check. A row counts only when its
+generation equals the completion's, so a new grant of the index starts with
+an empty record.
+
+The row is written in the header clock of every completion that is neither
+malformed nor unsuccessful, with the generation and the blocks read at
+arrival plus the new ones. The next header of the same tag arrives at the
+earliest in the clock after that write, because every completion that
+writes a row has a payload beat, so its read sees the write. In clocks
+without a header the row of the scan's tag is cleared when the tag is free,
+so a stale row is gone long before eight grants of one index could bring
+its generation round again. The header and scan writes never share a clock.
+
 Command errors (to ``command_context``), one port each from the reorder unit,
 the issuer and the walker: ``*_error_valid``, ``*_error_command[4:0]``,
 ``*_error_code[7:0]`` (the status code). ``command_busy[31:0]`` from the

@@ -238,8 +238,10 @@ A completion is malformed when its Fmt, Type, TD or BCM is wrong, when its
 Length field does not match its payload, when its payload exceeds 128 bytes
 (the maximum payload size), when its byte count exceeds the read's length,
 when its payload exceeds its byte count or the bytes still expected for its
-tag, or when its lower address differs from
-``(host address + request length - byte count) mod 128``. A completion with
+tag, when its lower address differs from
+``(host address + request length - byte count) mod 128``, or when it carries
+a byte of a 64-byte host block that an earlier completion of the read has
+already brought (below). A completion with
 a good requester ID whose tag is not live, or whose generation differs, is
 dropped and counted. A completion that fails a check other than the tag
 fails the command of its tag.
@@ -250,6 +252,20 @@ order, both between tags and between the pieces of one tag. Because the
 pieces of one read may arrive in any order, the byte count is compared with
 the read's length and never with the bytes still expected. A 128-byte read
 answered by byte counts 64 and then 128 is legal.
+
+Two legal completions of one read therefore never carry bytes of the same
+64-byte host block, and a 512-byte read touches at most nine blocks. Each tag
+records the blocks brought by the completions of its read that were neither
+malformed nor unsuccessful, and the record is empty when the read issues. A
+completion that carries a byte of a recorded block is malformed, so an exact
+duplicate of a piece, or an overlapping piece, fails the command with SC
+``0x04`` even while other pieces of the read are missing. When every block
+that such a completion carries is already recorded, it is a repeat and its
+bytes are not subtracted from the bytes remaining, so the read still
+completes and frees its tag when its missing pieces arrive. Every other
+completion that fits the bytes remaining is subtracted as before, malformed
+or not. A malformed completion records no block, so an oversized piece does
+not make the next legal piece a repeat.
 
 After a poisoned completion, the remaining completions of the same tag are
 counted off and not placed. The tag is freed when they have all arrived, or
@@ -402,6 +418,7 @@ length              10     read length in bytes, 4 to 512
 buffer slot         3      write-buffer slot, or descriptor buffer half
 slot offset         10     DW offset in the slot of the read's first byte
 bytes remaining     10     bytes not yet received
+blocks received     9      64-byte host blocks brought by good completions
 credit              6      reserved receive-FIFO beats
 issue time          8      coarse timestamp for the timeout
 =================== ====== ===================================================

@@ -73,6 +73,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `bad_pointer_rate` | 0 | share of commands with one bad PRP pointer or SGL descriptor |
 | `bad_pointer_kind` | `any` | `chain` spoils a chain pointer of every bad command whose list chains, `any` does so half the time |
 | `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
+| `duplicate_piece_rate` | 0 | share of split data reads with one piece sent twice while another piece of the read is held back until after the copy |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
@@ -317,7 +318,13 @@ The model fails the run on any MRd that breaks these rules:
 Each read is cut into completions at 64-byte or 128-byte host boundaries, and
 every completion gets its own delay. An oversized completion (`oversize_rate`)
 is one piece stretched to 132 bytes with a true byte count and lower address,
-so only its length breaks the rules. With `reorder 1` the pieces of all
+so only its length breaks the rules. A piece sent twice
+(`duplicate_piece_rate`) is an exact copy, due 50 to 400 ns after the
+original, and another piece of the same read is held back until 100 to 400 ns
+after the copy. Three times in four that piece has the copy's length when the
+read has one, so that the copy makes up the missing bytes exactly. The copy
+is not part of the read's credit reservation, and a read with another
+injected error gets no copy. With `reorder 1` the pieces of all
 outstanding reads leave in the order of their delays. When a port's bridge
 sees its link go down, the model forgets the port's pending completions and
 outstanding reads, and drops every MRd that the bridge received before the
@@ -333,7 +340,7 @@ these codes:
 | Command | Status accepted |
 |---|---|
 | no injected error | success, with every unit exact and in order |
-| a poisoned, bad-status or oversized completion | SC 0x04 |
+| a poisoned, bad-status or oversized completion, or a piece sent twice | SC 0x04 |
 | a dropped completion, late or not | SC 0x22 |
 | a bad PRP pointer, chain pointers included | SC 0x13 |
 | an unknown SGL descriptor type | SC 0x11 |
@@ -370,6 +377,10 @@ number after the last new frame and the last credit message acknowledges it,
 that every requested back-end fault was injected, that the host has no read
 outstanding, and that each bridge counted as many status entries as the
 scoreboard. If one of these names does not exist in the RTL, the build fails.
+A case with `duplicate_piece_rate` must have sent at least one piece twice.
+A case without `link_loss`, `domain_reset`, dropped completions or
+`sgl_late_tail_us` must end with no host link lost, because only a
+quarantined tag makes the engine force a retrain.
 
 The back-end line gives the data frames on the wire against the units
 delivered, the rejections counted, the duplicates, the replays and those that
@@ -421,7 +432,8 @@ each port equal the status entries of the scoreboard and its link-down events
 the losses that the bridge saw. Without any injected error or link loss, the
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
-injected poisoned, bad-status and dropped completions.
+injected poisoned, bad-status and dropped completions, and the malformed
+events equal the oversized pieces plus the pieces sent twice.
 
 A core restart starts the trace again. The ring keeps what was written, the
 capture writes a new start record when the core leaves reset, its timestamps
