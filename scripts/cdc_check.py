@@ -66,6 +66,9 @@ CLOCK_ROOTS = {"EHXPLLL": ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"), "CLKDIVF": ("C
 FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre",
               "$aldff", "$aldffe"}
 BITWISE = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor", "$bweqx"}
+COMMUTATIVE = {"$and", "$or", "$xor", "$xnor", "$logic_and", "$logic_or"}
+SINGLE_BIT = {"$and": "$and", "$logic_and": "$and", "$or": "$or", "$logic_or": "$or", "$not": "$not",
+              "$logic_not": "$not", "$xor": "$xor", "$xnor": "$xnor"}
 
 
 class CheckError(Exception):
@@ -464,6 +467,44 @@ class Analysis:
             return []
         return list(cell["connections"]["S"])
 
+    # Structural signature of a net bit down to flops, ports and constants.
+    # Two bits with one signature are the same function of the same state,
+    # which is what synthesis needs to merge the flops that they reset.
+    def signature(self, bit, memo, depth=0):
+        if not isinstance(bit, int):
+            return ("constant", str(bit))
+        if bit in memo:
+            return memo[bit]
+        if bit in self.state_driver:
+            # A reset_sync stage is named by what it computes, so that merged
+            # synchronizers also merge the ones that they reset.
+            node = self.nodes[self.state_driver[bit]]
+            cell = self.design.cells.get(node["cell"], {})
+            if node["module"] == "reset_sync" and node["kind"] == "flop" and "ARST" in cell.get("connections", {}):
+                connections = cell["connections"]
+                result = ("reset_sync", connections["Q"].index(bit), connections["CLK"][0],
+                          self.signature(connections["ARST"][0], memo, depth + 1))
+            else:
+                result = ("state", node["name"], node["cell"])
+        elif bit not in self.design.driver or depth > 32:
+            result = ("net", bit)
+        else:
+            cell_name, port, index = self.design.driver[bit]
+            cell = self.design.cells[cell_name]
+            kind = cell["type"]
+            parameters = tuple(sorted((key, str(value)) for key, value in cell.get("parameters", {}).items()))
+            if kind in SINGLE_BIT and all(len(bits) == 1 for bits in cell["connections"].values()):
+                kind, parameters = SINGLE_BIT[kind], ()
+            inputs = []
+            for signal, bits in sorted(cell["connections"].items()):
+                if cell["port_directions"][signal] == "input":
+                    inputs.append((signal, tuple(self.signature(step, memo, depth + 1) for step in bits)))
+            if kind in COMMUTATIVE and len(inputs) == 2:
+                inputs = sorted(((None, value) for _, value in inputs), key=repr)
+            result = (kind, parameters, port, index, tuple(inputs))
+        memo[bit] = result
+        return result
+
     # domains reaching each bit, as a bit mask
     def masks(self):
         memo = {}
@@ -769,6 +810,38 @@ def check_stages(analysis, sink):
     return None
 
 
+def reset_synchronizers(analysis):
+    # Every reset_sync with its clock, the signature of its reset input and
+    # the names of its flops. Instances with the same clock net and the same
+    # reset signature are one group, because synthesis may merge them.
+    design = analysis.design
+    memo = {}
+    found = []
+    for cell_name, cell in design.cells.items():
+        if cell["type"] not in FLOP_TYPES or module_of(cell) != "reset_sync" or not cell_name.endswith(".stages"):
+            continue
+        connections = cell["connections"]
+        if "ARST" not in connections or len(connections["Q"]) != 2:
+            raise CheckError(f"reset synchronizer {cell_name} is not two flops with an asynchronous reset")
+        instance = flat_name(cell_name)[len("$driver$"):-len(".stages")]
+        clock = connections["CLK"][0]
+        reset = connections["ARST"][0]
+        aliases = []
+        for bit in connections["Q"]:
+            aliases.append(design.aliases(bit))
+        found.append({"instance": instance,
+                      "domain": analysis.domain_names[analysis.domain_of(clock, cell_name)],
+                      "clock": clock, "reset": repr(analysis.signature(reset, memo)),
+                      "aliases": aliases})
+    groups = defaultdict(list)
+    for entry in found:
+        groups[(entry["clock"], entry["reset"])].append(entry["instance"])
+    for entry in found:
+        entry["group"] = sorted(groups[(entry["clock"], entry["reset"])])
+    found.sort(key=lambda entry: entry["instance"])
+    return found
+
+
 def summarize(crossings):
     groups = {}
     for record in crossings:
@@ -831,6 +904,10 @@ DOC_END = ".. crossing table end\n"
 
 ROUTED_START = ".. routed table start\n"
 ROUTED_END = ".. routed table end\n"
+MERGED_START = ".. merged table start\n"
+MERGED_END = ".. merged table end\n"
+PAIRS_START = ".. clock pair table start\n"
+PAIRS_END = ".. clock pair table end\n"
 
 
 def replace_block(path, start, end, table):
@@ -913,6 +990,12 @@ def structural(arguments):
     for names, count in sorted(delay_controls.items()):
         print(f"  {'DELAYF':<10} {str(count) + ' control inputs':<36} from {names}")
 
+    synchronizers = reset_synchronizers(analysis)
+    merged = [entry["group"] for entry in synchronizers if len(entry["group"]) > 1 and entry["group"][0] == entry["instance"]]
+    print(f"cdc: {len(synchronizers)} reset synchronizers, {len(merged)} groups that synthesis may merge")
+    for group in merged:
+        print(f"  {', '.join(group)}")
+
     os.makedirs(arguments.out, exist_ok=True)
     result = {
         "domains": [{"name": name, "mhz": FREQUENCY.get(name),
@@ -921,6 +1004,7 @@ def structural(arguments):
                      "flops": analysis.flop_count.get(index, 0)}
                     for index, name in enumerate(analysis.domain_names)],
         "crossings": [dict(row, paths=[list(path) for path in row["paths"]]) for row in rows],
+        "reset_synchronizers": synchronizers,
     }
     with open(os.path.join(arguments.out, "crossings.json"), "w") as handle:
         json.dump(result, handle, indent=1)
@@ -944,50 +1028,228 @@ def structural(arguments):
     return status
 
 
+ROUTED_DESIGNS = {}
+
+
+def load_routed(path):
+    # The routed design is read once for the check and its planted copies.
+    if path not in ROUTED_DESIGNS:
+        with open(path) as handle:
+            ROUTED_DESIGNS[path] = json.load(handle)
+    return ROUTED_DESIGNS[path]
+
+
+def routed_reset_synchronizers(design, listed, clock_domain):
+    # Find every reset_sync in the routed cells: two flops from reset_sync.sv
+    # with an asynchronous set, one clock and one reset net, the first loading
+    # a constant 0 and driving only the second. Then name each from the
+    # netlist names that its cells and nets carry.
+    modules = [module for module in design["modules"].values() if module.get("cells")]
+    if len(modules) != 1:
+        raise CheckError(f"expected one module with cells in the routed design, found {len(modules)}")
+    cells = modules[0]["cells"]
+    net_names = defaultdict(list)
+    for name, net in modules[0]["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            net_names[bit].append(name if len(net["bits"]) == 1 else f"{name}[{index}]")
+    driver = {}
+    loads = defaultdict(list)
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if cell["port_directions"][port] == "output":
+                    driver[bit] = name
+                else:
+                    loads[bit].append((name, port))
+
+    def stage(cell):
+        parameters = cell["parameters"]
+        sources = cell.get("attributes", {}).get("src", "").split("|")
+        return (cell["type"] == "TRELLIS_FF" and parameters.get("REGSET") == "SET"
+                and parameters.get("SRMODE") == "ASYNC" and parameters.get("CEMUX", "").strip() == "1"
+                and any(re.match(r"^(?:.*/)?reset_sync\.sv:", source) for source in sources))
+
+    def data_port(cell):
+        return "DI" if cell["parameters"].get("SD", "").strip() == "1" else "M"
+
+    def ground(bit):
+        cell = cells.get(driver.get(bit))
+        return (cell is not None and cell["type"] == "TRELLIS_COMB"
+                and set(cell["parameters"].get("INITVAL", "1")) <= {"0"}
+                and not any(cell["connections"].get(port) for port in "ABCD"))
+
+    # netlist names of the listed reset synchronizers
+    entries = {entry["instance"]: entry for entry in listed["reset_synchronizers"]}
+    exact = defaultdict(set)
+    stems = defaultdict(set)
+    for instance, entry in entries.items():
+        for aliases in entry["aliases"]:
+            for alias in aliases:
+                exact[alias].add(instance)
+                stems[strip_index(alias)].add(instance)
+
+    def instances_named(name):
+        if name in exact:
+            return exact[name]
+        found = stems.get(strip_index(name), set())
+        groups = {tuple(entries[instance]["group"]) for instance in found}
+        return found if len(groups) == 1 else set()
+
+    pairs = []
+    problems = []
+    for name, cell in sorted(cells.items()):
+        if not stage(cell):
+            continue
+        connections = cell["connections"]
+        data = connections.get(data_port(cell), [None])[0]
+        if not ground(data):
+            continue
+        users = loads.get(connections["Q"][0], [])
+        second_name = users[0][0] if len(users) == 1 else None
+        second = cells.get(second_name)
+        if (second is None or not stage(second) or users[0][1] != data_port(second)
+                or any(second["connections"].get(port) != connections.get(port) for port in ("CLK", "LSR"))
+                or any(second["parameters"].get(key) != cell["parameters"].get(key) for key in ("CLKMUX", "LSRMUX"))):
+            continue
+        names = set()
+        for member in (name, second_name):
+            names.update(net_names.get(cells[member]["connections"]["Q"][0], []))
+            # A cell is named after the net on one of its ports. Only its own
+            # output and data input, both inside the pair, name the pair.
+            match = re.match(r"^(.*)_TRELLIS_FF_(Q|DI|M)(?:_\d+)?$", member)
+            if match:
+                names.add(match.group(1))
+        claimed = set()
+        for text in names:
+            claimed |= instances_named(text)
+        clock = net_names.get(connections["CLK"][0], ["?"])[0]
+        domain = clock_domain.get(clock.replace("$glbnet$", ""))
+        groups = sorted({tuple(entries[instance]["group"]) for instance in claimed})
+        pair = {"cells": [name, second_name], "domain": domain, "group": [], "name": name,
+                "claimed": sorted(claimed)}
+        if len(groups) > 1:
+            problems.append(f"routed reset synchronizer {name} carries the names of {', '.join(sorted(claimed))}, "
+                            "whose clocks or resets differ in the netlist")
+        elif groups:
+            wrong = sorted(instance for instance in groups[0] if entries[instance]["domain"] != domain)
+            if wrong:
+                problems.append(f"routed reset synchronizer {name} is clocked by {domain}, but "
+                                f"{', '.join(wrong)} runs on {entries[wrong[0]]['domain']}")
+            else:
+                pair["group"] = list(groups[0])
+                pair["name"] = min(claimed)
+        pairs.append(pair)
+    print(f"cdc: {len(pairs)} reset synchronizers in the routed design, "
+          f"{sum(1 for pair in pairs if len(pair['group']) > 1)} of them merged")
+    return {"pairs": pairs, "problems": problems}
+
+
+def render_merged(merged_lines):
+    # one instance a line, the later ones on continuation lines of the row
+    lines = []
+    for cell, domain, group in sorted(merged_lines, key=lambda line: line[2]):
+        for number, name in enumerate(group):
+            text = f"``{name}``" + ("," if number < len(group) - 1 else "")
+            lines.append((f"``{cell}``", domain, text) if number == 0 else ("", "", text))
+    if not lines:
+        return "No reset synchronizers were merged.\n"
+    return render_table(("Routed first stage", "Clock", "Instances"), lines)
+
+
+def render_table(headings, lines):
+    if not lines:
+        return "None.\n"
+    widths = [max(len(headings[column]), *(len(line[column]) for line in lines)) for column in range(len(headings))]
+    rule = " ".join("=" * width for width in widths)
+    table = [rule, " ".join(heading.ljust(width) for heading, width in zip(headings, widths)).rstrip(), rule]
+    table += [" ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
+    table.append(rule)
+    return "\n".join(table) + "\n"
+
+
 def routed(arguments):
     status = routed_check(arguments, None)
     if not arguments.plant:
         return status
 
-    # A path slowed past its bound and a path into no listed crossing must each fail.
+    # Plant faults in copies of the measured paths and of the listed
+    # crossings. Each must be reported by its own failure line, so that a
+    # design that already fails does not count as a catch.
     with open(arguments.delays) as handle:
         measured = json.load(handle)
+    with open(arguments.crossings) as handle:
+        listed = json.load(handle)
     gray = [entry for entry in measured["paths"] if "pointer_sync.first" in (entry["destination_net"] or "")]
     if not gray:
         print("cdc: planted FAIL, no gray pointer path to slow down")
         return 1
+    instance = gray[0]["destination_net"].split("pointer_sync.first")[0] + "pointer_sync"
     slow = json.loads(json.dumps(measured))
     for entry in slow["paths"]:
         if entry["destination_cell"] == gray[0]["destination_cell"] and entry["port"] == gray[0]["port"]:
-            entry["route"] = 9.0
+            entry["route"] = 20.0
     stray = json.loads(json.dumps(measured))
     stray["paths"].append(dict(gray[0], destination_net="planted.stray", source_net="planted.source",
                                destination_cell="planted.stray_cell"))
+    unsynchronized = json.loads(json.dumps(measured))
+    unsynchronized["paths"].append(dict(gray[0], port="LSR", source_net="planted.reset"))
+    plants = [("slow gray pointer", slow, None, re.escape(instance) + r"\s+gray pointer\s.*\sFAIL$"),
+              ("stray crossing", stray, None, r"planted\.stray"),
+              ("reset into a flop that is no synchronizer", unsynchronized, None, r"no reset synchronizer")]
+
+    # Two names on one routed synchronizer, of which the netlist puts one on
+    # another clock
+    clock_domain = {alias: domain["name"] for domain in listed["domains"] for alias in domain.get("aliases", [])}
+    import contextlib
+    import io
+    with contextlib.redirect_stdout(io.StringIO()):
+        pairs = routed_reset_synchronizers(load_routed(arguments.routed), listed, clock_domain)["pairs"]
+    shared = [pair for pair in pairs if len(pair["claimed"]) > 1]
+    if not shared:
+        print("cdc: planted FAIL, no routed reset synchronizer carries two names")
+        return 1
+    moved = shared[0]["claimed"][1]
+    other = next(name for name, _, _ in DOMAINS if name != shared[0]["domain"])
+    split = json.loads(json.dumps(listed))
+    for entry in split["reset_synchronizers"]:
+        if entry["instance"] == moved:
+            entry["group"], entry["domain"] = [moved], other
+        elif moved in entry["group"]:
+            entry["group"].remove(moved)
+    for row in split["crossings"]:
+        if row["instance"] == moved:
+            row["destination_domain"] = other
+    plants.append((f"merged synchronizer across clocks ({moved} moved to {other})", measured, split,
+                   r"carries the names of"))
+
     missed = 0
-    for name, planted_delays in (("slow gray pointer", slow), ("stray crossing", stray)):
+    for name, planted_delays, planted_listed, pattern in plants:
         print(f"cdc: planted {name}")
-        if routed_check(arguments, planted_delays, quiet=True) == 0:
+        capture = io.StringIO()
+        with contextlib.redirect_stdout(capture):
+            result = routed_check(arguments, planted_delays, planted_listed=planted_listed)
+        reported = [line.strip() for line in capture.getvalue().splitlines()
+                    if "FAIL" in line and re.search(pattern, line.strip())]
+        if result == 0 or not reported:
             print(f"cdc: planted {name}: MISSED")
             missed += 1
         else:
-            print(f"cdc: planted {name}: caught")
+            print(f"cdc: planted {name}: caught, {reported[0]}")
+    print(f"cdc: planted {len(plants)} routed faults, {len(plants) - missed} caught")
     print("cdc: planted PASS" if missed == 0 else "cdc: planted FAIL")
     return 1 if status or missed else 0
 
 
-def routed_check(arguments, planted_delays, quiet=False):
-    if quiet:
-        import contextlib
-        import io
-        capture = io.StringIO()
-        with contextlib.redirect_stdout(capture):
-            status = routed_check(arguments, planted_delays)
-        for line in capture.getvalue().splitlines():
-            if "FAIL" in line:
-                print("  " + line.strip())
-        return status
-    with open(arguments.crossings) as handle:
-        listed = json.load(handle)
+def routed_check(arguments, planted_delays, planted_listed=None):
+    if planted_listed is None:
+        with open(arguments.crossings) as handle:
+            listed = json.load(handle)
+    else:
+        listed = planted_listed
+    if "reset_synchronizers" not in listed:
+        raise CheckError(f"{arguments.crossings} lists no reset synchronizers; rerun the structural check")
     rows = listed["crossings"]
     clock_domain = {}
     for domain in listed["domains"]:
@@ -1003,8 +1265,7 @@ def routed_check(arguments, planted_delays, quiet=False):
     for section in ("critical_paths", "fmax"):
         if section not in report:
             raise CheckError(f"section '{section}' missing from {arguments.report}")
-    with open(arguments.routed) as handle:
-        design = json.load(handle)
+    design = load_routed(arguments.routed)
     cell_types = {}
     for module in design["modules"].values():
         for name, cell in module.get("cells", {}).items():
@@ -1027,10 +1288,26 @@ def routed_check(arguments, planted_delays, quiet=False):
     print(f"cdc: flop clock to output {clock_to_out:.3f} ns, setup {setup:.3f} ns, LUT {lut:.3f} ns "
           "(largest in the report's paths)")
 
-    # match each routed path to a listed crossing by the names of its flops
+    # Reset synchronizers are found by their cells, because synthesis merges
+    # identical ones and names their nets after any of them.
+    synchronizers = routed_reset_synchronizers(design, listed, clock_domain)
+    stage_of = {}
+    for number, pair in enumerate(synchronizers["pairs"]):
+        for cell in pair["cells"]:
+            stage_of[cell] = number
+    failures = 0
+    for problem in synchronizers["problems"]:
+        print(f"  FAIL {problem}")
+        failures += 1
+
+    # match every other routed path to a listed crossing by the names of its flops
     by_destination = defaultdict(set)
     by_source = defaultdict(set)
+    reset_rows = defaultdict(list)
     for index, row in enumerate(rows):
+        if row["kind"] == "reset_sync":
+            reset_rows[(row["instance"], row["source_domain"])].append(index)
+            continue
         for path in row["paths"]:
             for alias in [path[1]] + path[4]:
                 by_destination[alias].add(index)
@@ -1038,29 +1315,79 @@ def routed_check(arguments, planted_delays, quiet=False):
                 by_source[alias].add(index)
     matched = defaultdict(list)
     unmatched = []
-    merged = set()
+    pair_paths = defaultdict(lambda: defaultdict(list))
     for entry in measured["paths"]:
+        source_domain = ("PLL lock" if entry.get("storage") == "lock"
+                         else clock_domain.get((entry["source_clock"] or "").replace("$glbnet$", "")))
+        destination = clock_domain.get((entry["destination_clock"] or "").replace("$glbnet$", ""))
+        if entry["destination_cell"] in stage_of:
+            number = stage_of[entry["destination_cell"]]
+            if entry["port"] != "LSR":
+                unmatched.append((entry, "enters a reset synchronizer through its " + entry["port"] + " input"))
+                continue
+            pair_paths[number][source_domain].append(entry)
+            continue
+        if entry["port"] == "LSR":
+            unmatched.append((entry, "asynchronous reset from another clock into a flop that is no reset "
+                                     "synchronizer"))
+            continue
         candidates = by_destination.get(entry["destination_net"], set())
         if not candidates:
-            # Synthesis renamed the flop. Identical synchronizers of one clock
-            # may also have been merged into one, which then serves them all.
-            destination = clock_domain.get((entry["destination_clock"] or "").replace("$glbnet$", ""))
+            # Synthesis renamed the flop, so take the crossing of its source
+            # flop into the same clock, if there is exactly one.
             candidates = {index for index in by_source.get(entry["source_net"], set())
                           if rows[index]["destination_domain"] == destination}
-            if len({rows[index]["kind"] for index in candidates}) == 1 and len(candidates) > 1:
-                merged.update(candidates)
-            elif len(candidates) > 1:
+            if len(candidates) > 1:
+                candidates = {index for index in candidates if rows[index]["source_domain"] == source_domain}
+            if len(candidates) > 1:
                 candidates = set()
         if candidates:
             for index in candidates:
                 matched[index].append(entry)
         else:
-            unmatched.append(entry)
+            unmatched.append((entry, "in no listed crossing"))
 
-    failures = 0
+    # Each routed synchronizer serves every instance of its group, on the
+    # clock and from the source domains that the netlist gives them.
     lines = []
-    print(f"  {'instance':<46} {'kind':<22} {'paths':>5} {'worst':>7} {'bound':>7}  result")
+    covered = set()
+    merged_lines = []
+    routed_reset_rows = []
+    for number, pair in enumerate(synchronizers["pairs"]):
+        sources = pair_paths.get(number, {})
+        if not pair["group"]:
+            for source_domain, entries in sources.items():
+                for entry in entries:
+                    unmatched.append((entry, "reset synchronizer with no listed instance"))
+            continue
+        listed_sources = sorted({rows[index]["source_domain"] for instance in pair["group"]
+                                 for (name, domain), indexes in reset_rows.items() if name == instance
+                                 for index in indexes})
+        for source_domain, entries in sorted(sources.items(), key=lambda item: str(item[0])):
+            indexes = [index for instance in pair["group"] for index in reset_rows.get((instance, source_domain), [])]
+            if not indexes:
+                for entry in entries:
+                    unmatched.append((entry, f"reset from {source_domain}, which the netlist gives no instance of "
+                                             f"{pair['name']}"))
+                continue
+            covered.update(indexes)
+            worst = max(clock_to_out + entry["route"] + entry["logic"] * lut + setup for entry in entries)
+            routed_reset_rows.append((pair["name"], source_domain, len(entries), worst, len(pair["group"]) > 1))
+        missing = [domain for domain in listed_sources if domain not in sources]
+        if missing:
+            print(f"  FAIL reset synchronizer {pair['name']}: no routed reset from {', '.join(missing)}")
+            failures += 1
+        if len(pair["group"]) > 1:
+            merged_lines.append((pair["cells"][0], pair["domain"], pair["group"]))
+
+    print(f"  {'instance':<46} {'kind':<22} {'from':<14} {'paths':>5} {'worst':>7} {'bound':>7}  result")
+    table_rows = []
     for index, row in enumerate(rows):
+        if row["kind"] == "reset_sync":
+            if index not in covered:
+                table_rows.append((row["instance"], row["kind"], row["source_domain"], 0, None, None,
+                                   "FAIL, not found in the routed design"))
+            continue
         entries = matched.get(index, [])
         limit = bound(row)
         worst = None
@@ -1070,30 +1397,51 @@ def routed_check(arguments, planted_delays, quiet=False):
             result = "read behind its pointer"
         elif not entries:
             result = "FAIL, not found in the routed design"
-        elif index in merged:
-            result = "merged, " + ("no bound" if limit is None else "PASS" if worst < limit else "FAIL")
         elif limit is None:
             result = "no bound"
         elif worst >= limit:
             result = "FAIL"
         else:
             result = "PASS"
+        table_rows.append((row["instance"], row["kind"], row["source_domain"], len(entries), worst, limit, result))
+    for name, source_domain, count, worst, merged in routed_reset_rows:
+        table_rows.append((name, "reset_sync", source_domain, count, worst, None,
+                           "merged, no bound" if merged else "no bound"))
+    table_rows.sort(key=lambda line: (line[0], line[1], line[2]))
+    for instance, kind, source_domain, count, worst, limit, result in table_rows:
         if "FAIL" in result:
             failures += 1
         worst_text = "-" if worst is None else f"{worst:.3f}"
         limit_text = "-" if limit is None else f"{limit:.3f}"
-        print(f"  {row['instance']:<46} {row['kind']:<22} {len(entries):>5} {worst_text:>7} {limit_text:>7}  {result}")
-        lines.append(("``" + row["instance"] + "``", row["kind"], str(len(entries)), worst_text.replace("-", ""),
+        print(f"  {instance:<46} {kind:<22} {source_domain:<14} {count:>5} {worst_text:>7} {limit_text:>7}  {result}")
+        lines.append(("``" + instance + "``", kind, source_domain, str(count), worst_text.replace("-", ""),
                       limit_text.replace("-", ""), result.split(", not")[0]))
-    for entry in unmatched:
-        print(f"  FAIL routed crossing in no listed crossing: {entry['source_net']} ({entry['source_clock']}) -> "
-              f"{entry['destination_net']}.{entry['port']} ({entry['destination_clock']}), {entry['route']:.3f} ns")
+    for entry, reason in unmatched:
+        print(f"  FAIL routed crossing {reason}: {entry['source_net']} ({entry['source_clock']}) -> "
+              f"{entry['destination_net']}.{entry['port']} ({entry['destination_clock']}, cell "
+              f"{entry['destination_cell']}), {entry['route']:.3f} ns")
         failures += 1
+    print("cdc: merged reset synchronizers")
+    for cell, domain, group in merged_lines:
+        print(f"  {cell} ({domain}) stands for {', '.join(group)}")
 
     # every cross-clock path that nextpnr timed must end in a listed crossing
-    endpoints = {entry["destination_cell"] for entries in matched.values() for entry in entries}
+    endpoints = {}
+    for index, entries in matched.items():
+        for entry in entries:
+            endpoints[entry["destination_cell"]] = f"``{rows[index]['instance']}`` ({rows[index]['kind']})"
+    for number, sources in pair_paths.items():
+        for entries in sources.values():
+            for entry in entries:
+                endpoints[entry["destination_cell"]] = f"``{synchronizers['pairs'][number]['name']}`` (reset_sync)"
+
+    def clock_name(text):
+        net = re.sub(r"^(posedge|negedge) ", "", text).replace("$glbnet$", "")
+        return "unclocked" if net == "<async>" else clock_domain.get(net, net)
+
     print("cdc: cross-clock paths timed by nextpnr")
     cross = 0
+    pair_lines = []
     for path in report["critical_paths"]:
         if path["from"] == path["to"] or not path["path"]:
             continue
@@ -1104,12 +1452,16 @@ def routed_check(arguments, planted_delays, quiet=False):
         asynchronous = "<async>" in (path["from"], path["to"])
         if end in endpoints:
             verdict = "ends in a listed crossing"
+            ending = endpoints[end]
         elif asynchronous:
             verdict = "pad or clock cell input, outside this check"
+            ending = f"``{end}``, outside this check"
         else:
             verdict = "FAIL, ends in no listed crossing"
+            ending = f"``{end}``, in no listed crossing"
             failures += 1
         print(f"  {path['from']} -> {path['to']}: {total:.3f} ns, {start} -> {end}, {verdict}")
+        pair_lines.append((clock_name(path["from"]), clock_name(path["to"]), f"{total:.2f}", ending))
     if cross == 0:
         print("  none reported")
 
@@ -1120,21 +1472,20 @@ def routed_check(arguments, planted_delays, quiet=False):
         print("cdc: FAIL no clock cells in the routed design")
         failures += 1
 
-    headings = ("Instance", "Synchronizer", "Paths", "Worst (ns)", "Bound (ns)", "Result")
-    widths = [max(len(headings[column]), *(len(line[column]) for line in lines)) for column in range(len(headings))]
-    rule = " ".join("=" * width for width in widths)
-    table = [rule, " ".join(heading.ljust(width) for heading, width in zip(headings, widths)).rstrip(), rule]
-    table += [" ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
-    table.append(rule)
-    if planted_delays is not None:
+    table = render_table(("Instance", "Synchronizer", "From", "Paths", "Worst (ns)", "Bound (ns)", "Result"), lines)
+    merged_table = render_merged(merged_lines)
+    pairs_table = render_table(("From", "To", "Max (ns)", "Ends in"), sorted(pair_lines))
+    if planted_delays is not None or planted_listed is not None:
         print("cdc-routed: PASS" if failures == 0 else "cdc-routed: FAIL")
         return 1 if failures else 0
     with open(os.path.join(arguments.out, "routed.rst"), "w") as handle:
-        handle.write("\n".join(table) + "\n")
+        handle.write(table + "\n" + merged_table + "\n" + pairs_table)
     print(f"cdc: wrote {arguments.out}/routed.rst")
     if arguments.update_doc:
-        replace_block(arguments.update_doc, ROUTED_START, ROUTED_END, "\n".join(table) + "\n")
-        print(f"cdc: rewrote the routed table in {arguments.update_doc}")
+        replace_block(arguments.update_doc, ROUTED_START, ROUTED_END, table)
+        replace_block(arguments.update_doc, MERGED_START, MERGED_END, merged_table)
+        replace_block(arguments.update_doc, PAIRS_START, PAIRS_END, pairs_table)
+        print(f"cdc: rewrote the routed tables in {arguments.update_doc}")
     print(f"cdc: {len(lines)} crossings with routed delays, {failures} failing")
     print("cdc-routed: PASS" if failures == 0 else "cdc-routed: FAIL")
     return 1 if failures else 0
