@@ -1,10 +1,8 @@
 Clock and reset plan
 ====================
 
-The engine runs in eight clock domains. ``sdram_clk`` carries only its
-reset synchronizer, which ``RESET_STATUS`` reads, until the SDRAM controller
-exists. Every signal that passes from one domain
-to another goes through one of the synchronizers in ``rtl/lib``, and a
+The engine runs in eight clock domains. Every signal that passes from one
+domain to another goes through one of the synchronizers in ``rtl/lib``, and a
 structural check finds every such crossing in the netlist and rejects any
 other. What each clock and each reset does is stated in the specification's
 "Clocks" and "Resets" sections. This document gives where each clock is built
@@ -21,14 +19,14 @@ bits of the elaborated netlist, before mapping.
 ================= === =================================================================== ================================================================================ =========
 Clock             MHz Source                                                              Sites                                                                            Registers
 ================= === =================================================================== ================================================================================ =========
-``core_clk``      50  PLL_UL CLKOS2, VCO 500 MHz from ``osc_left`` (A2)                   EHXPLL_UL X1/Y4, DCCA X67/Y0/TDCC1                                               8834
-``tx_left_clk``   125 PLL_UL CLKOP (250 MHz), ECLKSYNCB, CLKDIVF                          ECLKSYNC0_BK6 X0/Y47, CLKDIV0 X0/Y46, DCCA X3/Y46/LDCC4                          2124
-``tx_right_clk``  125 PLL_UR CLKOP (250 MHz) from ``osc_right`` (A24), ECLKSYNCB, CLKDIVF EHXPLL_UR X125/Y4, ECLKSYNC0_BK2 X126/Y46, CLKDIV0 X126/Y46, DCCA X123/Y46/RDCC4 957
-``port_a_rx_clk`` 125 ``port_a_rx_clock`` (N6, PCLKT7_0), ECLKSYNCB, CLKDIVF              ECLKSYNC1_BK7 X0/Y46, CLKDIV1 X0/Y46, DCCA X3/Y46/LDCC1                          1188
-``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1188
-``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              199
-``sdram_clk``     100 PLL_UL CLKOS                                                        not yet routed with the trace unit                                               1703
-``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       seed 1 routed, sites not recorded                                                325
+``core_clk``      50  PLL_UL CLKOS2, VCO 500 MHz from ``osc_left`` (A2)                   EHXPLL_UL X1/Y4, DCCA X67/Y0/TDCC6                                               13735
+``tx_left_clk``   125 PLL_UL CLKOP (250 MHz), ECLKSYNCB, CLKDIVF                          ECLKSYNC0_BK6 X0/Y47, CLKDIV0 X0/Y46, DCCA X3/Y46/LDCC4                          2133
+``tx_right_clk``  125 PLL_UR CLKOP (250 MHz) from ``osc_right`` (A24), ECLKSYNCB, CLKDIVF EHXPLL_UR X125/Y4, ECLKSYNC0_BK2 X126/Y46, CLKDIV0 X126/Y46, DCCA X123/Y46/RDCC4 964
+``port_a_rx_clk`` 125 ``port_a_rx_clock`` (N6, PCLKT7_0), ECLKSYNCB, CLKDIVF              ECLKSYNC1_BK7 X0/Y46, CLKDIV1 X0/Y46, DCCA X3/Y46/LDCC1                          1386
+``port_b_rx_clk`` 125 ``port_b_rx_clock`` (N21, PCLKT2_0), ECLKSYNCB, CLKDIVF             ECLKSYNC1_BK2 X126/Y46, CLKDIV1 X126/Y46, DCCA X123/Y46/RDCC1                    1386
+``credit_rx_clk`` 125 PLL_LL CLKOS from ``backend_credit_clock`` (W2)                     EHXPLL_LL X2/Y94, DCCA X3/Y46/LDCC6                                              638
+``sdram_clk``     100 PLL_UL CLKOS                                                        EHXPLL_UL X1/Y4, DCCA X67/Y0/TDCC3                                               1729
+``usb_clk``       60  ``usb_clock`` (D13, PCLKT1_0)                                       DCCA X67/Y0/TDCC1                                                                580
 ================= === =================================================================== ================================================================================ =========
 
 Each 125 MHz clock has a 250 MHz edge clock that drives the gearing cells of its
@@ -58,7 +56,7 @@ released only while that clock runs.
 Domain            Synchronizer                          Asserted while                                                    Resets
 ================= ===================================== ================================================================= =========================================================
 ``core_clk``      ``clocks.core_sync``                  PLL_UL is not locked, or ``SOFT_RESET`` bit 0                     the whole core (``core_reset``)
-``sdram_clk``     ``clocks.sdram_sync``                 PLL_UL is not locked, or bit 6                                    nothing yet
+``sdram_clk``     ``clocks.sdram_sync``                 PLL_UL is not locked, or bit 6                                    the trace ring and SDRAM controller (``sdram_reset``)
 ``usb_clk``       ``clocks.usb_sync``                   PLL_UL is not locked, or bit 7                                    the USB bridge and register path (``usb_reset``)
 ``usb_clk``       ``clocks.usb_power_sync``             PLL_UL is not locked                                              the ``SOFT_RESET`` pulse generator of the USB bridge
 ``tx_left_clk``   ``clocks.tx_left_sync``               PLL_UL is not locked, or bit 3                                    ``tx_left_reset``: back-end training and lane cells
@@ -73,12 +71,19 @@ Domain            Synchronizer                          Asserted while          
 ``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity counter and link-up flag
 ``port_a_rx_clk`` ``link_a_rx.link_reset_sync``         ``core_reset`` or the link-loss sequence's reset request           the rest of the receiver and the FIFO write side
 ``port_b_rx_clk`` as port A, in ``link_b_rx``
+``core_clk``      ``trace.sdram_in_core``               ``sdram_reset``                                                   the record FIFO's write side and the ring status registers
+``sdram_clk``     ``trace.core_in_sdram``               ``core_reset``                                                    the record FIFO's read side
+``sdram_clk``     ``trace.usb_in_sdram``                ``usb_reset``                                                     the readout FIFO's write side
+``usb_clk``       ``trace.sdram_in_usb``                ``sdram_reset``                                                   the readout FIFO's read side and the readout request
 ================= ===================================== ================================================================= =========================================================
 
-The two transmit-side synchronizers of ``tx_left_clk`` have identical inputs,
-so synthesis merges ``link_a_tx.link_reset_sync`` and
-``backend_tx.frame_reset_sync`` into one pair of flops. That is harmless,
-because they must behave the same.
+Synthesis merges reset synchronizers that share a clock net and whose reset
+inputs are the same function of the same flops, because their flops are then
+identical. The merge is harmless, since such synchronizers must behave the
+same, and it cascades: once ``link_a_tx.link_reset_sync`` and
+``backend_tx.frame_reset_sync`` are one pair of flops, the four ``core_clk``
+synchronizers of the port A and back-end resets become one pair too. In seed 1
+the 49 instances are 32 pairs of flops, listed under "Routed delays".
 
 Every ``async_fifo`` and ``sync_handshake`` also takes the other side's reset
 through a ``reset_sync`` of its own (``read_reset_sync`` and
@@ -294,14 +299,6 @@ Instance                                             Synchronizer          From 
 
 .. crossing table end
 
-``backend_tx.locked_sync`` fails. ``credit_locked`` leaves ``credit_rx`` as the
-AND of two ``core_clk`` flops (``credit.locked_sync.second`` and
-``credit.count_known``), and ``backend_link_tx`` synchronizes that AND into
-``tx_left_clk``. When ``count_known`` rises in the clock in which the
-synchronized lock falls, the AND can glitch high and the glitch can be
-captured. A register on ``credit_locked`` in ``core_clk`` before the crossing
-removes the hazard.
-
 Running the checks
 ------------------
 
@@ -335,93 +332,212 @@ missing table row             one row removed from a copy of this document      
 routed design into nextpnr without placing or routing it again
 (``scripts/cdc_delays.py``) and lists every flop input that is fed from a flop
 on another clock net, directly or through up to four LUTs, with nextpnr's own
-route delay. Synthesis renames many nets, so each routed path is matched to a
-listed crossing by the names of its destination flop or, failing that, of its
-source flop within the same destination clock. The path delay is the route
-delay plus the largest flop clock-to-output, LUT and setup figures found in
-the report's own critical paths (0.395, 0.355 and 0.287 ns in seed 1). The
-target fails when a crossing with a bound exceeds it, when a listed crossing
-is not found in the routed design, when a routed crossing matches no listed
-crossing, or when a cross-clock path in nextpnr's report ends anywhere else.
-It then plants a gray pointer path slowed to 9 ns and a crossing into an
-unlisted flop in copies of the measured paths, and fails unless both are
-caught.
+route delay. The path delay is the route delay plus the largest flop
+clock-to-output, LUT and setup figures found in the report's own critical
+paths (0.395, 0.355 and 0.287 ns in seed 1).
+
+Reset synchronizers are matched by their cells, because synthesis merges
+identical ones and then names their nets after any one of them, or after a
+neighbouring cell. A routed reset synchronizer is two flops from
+``reset_sync.sv`` with an asynchronous set, one clock net and one reset net,
+the first loading a constant 0 and driving only the second. The netlist names
+that its cells and output nets carry tell which instances it holds, and it
+stands for the whole group of those instances. It fails when the names belong
+to instances whose clocks or resets differ, when its clock is not theirs, or
+when its routed resets come from other domains than the netlist gives. An
+asynchronous reset from another clock into any other flop fails as well. Every
+other path is matched to a listed crossing by the names of its destination
+flop or, failing that, by the single crossing of its source flop into the
+same clock.
+
+The target fails when a crossing with a bound exceeds it, when a listed
+crossing is not found in the routed design, when a routed crossing matches no
+listed crossing, or when a cross-clock path in nextpnr's report ends anywhere
+else. It then plants four faults, in copies of the measured paths or of the
+listed crossings, and fails unless each is reported by a failure line of its
+own, so that a design which fails already does not hide a missed fault.
+
+========================================== ================================================================= ===================================================
+Fault                                      Change                                                            Reported as
+========================================== ================================================================= ===================================================
+slow gray pointer                          one gray pointer path given a route delay of 20 ns                the pointer's row exceeds its bound
+stray crossing                             a path into a flop of no listed crossing                          routed crossing in no listed crossing
+reset into a flop that is no synchronizer  a gray pointer path moved to the first stage's LSR input          asynchronous reset into a flop that is no reset synchronizer
+merged synchronizer across clocks          one of two instances named on a routed synchronizer moved to      names of instances whose clocks or resets differ
+                                           another clock in the netlist
+========================================== ================================================================= ===================================================
 
 Routed delays
 -------------
 
-The table below is the run record of seed 1, written by
-``scripts/cdc_check.py routed --update-doc``. Every bounded crossing passes
-with a margin above 5 ns. The worst gray pointer takes 1.61 ns against 8 ns,
-and the worst held data 1.66 ns against 16 ns. Paths counts the routed flop
-inputs. It is below the listed bits where synthesis removed flops without a
-load, such as the unused upper half of each receiver's flow-control word, and
-it counts a reset crossing once for each flop input that it reaches.
-``backend_tx.locked_sync`` meets its bound but still fails the structural
-rule.
+The tables below are the run record of seed 1, routed from the RTL of commit
+``dffe029``, and are written by ``scripts/cdc_check.py routed --update-doc``.
+Every bounded crossing passes with a margin above 5 ns. The worst level
+(``link_a_tx.control_sync``) takes 2.60 ns against 8 ns, the worst gray
+pointer 1.71 ns against 8 ns, and the worst held data 1.87 ns against 16 ns.
+Paths counts the routed flop inputs. It is below the listed bits where
+synthesis removed flops without a load, such as the unused upper half of each
+receiver's flow-control word, and it counts a reset crossing once for each
+flop input that it reaches. A merged reset synchronizer has one row for each
+source domain, under the first name that its cells carry.
 
 .. routed table start
 
-============================================== ===================== ===== ========== ========== =======================
-Instance                                       Synchronizer          Paths Worst (ns) Bound (ns) Result
-============================================== ===================== ===== ========== ========== =======================
-``backend_tx.frame_fifo``                      FIFO storage          0                           read behind its pointer
-``backend_tx.frame_fifo.read_pointer_sync``    gray pointer          10    1.244      8.000      PASS
-``backend_tx.frame_fifo.write_pointer_sync``   gray pointer          10    1.454      8.000      PASS
-``backend_tx.frame_reset_sync``                reset_sync            2     2.281                 merged, no bound
-``backend_tx.frames_sync``                     gray pointer          10    1.413      8.000      PASS
-``backend_tx.locked_sync``                     level                 2     1.705      8.000      PASS
-``clocks.core_sync``                           reset_sync            2     4.166                 no bound
-``clocks.credit_sync``                         reset_sync            2     2.791                 no bound
-``clocks.tx_left_sync``                        reset_sync            2     4.150                 no bound
-``clocks.tx_right_sync``                       reset_sync            2     3.596                 no bound
-``credit.count_sync``                          held data             16    1.305      40.000     PASS
-``credit.count_sync.acknowledge_sync``         handshake acknowledge 1     1.195      8.000      PASS
-``credit.count_sync.request_sync``             handshake request     1     1.228      8.000      PASS
-``credit.locked_sync``                         level                 1     1.226      8.000      PASS
-``link_a_rx.domain_reset_sync``                reset_sync            2     1.370                 no bound
-``link_a_rx.fc_crossing``                      held data             16    1.243      40.000     PASS
-``link_a_rx.fc_crossing.acknowledge_sync``     handshake acknowledge 1     1.051      8.000      PASS
-``link_a_rx.fc_crossing.request_sync``         handshake request     1     1.062      8.000      PASS
-``link_a_rx.fetch_pointer_sync``               gray pointer          10    1.400      8.000      PASS
-``link_a_rx.fifo_ram``                         FIFO storage          0                           read behind its pointer
-``link_a_rx.link_reset_sync``                  reset_sync            4     2.249                 no bound
-``link_a_rx.publish_sync``                     gray pointer          10    1.209      8.000      PASS
-``link_a_rx.status_sync``                      level                 4     1.201      8.000      PASS
-``link_a_rx.stop_sync``                        level                 1     1.438      8.000      PASS
-``link_a_tx.control_sync``                     level                 2     1.747      8.000      PASS
-``link_a_tx.counts_crossing``                  held data             32    1.660      16.000     PASS
-``link_a_tx.counts_crossing.acknowledge_sync`` handshake acknowledge 1     1.198      8.000      PASS
-``link_a_tx.counts_crossing.request_sync``     handshake request     1     1.228      8.000      PASS
-``link_a_tx.flush_done_sync``                  level                 1     1.197      8.000      PASS
-``link_a_tx.link_reset_sync``                  reset_sync            1     2.281                 merged, no bound
-``link_a_tx.state_sync``                       level                 2     1.228      8.000      PASS
-``link_a_tx.tlp_fifo``                         FIFO storage          0                           read behind its pointer
-``link_a_tx.tlp_fifo.read_pointer_sync``       gray pointer          5     1.202      8.000      PASS
-``link_a_tx.tlp_fifo.write_pointer_sync``      gray pointer          5     1.410      8.000      PASS
-``link_b_rx.domain_reset_sync``                reset_sync            2     3.576                 no bound
-``link_b_rx.fc_crossing``                      held data             16    1.411      40.000     PASS
-``link_b_rx.fc_crossing.acknowledge_sync``     handshake acknowledge 1     1.062      8.000      PASS
-``link_b_rx.fc_crossing.request_sync``         handshake request     1     1.216      8.000      PASS
-``link_b_rx.fetch_pointer_sync``               gray pointer          10    1.612      8.000      PASS
-``link_b_rx.fifo_ram``                         FIFO storage          0                           read behind its pointer
-``link_b_rx.link_reset_sync``                  reset_sync            4     5.108                 no bound
-``link_b_rx.publish_sync``                     gray pointer          10    1.261      8.000      PASS
-``link_b_rx.status_sync``                      level                 4     1.516      8.000      PASS
-``link_b_rx.stop_sync``                        level                 1     1.256      8.000      PASS
-``link_b_tx.control_sync``                     level                 2     2.181      8.000      PASS
-``link_b_tx.counts_crossing``                  held data             32    1.645      16.000     PASS
-``link_b_tx.counts_crossing.acknowledge_sync`` handshake acknowledge 1     1.062      8.000      PASS
-``link_b_tx.counts_crossing.request_sync``     handshake request     1     1.062      8.000      PASS
-``link_b_tx.flush_done_sync``                  level                 1     1.201      8.000      PASS
-``link_b_tx.link_reset_sync``                  reset_sync            2     5.952                 no bound
-``link_b_tx.state_sync``                       level                 2     1.235      8.000      PASS
-``link_b_tx.tlp_fifo``                         FIFO storage          0                           read behind its pointer
-``link_b_tx.tlp_fifo.read_pointer_sync``       gray pointer          5     1.206      8.000      PASS
-``link_b_tx.tlp_fifo.write_pointer_sync``      gray pointer          5     1.403      8.000      PASS
-============================================== ===================== ===== ========== ========== =======================
+==================================================== ===================== ============= ===== ========== ========== =======================
+Instance                                             Synchronizer          From          Paths Worst (ns) Bound (ns) Result
+==================================================== ===================== ============= ===== ========== ========== =======================
+``backend_tx.frame_fifo``                            FIFO storage          core_clk      0                           read behind its pointer
+``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   10    1.469      8.000      PASS
+``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   2     1.710                 merged, no bound
+``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      10    1.608      8.000      PASS
+``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      2     4.265                 merged, no bound
+``backend_tx.frame_reset_sync``                      reset_sync            core_clk      2     6.327                 merged, no bound
+``backend_tx.frames_sync``                           gray pointer          core_clk      10    1.391      8.000      PASS
+``backend_tx.locked_sync``                           level                 core_clk      1     1.943      8.000      PASS
+``clocks.core_sync``                                 reset_sync            PLL lock      2     5.693                 no bound
+``clocks.core_sync``                                 reset_sync            usb_clk       2     2.492                 no bound
+``clocks.credit_sync``                               reset_sync            PLL lock      2     8.065                 no bound
+``clocks.credit_sync``                               reset_sync            usb_clk       2     3.498                 no bound
+``clocks.sdram_sync``                                reset_sync            PLL lock      2     5.014                 no bound
+``clocks.sdram_sync``                                reset_sync            usb_clk       2     2.186                 no bound
+``clocks.tx_left_sync``                              reset_sync            PLL lock      2     5.710                 no bound
+``clocks.tx_left_sync``                              reset_sync            usb_clk       2     2.299                 no bound
+``clocks.tx_right_sync``                             reset_sync            PLL lock      2     3.743                 no bound
+``clocks.tx_right_sync``                             reset_sync            usb_clk       2     2.342                 no bound
+``clocks.usb_power_sync``                            reset_sync            PLL lock      2     4.404                 no bound
+``clocks.usb_sync``                                  reset_sync            PLL lock      2     5.011                 no bound
+``credit.count_sync``                                held data             credit_rx_clk 40    1.699      40.000     PASS
+``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.405      8.000      PASS
+``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      2     3.718                 no bound
+``credit.count_sync.request_sync``                   handshake request     credit_rx_clk 1     1.204      8.000      PASS
+``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk 2     1.857                 no bound
+``credit.locked_sync``                               level                 credit_rx_clk 1     1.302      8.000      PASS
+``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      2     3.682                 merged, no bound
+``link_a_rx.fc_crossing``                            held data             port_a_rx_clk 16    1.621      40.000     PASS
+``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.254      8.000      PASS
+``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk 1     1.400      8.000      PASS
+``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk 2     1.461                 no bound
+``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.708      8.000      PASS
+``link_a_rx.fifo_ram``                               FIFO storage          port_a_rx_clk 0                           read behind its pointer
+``link_a_rx.link_reset_sync``                        reset_sync            core_clk      4     4.681                 no bound
+``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk 10    1.483      8.000      PASS
+``link_a_rx.soft_reset_sync``                        level                 usb_clk       1     1.243      16.667     PASS
+``link_a_rx.status_sync``                            level                 port_a_rx_clk 4     1.544      8.000      PASS
+``link_a_rx.stop_sync``                              level                 core_clk      1     1.622      8.000      PASS
+``link_a_tx.control_sync``                           level                 core_clk      2     2.599      8.000      PASS
+``link_a_tx.counts_crossing``                        held data             core_clk      32    1.686      16.000     PASS
+``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   1     1.393      8.000      PASS
+``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.256      8.000      PASS
+``link_a_tx.flush_done_sync``                        level                 tx_left_clk   1     1.205      8.000      PASS
+``link_a_tx.state_sync``                             level                 port_a_rx_clk 2     1.230      8.000      PASS
+``link_a_tx.tlp_fifo``                               FIFO storage          core_clk      0                           read behind its pointer
+``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   5     1.322      8.000      PASS
+``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.478      8.000      PASS
+``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      2     3.964                 merged, no bound
+``link_b_rx.fc_crossing``                            held data             port_b_rx_clk 16    1.460      40.000     PASS
+``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.457      8.000      PASS
+``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk 1     1.484      8.000      PASS
+``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk 2     0.972                 no bound
+``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.661      8.000      PASS
+``link_b_rx.fifo_ram``                               FIFO storage          port_b_rx_clk 0                           read behind its pointer
+``link_b_rx.link_reset_sync``                        reset_sync            core_clk      4     4.489                 no bound
+``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk 10    1.414      8.000      PASS
+``link_b_rx.soft_reset_sync``                        level                 usb_clk       1     1.062      16.667     PASS
+``link_b_rx.status_sync``                            level                 port_b_rx_clk 4     1.414      8.000      PASS
+``link_b_rx.stop_sync``                              level                 core_clk      1     1.256      8.000      PASS
+``link_b_tx.control_sync``                           level                 core_clk      2     2.469      8.000      PASS
+``link_b_tx.counts_crossing``                        held data             core_clk      32    1.874      16.000     PASS
+``link_b_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_right_clk  1     1.201      8.000      PASS
+``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  2     1.116                 merged, no bound
+``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.224      8.000      PASS
+``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      2     3.444                 merged, no bound
+``link_b_tx.flush_done_sync``                        level                 tx_right_clk  1     1.201      8.000      PASS
+``link_b_tx.link_reset_sync``                        reset_sync            core_clk      2     3.006                 no bound
+``link_b_tx.state_sync``                             level                 port_b_rx_clk 2     1.305      8.000      PASS
+``link_b_tx.tlp_fifo``                               FIFO storage          core_clk      0                           read behind its pointer
+``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  5     1.257      8.000      PASS
+``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.541      8.000      PASS
+``trace.core_in_sdram``                              reset_sync            core_clk      2     1.893                 no bound
+``trace.initialised_in_usb``                         level                 sdram_clk     1     1.428      10.000     PASS
+``trace.readout_fifo``                               FIFO storage          sdram_clk     0                           read behind its pointer
+``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       10    1.501      10.000     PASS
+``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       4     2.356                 merged, no bound
+``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     10    1.663      10.000     PASS
+``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     4     2.569                 no bound
+``trace.record_fifo``                                FIFO storage          core_clk      0                           read behind its pointer
+``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     5     1.620      10.000     PASS
+``trace.record_fifo.read_reset_sync``                reset_sync            sdram_clk     4     2.767                 no bound
+``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      5     1.615      10.000     PASS
+``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      4     2.405                 merged, no bound
+``trace.request_sync``                               held data             usb_clk       38    1.704      20.000     PASS
+``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     1     1.226      10.000     PASS
+``trace.request_sync.request_sync``                  handshake request     usb_clk       1     1.058      10.000     PASS
+``trace.sdram_in_core``                              reset_sync            sdram_clk     2     2.112                 merged, no bound
+``trace.sdram_in_usb``                               reset_sync            sdram_clk     2     1.666                 merged, no bound
+``trace.status_sync``                                held data             sdram_clk     103   1.861      40.000     PASS
+``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.209      10.000     PASS
+``trace.status_sync.request_sync``                   handshake request     sdram_clk     1     1.224      10.000     PASS
+``trace.usb_in_sdram``                               reset_sync            usb_clk       2     1.861                 no bound
+``usb.request_crossing``                             held data             usb_clk       49    1.707      40.000     PASS
+``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      1     1.454      16.667     PASS
+``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      2     1.878                 merged, no bound
+``usb.request_crossing.request_sync``                handshake request     usb_clk       1     1.454      16.667     PASS
+``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       2     1.380                 no bound
+``usb.reset_status_sync``                            level                 core_clk      1     1.546      16.667     PASS
+``usb.reset_status_sync``                            level                 credit_rx_clk 1     2.574      8.000      PASS
+``usb.reset_status_sync``                            level                 port_a_rx_clk 1     2.132      8.000      PASS
+``usb.reset_status_sync``                            level                 port_b_rx_clk 1     2.167      8.000      PASS
+``usb.reset_status_sync``                            level                 sdram_clk     1     2.022      10.000     PASS
+``usb.reset_status_sync``                            level                 tx_left_clk   1     1.902      8.000      PASS
+``usb.reset_status_sync``                            level                 tx_right_clk  1     1.693      8.000      PASS
+``usb.response_crossing``                            held data             core_clk      34    1.624      33.333     PASS
+``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       1     1.254      16.667     PASS
+``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       2     2.147                 no bound
+``usb.response_crossing.request_sync``               handshake request     core_clk      1     1.062      16.667     PASS
+==================================================== ===================== ============= ===== ========== ========== =======================
 
 .. routed table end
+
+The merged reset synchronizers, each with the first stage as placed and every
+instance that it stands for, are these.
+
+.. merged table start
+
+==================================================================== ============= =====================================================
+Routed first stage                                                   Clock         Instances
+==================================================================== ============= =====================================================
+``backend_tx.frame_fifo.read_reset_sync.stages_TRELLIS_FF_Q``        core_clk      ``backend_tx.frame_fifo.read_reset_sync``,
+                                                                                   ``backend_tx.frame_reset_core_sync``,
+                                                                                   ``link_a_tx.counts_crossing.destination_reset_sync``,
+                                                                                   ``link_a_tx.tlp_fifo.read_reset_sync``
+``backend_tx.frame_fifo.write_reset_sync.stages_TRELLIS_FF_Q``       tx_left_clk   ``backend_tx.frame_fifo.write_reset_sync``,
+                                                                                   ``link_a_tx.counts_crossing.source_reset_sync``,
+                                                                                   ``link_a_tx.restart_reset_sync``,
+                                                                                   ``link_a_tx.tlp_fifo.write_reset_sync``
+``backend_tx.frame_reset_sync.stages_TRELLIS_FF_Q``                  tx_left_clk   ``backend_tx.frame_reset_sync``,
+                                                                                   ``link_a_tx.link_reset_sync``
+``link_a_rx.fc_crossing.destination_reset_sync.stages_TRELLIS_FF_Q`` port_a_rx_clk ``link_a_rx.domain_reset_sync``,
+                                                                                   ``link_a_rx.fc_crossing.destination_reset_sync``
+``link_b_rx.fc_crossing.destination_reset_sync.stages_TRELLIS_FF_Q`` port_b_rx_clk ``link_b_rx.domain_reset_sync``,
+                                                                                   ``link_b_rx.fc_crossing.destination_reset_sync``
+``link_b_tx.tlp_fifo.read_reset_sync.stages_TRELLIS_FF_Q``           core_clk      ``link_b_tx.counts_crossing.destination_reset_sync``,
+                                                                                   ``link_b_tx.tlp_fifo.read_reset_sync``
+``link_b_tx.tlp_fifo.write_reset_sync.stages_TRELLIS_FF_Q``          tx_right_clk  ``link_b_tx.counts_crossing.source_reset_sync``,
+                                                                                   ``link_b_tx.restart_reset_sync``,
+                                                                                   ``link_b_tx.tlp_fifo.write_reset_sync``
+``trace.request_sync.source_reset_sync.stages_TRELLIS_FF_Q``         sdram_clk     ``trace.readout_fifo.read_reset_sync``,
+                                                                                   ``trace.request_sync.source_reset_sync``
+``trace.record_fifo.write_reset_sync.stages_TRELLIS_FF_Q``           sdram_clk     ``trace.record_fifo.write_reset_sync``,
+                                                                                   ``trace.status_sync.destination_reset_sync``
+``trace.sdram_in_usb.stages_TRELLIS_FF_Q``                           usb_clk       ``trace.request_sync.destination_reset_sync``,
+                                                                                   ``trace.sdram_in_usb``
+``trace.sdram_in_core.stages_TRELLIS_FF_Q``                          core_clk      ``trace.sdram_in_core``,
+                                                                                   ``trace.status_sync.source_reset_sync``
+``usb.response_crossing.source_reset_sync.stages_TRELLIS_FF_Q``      usb_clk       ``usb.request_crossing.destination_reset_sync``,
+                                                                                   ``usb.response_crossing.source_reset_sync``
+==================================================================== ============= =====================================================
+
+.. merged table end
 
 Timing exceptions
 -----------------
@@ -432,39 +548,57 @@ further proof. nextpnr ignores a false path anyway.
 
 nextpnr reports a path between two clock nets as a cross-domain path with its
 largest delay and checks it against no period, so none of these paths can fail
-timing, and none needs an exception. In seed 1 it listed the pairs below.
-``make cdc-routed`` checks that the worst path of every pair ends in a listed
-crossing. Their delays matter only through the bounds above.
+timing, and none needs an exception. In seed 1 it listed the pairs below, a
+table that ``scripts/cdc_check.py routed --update-doc`` writes with the
+routed tables. ``make cdc-routed`` checks that the worst path of every pair
+ends in a listed crossing. Their delays matter only through the bounds above.
 
-======================= ======================= ========== =======================================================
-From                    To                      Max (ns)   Ends in
-======================= ======================= ========== =======================================================
-``port_a_rx_clk``       ``tx_left_clk``         0.94       receiver state flags (``link_a_tx.state_sync``)
-``port_a_rx_clk``       ``core_clk``            0.96       flow-control held data (``link_a_rx.fc_crossing``)
-``port_b_rx_clk``       ``tx_right_clk``        0.95       receiver state flags (``link_b_tx.state_sync``)
-``port_b_rx_clk``       ``core_clk``            1.23       receiver status levels (``link_b_rx.status_sync``)
-``tx_left_clk``         ``core_clk``            0.96       frame FIFO read pointer
-``tx_right_clk``        ``core_clk``            0.92       TLP FIFO read pointer of port B
-``core_clk``            ``port_a_rx_clk``       2.07       ``link_a_rx.link_reset_sync``
-``core_clk``            ``port_b_rx_clk``       4.93       ``link_b_rx.link_reset_sync``
-``core_clk``            ``tx_left_clk``         2.11       ``backend_tx.frame_reset_sync``
-``core_clk``            ``tx_right_clk``        5.78       ``link_b_tx.link_reset_sync``
-``core_clk``            ``credit_rx_clk``       0.91       handshake acknowledge of ``credit.count_sync``
-``credit_rx_clk``       ``core_clk``            1.02       count held data of ``credit.count_sync``
-``core_clk``            unclocked               5.65       reset of the port B receive CLKDIVF
-======================= ======================= ========== =======================================================
+.. clock pair table start
+
+============= ============= ======== =================================================================
+From          To            Max (ns) Ends in
+============= ============= ======== =================================================================
+core_clk      credit_rx_clk 3.72     ``credit.count_sync.destination_reset_sync`` (reset_sync)
+core_clk      port_a_rx_clk 4.51     ``link_a_rx.link_reset_sync`` (reset_sync)
+core_clk      port_b_rx_clk 4.31     ``link_b_rx.link_reset_sync`` (reset_sync)
+core_clk      sdram_clk     2.23     ``trace.record_fifo.write_reset_sync`` (reset_sync)
+core_clk      tx_left_clk   6.15     ``backend_tx.frame_reset_sync`` (reset_sync)
+core_clk      tx_right_clk  3.44     ``link_b_tx.counts_crossing.source_reset_sync`` (reset_sync)
+core_clk      unclocked     5.30     ``link_a_rx.divider.divider``, outside this check
+core_clk      usb_clk       1.88     ``usb.request_crossing.destination_reset_sync`` (reset_sync)
+credit_rx_clk core_clk      1.86     ``credit.count_sync.source_reset_sync`` (reset_sync)
+credit_rx_clk usb_clk       2.29     ``usb.reset_status_sync`` (level)
+port_a_rx_clk core_clk      1.46     ``link_a_rx.fc_crossing.source_reset_sync`` (reset_sync)
+port_a_rx_clk tx_left_clk   0.94     ``link_a_tx.state_sync`` (level)
+port_a_rx_clk usb_clk       1.85     ``usb.reset_status_sync`` (level)
+port_b_rx_clk core_clk      1.20     ``link_b_rx.fc_crossing.request_sync`` (handshake request)
+port_b_rx_clk tx_right_clk  1.02     ``link_b_tx.state_sync`` (level)
+port_b_rx_clk usb_clk       1.88     ``usb.reset_status_sync`` (level)
+sdram_clk     core_clk      2.59     ``trace.record_fifo.read_reset_sync`` (reset_sync)
+sdram_clk     usb_clk       2.39     ``trace.readout_fifo.write_reset_sync`` (reset_sync)
+tx_left_clk   core_clk      1.71     ``backend_tx.frame_fifo.read_reset_sync`` (reset_sync)
+tx_left_clk   usb_clk       1.62     ``usb.reset_status_sync`` (level)
+tx_right_clk  core_clk      1.12     ``link_b_tx.counts_crossing.destination_reset_sync`` (reset_sync)
+tx_right_clk  usb_clk       1.41     ``usb.reset_status_sync`` (level)
+usb_clk       core_clk      2.32     ``clocks.core_sync`` (reset_sync)
+usb_clk       credit_rx_clk 3.32     ``clocks.credit_sync`` (reset_sync)
+usb_clk       sdram_clk     2.18     ``trace.readout_fifo.read_reset_sync`` (reset_sync)
+usb_clk       tx_left_clk   2.12     ``clocks.tx_left_sync`` (reset_sync)
+usb_clk       tx_right_clk  2.17     ``clocks.tx_right_sync`` (reset_sync)
+usb_clk       unclocked     2.69     ``usb_data[2]$tr_io``, outside this check
+============= ============= ======== =================================================================
+
+.. clock pair table end
 
 Should a later nextpnr relate the outputs of one PLL and time
 ``core_clk`` to ``tx_left_clk`` as an ordinary path, the slack it reports on
 these crossings will not matter, because each ends in a synchronizer. Only a
-path that ends in a flop other than a first synchronizer stage would matter,
-and the routed check fails on such a path.
+path that ends in a flop other than a synchronizer stage would matter, and the
+routed check fails on such a path.
 
 Known gaps
 ----------
 
-* ``backend_tx.locked_sync`` has logic ahead of its first stage, as described
-  above.
 * Gray coding is taken from the list of allowed multi-bit levels, not proved.
   The back end's frame count (``frames_written_gray``), the receiver's fetch
   pointer (``fetch_gray``) and its overflow count (``overflow_gray``) step by
@@ -474,5 +608,13 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* Crossings into ``sdram_clk`` and ``usb_clk`` do not exist yet and are not
-  covered until those domains have logic.
+* A reset synchronizer's output asserts asynchronously, and some flops that
+  another domain's synchronized reset clears feed logic that is not reset with
+  them. For example ``trace.sdram_in_usb`` clears ``trace.initialised_in_usb``
+  and is also read directly in ``readout_sdram_ready``, which the USB bridge's
+  state machine samples, so an SDRAM reset can change that input at any point
+  of a ``usb_clk`` period. Neither check covers these reset-domain crossings.
+* Reset inputs are grouped by their structure. Two reset synchronizers whose
+  resets are equal but built from different logic are not grouped, and if
+  synthesis still merged them, the routed check reports the one whose name it
+  cannot find as missing.
