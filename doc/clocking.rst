@@ -379,7 +379,7 @@ Paths counts the routed flop inputs. It is below the listed bits where
 synthesis removed flops without a load, such as the unused upper half of each
 receiver's flow-control word, and it counts a reset crossing once for each
 flop input that it reaches. A merged reset synchronizer has one row for each
-source domain, under the first name that its cells carry.
+source domain, under the alphabetically first instance name that it carries.
 
 .. routed table start
 
