@@ -263,10 +263,35 @@ module sdram_controller #(
     return lowered;
   endfunction
 
-  // zero flag of count_down's result, for starts of two or more
-  function automatic logic reads_zero(input logic [3:0] count, input logic started);
-    return !started && count <= 4'd1;
+  // zero flag of count_down's result
+  function automatic logic reads_zero(input logic [3:0] count, input int start);
+    return start <= 1 && count <= 4'd1;
   endfunction
+
+  // timer starts of this clock's command
+  int activate_any_start;
+  int read_start;
+  int write_start;
+  int command_start;
+  int precharge_start [4];
+  int activate_start [4];
+  int access_start [4];
+
+  always_comb begin
+    activate_any_start = issue_activate ? T_RRD : 0;
+    read_start         = (issue_read || issue_write) ? BURST : 0;
+    write_start        = issue_read ? READ_TO_WRITE : issue_write ? BURST : 0;
+    command_start      = issue_refresh ? T_RFC : issue_mode ? T_MRD : 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic selected;
+      selected = request_bank == 2'(bank);
+      precharge_start[bank] = (selected && issue_activate) ? T_RAS :
+                              (selected && (issue_read || issue_write)) ? ACCESS_TO_PRECHARGE : 0;
+      activate_start[bank]  = (selected && issue_activate) ? T_RC :
+                              ((selected && issue_precharge) || issue_precharge_all) ? T_RP : 0;
+      access_start[bank]    = (selected && issue_activate) ? T_RCD : 0;
+    end
+  end
 
   // sequence, bank state and timers
   always_ff @(posedge clock or posedge reset) begin
@@ -331,32 +356,25 @@ module sdram_controller #(
       end
 
       // shared timers
-      activate_any_wait <= count_down(activate_any_wait, issue_activate ? T_RRD : 0);
-      read_wait         <= count_down(read_wait, (issue_read || issue_write) ? BURST : 0);
-      write_wait        <= count_down(write_wait, issue_read ? READ_TO_WRITE : issue_write ? BURST : 0);
-      command_wait      <= count_down(command_wait, issue_refresh ? T_RFC : issue_mode ? T_MRD : 0);
-
-      activate_any_ready <= reads_zero(activate_any_wait, issue_activate);
-      read_ready         <= reads_zero(read_wait, issue_read || issue_write);
-      write_ready        <= reads_zero(write_wait, issue_read || issue_write);
-      command_ready      <= reads_zero(command_wait, issue_refresh || issue_mode);
+      activate_any_wait  <= count_down(activate_any_wait, activate_any_start);
+      read_wait          <= count_down(read_wait, read_start);
+      write_wait         <= count_down(write_wait, write_start);
+      command_wait       <= count_down(command_wait, command_start);
+      activate_any_ready <= reads_zero(activate_any_wait, activate_any_start);
+      read_ready         <= reads_zero(read_wait, read_start);
+      write_ready        <= reads_zero(write_wait, write_start);
+      command_ready      <= reads_zero(command_wait, command_start);
 
       // bank timers
       for (int bank = 0; bank < 4; bank++) begin
         logic selected;
         selected = request_bank == 2'(bank);
-        precharge_wait[bank] <= count_down(precharge_wait[bank],
-                                           (selected && issue_activate) ? T_RAS :
-                                           (selected && (issue_read || issue_write)) ? ACCESS_TO_PRECHARGE : 0);
-        activate_wait[bank]  <= count_down(activate_wait[bank],
-                                           (selected && issue_activate) ? T_RC :
-                                           ((selected && issue_precharge) || issue_precharge_all) ? T_RP : 0);
-        access_wait[bank]    <= count_down(access_wait[bank], (selected && issue_activate) ? T_RCD : 0);
-
-        precharge_ready[bank] <= reads_zero(precharge_wait[bank], selected && (issue_activate || issue_read || issue_write));
-        activate_ready[bank]  <= reads_zero(activate_wait[bank],
-                                            (selected && (issue_activate || issue_precharge)) || issue_precharge_all);
-        access_allowed[bank]     <= reads_zero(access_wait[bank], selected && issue_activate);
+        precharge_wait[bank]  <= count_down(precharge_wait[bank], precharge_start[bank]);
+        activate_wait[bank]   <= count_down(activate_wait[bank], activate_start[bank]);
+        access_wait[bank]     <= count_down(access_wait[bank], access_start[bank]);
+        precharge_ready[bank] <= reads_zero(precharge_wait[bank], precharge_start[bank]);
+        activate_ready[bank]  <= reads_zero(activate_wait[bank], activate_start[bank]);
+        access_allowed[bank]  <= reads_zero(access_wait[bank], access_start[bank]);
         if (selected && issue_activate) begin
           bank_open[bank] <= 1'b1;
           bank_row[bank]  <= request_row;
