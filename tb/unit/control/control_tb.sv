@@ -301,6 +301,149 @@ module control_tb;
     return record;
   endfunction
 
+  // Assert the USB domain's power-up reset 1 ns after a usb_clk edge. The
+  // reset sets RD#, WR# and OE# high at once, and at a random time it can
+  // break the chip's setup time at the next edge, which the chip model
+  // reports, although the host purges after this reset anyway.
+  task automatic usb_reset_after_edge();
+    @(posedge usb_clk);
+    #1000;
+    power_reset[7] = 1'b1;
+  endtask
+
+  // Longest run of edges with usb_txe_n high, as the chip drives it
+  int txe_high_run = 0;
+  int txe_high_longest = 0;
+  always @(posedge usb_clk) begin
+    txe_high_run = usb_txe_n === 1'b1 ? txe_high_run + 1 : 0;
+    if (txe_high_run > txe_high_longest) txe_high_longest = txe_high_run;
+  end
+
+  // Let the host drain faster than any bridge writes, so that usb_txe_n
+  // stays low unless a pause raises it
+  task automatic fast_host();
+    chip.receive_buffer_bytes = 1 << 20;
+    chip.host_byte_ps = 1000;
+  endtask
+
+  task automatic slow_host();
+    chip.receive_buffer_bytes = 256;
+    chip.host_byte_ps = 25000;
+  endtask
+
+  // Read five records and raise usb_txe_n for width edges, starting at the
+  // edge that is phase edges after the first write strobe of the response.
+  // The first strobe is seen on write_strobe_next two edges ahead, and the
+  // pause is set 1 ns after an edge, so it raises usb_txe_n at the second
+  // edge after it.
+  task automatic txe_pulse_readout(input int phase, input int width, output bit whole, output int longest,
+                                   output int refused);
+    logic [127:0] records [];
+    logic [7:0]   status;
+    longint       stalls;
+    int           first;
+    first = 32 + phase;
+    stalls = chip.write_stalls;
+    txe_high_longest = 0;
+    fork
+      chip.trace_readout(24'(first), 5, records, status);
+      begin
+        do begin
+          @(posedge usb_clk);
+          #1000;
+        end while (usb_write_strobe_next !== 1'b1);
+        repeat (phase) @(posedge usb_clk);
+        if (phase > 0) #1000;
+        chip.pause_reading(width == 1 ? 25_000 : 41_667);
+      end
+    join
+    whole = status == 8'h00 && records.size() == 5;
+    foreach (records[i]) if (records[i] !== ring_record(first + i)) whole = 1'b0;
+    longest = txe_high_longest;
+    refused = int'(chip.write_stalls - stalls);
+  endtask
+
+  // Sweep a usb_txe_n pulse of one width over the first 64 edges of a burst
+  task automatic txe_pulse_sweep(input int width);
+    int  bad_phases;
+    int  wrong_width;
+    int  refused_total;
+    int  errors_before;
+    string bad;
+    string span;
+    span = width == 1 ? "one edge" : $sformatf("%0d edges", width);
+    bad_phases = 0;
+    wrong_width = 0;
+    refused_total = 0;
+    errors_before = chip.errors;
+    bad = "";
+    fast_host();
+    for (int phase = 0; phase < 64; phase++) begin
+      bit whole;
+      int longest;
+      int refused;
+      txe_pulse_readout(phase, width, whole, longest, refused);
+      refused_total = refused_total + refused;
+      if (!whole) begin
+        bad_phases = bad_phases + 1;
+        if (bad_phases <= 4) bad = {bad, $sformatf(" %0d", phase)};
+      end
+      if (longest != width) wrong_width = wrong_width + 1;
+      if (verbose_times) $display("  phase %0d: %0d refused", phase, refused);
+    end
+    slow_host();
+    check(bad_phases == 0 && wrong_width == 0 && chip.errors == errors_before,
+          $sformatf("usb_txe_n high for %s at each of 64 phases of a burst: %0d readouts not whole%s, %0d pulses of another width, %0d refused strobes, %0d violations",
+                    span, bad_phases, bad_phases > 0 ? {" (phases", bad, ")"} : "",
+                    wrong_width, refused_total, chip.errors - errors_before));
+  endtask
+
+  // Time a 256-record readout with usb_txe_n held low, from the request to
+  // the last byte at the host, and from the first to the last byte written
+  task automatic held_low_rate(output real request_rate, output real write_rate, output bit whole);
+    logic [127:0] records [];
+    logic [7:0]   status;
+    realtime      start;
+    realtime      first_write;
+    realtime      last_write;
+    longint       host_bytes;
+    longint       written;
+    longint       seen;
+    bit           done;
+    fast_host();
+    start = $realtime;
+    host_bytes = chip.bytes_to_host;
+    written = chip.bytes_from_engine;
+    seen = written;
+    first_write = 0;
+    last_write = 0;
+    done = 1'b0;
+    fork
+      begin
+        chip.trace_readout(24'h0, 256, records, status);
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(posedge usb_clk);
+        #1000;
+        if (chip.bytes_from_engine != seen) begin
+          if (seen == written) first_write = $realtime;
+          last_write = $realtime;
+          seen = chip.bytes_from_engine;
+        end
+      end
+    join
+    host_bytes = chip.bytes_to_host - host_bytes;
+    written = chip.bytes_from_engine - written;
+    request_rate = host_bytes * 1.0e6 / ($realtime - start);
+    write_rate = last_write > first_write ? (written - 1) * 1.0e6 / (last_write - first_write) : 0.0;
+    $display("readout of 256 records with usb_txe_n held low: %0d bytes in %0.2f us, %0.1f MB/s from the request, %0.1f MB/s from the first byte written",
+             host_bytes, ($realtime - start) / 1.0e6, request_rate, write_rate);
+    whole = status == 8'h00 && records.size() == 256;
+    foreach (records[i]) if (records[i] !== ring_record(i)) whole = 1'b0;
+    slow_host();
+  endtask
+
   logic [127:0] snapshot [$];
   logic [15:0] unmapped [8] = '{16'h018, 16'h01C, 16'h024, 16'h098, 16'h0FC, 16'h100, 16'h800, 16'hFFFC};
 
@@ -316,6 +459,25 @@ module control_tb;
     #300000;
     power_reset = 8'h00;
     #2_000_000;
+
+    // Write rate alone, against the 40 MB/s of readout in the SDRAM budget
+    if ($test$plusargs("write_rate")) begin
+      real request_rate;
+      real write_rate;
+      bit  whole;
+      wait (sdram_initialised === 1'b1);
+      load = 1'b1;
+      core_clocks(20000);
+      load = 1'b0;
+      held_low_rate(request_rate, write_rate, whole);
+      check(whole && request_rate >= 40.0,
+            $sformatf("readout with usb_txe_n held low reaches 40 MB/s from the request (%0.1f MB/s, %s)", request_rate,
+                      whole ? "whole" : "not whole"));
+      check(chip.errors == 0, $sformatf("USB pins kept the protocol (%0d violations, %s)", chip.errors, chip.first_error));
+      $display("%s", chip.summary());
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // Readout before the SDRAM is initialised
     chip.trace_readout(24'h0, 4, records, status);
@@ -441,6 +603,17 @@ module control_tb;
     check(ok, "readout ahead of the register read is whole");
     load = 1'b0;
 
+    // Refusals of one and two edges at every phase of a burst
+    txe_pulse_sweep(1);
+    txe_pulse_sweep(2);
+    begin
+      real request_rate;
+      real write_rate;
+      bit  whole;
+      held_low_rate(request_rate, write_rate, whole);
+      check(whole, "readout of 256 records with usb_txe_n held low is whole");
+    end
+
     // SDRAM domain reset during a readout: the rest comes as zero bytes
     snapshot.delete();
     for (int i = 0; i < 300; i++) snapshot.push_back(ring_record(i));
@@ -537,7 +710,7 @@ module control_tb;
     // USB domain reset in the middle of a request
     chip.send_bytes('{8'h02, 8'h00}, 0);
     #(1_000_000);
-    power_reset[7] = 1'b1;
+    usb_reset_after_edge();
     #(300_000);
     chip.purge();
     power_reset[7] = 1'b0;
@@ -550,7 +723,7 @@ module control_tb;
       chip.trace_readout(24'h0, 100, records, status);
       begin
         #(10_000_000);
-        power_reset[7] = 1'b1;
+        usb_reset_after_edge();
         #(300_000);
         chip.purge();
         power_reset[7] = 1'b0;

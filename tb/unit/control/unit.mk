@@ -12,7 +12,7 @@ CONTROL_SOURCES := rtl/pkg/engine_pkg.sv \
 CONTROL_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--timescale 1ps/1ps -Irtl/pkg
 
-.PHONY: unit-control
+.PHONY: unit-control unit-control-rate
 
 $(CONTROL_BUILD)/obj/Vcontrol_tb: $(CONTROL_SOURCES) $(CONTROL_UNIT)/unit.mk
 	@echo "unit-control: building control_tb"
@@ -28,3 +28,11 @@ unit-control: $(CONTROL_BUILD)/obj/Vcontrol_tb
 	  grep -m 5 'ERROR' $(CONTROL_BUILD)/run.log; \
 	  [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/run.log | tail -n 1 | grep -q ' 0 failed$$' \
 	  || { echo "unit-control: failed (exit $$status)"; exit 1; }
+
+# Readout rate with usb_txe_n held low, outside unit and CI
+unit-control-rate: $(CONTROL_BUILD)/obj/Vcontrol_tb
+	@echo "unit-control-rate: running control_tb +write_rate"
+	@timeout $(CONTROL_TIMEOUT) $< +verilator+quiet +write_rate > $(CONTROL_BUILD)/rate.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^readout |^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/rate.log; \
+	  [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/rate.log | tail -n 1 | grep -q ' 0 failed$$' \
+	  || { echo "unit-control-rate: failed (exit $$status)"; exit 1; }

@@ -47,6 +47,8 @@ plant read_to_write_short trace rtl/trace/sdram_controller.sv "no SDRAM violatio
   "localparam int READ_TO_WRITE = 13;" "localparam int READ_TO_WRITE = 9;"
 plant mrrs_reset control rtl/control/register_bus.sv "every register reads its reset value" \
   "mrrs              <= 32'(MRRS_BYTES);" "mrrs              <= 32'(MRRS_BYTES) + 1;"
+plant byte_taken_txe_high control rtl/control/usb_bridge.sv "usb_txe_n high for one edge" \
+  "assign byte_sent  = write_seen && !txe_sample;" "assign byte_sent  = write_seen;"
 plant core_reset_status control rtl/control/usb_bridge.sv "read while the core is in reset" \
   "response <= {opcode | 8'h80, STATUS_CORE_RESET, 32'h0};" "response <= {opcode | 8'h80, STATUS_DONE, 32'h0};"
 

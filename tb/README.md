@@ -604,7 +604,17 @@ write-back, unmapped offsets, request order when a register read meets a
 readout, a readout paused by the host, status `0x01` during a core reset and
 an access in the first core clock after it, status `0x02` before the SDRAM is
 initialised, a readout cut by an SDRAM reset, USB domain resets in a request
-and in a response, `SOFT_RESET` pulse lengths and `RESET_STATUS`.
+and in a response, `SOFT_RESET` pulse lengths and `RESET_STATUS`. It raises
+`usb_txe_n` for exactly one edge, and then for two, at each of the first 64
+edges of a five-record readout, counted from the first write strobe, and
+checks that every readout is whole and every pulse has its width. It prints
+the rate of a 256-record readout with `usb_txe_n` held low.
+
+`make unit-control-rate` runs the same testbench with `+write_rate`. It
+captures records, reads 256 of them with `usb_txe_n` held low (a host that
+drains faster than the bridge writes), and passes only if the readout is
+whole and reaches 40 MB/s from the request to the last byte at the host. It
+is not part of `make unit` or CI, because the bridge does not reach the rate.
 
 The ring holds 4,194,304 records and `trace_unit` has no parameter to make
 it smaller, so no test fills it. Only the readout's wrap from the last
