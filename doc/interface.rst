@@ -172,7 +172,10 @@ The engine sends a response as follows.
 
 While the USB domain is in reset, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
 are high and ``usb_data`` is released. Between requests the pins stay in
-that state until the engine sees ``usb_rxf_n`` low.
+that state until the engine sees ``usb_rxf_n`` low. The reset sets these
+pins when it is asserted, not at an edge, so it can break the chip's setup
+time at the next edge once, and a byte may or may not move at that edge.
+The response in progress is lost in either case.
 
 Requests
 ~~~~~~~~

@@ -316,14 +316,23 @@ two-byte queue ahead of the pins holds the byte on offer and the next one,
 so the refused byte is offered again without a gap.
 
 One byte per clock cannot be reached with registered flags and strobes
-against a chip that may hold ``usb_txe_n`` high at one edge. A launch on
-every clock with a replay of the two bytes in flight reordered the readout
-of the control unit test (``runs/07-usb-write-rate``). Writing at one byte
-per clock needs either the decision for edge n+1 to see ``usb_txe_n`` of
-edge n, which is a path from the pad through the fabric to the output
-registers within one clock that the timing budget does not cover, or a chip
-that keeps ``usb_txe_n`` high for at least two edges, which the data sheet
-does not state.
+against a chip that may hold ``usb_txe_n`` high at one edge. The strobe
+and byte for edge n+1 leave the I/O registers at edge n, the same edge at
+which ``usb_txe_n`` of edge n is sampled. If ``usb_wr_n`` were low at both
+edges, a refusal at edge n alone followed by a free edge n+1 would need the
+refused byte at n+1, while a byte taken at n would need the next byte there,
+and the bridge cannot tell the two cases apart when it launches. No replay
+rule can take back a byte that the chip has already accepted, so any
+bridge of this kind writes at most every second edge. A launch on every
+clock with a four-byte replay queue writes 59.6 MB/s while ``usb_txe_n``
+stays low, but it reorders and repeats bytes whenever ``usb_txe_n`` is high
+at a single edge (``runs/07-usb-write-rate`` and ``runs/10-usb-write-rate``).
+Writing one byte per clock needs the decision for edge n+1 to see
+``usb_txe_n`` of edge n. That is either a path from the pad through the
+fabric to the output registers within one clock, or a PLL on ``usb_clock``
+that cancels the clock insertion delay and samples ``usb_txe_n`` later in
+the clock. The timing budget covers neither, and nextpnr does not time the
+first.
 
 A register access crosses to ``core_clk`` through ``sync_handshake``
 (``usb.request_crossing``, 49 bits: a 2-bit tag, write, the doubleword index

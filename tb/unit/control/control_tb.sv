@@ -471,7 +471,7 @@ module control_tb;
       load = 1'b0;
       held_low_rate(request_rate, write_rate, whole);
       check(whole && request_rate >= 40.0,
-            $sformatf("readout with usb_txe_n held low reaches 40 MB/s from the request (%0.1f MB/s, %s)", request_rate,
+            $sformatf("readout with usb_txe_n held low reaches 40 MB/s from the request (%0.1f MB/s, %0s)", request_rate,
                       whole ? "whole" : "not whole"));
       check(chip.errors == 0, $sformatf("USB pins kept the protocol (%0d violations, %s)", chip.errors, chip.first_error));
       $display("%s", chip.summary());
