@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts
 import plant  # noqa: E402
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
-MODELS = ["tag_messages", "tag_pipeline", "backend_messages"]
+MODELS = ["tag_messages", "tag_pipeline", "backend_messages", "usb_write"]
 TIME_LIMIT = 300
 MODEL_THREADS = 2
 
@@ -152,6 +152,27 @@ BUGS = [
                "      accept_restart(arrived.frame);\n"
                "    end;\n",
         "expect": 'invariant "restart handshake ends after one frame per fault" failed',
+    },
+    {
+        "name": "write_strobe_every_clock",
+        "model": "usb_write",
+        "old": "    strobe_next := !write_strobe & !txe_sample & after_send != 0;\n",
+        "new": "    strobe_next := !txe_sample & after_send != 0;\n",
+        "expect": "host receives a byte out of order",
+    },
+    {
+        "name": "byte_taken_txe_high",
+        "model": "usb_write",
+        "old": "    byte_sent := write_seen & !txe_sample;\n",
+        "new": "    byte_sent := write_seen;\n",
+        "expect": 'invariant "every byte pushed is queued or at the host" failed',
+    },
+    {
+        "name": "write_strobe_ignores_txe",
+        "model": "usb_write",
+        "old": "    strobe_next := !write_strobe & !txe_sample & after_send != 0;\n",
+        "new": "    strobe_next := !write_strobe & after_send != 0;\n",
+        "expect": "WR# low with TXE# high beyond two edges",
     },
 ]
 

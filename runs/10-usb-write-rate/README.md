@@ -97,11 +97,19 @@ burst: 64 readouts not whole`. Run alone on a fresh bridge, both sweeps fail
 from phase 0 with it. It is now the `byte_taken_txe_high` row of
 `tb/unit/trace/plant.sh`, which catches all six of its faults.
 
+A Murphi model of the write side (`model/usb_write.m`, run by `make model`)
+checks the kept rule against every `usb_txe_n` pattern, not only single
+pulses: 553 states, no error, liveness proved. Its three planted bugs (a
+strobe on every clock, a byte counted taken while `usb_txe_n` is high, the
+`usb_txe_n` gate removed) are each caught (`make model-check-bugs`).
+
 ## Not checked
 
 * The sweep covers the first 64 edges of one readout shape with a fast host.
-  Refusals from a full buffer are covered only by the existing paused and
-  timed readouts.
+  Refusals from a full buffer are covered by the existing paused and timed
+  readouts, and by the model, which leaves out everything ahead of the
+  two-byte queue.
+* The attempt's replay queue was not modelled, only its RTL was simulated.
 * The attempt was not run at the top level, and its four-state run was not
   made.
 * No path from the `usb_txe_n` pad to the output registers, and no PLL on
