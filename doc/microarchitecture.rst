@@ -313,7 +313,8 @@ launched for edge n+1 could be taken ahead of the refused one. The next
 write strobe is therefore launched only once the previous one's outcome is
 known, and ``usb_wr_n`` is low at most every second edge (30 MB/s). A
 two-byte queue ahead of the pins holds the byte on offer and the next one,
-so the refused byte is offered again without a gap.
+so the refused byte is offered again without a gap. The Murphi model
+``model/usb_write.m`` checks this rule against every ``usb_txe_n`` pattern.
 
 One byte per clock cannot be reached with registered flags and strobes
 against a chip that may hold ``usb_txe_n`` high at one edge. The strobe

@@ -4,7 +4,7 @@
 set -u
 
 build=${FOURSTATE_BUILD:-build/fourstate}/planted
-rtl="rtl/pkg/engine_pkg.sv \$(ls rtl/lib/*.sv rtl/ecp5/*.sv rtl/link/*.sv rtl/core/*.sv rtl/control/*.sv rtl/top/*.sv)"
+rtl="rtl/pkg/engine_pkg.sv \$(ls rtl/lib/*.sv rtl/ecp5/*.sv rtl/link/*.sv rtl/core/*.sv rtl/trace/*.sv rtl/control/*.sv rtl/top/*.sv)"
 bench="tb/cells/ecp5_cells.sv tb/fourstate/training_driver.sv tb/fourstate/fourstate_tb.sv"
 passed=0
 failed=0
