@@ -87,7 +87,8 @@ control test gained the checks that the attempt needed, and they stay.
 
 The out-of-context runs were `flow/ooc.sh usb_bridge usb_clk 80 core_clk 67`
 and the same with `OOC_EXTRA_SOURCES=tb/unit/control/usb_bridge_ooc.sv` for
-`usb_bridge_ooc`, seed 1. The attempt's sweeps alone were run in a copy of
+`usb_bridge_ooc`, seed 1, before the merge with `main`, which changed none of
+the bridge's sources. The attempt's sweeps alone were run in a copy of
 the tree with a testbench hook that is not committed, with `+write_rate`.
 
 A fault that counts a byte taken while `usb_txe_n` is high (`byte_sent`
@@ -102,6 +103,29 @@ checks the kept rule against every `usb_txe_n` pattern, not only single
 pulses: 553 states, no error, liveness proved. Its three planted bugs (a
 strobe on every clock, a byte counted taken while `usb_txe_n` is high, the
 `usb_txe_n` gate removed) are each caught (`make model-check-bugs`).
+
+## Checks on the merged tree
+
+| Check | Result |
+|---|---|
+| `make lint` | Verilator 0 errors, `read_slang` clean |
+| `make cdc` | 125 crossings, 0 failing, 6 of 6 planted faults caught |
+| `make unit-control` | 40 passed, 0 failed |
+| `make unit-control-rate` | 1 passed, 1 failed (29.9 MB/s against 40 MB/s) |
+| `make unit-models` | 150 passed, 0 failed |
+| `make fourstate` | 7 passed, 0 failed |
+| `tb/fourstate/planted_x.sh` | 3 of 3 caught |
+| `tb/unit/trace/plant.sh` | 6 of 6 caught (run before the merge) |
+| `model/run_models.py models --only usb_write` | pass, 553 states |
+| `model/run_models.py bugs --only usb_write` | 3 of 3 caught |
+| `tb/run_tests.py trace_readout_live reset_core smoke_a` | 3 passed, 0 failed |
+
+`tb/fourstate/planted_x.sh` first built none of its plants, because its
+source list had no `rtl/trace` files and elaboration stopped on the missing
+`trace_unit` (0 of 3, each `does not build`). The list now matches the
+four-state build. The other three protocol models, `make unit` as a whole
+and CI were not rerun, and synthesis, packing and place and route were not
+run for this change, which leaves the RTL as it was.
 
 ## Not checked
 
