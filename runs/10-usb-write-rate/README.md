@@ -48,14 +48,15 @@ therefore never launch strobes at two edges in a row against a chip that may
 raise `usb_txe_n` at one edge, so its ceiling is one byte every two clocks
 (30 MB/s at 60 MHz). The earlier attempt (`runs/07-usb-write-rate`) failed
 for the same reason. The chip model raises `usb_txe_n` for one edge whenever
-its buffer fills, which the data sheet allows, so the model was left as it is.
+its buffer fills, which the data sheet does not rule out, so the model was left as it is.
 
 One byte per clock needs the decision for edge n+1 to see `usb_txe_n` of
 edge n. That means either a path from the `usb_txe_n` pad through the fabric
 into the `usb_wr_n` and data output registers within one clock, which
 nextpnr does not time and the timing budget does not cover, or a PLL on
 `usb_clock` that cancels the insertion delay and samples `usb_txe_n` later
-in the clock. Both change the clock and pin plan and need a review first.
+in the clock. Both change the timing budget, and the second the clock plan,
+so either needs a review first.
 
 ## Result
 
