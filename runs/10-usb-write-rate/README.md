@@ -116,10 +116,17 @@ strobe on every clock, a byte counted taken while `usb_txe_n` is high, the
 | `make unit-models` | 150 passed, 0 failed |
 | `make fourstate` | 7 passed, 0 failed |
 | `tb/fourstate/planted_x.sh` | 3 of 3 caught |
-| `tb/unit/trace/plant.sh` | 6 of 6 caught (run before the merge) |
+| `tb/unit/trace/plant.sh` | 6 of 6 caught before the merge, 5 of 6 after it |
 | `model/run_models.py models --only usb_write` | pass, 553 states |
 | `model/run_models.py bugs --only usb_write` | 3 of 3 caught |
 | `tb/run_tests.py trace_readout_live reset_core smoke_a` | 3 passed, 0 failed |
+
+On the merged tree `tb/unit/trace/plant.sh` counts `trcd_short` as missed.
+The fault is detected, but by the assertion that `main` added to
+`sdram_controller` (`Assertion failed ... access flag of bank 0`), which
+stops the trace test before the named check prints its FAIL line. That
+plant belongs to the trace unit and was left as it is. The USB plant
+`byte_taken_txe_high` is caught before and after the merge.
 
 `tb/fourstate/planted_x.sh` first built none of its plants, because its
 source list had no `rtl/trace` files and elaboration stopped on the missing
