@@ -327,7 +327,7 @@ rule can take back a byte that the chip has already accepted, so any
 bridge of this kind writes at most every second edge. A launch on every
 clock with a four-byte replay queue writes 59.6 MB/s while ``usb_txe_n``
 stays low, but it reorders and repeats bytes whenever ``usb_txe_n`` is high
-at a single edge (``runs/07-usb-write-rate`` and ``runs/10-usb-write-rate``).
+at a single edge (``runs/07-usb-write-rate`` and ``runs/11-usb-write-rate``).
 Writing one byte per clock needs the decision for edge n+1 to see
 ``usb_txe_n`` of edge n. That is either a path from the pad through the
 fabric to the output registers within one clock, or a PLL on ``usb_clock``
