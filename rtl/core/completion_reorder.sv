@@ -118,10 +118,9 @@ module completion_reorder
                           || (arriving_bytes != 13'd0 && cpl_eop);
   end
 
-  // Number the 64-byte host blocks of a read back from its last one, so that
-  // a piece's blocks follow from its own byte count, lower address and length
-  // and no tag entry is needed. Block k holds the bytes whose distance to the
-  // read's end, plus the end's offset in its block, lies in [64k, 64k + 63].
+  // Number the 64-byte host blocks of a read back from the one that holds its
+  // last byte (block 0), so that a piece's blocks follow from its own byte
+  // count, lower address and length, and no tag entry is needed.
   logic [12:0]            arriving_first_distance;
   logic [12:0]            arriving_span;
   logic [6:0]             arriving_first_block;
