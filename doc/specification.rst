@@ -240,10 +240,9 @@ Length field does not match its payload, when its payload exceeds 128 bytes
 when its payload exceeds its byte count or the bytes still expected for its
 tag, when its lower address differs from
 ``(host address + request length - byte count) mod 128``, or when it carries
-a byte of a 64-byte host block that an earlier completion of the read has
-already brought (below). A completion with
-a good requester ID whose tag is not live, or whose generation differs, is
-dropped and counted. A completion that fails a check other than the tag
+a byte of a 64-byte host block that a good completion of the same read has
+already brought (below). A completion with a good requester ID whose tag is
+not live, or whose generation differs, is dropped and counted. A completion that fails a check other than the tag
 fails the command of its tag.
 
 Completions may be split at any 64-byte host address boundary and carry at
@@ -263,7 +262,7 @@ duplicate of a piece, or an overlapping piece, fails the command with SC
 that such a completion carries is already recorded, it is a repeat and its
 bytes are not subtracted from the bytes remaining, so the read still
 completes and frees its tag when its missing pieces arrive. Every other
-completion that fits the bytes remaining is subtracted as before, malformed
+completion that fits the bytes remaining is subtracted from them, malformed
 or not. A malformed completion records no block, so an oversized piece does
 not make the next legal piece a repeat.
 
