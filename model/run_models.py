@@ -16,8 +16,9 @@ MODELS = ["tag_messages", "tag_pipeline", "backend_messages", "usb_write"]
 TIME_LIMIT = 300
 MODEL_THREADS = 2
 
-# Each planted bug is one text replacement in a real model. The anchor must
-# appear exactly once, so that a bug follows its line when the model changes.
+# Each planted bug is one text replacement in a real model, or two where a
+# fault touches two lines ("also"). Every anchor must appear exactly once, so
+# that a bug follows its line when the model changes.
 BUGS = [
     {
         "name": "timeout_frees_tag",
@@ -154,11 +155,11 @@ BUGS = [
         "expect": 'invariant "restart handshake ends after one frame per fault" failed',
     },
     {
-        "name": "write_strobe_every_clock",
+        "name": "decision_registered_txe",
         "model": "usb_write",
-        "old": "    strobe_next := !write_strobe & !txe_sample & after_send != 0;\n",
-        "new": "    strobe_next := !txe_sample & after_send != 0;\n",
-        "expect": "host receives a byte out of order",
+        "old": "    strobe_next := candidate & !txe_high;\n",
+        "new": "    strobe_next := candidate & !txe_sample;\n",
+        "expect": "bridge copy of WR# differs from the pin",
     },
     {
         "name": "byte_taken_txe_high",
@@ -170,9 +171,17 @@ BUGS = [
     {
         "name": "write_strobe_ignores_txe",
         "model": "usb_write",
-        "old": "    strobe_next := !write_strobe & !txe_sample & after_send != 0;\n",
-        "new": "    strobe_next := !write_strobe & after_send != 0;\n",
-        "expect": "WR# low with TXE# high beyond two edges",
+        "old": "    strobe_now := candidate_seen & !txe_sample;\n",
+        "new": "    strobe_now := candidate_seen;\n",
+        "also": [("    strobe_next := candidate & !txe_high;\n", "    strobe_next := candidate;\n")],
+        "expect": "WR# low with TXE# high beyond one edge",
+    },
+    {
+        "name": "strobe_ignores_take",
+        "model": "usb_write",
+        "old": "    candidate := strobe_now ? after_send >= 2 : after_send != 0;\n",
+        "new": "    candidate := after_send != 0;\n",
+        "expect": "host receives a byte out of order",
     },
 ]
 
@@ -235,7 +244,7 @@ def bugs(work, only):
         # run one thread so that the counterexample is the same on every run
         build = (f"rumur --threads 1 --output build/{name}.c model/{bug['model']}.m"
                  f" && cc -O2 -mcx16 -o build/{name} build/{name}.c -lpthread")
-        edit = plant.replace_edit([(bug["old"], bug["new"])])
+        edit = plant.replace_edit([(bug["old"], bug["new"])] + bug.get("also", []))
         if not plant.plant(name, str((work / name).resolve()), f"model/{bug['model']}.m", edit, f"build/{name}",
                            "failed-match", re.escape(bug["expect"]), build, TIME_LIMIT, folders=["model"],
                            prefix="bug"):

@@ -2,23 +2,25 @@
 
 const
   INDEX_MODULUS: 4;
-  FLAG_REACTION_EDGES: 2;
+  QUEUE_DEPTH: 3;
+  FLAG_REACTION_EDGES: 1;
 
 type
   ByteIndex: 0..INDEX_MODULUS - 1;
-  QueueCount: 0..2;
+  QueueCount: 0..QUEUE_DEPTH;
   HighEdges: 0..FLAG_REACTION_EDGES + 1;
 
 -- Bytes carry their place in the response modulo INDEX_MODULUS, which is
--- enough to see a byte lost, repeated or reordered with at most two queued
+-- enough to see a byte lost, repeated or reordered with at most three queued
 var
-  queue: array [0..1] of ByteIndex;
+  queue: array [0..QUEUE_DEPTH - 1] of ByteIndex;
   queue_count: QueueCount;
   next_byte: ByteIndex;
-  write_strobe: boolean;
   write_seen: boolean;
-  data_out: ByteIndex;
+  candidate_seen: boolean;
   txe_sample: boolean;
+  write_strobe: boolean;
+  data_out: ByteIndex;
 
   txe_high: boolean;
   txe_high_edges: HighEdges;
@@ -26,15 +28,16 @@ var
 
 startstate "reset"
 begin
-  for i: 0..1 do
+  for i: 0..QUEUE_DEPTH - 1 do
     queue[i] := 0;
   end;
   queue_count := 0;
   next_byte := 0;
-  write_strobe := false;
   write_seen := false;
-  data_out := 0;
+  candidate_seen := false;
   txe_sample := true;
+  write_strobe := false;
+  data_out := 0;
   txe_high := true;
   txe_high_edges := 0;
   host_next := 0;
@@ -49,6 +52,10 @@ ruleset txe_next: boolean; source_ready: boolean do
   var
     byte_sent: boolean;
     after_send: QueueCount;
+    head: ByteIndex;
+    second: ByteIndex;
+    strobe_now: boolean;
+    candidate: boolean;
     push: boolean;
     strobe_next: boolean;
     data_next: ByteIndex;
@@ -62,37 +69,42 @@ ruleset txe_next: boolean; source_ready: boolean do
       txe_high_edges := 0;
     end;
     if write_strobe then
-      assert txe_high_edges <= FLAG_REACTION_EDGES "WR# low with TXE# high beyond two edges";
+      assert txe_high_edges <= FLAG_REACTION_EDGES "WR# low with TXE# high beyond one edge";
       if !txe_high then
         assert data_out = host_next "host receives a byte out of order";
         host_next := (host_next + 1) % INDEX_MODULUS;
       end;
     end;
 
-    -- decide from the registers before the edge, as the RTL does
+    -- bridge state from the registered TXE# of the edge before
     byte_sent := write_seen & !txe_sample;
     after_send := queue_count - (byte_sent ? 1 : 0);
-    push := source_ready & after_send != 2;
-    strobe_next := !write_strobe & !txe_sample & after_send != 0;
-    data_next := byte_sent ? queue[1] : queue[0];
+    head := byte_sent ? queue[1] : queue[0];
+    second := byte_sent ? queue[2] : queue[1];
+    strobe_now := candidate_seen & !txe_sample;
+    assert strobe_now = write_strobe "bridge copy of WR# differs from the pin";
+    candidate := strobe_now ? after_send >= 2 : after_send != 0;
+    push := source_ready & after_send != QUEUE_DEPTH;
+
+    -- Decide the strobe from TXE# of this edge, unregistered. The byte
+    -- needs no flag, because after a refusal no strobe follows.
+    strobe_next := candidate & !txe_high;
+    data_next := strobe_now ? second : head;
 
     -- update the queue
     if byte_sent then
       queue[0] := queue[1];
-    end;
-    if push & after_send = 0 then
-      queue[0] := next_byte;
-    end;
-    if push & after_send = 1 then
-      queue[1] := next_byte;
+      queue[1] := queue[2];
     end;
     if push then
+      queue[after_send] := next_byte;
       next_byte := (next_byte + 1) % INDEX_MODULUS;
     end;
     queue_count := after_send + (push ? 1 : 0);
 
-    -- update the I/O registers and the bridge's copies
-    write_seen := write_strobe;
+    -- update the I/O registers and the bridge's registers
+    write_seen := strobe_now;
+    candidate_seen := candidate;
     write_strobe := strobe_next;
     data_out := data_next;
     txe_sample := txe_high;
@@ -116,17 +128,22 @@ invariant "a byte taken unseen is still queued"
   !taken_unseen() | queue_count > 0;
 
 invariant "queue holds consecutive bytes"
-  queue_count < 2 | (queue[0] + 1) % INDEX_MODULUS = queue[1];
+  forall i: 1..QUEUE_DEPTH - 1 do
+    queue_count <= i | (queue[i - 1] + 1) % INDEX_MODULUS = queue[i]
+  end;
 
 invariant "every byte pushed is queued or at the host"
   (host_next + queue_count - (taken_unseen() ? 1 : 0)) % INDEX_MODULUS = next_byte;
 
 -- Reached at least once, so that a model that never writes cannot pass
 cover "byte taken with the queue full"
-  write_seen & !txe_sample & queue_count = 2;
+  write_seen & !txe_sample & queue_count = QUEUE_DEPTH;
 
 cover "byte refused"
   write_seen & txe_sample;
+
+cover "strobes at two edges running after a take"
+  write_seen & !txe_sample & write_strobe;
 
 liveness "a byte can always move"
   write_seen & !txe_sample;

@@ -5,10 +5,12 @@ module usb_bridge (
   input  logic        usb_reset,
   input  logic        power_reset,
 
-  // pins, sampled and launched by the I/O cell registers
+  // pins, sampled and launched by the I/O cell registers, and TXE# from
+  // its input delay
   input  logic [7:0]  data_sample,
   input  logic        rxf_sample,
   input  logic        txe_sample,
+  input  logic        txe_level,
   output logic        read_strobe_next,
   output logic        write_strobe_next,
   output logic        output_enable_next,
@@ -61,7 +63,8 @@ module usb_bridge (
   phase_t phase;
 
   // Copies of the I/O cell's output registers, active high, for the edge
-  // to come and for the edge just sampled. A byte is known to have moved
+  // to come (the write strobe rebuilt from the registered TXE#) and for the
+  // edge just sampled. A byte is known to have moved
   // only where the strobe and the flag were both low at that edge.
   logic read_strobe;
   logic write_strobe;
@@ -215,10 +218,13 @@ module usb_bridge (
   logic        soft_start;
   logic [7:0]  soft_start_mask;
 
-  // byte queue ahead of the pins, head first
-  logic [7:0] queue [2];
+  // Bytes not yet known to have moved, head first. The head is the byte
+  // on the pins whenever write_strobe is set.
+  logic [7:0] queue [3];
   logic [1:0] queue_count;
   logic [1:0] queue_after_send;
+  logic [7:0] pending_head;
+  logic [7:0] pending_second;
   logic       push;
   logic [7:0] push_byte;
   logic       send_done;
@@ -227,18 +233,24 @@ module usb_bridge (
   logic [31:0] word;
   logic [1:0]  word_byte;
   logic        word_valid;
+  logic        word_free;
   logic        word_load;
 
   assign queue_after_send = queue_count - 2'(byte_sent);
-  assign word_load        = phase == SEND && stream && response_left == 3'd0 && !word_valid
-                            && words_left != 18'd0 && (zero_fill || readout_valid);
-  assign readout_ready    = phase == SEND && stream && response_left == 3'd0 && !word_valid
-                            && words_left != 18'd0 && !zero_fill;
+  assign pending_head     = byte_sent ? queue[1] : queue[0];
+  assign pending_second   = byte_sent ? queue[2] : queue[1];
+
+  // reload the word in the clock that hands out its last byte
+  assign word_free     = !word_valid || (push && response_left == 3'd0 && word_byte == 2'd3);
+  assign word_load     = phase == SEND && stream && response_left == 3'd0 && word_free
+                         && words_left != 18'd0 && (zero_fill || readout_valid);
+  assign readout_ready = phase == SEND && stream && response_left == 3'd0 && word_free
+                         && words_left != 18'd0 && !zero_fill;
 
   always_comb begin
     push      = 1'b0;
     push_byte = word[7:0];
-    if (phase == SEND && queue_after_send != 2'd2) begin
+    if (phase == SEND && queue_after_send != 2'd3) begin
       if (response_left != 3'd0) begin
         push      = 1'b1;
         push_byte = response[47:40];
@@ -249,7 +261,7 @@ module usb_bridge (
     end
   end
 
-  assign send_done = phase == SEND && response_left == 3'd0 && queue_count == 2'd0 && !write_strobe
+  assign send_done = phase == SEND && response_left == 3'd0 && queue_after_send == 2'd0 && !write_strobe
                      && !(stream && (word_valid || words_left != 18'd0));
 
   // request, execute and send
@@ -384,41 +396,55 @@ module usb_bridge (
       queue_count <= '0;
       queue[0]    <= '0;
       queue[1]    <= '0;
+      queue[2]    <= '0;
     end else begin
       queue_count <= queue_after_send + 2'(push);
-      if (byte_sent)
+      if (byte_sent) begin
         queue[0] <= queue[1];
+        queue[1] <= queue[2];
+      end
       if (push && queue_after_send == 2'd0)
         queue[0] <= push_byte;
       if (push && queue_after_send == 2'd1)
         queue[1] <= push_byte;
+      if (push && queue_after_send == 2'd2)
+        queue[2] <= push_byte;
     end
   end
 
-  // Drive the pins. No write strobe is launched in two clocks running,
-  // because TXE# may be high at a single edge and its refusal is seen only
-  // after the next strobe has left, so that next byte could overtake the
-  // refused one. Both strobes are held while their flag is seen high, so
-  // each rises at most two edges after its flag.
+  // Drive the pins. The read strobe is held while RXF# is seen high.
   // OE# is raised for a clock before the engine drives the bus, and the bus
   // is released for a clock before OE# falls again.
   assign read_strobe_next   = phase == RECEIVE && !request_complete && output_enable && !rxf_sample
                               && wanted_next > in_flight;
   assign output_enable_next = phase == RECEIVE && !request_complete && !drive && (output_enable || !rxf_sample);
-  assign write_strobe_next  = drive && !write_strobe && !txe_sample && queue_after_send != 2'd0;
-  assign data_next          = byte_sent ? queue[1] : queue[0];
+
+  // Launch a write strobe for the next edge only while TXE# is low at this
+  // edge, and offer the byte after the one on the pins, which is then taken.
+  // TXE# of this edge comes from its input delay through one LUT into the
+  // WR# output register, a path that the USB timing budget covers and
+  // nextpnr does not time. The byte needs no flag, because no strobe follows
+  // a refusal. The bridge's own state takes the registered TXE# a clock
+  // later, so the path ends at the WR# register alone.
+  logic write_candidate;
+  logic write_candidate_seen;
+
+  assign write_strobe      = write_candidate_seen && !txe_sample;
+  assign write_candidate   = drive && (write_strobe ? queue_after_send >= 2'd2 : queue_after_send != 2'd0);
+  assign write_strobe_next = write_candidate && !txe_level;
+  assign data_next         = write_strobe ? pending_second : pending_head;
 
   always_ff @(posedge usb_clk or posedge usb_reset) begin
     if (usb_reset) begin
-      read_strobe   <= 1'b0;
-      write_strobe  <= 1'b0;
-      output_enable <= 1'b0;
-      drive         <= 1'b0;
+      read_strobe          <= 1'b0;
+      write_candidate_seen <= 1'b0;
+      output_enable        <= 1'b0;
+      drive                <= 1'b0;
     end else begin
-      read_strobe   <= read_strobe_next;
-      write_strobe  <= write_strobe_next;
-      output_enable <= output_enable_next;
-      drive         <= phase == SEND && !output_enable && !send_done;
+      read_strobe          <= read_strobe_next;
+      write_candidate_seen <= write_candidate;
+      output_enable        <= output_enable_next;
+      drive                <= phase == SEND && !output_enable && !send_done;
     end
   end
 

@@ -17,6 +17,7 @@ module usb_io (
   output logic [7:0] data_sample,
   output logic       rxf_sample,
   output logic       txe_sample,
+  output logic       txe_level,
   input  logic       read_strobe_next,
   input  logic       write_strobe_next,
   input  logic       output_enable_next,
@@ -51,11 +52,16 @@ module usb_io (
   // pad alone, so the bridge keeps its own copies of the strobes.
   (* syn_useioff *) logic [7:0] data_in;
   (* syn_useioff *) logic       rxf_in;
-  (* syn_useioff *) logic       txe_in;
   (* syn_useioff *) logic       rd_out;
   (* syn_useioff *) logic       wr_out;
   (* syn_useioff *) logic       oe_out;
   (* syn_useioff *) logic [7:0] data_out;
+
+  // TXE# leaves its DELAYF for the fabric unregistered, because the write
+  // strobe for the next edge depends on it. nextpnr cannot also place an
+  // input register behind a delay that feeds the fabric, so this copy is a
+  // fabric flop. Both paths from the delay are budgeted, not timed.
+  logic       txe_in;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -80,6 +86,7 @@ module usb_io (
   assign data_sample  = data_in;
   assign rxf_sample   = rxf_in;
   assign txe_sample   = txe_in;
+  assign txe_level    = txe_delayed;
   assign usb_rd_n     = rd_out;
   assign usb_wr_n     = wr_out;
   assign usb_oe_n     = oe_out;

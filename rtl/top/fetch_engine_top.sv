@@ -405,6 +405,7 @@ module fetch_engine_top
   logic [7:0] usb_data_sample;
   logic       usb_rxf_sample;
   logic       usb_txe_sample;
+  logic       usb_txe_level;
   logic       usb_read_strobe_next;
   logic       usb_write_strobe_next;
   logic       usb_output_enable_next;
@@ -425,6 +426,7 @@ module fetch_engine_top
     .data_sample        (usb_data_sample),
     .rxf_sample         (usb_rxf_sample),
     .txe_sample         (usb_txe_sample),
+    .txe_level          (usb_txe_level),
     .read_strobe_next   (usb_read_strobe_next),
     .write_strobe_next  (usb_write_strobe_next),
     .output_enable_next (usb_output_enable_next),
@@ -441,6 +443,7 @@ module fetch_engine_top
     .data_sample           (usb_data_sample),
     .rxf_sample            (usb_rxf_sample),
     .txe_sample            (usb_txe_sample),
+    .txe_level             (usb_txe_level),
     .read_strobe_next      (usb_read_strobe_next),
     .write_strobe_next     (usb_write_strobe_next),
     .output_enable_next    (usb_output_enable_next),

@@ -57,7 +57,7 @@ module control_tb;
   logic [7:0]  usb_data_out;
   logic        usb_drive;
   logic [7:0]  usb_data_sample, usb_data_next;
-  logic        usb_rxf_sample, usb_txe_sample;
+  logic        usb_rxf_sample, usb_txe_sample, usb_txe_level;
   logic        usb_read_strobe_next, usb_write_strobe_next, usb_output_enable_next;
   wire         sdram_clock, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire  [1:0]  sdram_ba;
@@ -69,7 +69,8 @@ module control_tb;
   usb_io pins (
     .clock(usb_clk), .reset(usb_reset), .usb_data_in(usb_data), .usb_data_out, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .data_sample(usb_data_sample), .rxf_sample(usb_rxf_sample),
-    .txe_sample(usb_txe_sample), .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
+    .txe_sample(usb_txe_sample), .txe_level(usb_txe_level), .read_strobe_next(usb_read_strobe_next),
+    .write_strobe_next(usb_write_strobe_next),
     .output_enable_next(usb_output_enable_next), .data_next(usb_data_next)
   );
   assign usb_data = usb_drive ? usb_data_out : 8'hzz;
@@ -99,7 +100,7 @@ module control_tb;
   usb_bridge bridge (
     .usb_clk, .usb_reset, .power_reset(usb_power_reset),
     .data_sample(usb_data_sample), .rxf_sample(usb_rxf_sample), .txe_sample(usb_txe_sample),
-    .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
+    .txe_level(usb_txe_level), .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
     .output_enable_next(usb_output_enable_next), .data_next(usb_data_next), .drive(usb_drive),
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
     .access_read_data,

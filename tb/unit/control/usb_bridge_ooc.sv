@@ -35,10 +35,13 @@ module usb_bridge_ooc (
   logic [7:0] data_sample;
   logic       rxf_sample;
   logic       txe_sample;
+  logic       txe_level;
   logic       read_strobe_next;
   logic       write_strobe_next;
   logic       output_enable_next;
   logic [7:0] data_next;
+
+  assign txe_level = usb_txe_n;
 
   usb_bridge bridge (.*);
 

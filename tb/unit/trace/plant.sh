@@ -49,6 +49,8 @@ plant mrrs_reset control rtl/control/register_bus.sv "every register reads its r
   "mrrs              <= 32'(MRRS_BYTES);" "mrrs              <= 32'(MRRS_BYTES) + 1;"
 plant byte_taken_txe_high control rtl/control/usb_bridge.sv "usb_txe_n high for one edge" \
   "assign byte_sent  = write_seen && !txe_sample;" "assign byte_sent  = write_seen;"
+plant decision_registered_txe control rtl/control/usb_bridge.sv "usb_txe_n high for one edge" \
+  "assign write_strobe_next = write_candidate && !txe_level;" "assign write_strobe_next = write_candidate && !txe_sample;"
 plant core_reset_status control rtl/control/usb_bridge.sv "read while the core is in reset" \
   "response <= {opcode | 8'h80, STATUS_CORE_RESET, 32'h0};" "response <= {opcode | 8'h80, STATUS_DONE, 32'h0};"
 
