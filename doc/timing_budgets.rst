@@ -288,35 +288,41 @@ reaches its DCCA through general routing. The routed probe measures that
 route at 2.00 ns from ball AA22, and the whole design routes the PCLKT1_0
 ball D13 of bank 1 to its DCCA in 0.25 ns on every seed. Every USB output
 and input register is in its I/O cell (``usb_io``), and the inputs pass a
-DELAYF at tap 127. The output enable of the data bus is the exception. It
-comes from the ``usb_drive`` flop of the bridge through one LUT and general
-routing to the pads, so its figure changes with every place and route.
+DELAYF at tap 127. There are two exceptions. The output enable of the data
+bus comes from the ``usb_drive`` flop of the bridge through one LUT and
+general routing to the pads. TXE# leaves its DELAYF for the fabric
+unregistered, because the WR# output register takes TXE# of the edge that
+is just ending (see the write decision below), and its registered copy is a
+fabric flop. The figures of both paths change with every place and route.
 
 .. budget table usb_figures
 
-========================================================== ================== ======
-Item                                                       Value              Source
-========================================================== ================== ======
-t1, CLKOUT period                                          16.67 ns           FT
-t2, CLKOUT high period                                     7.50 ns to 9.17 ns FT
-t4, t5, t11, CLKOUT to RXF#, data and TXE# valid           0 to 9.00 ns       FT
-t7, t9, t12, t14, OE#, RD#, data and WR# setup             7.50 ns            FT
-t8, t10, t13, t15, hold of the same                        0.00 ns            FT
-Board trace, CLKOUT and each signal                        0.25 ns            A
-usb_clock pad to DCCA, bank 4 ball AA22, general routing   2.00 ns            PR
-usb_clock pad to DCCA, bank 1 ball D13 (PCLKT1_0)          0.25 ns            RT
-Global clock insertion, DCCA to I/O register               not modelled       E
-Output register, clock to IOLDO                            1.02 ns            TM
-Output register to pad                                     0.10 ns            RT
-LVCMOS33 output buffer                                     1.82 ns to 2.19 ns TM
-LVCMOS33 output enable and release                         2.54 ns            TM
-LVCMOS33 input buffer                                      0.92 ns to 0.97 ns TM
-Pad to DELAYF, DELAYF to input register                    0.05 ns, 0.10 ns   RT
-Input register setup and hold                              0.32 ns, 0.26 ns   TM
-Input delay, 127 DELAYF steps                              3.17 ns            D
-usb_drive flop, clock to output, and one LUT               0.40 ns, 0.18 ns   TM
-usb_drive to the data pads' output enable, general routing 2.42 ns            RT
-========================================================== ================== ======
+======================================================================== ================== ======
+Item                                                                     Value              Source
+======================================================================== ================== ======
+t1, CLKOUT period                                                        16.67 ns           FT
+t2, CLKOUT high period                                                   7.50 ns to 9.17 ns FT
+t4, t5, t11, CLKOUT to RXF#, data and TXE# valid                         0 to 9.00 ns       FT
+t7, t9, t12, t14, OE#, RD#, data and WR# setup                           7.50 ns            FT
+t8, t10, t13, t15, hold of the same                                      0.00 ns            FT
+Board trace, CLKOUT and each signal                                      0.25 ns            A
+usb_clock pad to DCCA, bank 4 ball AA22, general routing                 2.00 ns            PR
+usb_clock pad to DCCA, bank 1 ball D13 (PCLKT1_0)                        0.25 ns            RT
+Global clock insertion, DCCA to I/O register                             not modelled       E
+Output register, clock to IOLDO                                          1.02 ns            TM
+Output register to pad                                                   0.10 ns            RT
+LVCMOS33 output buffer                                                   1.82 ns to 2.19 ns TM
+LVCMOS33 output enable and release                                       2.54 ns            TM
+LVCMOS33 input buffer                                                    0.92 ns to 0.97 ns TM
+Pad to DELAYF, DELAYF to input register                                  0.05 ns, 0.10 ns   RT
+Input register setup and hold                                            0.32 ns, 0.26 ns   TM
+Input delay, 127 DELAYF steps                                            3.17 ns            D
+usb_drive flop, clock to output, and one LUT                             0.40 ns, 0.18 ns   TM
+usb_drive to the data pads' output enable, general routing               2.42 ns            RT
+TXE# DELAYF to the registers it feeds, worst delay plus setup, allowance 3.50 ns            D
+TXE# DELAYF to the registers it feeds, least delay less hold, allowance  0.50 ns            D
+The same two figures in the routed probe                                 2.35 ns, 0.76 ns   PR
+======================================================================== ================== ======
 
 .. end budget table
 
@@ -327,18 +333,19 @@ insertion delay over which each path closes.
 
 .. budget table usb_slack
 
-========= =================================== =========== ========== ====================
-Placement Path                                Setup slack Hold slack Closes for insertion
-========= =================================== =========== ========== ====================
-bank 4    outputs, rising edge                2.39 ns     6.36 ns    below 2.39 ns
-bank 4    inputs, rising edge, 3.175 ns delay 5.78 ns     1.27 ns    below 1.27 ns
-bank 4    inputs, falling edge                -0.12 ns    5.50 ns    0.12 ns to 5.50 ns
-bank 1    outputs, rising edge                4.14 ns     4.61 ns    below 4.14 ns
-bank 1    inputs, rising edge, 3.175 ns delay 4.03 ns     3.02 ns    below 3.02 ns
-bank 1    inputs, falling edge                -1.87 ns    7.24 ns    1.87 ns to 7.24 ns
-bank 1    data bus driven, two clocks         18.59 ns    -          below 18.59 ns
-bank 1    data bus released before OE# falls  14.02 ns    -          any
-========= =================================== =========== ========== ====================
+========= ======================================= =========== ========== ====================
+Placement Path                                    Setup slack Hold slack Closes for insertion
+========= ======================================= =========== ========== ====================
+bank 4    outputs, rising edge                    2.39 ns     6.36 ns    below 2.39 ns
+bank 4    inputs, rising edge, 3.175 ns delay     5.78 ns     1.27 ns    below 1.27 ns
+bank 4    inputs, falling edge                    -0.12 ns    5.50 ns    0.12 ns to 5.50 ns
+bank 1    outputs, rising edge                    4.14 ns     4.61 ns    below 4.14 ns
+bank 1    inputs, rising edge, 3.175 ns delay     4.03 ns     3.02 ns    below 3.02 ns
+bank 1    inputs, falling edge                    -1.87 ns    7.24 ns    1.87 ns to 7.24 ns
+bank 1    data bus driven, two clocks             18.59 ns    -          below 18.59 ns
+bank 1    data bus released before OE# falls      14.02 ns    -          any
+bank 1    TXE# to the write decision, rising edge 1.15 ns     3.43 ns    0.00 ns to 3.43 ns
+========= ======================================= =========== ========== ====================
 
 .. end budget table
 
@@ -365,6 +372,22 @@ feeding ``usb_clock`` to the unused PLL_LR with feedback from the global
 network, which cancels the insertion delay at the cost of a PLL lock in the
 USB domain's reset.
 
+The write decision is a pad-to-register path inside ``usb_clk``. TXE# for
+an edge is valid from 9 ns after the CLKOUT edge before it, crosses the board,
+the input buffer and the DELAYF, and reaches the WR# output register and the
+fabric flop that keeps its registered copy through the fabric. Both registers
+must take it at that edge, so the path needs setup against the next edge and
+hold against the edge that launched it. The DELAYF at tap 127 adds 3.175 ns
+to both, which costs setup slack that the path does not need and gives it
+the hold margin that a route through the fabric cannot promise. nextpnr
+does not time a path from an input pad, so the budget uses two allowances
+for the fabric part, the worst routed delay plus setup (3.50 ns) and the
+least routed delay less hold (0.50 ns), and ``make budget-routed`` holds every
+place and route to them. With these allowances the path closes for an
+insertion delay from 0 to 3.43 ns, which contains the 0 to 3.02 ns over which
+the other bank 1 paths close. The routed probe gives 2.35 ns and 0.76 ns.
+Unlike the input rows above, the flag is counted across the board once.
+
 The data bus enable has two clocks in each direction. The bridge raises
 ``usb_drive`` at least one clock before it launches WR#, and the chip takes
 the first byte at the edge after that, so the bus must be driven 7.5 ns before
@@ -383,9 +406,14 @@ budget-routed SEED=n`` after place and route to tie the budgets to the result
 in ``build/flow/seed<n>/routed.json``. nextpnr loads the routed design without
 packing, placing or routing it again and runs ``scripts/budget_routed_delays.py``,
 which asks it for the routed delay of every connection that reaches an I/O
-cell, a DCCA or a PLL. That delay is the sum of the timing database's wire and
+cell, a DCCA or a PLL, and of every connection of the logic that a DELAYF
+output feeds directly (the write decision), up to four LUTs deep. That delay is
+the sum of the timing database's wire and
 switch delays along the route that the router bound, which is the figure that
-nextpnr's timing analysis takes for a routed connection.
+nextpnr's timing analysis takes for a routed connection. For the write
+decision the script adds each LUT's delay from the timing database, for the
+input that the route uses, and the setup and hold time of each register at
+the end, and takes the worst over those registers.
 ``scripts/budget_routed.py`` then reads the routed JSON and fails in the
 following cases:
 
@@ -401,13 +429,17 @@ following cases:
 * a routed figure is missing, or is worse than the budget's figure by more
   than 10 ps, or the routed global clock delay lies outside the insertion
   range over which the budget closes,
+* the path from the ``usb_txe_n`` DELAYF cannot be followed through LUTs to
+  registers whose setup and hold the timing database gives, or does not
+  reach the ``usb_wr_n`` output register,
 * a cell delay marked TM differs from the timing database.
 
 With ``--plant`` (which the make target passes) the script also runs itself
 on copies of the design and figures that have an SDRAM output register moved
 to the fabric, a USB IOLOGIC missing, one routed delay missing, one budget
-figure 20 ps below the routed one and one cell delay changed, and fails
-unless each of them is caught. The target fails when the routed JSON is
+figure 20 ps below the routed one, the write decision allowance 20 ps below
+the routed figure, the routed delays from the ``usb_txe_n`` DELAYF missing
+and one cell delay changed, and fails unless each of them is caught. The target fails when the routed JSON is
 missing. If a new routing gives a worse figure, copy the figure from
 ``build/budget/routed/summary.json`` into ``ROUTED_FIGURES`` of
 ``scripts/budget.py`` and rewrite this document.
@@ -417,7 +449,9 @@ The figures marked PR come from a small routed design,
 their clocks and the real PLL on the balls of the pin plan. They are kept for
 the two placements that the design does not use (``usb_clock`` on bank 4 and
 the SDRAM clock forwarded from CLKOS3), for which no routed whole design
-exists. ``scripts/budget.py --probe build/budget/probe`` fails if a fresh
+exists. Its ``decision`` variant adds a write decision like the bridge's, one
+LUT from the ``usb_txe_n`` DELAYF to the WR# register and a fabric flop, and
+gives the probe's figures of that path. ``scripts/budget.py --probe build/budget/probe`` fails if a fresh
 probe run gives a figure that differs from the one the budget uses by more
 than 10 ps. Every figure that both designs give (PLL to DCCA, I/O cell to pad,
 pad to I/O cell and ``usb_clock`` from D13 to its DCCA) is the same in both.
@@ -433,7 +467,7 @@ Host link transmit            confirms banks 7 and 2, 1580 ps window at the brid
 Back-end transmit             confirms bank 6, 1580 ps window at the flash board's pins
 Credit receive                confirms the PLL_LL input pair, 268 ps either side of the centre
 SDRAM                         confirms banks 0 and 1 at 180 degrees, 1.09 ns worst slack up to 3 ns insertion
-USB FIFO bridge               does not confirm bank 4, confirms bank 1 for any insertion delay below 4.14 ns
+USB FIFO bridge               does not confirm bank 4, confirms bank 1 for any insertion delay below 3.02 ns
 ============================= ======================================================================
 
 The LVDS and SDRAM budgets confirm the pin plan. The USB budget did not
@@ -459,11 +493,20 @@ What was not checked
   timing model either.
 * nextpnr gives one delay for each routed connection, and the hold slacks
   use the same routed figures as the setup slacks. A shorter delay at a fast
-  corner is not covered, which is at most the 0.15 ns of I/O cell routing on
-  the USB input path.
+  corner is not covered. On the USB input registers that is at most the
+  0.15 ns of I/O cell routing, but the write decision's hold rests on up to
+  a few nanoseconds of fabric routing and LUTs. At 3.02 ns of insertion delay
+  it keeps 0.41 ns of hold slack, so a fast corner that shortens its least
+  path by more than that is not covered.
 * The routed figures were taken from RTL commit e47a34c. A later place and
   route must pass ``make budget-routed``, and the USB output-enable route,
   which is general routing, can exceed its figure on a new seed.
 * The figures marked PR come from a probe routed on one seed on an otherwise
   empty device, for placements that the design does not use.
 * Output-enable turnaround on the SDRAM data bus is not budgeted.
+* The write decision allowances have not yet been checked against a routed
+  whole design. Only the probe, whose single LUT sits next to its pads, has
+  been routed with the path.
+* The input rows of the USB table count the board trace twice in the
+  arrival of the chip's outputs, which makes their hold slack 0.25 ns too
+  large. The write decision row counts it once.

@@ -36,6 +36,18 @@ ROUTED_FIGURES = {
     "usb/enable_logic": 1,
 }
 
+# Allowances for the write decision, from the usb_txe_n DELAYF through the
+# fabric to every register that it feeds: the worst routed delay plus the
+# register's setup time, and the least routed delay less its hold time.
+# The routed whole design is checked against them like the figures above.
+DECISION_FIGURES = {
+    "usb/txe_decision": 3.500,
+    "usb/txe_decision_hold": 0.500,
+}
+
+# Figures that a routed design must not go below
+LOWER_BOUNDS = ("usb/txe_decision_hold",)
+
 # Figures of the routed probe for placements that the design does not use,
 # checked against a fresh probe run with --probe
 PROBE_FIGURES = {
@@ -53,6 +65,8 @@ PROBE_FIGURES = {
     "bank4/cell_oreg_clock_to_out": 1.018,
     "bank4/cell_ireg_setup": 0.317,
     "bank4/cell_ireg_hold": 0.258,
+    "decision/usb_txe_decision": 2.349,
+    "decision/usb_txe_decision_hold": 0.761,
 }
 
 # speed grade 8 timing model, in ns
@@ -326,13 +340,29 @@ def usb_paths(pad_to_dcca, insertion, input_delay):
     enable_setup = 2 * USB_PERIOD - USB_INPUT_SETUP - enable_arrival
     output_enable_fall = USB_PERIOD + output_hold + USB_INPUT_HOLD
     release = output_enable_fall - enable_arrival
+
+    # TXE# from its DELAYF through the fabric into the WR# register and the
+    # registered copy, taken at the edge that it belongs to. The flag
+    # crosses the board once, CLKOUT once.
+    flag_late = USB_OUTPUT_VALID + USB_BOARD + INPUT_BUFFER + USB_PAD_TO_IOL + input_delay
+    flag_early = USB_BOARD + INPUT_BUFFER_MIN + USB_PAD_TO_IOL + input_delay
+    decision_setup = (USB_PERIOD + clock_at_register_min - flag_late
+                      - DECISION_FIGURES["usb/txe_decision"])
+    decision_hold = flag_early + DECISION_FIGURES["usb/txe_decision_hold"] - clock_at_register
     return {"output_setup": output_setup, "output_hold": output_hold, "rise_setup": rise_setup,
             "rise_hold": rise_hold, "fall_setup": fall_setup, "fall_hold": fall_hold,
-            "enable_setup": enable_setup, "release": release}
+            "enable_setup": enable_setup, "release": release, "decision_setup": decision_setup,
+            "decision_hold": decision_hold}
 
 
 def usb_limits():
     """Insertion delay below which every path that the design uses closes."""
+    zero = usb_paths(ROUTED_FIGURES["usb/pad_to_dcca"], 0.0, USB_DELAY)
+    return min(zero["output_setup"], zero["rise_hold"], zero["enable_setup"], zero["decision_hold"])
+
+
+def usb_earlier_limit():
+    """Insertion delay below which the paths other than the decision close."""
     zero = usb_paths(ROUTED_FIGURES["usb/pad_to_dcca"], 0.0, USB_DELAY)
     return min(zero["output_setup"], zero["rise_hold"], zero["enable_setup"])
 
@@ -362,6 +392,13 @@ def usb():
          TIMING_MODEL),
         ("usb_drive to the data pads' output enable, general routing",
          ns(ROUTED_FIGURES["usb/enable_route"]), ROUTED),
+        ("TXE# DELAYF to the registers it feeds, worst delay plus setup, allowance",
+         ns(DECISION_FIGURES["usb/txe_decision"]), DESIGN),
+        ("TXE# DELAYF to the registers it feeds, least delay less hold, allowance",
+         ns(DECISION_FIGURES["usb/txe_decision_hold"]), DESIGN),
+        ("The same two figures in the routed probe",
+         "%s, %s" % (ns(PROBE_FIGURES["decision/usb_txe_decision"]),
+                     ns(PROBE_FIGURES["decision/usb_txe_decision_hold"])), PROBE),
     ]
     rows = []
     limits = {}
@@ -382,15 +419,20 @@ def usb():
     rows.append(("bank 1", "data bus driven, two clocks", ns(zero["enable_setup"]), "-",
                  "below %s" % ns(zero["enable_setup"])))
     rows.append(("bank 1", "data bus released before OE# falls", ns(zero["release"]), "-", "any"))
+    decision_low = max(-zero["decision_setup"], 0.0)
+    rows.append(("bank 1", "TXE# to the write decision, rising edge", ns(zero["decision_setup"]),
+                 ns(zero["decision_hold"]), "%s to %s" % (ns(decision_low), ns(zero["decision_hold"]))))
     slack_table = table(("Placement", "Path", "Setup slack", "Hold slack", "Closes for insertion"), rows)
     return {"usb_figures": table(("Item", "Value", "Source"), figures), "usb_slack": slack_table}, {
         "usb_bank4_insertion_limit_ns": limits["4"], "usb_bank1_insertion_limit_ns": limits["1"],
-        "usb_bank1_enable_setup_ns": zero["enable_setup"], "usb_bank1_release_ns": zero["release"]}
+        "usb_bank1_enable_setup_ns": zero["enable_setup"], "usb_bank1_release_ns": zero["release"],
+        "usb_decision_setup_ns": zero["decision_setup"], "usb_decision_hold_ns": zero["decision_hold"]}
 
 
 def routed_limits():
     """Limits that a routed design is checked against, in ns."""
     limits = dict(ROUTED_FIGURES)
+    limits.update(DECISION_FIGURES)
     limits["sdram/insertion"] = max(SDRAM_INSERTIONS)
     limits["usb/insertion"] = usb_limits()
     return limits

@@ -10,6 +10,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import budget_routed  # noqa: E402
+
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 
 # Each variant places the USB bridge on one set of balls. bank1 is the
@@ -33,6 +36,11 @@ USB_BALLS = {
         "usb_rd_n": "E14", "usb_wr_n": "E16", "usb_oe_n": "A13",
     },
 }
+
+# The decision variant is bank1 with the write strobe decided from TXE# of
+# the current edge, through its input delay and the fabric, as usb_bridge
+# does it
+USB_BALLS["decision"] = dict(USB_BALLS["bank1"])
 
 # SDRAM pins of the pin plan, a few from each end of banks 0 and 1
 SDRAM_BALLS = {
@@ -160,6 +168,31 @@ endmodule
 
 # Runs inside nextpnr after routing and lists the routed delay of every
 # net to every one of its users.
+DECISION_EDITS = [
+    ("  (* syn_useioff *) logic       rxf_q, txe_q, rd_q, wr_q, oe_q;\n",
+     "  (* syn_useioff *) logic       rxf_q, rd_q, wr_q, oe_q;\n"
+     "  logic       txe_q;\n"
+     "  logic       txe_delayed;\n"
+     "  logic       write_candidate;\n\n"
+     "  input_delay txe_delay (.pad(usb_txe_n), .delayed(txe_delayed));\n"),
+    ("    txe_q       <= usb_txe_n;\n",
+     "    txe_q       <= txe_delayed;\n"
+     "    write_candidate <= rxf_q ^ data_in[0];\n"),
+    ("    wr_q        <= txe_q | rxf_q;\n",
+     "    wr_q        <= !(write_candidate && !txe_delayed);\n"),
+]
+
+
+def probe_top(variant):
+    text = PROBE_TOP
+    if variant == "decision":
+        for original, replacement in DECISION_EDITS:
+            if text.count(original) != 1:
+                raise RuntimeError("decision probe edit not found: " + original.strip())
+            text = text.replace(original, replacement)
+    return text
+
+
 POST_ROUTE = """\
 import json
 records = []
@@ -203,6 +236,33 @@ def run(command, cwd, log_name):
     if result.returncode != 0:
         raise RuntimeError("%s failed with code %d, see %s" % (command[0], result.returncode,
                                                                os.path.join(cwd, log_name)))
+
+
+# write decision from the usb_txe_n DELAYF through the fabric
+def decision(records):
+    starts = {r["driver"] for r in records if r["driver_type"] in ("IOLOGIC", "SIOLOGIC")
+              and r["driver_port"] == "INDD" and r["driver"].startswith("usb_txe_n")}
+    if len(starts) != 1:
+        raise RuntimeError("no single usb_txe_n DELAYF that feeds the fabric")
+    kinds = {r["user"]: r["user_type"] for r in records}
+    kinds.update({r["driver"]: r["driver_type"] for r in records})
+
+    def fanout(cell, port):
+        return [(r["user"], r["user_port"], r["delay_ns"]) for r in records
+                if r["driver"] == cell and r["driver_port"] == port]
+
+    def outputs(cell):
+        return sorted({r["driver_port"] for r in records if r["driver"] == cell})
+
+    endpoints, errors = budget_routed.follow_decision((starts.pop(), "INDD"), fanout, kinds.get, outputs)
+    if errors:
+        raise RuntimeError("write decision: " + "; ".join(errors))
+    if not any(cell.startswith("usb_wr_n") and port == "TXDATA0" for cell, port, _, _, _ in endpoints):
+        raise RuntimeError("write decision does not reach the usb_wr_n output register")
+    for cell, port, arrival, setup, hold in sorted(endpoints):
+        print("  decision to %s.%s: %.3f ns routed, setup %.3f ns, hold %.3f ns" % (cell, port, arrival, setup, hold))
+    (late, _), (early, _) = budget_routed.decision_figures(endpoints)
+    return {"usb_txe_decision": late, "usb_txe_decision_hold": early}
 
 
 def summarize(records, cells):
@@ -283,7 +343,7 @@ def probe(variant, output, rtl_dir):
 
     # write the probe design and its pins
     with open(os.path.join(work, "budget_probe.sv"), "w") as handle:
-        handle.write(PROBE_TOP)
+        handle.write(probe_top(variant))
     balls = dict(SDRAM_BALLS)
     balls.update(USB_BALLS[variant])
     write_lpf(os.path.join(work, "budget_probe.lpf"), balls)
@@ -291,8 +351,8 @@ def probe(variant, output, rtl_dir):
         handle.write(POST_ROUTE)
 
     # synthesize and route on the real device
-    sources = [os.path.join(rtl_dir, "ecp5", "pll.sv"), os.path.join(rtl_dir, "ecp5", "global_buffer.sv"),
-               "budget_probe.sv"]
+    sources = [os.path.join(rtl_dir, "ecp5", name) for name in ("pll.sv", "global_buffer.sv", "input_delay.sv")]
+    sources.append("budget_probe.sv")
     run(["yosys", "-q", "-p",
          "read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v --empty-blackboxes "
          + " ".join(sources) + " --top budget_probe; "
@@ -313,6 +373,8 @@ def probe(variant, output, rtl_dir):
     with open(TIMING_DB) as handle:
         cells = json.load(handle)
     summary = summarize(records, cells)
+    if variant == "decision":
+        summary.update(decision(records))
     with open(os.path.join(work, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
     for key in sorted(summary):

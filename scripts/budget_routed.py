@@ -26,7 +26,15 @@ IOLOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
 SDRAM_OUTPUTS = ("sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n", "sdram_ba", "sdram_address",
                  "sdram_dqm")
 USB_OUTPUTS = ("usb_rd_n", "usb_wr_n", "usb_oe_n")
-USB_INPUTS = ("usb_rxf_n", "usb_txe_n")
+USB_INPUTS = ("usb_rxf_n",)
+
+# TXE# leaves its DELAYF for the fabric and reaches the WR# output register
+# through the write decision
+DECISION_PIN = "usb_txe_n"
+DECISION_OUTPUT = "usb_wr_n"
+DECISION_DEPTH = 4
+LUT_PORTS = ("A", "B", "C", "D")
+FLOP_PINS = {"DI": "DI0", "M": "M0", "CE": "CE", "LSR": "LSR"}
 
 
 def expected(port):
@@ -40,6 +48,8 @@ def expected(port):
         return {"oreg", "ireg", "delay", "enable"}
     if port in USB_INPUTS:
         return {"ireg", "delay"}
+    if port == DECISION_PIN:
+        return {"delay", "decision"}
     if port == "usb_clock":
         return {"clock"}
     return None
@@ -124,6 +134,10 @@ class Check:
         if key not in self.figures or value > self.figures[key][0]:
             self.figures[key] = (value, pin)
 
+    def take_least(self, key, pin, value):
+        if key not in self.figures or value < self.figures[key][0]:
+            self.figures[key] = (value, pin)
+
 
 def io_cell(design, port, index):
     bits = design.ports.get(port, {}).get("bits")
@@ -204,13 +218,130 @@ def check_registers(design, check, pin, pio, iol, wanted, clocks):
                        "its IOLOGIC does not take the pad")
         if placed:
             check.take(side + "/pad_to_iol", pin, design.delay((pio, "O"), (iol, "PADDI")))
-    if "delay" in wanted and iol is not None:
+    if "decision" in wanted:
+        if not need(iol is not None, "no IOLOGIC next to its pad, so it has no DELAYF"):
+            return
+        steps = int(parameters.get("DELAY.DEL_VALUE", "0") or "0", 2)
+        need(steps == budget.USB_DELAY_STEPS and design.net(iol, "INDD") is not None,
+             "does not reach the fabric through a DELAYF at %d steps (found %d)" % (budget.USB_DELAY_STEPS, steps))
+        if need(connected(design, (pio, "O"), (iol, "PADDI")), "its IOLOGIC does not take the pad"):
+            check.take(side + "/pad_to_iol", pin, design.delay((pio, "O"), (iol, "PADDI")))
+        check_decision(design, check, pin, iol)
+    elif "delay" in wanted and iol is not None:
         steps = int(parameters.get("DELAY.DEL_VALUE", "0") or "0", 2)
         if need(steps == budget.USB_DELAY_STEPS and connected(design, (iol, "INDD"), (iol, "DI")),
                 "input register is not behind a DELAYF at %d steps (found %d)" % (budget.USB_DELAY_STEPS, steps)):
             check.take(side + "/delay_to_iol", pin, design.delay((iol, "INDD"), (iol, "DI")))
     elif "ireg" in wanted and iol is not None:
         need(design.net(iol, "DI") is None, "input passes a delay that the budget does not have")
+
+
+# timing database, loaded once
+_database = {}
+
+
+def database():
+    if "cells" not in _database:
+        with open(TIMING_DATABASE) as handle:
+            _database["cells"] = json.load(handle)
+    return _database["cells"]
+
+
+def lut_delay(port):
+    cells = database()
+    found = [entry["rising"][2] / 1000.0 for entry in cells["SLOGICB"]
+             if entry["type"] == "IOPath" and entry["from_pin"] in (port + "0", port + "1")
+             and entry["to_pin"] in ("F0", "F1")]
+    return max(found) if found else None
+
+
+def endpoint_setup_hold(kind, port):
+    cells = database()
+    if kind == "TRELLIS_FF" and port in FLOP_PINS:
+        entries, pin = cells["SLOGICB"], FLOP_PINS[port]
+    elif kind in IOLOGIC_TYPES and port == "TXDATA0":
+        entries, pin = cells["IOLOGIC:MODE=OREG"], "TXDATA0"
+    else:
+        return None
+    for entry in entries:
+        if entry["type"] == "SetupHold" and entry.get("pin") == pin:
+            return entry["setup"][2] / 1000.0, entry["hold"][2] / 1000.0
+    return None
+
+
+def follow_decision(start, fanout, kind, outputs):
+    """Routed delay from an unregistered input to every register it feeds.
+
+    fanout(cell, port) lists (user, user port, routed delay) of the net on
+    that port, kind(cell) gives a cell's type and outputs(cell) the output
+    ports it uses. Gives the endpoints as (cell, port, arrival, setup, hold)
+    and the reasons why a path could not be followed.
+    """
+    endpoints = []
+    errors = []
+    stack = [(start, 0.0, DECISION_DEPTH)]
+    while stack:
+        (cell, port), arrival, depth = stack.pop()
+        loads = fanout(cell, port)
+        if not loads:
+            errors.append("%s.%s drives nothing" % (cell, port))
+        for user, user_port, delay in loads:
+            if delay is None:
+                errors.append("no routed delay from %s.%s to %s.%s" % (cell, port, user, user_port))
+                continue
+            user_kind = kind(user)
+            if user_kind == "TRELLIS_COMB":
+                used = set(outputs(user))
+                cell_delay = lut_delay(user_port) if user_port in LUT_PORTS else None
+                if depth == 0 or cell_delay is None or used != {"F"}:
+                    errors.append("%s.%s is not a LUT input that can be followed (outputs %s, depth left %d)"
+                                  % (user, user_port, ", ".join(sorted(used)) or "none", depth))
+                    continue
+                stack.append(((user, "F"), arrival + delay + cell_delay, depth - 1))
+                continue
+            timing = endpoint_setup_hold(user_kind, user_port)
+            if timing is None:
+                errors.append("%s.%s (%s) is no register input that the budget covers" % (user, user_port, user_kind))
+                continue
+            endpoints.append((user, user_port, arrival + delay, timing[0], timing[1]))
+    return endpoints, errors
+
+
+def decision_figures(endpoints):
+    """Worst delay plus setup and least delay less hold over the endpoints."""
+    late = max(endpoints, key=lambda item: item[2] + item[3])
+    early = min(endpoints, key=lambda item: item[2] - item[4])
+    return (late[2] + late[3], late), (early[2] - early[4], early)
+
+
+# write decision from the TXE# delay through the fabric
+def check_decision(design, check, pin, iol):
+    def fanout(cell, port):
+        net = design.net(cell, port)
+        if net is None:
+            return []
+        return [(user, user_port, design.delay((cell, port), (user, user_port)))
+                for user, user_port in design.users.get(net, [])]
+
+    def outputs(cell):
+        directions = design.cells[cell].get("port_directions", {})
+        return [port for port, bits in design.cells[cell]["connections"].items()
+                if directions.get(port) == "output" and any(isinstance(bit, int) for bit in bits)]
+
+    endpoints, errors = follow_decision((iol, "INDD"), fanout, design.type, outputs)
+    for error in errors:
+        check.fail("%s: write decision %s" % (pin, error))
+    output_pio = io_cell(design, DECISION_OUTPUT, 0)
+    output_iol = iologic_of(design, output_pio) if output_pio else None
+    if output_iol is None or not any(cell == output_iol and port == "TXDATA0" for cell, port, _, _, _ in endpoints):
+        check.fail("%s: does not reach the %s output register through the fabric" % (pin, DECISION_OUTPUT))
+    if not endpoints:
+        return
+    (late, late_end), (early, early_end) = decision_figures(endpoints)
+    for cell, port, arrival, setup, hold in sorted(endpoints):
+        check.say("%s: to %s.%s %.3f ns routed, setup %.3f ns, hold %.3f ns" % (pin, cell, port, arrival, setup, hold))
+    check.take("usb/txe_decision", "%s.%s" % late_end[:2], late)
+    check.take_least("usb/txe_decision_hold", "%s.%s" % early_end[:2], early)
 
 
 # general routing between the pad and the fabric
@@ -373,6 +504,11 @@ def run_check(design, pins, figures, quiet=False):
     return check
 
 
+def usb_decision_low():
+    zero = budget.usb_paths(budget.ROUTED_FIGURES["usb/pad_to_dcca"], 0.0, budget.USB_DELAY)
+    return max(-zero["decision_setup"], 0.0)
+
+
 def compare(check, figures):
     check.say("%-24s %9s %9s  %-18s %s" % ("figure", "routed", "budget", "worst pin", "result"))
     for key in sorted(figures):
@@ -381,12 +517,18 @@ def compare(check, figures):
             check.fail("%s: figure not found in the routed design" % key)
             continue
         value, pin = check.figures[key]
-        worse = value > limit + (TOLERANCE if isinstance(limit, float) else 0)
+        if key in budget.LOWER_BOUNDS:
+            worse = value < limit - TOLERANCE
+        else:
+            worse = value > limit + (TOLERANCE if isinstance(limit, float) else 0)
         check.say("%-24s %9.3f %9.3f  %-18s %s" % (key, value, limit, pin, "WORSE" if worse else "ok")
                   if isinstance(limit, float) else
                   "%-24s %9d %9d  %-18s %s" % (key, value, limit, pin, "WORSE" if worse else "ok"))
         if worse:
             check.fail("%s is %.3f ns at %s, the budget uses %.3f ns" % (key, value, pin, limit))
+        if key == "usb/insertion" and value < usb_decision_low():
+            check.fail("usb/insertion is %.3f ns, below the %.3f ns at which the write decision meets setup"
+                       % (value, usb_decision_low()))
 
 
 # faults in copies of the design and figures that the check must catch
@@ -419,11 +561,26 @@ def plants(design, pins, figures, measured):
         del target.by_bel[target.cells[iol]["attributes"]["NEXTPNR_BEL"]]
         return figures, "usb_rxf_n"
 
+    def decision_lowered(target):
+        lowered = dict(figures)
+        lowered["usb/txe_decision"] = measured.get("usb/txe_decision", (figures["usb/txe_decision"],))[0] - 0.020
+        return lowered, "usb/txe_decision"
+
+    def decision_delay_missing(target):
+        pio = io_cell(target, DECISION_PIN, 0)
+        iol = iologic_of(target, pio)
+        net = target.net(iol, "INDD")
+        for user, port in target.users.get(net, []):
+            target.delays.pop((iol, "INDD", user, port), None)
+        return figures, DECISION_PIN
+
     missed = 0
     for name, plant in (("SDRAM output register moved to the fabric", output_register_moved),
                         ("budget figure lowered below the routed one", figure_lowered),
                         ("routed delay missing", delay_missing),
-                        ("USB IOLOGIC missing", register_in_fabric)):
+                        ("USB IOLOGIC missing", register_in_fabric),
+                        ("write decision figure lowered below the routed one", decision_lowered),
+                        ("write decision routed delay missing", decision_delay_missing)):
         target = design.copy()
         try:
             planted_figures, marker = plant(target)
@@ -434,7 +591,7 @@ def plants(design, pins, figures, measured):
         check = run_check(target, pins, planted_figures, quiet=True)
         caught = any(marker in error for error in check.errors)
         print("budget-routed: planted %s: %s" % (name, "caught" if caught else "MISSED"))
-        for error in check.errors[:2]:
+        for error in [error for error in check.errors if marker in error][:2] or check.errors[:2]:
             print("budget-routed:   " + error)
         missed += 0 if caught else 1
     return missed

@@ -63,6 +63,30 @@ while frontier:
         if net.driver.cell.type == "TRELLIS_COMB":
             frontier.append((net.driver.cell, depth - 1))
 
+# Follow every delayed input that enters the fabric unregistered forward
+# through its logic, so that each step to the registers it feeds has a delay.
+frontier = []
+for name, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is not None and driver.cell.type in IO_CELLS and driver.port == "INDD":
+        for user in net.users:
+            if user.cell.type == "TRELLIS_COMB":
+                frontier.append((user.cell, LOGIC_DEPTH))
+seen = set()
+while frontier:
+    cell, depth = frontier.pop()
+    if cell.name in seen or depth == 0:
+        continue
+    seen.add(cell.name)
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None or net.driver.cell.name != cell.name:
+            continue
+        for user in net.users:
+            routes.append(record(net.name, net, user))
+            if user.cell.type == "TRELLIS_COMB":
+                frontier.append((user.cell, depth - 1))
+
 with open(os.environ["BUDGET_DELAYS"], "w") as handle:
     json.dump({"routes": routes}, handle, indent=0)
 print(f"budget_routed_delays: {len(routes)} routed connections of I/O paths")
