@@ -48,7 +48,7 @@ budget-routed:
 	  --lpf constraints/fetch_engine.lpf --summary $(BUDGET_DIR)/summary.json --plant
 
 # unit tests
-unit: unit-host-link unit-backend unit-context unit-tagloop unit-models unit-trace unit-control
+unit: unit-host-link unit-backend unit-context unit-tagloop unit-models unit-trace unit-control unit-control-rate
 
 # planted bugs
 planted:

@@ -129,7 +129,10 @@ Pin timing
 
 Every engine output changes only just after a rising edge of ``usb_clock``,
 from a register in its I/O cell, and every input is sampled at a rising edge
-through a fixed input delay (see the timing budgets). The rules below are
+through a fixed input delay (see the timing budgets). ``usb_txe_n`` also
+passes from its input delay through the fabric into the ``usb_wr_n``
+register, so the strobe for an edge depends on ``usb_txe_n`` at the edge
+before it. The rules below are
 stated at the rising edges at which the chip samples the pins, so an edge
 with ``usb_rd_n`` low means that ``usb_rd_n`` was low in the clock before it.
 
@@ -157,15 +160,15 @@ The engine sends a response as follows.
    clock after the first edge with ``usb_oe_n`` high, so the bus is released
    by both sides for at least one clock.
 2. A byte moves at every edge with ``usb_wr_n`` and ``usb_txe_n`` both low.
-   ``usb_wr_n`` may be low at the first two edges of a stretch with
-   ``usb_txe_n`` high and is high from the third. A byte refused at an edge
-   is offered again at the next edge with ``usb_wr_n`` low, so no byte is
-   lost, reordered or repeated whatever ``usb_txe_n`` does.
-3. ``usb_wr_n`` is never low at two edges in a row, so the engine sends at
-   most one byte every two clocks (30 MB/s). The engine sees ``usb_txe_n``
-   at an edge only after it has launched the strobe for the next edge, and
-   ``usb_txe_n`` may be high at a single edge, so a byte offered at the edge
-   after a refused one could be taken ahead of it.
+   ``usb_wr_n`` is low at an edge only if ``usb_txe_n`` was low at the edge
+   before, so it may be low at the first edge of a stretch with ``usb_txe_n``
+   high and is high from the second. A byte refused at an edge is offered
+   again at the next edge with ``usb_wr_n`` low, so no byte is lost,
+   reordered or repeated whatever ``usb_txe_n`` does.
+3. While ``usb_txe_n`` stays low and bytes are ready, ``usb_wr_n`` is low at
+   every edge and the engine sends one byte per clock (60 MB/s). A trace
+   readout reaches about 59.6 MB/s from the request to its last byte when
+   the host drains the chip faster than that.
 4. After the last response byte has moved, the engine releases ``usb_data``
    at most two clocks later and pulls ``usb_oe_n`` low no earlier than one
    clock after it released the bus.

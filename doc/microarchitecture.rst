@@ -287,53 +287,58 @@ builds the responses in ``usb_clk``, and it crosses each register access to
 ~~~~~~~~~~~~~~
 
 The bridge works in three phases: it receives a request, executes it, and
-sends the response. It reads one byte per clock and writes at most one byte
-every two clocks. Its I/O registers sit in ``usb_io``, so the bridge gives
-the next value of each strobe (``read_strobe_next``, ``write_strobe_next``,
-``output_enable_next``, active high) and of the data byte, and keeps its own
-copies of the strobes. ``drive`` is a fabric flop that enables the data
-pads.
+sends the response. It reads and writes one byte per clock. Its I/O
+registers sit in ``usb_io``, so the bridge gives the next value of each
+strobe (``read_strobe_next``, ``write_strobe_next``, ``output_enable_next``,
+active high) and of the data byte. ``drive`` is a fabric flop that enables
+the data pads.
 
-Both directions see a flag two clocks after the decision that depends on
-it, because the flag is sampled at the edge at which the chip acts on the
-strobe launched a clock earlier. The bridge therefore keeps for each strobe
-the value that the chip saw at the edge just sampled. A byte is counted only
-where that strobe and the flag were both low. Neither strobe is launched
-while its flag is seen high, so ``usb_rd_n`` and ``usb_wr_n`` rise at most
-two edges after ``usb_rxf_n`` or ``usb_txe_n`` does. On the read side a
-strobe already launched counts against the bytes still wanted, so
-``usb_rd_n`` is never low beyond the request. A read strobe that meets
-``usb_rxf_n`` high moves nothing, so the read side launches on every clock
-and reads one byte per clock while ``usb_rxf_n`` stays low.
+The read side sees ``usb_rxf_n`` two clocks after the decision that depends
+on it, because the flag is sampled at the edge at which the chip acts on the
+strobe launched a clock earlier. The bridge keeps a copy of the read strobe
+and of the value that the chip saw at the edge just sampled, and counts a
+byte only where that strobe and the flag were both low. No read strobe is
+launched while ``usb_rxf_n`` is seen high, so ``usb_rd_n`` rises at most two
+edges after it. A strobe already launched counts against the bytes still
+wanted, so ``usb_rd_n`` is never low beyond the request. A read strobe that
+meets ``usb_rxf_n`` high moves nothing, so the read side launches on every
+clock.
 
-On the write side a refused byte must be offered again before any later
-byte. The outcome of the strobe at edge n is known only after the strobe for
-edge n+1 has left, and ``usb_txe_n`` may be high at edge n alone, so a byte
-launched for edge n+1 could be taken ahead of the refused one. The next
-write strobe is therefore launched only once the previous one's outcome is
-known, and ``usb_wr_n`` is low at most every second edge (30 MB/s). A
-two-byte queue ahead of the pins holds the byte on offer and the next one,
-so the refused byte is offered again without a gap. The Murphi model
-``model/usb_write.m`` checks this rule against every ``usb_txe_n`` pattern.
+The write side cannot work that way. A refused byte must be offered again
+before any later byte, and ``usb_txe_n`` may be high at a single edge. With
+a registered flag the strobe for edge n+1 leaves before the outcome at edge n
+is known, so a bridge of that kind writes at most every second edge
+(``runs/07-usb-write-rate`` and ``runs/11-usb-write-rate``). The write strobe
+for edge n+1 is therefore decided from ``usb_txe_n`` of edge n itself
+(``txe_level``), which comes from the DELAYF of ``usb_txe_n`` through one LUT
+into the ``usb_wr_n`` register::
 
-One byte per clock cannot be reached with registered flags and strobes
-against a chip that may hold ``usb_txe_n`` high at one edge. The strobe
-and byte for edge n+1 leave the I/O registers at edge n, the same edge at
-which ``usb_txe_n`` of edge n is sampled. If ``usb_wr_n`` were low at both
-edges, a refusal at edge n alone followed by a free edge n+1 would need the
-refused byte at n+1, while a byte taken at n would need the next byte there,
-and the bridge cannot tell the two cases apart when it launches. No replay
-rule can take back a byte that the chip has already accepted, so any
-bridge of this kind writes at most every second edge. A launch on every
-clock with a four-byte replay queue writes 59.6 MB/s while ``usb_txe_n``
-stays low, but it reorders and repeats bytes whenever ``usb_txe_n`` is high
-at a single edge (``runs/07-usb-write-rate`` and ``runs/11-usb-write-rate``).
-Writing one byte per clock needs the decision for edge n+1 to see
-``usb_txe_n`` of edge n. That is either a path from the pad through the
-fabric to the output registers within one clock, or a PLL on ``usb_clock``
-that cancels the clock insertion delay and samples ``usb_txe_n`` later in
-the clock. The timing budget covers neither, and nextpnr does not time the
-first.
+  write_strobe_next = write_candidate && !txe_level
+
+``write_candidate`` is computed from registers alone. It is set while the
+bridge drives the bus and holds a byte for edge n+1, which is the byte after
+the one on the pins if a strobe is on the pins, else the byte at the head.
+Whenever ``usb_txe_n`` is low at edge n, the byte on the pins is taken, so
+the next one goes out. Whenever it is high, no strobe follows, so the byte
+sent with the next strobe needs no flag (``data_next`` is the byte after the
+one on the pins when a strobe is on them, else the head). ``usb_wr_n``
+therefore rises one edge after ``usb_txe_n``.
+
+The rest of the write side follows the registered ``txe_sample`` a clock
+later, so the unregistered path ends at the ``usb_wr_n`` register and at the
+fabric flop that holds ``txe_sample``. The bridge does not keep a copy of
+the write strobe. It keeps ``write_candidate`` and rebuilds the strobe on the
+pins as ``write_candidate_seen && !txe_sample``, which is the value that the
+``usb_wr_n`` register took because both registers take the same flag at the
+same edge. A three-byte queue holds the bytes not yet known to have moved,
+with the byte on the pins at its head, and is filled with one byte per clock.
+The stream word is reloaded in the clock that hands out its last byte. The
+Murphi model ``model/usb_write.m`` checks this rule, with the rebuilt strobe
+compared against the pin, against every ``usb_txe_n`` pattern.
+
+The unregistered path is not timed by nextpnr. The USB timing budget gives
+its allowances, and ``make budget-routed`` checks every routed design
+against them.
 
 A register access crosses to ``core_clk`` through ``sync_handshake``
 (``usb.request_crossing``, 49 bits: a 2-bit tag, write, the doubleword index
@@ -355,7 +360,7 @@ A readout asks the trace unit for its records with
 0x02. When it falls during the readout, the bridge drops a pending request,
 stops taking words and sends zero words for the rest. The trace unit must
 then discard what remains of that readout. The bridge holds at most one
-word and two bytes.
+word and three bytes.
 
 ``SOFT_RESET`` pulses come from ``soft_mask`` and ``soft_count``, which only
 ``power_reset`` resets. A write sets the pending bits, and the pulse starts
@@ -433,7 +438,7 @@ Module                      Ports and parameters
 ``sdram_io``                ``clock``, ``reset``, ``command[3:0]`` (``{cs_n, ras_n, cas_n, we_n}``), ``bank``, ``address``, ``mask``, ``write_data``, ``write_drive``, ``read_data``, and the SDRAM pins. OFS1P3BX, OFS1P3DX, IFS1P3DX and BB per pin, ODDRX1F for ``sdram_clock``.
 
 ``input_delay``             ``#(STEPS = 127)``, ``pad``, ``delayed``. DELAYF held at a fixed tap.
-``usb_io``                  ``clock``, ``reset``, the USB pads, the sampled inputs and the next output values of ``usb_bridge``. Input delays and the I/O cell registers of the USB pins.
+``usb_io``                  ``clock``, ``reset``, the USB pads, the sampled inputs, ``txe_level`` and the next output values of ``usb_bridge``. Input delays and the I/O cell registers of the USB pins, with the ``usb_txe_n`` register in the fabric.
 =========================== ===========================================================================
 
 Each flip-flop of ``sdram_io`` drives only its pin or takes only its pin, so

@@ -198,7 +198,7 @@ Model            States    Rules fired Time     Result
 tag_messages     213,408   1,437,772   79 s     no error, liveness proved
 tag_pipeline     41,486    2,167,285   81 s     no error, liveness proved
 backend_messages 8,396,568 36,135,814  187 s    no error, liveness proved
-usb_write        553       2,212       < 1 s    no error, liveness proved
+usb_write        609       2,436       < 1 s    no error, liveness proved
 ================ ========= =========== ======== =========================================
 
 Every cover point of the back-end model was hit, among them a replay during a
@@ -212,8 +212,9 @@ an earlier piece (10,944 times), a late completion dropped (347,424), the
 quarantine limit forcing a retrain (51,840), a timeout with the last update in
 flight (75,882) and a tag granted in the clock the link is lost (7,272).
 
-``make model-check-bugs`` plants eighteen bugs, each one text replacement in a
-copy of a model made by ``model/run_models.py``, and runs each with one
+``make model-check-bugs`` plants nineteen bugs, each one text replacement (two
+for ``write_strobe_ignores_txe``) in a copy of a model made by
+``model/run_models.py``, and runs each with one
 thread so the counterexample is the same every time. Every bug was caught.
 
 ============================== ============= ================================================ ========
@@ -236,9 +237,10 @@ timer_runs_during_replay       back end      acknowledgement timeout replays a f
                                              was not lost
 freed_count_restarts_full      back end      credit within the free buffers                   < 1 s
 restart_frame_needs_sequence   back end      restart handshake ends after one frame per fault < 1 s
-write_strobe_every_clock       USB write     host receives a byte out of order                < 1 s
+decision_registered_txe        USB write     bridge copy of WR# differs from the pin          < 1 s
 byte_taken_txe_high            USB write     every byte pushed is queued or at the host       < 1 s
-write_strobe_ignores_txe       USB write     WR# low with TXE# high beyond two edges          < 1 s
+write_strobe_ignores_txe       USB write     WR# low with TXE# high beyond one edge           < 1 s
+strobe_ignores_take            USB write     host receives a byte out of order                < 1 s
 ============================== ============= ================================================ ========
 
 The four back-end bugs are the review's faults T1 to T4. The duplicate bug
@@ -465,32 +467,41 @@ USB write model
 ---------------
 
 One rule firing is one ``usb_clk`` edge. At the edge the chip takes the byte
-on the pins when ``usb_wr_n`` and ``usb_txe_n`` are both low, and the bridge
-then updates its two-byte queue, its copies of the write strobe and the
-``usb_txe_n`` input register from the values before the edge, as
-``usb_bridge`` does. The inputs of each edge are chosen freely: ``usb_txe_n``
-for the next edge and whether the byte source has a byte. Bytes carry their
-place in the response modulo 4, which shows a byte lost, repeated or
-reordered, because at most two are queued.
+on the pins when ``usb_wr_n`` and ``usb_txe_n`` are both low. The bridge then
+decides the strobe for the next edge from ``usb_txe_n`` of this edge, and
+updates its three-byte queue, ``write_candidate`` and the registered
+``usb_txe_n`` from the values before the edge, as ``usb_bridge`` does. The
+inputs of each edge are chosen freely: ``usb_txe_n`` for the next edge and
+whether the byte source has a byte. Bytes carry their place in the response
+modulo 4, which shows a byte lost, repeated or reordered, because at most
+three are queued.
 
 =============================================== ===================================================
 Check                                           Meaning
 =============================================== ===================================================
 host receives a byte out of order               every byte the chip takes is the next one of the
                                                 response
-WR# low with TXE# high beyond two edges         the chip model's flag rule
+WR# low with TXE# high beyond one edge          ``usb_wr_n`` is high from the second edge of a
+                                                stretch with ``usb_txe_n`` high
+bridge copy of WR# differs from the pin         the strobe that the bridge rebuilds from its
+                                                registers equals the one on the pins
 queue head is the oldest byte not taken         the head is the next byte for the host, or the one
                                                 just taken if the bridge has not yet seen it
-queue holds consecutive bytes                   the two queued bytes are in order
+queue holds consecutive bytes                   the queued bytes are in order
 every byte pushed is queued or at the host      no byte is dropped between the source and the host
 a byte can always move (liveness)               from every state a byte can still be taken
 =============================================== ===================================================
 
-The covers ``byte taken with the queue full`` (8 times) and ``byte refused``
-(80 times) were both hit. Any ``usb_txe_n`` pattern is allowed, so the model
-also covers a refusal at one edge followed by a free edge, the case that
-broke both attempts at a launch on every clock. The ``write_strobe_every_clock``
-bug launches a strobe on every clock and is caught in five edges.
+The covers ``byte taken with the queue full`` (8 times), ``byte refused``
+(104 times) and ``strobes at two edges running after a take`` (40 times) were
+all hit. Any ``usb_txe_n`` pattern is allowed, so the model also covers a
+refusal at one edge followed by a free edge, the case that broke both
+earlier attempts at a launch on every clock. A planted bug that decides the
+strobe from the registered ``usb_txe_n`` is caught at once, because the pin
+and the bridge's copy part. A byte chosen without the flag was also tried as
+a fault (the byte after the one on the pins whenever a strobe is on them),
+and the model found it equivalent, because no strobe follows a refusal. The
+bridge sends that byte, so its data path does not depend on ``usb_txe_n``.
 
 The model leaves out the read side, ``usb_oe_n``, the data bus turnaround,
 the response header and the stream word ahead of the queue, which only

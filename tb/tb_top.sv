@@ -87,7 +87,7 @@ module tb_top;
 `endif
   );
 
-  usb_chip_model chip (
+  usb_chip_model #(.WRITE_REACTION_EDGES(1)) chip (
     .usb_clock, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
 `ifdef NETLIST
     .engine_drive(1'b0)

@@ -21,8 +21,10 @@ module usb_chip_model #(
   parameter int SEED                = 1,
   // Edges that a bridge with registered flag inputs and strobe outputs
   // needs to react to RXF# or TXE# rising. A strobe low at a later edge with
-  // the flag still high breaks the rule.
-  parameter int FLAG_REACTION_EDGES = 2
+  // the flag still high breaks the rule. A bridge that decides WR# from
+  // TXE# of the edge before needs one edge for TXE#.
+  parameter int FLAG_REACTION_EDGES = 2,
+  parameter int WRITE_REACTION_EDGES = FLAG_REACTION_EDGES
 ) (
   output logic       usb_clock,
   inout  wire  [7:0] usb_data,
@@ -236,7 +238,7 @@ module usb_chip_model #(
     txe_high_edges = usb_txe_n ? txe_high_edges + 1 : 0;
     if (rd_n === 1'b0 && rxf_high_edges > FLAG_REACTION_EDGES)
       violation("RD# while RXF# high", $sformatf("RD# low with RXF# high for %0d edges", rxf_high_edges));
-    if (wr_n === 1'b0 && txe_high_edges > FLAG_REACTION_EDGES)
+    if (wr_n === 1'b0 && txe_high_edges > WRITE_REACTION_EDGES)
       violation("WR# while TXE# high", $sformatf("WR# low with TXE# high for %0d edges", txe_high_edges));
 
     // Byte to the engine

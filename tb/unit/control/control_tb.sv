@@ -75,7 +75,7 @@ module control_tb;
   );
   assign usb_data = usb_drive ? usb_data_out : 8'hzz;
 
-  usb_chip_model #(.RECEIVE_BUFFER_BYTES(256), .CLOCK_JITTER_PS(200)) chip (
+  usb_chip_model #(.RECEIVE_BUFFER_BYTES(256), .CLOCK_JITTER_PS(200), .WRITE_REACTION_EDGES(1)) chip (
     .usb_clock(usb_clk), .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .engine_drive(usb_drive)
   );

@@ -29,7 +29,7 @@ unit-control: $(CONTROL_BUILD)/obj/Vcontrol_tb
 	  [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/run.log | tail -n 1 | grep -q ' 0 failed$$' \
 	  || { echo "unit-control: failed (exit $$status)"; exit 1; }
 
-# Readout rate with usb_txe_n held low, outside unit and CI
+# Readout rate with usb_txe_n held low
 unit-control-rate: $(CONTROL_BUILD)/obj/Vcontrol_tb
 	@echo "unit-control-rate: running control_tb +write_rate"
 	@timeout $(CONTROL_TIMEOUT) $< +verilator+quiet +write_rate > $(CONTROL_BUILD)/rate.log 2>&1; status=$$?; \

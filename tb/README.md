@@ -570,7 +570,9 @@ edge. The timing parameters are the figures of the FT232H data sheet, Table
 4.1. It fails the run on RD# without OE# low at that and the previous edge,
 WR# with OE# low, the engine driving the bus without an idle clock at each
 turnaround, both sides driving the bus, RD# or WR# low more than two edges
-after RXF# or TXE# rose (two edges allow for registered flags and strobes),
+after RXF# or TXE# rose (two edges allow for registered flags and strobes,
+and `WRITE_REACTION_EDGES`, set to one edge in both USB testbenches, holds
+WR# to one edge after TXE#),
 an engine output that changes within the 7.5 ns setup time, and unknown
 strobes or write data. The host side has `register_write`,
 `register_read`, `trace_readout`, `unknown_request`, `send_bytes`,
@@ -614,7 +616,7 @@ the rate of a 256-record readout with `usb_txe_n` held low.
 captures records, reads 256 of them with `usb_txe_n` held low (a host that
 drains faster than the bridge writes), and passes only if the readout is
 whole and reaches 40 MB/s from the request to the last byte at the host. It
-is not part of `make unit` or CI, because the bridge does not reach the rate.
+is part of `make unit`.
 
 The ring holds 4,194,304 records and `trace_unit` has no parameter to make
 it smaller, so no test fills it. Only the readout's wrap from the last
