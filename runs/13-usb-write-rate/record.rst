@@ -125,8 +125,46 @@ It is now the ``decision_registered_txe`` row of ``tb/unit/trace/plant.sh``.
 Its two new plants (the allowance 20 ps below the routed figure, the routed
 delays from the DELAYF removed) were both caught on the same probe.
 
+Out of context, ``flow/ooc.sh usb_bridge usb_clk 80 core_clk 67`` gives
+162.39 MHz for ``usb_clk`` (164.12 MHz before), and ``usb_bridge_ooc``, with
+the I/O registers as fabric flops, gives 152.32 MHz (143.12 MHz before),
+both on seed 1 against 80 MHz. Neither times the path from ``usb_txe_n``,
+which starts at an input port.
+
+Checks
+------
+
+================================================================= ===============================================
+Check                                                             Result
+================================================================= ===============================================
+``make lint``                                                     Verilator 0 errors, ``read_slang`` clean
+``make cdc``                                                      125 crossings, 0 failing, 6 of 6 planted faults caught
+``make unit-control``                                             40 passed, 0 failed
+``make unit-control-rate``                                        2 passed, 0 failed, 59.6 MB/s
+``make unit-models``                                              150 passed, 0 failed
+``make fourstate``                                                7 passed, 0 failed
+``tb/fourstate/planted_x.sh``                                     3 passed, 0 failed
+``model/run_models.py models --only usb_write``                   pass, 609 states
+``model/run_models.py bugs --only usb_write``                     4 of 4 caught
+``tb/run_tests.py trace_readout_live reset_core smoke_a``         3 passed, 0 failed
+``scripts/budget.py --check doc/timing_budgets.rst``              pass
+``scripts/budget.py --probe build/budget/probe``                  pass, every probe figure within 10 ps
+``make synth pack``                                               pass, the ``usb_txe_n`` DELAYF packed into its IOLOGIC
+================================================================= ===============================================
+
+The USB rows of ``tb/unit/trace/plant.sh`` were run alone, with one more
+fault that drops ``usb_txe_n`` from the strobe. Each was caught::
+
+  plant: write_strobe_ignores_txe: caught by "FAIL USB pins kept the protocol (4091 violations, WR# while TXE# high: WR# low with TXE# high for 2 edges (clock 36491))"
+  plant: byte_taken_txe_high: caught by "FAIL usb_txe_n high for one edge at each of 64 phases of a burst: 64 readouts not whole (phases 0 1 2 3), 10 pulses of another width, 39 refused strobes, 640 violations"
+  plant: decision_registered_txe: caught by "FAIL usb_txe_n high for one edge at each of 64 phases of a burst: 64 readouts not whole (phases 0 1 2 3), 2 pulses of another width, 41 refused strobes, 220 violations"
+
 Not checked
 -----------
+
+* The trace rows of ``tb/unit/trace/plant.sh``, ``make unit`` as a whole,
+  ``make test-ci``, ``make planted`` and the other protocol models were not
+  run for this change.
 
 * The whole design was neither synthesized nor routed with the change, so
   ``make budget-routed`` has not been run against the new allowances.
