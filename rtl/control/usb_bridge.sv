@@ -64,8 +64,8 @@ module usb_bridge (
 
   // Copies of the I/O cell's output registers, active high, for the edge
   // to come (the write strobe rebuilt from the registered TXE#) and for the
-  // edge just sampled. A byte is known to have moved
-  // only where the strobe and the flag were both low at that edge.
+  // edge just sampled. A byte is known to have moved only where the strobe
+  // and the flag were both low at that edge.
   logic read_strobe;
   logic write_strobe;
   logic output_enable;
@@ -425,7 +425,7 @@ module usb_bridge (
   // WR# output register, a path that the USB timing budget covers and
   // nextpnr does not time. The byte needs no flag, because no strobe follows
   // a refusal. The bridge's own state takes the registered TXE# a clock
-  // later, so the path ends at the WR# register alone.
+  // later, so the path ends at the WR# register and the registered copy.
   logic write_candidate;
   logic write_candidate_seen;
 
