@@ -132,9 +132,9 @@ from a register in its I/O cell, and every input is sampled at a rising edge
 through a fixed input delay (see the timing budgets). ``usb_txe_n`` also
 passes from its input delay through the fabric into the ``usb_wr_n``
 register, so the strobe for an edge depends on ``usb_txe_n`` at the edge
-before it. The rules below are
-stated at the rising edges at which the chip samples the pins, so an edge
-with ``usb_rd_n`` low means that ``usb_rd_n`` was low in the clock before it.
+before it. The rules below are stated at the rising edges at which the chip
+samples the pins, so an edge with ``usb_rd_n`` low means that ``usb_rd_n``
+was low in the clock before it.
 
 The engine takes a request as follows.
 
