@@ -150,6 +150,7 @@ Check                                                             Result
 ``scripts/budget.py --check doc/timing_budgets.rst``              pass
 ``scripts/budget.py --probe build/budget/probe``                  pass, every probe figure within 10 ps
 ``make synth pack``                                               pass, the ``usb_txe_n`` DELAYF packed into its IOLOGIC
+``make unit``, ``unit-control-rate`` included                     pass
 ================================================================= ===============================================
 
 The USB rows of ``tb/unit/trace/plant.sh`` were run alone, with one more
@@ -162,9 +163,9 @@ fault that drops ``usb_txe_n`` from the strobe. Each was caught::
 Not checked
 -----------
 
-* The trace rows of ``tb/unit/trace/plant.sh``, ``make unit`` as a whole,
-  ``make test-ci``, ``make planted`` and the other protocol models were not
-  run for this change.
+* The trace rows of ``tb/unit/trace/plant.sh``, ``make test-ci``,
+  ``make planted`` and the other protocol models were not run for this
+  change.
 
 * The whole design was neither synthesized nor routed with the change, so
   ``make budget-routed`` has not been run against the new allowances.
