@@ -39,7 +39,8 @@ def build(build_dir, jobs, extra_flags=(), sources=None):
     sources = source_files() if sources is None else list(sources)
     command = ["verilator", "--binary", "--timing", "--assert", "--no-skip-identical", "--top-module", "tb_top",
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
-               "-j", str(jobs), "-Mdir", object_dir, "-o", "Vtb_top", "-I" + os.path.join(ROOT, "tb")] + list(extra_flags) + sources
+               "-j", str(jobs), "-Mdir", object_dir, "-o", "Vtb_top", "-I" + os.path.join(ROOT, "tb"),
+               "-I" + os.path.join(ROOT, "tb", "models")] + list(extra_flags) + sources
     log_path = os.path.join(build_dir, "build.log")
     print(f"building the testbench into {object_dir} ({len(sources)} sources)", flush=True)
     started = time.time()

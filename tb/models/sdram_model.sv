@@ -46,17 +46,7 @@ module sdram_model #(
     POWER_UP, INIT_PRECHARGE, INIT_REFRESH, READY
   } phase_t;
 
-  // Counts and settings of the model API
-  int      errors = 0;
-  string   first_error = "";
-  string   last_error = "";
-`ifdef __ICARUS__
-  string   rules_broken = "";
-`else
-  int      rule_hits [string];
-`endif
-  bit      stop_on_error = 1'b0;
-  bit      verbose = 1'b0;
+  // Counts of the model API
   bit      initialised = 1'b0;
   int      initialisations = 0;
   longint  cycle = 0;
@@ -72,6 +62,11 @@ module sdram_model #(
   longint  words_read = 0;
   longint  longest_refresh_interval = 0;
   phase_t  phase = POWER_UP;
+
+  // Rule reports
+`define CHIP_RULES_NAME "sdram"
+`define CHIP_RULES_CLOCK cycle
+`include "chip_rules.svh"
 
   // Sparse storage, indexed by word {row, bank, column}
 `ifdef __ICARUS__
@@ -146,14 +141,7 @@ module sdram_model #(
     end
     for (int i = 0; i < 16; i++) schedule_edge[i] = -1;
     clear_memory();
-    errors = 0;
-    first_error = "";
-    last_error = "";
-`ifdef __ICARUS__
-    rules_broken = "";
-`else
-    rule_hits.delete();
-`endif
+    forget_rules();
     phase = POWER_UP;
     initialised = 1'b0;
     initialisations = 0;
@@ -180,40 +168,6 @@ module sdram_model #(
     write_active = 1'b0;
     write_start = -1000000;
   endtask
-
-  // Report a broken rule with its time
-  function automatic void violation(input string rule, input string detail);
-    string message;
-    message = $sformatf("%s: %s (clock %0d)", rule, detail, cycle);
-    errors = errors + 1;
-`ifdef __ICARUS__
-    if (errors < 64) rules_broken = {rules_broken, rule, ";"};
-`else
-    if (!rule_hits.exists(rule)) rule_hits[rule] = 0;
-    rule_hits[rule] = rule_hits[rule] + 1;
-`endif
-    if (errors == 1) first_error = message;
-    last_error = message;
-    $display("%t sdram ERROR %s", $realtime, message);
-    if (stop_on_error) $error("sdram rule broken: %s", message);
-  endfunction
-
-  // A rule broken at least once, by name
-  function automatic bit broke(input string rule);
-`ifdef __ICARUS__
-    string key;
-    key = {rule, ";"};
-    for (int i = 0; i + key.len() <= rules_broken.len(); i++)
-      if (rules_broken.substr(i, i + key.len() - 1) == key && (i == 0 || rules_broken[i - 1] == ";")) return 1'b1;
-    return 1'b0;
-`else
-    return rule_hits.exists(rule);
-`endif
-  endfunction
-
-  function automatic void note(input string message);
-    if (verbose) $display("%t sdram: %s", $realtime, message);
-  endfunction
 
   // Word index of a bank, row and column
   function automatic int unsigned word_index(input logic [1:0] bank, input logic [12:0] row,

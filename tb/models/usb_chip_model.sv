@@ -56,18 +56,8 @@ module usb_chip_model #(
   int      send_buffer_bytes = SEND_BUFFER_BYTES;
   int      host_byte_ps = HOST_BYTE_PS;
   longint  response_timeout_ps = 200_000_000;
-  bit      stop_on_error = 1'b0;
-  bit      verbose = 1'b0;
 
   // Counts
-  int      errors = 0;
-  string   first_error = "";
-  string   last_error = "";
-`ifdef __ICARUS__
-  string   rules_broken = "";
-`else
-  int      rule_hits [string];
-`endif
   longint  clocks = 0;
   longint  bytes_to_engine = 0;
   longint  bytes_from_engine = 0;
@@ -76,6 +66,11 @@ module usb_chip_model #(
   int      requests = 0;
   int      responses = 0;
   int      pauses = 0;
+
+  // Rule reports
+`define CHIP_RULES_NAME "usb"
+`define CHIP_RULES_CLOCK clocks
+`include "chip_rules.svh"
 
   // Buffers: host to chip (pending, with the time each byte may leave the
   // host), chip to engine, engine to chip, and the expected responses
@@ -107,39 +102,6 @@ module usb_chip_model #(
     usb_rxf_n = 1'b1;
     usb_txe_n = 1'b1;
   end
-
-  function automatic void violation(input string rule, input string detail);
-    string message;
-    message = $sformatf("%s: %s (clock %0d)", rule, detail, clocks);
-    errors = errors + 1;
-`ifdef __ICARUS__
-    if (errors < 64) rules_broken = {rules_broken, rule, ";"};
-`else
-    if (!rule_hits.exists(rule)) rule_hits[rule] = 0;
-    rule_hits[rule] = rule_hits[rule] + 1;
-`endif
-    if (errors == 1) first_error = message;
-    last_error = message;
-    $display("%t usb ERROR %s", $realtime, message);
-    if (stop_on_error) $error("usb rule broken: %s", message);
-  endfunction
-
-  // A rule broken at least once, by name
-  function automatic bit broke(input string rule);
-`ifdef __ICARUS__
-    string key;
-    key = {rule, ";"};
-    for (int i = 0; i + key.len() <= rules_broken.len(); i++)
-      if (rules_broken.substr(i, i + key.len() - 1) == key && (i == 0 || rules_broken[i - 1] == ";")) return 1'b1;
-    return 1'b0;
-`else
-    return rule_hits.exists(rule);
-`endif
-  endfunction
-
-  function automatic void note(input string message);
-    if (verbose) $display("%t usb: %s", $realtime, message);
-  endfunction
 
   // The engine's outputs as they were one setup time before the edge
   logic [2:0] setup_sample = 3'b111;
@@ -431,14 +393,7 @@ module usb_chip_model #(
   // Forget every violation and count, and empty every buffer
   task automatic restart();
     purge();
-    errors = 0;
-    first_error = "";
-    last_error = "";
-`ifdef __ICARUS__
-    rules_broken = "";
-`else
-    rule_hits.delete();
-`endif
+    forget_rules();
     bytes_to_engine = 0;
     bytes_from_engine = 0;
     bytes_to_host = 0;

@@ -10,11 +10,11 @@ CONTROL_SOURCES := rtl/pkg/engine_pkg.sv \
 	tb/cells/ecp5_cells.sv tb/models/sdram_model.sv tb/models/usb_chip_model.sv $(CONTROL_UNIT)/control_tb.sv
 
 CONTROL_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	--timescale 1ps/1ps -Irtl/pkg
+	--timescale 1ps/1ps -Irtl/pkg -Itb/models
 
 .PHONY: unit-control
 
-$(CONTROL_BUILD)/obj/Vcontrol_tb: $(CONTROL_SOURCES) $(CONTROL_UNIT)/unit.mk
+$(CONTROL_BUILD)/obj/Vcontrol_tb: $(CONTROL_SOURCES) tb/models/chip_rules.svh $(CONTROL_UNIT)/unit.mk
 	@echo "unit-control: building control_tb"
 	@mkdir -p $(CONTROL_BUILD)
 	@verilator $(CONTROL_VERILATOR_FLAGS) --top-module control_tb -Mdir $(CONTROL_BUILD)/obj $(CONTROL_SOURCES) \

@@ -29,19 +29,19 @@ usb_chip_model_test_FLAGS := -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 .SECONDEXPANSION:
 
 # The SDRAM self-test again under Icarus, where X and Z reach the pins
-$(MODELS_BUILD)/sdram_model_icarus/run: $(sdram_model_icarus_SOURCES)
+$(MODELS_BUILD)/sdram_model_icarus/run: $(sdram_model_icarus_SOURCES) tb/models/chip_rules.svh
 	@echo "unit-models: building sdram_model_icarus"
 	@mkdir -p $(MODELS_BUILD)/sdram_model_icarus
-	iverilog -g2012 -s sdram_model_test -o $(MODELS_BUILD)/sdram_model_icarus/test.vvp $(sdram_model_icarus_SOURCES) \
+	iverilog -g2012 -Itb/models -s sdram_model_test -o $(MODELS_BUILD)/sdram_model_icarus/test.vvp $(sdram_model_icarus_SOURCES) \
 	  > $(MODELS_BUILD)/sdram_model_icarus/build.log 2>&1 || { cat $(MODELS_BUILD)/sdram_model_icarus/build.log; exit 1; }
 	@printf '#!/bin/sh\nexec vvp -n %s\n' $(abspath $(MODELS_BUILD)/sdram_model_icarus/test.vvp) > $@
 	@chmod +x $@
 
 # Build each test
-$(MODELS_BUILD)/%/run: $$(%_SOURCES) tb/unit/common/unit_harness.svh
+$(MODELS_BUILD)/%/run: $$(%_SOURCES) tb/unit/common/unit_harness.svh tb/models/chip_rules.svh
 	@echo "unit-models: building $*"
 	@mkdir -p $(MODELS_BUILD)/$*
-	$(MODELS_VERILATOR) -Itb/unit/common $($*_FLAGS) --top-module $* -Mdir $(MODELS_BUILD)/$* -o run $($*_SOURCES) > $(MODELS_BUILD)/$*/build.log 2>&1 \
+	$(MODELS_VERILATOR) -Itb/unit/common -Itb/models $($*_FLAGS) --top-module $* -Mdir $(MODELS_BUILD)/$* -o run $($*_SOURCES) > $(MODELS_BUILD)/$*/build.log 2>&1 \
 	  || { cat $(MODELS_BUILD)/$*/build.log; exit 1; }
 
 # Run every test and count the checks; a test that cannot build or run, or

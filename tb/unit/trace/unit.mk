@@ -10,11 +10,11 @@ TRACE_SOURCES := rtl/pkg/engine_pkg.sv \
 	$(TRACE_UNIT)/trace_tb.sv
 
 TRACE_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	--timescale 1ps/1ps -Irtl/pkg
+	--timescale 1ps/1ps -Irtl/pkg -Itb/models
 
 .PHONY: unit-trace
 
-$(TRACE_BUILD)/obj/Vtrace_tb: $(TRACE_SOURCES) $(TRACE_UNIT)/unit.mk
+$(TRACE_BUILD)/obj/Vtrace_tb: $(TRACE_SOURCES) tb/models/chip_rules.svh $(TRACE_UNIT)/unit.mk
 	@echo "unit-trace: building trace_tb"
 	@mkdir -p $(TRACE_BUILD)
 	@verilator $(TRACE_VERILATOR_FLAGS) --top-module trace_tb -Mdir $(TRACE_BUILD)/obj $(TRACE_SOURCES) \
