@@ -27,27 +27,7 @@ module tb_backend_link_tx;
 
   backend_link_tx dut (.*);
 
-  int passed = 0;
-  int failed = 0;
-  int errors = 0;
-
-  task automatic check(input bit condition, input string message);
-    if (!condition) begin
-      errors++;
-      if (errors <= 10) $display("  error at %0t: %s", $time, message);
-    end
-  endtask
-
-  task automatic finish_test(input string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors)", name, errors);
-    end
-    errors = 0;
-  endtask
+  `include "unit_harness.svh"
 
   // Frame model from the specification, bit by bit
   function automatic logic [31:0] crc32_symbol(input logic [31:0] crc, input logic [43:0] symbol);
@@ -164,12 +144,12 @@ module tb_backend_link_tx;
     if (ignore) begin
       frame_left = 0;
     end else if (frame_left != 0) begin
-      check(expected.size() != 0, "symbol beyond the model");
+      group_check(expected.size() != 0, "symbol beyond the model");
       if (expected.size() != 0) begin
         logic [43:0] want;
         want = expected.pop_front();
-        check(line === want, $sformatf("frame %0d symbol %0d: got %h want %h",
-                                       frames_checked, in_frame, line, want));
+        group_check(line === want, $sformatf("frame %0d symbol %0d: got %h want %h",
+                                             frames_checked, in_frame, line, want));
       end
       in_frame++;
       frame_left--;
@@ -180,9 +160,9 @@ module tb_backend_link_tx;
       end
     end else if (line[43:36] == 8'hFB) begin
       if (seen_frame_end) idle_between.push_back(idle_run);
-      check(expected.size() != 0, "unexpected frame start");
+      group_check(expected.size() != 0, "unexpected frame start");
       if (expected.size() != 0) begin
-        check(line === expected[0], $sformatf("start %h, want %h", line, expected[0]));
+        group_check(line === expected[0], $sformatf("start %h, want %h", line, expected[0]));
         frame_left = (expected[0][35:32] == 4'd1) ? 747 : 2;
         void'(expected.pop_front());
       end
@@ -190,10 +170,10 @@ module tb_backend_link_tx;
       training_run = 0;
     end else if (line === TRAINING || line === MARKER) begin
       training_symbols++;
-      check(allow_training, "training outside the allowed interval");
+      group_check(allow_training, "training outside the allowed interval");
       if (line === MARKER) begin
-        check(training_run < 0 || training_run == 6,
-              $sformatf("lane marker after %0d training patterns", training_run));
+        group_check(training_run < 0 || training_run == 6,
+                    $sformatf("lane marker after %0d training patterns", training_run));
         training_run = 0;
       end else if (training_run >= 0) begin
         training_run++;
@@ -203,7 +183,7 @@ module tb_backend_link_tx;
       idle_run++;
       training_run = 0;
     end else if (!tx_reset) begin
-      check(0, $sformatf("unknown symbol %h", line));
+      group_check(0, $sformatf("unknown symbol %h", line));
     end
   end
 
@@ -224,9 +204,9 @@ module tb_backend_link_tx;
     $display("backend_link_tx unit test");
 
     // CRC-32 check values
-    check(crc32_symbol(32'hFFFF_FFFF, 44'h000_0000_0000) == 32'h620F_CF1C, "CRC-32 of zero symbol");
-    check(crc32_symbol(32'hFFFF_FFFF, 44'h123_4567_89AB) == 32'h9852_1C77, "CRC-32 of 0x123_4567_89AB");
-    finish_test("model CRC-32 matches the specification check values");
+    group_check(crc32_symbol(32'hFFFF_FFFF, 44'h000_0000_0000) == 32'h620F_CF1C, "CRC-32 of zero symbol");
+    group_check(crc32_symbol(32'hFFFF_FFFF, 44'h123_4567_89AB) == 32'h9852_1C77, "CRC-32 of 0x123_4567_89AB");
+    close_group("model CRC-32 matches the specification check values");
 
     // Training until lock, with frames waiting
     repeat (4) @(posedge core_clk);
@@ -237,17 +217,17 @@ module tb_backend_link_tx;
     wait_symbols(5);
     ignore = 0;
     wait_symbols(395);
-    check(frames_checked == 0, "frame sent frames_before lock");
-    check(training_symbols >= 385, $sformatf("only %0d training symbols frames_before lock", training_symbols));
-    finish_test("training blocks only, until the credit receiver locks");
+    group_check(frames_checked == 0, "frame sent frames_before lock");
+    group_check(training_symbols >= 385, $sformatf("only %0d training symbols frames_before lock", training_symbols));
+    close_group("training blocks only, until the credit receiver locks");
 
     credit_locked = 1'b1;
     wait_symbols(20);
     allow_training = 0;
     wait_drained(5000);
-    check(frames_checked == 2, $sformatf("%0d frames checked, want 2", frames_checked));
-    check(expected.size() == 0, "model symbols left over");
-    finish_test("abort frame and data frame symbol by symbol");
+    group_check(frames_checked == 2, $sformatf("%0d frames checked, want 2", frames_checked));
+    group_check(expected.size() == 0, "model symbols left over");
+    close_group("abort frame and data frame symbol by symbol");
 
     // Random frames with gaps in the stream
     gap_percent = 30;
@@ -256,9 +236,9 @@ module tb_backend_link_tx;
                   1'($urandom), i % 4);
     queue_frame(3, 0, 16'h0, 8'h0, 0, 0);
     wait_drained(20000);
-    check(frames_checked == 15, $sformatf("%0d frames checked, want 15", frames_checked));
-    check(expected.size() == 0, "model symbols left over");
-    finish_test("random data, abort and restart frames");
+    group_check(frames_checked == 15, $sformatf("%0d frames checked, want 15", frames_checked));
+    group_check(expected.size() == 0, "model symbols left over");
+    close_group("random data, abort and restart frames");
 
     // A start beat of type 0 gives two training blocks in line, and the next
     // start symbol carries the replay field
@@ -272,11 +252,11 @@ module tb_backend_link_tx;
       replay_field = 0;
       wait_drained(5000);
       allow_training = 0;
-      check(training_symbols - training_before == 14,
-            $sformatf("%0d training symbols, want 14", training_symbols - training_before));
-      check(frames_checked == 16, $sformatf("%0d frames checked, want 16", frames_checked));
+      group_check(training_symbols - training_before == 14,
+                  $sformatf("%0d training symbols, want 14", training_symbols - training_before));
+      group_check(frames_checked == 16, $sformatf("%0d frames checked, want 16", frames_checked));
     end
-    finish_test("training request gives two blocks, start symbol carries the replay field");
+    close_group("training request gives two blocks, start symbol carries the replay field");
 
     // Back to back at full rate
     gap_percent = 0;
@@ -289,14 +269,14 @@ module tb_backend_link_tx;
       start_symbol = symbol_count;
       wait_drained(20000);
       elapsed = symbol_count - start_symbol;
-      check(frames_checked == 32, $sformatf("%0d frames checked, want 32", frames_checked));
-      check(idle_between.size() == 15, $sformatf("%0d gaps measured", idle_between.size()));
+      group_check(frames_checked == 32, $sformatf("%0d frames checked, want 32", frames_checked));
+      group_check(idle_between.size() == 15, $sformatf("%0d gaps measured", idle_between.size()));
       foreach (idle_between[i])
-        check(idle_between[i] == 0, $sformatf("gap of %0d idle symbols", idle_between[i]));
+        group_check(idle_between[i] == 0, $sformatf("gap of %0d idle symbols", idle_between[i]));
       $display("  16 frames in %0d symbols, %0d idle between frames after the first",
                elapsed, idle_between.sum());
     end
-    finish_test("frames back to back with no idle symbol");
+    close_group("frames back to back with no idle symbol");
 
     // Lock lost in mid frame: the frame finishes, then training
     for (int i = 0; i < 3; i++) queue_frame(1, 1, 16'hA000 + 16'(i), 8'(i), 0, 3);
@@ -308,13 +288,13 @@ module tb_backend_link_tx;
       int frames_before;
       frames_before = frames_checked;
       wait_symbols(2000);
-      check(frames_checked == frames_before + 1, $sformatf("%0d frames finished after lock loss", frames_checked - frames_before));
-      check(training_symbols > 0, "no training after lock loss");
+      group_check(frames_checked == frames_before + 1, $sformatf("%0d frames finished after lock loss", frames_checked - frames_before));
+      group_check(training_symbols > 0, "no training after lock loss");
       credit_locked = 1'b1;
       wait_drained(5000);
-      check(frames_checked == frames_before + 3, "frames after relock");
+      group_check(frames_checked == frames_before + 3, "frames after relock");
     end
-    finish_test("lock loss lets the frame finish, trains, then resumes");
+    close_group("lock loss lets the frame finish, trains, then resumes");
 
     // Core reset in mid traffic, then traffic again
     allow_training = 0;
@@ -336,24 +316,21 @@ module tb_backend_link_tx;
       queue_frame(2, 0, 16'h7777, 8'd1, 0, 0);
       queue_frame(1, 1, 16'h8888, 8'd0, 1, 3);
       wait_drained(5000);
-      check(frames_checked == frames_before + 2, "frames after core reset");
-      check(expected.size() == 0, "model symbols left over");
+      group_check(frames_checked == frames_before + 2, "frames after core reset");
+      group_check(expected.size() == 0, "model symbols left over");
     end
-    finish_test("core reset in mid frame, then frames again");
+    close_group("core reset in mid frame, then frames again");
 
-    check(bad_clock == 0, $sformatf("%0d symbols with a bad forwarded clock", bad_clock));
-    check(underrun == 0, "gearbox underrun");
-    finish_test("forwarded clock pattern and no underrun");
+    group_check(bad_clock == 0, $sformatf("%0d symbols with a bad forwarded clock", bad_clock));
+    group_check(underrun == 0, "gearbox underrun");
+    close_group("forwarded clock pattern and no underrun");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish(0);
+    finish_test();
   end
 
   initial begin
     #20ms;
-    $display("timeout");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish(0);
+    abandon_test("FAIL tb_backend_link_tx timed out at 20 ms");
   end
 
 endmodule

@@ -54,26 +54,13 @@ module tb_backend_replay;
     .credit_rx_reset      (credit_rx_reset)
   );
 
+  `include "unit_harness.svh"
+
   // Core side of the drain arbiter
-  logic [1:0]        unit_valid = '0;
-  logic [1:0]        unit_ready;
-  logic [1:0][2:0]   unit_slot = '0;
-  logic [1:0][4:0]   unit_command = '0;
-  logic [1:0][15:0]  unit_cid = '0;
-  logic [1:0][9:0]   unit_index = '0;
-  logic [1:0]        unit_last = '0;
-  logic [1:0]        buffer_read_enable;
-  logic [1:0][2:0]   buffer_read_slot;
-  logic [1:0][7:0]   buffer_read_beat;
-  logic [1:0][127:0] buffer_read_data;
-  logic [1:0]        slot_release_valid;
-  logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_acked_valid;
-  logic [1:0][4:0]   unit_acked_command;
+  `include "drain_bench.svh"
+
   logic [1:0]        withdraw_valid = '0;
   logic [1:0][4:0]   withdraw_command = '0;
-  logic [1:0]        withdraw_done;
-  logic [1:0]        withdraw_sent;
 
 `ifdef REFERENCE_BACKEND
   // Reference back end in place of the RTL, for the testbench's own planted faults
@@ -153,74 +140,35 @@ module tb_backend_replay;
     .credit_clock(backend_credit_clock), .credit_data(backend_credit_data)
   );
 
-  int passed = 0;
-  int failed = 0;
-  int errors = 0;
-
-  task automatic check(input bit condition, input string message);
-    if (!condition) begin
-      errors++;
-      if (errors <= 10) $display("  error at %0t: %s", $time, message);
-    end
-  endtask
-
-  task automatic finish_test(input string name);
-    if (errors == 0 && flash.errors == flash_errors) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors, %0d flash errors: %s)", name, errors, flash.errors - flash_errors,
-               flash.last_error);
-    end
-    errors = 0;
-    flash_errors = flash.errors;
-  endtask
-
+  // Close a group with the flash model's errors since the last one counted in it
   int flash_errors = 0;
 
-  // Payload of a unit, a hash of where it belongs
-  function automatic logic [127:0] beat_value(input int port, input logic [15:0] cid,
-                                              input int index, input int beat);
-    logic [31:0] seed;
-    logic [127:0] value;
-    seed = {cid, 8'(index), 8'(beat)} ^ (port << 31);
-    for (int i = 0; i < 4; i++) begin
-      seed = seed * 32'h9E37_79B1 + 32'h7F4A_7C15;
-      value[32*i +: 32] = seed ^ (seed >> 15);
-    end
-    return value;
+  function automatic void finish_group(input string name);
+    group_check(flash.errors == flash_errors, $sformatf("%0d flash errors: %s", flash.errors - flash_errors,
+                                                        flash.last_error));
+    flash_errors = flash.errors;
+    close_group(name);
   endfunction
 
-  // Write buffers with their two-clock read and slot ownership
-  logic [127:0] buffer [2][8][256];
-  logic [127:0] read_stage [2];
-  bit           slot_owned [2][8];
+  // Slot contents and releases
   int           slot_cid [2][8];
   int           slot_unit [2][8];
-  int           slots_free [2][$];
   int           released [2];
   bit           withdrawn [2][int];
   int           withdrawals_done [2];
 
-  for (genvar port = 0; port < 2; port++) begin : buffer_model
-    always @(posedge core_clk) begin
-      read_stage[port] <= buffer_read_enable[port]
-                        ? buffer[port][buffer_read_slot[port]][buffer_read_beat[port]] : 'x;
-      buffer_read_data[port] <= read_stage[port];
-    end
-
-    // Release a slot only once, and only after its frame was acknowledged
+  // Release a slot only once, and only after its frame was acknowledged
+  for (genvar port = 0; port < 2; port++) begin : release_check
     always @(posedge core_clk) begin
       if (slot_release_valid[port]) begin
         int slot;
         slot = slot_release_index[port];
-        check(slot_owned[port][slot], $sformatf("port %0d slot %0d released but not owned", port, slot));
+        group_check(slot_owned[port][slot], $sformatf("port %0d slot %0d released but not owned", port, slot));
         if (!withdrawn[port].exists(slot_cid[port][slot]) ||
             flash.frame_accepted(port, slot_cid[port][slot], slot_unit[port][slot]))
-          check(flash.frame_acknowledged(port, slot_cid[port][slot], slot_unit[port][slot]),
-                $sformatf("port %0d slot %0d released before CID %h unit %0d was acknowledged", port, slot,
-                          slot_cid[port][slot], slot_unit[port][slot]));
+          group_check(flash.frame_acknowledged(port, slot_cid[port][slot], slot_unit[port][slot]),
+                      $sformatf("port %0d slot %0d released before CID %h unit %0d was acknowledged", port, slot,
+                                slot_cid[port][slot], slot_unit[port][slot]));
         slot_owned[port][slot] = 0;
         for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = {4{32'hDEAD_BEEF}};
         slots_free[port].push_back(slot);
@@ -270,7 +218,7 @@ module tb_backend_replay;
     slot_owned[port][slot] = 1;
     slot_cid[port][slot] = cid;
     slot_unit[port][slot] = index;
-    for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = beat_value(port, cid, index, beat);
+    for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = beat_value(port, cid, 10'(index), beat);
     handed_off[port]++;
 `ifdef REFERENCE_BACKEND
     reference.take_unit(port, slot, command, cid, index, last, buffer[port][slot]);
@@ -337,10 +285,10 @@ module tb_backend_replay;
           continue;
         end
         for (int b = 0; b < 4096; b++) begin
-          if (b % 16 == 0) beat = beat_value(port, 16'(cid), unit, b / 16);
+          if (b % 16 == 0) beat = beat_value(port, 16'(cid), 10'(unit), b / 16);
           if (payload[b] !== beat[8 * (b % 16) +: 8]) begin
-            check(0, $sformatf("port %0d CID %h unit %0d byte %0d is %h, expected %h", port, cid, unit, b,
-                               payload[b], beat[8 * (b % 16) +: 8]));
+            group_check(0, $sformatf("port %0d CID %h unit %0d byte %0d is %h, expected %h", port, cid, unit, b,
+                                     payload[b], beat[8 * (b % 16) +: 8]));
             break;
           end
         end
@@ -358,12 +306,12 @@ module tb_backend_replay;
     while ((accepted_units[0] < planned[0] || accepted_units[1] < planned[1] ||
             released[0] < planned[0] || released[1] < planned[1]) && $realtime - start < limit_us * US)
       #(US);
-    check(accepted_units[0] == planned[0] && accepted_units[1] == planned[1],
-          $sformatf("units accepted %0d and %0d of %0d and %0d", accepted_units[0], accepted_units[1],
-                    planned[0], planned[1]));
-    check(released[0] == planned[0] && released[1] == planned[1],
-          $sformatf("slots released %0d and %0d of %0d and %0d", released[0], released[1], planned[0],
-                    planned[1]));
+    group_check(accepted_units[0] == planned[0] && accepted_units[1] == planned[1],
+                $sformatf("units accepted %0d and %0d of %0d and %0d", accepted_units[0], accepted_units[1],
+                          planned[0], planned[1]));
+    group_check(released[0] == planned[0] && released[1] == planned[1],
+                $sformatf("slots released %0d and %0d of %0d and %0d", released[0], released[1], planned[0],
+                          planned[1]));
   endtask
 
   task automatic traffic(input logic [15:0] cid, input int units_a, input int units_b);
@@ -378,9 +326,7 @@ module tb_backend_replay;
   // Fail a run that stops making progress
   initial begin
     #(longint'(3000) * US);
-    $display("FAIL tb_backend_replay timed out at 3 ms");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    abandon_test("FAIL tb_backend_replay timed out at 3 ms");
   end
 
   initial begin
@@ -399,18 +345,18 @@ module tb_backend_replay;
 
     // Restart handshake
     while (flash.restarts == 0 && $realtime < 400.0 * US) #(US);
-    check(flash.restarts == 1, $sformatf("%0d restarts accepted by 400 us", flash.restarts));
+    group_check(flash.restarts == 1, $sformatf("%0d restarts accepted by 400 us", flash.restarts));
     #(2 * US);
-    check(flash.restart_frames_on_wire == 2, $sformatf("%0d restart frames sent, expected 2", flash.restart_frames_on_wire));
+    group_check(flash.restart_frames_on_wire == 2, $sformatf("%0d restart frames sent, expected 2", flash.restart_frames_on_wire));
     if (flash.restart_times.size() >= 2) begin
       gap = (flash.restart_times[1] - flash.restart_times[0]) / US;
-      check(gap >= ACK_TIMEOUT_US - 0.5 && gap <= ACK_TIMEOUT_US + 8.0,
-            $sformatf("second restart frame %0.1f us after the lost one, expected the acknowledgement timeout", gap));
+      group_check(gap >= ACK_TIMEOUT_US - 0.5 && gap <= ACK_TIMEOUT_US + 8.0,
+                  $sformatf("second restart frame %0.1f us after the lost one, expected the acknowledgement timeout", gap));
     end
     traffic(16'h0100, 3, 3);
     wait_delivered(200);
-    check(flash.restart_frames_on_wire == 2 && flash.replays == 0, "no further restart frame, no replay");
-    finish_test("restart frame sent again after the timeout, then data in sequence from number 1");
+    group_check(flash.restart_frames_on_wire == 2 && flash.replays == 0, "no further restart frame, no replay");
+    finish_group("restart frame sent again after the timeout, then data in sequence from number 1");
 
     // Rejection count
     replays = flash.replays;
@@ -418,10 +364,10 @@ module tb_backend_replay;
     flash.flip_frames.push_back(flash.data_frames_on_wire + 3);
     traffic(16'h0200, 6, 6);
     wait_delivered(400);
-    check(flash.replays == replays + 1 && flash.timeout_replays == timeouts,
-          $sformatf("%0d replays, %0d on timeout, expected one on the rejection count",
-                    flash.replays - replays, flash.timeout_replays - timeouts));
-    finish_test("a rejection count change replays every unacknowledged frame, oldest first");
+    group_check(flash.replays == replays + 1 && flash.timeout_replays == timeouts,
+                $sformatf("%0d replays, %0d on timeout, expected one on the rejection count",
+                          flash.replays - replays, flash.timeout_replays - timeouts));
+    finish_group("a rejection count change replays every unacknowledged frame, oldest first");
 
     // Timeout on a lone frame
     replays = flash.replays;
@@ -429,22 +375,22 @@ module tb_backend_replay;
     flash.lose_starts.push_back(flash.data_frames_on_wire + 1);
     traffic(16'h0300, 1, 0);
     wait_delivered(200);
-    check(flash.timeout_replays == timeouts + 1, $sformatf("%0d timeout replays", flash.timeout_replays - timeouts));
+    group_check(flash.timeout_replays == timeouts + 1, $sformatf("%0d timeout replays", flash.timeout_replays - timeouts));
     if (flash.replay_times.size() > replays && flash.lost_times.size() >= 2) begin
       gap = (flash.replay_times[replays] - flash.lost_times[1]) / US;
-      check(gap >= ACK_TIMEOUT_US - 0.5 && gap <= ACK_TIMEOUT_US + FRAME_US + 2.0,
-            $sformatf("replay %0.1f us after the lost frame, expected the acknowledgement timeout", gap));
+      group_check(gap >= ACK_TIMEOUT_US - 0.5 && gap <= ACK_TIMEOUT_US + FRAME_US + 2.0,
+                  $sformatf("replay %0.1f us after the lost frame, expected the acknowledgement timeout", gap));
     end
-    finish_test("a frame whose start symbol is lost is replayed after the acknowledgement timeout");
+    finish_group("a frame whose start symbol is lost is replayed after the acknowledgement timeout");
 
     // Timer held during a replay behind a full frame FIFO
     timeouts = flash.timeout_replays;
     flash.flip_frames.push_back(flash.data_frames_on_wire + 2);
     traffic(16'h0400, 8, 8);
     wait_delivered(600);
-    check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays during an ordinary replay",
-                                                       flash.timeout_replays - timeouts));
-    finish_test("the timer restarts at the replay and holds while it is queued or running");
+    group_check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays during an ordinary replay",
+                                                             flash.timeout_replays - timeouts));
+    finish_group("the timer restarts at the replay and holds while it is queued or running");
 
     // Timer held while the credit receiver is out of lock. The acknowledgement
     // stays put for 40 us around a 26 us loss of lock, so only a timer that
@@ -458,11 +404,11 @@ module tb_backend_replay;
     flash.drop_start.push_back($realtime + 4.0 * US);
     flash.drop_count.push_back(200);
     wait_delivered(600);
-    check(flash.retraining_blocks >= blocks + 2, $sformatf("%0d training blocks while out of lock",
-                                                           flash.retraining_blocks - blocks));
-    check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays across 26 us out of lock",
-                                                       flash.timeout_replays - timeouts));
-    finish_test("the timer holds while the transmitter trains");
+    group_check(flash.retraining_blocks >= blocks + 2, $sformatf("%0d training blocks while out of lock",
+                                                                 flash.retraining_blocks - blocks));
+    group_check(flash.timeout_replays == timeouts, $sformatf("%0d timeout replays across 26 us out of lock",
+                                                             flash.timeout_replays - timeouts));
+    finish_group("the timer holds while the transmitter trains");
 
     // Acknowledgement held for two timeouts and the replay between them. The
     // second timeout may only follow the first replay by the timeout, because
@@ -476,17 +422,17 @@ module tb_backend_replay;
     flash.ack_hold_end.push_back($realtime + 190.0 * US);
     traffic(16'h0600, 8, 8);
     wait_delivered(800);
-    check(flash.timeout_replays >= timeouts + 2 && flash.duplicates > 0,
-          $sformatf("%0d timeout replays and %0d duplicates", flash.timeout_replays - timeouts, flash.duplicates));
-    check(flash.data_frames_on_wire - frames <= 16 + 3 * 16,
-          $sformatf("%0d data frames for 16 units", flash.data_frames_on_wire - frames));
+    group_check(flash.timeout_replays >= timeouts + 2 && flash.duplicates > 0,
+                $sformatf("%0d timeout replays and %0d duplicates", flash.timeout_replays - timeouts, flash.duplicates));
+    group_check(flash.data_frames_on_wire - frames <= 16 + 3 * 16,
+                $sformatf("%0d data frames for 16 units", flash.data_frames_on_wire - frames));
     if (flash.replay_times.size() >= replays + 2) begin
       gap = (flash.replay_times[replays + 1] - flash.replay_times[replays]) / US;
-      check(gap >= (flash.replay_sizes[replays] - 2) * FRAME_US + ACK_TIMEOUT_US - 2.0,
-            $sformatf("second timeout replay %0.1f us after a replay of %0d frames", gap, flash.replay_sizes[replays]));
+      group_check(gap >= (flash.replay_sizes[replays] - 2) * FRAME_US + ACK_TIMEOUT_US - 2.0,
+                  $sformatf("second timeout replay %0.1f us after a replay of %0d frames", gap, flash.replay_sizes[replays]));
       $display("  second timeout replay %0.1f us after a replay of %0d frames", gap, flash.replay_sizes[replays]);
     end
-    finish_test("the timer holds during a replay, and duplicates release nothing twice");
+    finish_group("the timer holds during a replay, and duplicates release nothing twice");
 
     // Four replays without progress
     blocks = flash.retraining_blocks;
@@ -494,10 +440,10 @@ module tb_backend_replay;
     flash.reject_times = 5;
     traffic(16'h0700, 4, 0);
     wait_delivered(600);
-    check(flash.forced_rejections >= 5 && flash.retraining_blocks >= blocks + 2,
-          $sformatf("%0d forced rejections, %0d training blocks", flash.forced_rejections,
-                    flash.retraining_blocks - blocks));
-    finish_test("four replays without progress, two training blocks, then the fifth replay");
+    group_check(flash.forced_rejections >= 5 && flash.retraining_blocks >= blocks + 2,
+                $sformatf("%0d forced rejections, %0d training blocks", flash.forced_rejections,
+                          flash.retraining_blocks - blocks));
+    finish_group("four replays without progress, two training blocks, then the fifth replay");
 
     // Credit spent only on new frames
     flash.withhold = 1'b1;
@@ -505,11 +451,11 @@ module tb_backend_replay;
     flash.flip_frames.push_back(flash.data_frames_on_wire + 5);
     traffic(16'h0800, 12, 12);
     #(250 * US);
-    check(flash.published_freed == flash.data_frames,
-          $sformatf("engine stopped with %0d of %0d credits spent", flash.data_frames, flash.published_freed));
+    group_check(flash.published_freed == flash.data_frames,
+                $sformatf("engine stopped with %0d of %0d credits spent", flash.data_frames, flash.published_freed));
     flash.withhold = 1'b0;
     wait_delivered(600);
-    finish_test("a replayed data frame uses the credit that it already holds");
+    finish_group("a replayed data frame uses the credit that it already holds");
 
     // Corrupted abort frame
     flash.corrupt_aborts.push_back(flash.abort_frames_on_wire + 1);
@@ -521,17 +467,16 @@ module tb_backend_replay;
     wait_delivered(200);
     withdraw(0, 5'd3, 16'h0900, sent);
     #(60 * US);
-    check(sent && accepted_aborts[0] == 1 && flash.aborts_corrupted == 1,
-          $sformatf("withdrawal sent %0d, %0d abort frames accepted", sent, accepted_aborts[0]));
-    finish_test("a corrupted abort frame is replayed");
+    group_check(sent && accepted_aborts[0] == 1 && flash.aborts_corrupted == 1,
+                $sformatf("withdrawal sent %0d, %0d abort frames accepted", sent, accepted_aborts[0]));
+    finish_group("a corrupted abort frame is replayed");
 
     // End of run
     flash.final_check();
-    check(flash.all_buffers_free(), "flash side holds no buffer");
-    finish_test("end of run: every frame accepted and acknowledged, every fault injected");
+    group_check(flash.all_buffers_free(), "flash side holds no buffer");
+    finish_group("end of run: every frame accepted and acknowledged, every fault injected");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    finish_test();
   end
 
 endmodule

@@ -24,27 +24,7 @@ module tb_credit_rx;
 
   credit_rx dut (.*);
 
-  int passed = 0;
-  int failed = 0;
-  int errors = 0;
-
-  task automatic check(input bit condition, input string message);
-    if (!condition) begin
-      errors++;
-      if (errors <= 10) $display("  error at %0t: %s", $time, message);
-    end
-  endtask
-
-  task automatic finish_test(input string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors)", name, errors);
-    end
-    errors = 0;
-  endtask
+  `include "unit_harness.svh"
 
   // CRC-8 from the specification, polynomial 0x07, initial value 0, over
   // message bits 55:8
@@ -115,10 +95,10 @@ module tb_credit_rx;
     if (credit_locked) begin
       bit known = 0;
       foreach (counts_sent[i]) if (counts_sent[i] == credit_freed) known = 1;
-      check(known, $sformatf("core sees count %h, never sent", credit_freed));
-      check({credit_acknowledgement, credit_rejections, credit_restarts} == other_fields(credit_freed),
-            $sformatf("fields %h %h %h do not belong to count %h", credit_acknowledgement,
-                      credit_rejections, credit_restarts, credit_freed));
+      group_check(known, $sformatf("core sees count %h, never sent", credit_freed));
+      group_check({credit_acknowledgement, credit_rejections, credit_restarts} == other_fields(credit_freed),
+                  $sformatf("fields %h %h %h do not belong to count %h", credit_acknowledgement,
+                            credit_rejections, credit_restarts, credit_freed));
     end
 
   // Sampling point, in ns after the latest data transition
@@ -145,9 +125,9 @@ module tb_credit_rx;
     time loss_seen;
     $display("credit_rx unit test");
 
-    check(crc8({16'h0010, 32'h0}) == 8'h32, "CRC-8 of freed count 0x0010");
-    check(crc8({16'h1234, 12'h5A3, 8'h7F, 4'h9, 8'h00}) == 8'h2B, "CRC-8 of the second example");
-    finish_test("model CRC-8 matches the specification check value");
+    group_check(crc8({16'h0010, 32'h0}) == 8'h32, "CRC-8 of freed count 0x0010");
+    group_check(crc8({16'h1234, 12'h5A3, 8'h7F, 4'h9, 8'h00}) == 8'h2B, "CRC-8 of the second example");
+    close_group("model CRC-8 matches the specification check value");
 
     // Train on the pattern, then lock on messages
     set_count(16'd64);
@@ -155,40 +135,40 @@ module tb_credit_rx;
     core_reset   = 1'b0;
     credit_reset = 1'b0;
     #120us;
-    check(!credit_locked, "locked on the training pattern alone");
+    group_check(!credit_locked, "locked on the training pattern alone");
 
     // Switch to messages in mid window, at a tap inside the eye
     wait (dut.train_state == 3'd2 && dut.tap == 7'd40);
     #200ns;
     mode = SEND_MESSAGES;
     wait_lock(200, locked);
-    check(locked, "no lock within 200 us of messages");
-    check(credit_freed == 16'd64, $sformatf("count %0d, want 64", credit_freed));
+    group_check(locked, "no lock within 200 us of messages");
+    group_check(credit_freed == 16'd64, $sformatf("count %0d, want 64", credit_freed));
     $display("  delay tap %0d, sampling %.2f ns after the data edge", dut.lane.tap, sample_margin());
-    check(sample_margin() > 0.5 && sample_margin() < 1.5, "sampling point not near the eye centre");
-    finish_test("eye search on the training pattern, lock after good messages");
+    group_check(sample_margin() > 0.5 && sample_margin() < 1.5, "sampling point not near the eye centre");
+    close_group("eye search on the training pattern, lock after good messages");
 
     // Counts follow the flash side
     for (int i = 0; i < 20; i++) begin
       set_count(count + 16'($urandom_range(1, 5)));
       #($urandom_range(100, 2000) * 1ns);
-      check(credit_locked, "lock lost while counting");
+      group_check(credit_locked, "lock lost while counting");
     end
     #2us;
-    check(credit_freed == count, $sformatf("count %0d, want %0d", credit_freed, count));
+    group_check(credit_freed == count, $sformatf("count %0d, want %0d", credit_freed, count));
     set_count(16'hFFFE);
     #2us;
     set_count(16'h0003);
     #2us;
-    check(credit_freed == 16'h0003, "count does not wrap");
-    finish_test("cumulative count crosses to core_clk");
+    group_check(credit_freed == 16'h0003, "count does not wrap");
+    close_group("cumulative count crosses to core_clk");
 
     // Bad messages below the loss limit keep the lock and never show a count
     set_count(count + 16'd1);
     corrupt = 15;
     #20us;
-    check(credit_locked, "lock lost after 15 bad messages");
-    finish_test("15 bad messages in a row keep the lock");
+    group_check(credit_locked, "lock lost after 15 bad messages");
+    close_group("15 bad messages in a row keep the lock");
 
     // Credit lane lost: lock drops after 16 message times, then relocks on messages
     mode = SEND_NOTHING;
@@ -196,52 +176,49 @@ module tb_credit_rx;
     wait (!credit_locked);
     loss_seen = $time;
     $display("  lock dropped %0d ns after the lane stopped", (loss_seen - lost_at) / 1ns);
-    check(loss_seen - lost_at >= 15 * 128ns, "lock dropped before 16 message times");
-    check(loss_seen - lost_at <= 17 * 128ns + 200ns, "lock held too long after the lane stopped");
+    group_check(loss_seen - lost_at >= 15 * 128ns, "lock dropped before 16 message times");
+    group_check(loss_seen - lost_at <= 17 * 128ns + 200ns, "lock held too long after the lane stopped");
     #5us;
     mode = SEND_MESSAGES;
     set_count(count + 16'd7);
     wait_lock(200, locked);
-    check(locked, "no relock on messages");
+    group_check(locked, "no relock on messages");
     #1us;
-    check(credit_freed == count, "count after relock");
-    finish_test("credit lane loss and relock on messages alone");
+    group_check(credit_freed == count, "count after relock");
+    close_group("credit lane loss and relock on messages alone");
 
     // Another phase, and a reset of the credit domain alone
     credit_reset = 1'b1;
     extra_delay = 0.9;
     phase = 1.6;
     #100ns;
-    check(!credit_locked, "lock held through a credit domain reset");
+    group_check(!credit_locked, "lock held through a credit domain reset");
     mode = SEND_TRAINING;
     credit_reset = 1'b0;
     #120us;
     mode = SEND_MESSAGES;
     wait_lock(200, locked);
-    check(locked, "no relock after credit domain reset");
+    group_check(locked, "no relock after credit domain reset");
     #1us;
-    check(credit_freed == count, "count after credit domain reset");
+    group_check(credit_freed == count, "count after credit domain reset");
     $display("  delay tap %0d, sampling %.2f ns after the data edge", dut.lane.tap, sample_margin());
-    finish_test("credit domain reset alone, retrain at another phase");
+    close_group("credit domain reset alone, retrain at another phase");
 
     // Core reset alone: withheld until a fresh count arrives
     core_reset = 1'b1;
     repeat (2) @(posedge core_clk);
-    check(!credit_locked, "lock seen in core reset");
+    group_check(!credit_locked, "lock seen in core reset");
     core_reset = 1'b0;
     repeat (40) @(posedge core_clk);
-    check(credit_locked && credit_freed == count, "no count after core reset");
-    finish_test("core reset alone, count restored");
+    group_check(credit_locked && credit_freed == count, "no count after core reset");
+    close_group("core reset alone, count restored");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish(0);
+    finish_test();
   end
 
   initial begin
     #3ms;
-    $display("timeout");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish(0);
+    abandon_test("FAIL tb_credit_rx timed out at 3 ms");
   end
 
 endmodule

@@ -7,30 +7,16 @@ module tb_drain_arbiter;
   logic core_clk = 1'b0;
   always #10 core_clk = ~core_clk;
 
+  `include "unit_harness.svh"
+  `include "drain_bench.svh"
+
   logic              core_reset = 1'b1;
-  logic [1:0]        unit_valid = '0;
-  logic [1:0]        unit_ready;
-  logic [1:0][2:0]   unit_slot = '0;
-  logic [1:0][4:0]   unit_command = '0;
-  logic [1:0][15:0]  unit_cid = '0;
-  logic [1:0][9:0]   unit_index = '0;
-  logic [1:0]        unit_last = '0;
-  logic [1:0]        buffer_read_enable;
-  logic [1:0][2:0]   buffer_read_slot;
-  logic [1:0][7:0]   buffer_read_beat;
-  logic [1:0][127:0] buffer_read_data;
-  logic [1:0]        slot_release_valid;
-  logic [1:0][2:0]   slot_release_index;
-  logic [1:0]        unit_acked_valid;
-  logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid;
   logic [1:0][4:0]   withdraw_command;
   logic [1:0]        pulse_valid = '0;
   logic [1:0][4:0]   pulse_command = '0;
   logic [1:0]        held_valid = '0;
   logic [1:0][4:0]   held_command = '0;
-  logic [1:0]        withdraw_done;
-  logic [1:0]        withdraw_sent;
   logic              frame_valid;
   logic              frame_ready = 1'b1;
   logic [127:0]      frame_data;
@@ -103,55 +89,6 @@ module tb_drain_arbiter;
     end
   end
 
-  int passed = 0;
-  int failed = 0;
-  int errors = 0;
-
-  task automatic check(input bit condition, input string message);
-    if (!condition) begin
-      errors++;
-      if (errors <= 10) $display("  error at %0t: %s", $time, message);
-    end
-  endtask
-
-  task automatic finish_test(input string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors)", name, errors);
-    end
-    errors = 0;
-  endtask
-
-  // Payload of a unit, a hash of where it belongs
-  function automatic logic [127:0] beat_value(input int port, input logic [15:0] cid,
-                                              input logic [9:0] index, input int beat);
-    logic [31:0] seed;
-    logic [127:0] value;
-    seed = {cid, index[7:0], 8'(beat)} ^ (port << 31) ^ (32'(index[9:8]) << 29);
-    for (int i = 0; i < 4; i++) begin
-      seed = seed * 32'h9E37_79B1 + 32'h7F4A_7C15;
-      value[32*i +: 32] = seed ^ (seed >> 15);
-    end
-    return value;
-  endfunction
-
-  // Write buffers with their two-clock read and slot ownership
-  logic [127:0] buffer [2][8][256];
-  logic [127:0] read_stage [2];
-  bit           slot_owned [2][8];
-  int           slots_free [2][$];
-
-  for (genvar port = 0; port < 2; port++) begin : buffer_model
-    always @(posedge core_clk) begin
-      read_stage[port] <= buffer_read_enable[port]
-                        ? buffer[port][buffer_read_slot[port]][buffer_read_beat[port]] : 'x;
-      buffer_read_data[port] <= read_stage[port];
-    end
-  end
-
   // Units handed off and not yet seen on the frame stream
   typedef struct {
     int          port;
@@ -202,7 +139,7 @@ module tb_drain_arbiter;
       if (slot_release_valid[port]) begin
         int slot;
         slot = slot_release_index[port];
-        check(slot_owned[port][slot], $sformatf("port %0d slot %0d released but not owned", port, slot));
+        group_check(slot_owned[port][slot], $sformatf("port %0d slot %0d released but not owned", port, slot));
         slot_owned[port][slot] = 0;
         for (int beat = 0; beat < 256; beat++) buffer[port][slot][beat] = {4{32'hDEAD_BEEF}};
         slots_free[port].push_back(slot);
@@ -228,29 +165,29 @@ module tb_drain_arbiter;
     frame_ready <= $urandom_range(99) < ready_percent;
     if (frame_valid && frame_ready) begin
       if (frame_sop) begin
-        check(beat_count < 0, "start beat inside a frame");
+        group_check(beat_count < 0, "start beat inside a frame");
         header     = frame_data[43:0];
         frame_port = header[43];
-        check(frame_data[127:52] == '0, "start beat bits above the replay field are not zero");
+        group_check(frame_data[127:52] == '0, "start beat bits above the replay field are not zero");
         if (frame_data[47:44] == 4'd0) begin
-          check(frame_eop && frame_data[51:0] == '0, "training request not a bare start beat");
+          group_check(frame_eop && frame_data[51:0] == '0, "training request not a bare start beat");
         end else if (frame_data[47:44] == 4'd3) begin
-          check(frame_eop && header == '0, "restart frame not a bare start beat");
+          group_check(frame_eop && header == '0, "restart frame not a bare start beat");
         end else if (frame_data[47:44] == 4'd2) begin
-          check(header[3:0] == '0, "reserved abort header bits set");
-          check(frame_eop, "abort frame longer than its start beat");
+          group_check(header[3:0] == '0, "reserved abort header bits set");
+          group_check(frame_eop, "abort frame longer than its start beat");
           abort_frames[frame_port]++;
           last_abort[frame_port] = header;
         end else begin
-          check(frame_data[47:44] == 4'd1, $sformatf("frame type %0d", frame_data[47:44]));
-          check(!frame_eop, "data frame ends at its start beat");
-          check(header[14] == 1'b0 && header[2:0] == '0, "reserved header bits set");
+          group_check(frame_data[47:44] == 4'd1, $sformatf("frame type %0d", frame_data[47:44]));
+          group_check(!frame_eop, "data frame ends at its start beat");
+          group_check(header[14] == 1'b0 && header[2:0] == '0, "reserved header bits set");
         end
         if (frame_data[47:44] == 4'd1 && first_sent.exists(int'(header[42:31]))
             && first_sent[int'(header[42:31])].cid == header[30:15]
             && first_sent[int'(header[42:31])].index == header[13:4]) begin
           current = first_sent[int'(header[42:31])];
-          check(current.last == header[3], "replayed frame changed its last-unit flag");
+          group_check(current.last == header[3], "replayed frame changed its last-unit flag");
           replayed_frames++;
           beat_count = 0;
         end else if (frame_data[47:44] == 4'd1) begin
@@ -260,14 +197,14 @@ module tb_drain_arbiter;
                  && (outstanding[frame_port][0].cid != header[30:15]
                      || outstanding[frame_port][0].index != header[13:4]))
             void'(outstanding[frame_port].pop_front());
-          check(outstanding[frame_port].size() != 0, "data frame with no unit outstanding");
+          group_check(outstanding[frame_port].size() != 0, "data frame with no unit outstanding");
           if (outstanding[frame_port].size() != 0) begin
             current = outstanding[frame_port].pop_front();
             first_sent[int'(header[42:31])] = current;
-            check(current.cid == header[30:15] && current.index == header[13:4] && current.last == header[3],
-                  $sformatf("port %0d header cid %h unit %0d last %0d, want cid %h unit %0d last %0d",
-                            frame_port, header[30:15], header[13:4], header[3],
-                            current.cid, current.index, current.last));
+            group_check(current.cid == header[30:15] && current.index == header[13:4] && current.last == header[3],
+                        $sformatf("port %0d header cid %h unit %0d last %0d, want cid %h unit %0d last %0d",
+                                  frame_port, header[30:15], header[13:4], header[3],
+                                  current.cid, current.index, current.last));
           end
           data_frames[frame_port]++;
           frame_order.push_back(frame_port);
@@ -276,12 +213,12 @@ module tb_drain_arbiter;
           beat_count = 0;
         end
       end else begin
-        check(beat_count >= 0, "payload beat outside a frame");
+        group_check(beat_count >= 0, "payload beat outside a frame");
         if (beat_count >= 0) begin
-          check(frame_data === beat_value(frame_port, current.cid, current.index, beat_count),
-                $sformatf("port %0d cid %h unit %0d beat %0d wrong", frame_port, current.cid,
-                          current.index, beat_count));
-          check(frame_eop == (beat_count == 255), $sformatf("end of frame flag at beat %0d", beat_count));
+          group_check(frame_data === beat_value(frame_port, current.cid, current.index, beat_count),
+                      $sformatf("port %0d cid %h unit %0d beat %0d wrong", frame_port, current.cid,
+                                current.index, beat_count));
+          group_check(frame_eop == (beat_count == 255), $sformatf("end of frame flag at beat %0d", beat_count));
           beat_count = frame_eop ? -1 : beat_count + 1;
         end
       end
@@ -290,7 +227,7 @@ module tb_drain_arbiter;
 
   // Credit never overspent
   always @(posedge core_clk)
-    if (!core_reset) check(16'(credit_freed - frames_sent) <= 16'd32768, "frames sent beyond the freed count");
+    if (!core_reset) group_check(16'(credit_freed - frames_sent) <= 16'd32768, "frames sent beyond the freed count");
 
   // Withdraw a command and return the sent flag
   task automatic withdraw(input int port, input logic [4:0] command, input logic [15:0] cid, output bit sent);
@@ -376,7 +313,7 @@ module tb_drain_arbiter;
     for (int port = 0; port < 2; port++)
       for (int slot = 0; slot < 8; slot++) slots_free[port].push_back(slot);
     repeat (3) @(posedge core_clk);
-    check(unit_ready == 2'b00, "unit taken in reset");
+    group_check(unit_ready == 2'b00, "unit taken in reset");
     core_reset <= 1'b0;
     @(posedge core_clk);
 
@@ -388,14 +325,14 @@ module tb_drain_arbiter;
       for (int i = 0; i < 3; i++) hand_off(1, 5'd9, 16'hB009, 10'(i), i == 2);
     join
     wait_idle(5000);
-    check(data_frames[0] == 3 && data_frames[1] == 3, "six data frames");
-    check(sent_reports[0] == 3 && sent_reports[1] == 3, "unit sent reports");
-    check(released[0] == 3 && released[1] == 3, "slots released");
-    check(frames_sent == 6, $sformatf("frames_sent %0d", frames_sent));
-    check(credit_held == 16'd58, $sformatf("credit_held %0d", credit_held));
+    group_check(data_frames[0] == 3 && data_frames[1] == 3, "six data frames");
+    group_check(sent_reports[0] == 3 && sent_reports[1] == 3, "unit sent reports");
+    group_check(released[0] == 3 && released[1] == 3, "slots released");
+    group_check(frames_sent == 6, $sformatf("frames_sent %0d", frames_sent));
+    group_check(credit_held == 16'd58, $sformatf("credit_held %0d", credit_held));
     for (int i = 1; i < frame_order.size(); i++)
-      check(frame_order[i] != frame_order[i-1], "ports not taken in turn");
-    finish_test("units from both ports in order, round robin, slots released");
+      group_check(frame_order[i] != frame_order[i-1], "ports not taken in turn");
+    close_group("units from both ports in order, round robin, slots released");
 
     // Full rate: a frame every 257 clocks
     begin
@@ -410,11 +347,11 @@ module tb_drain_arbiter;
       sent_before = frames_sent;
       repeat (257 * 10) @(posedge core_clk);
       $display("  %0d frames in %0d clocks", frames_sent - sent_before, 257 * 10);
-      check(frames_sent - sent_before == 10, "not one frame every 257 clocks");
+      group_check(frames_sent - sent_before == 10, "not one frame every 257 clocks");
       wait fork;
       wait_idle(10000);
     end
-    finish_test("frames leave at full rate");
+    close_group("frames leave at full rate");
 
     // Credit withheld: no frame starts until credit is returned
     ready_percent = 70;
@@ -424,50 +361,50 @@ module tb_drain_arbiter;
       for (int i = 0; i < 4; i++) hand_off(0, 5'd7, 16'hA007, 10'(i), i == 3);
     join_none
     repeat (3000) @(posedge core_clk);
-    check(frames_sent == sent_before, "frame started at zero credit");
-    check(credit_held == 0, "credit held at zero credit");
+    group_check(frames_sent == sent_before, "frame started at zero credit");
+    group_check(credit_held == 0, "credit held at zero credit");
     give_credit(1);
     repeat (1500) @(posedge core_clk);
-    check(frames_sent == sent_before + 1, $sformatf("%0d frames for one credit", frames_sent - sent_before));
+    group_check(frames_sent == sent_before + 1, $sformatf("%0d frames for one credit", frames_sent - sent_before));
     credit_locked = 1'b0;
     give_credit(8);
     repeat (1500) @(posedge core_clk);
-    check(frames_sent == sent_before + 1, "frame started without lock");
-    check(credit_held == 0, "credit held without lock");
+    group_check(frames_sent == sent_before + 1, "frame started without lock");
+    group_check(credit_held == 0, "credit held without lock");
     credit_locked = 1'b1;
     wait fork;
     wait_idle(10000);
-    check(frames_sent == sent_before + 4, "frames after credit returned");
-    finish_test("credit withheld and returned");
+    group_check(frames_sent == sent_before + 4, "frames after credit returned");
+    close_group("credit withheld and returned");
 
     // Withdrawal at zero credit after two units left: abort with unit index 2
     credit_freed = frames_sent + 16'd2;
     sent_before = frames_sent;
     for (int i = 0; i < 5; i++) hand_off(1, 5'd12, 16'hB012, 10'(i), i == 4);
     repeat (2000) @(posedge core_clk);
-    check(frames_sent == sent_before + 2, "two frames against two credits");
+    group_check(frames_sent == sent_before + 2, "two frames against two credits");
     withdraw(1, 5'd12, 16'hB012, sent);
     repeat (20) @(posedge core_clk);
-    check(sent, "withdraw_sent low after units left");
-    check(abort_frames[1] == 1, $sformatf("%0d abort frames", abort_frames[1]));
-    check(last_abort[1][43] == 1'b1 && last_abort[1][30:15] == 16'hB012 && last_abort[1][14:4] == 11'd2,
-          $sformatf("abort header %h", last_abort[1]));
-    check(frames_sent == sent_before + 2, "abort frame consumed credit");
-    check(released[1] == handed_off[1], "dropped slots not released");
-    check(sent_reports[1] == data_frames[1], "sent reports differ from data frames");
+    group_check(sent, "withdraw_sent low after units left");
+    group_check(abort_frames[1] == 1, $sformatf("%0d abort frames", abort_frames[1]));
+    group_check(last_abort[1][43] == 1'b1 && last_abort[1][30:15] == 16'hB012 && last_abort[1][14:4] == 11'd2,
+                $sformatf("abort header %h", last_abort[1]));
+    group_check(frames_sent == sent_before + 2, "abort frame consumed credit");
+    group_check(released[1] == handed_off[1], "dropped slots not released");
+    group_check(sent_reports[1] == data_frames[1], "sent reports differ from data frames");
     wait_idle(1000);
-    finish_test("withdrawal at zero credit sends an abort frame");
+    close_group("withdrawal at zero credit sends an abort frame");
 
     // Withdrawal with nothing sent: no abort frame
     credit_freed = frames_sent;
     for (int i = 0; i < 3; i++) hand_off(0, 5'd13, 16'hA013, 10'(i), i == 2);
     withdraw(0, 5'd13, 16'hA013, sent);
     repeat (20) @(posedge core_clk);
-    check(!sent, "withdraw_sent high with nothing sent");
-    check(abort_frames[0] == 0, "abort frame with nothing sent");
-    check(released[0] == handed_off[0], "dropped slots not released");
+    group_check(!sent, "withdraw_sent high with nothing sent");
+    group_check(abort_frames[0] == 0, "abort frame with nothing sent");
+    group_check(released[0] == handed_off[0], "dropped slots not released");
     wait_idle(1000);
-    finish_test("withdrawal before any unit left");
+    close_group("withdrawal before any unit left");
 
     // Withdrawal during a frame of the same command: the frame finishes
     give_credit(8);
@@ -477,13 +414,13 @@ module tb_drain_arbiter;
     repeat (100) @(posedge core_clk);
     withdraw(0, 5'd14, 16'hA014, sent);
     wait_idle(2000);
-    check(sent, "withdraw_sent low");
-    check(abort_frames[0] == 1, "no abort frame");
-    check(last_abort[0][14:4] == 11'(sent_of_cid[0][16'hA014]),
-          $sformatf("abort units sent %0d, %0d units left", last_abort[0][14:4], sent_of_cid[0][16'hA014]));
-    check(beat_count < 0, "frame cut");
-    check(released[0] == handed_off[0], "slots not all released");
-    finish_test("withdrawal lets a started frame finish");
+    group_check(sent, "withdraw_sent low");
+    group_check(abort_frames[0] == 1, "no abort frame");
+    group_check(last_abort[0][14:4] == 11'(sent_of_cid[0][16'hA014]),
+                $sformatf("abort units sent %0d, %0d units left", last_abort[0][14:4], sent_of_cid[0][16'hA014]));
+    group_check(beat_count < 0, "frame cut");
+    group_check(released[0] == handed_off[0], "slots not all released");
+    close_group("withdrawal lets a started frame finish");
 
     // Requests held until answered, back to back on one port
     credit_freed = frames_sent;
@@ -496,14 +433,14 @@ module tb_drain_arbiter;
       foreach (outstanding[1][i]) outstanding[1][i].withdrawn = 1;
       withdraw_held_pair(1, 5'd20, 5'd21);
       repeat (4) @(posedge core_clk);
-      check(released[1] == released_before + 4, $sformatf("%0d of 4 slots released",
-                                                          released[1] - released_before));
-      check(released[1] == handed_off[1], "slots left queued");
+      group_check(released[1] == released_before + 4, $sformatf("%0d of 4 slots released",
+                                                                released[1] - released_before));
+      group_check(released[1] == handed_off[1], "slots left queued");
       repeat (10) @(posedge core_clk);
-      check(answers[1] == requests[1], $sformatf("%0d answers to %0d withdrawal requests",
-                                                 answers[1], requests[1]));
+      group_check(answers[1] == requests[1], $sformatf("%0d answers to %0d withdrawal requests",
+                                                       answers[1], requests[1]));
     end
-    finish_test("withdrawal requests held until answered, back to back");
+    close_group("withdrawal requests held until answered, back to back");
 
     // A rejected frame is replayed with the frames behind it, oldest first
     credit_freed = frames_sent + 16'd8;
@@ -516,14 +453,14 @@ module tb_drain_arbiter;
       for (int i = 0; i < 3; i++) hand_off(0, 5'd22, 16'hA022, 10'(i), i == 2);
       wait_idle(10000);
       repeat (2000) @(posedge core_clk);
-      check(replays_started == replays_before + 1, $sformatf("%0d replays", replays_started - replays_before));
-      check(replayed_frames > replayed_before, "no frame replayed");
-      check(frames_unacked == 0, "frames left unacknowledged");
-      check(released[0] == handed_off[0], "slots not released after the replay");
-      check(sent_reports[0] == data_frames[0], "acknowledged units differ from data frames");
+      group_check(replays_started == replays_before + 1, $sformatf("%0d replays", replays_started - replays_before));
+      group_check(replayed_frames > replayed_before, "no frame replayed");
+      group_check(frames_unacked == 0, "frames left unacknowledged");
+      group_check(released[0] == handed_off[0], "slots not released after the replay");
+      group_check(sent_reports[0] == data_frames[0], "acknowledged units differ from data frames");
       $display("  %0d frames replayed", replayed_frames - replayed_before);
     end
-    finish_test("a rejected frame is replayed with the frames behind it");
+    close_group("a rejected frame is replayed with the frames behind it");
 
     // A lost frame with nothing behind it is replayed after the timeout
     ack_timeout = 32'd3000;
@@ -534,13 +471,13 @@ module tb_drain_arbiter;
       lose_next = 1;
       hand_off(0, 5'd23, 16'hA023, 10'd0, 1'b1);
       repeat (5000) @(posedge core_clk);
-      check(ack_timeouts == timeouts_before + 1, $sformatf("%0d timeouts", ack_timeouts - timeouts_before));
-      check(replays_started == replays_before + 1, "no replay after the timeout");
-      check(frames_unacked == 0, "frame left unacknowledged");
-      check(released[0] == handed_off[0], "slot not released after the replay");
+      group_check(ack_timeouts == timeouts_before + 1, $sformatf("%0d timeouts", ack_timeouts - timeouts_before));
+      group_check(replays_started == replays_before + 1, "no replay after the timeout");
+      group_check(frames_unacked == 0, "frame left unacknowledged");
+      group_check(released[0] == handed_off[0], "slot not released after the replay");
     end
     ack_timeout = 32'd100000;
-    finish_test("a lost frame is replayed after the acknowledgement timeout");
+    close_group("a lost frame is replayed after the acknowledgement timeout");
 
     // Four replays without progress, then two training blocks before the next
     begin
@@ -550,13 +487,13 @@ module tb_drain_arbiter;
       reject_next = 5;
       hand_off(1, 5'd24, 16'hB024, 10'd0, 1'b1);
       repeat (4000) @(posedge core_clk);
-      check(replays_started == replays_before + 5, $sformatf("%0d replays", replays_started - replays_before));
-      check(training_requests == training_before + 1,
-            $sformatf("%0d training requests", training_requests - training_before));
-      check(frames_unacked == 0, "frame left unacknowledged");
-      check(released[1] == handed_off[1], "slot not released");
+      group_check(replays_started == replays_before + 5, $sformatf("%0d replays", replays_started - replays_before));
+      group_check(training_requests == training_before + 1,
+                  $sformatf("%0d training requests", training_requests - training_before));
+      group_check(frames_unacked == 0, "frame left unacknowledged");
+      group_check(released[1] == handed_off[1], "slot not released");
     end
-    finish_test("training requested after four replays without progress");
+    close_group("training requested after four replays without progress");
 
     // Random traffic with withdrawals and stalls on both ports
     ready_percent = 60;
@@ -598,31 +535,28 @@ module tb_drain_arbiter;
       join
       wait fork;
       wait_idle(200000);
-      check(abort_frames[0] == aborts_expected[0] && abort_frames[1] == aborts_expected[1],
-            $sformatf("abort frames %0d/%0d, want %0d/%0d", abort_frames[0], abort_frames[1],
-                      aborts_expected[0], aborts_expected[1]));
+      group_check(abort_frames[0] == aborts_expected[0] && abort_frames[1] == aborts_expected[1],
+                  $sformatf("abort frames %0d/%0d, want %0d/%0d", abort_frames[0], abort_frames[1],
+                            aborts_expected[0], aborts_expected[1]));
       for (int port = 0; port < 2; port++) begin
-        check(released[port] == handed_off[port], $sformatf("port %0d released %0d of %0d slots",
-                                                            port, released[port], handed_off[port]));
-        check(sent_reports[port] == data_frames[port], "sent reports differ from data frames");
-        check(live_units(port) == 0, "units never sent");
+        group_check(released[port] == handed_off[port], $sformatf("port %0d released %0d of %0d slots",
+                                                                  port, released[port], handed_off[port]));
+        group_check(sent_reports[port] == data_frames[port], "sent reports differ from data frames");
+        group_check(live_units(port) == 0, "units never sent");
       end
-      check(frames_sent == 16'(data_frames[0] + data_frames[1]), "frames_sent differs from data frames");
-      check(answers[0] == requests[0] && answers[1] == requests[1], "withdrawal answers differ from requests");
+      group_check(frames_sent == 16'(data_frames[0] + data_frames[1]), "frames_sent differs from data frames");
+      group_check(answers[0] == requests[0] && answers[1] == requests[1], "withdrawal answers differ from requests");
       $display("  %0d/%0d data frames, %0d/%0d abort frames", data_frames[0], data_frames[1],
                abort_frames[0], abort_frames[1]);
     end
-    finish_test("random traffic, withdrawals, credit and stalls");
+    close_group("random traffic, withdrawals, credit and stalls");
 
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish(0);
+    finish_test();
   end
 
   initial begin
     #40ms;
-    $display("timeout");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish(0);
+    abandon_test("FAIL tb_drain_arbiter timed out at 40 ms");
   end
 
 endmodule

@@ -9,7 +9,8 @@ BACKEND_CELLS := rtl/ecp5/lvds_tx_lane.sv tb/cells/ecp5_cells.sv
 
 VERILATOR ?= verilator
 BACKEND_VERILATOR_FLAGS := --binary --timing -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME \
-	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --timescale 1ns/1ps -Irtl/pkg
+	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --timescale 1ns/1ps -Irtl/pkg -Itb/unit/common -I$(BACKEND_UNIT)
+BACKEND_INCLUDES := tb/unit/common/unit_harness.svh $(BACKEND_UNIT)/drain_bench.svh
 
 .PHONY: unit-backend
 unit-backend: $(addprefix $(BACKEND_BUILD)/,$(addsuffix .log,$(BACKEND_TESTS)))
@@ -20,7 +21,8 @@ unit-backend: $(addprefix $(BACKEND_BUILD)/,$(addsuffix .log,$(BACKEND_TESTS)))
 
 # Build one testbench into its own folder
 define backend_simulation
-$(BACKEND_BUILD)/$(1)/simulation: rtl/pkg/engine_pkg.sv $(2) $(BACKEND_LIB) $(3) $(BACKEND_UNIT)/tb_$(1).sv $(BACKEND_UNIT)/unit.mk
+$(BACKEND_BUILD)/$(1)/simulation: rtl/pkg/engine_pkg.sv $(2) $(BACKEND_LIB) $(3) $(BACKEND_UNIT)/tb_$(1).sv $(BACKEND_INCLUDES) \
+		$(BACKEND_UNIT)/unit.mk
 	@echo "unit-backend: building $(1)"
 	@mkdir -p $$(dir $$@)
 	@$(VERILATOR) $(BACKEND_VERILATOR_FLAGS) --Mdir $$(dir $$@) --top-module tb_$(1) -o Vtb_$(1) $$(filter %.sv,$$^) \
@@ -104,7 +106,7 @@ BACKEND_PLANTS := plant_newest_first plant_timer_runs_unlocked plant_credit_on_r
 
 $(BACKEND_BUILD)/reference/simulation: rtl/pkg/engine_pkg.sv tb/models/link_crc.sv $(BACKEND_LIB) rtl/top/clock_reset.sv \
 		$(wildcard rtl/ecp5/*.sv) tb/cells/ecp5_cells.sv tb/models/link_deserializer.sv tb/models/flash_model.sv \
-		$(BACKEND_UNIT)/reference_backend.sv $(BACKEND_UNIT)/tb_backend_replay.sv $(BACKEND_UNIT)/unit.mk
+		$(BACKEND_UNIT)/reference_backend.sv $(BACKEND_UNIT)/tb_backend_replay.sv $(BACKEND_INCLUDES) $(BACKEND_UNIT)/unit.mk
 	@echo "unit-backend: building the replay test against the reference back end"
 	@mkdir -p $(dir $@)
 	@$(VERILATOR) $(BACKEND_VERILATOR_FLAGS) -DREFERENCE_BACKEND --Mdir $(dir $@) --top-module tb_backend_replay \

@@ -36,6 +36,24 @@
     tally(condition, {time_stamp(), "pass: ", name}, {time_stamp(), "FAIL: ", name});
   endfunction
 
+  // check groups
+  int group_errors = 0;
+
+  // Count one error of the open group and print the first ten.
+  function automatic void group_check(input bit condition, input string message);
+    if (!condition) begin
+      group_errors++;
+      if (group_errors <= 10)
+        $display("  error at %0t: %s", $time, message);
+    end
+  endfunction
+
+  // Close the open group as one check with a PASS or FAIL line.
+  function automatic void close_group(input string name);
+    tally(group_errors == 0, {"PASS ", name}, $sformatf("FAIL %s (%0d errors)", name, group_errors));
+    group_errors = 0;
+  endfunction
+
   // closing tally
   task automatic finish_test();
     $display("%0d passed, %0d failed", passed, failed);
