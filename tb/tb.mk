@@ -26,7 +26,7 @@ test-full:
 
 # planted faults that the domain-reset checks must catch, outside CI
 reset-probe-faults:
-	tb/reset_probe_faults.sh
+	python3 tb/reset_probe_faults.py
 
 # host memory model and scoreboard alone, against a reference walker
 test-unit-host:

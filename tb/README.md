@@ -164,7 +164,7 @@ the access is not taken in that clock or does not come within
 | `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D02` with status 0 |
 | `sdram_clk` | the SDRAM controller's first command after its power-up wait (`SDRAM_POWER_UP_CLOCKS`, 2000 clocks in the testbench) | the chip stays deselected for exactly the wait, and PRECHARGE ALL with A10 high is taken by the I/O register at the first `sdram_clk` edge after it, edge 2001 after the release |
 
-`make reset-probe-faults` (`tb/reset_probe_faults.sh`) runs one reset case on
+`make reset-probe-faults` (`tb/reset_probe_faults.py`) runs one reset case on
 an edited copy of the tree for each planted fault and passes only if the
 run's log shows the expected failure. It takes about two minutes a fault and
 is not part of CI.
@@ -580,6 +580,10 @@ against the responses of the requests in flight, in request order, and an
 unexpected byte is an error. Connect `engine_drive` to the bridge's data
 output enable.
 
+Both models report broken rules through `tb/models/chip_rules.svh`, which
+gives `errors`, `first_error`, `last_error`, `broke(rule)`, `stop_on_error`
+and `verbose`, so a build that contains either model needs `-Itb/models`.
+
 `make unit-models` runs the self-tests of both models. Each rule is broken
 once by a stand-in controller or bridge and must be reported, and legal
 traffic must pass. The SDRAM self-test also runs under Icarus, because only a
@@ -660,12 +664,16 @@ into the testbench's own `passed` and `failed`. You build with
 | `check_at(condition, name)` | prints `[t ns] pass: name` or `[t ns] FAIL: name` |
 | `finish_test()` | prints `N passed, N failed` and ends the simulation |
 | `abandon_test(line)` | counts one failure, prints its line and ends, for a time limit or a hang |
+| `group_check(condition, message)` | counts one error of the open group and prints the first ten with their time |
+| `close_group(name)` | counts the open group as one check, `PASS name` or `FAIL name (N errors)` |
 
 A testbench with another line format wraps `tally` in its own routine. The
 make targets pass a unit test only on its closing `N passed, 0 failed` line,
 so a crash or a missing line fails it. The walker and SGL testbenches also
 share the walker's signals and their reset and abort routines in
-`tb/unit/context/walker_bench.svh`.
+`tb/unit/context/walker_bench.svh`. The drain arbiter and back-end replay
+testbenches share the drain arbiter's core-side signals, the unit payload and
+the write-buffer model in `tb/unit/backend/drain_bench.svh`.
 
 ## Planted faults
 
@@ -694,6 +702,7 @@ These scripts call it, each with its own list of faults:
 | `tb/unit/host_link/planted_faults.sh` | the host link and FIFO unit tests (part of `make unit`) |
 | `tb/unit/context/sgl_planted_faults.sh` | the SGL unit test (`make context-sgl-planted`) |
 | `tb/unit/tagloop/plant.sh` | a tag loop test group (`make unit-tagloop-planted`) |
+| `tb/reset_probe_faults.py` | the top-level reset case of each fault shows the expected failure (`make reset-probe-faults`) |
 | `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) |
 | `model/run_models.py bugs` | the Murphi model run reports the expected invariant (`make model-check-bugs`) |
 | `scripts/cdc_check.py planted` | the crossing check of the copy's netlist (`make cdc`), which takes only the copy and the edit from `plant.py` and judges inside the script |
