@@ -41,6 +41,14 @@ failure and ends the running ones, and each case stopped or not started
 counts as failed. `make test-ci TB_STOP_ON_FAIL=1` passes it, and the planted
 bug runs use it so that a caught row ends early.
 
+The runner orders the cases by their wall times in `tests/case_times.tsv`
+(`--times`). Cases that have no time there start first, in list order, and
+the others follow longest first, so that no long case is left to run alone
+at the end. With `--stop-on-fail` they follow shortest first instead,
+because there the run ends at the first failure. `--record-times` writes the
+wall time of every passing case into the table and keeps the other rows. A
+line of the table that does not parse stops the runner before it builds.
+
 A simulation ends with one line `PASS <case> seed <n>` or
 `FAIL <case> seed <n>: <reason>`, followed by `N passed, N failed` for the
 checks that it made. A failing run also prints the command that reproduces it.
