@@ -33,8 +33,8 @@ pins-check:
 budget-check:
 	python3 scripts/budget.py --check doc/timing_budgets.rst
 
-# unit tests
-unit: unit-host-link unit-backend unit-context unit-tagloop unit-models unit-trace unit-control
+# unit tests, longest first
+unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace
 
 # planted bugs
 planted:
@@ -44,8 +44,9 @@ planted:
 coverage:
 	scripts/coverage.py --list tests/ci.list
 
-# the CI test command
-ci: lint pins-check budget-check cdc unit test-ci synth pack planted
+# The CI test command. Its stages are independent, and a parallel make
+# starts them in this order, so the longest come first.
+ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
 # full-size runs, outside CI
 full: test-full coverage pnr-seeds cdc-routed bitstream fourstate netlist-smoke

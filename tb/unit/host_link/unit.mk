@@ -9,8 +9,9 @@ HOST_LINK_COMMON := rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv $(wildcard r
 .PHONY: unit-host-link unit-host-link-rx unit-host-link-tx unit-host-link-fifo unit-host-link-handshake unit-host-link-planted \
         unit-host-link-lint timing-host-link
 
-unit-host-link: unit-host-link-lint unit-host-link-rx unit-host-link-tx unit-host-link-fifo unit-host-link-handshake \
-                unit-host-link-planted
+# The planted faults take longest, so a parallel make starts them first.
+unit-host-link: unit-host-link-planted unit-host-link-lint unit-host-link-rx unit-host-link-tx unit-host-link-fifo \
+                unit-host-link-handshake
 
 # Run a testbench and pass only on its closing tally with no failures.
 define host_link_run
