@@ -114,7 +114,8 @@ minutes, because more stages then share the cores with test-ci, which stays
 the longest chain. These are estimates, and the CI time after the change has
 not been measured. The model leaves out memory and cache contention, and
 its stage times were taken before the merge of ``main`` that changed
-``scripts/cdc_check.py`` and the control unit test.
+``scripts/cdc_check.py`` and the control unit test. After that merge ``cdc``
+took 115 s alone, and ``unit-control`` was not timed again.
 
 A planted row whose only catching case is long now reaches it later than in
 list order. No shortest-first run of P02, P05 and P11 was made, so the model
