@@ -153,6 +153,12 @@ Check                                                             Result
 ``make unit``, ``unit-control-rate`` included                     pass
 ================================================================= ===============================================
 
+After the last merge with ``main``, which changed testbench files and the
+``Makefile`` but no RTL, ``make lint``, ``make cdc``, ``make unit-control``,
+``make unit-control-rate``, ``make unit-models``, ``make fourstate`` and the
+three top-level cases were run again with the same results. ``make unit`` as
+a whole, ``planted_x.sh`` and ``make synth pack`` were run before it.
+
 The USB rows of ``tb/unit/trace/plant.sh`` were run alone, with one more
 fault that drops ``usb_txe_n`` from the strobe. Each was caught::
 
