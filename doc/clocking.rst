@@ -299,6 +299,532 @@ Instance                                             Synchronizer          From 
 
 .. crossing table end
 
+Reset domain crossings
+----------------------
+
+A reset synchronizer asserts its output as soon as its input rises, so a flop
+that another domain's reset clears through a synchronizer in your own clock
+changes at an arbitrary point of your clock period. Every flop of that clock
+that samples it and is not cleared by the same reset can then be caught in
+its setup or hold window. Several such flops can take different values of one
+input, so a load can be seen by one register and missed by the next. This is a
+reset-domain crossing. It needs no second clock, and the clock-crossing check
+above does not see it.
+
+``make cdc`` finds these crossings in the same netlist. For every flop or
+memory write port, it follows the fan-in back to the flops of its own clock
+that have an asynchronous reset. A source is reported when its reset contains
+a term that is not part of the consumer's reset and is asserted
+asynchronously to the consumer's clock, which is the case for every
+``reset_sync`` output, a pad, a PLL lock and a flop of another clock. A reset
+is split into the terms of its OR tree, and a ``reset_sync`` term counts as
+part of the consumer's reset when everything that asserts it also asserts the
+consumer's reset. A flop or memory without a reset takes the terms common to
+every reset-bearing flop in its fan-in, because it belongs to the logic that
+loads it. A reset term that is a flop of the consumer's own clock and no
+synchronizer asserts on a clock edge, so it is not reported.
+
+The flop pairs are grouped by boundary, that is by the reset terms that the
+consumer lacks, the FIFO, handshake or unit of the source flops, and the
+FIFO, handshake or unit of the consumers. The table below lists every
+boundary. ``scripts/cdc_check.py structural --update-doc`` writes its first
+five columns from the netlist and keeps the last two, which are written by
+hand from the RTL of the consumer. A new boundary gets empty cells and fails
+the check until they are filled in. Each row is a known crossing that the
+check lets pass, not one shown to be safe. "Tolerated" says "Yes" with the
+reason where the consumer reads the change safely, "No" where the RTL read
+shows a failing sequence, and "Not shown" where the consumer was not read in
+full. The RTL read for this table was ``usb_bridge``, ``trace_unit``, the
+library wrappers, the reset lines of ``port_dispatch`` and ``port_tx_mux``,
+and the credit, frame path and replay parts of ``drain_arbiter``,
+``credit_rx`` and ``backend_link_tx``. ``command_context``, ``read_issuer``,
+``host_link_rx``, ``host_link_tx``, ``trace_capture``, ``trace_ring`` and
+the core side of ``usb_bridge`` were not read for it.
+
+.. reset crossing table start
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Signals
+     - Consumer
+     - Consumer reset
+     - Effect of a mis-sampled change
+     - Tolerated
+   * - ``backend_tx.frame_fifo.read_reset_sync``
+     - ``backend_tx.frame_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``backend_tx``
+     - clocks.core_sync
+     - ``discarding`` and ``writing_frame`` can see a frame word as taken while the FIFO refused it, or the reverse.
+     - Not shown. The frame is cut by the frame path reset either way, and ``discarding`` drops the tail of the cut frame, but the case where these two flops disagree was not traced.
+   * - ``backend_tx.frame_fifo.read_reset_sync``
+     - ``backend_tx.frame_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``backend_tx.frame_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``backend_tx.frame_fifo.read_reset_sync``
+     - ``backend_tx.frame_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``core``
+     - clocks.core_sync; none
+     - Drain flops can count a frame word as written while the FIFO refused it, or the reverse.
+     - Not shown. The drain replays unacknowledged frames after the frame path is released, which covers a lost word, but a count that disagrees with the FIFO was not traced.
+   * - ``backend_tx.frame_fifo.write_reset_sync``, ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_fifo`` (tx_left_clk)
+     - ``held_count``, ``skid_head``
+     - ``backend_tx``
+     - none
+     - The non-reset head registers can load a word that the FIFO did not pop.
+     - Not shown. The transmit logic that reads them is held by the same frame path reset, but only ``backend_link_tx`` signal names were read, not its full RTL.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx`` (tx_left_clk)
+     - ``first_load``, ``frame_pending``, ``gear_load``, ``gear_take``, ``queue_count``, ``staged_count``, ``staged_shift``, ``staged_valid``
+     - ``backend_tx``
+     - clocks.tx_left_sync; none
+     - Non-reset gearing and staging registers can load from a queue that the frame path reset is clearing.
+     - Not shown. Only the signal names of ``backend_link_tx`` were read.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_reset_core_sync`` (core_clk)
+     - ``stages``
+     - ``backend_tx``
+     - clocks.core_sync
+     - ``discarding`` and ``writing_frame`` read the synchronized frame path reset as data.
+     - Not shown. Both flops are in the core clock and read one level, so they can disagree for one clock at the assertion.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_reset_core_sync`` (core_clk)
+     - ``stages``
+     - ``core``
+     - clocks.core_sync
+     - ``frame_path_reset_last`` and ``replay_queued`` can take the assertion in different clocks.
+     - Not shown. The drain acts on the release (``frame_path_released``), which is synchronous, but ``replay_queued`` was not traced.
+   * - ``clocks.core_sync``
+     - ``backend_tx.frame_reset_sync`` (tx_left_clk)
+     - ``stages``
+     - ``backend_tx``
+     - clocks.tx_left_sync; none
+     - Transmit flops read ``backend_tx.frame_reset_sync`` (the core reset seen in ``tx_left_clk``) as data.
+     - Not shown. The same level resets the frame path, but the flops that read it as data were not traced.
+   * - ``clocks.core_sync``
+     - ``credit.count_sync`` (credit_rx_clk)
+     - ``destination_reset_sync.stages``
+     - ``credit.count_sync``
+     - clocks.credit_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.core_sync``
+     - ``trace.status_sync`` (sdram_clk)
+     - ``destination_reset_sync.stages``
+     - ``trace.status_sync``
+     - clocks.sdram_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.core_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.launched`` reads the handshake's busy level, which the core reset raises at once.
+     - Yes, one flop samples it and either value is legal, because a core reset makes the bridge answer with the core reset status.
+   * - ``clocks.core_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb.request_crossing``
+     - usb.request_hold
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.sdram_sync``
+     - ``trace.request_sync`` (usb_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.readout_request_valid`` reads ``readout_request_ready``, which an SDRAM reset drops at once.
+     - Yes, one flop samples it, and it is cleared on the next clock either way because ``readout_sdram_ready`` stays low.
+   * - ``clocks.sdram_sync``
+     - ``trace.sdram_in_core`` (core_clk)
+     - ``stages``
+     - ``trace.sdram_up_level``
+     - clocks.core_sync
+     - ``sdram_up_level.first`` samples the SDRAM reset seen in ``core_clk``.
+     - Yes, this is the two-flop level synchronizer meant for it, and only its second stage is read.
+   * - ``clocks.sdram_sync``
+     - ``trace.sdram_in_usb`` (usb_clk)
+     - ``stages``
+     - ``usb``
+     - clocks.usb_sync
+     - ``readout_sdram_ready`` is ``trace.sdram_in_usb`` read directly. ``response``, ``stream``, ``words_left``, ``readout_request_valid``, ``readout_first`` and ``readout_count`` all sample it in one clock, so a readout can be answered as done with no stream, or the reverse, and the byte count the host expects is lost.
+     - No.
+   * - ``clocks.usb_sync``
+     - ``trace.usb_in_sdram`` (sdram_clk)
+     - ``stages``
+     - ``trace.usb_up_level``
+     - clocks.sdram_sync
+     - ``usb_up_level.first`` samples the USB reset seen in ``sdram_clk``.
+     - Yes, this is the two-flop level synchronizer meant for it, and only its second stage is read.
+   * - ``clocks.usb_sync``
+     - ``usb`` (usb_clk)
+     - ``soft_start``, ``soft_start_mask``
+     - ``usb``
+     - clocks.usb_power_sync
+     - ``soft_start`` and ``soft_start_mask`` (reset by ``usb_reset``) feed ``soft_count`` and ``soft_mask``, which only the power-on reset clears.
+     - Not shown. A ``SOFT_RESET`` write of bit 7 resets the bridge while the pulse generator runs on, by design, but whether the pulse length can be cut was not traced.
+   * - ``clocks.usb_sync``
+     - ``usb`` (usb_clk)
+     - ``access_tag``, ``body``, ``launched``, ``opcode``, ``phase``, ``request_hold``
+     - ``usb.request_crossing``
+     - usb.request_crossing.destination_reset_sync, usb.request_hold; usb.request_hold
+     - The non-reset ``held`` register of ``usb.request_crossing`` loads from bridge flops that ``usb_reset`` clears.
+     - Yes. ``held`` is reset by ``request_hold``, which ``usb_reset`` sets asynchronously at the same moment. The check does not see this, because it follows the assertion of a reset only through ``reset_sync``.
+   * - ``clocks.usb_sync``
+     - ``usb.reset_status_sync`` (usb_clk)
+     - ``second``
+     - ``usb.request_crossing``
+     - usb.request_crossing.destination_reset_sync, usb.request_hold; usb.request_hold
+     - The non-reset ``held`` register of ``usb.request_crossing`` loads from ``reset_status_sync``, which ``usb_reset`` clears.
+     - Yes, as for the other bridge flops feeding ``held``.
+   * - ``clocks.usb_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb``
+     - clocks.core_sync
+     - ``usb.response_pending`` (core side of the bridge) reads the response handshake's busy level, which the USB reset raises at once.
+     - Not shown. One flop samples it, but the core side of the bridge was not read.
+   * - ``clocks.usb_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb.response_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``credit.count_sync.destination_reset_sync``
+     - ``credit.count_sync`` (credit_rx_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``credit.count_sync``
+     - clocks.credit_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``credit.count_sync.source_reset_sync``
+     - ``credit.count_sync`` (core_clk)
+     - ``destination_valid``
+     - ``core``
+     - clocks.core_sync
+     - ``count_arrived`` is cleared by the credit receiver's reset, and drain flops sample it together with ``credit_freed`` and the other counts, which the handshake holds as levels.
+     - No. ``credit_locked`` is registered and stays set for up to three core clocks after a credit reset, so a partly captured count can reach ``credit_held``.
+   * - ``credit.count_sync.source_reset_sync``
+     - ``credit.count_sync`` (core_clk)
+     - ``destination_valid``
+     - ``credit``
+     - clocks.core_sync
+     - ``count_known`` samples ``count_arrived``, which the credit receiver's reset clears.
+     - No, for the reason given for the drain. ``count_known`` and the drain can disagree on whether a count arrived.
+   * - ``credit.count_sync.source_reset_sync``
+     - ``credit.count_sync`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``credit.count_sync``
+     - clocks.core_sync
+     - ``destination_data`` (the credit counts) can take part of ``held`` when the credit receiver's reset cuts a capture.
+     - No. The drain reads the counts as levels while ``credit_locked`` is still set.
+   * - ``link_a_rx.fc_crossing.source_reset_sync``
+     - ``link_a_rx.fc_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``core``
+     - none
+     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``destination_valid`` of the flow-control crossing, which a link reset clears at once.
+     - Not shown. A link reset also runs the link-loss sequence, which retires the port's tags, but ``command_context`` was not read.
+   * - ``link_a_rx.fc_crossing.source_reset_sync``
+     - ``link_a_rx.fc_crossing`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``link_a_rx.fc_crossing``
+     - clocks.core_sync
+     - ``destination_data`` (flow-control fields) can take part of ``held`` when the receive side's reset cuts a capture.
+     - Not shown. The fields are used only with ``destination_valid`` in the command logic as far as the port names show, but ``command_context`` was not read.
+   * - ``link_a_rx.link_reset_sync``
+     - ``link_a_rx`` (port_a_rx_clk)
+     - ``aligned``, ``link_up``, ``state_aligned``
+     - ``link_a_rx``
+     - link_a_rx.domain_reset_sync
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
+     - Not shown. ``host_link_rx`` was not read.
+   * - ``link_a_tx.counts_crossing.destination_reset_sync``
+     - ``link_a_tx.counts_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``link_a_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_a_tx.link_reset_sync``
+     - ``link_a_tx`` (tx_left_clk)
+     - ``send_state``
+     - ``link_a_tx``
+     - link_a_tx.restart_reset_sync
+     - ``restart_pending`` (reset only by the restart reset) samples ``send_state``, which the link reset clears.
+     - Not shown. ``host_link_tx`` was not read.
+   * - ``link_a_tx.link_reset_sync``
+     - ``link_a_tx.counts_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``link_a_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``core``
+     - none
+     - Command, issuer and transmit multiplexer flops can count a TLP word as written while the FIFO refused it, or the reverse.
+     - Not shown. The TLP is lost to the transmit reset either way, and ``reset_tx_left`` tests the outcome, but ``command_context`` and ``read_issuer`` were not read.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``link_a_tx``
+     - clocks.core_sync
+     - ``core_in_tlp`` can see a TLP word as taken while the FIFO refused it.
+     - Not shown. ``host_link_tx`` was not read.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``link_a_tx.tlp_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``port_tx_mux at the top level``
+     - none
+     - The transmit multiplexer's output registers (``a_tx_data`` and the framing bits) can load a beat that the FIFO refused.
+     - Not shown. Only the reset line of ``port_tx_mux`` was read.
+   * - ``link_b_rx.fc_crossing.source_reset_sync``
+     - ``link_b_rx.fc_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``core``
+     - none
+     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``destination_valid`` of the flow-control crossing, which a link reset clears at once.
+     - Not shown. A link reset also runs the link-loss sequence, which retires the port's tags, but ``command_context`` was not read.
+   * - ``link_b_rx.fc_crossing.source_reset_sync``
+     - ``link_b_rx.fc_crossing`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``link_b_rx.fc_crossing``
+     - clocks.core_sync
+     - ``destination_data`` (flow-control fields) can take part of ``held`` when the receive side's reset cuts a capture.
+     - Not shown. The fields are used only with ``destination_valid`` in the command logic as far as the port names show, but ``command_context`` was not read.
+   * - ``link_b_rx.link_reset_sync``
+     - ``link_b_rx`` (port_b_rx_clk)
+     - ``aligned``, ``link_up``, ``state_aligned``
+     - ``link_b_rx``
+     - link_b_rx.domain_reset_sync
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
+     - Not shown. ``host_link_rx`` was not read.
+   * - ``link_b_tx.counts_crossing.destination_reset_sync``
+     - ``link_b_tx.counts_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``link_b_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_b_tx.link_reset_sync``
+     - ``link_b_tx`` (tx_right_clk)
+     - ``send_state``
+     - ``link_b_tx``
+     - link_b_tx.restart_reset_sync
+     - ``restart_pending`` (reset only by the restart reset) samples ``send_state``, which the link reset clears.
+     - Not shown. ``host_link_tx`` was not read.
+   * - ``link_b_tx.link_reset_sync``
+     - ``link_b_tx.counts_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``link_b_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``core``
+     - none
+     - Command, issuer and transmit multiplexer flops can count a TLP word as written while the FIFO refused it, or the reverse.
+     - Not shown. The TLP is lost to the transmit reset either way, and ``reset_tx_right`` tests the outcome, but ``command_context`` and ``read_issuer`` were not read.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``link_b_tx``
+     - clocks.core_sync
+     - ``core_in_tlp`` can see a TLP word as taken while the FIFO refused it.
+     - Not shown. ``host_link_tx`` was not read.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``link_b_tx.tlp_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``port_tx_mux at the top level``
+     - none
+     - The transmit multiplexer's output registers (``b_tx_data`` and the framing bits) can load a beat that the FIFO refused.
+     - Not shown. Only the reset line of ``port_tx_mux`` was read.
+   * - ``logic of clocks.upper_left.pll.LOCK``, ``usb.soft_mask``
+     - ``clocks.core_sync`` (core_clk)
+     - ``stages``
+     - ``core``
+     - none
+     - The non-reset ``beat``, ``held`` and ``write_select`` of the port dispatch take ``core_reset`` as a synchronous reset, together with inputs from the receive FIFO that another reset clears.
+     - Yes, ``core_reset`` stays asserted for at least two core clocks, so every flop takes the reset on the second edge at the latest.
+   * - ``trace.core_in_sdram``, ``trace.record_fifo.write_reset_sync``
+     - ``trace.record_fifo`` (sdram_clk)
+     - ``held_count``, ``skid_head``
+     - ``trace``
+     - clocks.sdram_sync
+     - The ring's fill logic (``fill_pointer``, ``pair_data``, ``pair_filled`` and others) can take a record that the FIFO did not pop, or lose one, when a core reset clears the read side.
+     - No. A record can be written into the ring twice or as a mix of two, and the ring's record count can differ from its content.
+   * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
+     - ``trace.readout_fifo`` (sdram_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``trace``
+     - clocks.sdram_sync
+     - The ring's readout staging (``reserved``, ``staging_count``, ``staging_read``) can count a word as pushed while the FIFO refused it.
+     - Not shown. ``readout_abort`` ends the readout two clocks later, but whether it clears ``staging_count`` was not read.
+   * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
+     - ``trace.readout_fifo`` (sdram_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``trace.readout_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``trace.readout_fifo.write_reset_sync``, ``trace.sdram_in_usb``
+     - ``trace.readout_fifo`` (usb_clk)
+     - ``held_count``, ``skid_head``
+     - ``usb``
+     - clocks.usb_sync
+     - ``readout_valid`` is built from ``held_count``, and ``word``, ``word_byte``, ``word_valid`` and ``words_left`` all sample it through ``word_load``. The word register can load a word that the counter does not count, so the USB stream gains or loses a word.
+     - No.
+   * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
+     - ``trace.record_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``trace``
+     - clocks.core_sync; none
+     - Capture flops (``head``, ``groups``, ``dropped_since_marker`` and others) can count a record as written while the FIFO refused it.
+     - Not shown. The SDRAM reset clears the ring, so the record is lost either way, but the capture counters that ``registers`` shows can be off by one.
+   * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
+     - ``trace.record_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``trace.record_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``trace.request_sync.destination_reset_sync``, ``trace.sdram_in_usb``
+     - ``trace.request_sync`` (usb_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.readout_request_valid`` reads the request handshake's busy level, which an SDRAM reset raises at once.
+     - Yes, one flop samples it, and it is cleared on the next clock either way because ``readout_sdram_ready`` stays low.
+   * - ``trace.request_sync.source_reset_sync``
+     - ``trace.request_sync`` (sdram_clk)
+     - ``destination_valid``
+     - ``trace``
+     - clocks.sdram_sync
+     - Ring flops (``read_left``, ``read_record``, ``reading``) sample ``destination_valid``, which a USB reset clears at once.
+     - Not shown. ``readout_abort`` ends the readout two clocks later, but the start of a readout cut at that edge was not traced.
+   * - ``trace.request_sync.source_reset_sync``
+     - ``trace.request_sync`` (sdram_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``trace.request_sync``
+     - clocks.sdram_sync
+     - ``destination_data`` (first record and count) can take part of ``held`` when a USB reset cuts a capture.
+     - Not shown. The ring reads it only at ``destination_valid``, which the same reset clears, but one flop of each may disagree.
+   * - ``trace.sdram_in_core``
+     - ``trace_unit at the top level`` (core_clk)
+     - ``sdram_initialised``, ``sdram_refreshes``, ``trace_records``, ``trace_wraps``, ``trace_write_pointer``
+     - ``registers``
+     - none
+     - ``registers.access_read_data`` samples the ring status registers, which the SDRAM reset seen in ``core_clk`` clears.
+     - Yes. A read that meets the reset returns a mix of the old and the cleared status, and no state changes.
+   * - ``trace.sdram_in_usb``
+     - ``trace`` (usb_clk)
+     - ``words_left``
+     - ``usb``
+     - clocks.usb_sync
+     - ``readout_request_ready`` includes ``words_left``, which the SDRAM reset clears, and ``usb.readout_request_valid`` samples it.
+     - Yes, one flop samples it, and it is cleared on the next clock either way because ``readout_sdram_ready`` stays low.
+   * - ``trace.sdram_in_usb``
+     - ``trace.initialised_in_usb`` (usb_clk)
+     - ``second``
+     - ``usb``
+     - clocks.usb_sync
+     - ``trace.initialised_in_usb`` is reset by the SDRAM reset, and the bridge's readout decision samples it in seven flops (``response``, ``stream``, ``words_left`` and the request).
+     - No, as for ``trace.sdram_in_usb``: the header and the stream can disagree.
+   * - ``trace.status_sync.destination_reset_sync``
+     - ``trace.status_sync`` (sdram_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``trace.status_sync``
+     - clocks.sdram_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.request_crossing.destination_reset_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.launched`` reads the handshake's busy level, which the core reset raises at once.
+     - Yes, one flop samples it and either value is legal, because a core reset makes the bridge answer with the core reset status.
+   * - ``usb.request_crossing.destination_reset_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb.request_crossing``
+     - usb.request_hold
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``registers``
+     - none
+     - Register flops (``access_done``, ``access_read_data``, the configuration registers) sample ``destination_valid``, which a USB reset clears at once.
+     - No. A register write cut by a USB reset can update some configuration bits and not others, or a write can be done without ``access_done``.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``usb.request_crossing``
+     - clocks.core_sync
+     - ``destination_data`` (the register request) can take part of ``held`` when a USB reset cuts a capture.
+     - No, for the reason given for the register flops.
+   * - ``usb.response_crossing.destination_reset_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb``
+     - clocks.core_sync
+     - ``usb`` reads the response handshake's busy level, which the USB reset raises at once.
+     - Yes, one flop samples it, and the USB reset clears every flop of the bridge that the response reaches.
+   * - ``usb.response_crossing.destination_reset_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb.response_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.response_crossing.source_reset_sync``
+     - ``usb.response_crossing`` (usb_clk)
+     - ``destination_valid``
+     - ``usb``
+     - clocks.usb_sync
+     - ``phase`` and ``response`` sample the response handshake's ``destination_valid``, which a core reset clears at once.
+     - No. The bridge can leave ``EXECUTE`` with a response that it did not load, so the host gets a wrong answer to one access.
+   * - ``usb.response_crossing.source_reset_sync``
+     - ``usb.response_crossing`` (usb_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``usb.response_crossing``
+     - clocks.usb_sync
+     - ``destination_data`` (the register response) can take part of ``held`` when a core reset cuts a capture.
+     - No, for the reason given for ``phase`` and ``response``.
+
+.. reset crossing table end
+
 Running the checks
 ------------------
 
@@ -313,7 +839,7 @@ know, a latch and a combinational loop each fail the check. The check itself
 takes about half a minute, and the whole target with its planted faults about
 two minutes, so it is meant for CI.
 
-``make cdc`` then plants six faults, each in a copy, and fails unless every
+``make cdc`` then plants eight faults, each in a copy, and fails unless every
 one is caught.
 
 ============================= ====================================================== =========================================
@@ -325,6 +851,10 @@ unqualified held data         handshake data register loaded every clock        
 tapped first stage            ``sync_level`` output taken from both stages           first stage drives 2 inputs
 reset without a synchronizer  ``core_reset`` ORed into the back end's link reset     no synchronizer (ARST input)
 missing table row             one row removed from a copy of this document           crossing table differs
+new reset-domain crossing     USB-up level in the trace unit also reset by the USB   reset crossing not in the document
+                              reset seen in ``sdram_clk``
+missing reset crossing row    one row removed from a copy of the reset crossing      reset crossing not in the document
+                              table
 ============================= ====================================================== =========================================
 
 ``make cdc-routed`` needs ``routed.json`` and ``report.json`` of a routed run
@@ -608,12 +1138,19 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* A reset synchronizer's output asserts asynchronously, and some flops that
-  another domain's synchronized reset clears feed logic that is not reset with
-  them. For example ``trace.sdram_in_usb`` clears ``trace.initialised_in_usb``
-  and is also read directly in ``readout_sdram_ready``, which the USB bridge's
-  state machine samples, so an SDRAM reset can change that input at any point
-  of a ``usb_clk`` period. Neither check covers these reset-domain crossings.
+* The reset-domain crossings are listed, not removed. The rows marked "No"
+  are open hazards, among them the readout FIFO and ``readout_sdram_ready``
+  into the USB bridge, the record FIFO's read side into the trace ring, the
+  credit counts into the drain and the two register handshakes.
+* The reset-domain check follows the assertion of a reset only through
+  ``reset_sync``. A flop that another reset sets asynchronously and that is
+  itself used as a reset (``usb.request_hold``) is taken as a plain flop, so
+  its rows can be reported although the resets assert together.
+* The reset-domain check does not cover a source in another clock. Held data
+  that the source's reset clears while the destination captures it
+  (``sync_handshake``) is a reset-domain crossing across clocks and is only
+  described in the table, through the rows of each handshake's
+  ``destination_data``.
 * Reset inputs are grouped by their structure. Two reset synchronizers whose
   resets are equal but built from different logic are not grouped, and if
   synthesis still merged them, the routed check reports the one whose name it

@@ -606,6 +606,329 @@ class Analysis:
         return nodes
 
 
+# Reset-domain crossings. A flop that another reset clears can change at any
+# point of its own clock period, so every flop that samples it and is not
+# cleared by the same reset can take a value that is neither the old nor the
+# new one.
+OR_CELLS = {"$or", "$pos", "$buf"}
+OR_REDUCTIONS = {"$logic_or", "$reduce_or", "$reduce_bool"}
+LIBRARY_WRAPPERS = ("async_fifo", "sync_handshake")
+
+
+class ResetAnalysis:
+    def __init__(self, analysis):
+        self.analysis = analysis
+        self.design = analysis.design
+        self.term_memo = {}
+        self.signature_memo = {}
+        self.cone_memo = {}
+        self.closure_memo = {}
+        self.reset_bits = {}
+        for sink in analysis.sinks:
+            if sink["role"] == "ARST":
+                self.reset_bits.setdefault(sink["node"], []).extend(sink["bits"])
+        for index, node in enumerate(analysis.nodes):
+            cell = self.design.cells.get(node["cell"])
+            if cell is None or node["kind"] != "gearbox":
+                continue
+            if cell["type"] == "IDDRX2F" and not node["name"].endswith((".RST", ".ALIGNWD")):
+                self.reset_bits[index] = list(cell["connections"]["RST"])
+            elif cell["type"] in ("ODDRX2F", "ODDRX1F"):
+                self.reset_bits[index] = list(cell["connections"]["RST"])
+
+    # OR terms of a reset net, down to the first state or other logic
+    def terms(self, bit):
+        if not isinstance(bit, int):
+            return frozenset() if bit == "0" else frozenset([bit])
+        if bit in self.term_memo:
+            return self.term_memo[bit]
+        result = frozenset([bit])
+        analysis = self.analysis
+        if bit not in analysis.state_driver and bit in self.design.driver and bit not in analysis.async_read:
+            cell_name, _, index = self.design.driver[bit]
+            cell = self.design.cells[cell_name]
+            connections = cell["connections"]
+            inputs = None
+            if cell["type"] in OR_CELLS:
+                inputs = [connections[port][index] for port in ("A", "B")
+                          if port in connections and index < len(connections[port])]
+            elif cell["type"] in OR_REDUCTIONS:
+                inputs = [step for port in ("A", "B") if port in connections for step in connections[port]]
+            if inputs is not None:
+                result = frozenset().union(*(self.terms(step) for step in inputs))
+        self.term_memo[bit] = result
+        return result
+
+    def key(self, bit):
+        if not isinstance(bit, int):
+            return ("constant", bit)
+        return self.analysis.signature(bit, self.signature_memo)
+
+    def synchronizer_input(self, bit):
+        # the reset input of the reset_sync stage that drives a bit
+        node = self.analysis.state_driver.get(bit) if isinstance(bit, int) else None
+        if node is None:
+            return None
+        node = self.analysis.nodes[node]
+        connections = self.design.cells.get(node["cell"], {}).get("connections", {})
+        if node["module"] == "reset_sync" and "ARST" in connections:
+            return connections["ARST"][0]
+        return None
+
+    # every term whose assertion asserts a node's own reset
+    def closure(self, node):
+        bits = tuple(self.reset_bits.get(node, []))
+        if bits in self.closure_memo:
+            return self.closure_memo[bits]
+        keys = set()
+        stack = [term for bit in bits for term in self.terms(bit)]
+        while stack:
+            term = stack.pop()
+            key = self.key(term)
+            if key in keys:
+                continue
+            keys.add(key)
+            source = self.synchronizer_input(term)
+            if source is not None:
+                stack.extend(self.terms(source))
+        self.closure_memo[bits] = frozenset(keys)
+        return self.closure_memo[bits]
+
+    def covered(self, term, closure, depth=0):
+        if self.key(term) in closure:
+            return True
+        source = self.synchronizer_input(term)
+        if source is None or depth > 16:
+            return False
+        return all(self.covered(step, closure, depth + 1) for step in self.terms(source))
+
+    def asynchronous(self, term, domain):
+        # A flop of the consumer's own clock that is no reset synchronizer
+        # asserts the reset on a clock edge, which is an ordinary timed path.
+        if not isinstance(term, int):
+            return False
+        analysis = self.analysis
+        if term in analysis.state_driver:
+            nodes = [analysis.state_driver[term]]
+        else:
+            nodes = analysis.cone([term])
+        return any(analysis.nodes[node]["module"] == "reset_sync" or analysis.nodes[node]["domain"] != domain
+                   for node in nodes)
+
+    def term_name(self, term):
+        analysis = self.analysis
+        if not isinstance(term, int):
+            return f"constant {term}"
+        if term in analysis.state_driver:
+            node = analysis.nodes[analysis.state_driver[term]]
+            if node["module"] == "reset_sync":
+                return re.sub(r"\.stages(\[\d+\])?$", "", node["name"])
+            return strip_index(node["name"])
+        name = self.design.net_name(term)
+        if not name.startswith("$"):
+            return name
+        sources = sorted({strip_index(analysis.nodes[node]["name"]) for node in analysis.cone([term])})
+        return "logic of " + ", ".join(sources)
+
+    # reset-bearing state behind a bit, down to the first state
+    def sources(self, start):
+        analysis = self.analysis
+        memo = self.cone_memo
+        if not isinstance(start, int):
+            return frozenset()
+        stack = [(start, False)]
+        while stack:
+            bit, expanded = stack.pop()
+            if bit in memo:
+                continue
+            if bit in analysis.state_driver:
+                node = analysis.state_driver[bit]
+                memo[bit] = frozenset([node]) if node in self.reset_bits else frozenset()
+                continue
+            if bit not in self.design.driver and bit not in analysis.async_read:
+                memo[bit] = frozenset()
+                continue
+            inputs, _, _ = analysis.fanin(bit)
+            inputs = [step for step in inputs if isinstance(step, int)]
+            if not expanded:
+                stack.append((bit, True))
+                stack.extend((step, False) for step in inputs if step not in memo)
+            else:
+                memo[bit] = frozenset().union(*(memo[step] for step in inputs))
+        return memo[start]
+
+    def pairs(self):
+        # A -> B for every flop or memory B and every flop A of its own clock
+        # in its fan-in whose reset has a term that B's reset lacks. A flop or
+        # memory without a reset takes the terms common to every
+        # reset-bearing flop in its fan-in, because it belongs to the logic
+        # that loads it.
+        analysis = self.analysis
+        inputs = defaultdict(list)
+        for sink in analysis.sinks:
+            if sink["role"] not in ("ARST", "RST"):
+                inputs[sink["node"]].extend(sink["bits"])
+        found = []
+        for consumer, bits in inputs.items():
+            domain = analysis.nodes[consumer]["domain"]
+            sources = set()
+            for bit in bits:
+                sources |= self.sources(bit)
+            sources = [node for node in sources if analysis.nodes[node]["domain"] == domain and node != consumer]
+            if not sources:
+                continue
+            if self.reset_bits.get(consumer):
+                closure = self.closure(consumer)
+            else:
+                closure = frozenset.intersection(*(self.closure(node) for node in sources))
+            for source in sources:
+                terms = {term for bit in self.reset_bits[source] for term in self.terms(bit)
+                         if not self.covered(term, closure) and self.asynchronous(term, domain)}
+                if terms:
+                    found.append((source, consumer, terms))
+        return found
+
+
+def boundary_group(analysis, node):
+    # the FIFO or handshake around a register, or its unit
+    name = strip_index(node["name"])
+    path = name.split(".")
+    modules = getattr(analysis, "module_cache", None)
+    if modules is None:
+        modules = analysis.module_cache = instance_modules(analysis)
+    for length in range(1, len(path)):
+        instance = ".".join(path[:length])
+        if modules.get(instance) in LIBRARY_WRAPPERS:
+            return instance
+    for length in range(1, len(path)):
+        instance = ".".join(path[:length])
+        if modules.get(instance) in ("reset_sync", "sync_level"):
+            return instance
+    # Registers that Yosys names after a top-level net are grouped by the
+    # module that holds them.
+    return path[0] if len(path) > 1 else f"{node['module']} at the top level"
+
+
+def reset_boundaries(analysis):
+    resets = ResetAnalysis(analysis)
+    pairs = resets.pairs()
+    nodes = analysis.nodes
+    boundaries = {}
+    for source, consumer, terms in pairs:
+        domain = analysis.domain_names[nodes[consumer]["domain"]]
+        reset = tuple(sorted({resets.term_name(term) for term in terms}))
+        source_group = boundary_group(analysis, nodes[source])
+        consumer_group = boundary_group(analysis, nodes[consumer])
+        key = (", ".join(reset), source_group, consumer_group)
+        entry = boundaries.setdefault(key, {"domain": domain, "signals": set(), "consumer_resets": set(),
+                                            "pairs": 0, "consumers": set()})
+        signal = strip_index(nodes[source]["name"])
+        if signal.startswith(source_group + "."):
+            signal = signal[len(source_group) + 1:]
+        entry["signals"].add(signal)
+        consumer_terms = sorted({resets.term_name(term) for bit in resets.reset_bits.get(consumer, [])
+                                 for term in resets.terms(bit)})
+        entry["consumer_resets"].add(", ".join(consumer_terms) if consumer_terms else "none")
+        entry["consumers"].add(strip_index(nodes[consumer]["name"]))
+        entry["pairs"] += 1
+    return len(pairs), boundaries
+
+
+RESET_START = ".. reset crossing table start\n"
+RESET_END = ".. reset crossing table end\n"
+RESET_HEADINGS = ("Reset", "Source", "Signals", "Consumer", "Consumer reset", "Effect of a mis-sampled change",
+                  "Tolerated")
+
+
+def reset_rows(boundaries):
+    rows = []
+    for (reset, source, consumer), entry in sorted(boundaries.items()):
+        rows.append([", ".join(f"``{name}``" for name in reset.split(", ")),
+                     f"``{source}`` ({entry['domain']})",
+                     ", ".join(f"``{signal}``" for signal in sorted(entry["signals"])),
+                     f"``{consumer}``",
+                     "; ".join(sorted(entry["consumer_resets"]))])
+    return rows
+
+
+def parse_reset_table(text):
+    if RESET_START not in text or RESET_END not in text:
+        raise CheckError("the document has no reset crossing table markers")
+    body = text.split(RESET_START, 1)[1].split(RESET_END, 1)[0]
+    rows = []
+    for line in body.split("\n"):
+        line = line.rstrip()
+        if line in ("   * -", "     -"):
+            line += " "
+        if line.startswith("   * - "):
+            rows.append([line[7:].strip()])
+        elif line.startswith("     - "):
+            if not rows:
+                raise CheckError(f"reset crossing table: cell outside a row: {line.strip()}")
+            rows[-1].append(line[7:].strip())
+        elif line.startswith("       ") and line.strip():
+            if not rows:
+                raise CheckError(f"reset crossing table: text outside a row: {line.strip()}")
+            rows[-1][-1] = (rows[-1][-1] + " " + line.strip()).strip()
+        elif line.strip() and not line.startswith(".. list-table::") and not line.strip().startswith(":"):
+            raise CheckError(f"reset crossing table: unparsed line: {line.strip()}")
+    if not rows or tuple(rows[0]) != RESET_HEADINGS:
+        raise CheckError("reset crossing table: the heading row differs")
+    for row in rows:
+        if len(row) != len(RESET_HEADINGS):
+            raise CheckError(f"reset crossing table: row of {len(row)} cells: {row[:2]}")
+    return rows[1:]
+
+
+def render_reset_table(rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [list(RESET_HEADINGS)] + rows:
+        lines.append("   * - " + row[0])
+        for cell in row[1:]:
+            lines.append("     - " + cell if cell else "     -")
+    return "\n".join(lines) + "\n"
+
+
+def check_reset_document(path, rows, update):
+    # Generated columns must match the netlist. Effect and tolerance are
+    # written by hand, kept on update and required on every row.
+    with open(path) as handle:
+        text = handle.read()
+    listed = parse_reset_table(text)
+    generated = len(RESET_HEADINGS) - 2
+    written = {tuple(row[:2]) + (row[3],): row for row in listed}
+    status = True
+    wanted = []
+    for row in rows:
+        key = tuple(row[:2]) + (row[3],)
+        old = written.pop(key, None)
+        if old is None:
+            print(f"cdc: FAIL reset crossing not in {path}: {row[0]} from {row[1]} to {row[3]}")
+            status = False
+            wanted.append(row + ["", ""])
+            continue
+        if old[:generated] != row:
+            print(f"cdc: FAIL reset crossing row differs in {path}: {row[0]} from {row[1]} to {row[3]}")
+            status = False
+        if not old[generated] or not old[generated + 1]:
+            print(f"cdc: FAIL reset crossing without its effect or tolerance in {path}: {row[0]} to {row[3]}")
+            status = False
+        wanted.append(row + old[generated:])
+    for key in written:
+        print(f"cdc: FAIL reset crossing listed in {path} but not in the netlist: {key[0]} from {key[1]} to {key[2]}")
+        status = False
+    if status:
+        print(f"cdc: reset crossing table in {path} is current")
+        return True
+    if update:
+        head, rest = text.split(RESET_START, 1)
+        _, tail = rest.split(RESET_END, 1)
+        with open(path, "w") as handle:
+            handle.write(head + RESET_START + "\n" + render_reset_table(wanted) + "\n" + RESET_END + tail)
+        print(f"cdc: rewrote the reset crossing table in {path}; fill in every empty effect and tolerance")
+    return False
+
+
 def instance_of(name, suffix):
     return name[:-len(suffix)] if name.endswith(suffix) else name
 
@@ -1013,12 +1336,37 @@ def structural(arguments):
         handle.write(table)
     print(f"cdc: wrote {arguments.out}/crossings.json and crossings.rst")
 
+    print("cdc: tracing reset-domain crossings")
+    pair_count, boundaries = reset_boundaries(analysis)
+    print(f"  {'domain':<15} {'pairs':>6}  reset -> consumer: source signals")
+    for (reset, source, consumer), entry in sorted(boundaries.items()):
+        print(f"  {entry['domain']:<15} {entry['pairs']:>6}  {reset} -> {consumer}: {source} "
+              f"{', '.join(sorted(entry['signals']))}")
+    reset_table = reset_rows(boundaries)
+    with open(os.path.join(arguments.out, "reset_crossings.json"), "w") as handle:
+        json.dump([{"reset": reset, "source": source, "consumer": consumer, "domain": entry["domain"],
+                    "pairs": entry["pairs"], "signals": sorted(entry["signals"]),
+                    "consumers": sorted(entry["consumers"]), "consumer_resets": sorted(entry["consumer_resets"])}
+                   for (reset, source, consumer), entry in sorted(boundaries.items())], handle, indent=1)
+
     status = 0
     if failures:
         print(f"cdc: FAIL {len(failures)} crossing paths without an allowed synchronizer")
         status = 1
     if arguments.doc and not check_document(arguments.doc, table, arguments.update_doc):
         status = 1
+    if arguments.doc:
+        if check_reset_document(arguments.doc, reset_table, arguments.update_doc):
+            with open(arguments.doc) as handle:
+                listed = parse_reset_table(handle.read())
+            unknown = sum(1 for row in listed if row[-1].startswith("Not shown"))
+            hazards = sum(1 for row in listed if row[-1].startswith("No") and not row[-1].startswith("Not shown"))
+            print(f"cdc: {len(boundaries)} reset-domain crossings ({pair_count} flop pairs), each listed in "
+                  f"{arguments.doc} as an unmet check: {hazards} not tolerated, {unknown} not shown either way")
+        else:
+            status = 1
+    else:
+        print(f"cdc: {len(boundaries)} reset-domain crossings ({pair_count} flop pairs), not compared with a document")
     kinds = defaultdict(int)
     for row in rows:
         kinds[row["kind"]] += 1
@@ -1567,9 +1915,87 @@ def planted(arguments):
     else:
         print("cdc: planted table-row: caught")
 
-    print(f"cdc: planted {len(PLANTED) + 1} faults, {len(PLANTED) + 1 - failures} caught")
+    # a new reset-domain crossing, and one left out of the document
+    failures += planted_reset_crossings(arguments)
+
+    total = len(PLANTED) + 1 + len(RESET_PLANTED) + 1
+    print(f"cdc: planted {total} faults, {total - failures} caught")
     print("cdc: planted PASS" if failures == 0 else "cdc: planted FAIL")
     return 1 if failures else 0
+
+
+# Planted reset-domain crossing: file, text, replacement, and the source of
+# the boundary that the check must report as missing from the document.
+RESET_PLANTED = [
+    ("new-reset-crossing", "rtl/trace/trace_unit.sv",
+     ".reset (sdram_reset), .data_in (!usb_down_sdram)",
+     ".reset (sdram_reset || usb_down_sdram), .data_in (!usb_down_sdram)",
+     r"trace\.usb_up_level"),
+]
+
+
+def listed_reset_keys(path):
+    with open(path) as handle:
+        return {tuple(row[:2]) + (row[3],) for row in parse_reset_table(handle.read())}
+
+
+def planted_reset_crossings(arguments):
+    import subprocess
+    import plant
+    failures = 0
+    for name, path, text, replacement, source_pattern in RESET_PLANTED:
+        work = os.path.join(arguments.work, name)
+        plant.copy_tree(work, ["rtl"])
+        try:
+            plant.replace_edit([(text, replacement)])(work, path)
+        except plant.NotPlanted as error:
+            print(f"cdc: planted {name}: FAIL, {error} in {path}")
+            failures += 1
+            continue
+        sources = [os.path.join(work, source) for source in arguments.sources]
+        netlist = os.path.join(work, "netlist.json")
+        print(f"cdc: planted {name}: {path}")
+        if subprocess.run(["flow/cdc_netlist.sh", netlist] + sources).returncode != 0:
+            print(f"cdc: planted {name}: FAIL, the copy does not elaborate")
+            failures += 1
+            continue
+        _, boundaries = reset_boundaries(Analysis(Design(netlist)))
+        rows = reset_rows(boundaries)
+        listed = listed_reset_keys(arguments.doc)
+        new = [row for row in rows if tuple(row[:2]) + (row[3],) not in listed and re.search(source_pattern, row[1])]
+        if new and not check_reset_document(arguments.doc, rows, False):
+            print(f"cdc: planted {name}: caught, {new[0][0]} from {new[0][1]} to {new[0][3]} is not listed")
+        else:
+            print(f"cdc: planted {name}: MISSED")
+            failures += 1
+
+    # a listed boundary dropped from a copy of the document
+    with open(os.path.join(arguments.out, "reset_crossings.json")) as handle:
+        found = json.load(handle)
+    boundaries = {(entry["reset"], entry["source"], entry["consumer"]):
+                  dict(entry, signals=set(entry["signals"]), consumer_resets=set(entry["consumer_resets"]))
+                  for entry in found}
+    rows = reset_rows(boundaries)
+    with open(arguments.doc) as handle:
+        text = handle.read()
+    head, rest = text.split(RESET_START, 1)
+    body, tail = rest.split(RESET_END, 1)
+    lines = body.split("\n")
+    starts = [index for index, line in enumerate(lines) if line.startswith("   * - ")]
+    if len(starts) < 3:
+        print("cdc: planted reset-table-row: FAIL, the reset crossing table has no rows to drop")
+        return failures + 1
+    first, end = starts[1], starts[2]
+    print(f"cdc: planted reset-table-row: dropping '{lines[first].strip()}' from a copy of {arguments.doc}")
+    document = os.path.join(arguments.work, "clocking_reset.rst")
+    with open(document, "w") as handle:
+        handle.write(head + RESET_START + "\n".join(lines[:first] + lines[end:]) + RESET_END + tail)
+    if check_reset_document(document, rows, False):
+        print("cdc: planted reset-table-row: MISSED")
+        failures += 1
+    else:
+        print("cdc: planted reset-table-row: caught")
+    return failures
 
 
 def main():
