@@ -322,7 +322,9 @@ part of the consumer's reset when everything that asserts it also asserts the
 consumer's reset. A flop or memory without a reset takes the terms common to
 every reset-bearing flop in its fan-in, because it belongs to the logic that
 loads it. A reset term that is a flop of the consumer's own clock and no
-synchronizer asserts on a clock edge, so it is not reported.
+synchronizer asserts on a clock edge, so it is not reported. A flop that a
+reset sets asynchronously and that is used as a reset itself
+(``usb.request_hold``) is taken to assert with that reset.
 
 The flop pairs are grouped by boundary, that is by the reset terms that the
 consumer lacks, the FIFO, handshake or unit of the source flops, and the
@@ -472,20 +474,6 @@ the core side of ``usb_bridge`` were not read for it.
      - clocks.usb_power_sync
      - ``soft_start`` and ``soft_start_mask`` (reset by ``usb_reset``) feed ``soft_count`` and ``soft_mask``, which only the power-on reset clears.
      - Not shown. A ``SOFT_RESET`` write of bit 7 resets the bridge while the pulse generator runs on, by design, but whether the pulse length can be cut was not traced.
-   * - ``clocks.usb_sync``
-     - ``usb`` (usb_clk)
-     - ``access_tag``, ``body``, ``launched``, ``opcode``, ``phase``, ``request_hold``
-     - ``usb.request_crossing``
-     - usb.request_crossing.destination_reset_sync, usb.request_hold; usb.request_hold
-     - The non-reset ``held`` register of ``usb.request_crossing`` loads from bridge flops that ``usb_reset`` clears.
-     - Yes. ``held`` is reset by ``request_hold``, which ``usb_reset`` sets asynchronously at the same moment. The check does not see this, because it follows the assertion of a reset only through ``reset_sync``.
-   * - ``clocks.usb_sync``
-     - ``usb.reset_status_sync`` (usb_clk)
-     - ``second``
-     - ``usb.request_crossing``
-     - usb.request_crossing.destination_reset_sync, usb.request_hold; usb.request_hold
-     - The non-reset ``held`` register of ``usb.request_crossing`` loads from ``reset_status_sync``, which ``usb_reset`` clears.
-     - Yes, as for the other bridge flops feeding ``held``.
    * - ``clocks.usb_sync``
      - ``usb.response_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
@@ -668,13 +656,6 @@ the core side of ``usb_bridge`` were not read for it.
      - none
      - The transmit multiplexer's output registers (``b_tx_data`` and the framing bits) can load a beat that the FIFO refused.
      - Not shown. Only the reset line of ``port_tx_mux`` was read.
-   * - ``logic of clocks.upper_left.pll.LOCK``, ``usb.soft_mask``
-     - ``clocks.core_sync`` (core_clk)
-     - ``stages``
-     - ``core``
-     - none
-     - The non-reset ``beat``, ``held`` and ``write_select`` of the port dispatch take ``core_reset`` as a synchronous reset, together with inputs from the receive FIFO that another reset clears.
-     - Yes, ``core_reset`` stays asserted for at least two core clocks, so every flop takes the reset on the second edge at the latest.
    * - ``trace.core_in_sdram``, ``trace.record_fifo.write_reset_sync``
      - ``trace.record_fifo`` (sdram_clk)
      - ``held_count``, ``skid_head``
@@ -1142,10 +1123,14 @@ Known gaps
   are open hazards, among them the readout FIFO and ``readout_sdram_ready``
   into the USB bridge, the record FIFO's read side into the trace ring, the
   credit counts into the drain and the two register handshakes.
-* The reset-domain check follows the assertion of a reset only through
-  ``reset_sync``. A flop that another reset sets asynchronously and that is
-  itself used as a reset (``usb.request_hold``) is taken as a plain flop, so
-  its rows can be reported although the resets assert together.
+* The reset-domain check follows the assertion of a reset through
+  ``reset_sync`` and through a flop that a reset sets asynchronously
+  (``usb.request_hold``). It does not follow a reset through other logic, so
+  a reset that is asserted by a combination of two others is taken as one
+  term of its own.
+* A flop or memory without a reset takes the reset terms common to its
+  fan-in. If its fan-in has a single reset, a change that the flop samples
+  wrongly is not reported even when the flop feeds logic on another reset.
 * The reset-domain check does not cover a source in another clock. Held data
   that the source's reset clears while the destination captures it
   (``sync_handshake``) is a reset-domain crossing across clocks and is only

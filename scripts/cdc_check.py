@@ -675,6 +675,20 @@ class ResetAnalysis:
             return connections["ARST"][0]
         return None
 
+    def set_input(self, bit):
+        # the asynchronous reset of a flop that it sets, when that flop is
+        # itself used as a reset (usb.request_hold)
+        node = self.analysis.state_driver.get(bit) if isinstance(bit, int) else None
+        if node is None:
+            return None
+        cell = self.design.cells.get(self.analysis.nodes[node]["cell"], {})
+        connections = cell.get("connections", {})
+        if cell.get("type") not in ("$adff", "$adffe") or "ARST" not in connections:
+            return None
+        if parameter_bit(cell, "ARST_VALUE", connections["Q"].index(bit)) != 1:
+            return None
+        return connections["ARST"][0]
+
     # every term whose assertion asserts a node's own reset
     def closure(self, node):
         bits = tuple(self.reset_bits.get(node, []))
@@ -688,7 +702,7 @@ class ResetAnalysis:
             if key in keys:
                 continue
             keys.add(key)
-            source = self.synchronizer_input(term)
+            source = self.synchronizer_input(term) or self.set_input(term)
             if source is not None:
                 stack.extend(self.terms(source))
         self.closure_memo[bits] = frozenset(keys)
