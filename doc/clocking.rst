@@ -334,14 +334,30 @@ five columns from the netlist and keeps the last two, which are written by
 hand from the RTL of the consumer. A new boundary gets empty cells and fails
 the check until they are filled in. Each row is a known crossing that the
 check lets pass, not one shown to be safe. "Tolerated" says "Yes" with the
-reason where the consumer reads the change safely, "No" where the RTL read
-shows a failing sequence, and "Not shown" where the consumer was not read in
-full. The RTL read for this table was ``usb_bridge``, ``trace_unit``, the
-library wrappers, the reset lines of ``port_dispatch`` and ``port_tx_mux``,
-and the credit, frame path and replay parts of ``drain_arbiter``,
-``credit_rx`` and ``backend_link_tx``. ``command_context``, ``read_issuer``,
-``host_link_rx``, ``host_link_tx``, ``trace_capture``, ``trace_ring`` and
-the core side of ``usb_bridge`` were not read for it.
+reason where the consumer reads the change safely, "No" where the RTL shows a
+failing sequence, and "Not shown" where the sequence was not followed to its
+end.
+
+Some rows are tolerated only because of where the resets come from. The
+core, SDRAM and USB resets are asserted either by PLL_UL losing lock or by a
+``SOFT_RESET`` bit, and the USB bridge starts a ``SOFT_RESET`` pulse only after the response
+to the write that asked for it has left, while no access or readout is in
+flight. A PLL_UL loss resets the core, SDRAM and USB domains together. So an
+SDRAM reset never meets a readout stream, and a core or USB reset never meets
+a register access. These rows say "Yes, by the reset sources only", and they
+become hazards if a reset is ever asserted another way, for example from a
+pin or from the engine itself.
+
+The RTL read for this table was ``usb_bridge``, ``trace_unit``,
+``trace_ring``, ``register_bus``, ``port_tx_mux``, the library wrappers, the
+queue, flush and emit logic of ``trace_capture``, the skid buffer, credit and
+replay logic of ``drain_arbiter``, the crossing of ``credit_rx``, the core
+side, queue, sequencer and gearbox of ``backend_link_tx``, the resets, state
+flags and recovery sequence of ``host_link_rx``, the core side and restart
+flag of ``host_link_tx``, the flow-control lines of ``command_context`` and
+the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
+``command_context``, ``completion_reorder``, ``prp_sgl_walker`` and
+``sdram_controller`` were not read for it.
 
 .. reset crossing table start
 
@@ -360,8 +376,8 @@ the core side of ``usb_bridge`` were not read for it.
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``backend_tx``
      - clocks.core_sync
-     - ``discarding`` and ``writing_frame`` can see a frame word as taken while the FIFO refused it, or the reverse.
-     - Not shown. The frame is cut by the frame path reset either way, and ``discarding`` drops the tail of the cut frame, but the case where these two flops disagree was not traced.
+     - ``discarding`` and ``writing_frame`` sample ``frame_ready``, which the FIFO's write side drops at once.
+     - No, as for the frame path reset read as data by the same two flops.
    * - ``backend_tx.frame_fifo.read_reset_sync``
      - ``backend_tx.frame_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -374,43 +390,43 @@ the core side of ``usb_bridge`` were not read for it.
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``core``
      - clocks.core_sync; none
-     - Drain flops can count a frame word as written while the FIFO refused it, or the reverse.
-     - Not shown. The drain replays unacknowledged frames after the frame path is released, which covers a lost word, but a count that disagrees with the FIFO was not traced.
+     - ``skid_count`` and ``skid_head`` of the drain's output skid buffer both sample ``frame_ready``, so they can disagree, and issue decisions and frame counts that use ``issue_room`` can count a beat as taken that the FIFO refused.
+     - No. The frame path reset does not clear the skid buffer, so a split between its count and its head duplicates or drops a beat in every later frame until a core reset.
    * - ``backend_tx.frame_fifo.write_reset_sync``, ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_fifo`` (tx_left_clk)
      - ``held_count``, ``skid_head``
      - ``backend_tx``
      - none
-     - The non-reset head registers can load a word that the FIFO did not pop.
-     - Not shown. The transmit logic that reads them is held by the same frame path reset, but only ``backend_link_tx`` signal names were read, not its full RTL.
+     - ``queue_head`` and ``queue_next`` load from the FIFO output while ``fifo_valid`` falls.
+     - Yes, they are data, and ``queue_count``, which says whether they hold a beat, is cleared by ``frame_reset``, which every reset of the FIFO's read side also asserts.
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx`` (tx_left_clk)
      - ``first_load``, ``frame_pending``, ``gear_load``, ``gear_take``, ``queue_count``, ``staged_count``, ``staged_shift``, ``staged_valid``
      - ``backend_tx``
      - clocks.tx_left_sync; none
-     - Non-reset gearing and staging registers can load from a queue that the frame path reset is clearing.
-     - Not shown. Only the signal names of ``backend_link_tx`` were read.
+     - Sequencer flops (``send_state``, ``symbol``, ``frames_started`` and others) and the non-reset gear registers sample frame path flops that the frame path reset clears.
+     - Yes. The sequencer takes its frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two ``tx_left_clk`` edges. The gear buffer is cleared in ``SEND_IDLE``, which the sequencer enters at the reset, and the head registers are loaded again before ``frame_start``, which needs ``head_valid``. The frame on the wire is cut, as the reset requires.
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_reset_core_sync`` (core_clk)
      - ``stages``
      - ``backend_tx``
      - clocks.core_sync
-     - ``discarding`` and ``writing_frame`` read the synchronized frame path reset as data.
-     - Not shown. Both flops are in the core clock and read one level, so they can disagree for one clock at the assertion.
+     - ``discarding`` and ``writing_frame`` read the frame path reset seen in ``core_clk`` as data. If ``writing_frame`` takes the reset branch one clock before ``discarding`` does, ``discarding`` stays low.
+     - No. The tail of the frame cut by the reset is then written into the FIFO without its start beat when the frame path is released.
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_reset_core_sync`` (core_clk)
      - ``stages``
      - ``core``
      - clocks.core_sync
-     - ``frame_path_reset_last`` and ``replay_queued`` can take the assertion in different clocks.
-     - Not shown. The drain acts on the release (``frame_path_released``), which is synchronous, but ``replay_queued`` was not traced.
+     - ``frame_path_reset_last`` and ``replay_queued`` (through ``frame_path_released``) sample the frame path reset.
+     - Yes. ``frame_path_released`` is low on both sides of an assertion, and a reset that asserts in the clock after a release is released again later, which queues the replay then.
    * - ``clocks.core_sync``
      - ``backend_tx.frame_reset_sync`` (tx_left_clk)
      - ``stages``
      - ``backend_tx``
      - clocks.tx_left_sync; none
-     - Transmit flops read ``backend_tx.frame_reset_sync`` (the core reset seen in ``tx_left_clk``) as data.
-     - Not shown. The same level resets the frame path, but the flops that read it as data were not traced.
+     - Sequencer flops in the ``link_reset`` process read ``frame_reset`` (the core reset seen in ``tx_left_clk``) as data.
+     - Yes. Every flop takes the frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two edges. The frame on the wire is cut, as the reset requires.
    * - ``clocks.core_sync``
      - ``credit.count_sync`` (credit_rx_clk)
      - ``destination_reset_sync.stages``
@@ -458,8 +474,8 @@ the core side of ``usb_bridge`` were not read for it.
      - ``stages``
      - ``usb``
      - clocks.usb_sync
-     - ``readout_sdram_ready`` is ``trace.sdram_in_usb`` read directly. ``response``, ``stream``, ``words_left``, ``readout_request_valid``, ``readout_first`` and ``readout_count`` all sample it in one clock, so a readout can be answered as done with no stream, or the reverse, and the byte count the host expects is lost.
-     - No.
+     - ``readout_sdram_ready`` is ``trace.sdram_in_usb`` read directly. ``response``, ``stream``, ``words_left``, ``readout_request_valid``, ``readout_first`` and ``readout_count`` all sample it in one clock, so a readout could be answered as done with no stream, or the reverse, and the byte count that the host expects would be lost.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
    * - ``clocks.usb_sync``
      - ``trace.usb_in_sdram`` (sdram_clk)
      - ``stages``
@@ -473,14 +489,14 @@ the core side of ``usb_bridge`` were not read for it.
      - ``usb``
      - clocks.usb_power_sync
      - ``soft_start`` and ``soft_start_mask`` (reset by ``usb_reset``) feed ``soft_count`` and ``soft_mask``, which only the power-on reset clears.
-     - Not shown. A ``SOFT_RESET`` write of bit 7 resets the bridge while the pulse generator runs on, by design, but whether the pulse length can be cut was not traced.
+     - Yes. Without a PLL loss ``usb_reset`` asserts only through ``soft_mask`` bit 7, just after the edge at which the one-clock ``soft_start`` falls, so ``soft_start_mask`` changes only behind an unselected branch.
    * - ``clocks.usb_sync``
      - ``usb.response_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
      - ``usb``
      - clocks.core_sync
      - ``usb.response_pending`` (core side of the bridge) reads the response handshake's busy level, which the USB reset raises at once.
-     - Not shown. One flop samples it, but the core side of the bridge was not read.
+     - Yes. One flop samples it, and a response that it drops is one that a USB reset loses anyway.
    * - ``clocks.usb_sync``
      - ``usb.response_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
@@ -500,43 +516,43 @@ the core side of ``usb_bridge`` were not read for it.
      - ``destination_valid``
      - ``core``
      - clocks.core_sync
-     - ``count_arrived`` is cleared by the credit receiver's reset, and drain flops sample it together with ``credit_freed`` and the other counts, which the handshake holds as levels.
-     - No. ``credit_locked`` is registered and stays set for up to three core clocks after a credit reset, so a partly captured count can reach ``credit_held``.
+     - ``count_arrived`` is a one-clock pulse that the credit receiver's reset clears at once, and drain flops (``noted_restarts``, ``ack_target``, ``rejections_acted``, ``replay_queued`` and others) act on it together.
+     - Not shown. Every field of the credit message is cumulative and read again, so a missed update is repeated by the next message, but a split between drain flops acting on one message was not traced.
    * - ``credit.count_sync.source_reset_sync``
      - ``credit.count_sync`` (core_clk)
      - ``destination_valid``
      - ``credit``
      - clocks.core_sync
-     - ``count_known`` samples ``count_arrived``, which the credit receiver's reset clears.
-     - No, for the reason given for the drain. ``count_known`` and the drain can disagree on whether a count arrived.
+     - ``count_known`` samples ``count_arrived``, which the credit receiver's reset clears at once.
+     - Yes. One flop samples it, and the count that it marks as known was captured whole a clock earlier.
    * - ``credit.count_sync.source_reset_sync``
      - ``credit.count_sync`` (core_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``credit.count_sync``
      - clocks.core_sync
-     - ``destination_data`` (the credit counts) can take part of ``held`` when the credit receiver's reset cuts a capture.
-     - No. The drain reads the counts as levels while ``credit_locked`` is still set.
+     - ``destination_data`` (the credit counts) can take part of ``held`` when the credit receiver's reset cuts a capture. The drain reads the counts as levels.
+     - No. ``credit_locked`` is registered after ``locked_seen`` and ``count_known`` and stays set for up to three core clocks after a credit reset, and ``credit_held`` is taken from ``credit_freed`` meanwhile, so a frame can start on credit that was never sent.
    * - ``link_a_rx.fc_crossing.source_reset_sync``
      - ``link_a_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
      - ``core``
      - none
-     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``destination_valid`` of the flow-control crossing, which a link reset clears at once.
-     - Not shown. A link reset also runs the link-loss sequence, which retires the port's tags, but ``command_context`` was not read.
+     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``rx_fc_valid``, which a link reset clears at once.
+     - Yes. They take it only with ``rx_link_up``, which the recovery sequence clears several clocks before it asks for the link reset, and a core reset resets the command logic too.
    * - ``link_a_rx.fc_crossing.source_reset_sync``
      - ``link_a_rx.fc_crossing`` (core_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``link_a_rx.fc_crossing``
      - clocks.core_sync
-     - ``destination_data`` (flow-control fields) can take part of ``held`` when the receive side's reset cuts a capture.
-     - Not shown. The fields are used only with ``destination_valid`` in the command logic as far as the port names show, but ``command_context`` was not read.
+     - ``destination_data`` (the flow-control counts) can take part of ``held`` when a link reset cuts a capture.
+     - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
    * - ``link_a_rx.link_reset_sync``
      - ``link_a_rx`` (port_a_rx_clk)
      - ``aligned``, ``link_up``, ``state_aligned``
      - ``link_a_rx``
      - link_a_rx.domain_reset_sync
      - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
-     - Not shown. ``host_link_rx`` was not read.
+     - Not shown. One flop samples them, but if it rises in the clock in which the reset clears ``state_aligned``, the receiver state steps from 01 to 10, and ``host_link_tx`` can see 11 or 00 for one clock.
    * - ``link_a_tx.counts_crossing.destination_reset_sync``
      - ``link_a_tx.counts_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -549,8 +565,8 @@ the core side of ``usb_bridge`` were not read for it.
      - ``send_state``
      - ``link_a_tx``
      - link_a_tx.restart_reset_sync
-     - ``restart_pending`` (reset only by the restart reset) samples ``send_state``, which the link reset clears.
-     - Not shown. ``host_link_tx`` was not read.
+     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears.
+     - Not shown. One flop samples it, and it can stay set only if the reset meets the first clock of ``UP_BLOCKS`` after a restart, in which case the relink is announced as a restart again.
    * - ``link_a_tx.link_reset_sync``
      - ``link_a_tx.counts_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
@@ -563,15 +579,15 @@ the core side of ``usb_bridge`` were not read for it.
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``core``
      - none
-     - Command, issuer and transmit multiplexer flops can count a TLP word as written while the FIFO refused it, or the reverse.
-     - Not shown. The TLP is lost to the transmit reset either way, and ``reset_tx_left`` tests the outcome, but ``command_context`` and ``read_issuer`` were not read.
+     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so the multiplexer and the command logic can disagree on whether a beat was taken, and ``tx_valid`` and ``tx_data`` can split.
+     - Not shown. A transmit reset is a link loss, after which the multiplexer drops its beat and the status is sent again from the bridge's count, but whether a doubled or lost beat can reach the link before ``link_up`` falls was not traced.
    * - ``link_a_tx.tlp_fifo.read_reset_sync``
      - ``link_a_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``link_a_tx``
      - clocks.core_sync
-     - ``core_in_tlp`` can see a TLP word as taken while the FIFO refused it.
-     - Not shown. ``host_link_tx`` was not read.
+     - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
+     - Not shown. It only decides whether the tail of a cut TLP is dropped after a link loss, but a value that disagrees with the multiplexer was not traced.
    * - ``link_a_tx.tlp_fifo.read_reset_sync``
      - ``link_a_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -584,29 +600,29 @@ the core side of ``usb_bridge`` were not read for it.
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``port_tx_mux at the top level``
      - none
-     - The transmit multiplexer's output registers (``a_tx_data`` and the framing bits) can load a beat that the FIFO refused.
-     - Not shown. Only the reset line of ``port_tx_mux`` was read.
+     - The multiplexer's output registers (``a_tx_valid``, ``a_tx_data`` and the framing bits) sample ``tx_ready``.
+     - Not shown, as for the command logic of port A.
    * - ``link_b_rx.fc_crossing.source_reset_sync``
      - ``link_b_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
      - ``core``
      - none
-     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``destination_valid`` of the flow-control crossing, which a link reset clears at once.
-     - Not shown. A link reset also runs the link-loss sequence, which retires the port's tags, but ``command_context`` was not read.
+     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``rx_fc_valid``, which a link reset clears at once.
+     - Yes. They take it only with ``rx_link_up``, which the recovery sequence clears several clocks before it asks for the link reset, and a core reset resets the command logic too.
    * - ``link_b_rx.fc_crossing.source_reset_sync``
      - ``link_b_rx.fc_crossing`` (core_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``link_b_rx.fc_crossing``
      - clocks.core_sync
-     - ``destination_data`` (flow-control fields) can take part of ``held`` when the receive side's reset cuts a capture.
-     - Not shown. The fields are used only with ``destination_valid`` in the command logic as far as the port names show, but ``command_context`` was not read.
+     - ``destination_data`` (the flow-control counts) can take part of ``held`` when a link reset cuts a capture.
+     - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
    * - ``link_b_rx.link_reset_sync``
      - ``link_b_rx`` (port_b_rx_clk)
      - ``aligned``, ``link_up``, ``state_aligned``
      - ``link_b_rx``
      - link_b_rx.domain_reset_sync
      - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
-     - Not shown. ``host_link_rx`` was not read.
+     - Not shown. One flop samples them, but if it rises in the clock in which the reset clears ``state_aligned``, the receiver state steps from 01 to 10, and ``host_link_tx`` can see 11 or 00 for one clock.
    * - ``link_b_tx.counts_crossing.destination_reset_sync``
      - ``link_b_tx.counts_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -619,8 +635,8 @@ the core side of ``usb_bridge`` were not read for it.
      - ``send_state``
      - ``link_b_tx``
      - link_b_tx.restart_reset_sync
-     - ``restart_pending`` (reset only by the restart reset) samples ``send_state``, which the link reset clears.
-     - Not shown. ``host_link_tx`` was not read.
+     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears.
+     - Not shown. One flop samples it, and it can stay set only if the reset meets the first clock of ``UP_BLOCKS`` after a restart, in which case the relink is announced as a restart again.
    * - ``link_b_tx.link_reset_sync``
      - ``link_b_tx.counts_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
@@ -633,15 +649,15 @@ the core side of ``usb_bridge`` were not read for it.
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``core``
      - none
-     - Command, issuer and transmit multiplexer flops can count a TLP word as written while the FIFO refused it, or the reverse.
-     - Not shown. The TLP is lost to the transmit reset either way, and ``reset_tx_right`` tests the outcome, but ``command_context`` and ``read_issuer`` were not read.
+     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so the multiplexer and the command logic can disagree on whether a beat was taken, and ``tx_valid`` and ``tx_data`` can split.
+     - Not shown. A transmit reset is a link loss, after which the multiplexer drops its beat and the status is sent again from the bridge's count, but whether a doubled or lost beat can reach the link before ``link_up`` falls was not traced.
    * - ``link_b_tx.tlp_fifo.read_reset_sync``
      - ``link_b_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``link_b_tx``
      - clocks.core_sync
-     - ``core_in_tlp`` can see a TLP word as taken while the FIFO refused it.
-     - Not shown. ``host_link_tx`` was not read.
+     - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
+     - Not shown. It only decides whether the tail of a cut TLP is dropped after a link loss, but a value that disagrees with the multiplexer was not traced.
    * - ``link_b_tx.tlp_fifo.read_reset_sync``
      - ``link_b_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -654,22 +670,22 @@ the core side of ``usb_bridge`` were not read for it.
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``port_tx_mux at the top level``
      - none
-     - The transmit multiplexer's output registers (``b_tx_data`` and the framing bits) can load a beat that the FIFO refused.
-     - Not shown. Only the reset line of ``port_tx_mux`` was read.
+     - The multiplexer's output registers (``b_tx_valid``, ``b_tx_data`` and the framing bits) sample ``tx_ready``.
+     - Not shown, as for the command logic of port B.
    * - ``trace.core_in_sdram``, ``trace.record_fifo.write_reset_sync``
      - ``trace.record_fifo`` (sdram_clk)
      - ``held_count``, ``skid_head``
      - ``trace``
      - clocks.sdram_sync
-     - The ring's fill logic (``fill_pointer``, ``pair_data``, ``pair_filled`` and others) can take a record that the FIFO did not pop, or lose one, when a core reset clears the read side.
-     - No. A record can be written into the ring twice or as a mix of two, and the ring's record count can differ from its content.
+     - The ring writer (``fill_pointer``, ``pair_data``, ``pair_filled``, ``pair_burst`` and the status counts) samples ``record_valid`` and ``record_data`` while a core reset clears the FIFO's read side.
+     - No. A record can be counted without its data or stored as a mix of two FIFO entries, and a clear record can reach some ring registers and not others. A core reset by ``SOFT_RESET`` can meet a record at any time.
    * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
      - ``trace.readout_fifo`` (sdram_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``trace``
      - clocks.sdram_sync
-     - The ring's readout staging (``reserved``, ``staging_count``, ``staging_read``) can count a word as pushed while the FIFO refused it.
-     - Not shown. ``readout_abort`` ends the readout two clocks later, but whether it clears ``staging_count`` was not read.
+     - The ring's readout staging (``reserved``, ``staging_count``, ``staging_read``) samples ``word_ready``, which a USB reset drops at once.
+     - Yes. ``readout_abort`` follows within three SDRAM clocks and clears the staging pointers, ``reserved`` and the keep masks together, and no word is popped meanwhile because the FIFO's write side stays in reset.
    * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
      - ``trace.readout_fifo`` (sdram_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -682,15 +698,15 @@ the core side of ``usb_bridge`` were not read for it.
      - ``held_count``, ``skid_head``
      - ``usb``
      - clocks.usb_sync
-     - ``readout_valid`` is built from ``held_count``, and ``word``, ``word_byte``, ``word_valid`` and ``words_left`` all sample it through ``word_load``. The word register can load a word that the counter does not count, so the USB stream gains or loses a word.
-     - No.
+     - ``readout_valid`` is built from ``held_count``, and ``word``, ``word_byte``, ``word_valid`` and ``words_left`` all sample it through ``word_load``. The word register could load a word that the counter does not count, so the USB stream would gain or lose a word.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
    * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
      - ``trace.record_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``trace``
      - clocks.core_sync; none
-     - Capture flops (``head``, ``groups``, ``dropped_since_marker`` and others) can count a record as written while the FIFO refused it.
-     - Not shown. The SDRAM reset clears the ring, so the record is lost either way, but the capture counters that ``registers`` shows can be off by one.
+     - Capture flops (``head_full``, ``occupancy``, ``read_pointer``, ``dropped_since_marker`` and others) sample ``record_ready``, which an SDRAM reset drops at once.
+     - No, for the drop count only. ``sink_down`` flushes the queue two core clocks later, but a record emitted at the reset edge can be counted both as written and as dropped, or as neither, so ``TRACE_DROPPED`` can be off by one.
    * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
      - ``trace.record_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -710,15 +726,15 @@ the core side of ``usb_bridge`` were not read for it.
      - ``destination_valid``
      - ``trace``
      - clocks.sdram_sync
-     - Ring flops (``read_left``, ``read_record``, ``reading``) sample ``destination_valid``, which a USB reset clears at once.
-     - Not shown. ``readout_abort`` ends the readout two clocks later, but the start of a readout cut at that edge was not traced.
+     - Ring flops (``read_left``, ``read_record``, ``reading``) sample the request's ``destination_valid``, which a USB reset clears at once.
+     - Yes. ``readout_abort`` follows within three SDRAM clocks and stops the readout and its bursts in flight.
    * - ``trace.request_sync.source_reset_sync``
      - ``trace.request_sync`` (sdram_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``trace.request_sync``
      - clocks.sdram_sync
      - ``destination_data`` (first record and count) can take part of ``held`` when a USB reset cuts a capture.
-     - Not shown. The ring reads it only at ``destination_valid``, which the same reset clears, but one flop of each may disagree.
+     - Yes. The ring reads it only with ``destination_valid``, which is loaded in the same clock and held clear by the same reset.
    * - ``trace.sdram_in_core``
      - ``trace_unit at the top level`` (core_clk)
      - ``sdram_initialised``, ``sdram_refreshes``, ``trace_records``, ``trace_wraps``, ``trace_write_pointer``
@@ -739,7 +755,7 @@ the core side of ``usb_bridge`` were not read for it.
      - ``usb``
      - clocks.usb_sync
      - ``trace.initialised_in_usb`` is reset by the SDRAM reset, and the bridge's readout decision samples it in seven flops (``response``, ``stream``, ``words_left`` and the request).
-     - No, as for ``trace.sdram_in_usb``: the header and the stream can disagree.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
    * - ``trace.status_sync.destination_reset_sync``
      - ``trace.status_sync`` (sdram_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -766,15 +782,15 @@ the core side of ``usb_bridge`` were not read for it.
      - ``destination_valid``
      - ``registers``
      - none
-     - Register flops (``access_done``, ``access_read_data``, the configuration registers) sample ``destination_valid``, which a USB reset clears at once.
-     - No. A register write cut by a USB reset can update some configuration bits and not others, or a write can be done without ``access_done``.
+     - Register flops (``access_done``, ``access_read_data`` and the configuration registers) sample ``access_valid``, which a USB reset clears at once. A write could update some bits of a register and not others.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight. ``request_hold`` also follows ``core_in_reset``, but only while the register bus is itself in reset.
    * - ``usb.request_crossing.source_reset_sync``
      - ``usb.request_crossing`` (core_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``usb.request_crossing``
      - clocks.core_sync
      - ``destination_data`` (the register request) can take part of ``held`` when a USB reset cuts a capture.
-     - No, for the reason given for the register flops.
+     - Yes. The register bus uses it only with ``access_valid``, which is loaded in the same clock and held clear by the same reset.
    * - ``usb.response_crossing.destination_reset_sync``
      - ``usb.response_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -794,15 +810,15 @@ the core side of ``usb_bridge`` were not read for it.
      - ``destination_valid``
      - ``usb``
      - clocks.usb_sync
-     - ``phase`` and ``response`` sample the response handshake's ``destination_valid``, which a core reset clears at once.
-     - No. The bridge can leave ``EXECUTE`` with a response that it did not load, so the host gets a wrong answer to one access.
+     - ``phase`` and ``response`` sample ``response_valid``, which a core reset clears at once, so the bridge could leave ``EXECUTE`` with a response that it did not load.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
    * - ``usb.response_crossing.source_reset_sync``
      - ``usb.response_crossing`` (usb_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``usb.response_crossing``
      - clocks.usb_sync
      - ``destination_data`` (the register response) can take part of ``held`` when a core reset cuts a capture.
-     - No, for the reason given for ``phase`` and ``response``.
+     - Yes. The bridge uses it only with ``response_valid``, which is loaded in the same clock and held clear by the same reset.
 
 .. reset crossing table end
 
@@ -1120,9 +1136,12 @@ Known gaps
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
 * The reset-domain crossings are listed, not removed. The rows marked "No"
-  are open hazards, among them the readout FIFO and ``readout_sdram_ready``
-  into the USB bridge, the record FIFO's read side into the trace ring, the
-  credit counts into the drain and the two register handshakes.
+  are open hazards: the frame path reset and the frame FIFO's write side into
+  ``discarding``, ``writing_frame`` and the drain's skid buffer, the credit
+  counts into the drain, the record FIFO's read side into the trace ring, and
+  the capture's drop count. The readout FIFO, ``readout_sdram_ready`` and the
+  two register handshakes into the USB bridge and the register bus are safe
+  only because of the reset sources.
 * The reset-domain check follows the assertion of a reset through
   ``reset_sync`` and through a flop that a reset sets asynchronously
   (``usb.request_hold``). It does not follow a reset through other logic, so

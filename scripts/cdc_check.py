@@ -1375,8 +1375,10 @@ def structural(arguments):
                 listed = parse_reset_table(handle.read())
             unknown = sum(1 for row in listed if row[-1].startswith("Not shown"))
             hazards = sum(1 for row in listed if row[-1].startswith("No") and not row[-1].startswith("Not shown"))
+            masked = sum(1 for row in listed if row[-1].startswith("Yes, by the reset sources only"))
             print(f"cdc: {len(boundaries)} reset-domain crossings ({pair_count} flop pairs), each listed in "
-                  f"{arguments.doc} as an unmet check: {hazards} not tolerated, {unknown} not shown either way")
+                  f"{arguments.doc} as an unmet check: {hazards} not tolerated, {unknown} not shown either way, "
+                  f"{masked} tolerated only because of the reset sources")
         else:
             status = 1
     else:
