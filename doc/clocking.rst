@@ -832,9 +832,11 @@ DCCA and ECLKSYNCB cells to a PLL output, a CLKDIVF or a pad, and follows every
 flop and memory input back through logic to the flops that feed it. Every
 source in another domain must end in one of the synchronizers above. A clock
 that is not one of the planned domains, a cell type that the check does not
-know, a latch and a combinational loop each fail the check. The check itself
-takes about half a minute, and the whole target with its planted faults about
-two minutes, so it is meant for CI.
+know, a latch and a combinational loop each fail the check. The same step
+then traces the reset-domain crossings described above and compares them with
+their table. The check itself takes under a minute, and the whole target with
+its planted faults about three minutes (3 min 2 s against 2 min 10 s before
+the reset-domain step), so it is meant for CI.
 
 ``make cdc`` then plants eight faults, each in a copy, and fails unless every
 one is caught.
