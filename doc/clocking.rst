@@ -516,8 +516,8 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``destination_valid``
      - ``core``
      - clocks.core_sync
-     - ``count_arrived`` is a one-clock pulse that the credit receiver's reset clears at once, and drain flops (``noted_restarts``, ``ack_target``, ``rejections_acted``, ``replay_queued`` and others) act on it together.
-     - Not shown. Every field of the credit message is cumulative and read again, so a missed update is repeated by the next message, but a split between drain flops acting on one message was not traced.
+     - ``count_arrived`` is a one-clock pulse that the credit receiver's reset clears at once, and the drain loads multi-bit registers under it (``ack_target``, ``rejections_acted``, ``noted_restarts``) as well as ``phase`` and ``replay_queued``.
+     - No. Each bit of ``ack_target`` samples the enable on its own, so it can take part of a new acknowledgement, and ``retire_wanted`` can then release frames that were not acknowledged. In ``PHASE_NOTE``, ``phase`` can move on while ``noted_restarts`` keeps its old value, so the restart can be taken as complete at the next message.
    * - ``credit.count_sync.source_reset_sync``
      - ``credit.count_sync`` (core_clk)
      - ``destination_valid``
@@ -579,15 +579,15 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``core``
      - none
-     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so the multiplexer and the command logic can disagree on whether a beat was taken, and ``tx_valid`` and ``tx_data`` can split.
-     - Not shown. A transmit reset is a link loss, after which the multiplexer drops its beat and the status is sent again from the bridge's count, but whether a doubled or lost beat can reach the link before ``link_up`` falls was not traced.
+     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so ``status_fresh``, ``status_sent``, ``tx_slots_freed`` and the slot release, which all act on ``status_ready`` in ``SEND_PAYLOAD``, can split.
+     - No. The link loss that follows a transmit reset clears the multiplexer, the read queue and ``send_state``, but not ``status_fresh`` or ``tx_slots_freed``, so a split between them survives the relink and the bridge can miss a freed slot or be told of one twice.
    * - ``link_a_tx.tlp_fifo.read_reset_sync``
      - ``link_a_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``link_a_tx``
      - clocks.core_sync
      - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
-     - Not shown. It only decides whether the tail of a cut TLP is dropped after a link loss, but a value that disagrees with the multiplexer was not traced.
+     - Not shown. One flop samples it, and it only decides whether the tail of a cut TLP is dropped after the link loss, but a value that disagrees with the multiplexer was not followed to the relink.
    * - ``link_a_tx.tlp_fifo.read_reset_sync``
      - ``link_a_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -601,7 +601,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``port_tx_mux at the top level``
      - none
      - The multiplexer's output registers (``a_tx_valid``, ``a_tx_data`` and the framing bits) sample ``tx_ready``.
-     - Not shown, as for the command logic of port A.
+     - Not shown. They are cleared when ``rx_link_up`` falls, and the transmitter reads the FIFO only in ``TRAFFIC``, but the order of the two after a transmit reset was not followed.
    * - ``link_b_rx.fc_crossing.source_reset_sync``
      - ``link_b_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
@@ -649,15 +649,15 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``core``
      - none
-     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so the multiplexer and the command logic can disagree on whether a beat was taken, and ``tx_valid`` and ``tx_data`` can split.
-     - Not shown. A transmit reset is a link loss, after which the multiplexer drops its beat and the status is sent again from the bridge's count, but whether a doubled or lost beat can reach the link before ``link_up`` falls was not traced.
+     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so ``status_fresh``, ``status_sent``, ``tx_slots_freed`` and the slot release, which all act on ``status_ready`` in ``SEND_PAYLOAD``, can split.
+     - No. The link loss that follows a transmit reset clears the multiplexer, the read queue and ``send_state``, but not ``status_fresh`` or ``tx_slots_freed``, so a split between them survives the relink and the bridge can miss a freed slot or be told of one twice.
    * - ``link_b_tx.tlp_fifo.read_reset_sync``
      - ``link_b_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
      - ``link_b_tx``
      - clocks.core_sync
      - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
-     - Not shown. It only decides whether the tail of a cut TLP is dropped after a link loss, but a value that disagrees with the multiplexer was not traced.
+     - Not shown. One flop samples it, and it only decides whether the tail of a cut TLP is dropped after the link loss, but a value that disagrees with the multiplexer was not followed to the relink.
    * - ``link_b_tx.tlp_fifo.read_reset_sync``
      - ``link_b_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
@@ -671,7 +671,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``port_tx_mux at the top level``
      - none
      - The multiplexer's output registers (``b_tx_valid``, ``b_tx_data`` and the framing bits) sample ``tx_ready``.
-     - Not shown, as for the command logic of port B.
+     - Not shown. They are cleared when ``rx_link_up`` falls, and the transmitter reads the FIFO only in ``TRAFFIC``, but the order of the two after a transmit reset was not followed.
    * - ``trace.core_in_sdram``, ``trace.record_fifo.write_reset_sync``
      - ``trace.record_fifo`` (sdram_clk)
      - ``held_count``, ``skid_head``
@@ -1140,8 +1140,9 @@ Known gaps
 * The reset-domain crossings are listed, not removed. The rows marked "No"
   are open hazards: the frame path reset and the frame FIFO's write side into
   ``discarding``, ``writing_frame`` and the drain's skid buffer, the credit
-  counts into the drain, the record FIFO's read side into the trace ring, and
-  the capture's drop count. The readout FIFO, ``readout_sdram_ready`` and the
+  handshake's pulse and counts into the drain, the transmit FIFOs' write
+  sides into the status counts of both ports, the record FIFO's read side
+  into the trace ring, and the capture's drop count. The readout FIFO, ``readout_sdram_ready`` and the
   two register handshakes into the USB bridge and the register bus are safe
   only because of the reset sources.
 * The reset-domain check follows the assertion of a reset through
