@@ -681,6 +681,8 @@ class ResetAnalysis:
         node = self.analysis.state_driver.get(bit) if isinstance(bit, int) else None
         if node is None:
             return None
+        if self.analysis.nodes[node]["module"] == "reset_sync":
+            return None
         cell = self.design.cells.get(self.analysis.nodes[node]["cell"], {})
         connections = cell.get("connections", {})
         if cell.get("type") not in ("$adff", "$adffe") or "ARST" not in connections:
@@ -707,6 +709,21 @@ class ResetAnalysis:
                 stack.extend(self.terms(source))
         self.closure_memo[bits] = frozenset(keys)
         return self.closure_memo[bits]
+
+    def assertions(self, node):
+        # Reset terms of a node. A flop that another reset sets and that is
+        # used as a reset also asserts with that reset, asynchronously.
+        found = set()
+        stack = [term for bit in self.reset_bits.get(node, []) for term in self.terms(bit)]
+        while stack:
+            term = stack.pop()
+            if term in found:
+                continue
+            found.add(term)
+            source = self.set_input(term)
+            if source is not None:
+                stack.extend(self.terms(source))
+        return found
 
     def covered(self, term, closure, depth=0):
         if self.key(term) in closure:
@@ -796,7 +813,7 @@ class ResetAnalysis:
             else:
                 closure = frozenset.intersection(*(self.closure(node) for node in sources))
             for source in sources:
-                terms = {term for bit in self.reset_bits[source] for term in self.terms(bit)
+                terms = {term for term in self.assertions(source)
                          if not self.covered(term, closure) and self.asynchronous(term, domain)}
                 if terms:
                     found.append((source, consumer, terms))
