@@ -271,16 +271,16 @@ of ``PORT_TRACE_SOURCES`` (5) ``trace_event_t``, each valid for one clock and
 never stalled. ``engine_core`` carries both ports on ``port_trace_events``,
 port A in sources 4 to 0 and port B in 9 to 5.
 
-============ ======================= ====================================================
-Source       From                    Events
-============ ======================= ===========================================================
-0            ``port_engine``         link up and link down, on each change of ``rx_link_up``
-1            ``port_engine``         command started, at the walk hand-off
-2            ``completion_reorder``  read done, poisoned, unsuccessful, malformed or dropped, one per header
-3            ``read_issuer``         completion timeout, in the clock that the scan retires the tag
-4            ``command_context``     command ended, when the status is queued for posting
-============ ======================= ===========================================================
-=======
+====== ====================== =======================================================================
+Source From                   Events
+====== ====================== =======================================================================
+0      ``port_engine``        link up and link down, on each change of ``rx_link_up``
+1      ``port_engine``        command started, at the walk hand-off
+2      ``completion_reorder`` read done, poisoned, unsuccessful, malformed or dropped, one per header
+3      ``read_issuer``        completion timeout, in the clock that the scan retires the tag
+4      ``command_context``    command ended, when the status is queued for posting
+====== ====================== =======================================================================
+
 Settings and counters (``register_bus`` and ``engine_core``):
 ``engine_config`` (``engine_config_t``) carries every read-write register
 value and the retrain pulses of ``CONTROL``, and ``engine_status``
@@ -522,17 +522,17 @@ power-up wait. ``trace_unit`` passes ``POWER_UP_CLOCKS`` through.
 
 Every crossing of the subsystem follows the clocking rules:
 
-=============================== ======================= ==========================================
-Crossing                        Kind                    Reset of either side
-=============================== ======================= ==========================================
-records, core to SDRAM          ``async_fifo``, 16 x 130 both sides held in reset
-ring registers, SDRAM to core   ``sync_handshake``      core copies read 0 while SDRAM is in reset
-readout request, USB to SDRAM   ``sync_handshake``      USB side held in reset while SDRAM is
-readout words, SDRAM to USB     ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
-SDRAM initialised, to USB       ``sync_level``          ``readout_sdram_ready`` low
-domain resets                   ``reset_sync``          asserted at once, released two clocks later
-other side up, to logic         ``sync_level``          reads as down in its own reset
-=============================== ======================= ==========================================
+============================= ======================== ===========================================
+Crossing                      Kind                     Reset of either side
+============================= ======================== ===========================================
+records, core to SDRAM        ``async_fifo``, 16 x 130 both sides held in reset
+ring registers, SDRAM to core ``sync_handshake``       core copies read 0 while SDRAM is in reset
+readout request, USB to SDRAM ``sync_handshake``       USB side held in reset while SDRAM is
+readout words, SDRAM to USB   ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
+SDRAM initialised, to USB     ``sync_level``           ``readout_sdram_ready`` low
+domain resets                 ``reset_sync``           asserted at once, released two clocks later
+other side up, to logic       ``sync_level``           reads as down in its own reset
+============================= ======================== ===========================================
 
 Each FIFO side is held in reset while the other side's domain is, through a
 ``reset_sync`` of that domain's reset, because a FIFO whose write pointer
@@ -548,27 +548,15 @@ Instance names
 The testbench reads a few counters by hierarchical name, so these instance
 names are fixed.
 
-=================================================== ===============================
-Path below ``fetch_engine_top``                     Contents
-=================================================== ======================================
-``core.port_a``, ``core.port_b``                    ``port_engine``
-``core.port_a.issuer``                              ``read_issuer``, ``tags_free[5:0]``, ``credit_free[9:0]``, ``quarantined[5:0]``
-``core.port_a.reorder``                             ``completion_reorder``, ``slots_free[3:0]``
-``core.port_a.commands``                            ``command_context``, ``commands_active[5:0]``
-``core.port_a.walker``                              ``prp_sgl_walker``
-``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
-``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit``  link units
-=================================================== ======================================
-=======
-====================================================================================== ===============================================================================
+====================================================================================== ===========================================================================================================================================
 Path below ``fetch_engine_top``                                                        Contents
-====================================================================================== ===============================================================================
+====================================================================================== ===========================================================================================================================================
 ``core.port_a``, ``core.port_b``                                                       ``port_engine``
 ``core.port_a.issuer``                                                                 ``read_issuer``, ``tags_free[5:0]``, ``credit_free[9:0]``, ``quarantined[5:0]``
 ``core.port_a.reorder``                                                                ``completion_reorder``, ``slots_free[3:0]``
 ``core.port_a.commands``                                                               ``command_context``, ``commands_active[5:0]``
 ``core.port_a.walker``                                                                 ``prp_sgl_walker``
-``core.drain``                                                                         ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
+``core.drain``                                                                         ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
 ``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit`` link units
 ``registers``, ``usb``, ``usb_pins``                                                   ``register_bus``, ``usb_bridge``, ``usb_io``
-====================================================================================== ===============================================================================
+====================================================================================== ===========================================================================================================================================
