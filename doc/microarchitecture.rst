@@ -134,9 +134,11 @@ quarantine in the same way.
 
 Command errors (to ``command_context``), one port each from the reorder unit,
 the issuer and the walker: ``*_error_valid``, ``*_error_command[4:0]``,
-``*_error_code[7:0]`` (the status code). ``command_busy[31:0]`` from the
-issuer has a bit set for every command slot with a live tag or a queued
-extent.
+``*_error_code[7:0]`` (the status code). ``command_busy[31:0]`` has a bit
+set for every command slot with a live tag or a queued extent in the issuer,
+and ``port_engine`` also sets the bit of the command that the walker holds
+until the walker is idle, because a descriptor past the command's length can
+fail it after its last unit was acknowledged.
 
 Unit hand-off (``completion_reorder`` to ``drain_arbiter``)
 
@@ -168,8 +170,10 @@ start beat is in the frame stream, and the abort frame carries the number of
 units sent in 11 bits. When an abort frame is sent, ``withdraw_done`` waits
 until the flash side has acknowledged it, so the error status is posted after
 that acknowledgement. A command's count of units sent is kept from its first
-unit until its last unit is acknowledged, so a failure after every unit has
-left still sends an abort frame.
+unit until the next command of the same slot starts its walk
+(``command_start_valid`` and ``command_start_slot[4:0]`` from ``port_engine``,
+one clock at the walk start), so a failure after the last unit was
+acknowledged still sends an abort frame.
 
 Write-buffer read (``drain_arbiter`` to ``completion_reorder``):
 ``buffer_read_enable``, ``buffer_read_slot[2:0]``, ``buffer_read_beat[7:0]``,

@@ -367,6 +367,12 @@ a data block ends the list there. A Segment or Last Segment descriptor inside
 a Last Segment is SC ``0x0D``. Descriptor bytes 12 to 14 and the subtype are
 ignored.
 
+The command's last unit does not wait for the end of the list. A descriptor
+found past the command's length can therefore fail the command after every
+unit has left, even after the flash side has acknowledged the last unit, and
+the abort frame then counts every unit of the command. The command stays
+active until its walk has ended, so it posts no success status before that.
+
 Reads
 -----
 
@@ -552,7 +558,9 @@ Abort frame
 
 An abort frame is three symbols: start with type 2, a header, and the CRC
 symbol over the header. It tells the flash side to discard the command. An
-abort frame neither needs nor consumes a credit.
+abort frame neither needs nor consumes a credit. It can follow the command's
+last data frame (see SGL), and the flash side then discards the whole
+command.
 
 ============ ===================================
 Header bits  Field
@@ -626,6 +634,9 @@ next replay.
 A command's success status is posted only after every frame of the command
 has been acknowledged, and an error status only after its abort frame has
 been acknowledged. A failed command that sent no unit sends no abort frame.
+The count of units sent is kept from the start of the command's walk to its
+status, so a command that fails after its last unit was acknowledged still
+sends an abort frame.
 
 Credit message
 ~~~~~~~~~~~~~~

@@ -141,6 +141,7 @@ module tb_top;
   int          expect_abort_units = 0;
   longint      cpl_timeout_us = 0;
   int          expect_aborts = 0;
+  int          expect_aborts_after_last = 0;
   real         max_frames_per_unit = 0.0;
 
   // run state
@@ -321,6 +322,7 @@ module tb_top;
       "expect_timeout_replays": expect_timeout_replays = number;
       "expect_abort_units":     expect_abort_units = number;
       "expect_aborts":          expect_aborts = number;
+      "expect_aborts_after_last": expect_aborts_after_last = number;
       "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
       "flip_frame", "lose_start", "corrupt_abort": begin
         split_words(value, words);
@@ -1158,8 +1160,9 @@ module tb_top;
   function automatic void check_back_end();
     int units;
     units = score.frames[0] + score.frames[1];
-    $display("back end: %0d data frames on the wire for %0d units, %0d abort frames, %0d rejections counted (%0d frames rejected), %0d duplicates, %0d replays (%0d on timeout), %0d training blocks after the restart, %0d restarts",
-             flash.data_frames_on_wire, units, flash.abort_frames_on_wire, flash.rejections, flash.rejected_frames,
+    $display("back end: %0d data frames on the wire for %0d units, %0d abort frames (%0d accepted, %0d after an acknowledged last unit, largest %0d units), %0d rejections counted (%0d frames rejected), %0d duplicates, %0d replays (%0d on timeout), %0d training blocks after the restart, %0d restarts",
+             flash.data_frames_on_wire, units, flash.abort_frames_on_wire, flash.aborts, flash.aborts_after_last,
+             flash.largest_abort, flash.rejections, flash.rejected_frames,
              flash.duplicates, flash.replays, flash.timeout_replays, flash.retraining_blocks, flash.restarts);
     $display("back end faults: %0d bits flipped, %0d start symbols destroyed, %0d abort frames corrupted, %0d forced rejections, %0d credit messages dropped, %0d acknowledgement holds",
              flash.flips_done, flash.starts_lost, flash.aborts_corrupted, flash.forced_rejections,
@@ -1176,6 +1179,9 @@ module tb_top;
                     expect_timeout_replays));
     check(flash.aborts >= expect_aborts,
           $sformatf("%0d abort frames accepted, expected at least %0d", flash.aborts, expect_aborts));
+    check(flash.aborts_after_last >= expect_aborts_after_last,
+          $sformatf("%0d abort frames after an acknowledged last unit, expected at least %0d", flash.aborts_after_last,
+                    expect_aborts_after_last));
     if (expect_abort_units > 0)
       check(flash.largest_abort == expect_abort_units,
             $sformatf("largest abort frame counts %0d units sent, expected %0d", flash.largest_abort,

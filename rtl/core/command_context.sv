@@ -328,16 +328,16 @@ module command_context
   end
 
   // trace each status as it is queued
-  logic [8:0] post_units;
+  logic [10:0] post_units;
 
   ram_distributed #(
-    .WIDTH (9),
+    .WIDTH (11),
     .DEPTH (SLOTS)
   ) unit_counts (
     .clock         (clock),
     .write_enable  (intake),
     .write_address (free_pick[4:0]),
-    .write_data    (9'(intake_nlb[7:0]) + 9'd1),
+    .write_data    (11'(intake_nlb[9:0]) + 11'd1),
     .read_address  (post_slot),
     .read_data     (post_units)
   );

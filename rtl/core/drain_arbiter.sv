@@ -35,6 +35,10 @@ module drain_arbiter
   output logic [1:0]        withdraw_done,
   output logic [1:0]        withdraw_sent,
 
+  // walk start of a command, which clears the slot's count of units sent
+  input  logic [1:0]        command_start_valid,
+  input  logic [1:0][4:0]   command_start_slot,
+
   // frame stream
   output logic              frame_valid,
   input  logic              frame_ready,
@@ -778,12 +782,12 @@ module drain_arbiter
         done      <= 1'b0;
         event_out <= '0;
 
-        // Keep a command's count from its first unit until its last unit is
-        // acknowledged, so a failure after every unit has left still aborts
+        // Keep a command's count until the next command of its slot starts,
+        // because its walk can fail it after its last unit was acknowledged.
+        if (command_start_valid[port])
+          sent_known[command_start_slot[port]] <= 1'b0;
         if (sent_write[port])
           sent_known[head_unit[port].command] <= 1'b1;
-        if (retire && head_entry.data && head_entry.last && head_entry.port == port)
-          sent_known[head_entry.command] <= 1'b0;
 
         case (withdraw_state)
           // A request may be held until its answer, so skip the clock of

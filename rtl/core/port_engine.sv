@@ -63,6 +63,8 @@ module port_engine
   output logic         withdraw_valid,
   output logic [4:0]   withdraw_command,
   input  logic         withdraw_done,
+  output logic         command_start_valid,
+  output logic [4:0]   command_start_slot,
 
   // trace events, in queue order
   output trace_event_t [PORT_TRACE_SOURCES-1:0] trace_events
@@ -135,6 +137,7 @@ module port_engine
   logic [4:0]   walker_error_command;
   logic [7:0]   walker_error_code;
   logic [31:0]  command_busy;
+  logic [31:0]  issuer_busy;
   logic         command_abort_valid;
   logic [4:0]   command_abort_slot;
 
@@ -209,6 +212,24 @@ module port_engine
     .walker_error_valid, .walker_error_command, .walker_error_code
   );
 
+  // Keep the command in walk busy until its list ends, because a descriptor
+  // past its length can still fail it after its last unit was acknowledged.
+  logic [4:0] walking_command;
+
+  always_ff @(posedge clock)
+    if (walk_valid && walk_ready)
+      walking_command <= walk_command;
+
+  always_comb begin
+    command_busy = issuer_busy;
+    if (!walk_ready)
+      command_busy[walking_command] = 1'b1;
+  end
+
+  // a new command's count of units sent starts at its walk
+  assign command_start_valid = walk_valid && walk_ready;
+  assign command_start_slot  = walk_command;
+
   // buffer slots
   logic         slot_available;
   logic [2:0]   slot_allocate_index;
@@ -243,7 +264,7 @@ module port_engine
     .lookup_index, .lookup_entry,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
-    .command_busy,
+    .command_busy          (issuer_busy),
     .command_abort_valid, .command_abort_slot,
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
     .rx_link_up, .retrain_request,

@@ -146,7 +146,6 @@ module prp_sgl_walker
   logic [22:0] data_done;
   logic [22:0] data_left;
   logic [9:0]  last_unit;
-  logic        final_held;
 
   // descriptor buffer memory
   logic [127:0] read_data;
@@ -286,11 +285,9 @@ module prp_sgl_walker
   // cut the next extent out of the data block
   logic [12:0] unit_space;
   logic [12:0] block_extent;
-  logic        extent_final;
 
   assign unit_space   = 13'h1000 - {1'b0, data_done[11:0]};
   assign block_extent = descriptor_length[22:0] < 23'(unit_space) ? 13'(descriptor_length) : unit_space;
-  assign extent_final = 23'(block_extent) == data_left;
 
   // abandon the walk
   logic abandon;
@@ -414,7 +411,6 @@ module prp_sgl_walker
             data_done          <= '0;
             data_left          <= {units, 12'h000};
             last_unit          <= 10'(units - 11'd1);
-            final_held         <= 1'b0;
           end
         end
 
@@ -538,10 +534,10 @@ module prp_sgl_walker
           end
         end
 
-        // Hold back the extent that completes the command until the end of the
-        // list has been reached, so that a descriptor found past the command's
-        // length still fails it before its last unit can be sent. The block
-        // length fits in 23 bits here, because it was checked against data_left.
+        // The extent that completes the command leaves at once, and the walk
+        // goes on to the end of the list, so a descriptor found past the
+        // command's length fails it after its last unit. The block length fits
+        // in 23 bits here, because it was checked against data_left.
         SGL_EMIT: begin
           extent_command     <= command;
           extent_cid         <= cid;
@@ -554,13 +550,8 @@ module prp_sgl_walker
           descriptor_length  <= 32'(descriptor_length[22:0] - 23'(block_extent));
           data_done          <= data_done + 23'(block_extent);
           data_left          <= data_left - 23'(block_extent);
-          if (extent_final && !descriptor_last) begin
-            final_held <= 1'b1;
-            state      <= SGL_NEXT;
-          end else begin
-            extent_valid_q <= 1'b1;
-            state          <= SGL_WAIT;
-          end
+          extent_valid_q     <= 1'b1;
+          state              <= SGL_WAIT;
         end
 
         SGL_WAIT: begin
@@ -574,15 +565,7 @@ module prp_sgl_walker
           end
         end
 
-        SGL_END: begin
-          if (final_held) begin
-            final_held     <= 1'b0;
-            extent_valid_q <= 1'b1;
-            state          <= SGL_WAIT;
-          end else begin
-            state <= IDLE;
-          end
-        end
+        SGL_END: state <= IDLE;
 
         default: state <= IDLE;
       endcase

@@ -97,6 +97,8 @@ module engine_core
   logic [1:0][4:0]   unit_acked_command;
   logic [1:0]        withdraw_valid, withdraw_done, withdraw_sent;
   logic [1:0][4:0]   withdraw_command;
+  logic [1:0]        command_start_valid;
+  logic [1:0][4:0]   command_start_slot;
 
   port_engine #(
     .PORT (0)
@@ -145,6 +147,8 @@ module engine_core
     .withdraw_valid        (withdraw_valid[0]),
     .withdraw_command      (withdraw_command[0]),
     .withdraw_done         (withdraw_done[0]),
+    .command_start_valid   (command_start_valid[0]),
+    .command_start_slot    (command_start_slot[0]),
     .trace_events          (port_trace_events[PORT_TRACE_SOURCES-1:0])
   );
 
@@ -195,6 +199,8 @@ module engine_core
     .withdraw_valid        (withdraw_valid[1]),
     .withdraw_command      (withdraw_command[1]),
     .withdraw_done         (withdraw_done[1]),
+    .command_start_valid   (command_start_valid[1]),
+    .command_start_slot    (command_start_slot[1]),
     .trace_events          (port_trace_events[2*PORT_TRACE_SOURCES-1:PORT_TRACE_SOURCES])
   );
 
@@ -206,7 +212,6 @@ module engine_core
     .unit_slot          (unit_slot),
     .unit_command       (unit_command),
     .unit_cid           (unit_cid),
-    // The drain arbiter's frame header holds eight bits of the unit index.
     .unit_index         (unit_index),
     .unit_last          (unit_last),
     .buffer_read_enable (buffer_read_enable),
@@ -221,6 +226,8 @@ module engine_core
     .withdraw_command   (withdraw_command),
     .withdraw_done      (withdraw_done),
     .withdraw_sent      (withdraw_sent),
+    .command_start_valid (command_start_valid),
+    .command_start_slot  (command_start_slot),
     .frame_valid        (frame_valid),
     .frame_ready        (frame_ready),
     .frame_data         (frame_data),

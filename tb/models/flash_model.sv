@@ -54,6 +54,7 @@ module flash_model (
   string last_error = "";
   int    frames_ok = 0;
   int    aborts = 0;
+  int    aborts_after_last = 0;
   int    largest_abort = 0;
   int    frames_bad_crc = 0;
   int    frames_cut = 0;
@@ -176,6 +177,7 @@ module flash_model (
   // Open commands and the unit buffers they hold
   int  command_instance[int];
   int  next_unit[int];
+  int  complete_units[int];
   int  instances = 0;
   real free_time[$];
   int  free_owner[$];
@@ -402,6 +404,7 @@ module flash_model (
     owner_open.delete();
     command_instance.delete();
     next_unit.delete();
+    complete_units.delete();
     free_at_restart = buffers - buffers_in_use;
     buffers_freed = 0;
     published_freed = 0;
@@ -421,25 +424,33 @@ module flash_model (
     int port;
     int cid;
     int unit;
+    int sent;
     bit last;
+    bit after_last;
     port = int'(header[43]);
     cid = int'(header[30:15]);
     key = port * 65536 + cid;
     expected = distance(0, expected + 1);
     accepted_total = accepted_total + 1;
-    if (!command_instance.exists(key)) begin
+
+    // An abort frame may follow the last unit, and then discards the whole command
+    after_last = abort && !command_instance.exists(key) && complete_units.exists(key);
+    if (!command_instance.exists(key) && !after_last) begin
       instances = instances + 1;
       command_instance[key] = instances;
       next_unit[key] = 0;
       owner_open[instances] = 1'b1;
+      complete_units.delete(key);
     end
     if (abort) begin
       unit = int'(header[14:4]);
       last = 1'b0;
-      if (unit != next_unit[key] || unit == 0)
+      sent = after_last ? complete_units[key] : next_unit[key];
+      if (unit != sent || unit == 0)
         report_error($sformatf("abort frame of port %0d CID %h says %0d units sent, %0d were accepted", port, cid,
-                               unit, next_unit[key]));
+                               unit, sent));
       aborts = aborts + 1;
+      if (after_last && published_accepted >= closing_index[key]) aborts_after_last = aborts_after_last + 1;
       if (unit > largest_abort) largest_abort = unit;
     end else begin
       unit = int'(header[13:4]);
@@ -457,7 +468,11 @@ module flash_model (
       for (int index = 0; index < PAYLOAD_BYTES; index++) frame_bytes.push_back(payload_buffer[index]);
     end
     frame_index[frame_key(port, cid, abort ? 2047 : unit)] = accepted_total;
-    if (abort || last) begin
+    if (after_last) begin
+      complete_units.delete(key);
+      closing_index[key] = accepted_total;
+    end else if (abort || last) begin
+      if (last) complete_units[key] = next_unit[key];
       owner_open.delete(command_instance[key]);
       command_instance.delete(key);
       next_unit.delete(key);

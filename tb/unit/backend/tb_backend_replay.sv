@@ -108,6 +108,7 @@ module tb_backend_replay;
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index, .unit_acked_valid, .unit_acked_command,
     .withdraw_valid, .withdraw_command, .withdraw_done, .withdraw_sent,
+    .command_start_valid (2'b00), .command_start_slot ('0),
     .frame_valid, .frame_ready, .frame_data, .frame_sop, .frame_eop,
     .credit_locked, .credit_update, .credit_freed, .credit_acknowledgement, .credit_rejections, .credit_restarts,
     .ack_timeout (32'd1600),

@@ -31,6 +31,8 @@ module tb_drain_arbiter;
   logic [1:0][4:0]   held_command = '0;
   logic [1:0]        withdraw_done;
   logic [1:0]        withdraw_sent;
+  logic [1:0]        command_start_valid = '0;
+  logic [1:0][4:0]   command_start_slot = '0;
   logic              frame_valid;
   logic              frame_ready = 1'b1;
   logic [127:0]      frame_data;
@@ -305,6 +307,14 @@ module tb_drain_arbiter;
     sent = withdraw_sent[port];
   endtask
 
+  // Start a command's walk, which clears its slot's count of units sent
+  task automatic start_command(input int port, input logic [4:0] slot);
+    command_start_valid[port] <= 1'b1;
+    command_start_slot[port]  <= slot;
+    @(posedge core_clk);
+    command_start_valid[port] <= 1'b0;
+  endtask
+
   function automatic int live_units(input int port);
     int count = 0;
     foreach (outstanding[port][i]) if (!outstanding[port][i].withdrawn) count++;
@@ -485,6 +495,38 @@ module tb_drain_arbiter;
     check(released[0] == handed_off[0], "slots not all released");
     finish_test("withdrawal lets a started frame finish");
 
+    // A 1024-unit command fails after its last unit was acknowledged. The
+    // abort frame counts every unit, and the slot's next command starts afresh.
+    give_credit(1024);
+    ready_percent = 100;
+    begin
+      int aborts_before;
+      aborts_before = abort_frames[1];
+      start_command(1, 5'd15);
+      for (int i = 0; i < 1024; i++) hand_off(1, 5'd15, 16'hB015, 10'(i), i == 1023);
+      wait_idle(20000);
+      repeat (200) @(posedge core_clk);
+      check(sent_of_cid[1][16'hB015] == 1024, $sformatf("%0d of 1024 units sent", sent_of_cid[1][16'hB015]));
+      check(frames_unacked == 0, "frames left unacknowledged before the failure");
+      withdraw(1, 5'd15, 16'hB015, sent);
+      repeat (20) @(posedge core_clk);
+      check(sent, "withdraw_sent low after every unit was acknowledged");
+      check(abort_frames[1] == aborts_before + 1, $sformatf("%0d abort frames", abort_frames[1] - aborts_before));
+      check(last_abort[1][30:15] == 16'hB015 && last_abort[1][14:4] == 11'd1024,
+            $sformatf("abort header %h", last_abort[1]));
+
+      // a command of the slot that succeeds leaves no count for the next one
+      start_command(1, 5'd15);
+      for (int i = 0; i < 2; i++) hand_off(1, 5'd15, 16'hB115, 10'(i), i == 1);
+      wait_idle(5000);
+      repeat (200) @(posedge core_clk);
+      start_command(1, 5'd15);
+      withdraw(1, 5'd15, 16'hB215, sent);
+      repeat (20) @(posedge core_clk);
+      check(!sent && abort_frames[1] == aborts_before + 1, "abort frame from the slot's previous command");
+    end
+    finish_test("failure after a 1024-unit command's last acknowledgement sends an abort frame of 1024 units");
+
     // Requests held until answered, back to back on one port
     credit_freed = frames_sent;
     ready_percent = 100;
@@ -572,6 +614,7 @@ module tb_drain_arbiter;
               automatic int units = $urandom_range(1, 6);
               automatic int fail_at = ($urandom_range(3) == 0) ? $urandom_range(units - 1) : -1;
               automatic logic [4:0] slot = 5'(command % 32);
+              start_command(p, slot);
               for (int unit = 0; unit < units; unit++) begin
                 if (unit == fail_at) break;
                 hand_off(p, slot, cid, 10'(unit), unit == units - 1);

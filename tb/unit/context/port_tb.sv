@@ -53,6 +53,8 @@ module port_tb;
   logic         withdraw_valid;
   logic [4:0]   withdraw_command;
   logic         withdraw_done = 1'b0;
+  logic         command_start_valid;
+  logic [4:0]   command_start_slot;
   trace_event_t [PORT_TRACE_SOURCES-1:0] trace_events;
 
   port_engine #(.PORT(1)) dut (.*);

@@ -97,11 +97,6 @@ plant no_limit \
   's/segments_walked < 9.(SEGMENT_LIMIT);/1'"'"'b1;/' \
   'FAIL command .*walk hung'
 
-# the extent that completes the command is not held back
-plant final_not_held \
-  's/if (extent_final \&\& !descriptor_last) begin/if (1'"'"'b0) begin/' \
-  'FAIL command .*: [0-9]+ extents, expected'
-
 # segment fetch runs to the end of the segment across the page end
 plant fetch_page \
   's/if (segment_page_left < 9.d32)/if (1'"'"'b0)/' \

@@ -181,7 +181,7 @@ module sgl_tb;
   //
   // Walk the descriptors in host memory by the SGL rules and give the extents,
   // the status and the segments walked. Extents stop at the first error, and
-  // the extent that completes the command is never sent if an error follows.
+  // the extent that completes the command is sent even if an error follows.
   function automatic void model_walk(input logic [63:0] pointer1, input logic [63:0] pointer2, input int units,
                                      output int code);
     logic [127:0] current;
@@ -278,8 +278,6 @@ module sgl_tb;
 
     if (trace)
       $display("model: code %0h done %0d of %0d, %0d segments", code, done, total, walked.size());
-    if (code >= 0 && done == total && expected.size() != 0)
-      void'(expected.pop_back());
   endfunction
 
   function automatic logic [63:0] new_pages(input int pages);

@@ -119,6 +119,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `expect_timeout_replays` | 0 | fewest replays that must start without a new rejection count |
 | `expect_abort_units` | | the largest count of units sent in an accepted abort frame must be this |
 | `expect_aborts` | 0 | fewest abort frames that the flash side must accept |
+| `expect_aborts_after_last` | 0 | fewest accepted abort frames whose command's last data frame the flash side had already acknowledged |
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
@@ -212,7 +213,9 @@ one and a half times `free_delay_ns`, and the freed count of the credit
 message counts the buffers as they free. A restart frame with a good CRC
 counts as a restart, discards the buffers of every command whose last unit or
 abort frame has not arrived, and starts the freed count again from the
-buffers that are then free. Before the first restart frame the flash side
+buffers that are then free. An abort frame that follows a command's last
+data frame discards the complete command, and its count of units sent must
+equal the command's units. Before the first restart frame the flash side
 expects a random number and reports a random restart count, so the engine
 cannot rely on either.
 
@@ -347,7 +350,9 @@ A command with two injected errors may end with the code of either. A
 failing command may have sent some units, and the flash side must then see
 them in order followed by one abort frame whose count of units sent is the
 number of units accepted. A failing command that sent no unit must send no
-abort frame. A success must follow the acknowledgement of the command's last
+abort frame. An abort frame may also follow the command's last data frame,
+when the walk fails the command after every unit has left, and then counts
+every unit of the command. A success must follow the acknowledgement of the command's last
 frame, and an error after units were sent the acknowledgement of its abort
 frame.
 
