@@ -141,7 +141,7 @@ Findings
      - The abort frame's unit count overflows at 1024 units.
      - low
      - The abort frame carries the units sent in 11 bits.
-     - ``unit-backend`` abort header checks (below 1024 units only). ``t5_abort_1024_units`` (full list) does not pass, see the README.
+     - ``unit-backend`` drain test: a 1024-unit command withdrawn after its last acknowledgement sends an abort frame of 1024 units (a count cleared at that acknowledgement is caught). ``t5_abort_1024_units`` (full list): every unit of a 1024-unit SGL command is sent and acknowledged before its late last segment fails it with SC 0x0F, and the abort frame counts 1024 units. The walker no longer holds back a command's last extent, which had kept this case at 1023 units. ``abort_after_last_ack`` (CI): eight commands abort after their last acknowledgement.
    * - T6
      - A core reset was called both a link loss and a restart.
      - low

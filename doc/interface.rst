@@ -70,6 +70,7 @@ Opcode, PSDT or NLB invalid        01 or 02   no MRd for the command
 PRP1 not DW aligned                13         no MRd for the command
 Later PRP entry or list pointer    13         MRd for units before the bad entry may already be out
 not 4 KB aligned
+SGL descriptor past the length     0F         every unit may have been sent and acknowledged, and the abort frame then counts all of them
 Poisoned or unsuccessful CplD      04         abort frame if a unit had been sent
 Malformed CplD                     04         as above
 Completion timeout                 22         the tag stays out of use until its bytes arrive or the link retrains

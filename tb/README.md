@@ -497,14 +497,27 @@ counts on seed 1 before that merge (`backend_replay_failing` after it):
 and `backend_credit_lost` about 1,400 training blocks while the credit
 receiver searched its eye again.
 
-`t5_abort_1024_units` ran once after the merge of 1024-unit commands (786 s
-of wall time, 10.1 ms simulated). Its command failed with SC 0x0F and an
-abort frame of 1023 units, because the late last segment (60 us, below the
-64 us completion timeout) arrived while the last unit was still in the write
-buffer. The walker reaches the last segment with up to eight units still in
-flight, which takes longer to drain than the completion timeout allows, so
-this stimulus cannot make a command fail after every unit has left. The same
-case at 256 units ended with 255 units sent.
+`t5_abort_1024_units` first failed with an abort frame of 1023 units, and
+raising the completion timeout did not change that. The cause was the
+walker, which held back the extent that completes an SGL command until the
+end of its list, so a command that failed on its late last segment never
+sent its last unit. The walker now sends that extent at once and keeps the
+command busy until the list ends, and the drain arbiter keeps a command's
+count of units sent until the next command of its slot starts. The case then
+passed, and with `expect_abort_units 1023` it failed on that count.
+
+| Case | Units sent | Abort frame | Status | Simulated | Wall |
+|---|---|---|---|---|---|
+| `t5_abort_1024_units`, walker holding the last extent | 1023 (4092 KB) | not printed before the stop, 1023 units in the first run | SC 0x0F | 10.4 ms to the status | over 1800 s, stopped |
+| `t5_abort_1024_units`, last extent sent at once | 1024, all acknowledged | 1024 units | SC 0x0F | 16 ms | 2092 s |
+| `abort_after_last_ack` | 20 in 8 commands | 8, each after its last unit was acknowledged | SC 0x0F | 0.78 ms | 112 s |
+
+The wall times were taken on a loaded machine (about 7 us simulated per
+second). `t5_abort_1024_units` needs more than the runner's default limit of
+1800 s there, and `test-full` allows 21600 s. `abort_after_last_ack` failed,
+as it should, on a drain arbiter that forgets the count at the last unit's
+acknowledgement (a command ended with an error status after 3 of 3 units and
+no abort frame).
 
 The full-rate runs give these figures:
 
