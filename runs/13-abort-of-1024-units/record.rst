@@ -83,7 +83,7 @@ only the SDRAM controller in the RTL, ``abort_after_last_ack``, the same seven
 cases, ``make unit-backend``, ``make lint`` and ``make cdc`` passed again, and
 ``t5_abort_1024_units`` was not run again. ``prp_chain_4mb`` first stopped at
 the 1800 s wall limit after both commands had ended (12.3 ms simulated), and
-passed in 2788 s with ``--timeout 5400`` on the tree of ``28d20cf``. The drain arbiter timed at 89.65 MHz out of context against
-67 MHz. The rest of CI (``make ci``), the full list, place and route of the
-whole design and out-of-context runs of ``port_engine`` and the walker were
-not run.
+passed in 2788 s with ``--timeout 5400`` on the tree of ``28d20cf``. The drain
+arbiter timed at 89.65 MHz out of context against 67 MHz. The rest of CI
+(``make ci``), the full list, place and route of the whole design and out-of-
+context runs of ``port_engine`` and the walker were not run.
