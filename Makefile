@@ -47,8 +47,8 @@ budget-routed:
 	scripts/budget_routed.py --routed $(BUDGET_SEED_DIR)/routed.json --delays $(BUDGET_DIR)/delays.json \
 	  --lpf constraints/fetch_engine.lpf --summary $(BUDGET_DIR)/summary.json --plant
 
-# unit tests
-unit: unit-host-link unit-backend unit-context unit-tagloop unit-models unit-trace unit-control
+# unit tests, longest first
+unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate
 
 # planted bugs
 planted:
@@ -58,8 +58,9 @@ planted:
 coverage:
 	scripts/coverage.py --list tests/ci.list
 
-# the CI test command
-ci: lint pins-check budget-check cdc unit test-ci synth pack planted
+# The CI test command. Its stages are independent, and a parallel make
+# starts them in this order, so the longest come first.
+ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
 # full-size runs, outside CI
 full: test-full coverage pnr-seeds cdc-routed budget-routed bitstream fourstate netlist-smoke
