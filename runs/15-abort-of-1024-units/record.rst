@@ -81,9 +81,11 @@ After the change ``make unit-backend``, ``make unit-context``, ``make lint``
 and ``restart_sequence`` passed. After the merge of ``a0a1c14``, which changed
 only the SDRAM controller in the RTL, ``abort_after_last_ack``, the same seven
 cases, ``make unit-backend``, ``make lint`` and ``make cdc`` passed again, and
-``t5_abort_1024_units`` was not run again. ``prp_chain_4mb`` first stopped at
-the 1800 s wall limit after both commands had ended (12.3 ms simulated), and
-passed in 2788 s with ``--timeout 5400`` on the tree of ``28d20cf``. The drain
-arbiter timed at 89.65 MHz out of context against 67 MHz. The rest of CI
-(``make ci``), the full list, place and route of the whole design and out-of-
-context runs of ``port_engine`` and the walker were not run.
+``t5_abort_1024_units`` was not run again. After the merge of ``ddb5fd4``
+``make unit-backend``, ``make lint``, ``abort_after_last_ack`` and ``sgl``
+passed. ``prp_chain_4mb`` first stopped at the 1800 s wall limit after both
+commands had ended (12.3 ms simulated), and passed in 2788 s with ``--timeout
+5400`` on the tree of ``28d20cf``. The drain arbiter timed at 89.65 MHz out of
+context against 67 MHz. The rest of CI (``make ci``), the full list, place and
+route of the whole design and out-of- context runs of ``port_engine`` and the
+walker were not run.
