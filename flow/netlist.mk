@@ -4,7 +4,7 @@ FLOW_DIR       ?= build/flow
 NETLIST_BUILD  ?= build/netlist
 NETLIST_CASES  ?= smoke_a
 
-.PHONY: netlist-smoke netlist-model-check
+.PHONY: netlist-smoke netlist-model-check netlist-planted
 
 # block RAM model against a reference array, in every mode the netlist uses
 netlist-model-check:
@@ -20,3 +20,8 @@ netlist-model-check:
 # top-level testbench on the synthesized netlist, PASS or fail
 netlist-smoke: netlist-model-check $(FLOW_DIR)/synth/fetch_engine.json
 	python3 scripts/netlist_sim.py --json $(FLOW_DIR)/synth/fetch_engine.json --build-dir $(NETLIST_BUILD) $(NETLIST_CASES)
+
+# faults planted in copies of the netlist, each of which must fail the smoke test
+netlist-planted: netlist-smoke
+	python3 scripts/netlist_plant.py --json $(FLOW_DIR)/synth/fetch_engine.json --work $(NETLIST_BUILD)_planted \
+	  --good-build $(NETLIST_BUILD)

@@ -21,6 +21,11 @@ YOSYS_MODELS = "/usr/local/share/yosys/ecp5"
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.MULTILINE)
 SPEED = re.compile(r"\$finish at ([\d.]+)\s*(\w+); walltime ([\d.]+) s; speed ([\d.]+) (\S+)")
 
+# synth_ecp5 maps every BB pad to TRELLIS_IO with DIR "BIDIR". The Yosys model
+# of TRELLIS_IO compares T with Z, which Verilator rejects as a tristate port,
+# so the pads go back to BB and take the testbench's own cell model.
+RETYPED = {"TRELLIS_IO": ("BB", {"DIR": "BIDIR"})}
+
 
 def fail(message):
     print(f"netlist: FAIL, {message}", flush=True)
@@ -73,39 +78,55 @@ def prepare_netlist(json_path, build_dir):
     if module is None:
         fail(f"{json_path} has no module {TOP}")
 
+    # Check the parameters of every cell that is given another model.
     counts = {}
-    for cell in module.get("cells", {}).values():
+    for name, cell in module.get("cells", {}).items():
         counts[cell["type"]] = counts.get(cell["type"], 0) + 1
+        needed = RETYPED.get(cell["type"], (None, {}))[1]
+        for parameter, value in needed.items():
+            found = cell.get("parameters", {}).get(parameter)
+            if found != value:
+                fail(f"cell {name} ({cell['type']}) has {parameter} {found!r}, its netlist model needs {value!r}")
+
+    # List every cell type with the file of its model.
     owners = model_table()
     print(f"netlist: {sum(counts.values())} cells of {len(counts)} types in {json_path}", flush=True)
     missing = []
     for cell_type in sorted(counts, key=lambda name: -counts[name]):
-        owner = owners.get(cell_type)
         if cell_type == "$scopeinfo":
             print(f"  {cell_type:18} {counts[cell_type]:7}  no logic, deleted before the netlist is written")
             continue
+        model = RETYPED.get(cell_type, (cell_type, {}))[0]
+        owner = owners.get(model)
         if owner is None:
             where = "no model"
         elif owner.startswith(ROOT + os.sep):
             where = os.path.relpath(owner, ROOT)
         else:
             where = owner
+        if model != cell_type:
+            where = f"{where}, written as {model}"
         print(f"  {cell_type:18} {counts[cell_type]:7}  {where}")
         if owner is None:
-            missing.append(cell_type)
+            missing.append(model)
     if missing:
         fail(f"no simulation model for {', '.join(missing)}")
 
-    # Write the Verilog netlist only when the synthesized one changed.
+    # Write the Verilog netlist only when the synthesized one or the commands changed.
     verilog = os.path.join(build_dir, "fetch_engine_netlist.v")
+    commands = [f"read_json {copy}", "delete t:$scopeinfo"]
+    for old_type, (new_type, parameters) in RETYPED.items():
+        unset = " ".join(f"-unset {parameter}" for parameter in parameters)
+        commands.append(f"setparam -type {new_type} {unset} t:{old_type}")
+    commands.append(f"write_verilog -noattr {verilog}.partial")
+    digest = hashlib.sha256(f"{digest}\n{'; '.join(commands)}".encode()).hexdigest()
     stamp = verilog + ".sha256"
     if os.path.exists(verilog) and os.path.exists(stamp) and open(stamp).read().strip() == digest:
         print(f"netlist: {verilog} is up to date", flush=True)
         return verilog
     print(f"netlist: writing {verilog}", flush=True)
     started = time.time()
-    result = subprocess.run(["yosys", "-q", "-l", os.path.join(build_dir, "write_verilog.log"), "-p",
-                             f"read_json {copy}; delete t:$scopeinfo; write_verilog -noattr {verilog}.partial"],
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(build_dir, "write_verilog.log"), "-p", "; ".join(commands)],
                             cwd=ROOT, env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:
         fail(f"yosys could not write the Verilog netlist, see {build_dir}/write_verilog.log")

@@ -80,8 +80,10 @@ module tb_top;
   sdram_model #(.POWER_UP_CLOCKS(SDRAM_POWER_UP_CLOCKS)) sdram (
     .sdram_clock, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_address, .sdram_dq,
     .sdram_dqm,
+    // The flattened netlist keeps the release register's net under its escaped
+    // hierarchical name.
 `ifdef NETLIST
-    .controller_drive(1'b0)
+    .controller_drive(!dut.\trace.pins.data[0].release_out )
 `else
     .controller_drive(!dut.trace.pins.data[0].release_out)
 `endif
@@ -89,11 +91,7 @@ module tb_top;
 
   usb_chip_model chip (
     .usb_clock, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
-`ifdef NETLIST
-    .engine_drive(1'b0)
-`else
     .engine_drive(dut.usb_drive)
-`endif
   );
 
   host_memory host ();
