@@ -13,6 +13,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SMOKE = os.path.join(ROOT, "scripts", "netlist_sim.py")
 PAD = "trace.pins.data[3].pad"
+# bit 63 of a trace record, which is set in the start record's code
+DRIVEN_PAD = "trace.pins.data[31].pad"
 
 
 class NotPlanted(Exception):
@@ -51,16 +53,28 @@ def release_net_unnamed(design):
 
 
 def read_strobe_low(design):
-    ports = design["modules"]["fetch_engine_top"]["ports"]
-    if ports.get("usb_rd_n", {}).get("direction") != "output":
+    module = design["modules"]["fetch_engine_top"]
+    if module["ports"].get("usb_rd_n", {}).get("direction") != "output":
         raise NotPlanted("no output usb_rd_n")
-    ports["usb_rd_n"]["bits"] = ["0"]
-    return "usb_rd_n disconnected from its register and tied low"
+    pin = module["ports"]["usb_rd_n"]["bits"][0]
+
+    # Move the driver's output to a new net, because the port and its net
+    # name both keep the old one.
+    spare = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    drivers = []
+    for name, instance in module["cells"].items():
+        for port, bits in instance["connections"].items():
+            if instance.get("port_directions", {}).get(port) == "output" and pin in bits:
+                instance["connections"][port] = [spare if bit == pin else bit for bit in bits]
+                drivers.append(name)
+    if not drivers:
+        raise NotPlanted("usb_rd_n has no driving cell")
+    return f"usb_rd_n left undriven, its driver {', '.join(drivers)} moved to a new net"
 
 
-def pad_always_driven(design):
-    cell(design, PAD)["connections"]["T"] = ["0"]
-    return f"T of {PAD} tied low, so the pad never releases sdram_dq[3]"
+def pad_never_driven(design):
+    cell(design, DRIVEN_PAD)["connections"]["T"] = ["1"]
+    return f"T of {DRIVEN_PAD} tied high, so the pad never drives sdram_dq[31]"
 
 
 def missing_netlist(folder, json_path, good_build):
@@ -68,8 +82,10 @@ def missing_netlist(folder, json_path, good_build):
 
 
 def time_limit(folder, json_path, good_build):
+    # Link the unchanged binary, so that the case log stays in this folder.
+    os.symlink(os.path.join(good_build, "obj"), os.path.join(folder, "obj"))
     return (f"the binary in {good_build} stopped by a 20 s wall-clock limit",
-            ["--no-build", "--build-dir", good_build, "--timeout", "20"])
+            ["--no-build", "--build-dir", folder, "--timeout", "20"])
 
 
 # name, netlist edit or argument function, expected line
@@ -77,10 +93,10 @@ FAULTS = [
     ("missing_netlist", missing_netlist, r"^netlist: FAIL, synthesized netlist .* does not exist"),
     ("pad_output_only", pad_output_only, r"^netlist: FAIL, cell .* has DIR 'OUTPUT'"),
     ("cell_without_model", cell_without_model, r"^netlist: FAIL, no simulation model for OSHX2A"),
-    ("release_net_unnamed", release_net_unnamed, r"^netlist: FAIL, the testbench did not build"),
+    ("release_net_unnamed", release_net_unnamed, r"Can't find definition of 'trace\.pins\.data\[0\]\.release_out'"),
     ("time_limit", time_limit, r"^FAIL smoke_a: wall-clock limit"),
     ("read_strobe_low", read_strobe_low, r"^FAIL smoke_a seed"),
-    ("pad_always_driven", pad_always_driven, r"^FAIL smoke_a seed"),
+    ("pad_never_driven", pad_never_driven, r"^FAIL smoke_a seed"),
 ]
 ARGUMENT_FUNCTIONS = (missing_netlist, time_limit)
 

@@ -644,6 +644,71 @@ transmitter, a USB output enable that depends on the released data bus, and
 a USB data bus that is always driven, each in a copy of the RTL, and passes
 only if each of them fails the run with the pin it affects.
 
+## Netlist smoke test
+
+`make netlist-smoke` runs the top-level testbench on the synthesized netlist
+that `make synth` writes to `build/flow/synth/fetch_engine.json`. It first
+runs `make netlist-model-check`, which compares the block RAM model against a
+reference array in every mode that the netlist uses, and then
+`scripts/netlist_sim.py`, which copies the netlist into `build/netlist`
+(`NETLIST_BUILD`), lists every cell type with the file of its model, writes
+the netlist as Verilog with Yosys and builds `tb_top` around it with
+`NETLIST` defined. The cases of `NETLIST_CASES` (`smoke_a` by default) run
+one after another, and each must end with its own `PASS` line:
+
+```
+make netlist-smoke NETLIST_CASES="smoke_a smoke_both"
+python3 scripts/netlist_sim.py --no-build smoke_both
+```
+
+| Cells | Model |
+|---|---|
+| LUT4, TRELLIS_FF, TRELLIS_DPR16X4, CCU2C | the simulation models that Yosys installs |
+| DP16KD | `tb/netlist/dp16kd.sv`, because Yosys gives only a shell |
+| `$_TBUF_` (the USB data bus) | `tb/netlist/tbuf.sv` |
+| TRELLIS_IO (the SDRAM data pads) | written back as BB and simulated with `tb/cells` |
+| I/O, clock and PLL cells | `tb/cells`, as in RTL runs |
+
+`synth_ecp5` turns every BB instance into a TRELLIS_IO cell with `DIR`
+`"BIDIR"`. The Yosys model of that cell compares `T` with Z, which Verilator
+rejects (`Unsupported: tristate in top-level IO`), so the script checks that
+every TRELLIS_IO cell is bidirectional and writes it as BB. The pad then
+resolves `sdram_dq` against the SDRAM model in the same way as in RTL runs.
+
+A netlist run differs from an RTL run in these ways:
+
+- The SDRAM power-up wait keeps its full 20000 clocks, so the short cases end
+  their traffic before the SDRAM is initialised, and most trace events are
+  dropped and counted in `TRACE_DROPPED`.
+- The flattened netlist has no `dut.core` or `dut.trace` hierarchy. Tags,
+  credits and slots are checked only over USB, the trace ring is read out
+  and its start record checked but not compared with the events, and a
+  domain reset in a case file fails the run.
+- The SDRAM model takes its `controller_drive` from the netlist net
+  `\trace.pins.data[0].release_out `, and the USB chip model its
+  `engine_drive` from `usb_drive`, so both bus checks run. A netlist that
+  lacks either name does not build.
+- Every explicit X of the netlist simulates as 0 (`--x-assign 0`), so a run
+  repeats exactly.
+
+The test fails with a nonzero exit status when the netlist is
+missing or does not parse, a cell type has no model, a TRELLIS_IO cell is not
+bidirectional, the testbench does not build, or a case ends without its
+`PASS` line (a crash or the `--timeout` wall-clock limit, 7200 s by
+default). `make netlist-planted` runs the smoke test on faults planted in
+copies of the netlist by `scripts/netlist_plant.py` and passes only if each
+fault fails it with the expected line:
+
+| Fault | Expected failure |
+|---|---|
+| `missing_netlist`, no netlist file | the netlist does not exist |
+| `pad_output_only`, one SDRAM data pad with `DIR` `"OUTPUT"` | the cell has DIR `'OUTPUT'` |
+| `cell_without_model`, the ODDRX1F retyped as OSHX2A | no simulation model for OSHX2A |
+| `release_net_unnamed`, the net name of `data[0].release_out` deleted | the testbench does not build, because that name is missing |
+| `time_limit`, the unchanged binary with a 20 s limit | `smoke_a` reaches the wall-clock limit |
+| `read_strobe_low`, `usb_rd_n` disconnected and tied low | `smoke_a` fails |
+| `pad_never_driven`, `T` of the `sdram_dq[31]` pad tied high | `smoke_a` fails |
+
 ## Unit tests
 
 `make unit` runs the unit testbenches under `tb/unit`, each area from its own
