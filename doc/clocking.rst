@@ -299,6 +299,529 @@ Instance                                             Synchronizer          From 
 
 .. crossing table end
 
+Reset domain crossings
+----------------------
+
+A reset synchronizer asserts its output as soon as its input rises, so a flop
+that another domain's reset clears through a synchronizer in your own clock
+changes at an arbitrary point of your clock period. Every flop of that clock
+that samples it and is not cleared by the same reset can then be caught in
+its setup or hold window. Several such flops can take different values of one
+input, so a load can be seen by one register and missed by the next. This is a
+reset-domain crossing. It needs no second clock, and the clock-crossing check
+above does not see it.
+
+``make cdc`` finds these crossings in the same netlist. For every flop or
+memory write port, it follows the fan-in back to the flops of its own clock
+that have an asynchronous reset. A source is reported when its reset contains
+a term that is not part of the consumer's reset and is asserted
+asynchronously to the consumer's clock, which is the case for every
+``reset_sync`` output, a pad, a PLL lock and a flop of another clock. A reset
+is split into the terms of its OR tree, and a ``reset_sync`` term counts as
+part of the consumer's reset when everything that asserts it also asserts the
+consumer's reset. A flop or memory without a reset takes the terms common to
+every reset-bearing flop in its fan-in, because it belongs to the logic that
+loads it. A reset term that is a flop of the consumer's own clock and no
+synchronizer asserts on a clock edge, so it is not reported. A flop that a
+reset sets asynchronously and that is used as a reset itself
+(``usb.request_hold``) is taken to assert with that reset.
+
+The flop pairs are grouped by boundary, that is by the reset terms that the
+consumer lacks, the FIFO, handshake or unit of the source flops, and the
+FIFO, handshake or unit of the consumers. The table below lists every
+boundary. ``scripts/cdc_check.py structural --update-doc`` writes its first
+five columns from the netlist and keeps the last two, which are written by
+hand from the RTL of the consumer. A new boundary gets empty cells and fails
+the check until they are filled in. Each row is a known crossing that the
+check lets pass, not one shown to be safe. "Tolerated" says "Yes" with the
+reason where the consumer reads the change safely, "No" where the RTL shows a
+failing sequence, and "Not shown" where the sequence was not followed to its
+end.
+
+Some rows are tolerated only because of where the resets come from. The
+core, SDRAM and USB resets are asserted either by PLL_UL losing lock or by a
+``SOFT_RESET`` bit, and the USB bridge starts a ``SOFT_RESET`` pulse only after the response
+to the write that asked for it has left, while no access or readout is in
+flight. A PLL_UL loss resets the core, SDRAM and USB domains together. So an
+SDRAM reset never meets a readout stream, and a core or USB reset never meets
+a register access. These rows say "Yes, by the reset sources only", and they
+become hazards if a reset is ever asserted another way, for example from a
+pin or from the engine itself.
+
+The RTL read for this table was ``usb_bridge``, ``trace_unit``,
+``trace_ring``, ``register_bus``, ``port_tx_mux``, the library wrappers, the
+queue, flush and emit logic of ``trace_capture``, the skid buffer, credit and
+replay logic of ``drain_arbiter``, the crossing of ``credit_rx``, the core
+side, queue, sequencer and gearbox of ``backend_link_tx``, the resets, state
+flags and recovery sequence of ``host_link_rx``, the core side and restart
+flag of ``host_link_tx``, the flow-control lines of ``command_context`` and
+the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
+``command_context``, ``completion_reorder``, ``prp_sgl_walker`` and
+``sdram_controller`` were not read for it.
+
+.. reset crossing table start
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Signals
+     - Consumer
+     - Consumer reset
+     - Effect of a mis-sampled change
+     - Tolerated
+   * - ``backend_tx.frame_fifo.read_reset_sync``
+     - ``backend_tx.frame_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``backend_tx``
+     - clocks.core_sync
+     - ``discarding`` and ``writing_frame`` sample ``frame_ready``, which the FIFO's write side drops at once.
+     - No, as for the frame path reset read as data by the same two flops.
+   * - ``backend_tx.frame_fifo.read_reset_sync``
+     - ``backend_tx.frame_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``backend_tx.frame_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``backend_tx.frame_fifo.read_reset_sync``
+     - ``backend_tx.frame_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``core``
+     - clocks.core_sync; none
+     - ``skid_count`` and ``skid_head`` of the drain's output skid buffer both sample ``frame_ready``, so they can disagree, and issue decisions and frame counts that use ``issue_room`` can count a beat as taken that the FIFO refused.
+     - No. The frame path reset does not clear the skid buffer, so a split between its count and its head duplicates or drops a beat in every later frame until a core reset.
+   * - ``backend_tx.frame_fifo.write_reset_sync``, ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_fifo`` (tx_left_clk)
+     - ``held_count``, ``skid_head``
+     - ``backend_tx``
+     - none
+     - ``queue_head`` and ``queue_next`` load from the FIFO output while ``fifo_valid`` falls.
+     - Yes, they are data, and ``queue_count``, which says whether they hold a beat, is cleared by ``frame_reset``, which every reset of the FIFO's read side also asserts.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx`` (tx_left_clk)
+     - ``first_load``, ``frame_pending``, ``gear_load``, ``gear_take``, ``queue_count``, ``staged_count``, ``staged_shift``, ``staged_valid``
+     - ``backend_tx``
+     - clocks.tx_left_sync; none
+     - Sequencer flops (``send_state``, ``symbol``, ``frames_started`` and others) and the non-reset gear registers sample frame path flops that the frame path reset clears.
+     - Yes. The sequencer takes its frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two ``tx_left_clk`` edges. The gear buffer is cleared in ``SEND_IDLE``, which the sequencer enters at the reset, and the head registers are loaded again before ``frame_start``, which needs ``head_valid``. The frame on the wire is cut, as the reset requires.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_reset_core_sync`` (core_clk)
+     - ``stages``
+     - ``backend_tx``
+     - clocks.core_sync
+     - ``discarding`` and ``writing_frame`` read the frame path reset seen in ``core_clk`` as data. If ``writing_frame`` takes the reset branch one clock before ``discarding`` does, ``discarding`` stays low.
+     - No. The tail of the frame cut by the reset is then written into the FIFO without its start beat when the frame path is released.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_reset_core_sync`` (core_clk)
+     - ``stages``
+     - ``core``
+     - clocks.core_sync
+     - ``frame_path_reset_last`` and ``replay_queued`` (through ``frame_path_released``) sample the frame path reset.
+     - Yes. ``frame_path_released`` is low on both sides of an assertion, and a reset that asserts in the clock after a release is released again later, which queues the replay then.
+   * - ``clocks.core_sync``
+     - ``backend_tx.frame_reset_sync`` (tx_left_clk)
+     - ``stages``
+     - ``backend_tx``
+     - clocks.tx_left_sync; none
+     - Sequencer flops in the ``link_reset`` process read ``frame_reset`` (the core reset seen in ``tx_left_clk``) as data.
+     - Yes. Every flop takes the frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two edges. The frame on the wire is cut, as the reset requires.
+   * - ``clocks.core_sync``
+     - ``credit.count_sync`` (credit_rx_clk)
+     - ``destination_reset_sync.stages``
+     - ``credit.count_sync``
+     - clocks.credit_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.core_sync``
+     - ``trace.status_sync`` (sdram_clk)
+     - ``destination_reset_sync.stages``
+     - ``trace.status_sync``
+     - clocks.sdram_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.core_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.launched`` reads the handshake's busy level, which the core reset raises at once.
+     - Yes, one flop samples it and either value is legal, because a core reset makes the bridge answer with the core reset status.
+   * - ``clocks.core_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb.request_crossing``
+     - usb.request_hold
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.sdram_sync``
+     - ``trace.request_sync`` (usb_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.readout_request_valid`` reads ``readout_request_ready``, which an SDRAM reset drops at once.
+     - Yes, one flop samples it, and it is cleared on the next clock either way because ``readout_sdram_ready`` stays low.
+   * - ``clocks.sdram_sync``
+     - ``trace.sdram_in_core`` (core_clk)
+     - ``stages``
+     - ``trace.sdram_up_level``
+     - clocks.core_sync
+     - ``sdram_up_level.first`` samples the SDRAM reset seen in ``core_clk``.
+     - Yes, this is the two-flop level synchronizer meant for it, and only its second stage is read.
+   * - ``clocks.sdram_sync``
+     - ``trace.sdram_in_usb`` (usb_clk)
+     - ``stages``
+     - ``usb``
+     - clocks.usb_sync
+     - ``readout_sdram_ready`` is ``trace.sdram_in_usb`` read directly. ``response``, ``stream``, ``words_left``, ``readout_request_valid``, ``readout_first`` and ``readout_count`` all sample it in one clock, so a readout could be answered as done with no stream, or the reverse, and the byte count that the host expects would be lost.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
+   * - ``clocks.usb_sync``
+     - ``trace.usb_in_sdram`` (sdram_clk)
+     - ``stages``
+     - ``trace.usb_up_level``
+     - clocks.sdram_sync
+     - ``usb_up_level.first`` samples the USB reset seen in ``sdram_clk``.
+     - Yes, this is the two-flop level synchronizer meant for it, and only its second stage is read.
+   * - ``clocks.usb_sync``
+     - ``usb`` (usb_clk)
+     - ``soft_start``, ``soft_start_mask``
+     - ``usb``
+     - clocks.usb_power_sync
+     - ``soft_start`` and ``soft_start_mask`` (reset by ``usb_reset``) feed ``soft_count`` and ``soft_mask``, which only the power-on reset clears.
+     - Yes. Without a PLL loss ``usb_reset`` asserts only through ``soft_mask`` bit 7, just after the edge at which the one-clock ``soft_start`` falls, so ``soft_start_mask`` changes only behind an unselected branch.
+   * - ``clocks.usb_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb``
+     - clocks.core_sync
+     - ``usb.response_pending`` (core side of the bridge) reads the response handshake's busy level, which the USB reset raises at once.
+     - Yes. One flop samples it, and a response that it drops is one that a USB reset loses anyway.
+   * - ``clocks.usb_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``usb.response_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``credit.count_sync.destination_reset_sync``
+     - ``credit.count_sync`` (credit_rx_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``credit.count_sync``
+     - clocks.credit_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``credit.count_sync.source_reset_sync``
+     - ``credit.count_sync`` (core_clk)
+     - ``destination_valid``
+     - ``core``
+     - clocks.core_sync
+     - ``count_arrived`` is a one-clock pulse that the credit receiver's reset clears at once, and the drain loads multi-bit registers under it (``ack_target``, ``rejections_acted``, ``noted_restarts``) as well as ``phase`` and ``replay_queued``.
+     - No. Each bit of ``ack_target`` samples the enable on its own, so it can take part of a new acknowledgement, and ``retire_wanted`` can then release frames that were not acknowledged. In ``PHASE_NOTE``, ``phase`` can move on while ``noted_restarts`` keeps its old value, so the restart can be taken as complete at the next message.
+   * - ``credit.count_sync.source_reset_sync``
+     - ``credit.count_sync`` (core_clk)
+     - ``destination_valid``
+     - ``credit``
+     - clocks.core_sync
+     - ``count_known`` samples ``count_arrived``, which the credit receiver's reset clears at once.
+     - Yes. One flop samples it, and the count that it marks as known was captured whole a clock earlier.
+   * - ``credit.count_sync.source_reset_sync``
+     - ``credit.count_sync`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``credit.count_sync``
+     - clocks.core_sync
+     - ``destination_data`` (the credit counts) can take part of ``held`` when the credit receiver's reset cuts a capture. The drain reads the counts as levels.
+     - No. ``credit_locked`` is registered after ``locked_seen`` and ``count_known`` and stays set for up to three core clocks after a credit reset, and ``credit_held`` is taken from ``credit_freed`` meanwhile, so a frame can start on credit that was never sent.
+   * - ``link_a_rx.fc_crossing.source_reset_sync``
+     - ``link_a_rx.fc_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``core``
+     - none
+     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``rx_fc_valid``, which a link reset clears at once.
+     - Yes. They take it only with ``rx_link_up``, which the recovery sequence clears several clocks before it asks for the link reset, and a core reset resets the command logic too.
+   * - ``link_a_rx.fc_crossing.source_reset_sync``
+     - ``link_a_rx.fc_crossing`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``link_a_rx.fc_crossing``
+     - clocks.core_sync
+     - ``destination_data`` (the flow-control counts) can take part of ``held`` when a link reset cuts a capture.
+     - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
+   * - ``link_a_rx.link_reset_sync``
+     - ``link_a_rx`` (port_a_rx_clk)
+     - ``aligned``, ``link_up``, ``state_aligned``
+     - ``link_a_rx``
+     - link_a_rx.domain_reset_sync
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
+     - Not shown. One flop samples them, but if it rises in the clock in which the reset clears ``state_aligned``, the receiver state steps from 01 to 10, and ``host_link_tx`` can see 11 or 00 for one clock.
+   * - ``link_a_tx.counts_crossing.destination_reset_sync``
+     - ``link_a_tx.counts_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``link_a_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_a_tx.link_reset_sync``
+     - ``link_a_tx`` (tx_left_clk)
+     - ``send_state``
+     - ``link_a_tx``
+     - link_a_tx.restart_reset_sync
+     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears.
+     - Not shown. One flop samples it, and it can stay set only if the reset meets the first clock of ``UP_BLOCKS`` after a restart, in which case the relink is announced as a restart again.
+   * - ``link_a_tx.link_reset_sync``
+     - ``link_a_tx.counts_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``link_a_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``core``
+     - none
+     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so ``status_fresh``, ``status_sent``, ``tx_slots_freed`` and the slot release, which all act on ``status_ready`` in ``SEND_PAYLOAD``, can split.
+     - No. The link loss that follows a transmit reset clears the multiplexer, the read queue and ``send_state``, but not ``status_fresh`` or ``tx_slots_freed``, so a split between them survives the relink and the bridge can miss a freed slot or be told of one twice.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``link_a_tx``
+     - clocks.core_sync
+     - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
+     - Not shown. One flop samples it, and it only decides whether the tail of a cut TLP is dropped after the link loss, but a value that disagrees with the multiplexer was not followed to the relink.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``link_a_tx.tlp_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``link_a_tx.tlp_fifo.read_reset_sync``
+     - ``link_a_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``port_tx_mux at the top level``
+     - none
+     - The multiplexer's output registers (``a_tx_valid``, ``a_tx_data`` and the framing bits) sample ``tx_ready``.
+     - Not shown. They are cleared when ``rx_link_up`` falls, and the transmitter reads the FIFO only in ``TRAFFIC``, but the order of the two after a transmit reset was not followed.
+   * - ``link_b_rx.fc_crossing.source_reset_sync``
+     - ``link_b_rx.fc_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``core``
+     - none
+     - ``commands.resend_wait``, ``rewind`` and ``status_acked`` sample ``rx_fc_valid``, which a link reset clears at once.
+     - Yes. They take it only with ``rx_link_up``, which the recovery sequence clears several clocks before it asks for the link reset, and a core reset resets the command logic too.
+   * - ``link_b_rx.fc_crossing.source_reset_sync``
+     - ``link_b_rx.fc_crossing`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``link_b_rx.fc_crossing``
+     - clocks.core_sync
+     - ``destination_data`` (the flow-control counts) can take part of ``held`` when a link reset cuts a capture.
+     - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
+   * - ``link_b_rx.link_reset_sync``
+     - ``link_b_rx`` (port_b_rx_clk)
+     - ``aligned``, ``link_up``, ``state_aligned``
+     - ``link_b_rx``
+     - link_b_rx.domain_reset_sync
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
+     - Not shown. One flop samples them, but if it rises in the clock in which the reset clears ``state_aligned``, the receiver state steps from 01 to 10, and ``host_link_tx`` can see 11 or 00 for one clock.
+   * - ``link_b_tx.counts_crossing.destination_reset_sync``
+     - ``link_b_tx.counts_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``link_b_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_b_tx.link_reset_sync``
+     - ``link_b_tx`` (tx_right_clk)
+     - ``send_state``
+     - ``link_b_tx``
+     - link_b_tx.restart_reset_sync
+     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears.
+     - Not shown. One flop samples it, and it can stay set only if the reset meets the first clock of ``UP_BLOCKS`` after a restart, in which case the relink is announced as a restart again.
+   * - ``link_b_tx.link_reset_sync``
+     - ``link_b_tx.counts_crossing`` (core_clk)
+     - ``destination_reset_sync.stages``
+     - ``link_b_tx.counts_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``core``
+     - none
+     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so ``status_fresh``, ``status_sent``, ``tx_slots_freed`` and the slot release, which all act on ``status_ready`` in ``SEND_PAYLOAD``, can split.
+     - No. The link loss that follows a transmit reset clears the multiplexer, the read queue and ``send_state``, but not ``status_fresh`` or ``tx_slots_freed``, so a split between them survives the relink and the bridge can miss a freed slot or be told of one twice.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``link_b_tx``
+     - clocks.core_sync
+     - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
+     - Not shown. One flop samples it, and it only decides whether the tail of a cut TLP is dropped after the link loss, but a value that disagrees with the multiplexer was not followed to the relink.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``link_b_tx.tlp_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``link_b_tx.tlp_fifo.read_reset_sync``
+     - ``link_b_tx.tlp_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``port_tx_mux at the top level``
+     - none
+     - The multiplexer's output registers (``b_tx_valid``, ``b_tx_data`` and the framing bits) sample ``tx_ready``.
+     - Not shown. They are cleared when ``rx_link_up`` falls, and the transmitter reads the FIFO only in ``TRAFFIC``, but the order of the two after a transmit reset was not followed.
+   * - ``trace.core_in_sdram``, ``trace.record_fifo.write_reset_sync``
+     - ``trace.record_fifo`` (sdram_clk)
+     - ``held_count``, ``skid_head``
+     - ``trace``
+     - clocks.sdram_sync
+     - The ring writer (``fill_pointer``, ``pair_data``, ``pair_filled``, ``pair_burst`` and the status counts) samples ``record_valid`` and ``record_data`` while a core reset clears the FIFO's read side.
+     - No. A record can be counted without its data or stored as a mix of two FIFO entries, and a clear record can reach some ring registers and not others. A core reset by ``SOFT_RESET`` can meet a record at any time.
+   * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
+     - ``trace.readout_fifo`` (sdram_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``trace``
+     - clocks.sdram_sync
+     - The ring's readout staging (``reserved``, ``staging_count``, ``staging_read``) samples ``word_ready``, which a USB reset drops at once.
+     - Yes. ``readout_abort`` follows within three SDRAM clocks and clears the staging pointers, ``reserved`` and the keep masks together, and no word is popped meanwhile because the FIFO's write side stays in reset.
+   * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
+     - ``trace.readout_fifo`` (sdram_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``trace.readout_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``trace.readout_fifo.write_reset_sync``, ``trace.sdram_in_usb``
+     - ``trace.readout_fifo`` (usb_clk)
+     - ``held_count``, ``skid_head``
+     - ``usb``
+     - clocks.usb_sync
+     - ``readout_valid`` is built from ``held_count``, and ``word``, ``word_byte``, ``word_valid`` and ``words_left`` all sample it through ``word_load``. The word register could load a word that the counter does not count, so the USB stream would gain or lose a word.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
+   * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
+     - ``trace.record_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
+     - ``trace``
+     - clocks.core_sync; none
+     - Capture flops (``head_full``, ``occupancy``, ``read_pointer``, ``dropped_since_marker`` and others) sample ``record_ready``, which an SDRAM reset drops at once.
+     - No, for the drop count only. ``sink_down`` flushes the queue two core clocks later, but a record emitted at the reset edge can be counted both as written and as dropped, or as neither, so ``TRACE_DROPPED`` can be off by one.
+   * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
+     - ``trace.record_fifo`` (core_clk)
+     - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
+     - ``trace.record_fifo``
+     - none
+     - The RAM can write one word at a wrong address.
+     - Yes, both pointers restart together, so no word written around the reset is read.
+   * - ``trace.request_sync.destination_reset_sync``, ``trace.sdram_in_usb``
+     - ``trace.request_sync`` (usb_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.readout_request_valid`` reads the request handshake's busy level, which an SDRAM reset raises at once.
+     - Yes, one flop samples it, and it is cleared on the next clock either way because ``readout_sdram_ready`` stays low.
+   * - ``trace.request_sync.source_reset_sync``
+     - ``trace.request_sync`` (sdram_clk)
+     - ``destination_valid``
+     - ``trace``
+     - clocks.sdram_sync
+     - Ring flops (``read_left``, ``read_record``, ``reading``) sample the request's ``destination_valid``, which a USB reset clears at once.
+     - Yes. ``readout_abort`` follows within three SDRAM clocks and stops the readout and its bursts in flight.
+   * - ``trace.request_sync.source_reset_sync``
+     - ``trace.request_sync`` (sdram_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``trace.request_sync``
+     - clocks.sdram_sync
+     - ``destination_data`` (first record and count) can take part of ``held`` when a USB reset cuts a capture.
+     - Yes. The ring reads it only with ``destination_valid``, which is loaded in the same clock and held clear by the same reset.
+   * - ``trace.sdram_in_core``
+     - ``trace_unit at the top level`` (core_clk)
+     - ``sdram_initialised``, ``sdram_refreshes``, ``trace_records``, ``trace_wraps``, ``trace_write_pointer``
+     - ``registers``
+     - none
+     - ``registers.access_read_data`` samples the ring status registers, which the SDRAM reset seen in ``core_clk`` clears.
+     - Yes. A read that meets the reset returns a mix of the old and the cleared status, and no state changes.
+   * - ``trace.sdram_in_usb``
+     - ``trace`` (usb_clk)
+     - ``words_left``
+     - ``usb``
+     - clocks.usb_sync
+     - ``readout_request_ready`` includes ``words_left``, which the SDRAM reset clears, and ``usb.readout_request_valid`` samples it.
+     - Yes, one flop samples it, and it is cleared on the next clock either way because ``readout_sdram_ready`` stays low.
+   * - ``trace.sdram_in_usb``
+     - ``trace.initialised_in_usb`` (usb_clk)
+     - ``second``
+     - ``usb``
+     - clocks.usb_sync
+     - ``trace.initialised_in_usb`` is reset by the SDRAM reset, and the bridge's readout decision samples it in seven flops (``response``, ``stream``, ``words_left`` and the request).
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
+   * - ``trace.status_sync.destination_reset_sync``
+     - ``trace.status_sync`` (sdram_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``trace.status_sync``
+     - clocks.sdram_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.request_crossing.destination_reset_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb``
+     - clocks.usb_sync
+     - ``usb.launched`` reads the handshake's busy level, which the core reset raises at once.
+     - Yes, one flop samples it and either value is legal, because a core reset makes the bridge answer with the core reset status.
+   * - ``usb.request_crossing.destination_reset_sync``
+     - ``usb.request_crossing`` (usb_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb.request_crossing``
+     - usb.request_hold
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``registers``
+     - none
+     - Register flops (``access_done``, ``access_read_data`` and the configuration registers) sample ``access_valid``, which a USB reset clears at once. A write could update some bits of a register and not others.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight. ``request_hold`` also follows ``core_in_reset``, but only while the register bus is itself in reset.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``usb.request_crossing``
+     - clocks.core_sync
+     - ``destination_data`` (the register request) can take part of ``held`` when a USB reset cuts a capture.
+     - Yes. The register bus uses it only with ``access_valid``, which is loaded in the same clock and held clear by the same reset.
+   * - ``usb.response_crossing.destination_reset_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb``
+     - clocks.core_sync
+     - ``usb`` reads the response handshake's busy level, which the USB reset raises at once.
+     - Yes, one flop samples it, and the USB reset clears every flop of the bridge that the response reaches.
+   * - ``usb.response_crossing.destination_reset_sync``
+     - ``usb.response_crossing`` (core_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``usb.response_crossing``
+     - clocks.core_sync
+     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
+     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.response_crossing.source_reset_sync``
+     - ``usb.response_crossing`` (usb_clk)
+     - ``destination_valid``
+     - ``usb``
+     - clocks.usb_sync
+     - ``phase`` and ``response`` sample ``response_valid``, which a core reset clears at once, so the bridge could leave ``EXECUTE`` with a response that it did not load.
+     - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
+   * - ``usb.response_crossing.source_reset_sync``
+     - ``usb.response_crossing`` (usb_clk)
+     - ``acknowledge``, ``request_sync.second``
+     - ``usb.response_crossing``
+     - clocks.usb_sync
+     - ``destination_data`` (the register response) can take part of ``held`` when a core reset cuts a capture.
+     - Yes. The bridge uses it only with ``response_valid``, which is loaded in the same clock and held clear by the same reset.
+
+.. reset crossing table end
+
 Running the checks
 ------------------
 
@@ -309,11 +832,13 @@ DCCA and ECLKSYNCB cells to a PLL output, a CLKDIVF or a pad, and follows every
 flop and memory input back through logic to the flops that feed it. Every
 source in another domain must end in one of the synchronizers above. A clock
 that is not one of the planned domains, a cell type that the check does not
-know, a latch and a combinational loop each fail the check. The check itself
-takes about half a minute, and the whole target with its planted faults about
-two minutes, so it is meant for CI.
+know, a latch and a combinational loop each fail the check. The same step
+then traces the reset-domain crossings described above and compares them with
+their table. The check itself takes under a minute, and the whole target with
+its planted faults about three minutes (3 min 2 s against 2 min 10 s before
+the reset-domain step), so it is meant for CI.
 
-``make cdc`` then plants six faults, each in a copy, and fails unless every
+``make cdc`` then plants eight faults, each in a copy, and fails unless every
 one is caught.
 
 ============================= ====================================================== =========================================
@@ -325,6 +850,10 @@ unqualified held data         handshake data register loaded every clock        
 tapped first stage            ``sync_level`` output taken from both stages           first stage drives 2 inputs
 reset without a synchronizer  ``core_reset`` ORed into the back end's link reset     no synchronizer (ARST input)
 missing table row             one row removed from a copy of this document           crossing table differs
+new reset-domain crossing     USB-up level in the trace unit also reset by the USB   reset crossing not in the document
+                              reset seen in ``sdram_clk``
+missing reset crossing row    one row removed from a copy of the reset crossing      reset crossing not in the document
+                              table
 ============================= ====================================================== =========================================
 
 ``make cdc-routed`` needs ``routed.json`` and ``report.json`` of a routed run
@@ -608,12 +1137,27 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* A reset synchronizer's output asserts asynchronously, and some flops that
-  another domain's synchronized reset clears feed logic that is not reset with
-  them. For example ``trace.sdram_in_usb`` clears ``trace.initialised_in_usb``
-  and is also read directly in ``readout_sdram_ready``, which the USB bridge's
-  state machine samples, so an SDRAM reset can change that input at any point
-  of a ``usb_clk`` period. Neither check covers these reset-domain crossings.
+* The reset-domain crossings are listed, not removed. The rows marked "No"
+  are open hazards: the frame path reset and the frame FIFO's write side into
+  ``discarding``, ``writing_frame`` and the drain's skid buffer, the credit
+  handshake's pulse and counts into the drain, the transmit FIFOs' write
+  sides into the status counts of both ports, the record FIFO's read side
+  into the trace ring, and the capture's drop count. The readout FIFO, ``readout_sdram_ready`` and the
+  two register handshakes into the USB bridge and the register bus are safe
+  only because of the reset sources.
+* The reset-domain check follows the assertion of a reset through
+  ``reset_sync`` and through a flop that a reset sets asynchronously
+  (``usb.request_hold``). It does not follow a reset through other logic, so
+  a reset that is asserted by a combination of two others is taken as one
+  term of its own.
+* A flop or memory without a reset takes the reset terms common to its
+  fan-in. If its fan-in has a single reset, a change that the flop samples
+  wrongly is not reported even when the flop feeds logic on another reset.
+* The reset-domain check does not cover a source in another clock. Held data
+  that the source's reset clears while the destination captures it
+  (``sync_handshake``) is a reset-domain crossing across clocks and is only
+  described in the table, through the rows of each handshake's
+  ``destination_data``.
 * Reset inputs are grouped by their structure. Two reset synchronizers whose
   resets are equal but built from different logic are not grouped, and if
   synthesis still merged them, the routed check reports the one whose name it
