@@ -737,7 +737,7 @@ On commit `4280321` the build took 848 s with two compiler jobs, `smoke_a`
 seed 1 passed with 236 us simulated in 28 s, and `smoke_both` seed 2 with
 328 us in 49 s. `make netlist-planted` takes about 30 minutes, because two
 of its faults build the testbench again, and every fault was caught on the
-netlist of `2d9f68d` (`runs/14-netlist-smoke`).
+netlist of `2d9f68d` (`runs/15-netlist-smoke`).
 
 ## Unit tests
 
