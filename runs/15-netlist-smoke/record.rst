@@ -31,22 +31,22 @@ Results
 -------
 
 The first pass used the netlist of commit ``1da2673``, the second that of the
-merge ``2d9f68d``, whose SDRAM controller decides commands from flags, and
-the third that of ``4280321``, after the merges that changed the SDRAM timer
-flags and the chip models' rule reports. Each build used two compiler jobs on
-a shared machine.
+merge ``2d9f68d``, whose SDRAM controller decides commands from flags, the
+third that of ``4280321``, after the merges that changed the SDRAM timer
+flags and the chip models' rule reports, and the fourth that of ``8d4452a``,
+whose USB bridge writes a byte on every clock. Each build used two compiler
+jobs on a shared machine.
 
-=================== ========================= ======================= ======================= =======================
-Item                Before (``50ade02``)      ``1da2673``             ``2d9f68d``             ``4280321``
-=================== ========================= ======================= ======================= =======================
-Verilator build     fails after 97 s, 32 pads 820 s                   1015 s                  848 s
-``smoke_a`` seed 1  not run                   pass, 236 us in 34 s    pass, 236 us in 45 s    pass, 236 us in 28 s
-``smoke_both`` 2    not run                   pass, 328 us in 51 s    pass, 328 us in 67 s    pass, 328 us in 49 s
-=================== ========================= ======================= ======================= =======================
+=================== ========================= ===================== ===================== ===================== =====================
+Item                Before (``50ade02``)      ``1da2673``           ``2d9f68d``           ``4280321``           ``8d4452a``
+=================== ========================= ===================== ===================== ===================== =====================
+Verilator build     fails after 97 s, 32 pads 820 s                 1015 s                848 s                 682 s
+``smoke_a`` seed 1  not run                   pass, 236 us in 34 s  pass, 236 us in 45 s  pass, 236 us in 28 s  pass, 230 us in 31 s
+``smoke_both`` 2    not run                   pass, 328 us in 51 s  pass, 328 us in 67 s  pass, 328 us in 49 s  pass, 322 us in 41 s
+=================== ========================= ===================== ===================== ===================== =====================
 
 The whole ``make netlist-smoke NETLIST_CASES="smoke_a smoke_both"`` took
-15 min 40 s of wall time at ``4280321``, with the netlist already
-synthesized.
+17 min 30 s of wall time at ``8d4452a``, synthesis included.
 
 Because a netlist keeps the full SDRAM power-up wait of 200 us, both cases
 send most of their traffic before the SDRAM is initialised, and most trace

@@ -733,9 +733,9 @@ fault fails it with the expected line:
 | `read_strobe_low`, `usb_rd_n` disconnected and tied low | `smoke_a` fails |
 | `pad_never_driven`, `T` of the `sdram_dq[31]` pad tied high | `smoke_a` fails |
 
-On commit `4280321` the build took 848 s with two compiler jobs, `smoke_a`
-seed 1 passed with 236 us simulated in 28 s, and `smoke_both` seed 2 with
-328 us in 49 s. `make netlist-planted` takes about 30 minutes, because two
+On commit `8d4452a` the build took 682 s with two compiler jobs, `smoke_a`
+seed 1 passed with 230 us simulated in 31 s, and `smoke_both` seed 2 with
+322 us in 41 s. `make netlist-planted` takes about 30 minutes, because two
 of its faults build the testbench again, and every fault was caught on the
 netlist of `2d9f68d` (`runs/15-netlist-smoke`).
 
