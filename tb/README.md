@@ -767,7 +767,7 @@ On commit `8d4452a` the build took 682 s with two compiler jobs, `smoke_a`
 seed 1 passed with 230 us simulated in 31 s, and `smoke_both` seed 2 with
 322 us in 41 s. `make netlist-planted` takes about 30 minutes, because two
 of its faults build the testbench again, and every fault was caught on the
-netlist of `2d9f68d` (`runs/15-netlist-smoke`).
+netlist of `2d9f68d` (`runs/17-netlist-smoke`).
 
 ## Unit tests
 
