@@ -46,7 +46,9 @@ Verilator build     fails after 97 s, 32 pads 820 s                 1015 s      
 =================== ========================= ===================== ===================== ===================== =====================
 
 The whole ``make netlist-smoke NETLIST_CASES="smoke_a smoke_both"`` took
-17 min 30 s of wall time at ``8d4452a``, synthesis included.
+17 min 30 s of wall time at ``8d4452a``, synthesis included. After the merge ``f2f095e`` (the duplicate-completion check and the
+1024-unit abort), ``smoke_a`` alone passed again (230 us in 32 s), and
+``smoke_both`` was not run on that netlist.
 
 Because a netlist keeps the full SDRAM power-up wait of 200 us, both cases
 send most of their traffic before the SDRAM is initialised, and most trace
