@@ -3,7 +3,12 @@
 module async_fifo #(
   parameter int WIDTH        = 32,
   parameter int ADDRESS_BITS = 4,
-  parameter bit BLOCK_RAM    = 1'b0
+  parameter bit BLOCK_RAM    = 1'b0,
+  // Drive write_ready from a flop that only write_reset clears, and present
+  // the read side from a register that only read_reset clears, so that the
+  // other side's reset never changes an output mid-clock.
+  parameter bit READY_REGISTER  = 1'b0,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic             write_clock,
   input  logic             write_reset,
@@ -71,8 +76,31 @@ module async_fifo #(
     .data_out (read_gray_seen)
   );
 
-  assign write_ready = write_active && (write_gray != (read_gray_seen ^ FULL_MASK));
-  assign write_push  = write_valid && write_ready;
+  logic write_room;
+
+  assign write_room = write_active && (write_gray != (read_gray_seen ^ FULL_MASK));
+
+  // The registered ready looks one entry ahead, because it cannot see this
+  // clock's push. A stream of pushes still fills every entry, but a FIFO
+  // that fills after a pause stops one entry short. A push that it accepts
+  // while the other side's reset holds the pointers is dropped with the
+  // rest of the FIFO.
+  if (READY_REGISTER) begin : ready_register
+    logic [ADDRESS_BITS:0] write_gray_ahead;
+    logic                  ready_held;
+
+    assign write_gray_ahead = to_gray(write_binary + 1'b1);
+
+    always_ff @(posedge write_clock or posedge write_reset)
+      if (write_reset) ready_held <= 1'b0;
+      else             ready_held <= write_room && (write_gray_ahead != (read_gray_seen ^ FULL_MASK));
+
+    assign write_ready = ready_held;
+    assign write_push  = write_valid && ready_held && write_active;
+  end else begin : ready_direct
+    assign write_ready = write_room;
+    assign write_push  = write_valid && write_room;
+  end
 
   always_ff @(posedge write_clock or posedge write_side_reset) begin
     if (write_side_reset) begin
@@ -153,11 +181,40 @@ module async_fifo #(
       flight_count = flight_count + in_flight[stage];
   end
 
-  assign read_valid = held_count != 0;
-  assign read_data  = skid[skid_head];
-  assign pop        = read_valid && read_ready;
+  logic             skid_valid;
+  logic             skid_ready;
+  logic [WIDTH-1:0] skid_data;
+
+  assign skid_valid = held_count != 0;
+  assign skid_data  = skid[skid_head];
+  assign pop        = skid_valid && skid_ready;
   assign fetch      = read_active && (read_gray != write_gray_seen)
                    && (3'(held_count) + 3'(flight_count) - 3'(pop) < 3'(SKID));
+
+  // The output register loads its data in every clock in which it is free,
+  // whatever skid_valid says, so that the data bits never follow a load
+  // enable that the write side's reset can cut. Only the valid flop samples
+  // skid_valid.
+  if (OUTPUT_REGISTER) begin : output_register
+    logic             output_valid;
+    logic [WIDTH-1:0] output_data;
+
+    assign skid_ready = !output_valid || read_ready;
+
+    always_ff @(posedge read_clock or posedge read_reset)
+      if (read_reset)      output_valid <= 1'b0;
+      else if (skid_ready) output_valid <= skid_valid;
+
+    always_ff @(posedge read_clock)
+      if (skid_ready) output_data <= skid_data;
+
+    assign read_valid = output_valid;
+    assign read_data  = output_data;
+  end else begin : output_direct
+    assign skid_ready = read_ready;
+    assign read_valid = skid_valid;
+    assign read_data  = skid_data;
+  end
 
   always_ff @(posedge read_clock or posedge read_side_reset) begin
     if (read_side_reset) begin
@@ -177,16 +234,31 @@ module async_fifo #(
 
   // catch the fetched words
   always_ff @(posedge read_clock or posedge read_side_reset) begin
-    if (read_side_reset) begin
+    if (read_side_reset)
       held_count <= '0;
-      skid_head  <= '0;
-      skid_tail  <= '0;
-    end else begin
+    else
       held_count <= held_count + in_flight[LATENCY-1] - pop;
+  end
+
+  // With the output register, the skid pointers keep to the read side's own
+  // reset, so that the word at skid_head stays put while the write side's
+  // reset clears the count. The head then catches up with the tail while
+  // the skid is empty.
+  logic skid_pointer_reset;
+
+  assign skid_pointer_reset = OUTPUT_REGISTER ? read_reset : read_side_reset;
+
+  always_ff @(posedge read_clock or posedge skid_pointer_reset) begin
+    if (skid_pointer_reset) begin
+      skid_head <= '0;
+      skid_tail <= '0;
+    end else begin
       if (in_flight[LATENCY-1])
         skid_tail <= (skid_tail == 2'(SKID - 1)) ? 2'd0 : skid_tail + 1'b1;
       if (pop)
         skid_head <= (skid_head == 2'(SKID - 1)) ? 2'd0 : skid_head + 1'b1;
+      else if (OUTPUT_REGISTER && held_count == 0)
+        skid_head <= skid_tail;
     end
   end
 

@@ -1,7 +1,11 @@
 // Held-data handshake between clock domains
 
 module sync_handshake #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  // Present the word a clock later from one registered capture decision
+  // that only destination_reset clears, so that the source's reset never
+  // cuts a capture.
+  parameter bit CAPTURE_REGISTER = 1'b0
 ) (
   input  logic             source_clock,
   input  logic             source_reset,
@@ -71,34 +75,57 @@ module sync_handshake #(
       request <= 1'b0;
   end
 
-  always_ff @(posedge source_clock or posedge source_reset) begin
-    if (source_reset)
-      held <= '0;
-    else if (!source_busy && source_load)
-      held <= source_data;
+  // The registered capture reads held a clock after its decision, so held
+  // must then survive a source reset. The request is still cleared by it,
+  // so no new word is loaded before the acknowledge has returned.
+  if (CAPTURE_REGISTER) begin : held_kept
+    always_ff @(posedge source_clock)
+      if (!source_busy && source_load)
+        held <= source_data;
+  end else begin : held_cleared
+    always_ff @(posedge source_clock or posedge source_reset)
+      if (source_reset)
+        held <= '0;
+      else if (!source_busy && source_load)
+        held <= source_data;
   end
 
   // capture once per request
+  logic capture;
+
+  assign capture = request_seen && !acknowledge;
+
   always_ff @(posedge destination_clock or posedge destination_side_reset) begin
-    if (destination_side_reset) begin
-      acknowledge       <= 1'b0;
-      destination_valid <= 1'b0;
-    end else begin
-      destination_valid <= 1'b0;
-      if (request_seen && !acknowledge) begin
-        acknowledge       <= 1'b1;
-        destination_valid <= 1'b1;
-      end else if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
-    end
+    if (destination_side_reset)
+      acknowledge <= 1'b0;
+    else if (capture)
+      acknowledge <= 1'b1;
+    else if (!request_seen)
+      acknowledge <= 1'b0;
   end
 
-  always_ff @(posedge destination_clock or posedge destination_reset) begin
-    if (destination_reset)
-      destination_data <= '0;
-    else if (request_seen && !acknowledge)
-      destination_data <= held;
+  if (CAPTURE_REGISTER) begin : capture_registered
+    logic capture_held;
+
+    always_ff @(posedge destination_clock or posedge destination_reset)
+      if (destination_reset) capture_held <= 1'b0;
+      else                   capture_held <= capture;
+
+    always_ff @(posedge destination_clock or posedge destination_reset)
+      if (destination_reset) destination_valid <= 1'b0;
+      else                   destination_valid <= capture_held;
+
+    always_ff @(posedge destination_clock or posedge destination_reset)
+      if (destination_reset) destination_data <= '0;
+      else if (capture_held) destination_data <= held;
+  end else begin : capture_direct
+    always_ff @(posedge destination_clock or posedge destination_side_reset)
+      if (destination_side_reset) destination_valid <= 1'b0;
+      else                        destination_valid <= capture;
+
+    always_ff @(posedge destination_clock or posedge destination_reset)
+      if (destination_reset) destination_data <= '0;
+      else if (capture)      destination_data <= held;
   end
 
 `ifndef SYNTHESIS

@@ -2,7 +2,9 @@
 
 `timescale 1ps / 1ps
 
-module sync_handshake_tb;
+module sync_handshake_tb #(
+  parameter bit CAPTURE_REGISTER = 1'b0
+);
 
   `include "unit_harness.svh"
 
@@ -19,7 +21,10 @@ module sync_handshake_tb;
   always #(10000) source_clock = !source_clock;
   always #(4013) destination_clock = !destination_clock;
 
-  sync_handshake #(.WIDTH(16)) dut (
+  sync_handshake #(
+    .WIDTH            (16),
+    .CAPTURE_REGISTER (CAPTURE_REGISTER)
+  ) dut (
     .source_clock      (source_clock),
     .source_reset      (source_reset),
     .source_load       (1'b1),
@@ -73,7 +78,7 @@ module sync_handshake_tb;
   end
 
   initial begin
-    $display("sync_handshake unit test");
+    $display("sync_handshake unit test%s", CAPTURE_REGISTER ? ", registered capture" : "");
     #(100ns);
     @(negedge source_clock);
     source_reset = 1'b0;
@@ -93,8 +98,12 @@ module sync_handshake_tb;
         destination_reset = 1'b0;
       end else begin
         source_reset = 1'b1;
-        loaded.delete();
-        last_value = -1;
+        // A registered capture still delivers a word decided before the
+        // reset, and its held word is never cleared.
+        if (!CAPTURE_REGISTER) begin
+          loaded.delete();
+          last_value = -1;
+        end
         #($urandom_range(100, 5) * 1000);
         @(negedge source_clock);
         source_reset = 1'b0;
@@ -108,5 +117,11 @@ module sync_handshake_tb;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+endmodule
+
+module sync_handshake_registered_tb;
+
+  sync_handshake_tb #(.CAPTURE_REGISTER (1'b1)) bench ();
 
 endmodule
