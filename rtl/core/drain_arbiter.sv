@@ -450,6 +450,16 @@ module drain_arbiter
     .read_data     (skid_data)
   );
 
+`ifndef SYNTHESIS
+  // check that the skid count and pointers agree, which a frame_ready that
+  // changed inside a clock could break
+  always @(posedge core_clk)
+    if (!core_reset)
+      assert (skid_count <= 3'(SKID_DEPTH) && skid_tail - skid_head == skid_count[1:0])
+        else $error("drain_arbiter %m: skid count %0d disagrees with head %0d and tail %0d",
+                    skid_count, skid_head, skid_tail);
+`endif
+
   // Acknowledgement. The flash side's next expected number retires every
   // frame below it, one a clock, oldest first.
   logic [11:0] ack_target;

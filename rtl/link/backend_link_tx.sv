@@ -57,9 +57,11 @@ module backend_link_tx
   // by that reset, up to the next start.
   logic count_reset;
   logic frame_reset_seen;
+  logic frame_reset_level;
   logic writing_frame;
   logic discarding;
   logic discard_beat;
+  logic fifo_write_valid;
   logic fifo_write_ready;
 
   reset_sync frame_reset_core_sync (
@@ -68,10 +70,21 @@ module backend_link_tx
     .reset_out (frame_reset_seen)
   );
 
+  // Read the frame path reset as data only through two more flops, and
+  // take no beat into the FIFO while they show it, so that the frame flags
+  // see every accepted beat on the same side of the reset.
+  sync_level frame_reset_level_sync (
+    .clock    (core_clk),
+    .reset    (core_reset),
+    .data_in  (frame_reset_seen),
+    .data_out (frame_reset_level)
+  );
+
   assign count_reset      = core_reset | frame_reset_seen;
   assign frame_path_reset = frame_reset_seen;
-  assign discard_beat = discarding && !frame_sop;
-  assign frame_ready  = discard_beat || fifo_write_ready;
+  assign discard_beat     = discarding && !frame_sop;
+  assign fifo_write_valid = frame_valid && !discard_beat && !frame_reset_level;
+  assign frame_ready      = discard_beat || (fifo_write_ready && !frame_reset_level);
 
   always_ff @(posedge core_clk or posedge count_reset)
     if (count_reset) begin
@@ -86,7 +99,7 @@ module backend_link_tx
     if (core_reset) begin
       writing_frame <= 1'b0;
       discarding    <= 1'b0;
-    end else if (frame_reset_seen) begin
+    end else if (frame_reset_level) begin
       discarding    <= discarding || writing_frame;
       writing_frame <= 1'b0;
     end else if (frame_valid && frame_ready) begin
@@ -102,13 +115,14 @@ module backend_link_tx
   logic [129:0] fifo_data;
 
   async_fifo #(
-    .WIDTH        (130),
-    .ADDRESS_BITS (9),
-    .BLOCK_RAM    (1)
+    .WIDTH          (130),
+    .ADDRESS_BITS   (9),
+    .BLOCK_RAM      (1),
+    .READY_REGISTER (1'b1)
   ) frame_fifo (
     .write_clock (core_clk),
     .write_reset (core_reset),
-    .write_valid (frame_valid && !discard_beat),
+    .write_valid (fifo_write_valid),
     .write_ready (fifo_write_ready),
     .write_data  ({frame_eop, frame_sop, frame_data}),
     .read_clock  (tx_clk),

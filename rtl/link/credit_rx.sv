@@ -336,7 +336,12 @@ module credit_rx
     .data_out (locked_seen)
   );
 
-  sync_handshake #(.WIDTH(40)) count_sync (
+  // Capture through a register, because the drain loads several registers
+  // under count_arrived and reads the counts as levels.
+  sync_handshake #(
+    .WIDTH            (40),
+    .CAPTURE_REGISTER (1'b1)
+  ) count_sync (
     .source_clock      (credit_clk),
     .source_reset      (credit_reset),
     .source_load       (count_valid),
@@ -366,12 +371,17 @@ module credit_rx
   assign credit_restarts        = count_seen[3:0];
 
 `ifndef SYNTHESIS
-  // check that no count lands while the credit side is in reset
-  // The reset is sampled here only to check it.
+  // check that no count lands after two clocks of credit receiver reset
+  // A count decided just before the reset lands up to two clocks later. The
+  // reset is sampled here only to check it.
   /* verilator lint_off SYNCASYNCNET */
-  always @(posedge core_clk)
-    assert (!(count_arrived && credit_reset))
+  logic [1:0] credit_reset_before;
+
+  always @(posedge core_clk) begin
+    credit_reset_before <= {credit_reset_before[0], credit_reset};
+    assert (!(count_arrived && credit_reset && credit_reset_before == 2'b11))
       else $error("credit_rx %m: count taken while the credit receiver is in reset");
+  end
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

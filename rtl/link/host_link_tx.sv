@@ -146,10 +146,13 @@ module host_link_tx
   logic         fifo_read_ready;
   logic [131:0] fifo_read_data;
 
+  // Register the FIFO's ready, because several core flops act on tx_ready
+  // in one clock and the transmit reset must not reach them mid-clock.
   async_fifo #(
-    .WIDTH        (132),
-    .ADDRESS_BITS (4),
-    .BLOCK_RAM    (1'b0)
+    .WIDTH          (132),
+    .ADDRESS_BITS   (4),
+    .BLOCK_RAM      (1'b0),
+    .READY_REGISTER (1'b1)
   ) tlp_fifo (
     .write_clock (core_clk),
     .write_reset (core_reset),

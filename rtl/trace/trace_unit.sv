@@ -46,12 +46,10 @@ module trace_unit
   // reset while its other side is, so that neither side keeps a pointer
   // or a request that the other has forgotten.
   logic sdram_down_core;
-  logic core_down_sdram;
   logic usb_down_sdram;
   logic sdram_down_usb;
 
   reset_sync sdram_in_core (.clock (core_clk),  .reset_in (sdram_reset), .reset_out (sdram_down_core));
-  reset_sync core_in_sdram (.clock (sdram_clk), .reset_in (core_reset),  .reset_out (core_down_sdram));
   reset_sync usb_in_sdram  (.clock (sdram_clk), .reset_in (usb_reset),   .reset_out (usb_down_sdram));
   reset_sync sdram_in_usb  (.clock (usb_clk),   .reset_in (sdram_reset), .reset_out (sdram_down_usb));
 
@@ -66,12 +64,10 @@ module trace_unit
   sync_level usb_up_level   (.clock (sdram_clk), .reset (sdram_reset), .data_in (!usb_down_sdram),  .data_out (usb_up_seen));
 
   logic record_write_reset;
-  logic record_read_reset;
   logic readout_write_reset;
   logic readout_read_reset;
 
   assign record_write_reset  = core_reset || sdram_down_core;
-  assign record_read_reset   = sdram_reset || core_down_sdram;
   assign readout_write_reset = sdram_reset || usb_down_sdram;
   assign readout_read_reset  = usb_reset || sdram_down_usb;
 
@@ -100,18 +96,23 @@ module trace_unit
   logic         record_ready;
   logic [129:0] record_data;
 
+  // Give each side only its own domain reset. The FIFO brings in the other
+  // side's reset itself, and its ready and output registers must not be
+  // cleared by it, so that the capture and the ring see whole records.
   async_fifo #(
-    .WIDTH        (130),
-    .ADDRESS_BITS (4),
-    .BLOCK_RAM    (1'b0)
+    .WIDTH           (130),
+    .ADDRESS_BITS    (4),
+    .BLOCK_RAM       (1'b0),
+    .READY_REGISTER  (1'b1),
+    .OUTPUT_REGISTER (1'b1)
   ) record_fifo (
     .write_clock (core_clk),
-    .write_reset (record_write_reset),
+    .write_reset (core_reset),
     .write_valid (capture_valid),
     .write_ready (capture_ready),
     .write_data  (capture_data),
     .read_clock  (sdram_clk),
-    .read_reset  (record_read_reset),
+    .read_reset  (sdram_reset),
     .read_valid  (record_valid),
     .read_ready  (record_ready),
     .read_data   (record_data)
