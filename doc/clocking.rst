@@ -71,8 +71,7 @@ Domain            Synchronizer                          Asserted while          
 ``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity counter and link-up flag
 ``port_a_rx_clk`` ``link_a_rx.link_reset_sync``         ``core_reset`` or the link-loss sequence's reset request           the rest of the receiver and the FIFO write side
 ``port_b_rx_clk`` as port A, in ``link_b_rx``
-``core_clk``      ``trace.sdram_in_core``               ``sdram_reset``                                                   the record FIFO's write side and the ring status registers
-``sdram_clk``     ``trace.core_in_sdram``               ``core_reset``                                                    the record FIFO's read side
+``core_clk``      ``trace.sdram_in_core``               ``sdram_reset``                                                   the ring status registers and the capture's sink level
 ``sdram_clk``     ``trace.usb_in_sdram``                ``usb_reset``                                                     the readout FIFO's write side
 ``usb_clk``       ``trace.sdram_in_usb``                ``sdram_reset``                                                   the readout FIFO's read side and the readout request
 ================= ===================================== ================================================================= =========================================================
@@ -95,6 +94,37 @@ destination is in reset. The held data of a handshake keeps only its own
 side's reset, because the destination's copy is read as a level. In
 simulation every FIFO, handshake and stream port asserts that no transfer is
 taken while the other side is in reset.
+
+That reset reaches the outputs of a FIFO or handshake at an arbitrary point
+of the consumer's clock. Where several consumer flops act on one output, the
+wrapper is built with a register in front of it that only the consumer's own
+reset clears, so that every flop sees one value:
+
+=========================== ==================================================== ============================================================
+Option                      Effect                                               Instances
+=========================== ==================================================== ============================================================
+``READY_REGISTER``          ``write_ready`` is a flop, cleared only by           ``backend_tx.frame_fifo``, ``link_a_tx.tlp_fifo``,
+                            ``write_reset``. It looks one entry ahead.           ``link_b_tx.tlp_fifo``, ``trace.record_fifo``
+``OUTPUT_REGISTER``         ``read_valid`` and ``read_data`` come from an        ``trace.record_fifo``
+                            output register cleared only by ``read_reset``.
+``CAPTURE_REGISTER``        ``destination_valid`` and ``destination_data``       ``credit.count_sync``
+                            follow one registered capture decision, a clock
+                            later. ``held`` has no reset.
+=========================== ==================================================== ============================================================
+
+A registered ready cannot see the push of its own clock, so it rises only
+while two entries are free. A stream of pushes still fills every entry, but a
+FIFO that fills after a pause stops one entry short. The frame FIFO then
+holds 511 beats, which is still one whole frame of 257 beats and most of the
+next, and the frame path starts a frame only when all of it is in the FIFO.
+The TLP FIFOs hold 15 words, and the CI rate cases with 128-byte completions
+pass with them. A word that the registered ready accepts in the clock in
+which the other side's reset arrives is lost with the rest of the FIFO, and a
+word in the output register survives a reset of the write side. The
+registered capture needs the source reset to last longer than one
+destination clock, because ``held`` can be loaded again as soon as the
+source leaves reset. Every reset of the credit receiver is far longer than a
+core clock (a PLL_LL loss, or a ``SOFT_RESET`` pulse of 267 ns).
 
 The ``SOFT_RESET`` bits are ``usb_clk`` levels that enter each domain through
 the asynchronous input of its ``reset_sync``. Bits 1 and 2 do not reset a
@@ -253,7 +283,6 @@ Instance                                             Synchronizer          From 
 ``link_b_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_right_clk  core_clk      1               pass
 ``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_right_clk  5    8.0        pass
 ``link_b_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_right_clk  1               pass
-``trace.core_in_sdram``                              reset_sync            core_clk      sdram_clk     1               pass
 ``trace.initialised_in_usb``                         level                 sdram_clk     usb_clk       1    10.0       pass
 ``trace.readout_fifo``                               FIFO storage          sdram_clk     usb_clk                       pass
 ``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       sdram_clk     10   10.0       pass
@@ -373,25 +402,11 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Tolerated
    * - ``backend_tx.frame_fifo.read_reset_sync``
      - ``backend_tx.frame_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``backend_tx``
-     - clocks.core_sync
-     - ``discarding`` and ``writing_frame`` sample ``frame_ready``, which the FIFO's write side drops at once.
-     - No, as for the frame path reset read as data by the same two flops.
-   * - ``backend_tx.frame_fifo.read_reset_sync``
-     - ``backend_tx.frame_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
      - ``backend_tx.frame_fifo``
-     - none
-     - The RAM can write one word at a wrong address.
-     - Yes, both pointers restart together, so no word written around the reset is read.
-   * - ``backend_tx.frame_fifo.read_reset_sync``
-     - ``backend_tx.frame_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``core``
      - clocks.core_sync; none
-     - ``skid_count`` and ``skid_head`` of the drain's output skid buffer both sample ``frame_ready``, so they can disagree, and issue decisions and frame counts that use ``issue_room`` can count a beat as taken that the FIFO refused.
-     - No. The frame path reset does not clear the skid buffer, so a split between its count and its head duplicates or drops a beat in every later frame until a core reset.
+     - The RAM can write one word at a wrong address. The registered ``write_ready`` (``ready_register.ready_held``, cleared only by the core reset) samples ``write_active`` and the pointers while the transmit or core reset of the read side clears them.
+     - Yes. Both pointers restart together, so no word written around the reset is read. ``discarding``, ``writing_frame``, the frame count and the drain's skid buffer see the FIFO only through the ready flop, so they all take one value. A beat that the flop still accepts at the reset edge is lost with the FIFO's contents.
    * - ``backend_tx.frame_fifo.write_reset_sync``, ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_fifo`` (tx_left_clk)
      - ``held_count``, ``skid_head``
@@ -409,10 +424,10 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_reset_core_sync`` (core_clk)
      - ``stages``
-     - ``backend_tx``
+     - ``backend_tx.frame_reset_level_sync``
      - clocks.core_sync
-     - ``discarding`` and ``writing_frame`` read the frame path reset seen in ``core_clk`` as data. If ``writing_frame`` takes the reset branch one clock before ``discarding`` does, ``discarding`` stays low.
-     - No. The tail of the frame cut by the reset is then written into the FIFO without its start beat when the frame path is released.
+     - ``frame_reset_level_sync.first`` samples the frame path reset seen in ``core_clk``.
+     - Yes, this is the two-flop level synchronizer meant for it. ``discarding`` and ``writing_frame`` read only its second stage, and no beat enters the FIFO while it is high, so both flags see every accepted beat on the same side of the reset.
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_reset_core_sync`` (core_clk)
      - ``stages``
@@ -431,7 +446,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``credit.count_sync`` (credit_rx_clk)
      - ``destination_reset_sync.stages``
      - ``credit.count_sync``
-     - clocks.credit_sync
+     - none
      - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
    * - ``clocks.core_sync``
@@ -455,6 +470,20 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - usb.request_hold
      - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``clocks.credit_sync``
+     - ``credit`` (credit_rx_clk)
+     - ``count_valid``, ``message_fields``
+     - ``credit.count_sync``
+     - none
+     - ``held`` has no reset when the capture is registered, and it loads the credit message fields, which the credit receiver's reset clears, so a load that the reset cuts leaves part of a word.
+     - Yes. The same reset clears ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
+   * - ``clocks.credit_sync``, ``credit.count_sync.destination_reset_sync``
+     - ``credit.count_sync`` (credit_rx_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``credit.count_sync``
+     - none
+     - ``held`` samples its load enable through ``source_busy``, which either reset changes at once, so it can load part of a word.
+     - Yes. Both resets clear ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
    * - ``clocks.sdram_sync``
      - ``trace.request_sync`` (usb_clk)
      - ``destination_reset_sync.stages``
@@ -504,34 +533,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync
      - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
-   * - ``credit.count_sync.destination_reset_sync``
-     - ``credit.count_sync`` (credit_rx_clk)
-     - ``acknowledge_sync.second``, ``request``
-     - ``credit.count_sync``
-     - clocks.credit_sync
-     - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
-     - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
-   * - ``credit.count_sync.source_reset_sync``
-     - ``credit.count_sync`` (core_clk)
-     - ``destination_valid``
-     - ``core``
-     - clocks.core_sync
-     - ``count_arrived`` is a one-clock pulse that the credit receiver's reset clears at once, and the drain loads multi-bit registers under it (``ack_target``, ``rejections_acted``, ``noted_restarts``) as well as ``phase`` and ``replay_queued``.
-     - No. Each bit of ``ack_target`` samples the enable on its own, so it can take part of a new acknowledgement, and ``retire_wanted`` can then release frames that were not acknowledged. In ``PHASE_NOTE``, ``phase`` can move on while ``noted_restarts`` keeps its old value, so the restart can be taken as complete at the next message.
-   * - ``credit.count_sync.source_reset_sync``
-     - ``credit.count_sync`` (core_clk)
-     - ``destination_valid``
-     - ``credit``
-     - clocks.core_sync
-     - ``count_known`` samples ``count_arrived``, which the credit receiver's reset clears at once.
-     - Yes. One flop samples it, and the count that it marks as known was captured whole a clock earlier.
    * - ``credit.count_sync.source_reset_sync``
      - ``credit.count_sync`` (core_clk)
      - ``acknowledge``, ``request_sync.second``
      - ``credit.count_sync``
      - clocks.core_sync
-     - ``destination_data`` (the credit counts) can take part of ``held`` when the credit receiver's reset cuts a capture. The drain reads the counts as levels.
-     - No. ``credit_locked`` is registered after ``locked_seen`` and ``count_known`` and stays set for up to three core clocks after a credit reset, and ``credit_held`` is taken from ``credit_freed`` meanwhile, so a frame can start on credit that was never sent.
+     - ``capture_registered.capture_held`` (cleared only by the core reset) samples the capture decision, which the credit receiver's reset clears at once.
+     - Yes. One flop samples it, and ``destination_valid`` and ``destination_data`` follow that flop a clock later, so the drain's registers all see one decision. ``held`` has no reset and is not loaded again within a core clock of a credit reset, so the counts are always a whole word that was sent, and ``credit_held`` never uses credit that was not sent.
    * - ``link_a_rx.fc_crossing.source_reset_sync``
      - ``link_a_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
@@ -576,32 +584,11 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
    * - ``link_a_tx.tlp_fifo.read_reset_sync``
      - ``link_a_tx.tlp_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``core``
-     - none
-     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so ``status_fresh``, ``status_sent``, ``tx_slots_freed`` and the slot release, which all act on ``status_ready`` in ``SEND_PAYLOAD``, can split.
-     - No. The link loss that follows a transmit reset clears the multiplexer, the read queue and ``send_state``, but not ``status_fresh`` or ``tx_slots_freed``, so a split between them survives the relink and the bridge can miss a freed slot or be told of one twice.
-   * - ``link_a_tx.tlp_fifo.read_reset_sync``
-     - ``link_a_tx.tlp_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``link_a_tx``
-     - clocks.core_sync
-     - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
-     - Not shown. One flop samples it, and it only decides whether the tail of a cut TLP is dropped after the link loss, but a value that disagrees with the multiplexer was not followed to the relink.
-   * - ``link_a_tx.tlp_fifo.read_reset_sync``
-     - ``link_a_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
      - ``link_a_tx.tlp_fifo``
-     - none
-     - The RAM can write one word at a wrong address.
-     - Yes, both pointers restart together, so no word written around the reset is read.
-   * - ``link_a_tx.tlp_fifo.read_reset_sync``
-     - ``link_a_tx.tlp_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``port_tx_mux at the top level``
-     - none
-     - The multiplexer's output registers (``a_tx_valid``, ``a_tx_data`` and the framing bits) sample ``tx_ready``.
-     - Not shown. They are cleared when ``rx_link_up`` falls, and the transmitter reads the FIFO only in ``TRAFFIC``, but the order of the two after a transmit reset was not followed.
+     - clocks.core_sync; none
+     - The RAM can write one word at a wrong address. The registered ``write_ready`` (``ready_register.ready_held``, cleared only by the core reset) samples ``write_active`` and the pointers while the transmit reset of the read side clears them.
+     - Yes. Both pointers restart together, so no word written around the reset is read. The command, issuer and multiplexer flops that act on ``tx_ready`` see the FIFO only through the ready flop, so they all take one value. A beat that the flop still accepts at the reset edge is lost with the FIFO's contents.
    * - ``link_b_rx.fc_crossing.source_reset_sync``
      - ``link_b_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
@@ -646,39 +633,18 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
    * - ``link_b_tx.tlp_fifo.read_reset_sync``
      - ``link_b_tx.tlp_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``core``
-     - none
-     - Command, issuer and transmit multiplexer flops sample ``tx_ready``, so ``status_fresh``, ``status_sent``, ``tx_slots_freed`` and the slot release, which all act on ``status_ready`` in ``SEND_PAYLOAD``, can split.
-     - No. The link loss that follows a transmit reset clears the multiplexer, the read queue and ``send_state``, but not ``status_fresh`` or ``tx_slots_freed``, so a split between them survives the relink and the bridge can miss a freed slot or be told of one twice.
-   * - ``link_b_tx.tlp_fifo.read_reset_sync``
-     - ``link_b_tx.tlp_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``link_b_tx``
-     - clocks.core_sync
-     - ``core_in_tlp`` samples the FIFO's ``write_ready``, which the transmit reset drops at once.
-     - Not shown. One flop samples it, and it only decides whether the tail of a cut TLP is dropped after the link loss, but a value that disagrees with the multiplexer was not followed to the relink.
-   * - ``link_b_tx.tlp_fifo.read_reset_sync``
-     - ``link_b_tx.tlp_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
      - ``link_b_tx.tlp_fifo``
+     - clocks.core_sync; none
+     - The RAM can write one word at a wrong address. The registered ``write_ready`` (``ready_register.ready_held``, cleared only by the core reset) samples ``write_active`` and the pointers while the transmit reset of the read side clears them.
+     - Yes. Both pointers restart together, so no word written around the reset is read. The command, issuer and multiplexer flops that act on ``tx_ready`` see the FIFO only through the ready flop, so they all take one value. A beat that the flop still accepts at the reset edge is lost with the FIFO's contents.
+   * - ``logic of clocks.lower_left.pll.LOCK``, ``usb.soft_mask``
+     - ``clocks.credit_sync`` (credit_rx_clk)
+     - ``stages``
+     - ``credit.count_sync``
      - none
-     - The RAM can write one word at a wrong address.
-     - Yes, both pointers restart together, so no word written around the reset is read.
-   * - ``link_b_tx.tlp_fifo.read_reset_sync``
-     - ``link_b_tx.tlp_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``port_tx_mux at the top level``
-     - none
-     - The multiplexer's output registers (``b_tx_valid``, ``b_tx_data`` and the framing bits) sample ``tx_ready``.
-     - Not shown. They are cleared when ``rx_link_up`` falls, and the transmitter reads the FIFO only in ``TRAFFIC``, but the order of the two after a transmit reset was not followed.
-   * - ``trace.core_in_sdram``, ``trace.record_fifo.write_reset_sync``
-     - ``trace.record_fifo`` (sdram_clk)
-     - ``held_count``, ``skid_head``
-     - ``trace``
-     - clocks.sdram_sync
-     - The ring writer (``fill_pointer``, ``pair_data``, ``pair_filled``, ``pair_burst`` and the status counts) samples ``record_valid`` and ``record_data`` while a core reset clears the FIFO's read side.
-     - No. A record can be counted without its data or stored as a mix of two FIFO entries, and a clear record can reach some ring registers and not others. A core reset by ``SOFT_RESET`` can meet a record at any time.
+     - ``held`` samples its load enable through ``source_busy``, which includes the credit receiver's reset, so it can load part of a word.
+     - Yes. The reset clears ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
    * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
      - ``trace.readout_fifo`` (sdram_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
@@ -700,20 +666,20 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.usb_sync
      - ``readout_valid`` is built from ``held_count``, and ``word``, ``word_byte``, ``word_valid`` and ``words_left`` all sample it through ``word_load``. The word register could load a word that the counter does not count, so the USB stream would gain or lose a word.
      - Yes, by the reset sources only. The reset asserts either with a PLL_UL loss, which resets both sides, or through a ``SOFT_RESET`` bit, which the bridge starts only after the response of its own write has left, while it waits for a new request and no readout or access is in flight.
-   * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
-     - ``trace.record_fifo`` (core_clk)
-     - ``read_pointer_sync.second``, ``write_active``, ``write_gray``
-     - ``trace``
-     - clocks.core_sync; none
-     - Capture flops (``head_full``, ``occupancy``, ``read_pointer``, ``dropped_since_marker`` and others) sample ``record_ready``, which an SDRAM reset drops at once.
-     - No, for the drop count only. ``sink_down`` flushes the queue two core clocks later, but a record emitted at the reset edge can be counted both as written and as dropped, or as neither, so ``TRACE_DROPPED`` can be off by one.
-   * - ``trace.record_fifo.read_reset_sync``, ``trace.sdram_in_core``
+   * - ``trace.record_fifo.read_reset_sync``
      - ``trace.record_fifo`` (core_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_binary``, ``write_gray``
      - ``trace.record_fifo``
-     - none
-     - The RAM can write one word at a wrong address.
-     - Yes, both pointers restart together, so no word written around the reset is read.
+     - clocks.core_sync; none
+     - The RAM can write one word at a wrong address. The registered ``write_ready`` (``ready_register.ready_held``, cleared only by the core reset) samples ``write_active`` and the pointers while an SDRAM reset clears them.
+     - Yes. Both pointers restart together, so no word written around the reset is read. The capture reads only the ready flop, so all its flops see one value. A record that the flop still accepts at the reset edge is lost with the FIFO's contents and counted as written, like the records already in the FIFO.
+   * - ``trace.record_fifo.write_reset_sync``
+     - ``trace.record_fifo`` (sdram_clk)
+     - ``held_count``, ``in_flight``
+     - ``trace.record_fifo``
+     - clocks.sdram_sync; none
+     - The output register's ``output_valid`` samples ``held_count``, and ``skid_head``, ``skid_tail`` and the skid entry at the tail sample ``held_count`` and ``in_flight``, which a core reset clears at once.
+     - Yes. ``output_data`` loads the entry at ``skid_head`` in every clock in which the register is free, whatever the count says, and the core reset does not move ``skid_head``, so only ``output_valid`` samples the change and the ring takes a record whole or not at all. The skid pointers can take any value in that clock, and ``skid_head`` is set to ``skid_tail`` in every clock with an empty skid, which lasts while the read side is held in reset, so they agree before the next word arrives.
    * - ``trace.request_sync.destination_reset_sync``, ``trace.sdram_in_usb``
      - ``trace.request_sync`` (usb_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -1137,14 +1103,18 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* The reset-domain crossings are listed, not removed. The rows marked "No"
-  are open hazards: the frame path reset and the frame FIFO's write side into
-  ``discarding``, ``writing_frame`` and the drain's skid buffer, the credit
-  handshake's pulse and counts into the drain, the transmit FIFOs' write
-  sides into the status counts of both ports, the record FIFO's read side
-  into the trace ring, and the capture's drop count. The readout FIFO, ``readout_sdram_ready`` and the
-  two register handshakes into the USB bridge and the register bus are safe
-  only because of the reset sources.
+* No reset-domain row is marked "No". The ready, output and capture
+  registers that removed the earlier hazards each sample the other side's
+  reset change in a single flop, and the metastability of that flop has no
+  computed MTBF. The rows marked "Not shown" were not followed to their end.
+  The readout FIFO, ``readout_sdram_ready`` and the two register handshakes
+  into the USB bridge and the register bus are safe only because of the
+  reset sources.
+* The race that a reset-domain row describes cannot be shown in simulation,
+  because the simulated reset synchronizers assert between clock edges. The
+  ``drain_arbiter`` skid buffer asserts that its count agrees with its
+  pointers, and ``credit_rx`` asserts that no count lands after two clocks of
+  credit receiver reset.
 * The reset-domain check follows the assertion of a reset through
   ``reset_sync`` and through a flop that a reset sets asynchronously
   (``usb.request_hold``). It does not follow a reset through other logic, so

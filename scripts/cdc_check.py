@@ -1084,6 +1084,13 @@ def judge(analysis, sink, source, entry, selects, sink_by_node, memo):
             if other["role"] == "EN":
                 qualifiers |= analysis.cone(other["bits"])
         qualifiers |= analysis.cone(list(selects))
+        # follow the handshake's registered capture decision back one flop
+        registered = handshake[0] + ".capture_registered.capture_held"
+        for node in list(qualifiers):
+            if strip_index(nodes[node]["name"]) == registered and nodes[node]["domain"] == sink["domain"]:
+                for other in sink_by_node[node]:
+                    if other["role"] == "D":
+                        qualifiers |= analysis.cone(other["bits"])
         if not any(strip_index(nodes[node]["name"]) == request and nodes[node]["domain"] == sink["domain"]
                    for node in qualifiers):
             return "unsynchronized", register, "data crossing with no synchronized enable"
@@ -1884,8 +1891,8 @@ PLANTED = [
      ".data_in  (stop_request | retrain_request),",
      r"^core\.port_a\.issuer\.retrain_request$", r"logic ahead of the synchronizer"),
     ("held-data-unqualified", "rtl/lib/sync_handshake.sv",
-     "    else if (request_seen && !acknowledge)\n      destination_data <= held;",
-     "    else\n      destination_data <= held;",
+     "      else if (capture)      destination_data <= held;",
+     "      else                   destination_data <= held;",
      r"\.held\[\d+\]$", r"no synchronized enable"),
     ("tapped-first-stage", "rtl/lib/sync_level.sv",
      "assign data_out = second;",
@@ -1964,6 +1971,10 @@ RESET_PLANTED = [
      ".reset (sdram_reset), .data_in (!usb_down_sdram)",
      ".reset (sdram_reset || usb_down_sdram), .data_in (!usb_down_sdram)",
      r"trace\.usb_up_level"),
+    ("frame-ready-unregistered", "rtl/link/backend_link_tx.sv",
+     ".READY_REGISTER (1'b1)",
+     ".READY_REGISTER (1'b0)",
+     r"backend_tx\.frame_fifo"),
 ]
 
 
