@@ -421,8 +421,8 @@ Module                      Ports and parameters
 ``ram_block``               ``#(WIDTH, DEPTH, BYTE_WIDTH)``, ``write_clock``, ``write_enable[WIDTH/BYTE_WIDTH]``, ``write_address``, ``write_data``, ``read_clock``, ``read_enable``, ``read_address``, ``read_data``. Read data two clocks after ``read_enable`` (registered output). Block RAM.
 ``ram_distributed``         ``#(WIDTH, DEPTH)``, ``clock``, ``write_enable``, ``write_address``, ``write_data``, ``read_address``, ``read_data`` (combinational read). LUT RAM.
 ``sync_level``              ``#(WIDTH = 1)``, ``clock``, ``reset``, ``data_in``, ``data_out``. Two flops per bit, for levels and gray codes only.
-``sync_handshake``          ``#(WIDTH)``, ``source_clock``, ``source_reset``, ``source_load``, ``source_data``, ``source_busy``, ``destination_clock``, ``destination_reset``, ``destination_valid``, ``destination_data``. Request and acknowledge with held data.
-``async_fifo``              ``#(WIDTH, ADDRESS_BITS, BLOCK_RAM)``, ``write_clock``, ``write_reset``, ``write_valid``, ``write_ready``, ``write_data``, ``read_clock``, ``read_reset``, ``read_valid``, ``read_ready``, ``read_data``. Gray pointers, asserts one bit change per source clock.
+``sync_handshake``          ``#(WIDTH, CAPTURE_REGISTER = 0)``, ``source_clock``, ``source_reset``, ``source_load``, ``source_data``, ``source_busy``, ``destination_clock``, ``destination_reset``, ``destination_valid``, ``destination_data``. Request and acknowledge with held data. ``CAPTURE_REGISTER`` presents the word a clock later from a registered capture decision that only ``destination_reset`` clears.
+``async_fifo``              ``#(WIDTH, ADDRESS_BITS, BLOCK_RAM, READY_REGISTER = 0, OUTPUT_REGISTER = 0)``, ``write_clock``, ``write_reset``, ``write_valid``, ``write_ready``, ``write_data``, ``read_clock``, ``read_reset``, ``read_valid``, ``read_ready``, ``read_data``. Gray pointers, asserts one bit change per source clock. ``READY_REGISTER`` makes ``write_ready`` a flop that only ``write_reset`` clears, and ``OUTPUT_REGISTER`` adds an output register that only ``read_reset`` clears.
 ``reset_sync``              ``clock``, ``reset_in``, ``reset_out``. Asserted asynchronously, released after two clocks.
 ``lvds_rx_lane``            ``pad``, ``edge_clock``, ``slow_clock``, ``reset``, ``delay_load``, ``delay_move``, ``delay_increase``, ``data[3:0]`` (``data[0]`` the earliest bit). DELAYF and IDDRX2F.
 ``lvds_tx_lane``            ``edge_clock``, ``slow_clock``, ``reset``, ``data[3:0]`` (``data[0]`` sent first), ``pad``. ODDRX2F.

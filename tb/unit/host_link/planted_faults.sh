@@ -86,7 +86,7 @@ plant short_skid rtl/lib/async_fifo.sv \
 
 # The FIFO's own assertion stops this run before the bench's reset check.
 plant ready_in_reset rtl/lib/async_fifo.sv \
-  's/assign write_ready = write_active \&\& /assign write_ready = /' \
+  's/assign write_room = write_active \&\& /assign write_room = /' \
   async_fifo_tb 'write accepted while the read side is in reset'
 
 plant one_sided_write_reset rtl/lib/async_fifo.sv \
