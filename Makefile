@@ -48,7 +48,7 @@ budget-routed:
 	  --lpf constraints/fetch_engine.lpf --summary $(BUDGET_DIR)/summary.json --plant
 
 # unit tests, longest first
-unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace
+unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate
 
 # planted bugs
 planted:
