@@ -117,8 +117,10 @@ while two entries are free. A stream of pushes still fills every entry, but a
 FIFO that fills after a pause stops one entry short. The frame FIFO then
 holds 511 beats, which is still one whole frame of 257 beats and most of the
 next, and the frame path starts a frame only when all of it is in the FIFO.
-The TLP FIFOs hold 15 words, and the CI rate cases with 128-byte completions
-pass with them. A word that the registered ready accepts in the clock in
+The TLP FIFOs hold 15 words, more than the 9 beats of the largest TLP, and
+their core side writes 16 bytes a clock (800 MB/s) against a 500 MB/s link,
+so the link side finds a word whenever the core has one. The rate runs of
+``tests/full.list`` have not been run with the registered ready. A word that the registered ready accepts in the clock in
 which the other side's reset arrives is lost with the rest of the FIFO, and a
 word in the output register survives a reset of the write side. The
 registered capture needs the source reset to last longer than one
