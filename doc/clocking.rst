@@ -112,21 +112,28 @@ Option                      Effect                                              
                             later. ``held`` has no reset.
 =========================== ==================================================== ============================================================
 
-A registered ready cannot see the push of its own clock, so it rises only
-while two entries are free. A stream of pushes still fills every entry, but a
-FIFO that fills after a pause stops one entry short. The frame FIFO then
-holds 511 beats, which is still one whole frame of 257 beats and most of the
-next, and the frame path starts a frame only when all of it is in the FIFO.
-The TLP FIFOs hold 15 words, more than the 9 beats of the largest TLP, and
-their core side writes 16 bytes a clock (800 MB/s) against a 500 MB/s link,
-so the link side finds a word whenever the core has one. The rate runs of
-``tests/full.list`` have not been run with the registered ready. A word that the registered ready accepts in the clock in
-which the other side's reset arrives is lost with the rest of the FIFO, and a
-word in the output register survives a reset of the write side. The
-registered capture needs the source reset to last longer than one
-destination clock, because ``held`` can be loaded again as soon as the
-source leaves reset. Every reset of the credit receiver is far longer than a
-core clock (a PLL_LL loss, or a ``SOFT_RESET`` pulse of 267 ns).
+A registered ready is set only while two entries are free, because it cannot
+see the push of its own clock. A stream of pushes still fills every entry,
+but a FIFO that fills after a pause stops one entry short. The frame FIFO
+then takes at least 511 beats, still one whole frame of 257 beats and most
+of the next, and the frame path starts a frame only when all of it is in the
+FIFO. The TLP FIFOs take at least 15 words, more than the 9 beats of the
+largest TLP, and their core side writes 16 bytes a clock (800 MB/s) against
+a 500 MB/s link, so the link side finds a word whenever the core has one.
+The rate runs of ``tests/full.list`` have not been run with the registered
+ready.
+
+A word that the registered ready accepts in the clock in which the other
+side's reset arrives is lost with the rest of the FIFO, and a word in the
+output register survives a reset of the write side and is delivered. Both
+depart from the rule of the specification's "Resets" section that no port
+accepts a transfer while the logic behind it is in reset and that a FIFO
+empties on the reset of either side, by one clock and by one word. The
+registered capture
+needs the source reset to last longer than one destination clock, because
+``held`` can be loaded again as soon as the source leaves reset. Every reset
+of the credit receiver is far longer than a core clock (a PLL_LL loss, or a
+``SOFT_RESET`` pulse of 267 ns).
 
 The ``SOFT_RESET`` bits are ``usb_clk`` levels that enter each domain through
 the asynchronous input of its ``reset_sync``. Bits 1 and 2 do not reset a
