@@ -91,21 +91,16 @@ module sync_handshake #(
   end
 
   // capture once per request
-  logic capture;
-
-  assign capture = request_seen && !acknowledge;
-
-  always_ff @(posedge destination_clock or posedge destination_side_reset) begin
-    if (destination_side_reset)
-      acknowledge <= 1'b0;
-    else if (capture)
-      acknowledge <= 1'b1;
-    else if (!request_seen)
-      acknowledge <= 1'b0;
-  end
-
   if (CAPTURE_REGISTER) begin : capture_registered
+    logic capture;
     logic capture_held;
+
+    assign capture = request_seen && !acknowledge;
+
+    always_ff @(posedge destination_clock or posedge destination_side_reset)
+      if (destination_side_reset) acknowledge <= 1'b0;
+      else if (capture)           acknowledge <= 1'b1;
+      else if (!request_seen)     acknowledge <= 1'b0;
 
     always_ff @(posedge destination_clock or posedge destination_reset)
       if (destination_reset) capture_held <= 1'b0;
@@ -119,13 +114,27 @@ module sync_handshake #(
       if (destination_reset) destination_data <= '0;
       else if (capture_held) destination_data <= held;
   end else begin : capture_direct
-    always_ff @(posedge destination_clock or posedge destination_side_reset)
-      if (destination_side_reset) destination_valid <= 1'b0;
-      else                        destination_valid <= capture;
+    always_ff @(posedge destination_clock or posedge destination_side_reset) begin
+      if (destination_side_reset) begin
+        acknowledge       <= 1'b0;
+        destination_valid <= 1'b0;
+      end else begin
+        destination_valid <= 1'b0;
+        if (request_seen && !acknowledge) begin
+          acknowledge       <= 1'b1;
+          destination_valid <= 1'b1;
+        end else if (!request_seen) begin
+          acknowledge <= 1'b0;
+        end
+      end
+    end
 
-    always_ff @(posedge destination_clock or posedge destination_reset)
-      if (destination_reset) destination_data <= '0;
-      else if (capture)      destination_data <= held;
+    always_ff @(posedge destination_clock or posedge destination_reset) begin
+      if (destination_reset)
+        destination_data <= '0;
+      else if (request_seen && !acknowledge)
+        destination_data <= held;
+    end
   end
 
 `ifndef SYNTHESIS

@@ -77,14 +77,29 @@ Unit, clock                         Target  Before    After    LUT4 after
 ``credit_rx``, ``core_clk``         67      436.11    576.04
 ``record_fifo_ooc``, ``core_clk``   67      not run   269.18   461
 ``record_fifo_ooc``, ``sdram_clk``  133     not run   274.73
+``host_link_tx``, ``slow_clock``    167     175.8     165.6    1988
+``host_link_tx``, ``core_clk``      67      210.9     215.6
+``host_link_rx``, ``pad_clock``     167     185.3     185.3    2192
+``host_link_rx``, ``core_clk``      67      156.7     156.7
 =================================== ======= ========= ======== =============
+
+The host link units were timed with ``make timing-host-link``. The first
+version of the handshake change rewrote the direct capture as well, which
+left ``host_link_rx`` logically the same but gave it 15 fewer LUTs and a
+placement that reached only 164.6 MHz on ``pad_clock``. The direct capture
+is now the original code, and ``host_link_rx`` comes out as before.
 
 What failed or went unchecked
 -----------------------------
 
 ``backend_link_tx`` misses 167 MHz on ``tx_clk`` before and after the fix.
 The fix adds no ``tx_clk`` logic, and the worst path runs from the frame
-FIFO's pop to ``head_sop`` on the transmit side. This miss is open.
+FIFO's pop to ``head_sop`` on the transmit side. ``host_link_tx`` now misses
+167 MHz on ``slow_clock`` (165.6 MHz). Its worst path starts at
+``current_byte`` in the link-side sequencer, which the fix does not touch,
+and is 1.48 ns of logic and 4.56 ns of routing, so the registered ready of
+the TLP FIFO moved the placement rather than the logic. Both misses are
+open.
 
 The single flop that now samples each change (the ready flops,
 ``output_valid`` and ``capture_held``) can go metastable, and no MTBF was
