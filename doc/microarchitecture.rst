@@ -132,11 +132,35 @@ A tag whose remaining bytes reach zero is freed, and its credit returned, in
 the clock after the update. A quarantined tag that reaches zero leaves
 quarantine in the same way.
 
+``completion_reorder`` keeps the blocks received of each tag itself, in a
+LUT RAM of 32 rows, each holding a 3-bit generation and nine block bits. The
+blocks of a read are numbered back from its last 64-byte host block, so a
+completion with byte count ``BC``, payload ``P`` bytes and lower address
+``LA`` covers blocks ``(LA[5:0] + BC - 1) / 64`` down to
+``(LA[5:0] + BC - 1) / 64 - (LA[5:0] + P - 1) / 64``. These need none of the
+tag entry, so the block mask, the row read (addressed by the arriving tag
+index) and the overlap and repeat flags are computed as the header beat
+arrives and registered with it, and the header clock only adds the
+registered overlap to its malformed check. A row counts only when its
+generation equals the completion's, so a new grant of the index starts with
+an empty record.
+
+The row is written in the header clock of every completion that is neither
+malformed nor unsuccessful, with the generation and the blocks read at
+arrival plus the new ones. The next header of the same tag arrives at the
+earliest in the clock after that write, because every completion that
+writes a row has a payload beat, so its read sees the write. In clocks
+without a header the row of the scan's tag is cleared when the tag is free,
+so a stale row is gone long before eight grants of one index could bring
+its generation round again. The header and scan writes never share a clock.
+
 Command errors (to ``command_context``), one port each from the reorder unit,
 the issuer and the walker: ``*_error_valid``, ``*_error_command[4:0]``,
-``*_error_code[7:0]`` (the status code). ``command_busy[31:0]`` from the
-issuer has a bit set for every command slot with a live tag or a queued
-extent.
+``*_error_code[7:0]`` (the status code). ``command_busy[31:0]`` has a bit
+set for every command slot with a live tag or a queued extent in the issuer,
+and ``port_engine`` also sets the bit of the command that the walker holds
+until the walker is idle, because a descriptor past the command's length can
+fail it after its last unit was acknowledged.
 
 Unit hand-off (``completion_reorder`` to ``drain_arbiter``)
 
@@ -168,8 +192,10 @@ start beat is in the frame stream, and the abort frame carries the number of
 units sent in 11 bits. When an abort frame is sent, ``withdraw_done`` waits
 until the flash side has acknowledged it, so the error status is posted after
 that acknowledgement. A command's count of units sent is kept from its first
-unit until its last unit is acknowledged, so a failure after every unit has
-left still sends an abort frame.
+unit until the next command of the same slot starts its walk
+(``command_start_valid`` and ``command_start_slot[4:0]`` from ``port_engine``,
+one clock at the walk start), so a failure after the last unit was
+acknowledged still sends an abort frame.
 
 Write-buffer read (``drain_arbiter`` to ``completion_reorder``):
 ``buffer_read_enable``, ``buffer_read_slot[2:0]``, ``buffer_read_beat[7:0]``,
@@ -249,16 +275,16 @@ of ``PORT_TRACE_SOURCES`` (5) ``trace_event_t``, each valid for one clock and
 never stalled. ``engine_core`` carries both ports on ``port_trace_events``,
 port A in sources 4 to 0 and port B in 9 to 5.
 
-============ ======================= ====================================================
-Source       From                    Events
-============ ======================= ===========================================================
-0            ``port_engine``         link up and link down, on each change of ``rx_link_up``
-1            ``port_engine``         command started, at the walk hand-off
-2            ``completion_reorder``  read done, poisoned, unsuccessful, malformed or dropped, one per header
-3            ``read_issuer``         completion timeout, in the clock that the scan retires the tag
-4            ``command_context``     command ended, when the status is queued for posting
-============ ======================= ===========================================================
-=======
+====== ====================== =======================================================================
+Source From                   Events
+====== ====================== =======================================================================
+0      ``port_engine``        link up and link down, on each change of ``rx_link_up``
+1      ``port_engine``        command started, at the walk hand-off
+2      ``completion_reorder`` read done, poisoned, unsuccessful, malformed or dropped, one per header
+3      ``read_issuer``        completion timeout, in the clock that the scan retires the tag
+4      ``command_context``    command ended, when the status is queued for posting
+====== ====================== =======================================================================
+
 Settings and counters (``register_bus`` and ``engine_core``):
 ``engine_config`` (``engine_config_t``) carries every read-write register
 value and the retrain pulses of ``CONTROL``, and ``engine_status``
@@ -500,17 +526,17 @@ power-up wait. ``trace_unit`` passes ``POWER_UP_CLOCKS`` through.
 
 Every crossing of the subsystem follows the clocking rules:
 
-=============================== ======================= ==========================================
-Crossing                        Kind                    Reset of either side
-=============================== ======================= ==========================================
-records, core to SDRAM          ``async_fifo``, 16 x 130 both sides held in reset
-ring registers, SDRAM to core   ``sync_handshake``      core copies read 0 while SDRAM is in reset
-readout request, USB to SDRAM   ``sync_handshake``      USB side held in reset while SDRAM is
-readout words, SDRAM to USB     ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
-SDRAM initialised, to USB       ``sync_level``          ``readout_sdram_ready`` low
-domain resets                   ``reset_sync``          asserted at once, released two clocks later
-other side up, to logic         ``sync_level``          reads as down in its own reset
-=============================== ======================= ==========================================
+============================= ======================== ===========================================
+Crossing                      Kind                     Reset of either side
+============================= ======================== ===========================================
+records, core to SDRAM        ``async_fifo``, 16 x 130 both sides held in reset
+ring registers, SDRAM to core ``sync_handshake``       core copies read 0 while SDRAM is in reset
+readout request, USB to SDRAM ``sync_handshake``       USB side held in reset while SDRAM is
+readout words, SDRAM to USB   ``async_fifo``, 512 x 32 both sides held in reset, reader aborted
+SDRAM initialised, to USB     ``sync_level``           ``readout_sdram_ready`` low
+domain resets                 ``reset_sync``           asserted at once, released two clocks later
+other side up, to logic       ``sync_level``           reads as down in its own reset
+============================= ======================== ===========================================
 
 Each FIFO side is held in reset while the other side's domain is, through a
 ``reset_sync`` of that domain's reset, because a FIFO whose write pointer
@@ -526,27 +552,15 @@ Instance names
 The testbench reads a few counters by hierarchical name, so these instance
 names are fixed.
 
-=================================================== ===============================
-Path below ``fetch_engine_top``                     Contents
-=================================================== ======================================
-``core.port_a``, ``core.port_b``                    ``port_engine``
-``core.port_a.issuer``                              ``read_issuer``, ``tags_free[5:0]``, ``credit_free[9:0]``, ``quarantined[5:0]``
-``core.port_a.reorder``                             ``completion_reorder``, ``slots_free[3:0]``
-``core.port_a.commands``                            ``command_context``, ``commands_active[5:0]``
-``core.port_a.walker``                              ``prp_sgl_walker``
-``core.drain``                                      ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
-``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit``  link units
-=================================================== ======================================
-=======
-====================================================================================== ===============================================================================
+====================================================================================== ===========================================================================================================================================
 Path below ``fetch_engine_top``                                                        Contents
-====================================================================================== ===============================================================================
+====================================================================================== ===========================================================================================================================================
 ``core.port_a``, ``core.port_b``                                                       ``port_engine``
 ``core.port_a.issuer``                                                                 ``read_issuer``, ``tags_free[5:0]``, ``credit_free[9:0]``, ``quarantined[5:0]``
 ``core.port_a.reorder``                                                                ``completion_reorder``, ``slots_free[3:0]``
 ``core.port_a.commands``                                                               ``command_context``, ``commands_active[5:0]``
 ``core.port_a.walker``                                                                 ``prp_sgl_walker``
-``core.drain``                                                                         ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``
+``core.drain``                                                                         ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
 ``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit`` link units
 ``registers``, ``usb``, ``usb_pins``                                                   ``register_bus``, ``usb_bridge``, ``usb_io``
-====================================================================================== ===============================================================================
+====================================================================================== ===========================================================================================================================================

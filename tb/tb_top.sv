@@ -141,6 +141,7 @@ module tb_top;
   int          expect_abort_units = 0;
   longint      cpl_timeout_us = 0;
   int          expect_aborts = 0;
+  int          expect_aborts_after_last = 0;
   real         max_frames_per_unit = 0.0;
 
   // run state
@@ -321,6 +322,7 @@ module tb_top;
       "expect_timeout_replays": expect_timeout_replays = number;
       "expect_abort_units":     expect_abort_units = number;
       "expect_aborts":          expect_aborts = number;
+      "expect_aborts_after_last": expect_aborts_after_last = number;
       "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
       "flip_frame", "lose_start", "corrupt_abort": begin
         split_words(value, words);
@@ -372,7 +374,7 @@ module tb_top;
         host.directed_prp1 = number;
       end
       "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps", "flip_rate",
-      "max_frames_per_unit": begin
+      "max_frames_per_unit", "duplicate_piece_rate": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
@@ -380,6 +382,7 @@ module tb_top;
           "drop_rate":        host.drop_rate = rate;
           "bad_pointer_rate": host.bad_pointer_rate = rate;
           "oversize_rate":    host.oversize_rate = rate;
+          "duplicate_piece_rate": host.duplicate_piece_rate = rate;
           "flip_rate":        flash.flip_rate = rate;
           "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
@@ -1158,8 +1161,9 @@ module tb_top;
   function automatic void check_back_end();
     int units;
     units = score.frames[0] + score.frames[1];
-    $display("back end: %0d data frames on the wire for %0d units, %0d abort frames, %0d rejections counted (%0d frames rejected), %0d duplicates, %0d replays (%0d on timeout), %0d training blocks after the restart, %0d restarts",
-             flash.data_frames_on_wire, units, flash.abort_frames_on_wire, flash.rejections, flash.rejected_frames,
+    $display("back end: %0d data frames on the wire for %0d units, %0d abort frames (%0d accepted, %0d after an acknowledged last unit, largest %0d units), %0d rejections counted (%0d frames rejected), %0d duplicates, %0d replays (%0d on timeout), %0d training blocks after the restart, %0d restarts",
+             flash.data_frames_on_wire, units, flash.abort_frames_on_wire, flash.aborts, flash.aborts_after_last,
+             flash.largest_abort, flash.rejections, flash.rejected_frames,
              flash.duplicates, flash.replays, flash.timeout_replays, flash.retraining_blocks, flash.restarts);
     $display("back end faults: %0d bits flipped, %0d start symbols destroyed, %0d abort frames corrupted, %0d forced rejections, %0d credit messages dropped, %0d acknowledgement holds",
              flash.flips_done, flash.starts_lost, flash.aborts_corrupted, flash.forced_rejections,
@@ -1176,6 +1180,9 @@ module tb_top;
                     expect_timeout_replays));
     check(flash.aborts >= expect_aborts,
           $sformatf("%0d abort frames accepted, expected at least %0d", flash.aborts, expect_aborts));
+    check(flash.aborts_after_last >= expect_aborts_after_last,
+          $sformatf("%0d abort frames after an acknowledged last unit, expected at least %0d", flash.aborts_after_last,
+                    expect_aborts_after_last));
     if (expect_abort_units > 0)
       check(flash.largest_abort == expect_abort_units,
             $sformatf("largest abort frame counts %0d units sent, expected %0d", flash.largest_abort,
@@ -1317,6 +1324,13 @@ module tb_top;
         check(host.chain_reads[0] + host.chain_reads[1] >= expect_chain_reads,
               $sformatf("%0d list fetches held a chain pointer, expected %0d", host.chain_reads[0] + host.chain_reads[1],
                         expect_chain_reads));
+      if (host.duplicate_piece_rate > 0.0)
+        check(host.duplicated > 0, "duplicate_piece_rate is set but no piece was sent twice");
+      // A forced retrain needs a quarantined tag, which only a dropped completion makes.
+      if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0)
+        check(link_losses[0] + link_losses[1] == 0,
+              $sformatf("host links lost %0d times with no link loss, domain reset or dropped completion in the case",
+                        link_losses[0] + link_losses[1]));
       report_throughput();
       check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)
@@ -1341,9 +1355,9 @@ module tb_top;
                  score.bridge_failures[port]);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
-    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains > 0)
-      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers",
-               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains);
+    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated > 0)
+      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers, %0d pieces sent twice",
+               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains, host.duplicated);
     passed = harness_passed + score.passed + host.reads[0] + host.reads[1];
     failed = failures_seen();
     if (failed == 0) begin

@@ -81,6 +81,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `bad_pointer_rate` | 0 | share of commands with one bad PRP pointer or SGL descriptor |
 | `bad_pointer_kind` | `any` | `chain` spoils a chain pointer of every bad command whose list chains, `any` does so half the time |
 | `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
+| `duplicate_piece_rate` | 0 | share of split data reads with one piece sent twice while another piece of the read is held back until after the copy |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
@@ -127,6 +128,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `expect_timeout_replays` | 0 | fewest replays that must start without a new rejection count |
 | `expect_abort_units` | | the largest count of units sent in an accepted abort frame must be this |
 | `expect_aborts` | 0 | fewest abort frames that the flash side must accept |
+| `expect_aborts_after_last` | 0 | fewest accepted abort frames whose command's last data frame the flash side had already acknowledged |
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
@@ -220,7 +222,9 @@ one and a half times `free_delay_ns`, and the freed count of the credit
 message counts the buffers as they free. A restart frame with a good CRC
 counts as a restart, discards the buffers of every command whose last unit or
 abort frame has not arrived, and starts the freed count again from the
-buffers that are then free. Before the first restart frame the flash side
+buffers that are then free. An abort frame that follows a command's last
+data frame discards the complete command, and its count of units sent must
+equal the command's units. Before the first restart frame the flash side
 expects a random number and reports a random restart count, so the engine
 cannot rely on either.
 
@@ -325,7 +329,13 @@ The model fails the run on any MRd that breaks these rules:
 Each read is cut into completions at 64-byte or 128-byte host boundaries, and
 every completion gets its own delay. An oversized completion (`oversize_rate`)
 is one piece stretched to 132 bytes with a true byte count and lower address,
-so only its length breaks the rules. With `reorder 1` the pieces of all
+so only its length breaks the rules. A piece sent twice
+(`duplicate_piece_rate`) is an exact copy, due 50 to 400 ns after the
+original, and another piece of the same read is held back until 100 to 400 ns
+after the copy. Three times in four that piece has the copy's length when the
+read has one, so that the copy makes up the missing bytes exactly. The copy
+is not part of the read's credit reservation, and a read with another
+injected error gets no copy. With `reorder 1` the pieces of all
 outstanding reads leave in the order of their delays. When a port's bridge
 sees its link go down, the model forgets the port's pending completions and
 outstanding reads, and drops every MRd that the bridge received before the
@@ -341,7 +351,7 @@ these codes:
 | Command | Status accepted |
 |---|---|
 | no injected error | success, with every unit exact and in order |
-| a poisoned, bad-status or oversized completion | SC 0x04 |
+| a poisoned, bad-status or oversized completion, or a piece sent twice | SC 0x04 |
 | a dropped completion, late or not | SC 0x22 |
 | a bad PRP pointer, chain pointers included | SC 0x13 |
 | an unknown SGL descriptor type | SC 0x11 |
@@ -355,7 +365,9 @@ A command with two injected errors may end with the code of either. A
 failing command may have sent some units, and the flash side must then see
 them in order followed by one abort frame whose count of units sent is the
 number of units accepted. A failing command that sent no unit must send no
-abort frame. A success must follow the acknowledgement of the command's last
+abort frame. An abort frame may also follow the command's last data frame,
+when the walk fails the command after every unit has left, and then counts
+every unit of the command. A success must follow the acknowledgement of the command's last
 frame, and an error after units were sent the acknowledgement of its abort
 frame.
 
@@ -378,6 +390,10 @@ number after the last new frame and the last credit message acknowledges it,
 that every requested back-end fault was injected, that the host has no read
 outstanding, and that each bridge counted as many status entries as the
 scoreboard. If one of these names does not exist in the RTL, the build fails.
+A case with `duplicate_piece_rate` must have sent at least one piece twice.
+A case without `link_loss`, `domain_reset`, dropped completions or
+`sgl_late_tail_us` must end with no host link lost, because only a
+quarantined tag makes the engine force a retrain.
 
 The back-end line gives the data frames on the wire against the units
 delivered, the rejections counted, the duplicates, the replays and those that
@@ -429,7 +445,8 @@ each port equal the status entries of the scoreboard and its link-down events
 the losses that the bridge saw. Without any injected error or link loss, the
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
-injected poisoned, bad-status and dropped completions.
+injected poisoned, bad-status and dropped completions, and the malformed
+events equal the oversized pieces plus the pieces sent twice.
 
 A core restart starts the trace again. The ring keeps what was written, the
 capture writes a new start record when the core leaves reset, its timestamps
@@ -500,14 +517,27 @@ counts on seed 1 before that merge (`backend_replay_failing` after it):
 and `backend_credit_lost` about 1,400 training blocks while the credit
 receiver searched its eye again.
 
-`t5_abort_1024_units` ran once after the merge of 1024-unit commands (786 s
-of wall time, 10.1 ms simulated). Its command failed with SC 0x0F and an
-abort frame of 1023 units, because the late last segment (60 us, below the
-64 us completion timeout) arrived while the last unit was still in the write
-buffer. The walker reaches the last segment with up to eight units still in
-flight, which takes longer to drain than the completion timeout allows, so
-this stimulus cannot make a command fail after every unit has left. The same
-case at 256 units ended with 255 units sent.
+`t5_abort_1024_units` first failed with an abort frame of 1023 units, and
+raising the completion timeout did not change that. The cause was the
+walker, which held back the extent that completes an SGL command until the
+end of its list, so a command that failed on its late last segment never
+sent its last unit. The walker now sends that extent at once and keeps the
+command busy until the list ends, and the drain arbiter keeps a command's
+count of units sent until the next command of its slot starts. The case then
+passed, and with `expect_abort_units 1023` it failed on that count.
+
+| Case | Units sent | Abort frame | Status | Simulated | Wall |
+|---|---|---|---|---|---|
+| `t5_abort_1024_units`, walker holding the last extent | 1023 (4092 KB) | not printed before the stop, 1023 units in the first run | SC 0x0F | 10.4 ms to the status | over 1800 s, stopped |
+| `t5_abort_1024_units`, last extent sent at once | 1024, all acknowledged | 1024 units | SC 0x0F | 16 ms | 2092 s |
+| `abort_after_last_ack` | 20 in 8 commands | 8, each after its last unit was acknowledged | SC 0x0F | 0.78 ms | 112 s |
+
+The wall times were taken on a loaded machine (about 7 us simulated per
+second). `t5_abort_1024_units` needs more than the runner's default limit of
+1800 s there, and `test-full` allows 21600 s. `abort_after_last_ack` failed,
+as it should, on a drain arbiter that forgets the count at the last unit's
+acknowledgement (a command ended with an error status after 3 of 3 units and
+no abort frame).
 
 The full-rate runs give these figures:
 
