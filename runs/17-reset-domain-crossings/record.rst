@@ -108,6 +108,7 @@ runs of ``tests/full.list`` were not run, so the routed table in
 ``doc/clocking.rst`` still lists ``trace.core_in_sdram``. The four rows marked
 "Not shown" were not followed.
 
-``make lint``, ``make unit`` and the 36 cases of ``tests/ci.list`` pass on the
-merged tree. The drain's new skid assertion fired at 610 ns of the drain unit
+``make lint``, ``make cdc`` and the 38 cases of ``tests/ci.list`` pass on the
+tree merged with main. ``make unit`` passed in full on the first merge, and
+``make unit-backend`` again after the second, which changed the drain. The drain's new skid assertion fired at 610 ns of the drain unit
 test when ``skid_head`` was planted to miss the pop of an end beat.
