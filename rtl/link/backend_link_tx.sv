@@ -117,8 +117,9 @@ module backend_link_tx
   async_fifo #(
     .WIDTH          (130),
     .ADDRESS_BITS   (9),
-    .BLOCK_RAM      (1),
-    .READY_REGISTER (1'b1)
+    .BLOCK_RAM       (1),
+    .READY_REGISTER  (1'b1),
+    .OUTPUT_REGISTER (1'b1)
   ) frame_fifo (
     .write_clock (core_clk),
     .write_reset (core_reset),
