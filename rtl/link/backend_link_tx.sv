@@ -114,9 +114,12 @@ module backend_link_tx
   logic         fifo_ready;
   logic [129:0] fifo_data;
 
+  // Present the words from the FIFO's output register, which keeps its read
+  // multiplexer out of the queue load at 125 MHz. The frame path reset
+  // clears that register with the rest of the read side.
   async_fifo #(
-    .WIDTH          (130),
-    .ADDRESS_BITS   (9),
+    .WIDTH           (130),
+    .ADDRESS_BITS    (9),
     .BLOCK_RAM       (1),
     .READY_REGISTER  (1'b1),
     .OUTPUT_REGISTER (1'b1)
