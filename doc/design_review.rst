@@ -4,9 +4,9 @@ Design review
 The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements added cases S1 to S5, and a
-review of the back-end acknowledgement and core restart added T1 to T6. Row C1
-is a fault of the landed design, listed among its known issues, and not a
-review finding. Each row
+review of the back-end acknowledgement and core restart added T1 to T6. Rows
+C1 and C2 are faults of the landed design, found by a test and by the
+reset-domain check, and not review findings. Each row
 gives the failing case on the unfixed plan, its severity, the fix now in the
 specification, and the tests or runs that would fail on the unfixed design.
 Test names are case files in ``tests/cases`` (top level), make targets (unit
@@ -154,3 +154,8 @@ Findings
      - high
      - Each tag records the 64-byte host blocks that its good completions brought. A completion that carries a byte of a recorded block is malformed (SC 0x04), and one that brings no new block is left out of the bytes remaining, so the read still completes and its tag returns.
      - ``error_duplicate_completion`` (fails on the unfixed design with a wrong byte in a drained unit). ``unit-tagloop`` directed, four repeated-piece tests, and its planted faults ``no_block_check`` and ``repeat_counted``.
+   * - C2
+     - A FIFO or handshake side is cleared by another domain's reset through a reset synchronizer, which asserts at any point of the consumer's clock. At a back-end, transmit, credit or SDRAM reset, flops that sample the same output can take different values of it: the drain's skid buffer can then duplicate or drop a beat of every later frame, a cut frame's tail can enter the frame FIFO without its start, an acknowledgement count can be taken in part, and a trace record can be stored as a mix of two entries.
+     - high
+     - Every output that a consumer samples across such a reset comes from a register of the consumer's clock that the crossing's reset does not clear (a registered FIFO ready, a FIFO output register, a registered handshake capture), and a reset read as data passes a two-flop synchronizer.
+     - ``make cdc`` reset-domain table in the clocking plan: 9 boundaries marked as hazards on the unfixed design, none after the fix, and the planted fault ``frame-ready-unregistered``. ``unit-backend`` skid count assertion. No simulation shows the race itself.

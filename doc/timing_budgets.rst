@@ -498,15 +498,17 @@ What was not checked
   a few nanoseconds of fabric routing and LUTs. At 3.02 ns of insertion delay
   it keeps 0.41 ns of hold slack, so a fast corner that shortens its least
   path by more than that is not covered.
-* The routed figures were taken from RTL commit e47a34c. A later place and
-  route must pass ``make budget-routed``, and the USB output-enable route,
-  which is general routing, can exceed its figure on a new seed.
+* The routed figures were taken from RTL commit e47a34c. ``make
+  budget-routed`` passes against them on seed 1 of commit 1c05132, the
+  release placement. A later place and route must pass it again, and the
+  USB output-enable route, which is general routing, can exceed its figure
+  on a new seed.
 * The figures marked PR come from a probe routed on one seed on an otherwise
   empty device, for placements that the design does not use.
 * Output-enable turnaround on the SDRAM data bus is not budgeted.
-* The write decision allowances have not yet been checked against a routed
-  whole design. Only the probe, whose single LUT sits next to its pads, has
-  been routed with the path.
+* The write decision allowances were checked against the routed whole
+  design on seed 1 of commit 1c05132 only (2.48 ns against 3.50 ns, and
+  1.02 ns against 0.50 ns for hold).
 * The input rows of the USB table count the board trace twice in the
   arrival of the chip's outputs, which makes their hold slack 0.25 ns too
   large. The write decision row counts it once.

@@ -405,7 +405,10 @@ def render_doc(pins, spare):
         "so no ECLKBRIDGECS is needed. The credit clock has its own ECLKSYNCB in",
         "bank 6. Without it the router took the PLL_LL output through the bank 7 edge",
         "clock path and left the port A receive clock unroutable. All four CLKDIVF are",
-        "used. The PLLs are fixed at their corners by ``constraints/clock_sites.py``.",
+        "used. The PLLs are fixed at their corners by ``constraints/clock_sites.py``,",
+        "and ``constraints/floorplan.py`` keeps the logic of each transmitter in a box",
+        "beside its own pins, because the placer otherwise left some of its 125 MHz",
+        "flops across the die from the logic that reads them.",
     ]
     lines += [
         "",
