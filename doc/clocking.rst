@@ -105,7 +105,7 @@ Option                      Effect                                              
 =========================== ==================================================== ============================================================
 ``READY_REGISTER``          ``write_ready`` is a flop, cleared only by           ``backend_tx.frame_fifo``, ``link_a_tx.tlp_fifo``,
                             ``write_reset``. It looks one entry ahead.           ``link_b_tx.tlp_fifo``, ``trace.record_fifo``
-``OUTPUT_REGISTER``         ``read_valid`` and ``read_data`` come from an        ``trace.record_fifo``
+``OUTPUT_REGISTER``         ``read_valid`` and ``read_data`` come from an        ``trace.record_fifo``, ``backend_tx.frame_fifo``
                             output register cleared only by ``read_reset``.
 ``CAPTURE_REGISTER``        ``destination_valid`` and ``destination_data``       ``credit.count_sync``
                             follow one registered capture decision, a clock
@@ -416,13 +416,6 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync; none
      - The RAM can write one word at a wrong address. The registered ``write_ready`` (``ready_register.ready_held``, cleared only by the core reset) samples ``write_active`` and the pointers while the transmit or core reset of the read side clears them.
      - Yes. Both pointers restart together, so no word written around the reset is read. ``discarding``, ``writing_frame``, the frame count and the drain's skid buffer see the FIFO only through the ready flop, so they all take one value. A beat that the flop still accepts at the reset edge is lost with the FIFO's contents.
-   * - ``backend_tx.frame_fifo.write_reset_sync``, ``backend_tx.frame_reset_sync``
-     - ``backend_tx.frame_fifo`` (tx_left_clk)
-     - ``held_count``, ``skid_head``
-     - ``backend_tx``
-     - none
-     - ``queue_head`` and ``queue_next`` load from the FIFO output while ``fifo_valid`` falls.
-     - Yes, they are data, and ``queue_count``, which says whether they hold a beat, is cleared by ``frame_reset``, which every reset of the FIFO's read side also asserts.
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx`` (tx_left_clk)
      - ``first_load``, ``frame_pending``, ``gear_load``, ``gear_take``, ``queue_count``, ``staged_count``, ``staged_shift``, ``staged_valid``
@@ -430,6 +423,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.tx_left_sync; none
      - Sequencer flops (``send_state``, ``symbol``, ``frames_started`` and others) and the non-reset gear registers sample frame path flops that the frame path reset clears.
      - Yes. The sequencer takes its frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two ``tx_left_clk`` edges. The gear buffer is cleared in ``SEND_IDLE``, which the sequencer enters at the reset, and the head registers are loaded again before ``frame_start``, which needs ``head_valid``. The frame on the wire is cut, as the reset requires.
+   * - ``backend_tx.frame_reset_sync``
+     - ``backend_tx.frame_fifo`` (tx_left_clk)
+     - ``read_valid``
+     - ``backend_tx``
+     - none
+     - ``queue_head`` and ``queue_next`` load from the FIFO's output register while its ``read_valid`` falls.
+     - Yes, they are data, and ``queue_count``, which says whether they hold a beat, is cleared by ``frame_reset``, the same reset that clears the output register.
    * - ``backend_tx.frame_reset_sync``
      - ``backend_tx.frame_reset_core_sync`` (core_clk)
      - ``stages``

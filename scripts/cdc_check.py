@@ -1972,8 +1972,8 @@ RESET_PLANTED = [
      ".reset (sdram_reset || usb_down_sdram), .data_in (!usb_down_sdram)",
      r"trace\.usb_up_level"),
     ("frame-ready-unregistered", "rtl/link/backend_link_tx.sv",
-     ".READY_REGISTER (1'b1)",
-     ".READY_REGISTER (1'b0)",
+     ".READY_REGISTER  (1'b1)",
+     ".READY_REGISTER  (1'b0)",
      r"backend_tx\.frame_fifo"),
 ]
 
