@@ -1905,25 +1905,31 @@ PLANTED = [
 ]
 
 
-def planted(arguments):
+def planted_netlist(arguments, name, path, text, replacement):
+    """Plant one edit in a copy of the RTL and elaborate it. Give the netlist, or None after a FAIL line."""
     import subprocess
     import plant
+    work = os.path.join(arguments.work, name)
+    plant.copy_tree(work, ["rtl"])
+    try:
+        plant.replace_edit([(text, replacement)])(work, path)
+    except plant.NotPlanted as error:
+        print(f"cdc: planted {name}: FAIL, {error} in {path}")
+        return None
+    sources = [os.path.join(work, source) for source in arguments.sources]
+    netlist = os.path.join(work, "netlist.json")
+    print(f"cdc: planted {name}: {path}")
+    if subprocess.run(["flow/cdc_netlist.sh", netlist] + sources).returncode != 0:
+        print(f"cdc: planted {name}: FAIL, the copy does not elaborate")
+        return None
+    return netlist
+
+
+def planted(arguments):
     failures = 0
     for name, path, text, replacement, source_pattern, problem_pattern in PLANTED:
-        work = os.path.join(arguments.work, name)
-        plant.copy_tree(work, ["rtl"])
-        try:
-            plant.replace_edit([(text, replacement)])(work, path)
-        except plant.NotPlanted as error:
-            print(f"cdc: planted {name}: FAIL, {error} in {path}")
-            failures += 1
-            continue
-        sources = [os.path.join(work, source) for source in arguments.sources]
-        netlist = os.path.join(work, "netlist.json")
-        print(f"cdc: planted {name}: {path}")
-        result = subprocess.run(["flow/cdc_netlist.sh", netlist] + sources)
-        if result.returncode != 0:
-            print(f"cdc: planted {name}: FAIL, the copy does not elaborate")
+        netlist = planted_netlist(arguments, name, path, text, replacement)
+        if netlist is None:
             failures += 1
             continue
         analysis = Analysis(Design(netlist))
@@ -1984,23 +1990,10 @@ def listed_reset_keys(path):
 
 
 def planted_reset_crossings(arguments):
-    import subprocess
-    import plant
     failures = 0
     for name, path, text, replacement, source_pattern in RESET_PLANTED:
-        work = os.path.join(arguments.work, name)
-        plant.copy_tree(work, ["rtl"])
-        try:
-            plant.replace_edit([(text, replacement)])(work, path)
-        except plant.NotPlanted as error:
-            print(f"cdc: planted {name}: FAIL, {error} in {path}")
-            failures += 1
-            continue
-        sources = [os.path.join(work, source) for source in arguments.sources]
-        netlist = os.path.join(work, "netlist.json")
-        print(f"cdc: planted {name}: {path}")
-        if subprocess.run(["flow/cdc_netlist.sh", netlist] + sources).returncode != 0:
-            print(f"cdc: planted {name}: FAIL, the copy does not elaborate")
+        netlist = planted_netlist(arguments, name, path, text, replacement)
+        if netlist is None:
             failures += 1
             continue
         _, boundaries = reset_boundaries(Analysis(Design(netlist)))
