@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 export TMPDIR := /tmp
 
-.PHONY: all ci full lint unit planted pins-check budget-check budget-routed coverage
+.PHONY: all ci full lint unit planted pins-check budget-check budget-routed routed-checks coverage
 
 all: ci
 
@@ -47,6 +47,17 @@ budget-routed:
 	scripts/budget_routed.py --routed $(BUDGET_SEED_DIR)/routed.json --delays $(BUDGET_DIR)/delays.json \
 	  --lpf constraints/fetch_engine.lpf --summary $(BUDGET_DIR)/summary.json --plant
 
+# routed crossing delays and I/O budgets on every place-and-route seed
+routed-checks:
+	@failed=""; \
+	for seed in $(SEED) $(OTHER_SEEDS); do \
+	  echo "routed-checks: seed $$seed"; \
+	  $(MAKE) --no-print-directory cdc-routed SEED=$$seed CDC_DIR=build/cdc/routed$$seed || failed="$$failed cdc-routed:$$seed"; \
+	  $(MAKE) --no-print-directory budget-routed SEED=$$seed BUDGET_DIR=build/budget/routed$$seed || failed="$$failed budget-routed:$$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "routed-checks: FAIL,$$failed"; exit 1; fi; \
+	echo "routed-checks: PASS on seeds $(SEED) $(OTHER_SEEDS)"
+
 # unit tests, longest first
 unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate
 
@@ -63,4 +74,4 @@ coverage:
 ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
 # full-size runs, outside CI
-full: test-full coverage pnr-seeds cdc-routed budget-routed bitstream fourstate netlist-smoke
+full: test-full coverage pnr-seeds routed-checks bitstream fourstate netlist-smoke

@@ -54,11 +54,12 @@ real device, package and constraints, and checks that every planted bug in
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`) |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays, routed SDRAM and USB I/O budgets, the bitstream, the four-state run and the netlist smoke test |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the bitstream, the four-state run and the netlist smoke test |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module |
 | `make coverage` | RTL line coverage of the top-level testbench |
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
+| `make routed-checks` | both of the above on each of the four place-and-route seeds |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
 | `make reset-probe-faults`, `make context-sgl-planted` | planted faults for the domain-reset probes and for the SGL walker's checks, outside CI |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
