@@ -143,7 +143,7 @@ def check(row, base, timeout):
     """Plant one row in its own copy and run its check there."""
     started = time.time()
     caught = plant.plant(row["id"], os.path.join(base, row["id"]), row["file"], mutate(row),
-                         "make -s TB_STOP_ON_FAIL=1 " + row["check"],
+                         "make -s TB_STOP_ON_FAIL=1 TB_JOBS=6 TB_BUILD_JOBS=2 " + row["check"],
                          timeout=timeout, folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug")
     print(f"{row['id']}: {'caught' if caught else 'MISSED'} by '{row['check']}' ({time.time() - started:.0f} s)",
           flush=True)

@@ -183,7 +183,7 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names or .case paths")
     parser.add_argument("--list", action="append", default=[], help="list file of cases and seeds")
     parser.add_argument("--seed", help="seed for every case, instead of the case file's")
-    parser.add_argument("--jobs", type=int, default=6, help="cases run at once (at most 6)")
+    parser.add_argument("--jobs", type=int, default=6, help="cases run at once (at most 10)")
     parser.add_argument("--build-jobs", type=int, default=2, help="compiler jobs for the build")
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "tb"))
     parser.add_argument("--no-build", action="store_true", help="reuse the existing binary")
@@ -235,7 +235,7 @@ def main():
 
     log_dir = os.path.join(arguments.build_dir, "logs")
     os.makedirs(log_dir, exist_ok=True)
-    jobs = max(1, min(arguments.jobs, 6))
+    jobs = max(1, min(arguments.jobs, 10))
     order = "shortest" if arguments.stop_on_fail else "longest"
     print(f"running {len(entries)} cases, {jobs} at a time, {order} first by {os.path.relpath(arguments.times, ROOT)}"
           f" ({sum(log_name(*entry) not in times for entry in entries)} without a time), logs in {log_dir}",

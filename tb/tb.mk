@@ -2,7 +2,8 @@
 
 PYTHON    ?= python3
 TB_BUILD  ?= build/tb
-TB_JOBS   ?= 6
+TB_JOBS   ?= 8
+TB_BUILD_JOBS ?= 4
 TB_STOP_ON_FAIL ?= 0
 UNIT_SEEDS ?= 1 2 3
 
@@ -19,7 +20,7 @@ tb-build:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --build-only
 
 test-ci:
-	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) $(if $(filter 1,$(TB_STOP_ON_FAIL)),--stop-on-fail) --list tests/ci.list
+	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) $(if $(filter 1,$(TB_STOP_ON_FAIL)),--stop-on-fail) --list tests/ci.list
 
 test-full:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --timeout 21600 --list tests/full.list
