@@ -92,5 +92,5 @@ bitstream: $(FLOW_DIR)/fetch_engine.bit
 # out-of-context timing of one module
 ooc:
 	@if [ -z "$(MODULE)" ] || [ -z "$(CLOCK)" ] || [ -z "$(MHZ)" ]; then \
-	  echo "usage: make ooc MODULE=<module> CLOCK=<clock port> MHZ=<MHz>"; exit 2; fi
-	flow/ooc.sh $(MODULE) $(CLOCK) $(MHZ)
+	  echo "usage: make ooc MODULE=<module> CLOCK=<clock port> MHZ=<MHz> [OOC_SEED=<seed>]"; exit 2; fi
+	OOC_SEED=$(or $(OOC_SEED),1) flow/ooc.sh $(MODULE) $(CLOCK) $(MHZ)

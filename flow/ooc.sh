@@ -2,7 +2,8 @@
 # Out-of-context timing of one module
 #
 # Usage: flow/ooc.sh <module> <clock port> <MHz> [<clock port> <MHz>]...
-# Extra sources (stand-ins, for example) can be added in OOC_EXTRA_SOURCES.
+# Extra sources (stand-ins, for example) can be added in OOC_EXTRA_SOURCES, and
+# OOC_SEED picks the placer seed (default 1).
 
 set -eu
 
@@ -13,7 +14,11 @@ fi
 
 module=$1
 shift
+seed=${OOC_SEED:-1}
 output=build/flow/ooc/$module
+if [ "$seed" != 1 ]; then
+  output=$output/seed$seed
+fi
 mkdir -p "$output"
 
 # collect the sources, package first
@@ -24,7 +29,7 @@ sources="rtl/pkg/engine_pkg.sv $(ls rtl/*/*.sv | grep -v '^rtl/pkg/' | tr '\n' '
 while [ $# -gt 0 ]; do
   period=$(python3 -c "print(f'{1000.0 / float(\"$2\"):.3f}')")
   echo "create_clock -period $period -name $1 [get_ports $1]" >> "$output/clocks.sdc"
-  echo "ooc: $module clock $1 at $2 MHz ($period ns)"
+  echo "ooc: $module clock $1 at $2 MHz ($period ns), seed $seed"
   shift 2
 done
 
@@ -43,7 +48,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --sdc "$output/clocks.sdc" \
   --out-of-context \
   --placer static \
-  --seed 1 \
+  --seed "$seed" \
   --report "$output/report.json" \
   -q -l "$output/nextpnr.log" || status=$?
 

@@ -3,7 +3,11 @@
 
 set -u
 
+seed=${OOC_SEED:-1}
 output=build/link2/ooc
+if [ "$seed" != 1 ]; then
+  output=$output/seed$seed
+fi
 mkdir -p "$output"
 sources="rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv $(ls rtl/lib/*.sv | tr '\n' ' ') tb/unit/host_link/ooc_lanes.sv"
 failures=0
@@ -33,9 +37,9 @@ SDC
     return
   fi
 
-  echo "ooc: placing and routing $unit"
+  echo "ooc: placing and routing $unit, seed $seed"
   rm -f "$work/report.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 --threads 2 \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" --threads 2 \
     --json "$work/$unit.json" --sdc "$work/clocks.sdc" --report "$work/report.json" \
     -q -l "$work/nextpnr.log"
   echo "ooc: nextpnr exit status $?"
