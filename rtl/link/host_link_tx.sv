@@ -173,6 +173,7 @@ module host_link_tx
   logic       up_seen;
   logic [3:0] receiver_seen;
   logic [3:0] receiver_status;
+  logic       receiver_up;
   logic       status_stale;
   logic [2:0] empty_clocks;
 
@@ -196,6 +197,7 @@ module host_link_tx
   always_ff @(posedge slow_clock or posedge link_reset) begin
     if (link_reset) begin
       receiver_status <= STATE_TRAINING;
+      receiver_up     <= 1'b0;
       empty_clocks    <= '0;
       flush_done      <= 1'b0;
     end else begin
@@ -206,6 +208,7 @@ module host_link_tx
         receiver_status <= STATE_UP;
       else
         receiver_status <= STATE_TRAINING;
+      receiver_up <= receiver_seen == 4'b0011 && !status_stale;
 
       // empty the FIFO while the core side holds its writes
       if (!flush_seen) begin
@@ -248,7 +251,7 @@ module host_link_tx
   logic                   staged_valid;
 
   assign last_of_beat    = beat_slot == beat[129:128];
-  assign buffer_push     = beat_ready && buffer_room && !(last_of_beat && beat[130] && descriptor_count == 3'd4) && !flush_seen;
+  assign buffer_push     = beat_ready && buffer_room && !(last_of_beat && beat[130] && descriptor_count[2]) && !flush_seen;
   assign descriptor_push = buffer_push && last_of_beat && beat[130];
   assign fifo_read_ready = flush_seen || ((!staged_valid || !beat_valid) && sender_active);
   assign buffer_data     = beat[32*beat_slot +: 32];
@@ -370,6 +373,8 @@ module host_link_tx
 
   send_state_t  send_state;
   send_choice_t choice;
+  send_choice_t choice_next;
+  logic        pop_armed;
   logic [1:0]  byte_index;
   logic [31:0] word;
   logic [31:0] next_word;
@@ -386,9 +391,29 @@ module host_link_tx
 
   assign sender_active = send_state == TRAFFIC;
   assign link_lost     = send_state != TRAINING
-                       && (flush_seen || !up_seen || (send_state == TRAFFIC && receiver_status != STATE_UP));
+                       && (flush_seen || !up_seen || (send_state == TRAFFIC && !receiver_up));
   assign block_state   = send_state == UP_BLOCKS ? STATE_UP : restart_pending ? STATE_RESTART : receiver_status;
-  assign descriptor_pop = byte_index == 2'd3 && send_state == TRAFFIC && !link_lost && choice == SEND_TLP_TOKEN;
+
+  // The pop is armed on the byte before the last, because the descriptor
+  // count takes both the loader's push and this pop in one clock.
+  assign descriptor_pop = pop_armed && !flush_seen && up_seen && receiver_up;
+
+  // Choose the next traffic word a clock ahead, because the sender acts
+  // only on the last byte of a word. The word, the sender's state and the
+  // descriptor pop all follow this one choice, and a descriptor or count
+  // that arrives on the last byte waits one word.
+  always_comb begin
+    if (tlp_remaining != 6'd0)
+      choice_next = SEND_DATA;
+    else if (fc_next)
+      choice_next = SEND_FC_WORD;
+    else if (fc_counts != fc_sent || fc_timer >= 11'(FC_INTERVAL))
+      choice_next = SEND_FC_TOKEN;
+    else if (descriptor_count != 3'd0)
+      choice_next = SEND_TLP_TOKEN;
+    else
+      choice_next = SEND_IDLE;
+  end
 
   // choose the word that follows
   always_comb begin
@@ -422,25 +447,14 @@ module host_link_tx
       fc_sent        <= '0;
       fc_timer       <= '0;
       choice         <= SEND_IDLE;
+      pop_armed      <= 1'b0;
       buffer_read    <= '0;
       status_stale   <= 1'b1;
     end else begin
       byte_index <= byte_index + 1'b1;
 
-      // Choose the next traffic word a clock ahead, because the sender acts
-      // only on the last byte of a word. The word, the sender's state and the
-      // descriptor pop all follow this one choice, and a descriptor or count
-      // that arrives on the last byte waits one word.
-      if (tlp_remaining != 6'd0)
-        choice <= SEND_DATA;
-      else if (fc_next)
-        choice <= SEND_FC_WORD;
-      else if (fc_counts != fc_sent || fc_timer >= 11'(FC_INTERVAL))
-        choice <= SEND_FC_TOKEN;
-      else if (descriptor_count != 3'd0)
-        choice <= SEND_TLP_TOKEN;
-      else
-        choice <= SEND_IDLE;
+      choice    <= choice_next;
+      pop_armed <= byte_index == 2'd2 && send_state == TRAFFIC && choice_next == SEND_TLP_TOKEN;
 
       // Send training after a loss until the receiver has been seen training,
       // because a stopped receive clock freezes its flags at link up.
@@ -564,6 +578,16 @@ module host_link_tx
     assert (!(write_beat && link_reset))
       else $error("host_link_tx %m: beat accepted while the link side is in reset");
   /* verilator lint_on SYNCASYNCNET */
+
+  // check the early pop and receiver flags against their direct forms
+  always @(posedge slow_clock)
+    if (!link_reset) begin
+      assert (receiver_up == (receiver_status == STATE_UP))
+        else $error("host_link_tx %m: receiver_up differs from the receiver status");
+      assert (descriptor_pop == (byte_index == 2'd3 && send_state == TRAFFIC && !link_lost
+                                 && choice == SEND_TLP_TOKEN))
+        else $error("host_link_tx %m: armed pop differs from the pop on the last byte");
+    end
 `endif
 
 endmodule
