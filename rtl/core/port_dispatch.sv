@@ -40,7 +40,7 @@ module port_dispatch
 
   // Hold two beats, so that rx_ready comes from a register and the
   // completion path's ready never reaches the receive FIFO in one cycle.
-  logic [131:0] beat [2];
+  logic [132:0] beat [2];
   logic         write_select;
   logic         read_select;
   logic [1:0]   held;
@@ -54,7 +54,8 @@ module port_dispatch
   logic         head_sop;
   logic         head_eop;
   logic [1:0]   head_last_dwords;
-  assign {head_data, head_sop, head_eop, head_last_dwords} = beat[read_select];
+  logic         head_completion_type;
+  assign {head_data, head_sop, head_eop, head_last_dwords, head_completion_type} = beat[read_select];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -62,8 +63,10 @@ module port_dispatch
       read_select  <= 1'b0;
       held         <= '0;
     end else begin
+      // Compare the type as the beat is stored, because cpl_valid feeds the
+      // tag lookup address and must leave the beat store through one LUT.
       if (rx_valid && rx_ready) begin
-        beat[write_select] <= {rx_data, rx_sop, rx_eop, rx_last_dwords};
+        beat[write_select] <= {rx_data, rx_sop, rx_eop, rx_last_dwords, rx_data[28:24] == TYPE_COMPLETION};
         write_select       <= !write_select;
       end
       if (pop)
@@ -88,7 +91,7 @@ module port_dispatch
                                         : {32'h0, head_data[95:66], 2'b00};
 
   always_comb begin
-    if (header_type == TYPE_COMPLETION)
+    if (head_completion_type)
       header_kind = KIND_COMPLETION;
     else if ((header_fmt == FMT_3DW_DATA || header_fmt == FMT_4DW_DATA) && header_type == TYPE_MEMORY
              && header_length == 10'd16 && header_address == command_window)
@@ -105,7 +108,7 @@ module port_dispatch
   end
 
   // completions pass through whole
-  assign cpl_valid       = head_valid && kind == KIND_COMPLETION;
+  assign cpl_valid       = head_valid && (head_sop ? head_completion_type : kind_q == KIND_COMPLETION);
   assign cpl_data        = head_data;
   assign cpl_sop         = head_sop;
   assign cpl_eop         = head_eop;

@@ -214,17 +214,14 @@ module port_engine
 
   // Keep the command in walk busy until its list ends, because a descriptor
   // past its length can still fail it after its last unit was acknowledged.
-  logic [4:0] walking_command;
+  // The command is kept decoded, so the busy bits stay one LUT from a register.
+  logic [COMMAND_SLOTS-1:0] walking_select;
 
   always_ff @(posedge clock)
     if (walk_valid && walk_ready)
-      walking_command <= walk_command;
+      walking_select <= COMMAND_SLOTS'(1) << walk_command;
 
-  always_comb begin
-    command_busy = issuer_busy;
-    if (!walk_ready)
-      command_busy[walking_command] = 1'b1;
-  end
+  assign command_busy = issuer_busy | (walk_ready ? '0 : walking_select);
 
   // a new command's count of units sent starts at its walk
   assign command_start_valid = walk_valid && walk_ready;

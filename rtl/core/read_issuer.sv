@@ -160,6 +160,13 @@ module read_issuer
   logic [11:0] cursor_offset;
   logic        cursor_unit_last;
 
+  // Each stage also keeps its command slot decoded, so that command_busy
+  // leaves this unit one LUT after a register. The command context runs a
+  // 32-way pick on it in the same clock.
+  logic [COMMAND_SLOTS-1:0] cursor_select;
+  logic [COMMAND_SLOTS-1:0] sized_select;
+  logic [COMMAND_SLOTS-1:0] request_select;
+
   // next read, sized
   logic        sized_valid;
   logic        sized_descriptor;
@@ -247,6 +254,7 @@ module read_issuer
         cursor_unit      <= extent_unit;
         cursor_offset    <= extent_unit_offset;
         cursor_unit_last <= extent_unit_last;
+        cursor_select    <= COMMAND_SLOTS'(1) << extent_command;
       end else if (abort_cursor) begin
         extent_held <= 1'b0;
       end else if (load_cursor) begin
@@ -262,6 +270,7 @@ module read_issuer
         sized_descriptor  <= 1'b1;
         sized_buffer      <= fetch_buffer;
         sized_command     <= fetch_command;
+        sized_select      <= COMMAND_SLOTS'(1) << fetch_command;
         sized_cid         <= '0;
         sized_address     <= fetch_address;
         sized_length      <= fetch_bytes;
@@ -274,6 +283,7 @@ module read_issuer
         sized_descriptor  <= 1'b0;
         sized_buffer      <= 1'b0;
         sized_command     <= cursor_command;
+        sized_select      <= cursor_select;
         sized_cid         <= cursor_cid;
         sized_address     <= cursor_address;
         sized_length      <= cursor_length;
@@ -290,6 +300,7 @@ module read_issuer
         request_descriptor  <= sized_descriptor;
         request_buffer      <= sized_buffer;
         request_command     <= sized_command;
+        request_select      <= sized_select;
         request_cid         <= sized_cid;
         request_address     <= sized_address;
         request_length      <= sized_length;
@@ -378,16 +389,58 @@ module read_issuer
 
   // timeout scan, one tag per clock
   logic [4:0] scan_index;
-  logic [7:0] scan_elapsed;
   logic       scan_expired;
+  logic       scan_live;
+  logic       scan_outstanding;
   logic       timeout;
   logic       quarantine_expired;
 
-  assign scan_elapsed       = now - stamp[scan_index];
-  assign scan_expired       = scan_elapsed >= EXPIRED_TICKS;
-  assign timeout            = link_up && scan_expired && live_map[scan_index] && remaining[scan_index] != 0
+  assign timeout            = link_up && scan_expired && scan_live && scan_outstanding
                               && !(tag_update_valid && tag_update_index == scan_index);
   assign quarantine_expired = link_up && scan_expired && quarantine_map[scan_index] && !retire_map[scan_index];
+
+  // Read the scan's next tag a clock ahead, with this clock's grant, update,
+  // release and link-loss retirement applied, because the timeout feeds the
+  // registered lookup and must start at registers. A timeout of this clock
+  // writes only the current tag, never the next one.
+  logic [4:0] scan_following;
+  logic       following_granted;
+  logic       following_updated;
+  logic       following_released;
+  logic [7:0] now_next;
+
+  assign scan_following     = scan_index + 5'd1;
+  assign following_granted  = grant && pick[4:0] == scan_following;
+  assign following_updated  = update_write && tag_update_index == scan_following;
+  assign following_released = release_valid && release_index == scan_following;
+  assign now_next           = tick_count >= tick_last ? now + 8'd1 : now;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      scan_expired     <= 1'b0;
+      scan_live        <= 1'b0;
+      scan_outstanding <= 1'b0;
+    end else begin
+      scan_expired     <= !following_granted && 8'(now_next - stamp[scan_following]) >= EXPIRED_TICKS;
+      scan_live        <= following_granted
+                          || (live_map[scan_following] && !following_released
+                              && !(!link_up && remaining[scan_following] != 10'd0));
+      scan_outstanding <= following_granted ? request_length != 10'd0
+                        : following_updated ? tag_update_remaining != 10'd0
+                        : remaining[scan_following] != 10'd0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check the scan registers against the table
+  always @(posedge clock)
+    if (!reset) begin
+      assert (scan_expired == (8'(now - stamp[scan_index]) >= EXPIRED_TICKS))
+        else $error("read_issuer %m: scan_expired of tag %0d differs from its stamp", scan_index);
+      assert (scan_live == live_map[scan_index] && scan_outstanding == (remaining[scan_index] != 10'd0))
+        else $error("read_issuer %m: scan flags of tag %0d differ from the table", scan_index);
+    end
+`endif
 
   // trace each timeout with its command
   logic [4:0] timeout_command;
@@ -641,11 +694,24 @@ module read_issuer
   end
 
   // command errors and busy
-  logic [5:0] live_count [COMMAND_SLOTS];
+  logic [5:0]               live_count [COMMAND_SLOTS];
+  logic [5:0]               live_next [COMMAND_SLOTS];
+  logic [COMMAND_SLOTS-1:0] live_any;
+
+  // Count a retired tag off from the registered report, a clock after
+  // it leaves retire_map, to keep the retire table read out of the
+  // counters. The command only stays busy a clock longer.
+  always_comb
+    for (int command = 0; command < COMMAND_SLOTS; command++)
+      live_next[command] = live_count[command]
+                           + 6'(grant && request_command == 5'(command))
+                           - 6'(release_live && release_command == 5'(command))
+                           - 6'(issuer_error_valid && issuer_error_command == 5'(command));
 
   always_ff @(posedge clock) begin
     if (reset) begin
       issuer_error_valid <= 1'b0;
+      live_any           <= '0;
       for (int command = 0; command < COMMAND_SLOTS; command++)
         live_count[command] <= '0;
     end else begin
@@ -654,24 +720,32 @@ module read_issuer
         issuer_error_command <= retire_command;
         issuer_error_code    <= SC_TRANSPORT;
       end
-      // Count a retired tag off from the registered report, a clock after
-      // it leaves retire_map, to keep the retire table read out of the
-      // counters. The command only stays busy a clock longer.
-      for (int command = 0; command < COMMAND_SLOTS; command++)
-        live_count[command] <= live_count[command]
-                               + 6'(grant && request_command == 5'(command))
-                               - 6'(release_live && release_command == 5'(command))
-                               - 6'(issuer_error_valid && issuer_error_command == 5'(command));
+      for (int command = 0; command < COMMAND_SLOTS; command++) begin
+        live_count[command] <= live_next[command];
+        live_any[command]   <= live_next[command] != 6'd0;
+      end
     end
   end
 
-  always_comb begin
+  assign command_busy = live_any | (extent_held ? cursor_select : '0) | (sized_valid ? sized_select : '0)
+                        | (request_valid ? request_select : '0);
+
+`ifndef SYNTHESIS
+  // check the decoded busy bits against the stage registers
+  logic [COMMAND_SLOTS-1:0] busy_expected;
+
+  always_comb
     for (int command = 0; command < COMMAND_SLOTS; command++)
-      command_busy[command] = live_count[command] != 6'd0
-                              || (extent_held && cursor_command == 5'(command))
-                              || (sized_valid && sized_command == 5'(command))
-                              || (request_valid && request_command == 5'(command));
-  end
+      busy_expected[command] = live_count[command] != 6'd0
+                               || (extent_held && cursor_command == 5'(command))
+                               || (sized_valid && sized_command == 5'(command))
+                               || (request_valid && request_command == 5'(command));
+
+  always @(posedge clock)
+    if (!reset)
+      assert (command_busy == busy_expected)
+        else $error("read_issuer %m: command_busy %h, the stages give %h", command_busy, busy_expected);
+`endif
 
   // request headers, two deep
   logic [127:0] header;
