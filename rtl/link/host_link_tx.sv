@@ -577,7 +577,6 @@ module host_link_tx
   always @(posedge core_clk)
     assert (!(write_beat && link_reset))
       else $error("host_link_tx %m: beat accepted while the link side is in reset");
-  /* verilator lint_on SYNCASYNCNET */
 
   // check the early pop and receiver flags against their direct forms
   always @(posedge slow_clock)
@@ -588,6 +587,7 @@ module host_link_tx
                                  && choice == SEND_TLP_TOKEN))
         else $error("host_link_tx %m: armed pop differs from the pop on the last byte");
     end
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
 endmodule
