@@ -83,10 +83,14 @@ module command_context
 
   // Isolate the lowest request on the carry chain and encode it with OR trees,
   // because a loop of compares becomes a 32-LUT ripple that misses 67 MHz.
+  function automatic logic [SLOTS-1:0] lowest_set(input logic [SLOTS-1:0] request);
+    return request & (~request + SLOTS'(1));
+  endfunction
+
   function automatic logic [5:0] first_set(input logic [SLOTS-1:0] request);
     logic [SLOTS-1:0] lowest;
     logic [4:0]       index;
-    lowest = request & (~request + SLOTS'(1));
+    lowest = lowest_set(request);
     index  = '0;
     for (int slot = 0; slot < SLOTS; slot++)
       if (lowest[slot])
@@ -245,6 +249,16 @@ module command_context
   assign abort_pick   = first_set(slot_abort);
   assign drained_pick = first_set(slot_drained);
   assign post_pick    = first_set(slot_post);
+
+  // The slot states take the picks one-hot, because encoding a pick and
+  // decoding it again put five LUTs behind the busy bits.
+  logic [SLOTS-1:0] abort_lowest;
+  logic [SLOTS-1:0] drained_lowest;
+  logic [SLOTS-1:0] post_lowest;
+
+  assign abort_lowest   = lowest_set(slot_abort);
+  assign drained_lowest = lowest_set(slot_drained);
+  assign post_lowest    = lowest_set(slot_post);
   assign status_space = (status_tail - status_acked) + 16'(post_stage) < 16'(STATUS_DEPTH);
   assign withdraw_valid = withdraw_valid_q;
 
@@ -300,17 +314,14 @@ module command_context
       if (abort_pick[5]) begin
         command_abort_valid <= 1'b1;
         command_abort_slot  <= abort_pick[4:0];
-        slot_state[abort_pick[4:0]] <= SLOT_DRAIN;
       end
 
       // withdraw its queued units once its reads are over
       if (withdraw_valid_q && withdraw_done) begin
         withdraw_valid_q <= 1'b0;
-        slot_state[withdraw_command] <= SLOT_POST;
       end else if (!withdraw_valid_q && drained_pick[5]) begin
         withdraw_valid_q <= 1'b1;
         withdraw_command <= drained_pick[4:0];
-        slot_state[drained_pick[4:0]] <= SLOT_WITHDRAW;
       end
 
       // queue a status
@@ -319,11 +330,23 @@ module command_context
         post_stage <= 1'b1;
         post_slot  <= post_pick[4:0];
         post_code  <= slot_status[post_pick[4:0]];
-        slot_state[post_pick[4:0]] <= SLOT_QUEUED;
       end
 
-      if (slot_release)
-        slot_state[slot_release_index] <= SLOT_FREE;
+      // move the picked slots, in the order of the steps above
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (abort_lowest[slot])
+          slot_state[slot] <= SLOT_DRAIN;
+        if (withdraw_valid_q && withdraw_done) begin
+          if (withdraw_command == 5'(slot))
+            slot_state[slot] <= SLOT_POST;
+        end else if (!withdraw_valid_q && drained_lowest[slot]) begin
+          slot_state[slot] <= SLOT_WITHDRAW;
+        end
+        if (post_lowest[slot] && status_space)
+          slot_state[slot] <= SLOT_QUEUED;
+        if (slot_release && slot_release_index == 5'(slot))
+          slot_state[slot] <= SLOT_FREE;
+      end
     end
   end
 
