@@ -90,6 +90,7 @@ module completion_reorder
   logic         beat_eop;
   logic [1:0]   beat_last_dwords;
   logic [12:0]  beat_bytes;
+  logic [6:0]   beat_lower_end;
   logic         beat_header_bad;
   logic [READ_BLOCKS-1:0] beat_blocks;
   logic [READ_BLOCKS-1:0] beat_received;
@@ -102,10 +103,15 @@ module completion_reorder
   logic [2:0]  arriving_fmt;
   logic [12:0] arriving_bytes;
   logic [12:0] arriving_byte_count;
+  logic [6:0]  arriving_lower_end;
   logic        arriving_header_bad;
 
   assign arriving_fmt        = cpl_data[31:29];
   assign arriving_byte_count = {cpl_data[43:32] == 12'h000, cpl_data[43:32]};
+
+  // The lower address check adds the byte count on this side, so that the
+  // header clock has only the entry's own sum behind the tag lookup.
+  assign arriving_lower_end  = cpl_data[70:64] + arriving_byte_count[6:0];
 
   always_comb begin
     if (arriving_fmt == FMT_3DW_DATA)
@@ -174,6 +180,7 @@ module completion_reorder
         beat_eop         <= cpl_eop;
         beat_last_dwords <= cpl_last_dwords;
         beat_bytes       <= arriving_bytes;
+        beat_lower_end   <= arriving_lower_end;
         beat_header_bad  <= arriving_header_bad;
         beat_blocks      <= arriving_blocks;
         beat_received    <= arriving_received;
@@ -195,14 +202,12 @@ module completion_reorder
   logic [12:0] header_byte_count;
   logic [2:0]  header_generation;
   logic [4:0]  header_index;
-  logic [6:0]  header_lower_address;
 
   assign header_ep            = beat_data[14];
   assign header_status        = beat_data[47:45];
   assign header_byte_count    = {beat_data[43:32] == 12'h000, beat_data[43:32]};
   assign header_generation    = beat_data[79:77];
   assign header_index         = beat_data[76:72];
-  assign header_lower_address = beat_data[70:64];
   assign header_bytes         = beat_bytes;
 
   // descriptor tags already reported to the walker
@@ -235,7 +240,7 @@ module completion_reorder
   logic        fail;
   logic [12:0] length_bytes;
   logic [12:0] remaining_bytes;
-  logic [6:0]  expected_lower;
+  logic [6:0]  expected_end;
   logic [9:0]  offset_bytes;
   logic        fits;
   logic        place;
@@ -253,11 +258,11 @@ module completion_reorder
     length_bytes    = 13'(entry.length);
     remaining_bytes = 13'(entry.remaining);
     fits            = header_bytes <= remaining_bytes;
-    expected_lower  = {entry.address_low, 2'b00} + entry.length[6:0] - header_byte_count[6:0];
+    expected_end    = {entry.address_low, 2'b00} + entry.length[6:0];
     offset_bytes    = entry.length - header_byte_count[9:0];
     unsuccessful    = header_status != 3'b000;
     malformed       = beat_header_bad || header_byte_count > length_bytes || !fits
-                      || header_lower_address != expected_lower || beat_overlap;
+                      || beat_lower_end != expected_end || beat_overlap;
     fail            = unsuccessful || header_ep || malformed;
     failed_before   = tag_failed[header_index] && tag_failed_generation[header_index] == header_generation;
     place           = tag_live && !fail && !failed_before

@@ -27,7 +27,7 @@ plant() {
 }
 
 plant lower_address_from_slot completion_reorder.sv directed \
-  "expected_lower  = {entry.address_low, 2'b00}" "expected_lower  = {entry.slot_offset[4:0], 2'b00}"
+  "expected_end    = {entry.address_low, 2'b00}" "expected_end    = {entry.slot_offset[4:0], 2'b00}"
 plant placement_without_offset completion_reorder.sv random \
   "entry.slot_offset + 10'(offset_bytes[9:2])" "entry.slot_offset"
 plant byte_count_against_remaining completion_reorder.sv model \
@@ -40,7 +40,7 @@ plant quarantine_credit_leak read_issuer.sv directed \
   "credit_free <= credit_free + (release_valid ? 10'(release_credit) : 10'd0)" \
   "credit_free <= credit_free + (release_valid && live_map[release_index] ? 10'(release_credit) : 10'd0)"
 plant timeout_at_zero_remaining read_issuer.sv model \
-  "live_map[scan_index] && remaining[scan_index] != 0" "live_map[scan_index]"
+  "scan_expired && scan_live && scan_outstanding" "scan_expired && scan_live"
 plant no_quarantine_timeout read_issuer.sv model \
   "assign quarantine_expired = link_up &&" "assign quarantine_expired = 1'b0 &&"
 plant retire_on_link_loss_edge read_issuer.sv model \
@@ -53,7 +53,7 @@ plant no_retired_fetch_done completion_reorder.sv directed \
 plant abort_keeps_slots completion_reorder.sv directed \
   "slot_state[slot] <= SLOT_DEAD;" "slot_state[slot] <= slot_state[slot];"
 plant no_block_check completion_reorder.sv directed \
-  "header_lower_address != expected_lower || beat_overlap;" "header_lower_address != expected_lower;"
+  "beat_lower_end != expected_end || beat_overlap;" "beat_lower_end != expected_end;"
 plant repeat_counted completion_reorder.sv directed \
   "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)"
 
