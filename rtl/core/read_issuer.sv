@@ -159,6 +159,7 @@ module read_issuer
   logic [9:0]  cursor_unit;
   logic [11:0] cursor_offset;
   logic        cursor_unit_last;
+  logic [12:0] cursor_page_left;
 
   // Each stage also keeps its command slot decoded, so that command_busy
   // leaves this unit one LUT after a register. The command context runs a
@@ -194,13 +195,20 @@ module read_issuer
   logic        request_unit_last;
   logic [9:0]  request_slot_offset;
 
-  // size the next data read
+  // Size the next data read. The bytes left in the page are kept in a
+  // register, and the last piece is found from the same compares as the
+  // size, so the cursor's own update does not wait on the chosen size.
   logic [12:0] page_left;
   logic [12:0] cursor_size;
   logic [9:0]  cursor_length;
+  logic        cursor_last_piece;
+  logic [12:0] page_left_after;
+
+  assign cursor_last_piece = cursor_bytes <= page_left && cursor_bytes <= 13'(read_bytes);
+  assign page_left_after   = page_left - cursor_size;
 
   always_comb begin
-    page_left   = 13'h1000 - {1'b0, cursor_address[11:0]};
+    page_left   = cursor_page_left;
     cursor_size = cursor_bytes;
     if (page_left < cursor_size)
       cursor_size = page_left;
@@ -255,13 +263,15 @@ module read_issuer
         cursor_offset    <= extent_unit_offset;
         cursor_unit_last <= extent_unit_last;
         cursor_select    <= COMMAND_SLOTS'(1) << extent_command;
+        cursor_page_left <= 13'h1000 - {1'b0, extent_address[11:0]};
       end else if (abort_cursor) begin
         extent_held <= 1'b0;
       end else if (load_cursor) begin
         cursor_address <= cursor_address + 64'(cursor_size);
         cursor_bytes   <= cursor_bytes - cursor_size;
         cursor_offset  <= cursor_offset + 12'(cursor_size);
-        if (cursor_bytes == cursor_size)
+        cursor_page_left <= page_left_after == 13'd0 ? 13'h1000 : page_left_after;
+        if (cursor_last_piece)
           extent_held <= 1'b0;
       end
 
@@ -435,6 +445,10 @@ module read_issuer
   // check the scan registers against the table
   always @(posedge clock)
     if (!reset) begin
+      assert (!extent_held || cursor_page_left == 13'h1000 - {1'b0, cursor_address[11:0]})
+        else $error("read_issuer %m: page left %h at cursor address %h", cursor_page_left, cursor_address);
+      assert (!extent_held || cursor_last_piece == (cursor_bytes == cursor_size))
+        else $error("read_issuer %m: last piece differs from the sized read");
       assert (scan_expired == (8'(now - stamp[scan_index]) >= EXPIRED_TICKS))
         else $error("read_issuer %m: scan_expired of tag %0d differs from its stamp", scan_index);
       assert (scan_live == live_map[scan_index] && scan_outstanding == (remaining[scan_index] != 10'd0))
