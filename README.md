@@ -147,11 +147,12 @@ These are the known issues, each with its reason. Work may land with them.
    record already in the record FIFO's output register survives a core
    reset. Each fix leaves one flop sampling the reset's change, and no MTBF
    was computed. No simulation shows these races.
-9. Out of context, `host_link_tx` times at 165.6 MHz on its 125 MHz transmit
-   clock against the 167 MHz aimed at (175.8 MHz before the reset-domain
-   fixes, `runs/18-reset-domain-crossings`), and `port_engine` at 64.16 MHz
-   against 67 MHz (`runs/15-duplicate-completion`). Both meet their clocks
-   in the whole design.
+9. Out of context, `host_link_tx` and `port_engine` now meet a third above
+   their clocks on seeds 1 to 3, but by little: `host_link_tx` at 169.95,
+   168.38 and 167.42 MHz against 167 MHz, and `port_engine` at 67.81, 68.63
+   and 67.10 MHz against 67 MHz (`runs/20-unit-timing`). The whole design
+   has not been placed and routed with these changes, so the routed figures
+   above are of the RTL before them.
 10. A completion piece that overlaps a received 64-byte block and also
     brings new blocks fails its command but is still counted, so its tag can
     time out and force a retrain.
