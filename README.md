@@ -56,7 +56,7 @@ real device, package and constraints, and checks that every planted bug in
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the bitstream, the four-state run and the netlist smoke test |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
-| `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module |
+| `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n` |
 | `make coverage` | RTL line coverage of the top-level testbench |
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
 | `make routed-checks` | both of the above on each of the four place-and-route seeds |
