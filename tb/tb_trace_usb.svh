@@ -49,6 +49,11 @@
   int           trace_restarts = 0;
   bit           core_was_running = 0;
 
+  // units acknowledged at each command's end, against the flash model
+  int           end_units_checked [2] = '{0, 0};
+  int           end_units_wrong = 0;
+  int           end_units_largest = 0;
+
   // Read one register over USB, failing the run on a bad status
   task automatic usb_read(input logic [15:0] address, output logic [31:0] data);
     logic [7:0] status;
@@ -63,6 +68,36 @@
   endtask
 
 `ifndef NETLIST
+  // Compare a command-ended event's count of units acknowledged with the
+  // accepted frames of its command that the flash side has acknowledged.
+  // The status is queued only after the last data or abort frame was
+  // acknowledged, so the count is final when the event occurs.
+  function automatic void check_end_units(input engine_pkg::trace_event_t event_entry);
+    int key;
+    int acknowledged;
+    int cid;
+    int port;
+    port = int'(event_entry.port);
+    cid = int'(event_entry.cid);
+    if (!score.key_of.exists(port * 65536 + cid)) begin
+      check(0, $sformatf("port %0d: command-ended event for CID 0x%04h, which was never sent", port, cid));
+      return;
+    end
+    key = score.key_of[port * 65536 + cid];
+    acknowledged = 0;
+    for (int unit = 0; unit < score.units_of[key]; unit++)
+      if (flash.frame_acknowledged(port, cid, unit)) acknowledged++;
+    if (32'(acknowledged) != event_entry.field1) begin
+      end_units_wrong++;
+      check(0, $sformatf("port %0d CID 0x%04h: command-ended event (SC 0x%02h) gives %0d units acknowledged, the flash side acknowledged %0d of %0d",
+                         port, cid, event_entry.field0, event_entry.field1, acknowledged, score.units_of[key]));
+    end else begin
+      check(1, "");
+    end
+    end_units_checked[event_entry.field0 == 0 ? 0 : 1]++;
+    if (acknowledged > end_units_largest) end_units_largest = acknowledged;
+  endfunction
+
   // Record every event at the trace unit's input, by source group
   always @(posedge dut.core_clk) begin : trace_probe
     engine_pkg::trace_event_t event_entry;
@@ -96,6 +131,7 @@
                                        event_entry.port, event_entry.command, event_entry.cid,
                                        dut.trace.capture.timestamp});
           trace_events_seen = trace_events_seen + 1;
+          if (event_entry.code == engine_pkg::TRACE_COMMAND_END) check_end_units(event_entry);
           trace_last_event_time = $time;
           if (trace_first_event_clock < 0) trace_first_event_clock = core_clocks;
         end
@@ -276,6 +312,13 @@
             $sformatf("trace writer at %0.1f MB/s, above %0.1f MB/s", records_per_second * 16.0 / 1.0e6,
                       trace_max_mbps));
     end
+
+    // units acknowledged at each command's end
+    $display("trace: %0d command-ended events of successful and %0d of failed commands carry the units acknowledged, %0d wrong, largest %0d units",
+             end_units_checked[0], end_units_checked[1], end_units_wrong, end_units_largest);
+    check(end_units_checked[0] + end_units_checked[1] >= score.statuses[0] + score.statuses[1],
+          $sformatf("%0d command-ended events checked against the flash side, %0d status entries",
+                    end_units_checked[0] + end_units_checked[1], score.statuses[0] + score.statuses[1]));
 `endif
 
     if (!trace_readout) begin
