@@ -118,6 +118,7 @@ module tb_top;
   int          flash_ppm = -99999;
   int          lane_skew_ps = -1;
   int          flash_buffers = 16;
+  int          flash_busy_buffers = 0;
   int          free_delay_ns = 2000;
   real         target_mbps = 0.0;
   int          expect_reads_in_flight = 0;
@@ -297,6 +298,7 @@ module tb_top;
       "flash_ppm":              flash_ppm = number;
       "lane_skew_ps":           lane_skew_ps = number;
       "flash_buffers":          flash_buffers = number;
+      "flash_busy_buffers":     flash_busy_buffers = number;
       "credit_short_runs_us":   flash.short_runs_ns = 1000 * number;
       "free_delay_ns":          free_delay_ns = number;
       "expect_reads_in_flight": expect_reads_in_flight = number;
@@ -1000,15 +1002,29 @@ module tb_top;
     end
   endtask
 
-  // The credit receiver takes the fields of the message that completes its lock in that clock.
+  // The credit receiver takes the fields of the message that completes its
+  // lock in that clock. The fields seldom change while the receiver trains,
+  // so when the flash side holds a busy buffer, one is freed as the receiver
+  // starts its final message alignment. The freed count then differs between
+  // the lock message and every message before the alignment.
   task automatic probe_credit_message();
     longint deadline;
     logic [39:0] lock_fields;
     bit counted;
+    bit released;
+    int freed_after;
     deadline = $time + link_up_timeout_us * US;
     counted = 1'b0;
+    released = 1'b0;
+    freed_after = 0;
     forever begin
       @(negedge dut.credit.credit_clk);
+      if (!released && dut.credit.train_state.name() == "TRAIN_ALIGN" && flash.release_busy_buffer()) begin
+        released = 1'b1;
+        freed_after = flash.freed_count();
+        $display("[%0t ps] tb: credit receiver aligning, flash side freed a busy buffer (freed count 0x%04h)", $time,
+                 16'(freed_after));
+      end
       if (dut.credit.locked) begin
         check(counted && dut.credit.count_valid && dut.credit.message_fields == lock_fields,
               $sformatf("credit receiver locked with fields 0x%010h, but the message that locked it carried 0x%010h",
@@ -1016,6 +1032,10 @@ module tb_top;
         if (counted && dut.credit.count_valid && dut.credit.message_fields == lock_fields)
           $display("[%0t ps] tb: credit receiver took the fields 0x%010h of the message that locked it", $time,
                    lock_fields);
+        if (flash_busy_buffers > 0)
+          check(released && lock_fields[39:24] == 16'(freed_after),
+                $sformatf("the message that locked the credit receiver carried freed count 0x%04h, not the count 0x%04h after the busy buffer was freed%s",
+                          lock_fields[39:24], 16'(freed_after), released ? "" : " (no busy buffer was freed)"));
         return;
       end
       if (dut.credit.message_due && dut.credit.message_good) begin
@@ -1220,6 +1240,7 @@ module tb_top;
     end
     if (flash_ppm != -99999) flash.ppm = flash_ppm;
     flash.buffers = flash_buffers;
+    flash.busy_buffers = flash_busy_buffers;
     flash.free_delay_ns = free_delay_ns;
     configured = 1;
     #1;

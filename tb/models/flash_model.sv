@@ -34,6 +34,7 @@ module flash_model (
   int  initial_expected = -1;
   int  initial_restarts = -1;
   int  short_runs_ns = 0;
+  int  busy_buffers = 0;
 
   // Faults injected on request. Data and abort frames are counted on the
   // wire from 1, replayed copies included.
@@ -101,6 +102,16 @@ module flash_model (
   // Cumulative freed count since the last restart
   function automatic int freed_count();
     return free_at_restart + buffers_freed;
+  endfunction
+
+  // Free one buffer that the flash side held for itself, and tell whether one was held
+  function automatic bit release_busy_buffer();
+    if (busy_buffers == 0) return 1'b0;
+    busy_buffers = busy_buffers - 1;
+    buffers_in_use = buffers_in_use - 1;
+    buffers_freed = buffers_freed + 1;
+    note($sformatf("busy buffer freed, %0d still busy", busy_buffers));
+    return 1'b1;
   endfunction
 
   function automatic bit all_buffers_free();
@@ -834,7 +845,8 @@ module flash_model (
     #1;
     expected = initial_expected >= 0 ? initial_expected % 4096 : int'($urandom % 4096);
     restart_count = initial_restarts >= 0 ? initial_restarts % 16 : int'($urandom % 16);
-    free_at_restart = buffers;
+    buffers_in_use = busy_buffers;
+    free_at_restart = buffers - busy_buffers;
     forever begin
       message_good = 1'b0;
       acknowledgement(ack, covered);
