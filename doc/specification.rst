@@ -989,6 +989,9 @@ Offset  Name                     Access  Reset                 Meaning
 ``port_b_rx_clk``, ``tx_left_clk``, ``tx_right_clk``, ``credit_rx_clk``,
 ``sdram_clk`` and ``usb_clk``. ``RESET_STATUS`` uses the same bits.
 
+The walker counts at most 511 segments per command, so a ``SGL_SEGMENT_LIMIT``
+above 511 acts as 511. The register still reads back every bit written.
+
 ``TRACE_WRITE_POINTER``, ``TRACE_WRAPS``, ``TRACE_RECORDS`` and
 ``SDRAM_STATUS`` are kept in the SDRAM domain and read through a synchronized
 copy, so a read may lag the ring by up to 1 us. ``TRACE_DROPPED`` is counted

@@ -23,7 +23,7 @@ plant() {
        --build "verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -Itb/unit/common -Itb/unit/context -j 2 \
                 --top-module sgl_tb -Mdir build/obj -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -GSEGMENT_LIMIT=16 -GCOMMANDS=300 \
                 $common rtl/core/prp_sgl_walker.sv tb/unit/context/sgl_tb.sv" \
-       --run "build/obj/Vsgl_tb +seed=1" --timeout 600 --expect "$expect" -- "$name" "$@"; then
+       --run "build/obj/Vsgl_tb +seed=1 ${run_arguments:-}" --timeout 600 --expect "$expect" -- "$name" "$@"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -127,6 +127,12 @@ plant failed_fetch_used 'FAIL command .*FETCH_ERROR.*(walker went idle after a f
 plant error_and_abort_ignored 'FAIL command .*walker never ready' \
   "|| start_bad_list || sgl_bad;" "|| start_bad_list;" \
   "command_abort_slot == command && state != IDLE;" "command_abort_slot == command && state < SGL_NEXT;"
+
+# the register value truncated to the count's width instead of saturated
+run_arguments=+saturation
+plant limit_truncated 'FAIL command .*(GOOD|R10_LOOP)' \
+  "segment_bound <= segment_limit > 32'd511 ? 9'd511 : segment_limit[8:0];" "segment_bound <= segment_limit[8:0];"
+run_arguments=
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -13,6 +13,10 @@ module sgl_tb;
   logic walk_sgl = 1'b1;
   logic [31:0] segment_limit = 32'(SEGMENT_LIMIT);
 
+  // segments that the walker may walk, and a chain length forced by a test
+  int limit = SEGMENT_LIMIT;
+  int forced_segments = 0;
+
   `include "walker_bench.svh"
 
   prp_sgl_walker dut (.*);
@@ -245,7 +249,7 @@ module sgl_tb;
       end else if (kind == SEGMENT || kind == LAST_SEGMENT) begin
         range_t segment;
         if (!segment_end || in_last_segment || address[3:0] != 0 || length % 16 != 0 || length == 0
-            || walked.size() == SEGMENT_LIMIT) begin
+            || walked.size() == limit) begin
           code = SC_SGL_SEGMENT;
           break;
         end
@@ -369,7 +373,8 @@ module sgl_tb;
       repeat (1 + $urandom % 3) blocks.push_back(zero_block());
 
     // the command's own descriptor as the only data block
-    if (kind inside {GOOD, BAD_TYPE, BAD_BLOCK, SHORT, LONG} && blocks.size() == 1 && ($urandom % 2) == 0) begin
+    if (kind inside {GOOD, BAD_TYPE, BAD_BLOCK, SHORT, LONG} && blocks.size() == 1 && forced_segments == 0
+        && ($urandom % 2) == 0) begin
       command = blocks[0];
       case (kind)
         BAD_TYPE:  command.kind = bad_kind();
@@ -399,13 +404,15 @@ module sgl_tb;
 
     // share the blocks over a chain of segments
     case ($urandom % 6)
-      0:       segments = SEGMENT_LIMIT;
+      0:       segments = limit;
       1:       segments = 1;
-      default: segments = 1 + $urandom % (SEGMENT_LIMIT < 6 ? SEGMENT_LIMIT : 6);
+      default: segments = 1 + $urandom % (limit < 6 ? limit : 6);
     endcase
     if (kind == OVER_LIMIT)
-      segments = SEGMENT_LIMIT + 1;
-    if (kind == LOOP && segments == SEGMENT_LIMIT)
+      segments = limit + 1;
+    if (forced_segments > 0)
+      segments = forced_segments;
+    if (kind == LOOP && segments == limit)
       segments--;
     begin
       int counts [$];
@@ -718,9 +725,9 @@ module sgl_tb;
         problem = fetch_problem;
       end
     end
-    if (ok && kind == R10_LOOP && fetched.size() != SEGMENT_LIMIT) begin
+    if (ok && kind == R10_LOOP && fetched.size() != limit) begin
       ok = 1'b0;
-      problem = $sformatf("self-referencing segment fetched %0d times, limit %0d", fetched.size(), SEGMENT_LIMIT);
+      problem = $sformatf("self-referencing segment fetched %0d times, limit %0d", fetched.size(), limit);
     end
 
     kind_count[kind]++;
@@ -742,12 +749,47 @@ module sgl_tb;
     endcase
   endfunction
 
+  // Run a chain of exactly the given segments under one register value
+  task automatic run_chain(input int index, input logic [31:0] register_value, input int segments,
+                           input case_kind_t kind);
+    segment_limit = register_value;
+    forced_segments = segments;
+    run_command(index, 1 + $urandom % 4, kind);
+    $display("limit: SGL_SEGMENT_LIMIT 0x%08h, expected bound %0d, %s of %0d segments: %0d fetches, %s",
+             register_value, limit, kind.name(), chain_length, fetched.size(),
+             errors_seen == 0 ? "no error" : $sformatf("error SC 0x%02h", error_code_seen));
+    forced_segments = 0;
+  endtask
+
+  // Register values above the walker's 511 segments act as 511
+  task automatic run_saturation();
+    logic [31:0] values [5] = '{32'hFFFF_FFFF, 32'h8000_0010, 32'h0000_0200, 32'h0000_01FF, 32'h0000_01FE};
+    int index;
+    index = 0;
+    foreach (values[position]) begin
+      limit = values[position] > 32'd511 ? 511 : int'(values[position]);
+
+      // let the registered bound follow the register
+      repeat (4) @(negedge clock);
+      run_chain(index++, values[position], limit, GOOD);
+      run_chain(index++, values[position], limit + 1, OVER_LIMIT);
+      run_chain(index++, values[position], 1, R10_LOOP);
+    end
+    finish_test();
+  endtask
+
   int seed = 1;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     page_counter = 32'h100;
+    if ($test$plusargs("saturation")) begin
+      $display("SGL segment limit saturation test, seed %0d", seed);
+      repeat (5) @(negedge clock);
+      reset = 1'b0;
+      run_saturation();
+    end
     $display("SGL walker test, segment limit %0d, seed %0d", SEGMENT_LIMIT, seed);
     repeat (5) @(negedge clock);
     reset = 1'b0;

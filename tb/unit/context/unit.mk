@@ -15,9 +15,11 @@ define context_run
 endef
 
 .PHONY: unit-context
-unit-context: context-walker context-walker-chain context-sgl context-sgl-limit context-status context-port
+unit-context: context-walker context-walker-chain context-sgl context-sgl-limit context-sgl-saturation context-status \
+              context-port
 
-.PHONY: context-walker context-walker-chain context-sgl context-sgl-limit context-status context-port
+.PHONY: context-walker context-walker-chain context-sgl context-sgl-limit context-sgl-saturation context-status \
+        context-port
 context-walker:
 	@mkdir -p $(CONTEXT_BUILD)
 	$(CONTEXT_VERILATOR) --top-module walker_tb -Mdir $(CONTEXT_BUILD)/walker -GLIST_ENTRIES=512 \
@@ -40,9 +42,9 @@ define sgl_run
 	$(CONTEXT_VERILATOR) --top-module sgl_tb -Mdir $(SGL_BUILD)/$(1) -GSEGMENT_LIMIT=$(2) \
 	  $(CONTEXT_LIB) rtl/core/prp_sgl_walker.sv tb/unit/context/sgl_tb.sv > $(SGL_BUILD)/$(1).build.log 2>&1 \
 	  || { tail -n 20 $(SGL_BUILD)/$(1).build.log; exit 1; }
-	@echo "unit-context: running $(1) (+seed=$(3))"
-	@$(SGL_BUILD)/$(1)/Vsgl_tb +seed=$(3) > $(SGL_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|command|[A-Z0-9_]+:|[0-9]+ segments)' $(SGL_BUILD)/$(1).log | tail -n 24; \
+	@echo "unit-context: running $(1) (+seed=$(3) $(4))"
+	@$(SGL_BUILD)/$(1)/Vsgl_tb +seed=$(3) $(4) > $(SGL_BUILD)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|command|limit:|[A-Z0-9_]+:|[0-9]+ segments)' $(SGL_BUILD)/$(1).log | tail -n 24; \
 	  last=$$(grep -E 'passed, [0-9]+ failed$$' $(SGL_BUILD)/$(1).log | tail -n 1); \
 	  echo "unit-context: $(1): $${last:-no result line}"; \
 	  [ $$status -eq 0 ] && echo "$$last" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
@@ -55,6 +57,11 @@ context-sgl:
 context-sgl-limit:
 	@mkdir -p $(CONTEXT_BUILD)
 	$(call sgl_run,sgl_limit,4,2)
+
+# register values above the walker's 511 segments, and 510 and 511
+context-sgl-saturation:
+	@mkdir -p $(CONTEXT_BUILD)
+	$(call sgl_run,sgl_saturation,16,3,+saturation)
 
 # Every SGL check must catch its planted fault. This takes several minutes, so
 # it is kept out of unit-context.
