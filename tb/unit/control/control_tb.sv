@@ -260,6 +260,87 @@ module control_tb;
     add(16'h080, "TRACE_CONTROL", "RW", 32'h0000_0001);
   end
 
+  // Trace registers, whose reset values hold until the SDRAM is initialised
+  logic [15:0] trace_offsets [5] = '{16'h084, 16'h088, 16'h08C, 16'h090, 16'h094};
+  string       trace_names [5] = '{"TRACE_WRITE_POINTER", "TRACE_WRAPS", "TRACE_RECORDS", "TRACE_DROPPED",
+                                   "SDRAM_STATUS"};
+
+  // Give a counter register's value from the engine's counts, in the
+  // specification's layout
+  function automatic logic [31:0] counter_value(input logic [15:0] offset);
+    case (offset)
+      16'h040: return 32'(engine_status.tags_free[0]);
+      16'h044: return 32'(engine_status.tags_free[1]);
+      16'h048: return 32'(engine_status.credit_free[0]);
+      16'h04C: return 32'(engine_status.credit_free[1]);
+      16'h050: return {16'h0, 8'(engine_status.slots_free[1]), 8'(engine_status.slots_free[0])};
+      16'h054: return 32'(engine_status.backend_credit);
+      16'h058: return {16'h0, 8'(engine_status.commands_active[1]), 8'(engine_status.commands_active[0])};
+      16'h05C: return 32'(engine_status.frames_unacked);
+      16'h060: return 32'(engine_status.dropped_completions[0]);
+      16'h064: return 32'(engine_status.dropped_completions[1]);
+      16'h068: return 32'(engine_status.link_losses[0]);
+      16'h06C: return 32'(engine_status.link_losses[1]);
+      16'h070: return engine_status.backend_replays;
+      16'h074: return engine_status.backend_rejections;
+      16'h078: return engine_status.backend_ack_timeouts;
+      16'h07C: return engine_status.backend_restarts;
+      default: return 32'hDEAD_BEEF;
+    endcase
+  endfunction
+
+  // Read every counter register and compare it with the engine's count
+  task automatic check_counters(input string label);
+    logic [31:0] data;
+    logic [7:0]  status;
+    bit          ok;
+    string       bad;
+    ok = 1'b1;
+    bad = "";
+    for (int offset = 16'h040; offset <= 16'h07C; offset += 4) begin
+      chip.register_read(16'(offset), data, status);
+      if (status != 8'h00 || data !== counter_value(16'(offset))) begin
+        ok = 1'b0;
+        bad = {bad, $sformatf(" 0x%03h=0x%08h want 0x%08h", offset, data, counter_value(16'(offset)))};
+      end
+    end
+    check(ok, {"counter registers follow the engine's counts ", label, bad});
+  endtask
+
+  // Clocks that each CONTROL retrain bit and the trace clear were high
+  int retrain_clocks [2] = '{0, 0};
+  int clear_clocks = 0;
+  always @(posedge core_clk) begin
+    if (engine_config.retrain[0]) retrain_clocks[0] <= retrain_clocks[0] + 1;
+    if (engine_config.retrain[1]) retrain_clocks[1] <= retrain_clocks[1] + 1;
+    if (trace_clear) clear_clocks <= clear_clocks + 1;
+  end
+
+  // Write CONTROL and count the clocks of each retrain pulse
+  task automatic retrain_pulse(input logic [31:0] value, output int clocks_a, output int clocks_b,
+                               output logic [31:0] read_back);
+    logic [7:0] status;
+    retrain_clocks = '{0, 0};
+    chip.register_write(16'h004, value, status);
+    core_clocks(8);
+    clocks_a = retrain_clocks[0];
+    clocks_b = retrain_clocks[1];
+    chip.register_read(16'h004, read_back, status);
+  endtask
+
+  // Read a trace register until two reads 2 us apart agree, because the
+  // SDRAM-domain copies lag the ring by up to 1 us
+  task automatic settled_read(input logic [15:0] offset, output logic [31:0] data);
+    logic [31:0] previous;
+    logic [7:0]  status;
+    chip.register_read(offset, data, status);
+    do begin
+      previous = data;
+      #(2_000_000);
+      chip.register_read(offset, data, status);
+    end while (data !== previous);
+  endtask
+
   // Wait for core clocks
   task automatic core_clocks(input int count);
     repeat (count) @(posedge core_clk);
@@ -498,6 +579,37 @@ module control_tb;
     check(ok, {"every register reads its reset value", bad});
     chip.register_read(16'h008, data, status);
     check(status == 8'h00 && data == 32'h0, $sformatf("SOFT_RESET reads 0x%08h", data));
+
+    // Nothing is written to the ring before the SDRAM is initialised, so the
+    // trace registers keep their reset values of 0 until then. SDRAM_STATUS
+    // is read last, so its bit 0 covers the reads before it.
+    begin
+      logic [31:0] first [5];
+      logic [31:0] second [5];
+      bit ro_ok;
+      ok = 1'b1;
+      bad = "";
+      foreach (trace_offsets[i]) begin
+        chip.register_read(trace_offsets[i], first[i], status);
+        if (status != 8'h00 || first[i] != 32'h0) begin
+          ok = 1'b0;
+          bad = {bad, $sformatf(" %s=0x%08h/%02h", trace_names[i], first[i], status)};
+        end
+      end
+      check(ok && first[4][0] == 1'b0,
+            {"trace registers read 0 while SDRAM_STATUS shows the SDRAM not initialised", bad,
+             $sformatf(" (SDRAM_STATUS 0x%08h read last)", first[4])});
+
+      // writes to the read-only trace registers change nothing
+      ro_ok = 1'b1;
+      foreach (trace_offsets[i]) begin
+        chip.register_write(trace_offsets[i], 32'hA5C3_0000 | 32'(trace_offsets[i]), status);
+        ro_ok &= status == 8'h00;
+        chip.register_read(trace_offsets[i], second[i], status);
+        ro_ok &= status == 8'h00 && second[i] == first[i];
+      end
+      check(ro_ok, "trace registers ignore writes");
+    end
     chip.register_read(16'h00C, data, status);
     check(status == 8'h00 && data == 32'h0, $sformatf("RESET_STATUS reads 0x%08h with every domain running", data));
 
@@ -526,6 +638,66 @@ module control_tb;
     check(engine_config.requester_id[0] == 16'h0010 && engine_config.requester_id[1] == 16'h0014,
           $sformatf("requester IDs reach the engine (0x%04h, 0x%04h)", engine_config.requester_id[0],
                     engine_config.requester_id[1]));
+    check(engine_config.command_window == 32'hA5C3_0020 &&
+          engine_config.status_address == {32'hA5C3_002C, 32'hA5C3_0028} &&
+          engine_config.mrrs == 32'hA5C3_0030 && engine_config.cpl_timeout == 32'hA5C3_0034 &&
+          engine_config.sgl_segment_limit == 32'hA5C3_0038 && engine_config.ack_timeout == 32'hA5C3_003C,
+          $sformatf("every written setting reaches the engine (window 0x%08h, status 0x%016h, MRRS 0x%08h, timeout 0x%08h, limit 0x%08h, ack 0x%08h)",
+                    engine_config.command_window, engine_config.status_address, engine_config.mrrs,
+                    engine_config.cpl_timeout, engine_config.sgl_segment_limit, engine_config.ack_timeout));
+
+    // CONTROL retrain bits give one-clock pulses and read back as 0
+    begin
+      int clocks [3][2];
+      logic [31:0] read_back [3];
+      retrain_pulse(32'h1, clocks[0][0], clocks[0][1], read_back[0]);
+      retrain_pulse(32'h2, clocks[1][0], clocks[1][1], read_back[1]);
+      retrain_pulse(32'h3, clocks[2][0], clocks[2][1], read_back[2]);
+      check(clocks[0][0] == 1 && clocks[0][1] == 0 && clocks[1][0] == 0 && clocks[1][1] == 1 &&
+            clocks[2][0] == 1 && clocks[2][1] == 1 && read_back[0] == 0 && read_back[1] == 0 && read_back[2] == 0,
+            $sformatf("CONTROL bits 0 and 1 retrain ports A and B for one clock and self-clear (pulses %0d/%0d, %0d/%0d, %0d/%0d, reads 0x%0h 0x%0h 0x%0h)",
+                      clocks[0][0], clocks[0][1], clocks[1][0], clocks[1][1], clocks[2][0], clocks[2][1],
+                      read_back[0], read_back[1], read_back[2]));
+    end
+
+    // TRACE_CONTROL bit 0 enables the trace, bit 1 clears for one clock
+    begin
+      logic [31:0] disabled;
+      logic [31:0] cleared;
+      bit enable_low;
+      chip.register_write(16'h080, 32'h0, status);
+      core_clocks(2);
+      enable_low = trace_enable == 1'b0;
+      chip.register_read(16'h080, disabled, status);
+      clear_clocks = 0;
+      chip.register_write(16'h080, 32'h3, status);
+      core_clocks(8);
+      chip.register_read(16'h080, cleared, status);
+      check(enable_low && disabled == 32'h0 && cleared == 32'h1 && trace_enable == 1'b1 && clear_clocks == 1,
+            $sformatf("TRACE_CONTROL: enable follows bit 0 (%0d, then %0d), clear pulse of %0d clocks, reads 0x%0h then 0x%0h",
+                      !enable_low, trace_enable, clear_clocks, disabled, cleared));
+    end
+
+    // Counters follow the engine, up to their widths and through a wrap to 0
+    check_counters("at their test values");
+    engine_status = '1;
+    core_clocks(2);
+    check_counters("with every field at its largest value");
+    engine_status = '0;
+    core_clocks(2);
+    check_counters("after every field wraps to 0");
+    engine_status.tags_free = {6'd31, 6'd32};
+    engine_status.credit_free = {10'd351, 10'd352};
+    engine_status.slots_free = {4'd7, 4'd8};
+    engine_status.backend_credit = 16'd16;
+    engine_status.commands_active = {6'd5, 6'd3};
+    engine_status.frames_unacked = 16'd9;
+    engine_status.dropped_completions = {16'h0B0B, 16'h0A0A};
+    engine_status.link_losses = {16'h0D0D, 16'h0C0C};
+    engine_status.backend_replays = 32'h7000_0001;
+    engine_status.backend_rejections = 32'h7400_0002;
+    engine_status.backend_ack_timeouts = 32'h7800_0003;
+    engine_status.backend_restarts = 32'h7C00_0004;
 
     // Address bits 1:0 are ignored
     chip.register_read(16'h0013, data, status);
@@ -696,17 +868,58 @@ module control_tb;
 
     // SOFT_RESET pulse length and RESET_STATUS, one domain at a time
     for (int domain = 0; domain < 7; domain++) begin
-      pulse_clocks[domain] = 0;
+      int others;
+      pulse_clocks = '{default: 0};
       if (domain == 6) sdram.expect_reinitialise();
       chip.register_write(16'h008, 32'(1) << domain, status);
       chip.register_read(16'h00C, data, status);
       #(2_000_000);
-      check(pulse_clocks[domain] == 16 && status == 8'h00,
-            $sformatf("SOFT_RESET bit %0d: pulse of %0d usb_clk cycles, RESET_STATUS read right after 0x%08h",
-                      domain, pulse_clocks[domain], data));
+      others = 0;
+      foreach (pulse_clocks[other]) if (other != domain && pulse_clocks[other] != 0) others++;
+      check(pulse_clocks[domain] == 16 && others == 0 && status == 8'h00,
+            $sformatf("SOFT_RESET bit %0d: pulse of %0d usb_clk cycles, %0d other domains reset, RESET_STATUS read right after 0x%08h",
+                      domain, pulse_clocks[domain], others, data));
     end
     chip.register_read(16'h00C, data, status);
     check(status == 8'h00 && data == 32'h0, $sformatf("RESET_STATUS 0x%08h once every domain is back", data));
+    chip.register_read(16'h008, data, status);
+    check(status == 8'h00 && data == 32'h0, $sformatf("SOFT_RESET reads 0x%08h after writes", data));
+
+    // Several SOFT_RESET bits in one write
+    begin
+      bit ok_pulses;
+      pulse_clocks = '{default: 0};
+      chip.register_write(16'h008, 32'h0000_003E, status);
+      #(2_000_000);
+      ok_pulses = pulse_clocks[0] == 0 && pulse_clocks[6] == 0 && pulse_clocks[7] == 0;
+      for (int domain = 1; domain < 6; domain++) ok_pulses &= pulse_clocks[domain] == 16;
+      check(ok_pulses && status == 8'h00,
+            $sformatf("SOFT_RESET 0x3E resets domains 1 to 5 for 16 cycles each and no other (%p)", pulse_clocks));
+    end
+
+    // RESET_STATUS shows each domain held in reset by its own source
+    begin
+      bit ok_status;
+      string bad_status;
+      logic [31:0] held;
+      logic [31:0] released;
+      ok_status = 1'b1;
+      bad_status = "";
+      for (int domain = 0; domain < 7; domain++) begin
+        if (domain == 6) sdram.expect_reinitialise();
+        power_reset[domain] = 1'b1;
+        #(1_000_000);
+        chip.register_read(16'h00C, held, status);
+        power_reset[domain] = 1'b0;
+        #(1_000_000);
+        chip.register_read(16'h00C, released, status);
+        if (held != 32'(1) << domain || released != 32'h0) begin
+          ok_status = 1'b0;
+          bad_status = {bad_status, $sformatf(" bit %0d: 0x%02h then 0x%02h", domain, held, released)};
+        end
+      end
+      check(ok_status, {"RESET_STATUS sets exactly the bit of the domain in reset and clears it after", bad_status});
+    end
 
     // USB domain reset in the middle of a request
     chip.send_bytes('{8'h02, 8'h00}, 0);
@@ -741,6 +954,59 @@ module control_tb;
     check(pulse_clocks[7] == 16, $sformatf("usb_clk reset pulse of %0d cycles", pulse_clocks[7]));
     chip.register_read(16'h000, data, status);
     check(status == 8'h00 && data == 32'h4E56_4D02, "bridge answers after its own soft reset");
+
+    // Trace counters, a disabled trace and a clear
+    begin
+      logic [31:0] pointer;
+      logic [31:0] records_count;
+      logic [31:0] wraps;
+      logic [31:0] dropped;
+      logic [31:0] counts_before [2];
+      logic [31:0] counts_after [2];
+      logic [31:0] enabled_records;
+      logic [31:0] cleared [4];
+      logic [127:0] start_record;
+      wait (sdram_initialised === 1'b1);
+      load = 1'b1;
+      core_clocks(4000);
+      load = 1'b0;
+      settled_read(16'h08C, records_count);
+      settled_read(16'h084, pointer);
+      chip.register_read(16'h088, wraps, status);
+      chip.register_read(16'h090, dropped, status);
+      check(records_count == pointer && records_count > 10 && wraps == 0,
+            $sformatf("after capture TRACE_RECORDS %0d equals TRACE_WRITE_POINTER %0d, TRACE_WRAPS %0d, TRACE_DROPPED %0d",
+                      records_count, pointer, wraps, dropped));
+
+      // disabled: events neither recorded nor counted
+      chip.register_write(16'h080, 32'h0, status);
+      settled_read(16'h08C, counts_before[0]);
+      chip.register_read(16'h090, counts_before[1], status);
+      load = 1'b1;
+      core_clocks(4000);
+      load = 1'b0;
+      settled_read(16'h08C, counts_after[0]);
+      chip.register_read(16'h090, counts_after[1], status);
+      chip.register_write(16'h080, 32'h1, status);
+      settled_read(16'h08C, enabled_records);
+      start_record = ring_record(int'(enabled_records) - 1);
+      check(counts_after[0] == counts_before[0] && counts_after[1] == counts_before[1] && enabled_records == counts_before[0] + 1 &&
+            start_record[63:56] == TRACE_STARTED,
+            $sformatf("disabled trace records and counts nothing (records %0d to %0d, dropped %0d to %0d), enabling it adds the start record (%0d records)",
+                      counts_before[0], counts_after[0], counts_before[1], counts_after[1], enabled_records));
+
+      // clear: the ring empties and starts again with the start record
+      chip.register_write(16'h080, 32'h3, status);
+      settled_read(16'h084, cleared[0]);
+      settled_read(16'h08C, cleared[1]);
+      chip.register_read(16'h088, cleared[2], status);
+      chip.register_read(16'h090, cleared[3], status);
+      start_record = ring_record(0);
+      check(cleared[0] == 1 && cleared[1] == 1 && cleared[2] == 0 && cleared[3] == 0 &&
+            start_record[63:56] == TRACE_STARTED,
+            $sformatf("TRACE_CONTROL clear: pointer %0d, records %0d, wraps %0d, dropped %0d, record 0 code 0x%02h",
+                      cleared[0], cleared[1], cleared[2], cleared[3], start_record[63:56]));
+    end
 
     // Model and SDRAM checks over the whole run
     check(chip.errors == 0, $sformatf("USB pins kept the protocol (%0d violations, %s)", chip.errors, chip.first_error));
