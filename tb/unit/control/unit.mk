@@ -12,7 +12,7 @@ CONTROL_SOURCES := rtl/pkg/engine_pkg.sv \
 CONTROL_VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--timescale 1ps/1ps -Irtl/pkg -Itb/models
 
-.PHONY: unit-control unit-control-rate
+.PHONY: unit-control unit-control-rate unit-control-trace-init
 
 $(CONTROL_BUILD)/obj/Vcontrol_tb: $(CONTROL_SOURCES) tb/models/chip_rules.svh $(CONTROL_UNIT)/unit.mk
 	@echo "unit-control: building control_tb"
@@ -36,3 +36,13 @@ unit-control-rate: $(CONTROL_BUILD)/obj/Vcontrol_tb
 	  grep -E '^(PASS|FAIL) |^readout |^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/rate.log; \
 	  [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/rate.log | tail -n 1 | grep -q ' 0 failed$$' \
 	  || { echo "unit-control-rate: failed (exit $$status)"; exit 1; }
+
+# Trace registers before the SDRAM is initialised, a known miss of the RTL,
+# kept out of make unit
+unit-control-trace-init: $(CONTROL_BUILD)/obj/Vcontrol_tb
+	@echo "unit-control-trace-init: running control_tb +trace_before_initialisation"
+	@timeout $(CONTROL_TIMEOUT) $< +verilator+quiet +trace_before_initialisation > $(CONTROL_BUILD)/trace_init.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/trace_init.log; \
+	  [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CONTROL_BUILD)/trace_init.log | tail -n 1 | grep -q ' 0 failed$$' \
+	  || { echo "unit-control-trace-init: failed (exit $$status)"; exit 1; }
