@@ -749,14 +749,12 @@ module sgl_tb;
     endcase
   endfunction
 
-  // Run a chain of exactly the given segments under one register value
-  task automatic run_chain(input int index, input logic [31:0] register_value, input int segments,
-                           input case_kind_t kind);
-    segment_limit = register_value;
+  // Run a chain of exactly the given segments under the current register value
+  task automatic run_chain(input int index, input int segments, input case_kind_t kind);
     forced_segments = segments;
     run_command(index, 1 + $urandom % 4, kind);
-    $display("limit: SGL_SEGMENT_LIMIT 0x%08h, expected bound %0d, %s of %0d segments: %0d fetches, %s",
-             register_value, limit, kind.name(), chain_length, fetched.size(),
+    $display("limit: SGL_SEGMENT_LIMIT 0x%08h, expected bound %0d, %s chain of %0d segments: %0d fetches, %s",
+             segment_limit, limit, kind.name(), chain_length, fetched.size(),
              errors_seen == 0 ? "no error" : $sformatf("error SC 0x%02h", error_code_seen));
     forced_segments = 0;
   endtask
@@ -767,13 +765,14 @@ module sgl_tb;
     int index;
     index = 0;
     foreach (values[position]) begin
+      segment_limit = values[position];
       limit = values[position] > 32'd511 ? 511 : int'(values[position]);
 
       // let the registered bound follow the register
       repeat (4) @(negedge clock);
-      run_chain(index++, values[position], limit, GOOD);
-      run_chain(index++, values[position], limit + 1, OVER_LIMIT);
-      run_chain(index++, values[position], 1, R10_LOOP);
+      run_chain(index++, limit, GOOD);
+      run_chain(index++, limit + 1, OVER_LIMIT);
+      run_chain(index++, 1, R10_LOOP);
     end
     finish_test();
   endtask
