@@ -52,6 +52,7 @@
   // units acknowledged at each command's end, against the flash model
   int           end_units_checked [2] = '{0, 0};
   int           end_units_wrong = 0;
+  int           end_units_failed_sent = 0;
   int           end_units_largest = 0;
 
   // Read one register over USB, failing the run on a bad status
@@ -95,6 +96,7 @@
       check(1, "");
     end
     end_units_checked[event_entry.field0 == 0 ? 0 : 1]++;
+    if (event_entry.field0 != 0 && acknowledged > 0) end_units_failed_sent++;
     if (acknowledged > end_units_largest) end_units_largest = acknowledged;
   endfunction
 
@@ -314,8 +316,8 @@
     end
 
     // units acknowledged at each command's end
-    $display("trace: %0d command-ended events of successful and %0d of failed commands carry the units acknowledged, %0d wrong, largest %0d units",
-             end_units_checked[0], end_units_checked[1], end_units_wrong, end_units_largest);
+    $display("trace: %0d command-ended events of successful and %0d of failed commands (%0d with units acknowledged) carry the units acknowledged, %0d wrong, largest %0d units",
+             end_units_checked[0], end_units_checked[1], end_units_failed_sent, end_units_wrong, end_units_largest);
     check(end_units_checked[0] + end_units_checked[1] >= score.statuses[0] + score.statuses[1],
           $sformatf("%0d command-ended events checked against the flash side, %0d status entries",
                     end_units_checked[0] + end_units_checked[1], score.statuses[0] + score.statuses[1]));
