@@ -62,6 +62,7 @@ real device, package and constraints, and checks that every planted bug in
 | `make routed-checks` | both of the above on each of the four place-and-route seeds |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
 | `make reset-probe-faults`, `make context-sgl-planted` | planted faults for the domain-reset probes and for the SGL walker's checks, outside CI |
+| `make unit-control-trace-init` | the register bus unit test's check of the trace registers before SDRAM initialisation, a known miss (Open, item 12), outside CI |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
 
 Every stage reruns when the content of its inputs changes, not their dates,
@@ -89,6 +90,8 @@ of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
 | Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe | CI list and full list at `5a85961` |
 | PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `5a85961`; `unit-context` walker with 512-entry pages |
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `unit-trace`, `unit-control` |
+| The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
+| Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers before SDRAM initialisation fail (Open, item 12) | `unit-control` (53 of 53), `unit-control-trace-init` (fails) |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 54.17 to 58.90 MHz (50), `sdram_clk` 135.85 to 142.29 (100), `usb_clk` 112.57 to 124.27 (60), the five 125 MHz clocks 130.74 to 169.66; 49,927 LUT4 (59.7%), 53 DP16KD on seed 1 | `make pnr-seeds`, `runs/19-release`, commit `1c05132` |
@@ -100,7 +103,9 @@ of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
 | Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of `5a85961` (230 us simulated in 30 s); `smoke_a` and `smoke_both` passed on earlier netlists; 7 planted netlist faults caught | `make netlist-smoke`, `runs/17-netlist-smoke` |
 | Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P01 and P09, which are argued equivalent | `make planted` in `.ci/run` |
-| Every SGL check catches its planted fault | 22 of 22 | `make context-sgl-planted` |
+| `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
+| Every SGL check catches its planted fault | 23 of 23, the saturation test included | `make context-sgl-planted` |
+| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (those two faults), CI list |
 
 ### Open
 
@@ -160,12 +165,18 @@ These are the known issues, each with its reason. Work may land with them.
     unit and the abort frame, the flash side keeps the data of a command that
     the bridge reports as failed, as it already can for a successful command
     whose status was not yet posted.
-12. Not covered by a check: the trace's count of units acknowledged at a
-    command's end (widened for 1024-unit commands), the saturation of
-    `SGL_SEGMENT_LIMIT` at 511, and the planted reset-probe fault
-    `count_after_lock` (a count taken one message after the credit lock),
-    which `make reset-probe-faults` reports as not caught. `register_bus` has
-    56.5% line coverage.
+12. `make coverage` gives `register_bus` 56.5% line coverage (35 of 62
+    lines, also after the register bus checks were added), because it
+    measures the top-level testbench alone, which reads few registers. The
+    register bus unit test covers all 72 lines that its own build counts.
+    The RTL fails that test's check of the trace registers before the SDRAM
+    is initialised (`make unit-control-trace-init`, outside CI). About 19 us
+    after power-up, with `SDRAM_STATUS` at 0, `TRACE_WRITE_POINTER` and
+    `TRACE_RECORDS` read 1, because the ring counts the start record as
+    written once the SDRAM controller holds it in its request register
+    during the power-up wait. The specification has the first records wait
+    until the SDRAM is initialised, and `TRACE_RECORDS` counts only records
+    written.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.

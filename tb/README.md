@@ -87,6 +87,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
+| `flash_busy_buffers` | 0 | unit buffers that the flash side holds for itself from power-up, each freed by the credit probe of one `credit_rx_clk` reset |
 | `credit_lane_loss` | | list of `time_us:duration_ns` at which the credit lane stops |
 | `link_loss` | | list of `port:time_us:mode`, for example `a:150:0 b:250:1` |
 | `link_loss_duration_ns` | 5000 | how long a mode 0 link loss stops the forwarded clock |
@@ -184,15 +185,25 @@ is not part of CI.
 | an idle word between the bridge's last training block and its first token | `reset_port_b_rx` | the receive probe |
 | an idle word before the transmitter's first flow-control token | `reset_tx_right` | the transmit probe |
 | the credit count never taken into the receiver | `reset_credit_rx` | the credit probe |
-| the count taken one message after the lock | `reset_credit_rx` | not caught, see below |
+| the count taken one message after the lock | `reset_credit_rx` | the credit probe, through the busy buffer freed during alignment |
 | two `RESET_STATUS` bits swapped | `reset_tx_right` | the `RESET_STATUS` check |
 | the restart state sent after a transmit reset | `reset_tx_right` | the bridge's restart count, or the host model when the engine fetches for a command that the bridge failed |
 | the core refusing a TLP beat while it holds none | `reset_core` | the core probe |
 | the SDRAM power-up wait one clock long | `reset_sdram_clk` | the SDRAM probe |
 
 The credit probe compares the message fields, which seldom change while
-the credit receiver trains again, so a count taken one message late is not
-seen.
+the credit receiver trains again. A receiver that takes the count one message
+after the lock still holds the fields of a message from its eye search, and
+those equal the lock message's fields whenever no count moved in between. With
+`flash_busy_buffers` set, the probe therefore has the flash side free one of
+its busy buffers in the clock in which the receiver starts its final message
+alignment (`dut.credit.train_state` enters `TRAIN_ALIGN`). Every message from
+then on carries a freed count one higher than any message before, so the lock
+message differs from the messages of the eye search. The probe fails the run
+if no busy buffer was left to free or if the lock message does not carry the
+new count. `reset_credit_rx` holds two busy buffers, one for each of its
+resets, and the fault is caught on the first reset (the receiver locked with
+`0x000f002005` while the lock message carried `0x0010002005`).
 
 A `tx_left_clk` entry probes port A's transmitter. The back-end
 transmitter shares the domain, and its first frame after the reset is checked
@@ -442,7 +453,16 @@ the ring up to the write pointer in readouts of 256 records, and checks:
 
 The events are also checked against the models: the command-ended events of
 each port equal the status entries of the scoreboard and its link-down events
-the losses that the bridge saw. Without any injected error or link loss, the
+the losses that the bridge saw. Every command-ended event's count of units
+acknowledged (DW3) must equal the data frames of that command, port and CID
+that the flash model accepted and acknowledged in a credit message by the
+clock of the event, counted over the command's units. The status is queued
+only after the last data or abort frame has been acknowledged, so the count is
+final then. This holds for successful and failed commands alike, and for a
+1024-unit command the count needs all 11 bits. The line `trace: N
+command-ended events of successful and M of failed commands carry the units
+acknowledged` gives the counts and the largest value, and the run fails if
+fewer events were checked than status entries arrived. Without any injected error or link loss, the
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
 injected poisoned, bad-status and dropped completions, and the malformed
@@ -644,7 +664,18 @@ starts with the `0xFE` record and a marker.
 `make unit-control` runs `tb/unit/control/control_tb.sv`: `usb_bridge`,
 `register_bus` and `trace_unit` with the USB chip and SDRAM models, wired as
 at the top level. It checks every register's reset value, access type and
-write-back, unmapped offsets, request order when a register read meets a
+write-back against the specification's register table, that every written
+setting reaches `engine_config`, that the `CONTROL` retrain bits and the
+`TRACE_CONTROL` clear give one-clock pulses and read back as 0, that every
+counter register shows its engine count in the table's layout, at all ones and
+after a wrap to 0, that the trace registers read 0 and ignore writes while the
+SDRAM is not initialised, that each `SOFT_RESET` bit resets its own domain
+and no other (one bit at a time and five together), that `RESET_STATUS` shows
+exactly the bit of a domain held in reset, and that `TRACE_RECORDS` equals
+`TRACE_WRITE_POINTER` after capture, a disabled trace records and counts
+nothing, enabling it adds one start record, and a clear leaves the pointer and
+`TRACE_RECORDS` at 1, `TRACE_WRAPS` and `TRACE_DROPPED` at 0 and the start
+record at record 0. It also checks unmapped offsets, request order when a register read meets a
 readout, a readout paused by the host, status `0x01` during a core reset and
 an access in the first core clock after it, status `0x02` before the SDRAM is
 initialised, a readout cut by an SDRAM reset, USB domain resets in a request
@@ -653,6 +684,23 @@ and in a response, `SOFT_RESET` pulse lengths and `RESET_STATUS`. It raises
 edges of a five-record readout, counted from the first write strobe, and
 checks that every readout is whole and every pulse has its width. It prints
 the rate of a 256-record readout with `usb_txe_n` held low.
+
+`make unit-control-trace-init` runs the same testbench with
+`+trace_before_initialisation`, which checks that the trace registers read 0
+while `SDRAM_STATUS` shows the SDRAM not initialised, and fails on the current
+RTL. About 19 us after power-up, with `SDRAM_STATUS` still 0,
+`TRACE_WRITE_POINTER` and `TRACE_RECORDS` read 1. The ring counts the start
+record as written when the SDRAM controller takes it into its request
+register, which the controller does during its power-up wait, although the
+specification has the first records wait until the SDRAM is initialised and
+counts only records written. The target is kept out of `make unit`, so that
+`unit-control` still judges planted bugs P13 and P14, and the README lists the
+miss.
+
+Measured with Verilator's line coverage on this testbench alone (both runs,
+with and without `+write_rate`), `register_bus` has 72 of 72 lines covered.
+`make coverage` measures the top-level testbench only, so its figure for
+`register_bus` does not include this test.
 
 `make unit-control-rate` runs the same testbench with `+write_rate`. It
 captures records, reads 256 of them with `usb_txe_n` held low (a host that
@@ -792,7 +840,19 @@ A testbench with another line format wraps `tally` in its own routine. The
 make targets pass a unit test only on its closing `N passed, 0 failed` line,
 so a crash or a missing line fails it. The walker and SGL testbenches also
 share the walker's signals and their reset and abort routines in
-`tb/unit/context/walker_bench.svh`. The drain arbiter and back-end replay
+`tb/unit/context/walker_bench.svh`.
+
+`context-sgl-saturation`, part of `make unit-context`, runs the SGL testbench
+with `+saturation`. For each `SGL_SEGMENT_LIMIT` value of `0xFFFF_FFFF`,
+`0x8000_0010`, `0x200`, `0x1FF` and `0x1FE`, the bound is the value, or 511
+above 511, as the specification states. A good chain of exactly the bound's
+segments must complete, a chain one segment longer must end with SC 0x0D with
+no fetch past the bound's segments, and a segment that points to itself must
+be fetched exactly the bound's number of times before SC 0x0D. Each command
+prints one `limit:` line. A walker that truncates the register to its 9-bit
+count instead of saturating it fails (row `limit_truncated` of
+`tb/unit/context/sgl_planted_faults.sh`, whose `0x8000_0010` chain of 511
+segments ends with SC 0x0D). The drain arbiter and back-end replay
 testbenches share the drain arbiter's core-side signals, the unit payload and
 the write-buffer model in `tb/unit/backend/drain_bench.svh`.
 
