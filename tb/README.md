@@ -87,7 +87,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
-| `flash_busy_buffers` | 0 | unit buffers that the flash side holds for itself from power-up, each freed by the credit probe of one `credit_rx_clk` reset |
+| `flash_busy_buffers` | 0 | unit buffers that the flash side holds for itself from power-up. The credit probe of each `credit_rx_clk` reset frees one, so give as many as the case has `credit_rx_clk` resets, because a buffer still held at the end fails the run |
 | `credit_lane_loss` | | list of `time_us:duration_ns` at which the credit lane stops |
 | `link_loss` | | list of `port:time_us:mode`, for example `a:150:0 b:250:1` |
 | `link_loss_duration_ns` | 5000 | how long a mode 0 link loss stops the forwarded clock |
