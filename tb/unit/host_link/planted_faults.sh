@@ -105,5 +105,20 @@ plant capture_from_reset rtl/lib/sync_handshake.sv \
   's/assign destination_side_reset = destination_reset | source_reset_seen;/assign destination_side_reset = destination_reset;/' \
   sync_handshake_tb 'data captured while the source is in reset'
 
+# The registered outputs depart from the reset rule by exactly one word or
+# one clock. Clearing a register by the other side's reset, or presenting the
+# capture unregistered, changes that and must be seen.
+plant ready_cleared_by_other_reset rtl/lib/async_fifo.sv \
+  's/always_ff @(posedge write_clock or posedge write_reset)$/always_ff @(posedge write_clock or posedge write_side_reset)/; s/if (write_reset) ready_held <= 1.b0;/if (write_side_reset) ready_held <= 1'"'"'b0;/' \
+  registered_outputs_tb 'FAIL: registered FIFO: exactly one word taken'
+
+plant output_cleared_by_other_reset rtl/lib/async_fifo.sv \
+  's/always_ff @(posedge read_clock or posedge read_reset)$/always_ff @(posedge read_clock or posedge read_side_reset)/; s/if (read_reset)      output_valid/if (read_side_reset) output_valid/' \
+  registered_outputs_tb 'FAIL: registered FIFO: exactly the word in the output register'
+
+plant capture_valid_unregistered rtl/lib/sync_handshake.sv \
+  's/else                   destination_valid <= capture_held;/else                   destination_valid <= capture;/' \
+  registered_outputs_tb 'FAIL: registered handshake: the word'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

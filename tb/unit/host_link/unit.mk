@@ -6,12 +6,12 @@ HOST_LINK_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-s
 HOST_LINK_COMMON := rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv $(wildcard rtl/lib/*.sv) \
                     tb/unit/host_link/ecp5_stand_ins.sv
 
-.PHONY: unit-host-link unit-host-link-rx unit-host-link-tx unit-host-link-fifo unit-host-link-handshake unit-host-link-handshake-registered unit-host-link-planted \
-        unit-host-link-lint timing-host-link
+.PHONY: unit-host-link unit-host-link-rx unit-host-link-tx unit-host-link-fifo unit-host-link-handshake unit-host-link-handshake-registered unit-host-link-registered-outputs \
+        unit-host-link-planted unit-host-link-lint timing-host-link
 
 # The planted faults take longest, so a parallel make starts them first.
 unit-host-link: unit-host-link-planted unit-host-link-lint unit-host-link-rx unit-host-link-tx unit-host-link-fifo \
-                unit-host-link-handshake unit-host-link-handshake-registered
+                unit-host-link-handshake unit-host-link-handshake-registered unit-host-link-registered-outputs
 
 # Run a testbench and pass only on its closing tally with no failures.
 define host_link_run
@@ -36,6 +36,9 @@ unit-host-link-handshake:
 
 unit-host-link-handshake-registered:
 	$(call host_link_run,sync_handshake_registered_tb,$(wildcard rtl/lib/*.sv) tb/unit/host_link/sync_handshake_tb.sv)
+
+unit-host-link-registered-outputs:
+	$(call host_link_run,registered_outputs_tb,$(wildcard rtl/lib/*.sv) tb/unit/host_link/registered_outputs_tb.sv)
 
 # Every planted fault must be caught by its test or assertion.
 unit-host-link-planted:
