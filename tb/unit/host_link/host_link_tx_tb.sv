@@ -91,6 +91,14 @@ module host_link_tx_tb;
   int          tlps_received = 0;
   bit          in_traffic = 1'b0;
 
+  // A bridge takes its link up on state 0xF and may then send commands, so
+  // state 0x5 after a 0xF would fail them while the engine keeps its counts.
+  // Only a core reset may announce a restart again.
+  bit          up_announced = 1'b0;
+  int          restart_after_up = 0;
+
+  always @(posedge core_reset) up_announced = 1'b0;
+
   logic [31:0] expected_words [$];
   int          expected_lengths [$];
   int          epoch = 0;
@@ -139,6 +147,10 @@ module host_link_tx_tb;
       last_status = value[3:0];
       if (!in_traffic)
         status_words[value[3:0]]++;
+      if (value[3:0] == STATE_RESTART && up_announced)
+        restart_after_up++;
+      if (value[3:0] == STATE_UP)
+        up_announced = 1'b1;
     end else if (value[31:24] == CODE_TLP && value[23:16] >= 3 && value[23:16] <= MAX_TLP_DWORDS) begin
       words_left  = value[23:16];
       token_crc   = value[15:0];
@@ -257,6 +269,30 @@ module host_link_tx_tb;
     if (!link_up && !core_reset && tx_ready && tx_valid && tx_sop)
       ready_while_down <= 1'b1;
 
+  // The sender must stay in training while the core holds the link down.
+  // The core's link-up level reaches it two transmit clocks late.
+  int  up_while_down = 0;
+  int  down_clocks = 0;
+
+  always @(posedge slow_clock) begin
+    down_clocks = link_up ? 0 : down_clocks + 1;
+    if (down_clocks > 4 && !dut.link_reset && dut.send_state != 2'd0)
+      up_while_down++;
+  end
+
+  // end on a falling transmit edge, for the receiver flags
+  task automatic wait_slow(input int count);
+    repeat (count) @(negedge slow_clock);
+  endtask
+
+  // Step the receiver flags through a sequence, one transmit clock a step.
+  task automatic step_flags(input logic [3:0] steps [$]);
+    foreach (steps[index]) begin
+      @(negedge slow_clock);
+      receiver_state = steps[index];
+    end
+  endtask
+
   initial begin
     $display("host_link_tx unit test");
     ready_while_down = 1'b0;
@@ -361,6 +397,126 @@ module host_link_tx_tb;
     check_at(status_words[1] + status_words[2] + status_words[4] + status_words[6] + status_words[7]
              + status_words[8] + status_words[9] + status_words[10] + status_words[11] + status_words[12] + status_words[13]
              + status_words[14] == 0, "status words carry only 0x0, 0x3, 0x5 and 0xF");
+
+    // A link reset of the receiver can meet the clock in which its up flag
+    // would rise. The flags may then step 01, 11, 10, 00 or 01, 00, 10, 00,
+    // and the transmit synchronizer can take 01 to 10 in one step. Sweep each
+    // sequence over every phase of a training block while the core holds the
+    // link down.
+    $display("[%0t ns] receiver flags stepping out of order during a link loss", $time / 1000);
+    link_up = 1'b0;
+    resync  = 1'b1;
+    wait_clocks(20);
+    receiver_state = RECEIVER_TRAINING;
+    wait_slow(40);
+    receiver_state = RECEIVER_ALIGNED;
+    wait_slow(40);
+    begin
+      logic [3:0] sequences [3][$];
+      int         up_before;
+      int         up_words [3];
+      int         not_training [3];
+      sequences[0] = '{RECEIVER_UP, RECEIVER_LEAVING, RECEIVER_TRAINING};
+      sequences[1] = '{RECEIVER_TRAINING, RECEIVER_LEAVING, RECEIVER_TRAINING};
+      sequences[2] = '{RECEIVER_LEAVING, RECEIVER_TRAINING};
+      fc_before = fc_words;
+      for (int sequence_index = 0; sequence_index < 3; sequence_index++) begin
+        up_words[sequence_index]     = 0;
+        not_training[sequence_index] = 0;
+        for (int phase = 0; phase < 32; phase++) begin
+          up_before = status_words[STATE_UP];
+          step_flags(sequences[sequence_index]);
+          wait_slow(40);
+          up_words[sequence_index] += status_words[STATE_UP] - up_before;
+          not_training[sequence_index] += last_status != STATE_TRAINING;
+          receiver_state = RECEIVER_ALIGNED;
+          wait_slow(41 + phase % 3);
+        end
+      end
+      check_at(up_while_down == 0 && fc_words == fc_before && decode_errors == 0,
+               $sformatf("the sender stays in training through 96 flag sequences with the link down (%0d clocks out of it)",
+                         up_while_down));
+      check_at(up_words[0] <= 1 && up_words[1] == 0 && up_words[2] == 0,
+               $sformatf("a status word carries 0xF only where the flags showed 11 for a clock (%0d, %0d, %0d of 32)",
+                         up_words[0], up_words[1], up_words[2]));
+      check_at(not_training[0] + not_training[1] + not_training[2] == 0,
+               "training blocks carry 0x0 once the flags have stepped down");
+    end
+
+    // relink after the sweep
+    fc_before      = fc_words;
+    status_before  = status_words[STATE_UP];
+    receiver_state = RECEIVER_UP;
+    link_up        = 1'b1;
+    wait_clocks(200);
+    check_at(status_words[STATE_UP] - status_before >= 2 && fc_words > fc_before,
+             "the link comes up again after the swept flag sequences");
+
+    // A transmitter reset alone leaves the restart flag set only if it meets
+    // the first clock of UP_BLOCKS after a core restart, before any 0xF has
+    // left. Reset the transmitter in that clock, and again after a 0xF.
+    $display("[%0t ns] transmitter resets after a core restart", $time / 1000);
+    resync     = 1'b1;
+    link_up    = 1'b0;
+    core_reset = 1'b1;
+    wait_clocks(4);
+    core_reset = 1'b0;
+    receiver_state = RECEIVER_TRAINING;
+    wait_clocks(60);
+    status_before  = status_words[STATE_UP];
+    receiver_state = RECEIVER_ALIGNED;
+    wait_clocks(40);
+    receiver_state = RECEIVER_UP;
+    link_up        = 1'b1;
+    @(posedge slow_clock);
+    #1;
+    while (dut.send_state != 2'd1) begin
+      @(posedge slow_clock);
+      #1;
+    end
+    #(2000);
+    slow_reset = 1'b1;
+    check_at(status_words[STATE_UP] == status_before && last_status == STATE_RESTART,
+             "no 0xF has left when the transmitter is reset in the first clock of UP_BLOCKS");
+    #(200ns);
+    @(negedge slow_clock);
+    slow_reset = 1'b0;
+    resync     = 1'b1;
+    link_up    = 1'b0;
+    receiver_state = RECEIVER_LEAVING;
+    wait_slow(1);
+    receiver_state = RECEIVER_TRAINING;
+    wait_clocks(60);
+    check_at(dut.restart_pending && last_status == STATE_RESTART && status_words[STATE_UP] == status_before,
+             "the relink after that reset is announced as a restart again");
+    receiver_state = RECEIVER_ALIGNED;
+    wait_clocks(40);
+    receiver_state = RECEIVER_UP;
+    link_up        = 1'b1;
+    wait (status_words[STATE_UP] > status_before);
+    check_at(dut.send_state == 2'd1, "a 0xF has left during UP_BLOCKS");
+    #(2000);
+    slow_reset = 1'b1;
+    #(200ns);
+    @(negedge slow_clock);
+    slow_reset = 1'b0;
+    resync     = 1'b1;
+    link_up    = 1'b0;
+    receiver_state = RECEIVER_LEAVING;
+    wait_slow(1);
+    receiver_state = RECEIVER_TRAINING;
+    wait_clocks(60);
+    check_at(last_status == STATE_TRAINING, "the relink after a reset that follows a 0xF carries 0x0");
+    receiver_state = RECEIVER_ALIGNED;
+    wait_clocks(40);
+    check_at(last_status == STATE_ALIGNED, "and then 0x3, not 0x5");
+    fc_before      = fc_words;
+    receiver_state = RECEIVER_UP;
+    link_up        = 1'b1;
+    wait_clocks(200);
+    check_at(fc_words > fc_before && decode_errors == 0, "the link comes up again after both transmitter resets");
+    check_at(restart_after_up == 0,
+             $sformatf("no status word carries 0x5 after a 0xF without a core reset between (%0d)", restart_after_up));
 
     finish_test();
   end

@@ -105,6 +105,17 @@ plant capture_from_reset rtl/lib/sync_handshake.sv \
   's/assign destination_side_reset = destination_reset | source_reset_seen;/assign destination_side_reset = destination_reset;/' \
   sync_handshake_tb 'data captured while the source is in reset'
 
+# A transient up code from the receiver during its link reset must not bring
+# the sender up while the core holds the link down.
+plant up_without_core_link rtl/link/host_link_tx.sv \
+  's/receiver_status == STATE_UP \&\& up_seen \&\& !flush_seen/receiver_status == STATE_UP \&\& !flush_seen/' \
+  host_link_tx_tb 'FAIL: the sender stays in training'
+
+# The restart state must never follow a 0xF without a core reset between.
+plant restart_cleared_late rtl/link/host_link_tx.sv \
+  's/else if (send_state == UP_BLOCKS)$/else if (send_state == TRAFFIC)/' \
+  host_link_tx_tb 'FAIL: no status word carries 0x5 after a 0xF'
+
 # The registered outputs depart from the reset rule by exactly one word or
 # one clock. Clearing a register by the other side's reset, or presenting the
 # capture unregistered, changes that and must be seen.
