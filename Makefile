@@ -63,4 +63,4 @@ coverage:
 ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
 # full-size runs, outside CI
-full: test-full coverage pnr-seeds cdc-routed budget-routed bitstream fourstate netlist-smoke
+full: test-full coverage pnr-seeds cdc-routed mtbf budget-routed bitstream fourstate netlist-smoke

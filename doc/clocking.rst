@@ -123,17 +123,34 @@ a 500 MB/s link, so the link side finds a word whenever the core has one.
 The rate runs of ``tests/full.list`` have not been run with the registered
 ready.
 
-A word that the registered ready accepts in the clock in which the other
-side's reset arrives is lost with the rest of the FIFO, and a word in the
-output register survives a reset of the write side and is delivered. Both
-depart from the rule of the specification's "Resets" section that no port
-accepts a transfer while the logic behind it is in reset and that a FIFO
-empties on the reset of either side, by one clock and by one word. The
-registered capture
-needs the source reset to last longer than one destination clock, because
-``held`` can be loaded again as soon as the source leaves reset. Every reset
-of the credit receiver is far longer than a core clock (a PLL_LL loss, or a
-``SOFT_RESET`` pulse of 267 ns).
+Each of these registers keeps a word or a clock that the general reset rule
+would not. A word that the registered ready accepts at the first write edge
+after the read side's reset asserts is lost, a word in the output register
+survives a reset of the write side alone and is delivered, and the registered
+capture presents a word that it decided before the source's reset at the
+first destination edge after it. The specification's "Resets" section states
+the outcome of each instance. ``make unit-host-link-registered-outputs``
+(``tb/unit/host_link/registered_outputs_tb.sv``) resets each side at a fixed
+point between two edges and checks each outcome exactly, against the same
+wrappers built without the options. The registered capture also needs the
+source reset to last longer than one destination clock, because ``held`` can
+be loaded again as soon as the source leaves reset. Every reset of the credit
+receiver is far longer than a core clock (a PLL_LL loss, or a ``SOFT_RESET``
+pulse of 267 ns).
+
+The top-level testbench already allows for these words. A beat lost at a
+transmitter reset belongs to a TLP that the link loss discards anyway, and
+``tb/README.md`` lets a command sent before a link loss end with SC 0x22 or
+success while its end-of-run checks still need every tag and credit back
+(``reset_tx_left``, ``reset_tx_right``). A frame beat lost there is replayed,
+and the flash model checks every frame byte for byte. The trace comparison in ``tb/tb_trace_usb.svh``
+counts a record as handed over when the capture's ready takes it, so a record
+taken at an SDRAM reset is among those dropped from the expectations at the
+cut. After a core restart it matches the records before the last start record
+in order only, and the record that survives in the output register is an
+event seen before the restart and lands ahead of the new start record. No
+check of ``reset_credit_rx`` depends on the last credit message before the
+reset, whose fields are cumulative.
 
 The ``SOFT_RESET`` bits are ``usb_clk`` levels that enter each domain through
 the asynchronous input of its ``reset_sync``. Bits 1 and 2 do not reset a
@@ -391,8 +408,9 @@ The RTL read for this table was ``usb_bridge``, ``trace_unit``,
 queue, flush and emit logic of ``trace_capture``, the skid buffer, credit and
 replay logic of ``drain_arbiter``, the crossing of ``credit_rx``, the core
 side, queue, sequencer and gearbox of ``backend_link_tx``, the resets, state
-flags and recovery sequence of ``host_link_rx``, the core side and restart
-flag of ``host_link_tx``, the flow-control lines of ``command_context`` and
+flags, training states and recovery sequence of ``host_link_rx``, the core
+side, restart flag, state decode and sender of ``host_link_tx``, the
+flow-control lines of ``command_context`` and
 the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
 ``command_context``, ``completion_reorder``, ``prp_sgl_walker`` and
 ``sdram_controller`` were not read for it.
@@ -568,8 +586,8 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``aligned``, ``link_up``, ``state_aligned``
      - ``link_a_rx``
      - link_a_rx.domain_reset_sync
-     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
-     - Not shown. One flop samples them, but if it rises in the clock in which the reset clears ``state_aligned``, the receiver state steps from 01 to 10, and ``host_link_tx`` can see 11 or 00 for one clock.
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00.
+     - Yes. A link reset with the receive clock running follows a loss in which ``LOST`` cleared ``aligned`` and the flags long before, so the race needs a stopped clock that returns in the few core clocks before the reset. A core reset clears ``state_up`` too. ``state_up`` clears on the next clock, because ``state_aligned`` is held clear, and ``host_link_tx`` decodes each code on its own, 10 and 00 as training. A passing 11 can put 0xF in one status word, as a receiver that came up a clock before the reset does, but the sender stays in training, because ``UP_BLOCKS`` also needs the core's ``link_up``, which the recovery holds low. The outcome is the link loss of the specification's reset table. ``host_link_tx_tb`` sweeps the three sequences over every phase of a training block.
    * - ``link_a_tx.counts_crossing.destination_reset_sync``
      - ``link_a_tx.counts_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -582,8 +600,8 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``send_state``
      - ``link_a_tx``
      - link_a_tx.restart_reset_sync
-     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears.
-     - Not shown. One flop samples it, and it can stay set only if the reset meets the first clock of ``UP_BLOCKS`` after a restart, in which case the relink is announced as a restart again.
+     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears, so it stays set if that reset arrives in the first clock of ``UP_BLOCKS`` after a core restart.
+     - Yes. No status word with 0xF has left in that clock, so the bridge's link is not up and it has sent no command since it last saw 0x5. The relink is then announced with 0x5 again, which fails no command and restarts counts that are already zero, and otherwise it is the link loss of the specification's reset table. A later reset finds the flag clear, and a mis-sampled flag takes one of these two outcomes. A core reset resets the transmitter too. ``host_link_tx_tb`` resets the transmitter in that clock and after a 0xF, and checks that 0x5 never follows 0xF without a core reset.
    * - ``link_a_tx.link_reset_sync``
      - ``link_a_tx.counts_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
@@ -617,8 +635,8 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``aligned``, ``link_up``, ``state_aligned``
      - ``link_b_rx``
      - link_b_rx.domain_reset_sync
-     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears.
-     - Not shown. One flop samples them, but if it rises in the clock in which the reset clears ``state_aligned``, the receiver state steps from 01 to 10, and ``host_link_tx`` can see 11 or 00 for one clock.
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00.
+     - Yes. A link reset with the receive clock running follows a loss in which ``LOST`` cleared ``aligned`` and the flags long before, so the race needs a stopped clock that returns in the few core clocks before the reset. A core reset clears ``state_up`` too. ``state_up`` clears on the next clock, because ``state_aligned`` is held clear, and ``host_link_tx`` decodes each code on its own, 10 and 00 as training. A passing 11 can put 0xF in one status word, as a receiver that came up a clock before the reset does, but the sender stays in training, because ``UP_BLOCKS`` also needs the core's ``link_up``, which the recovery holds low. The outcome is the link loss of the specification's reset table. ``host_link_tx_tb`` sweeps the three sequences over every phase of a training block.
    * - ``link_b_tx.counts_crossing.destination_reset_sync``
      - ``link_b_tx.counts_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -631,8 +649,8 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``send_state``
      - ``link_b_tx``
      - link_b_tx.restart_reset_sync
-     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears.
-     - Not shown. One flop samples it, and it can stay set only if the reset meets the first clock of ``UP_BLOCKS`` after a restart, in which case the relink is announced as a restart again.
+     - ``restart_pending`` (reset only by the core reset) samples ``send_state``, which the transmitter's link reset clears, so it stays set if that reset arrives in the first clock of ``UP_BLOCKS`` after a core restart.
+     - Yes. No status word with 0xF has left in that clock, so the bridge's link is not up and it has sent no command since it last saw 0x5. The relink is then announced with 0x5 again, which fails no command and restarts counts that are already zero, and otherwise it is the link loss of the specification's reset table. A later reset finds the flag clear, and a mis-sampled flag takes one of these two outcomes. A core reset resets the transmitter too. ``host_link_tx_tb`` resets the transmitter in that clock and after a 0xF, and checks that 0x5 never follows 0xF without a core reset.
    * - ``link_b_tx.link_reset_sync``
      - ``link_b_tx.counts_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
@@ -1043,6 +1061,66 @@ Routed first stage                                                   Clock      
 
 .. merged table end
 
+Synchronizer MTBF
+-----------------
+
+A first synchronizer flop that samples a change inside its setup and hold
+window can go metastable, and it fails when it has not resolved by the time
+the logic behind it samples it. The mean time between such failures of one
+flop is
+
+.. math::
+
+   \mathrm{MTBF} = \frac{e^{t_r / \tau}}{T_0 \, f_{clk} \, f_{data}}
+
+where ``t_r`` is the resolution time, that is the routed slack of the slowest
+path from the flop to the next timed input, ``f_clk`` the flop's clock and
+``f_data`` the rate at which its input changes. For a two-flop synchronizer
+the path is the route to the second stage, and for a registered output that
+samples another domain's reset change it is the slowest path through the
+consumer's logic. ``scripts/sync_slack.py`` takes every such route from the
+routed design in nextpnr, and ``scripts/mtbf.py`` adds the largest flop
+clock-to-output, setup and LUT figures of the same run's report and
+subtracts the sum from the period.
+
+Lattice publishes no ``tau`` or ``T0`` for the ECP5, and none is given in the
+documents available to this project. The table uses assumed figures typical
+of 40 nm flops, ``tau`` = 50 ps and ``T0`` = 1 ns. The MTBF is inversely
+proportional to ``T0``, so a ``T0`` ten times larger divides every figure by
+ten. ``tau`` sits in the exponent, so an error there matters far more, and the
+last column gives the ``tau`` at which the class as a whole falls to 100
+years. The other figures have a margin of that size over the assumed 50 ps.
+
+The rates of change come from the specification and are the largest that
+the traffic can reach:
+
+=================================== ==================================================================================
+Input                               Rate of change
+=================================== ==================================================================================
+Receiver status levels              31.25 M/s, the clock-activity bit toggling every fourth receive clock. Every bit
+                                    of the level is counted at this rate.
+Receive FIFO pointers               31.25 M/s, one step per 16-byte beat at the port's 500 MB/s
+Frame FIFO pointers                 42.97 M/s, one step per 16-byte beat at the back end's 687.5 MB/s
+Frame count                         0.17 M/s, one step per 748-symbol frame
+TLP FIFO pointers                   7.81 M/s, one step per 16-byte beat at the outbound 125 MB/s
+Record FIFO pointers                10 M/s, one 16-byte record per step at the 160 MB/s trace peak
+Readout FIFO pointers               15 M/s, one 4-byte word per step at 60 MB/s
+Handshake request and acknowledge   one change per two clocks of each side, a bound that no transfer reaches
+Other levels, resets                1 M/s, an assumed bound far above the rate of link events, locks and resets
+=================================== ==================================================================================
+
+Each bit of a gray pointer is counted at the pointer's full rate, although
+only one bit changes per step. A class's MTBF combines the failure rates of
+all its first flops. ``make mtbf`` needs a routed seed, like
+``make cdc-routed``, fails when a class falls below 100 years at the assumed
+figures, and checks that a first stage planted with a route of almost a whole
+period fails. ``scripts/mtbf.py ... --doc doc/clocking.rst --update-doc``
+writes the table below, which is generated and must not be edited by hand.
+
+.. mtbf table start
+
+.. mtbf table end
+
 Timing exceptions
 -----------------
 
@@ -1112,18 +1190,17 @@ Known gaps
   simulation covers the phase that a divider takes after its reset.
 * Delays use nextpnr's speed grade 8 model without derating, and the skew
   between two asynchronous clocks is not part of any bound.
-* No reset-domain row is marked "No". The ready, output and capture
-  registers that removed the earlier hazards each sample the other side's
-  reset change in a single flop, and the metastability of that flop has no
-  computed MTBF. The rows marked "Not shown" were not followed to their end.
-  The readout FIFO, ``readout_sdram_ready`` and the two register handshakes
-  into the USB bridge and the register bus are safe only because of the
-  reset sources.
+* No reset-domain row is marked "No" or "Not shown". The readout FIFO,
+  ``readout_sdram_ready`` and the two register handshakes into the USB bridge
+  and the register bus are safe only because of the reset sources. The MTBF
+  of the flops that sample a reset change rests on assumed flop figures.
 * The race that a reset-domain row describes cannot be shown in simulation,
   because the simulated reset synchronizers assert between clock edges. The
   ``drain_arbiter`` skid buffer asserts that its count agrees with its
   pointers, and ``credit_rx`` asserts that no count lands after two clocks of
-  credit receiver reset.
+  credit receiver reset. For the receiver flags and the restart flag,
+  ``host_link_tx_tb`` drives the transmitter with every sequence that the race
+  can leave, not the race itself.
 * The reset-domain check follows the assertion of a reset through
   ``reset_sync`` and through a flop that a reset sets asynchronously
   (``usb.request_hold``). It does not follow a reset through other logic, so

@@ -1087,6 +1087,28 @@ logic behind it is in reset: a FIFO or handshake side whose other side is in
 reset reads as empty, full or busy, a FIFO empties on the reset of either
 side, and the first transfer after the reset ends is taken normally.
 
+Five crossings keep an output in a register that only their own side's reset
+clears, so that the other side's reset never changes it between two edges.
+They depart from that rule by exactly one word or one clock, as below. The
+other FIFOs and handshakes follow the rule.
+
+========================== ===================================================================================================
+Crossing                   At a reset of the other side alone
+========================== ===================================================================================================
+TLP FIFO of a host port    A beat that the core writes at the first ``core_clk`` edge after the transmitter's link reset
+                           asserts is taken and lost, with the beats already queued. The link loss discards them all anyway.
+Back-end frame FIFO        A beat that the drain writes at the first ``core_clk`` edge after the frame path reset asserts is
+                           taken and lost, and its frame is replayed with the other unacknowledged frames. The frame path
+                           reset asserts with every core reset, so no word is delivered after a core reset.
+Trace record FIFO          A record that the capture hands over at the first ``core_clk`` edge after an ``sdram_clk`` reset
+                           asserts is taken and lost uncounted, like the records on their way to the ring. The record
+                           waiting at the FIFO's output when a core reset asserts is written to the ring after it, ahead of
+                           the restart's ``0xFE`` record.
+Credit message crossing    A message whose capture the core decided in the clock before a credit receiver reset asserts is
+                           presented in the first ``core_clk`` clock after it. It is a whole message that the credit
+                           receiver took before the reset, and its fields are cumulative.
+========================== ===================================================================================================
+
 ================== ==========================================================================================
 Domain reset alone Effect
 ================== ==========================================================================================

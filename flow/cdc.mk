@@ -4,7 +4,7 @@ CDC_DIR      ?= build/cdc
 CDC_SEED_DIR ?= build/flow/seed$(or $(SEED),1)
 RTL_SOURCES  ?= rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 
-.PHONY: cdc cdc-routed
+.PHONY: cdc cdc-routed mtbf
 
 # The netlist is rebuilt on every run, because it takes seconds and build/
 # outlives checkouts.
@@ -29,3 +29,17 @@ cdc-routed:
 	  --run scripts/cdc_delays.py -q -l $(CDC_DIR)/delays.log
 	scripts/cdc_check.py routed --crossings $(CDC_DIR)/crossings.json --delays $(CDC_DIR)/delays.json \
 	  --report $(CDC_SEED_DIR)/report.json --routed $(CDC_SEED_DIR)/routed.json --out $(CDC_DIR) --plant
+
+# MTBF of every synchronizer class from the committed seed
+mtbf:
+	flow/cdc_netlist.sh $(CDC_DIR)/netlist.json $(RTL_SOURCES)
+	-scripts/cdc_check.py structural $(CDC_DIR)/netlist.json --out $(CDC_DIR)
+	@for file in routed.json report.json; do \
+	  if [ ! -f $(CDC_SEED_DIR)/$$file ]; then echo "mtbf: FAIL, no $(CDC_SEED_DIR)/$$file"; exit 1; fi; \
+	done
+	SYNC_DELAYS=$(CDC_DIR)/sync_delays.json \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(CDC_SEED_DIR)/routed.json \
+	  --lpf constraints/fetch_engine.lpf --no-pack --no-place --no-route \
+	  --run scripts/sync_slack.py -q -l $(CDC_DIR)/sync_delays.log
+	scripts/mtbf.py --crossings $(CDC_DIR)/crossings.json --delays $(CDC_DIR)/sync_delays.json \
+	  --report $(CDC_SEED_DIR)/report.json --routed $(CDC_SEED_DIR)/routed.json --seed $(or $(SEED),1) --plant

@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+# Synchronizer MTBF from the routed design
+
+import argparse
+import json
+import math
+import re
+import sys
+
+# Assumed flop figures. Lattice publishes no resolution constant or window
+# for the ECP5, so these are typical of 40 nm flops, and the table shows how
+# far tau may grow before a class misses the target.
+ASSUMED_TAU_NS = 0.050
+ASSUMED_T0_S = 1.0e-9
+TARGET_YEARS = 100.0
+
+# Figures used without a routed design, also assumed
+ASSUMED_CLOCK_TO_OUT_NS = 0.40
+ASSUMED_ROUTE_NS = 2.00
+ASSUMED_SETUP_NS = 0.30
+ASSUMED_LUT_NS = 0.36
+
+SECONDS_PER_YEAR = 3.156e7
+
+# Rate of change at the synchronizer input, in millions a second, from the
+# specification's rates. A handshake level changes at most once per two
+# clocks of each side, and a reset or an event level at most once a
+# microsecond, which is far above any real rate.
+INSTANCE_RATES = [
+    (r"^link_[ab]_rx\.status_sync$", 31.25, "clock-activity bit, one change per four receive clocks"),
+    (r"^link_[ab]_rx\.(publish|fetch_pointer)_sync$", 31.25, "one 16-byte beat per step at 500 MB/s"),
+    (r"^backend_tx\.frame_fifo\.(read|write)_pointer_sync$", 42.97, "one 16-byte beat per step at 687.5 MB/s"),
+    (r"^backend_tx\.frames_sync$", 0.17, "one step per 748-symbol frame at 125 MHz"),
+    (r"^link_[ab]_tx\.tlp_fifo\.(read|write)_pointer_sync$", 7.81, "one 16-byte beat per step at 125 MB/s"),
+    (r"^trace\.record_fifo\.(read|write)_pointer_sync$", 10.0, "one 16-byte record per step at 160 MB/s"),
+    (r"^trace\.readout_fifo\.(read|write)_pointer_sync$", 15.0, "one 4-byte word per step at 60 MB/s"),
+]
+EVENT_RATE = 1.0
+
+CLASSES = [
+    ("level", "Two-flop level"),
+    ("gray", "Gray pointer"),
+    ("handshake", "Handshake request and acknowledge"),
+    ("reset change", "One flop sampling another domain's reset change"),
+    ("reset release", "Reset synchronizer release"),
+]
+
+# registered outputs and reset levels that sample a reset change of another domain
+RESET_CHANGE = re.compile(r"(ready_register\.ready_held|output_register\.output_valid|capture_registered\.capture_held"
+                          r"|frame_reset_level_sync\.first|sdram_up_level\.first|usb_up_level\.first)")
+FIRST_STAGE = re.compile(r"^(.*)\.first(\[\d+\])?(_TRELLIS.*)?$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def load_domains(crossings):
+    clock_of_net = {}
+    mhz = {}
+    for domain in crossings["domains"]:
+        mhz[domain["name"]] = domain["mhz"]
+        for alias in domain.get("aliases", []):
+            clock_of_net[alias] = domain["name"]
+    kinds = {}
+    ends = {}
+    for row in crossings["crossings"]:
+        kinds.setdefault(row["instance"], set()).add(row["kind"])
+        ends.setdefault(row["instance"], []).append((row["source_domain"], row["destination_domain"]))
+    return clock_of_net, mhz, kinds, ends
+
+
+def domain_of(net, clock_of_net, mhz):
+    if net is None:
+        return None
+    if net in clock_of_net:
+        return clock_of_net[net]
+    for name in mhz:
+        if name in net:
+            return name
+    base = re.sub(r"(\$glbnet|_DCC.*|\$.*)$", "", net)
+    return clock_of_net.get(base)
+
+
+def classify(cell, net, kinds):
+    """Give the class and instance of a first flop, or None for a flop that is no synchronizer stage."""
+    for name in (cell, net):
+        if RESET_CHANGE.search(name):
+            return "reset change", RESET_CHANGE.search(name).group(1)
+    for name in (net, cell):
+        if ".stages" in name:
+            return "reset release", name.split(".stages")[0]
+    for name in (net, cell):
+        match = FIRST_STAGE.match(name)
+        if match is None:
+            continue
+        instance = match.group(1)
+        kind = kinds.get(instance, set())
+        if kind & {"handshake request", "handshake acknowledge"}:
+            return "handshake", instance
+        if "gray pointer" in kind:
+            return "gray", instance
+        if "level" in kind:
+            return "level", instance
+    return None
+
+
+def data_rate(klass, instance, ends, mhz):
+    """Give the rate of change in millions a second and its reason."""
+    if klass in ("reset change", "reset release"):
+        return EVENT_RATE, "reset at most once a microsecond (assumed bound)"
+    if klass == "handshake":
+        source, destination = ends[instance][0]
+        period = 2.0 / mhz[source] + 2.0 / mhz[destination]
+        return 1.0 / period, f"one change per two clocks of {source} and {destination}"
+    for pattern, rate, reason in INSTANCE_RATES:
+        if re.match(pattern, instance):
+            return rate, reason
+    return EVENT_RATE, "event level, at most once a microsecond (assumed bound)"
+
+
+def mtbf_seconds(resolution_ns, tau_ns, t0_s, clock_mhz, data_mhz):
+    exponent = resolution_ns / tau_ns
+    return math.exp(min(exponent, 700.0)) / (t0_s * clock_mhz * 1e6 * data_mhz * 1e6)
+
+
+def tau_limit_ps(resolution_ns, flops, t0_s, clock_mhz, data_mhz):
+    """Give the tau at which flops of this kind together reach the target MTBF."""
+    product = TARGET_YEARS * SECONDS_PER_YEAR * t0_s * clock_mhz * 1e6 * data_mhz * 1e6 * flops
+    return 1000.0 * resolution_ns / math.log(product)
+
+
+def figures_from_report(report, routed):
+    cell_types = {}
+    for module in routed["modules"].values():
+        for name, cell in module.get("cells", {}).items():
+            cell_types[name] = cell["type"]
+    if "critical_paths" not in report:
+        raise CheckError("section 'critical_paths' missing from the report")
+    clock_to_out = setup = lut = 0.0
+    for path in report["critical_paths"]:
+        for step in path["path"]:
+            cell = cell_types.get(step["from"]["cell"], "")
+            if step["type"] == "clk-to-q" and cell == "TRELLIS_FF":
+                clock_to_out = max(clock_to_out, float(step["delay"]))
+            elif step["type"] == "setup" and cell_types.get(step["to"]["cell"], "") == "TRELLIS_FF":
+                setup = max(setup, float(step["delay"]))
+            elif step["type"] == "logic" and cell == "TRELLIS_COMB":
+                lut = max(lut, float(step["delay"]))
+    if clock_to_out == 0.0 or setup == 0.0 or lut == 0.0:
+        raise CheckError("the report's critical paths lack a flop clock-to-output, setup or LUT step")
+    return clock_to_out, setup, lut
+
+
+def evaluate(flops, crossings, figures):
+    """Give one row per class, each with its flops' worst case and combined MTBF."""
+    clock_of_net, mhz, kinds, ends = load_domains(crossings)
+    clock_to_out, setup, lut = figures
+    rows = {key: [] for key, _ in CLASSES}
+    for flop in flops:
+        found = classify(flop["cell"], flop["net"], kinds)
+        if found is None:
+            continue
+        klass, instance = found
+        domain = domain_of(flop["clock"], clock_of_net, mhz)
+        if domain is None:
+            raise CheckError(f"clock net {flop['clock']} of {flop['cell']} is no planned domain")
+        rate, reason = data_rate(klass, instance, ends, mhz)
+        resolution = 1000.0 / mhz[domain] - (clock_to_out + flop["route"] + flop["logic"] * lut + setup)
+        rows[klass].append({"instance": instance, "domain": domain, "clock": mhz[domain], "rate": rate,
+                            "reason": reason, "resolution": resolution, "cell": flop["cell"],
+                            "mtbf": mtbf_seconds(resolution, ASSUMED_TAU_NS, ASSUMED_T0_S, mhz[domain], rate)})
+    result = []
+    for key, title in CLASSES:
+        entries = rows[key]
+        if not entries:
+            raise CheckError(f"no flop of class '{title}' found")
+        worst = min(entries, key=lambda entry: entry["mtbf"])
+        combined = 1.0 / sum(1.0 / entry["mtbf"] for entry in entries)
+        limit = min(tau_limit_ps(entry["resolution"], len(entries), ASSUMED_T0_S, entry["clock"], entry["rate"])
+                    for entry in entries)
+        result.append({"key": key, "title": title, "flops": len(entries), "worst": worst, "combined": combined,
+                       "tau_limit": limit})
+    return result
+
+
+def years(seconds):
+    value = seconds / SECONDS_PER_YEAR
+    if value > 1e300:
+        return "above 1e300"
+    return f"{value:.1e}"
+
+
+def render(result, source):
+    header = ("Class", "Flops", "Worst instance", "Clock (MHz)", "Changes (M/s)", "t_r (ns)",
+              "MTBF of class (years)", "Tau limit (ps)")
+    lines = []
+    for row in result:
+        worst = row["worst"]
+        lines.append((row["title"], str(row["flops"]), f"``{worst['instance']}``", f"{worst['clock']:.0f}",
+                      f"{worst['rate']:.2f}", f"{worst['resolution']:.2f}", years(row["combined"]),
+                      f"{row['tau_limit']:.0f}"))
+    total = 1.0 / sum(1.0 / row["combined"] for row in result)
+    lines.append(("All classes", str(sum(row["flops"] for row in result)), "", "", "", "", years(total), ""))
+    widths = [max(len(header[index]), *(len(line[index]) for line in lines)) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    text = [rule, " ".join(header[index].ljust(widths[index]) for index in range(len(header))).rstrip(), rule]
+    for line in lines:
+        text.append(" ".join(line[index].ljust(widths[index]) for index in range(len(line))).rstrip())
+    text.append(rule)
+    return f"The figures below come from {source}.\n\n" + "\n".join(text) + "\n"
+
+
+def update_doc(path, table):
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    start = ".. mtbf table start\n"
+    end = ".. mtbf table end\n"
+    if text.count(start) != 1 or text.count(end) != 1:
+        raise CheckError(f"{path} needs exactly one pair of mtbf table markers")
+    before, rest = text.split(start)
+    _, after = rest.split(end)
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(before + start + "\n" + table + "\n" + end + after)
+
+
+def check(result):
+    failures = []
+    for row in result:
+        if row["combined"] < TARGET_YEARS * SECONDS_PER_YEAR:
+            failures.append(f"{row['title']}: MTBF {years(row['combined'])} years below {TARGET_YEARS:.0f} "
+                            f"(worst {row['worst']['cell']}, t_r {row['worst']['resolution']:.2f} ns)")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Synchronizer MTBF per class of crossing.")
+    parser.add_argument("--crossings", required=True, help="crossings.json of the structural check")
+    parser.add_argument("--delays", help="output of scripts/sync_slack.py on a routed design")
+    parser.add_argument("--report", help="nextpnr report.json of the same run")
+    parser.add_argument("--routed", help="routed.json of the same run")
+    parser.add_argument("--seed", default="1", help="seed named in the table's source line")
+    parser.add_argument("--doc", help="document with the mtbf table markers")
+    parser.add_argument("--update-doc", action="store_true")
+    parser.add_argument("--plant", action="store_true", help="also check that a slow first stage fails")
+    arguments = parser.parse_args()
+
+    try:
+        with open(arguments.crossings) as handle:
+            crossings = json.load(handle)
+        if arguments.delays is None:
+            raise CheckError("no routed delays given; run on a routed seed (make mtbf)")
+        for name in ("report", "routed"):
+            if getattr(arguments, name) is None:
+                raise CheckError(f"--{name} is needed with --delays")
+        with open(arguments.delays) as handle:
+            flops = json.load(handle)["flops"]
+        with open(arguments.report) as handle:
+            report = json.load(handle)
+        with open(arguments.routed) as handle:
+            routed = json.load(handle)
+        figures = figures_from_report(report, routed)
+        print(f"mtbf: {len(flops)} first flops, clock to output {figures[0]:.3f} ns, setup {figures[1]:.3f} ns, "
+              f"LUT {figures[2]:.3f} ns, tau {1000 * ASSUMED_TAU_NS:.0f} ps and T0 {ASSUMED_T0_S:.0e} s assumed")
+        result = evaluate(flops, crossings, figures)
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        print(f"mtbf: FAIL {error}")
+        return 1
+
+    for row in result:
+        worst = row["worst"]
+        print(f"mtbf: {row['title']}: {row['flops']} flops, worst {worst['cell']} in {worst['domain']}, "
+              f"t_r {worst['resolution']:.2f} ns, {worst['rate']:.2f} M/s ({worst['reason']}), "
+              f"class MTBF {years(row['combined'])} years, tau limit {row['tau_limit']:.0f} ps")
+    failures = check(result)
+    for line in failures:
+        print(f"mtbf: FAIL {line}")
+    status = 1 if failures else 0
+
+    if arguments.plant:
+        # Give one gray pointer's first stage a route of a whole period.
+        planted = [dict(flop) for flop in flops]
+        clock_of_net, mhz, kinds, _ = load_domains(crossings)
+        for flop in planted:
+            found = classify(flop["cell"], flop["net"], kinds)
+            if found is not None and found[0] == "gray":
+                domain = domain_of(flop["clock"], clock_of_net, mhz)
+                flop["route"] = 1000.0 / mhz[domain] - figures[0] - figures[1] - 0.2
+                print(f"mtbf: planted slow first stage on {flop['cell']}")
+                break
+        caught = bool(check(evaluate(planted, crossings, figures)))
+        print(f"mtbf: planted slow first stage: {'caught' if caught else 'not caught, FAIL'}")
+        if not caught:
+            status = 1
+
+    if arguments.update_doc and arguments.doc:
+        source = (f"seed {arguments.seed} of the routed design, with the flop, setup and LUT figures of its report "
+                  f"({figures[0]:.3f}, {figures[1]:.3f} and {figures[2]:.3f} ns)")
+        update_doc(arguments.doc, render(result, source))
+        print(f"mtbf: table written to {arguments.doc}")
+    print(f"mtbf: {'FAIL' if status else 'PASS'}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
