@@ -893,10 +893,11 @@ Routed delays
 -------------
 
 The tables below are the run record of seed 1, routed from the RTL of commit
-``dffe029``, and are written by ``scripts/cdc_check.py routed --update-doc``.
-Every bounded crossing passes with a margin above 5 ns. The worst level
-(``link_a_tx.control_sync``) takes 2.60 ns against 8 ns, the worst gray
-pointer 1.71 ns against 8 ns, and the worst held data 1.87 ns against 16 ns.
+``1c05132`` (the RTL is unchanged since), and are written by
+``scripts/cdc_check.py routed --update-doc``. Every bounded crossing passes
+with a margin above 4.6 ns. The worst level (``usb.reset_status_sync`` from a
+125 MHz domain) takes 3.38 ns against 8 ns, the worst gray pointer 1.69 ns
+against 8 ns, and the worst held data 2.16 ns against 40 ns.
 Paths counts the routed flop inputs. It is below the listed bits where
 synthesis removed flops without a load, such as the unused upper half of each
 receiver's flow-control word, and it counts a reset crossing once for each
@@ -909,113 +910,112 @@ source domain, under the alphabetically first instance name that it carries.
 Instance                                             Synchronizer          From          Paths Worst (ns) Bound (ns) Result
 ==================================================== ===================== ============= ===== ========== ========== =======================
 ``backend_tx.frame_fifo``                            FIFO storage          core_clk      0                           read behind its pointer
-``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   10    1.469      8.000      PASS
-``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   2     1.710                 merged, no bound
-``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      10    1.608      8.000      PASS
-``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      2     4.265                 merged, no bound
-``backend_tx.frame_reset_sync``                      reset_sync            core_clk      2     6.327                 merged, no bound
-``backend_tx.frames_sync``                           gray pointer          core_clk      10    1.391      8.000      PASS
-``backend_tx.locked_sync``                           level                 core_clk      1     1.943      8.000      PASS
-``clocks.core_sync``                                 reset_sync            PLL lock      2     5.693                 no bound
-``clocks.core_sync``                                 reset_sync            usb_clk       2     2.492                 no bound
-``clocks.credit_sync``                               reset_sync            PLL lock      2     8.065                 no bound
-``clocks.credit_sync``                               reset_sync            usb_clk       2     3.498                 no bound
-``clocks.sdram_sync``                                reset_sync            PLL lock      2     5.014                 no bound
-``clocks.sdram_sync``                                reset_sync            usb_clk       2     2.186                 no bound
-``clocks.tx_left_sync``                              reset_sync            PLL lock      2     5.710                 no bound
-``clocks.tx_left_sync``                              reset_sync            usb_clk       2     2.299                 no bound
-``clocks.tx_right_sync``                             reset_sync            PLL lock      2     3.743                 no bound
-``clocks.tx_right_sync``                             reset_sync            usb_clk       2     2.342                 no bound
-``clocks.usb_power_sync``                            reset_sync            PLL lock      2     4.404                 no bound
-``clocks.usb_sync``                                  reset_sync            PLL lock      2     5.011                 no bound
-``credit.count_sync``                                held data             credit_rx_clk 40    1.699      40.000     PASS
-``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.405      8.000      PASS
-``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      2     3.718                 no bound
-``credit.count_sync.request_sync``                   handshake request     credit_rx_clk 1     1.204      8.000      PASS
-``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk 2     1.857                 no bound
-``credit.locked_sync``                               level                 credit_rx_clk 1     1.302      8.000      PASS
-``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      2     3.682                 merged, no bound
-``link_a_rx.fc_crossing``                            held data             port_a_rx_clk 16    1.621      40.000     PASS
-``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.254      8.000      PASS
-``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk 1     1.400      8.000      PASS
-``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk 2     1.461                 no bound
-``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.708      8.000      PASS
+``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   10    1.689      8.000      PASS
+``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   2     1.421                 merged, no bound
+``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      10    1.422      8.000      PASS
+``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      2     2.215                 merged, no bound
+``backend_tx.frame_reset_sync``                      reset_sync            core_clk      2     3.263                 merged, no bound
+``backend_tx.frames_sync``                           gray pointer          core_clk      10    1.437      8.000      PASS
+``backend_tx.locked_sync``                           level                 core_clk      1     1.662      8.000      PASS
+``clocks.core_sync``                                 reset_sync            PLL lock      2     7.430                 no bound
+``clocks.core_sync``                                 reset_sync            usb_clk       2     3.995                 no bound
+``clocks.credit_sync``                               reset_sync            PLL lock      2     8.535                 no bound
+``clocks.credit_sync``                               reset_sync            usb_clk       2     2.546                 no bound
+``clocks.sdram_sync``                                reset_sync            PLL lock      2     5.175                 no bound
+``clocks.sdram_sync``                                reset_sync            usb_clk       2     2.080                 no bound
+``clocks.tx_left_sync``                              reset_sync            PLL lock      2     7.294                 no bound
+``clocks.tx_left_sync``                              reset_sync            usb_clk       2     4.217                 no bound
+``clocks.tx_right_sync``                             reset_sync            PLL lock      2     5.304                 no bound
+``clocks.tx_right_sync``                             reset_sync            usb_clk       2     2.453                 no bound
+``clocks.usb_power_sync``                            reset_sync            PLL lock      2     5.355                 no bound
+``clocks.usb_sync``                                  reset_sync            PLL lock      2     4.758                 no bound
+``credit.count_sync``                                held data             credit_rx_clk 40    1.823      40.000     PASS
+``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.496      8.000      PASS
+``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      2     1.877                 no bound
+``credit.count_sync.request_sync``                   handshake request     credit_rx_clk 1     1.460      8.000      PASS
+``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk 2     2.339                 no bound
+``credit.locked_sync``                               level                 credit_rx_clk 1     1.496      8.000      PASS
+``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      2     3.111                 merged, no bound
+``link_a_rx.fc_crossing``                            held data             port_a_rx_clk 16    1.604      40.000     PASS
+``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.202      8.000      PASS
+``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk 1     1.215      8.000      PASS
+``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk 2     1.910                 no bound
+``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.611      8.000      PASS
 ``link_a_rx.fifo_ram``                               FIFO storage          port_a_rx_clk 0                           read behind its pointer
-``link_a_rx.link_reset_sync``                        reset_sync            core_clk      4     4.681                 no bound
-``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk 10    1.483      8.000      PASS
-``link_a_rx.soft_reset_sync``                        level                 usb_clk       1     1.243      16.667     PASS
-``link_a_rx.status_sync``                            level                 port_a_rx_clk 4     1.544      8.000      PASS
-``link_a_rx.stop_sync``                              level                 core_clk      1     1.622      8.000      PASS
-``link_a_tx.control_sync``                           level                 core_clk      2     2.599      8.000      PASS
-``link_a_tx.counts_crossing``                        held data             core_clk      32    1.686      16.000     PASS
-``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   1     1.393      8.000      PASS
-``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.256      8.000      PASS
-``link_a_tx.flush_done_sync``                        level                 tx_left_clk   1     1.205      8.000      PASS
-``link_a_tx.state_sync``                             level                 port_a_rx_clk 2     1.230      8.000      PASS
+``link_a_rx.link_reset_sync``                        reset_sync            core_clk      4     3.235                 no bound
+``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk 10    1.210      8.000      PASS
+``link_a_rx.soft_reset_sync``                        level                 usb_clk       1     1.474      16.667     PASS
+``link_a_rx.status_sync``                            level                 port_a_rx_clk 4     1.409      8.000      PASS
+``link_a_rx.stop_sync``                              level                 core_clk      1     1.438      8.000      PASS
+``link_a_tx.control_sync``                           level                 core_clk      2     2.003      8.000      PASS
+``link_a_tx.counts_crossing``                        held data             core_clk      32    1.912      16.000     PASS
+``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   1     1.198      8.000      PASS
+``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.224      8.000      PASS
+``link_a_tx.flush_done_sync``                        level                 tx_left_clk   1     1.197      8.000      PASS
+``link_a_tx.state_sync``                             level                 port_a_rx_clk 2     1.228      8.000      PASS
 ``link_a_tx.tlp_fifo``                               FIFO storage          core_clk      0                           read behind its pointer
-``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   5     1.322      8.000      PASS
-``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.478      8.000      PASS
-``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      2     3.964                 merged, no bound
-``link_b_rx.fc_crossing``                            held data             port_b_rx_clk 16    1.460      40.000     PASS
-``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.457      8.000      PASS
-``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk 1     1.484      8.000      PASS
-``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk 2     0.972                 no bound
-``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.661      8.000      PASS
+``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   5     1.411      8.000      PASS
+``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.409      8.000      PASS
+``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      2     4.170                 merged, no bound
+``link_b_rx.fc_crossing``                            held data             port_b_rx_clk 16    1.976      40.000     PASS
+``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.522      8.000      PASS
+``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk 1     1.653      8.000      PASS
+``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk 2     1.946                 no bound
+``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.614      8.000      PASS
 ``link_b_rx.fifo_ram``                               FIFO storage          port_b_rx_clk 0                           read behind its pointer
-``link_b_rx.link_reset_sync``                        reset_sync            core_clk      4     4.489                 no bound
-``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk 10    1.414      8.000      PASS
-``link_b_rx.soft_reset_sync``                        level                 usb_clk       1     1.062      16.667     PASS
-``link_b_rx.status_sync``                            level                 port_b_rx_clk 4     1.414      8.000      PASS
-``link_b_rx.stop_sync``                              level                 core_clk      1     1.256      8.000      PASS
-``link_b_tx.control_sync``                           level                 core_clk      2     2.469      8.000      PASS
-``link_b_tx.counts_crossing``                        held data             core_clk      32    1.874      16.000     PASS
-``link_b_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_right_clk  1     1.201      8.000      PASS
-``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  2     1.116                 merged, no bound
-``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.224      8.000      PASS
-``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      2     3.444                 merged, no bound
+``link_b_rx.link_reset_sync``                        reset_sync            core_clk      4     4.687                 no bound
+``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk 10    1.419      8.000      PASS
+``link_b_rx.soft_reset_sync``                        level                 usb_clk       1     1.991      16.667     PASS
+``link_b_rx.status_sync``                            level                 port_b_rx_clk 4     1.512      8.000      PASS
+``link_b_rx.stop_sync``                              level                 core_clk      1     1.819      8.000      PASS
+``link_b_tx.control_sync``                           level                 core_clk      2     2.983      8.000      PASS
+``link_b_tx.counts_crossing``                        held data             core_clk      32    1.933      16.000     PASS
+``link_b_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_right_clk  1     1.198      8.000      PASS
+``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  2     1.124                 merged, no bound
+``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.065      8.000      PASS
+``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      2     5.195                 merged, no bound
 ``link_b_tx.flush_done_sync``                        level                 tx_right_clk  1     1.201      8.000      PASS
-``link_b_tx.link_reset_sync``                        reset_sync            core_clk      2     3.006                 no bound
-``link_b_tx.state_sync``                             level                 port_b_rx_clk 2     1.305      8.000      PASS
+``link_b_tx.link_reset_sync``                        reset_sync            core_clk      2     6.482                 no bound
+``link_b_tx.state_sync``                             level                 port_b_rx_clk 2     1.209      8.000      PASS
 ``link_b_tx.tlp_fifo``                               FIFO storage          core_clk      0                           read behind its pointer
-``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  5     1.257      8.000      PASS
-``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.541      8.000      PASS
-``trace.core_in_sdram``                              reset_sync            core_clk      2     1.893                 no bound
-``trace.initialised_in_usb``                         level                 sdram_clk     1     1.428      10.000     PASS
+``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  5     1.246      8.000      PASS
+``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.218      8.000      PASS
+``trace.initialised_in_usb``                         level                 sdram_clk     1     1.440      10.000     PASS
 ``trace.readout_fifo``                               FIFO storage          sdram_clk     0                           read behind its pointer
-``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       10    1.501      10.000     PASS
-``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       4     2.356                 merged, no bound
-``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     10    1.663      10.000     PASS
-``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     4     2.569                 no bound
+``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       10    1.619      10.000     PASS
+``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       4     2.818                 merged, no bound
+``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     10    1.620      10.000     PASS
+``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     4     2.594                 no bound
 ``trace.record_fifo``                                FIFO storage          core_clk      0                           read behind its pointer
-``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     5     1.620      10.000     PASS
-``trace.record_fifo.read_reset_sync``                reset_sync            sdram_clk     4     2.767                 no bound
-``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      5     1.615      10.000     PASS
-``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      4     2.405                 merged, no bound
-``trace.request_sync``                               held data             usb_clk       38    1.704      20.000     PASS
-``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     1     1.226      10.000     PASS
-``trace.request_sync.request_sync``                  handshake request     usb_clk       1     1.058      10.000     PASS
-``trace.sdram_in_core``                              reset_sync            sdram_clk     2     2.112                 merged, no bound
-``trace.sdram_in_usb``                               reset_sync            sdram_clk     2     1.666                 merged, no bound
-``trace.status_sync``                                held data             sdram_clk     103   1.861      40.000     PASS
-``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.209      10.000     PASS
-``trace.status_sync.request_sync``                   handshake request     sdram_clk     1     1.224      10.000     PASS
-``trace.usb_in_sdram``                               reset_sync            usb_clk       2     1.861                 no bound
-``usb.request_crossing``                             held data             usb_clk       49    1.707      40.000     PASS
-``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      1     1.454      16.667     PASS
-``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      2     1.878                 merged, no bound
-``usb.request_crossing.request_sync``                handshake request     usb_clk       1     1.454      16.667     PASS
-``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       2     1.380                 no bound
-``usb.reset_status_sync``                            level                 core_clk      1     1.546      16.667     PASS
-``usb.reset_status_sync``                            level                 credit_rx_clk 1     2.574      8.000      PASS
-``usb.reset_status_sync``                            level                 port_a_rx_clk 1     2.132      8.000      PASS
-``usb.reset_status_sync``                            level                 port_b_rx_clk 1     2.167      8.000      PASS
-``usb.reset_status_sync``                            level                 sdram_clk     1     2.022      10.000     PASS
-``usb.reset_status_sync``                            level                 tx_left_clk   1     1.902      8.000      PASS
-``usb.reset_status_sync``                            level                 tx_right_clk  1     1.693      8.000      PASS
-``usb.response_crossing``                            held data             core_clk      34    1.624      33.333     PASS
-``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       1     1.254      16.667     PASS
-``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       2     2.147                 no bound
-``usb.response_crossing.request_sync``               handshake request     core_clk      1     1.062      16.667     PASS
+``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     5     1.264      10.000     PASS
+``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      5     1.620      10.000     PASS
+``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      2     3.685                 no bound
+``trace.request_sync``                               held data             usb_clk       38    1.599      20.000     PASS
+``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     1     1.413      10.000     PASS
+``trace.request_sync.request_sync``                  handshake request     usb_clk       1     1.818      10.000     PASS
+``trace.sdram_in_core``                              reset_sync            sdram_clk     2     1.148                 merged, no bound
+``trace.sdram_in_usb``                               reset_sync            sdram_clk     2     1.452                 merged, no bound
+``trace.status_sync``                                held data             sdram_clk     103   1.579      40.000     PASS
+``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.257      10.000     PASS
+``trace.status_sync.destination_reset_sync``         reset_sync            core_clk      4     4.623                 no bound
+``trace.status_sync.request_sync``                   handshake request     sdram_clk     1     1.254      10.000     PASS
+``trace.usb_in_sdram``                               reset_sync            usb_clk       2     1.889                 no bound
+``usb.request_crossing``                             held data             usb_clk       49    2.159      40.000     PASS
+``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      1     1.257      16.667     PASS
+``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      2     4.757                 merged, no bound
+``usb.request_crossing.request_sync``                handshake request     usb_clk       1     1.257      16.667     PASS
+``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       2     1.419                 no bound
+``usb.reset_status_sync``                            level                 core_clk      1     4.284      16.667     PASS
+``usb.reset_status_sync``                            level                 credit_rx_clk 1     1.396      8.000      PASS
+``usb.reset_status_sync``                            level                 port_a_rx_clk 1     3.135      8.000      PASS
+``usb.reset_status_sync``                            level                 port_b_rx_clk 1     3.379      8.000      PASS
+``usb.reset_status_sync``                            level                 sdram_clk     1     1.736      10.000     PASS
+``usb.reset_status_sync``                            level                 tx_left_clk   1     2.412      8.000      PASS
+``usb.reset_status_sync``                            level                 tx_right_clk  1     2.187      8.000      PASS
+``usb.response_crossing``                            held data             core_clk      34    1.819      33.333     PASS
+``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       1     1.250      16.667     PASS
+``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       2     2.118                 no bound
+``usb.response_crossing.request_sync``               handshake request     core_clk      1     1.406      16.667     PASS
 ==================================================== ===================== ============= ===== ========== ========== =======================
 
 .. routed table end
@@ -1049,12 +1049,11 @@ Routed first stage                                                   Clock      
                                                                                    ``link_b_tx.tlp_fifo.write_reset_sync``
 ``trace.request_sync.source_reset_sync.stages_TRELLIS_FF_Q``         sdram_clk     ``trace.readout_fifo.read_reset_sync``,
                                                                                    ``trace.request_sync.source_reset_sync``
-``trace.record_fifo.write_reset_sync.stages_TRELLIS_FF_Q``           sdram_clk     ``trace.record_fifo.write_reset_sync``,
-                                                                                   ``trace.status_sync.destination_reset_sync``
+``trace.sdram_in_core.stages_TRELLIS_FF_Q``                          core_clk      ``trace.record_fifo.read_reset_sync``,
+                                                                                   ``trace.sdram_in_core``,
+                                                                                   ``trace.status_sync.source_reset_sync``
 ``trace.sdram_in_usb.stages_TRELLIS_FF_Q``                           usb_clk       ``trace.request_sync.destination_reset_sync``,
                                                                                    ``trace.sdram_in_usb``
-``trace.sdram_in_core.stages_TRELLIS_FF_Q``                          core_clk      ``trace.sdram_in_core``,
-                                                                                   ``trace.status_sync.source_reset_sync``
 ``usb.response_crossing.source_reset_sync.stages_TRELLIS_FF_Q``      usb_clk       ``usb.request_crossing.destination_reset_sync``,
                                                                                    ``usb.response_crossing.source_reset_sync``
 ==================================================================== ============= =====================================================
@@ -1111,7 +1110,17 @@ Other levels, resets                1 M/s, an assumed bound far above the rate o
 
 Each bit of a gray pointer is counted at the pointer's full rate, although
 only one bit changes per step. A class's MTBF combines the failure rates of
-all its first flops. ``make mtbf`` needs a routed seed, like
+all its first flops. The route script counts every LUT on a path as one LUT
+delay of the report, a carry input as none, and follows at most 16 cells, and
+it stops at a LUT RAM write port, whose read side is timed apart. The paths
+of the two-flop classes are single routes, so only the registered outputs
+depend on that count.
+
+The output register of the frame FIFO (``output_valid`` in ``tx_left_clk``)
+is not counted. It samples the core reset that clears the FIFO's read side,
+but the frame path reset that clears the register itself asserts with every
+core reset, so it never acts on what it sampled. Its routed resolution time is
+1.39 ns, the shortest of all the flops that the script follows. ``make mtbf`` needs a routed seed, like
 ``make cdc-routed``, fails when a class falls below 100 years at the assumed
 figures, and checks that a first stage planted with a route of almost a whole
 period fails. ``scripts/mtbf.py ... --doc doc/clocking.rst --update-doc``
@@ -1119,7 +1128,27 @@ writes the table below, which is generated and must not be edited by hand.
 
 .. mtbf table start
 
+The figures below come from seed 1 of the routed design of ``1c05132``, with the flop, setup and LUT figures of its report (0.395, 0.287 and 0.355 ns).
+
+=============================================== ===== ========================================== =========== ============= ======== ===================== ==============
+Class                                           Flops Worst instance                             Clock (MHz) Changes (M/s) t_r (ns) MTBF of class (years) Tau limit (ps)
+=============================================== ===== ========================================== =========== ============= ======== ===================== ==============
+Two-flop level                                  32    ``link_b_tx.state_sync``                   125         1.00          6.11     2.2e+40               165
+Gray pointer                                    120   ``link_a_rx.fetch_pointer_sync``           125         31.25         6.40     2.5e+41               153
+Handshake request and acknowledge               18    ``link_b_rx.fc_crossing.acknowledge_sync`` 125         17.86         6.79     1.4e+45               173
+One flop sampling another domain's reset change 9     ``ready_held``                             50          1.00          3.49     1.2e+18               100
+Reset synchronizer release                      31    ``link_b_rx.domain_reset_sync``            125         1.00          5.88     2.8e+38               159
+All classes                                     210                                                                                 1.2e+18
+=============================================== ===== ========================================== =========== ============= ======== ===================== ==============
+
 .. mtbf table end
+
+Every class stays above 10^18 years at the assumed figures. The weakest is a
+registered ready (``ready_held`` in ``core_clk``) whose slowest path runs
+through 14 cells into the drain's trace events and leaves 3.49 ns. Its class keeps 100
+years for any ``tau`` up to 100 ps, twice the assumed figure, and the
+two-flop classes keep it up to between 153 and 173 ps. The rates of the
+resets and event levels are bounds, so the true figures are higher still.
 
 Timing exceptions
 -----------------
@@ -1140,34 +1169,34 @@ ends in a listed crossing. Their delays matter only through the bounds above.
 ============= ============= ======== =================================================================
 From          To            Max (ns) Ends in
 ============= ============= ======== =================================================================
-core_clk      credit_rx_clk 3.72     ``credit.count_sync.destination_reset_sync`` (reset_sync)
-core_clk      port_a_rx_clk 4.51     ``link_a_rx.link_reset_sync`` (reset_sync)
-core_clk      port_b_rx_clk 4.31     ``link_b_rx.link_reset_sync`` (reset_sync)
-core_clk      sdram_clk     2.23     ``trace.record_fifo.write_reset_sync`` (reset_sync)
-core_clk      tx_left_clk   6.15     ``backend_tx.frame_reset_sync`` (reset_sync)
-core_clk      tx_right_clk  3.44     ``link_b_tx.counts_crossing.source_reset_sync`` (reset_sync)
-core_clk      unclocked     5.30     ``link_a_rx.divider.divider``, outside this check
-core_clk      usb_clk       1.88     ``usb.request_crossing.destination_reset_sync`` (reset_sync)
-credit_rx_clk core_clk      1.86     ``credit.count_sync.source_reset_sync`` (reset_sync)
-credit_rx_clk usb_clk       2.29     ``usb.reset_status_sync`` (level)
-port_a_rx_clk core_clk      1.46     ``link_a_rx.fc_crossing.source_reset_sync`` (reset_sync)
+core_clk      credit_rx_clk 1.88     ``credit.count_sync.destination_reset_sync`` (reset_sync)
+core_clk      port_a_rx_clk 3.11     ``link_a_rx.domain_reset_sync`` (reset_sync)
+core_clk      port_b_rx_clk 4.51     ``link_b_rx.link_reset_sync`` (reset_sync)
+core_clk      sdram_clk     4.45     ``trace.status_sync.destination_reset_sync`` (reset_sync)
+core_clk      tx_left_clk   3.09     ``backend_tx.frame_reset_sync`` (reset_sync)
+core_clk      tx_right_clk  6.31     ``link_b_tx.link_reset_sync`` (reset_sync)
+core_clk      unclocked     4.82     ``link_b_rx.divider.divider``, outside this check
+core_clk      usb_clk       4.76     ``usb.request_crossing.destination_reset_sync`` (reset_sync)
+credit_rx_clk core_clk      2.34     ``credit.count_sync.source_reset_sync`` (reset_sync)
+credit_rx_clk usb_clk       1.11     ``usb.reset_status_sync`` (level)
+port_a_rx_clk core_clk      1.91     ``link_a_rx.fc_crossing.source_reset_sync`` (reset_sync)
 port_a_rx_clk tx_left_clk   0.94     ``link_a_tx.state_sync`` (level)
-port_a_rx_clk usb_clk       1.85     ``usb.reset_status_sync`` (level)
-port_b_rx_clk core_clk      1.20     ``link_b_rx.fc_crossing.request_sync`` (handshake request)
-port_b_rx_clk tx_right_clk  1.02     ``link_b_tx.state_sync`` (level)
-port_b_rx_clk usb_clk       1.88     ``usb.reset_status_sync`` (level)
-sdram_clk     core_clk      2.59     ``trace.record_fifo.read_reset_sync`` (reset_sync)
-sdram_clk     usb_clk       2.39     ``trace.readout_fifo.write_reset_sync`` (reset_sync)
-tx_left_clk   core_clk      1.71     ``backend_tx.frame_fifo.read_reset_sync`` (reset_sync)
-tx_left_clk   usb_clk       1.62     ``usb.reset_status_sync`` (level)
+port_a_rx_clk usb_clk       2.85     ``usb.reset_status_sync`` (level)
+port_b_rx_clk core_clk      1.95     ``link_b_rx.fc_crossing.source_reset_sync`` (reset_sync)
+port_b_rx_clk tx_right_clk  0.92     ``link_b_tx.state_sync`` (level)
+port_b_rx_clk usb_clk       3.09     ``usb.reset_status_sync`` (level)
+sdram_clk     core_clk      1.29     ``trace.status_sync`` (held data)
+sdram_clk     usb_clk       2.42     ``trace.readout_fifo.write_reset_sync`` (reset_sync)
+tx_left_clk   core_clk      1.42     ``backend_tx.frame_fifo.read_reset_sync`` (reset_sync)
+tx_left_clk   usb_clk       2.13     ``usb.reset_status_sync`` (level)
 tx_right_clk  core_clk      1.12     ``link_b_tx.counts_crossing.destination_reset_sync`` (reset_sync)
-tx_right_clk  usb_clk       1.41     ``usb.reset_status_sync`` (level)
-usb_clk       core_clk      2.32     ``clocks.core_sync`` (reset_sync)
-usb_clk       credit_rx_clk 3.32     ``clocks.credit_sync`` (reset_sync)
-usb_clk       sdram_clk     2.18     ``trace.readout_fifo.read_reset_sync`` (reset_sync)
-usb_clk       tx_left_clk   2.12     ``clocks.tx_left_sync`` (reset_sync)
-usb_clk       tx_right_clk  2.17     ``clocks.tx_right_sync`` (reset_sync)
-usb_clk       unclocked     2.69     ``usb_data[2]$tr_io``, outside this check
+tx_right_clk  usb_clk       1.90     ``usb.reset_status_sync`` (level)
+usb_clk       core_clk      3.82     ``clocks.core_sync`` (reset_sync)
+usb_clk       credit_rx_clk 2.37     ``clocks.credit_sync`` (reset_sync)
+usb_clk       sdram_clk     2.64     ``trace.readout_fifo.read_reset_sync`` (reset_sync)
+usb_clk       tx_left_clk   4.04     ``clocks.tx_left_sync`` (reset_sync)
+usb_clk       tx_right_clk  2.28     ``clocks.tx_right_sync`` (reset_sync)
+usb_clk       unclocked     2.56     ``usb_data[4]$tr_io``, outside this check
 ============= ============= ======== =================================================================
 
 .. clock pair table end

@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -13,12 +14,6 @@ import sys
 ASSUMED_TAU_NS = 0.050
 ASSUMED_T0_S = 1.0e-9
 TARGET_YEARS = 100.0
-
-# Figures used without a routed design, also assumed
-ASSUMED_CLOCK_TO_OUT_NS = 0.40
-ASSUMED_ROUTE_NS = 2.00
-ASSUMED_SETUP_NS = 0.30
-ASSUMED_LUT_NS = 0.36
 
 SECONDS_PER_YEAR = 3.156e7
 
@@ -37,6 +32,11 @@ INSTANCE_RATES = [
 ]
 EVENT_RATE = 1.0
 
+# The frame FIFO's read side is reset by every core reset, so its output
+# register is cleared whenever the write side's reset reaches it and never
+# acts on a change that it sampled.
+CLEARED_WITH_SOURCE = [("output_valid", "tx_left_clk")]
+
 CLASSES = [
     ("level", "Two-flop level"),
     ("gray", "Gray pointer"),
@@ -45,10 +45,32 @@ CLASSES = [
     ("reset release", "Reset synchronizer release"),
 ]
 
-# registered outputs and reset levels that sample a reset change of another domain
-RESET_CHANGE = re.compile(r"(ready_register\.ready_held|output_register\.output_valid|capture_registered\.capture_held"
-                          r"|frame_reset_level_sync\.first|sdram_up_level\.first|usb_up_level\.first)")
-FIRST_STAGE = re.compile(r"^(.*)\.first(\[\d+\])?(_TRELLIS.*)?$")
+# Registered outputs that sample a reset change of another domain, found by
+# the source line of their process because synthesis renames them, and the
+# two-flop levels that take a reset as data
+RESET_CHANGE_SOURCES = [
+    ("rtl/lib/async_fifo.sv", "ready_held <=", "ready_held"),
+    ("rtl/lib/async_fifo.sv", "output_valid <=", "output_valid"),
+    ("rtl/lib/sync_handshake.sv", "capture_held <=", "capture_held"),
+]
+RESET_LEVEL = re.compile(r"^(.*(frame_reset_level_sync|sdram_up_level|usb_up_level))\.first(\[\d+\])?$")
+FIRST_STAGE = re.compile(r"^(.*)\.first(\[\d+\])?$")
+CELL_SUFFIX = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def process_lines():
+    """Give the file and line of the process that holds each registered output."""
+    found = {}
+    for path, marker, label in RESET_CHANGE_SOURCES:
+        with open(os.path.join(ROOT, path), encoding="utf-8") as handle:
+            lines = handle.read().split("\n")
+        hits = [index for index, line in enumerate(lines) if marker in line]
+        if not hits:
+            raise CheckError(f"no '{marker}' in {path}")
+        start = max(index for index in range(hits[0]) if "always_ff" in lines[index])
+        found[f"{path}:{start + 1}."] = label
+    return found
 
 
 class CheckError(Exception):
@@ -73,24 +95,36 @@ def load_domains(crossings):
 def domain_of(net, clock_of_net, mhz):
     if net is None:
         return None
-    if net in clock_of_net:
-        return clock_of_net[net]
-    for name in mhz:
-        if name in net:
-            return name
-    base = re.sub(r"(\$glbnet|_DCC.*|\$.*)$", "", net)
-    return clock_of_net.get(base)
+    # nextpnr names a global clock net after the net that it buffers
+    base = re.sub(r"^\$glbnet\$", "", net)
+    if base in clock_of_net:
+        return clock_of_net[base]
+    return base if base in mhz else None
 
 
-def classify(cell, net, kinds):
-    """Give the class and instance of a first flop, or None for a flop that is no synchronizer stage."""
-    for name in (cell, net):
-        if RESET_CHANGE.search(name):
-            return "reset change", RESET_CHANGE.search(name).group(1)
-    for name in (net, cell):
-        if ".stages" in name:
-            return "reset release", name.split(".stages")[0]
-    for name in (net, cell):
+def classify(flop, kinds, processes):
+    """Give the class and instance of a first flop, or None for any other flop.
+
+    A synchronizer's first stage is loaded, without an enable, straight from
+    a flop of another clock, and a reset synchronizer's first stage loads a
+    constant. The names only tell which instance a flop belongs to."""
+    for prefix, label in processes.items():
+        if flop["source"].startswith(prefix):
+            return "reset change", label
+    names = (flop["net"], CELL_SUFFIX.sub("", flop["cell"]))
+    for name in names:
+        match = RESET_LEVEL.match(name)
+        if match:
+            return "reset change", match.group(1)
+    wrapper = flop["source"].split(":")[0]
+    if wrapper == "rtl/lib/reset_sync.sv":
+        if flop["data_driver_type"] == "TRELLIS_FF":
+            return None
+        return "reset release", names[0].split(".stages")[0]
+    if wrapper != "rtl/lib/sync_level.sv" or flop["data_driver_type"] != "TRELLIS_FF" or flop["enabled"] \
+       or flop["data_driver_clock"] == flop["clock"]:
+        return None
+    for name in names:
         match = FIRST_STAGE.match(name)
         if match is None:
             continue
@@ -102,7 +136,7 @@ def classify(cell, net, kinds):
             return "gray", instance
         if "level" in kind:
             return "level", instance
-    return None
+    raise CheckError(f"first stage {flop['cell']} matches no listed crossing")
 
 
 def data_rate(klass, instance, ends, mhz):
@@ -156,20 +190,29 @@ def evaluate(flops, crossings, figures):
     """Give one row per class, each with its flops' worst case and combined MTBF."""
     clock_of_net, mhz, kinds, ends = load_domains(crossings)
     clock_to_out, setup, lut = figures
+    processes = process_lines()
     rows = {key: [] for key, _ in CLASSES}
     for flop in flops:
-        found = classify(flop["cell"], flop["net"], kinds)
+        found = classify(flop, kinds, processes)
         if found is None:
             continue
         klass, instance = found
         domain = domain_of(flop["clock"], clock_of_net, mhz)
         if domain is None:
             raise CheckError(f"clock net {flop['clock']} of {flop['cell']} is no planned domain")
+        if (instance, domain) in CLEARED_WITH_SOURCE:
+            print(f"mtbf: {flop['cell']} ({instance} in {domain}) not counted, cleared with the reset that it samples")
+            continue
         rate, reason = data_rate(klass, instance, ends, mhz)
         resolution = 1000.0 / mhz[domain] - (clock_to_out + flop["route"] + flop["logic"] * lut + setup)
         rows[klass].append({"instance": instance, "domain": domain, "clock": mhz[domain], "rate": rate,
                             "reason": reason, "resolution": resolution, "cell": flop["cell"],
                             "mtbf": mtbf_seconds(resolution, ASSUMED_TAU_NS, ASSUMED_T0_S, mhz[domain], rate)})
+    # every listed synchronizer must have a routed first stage
+    seen = {entry["instance"] for entries in rows.values() for entry in entries}
+    for instance, kind in sorted(kinds.items()):
+        if kind & {"level", "gray pointer", "handshake request", "handshake acknowledge"} and instance not in seen:
+            raise CheckError(f"no routed first stage for {instance}")
     result = []
     for key, title in CLASSES:
         entries = rows[key]
@@ -240,6 +283,7 @@ def main():
     parser.add_argument("--report", help="nextpnr report.json of the same run")
     parser.add_argument("--routed", help="routed.json of the same run")
     parser.add_argument("--seed", default="1", help="seed named in the table's source line")
+    parser.add_argument("--commit", default="", help="text after the design in the source line, such as ' of ``1c05132``'")
     parser.add_argument("--doc", help="document with the mtbf table markers")
     parser.add_argument("--update-doc", action="store_true")
     parser.add_argument("--plant", action="store_true", help="also check that a slow first stage fails")
@@ -281,8 +325,9 @@ def main():
         # Give one gray pointer's first stage a route of a whole period.
         planted = [dict(flop) for flop in flops]
         clock_of_net, mhz, kinds, _ = load_domains(crossings)
+        processes = process_lines()
         for flop in planted:
-            found = classify(flop["cell"], flop["net"], kinds)
+            found = classify(flop, kinds, processes)
             if found is not None and found[0] == "gray":
                 domain = domain_of(flop["clock"], clock_of_net, mhz)
                 flop["route"] = 1000.0 / mhz[domain] - figures[0] - figures[1] - 0.2
@@ -294,7 +339,7 @@ def main():
             status = 1
 
     if arguments.update_doc and arguments.doc:
-        source = (f"seed {arguments.seed} of the routed design, with the flop, setup and LUT figures of its report "
+        source = (f"seed {arguments.seed} of the routed design{arguments.commit}, with the flop, setup and LUT figures of its report "
                   f"({figures[0]:.3f}, {figures[1]:.3f} and {figures[2]:.3f} ns)")
         update_doc(arguments.doc, render(result, source))
         print(f"mtbf: table written to {arguments.doc}")
