@@ -158,4 +158,4 @@ Findings
      - A FIFO or handshake side is cleared by another domain's reset through a reset synchronizer, which asserts at any point of the consumer's clock. At a back-end, transmit, credit or SDRAM reset, flops that sample the same output can take different values of it: the drain's skid buffer can then duplicate or drop a beat of every later frame, a cut frame's tail can enter the frame FIFO without its start, an acknowledgement count can be taken in part, and a trace record can be stored as a mix of two entries.
      - high
      - Every output that a consumer samples across such a reset comes from a register of the consumer's clock that the crossing's reset does not clear (a registered FIFO ready, a FIFO output register, a registered handshake capture), and a reset read as data passes a two-flop synchronizer.
-     - ``make cdc`` reset-domain table in the clocking plan: 9 boundaries marked as hazards on the unfixed design, none after the fix, and the planted fault ``frame-ready-unregistered``. ``unit-backend`` skid count assertion. No simulation shows the race itself.
+     - ``make cdc`` reset-domain table in the clocking plan: 9 boundaries marked as hazards on the unfixed design, none after the fix, and the planted fault ``frame-ready-unregistered``. ``unit-backend`` skid count assertion. ``unit-host-link-registered-outputs`` shows the one word or one clock that each register keeps, which the specification states, and ``make mtbf`` gives the MTBF of the single flops that sample the reset. No simulation shows the race itself.

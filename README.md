@@ -54,11 +54,11 @@ real device, package and constraints, and checks that every planted bug in
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`) |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays, routed SDRAM and USB I/O budgets, the bitstream, the four-state run and the netlist smoke test |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays and synchronizer MTBF, routed SDRAM and USB I/O budgets, the bitstream, the four-state run and the netlist smoke test |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module |
 | `make coverage` | RTL line coverage of the top-level testbench |
-| `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
+| `make cdc-routed`, `make mtbf`, `make budget-routed SEED=n` | clock-crossing delays, the synchronizer MTBF per class, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
 | `make reset-probe-faults`, `make context-sgl-planted` | planted faults for the domain-reset probes and for the SGL walker's checks, outside CI |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
@@ -93,7 +93,7 @@ of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
 | Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 54.17 to 58.90 MHz (50), `sdram_clk` 135.85 to 142.29 (100), `usb_clk` 112.57 to 124.27 (60), the five 125 MHz clocks 130.74 to 169.66; 49,927 LUT4 (59.7%), 53 DP16KD on seed 1 | `make pnr-seeds`, `runs/19-release`, commit `1c05132` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
 | SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay and the USB write decision path within the budget's figures, on 70 pins | `make budget-routed`, seed 1 of `1c05132`, `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on seed 1; 55 reset-domain boundaries listed, none left a hazard | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on seed 1 of `1c05132`; 55 reset-domain boundaries listed, none a hazard or left unshown; synchronizer MTBF above 10^18 years per class at assumed flop figures | `make cdc`, `make cdc-routed`, `make mtbf`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings`, `runs/20-reset-domain-rows-and-mtbf` |
 | Line coverage of the RTL by the testbench at least 90% | 91.5% of the 2,201 measured RTL lines (CI list) | `make coverage`, commit `5a85961` |
 | Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, commit `5a85961` |
 | Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of `5a85961` (230 us simulated in 30 s); `smoke_a` and `smoke_both` passed on earlier netlists; 7 planted netlist faults caught | `make netlist-smoke`, `runs/17-netlist-smoke` |
@@ -137,15 +137,22 @@ These are the known issues, each with its reason. Work may land with them.
    ring, because the ring holds 4,194,304 records. The core restart's ring
    comparison matches the records before the last start record in order
    only, because events in flight at the reset are lost uncounted.
-8. Reset-domain crossings (`doc/clocking.rst`): four boundaries are marked
-   "Not shown" (the receivers' `state_up`, the transmitters' restart flags
-   and the transmit multiplexers), because their sequences were not followed
-   to the end. The registered FIFO and handshake outputs depart from the
-   specification's reset rule by one word or one clock: a word accepted in
-   the clock in which the other side's reset arrives is lost, and a trace
-   record already in the record FIFO's output register survives a core
-   reset. Each fix leaves one flop sampling the reset's change, and no MTBF
-   was computed. No simulation shows these races.
+8. Reset-domain crossings (`doc/clocking.rst`): no boundary is marked "No"
+   or "Not shown", and five are tolerated only because of where the resets
+   come from. The races that the rows describe cannot be shown in
+   simulation, because the simulated reset synchronizers assert between
+   clock edges, so the receiver-flag and restart-flag rows rest on reading
+   the RTL and on `host_link_tx_tb` driving the transmitter with every
+   sequence that the race can leave. The registered FIFO and handshake
+   outputs still keep one word or one clock at the other side's reset, as
+   the specification's "Resets" section now states for each instance and
+   `registered_outputs_tb` shows. The synchronizer MTBF rests on an assumed
+   `tau` of 50 ps and `T0` of 1 ns, because no ECP5 figures are published,
+   and on assumed bounds for the rates of resets and event levels. A
+   receive clock that returns in the few core clocks before its link reset
+   can still let one training block carry 0xF while the receiver is going
+   down, so the bridge may count one link loss more than `LINK_LOSS_A` or
+   `LINK_LOSS_B`. No case exercises that window.
 9. Out of context, `host_link_tx` times at 165.6 MHz on its 125 MHz transmit
    clock against the 167 MHz aimed at (175.8 MHz before the reset-domain
    fixes, `runs/18-reset-domain-crossings`), and `port_engine` at 64.16 MHz
