@@ -143,14 +143,16 @@ transmitter reset belongs to a TLP that the link loss discards anyway, and
 ``tb/README.md`` lets a command sent before a link loss end with SC 0x22 or
 success while its end-of-run checks still need every tag and credit back
 (``reset_tx_left``, ``reset_tx_right``). A frame beat lost there is replayed,
-and the flash model checks every frame byte for byte. The trace comparison in ``tb/tb_trace_usb.svh``
-counts a record as handed over when the capture's ready takes it, so a record
-taken at an SDRAM reset is among those dropped from the expectations at the
-cut. After a core restart it matches the records before the last start record
-in order only, and the record that survives in the output register is an
-event seen before the restart and lands ahead of the new start record. No
-check of ``reset_credit_rx`` depends on the last credit message before the
-reset, whose fields are cumulative.
+and the flash model checks every frame byte for byte. The trace comparison
+in ``tb/tb_trace_usb.svh`` counts a record as handed over when the capture's
+ready takes it, so a record taken at an SDRAM reset is among those dropped
+from the expectations at the cut. After a core restart it matches the records
+before the last start record in order only, and the record that survives in
+the output register is an event seen before the restart and lands ahead of
+the new start record. The credit probe of ``reset_credit_rx`` checks the
+first message after the lock, not the last one before the reset, and the
+fields of that late message are cumulative, so the drain's counts stay
+right.
 
 The ``SOFT_RESET`` bits are ``usb_clk`` levels that enter each domain through
 the asynchronous input of its ``reset_sync``. Bits 1 and 2 do not reset a
