@@ -1085,8 +1085,8 @@ clock-to-output, setup and LUT figures of the same run's report and
 subtracts the sum from the period.
 
 Lattice publishes no ``tau`` or ``T0`` for the ECP5, and none is given in the
-documents available to this project. The table uses assumed figures typical
-of 40 nm flops, ``tau`` = 50 ps and ``T0`` = 1 ns. The MTBF is inversely
+documents available to this project. The table uses the assumed figures
+``tau`` = 50 ps and ``T0`` = 1 ns. The MTBF is inversely
 proportional to ``T0``, so a ``T0`` ten times larger divides every figure by
 ten. ``tau`` sits in the exponent, so an error there matters far more, and the
 last column gives the ``tau`` at which the class as a whole falls to 100
