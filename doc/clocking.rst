@@ -1084,13 +1084,13 @@ routed design in nextpnr, and ``scripts/mtbf.py`` adds the largest flop
 clock-to-output, setup and LUT figures of the same run's report and
 subtracts the sum from the period.
 
-Lattice publishes no ``tau`` or ``T0`` for the ECP5, and none is given in the
-documents available to this project. The table uses the assumed figures
-``tau`` = 50 ps and ``T0`` = 1 ns. The MTBF is inversely
-proportional to ``T0``, so a ``T0`` ten times larger divides every figure by
-ten. ``tau`` sits in the exponent, so an error there matters far more, and the
-last column gives the ``tau`` at which the class as a whole falls to 100
-years. The other figures have a margin of that size over the assumed 50 ps.
+No ``tau`` or ``T0`` for the ECP5 is given in the documents available to
+this project, so the table uses the assumed figures ``tau`` = 50 ps and
+``T0`` = 1 ns. The MTBF is inversely proportional to ``T0``, so a ``T0`` ten
+times larger divides every figure by ten. ``tau`` sits in the exponent, so an
+error there matters far more. At twice the assumed ``tau`` a resolution time
+of 6 ns gives e^60 instead of e^120, about 10^26 times less. The last column
+gives the ``tau`` at which the class as a whole falls to 100 years.
 
 The rates of change come from the specification and are the largest that
 the traffic can reach:

@@ -8,9 +8,9 @@ import os
 import re
 import sys
 
-# Assumed flop figures. Lattice publishes no resolution constant or window
-# for the ECP5, so the table also gives how far tau may grow before a class
-# misses the target.
+# Assumed flop figures. No resolution constant or window is given for the
+# ECP5, so the table also gives how far tau may grow before a class misses
+# the target.
 ASSUMED_TAU_NS = 0.050
 ASSUMED_T0_S = 1.0e-9
 TARGET_YEARS = 100.0
