@@ -149,7 +149,7 @@ These are the known issues, each with its reason. Work may land with them.
    outputs still keep one word or one clock at the other side's reset, as
    the specification's "Resets" section now states for each instance and
    `registered_outputs_tb` shows. The synchronizer MTBF rests on an assumed
-   `tau` of 50 ps and `T0` of 1 ns, because no ECP5 figures are published,
+   `tau` of 50 ps and `T0` of 1 ns, because the documents used here give no ECP5 figures,
    and on assumed bounds for the rates of resets and event levels. A
    receive clock that returns in the few core clocks before its link reset
    can still let one training block carry 0xF while the receiver is going
