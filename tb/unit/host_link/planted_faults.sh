@@ -1,16 +1,19 @@
-#!/bin/sh
+#!/bin/bash
 # Planted faults in the host link units
 
 set -u
 
 build=${PLANT_BUILD:-build/link2/unit/planted}
+jobs=${PLANT_JOBS:-4}
 flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps \
        -Itb/unit/common"
 common="rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv tb/unit/host_link/ecp5_stand_ins.sv"
-passed=0
-failed=0
+rm -rf "$build/results"
+mkdir -p "$build/results"
 
-# Edit one source in a copy of the tree, run the unit test on it and look for the expected line.
+# Edit one source in a copy of the tree, run the unit test on it and look for
+# the expected line. Up to $jobs faults run at once, each printing its lines
+# when it ends.
 # plant <name> <source> <sed expression> <testbench top> <expected line>
 plant() {
   case $4 in
@@ -18,14 +21,15 @@ plant() {
     host_link_tx_tb) unit=rtl/link/host_link_tx.sv ;;
     *)               unit= ;;
   esac
-  if python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
-       --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
-                $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
-       --run "build/obj/simulation" --expect "$5"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  (
+    python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
+      --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
+               $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
+      --run "build/obj/simulation" --expect "$5" > "$build/results/$1.log" 2>&1
+    echo $? > "$build/results/$1.status"
+    cat "$build/results/$1.log"
+  ) &
 }
 
 plant whole_tlp_publish rtl/link/host_link_rx.sv \
@@ -131,5 +135,18 @@ plant capture_valid_unregistered rtl/lib/sync_handshake.sv \
   's/else                   destination_valid <= capture_held;/else                   destination_valid <= capture;/' \
   registered_outputs_tb 'FAIL: registered handshake: the word'
 
+# Count a fault whose run left no status as missed.
+wait
+passed=0
+failed=0
+for log in "$build"/results/*.log; do
+  name=$(basename "$log" .log)
+  if [ "$(cat "$build/results/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "planted fault $name: not caught or not run"
+  fi
+done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
