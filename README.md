@@ -94,8 +94,8 @@ of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 54.17 to 58.90 MHz (50), `sdram_clk` 135.85 to 142.29 (100), `usb_clk` 112.57 to 124.27 (60), the five 125 MHz clocks 130.74 to 169.66; 49,927 LUT4 (59.7%), 53 DP16KD on seed 1 | `make pnr-seeds`, `runs/19-release`, commit `1c05132` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
-| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay and the USB write decision path within the budget's figures, on 70 pins | `make budget-routed`, seed 1 of `1c05132`, `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on seed 1 of `1c05132`; 55 reset-domain boundaries listed, none a hazard or left unshown; synchronizer MTBF above 10^18 years per class at assumed flop figures | `make cdc`, `make cdc-routed`, `make mtbf`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings`, `runs/20-reset-domain-rows-and-mtbf` |
+| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay and the USB write decision path within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` on the release RTL and constraints, `runs/21-routed-checks-four-seeds`, `runs/10-routed-io-budgets` |
+| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/21-routed-checks-four-seeds`); 55 reset-domain boundaries listed, none a hazard or left unshown; synchronizer MTBF above 10^18 years per class at assumed flop figures | `make cdc`, `make cdc-routed`, `make mtbf`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings`, `runs/20-reset-domain-rows-and-mtbf` |
 | Line coverage of the RTL by the testbench at least 90% | 91.5% of the 2,201 measured RTL lines (CI list) | `make coverage`, commit `5a85961` |
 | Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, commit `5a85961` |
 | Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of `5a85961` (230 us simulated in 30 s); `smoke_a` and `smoke_both` passed on earlier netlists; 7 planted netlist faults caught | `make netlist-smoke`, `runs/17-netlist-smoke` |
@@ -122,7 +122,7 @@ These are the known issues, each with its reason. Work may land with them.
    register) is a pad-to-register path that nextpnr does not time. It is
    budgeted with allowances of 3.50 ns (worst delay plus setup) and 0.50 ns
    (least delay less hold), which `make budget-routed` checks on the routed
-   design (2.48 ns and 1.02 ns on seed 1 of `1c05132`).
+   design (at worst 2.89 ns and 0.84 ns, both on seed 3, `runs/21-routed-checks-four-seeds`).
 4. Planted bugs P01 and P09 are argued, not proved, to be equivalent. P01
    only moves a withdrawal by one clock. P09 writes index 3 of three-entry
    arrays, which is ignored, and Yosys gives the mutant the same cell counts;
