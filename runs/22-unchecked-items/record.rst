@@ -105,6 +105,12 @@ lines, and ``register_bus`` 35 of its 62 lines (56.5%), because it measures
 the top-level testbench alone. The unit bench's own build counts 72 lines in
 ``register_bus``, so the two figures are not of the same line set.
 
+After the merge of ``7a3cec9``, which changed no RTL and no file of these
+checks, ``make unit-context``, ``make unit-control``, ``reset_credit_rx``,
+``error_poison`` and ``abort_after_last_ack`` passed again, and ``make
+unit-control-trace-init`` failed as before. ``make unit`` passed in full
+before that merge.
+
 Not run: the other six faults of ``make reset-probe-faults``, ``make
 planted`` beyond P13 and P14, the rest of ``make ci`` (lint, synthesis,
 packing, crossing checks) and the rest of the full list.
