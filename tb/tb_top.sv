@@ -2,7 +2,10 @@
 
 `timescale 1ps/1ps
 
-module tb_top;
+module tb_top #(
+  // the design's own ring, or a small one given with -G by tb/run_tests.py
+  parameter int TRACE_RING_RECORDS = 4194304
+);
   import scoreboard_pkg::*;
 
   localparam longint POLL_PS = 16000;
@@ -49,7 +52,10 @@ module tb_top;
 `else
   localparam int SDRAM_POWER_UP_CLOCKS = 2000;
 
-  fetch_engine_top #(.SDRAM_POWER_UP_CLOCKS(SDRAM_POWER_UP_CLOCKS)) dut (
+  fetch_engine_top #(
+    .SDRAM_POWER_UP_CLOCKS (SDRAM_POWER_UP_CLOCKS),
+    .TRACE_RING_RECORDS    (TRACE_RING_RECORDS)
+  ) dut (
 `endif
     .osc_left, .osc_right,
     .port_a_rx_clock, .port_a_rx_data, .port_a_tx_clock, .port_a_tx_data,
@@ -310,6 +316,8 @@ module tb_top;
       "trace_readouts_during":  trace_readouts_during = number;
       "trace_readout_every_us": trace_readout_every_us = number;
       "expect_refreshes":       expect_refreshes = number;
+      "trace_ring_records":     trace_ring_records = number;
+      "expect_trace_wraps":     expect_trace_wraps = number;
       "domain_reset_duration_ns": reset_duration_ns = number;
       "flash_expected":         flash.initial_expected = number;
       "flash_restarts":         flash.initial_restarts = number;
@@ -407,6 +415,20 @@ module tb_top;
         if (value == "mixed") host.split = 0;
         else if (value == "64" || value == "128") host.split = number;
         else check(0, $sformatf("%s: split must be 64, 128 or mixed", where));
+        return;
+      end
+      "sgl_block_bytes": begin
+        longint smallest;
+        colon[0] = -1;
+        for (int i = 0; i < value.len(); i++) if (value.getc(i) == ":") colon[0] = i;
+        if (colon[0] < 1 || !parse_number(value.substr(0, colon[0] - 1), smallest) ||
+            !parse_number(value.substr(colon[0] + 1, value.len() - 1), number) || smallest < 4 ||
+            number < smallest || number > UNIT_BYTES || smallest % 4 != 0 || number % 4 != 0) begin
+          check(0, $sformatf("%s: sgl_block_bytes takes min:max, multiples of 4 from 4 to %0d", where, UNIT_BYTES));
+          return;
+        end
+        host.sgl_block_min = smallest;
+        host.sgl_block_max = number;
         return;
       end
       "expect_first_read": begin
@@ -1203,6 +1225,9 @@ module tb_top;
     int failed;
 
     read_case();
+    check(trace_ring_records == TRACE_RING_RECORDS,
+          $sformatf("the case needs a trace ring of %0d records, and this testbench was built with %0d",
+                    trace_ring_records, TRACE_RING_RECORDS));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     host.seed = seed;
@@ -1351,6 +1376,9 @@ module tb_top;
       if (use_port[port] && score.bridge_failures[port] > 0)
         $display("port %0d: %0d commands failed by the bridge after an engine restart", port,
                  score.bridge_failures[port]);
+    if (host.sgl)
+      $display("sgl: %0d data blocks of %0.1f bytes on average, %0d segments", host.sgl_blocks,
+               host.sgl_blocks > 0 ? real'(host.sgl_block_total) / host.sgl_blocks : 0.0, host.sgl_segments);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
     if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated > 0)

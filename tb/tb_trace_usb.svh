@@ -18,6 +18,8 @@
   localparam logic [15:0] REG_SDRAM_STATUS       = 16'h094;
 
   localparam int READOUT_CHUNK = 256;
+  // records that the writer can add at its peak while a register copy lags
+  localparam int COPY_LAG_RECORDS = 16;
 
   // case settings of this part
   bit          trace_readout = 1;
@@ -25,10 +27,17 @@
   longint      trace_readout_every_us = 100;
   int          expect_refreshes = 0;
   real         trace_max_mbps = 160.0;
+  longint      trace_ring_records = 4194304;
+  int          expect_trace_wraps = 0;
 
-  // ring contents read so far, and the events seen at the capture input
+  // ring contents read so far, by record number since the ring was last
+  // emptied, so that a record read after a wrap keeps its place
   logic [127:0] ring [$];
-  int           ring_read_to = 0;
+  longint       ring_read_to = 0;
+  longint       ring_count_mismatches = 0;
+  longint       ring_most_behind = 0;
+
+  // events seen at the capture input
   logic [129:0] trace_seen [$];
   logic [127:0] seen_port_a [$];
   logic [127:0] seen_port_b [$];
@@ -87,6 +96,12 @@
     end else begin
       core_was_running <= 1'b1;
       core_clocks <= core_clocks + 1;
+      if (dut.trace_records != 32'(longint'(dut.trace_wraps) * TRACE_RING_RECORDS + dut.trace_write_pointer)) begin
+        if (ring_count_mismatches == 0)
+          $display("[%0t ps] trace: TRACE_RECORDS %0d is not TRACE_WRAPS %0d x %0d + TRACE_WRITE_POINTER %0d", $time,
+                   dut.trace_records, dut.trace_wraps, TRACE_RING_RECORDS, dut.trace_write_pointer);
+        ring_count_mismatches++;
+      end
       if (dut.trace_enable)
         for (int source = 0; source < 2 * engine_pkg::PORT_TRACE_SOURCES + engine_pkg::BACKEND_TRACE_EVENTS; source++) begin
           event_entry = dut.trace_events[source];
@@ -142,27 +157,65 @@
   end
 `endif
 
+  // Give the records written since the ring was emptied, TRACE_WRAPS times
+  // the ring plus TRACE_WRITE_POINTER. TRACE_WRAPS is read on both sides of
+  // the pointer, because a wrap between two reads would put the pointer a
+  // whole ring off.
+  task automatic read_write_position(output longint position);
+    logic [31:0] wraps_before;
+    logic [31:0] pointer;
+    logic [31:0] wraps_after;
+    position = -1;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      usb_read(REG_TRACE_WRAPS, wraps_before);
+      usb_read(REG_TRACE_WRITE_POINTER, pointer);
+      usb_read(REG_TRACE_WRAPS, wraps_after);
+      if (wraps_before == wraps_after) begin
+        check(pointer < TRACE_RING_RECORDS, $sformatf("TRACE_WRITE_POINTER %0d is outside the ring of %0d records",
+                                                      pointer, TRACE_RING_RECORDS));
+        position = longint'(wraps_before) * TRACE_RING_RECORDS + pointer;
+        return;
+      end
+    end
+    check(0, "TRACE_WRAPS changed across each of 8 reads of TRACE_WRITE_POINTER");
+  endtask
+
   // Read the ring from where the last readout stopped up to the write pointer
   task automatic read_ring_to_pointer();
-    logic [31:0] pointer;
-    logic [31:0] wraps;
     logic [127:0] records [];
     logic [7:0] status;
+    longint position;
+    longint after;
     int count;
-    usb_read(REG_TRACE_WRITE_POINTER, pointer);
-    usb_read(REG_TRACE_WRAPS, wraps);
-    check(wraps == 0, $sformatf("TRACE_WRAPS %0d, the ring must not wrap in a testbench run", wraps));
-    while (ring_read_to < int'(pointer)) begin
-      count = int'(pointer) - ring_read_to;
+    read_write_position(position);
+    if (position < 0) return;
+    check(position - ring_read_to <= TRACE_RING_RECORDS,
+          $sformatf("the writer is at record %0d and the reader at %0d, so %0d records were overwritten unread",
+                    position, ring_read_to, position - ring_read_to - TRACE_RING_RECORDS));
+    if (position - ring_read_to > TRACE_RING_RECORDS) return;
+    while (ring_read_to < position) begin
+      count = int'(position - ring_read_to);
       if (count > READOUT_CHUNK) count = READOUT_CHUNK;
-      chip.trace_readout(24'(ring_read_to), count, records, status);
+      if (count > TRACE_RING_RECORDS / 4) count = TRACE_RING_RECORDS / 4;
+      chip.trace_readout(24'(ring_read_to % TRACE_RING_RECORDS), count, records, status);
       check(status == 8'h00, $sformatf("readout of %0d records at %0d answered status 0x%02h", count, ring_read_to,
                                        status));
       check(records.size() == count, $sformatf("readout of %0d records at %0d gave %0d", count, ring_read_to,
                                                records.size()));
       if (status != 8'h00 || records.size() != count) return;
+
+      // The records are those of this pass of the ring only if the writer,
+      // read after the readout and allowed the copy's lag, has not come
+      // round to the first of them again.
+      read_write_position(after);
+      check(after >= position && after + COPY_LAG_RECORDS <= ring_read_to + TRACE_RING_RECORDS,
+            $sformatf("the writer reached record %0d during a readout of records %0d to %0d, within %0d records of overwriting them",
+                      after, ring_read_to, ring_read_to + count - 1, COPY_LAG_RECORDS));
+      if (after < position || after + COPY_LAG_RECORDS > ring_read_to + TRACE_RING_RECORDS) return;
+      if (after - ring_read_to > ring_most_behind) ring_most_behind = after - ring_read_to;
       foreach (records[i]) ring.push_back(records[i]);
       ring_read_to += count;
+      position = after;
     end
   endtask
 
@@ -223,11 +276,46 @@
     return group == 0 ? seen_port_a[index] : group == 1 ? seen_port_b[index] : seen_backend[index];
   endfunction
 
+  // Read every record of a wrapped ring again, oldest first from the write
+  // pointer, and check that it holds exactly the last ring's worth of the
+  // records read while capture ran
+  task automatic read_whole_ring(input longint position);
+    logic [127:0] records [];
+    logic [7:0] status;
+    longint first;
+    int count;
+    int differ;
+    differ = 0;
+    first = position - TRACE_RING_RECORDS;
+    while (first < position) begin
+      count = int'(position - first);
+      if (count > READOUT_CHUNK) count = READOUT_CHUNK;
+      chip.trace_readout(24'(first % TRACE_RING_RECORDS), count, records, status);
+      check(status == 8'h00 && records.size() == count,
+            $sformatf("readout of %0d records at %0d answered status 0x%02h with %0d records", count,
+                      first % TRACE_RING_RECORDS, status, records.size()));
+      if (status != 8'h00 || records.size() != count) return;
+      foreach (records[i])
+        if (records[i] != ring[first + i]) begin
+          if (differ < 4)
+            $display("trace: ring index %0d holds %032h, record %0d read during capture was %032h",
+                     (first + i) % TRACE_RING_RECORDS, records[i], first + i, ring[first + i]);
+          differ++;
+        end
+      first += count;
+    end
+    check(differ == 0, $sformatf("%0d of the %0d records left in the wrapped ring differ from the last records read",
+                                 differ, TRACE_RING_RECORDS));
+    $display("trace: the whole ring read again from index %0d holds records %0d to %0d", position % TRACE_RING_RECORDS,
+             position - TRACE_RING_RECORDS, position - 1);
+  endtask
+
   // Compare the ring with the events seen
   task automatic check_trace();
     logic [31:0] records_register;
     logic [31:0] dropped_register;
-    logic [31:0] pointer;
+    logic [31:0] wraps;
+    longint      written;
     logic [31:0] sdram_status;
     logic [31:0] previous;
     int position [3];
@@ -251,11 +339,23 @@
       usb_read(REG_TRACE_RECORDS, records_register);
     end
     usb_read(REG_TRACE_DROPPED, dropped_register);
-    usb_read(REG_TRACE_WRITE_POINTER, pointer);
+    read_write_position(written);
+    usb_read(REG_TRACE_WRAPS, wraps);
     usb_read(REG_SDRAM_STATUS, sdram_status);
     check(sdram_status[0], "SDRAM_STATUS says the SDRAM is not initialised");
-    check(pointer == records_register, $sformatf("TRACE_WRITE_POINTER %0d differs from TRACE_RECORDS %0d", pointer,
-                                                 records_register));
+    check(32'(written) == records_register,
+          $sformatf("TRACE_WRAPS and TRACE_WRITE_POINTER give record %0d, TRACE_RECORDS is %0d", written,
+                    records_register));
+`ifndef NETLIST
+    check(ring_count_mismatches == 0,
+          $sformatf("in %0d core clocks TRACE_RECORDS was not TRACE_WRAPS times the ring plus TRACE_WRITE_POINTER",
+                    ring_count_mismatches));
+`endif
+    if (wraps > 0 || expect_trace_wraps > 0)
+      $display("trace: the ring of %0d records wrapped %0d times, %0d records overwritten, a readout's first record at most %0d behind the writer after it (limit %0d)",
+               TRACE_RING_RECORDS, wraps, written > TRACE_RING_RECORDS ? written - TRACE_RING_RECORDS : 0,
+               ring_most_behind, TRACE_RING_RECORDS - COPY_LAG_RECORDS);
+    check(wraps >= expect_trace_wraps, $sformatf("TRACE_WRAPS %0d, expected at least %0d", wraps, expect_trace_wraps));
     $display("trace: %0d records, %0d events dropped, %0d events seen, %0d SDRAM refreshes", records_register,
              dropped_register, trace_events_seen, sdram_status[31:16]);
     if (expect_refreshes > 0)
@@ -267,9 +367,9 @@
     if (trace_writes > 1) begin
       seconds = real'(trace_last_write_clock - trace_first_event_clock) * 20.0e-9;
       records_per_second = seconds > 0.0 ? real'(records_register) / seconds : 0.0;
-      $display("trace: %0d records handed to the ring, at least %0d core clocks apart, %0.3f M records/s (%0.1f MB/s) over %0.1f us, so the ring holds %0.2f s at this rate",
+      $display("trace: %0d records handed to the ring, at least %0d core clocks apart, %0.3f M records/s (%0.1f MB/s) over %0.1f us, so the ring holds %0.3g s at this rate",
                trace_writes, trace_min_write_spacing, records_per_second / 1.0e6, records_per_second * 16.0 / 1.0e6,
-               seconds * 1.0e6, records_per_second > 0.0 ? 4194304.0 / records_per_second : 0.0);
+               seconds * 1.0e6, records_per_second > 0.0 ? real'(TRACE_RING_RECORDS) / records_per_second : 0.0);
       check(trace_min_write_spacing >= 5, $sformatf("two records handed to the ring %0d core clocks apart, below 5",
                                                     trace_min_write_spacing));
       check(records_per_second * 16.0 / 1.0e6 <= trace_max_mbps,
@@ -289,6 +389,7 @@
       check(0, "trace ring is empty");
       return;
     end
+    if (written > TRACE_RING_RECORDS) read_whole_ring(written);
     check(ring[0][63:56] == engine_pkg::TRACE_STARTED, $sformatf("record 0 has code 0x%02h, not the start record",
                                                      ring[0][63:56]));
 

@@ -3,8 +3,10 @@
 module fetch_engine_top
   import engine_pkg::*;
 #(
-  // Lowered only by a testbench, to shorten the SDRAM power-up wait
-  parameter int SDRAM_POWER_UP_CLOCKS = 20000
+  // Lowered only by a testbench, to shorten the SDRAM power-up wait and to
+  // make the trace ring wrap within a short run
+  parameter int SDRAM_POWER_UP_CLOCKS = 20000,
+  parameter int TRACE_RING_RECORDS    = 4194304
 ) (
   input  logic        osc_left,
   input  logic        osc_right,
@@ -336,7 +338,8 @@ module fetch_engine_top
 
   trace_unit #(
     .SOURCES         (TRACE_SOURCES),
-    .POWER_UP_CLOCKS (SDRAM_POWER_UP_CLOCKS)
+    .POWER_UP_CLOCKS (SDRAM_POWER_UP_CLOCKS),
+    .RING_RECORDS    (TRACE_RING_RECORDS)
   ) trace (
     .core_clk              (core_clk),
     .core_reset            (core_reset),

@@ -1,6 +1,9 @@
 // Trace ring writer and readout reader
 
-module trace_ring (
+module trace_ring #(
+  // Lowered only by a testbench, to make the ring wrap within a short run
+  parameter int RING_RECORDS = 4194304
+) (
   input  logic         clock,
   input  logic         reset,
 
@@ -38,11 +41,19 @@ module trace_ring (
   localparam int STAGING_WORDS = 32;
   localparam int READER_STREAK = 4;
 
+  // The ring is a power of two of at least four records, so that an index
+  // wraps at its width and a burst of two records never reaches the old
+  // pointer.
+  localparam int RING_BITS = $clog2(RING_RECORDS);
+
+  if (RING_RECORDS < 4 || RING_RECORDS > 4194304 || RING_RECORDS != 2 ** RING_BITS)
+    $error("trace_ring: RING_RECORDS %0d is not a power of two from 4 to 4194304", RING_RECORDS);
+
   // writer pair buffer
   logic [255:0] pair_data;
   logic [1:0]   pair_filled;
   logic [20:0]  pair_burst;
-  logic [21:0]  fill_pointer;
+  logic [RING_BITS-1:0] fill_pointer;
   logic [6:0]   lone_count;
   logic         write_request;
   logic         write_accept;
@@ -73,7 +84,7 @@ module trace_ring (
         if (clear_record) begin
           pair_filled   <= {1'b0, store_record};
           pair_burst    <= '0;
-          fill_pointer  <= 22'(store_record);
+          fill_pointer  <= RING_BITS'(store_record);
           write_pointer <= '0;
           wraps         <= '0;
           records       <= '0;
@@ -82,7 +93,7 @@ module trace_ring (
             pair_data[127:0] <= record_data[127:0];
         end else if (store_record) begin
           pair_filled[fill_pointer[0]] <= 1'b1;
-          pair_burst                   <= fill_pointer[21:1];
+          pair_burst                   <= 21'(fill_pointer[RING_BITS-1:1]);
           fill_pointer                 <= fill_pointer + 1'b1;
           if (fill_pointer[0])
             pair_data[255:128] <= record_data[127:0];
@@ -95,9 +106,9 @@ module trace_ring (
       if (write_accept) begin
         pair_filled   <= '0;
         lone_count    <= '0;
-        write_pointer <= fill_pointer;
+        write_pointer <= 22'(fill_pointer);
         records       <= records + 32'(pair_filled[0]) + 32'(pair_filled[1]);
-        if (fill_pointer < write_pointer)
+        if (22'(fill_pointer) < write_pointer)
           wraps <= wraps + 1'b1;
       end
     end
@@ -105,7 +116,7 @@ module trace_ring (
 
   // readout reader
   logic        reading;
-  logic [21:0] read_record;
+  logic [RING_BITS-1:0] read_record;
   logic [15:0] read_left;
   logic [5:0]  reserved;
   logic        read_request;
@@ -147,10 +158,10 @@ module trace_ring (
         read_left <= '0;
       end else if (readout_start && !reading) begin
         reading     <= readout_count != 0;
-        read_record <= readout_first;
+        read_record <= readout_first[RING_BITS-1:0];
         read_left   <= readout_count;
       end else if (read_accept) begin
-        read_record <= read_record + 22'(read_taken);
+        read_record <= read_record + RING_BITS'(read_taken);
         read_left   <= read_left - 16'(read_taken);
         if (read_left == 16'(read_taken))
           reading <= 1'b0;
@@ -254,7 +265,7 @@ module trace_ring (
 
   assign access_valid       = reader_selected ? read_request : write_request;
   assign access_write       = !reader_selected;
-  assign access_burst       = reader_selected ? read_record[21:1] : pair_burst;
+  assign access_burst       = reader_selected ? 21'(read_record[RING_BITS-1:1]) : pair_burst;
   assign access_data        = pair_data;
   assign access_word_enable = {{4{pair_filled[1]}}, {4{pair_filled[0]}}};
   assign write_accept       = access_valid && access_ready && !reader_selected;

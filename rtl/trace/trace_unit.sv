@@ -4,7 +4,8 @@ module trace_unit
   import engine_pkg::*;
 #(
   parameter int SOURCES         = 3,
-  parameter int POWER_UP_CLOCKS = 20000
+  parameter int POWER_UP_CLOCKS = 20000,
+  parameter int RING_RECORDS    = 4194304
 ) (
   input  logic                       core_clk,
   input  logic                       core_reset,
@@ -167,7 +168,9 @@ module trace_unit
   logic         io_write_drive;
   logic [31:0]  io_read_data;
 
-  trace_ring ring (
+  trace_ring #(
+    .RING_RECORDS (RING_RECORDS)
+  ) ring (
     .clock              (sdram_clk),
     .reset              (sdram_reset),
     .record_valid       (record_valid),

@@ -26,6 +26,8 @@ module host_memory;
   bit          sgl                = 0;
   bit          sgl_cycle          = 0;
   int          sgl_late_tail_ns   = 0;
+  int          sgl_block_min      = 0;
+  int          sgl_block_max      = 0;
   longint      timeout_ns         = 64000;
   bit          directed_prp1_valid = 0;
   longint unsigned directed_prp1  = 0;
@@ -46,6 +48,9 @@ module host_memory;
   int     poisoned, bad_status, dropped, late, oversized, duplicated;
   int     chain_reads [2];
   int     bad_chains;
+  int     sgl_blocks;
+  longint sgl_block_total;
+  int     sgl_segments;
   int     first_read_seen [2];
 
   // failures
@@ -334,7 +339,8 @@ module host_memory;
       return;
     end
 
-    // cut the data into blocks of random shape
+    // Cut the data into blocks of random shape, or of the case's sizes
+    // without a limit on their number.
     data_byte = 0;
     while (data_byte < total) begin
       case ($urandom_range(3, 0))
@@ -343,8 +349,11 @@ module host_memory;
         2: limit = 4096;
         default: limit = total;
       endcase
-      bytes = 4 * $urandom_range(limit / 4, 1);
-      if (bytes > total - data_byte || block_bytes.size() == 47) bytes = total - data_byte;
+      if (sgl_block_max > 0)
+        bytes = 4 * $urandom_range(sgl_block_max / 4, sgl_block_min / 4);
+      else
+        bytes = 4 * $urandom_range(limit / 4, 1);
+      if (bytes > total - data_byte || (sgl_block_max == 0 && block_bytes.size() == 47)) bytes = total - data_byte;
       offset = 4 * $urandom_range(1023, 0);
       page = allocate_pages(key, (offset + bytes + 64 + PAGE_BYTES - 1) / PAGE_BYTES);
       place_data(key, page * PAGE_BYTES + offset, data_byte / 4, bytes / 4, block_bytes.size());
@@ -352,6 +361,8 @@ module host_memory;
       block_bytes.push_back(bytes);
       data_byte += bytes;
     end
+    sgl_blocks += block_bytes.size();
+    sgl_block_total += total;
 
     // Add a 4-byte block beyond the command's length in a last segment of its
     // own, whose fetch is answered late, so the command fails on SGL length
@@ -397,6 +408,7 @@ module host_memory;
     // share the blocks out over a chain of segments
     segments = $urandom_range(block_bytes.size() < 15 ? block_bytes.size() : 15, 1);
     if (mask[SC_SGL_LENGTH] && bad_kind < 0 && segments < 2) segments = 2;
+    sgl_segments += segments;
     for (int s = 0, b = 0; s < segments; s++) begin
       segment_first.push_back(b);
       if (s == segments - 1) segment_blocks.push_back(block_bytes.size() - b);
