@@ -513,6 +513,15 @@ records, because it must never fall behind the capture. Once the reader has
 the controller it keeps it for up to four bursts, so a readout turns the data
 bus around at most once every four bursts.
 
+The parameter ``RING_RECORDS`` of ``trace_ring`` sets the size of the ring.
+``fetch_engine_top`` passes its ``TRACE_RING_RECORDS`` to it through
+``trace_unit``, and the design keeps the default of 4,194,304 records, the
+whole SDRAM. A testbench may set a smaller power of two, at least 4, so that
+capture wraps the ring within a short run. The write pointer and the
+reader's record then wrap at that size, a readout's first record is taken
+modulo the ring, and the ring sits at the lowest SDRAM addresses. Any other
+value stops the elaboration.
+
 ``sdram_controller`` takes one burst request at a time into a register of
 its own, with ``access_ready`` a flop. The request is ``access_valid``,
 ``access_write``, ``access_burst[20:0]`` (word address bits 23:3),

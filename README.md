@@ -81,13 +81,13 @@ of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
 |---|---|---|
 | 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.6 MB/s, port B 433.3 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/19-release`, commit `5a85961` |
 | 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (337.8 and 343.8) | `full_both_640`, `runs/19-release`, commit `5a85961` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (38) and every entry of `tests/full.list` (16) | CI list and full list at commit `5a85961` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (38) and every entry of `tests/full.list` (16), and the three entries added to the full list since (`trace_ring_wrap`, `full_a_sgl_48`, `full_a_sgl_32`) | CI list and full list at commit `5a85961`, the three new entries at `f90c99c` |
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
 | A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, commit `5a85961` |
 | Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe | CI list and full list at `5a85961` |
 | PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `5a85961`; `unit-context` walker with 512-entry pages |
-| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `unit-trace`, `unit-control` |
+| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `f90c99c`), `unit-trace`, `unit-control` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 54.17 to 58.90 MHz (50), `sdram_clk` 135.85 to 142.29 (100), `usb_clk` 112.57 to 124.27 (60), the five 125 MHz clocks 130.74 to 169.66; 49,927 LUT4 (59.7%), 53 DP16KD on seed 1 | `make pnr-seeds`, `runs/19-release`, commit `1c05132` |
@@ -130,13 +130,25 @@ These are the known issues, each with its reason. Work may land with them.
 5. With 64-byte completions the port's raw rate gives exactly 400 MB/s and no
    margin. The stated rate assumes 128-byte completions.
 6. A long SGL segment full of zero-length data blocks is walked at four
-   clocks a descriptor with no bound other than its length, and SGL lists
-   whose blocks average below about 48 bytes cannot reach 400 MB/s
-   (estimated, not measured).
-7. The trace ring's wrap is tested only by a readout across the end of the
-   ring, because the ring holds 4,194,304 records. The core restart's ring
-   comparison matches the records before the last start record in order
-   only, because events in flight at the reset are lost uncounted.
+   clocks a descriptor with no bound other than its length. SGL lists of
+   small data blocks stay far below 400 MB/s on one port: 184.6 MB/s with
+   blocks of 47.8 bytes on average (`full_a_sgl_48`) and 147.4 MB/s with
+   31.9 bytes (`full_a_sgl_32`), measured at commit `f90c99c`
+   (`runs/20-sgl-small-blocks-and-ring-wrap`). Reads issue about once every
+   10 to 12 core clocks there, with at most 11 reads in flight, so neither
+   tags nor credit set the limit. Where in the engine the reads are held
+   up was not traced, and the block size at which 400 MB/s is reached was
+   not measured.
+7. The trace ring's wrap is tested at the top level with a ring of 256
+   records (`trace_ring_wrap`, full list only, because it needs a second
+   build of the testbench), not with the design's 4,194,304 records. The
+   specification does not say how a reader tells that the writer has come
+   round to the records of a readout in progress. The testbench uses a rule
+   of its own (`tb/README.md`, Trace ring wrap). No case of the lists lets
+   the writer lap a reader or puts a drop marker in a wrapped ring. The core
+   restart's ring comparison matches the records before the last start
+   record in order only, because events in flight at the reset are lost
+   uncounted.
 8. Reset-domain crossings (`doc/clocking.rst`): four boundaries are marked
    "Not shown" (the receivers' `state_up`, the transmitters' restart flags
    and the transmit multiplexers), because their sequences were not followed

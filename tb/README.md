@@ -13,7 +13,10 @@ The ECP5 I/O and clock cells are replaced by the models in `tb/cells`.
 ## Running
 
 You run the cases with the runner, which builds the Verilator model once into
-`build/tb/obj` and runs up to six cases in parallel:
+`build/tb/obj` and runs up to six cases in parallel. A case with
+`trace_ring_records` other than the design's 4,194,304 needs a model built
+with that ring, which the runner builds into `build/tb/obj_ring<n>` (log
+`build/tb/build_ring<n>.log`) when one of its cases asks for it:
 
 ```
 python3 tb/run_tests.py --list tests/ci.list
@@ -84,6 +87,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `duplicate_piece_rate` | 0 | share of split data reads with one piece sent twice while another piece of the read is held back until after the copy |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
+| `sgl_block_bytes` | | `min:max`, every SGL data block has a length drawn evenly from this range in doublewords (the last block of a command is cut to fit), with no limit on the blocks of a command |
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
@@ -110,6 +114,8 @@ comment. An unknown key or a value that does not parse fails the run.
 | `trace_readout` | 1 | 1 reads the whole trace ring over USB at the end of the run and compares it with the events, 0 checks only the trace registers and the writer rate |
 | `trace_readouts_during` | 0 | readouts of the new part of the ring while the traffic runs |
 | `trace_readout_every_us` | 100 | time between those readouts |
+| `trace_ring_records` | 4194304 | records of the trace ring, see Trace ring wrap |
+| `expect_trace_wraps` | 0 | fewest ring wraps that `TRACE_WRAPS` must count at the end |
 | `expect_refreshes` | | fewest SDRAM refreshes that `SDRAM_STATUS` must count at the end |
 | `flash_expected` | random | the number that the flash side expects before the first restart frame |
 | `flash_restarts` | random | the flash side's restart count before the first restart frame |
@@ -309,7 +315,10 @@ left, so a 4 MB command with PRP1 at a doubleword offset needs three list
 pages. A bad chain pointer has some of its bits 11:0 set. The model keeps
 every data word of a live command, so long commands need a small `window`. An
 SGL command has up to 48 data blocks of random doubleword-aligned length and
-address, spread over up to 15 segments. A command's memory is freed when its
+address, spread over up to 15 segments. With `sgl_block_bytes` every block
+length is drawn from the case's range and a command has as many blocks as
+its length needs, still over up to 15 segments. The run prints the blocks
+and their average length. A command's memory is freed when its
 status arrives.
 
 The model fails the run on any MRd that breaks these rules:
@@ -437,8 +446,11 @@ the ring up to the write pointer in readouts of 256 records, and checks:
 * each drop marker's total equals the sum of the markers so far,
 * the events not recorded equal the markers' total and `TRACE_DROPPED`, and
   the event records plus `TRACE_DROPPED` equal the events seen,
-* `TRACE_RECORDS` equals the write pointer and the records read, and
-  `TRACE_WRAPS` is 0.
+* `TRACE_WRAPS` times the ring plus `TRACE_WRITE_POINTER` equals
+  `TRACE_RECORDS` and the records read, at the end over USB and in every
+  core clock on the register copies (`dut.trace_wraps`,
+  `dut.trace_write_pointer`, `dut.trace_records`),
+* `TRACE_WRAPS` is at least `expect_trace_wraps`.
 
 The events are also checked against the models: the command-ended events of
 each port equal the status entries of the scoreboard and its link-down events
@@ -461,6 +473,36 @@ restart, the command-ended events may exceed the status entries by up to the
 commands that the bridges failed, because a status posted just before the
 reset can be lost with the status queue, and the link-down events exclude
 the losses that the bridges saw during the restart.
+
+## Trace ring wrap
+
+The testbench numbers the records from the start of the ring, so that record
+`i` lies at ring index `i mod n` for a ring of `n` records. It reads the
+write position as `TRACE_WRAPS` times `n` plus `TRACE_WRITE_POINTER`, and
+reads `TRACE_WRAPS` again after the pointer, repeating all three reads until
+both values of `TRACE_WRAPS` agree, because a wrap between two reads would
+put the pointer a whole ring off. Each readout takes at most 256 records and
+at most a quarter of the ring, from where the last one stopped up to that
+position. The specification does not say how a reader tells that the writer
+has come round to the records of a readout, so the testbench uses this rule.
+A readout that starts at record `i` is whole when the write position read
+after it, plus 16 records, is at most `i + n`. The 16 records cover what the
+writer adds at its peak (one record every five core clocks) during the 1 us
+by which the register copies may lag the ring. A readout that breaks the
+rule, or a writer more than `n` records ahead of the reader, fails the run.
+When capture has stopped after a wrap, the testbench reads the whole ring
+again from the write pointer, oldest record first, and checks that it holds
+exactly the last `n` records read during the run, so the `TRACE_RECORDS`
+less `n` older records are the ones overwritten.
+
+The design's ring is far too large to wrap in a simulation, so a case with
+`trace_ring_records` runs the top level with a smaller ring, through the
+`TRACE_RING_RECORDS` parameter of `tb_top` and `fetch_engine_top`, and the
+testbench fails the run when the case and the built model disagree. The
+case `trace_ring_wrap` (full list) uses a ring of 256 records and
+readouts every 5 us while both ports run, and asks for at least 10 wraps.
+It is not in the CI list, because it needs a second build of the model,
+which takes about three minutes, and runs for about five.
 
 When the capture sees the `sdram_clk` domain go down
 (`dut.trace.sdram_up_seen` falls), the ring is empty afterwards and records
@@ -547,6 +589,19 @@ The full-rate runs give these figures:
 | `full_b_400` | 200 | 895 | 433.8 MB/s | 400 MB/s | 8.5 ms | 625 s |
 | `full_both_640` | 400 | 1753 | 672.6 MB/s (349.5 and 323.0) | 640 MB/s | 10.7 ms | 994 s |
 | `full_mixed` | 400 | 965 | 643.6 MB/s, no target | | 6.1 ms | 501 s |
+
+The small-block SGL cases measure a rate without a target. At commit
+`f90c99c`, two cases at a time on a loaded machine, they gave:
+
+| Case | Units | Data blocks (average) | Reads (descriptor) | Most reads in flight | Throughput | Span | Wall |
+|---|---|---|---|---|---|---|---|
+| `full_a_sgl_48` | 93 | 7,972 (47.8 bytes) | 8,639 (538) | 11 | 184.6 MB/s | 2.06 ms | 257 s |
+| `full_a_sgl_32` | 100 | 12,850 (31.9 bytes) | 13,693 (704) | 11 | 147.4 MB/s | 2.78 ms | 335 s |
+
+`trace_ring_wrap` wrapped its ring of 256 records 12 times (3,205 records,
+2,949 of them overwritten) with both ports at 669 MB/s, and took 281 s. A
+readout's first record was at most 40 records behind the writer, against the
+limit of 240.
 
 In `full_mixed`, 106 poisoned or bad-status completions and 34 late ones,
 bad pointers and three link losses ended 137 commands with an error status
@@ -660,9 +715,10 @@ drains faster than the bridge writes), and passes only if the readout is
 whole and reaches 40 MB/s from the request to the last byte at the host. It
 is part of `make unit`.
 
-The ring holds 4,194,304 records and `trace_unit` has no parameter to make
-it smaller, so no test fills it. Only the readout's wrap from the last
-record to record 0 is tested, from words loaded into the model.
+The unit test keeps the design's ring of 4,194,304 records, so there only
+the readout's wrap from the last record to record 0 is tested, from words
+loaded into the model. The ring is filled and wrapped at the top level by
+`trace_ring_wrap`, see Trace ring wrap.
 `tb/unit/trace/plant.sh` plants one fault each in copies of the trace
 capture, SDRAM controller, register bus and USB bridge, and passes only if
 the named check of each test fails.
