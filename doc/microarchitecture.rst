@@ -520,7 +520,8 @@ whole SDRAM. A testbench may set a smaller power of two, at least 4, so that
 capture wraps the ring within a short run. The write pointer and the
 reader's record then wrap at that size, a readout's first record is taken
 modulo the ring, and the ring sits at the lowest SDRAM addresses. Any other
-value stops the elaboration.
+value is an elaboration error, which Verilator reports only as a warning
+under ``-Wno-fatal``, so the testbench runner refuses it as well.
 
 ``sdram_controller`` takes one burst request at a time into a register of
 its own, with ``access_ready`` a flop. The request is ``access_valid``,

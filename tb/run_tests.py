@@ -77,9 +77,11 @@ def ring_records(case):
         for number, line in enumerate(source, 1):
             found = RING_KEY.match(line.split("#", 1)[0])
             if found:
-                if not found.group(1).isdigit():
-                    raise SystemExit(f"{case} line {number}: trace_ring_records '{found.group(1)}' is not a number")
-                return int(found.group(1))
+                records = int(found.group(1)) if found.group(1).isdigit() else 0
+                if records < 4 or records > RING_RECORDS or records & (records - 1):
+                    raise SystemExit(f"{case} line {number}: trace_ring_records '{found.group(1)}' is not a power"
+                                     f" of two from 4 to {RING_RECORDS}")
+                return records
     return RING_RECORDS
 
 

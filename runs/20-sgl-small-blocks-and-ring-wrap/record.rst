@@ -61,6 +61,14 @@ the case:
   ``TRACE_RECORDS 256 is not TRACE_WRAPS 0 x 256 + TRACE_WRITE_POINTER 0``,
   and the run failed with ``the writer reached record 15 during a readout of
   records 234 to 251, within 16 records of overwriting them`` (32 s).
+* The reader's record index kept at 22 bits, so that a readout runs on past
+  the end of the ring: ``125 of the 256 records left in the wrapped ring
+  differ from the last records read`` and ``record 256 (000...0) is no event
+  seen in order on port a`` (305 s).
+* Readouts every 400 us instead of 5 us: ``the writer is at record 724 and
+  the reader at 0, so 468 records were overwritten unread`` (74 s).
+* The case run on the model built with the design's ring: ``the case needs a
+  trace ring of 256 records, and this testbench was built with 4194304``.
 
 SGL small blocks
 ----------------
@@ -85,8 +93,17 @@ the outbound MRd stream (16 or 20 bytes a read with its token) used about
 75 and 89 of its 125 MB/s. The limit therefore lies in how fast the engine issues reads of
 one small block each, which this run did not trace further.
 
-Not run
--------
+Other checks
+------------
 
-``make ci``, the rest of the full list, coverage, place and route and the
-netlist smoke test were not run on this commit.
+After the merge of main (``2e278a0``, whose merged changes touch only the
+runner's job limits, the planted-bug script and the README), the CI list
+passed 38 of 38 on two processes (1,617 s of wall time), on a model built
+from the same RTL and testbench sources. ``make lint`` (no warning in the
+changed files), ``make cdc`` (tables current, 9 of 9 planted faults
+caught), ``make unit-trace`` (23 of 23), ``make unit-control`` (40 of 40),
+``make pins-check``, ``make budget-check`` and ``make pack`` passed, and
+Icarus compiles the four-state testbench. ``make ci`` as one target, the
+planted bugs, the other unit tests, the rest of the full list, coverage,
+the four-state run, place and route and the netlist smoke test were not
+run.
