@@ -50,6 +50,10 @@ With 48 commands a port it passed::
   throughput: port a 336.7 MB/s, port b 332.5 MB/s, total 669.2 MB/s over 1995.4 us
   PASS trace_ring_wrap seed 61
 
+With ``--seed 62`` it passed again, with 13 wraps (3,331 records) and a
+readout's first record at most 39 records behind the writer. No other seed
+was run.
+
 The specification does not say how a reader tells that the writer has come
 round to the records of a readout. The testbench's rule, with the copy's lag
 of up to 1 us, is in ``tb/README.md`` under Trace ring wrap.
