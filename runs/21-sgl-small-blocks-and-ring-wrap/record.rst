@@ -104,10 +104,13 @@ After the merge of main (``2e278a0``, whose merged changes touch only the
 runner's job limits, the planted-bug script and the README), the CI list
 passed 38 of 38 on two processes (1,617 s of wall time), on a model built
 from the same RTL and testbench sources. ``make lint`` (no warning in the
-changed files), ``make cdc`` (tables current, 9 of 9 planted faults
-caught), ``make unit-trace`` (23 of 23), ``make unit-control`` (40 of 40),
-``make pins-check``, ``make budget-check`` and ``make pack`` passed, and
-Icarus compiles the four-state testbench. ``make ci`` as one target, the
-planted bugs, the other unit tests, the rest of the full list, coverage,
-the four-state run, place and route and the netlist smoke test were not
-run.
+changed files), ``make cdc`` (tables current, 9 of 9 planted faults caught),
+``make unit-trace`` (23 of 23), ``make unit-control`` (40 of 40), ``make
+pins-check``, ``make budget-check`` and ``make pack`` passed, and Icarus
+compiles the four-state testbench. The second merge of main (``62cfcb3``)
+brought no RTL or top-level testbench change. After it both models were
+built again from the merged tree, ``make cdc`` (9 of 9 planted faults
+caught) and ``make lint`` passed again, and so did ``trace_ring_wrap``,
+``trace_readout_live`` and ``smoke_a``. ``make ci`` as one target, the
+planted bugs, the other unit tests, the rest of the full list, coverage, the
+four-state run, place and route and the netlist smoke test were not run.
