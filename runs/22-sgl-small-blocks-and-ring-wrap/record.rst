@@ -111,6 +111,7 @@ compiles the four-state testbench. The second merge of main (``62cfcb3``)
 brought no RTL or top-level testbench change. After it both models were
 built again from the merged tree, ``make cdc`` (9 of 9 planted faults
 caught) and ``make lint`` passed again, and so did ``trace_ring_wrap``,
-``trace_readout_live`` and ``smoke_a``. ``make ci`` as one target, the
-planted bugs, the other unit tests, the rest of the full list, coverage, the
-four-state run, place and route and the netlist smoke test were not run.
+``trace_readout_live`` and ``smoke_a``. A third merge of main brought only
+documents, a run record and a unit-test script. ``make ci`` as one target,
+the planted bugs, the other unit tests, the rest of the full list, coverage,
+the four-state run, place and route and the netlist smoke test were not run.

@@ -136,7 +136,7 @@ These are the known issues, each with its reason. Work may land with them.
    small data blocks stay far below 400 MB/s on one port: 184.6 MB/s with
    blocks of 47.8 bytes on average (`full_a_sgl_48`) and 147.4 MB/s with
    31.9 bytes (`full_a_sgl_32`), measured at commit `f90c99c`
-   (`runs/21-sgl-small-blocks-and-ring-wrap`). Reads issue about once every
+   (`runs/22-sgl-small-blocks-and-ring-wrap`). Reads issue about once every
    10 to 12 core clocks there, with at most 11 reads in flight, so neither
    tags nor credit set the limit. Where in the engine the reads are held
    up was not traced, and the block size at which 400 MB/s is reached was
