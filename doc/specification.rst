@@ -798,6 +798,18 @@ when the write pointer has passed it, so you read the ring up to the write
 pointer. The writer never waits for the reader, so records older than one
 ring are overwritten.
 
+Record ``n`` of the stream since the last clear is at index ``n`` modulo
+4,194,304, and ``TRACE_RECORDS`` equals ``TRACE_WRAPS`` x 4,194,304 +
+``TRACE_WRITE_POINTER`` (both modulo 2^32). Once ``TRACE_WRAPS`` is non-zero,
+the first ``TRACE_RECORDS`` - 4,194,304 records of the stream have been
+overwritten. A readout of the records from stream position ``p`` onwards is
+whole if the write position read after it (``TRACE_WRAPS`` x 4,194,304 +
+``TRACE_WRITE_POINTER``), plus 16 records for the up to 1 us by which the
+registers lag the ring, is at most ``p`` + 4,194,304. Read ``TRACE_WRAPS``
+before and after ``TRACE_WRITE_POINTER`` and repeat until both reads agree,
+because each register is read in an access of its own and a wrap between
+them puts the pointer a whole ring off.
+
 The ring holds 4,194,304 x 16 bytes (67.1 MB), which is 0.42 s at the
 160 MB/s peak. Traffic at the full host rate records far less than that,
 because a read is recorded once and not per completion. The full-rate run

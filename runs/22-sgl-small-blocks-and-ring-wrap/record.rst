@@ -54,9 +54,10 @@ With ``--seed 62`` it passed again, with 13 wraps (3,331 records) and a
 readout's first record at most 39 records behind the writer. No other seed
 was run.
 
-The specification does not say how a reader tells that the writer has come
+The specification did not say how a reader tells that the writer has come
 round to the records of a readout. The testbench's rule, with the copy's lag
-of up to 1 us, is in ``tb/README.md`` under Trace ring wrap.
+of up to 1 us, is in ``tb/README.md`` under Trace ring wrap, and the
+specification's Trace section now states it, with the ring's accounting.
 
 Checks seen to fail on a bad input, each on a copy of the tree or a copy of
 the case:

@@ -483,9 +483,8 @@ reads `TRACE_WRAPS` again after the pointer, repeating all three reads until
 both values of `TRACE_WRAPS` agree, because a wrap between two reads would
 put the pointer a whole ring off. Each readout takes at most 256 records and
 at most a quarter of the ring, from where the last one stopped up to that
-position. The specification does not say how a reader tells that the writer
-has come round to the records of a readout, so the testbench uses this rule.
-A readout that starts at record `i` is whole when the write position read
+position. The testbench applies the specification's rule for a whole
+readout (Trace, Ring). A readout that starts at record `i` is whole when the write position read
 after it, plus 16 records, is at most `i + n`. The 16 records cover what the
 writer adds at its peak (one record every five core clocks) during the 1 us
 by which the register copies may lag the ring. A readout that breaks the
