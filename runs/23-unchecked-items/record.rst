@@ -111,6 +111,13 @@ checks, ``make unit-context``, ``make unit-control``, ``reset_credit_rx``,
 unit-control-trace-init`` failed as before. ``make unit`` passed in full
 before that merge.
 
+The merge of ``c562cf9`` brought a trace ring whose size is a parameter,
+which leaves the ring's accounting of a burst unchanged. After it the CI list
+passed 38 of 38 again (700 s on four processes, the same 609 command-ended
+events, none wrong), ``make unit-control`` (53 of 53), ``make
+unit-control-rate``, ``make unit-context`` and ``make unit-trace`` passed,
+and ``make unit-control-trace-init`` failed with the same line.
+
 Not run: the other six faults of ``make reset-probe-faults``, ``make
 planted`` beyond P13 and P14, the rest of ``make ci`` (lint, synthesis,
 packing, crossing checks) and the rest of the full list.
