@@ -114,7 +114,9 @@ module sdram_controller #(
   logic         request_open;
   logic         request_hit;
 
-  assign access_ready   = !request_valid;
+  // Take no request before the SDRAM is initialised, so that the ring
+  // counts no record as written while it waits.
+  assign access_ready   = !request_valid && initialised;
   assign request_bank   = request_burst[7:6];
   assign request_row    = request_burst[20:8];
   assign request_column = {request_burst[5:0], 3'b000};
