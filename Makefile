@@ -59,7 +59,8 @@ routed-checks:
 	echo "routed-checks: PASS on seeds $(SEED) $(OTHER_SEEDS)"
 
 # unit tests, longest first
-unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate
+unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate \
+      unit-control-trace-init
 
 # planted bugs
 planted:

@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements added cases S1 to S5, and a
 review of the back-end acknowledgement and core restart added T1 to T6. Rows
-C1 and C2 are faults of the landed design, found by a test and by the
+C1 to C3 are faults of the landed design, found by tests and by the
 reset-domain check, and not review findings. Each row
 gives the failing case on the unfixed plan, its severity, the fix now in the
 specification, and the tests or runs that would fail on the unfixed design.
@@ -159,3 +159,8 @@ Findings
      - high
      - Every output that a consumer samples across such a reset comes from a register of the consumer's clock that the crossing's reset does not clear (a registered FIFO ready, a FIFO output register, a registered handshake capture), and a reset read as data passes a two-flop synchronizer.
      - ``make cdc`` reset-domain table in the clocking plan: 9 boundaries marked as hazards on the unfixed design, none after the fix, and the planted fault ``frame-ready-unregistered``. ``unit-backend`` skid count assertion. ``unit-host-link-registered-outputs`` shows the one word or one clock that each register keeps, which the specification states, and ``make mtbf`` gives the MTBF of the single flops that sample the reset. No simulation shows the race itself.
+   * - C3
+     - The SDRAM controller took a request into its request register during the 200 us power-up wait, and the ring counts a record as written when its burst is taken. About 19 us after power-up, with ``SDRAM_STATUS`` at 0, ``TRACE_WRITE_POINTER`` and ``TRACE_RECORDS`` read 1, although the start record still waits.
+     - low
+     - The controller takes no request until the SDRAM is initialised, so the first records wait in the ring's writer, the crossing FIFO and the queue, as the specification states.
+     - ``unit-control-trace-init`` (3 of 4 on the unfixed design, 4 of 4 after).

@@ -121,3 +121,11 @@ and ``make unit-control-trace-init`` failed with the same line.
 Not run: the other six faults of ``make reset-probe-faults``, ``make
 planted`` beyond P13 and P14, the rest of ``make ci`` (lint, synthesis,
 packing, crossing checks) and the rest of the full list.
+
+Fix after this record
+---------------------
+
+Commit ``2348745`` makes the SDRAM controller take no request until the SDRAM is
+initialised (review C3). ``make unit-control-trace-init`` then passed 4 of 4,
+``unit-control`` 53 of 53 and ``unit-trace`` 23 of 23, and the target joined
+``make unit``.

@@ -63,7 +63,7 @@ real device, package and constraints, and checks that every planted bug in
 | `make mtbf` | the synchronizer MTBF per class on a routed seed, against 100 years at assumed flop figures |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
 | `make reset-probe-faults`, `make context-sgl-planted` | planted faults for the domain-reset probes and for the SGL walker's checks, outside CI |
-| `make unit-control-trace-init` | the register bus unit test's check of the trace registers before SDRAM initialisation, a known miss (Open, item 12), outside CI |
+| `make unit-control-trace-init` | the register bus unit test's check that the trace registers read 0 until the SDRAM is initialised (part of `make unit`) |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
 
 Every stage reruns when the content of its inputs changes, not their dates,
@@ -92,7 +92,7 @@ of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
 | PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `5a85961`; `unit-context` walker with 512-entry pages |
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `f90c99c`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
-| Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers before SDRAM initialisation fail (Open, item 12) | `unit-control` (53 of 53), `unit-control-trace-init` (fails) |
+| Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 54.17 to 58.90 MHz (50), `sdram_clk` 135.85 to 142.29 (100), `usb_clk` 112.57 to 124.27 (60), the five 125 MHz clocks 130.74 to 169.66; 49,927 LUT4 (59.7%), 53 DP16KD on seed 1 | `make pnr-seeds`, `runs/19-release`, commit `1c05132` |
@@ -189,14 +189,6 @@ These are the known issues, each with its reason. Work may land with them.
     lines, also after the register bus checks were added), because it
     measures the top-level testbench alone, which reads few registers. The
     register bus unit test covers all 72 lines that its own build counts.
-    The RTL fails that test's check of the trace registers before the SDRAM
-    is initialised (`make unit-control-trace-init`, outside CI). About 19 us
-    after power-up, with `SDRAM_STATUS` at 0, `TRACE_WRITE_POINTER` and
-    `TRACE_RECORDS` read 1, because the ring counts the start record as
-    written once the SDRAM controller holds it in its request register
-    during the power-up wait. The specification has the first records wait
-    until the SDRAM is initialised, and `TRACE_RECORDS` counts only records
-    written.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.
