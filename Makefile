@@ -59,7 +59,8 @@ routed-checks:
 	echo "routed-checks: PASS on seeds $(SEED) $(OTHER_SEEDS)"
 
 # unit tests, longest first
-unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate
+unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate \
+      unit-control-trace-init
 
 # planted bugs
 planted:
@@ -74,4 +75,4 @@ coverage:
 ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
 # full-size runs, outside CI
-full: test-full coverage pnr-seeds routed-checks bitstream fourstate netlist-smoke
+full: test-full coverage pnr-seeds routed-checks mtbf bitstream fourstate netlist-smoke

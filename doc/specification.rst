@@ -798,6 +798,18 @@ when the write pointer has passed it, so you read the ring up to the write
 pointer. The writer never waits for the reader, so records older than one
 ring are overwritten.
 
+Record ``n`` of the stream since the last clear is at index ``n`` modulo
+4,194,304, and ``TRACE_RECORDS`` equals ``TRACE_WRAPS`` x 4,194,304 +
+``TRACE_WRITE_POINTER`` (both modulo 2^32). Once ``TRACE_WRAPS`` is non-zero,
+the first ``TRACE_RECORDS`` - 4,194,304 records of the stream have been
+overwritten. A readout of the records from stream position ``p`` onwards is
+whole if the write position read after it (``TRACE_WRAPS`` x 4,194,304 +
+``TRACE_WRITE_POINTER``), plus 16 records for the up to 1 us by which the
+registers lag the ring, is at most ``p`` + 4,194,304. Read ``TRACE_WRAPS``
+before and after ``TRACE_WRITE_POINTER`` and repeat until both reads agree,
+because each register is read in an access of its own and a wrap between
+them puts the pointer a whole ring off.
+
 The ring holds 4,194,304 x 16 bytes (67.1 MB), which is 0.42 s at the
 160 MB/s peak. Traffic at the full host rate records far less than that,
 because a read is recorded once and not per completion. The full-rate run
@@ -989,6 +1001,9 @@ Offset  Name                     Access  Reset                 Meaning
 ``port_b_rx_clk``, ``tx_left_clk``, ``tx_right_clk``, ``credit_rx_clk``,
 ``sdram_clk`` and ``usb_clk``. ``RESET_STATUS`` uses the same bits.
 
+The walker counts at most 511 segments per command, so a ``SGL_SEGMENT_LIMIT``
+above 511 acts as 511. The register still reads back every bit written.
+
 ``TRACE_WRITE_POINTER``, ``TRACE_WRAPS``, ``TRACE_RECORDS`` and
 ``SDRAM_STATUS`` are kept in the SDRAM domain and read through a synchronized
 copy, so a read may lag the ring by up to 1 us. ``TRACE_DROPPED`` is counted
@@ -1086,6 +1101,28 @@ stays in reset until the bit has dropped. No port accepts a transfer while the
 logic behind it is in reset: a FIFO or handshake side whose other side is in
 reset reads as empty, full or busy, a FIFO empties on the reset of either
 side, and the first transfer after the reset ends is taken normally.
+
+Five crossings keep an output in a register that only their own side's reset
+clears, so that the other side's reset never changes it between two edges.
+They depart from that rule by exactly one word or one clock, as below. The
+other FIFOs and handshakes follow the rule.
+
+========================== ===================================================================================================
+Crossing                   At a reset of the other side alone
+========================== ===================================================================================================
+TLP FIFO of a host port    A beat that the core writes at the first ``core_clk`` edge after the transmitter's link reset
+                           asserts is taken and lost, with the beats already queued. The link loss discards them all anyway.
+Back-end frame FIFO        A beat that the drain writes at the first ``core_clk`` edge after the frame path reset asserts is
+                           taken and lost, and its frame is replayed with the other unacknowledged frames. The frame path
+                           reset asserts with every core reset, so no word is delivered after a core reset.
+Trace record FIFO          A record that the capture hands over at the first ``core_clk`` edge after an ``sdram_clk`` reset
+                           asserts is taken and lost uncounted, like the records on their way to the ring. The record
+                           waiting at the FIFO's output when a core reset asserts is written to the ring after it, ahead of
+                           the restart's ``0xFE`` record.
+Credit message crossing    A message whose capture the core decided in the clock before a credit receiver reset asserts is
+                           presented in the first ``core_clk`` clock after it. It is a whole message that the credit
+                           receiver took before the reset, and its fields are cumulative.
+========================== ===================================================================================================
 
 ================== ==========================================================================================
 Domain reset alone Effect

@@ -1,16 +1,19 @@
-#!/bin/sh
+#!/bin/bash
 # Planted faults in the host link units
 
 set -u
 
 build=${PLANT_BUILD:-build/link2/unit/planted}
+jobs=${PLANT_JOBS:-4}
 flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps \
        -Itb/unit/common"
 common="rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv tb/unit/host_link/ecp5_stand_ins.sv"
-passed=0
-failed=0
+rm -rf "$build/results"
+mkdir -p "$build/results"
 
-# Edit one source in a copy of the tree, run the unit test on it and look for the expected line.
+# Edit one source in a copy of the tree, run the unit test on it and look for
+# the expected line. Up to $jobs faults run at once, each printing its lines
+# when it ends.
 # plant <name> <source> <sed expression> <testbench top> <expected line>
 plant() {
   case $4 in
@@ -18,14 +21,15 @@ plant() {
     host_link_tx_tb) unit=rtl/link/host_link_tx.sv ;;
     *)               unit= ;;
   esac
-  if python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
-       --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
-                $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
-       --run "build/obj/simulation" --expect "$5"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  (
+    python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
+      --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
+               $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
+      --run "build/obj/simulation" --expect "$5" > "$build/results/$1.log" 2>&1
+    echo $? > "$build/results/$1.status"
+    cat "$build/results/$1.log"
+  ) &
 }
 
 plant whole_tlp_publish rtl/link/host_link_rx.sv \
@@ -105,5 +109,44 @@ plant capture_from_reset rtl/lib/sync_handshake.sv \
   's/assign destination_side_reset = destination_reset | source_reset_seen;/assign destination_side_reset = destination_reset;/' \
   sync_handshake_tb 'data captured while the source is in reset'
 
+# A transient up code from the receiver during its link reset must not bring
+# the sender up while the core holds the link down.
+plant up_without_core_link rtl/link/host_link_tx.sv \
+  's/receiver_status == STATE_UP \&\& up_seen \&\& !flush_seen/receiver_status == STATE_UP \&\& !flush_seen/' \
+  host_link_tx_tb 'FAIL: the sender stays in training'
+
+# The restart state must never follow a 0xF without a core reset between.
+plant restart_cleared_late rtl/link/host_link_tx.sv \
+  's/else if (send_state == UP_BLOCKS)$/else if (send_state == TRAFFIC)/' \
+  host_link_tx_tb 'FAIL: no status word carries 0x5 after a 0xF'
+
+# The registered outputs depart from the reset rule by exactly one word or
+# one clock. Clearing a register by the other side's reset, or presenting the
+# capture unregistered, changes that and must be seen.
+plant ready_cleared_by_other_reset rtl/lib/async_fifo.sv \
+  's/always_ff @(posedge write_clock or posedge write_reset)$/always_ff @(posedge write_clock or posedge write_side_reset)/; s/if (write_reset) ready_held <= 1.b0;/if (write_side_reset) ready_held <= 1'"'"'b0;/' \
+  registered_outputs_tb 'FAIL: registered FIFO: exactly one word taken'
+
+plant output_cleared_by_other_reset rtl/lib/async_fifo.sv \
+  's/always_ff @(posedge read_clock or posedge read_reset)$/always_ff @(posedge read_clock or posedge read_side_reset)/; s/if (read_reset)      output_valid/if (read_side_reset) output_valid/' \
+  registered_outputs_tb 'FAIL: registered FIFO: exactly the word in the output register'
+
+plant capture_valid_unregistered rtl/lib/sync_handshake.sv \
+  's/else                   destination_valid <= capture_held;/else                   destination_valid <= capture;/' \
+  registered_outputs_tb 'FAIL: registered handshake: the word'
+
+# Count a fault whose run left no status as missed.
+wait
+passed=0
+failed=0
+for log in "$build"/results/*.log; do
+  name=$(basename "$log" .log)
+  if [ "$(cat "$build/results/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "planted fault $name: not caught or not run"
+  fi
+done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

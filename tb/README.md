@@ -13,7 +13,10 @@ The ECP5 I/O and clock cells are replaced by the models in `tb/cells`.
 ## Running
 
 You run the cases with the runner, which builds the Verilator model once into
-`build/tb/obj` and runs up to six cases in parallel:
+`build/tb/obj` and runs up to six cases in parallel. A case with
+`trace_ring_records` other than the design's 4,194,304 needs a model built
+with that ring, which the runner builds into `build/tb/obj_ring<n>` (log
+`build/tb/build_ring<n>.log`) when one of its cases asks for it:
 
 ```
 python3 tb/run_tests.py --list tests/ci.list
@@ -84,9 +87,11 @@ comment. An unknown key or a value that does not parse fails the run.
 | `duplicate_piece_rate` | 0 | share of split data reads with one piece sent twice while another piece of the read is held back until after the copy |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
+| `sgl_block_bytes` | | `min:max`, every SGL data block has a length drawn evenly from this range in doublewords (the last block of a command is cut to fit), with no limit on the blocks of a command |
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
+| `flash_busy_buffers` | 0 | unit buffers that the flash side holds for itself from power-up. The credit probe of each `credit_rx_clk` reset frees one, so give as many as the case has `credit_rx_clk` resets, because a buffer still held at the end fails the run |
 | `credit_lane_loss` | | list of `time_us:duration_ns` at which the credit lane stops |
 | `link_loss` | | list of `port:time_us:mode`, for example `a:150:0 b:250:1` |
 | `link_loss_duration_ns` | 5000 | how long a mode 0 link loss stops the forwarded clock |
@@ -110,6 +115,8 @@ comment. An unknown key or a value that does not parse fails the run.
 | `trace_readout` | 1 | 1 reads the whole trace ring over USB at the end of the run and compares it with the events, 0 checks only the trace registers and the writer rate |
 | `trace_readouts_during` | 0 | readouts of the new part of the ring while the traffic runs |
 | `trace_readout_every_us` | 100 | time between those readouts |
+| `trace_ring_records` | 4194304 | records of the trace ring, see Trace ring wrap |
+| `expect_trace_wraps` | 0 | fewest ring wraps that `TRACE_WRAPS` must count at the end |
 | `expect_refreshes` | | fewest SDRAM refreshes that `SDRAM_STATUS` must count at the end |
 | `flash_expected` | random | the number that the flash side expects before the first restart frame |
 | `flash_restarts` | random | the flash side's restart count before the first restart frame |
@@ -184,15 +191,25 @@ is not part of CI.
 | an idle word between the bridge's last training block and its first token | `reset_port_b_rx` | the receive probe |
 | an idle word before the transmitter's first flow-control token | `reset_tx_right` | the transmit probe |
 | the credit count never taken into the receiver | `reset_credit_rx` | the credit probe |
-| the count taken one message after the lock | `reset_credit_rx` | not caught, see below |
+| the count taken one message after the lock | `reset_credit_rx` | the credit probe, through the busy buffer freed during alignment |
 | two `RESET_STATUS` bits swapped | `reset_tx_right` | the `RESET_STATUS` check |
 | the restart state sent after a transmit reset | `reset_tx_right` | the bridge's restart count, or the host model when the engine fetches for a command that the bridge failed |
 | the core refusing a TLP beat while it holds none | `reset_core` | the core probe |
 | the SDRAM power-up wait one clock long | `reset_sdram_clk` | the SDRAM probe |
 
 The credit probe compares the message fields, which seldom change while
-the credit receiver trains again, so a count taken one message late is not
-seen.
+the credit receiver trains again. A receiver that takes the count one message
+after the lock still holds the fields of a message from its eye search, and
+those equal the lock message's fields whenever no count moved in between. With
+`flash_busy_buffers` set, the probe therefore has the flash side free one of
+its busy buffers in the clock in which the receiver starts its final message
+alignment (`dut.credit.train_state` enters `TRAIN_ALIGN`). Every message from
+then on carries a freed count one higher than any message before, so the lock
+message differs from the messages of the eye search. The probe fails the run
+if no busy buffer was left to free or if the lock message does not carry the
+new count. `reset_credit_rx` holds two busy buffers, one for each of its
+resets, and the fault is caught on the first reset (the receiver locked with
+`0x000f002005` while the lock message carried `0x0010002005`).
 
 A `tx_left_clk` entry probes port A's transmitter. The back-end
 transmitter shares the domain, and its first frame after the reset is checked
@@ -309,7 +326,10 @@ left, so a 4 MB command with PRP1 at a doubleword offset needs three list
 pages. A bad chain pointer has some of its bits 11:0 set. The model keeps
 every data word of a live command, so long commands need a small `window`. An
 SGL command has up to 48 data blocks of random doubleword-aligned length and
-address, spread over up to 15 segments. A command's memory is freed when its
+address, spread over up to 15 segments. With `sgl_block_bytes` every block
+length is drawn from the case's range and a command has as many blocks as
+its length needs, still over up to 15 segments. The run prints the blocks
+and their average length. A command's memory is freed when its
 status arrives.
 
 The model fails the run on any MRd that breaks these rules:
@@ -437,12 +457,24 @@ the ring up to the write pointer in readouts of 256 records, and checks:
 * each drop marker's total equals the sum of the markers so far,
 * the events not recorded equal the markers' total and `TRACE_DROPPED`, and
   the event records plus `TRACE_DROPPED` equal the events seen,
-* `TRACE_RECORDS` equals the write pointer and the records read, and
-  `TRACE_WRAPS` is 0.
+* `TRACE_WRAPS` times the ring plus `TRACE_WRITE_POINTER` equals
+  `TRACE_RECORDS` and the records read, at the end over USB and in every
+  core clock on the register copies (`dut.trace_wraps`,
+  `dut.trace_write_pointer`, `dut.trace_records`),
+* `TRACE_WRAPS` is at least `expect_trace_wraps`.
 
 The events are also checked against the models: the command-ended events of
 each port equal the status entries of the scoreboard and its link-down events
-the losses that the bridge saw. Without any injected error or link loss, the
+the losses that the bridge saw. Every command-ended event's count of units
+acknowledged (DW3) must equal the data frames of that command, port and CID
+that the flash model accepted and acknowledged in a credit message by the
+clock of the event, counted over the command's units. The status is queued
+only after the last data or abort frame has been acknowledged, so the count is
+final then. This holds for successful and failed commands alike, and for a
+1024-unit command the count needs all 11 bits. The line `trace: N
+command-ended events of successful and M of failed commands carry the units
+acknowledged` gives the counts and the largest value, and the run fails if
+fewer events were checked than status entries arrived. Without any injected error or link loss, the
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
 injected poisoned, bad-status and dropped completions, and the malformed
@@ -461,6 +493,35 @@ restart, the command-ended events may exceed the status entries by up to the
 commands that the bridges failed, because a status posted just before the
 reset can be lost with the status queue, and the link-down events exclude
 the losses that the bridges saw during the restart.
+
+## Trace ring wrap
+
+The testbench numbers the records from the start of the ring, so that record
+`i` lies at ring index `i mod n` for a ring of `n` records. It reads the
+write position as `TRACE_WRAPS` times `n` plus `TRACE_WRITE_POINTER`, and
+reads `TRACE_WRAPS` again after the pointer, repeating all three reads until
+both values of `TRACE_WRAPS` agree, because a wrap between two reads would
+put the pointer a whole ring off. Each readout takes at most 256 records and
+at most a quarter of the ring, from where the last one stopped up to that
+position. The testbench applies the specification's rule for a whole
+readout (Trace, Ring). A readout that starts at record `i` is whole when the write position read
+after it, plus 16 records, is at most `i + n`. The 16 records cover what the
+writer adds at its peak (one record every five core clocks) during the 1 us
+by which the register copies may lag the ring. A readout that breaks the
+rule, or a writer more than `n` records ahead of the reader, fails the run.
+When capture has stopped after a wrap, the testbench reads the whole ring
+again from the write pointer, oldest record first, and checks that it holds
+exactly the last `n` records read during the run, so the `TRACE_RECORDS`
+less `n` older records are the ones overwritten.
+
+The design's ring is far too large to wrap in a simulation, so a case with
+`trace_ring_records` runs the top level with a smaller ring, through the
+`TRACE_RING_RECORDS` parameter of `tb_top` and `fetch_engine_top`, and the
+testbench fails the run when the case and the built model disagree. The
+case `trace_ring_wrap` (full list) uses a ring of 256 records and
+readouts every 5 us while both ports run, and asks for at least 10 wraps.
+It is not in the CI list, because it needs a second build of the model,
+which takes about three minutes, and runs for about five.
 
 When the capture sees the `sdram_clk` domain go down
 (`dut.trace.sdram_up_seen` falls), the ring is empty afterwards and records
@@ -547,6 +608,19 @@ The full-rate runs give these figures:
 | `full_b_400` | 200 | 895 | 433.8 MB/s | 400 MB/s | 8.5 ms | 625 s |
 | `full_both_640` | 400 | 1753 | 672.6 MB/s (349.5 and 323.0) | 640 MB/s | 10.7 ms | 994 s |
 | `full_mixed` | 400 | 965 | 643.6 MB/s, no target | | 6.1 ms | 501 s |
+
+The small-block SGL cases measure a rate without a target. At commit
+`f90c99c`, two cases at a time on a loaded machine, they gave:
+
+| Case | Units | Data blocks (average) | Reads (descriptor) | Most reads in flight | Throughput | Span | Wall |
+|---|---|---|---|---|---|---|---|
+| `full_a_sgl_48` | 93 | 7,972 (47.8 bytes) | 8,639 (538) | 11 | 184.6 MB/s | 2.06 ms | 257 s |
+| `full_a_sgl_32` | 100 | 12,850 (31.9 bytes) | 13,693 (704) | 11 | 147.4 MB/s | 2.78 ms | 335 s |
+
+`trace_ring_wrap` wrapped its ring of 256 records 12 times (3,205 records,
+2,949 of them overwritten) with both ports at 669 MB/s, and took 281 s. A
+readout's first record was at most 40 records behind the writer, against the
+limit of 240.
 
 In `full_mixed`, 106 poisoned or bad-status completions and 34 late ones,
 bad pointers and three link losses ended 137 commands with an error status
@@ -644,7 +718,18 @@ starts with the `0xFE` record and a marker.
 `make unit-control` runs `tb/unit/control/control_tb.sv`: `usb_bridge`,
 `register_bus` and `trace_unit` with the USB chip and SDRAM models, wired as
 at the top level. It checks every register's reset value, access type and
-write-back, unmapped offsets, request order when a register read meets a
+write-back against the specification's register table, that every written
+setting reaches `engine_config`, that the `CONTROL` retrain bits and the
+`TRACE_CONTROL` clear give one-clock pulses and read back as 0, that every
+counter register shows its engine count in the table's layout, at all ones and
+after a wrap to 0, that the trace registers read 0 and ignore writes while the
+SDRAM is not initialised, that each `SOFT_RESET` bit resets its own domain
+and no other (one bit at a time and five together), that `RESET_STATUS` shows
+exactly the bit of a domain held in reset, and that `TRACE_RECORDS` equals
+`TRACE_WRITE_POINTER` after capture, a disabled trace records and counts
+nothing, enabling it adds one start record, and a clear leaves the pointer and
+`TRACE_RECORDS` at 1, `TRACE_WRAPS` and `TRACE_DROPPED` at 0 and the start
+record at record 0. It also checks unmapped offsets, request order when a register read meets a
 readout, a readout paused by the host, status `0x01` during a core reset and
 an access in the first core clock after it, status `0x02` before the SDRAM is
 initialised, a readout cut by an SDRAM reset, USB domain resets in a request
@@ -654,15 +739,26 @@ edges of a five-record readout, counted from the first write strobe, and
 checks that every readout is whole and every pulse has its width. It prints
 the rate of a 256-record readout with `usb_txe_n` held low.
 
+`make unit-control-trace-init` runs the same testbench with
+`+trace_before_initialisation`, which checks that the trace registers read 0
+while `SDRAM_STATUS` shows the SDRAM not initialised. It is a separate run
+because it reads the registers through the whole power-up wait.
+
+Measured with Verilator's line coverage on this testbench alone (both runs,
+with and without `+write_rate`), `register_bus` has 72 of 72 lines covered.
+`make coverage` measures the top-level testbench only, so its figure for
+`register_bus` does not include this test.
+
 `make unit-control-rate` runs the same testbench with `+write_rate`. It
 captures records, reads 256 of them with `usb_txe_n` held low (a host that
 drains faster than the bridge writes), and passes only if the readout is
 whole and reaches 40 MB/s from the request to the last byte at the host. It
 is part of `make unit`.
 
-The ring holds 4,194,304 records and `trace_unit` has no parameter to make
-it smaller, so no test fills it. Only the readout's wrap from the last
-record to record 0 is tested, from words loaded into the model.
+The unit test keeps the design's ring of 4,194,304 records, so there only
+the readout's wrap from the last record to record 0 is tested, from words
+loaded into the model. The ring is filled and wrapped at the top level by
+`trace_ring_wrap`, see Trace ring wrap.
 `tb/unit/trace/plant.sh` plants one fault each in copies of the trace
 capture, SDRAM controller, register bus and USB bridge, and passes only if
 the named check of each test fails.
@@ -792,7 +888,19 @@ A testbench with another line format wraps `tally` in its own routine. The
 make targets pass a unit test only on its closing `N passed, 0 failed` line,
 so a crash or a missing line fails it. The walker and SGL testbenches also
 share the walker's signals and their reset and abort routines in
-`tb/unit/context/walker_bench.svh`. The drain arbiter and back-end replay
+`tb/unit/context/walker_bench.svh`.
+
+`context-sgl-saturation`, part of `make unit-context`, runs the SGL testbench
+with `+saturation`. For each `SGL_SEGMENT_LIMIT` value of `0xFFFF_FFFF`,
+`0x8000_0010`, `0x200`, `0x1FF` and `0x1FE`, the bound is the value, or 511
+above 511, as the specification states. A good chain of exactly the bound's
+segments must complete, a chain one segment longer must end with SC 0x0D with
+no fetch past the bound's segments, and a segment that points to itself must
+be fetched exactly the bound's number of times before SC 0x0D. Each command
+prints one `limit:` line. A walker that truncates the register to its 9-bit
+count instead of saturating it fails (row `limit_truncated` of
+`tb/unit/context/sgl_planted_faults.sh`, whose `0x8000_0010` chain of 511
+segments ends with SC 0x0D). The drain arbiter and back-end replay
 testbenches share the drain arbiter's core-side signals, the unit payload and
 the write-buffer model in `tb/unit/backend/drain_bench.svh`.
 
