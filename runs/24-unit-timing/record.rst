@@ -167,8 +167,12 @@ reset-domain crossings, 9 of 9 planted faults caught, table unchanged),
 ``make unit-host-link``, ``make unit-tagloop``, ``make unit-tagloop-planted``
 (13 of 13 caught), ``make unit-context``, and the 38 cases of
 ``tests/ci.list`` (``python3 tb/run_tests.py --list tests/ci.list --jobs 3
---build-jobs 2``, 38 passed in 1,043 s). ``make unit-backend`` was not run,
-because no unit that it tests was changed.
+--build-jobs 2``, 38 passed in 1,043 s). After the merge with main
+they were run again and pass: ``make lint``, ``make cdc`` (0 rows now "not
+shown"), ``make unit-host-link`` (24 planted faults caught),
+``make unit-tagloop``, ``make unit-context`` and the CI list (38 passed in
+832 s). ``make unit-backend`` was not run, because no unit that it tests was
+changed.
 
 The whole design was not placed and routed with these changes, so their
 effect on the routed ``core_clk`` and transmit clocks is not measured. The
