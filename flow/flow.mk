@@ -52,7 +52,7 @@ pack: $(FLOW_DIR)/pack/pack.log
 
 # place and route, one directory per seed
 $(FLOW_DIR)/seed%/pnr.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) constraints/floorplan.py flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
 
 $(FLOW_DIR)/seed%/summary.txt: $(FLOW_DIR)/seed%/pnr.inputs
 	@rm -f $@ $(@D)/report.json

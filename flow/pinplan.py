@@ -405,10 +405,10 @@ def render_doc(pins, spare):
         "so no ECLKBRIDGECS is needed. The credit clock has its own ECLKSYNCB in",
         "bank 6. Without it the router took the PLL_LL output through the bank 7 edge",
         "clock path and left the port A receive clock unroutable. All four CLKDIVF are",
-        "used. The PLLs are fixed at their corners by ``constraints/clock_sites.py``,",
-        "and ``constraints/floorplan.py`` keeps the logic of each transmitter in a box",
-        "beside its own pins, because the placer otherwise left some of its 125 MHz",
-        "flops across the die from the logic that reads them.",
+        "used. The PLLs are fixed at their corners by ``constraints/clock_sites.py``.",
+        "The logic is placed without regions. Boxes that kept each transmitter beside",
+        "its pins could not be legalised by either placer once the transmitter",
+        "changed, and the transmit clocks met without them (``runs/25-release``).",
     ]
     lines += [
         "",

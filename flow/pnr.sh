@@ -15,7 +15,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" \
   --lpf constraints/fetch_engine.lpf \
   --pre-pack constraints/clock_sites.py \
-  --pre-place constraints/floorplan.py \
   --placer static \
   --seed "$seed" \
   --report "$output/report.json" \
