@@ -895,11 +895,11 @@ Routed delays
 -------------
 
 The tables below are the run record of seed 1, routed from the RTL of commit
-``1c05132`` (the RTL is unchanged since), and are written by
-``scripts/cdc_check.py routed --update-doc``. Every bounded crossing passes
-with a margin above 4.6 ns. The worst level (``usb.reset_status_sync`` from a
-125 MHz domain) takes 3.38 ns against 8 ns, the worst gray pointer 1.69 ns
-against 8 ns, and the worst held data 2.16 ns against 40 ns.
+``d8d5bab`` without placement regions (``runs/25-release``), and are written
+by ``scripts/cdc_check.py routed --update-doc``. Every bounded crossing passes
+with a margin above 5.0 ns. The worst level (``usb.reset_status_sync`` from a
+125 MHz domain) takes 2.93 ns against 8 ns, the worst gray pointer 1.72 ns
+against 10 ns, and the worst held data 1.79 ns against 33.3 ns.
 Paths counts the routed flop inputs. It is below the listed bits where
 synthesis removed flops without a load, such as the unused upper half of each
 receiver's flow-control word, and it counts a reset crossing once for each
@@ -912,112 +912,112 @@ source domain, under the alphabetically first instance name that it carries.
 Instance                                             Synchronizer          From          Paths Worst (ns) Bound (ns) Result
 ==================================================== ===================== ============= ===== ========== ========== =======================
 ``backend_tx.frame_fifo``                            FIFO storage          core_clk      0                           read behind its pointer
-``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   10    1.689      8.000      PASS
-``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   2     1.421                 merged, no bound
-``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      10    1.422      8.000      PASS
-``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      2     2.215                 merged, no bound
-``backend_tx.frame_reset_sync``                      reset_sync            core_clk      2     3.263                 merged, no bound
-``backend_tx.frames_sync``                           gray pointer          core_clk      10    1.437      8.000      PASS
-``backend_tx.locked_sync``                           level                 core_clk      1     1.662      8.000      PASS
-``clocks.core_sync``                                 reset_sync            PLL lock      2     7.430                 no bound
-``clocks.core_sync``                                 reset_sync            usb_clk       2     3.995                 no bound
-``clocks.credit_sync``                               reset_sync            PLL lock      2     8.535                 no bound
-``clocks.credit_sync``                               reset_sync            usb_clk       2     2.546                 no bound
-``clocks.sdram_sync``                                reset_sync            PLL lock      2     5.175                 no bound
-``clocks.sdram_sync``                                reset_sync            usb_clk       2     2.080                 no bound
-``clocks.tx_left_sync``                              reset_sync            PLL lock      2     7.294                 no bound
-``clocks.tx_left_sync``                              reset_sync            usb_clk       2     4.217                 no bound
-``clocks.tx_right_sync``                             reset_sync            PLL lock      2     5.304                 no bound
-``clocks.tx_right_sync``                             reset_sync            usb_clk       2     2.453                 no bound
-``clocks.usb_power_sync``                            reset_sync            PLL lock      2     5.355                 no bound
-``clocks.usb_sync``                                  reset_sync            PLL lock      2     4.758                 no bound
-``credit.count_sync``                                held data             credit_rx_clk 40    1.823      40.000     PASS
-``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.496      8.000      PASS
-``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      2     1.877                 no bound
-``credit.count_sync.request_sync``                   handshake request     credit_rx_clk 1     1.460      8.000      PASS
-``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk 2     2.339                 no bound
-``credit.locked_sync``                               level                 credit_rx_clk 1     1.496      8.000      PASS
-``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      2     3.111                 merged, no bound
-``link_a_rx.fc_crossing``                            held data             port_a_rx_clk 16    1.604      40.000     PASS
-``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.202      8.000      PASS
-``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk 1     1.215      8.000      PASS
-``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk 2     1.910                 no bound
-``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.611      8.000      PASS
+``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   10    1.456      8.000      PASS
+``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   2     1.833                 merged, no bound
+``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      10    1.623      8.000      PASS
+``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      2     3.604                 merged, no bound
+``backend_tx.frame_reset_sync``                      reset_sync            core_clk      2     4.855                 merged, no bound
+``backend_tx.frames_sync``                           gray pointer          core_clk      10    1.477      8.000      PASS
+``backend_tx.locked_sync``                           level                 core_clk      1     2.198      8.000      PASS
+``clocks.core_sync``                                 reset_sync            PLL lock      2     5.856                 no bound
+``clocks.core_sync``                                 reset_sync            usb_clk       2     1.819                 no bound
+``clocks.credit_sync``                               reset_sync            PLL lock      2     8.509                 no bound
+``clocks.credit_sync``                               reset_sync            usb_clk       2     1.826                 no bound
+``clocks.sdram_sync``                                reset_sync            PLL lock      2     6.122                 no bound
+``clocks.sdram_sync``                                reset_sync            usb_clk       2     1.836                 no bound
+``clocks.tx_left_sync``                              reset_sync            PLL lock      2     6.141                 no bound
+``clocks.tx_left_sync``                              reset_sync            usb_clk       2     2.226                 no bound
+``clocks.tx_right_sync``                             reset_sync            PLL lock      2     3.515                 no bound
+``clocks.tx_right_sync``                             reset_sync            usb_clk       2     1.928                 no bound
+``clocks.usb_power_sync``                            reset_sync            PLL lock      2     6.097                 no bound
+``clocks.usb_sync``                                  reset_sync            PLL lock      2     5.531                 no bound
+``credit.count_sync``                                held data             credit_rx_clk 40    1.638      40.000     PASS
+``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.399      8.000      PASS
+``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      2     2.274                 no bound
+``credit.count_sync.request_sync``                   handshake request     credit_rx_clk 1     1.341      8.000      PASS
+``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk 2     2.139                 no bound
+``credit.locked_sync``                               level                 credit_rx_clk 1     1.696      8.000      PASS
+``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      2     4.327                 merged, no bound
+``link_a_rx.fc_crossing``                            held data             port_a_rx_clk 16    1.410      40.000     PASS
+``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.261      8.000      PASS
+``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk 1     1.260      8.000      PASS
+``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk 2     1.161                 no bound
+``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.390      8.000      PASS
 ``link_a_rx.fifo_ram``                               FIFO storage          port_a_rx_clk 0                           read behind its pointer
-``link_a_rx.link_reset_sync``                        reset_sync            core_clk      4     3.235                 no bound
-``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk 10    1.210      8.000      PASS
-``link_a_rx.soft_reset_sync``                        level                 usb_clk       1     1.474      16.667     PASS
-``link_a_rx.status_sync``                            level                 port_a_rx_clk 4     1.409      8.000      PASS
-``link_a_rx.stop_sync``                              level                 core_clk      1     1.438      8.000      PASS
-``link_a_tx.control_sync``                           level                 core_clk      2     2.003      8.000      PASS
-``link_a_tx.counts_crossing``                        held data             core_clk      32    1.912      16.000     PASS
-``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   1     1.198      8.000      PASS
-``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.224      8.000      PASS
-``link_a_tx.flush_done_sync``                        level                 tx_left_clk   1     1.197      8.000      PASS
-``link_a_tx.state_sync``                             level                 port_a_rx_clk 2     1.228      8.000      PASS
+``link_a_rx.link_reset_sync``                        reset_sync            core_clk      4     5.500                 no bound
+``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk 10    1.414      8.000      PASS
+``link_a_rx.soft_reset_sync``                        level                 usb_clk       1     1.250      16.667     PASS
+``link_a_rx.status_sync``                            level                 port_a_rx_clk 4     1.258      8.000      PASS
+``link_a_rx.stop_sync``                              level                 core_clk      1     1.662      8.000      PASS
+``link_a_tx.control_sync``                           level                 core_clk      2     2.051      8.000      PASS
+``link_a_tx.counts_crossing``                        held data             core_clk      32    1.661      16.000     PASS
+``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   1     1.058      8.000      PASS
+``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.271      8.000      PASS
+``link_a_tx.flush_done_sync``                        level                 tx_left_clk   1     1.198      8.000      PASS
+``link_a_tx.state_sync``                             level                 port_a_rx_clk 2     1.423      8.000      PASS
 ``link_a_tx.tlp_fifo``                               FIFO storage          core_clk      0                           read behind its pointer
-``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   5     1.411      8.000      PASS
-``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.409      8.000      PASS
-``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      2     4.170                 merged, no bound
-``link_b_rx.fc_crossing``                            held data             port_b_rx_clk 16    1.976      40.000     PASS
-``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.522      8.000      PASS
-``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk 1     1.653      8.000      PASS
-``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk 2     1.946                 no bound
-``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.614      8.000      PASS
+``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   5     1.418      8.000      PASS
+``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.606      8.000      PASS
+``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      2     2.783                 merged, no bound
+``link_b_rx.fc_crossing``                            held data             port_b_rx_clk 16    1.410      40.000     PASS
+``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      1     1.226      8.000      PASS
+``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk 1     1.207      8.000      PASS
+``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk 2     0.972                 no bound
+``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      10    1.623      8.000      PASS
 ``link_b_rx.fifo_ram``                               FIFO storage          port_b_rx_clk 0                           read behind its pointer
-``link_b_rx.link_reset_sync``                        reset_sync            core_clk      4     4.687                 no bound
-``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk 10    1.419      8.000      PASS
-``link_b_rx.soft_reset_sync``                        level                 usb_clk       1     1.991      16.667     PASS
-``link_b_rx.status_sync``                            level                 port_b_rx_clk 4     1.512      8.000      PASS
-``link_b_rx.stop_sync``                              level                 core_clk      1     1.819      8.000      PASS
-``link_b_tx.control_sync``                           level                 core_clk      2     2.983      8.000      PASS
-``link_b_tx.counts_crossing``                        held data             core_clk      32    1.933      16.000     PASS
+``link_b_rx.link_reset_sync``                        reset_sync            core_clk      4     3.186                 no bound
+``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk 10    1.396      8.000      PASS
+``link_b_rx.soft_reset_sync``                        level                 usb_clk       1     1.411      16.667     PASS
+``link_b_rx.status_sync``                            level                 port_b_rx_clk 4     1.340      8.000      PASS
+``link_b_rx.stop_sync``                              level                 core_clk      1     1.685      8.000      PASS
+``link_b_tx.control_sync``                           level                 core_clk      2     2.036      8.000      PASS
+``link_b_tx.counts_crossing``                        held data             core_clk      32    1.696      16.000     PASS
 ``link_b_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_right_clk  1     1.198      8.000      PASS
-``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  2     1.124                 merged, no bound
-``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.065      8.000      PASS
-``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      2     5.195                 merged, no bound
-``link_b_tx.flush_done_sync``                        level                 tx_right_clk  1     1.201      8.000      PASS
-``link_b_tx.link_reset_sync``                        reset_sync            core_clk      2     6.482                 no bound
-``link_b_tx.state_sync``                             level                 port_b_rx_clk 2     1.209      8.000      PASS
+``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  2     1.303                 merged, no bound
+``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      1     1.411      8.000      PASS
+``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      2     2.262                 merged, no bound
+``link_b_tx.flush_done_sync``                        level                 tx_right_clk  1     1.391      8.000      PASS
+``link_b_tx.link_reset_sync``                        reset_sync            core_clk      2     2.489                 no bound
+``link_b_tx.state_sync``                             level                 port_b_rx_clk 2     1.205      8.000      PASS
 ``link_b_tx.tlp_fifo``                               FIFO storage          core_clk      0                           read behind its pointer
-``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  5     1.246      8.000      PASS
-``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.218      8.000      PASS
-``trace.initialised_in_usb``                         level                 sdram_clk     1     1.440      10.000     PASS
+``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  5     1.261      8.000      PASS
+``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      5     1.347      8.000      PASS
+``trace.initialised_in_usb``                         level                 sdram_clk     1     1.700      10.000     PASS
 ``trace.readout_fifo``                               FIFO storage          sdram_clk     0                           read behind its pointer
-``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       10    1.619      10.000     PASS
-``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       4     2.818                 merged, no bound
-``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     10    1.620      10.000     PASS
-``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     4     2.594                 no bound
+``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       10    1.509      10.000     PASS
+``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       4     2.173                 merged, no bound
+``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     10    1.716      10.000     PASS
+``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     4     2.071                 no bound
 ``trace.record_fifo``                                FIFO storage          core_clk      0                           read behind its pointer
-``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     5     1.264      10.000     PASS
-``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      5     1.620      10.000     PASS
-``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      2     3.685                 no bound
-``trace.request_sync``                               held data             usb_clk       38    1.599      20.000     PASS
-``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     1     1.413      10.000     PASS
-``trace.request_sync.request_sync``                  handshake request     usb_clk       1     1.818      10.000     PASS
-``trace.sdram_in_core``                              reset_sync            sdram_clk     2     1.148                 merged, no bound
-``trace.sdram_in_usb``                               reset_sync            sdram_clk     2     1.452                 merged, no bound
-``trace.status_sync``                                held data             sdram_clk     103   1.579      40.000     PASS
-``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.257      10.000     PASS
-``trace.status_sync.destination_reset_sync``         reset_sync            core_clk      4     4.623                 no bound
-``trace.status_sync.request_sync``                   handshake request     sdram_clk     1     1.254      10.000     PASS
-``trace.usb_in_sdram``                               reset_sync            usb_clk       2     1.889                 no bound
-``usb.request_crossing``                             held data             usb_clk       49    2.159      40.000     PASS
-``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      1     1.257      16.667     PASS
-``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      2     4.757                 merged, no bound
-``usb.request_crossing.request_sync``                handshake request     usb_clk       1     1.257      16.667     PASS
-``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       2     1.419                 no bound
-``usb.reset_status_sync``                            level                 core_clk      1     4.284      16.667     PASS
-``usb.reset_status_sync``                            level                 credit_rx_clk 1     1.396      8.000      PASS
-``usb.reset_status_sync``                            level                 port_a_rx_clk 1     3.135      8.000      PASS
-``usb.reset_status_sync``                            level                 port_b_rx_clk 1     3.379      8.000      PASS
-``usb.reset_status_sync``                            level                 sdram_clk     1     1.736      10.000     PASS
-``usb.reset_status_sync``                            level                 tx_left_clk   1     2.412      8.000      PASS
-``usb.reset_status_sync``                            level                 tx_right_clk  1     2.187      8.000      PASS
-``usb.response_crossing``                            held data             core_clk      34    1.819      33.333     PASS
-``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       1     1.250      16.667     PASS
-``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       2     2.118                 no bound
-``usb.response_crossing.request_sync``               handshake request     core_clk      1     1.406      16.667     PASS
+``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     5     1.476      10.000     PASS
+``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      5     1.416      10.000     PASS
+``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      2     1.842                 no bound
+``trace.request_sync``                               held data             usb_clk       38    1.743      20.000     PASS
+``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     1     1.425      10.000     PASS
+``trace.request_sync.request_sync``                  handshake request     usb_clk       1     1.230      10.000     PASS
+``trace.sdram_in_core``                              reset_sync            sdram_clk     2     1.637                 merged, no bound
+``trace.sdram_in_usb``                               reset_sync            sdram_clk     2     1.636                 merged, no bound
+``trace.status_sync``                                held data             sdram_clk     103   1.732      40.000     PASS
+``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      1     1.224      10.000     PASS
+``trace.status_sync.destination_reset_sync``         reset_sync            core_clk      4     3.004                 no bound
+``trace.status_sync.request_sync``                   handshake request     sdram_clk     1     1.195      10.000     PASS
+``trace.usb_in_sdram``                               reset_sync            usb_clk       2     1.150                 no bound
+``usb.request_crossing``                             held data             usb_clk       49    1.699      40.000     PASS
+``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      1     1.398      16.667     PASS
+``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      2     1.168                 merged, no bound
+``usb.request_crossing.request_sync``                handshake request     usb_clk       1     1.713      16.667     PASS
+``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       2     1.195                 no bound
+``usb.reset_status_sync``                            level                 core_clk      1     1.451      16.667     PASS
+``usb.reset_status_sync``                            level                 credit_rx_clk 1     1.197      8.000      PASS
+``usb.reset_status_sync``                            level                 port_a_rx_clk 1     2.930      8.000      PASS
+``usb.reset_status_sync``                            level                 port_b_rx_clk 1     2.199      8.000      PASS
+``usb.reset_status_sync``                            level                 sdram_clk     1     1.661      10.000     PASS
+``usb.reset_status_sync``                            level                 tx_left_clk   1     1.261      8.000      PASS
+``usb.reset_status_sync``                            level                 tx_right_clk  1     1.072      8.000      PASS
+``usb.response_crossing``                            held data             core_clk      34    1.793      33.333     PASS
+``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       1     1.254      16.667     PASS
+``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       2     1.355                 no bound
+``usb.response_crossing.request_sync``               handshake request     core_clk      1     1.257      16.667     PASS
 ==================================================== ===================== ============= ===== ========== ========== =======================
 
 .. routed table end
@@ -1128,6 +1128,16 @@ figures, and checks that a first stage planted with a route of almost a whole
 period fails. ``scripts/mtbf.py ... --doc doc/clocking.rst --update-doc``
 writes the table below, which is generated and must not be edited by hand.
 
+On seed 1 of ``d8d5bab`` (``runs/25-release``) ``make mtbf`` fails, so the
+table below was not rewritten from it. The script's path model follows 16 LUT
+levels from the TLP FIFO's registered ready in ``core_clk`` into the command
+slots and gives a resolution time of -0.54 ns, while nextpnr's timer gives
+18.11 ns for the worst ``core_clk`` path of the same run. Every path that the
+flop starts is therefore at most 18.11 ns, which leaves at least 1.89 ns to
+resolve. That is about 1.8e4 years for that flop at the assumed figures,
+and 100 years up to a tau of about 58 ps. The other eight flops of the class
+were not bounded this way, and the model was not corrected.
+
 .. mtbf table start
 
 The figures below come from seed 1 of the routed design of ``1c05132``, with the flop, setup and LUT figures of its report (0.395, 0.287 and 0.355 ns).
@@ -1171,34 +1181,34 @@ ends in a listed crossing. Their delays matter only through the bounds above.
 ============= ============= ======== =================================================================
 From          To            Max (ns) Ends in
 ============= ============= ======== =================================================================
-core_clk      credit_rx_clk 1.88     ``credit.count_sync.destination_reset_sync`` (reset_sync)
-core_clk      port_a_rx_clk 3.11     ``link_a_rx.domain_reset_sync`` (reset_sync)
-core_clk      port_b_rx_clk 4.51     ``link_b_rx.link_reset_sync`` (reset_sync)
-core_clk      sdram_clk     4.45     ``trace.status_sync.destination_reset_sync`` (reset_sync)
-core_clk      tx_left_clk   3.09     ``backend_tx.frame_reset_sync`` (reset_sync)
-core_clk      tx_right_clk  6.31     ``link_b_tx.link_reset_sync`` (reset_sync)
-core_clk      unclocked     4.82     ``link_b_rx.divider.divider``, outside this check
-core_clk      usb_clk       4.76     ``usb.request_crossing.destination_reset_sync`` (reset_sync)
-credit_rx_clk core_clk      2.34     ``credit.count_sync.source_reset_sync`` (reset_sync)
-credit_rx_clk usb_clk       1.11     ``usb.reset_status_sync`` (level)
-port_a_rx_clk core_clk      1.91     ``link_a_rx.fc_crossing.source_reset_sync`` (reset_sync)
-port_a_rx_clk tx_left_clk   0.94     ``link_a_tx.state_sync`` (level)
-port_a_rx_clk usb_clk       2.85     ``usb.reset_status_sync`` (level)
-port_b_rx_clk core_clk      1.95     ``link_b_rx.fc_crossing.source_reset_sync`` (reset_sync)
+core_clk      credit_rx_clk 2.27     ``credit.count_sync.destination_reset_sync`` (reset_sync)
+core_clk      port_a_rx_clk 5.32     ``link_a_rx.link_reset_sync`` (reset_sync)
+core_clk      port_b_rx_clk 3.01     ``link_b_rx.link_reset_sync`` (reset_sync)
+core_clk      sdram_clk     2.83     ``trace.status_sync.destination_reset_sync`` (reset_sync)
+core_clk      tx_left_clk   4.68     ``backend_tx.frame_reset_sync`` (reset_sync)
+core_clk      tx_right_clk  2.31     ``link_b_tx.link_reset_sync`` (reset_sync)
+core_clk      unclocked     5.29     ``link_a_rx.divider.divider``, outside this check
+core_clk      usb_clk       1.51     ``usb.response_crossing`` (held data)
+credit_rx_clk core_clk      2.14     ``credit.count_sync.source_reset_sync`` (reset_sync)
+credit_rx_clk usb_clk       0.91     ``usb.reset_status_sync`` (level)
+port_a_rx_clk core_clk      1.16     ``link_a_rx.fc_crossing.source_reset_sync`` (reset_sync)
+port_a_rx_clk tx_left_clk   1.14     ``link_a_tx.state_sync`` (level)
+port_a_rx_clk usb_clk       2.64     ``usb.reset_status_sync`` (level)
+port_b_rx_clk core_clk      1.12     ``link_b_rx.fc_crossing`` (held data)
 port_b_rx_clk tx_right_clk  0.92     ``link_b_tx.state_sync`` (level)
-port_b_rx_clk usb_clk       3.09     ``usb.reset_status_sync`` (level)
-sdram_clk     core_clk      1.29     ``trace.status_sync`` (held data)
-sdram_clk     usb_clk       2.42     ``trace.readout_fifo.write_reset_sync`` (reset_sync)
-tx_left_clk   core_clk      1.42     ``backend_tx.frame_fifo.read_reset_sync`` (reset_sync)
-tx_left_clk   usb_clk       2.13     ``usb.reset_status_sync`` (level)
-tx_right_clk  core_clk      1.12     ``link_b_tx.counts_crossing.destination_reset_sync`` (reset_sync)
-tx_right_clk  usb_clk       1.90     ``usb.reset_status_sync`` (level)
-usb_clk       core_clk      3.82     ``clocks.core_sync`` (reset_sync)
-usb_clk       credit_rx_clk 2.37     ``clocks.credit_sync`` (reset_sync)
-usb_clk       sdram_clk     2.64     ``trace.readout_fifo.read_reset_sync`` (reset_sync)
-usb_clk       tx_left_clk   4.04     ``clocks.tx_left_sync`` (reset_sync)
-usb_clk       tx_right_clk  2.28     ``clocks.tx_right_sync`` (reset_sync)
-usb_clk       unclocked     2.56     ``usb_data[4]$tr_io``, outside this check
+port_b_rx_clk usb_clk       1.91     ``usb.reset_status_sync`` (level)
+sdram_clk     core_clk      1.64     ``trace.sdram_in_core`` (reset_sync)
+sdram_clk     usb_clk       1.90     ``trace.readout_fifo.write_reset_sync`` (reset_sync)
+tx_left_clk   core_clk      1.83     ``backend_tx.frame_fifo.read_reset_sync`` (reset_sync)
+tx_left_clk   usb_clk       0.97     ``usb.reset_status_sync`` (level)
+tx_right_clk  core_clk      1.30     ``link_b_tx.counts_crossing.destination_reset_sync`` (reset_sync)
+tx_right_clk  usb_clk       0.78     ``usb.reset_status_sync`` (level)
+usb_clk       core_clk      1.64     ``clocks.core_sync`` (reset_sync)
+usb_clk       credit_rx_clk 1.65     ``clocks.credit_sync`` (reset_sync)
+usb_clk       sdram_clk     2.00     ``trace.readout_fifo.read_reset_sync`` (reset_sync)
+usb_clk       tx_left_clk   2.05     ``clocks.tx_left_sync`` (reset_sync)
+usb_clk       tx_right_clk  1.75     ``clocks.tx_right_sync`` (reset_sync)
+usb_clk       unclocked     2.68     ``usb_data[0]$tr_io``, outside this check
 ============= ============= ======== =================================================================
 
 .. clock pair table end

@@ -72,49 +72,48 @@ because `build/` may be kept between checkouts.
 ## Status
 
 Each figure names the run that made it. The run records are in `runs/`, the
-simulation logs come from `tb/run_tests.py`. The RTL of the figures below is
-that of commit `5a85961`. The place-and-route figures are of commit
-`1c05132`, which adds only the transmitter regions of the floorplan to it.
-The commits after that change the documents and the reset-domain table
-of the clocking plan. A clean-clone `.ci/run` of `468ffac` passed.
+simulation logs come from `tb/run_tests.py`. The RTL of the release figures
+below is that of commit `d8d5bab` (`runs/25-release`). Its place and route
+uses the flow of `e272d6d`, which only drops the transmitter regions. The
+commits after that change documents and run records.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
-| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.6 MB/s, port B 433.3 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/19-release`, commit `5a85961` |
-| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (337.8 and 343.8) | `full_both_640`, `runs/19-release`, commit `5a85961` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (38) and every entry of `tests/full.list` (16), and the three entries added to the full list since (`trace_ring_wrap`, `full_a_sgl_48`, `full_a_sgl_32`) | CI list and full list at commit `5a85961`, the three new entries at `f90c99c` |
+| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.6 MB/s, port B 433.3 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/25-release`, commit `d8d5bab` |
+| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (337.8 and 343.8) | `full_both_640`, `runs/25-release`, commit `d8d5bab` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (38) and every entry of `tests/full.list` (19) | CI list and full list at commit `d8d5bab` |
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
-| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, commit `5a85961` |
-| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe | CI list and full list at `5a85961` |
-| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `5a85961`; `unit-context` walker with 512-entry pages |
-| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `f90c99c`), `unit-trace`, `unit-control` |
+| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, commit `d8d5bab` |
+| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `d8d5bab`, `make reset-probe-faults` (8 of 8) |
+| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `d8d5bab`; `unit-context` walker with 512-entry pages |
+| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `d8d5bab`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
-| Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 54.17 to 58.90 MHz (50), `sdram_clk` 135.85 to 142.29 (100), `usb_clk` 112.57 to 124.27 (60), the five 125 MHz clocks 130.74 to 169.66; 49,927 LUT4 (59.7%), 53 DP16KD on seed 1 | `make pnr-seeds`, `runs/19-release`, commit `1c05132` |
+| Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 55.23 to 59.47 MHz (50), `sdram_clk` 123.43 to 126.60 (100), `usb_clk` 111.58 to 126.81 (60), the five 125 MHz clocks 128.85 to 168.35; 50,270 LUT4 (60.1%), 53 DP16KD on seed 1; bitstream written | nextpnr as in `make pnr-seeds`, `runs/25-release`, RTL of `d8d5bab`, flow of `e272d6d` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
-| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay and the USB write decision path within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` on the release RTL and constraints, `runs/21-routed-checks-four-seeds`, `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/21-routed-checks-four-seeds`); 55 reset-domain boundaries listed, none a hazard or left unshown; synchronizer MTBF above 10^18 years per class at assumed flop figures | `make cdc`, `make cdc-routed`, `make mtbf`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings`, `runs/20-reset-domain-rows-and-mtbf` |
-| Line coverage of the RTL by the testbench at least 90% | 91.5% of the 2,201 measured RTL lines (CI list) | `make coverage`, commit `5a85961` |
-| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, commit `5a85961` |
-| Smoke test on the synthesized netlist | `smoke_a` passes on the netlist of `5a85961` (230 us simulated in 30 s); `smoke_a` and `smoke_both` passed on earlier netlists; 7 planted netlist faults caught | `make netlist-smoke`, `runs/17-netlist-smoke` |
+| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay and the USB write decision path within the budget's figures, on 70 pins, on each of the four seeds | `make budget-routed` on each seed, `runs/25-release`; `runs/21-routed-checks-four-seeds` (RTL of `1c05132`), `runs/10-routed-io-budgets` |
+| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/25-release`); 55 reset-domain boundaries listed, none a hazard or left unshown | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Line coverage of the RTL by the testbench at least 90% | 91.5% of the 2,222 measured RTL lines (CI list) | `make coverage`, commit `d8d5bab` |
+| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, commit `d8d5bab` |
+| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `d8d5bab` (233 us and 325 us simulated in 39 s and 52 s); 7 planted netlist faults caught | `make netlist-smoke`, `make netlist-planted`, `runs/25-release`, `runs/17-netlist-smoke` |
 | Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P01 and P09, which are argued equivalent | `make planted` in `.ci/run` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
 | Every SGL check catches its planted fault | 23 of 23, the saturation test included | `make context-sgl-planted` |
-| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (those two faults), CI list |
+| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `d8d5bab`), CI list |
 
 ### Open
 
 These are the known issues, each with its reason. Work may land with them.
 
 1. SGL Bit Bucket descriptors are not built.
-2. The LUT and block RAM counts differ from the estimates: 49,927 LUT4 with
-   carry and RAM halves (estimate 44,500) and 53 DP16KD (estimate 130),
+2. The LUT and block RAM counts differ from the estimates: 50,270 LUT4 with
+   carry and RAM halves (estimate 44,500, `runs/25-release`) and 53 DP16KD (estimate 130),
    because the units are built as the specification needs them. Nothing was
    padded or cut. The trace queue alone (17 stores of 16 entries and their
    ranking) is about 4,000 LUTs.
@@ -127,7 +126,7 @@ These are the known issues, each with its reason. Work may land with them.
    register) is a pad-to-register path that nextpnr does not time. It is
    budgeted with allowances of 3.50 ns (worst delay plus setup) and 0.50 ns
    (least delay less hold), which `make budget-routed` checks on the routed
-   design (at worst 2.89 ns and 0.84 ns, both on seed 3, `runs/21-routed-checks-four-seeds`).
+   design (at worst 2.62 ns on seed 3 and 0.75 ns on seed 1, `runs/25-release`).
 4. Planted bugs P01 and P09 are argued, not proved, to be equivalent. P01
    only moves a withdrawal by one clock. P09 writes index 3 of three-entry
    arrays, which is ignored, and Yosys gives the mutant the same cell counts;
@@ -140,7 +139,7 @@ These are the known issues, each with its reason. Work may land with them.
    clocks a descriptor with no bound other than its length. SGL lists of
    small data blocks stay far below 400 MB/s on one port: 184.6 MB/s with
    blocks of 47.8 bytes on average (`full_a_sgl_48`) and 147.4 MB/s with
-   31.9 bytes (`full_a_sgl_32`), measured at commit `f90c99c`
+   31.9 bytes (`full_a_sgl_32`), measured at commit `f90c99c` and again at `d8d5bab`
    (`runs/22-sgl-small-blocks-and-ring-wrap`). Reads issue about once every
    10 to 12 core clocks there, with at most 11 reads in flight, so neither
    tags nor credit set the limit. Where in the engine the reads are held
@@ -149,9 +148,7 @@ These are the known issues, each with its reason. Work may land with them.
 7. The trace ring's wrap is tested at the top level with a ring of 256
    records (`trace_ring_wrap`, full list only, because it needs a second
    build of the testbench), not with the design's 4,194,304 records. The
-   specification does not say how a reader tells that the writer has come
-   round to the records of a readout in progress. The testbench uses a rule
-   of its own (`tb/README.md`, Trace ring wrap). No case of the lists lets
+   testbench applies the specification's rule for a whole readout. No case of the lists lets
    the writer lap a reader or puts a drop marker in a wrapped ring. The core
    restart's ring comparison matches the records before the last start
    record in order only, because events in flight at the reset are lost
@@ -172,12 +169,18 @@ These are the known issues, each with its reason. Work may land with them.
    can still let one training block carry 0xF while the receiver is going
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
    `LINK_LOSS_B`. No case exercises that window.
-9. Out of context, `host_link_tx` and `port_engine` now meet a third above
-   their clocks on seeds 1 to 3, but by little: `host_link_tx` at 169.95,
-   168.38 and 167.42 MHz against 167 MHz, and `port_engine` at 67.81, 68.63
-   and 67.10 MHz against 67 MHz (`runs/24-unit-timing`). The whole design
-   has not been placed and routed with these changes, so the routed figures
-   above are of the RTL before them.
+9. `make mtbf` fails on seed 1 of `d8d5bab` (`runs/25-release`). Its path
+   model gives the TLP FIFO's registered ready flop in `core_clk` a
+   resolution time of -0.54 ns, while nextpnr's timer bounds every `core_clk`
+   path of that run at 18.11 ns, which leaves at least 1.89 ns (about 1.8e4
+   years for that flop at an assumed tau of 50 ps, 100 years up to a tau of
+   58 ps). The model was not corrected, and the MTBF table of the clocking
+   plan is that of seed 1 of `1c05132` (every class above 1e18 years). The
+   MTBF rests on assumed flop figures in any case (item 8). Out of context,
+   `host_link_tx` and `port_engine` meet a third above their clocks on seeds
+   1 to 3 by little: `host_link_tx` at 169.95, 168.38 and 167.42 MHz against
+   167 MHz, and `port_engine` at 67.81, 68.63 and 67.10 MHz against 67 MHz
+   (`runs/24-unit-timing`).
 10. A completion piece that overlaps a received 64-byte block and also
     brings new blocks fails its command but is still counted, so its tag can
     time out and force a retrain.
