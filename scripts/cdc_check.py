@@ -1427,6 +1427,21 @@ def load_routed(path):
     return ROUTED_DESIGNS[path]
 
 
+
+def path_figures(report, cell_types):
+    """Give the largest flop clock-to-output, flop setup and LUT delay in the report's timed paths."""
+    clock_to_out = setup = lut = 0.0
+    for path in report["critical_paths"]:
+        for step in path["path"]:
+            cell = cell_types.get(step["from"]["cell"], "")
+            if step["type"] == "clk-to-q" and cell == "TRELLIS_FF":
+                clock_to_out = max(clock_to_out, float(step["delay"]))
+            elif step["type"] == "setup" and cell_types.get(step["to"]["cell"], "") == "TRELLIS_FF":
+                setup = max(setup, float(step["delay"]))
+            elif step["type"] == "logic" and cell == "TRELLIS_COMB":
+                lut = max(lut, float(step["delay"]))
+    return clock_to_out, setup, lut
+
 def routed_reset_synchronizers(design, listed, clock_domain):
     # Find every reset_sync in the routed cells: two flops from reset_sync.sv
     # with an asynchronous set, one clock and one reset net, the first loading
@@ -1661,16 +1676,7 @@ def routed_check(arguments, planted_delays, planted_listed=None):
     print(f"cdc: routed design {arguments.routed}, {len(cell_types)} cells")
 
     # flop and LUT figures from the timed paths of the same run
-    clock_to_out = setup = lut = 0.0
-    for path in report["critical_paths"]:
-        for step in path["path"]:
-            cell = cell_types.get(step["from"]["cell"], "")
-            if step["type"] == "clk-to-q" and cell == "TRELLIS_FF":
-                clock_to_out = max(clock_to_out, float(step["delay"]))
-            elif step["type"] == "setup" and cell_types.get(step["to"]["cell"], "") == "TRELLIS_FF":
-                setup = max(setup, float(step["delay"]))
-            elif step["type"] == "logic" and cell == "TRELLIS_COMB":
-                lut = max(lut, float(step["delay"]))
+    clock_to_out, setup, lut = path_figures(report, cell_types)
     if clock_to_out == 0.0:
         raise CheckError("no flop clock-to-output step in the report's critical paths")
     print(f"cdc: flop clock to output {clock_to_out:.3f} ns, setup {setup:.3f} ns, LUT {lut:.3f} ns "

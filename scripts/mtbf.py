@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from cdc_check import path_figures
+
 # Assumed flop figures. No resolution constant or window is given for the
 # ECP5, so the table also gives how far tau may grow before a class misses
 # the target.
@@ -171,16 +173,7 @@ def figures_from_report(report, routed):
             cell_types[name] = cell["type"]
     if "critical_paths" not in report:
         raise CheckError("section 'critical_paths' missing from the report")
-    clock_to_out = setup = lut = 0.0
-    for path in report["critical_paths"]:
-        for step in path["path"]:
-            cell = cell_types.get(step["from"]["cell"], "")
-            if step["type"] == "clk-to-q" and cell == "TRELLIS_FF":
-                clock_to_out = max(clock_to_out, float(step["delay"]))
-            elif step["type"] == "setup" and cell_types.get(step["to"]["cell"], "") == "TRELLIS_FF":
-                setup = max(setup, float(step["delay"]))
-            elif step["type"] == "logic" and cell == "TRELLIS_COMB":
-                lut = max(lut, float(step["delay"]))
+    clock_to_out, setup, lut = path_figures(report, cell_types)
     if clock_to_out == 0.0 or setup == 0.0 or lut == 0.0:
         raise CheckError("the report's critical paths lack a flop clock-to-output, setup or LUT step")
     return clock_to_out, setup, lut

@@ -196,7 +196,15 @@ These are the known issues, each with its reason. Work may land with them.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.
-14. A clean-clone `.ci/run` of commit `468ffac` passed in 20.9 minutes on
+14. The place and route uses no placement regions. The boxes that had kept
+    each transmitter beside its pins since `1c05132` could not be legalised
+    on the release RTL by either placer (the static placer's strict
+    legaliser ran for over an hour on all four seeds, and HeAP gave up on a
+    `link_a_tx` cell), and the cause was not found. Without them
+    `tx_left_clk` meets with 128.85 MHz at worst, and `sdram_clk` fell from
+    135.85 to 123.43 MHz at worst for a cause not looked for
+    (`runs/25-release`).
+15. A clean-clone `.ci/run` of commit `468ffac` passed in 20.9 minutes on
     15 cores, above the 20 minutes aimed at. The runner starts the longest
     cases first from `tests/case_times.tsv` (shortest first when it stops at
     the first failure), and `make ci` starts its longest stages first. The
