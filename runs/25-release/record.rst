@@ -136,6 +136,15 @@ Entry                      Wall     Result
 the netlist of ``d8d5bab``. ``make reset-probe-faults`` caught 8 of 8.
 ``make netlist-planted`` caught 7 of 7 faults planted in copies of that netlist.
 
+CI time
+-------
+
+A clean-clone ``.ci/run`` of ``1bf3389`` under ``env -i`` with an empty HOME
+passed in 973 s (16.2 minutes) on the quiet machine, against 20.9 minutes for
+``468ffac``. The CI list ran eight cases at a time (419 s after a 199 s build,
+against 609 s on six), and the host link planted faults four at a time
+(about 140 s against 480 s), as ``376a1de`` and ``48772b4`` set.
+
 Not run
 -------
 

@@ -103,6 +103,7 @@ commits after that change documents and run records.
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `d8d5bab` (233 us and 325 us simulated in 39 s and 52 s); 7 planted netlist faults caught | `make netlist-smoke`, `make netlist-planted`, `runs/25-release`, `runs/17-netlist-smoke` |
 | Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P01 and P09, which are argued equivalent | `make planted` in `.ci/run` |
+| CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `1bf3389` passed in 16.2 minutes on 15 cores, the CI list taking 419 s on eight processes after a 199 s build | `runs/25-release` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
 | Every SGL check catches its planted fault | 23 of 23, the saturation test included | `make context-sgl-planted` |
 | The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `d8d5bab`), CI list |
@@ -204,8 +205,3 @@ These are the known issues, each with its reason. Work may land with them.
     `tx_left_clk` meets with 128.85 MHz at worst, and `sdram_clk` fell from
     135.85 to 123.43 MHz at worst for a cause not looked for
     (`runs/25-release`).
-15. A clean-clone `.ci/run` of commit `468ffac` passed in 20.9 minutes on
-    15 cores, above the 20 minutes aimed at. The runner starts the longest
-    cases first from `tests/case_times.tsv` (shortest first when it stops at
-    the first failure), and `make ci` starts its longest stages first. The
-    restart cases take about 280 s each.
