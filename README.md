@@ -75,7 +75,8 @@ Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The RTL of the release figures
 below is that of commit `d8d5bab` (`runs/25-release`). Its place and route
 uses the flow of `e272d6d`, which only drops the transmitter regions. The
-commits after that change documents and run records.
+commits after that change documents, run records and the report reading
+that the routed crossing check and the MTBF script share.
 
 ### Met
 
