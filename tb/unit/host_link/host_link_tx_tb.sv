@@ -285,6 +285,20 @@ module host_link_tx_tb;
     repeat (count) @(negedge slow_clock);
   endtask
 
+  // Release the transmitter's reset with the core link down, and step the
+  // receiver flags back into training.
+  task automatic release_into_training();
+    #(200ns);
+    @(negedge slow_clock);
+    slow_reset = 1'b0;
+    resync     = 1'b1;
+    link_up    = 1'b0;
+    receiver_state = RECEIVER_LEAVING;
+    wait_slow(1);
+    receiver_state = RECEIVER_TRAINING;
+    wait_clocks(60);
+  endtask
+
   // Step the receiver flags through a sequence, one transmit clock a step.
   task automatic step_flags(input logic [3:0] steps [$]);
     foreach (steps[index]) begin
@@ -478,15 +492,7 @@ module host_link_tx_tb;
     slow_reset = 1'b1;
     check_at(status_words[STATE_UP] == status_before && last_status == STATE_RESTART,
              "no 0xF has left when the transmitter is reset in the first clock of UP_BLOCKS");
-    #(200ns);
-    @(negedge slow_clock);
-    slow_reset = 1'b0;
-    resync     = 1'b1;
-    link_up    = 1'b0;
-    receiver_state = RECEIVER_LEAVING;
-    wait_slow(1);
-    receiver_state = RECEIVER_TRAINING;
-    wait_clocks(60);
+    release_into_training();
     check_at(dut.restart_pending && last_status == STATE_RESTART && status_words[STATE_UP] == status_before,
              "the relink after that reset is announced as a restart again");
     receiver_state = RECEIVER_ALIGNED;
@@ -497,15 +503,7 @@ module host_link_tx_tb;
     check_at(dut.send_state == 2'd1, "a 0xF has left during UP_BLOCKS");
     #(2000);
     slow_reset = 1'b1;
-    #(200ns);
-    @(negedge slow_clock);
-    slow_reset = 1'b0;
-    resync     = 1'b1;
-    link_up    = 1'b0;
-    receiver_state = RECEIVER_LEAVING;
-    wait_slow(1);
-    receiver_state = RECEIVER_TRAINING;
-    wait_clocks(60);
+    release_into_training();
     check_at(last_status == STATE_TRAINING, "the relink after a reset that follows a 0xF carries 0x0");
     receiver_state = RECEIVER_ALIGNED;
     wait_clocks(40);
