@@ -254,17 +254,26 @@ answered by byte counts 64 and then 128 is legal.
 
 Two legal completions of one read therefore never carry bytes of the same
 64-byte host block, and a 512-byte read touches at most nine blocks. Each tag
-records the blocks brought by the completions of its read that were neither
-malformed nor unsuccessful, and the record is empty when the read issues. A
-completion that carries a byte of a recorded block is malformed, so an exact
-duplicate of a piece, or an overlapping piece, fails the command with SC
-``0x04`` even while other pieces of the read are missing. When every block
-that such a completion carries is already recorded, it is a repeat and its
-bytes are not subtracted from the bytes remaining, so the read still
-completes and frees its tag when its missing pieces arrive. Every other
-completion that fits the bytes remaining is subtracted from them, malformed
-or not. A malformed completion records no block, so an oversized piece does
-not make the next legal piece a repeat.
+records the blocks brought by the completions of its read, and the record is
+empty when the read issues. A completion that carries a byte of a recorded
+block is malformed (an overlapping piece), so an exact duplicate of a piece,
+or a piece that overlaps another, fails the command with SC ``0x04`` even
+while other pieces of the read are missing.
+
+A completion is subtracted from the bytes remaining when its whole payload
+fits them. A piece that carries a recorded block subtracts only the bytes
+that it carries in blocks not yet recorded, so a repeat, whose blocks are all
+recorded, subtracts nothing. Every other completion that fits subtracts its
+whole payload, malformed or not. A completion records its blocks when it
+fits, is not unsuccessful and has no fault other than the overlap. A
+completion malformed for any other reason records no block, so an oversized
+piece does not make the next legal piece a repeat.
+
+The bytes remaining therefore stay equal to the bytes of the blocks not yet
+recorded while only good and overlapping pieces arrive, and the read
+completes and frees its tag when the completer's own pieces have all
+arrived, in whatever order an overlapping piece came. The tag neither times
+out nor counts toward a retrain, and the port's other commands keep running.
 
 After a poisoned completion, the remaining completions of the same tag are
 counted off and not placed. The tag is freed when they have all arrived, or
