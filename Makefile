@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 export TMPDIR := /tmp
 
-.PHONY: all ci full lint unit planted pins-check budget-check budget-routed routed-checks coverage
+.PHONY: all ci full lint unit planted pins-check budget-check doc-check budget-routed routed-checks coverage
 
 all: ci
 
@@ -32,6 +32,10 @@ pins-check:
 # timing budget tables against their generator
 budget-check:
 	python3 scripts/budget.py --check doc/timing_budgets.rst
+
+# interface document against the specification and the top level, with its planted faults
+doc-check:
+	python3 scripts/doc_check.py --plant
 
 # SDRAM and USB budgets against the routed design of one seed
 BUDGET_SEED_DIR ?= build/flow/seed$(SEED)
@@ -72,7 +76,7 @@ coverage:
 
 # The CI test command. Its stages are independent, and a parallel make
 # starts them in this order, so the longest come first.
-ci: planted test-ci synth pack unit cdc lint pins-check budget-check
+ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check
 
 # full-size runs, outside CI
 full: test-full coverage pnr-seeds routed-checks mtbf bitstream fourstate netlist-smoke

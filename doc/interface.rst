@@ -3,23 +3,99 @@ Interface behaviour
 
 This document describes what you see at the engine's pins and registers, in
 enough detail to verify the engine from outside. Formats are given once, in
-the Host-write fetch engine specification, and are not repeated here.
+the Host-write fetch engine specification, and are not repeated here. A
+section of the specification is named in italics by its title, with its
+parent's title in front where two sections share a title (*Back-end link /
+Physical layer*). ``make doc-check`` checks that every section named here
+exists, and that the port and register tables below agree with the top
+level and with the specification's register table.
+
+Ports
+-----
+
+Every LVDS pair appears as one port, its true ball. Balls, banks, drive and
+termination are in the pin and bank plan (``doc/pinout.rst``), and the clocks
+and resets behind each port in the clock and reset plan
+(``doc/clocking.rst``).
+
+=================== =================================================== ===== ==================== ====================================================================================
+Group               Ports                                               Dir   Standard             Clock
+=================== =================================================== ===== ==================== ====================================================================================
+Oscillators         ``osc_left``, ``osc_right``                         in    LVCMOS33             25 MHz, the inputs of PLL_UL and PLL_UR
+Port A inbound      ``port_a_rx_clock``, ``port_a_rx_data[7:0]``        in    LVDS, 100 ohm on die ``port_a_rx_clock``, 250 MHz, edge aligned, data on both edges
+Port A outbound     ``port_a_tx_clock``, ``port_a_tx_data[1:0]``        out   LVDS                 ``port_a_tx_clock``, 250 MHz from ``tx_left_clk``, edge aligned, data on both edges
+Port B inbound      ``port_b_rx_clock``, ``port_b_rx_data[7:0]``        in    LVDS, 100 ohm on die ``port_b_rx_clock``, 250 MHz, edge aligned, data on both edges
+Port B outbound     ``port_b_tx_clock``, ``port_b_tx_data[1:0]``        out   LVDS                 ``port_b_tx_clock``, 250 MHz from ``tx_right_clk``, edge aligned, data on both edges
+Back-end lanes      ``backend_tx_clock``, ``backend_tx_data[10:0]``     out   LVDS                 ``backend_tx_clock``, 250 MHz from ``tx_left_clk``, edge aligned, data on both edges
+Credit lane         ``backend_credit_clock``, ``backend_credit_data``   in    LVDS, 100 ohm on die ``backend_credit_clock``, 250 MHz into PLL_LL, any fixed phase, data on both edges
+SDRAM control       ``sdram_clock``, ``sdram_cs_n``, ``sdram_ras_n``,   out   LVCMOS33, 8 mA, fast ``sdram_clock``, 100 MHz, forwarded at 180 degrees from ``sdram_clk``
+                    ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``,
+                    ``sdram_address[12:0]``, ``sdram_dqm[3:0]``
+SDRAM data          ``sdram_dq[31:0]``                                  inout LVCMOS33, 8 mA, fast ``sdram_clock``
+USB clock and flags ``usb_clock``, ``usb_rxf_n``, ``usb_txe_n``         in    LVCMOS33             ``usb_clock``, 60 MHz from the USB FIFO bridge chip, rising edge
+USB strobes         ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``            out   LVCMOS33, 8 mA, fast ``usb_clock``
+USB data            ``usb_data[7:0]``                                   inout LVCMOS33, 8 mA, fast ``usb_clock``
+=================== =================================================== ===== ==================== ====================================================================================
+
+The inputs of a domain in reset are ignored. The outputs in reset, and the
+rules that each group follows, are these.
+
+=================== ============================================================== ============================================================
+Group               Outputs in reset                                               Rules
+=================== ============================================================== ============================================================
+Oscillators         no reset                                                       *Clocks*
+Port A inbound      none                                                           *Host link / Physical layer*, *Link words*, *CRC-16*,
+                                                                                   *Training*, *Link loss*, *Header fields*, *TLPs / Commands*,
+                                                                                   *PRP and SGL rules*, and Power-up and Host port below
+Port A outbound     clock and lanes held low while ``tx_left_clk`` is in reset. A  *Host link / Physical layer*, *Link words*, *Training*,
+                    link reset of the port alone, or a core reset, leaves the      *Flow control and resend*, *Header fields*,
+                    clock running and sends training blocks                        *Status entries*, *Sizing*, *Tags*, *Completion credit*,
+                                                                                   *Timeout and quarantine*, *Core restart*
+Port B inbound      none                                                           as port A inbound
+Port B outbound     clock and lanes held low while ``tx_right_clk`` is in reset,   as port A outbound
+                    otherwise as port A outbound
+Back-end lanes      clock and lanes held low while ``tx_left_clk`` is in reset.    *Back-end link / Physical layer*, *Symbols*, *Data frame*,
+                    Training blocks while the credit receiver is not locked, which *Abort frame*, *Restart frame*,
+                    includes a core reset, because the lock is kept in the core    *Acknowledgement and replay*, *Core restart*
+                    domain
+Credit lane         none                                                           *Credit message*
+SDRAM control       ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,              *SDRAM*, *SDRAM / Commands*
+                    ``sdram_we_n`` and ``sdram_dqm`` high, ``sdram_ba`` and
+                    ``sdram_address`` low. ``sdram_clock`` runs whenever PLL_UL is
+                    locked, also through a ``SOFT_RESET`` of ``sdram_clk``
+SDRAM data          released                                                       *SDRAM / Commands*
+USB clock and flags none                                                           Registers and the USB bridge, below
+USB strobes         high                                                           Registers and the USB bridge, below
+USB data            released                                                       Registers and the USB bridge, below
+=================== ============================================================== ============================================================
 
 Power-up
 --------
 
 The engine has no reset pin. After ``osc_left`` and ``osc_right`` start, each
-domain leaves reset when its PLL has locked. You then see:
+domain leaves reset when its PLL has locked, and a receive domain when its
+forwarded clock runs. Power-up is a core restart (*Core restart*), so you
+then see:
 
-1. training blocks with state ``0x0`` on both host links' outbound lanes and
+1. training blocks with state ``0x5`` on both host links' outbound lanes, and
    training blocks on the back-end lanes,
-2. once a bridge's inbound lanes carry training blocks, the port's state
-   changes to ``0x3`` and, after the bridge reports ``0x3`` or ``0xF``, to
-   ``0xF``, followed by the port's flow-control word with both counts at zero,
-3. idle words (``0xBCCC_CFFF``) and traffic.
+2. on a host link, once the port's receiver is aligned and it has received a
+   status word with state ``0x3`` or ``0xF``, two training blocks with state
+   ``0xF``, the port's flow-control word with both counts at zero, and then
+   idle words (``0xBCCC_CFFF``) and traffic,
+3. on the back end, once the credit lane has carried four good credit
+   messages, idle symbols, and after the lock has held for 512 core clocks a
+   restart frame. It is sent again every ``ACK_TIMEOUT`` until the restart
+   count of the credit message changes, and data frames follow.
 
-The back end leaves training when the credit lane has carried four good
-credit messages. Training on one link never waits for another link.
+After a link loss the port's training blocks carry its receiver state instead
+of ``0x5``: ``0x0`` while it trains and ``0x3`` once it is aligned. Training on
+one link never waits for another link.
+
+The registers answer once ``usb_clock`` runs and PLL_UL has locked. The SDRAM
+is initialised 200 us after PLL_UL locks (``SDRAM_STATUS`` bit 0). Until
+then a trace readout returns status ``0x02``, and the first events wait in
+the trace queue as *Rate limit and drops* describes.
 
 Host port, normal operation
 ---------------------------
@@ -29,9 +105,10 @@ engine does the following, in this order:
 
 * counts it as committed in its next flow-control word,
 * sends MRd requests for the command's data, in data order within the
-  command, each sized by the specification's read sizing rules. Descriptor
-  fetches for PRP lists are MRd requests of at most 512 bytes within one host
-  page, and precede the data reads that depend on them,
+  command, each sized by the rules of *Sizing* with the ``MRRS`` register as
+  the read size limit. Fetches of PRP list pages and SGL segments are MRd
+  requests of at most 512 bytes within one host page, whatever ``MRRS``
+  holds, and precede the data reads that depend on them,
 * accepts completions in any order,
 * sends the command's units to the back end in unit order,
 * posts one status entry after the flash side has acknowledged the last
@@ -52,7 +129,9 @@ Back end, normal operation
 Data frames leave in unit order within a command. Units of different commands
 and different ports interleave. The engine starts a data frame only while its
 credit (freed count less frames sent) is above zero. Abort frames need no
-credit. Between two frames the back end sends at least one idle symbol.
+credit. A frame can start in the symbol time right after the CRC symbol of
+the frame before, so two frames may follow each other with no idle symbol
+between them. Outside frames and training the lanes carry idle symbols.
 
 Errors
 ------
@@ -63,19 +142,32 @@ the drain arbiter has withdrawn its queued units. If any unit of the command
 had already been sent, an abort frame for the command is sent before the
 status entry is posted.
 
-================================== ========== =======================================================
-Event                              SC         What else you see
-================================== ========== =======================================================
-Opcode, PSDT or NLB invalid        01 or 02   no MRd for the command
-PRP1 not DW aligned                13         no MRd for the command
-Later PRP entry or list pointer    13         MRd for units before the bad entry may already be out
-not 4 KB aligned
-SGL descriptor past the length     0F         every unit may have been sent and acknowledged, and the abort frame then counts all of them
-Poisoned or unsuccessful CplD      04         abort frame if a unit had been sent
-Malformed CplD                     04         as above
-Completion timeout                 22         the tag stays out of use until its bytes arrive or the link retrains
-Link loss with the command active  22 or 00   00 only if every unit was sent before the loss
-================================== ========== =======================================================
+Every error of a command ends it with a status code from *Status entries*.
+
+======================================== ========== ==================================================================================
+Event                                    SC         What else you see
+======================================== ========== ==================================================================================
+Opcode other than ``0x01``               01         no MRd for the command
+PSDT ``10`` or ``11``, or NLB above 1023 02         no MRd for the command
+PRP1 not DW aligned                      13         no MRd for the command
+Later PRP entry or list pointer not 4 KB 13         MRd for units before the bad entry may already be out
+aligned
+SGL descriptor of an unknown type        11         MRd for the data before the descriptor may already be out
+SGL segment or data block misaligned, a  0D         as above. With ``SGL_SEGMENT_LIMIT`` at 0 every Segment descriptor fails
+Segment inside a Last Segment, or more
+segments than ``SGL_SEGMENT_LIMIT``
+SGL data blocks shorter or longer than   0F         every unit may have been sent and acknowledged, and the abort frame then counts
+the command                                         all of them
+Poisoned or unsuccessful CplD            04         abort frame if a unit had been sent
+Malformed CplD                           04         as above
+Completion timeout                       22         the tag stays out of use until its bytes arrive or the link retrains
+Link loss                                22 or 00   22 for every command that holds a live read when the link goes down. The port's
+                                                    other commands wait for the relink and go on, and can end with 00
+======================================== ========== ==================================================================================
+
+A TLP from the bridge that is neither a CplD nor a command MWr (an MWr of
+16 DW to the command window) is dropped. The port counts the dropped MWr
+requests internally, but no register shows that count.
 
 Requests that meet
 ------------------
@@ -100,15 +192,14 @@ An MRd granted in the last clock before a link loss             It is discarded 
 Two reads of one host address by different commands             Independent. The order is free.
 A register access while the core domain is in reset              The access completes with status ``0x01``, a read returns 0 and a write is dropped. ``SOFT_RESET`` and ``RESET_STATUS`` answer normally.
 A core reset with commands active on a port                     The port's transmitter sends training blocks with state ``0x5`` until its link is up. The bridge fails every command that it sent without a status, and both sides count commands, slots and status entries from zero.
-A reset of a port's receive or transmit domain alone            A link loss of that port alone. Its transmitter sends state ``0x0``, never ``0x5``, and the other port keeps running.
+A reset of a port's receive or transmit domain alone            A link loss of that port alone. Its transmitter sends state ``0x0``, never ``0x5``, and the other port keeps running. A reset of ``tx_left_clk`` also retrains the back end, which then replays every unacknowledged frame.
 A transfer offered while the other side is in reset             It waits at a FIFO or handshake, because that side reads as full or busy. Words already in the FIFO are lost, and the first transfer after both sides leave reset is taken normally.
 =============================================================== =================================================================
 
 Registers and the USB bridge
 ----------------------------
 
-The register map is in the specification. You reach it, and the trace ring,
-through the USB FIFO bridge chip in its synchronous 245 FIFO mode. The chip
+You reach the registers and the trace ring through the USB FIFO bridge chip in its synchronous 245 FIFO mode. The chip
 drives ``usb_clock`` at 60 MHz and the engine works on its rising edge.
 
 Pins
@@ -220,6 +311,110 @@ moved, and every domain whose bit is 1 is then held in reset for 16
 and holds all of them for 16 cycles from then. ``SOFT_RESET`` reads as 0.
 ``RESET_STATUS`` shows each domain's reset through two synchronizing flops,
 so a reset shorter than two ``usb_clock`` cycles may not be seen.
+
+Register map
+~~~~~~~~~~~~
+
+The offsets, access types and reset values below are those of the
+specification's *Registers* section. Registers are 32 bits at doubleword
+offsets. ``SOFT_RESET`` and ``RESET_STATUS`` are kept in the USB domain.
+Every other register is in the core domain and returns to its reset value at
+every core reset, the settings included. ``TRACE_WRITE_POINTER``,
+``TRACE_WRAPS``, ``TRACE_RECORDS`` and ``SDRAM_STATUS`` are copies of
+counters in the SDRAM domain. A core reset clears the copies until they are
+refreshed, within about 1 us, and a reset of ``sdram_clk`` clears the
+counters themselves. A write to a read-only register or to an offset that is
+not listed completes with status ``0x00`` and has no effect, and a read of
+an offset that is not listed returns 0.
+
+====== ======================== ====== =============== ======================================================================================
+Offset Name                     Access Reset           Bits and effect
+====== ======================== ====== =============== ======================================================================================
+0x000  ``ID``                   RO     ``0x4E56_4D02`` design identifier and revision
+0x004  ``CONTROL``              RW     ``0x0000_0000`` Bit 0 retrains port A and bit 1 port B. Each bit is a pulse of one core clock and
+                                                       reads back as 0, and bits 31:2 read back as written with no effect. A retrain written
+                                                       while the port's link is up stops the port issuing reads, waits until every live tag
+                                                       has completed or timed out, and then takes the link down, which counts in
+                                                       ``LINK_LOSS_A`` or ``LINK_LOSS_B`` (*Timeout and quarantine*). One written while the
+                                                       link is down is ignored, and one written while the port's own forced retrain is
+                                                       pending merges with it.
+0x008  ``SOFT_RESET``           WO     ``0x0000_0000`` Bits 7:0, one per domain in the order of *Registers*, start the reset of that domain
+                                                       once the response has moved (*Resets*). Bits 31:8 are ignored, and a read returns 0.
+0x00C  ``RESET_STATUS``         RO     none            Bits 7:0 in the order of ``SOFT_RESET``, each set while its domain is in reset, seen
+                                                       through two ``usb_clk`` flops. Bit 7 always reads 0, because no request is answered
+                                                       while ``usb_clk`` is in reset. Bits 31:8 read 0, and a write is ignored.
+0x010  ``REQUESTER_ID_A``       RW     ``0x0000_0100`` Bits 15:0 are the requester ID of port A, sent in its MRd and status MWr requests and
+                                                       checked in its completions. Bits 31:16 read back as written with no effect.
+0x014  ``REQUESTER_ID_B``       RW     ``0x0000_0200`` as ``REQUESTER_ID_A``, for port B
+0x020  ``COMMAND_WINDOW``       RW     ``0xFEE0_0000`` Address of the command MWr of both ports. A 3 DW MWr matches it, and a 4 DW MWr only
+                                                       with address bits 63:32 at 0. Bits 1:0 must be 0, or no MWr matches.
+0x028  ``STATUS_ADDRESS_LO``    RW     ``0xFEE0_1000`` Bits 31:2 of the status address. Bits 1:0 read back as written and are sent as 0.
+0x02C  ``STATUS_ADDRESS_HI``    RW     ``0x0000_0000`` Bits 63:32 of the status address. A value other than 0 makes the status MWr a 4 DW
+                                                       request.
+0x030  ``MRRS``                 RW     ``0x0000_0200`` Size limit of data reads in bytes (*Sizing*). A value from 4 to 512 is rounded down to
+                                                       a multiple of 4, and any other value acts as 512. Fetches of PRP list pages and SGL
+                                                       segments do not follow it and stay up to 512 bytes. Every bit reads back as written.
+0x034  ``CPL_TIMEOUT``          RW     ``0x0000_0C80`` Completion timeout in core clocks, 64 us at reset (*Timeout and quarantine*). The
+                                                       timer's tick is a sixteenth of the value, rounded up to whole clocks and at least one
+                                                       clock.
+0x038  ``SGL_SEGMENT_LIMIT``    RW     ``0x0000_0010`` Segments walked per command (*PRP and SGL rules / SGL*). A value above 511 acts as
+                                                       511, and every bit reads back as written.
+0x03C  ``ACK_TIMEOUT``          RW     ``0x0000_0640`` Back-end acknowledgement timeout in core clocks, 32 us at reset. It must be at least
+                                                       five frame times, 30 us or 1500 clocks (*Acknowledgement and replay*).
+0x040  ``TAGS_FREE_A``          RO     32              Bits 5:0, free tags of port A, 0 to 32. Live and quarantined tags are not free.
+0x044  ``TAGS_FREE_B``          RO     32              as ``TAGS_FREE_A``, for port B
+0x048  ``CREDIT_FREE_A``        RO     352             Bits 9:0, free completion credit beats of port A, 0 to 352 (*Completion credit*).
+0x04C  ``CREDIT_FREE_B``        RO     352             as ``CREDIT_FREE_A``, for port B
+0x050  ``SLOTS_FREE``           RO     ``0x0808``      Free write-buffer slots, 0 to 8, port A in bits 3:0 and port B in bits 11:8.
+0x054  ``BACKEND_CREDIT``       RO     0               Bits 15:0, the freed count of the credit message less the data frames sent. It reads 0
+                                                       while the credit receiver is not locked and until the restart frame has been accepted.
+0x058  ``COMMANDS_ACTIVE``      RO     0               Command slots in use, 0 to 32, port A in bits 5:0 and port B in bits 13:8.
+0x05C  ``FRAMES_UNACKED``       RO     0               Bits 6:0, data and abort frames held for acknowledgement, 0 to 80.
+0x060  ``DROPPED_CPL_A``        RO     0               Bits 15:0, completions of port A dropped by the tag check (*Timeout and quarantine*),
+                                                       wrapping at 65536.
+0x064  ``DROPPED_CPL_B``        RO     0               as ``DROPPED_CPL_A``, for port B
+0x068  ``LINK_LOSS_A``          RO     0               Bits 15:0, link losses of port A, one for every time its link goes down after being
+                                                       up, forced retrains included, wrapping at 65536.
+0x06C  ``LINK_LOSS_B``          RO     0               as ``LINK_LOSS_A``, for port B
+0x070  ``BACKEND_REPLAYS``      RO     0               Replays started, 32 bits. Bits 3:0 are the ``replay`` field of the start symbol
+                                                       (*Symbols*).
+0x074  ``BACKEND_REJECTIONS``   RO     0               Bits 7:0, the rejection count of the last good credit message. A core reset sets it to
+                                                       0 until the next message arrives, which carries the flash side's count again.
+0x078  ``BACKEND_ACK_TIMEOUTS`` RO     0               Acknowledgement timeouts, 32 bits.
+0x07C  ``BACKEND_RESTARTS``     RO     0               Bits 3:0, the restart count of the last good credit message, like
+                                                       ``BACKEND_REJECTIONS``.
+0x080  ``TRACE_CONTROL``        RW     ``0x0000_0001`` Bit 0 enables the trace. Bit 1 clears the ring, is a pulse of one core clock and reads
+                                                       back as 0. Bits 31:2 read back as written with no effect. A write sets bit 0 too, so
+                                                       write ``0x3`` to clear the ring with the trace running (*Rate limit and drops*,
+                                                       *Ring*).
+0x084  ``TRACE_WRITE_POINTER``  RO     0               Bits 21:0, the index of the next record (*Ring*).
+0x088  ``TRACE_WRAPS``          RO     0               Ring wraps, 32 bits.
+0x08C  ``TRACE_RECORDS``        RO     0               Records written, markers included, 32 bits.
+0x090  ``TRACE_DROPPED``        RO     0               Events dropped, 32 bits, set to 0 by a clear (*Rate limit and drops*).
+0x094  ``SDRAM_STATUS``         RO     0               Bit 0 is set once the SDRAM is initialised, and bits 31:16 count the refreshes issued,
+                                                       wrapping at 65536 (*SDRAM*). Bits 15:1 read 0.
+====== ======================== ====== =============== ======================================================================================
+
+A setting takes effect in the port one core clock after the write has reached
+the register file. Each setting then acts on every TLP, check and timer from
+that clock on, as below.
+
+================================== ==============================================================================
+Setting written while traffic runs Outcome
+================================== ==============================================================================
+``REQUESTER_ID_A`` or ``_B``       Completions of reads sent with the old ID fail the commands of their tags with
+                                   SC 04. The status entries sent from then on carry the new ID.
+``COMMAND_WINDOW``                 A command MWr to the old address is dropped and never committed, so the
+                                   committed count stays short of the bridge's count until the bridge resends the
+                                   command after a relink.
+``STATUS_ADDRESS_LO`` or ``_HI``   Every status entry sent from then on, a resent one included, goes to the new
+                                   address.
+``MRRS``                           Reads sized from then on use the new limit. Reads already issued keep their
+                                   length.
+``CPL_TIMEOUT``                    The tick changes at once, so the timeout of a read already live moves too.
+``SGL_SEGMENT_LIMIT``              The bound applies at once, also to a walk in progress.
+``ACK_TIMEOUT``                    The running timer is compared with the new value at once.
+================================== ==============================================================================
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
