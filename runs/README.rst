@@ -1,0 +1,44 @@
+Run records
+===========
+
+Each folder holds the record of one place-and-route or measurement run that
+decided something, failed runs included, with the figures of the tools and
+the fix that followed. The table gives the commit that each run used. Where
+a record names no commit, the commit that added the record is given and
+marked "(record)".
+
+Three records share the number 06, because they were written side by side.
+Their folder names tell them apart, and other documents cite them by those
+names.
+
+===================================== ==================================================== ============================================= ===============================================================================================
+Record                                Subject                                              RTL or flow                                   Outcome
+===================================== ==================================================== ============================================= ===============================================================================================
+``01-first-place-and-route``          First place and route, four seeds                    ``da74ff1`` with an edit in the working tree  Pins and clock sites accepted. ``core_clk`` failed on seeds 1 and 3, ``tx_left_clk`` on seed 1
+``02-core-clock-closure``             Core clock closure                                   ``f76b9e0``                                   Every built clock met on seeds 1 and 4. ``port_a_rx_clk`` failed on seeds 2 and 3
+``03-rates-and-coverage``             Payload rates and line coverage                      ``5244bed``                                   433.4, 433.8 and 672.6 MB/s against 400, 400 and 640. Line coverage 94.4%
+``04-receive-clock-margin``           Receive clock margin, place and route                ``a0d613e``                                   Every built clock met on four seeds. 54 crossings within bounds, bitstream packed
+``05-final-rates``                    Rates again, and a failing mixed run                 ``f087fe9`` (RTL of ``a0d613e``)              Rates met. ``full_mixed`` seed 104 failed on a tag reused after a link loss
+``06-link-loss-reads``                Reads queued across a link loss                      ``141c97c``                                   Engine fixed. ``full_mixed`` seeds 104 to 106 passed
+``06-shared-verification-scripts``    Shared plant script, unit harness and netlist build  ``68ffb66`` and the changed tree              Every verdict the same before and after
+``06-trace-out-of-context``           Trace and SDRAM units out of context                 ``1dc0fa0`` (record)                          Every unit above its target after the fixes, the ring and controller at 142.71 MHz against 133
+``07-usb-write-rate``                 USB write strobe and write rate                      ``e2654aa`` (record)                          Strobe rule fixed, 625 pin violations to 0. Readout 29.6 MB/s, below the 40 MB/s aimed at
+``08-trace-integration``              Trace unit at the top level                          ``5838779`` (record)                          Ring compared with the events in every run. ``error_link_loss`` and ``reset_sdram_clk`` failed
+``09-trace-timing-and-release``       Trace admission timing and release runs              ``e47a34c``, lists at ``612fff3``             ``core_clk`` met. ``sdram_clk`` met on seed 2 only. Full list passed
+``10-routed-io-budgets``              Routed I/O delays of the SDRAM and USB budgets       ``e47a34c``                                   Every I/O register beside its pad on four seeds. Three routed items added to the budget
+``11-usb-write-rate``                 USB write rate, second attempt                       ``50ade02``                                   Failed, a one-edge refusal broke every readout. RTL left as it was
+``12-routed-crossings``               Routed crossing check on the whole design            ``dffe029``                                   16 failures, all in the check's name matching. Passed after the fix
+``13-ci-time``                        CI stage and case times                              ``4f1e88d``, stages on the RTL of ``e47a34c`` CI took 23.0 minutes against 20. The new order was estimated, not measured
+``14-usb-write-rate``                 USB write rate, third attempt                        ``4bb638e`` (record)                          One byte per clock, 59.6 MB/s. ``unit-control-rate`` passed
+``15-duplicate-completion``           Duplicate completion check out of context            ``8661193`` and the change                    The check met 64.16 MHz. ``port_engine`` missed 67 MHz before and after
+``16-abort-of-1024-units``            Abort frame of a 1024-unit command                   ``28d20cf``                                   ``t5_abort_1024_units`` passed with 1024 units in its abort frame
+``17-netlist-smoke``                  Netlist smoke test on the SDRAM data pads            ``8d4452a``                                   ``smoke_a`` and ``smoke_both`` passed on the netlist
+``18-reset-domain-crossings``         Reset-domain crossings removed from the consumers    ``dbba297`` (record)                          Nine boundaries marked "No" fixed. ``make cdc`` and the 38 CI cases passed
+``19-release``                        Release runs of the closed image                     RTL ``5a85961``, place and route ``1c05132``  Every clock met on four seeds. Full list 16 of 16, coverage 91.5%
+``20-reset-domain-rows-and-mtbf``     Reset-domain rows and synchronizer MTBF              seed 1 of ``1c05132``                         Four "Not shown" rows followed in the RTL. Every class above 1e18 years at assumed flop figures
+``21-routed-checks-four-seeds``       Routed crossing and I/O budget checks on four seeds  ``1c05132``, unchanged to ``48772b4``         Every clock met with hold on four seeds. Both routed checks passed on each seed
+``22-sgl-small-blocks-and-ring-wrap`` SGL small-block rate and trace ring wrap             ``f90c99c``                                   Small SGL blocks gave 184.6 and 147.4 MB/s, below 400. The small ring wrapped and compared
+``23-unchecked-items``                Checks for four unchecked items                      ``5a85961``                                   Four checks added. The trace registers failed before initialisation until ``2348745``
+``24-unit-timing``                    Host link transmitter and port engine out of context ``a20aae3`` (record), in ``d8d5bab``          Both units met a third above their clocks on seeds 1 to 3, by little
+``25-release``                        Release runs of ``d8d5bab``                          RTL ``d8d5bab``, flow ``e272d6d``             Every clock met on four seeds without regions. ``make mtbf`` failed on seed 1
+===================================== ==================================================== ============================================= ===============================================================================================
