@@ -7,9 +7,8 @@ the fix that followed. The table gives the commit that each run used. Where
 a record names no commit, the commit that added the record is given and
 marked "(record)".
 
-Three records share the number 06, because they were written side by side.
-Their folder names tell them apart, and other documents cite them by those
-names.
+Three records share the number 06. Their folder names tell them apart, and
+other documents cite them by those names.
 
 ===================================== ==================================================== ============================================= ===============================================================================================
 Record                                Subject                                              RTL or flow                                   Outcome

@@ -27,6 +27,18 @@ wrappers and the top level name ECP5 primitives.
 | `tb/README.md` | the top-level testbench, case-file keys and expected status rules |
 | `runs/` | a record of each place-and-route or measurement run that decided something |
 
+## Hand-off
+
+The hand-off of the design is made of these documents.
+
+| Document | Contents |
+|---|---|
+| `doc/pinout.rst` | pin and bank plan: the ball, bank, I/O standard, drive and termination of every port, and the clock sites |
+| `doc/clocking.rst` | clock and reset plan: where each clock is built, how each reset is released, and every clock and reset-domain crossing |
+| `doc/floorplan.rst` | floorplan: how the units and their I/O sit on the device |
+| `doc/interface.rst` | interface document: what you see at every port and register, and the outcome wherever two requests meet (`make doc-check` ties it to the specification and the top level) |
+| `doc/specification.rst` | specification: every format and rule that the RTL and the testbench share |
+
 ## Building and testing
 
 You need Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
