@@ -142,7 +142,7 @@ the drain arbiter has withdrawn its queued units. If any unit of the command
 had already been sent, an abort frame for the command is sent before the
 status entry is posted.
 
-Every error of a command ends it with a status code from *Status entries*.
+The status codes are those of *Status entries*.
 
 ======================================== ========== ==================================================================================
 Event                                    SC         What else you see
@@ -185,6 +185,10 @@ Two commands finishing in the same clock                        Status entries a
 Both ports with a unit ready to drain in one clock              Round robin between the ports, changing after every frame.
 A withdrawal and a data frame ready in one clock                The withdrawal is served first. A frame already started finishes and counts as sent.
 Credit returned in the clock a frame could start                The frame starts one clock later at the earliest.
+An abort frame and a data frame ready in one clock              The abort frame goes first.
+Abort frames of both ports ready in one clock                   Port A's goes first.
+A replay due while new frames wait                              The replay starts after the frame on the wire ends, and new frames wait until it has been sent (*Acknowledgement and replay*).
+A restart frame due while other frames wait                     The restart frame goes first, and no data frame leaves until the restart count has changed (*Core restart*).
 A link loss while whole TLPs wait in the receive FIFO           They are all processed. Completions of retired tags are dropped.
 A link loss while a TLP is partly published                     The partial TLP is discarded. If it was a command, it was not committed, and the bridge resends it.
 A link loss while a status entry is being sent                  The entry is not covered by the bridge's count, so it is sent again after the link trains.
@@ -199,8 +203,9 @@ A transfer offered while the other side is in reset             It waits at a FI
 Registers and the USB bridge
 ----------------------------
 
-You reach the registers and the trace ring through the USB FIFO bridge chip in its synchronous 245 FIFO mode. The chip
-drives ``usb_clock`` at 60 MHz and the engine works on its rising edge.
+You reach the registers and the trace ring through the USB FIFO bridge chip
+in its synchronous 245 FIFO mode. The chip drives ``usb_clock`` at 60 MHz and
+the engine works on its rising edge.
 
 Pins
 ~~~~
@@ -427,6 +432,9 @@ The host stops reading in the middle of a response     ``usb_txe_n`` stays high,
 Capture overwrites records that a readout will send     The readout reads the SDRAM at most 256 records ahead of the byte on the pins. A record already read keeps its old contents, and a later one is sent as the ring holds it when read. You check ``TRACE_WRAPS`` to know whether a range was overwritten.
 A register write and a register read of one register   In request order. The read returns the written value.
 A register access and a counter update in one clock    The read returns the value before or after the update. The order is free.
+Trace events of several sources in one clock           They enter the queue in the order of *Rate limit and drops*, and the events beyond the free entries are dropped and counted.
+A trace clear and events in one clock                  The events of that clock are neither recorded nor counted.
+Capture records and a readout on the SDRAM             Waiting capture records are written first, and a readout takes up to four bursts in a row before them (*SDRAM / Commands*). A refresh goes before both.
 A request whose bytes arrive with gaps                 The bridge waits for the rest with no time limit.
 The core domain in reset                               Register accesses other than ``SOFT_RESET`` and ``RESET_STATUS`` complete with status ``0x01``. The access in the first core clock after the reset ends is taken normally.
 The SDRAM domain reset in the middle of a readout      The rest of the readout is sent as zero bytes, so the host always receives the length that it asked for.
