@@ -33,7 +33,7 @@ pins-check:
 budget-check:
 	python3 scripts/budget.py --check doc/timing_budgets.rst
 
-# interface document against the specification and the top level, with its planted faults
+# interface document against the specification, top level and pin plan, with its planted faults
 doc-check:
 	python3 scripts/doc_check.py --plant
 

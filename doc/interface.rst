@@ -7,8 +7,8 @@ the Host-write fetch engine specification, and are not repeated here. A
 section of the specification is named in italics by its title, with its
 parent's title in front where two sections share a title (*Back-end link /
 Physical layer*). ``make doc-check`` checks that every section named here
-exists, and that the port and register tables below agree with the top
-level and with the specification's register table.
+exists, that the port table below agrees with the top level and the pin
+plan, and that the register table agrees with the specification's.
 
 Ports
 -----

@@ -8,10 +8,12 @@ import sys
 SPECIFICATION = "doc/specification.rst"
 INTERFACE = "doc/interface.rst"
 TOP = "rtl/top/fetch_engine_top.sv"
+PINOUT = "doc/pinout.rst"
 
 UNDERLINE = re.compile(r"^([=\-~^\"'`#*+.:_])\1{2,}\s*$")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$")
 PORT_TOKEN = re.compile(r"``(\w+)(?:\[(\d+):(\d+)\])?``")
+PIN_TOKEN = re.compile(r"``(\w+)(?:\[\d+\])?``")
 DIRECTIONS = {"input": "in", "output": "out", "inout": "inout"}
 
 
@@ -173,8 +175,26 @@ def check_registers(specification, interface, errors, notes):
     notes.append("%d registers in the specification, %d in the interface document" % (len(expected), len(found)))
 
 
-def check_ports(interface, specification, top, errors, notes):
+def pin_standards(pinout):
+    """Return the I/O standard of every port of the pin plan, as the interface document writes it."""
+    standards = {}
+    for columns, extra in ((["Port", "Dir", "P"], -1), (["Port", "Dir", "Ball"], -1)):
+        for row in find_table(pinout, columns, PINOUT):
+            match = PIN_TOKEN.fullmatch(row[0])
+            if not match:
+                raise CheckError("%s: pin row not understood: %s" % (PINOUT, " ".join(row)))
+            standard, detail = row[-2], row[extra]
+            if standard == "LVDS":
+                text = "LVDS, 100 ohm on die" if detail == "100 ohm" else "LVDS"
+            else:
+                text = standard + (", " + detail if detail else "")
+            standards.setdefault(match.group(1), set()).add(text)
+    return standards
+
+
+def check_ports(interface, specification, top, pinout, errors, notes):
     ports = top_ports(top)
+    standards = pin_standards(pinout)
 
     # interface port groups
     seen = {}
@@ -189,6 +209,9 @@ def check_ports(interface, specification, top, errors, notes):
             if name in seen:
                 errors.append("port %s is listed twice in %s" % (name, INTERFACE))
             seen[name] = (row[2], width)
+            if standards.get(name) != {row[3]}:
+                errors.append("port %s: %s says %s, the pin plan %s"
+                              % (name, INTERFACE, row[3], ", ".join(sorted(standards.get(name, {"nothing"})))))
     for name in sorted(set(ports) | set(seen)):
         if name not in seen:
             errors.append("port %s is missing from %s" % (name, INTERFACE))
@@ -222,13 +245,13 @@ def check_ports(interface, specification, top, errors, notes):
           % (len(ports), len(seen), len(listed)))
 
 
-def checked(specification, interface, top, notes=None):
+def checked(specification, interface, top, pinout, notes=None):
     errors = []
     notes = [] if notes is None else notes
     try:
         check_citations(specification, interface, errors, notes)
         check_registers(specification, interface, errors, notes)
-        check_ports(interface, specification, top, errors, notes)
+        check_ports(interface, specification, top, pinout, errors, notes)
     except CheckError as error:
         errors.append(str(error))
     return errors
@@ -241,30 +264,34 @@ def plant(text, old, new, label):
     return text.replace(old, new, 1)
 
 
-def planted_faults(specification, interface, top):
+def planted_faults(specification, interface, top, pinout):
     return [
-        ("title not in the specification", specification, plant(interface, "*Link loss*", "*Link losses*", "title"), top),
-        ("title that two sections share", specification, plant(interface, "*SDRAM / Commands*", "*Commands*", "shared"), top),
+        ("title not in the specification", specification, plant(interface, "*Link loss*", "*Link losses*", "title"), top, pinout),
+        ("title that two sections share", specification, plant(interface, "*SDRAM / Commands*", "*Commands*", "shared"), top, pinout),
         ("specification section renamed", plant(specification, "Credit message\n~~~~~~~~~~~~~~",
-                                                "Credit messages\n~~~~~~~~~~~~~~~", "renamed"), interface, top),
-        ("register reset value", specification, plant(interface, "``0x0000_0C80``", "``0x0000_0C81``", "reset"), top),
-        ("register left out", specification, re.sub(r"\n0x090  ``TRACE_DROPPED``.*", "", interface), top),
-        ("port direction", specification, interface, plant(top, "output logic        usb_oe_n", "input  logic        usb_oe_n", "port")),
-        ("port left out", specification, plant(interface, "``usb_rxf_n``, ``usb_txe_n``", "``usb_rxf_n``".ljust(28), "left"), top),
-        ("group without rules", specification, plant(interface, "Credit lane         none", "Credit receiver     none", "group"), top),
+                                                "Credit messages\n~~~~~~~~~~~~~~~", "renamed"), interface, top, pinout),
+        ("register reset value", specification, plant(interface, "``0x0000_0C80``", "``0x0000_0C81``", "reset"), top, pinout),
+        ("register left out", specification, re.sub(r"\n0x090  ``TRACE_DROPPED``.*", "", interface), top, pinout),
+        ("port direction", specification, interface, plant(top, "output logic        usb_oe_n", "input  logic        usb_oe_n", "port"), pinout),
+        ("port left out", specification, plant(interface, "``usb_rxf_n``, ``usb_txe_n``", "``usb_rxf_n``".ljust(28), "left"), top, pinout),
+        ("standard against the pin plan", specification, interface, top,
+         plant(pinout, "``usb_rd_n``          out   E16  1    R0C80B                LVCMOS33 8 mA, fast",
+               "``usb_rd_n``          out   E16  1    R0C80B                LVCMOS33 4 mA, fast", "standard")),
+        ("group without rules", specification, plant(interface, "Credit lane         none", "Credit receiver     none", "group"), top, pinout),
     ]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the interface document against the specification and the top level")
+    parser = argparse.ArgumentParser(description="Check the interface document against the specification, the top level and the pin plan")
     parser.add_argument("--specification", default=SPECIFICATION)
     parser.add_argument("--interface", default=INTERFACE)
     parser.add_argument("--top", default=TOP)
+    parser.add_argument("--pinout", default=PINOUT)
     parser.add_argument("--plant", action="store_true", help="also check that each planted fault is caught")
     arguments = parser.parse_args()
 
     texts = []
-    for path in (arguments.specification, arguments.interface, arguments.top):
+    for path in (arguments.specification, arguments.interface, arguments.top, arguments.pinout):
         try:
             with open(path) as source:
                 texts.append(source.read())
