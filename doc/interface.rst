@@ -313,9 +313,7 @@ domain is in reset at the time the request's last byte arrives.
 to ``SOFT_RESET`` starts its resets once the last byte of the response has
 moved, and every domain whose bit is 1 is then held in reset for 16
 ``usb_clock`` cycles. A second write while the resets are held adds its bits
-and holds all of them for 16 cycles from then. ``SOFT_RESET`` reads as 0.
-``RESET_STATUS`` shows each domain's reset through two synchronizing flops,
-so a reset shorter than two ``usb_clock`` cycles may not be seen.
+and holds all of them for 16 cycles from then.
 
 Register map
 ~~~~~~~~~~~~
@@ -346,8 +344,9 @@ Offset Name                     Access Reset           Bits and effect
 0x008  ``SOFT_RESET``           WO     ``0x0000_0000`` Bits 7:0, one per domain in the order of *Registers*, start the reset of that domain
                                                        once the response has moved (*Resets*). Bits 31:8 are ignored, and a read returns 0.
 0x00C  ``RESET_STATUS``         RO     none            Bits 7:0 in the order of ``SOFT_RESET``, each set while its domain is in reset, seen
-                                                       through two ``usb_clk`` flops. Bit 7 always reads 0, because no request is answered
-                                                       while ``usb_clk`` is in reset. Bits 31:8 read 0, and a write is ignored.
+                                                       through two ``usb_clk`` flops, so a reset shorter than two ``usb_clock`` cycles may
+                                                       not show. Bit 7 always reads 0, because no request is answered while ``usb_clk`` is in
+                                                       reset. Bits 31:8 read 0, and a write is ignored.
 0x010  ``REQUESTER_ID_A``       RW     ``0x0000_0100`` Bits 15:0 are the requester ID of port A, sent in its MRd and status MWr requests and
                                                        checked in its completions. Bits 31:16 read back as written with no effect.
 0x014  ``REQUESTER_ID_B``       RW     ``0x0000_0200`` as ``REQUESTER_ID_A``, for port B
