@@ -13,10 +13,9 @@ plan, and that the register table agrees with the specification's.
 Ports
 -----
 
-Every LVDS pair appears as one port, its true ball. Balls, banks, drive and
-termination are in the pin and bank plan (``doc/pinout.rst``), and the clocks
-and resets behind each port in the clock and reset plan
-(``doc/clocking.rst``).
+Every LVDS pair appears as one port, its true ball. The balls and banks are
+in the Pin and bank plan, and the clocks and resets behind each port in the
+Clock and reset plan.
 
 =================== =================================================== ===== ==================== ====================================================================================
 Group               Ports                                               Dir   Standard             Clock
