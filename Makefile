@@ -74,5 +74,22 @@ coverage:
 # starts them in this order, so the longest come first.
 ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
-# full-size runs, outside CI
-full: test-full coverage pnr-seeds routed-checks mtbf bitstream fourstate netlist-smoke
+# Full-size runs, outside CI. Every stage runs to its end with its log in
+# build/full, the routed checks wait for the place and route, and the summary
+# fails on any stage that failed or did not run.
+FULL_DIR    ?= build/full
+FULL_STAGES := test-full coverage pnr-seeds routed-checks mtbf bitstream fourstate netlist-smoke module-luts
+
+full:
+	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt
+	@echo "full: $(FULL_STAGES), logs in $(FULL_DIR)"
+	-@$(MAKE) --no-print-directory -k -j8 $(addprefix full-stage-,$(FULL_STAGES)) NETLIST_CASES="smoke_a smoke_both"
+	python3 scripts/full_summary.py --dir $(FULL_DIR) --seeds "$(SEED) $(OTHER_SEEDS)" $(FULL_STAGES)
+
+full-stage-%:
+	@echo "full: $* started at $$(date -u +%H:%M:%S)"
+	@status=0; $(MAKE) --no-print-directory $* > $(FULL_DIR)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(FULL_DIR)/$*.status; \
+	echo "full: $* $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $$(date -u +%H:%M:%S)"; exit $$status
+
+full-stage-routed-checks full-stage-mtbf full-stage-bitstream: full-stage-pnr-seeds
