@@ -10,9 +10,9 @@ marked "(record)".
 Three records share the number 06. Their folder names tell them apart, and
 other documents cite them by those names.
 
-===================================== ==================================================== ============================================= ===============================================================================================
+===================================== ==================================================== ============================================= =====================================================================================================
 Record                                Subject                                              RTL or flow                                   Outcome
-===================================== ==================================================== ============================================= ===============================================================================================
+===================================== ==================================================== ============================================= =====================================================================================================
 ``01-first-place-and-route``          First place and route, four seeds                    ``da74ff1`` with an edit in the working tree  Pins and clock sites accepted. ``core_clk`` failed on seeds 1 and 3, ``tx_left_clk`` on seed 1
 ``02-core-clock-closure``             Core clock closure                                   ``f76b9e0``                                   Every built clock met on seeds 1 and 4. ``port_a_rx_clk`` failed on seeds 2 and 3
 ``03-rates-and-coverage``             Payload rates and line coverage                      ``5244bed``                                   433.4, 433.8 and 672.6 MB/s against 400, 400 and 640. Line coverage 94.4%
@@ -29,7 +29,7 @@ Record                                Subject                                   
 ``12-routed-crossings``               Routed crossing check on the whole design            ``dffe029``                                   16 failures, all in the check's name matching. Passed after the fix
 ``13-ci-time``                        CI stage and case times                              ``4f1e88d``, stages on the RTL of ``e47a34c`` CI took 23.0 minutes against 20. The new order was estimated, not measured
 ``14-usb-write-rate``                 USB write rate, third attempt                        ``4bb638e`` (record)                          One byte per clock, 59.6 MB/s. ``unit-control-rate`` passed
-``15-duplicate-completion``           Duplicate completion check out of context            ``8661193`` and the change                    The check met 64.16 MHz. ``port_engine`` missed 67 MHz before and after
+``15-duplicate-completion``           Duplicate completion check out of context            ``8661193`` and the change                    ``completion_reorder`` met 67 MHz (102.54). ``port_engine`` missed it before and after (64.91, 64.16)
 ``16-abort-of-1024-units``            Abort frame of a 1024-unit command                   ``28d20cf``                                   ``t5_abort_1024_units`` passed with 1024 units in its abort frame
 ``17-netlist-smoke``                  Netlist smoke test on the SDRAM data pads            ``8d4452a``                                   ``smoke_a`` and ``smoke_both`` passed on the netlist
 ``18-reset-domain-crossings``         Reset-domain crossings removed from the consumers    ``dbba297`` (record)                          Nine boundaries marked "No" fixed. ``make cdc`` and the 38 CI cases passed
@@ -40,4 +40,4 @@ Record                                Subject                                   
 ``23-unchecked-items``                Checks for four unchecked items                      ``5a85961``                                   Four checks added. The trace registers failed before initialisation until ``2348745``
 ``24-unit-timing``                    Host link transmitter and port engine out of context ``a20aae3`` (record), in ``d8d5bab``          Both units met a third above their clocks on seeds 1 to 3, by little
 ``25-release``                        Release runs of ``d8d5bab``                          RTL ``d8d5bab``, flow ``e272d6d``             Every clock met on four seeds without regions. ``make mtbf`` failed on seed 1
-===================================== ==================================================== ============================================= ===============================================================================================
+===================================== ==================================================== ============================================= =====================================================================================================
