@@ -157,7 +157,9 @@ A port's link is lost when any of the following occurs:
 * the port itself asks for a retrain (tag quarantine, see below).
 
 The port then retires its outstanding tags, recovers its FIFOs as described in
-the section on resets, and trains again. The bridge is assumed to return no
+the section on resets, and trains again. Each retired tag fails its command
+with SC ``0x22``. A command of the port with no read outstanding at the loss
+is not affected, and its reads issue again once the link is up. The bridge is assumed to return no
 completion, after a link trains, for a read issued before it. The link budget
 marks that figure as assumed.
 
@@ -286,7 +288,7 @@ Commands
 The bridge delivers each write command as an MWr of 16 DW (one 64-byte
 submission entry) to the port's command window. The address must be the
 window base held in a register. An MWr to any other address, or of any other
-length, is dropped and counted.
+length, is dropped. The drop is not counted in any register.
 
 ========== ========= ===========================================================
 Entry DW   Bits      Field
@@ -337,7 +339,7 @@ SC    Name                         Cause
 0x0F  Invalid data SGL length      SGL data blocks shorter or longer than the command
 0x11  Invalid SGL descriptor type  unknown SGL descriptor type
 0x13  Invalid PRP offset           PRP1 not DW aligned, later entry or list pointer not 4 KB aligned
-0x22  Transient transport error    completion timeout, or link loss with the command active
+0x22  Transient transport error    completion timeout, or link loss with a read of the command outstanding
 ===== ============================ ==========================================================
 
 PRP and SGL rules
@@ -406,13 +408,15 @@ Sizing
 The read issuer cuts the data of a command into reads. Each read ends at the
 first of the following points:
 
-* the maximum read request size after its start (MRRS, 512 B),
+* the maximum read request size after its start (``MRRS``, 512 B, rounded
+  down to a doubleword, and 512 B for a value below 4 or above 512),
 * the next 4 KB host page boundary,
 * the end of the current PRP entry or SGL data block,
 * the end of the current 4 KB unit.
 
 Every read is therefore DW aligned, 4 to 512 bytes long, and lies within one
-unit and one host page.
+unit and one host page. ``MRRS`` applies to data reads only. PRP list and SGL
+segment fetches are up to 512 bytes long whatever its value.
 
 Tags
 ~~~~
