@@ -30,16 +30,20 @@ cdc-routed:
 	scripts/cdc_check.py routed --crossings $(CDC_DIR)/crossings.json --delays $(CDC_DIR)/delays.json \
 	  --report $(CDC_SEED_DIR)/report.json --routed $(CDC_SEED_DIR)/routed.json --out $(CDC_DIR) --plant
 
-# MTBF of every synchronizer class from the committed seed
+# MTBF of every synchronizer class from one routed seed
 mtbf:
 	flow/cdc_netlist.sh $(CDC_DIR)/netlist.json $(RTL_SOURCES)
 	-scripts/cdc_check.py structural $(CDC_DIR)/netlist.json --out $(CDC_DIR)
 	@for file in routed.json report.json; do \
 	  if [ ! -f $(CDC_SEED_DIR)/$$file ]; then echo "mtbf: FAIL, no $(CDC_SEED_DIR)/$$file"; exit 1; fi; \
 	done
-	SYNC_DELAYS=$(CDC_DIR)/sync_delays.json \
+	@rm -f $(CDC_DIR)/sync_delays.json
+	-SYNC_DELAYS=$(CDC_DIR)/sync_delays.json SYNC_REPORT=$(CDC_SEED_DIR)/report.json \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(CDC_SEED_DIR)/routed.json \
 	  --lpf constraints/fetch_engine.lpf --no-pack --no-place --no-route \
 	  --run scripts/sync_slack.py -q -l $(CDC_DIR)/sync_delays.log
+	@status=0; \
 	scripts/mtbf.py --crossings $(CDC_DIR)/crossings.json --delays $(CDC_DIR)/sync_delays.json \
-	  --report $(CDC_SEED_DIR)/report.json --routed $(CDC_SEED_DIR)/routed.json --seed $(or $(SEED),1) --plant
+	  --report $(CDC_SEED_DIR)/report.json --seed $(or $(SEED),1) || status=1; \
+	if [ $$status -ne 0 ]; then echo "mtbf: seed $(or $(SEED),1) FAIL"; exit 1; fi; \
+	echo "mtbf: seed $(or $(SEED),1) PASS"

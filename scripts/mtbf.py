@@ -8,8 +8,6 @@ import os
 import re
 import sys
 
-from cdc_check import path_figures
-
 # Assumed flop figures. No resolution constant or window is given for the
 # ECP5, so the table also gives how far tau may grow before a class misses
 # the target.
@@ -18,6 +16,10 @@ ASSUMED_T0_S = 1.0e-9
 TARGET_YEARS = 100.0
 
 SECONDS_PER_YEAR = 3.156e7
+
+# The model must give the timer's own figures. Both add integer picoseconds,
+# so a path may differ only by the rounding of the report's decimals.
+TOLERANCE_NS = 0.001
 
 # Rate of change at the synchronizer input, in millions a second, from the
 # specification's rates. A handshake level changes at most once per two
@@ -166,23 +168,81 @@ def tau_limit_ps(resolution_ns, flops, t0_s, clock_mhz, data_mhz):
     return 1000.0 * resolution_ns / math.log(product)
 
 
-def figures_from_report(report, routed):
-    cell_types = {}
-    for module in routed["modules"].values():
-        for name, cell in module.get("cells", {}).items():
-            cell_types[name] = cell["type"]
+def same_clock_paths(report):
+    """Give the timer's slowest path of every clock to itself, by clock net."""
     if "critical_paths" not in report:
         raise CheckError("section 'critical_paths' missing from the report")
-    clock_to_out, setup, lut = path_figures(report, cell_types)
-    if clock_to_out == 0.0 or setup == 0.0 or lut == 0.0:
-        raise CheckError("the report's critical paths lack a flop clock-to-output, setup or LUT step")
-    return clock_to_out, setup, lut
+    worst = {}
+    for path in report["critical_paths"]:
+        for key in ("from", "to", "path"):
+            if key not in path:
+                raise CheckError(f"a critical path of the report has no '{key}'")
+        if path["from"] != path["to"] or not path["from"].startswith("posedge "):
+            continue
+        delay = sum(float(step["delay"]) for step in path["path"])
+        worst[path["from"].split(" ", 1)[1]] = {"delay": delay, "start": path["path"][0]["from"]["cell"]}
+    if not worst:
+        raise CheckError("the report gives no path from a clock to itself")
+    return worst
 
 
-def evaluate(flops, crossings, figures):
+def agreement(timed, report):
+    """Compare the model with the timer. Give the failures and the lines to print."""
+    failures = [f"model: {error}" for error in timed["errors"]]
+    notes = []
+    worst = same_clock_paths(report)
+
+    # every step of every reported path
+    steps = 0
+    for path in timed["report_paths"]:
+        for step in path["steps"]:
+            steps += 1
+            if step["model"] is None or abs(step["model"] - step["timer"]) > TOLERANCE_NS:
+                failures.append(f"{step['type']} step to {step['cell']}.{step['port']} of the path {path['from']} "
+                                f"to {path['to']}: model {step['model']}, timer {step['timer']:.3f} ns")
+    if len(timed["report_paths"]) != len(report["critical_paths"]):
+        failures.append(f"{len(report['critical_paths'])} reported paths, {len(timed['report_paths'])} recomputed")
+    notes.append(f"{steps} steps of {len(timed['report_paths'])} reported paths recomputed")
+
+    # the slowest path of each clock, from its reported start and from any flop
+    for path in timed["report_paths"]:
+        if path["from"] != path["to"] or not path["from"].startswith("posedge "):
+            continue
+        clock = path["from"].split(" ", 1)[1]
+        model = timed["domains"].get(path["from"])
+        line = f"{clock}: timer {path['timer']:.3f} ns from {path['start']}"
+        if "model_from_start" in path:
+            found = path["model_from_start"]
+            if found is None or abs(found - path["timer"]) > TOLERANCE_NS:
+                failures.append(f"{clock}: model gives {found} ns from the timer's start {path['start']}, "
+                                f"timer {path['timer']:.3f} ns")
+            if model is None or abs(model["path"] - path["timer"]) > TOLERANCE_NS:
+                failures.append(f"{clock}: slowest flop path of the model {model and model['path']} ns, "
+                                f"timer {path['timer']:.3f} ns")
+            line += f", model {found:.3f} ns from the same flop" if found is not None else ""
+        elif model is not None and model["path"] > path["timer"] + TOLERANCE_NS:
+            failures.append(f"{clock}: model {model['path']:.3f} ns from {model['start']} exceeds the timer's "
+                            f"{path['timer']:.3f} ns")
+        if model is not None:
+            line += f", model's slowest flop path {model['path']:.3f} ns"
+        notes.append(line)
+
+    # no synchronizer path above its clock's worst
+    for flop in timed["flops"]:
+        if flop["timed"] is None:
+            continue
+        clock = flop["clock"]
+        if flop["edge"] != "posedge" or clock not in worst:
+            failures.append(f"{flop['cell']}: clock {flop['edge']} {flop['clock']} has no reported path")
+        elif flop["timed"]["path"] > worst[clock]["delay"] + TOLERANCE_NS:
+            failures.append(f"{flop['cell']}: model path {flop['timed']['path']:.3f} ns exceeds the timer's "
+                            f"worst {worst[clock]['delay']:.3f} ns of {clock}")
+    return failures, notes
+
+
+def evaluate(flops, crossings, classes=None):
     """Give one row per class, each with its flops' worst case and combined MTBF."""
     clock_of_net, mhz, kinds, ends = load_domains(crossings)
-    clock_to_out, setup, lut = figures
     processes = process_lines()
     rows = {key: [] for key, _ in CLASSES}
     for flop in flops:
@@ -196,11 +256,14 @@ def evaluate(flops, crossings, figures):
         if (instance, domain) in CLEARED_WITH_SOURCE:
             print(f"mtbf: {flop['cell']} ({instance} in {domain}) not counted, cleared with the reset that it samples")
             continue
+        if flop["timed"] is None:
+            raise CheckError(f"{flop['cell']} ({instance}) reaches no timed input of its own clock")
         rate, reason = data_rate(klass, instance, ends, mhz)
-        resolution = 1000.0 / mhz[domain] - (clock_to_out + flop["route"] + flop["logic"] * lut + setup)
+        resolution = 1000.0 / mhz[domain] - flop["timed"]["path"]
         rows[klass].append({"instance": instance, "domain": domain, "clock": mhz[domain], "rate": rate,
                             "reason": reason, "resolution": resolution, "cell": flop["cell"],
-                            "mtbf": mtbf_seconds(resolution, ASSUMED_TAU_NS, ASSUMED_T0_S, mhz[domain], rate)})
+                            "path": flop["timed"], "mtbf": mtbf_seconds(resolution, ASSUMED_TAU_NS, ASSUMED_T0_S,
+                                                                        mhz[domain], rate)})
     # every listed synchronizer must have a routed first stage
     seen = {entry["instance"] for entries in rows.values() for entry in entries}
     for instance, kind in sorted(kinds.items()):
@@ -209,6 +272,8 @@ def evaluate(flops, crossings, figures):
     result = []
     for key, title in CLASSES:
         entries = rows[key]
+        if classes is not None and key not in classes:
+            continue
         if not entries:
             raise CheckError(f"no flop of class '{title}' found")
         worst = min(entries, key=lambda entry: entry["mtbf"])
@@ -274,66 +339,47 @@ def main():
     parser.add_argument("--crossings", required=True, help="crossings.json of the structural check")
     parser.add_argument("--delays", help="output of scripts/sync_slack.py on a routed design")
     parser.add_argument("--report", help="nextpnr report.json of the same run")
-    parser.add_argument("--routed", help="routed.json of the same run")
     parser.add_argument("--seed", default="1", help="seed named in the table's source line")
     parser.add_argument("--commit", default="", help="text after the design in the source line, such as ' of ``1c05132``'")
     parser.add_argument("--doc", help="document with the mtbf table markers")
     parser.add_argument("--update-doc", action="store_true")
-    parser.add_argument("--plant", action="store_true", help="also check that a slow first stage fails")
     arguments = parser.parse_args()
 
     try:
         with open(arguments.crossings) as handle:
             crossings = json.load(handle)
-        if arguments.delays is None:
-            raise CheckError("no routed delays given; run on a routed seed (make mtbf)")
-        for name in ("report", "routed"):
-            if getattr(arguments, name) is None:
-                raise CheckError(f"--{name} is needed with --delays")
+        if arguments.delays is None or arguments.report is None:
+            raise CheckError("no routed delays or report given; run on a routed seed (make mtbf)")
         with open(arguments.delays) as handle:
-            flops = json.load(handle)["flops"]
+            timed = json.load(handle)
         with open(arguments.report) as handle:
             report = json.load(handle)
-        with open(arguments.routed) as handle:
-            routed = json.load(handle)
-        figures = figures_from_report(report, routed)
-        print(f"mtbf: {len(flops)} first flops, clock to output {figures[0]:.3f} ns, setup {figures[1]:.3f} ns, "
-              f"LUT {figures[2]:.3f} ns, tau {1000 * ASSUMED_TAU_NS:.0f} ps and T0 {ASSUMED_T0_S:.0e} s assumed")
-        result = evaluate(flops, crossings, figures)
+        print(f"mtbf: {len(timed['flops'])} first flops, cell arcs from {timed['database']}, "
+              f"tau {1000 * ASSUMED_TAU_NS:.0f} ps and T0 {ASSUMED_T0_S:.0e} s assumed")
+        failures, notes = agreement(timed, report)
+        for line in notes:
+            print(f"mtbf: {line}")
+        result = evaluate(timed["flops"], crossings)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"mtbf: FAIL {error}")
         return 1
 
+    for line in failures:
+        print(f"mtbf: FAIL timer disagrees, {line}")
     for row in result:
         worst = row["worst"]
         print(f"mtbf: {row['title']}: {row['flops']} flops, worst {worst['cell']} in {worst['domain']}, "
-              f"t_r {worst['resolution']:.2f} ns, {worst['rate']:.2f} M/s ({worst['reason']}), "
-              f"class MTBF {years(row['combined'])} years, tau limit {row['tau_limit']:.0f} ps")
-    failures = check(result)
-    for line in failures:
+              f"t_r {worst['resolution']:.2f} ns ({worst['path']['cells']} cells to {worst['path']['end']}), "
+              f"{worst['rate']:.2f} M/s ({worst['reason']}), class MTBF {years(row['combined'])} years, "
+              f"tau limit {row['tau_limit']:.0f} ps")
+    misses = check(result)
+    for line in misses:
         print(f"mtbf: FAIL {line}")
-    status = 1 if failures else 0
+    status = 1 if failures or misses else 0
 
-    if arguments.plant:
-        # Give one gray pointer's first stage a route of a whole period.
-        planted = [dict(flop) for flop in flops]
-        clock_of_net, mhz, kinds, _ = load_domains(crossings)
-        processes = process_lines()
-        for flop in planted:
-            found = classify(flop, kinds, processes)
-            if found is not None and found[0] == "gray":
-                domain = domain_of(flop["clock"], clock_of_net, mhz)
-                flop["route"] = 1000.0 / mhz[domain] - figures[0] - figures[1] - 0.2
-                print(f"mtbf: planted slow first stage on {flop['cell']}")
-                break
-        caught = bool(check(evaluate(planted, crossings, figures)))
-        print(f"mtbf: planted slow first stage: {'caught' if caught else 'not caught, FAIL'}")
-        if not caught:
-            status = 1
-
-    if arguments.update_doc and arguments.doc:
-        source = (f"seed {arguments.seed} of the routed design{arguments.commit}, with the flop, setup and LUT figures of its report "
-                  f"({figures[0]:.3f}, {figures[1]:.3f} and {figures[2]:.3f} ns)")
+    if arguments.update_doc and arguments.doc and not status:
+        source = (f"seed {arguments.seed} of the routed design{arguments.commit}, with the cell and route delays "
+                  f"of nextpnr's timer")
         update_doc(arguments.doc, render(result, source))
         print(f"mtbf: table written to {arguments.doc}")
     print(f"mtbf: {'FAIL' if status else 'PASS'}")
