@@ -75,4 +75,4 @@ coverage:
 ci: planted test-ci synth pack unit cdc lint pins-check budget-check
 
 # full-size runs, outside CI
-full: test-full coverage pnr-seeds routed-checks mtbf bitstream fourstate netlist-smoke
+full: test-full coverage pnr-seeds routed-checks mtbf-seeds bitstream fourstate netlist-smoke

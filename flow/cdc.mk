@@ -4,7 +4,7 @@ CDC_DIR      ?= build/cdc
 CDC_SEED_DIR ?= build/flow/seed$(or $(SEED),1)
 RTL_SOURCES  ?= rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 
-.PHONY: cdc cdc-routed mtbf
+.PHONY: cdc cdc-routed mtbf mtbf-seeds
 
 # The netlist is rebuilt on every run, because it takes seconds and build/
 # outlives checkouts.
@@ -30,7 +30,8 @@ cdc-routed:
 	scripts/cdc_check.py routed --crossings $(CDC_DIR)/crossings.json --delays $(CDC_DIR)/delays.json \
 	  --report $(CDC_SEED_DIR)/report.json --routed $(CDC_SEED_DIR)/routed.json --out $(CDC_DIR) --plant
 
-# MTBF of every synchronizer class from one routed seed
+# MTBF of every synchronizer class from one routed seed, then the planted
+# faults, which must each fail
 mtbf:
 	flow/cdc_netlist.sh $(CDC_DIR)/netlist.json $(RTL_SOURCES)
 	-scripts/cdc_check.py structural $(CDC_DIR)/netlist.json --out $(CDC_DIR)
@@ -45,5 +46,16 @@ mtbf:
 	@status=0; \
 	scripts/mtbf.py --crossings $(CDC_DIR)/crossings.json --delays $(CDC_DIR)/sync_delays.json \
 	  --report $(CDC_SEED_DIR)/report.json --seed $(or $(SEED),1) || status=1; \
+	scripts/mtbf_plant.py --work $(CDC_DIR)/plant || status=1; \
 	if [ $$status -ne 0 ]; then echo "mtbf: seed $(or $(SEED),1) FAIL"; exit 1; fi; \
 	echo "mtbf: seed $(or $(SEED),1) PASS"
+
+# the MTBF check on every place-and-route seed
+mtbf-seeds:
+	@failed=""; \
+	for seed in $(SEED) $(OTHER_SEEDS); do \
+	  echo "mtbf-seeds: seed $$seed"; \
+	  $(MAKE) --no-print-directory mtbf SEED=$$seed CDC_DIR=build/cdc/mtbf$$seed || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mtbf-seeds: FAIL on seeds$$failed"; exit 1; fi; \
+	echo "mtbf-seeds: PASS on seeds $(SEED) $(OTHER_SEEDS)"
