@@ -281,7 +281,7 @@ def evaluate(flops, crossings, classes=None):
         limit = min(tau_limit_ps(entry["resolution"], len(entries), ASSUMED_T0_S, entry["clock"], entry["rate"])
                     for entry in entries)
         result.append({"key": key, "title": title, "flops": len(entries), "worst": worst, "combined": combined,
-                       "tau_limit": limit})
+                       "tau_limit": limit, "cells": {entry["cell"] for entry in entries}})
     return result
 
 
@@ -290,6 +290,17 @@ def years(seconds):
     if value > 1e300:
         return "above 1e300"
     return f"{value:.1e}"
+
+
+def synchronizer_starts(result, timed):
+    """Name every clock whose reported slowest path starts at a counted first flop."""
+    counted = set().union(*(row["cells"] for row in result))
+    lines = []
+    for path in timed["report_paths"]:
+        if path["from"] == path["to"] and path["start"] in counted:
+            lines.append(f"the timer's slowest path of {path['from'].split(' ', 1)[1]} starts at the first flop "
+                         f"{path['start']}: timer {path['timer']:.3f} ns, model {path['model_from_start']:.3f} ns")
+    return lines or ["no reported slowest path of a clock starts at a counted first flop"]
 
 
 def render(result, source):
@@ -366,6 +377,8 @@ def main():
 
     for line in failures:
         print(f"mtbf: FAIL timer disagrees, {line}")
+    for line in synchronizer_starts(result, timed):
+        print(f"mtbf: {line}")
     for row in result:
         worst = row["worst"]
         print(f"mtbf: {row['title']}: {row['flops']} flops, worst {worst['cell']} in {worst['domain']}, "

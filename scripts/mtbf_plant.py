@@ -81,6 +81,8 @@ def main():
         for line in failures:
             print(f"mtbf-plant: FAIL timer disagrees on the planted design, {line}")
         result = mtbf.evaluate(timed["flops"], crossings_of(timed), classes={"level"})
+        for line in mtbf.synchronizer_starts(result, timed):
+            print(f"mtbf-plant: {line}")
         worst = result[0]["worst"]
         print(f"mtbf-plant: {worst['cell']}: t_r {worst['resolution']:.2f} ns, {worst['path']['cells']} cells to "
               f"{worst['path']['end']}, class MTBF {mtbf.years(result[0]['combined'])} years")

@@ -44,6 +44,7 @@ module mtbf_plant #(
 endmodule
 
 // ECP5 LUT, a black box for synthesis
+/* verilator lint_off UNDRIVEN */
 module LUT4 #(
   parameter logic [15:0] INIT = 16'h0000
 ) (
@@ -54,3 +55,4 @@ module LUT4 #(
   output logic Z
 );
 endmodule
+/* verilator lint_on UNDRIVEN */
