@@ -1074,15 +1074,42 @@ flop is
 
    \mathrm{MTBF} = \frac{e^{t_r / \tau}}{T_0 \, f_{clk} \, f_{data}}
 
-where ``t_r`` is the resolution time, that is the routed slack of the slowest
-path from the flop to the next timed input, ``f_clk`` the flop's clock and
-``f_data`` the rate at which its input changes. For a two-flop synchronizer
-the path is the route to the second stage, and for a registered output that
-samples another domain's reset change it is the slowest path through the
-consumer's logic. ``scripts/sync_slack.py`` takes every such route from the
-routed design in nextpnr, and ``scripts/mtbf.py`` adds the largest flop
-clock-to-output, setup and LUT figures of the same run's report and
-subtracts the sum from the period.
+where ``t_r`` is the resolution time, that is the period less the slowest
+timed path that starts at the flop, ``f_clk`` the flop's clock and ``f_data``
+the rate at which its input changes. For a two-flop synchronizer the path is
+the route to the second stage, and for a registered output that samples
+another domain's reset change it is the slowest path through the consumer's
+logic.
+
+The paths are timed as nextpnr's own timer times them. ``scripts/sync_slack.py``
+runs inside nextpnr on the routed design. It takes the routed delay of every
+connection from nextpnr, and the clock-to-output, cell arc and setup figures
+of speed grade 8 from the Trellis database, split into single LUTs and carry
+halves as nextpnr's chip database splits them. From each first flop it follows
+every path through LUTs, carries, wide multiplexers and LUT RAM write ports to
+every clocked input of the flop's own clock and edge, and keeps the slowest.
+Inputs of other clocks end a crossing, which the routed crossing check bounds.
+Like the timer, the model gives the global clock network no delay and takes
+no derating.
+
+The check fails unless the model gives the timer's figures for the same run,
+within 1 ps:
+
+========================================================= ==========================================
+Compared with the run's report                            Rule
+========================================================= ==========================================
+Every step (clock-to-output, route, cell arc, setup) of   equal
+every reported path
+Slowest path of each clock, from the flop where the       equal
+report's path starts
+Slowest path of each clock from any flop                  equal when the report's path starts at a
+                                                          flop, never longer otherwise
+Slowest path from each synchronizer flop                  never longer than the report's path of its
+                                                          clock
+========================================================= ==========================================
+
+A cell type that the model does not know, a combinational loop, a missing
+report section or a clock without a reported path fails the check as well.
 
 No ``tau`` or ``T0`` for the ECP5 is given in the documents available to
 this project, so the table uses the assumed figures ``tau`` = 50 ps and
@@ -1112,55 +1139,55 @@ Other levels, resets                1 M/s, an assumed bound far above the rate o
 
 Each bit of a gray pointer is counted at the pointer's full rate, although
 only one bit changes per step. A class's MTBF combines the failure rates of
-all its first flops. The route script counts every LUT on a path as one LUT
-delay of the report, a carry input as none, and follows at most 16 cells, and
-it stops at a LUT RAM write port, whose read side is timed apart. The paths
-of the two-flop classes are single routes, so only the registered outputs
-depend on that count.
+all its first flops. Because the database gives the flop's data and enable
+inputs no setup time, the resolution time of a two-flop synchronizer is the
+period less the clock-to-output (0.395 ns) and the route to the second stage.
 
 The output register of the frame FIFO (``output_valid`` in ``tx_left_clk``)
 is not counted. It samples the core reset that clears the FIFO's read side,
 but the frame path reset that clears the register itself asserts with every
-core reset, so it never acts on what it sampled. Its routed resolution time is
-1.39 ns, the shortest of all the flops that the script follows. ``make mtbf`` needs a routed seed, like
-``make cdc-routed``, fails when a class falls below 100 years at the assumed
-figures, and checks that a first stage planted with a route of almost a whole
-period fails. ``scripts/mtbf.py ... --doc doc/clocking.rst --update-doc``
-writes the table below, which is generated and must not be edited by hand.
+core reset, so it never acts on what it sampled. Its resolution time is
+2.03 ns on seed 1, the shortest of all the first flops.
 
-On seed 1 of ``d8d5bab`` (``runs/25-release``) ``make mtbf`` fails, so the
-table below was not rewritten from it. The script's path model follows 16 LUT
-levels from the TLP FIFO's registered ready in ``core_clk`` into the command
-slots and gives a resolution time of -0.54 ns, while nextpnr's timer gives
-18.11 ns for the worst ``core_clk`` path of the same run. Every path that the
-flop starts is therefore at most 18.11 ns, which leaves at least 1.89 ns to
-resolve. That is about 1.8e4 years for that flop at the assumed figures,
-and 100 years up to a tau of about 58 ps. The other eight flops of the class
-were not bounded this way, and the model was not corrected.
+``make mtbf`` needs a routed seed (``SEED``, default 1), like ``make
+cdc-routed``, and ``make mtbf-seeds`` runs it on each of the four seeds. It
+fails when a class falls below 100 years at the assumed figures or when the
+model and the timer disagree. It then routes a small design out of context
+(``tests/mtbf/mtbf_plant.sv``, ``scripts/mtbf_plant.py``), in which the first
+stage of a ``sync_level`` instance drives 13 LUTs in series into a register
+at 125 MHz. The timer passes that design, but its first stage leaves 1.14 ns,
+and the check must find the class below 100 years. The same design timed with
+every route 10% short must fail the comparison with the timer.
+``scripts/mtbf.py ... --doc doc/clocking.rst --update-doc`` writes the table
+below, which is generated and must not be edited by hand.
 
 .. mtbf table start
 
-The figures below come from seed 1 of the routed design of ``1c05132``, with the flop, setup and LUT figures of its report (0.395, 0.287 and 0.355 ns).
+The figures below come from seed 1 of the routed design of ``d8d5bab``, with the cell and route delays of nextpnr's timer.
 
 =============================================== ===== ========================================== =========== ============= ======== ===================== ==============
 Class                                           Flops Worst instance                             Clock (MHz) Changes (M/s) t_r (ns) MTBF of class (years) Tau limit (ps)
 =============================================== ===== ========================================== =========== ============= ======== ===================== ==============
-Two-flop level                                  32    ``link_b_tx.state_sync``                   125         1.00          6.11     2.2e+40               165
-Gray pointer                                    120   ``link_a_rx.fetch_pointer_sync``           125         31.25         6.40     2.5e+41               153
-Handshake request and acknowledge               18    ``link_b_rx.fc_crossing.acknowledge_sync`` 125         17.86         6.79     1.4e+45               173
-One flop sampling another domain's reset change 9     ``ready_held``                             50          1.00          3.49     1.2e+18               100
-Reset synchronizer release                      31    ``link_b_rx.domain_reset_sync``            125         1.00          5.88     2.8e+38               159
-All classes                                     210                                                                                 1.2e+18
+Two-flop level                                  32    ``backend_tx.locked_sync``                 125         1.00          4.71     1.9e+28               127
+Gray pointer                                    120   ``link_a_rx.fetch_pointer_sync``           125         31.25         6.67     6.6e+43               159
+Handshake request and acknowledge               18    ``link_a_tx.counts_crossing.request_sync`` 125         17.86         7.00     5.4e+46               178
+One flop sampling another domain's reset change 9     ``ready_held``                             50          1.00          2.26     2.9e+07               65
+Reset synchronizer release                      31    ``link_b_rx.link_reset_sync``              125         1.00          6.60     3.3e+44               178
+All classes                                     210                                                                                 2.9e+07
 =============================================== ===== ========================================== =========== ============= ======== ===================== ==============
 
 .. mtbf table end
 
-Every class stays above 10^18 years at the assumed figures. The weakest is a
-registered ready (``ready_held`` in ``core_clk``) whose slowest path runs
-through 14 cells into the drain's trace events and leaves 3.49 ns. Its class keeps 100
-years for any ``tau`` up to 100 ps, twice the assumed figure, and the
-two-flop classes keep it up to between 153 and 173 ps. The rates of the
-resets and event levels are bounds, so the true figures are higher still.
+Every class stays above 10^7 years at the assumed figures. The weakest is
+the TLP FIFO's registered ready of port B (``ready_held`` in ``core_clk``),
+whose slowest path runs through 16 cells into the reset input of a command
+slot flop and leaves 2.26 ns. Its class keeps 100 years for any ``tau`` up to
+65 ps, 1.3 times the assumed figure, and the two-flop classes keep it up to
+between 127 and 178 ps. The weakest two-flop synchronizer is the back end's
+lock level, whose second stage was placed 2.9 ns of routing away, because no
+constraint keeps the two stages together. On seeds 2 to 4 the registered
+outputs leave between 4.11 and 4.98 ns. The rates of the resets and event
+levels are bounds, so the true figures are higher still.
 
 Timing exceptions
 -----------------
