@@ -1106,6 +1106,7 @@ Slowest path of each clock from any flop                  equal when the report'
                                                           flop, never longer otherwise
 Slowest path from each synchronizer flop                  never longer than the report's path of its
                                                           clock
+Frequency of each clock in the report                     from a reported path of that clock
 ========================================================= ==========================================
 
 A cell type that the model does not know, a combinational loop, a missing

@@ -183,6 +183,17 @@ def same_clock_paths(report):
         worst[path["from"].split(" ", 1)[1]] = {"delay": delay, "start": path["path"][0]["from"]["cell"]}
     if not worst:
         raise CheckError("the report gives no path from a clock to itself")
+
+    # Every clock's frequency must come from one of these paths, so that a
+    # report cut short cannot pass.
+    if "fmax" not in report:
+        raise CheckError("section 'fmax' missing from the report")
+    for clock, figures in report["fmax"].items():
+        if clock not in worst:
+            raise CheckError(f"the report gives {clock} a frequency but no path of its own")
+        if abs(1000.0 / float(figures["achieved"]) - worst[clock]["delay"]) > TOLERANCE_NS:
+            raise CheckError(f"{clock}: {figures['achieved']:.2f} MHz does not match its path of "
+                             f"{worst[clock]['delay']:.3f} ns")
     return worst
 
 

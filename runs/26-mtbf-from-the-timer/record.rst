@@ -92,7 +92,8 @@ is then timed with every route 10% short::
   mtbf-plant: 2 of 2 planted faults caught
 
 ``scripts/mtbf.py`` also fails on a report without its ``critical_paths``
-section, on a missing model output, on a model error (an unknown cell type
+or ``fmax`` section, on a report without the ``core_clk`` path, on a
+missing model output, on a model error (an unknown cell type
 on a path), on one route step changed by 10 ps, and on a synchronizer path
 set above its clock's reported path. These were tried once by hand on
 edited copies of the seed 1 files.
