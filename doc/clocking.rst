@@ -1095,19 +1095,16 @@ no derating.
 The check fails unless the model gives the timer's figures for the same run,
 within 1 ps:
 
-========================================================= ==========================================
-Compared with the run's report                            Rule
-========================================================= ==========================================
-Every step (clock-to-output, route, cell arc, setup) of   equal
-every reported path
-Slowest path of each clock, from the flop where the       equal
-report's path starts
-Slowest path of each clock from any flop                  equal when the report's path starts at a
-                                                          flop, never longer otherwise
-Slowest path from each synchronizer flop                  never longer than the report's path of its
-                                                          clock
-Frequency of each clock in the report                     from a reported path of that clock
-========================================================= ==========================================
+======================================================= ======================================================
+Compared with the run's report                          Rule
+======================================================= ======================================================
+Every step of every reported path                       equal (clock-to-output, route, cell arc and setup)
+Slowest path of each clock from the report's start flop equal
+Slowest path of each clock from any flop                equal when the report's path starts at a flop, never
+                                                        longer otherwise
+Slowest path from each synchronizer flop                never longer than the report's path of its clock
+Frequency of each clock in the report                   from a reported path of that clock
+======================================================= ======================================================
 
 A cell type that the model does not know, a combinational loop, a missing
 report section or a clock without a reported path fails the check as well.
