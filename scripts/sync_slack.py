@@ -88,9 +88,11 @@ SLICE = split_slice(DELAYS)
 RAM_WRITE_ARCS = {("A0", "WADO3"), ("A1", "WDO1"), ("B0", "WADO1"), ("B1", "WDO3"),
                   ("C0", "WADO2"), ("C1", "WDO0"), ("D0", "WADO0"), ("D1", "WDO2")}
 IOLOGIC_UNTIMED = {"CLK", "ECLK", "IOLDO", "IOLDOI", "IOLDOD", "IOLTO", "PADDI", "DQSR90", "DQSW", "DQSW270"}
-# cells whose inputs are untimed or asynchronous endpoints for the timer
+# cells that end or start unclocked paths for the timer, and cells that it
+# passes through or ignores
 UNCLOCKED = {"TRELLIS_IO", "DTR", "USRMCLK", "SEDGA", "GSR", "JTAGG", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS",
-             "DDRDLL", "EHXPLLL", "ALU54B", "TRELLIS_ECLKBUF", "OSCG", "DCCA", "DCSC", "PCSCLKDIV", "EXTREFB"}
+             "DDRDLL"}
+UNTIMED = {"TRELLIS_RAMW", "DCCA", "DCSC", "EHXPLLL", "ALU54B", "TRELLIS_ECLKBUF", "OSCG", "PCSCLKDIV", "EXTREFB"}
 
 
 def route_delay(net, user):
@@ -190,8 +192,10 @@ def endpoint(name, port):
         if port in ("READ0", "READ1"):
             return ports["SCLK"][1], "posedge", 500
         return "async"
-    if kind in ("TRELLIS_RAMW",) or kind in UNCLOCKED:
-        return "async" if kind in UNCLOCKED else None
+    if kind in UNCLOCKED:
+        return "async"
+    if kind in UNTIMED:
+        return None
     raise KeyError(f"cell type {kind} of {name} is not modelled")
 
 
