@@ -82,7 +82,7 @@ ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check
 # build/full, the routed checks wait for the place and route, and the summary
 # fails on any stage that failed or did not run.
 FULL_DIR    ?= build/full
-FULL_STAGES := test-full coverage pnr-seeds routed-checks mtbf bitstream fourstate netlist-smoke module-luts
+FULL_STAGES := test-full coverage pnr-seeds routed-checks mtbf-seeds bitstream fourstate netlist-smoke module-luts
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt
@@ -96,4 +96,4 @@ full-stage-%:
 	echo $$status > $(FULL_DIR)/$*.status; \
 	echo "full: $* $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $$(date -u +%H:%M:%S)"; exit $$status
 
-full-stage-routed-checks full-stage-mtbf full-stage-bitstream: full-stage-pnr-seeds
+full-stage-routed-checks full-stage-mtbf-seeds full-stage-bitstream: full-stage-pnr-seeds
