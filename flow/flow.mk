@@ -19,7 +19,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
 endef
 
-.PHONY: synth pack pnr pnr-seeds bitstream ooc flow-force
+.PHONY: synth pack pnr pnr-seeds bitstream ooc floorplan-check flow-force
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/seed%/pnr.inputs
 
 flow-force:
@@ -81,6 +81,10 @@ pnr-seeds:
 	case " $$passed " in *" $(SEED) "*) ;; *) echo "pnr-seeds: FAIL, committed seed $(SEED) failed"; exit 1;; esac; \
 	if [ $$(echo $$passed | wc -w) -lt 2 ]; then echo "pnr-seeds: FAIL, no other seed passed"; exit 1; fi; \
 	echo "pnr-seeds: PASS"
+
+# floorplan tables of the document against the committed seed
+floorplan-check:
+	python3 flow/floorplan_report.py $(FLOW_DIR)/seed$(SEED)/routed.json --check --plant
 
 # bitstream from the committed seed
 $(FLOW_DIR)/fetch_engine.bit: $(FLOW_DIR)/seed$(SEED)/summary.txt
