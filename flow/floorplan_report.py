@@ -525,10 +525,9 @@ def box_report(device, cells, units, unit, box):
         if cell["type"] == "TRELLIS_COMB":
             output = cell["connections"].get("F", [])
             if output and isinstance(output[0], int):
-                users = [(other, port) for other in nets[output[0]] if other != name
-                         for port, bits in cells[other]["connections"].items() if output[0] in bits]
-                if len(users) == 1 and users[0][1] == "DI" and cells[users[0][0]]["type"] == "TRELLIS_FF":
-                    links.append(("LUT and flop pair", users[0][0]))
+                links += [("LUT and flop pair", other) for other in nets[output[0]]
+                          if cells[other]["type"] == "TRELLIS_FF"
+                          and output[0] in cells[other]["connections"].get("DI", [])]
         for port, kind in (("FCO", "carry link"), ("WDO0", "LUT RAM write port")):
             for bit in cell["connections"].get(port, []):
                 if isinstance(bit, int):
