@@ -1,0 +1,243 @@
+Floorplan
+=========
+
+The fetch engine fills 60% of the LUTs of the LFE5U-85F, and nextpnr places
+all of its logic without regions. Only the I/O cells and the clock cells sit
+at dedicated sites, and of those the constraints fix only the three PLLs. The
+link units of each host port stay on that
+port's side of the die, the back end transmitter stays in the lower left
+beside bank 6, and the two port engines share the middle. This document gives
+where every interface, clock cell and unit sits on the release placement, so
+that you can read a timing report or a placement picture against it.
+
+The figures are those of seed 1 of commit ``d8d5bab``, placed and routed by
+the flow of commit ``e272d6d`` (``runs/25-release``). The tables between the
+``floorplan table`` markers are written by ``flow/floorplan_report.py`` from
+that run's ``routed.json``.
+
+Device grid
+-----------
+
+Sites are given as nextpnr names them, ``X<column>/Y<row>/<site>``. The grid
+has 127 columns (X0 to X126) and 96 rows (Y0 to Y95). Y0 is the top edge and
+X0 the left edge, so the row of a left or right I/O site is the ``R`` number of
+its PIO in the pin plan. The logic tiles (PLC) fill X2 to X124 and Y2 to Y93
+except the DSP rows Y10, Y34 and Y58 and the block RAM rows Y22, Y46, Y70
+and Y82.
+
+The die is split into four clock quadrants by the centre clock spine. In the
+tables a cell is in the left half up to X67 and in the upper half up to Y46.
+
+Interfaces and banks
+--------------------
+
+Port A and the back end share the left edge, port B has the right edge, and
+the SDRAM, the USB bridge and the two oscillator copies use the top edge. Bank
+4 on the bottom edge is not used. The balls of every port are in
+``doc/pinout.rst``. The table below is built from the plan of
+``flow/pinplan.py``, and every pad of the routed design is checked against
+that plan (ball, site and interface) when it is written.
+
+.. floorplan table interfaces
+
+================= ===== ===== ===== ========
+Interface         Side  Banks Ports Standard
+================= ===== ===== ===== ========
+port A receive    left  7     9     LVDS
+port A transmit   left  7     3     LVDS
+port B receive    right 2     9     LVDS
+port B transmit   right 2     3     LVDS
+back end transmit left  6     12    LVDS
+back end credit   left  6     2     LVDS
+SDRAM             top   0, 1  56    LVCMOS33
+USB bridge        top   1     14    LVCMOS33
+oscillator        top   0, 1  2     LVCMOS33
+================= ===== ===== ===== ========
+
+.. end floorplan table
+
+Clock cells
+-----------
+
+``constraints/clock_sites.py`` fixes each PLL at the corner of its dedicated
+input ball. nextpnr places the edge clock cells and the dividers itself from
+the banks that they drive, and inserts a global buffer (DCCA) for every clock
+that reaches the fabric. The left transmit edge clock reaches bank 6 and bank
+7 through their shared edge clock path, so no ECLKBRIDGECS is used. No DCSC
+is used. The clock cells and the I/O logic had the same sites on all four
+release seeds.
+
+.. floorplan table clock_cells
+
+=============== ========================== =======================================
+Cell type       Site                       Instance
+=============== ========================== =======================================
+EHXPLLL         ``X1/Y4/EHXPLL_UL``        ``clocks.upper_left.pll``
+EHXPLLL         ``X125/Y4/EHXPLL_UR``      ``clocks.upper_right.pll``
+EHXPLLL         ``X2/Y94/EHXPLL_LL``       ``clocks.lower_left.pll``
+CLKDIVF         ``X0/Y46/CLKDIV0``         ``clocks.tx_left_divider.divider``
+CLKDIVF         ``X0/Y46/CLKDIV1``         ``link_a_rx.divider.divider``
+CLKDIVF         ``X126/Y46/CLKDIV0``       ``clocks.tx_right_divider.divider``
+CLKDIVF         ``X126/Y46/CLKDIV1``       ``link_b_rx.divider.divider``
+ECLKSYNCB       ``X0/Y46/ECLKSYNC1_BK7``   ``link_a_rx.divider.sync``
+ECLKSYNCB       ``X0/Y47/ECLKSYNC0_BK6``   ``clocks.tx_left_divider.sync``
+ECLKSYNCB       ``X0/Y47/ECLKSYNC1_BK6``   ``clocks.credit_edge_sync.sync``
+ECLKSYNCB       ``X126/Y46/ECLKSYNC0_BK2`` ``clocks.tx_right_divider.sync``
+ECLKSYNCB       ``X126/Y46/ECLKSYNC1_BK2`` ``link_b_rx.divider.sync``
+TRELLIS_ECLKBUF ``X0/Y46/ECLKBUF0``        ``tx_left_edge$eclk7_0$buffer``
+TRELLIS_ECLKBUF ``X0/Y46/ECLKBUF1``        ``link_a_rx.edge_clock$eclk7_1$buffer``
+TRELLIS_ECLKBUF ``X0/Y47/ECLKBUF0``        ``tx_left_edge$eclk6_0$buffer``
+TRELLIS_ECLKBUF ``X0/Y47/ECLKBUF1``        ``credit_rx_edge$eclk6_1$buffer``
+TRELLIS_ECLKBUF ``X126/Y46/ECLKBUF0``      ``tx_right_edge$eclk2_0$buffer``
+TRELLIS_ECLKBUF ``X126/Y46/ECLKBUF1``      ``link_b_rx.edge_clock$eclk2_1$buffer``
+DCCA            ``X123/Y46/RDCC1``         ``$gbuf$link_b_rx.link_clock``
+DCCA            ``X123/Y46/RDCC4``         ``$gbuf$tx_right_clk``
+DCCA            ``X3/Y46/LDCC1``           ``$gbuf$link_a_rx.link_clock``
+DCCA            ``X3/Y46/LDCC4``           ``$gbuf$tx_left_clk``
+DCCA            ``X3/Y46/LDCC6``           ``clocks.credit_buffer.buffer``
+DCCA            ``X67/Y0/TDCC1``           ``clocks.usb_buffer.buffer``
+DCCA            ``X67/Y0/TDCC3``           ``clocks.sdram_buffer.buffer``
+DCCA            ``X67/Y0/TDCC6``           ``clocks.core_buffer.buffer``
+=============== ========================== =======================================
+
+.. end floorplan table
+
+I/O logic
+---------
+
+Every host link and back end lane is geared 4:1 in its own I/O cell (IDDRX2F
+on the receive side with its DELAYF, ODDRX2F on the transmit side), and every
+SDRAM and USB signal has its register in its I/O cell. The USB inputs carry a
+fixed input delay of 127 steps (``doc/timing_budgets.rst``). The DELAYF, IDDR
+and ODDR primitives are packed into the IOLOGIC or SIOLOGIC site of their pad,
+so each row below counts sites.
+
+.. floorplan table io_logic
+
+================= ==== ===== ================================== ===== ======================
+Interface         Bank Side  Use                                Cells Sites
+================= ==== ===== ================================== ===== ======================
+port A receive    7    left  IDDRX2F + DELAYF                   8     X0, rows 11 to 44
+port A transmit   7    left  ODDRX2F                            3     X0, rows 35 to 41
+port B receive    2    right IDDRX2F + DELAYF                   8     X126, rows 11 to 44
+port B transmit   2    right ODDRX2F                            3     X126, rows 35 to 41
+back end transmit 6    left  ODDRX2F                            12    X0, rows 47 to 92
+back end credit   6    left  IDDRX2F + DELAYF                   1     X0, row 89
+SDRAM             0    top   ODDRX1F                            1     Y0, column 65
+SDRAM             0    top   input FF + output FF + tristate FF 16    Y0, columns 4 to 49
+SDRAM             0    top   output FF                          14    Y0, columns 49 to 65
+SDRAM             1    top   input FF + output FF + tristate FF 16    Y0, columns 103 to 121
+SDRAM             1    top   output FF                          9     Y0, columns 85 to 103
+USB bridge        1    top   delay 127                          1     Y0, column 80
+USB bridge        1    top   input FF + delay 127               1     Y0, column 78
+USB bridge        1    top   input FF + output FF + delay 127   8     Y0, columns 69 to 78
+USB bridge        1    top   output FF                          3     Y0, columns 80 to 83
+================= ==== ===== ================================== ===== ======================
+
+.. end floorplan table
+
+Unit placement
+--------------
+
+A unit is the instance below ``fetch_engine_top`` whose name begins the cell
+name, as listed under "Instance names" in ``doc/microarchitecture.rst``.
+Counts are nextpnr cells: COMB is one LUT4 half of a slice (carry and LUT RAM
+halves included), FF one flop, RAMW the write port of one LUT RAM slice and
+DP16KD one block RAM. The box is the smallest rectangle that holds every
+logic cell of the unit, and the quadrant shares are of those cells.
+
+.. floorplan table units
+
+=============== ===== ==== ==== ====== =============== ==== ==== ==== ====
+Unit            COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
+=============== ===== ==== ==== ====== =============== ==== ==== ==== ====
+``link_a_rx``   2191  1506 34   4      X2-89, Y13-48   95   1    4    0
+``link_a_tx``   1800  986  98   0      X5-35, Y2-32    100  0    0    0
+``link_b_rx``   2176  1508 34   4      X75-124, Y14-52 0    91   0    9
+``link_b_tx``   1848  1016 98   0      X96-123, Y3-36  0    100  0    0
+``credit``      566   421  0    0      X3-55, Y15-76   71   0    29   0
+``backend_tx``  2070  1237 33   4      X2-88, Y7-88    2    0    98   0
+``core.port_a`` 14921 5638 231  20     X2-124, Y8-93   35   14   35   16
+``core.port_b`` 14312 5819 231  20     X34-124, Y11-93 0    11   24   65
+``core.drain``  3447  1437 113  0      X19-95, Y9-77   8    16   76   0
+``trace``       6654  3059 367  1      X18-122, Y2-93  55   38   3    4
+``registers``   12    386  0    0      X44-91, Y13-35  1    99   0    0
+``usb``         206   431  0    0      X48-91, Y5-31   0    100  0    0
+``usb_pins``    44    24   0    0      X77-80, Y8-14   0    100  0    0
+``clocks``      8     18   0    0      X68-124, Y13-37 0    100  0    0
+top level       13    4    0    0      X18-106, Y2-37  18   82   0    0
+tool-made       2     0    0    0      X51-70, Y11-81  0    50   50   0
+=============== ===== ==== ==== ====== =============== ==== ==== ==== ====
+
+.. end floorplan table
+
+The transmitters are the most compact units. ``link_a_tx`` and ``link_b_tx``
+each lie in the upper corner of their own side, above their output pairs
+(rows 35 to 41), and ``backend_tx`` has 98% of its cells in the lower-left
+quadrant next to bank 6. Each host port receiver has 90% or more of its cells in
+the quadrant of its own pins. The port engines are the largest units and spread
+over the whole width of the die, port A over all four quadrants and port B
+mostly on the right. The trace unit runs along the top edge to the SDRAM pins
+in banks 0 and 1.
+
+Two limits apply when you read the unit table. First, synthesis flattens the
+hierarchy and names a cell after a net next to it, so a few cells carry the
+name of a neighbouring unit. On seed 1, for example, 15 flops named
+``backend_tx.*`` come from the source of ``host_link_tx``. Second, nextpnr
+adds a LUT cell at each end of a carry chain (``$nextpnr_CCU2C_*``), and the
+script counts each such cell with the unit of most of its neighbours. The two
+cells it cannot place in a unit are listed as tool-made.
+
+Placement picture
+-----------------
+
+.. image:: floorplan-seed1.png
+   :alt: Placed cells of seed 1 on the device grid
+
+``doc/floorplan-seed1.png`` is generated by ``flow/placement_png.py`` from the
+same run and is committed as generated. Each tile is shaded by the number of
+cells placed in it. Logic is blue, block RAM red, I/O cells green and clock
+cells orange. Unused tiles keep a pale tint of their kind, grey for logic.
+
+Transmitter regions
+-------------------
+
+The flow uses no placement regions, and none is needed. Without regions the
+cells of ``link_a_tx`` and ``link_b_tx`` already lie in the boxes that once
+held them (X0-44 and X81-125, Y0-30) on all four release seeds, every LUT and
+LUT RAM cell and all but at most three flops of each. The worst
+``tx_left_clk`` path of seeds 1 to 3 lies within 8 columns and 4 rows of tiles
+inside ``link_a_tx``, so no box can shorten it.
+
+Regions are also unsafe on this netlist. A region has to take its cells by
+name, and synthesis names some cells after a neighbouring unit's nets. The
+boxes of ``1c05132`` gave five LUT and flop pairs two boxes at once, which no
+placer can legalise. With those pairs left free, the port A transmitter
+logic that carries ``backend_tx`` names is pulled into the back-end box, and
+``tx_left_clk`` fails on all four seeds (103.98 to 122.04 MHz).
+``runs/27-floorplan-and-regions`` gives the figures.
+
+If you add a region, check it first with ``--box`` on the routed runs
+without regions. The report counts the unit's cells outside the box, the
+cells of other units inside it, and every LUT and flop pair, carry link or
+LUT RAM port that ties the unit to a cell of another name.
+
+Keeping this document in step
+-----------------------------
+
+The tables belong to one routed run. After a new release run, rewrite them
+from its seed 1 and update the commit named above::
+
+  python3 flow/floorplan_report.py build/flow/seed1/routed.json --update-doc
+  python3 flow/placement_png.py build/flow/seed1/routed.json doc/floorplan-seed1.png
+
+To check that the document still matches a run, for example in a release
+check, use::
+
+  python3 flow/floorplan_report.py build/flow/seed1/routed.json --check
+
+The script fails when a table differs from the run, when a cell has a type or
+site that it cannot read, or when a pad disagrees with the pin plan.
+``--box UNIT=X0,Y0,X1,Y1`` also counts a unit's cells in and out of a box
+and the other cells that share it, and ``--plant`` runs the script's own
+planted faults.
