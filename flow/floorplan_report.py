@@ -173,21 +173,22 @@ def name_unit(name):
 def assign_units(cells):
     units = {name: name_unit(name) for name in cells}
 
-    # tool-made cells take the unit of most of their neighbours
+    # map nets to cells
     nets = collections.defaultdict(list)
     for name, cell in cells.items():
         for bits in cell["connections"].values():
             for bit in bits:
                 if isinstance(bit, int):
                     nets[bit].append(name)
-    # Carry chains of tool-made cells are resolved one link per pass.
+    # A tool-made cell takes the unit of most of its neighbours. Carry chains
+    # of tool-made cells are resolved one link per pass.
     resolved = 0
     while True:
         found = {}
         for name, unit in units.items():
             if unit != TOOL:
                 continue
-            if name.startswith("$gbuf$"):
+            if name.startswith("$gbuf$") and name_unit(name[len("$gbuf$"):]) != TOOL:
                 found[name] = name_unit(name[len("$gbuf$"):])
                 continue
             votes = collections.Counter()
@@ -251,7 +252,12 @@ def interface_table(device, cells):
         if ball not in planned:
             raise ReportError("pad %s is on ball %s, which the pin plan does not use" % (name, ball))
         pin = planned[ball]
-        if interface_of(cells, name) != interface_of_port(pin["port"]):
+        port = name.split("$")[0]
+        if "." in port:
+            mismatch = interface_of(cells, name) != interface_of_port(pin["port"])
+        else:
+            mismatch = port != pin["port"]
+        if mismatch:
             raise ReportError("pad %s on ball %s is not the plan's %s" % (name, ball, pin["port"]))
         record = pin["ball"]
         if (cell["x"], cell["y"]) != (record["col"], record["row"]):
