@@ -90,14 +90,16 @@ def ring_variant(records):
     return "" if records == RING_RECORDS else f"_ring{records}"
 
 
-def build_rings(build_dir, jobs, rings, reuse):
+def build_rings(build_dir, jobs, rings, reuse, probes=False):
     """Give the binary of each trace ring size, None for one that did not build.
 
     The design's own ring needs no flag. A smaller ring is a top-level
-    parameter of tb_top, so it needs a build of its own."""
+    parameter of tb_top, so it needs a build of its own. The stall probes of
+    tb/probes are bound into a build of their own too."""
     binaries = {}
     for records in sorted(rings, reverse=True):
-        variant = ring_variant(records)
+        variant = ring_variant(records) + ("_probes" if probes else "")
+        sources = source_files(extra=probe_sources()) if probes else None
         if reuse:
             binary = os.path.join(build_dir, "obj" + variant, "Vtb_top")
             if not os.path.exists(binary):
@@ -105,9 +107,15 @@ def build_rings(build_dir, jobs, rings, reuse):
                 binary = None
         else:
             flags = [] if records == RING_RECORDS else [f"-GTRACE_RING_RECORDS={records}"]
-            binary = build(build_dir, jobs, flags, variant=variant)
+            binary = build(build_dir, jobs, flags, sources=sources, variant=variant)
         binaries[records] = binary
     return binaries
+
+
+def probe_sources():
+    """List the stall probes, which bind themselves into the design's units."""
+    folder = os.path.join(ROOT, "tb", "probes")
+    return sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".sv"))
 
 
 def read_list(path):
@@ -238,6 +246,8 @@ def main():
     parser.add_argument("--stop-on-fail", action="store_true",
                         help="once a case fails, start no more cases and end the running ones (each counts as failed)")
     parser.add_argument("--times", default=TIMES, help="table of recorded wall seconds that orders the cases")
+    parser.add_argument("--probes", action="store_true",
+                        help="bind the stall probes of tb/probes into a testbench of its own and run the cases on it")
     parser.add_argument("--record-times", action="store_true",
                         help="write the wall seconds of every passing case into the --times table")
     arguments = parser.parse_args()
@@ -249,7 +259,8 @@ def main():
     rings = {ring_records(case) for case, _ in entries}
 
     if arguments.build_only:
-        binaries = build_rings(arguments.build_dir, arguments.build_jobs, rings | {RING_RECORDS}, False)
+        binaries = build_rings(arguments.build_dir, arguments.build_jobs, rings | {RING_RECORDS}, False,
+                               arguments.probes)
         return 0 if all(binaries.values()) else 1
     if arguments.seed is not None:
         entries = [(case, arguments.seed) for case, _ in entries]
@@ -268,7 +279,7 @@ def main():
         return 1
     entries = schedule(entries, times, arguments.stop_on_fail)
 
-    binaries = build_rings(arguments.build_dir, arguments.build_jobs, rings, arguments.no_build)
+    binaries = build_rings(arguments.build_dir, arguments.build_jobs, rings, arguments.no_build, arguments.probes)
     unbuilt = [(case, seed) for case, seed in entries if binaries[ring_records(case)] is None]
     if unbuilt:
         for case, seed in unbuilt:
