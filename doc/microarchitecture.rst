@@ -33,7 +33,7 @@ Unit                        Job
 =========================== ====================================================================
 ``port_dispatch``           splits the receive stream into command entries and completions
 ``command_context``         32 command slots, status queue, flow-control counts, command failure
-``prp_sgl_walker``          turns a command into extents, fetches PRP lists through descriptor reads
+``prp_sgl_walker``          turns a command into extents, fetches PRP lists and SGL segments through descriptor reads
 ``read_issuer``             read sizing, tag table, credit budget, timeout, quarantine, MRd headers
 ``completion_reorder``      completion checks, placement, write buffer, unit hand-off
 ``port_tx_mux``             merges MRd and status TLPs into the transmit stream

@@ -397,6 +397,16 @@ unit has left, even after the flash side has acknowledged the last unit, and
 the abort frame then counts every unit of the command. The command stays
 active until its walk has ended, so it posts no success status before that.
 
+The walker fetches a segment in reads of at most 32 descriptors, each within
+one host page, into two buffers that it fills and walks in turn. When the walk
+enters the read that holds a segment's last descriptor, the walker reads that
+descriptor first. If it is a Segment or Last Segment descriptor that will
+pass its checks in its place, the next segment is fetched at once, while the
+rest of the current one is walked, and the descriptor is still checked in its
+turn. A command that fails on an earlier descriptor of that read may
+therefore have fetched the next segment, and that fetch ends like any fetch
+of a failed command.
+
 Reads
 -----
 

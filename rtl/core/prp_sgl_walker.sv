@@ -135,6 +135,15 @@ module prp_sgl_walker
   logic        last_segment;
   logic [8:0]  segments_walked;
 
+  // Read a segment's last descriptor as soon as the walk enters the chunk
+  // that holds it, so that the next segment is fetched while this one is
+  // walked. The peek is decoded without checks, and the descriptor is
+  // checked in its turn as before.
+  logic        peeking;
+  logic        chain_peeked;
+  logic        segment_ahead;
+  logic        peek_start;
+
   // Saturate the segment limit at the count's own range, so that a larger
   // register value cannot let the count wrap.
   logic [8:0] segment_bound;
@@ -150,6 +159,9 @@ module prp_sgl_walker
   // descriptor buffer memory
   logic [127:0] read_data;
   logic         read_enable;
+  logic [6:0]   last_index;
+
+  assign last_index = buffer_count[consume_select] - 7'd1;
 
   ram_block #(
     .WIDTH      (128),
@@ -162,12 +174,16 @@ module prp_sgl_walker
     .write_data    (descriptor_write_data),
     .read_clock    (clock),
     .read_enable   (read_enable),
-    .read_address  (sgl_mode ? {consume_select, consume_index[4:0]} : {consume_select, consume_index[5:1]}),
+    .read_address  (sgl_mode ? {consume_select, peek_start ? last_index[4:0] : consume_index[4:0]}
+                              : {consume_select, consume_index[5:1]}),
     .read_data     (read_data)
   );
 
   assign read_enable = ((state == ENTRY && entry_index != 0 && list_mode) || state == SGL_NEXT)
                        && buffer_state[consume_select] == BUFFER_FULL && !halted;
+
+  assign peek_start = state == SGL_NEXT && buffer_chain[consume_select] && !chain_peeked && !last_segment
+                      && last_index != 7'd0;
 
   // abort of the command in walk
   logic abort_hit;
@@ -231,8 +247,7 @@ module prp_sgl_walker
   logic [63:0] picked;
   logic        picked_chain;
   assign picked       = consume_index[0] ? read_data[127:64] : read_data[63:0];
-  assign picked_chain = buffer_chain[consume_select]
-                        && 7'(consume_index) == buffer_count[consume_select] - 7'd1;
+  assign picked_chain = buffer_chain[consume_select] && 7'(consume_index) == last_index;
 
   // entry checks
   logic entry_bad;
@@ -259,7 +274,7 @@ module prp_sgl_walker
   always_comb begin
     sgl_bad  = 1'b0;
     sgl_code = SC_SGL_SEGMENT;
-    if (state == SGL_DECODE) begin
+    if (state == SGL_DECODE && !peeking) begin
       case (descriptor_type)
         TYPE_DATA_BLOCK: begin
           if (descriptor_length != 32'd0 && !descriptor_aligned) begin
@@ -309,6 +324,7 @@ module prp_sgl_walker
       list_mode          <= 1'b0;
       sgl_mode           <= 1'b0;
       segment_left       <= '0;
+      peeking            <= 1'b0;
       for (int b = 0; b < 2; b++) begin
         buffer_state[b] <= BUFFER_EMPTY;
         buffer_stale[b] <= 1'b0;
@@ -408,6 +424,9 @@ module prp_sgl_walker
             segment_left       <= '0;
             last_segment       <= 1'b0;
             segments_walked    <= '0;
+            peeking            <= 1'b0;
+            chain_peeked       <= 1'b0;
+            segment_ahead      <= 1'b0;
             data_done          <= '0;
             data_left          <= {units, 12'h000};
             last_unit          <= 10'(units - 11'd1);
@@ -496,8 +515,12 @@ module prp_sgl_walker
         end
 
         SGL_NEXT: begin
-          if (read_enable)
+          if (read_enable) begin
+            peeking <= peek_start;
+            if (peek_start)
+              chain_peeked <= 1'b1;
             state <= SGL_READ;
+          end
         end
 
         SGL_READ: state <= SGL_PICK;
@@ -506,19 +529,30 @@ module prp_sgl_walker
           descriptor_address <= read_data[63:0];
           descriptor_length  <= read_data[95:64];
           descriptor_type    <= read_data[127:124];
-          descriptor_last    <= picked_chain;
-          if (7'(consume_index) == buffer_count[consume_select] - 7'd1) begin
+          descriptor_last    <= picked_chain || peeking;
+          if (!peeking && 7'(consume_index) == last_index) begin
             buffer_state[consume_select] <= BUFFER_EMPTY;
             consume_select <= !consume_select;
             consume_index  <= '0;
-          end else begin
+            chain_peeked   <= 1'b0;
+          end else if (!peeking) begin
             consume_index <= consume_index + 6'd1;
           end
           state <= SGL_DECODE;
         end
 
+        // Start the next segment's fetch from a peeked descriptor that will
+        // pass its checks, and otherwise leave it to its own turn.
         SGL_DECODE: begin
-          if (descriptor_type == TYPE_DATA_BLOCK) begin
+          if (peeking) begin
+            peeking <= 1'b0;
+            if (descriptor_type inside {TYPE_SEGMENT, TYPE_LAST_SEGMENT} && segment_legal) begin
+              segment_address <= descriptor_address;
+              segment_left    <= descriptor_length[31:4];
+              segment_ahead   <= 1'b1;
+            end
+            state <= SGL_NEXT;
+          end else if (descriptor_type == TYPE_DATA_BLOCK) begin
             if (descriptor_length != 32'd0)
               state <= SGL_EMIT;
             else if (descriptor_last)
@@ -526,8 +560,11 @@ module prp_sgl_walker
             else
               state <= SGL_NEXT;
           end else begin
-            segment_address <= descriptor_address;
-            segment_left    <= descriptor_length[31:4];
+            if (!segment_ahead) begin
+              segment_address <= descriptor_address;
+              segment_left    <= descriptor_length[31:4];
+            end
+            segment_ahead   <= 1'b0;
             last_segment    <= descriptor_type == TYPE_LAST_SEGMENT;
             segments_walked <= segments_walked + 9'd1;
             state           <= SGL_NEXT;

@@ -15,6 +15,7 @@ module port_read_probe (
   input logic [1:0] buffer_state_1,
   input logic       consume_select,
   input logic       halted,
+  input logic       peeking,
   input logic       walk_valid,
   input logic       extent_valid,
   input logic       extent_ready,
@@ -66,7 +67,7 @@ module port_read_probe (
   longint fetch_queued [3];
   longint fetch_unstarted [3];
   longint waits [3];
-  longint descriptors, data_blocks, segments_entered, extents;
+  longint descriptors, data_blocks, segments_entered, extents, peeks;
   longint cursor_blocked_fetch, cursor_blocked_stage, cursor_idle;
   longint request_empty, granted, granted_descriptor;
   longint stop_link, stop_tag, stop_credit, stop_queue, stop_slot, stop_other;
@@ -86,7 +87,7 @@ module port_read_probe (
     for (int i = 0; i < 3; i++) begin
       fetch_in_flight[i] = 0; fetch_queued[i] = 0; fetch_unstarted[i] = 0; waits[i] = 0;
     end
-    descriptors = 0; data_blocks = 0; segments_entered = 0; extents = 0;
+    descriptors = 0; data_blocks = 0; segments_entered = 0; extents = 0; peeks = 0;
     cursor_blocked_fetch = 0; cursor_blocked_stage = 0; cursor_idle = 0;
     request_empty = 0; granted = 0; granted_descriptor = 0;
     stop_link = 0; stop_tag = 0; stop_credit = 0; stop_queue = 0; stop_slot = 0; stop_other = 0;
@@ -113,9 +114,9 @@ module port_read_probe (
     // note why the walker will next wait for descriptors
     if (!reset && walker_state == IDLE && walk_valid)
       cause = CAUSE_COMMAND;
-    else if (!reset && walker_state == SGL_DECODE && descriptor_type != 4'h0)
+    else if (!reset && walker_state == SGL_DECODE && !peeking && descriptor_type != 4'h0)
       cause = CAUSE_SEGMENT;
-    else if (!reset && walker_state == SGL_PICK)
+    else if (!reset && walker_state == SGL_PICK && !peeking)
       cause = CAUSE_WITHIN;
 
     if (!reset && commands_active != 0) begin
@@ -143,9 +144,10 @@ module port_read_probe (
         SGL_READ, SGL_PICK, SGL_EMIT, SGL_END: walker_busy++;
         SGL_DECODE: begin
           walker_busy++;
-          descriptors++;
-          if (descriptor_type == 4'h0 && descriptor_length != 0) data_blocks++;
-          if (descriptor_type != 4'h0) segments_entered++;
+          if (peeking) peeks++;
+          else descriptors++;
+          if (!peeking && descriptor_type == 4'h0 && descriptor_length != 0) data_blocks++;
+          if (!peeking && descriptor_type != 4'h0) segments_entered++;
         end
         SGL_WAIT: if (extent_valid && extent_ready) walker_busy++; else walker_held++;
         default: walker_other++;
@@ -196,8 +198,9 @@ module port_read_probe (
     if (granted > 0) begin
       $display("probe %m: %0d core clocks with a command held, %0d reads granted (%0d descriptor fetches), %0.2f clocks a read",
                clocks, granted, granted_descriptor, real'(clocks) / real'(granted));
-      $display("probe %m: walker %0d descriptors (%0d data blocks, %0d segments), %0d extents, %0.2f clocks a descriptor",
-               descriptors, data_blocks, segments_entered, extents, real'(clocks) / real'(descriptors > 0 ? descriptors : 1));
+      $display("probe %m: walker %0d descriptors (%0d data blocks, %0d segments), %0d peeks, %0d extents, %0.2f clocks a descriptor",
+               descriptors, data_blocks, segments_entered, peeks, extents,
+               real'(clocks) / real'(descriptors > 0 ? descriptors : 1));
       $display("probe %m: walker busy %s, held by the issuer %s, idle without a command %s, starting a command %s, other %s",
                share(walker_busy), share(walker_held), share(walker_idle), share(walker_start), share(walker_other));
       $display("probe %m: walker waits for descriptors at a command start: %0d waits, in flight %s, queued in the issuer %s, not started %s",
@@ -272,6 +275,7 @@ bind port_engine port_read_probe read_probe (
   .buffer_state_1         (walker.buffer_state[1]),
   .consume_select         (walker.consume_select),
   .halted                 (walker.halted),
+  .peeking                (walker.peeking),
   .walk_valid, .extent_valid, .extent_ready, .fetch_valid, .fetch_ready, .fetch_buffer,
   .descriptor_type        (walker.descriptor_type),
   .descriptor_length      (walker.descriptor_length),

@@ -128,6 +128,13 @@ plant error_and_abort_ignored 'FAIL command .*walker never ready' \
   "|| start_bad_list || sgl_bad;" "|| start_bad_list;" \
   "command_abort_slot == command && state != IDLE;" "command_abort_slot == command && state < SGL_NEXT;"
 
+# a peeked Segment descriptor fetched ahead without its checks
+plant peek_unchecked 'FAIL command .*(BAD_SEGMENT|SEGMENT_IN_LAST|OVER_LIMIT|LOOP).*(past the walked segments|fetch [0-9]+ at|runs past|crosses a page)' \
+  "if (descriptor_type inside {TYPE_SEGMENT, TYPE_LAST_SEGMENT} && segment_legal) begin" \
+  "if (descriptor_type inside {TYPE_SEGMENT, TYPE_LAST_SEGMENT}) begin"
+# a segment fetched ahead fetched again when its descriptor is walked
+plant peek_refetched 'FAIL command .*GOOD.*(fetch [0-9]+ at|past the walked segments)' \
+  "if (!segment_ahead) begin" "if (1'b1) begin"
 # the register value truncated to the count's width instead of saturated
 run_arguments=+saturation
 plant limit_truncated 'FAIL command .*(GOOD|R10_LOOP)' \

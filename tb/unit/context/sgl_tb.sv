@@ -57,6 +57,7 @@ module sgl_tb;
   extent_t      expected [$];
   extent_t      received [$];
   range_t       walked [$];
+  range_t       ahead [$];
   fetch_t       fetched [$];
   fetch_t       pending [$];
   int           expected_code;
@@ -280,8 +281,28 @@ module sgl_tb;
       end
     end
 
+    // A failed walk may already have fetched the segment that the last
+    // descriptor of its last segment points to, when that descriptor passes
+    // the segment checks in its place.
+    ahead.delete();
+    if (code >= 0 && walked.size() != 0 && walked.size() < limit && !in_last_segment) begin
+      logic [127:0] last;
+      range_t       segment;
+      segment_index = longint'(walked[walked.size() - 1].bytes / 16) - 1;
+      if (host_descriptor.exists((walked[walked.size() - 1].address >> 4) + 64'(segment_index))) begin
+        last = host_descriptor[(walked[walked.size() - 1].address >> 4) + 64'(segment_index)];
+        if (last[127:124] inside {SEGMENT, LAST_SEGMENT} && last[3:0] == 4'h0 && last[67:64] == 4'h0
+            && last[95:64] != 32'd0) begin
+          segment.address = last[63:0];
+          segment.bytes   = longint'(last[95:64]);
+          ahead.push_back(segment);
+        end
+      end
+    end
+
     if (trace)
-      $display("model: code %0h done %0d of %0d, %0d segments", code, done, total, walked.size());
+      $display("model: code %0h done %0d of %0d, %0d segments, %0d fetched ahead", code, done, total, walked.size(),
+               ahead.size());
   endfunction
 
   function automatic logic [63:0] new_pages(input int pages);
@@ -568,23 +589,26 @@ module sgl_tb;
   endtask
 
   // Check that the fetches read the walked segments in order, each one whole
-  // when the list was good, and never anything else.
+  // when the list was good, and never anything else than them and the
+  // segment that a failed walk may fetch ahead.
   function automatic string check_fetches(input bit complete);
     int     segment;
     longint covered;
+    range_t allowed [$];
     segment = 0;
     covered = 0;
+    allowed = {walked, ahead};
     foreach (fetched[position]) begin
-      while (segment < walked.size() && covered == walked[segment].bytes) begin
+      while (segment < allowed.size() && covered == allowed[segment].bytes) begin
         segment++;
         covered = 0;
       end
-      if (segment >= walked.size())
+      if (segment >= allowed.size())
         return $sformatf("fetch %0d at %h is past the walked segments", position, fetched[position].address);
-      if (fetched[position].address != walked[segment].address + 64'(covered))
+      if (fetched[position].address != allowed[segment].address + 64'(covered))
         return $sformatf("fetch %0d at %h, expected %h (segment %0d)", position, fetched[position].address,
-                         walked[segment].address + 64'(covered), segment);
-      if (covered + fetched[position].bytes > walked[segment].bytes)
+                         allowed[segment].address + 64'(covered), segment);
+      if (covered + fetched[position].bytes > allowed[segment].bytes)
         return $sformatf("fetch %0d at %h runs past its segment", position, fetched[position].address);
       covered += fetched[position].bytes;
     end
