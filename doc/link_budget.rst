@@ -46,6 +46,70 @@ The back end carries 11 lanes at 500 Mb/s, 5.5 bytes per 125 MHz clock. A
 frame of 748 symbols and one idle symbol carries 4096 bytes in 5.99 us, which
 is 683.6 MB/s. The required 640 MB/s uses 94% of that.
 
+SGL lists of small data blocks
+------------------------------
+
+With small SGL data blocks the headers, not the payload, fill a port's links.
+Take a list whose data blocks are all ``B`` bytes long (a multiple of 4, each
+block inside one host page and one unit) and whose segments are fetched in
+whole 512-byte reads. Each block then costs the port the following.
+
+========= ==================================================================================
+Link      Cost of one data block
+========= ==================================================================================
+Outbound  ``r = ceil(B / 512)`` MRd of ``h`` bytes each, and a 32nd of the MRd that fetches
+          its descriptor. ``h`` is 16 bytes (token and 3 DW header) for an address below
+          4 GB and 20 bytes (4 DW header) above it.
+Inbound   ``B`` bytes in at least ``c = ceil(B / 128)`` completions of 16 bytes of token and
+          header each, the 16-byte descriptor, and an eighth of the header of the 128-byte
+          completion that carries the descriptor (2 bytes).
+========= ==================================================================================
+
+The write payload that one port's links allow is therefore, in MB/s,
+
+::
+
+  P_out(B) = 125 * B / (h * (r + 1/32))
+  P_in(B)  = 500 * B / (B + 16 * c + 18)
+  P(B)     = min(P_out(B), P_in(B))
+
+============ === ==== ============= ============= ============ ===============================
+``B`` bytes  r   c    P_out, 3 DW   P_out, 4 DW   P_in         Bound set by
+============ === ==== ============= ============= ============ ===============================
+16           1   1    121.2         97.0          160.0        outbound
+32           1   1    242.4         193.9         242.4        outbound (both links with 3 DW)
+48           1   1    363.6         290.9         292.7        inbound (3 DW), outbound (4 DW)
+64           1   1    484.8         387.9         326.5        inbound
+96           1   1    727.3         581.8         369.2        inbound
+128          1   1    969.7         775.8         395.1        inbound
+256          1   2    1939.4        1551.5        418.3        inbound
+4096         8   32   3984.4        3187.5        442.7        inbound
+============ === ==== ============= ============= ============ ===============================
+
+Every block pays 34 bytes of the inbound link for its completion header and
+its descriptor, so no list of blocks of 128 bytes or less reaches 400 MB/s,
+whatever the engine does. The bound peaks at 395.1 MB/s with 128-byte blocks
+and falls to 362.6 MB/s at 132 bytes, where a second completion is needed.
+With two completions a block, ``500 B = 400 (B + 50)`` gives 400 MB/s at
+``B = 200`` bytes. At 4 KB the bound approaches the 444 MB/s of the port
+inbound rate above, less the descriptor.
+
+The table leaves out what a command costs whatever its blocks: its 80-byte
+command MWr inbound, its 32-byte status MWr outbound (36 bytes with a 64-bit
+status address) and the flow-control words (two words at least every 1024,
+0.2%). The command MWr costs 2% of a one-unit command's payload. The
+completer's split is the host's choice, so ``c`` is the least that the
+specification allows (*assumed*). A completer that splits at every 64-byte
+boundary adds a completion to many blocks and lowers ``P_in`` accordingly.
+
+The testbench's host memory model places each block at a random doubleword
+offset, splits every completion at each 128-byte host boundary, puts half of
+its pages above 4 GB and spreads a command's blocks over 1 to 15 segments.
+A block then takes ``1 + (B - 4) / 128`` completions and an 18-byte MRd on
+average, and each segment its own fetch, so its bound lies below the table.
+The run record of the SGL block-size cases gives the bound of each case from
+its own counts.
+
 Sizes
 -----
 
