@@ -107,8 +107,16 @@ offset, splits every completion at each 128-byte host boundary, puts half of
 its pages above 4 GB and spreads a command's blocks over 1 to 15 segments.
 A block then takes ``1 + (B - 4) / 128`` completions and an 18-byte MRd on
 average, and each segment its own fetch, so its bound lies below the table.
-The run record of the SGL block-size cases gives the bound of each case from
-its own counts.
+With these shapes the links allow 400 MB/s from a mean block of about
+416 bytes (``scripts/sgl_block_bound.py`` draws lists the way the model does),
+and the full-list case ``full_a_sgl_416`` runs at that size.
+
+A list also has a bound of its own. Each segment's address is in the segment
+before it, so the walker fetches at most one segment a round trip, however
+early it reads the pointer. With the testbench's host delays of 0.2 to
+1.5 us and the inbound queue, a segment fetch takes about 3.3 to 3.7 us on a
+loaded port, which is 400 MB/s only if a segment holds about 1.4 KB of data.
+Lists of short segments therefore stay below the links' bound.
 
 Sizes
 -----
