@@ -52,6 +52,21 @@ because there the run ends at the first failure. `--record-times` writes the
 wall time of every passing case into the table and keeps the other rows. A
 line of the table that does not parse stops the runner before it builds.
 
+With `--probes` the runner binds the stall probes of `tb/probes` into a
+model of its own (`obj_probes`), so give it its own `--build-dir`. The probes
+only read the design's signals. At the end of the run each port that issued
+reads prints, over the core clocks in which it held a command, how often the
+walker was busy, held by the issuer or waiting for descriptors (at a command
+start, at a new segment or inside a segment, with the fetch in flight, queued
+or not started), the mean time from a descriptor fetch's hand-over to its
+done, and what stopped the issuer's request stage (tag, credit, MRd queue,
+write-buffer slot, link) and the transmit merge. Each host transmitter prints
+its words by kind (TLP tokens, TLP words, flow control, idle).
+
+```
+python3 tb/run_tests.py --probes --build-dir build/tb_probes full_a_sgl_48
+```
+
 A simulation ends with one line `PASS <case> seed <n>` or
 `FAIL <case> seed <n>: <reason>`, followed by `N passed, N failed` for the
 checks that it made. A failing run also prints the command that reproduces it.
@@ -609,13 +624,17 @@ The full-rate runs give these figures:
 | `full_both_640` | 400 | 1753 | 672.6 MB/s (349.5 and 323.0) | 640 MB/s | 10.7 ms | 994 s |
 | `full_mixed` | 400 | 965 | 643.6 MB/s, no target | | 6.1 ms | 501 s |
 
-The small-block SGL cases measure a rate without a target. At commit
-`f90c99c`, two cases at a time on a loaded machine, they gave:
+The small-block SGL cases measure a rate without a target. With the walker
+that fetches the next segment early (commit `f642d73`), three cases at a time
+on a loaded machine, they gave:
 
-| Case | Units | Data blocks (average) | Reads (descriptor) | Most reads in flight | Throughput | Span | Wall |
-|---|---|---|---|---|---|---|---|
-| `full_a_sgl_48` | 93 | 7,972 (47.8 bytes) | 8,639 (538) | 11 | 184.6 MB/s | 2.06 ms | 257 s |
-| `full_a_sgl_32` | 100 | 12,850 (31.9 bytes) | 13,693 (704) | 11 | 147.4 MB/s | 2.78 ms | 335 s |
+| Case | Units | Data blocks (average) | Segments | Reads (descriptor) | Most reads in flight | Throughput | Span | Wall |
+|---|---|---|---|---|---|---|---|---|
+| `full_a_sgl_48` | 93 | 7,972 (47.8 bytes) | 342 | 8,639 (538) | 12 | 205.3 MB/s | 1.86 ms | 253 s |
+| `full_a_sgl_32` | 100 | 12,850 (31.9 bytes) | 355 | 13,693 (704) | 11 | 162.8 MB/s | 2.52 ms | 341 s |
+| `full_a_sgl_416` | 110 | 1,107 (407.0 bytes) | 329 | 1,957 (333) | 11 | 322.8 MB/s | 1.40 ms | 199 s |
+
+At `f90c99c`, before that walker, the first two gave 184.6 and 147.4 MB/s.
 
 `trace_ring_wrap` wrapped its ring of 256 records 12 times (3,205 records,
 2,949 of them overwritten) with both ports at 669 MB/s, and took 281 s. A
