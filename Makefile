@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 export TMPDIR := /tmp
 
-.PHONY: all ci full lint unit planted pins-check budget-check budget-routed routed-checks coverage
+.PHONY: all ci full lint unit planted planted-equiv module-luts pins-check budget-check budget-routed routed-checks coverage
 
 all: ci
 
@@ -65,6 +65,14 @@ unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-con
 # planted bugs
 planted:
 	scripts/plant_bugs.py run --work build/planted
+
+# equivalence proofs of the planted bugs noted equivalent, outside CI
+planted-equiv:
+	scripts/equiv_planted.py --work build/planted_equiv
+
+# cell counts of the command-path modules synthesized alone, outside CI
+module-luts:
+	scripts/module_luts.py --output build/module_luts
 
 # line coverage of the RTL by the top-level testbench
 coverage:
