@@ -152,6 +152,7 @@ def read_vcd(path):
     values = {}
     steps = []
     current = {}
+    time_now = None
     for text in open(path):
         words = text.split()
         if not words:
@@ -163,8 +164,10 @@ def read_vcd(path):
         elif words[0] == "$var" and depth == 1:
             codes.setdefault(words[3], []).append(words[4])
         elif words[0].startswith("#"):
-            if steps or current:
+            # Keep the values of whole steps, because smtbmc writes a falling clock between them.
+            if time_now is not None and time_now % 10 == 0:
                 steps.append(dict(current))
+            time_now = int(words[0][1:])
         elif words[0][0] in "01xz" and len(words) == 1:
             for name in codes.get(words[0][1:], []):
                 current[name] = int(words[0][0]) if words[0][0] in "01" else 0
@@ -172,7 +175,8 @@ def read_vcd(path):
             bits = words[0][1:].replace("x", "0").replace("z", "0")
             for name in codes.get(words[1], []):
                 current[name] = int(bits, 2)
-    steps.append(dict(current))
+    if time_now is not None and time_now % 10 == 0:
+        steps.append(dict(current))
     for name in {name for names in codes.values() for name in names}:
         values[name] = [step.get(name, 0) for step in steps]
     return values
@@ -181,8 +185,13 @@ def read_vcd(path):
 def describe_trace(path, widths):
     """Give the lines that show a counterexample: the inputs that move, and the outputs that differ."""
     values = read_vcd(path)
-    steps = len(values.get("trigger", []))
-    lines = [f"trace {path}, {steps} steps, reset in step 0"]
+    if 1 not in values.get("trigger", []):
+        return [f"trace {path}: no step with the miter's trigger set"]
+
+    # cut the trace after the first difference, because smtbmc leaves the step after it free
+    steps = values["trigger"].index(1) + 1
+    values = {name: series[:steps] for name, series in values.items()}
+    lines = [f"trace {path}, steps 0 to {steps - 1}, reset in step 0"]
     for name in sorted(values):
         # The clock input is left out, because every register steps once a step.
         if (name.startswith("in_") and any(values[name]) and widths.get(name, 0) <= 64
