@@ -254,7 +254,11 @@ def bounded_proof(module, gold, gate, work, timeout, depth, stop):
     if code is None and stop.is_set():
         return "stopped", f"sby bmc depth {depth}: stopped after {seconds:.0f} s, because equiv_induct decided"
     if code is None or "TIMEOUT" in status:
-        return "timeout", f"sby bmc depth {depth}: no result within {timeout} s ({note})"
+        reached = re.findall(r"Checking assertions in step (\d+)",
+                             open(os.path.join(work, "bmc", "engine_0", "logfile.txt")).read()
+                             if os.path.exists(os.path.join(work, "bmc", "engine_0", "logfile.txt")) else "")
+        passed = f", no difference through step {int(reached[-1]) - 1}" if reached and int(reached[-1]) > 0 else ""
+        return "timeout", f"sby bmc depth {depth}: no result within {timeout} s{passed}"
     if status[-1:] == ["PASS"]:
         return "bounded", f"sby bmc depth {depth}: no output difference within {depth} clocks ({seconds:.0f} s)"
     if status[-1:] == ["FAIL"]:
@@ -316,7 +320,7 @@ def prove(row, base, arguments):
     elif "error" in outcomes:
         verdict, outcome = "no result", "error"
     else:
-        verdict, outcome = "undecided, argued, not proved", "undecided"
+        verdict, outcome = "undecided", "undecided"
     print(f"{row['id']}: {verdict}{'' if outcome == 'proved' else ', FAIL'}", flush=True)
     return outcome
 
