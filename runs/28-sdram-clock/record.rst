@@ -60,18 +60,18 @@ next be true, checked against that form by an assertion (``unit-trace`` 23
 of 23, ``unit-control`` 53 of 53, ``unit-control-trace-init`` 4 of 4, and a
 planted early set caught by the assertion).
 
-================================ ======= ===== ========= ====== ============
-Netlist                          Regions Seed  sdram_clk Others Hold
-================================ ======= ===== ========= ====== ============
-``1c05132``                      yes     1     136.46    met    0 violations
-``1c05132``                      no      1     134.77    tx_left_clk 123.46 fails  0 violations
-``d8d5bab`` (release)            no      1     123.43    met    0 violations
-``d8d5bab`` (release)            no      2     126.60    met    0 violations
-``d8d5bab``, C3 undone           no      1     135.83    met    0 violations
-``d8d5bab``, C3 undone           no      2     135.59    credit_rx_clk 123.90 fails  0 violations
-``d8d5bab``, registered ready    no      1     128.19    met    0 violations
-``d8d5bab``, registered ready    no      2     120.96    met    0 violations
-================================ ======= ===== ========= ====== ============
+============================= ======= ==== ========= ========================== ============
+Netlist                       Regions Seed sdram_clk Other clocks               Hold
+============================= ======= ==== ========= ========================== ============
+``1c05132``                   yes     1    136.46    met                        0 violations
+``1c05132``                   no      1    134.77    tx_left_clk 123.46 fails   0 violations
+``d8d5bab`` (release)         no      1    123.43    met                        0 violations
+``d8d5bab`` (release)         no      2    126.60    met                        0 violations
+``d8d5bab``, C3 undone        no      1    135.83    met                        0 violations
+``d8d5bab``, C3 undone        no      2    135.59    credit_rx_clk 123.90 fails 0 violations
+``d8d5bab``, registered ready no      1    128.19    met                        0 violations
+``d8d5bab``, registered ready no      2    120.96    met                        0 violations
+============================= ======= ==== ========= ========================== ============
 
 The run of ``1c05132`` with regions gives exactly the release figure, so the
 flow is repeatable. Without the regions ``sdram_clk`` lost only 1.7 MHz.
