@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts
 import plant  # noqa: E402
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
-MODELS = ["tag_messages", "tag_pipeline", "backend_messages", "usb_write"]
+MODELS = ["tag_messages", "tag_pipeline", "read_blocks", "backend_messages", "usb_write"]
 TIME_LIMIT = 300
 MODEL_THREADS = 2
 
@@ -118,6 +118,45 @@ BUGS = [
                "      credit_free := credit_free + credit_in;\n"
                "    end;\n",
         "expect": 'invariant "credit conserved" failed',
+    },
+    {
+        "name": "overlap_counted_in_full",
+        "model": "read_blocks",
+        "old": "      fits := new_bytes <= remaining;\n",
+        "new": "      fits := size <= remaining;\n",
+        "also": [("      if fits then\n"
+                  "        remaining := remaining - new_bytes;\n",
+                  "      if fits & new_bytes > 0 then\n"
+                  "        remaining := remaining - size;\n"
+                  "      end;\n"
+                  "      if fits & !overlap then\n")],
+        "expect": 'invariant "tag waits only for the completer\'s own pieces" failed',
+    },
+    {
+        "name": "fit_on_whole_payload",
+        "model": "read_blocks",
+        "old": "      fits := new_bytes <= remaining;\n",
+        "new": "      fits := size <= remaining;\n",
+        "expect": 'invariant "tag waits only for the completer\'s own pieces" failed',
+    },
+    {
+        "name": "overlap_subtracts_whole_payload",
+        "model": "read_blocks",
+        "old": "        remaining := remaining - new_bytes;\n",
+        "new": "        remaining := remaining - (size <= remaining ? size : new_bytes);\n",
+        "expect": 'invariant "bytes remaining equal the blocks not yet recorded" failed',
+    },
+    {
+        "name": "record_before_check",
+        "model": "read_blocks",
+        "old": "      size := piece_bytes(p);\n",
+        "new": "      size := piece_bytes(p);\n"
+               "      for b: Block do\n"
+               "        if in_piece(p, b) then\n"
+               "          recorded[b] := true;\n"
+               "        end;\n"
+               "      end;\n",
+        "expect": 'invariant "command fails only for an extra piece or a repeat" failed',
     },
     {
         "name": "duplicate_counted_as_rejection",
