@@ -12,7 +12,10 @@ only the stalls the specification states. A third model
 acknowledgement and replay, the credit messages and the core restart between
 the drain arbiter and the flash side. A fourth model (``model/usb_write.m``)
 follows the write side of the USB bridge clock by clock against a chip that
-may raise ``usb_txe_n`` at any edge. All four are checked with Rumur.
+may raise ``usb_txe_n`` at any edge. A fifth (``model/read_blocks.m``)
+follows the block record and the bytes remaining of one read while its
+completer's pieces, an extra overlapping piece and an exact repeat arrive in
+any order. All five are checked with Rumur.
 
 Running the models
 ------------------
@@ -111,6 +114,39 @@ live tag at link training                   link loss retires every live tag
 tags and credit return when traffic stops   liveness, as in the messages model
 =========================================== ===================================================
 
+Read block model
+----------------
+
+The model follows one read of one to six 64-byte blocks, numbered back from
+the block that holds the read's last byte as in ``completion_reorder``. The
+first and last blocks may be partial, so each of them weighs one to four
+16-byte units and every other block four. At issue the completer splits the
+read at block boundaries into pieces of at most 128 bytes, which is up to
+three blocks when both end blocks are partial. An extra piece of up to 128
+bytes that is not one of the completer's pieces, and so overlaps at least
+one of them, may be added, and so may an exact repeat of one of the
+completer's pieces. All pieces then arrive in any order.
+
+Each arriving piece is judged as the specification states. Its counted bytes
+are its bytes in blocks not yet recorded, and it overlaps when it carries a
+recorded block. It fits when the counted bytes do not exceed the bytes
+remaining, and it then subtracts them and records its blocks. An overlap
+fails the command. The tag is freed when the bytes remaining reach zero, and
+a piece that arrives after that is dropped. When every piece has arrived the
+model issues the next read, so that no state is stuck.
+
+=============================================== ===================================================
+Check                                           Meaning
+=============================================== ===================================================
+command fails only for an extra piece or a      the completer's own pieces alone never fail the
+repeat                                          command
+bytes remaining equal the blocks not yet        while the tag is live, the bytes remaining are the
+recorded                                        weights of the unrecorded blocks, so the tag is
+                                                freed exactly when every block is recorded
+tag waits only for the completer's own pieces   once the completer's own pieces have all arrived
+                                                the tag is free, so it never times out for them
+=============================================== ===================================================
+
 Back-end messages model
 -----------------------
 
@@ -197,6 +233,7 @@ Model            States    Rules fired Time     Result
 ================ ========= =========== ======== =========================================
 tag_messages     213,408   1,437,772   79 s     no error, liveness proved
 tag_pipeline     41,486    2,167,285   81 s     no error, liveness proved
+read_blocks      41,397    115,616     1 s      no error
 backend_messages 8,396,568 36,135,814  187 s    no error, liveness proved
 usb_write        609       2,436       < 1 s    no error, liveness proved
 ================ ========= =========== ======== =========================================
@@ -212,36 +249,51 @@ an earlier piece (10,944 times), a late completion dropped (347,424), the
 quarantine limit forcing a retrain (51,840), a timeout with the last update in
 flight (75,882) and a tag granted in the clock the link is lost (7,272).
 
-``make model-check-bugs`` plants nineteen bugs, each one text replacement (two
-for ``write_strobe_ignores_txe``) in a copy of a model made by
+``make model-check-bugs`` plants 23 bugs, each one text replacement (two
+for ``write_strobe_ignores_txe`` and ``overlap_counted_in_full``) in a copy of a model made by
 ``model/run_models.py``, and runs each with one
 thread so the counterexample is the same every time. Every bug was caught.
 
-============================== ============= ================================================ ========
-Planted bug                    Model         Caught by                                        Time
-============================== ============= ================================================ ========
-timeout_frees_tag              messages      completions fit in reserved credit               < 1 s
-credit_at_timeout              messages      completions fit in reserved credit               < 1 s
-no_quarantine_timeout          messages      deadlock                                         < 1 s
-byte_count_against_remaining   messages      well-formed completion judged malformed          < 1 s
-relink_keeps_completions       messages      completions fit in reserved credit               < 1 s
-grant_quarantined_tag          messages      credit conserved                                 < 1 s
-late_tag_update                pipeline      update lost a completion                         26 s
-timeout_at_zero_remaining      pipeline      out-of-range write of slots_free                 1 s
-retire_on_link_loss_edge       pipeline      live tag at link training                        < 1 s
-train_with_update_in_flight    pipeline      update of a free tag                             1 s
-credit_counter_priority        pipeline      credit conserved                                 1 s
-duplicate_counted_as_rejection back end      good frame already accepted counted as a         < 1 s
-                                             rejection
-timer_runs_during_replay       back end      acknowledgement timeout replays a frame that     < 1 s
-                                             was not lost
-freed_count_restarts_full      back end      credit within the free buffers                   < 1 s
-restart_frame_needs_sequence   back end      restart handshake ends after one frame per fault < 1 s
-decision_registered_txe        USB write     bridge copy of WR# differs from the pin          < 1 s
-byte_taken_txe_high            USB write     every byte pushed is queued or at the host       < 1 s
-write_strobe_ignores_txe       USB write     WR# low with TXE# high beyond one edge           < 1 s
-strobe_ignores_take            USB write     host receives a byte out of order                < 1 s
-============================== ============= ================================================ ========
+================================ ============= ================================================ ========
+Planted bug                      Model         Caught by                                        Time
+================================ ============= ================================================ ========
+timeout_frees_tag                messages      completions fit in reserved credit               < 1 s
+credit_at_timeout                messages      completions fit in reserved credit               < 1 s
+no_quarantine_timeout            messages      deadlock                                         < 1 s
+byte_count_against_remaining     messages      well-formed completion judged malformed          < 1 s
+relink_keeps_completions         messages      completions fit in reserved credit               < 1 s
+grant_quarantined_tag            messages      credit conserved                                 < 1 s
+late_tag_update                  pipeline      update lost a completion                         26 s
+timeout_at_zero_remaining        pipeline      out-of-range write of slots_free                 1 s
+retire_on_link_loss_edge         pipeline      live tag at link training                        < 1 s
+train_with_update_in_flight      pipeline      update of a free tag                             1 s
+credit_counter_priority          pipeline      credit conserved                                 1 s
+overlap_counted_in_full          read blocks   tag waits only for the completer's own pieces    < 1 s
+fit_on_whole_payload             read blocks   tag waits only for the completer's own pieces    < 1 s
+overlap_subtracts_whole_payload  read blocks   bytes remaining equal the blocks not yet         < 1 s
+                                               recorded
+record_before_check              read blocks   command fails only for an extra piece or a       < 1 s
+                                               repeat
+duplicate_counted_as_rejection   back end      good frame already accepted counted as a         < 1 s
+                                               rejection
+timer_runs_during_replay         back end      acknowledgement timeout replays a frame that     < 1 s
+                                               was not lost
+freed_count_restarts_full        back end      credit within the free buffers                   < 1 s
+restart_frame_needs_sequence     back end      restart handshake ends after one frame per fault < 1 s
+decision_registered_txe          USB write     bridge copy of WR# differs from the pin          < 1 s
+byte_taken_txe_high              USB write     every byte pushed is queued or at the host       < 1 s
+write_strobe_ignores_txe         USB write     WR# low with TXE# high beyond one edge           < 1 s
+strobe_ignores_take              USB write     host receives a byte out of order                < 1 s
+================================ ============= ================================================ ========
+
+``overlap_counted_in_full`` is the rule of the design before review row C4:
+an overlapping piece that fits by its whole payload and brings a new block
+subtracts its whole payload and records nothing. ``fit_on_whole_payload``
+counts only the new blocks but still tests the fit with the whole payload.
+``overlap_subtracts_whole_payload`` records the blocks but subtracts the
+whole payload whenever it fits, and ``record_before_check`` writes the
+record before the overlap test, as a missing stage between the record read
+and its write would.
 
 The four back-end bugs are the review's faults T1 to T4. The duplicate bug
 counts a frame behind ``E`` as a rejection (T1), the timer bug lets the
@@ -276,6 +328,36 @@ so no further 512-byte read can issue while the count rule (more than eight)
 cannot fire. Progress then rests on the quarantine timeout alone, and the
 ``no_quarantine_timeout`` bug deadlocks. A port can stall for up to one
 completion timeout (64 us) in this case.
+
+What the read block model found
+-------------------------------
+
+Both rules that the design had before review row C4 leave a tag waiting
+after every piece of its completer has arrived. The old rule subtracts an
+overlapping piece's whole payload without recording its blocks. The
+first fix written into the specification counted only the new blocks but
+kept the fit test on the whole payload. Its counterexample is short: a read
+of two blocks is answered by one piece of both, and an extra piece of the
+second block arrives first. That piece overlaps nothing, so it is recorded
+and subtracted like a good one. The completer's piece then overlaps, its
+whole payload exceeds the bytes remaining, and it neither fits nor records,
+so the tag keeps the first block's bytes until it times out. The
+specification now tests the fit with the counted bytes.
+
+What the read block model leaves out
+------------------------------------
+
+The model has one read, one tag and no generations, and six blocks where a
+512-byte read can touch nine (seven blocks took 136 s on one thread, against
+32 s for six). It has at most one extra piece and one repeat. Poisoned,
+unsuccessful and otherwise malformed pieces, timeouts, link loss and the
+pipeline between the record read and its write are left out. The record is
+read as the header arrives and written in the header clock, which
+``doc/microarchitecture.rst`` argues is safe because every piece that writes
+the record has a payload beat. Pieces start and end at block boundaries. A
+piece split inside a block is not modelled, because it records a block that
+it only partly brought, and the specification states that such a read times
+out. Byte weights of 16 bytes stand for the doubleword offsets of the design.
 
 What the back-end model found
 -----------------------------
@@ -374,6 +456,22 @@ schedule that starves one read forever is not excluded.
 
 Directed scenarios
 ------------------
+
+The read block counterexamples give two top-level scenarios, which the
+``unit-tagloop`` overlapping-piece tests and ``error_overlap_completion``
+follow.
+
+overlap_counted_in_full
+  Issue a 512-byte read at doubleword offset 4. Deliver the piece of its
+  first block (60 bytes), then an extra piece of its first two blocks (124
+  bytes), then the rest of the completer's pieces. The command fails with SC
+  0x04, the tag is freed when the last real piece arrives, and no timeout or
+  quarantine follows.
+
+fit_on_whole_payload
+  Issue a 128-byte read at a 64-byte boundary, answered by one 128-byte
+  piece. Deliver an extra 64-byte piece of its second block first. The
+  128-byte piece fails the command with SC 0x04 and frees the tag.
 
 Each counterexample is kept as a directed test in ``tests/cases`` under the
 name ``model_<bug>.case``. Register names are the specification's, and a

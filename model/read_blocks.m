@@ -1,9 +1,10 @@
 -- Block accounting of one read
 
 const
-  BLOCKS: 4;
-  PIECE_BLOCKS: 2;
+  BLOCKS: 6;
+  PIECE_BLOCKS: 3;
   FULL_BLOCK: 4;
+  MAX_PAYLOAD: 2 * FULL_BLOCK;
   PIECES: BLOCKS + 2;
 
 type
@@ -57,6 +58,18 @@ begin
   sum := 0;
   for b: Block do
     if in_piece(p, b) then
+      sum := sum + weight[b];
+    end;
+  end;
+  return sum;
+end;
+
+function run_bytes(first: Block; length: PieceLength): 0..PIECE_BLOCKS * FULL_BLOCK;
+var sum: 0..PIECE_BLOCKS * FULL_BLOCK;
+begin
+  sum := 0;
+  for b: Block do
+    if b <= first & b + length > first then
       sum := sum + weight[b];
     end;
   end;
@@ -153,6 +166,7 @@ end;
 ruleset length: PieceLength do
   rule "completer splits"
     phase = PHASE_SPLIT & split_next >= length
+    & run_bytes(split_next - 1, length) <= MAX_PAYLOAD
   ==>
   begin
     add_piece(split_next - 1, length, PIECE_OWN);
@@ -169,6 +183,7 @@ end;
 ruleset first: Block; length: PieceLength do
   rule "extra overlapping piece"
     phase = PHASE_EXTRA & first < read_blocks & first + 1 >= length
+    & run_bytes(first, length) <= MAX_PAYLOAD
     & !same_as_own(first, length)
   ==>
   begin
@@ -260,6 +275,9 @@ ruleset k: PieceIndex do
       end;
       if overlap & new_bytes = 0 then
         cover "repeat subtracts nothing" true;
+      end;
+      if p.length = 3 then
+        cover "piece of three blocks" true;
       end;
       if overlap & size > remaining + new_bytes then
         cover "overlapping piece longer than the bytes remaining" true;
