@@ -237,11 +237,11 @@ DW, bits  Field                 Check
 A completion is malformed when its Fmt, Type, TD or BCM is wrong, when its
 Length field does not match its payload, when its payload exceeds 128 bytes
 (the maximum payload size), when its byte count exceeds the read's length,
-when its payload exceeds its byte count or the bytes still expected for its
-tag, when its lower address differs from
-``(host address + request length - byte count) mod 128``, or when it carries
-a byte of a 64-byte host block that a good completion of the same read has
-already brought (below). A completion with a good requester ID whose tag is
+when its payload exceeds its byte count, when the bytes that it counts
+(below) exceed the bytes still expected for its tag, when its lower address
+differs from ``(host address + request length - byte count) mod 128``, or
+when it carries a byte of a 64-byte host block that its tag has already
+recorded (below). A completion with a good requester ID whose tag is
 not live, or whose generation differs, is dropped and counted. A completion that fails a check other than the tag
 fails the command of its tag.
 
@@ -260,20 +260,35 @@ block is malformed (an overlapping piece), so an exact duplicate of a piece,
 or a piece that overlaps another, fails the command with SC ``0x04`` even
 while other pieces of the read are missing.
 
-A completion is subtracted from the bytes remaining when its whole payload
-fits them. A piece that carries a recorded block subtracts only the bytes
-that it carries in blocks not yet recorded, so a repeat, whose blocks are all
-recorded, subtracts nothing. Every other completion that fits subtracts its
-whole payload, malformed or not. A completion records its blocks when it
-fits, is not unsuccessful and has no fault other than the overlap. A
-completion malformed for any other reason records no block, so an oversized
-piece does not make the next legal piece a repeat.
+A completion counts the bytes that it carries in blocks not yet recorded.
+That is its whole payload unless it overlaps, and nothing for a repeat,
+whose blocks are all recorded. A completion whose payload exceeds the
+maximum payload size counts its whole payload. A completion fits when its
+counted bytes do not exceed the bytes remaining, and then they are
+subtracted from the bytes remaining, malformed or not. The fit test uses the
+counted bytes and not the whole payload, because the completer's own piece
+can arrive after an extra piece that carried one of its blocks. For
+example, a 128-byte read at a 64-byte boundary is answered by one 128-byte
+completion, and an extra 64-byte completion of the second block arrives
+first and leaves 64 bytes remaining. The 128-byte completion overlaps,
+counts 64 bytes and completes the read.
+
+A completion records its blocks when it fits, is not unsuccessful and is
+malformed for no reason other than the overlap. A poisoned completion
+records its blocks like a good one. A completion malformed for any other
+reason records no block, so an oversized piece does not make the next legal
+piece a repeat.
 
 The bytes remaining therefore stay equal to the bytes of the blocks not yet
 recorded while only good and overlapping pieces arrive, and the read
 completes and frees its tag when the completer's own pieces have all
 arrived, in whatever order an overlapping piece came. The tag neither times
 out nor counts toward a retrain, and the port's other commands keep running.
+This holds for pieces that start and end at a 64-byte boundary or at an end
+of the read. The engine does not check the split itself. A piece that
+starts or ends inside a block, away from the ends of its read, records the
+whole block but counts only its part of it, so the read then waits for
+bytes that never come and times out.
 
 After a poisoned completion, the remaining completions of the same tag are
 counted off and not placed. The tag is freed when they have all arrived, or
@@ -432,7 +447,7 @@ length              10     read length in bytes, 4 to 512
 buffer slot         3      write-buffer slot, or descriptor buffer half
 slot offset         10     DW offset in the slot of the read's first byte
 bytes remaining     10     bytes not yet received
-blocks received     9      64-byte host blocks brought by good completions
+blocks received     9      64-byte host blocks recorded (above)
 credit              6      reserved receive-FIFO beats
 issue time          8      coarse timestamp for the timeout
 =================== ====== ===================================================
