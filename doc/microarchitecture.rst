@@ -139,15 +139,25 @@ completion with byte count ``BC``, payload ``P`` bytes and lower address
 ``LA`` covers blocks ``(LA[5:0] + BC - 1) / 64`` down to
 ``(LA[5:0] + BC - 1) / 64 - (LA[5:0] + P - 1) / 64``. These need none of the
 tag entry, so the block mask, the row read (addressed by the arriving tag
-index) and the overlap and repeat flags are computed as the header beat
-arrives and registered with it, and the header clock only adds the
-registered overlap to its malformed check. A row counts only when its
-generation equals the completion's, so a new grant of the index starts with
-an empty record.
+index), the overlap and repeat flags and the counted bytes
+(``beat_new_bytes``) are computed as the header beat arrives and registered
+with it. The header clock adds only the registered overlap to its malformed
+check, and compares and subtracts the counted bytes where it used the
+payload before. A row counts only when its generation equals the
+completion's, so a new grant of the index starts with an empty record.
 
-The row is written in the header clock of every completion that is neither
-malformed nor unsuccessful, with the generation and the blocks read at
-arrival plus the new ones. The next header of the same tag arrives at the
+The counted bytes are the payload less its bytes in recorded blocks. A
+completion of at most 128 bytes covers at most three blocks, at positions
+0 to 2 below block ``(LA[5:0] + BC - 1) / 64``, and ``(LA[5:0] + P - 1) / 64``
+is the position of its last. The first block holds ``64 - LA[5:0]`` bytes of
+it (or all ``P`` in a single block), a middle block 64 and the last
+``(LA[5:0] + P - 1) mod 64 + 1``. Each position looks up its bit of the row,
+and the bytes of the positions not recorded are added. A longer completion
+counts its whole payload, which keeps the sum to three small terms.
+
+The row is written in the header clock of every completion that fits, is not
+unsuccessful and is malformed for no reason but the overlap, with the
+generation and the blocks read at arrival plus the new ones. The next header of the same tag arrives at the
 earliest in the clock after that write, because every completion that
 writes a row has a payload beat, so its read sees the write. In clocks
 without a header the row of the scan's tag is cleared when the tag is free,

@@ -96,6 +96,7 @@ module completion_reorder
   logic [READ_BLOCKS-1:0] beat_received;
   logic         beat_overlap;
   logic         beat_repeat;
+  logic [12:0]  beat_new_bytes;
 
   assign cpl_ready = !reset;
 
@@ -164,10 +165,53 @@ module completion_reorder
   // Check against the record a clock early. The header of the same tag before
   // this one was judged at least a clock ago, because every piece that marks
   // blocks has a payload beat. A piece that brings no new block is a repeat
-  // and is not counted, so the real piece still fits.
+  // and is not counted.
   assign arriving_received = arriving_record_generation == cpl_data[79:77] ? arriving_record_blocks : '0;
   assign arriving_overlap  = (arriving_received & arriving_blocks) != '0;
   assign arriving_repeat   = arriving_overlap && (arriving_blocks & ~arriving_received) == '0;
+
+  // Count the bytes that a piece brings in blocks not yet recorded, so that
+  // an overlapping piece fits and is subtracted by its new blocks alone. A
+  // piece of at most 128 bytes covers at most three blocks, counted from its
+  // first, and only the first and last of them can be partial. A longer
+  // piece is malformed anyway and counts its whole payload, which keeps this
+  // sum short enough for the arriving clock.
+  logic [2:0] arriving_position_recorded;
+  logic [1:0] arriving_last_position;
+  logic [6:0] arriving_first_bytes;
+  logic [6:0] arriving_last_bytes;
+  logic [6:0] arriving_new_first;
+  logic [6:0] arriving_new_second;
+  logic [6:0] arriving_new_third;
+  logic [12:0] arriving_new_bytes;
+
+  always_comb begin
+    for (int position = 0; position < 3; position++) begin
+      arriving_position_recorded[position] = 1'b0;
+      for (int block = 0; block < READ_BLOCKS; block++)
+        if (7'(block + position) == arriving_first_block)
+          arriving_position_recorded[position] = arriving_received[block];
+    end
+  end
+
+  assign arriving_last_position = arriving_span[7:6];
+  assign arriving_first_bytes   = arriving_last_position == 2'd0 ? arriving_bytes[6:0]
+                                                                 : 7'd64 - 7'(cpl_data[69:64]);
+  assign arriving_last_bytes    = 7'(arriving_span[5:0]) + 7'd1;
+
+  always_comb begin
+    arriving_new_first  = arriving_position_recorded[0] ? 7'd0 : arriving_first_bytes;
+    arriving_new_second = 7'd0;
+    arriving_new_third  = 7'd0;
+    if (arriving_last_position != 2'd0 && !arriving_position_recorded[1])
+      arriving_new_second = arriving_last_position == 2'd1 ? arriving_last_bytes : 7'd64;
+    if (arriving_last_position == 2'd2 && !arriving_position_recorded[2])
+      arriving_new_third = arriving_last_bytes;
+    if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD))
+      arriving_new_bytes = arriving_bytes;
+    else
+      arriving_new_bytes = 13'(arriving_new_first) + 13'(arriving_new_second) + 13'(arriving_new_third);
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -186,6 +230,7 @@ module completion_reorder
         beat_received    <= arriving_received;
         beat_overlap     <= arriving_overlap;
         beat_repeat      <= arriving_repeat;
+        beat_new_bytes   <= arriving_new_bytes;
       end
     end
   end
@@ -236,6 +281,7 @@ module completion_reorder
   logic        tag_quarantined;
   logic        unsuccessful;
   logic        malformed;
+  logic        other_fault;
   logic        failed_before;
   logic        fail;
   logic [12:0] length_bytes;
@@ -257,21 +303,22 @@ module completion_reorder
     tag_quarantined = tag_match && entry.state == TAG_QUARANTINED;
     length_bytes    = 13'(entry.length);
     remaining_bytes = 13'(entry.remaining);
-    fits            = header_bytes <= remaining_bytes;
+    fits            = beat_new_bytes <= remaining_bytes;
     expected_end    = {entry.address_low, 2'b00} + entry.length[6:0];
     offset_bytes    = entry.length - header_byte_count[9:0];
     unsuccessful    = header_status != 3'b000;
-    malformed       = beat_header_bad || header_byte_count > length_bytes || !fits
-                      || beat_lower_end != expected_end || beat_overlap;
+    other_fault     = beat_header_bad || header_byte_count > length_bytes || !fits
+                      || beat_lower_end != expected_end;
+    malformed       = other_fault || beat_overlap;
     fail            = unsuccessful || header_ep || malformed;
     failed_before   = tag_failed[header_index] && tag_failed_generation[header_index] == header_generation;
     place           = tag_live && !fail && !failed_before
                       && (entry.descriptor || !command_failed[entry.command]);
-    last_piece      = unsuccessful || (fits && header_bytes == remaining_bytes);
+    last_piece      = unsuccessful || (fits && beat_new_bytes == remaining_bytes);
     report_done     = tag_live && entry.descriptor && (fail || last_piece)
                       && !(reported[header_index] && reported_generation[header_index] == header_generation);
     count_piece     = tag_match && (unsuccessful || (fits && !beat_repeat));
-    mark_blocks     = header && tag_match && !unsuccessful && !malformed;
+    mark_blocks     = header && tag_match && !unsuccessful && !other_fault;
   end
 
   // completion being placed
@@ -366,9 +413,10 @@ module completion_reorder
       pieces[header_index] <= pieces_now;
   end
 
-  // Mark the blocks of every good piece in its header clock, and clear a free
-  // tag's record in a scan clock. A malformed piece marks nothing, because an
-  // oversized piece would otherwise make the next real piece a repeat.
+  // Mark the blocks of every piece that fits and whose only fault is an
+  // overlap in its header clock, and clear a free tag's record in a scan
+  // clock. Any other malformed piece marks nothing, because an oversized
+  // piece would otherwise make the next real piece a repeat.
   assign record_write       = mark_blocks || (!header && entry.state == TAG_FREE);
   assign record_write_index = header ? header_index : scan_index;
   assign record_write_data  = header ? {header_generation, beat_received | beat_blocks} : '0;
@@ -434,7 +482,7 @@ module completion_reorder
         if (count_piece) begin
           tag_update_valid     <= 1'b1;
           tag_update_index     <= header_index;
-          tag_update_remaining <= unsuccessful ? 10'd0 : 10'(remaining_bytes - header_bytes);
+          tag_update_remaining <= unsuccessful ? 10'd0 : 10'(remaining_bytes - beat_new_bytes);
           tag_update_error     <= tag_live && fail;
         end
         if (!tag_match || tag_quarantined)

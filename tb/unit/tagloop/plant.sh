@@ -53,7 +53,7 @@ plant no_retired_fetch_done completion_reorder.sv directed \
 plant abort_keeps_slots completion_reorder.sv directed \
   "slot_state[slot] <= SLOT_DEAD;" "slot_state[slot] <= slot_state[slot];"
 plant no_block_check completion_reorder.sv directed \
-  "beat_lower_end != expected_end || beat_overlap;" "beat_lower_end != expected_end;"
+  "malformed       = other_fault || beat_overlap;" "malformed       = other_fault;"
 plant repeat_counted completion_reorder.sv directed \
   "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)"
 
