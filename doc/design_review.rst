@@ -5,8 +5,9 @@ The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements added cases S1 to S5, and a
 review of the back-end acknowledgement and core restart added T1 to T6. Rows
-C1 to C3 are faults of the landed design, found by tests and by the
-reset-domain check, and not review findings. Each row
+C1 to C4 are faults of the landed design, found by tests, by the
+reset-domain check and by working a case through the completion rules, and
+not review findings. Each row
 gives the failing case on the unfixed plan, its severity, the fix now in the
 specification, and the tests or runs that would fail on the unfixed design.
 Test names are case files in ``tests/cases`` (top level), make targets (unit
@@ -164,3 +165,8 @@ Findings
      - low
      - The controller takes no request until the SDRAM is initialised, so the first records wait in the ring's writer, the crossing FIFO and the queue, as the specification states.
      - ``unit-control-trace-init`` (3 of 4 on the unfixed design, 4 of 4 after).
+   * - C4
+     - A 512-byte read at doubleword offset 4 touches nine blocks, the first of 60 bytes and the last of 4. The piece of the first block arrives, then an extra piece of the first two blocks (124 bytes). It fails the command with SC 0x04 but is subtracted in full and records nothing, so the completer's remaining pieces leave 4 bytes expected. The tag times out and is quarantined, and since no further piece comes it forces a retrain of the whole port one timeout later. A fit test on the whole payload alone still fails: an extra 64-byte piece of the second block of a 128-byte read, arriving before the completer's single 128-byte piece, leaves that piece unfit.
+     - medium
+     - A completion counts only its bytes in blocks not yet recorded, fits when those do not exceed the bytes remaining, subtracts them, and records its blocks when the overlap is its only fault. The count is summed as the header beat arrives and registered.
+     - Read block model, bugs ``overlap_counted_in_full`` and ``fit_on_whole_payload``. ``unit-tagloop`` overlapping-piece cases. ``error_overlap_completion``.
