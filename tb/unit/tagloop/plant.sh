@@ -55,7 +55,8 @@ plant abort_keeps_slots completion_reorder.sv directed \
 plant no_block_check completion_reorder.sv directed \
   "malformed       = other_fault || beat_overlap;" "malformed       = other_fault;"
 plant repeat_counted completion_reorder.sv directed \
-  "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)"
+  "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)" \
+  "10'(remaining_bytes - beat_new_bytes)" "10'(remaining_bytes - header_bytes)"
 
 echo "plant: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
