@@ -179,13 +179,17 @@ These are the known issues, each with its reason. Work may land with them.
    58 ps). The model was not corrected, and the MTBF table of the clocking
    plan is that of seed 1 of `1c05132` (every class above 1e18 years). The
    MTBF rests on assumed flop figures in any case (item 8). Out of context,
-   `host_link_tx` and `port_engine` meet a third above their clocks on seeds
-   1 to 3 by little: `host_link_tx` at 169.95, 168.38 and 167.42 MHz against
-   167 MHz, and `port_engine` at 67.81, 68.63 and 67.10 MHz against 67 MHz
-   (`runs/24-unit-timing`).
-10. A completion piece that overlaps a received 64-byte block and also
-    brings new blocks fails its command but is still counted, so its tag can
-    time out and force a retrain.
+   `host_link_tx` meets a third above its clock on seeds 1 to 3 by little,
+   at 169.95, 168.38 and 167.42 MHz against 167 MHz (`runs/24-unit-timing`).
+   `port_engine` met 67 MHz at 67.81, 68.63 and 67.10 MHz before the fix of
+   review row C4 and gives 67.15, 61.52 and 65.25 MHz with it, missing on
+   seeds 2 and 3 on command-context paths that the fix does not touch
+   (`runs/26-overlapping-completion`). One attempt on the status-space path
+   did not help, and the routed design was not run with the fix.
+10. A completion piece that starts or ends inside a 64-byte block, away from
+    the ends of its read, records the whole block but counts only its part,
+    so its read times out. The engine does not check where a piece is split
+    (specification, Completions).
 11. A command that fails after all its units have left is aborted after the
     flash side has seen its last unit. If a core restart falls between that
     unit and the abort frame, the flash side keeps the data of a command that
