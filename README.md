@@ -196,7 +196,7 @@ These are the known issues, each with its reason. Work may land with them.
    `port_engine` met 67 MHz at 67.81, 68.63 and 67.10 MHz before the fix of
    review row C4 and gives 67.15, 61.52 and 65.25 MHz with it, missing on
    seeds 2 and 3 on command-context paths that the fix does not touch
-   (`runs/26-overlapping-completion`). One attempt on the status-space path
+   (`runs/31-overlapping-completion`). One attempt on the status-space path
    did not help, and the routed design was not run with the fix.
 10. A completion piece that starts or ends inside a 64-byte block, away from
     the ends of its read, records the whole block but counts only its part,
