@@ -1211,6 +1211,392 @@ module tagloop_tb;
     check_returned();
   endtask
 
+  // Overlapping pieces -------------------------------------------------------
+
+  // A tracked read carries the bytes remaining and the block record that the
+  // specification gives it, once with a piece fitting by its whole payload
+  // (reading 0, as the rule is worded) and once by its bytes in blocks not yet
+  // recorded (reading 1). Every header that the reorder judges is taken from
+  // the accepted completions in order, and a header of a tracked read is
+  // checked against the tag entry that the reorder sees with it. The tag must
+  // follow one reading throughout.
+  typedef struct {
+    bit          valid;
+    logic [7:0]  tag;
+    logic [63:0] address;
+    int          length;
+    int          remaining [2];
+    logic [15:0] recorded [2];
+    bit          consistent [2];
+    int          arrived;
+    int          late;
+    string       seen;
+  } tracked_t;
+
+  typedef struct {
+    logic [7:0] tag;
+    int         bytes;
+    int         byte_count;
+    logic [6:0] lower;
+  } arrival_t;
+
+  bit       tracking = 0;
+  tracked_t tracked [32];
+  int       remaining_after [32][$];
+  arrival_t arrivals [$];
+  int       reads_completed;
+  int       late_pieces;
+  int       timeouts_seen;
+  int       retrain_clocks;
+  int       quarantine_clocks;
+
+  // Give the 64-byte host blocks that bytes from to to-1 of a read touch,
+  // counted from the read's first block.
+  function automatic logic [15:0] span_blocks(input logic [63:0] read_address, input int from, input int to);
+    logic [15:0] blocks = '0;
+    int first = (int'(read_address[5:0]) + from) / 64;
+    int last = (int'(read_address[5:0]) + to - 1) / 64;
+    for (int block = first; block <= last; block++)
+      blocks[block] = 1'b1;
+    return blocks;
+  endfunction
+
+  // Count the bytes of a span that lie in blocks not yet recorded.
+  function automatic int unrecorded_bytes(input logic [63:0] read_address, input int from, input int to,
+                                          input logic [15:0] recorded);
+    int count = 0;
+    for (int b = from; b < to; b++)
+      if (!recorded[(int'(read_address[5:0]) + b) / 64])
+        count++;
+    return count;
+  endfunction
+
+  // Apply one piece to a read's bytes remaining and block record.
+  function automatic void apply_piece(input logic [63:0] read_address, input int from, input int to,
+                                      input bit other_fault, input bit fit_on_new, inout int remaining,
+                                      inout logic [15:0] recorded);
+    logic [15:0] blocks = span_blocks(read_address, from, to);
+    bit overlap = (blocks & recorded) != '0;
+    int fresh = unrecorded_bytes(read_address, from, to, recorded);
+    bit fits = (fit_on_new ? fresh : to - from) <= remaining;
+    if (fits) begin
+      remaining -= overlap ? fresh : to - from;
+      if (!other_fault && to - from <= 128)
+        recorded |= blocks;
+    end
+  endfunction
+
+  // Start following a read that has been issued and not yet answered.
+  function automatic void track_read(input int read);
+    int index = int'(reads[read].tag[4:0]);
+    tracked[index] = '{valid: 1, tag: reads[read].tag, address: reads[read].address, length: reads[read].size,
+                       remaining: '{reads[read].size, reads[read].size}, recorded: '{'0, '0}, consistent: '{1, 1},
+                       arrived: 0, late: 0, seen: ""};
+    remaining_after[index].delete();
+  endfunction
+
+  function automatic void judge_tracked(input arrival_t arrival);
+    int index = int'(arrival.tag[4:0]);
+    int from = tracked[index].length - arrival.byte_count;
+    int to = from + arrival.bytes;
+    bit bad_lower = arrival.lower != 7'(tracked[index].address + 64'(from));
+    bit live = lookup_entry.state == TAG_LIVE && lookup_entry.generation == arrival.tag[7:5];
+    bit was_consistent = tracked[index].consistent[0] || tracked[index].consistent[1];
+    tracked[index].seen = {tracked[index].seen, live ? $sformatf(" %0d", lookup_entry.remaining) : " free"};
+    for (int reading = 0; reading < 2; reading++)
+      if (live != (tracked[index].remaining[reading] != 0)
+          || (live && int'(lookup_entry.remaining) != tracked[index].remaining[reading]))
+        tracked[index].consistent[reading] = 0;
+    if (was_consistent && !tracked[index].consistent[0] && !tracked[index].consistent[1])
+      expect_that(0, $sformatf("tag %h at its piece %0d (bytes %0d to %0d) is %s, expected %0d bytes remaining by the whole payload, %0d by new bytes",
+                               arrival.tag, tracked[index].arrived, from, to - 1,
+                               live ? $sformatf("live with %0d bytes remaining", lookup_entry.remaining) : "free",
+                               tracked[index].remaining[0], tracked[index].remaining[1]));
+    if (!live) begin
+      tracked[index].late++;
+      late_pieces++;
+    end
+    for (int reading = 0; reading < 2; reading++)
+      if (tracked[index].remaining[reading] != 0)
+        apply_piece(tracked[index].address, from, to, bad_lower, reading == 1, tracked[index].remaining[reading],
+                    tracked[index].recorded[reading]);
+    remaining_after[index].push_back(tracked[index].remaining[0]);
+    tracked[index].arrived++;
+    if (tracked[index].remaining[0] == 0 && tracked[index].remaining[1] == 0) begin
+      tracked[index].valid = 0;
+      reads_completed++;
+    end
+  endfunction
+
+  // Follow the completions of tracked reads from acceptance to judgement.
+  always @(posedge clock) begin
+    if (cpl_valid && cpl_ready && cpl_sop)
+      arrivals.push_back('{tag: cpl_data[79:72], bytes: 4 * int'(cpl_data[9:0]), byte_count: int'(cpl_data[43:32]),
+                           lower: cpl_data[70:64]});
+    if (!reset && reorder.header) begin
+      if (arrivals.size() == 0) begin
+        expect_that(0, "header judged with no completion accepted");
+      end else begin
+        automatic arrival_t arrival = arrivals.pop_front();
+        if (tracking && tracked[arrival.tag[4:0]].valid && tracked[arrival.tag[4:0]].tag == arrival.tag)
+          judge_tracked(arrival);
+      end
+    end
+    if (!reset && tracking) begin
+      if (issuer_error_valid)
+        timeouts_seen++;
+      if (retrain_request)
+        retrain_clocks++;
+      if (issuer.quarantined != 0)
+        quarantine_clocks++;
+    end
+  end
+
+  // Begin following reads after the reset of start_test, which empties the reorder.
+  task automatic start_tracking();
+    arrivals.delete();
+    tracking = 1;
+    foreach (tracked[i])
+      tracked[i].valid = 0;
+    reads_completed = 0;
+    late_pieces = 0;
+    timeouts_seen = 0;
+    retrain_clocks = 0;
+    quarantine_clocks = 0;
+  endtask
+
+  // Check that nothing timed out, was quarantined or asked for a retrain.
+  task automatic check_port_healthy();
+    expect_that(timeouts_seen == 0, $sformatf("%0d completion timeouts", timeouts_seen));
+    expect_that(quarantine_clocks == 0, $sformatf("a tag quarantined for %0d clocks", quarantine_clocks));
+    expect_that(retrain_clocks == 0, $sformatf("retrain requested for %0d clocks", retrain_clocks));
+  endtask
+
+  // Build a piece of a read from byte from to byte to-1.
+  function automatic piece_t span_piece(input int read, input int from, input int to);
+    piece_t piece;
+    piece.read       = read;
+    piece.tag        = reads[read].tag;
+    piece.address    = reads[read].address + 64'(from);
+    piece.length     = reads[read].size;
+    piece.byte_count = reads[read].size - from;
+    piece.bytes      = to - from;
+    piece.poisoned   = 0;
+    piece.status     = 3'b000;
+    piece.bad_lower  = 0;
+    piece.due        = cycle;
+    return piece;
+  endfunction
+
+  // One read of command 0 is answered by the given spans in this order, beside
+  // a healthy 4 KB command 1. Spans are pairs of byte offsets in the read, from
+  // and to. Expected gives the bytes remaining after each span by the whole
+  // payload, worked out by hand, and checks the model. A negative bad_lower
+  // sends every span with its true lower address.
+  task automatic test_overlap(input string name, input logic [63:0] address, input int length, input int spans [$],
+                              input int expected [$], input int bad_lower);
+    logic [7:0] tag;
+    int index;
+    int count = spans.size() / 2;
+    int dropped;
+    int waited = 0;
+    string model_line = "";
+    string reading_line;
+    bit live;
+    start_test(name);
+    start_tracking();
+    bridge_in_order = 1;
+    hold_all = 1;
+    start_single(0, address, length);
+    wait_reads(1, 400);
+    tag = reads[0].tag;
+    index = int'(tag[4:0]);
+    expect_that(reads[0].size == length, $sformatf("one read of %0d bytes, got %0d", length, reads[0].size));
+    track_read(0);
+    dropped = int'(reorder.completions_dropped);
+
+    // replace the completer's own cut by the given order
+    for (int i = pieces.size() - 1; i >= 0; i--)
+      if (pieces[i].read == 0)
+        pieces.delete(i);
+    for (int k = 0; k < count; k++) begin
+      automatic piece_t piece = span_piece(0, spans[2 * k], spans[2 * k + 1]);
+      piece.due = cycle + 40 + 40 * longint'(k);
+      piece.bad_lower = k == bad_lower;
+      pieces.push_back(piece);
+    end
+    hold_all = 0;
+    held_reads.delete();
+    start_single(1, 64'h0000_0000_00F0_0000, 4096);
+
+    // the tag must be free right after the last piece
+    while (tracked[index].arrived < count && waited < 40 * count * 40) begin
+      clocks(1);
+      waited++;
+    end
+    clocks(20);
+    live = issuer.live_map[index] && issuer.generation[index] == tag[7:5];
+    expect_that(tracked[index].arrived == count, $sformatf("%0d of %0d pieces judged", tracked[index].arrived, count));
+    expect_that(!live, $sformatf("tag %h still live 20 clocks after its last piece", tag));
+    for (int reading = 0; reading < 2; reading++)
+      if (live != (tracked[index].remaining[reading] != 0))
+        tracked[index].consistent[reading] = 0;
+    if (tracked[index].consistent[0] && tracked[index].consistent[1])
+      reading_line = "as both readings give";
+    else if (tracked[index].consistent[0])
+      reading_line = "as the whole payload gives";
+    else if (tracked[index].consistent[1])
+      reading_line = "as the new bytes give";
+    else
+      reading_line = "as neither reading gives";
+    $display("tagloop: tag %h seen with bytes remaining%s at its pieces and %s after them, %s", tag,
+             tracked[index].seen, live ? "live" : "free", reading_line);
+
+    // a timeout or a forced retrain would come within two timeouts
+    wait_idle(100000);
+    clocks(2 * TIMEOUT + 4 * TICK);
+    foreach (remaining_after[index][k])
+      model_line = {model_line, $sformatf(" %0d", remaining_after[index][k])};
+    expect_that(remaining_after[index] == expected, $sformatf("the model gives bytes remaining%s", model_line));
+    check_outcome(0, SC_DATA_TRANSFER);
+    expect_that(commands[0].units_drained == 0, "failed command hands off no unit");
+    check_outcome(1, SC_SUCCESS);
+    expect_that(int'(reorder.completions_dropped) - dropped == tracked[index].late,
+                $sformatf("%0d completions dropped, %0d pieces came after the tag was freed",
+                          int'(reorder.completions_dropped) - dropped, tracked[index].late));
+    check_port_healthy();
+    check_returned();
+    tracking = 0;
+  endtask
+
+  // Answer a read with the completer's own pieces in a random order and one
+  // overlapping piece of two or three blocks at a random place. A draw is
+  // kept only when the read completes at its last piece both when a piece
+  // fits by its whole payload and when it fits by its new bytes, so that the
+  // outcome does not rest on that reading. Returns 0 when no draw was kept,
+  // and the completer's pieces then go out in their own order.
+  function automatic bit plan_overlap(input int read, inout int redrawn);
+    piece_t own [$];
+    piece_t order [$];
+    int base = int'(reads[read].address[5:0]);
+    int length = reads[read].size;
+    int blocks = (base + length - 1) / 64 + 1;
+    bit kept = 0;
+    for (int i = pieces.size() - 1; i >= 0; i--)
+      if (pieces[i].read == read) begin
+        own.push_front(pieces[i]);
+        pieces.delete(i);
+      end
+    for (int attempt = 0; attempt < 100 && blocks >= 2 && !kept; attempt++) begin
+      int first = $urandom_range(0, blocks - 2);
+      int span = (first + 3 <= blocks && $urandom_range(0, 1)) ? 3 : 2;
+      int from;
+      int to;
+      piece_t overlap;
+      from = first * 64 - base < 0 ? 0 : first * 64 - base;
+      to = (first + span) * 64 - base > length ? length : (first + span) * 64 - base;
+      if (to - from > 128) begin
+        span = 2;
+        to = (first + span) * 64 - base > length ? length : (first + span) * 64 - base;
+      end
+      overlap = span_piece(read, from, to);
+      order = own;
+      for (int i = order.size() - 1; i > 0; i--) begin
+        automatic int j = $urandom_range(0, i);
+        automatic piece_t swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      order.insert($urandom_range(0, order.size()), overlap);
+      kept = order[order.size() - 1].bytes != overlap.bytes || order[order.size() - 1].address != overlap.address;
+      for (int reading = 0; reading < 2 && kept; reading++) begin
+        int remaining = length;
+        logic [15:0] recorded = '0;
+        foreach (order[k]) begin
+          int start = int'(order[k].address - reads[read].address);
+          if (remaining == 0)
+            kept = 0;
+          apply_piece(reads[read].address, start, start + order[k].bytes, 0, reading == 1, remaining, recorded);
+        end
+        if (remaining != 0)
+          kept = 0;
+      end
+      if (!kept)
+        redrawn++;
+    end
+    if (!kept)
+      order = own;
+    foreach (order[k]) begin
+      order[k].due = cycle + 40 + 30 * longint'(k);
+      pieces.push_back(order[k]);
+    end
+    return kept;
+  endfunction
+
+  // Random reads, each answered with one overlapping piece among its own.
+  task automatic test_overlap_random(input int batches);
+    int planted = 0;
+    int plain = 0;
+    int redrawn = 0;
+    int healthy = 0;
+    start_test("random reads with an overlapping piece");
+    start_tracking();
+    bridge_in_order = 1;
+    for (int batch = 0; batch < batches; batch++) begin
+      int count = $urandom_range(1, 4);
+      int first_read = reads.size();
+      bit overlapped [4];
+      int dropped = int'(reorder.completions_dropped);
+      hold_all = 1;
+      for (int c = 0; c < count; c++) begin
+        int length = 4 * $urandom_range(24, 128);
+        int offset = 4 * $urandom_range(0, (4096 - length) / 4);
+        start_single(c, 64'h0000_0000_0200_0000 + 64'(batch * 8 + c) * 64'h1000 + 64'(offset), length);
+      end
+      wait_reads(first_read + count, 2000);
+
+      // plan every read of the batch, then let them go
+      for (int r = first_read; r < first_read + count; r++) begin
+        track_read(r);
+        overlapped[r - first_read] = plan_overlap(r, redrawn);
+        if (overlapped[r - first_read]) begin
+          planted++;
+        end else begin
+          plain++;
+          note_error(r - first_read, 8'hFF);
+        end
+      end
+      hold_all = 0;
+      held_reads.delete();
+      start_single(count, 64'h0000_0000_0300_0000 + 64'(batch) * 64'h1000, 4096);
+      wait_idle(200000);
+
+      for (int c = 0; c < count; c++)
+        if (overlapped[c])
+          check_outcome(c, SC_DATA_TRANSFER);
+      check_outcome(count, SC_SUCCESS);
+      healthy++;
+      for (int r = first_read; r < first_read + count; r++)
+        expect_that(!(issuer.live_map[reads[r].tag[4:0]] && issuer.generation[reads[r].tag[4:0]] == reads[r].tag[7:5]),
+                    $sformatf("tag %h of batch %0d still live", reads[r].tag, batch));
+      expect_that(int'(reorder.completions_dropped) == dropped && late_pieces == 0,
+                  $sformatf("%0d completions dropped in batch %0d, %0d pieces after their tag was freed",
+                            int'(reorder.completions_dropped) - dropped, batch, late_pieces));
+      close_commands();
+      for (int c = 0; c <= count; c++)
+        commands[c].active = 0;
+    end
+    clocks(2 * TIMEOUT + 4 * TICK);
+    expect_that(reads_completed == planted + plain, $sformatf("%0d of %0d tracked reads completed at their last piece",
+                reads_completed, planted + plain));
+    expect_that(planted > batches, $sformatf("%0d reads with an overlapping piece", planted));
+    check_port_healthy();
+    check_returned();
+    tracking = 0;
+    $display("tagloop: %0d reads with an overlapping piece, %0d without, %0d draws redrawn, %0d healthy commands",
+             planted, plain, redrawn, healthy);
+  endtask
+
   // Murphi counterexamples --------------------------------------------------
 
   task automatic model_timeout_frees_tag();
@@ -1539,6 +1925,45 @@ module tagloop_tb;
     end
     if (only == "all" || only == "faults")
       test_random_faults(60);
+    if (only == "all" || only == "overlap") begin
+      test_overlap("overlap: nine-block read, 60-byte piece, then blocks 0 and 1, then 64-byte pieces",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{0, 60, 0, 124, 60, 124, 124, 188, 188, 252, 252, 316, 316, 380, 380, 444, 444, 508, 508, 512},
+                   '{452, 388, 388, 324, 260, 196, 132, 68, 4, 0}, -1);
+      test_overlap("overlap: nine-block read, 60-byte piece, then blocks 0 and 1, then 128-byte pieces",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{0, 60, 0, 124, 60, 188, 188, 316, 316, 444, 444, 512},
+                   '{452, 388, 324, 196, 68, 0}, -1);
+      test_overlap("overlap: blocks 2 and 3 ahead of the 128-byte pieces that overlap them",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{124, 252, 0, 60, 60, 188, 188, 316, 316, 444, 444, 512},
+                   '{384, 324, 260, 196, 68, 0}, -1);
+      test_overlap("overlap: blocks 2 and 3 ahead of the 64-byte pieces that repeat them",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{124, 252, 0, 60, 60, 124, 124, 188, 188, 252, 252, 316, 316, 380, 380, 444, 444, 508, 508, 512},
+                   '{384, 324, 260, 260, 260, 196, 132, 68, 4, 0}, -1);
+      test_overlap("overlap: new blocks at both ends of a received block",
+                   64'h0000_0000_00E1_0038, 120,
+                   '{8, 72, 0, 120, 0, 8, 72, 120},
+                   '{56, 56, 48, 0}, -1);
+      test_overlap("overlap: exact repeat of the first piece",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{0, 60, 60, 124, 0, 60, 124, 188, 188, 252, 252, 316, 316, 380, 380, 444, 444, 508, 508, 512},
+                   '{452, 388, 388, 324, 260, 196, 132, 68, 4, 0}, -1);
+      test_overlap("overlap: blocks 6 and 7 larger than the bytes remaining",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{0, 60, 60, 124, 124, 188, 188, 252, 252, 316, 316, 380, 380, 444, 380, 508, 444, 508, 508, 512},
+                   '{452, 388, 324, 260, 196, 132, 68, 68, 4, 0}, -1);
+      test_overlap("overlap: blocks 0 and 1 with a wrong lower address",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{0, 60, 0, 124, 60, 124, 124, 188, 188, 252, 252, 316, 316, 380, 380, 444, 444, 508, 508, 512},
+                   '{452, 388, 324, 260, 196, 132, 68, 4, 4, 0}, 1);
+      test_overlap("overlap: blocks 2 and 3 between the pieces of blocks 3 and 4 and of blocks 1 and 2",
+                   64'h0000_0000_00E0_0004, 512,
+                   '{0, 60, 188, 316, 124, 252, 316, 444, 444, 512, 60, 188},
+                   '{452, 324, 260, 132, 64, 64}, -1);
+      test_overlap_random(40);
+    end
     if (only == "r11")
       test_eight_reads();
     if (only == "r3")
