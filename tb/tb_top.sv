@@ -382,7 +382,7 @@ module tb_top #(
         host.directed_prp1 = number;
       end
       "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps", "flip_rate",
-      "max_frames_per_unit", "duplicate_piece_rate": begin
+      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
@@ -391,6 +391,7 @@ module tb_top #(
           "bad_pointer_rate": host.bad_pointer_rate = rate;
           "oversize_rate":    host.oversize_rate = rate;
           "duplicate_piece_rate": host.duplicate_piece_rate = rate;
+          "overlap_piece_rate": host.overlap_piece_rate = rate;
           "flip_rate":        flash.flip_rate = rate;
           "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
@@ -1370,6 +1371,8 @@ module tb_top #(
                         expect_chain_reads));
       if (host.duplicate_piece_rate > 0.0)
         check(host.duplicated > 0, "duplicate_piece_rate is set but no piece was sent twice");
+      if (host.overlap_piece_rate > 0.0)
+        check(host.overlapped > 0, "overlap_piece_rate is set but no overlapping piece was sent");
       // A forced retrain needs a quarantined tag, which only a dropped completion makes.
       if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0)
         check(link_losses[0] + link_losses[1] == 0,
@@ -1402,9 +1405,11 @@ module tb_top #(
                host.sgl_blocks > 0 ? real'(host.sgl_block_total) / host.sgl_blocks : 0.0, host.sgl_segments);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
-    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated > 0)
-      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers, %0d pieces sent twice",
-               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains, host.duplicated);
+    if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated +
+        host.overlapped > 0)
+      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers, %0d pieces sent twice, %0d overlapping pieces",
+               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains, host.duplicated,
+               host.overlapped);
     passed = harness_passed + score.passed + host.reads[0] + host.reads[1];
     failed = failures_seen();
     if (failed == 0) begin

@@ -552,7 +552,7 @@
             $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times, %0d of them in a core restart",
                       port, seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port], restart_losses[port]));
       if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains +
-          host.duplicated == 0 &&
+          host.duplicated + host.overlapped == 0 &&
           link_losses[0] + link_losses[1] == 0 && host.bad_pointer_rate == 0.0)
         check(seen_count(port, engine_pkg::TRACE_READ_DONE) == host.reads[port],
               $sformatf("port %0d: %0d read-done events, the host answered %0d reads", port,
@@ -565,11 +565,12 @@
       check(seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) + seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL) == host.bad_status,
             $sformatf("%0d unsuccessful-completion events, %0d injected", seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) +
                       seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL), host.bad_status));
+      // An overlapping piece and the new piece that it repeats are both malformed.
       check(seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED) ==
-            host.oversized + host.duplicated,
-            $sformatf("%0d malformed-completion events, %0d oversized and %0d repeated pieces injected",
+            host.oversized + host.duplicated + 2 * host.overlapped,
+            $sformatf("%0d malformed-completion events, %0d oversized, %0d repeated and %0d overlapping pieces injected",
                       seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED),
-                      host.oversized, host.duplicated));
+                      host.oversized, host.duplicated, host.overlapped));
       check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,
             $sformatf("%0d completion-timeout events, %0d completions dropped", seen_count(0, engine_pkg::TRACE_TIMEOUT) +
                       seen_count(1, engine_pkg::TRACE_TIMEOUT), host.dropped));

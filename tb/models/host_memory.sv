@@ -22,6 +22,7 @@ module host_memory;
   bit          bad_chain_only     = 0;
   real         oversize_rate      = 0.0;
   real         duplicate_piece_rate = 0.0;
+  real         overlap_piece_rate = 0.0;
   bit          late_after_timeout = 0;
   bit          sgl                = 0;
   bit          sgl_cycle          = 0;
@@ -45,7 +46,7 @@ module host_memory;
   int     max_full_reads_in_flight [2];
   int     credit_in_flight [2];
   int     max_credit_in_flight [2];
-  int     poisoned, bad_status, dropped, late, oversized, duplicated;
+  int     poisoned, bad_status, dropped, late, oversized, duplicated, overlapped;
   int     chain_reads [2];
   int     bad_chains;
   int     sgl_blocks;
@@ -527,6 +528,12 @@ module host_memory;
     int drop_piece;
     int oversize_piece;
     int duplicate_piece;
+    int overlap_old;
+    int overlap_new;
+    int overlap_last;
+    int overlap_orders [3];
+    longint unsigned overlap_start;
+    longint unsigned overlap_end;
     bit stretched;
     int held_piece;
     int held_order;
@@ -735,12 +742,73 @@ module host_memory;
     held_order = -1;
     duplicate_due = 0;
 
+    // Send one extra piece that carries a block of a piece already sent and
+    // all of a piece of one block not yet sent (the new piece), followed by a
+    // third piece at least as long as the repeated part. The extra piece
+    // therefore fits the bytes remaining, overlaps a received block and makes
+    // the new piece a repeat, while the third piece keeps the read open until
+    // after both. The draw is skipped at a rate of 0, so that other cases keep
+    // their random sequence.
+    overlap_old = -1;
+    overlap_new = -1;
+    overlap_last = -1;
+    overlap_orders = '{-1, -1, -1};
+    if (!descriptor && pieces > 2 && poison_piece < 0 && status_piece < 0 && drop_piece < 0 && !stretched
+        && duplicate_piece < 0 && overlap_piece_rate > 0.0 && chance(overlap_piece_rate)) begin
+      int pairs [$];
+      foreach (piece_ends[piece])
+        if (piece_bytes(address, piece_ends, piece) <= 64) begin
+          if (piece > 0) pairs.push_back(2 * piece);
+          if (piece < pieces - 1) pairs.push_back(2 * piece + 1);
+        end
+      for (int i = pairs.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(i, 0);
+        swap = pairs[i];
+        pairs[i] = pairs[j];
+        pairs[j] = swap;
+      end
+      foreach (pairs[i]) begin
+        int lasts [$];
+        longint unsigned repeated;
+        overlap_new = pairs[i] / 2;
+        overlap_old = pairs[i] % 2 == 0 ? overlap_new - 1 : overlap_new + 1;
+        if (overlap_old < overlap_new) begin
+          overlap_end = piece_ends[overlap_new];
+          overlap_start = (piece_ends[overlap_old] - 1) / 64 * 64;
+          if (overlap_start < piece_start(address, piece_ends, overlap_old))
+            overlap_start = piece_start(address, piece_ends, overlap_old);
+        end else begin
+          overlap_start = piece_start(address, piece_ends, overlap_new);
+          overlap_end = piece_end_block(piece_start(address, piece_ends, overlap_old), piece_ends[overlap_old]);
+        end
+        repeated = overlap_end - overlap_start - piece_bytes(address, piece_ends, overlap_new);
+        foreach (piece_ends[piece])
+          if (piece != overlap_old && piece != overlap_new && piece_bytes(address, piece_ends, piece) >= repeated)
+            lasts.push_back(piece);
+        if (lasts.size() > 0) begin
+          overlap_last = lasts[$urandom_range(lasts.size() - 1, 0)];
+          break;
+        end
+      end
+      if (overlap_last >= 0) begin
+        overlapped++;
+        injected_key.push_back(first.key);
+        injected_code.push_back(SC_DATA_TRANSFER);
+      end else begin
+        overlap_old = -1;
+        overlap_new = -1;
+      end
+    end
+
     // A dropped piece that never comes keeps pieces_left above zero, so the read stays
     // outstanding, as its tag stays quarantined in the engine, until the link is lost.
     // A completer that answers with an unsuccessful status sends nothing more for the
     // read, so such a read is answered by its status piece alone.
     outstanding[slot] = '{address: address, bytes: bytes, key: first.key, tag: tag, credit: credit,
-                          pieces_left: status_piece >= 0 ? 1 : pieces + (duplicate_piece >= 0 ? 1 : 0),
+                          pieces_left: status_piece >= 0 ? 1 : pieces + (duplicate_piece >= 0 ? 1 : 0)
+                                       + (overlap_last >= 0 ? 1 : 0),
                           full: bytes == MRRS};
     outstanding_valid[slot] = 1'b1;
 
@@ -784,6 +852,9 @@ module host_memory;
         completion.due = due;
         completion.order = order_counter++;
         if (piece == held_piece) held_order = int'(completion.order);
+        if (piece == overlap_old) overlap_orders[0] = int'(completion.order);
+        if (piece == overlap_new) overlap_orders[1] = int'(completion.order);
+        if (piece == overlap_last) overlap_orders[2] = int'(completion.order);
         pending.push_back(completion);
       end
 
@@ -805,12 +876,55 @@ module host_memory;
           pending[i].due = duplicate_due + 1000 * longint'($urandom_range(400, 100));
           if (!reorder && pending[i].due > last_due[port]) last_due[port] = pending[i].due;
         end
+
+    // queue the overlapping piece after the old one, then the new and the third piece after it
+    if (overlap_last >= 0) begin
+      due = 0;
+      foreach (pending[i])
+        if (int'(pending[i].order) == overlap_orders[0]) due = pending[i].due;
+      due = due + 1000 * longint'($urandom_range(400, 50));
+      completion = '0;
+      completion.port = 1'(port);
+      completion.index = tag[4:0];
+      completion.words = 6'((overlap_end - overlap_start) / 4);
+      completion.header0 = {FMT_3DW_DATA, TYPE_COMPLETION, 1'b0, 3'b000, 4'h0, 1'b0, 1'b0, 2'b00, 2'b00,
+                            10'((overlap_end - overlap_start) / 4)};
+      completion.header1 = {16'h0008, 3'b000, 1'b0, 12'(address + bytes - overlap_start)};
+      completion.header2 = {REQUESTER_ID[port], tag, 1'b0, overlap_start[6:0]};
+      for (int i = 0; i < int'(completion.words); i++)
+        completion.payload[i] = memory[(overlap_start >> 2) + i].data;
+      completion.due = due;
+      completion.order = order_counter++;
+      pending.push_back(completion);
+      for (int step = 1; step < 3; step++)
+        foreach (pending[i])
+          if (int'(pending[i].order) == overlap_orders[step]) begin
+            if (pending[i].due <= due) pending[i].due = due + 1000 * longint'($urandom_range(400, 100));
+            due = pending[i].due;
+          end
+      if (!reorder)
+        foreach (pending[i])
+          if (pending[i].port == 1'(port) && pending[i].due > last_due[port]) last_due[port] = pending[i].due;
+    end
   endfunction
 
   // Give the length of one piece of a read
   function automatic longint unsigned piece_bytes(input longint unsigned address,
                                                   input longint unsigned piece_ends [$], input int piece);
     return piece_ends[piece] - (piece == 0 ? address : piece_ends[piece - 1]);
+  endfunction
+
+  // Give the first byte of one piece of a read
+  function automatic longint unsigned piece_start(input longint unsigned address,
+                                                  input longint unsigned piece_ends [$], input int piece);
+    return piece == 0 ? address : piece_ends[piece - 1];
+  endfunction
+
+  // Give the end of the 64-byte block that holds the first byte of a piece, within the piece
+  function automatic longint unsigned piece_end_block(input longint unsigned start, input longint unsigned finish);
+    longint unsigned block_end;
+    block_end = (start / 64 + 1) * 64;
+    return block_end < finish ? block_end : finish;
   endfunction
 
   // Give the next completion that is due on a port

@@ -185,7 +185,17 @@ These are the known issues, each with its reason. Work may land with them.
    (`runs/24-unit-timing`).
 10. A completion piece that overlaps a received 64-byte block and also
     brings new blocks fails its command but is still counted, so its tag can
-    time out and force a retrain.
+    time out and force a retrain. The `overlap` group of `unit-tagloop` and
+    the CI case `error_overlap_completion` fail on this RTL for that reason.
+    The specification's rule that a piece is subtracted only when its whole
+    payload fits cannot meet its own statement that the read completes in
+    whatever order an overlapping piece comes: in the last directed test of
+    the group, the completer's own piece of blocks 1 and 2 arrives last with
+    64 bytes remaining and its 128-byte payload does not fit. The group
+    therefore accepts a tag that follows either that rule or a fit by the
+    bytes in blocks not yet recorded, and it requires the tag to be free
+    after the last piece in every test (`tb/README.md`, Overlapping
+    completion pieces).
 11. A command that fails after all its units have left is aborted after the
     flash side has seen its last unit. If a core restart falls between that
     unit and the abort frame, the flash side keeps the data of a command that

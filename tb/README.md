@@ -85,6 +85,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `bad_pointer_kind` | `any` | `chain` spoils a chain pointer of every bad command whose list chains, `any` does so half the time |
 | `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
 | `duplicate_piece_rate` | 0 | share of split data reads with one piece sent twice while another piece of the read is held back until after the copy |
+| `overlap_piece_rate` | 0 | share of data reads of three or more pieces with one extra piece that repeats a received block and brings the block of a piece not yet sent |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `sgl_block_bytes` | | `min:max`, every SGL data block has a length drawn evenly from this range in doublewords (the last block of a command is cut to fit), with no limit on the blocks of a command |
@@ -355,7 +356,22 @@ original, and another piece of the same read is held back until 100 to 400 ns
 after the copy. Three times in four that piece has the copy's length when the
 read has one, so that the copy makes up the missing bytes exactly. The copy
 is not part of the read's credit reservation, and a read with another
-injected error gets no copy. With `reorder 1` the pieces of all
+injected error gets no copy.
+
+An overlapping piece (`overlap_piece_rate`) is built from three pieces of the
+read: an old piece, a new piece of one block that lies next to it, and a third
+piece at least as long as the old piece's block next to the new one. The
+extra piece carries that block and all of the new piece, with a true byte
+count and lower address, so it is at most 128 bytes. It is due 50 to 400 ns
+after the old piece, and the new piece and then the third piece are held back
+until 100 to 400 ns after the one before. When the extra piece arrives, the
+bytes remaining still include the new and the third piece, so it fits them.
+It overlaps the old piece's block and fails the command with SC 0x04, and it
+records its blocks, so the new piece that follows is a repeat. The third
+piece keeps the read open until after both, and the read completes on the
+completer's own last piece, with no timeout, no drop and no retrain. Like the
+copy, the extra piece is not part of the credit reservation, and a read with
+another injected error or a copy gets none. With `reorder 1` the pieces of all
 outstanding reads leave in the order of their delays. When a port's bridge
 sees its link go down, the model forgets the port's pending completions and
 outstanding reads, and drops every MRd that the bridge received before the
@@ -371,7 +387,7 @@ these codes:
 | Command | Status accepted |
 |---|---|
 | no injected error | success, with every unit exact and in order |
-| a poisoned, bad-status or oversized completion, or a piece sent twice | SC 0x04 |
+| a poisoned, bad-status or oversized completion, a piece sent twice or an overlapping piece | SC 0x04 |
 | a dropped completion, late or not | SC 0x22 |
 | a bad PRP pointer, chain pointers included | SC 0x13 |
 | an unknown SGL descriptor type | SC 0x11 |
@@ -410,7 +426,8 @@ number after the last new frame and the last credit message acknowledges it,
 that every requested back-end fault was injected, that the host has no read
 outstanding, and that each bridge counted as many status entries as the
 scoreboard. If one of these names does not exist in the RTL, the build fails.
-A case with `duplicate_piece_rate` must have sent at least one piece twice.
+A case with `duplicate_piece_rate` must have sent at least one piece twice,
+and one with `overlap_piece_rate` at least one overlapping piece.
 A case without `link_loss`, `domain_reset`, dropped completions or
 `sgl_late_tail_us` must end with no host link lost, because only a
 quarantined tag makes the engine force a retrain.
@@ -478,7 +495,11 @@ fewer events were checked than status entries arrived. Without any injected erro
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
 injected poisoned, bad-status and dropped completions, and the malformed
-events equal the oversized pieces plus the pieces sent twice.
+events equal the oversized pieces plus the pieces sent twice plus two for
+every overlapping piece (the extra piece and the new piece that it repeats).
+With no dropped completion the timeout events must therefore be 0, so a tag
+that waits after its completer's last piece fails the run there, and a
+forced retrain fails it by the link-loss check above.
 
 A core restart starts the trace again. The ring keeps what was written, the
 capture writes a new start record when the core leaves reset, its timestamps
@@ -903,6 +924,61 @@ count instead of saturating it fails (row `limit_truncated` of
 segments ends with SC 0x0D). The drain arbiter and back-end replay
 testbenches share the drain arbiter's core-side signals, the unit payload and
 the write-buffer model in `tb/unit/backend/drain_bench.svh`.
+
+### Overlapping completion pieces
+
+The `overlap` group of `make unit-tagloop` runs `read_issuer` and
+`completion_reorder` with a 1600-clock completion timeout. In each directed
+test, command 0 issues one read whose completions are sent in a fixed order,
+40 clocks apart, while command 1 moves a whole 4 KB unit on the same port. The
+testbench follows the read's bytes remaining and block record by the
+specification. At every header of the read that the reorder judges, the tag
+entry that it looks up must be live with the model's bytes remaining until
+the read is complete, and free after it. A piece is located by its byte count,
+also when its lower address is wrong.
+
+The specification subtracts a piece only when its whole payload fits the bytes
+remaining, and also states that the read completes on the completer's own
+pieces in whatever order an overlapping piece comes. The last test below
+cannot meet both. There the completer's piece of blocks 1 and 2 arrives last
+with 64 bytes remaining, so its 128-byte payload does not fit and the tag
+would wait for a timeout. The testbench therefore also runs a second model
+in which a piece fits by its bytes in blocks not yet recorded, and the tag
+must follow one of the two models through the whole test. In every test the
+tag must be free 20 clocks after the last piece.
+
+| Test | Read | Pieces in order, bytes of the read | Bytes remaining after each, whole payload |
+|---|---|---|---|
+| nine-block read, then 64-byte pieces | 512 at `0xE0_0004` | 0-59, 0-123, then 60-123 to 508-511 in 64-byte pieces | 452, 388, 388, 324, 260, 196, 132, 68, 4, 0 |
+| nine-block read, then 128-byte pieces | 512 at `0xE0_0004` | 0-59, 0-123, 60-187, 188-315, 316-443, 444-511 | 452, 388, 324, 196, 68, 0 |
+| overlap ahead of 128-byte pieces | 512 at `0xE0_0004` | 124-251, 0-59, 60-187, 188-315, 316-443, 444-511 | 384, 324, 260, 196, 68, 0 |
+| overlap ahead of 64-byte pieces | 512 at `0xE0_0004` | 124-251, then 0-59 to 508-511 | 384, 324, 260, 260, 260, 196, 132, 68, 4, 0 |
+| new blocks at both ends | 120 at `0xE1_0038` | 8-71, 0-119, 0-7, 72-119 | 56, 56, 48, 0 |
+| exact repeat | 512 at `0xE0_0004` | 0-59, 60-123, 0-59, then 124-187 to 508-511 | 452, 388, 388, 324, 260, 196, 132, 68, 4, 0 |
+| overlap larger than the bytes remaining | 512 at `0xE0_0004` | 0-59 to 380-443, 380-507, 444-507, 508-511 | 452, 388, 324, 260, 196, 132, 68, 68, 4, 0 |
+| overlap with a wrong lower address | 512 at `0xE0_0004` | as the first test, with 0-123 at lower address `0x00` | 452, 388, 324, 260, 196, 132, 68, 4, 4, 0 |
+| completer's partly repeated piece last | 512 at `0xE0_0004` | 0-59, 188-315, 124-251, 316-443, 444-511, 60-187 | 452, 324, 260, 132, 64, 64 (never 0) |
+
+The second model differs in three tests. With a fit by new bytes, the
+overlap of 0-119 in the test with new blocks at both ends completes the read,
+and the completer's pieces 0-7 and 72-119 then come to a free tag and must be
+dropped and counted. The overlap of 380-507 leaves 4 bytes, and the last test
+ends at 0.
+
+Each test also checks that command 0 ends with SC 0x04 and hands off no
+unit, that command 1 succeeds, that the drop counter rose only for pieces
+that came to a free tag, that no tag timed out or was quarantined and no
+retrain was requested for two timeouts after the last piece, and that all 32
+tags, 352 credit beats and 8 slots are back.
+
+The random test of the group runs 40 batches of one to four reads of 96 to
+512 bytes at random doubleword addresses, beside a 4 KB command. Each read is
+answered by the completer's own pieces, cut at 64- or 128-byte boundaries, in
+a random order with one overlapping piece of two or three blocks at a random
+place, 30 clocks apart. A draw is kept only when both models complete the read
+exactly at its last piece, and up to 100 draws are made. A read with no kept
+draw is answered by its own pieces in order and its command is aborted. The
+closing line gives the reads with and without an overlapping piece.
 
 ## Planted faults
 
