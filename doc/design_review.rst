@@ -166,7 +166,7 @@ Findings
      - The controller takes no request until the SDRAM is initialised, so the first records wait in the ring's writer, the crossing FIFO and the queue, as the specification states.
      - ``unit-control-trace-init`` (3 of 4 on the unfixed design, 4 of 4 after).
    * - C4
-     - A 512-byte read at doubleword offset 4 touches nine blocks, the first of 60 bytes and the last of 4. The piece of the first block arrives, then an extra piece of the first two blocks (124 bytes). It fails the command with SC 0x04 but is subtracted in full and records nothing, so the completer's remaining pieces leave 4 bytes expected. The tag times out and is quarantined, and since no further piece comes it forces a retrain of the whole port one timeout later. A fit test on the whole payload alone still fails: an extra 64-byte piece of the second block of a 128-byte read, arriving before the completer's single 128-byte piece, leaves that piece unfit.
+     - A 512-byte read at doubleword offset 4 touches nine blocks, the first of 60 bytes and the last of 4. The piece of the first block arrives, then an extra piece of the first two blocks (124 bytes). It fails the command with SC 0x04 but is subtracted in full and records nothing, so the completer's remaining pieces leave 4 bytes expected. The tag times out and is quarantined, and since no further piece comes it forces a retrain of the whole port one timeout later. A fit test on the whole payload alone still fails: an extra 64-byte piece of the second block of a 128-byte read, arriving before the completer's single 128-byte piece, leaves that piece unfit. Placing a piece's blocks by its lower address fails as well: the same extra piece with a wrong lower address names blocks that are not recorded, is subtracted in full and leaves the tag to time out.
      - medium
-     - A completion counts only its bytes in blocks not yet recorded, fits when those do not exceed the bytes remaining, subtracts them, and records its blocks when the overlap is its only fault. The count is summed as the header beat arrives and registered.
-     - Read block model, bugs ``overlap_counted_in_full`` and ``fit_on_whole_payload``. ``unit-tagloop`` overlapping-piece cases. ``error_overlap_completion``.
+     - A completion counts only its bytes in blocks not yet recorded, fits when those do not exceed the bytes remaining, subtracts them, and records its blocks when the overlap is its only fault. A piece's blocks are placed by its byte count and the read's end gap, kept per tag by the issuer, and never by its lower address, which is only checked. The count is summed as the header beat arrives and registered.
+     - Read block model, bugs ``overlap_counted_in_full`` and ``fit_on_whole_payload``. ``unit-tagloop`` overlapping-piece cases, among them blocks 0 and 1 with a wrong lower address. ``error_overlap_completion``.

@@ -134,12 +134,16 @@ quarantine in the same way.
 
 ``completion_reorder`` keeps the blocks received of each tag itself, in a
 LUT RAM of 32 rows, each holding a 3-bit generation and nine block bits. The
-blocks of a read are numbered back from its last 64-byte host block, so a
-completion with byte count ``BC``, payload ``P`` bytes and lower address
-``LA`` covers blocks ``(LA[5:0] + BC - 1) / 64`` down to
-``(LA[5:0] + BC - 1) / 64 - (LA[5:0] + P - 1) / 64``. These need none of the
-tag entry, so the block mask, the row read (addressed by the arriving tag
-index), the overlap and repeat flags and the counted bytes
+blocks of a read are numbered back from its last 64-byte host block. The
+issuer keeps a second LUT RAM of 32 rows, written at each grant with the
+read's end gap ``G = (-(host address + length)) mod 64`` and read at
+``arrival_index`` (the arriving tag index) as ``arrival_gap``, so a byte
+``D`` bytes before the read's last byte lies in block ``(G + D) / 64``. A
+completion with byte count ``BC`` and payload ``P`` bytes covers blocks
+``(G + BC - 1) / 64`` down to ``(G + BC - P) / 64``, placed by its byte
+count and not by its lower address, which is only checked. These need none
+of the registered tag entry, so the block mask, the row read (addressed by
+the arriving tag index), the overlap and repeat flags and the counted bytes
 (``beat_new_bytes``) are computed as the header beat arrives and registered
 with it. The header clock adds only the registered overlap to its malformed
 check, and compares and subtracts the counted bytes where it used the
@@ -148,12 +152,13 @@ completion's, so a new grant of the index starts with an empty record.
 
 The counted bytes are the payload less its bytes in recorded blocks. A
 completion of at most 128 bytes covers at most three blocks, at positions
-0 to 2 below block ``(LA[5:0] + BC - 1) / 64``, and ``(LA[5:0] + P - 1) / 64``
-is the position of its last. The first block holds ``64 - LA[5:0]`` bytes of
-it (or all ``P`` in a single block), a middle block 64 and the last
-``(LA[5:0] + P - 1) mod 64 + 1``. Each position looks up its bit of the row,
-and the bytes of the positions not recorded are added. A longer completion
-counts its whole payload, which keeps the sum to three small terms.
+0 to 2 below its first block, and the difference of bits 7:6 of the two
+block sums is the position of its last. The first block holds ``(G + BC - 1) mod 64 + 1`` bytes
+of it (or all ``P`` in a single block), a middle block 64 and the last
+``64 - (G + BC - P) mod 64``. Each position looks up its bit of the row,
+and the bytes of the positions not recorded are added. A longer completion,
+or one whose payload exceeds its byte count, counts its whole payload, which
+keeps the sum to three small terms.
 
 The row is written in the header clock of every completion that fits, is not
 unsuccessful and is malformed for no reason but the overlap, with the

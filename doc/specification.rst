@@ -262,10 +262,15 @@ block is malformed (an overlapping piece), so an exact duplicate of a piece,
 or a piece that overlaps another, fails the command with SC ``0x04`` even
 while other pieces of the read are missing.
 
-A completion counts the bytes that it carries in blocks not yet recorded.
-That is its whole payload unless it overlaps, and nothing for a repeat,
-whose blocks are all recorded. A completion whose payload exceeds the
-maximum payload size counts its whole payload. A completion fits when its
+A completion's blocks are those that its bytes occupy at the place in the
+read that its byte count gives: its first byte is the one ``BC`` bytes before
+the end of the read. The lower address is checked but does not place the
+piece, so a piece with a wrong lower address is malformed and still carries
+the blocks of its byte count. A completion counts the bytes that it carries
+in blocks not yet recorded. That is its whole payload unless it overlaps,
+and nothing for a repeat, whose blocks are all recorded. A completion whose
+payload exceeds the maximum payload size or its byte count counts its whole
+payload. A completion fits when its
 counted bytes do not exceed the bytes remaining, and then they are
 subtracted from the bytes remaining, malformed or not. The fit test uses the
 counted bytes and not the whole payload, because the completer's own piece

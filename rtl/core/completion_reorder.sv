@@ -18,6 +18,8 @@ module completion_reorder
   // tag table
   output logic [4:0]   lookup_index,
   input  tag_entry_t   lookup_entry,
+  output logic [4:0]   arrival_index,
+  input  logic [5:0]   arrival_gap,
   output logic         tag_update_valid,
   output logic [4:0]   tag_update_index,
   output logic [9:0]   tag_update_remaining,
@@ -126,22 +128,37 @@ module completion_reorder
   end
 
   // Number the 64-byte host blocks of a read back from the one that holds its
-  // last byte (block 0), so that a piece's blocks follow from its own byte
-  // count, lower address and length, and no tag entry is needed.
+  // last byte (block 0). A piece's place in its read is given by its byte
+  // count, and the lower address is only checked, so a piece with a wrong
+  // lower address still counts the bytes of the blocks that it carries. The
+  // issuer's arrival table gives the read's end gap, (-(host address +
+  // length)) mod 64, a byte at distance D before the read's last byte lies
+  // in block (gap + D) / 64 and the first byte of a piece is at distance
+  // BC - 1, its last at BC - P.
+  logic [12:0]            arriving_count_less_one;
+  logic [12:0]            arriving_count_less_payload;
   logic [12:0]            arriving_first_distance;
-  logic [12:0]            arriving_span;
+  logic [12:0]            arriving_last_distance;
   logic [6:0]             arriving_first_block;
   logic [6:0]             arriving_last_block;
   logic [READ_BLOCKS-1:0] arriving_blocks;
 
-  assign arriving_first_distance = 13'(cpl_data[69:64]) + arriving_byte_count - 13'd1;
-  assign arriving_span           = 13'(cpl_data[69:64]) + arriving_bytes - 13'd1;
-  assign arriving_first_block    = arriving_first_distance[12:6];
-  assign arriving_last_block     = arriving_first_block - arriving_span[12:6];
+  // The differences come from the header alone, in parallel with the table
+  // read, so that only one sum follows the read.
+  assign arrival_index               = cpl_data[76:72];
+  assign arriving_count_less_one     = arriving_byte_count - 13'd1;
+  assign arriving_count_less_payload = arriving_byte_count - arriving_bytes;
+  assign arriving_first_distance     = 13'(arrival_gap) + arriving_count_less_one;
+  assign arriving_last_distance      = 13'(arrival_gap) + arriving_count_less_payload;
+  assign arriving_first_block        = arriving_first_distance[12:6];
+  assign arriving_last_block         = arriving_last_distance[12:6];
 
+  // A block number above 15 lies past every block of a read, so each bound
+  // is a comparison of four bits with a constant.
   always_comb begin
     for (int block = 0; block < READ_BLOCKS; block++)
-      arriving_blocks[block] = 7'(block) <= arriving_first_block && 7'(block) >= arriving_last_block;
+      arriving_blocks[block] = (arriving_first_block[6:4] != 3'd0 || arriving_first_block[3:0] >= 4'(block))
+                               && arriving_last_block[6:4] == 3'd0 && arriving_last_block[3:0] <= 4'(block);
   end
 
   // Blocks already received by each tag, with the generation that received
@@ -174,8 +191,9 @@ module completion_reorder
   // an overlapping piece fits and is subtracted by its new blocks alone. A
   // piece of at most 128 bytes covers at most three blocks, counted from its
   // first, and only the first and last of them can be partial. A longer
-  // piece is malformed anyway and counts its whole payload, which keeps this
-  // sum short enough for the arriving clock.
+  // piece, or one whose payload exceeds its byte count, is malformed anyway
+  // and counts its whole payload, which keeps this sum short enough for the
+  // arriving clock.
   logic [2:0] arriving_position_recorded;
   logic [1:0] arriving_last_position;
   logic [6:0] arriving_first_bytes;
@@ -194,10 +212,10 @@ module completion_reorder
     end
   end
 
-  assign arriving_last_position = arriving_span[7:6];
+  assign arriving_last_position = arriving_first_distance[7:6] - arriving_last_distance[7:6];
   assign arriving_first_bytes   = arriving_last_position == 2'd0 ? arriving_bytes[6:0]
-                                                                 : 7'd64 - 7'(cpl_data[69:64]);
-  assign arriving_last_bytes    = 7'(arriving_span[5:0]) + 7'd1;
+                                                                 : 7'(arriving_first_distance[5:0]) + 7'd1;
+  assign arriving_last_bytes    = 7'd64 - 7'(arriving_last_distance[5:0]);
 
   always_comb begin
     arriving_new_first  = arriving_position_recorded[0] ? 7'd0 : arriving_first_bytes;
@@ -207,7 +225,7 @@ module completion_reorder
       arriving_new_second = arriving_last_position == 2'd1 ? arriving_last_bytes : 7'd64;
     if (arriving_last_position == 2'd2 && !arriving_position_recorded[2])
       arriving_new_third = arriving_last_bytes;
-    if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD))
+    if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD) || arriving_bytes > arriving_byte_count)
       arriving_new_bytes = arriving_bytes;
     else
       arriving_new_bytes = 13'(arriving_new_first) + 13'(arriving_new_second) + 13'(arriving_new_third);

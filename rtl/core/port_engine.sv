@@ -239,6 +239,8 @@ module port_engine
   // tag table
   logic [4:0]   lookup_index;
   tag_entry_t   lookup_entry;
+  logic [4:0]   arrival_index;
+  logic [5:0]   arrival_gap;
   logic         tag_update_valid;
   logic [4:0]   tag_update_index;
   logic [9:0]   tag_update_remaining;
@@ -258,7 +260,7 @@ module port_engine
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
-    .lookup_index, .lookup_entry,
+    .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
     .command_busy          (issuer_busy),
@@ -273,7 +275,7 @@ module port_engine
     .clock, .reset,
     .requester_id,
     .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
-    .lookup_index, .lookup_entry,
+    .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,

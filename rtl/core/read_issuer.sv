@@ -41,6 +41,8 @@ module read_issuer
   // tag table
   input  logic [4:0]   lookup_index,
   output tag_entry_t   lookup_entry,
+  input  logic [4:0]   arrival_index,
+  output logic [5:0]   arrival_gap,
   input  logic         tag_update_valid,
   input  logic [4:0]   tag_update_index,
   input  logic [9:0]   tag_update_remaining,
@@ -370,6 +372,18 @@ module read_issuer
   ram_distributed #(.WIDTH ($bits(grant_fields_t)), .DEPTH (TAGS)) lookup_table (
     .clock (clock), .write_enable (grant), .write_address (pick[4:0]), .write_data (grant_fields),
     .read_address (lookup_index), .read_data (lookup_fields)
+  );
+
+  // The gap from each read's end to the end of its 64-byte host block,
+  // (-(host address + length)) mod 64, read as a completion header arrives,
+  // so that the reorder unit places a piece's blocks by its byte count.
+  logic [5:0] grant_gap;
+
+  assign grant_gap = 6'd0 - (request_address[5:0] + request_length[5:0]);
+
+  ram_distributed #(.WIDTH (6), .DEPTH (TAGS)) arrival_table (
+    .clock (clock), .write_enable (grant), .write_address (pick[4:0]), .write_data (grant_gap),
+    .read_address (arrival_index), .read_data (arrival_gap)
   );
 
   ram_distributed #(.WIDTH (11), .DEPTH (TAGS)) update_table (

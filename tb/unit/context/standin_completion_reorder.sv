@@ -14,6 +14,8 @@ module completion_reorder
   input  logic [1:0]   cpl_last_dwords,
   output logic [4:0]   lookup_index,
   input  tag_entry_t   lookup_entry,
+  output logic [4:0]   arrival_index,
+  input  logic [5:0]   arrival_gap,
   output logic         tag_update_valid,
   output logic [4:0]   tag_update_index,
   output logic [9:0]   tag_update_remaining,
@@ -63,6 +65,7 @@ module completion_reorder
   assign cpl_ready = 1'b1;
   assign trace_completion = '0;
   assign lookup_index = '0;
+  assign arrival_index = '0;
   assign tag_update_valid = 1'b0;
   assign tag_update_index = '0;
   assign tag_update_remaining = '0;

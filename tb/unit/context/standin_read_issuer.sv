@@ -33,6 +33,8 @@ module read_issuer
   output logic         slot_allocate_last,
   input  logic [4:0]   lookup_index,
   output tag_entry_t   lookup_entry,
+  input  logic [4:0]   arrival_index,
+  output logic [5:0]   arrival_gap,
   input  logic         tag_update_valid,
   input  logic [4:0]   tag_update_index,
   input  logic [9:0]   tag_update_remaining,
@@ -66,6 +68,7 @@ module read_issuer
   assign slot_allocate_unit = '0;
   assign slot_allocate_last = 1'b0;
   assign lookup_entry = '0;
+  assign arrival_gap = '0;
   assign issuer_error_valid = 1'b0;
   assign issuer_error_command = '0;
   assign issuer_error_code = '0;

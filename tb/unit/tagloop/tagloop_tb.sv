@@ -41,6 +41,8 @@ module tagloop_tb;
   logic         slot_allocate_last;
   logic [4:0]   lookup_index;
   tag_entry_t   lookup_entry;
+  logic [4:0]   arrival_index;
+  logic [5:0]   arrival_gap;
   logic         tag_update_valid;
   logic [4:0]   tag_update_index;
   logic [9:0]   tag_update_remaining;
@@ -107,7 +109,7 @@ module tagloop_tb;
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
-    .lookup_index, .lookup_entry,
+    .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
     .command_busy,
@@ -121,7 +123,7 @@ module tagloop_tb;
     .clock, .reset,
     .requester_id (REQUESTER),
     .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
-    .lookup_index, .lookup_entry,
+    .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,

@@ -956,15 +956,14 @@ entry that it looks up must be live with the model's bytes remaining until
 the read is complete, and free after it. A piece is located by its byte count,
 also when its lower address is wrong.
 
-The specification subtracts a piece only when its whole payload fits the bytes
-remaining, and also states that the read completes on the completer's own
-pieces in whatever order an overlapping piece comes. The last test below
-cannot meet both. There the completer's piece of blocks 1 and 2 arrives last
-with 64 bytes remaining, so its 128-byte payload does not fit and the tag
-would wait for a timeout. The testbench therefore also runs a second model
-in which a piece fits by its bytes in blocks not yet recorded, and the tag
-must follow one of the two models through the whole test. In every test the
-tag must be free 20 clocks after the last piece.
+The specification fits a piece by its bytes in blocks not yet recorded. The
+testbench was written against an earlier statement, which subtracted a piece
+only when its whole payload fitted, and it runs both models: the tag must
+follow one of the two through the whole test. The last test below separates
+them. There the completer's piece of blocks 1 and 2 arrives last with 64
+bytes remaining, so under the earlier rule its 128-byte payload does not fit
+and the tag would wait for a timeout. In every test the tag must be free 20
+clocks after the last piece, which rejects the earlier rule in that test.
 
 | Test | Read | Pieces in order, bytes of the read | Bytes remaining after each, whole payload |
 |---|---|---|---|
