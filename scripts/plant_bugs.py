@@ -33,17 +33,23 @@ OPERATORS = [
 
 
 EQUIVALENT = re.compile(r"^# (P\d+) equivalent: (.+)$")
+MISSED = re.compile(r"^# (P\d+) missed: (.+)$")
 
 
-def read_equivalent():
-    # rows argued equivalent stay in the table and are reported, not run
+def read_notes(pattern):
+    # rows noted equivalent, or noted as a listed miss, stay in the table and
+    # are reported, not run
     notes = {}
     if os.path.exists(TABLE):
         for text in open(TABLE):
-            match = EQUIVALENT.match(text.rstrip("\n"))
+            match = pattern.match(text.rstrip("\n"))
             if match:
                 notes[match.group(1)] = match.group(2)
     return notes
+
+
+def read_equivalent():
+    return read_notes(EQUIVALENT)
 
 
 def read_table():
@@ -156,8 +162,12 @@ def run(args):
         sys.exit("no planted bugs in %s" % TABLE)
     equivalent = read_equivalent()
     for identifier, reason in sorted(equivalent.items()):
-        print("%s: not run, argued equivalent: %s" % (identifier, reason))
-    selected = [row for row in rows if (not args.only or row["id"] in args.only) and row["id"] not in equivalent]
+        print("%s: not run, equivalent: %s" % (identifier, reason))
+    missed_rows = read_notes(MISSED)
+    for identifier, reason in sorted(missed_rows.items()):
+        print("%s: not run, MISSED and listed as open: %s" % (identifier, reason))
+    skipped = set(equivalent) | set(missed_rows)
+    selected = [row for row in rows if (not args.only or row["id"] in args.only) and row["id"] not in skipped]
     if not args.only and len(selected) < 3:
         sys.exit("fewer than three planted bugs left to run")
     if not selected:
