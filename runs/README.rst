@@ -40,4 +40,10 @@ Record                                Subject                                   
 ``23-unchecked-items``                Checks for four unchecked items                      ``5a85961``                                   Four checks added. The trace registers failed before initialisation until ``2348745``
 ``24-unit-timing``                    Host link transmitter and port engine out of context ``a20aae3`` (record), in ``d8d5bab``          Both units met a third above their clocks on seeds 1 to 3, by little
 ``25-release``                        Release runs of ``d8d5bab``                          RTL ``d8d5bab``, flow ``e272d6d``             Every clock met on four seeds without regions. ``make mtbf`` failed on seed 1
+``26-mtbf-from-the-timer``            Synchronizer MTBF from nextpnr's own delays          ``d8d5bab``, scripts of the record            Agrees with the timer. Seeds 1 to 4 pass, weakest 2.26 ns, 2.9e7 years
+``27-floorplan-and-regions``          Floorplan tables and the transmitter regions         seed 1 of ``d8d5bab``                         Five cells held across two boxes. Freed boxes lose ``tx_left_clk``; no regions
+``28-sdram-clock``                    Why ``sdram_clk`` fell to 123.43 MHz                 ``d8d5bab`` and variants                      Cause: review C3's gate on the readout ready. Not fixed
+``29-sgl-small-blocks-bound``         SGL small-block bound and limit                      walker of ``f642d73``                         205.3 and 162.8 MB/s. 400 MB/s between 554 and 757 bytes
+``30-planted-equivalence``            Planted bugs P01 and P09 on their module alone       RTL ``2650a4a``, scripts ``cb789fa``          P09 proved equivalent. P01 not equivalent, a listed miss
+``31-overlapping-completion``         Overlapping completion pieces                        ``91cba53``                                   Overlap counted by new blocks. ``port_engine`` 67.15, 61.52, 65.25 MHz
 ===================================== ==================================================== ============================================= =====================================================================================================

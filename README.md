@@ -88,7 +88,13 @@ simulation logs come from `tb/run_tests.py`. The RTL of the release figures
 below is that of commit `d8d5bab` (`runs/25-release`). Its place and route
 uses the flow of `e272d6d`, which only drops the transmitter regions. The
 commits after that change documents, run records and the report reading
-that the routed crossing check and the MTBF script share.
+that the routed crossing check and the MTBF script share. The RTL has changed
+since: the SGL walker fetches a segment early (`runs/29-sgl-small-blocks-bound`)
+and overlapping completion pieces are counted by their new blocks and placed
+by their byte count (`runs/31-overlapping-completion`, commit `118b56f`).
+Those commits pass `make ci` locally, but the release run of `make full` on a
+clean clone was not made on them, so the place-and-route, coverage and
+full-list figures below are those of `d8d5bab`.
 
 ### Met
 
@@ -115,7 +121,7 @@ that the routed crossing check and the MTBF script share.
 | Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, commit `d8d5bab` |
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `d8d5bab` (233 us and 325 us simulated in 39 s and 52 s); 7 planted netlist faults caught | `make netlist-smoke`, `make netlist-planted`, `runs/25-release`, `runs/17-netlist-smoke` |
 | Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
-| Planted bugs caught by CI | every row except P01 and P09, which are argued equivalent | `make planted` in `.ci/run` |
+| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `1bf3389` passed in 16.2 minutes on 15 cores, the CI list taking 419 s on eight processes after a 199 s build | `runs/25-release` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
 | Every SGL check catches its planted fault | 23 of 23, the saturation test included | `make context-sgl-planted` |
@@ -141,24 +147,26 @@ These are the known issues, each with its reason. Work may land with them.
    budgeted with allowances of 3.50 ns (worst delay plus setup) and 0.50 ns
    (least delay less hold), which `make budget-routed` checks on the routed
    design (at worst 2.62 ns on seed 3 and 0.75 ns on seed 1, `runs/25-release`).
-4. Planted bugs P01 and P09 are argued, not proved, to be equivalent. P01
-   only moves a withdrawal by one clock. P09 writes index 3 of three-entry
-   arrays, which is ignored, and Yosys gives the mutant the same cell counts;
-   a SAT equivalence run did not finish in 28 minutes. P12 was drawn in its
-   place. P10 is caught by `credit_lock_runs`, a case written for it, and on
-   the current tree also by `reset_core`.
+4. Planted bug P01 is not caught. `make planted-equiv` finds it not
+   equivalent on `command_context` alone: a slot that reaches the drain state
+   while its own abort pulse is out is withdrawn a clock early, and another
+   slot's withdrawal can be held back a clock. No test checks when a
+   withdrawal starts and the specification sets no clock for it, so `make
+   planted` reports the row as MISSED and does not run it. P09 is proved
+   equivalent on `drain_arbiter` as Yosys elaborates it (equiv_induct, 7,612
+   cells); the simulators were not checked (`runs/30-planted-equivalence`).
+   P10 is caught by `credit_lock_runs`, a case written for it.
 5. With 64-byte completions the port's raw rate gives exactly 400 MB/s and no
    margin. The stated rate assumes 128-byte completions.
 6. A long SGL segment full of zero-length data blocks is walked at four
    clocks a descriptor with no bound other than its length. SGL lists of
-   small data blocks stay far below 400 MB/s on one port: 184.6 MB/s with
-   blocks of 47.8 bytes on average (`full_a_sgl_48`) and 147.4 MB/s with
-   31.9 bytes (`full_a_sgl_32`), measured at commit `f90c99c` and again at `d8d5bab`
-   (`runs/22-sgl-small-blocks-and-ring-wrap`). Reads issue about once every
-   10 to 12 core clocks there, with at most 11 reads in flight, so neither
-   tags nor credit set the limit. Where in the engine the reads are held
-   up was not traced, and the block size at which 400 MB/s is reached was
-   not measured.
+   small data blocks stay below 400 MB/s on one port because the links do:
+   the link budget gives the bound against the mean block size, the outbound
+   request link binding below about 48 bytes and the inbound link above, and
+   400 MB/s needs blocks of at least about 200 bytes. With the walker's early
+   segment fetch `full_a_sgl_48` gives 205.3 MB/s, `full_a_sgl_32` 162.8 MB/s
+   and `full_a_sgl_416` 322.8 MB/s; runs with long segments reach 400 MB/s
+   between 554 and 757 bytes (`runs/29-sgl-small-blocks-bound`).
 7. The trace ring's wrap is tested at the top level with a ring of 256
    records (`trace_ring_wrap`, full list only, because it needs a second
    build of the testbench), not with the design's 4,194,304 records. The
@@ -183,25 +191,24 @@ These are the known issues, each with its reason. Work may land with them.
    can still let one training block carry 0xF while the receiver is going
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
    `LINK_LOSS_B`. No case exercises that window.
-9. `make mtbf` fails on seed 1 of `d8d5bab` (`runs/25-release`). Its path
-   model gives the TLP FIFO's registered ready flop in `core_clk` a
-   resolution time of -0.54 ns, while nextpnr's timer bounds every `core_clk`
-   path of that run at 18.11 ns, which leaves at least 1.89 ns (about 1.8e4
-   years for that flop at an assumed tau of 50 ps, 100 years up to a tau of
-   58 ps). The model was not corrected, and the MTBF table of the clocking
-   plan is that of seed 1 of `1c05132` (every class above 1e18 years). The
-   MTBF rests on assumed flop figures in any case (item 8). Out of context,
-   `host_link_tx` meets a third above its clock on seeds 1 to 3 by little,
-   at 169.95, 168.38 and 167.42 MHz against 167 MHz (`runs/24-unit-timing`).
-   `port_engine` met 67 MHz at 67.81, 68.63 and 67.10 MHz before the fix of
-   review row C4 and gives 67.15, 61.52 and 65.25 MHz with it, missing on
-   seeds 2 and 3 on command-context paths that the fix does not touch
-   (`runs/31-overlapping-completion`). One attempt on the status-space path
-   did not help, and the routed design was not run with the fix.
-10. A completion piece that starts or ends inside a 64-byte block, away from
-    the ends of its read, records the whole block but counts only its part,
-    so its read times out. The engine does not check where a piece is split
-    (specification, Completions).
+9. `make mtbf` takes each synchronizer's settling time from nextpnr's own
+   cell and routed delays, agrees with the timer, and passes on seeds 1 to 4
+   of `d8d5bab`, the weakest class at 2.26 ns and 2.9e7 years at assumed flop
+   figures (`runs/26-mtbf-from-the-timer`); it was not run on the later RTL.
+   Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
+   3 by little (169.95, 168.38 and 167.42 MHz against 167 MHz,
+   `runs/24-unit-timing`). `port_engine` misses 67 MHz: 63.54 and 64.03 MHz
+   with the early segment fetch, 67.15, 61.52 and 65.25 MHz with the overlap
+   count, and 63.22, 62.09 and 64.01 MHz on seeds 1 to 3 of `118b56f`, whose
+   worst path is the arriving clock's count of a piece's new bytes behind the
+   issuer's end-gap table. The routed whole design was not run on that RTL.
+10. Overlapping completion pieces are counted by their bytes in blocks not yet
+    recorded and placed by their byte count (review C4; `unit-tagloop`
+    overlap group and `error_overlap_completion` pass). A piece that starts
+    or ends inside a 64-byte block, away from the ends of its read, still
+    records the whole block but counts only its part, so its read times out:
+    the engine does not check where a piece is split (specification,
+    Completions).
 11. A command that fails after all its units have left is aborted after the
     flash side has seen its last unit. If a core restart falls between that
     unit and the abort frame, the flash side keeps the data of a command that
@@ -214,11 +221,19 @@ These are the known issues, each with its reason. Work may land with them.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.
-14. The place and route uses no placement regions. The boxes that had kept
-    each transmitter beside its pins since `1c05132` could not be legalised
-    on the release RTL by either placer (the static placer's strict
-    legaliser ran for over an hour on all four seeds, and HeAP gave up on a
-    `link_a_tx` cell), and the cause was not found. Without them
-    `tx_left_clk` meets with 128.85 MHz at worst, and `sdram_clk` fell from
-    135.85 to 123.43 MHz at worst for a cause not looked for
-    (`runs/25-release`).
+14. The place and route uses no placement regions. On seed 1 of `d8d5bab`
+    five LUT and flop pairs named in both the port A and back-end transmitter
+    boxes had no legal site; with them freed the boxes legalise but
+    `tx_left_clk` fails on all four seeds (103.98 to 122.04 MHz), while
+    without regions it meets at 128.85 MHz at worst, so no region is used
+    (`runs/27-floorplan-and-regions`, `doc/floorplan.rst`). `sdram_clk` fell
+    from 135.85 to 123.43 MHz because review C3's gate in front of the
+    SDRAM's access ready deepens the readout FIFO compare; with the gate undone
+    it gives 135.83 and 135.59 MHz, and a registered ready did not help
+    (`runs/28-sdram-clock`). It still meets 100 MHz and was left as it is.
+15. The release 1.0 run was not made: one `make full` on a clean clone of the
+    current RTL, with its record, the floorplan tables of its seed 1 and the
+    synthesized LUT counts of `command_context` and `prp_sgl_walker` as the
+    baseline of the next release. The per-module counts in
+    `runs/30-planted-equivalence` are of the RTL before the early segment
+    fetch.
