@@ -233,7 +233,7 @@ Model            States    Rules fired Time     Result
 ================ ========= =========== ======== =========================================
 tag_messages     213,408   1,437,772   79 s     no error, liveness proved
 tag_pipeline     41,486    2,167,285   81 s     no error, liveness proved
-read_blocks      41,397    115,616     1 s      no error
+read_blocks      643,621   2,412,858   16 s     no error
 backend_messages 8,396,568 36,135,814  187 s    no error, liveness proved
 usb_write        609       2,436       < 1 s    no error, liveness proved
 ================ ========= =========== ======== =========================================
