@@ -546,7 +546,7 @@ module prp_sgl_walker
         SGL_DECODE: begin
           if (peeking) begin
             peeking <= 1'b0;
-            if (descriptor_type inside {TYPE_SEGMENT, TYPE_LAST_SEGMENT} && segment_legal) begin
+            if ((descriptor_type == TYPE_SEGMENT || descriptor_type == TYPE_LAST_SEGMENT) && segment_legal) begin
               segment_address <= descriptor_address;
               segment_left    <= descriptor_length[31:4];
               segment_ahead   <= 1'b1;
