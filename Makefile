@@ -87,10 +87,12 @@ coverage:
 ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check
 
 # Full-size runs, outside CI. Every stage runs to its end with its log in
-# build/full, the routed checks wait for the place and route, and the summary
-# fails on any stage that failed or did not run.
+# build/full, the stages that read the netlist wait for its synthesis, the
+# routed checks wait for the place and route, and the summary fails on any
+# stage that failed or did not run. Each stage is a make of its own, so no two
+# stages may build the same file at once.
 FULL_DIR    ?= build/full
-FULL_STAGES := test-full coverage pnr-seeds routed-checks mtbf-seeds bitstream fourstate netlist-smoke module-luts
+FULL_STAGES := synth test-full coverage pnr-seeds routed-checks mtbf-seeds bitstream fourstate netlist-smoke module-luts
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt
@@ -104,4 +106,5 @@ full-stage-%:
 	echo $$status > $(FULL_DIR)/$*.status; \
 	echo "full: $* $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $$(date -u +%H:%M:%S)"; exit $$status
 
+full-stage-pnr-seeds full-stage-netlist-smoke: full-stage-synth
 full-stage-routed-checks full-stage-mtbf-seeds full-stage-bitstream: full-stage-pnr-seeds

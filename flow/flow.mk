@@ -12,11 +12,12 @@ LPF         := constraints/fetch_engine.lpf
 CLOCK_SITES := constraints/clock_sites.py
 NETLIST     := $(FLOW_DIR)/synth/fetch_engine.json
 
-# Rewrite $@ only when the hash of the listed files and text changes.
+# Rewrite $@ only when the hash of the listed files and text changes. The
+# new hash goes to a file of this shell's own, so that makes that check the
+# same step side by side do not remove each other's file.
 define update_hash
-	@mkdir -p $(@D)
-	@{ $(2); cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; { $(2); cat $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "flow: inputs of $(@D) changed"; fi
 endef
 
 .PHONY: synth pack pnr pnr-seeds bitstream ooc floorplan-check flow-force

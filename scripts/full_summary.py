@@ -22,6 +22,7 @@ def matching(text, pattern):
 
 # lines worth keeping from each stage's log
 EXCERPTS = {
+    "synth": r"^\s+\d+ cells$|^\s+\d+\s+(LUT4|TRELLIS_FF|DP16KD)$",
     "test-full": r"^\[\d+/\d+\] (PASS|FAIL)|passed, \d+ failed$|    log:",
     "coverage": r"^coverage: RTL line coverage|^total |passed, \d+ failed$|^coverage: FAIL",
     "pnr-seeds": r"^(domain|core_clk|sdram_clk|usb_clk|port_[ab]_rx_clk|credit_rx_clk|tx_(left|right)_clk) |^pnr-seeds:|^pnr: seed \d+ FAIL",
@@ -35,6 +36,7 @@ EXCERPTS = {
 
 # a stage whose log lacks its own verdict line did not finish
 VERDICTS = {
+    "synth": r"^\s+\d+ cells$",
     "test-full": r"^\d+ passed, 0 failed$",
     "coverage": r"^coverage: RTL line coverage .*: met$",
     "pnr-seeds": r"^pnr-seeds: PASS",
