@@ -318,7 +318,7 @@ Pad to DELAYF, DELAYF to input register                                  0.05 ns
 Input register setup and hold                                            0.32 ns, 0.26 ns   TM
 Input delay, 127 DELAYF steps                                            3.17 ns            D
 usb_drive flop, clock to output, and one LUT                             0.40 ns, 0.18 ns   TM
-usb_drive to the data pads' output enable, general routing               2.42 ns            RT
+usb_drive to the data pads' output enable, general routing, allowance    4.00 ns            D
 TXE# DELAYF to the registers it feeds, worst delay plus setup, allowance 3.50 ns            D
 TXE# DELAYF to the registers it feeds, least delay less hold, allowance  0.50 ns            D
 The same two figures in the routed probe                                 2.35 ns, 0.76 ns   PR
@@ -342,8 +342,8 @@ bank 4    inputs, falling edge                    -0.12 ns    5.50 ns    0.12 ns
 bank 1    outputs, rising edge                    4.14 ns     4.61 ns    below 4.14 ns
 bank 1    inputs, rising edge, 3.175 ns delay     4.03 ns     3.02 ns    below 3.02 ns
 bank 1    inputs, falling edge                    -1.87 ns    7.24 ns    1.87 ns to 7.24 ns
-bank 1    data bus driven, two clocks             18.59 ns    -          below 18.59 ns
-bank 1    data bus released before OE# falls      14.02 ns    -          any
+bank 1    data bus driven, two clocks             17.00 ns    -          below 17.00 ns
+bank 1    data bus released before OE# falls      12.44 ns    -          any
 bank 1    TXE# to the write decision, rising edge 1.15 ns     3.43 ns    0.00 ns to 3.43 ns
 ========= ======================================= =========== ========== ====================
 
@@ -500,9 +500,12 @@ What was not checked
   path by more than that is not covered.
 * The routed figures were taken from RTL commit e47a34c. ``make
   budget-routed`` passes against them on seed 1 of commit 1c05132, the
-  release placement. A later place and route must pass it again, and the
-  USB output-enable route, which is general routing, can exceed its figure
-  on a new seed.
+  release placement. A later place and route must pass it again.
+* The USB output-enable route was a routed figure of 2.42 ns until the
+  release run of ``d451f8e`` routed it in 2.45 ns on seed 1 and 2.50 ns on
+  seed 3. It is general routing that moves with every placement, so it is
+  now an allowance of 4.00 ns, which leaves the two enable paths 17.00 ns
+  and 12.44 ns of slack.
 * The figures marked PR come from a probe routed on one seed on an otherwise
   empty device, for placements that the design does not use.
 * Output-enable turnaround on the SDRAM data bus is not budgeted.

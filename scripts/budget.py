@@ -32,17 +32,20 @@ ROUTED_FIGURES = {
     "usb/iol_to_pad": 0.100,
     "usb/pad_to_iol": 0.050,
     "usb/delay_to_iol": 0.100,
-    "usb/enable_route": 2.417,
     "usb/enable_logic": 1,
 }
 
-# Allowances for the write decision, from the usb_txe_n DELAYF through the
-# fabric to every register that it feeds: the worst routed delay plus the
-# register's setup time, and the least routed delay less its hold time.
-# The routed whole design is checked against them like the figures above.
+# Allowances for the fabric routes of the USB bank. The write decision runs
+# from the usb_txe_n DELAYF to every register that it feeds: the worst routed
+# delay plus the register's setup time, and the least routed delay less its
+# hold time. The data bus enable runs from usb_drive to the output enables of
+# the data pads, through general routing that moves with every placement, and
+# its two-clock paths keep more than 12 ns of slack at this allowance. The
+# routed whole design is checked against them like the figures above.
 DECISION_FIGURES = {
     "usb/txe_decision": 3.500,
     "usb/txe_decision_hold": 0.500,
+    "usb/enable_route": 4.000,
 }
 
 # Figures that a routed design must not go below
@@ -335,7 +338,7 @@ def usb_paths(pad_to_dcca, insertion, input_delay):
     # takes the first byte two edges after drive rises, and OE# falls at the
     # chip no earlier than one clock after drive falls.
     enable_logic = ROUTED_FIGURES["usb/enable_logic"] * LUT_DELAY
-    enable_arrival = (clock_at_register + FLOP_CLOCK_TO_OUT + enable_logic + ROUTED_FIGURES["usb/enable_route"]
+    enable_arrival = (clock_at_register + FLOP_CLOCK_TO_OUT + enable_logic + DECISION_FIGURES["usb/enable_route"]
                       + OUTPUT_ENABLE + USB_BOARD)
     enable_setup = 2 * USB_PERIOD - USB_INPUT_SETUP - enable_arrival
     output_enable_fall = USB_PERIOD + output_hold + USB_INPUT_HOLD
@@ -390,8 +393,8 @@ def usb():
         ("Input delay, %d DELAYF steps" % USB_DELAY_STEPS, ns(USB_DELAY), DESIGN),
         ("usb_drive flop, clock to output, and one LUT", "%s, %s" % (ns(FLOP_CLOCK_TO_OUT), ns(LUT_DELAY)),
          TIMING_MODEL),
-        ("usb_drive to the data pads' output enable, general routing",
-         ns(ROUTED_FIGURES["usb/enable_route"]), ROUTED),
+        ("usb_drive to the data pads' output enable, general routing, allowance",
+         ns(DECISION_FIGURES["usb/enable_route"]), DESIGN),
         ("TXE# DELAYF to the registers it feeds, worst delay plus setup, allowance",
          ns(DECISION_FIGURES["usb/txe_decision"]), DESIGN),
         ("TXE# DELAYF to the registers it feeds, least delay less hold, allowance",

@@ -629,6 +629,13 @@ passed, and with `expect_abort_units 1023` it failed on that count.
 | `t5_abort_1024_units`, last extent sent at once | 1024, all acknowledged | 1024 units | SC 0x0F | 16 ms | 2092 s |
 | `abort_after_last_ack` | 20 in 8 commands | 8, each after its last unit was acknowledged | SC 0x0F | 0.78 ms | 112 s |
 
+The release run of `d451f8e` failed the case again, with one abort frame of
+1021 units and none after an acknowledged last unit. The early segment
+fetch reads the Last Segment descriptor when the walk enters the segment
+before, about 1.3 ms before the data ends, so a tail answered 300 us after
+its fetch failed the command while units were still on their way. The tail
+is now answered 3 ms late, with a completion timeout of 5 ms.
+
 The wall times were taken on a loaded machine (about 7 us simulated per
 second). `t5_abort_1024_units` needs more than the runner's default limit of
 1800 s there, and `test-full` allows 21600 s. `abort_after_last_ack` failed,
