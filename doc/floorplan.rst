@@ -10,10 +10,9 @@ beside bank 6, and the two port engines share the middle. This document gives
 where every interface, clock cell and unit sits on the release placement, so
 that you can read a timing report or a placement picture against it.
 
-The figures are those of seed 1 of commit ``d8d5bab``, placed and routed by
-the flow of commit ``e272d6d`` (``runs/25-release``). The tables between the
-``floorplan table`` markers are written by ``flow/floorplan_report.py`` from
-that run's ``routed.json``.
+The figures are those of seed 1 of the release 1.0 run, commit ``6790838``
+(``runs/32-release-1.0``). The tables between the ``floorplan table`` markers
+are written by ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
 Device grid
 -----------
@@ -151,34 +150,34 @@ logic cell of the unit, and the quadrant shares are of those cells.
 =============== ===== ==== ==== ====== =============== ==== ==== ==== ====
 Unit            COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
 =============== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``   2191  1506 34   4      X2-89, Y13-48   95   1    4    0
-``link_a_tx``   1800  986  98   0      X5-35, Y2-32    100  0    0    0
-``link_b_rx``   2176  1508 34   4      X75-124, Y14-52 0    91   0    9
-``link_b_tx``   1848  1016 98   0      X96-123, Y3-36  0    100  0    0
-``credit``      566   421  0    0      X3-55, Y15-76   71   0    29   0
-``backend_tx``  2070  1237 33   4      X2-88, Y7-88    2    0    98   0
-``core.port_a`` 14921 5638 231  20     X2-124, Y8-93   35   14   35   16
-``core.port_b`` 14312 5819 231  20     X34-124, Y11-93 0    11   24   65
-``core.drain``  3447  1437 113  0      X19-95, Y9-77   8    16   76   0
-``trace``       6654  3059 367  1      X18-122, Y2-93  55   38   3    4
-``registers``   12    386  0    0      X44-91, Y13-35  1    99   0    0
-``usb``         206   431  0    0      X48-91, Y5-31   0    100  0    0
-``usb_pins``    44    24   0    0      X77-80, Y8-14   0    100  0    0
-``clocks``      8     18   0    0      X68-124, Y13-37 0    100  0    0
-top level       13    4    0    0      X18-106, Y2-37  18   82   0    0
-tool-made       2     0    0    0      X51-70, Y11-81  0    50   50   0
+``link_a_rx``   2199  1511 34   4      X2-87, Y9-52    93   1    6    0
+``link_a_tx``   1809  988  98   0      X2-30, Y3-39    100  0    0    0
+``link_b_rx``   2236  1501 34   4      X78-124, Y11-51 0    91   0    9
+``link_b_tx``   1836  1011 98   0      X93-122, Y2-27  0    100  0    0
+``credit``      543   418  0    0      X2-51, Y13-73   76   0    24   0
+``backend_tx``  2072  1237 33   4      X2-84, Y9-73    7    0    93   0
+``core.port_a`` 14344 5607 235  20     X2-117, Y8-93   15   2    75   7
+``core.port_b`` 15560 5917 235  20     X18-124, Y12-93 3    34   2    62
+``core.drain``  2747  1302 113  0      X7-110, Y11-81  72   5    23   0
+``trace``       7175  3174 367  1      X28-124, Y2-93  63   30   1    6
+``registers``   14    386  0    0      X45-100, Y12-49 1    99   0    0
+``usb``         204   427  0    0      X38-95, Y2-23   0    100  0    0
+``usb_pins``    45    25   0    0      X79-83, Y4-12   0    100  0    0
+``clocks``      8     18   0    0      X74-124, Y7-43  0    100  0    0
+top level       13    4    0    0      X20-99, Y2-32   18   82   0    0
+tool-made       2     0    0    0      X63-116, Y16-64 50   0    0    50
 =============== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
 
 The transmitters are the most compact units. ``link_a_tx`` and ``link_b_tx``
 each lie in the upper corner of their own side, above their output pairs
-(rows 35 to 41), and ``backend_tx`` has 98% of its cells in the lower-left
+(rows 35 to 41), and ``backend_tx`` has 93% of its cells in the lower-left
 quadrant next to bank 6. Each host port receiver has 90% or more of its cells in
 the quadrant of its own pins. The port engines are the largest units and spread
-over the whole width of the die, port A over all four quadrants and port B
-mostly on the right. The trace unit runs along the top edge to the SDRAM pins
-in banks 0 and 1.
+over the whole width of the die, port A mostly in the lower left and port B
+mostly in the lower right. The trace unit runs along the top edge to the SDRAM
+pins in banks 0 and 1.
 
 Two limits apply when you read the unit table. First, synthesis flattens the
 hierarchy and names a cell after a net next to it, so a few cells carry the
@@ -204,10 +203,10 @@ Transmitter regions
 
 The flow uses no placement regions, and none is needed. Without regions the
 cells of ``link_a_tx`` and ``link_b_tx`` already lie in the boxes that once
-held them (X0-44 and X81-125, Y0-30) on all four release seeds, every LUT and
-LUT RAM cell and all but at most three flops of each. The worst
-``tx_left_clk`` path of seeds 1 to 3 lies within 8 columns and 4 rows of tiles
-inside ``link_a_tx``, so no box can shorten it.
+held them (X0-44 and X81-125, Y0-30) on all four seeds of the release 1.0
+run, every LUT and LUT RAM cell and all but three flops of ``link_a_tx``. The
+worst ``tx_left_clk`` path of the seeds of ``d8d5bab`` lay within 8 columns and
+4 rows of tiles inside ``link_a_tx``, so no box can shorten it.
 
 Regions are also unsafe on this netlist. A region has to take its cells by
 name, and synthesis names some cells after a neighbouring unit's nets. The

@@ -46,4 +46,5 @@ Record                                Subject                                   
 ``29-sgl-small-blocks-bound``         SGL small-block bound and limit                      walker of ``f642d73``                         205.3 and 162.8 MB/s. 400 MB/s between 554 and 757 bytes
 ``30-planted-equivalence``            Planted bugs P01 and P09 on their module alone       RTL ``2650a4a``, scripts ``cb789fa``          P09 proved equivalent. P01 not equivalent, a listed miss
 ``31-overlapping-completion``         Overlapping completion pieces                        ``91cba53``                                   Overlap counted by new blocks. ``port_engine`` 67.15, 61.52, 65.25 MHz
+``32-release-1.0``                    Release 1.0, one ``make full`` on a clean clone      ``6790838``                                   Full pass. Every clock met with hold on four seeds, full list 20 of 20, coverage 91.6%
 ===================================== ==================================================== ============================================= =====================================================================================================

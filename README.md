@@ -84,42 +84,58 @@ because `build/` may be kept between checkouts.
 ## Status
 
 Each figure names the run that made it. The run records are in `runs/`, the
-simulation logs come from `tb/run_tests.py`. The RTL of the release figures
-below is that of commit `d8d5bab` (`runs/25-release`). Its place and route
-uses the flow of `e272d6d`, which only drops the transmitter regions. The
-commits after that change documents, run records and the report reading
-that the routed crossing check and the MTBF script share. The RTL has changed
-since: the SGL walker fetches a segment early (`runs/29-sgl-small-blocks-bound`)
-and overlapping completion pieces are counted by their new blocks and placed
-by their byte count (`runs/31-overlapping-completion`, commit `118b56f`).
-Those commits pass `make ci` locally, but the release run of `make full` on a
-clean clone was not made on them, so the place-and-route, coverage and
-full-list figures below are those of `d8d5bab`.
+simulation logs come from `tb/run_tests.py`. The release figures below are
+those of release 1.0, commit `6790838`, unless a row names another run. The
+commits after it change documents and run records only.
+
+### Release 1.0
+
+Release 1.0 is commit `6790838`. One `make full` on a clean clone of it, with
+an empty `build/` and no step done by hand, passed every stage
+(`runs/32-release-1.0`):
+
+- the full list, 20 of 20, with 433.4 and 433.5 MB/s on one port and
+  681.6 MB/s on both,
+- line coverage 91.6% of 2,246 lines against 90%,
+- place and route on seeds 1 to 4 with every clock met and hold clean,
+  `core_clk` 52.63 MHz at worst against 50 MHz,
+- the routed crossing and I/O budget checks and the MTBF check on each seed,
+- the four-state run, the netlist smoke test and the bitstream,
+- the baseline of the walker's growth bar, `command_context` 3,874 LUT4 and
+  `prp_sgl_walker` 1,583 LUT4, synthesized alone.
+
+Before it, `make full` on clean clones found four faults that the hand-made
+runs of `d8d5bab` had not shown, each fixed before the release commit: the
+four-state build, two synthesis runs side by side, `t5_abort_1024_units`,
+whose late tail no longer came after the last unit, and a USB enable route
+above its budget figure, now an allowance (`runs/32-release-1.0`). What is
+open at release 1.0 is the list under Open below.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
-| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.6 MB/s, port B 433.3 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/25-release`, commit `d8d5bab` |
-| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (337.8 and 343.8) | `full_both_640`, `runs/25-release`, commit `d8d5bab` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (38) and every entry of `tests/full.list` (19) | CI list and full list at commit `d8d5bab` |
+| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.4 MB/s, port B 433.5 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/32-release-1.0`, commit `6790838` |
+| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (342.5 and 339.1) | `full_both_640`, `runs/32-release-1.0`, commit `6790838` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (39) and all 20 runs of `tests/full.list` | CI list and full list at commit `6790838` |
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
-| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, commit `d8d5bab` |
-| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `d8d5bab`, `make reset-probe-faults` (8 of 8) |
-| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `d8d5bab`; `unit-context` walker with 512-entry pages |
-| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `d8d5bab`), `unit-trace`, `unit-control` |
+| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/32-release-1.0`, commit `6790838` |
+| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `6790838`, `make reset-probe-faults` (8 of 8 at `d8d5bab`) |
+| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `6790838`; `unit-context` walker with 512-entry pages |
+| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `6790838`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
-| Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 55.23 to 59.47 MHz (50), `sdram_clk` 123.43 to 126.60 (100), `usb_clk` 111.58 to 126.81 (60), the five 125 MHz clocks 128.85 to 168.35; 50,270 LUT4 (60.1%), 53 DP16KD on seed 1; bitstream written | nextpnr as in `make pnr-seeds`, `runs/25-release`, RTL of `d8d5bab`, flow of `e272d6d` |
+| Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 52.63 to 57.15 MHz (50), `sdram_clk` 119.57 to 126.20 (100), `usb_clk` 117.05 to 124.67 (60), the five 125 MHz clocks 130.16 to 169.43; 50,807 LUT4 (60.7%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/32-release-1.0`, commit `6790838` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
-| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay and the USB write decision path within the budget's figures, on 70 pins, on each of the four seeds | `make budget-routed` on each seed, `runs/25-release`; `runs/21-routed-checks-four-seeds` (RTL of `1c05132`), `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/25-release`); 55 reset-domain boundaries listed, none a hazard or left unshown | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
-| Line coverage of the RTL by the testbench at least 90% | 91.5% of the 2,222 measured RTL lines (CI list) | `make coverage`, commit `d8d5bab` |
-| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, commit `d8d5bab` |
-| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `d8d5bab` (233 us and 325 us simulated in 39 s and 52 s); 7 planted netlist faults caught | `make netlist-smoke`, `make netlist-planted`, `runs/25-release`, `runs/17-netlist-smoke` |
+| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/32-release-1.0`; `runs/10-routed-io-budgets` |
+| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/32-release-1.0`); 55 reset-domain boundaries listed, none a hazard or left unshown | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Line coverage of the RTL by the testbench at least 90% | 91.6% of the 2,246 measured RTL lines (CI list) | `make coverage`, `runs/32-release-1.0`, commit `6790838` |
+| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/32-release-1.0`, commit `6790838` |
+| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `6790838` (233 us and 325 us simulated in 21 s and 32 s); 7 planted netlist faults caught on the netlist of `d8d5bab` | `make netlist-smoke` in `runs/32-release-1.0`, `make netlist-planted` in `runs/25-release`, `runs/17-netlist-smoke` |
+| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4, the weakest a flop sampling another domain's reset change at 3.44 ns of settling time (4.9e17 years at assumed flop figures); two planted faults caught | `make mtbf-seeds` in `runs/32-release-1.0`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `1bf3389` passed in 16.2 minutes on 15 cores, the CI list taking 419 s on eight processes after a 199 s build | `runs/25-release` |
@@ -132,8 +148,8 @@ full-list figures below are those of `d8d5bab`.
 These are the known issues, each with its reason. Work may land with them.
 
 1. SGL Bit Bucket descriptors are not built.
-2. The LUT and block RAM counts differ from the estimates: 50,270 LUT4 with
-   carry and RAM halves (estimate 44,500, `runs/25-release`) and 53 DP16KD (estimate 130),
+2. The LUT and block RAM counts differ from the estimates: 50,807 LUT4 with
+   carry and RAM halves (estimate 44,500, `runs/32-release-1.0`) and 53 DP16KD (estimate 130),
    because the units are built as the specification needs them. Nothing was
    padded or cut. The trace queue alone (17 stores of 16 entries and their
    ranking) is about 4,000 LUTs.
@@ -145,8 +161,9 @@ These are the known issues, each with its reason. Work may land with them.
    The USB write decision (TXE# from its pad through one LUT to the WR#
    register) is a pad-to-register path that nextpnr does not time. It is
    budgeted with allowances of 3.50 ns (worst delay plus setup) and 0.50 ns
-   (least delay less hold), which `make budget-routed` checks on the routed
-   design (at worst 2.62 ns on seed 3 and 0.75 ns on seed 1, `runs/25-release`).
+   (least delay less hold), and the data bus enable route with one of
+   4.00 ns, which `make budget-routed` checks on the routed design (at worst
+   2.54 ns, 0.78 ns and 2.50 ns on the release seeds, `runs/32-release-1.0`).
 4. Planted bug P01 is not caught. `make planted-equiv` finds it not
    equivalent on `command_context` alone: a slot that reaches the drain state
    while its own abort pulse is out is withdrawn a clock early, and another
@@ -191,17 +208,15 @@ These are the known issues, each with its reason. Work may land with them.
    can still let one training block carry 0xF while the receiver is going
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
    `LINK_LOSS_B`. No case exercises that window.
-9. `make mtbf` takes each synchronizer's settling time from nextpnr's own
-   cell and routed delays, agrees with the timer, and passes on seeds 1 to 4
-   of `d8d5bab`, the weakest class at 2.26 ns and 2.9e7 years at assumed flop
-   figures (`runs/26-mtbf-from-the-timer`); it was not run on the later RTL.
-   Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
+9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
    3 by little (169.95, 168.38 and 167.42 MHz against 167 MHz,
    `runs/24-unit-timing`). `port_engine` misses 67 MHz: 63.54 and 64.03 MHz
    with the early segment fetch, 67.15, 61.52 and 65.25 MHz with the overlap
    count, and 63.22, 62.09 and 64.01 MHz on seeds 1 to 3 of `118b56f`, whose
    worst path is the arriving clock's count of a piece's new bytes behind the
-   issuer's end-gap table. The routed whole design was not run on that RTL.
+   issuer's end-gap table. In the routed whole design of release 1.0
+   `core_clk` still meets 50 MHz on every seed, at 52.63 MHz at worst
+   against 55.23 MHz on `d8d5bab`.
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
@@ -231,9 +246,13 @@ These are the known issues, each with its reason. Work may land with them.
     SDRAM's access ready deepens the readout FIFO compare; with the gate undone
     it gives 135.83 and 135.59 MHz, and a registered ready did not help
     (`runs/28-sdram-clock`). It still meets 100 MHz and was left as it is.
-15. The release 1.0 run was not made: one `make full` on a clean clone of the
-    current RTL, with its record, the floorplan tables of its seed 1 and the
-    synthesized LUT counts of `command_context` and `prp_sgl_walker` as the
-    baseline of the next release. The per-module counts in
-    `runs/30-planted-equivalence` are of the RTL before the early segment
-    fetch.
+15. A malformed completion piece whose payload exceeds its byte count by
+    less than the read's end gap makes the reorder's 13-bit distance of its
+    last byte wrap, so the piece is matched against the read's lowest
+    blocks. If those blocks were already received it is judged a repeat and
+    not counted, although the specification counts such a piece's whole
+    payload. The command fails with SC 0x04 either way, and no test covers
+    the case. The same question, repeat against whole payload, holds for a
+    piece above 128 bytes.
+16. `make full` does not run `make reset-probe-faults`, `make netlist-planted`
+    or `make model`, and they were not run on the release commit.
