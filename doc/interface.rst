@@ -108,6 +108,8 @@ engine does the following, in this order:
   the read size limit. Fetches of PRP list pages and SGL segments are MRd
   requests of at most 512 bytes within one host page, whatever ``MRRS``
   holds, and precede the data reads that depend on them,
+* sends no MRd for the bytes of an SGL Bit Bucket, which reach the back end
+  as zeros (*Bit Bucket*),
 * accepts completions in any order,
 * sends the command's units to the back end in unit order,
 * posts one status entry after the flash side has acknowledged the last
@@ -151,12 +153,14 @@ PSDT ``10`` or ``11``, or NLB above 1023 02         no MRd for the command
 PRP1 not DW aligned                      13         no MRd for the command
 Later PRP entry or list pointer not 4 KB 13         MRd for units before the bad entry may already be out
 aligned
-SGL descriptor of an unknown type        11         MRd for the data before the descriptor may already be out
+SGL descriptor of an unknown type        11         MRd for the data before the descriptor may already be out. A Bit Bucket is of
+                                                    an unknown type while the walk's sampled ``SGL_CONTROL`` bit 0 is 0
 SGL segment or data block misaligned, a  0D         as above. With ``SGL_SEGMENT_LIMIT`` at 0 every Segment descriptor fails
-Segment inside a Last Segment, or more
-segments than ``SGL_SEGMENT_LIMIT``
-SGL data blocks shorter or longer than   0F         every unit may have been sent and acknowledged, and the abort frame then counts
-the command                                         all of them
+Segment inside a Last Segment, more
+segments than ``SGL_SEGMENT_LIMIT``, or a
+Bit Bucket whose length is not DW aligned
+SGL data blocks and Bit Buckets shorter  0F         every unit may have been sent and acknowledged, and the abort frame then counts
+or longer than the command                          all of them
 Poisoned or unsuccessful CplD            04         abort frame if a unit had been sent
 Malformed CplD                           04         as above
 Completion timeout                       22         the tag stays out of use until its bytes arrive or the link retrains
@@ -175,6 +179,9 @@ Requests that meet
 Case                                                            Outcome
 =============================================================== =================================================================
 Two completions for one write-buffer slot                       Processed in arrival order, one per clock. Their byte ranges are disjoint, so the result does not depend on the order.
+A completion row and a fill row for one port in one clock       The completion row is written and the fill row waits a clock. Their doublewords are disjoint, so the unit's data does not depend on the order.
+A command abort while a fill piece of the command is written    The fill stops in the abort clock, and the unit is neither completed nor handed off by a row written later. The slot returns to the pool after the last write for it has left the write pipeline.
+An ``SGL_CONTROL`` write and a walk start in one clock          Either value may be sampled. The command-started trace record shows which.
 Two completions covering the same bytes of one read             The second to arrive carries a byte of a 64-byte host block that the first brought, so it is malformed and the command fails with SC 04, also while other pieces of the read are missing. If it brings no new block it is not counted, so the read's missing pieces still complete it and its tag returns without a timeout. A first completion that was itself malformed has already failed the command and records no block.
 A completion and the timeout of its tag in the same clock       The timeout wins. The completion is dropped and counted, and its bytes count toward the quarantined tag's release.
 A completion for a quarantined tag                              Dropped and counted. When the tag's last bytes have arrived it leaves quarantine and its credit returns.
@@ -396,6 +403,10 @@ Offset Name                     Access Reset           Bits and effect
 0x090  ``TRACE_DROPPED``        RO     0               Events dropped, 32 bits, set to 0 by a clear (*Rate limit and drops*).
 0x094  ``SDRAM_STATUS``         RO     0               Bit 0 is set once the SDRAM is initialised, and bits 31:16 count the refreshes issued,
                                                        wrapping at 65536 (*SDRAM*). Bits 15:1 read 0.
+0x098  ``SGL_CONTROL``          RW     ``0x0000_0000`` Bit 0 enables SGL Bit Bucket descriptors in the walks that start from then on
+                                                       (*Bit Bucket*). Bits 31:1 read back as written with no effect.
+0x0A0  ``FILL_BYTES_A``         RO     0               Bytes that port A wrote as zeros for Bit Buckets, 32 bits, wrapping (*Fill pieces*).
+0x0A4  ``FILL_BYTES_B``         RO     0               as ``FILL_BYTES_A``, for port B
 ====== ======================== ====== =============== ======================================================================================
 
 A setting takes effect in the port one core clock after the write has reached
@@ -416,6 +427,10 @@ Setting written while traffic runs Outcome
                                    length.
 ``CPL_TIMEOUT``                    The tick changes at once, so the timeout of a read already live moves too.
 ``SGL_SEGMENT_LIMIT``              The bound applies at once, also to a walk in progress.
+``SGL_CONTROL``                    A walk that starts from then on uses the new bit 0, and a walk in progress keeps
+                                   the value that it sampled. A walk that starts in the clocks in which the write
+                                   reaches the port may see either value, and its command-started trace record
+                                   (code ``0x01``, DW3 bit 1) shows which.
 ``ACK_TIMEOUT``                    The running timer is compared with the new value at once.
 ================================== ==============================================================================
 

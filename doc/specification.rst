@@ -392,6 +392,8 @@ bytes 0 to 7, length in bytes 8 to 11, and type in bits 7:4 of byte 15.
 Type   Descriptor          Rule
 ====== =================== ==================================================
 0x0    Data Block          address and length must be DW aligned, length 0 is skipped
+0x1    Bit Bucket          length must be DW aligned, length 0 is skipped, address ignored,
+                           invalid type (SC ``0x11``) while Bit Buckets are disabled
 0x2    Segment             points to a segment of ``length / 16`` descriptors
 0x3    Last Segment        as Segment, and its segment has no Segment in it
 others                     invalid type (SC ``0x11``)
@@ -407,11 +409,40 @@ blocks must add up to exactly the command's length.
 
 The walker checks a descriptor's type first (SC ``0x11``), then for a data
 block its alignment (SC ``0x0D``) and then the running length (SC ``0x0F``).
+A Bit Bucket is checked like a data block, except that only its length must
+be DW aligned.
 It walks the list to its last descriptor even after the data is complete, and
 a non-zero block after that is SC ``0x0F``. A Segment whose last descriptor is
 a data block ends the list there. A Segment or Last Segment descriptor inside
 a Last Segment is SC ``0x0D``. Descriptor bytes 12 to 14 and the subtype are
 ignored.
+
+Bit Bucket
+^^^^^^^^^^
+
+In a write command a Bit Bucket of length ``L`` stands for ``L`` bytes of the
+command's data that are not read from the host. This is the engine's own rule
+for host-to-controller transfers. No read is issued for those bytes, and they
+reach the flash side as zeros, so every unit is still a whole 4 KB unit.
+Bit Buckets and data blocks are counted together toward the command's length,
+in list order, so a Bit Bucket that ends past the command's length is SC
+``0x0F``. A Bit Bucket may be the command's own descriptor, any descriptor of
+a segment, or a segment's last descriptor, which then ends the list as a data
+block does.
+
+Bit Buckets are enabled by bit 0 of ``SGL_CONTROL``. The walker samples that
+bit once, in the clock in which it takes the command's walk, and uses the
+sampled value for the whole walk. The command-started trace record carries
+it. With the bit cleared, type ``0x1`` is an invalid type (SC ``0x11``), as in
+the first release.
+
+The walker cuts a Bit Bucket at unit ends as it cuts a data block, and hands
+each piece to the read issuer as a fill extent, which never crosses a unit.
+The issuer passes a fill extent on whole, as one fill piece, in its place
+among the command's reads. A fill piece takes no tag and no completion credit,
+but it allocates its unit's write-buffer slot like a read when it is the
+unit's first piece, so a fill never runs ahead of slot allocation. A unit that
+is all Bit Bucket completes without any read.
 
 The command's last unit does not wait for the end of the list. A descriptor
 found past the command's length can therefore fail the command after every
@@ -445,7 +476,8 @@ first of the following points:
 * the end of the current 4 KB unit.
 
 Every read is therefore DW aligned, 4 to 512 bytes long, and lies within one
-unit and one host page. ``MRRS`` applies to data reads only. PRP list and SGL
+unit and one host page. A fill extent is not cut. Its fill piece is 4 to 4096
+bytes long and lies within one unit. ``MRRS`` applies to data reads only. PRP list and SGL
 segment fetches are up to 512 bytes long whatever its value.
 
 Tags
@@ -527,7 +559,7 @@ Write buffer
 ------------
 
 Each port has eight write-buffer slots of 4 KB, stored as four 32-bit columns
-of 1024 entries each, so that every doubleword of a 128-bit beat has its own
+of 2048 entries each, so that every doubleword of a 128-bit beat has its own
 write enable. Slot ``s`` occupies entries ``256 s`` to ``256 s + 255`` of
 every column.
 
@@ -544,6 +576,30 @@ queued         drain arbiter                   frame read out, or withdrawal
 Slots are allocated in unit order, and complete units are handed to the drain
 arbiter in allocation order. From hand-off on, only the drain arbiter frees
 the slot.
+
+When a command fails, each of its slots that is still filling or complete is
+aborted in the clock of the command's abort. An aborted slot counts no more
+bytes and is never handed off. It returns to the pool when it reaches the
+head of the allocation order and no write for it is left in the write
+pipeline, so that a beat already on its way cannot land in the slot's next
+unit.
+
+Fill pieces
+~~~~~~~~~~~
+
+The completion reorder writes a fill piece as zero rows through the same
+write port that places completions, with the same doubleword lane enables, so
+a piece that starts or ends inside a row leaves the other doublewords of that
+row alone. A completion row always has the write port first, and a fill row
+takes a clock in which no completion row is written. The fill's bytes count
+toward its unit's bytes received as they are written, and a unit whose bytes
+reach 4096 is complete, whatever mix of completions and fills brought them.
+Fill pieces are written in the order in which the issuer passed them.
+
+In the clock of a command's abort, the command's fill pieces stop. No row of
+them is written after that clock, and pieces of the command still queued are
+discarded. ``FILL_BYTES_A`` and ``FILL_BYTES_B`` count the bytes that fill
+rows wrote, including those of commands that fail later.
 
 Back-end link
 -------------
@@ -765,7 +821,7 @@ DW        Bits      Field
 ==== ============================ ==================================== ====================================
 Code Event                        DW2                                  DW3
 ==== ============================ ==================================== ====================================
-0x01 command started              units (NLB + 1)                      bit 0 set for an SGL command
+0x01 command started              units (NLB + 1)                      bit 0 set for an SGL command, bit 1 the Bit Bucket enable sampled
 0x02 command ended, status posted status code (SC)                     units acknowledged by the flash side
 0x03 read done, at its last piece 31:24 tag, 23:16 pieces, 11:0 bytes  0
 0x04 link up                      link losses of the port              0
@@ -1038,6 +1094,9 @@ Offset  Name                     Access  Reset                 Meaning
 0x08C   ``TRACE_RECORDS``        RO      0                     records written, markers included
 0x090   ``TRACE_DROPPED``        RO      0                     events dropped
 0x094   ``SDRAM_STATUS``         RO      0                     bit 0 initialised, bits 31:16 refreshes issued
+0x098   ``SGL_CONTROL``          RW      ``0x0000_0000``       bit 0 enables SGL Bit Bucket descriptors
+0x0A0   ``FILL_BYTES_A``         RO      0                     Bit Bucket bytes written as zeros, port A
+0x0A4   ``FILL_BYTES_B``         RO      0                     Bit Bucket bytes written as zeros, port B
 ======= ======================== ======= ===================== ===============================================
 
 ``SOFT_RESET`` bits are, from bit 0: ``core_clk``, ``port_a_rx_clk``,
