@@ -15,14 +15,19 @@ follows the write side of the USB bridge clock by clock against a chip that
 may raise ``usb_txe_n`` at any edge. A fifth (``model/read_blocks.m``)
 follows the block record and the bytes remaining of one read while its
 completer's pieces, an extra overlapping piece and an exact repeat arrive in
-any order. All five are checked with Rumur.
+any order. A sixth (``model/slot_pipeline.m``) follows the write-buffer
+slots of one port clock by clock, with the fill writer, the write pipeline,
+the command abort and the hand-off to the drain arbiter. All six are checked
+with Rumur.
 
 Running the models
 ------------------
 
 You run the models with ``make model`` and the planted bugs with ``make
 model-check-bugs``. ``model/run_models.py --only <text>`` runs the models or
-bugs whose name contains the text. The targets live in ``model/model.mk``, which the top
+bugs whose name contains the text. A variant, such as
+``slot_pipeline_two_stages``, is a model checked again with a constant
+edited, and its edited copy is written to ``build/model``. The targets live in ``model/model.mk``, which the top
 Makefile includes, and ``make -f model/model.mk model`` works alone from the
 repository root. Generated verifiers and logs go to ``build/model``. The
 verifier C code is compiled with ``cc -O2 -mcx16`` and runs two threads.
@@ -113,6 +118,72 @@ credit conserved                            as in the messages model
 live tag at link training                   link loss retires every live tag
 tags and credit return when traffic stops   liveness, as in the messages model
 =========================================== ===================================================
+
+Slot pipeline model
+-------------------
+
+The slot model is a file of its own because it shares only the slot count
+with the tag loop, which the tag pipeline model already keeps as a counter.
+Put into one model, the two state spaces would multiply (41,486 tag loop
+states against 107,600 slot states).
+
+One rule firing is one core clock, and every stage reads the registers as
+they stood at the start of the clock. A slot is free, filling, complete,
+queued or aborted, and is owned by the slot pool, the completion reorder or
+the drain arbiter. The issuer allocates the lowest free slot for a command's
+next unit, at most one a clock, and the unit's fill piece enters the fill
+queue in the same clock. The reorder sees both from the next clock on. A
+completion row of a filling slot may be placed in any clock, and the fill
+writer writes the next row of the oldest fill piece only in a clock without a
+completion row. A placed row spends ``WRITE_STAGES`` clocks in the write
+pipeline, and in its last clock it is written into the buffer and counted,
+if its slot is still filling. A slot whose rows are all counted is complete.
+The oldest slot in allocation order is handed to the drain arbiter when it
+is complete and the arbiter is ready, and the arbiter frees it at any later
+time.
+
+A command abort may come in any clock for any command that holds a slot or
+will allocate one. In its clock no fill row and no completion row of the
+command is placed and no slot is allocated for it, and at its end the
+command's filling and complete slots become aborted and its queued fill
+pieces are dropped. A unit that the drain arbiter takes in the abort clock
+is handed off, and the arbiter's withdrawal drops it. An aborted slot counts
+no more rows. It leaves the allocation order and returns to the pool only at
+the head, in a clock that starts with no row for it in any stage. The command
+slot may take a new command at once. There is no bypass from a free, by the
+drain arbiter or at the head, to an allocation in the same clock.
+
+The model has two commands of one or two units, two slots and units of two
+rows. A unit's fill rows are one run of zero to two rows, and its other rows
+come from completions, so a unit can be all fill, all completion, or a fill
+piece before or after a completion row. It is checked at three write stages,
+and again at two (``slot_pipeline_two_stages``), the timing of the review's
+fault B1, in which a row issued in clock 9 is written and counted in clock
+11. Ghost fields give each slot an allocation epoch, carried by every row in
+flight, the rows written since allocation, and a flag set when the slot's
+command is aborted before its unit was handed off.
+
+=============================================== ===================================================
+Check                                           Meaning
+=============================================== ===================================================
+one owner per slot                              a slot is in the allocation order exactly when the
+                                                reorder owns it (filling, complete or aborted), and
+                                                nowhere else when it is free or queued
+slot handed off after its command's abort       no unit of a failed command reaches the drain
+                                                arbiter after its abort clock
+row written into a slot after it was freed      every row lands in the allocation it was placed
+                                                for, never in a free or reallocated slot
+row written into a complete unit                no row lands in a complete or queued unit
+row written twice                               each row of a unit is written once
+unit handed off with a row not written          a handed-off unit has every row written
+bytes counted equal rows written                a filling or complete slot has counted exactly the
+                                                rows written into it, and is complete exactly when
+                                                all are counted
+fill row and completion row in one clock        the write port takes one row a clock
+fill piece for a slot that is not filling       the fill queue holds only live pieces
+slots return when traffic stops                 liveness: with aborts and new commands stopped,
+                                                every slot returns to the pool from every state
+=============================================== ===================================================
 
 Read block model
 ----------------
@@ -224,19 +295,29 @@ acknowledgement of every frame of its command.
 Results
 -------
 
-The runs below used Rumur v2025.02.02 with two threads. Run times vary with
-the machine's load. The tag models were first run in 49 s and 46 s, and took
-79 s and 81 s on a busier machine in the run that added the back-end model.
+The table gives the run of ``make model`` that added the slot model, with
+Rumur v2025.02.02 (the Debian package) and two threads. Run times vary with
+the machine's load. The tag models took 79 s and 81 s, and the back-end model
+187 s, on a busier machine in the run that added the back-end model.
 
-================ ========= =========== ======== =========================================
-Model            States    Rules fired Time     Result
-================ ========= =========== ======== =========================================
-tag_messages     213,408   1,437,772   79 s     no error, liveness proved
-tag_pipeline     41,486    2,167,285   81 s     no error, liveness proved
-read_blocks      643,621   2,412,858   16 s     no error
-backend_messages 8,396,568 36,135,814  187 s    no error, liveness proved
-usb_write        609       2,436       < 1 s    no error, liveness proved
-================ ========= =========== ======== =========================================
+======================== ========= =========== ======== =========================================
+Model                    States    Rules fired Time     Result
+======================== ========= =========== ======== =========================================
+tag_messages             213,408   1,437,772   36 s     no error, liveness proved
+tag_pipeline             41,486    2,167,285   30 s     no error, liveness proved
+slot_pipeline            107,600   454,188     72 s     no error, liveness proved
+slot_pipeline_two_stages 52,560    248,364     35 s     no error, liveness proved
+read_blocks              643,621   2,412,858   10 s     no error
+backend_messages         8,396,568 36,135,814  98 s     no error, liveness proved
+usb_write                609       2,436       < 1 s    no error, liveness proved
+======================== ========= =========== ======== =========================================
+
+Every cover point of the slot model was hit at both depths (three stages
+first, two second): a row counted in the abort clock (35,840 and 21,952
+times), a row written into an aborted slot (20,608 and 7,552), an aborted
+head waiting for its last write (20,288 and 4,928), a unit handed off in its
+command's abort clock (4,096 and 3,072) and a fill row with a second piece
+queued (2,720 at both).
 
 Every cover point of the back-end model was hit, among them a replay during a
 credit stall (704,448 times), a restart that discards a partial command
@@ -249,8 +330,9 @@ an earlier piece (10,944 times), a late completion dropped (347,424), the
 quarantine limit forcing a retrain (51,840), a timeout with the last update in
 flight (75,882) and a tag granted in the clock the link is lost (7,272).
 
-``make model-check-bugs`` plants 23 bugs, each one text replacement (two
-for ``write_strobe_ignores_txe`` and ``overlap_counted_in_full``) in a copy of a model made by
+``make model-check-bugs`` plants 27 bugs, each one text replacement (two
+for ``write_strobe_ignores_txe`` and ``overlap_counted_in_full``, four for
+``abort_mark_late``) in a copy of a model made by
 ``model/run_models.py``, and runs each with one
 thread so the counterexample is the same every time. Every bug was caught.
 
@@ -268,6 +350,10 @@ timeout_at_zero_remaining        pipeline      out-of-range write of slots_free 
 retire_on_link_loss_edge         pipeline      live tag at link training                        < 1 s
 train_with_update_in_flight      pipeline      update of a free tag                             1 s
 credit_counter_priority          pipeline      credit conserved                                 1 s
+abort_mark_late                  slot          slot handed off after its command's abort        4 s
+abort_skips_complete_slot        slot          slot handed off after its command's abort        6 s
+aborted_free_ignores_pipeline    slot          row written into a slot after it was freed       < 1 s
+fill_beside_completion_row       slot          fill row and completion row in one clock         < 1 s
 overlap_counted_in_full          read blocks   tag waits only for the completer's own pieces    < 1 s
 fit_on_whole_payload             read blocks   tag waits only for the completer's own pieces    < 1 s
 overlap_subtracts_whole_payload  read blocks   bytes remaining equal the blocks not yet         < 1 s
@@ -294,6 +380,16 @@ counts only the new blocks but still tests the fit with the whole payload.
 whole payload whenever it fits, and ``record_before_check`` writes the
 record before the overlap test, as a missing stage between the record read
 and its write would.
+
+The slot bugs are planted in the model at three write stages.
+``abort_mark_late`` is the review's fault B1: the abort marks the command's
+slots one clock late, from a registered copy of the abort, so a row counted
+in the abort clock completes its unit, which is handed off in the next
+clock. ``abort_skips_complete_slot`` marks only filling slots.
+``aborted_free_ignores_pipeline`` returns an aborted head to the pool
+without waiting for its writes. At two stages this bug passes (52,304
+states, no error), for the reason given below. ``fill_beside_completion_row``
+lets the fill writer take a clock that has a completion row.
 
 The four back-end bugs are the review's faults T1 to T4. The duplicate bug
 counts a frame behind ``E`` as a rejection (T1), the timer bug lets the
@@ -358,6 +454,58 @@ the record has a payload beat. Pieces start and end at block boundaries. A
 piece split inside a block is not modelled, because it records a block that
 it only partly brought, and the specification states that such a read times
 out. Byte weights of 16 bytes stand for the doubleword offsets of the design.
+
+What the slot pipeline model found
+----------------------------------
+
+The write pipeline's depth decides which of the abort rules matter, and the
+specification does not give it. The abort stops every placement of the
+command in its own clock, so the last row of an aborted slot was placed in
+the clock before, and it is written ``WRITE_STAGES - 1`` clocks after the
+abort clock. At one stage, the write stage that ``completion_reorder`` has
+today, that row lands in the abort clock itself. No row then reaches an
+aborted slot, the head never waits, and the rule that an aborted slot counts
+no more bytes only means that the mark wins over a unit completed in the
+abort clock (at one stage the covers ``row written into an aborted slot``
+and ``aborted head waits for its last write`` are not reached, which Rumur
+counts as an error, so that size is not among the runs). At two stages the
+head does wait, but a free without the wait would fall on the edge that
+writes the row, before any allocation can see the slot. Only from three
+stages on does a slot freed without the wait take a row after it was freed,
+which is why the planted free is caught at three stages and not at two.
+
+The shortest counterexample to the review's fault B1 needs no fill. A unit
+of two completion rows whose last row is written and counted in the abort
+clock completes, and with the mark one clock late it is handed to the drain
+arbiter in the next clock. The fault is in the mark's timing, so the fix
+covers completions and fills alike. The same hand-off follows when the mark
+spares complete slots, for a unit that completed while the drain arbiter
+held ``unit_ready`` low.
+
+Three points are open in the specification. It does not say whether a unit
+that the drain arbiter takes in the abort clock is handed off or aborted.
+The model follows ``completion_reorder``, in which the hand-off wins and the
+withdrawal drops the unit. *Fill pieces* says that no row of an aborted
+command is written after the abort clock, while rows already in the write
+pipeline are written into the aborted slot later (not counted), which is
+what *Write buffer* allows. And it does not say whether ``FILL_BYTES``
+counts those late rows.
+
+What the slot pipeline model leaves out
+---------------------------------------
+
+The model has two slots, where the design has eight, and units of two rows
+with at most one fill piece each, where a unit has 256 rows and any number
+of pieces. Three slots did not finish in 400 s, and units of three rows at
+three stages passed 800,000 states in four minutes without finishing. Rows
+are whole, so a fill piece and a completion that share a row through their
+doubleword lanes are not modelled, nor the rotation that spills a
+completion into one more row. Completion rows arrive one at a time in any
+order, without header clocks, tags, credit or timeouts, and a command's
+failure is the abort alone. The issuer may start units of the two commands
+in any interleaving, which is more than the walker gives. The drain
+arbiter's frames, acknowledgements and withdrawal are a release at any
+time, and ``FILL_BYTES`` is not modelled.
 
 What the back-end model found
 -----------------------------
@@ -533,6 +681,39 @@ credit_counter_priority
   Queue a second 64-byte read behind a first so that the first tag is freed
   in the clock the second is granted. ``CREDIT_FREE_A`` is 5 beats below 352
   while the second read is outstanding and 352 after it.
+
+The slot counterexamples give the directed tests below, for the
+``completion_reorder`` unit bench, which can drive ``command_abort_valid``
+and ``unit_ready`` in a chosen clock, and for the top level where noted.
+Each also runs the write-port check, so a row written after its slot was
+freed, or a doubleword written twice, fails it. None of these tests is
+written yet.
+
+abort_mark_late
+  Allocate two units of one command, place both rows of unit 0's
+  completions, and raise ``command_abort_valid`` in the clock in which the
+  last row is written. Unit 0 is not offered on ``unit_valid``, and both
+  slots return to the pool once. The fill form is the review's case at the
+  top level: a 4 KB Bit Bucket then a 4 KB data block, whose completion is
+  poisoned so that the abort falls after the fill's last row is placed and
+  before it is written. The command fails with SC 0x04, no data frame leaves,
+  and the next command reuses the slot with correct data.
+
+abort_skips_complete_slot
+  Hold ``unit_ready`` low, complete both units of a two-unit command, abort
+  the command and then raise ``unit_ready``. No unit is handed off and
+  ``slots_free`` returns to 8.
+
+aborted_free_ignores_pipeline
+  Abort a command in the clock after a completion row of its oldest slot is
+  placed. The slot is not allocated again before that row has been written,
+  and a second command that waits for a slot gets it after that clock.
+
+fill_beside_completion_row
+  Queue a fill piece of one unit while completions of another unit arrive
+  back to back. Fill rows are written only in clocks without a completion
+  row, the fill finishes in the gaps, and every doubleword of both units is
+  written once.
 
 The back-end counterexamples give the directed tests below. Their case files
 are not written yet, and each needs the flash model's fault controls.

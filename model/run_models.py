@@ -12,7 +12,13 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts
 import plant  # noqa: E402
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
-MODELS = ["tag_messages", "tag_pipeline", "read_blocks", "backend_messages", "usb_write"]
+MODELS = ["tag_messages", "tag_pipeline", "slot_pipeline", "slot_pipeline_two_stages", "read_blocks",
+          "backend_messages", "usb_write"]
+
+# A variant is a model checked again with its constants edited.
+VARIANTS = {
+    "slot_pipeline_two_stages": ("slot_pipeline", [("  WRITE_STAGES: 3;\n", "  WRITE_STAGES: 2;\n")]),
+}
 TIME_LIMIT = 300
 MODEL_THREADS = 2
 
@@ -118,6 +124,55 @@ BUGS = [
                "      credit_free := credit_free + credit_in;\n"
                "    end;\n",
         "expect": 'invariant "credit conserved" failed',
+    },
+    {
+        "name": "abort_mark_late",
+        "model": "slot_pipeline",
+        "old": "  quiet: boolean;\n",
+        "new": "  quiet: boolean;\n"
+               "  abort_late: CommandOption;\n",
+        "also": [("    idle_command(c);\n  end;\n  quiet := false;\n",
+                  "    idle_command(c);\n  end;\n  quiet := false;\n  abort_late := NO_COMMAND;\n"),
+                 ("      for i: SlotIndex do\n"
+                  "        if held_by(now_slots[i], abort) & !(handed & i = head) then\n"
+                  "          park_slot(i, SLOT_ABORTED);\n"
+                  "        end;\n"
+                  "      end;\n", ""),
+                 ("    -- allocate the lowest free slot for the command's next unit\n",
+                  "    if abort_late != NO_COMMAND then\n"
+                  "      for i: SlotIndex do\n"
+                  "        if held_by(now_slots[i], abort_late) & !(handed & i = head) then\n"
+                  "          park_slot(i, SLOT_ABORTED);\n"
+                  "        end;\n"
+                  "      end;\n"
+                  "    end;\n"
+                  "    abort_late := abort;\n"
+                  "\n"
+                  "    -- allocate the lowest free slot for the command's next unit\n")],
+        "expect": "slot handed off after its command's abort",
+    },
+    {
+        "name": "abort_skips_complete_slot",
+        "model": "slot_pipeline",
+        "old": "          park_slot(i, SLOT_ABORTED);\n",
+        "new": "          if now_slots[i].state = SLOT_FILLING then\n"
+               "            park_slot(i, SLOT_ABORTED);\n"
+               "          end;\n",
+        "expect": "slot handed off after its command's abort",
+    },
+    {
+        "name": "aborted_free_ignores_pipeline",
+        "model": "slot_pipeline",
+        "old": "      elsif now_slots[head].state = SLOT_ABORTED & !write_pending(head, now_stages) then\n",
+        "new": "      elsif now_slots[head].state = SLOT_ABORTED then\n",
+        "expect": "row written into a slot after it was freed",
+    },
+    {
+        "name": "fill_beside_completion_row",
+        "model": "slot_pipeline",
+        "old": "    if now_fill_count > 0 & !completion_row & ",
+        "new": "    if now_fill_count > 0 & ",
+        "expect": "fill row and completion row in one clock",
     },
     {
         "name": "overlap_counted_in_full",
@@ -256,11 +311,31 @@ def summary(output):
     return f"{match.group(1)} states, {match.group(2)} rules" if match else "no state count"
 
 
+def model_source(work, name):
+    """Give the model file to check, written into work for a variant, or a reason it cannot be made."""
+    if name not in VARIANTS:
+        return MODEL_DIR / f"{name}.m"
+    base, edits = VARIANTS[name]
+    text = (MODEL_DIR / f"{base}.m").read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            return f"text to edit in {base}.m found {text.count(old)} times, not once"
+        text = text.replace(old, new)
+    source = work / f"{name}.m"
+    source.write_text(text)
+    return source
+
+
 def models(work, only):
     failures = 0
     for name in [model for model in MODELS if not only or only in model]:
         print(f"model {name}: building and checking", flush=True)
-        code, output, seconds = check_model(MODEL_DIR / f"{name}.m", work, name, MODEL_THREADS)
+        source = model_source(work, name)
+        if isinstance(source, str):
+            print(f"model {name}: FAIL, {source}")
+            failures += 1
+            continue
+        code, output, seconds = check_model(source, work, name, MODEL_THREADS)
         if code is None:
             print(f"model {name}: FAIL, {output}")
             failures += 1
