@@ -339,7 +339,7 @@ an offset that is not listed returns 0.
 ====== ======================== ====== =============== ======================================================================================
 Offset Name                     Access Reset           Bits and effect
 ====== ======================== ====== =============== ======================================================================================
-0x000  ``ID``                   RO     ``0x4E56_4D02`` design identifier and revision
+0x000  ``ID``                   RO     ``0x4E56_4D03`` design identifier and revision
 0x004  ``CONTROL``              RW     ``0x0000_0000`` Bit 0 retrains port A and bit 1 port B. Each bit is a pulse of one core clock and
                                                        reads back as 0, and bits 31:2 read back as written with no effect. A retrain written
                                                        while the port's link is up stops the port issuing reads, waits until every live tag

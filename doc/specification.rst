@@ -582,7 +582,16 @@ aborted in the clock of the command's abort. An aborted slot counts no more
 bytes and is never handed off. It returns to the pool when it reaches the
 head of the allocation order and no write for it is left in the write
 pipeline, so that a beat already on its way cannot land in the slot's next
-unit.
+unit. A unit whose hand-off completes in the abort clock itself has already
+left the reorder, and the drain arbiter withdraws it like any queued unit of
+the command. No slot is allocated to a command in its abort clock.
+
+The write pipeline has one stage. A row is placed in one clock and written
+into the buffer, and counted, at the end of the next. Rows of an aborted
+command are no longer placed from the abort clock on, so the last write for
+one of its slots ends in the abort clock, and the wait above costs nothing.
+The protocol model of the slots shows that the wait is needed once the
+pipeline has three stages or more.
 
 Fill pieces
 ~~~~~~~~~~~
@@ -597,9 +606,11 @@ reach 4096 is complete, whatever mix of completions and fills brought them.
 Fill pieces are written in the order in which the issuer passed them.
 
 In the clock of a command's abort, the command's fill pieces stop. No row of
-them is written after that clock, and pieces of the command still queued are
-discarded. ``FILL_BYTES_A`` and ``FILL_BYTES_B`` count the bytes that fill
-rows wrote, including those of commands that fail later.
+them is placed from that clock on, and pieces of the command still queued are
+discarded. ``FILL_BYTES_A`` and ``FILL_BYTES_B`` count the bytes of the fill
+rows written, including those of commands that fail later. The reorder queues
+two fill pieces besides the one that it writes, and the issuer holds the next
+one until the queue has room.
 
 Back-end link
 -------------
@@ -1059,7 +1070,7 @@ and no write. Counters are cumulative and wrap.
 ======= ======================== ======= ===================== ===============================================
 Offset  Name                     Access  Reset                 Meaning
 ======= ======================== ======= ===================== ===============================================
-0x000   ``ID``                   RO      ``0x4E56_4D02``       design identifier and revision
+0x000   ``ID``                   RO      ``0x4E56_4D03``       design identifier and revision
 0x004   ``CONTROL``              RW      ``0x0000_0000``       bit 0 port A retrain, bit 1 port B retrain, self-clearing
 0x008   ``SOFT_RESET``           WO      ``0x0000_0000``       writing 1 to a bit resets one domain, see Resets
 0x00C   ``RESET_STATUS``         RO                            bit set while the domain of the ``SOFT_RESET`` bit is in reset
