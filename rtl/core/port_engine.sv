@@ -201,9 +201,11 @@ module port_engine
   prp_sgl_walker walker (
     .clock, .reset,
     .segment_limit,
+    .bit_bucket_enable (1'b0),
     .walk_valid, .walk_ready, .walk_command, .walk_cid, .walk_sgl, .walk_pointer1, .walk_pointer2, .walk_units,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
+    .extent_fill (),
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,

@@ -8,6 +8,7 @@ module prp_sgl_walker
   input  logic         clock,
   input  logic         reset,
   input  logic [31:0]  segment_limit,
+  input  logic         bit_bucket_enable,
 
   // walk start
   input  logic         walk_valid,
@@ -29,6 +30,7 @@ module prp_sgl_walker
   output logic [9:0]   extent_unit,
   output logic [11:0]  extent_unit_offset,
   output logic         extent_unit_last,
+  output logic         extent_fill,
 
   // descriptor fetch
   output logic         fetch_valid,
@@ -82,6 +84,7 @@ module prp_sgl_walker
   } walk_state_t;
 
   localparam logic [3:0] TYPE_DATA_BLOCK   = 4'h0;
+  localparam logic [3:0] TYPE_BIT_BUCKET   = 4'h1;
   localparam logic [3:0] TYPE_SEGMENT      = 4'h2;
   localparam logic [3:0] TYPE_LAST_SEGMENT = 4'h3;
 
@@ -105,6 +108,7 @@ module prp_sgl_walker
   logic [63:0] entry_value;
   logic        list_mode;
   logic        halted;
+  logic        bucket_enable;
 
   // list fetch cursor
   logic [51:0]           list_page;
@@ -128,6 +132,7 @@ module prp_sgl_walker
   logic [31:0] descriptor_length;
   logic [3:0]  descriptor_type;
   logic        descriptor_last;
+  logic        descriptor_data;
 
   // SGL segment fetch cursor
   logic [63:0] segment_address;
@@ -266,7 +271,12 @@ module prp_sgl_walker
   logic        sgl_bad;
   logic [7:0]  sgl_code;
 
-  assign descriptor_aligned = descriptor_address[1:0] == 2'b00 && descriptor_length[1:0] == 2'b00;
+  // A Bit Bucket counts as data while the walk's sampled enable is set,
+  // and only its length must be aligned.
+  assign descriptor_data    = descriptor_type == TYPE_DATA_BLOCK
+                              || (descriptor_type == TYPE_BIT_BUCKET && bucket_enable);
+  assign descriptor_aligned = (descriptor_address[1:0] == 2'b00 || descriptor_type[0])
+                              && descriptor_length[1:0] == 2'b00;
   assign segment_legal      = descriptor_last && !last_segment && descriptor_address[3:0] == 4'h0
                               && descriptor_length[3:0] == 4'h0 && descriptor_length != 32'd0
                               && segments_walked < segment_bound;
@@ -275,22 +285,19 @@ module prp_sgl_walker
     sgl_bad  = 1'b0;
     sgl_code = SC_SGL_SEGMENT;
     if (state == SGL_DECODE && !peeking) begin
-      case (descriptor_type)
-        TYPE_DATA_BLOCK: begin
-          if (descriptor_length != 32'd0 && !descriptor_aligned) begin
-            sgl_bad = 1'b1;
-          end else if (descriptor_length > 32'(data_left)) begin
-            sgl_bad  = 1'b1;
-            sgl_code = SC_SGL_LENGTH;
-          end
-        end
-        TYPE_SEGMENT, TYPE_LAST_SEGMENT:
-          sgl_bad = !segment_legal;
-        default: begin
+      if (descriptor_data) begin
+        if (descriptor_length != 32'd0 && !descriptor_aligned) begin
+          sgl_bad = 1'b1;
+        end else if (descriptor_length > 32'(data_left)) begin
           sgl_bad  = 1'b1;
-          sgl_code = SC_SGL_TYPE;
+          sgl_code = SC_SGL_LENGTH;
         end
-      endcase
+      end else if (descriptor_type == TYPE_SEGMENT || descriptor_type == TYPE_LAST_SEGMENT) begin
+        sgl_bad = !segment_legal;
+      end else begin
+        sgl_bad  = 1'b1;
+        sgl_code = SC_SGL_TYPE;
+      end
     end else if (state == SGL_END && data_left != 0) begin
       sgl_bad  = 1'b1;
       sgl_code = SC_SGL_LENGTH;
@@ -316,6 +323,7 @@ module prp_sgl_walker
     if (reset) begin
       state              <= IDLE;
       extent_valid_q     <= 1'b0;
+      extent_fill        <= 1'b0;
       fetch_valid_q      <= 1'b0;
       walker_error_valid <= 1'b0;
       halted             <= 1'b0;
@@ -395,6 +403,7 @@ module prp_sgl_walker
             entry_count <= walk_pointer1[11:2] != 0 ? walk_units + 11'd1 : walk_units;
             list_mode   <= !walk_sgl && (walk_pointer1[11:2] != 0 ? walk_units + 11'd1 : walk_units) > 11'd2;
             sgl_mode    <= walk_sgl;
+            bucket_enable <= bit_bucket_enable;
             state       <= SETTLE;
           end
         end
@@ -468,6 +477,7 @@ module prp_sgl_walker
 
         CHECK: begin
           extent_valid_q <= 1'b1;
+          extent_fill    <= 1'b0;
           extent_command <= command;
           extent_cid     <= cid;
           if (need_a) begin
@@ -552,7 +562,7 @@ module prp_sgl_walker
               segment_ahead   <= 1'b1;
             end
             state <= SGL_NEXT;
-          end else if (descriptor_type == TYPE_DATA_BLOCK) begin
+          end else if (descriptor_data) begin
             if (descriptor_length != 32'd0)
               state <= SGL_EMIT;
             else if (descriptor_last)
@@ -574,8 +584,10 @@ module prp_sgl_walker
         // The extent that completes the command leaves at once, and the walk
         // goes on to the end of the list, so a descriptor found past the
         // command's length fails it after its last unit. The block length fits
-        // in 23 bits here, because it was checked against data_left.
+        // in 23 bits here, because it was checked against data_left. A Bit
+        // Bucket is cut the same way and its pieces are flagged as fills.
         SGL_EMIT: begin
+          extent_fill        <= descriptor_type[0];
           extent_command     <= command;
           extent_cid         <= cid;
           extent_address     <= descriptor_address;
@@ -643,5 +655,15 @@ module prp_sgl_walker
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check that a fill extent stays within its unit
+  always @(posedge clock)
+    if (!reset)
+      assert (!(extent_valid && extent_fill) || (extent_bytes != 13'd0
+              && 13'(extent_unit_offset) + extent_bytes <= 13'h1000))
+        else $error("prp_sgl_walker %m: fill extent of %0d bytes at offset %0d crosses its unit",
+                    extent_bytes, extent_unit_offset);
+`endif
 
 endmodule

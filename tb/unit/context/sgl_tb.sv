@@ -12,6 +12,8 @@ module sgl_tb;
 
   logic walk_sgl = 1'b1;
   logic [31:0] segment_limit = 32'(SEGMENT_LIMIT);
+  logic        bit_bucket_enable = 1'b0;
+  logic        extent_fill;
 
   // segments that the walker may walk, and a chain length forced by a test
   int limit = SEGMENT_LIMIT;

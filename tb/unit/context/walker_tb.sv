@@ -12,6 +12,8 @@ module walker_tb;
 
   logic walk_sgl = 1'b0;
   logic [31:0] segment_limit = 32'(SGL_SEGMENT_LIMIT);
+  logic        bit_bucket_enable = 1'b0;
+  logic        extent_fill;
 
   `include "walker_bench.svh"
 
