@@ -181,6 +181,7 @@ module port_engine
   logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
+  logic         extent_fill;
   logic         fetch_valid;
   logic         fetch_ready;
   logic [4:0]   fetch_command;
@@ -205,7 +206,7 @@ module port_engine
     .walk_valid, .walk_ready, .walk_command, .walk_cid, .walk_sgl, .walk_pointer1, .walk_pointer2, .walk_units,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
-    .extent_fill (),
+    .extent_fill,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,
@@ -258,10 +259,11 @@ module port_engine
     .clock, .reset,
     .requester_id, .mrrs, .completion_timeout, .retrain_command,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
-    .extent_unit, .extent_unit_offset, .extent_unit_last,
+    .extent_unit, .extent_unit_offset, .extent_unit_last, .extent_fill,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
+    .fill_valid (), .fill_ready (1'b0), .fill_command (), .fill_slot (), .fill_offset (), .fill_dwords (),
     .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,

@@ -20,6 +20,7 @@ module read_issuer
   input  logic [9:0]   extent_unit,
   input  logic [11:0]  extent_unit_offset,
   input  logic         extent_unit_last,
+  input  logic         extent_fill,
 
   // descriptor fetch
   input  logic         fetch_valid,
@@ -37,6 +38,14 @@ module read_issuer
   output logic [15:0]  slot_allocate_cid,
   output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
+
+  // fill pieces
+  output logic         fill_valid,
+  input  logic         fill_ready,
+  output logic [4:0]   fill_command,
+  output logic [2:0]   fill_slot,
+  output logic [9:0]   fill_offset,
+  output logic [10:0]  fill_dwords,
 
   // tag table
   input  logic [4:0]   lookup_index,
@@ -161,6 +170,7 @@ module read_issuer
   logic [9:0]  cursor_unit;
   logic [11:0] cursor_offset;
   logic        cursor_unit_last;
+  logic        cursor_fill;
   logic [12:0] cursor_page_left;
 
   // Each stage also keeps its command slot decoded, so that command_busy
@@ -182,6 +192,8 @@ module read_issuer
   logic [9:0]  sized_unit;
   logic        sized_unit_last;
   logic [9:0]  sized_slot_offset;
+  logic        sized_fill;
+  logic [10:0] sized_dwords;
 
   // next read, with its credit, waiting for a grant
   logic        request_valid;
@@ -196,6 +208,11 @@ module read_issuer
   logic [9:0]  request_unit;
   logic        request_unit_last;
   logic [9:0]  request_slot_offset;
+  logic [10:0] request_dwords;
+
+  // A fill piece waits in the request stage under a valid of its own, so
+  // that the grant and the tag loop behind it never see fills.
+  logic        request_fill_valid;
 
   // Size the next data read. The bytes left in the page are kept in a
   // register, and the last piece is found from the same compares as the
@@ -206,7 +223,7 @@ module read_issuer
   logic        cursor_last_piece;
   logic [12:0] page_left_after;
 
-  assign cursor_last_piece = cursor_bytes <= page_left && cursor_bytes <= 13'(read_bytes);
+  assign cursor_last_piece = cursor_fill || (cursor_bytes <= page_left && cursor_bytes <= 13'(read_bytes));
   assign page_left_after   = page_left - cursor_size;
 
   always_comb begin
@@ -228,6 +245,13 @@ module read_issuer
   assign abort_request = command_abort_valid && request_valid && !request_descriptor
                          && request_command == command_abort_slot;
 
+  // pass a fill piece once its unit has a slot
+  logic abort_fill;
+  logic fill_taken;
+  assign abort_fill = command_abort_valid && request_fill_valid && request_command == command_abort_slot;
+  assign fill_valid = request_fill_valid && (slot_available || !request_unit_start) && !abort_fill;
+  assign fill_taken = fill_valid && fill_ready;
+
   // grant
   logic       grant;
   logic [5:0] pick;
@@ -242,7 +266,7 @@ module read_issuer
                  && (slot_available || !request_unit_start) && !abort_request;
 
   // Descriptor fetches go first, because the walker needs list entries to make extents.
-  assign request_load = !request_valid || grant || abort_request;
+  assign request_load = !(request_valid || request_fill_valid) || grant || abort_request || fill_taken || abort_fill;
   assign sized_load   = !sized_valid || request_load || abort_sized;
   assign load_fetch   = sized_load && fetch_valid;
   assign load_cursor  = sized_load && !fetch_valid && extent_held && !abort_cursor;
@@ -251,9 +275,10 @@ module read_issuer
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      extent_held   <= 1'b0;
-      sized_valid   <= 1'b0;
-      request_valid <= 1'b0;
+      extent_held        <= 1'b0;
+      sized_valid        <= 1'b0;
+      request_valid      <= 1'b0;
+      request_fill_valid <= 1'b0;
     end else begin
       if (extent_valid && extent_ready) begin
         extent_held      <= 1'b1;
@@ -264,6 +289,7 @@ module read_issuer
         cursor_unit      <= extent_unit;
         cursor_offset    <= extent_unit_offset;
         cursor_unit_last <= extent_unit_last;
+        cursor_fill      <= extent_fill;
         cursor_select    <= COMMAND_SLOTS'(1) << extent_command;
         cursor_page_left <= 13'h1000 - {1'b0, extent_address[11:0]};
       end else if (abort_cursor) begin
@@ -290,6 +316,7 @@ module read_issuer
         sized_unit        <= '0;
         sized_unit_last   <= 1'b0;
         sized_slot_offset <= '0;
+        sized_fill        <= 1'b0;
       end else if (load_cursor) begin
         sized_valid       <= 1'b1;
         sized_descriptor  <= 1'b0;
@@ -303,12 +330,15 @@ module read_issuer
         sized_unit        <= cursor_unit;
         sized_unit_last   <= cursor_unit_last;
         sized_slot_offset <= cursor_offset[11:2];
+        sized_fill        <= cursor_fill;
+        sized_dwords      <= cursor_bytes[12:2];
       end else if (sized_load) begin
         sized_valid <= 1'b0;
       end
 
       if (request_load) begin
-        request_valid       <= sized_valid && !abort_sized;
+        request_valid       <= sized_valid && !sized_fill && !abort_sized;
+        request_fill_valid  <= sized_valid && sized_fill && !abort_sized;
         request_descriptor  <= sized_descriptor;
         request_buffer      <= sized_buffer;
         request_command     <= sized_command;
@@ -321,6 +351,7 @@ module read_issuer
         request_unit        <= sized_unit;
         request_unit_last   <= sized_unit_last;
         request_slot_offset <= sized_slot_offset;
+        request_dwords      <= sized_dwords;
       end
     end
   end
@@ -336,11 +367,16 @@ module read_issuer
 
   assign grant_slot            = request_descriptor ? {2'b00, request_buffer}
                                : request_unit_start ? slot_allocate_index : unit_slot;
-  assign slot_allocate         = grant && request_unit_start;
+  assign slot_allocate         = (grant || fill_taken) && request_unit_start;
   assign slot_allocate_command = request_command;
   assign slot_allocate_cid     = request_cid;
   assign slot_allocate_unit    = request_unit;
   assign slot_allocate_last    = request_unit_last;
+
+  assign fill_command = request_command;
+  assign fill_slot    = request_unit_start ? slot_allocate_index : unit_slot;
+  assign fill_offset  = request_slot_offset;
+  assign fill_dwords  = request_dwords;
 
   // fields written once per grant
   typedef struct packed {
@@ -461,7 +497,7 @@ module read_issuer
     if (!reset) begin
       assert (!extent_held || cursor_page_left == 13'h1000 - {1'b0, cursor_address[11:0]})
         else $error("read_issuer %m: page left %h at cursor address %h", cursor_page_left, cursor_address);
-      assert (!extent_held || cursor_last_piece == (cursor_bytes == cursor_size))
+      assert (!extent_held || cursor_fill || cursor_last_piece == (cursor_bytes == cursor_size))
         else $error("read_issuer %m: last piece differs from the sized read");
       assert (scan_expired == (8'(now - stamp[scan_index]) >= EXPIRED_TICKS))
         else $error("read_issuer %m: scan_expired of tag %0d differs from its stamp", scan_index);
@@ -756,7 +792,7 @@ module read_issuer
   end
 
   assign command_busy = live_any | (extent_held ? cursor_select : '0) | (sized_valid ? sized_select : '0)
-                        | (request_valid ? request_select : '0);
+                        | (request_valid || request_fill_valid ? request_select : '0);
 
 `ifndef SYNTHESIS
   // check the decoded busy bits against the stage registers
@@ -767,7 +803,7 @@ module read_issuer
       busy_expected[command] = live_count[command] != 6'd0
                                || (extent_held && cursor_command == 5'(command))
                                || (sized_valid && sized_command == 5'(command))
-                               || (request_valid && request_command == 5'(command));
+                               || ((request_valid || request_fill_valid) && request_command == 5'(command));
 
   always @(posedge clock)
     if (!reset)

@@ -18,6 +18,7 @@ module read_issuer
   input  logic [9:0]   extent_unit,
   input  logic [11:0]  extent_unit_offset,
   input  logic         extent_unit_last,
+  input  logic         extent_fill,
   input  logic         fetch_valid,
   output logic         fetch_ready,
   input  logic [4:0]   fetch_command,
@@ -31,6 +32,12 @@ module read_issuer
   output logic [15:0]  slot_allocate_cid,
   output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
+  output logic         fill_valid,
+  input  logic         fill_ready,
+  output logic [4:0]   fill_command,
+  output logic [2:0]   fill_slot,
+  output logic [9:0]   fill_offset,
+  output logic [10:0]  fill_dwords,
   input  logic [4:0]   lookup_index,
   output tag_entry_t   lookup_entry,
   input  logic [4:0]   arrival_index,
@@ -67,6 +74,11 @@ module read_issuer
   assign slot_allocate_cid = '0;
   assign slot_allocate_unit = '0;
   assign slot_allocate_last = 1'b0;
+  assign fill_valid = 1'b0;
+  assign fill_command = '0;
+  assign fill_slot = '0;
+  assign fill_offset = '0;
+  assign fill_dwords = '0;
   assign lookup_entry = '0;
   assign arrival_gap = '0;
   assign issuer_error_valid = 1'b0;
