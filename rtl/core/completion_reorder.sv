@@ -34,6 +34,14 @@ module completion_reorder
   input  logic [9:0]   slot_allocate_unit,
   input  logic         slot_allocate_last,
 
+  // fill pieces
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [4:0]   fill_command,
+  input  logic [2:0]   fill_slot,
+  input  logic [9:0]   fill_offset,
+  input  logic [10:0]  fill_dwords,
+
   // descriptor data
   output logic         descriptor_write_valid,
   output logic         descriptor_write_buffer,
@@ -71,7 +79,8 @@ module completion_reorder
 
   // counters
   output logic [3:0]   slots_free,
-  output logic [15:0]  completions_dropped
+  output logic [15:0]  completions_dropped,
+  output logic [31:0]  fill_bytes
 );
 
   typedef enum logic [2:0] {
@@ -366,6 +375,8 @@ module completion_reorder
 
   // write stage
   logic         write_valid;
+  logic         write_fill;
+  logic [2:0]   write_fill_dwords;
   logic         write_descriptor;
   logic [2:0]   write_slot;
   logic [7:0]   write_row;
@@ -398,6 +409,99 @@ module completion_reorder
       else
         row_data[32*lane +: 32] = carry[32*(lane - int'(rotate) + 4) +: 32];
       row_enable[lane] = source >= 0 && source < int'(current_dwords);
+    end
+  end
+
+  // Fill pieces wait in a queue of two ahead of the piece being written. A
+  // queued piece of an aborted command is marked dead where it stands and
+  // skipped when it reaches the head.
+  logic [4:0] queue_command [2];
+  logic [2:0] queue_slot [2];
+  logic [9:0] queue_first [2];
+  logic [9:0] queue_last [2];
+  logic [1:0] queue_live;
+  logic       queue_head;
+  logic       queue_tail;
+  logic [1:0] queue_count;
+  logic       queue_push;
+  logic       queue_pop;
+  logic       head_abort;
+  logic [9:0] fill_last_dword;
+
+  // piece being written, one row per clock free of completion rows
+  logic       piece_active;
+  logic [4:0] piece_command;
+  logic [2:0] piece_slot;
+  logic [7:0] piece_row;
+  logic [7:0] piece_last_row;
+  logic       piece_first;
+  logic [3:0] piece_first_lanes;
+  logic [3:0] piece_last_lanes;
+  logic       piece_abort;
+  logic       piece_final;
+  logic [3:0] piece_lanes;
+  logic       fill_write;
+
+  assign fill_ready      = !reset && queue_count != 2'd2;
+  assign queue_push      = fill_valid && fill_ready;
+  assign fill_last_dword = fill_offset + 10'(fill_dwords - 11'd1);
+  assign head_abort      = command_abort_valid && command_abort_slot == queue_command[queue_head];
+  assign piece_abort     = command_abort_valid && command_abort_slot == piece_command;
+  assign piece_final     = piece_row == piece_last_row;
+  assign piece_lanes     = (piece_first ? piece_first_lanes : 4'hF) & (piece_final ? piece_last_lanes : 4'hF);
+  assign fill_write      = piece_active && !row_write && !piece_abort;
+  assign queue_pop       = queue_count != 2'd0 && (!piece_active || piece_abort || (fill_write && piece_final));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      queue_live   <= '0;
+      queue_head   <= 1'b0;
+      queue_tail   <= 1'b0;
+      queue_count  <= '0;
+      piece_active <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+
+      // discard queued pieces of an aborted command
+      if (command_abort_valid)
+        for (int position = 0; position < 2; position++)
+          if (queue_command[position] == command_abort_slot)
+            queue_live[position] <= 1'b0;
+
+      // queue a piece
+      if (queue_push) begin
+        queue_command[queue_tail] <= fill_command;
+        queue_slot[queue_tail]    <= fill_slot;
+        queue_first[queue_tail]   <= fill_offset;
+        queue_last[queue_tail]    <= fill_last_dword;
+        queue_live[queue_tail]    <= !(command_abort_valid && command_abort_slot == fill_command);
+        queue_tail                <= !queue_tail;
+      end
+
+      // advance the piece being written
+      if (fill_write) begin
+        piece_row   <= piece_row + 8'd1;
+        piece_first <= 1'b0;
+        if (piece_final)
+          piece_active <= 1'b0;
+      end
+      if (piece_abort)
+        piece_active <= 1'b0;
+
+      // start the next piece
+      if (queue_pop) begin
+        queue_head <= !queue_head;
+        if (queue_live[queue_head] && !head_abort) begin
+          piece_active      <= 1'b1;
+          piece_command     <= queue_command[queue_head];
+          piece_slot        <= queue_slot[queue_head];
+          piece_row         <= queue_first[queue_head][9:2];
+          piece_last_row    <= queue_last[queue_head][9:2];
+          piece_first       <= 1'b1;
+          piece_first_lanes <= 4'hF << queue_first[queue_head][1:0];
+          piece_last_lanes  <= 4'hF >> ~queue_last[queue_head][1:0];
+        end
+      end
     end
   end
 
@@ -478,6 +582,8 @@ module completion_reorder
       reorder_error_valid   <= 1'b0;
       descriptor_done_valid <= 1'b0;
       write_valid           <= 1'b0;
+      write_fill            <= 1'b0;
+      fill_bytes            <= '0;
       finish_valid          <= 1'b0;
       header_only_finish    <= 1'b0;
       flush_pending         <= 1'b0;
@@ -554,13 +660,21 @@ module completion_reorder
         current_done_error <= 1'b1;
       end
 
-      // rotate payload rows into the write stage
-      write_valid      <= row_write && place_now && row_enable != 4'h0;
-      write_descriptor <= current_descriptor;
-      write_slot       <= current_slot;
-      write_row        <= current_destination[9:2] + 8'(current_beat);
-      write_data       <= row_data;
-      write_enable     <= row_enable;
+      // Rotate payload rows into the write stage, or a fill row in a clock
+      // without one. A fill row writes zeros on its own lanes.
+      write_valid       <= (row_write && place_now && row_enable != 4'h0) || fill_write;
+      write_fill        <= fill_write;
+      write_fill_dwords <= 3'($countones(piece_lanes));
+      write_descriptor  <= current_descriptor && !fill_write;
+      write_slot        <= fill_write ? piece_slot : current_slot;
+      write_row         <= fill_write ? piece_row : current_destination[9:2] + 8'(current_beat);
+      write_data        <= fill_write ? '0 : row_data;
+      write_enable      <= fill_write ? piece_lanes : row_enable;
+
+      // count the bytes of fill rows written
+      if (write_valid && write_fill)
+        fill_bytes <= fill_bytes + 32'({write_fill_dwords, 2'b00});
+
       if (payload) begin
         carry        <= beat_data;
         current_beat <= current_beat + 6'd1;
@@ -658,13 +772,30 @@ module completion_reorder
   logic       order_pop;
 
   assign head_slot = order[order_head];
-  assign head_dead = order_count != 4'd0 && slot_state[head_slot] == SLOT_DEAD;
+  // An aborted slot goes back to the pool only once no row for it is left
+  // in the write stage, so that a late row cannot land in its next unit.
+  assign head_dead = order_count != 4'd0 && slot_state[head_slot] == SLOT_DEAD
+                     && !(write_valid && !write_descriptor && write_slot == head_slot);
   assign handed    = unit_valid && unit_ready;
   assign order_pop = head_dead || handed;
 
   logic finish_counts;
   assign finish_counts = finish_valid && finish_place && slot_state[finish_slot] == SLOT_FILLING
                          && slot_command[finish_slot] == finish_command && !command_failed[finish_command];
+
+  // A fill row counts as it is written. When a completion finishes in the
+  // same slot in the same clock, both go into one sum.
+  logic        fill_counts;
+  logic        fill_same_slot;
+  logic [4:0]  fill_row_bytes;
+  logic [12:0] finish_sum;
+  logic [12:0] fill_sum;
+
+  assign fill_counts    = write_valid && write_fill && slot_state[write_slot] == SLOT_FILLING;
+  assign fill_same_slot = fill_counts && write_slot == finish_slot;
+  assign fill_row_bytes = {write_fill_dwords, 2'b00};
+  assign finish_sum     = slot_bytes[finish_slot] + finish_bytes + (fill_same_slot ? 13'(fill_row_bytes) : 13'd0);
+  assign fill_sum       = slot_bytes[write_slot] + 13'(fill_row_bytes);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -691,10 +822,15 @@ module completion_reorder
         order_tail                        <= order_tail + 3'd1;
       end
 
-      // count placed bytes
+      // count placed and filled bytes
+      if (fill_counts && !(finish_counts && fill_same_slot)) begin
+        slot_bytes[write_slot] <= fill_sum;
+        if (fill_sum == 13'(UNIT_BYTES))
+          slot_state[write_slot] <= SLOT_COMPLETE;
+      end
       if (finish_counts) begin
-        slot_bytes[finish_slot] <= slot_bytes[finish_slot] + finish_bytes;
-        if (slot_bytes[finish_slot] + finish_bytes == 13'(UNIT_BYTES))
+        slot_bytes[finish_slot] <= finish_sum;
+        if (finish_sum == 13'(UNIT_BYTES))
           slot_state[finish_slot] <= SLOT_COMPLETE;
       end
 

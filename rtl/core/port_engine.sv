@@ -239,6 +239,14 @@ module port_engine
   logic [9:0]   slot_allocate_unit;
   logic         slot_allocate_last;
 
+  // fill pieces
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [4:0]   fill_command;
+  logic [2:0]   fill_slot;
+  logic [9:0]   fill_offset;
+  logic [10:0]  fill_dwords;
+
   // tag table
   logic [4:0]   lookup_index;
   tag_entry_t   lookup_entry;
@@ -263,7 +271,7 @@ module port_engine
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
-    .fill_valid (), .fill_ready (1'b0), .fill_command (), .fill_slot (), .fill_offset (), .fill_dwords (),
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
@@ -283,6 +291,7 @@ module port_engine
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,
     .descriptor_done_valid, .descriptor_done_buffer, .descriptor_done_error,
@@ -292,7 +301,7 @@ module port_engine
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index,
     .trace_completion,
-    .slots_free, .completions_dropped
+    .slots_free, .completions_dropped, .fill_bytes ()
   );
 
   // Count link losses from the falling edges of the link state, and trace

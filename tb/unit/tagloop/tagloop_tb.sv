@@ -98,6 +98,14 @@ module tagloop_tb;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
 
+  // fill pieces
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [4:0]   fill_command;
+  logic [2:0]   fill_slot;
+  logic [9:0]   fill_offset;
+  logic [10:0]  fill_dwords;
+
   read_issuer issuer (
     .clock, .reset,
     .requester_id (REQUESTER),
@@ -110,7 +118,7 @@ module tagloop_tb;
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
-    .fill_valid (), .fill_ready (1'b0), .fill_command (), .fill_slot (), .fill_offset (), .fill_dwords (),
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
@@ -129,6 +137,7 @@ module tagloop_tb;
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,
     .descriptor_done_valid, .descriptor_done_buffer, .descriptor_done_error,
@@ -137,7 +146,7 @@ module tagloop_tb;
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index,
-    .slots_free (), .completions_dropped ()
+    .slots_free (), .completions_dropped (), .fill_bytes ()
   );
 
   // results
