@@ -29,7 +29,7 @@ module register_bus
   output logic           trace_clear
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h4E56_4D02;
+  localparam logic [31:0] DESIGN_ID = 32'h4E56_4D03;
 
   // register offsets
   localparam logic [15:0] OFFSET_ID                = 16'h000;
@@ -65,6 +65,9 @@ module register_bus
   localparam logic [15:0] OFFSET_TRACE_RECORDS     = 16'h08C;
   localparam logic [15:0] OFFSET_TRACE_DROPPED     = 16'h090;
   localparam logic [15:0] OFFSET_SDRAM_STATUS      = 16'h094;
+  localparam logic [15:0] OFFSET_SGL_CONTROL       = 16'h098;
+  localparam logic [15:0] OFFSET_FILL_BYTES_A      = 16'h0A0;
+  localparam logic [15:0] OFFSET_FILL_BYTES_B      = 16'h0A4;
 
   // read-write registers, every bit kept so that a read returns the write
   logic [31:0] control;
@@ -78,6 +81,7 @@ module register_bus
   logic [31:0] sgl_segment_limit;
   logic [31:0] ack_timeout;
   logic [31:0] trace_control;
+  logic [31:0] sgl_control;
 
   logic [15:0] offset;
   logic        write;
@@ -100,6 +104,7 @@ module register_bus
       sgl_segment_limit <= 32'(SGL_SEGMENT_LIMIT);
       ack_timeout       <= ACK_TIMEOUT;
       trace_control     <= 32'h0000_0001;
+      sgl_control       <= '0;
     end else begin
       control[1:0]     <= '0;
       trace_control[1] <= 1'b0;
@@ -116,6 +121,7 @@ module register_bus
           OFFSET_SGL_SEGMENT_LIMIT:    sgl_segment_limit <= access_write_data;
           OFFSET_ACK_TIMEOUT:          ack_timeout       <= access_write_data;
           OFFSET_TRACE_CONTROL:        trace_control     <= access_write_data;
+          OFFSET_SGL_CONTROL:          sgl_control       <= access_write_data;
           default:                     ;
         endcase
       end
@@ -131,6 +137,7 @@ module register_bus
   assign engine_config.cpl_timeout       = cpl_timeout;
   assign engine_config.sgl_segment_limit = sgl_segment_limit;
   assign engine_config.ack_timeout       = ack_timeout;
+  assign engine_config.bit_bucket_enable = sgl_control[0];
 
   assign trace_enable = trace_control[0];
   assign trace_clear  = trace_control[1];
@@ -174,6 +181,9 @@ module register_bus
       OFFSET_TRACE_RECORDS:        read_value = trace_records;
       OFFSET_TRACE_DROPPED:        read_value = trace_dropped;
       OFFSET_SDRAM_STATUS:         read_value = {sdram_refreshes, 15'h0, sdram_initialised};
+      OFFSET_SGL_CONTROL:          read_value = sgl_control;
+      OFFSET_FILL_BYTES_A:         read_value = engine_status.fill_bytes[0];
+      OFFSET_FILL_BYTES_B:         read_value = engine_status.fill_bytes[1];
       default:                     read_value = 32'h0;
     endcase
   end

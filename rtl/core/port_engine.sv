@@ -15,6 +15,7 @@ module port_engine
   output logic [3:0]   slots_free,
   output logic [5:0]   commands_active,
   output logic [15:0]  completions_dropped,
+  output logic [31:0]  fill_bytes,
 
   // receive stream
   input  logic         rx_valid,
@@ -78,6 +79,7 @@ module port_engine
   logic [31:0] mrrs;
   logic [31:0] completion_timeout;
   logic [31:0] segment_limit;
+  logic        bit_bucket_enable;
   logic        retrain_command;
 
   always_ff @(posedge clock) begin
@@ -87,6 +89,7 @@ module port_engine
     mrrs               <= engine_config.mrrs;
     completion_timeout <= engine_config.cpl_timeout;
     segment_limit      <= engine_config.sgl_segment_limit;
+    bit_bucket_enable  <= engine_config.bit_bucket_enable;
     retrain_command    <= engine_config.retrain[PORT] && !reset;
   end
 
@@ -202,7 +205,7 @@ module port_engine
   prp_sgl_walker walker (
     .clock, .reset,
     .segment_limit,
-    .bit_bucket_enable (1'b0),
+    .bit_bucket_enable,
     .walk_valid, .walk_ready, .walk_command, .walk_cid, .walk_sgl, .walk_pointer1, .walk_pointer2, .walk_units,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
@@ -301,7 +304,7 @@ module port_engine
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index,
     .trace_completion,
-    .slots_free, .completions_dropped, .fill_bytes ()
+    .slots_free, .completions_dropped, .fill_bytes
   );
 
   // Count link losses from the falling edges of the link state, and trace
@@ -343,7 +346,7 @@ module port_engine
     trace_start.command = walk_command;
     trace_start.cid     = walk_cid;
     trace_start.field0  = 32'(walk_units);
-    trace_start.field1  = 32'(walk_sgl);
+    trace_start.field1  = {30'd0, bit_bucket_enable, walk_sgl};
   end
 
   // mark the port on the units' events

@@ -81,11 +81,12 @@ package engine_pkg;
     logic [31:0]      cpl_timeout;
     logic [31:0]      sgl_segment_limit;
     logic [31:0]      ack_timeout;
+    logic             bit_bucket_enable;
   } engine_config_t;
 
   localparam engine_config_t CONFIG_AT_RESET = {2'b00, REQUESTER_ID_B, REQUESTER_ID_A, COMMAND_WINDOW[31:0],
                                                 STATUS_ADDRESS, 32'(MRRS_BYTES), CPL_TIMEOUT,
-                                                32'(SGL_SEGMENT_LIMIT), ACK_TIMEOUT};
+                                                32'(SGL_SEGMENT_LIMIT), ACK_TIMEOUT, 1'b0};
 
   // counters and levels seen through the registers
   typedef struct packed {
@@ -101,6 +102,7 @@ package engine_pkg;
     logic [31:0]      backend_rejections;
     logic [31:0]      backend_ack_timeouts;
     logic [31:0]      backend_restarts;
+    logic [1:0][31:0] fill_bytes;
   } engine_status_t;
 
   // tag table entry

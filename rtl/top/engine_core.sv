@@ -74,6 +74,7 @@ module engine_core
   logic [1:0][3:0]  slots_free;
   logic [1:0][5:0]  commands_active;
   logic [1:0][15:0] completions_dropped;
+  logic [1:0][31:0] fill_bytes;
   logic [15:0]      backend_credit;
   logic [6:0]       frames_unacked;
   logic [31:0]      backend_replays;
@@ -111,6 +112,7 @@ module engine_core
     .slots_free            (slots_free[0]),
     .commands_active       (commands_active[0]),
     .completions_dropped   (completions_dropped[0]),
+    .fill_bytes            (fill_bytes[0]),
     .rx_valid              (a_rx_valid),
     .rx_ready              (a_rx_ready),
     .rx_data               (a_rx_data),
@@ -163,6 +165,7 @@ module engine_core
     .slots_free            (slots_free[1]),
     .commands_active       (commands_active[1]),
     .completions_dropped   (completions_dropped[1]),
+    .fill_bytes            (fill_bytes[1]),
     .rx_valid              (b_rx_valid),
     .rx_ready              (b_rx_ready),
     .rx_data               (b_rx_data),
@@ -256,6 +259,7 @@ module engine_core
   assign engine_status.slots_free          = slots_free;
   assign engine_status.commands_active     = commands_active;
   assign engine_status.dropped_completions = completions_dropped;
+  assign engine_status.fill_bytes          = fill_bytes;
   assign engine_status.backend_credit      = backend_credit;
   assign engine_status.link_losses         = {b_link_losses, a_link_losses};
 

@@ -10,6 +10,7 @@ module port_tb;
 
   // register settings at their reset values, and the counters
   engine_config_t engine_config = CONFIG_AT_RESET;
+  logic [31:0]    fill_bytes;
   logic [5:0]     tags_free;
   logic [9:0]     credit_free;
   logic [3:0]     slots_free;

@@ -170,6 +170,7 @@ module control_tb;
   // register shows which field it reads
   initial begin
     engine_status.tags_free[0] = 6'd32;
+    engine_status.fill_bytes = '0;
     engine_status.tags_free[1] = 6'd31;
     engine_status.credit_free[0] = 10'd352;
     engine_status.credit_free[1] = 10'd351;
@@ -230,7 +231,7 @@ module control_tb;
   endfunction
 
   initial begin
-    add(16'h000, "ID", "RO", 32'h4E56_4D02);
+    add(16'h000, "ID", "RO", 32'h4E56_4D03);
     add(16'h004, "CONTROL", "RW", 32'h0000_0000);
     add(16'h010, "REQUESTER_ID_A", "RW", 32'h0000_0100);
     add(16'h014, "REQUESTER_ID_B", "RW", 32'h0000_0200);
@@ -258,6 +259,9 @@ module control_tb;
     add(16'h078, "BACKEND_ACK_TIMEOUTS", "RO", 32'h7800_0003);
     add(16'h07C, "BACKEND_RESTARTS", "RO", 32'h7C00_0004);
     add(16'h080, "TRACE_CONTROL", "RW", 32'h0000_0001);
+    add(16'h098, "SGL_CONTROL", "RW", 32'h0000_0000);
+    add(16'h0A0, "FILL_BYTES_A", "RO", 32'h0000_0000);
+    add(16'h0A4, "FILL_BYTES_B", "RO", 32'h0000_0000);
   end
 
   // Trace registers, whose reset values hold until the SDRAM is initialised
@@ -527,7 +531,7 @@ module control_tb;
   endtask
 
   logic [127:0] snapshot [$];
-  logic [15:0] unmapped [8] = '{16'h018, 16'h01C, 16'h024, 16'h098, 16'h0FC, 16'h100, 16'h800, 16'hFFFC};
+  logic [15:0] unmapped [8] = '{16'h018, 16'h01C, 16'h024, 16'h09C, 16'h0FC, 16'h100, 16'h800, 16'hFFFC};
 
   initial begin
     logic [7:0] status;
@@ -774,7 +778,7 @@ module control_tb;
         logic [31:0] read_data;
         #(2_000_000);
         chip.register_read(16'h000, read_data, read_status);
-        check(read_status == 8'h00 && read_data == 32'h4E56_4D02, "register read queued behind a readout answered after it");
+        check(read_status == 8'h00 && read_data == 32'h4E56_4D03, "register read queued behind a readout answered after it");
       end
     join
     ok = status == 8'h00 && records.size() == 64;
@@ -854,7 +858,7 @@ module control_tb;
         for (int i = 0; i < 40; i++) begin
           chip.register_read(16'h000, data, status);
           if (status == 8'h01 && data == 0 && normal == 0) in_reset = in_reset + 1;
-          else if (status == 8'h00 && data == 32'h4E56_4D02) normal = normal + 1;
+          else if (status == 8'h00 && data == 32'h4E56_4D03) normal = normal + 1;
           else order_ok = 1'b0;
         end
       join
@@ -936,7 +940,7 @@ module control_tb;
     power_reset[7] = 1'b0;
     #(1_000_000);
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D02, "partial request discarded by a USB domain reset");
+    check(status == 8'h00 && data == 32'h4E56_4D03, "partial request discarded by a USB domain reset");
 
     // USB domain reset in the middle of a response
     fork
@@ -951,7 +955,7 @@ module control_tb;
     join
     #(1_000_000);
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D02, "a response cut by a USB domain reset leaves the bridge waiting for a new request");
+    check(status == 8'h00 && data == 32'h4E56_4D03, "a response cut by a USB domain reset leaves the bridge waiting for a new request");
 
     // SOFT_RESET of the USB domain itself
     chip.register_write(16'h008, 32'h80, status);
@@ -959,7 +963,7 @@ module control_tb;
     #(2_000_000);
     check(pulse_clocks[7] == 16, $sformatf("usb_clk reset pulse of %0d cycles", pulse_clocks[7]));
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D02, "bridge answers after its own soft reset");
+    check(status == 8'h00 && data == 32'h4E56_4D03, "bridge answers after its own soft reset");
 
     // Trace counters, a disabled trace and a clear
     begin
