@@ -75,8 +75,9 @@ Signal              Bits  Meaning
 =================== ===== ===============================================
 
 Extents (``prp_sgl_walker`` to ``read_issuer``). An extent is a run of host
-memory that lies within one PRP entry or data block and one unit. Extents of
-a command arrive in data order and cover every unit exactly.
+memory that lies within one PRP entry or data block and one unit, or a fill
+extent, the part of an SGL Bit Bucket that lies within one unit. Extents of a
+command arrive in data order and cover every unit exactly.
 
 ======================= ===== ===============================================
 Signal                  Bits  Meaning
@@ -90,6 +91,7 @@ Signal                  Bits  Meaning
 ``extent_unit``         10    unit index within the command
 ``extent_unit_offset``  12    byte offset of the extent within its unit
 ``extent_unit_last``    1     the unit is the command's last
+``extent_fill``         1     fill extent, ``extent_address`` is then don't-care
 ======================= ===== ===============================================
 
 Descriptor fetch (``prp_sgl_walker`` to ``read_issuer``): ``fetch_valid``,
@@ -109,6 +111,20 @@ slot when it starts a unit. ``slot_available`` and ``slot_allocate_index[2:0]``
 come from the reorder unit, and the issuer pulses ``slot_allocate`` with
 ``slot_allocate_command``, ``slot_allocate_cid``, ``slot_allocate_unit`` and
 ``slot_allocate_last``.
+
+Fill pieces (``read_issuer`` to ``completion_reorder``). The issuer passes
+each fill extent on whole as one fill piece, after the reads that precede it.
+
+=================== ===== ===============================================
+Signal              Bits  Meaning
+=================== ===== ===============================================
+``fill_valid``      1
+``fill_ready``      1
+``fill_command``    5     command slot
+``fill_slot``       3     write-buffer slot of the piece's unit
+``fill_offset``     10    DW offset of the piece's first byte in the slot
+``fill_dwords``     11    piece length in DW, 1 to 1024
+=================== ===== ===============================================
 
 Tag table (``read_issuer`` owns it)
 
@@ -194,7 +210,8 @@ Signal              Bits  Meaning
 Command abort (``command_context`` to the walker, issuer and reorder unit):
 ``command_abort_valid`` and ``command_abort_slot[4:0]``, a one-clock pulse. The
 walker holds its extent and fetch outputs low in that clock, the issuer stops
-the command's reads, and the reorder unit frees the command's filling slots.
+the command's reads and fill pieces, and the reorder unit stops the command's
+fill rows and marks its filling and complete slots aborted (*Fill path*).
 Every accepted descriptor fetch gets exactly one ``descriptor_done``, also when
 its tag times out or is retired, because the reorder unit scans the tag table
 in clocks without a header.
@@ -309,11 +326,56 @@ fields once more, so a register write takes effect two clocks after the
 access. The read issuer clamps ``MRRS`` to 4 to 512 bytes in whole
 doublewords and takes a timestamp tick of a sixteenth of ``CPL_TIMEOUT``
 (at least one clock), and the walker saturates ``SGL_SEGMENT_LIMIT`` at 511.
+The walker samples its ``bit_bucket_enable`` input, the port's registered copy
+of ``SGL_CONTROL`` bit 0, in the clock in which it takes a walk, and the
+command-started trace record takes bit 1 of its DW3 from the same copy in the
+same clock. ``engine_status_t`` also carries each port's ``fill_bytes``.
 A retrain pulse makes the issuer stop granting, wait for its live tags and
 raise ``retrain_request``, as a forced retrain does. The back-end fields of
 ``engine_status_t`` (frames unacknowledged, replays, rejections,
 acknowledgement timeouts, restarts) come from the drain arbiter, which also
 takes ``ACK_TIMEOUT``.
+
+Fill path
+---------
+
+The walker checks a Bit Bucket as it checks a data block and cuts it at unit
+ends in the same state, so a fill extent differs from a data extent only in
+``extent_fill``. An assertion in the walker checks that no fill extent crosses
+its unit.
+
+In the read issuer a fill extent leaves the cursor in one piece and moves
+through the sized and request stages behind the reads ahead of it. In the
+request stage it is held under a valid of its own, so the grant, the tag pick
+and the credit budget never see it. The piece is offered once its unit has a
+slot. A piece that starts its unit needs ``slot_available`` and pulses
+``slot_allocate`` in the clock of the fill handshake, as a read pulses it at
+its grant. A later piece takes the slot that the unit's first piece
+allocated. A fill piece takes no tag, no credit and no MRd queue entry.
+
+The reorder unit keeps a queue of two fill pieces ahead of the piece being
+written, in the order received, and ``fill_ready`` is low while both entries
+are taken. The fill writer produces one row per clock in which no completion
+row goes to the write stage (no payload beat and no flush), so completions
+never wait for fills. A fill row enters the same write stage as a completion
+row and is written through the ``buffer`` write port with zero data, and its
+doubleword lane enables come from the piece's first and last doublewords, so a
+partly covered row keeps its other doublewords. A fill row counts its bytes
+toward the slot's bytes received in the clock in which it is written, and if
+a completion finishes in the same slot in that clock both are added in one
+sum. ``fill_bytes`` counts the bytes of every fill row written, also in slots
+that are aborted later.
+
+In the clock of a command's abort, the fill writer drops the command's piece
+without writing a row of it, the queue marks the command's entries dead (they
+are skipped when they reach the head) and a piece offered in that clock is not
+queued. Every filling or complete slot of the command becomes aborted
+(``SLOT_DEAD``), counts no more bytes and is never offered to the drain
+arbiter. A row written in the abort clock still lands in the slot, but it can
+no longer complete it. An aborted slot returns to the pool when it is at the
+head of the allocation order and the write stage holds no row for it. A unit
+that was handed off in the abort clock itself has left already and is
+withdrawn by the drain arbiter like any other unit of the command.
 
 Control
 -------
