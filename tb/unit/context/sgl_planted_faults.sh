@@ -35,7 +35,7 @@ plant unit_cut 'FAIL command .*: extent [0-9]+ is' \
   "assign unit_space   = 13'h1000 - {1'b0, data_done[11:0]};" "assign unit_space   = 13'h1000;"
 
 # last-unit flag of an SGL extent
-plant unit_last 'FAIL command .*: extent [0-9]+ is .* last 0, expected .* last 1$' \
+plant unit_last 'FAIL command .*: extent [0-9]+ is .* last 0 fill [01], expected .* last 1 fill [01]$' \
   "extent_unit_last   <= data_done[21:12] == last_unit;" "extent_unit_last   <= 1'b0;"
 
 # command identifier of an SGL extent

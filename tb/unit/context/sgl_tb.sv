@@ -22,6 +22,7 @@ module sgl_tb;
   prp_sgl_walker dut (.*);
 
   localparam logic [3:0] DATA_BLOCK   = 4'h0;
+  localparam logic [3:0] BIT_BUCKET   = 4'h1;
   localparam logic [3:0] SEGMENT      = 4'h2;
   localparam logic [3:0] LAST_SEGMENT = 4'h3;
 
@@ -50,7 +51,9 @@ module sgl_tb;
     SHORT,
     LONG,
     FETCH_ERROR,
-    ABORT_MIDWAY
+    ABORT_MIDWAY,
+    BAD_BUCKET,
+    BUCKET_DISABLED
   } case_kind_t;
 
   logic [127:0] host_descriptor [logic [63:0]];
@@ -76,6 +79,18 @@ module sgl_tb;
   int           chain_length;
   int           fetch_failures;
 
+  // Bit Bucket enable at walk start and during the walk, the share of blocks
+  // drawn as Bit Buckets, and counts of what the random lists held
+  bit           walk_enable;
+  bit           enable_during;
+  int           enable_before = -1;
+  int           bucket_percent;
+  int           take_clocks;
+  int           bucket_count;
+  int           bucket_unaligned;
+  int           fill_extents;
+  int           fill_whole_units;
+
   logic [4:0]  current_command;
   logic [15:0] current_cid;
 
@@ -88,13 +103,17 @@ module sgl_tb;
       got.unit        = int'(extent_unit);
       got.unit_offset = int'(extent_unit_offset);
       got.unit_last   = extent_unit_last;
+      got.fill        = extent_fill;
       received.push_back(got);
+      if (int'(extent_unit_offset) + int'(extent_bytes) > 4096 || extent_bytes == 0)
+        problem = $sformatf("extent %0d is %0d bytes at unit offset %0d and crosses a unit%s", received.size() - 1,
+                            extent_bytes, extent_unit_offset, extent_fill ? " (fill)" : "");
       if (extent_command != current_command || extent_cid != current_cid)
         problem = $sformatf("extent for command %0d cid %h, expected %0d %h", extent_command, extent_cid,
                             current_command, current_cid);
       if (trace)
-        $display("%t extent %h+%0d unit %0d.%0d", $time, extent_address, extent_bytes, extent_unit,
-                 extent_unit_offset);
+        $display("%t extent %h+%0d unit %0d.%0d fill %0d", $time, extent_address, extent_bytes, extent_unit,
+                 extent_unit_offset, extent_fill);
     end
     if (!reset && walker_error_valid) begin
       errors_seen++;
@@ -217,9 +236,9 @@ module sgl_tb;
       length  = longint'(current[95:64]);
       kind    = current[127:124];
 
-      if (kind == DATA_BLOCK) begin
+      if (kind == DATA_BLOCK || (kind == BIT_BUCKET && walk_enable)) begin
         if (length != 0) begin
-          if (address[1:0] != 0 || length % 4 != 0) begin
+          if ((kind == DATA_BLOCK && address[1:0] != 0) || length % 4 != 0) begin
             code = SC_SGL_SEGMENT;
             break;
           end
@@ -236,6 +255,7 @@ module sgl_tb;
             item.unit        = int'(done / 4096);
             item.unit_offset = int'(done % 4096);
             item.unit_last   = item.unit == units - 1;
+            item.fill        = kind == BIT_BUCKET;
             expected.push_back(item);
             address += 64'(item.bytes);
             length  -= item.bytes;
@@ -328,7 +348,20 @@ module sgl_tb;
     descriptor_t item;
     item.address = ($urandom % 4) == 0 ? 64'({$urandom, $urandom}) : data_address();
     item.length  = 0;
-    item.kind    = DATA_BLOCK;
+    item.kind    = walk_enable && ($urandom % 100) < bucket_percent ? BIT_BUCKET : DATA_BLOCK;
+    return item;
+  endfunction
+
+  // Turn a block into a Bit Bucket, with an address that the walker must ignore.
+  function automatic descriptor_t as_bucket(input descriptor_t item);
+    item.kind    = BIT_BUCKET;
+    item.address = ($urandom % 2) == 0 ? 64'({$urandom, $urandom}) : item.address;
+    return item;
+  endfunction
+
+  // Spoil a block's length by one to three bytes, so that it is no longer a doubleword multiple.
+  function automatic descriptor_t odd_length(input descriptor_t item);
+    item.length = {item.length[31:2], 2'(1 + $urandom % 3)};
     return item;
   endfunction
 
@@ -341,7 +374,7 @@ module sgl_tb;
   endfunction
 
   function automatic bit misplaced_kind(input logic [3:0] kind);
-    return kind != DATA_BLOCK && kind != SEGMENT && kind != LAST_SEGMENT;
+    return kind != DATA_BLOCK && kind != SEGMENT && kind != LAST_SEGMENT && !(kind == BIT_BUCKET && walk_enable);
   endfunction
 
   function automatic logic [3:0] bad_kind();
@@ -349,6 +382,35 @@ module sgl_tb;
     do kind = 4'($urandom); while (!misplaced_kind(kind));
     return kind;
   endfunction
+
+  // Directed list: the command's own descriptor when no segment is given,
+  // otherwise segments linked in order, each link placed after the given
+  // descriptors, and the command pointing to the first segment.
+  bit          directed_given = 1'b0;
+  descriptor_t directed_command;
+  descriptor_t directed_segments [$][$];
+  logic [3:0]  directed_first_kind;
+
+  task automatic build_directed(output logic [63:0] pointer1, output logic [63:0] pointer2);
+    logic [63:0] segment_address [$];
+    descriptor_t command;
+    descriptor_t segment [$][$];
+    segment = directed_segments;
+    command = directed_command;
+    foreach (segment[s])
+      segment_address.push_back(new_pages(2) + 64'(16 * ($urandom % 128)));
+    for (int s = 0; s < segment.size() - 1; s++)
+      segment[s].push_back('{segment_address[s + 1], 32'(16 * (segment[s + 1].size() + (s + 2 < segment.size()))),
+                             s + 2 == segment.size() ? LAST_SEGMENT : SEGMENT});
+    if (segment.size() != 0)
+      command = '{segment_address[0], 32'(16 * segment[0].size()), directed_first_kind};
+    foreach (segment[s])
+      foreach (segment[s][d])
+        host_descriptor[(segment_address[s] >> 4) + 64'(d)] = pack(segment[s][d]);
+    chain_length = segment.size();
+    pointer1 = command.address;
+    pointer2 = {command.kind, 28'h0, command.length};
+  endtask
 
   // Build host memory for one SGL command: data blocks cut at random, shared
   // over a chain of segments, then one fault placed where the kind asks.
@@ -368,6 +430,12 @@ module sgl_tb;
     long_trailing = 1'b0;
     reserved_noise = ($urandom % 4) == 0;
     total = longint'(units) * 4096;
+
+    // a list given by a directed case
+    if (directed_given) begin
+      build_directed(pointer1, pointer2);
+      return;
+    end
 
     // data blocks of random doubleword lengths, with some of length zero
     style = $urandom % 5;
@@ -393,14 +461,54 @@ module sgl_tb;
     if (($urandom % 4) == 0)
       repeat (1 + $urandom % 3) blocks.push_back(zero_block());
 
+    // Bit Buckets among the blocks, some split in two adjacent ones
+    if (walk_enable || kind == BUCKET_DISABLED) begin
+      descriptor_t mixed [$];
+      bit          found;
+      foreach (blocks[index]) begin
+        descriptor_t item;
+        item = blocks[index];
+        if (item.length != 0 && ($urandom % 100) < bucket_percent) begin
+          item = as_bucket(item);
+          if (item.length >= 8 && ($urandom % 4) == 0 && blocks.size() < 300) begin
+            descriptor_t head;
+            head        = as_bucket(item);
+            head.length = 32'(4 * (1 + $urandom % (item.length / 4 - 1)));
+            item.length -= head.length;
+            mixed.push_back(head);
+          end
+        end
+        mixed.push_back(item);
+      end
+      blocks = mixed;
+
+      // a Bit Bucket for the cases that need one
+      found = 1'b0;
+      foreach (blocks[index])
+        if (blocks[index].kind == BIT_BUCKET && (blocks[index].length != 0 || kind == BUCKET_DISABLED))
+          found = 1'b1;
+      if (!found && kind inside {BAD_BUCKET, BUCKET_DISABLED}) begin
+        int pick;
+        do pick = $urandom % blocks.size(); while (blocks[pick].length == 0);
+        blocks[pick] = as_bucket(blocks[pick]);
+      end
+      foreach (blocks[index])
+        if (blocks[index].kind == BIT_BUCKET) begin
+          bucket_count++;
+          if (blocks[index].address[1:0] != 2'b00)
+            bucket_unaligned++;
+        end
+    end
+
     // the command's own descriptor as the only data block
-    if (kind inside {GOOD, BAD_TYPE, BAD_BLOCK, SHORT, LONG} && blocks.size() == 1 && forced_segments == 0
-        && ($urandom % 2) == 0) begin
+    if (kind inside {GOOD, BAD_TYPE, BAD_BLOCK, SHORT, LONG, BAD_BUCKET, BUCKET_DISABLED} && blocks.size() == 1
+        && forced_segments == 0 && ($urandom % 2) == 0) begin
       command = blocks[0];
       case (kind)
         BAD_TYPE:  command.kind = bad_kind();
-        BAD_BLOCK: if (($urandom % 2) == 0) command.address[1:0] = 2'(1 + $urandom % 3);
-                   else command.length[1:0] = 2'(1 + $urandom % 3);
+        BAD_BLOCK: if (($urandom % 2) == 0 && command.kind == DATA_BLOCK) command.address[1:0] = 2'(1 + $urandom % 3);
+                   else command = odd_length(command);
+        BAD_BUCKET: command = odd_length(command);
         SHORT:     command.length -= 32'(4 * (1 + $urandom % 64));
         LONG:      command.length += 32'(4 * (1 + $urandom % 64));
         default: ;
@@ -545,23 +653,24 @@ module sgl_tb;
         segment[last][$] = '{segment_address[$urandom % segments], 32'd16,
                              ($urandom % 2) == 0 ? SEGMENT : LAST_SEGMENT};
       end
-      BAD_BLOCK, SHORT, LONG: begin
+      BAD_BLOCK, SHORT, LONG, BAD_BUCKET: begin
         int picks [$];
         int choice;
         int s;
         int d;
         foreach (segment[t])
           foreach (segment[t][n])
-            if (segment[t][n].kind == DATA_BLOCK && segment[t][n].length != 0)
+            if ((segment[t][n].kind == DATA_BLOCK && kind != BAD_BUCKET || segment[t][n].kind == BIT_BUCKET)
+                && segment[t][n].length != 0)
               picks.push_back(t * 4096 + n);
         choice = picks[$urandom % picks.size()];
         s = choice / 4096;
         d = choice % 4096;
-        if (kind == BAD_BLOCK) begin
-          if (($urandom % 2) == 0)
+        if (kind == BAD_BLOCK || kind == BAD_BUCKET) begin
+          if (($urandom % 2) == 0 && segment[s][d].kind == DATA_BLOCK)
             segment[s][d].address[1:0] = 2'(1 + $urandom % 3);
           else
-            segment[s][d].length[1:0] = 2'(1 + $urandom % 3);
+            segment[s][d] = odd_length(segment[s][d]);
         end else if (kind == SHORT) begin
           segment[s][d].length -= 32'(4 * (1 + $urandom % (segment[s][d].length / 4)));
         end else if (!long_trailing) begin
@@ -620,7 +729,7 @@ module sgl_tb;
 
   function automatic int kind_code(input case_kind_t kind);
     case (kind)
-      BAD_TYPE:                  return SC_SGL_TYPE;
+      BAD_TYPE, BUCKET_DISABLED: return SC_SGL_TYPE;
       SHORT, LONG:               return SC_SGL_LENGTH;
       GOOD, FETCH_ERROR, ABORT_MIDWAY: return -1;
       default:                   return SC_SGL_SEGMENT;
@@ -638,6 +747,18 @@ module sgl_tb;
     bit          ok;
     bit          aborted;
 
+    // Bit Bucket enable for this walk, and a value that differs from it during the walk half the time
+    if (!enable_forced) begin
+      walk_enable    = kind == BUCKET_DISABLED ? 1'b0 : kind == BAD_BUCKET ? 1'b1 : ($urandom % 4) != 0;
+      enable_during  = ($urandom % 2) == 0 ? !walk_enable : walk_enable;
+      case ($urandom % 4)
+        0:       bucket_percent = 0;
+        1:       bucket_percent = 20;
+        2:       bucket_percent = 60;
+        default: bucket_percent = 100;
+      endcase
+    end
+
     build_command(units, kind, pointer1, pointer2);
     problem = "";
     model_walk(pointer1, pointer2, units, expected_code);
@@ -651,8 +772,16 @@ module sgl_tb;
     abort_after     = kind == ABORT_MIDWAY ? $urandom % (expected.size() + 1) : -1;
     aborted         = 1'b0;
 
-    // present the walk
+    // Hold the opposite enable for a while when asked, then present the walk
+    // with its enable set in the same clock, so that the walk start is the
+    // first clock that sees the new value.
+    if (enable_before >= 0) begin
+      @(negedge clock);
+      bit_bucket_enable = enable_before[0];
+      repeat (10) @(negedge clock);
+    end
     @(negedge clock);
+    bit_bucket_enable = walk_enable;
     walk_valid    = 1'b1;
     walk_command  = current_command;
     walk_cid      = current_cid;
@@ -664,8 +793,10 @@ module sgl_tb;
       @(posedge clock);
       waited++;
     end while (!walk_ready && waited <= HANG_CYCLES);
+    take_clocks = waited;
     @(negedge clock);
-    walk_valid = 1'b0;
+    walk_valid        = 1'b0;
+    bit_bucket_enable = enable_during;
     if (waited > HANG_CYCLES) begin
       fail_check($sformatf("FAIL command %0d: %s, walker never ready for it", index, kind.name()));
       restart();
@@ -677,6 +808,8 @@ module sgl_tb;
     forever begin
       @(negedge clock);
       waited++;
+      if (!enable_forced && ($urandom % 16) == 0)
+        bit_bucket_enable = !bit_bucket_enable;
       if (kind == ABORT_MIDWAY && !aborted && received.size() >= abort_after) begin
         command_abort_valid = 1'b1;
         command_abort_slot  = current_command;
@@ -733,11 +866,13 @@ module sgl_tb;
         foreach (received[position])
           if (ok && !same_extent(received[position], expected[position])) begin
             ok = 1'b0;
-            problem = $sformatf("extent %0d is %h+%0d unit %0d.%0d last %0d, expected %h+%0d unit %0d.%0d last %0d",
+            problem = $sformatf({"extent %0d is %h+%0d unit %0d.%0d last %0d fill %0d, ",
+                                 "expected %h+%0d unit %0d.%0d last %0d fill %0d"},
                                 position, received[position].address, received[position].bytes,
                                 received[position].unit, received[position].unit_offset, received[position].unit_last,
-                                expected[position].address, expected[position].bytes,
-                                expected[position].unit, expected[position].unit_offset, expected[position].unit_last);
+                                received[position].fill, expected[position].address, expected[position].bytes,
+                                expected[position].unit, expected[position].unit_offset, expected[position].unit_last,
+                                expected[position].fill);
           end
       end
     end
@@ -754,9 +889,15 @@ module sgl_tb;
       problem = $sformatf("self-referencing segment fetched %0d times, limit %0d", fetched.size(), limit);
     end
 
+    foreach (received[position])
+      if (received[position].fill) begin
+        fill_extents++;
+        if (received[position].bytes == 4096)
+          fill_whole_units++;
+      end
     kind_count[kind]++;
-    tally(ok, "", $sformatf("FAIL command %0d: %s, units %0d, %0d segments: %s", index, kind.name(), units, chain_length,
-                            problem));
+    tally(ok, "", $sformatf("FAIL command %0d: %s, units %0d, %0d segments, enable %0d then %0d: %s", index, kind.name(),
+                            units, chain_length, walk_enable, enable_during, problem));
     if (index % 100 == 0 || !ok)
       $display("command %0d: %s units %0d, %0d segments, %0d extents, %0d fetches", index, kind.name(), units,
                chain_length, received.size(), fetched.size());
@@ -801,6 +942,141 @@ module sgl_tb;
     finish_test();
   endtask
 
+  bit enable_forced = 1'b0;
+
+  // Bit Bucket cases ---------------------------------------------------------
+
+  function automatic descriptor_t block(input logic [3:0] kind, input logic [63:0] address, input int bytes);
+    descriptor_t item;
+    item.address = address;
+    item.length  = 32'(bytes);
+    item.kind    = kind;
+    return item;
+  endfunction
+
+  // Compare the extents received with a list written out by hand, each one
+  // given as unit, unit offset, bytes and fill.
+  function automatic void expect_extents(input string name, input int list [$]);
+    string problem_line;
+    problem_line = "";
+    if (received.size() != list.size() / 4)
+      problem_line = $sformatf("%0d extents, expected %0d", received.size(), list.size() / 4);
+    else
+      foreach (received[position])
+        if (problem_line == "" && (received[position].unit != list[4 * position]
+            || received[position].unit_offset != list[4 * position + 1]
+            || received[position].bytes != list[4 * position + 2] || received[position].fill != list[4 * position + 3]))
+          problem_line = $sformatf("extent %0d is unit %0d.%0d, %0d bytes, fill %0d, expected unit %0d.%0d, %0d bytes, fill %0d",
+                                   position, received[position].unit, received[position].unit_offset,
+                                   received[position].bytes, received[position].fill, list[4 * position],
+                                   list[4 * position + 1], list[4 * position + 2], list[4 * position + 3]);
+    tally(problem_line == "", "", $sformatf("FAIL bit bucket: %s: %s", name, problem_line));
+  endfunction
+
+  // Run a directed list with the enable given at walk start, before it and during the walk.
+  task automatic run_directed(input int index, input string name, input int units, input case_kind_t kind,
+                              input bit enable, input int previous, input bit later);
+    int failures;
+    failures        = failed;
+    enable_forced   = 1'b1;
+    directed_given  = 1'b1;
+    walk_enable     = enable;
+    enable_before   = previous;
+    enable_during   = later;
+    run_command(index, units, kind);
+    enable_forced   = 1'b0;
+    directed_given  = 1'b0;
+    enable_before   = -1;
+    if (previous >= 0 || later != enable)
+      tally(take_clocks == 1, "", $sformatf("FAIL bit bucket: %s: walk taken %0d clocks after it was presented", name,
+                                             take_clocks));
+    $display("bit bucket: %s: %s, %0d extents, %s", name, failed == failures ? "pass" : "FAIL", received.size(),
+             errors_seen == 0 ? "no error" : $sformatf("SC 0x%02h", error_code_seen));
+    directed_segments.delete();
+  endtask
+
+  task automatic run_bucket_cases(input int first);
+    int index;
+    int whole [$];
+    index = first;
+    directed_first_kind = LAST_SEGMENT;
+
+    // 4 MB command that is one Bit Bucket
+    directed_command = block(BIT_BUCKET, 64'hFFFF_FFFF_FFFF_FFFF, 4 * 1024 * 1024);
+    run_directed(index++, "4 MB command as one Bit Bucket", MAX_UNITS, GOOD, 1, -1, 1);
+    for (int unit = 0; unit < MAX_UNITS; unit++)
+      whole = {whole, unit, 0, 4096, 1};
+    expect_extents("4 MB command as one Bit Bucket", whole);
+
+    // own descriptor, address ignored, odd length, one doubleword past the end, disabled
+    directed_command = block(BIT_BUCKET, 64'h0000_0001_2345_6783, 8192);
+    run_directed(index++, "own Bit Bucket at an odd address", 2, GOOD, 1, -1, 0);
+    expect_extents("own Bit Bucket at an odd address", '{0, 0, 4096, 1, 1, 0, 4096, 1});
+    directed_command = block(BIT_BUCKET, 64'h0000_0000_0000_1000, 4098);
+    run_directed(index++, "own Bit Bucket of 4098 bytes", 1, BAD_BUCKET, 1, -1, 1);
+    directed_command = block(BIT_BUCKET, 64'h0000_0000_0000_1000, 4095);
+    run_directed(index++, "own Bit Bucket of 4095 bytes", 1, BAD_BUCKET, 1, -1, 1);
+    directed_command = block(BIT_BUCKET, 64'h0000_0000_0000_1002, 4100);
+    run_directed(index++, "own Bit Bucket one doubleword past the end", 1, LONG, 1, -1, 1);
+    directed_command = block(BIT_BUCKET, 64'h0000_0000_0000_1000, 4096);
+    run_directed(index++, "own Bit Bucket while disabled", 1, BUCKET_DISABLED, 0, -1, 0);
+    directed_command = block(BIT_BUCKET, 64'h0000_0000_0000_1000, 0);
+    run_directed(index++, "own zero-length Bit Bucket", 1, SHORT, 1, -1, 1);
+
+    // Bit Buckets at the start, adjacent, zero length and at the end of a segment
+    directed_segments = '{'{block(BIT_BUCKET, 64'h3, 100), block(BIT_BUCKET, 64'h7, 0),
+                            block(DATA_BLOCK, 64'h0000_0000_0010_0000, 3000), block(BIT_BUCKET, 64'h0, 8),
+                            block(BIT_BUCKET, 64'h1, 12), block(DATA_BLOCK, 64'h0000_0002_0000_0204, 5000),
+                            block(BIT_BUCKET, 64'hFFFF_0000_0000_0002, 4168)}};
+    run_directed(index++, "Bit Buckets at the start and end, adjacent and empty", 3, GOOD, 1, -1, 0);
+    expect_extents("Bit Buckets at the start and end, adjacent and empty",
+                   '{0, 0, 100, 1, 0, 100, 3000, 0, 0, 3100, 8, 1, 0, 3108, 12, 1, 0, 3120, 976, 0,
+                     1, 0, 4024, 0, 1, 4024, 72, 1, 2, 0, 4096, 1});
+
+    // a Bit Bucket as a Segment's last descriptor ends the list
+    directed_first_kind = SEGMENT;
+    directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0020_0000, 4096)},
+                          '{block(BIT_BUCKET, 64'h0, 2048), block(DATA_BLOCK, 64'h0000_0000_0030_0010, 1024),
+                            block(BIT_BUCKET, 64'h5, 5120)}};
+    run_directed(index++, "Bit Bucket as the last descriptor of the last segment", 3, GOOD, 1, -1, 1);
+    expect_extents("Bit Bucket as the last descriptor of the last segment",
+                   '{0, 0, 4096, 0, 1, 0, 2048, 1, 1, 2048, 1024, 0, 1, 3072, 1024, 1, 2, 0, 4096, 1});
+    directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0020_0000, 1024), block(BIT_BUCKET, 64'h9, 3072)}};
+    run_directed(index++, "Bit Bucket as the last descriptor of a Segment", 1, GOOD, 1, -1, 0);
+    expect_extents("Bit Bucket as the last descriptor of a Segment", '{0, 0, 1024, 0, 0, 1024, 3072, 1});
+    directed_first_kind = LAST_SEGMENT;
+
+    // running length, alignment and type inside a segment
+    directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0040_0000, 4000), block(BIT_BUCKET, 64'h0, 100)}};
+    run_directed(index++, "Bit Bucket at the end one doubleword past", 1, LONG, 1, -1, 1);
+    directed_segments = '{'{block(BIT_BUCKET, 64'h0, 4096), block(DATA_BLOCK, 64'h0000_0000_0040_0000, 4)}};
+    run_directed(index++, "data block after a Bit Bucket that completes the command", 1, LONG, 1, -1, 1);
+    directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0040_0000, 2048), block(BIT_BUCKET, 64'h0, 1026),
+                            block(BIT_BUCKET, 64'h0, 1022)}};
+    run_directed(index++, "Bit Bucket of 1026 bytes in a segment", 1, BAD_BUCKET, 1, -1, 1);
+    directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0040_0000, 2048), block(BIT_BUCKET, 64'h0, 2048)}};
+    run_directed(index++, "Bit Bucket in a segment while disabled", 1, BUCKET_DISABLED, 0, -1, 0);
+    directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0040_0000, 4096), block(BIT_BUCKET, 64'h0, 0)}};
+    run_directed(index++, "zero-length Bit Bucket while disabled", 1, BUCKET_DISABLED, 0, -1, 0);
+
+    // enable sampled in the clock of the walk start and held for the walk
+    for (int enable = 0; enable < 2; enable++) begin
+      case_kind_t kind;
+      kind = enable ? GOOD : BUCKET_DISABLED;
+      directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0050_0000, 1024), block(BIT_BUCKET, 64'h0, 2048),
+                              block(DATA_BLOCK, 64'h0000_0000_0060_0000, 1024)}};
+      run_directed(index++, $sformatf("enable %0d at the walk start after %0d, %0d during the walk", enable, !enable,
+                                      !enable), 1, kind, enable, !enable, !enable);
+      directed_segments = '{'{block(DATA_BLOCK, 64'h0000_0000_0050_0000, 1024), block(BIT_BUCKET, 64'h0, 2048),
+                              block(DATA_BLOCK, 64'h0000_0000_0060_0000, 1024)}};
+      run_directed(index++, $sformatf("enable %0d at the walk start, %0d from the next clock", enable, !enable), 1,
+                   kind, enable, enable, !enable);
+      directed_command = block(BIT_BUCKET, 64'h0, 4096);
+      run_directed(index++, $sformatf("own Bit Bucket, enable %0d at the walk start after %0d", enable, !enable), 1,
+                   kind, enable, !enable, !enable);
+    end
+  endtask
+
   int seed = 1;
 
   initial begin
@@ -823,13 +1099,14 @@ module sgl_tb;
     run_command(2, 3, R10_LOOP);
     run_command(3, 2, LOOP);
     run_command(4, 4, OVER_LIMIT);
-    for (int kind = BAD_TYPE; kind <= ABORT_MIDWAY; kind++)
+    for (int kind = BAD_TYPE; kind <= BUCKET_DISABLED; kind++)
       run_command(5 + kind, 1 + $urandom % 8, case_kind_t'(kind));
 
-    // random shapes
-    for (int index = 19; index < COMMANDS; index++) begin
+    // Bit Bucket cases, then random shapes
+    run_bucket_cases(21);
+    for (int index = 60; index < COMMANDS; index++) begin
       case_kind_t kind;
-      kind = ($urandom % 2) == 0 ? GOOD : case_kind_t'(1 + $urandom % (ABORT_MIDWAY));
+      kind = ($urandom % 2) == 0 ? GOOD : case_kind_t'(1 + $urandom % (BUCKET_DISABLED));
       run_command(index, random_units(), kind);
     end
 
@@ -837,6 +1114,8 @@ module sgl_tb;
       $display("%s: %0d commands", kind.name(), kind_count[kind]);
     $display("%0d segments across a page boundary, %0d segments of more than 32 descriptors, %0d failed fetches",
              crossing_segments, long_segments, fetch_failures);
+    $display("%0d Bit Buckets drawn, %0d at an unaligned address, %0d fill extents, %0d of them whole units",
+             bucket_count, bucket_unaligned, fill_extents, fill_whole_units);
     finish_test();
   end
 

@@ -27,6 +27,12 @@ module completion_reorder
   input  logic [15:0]  slot_allocate_cid,
   input  logic [9:0]   slot_allocate_unit,
   input  logic         slot_allocate_last,
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [4:0]   fill_command,
+  input  logic [2:0]   fill_slot,
+  input  logic [9:0]   fill_offset,
+  input  logic [10:0]  fill_dwords,
   output logic         descriptor_write_valid,
   output logic         descriptor_write_buffer,
   output logic [4:0]   descriptor_write_beat,
@@ -55,7 +61,8 @@ module completion_reorder
   input  logic [2:0]   slot_release_index,
   output trace_event_t trace_completion,
   output logic [3:0]   slots_free,
-  output logic [15:0]  completions_dropped
+  output logic [15:0]  completions_dropped,
+  output logic [31:0]  fill_bytes
 );
 
   // count completion beats and TLPs
@@ -92,6 +99,8 @@ module completion_reorder
   assign buffer_read_data = '0;
   assign slots_free = 4'(BUFFER_SLOTS);
   assign completions_dropped = '0;
+  assign fill_ready = 1'b1;
+  assign fill_bytes = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin

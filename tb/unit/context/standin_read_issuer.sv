@@ -18,12 +18,19 @@ module read_issuer
   input  logic [9:0]   extent_unit,
   input  logic [11:0]  extent_unit_offset,
   input  logic         extent_unit_last,
+  input  logic         extent_fill,
   input  logic         fetch_valid,
   output logic         fetch_ready,
   input  logic [4:0]   fetch_command,
   input  logic [63:0]  fetch_address,
   input  logic [9:0]   fetch_bytes,
   input  logic         fetch_buffer,
+  output logic         fill_valid,
+  input  logic         fill_ready,
+  output logic [4:0]   fill_command,
+  output logic [2:0]   fill_slot,
+  output logic [9:0]   fill_offset,
+  output logic [10:0]  fill_dwords,
   input  logic         slot_available,
   input  logic [2:0]   slot_allocate_index,
   output logic         slot_allocate,
@@ -61,6 +68,13 @@ module read_issuer
   int         extents_taken;
 
   assign extent_ready = !mrd_valid;
+
+  // pass no fill pieces
+  assign fill_valid   = 1'b0;
+  assign fill_command = '0;
+  assign fill_slot    = '0;
+  assign fill_offset  = '0;
+  assign fill_dwords  = '0;
   assign fetch_ready  = 1'b0;
   assign slot_allocate = 1'b0;
   assign slot_allocate_command = '0;

@@ -6,6 +6,7 @@
 
   // walker ports
   logic         walk_valid = 1'b0;
+  logic         bit_bucket_enable = 1'b0;
   logic         walk_ready;
   logic [4:0]   walk_command;
   logic [15:0]  walk_cid;
@@ -22,6 +23,7 @@
   logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
+  logic         extent_fill;
 
   logic         fetch_valid;
   logic         fetch_ready = 1'b0;
@@ -52,6 +54,7 @@
     int          unit;
     int          unit_offset;
     bit          unit_last;
+    bit          fill;
   } extent_t;
 
   typedef struct {
@@ -61,9 +64,10 @@
     int          serial;
   } fetch_t;
 
+  // Compare two extents, the address of a fill extent being don't-care.
   function automatic bit same_extent(extent_t a, extent_t b);
-    return a.address == b.address && a.bytes == b.bytes && a.unit == b.unit
-           && a.unit_offset == b.unit_offset && a.unit_last == b.unit_last;
+    return (a.fill || a.address == b.address) && a.bytes == b.bytes && a.unit == b.unit
+           && a.unit_offset == b.unit_offset && a.unit_last == b.unit_last && a.fill == b.fill;
   endfunction
 
   task automatic pulse_abort(input logic [4:0] slot);

@@ -57,6 +57,7 @@ module walker_tb;
       got.unit        = int'(extent_unit);
       got.unit_offset = int'(extent_unit_offset);
       got.unit_last   = extent_unit_last;
+      got.fill        = extent_fill;
       received.push_back(got);
       if (extent_command != current_command || extent_cid != current_cid)
         problem = $sformatf("extent for command %0d cid %h, expected %0d %h", extent_command, extent_cid,
@@ -93,10 +94,11 @@ module walker_tb;
                dut.buffer_state[0], dut.buffer_state[1]);
   end
 
-  // randomize the ready inputs
+  // randomize the ready inputs, and the Bit Bucket enable that a PRP walk ignores
   always @(negedge clock) begin
-    extent_ready <= ($urandom % 4) != 0;
-    fetch_ready  <= ($urandom % 3) != 0;
+    extent_ready      <= ($urandom % 4) != 0;
+    fetch_ready       <= ($urandom % 3) != 0;
+    bit_bucket_enable <= ($urandom % 2) != 0;
   end
 
   // answer fetches out of order with random delays
@@ -273,6 +275,7 @@ module walker_tb;
         item.unit        = unit;
         item.unit_offset = unit_offset;
         item.unit_last   = unit == units - 1;
+        item.fill        = 1'b0;
         expected.push_back(item);
         position += length;
       end
