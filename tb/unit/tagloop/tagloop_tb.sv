@@ -24,6 +24,7 @@ module tagloop_tb;
   logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
+  logic         extent_fill;
   logic         fetch_valid;
   logic         fetch_ready;
   logic [4:0]   fetch_command;
@@ -47,6 +48,13 @@ module tagloop_tb;
   logic [4:0]   tag_update_index;
   logic [9:0]   tag_update_remaining;
   logic         tag_update_error;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [4:0]   fill_command;
+  logic [2:0]   fill_slot;
+  logic [9:0]   fill_offset;
+  logic [10:0]  fill_dwords;
+  logic [31:0]  fill_bytes;
 
   // errors and abort
   logic         issuer_error_valid;
@@ -105,8 +113,9 @@ module tagloop_tb;
     .completion_timeout (32'(TIMEOUT)),
     .retrain_command (1'b0),
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
-    .extent_unit, .extent_unit_offset, .extent_unit_last,
+    .extent_unit, .extent_unit_offset, .extent_unit_last, .extent_fill,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
     .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
@@ -127,6 +136,7 @@ module tagloop_tb;
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,
     .descriptor_done_valid, .descriptor_done_buffer, .descriptor_done_error,
@@ -135,7 +145,7 @@ module tagloop_tb;
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index,
-    .slots_free (), .completions_dropped ()
+    .slots_free (), .completions_dropped (), .fill_bytes
   );
 
   // results
@@ -176,6 +186,7 @@ module tagloop_tb;
     int          unit;
     int          unit_offset;
     bit          unit_last;
+    bit          fill;
   } extent_t;
 
   typedef struct {
@@ -193,6 +204,7 @@ module tagloop_tb;
   bit        walker_enabled = 1'b1;
   int        withdraw_slots [$];
   extent_t   unit_extents [32][$];
+  extent_t   fill_expected [32][$];
   extent_t   extent_queue [$];
   int        extent_queue_command [$];
 
@@ -215,12 +227,14 @@ module tagloop_tb;
     foreach (unit_extents[command][i]) begin
       extent_t extent = unit_extents[command][i];
       if (extent.unit == unit && offset >= extent.unit_offset && offset < extent.unit_offset + extent.bytes)
-        return host_byte(extent.address + 64'(offset - extent.unit_offset));
+        return extent.fill ? 8'h00 : host_byte(extent.address + 64'(offset - extent.unit_offset));
     end
     return 8'hXX;
   endfunction
 
   function automatic void add_extent(input int command, input extent_t extent);
+    if (extent.fill)
+      fill_expected[command].push_back(extent);
     unit_extents[command].push_back(extent);
     extent_queue.push_back(extent);
     extent_queue_command.push_back(command);
@@ -228,20 +242,26 @@ module tagloop_tb;
 
   // Start a command whose units are cut into extents of random doubleword
   // lengths at random doubleword addresses, as a walker of PRP entries or
-  // SGL data blocks would hand them over.
+  // SGL data blocks would hand them over. Some extents are fill pieces of
+  // Bit Buckets, and some units are one whole fill piece.
+  int fill_percent = 0;
+
   task automatic start_random_command(input int command, input int units, input bit high_address);
     commands[command] = '{active: 1, failed: 0, aborted: 0, code: 0, units: units, units_drained: 0, next_unit: 0,
                           cid: 16'($urandom)};
     unit_extents[command].delete();
+    fill_expected[command].delete();
     for (int unit = 0; unit < units; unit++) begin
       int offset = 0;
+      bit whole_fill = $urandom_range(0, 99) < fill_percent / 4;
       while (offset < 4096) begin
         extent_t extent;
         int bytes = 4 * (1 + $urandom_range(0, 1023));
-        if ($urandom_range(0, 3) == 0)
+        if ($urandom_range(0, 3) == 0 || whole_fill)
           bytes = 4096 - offset;
         if (bytes > 4096 - offset)
           bytes = 4096 - offset;
+        extent.fill        = whole_fill || $urandom_range(0, 99) < fill_percent;
         extent.address     = {high_address ? 32'($urandom_range(1, 15)) : 32'h0, $urandom} & ~64'h3;
         extent.bytes       = bytes;
         extent.unit        = unit;
@@ -265,17 +285,17 @@ module tagloop_tb;
       if (unit != 0) begin
         page += 64'h1000 + 64'(($urandom_range(0, 7)) << 12);
         if (offset != 0) begin
-          extent = '{address: page, bytes: offset, unit: unit - 1, unit_offset: 4096 - offset, unit_last: 0};
+          extent = '{address: page, bytes: offset, unit: unit - 1, unit_offset: 4096 - offset, unit_last: 0, fill: 0};
           add_extent(command, extent);
         end
       end
       extent = '{address: page + 64'(offset), bytes: 4096 - offset, unit: unit, unit_offset: 0,
-                 unit_last: unit == units - 1};
+                 unit_last: unit == units - 1, fill: 0};
       add_extent(command, extent);
     end
     if (offset != 0) begin
       page += 64'h1000 + 64'(($urandom_range(0, 7)) << 12);
-      extent = '{address: page, bytes: offset, unit: units - 1, unit_offset: 4096 - offset, unit_last: 1};
+      extent = '{address: page, bytes: offset, unit: units - 1, unit_offset: 4096 - offset, unit_last: 1, fill: 0};
       add_extent(command, extent);
     end
   endtask
@@ -295,6 +315,7 @@ module tagloop_tb;
     extent_unit        = '0;
     extent_unit_offset = '0;
     extent_unit_last   = 1'b0;
+    extent_fill        = 1'b0;
     if (extent_queue.size() != 0) begin
       extent_valid       = extent_gate && walker_enabled;
       extent_command     = 5'(extent_queue_command[0]);
@@ -304,6 +325,9 @@ module tagloop_tb;
       extent_unit        = 10'(extent_queue[0].unit);
       extent_unit_offset = 12'(extent_queue[0].unit_offset);
       extent_unit_last   = extent_queue[0].unit_last;
+      extent_fill        = extent_queue[0].fill;
+      if (extent_queue[0].fill)
+        extent_address = ~extent_queue[0].address;
     end
     fetch_valid   = 1'b0;
     fetch_command = '0;
@@ -489,6 +513,141 @@ module tagloop_tb;
         clocks(1);
         slot_release_valid <= 1'b0;
         draining = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // write port: every doubleword of a unit handed off must have been written
+  // exactly once since its slot was allocated, fill rows write zeros and never
+  // share a row with completion lanes, and each fill piece follows its slot
+
+  typedef enum int {
+    SEEN_FREE,
+    SEEN_FILLING,
+    SEEN_ABORTED,
+    SEEN_QUEUED
+  } slot_seen_t;
+
+  slot_seen_t  slot_seen [8];
+  int          slot_owner [8];
+  int          slot_unit [8];
+  int          dword_writes [8][1024];
+  longint      fill_bytes_written;
+  logic [31:0] fill_bytes_base;
+  int          fill_pieces_seen;
+  int          fill_rows_seen;
+  int          units_write_checked;
+  longint      last_fill_row_clock [8];
+
+  // Say whether a doubleword of a command's unit belongs to a fill piece.
+  function automatic bit fill_dword(input int command, input int unit, input int offset);
+    foreach (unit_extents[command][i]) begin
+      extent_t extent = unit_extents[command][i];
+      if (extent.unit == unit && offset >= extent.unit_offset && offset < extent.unit_offset + extent.bytes)
+        return extent.fill;
+    end
+    return 0;
+  endfunction
+
+  always @(posedge clock) begin
+    if (reset) begin
+      foreach (slot_seen[slot]) begin
+        slot_seen[slot]           = SEEN_FREE;
+        last_fill_row_clock[slot] = -1;
+      end
+      fill_bytes_written = 0;
+      fill_bytes_base    = fill_bytes;
+    end else begin
+      logic [3:0]   lanes;
+      logic [10:0]  address;
+      logic [127:0] data;
+      lanes   = reorder.buffer.write_enable;
+      address = reorder.buffer.write_address;
+      data    = reorder.buffer.write_data;
+
+      // slot allocation starts a fresh record
+      if (slot_allocate) begin
+        automatic int slot = int'(slot_allocate_index);
+        expect_that(slot_seen[slot] != SEEN_QUEUED, $sformatf("slot %0d allocated to command %0d unit %0d while queued for the drain",
+                    slot, slot_allocate_command, slot_allocate_unit));
+        slot_seen[slot]  = SEEN_FILLING;
+        slot_owner[slot] = int'(slot_allocate_command);
+        slot_unit[slot]  = int'(slot_allocate_unit);
+        for (int dword = 0; dword < 1024; dword++)
+          dword_writes[slot][dword] = 0;
+      end
+
+      // rows written
+      if (lanes != 4'b0000) begin
+        automatic int slot = int'(address[10:8]);
+        automatic int row = int'(address[7:0]);
+        automatic int fill_lanes = 0;
+        automatic int data_lanes = 0;
+        expect_that(slot_seen[slot] == SEEN_FILLING || slot_seen[slot] == SEEN_ABORTED,
+                    $sformatf("row %0d of slot %0d written while the slot is %s", row, slot, slot_seen[slot].name()));
+        for (int lane = 0; lane < 4; lane++)
+          if (lanes[lane]) begin
+            automatic int dword = 4 * row + lane;
+            dword_writes[slot][dword]++;
+            if (fill_dword(slot_owner[slot], slot_unit[slot], 4 * dword)) begin
+              fill_lanes++;
+              expect_that(data[32 * lane +: 32] == 32'h0, $sformatf("fill row %0d of slot %0d writes %h in lane %0d",
+                          row, slot, data[32 * lane +: 32], lane));
+            end else begin
+              data_lanes++;
+            end
+          end
+        expect_that(fill_lanes == 0 || data_lanes == 0,
+                    $sformatf("row %0d of slot %0d mixes %0d fill lanes with %0d completion lanes", row, slot,
+                              fill_lanes, data_lanes));
+        if (fill_lanes != 0) begin
+          fill_rows_seen++;
+          last_fill_row_clock[slot] = cycle;
+        end
+        fill_bytes_written += 4 * fill_lanes;
+      end
+
+      // hand-off after exactly one write of every doubleword
+      if (unit_valid && unit_ready) begin
+        automatic int slot = int'(unit_slot);
+        automatic int bad = -1;
+        expect_that(slot_seen[slot] == SEEN_FILLING && slot_owner[slot] == int'(unit_command)
+                    && slot_unit[slot] == int'(unit_index),
+                    $sformatf("slot %0d handed off as command %0d unit %0d, allocated to command %0d unit %0d (%s)", slot,
+                              unit_command, unit_index, slot_owner[slot], slot_unit[slot], slot_seen[slot].name()));
+        for (int dword = 1023; dword >= 0; dword--)
+          if (dword_writes[slot][dword] != 1)
+            bad = dword;
+        expect_that(bad < 0, $sformatf("unit %0d of command %0d handed off from slot %0d with doubleword %0d written %0d times",
+                    unit_index, unit_command, slot, bad, bad < 0 ? 1 : dword_writes[slot][bad]));
+        slot_seen[slot] = SEEN_QUEUED;
+        units_write_checked++;
+      end
+      if (slot_release_valid)
+        slot_seen[slot_release_index] = SEEN_FREE;
+      if (command_abort_valid)
+        foreach (slot_seen[slot])
+          if (slot_seen[slot] == SEEN_FILLING && slot_owner[slot] == int'(command_abort_slot))
+            slot_seen[slot] = SEEN_ABORTED;
+
+      // fill pieces in order, each after its unit's slot
+      if (fill_valid && fill_ready && !commands[fill_command].aborted
+          && !(command_abort_valid && command_abort_slot == fill_command)) begin
+        automatic int command = int'(fill_command);
+        automatic int slot = int'(fill_slot);
+        fill_pieces_seen++;
+        if (fill_expected[command].size() == 0) begin
+          expect_that(0, $sformatf("fill piece of command %0d, which has none left", command));
+        end else begin
+          automatic extent_t extent = fill_expected[command].pop_front();
+          expect_that(int'(fill_offset) == extent.unit_offset / 4 && int'(fill_dwords) == extent.bytes / 4,
+                      $sformatf("fill piece of command %0d at doubleword %0d, %0d doublewords, expected %0d, %0d", command,
+                                fill_offset, fill_dwords, extent.unit_offset / 4, extent.bytes / 4));
+          expect_that(slot_seen[slot] == SEEN_FILLING && slot_owner[slot] == command && slot_unit[slot] == extent.unit,
+                      $sformatf("fill piece of command %0d unit %0d for slot %0d, allocated to command %0d unit %0d (%s)",
+                                command, extent.unit, slot, slot_owner[slot], slot_unit[slot], slot_seen[slot].name()));
+        end
       end
     end
   end
@@ -780,8 +939,11 @@ module tagloop_tb;
     mrd_ready_percent = 80;
     unit_ready_percent = 90;
     gap_percent = 20;
-    foreach (commands[c])
+    fill_percent = 0;
+    foreach (commands[c]) begin
       commands[c].active = 0;
+      fill_expected[c].delete();
+    end
     clocks(4);
     reset <= 1'b0;
     clocks(2);
@@ -811,6 +973,9 @@ module tagloop_tb;
     expect_that(issuer.quarantined == 6'd0, $sformatf("quarantined %0d at the end", issuer.quarantined));
     expect_that(reorder.slots_free == 4'd8, $sformatf("slots_free %0d at the end", reorder.slots_free));
     expect_that(command_busy == 0, "command_busy clear at the end");
+    expect_that(fill_bytes - fill_bytes_base == 32'(fill_bytes_written),
+                $sformatf("fill_bytes rose by %0d, fill rows wrote %0d bytes", fill_bytes - fill_bytes_base,
+                          fill_bytes_written));
   endtask
 
   task automatic check_outcome(input int command, input logic [7:0] code);
@@ -852,7 +1017,7 @@ module tagloop_tb;
     commands[command] = '{active: 1, failed: 0, aborted: 0, code: 0, units: 1, units_drained: 0, next_unit: 0,
                           cid: 16'(command)};
     unit_extents[command].delete();
-    extent = '{address: address, bytes: bytes, unit: 0, unit_offset: 0, unit_last: 1};
+    extent = '{address: address, bytes: bytes, unit: 0, unit_offset: 0, unit_last: 1, fill: 0};
     unit_extents[command].push_back(extent);
     extent_queue.push_back(extent);
     extent_queue_command.push_back(command);
@@ -871,7 +1036,7 @@ module tagloop_tb;
   // fill the rest of a unit so that it can complete
   task automatic finish_unit(input int command, input logic [63:0] address, input int offset);
     extent_t extent;
-    extent = '{address: address, bytes: 4096 - offset, unit: 0, unit_offset: offset, unit_last: 1};
+    extent = '{address: address, bytes: 4096 - offset, unit: 0, unit_offset: offset, unit_last: 1, fill: 0};
     unit_extents[command].push_back(extent);
     extent_queue.push_back(extent);
     extent_queue_command.push_back(command);
@@ -884,6 +1049,7 @@ module tagloop_tb;
     int started = 0;
     int slot = 0;
     start_test(high ? "random traffic, 4 DW addresses" : "random traffic");
+    fill_percent = 25;
     while (started < commands_total) begin
       if (extent_queue.size() < 8 && !commands[slot].active) begin
         start_random_command(slot, $urandom_range(1, 3), high && $urandom_range(0, 1));
@@ -930,6 +1096,7 @@ module tagloop_tb;
     int successes = 0;
     int losses = 0;
     start_test("random traffic with faults");
+    fill_percent = 20;
     poison_permille = 4;
     lose_permille = 3;
     auto_retrain = 1;
@@ -1036,9 +1203,9 @@ module tagloop_tb;
     start_test("R4 read ends at the extent end");
     commands[0] = '{active: 1, failed: 0, aborted: 0, code: 0, units: 1, units_drained: 0, next_unit: 0, cid: 16'h44};
     unit_extents[0].delete();
-    extent = '{address: 64'h0000_0000_0030_0000, bytes: 1000, unit: 0, unit_offset: 0, unit_last: 1};
+    extent = '{address: 64'h0000_0000_0030_0000, bytes: 1000, unit: 0, unit_offset: 0, unit_last: 1, fill: 0};
     add_extent(0, extent);
-    extent = '{address: 64'h0000_0000_0050_0800, bytes: 3096, unit: 0, unit_offset: 1000, unit_last: 1};
+    extent = '{address: 64'h0000_0000_0050_0800, bytes: 3096, unit: 0, unit_offset: 1000, unit_last: 1, fill: 0};
     add_extent(0, extent);
     wait_idle(100000);
     check_outcome(0, SC_SUCCESS);
@@ -1118,7 +1285,7 @@ module tagloop_tb;
     for (int piece = 1; piece < 9; piece++) begin
       extent_t extent;
       extent = '{address: 64'h0000_0000_00B0_0000 + 64'(piece) * 64'h1000, bytes: 64, unit: 0,
-                 unit_offset: 64 * piece, unit_last: 1};
+                 unit_offset: 64 * piece, unit_last: 1, fill: 0};
       add_extent(0, extent);
     end
     wait_reads(9, 800);
@@ -1213,7 +1380,155 @@ module tagloop_tb;
     check_returned();
   endtask
 
-  // Overlapping pieces -------------------------------------------------------
+  // Fill pieces --------------------------------------------------------------
+
+  // Start a command from a list of extents, each given as unit, unit offset,
+  // bytes and fill, data extents at consecutive host addresses from base.
+  task automatic start_listed(input int command, input int units, input logic [63:0] base, input int list [$]);
+    logic [63:0] address = base;
+    commands[command] = '{active: 1, failed: 0, aborted: 0, code: 0, units: units, units_drained: 0, next_unit: 0,
+                          cid: 16'(command + 16'h200)};
+    unit_extents[command].delete();
+    fill_expected[command].delete();
+    for (int i = 0; i < list.size(); i += 4) begin
+      extent_t extent;
+      extent = '{address: address, bytes: list[i + 2], unit: list[i], unit_offset: list[i + 1],
+                 unit_last: list[i] == units - 1, fill: list[i + 3] != 0};
+      if (!extent.fill)
+        address += 64'(list[i + 2]);
+      add_extent(command, extent);
+    end
+  endtask
+
+  // a unit that is all fill takes no read, tag or credit
+  task automatic test_fill_only();
+    int pool_dips = 0;
+    start_test("units all fill");
+    start_listed(0, 1, 64'h0, '{0, 0, 1000, 1, 0, 1000, 4, 1, 0, 1004, 3092, 1});
+    start_listed(1, 2, 64'h0, '{0, 0, 4096, 1, 1, 0, 4096, 1});
+    for (int t = 0; t < 3000 && (commands[0].units_drained != 1 || commands[1].units_drained != 2); t++) begin
+      clocks(1);
+      if (issuer.tags_free != 6'd32 || issuer.credit_free != 10'd352)
+        pool_dips++;
+    end
+    wait_idle(20000);
+    check_outcome(0, SC_SUCCESS);
+    check_outcome(1, SC_SUCCESS);
+    expect_that(reads.size() == 0, $sformatf("%0d reads for units all fill", reads.size()));
+    expect_that(pool_dips == 0, $sformatf("tags or credit taken in %0d clocks", pool_dips));
+    expect_that(fill_bytes - fill_bytes_base == 32'd12288, $sformatf("fill_bytes rose by %0d, expected 12288",
+                fill_bytes - fill_bytes_base));
+    check_returned();
+  endtask
+
+  // data then fill, fill then data, and pieces that start or end inside a row
+  task automatic test_fill_mixed();
+    start_test("data and fill in one unit");
+    start_listed(0, 1, 64'h0000_0000_0110_0000, '{0, 0, 2000, 0, 0, 2000, 2096, 1});
+    start_listed(1, 1, 64'h0000_0000_0111_0004, '{0, 0, 1500, 1, 0, 1500, 2596, 0});
+    start_listed(2, 2, 64'h0000_0000_0112_0008, '{0, 0, 8, 0, 0, 8, 4088, 1, 1, 0, 4092, 1, 1, 4092, 4, 0});
+    start_listed(3, 1, 64'h0000_0000_0113_0000, '{0, 0, 4, 1, 0, 4, 36, 0, 0, 40, 8, 1, 0, 48, 4000, 0,
+                                                 0, 4048, 12, 1, 0, 4060, 36, 0});
+    wait_idle(100000);
+    for (int c = 0; c < 4; c++)
+      check_outcome(c, SC_SUCCESS);
+    check_returned();
+  endtask
+
+  // Review case B2: the completion of a 20-byte block lands first, behind a
+  // long queue of fills, and the fill that follows it must leave bytes 16 to
+  // 19 alone.
+  task automatic test_fill_after_short_block();
+    int data_clock = -1;
+    int fill_clock = -1;
+    start_test("20-byte block then a 4076-byte Bit Bucket behind queued fills");
+    delay_min = 10;
+    delay_max = 20;
+    start_listed(0, 6, 64'h0, '{0, 0, 4096, 1, 1, 0, 4096, 1, 2, 0, 4096, 1, 3, 0, 4096, 1, 4, 0, 4096, 1,
+                                5, 0, 4096, 1});
+    start_listed(1, 1, 64'h0000_0000_0120_0040, '{0, 0, 20, 0, 0, 20, 4076, 1});
+    for (int t = 0; t < 20000 && commands[1].units_drained == 0; t++) begin
+      clocks(1);
+      if (reorder.buffer.write_enable != 0 && reorder.buffer.write_address[7:0] == 8'd1
+          && slot_seen[reorder.buffer.write_address[10:8]] == SEEN_FILLING
+          && slot_owner[reorder.buffer.write_address[10:8]] == 1) begin
+        if (reorder.buffer.write_enable[0] && data_clock < 0)
+          data_clock = t;
+        if (reorder.buffer.write_enable[3] && fill_clock < 0)
+          fill_clock = t;
+      end
+    end
+    wait_idle(100000);
+    check_outcome(0, SC_SUCCESS);
+    check_outcome(1, SC_SUCCESS);
+    expect_that(data_clock >= 0 && fill_clock > data_clock,
+                $sformatf("completion row of bytes 16 to 19 written in clock %0d, ahead of the fill row in clock %0d",
+                          data_clock, fill_clock));
+    check_returned();
+    $display("tagloop: bytes 16 to 19 written in clock %0d, the fill's first row in clock %0d", data_clock, fill_clock);
+  endtask
+
+  // Review case B1: command 0 is a 4 KB Bit Bucket then a unit whose read is
+  // held, behind command 2, which holds the other six slots with fills and
+  // held reads. Command 0 is aborted around the clock of its fill's last row,
+  // and command 1 then takes the slots that command 0 leaves.
+  int abort_row = -1;
+  int abort_delay = 0;
+  int abort_clock = -1;
+  int watched_slot = -1;
+
+  always @(posedge clock)
+    if (!reset && abort_row >= 0 && watched_slot >= 0 && abort_clock < 0 && reorder.buffer.write_enable != 0
+        && int'(reorder.buffer.write_address) == 256 * watched_slot + abort_row) begin
+      abort_clock = int'(cycle) + abort_delay;
+    end
+
+  always @(posedge clock) begin
+    if (!reset && abort_row >= 0 && watched_slot < 0 && slot_allocate && slot_allocate_command == 5'd0
+        && slot_allocate_unit == 10'd0)
+      watched_slot = int'(slot_allocate_index);
+    if (!reset && abort_clock >= 0 && int'(cycle) == abort_clock)
+      note_error(0, 8'hFF);
+  end
+
+  task automatic test_abort_after_fill(input int row, input int delay, inout int handed_off);
+    int holders [$];
+    int waited = 0;
+    longint abort_seen;
+    start_test($sformatf("abort %0d clocks after row %0d of a 4 KB fill is written", delay, row));
+    hold_all     = 1;
+    watched_slot = -1;
+    abort_clock  = -1;
+    abort_delay  = delay;
+    abort_row    = row;
+    for (int unit = 0; unit < 6; unit++)
+      holders = {holders, unit, 0, 64, 0, unit, 64, 4032, 1};
+    start_listed(2, 6, 64'h0000_0000_0130_0000, holders);
+    start_listed(0, 2, 64'h0000_0000_0140_0000, '{0, 0, 4096, 1, 1, 0, 64, 0, 1, 64, 4032, 1});
+    start_listed(1, 2, 64'h0000_0000_0150_0000, '{0, 0, 2048, 1, 0, 2048, 2048, 0, 1, 0, 100, 0, 1, 100, 3996, 1});
+    while (!commands[0].aborted && waited < 20000) begin
+      clocks(1);
+      waited++;
+    end
+    abort_seen = cycle;
+    expect_that(commands[0].aborted, "command 0 aborted");
+    hold_all = 0;
+    foreach (reads[i])
+      release_read(i);
+    wait_idle(100000);
+    check_outcome(2, SC_SUCCESS);
+    check_outcome(1, SC_SUCCESS);
+    check_outcome(0, 8'hFF);
+    if (commands[0].next_unit != 0)
+      handed_off++;
+    if (watched_slot >= 0 && last_fill_row_clock[watched_slot] >= 0)
+      $display("tagloop: abort seen %0d clocks after the last fill row of slot %0d, %0d units of command 0 handed off",
+               abort_seen - last_fill_row_clock[watched_slot], watched_slot, commands[0].next_unit);
+    else
+      expect_that(0, "no fill row written for command 0");
+    abort_row = -1;
+    check_returned();
+  endtask
 
   // A tracked read carries the bytes remaining and the block record that the
   // specification gives it, once with a piece fitting by its whole payload
@@ -1965,6 +2280,17 @@ module tagloop_tb;
                    '{0, 60, 188, 316, 124, 252, 316, 444, 444, 512, 60, 188},
                    '{452, 324, 260, 132, 64, 64}, -1);
       test_overlap_random(40);
+    end
+    if (only == "all" || only == "fill") begin
+      int handed_off = 0;
+      test_fill_only();
+      test_fill_mixed();
+      test_fill_after_short_block();
+      for (int row = 248; row < 256; row++)
+        test_abort_after_fill(row, 0, handed_off);
+      for (int delay = 1; delay <= 4; delay++)
+        test_abort_after_fill(255, delay, handed_off);
+      $display("tagloop: the aborted unit was handed off ahead of its abort in %0d of 12 runs", handed_off);
     end
     if (only == "r11")
       test_eight_reads();

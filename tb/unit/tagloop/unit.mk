@@ -24,6 +24,7 @@ unit-tagloop: tagloop-build
 	$(call tagloop_run,directed,+test=directed +seed=1)
 	$(call tagloop_run,model,+test=model +seed=1)
 	$(call tagloop_run,overlap,+test=overlap +seed=1)
+	$(call tagloop_run,fill,+test=fill +seed=1)
 
 tagloop-build:
 	@mkdir -p $(TAGLOOP_BUILD)
