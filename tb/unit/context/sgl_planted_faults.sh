@@ -135,6 +135,52 @@ plant peek_unchecked 'FAIL command .*(BAD_SEGMENT|SEGMENT_IN_LAST|OVER_LIMIT|LOO
 # a segment fetched ahead fetched again when its descriptor is walked
 plant peek_refetched 'FAIL command .*GOOD.*(fetch [0-9]+ at|past the walked segments)' \
   "if (!segment_ahead) begin" "if (1'b1) begin"
+# The walker's own assertion on fill extents would stop these runs first, so
+# its errors are let through to show that the test catches them too.
+run_arguments=+verilator+error+limit+1000000
+
+# a Bit Bucket cut at 4 KB of its own instead of at unit ends
+plant bucket_unit_cut 'FAIL command .*: extent [0-9]+ is' \
+  "assign unit_space   = 13'h1000 - {1'b0, data_done[11:0]};" \
+  "assign unit_space   = descriptor_type[0] ? 13'h1000 : 13'h1000 - {1'b0, data_done[11:0]};"
+
+# a Bit Bucket handed over whole, its length cut to the extent's 13 bits
+plant bucket_whole 'FAIL command .*: (extent [0-9]+ is|[0-9]+ extents, expected|walk hung)' \
+  "assign block_extent = descriptor_length[22:0]" "assign block_extent = descriptor_type[0] ? 13'(descriptor_length) : descriptor_length[22:0]"
+
+run_arguments=
+
+# Bit Bucket pieces not flagged as fills
+plant bucket_fill_flag 'FAIL command .*: extent [0-9]+ is .* fill 0, expected .* fill 1$' \
+  "extent_fill        <= descriptor_type[0];" "extent_fill        <= 1'b0;"
+
+# a Bit Bucket's address checked for alignment
+plant bucket_address_checked 'FAIL command .*GOOD.*unexpected error 0d' \
+  "(descriptor_address[1:0] == 2'b00 || descriptor_type[0])" "(descriptor_address[1:0] == 2'b00)"
+
+# a Bit Bucket's odd length let through
+plant bucket_length_unchecked 'FAIL command .*BAD_BUCKET.*expected one error 0d' \
+  "(descriptor_address[1:0] == 2'b00 || descriptor_type[0])
+                              && descriptor_length[1:0] == 2'b00;" \
+  "(descriptor_address[1:0] == 2'b00 && descriptor_length[1:0] == 2'b00) || descriptor_type[0];"
+
+# Bit Buckets taken while disabled
+plant bucket_always_enabled 'FAIL command .*BUCKET_DISABLED.*expected one error 11' \
+  "(descriptor_type == TYPE_BIT_BUCKET && bucket_enable)" "(descriptor_type == TYPE_BIT_BUCKET)"
+
+# the enable followed every clock instead of sampled at walk start
+plant bucket_enable_every_clock 'FAIL command .*enable (1 then 0|0 then 1): (unexpected error 11|expected one error 11)' \
+  "(descriptor_type == TYPE_BIT_BUCKET && bucket_enable)" "(descriptor_type == TYPE_BIT_BUCKET && bit_bucket_enable)"
+
+# the enable sampled one clock before the walk start
+plant bucket_enable_late 'FAIL command .*enable (1 then 0|0 then 1): (unexpected error 11|expected one error 11)' \
+  "  logic        bucket_enable;
+" "  logic        bucket_enable;
+  logic        bucket_enable_previous;
+  always_ff @(posedge clock) bucket_enable_previous <= bit_bucket_enable;
+" \
+  "bucket_enable <= bit_bucket_enable;" "bucket_enable <= bucket_enable_previous;"
+
 # the register value truncated to the count's width instead of saturated
 run_arguments=+saturation
 plant limit_truncated 'FAIL command .*(GOOD|R10_LOOP)' \

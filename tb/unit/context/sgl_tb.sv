@@ -866,13 +866,12 @@ module sgl_tb;
         foreach (received[position])
           if (ok && !same_extent(received[position], expected[position])) begin
             ok = 1'b0;
-            problem = $sformatf({"extent %0d is %h+%0d unit %0d.%0d last %0d fill %0d, ",
-                                 "expected %h+%0d unit %0d.%0d last %0d fill %0d"},
-                                position, received[position].address, received[position].bytes,
-                                received[position].unit, received[position].unit_offset, received[position].unit_last,
-                                received[position].fill, expected[position].address, expected[position].bytes,
-                                expected[position].unit, expected[position].unit_offset, expected[position].unit_last,
-                                expected[position].fill);
+            problem = {$sformatf("extent %0d is %h+%0d unit %0d.%0d last %0d fill %0d, ", position,
+                                 received[position].address, received[position].bytes, received[position].unit,
+                                 received[position].unit_offset, received[position].unit_last, received[position].fill),
+                       $sformatf("expected %h+%0d unit %0d.%0d last %0d fill %0d", expected[position].address,
+                                 expected[position].bytes, expected[position].unit, expected[position].unit_offset,
+                                 expected[position].unit_last, expected[position].fill)};
           end
       end
     end
