@@ -106,6 +106,14 @@ module tagloop_tb;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
 
+  // fill pieces
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [4:0]   fill_command;
+  logic [2:0]   fill_slot;
+  logic [9:0]   fill_offset;
+  logic [10:0]  fill_dwords;
+
   read_issuer issuer (
     .clock, .reset,
     .requester_id (REQUESTER),
