@@ -106,14 +106,6 @@ module tagloop_tb;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
 
-  // fill pieces
-  logic         fill_valid;
-  logic         fill_ready;
-  logic [4:0]   fill_command;
-  logic [2:0]   fill_slot;
-  logic [9:0]   fill_offset;
-  logic [10:0]  fill_dwords;
-
   read_issuer issuer (
     .clock, .reset,
     .requester_id (REQUESTER),
@@ -459,7 +451,10 @@ module tagloop_tb;
       automatic queued_t queued = '{slot: int'(unit_slot), command: int'(unit_command), unit: int'(unit_index)};
       automatic command_t command = commands[unit_command];
       expect_that(command.active, "unit of an inactive command");
-      expect_that(!command.aborted, $sformatf("unit %0d of command %0d handed after its abort", unit_index, unit_command));
+      expect_that(!command.aborted || (command_abort_valid && command_abort_slot == unit_command),
+                  $sformatf("unit %0d of command %0d handed after its abort", unit_index, unit_command));
+      expect_that(!(command_abort_valid && command_abort_slot == unit_command),
+                  $sformatf("unit %0d of command %0d handed off in its command's abort clock", unit_index, unit_command));
       expect_that(int'(unit_index) == command.next_unit, $sformatf("command %0d unit %0d handed, expected %0d",
                   unit_command, unit_index, command.next_unit));
       expect_that(unit_cid == command.cid, "unit identifier");
@@ -1477,48 +1472,58 @@ module tagloop_tb;
   endtask
 
   // Review case B1: command 0 is a 4 KB Bit Bucket then a unit whose read is
-  // held, behind command 2, which holds the other six slots with fills and
-  // held reads. Command 0 is aborted around the clock of its fill's last row,
-  // and command 1 then takes the slots that command 0 leaves.
+  // held, behind command 2, whose six units of fill hold the other slots
+  // because the drain takes no unit until command 0's fill is nearly written.
+  // Command 0 is aborted around the clock of its fill's last row, and
+  // command 1 then takes the slots that command 0 leaves, ahead of those that
+  // the drain frees after reading command 2's units.
   int abort_row = -1;
   int abort_delay = 0;
   int abort_clock = -1;
   int watched_slot = -1;
 
-  always @(posedge clock)
-    if (!reset && abort_row >= 0 && watched_slot >= 0 && abort_clock < 0 && reorder.buffer.write_enable != 0
-        && int'(reorder.buffer.write_address) == 256 * watched_slot + abort_row) begin
-      abort_clock = int'(cycle) + abort_delay;
-    end
+  // Raise the abort a given number of clocks after the watched row is written.
+  // A delay of 0 raises it in the next clock.
+  bit abort_raised = 0;
 
-  always @(posedge clock) begin
-    if (!reset && abort_row >= 0 && watched_slot < 0 && slot_allocate && slot_allocate_command == 5'd0
-        && slot_allocate_unit == 10'd0)
-      watched_slot = int'(slot_allocate_index);
-    if (!reset && abort_clock >= 0 && int'(cycle) == abort_clock)
-      note_error(0, 8'hFF);
-  end
+  always @(posedge clock)
+    if (!reset && abort_row >= 0) begin
+      if (abort_clock >= 0 && !abort_raised && int'(cycle) >= abort_clock) begin
+        abort_raised = 1;
+        note_error(0, 8'hFF);
+      end
+      if (watched_slot < 0 && slot_allocate && slot_allocate_command == 5'd0 && slot_allocate_unit == 10'd0)
+        watched_slot = int'(slot_allocate_index);
+      if (watched_slot >= 0 && reorder.buffer.write_enable != 0) begin
+        if (int'(reorder.buffer.write_address) == 256 * watched_slot + 200)
+          unit_ready_percent = 100;
+        if (abort_clock < 0 && int'(reorder.buffer.write_address) == 256 * watched_slot + abort_row)
+          abort_clock = int'(cycle) + abort_delay;
+      end
+    end
 
   task automatic test_abort_after_fill(input int row, input int delay, inout int handed_off);
     int holders [$];
     int waited = 0;
     longint abort_seen;
     start_test($sformatf("abort %0d clocks after row %0d of a 4 KB fill is written", delay, row));
-    hold_all     = 1;
-    watched_slot = -1;
-    abort_clock  = -1;
-    abort_delay  = delay;
-    abort_row    = row;
+    hold_all           = 1;
+    unit_ready_percent = 0;
+    watched_slot       = -1;
+    abort_clock        = -1;
+    abort_raised       = 0;
+    abort_delay        = delay;
+    abort_row          = row;
     for (int unit = 0; unit < 6; unit++)
-      holders = {holders, unit, 0, 64, 0, unit, 64, 4032, 1};
-    start_listed(2, 6, 64'h0000_0000_0130_0000, holders);
+      holders = {holders, unit, 0, 4096, 1};
+    start_listed(2, 6, 64'h0, holders);
     start_listed(0, 2, 64'h0000_0000_0140_0000, '{0, 0, 4096, 1, 1, 0, 64, 0, 1, 64, 4032, 1});
     start_listed(1, 2, 64'h0000_0000_0150_0000, '{0, 0, 2048, 1, 0, 2048, 2048, 0, 1, 0, 100, 0, 1, 100, 3996, 1});
     while (!commands[0].aborted && waited < 20000) begin
       clocks(1);
       waited++;
     end
-    abort_seen = cycle;
+    abort_seen = cycle - (watched_slot >= 0 ? last_fill_row_clock[watched_slot] : 0);
     expect_that(commands[0].aborted, "command 0 aborted");
     hold_all = 0;
     foreach (reads[i])
@@ -1530,8 +1535,8 @@ module tagloop_tb;
     if (commands[0].next_unit != 0)
       handed_off++;
     if (watched_slot >= 0 && last_fill_row_clock[watched_slot] >= 0)
-      $display("tagloop: abort seen %0d clocks after the last fill row of slot %0d, %0d units of command 0 handed off",
-               abort_seen - last_fill_row_clock[watched_slot], watched_slot, commands[0].next_unit);
+      $display("tagloop: abort seen %0d clocks after the latest fill row of slot %0d, %0d units of command 0 handed off",
+               abort_seen, watched_slot, commands[0].next_unit);
     else
       expect_that(0, "no fill row written for command 0");
     abort_row = -1;
@@ -2211,6 +2216,16 @@ module tagloop_tb;
       if (slot_allocate)
         $display("%0d allocate slot %0d command %0d unit %0d", cycle, slot_allocate_index, slot_allocate_command,
                  slot_allocate_unit);
+      if (command_abort_valid)
+        $display("%0d abort command %0d", cycle, command_abort_slot);
+      if (unit_valid && unit_ready)
+        $display("%0d hand-off slot %0d command %0d unit %0d", cycle, unit_slot, unit_command, unit_index);
+      if (fill_valid && fill_ready)
+        $display("%0d fill command %0d slot %0d offset %0d dwords %0d", cycle, fill_command, fill_slot, fill_offset,
+                 fill_dwords);
+      if (reorder.buffer.write_enable != 0 && reorder.buffer.write_address[7:0] >= 8'd252)
+        $display("%0d write slot %0d row %0d lanes %b", cycle, reorder.buffer.write_address[10:8],
+                 reorder.buffer.write_address[7:0], reorder.buffer.write_enable);
     end
 
   // ---------------------------------------------------------------------------
