@@ -2,7 +2,8 @@
 # Planted faults for the tag loop unit test
 #
 # Each fault is one text replacement in a copy of the RTL. The run passes
-# only when the testbench group named with the fault reports a failure.
+# only when the testbench group named with the fault reports a failure, or,
+# when expect is set, a failure line that matches it.
 
 set -u
 
@@ -13,13 +14,23 @@ caught=0
 missed=0
 
 # name, file in rtl/core, group, then pairs of original text and replacement
+expect=
+only=${1:-}
 plant() {
   name=$1 file=$2 group=$3
   shift 3
+  if [ -n "$only" ] && [ "$only" != "$name" ]; then
+    return
+  fi
+  if [ -n "$expect" ]; then
+    verdict="--expect"
+  else
+    verdict="--failures"
+  fi
   if python3 scripts/plant.py --prefix plant: --work "$build/$name" --file "rtl/core/$file" \
        --build "verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg \
                 -Itb/unit/common -j 2 --top-module tagloop_tb -Mdir build/sim $sources" \
-       --run "build/sim/Vtagloop_tb +test=$group +seed=1" --timeout 1200 --failures -- "$name" "$@"; then
+       --run "build/sim/Vtagloop_tb +test=$group +seed=1" --timeout 1200 $verdict ${expect:+"$expect"} -- "$name" "$@"; then
     caught=$((caught + 1))
   else
     missed=$((missed + 1))
@@ -57,6 +68,66 @@ plant no_block_check completion_reorder.sv directed \
 plant repeat_counted completion_reorder.sv directed \
   "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)" \
   "10'(remaining_bytes - beat_new_bytes)" "10'(remaining_bytes - header_bytes)"
+
+# Fill pieces. The fill group keeps its own listed failures, so each of
+# these faults must show a failure line of its own kind.
+
+# a fill's first row enables every lane
+expect='FAIL 20-byte block.*row 1 of slot [0-7] mixes 3 fill lanes with 1 completion lanes'
+plant fill_first_row_all_lanes completion_reorder.sv fill \
+  "piece_first_lanes <= 4'hF << queue_first[queue_head][1:0];" "piece_first_lanes <= 4'hF;"
+
+# a fill's last row enables every lane
+expect='FAIL data and fill.*mixes [0-9] fill lanes with [0-9] completion lanes'
+plant fill_last_row_all_lanes completion_reorder.sv fill \
+  "piece_last_lanes  <= 4'hF >> ~queue_last[queue_head][1:0];" "piece_last_lanes  <= 4'hF;"
+
+# a fill row takes the write port from a completion row
+expect='FAIL (data and fill|20-byte block).*(written 0 times|differs|byte for byte)'
+plant fill_over_completion completion_reorder.sv fill \
+  "assign fill_write      = piece_active && !row_write && !piece_abort;" \
+  "assign fill_write      = piece_active && !piece_abort;"
+
+# fill rows write the completion data path instead of zeros
+expect='FAIL .*fill row [0-9]+ of slot [0-9]+ writes'
+plant fill_not_zero completion_reorder.sv fill \
+  "write_data        <= fill_write ? '0 : row_data;" "write_data        <= row_data;"
+
+# fill bytes counted in doublewords
+expect='FAIL .*fill_bytes rose by'
+plant fill_bytes_in_dwords completion_reorder.sv fill \
+  "fill_bytes <= fill_bytes + 32'({write_fill_dwords, 2'b00});" "fill_bytes <= fill_bytes + 32'(write_fill_dwords);"
+
+# fill rows not counted toward their unit
+expect='FAIL units all fill.*(did not drain|drained 0 of)'
+plant fill_not_counted completion_reorder.sv fill \
+  "assign fill_counts    = write_valid && write_fill && slot_state[write_slot] == SLOT_FILLING;" \
+  "assign fill_counts    = 1'b0;"
+
+# Review case B1: fill rows go on after the abort and count in the aborted
+# slot, which then completes and is handed off
+expect='FAIL abort .*(handed after its abort|while queued|while the slot is)'
+plant fill_counted_after_abort completion_reorder.sv fill \
+  "assign fill_write      = piece_active && !row_write && !piece_abort;" \
+  "assign fill_write      = piece_active && !row_write;" \
+  "      if (piece_abort)
+        piece_active <= 1'b0;
+" "" \
+  "slot_state[write_slot] == SLOT_FILLING;" \
+  "(slot_state[write_slot] == SLOT_FILLING || slot_state[write_slot] == SLOT_DEAD);"
+
+# a fill piece passed before its unit has a slot
+expect='FAIL .*(fill piece of command [0-9]+ unit [0-9]+ for slot|while the slot is SEEN_QUEUED|handed off as command)'
+plant fill_before_slot read_issuer.sv fill \
+  "assign fill_valid = request_fill_valid && (slot_available || !request_unit_start) && !abort_fill;" \
+  "assign fill_valid = request_fill_valid && !abort_fill;"
+
+# a unit started by a fill never allocated
+expect='FAIL .*(fill piece of command [0-9]+ unit [0-9]+ for slot|did not drain)'
+plant fill_without_allocation read_issuer.sv fill \
+  "assign slot_allocate         = (grant || fill_taken) && request_unit_start;" \
+  "assign slot_allocate         = grant && request_unit_start;"
+expect=
 
 echo "plant: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
