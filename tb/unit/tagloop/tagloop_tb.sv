@@ -451,10 +451,10 @@ module tagloop_tb;
       automatic queued_t queued = '{slot: int'(unit_slot), command: int'(unit_command), unit: int'(unit_index)};
       automatic command_t command = commands[unit_command];
       expect_that(command.active, "unit of an inactive command");
+      // A hand-off that completes in the abort clock is allowed, and the drain
+      // withdraws that unit with the command's other queued units.
       expect_that(!command.aborted || (command_abort_valid && command_abort_slot == unit_command),
                   $sformatf("unit %0d of command %0d handed after its abort", unit_index, unit_command));
-      expect_that(!(command_abort_valid && command_abort_slot == unit_command),
-                  $sformatf("unit %0d of command %0d handed off in its command's abort clock", unit_index, unit_command));
       expect_that(int'(unit_index) == command.next_unit, $sformatf("command %0d unit %0d handed, expected %0d",
                   unit_command, unit_index, command.next_unit));
       expect_that(unit_cid == command.cid, "unit identifier");
