@@ -79,8 +79,6 @@ module completion_reorder
   assign tag_update_error = 1'b0;
   assign slot_available = 1'b0;
   assign slot_allocate_index = '0;
-  assign fill_ready = 1'b1;
-  assign fill_bytes = '0;
   assign descriptor_write_valid = 1'b0;
   assign descriptor_write_buffer = 1'b0;
   assign descriptor_write_beat = '0;
@@ -101,6 +99,8 @@ module completion_reorder
   assign buffer_read_data = '0;
   assign slots_free = 4'(BUFFER_SLOTS);
   assign completions_dropped = '0;
+  assign fill_ready = 1'b1;
+  assign fill_bytes = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -25,6 +25,12 @@ module read_issuer
   input  logic [63:0]  fetch_address,
   input  logic [9:0]   fetch_bytes,
   input  logic         fetch_buffer,
+  output logic         fill_valid,
+  input  logic         fill_ready,
+  output logic [4:0]   fill_command,
+  output logic [2:0]   fill_slot,
+  output logic [9:0]   fill_offset,
+  output logic [10:0]  fill_dwords,
   input  logic         slot_available,
   input  logic [2:0]   slot_allocate_index,
   output logic         slot_allocate,
@@ -32,12 +38,6 @@ module read_issuer
   output logic [15:0]  slot_allocate_cid,
   output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
-  output logic         fill_valid,
-  input  logic         fill_ready,
-  output logic [4:0]   fill_command,
-  output logic [2:0]   fill_slot,
-  output logic [9:0]   fill_offset,
-  output logic [10:0]  fill_dwords,
   input  logic [4:0]   lookup_index,
   output tag_entry_t   lookup_entry,
   input  logic [4:0]   arrival_index,
@@ -68,17 +68,19 @@ module read_issuer
   int         extents_taken;
 
   assign extent_ready = !mrd_valid;
+
+  // pass no fill pieces
+  assign fill_valid   = 1'b0;
+  assign fill_command = '0;
+  assign fill_slot    = '0;
+  assign fill_offset  = '0;
+  assign fill_dwords  = '0;
   assign fetch_ready  = 1'b0;
   assign slot_allocate = 1'b0;
   assign slot_allocate_command = '0;
   assign slot_allocate_cid = '0;
   assign slot_allocate_unit = '0;
   assign slot_allocate_last = 1'b0;
-  assign fill_valid = 1'b0;
-  assign fill_command = '0;
-  assign fill_slot = '0;
-  assign fill_offset = '0;
-  assign fill_dwords = '0;
   assign lookup_entry = '0;
   assign arrival_gap = '0;
   assign issuer_error_valid = 1'b0;
