@@ -7,6 +7,7 @@ import difflib
 import os
 import random
 import re
+import subprocess
 import sys
 import time
 
@@ -77,6 +78,14 @@ def candidate(line):
     return None
 
 
+def changed_lines(target, revision):
+    # lines of the file added or rewritten since the revision, by their text
+    diff = subprocess.run(["git", "diff", "--unified=0", revision, "--", target],
+                          check=True, capture_output=True, text=True).stdout
+    return {line[1:].strip() for line in diff.split("\n")
+            if line.startswith("+") and not line.startswith("+++") and line[1:].strip()}
+
+
 def draw(args):
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
@@ -84,9 +93,12 @@ def draw(args):
     added = 0
     for target in args.files:
         lines = open(target).read().split("\n")
+        changed = changed_lines(target, args.changed_since) if args.changed_since else None
         choices = []
         for index, line in enumerate(lines):
             operator = candidate(line)
+            if changed is not None and line.strip() not in changed:
+                continue
             if operator and (target, line.strip()) not in taken:
                 occurrence = sum(1 for earlier in lines[:index] if earlier.strip() == line.strip())
                 choices.append((index, operator, occurrence))
@@ -190,6 +202,8 @@ def main():
     draw_parser = commands.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--check", required=True)
+    draw_parser.add_argument("--changed-since", metavar="REVISION",
+                             help="draw only from lines added or rewritten since the revision")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--work", default="build/planted")
