@@ -148,6 +148,12 @@ module tb_top #(
   int          expect_aborts = 0;
   int          expect_aborts_after_last = 0;
   real         max_frames_per_unit = 0.0;
+  longint      sgl_control = -1;
+  longint      control_write_time_ns [$];
+  logic [31:0] control_write_value [$];
+  int          expect_fill_abort_hits = 0;
+  int          expect_code [$];
+  int          expect_code_count [$];
 
   // run state
   bit          configured = 0;
@@ -332,6 +338,87 @@ module tb_top #(
       "expect_aborts":          expect_aborts = number;
       "expect_aborts_after_last": expect_aborts_after_last = number;
       "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
+      "sgl_control":            sgl_control = number & 64'hFFFF_FFFF;
+      "expect_fill_abort_hits": expect_fill_abort_hits = number;
+      "poison_data_only":       host.poison_data_only = number != 0;
+      "expect_status_codes": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          longint code;
+          colon[0] = -1;
+          for (int i = 0; i < words[w].len(); i++) if (words[w].getc(i) == ":") colon[0] = i;
+          if (colon[0] < 1 || !parse_number(words[w].substr(0, colon[0] - 1), code) || code < 0 || code > 255 ||
+              !parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), number) || number < 1) begin
+            check(0, $sformatf("%s: expect_status_codes entry '%s' is not code:count", where, words[w]));
+            continue;
+          end
+          expect_code.push_back(code);
+          expect_code_count.push_back(number);
+        end
+        return;
+      end
+      "sgl_control_writes": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          colon[0] = -1;
+          for (int i = 0; i < words[w].len(); i++) if (words[w].getc(i) == ":") colon[0] = i;
+          if (colon[0] < 1 || !parse_number(words[w].substr(0, colon[0] - 1), number) || number < 0) begin
+            check(0, $sformatf("%s: sgl_control_writes entry '%s' is not time_us:value", where, words[w]));
+            continue;
+          end
+          control_write_time_ns.push_back(1000 * number);
+          if (!parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), number))
+            check(0, $sformatf("%s: sgl_control_writes entry '%s' has a bad value", where, words[w]));
+          control_write_value.push_back(32'(number));
+        end
+        return;
+      end
+      "sgl_layout": begin
+        int layout [$];
+        longint total;
+        split_words(value, words);
+        words.push_back("/");
+        total = 0;
+        foreach (words[w]) begin
+          if (words[w] == "/") begin
+            if (layout.size() == 0 || total % UNIT_BYTES != 0 || total > longint'(MAX_UNITS) * UNIT_BYTES)
+              check(0, $sformatf("%s: an sgl_layout of %0d bytes is not 1 to %0d whole units", where, total, MAX_UNITS));
+            else
+              host.sgl_layout.push_back(layout);
+            layout = {};
+            total = 0;
+            continue;
+          end
+          if (words[w].len() < 3 || !(words[w].substr(0, 1) == "d:" || words[w].substr(0, 1) == "b:") ||
+              !parse_number(words[w].substr(2, words[w].len() - 1), number) || number < 0 || number % 4 != 0 ||
+              number > longint'(MAX_UNITS) * UNIT_BYTES || (number == 0 && words[w].getc(0) == "d")) begin
+            check(0, $sformatf("%s: sgl_layout entry '%s' is not d:bytes or b:bytes in doublewords", where, words[w]));
+            continue;
+          end
+          layout.push_back(int'(2 * number + (words[w].getc(0) == "b" ? 1 : 0)));
+          total += number;
+        end
+        return;
+      end
+      "delay_sweep_ns": begin
+        longint first;
+        colon[0] = -1;
+        for (int i = 0; i < value.len(); i++) if (value.getc(i) == ":") colon[0] = i;
+        if (colon[0] < 1 || !parse_number(value.substr(0, colon[0] - 1), first) ||
+            !parse_number(value.substr(colon[0] + 1, value.len() - 1), number) || first < 0 || number < first) begin
+          check(0, $sformatf("%s: delay_sweep_ns takes first:last in ns", where));
+          return;
+        end
+        host.delay_sweep_first_ns = first;
+        host.delay_sweep_last_ns = number;
+        return;
+      end
+      "bit_bucket_bad_kind": begin
+        if (!(value inside {"any", "misaligned", "past_end"}))
+          check(0, $sformatf("%s: bit_bucket_bad_kind must be any, misaligned or past_end", where));
+        host.bit_bucket_bad_kind = value == "misaligned" ? 1 : value == "past_end" ? 2 : 0;
+        return;
+      end
       "flip_frame", "lose_start", "corrupt_abort": begin
         split_words(value, words);
         foreach (words[w]) begin
@@ -382,7 +469,7 @@ module tb_top #(
         host.directed_prp1 = number;
       end
       "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps", "flip_rate",
-      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate": begin
+      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate", "bit_bucket_rate", "bit_bucket_bad_rate": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
@@ -392,6 +479,8 @@ module tb_top #(
           "oversize_rate":    host.oversize_rate = rate;
           "duplicate_piece_rate": host.duplicate_piece_rate = rate;
           "overlap_piece_rate": host.overlap_piece_rate = rate;
+          "bit_bucket_rate":  host.bit_bucket_rate = rate;
+          "bit_bucket_bad_rate": host.bit_bucket_bad_rate = rate;
           "flip_rate":        flash.flip_rate = rate;
           "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
@@ -709,6 +798,11 @@ module tb_top #(
       cid = (cid + 1) % 65536;
       host.build_command(port, key, cid, tlp, units, mask);
       score.add_command(key, port, cid, number, units, mask);
+      if (host.bucket_descriptors.exists(key)) begin
+        score.set_buckets(key, host.bucket_descriptors[key], host.bucket_bytes[key]);
+        foreach (host.bucket_first_word[key][r]) score.add_zero_range(key, host.bucket_first_word[key][r],
+                                                                       host.bucket_words[key][r]);
+      end
       bridge_send_command(port, tlp);
       built[port]++;
       if (first_command_time < 0) first_command_time = $time;
@@ -772,6 +866,10 @@ module tb_top #(
     if (domain == 0) begin
       core_restarts++;
       restart_pending = '{1'b1, 1'b1};
+      // the reset clears SGL_CONTROL, and the release ends the change
+      control_change_start.push_back($time);
+      control_change_end.push_back(-1);
+      control_value_after.push_back(0);
     end
 `ifdef NETLIST
     check(0, "domain_reset needs the RTL hierarchy, which the netlist does not have");
@@ -854,6 +952,13 @@ module tb_top #(
                                                   reset_duration_ns / 1000 + 100));
     if (dut.domain_in_reset[domain]) return;
     $display("[%0t ps] tb: %s reset released", $time, DOMAIN_NAMES[domain]);
+    if (domain == 0) begin
+      foreach (control_change_end[i]) if (control_change_end[i] < 0) control_change_end[i] = $time;
+      if (sgl_control >= 0)
+        fork
+          write_sgl_control(sgl_control_now);
+        join_none
+    end
     case (domain)
       0: begin
         fork
@@ -928,7 +1033,7 @@ module tb_top #(
     logic [31:0] data;
     logic [7:0] status;
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D02,
+    check(status == 8'h00 && data == 32'h4E56_4D03,
           $sformatf("first register read after the usb_clk reset gave 0x%08h, status 0x%02h", data, status));
   endtask
 
@@ -1238,6 +1343,195 @@ module tb_top #(
                       units, max_frames_per_unit));
   endfunction
 
+`ifndef NETLIST
+  // Every doubleword of a unit that is handed off must have been written
+  // exactly once through the write buffer's port since its slot was
+  // allocated. Block RAM starts at zero and a fill often follows a fill, so
+  // the stream comparison alone misses a fill row that is never written or
+  // one written too wide. Each clock is sampled on the falling edge, which
+  // shows what the next rising edge takes: the rows written first, then the
+  // hand-off, then the allocation.
+  typedef struct {
+    bit [UNIT_WORDS-1:0] written;
+    bit [UNIT_WORDS-1:0] twice;
+    bit                  owned;
+    bit                  handed;
+    int                  command;
+    int                  unit;
+    longint              complete_clock;
+    longint              abort_watch;
+  } slot_record_t;
+
+  slot_record_t slot_record [2][BUFFER_SLOTS];
+  longint       command_abort_clock [2][32];
+  longint       write_clock = 0;
+  int           units_handed [2] = '{0, 0};
+  int           rows_written [2] = '{0, 0};
+  int           write_errors = 0;
+  int           fill_abort_hits = 0;
+  int           fill_abort_near = 0;
+
+  function automatic void write_port_error(input string message);
+    write_errors++;
+    if (write_errors <= 10) check(0, message);
+    else harness_failed++;
+  endfunction
+
+  function automatic void clear_write_port();
+    foreach (slot_record[port, slot]) begin
+      slot_record[port][slot].written = '0;
+      slot_record[port][slot].twice = '0;
+      slot_record[port][slot].owned = 1'b0;
+      slot_record[port][slot].handed = 1'b0;
+      slot_record[port][slot].complete_clock = -1;
+      slot_record[port][slot].abort_watch = -1;
+    end
+    foreach (command_abort_clock[port, command]) command_abort_clock[port][command] = -1;
+  endfunction
+
+  function automatic void observe_write_port(input int port, input logic [3:0] write_enable,
+                                             input logic [10:0] write_address, input logic allocate,
+                                             input logic [2:0] allocate_index, input logic [4:0] allocate_command,
+                                             input logic [9:0] allocate_unit, input logic handed,
+                                             input logic [2:0] handed_slot, input logic [4:0] handed_command,
+                                             input logic [9:0] handed_unit, input logic abort,
+                                             input logic [4:0] abort_command);
+    int slot;
+    int word;
+    string name;
+    name = port == 0 ? "a" : "b";
+
+    // abort, watched on the command's slots for a fill that finishes around it
+    if (abort) begin
+      command_abort_clock[port][abort_command] = write_clock;
+      for (int s = 0; s < BUFFER_SLOTS; s++)
+        if (slot_record[port][s].owned && !slot_record[port][s].handed && slot_record[port][s].command == abort_command) begin
+          slot_record[port][s].abort_watch = write_clock;
+          if (slot_record[port][s].complete_clock >= write_clock - 4) begin
+            fill_abort_near++;
+            $display("[%0t ps] write port: port %s slot %0d of command %0d complete %0d clocks before its command's abort",
+                     $time, name, s, abort_command, write_clock - slot_record[port][s].complete_clock);
+          end
+        end
+    end
+
+    // rows written
+    if (write_enable != 0) begin
+      slot = int'(write_address[10:8]);
+      rows_written[port]++;
+      if (!slot_record[port][slot].owned || slot_record[port][slot].handed)
+        write_port_error($sformatf("port %s: row %0d of slot %0d written (lanes %04b) while the slot is %s", name,
+                                   write_address[7:0], slot, write_enable,
+                                   slot_record[port][slot].handed ? "handed off" : "not allocated"));
+      for (int lane = 0; lane < 4; lane++)
+        if (write_enable[lane]) begin
+          word = 4 * int'(write_address[7:0]) + lane;
+          if (slot_record[port][slot].written[word]) slot_record[port][slot].twice[word] = 1'b1;
+          slot_record[port][slot].written[word] = 1'b1;
+        end
+      if (slot_record[port][slot].complete_clock < 0 && &slot_record[port][slot].written) begin
+        slot_record[port][slot].complete_clock = write_clock;
+        if (slot_record[port][slot].abort_watch >= 0 && write_clock <= slot_record[port][slot].abort_watch + 8) begin
+          fill_abort_hits++;
+          $display("[%0t ps] write port: port %s slot %0d of command %0d completed by a row written %0d clocks after its command's abort",
+                   $time, name, slot, slot_record[port][slot].command, write_clock - slot_record[port][slot].abort_watch);
+        end
+      end
+    end
+
+    // hand-off of a complete unit
+    if (handed) begin
+      slot = int'(handed_slot);
+      units_handed[port]++;
+      if (!slot_record[port][slot].owned || slot_record[port][slot].handed ||
+          slot_record[port][slot].command != int'(handed_command) || slot_record[port][slot].unit != int'(handed_unit))
+        write_port_error($sformatf("port %s: slot %0d handed off as command %0d unit %0d, allocated %0d as command %0d unit %0d%s",
+                                   name, slot, handed_command, handed_unit, slot_record[port][slot].owned,
+                                   slot_record[port][slot].command, slot_record[port][slot].unit,
+                                   slot_record[port][slot].handed ? ", already handed off" : ""));
+      else if (!(&slot_record[port][slot].written) || slot_record[port][slot].twice != 0) begin
+        int first_missing;
+        int first_twice;
+        first_missing = -1;
+        first_twice = -1;
+        for (int w = UNIT_WORDS - 1; w >= 0; w--) begin
+          if (!slot_record[port][slot].written[w]) first_missing = w;
+          if (slot_record[port][slot].twice[w]) first_twice = w;
+        end
+        write_port_error($sformatf("port %s: command %0d unit %0d handed off from slot %0d with %0d doublewords never written (first %0d) and %0d written twice (first %0d)",
+                                   name, handed_command, handed_unit, slot,
+                                   UNIT_WORDS - $countones(slot_record[port][slot].written), first_missing,
+                                   $countones(slot_record[port][slot].twice), first_twice));
+      end else begin
+        check(1, "");
+      end
+      if (command_abort_clock[port][handed_command] >= 0 && command_abort_clock[port][handed_command] < write_clock)
+        write_port_error($sformatf("port %s: command %0d unit %0d handed off %0d clocks after its command's abort", name,
+                                   handed_command, handed_unit, write_clock - command_abort_clock[port][handed_command]));
+      slot_record[port][slot].handed = 1'b1;
+    end
+
+    // allocation starts the unit's record
+    if (allocate) begin
+      slot = int'(allocate_index);
+      if (slot_record[port][slot].owned && !slot_record[port][slot].handed &&
+          command_abort_clock[port][slot_record[port][slot].command] < 0)
+        write_port_error($sformatf("port %s: slot %0d allocated to command %0d unit %0d while command %0d unit %0d still fills it",
+                                   name, slot, allocate_command, allocate_unit, slot_record[port][slot].command,
+                                   slot_record[port][slot].unit));
+      if (allocate_unit == 0) command_abort_clock[port][allocate_command] = -1;
+      slot_record[port][slot].written = '0;
+      slot_record[port][slot].twice = '0;
+      slot_record[port][slot].owned = 1'b1;
+      slot_record[port][slot].handed = 1'b0;
+      slot_record[port][slot].command = int'(allocate_command);
+      slot_record[port][slot].unit = int'(allocate_unit);
+      slot_record[port][slot].complete_clock = -1;
+      slot_record[port][slot].abort_watch = -1;
+    end
+  endfunction
+
+  initial clear_write_port();
+
+  always @(negedge dut.core_clk) begin : write_port_check
+    if (dut.core_reset) begin
+      clear_write_port();
+    end else begin
+      write_clock++;
+      observe_write_port(0, dut.core.port_a.reorder.buffer.write_enable, dut.core.port_a.reorder.buffer.write_address,
+                         dut.core.port_a.reorder.slot_allocate, dut.core.port_a.reorder.slot_allocate_index,
+                         dut.core.port_a.reorder.slot_allocate_command, dut.core.port_a.reorder.slot_allocate_unit,
+                         dut.core.port_a.reorder.unit_valid && dut.core.port_a.reorder.unit_ready,
+                         dut.core.port_a.reorder.unit_slot, dut.core.port_a.reorder.unit_command,
+                         dut.core.port_a.reorder.unit_index, dut.core.port_a.reorder.command_abort_valid,
+                         dut.core.port_a.reorder.command_abort_slot);
+      observe_write_port(1, dut.core.port_b.reorder.buffer.write_enable, dut.core.port_b.reorder.buffer.write_address,
+                         dut.core.port_b.reorder.slot_allocate, dut.core.port_b.reorder.slot_allocate_index,
+                         dut.core.port_b.reorder.slot_allocate_command, dut.core.port_b.reorder.slot_allocate_unit,
+                         dut.core.port_b.reorder.unit_valid && dut.core.port_b.reorder.unit_ready,
+                         dut.core.port_b.reorder.unit_slot, dut.core.port_b.reorder.unit_command,
+                         dut.core.port_b.reorder.unit_index, dut.core.port_b.reorder.command_abort_valid,
+                         dut.core.port_b.reorder.command_abort_slot);
+    end
+  end
+
+  // Report the write-port check
+  function automatic void report_write_port();
+    $display("write port: %0d and %0d units handed off on ports a and b, %0d and %0d rows written, %0d errors",
+             units_handed[0], units_handed[1], rows_written[0], rows_written[1], write_errors);
+    for (int port = 0; port < 2; port++)
+      check(units_handed[port] >= score.frames[port],
+            $sformatf("port %0d: the write-port check saw %0d units handed off, and the flash side accepted %0d", port,
+                      units_handed[port], score.frames[port]));
+    if (fill_abort_hits + fill_abort_near > 0 || expect_fill_abort_hits > 0)
+      $display("write port: %0d aborts within 8 clocks before the row that completed a slot of the command, %0d within 4 clocks after it",
+               fill_abort_hits, fill_abort_near);
+    check(fill_abort_hits >= expect_fill_abort_hits,
+          $sformatf("%0d aborts came while a slot of the command was being completed, expected at least %0d",
+                    fill_abort_hits, expect_fill_abort_hits));
+  endfunction
+`endif
+
   // Run the case
   initial begin : main
     longint start;
@@ -1319,7 +1613,19 @@ module tb_top #(
                cpl_timeout_us);
     end
 
+    // enable Bit Buckets, and change the enable while traffic runs
+    if (failures_seen() == 0 && sgl_control >= 0) write_sgl_control(32'(sgl_control));
+    foreach (control_write_time_ns[i])
+      fork
+        automatic int index = i;
+        begin
+          #(1000 * control_write_time_ns[index] - $time);
+          write_sgl_control(control_write_value[index]);
+        end
+      join_none
+
     // run the traffic
+    host.commands_per_port = commands;
     if (failures_seen() == 0) begin
       if (use_port[0]) fork generate_commands(0); join_none
       if (use_port[1]) fork generate_commands(1); join_none
@@ -1378,7 +1684,19 @@ module tb_top #(
         check(link_losses[0] + link_losses[1] == 0,
               $sformatf("host links lost %0d times with no link loss, domain reset or dropped completion in the case",
                         link_losses[0] + link_losses[1]));
+      foreach (expect_code[i]) begin
+        int count;
+        count = 0;
+        foreach (score.status_code[key]) if (score.status_code[key] == expect_code[i]) count++;
+        check(count >= expect_code_count[i], $sformatf("%0d commands ended with SC 0x%02h, expected at least %0d", count,
+                                                       expect_code[i], expect_code_count[i]));
+        $display("status: %0d commands ended with SC 0x%02h, at least %0d expected", count, expect_code[i],
+                 expect_code_count[i]);
+      end
       report_throughput();
+`ifndef NETLIST
+      report_write_port();
+`endif
       check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)
         if (use_port[port])
@@ -1403,6 +1721,16 @@ module tb_top #(
     if (host.sgl)
       $display("sgl: %0d data blocks of %0.1f bytes on average, %0d segments", host.sgl_blocks,
                host.sgl_blocks > 0 ? real'(host.sgl_block_total) / host.sgl_blocks : 0.0, host.sgl_segments);
+    if (host.bucket_commands > 0) begin
+      string shapes;
+      shapes = "";
+      foreach (host.bucket_shapes[i])
+        shapes = {shapes, $sformatf("%s%0d %s", i == 0 ? "" : ", ", host.bucket_shapes[i], host.BUCKET_SHAPE_NAMES[i])};
+      $display("bit buckets: %0d commands with Bit Buckets, shapes drawn: %s", host.bucket_commands, shapes);
+    end
+    if (walks_sampled[0][0] + walks_sampled[0][1] + walks_sampled[1][0] + walks_sampled[1][1] > 0)
+      $display("walks: enable sampled set in %0d and %0d, cleared in %0d and %0d on ports a and b, %0d while a change settled",
+               walks_sampled[0][1], walks_sampled[1][1], walks_sampled[0][0], walks_sampled[1][0], walks_in_change);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
     if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated +

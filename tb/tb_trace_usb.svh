@@ -16,6 +16,13 @@
   localparam logic [15:0] REG_TRACE_RECORDS      = 16'h08C;
   localparam logic [15:0] REG_TRACE_DROPPED      = 16'h090;
   localparam logic [15:0] REG_SDRAM_STATUS       = 16'h094;
+  localparam logic [15:0] REG_SGL_CONTROL        = 16'h098;
+  localparam logic [15:0] REG_FILL_BYTES_A       = 16'h0A0;
+  localparam logic [15:0] REG_FILL_BYTES_B       = 16'h0A4;
+  localparam logic [15:0] REG_ID                 = 16'h000;
+  localparam logic [31:0] DESIGN_ID              = 32'h4E56_4D03;
+  // time after a write's response by which the port uses the new setting
+  localparam longint SETTING_SETTLE_PS = 100000;
 
   localparam int READOUT_CHUNK = 256;
   // records that the writer can add at its peak while a register copy lags
@@ -64,6 +71,45 @@
   int           end_units_failed_sent = 0;
   int           end_units_largest = 0;
 
+  // SGL_CONTROL changes, each from the start of its write, or of a core
+  // reset, until it has settled in the port (-1 while a reset lasts)
+  logic [31:0]  sgl_control_now = '0;
+  longint       control_change_start [$];
+  longint       control_change_end [$];
+  bit           control_value_after [$];
+  int           walks_sampled [2][2];
+  int           walks_in_change = 0;
+
+  // Write SGL_CONTROL over USB and read it back
+  task automatic write_sgl_control(input logic [31:0] value);
+    logic [7:0] status;
+    logic [31:0] readback;
+    int index;
+    index = control_change_start.size();
+    control_change_start.push_back($time);
+    control_change_end.push_back(-1);
+    control_value_after.push_back(value[0]);
+    sgl_control_now = value;
+    chip.register_write(REG_SGL_CONTROL, value, status);
+    control_change_end[index] = $time + SETTING_SETTLE_PS;
+    check(status == 8'h00, $sformatf("SGL_CONTROL write answered status 0x%02h", status));
+    chip.register_read(REG_SGL_CONTROL, readback, status);
+    check(status == 8'h00 && readback == value,
+          $sformatf("SGL_CONTROL reads 0x%08h, status 0x%02h, after writing 0x%08h", readback, status, value));
+    $display("[%9.1f us] SGL_CONTROL set to 0x%08h", $time / 1.0e6, value);
+  endtask
+
+  // Give the enable that a walk starting now must sample, or -1 while a change settles
+  function automatic int expected_enable();
+    int value;
+    value = 0;
+    foreach (control_change_start[i]) begin
+      if (control_change_end[i] >= 0 && $time >= control_change_end[i]) value = control_value_after[i];
+      else if ($time >= control_change_start[i]) return -1;
+    end
+    return value;
+  endfunction
+
   // Read one register over USB, failing the run on a bad status
   task automatic usb_read(input logic [15:0] address, output logic [31:0] data);
     logic [7:0] status;
@@ -109,6 +155,34 @@
     if (acknowledged > end_units_largest) end_units_largest = acknowledged;
   endfunction
 
+  // Take the Bit Bucket enable of a walk from its command-started event,
+  // and check it against the SGL_CONTROL writes around it
+  function automatic void take_walk_start(input engine_pkg::trace_event_t event_entry);
+    int key;
+    int port;
+    int expected;
+    bit enable;
+    port = int'(event_entry.port);
+    if (!score.key_of.exists(port * 65536 + int'(event_entry.cid))) begin
+      check(0, $sformatf("port %0d: command-started event for CID 0x%04h, which was never sent", port, event_entry.cid));
+      return;
+    end
+    key = score.key_of[port * 65536 + int'(event_entry.cid)];
+    enable = event_entry.field1[1];
+    check(event_entry.field1[31:2] == 0 && event_entry.field1[0] == host.sgl,
+          $sformatf("port %0d CID 0x%04h: command-started DW3 0x%08h, expected SGL bit %0d and bits 31:2 zero", port,
+                    event_entry.cid, event_entry.field1, host.sgl));
+    expected = expected_enable();
+    if (expected >= 0)
+      check(int'(enable) == expected,
+            $sformatf("port %0d CID 0x%04h: walk sampled Bit Bucket enable %0d, but SGL_CONTROL bit 0 was %0d", port,
+                      event_entry.cid, enable, expected));
+    else
+      walks_in_change++;
+    walks_sampled[port][enable]++;
+    score.walk_started(key, enable, core_restarts);
+  endfunction
+
   // Record every event at the trace unit's input, by source group
   always @(posedge dut.core_clk) begin : trace_probe
     engine_pkg::trace_event_t event_entry;
@@ -149,6 +223,7 @@
                                        dut.trace.capture.timestamp});
           trace_events_seen = trace_events_seen + 1;
           if (event_entry.code == engine_pkg::TRACE_COMMAND_END) check_end_units(event_entry);
+          if (event_entry.code == engine_pkg::TRACE_COMMAND_START) take_walk_start(event_entry);
           trace_last_event_time = $time;
           if (trace_first_event_clock < 0) trace_first_event_clock = core_clocks;
         end
@@ -602,5 +677,50 @@
       check(dropped[0] + dropped[1] <= 32'(host.late + host.completions[0] + host.completions[1]),
             "more dropped completions than completions sent");
     end
+    usb_expect(REG_ID, "ID", DESIGN_ID);
+    if (sgl_control >= 0) usb_expect(REG_SGL_CONTROL, "SGL_CONTROL", sgl_control_now);
+    check_fill_bytes();
     $display("usb: %s", chip.summary());
+  endtask
+
+  // Compare FILL_BYTES with the Bit Bucket bytes of the walks that sampled
+  // the enable set since the last core restart. When every such walk of the
+  // port succeeded the count is exact. Otherwise a failed command may have
+  // written any part of its fills, so the count must lie between the bytes
+  // of the successful commands and those of all of them.
+  task automatic check_fill_bytes();
+    logic [31:0] counted [2];
+    longint all_bytes [2];
+    longint success_bytes [2];
+    int failed_walks [2];
+    all_bytes = '{0, 0};
+    success_bytes = '{0, 0};
+    failed_walks = '{0, 0};
+    foreach (score.port_of[key])
+      if (score.enable_sampled[key] == 1 && score.walk_restarts[key] == core_restarts) begin
+        all_bytes[score.port_of[key]] += score.bucket_bytes[key];
+        if (score.has_status[key] && score.status_code[key] == SC_SUCCESS)
+          success_bytes[score.port_of[key]] += score.bucket_bytes[key];
+        else
+          failed_walks[score.port_of[key]]++;
+      end
+    usb_read(REG_FILL_BYTES_A, counted[0]);
+    usb_read(REG_FILL_BYTES_B, counted[1]);
+    for (int port = 0; port < 2; port++) begin
+      if (failed_walks[port] == 0) begin
+        check(counted[port] == 32'(all_bytes[port]),
+              $sformatf("FILL_BYTES_%s reads %0d, the Bit Buckets of the commands hold %0d bytes", port == 0 ? "A" : "B",
+                        counted[port], all_bytes[port]));
+      end else begin
+        check(all_bytes[port] < 64'h1_0000_0000 && counted[port] >= 32'(success_bytes[port]) &&
+              counted[port] <= 32'(all_bytes[port]),
+              $sformatf("FILL_BYTES_%s reads %0d, outside %0d to %0d, the Bit Bucket bytes of the successful and of all commands",
+                        port == 0 ? "A" : "B", counted[port], success_bytes[port], all_bytes[port]));
+      end
+      if (all_bytes[port] > 0 || counted[port] > 0)
+        $display("usb: FILL_BYTES_%s %0d, Bit Buckets of the commands %0d bytes%s", port == 0 ? "A" : "B", counted[port],
+                 all_bytes[port], failed_walks[port] == 0 ? ", exact" :
+                 $sformatf(", %0d in successful commands (%0d failed commands with the enable set)",
+                           success_bytes[port], failed_walks[port]));
+    end
   endtask

@@ -16,6 +16,7 @@ module host_memory;
   int          max_delay_ns       = 2000;
   bit          reorder            = 1;
   real         poison_rate        = 0.0;
+  bit          poison_data_only   = 0;
   real         bad_status_rate    = 0.0;
   real         drop_rate          = 0.0;
   real         bad_pointer_rate   = 0.0;
@@ -29,6 +30,13 @@ module host_memory;
   int          sgl_late_tail_ns   = 0;
   int          sgl_block_min      = 0;
   int          sgl_block_max      = 0;
+  real         bit_bucket_rate    = 0.0;
+  real         bit_bucket_bad_rate = 0.0;
+  int          bit_bucket_bad_kind = 0;
+  int          sgl_layout [$][$];
+  int          delay_sweep_first_ns = -1;
+  int          delay_sweep_last_ns = -1;
+  int          commands_per_port  = 1;
   longint      timeout_ns         = 64000;
   bit          directed_prp1_valid = 0;
   longint unsigned directed_prp1  = 0;
@@ -52,6 +60,9 @@ module host_memory;
   int     sgl_blocks;
   longint sgl_block_total;
   int     sgl_segments;
+  int     bucket_shapes [9];
+  int     bucket_commands;
+  int     bucket_reads_refused;
   int     first_read_seen [2];
 
   // failures
@@ -72,6 +83,19 @@ module host_memory;
   host_word_t      memory [longint unsigned];
   bit              page_used [longint unsigned];
   bit              chain_word [longint unsigned];
+
+  // Bit Bucket bytes of each command, as doubleword ranges of its data
+  localparam int BUCKET_ZERO = 0, BUCKET_FEW = 1, BUCKET_UNITS = 2, BUCKET_CROSSING = 3, BUCKET_WHOLE = 4,
+                 BUCKET_ADJACENT = 5, BUCKET_FIRST = 6, BUCKET_LAST = 7, BUCKET_COMMAND = 8;
+  localparam string BUCKET_SHAPE_NAMES [9] = '{"zero length", "few doublewords", "several units", "crossing a unit end",
+                                               "whole units", "adjacent", "first", "last", "whole command"};
+  int              bucket_first_word [int][$];
+  int              bucket_words [int][$];
+  int              bucket_descriptors [int];
+  longint          bucket_bytes [int];
+  bit              bucket_page [longint unsigned];
+  int              command_delay_ns [int];
+  int              commands_built [2];
 
   // commands
   int              command_port [int];
@@ -304,12 +328,71 @@ module host_memory;
     place_descriptor(key, address + 12, {kind, 28'h0}, region);
   endfunction
 
-  // Build the data blocks and segments of an SGL command
+  // Give a Bit Bucket's address, which the engine ignores. Half of them lie
+  // in pages of their own, so that a read of the Bit Bucket is named as one.
+  function automatic longint unsigned bucket_address(input int key, input int bytes);
+    longint unsigned page;
+    int offset;
+    int count;
+    if ($urandom_range(1, 0) == 0 || bytes > 16 * PAGE_BYTES) return {$urandom, $urandom};
+    offset = $urandom_range(PAGE_BYTES - 1, 0);
+    count = (offset + bytes + PAGE_BYTES - 1) / PAGE_BYTES;
+    if (count < 1) count = 1;
+    page = allocate_pages(key, count);
+    for (int i = 0; i < count; i++) bucket_page[page + i] = 1'b1;
+    return page * PAGE_BYTES + offset;
+  endfunction
+
+  // Draw the length of a Bit Bucket at a data offset, cut at the command's end
+  function automatic int draw_bucket(input int data_byte, input int total, output int shape);
+    int bytes;
+    int to_unit_end;
+    to_unit_end = UNIT_BYTES - data_byte % UNIT_BYTES;
+    shape = $urandom_range(BUCKET_ADJACENT, BUCKET_ZERO);
+    case (shape)
+      BUCKET_ZERO:     bytes = 0;
+      BUCKET_FEW:      bytes = 4 * $urandom_range(16, 1);
+      BUCKET_UNITS:    bytes = 4 * $urandom_range(3 * UNIT_WORDS, UNIT_WORDS + 1);
+      BUCKET_CROSSING: bytes = to_unit_end + 4 * $urandom_range(512, 1);
+      BUCKET_WHOLE:    bytes = to_unit_end == UNIT_BYTES ? UNIT_BYTES * $urandom_range(2, 1) : to_unit_end + UNIT_BYTES;
+      default:         bytes = 4 * $urandom_range(256, 1);
+    endcase
+    if (bytes > total - data_byte) bytes = total - data_byte;
+    return bytes;
+  endfunction
+
+  // Add one data block or Bit Bucket to the command being built
+  longint unsigned sgl_address [$];
+  int              sgl_bytes [$];
+  bit              sgl_bucket [$];
+
+  function automatic void add_block(input int key, input bit bucket, input int bytes, input int data_byte);
+    longint unsigned page;
+    int offset;
+    if (bucket) begin
+      sgl_address.push_back(bucket_address(key, bytes));
+      if (bytes > 0) begin
+        bucket_first_word[key].push_back(data_byte / 4);
+        bucket_words[key].push_back(bytes / 4);
+        bucket_bytes[key] += bytes;
+      end
+      bucket_descriptors[key]++;
+    end else begin
+      offset = 4 * $urandom_range(1023, 0);
+      page = allocate_pages(key, (offset + bytes + 64 + PAGE_BYTES - 1) / PAGE_BYTES);
+      place_data(key, page * PAGE_BYTES + offset, data_byte / 4, bytes / 4, sgl_bytes.size());
+      sgl_address.push_back(page * PAGE_BYTES + offset);
+    end
+    sgl_bytes.push_back(bytes);
+    sgl_bucket.push_back(bucket);
+  endfunction
+
+  // Build the data blocks, Bit Buckets and segments of an SGL command
+  int layout_next [2];
+
   function automatic void build_sgl(input int key, input int units, input bit bad,
                                     output logic [63:0] word0, output logic [63:0] word1,
                                     output logic [63:0] mask);
-    longint unsigned block_address [$];
-    int              block_bytes [$];
     longint unsigned segment_address [$];
     int              segment_first [$];
     int              segment_blocks [$];
@@ -324,10 +407,22 @@ module host_memory;
     int spoiled;
     int descriptors;
     int length;
+    int shape;
+    int position;
+    bit bucket;
+    bit adjacent_next;
+    bit tail_alone;
     logic [3:0] kind;
 
     total = units * UNIT_BYTES;
     mask = 0;
+    sgl_address.delete();
+    sgl_bytes.delete();
+    sgl_bucket.delete();
+    bucket_first_word[key] = {};
+    bucket_words[key] = {};
+    bucket_descriptors[key] = 0;
+    bucket_bytes[key] = 0;
 
     // self-referencing segment for the segment-limit case
     if (sgl_cycle) begin
@@ -341,83 +436,144 @@ module host_memory;
     end
 
     // Cut the data into blocks of random shape, or of the case's sizes
-    // without a limit on their number.
+    // without a limit on their number, or take the case's fixed layout.
     data_byte = 0;
+    adjacent_next = 0;
+    if (sgl_layout.size() > 0) begin
+      int layout [$];
+      layout = sgl_layout[layout_next[command_port[key]] % sgl_layout.size()];
+      layout_next[command_port[key]]++;
+      foreach (layout[i]) begin
+        add_block(key, layout[i] % 2 == 1, layout[i] / 2, data_byte);
+        data_byte += layout[i] / 2;
+      end
+    end else if (bit_bucket_rate > 0.0 && chance(bit_bucket_rate / 4)) begin
+      add_block(key, 1'b1, total, 0);
+      bucket_shapes[BUCKET_COMMAND]++;
+      data_byte = total;
+    end
     while (data_byte < total) begin
-      case ($urandom_range(3, 0))
-        0: limit = 64;
-        1: limit = 1024;
-        2: limit = 4096;
-        default: limit = total;
-      endcase
-      if (sgl_block_max > 0)
-        bytes = 4 * $urandom_range(sgl_block_max / 4, sgl_block_min / 4);
-      else
-        bytes = 4 * $urandom_range(limit / 4, 1);
-      if (bytes > total - data_byte || (sgl_block_max == 0 && block_bytes.size() == 47)) bytes = total - data_byte;
-      offset = 4 * $urandom_range(1023, 0);
-      page = allocate_pages(key, (offset + bytes + 64 + PAGE_BYTES - 1) / PAGE_BYTES);
-      place_data(key, page * PAGE_BYTES + offset, data_byte / 4, bytes / 4, block_bytes.size());
-      block_address.push_back(page * PAGE_BYTES + offset);
-      block_bytes.push_back(bytes);
+      bucket = 1'b0;
+      if (bit_bucket_rate > 0.0 && (sgl_block_max > 0 || sgl_bytes.size() < 46))
+        bucket = adjacent_next || chance(bit_bucket_rate);
+      if (bucket) begin
+        bytes = draw_bucket(data_byte, total, shape);
+        bucket_shapes[shape]++;
+        if (adjacent_next) bucket_shapes[BUCKET_ADJACENT]++;
+        adjacent_next = shape == BUCKET_ADJACENT && !adjacent_next;
+        if (sgl_bytes.size() == 0) bucket_shapes[BUCKET_FIRST]++;
+        if (data_byte + bytes == total) bucket_shapes[BUCKET_LAST]++;
+      end else begin
+        case ($urandom_range(3, 0))
+          0: limit = 64;
+          1: limit = 1024;
+          2: limit = 4096;
+          default: limit = total;
+        endcase
+        if (sgl_block_max > 0)
+          bytes = 4 * $urandom_range(sgl_block_max / 4, sgl_block_min / 4);
+        else
+          bytes = 4 * $urandom_range(limit / 4, 1);
+        if (bytes > total - data_byte || (sgl_block_max == 0 && sgl_bytes.size() >= 47)) bytes = total - data_byte;
+        if (bit_bucket_rate > 0.0 && bytes == total - data_byte && chance(bit_bucket_rate)) begin
+          bucket = 1'b1;
+          bucket_shapes[BUCKET_LAST]++;
+        end
+      end
+      add_block(key, bucket, bytes, data_byte);
       data_byte += bytes;
     end
-    sgl_blocks += block_bytes.size();
+    sgl_blocks += sgl_bytes.size();
     sgl_block_total += total;
+
+    // a zero-length Bit Bucket after the data is skipped
+    if (bit_bucket_rate > 0.0 && !bad && chance(bit_bucket_rate / 2)) begin
+      add_block(key, 1'b1, 0, total);
+      bucket_shapes[BUCKET_ZERO]++;
+    end
+    if (bucket_descriptors[key] > 0) bucket_commands++;
 
     // Add a 4-byte block beyond the command's length in a last segment of its
     // own, whose fetch is answered late, so the command fails on SGL length
     // only after its data has been read.
-    if (sgl_late_tail_ns > 0 && !bad) begin
+    tail_alone = sgl_late_tail_ns > 0 && !bad;
+    if (tail_alone) begin
       offset = 4 * $urandom_range(1023, 0);
       page = allocate_pages(key, 1);
-      place_data(key, page * PAGE_BYTES + offset, total / 4, 1, block_bytes.size());
-      block_address.push_back(page * PAGE_BYTES + offset);
-      block_bytes.push_back(4);
+      place_data(key, page * PAGE_BYTES + offset, total / 4, 1, sgl_bytes.size());
+      sgl_address.push_back(page * PAGE_BYTES + offset);
+      sgl_bytes.push_back(4);
+      sgl_bucket.push_back(1'b0);
       mask[SC_SGL_LENGTH] = 1'b1;
     end
 
     // spoil one descriptor for a bad-pointer command
     bad_kind = bad ? $urandom_range(3, 0) : -1;
-    spoiled = $urandom_range(block_bytes.size() - 1, 0);
+    spoiled = $urandom_range(sgl_bytes.size() - 1, 0);
     // Change only the last block's length, so the units of the earlier data keep their
     // addresses and the read checks stay exact. The grown tail is owned memory.
     if (bad_kind == 2) begin
-      spoiled = block_bytes.size() - 1;
-      if ($urandom_range(1, 0) == 0 && block_bytes[spoiled] > 4) begin
-        block_bytes[spoiled] -= 4 * $urandom_range((block_bytes[spoiled] - 4) / 4 > 16 ? 16 :
-                                                   (block_bytes[spoiled] - 4) / 4, 1);
+      spoiled = sgl_bytes.size() - 1;
+      if ($urandom_range(1, 0) == 0 && sgl_bytes[spoiled] > 4) begin
+        sgl_bytes[spoiled] -= 4 * $urandom_range((sgl_bytes[spoiled] - 4) / 4 > 16 ? 16 :
+                                                 (sgl_bytes[spoiled] - 4) / 4, 1);
       end else begin
         bytes = 4 * $urandom_range(16, 1);
-        place_data(key, block_address[spoiled] + block_bytes[spoiled], total / 4, bytes / 4, spoiled);
-        block_bytes[spoiled] += bytes;
+        if (!sgl_bucket[spoiled])
+          place_data(key, sgl_address[spoiled] + sgl_bytes[spoiled], total / 4, bytes / 4, spoiled);
+        sgl_bytes[spoiled] += bytes;
       end
       mask[SC_SGL_LENGTH] = 1'b1;
+    end else if (bad_kind == 3 && sgl_bucket[spoiled]) begin
+      // a Bit Bucket's address is ignored, so its length is misaligned instead
+      sgl_bytes[spoiled] += $urandom_range(3, 1);
+      mask[SC_SGL_SEGMENT] = 1'b1;
     end else if (bad_kind == 3) begin
-      block_address[spoiled] = block_address[spoiled] | longint'($urandom_range(3, 1));
+      sgl_address[spoiled] = sgl_address[spoiled] | longint'($urandom_range(3, 1));
       mask[SC_SGL_SEGMENT] = 1'b1;
       mask[SC_PRP_OFFSET] = 1'b1;
     end
 
-    // one data block can sit in the command itself
-    if (block_bytes.size() == 1 && bad_kind < 0 && mask == 0 && $urandom_range(1, 0) == 0) begin
-      word0 = block_address[0];
-      word1 = {4'h0, 28'h0, 32'(block_bytes[0])};
+    // Spoil one Bit Bucket of a good command: insert one of a misaligned
+    // length anywhere, or add one beyond the command's length.
+    if (!bad && bit_bucket_bad_rate > 0.0 && chance(bit_bucket_bad_rate)) begin
+      int kind_drawn;
+      kind_drawn = bit_bucket_bad_kind == 0 ? $urandom_range(2, 1) : bit_bucket_bad_kind;
+      if (kind_drawn == 1) begin
+        position = $urandom_range(sgl_bytes.size() - (tail_alone ? 1 : 0), 0);
+        bytes = 4 * $urandom_range(16, 0) + $urandom_range(3, 1);
+        sgl_address.insert(position, bucket_address(key, bytes));
+        sgl_bytes.insert(position, bytes);
+        sgl_bucket.insert(position, 1'b1);
+        mask[SC_SGL_SEGMENT] = 1'b1;
+      end else begin
+        sgl_address.push_back(bucket_address(key, 4));
+        sgl_bytes.push_back(4 * $urandom_range(64, 1));
+        sgl_bucket.push_back(1'b1);
+        mask[SC_SGL_LENGTH] = 1'b1;
+      end
+      bucket_descriptors[key]++;
+    end
+
+    // one data block or Bit Bucket can sit in the command itself
+    if (sgl_bytes.size() == 1 && bad_kind < 0 && mask == 0 && (sgl_layout.size() > 0 || $urandom_range(1, 0) == 0)) begin
+      word0 = sgl_address[0];
+      word1 = {sgl_bucket[0] ? 4'h1 : 4'h0, 28'h0, 32'(sgl_bytes[0])};
       return;
     end
 
     // share the blocks out over a chain of segments
-    segments = $urandom_range(block_bytes.size() < 15 ? block_bytes.size() : 15, 1);
-    if (mask[SC_SGL_LENGTH] && bad_kind < 0 && segments < 2) segments = 2;
+    segments = $urandom_range(sgl_bytes.size() < 15 ? sgl_bytes.size() : 15, 1);
+    if (tail_alone && segments < 2) segments = 2;
     sgl_segments += segments;
     for (int s = 0, b = 0; s < segments; s++) begin
       segment_first.push_back(b);
-      if (s == segments - 1) segment_blocks.push_back(block_bytes.size() - b);
-      else if (mask[SC_SGL_LENGTH] && bad_kind < 0 && s == segments - 2) segment_blocks.push_back(block_bytes.size() - 1 - b);
-      else segment_blocks.push_back($urandom_range((block_bytes.size() - b) - (segments - 1 - s), 0));
+      if (s == segments - 1) segment_blocks.push_back(sgl_bytes.size() - b);
+      else if (tail_alone && s == segments - 2) segment_blocks.push_back(sgl_bytes.size() - 1 - b);
+      else segment_blocks.push_back($urandom_range((sgl_bytes.size() - b) - (segments - 1 - s), 0));
       b += segment_blocks[s];
     end
-    if (mask[SC_SGL_LENGTH] && bad_kind < 0) late_region[key] = segments - 1;
+    if (tail_alone) late_region[key] = segments - 1;
 
     for (int s = 0; s < segments; s++) begin
       descriptors = segment_blocks[s] + (s < segments - 1 ? 1 : 0);
@@ -429,13 +585,13 @@ module host_memory;
     // write the segments
     for (int s = 0; s < segments; s++) begin
       for (int d = 0; d < segment_blocks[s]; d++) begin
-        kind = 4'h0;
+        kind = sgl_bucket[segment_first[s] + d] ? 4'h1 : 4'h0;
         if (bad_kind == 0 && segment_first[s] + d == spoiled) begin
           kind = 4'h4 + 4'($urandom_range(10, 0));
           mask[SC_SGL_TYPE] = 1'b1;
         end
-        place_sgl_descriptor(key, segment_address[s] + 16 * d, block_address[segment_first[s] + d],
-                             block_bytes[segment_first[s] + d], kind, s);
+        place_sgl_descriptor(key, segment_address[s] + 16 * d, sgl_address[segment_first[s] + d],
+                             sgl_bytes[segment_first[s] + d], kind, s);
       end
       if (s < segments - 1) begin
         length = 16 * (segment_blocks[s + 1] + (s + 1 < segments - 1 ? 1 : 0));
@@ -473,9 +629,24 @@ module host_memory;
     if (list_chain >= 2 && max_units >= 514 && units < 514) units = 514;
     if (directed_prp1_valid && key == 0 && units < 2) units = 2;
     bad = chance(bad_pointer_rate);
+    if (sgl && sgl_layout.size() > 0) begin
+      units = 0;
+      foreach (sgl_layout[layout_next[port] % sgl_layout.size()][i])
+        units += sgl_layout[layout_next[port] % sgl_layout.size()][i] / 2;
+      units /= UNIT_BYTES;
+    end
     command_port[key] = port;
     command_units[key] = units;
     page_count[key] = 0;
+
+    // fixed completion delay of the command's data reads, swept over the commands of the port
+    if (delay_sweep_first_ns >= 0) begin
+      command_delay_ns[key] = delay_sweep_first_ns + (commands_per_port > 1 ?
+        int'(longint'(delay_sweep_last_ns - delay_sweep_first_ns) * commands_built[port] / (commands_per_port - 1)) : 0);
+      $display("[%0t ps] host: port %0d command %0d reads answered after %0d ns", $time, port, commands_built[port] + 1,
+               command_delay_ns[key]);
+    end
+    commands_built[port]++;
 
     if (sgl) build_sgl(key, units, bad, pointer1, pointer2, mask);
     else pointer1 = build_prp(key, units, bad, pointer2, mask);
@@ -505,9 +676,12 @@ module host_memory;
       for (int w = 0; w < 1024; w++) memory.delete(page * 1024 + w);
       chain_word.delete(page * 1024 + 1022);
       page_used.delete(page);
+      bucket_page.delete(page);
       owned_page.delete(longint'(key) * 4096 + p);
     end
     page_count.delete(key);
+    bucket_first_word.delete(key);
+    bucket_words.delete(key);
   endfunction
 
   // Check an outbound MRd and schedule its completions
@@ -598,6 +772,11 @@ module host_memory;
     end
 
     // check that every word belongs to one region of one live command
+    if (bucket_page.exists(address >> 12)) begin
+      bucket_reads_refused++;
+      fail($sformatf("port %0d: MRd 0x%0h + %0d reads the host range of a Bit Bucket", port, address, bytes));
+      return;
+    end
     if (!memory.exists(address >> 2)) begin
       fail($sformatf("port %0d: MRd 0x%0h + %0d reads memory of no live command", port, address, bytes));
       return;
@@ -694,6 +873,7 @@ module host_memory;
 
     // choose the injected errors of this read
     poison_piece = chance(poison_rate) ? $urandom_range(pieces - 1, 0) : -1;
+    if (poison_data_only && descriptor) poison_piece = -1;
     status_piece = chance(bad_status_rate) ? $urandom_range(pieces - 1, 0) : -1;
     drop_piece   = chance(drop_rate) ? $urandom_range(pieces - 1, 0) : -1;
     if (poison_piece >= 0) begin
@@ -833,6 +1013,7 @@ module host_memory;
         completion.payload[i] = memory[(position >> 2) + i].data;
 
       due = longint'($time) + 1000 * longint'($urandom_range(max_delay_ns, min_delay_ns));
+      if (!descriptor && command_delay_ns.exists(first.key)) due = longint'($time) + 1000 * longint'(command_delay_ns[first.key]);
       if (descriptor && late_region.exists(first.key) && first.region == (DESCRIPTOR_REGION | late_region[first.key]))
         due = due + 1000 * longint'(sgl_late_tail_ns);
       if (!reorder && due < last_due[port]) due = last_due[port];

@@ -26,6 +26,16 @@ module scoreboard;
   int          status_code [int];
   int          key_of [int];
 
+  // Bit Buckets, by key: doubleword ranges that reach the back end as zeros,
+  // and the enable that the walk sampled, -1 until its command-started record
+  int          zero_first [int][$];
+  int          zero_words [int][$];
+  int          bucket_descriptors [int];
+  longint      bucket_bytes [int];
+  int          enable_sampled [int];
+  longint      walk_start_time [int];
+  int          walk_restarts [int];
+
   // totals
   int          commands [2];
   int          statuses [2];
@@ -63,7 +73,32 @@ module scoreboard;
     has_status[key] = 0;
     failed_by_bridge[key] = 0;
     key_of[port * 65536 + cid] = key;
+    bucket_descriptors[key] = 0;
+    bucket_bytes[key] = 0;
+    enable_sampled[key] = -1;
+    walk_start_time[key] = -1;
     commands[port]++;
+  endfunction
+
+  // Note a Bit Bucket range of a command's data
+  function automatic void add_zero_range(input int key, input int first_word, input int words);
+    zero_first[key].push_back(first_word);
+    zero_words[key].push_back(words);
+  endfunction
+
+  // Note the Bit Bucket descriptors of a command, which need the enable
+  function automatic void set_buckets(input int key, input int descriptors, input longint bytes);
+    bucket_descriptors[key] = descriptors;
+    bucket_bytes[key] = bytes;
+  endfunction
+
+  // Take the enable that a command's walk sampled, from its command-started record
+  function automatic void walk_started(input int key, input bit enable, input int restarts);
+    check(enable_sampled[key] < 0 || walk_restarts[key] != restarts,
+          $sformatf("port %0d CID 0x%04h has a second command-started record", port_of[key], cid_of[key]));
+    enable_sampled[key] = enable;
+    walk_start_time[key] = $time;
+    walk_restarts[key] = restarts;
   endfunction
 
   // Note an error injected into one of the command's reads
@@ -111,6 +146,7 @@ module scoreboard;
     int key;
     int mismatch;
     logic [31:0] word;
+    logic [UNIT_WORDS-1:0] zero;
     string name;
 
     name = $sformatf("port %0d CID 0x%04h unit %0d", port, cid, unit);
@@ -140,14 +176,24 @@ module scoreboard;
     check(last == (unit == units_of[key] - 1),
           $sformatf("frame %s last flag %0d in a command of %0d units", name, last, units_of[key]));
     mismatch = -1;
+    zero = '0;
+    if (zero_first.exists(key))
+      foreach (zero_first[key][r]) begin
+        int low;
+        int high;
+        low = zero_first[key][r] > unit * UNIT_WORDS ? zero_first[key][r] : unit * UNIT_WORDS;
+        high = zero_first[key][r] + zero_words[key][r] < (unit + 1) * UNIT_WORDS ?
+               zero_first[key][r] + zero_words[key][r] : (unit + 1) * UNIT_WORDS;
+        for (int w = low; w < high; w++) zero[w % UNIT_WORDS] = 1'b1;
+      end
     for (int b = 0; b < 4096 && mismatch < 0; b++) begin
-      if (b % 4 == 0) word = data_word(seed, key, unit * UNIT_WORDS + b / 4);
+      if (b % 4 == 0) word = zero[b / 4] ? 32'h0 : data_word(seed, key, unit * UNIT_WORDS + b / 4);
       if (payload[b] !== word[8 * (b % 4) +: 8]) mismatch = b;
     end
-    check(mismatch < 0, $sformatf("frame %s byte %0d is 0x%02h, expected 0x%02h", name, mismatch,
+    check(mismatch < 0, $sformatf("frame %s byte %0d is 0x%02h, expected 0x%02h%s", name, mismatch,
                                   mismatch < 0 ? 8'h0 : payload[mismatch],
-                                  mismatch < 0 ? 8'h0 : 8'(data_word(seed, key, unit * UNIT_WORDS + mismatch / 4)
-                                                           >> (8 * (mismatch % 4)))));
+                                  mismatch < 0 ? 8'h0 : word[8 * (mismatch % 4) +: 8],
+                                  optional_text(mismatch >= 0 && zero[mismatch / 4], " (Bit Bucket)")));
     units_seen[key]++;
     bytes_delivered[port] += UNIT_BYTES;
     if (first_frame_time < 0) first_frame_time = $time;
@@ -192,8 +238,11 @@ module scoreboard;
     statuses[port]++;
 
     // compare with the status the command may end with
-    if (code == SC_SUCCESS) ok = injected[key] == 0;
-    else ok = injected[key][code] || (tolerant[key] && code == SC_TRANSPORT);
+    if (bucket_descriptors[key] > 0 && (code == SC_SUCCESS || code == SC_SGL_TYPE))
+      check(enable_sampled[key] >= 0, $sformatf("port %0d CID 0x%04h has Bit Buckets and ended with no command-started record",
+                                                port, cid));
+    if (code == SC_SUCCESS) ok = injected[key] == 0 && !bucket_refused(key);
+    else ok = injected[key][code] || (tolerant[key] && code == SC_TRANSPORT) || (bucket_refused(key) && code == SC_SGL_TYPE);
     check(ok, $sformatf("port %0d CID 0x%04h ended with SC %s, expected %s", port, cid, code_name(code),
                         expected_text(key)));
     if (code == SC_SUCCESS) successes[port]++;
@@ -201,13 +250,18 @@ module scoreboard;
     return key;
   endfunction
 
+  // Give whether a command's Bit Buckets are an unknown type, because its walk sampled the enable cleared
+  function automatic bit bucket_refused(input int key);
+    return bucket_descriptors[key] > 0 && enable_sampled[key] == 0;
+  endfunction
+
   // Describe the status codes a command may end with
   function automatic string expected_text(input int key);
     string text;
     text = "";
-    if (injected[key] == 0) text = "success";
+    if (injected[key] == 0 && !bucket_refused(key)) text = "success";
     for (int code = 1; code < 64; code++)
-      if (injected[key][code] || (tolerant[key] && code == SC_TRANSPORT))
+      if (injected[key][code] || (tolerant[key] && code == SC_TRANSPORT) || (bucket_refused(key) && code == SC_SGL_TYPE))
         text = {text, optional_text(text != "", " or "), "SC ", code_name(code)};
     return text;
   endfunction
