@@ -152,6 +152,9 @@ module tb_top #(
   longint      control_write_time_ns [$];
   logic [31:0] control_write_value [$];
   int          expect_fill_abort_hits = 0;
+  int          expect_queued_fills = 0;
+  int          expect_fill_at_events = 0;
+  int          fills_at_events = 0;
   int          expect_code [$];
   int          expect_code_count [$];
 
@@ -340,6 +343,8 @@ module tb_top #(
       "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
       "sgl_control":            sgl_control = number & 64'hFFFF_FFFF;
       "expect_fill_abort_hits": expect_fill_abort_hits = number;
+      "expect_queued_fills":    expect_queued_fills = number;
+      "expect_fill_at_events":  expect_fill_at_events = number;
       "poison_data_only":       host.poison_data_only = number != 0;
       "expect_status_codes": begin
         split_words(value, words);
@@ -843,6 +848,9 @@ module tb_top #(
   task automatic inject_link_loss(input int port, input longint time_ns, input int mode);
     #(1000 * time_ns - $time);
     $display("[%0t ps] tb: link loss mode %0d on port %0d", $time, mode, port);
+`ifndef NETLIST
+    report_fill_activity("link loss", port);
+`endif
     if (port == 0) bridge_a.link_loss(mode, loss_duration_ns);
     else bridge_b.link_loss(mode, loss_duration_ns);
   endtask
@@ -863,6 +871,9 @@ module tb_top #(
     #(1000 * time_ns - $time);
     if (at_pin) $display("[%0t ps] tb: %s reset at its pins", $time, DOMAIN_NAMES[domain]);
     else $display("[%0t ps] tb: %s reset by SOFT_RESET", $time, DOMAIN_NAMES[domain]);
+`ifndef NETLIST
+    report_fill_activity($sformatf("%s reset", DOMAIN_NAMES[domain]), -1);
+`endif
     if (domain == 0) begin
       core_restarts++;
       restart_pending = '{1'b1, 1'b1};
@@ -1493,6 +1504,76 @@ module tb_top #(
 
   initial clear_write_port();
 
+  // Fill pieces that start inside a row, from the clock the issuer presents
+  // one to the clock its first row is written, and the last clock in which
+  // each port's FILL_BYTES count moved
+  typedef struct {
+    int     slot;
+    int     row;
+    int     offset;
+    int     dwords;
+    longint presented;
+    bit     taken;
+  } fill_watch_t;
+
+  fill_watch_t fill_watch [2][$];
+  bit          fill_presented [2];
+  longint      fill_presented_clock [2];
+  longint      fill_bytes_last [2];
+  longint      fill_moved_time [2] = '{-1, -1};
+  int          fills_inside_row = 0;
+  int          fills_queued = 0;
+  longint      fill_longest_wait = 0;
+
+  function automatic void observe_fill(input int port, input logic fill_valid, input logic fill_ready,
+                                       input logic [2:0] fill_slot, input logic [9:0] fill_offset,
+                                       input logic [10:0] fill_dwords, input logic [3:0] write_enable,
+                                       input logic [10:0] write_address, input logic [31:0] fill_bytes);
+    fill_watch_t piece;
+    if (longint'(fill_bytes) != fill_bytes_last[port]) fill_moved_time[port] = $time;
+    fill_bytes_last[port] = fill_bytes;
+
+    // note when a piece is first presented
+    if (fill_valid && !fill_presented[port]) fill_presented_clock[port] = write_clock;
+    fill_presented[port] = fill_valid && !fill_ready;
+    if (fill_valid && fill_ready && fill_offset[1:0] != 0) begin
+      piece.slot = int'(fill_slot);
+      piece.row = int'(fill_offset[9:2]);
+      piece.offset = int'(fill_offset);
+      piece.dwords = int'(fill_dwords);
+      piece.presented = fill_presented_clock[port];
+      piece.taken = 1'b1;
+      fill_watch[port].push_back(piece);
+    end
+
+    // its first row carries the lane of its first doubleword
+    if (write_enable != 0)
+      for (int i = fill_watch[port].size() - 1; i >= 0; i--)
+        if (int'(write_address[10:8]) == fill_watch[port][i].slot && int'(write_address[7:0]) == fill_watch[port][i].row
+            && write_enable[fill_watch[port][i].offset % 4]) begin
+          longint wait_clocks;
+          wait_clocks = write_clock - fill_watch[port][i].presented;
+          fills_inside_row++;
+          if (wait_clocks >= 64) fills_queued++;
+          if (wait_clocks > fill_longest_wait) fill_longest_wait = wait_clocks;
+          if (fills_inside_row <= 4 || wait_clocks >= 64 && fills_queued <= 4)
+            $display("[%0t ps] fill: port %0d piece of %0d doublewords at offset %0d of slot %0d, first row written %0d clocks after it was presented, lanes %04b",
+                     $time, port, fill_watch[port][i].dwords, fill_watch[port][i].offset, fill_watch[port][i].slot,
+                     wait_clocks, write_enable);
+          fill_watch[port].delete(i);
+        end
+  endfunction
+
+  // Report whether fills were moving at a link loss or reset
+  function automatic void report_fill_activity(input string event_name, input int only_port);
+    for (int port = 0; port < 2; port++)
+      if (use_port[port] && (only_port < 0 || only_port == port)) begin
+        if (fill_moved_time[port] >= 0 && $time - fill_moved_time[port] <= 1000000) fills_at_events++;
+        $display("[%0t ps] fill: at the %s, port %0d FILL_BYTES last moved %0s", $time, event_name, port,
+                 fill_moved_time[port] < 0 ? "never" : $sformatf("%0d ns before", ($time - fill_moved_time[port]) / 1000));
+      end
+  endfunction
+
   always @(negedge dut.core_clk) begin : write_port_check
     if (dut.core_reset) begin
       clear_write_port();
@@ -1505,6 +1586,14 @@ module tb_top #(
                          dut.core.port_a.reorder.unit_slot, dut.core.port_a.reorder.unit_command,
                          dut.core.port_a.reorder.unit_index, dut.core.port_a.reorder.command_abort_valid,
                          dut.core.port_a.reorder.command_abort_slot);
+      observe_fill(0, dut.core.port_a.reorder.fill_valid, dut.core.port_a.reorder.fill_ready,
+                   dut.core.port_a.reorder.fill_slot, dut.core.port_a.reorder.fill_offset,
+                   dut.core.port_a.reorder.fill_dwords, dut.core.port_a.reorder.buffer.write_enable,
+                   dut.core.port_a.reorder.buffer.write_address, dut.core.port_a.fill_bytes);
+      observe_fill(1, dut.core.port_b.reorder.fill_valid, dut.core.port_b.reorder.fill_ready,
+                   dut.core.port_b.reorder.fill_slot, dut.core.port_b.reorder.fill_offset,
+                   dut.core.port_b.reorder.fill_dwords, dut.core.port_b.reorder.buffer.write_enable,
+                   dut.core.port_b.reorder.buffer.write_address, dut.core.port_b.fill_bytes);
       observe_write_port(1, dut.core.port_b.reorder.buffer.write_enable, dut.core.port_b.reorder.buffer.write_address,
                          dut.core.port_b.reorder.slot_allocate, dut.core.port_b.reorder.slot_allocate_index,
                          dut.core.port_b.reorder.slot_allocate_command, dut.core.port_b.reorder.slot_allocate_unit,
@@ -1526,6 +1615,15 @@ module tb_top #(
     if (fill_abort_hits + fill_abort_near > 0 || expect_fill_abort_hits > 0)
       $display("write port: %0d aborts within 8 clocks before the row that completed a slot of the command, %0d within 4 clocks after it",
                fill_abort_hits, fill_abort_near);
+    if (fills_inside_row > 0)
+      $display("fill: %0d pieces starting inside a row, %0d of them first written 64 clocks or more after they were presented, longest %0d clocks",
+               fills_inside_row, fills_queued, fill_longest_wait);
+    check(fills_queued >= expect_queued_fills,
+          $sformatf("%0d fill pieces starting inside a row waited 64 clocks or more, expected at least %0d", fills_queued,
+                    expect_queued_fills));
+    check(fills_at_events >= expect_fill_at_events,
+          $sformatf("fills moved within 1 us before %0d port events (link loss or reset), expected at least %0d",
+                    fills_at_events, expect_fill_at_events));
     check(fill_abort_hits >= expect_fill_abort_hits,
           $sformatf("%0d aborts came while a slot of the command was being completed, expected at least %0d",
                     fill_abort_hits, expect_fill_abort_hits));

@@ -105,6 +105,18 @@ comment. An unknown key or a value that does not parse fails the run.
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `sgl_block_bytes` | | `min:max`, every SGL data block has a length drawn evenly from this range in doublewords (the last block of a command is cut to fit), with no limit on the blocks of a command |
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
+| `bit_bucket_rate` | 0 | share of SGL blocks drawn as Bit Buckets, see Bit Buckets |
+| `bit_bucket_bad_rate` | 0 | share of good SGL commands given one bad Bit Bucket |
+| `bit_bucket_bad_kind` | `any` | `misaligned` inserts a Bit Bucket of a length that is not a doubleword multiple anywhere in the list (SC 0x0D), `past_end` adds one of 4 to 256 bytes after the last descriptor (SC 0x0F), `any` draws either |
+| `sgl_layout` | | fixed SGL layouts, separated by `/`, that the commands of each port take in turn. A layout lists `d:bytes` for a data block and `b:bytes` for a Bit Bucket and must add up to whole units. A layout of one descriptor is the command's own descriptor, and the others go into one segment |
+| `sgl_control` | | value written to `SGL_CONTROL` over USB before the first command and again after each core restart |
+| `sgl_control_writes` | | list of `time_us:value` written to `SGL_CONTROL` while traffic runs |
+| `poison_data_only` | 0 | 1 keeps `poison_rate` off the list and segment fetches |
+| `delay_sweep_ns` | | `first:last`, every data completion of a port's `n`-th command is due a fixed delay after its read, swept evenly from first to last over the commands |
+| `expect_status_codes` | | list of `code:count`, fewest commands that must end with each status code |
+| `expect_fill_abort_hits` | 0 | fewest aborts that must come within 8 clocks before the row that completes a slot of the aborted command |
+| `expect_queued_fills` | 0 | fewest fill pieces starting inside a row whose first row is written 64 clocks or more after the issuer presented them |
+| `expect_fill_at_events` | 0 | fewest ports whose `FILL_BYTES` count moved within 1 us before a link loss of the port or a domain reset |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
 | `flash_busy_buffers` | 0 | unit buffers that the flash side holds for itself from power-up. The credit probe of each `credit_rx_clk` reset frees one, so give as many as the case has `credit_rx_clk` resets, because a buffer still held at the end fails the run |
@@ -194,7 +206,7 @@ the access is not taken in that clock or does not come within
 | `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the lane marker and status word that end the bridge's last training block, with no framing error |
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
-| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D02` with status 0 |
+| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D03` with status 0 |
 | `sdram_clk` | the SDRAM controller's first command after its power-up wait (`SDRAM_POWER_UP_CLOCKS`, 2000 clocks in the testbench) | the chip stays deselected for exactly the wait, and PRECHARGE ALL with A10 high is taken by the I/O register at the first `sdram_clk` edge after it, edge 2001 after the release |
 
 `make reset-probe-faults` (`tb/reset_probe_faults.py`) runs one reset case on
@@ -394,6 +406,32 @@ loss, as the specification's link-loss rules say. It answers every MRd that
 arrives after the relink, so an MRd queued before the loss and sent after the
 relink is answered, and it fails the run once its tag index is granted again.
 
+### Bit Buckets
+
+With `bit_bucket_rate` set, each SGL block is drawn as a Bit Bucket (type
+0x1) at that rate, and a quarter of that rate is the share of commands that
+are one Bit Bucket, half of them in the command's own descriptor. A Bit
+Bucket is drawn in one of six shapes: zero length, 1 to 16 doublewords,
+more than one unit and up to three, from its offset across the next unit
+end, to the next unit end and then a whole unit (or one or two whole units
+from a unit start), and a pair of adjacent Bit Buckets. Every shape is cut at
+the command's end. A block that would end the command is a Bit Bucket at the
+same rate, and at half the rate a zero-length Bit Bucket follows the last
+block. The run prints how many of each shape, first and last ones included,
+it drew.
+
+A Bit Bucket's address is ignored by the engine, so the model draws it at
+random, half the time as any 64-bit value and otherwise in pages of its own
+(up to 64 KB long). Those pages hold no data, and a read that touches one
+fails the run as a read of a Bit Bucket. The scoreboard expects zeros for the
+bytes of every Bit Bucket in the command's stream. With `bad_pointer_rate`, a
+spoiled Bit Bucket gets a length that is not a doubleword multiple instead of
+a misaligned address, because its address is never checked.
+
+`sgl_layout` replaces the random draw with fixed layouts, and
+`delay_sweep_ns` gives the data reads of each command one fixed completion
+delay, so that the time of an abort can be swept against a fill.
+
 ## Expected status
 
 A command must end with exactly one status entry, and the scoreboard accepts
@@ -409,6 +447,9 @@ these codes:
 | a misaligned SGL segment, or a segment chain over the limit | SC 0x0D |
 | SGL data blocks that do not add up to the command | SC 0x0F |
 | a misaligned SGL data block | SC 0x0D or SC 0x13 |
+| an SGL Bit Bucket, zero length included, in a walk whose command-started record shows the enable cleared | SC 0x11, never success |
+| a Bit Bucket of a length that is not a doubleword multiple | SC 0x0D |
+| a Bit Bucket beyond the command's length | SC 0x0F |
 | sent before a link loss of its port and without status then | also SC 0x22, or success |
 | sent before a core restart and without status then | failed by the bridge, and no status |
 
@@ -468,10 +509,77 @@ read that times out or is not answered with status 0 fails the run:
 | `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
 | `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge since the link came up after the last core restart, because a core restart clears every count and is no link loss |
 | `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
+| `ID` | `0x4E56_4D03` |
+| `SGL_CONTROL` | the value last written, with `sgl_control` set |
+| `FILL_BYTES_A`, `FILL_BYTES_B` | see Bit Bucket enable and fill count |
 
 The throughput line gives the back-end payload of each port over the time
 from the first command to the last frame. With `target_mbps` set, a lower
-total fails the run.
+total fails the run. The payload is counted in whole units as the flash side
+accepts them, so the zeros of Bit Buckets count as payload delivered to the
+back end although no host read brought them.
+
+## Bit Bucket enable and fill count
+
+The testbench takes the Bit Bucket enable that each walk sampled from bit 1
+of DW3 of its command-started event (code 0x01) at the trace unit's input.
+The scoreboard then expects SC 0x11 for a command with a Bit Bucket whose
+walk sampled the bit cleared, and its other outcomes otherwise. A command
+with a Bit Bucket that succeeds or ends with SC 0x11 without such an event
+fails the run, and so does a second event for one command.
+
+Every `SGL_CONTROL` write is read back. The testbench keeps each change of
+the enable from the start of its write until 100 ns after the write's
+response, and a core reset as a change to 0 from the reset until its
+release. A walk that starts outside these windows must have sampled the bit
+in force, and one that starts inside may show either value. DW3 must also
+carry the SGL bit of the command and zeros in bits 31:2. The run prints the
+walks by sampled value and those that started while a change settled.
+
+At the end `FILL_BYTES_A` and `FILL_BYTES_B` are compared with the Bit Bucket
+bytes of the commands whose walks sampled the enable set after the last core
+restart. When every one of those commands on the port succeeded, the count
+must be exact. Otherwise a failed command may have written any part of its
+fills before the abort, so the count must lie between the bytes of the
+successful commands and those of all of them, and the run prints both bounds.
+
+## Write-port check
+
+Block RAM starts at zero and a fill often follows a fill, so the stream
+comparison misses a fill row that is never written, and also one written too
+wide when a completion writes the same doubleword again afterwards. On both
+ports the testbench therefore follows the write port of each reorder's
+`buffer` (`write_enable` and `write_address`), the slot allocation
+(`slot_allocate` with `slot_allocate_index`, `_command` and `_unit`), the
+hand-off (`unit_valid && unit_ready` with `unit_slot`, `unit_command` and
+`unit_index`) and the command abort (`command_abort_valid`,
+`command_abort_slot`). It samples on the falling edge of `core_clk` and
+takes the rows of a clock before its hand-off and its allocation. A core
+reset clears what it knows. These are failures, counted in every case:
+
+* a unit handed off with a doubleword of its slot not written, or written
+  twice, since the slot was allocated to it,
+* a hand-off whose command or unit differs from the slot's allocation,
+* a row written to a slot that was never allocated or whose unit has been
+  handed off and not allocated again,
+* a slot allocated again while a command that has not been aborted still
+  fills it,
+* a unit handed off in a clock after its command's abort.
+
+A unit of a failing command that is never handed off is not checked. The run
+also fails when the check saw fewer hand-offs on a port than the flash side
+accepted units. The line `write port:` gives the hand-offs and rows of each
+port.
+
+Three probes of the same clocks measure the timing that the Bit Bucket cases
+need. An abort that comes up to 8 clocks before the row that completes a slot
+of the aborted command counts as a hit (the abort in the fill's last clocks),
+and a slot that completed up to 4 clocks before the abort is printed as near.
+A fill piece that starts inside a row (`fill_offset` not a multiple of 4) is
+timed from the clock in which the issuer first presents it (`fill_valid`) to
+the first row written with the lane of its first doubleword. At each link
+loss and domain reset the run prints how long ago the port's `fill_bytes`
+last moved.
 
 ## Trace comparison
 
