@@ -1374,7 +1374,6 @@ module tb_top #(
   } slot_record_t;
 
   slot_record_t slot_record [2][BUFFER_SLOTS];
-  longint       command_abort_clock [2][32];
   longint       write_clock = 0;
   int           units_handed [2] = '{0, 0};
   int           rows_written [2] = '{0, 0};
@@ -1397,7 +1396,6 @@ module tb_top #(
       slot_record[port][slot].complete_clock = -1;
       slot_record[port][slot].abort_watch = -1;
     end
-    foreach (command_abort_clock[port, command]) command_abort_clock[port][command] = -1;
   endfunction
 
   function automatic void observe_write_port(input int port, input logic [3:0] write_enable,
@@ -1412,17 +1410,17 @@ module tb_top #(
     string name;
     name = port == 0 ? "a" : "b";
 
-    // abort, watched on the command's slots for a fill that finishes around it
+    // abort, marked on the command's slots and watched for a fill that finishes around it
     if (abort) begin
-      command_abort_clock[port][abort_command] = write_clock;
       for (int s = 0; s < BUFFER_SLOTS; s++)
         if (slot_record[port][s].owned && !slot_record[port][s].handed && slot_record[port][s].command == abort_command) begin
           slot_record[port][s].abort_watch = write_clock;
-          if (slot_record[port][s].complete_clock >= write_clock - 4) begin
-            fill_abort_near++;
-            $display("[%0t ps] write port: port %s slot %0d of command %0d complete %0d clocks before its command's abort",
-                     $time, name, s, abort_command, write_clock - slot_record[port][s].complete_clock);
-          end
+          if (slot_record[port][s].complete_clock >= write_clock - 4) fill_abort_near++;
+          if (expect_fill_abort_hits > 0)
+            $display("[%0t ps] write port: port %s abort of command %0d, slot %0d unit %0d %s", $time, name, abort_command, s,
+                     slot_record[port][s].unit, slot_record[port][s].complete_clock >= 0 ?
+                     $sformatf("complete %0d clocks before", write_clock - slot_record[port][s].complete_clock) :
+                     $sformatf("%0d doublewords written", $countones(slot_record[port][s].written)));
         end
     end
 
@@ -1476,21 +1474,19 @@ module tb_top #(
       end else begin
         check(1, "");
       end
-      if (command_abort_clock[port][handed_command] >= 0 && command_abort_clock[port][handed_command] < write_clock)
+      if (slot_record[port][slot].abort_watch >= 0 && slot_record[port][slot].abort_watch < write_clock)
         write_port_error($sformatf("port %s: command %0d unit %0d handed off %0d clocks after its command's abort", name,
-                                   handed_command, handed_unit, write_clock - command_abort_clock[port][handed_command]));
+                                   handed_command, handed_unit, write_clock - slot_record[port][slot].abort_watch));
       slot_record[port][slot].handed = 1'b1;
     end
 
     // allocation starts the unit's record
     if (allocate) begin
       slot = int'(allocate_index);
-      if (slot_record[port][slot].owned && !slot_record[port][slot].handed &&
-          command_abort_clock[port][slot_record[port][slot].command] < 0)
+      if (slot_record[port][slot].owned && !slot_record[port][slot].handed && slot_record[port][slot].abort_watch < 0)
         write_port_error($sformatf("port %s: slot %0d allocated to command %0d unit %0d while command %0d unit %0d still fills it",
                                    name, slot, allocate_command, allocate_unit, slot_record[port][slot].command,
                                    slot_record[port][slot].unit));
-      if (allocate_unit == 0) command_abort_clock[port][allocate_command] = -1;
       slot_record[port][slot].written = '0;
       slot_record[port][slot].twice = '0;
       slot_record[port][slot].owned = 1'b1;
@@ -1498,7 +1494,7 @@ module tb_top #(
       slot_record[port][slot].command = int'(allocate_command);
       slot_record[port][slot].unit = int'(allocate_unit);
       slot_record[port][slot].complete_clock = -1;
-      slot_record[port][slot].abort_watch = -1;
+      slot_record[port][slot].abort_watch = abort && abort_command == allocate_command ? write_clock : -1;
     end
   endfunction
 
