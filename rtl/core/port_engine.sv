@@ -15,6 +15,7 @@ module port_engine
   output logic [3:0]   slots_free,
   output logic [5:0]   commands_active,
   output logic [15:0]  completions_dropped,
+  output logic [31:0]  fill_bytes,
 
   // receive stream
   input  logic         rx_valid,
@@ -78,6 +79,7 @@ module port_engine
   logic [31:0] mrrs;
   logic [31:0] completion_timeout;
   logic [31:0] segment_limit;
+  logic        bit_bucket_enable;
   logic        retrain_command;
 
   always_ff @(posedge clock) begin
@@ -87,6 +89,7 @@ module port_engine
     mrrs               <= engine_config.mrrs;
     completion_timeout <= engine_config.cpl_timeout;
     segment_limit      <= engine_config.sgl_segment_limit;
+    bit_bucket_enable  <= engine_config.bit_bucket_enable;
     retrain_command    <= engine_config.retrain[PORT] && !reset;
   end
 
@@ -181,6 +184,7 @@ module port_engine
   logic [9:0]   extent_unit;
   logic [11:0]  extent_unit_offset;
   logic         extent_unit_last;
+  logic         extent_fill;
   logic         fetch_valid;
   logic         fetch_ready;
   logic [4:0]   fetch_command;
@@ -201,9 +205,11 @@ module port_engine
   prp_sgl_walker walker (
     .clock, .reset,
     .segment_limit,
+    .bit_bucket_enable,
     .walk_valid, .walk_ready, .walk_command, .walk_cid, .walk_sgl, .walk_pointer1, .walk_pointer2, .walk_units,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
     .extent_unit, .extent_unit_offset, .extent_unit_last,
+    .extent_fill,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,
@@ -236,6 +242,14 @@ module port_engine
   logic [9:0]   slot_allocate_unit;
   logic         slot_allocate_last;
 
+  // fill pieces
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [4:0]   fill_command;
+  logic [2:0]   fill_slot;
+  logic [9:0]   fill_offset;
+  logic [10:0]  fill_dwords;
+
   // tag table
   logic [4:0]   lookup_index;
   tag_entry_t   lookup_entry;
@@ -256,10 +270,11 @@ module port_engine
     .clock, .reset,
     .requester_id, .mrrs, .completion_timeout, .retrain_command,
     .extent_valid, .extent_ready, .extent_command, .extent_cid, .extent_address, .extent_bytes,
-    .extent_unit, .extent_unit_offset, .extent_unit_last,
+    .extent_unit, .extent_unit_offset, .extent_unit_last, .extent_fill,
     .fetch_valid, .fetch_ready, .fetch_command, .fetch_address, .fetch_bytes, .fetch_buffer,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
@@ -279,6 +294,7 @@ module port_engine
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
+    .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .descriptor_write_valid, .descriptor_write_buffer, .descriptor_write_beat, .descriptor_write_data,
     .descriptor_write_enable,
     .descriptor_done_valid, .descriptor_done_buffer, .descriptor_done_error,
@@ -288,7 +304,7 @@ module port_engine
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index,
     .trace_completion,
-    .slots_free, .completions_dropped
+    .slots_free, .completions_dropped, .fill_bytes
   );
 
   // Count link losses from the falling edges of the link state, and trace
@@ -330,7 +346,7 @@ module port_engine
     trace_start.command = walk_command;
     trace_start.cid     = walk_cid;
     trace_start.field0  = 32'(walk_units);
-    trace_start.field1  = 32'(walk_sgl);
+    trace_start.field1  = {30'd0, bit_bucket_enable, walk_sgl};
   end
 
   // mark the port on the units' events
