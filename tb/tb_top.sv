@@ -1819,7 +1819,7 @@ module tb_top #(
       string shapes;
       shapes = "";
       foreach (host.bucket_shapes[i])
-        shapes = {shapes, $sformatf("%s%0d %s", i == 0 ? "" : ", ", host.bucket_shapes[i], host.BUCKET_SHAPE_NAMES[i])};
+        shapes = {shapes, i == 0 ? "" : ", ", $sformatf("%0d %s", host.bucket_shapes[i], host.BUCKET_SHAPE_NAMES[i])};
       $display("bit buckets: %0d commands with Bit Buckets, shapes drawn: %s", host.bucket_commands, shapes);
     end
     if (walks_sampled[0][0] + walks_sampled[0][1] + walks_sampled[1][0] + walks_sampled[1][1] > 0)

@@ -873,7 +873,7 @@ module host_memory;
 
     // choose the injected errors of this read
     poison_piece = chance(poison_rate) ? $urandom_range(pieces - 1, 0) : -1;
-    if (poison_data_only && descriptor) poison_piece = -1;
+    if (poison_data_only) poison_piece = descriptor || poison_piece < 0 ? -1 : 0;
     status_piece = chance(bad_status_rate) ? $urandom_range(pieces - 1, 0) : -1;
     drop_piece   = chance(drop_rate) ? $urandom_range(pieces - 1, 0) : -1;
     if (poison_piece >= 0) begin

@@ -111,7 +111,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `sgl_layout` | | fixed SGL layouts, separated by `/`, that the commands of each port take in turn. A layout lists `d:bytes` for a data block and `b:bytes` for a Bit Bucket and must add up to whole units. A layout of one descriptor is the command's own descriptor, and the others go into one segment |
 | `sgl_control` | | value written to `SGL_CONTROL` over USB before the first command and again after each core restart |
 | `sgl_control_writes` | | list of `time_us:value` written to `SGL_CONTROL` while traffic runs |
-| `poison_data_only` | 0 | 1 keeps `poison_rate` off the list and segment fetches |
+| `poison_data_only` | 0 | 1 keeps `poison_rate` off the list and segment fetches and poisons the first piece of a chosen read, so that the abort follows the read by a fixed time |
 | `delay_sweep_ns` | | `first:last`, every data completion of a port's `n`-th command is due a fixed delay after its read, swept evenly from first to last over the commands |
 | `expect_status_codes` | | list of `code:count`, fewest commands that must end with each status code |
 | `expect_fill_abort_hits` | 0 | fewest aborts that must come within 8 clocks before the row that completes a slot of the aborted command |
@@ -775,6 +775,30 @@ bad pointers and three link losses ended 137 commands with an error status
 and sent 64 abort frames, and every outcome was accepted.
 
 The four-state run passes, see below.
+
+### Bit Bucket cases
+
+| Case | List | Covers |
+|---|---|---|
+| `sgl_bit_bucket` | CI | every Bit Bucket shape among random SGL blocks on both ports, with `SGL_CONTROL` bits 31:1 set |
+| `bit_bucket_behind_fill` | CI | a 20-byte block then a 4076-byte Bit Bucket whose fill queues behind the fill of a 16 KB Bit Bucket, at least one piece waiting 64 clocks |
+| `bit_bucket_control` | CI | `SGL_CONTROL` cleared and set four times while commands with Bit Buckets are committed, outcomes from the command-started records |
+| `bit_bucket_bad` | CI | misaligned Bit Buckets (SC 0x0D), Bit Buckets past the end (SC 0x0F) and the enable cleared (SC 0x11), each code at least once |
+| `bit_bucket_abort_fill` | CI | a 4 KB Bit Bucket then a 4 KB block whose first completions are poisoned, the delay swept over 80 commands so that the abort meets the end of the fill |
+| `bit_bucket_link_loss` | CI | three link losses while fills run |
+| `bit_bucket_core_restart` | CI | a core restart while fills run, and walks between the restart and the new `SGL_CONTROL` write that sample the enable cleared |
+| `bit_bucket_4mb` | full | a 4 MB command whose own descriptor is one Bit Bucket, between two SGL commands with data |
+| `full_both_sgl_bb_640` | full | both ports at 640 MB/s with SGL blocks of 512 to 4096 bytes and Bit Buckets |
+| `full_a_sgl_bb_400` | full | port A at 400 MB/s with the same mix |
+
+`bit_bucket_abort_fill` fails on the current design and is a listed miss.
+No abort of its 80 commands came in the clocks in which the fill's last row
+was in the write stage. Eight aborts came 2 clocks after the row that
+completed the Bit Bucket's slot, and the fill of every other one had at least
+one row left, so the window in which the review's fault occurs was not hit by
+a poisoned completion. The payload rows of the poisoned completion take the
+write port in the clocks before its abort, which may keep the fill's last
+row out of that window, but this was not shown.
 
 ## SDRAM and USB chip models
 
