@@ -786,10 +786,31 @@ The four-state run passes, see below.
 | `bit_bucket_bad` | CI | misaligned Bit Buckets (SC 0x0D), Bit Buckets past the end (SC 0x0F) and the enable cleared (SC 0x11), each code at least once |
 | `bit_bucket_abort_fill` | CI | a 4 KB Bit Bucket then a 4 KB block whose first completions are poisoned, the delay swept over 80 commands so that the abort meets the end of the fill |
 | `bit_bucket_link_loss` | CI | three link losses while fills run |
-| `bit_bucket_core_restart` | CI | a core restart while fills run, and walks between the restart and the new `SGL_CONTROL` write that sample the enable cleared |
+| `bit_bucket_core_restart` | CI | a core restart while fills run, with `SGL_CONTROL` written again after it |
 | `bit_bucket_4mb` | full | a 4 MB command whose own descriptor is one Bit Bucket, between two SGL commands with data |
 | `full_both_sgl_bb_640` | full | both ports at 640 MB/s with SGL blocks of 512 to 4096 bytes and Bit Buckets |
 | `full_a_sgl_bb_400` | full | port A at 400 MB/s with the same mix |
+
+Faults planted by hand in copies of the design, each run with
+`scripts/plant.py`:
+
+| Fault | Case | Result |
+|---|---|---|
+| the first row of a fill piece written with all four lanes enabled, its bytes counted from the right lanes | `bit_bucket_behind_fill` | caught by the write-port check: a unit handed off with one doubleword written twice |
+| a Bit Bucket of 4 MB or more handed on uncut, its length cut to 13 bits | `bit_bucket_4mb` | caught, but by the walker's own assertion that a fill extent stays in its unit (a fill extent of 0 bytes), which stops the run. Without it the unit never completes and the case fails at its time limit |
+
+The full-rate runs with Bit Buckets gave these figures:
+
+| Case | Commands | Units | Bit Bucket bytes | Throughput | Target | Simulated | Wall |
+|---|---|---|---|---|---|---|---|
+| `full_both_sgl_bb_640` | 240, 216 with Bit Buckets | 1,092 | 1,750,484 | 675.2 MB/s (350.0 and 325.2) | 640 MB/s | 6.6 ms | 949 s |
+| `bit_bucket_4mb` | 3 | 1,028 | 4,198,400 | 676.1 MB/s | none | 6.2 ms | 518 s |
+
+`full_a_sgl_bb_400` was not run.
+
+On the merged design `make test-ci TB_JOBS=4` ran the 46 cases of the CI
+list in 647 s of wall time, 45 passing and `bit_bucket_abort_fill` failing
+as described below.
 
 `bit_bucket_abort_fill` fails on the current design and is a listed miss.
 No abort of its 80 commands came in the clocks in which the fill's last row
