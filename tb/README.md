@@ -797,6 +797,7 @@ Faults planted by hand in copies of the design, each run with
 | Fault | Case | Result |
 |---|---|---|
 | the first row of a fill piece written with all four lanes enabled, its bytes counted from the right lanes | `bit_bucket_behind_fill` | caught by the write-port check: a unit handed off with one doubleword written twice |
+| a fill row counted in an aborted slot, so that it can complete the unit and have it handed off after the abort | `bit_bucket_abort_fill` | not caught. The case fails as on the good design, for want of an abort in the window, and no unit was handed off after its command's abort |
 | a Bit Bucket of 4 MB or more handed on uncut, its length cut to 13 bits | `bit_bucket_4mb` | caught, but by the walker's own assertion that a fill extent stays in its unit (a fill extent of 0 bytes), which stops the run. Without it the unit never completes and the case fails at its time limit |
 
 The full-rate runs with Bit Buckets gave these figures:
