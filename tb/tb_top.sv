@@ -148,6 +148,15 @@ module tb_top #(
   int          expect_aborts = 0;
   int          expect_aborts_after_last = 0;
   real         max_frames_per_unit = 0.0;
+  longint      sgl_control = -1;
+  longint      control_write_time_ns [$];
+  logic [31:0] control_write_value [$];
+  int          expect_fill_abort_hits = 0;
+  int          expect_queued_fills = 0;
+  int          expect_fill_at_events = 0;
+  int          fills_at_events = 0;
+  int          expect_code [$];
+  int          expect_code_count [$];
 
   // run state
   bit          configured = 0;
@@ -332,6 +341,89 @@ module tb_top #(
       "expect_aborts":          expect_aborts = number;
       "expect_aborts_after_last": expect_aborts_after_last = number;
       "sgl_late_tail_us":       host.sgl_late_tail_ns = 1000 * number;
+      "sgl_control":            sgl_control = number & 64'hFFFF_FFFF;
+      "expect_fill_abort_hits": expect_fill_abort_hits = number;
+      "expect_queued_fills":    expect_queued_fills = number;
+      "expect_fill_at_events":  expect_fill_at_events = number;
+      "poison_data_only":       host.poison_data_only = number != 0;
+      "expect_status_codes": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          longint code;
+          colon[0] = -1;
+          for (int i = 0; i < words[w].len(); i++) if (words[w].getc(i) == ":") colon[0] = i;
+          if (colon[0] < 1 || !parse_number(words[w].substr(0, colon[0] - 1), code) || code < 0 || code > 255 ||
+              !parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), number) || number < 1) begin
+            check(0, $sformatf("%s: expect_status_codes entry '%s' is not code:count", where, words[w]));
+            continue;
+          end
+          expect_code.push_back(code);
+          expect_code_count.push_back(number);
+        end
+        return;
+      end
+      "sgl_control_writes": begin
+        split_words(value, words);
+        foreach (words[w]) begin
+          colon[0] = -1;
+          for (int i = 0; i < words[w].len(); i++) if (words[w].getc(i) == ":") colon[0] = i;
+          if (colon[0] < 1 || !parse_number(words[w].substr(0, colon[0] - 1), number) || number < 0) begin
+            check(0, $sformatf("%s: sgl_control_writes entry '%s' is not time_us:value", where, words[w]));
+            continue;
+          end
+          control_write_time_ns.push_back(1000 * number);
+          if (!parse_number(words[w].substr(colon[0] + 1, words[w].len() - 1), number))
+            check(0, $sformatf("%s: sgl_control_writes entry '%s' has a bad value", where, words[w]));
+          control_write_value.push_back(32'(number));
+        end
+        return;
+      end
+      "sgl_layout": begin
+        int layout [$];
+        longint total;
+        split_words(value, words);
+        words.push_back("/");
+        total = 0;
+        foreach (words[w]) begin
+          if (words[w] == "/") begin
+            if (layout.size() == 0 || total % UNIT_BYTES != 0 || total > longint'(MAX_UNITS) * UNIT_BYTES)
+              check(0, $sformatf("%s: an sgl_layout of %0d bytes is not 1 to %0d whole units", where, total, MAX_UNITS));
+            else
+              host.sgl_layout.push_back(layout);
+            layout = {};
+            total = 0;
+            continue;
+          end
+          if (words[w].len() < 3 || !(words[w].substr(0, 1) == "d:" || words[w].substr(0, 1) == "b:") ||
+              !parse_number(words[w].substr(2, words[w].len() - 1), number) || number < 0 || number % 4 != 0 ||
+              number > longint'(MAX_UNITS) * UNIT_BYTES || (number == 0 && words[w].getc(0) == "d")) begin
+            check(0, $sformatf("%s: sgl_layout entry '%s' is not d:bytes or b:bytes in doublewords", where, words[w]));
+            continue;
+          end
+          layout.push_back(int'(2 * number + (words[w].getc(0) == "b" ? 1 : 0)));
+          total += number;
+        end
+        return;
+      end
+      "delay_sweep_ns": begin
+        longint first;
+        colon[0] = -1;
+        for (int i = 0; i < value.len(); i++) if (value.getc(i) == ":") colon[0] = i;
+        if (colon[0] < 1 || !parse_number(value.substr(0, colon[0] - 1), first) ||
+            !parse_number(value.substr(colon[0] + 1, value.len() - 1), number) || first < 0 || number < first) begin
+          check(0, $sformatf("%s: delay_sweep_ns takes first:last in ns", where));
+          return;
+        end
+        host.delay_sweep_first_ns = first;
+        host.delay_sweep_last_ns = number;
+        return;
+      end
+      "bit_bucket_bad_kind": begin
+        if (!(value inside {"any", "misaligned", "past_end"}))
+          check(0, $sformatf("%s: bit_bucket_bad_kind must be any, misaligned or past_end", where));
+        host.bit_bucket_bad_kind = value == "misaligned" ? 1 : value == "past_end" ? 2 : 0;
+        return;
+      end
       "flip_frame", "lose_start", "corrupt_abort": begin
         split_words(value, words);
         foreach (words[w]) begin
@@ -382,7 +474,7 @@ module tb_top #(
         host.directed_prp1 = number;
       end
       "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps", "flip_rate",
-      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate": begin
+      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate", "bit_bucket_rate", "bit_bucket_bad_rate": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
@@ -392,6 +484,8 @@ module tb_top #(
           "oversize_rate":    host.oversize_rate = rate;
           "duplicate_piece_rate": host.duplicate_piece_rate = rate;
           "overlap_piece_rate": host.overlap_piece_rate = rate;
+          "bit_bucket_rate":  host.bit_bucket_rate = rate;
+          "bit_bucket_bad_rate": host.bit_bucket_bad_rate = rate;
           "flip_rate":        flash.flip_rate = rate;
           "max_frames_per_unit": max_frames_per_unit = rate;
           default:            target_mbps = rate;
@@ -709,6 +803,11 @@ module tb_top #(
       cid = (cid + 1) % 65536;
       host.build_command(port, key, cid, tlp, units, mask);
       score.add_command(key, port, cid, number, units, mask);
+      if (host.bucket_descriptors.exists(key)) begin
+        score.set_buckets(key, host.bucket_descriptors[key], host.bucket_bytes[key]);
+        foreach (host.bucket_first_word[key][r]) score.add_zero_range(key, host.bucket_first_word[key][r],
+                                                                       host.bucket_words[key][r]);
+      end
       bridge_send_command(port, tlp);
       built[port]++;
       if (first_command_time < 0) first_command_time = $time;
@@ -749,6 +848,9 @@ module tb_top #(
   task automatic inject_link_loss(input int port, input longint time_ns, input int mode);
     #(1000 * time_ns - $time);
     $display("[%0t ps] tb: link loss mode %0d on port %0d", $time, mode, port);
+`ifndef NETLIST
+    report_fill_activity("link loss", port);
+`endif
     if (port == 0) bridge_a.link_loss(mode, loss_duration_ns);
     else bridge_b.link_loss(mode, loss_duration_ns);
   endtask
@@ -769,9 +871,16 @@ module tb_top #(
     #(1000 * time_ns - $time);
     if (at_pin) $display("[%0t ps] tb: %s reset at its pins", $time, DOMAIN_NAMES[domain]);
     else $display("[%0t ps] tb: %s reset by SOFT_RESET", $time, DOMAIN_NAMES[domain]);
+`ifndef NETLIST
+    report_fill_activity($sformatf("%s reset", DOMAIN_NAMES[domain]), -1);
+`endif
     if (domain == 0) begin
       core_restarts++;
       restart_pending = '{1'b1, 1'b1};
+      // the reset clears SGL_CONTROL, and the release ends the change
+      control_change_start.push_back($time);
+      control_change_end.push_back(-1);
+      control_value_after.push_back(0);
     end
 `ifdef NETLIST
     check(0, "domain_reset needs the RTL hierarchy, which the netlist does not have");
@@ -854,6 +963,13 @@ module tb_top #(
                                                   reset_duration_ns / 1000 + 100));
     if (dut.domain_in_reset[domain]) return;
     $display("[%0t ps] tb: %s reset released", $time, DOMAIN_NAMES[domain]);
+    if (domain == 0) begin
+      foreach (control_change_end[i]) if (control_change_end[i] < 0) control_change_end[i] = $time;
+      if (sgl_control >= 0)
+        fork
+          write_sgl_control(sgl_control_now);
+        join_none
+    end
     case (domain)
       0: begin
         fork
@@ -1238,6 +1354,278 @@ module tb_top #(
                       units, max_frames_per_unit));
   endfunction
 
+`ifndef NETLIST
+  // Every doubleword of a unit that is handed off must have been written
+  // exactly once through the write buffer's port since its slot was
+  // allocated. Block RAM starts at zero and a fill often follows a fill, so
+  // the stream comparison alone misses a fill row that is never written or
+  // one written too wide. Each clock is sampled on the falling edge, which
+  // shows what the next rising edge takes: the rows written first, then the
+  // hand-off, then the allocation.
+  typedef struct {
+    bit [UNIT_WORDS-1:0] written;
+    bit [UNIT_WORDS-1:0] twice;
+    bit                  owned;
+    bit                  handed;
+    int                  command;
+    int                  unit;
+    longint              complete_clock;
+    longint              abort_watch;
+  } slot_record_t;
+
+  slot_record_t slot_record [2][BUFFER_SLOTS];
+  longint       write_clock = 0;
+  int           units_handed [2] = '{0, 0};
+  int           rows_written [2] = '{0, 0};
+  int           write_errors = 0;
+  int           fill_abort_hits = 0;
+  int           fill_abort_near = 0;
+
+  function automatic void write_port_error(input string message);
+    write_errors++;
+    if (write_errors <= 10) check(0, message);
+    else harness_failed++;
+  endfunction
+
+  function automatic void clear_write_port();
+    foreach (slot_record[port, slot]) begin
+      slot_record[port][slot].written = '0;
+      slot_record[port][slot].twice = '0;
+      slot_record[port][slot].owned = 1'b0;
+      slot_record[port][slot].handed = 1'b0;
+      slot_record[port][slot].complete_clock = -1;
+      slot_record[port][slot].abort_watch = -1;
+    end
+  endfunction
+
+  function automatic void observe_write_port(input int port, input logic [3:0] write_enable,
+                                             input logic [10:0] write_address, input logic allocate,
+                                             input logic [2:0] allocate_index, input logic [4:0] allocate_command,
+                                             input logic [9:0] allocate_unit, input logic handed,
+                                             input logic [2:0] handed_slot, input logic [4:0] handed_command,
+                                             input logic [9:0] handed_unit, input logic abort,
+                                             input logic [4:0] abort_command);
+    int slot;
+    int word;
+    string name;
+    name = port == 0 ? "a" : "b";
+
+    // abort, marked on the command's slots and watched for a fill that finishes around it
+    if (abort) begin
+      for (int s = 0; s < BUFFER_SLOTS; s++)
+        if (slot_record[port][s].owned && !slot_record[port][s].handed && slot_record[port][s].command == abort_command) begin
+          slot_record[port][s].abort_watch = write_clock;
+          if (slot_record[port][s].complete_clock >= write_clock - 4) fill_abort_near++;
+          if (expect_fill_abort_hits > 0)
+            $display("[%0t ps] write port: port %s abort of command %0d, slot %0d unit %0d %s", $time, name, abort_command, s,
+                     slot_record[port][s].unit, slot_record[port][s].complete_clock >= 0 ?
+                     $sformatf("complete %0d clocks before", write_clock - slot_record[port][s].complete_clock) :
+                     $sformatf("%0d doublewords written", $countones(slot_record[port][s].written)));
+        end
+    end
+
+    // rows written
+    if (write_enable != 0) begin
+      slot = int'(write_address[10:8]);
+      rows_written[port]++;
+      if (!slot_record[port][slot].owned || slot_record[port][slot].handed)
+        write_port_error($sformatf("port %s: row %0d of slot %0d written (lanes %04b) while the slot is %s", name,
+                                   write_address[7:0], slot, write_enable,
+                                   slot_record[port][slot].handed ? "handed off" : "not allocated"));
+      for (int lane = 0; lane < 4; lane++)
+        if (write_enable[lane]) begin
+          word = 4 * int'(write_address[7:0]) + lane;
+          if (slot_record[port][slot].written[word]) slot_record[port][slot].twice[word] = 1'b1;
+          slot_record[port][slot].written[word] = 1'b1;
+        end
+      if (slot_record[port][slot].complete_clock < 0 && &slot_record[port][slot].written) begin
+        slot_record[port][slot].complete_clock = write_clock;
+        if (slot_record[port][slot].abort_watch >= 0 && write_clock <= slot_record[port][slot].abort_watch + 8) begin
+          fill_abort_hits++;
+          $display("[%0t ps] write port: port %s slot %0d of command %0d completed by a row written %0d clocks after its command's abort",
+                   $time, name, slot, slot_record[port][slot].command, write_clock - slot_record[port][slot].abort_watch);
+        end
+      end
+    end
+
+    // hand-off of a complete unit
+    if (handed) begin
+      slot = int'(handed_slot);
+      units_handed[port]++;
+      if (!slot_record[port][slot].owned || slot_record[port][slot].handed ||
+          slot_record[port][slot].command != int'(handed_command) || slot_record[port][slot].unit != int'(handed_unit))
+        write_port_error($sformatf("port %s: slot %0d handed off as command %0d unit %0d, allocated %0d as command %0d unit %0d%s",
+                                   name, slot, handed_command, handed_unit, slot_record[port][slot].owned,
+                                   slot_record[port][slot].command, slot_record[port][slot].unit,
+                                   slot_record[port][slot].handed ? ", already handed off" : ""));
+      else if (!(&slot_record[port][slot].written) || slot_record[port][slot].twice != 0) begin
+        int first_missing;
+        int first_twice;
+        first_missing = -1;
+        first_twice = -1;
+        for (int w = UNIT_WORDS - 1; w >= 0; w--) begin
+          if (!slot_record[port][slot].written[w]) first_missing = w;
+          if (slot_record[port][slot].twice[w]) first_twice = w;
+        end
+        write_port_error($sformatf("port %s: command %0d unit %0d handed off from slot %0d with %0d doublewords never written (first %0d) and %0d written twice (first %0d)",
+                                   name, handed_command, handed_unit, slot,
+                                   UNIT_WORDS - $countones(slot_record[port][slot].written), first_missing,
+                                   $countones(slot_record[port][slot].twice), first_twice));
+      end else begin
+        check(1, "");
+      end
+      if (slot_record[port][slot].abort_watch >= 0 && slot_record[port][slot].abort_watch < write_clock)
+        write_port_error($sformatf("port %s: command %0d unit %0d handed off %0d clocks after its command's abort", name,
+                                   handed_command, handed_unit, write_clock - slot_record[port][slot].abort_watch));
+      slot_record[port][slot].handed = 1'b1;
+    end
+
+    // allocation starts the unit's record
+    if (allocate) begin
+      slot = int'(allocate_index);
+      if (slot_record[port][slot].owned && !slot_record[port][slot].handed && slot_record[port][slot].abort_watch < 0)
+        write_port_error($sformatf("port %s: slot %0d allocated to command %0d unit %0d while command %0d unit %0d still fills it",
+                                   name, slot, allocate_command, allocate_unit, slot_record[port][slot].command,
+                                   slot_record[port][slot].unit));
+      slot_record[port][slot].written = '0;
+      slot_record[port][slot].twice = '0;
+      slot_record[port][slot].owned = 1'b1;
+      slot_record[port][slot].handed = 1'b0;
+      slot_record[port][slot].command = int'(allocate_command);
+      slot_record[port][slot].unit = int'(allocate_unit);
+      slot_record[port][slot].complete_clock = -1;
+      slot_record[port][slot].abort_watch = abort && abort_command == allocate_command ? write_clock : -1;
+    end
+  endfunction
+
+  initial clear_write_port();
+
+  // Fill pieces that start inside a row, from the clock the issuer presents
+  // one to the clock its first row is written, and the last clock in which
+  // each port's FILL_BYTES count moved
+  typedef struct {
+    int     slot;
+    int     row;
+    int     offset;
+    int     dwords;
+    longint presented;
+    bit     taken;
+  } fill_watch_t;
+
+  fill_watch_t fill_watch [2][$];
+  bit          fill_presented [2];
+  longint      fill_presented_clock [2];
+  longint      fill_bytes_last [2];
+  longint      fill_moved_time [2] = '{-1, -1};
+  int          fills_inside_row = 0;
+  int          fills_queued = 0;
+  longint      fill_longest_wait = 0;
+
+  function automatic void observe_fill(input int port, input logic fill_valid, input logic fill_ready,
+                                       input logic [2:0] fill_slot, input logic [9:0] fill_offset,
+                                       input logic [10:0] fill_dwords, input logic [3:0] write_enable,
+                                       input logic [10:0] write_address, input logic [31:0] fill_bytes);
+    fill_watch_t piece;
+    if (longint'(fill_bytes) != fill_bytes_last[port]) fill_moved_time[port] = $time;
+    fill_bytes_last[port] = fill_bytes;
+
+    // note when a piece is first presented
+    if (fill_valid && !fill_presented[port]) fill_presented_clock[port] = write_clock;
+    fill_presented[port] = fill_valid && !fill_ready;
+    if (fill_valid && fill_ready && fill_offset[1:0] != 0) begin
+      piece.slot = int'(fill_slot);
+      piece.row = int'(fill_offset[9:2]);
+      piece.offset = int'(fill_offset);
+      piece.dwords = int'(fill_dwords);
+      piece.presented = fill_presented_clock[port];
+      piece.taken = 1'b1;
+      fill_watch[port].push_back(piece);
+    end
+
+    // its first row carries the lane of its first doubleword
+    if (write_enable != 0)
+      for (int i = fill_watch[port].size() - 1; i >= 0; i--)
+        if (int'(write_address[10:8]) == fill_watch[port][i].slot && int'(write_address[7:0]) == fill_watch[port][i].row
+            && write_enable[fill_watch[port][i].offset % 4]) begin
+          longint wait_clocks;
+          wait_clocks = write_clock - fill_watch[port][i].presented;
+          fills_inside_row++;
+          if (wait_clocks >= 64) fills_queued++;
+          if (wait_clocks > fill_longest_wait) fill_longest_wait = wait_clocks;
+          if (fills_inside_row <= 4 || wait_clocks >= 64 && fills_queued <= 4)
+            $display("[%0t ps] fill: port %0d piece of %0d doublewords at offset %0d of slot %0d, first row written %0d clocks after it was presented, lanes %04b",
+                     $time, port, fill_watch[port][i].dwords, fill_watch[port][i].offset, fill_watch[port][i].slot,
+                     wait_clocks, write_enable);
+          fill_watch[port].delete(i);
+        end
+  endfunction
+
+  // Report whether fills were moving at a link loss or reset
+  function automatic void report_fill_activity(input string event_name, input int only_port);
+    for (int port = 0; port < 2; port++)
+      if (use_port[port] && (only_port < 0 || only_port == port)) begin
+        if (fill_moved_time[port] >= 0 && $time - fill_moved_time[port] <= 1000000) fills_at_events++;
+        $display("[%0t ps] fill: at the %s, port %0d FILL_BYTES last moved %0s", $time, event_name, port,
+                 fill_moved_time[port] < 0 ? "never" : $sformatf("%0d ns before", ($time - fill_moved_time[port]) / 1000));
+      end
+  endfunction
+
+  always @(negedge dut.core_clk) begin : write_port_check
+    if (dut.core_reset) begin
+      clear_write_port();
+    end else begin
+      write_clock++;
+      observe_write_port(0, dut.core.port_a.reorder.buffer.write_enable, dut.core.port_a.reorder.buffer.write_address,
+                         dut.core.port_a.reorder.slot_allocate, dut.core.port_a.reorder.slot_allocate_index,
+                         dut.core.port_a.reorder.slot_allocate_command, dut.core.port_a.reorder.slot_allocate_unit,
+                         dut.core.port_a.reorder.unit_valid && dut.core.port_a.reorder.unit_ready,
+                         dut.core.port_a.reorder.unit_slot, dut.core.port_a.reorder.unit_command,
+                         dut.core.port_a.reorder.unit_index, dut.core.port_a.reorder.command_abort_valid,
+                         dut.core.port_a.reorder.command_abort_slot);
+      observe_fill(0, dut.core.port_a.reorder.fill_valid, dut.core.port_a.reorder.fill_ready,
+                   dut.core.port_a.reorder.fill_slot, dut.core.port_a.reorder.fill_offset,
+                   dut.core.port_a.reorder.fill_dwords, dut.core.port_a.reorder.buffer.write_enable,
+                   dut.core.port_a.reorder.buffer.write_address, dut.core.port_a.fill_bytes);
+      observe_fill(1, dut.core.port_b.reorder.fill_valid, dut.core.port_b.reorder.fill_ready,
+                   dut.core.port_b.reorder.fill_slot, dut.core.port_b.reorder.fill_offset,
+                   dut.core.port_b.reorder.fill_dwords, dut.core.port_b.reorder.buffer.write_enable,
+                   dut.core.port_b.reorder.buffer.write_address, dut.core.port_b.fill_bytes);
+      observe_write_port(1, dut.core.port_b.reorder.buffer.write_enable, dut.core.port_b.reorder.buffer.write_address,
+                         dut.core.port_b.reorder.slot_allocate, dut.core.port_b.reorder.slot_allocate_index,
+                         dut.core.port_b.reorder.slot_allocate_command, dut.core.port_b.reorder.slot_allocate_unit,
+                         dut.core.port_b.reorder.unit_valid && dut.core.port_b.reorder.unit_ready,
+                         dut.core.port_b.reorder.unit_slot, dut.core.port_b.reorder.unit_command,
+                         dut.core.port_b.reorder.unit_index, dut.core.port_b.reorder.command_abort_valid,
+                         dut.core.port_b.reorder.command_abort_slot);
+    end
+  end
+
+  // Report the write-port check
+  function automatic void report_write_port();
+    $display("write port: %0d and %0d units handed off on ports a and b, %0d and %0d rows written, %0d errors",
+             units_handed[0], units_handed[1], rows_written[0], rows_written[1], write_errors);
+    for (int port = 0; port < 2; port++)
+      check(units_handed[port] >= score.frames[port],
+            $sformatf("port %0d: the write-port check saw %0d units handed off, and the flash side accepted %0d", port,
+                      units_handed[port], score.frames[port]));
+    if (fill_abort_hits + fill_abort_near > 0 || expect_fill_abort_hits > 0)
+      $display("write port: %0d aborts within 8 clocks before the row that completed a slot of the command, %0d within 4 clocks after it",
+               fill_abort_hits, fill_abort_near);
+    if (fills_inside_row > 0)
+      $display("fill: %0d pieces starting inside a row, %0d of them first written 64 clocks or more after they were presented, longest %0d clocks",
+               fills_inside_row, fills_queued, fill_longest_wait);
+    check(fills_queued >= expect_queued_fills,
+          $sformatf("%0d fill pieces starting inside a row waited 64 clocks or more, expected at least %0d", fills_queued,
+                    expect_queued_fills));
+    check(fills_at_events >= expect_fill_at_events,
+          $sformatf("fills moved within 1 us before %0d port events (link loss or reset), expected at least %0d",
+                    fills_at_events, expect_fill_at_events));
+    check(fill_abort_hits >= expect_fill_abort_hits,
+          $sformatf("%0d aborts came while a slot of the command was being completed, expected at least %0d",
+                    fill_abort_hits, expect_fill_abort_hits));
+  endfunction
+`endif
+
   // Run the case
   initial begin : main
     longint start;
@@ -1319,7 +1707,19 @@ module tb_top #(
                cpl_timeout_us);
     end
 
+    // enable Bit Buckets, and change the enable while traffic runs
+    if (failures_seen() == 0 && sgl_control >= 0) write_sgl_control(32'(sgl_control));
+    foreach (control_write_time_ns[i])
+      fork
+        automatic int index = i;
+        begin
+          #(1000 * control_write_time_ns[index] - $time);
+          write_sgl_control(control_write_value[index]);
+        end
+      join_none
+
     // run the traffic
+    host.commands_per_port = commands;
     if (failures_seen() == 0) begin
       if (use_port[0]) fork generate_commands(0); join_none
       if (use_port[1]) fork generate_commands(1); join_none
@@ -1378,7 +1778,19 @@ module tb_top #(
         check(link_losses[0] + link_losses[1] == 0,
               $sformatf("host links lost %0d times with no link loss, domain reset or dropped completion in the case",
                         link_losses[0] + link_losses[1]));
+      foreach (expect_code[i]) begin
+        int count;
+        count = 0;
+        foreach (score.status_code[key]) if (score.status_code[key] == expect_code[i]) count++;
+        check(count >= expect_code_count[i], $sformatf("%0d commands ended with SC 0x%02h, expected at least %0d", count,
+                                                       expect_code[i], expect_code_count[i]));
+        $display("status: %0d commands ended with SC 0x%02h, at least %0d expected", count, expect_code[i],
+                 expect_code_count[i]);
+      end
       report_throughput();
+`ifndef NETLIST
+      report_write_port();
+`endif
       check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)
         if (use_port[port])
@@ -1403,6 +1815,16 @@ module tb_top #(
     if (host.sgl)
       $display("sgl: %0d data blocks of %0.1f bytes on average, %0d segments", host.sgl_blocks,
                host.sgl_blocks > 0 ? real'(host.sgl_block_total) / host.sgl_blocks : 0.0, host.sgl_segments);
+    if (host.bucket_commands > 0) begin
+      string shapes;
+      shapes = "";
+      foreach (host.bucket_shapes[i])
+        shapes = {shapes, i == 0 ? "" : ", ", $sformatf("%0d %s", host.bucket_shapes[i], host.BUCKET_SHAPE_NAMES[i])};
+      $display("bit buckets: %0d commands with Bit Buckets, shapes drawn: %s", host.bucket_commands, shapes);
+    end
+    if (walks_sampled[0][0] + walks_sampled[0][1] + walks_sampled[1][0] + walks_sampled[1][1] > 0)
+      $display("walks: enable sampled set in %0d and %0d, cleared in %0d and %0d on ports a and b, %0d while a change settled",
+               walks_sampled[0][1], walks_sampled[1][1], walks_sampled[0][0], walks_sampled[1][0], walks_in_change);
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
     if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated +
