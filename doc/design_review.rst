@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements added cases S1 to S5, and a
-review of the back-end acknowledgement and core restart added T1 to T6. Rows
+review of the back-end acknowledgement and core restart added T1 to T6, and a
+review of the SGL Bit Bucket change added B1 to B5. Rows
 C1 to C4 are faults of the landed design, found by tests, by the
 reset-domain check and by working a case through the completion rules, and
 not review findings. Each row
@@ -170,3 +171,28 @@ Findings
      - medium
      - A completion counts only its bytes in blocks not yet recorded, fits when those do not exceed the bytes remaining, subtracts them, and records its blocks when the overlap is its only fault. A piece's blocks are placed by its byte count and the read's end gap, kept per tag by the issuer, and never by its lower address, which is only checked. The count is summed as the header beat arrives and registered.
      - Read block model, bugs ``overlap_counted_in_full`` and ``fit_on_whole_payload``. ``unit-tagloop`` overlapping-piece cases, among them blocks 0 and 1 with a wrong lower address. ``error_overlap_completion``.
+   * - B1
+     - Command X is a 4 KB Bit Bucket then a 4 KB data block. Unit 1's completion is poisoned and the abort comes in the clock after the fill's last row was issued. The row is written and counted in the next clock, unit 0 completes and is handed to the drain arbiter, and the slot, already given up by the abort, returns to the pool a second time, so it has two owners.
+     - high
+     - In the abort clock each filling or complete slot of the command is marked aborted, and the command's fill rows are no longer placed. An aborted slot counts no more bytes, is never handed off, and returns to the pool at the head of the allocation order once no write for it is left in the one-stage write pipeline. A hand-off that completes in the abort clock itself stays with the drain arbiter, which withdraws the unit.
+     - Slot pipeline model, bugs ``abort_mark_late``, ``abort_skips_complete_slot`` and ``aborted_free_ignores_pipeline`` (the last caught only with three write stages). ``unit-tagloop`` fill group, the abort swept around a 4 KB fill's last row, and its planted fault ``fill_counted_after_abort``. ``bit_bucket_abort_fill`` at the top level.
+   * - B2
+     - Block RAM starts at zero and a fill often follows a fill, so a fill that counts its bytes but never raises its write enable passes the byte comparison. A 20-byte block then a 4076-byte Bit Bucket whose first row enables all four lanes zeroes bytes 16 to 19.
+     - medium
+     - A fill row enables only the doublewords of its piece. A check on each port's write-buffer port requires every doubleword of each unit handed off to be written exactly once after its slot was allocated.
+     - The write-port check of the top-level testbench, in every case, and that of ``unit-tagloop``. ``bit_bucket_behind_fill`` (a first fill row on all lanes is caught as a doubleword written twice). ``unit-tagloop`` fill group, the 20-byte block behind queued fills, and its planted faults ``fill_first_row_all_lanes`` and ``fill_last_row_all_lanes``.
+   * - B3
+     - The enable is cleared over USB while ten SGL commands with Bit Buckets are committed. Walks that started before the write succeed and later ones fail with SC 0x11, and nothing tells which walk saw which value.
+     - medium
+     - The walker samples the enable in the clock in which it takes a walk, and the command-started trace record carries the sampled value in DW3 bit 1. The interface document says that a walk starting while the write settles may see either value.
+     - ``bit_bucket_control``: each command's outcome predicted from its command-started record while ``SGL_CONTROL`` is cleared and set again. ``unit-context`` walker cases with the enable changed in and after the walk-start clock, and the planted faults that sample it every clock or a clock early.
+   * - B4
+     - A 4 MB command whose own descriptor is a Bit Bucket, handed over whole, has a length of 4,194,304 bytes, which a 13-bit extent length reads as 0. The unit never completes and no timeout ends a fill.
+     - low
+     - The walker cuts a Bit Bucket at unit ends as it cuts a data block, and a simulation assertion checks that no fill extent crosses a unit.
+     - ``unit-context`` walker case of a 4 MB command that is one Bit Bucket, and its planted faults (no cut at unit ends, handed over whole). ``bit_bucket_4mb`` (full list).
+   * - B5
+     - Eight 4 KB slots in four 32-bit columns need 2048 entries a column, and the specification said 1024, so an address built from its text folds slots 4 to 7 onto 0 to 3.
+     - low
+     - The specification gives 2048 entries a column.
+     - Specification text. The RTL was already built with 2048 entries.
