@@ -346,6 +346,7 @@ module tb_top #(
       "expect_queued_fills":    expect_queued_fills = number;
       "expect_fill_at_events":  expect_fill_at_events = number;
       "poison_data_only":       host.poison_data_only = number != 0;
+      "status_data_only":       host.status_data_only = number != 0;
       "expect_status_codes": begin
         split_words(value, words);
         foreach (words[w]) begin
@@ -1371,7 +1372,13 @@ module tb_top #(
     int                  unit;
     longint              complete_clock;
     longint              abort_watch;
+    bit                  window;
+    int                  owner;
   } slot_record_t;
+
+  localparam int OWNER_POOL = 0;
+  localparam int OWNER_REORDER = 1;
+  localparam int OWNER_DRAIN = 2;
 
   slot_record_t slot_record [2][BUFFER_SLOTS];
   longint       write_clock = 0;
@@ -1379,7 +1386,10 @@ module tb_top #(
   int           rows_written [2] = '{0, 0};
   int           write_errors = 0;
   int           fill_abort_hits = 0;
+  int           fill_abort_staged = 0;
+  int           fill_abort_complete = 0;
   int           fill_abort_near = 0;
+  int           window_returns = 0;
 
   function automatic void write_port_error(input string message);
     write_errors++;
@@ -1395,6 +1405,8 @@ module tb_top #(
       slot_record[port][slot].handed = 1'b0;
       slot_record[port][slot].complete_clock = -1;
       slot_record[port][slot].abort_watch = -1;
+      slot_record[port][slot].window = 1'b0;
+      slot_record[port][slot].owner = OWNER_POOL;
     end
   endfunction
 
@@ -1416,6 +1428,7 @@ module tb_top #(
         if (slot_record[port][s].owned && !slot_record[port][s].handed && slot_record[port][s].command == abort_command) begin
           slot_record[port][s].abort_watch = write_clock;
           if (slot_record[port][s].complete_clock >= write_clock - 4) fill_abort_near++;
+          if (slot_record[port][s].complete_clock >= 0) slot_record[port][s].window = 1'b1;
           if (expect_fill_abort_hits > 0)
             $display("[%0t ps] write port: port %s abort of command %0d, slot %0d unit %0d %s", $time, name, abort_command, s,
                      slot_record[port][s].unit, slot_record[port][s].complete_clock >= 0 ?
@@ -1438,12 +1451,16 @@ module tb_top #(
           if (slot_record[port][slot].written[word]) slot_record[port][slot].twice[word] = 1'b1;
           slot_record[port][slot].written[word] = 1'b1;
         end
+      if (slot_record[port][slot].abort_watch >= 0 && write_clock > slot_record[port][slot].abort_watch)
+        write_port_error($sformatf("port %s: row %0d of slot %0d written %0d clocks after the abort of its command %0d", name,
+                                   write_address[7:0], slot, write_clock - slot_record[port][slot].abort_watch,
+                                   slot_record[port][slot].command));
       if (slot_record[port][slot].complete_clock < 0 && &slot_record[port][slot].written) begin
         slot_record[port][slot].complete_clock = write_clock;
-        if (slot_record[port][slot].abort_watch >= 0 && write_clock <= slot_record[port][slot].abort_watch + 8) begin
-          fill_abort_hits++;
-          $display("[%0t ps] write port: port %s slot %0d of command %0d completed by a row written %0d clocks after its command's abort",
-                   $time, name, slot, slot_record[port][slot].command, write_clock - slot_record[port][slot].abort_watch);
+        if (slot_record[port][slot].abort_watch == write_clock) begin
+          slot_record[port][slot].window = 1'b1;
+          $display("[%0t ps] write port: port %s slot %0d of command %0d completed by its last row, written in the abort clock",
+                   $time, name, slot, slot_record[port][slot].command);
         end
       end
     end
@@ -1474,6 +1491,9 @@ module tb_top #(
       end else begin
         check(1, "");
       end
+      if (slot_record[port][slot].window && slot_record[port][slot].abort_watch == write_clock
+          && slot_record[port][slot].complete_clock < write_clock)
+        slot_record[port][slot].window = 1'b0;
       if (slot_record[port][slot].abort_watch >= 0 && slot_record[port][slot].abort_watch < write_clock)
         write_port_error($sformatf("port %s: command %0d unit %0d handed off %0d clocks after its command's abort", name,
                                    handed_command, handed_unit, write_clock - slot_record[port][slot].abort_watch));
@@ -1582,6 +1602,11 @@ module tb_top #(
                          dut.core.port_a.reorder.unit_slot, dut.core.port_a.reorder.unit_command,
                          dut.core.port_a.reorder.unit_index, dut.core.port_a.reorder.command_abort_valid,
                          dut.core.port_a.reorder.command_abort_slot);
+      observe_slot_owner(0, dut.core.port_a.reorder.slot_allocate, dut.core.port_a.reorder.slot_allocate_index,
+                         dut.core.port_a.reorder.unit_valid && dut.core.port_a.reorder.unit_ready,
+                         dut.core.port_a.reorder.unit_slot, dut.core.port_a.reorder.head_dead,
+                         dut.core.port_a.reorder.head_slot, dut.core.port_a.reorder.slot_release_valid,
+                         dut.core.port_a.reorder.slot_release_index);
       observe_fill(0, dut.core.port_a.reorder.fill_valid, dut.core.port_a.reorder.fill_ready,
                    dut.core.port_a.reorder.fill_slot, dut.core.port_a.reorder.fill_offset,
                    dut.core.port_a.reorder.fill_dwords, dut.core.port_a.reorder.buffer.write_enable,
@@ -1597,8 +1622,72 @@ module tb_top #(
                          dut.core.port_b.reorder.unit_slot, dut.core.port_b.reorder.unit_command,
                          dut.core.port_b.reorder.unit_index, dut.core.port_b.reorder.command_abort_valid,
                          dut.core.port_b.reorder.command_abort_slot);
+      observe_slot_owner(1, dut.core.port_b.reorder.slot_allocate, dut.core.port_b.reorder.slot_allocate_index,
+                         dut.core.port_b.reorder.unit_valid && dut.core.port_b.reorder.unit_ready,
+                         dut.core.port_b.reorder.unit_slot, dut.core.port_b.reorder.head_dead,
+                         dut.core.port_b.reorder.head_slot, dut.core.port_b.reorder.slot_release_valid,
+                         dut.core.port_b.reorder.slot_release_index);
     end
   end
+
+  // Follow the owner of each slot, the pool, the reorder or the drain, which
+  // a rising edge changes by allocation, hand-off, the return of an aborted
+  // slot or a release by the drain. Count the aborts that came while a unit
+  // of the command had its last row in the write stage or was complete and
+  // not handed off, and the returns of those slots.
+  function automatic void observe_slot_owner(input int port, input logic allocate, input logic [2:0] allocate_index,
+                                             input logic handed, input logic [2:0] handed_slot, input logic dead_return,
+                                             input logic [2:0] dead_slot, input logic release_valid,
+                                             input logic [2:0] release_slot);
+    string name;
+    name = port == 0 ? "a" : "b";
+
+    // count the aborts in the window
+    for (int s = 0; s < BUFFER_SLOTS; s++)
+      if (slot_record[port][s].window && slot_record[port][s].abort_watch == write_clock) begin
+        fill_abort_hits++;
+        if (slot_record[port][s].complete_clock == write_clock) begin
+          fill_abort_staged++;
+        end else begin
+          fill_abort_complete++;
+          $display("[%0t ps] write port: port %s slot %0d of command %0d complete %0d clocks before its command's abort and not handed off",
+                   $time, name, s, slot_record[port][s].command, write_clock - slot_record[port][s].complete_clock);
+        end
+      end
+
+    // check each change of owner
+    if (allocate) begin
+      if (slot_record[port][allocate_index].owner != OWNER_POOL)
+        write_port_error($sformatf("port %s: slot %0d allocated while the %s owns it", name, allocate_index,
+                                   slot_record[port][allocate_index].owner == OWNER_DRAIN ? "drain" : "reorder"));
+      slot_record[port][allocate_index].owner = OWNER_REORDER;
+    end
+    if (handed) begin
+      if (slot_record[port][handed_slot].owner != OWNER_REORDER)
+        write_port_error($sformatf("port %s: slot %0d handed off while the %s owns it", name, handed_slot,
+                                   slot_record[port][handed_slot].owner == OWNER_DRAIN ? "drain" : "pool"));
+      slot_record[port][handed_slot].owner = OWNER_DRAIN;
+    end
+    if (dead_return) begin
+      if (slot_record[port][dead_slot].owner != OWNER_REORDER)
+        write_port_error($sformatf("port %s: aborted slot %0d returned to the pool while the %s owns it", name, dead_slot,
+                                   slot_record[port][dead_slot].owner == OWNER_DRAIN ? "drain" : "pool"));
+      slot_record[port][dead_slot].owner = OWNER_POOL;
+    end
+    if (release_valid) begin
+      if (slot_record[port][release_slot].owner != OWNER_DRAIN)
+        write_port_error($sformatf("port %s: slot %0d released by the drain while the %s owns it", name, release_slot,
+                                   slot_record[port][release_slot].owner == OWNER_POOL ? "pool" : "reorder"));
+      slot_record[port][release_slot].owner = OWNER_POOL;
+    end
+
+    // count the returns of the slots met in the window
+    for (int s = 0; s < BUFFER_SLOTS; s++)
+      if (slot_record[port][s].window && slot_record[port][s].owner == OWNER_POOL) begin
+        window_returns++;
+        slot_record[port][s].window = 1'b0;
+      end
+  endfunction
 
   // Report the write-port check
   function automatic void report_write_port();
@@ -1609,8 +1698,8 @@ module tb_top #(
             $sformatf("port %0d: the write-port check saw %0d units handed off, and the flash side accepted %0d", port,
                       units_handed[port], score.frames[port]));
     if (fill_abort_hits + fill_abort_near > 0 || expect_fill_abort_hits > 0)
-      $display("write port: %0d aborts within 8 clocks before the row that completed a slot of the command, %0d within 4 clocks after it",
-               fill_abort_hits, fill_abort_near);
+      $display("write port: %0d aborts in the window, %0d with the unit's last row in the write stage and %0d with the unit complete and not handed off, %0d of their slots returned to the pool, %0d aborts up to 4 clocks after a unit of the command completed",
+               fill_abort_hits, fill_abort_staged, fill_abort_complete, window_returns, fill_abort_near);
     if (fills_inside_row > 0)
       $display("fill: %0d pieces starting inside a row, %0d of them first written 64 clocks or more after they were presented, longest %0d clocks",
                fills_inside_row, fills_queued, fill_longest_wait);
@@ -1621,8 +1710,10 @@ module tb_top #(
           $sformatf("fills moved within 1 us before %0d port events (link loss or reset), expected at least %0d",
                     fills_at_events, expect_fill_at_events));
     check(fill_abort_hits >= expect_fill_abort_hits,
-          $sformatf("%0d aborts came while a slot of the command was being completed, expected at least %0d",
-                    fill_abort_hits, expect_fill_abort_hits));
+          $sformatf("%0d aborts came in the window, expected at least %0d", fill_abort_hits, expect_fill_abort_hits));
+    check(window_returns == fill_abort_hits,
+          $sformatf("%0d of the %0d slots met by an abort in the window returned to the pool", window_returns,
+                    fill_abort_hits));
   endfunction
 `endif
 

@@ -18,6 +18,7 @@ module host_memory;
   real         poison_rate        = 0.0;
   bit          poison_data_only   = 0;
   real         bad_status_rate    = 0.0;
+  bit          status_data_only   = 0;
   real         drop_rate          = 0.0;
   real         bad_pointer_rate   = 0.0;
   bit          bad_chain_only     = 0;
@@ -875,6 +876,7 @@ module host_memory;
     poison_piece = chance(poison_rate) ? $urandom_range(pieces - 1, 0) : -1;
     if (poison_data_only) poison_piece = descriptor || poison_piece < 0 ? -1 : 0;
     status_piece = chance(bad_status_rate) ? $urandom_range(pieces - 1, 0) : -1;
+    if (status_data_only) status_piece = descriptor || status_piece < 0 ? -1 : 0;
     drop_piece   = chance(drop_rate) ? $urandom_range(pieces - 1, 0) : -1;
     if (poison_piece >= 0) begin
       poisoned++;
@@ -1004,8 +1006,12 @@ module host_memory;
       completion.port = 1'(port);
       completion.index = tag[4:0];
       completion.words = 6'((piece_end - position) / 4);
+
+      // Cut a chosen status piece to one doubleword, so that it takes the
+      // reorder's write port for one clock only.
+      if (status_data_only && piece == status_piece) completion.words = 6'd1;
       completion.header0 = {FMT_3DW_DATA, TYPE_COMPLETION, 1'b0, 3'b000, 4'h0, 1'b0,
-                            piece == poison_piece, 2'b00, 2'b00, 10'((piece_end - position) / 4)};
+                            piece == poison_piece, 2'b00, 2'b00, 10'(completion.words)};
       completion.header1 = {16'h0008, piece == status_piece ? ($urandom_range(1, 0) ? 3'b001 : 3'b100) : 3'b000,
                             1'b0, 12'(address + bytes - position)};
       completion.header2 = {REQUESTER_ID[port], tag, 1'b0, position[6:0]};

@@ -112,9 +112,10 @@ comment. An unknown key or a value that does not parse fails the run.
 | `sgl_control` | | value written to `SGL_CONTROL` over USB before the first command and again after each core restart |
 | `sgl_control_writes` | | list of `time_us:value` written to `SGL_CONTROL` while traffic runs |
 | `poison_data_only` | 0 | 1 keeps `poison_rate` off the list and segment fetches and poisons the first piece of a chosen read, so that the abort follows the read by a fixed time |
+| `status_data_only` | 0 | 1 does the same for `bad_status_rate` and cuts the status piece to one doubleword, so that it holds the reorder's write port for one clock |
 | `delay_sweep_ns` | | `first:last`, every data completion of a port's `n`-th command is due a fixed delay after its read, swept evenly from first to last over the commands |
 | `expect_status_codes` | | list of `code:count`, fewest commands that must end with each status code |
-| `expect_fill_abort_hits` | 0 | fewest aborts that must come within 8 clocks before the row that completes a slot of the aborted command |
+| `expect_fill_abort_hits` | 0 | fewest aborts that must come in the window of a fill's end, see Write-port check |
 | `expect_queued_fills` | 0 | fewest fill pieces starting inside a row whose first row is written 64 clocks or more after the issuer presented them |
 | `expect_fill_at_events` | 0 | fewest ports whose `FILL_BYTES` count moved within 1 us before a link loss of the port or a domain reset |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
@@ -564,7 +565,13 @@ reset clears what it knows. These are failures, counted in every case:
   handed off and not allocated again,
 * a slot allocated again while a command that has not been aborted still
   fills it,
-* a unit handed off in a clock after its command's abort.
+* a unit handed off in a clock after its command's abort,
+* a row written to a slot of an aborted command in a clock after the abort,
+* a slot allocated, handed off, returned as aborted or released by the drain
+  while another owner holds it. The testbench follows the owner of each slot
+  (the pool, the reorder or the drain) through these four events, taking the
+  return of an aborted slot from the reorder's `head_dead` and `head_slot`
+  and the release from `slot_release_valid` and `slot_release_index`.
 
 A unit of a failing command that is never handed off is not checked. The run
 also fails when the check saw fewer hand-offs on a port than the flash side
@@ -572,9 +579,12 @@ accepted units. The line `write port:` gives the hand-offs and rows of each
 port.
 
 Three probes of the same clocks measure the timing that the Bit Bucket cases
-need. An abort that comes up to 8 clocks before the row that completes a slot
-of the aborted command counts as a hit (the abort in the fill's last clocks),
-and a slot that completed up to 4 clocks before the abort is printed as near.
+need. An abort counts as a hit in the window of a fill's end when a unit of
+the command has its last row written in the abort clock (the row is in the
+write stage), or is complete and not handed off by the end of the abort
+clock. A unit handed off in the abort clock itself is no hit. The run
+prints each hit, and fails unless the slot of every hit returns to the pool.
+A slot that completed up to 4 clocks before the abort is counted as near.
 A fill piece that starts inside a row (`fill_offset` not a multiple of 4) is
 timed from the clock in which the issuer first presents it (`fill_valid`) to
 the first row written with the lane of its first doubleword. At each link
@@ -784,7 +794,7 @@ The four-state run passes, see below.
 | `bit_bucket_behind_fill` | CI | a 20-byte block then a 4076-byte Bit Bucket whose fill queues behind the fill of a 16 KB Bit Bucket, at least one piece waiting 64 clocks |
 | `bit_bucket_control` | CI | `SGL_CONTROL` cleared and set four times while commands with Bit Buckets are committed, outcomes from the command-started records |
 | `bit_bucket_bad` | CI | misaligned Bit Buckets (SC 0x0D), Bit Buckets past the end (SC 0x0F) and the enable cleared (SC 0x11), each code at least once |
-| `bit_bucket_abort_fill` | CI | a 4 KB Bit Bucket then a 4 KB block whose first completions are poisoned, the delay swept over 80 commands so that the abort meets the end of the fill |
+| `bit_bucket_abort_fill` | CI | a 4 KB Bit Bucket then a 4 KB block whose reads are each answered by one UR or CA completion of one doubleword, the delay swept over 80 commands so that the abort meets the end of the fill, at least one abort in the window |
 | `bit_bucket_link_loss` | CI | three link losses while fills run |
 | `bit_bucket_core_restart` | CI | a core restart while fills run, with `SGL_CONTROL` written again after it |
 | `bit_bucket_4mb` | full | a 4 MB command whose own descriptor is one Bit Bucket, between two SGL commands with data |
@@ -797,7 +807,7 @@ Faults planted by hand in copies of the design, each run with
 | Fault | Case | Result |
 |---|---|---|
 | the first row of a fill piece written with all four lanes enabled, its bytes counted from the right lanes | `bit_bucket_behind_fill` | caught by the write-port check: a unit handed off with one doubleword written twice |
-| a fill row counted in an aborted slot, so that it can complete the unit and have it handed off after the abort | `bit_bucket_abort_fill` | not caught. The case fails as on the good design, for want of an abort in the window, and no unit was handed off after its command's abort |
+| a fill row counted in an aborted slot, so that it can complete the unit and have it handed off after the abort | `bit_bucket_abort_fill` | caught in the first command, whose abort left one fill row: a row of slot 0 written 1 clock after the abort. With that check removed from the copy, the same command fails as unit 0 handed off 3 clocks after its command's abort |
 | a Bit Bucket of 4 MB or more handed on uncut, its length cut to 13 bits | `bit_bucket_4mb` | caught, but by the walker's own assertion that a fill extent stays in its unit (a fill extent of 0 bytes), which stops the run. Without it the unit never completes and the case fails at its time limit |
 
 The full-rate runs with Bit Buckets gave these figures:
@@ -813,14 +823,23 @@ On the merged design `make test-ci TB_JOBS=4` ran the 46 cases of the CI
 list in 647 s of wall time, 45 passing and `bit_bucket_abort_fill` failing
 as described below.
 
-`bit_bucket_abort_fill` fails on the current design and is a listed miss.
-No abort of its 80 commands came in the clocks in which the fill's last row
-was in the write stage. Eight aborts came 2 clocks after the row that
-completed the Bit Bucket's slot, and the fill of every other one had at least
-one row left, so the window in which the review's fault occurs was not hit by
-a poisoned completion. The payload rows of the poisoned completion take the
-write port in the clocks before its abort, which may keep the fill's last
-row out of that window, but this was not shown.
+`bit_bucket_abort_fill` answers each data read with one UR or CA completion
+of one doubleword. The abort follows that completion's header by 3 core
+clocks, and its single payload beat holds the write port for the clock after
+the header only, so the fill can place its last row in the clock before the
+abort. A poisoned 128-byte completion holds the port for the 8 clocks after
+its header, so the fill's last row comes 2 clocks before the abort at the
+latest and the window is never reached.
+
+The sweep was set from a trial over 3800 to 4800 ns. The fill rows written at
+the abort grow by one row per 20 ns of delay, with a scatter of up to five
+rows between neighbouring commands, and the hits came between 4356 and
+4429 ns. Above about 4430 ns the unit was complete and handed off before the
+abort. The case sweeps 4340 to 4440 ns in steps of 1.25 ns and gave 17 hits
+in 80 commands, each with the last row in the write stage, and every one of
+their slots returned to the pool once. No hit had the unit complete and not
+handed off, because the payload beat keeps the fill out of the clock that
+would give it. The case ran in 121 s.
 
 ## SDRAM and USB chip models
 
