@@ -1381,6 +1381,10 @@ module tb_top #(
   localparam int OWNER_DRAIN = 2;
 
   slot_record_t slot_record [2][BUFFER_SLOTS];
+
+  function automatic string owner_name(input int owner);
+    return owner == OWNER_POOL ? "pool" : owner == OWNER_REORDER ? "reorder" : "drain";
+  endfunction
   longint       write_clock = 0;
   int           units_handed [2] = '{0, 0};
   int           rows_written [2] = '{0, 0};
@@ -1659,25 +1663,25 @@ module tb_top #(
     if (allocate) begin
       if (slot_record[port][allocate_index].owner != OWNER_POOL)
         write_port_error($sformatf("port %s: slot %0d allocated while the %s owns it", name, allocate_index,
-                                   slot_record[port][allocate_index].owner == OWNER_DRAIN ? "drain" : "reorder"));
+                                   owner_name(slot_record[port][allocate_index].owner)));
       slot_record[port][allocate_index].owner = OWNER_REORDER;
     end
     if (handed) begin
       if (slot_record[port][handed_slot].owner != OWNER_REORDER)
         write_port_error($sformatf("port %s: slot %0d handed off while the %s owns it", name, handed_slot,
-                                   slot_record[port][handed_slot].owner == OWNER_DRAIN ? "drain" : "pool"));
+                                   owner_name(slot_record[port][handed_slot].owner)));
       slot_record[port][handed_slot].owner = OWNER_DRAIN;
     end
     if (dead_return) begin
       if (slot_record[port][dead_slot].owner != OWNER_REORDER)
         write_port_error($sformatf("port %s: aborted slot %0d returned to the pool while the %s owns it", name, dead_slot,
-                                   slot_record[port][dead_slot].owner == OWNER_DRAIN ? "drain" : "pool"));
+                                   owner_name(slot_record[port][dead_slot].owner)));
       slot_record[port][dead_slot].owner = OWNER_POOL;
     end
     if (release_valid) begin
       if (slot_record[port][release_slot].owner != OWNER_DRAIN)
         write_port_error($sformatf("port %s: slot %0d released by the drain while the %s owns it", name, release_slot,
-                                   slot_record[port][release_slot].owner == OWNER_POOL ? "pool" : "reorder"));
+                                   owner_name(slot_record[port][release_slot].owner)));
       slot_record[port][release_slot].owner = OWNER_POOL;
     end
 

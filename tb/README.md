@@ -807,7 +807,9 @@ Faults planted by hand in copies of the design, each run with
 | Fault | Case | Result |
 |---|---|---|
 | the first row of a fill piece written with all four lanes enabled, its bytes counted from the right lanes | `bit_bucket_behind_fill` | caught by the write-port check: a unit handed off with one doubleword written twice |
-| a fill row counted in an aborted slot, so that it can complete the unit and have it handed off after the abort | `bit_bucket_abort_fill` | caught in the first command, whose abort left one fill row: a row of slot 0 written 1 clock after the abort. With that check removed from the copy, the same command fails as unit 0 handed off 3 clocks after its command's abort |
+| a fill row counted in an aborted slot, so that it can complete the unit and have it handed off after the abort | `bit_bucket_abort_fill` | caught in the first command, whose abort left one fill row: a row of slot 0 written 1 clock after the abort. With that check removed from the copy, the same command fails as unit 0 handed off 3 clocks after its command's abort. An abort in the window does not show this fault, because the row in the write stage is counted in the abort clock and the abort's mark still wins |
+| the abort not marking a slot whose fill row is counted in the abort clock, so that the count completes the unit | `bit_bucket_abort_fill` | caught at the first hit (command 12): unit 0 handed off 4 clocks after its command's abort |
+| a slot returned to the pool at its hand-off while the drain holds it | `smoke_a` | caught by the owner check: slot 0 allocated while the drain owns it. `bit_bucket_abort_fill` passes with it, because it runs one command at a time and the drain releases each slot before it is allocated again |
 | a Bit Bucket of 4 MB or more handed on uncut, its length cut to 13 bits | `bit_bucket_4mb` | caught, but by the walker's own assertion that a fill extent stays in its unit (a fill extent of 0 bytes), which stops the run. Without it the unit never completes and the case fails at its time limit |
 
 The full-rate runs with Bit Buckets gave these figures:
@@ -819,9 +821,8 @@ The full-rate runs with Bit Buckets gave these figures:
 
 `full_a_sgl_bb_400` was not run.
 
-On the merged design `make test-ci TB_JOBS=4` ran the 46 cases of the CI
-list in 647 s of wall time, 45 passing and `bit_bucket_abort_fill` failing
-as described below.
+`make test-ci TB_JOBS=4` ran the 46 cases of the CI list in 594 s of wall
+time, the build included, and all 46 passed.
 
 `bit_bucket_abort_fill` answers each data read with one UR or CA completion
 of one doubleword. The abort follows that completion's header by 3 core
