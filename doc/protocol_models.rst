@@ -686,17 +686,21 @@ The slot counterexamples give the directed tests below, for the
 ``completion_reorder`` unit bench, which can drive ``command_abort_valid``
 and ``unit_ready`` in a chosen clock, and for the top level where noted.
 Each also runs the write-port check, so a row written after its slot was
-freed, or a doubleword written twice, fails it. None of these tests is
-written yet.
+freed, or a doubleword written twice, fails it. The first is covered by the
+abort sweep of the ``unit-tagloop`` fill group and by
+``bit_bucket_abort_fill`` at the top level. The other three are not written
+as directed tests.
 
 abort_mark_late
   Allocate two units of one command, place both rows of unit 0's
   completions, and raise ``command_abort_valid`` in the clock in which the
   last row is written. Unit 0 is not offered on ``unit_valid``, and both
   slots return to the pool once. The fill form is the review's case at the
-  top level: a 4 KB Bit Bucket then a 4 KB data block, whose completion is
-  poisoned so that the abort falls after the fill's last row is placed and
-  before it is written. The command fails with SC 0x04, no data frame leaves,
+  top level: a 4 KB Bit Bucket then a 4 KB data block, whose read is
+  answered by a one-doubleword unsuccessful completion so that the abort
+  falls after the fill's last row is placed and before it is written (a
+  poisoned 128-byte completion holds the write port for 8 clocks and never
+  lets it). The command fails with SC 0x04, no data frame leaves,
   and the next command reuses the slot with correct data.
 
 abort_skips_complete_slot
