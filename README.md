@@ -124,6 +124,8 @@ full-list figures below are those of `d8d5bab`.
 | Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `1bf3389` passed in 16.2 minutes on 15 cores, the CI list taking 419 s on eight processes after a 199 s build | `runs/25-release` |
+| SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
+| The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, the cause of the drop not examined); beside them `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
 | Every SGL check catches its planted fault | 23 of 23, the saturation test included | `make context-sgl-planted` |
 | The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `d8d5bab`), CI list |
@@ -132,7 +134,17 @@ full-list figures below are those of `d8d5bab`.
 
 These are the known issues, each with its reason. Work may land with them.
 
-1. SGL Bit Bucket descriptors are not built.
+1. Bit Buckets: the top-level case of review B1 reaches the window with the
+   unit's last fill row in the write stage at the abort, never with the unit
+   complete and not yet handed off, which the `unit-tagloop` fill group
+   reaches. The planted B1 fault is caught at the top level by aborts that
+   find one fill row left, and the slot-owner check by `smoke_a` only. The
+   wait of an aborted slot for its writes cannot matter with the one-stage
+   write pipeline (the slot model needs three stages to show it), so it is
+   not fault-tested. `FILL_BYTES_A` and `_B` are checked exactly only when no
+   command of the port fails, and otherwise between two bounds. The case
+   answers its reads with a one-doubleword UR or CA completion, because the
+   specification accepts only completions with data.
 2. The LUT and block RAM counts differ from the estimates: 50,270 LUT4 with
    carry and RAM halves (estimate 44,500, `runs/25-release`) and 53 DP16KD (estimate 130),
    because the units are built as the specification needs them. Nothing was
