@@ -105,6 +105,19 @@ comment. An unknown key or a value that does not parse fails the run.
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `sgl_block_bytes` | | `min:max`, every SGL data block has a length drawn evenly from this range in doublewords (the last block of a command is cut to fit), with no limit on the blocks of a command |
 | `sgl_late_tail_us` | 0 | gives every good SGL command a last segment of its own with one 4-byte block beyond the command's length (SC 0x0F), whose fetch is answered this much later |
+| `bit_bucket_rate` | 0 | share of SGL blocks drawn as Bit Buckets, see Bit Buckets |
+| `bit_bucket_bad_rate` | 0 | share of good SGL commands given one bad Bit Bucket |
+| `bit_bucket_bad_kind` | `any` | `misaligned` inserts a Bit Bucket of a length that is not a doubleword multiple anywhere in the list (SC 0x0D), `past_end` adds one of 4 to 256 bytes after the last descriptor (SC 0x0F), `any` draws either |
+| `sgl_layout` | | fixed SGL layouts, separated by `/`, that the commands of each port take in turn. A layout lists `d:bytes` for a data block and `b:bytes` for a Bit Bucket and must add up to whole units. A layout of one descriptor is the command's own descriptor, and the others go into one segment |
+| `sgl_control` | | value written to `SGL_CONTROL` over USB before the first command and again after each core restart |
+| `sgl_control_writes` | | list of `time_us:value` written to `SGL_CONTROL` while traffic runs |
+| `poison_data_only` | 0 | 1 keeps `poison_rate` off the list and segment fetches and poisons the first piece of a chosen read, so that the abort follows the read by a fixed time |
+| `status_data_only` | 0 | 1 does the same for `bad_status_rate` and cuts the status piece to one doubleword, so that it holds the reorder's write port for one clock |
+| `delay_sweep_ns` | | `first:last`, every data completion of a port's `n`-th command is due a fixed delay after its read, swept evenly from first to last over the commands |
+| `expect_status_codes` | | list of `code:count`, fewest commands that must end with each status code |
+| `expect_fill_abort_hits` | 0 | fewest aborts that must come in the window of a fill's end, see Write-port check |
+| `expect_queued_fills` | 0 | fewest fill pieces starting inside a row whose first row is written 64 clocks or more after the issuer presented them |
+| `expect_fill_at_events` | 0 | fewest ports whose `FILL_BYTES` count moved within 1 us before a link loss of the port or a domain reset |
 | `credit_stall` | 0 | 1 withholds back-end credit for 2 to 20 us after every 5 to 40 us |
 | `flash_buffers`, `free_delay_ns` | 16, 2000 | unit buffers of the flash side and the time to free one |
 | `flash_busy_buffers` | 0 | unit buffers that the flash side holds for itself from power-up. The credit probe of each `credit_rx_clk` reset frees one, so give as many as the case has `credit_rx_clk` resets, because a buffer still held at the end fails the run |
@@ -194,7 +207,7 @@ the access is not taken in that clock or does not come within
 | `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the lane marker and status word that end the bridge's last training block, with no framing error |
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
-| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D02` with status 0 |
+| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D03` with status 0 |
 | `sdram_clk` | the SDRAM controller's first command after its power-up wait (`SDRAM_POWER_UP_CLOCKS`, 2000 clocks in the testbench) | the chip stays deselected for exactly the wait, and PRECHARGE ALL with A10 high is taken by the I/O register at the first `sdram_clk` edge after it, edge 2001 after the release |
 
 `make reset-probe-faults` (`tb/reset_probe_faults.py`) runs one reset case on
@@ -394,6 +407,32 @@ loss, as the specification's link-loss rules say. It answers every MRd that
 arrives after the relink, so an MRd queued before the loss and sent after the
 relink is answered, and it fails the run once its tag index is granted again.
 
+### Bit Buckets
+
+With `bit_bucket_rate` set, each SGL block is drawn as a Bit Bucket (type
+0x1) at that rate, and a quarter of that rate is the share of commands that
+are one Bit Bucket, half of them in the command's own descriptor. A Bit
+Bucket is drawn in one of six shapes: zero length, 1 to 16 doublewords,
+more than one unit and up to three, from its offset across the next unit
+end, to the next unit end and then a whole unit (or one or two whole units
+from a unit start), and a pair of adjacent Bit Buckets. Every shape is cut at
+the command's end. A block that would end the command is a Bit Bucket at the
+same rate, and at half the rate a zero-length Bit Bucket follows the last
+block. The run prints how many of each shape, first and last ones included,
+it drew.
+
+A Bit Bucket's address is ignored by the engine, so the model draws it at
+random, half the time as any 64-bit value and otherwise in pages of its own
+(up to 64 KB long). Those pages hold no data, and a read that touches one
+fails the run as a read of a Bit Bucket. The scoreboard expects zeros for the
+bytes of every Bit Bucket in the command's stream. With `bad_pointer_rate`, a
+spoiled Bit Bucket gets a length that is not a doubleword multiple instead of
+a misaligned address, because its address is never checked.
+
+`sgl_layout` replaces the random draw with fixed layouts, and
+`delay_sweep_ns` gives the data reads of each command one fixed completion
+delay, so that the time of an abort can be swept against a fill.
+
 ## Expected status
 
 A command must end with exactly one status entry, and the scoreboard accepts
@@ -409,6 +448,9 @@ these codes:
 | a misaligned SGL segment, or a segment chain over the limit | SC 0x0D |
 | SGL data blocks that do not add up to the command | SC 0x0F |
 | a misaligned SGL data block | SC 0x0D or SC 0x13 |
+| an SGL Bit Bucket, zero length included, in a walk whose command-started record shows the enable cleared | SC 0x11, never success |
+| a Bit Bucket of a length that is not a doubleword multiple | SC 0x0D |
+| a Bit Bucket beyond the command's length | SC 0x0F |
 | sent before a link loss of its port and without status then | also SC 0x22, or success |
 | sent before a core restart and without status then | failed by the bridge, and no status |
 
@@ -468,10 +510,86 @@ read that times out or is not answered with status 0 fails the run:
 | `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
 | `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge since the link came up after the last core restart, because a core restart clears every count and is no link loss |
 | `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
+| `ID` | `0x4E56_4D03` |
+| `SGL_CONTROL` | the value last written, with `sgl_control` set |
+| `FILL_BYTES_A`, `FILL_BYTES_B` | see Bit Bucket enable and fill count |
 
 The throughput line gives the back-end payload of each port over the time
 from the first command to the last frame. With `target_mbps` set, a lower
-total fails the run.
+total fails the run. The payload is counted in whole units as the flash side
+accepts them, so the zeros of Bit Buckets count as payload delivered to the
+back end although no host read brought them.
+
+## Bit Bucket enable and fill count
+
+The testbench takes the Bit Bucket enable that each walk sampled from bit 1
+of DW3 of its command-started event (code 0x01) at the trace unit's input.
+The scoreboard then expects SC 0x11 for a command with a Bit Bucket whose
+walk sampled the bit cleared, and its other outcomes otherwise. A command
+with a Bit Bucket that succeeds or ends with SC 0x11 without such an event
+fails the run, and so does a second event for one command.
+
+Every `SGL_CONTROL` write is read back. The testbench keeps each change of
+the enable from the start of its write until 100 ns after the write's
+response, and a core reset as a change to 0 from the reset until its
+release. A walk that starts outside these windows must have sampled the bit
+in force, and one that starts inside may show either value. DW3 must also
+carry the SGL bit of the command and zeros in bits 31:2. The run prints the
+walks by sampled value and those that started while a change settled.
+
+At the end `FILL_BYTES_A` and `FILL_BYTES_B` are compared with the Bit Bucket
+bytes of the commands whose walks sampled the enable set after the last core
+restart. When every one of those commands on the port succeeded, the count
+must be exact. Otherwise a failed command may have written any part of its
+fills before the abort, so the count must lie between the bytes of the
+successful commands and those of all of them, and the run prints both bounds.
+
+## Write-port check
+
+Block RAM starts at zero and a fill often follows a fill, so the stream
+comparison misses a fill row that is never written, and also one written too
+wide when a completion writes the same doubleword again afterwards. On both
+ports the testbench therefore follows the write port of each reorder's
+`buffer` (`write_enable` and `write_address`), the slot allocation
+(`slot_allocate` with `slot_allocate_index`, `_command` and `_unit`), the
+hand-off (`unit_valid && unit_ready` with `unit_slot`, `unit_command` and
+`unit_index`) and the command abort (`command_abort_valid`,
+`command_abort_slot`). It samples on the falling edge of `core_clk` and
+takes the rows of a clock before its hand-off and its allocation. A core
+reset clears what it knows. These are failures, counted in every case:
+
+* a unit handed off with a doubleword of its slot not written, or written
+  twice, since the slot was allocated to it,
+* a hand-off whose command or unit differs from the slot's allocation,
+* a row written to a slot that was never allocated or whose unit has been
+  handed off and not allocated again,
+* a slot allocated again while a command that has not been aborted still
+  fills it,
+* a unit handed off in a clock after its command's abort,
+* a row written to a slot of an aborted command in a clock after the abort,
+* a slot allocated, handed off, returned as aborted or released by the drain
+  while another owner holds it. The testbench follows the owner of each slot
+  (the pool, the reorder or the drain) through these four events, taking the
+  return of an aborted slot from the reorder's `head_dead` and `head_slot`
+  and the release from `slot_release_valid` and `slot_release_index`.
+
+A unit of a failing command that is never handed off is not checked. The run
+also fails when the check saw fewer hand-offs on a port than the flash side
+accepted units. The line `write port:` gives the hand-offs and rows of each
+port.
+
+Three probes of the same clocks measure the timing that the Bit Bucket cases
+need. An abort counts as a hit in the window of a fill's end when a unit of
+the command has its last row written in the abort clock (the row is in the
+write stage), or is complete and not handed off by the end of the abort
+clock. A unit handed off in the abort clock itself is no hit. The run
+prints each hit, and fails unless the slot of every hit returns to the pool.
+A slot that completed up to 4 clocks before the abort is counted as near.
+A fill piece that starts inside a row (`fill_offset` not a multiple of 4) is
+timed from the clock in which the issuer first presents it (`fill_valid`) to
+the first row written with the lane of its first doubleword. At each link
+loss and domain reset the run prints how long ago the port's `fill_bytes`
+last moved.
 
 ## Trace comparison
 
@@ -674,6 +792,62 @@ bad pointers and three link losses ended 137 commands with an error status
 and sent 64 abort frames, and every outcome was accepted.
 
 The four-state run passes, see below.
+
+### Bit Bucket cases
+
+| Case | List | Covers |
+|---|---|---|
+| `sgl_bit_bucket` | CI | every Bit Bucket shape among random SGL blocks on both ports, with `SGL_CONTROL` bits 31:1 set |
+| `bit_bucket_behind_fill` | CI | a 20-byte block then a 4076-byte Bit Bucket whose fill queues behind the fill of a 16 KB Bit Bucket, at least one piece waiting 64 clocks |
+| `bit_bucket_control` | CI | `SGL_CONTROL` cleared and set four times while commands with Bit Buckets are committed, outcomes from the command-started records |
+| `bit_bucket_bad` | CI | misaligned Bit Buckets (SC 0x0D), Bit Buckets past the end (SC 0x0F) and the enable cleared (SC 0x11), each code at least once |
+| `bit_bucket_abort_fill` | CI | a 4 KB Bit Bucket then a 4 KB block whose reads are each answered by one UR or CA completion of one doubleword, the delay swept over 80 commands so that the abort meets the end of the fill, at least one abort in the window |
+| `bit_bucket_link_loss` | CI | three link losses while fills run |
+| `bit_bucket_core_restart` | CI | a core restart while fills run, with `SGL_CONTROL` written again after it |
+| `bit_bucket_4mb` | full | a 4 MB command whose own descriptor is one Bit Bucket, between two SGL commands with data |
+| `full_both_sgl_bb_640` | full | both ports at 640 MB/s with SGL blocks of 512 to 4096 bytes and Bit Buckets |
+| `full_a_sgl_bb_400` | full | port A at 400 MB/s with the same mix |
+
+Faults planted by hand in copies of the design, each run with
+`scripts/plant.py`:
+
+| Fault | Case | Result |
+|---|---|---|
+| the first row of a fill piece written with all four lanes enabled, its bytes counted from the right lanes | `bit_bucket_behind_fill` | caught by the write-port check: a unit handed off with one doubleword written twice |
+| a fill row counted in an aborted slot, so that it can complete the unit and have it handed off after the abort | `bit_bucket_abort_fill` | caught in the first command, whose abort left one fill row: a row of slot 0 written 1 clock after the abort. With that check removed from the copy, the same command fails as unit 0 handed off 3 clocks after its command's abort. An abort in the window does not show this fault, because the row in the write stage is counted in the abort clock and the abort's mark still wins |
+| the abort not marking a slot whose fill row is counted in the abort clock, so that the count completes the unit | `bit_bucket_abort_fill` | caught at the first hit (command 12): unit 0 handed off 4 clocks after its command's abort |
+| a slot returned to the pool at its hand-off while the drain holds it | `smoke_a` | caught by the owner check: slot 0 allocated while the drain owns it. `bit_bucket_abort_fill` passes with it, because it runs one command at a time and the drain releases each slot before it is allocated again |
+| a Bit Bucket of 4 MB or more handed on uncut, its length cut to 13 bits | `bit_bucket_4mb` | caught, but by the walker's own assertion that a fill extent stays in its unit (a fill extent of 0 bytes), which stops the run. Without it the unit never completes and the case fails at its time limit |
+
+The full-rate runs with Bit Buckets gave these figures:
+
+| Case | Commands | Units | Bit Bucket bytes | Throughput | Target | Simulated | Wall |
+|---|---|---|---|---|---|---|---|
+| `full_both_sgl_bb_640` | 240, 216 with Bit Buckets | 1,092 | 1,750,484 | 675.2 MB/s (350.0 and 325.2) | 640 MB/s | 6.6 ms | 949 s |
+| `bit_bucket_4mb` | 3 | 1,028 | 4,198,400 | 676.1 MB/s | none | 6.2 ms | 518 s |
+
+`full_a_sgl_bb_400` was not run.
+
+`make test-ci TB_JOBS=4` ran the 46 cases of the CI list in 594 s of wall
+time, the build included, and all 46 passed.
+
+`bit_bucket_abort_fill` answers each data read with one UR or CA completion
+of one doubleword. The abort follows that completion's header by 3 core
+clocks, and its single payload beat holds the write port for the clock after
+the header only, so the fill can place its last row in the clock before the
+abort. A poisoned 128-byte completion holds the port for the 8 clocks after
+its header, so the fill's last row comes 2 clocks before the abort at the
+latest and the window is never reached.
+
+The sweep was set from a trial over 3800 to 4800 ns. The fill rows written at
+the abort grow by one row per 20 ns of delay, with a scatter of up to five
+rows between neighbouring commands, and the hits came between 4356 and
+4429 ns. Above about 4430 ns the unit was complete and handed off before the
+abort. The case sweeps 4340 to 4440 ns in steps of 1.25 ns and gave 17 hits
+in 80 commands, each with the last row in the write stage, and every one of
+their slots returned to the pool once. No hit had the unit complete and not
+handed off, because the payload beat keeps the fill out of the clock that
+would give it. The case ran in 121 s.
 
 ## SDRAM and USB chip models
 
