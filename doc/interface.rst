@@ -157,8 +157,9 @@ SGL descriptor of an unknown type        11         MRd for the data before the 
                                                     an unknown type while the walk's sampled ``SGL_CONTROL`` bit 0 is 0
 SGL segment or data block misaligned, a  0D         as above. With ``SGL_SEGMENT_LIMIT`` at 0 every Segment descriptor fails
 Segment inside a Last Segment, more
-segments than ``SGL_SEGMENT_LIMIT``, or a
-Bit Bucket whose length is not DW aligned
+segments than ``SGL_SEGMENT_LIMIT``,
+or a Bit Bucket whose length is not DW
+aligned
 SGL data blocks and Bit Buckets shorter  0F         every unit may have been sent and acknowledged, and the abort frame then counts
 or longer than the command                          all of them
 Poisoned or unsuccessful CplD            04         abort frame if a unit had been sent

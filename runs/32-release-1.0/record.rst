@@ -25,8 +25,9 @@ Commit           What failed                                                  Fi
                  made the netlist in their own ``make``. Stopped.              file for each shell
 ``d451f8e``      ``test-full``: ``t5_abort_1024_units`` sent 1021 units and    ``6790838``, see below
                  its abort frame came before the last acknowledgement.
-                 ``routed-checks``: the USB data bus enable route was 2.452 ns
-                 on seed 1 and 2.495 ns on seed 3, above the budget's 2.417 ns.
+                 ``routed-checks``: the USB data bus enable route was
+                 2.452 ns on seed 1 and 2.495 ns on seed 3, above the
+                 budget's 2.417 ns.
 ================ ============================================================ ===============================
 
 The early segment fetch reads a Last Segment descriptor as soon as the walk
@@ -176,5 +177,10 @@ Not run
 
 ``make full`` does not run ``make planted``, ``make reset-probe-faults``,
 ``make netlist-planted``, ``make model`` or the unit tests. Of these, CI runs
-``make planted`` and the unit tests on every landing. The others were not run
-on this commit. ``port_engine`` was not timed out of context again on it.
+``make planted`` and the unit tests on every landing. After the run, ``make
+reset-probe-faults`` caught 8 of 8 and ``make netlist-planted`` 7 of 7 in the
+same clone. ``make model`` was not run on this commit, and ``port_engine`` was
+not timed out of context again on it.
+
+A clean-clone ``.ci/run`` of ``549264e``, which adds this record and changes
+no RTL, passed in 723 s.

@@ -86,9 +86,31 @@ because `build/` may be kept between checkouts.
 
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
-those of release 1.0, commit `6790838`, unless a row names another run. The
-commits after it add SGL Bit Bucket descriptors and their tests, which the
-Bit Bucket rows give with their own runs.
+those of release 1.1, commit `5168fbe` (`runs/33-release-1.1`), unless a row
+names another run. The commits after it change documents and run records
+only.
+
+### Release 1.1
+
+Release 1.1 is commit `5168fbe`. It adds SGL Bit Bucket descriptors to
+release 1.0. One `make full` on a clean clone of it, with an empty `build/`
+and no step done by hand, passed every stage (`runs/33-release-1.1`):
+
+- the full list, 23 of 23, with 433.4 and 433.5 MB/s on one port, 681.6 MB/s
+  on both, and 675.2 MB/s on both with Bit Buckets in the SGL mix,
+- line coverage 91.9% of 2,270 lines against 90%,
+- place and route on seeds 1 to 4 with every clock met and hold clean,
+  `core_clk` 53.22 MHz at worst against 50 MHz and `tx_left_clk` 125.36 MHz
+  at worst against 125 MHz,
+- the routed crossing and I/O budget checks and the MTBF check on each seed,
+- the four-state run, the netlist smoke test and the bitstream,
+- the walker's growth bar: `command_context` and `prp_sgl_walker` alone
+  5,322 LUT4 against 5,457 at release 1.0.
+
+A clean-clone `.ci/run` of the same commit passed beside it (the CI list 46
+of 46, the planted bugs 15 of the 15 that run), and `make model` and `make
+model-check-bugs` passed with the slot pipeline model. What is open at
+release 1.1 is the list under Open below.
 
 ### Release 1.0
 
@@ -110,42 +132,41 @@ Before it, `make full` on clean clones found four faults that the hand-made
 runs of `d8d5bab` had not shown, each fixed before the release commit: the
 four-state build, two synthesis runs side by side, `t5_abort_1024_units`,
 whose late tail no longer came after the last unit, and a USB enable route
-above its budget figure, now an allowance (`runs/32-release-1.0`). What is
-open at release 1.0 is the list under Open below.
+above its budget figure, now an allowance (`runs/32-release-1.0`).
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
-| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.4 MB/s, port B 433.5 MB/s (128-byte completions, random PRP shapes, drifting clocks) | `full_a_400`, `full_b_400`, `runs/32-release-1.0`, commit `6790838` |
-| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (342.5 and 339.1) | `full_both_640`, `runs/32-release-1.0`, commit `6790838` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (39) and all 20 runs of `tests/full.list` | CI list and full list at commit `6790838` |
+| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.4 MB/s, port B 433.5 MB/s (128-byte completions, random PRP shapes, drifting clocks); port A 559.8 MB/s with Bit Buckets among SGL data blocks, whose bytes do not cross the host link | `full_a_400`, `full_b_400`, `full_a_sgl_bb_400`, `runs/33-release-1.1`, commit `5168fbe` |
+| 640 MB/s on both ports together, slots held until acknowledged | 681.6 MB/s (342.5 and 339.1); 675.2 MB/s (350.0 and 325.2) with Bit Buckets in the SGL mix | `full_both_640`, `full_both_sgl_bb_640`, `runs/33-release-1.1`, commit `5168fbe` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (46) and all 23 runs of `tests/full.list` | CI list and full list at commit `5168fbe` |
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
-| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/32-release-1.0`, commit `6790838` |
-| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `6790838`, `make reset-probe-faults` (8 of 8 at `d8d5bab`) |
-| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `6790838`; `unit-context` walker with 512-entry pages |
-| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `6790838`), `unit-trace`, `unit-control` |
+| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/33-release-1.1`, commit `5168fbe` |
+| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `5168fbe`, `make reset-probe-faults` (8 of 8 at `6790838`) |
+| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` (full list), commit `5168fbe`; `unit-context` walker with 512-entry pages |
+| Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `5168fbe`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
-| Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 52.63 to 57.15 MHz (50), `sdram_clk` 119.57 to 126.20 (100), `usb_clk` 117.05 to 124.67 (60), the five 125 MHz clocks 130.16 to 169.43; 50,807 LUT4 (60.7%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/32-release-1.0`, commit `6790838` |
+| Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 53.22 to 58.16 MHz (50), `sdram_clk` 126.12 to 136.72 (100), `usb_clk` 117.04 to 133.73 (60), the five 125 MHz clocks 125.36 to 161.50; 51,444 LUT4 (61.5%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/33-release-1.1`, commit `5168fbe` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
-| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/32-release-1.0`; `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/32-release-1.0`); 55 reset-domain boundaries listed, none a hazard or left unshown | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
-| Line coverage of the RTL by the testbench at least 90% | 91.6% of the 2,246 measured RTL lines (CI list) | `make coverage`, `runs/32-release-1.0`, commit `6790838` |
-| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/32-release-1.0`, commit `6790838` |
-| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `6790838` (233 us and 325 us simulated in 21 s and 32 s); 7 planted netlist faults caught on the netlist of `d8d5bab` | `make netlist-smoke` in `runs/32-release-1.0`, `make netlist-planted` in `runs/25-release`, `runs/17-netlist-smoke` |
-| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4, the weakest a flop sampling another domain's reset change at 3.44 ns of settling time (4.9e17 years at assumed flop figures); two planted faults caught | `make mtbf-seeds` in `runs/32-release-1.0`, `runs/26-mtbf-from-the-timer` |
-| Protocol models | the two tag models, the back-end model and the USB write model pass, and every planted protocol bug is caught (19) | `make model`, `make model-check-bugs`, commit `5a85961`, `doc/protocol_models.rst` |
+| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/33-release-1.1`; `runs/10-routed-io-budgets` |
+| Every clock crossing listed and synchronized | 124 crossings, structural check clean, 9 planted faults caught; routed crossing delays within bounds on each of the four seeds (`runs/33-release-1.1`); 55 reset-domain boundaries listed, none a hazard or left unshown | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Line coverage of the RTL by the testbench at least 90% | 91.9% of the 2,270 measured RTL lines (CI list) | `make coverage`, `runs/33-release-1.1`, commit `5168fbe` |
+| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/33-release-1.1`, commit `5168fbe` |
+| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `5168fbe`; 7 planted netlist faults caught on the netlist of release 1.0 | `make netlist-smoke` in `runs/33-release-1.1`, `make netlist-planted` on `6790838`, `runs/17-netlist-smoke` |
+| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4, the weakest a flop sampling another domain's reset change at 2.56 ns of settling time (1.2e10 years at assumed flop figures); two planted faults caught | `make mtbf-seeds` in `runs/33-release-1.1`, `runs/26-mtbf-from-the-timer` |
+| Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `5168fbe`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
-| CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `1bf3389` passed in 16.2 minutes on 15 cores, the CI list taking 419 s on eight processes after a 199 s build | `runs/25-release` |
+| CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `5168fbe` passed in 927 s (15.5 minutes) on 15 cores while `make full` ran beside it | `runs/33-release-1.1` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, the cause of the drop not examined); beside them `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
 | Every SGL check catches its planted fault | 23 of 23, the saturation test included | `make context-sgl-planted` |
-| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `d8d5bab`), CI list |
+| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `6790838`), CI list |
 
 ### Open
 
@@ -162,8 +183,8 @@ These are the known issues, each with its reason. Work may land with them.
    command of the port fails, and otherwise between two bounds. The case
    answers its reads with a one-doubleword UR or CA completion, because the
    specification accepts only completions with data.
-2. The LUT and block RAM counts differ from the estimates: 50,807 LUT4 with
-   carry and RAM halves (estimate 44,500, `runs/32-release-1.0`) and 53 DP16KD (estimate 130),
+2. The LUT and block RAM counts differ from the estimates: 51,444 LUT4 with
+   carry and RAM halves (estimate 44,500, `runs/33-release-1.1`) and 53 DP16KD (estimate 130),
    because the units are built as the specification needs them. Nothing was
    padded or cut. The trace queue alone (17 stores of 16 entries and their
    ranking) is about 4,000 LUTs.
@@ -177,7 +198,7 @@ These are the known issues, each with its reason. Work may land with them.
    budgeted with allowances of 3.50 ns (worst delay plus setup) and 0.50 ns
    (least delay less hold), and the data bus enable route with one of
    4.00 ns, which `make budget-routed` checks on the routed design (at worst
-   2.54 ns, 0.78 ns and 2.50 ns on the release seeds, `runs/32-release-1.0`).
+   2.37 ns, 0.63 ns and 2.23 ns on the seeds of `runs/33-release-1.1`).
 4. Planted bug P01 is not caught. `make planted-equiv` finds it not
    equivalent on `command_context` alone: a slot that reaches the drain state
    while its own abort pulse is out is withdrawn a clock early, and another
@@ -228,9 +249,13 @@ These are the known issues, each with its reason. Work may land with them.
    with the early segment fetch, 67.15, 61.52 and 65.25 MHz with the overlap
    count, and 63.22, 62.09 and 64.01 MHz on seeds 1 to 3 of `118b56f`, whose
    worst path is the arriving clock's count of a piece's new bytes behind the
-   issuer's end-gap table. In the routed whole design of release 1.0
-   `core_clk` still meets 50 MHz on every seed, at 52.63 MHz at worst
-   against 55.23 MHz on `d8d5bab`.
+   issuer's end-gap table. With the Bit Bucket RTL it gives 66.77, 66.48 and
+   65.22 MHz on seeds 1 to 3, its worst paths in `command_context` and in
+   that count. In the routed whole design `core_clk` still meets 50 MHz on
+   every seed, at 53.22 MHz at worst in release 1.1. `tx_left_clk` met by
+   0.023 ns on seed 2 of release 1.1 (125.36 MHz), in the port A
+   transmitter's path from its TLP FIFO into its doubleword buffer, which
+   the Bit Bucket change does not touch.
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
@@ -269,4 +294,7 @@ These are the known issues, each with its reason. Work may land with them.
     the case. The same question, repeat against whole payload, holds for a
     piece above 128 bytes.
 16. `make full` does not run `make reset-probe-faults`, `make netlist-planted`
-    or `make model`, and they were not run on the release commit.
+    or `make model`. On release 1.1 `make model` and `make model-check-bugs`
+    were run beside it, `make reset-probe-faults` (8 of 8) and `make
+    netlist-planted` (7 of 7) were run on release 1.0. The floorplan tables
+    are those of release 1.0.
