@@ -10,8 +10,8 @@ beside bank 6, and the two port engines share the middle. This document gives
 where every interface, clock cell and unit sits on the release placement, so
 that you can read a timing report or a placement picture against it.
 
-The figures are those of seed 1 of the release 1.0 run, commit ``6790838``
-(``runs/32-release-1.0``). The tables between the ``floorplan table`` markers
+The figures are those of seed 1 of the release 1.1 run, commit ``5168fbe``
+(``runs/33-release-1.1``). The tables between the ``floorplan table`` markers
 are written by ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
 Device grid
@@ -147,32 +147,32 @@ logic cell of the unit, and the quadrant shares are of those cells.
 
 .. floorplan table units
 
-=============== ===== ==== ==== ====== =============== ==== ==== ==== ====
-Unit            COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
-=============== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``   2199  1511 34   4      X2-87, Y9-52    93   1    6    0
-``link_a_tx``   1809  988  98   0      X2-30, Y3-39    100  0    0    0
-``link_b_rx``   2236  1501 34   4      X78-124, Y11-51 0    91   0    9
-``link_b_tx``   1836  1011 98   0      X93-122, Y2-27  0    100  0    0
-``credit``      543   418  0    0      X2-51, Y13-73   76   0    24   0
-``backend_tx``  2072  1237 33   4      X2-84, Y9-73    7    0    93   0
-``core.port_a`` 14344 5607 235  20     X2-117, Y8-93   15   2    75   7
-``core.port_b`` 15560 5917 235  20     X18-124, Y12-93 3    34   2    62
-``core.drain``  2747  1302 113  0      X7-110, Y11-81  72   5    23   0
-``trace``       7175  3174 367  1      X28-124, Y2-93  63   30   1    6
-``registers``   14    386  0    0      X45-100, Y12-49 1    99   0    0
-``usb``         204   427  0    0      X38-95, Y2-23   0    100  0    0
-``usb_pins``    45    25   0    0      X79-83, Y4-12   0    100  0    0
-``clocks``      8     18   0    0      X74-124, Y7-43  0    100  0    0
-top level       13    4    0    0      X20-99, Y2-32   18   82   0    0
-tool-made       2     0    0    0      X63-116, Y16-64 50   0    0    50
-=============== ===== ==== ==== ====== =============== ==== ==== ==== ====
+=============== ===== ==== ==== ====== ============== ==== ==== ==== ====
+Unit            COMB  FF   RAMW DP16KD Box            UL % UR % LL % LR %
+=============== ===== ==== ==== ====== ============== ==== ==== ==== ====
+``link_a_rx``   2263  1507 34   4      X2-84, Y9-53   95   1    5    0
+``link_a_tx``   1762  970  98   0      X5-30, Y3-40   100  0    0    0
+``link_b_rx``   2251  1509 34   4      X79-124, Y7-50 0    95   0    5
+``link_b_tx``   1850  1017 98   0      X86-115, Y4-24 0    100  0    0
+``credit``      526   409  0    0      X2-55, Y14-76  76   0    24   0
+``backend_tx``  2130  1258 33   4      X2-83, Y8-68   9    0    91   0
+``core.port_a`` 15607 5833 235  20     X3-114, Y11-93 22   2    62   14
+``core.port_b`` 14908 5993 235  20     X4-124, Y6-92  1    36   1    62
+``core.drain``  2579  1299 113  0      X7-103, Y11-73 30   2    66   2
+``trace``       7267  3181 367  1      X14-114, Y2-93 72   22   3    3
+``registers``   14    418  0    0      X44-82, Y13-32 7    93   0    0
+``usb``         222   433  0    0      X31-85, Y2-23  0    100  0    0
+``usb_pins``    42    25   0    0      X73-80, Y7-12  0    100  0    0
+``clocks``      8     18   0    0      X69-124, Y7-39 0    100  0    0
+top level       13    4    0    0      X21-98, Y2-37  18   82   0    0
+tool-made       2     0    0    0      X16-60, Y11-39 100  0    0    0
+=============== ===== ==== ==== ====== ============== ==== ==== ==== ====
 
 .. end floorplan table
 
 The transmitters are the most compact units. ``link_a_tx`` and ``link_b_tx``
 each lie in the upper corner of their own side, above their output pairs
-(rows 35 to 41), and ``backend_tx`` has 93% of its cells in the lower-left
+(rows 35 to 41), and ``backend_tx`` has 91% of its cells in the lower-left
 quadrant next to bank 6. Each host port receiver has 90% or more of its cells in
 the quadrant of its own pins. The port engines are the largest units and spread
 over the whole width of the die, port A mostly in the lower left and port B
@@ -201,12 +201,17 @@ cells orange. Unused tiles keep a pale tint of their kind, grey for logic.
 Transmitter regions
 -------------------
 
-The flow uses no placement regions, and none is needed. Without regions the
-cells of ``link_a_tx`` and ``link_b_tx`` already lie in the boxes that once
-held them (X0-44 and X81-125, Y0-30) on all four seeds of the release 1.0
-run, every LUT and LUT RAM cell and all but three flops of ``link_a_tx``. The
-worst ``tx_left_clk`` path of the seeds of ``d8d5bab`` lay within 8 columns and
-4 rows of tiles inside ``link_a_tx``, so no box can shorten it.
+The flow uses no placement regions. Without regions the cells of
+``link_a_tx`` and ``link_b_tx`` lie in the boxes that once held them (X0-44
+and X81-125, Y0-30) on all four seeds of the release 1.0 run, every LUT and
+LUT RAM cell and all but three flops of ``link_a_tx``, and on seeds 1, 3 and
+4 of the release 1.1 run with at most four flops outside. On seed 2 of
+release 1.1, 48 LUT cells, 35 flops and 8 LUT RAM cells of ``link_a_tx`` lie
+outside its box, and ``tx_left_clk`` meets by 0.023 ns there (125.36 MHz), in
+the transmitter's path from its TLP FIFO into its doubleword buffer. Whether
+a region would have kept that seed's margin was not tried. The worst
+``tx_left_clk`` path of the seeds of ``d8d5bab`` lay within 8 columns and 4
+rows of tiles inside ``link_a_tx``, so no box could have shortened it.
 
 Regions are also unsafe on this netlist. A region has to take its cells by
 name, and synthesis names some cells after a neighbouring unit's nets. The

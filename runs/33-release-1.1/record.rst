@@ -49,8 +49,11 @@ Seed 1 uses 51,444 LUT4 (61.5%, carry and RAM halves included), 23,874
 flip-flops, 1,247 LUT RAM cells and 53 DP16KD, against 50,807, 23,526, 1,247
 and 53 in release 1.0. Synthesis gives 35,892 LUT4 and 24,013 flip-flops
 against 35,411 and 23,665. ``placement-seed1.png`` is seed 1, and ``make
-bitstream`` wrote the image from it. The floorplan tables were not rewritten
-from this run and remain those of release 1.0.
+bitstream`` wrote the image from it. The tables and picture of
+``doc/floorplan.rst`` were rewritten from seed 1 after the run. On seed 2,
+48 LUT cells, 35 flops and 8 LUT RAM cells of ``link_a_tx`` lie outside the
+box X0-44, Y0-30 that held the whole transmitter on every other seed of
+releases 1.0 and 1.1, which fits its low ``tx_left_clk`` figure.
 
 Growth bar
 ----------
@@ -145,7 +148,7 @@ Not run
 
 ``make reset-probe-faults``, ``make netlist-planted``, ``make
 context-sgl-planted`` and ``make unit-tagloop-planted`` were not run on this
-commit. The floorplan tables were not regenerated. ``port_engine`` was timed
+commit. ``port_engine`` was timed
 out of context on the same RTL before the merge commit (``e167ba8``, whose
 ``rtl/`` equals this commit's), at 66.77, 66.48 and 65.22 MHz on seeds 1 to 3
 against 67 MHz, a listed miss. Its worst paths were in ``command_context``

@@ -255,7 +255,10 @@ These are the known issues, each with its reason. Work may land with them.
    every seed, at 53.22 MHz at worst in release 1.1. `tx_left_clk` met by
    0.023 ns on seed 2 of release 1.1 (125.36 MHz), in the port A
    transmitter's path from its TLP FIFO into its doubleword buffer, which
-   the Bit Bucket change does not touch.
+   the Bit Bucket change does not touch. On that seed 48 LUT cells, 35 flops
+   and 8 LUT RAM cells of that transmitter lie outside the box that once
+   held it, and whether a region would keep the margin was not tried
+   (`doc/floorplan.rst`).
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
@@ -296,5 +299,4 @@ These are the known issues, each with its reason. Work may land with them.
 16. `make full` does not run `make reset-probe-faults`, `make netlist-planted`
     or `make model`. On release 1.1 `make model` and `make model-check-bugs`
     were run beside it, `make reset-probe-faults` (8 of 8) and `make
-    netlist-planted` (7 of 7) were run on release 1.0. The floorplan tables
-    are those of release 1.0.
+    netlist-planted` (7 of 7) were run on release 1.0.
