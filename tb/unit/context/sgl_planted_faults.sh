@@ -43,10 +43,14 @@ plant extent_cid 'FAIL command .*: extent for command' \
   "extent_cid         <= cid;" "extent_cid         <= 16'h0;"
 
 # a zero-length data block is emitted instead of skipped
+# Zero-length Bit Buckets of the random lists trip the walker's own fill
+# assertion first, so this run goes on past it to the bench's own line.
+run_arguments=+verilator+error+limit+1000000
 plant zero_length_emitted 'FAIL command .*: (extent [0-9]+ is|[0-9]+ extents, expected)' \
   "if (descriptor_length != 32'd0)
               state <= SGL_EMIT;" "if (1'b1)
               state <= SGL_EMIT;"
+run_arguments=
 
 # unknown type reported with the segment status
 plant type_status 'FAIL command .*BAD_TYPE.*expected one error 11' \
@@ -130,8 +134,8 @@ plant error_and_abort_ignored 'FAIL command .*walker never ready' \
 
 # a peeked Segment descriptor fetched ahead without its checks
 plant peek_unchecked 'FAIL command .*(BAD_SEGMENT|SEGMENT_IN_LAST|OVER_LIMIT|LOOP).*(past the walked segments|fetch [0-9]+ at|runs past|crosses a page)' \
-  "if (descriptor_type inside {TYPE_SEGMENT, TYPE_LAST_SEGMENT} && segment_legal) begin" \
-  "if (descriptor_type inside {TYPE_SEGMENT, TYPE_LAST_SEGMENT}) begin"
+  "if ((descriptor_type == TYPE_SEGMENT || descriptor_type == TYPE_LAST_SEGMENT) && segment_legal) begin" \
+  "if (descriptor_type == TYPE_SEGMENT || descriptor_type == TYPE_LAST_SEGMENT) begin"
 # a segment fetched ahead fetched again when its descriptor is walked
 plant peek_refetched 'FAIL command .*GOOD.*(fetch [0-9]+ at|past the walked segments)' \
   "if (!segment_ahead) begin" "if (1'b1) begin"
