@@ -143,13 +143,25 @@ runs (the slot pipeline model at three write stages, 107,600 states in 126 s,
 and at two, 52,560 states in 64 s), and ``make model-check-bugs`` caught all
 27 planted protocol bugs.
 
+Planted faults after the run
+----------------------------
+
+In the same clone, ``make reset-probe-faults`` caught 8 of 8,
+``make netlist-planted`` 7 of 7 and ``make unit-tagloop-planted`` 22 of 22,
+the nine fill faults among them. ``make context-sgl-planted`` caught 31 of 33
+and failed on two faults of its own script, not of the design. The anchor of
+``peek_unchecked`` was the walker's ``inside`` line, which ``139f032``
+rewrote, so it no longer matched, and ``zero_length_emitted`` was stopped by
+the walker's new fill assertion before the bench printed its own failure
+line. Commit ``4b418f1`` fixes both in the script, and each is caught again
+when run alone. ``make context-sgl-planted`` is not in ``make full``, so
+release 1.0 carried the first of these unseen.
+
 Not run
 -------
 
-``make reset-probe-faults``, ``make netlist-planted``, ``make
-context-sgl-planted`` and ``make unit-tagloop-planted`` were not run on this
-commit. ``port_engine`` was timed
-out of context on the same RTL before the merge commit (``e167ba8``, whose
+``make context-sgl-planted`` was not run whole again after the script fix.
+``port_engine`` was timed out of context on the same RTL before the merge commit (``e167ba8``, whose
 ``rtl/`` equals this commit's), at 66.77, 66.48 and 65.22 MHz on seeds 1 to 3
 against 67 MHz, a listed miss. Its worst paths were in ``command_context``
 (seed 1) and in the reorder's count of a completion's new bytes (seeds 2 and

@@ -296,7 +296,12 @@ These are the known issues, each with its reason. Work may land with them.
     payload. The command fails with SC 0x04 either way, and no test covers
     the case. The same question, repeat against whole payload, holds for a
     piece above 128 bytes.
-16. `make full` does not run `make reset-probe-faults`, `make netlist-planted`
-    or `make model`. On release 1.1 `make model` and `make model-check-bugs`
-    were run beside it, `make reset-probe-faults` (8 of 8) and `make
-    netlist-planted` (7 of 7) were run on release 1.0.
+16. `make full` does not run `make reset-probe-faults`, `make netlist-planted`,
+    the unit benches' planted faults or `make model`. On release 1.1 they
+    were run beside it or after it: the probe faults 8 of 8, the netlist
+    faults 7 of 7, the tag-loop faults 22 of 22, the protocol models with all
+    27 bugs caught, and the SGL walker faults 31 of 33. The two misses were
+    faults of the script itself (an anchor on a rewritten line, and a run
+    stopped by the walker's new assertion), fixed in `4b418f1` and caught
+    again alone, but `make context-sgl-planted` was not run whole after the
+    fix (`runs/33-release-1.1`).
