@@ -155,12 +155,13 @@ rewrote, so it no longer matched, and ``zero_length_emitted`` was stopped by
 the walker's new fill assertion before the bench printed its own failure
 line. Commit ``4b418f1`` fixes both in the script, and each is caught again
 when run alone. ``make context-sgl-planted`` is not in ``make full``, so
-release 1.0 carried the first of these unseen.
+release 1.0 carried the first of these unseen. Run whole on ``fa01680``,
+whose RTL equals this commit's, ``make context-sgl-planted`` then caught 33
+of 33, and a clean-clone ``.ci/run`` of ``fa01680`` passed in 759 s.
 
 Not run
 -------
 
-``make context-sgl-planted`` was not run whole again after the script fix.
 ``port_engine`` was timed out of context on the same RTL before the merge commit (``e167ba8``, whose
 ``rtl/`` equals this commit's), at 66.77, 66.48 and 65.22 MHz on seeds 1 to 3
 against 67 MHz, a listed miss. Its worst paths were in ``command_context``

@@ -165,7 +165,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, the cause of the drop not examined); beside them `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
-| Every SGL check catches its planted fault | 33 faults, the eight Bit Bucket faults and the saturation test included: 31 caught on release 1.1, and the two whose script had gone stale caught alone after its fix in `4b418f1` | `make context-sgl-planted`, `runs/33-release-1.1` |
+| Every SGL check catches its planted fault | 33 faults, the eight Bit Bucket faults and the saturation test included: 31 caught on release 1.1, and 33 of 33 after the fix of two stale faults of the script in `4b418f1` (same RTL) | `make context-sgl-planted`, `runs/33-release-1.1` |
 | The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `6790838`), CI list |
 
 ### Open
@@ -302,6 +302,5 @@ These are the known issues, each with its reason. Work may land with them.
     faults 7 of 7, the tag-loop faults 22 of 22, the protocol models with all
     27 bugs caught, and the SGL walker faults 31 of 33. The two misses were
     faults of the script itself (an anchor on a rewritten line, and a run
-    stopped by the walker's new assertion), fixed in `4b418f1` and caught
-    again alone, but `make context-sgl-planted` was not run whole after the
-    fix (`runs/33-release-1.1`).
+    stopped by the walker's new assertion), fixed in `4b418f1`, after which
+    the whole run caught 33 of 33 (`runs/33-release-1.1`).
