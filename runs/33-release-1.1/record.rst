@@ -159,11 +159,12 @@ release 1.0 carried the first of these unseen. Run whole on ``fa01680``,
 whose RTL equals this commit's, ``make context-sgl-planted`` then caught 33
 of 33, and a clean-clone ``.ci/run`` of ``fa01680`` passed in 759 s.
 
-Not run
--------
+Unit timing
+-----------
 
-``port_engine`` was timed out of context on the same RTL before the merge commit (``e167ba8``, whose
-``rtl/`` equals this commit's), at 66.77, 66.48 and 65.22 MHz on seeds 1 to 3
+``make full`` does not time units out of context. ``port_engine`` was timed
+on the same RTL before the merge commit (``e167ba8``, whose ``rtl/`` equals
+this commit's), at 66.77, 66.48 and 65.22 MHz on seeds 1 to 3
 against 67 MHz, a listed miss. Its worst paths were in ``command_context``
 (seed 1) and in the reorder's count of a completion's new bytes (seeds 2 and
 3), none in the fill logic.
