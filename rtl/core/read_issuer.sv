@@ -373,8 +373,9 @@ module read_issuer
   assign slot_allocate_unit    = request_unit;
   assign slot_allocate_last    = request_unit_last;
 
+  // A fill is never a descriptor fetch, so the grant's slot choice serves it.
   assign fill_command = request_command;
-  assign fill_slot    = request_unit_start ? slot_allocate_index : unit_slot;
+  assign fill_slot    = grant_slot;
   assign fill_offset  = request_slot_offset;
   assign fill_dwords  = request_dwords;
 
