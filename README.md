@@ -87,8 +87,10 @@ because `build/` may be kept between checkouts.
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
 those of release 1.1, commit `5168fbe` (`runs/33-release-1.1`), unless a row
-names another run. The commits after it change documents and run records
-only.
+names another run. The commits after it change documents, run records and
+planted-fault scripts, and `dba0d5f` takes the issuer's fill slot from the
+grant's slot mux instead of a copy of it, which gives the same value. That
+RTL edit passed lint, the unit tests and the CI list, but had no `make full`.
 
 ### Release 1.1
 
