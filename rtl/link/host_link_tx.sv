@@ -239,6 +239,8 @@ module host_link_tx
   logic [3:0][21:0]       descriptors;
   logic [2:0]             descriptor_count;
   logic                   descriptor_push;
+  logic [21:0]            finished;
+  logic                   finished_valid;
   logic                   descriptor_pop;
   logic                   sender_active;
   logic                   buffer_room;
@@ -285,6 +287,8 @@ module host_link_tx
       buffer_write     <= '0;
       load_crc         <= CRC_SEED;
       load_length      <= '0;
+      finished         <= '0;
+      finished_valid   <= 1'b0;
       descriptors      <= '0;
       descriptor_count <= '0;
     end else if (flush_seen || !sender_active) begin
@@ -295,6 +299,7 @@ module host_link_tx
       buffer_write     <= buffer_read;
       load_crc         <= CRC_SEED;
       load_length      <= '0;
+      finished_valid   <= 1'b0;
       descriptor_count <= '0;
     end else begin
       // stage the FIFO output, then take it as the beat once the beat is free
@@ -332,10 +337,18 @@ module host_link_tx
         end
       end
 
-      // queue the finished TLP's token fields
-      case ({descriptor_push, descriptor_pop})
+      // Queue the token fields a clock after the last push, so that the CRC
+      // and the queue's write multiplexer sit in separate clocks. Two
+      // descriptor pushes are at least three clocks apart, because a beat
+      // takes two clocks to load, so the full test needs no look at the
+      // held entry.
+      finished_valid <= descriptor_push;
+      if (descriptor_push)
+        finished <= {load_length + 1'b1, crc_pushed};
+
+      case ({finished_valid, descriptor_pop})
         2'b10: begin
-          descriptors[descriptor_count[1:0]] <= {load_length + 1'b1, crc_pushed};
+          descriptors[descriptor_count[1:0]] <= finished;
           descriptor_count <= descriptor_count + 1'b1;
         end
         2'b01: begin
@@ -344,7 +357,7 @@ module host_link_tx
         end
         2'b11: begin
           descriptors <= {22'h0, descriptors[3:1]};
-          descriptors[descriptor_count[1:0] - 2'd1] <= {load_length + 1'b1, crc_pushed};
+          descriptors[descriptor_count[1:0] - 2'd1] <= finished;
         end
         default: ;
       endcase
@@ -586,6 +599,8 @@ module host_link_tx
       assert (descriptor_pop == (byte_index == 2'd3 && send_state == TRAFFIC && !link_lost
                                  && choice == SEND_TLP_TOKEN))
         else $error("host_link_tx %m: armed pop differs from the pop on the last byte");
+      assert (!(descriptor_push && finished_valid))
+        else $error("host_link_tx %m: descriptor pushed while the last one is still held");
     end
   /* verilator lint_on SYNCASYNCNET */
 `endif

@@ -270,13 +270,15 @@ module host_link_tx_tb;
       ready_while_down <= 1'b1;
 
   // The sender must stay in training while the core holds the link down.
-  // The core's link-up level reaches it two transmit clocks late.
+  // The core's link-up level reaches it two transmit clocks late, and the
+  // sender leaves traffic only on the last byte of its word, up to four
+  // clocks after that.
   int  up_while_down = 0;
   int  down_clocks = 0;
 
   always @(posedge slow_clock) begin
     down_clocks = link_up ? 0 : down_clocks + 1;
-    if (down_clocks > 4 && !dut.link_reset && dut.send_state != 2'd0)
+    if (down_clocks > 6 && !dut.link_reset && dut.send_state != 2'd0)
       up_while_down++;
   end
 
