@@ -397,7 +397,6 @@ module backend_link_tx
             send_state     <= SEND_RETRAIN;
           end else if (frame_start) begin
             symbol         <= {SYMBOL_START, head_data[47:44], head_data[51:48], 28'h0};
-            header         <= head_data[43:0];
             data_frame     <= head_data[47:44] == FRAME_DATA;
             frames_started <= frames_started + 10'd1;
             crc_restart    <= 1'b1;
@@ -434,6 +433,13 @@ module backend_link_tx
         default: send_state <= SEND_TRAINING;
       endcase
     end
+
+  // Load the header in its own block, so that the domain reset reaches no
+  // load enable as data. That reset holds the sender in training, so the
+  // header loads in the same clocks as it would inside the block above.
+  always_ff @(posedge tx_clk)
+    if (!frame_reset && send_state == SEND_IDLE && locked && frame_start && head_data[47:44] != 4'h0)
+      header <= head_data[43:0];
 
   // Update the CRC-32 from the registered symbol, 44 bits per clock. Each
   // CRC bit is the parity of a fixed set of CRC and symbol bits, written as
