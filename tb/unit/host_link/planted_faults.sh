@@ -120,6 +120,11 @@ plant restart_cleared_late rtl/link/host_link_tx.sv \
   's/else if (send_state == UP_BLOCKS)$/else if (send_state == TRAFFIC)/' \
   host_link_tx_tb 'FAIL: no status word carries 0x5 after a 0xF'
 
+# A held descriptor that is never released must meet the next push.
+plant held_descriptor_kept rtl/link/host_link_tx.sv \
+  's/      finished_valid <= descriptor_push;/      finished_valid <= descriptor_push || finished_valid;/' \
+  host_link_tx_tb 'descriptor pushed while the last one is still held'
+
 # The registered outputs depart from the reset rule by exactly one word or
 # one clock. Clearing a register by the other side's reset, or presenting the
 # capture unregistered, changes that and must be seen.
