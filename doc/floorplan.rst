@@ -211,7 +211,10 @@ outside its box, and ``tx_left_clk`` meets by 0.023 ns there (125.36 MHz), in
 the transmitter's path from its TLP FIFO into its doubleword buffer. Whether
 a region would have kept that seed's margin was not tried. The worst
 ``tx_left_clk`` path of the seeds of ``d8d5bab`` lay within 8 columns and 4
-rows of tiles inside ``link_a_tx``, so no box could have shortened it.
+rows of tiles inside ``link_a_tx``, so no box could have shortened it. That
+path was later cut at the transmitter's CRC step, and the worst
+``tx_left_clk`` path of seed 2 is then the domain reset net
+(``runs/34-transmit-path``).
 
 Regions are also unsafe on this netlist. A region has to take its cells by
 name, and synthesis names some cells after a neighbouring unit's nets. The

@@ -246,8 +246,7 @@ These are the known issues, each with its reason. Work may land with them.
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
    `LINK_LOSS_B`. No case exercises that window.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
-   3 by little (169.95, 168.38 and 167.42 MHz against 167 MHz,
-   `runs/24-unit-timing`). `port_engine` misses 67 MHz: 63.54 and 64.03 MHz
+   3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`). `port_engine` misses 67 MHz: 63.54 and 64.03 MHz
    with the early segment fetch, 67.15, 61.52 and 65.25 MHz with the overlap
    count, and 63.22, 62.09 and 64.01 MHz on seeds 1 to 3 of `118b56f`, whose
    worst path is the arriving clock's count of a piece's new bytes behind the
@@ -260,7 +259,12 @@ These are the known issues, each with its reason. Work may land with them.
    the Bit Bucket change does not touch. On that seed 48 LUT cells, 35 flops
    and 8 LUT RAM cells of that transmitter lie outside the box that once
    held it, and whether a region would keep the margin was not tried
-   (`doc/floorplan.rst`).
+   (`doc/floorplan.rst`). That path now ends its CRC step in a register. One
+   whole-design run of seed 2 after the change gives `tx_left_clk` 134.41
+   MHz, and its worst path is then the `tx_left_clk` domain reset net, from
+   its flop beside the USB bridge to a back-end output pair. Seeds 1, 3 and 4
+   were not run after the change, and on seed 2 `core_clk` fell to 52.75 MHz
+   (`runs/34-transmit-path`).
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
