@@ -141,8 +141,9 @@ check that the sender stays in training while the link is down then failed
 core's link-up level fell, but the sender leaves traffic only on the last
 byte of a word, up to six clocks after the fall. The unchanged RTL of
 ``f22df33`` fails the same check on 8 of 12 Verilator seeds
-(``+verilator+seed+1`` to ``12``). The check now allows six clocks. The
-planted fault ``up_without_core_link`` is still caught by it, at 8 clocks.
+(``+verilator+seed+1`` to ``12``). The check now allows six clocks, and the
+changed RTL passes it on all 12 seeds. The planted fault
+``up_without_core_link`` is still caught by it, at 8 clocks.
 
 Result
 ------
@@ -220,18 +221,28 @@ no check of its own beyond the held-entry check. Its contents reach the
 line, where the unit test's CRC and length checks and every top-level case
 compare them.
 
-``host_link_tx_tb`` fails another check on Verilator seeds 1 and 4 with the
-RTL before and after this change: a status word carries 0xF twice, not at
-most once, where the swept flags show ``11`` for one clock. The sweep
+``host_link_tx_tb`` fails another check on Verilator seeds 1 and 4 of 12,
+with the RTL before and after this change: a status word carries 0xF twice,
+not at most once, where the swept flags show ``11`` for one clock. The sweep
 steps by 84 to 86 clocks, so its phases against the 32-clock training block
-depend on where it starts. Its default seed passes, and this was not changed.
+depend on where it starts, and some phases can be met twice. Whether the
+bound of one is wrong for those phases or the transmitter is was not
+examined. The default seed passes, and the check was not changed.
 
-These were run on the final RTL and pass: ``make unit-host-link`` (planted
-faults 24 of 24 before ``held_descriptor_kept`` was added, and the unit
-benches), ``make unit-backend`` (all four benches), ``make lint`` (0 errors,
-56 warnings), and the top-level cases ``smoke_a``, ``smoke_both``,
-``error_link_loss``, ``reset_tx_left``, ``reset_tx_right``,
-``bit_bucket_link_loss``, ``credit_lock_runs`` and the five ``backend_``
-cases, 12 of 12 with ``python3 tb/run_tests.py --jobs 3``. The full list,
-coverage, the netlist smoke test, the four-state run, ``make cdc`` and
-``make planted`` were not run.
+These were run on the final RTL and pass:
+
+* ``make unit-host-link``, planted faults 25 of 25 with
+  ``held_descriptor_kept``, and every unit bench with its clean tally,
+* ``make unit-backend``, all four benches,
+* ``make lint``, 0 errors and 56 warnings,
+* ``make cdc``, 124 crossings with none failing, 55 reset-domain crossings
+  and the table current, 9 of 9 planted faults caught,
+* the CI list, 46 of 46 (``python3 tb/run_tests.py --list tests/ci.list
+  --jobs 3``, 810 s),
+* the two domain-reset probe faults planted in ``host_link_tx``
+  (``python3 tb/reset_probe_faults.py idle_before_flow_control
+  restart_on_transmit_reset``), both caught.
+
+The full list, coverage, the netlist smoke test, the four-state run and
+``make planted`` were not run. Planted bug P11 names the ``pop_armed`` line,
+which this change left as it was.

@@ -91,6 +91,11 @@ names another run. The commits after it change documents, run records and
 planted-fault scripts, and `dba0d5f` takes the issuer's fill slot from the
 grant's slot mux instead of a copy of it, which gives the same value. That
 RTL edit passed lint, the unit tests and the CI list, but had no `make full`.
+Then `host_link_tx` queues a TLP's token fields one clock after its last
+doubleword, and `backend_link_tx` loads its frame header outside the block
+that its domain reset clears (`runs/34-transmit-path`). These edits passed
+lint, the host link and back-end unit tests, `make cdc` and the CI list, and
+were placed and routed on seed 2 alone, but had no `make full`.
 
 ### Release 1.1
 
