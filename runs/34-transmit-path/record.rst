@@ -78,15 +78,15 @@ The left box is no fuller than the right one, so the back end does not
 crowd port A's transmitter. On seeds 1 and 2, where port A's own path is the
 worst, it is 1.29 and 0.81 ns longer than port B's worst path of the same
 seed. The whole difference is routing (5.72 against 4.26 ns, and 5.96
-against 4.97 ns), with one LUT fewer on port A. On seed 2 the routing hops of the path add up
-to 18 tiles of Manhattan distance against 6 on the right, with one hop of
-1.18 ns from X38 to X29. That is placement spread inside port A's own transmitter,
-not the back end.
+against 4.97 ns), with one LUT fewer on port A. On seed 2 the routing hops
+of the path add up to 18 tiles of Manhattan distance against 6 on the right,
+with one hop of 1.18 ns from X38 to X29. That is placement spread inside
+port A's own transmitter, not the back end.
 
 The domain reset is where the two share. One flop drives the resets of 121
-back-end flops (X2-32, Y16-86 on seed 3), two LUT inputs, among them the header's
-load enable, the I/O logic resets of 15 output pairs along the left edge, and
-the ``RESET_STATUS`` synchronizer of the USB bridge. The placer put it at
+back-end flops (X2-32, Y16-86 on seed 3), two LUT inputs, among them the
+header's load enable, the I/O logic resets of 15 output pairs along the left
+edge, and the ``RESET_STATUS`` synchronizer of the USB bridge. The placer put it at
 X80, Y4 on seed 2 and at X87, Y11 on seed 3, beside the USB bridge and far
 from every other load. On seeds 3 and 4 that one net is 93% of the worst
 ``tx_left_clk`` path, so the whole figure there (129.42 and 129.17 MHz)
@@ -101,7 +101,7 @@ Fixes
 the push of its last doubleword. The push stores ``{length, crc}`` in
 ``finished``, and the queue takes ``finished`` in the next clock, so the
 CRC step ends in a register and the queue's write multiplexer starts from
-one. A beat takes two clocks to load, so two descriptor pushes are always at
+that register. A beat takes two clocks to load, so two descriptor pushes are always at
 least three clocks apart and the queue's full test needs no look at the held
 entry. A new simulation check fails on a push while an entry is held, and
 the planted fault ``held_descriptor_kept`` (an entry never released) was
@@ -125,8 +125,9 @@ word (32 ns) later than before. Nothing else moves:
 
 * The words, the training blocks and the sender's states are unchanged, and
   a TLP is still sent only once all its doublewords are in the buffer.
-* The flow-control choices come ahead of the TLP token and read no loader
-  state, so the flow-control word's timing is unchanged. ``host_link_tx_tb``
+* The flow-control choices still come ahead of a waiting TLP token and
+  behind a TLP in progress, and read no loader state. A flow-control word
+  moves only where the TLP in front of it moves. ``host_link_tx_tb``
   measured at most 976 clocks between flow-control words against 1024.
 * The flush and the sender's leaving traffic clear the held entry in the
   same clock as the queue, so no TLP queued before a loss is sent after it.
