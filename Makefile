@@ -4,7 +4,8 @@ SHELL       := /bin/bash
 RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 export TMPDIR := /tmp
 
-.PHONY: all ci full lint unit planted planted-equiv module-luts pins-check budget-check doc-check budget-routed routed-checks coverage
+.PHONY: all ci full lint unit planted planted-equiv module-luts module-luts-plant pins-check budget-check doc-check \
+        budget-routed routed-checks coverage margin-check margin-check-plant
 
 all: ci
 
@@ -74,9 +75,22 @@ planted:
 planted-equiv:
 	scripts/equiv_planted.py --work build/planted_equiv
 
-# cell counts of the command-path modules synthesized alone, outside CI
+# cell counts of the command-path modules synthesized alone, with the walker
+# unit's growth bar, outside CI
 module-luts:
 	scripts/module_luts.py --output build/module_luts
+
+# growth bar judged on planted counts, without synthesis
+module-luts-plant:
+	scripts/module_luts.py --plant
+
+# every clock's margin above its target on the four place-and-route seeds
+margin-check:
+	python3 flow/margin_check.py $(foreach seed,$(SEED) $(OTHER_SEEDS),$(FLOW_DIR)/seed$(seed))
+
+# margin check on written seed folders, with its planted misses
+margin-check-plant:
+	python3 flow/margin_check.py --plant
 
 # line coverage of the RTL by the top-level testbench
 coverage:
@@ -84,20 +98,23 @@ coverage:
 
 # The CI test command. Its stages are independent, and a parallel make
 # starts them in this order, so the longest come first.
-ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check
+ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check margin-check-plant module-luts-plant
 
 # Full-size runs, outside CI. Every stage runs to its end with its log in
 # build/full, the stages that read the netlist wait for its synthesis, the
 # routed checks wait for the place and route, and the summary fails on any
 # stage that failed or did not run. Each stage is a make of its own, so no two
-# stages may build the same file at once.
+# stages may build the same file at once. The planted-fault stages work in
+# copies of their own and come last, so that the long stages start first.
 FULL_DIR    ?= build/full
-FULL_STAGES := synth test-full coverage pnr-seeds routed-checks mtbf-seeds bitstream fourstate netlist-smoke module-luts
+FULL_STAGES := synth test-full coverage pnr-seeds margin-check routed-checks mtbf-seeds bitstream fourstate \
+               netlist-smoke netlist-planted module-luts reset-probe-faults unit-tagloop-planted context-sgl-planted
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt
 	@echo "full: $(FULL_STAGES), logs in $(FULL_DIR)"
-	-@$(MAKE) --no-print-directory -k -j8 $(addprefix full-stage-,$(FULL_STAGES)) NETLIST_CASES="smoke_a smoke_both"
+	-@$(MAKE) --no-print-directory -k -j8 $(addprefix full-stage-,$(FULL_STAGES)) NETLIST_CASES="smoke_a smoke_both" \
+	  NETLIST_PLANTED_AFTER=
 	python3 scripts/full_summary.py --dir $(FULL_DIR) --seeds "$(SEED) $(OTHER_SEEDS)" $(FULL_STAGES)
 
 full-stage-%:
@@ -107,4 +124,8 @@ full-stage-%:
 	echo "full: $* $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $$(date -u +%H:%M:%S)"; exit $$status
 
 full-stage-pnr-seeds full-stage-netlist-smoke: full-stage-synth
-full-stage-routed-checks full-stage-mtbf-seeds full-stage-bitstream: full-stage-pnr-seeds
+full-stage-margin-check full-stage-routed-checks full-stage-mtbf-seeds full-stage-bitstream: full-stage-pnr-seeds
+
+# The netlist faults reuse the smoke test's build, so they wait for its stage
+# and do not run it again.
+full-stage-netlist-planted: full-stage-netlist-smoke

@@ -1198,6 +1198,29 @@ its IDDRX2F or ODDRX2F cells. Port A's transmitter and the back-end
 transmitter share ``tx_left_clk``, and port B's transmitter uses
 ``tx_right_clk``.
 
+Closure margin
+~~~~~~~~~~~~~~
+
+A release is placed and routed on the committed seed and three others. The
+requirements' rule stays as it is: every clock meets its frequency, hold
+included, on the committed seed and on at least one other seed. On top of
+that, every clock of the whole design must reach at least 5% above its
+frequency on all four seeds, and each seed must pass its own place-and-route
+report. The margin leaves room for the spread between placements and for
+small changes made after a release.
+
+=================== ========== ==========================
+Clock               Frequency  Least on every seed
+=================== ========== ==========================
+``core_clk``        50 MHz     52.5 MHz
+``sdram_clk``       100 MHz    105 MHz
+``usb_clk``         60 MHz     63 MHz
+Each 125 MHz clock  125 MHz    131.25 MHz
+=================== ========== ==========================
+
+``make margin-check`` applies this rule to the reports of the four seeds, and
+``make full`` runs it after the place and route.
+
 Resets
 ------
 

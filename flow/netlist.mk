@@ -22,6 +22,8 @@ netlist-smoke: netlist-model-check $(FLOW_DIR)/synth/fetch_engine.json
 	python3 scripts/netlist_sim.py --json $(FLOW_DIR)/synth/fetch_engine.json --build-dir $(NETLIST_BUILD) $(NETLIST_CASES)
 
 # faults planted in copies of the netlist, each of which must fail the smoke test
-netlist-planted: netlist-smoke
+NETLIST_PLANTED_AFTER ?= netlist-smoke
+
+netlist-planted: $(NETLIST_PLANTED_AFTER)
 	python3 scripts/netlist_plant.py --json $(FLOW_DIR)/synth/fetch_engine.json --work $(NETLIST_BUILD)_planted \
 	  --good-build $(NETLIST_BUILD)

@@ -31,7 +31,13 @@ EXCERPTS = {
     "bitstream": r"^bitstream:|rror",
     "fourstate": r"^(PASS|FAIL)",
     "netlist-smoke": r"^(PASS|FAIL)|passed, \d+ failed$",
-    "module-luts": r"^\S+\s+\d+",
+    "margin-check": r"^(domain|core_clk|sdram_clk|usb_clk|port_[ab]_rx_clk|credit_rx_clk|tx_(left|right)_clk) "
+                    r"|^margin-check: (PASS|FAIL)",
+    "netlist-planted": r"caught in|not caught|not planted|caught, \d+ missed$|^netlist_plant:",
+    "module-luts": r"^\S+\s+\d+|^module-luts: (walker unit|FAIL)",
+    "reset-probe-faults": r"^planted fault .*(caught|FAIL)|passed, \d+ failed$",
+    "unit-tagloop-planted": r"^plant: .*(caught|FAIL)|^plant: \d+ caught",
+    "context-sgl-planted": r"^planted fault .*(caught|FAIL)|passed, \d+ failed$",
 }
 
 # a stage whose log lacks its own verdict line did not finish
@@ -45,6 +51,12 @@ VERDICTS = {
     "bitstream": r"^bitstream: wrote",
     "fourstate": r"^PASS fourstate",
     "netlist-smoke": r"^\d+ passed, 0 failed$",
+    "margin-check": r"^margin-check: PASS",
+    "netlist-planted": r"^[1-9]\d* caught, 0 missed$",
+    "module-luts": r"^module-luts: walker unit .* PASS$",
+    "reset-probe-faults": r"^[1-9]\d* passed, 0 failed$",
+    "unit-tagloop-planted": r"^plant: [1-9]\d* caught, 0 missed$",
+    "context-sgl-planted": r"^[1-9]\d* passed, 0 failed$",
 }
 
 

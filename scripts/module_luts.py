@@ -14,6 +14,11 @@ WHOLE_TOP = "fetch_engine_top"
 MODULES = ["command_context", "prp_sgl_walker", "read_issuer", "completion_reorder"]
 COLUMNS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "DP16KD", "TRELLIS_FF"]
 
+# Walker unit baseline, the LUT4 counts of release 1.0 (commit 6790838) in its
+# make module-luts run. The unit fails its growth bar at 110% of the sum.
+WALKER_UNIT = {"command_context": 3874, "prp_sgl_walker": 1583}
+GROWTH_PERCENT = 110
+
 
 def synth_commands():
     """Give the cell library and the Yosys commands of the whole-design synthesis, as flow/synth.sh has them."""
@@ -55,11 +60,73 @@ def read_counts(path):
     return total, counts
 
 
+def growth_bar(luts, baseline):
+    """Give the verdict line of the walker unit's growth bar, and whether it passed."""
+    missing = [module for module in WALKER_UNIT if module not in luts]
+    if missing:
+        return f"module-luts: walker unit FAIL, no LUT4 count for {' '.join(missing)}", False
+    unit = sum(luts[module] for module in WALKER_UNIT)
+    limit = (baseline * GROWTH_PERCENT + 99) // 100
+    growth = 100.0 * (unit / baseline - 1.0)
+    passed = unit < limit
+    return (f"module-luts: walker unit {unit} LUT4 ({' + '.join(str(luts[module]) for module in WALKER_UNIT)}), "
+            f"{growth:+.1f}% against {baseline}, fails at {limit}: {'PASS' if passed else 'FAIL'}"), passed
+
+
+def planted_growth():
+    """Judge planted counts with the growth bar and give 0 when each is judged as it should be."""
+    baseline = sum(WALKER_UNIT.values())
+    limit = (baseline * GROWTH_PERCENT + 99) // 100
+    context = WALKER_UNIT["command_context"]
+    cases = [
+        ("release 1.0 counts", dict(WALKER_UNIT), True),
+        ("one LUT4 below the bar", {"command_context": context, "prp_sgl_walker": limit - 1 - context}, True),
+        ("at the bar", {"command_context": context, "prp_sgl_walker": limit - context}, False),
+        ("walker count missing", {"command_context": context}, False),
+    ]
+    wrong = 0
+    for label, luts, should_pass in cases:
+        line, passed = growth_bar(luts, baseline)
+        wrong += passed != should_pass
+        print(f"module-luts: planted {label:<24} {'right' if passed == should_pass else 'WRONG'}: "
+              f"{line.removeprefix('module-luts: ')}")
+    print(f"module-luts: {len(cases) - wrong} of {len(cases)} planted cases judged right")
+    return 1 if wrong else 0
+
+
+def counts_from_summary(path):
+    """Give the LUT4 count of each module in a summary written by this script."""
+    luts = {}
+    for line in open(path).read().split("\n"):
+        fields = line.split()
+        if len(fields) == len(COLUMNS) + 2 and fields[1].isdigit():
+            luts[fields[0]] = int(fields[1])
+    return luts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Synthesize modules alone with the whole-design settings.")
     parser.add_argument("--output", default="build/module_luts")
+    parser.add_argument("--baseline", type=int, default=sum(WALKER_UNIT.values()),
+                        help="walker unit LUT4 baseline, release 1.0's if not given")
+    parser.add_argument("--counts", metavar="SUMMARY", help="judge the counts of an earlier summary, without synthesis")
+    parser.add_argument("--plant", action="store_true", help="judge planted counts only, without synthesis")
     parser.add_argument("modules", nargs="*", default=MODULES)
     arguments = parser.parse_args()
+    if arguments.plant:
+        return planted_growth()
+    if arguments.baseline != sum(WALKER_UNIT.values()):
+        print(f"module-luts: baseline {arguments.baseline} LUT4 given, not release 1.0's {sum(WALKER_UNIT.values())}")
+    if arguments.counts:
+        try:
+            luts = counts_from_summary(arguments.counts)
+        except OSError as error:
+            print(f"module-luts: FAIL, {error}")
+            return 1
+        print(f"module-luts: counts of {arguments.counts}")
+        line, passed = growth_bar(luts, arguments.baseline)
+        print(line)
+        return 0 if passed else 1
     os.chdir(ROOT)
     cells, commands = synth_commands()
     files = " ".join(sources())
@@ -109,7 +176,14 @@ def main():
         handle.write("\n".join(table) + "\n")
     print("\n".join(table))
     print(f"module-luts: wrote {arguments.output}/summary.txt")
-    return 0
+
+    # judge the walker unit against its baseline
+    if not set(WALKER_UNIT) & set(arguments.modules):
+        print("module-luts: walker unit not synthesized, growth bar not judged")
+        return 0
+    line, passed = growth_bar({row[0]: row[1] for row in rows}, arguments.baseline)
+    print(line)
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
