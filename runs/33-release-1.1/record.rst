@@ -73,8 +73,37 @@ Whole design, synthesis  35,411       35,892       +481
 ======================== ============ ============ ========
 
 The walker unit shrank although the walker gained a descriptor type. Its
-flip-flops went from 1,237 to 1,239 and its carry cells stayed at 251. Why
-synthesis maps the rewritten type check into fewer LUTs was not examined.
+flip-flops went from 1,237 to 1,239 and its carry cells stayed at 251. The
+drop comes from ABC's LUT mapping, not from less logic. Release 1.0's walker
+was synthesized with the commands of ``scripts/module_luts.py``, first as it
+stands and then with the parts of the Bit Bucket change applied one at a
+time. Each version was also stopped before LUT mapping (``synth_ecp5
+-nowidelut -run :map_luts``) to count its gates.
+
+=================================================== ===== ===== ======
+Walker version                                      Gates FF    LUT4
+=================================================== ===== ===== ======
+Release 1.0 (``6790838``)                           3,222 1,237 1,583
+With the enable input and its unused flag           3,222 1,237 1,497
+Then the fill flag of each extent                   3,223 1,238 1,483
+Then the alignment rule that exempts Bit Buckets    3,224 1,238 1,538
+Then the Bit Bucket type check, an ``if`` chain     3,226 1,239 1,448
+Release 1.0, its type check as an ``if`` chain only 3,217 1,237 1,691
+Release 1.1 with a ``case`` statement again         3,235 1,239 1,425
+Release 1.1 with release 1.0's alignment rule       3,225 1,239 1,422
+=================================================== ===== ===== ======
+
+"Gates" counts the ``$_AND_``, ``$_OR_``, ``$_ORNOT_``, ``$_MUX_``,
+``$_NOT_`` and ``$_XOR_`` cells before mapping. The fifth row is release
+1.1's walker less its comments and its simulation-only assertion. The new
+input and its flag are removed by synthesis in the second row, because
+nothing reads the flag before the type check does, so ABC gets the same
+gates of every type as in the first row. It still maps them into 86 fewer
+LUT4. Before mapping, release 1.1's walker has four gates and two flip-flops
+more than release 1.0's. After mapping, versions within 18 gates of each
+other range from 1,422 to 1,691 LUT4. That spread of 269 LUT4 is about half
+of the room that the growth bar leaves the walker unit (546 LUT4). The
+versions were made in a scratch folder and are not committed.
 
 Routed checks and MTBF
 ----------------------
