@@ -101,7 +101,7 @@ def main():
             verdict = "PASS"
         if verdict != "PASS":
             failed.append(stage)
-        out.append(f"{stage:<16} {verdict}")
+        out.append(f"{stage:<22} {verdict}")
         out += ["    " + line for line in matching(log, EXCERPTS.get(stage, r"^$"))[-40:]]
     out.append("place and route per seed:")
     out += ["    " + line for line in seed_table(arguments.seeds.split())]

@@ -192,4 +192,6 @@ plant limit_truncated 'FAIL command .*(GOOD|R10_LOOP)' \
 run_arguments=
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+
+# fail a run that planted nothing, such as one given an unknown name
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -130,4 +130,6 @@ plant fill_without_allocation read_issuer.sv fill \
 expect=
 
 echo "plant: $caught caught, $missed missed"
-[ "$missed" -eq 0 ]
+
+# fail a run that planted nothing, such as one given an unknown name
+[ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]

@@ -57,7 +57,9 @@ clock-crossing and reset-domain crossing checks, runs the unit tests and the sho
 `tests/ci.list`, synthesizes the whole design with `synth_ecp5` and checks
 every port's direction against the pin plan, packs it with nextpnr for the
 real device, package and constraints, and checks that every planted bug in
-`tests/planted_bugs.tsv` is caught.
+`tests/planted_bugs.tsv` is caught. It also judges planted cases with the
+closure-margin check and the walker unit's growth bar, which need no place
+and route or synthesis for that.
 
 | Target | Action |
 |---|---|
@@ -67,8 +69,10 @@ real device, package and constraints, and checks that every planted bug in
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run and the netlist smoke test |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop and the SGL walker |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
+| `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
+| `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
 | `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n` |
 | `make coverage` | RTL line coverage of the top-level testbench |
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
@@ -111,8 +115,10 @@ and no step done by hand, passed every stage (`runs/33-release-1.1`):
 
 A clean-clone `.ci/run` of the same commit passed beside it (the CI list 46
 of 46, the planted bugs 15 of the 15 that run), and `make model` and `make
-model-check-bugs` passed with the slot pipeline model. What is open at
-release 1.1 is the list under Open below.
+model-check-bugs` passed with the slot pipeline model. The specification's
+closure margin of 5% on every seed, set after this release, is missed by
+`tx_left_clk` on all four seeds (open item 17). What is open at release 1.1
+is the list under Open below.
 
 ### Release 1.0
 
@@ -162,10 +168,10 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `5168fbe`; 7 planted netlist faults caught on the netlist of release 1.0 | `make netlist-smoke` in `runs/33-release-1.1`, `make netlist-planted` on `6790838`, `runs/17-netlist-smoke` |
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4, the weakest a flop sampling another domain's reset change at 2.56 ns of settling time (1.2e10 years at assumed flop figures); two planted faults caught | `make mtbf-seeds` in `runs/33-release-1.1`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `5168fbe`, `doc/protocol_models.rst` |
-| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
+| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4); P12 was drawn in the place of P09 and P05 in that of P01 | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `5168fbe` passed in 927 s (15.5 minutes) on 15 cores while `make full` ran beside it | `runs/33-release-1.1` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
-| The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, the cause of the drop not examined); beside them `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts` |
+| The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`); beside them `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
 | Every SGL check catches its planted fault | 33 faults, the eight Bit Bucket faults and the saturation test included: 31 caught on release 1.1, and 33 of 33 after the fix of two stale faults of the script in `4b418f1` (same RTL) | `make context-sgl-planted`, `runs/33-release-1.1` |
 | The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 at `6790838`), CI list |
@@ -298,11 +304,21 @@ These are the known issues, each with its reason. Work may land with them.
     payload. The command fails with SC 0x04 either way, and no test covers
     the case. The same question, repeat against whole payload, holds for a
     piece above 128 bytes.
-16. `make full` does not run `make reset-probe-faults`, `make netlist-planted`,
-    the unit benches' planted faults or `make model`. On release 1.1 they
-    were run beside it or after it: the probe faults 8 of 8, the netlist
-    faults 7 of 7, the tag-loop faults 22 of 22, the protocol models with all
-    27 bugs caught, and the SGL walker faults 31 of 33. The two misses were
-    faults of the script itself (an anchor on a rewritten line, and a run
-    stopped by the walker's new assertion), fixed in `4b418f1`, after which
-    the whole run caught 33 of 33 (`runs/33-release-1.1`).
+16. `make full` runs `make reset-probe-faults`, `make netlist-planted`,
+    `make unit-tagloop-planted` and `make context-sgl-planted` as stages since
+    `runs/34-release-checks`, but no release has yet been made with them. It
+    does not run `make model` or the planted faults of the other unit
+    benches. On release 1.1 the planted-fault targets were run beside the
+    `make full` or after it: the probe faults 8 of 8, the netlist faults 7 of
+    7, the tag-loop faults 22 of 22, the protocol models with all 27 bugs
+    caught, and the SGL walker faults 31 of 33. The two misses were faults of
+    the script itself (an anchor on a rewritten line, and a run stopped by the
+    walker's new assertion), fixed in `4b418f1`, after which the whole run
+    caught 33 of 33 (`runs/33-release-1.1`).
+17. The closure margin of the specification (every clock at least 5% above
+    its target on all four seeds) is not met by either release. On release
+    1.1 `tx_left_clk` reaches 125.36 to 129.42 MHz against 131.25 on every
+    seed, and on release 1.0 `tx_left_clk` (130.68 MHz, seed 1) and
+    `credit_rx_clk` (130.16 MHz, seed 3) miss it, so `make margin-check`
+    fails on the reports of both (`runs/34-release-checks`). Both releases
+    meet the requirements' rule of the committed seed and one other.
