@@ -153,6 +153,12 @@ no further row was drawn. The table's note for P09 now names P12.
 What was not run
 ----------------
 
+After the changes, ``make planted`` caught the 15 rows that it runs, P12
+among them, in 219 s, and reported P01 as a listed miss and P09 as
+equivalent. ``make doc-check``, ``make margin-check-plant`` and ``make
+module-luts-plant`` passed. The rest of ``make ci`` and a clean-clone
+``.ci/run`` were not run.
+
 No ``make full`` was run with the new stages, so their order and load in it
 were not measured. ``make model`` and the planted faults of the other unit
 benches are still not stages of it. The margin check has not passed on the
