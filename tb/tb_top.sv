@@ -177,6 +177,7 @@ module tb_top #(
   string       harness_failure = "";
 
   `include "tb_trace_usb.svh"
+  `include "tb_trace_lap.svh"
 
   // Count one harness check
   function automatic void check(input bit ok, input string message);
@@ -329,6 +330,12 @@ module tb_top #(
       "expect_refreshes":       expect_refreshes = number;
       "trace_ring_records":     trace_ring_records = number;
       "expect_trace_wraps":     expect_trace_wraps = number;
+      "trace_lap_at_us":        trace_lap_at_us = number;
+      "trace_lap_pause_us":     trace_lap_pause_us = number;
+      "trace_lap_records":      trace_lap_records = number;
+      "expect_lapped_records":  expect_lapped_records = number;
+      "trace_overwrite_unread": trace_overwrite_unread = number != 0;
+      "expect_wrapped_markers": expect_wrapped_markers = number;
       "domain_reset_duration_ns": reset_duration_ns = number;
       "flash_expected":         flash.initial_expected = number;
       "flash_restarts":         flash.initial_restarts = number;

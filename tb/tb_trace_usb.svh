@@ -302,6 +302,10 @@
     int count;
     read_write_position(position);
     if (position < 0) return;
+    if (overwrite_unread_allowed()) begin
+      read_ring_overtaken(position);
+      return;
+    end
     check(position - ring_read_to <= TRACE_RING_RECORDS,
           $sformatf("the writer is at record %0d and the reader at %0d, so %0d records were overwritten unread",
                     position, ring_read_to, position - ring_read_to - TRACE_RING_RECORDS));
@@ -326,7 +330,10 @@
                       after, ring_read_to, ring_read_to + count - 1, COPY_LAG_RECORDS));
       if (after < position || after + COPY_LAG_RECORDS > ring_read_to + TRACE_RING_RECORDS) return;
       if (after - ring_read_to > ring_most_behind) ring_most_behind = after - ring_read_to;
-      foreach (records[i]) ring.push_back(records[i]);
+      foreach (records[i]) begin
+        compare_with_handoff(ring_read_to + i, records[i]);
+        ring.push_back(records[i]);
+      end
       ring_read_to += count;
       position = after;
     end
@@ -510,6 +517,7 @@
       return;
     end
     if (written > TRACE_RING_RECORDS) read_whole_ring(written);
+    check_overtaken_readouts();
     check(ring[0][63:56] == engine_pkg::TRACE_STARTED, $sformatf("record 0 has code 0x%02h, not the start record",
                                                      ring[0][63:56]));
 
@@ -601,6 +609,8 @@
     check(event_records + marker_total == trace_events_seen,
           $sformatf("%0d event records and %0d dropped, %0d events seen", event_records, marker_total,
                     trace_events_seen));
+    if (marker_total > 0 && trace_restarts == 0 && sdram_resets_seen == 0) check_markers(last_start);
+    else check(expect_wrapped_markers == 0, "no drop markers to check in a ring kept since power-up");
 
     // link events, with the engine's loss count that each carries
     foreach (trace_seen[i])

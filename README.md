@@ -222,13 +222,22 @@ These are the known issues, each with its reason. Work may land with them.
    and `full_a_sgl_416` 322.8 MB/s; runs with long segments reach 400 MB/s
    between 554 and 757 bytes (`runs/29-sgl-small-blocks-bound`).
 7. The trace ring's wrap is tested at the top level with a ring of 256
-   records (`trace_ring_wrap`, full list only, because it needs a second
-   build of the testbench), not with the design's 4,194,304 records. The
-   testbench applies the specification's rule for a whole readout. No case of the lists lets
-   the writer lap a reader or puts a drop marker in a wrapped ring. The core
-   restart's ring comparison matches the records before the last start
-   record in order only, because events in flight at the reset are lost
-   uncounted.
+   records (`trace_ring_wrap`, `trace_reader_lapped` and
+   `trace_drop_wrapped`, full list only, because they need a second build of
+   the testbench), not with the design's 4,194,304 records. The testbench
+   applies the specification's rule for a whole readout. In
+   `trace_reader_lapped` the writer laps a readout that the host holds, and
+   every record sent is checked against the ring as it was when its burst was
+   read. That fetch time is taken inside the design, because the interface
+   document bounds it at the pins only, and the bound of 256 records is not
+   checked. In `trace_drop_wrapped` the rate limit drops events after the
+   ring has wrapped, and every drop marker is checked against the events that
+   the ring lacks. The specification gives no time from a drop to the marker
+   that counts it, so only the marker's own clock bounds its events. Records
+   that the writer overwrites before they are read are compared with the
+   events through the capture's hand-off only. The core restart's ring
+   comparison matches the records before the last start record in order
+   only, because events in flight at the reset are lost uncounted.
 8. Reset-domain crossings (`doc/clocking.rst`): no boundary is marked "No"
    or "Not shown", and five are tolerated only because of where the resets
    come from. The races that the rows describe cannot be shown in

@@ -146,6 +146,12 @@ comment. An unknown key or a value that does not parse fails the run.
 | `trace_readout_every_us` | 100 | time between those readouts |
 | `trace_ring_records` | 4194304 | records of the trace ring, see Trace ring wrap |
 | `expect_trace_wraps` | 0 | fewest ring wraps that `TRACE_WRAPS` must count at the end |
+| `trace_overwrite_unread` | 0 | 1 checks every readout record by record against the ring as it was when read, and lets the writer overwrite records before they are read, see Readouts overtaken by the writer |
+| `trace_lap_at_us` | 0 | from this time on, the next readout waits until the writer is `trace_lap_records` ahead, and the host stops reading during it (implies `trace_overwrite_unread`) |
+| `trace_lap_records` | three quarters of the ring | records of that readout |
+| `trace_lap_pause_us` | 0 | how long the host stops reading, from the time 16 records of that readout have moved |
+| `expect_lapped_records` | 0 | fewest records of that readout that must come from a later pass of the writer. At least one must come from the reader's own pass |
+| `expect_wrapped_markers` | 0 | fewest drop markers read over USB at stream positions of one ring or more, see Drop markers in a wrapped ring |
 | `expect_refreshes` | | fewest SDRAM refreshes that `SDRAM_STATUS` must count at the end |
 | `flash_expected` | random | the number that the flash side expects before the first restart frame |
 | `flash_restarts` | random | the flash side's restart count before the first restart frame |
@@ -675,7 +681,113 @@ testbench fails the run when the case and the built model disagree. The
 case `trace_ring_wrap` (full list) uses a ring of 256 records and
 readouts every 5 us while both ports run, and asks for at least 10 wraps.
 It is not in the CI list, because it needs a second build of the model,
-which takes about three minutes, and runs for about five.
+which takes about three minutes, and runs for about five. The cases
+`trace_reader_lapped` and `trace_drop_wrapped` below use the same build.
+They took 125 to 160 s and 51 to 74 s of wall time with three other jobs
+running. The second would fit the CI list by its own time, but it is kept in
+the full list, because it would add the second build to CI and to every
+planted-bug copy that runs the CI list.
+
+## Readouts overtaken by the writer
+
+The writer never waits for a readout. When it overtakes one, the outcome is
+the one that the interface document gives (Requests that meet): a record
+already fetched from the SDRAM keeps its old contents, and a later one is
+sent as the ring holds it when read. With `trace_overwrite_unread 1`, or
+with `trace_lap_at_us`, the testbench checks every readout against that
+rule record by record. It logs every record that the capture hands to the
+SDRAM side, numbered like the ring, and for each read burst that the ring
+accepts for the readout it notes how many records the ring has committed
+(`dut.trace.ring.records`). The SDRAM controller runs its accesses in the
+order in which it accepts them, so record `k` of a readout from position `p`
+must equal the newest committed record at the ring index of `p + k`. That is
+record `p + k` itself while the writer has not come round to it, and a record
+one or more passes later once it has.
+
+Each readout is then judged by the whole-readout rule of the previous
+section. A readout that the rule calls whole must hold no record of a later
+pass, and no record may come from before `p + k` or from beyond the write
+position read after the readout. The records of the reader's own pass go into
+the trace comparison. Those that the writer overwrote first, and those that
+it overwrites before the next readout can start, are taken from the hand-off
+log, so that the comparison with the events still sees every record. Such
+records are checked through the capture only, not through the SDRAM, and the
+line `trace: N readouts checked against the ring at each read` counts them.
+
+In every case, each record read over USB is also compared with the record
+that the capture handed at the same position (`trace: N records read over USB
+compared with the capture's hand-off`). A core reset can lose records in the
+crossing FIFO, and an SDRAM reset or a clear starts the ring again, so the
+comparison stops at the first of them.
+
+`trace_reader_lapped` (full list) reads the ring every 5 us with both ports
+running. At 500 us it waits until the writer is 192 records ahead of the
+reader, asks for those 192 records, and stops the host for 200 us once 16 of
+them have moved. The readout fetches about 150 records before its buffers are
+full, and the writer passes the rest before they are fetched. In seed 65 the
+readout of records 800 to 991 sent records 800 to 951 and then records 1208
+to 1247, one pass later, and the write position read after it was 1449
+(`TRACE_WRAPS` 5, `TRACE_WRITE_POINTER` 169), which the rule calls not whole.
+The case asks for at least 32 records of a later pass.
+
+Note that the interface document bounds the time at which a record is
+fetched only by the byte on the pins (at most 256 records ahead), so at the
+USB pins alone the records of a lapped readout are not determined. The
+testbench takes the fetch from the ring's read bursts. The bound itself is not
+checked, because no readout of these cases is longer than the ring of 256
+records.
+
+## Drop markers in a wrapped ring
+
+The queue drops events only when they come faster than the writer takes
+them for long enough to fill its 16 entries. `trace_drop_wrapped` (full list)
+gives both ports SGL commands in a fixed turn of five commands of one 16 KB
+data block and three commands whose first 512 bytes are 128 blocks of 4 bytes.
+Every small block is a read of its own with a read-done event, and on both
+ports together those events come faster than one record every five core
+clocks. The first commands wrap the ring of 256 records before the small
+blocks begin. The reader falls behind during the small blocks, so the case
+sets `trace_overwrite_unread`.
+
+Whenever the ring holds drop markers and has kept every record since
+power-up (no core restart and no SDRAM reset), the testbench checks them
+against the events that the ring lacks:
+
+* the event records are the events seen in the order in which they enter the
+  queue across all sources (Rate limit and drops), with the dropped events
+  left out,
+* the markers count the left-out events in that order, each marker at least
+  one of them, and every left-out event is counted,
+* an event record lies between any two markers,
+* every event that a marker counts occurred no later than the clock in the
+  marker's DW0.
+
+The specification does not give the number of clocks from a drop to the
+marker that counts it, so an event dropped in the clocks just before a marker
+is written may be counted by the next one, and no lower bound is checked. The
+line `trace: N drop markers count ...` gives the largest distance from a
+marker back to the first event that it counts (11 clocks in seed 66), and the
+next line the markers read over USB at stream positions of one ring or more.
+In seed 66, 114 events were dropped under 50 markers, all after the first
+wrap. Eleven of the markers were read over USB in a wrapped ring, the first at
+stream position 398 (ring index 142), and the case asks for at least
+eight. No marker is among the last 256 records that the testbench reads again
+at the end.
+
+Each of these checks was seen to fail once on a bad input, in a scratch copy
+of the tree or with a changed case file, none of them kept:
+
+| Bad input | Case | Failure |
+|---|---|---|
+| each record of a readout expected as the ring held it at the readout's first burst | `trace_reader_lapped` | `40 of 192 records of the readout from 800 differ from the ring as it was when read` |
+| the whole-readout rule given 1,024 records more | `trace_reader_lapped` | `the write position 1449 read after the readout from 800 calls it whole, but 40 of its records were overwritten` |
+| `expect_lapped_records 100` | `trace_reader_lapped` | `the lapped readout sent 152 records of the reader's pass and 40 of later passes, expected at least 1 and 100` |
+| the hand-off log holding record 100 inverted | `trace_readout_live` | `1 records read over USB differ from the records that the capture handed` |
+| a drop marker's DW0 written 12 clocks early (`trace_capture`) | `trace_drop_wrapped` | `the drop markers count 114 events, the ring lacks 114, 114 markers or events out of place` |
+| a marker allowed right after a marker (`trace_capture`) | `trace_drop_wrapped` | `the drop markers count 137 events, the ring lacks 137, 54 markers or events out of place` |
+| `expect_wrapped_markers 1000` | `trace_drop_wrapped` | `11 drop markers read over USB lie in a wrapped ring, expected at least 1000` |
+
+The two changes to `trace_capture` fail no other check of the testbench.
 
 When the capture sees the `sdram_clk` domain go down
 (`dut.trace.sdram_up_seen` falls), the ring is empty afterwards and records
@@ -695,9 +807,9 @@ line `trace: ... records/s` gives the rate and the ring depth in seconds at it.
 
 Note that the comparison takes the expected events from the engine's own
 trace event ports. It checks capture, queue, drops, ring and readout exactly,
-but it checks the events themselves only through the counts above. The
-position of each drop within its marker interval is not checked, only the
-totals. A readout costs about 0.55 us of simulated time per record, so a
+but it checks the events themselves only through the counts above. Where
+a drop lies among the records is checked only as Drop markers in a wrapped
+ring describes, and only in a ring kept since power-up. A readout costs about 0.55 us of simulated time per record, so a
 case that records thousands of events sets `trace_readout 0`.
 
 ## Measured runs
