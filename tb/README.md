@@ -718,7 +718,10 @@ In every case, each record read over USB is also compared with the record
 that the capture handed at the same position (`trace: N records read over USB
 compared with the capture's hand-off`). A core reset can lose records in the
 crossing FIFO, and an SDRAM reset or a clear starts the ring again, so the
-comparison stops at the first of them.
+comparison stops at the first of them. On commit `8f73539` the CI list passed
+46 of 46 with this comparison, and its four cases with a core restart
+(`reset_core`, `restart_sequence`, `restart_flash_buffers` and
+`bit_bucket_core_restart`) compared no record.
 
 `trace_reader_lapped` (full list) reads the ring every 5 us with both ports
 running. At 500 us it waits until the writer is 192 records ahead of the
