@@ -41,15 +41,16 @@ TMPDIR=/tmp yosys -q -l "$output/synth.log" -p "
 "
 
 echo "ooc: placing and routing $module"
-rm -f "$output/report.json"
+rm -f "$output/report.json" "$output/paths.txt"
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+OOC_PATHS="$output/paths.txt" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$output/$module.json" \
   --sdc "$output/clocks.sdc" \
   --out-of-context \
   --placer static \
   --seed "$seed" \
   --report "$output/report.json" \
+  --post-route scripts/ooc_paths.py \
   -q -l "$output/nextpnr.log" || status=$?
 
 # report every clock against its target
@@ -77,6 +78,14 @@ for cell_type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
     print(f"ooc: {cell_type} {usage[cell_type]['used']}")
 sys.exit(1 if failures else 0)
 PYTHON
+
+# list the slowest paths by their start flops
+if [ -s "$output/paths.txt" ]; then
+  echo "ooc: slowest paths in $output/paths.txt"
+else
+  echo "ooc: no path list written"
+  status=1
+fi
 
 if [ $status -ne 0 ]; then
   echo "ooc: $module FAIL"
