@@ -252,18 +252,19 @@ module command_context
 
   // The slot states take the picks one-hot, because encoding a pick and
   // decoding it again put five LUTs behind the busy bits.
+  logic [SLOTS-1:0] free_lowest;
   logic [SLOTS-1:0] abort_lowest;
   logic [SLOTS-1:0] drained_lowest;
   logic [SLOTS-1:0] post_lowest;
 
+  assign free_lowest    = lowest_set(slot_free);
   assign abort_lowest   = lowest_set(slot_abort);
   assign drained_lowest = lowest_set(slot_drained);
   assign post_lowest    = lowest_set(slot_post);
-  assign status_space = (status_tail - status_acked) + 16'(post_stage) < 16'(STATUS_DEPTH);
   assign withdraw_valid = withdraw_valid_q;
 
-  logic       slot_release;
-  logic [4:0] slot_release_index;
+  logic             slot_release;
+  logic [SLOTS-1:0] slot_release_select;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -279,16 +280,15 @@ module command_context
       command_abort_valid <= 1'b0;
 
       // accept a command
-      if (intake) begin
-        if (intake_code == SC_SUCCESS)
-          slot_state[free_pick[4:0]] <= SLOT_ACTIVE;
-        else
-          slot_state[free_pick[4:0]] <= SLOT_POST;
-        slot_status[free_pick[4:0]] <= intake_code;
-        units_left[free_pick[4:0]]  <= 11'(intake_nlb[9:0]) + 11'd1;
-        walked[free_pick[4:0]]      <= 1'b0;
-        tx_commands_committed       <= tx_commands_committed + 16'd1;
-      end
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (intake && free_lowest[slot]) begin
+          slot_state[slot]  <= intake_code == SC_SUCCESS ? SLOT_ACTIVE : SLOT_POST;
+          slot_status[slot] <= intake_code;
+          units_left[slot]  <= 11'(intake_nlb[9:0]) + 11'd1;
+          walked[slot]      <= 1'b0;
+        end
+      if (intake)
+        tx_commands_committed <= tx_commands_committed + 16'd1;
       commands_active <= commands_active + 6'(intake) - 6'(slot_release);
 
       if (walk_valid_q && walk_ready)
@@ -344,7 +344,7 @@ module command_context
         end
         if (post_lowest[slot] && status_space)
           slot_state[slot] <= SLOT_QUEUED;
-        if (slot_release && slot_release_index == 5'(slot))
+        if (slot_release && slot_release_select[slot])
           slot_state[slot] <= SLOT_FREE;
       end
     end
@@ -408,7 +408,8 @@ module command_context
   logic        send_start;
   logic [15:0] received_ahead;
   logic [15:0] sent_ahead;
-  logic [4:0]  send_slot_q;
+  logic [SLOTS-1:0] send_select;
+  logic        send_fresh;
 
   logic [15:0] entry_cid;
   logic [7:0]  entry_code;
@@ -423,8 +424,51 @@ module command_context
   assign received_ahead = rx_status_received - status_acked;
   assign sent_ahead     = status_sent - status_acked;
 
-  assign slot_release       = send_state == SEND_PAYLOAD && status_ready && status_sent == status_fresh;
-  assign slot_release_index = send_slot_q;
+  // Register the queue space from the next values of the tail, the
+  // acknowledged count and the post stage, because the space gates every
+  // slot's move to SLOT_QUEUED and a subtraction ahead of that fan-out
+  // missed 67 MHz.
+  logic        status_accept;
+  logic [15:0] status_tail_next;
+  logic [15:0] status_acked_next;
+  logic [15:0] status_used_next;
+  logic        post_stage_next;
+
+  assign status_accept     = rx_fc_valid && rx_link_up && received_ahead <= sent_ahead;
+  assign status_tail_next  = status_tail + 16'(post_stage);
+  assign status_acked_next = status_accept ? rx_status_received : status_acked;
+  assign status_used_next  = status_tail_next - status_acked_next;
+  assign post_stage_next   = post_pick[5] && status_space;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      status_space <= 1'b1;
+    else
+      status_space <= status_used_next + 16'(post_stage_next) < 16'(STATUS_DEPTH);
+  end
+
+`ifndef SYNTHESIS
+  // check the registered space against the queue pointers
+  always @(posedge clock)
+    if (!reset)
+      assert (status_space == ((status_tail - status_acked) + 16'(post_stage) < 16'(STATUS_DEPTH)))
+        else $error("command_context %m: status_space %b, the queue pointers give the other", status_space);
+`endif
+
+  // Compare the sent and fresh counts as an entry starts and keep its slot
+  // decoded, because neither count moves while the entry is out and the
+  // release fans out to every slot.
+  assign slot_release        = send_state == SEND_PAYLOAD && status_ready && send_fresh;
+  assign slot_release_select = send_select;
+
+`ifndef SYNTHESIS
+  // check the kept compare against the counts
+  always @(posedge clock)
+    if (!reset && send_state != SEND_IDLE)
+      assert (send_fresh == (status_sent == status_fresh))
+        else $error("command_context %m: send_fresh %b with sent %0d and fresh %0d", send_fresh, status_sent,
+                    status_fresh);
+`endif
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -446,7 +490,7 @@ module command_context
       if (rx_link_up && !link_up_seen)
         resend_wait <= 1'b1;
       if (rx_fc_valid && rx_link_up) begin
-        if (received_ahead <= sent_ahead)
+        if (status_accept)
           status_acked <= rx_status_received;
         if (resend_wait || (rx_link_up && !link_up_seen)) begin
           resend_wait <= 1'b0;
@@ -462,7 +506,8 @@ module command_context
         SEND_IDLE: begin
           if (send_start) begin
             send_state  <= SEND_HEADER;
-            send_slot_q <= send_slot;
+            send_select <= SLOTS'(1) << send_slot;
+            send_fresh  <= status_sent == status_fresh;
             status_sop  <= 1'b1;
             status_eop  <= 1'b0;
             status_data <= '0;
@@ -496,7 +541,7 @@ module command_context
           if (status_ready) begin
             send_state  <= SEND_IDLE;
             status_sent <= status_sent + 16'd1;
-            if (status_sent == status_fresh) begin
+            if (send_fresh) begin
               status_fresh   <= status_fresh + 16'd1;
               tx_slots_freed <= tx_slots_freed + 16'd1;
             end

@@ -144,30 +144,75 @@ module completion_reorder
   // length)) mod 64, a byte at distance D before the read's last byte lies
   // in block (gap + D) / 64 and the first byte of a piece is at distance
   // BC - 1, its last at BC - P.
+  //
+  // Only 6-bit sums follow the table read. The block of a distance is the
+  // header's own block number (BC - 1 or BC - P, bits 12 to 6) plus the
+  // carry of the low six bits and the gap, so every choice that depends on
+  // the block is made from the header for both carries and picked by the
+  // carry after the read.
   logic [12:0]            arriving_count_less_one;
+  logic [12:0]            arriving_count_less_data;
   logic [12:0]            arriving_count_less_payload;
-  logic [12:0]            arriving_first_distance;
-  logic [12:0]            arriving_last_distance;
-  logic [6:0]             arriving_first_block;
-  logic [6:0]             arriving_last_block;
+  logic [6:0]             arriving_first_low;
+  logic [6:0]             arriving_last_low;
+  logic [5:0]             arriving_first_end;
+  logic [5:0]             arriving_last_start;
+  logic                   arriving_first_carry;
+  logic                   arriving_last_carry;
+  logic [6:0]             arriving_first_base;
+  logic [6:0]             arriving_last_base;
+  logic [READ_BLOCKS-1:0] arriving_first_bound [2];
+  logic [READ_BLOCKS-1:0] arriving_last_bound [2];
   logic [READ_BLOCKS-1:0] arriving_blocks;
 
-  // The differences come from the header alone, in parallel with the table
-  // read, so that only one sum follows the read.
   assign arrival_index               = cpl_data[76:72];
   assign arriving_count_less_one     = arriving_byte_count - 13'd1;
-  assign arriving_count_less_payload = arriving_byte_count - arriving_bytes;
-  assign arriving_first_distance     = 13'(arrival_gap) + arriving_count_less_one;
-  assign arriving_last_distance      = 13'(arrival_gap) + arriving_count_less_payload;
-  assign arriving_first_block        = arriving_first_distance[12:6];
-  assign arriving_last_block         = arriving_last_distance[12:6];
+  assign arriving_count_less_data    = arriving_byte_count - {cpl_data[9:0] == 10'h000, cpl_data[9:0], 2'b00};
+  assign arriving_count_less_payload = arriving_fmt == FMT_3DW_DATA ? arriving_count_less_data : arriving_byte_count;
+  assign arriving_first_base         = arriving_count_less_one[12:6];
+  assign arriving_last_base          = arriving_count_less_payload[12:6];
+
+  // add the gap to the low six bits of each distance
+  assign arriving_first_low   = 7'(arrival_gap) + 7'(arriving_count_less_one[5:0]);
+  assign arriving_last_low    = 7'(arrival_gap) + 7'(arriving_count_less_payload[5:0]);
+  assign arriving_first_carry = arriving_first_low[6];
+  assign arriving_last_carry  = arriving_last_low[6];
+
+  // The first block's bytes are (gap + BC) mod 64, read as 64 at zero, and
+  // the last block's are -(gap + BC - P) mod 64, also 64 at zero. Both are
+  // sums of the gap and a header field, beside the carries.
+  logic [5:0] arriving_last_complement;
+  assign arriving_first_end       = arrival_gap + arriving_byte_count[5:0];
+  assign arriving_last_complement = 6'd1 - arriving_count_less_payload[5:0];
+  assign arriving_last_start      = ~arrival_gap + arriving_last_complement;
 
   // A block number above 15 lies past every block of a read, so each bound
-  // is a comparison of four bits with a constant.
+  // is a comparison of four bits with a constant, read from a constant mask
+  // so that it maps to one LUT and not to a carry chain.
+  function automatic logic [READ_BLOCKS-1:0] blocks_up_to(input logic [6:0] first);
+    logic [15:0] mask;
+    for (int block = 0; block < READ_BLOCKS; block++) begin
+      mask = 16'hFFFF << block;
+      blocks_up_to[block] = first[6:4] != 3'd0 || mask[first[3:0]];
+    end
+  endfunction
+
+  function automatic logic [READ_BLOCKS-1:0] blocks_from(input logic [6:0] last);
+    logic [15:0] mask;
+    for (int block = 0; block < READ_BLOCKS; block++) begin
+      mask = 16'hFFFF >> (15 - block);
+      blocks_from[block] = last[6:4] == 3'd0 && mask[last[3:0]];
+    end
+  endfunction
+
+  // With a carry the bounds move up one block. The first block of a piece is
+  // at most 63, and a last block of 127 wraps to 0 as the 13-bit distance does.
   always_comb begin
-    for (int block = 0; block < READ_BLOCKS; block++)
-      arriving_blocks[block] = (arriving_first_block[6:4] != 3'd0 || arriving_first_block[3:0] >= 4'(block))
-                               && arriving_last_block[6:4] == 3'd0 && arriving_last_block[3:0] <= 4'(block);
+    arriving_first_bound[0] = blocks_up_to(arriving_first_base);
+    arriving_first_bound[1] = {arriving_first_bound[0][READ_BLOCKS-2:0], 1'b1};
+    arriving_last_bound[0]  = blocks_from(arriving_last_base);
+    arriving_last_bound[1]  = {arriving_last_bound[0][READ_BLOCKS-2:0], 1'b0} | {READ_BLOCKS{arriving_last_base == 7'h7F}};
+    arriving_blocks = arriving_first_bound[arriving_first_carry] & arriving_last_bound[arriving_last_carry];
   end
 
   // Blocks already received by each tag, with the generation that received
@@ -203,42 +248,97 @@ module completion_reorder
   // piece, or one whose payload exceeds its byte count, is malformed anyway
   // and counts its whole payload, which keeps this sum short enough for the
   // arriving clock.
+  logic [3:0] arriving_base_recorded;
   logic [2:0] arriving_position_recorded;
   logic [1:0] arriving_last_position;
   logic [6:0] arriving_first_bytes;
   logic [6:0] arriving_last_bytes;
   logic [6:0] arriving_new_first;
-  logic [6:0] arriving_new_second;
-  logic [6:0] arriving_new_third;
+  logic [6:0] arriving_new_low;
+  logic [6:0] arriving_new_high;
   logic [12:0] arriving_new_bytes;
 
+  // Read the record from the block above the header's first block down, and
+  // drop the top one when the gap carries nothing into the first block.
   always_comb begin
-    for (int position = 0; position < 3; position++) begin
-      arriving_position_recorded[position] = 1'b0;
+    for (int position = 0; position < 4; position++) begin
+      arriving_base_recorded[position] = 1'b0;
       for (int block = 0; block < READ_BLOCKS; block++)
-        if (7'(block + position) == arriving_first_block)
-          arriving_position_recorded[position] = arriving_received[block];
+        if (7'(block + position - 1) == arriving_first_base)
+          arriving_base_recorded[position] = arriving_received[block];
     end
+    arriving_position_recorded = arriving_first_carry ? arriving_base_recorded[2:0] : arriving_base_recorded[3:1];
   end
 
-  assign arriving_last_position = arriving_first_distance[7:6] - arriving_last_distance[7:6];
+  assign arriving_last_position = arriving_first_base[1:0] - arriving_last_base[1:0]
+                                  + 2'(arriving_first_carry) - 2'(arriving_last_carry);
   assign arriving_first_bytes   = arriving_last_position == 2'd0 ? arriving_bytes[6:0]
-                                                                 : 7'(arriving_first_distance[5:0]) + 7'd1;
-  assign arriving_last_bytes    = 7'd64 - 7'(arriving_last_distance[5:0]);
+                                : {arriving_first_end == 6'd0, arriving_first_end};
+  assign arriving_last_bytes    = {arriving_last_start == 6'd0, arriving_last_start};
 
+  // A piece over three blocks has at most 63 bytes in its first, so the
+  // middle block's 64 bytes go into bit 6 of the first block's count and
+  // one adder is left.
   always_comb begin
-    arriving_new_first  = arriving_position_recorded[0] ? 7'd0 : arriving_first_bytes;
-    arriving_new_second = 7'd0;
-    arriving_new_third  = 7'd0;
-    if (arriving_last_position != 2'd0 && !arriving_position_recorded[1])
-      arriving_new_second = arriving_last_position == 2'd1 ? arriving_last_bytes : 7'd64;
-    if (arriving_last_position == 2'd2 && !arriving_position_recorded[2])
-      arriving_new_third = arriving_last_bytes;
+    arriving_new_first = arriving_position_recorded[0] ? 7'd0 : arriving_first_bytes;
+    arriving_new_low   = arriving_new_first;
+    arriving_new_high  = 7'd0;
+    if (arriving_last_position == 2'd2)
+      arriving_new_low = {!arriving_position_recorded[1], arriving_new_first[5:0]};
+    if ((arriving_last_position == 2'd1 && !arriving_position_recorded[1])
+        || (arriving_last_position == 2'd2 && !arriving_position_recorded[2]))
+      arriving_new_high = arriving_last_bytes;
     if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD) || arriving_bytes > arriving_byte_count)
       arriving_new_bytes = arriving_bytes;
     else
-      arriving_new_bytes = 13'(arriving_new_first) + 13'(arriving_new_second) + 13'(arriving_new_third);
+      arriving_new_bytes = 13'(arriving_new_low) + 13'(arriving_new_high);
   end
+
+`ifndef SYNTHESIS
+  // check the split sums against the direct form on every clock
+  logic [12:0]            direct_first_distance;
+  logic [12:0]            direct_last_distance;
+  logic [6:0]             direct_first_block;
+  logic [6:0]             direct_last_block;
+  logic [READ_BLOCKS-1:0] direct_blocks;
+  logic [2:0]             direct_recorded;
+  logic [1:0]             direct_last_position;
+  logic [6:0]             direct_first_bytes;
+  logic [6:0]             direct_last_bytes;
+  logic [12:0]            direct_new_bytes;
+
+  always_comb begin
+    direct_first_distance = 13'(arrival_gap) + arriving_count_less_one;
+    direct_last_distance  = 13'(arrival_gap) + arriving_count_less_payload;
+    direct_first_block    = direct_first_distance[12:6];
+    direct_last_block     = direct_last_distance[12:6];
+    for (int block = 0; block < READ_BLOCKS; block++)
+      direct_blocks[block] = (direct_first_block[6:4] != 3'd0 || direct_first_block[3:0] >= 4'(block))
+                             && direct_last_block[6:4] == 3'd0 && direct_last_block[3:0] <= 4'(block);
+    for (int position = 0; position < 3; position++) begin
+      direct_recorded[position] = 1'b0;
+      for (int block = 0; block < READ_BLOCKS; block++)
+        if (7'(block + position) == direct_first_block)
+          direct_recorded[position] = arriving_received[block];
+    end
+    direct_last_position = direct_first_distance[7:6] - direct_last_distance[7:6];
+    direct_first_bytes   = direct_last_position == 2'd0 ? arriving_bytes[6:0] : 7'(direct_first_distance[5:0]) + 7'd1;
+    direct_last_bytes    = 7'd64 - 7'(direct_last_distance[5:0]);
+    direct_new_bytes     = 13'(direct_recorded[0] ? 7'd0 : direct_first_bytes);
+    if (direct_last_position != 2'd0 && !direct_recorded[1])
+      direct_new_bytes = direct_new_bytes + 13'(direct_last_position == 2'd1 ? direct_last_bytes : 7'd64);
+    if (direct_last_position == 2'd2 && !direct_recorded[2])
+      direct_new_bytes = direct_new_bytes + 13'(direct_last_bytes);
+    if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD) || arriving_bytes > arriving_byte_count)
+      direct_new_bytes = arriving_bytes;
+  end
+
+  always @(posedge clock)
+    if (!reset && cpl_valid && cpl_ready && cpl_sop)
+      assert (arriving_blocks == direct_blocks && arriving_new_bytes == direct_new_bytes)
+        else $error("completion_reorder %m: arriving blocks %h and new bytes %0d, the direct sums give %h and %0d",
+                    arriving_blocks, arriving_new_bytes, direct_blocks, direct_new_bytes);
+`endif
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -96,6 +96,10 @@ module prp_sgl_walker
 
   walk_state_t state;
 
+  // Keep the idle state as a flag of its own, because walk_ready reaches
+  // every slot's busy bit and the withdrawal pick behind it.
+  logic idle;
+
   // command
   logic [4:0]  command;
   logic [15:0] cid;
@@ -199,7 +203,7 @@ module prp_sgl_walker
   logic extent_valid_q;
   assign extent_valid = extent_valid_q && !abort_hit;
   assign fetch_valid  = fetch_valid_q && !abort_hit;
-  assign walk_ready   = state == IDLE;
+  assign walk_ready   = idle;
 
   logic extent_taken;
   logic fetch_taken;
@@ -322,6 +326,7 @@ module prp_sgl_walker
   always_ff @(posedge clock) begin
     if (reset) begin
       state              <= IDLE;
+      idle               <= 1'b1;
       extent_valid_q     <= 1'b0;
       extent_fill        <= 1'b0;
       fetch_valid_q      <= 1'b0;
@@ -405,6 +410,7 @@ module prp_sgl_walker
             sgl_mode    <= walk_sgl;
             bucket_enable <= bit_bucket_enable;
             state       <= SETTLE;
+            idle        <= 1'b0;
           end
         end
 
@@ -509,6 +515,7 @@ module prp_sgl_walker
               state              <= EMIT_B;
             end else begin
               state <= IDLE;
+              idle  <= 1'b1;
             end
           end
         end
@@ -517,6 +524,7 @@ module prp_sgl_walker
           if (extent_taken) begin
             if (last_entry) begin
               state <= IDLE;
+              idle  <= 1'b1;
             end else begin
               entry_index <= entry_index + 11'd1;
               state       <= ENTRY;
@@ -614,9 +622,15 @@ module prp_sgl_walker
           end
         end
 
-        SGL_END: state <= IDLE;
+        SGL_END: begin
+          state <= IDLE;
+          idle  <= 1'b1;
+        end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          idle  <= 1'b1;
+        end
       endcase
 
       // report a bad pointer
@@ -637,6 +651,7 @@ module prp_sgl_walker
       // buffer stays reserved until then. A fetch not yet accepted is withdrawn.
       if (abandon) begin
         state          <= IDLE;
+        idle           <= 1'b1;
         extent_valid_q <= 1'b0;
         fetch_valid_q  <= 1'b0;
         halted         <= 1'b0;
@@ -657,6 +672,12 @@ module prp_sgl_walker
   end
 
 `ifndef SYNTHESIS
+  // check the idle flag against the state
+  always @(posedge clock)
+    if (!reset)
+      assert (idle == (state == IDLE))
+        else $error("prp_sgl_walker %m: idle flag %b in state %0d", idle, state);
+
   // check that a fill extent stays within its unit
   always @(posedge clock)
     if (!reset)
