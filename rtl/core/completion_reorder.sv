@@ -715,8 +715,7 @@ module completion_reorder
           reorder_error_valid   <= 1'b1;
           reorder_error_command <= entry.command;
           reorder_error_code    <= SC_DATA_TRANSFER;
-          tag_failed[header_index]            <= 1'b1;
-          tag_failed_generation[header_index] <= header_generation;
+          tag_failed[header_index] <= 1'b1;
           if (!entry.descriptor)
             command_failed[entry.command] <= 1'b1;
         end
@@ -726,6 +725,13 @@ module completion_reorder
         end
         if (tag_match && !failed_before && !(tag_live && fail))
           tag_failed[header_index] <= 1'b0;
+
+        // Write the failed generation for every matching header, because the
+        // check result reaches the table's write enable too late. The write
+        // keeps the value of a tag already failed and lands beside a cleared
+        // flag otherwise.
+        if (tag_match)
+          tag_failed_generation[header_index] <= header_generation;
         current_place       <= place;
         current_live        <= tag_live && !fail;
         current_descriptor  <= entry.descriptor;

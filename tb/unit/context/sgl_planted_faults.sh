@@ -191,5 +191,12 @@ plant limit_truncated 'FAIL command .*(GOOD|R10_LOOP)' \
   "segment_bound <= segment_limit > 32'd511 ? 9'd511 : segment_limit[8:0];" "segment_bound <= segment_limit[8:0];"
 run_arguments=
 
+# the idle flag left clear after a list's last segment
+plant idle_after_list 'prp_sgl_walker .*idle flag 0' \
+  "SGL_END: begin
+          state <= IDLE;
+          idle  <= 1'b1;" "SGL_END: begin
+          state <= IDLE;"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

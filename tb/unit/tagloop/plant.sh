@@ -69,6 +69,13 @@ plant repeat_counted completion_reorder.sv directed \
   "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)" \
   "10'(remaining_bytes - beat_new_bytes)" "10'(remaining_bytes - header_bytes)"
 
+# the record of a piece's first block read without the end gap's carry
+expect='completion_reorder .*the direct sums give'
+plant new_bytes_without_carry completion_reorder.sv overlap \
+  "arriving_position_recorded = arriving_first_carry ? arriving_base_recorded[2:0] : arriving_base_recorded[3:1];" \
+  "arriving_position_recorded = arriving_base_recorded[3:1];"
+expect=
+
 # Fill pieces. The fill group keeps its own listed failures, so each of
 # these faults must show a failure line of its own kind.
 
