@@ -176,6 +176,17 @@ and the bytes of the positions not recorded are added. A longer completion,
 or one whose payload exceeds its byte count, counts its whole payload, which
 keeps the sum to three small terms.
 
+Only 6-bit sums follow the ``arrival_gap`` read. Bits 12:6 of ``BC - 1`` and
+``BC - P`` are taken from the header alone, and the gap adds at most a carry
+out of the low six bits to each. The block bounds and the record bits at the
+first position are therefore formed from the header for both values of the
+carry and chosen by it. The first block's bytes are ``(G + BC) mod 64`` and
+the last block's ``-(G + BC - P) mod 64``, each read as 64 at zero. A
+completion over three blocks has at most 63 bytes in its first, so the
+middle block's 64 go into bit 6 of that term and one 8-bit adder is left. A
+simulation check compares the block mask and the counted bytes with the
+direct sums on every header beat.
+
 The row is written in the header clock of every completion that fits, is not
 unsuccessful and is malformed for no reason but the overlap, with the
 generation and the blocks read at arrival plus the new ones. The next header of the same tag arrives at the

@@ -69,7 +69,7 @@ real device, package and constraints, and checks that every planted bug in
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run and the netlist smoke test |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
-| `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n` |
+| `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n`, with its ten slowest paths in `paths.txt` beside the report |
 | `make coverage` | RTL line coverage of the top-level testbench |
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
 | `make routed-checks` | both of the above on each of the four place-and-route seeds |
@@ -91,6 +91,9 @@ names another run. The commits after it change documents, run records and
 planted-fault scripts, and `dba0d5f` takes the issuer's fill slot from the
 grant's slot mux instead of a copy of it, which gives the same value. That
 RTL edit passed lint, the unit tests and the CI list, but had no `make full`.
+The commits `8cd7929` and `7948d8d` shorten the slowest paths of
+`port_engine` out of context without changing any value or clock
+(`runs/35-port-engine-timing`). They had no `make full` either.
 
 ### Release 1.1
 
@@ -247,13 +250,16 @@ These are the known issues, each with its reason. Work may land with them.
    `LINK_LOSS_B`. No case exercises that window.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
    3 by little (169.95, 168.38 and 167.42 MHz against 167 MHz,
-   `runs/24-unit-timing`). `port_engine` misses 67 MHz: 63.54 and 64.03 MHz
-   with the early segment fetch, 67.15, 61.52 and 65.25 MHz with the overlap
-   count, and 63.22, 62.09 and 64.01 MHz on seeds 1 to 3 of `118b56f`, whose
-   worst path is the arriving clock's count of a piece's new bytes behind the
-   issuer's end-gap table. With the Bit Bucket RTL it gives 66.77, 66.48 and
-   65.22 MHz on seeds 1 to 3, its worst paths in `command_context` and in
-   that count. In the routed whole design `core_clk` still meets 50 MHz on
+   `runs/24-unit-timing`). `port_engine` meets 67 MHz on seeds 1 to 3 since
+   `7948d8d`, also by little (69.32, 70.44 and 67.81 MHz,
+   `runs/35-port-engine-timing`). It had missed on some seed since
+   `runs/31-overlapping-completion`, last at 59.93, 65.09 and 62.86 MHz on `f22df33`, where the arriving clock's
+   count of a piece's new bytes behind the issuer's end-gap table was the
+   worst path of every seed and the command context's status queue space
+   the next. Its slowest paths are now the walker's list fetch sizing and
+   the reorder's failure decode in the header clock. No seed beyond the
+   third was run, and the whole design was not placed and routed with the
+   change. In the routed whole design `core_clk` still meets 50 MHz on
    every seed, at 53.22 MHz at worst in release 1.1. `tx_left_clk` met by
    0.023 ns on seed 2 of release 1.1 (125.36 MHz), in the port A
    transmitter's path from its TLP FIFO into its doubleword buffer, which
