@@ -1,5 +1,6 @@
 Run records
-====
+===========
+
 Each folder holds the record of one place-and-route or measurement run that
 decided something, failed runs included, with the figures of the tools and
 the fix that followed. The table gives the commit that each run used. Where
@@ -9,8 +10,10 @@ marked "(record)".
 Three records share the number 06. Their folder names tell them apart, and
 other documents cite them by those names.
 
-===================================== ==================================================== ============================================= ==============================================================================================Record                                Subject                                              RTL or flow                                   Outcome
-===================================== ==================================================== ============================================= ==============================================================================================``01-first-place-and-route``          First place and route, four seeds                    ``da74ff1`` with an edit in the working tree  Pins and clock sites accepted. ``core_clk`` failed on seeds 1 and 3, ``tx_left_clk`` on seed 1
+===================================== ==================================================== ============================================= =====================================================================================================
+Record                                Subject                                              RTL or flow                                   Outcome
+===================================== ==================================================== ============================================= =====================================================================================================
+``01-first-place-and-route``          First place and route, four seeds                    ``da74ff1`` with an edit in the working tree  Pins and clock sites accepted. ``core_clk`` failed on seeds 1 and 3, ``tx_left_clk`` on seed 1
 ``02-core-clock-closure``             Core clock closure                                   ``f76b9e0``                                   Every built clock met on seeds 1 and 4. ``port_a_rx_clk`` failed on seeds 2 and 3
 ``03-rates-and-coverage``             Payload rates and line coverage                      ``5244bed``                                   433.4, 433.8 and 672.6 MB/s against 400, 400 and 640. Line coverage 94.4%
 ``04-receive-clock-margin``           Receive clock margin, place and route                ``a0d613e``                                   Every built clock met on four seeds. 54 crossings within bounds, bitstream packed
@@ -46,5 +49,6 @@ other documents cite them by those names.
 ``32-release-1.0``                    Release 1.0, one ``make full`` on a clean clone      ``6790838``                                   Full pass. Every clock met with hold on four seeds, full list 20 of 20, coverage 91.6%
 ``33-release-1.1``                    Release 1.1 with SGL Bit Buckets, one ``make full``  ``5168fbe``                                   Full pass. Full list 23 of 23, coverage 91.9%, walker unit 5,322 against 5,457 LUT4
 ``34-transmit-path``                  Transmit path margin, port A and the back end        ``8ee6775`` and ``eb2c424``                   ``host_link_tx`` 178.7 MHz at worst against 167. Seed 2 ``tx_left_clk`` 125.36 to 134.41 MHz
+``35-port-engine-timing``             Port engine out of context at 67 MHz                 ``7948d8d``                                   Met on seeds 1 to 3 at 69.32, 70.44 and 67.81 MHz, by 1.2% on seed 3
 ``37-release-checks``                 Closure margin, growth bar and planted-fault stages  RTL of ``f22df33``, checks of the record      Both releases miss the 5% margin. The planted-fault targets caught 7, 33, 22 and 8 of as many
-===================================== ==================================================== ============================================= ==============================================================================================
+===================================== ==================================================== ============================================= =====================================================================================================

@@ -73,7 +73,7 @@ and route or synthesis for that.
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
 | `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
-| `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n` |
+| `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n`, with its ten slowest paths in `paths.txt` beside the report |
 | `make coverage` | RTL line coverage of the top-level testbench |
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
 | `make routed-checks` | both of the above on each of the four place-and-route seeds |
@@ -100,6 +100,9 @@ doubleword, and `backend_link_tx` loads its frame header outside the block
 that its domain reset clears (`runs/34-transmit-path`). These edits passed
 lint, the host link and back-end unit tests, `make cdc` and the CI list, and
 were placed and routed on seed 2 alone, but had no `make full`.
+The commits `8cd7929` and `7948d8d` shorten the slowest paths of
+`port_engine` out of context without changing any value or clock
+(`runs/35-port-engine-timing`). They passed the tests of `runs/35-port-engine-timing` and had no `make full` either.
 
 ### Release 1.1
 
@@ -266,13 +269,16 @@ These are the known issues, each with its reason. Work may land with them.
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
    `LINK_LOSS_B`. No case exercises that window.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
-   3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`). `port_engine` misses 67 MHz: 63.54 and 64.03 MHz
-   with the early segment fetch, 67.15, 61.52 and 65.25 MHz with the overlap
-   count, and 63.22, 62.09 and 64.01 MHz on seeds 1 to 3 of `118b56f`, whose
-   worst path is the arriving clock's count of a piece's new bytes behind the
-   issuer's end-gap table. With the Bit Bucket RTL it gives 66.77, 66.48 and
-   65.22 MHz on seeds 1 to 3, its worst paths in `command_context` and in
-   that count. In the routed whole design `core_clk` still meets 50 MHz on
+   3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`). `port_engine` meets 67 MHz on seeds 1 to 3 since
+   `7948d8d`, also by little (69.32, 70.44 and 67.81 MHz,
+   `runs/35-port-engine-timing`). It had missed on some seed since
+   `runs/31-overlapping-completion`, last at 59.93, 65.09 and 62.86 MHz on `f22df33`, where the arriving clock's
+   count of a piece's new bytes behind the issuer's end-gap table was the
+   worst path of every seed and the command context's status queue space
+   the next. Its slowest paths are now the walker's list fetch sizing and
+   the reorder's failure decode in the header clock. No seed beyond the
+   third was run, and the whole design was not placed and routed with the
+   change. In the routed whole design `core_clk` still meets 50 MHz on
    every seed, at 53.22 MHz at worst in release 1.1. `tx_left_clk` met by
    0.023 ns on seed 2 of release 1.1 (125.36 MHz), in the port A
    transmitter's path from its TLP FIFO into its doubleword buffer, which
