@@ -96,6 +96,55 @@ is initialised 200 us after PLL_UL locks (``SDRAM_STATUS`` bit 0). Until
 then a trace readout returns status ``0x02``, and the first events wait in
 the trace queue as *Rate limit and drops* describes.
 
+Bringing up a link
+------------------
+
+Each of the three LVDS receivers (port A, port B and the credit receiver)
+tells you over the registers whether its clock arrives, how each lane trained
+and why its link went down (*Registers / Link diagnostics*). Read them in the
+order below, and go on to the next step only when the one before looks right.
+
+1. Read ``PLL_LOCK`` and the receiver's frequency register
+   (``RX_CLOCK_A_KHZ``, ``RX_CLOCK_B_KHZ`` or ``CREDIT_CLOCK_KHZ``). A
+   forwarded clock that runs reads about 250,000. A missing clock reads 0,
+   and for the credit receiver ``PLL_LOCK`` bit 2 is then clear too. With the
+   clock missing, a read of ``LANE_RESULT`` or ``TRAINING_STATUS`` of that
+   receiver ends with status ``0x03``, and the clock-stopped count of
+   ``LOSS_CAUSES_A`` or ``_B`` moves at every loss that it causes.
+2. Write ``DIAG_SELECT`` with the receiver and read ``TRAINING_STATUS``. Read
+   it again after a while. Attempts that keep rising mean that the receiver
+   keeps failing, and the failed step and lane mask say where.
+3. Select each lane in turn and read its ``LANE_RESULT``.
+
+The results then tell these faults apart.
+
+=================================== ================================================================================
+Fault                               What you read
+=================================== ================================================================================
+missing or stopped clock            frequency 0, status ``0x03`` on lane reads, clock-stopped count rising
+dead or stuck pair                  the lane's window 0 to 127 with set tap 63 and transition bit 27 clear, and
+                                    failed step 2 with that lane in the mask
+P and N of a pair swapped           a good window with bit 27 set, and failed step 2 with that lane in the mask,
+                                    because the inverted training nibble has no rotation to ``0001``
+two lanes exchanged                 failed step 4 with both lanes in the mask when the exchange reaches lane 7 or
+                                    crosses between lanes 2 and 3, which carry different nibbles of the status
+                                    word. Two exchanged lanes among 0 to 2 or among 3 to 6 train without a fault,
+                                    and the link then goes down on CRC errors
+skewed lane                         within one clock, bit 26 set on the early lanes and the link up. By more than one
+                                    clock, failed step 3 with the late lanes in the mask
+lane with no eye                    bit 28 set, and failed step 1 with that lane in the mask
+framing fault                       every lane trained and the link comes up, but ``LINK_LOSS_A`` or ``_B`` rises
+                                    with the token error, CRC error or training-word count of ``LOSS_CAUSES_A`` or
+                                    ``_B``. A bad word before the link is up shows as failed step 4 with all eight
+                                    lanes in the mask
+=================================== ================================================================================
+
+The set taps of the lanes of one receiver differ by the skew between their
+pairs within one bit time, so a lane whose set tap is far from the others,
+or whose window is much narrower, is the one to look at on the board. The
+results survive link losses, receive-domain resets and PLL loss, and only a
+core reset clears them, so you can read them after the fault has passed.
+
 Host port, normal operation
 ---------------------------
 
@@ -306,7 +355,14 @@ Status Meaning
 0x00   done
 0x01   the core domain is in reset: a read returns 0 and a write is dropped
 0x02   the SDRAM is not initialised: a readout sends no records
+0x03   the receive domain did not answer a read of ``LANE_RESULT`` or
+       ``TRAINING_STATUS`` within 32 core clocks: the read returns 0
 ====== ============================================================
+
+Every register access is answered at once, except a read of
+``LANE_RESULT`` or ``TRAINING_STATUS``, which waits for its receive domain
+for up to 32 core clocks (640 ns) and then ends with status ``0x00`` or
+``0x03``. A write never returns ``0x03``.
 
 A readout of count ``N`` sends records ``first`` to ``first + N - 1``, wrapping
 at the end of the ring, as ``16 N`` bytes in address order, so the first byte
@@ -340,7 +396,7 @@ an offset that is not listed returns 0.
 ====== ======================== ====== =============== ======================================================================================
 Offset Name                     Access Reset           Bits and effect
 ====== ======================== ====== =============== ======================================================================================
-0x000  ``ID``                   RO     ``0x4E56_4D03`` design identifier and revision
+0x000  ``ID``                   RO     ``0x4E56_4D04`` design identifier and revision
 0x004  ``CONTROL``              RW     ``0x0000_0000`` Bit 0 retrains port A and bit 1 port B. Each bit is a pulse of one core clock and
                                                        reads back as 0, and bits 31:2 read back as written with no effect. A retrain written
                                                        while the port's link is up stops the port issuing reads, waits until every live tag
@@ -408,6 +464,31 @@ Offset Name                     Access Reset           Bits and effect
                                                        (*Bit Bucket*). Bits 31:1 read back as written with no effect.
 0x0A0  ``FILL_BYTES_A``         RO     0               Bytes that port A wrote as zeros for Bit Buckets, 32 bits, wrapping (*Fill pieces*).
 0x0A4  ``FILL_BYTES_B``         RO     0               as ``FILL_BYTES_A``, for port B
+0x0A8  ``DIAG_SELECT``          RW     ``0x0000_0000`` Bits 1:0 select the receiver (0 port A, 1 port B, 2 credit receiver, 3 none) and bits 6:4
+                                                       the lane of the next ``LANE_RESULT`` and ``TRAINING_STATUS`` reads. Every bit reads
+                                                       back as written (*Registers / Link diagnostics*).
+0x0AC  ``LANE_RESULT``          RO     0               The selected lane's result of the receiver's last training attempt, read from the
+                                                       receive domain with a wait of up to 32 core clocks (*Training results*, *Diagnostic
+                                                       reads*). Credit lanes 1 to 7 and receiver 3 read 0 at once.
+0x0B0  ``TRAINING_STATUS``      RO     0               The selected receiver's failed step in bits 2:0, the lane mask of that failure in bits
+                                                       15:8 and its training attempts in bits 31:16, wrapping, read like ``LANE_RESULT``.
+0x0B4  ``LOSS_CAUSES_A``        RO     0               Port A link losses by cause, 8 bits each: token error in 7:0, CRC error in 15:8,
+                                                       training word after link up in 23:16, receive clock stopped in 31:24 (*Link loss*).
+0x0B8  ``LOSS_CAUSES_B``        RO     0               as ``LOSS_CAUSES_A``, for port B
+0x0BC  ``LOSS_RETRAINS``        RO     0               Forced retrains of port A in bits 7:0 and its receive-domain resets in 15:8, the same
+                                                       for port B in 23:16 and 31:24. ``LINK_LOSS_A mod 256`` equals the sum of port A's six
+                                                       cause counts modulo 256, and likewise for port B.
+0x0C0  ``CREDIT_LOSSES``        RO     0               Credit receiver lock losses, 8 bits each: missed messages in 7:0, credit clock
+                                                       stopped (PLL_LL lock fell) in 15:8, ``SOFT_RESET`` of the credit domain in 23:16
+                                                       (*Credit message*). Bits 31:24 read 0.
+0x0C4  ``RX_CLOCK_A_KHZ``       RO     0               Frequency of ``port_a_rx_clock`` in kHz over the last 40 us window, 250,000 nominal,
+                                                       0 within 80 us of the clock stopping (*Clock frequency and lock*).
+0x0C8  ``RX_CLOCK_B_KHZ``       RO     0               as ``RX_CLOCK_A_KHZ``, for ``port_b_rx_clock``
+0x0CC  ``CREDIT_CLOCK_KHZ``     RO     0               as ``RX_CLOCK_A_KHZ``, for ``backend_credit_clock``, measured after PLL_LL
+0x0D0  ``PLL_LOCK``             RO     none            Bit 0 PLL_UL, bit 1 PLL_UR, bit 2 PLL_LL, each set while that PLL is locked. Bits
+                                                       31:3 read 0.
+0x0D4  ``DIAG_READS``           RO     0               Bits 3:0 the read number of the last diagnostic request, bits 15:8 late answers
+                                                       discarded and bits 23:16 diagnostic reads that timed out, 8 bits each, wrapping.
 ====== ======================== ====== =============== ======================================================================================
 
 A setting takes effect in the port one core clock after the write has reached
@@ -454,4 +535,7 @@ The core domain in reset                               Register accesses other t
 The SDRAM domain reset in the middle of a readout      The rest of the readout is sent as zero bytes, so the host always receives the length that it asked for.
 The USB domain reset                                   A partial request is discarded and a response in progress is cut. The bridge then waits for the first byte of a new request.
 ``SOFT_RESET`` of the USB domain itself                The response ``0x81, 0x00`` is written before the reset starts.
+A diagnostic read answered after it timed out           The late answer is discarded and counted in ``DIAG_READS`` bits 15:8, and the next diagnostic read of that receiver waits until the earlier request has been taken. Its own answer is matched by read number, so it never returns the earlier lane's value.
+A diagnostic read while the receiver trains             The last published result, old or new, never a mix of the two.
+A diagnostic read and a link loss of its port           Answered normally from the held results, as long as the receive clock runs.
 ====================================================== =======================================================================

@@ -143,6 +143,73 @@ that token, any training word is a link loss. Errors before the link is up
 restart training without counting a link loss. Token lengths 1 and 2 are
 token errors, because every TLP has a header of at least 3 DW.
 
+Training results
+~~~~~~~~~~~~~~~~
+
+Each receiver keeps the result of its last training attempt for you to read
+through ``LANE_RESULT`` and ``TRAINING_STATUS`` (*Registers / Link
+diagnostics*). An attempt starts at step 1 and ends when the receiver is
+aligned or when a step fails. The attempt builds its results in a working
+copy, and in the clock in which it ends every lane's result is published at
+once, with the failed step and lane mask when it failed. A read while the
+receiver trains therefore returns the old or the new result of a lane, never
+a mix of the two. An attempt cut by a link loss or a link reset publishes
+nothing, and the next attempt is counted.
+
+======= ===================================================================================
+Bits    Lane result field
+======= ===================================================================================
+6:0     first passing tap of the window used
+14:8    last passing tap of the window used, 127 for a window that ends at the last tap
+22:16   set tap, the centre of the window
+25:24   nibble rotation chosen in step 2, 0 when the attempt failed before step 2 ended or the
+        lane found no rotation or two
+26      lane delayed one clock in step 3, 0 when the attempt failed before step 3 ended
+27      transition seen
+28      no window found, and bits 22:0 read 0
+31      valid, set once an eye search has ended since the diagnostics reset
+======= ===================================================================================
+
+Bits 23, 30:29 and every other bit not listed read 0. The transition bit is
+set when any sample of the lane during the eye search (the settle and dwell
+clocks of every tap) held both a 0 and a 1 bit, or differed from the sample
+of the clock before it. A stuck or flat lane passes every tap of the eye
+search, because each sample equals the one eight clocks earlier, so its
+window reads 0 to 127 with the set tap at 63. Only its clear transition bit
+tells it from a wide eye, and it fails at step 2.
+
+A failed attempt records its step and a mask of the lanes that failed it.
+
+==== ==================== ==================================================================
+Step Failed at            Lane mask
+==== ==================== ==================================================================
+0    no failed attempt    0, until an attempt fails after the diagnostics reset
+1    eye search           lanes that found no window
+2    nibble alignment     lanes that found no rotation, or two different ones
+3    lane alignment       lanes that had not seen the lane marker by the clock after the first
+                          lane saw it, so a spread of more than one clock marks the late lanes.
+                          All eight when no lane saw the marker in time.
+4    check                at a training pattern or a lane marker, the lanes whose nibble
+                          differs from the expected one. At a status word, lanes 7 to 3
+                          whose nibble differs from ``B``, ``C``, ``C``, ``C``, ``C``, lanes 2 to
+                          0 that carry no valid state (``0x0``, ``0x3`` or ``0xF``), and all
+                          three of them when they carry valid states that differ. All eight
+                          when no lane marker starts the check, and for a word error after
+                          the receiver is aligned but before its link is up.
+==== ==================== ==================================================================
+
+The last row's word error restarts training without a link loss (*Training*),
+and it is recorded as a failure of the check step because the link never
+came up. The lane results are published again with it, unchanged since the
+alignment. The attempt count moves by one at the start of every eye search
+(step 1) and wraps at 65536.
+
+The results, the failed step, the mask and the attempt count are kept in the
+receive domain under its diagnostics reset, which the core reset alone drives
+(``link_domain_reset``). A link loss, a relink, a ``SOFT_RESET`` of the receive
+domain and the loss of a PLL never clear them.
+
+
 Link loss
 ~~~~~~~~~
 
@@ -162,6 +229,32 @@ with SC ``0x22``. A command of the port with no read outstanding at the loss
 is not affected, and its reads issue again once the link is up. The bridge is assumed to return no
 completion, after a link trains, for a read issued before it. The link budget
 marks that figure as assumed.
+
+Each link loss is counted once in ``LINK_LOSS_A`` or ``LINK_LOSS_B`` at the
+fall of the port's link-up level in the core, and at the same fall exactly
+one cause is counted, in ``LOSS_CAUSES_A``, ``LOSS_CAUSES_B`` and
+``LOSS_RETRAINS``. When several causes meet at one fall, the first of this
+list is counted:
+
+1. receive clock stopped, the core's stop detection of more than 64 core
+   clocks,
+2. receive-domain reset, the port's ``SOFT_RESET`` bit,
+3. the cause latched by the link side: a token error (a word outside a TLP
+   that is not a link word, or an illegal token length), a CRC error (a TLP
+   or a flow-control word), or a training word after link up (a training
+   pattern, a lane marker or a status word of state ``0x0`` or ``0x3`` after
+   the first token, or a status word of state ``0x0`` before it). A status
+   word of any other state is not a link word, so it is a token error,
+4. forced retrain, by ``CONTROL`` or by quarantined tags.
+
+The link side latches the first of its three causes as a level in the clock
+before it drops its link-up level, and holds it until its link reset, so the
+core reads a settled cause. A reset of the port's transmit domain stops its
+outbound lanes, and the bridge answers the loss of its inbound link with
+training blocks, so that loss is counted as a training word after link up.
+The cause counts are 8 bits wide and wrap, so ``LINK_LOSS_x mod 256`` always
+equals the sum of the port's six cause counts modulo 256. A core reset clears
+every count.
 
 Seen from the bridge, a read belongs to the link on which its MRd arrived. The
 bridge forgets every read whose MRd it received before it saw the link go
@@ -798,6 +891,25 @@ the training pattern ``0x1111_1111_1111_1111`` on the credit lane instead of
 messages. The credit receiver searches its eye like a host-link receiver, and
 a tap also passes when four consecutive good messages decode.
 
+The credit receiver keeps a lane result, a failed step and an attempt count
+for its one lane (lane 0) with the fields and publication rules of *Training
+results*. Its rotation and one-clock bits read 0. Its failed steps are 1, eye
+search (no window, mask bit 0), and 2, message alignment (no lock within 512
+clocks of reaching the set tap, mask bit 0). A lock loss is not a failed
+attempt. The attempt count moves at the start of every sweep from tap 0.
+
+The credit domain's only reset is asserted by the loss of PLL_LL, which is
+exactly the event that its diagnostics must survive. The results therefore
+sit under a diagnostics reset of their own, the core reset synchronized into
+``credit_rx_clk``, which neither PLL_LL nor ``SOFT_RESET`` bit 5 drives.
+Every fall of the core's view of the lock is counted in ``CREDIT_LOSSES`` by
+one cause, decided in the core over the four core clocks after the fall, in
+this order:
+
+1. credit clock stopped, PLL_LL's lock seen low in the core,
+2. credit-domain reset, ``SOFT_RESET`` bit 5 seen in the core,
+3. lock lost by missed messages, every other fall.
+
 When the credit receiver loses lock in the middle of a frame, the frame
 finishes and training blocks start at the next frame boundary. Training blocks
 are always sent whole.
@@ -1070,7 +1182,7 @@ and no write. Counters are cumulative and wrap.
 ======= ======================== ======= ===================== ===============================================
 Offset  Name                     Access  Reset                 Meaning
 ======= ======================== ======= ===================== ===============================================
-0x000   ``ID``                   RO      ``0x4E56_4D03``       design identifier and revision
+0x000   ``ID``                   RO      ``0x4E56_4D04``       design identifier and revision
 0x004   ``CONTROL``              RW      ``0x0000_0000``       bit 0 port A retrain, bit 1 port B retrain, self-clearing
 0x008   ``SOFT_RESET``           WO      ``0x0000_0000``       writing 1 to a bit resets one domain, see Resets
 0x00C   ``RESET_STATUS``         RO                            bit set while the domain of the ``SOFT_RESET`` bit is in reset
@@ -1108,6 +1220,18 @@ Offset  Name                     Access  Reset                 Meaning
 0x098   ``SGL_CONTROL``          RW      ``0x0000_0000``       bit 0 enables SGL Bit Bucket descriptors
 0x0A0   ``FILL_BYTES_A``         RO      0                     Bit Bucket bytes written as zeros, port A
 0x0A4   ``FILL_BYTES_B``         RO      0                     Bit Bucket bytes written as zeros, port B
+0x0A8   ``DIAG_SELECT``          RW      ``0x0000_0000``       receiver in bits 1:0, lane in bits 6:4
+0x0AC   ``LANE_RESULT``          RO      0                     selected lane's last eye search, read with a wait
+0x0B0   ``TRAINING_STATUS``      RO      0                     selected receiver's failed step, lane mask and attempts, read with a wait
+0x0B4   ``LOSS_CAUSES_A``        RO      0                     port A link losses by cause
+0x0B8   ``LOSS_CAUSES_B``        RO      0                     port B link losses by cause
+0x0BC   ``LOSS_RETRAINS``        RO      0                     forced retrains and receive-domain resets of both ports
+0x0C0   ``CREDIT_LOSSES``        RO      0                     credit receiver lock losses by cause
+0x0C4   ``RX_CLOCK_A_KHZ``       RO      0                     frequency of ``port_a_rx_clock`` in kHz
+0x0C8   ``RX_CLOCK_B_KHZ``       RO      0                     frequency of ``port_b_rx_clock`` in kHz
+0x0CC   ``CREDIT_CLOCK_KHZ``     RO      0                     frequency of ``backend_credit_clock`` in kHz
+0x0D0   ``PLL_LOCK``             RO                            lock of PLL_UL, PLL_UR and PLL_LL
+0x0D4   ``DIAG_READS``           RO      0                     last read number, late answers, timed-out reads
 ======= ======================== ======= ===================== ===============================================
 
 ``SOFT_RESET`` bits are, from bit 0: ``core_clk``, ``port_a_rx_clk``,
@@ -1124,6 +1248,140 @@ in the core domain, where the events are dropped. When capture has stopped the
 registers settle, and ``TRACE_RECORDS`` then equals the records that a
 readout finds as long as ``TRACE_WRAPS`` is 0. While the ``sdram_clk`` domain
 is in reset the SDRAM-domain copies read 0.
+
+Link diagnostics
+~~~~~~~~~~~~~~~~
+
+The registers from ``0x0A8`` to ``0x0D4`` describe the three LVDS receivers
+(port A, port B and the credit receiver) for link bring-up. ``DIAG_SELECT``
+picks a receiver and a lane, and ``LANE_RESULT`` and ``TRAINING_STATUS`` then
+read that receiver's results from its receive domain. Every bit of
+``DIAG_SELECT`` reads back as written.
+
+=============== ==========================================================
+Bits            ``DIAG_SELECT`` field
+=============== ==========================================================
+1:0             receiver: 0 port A, 1 port B, 2 credit receiver, 3 none
+6:4             lane, 0 to 7
+=============== ==========================================================
+
+Bits 3:2 and 31:7 have no effect.
+
+``LANE_RESULT`` holds the fields of *Training results* for the selected
+lane. ``TRAINING_STATUS`` holds the selected receiver's failed step in bits
+2:0, the lane mask of that failure in bits 15:8 and its training attempts in
+bits 31:16, and ignores the lane. A read of ``LANE_RESULT`` for credit lanes 1
+to 7, or of either register with receiver 3, returns 0 at once with a good
+status and sends no request.
+
+Diagnostic reads
+^^^^^^^^^^^^^^^^
+
+``LANE_RESULT`` and ``TRAINING_STATUS`` are the only registers whose read
+waits. Every other access, and a write to these two, completes in the core
+clock after it arrives. A read of either sends a request of a read number (4
+bits), the register and the lane to the selected receiver's domain through a
+request and acknowledge handshake with held data. The receive domain answers
+with the read number and the 32-bit value through a second handshake. The
+read number moves by one for every request launched, and ``DIAG_READS`` bits
+3:0 show the number of the last one.
+
+The register bus times the access from the clock in which it arrives. If the
+receiver's request handshake is still busy with an earlier request, the
+access first waits for it, and the earlier answer is discarded when it
+arrives. The bus takes an answer only while the access waits and only when
+its read number and receiver are those of the request that this access
+launched. Every other answer is discarded and counted in ``DIAG_READS``
+bits 15:8. An access without a matching answer 32 core clocks after it
+arrived completes with ``access_error``, read data 0, and counts in
+``DIAG_READS`` bits 23:16. The USB bridge returns status ``0x03`` for it.
+So a read whose receive domain is in reset, whose clock has stopped, or whose
+clock is so slow (5 MHz, say) that the round trip exceeds 32 core clocks ends
+after a bounded time and never holds the bus. With both clocks at their
+nominal rates the round trip takes about 10 core clocks.
+
+A receive domain holds at most one answer waiting for its answer handshake.
+A request that arrives while an answer waits replaces it, which happens only
+after the access of the waiting answer has timed out. A late answer can
+therefore be discarded without being counted, but it is never taken for a
+later read. The read number wraps at 16, and no more than two answers of one
+receiver are ever in flight, so a late answer never matches a later read.
+
+=========== ====================================================================
+Bits        ``DIAG_READS`` field
+=========== ====================================================================
+3:0         read number of the last request launched
+15:8        answers discarded, 8 bits, wrapping
+23:16       diagnostic reads that timed out, 8 bits, wrapping
+=========== ====================================================================
+
+Bits 7:4 and 31:24 read 0.
+
+Link-loss counters
+^^^^^^^^^^^^^^^^^^
+
+The causes of *Link loss* and of *Credit message* are counted in the core, 8
+bits each, wrapping.
+
+============== ======================= ======================= ============================= =============================
+Register       Bits 7:0                Bits 15:8               Bits 23:16                    Bits 31:24
+============== ======================= ======================= ============================= =============================
+LOSS_CAUSES_A  port A token error      port A CRC error        port A training word          port A receive clock stopped
+LOSS_CAUSES_B  port B token error      port B CRC error        port B training word          port B receive clock stopped
+LOSS_RETRAINS  port A forced retrain   port A receive-domain   port B forced retrain         port B receive-domain reset
+                                       reset
+CREDIT_LOSSES  lock lost by missed     credit clock stopped    credit-domain reset by        0
+               messages                                        ``SOFT_RESET``
+============== ======================= ======================= ============================= =============================
+
+``LINK_LOSS_A mod 256`` equals the sum of the four fields of
+``LOSS_CAUSES_A`` and the two port A fields of ``LOSS_RETRAINS``, modulo 256,
+at every read, also across a wrap, and likewise for port B.
+
+Clock frequency and lock
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each measured clock (``port_a_rx_clk``, ``port_b_rx_clk`` and
+``credit_rx_clk``) drives a free-running 16-bit gray counter in its own
+domain. Only the core reset clears it, through the domain's diagnostics
+reset, and no link loss, PLL loss or domain reset does. The core samples every
+bit through a two-flop synchronizer and, over a window of 2,000 core clocks
+(40 us), takes the difference modulo 65536. The register holds the last whole
+window, ``kHz = difference x 50``, because each counted clock is half the
+forwarded clock and the window is 40 us. So 5,000 counts read 250,000 kHz
+for the nominal 250 MHz. A reading is within one count (50 kHz) of the clock
+averaged over the window, and the first window after a core reset can read
+up to three counts low, because the counter starts two receive clocks after
+the core. A stopped clock reads 0 after at most two windows. The credit
+clock is measured on PLL_LL's 125 MHz output, so it reads 0 whenever PLL_LL
+has stopped.
+
+``PLL_LOCK`` bit 0 is PLL_UL's lock, bit 1 PLL_UR's and bit 2 PLL_LL's, each
+through a two-flop synchronizer into ``core_clk``. Bits 31:3 read 0. Bit 0
+reads 1 whenever the register can be read, because PLL_UL drives the core
+reset.
+
+Read values at the edges
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+======================================================= ==============================================================
+Condition                                               A read of ``LANE_RESULT`` or ``TRAINING_STATUS`` returns
+======================================================= ==============================================================
+the receiver trains                                     the last published result, old or new, never a mix
+the port's receive domain is in reset or relinks        the held result with status ``0x00``, because the diagnostics
+                                                        side is not in reset, as long as the receive clock runs
+the receive clock has stopped                           status ``0x03`` after 32 core clocks
+the credit domain is in reset by PLL loss, clock        status ``0x03``
+stopped
+the core is in reset                                    status ``0x01``, as for every core register
+the first clock after a core reset ends                 0 with the valid bit clear, or status ``0x03`` while the
+                                                        diagnostics side is still in its synchronized reset. The
+                                                        request is held back until that reset ends, so it is never
+                                                        lost or answered twice
+the first clock after a receive-domain reset ends       the held result
+a count reaches its width                               0, each count wrapping modulo its width, and the sum rule
+                                                        of ``LINK_LOSS_x`` holding modulo 256
+======================================================= ==============================================================
 
 Device pins
 -----------
@@ -1252,6 +1510,13 @@ Domain reset alone Effect
 A reset of ``tx_left_clk`` or ``tx_right_clk`` alone is used at power-up, on
 loss of PLL lock and by ``SOFT_RESET``. A port's relink uses the transmitter's
 own link reset, which never touches the shared domain.
+
+The training results and the free-running clock counters of the three
+receivers sit under diagnostics resets that the core reset alone drives
+(``link_domain_reset`` in each port, and the core reset synchronized into
+``credit_rx_clk`` for the credit receiver). A reset of a receive domain alone,
+by ``SOFT_RESET``, relink or PLL loss, leaves them as they were, and a core
+reset clears them with every count (*Registers / Link diagnostics*).
 
 Core restart
 ~~~~~~~~~~~~
