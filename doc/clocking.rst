@@ -68,7 +68,8 @@ Domain            Synchronizer                          Asserted while          
 ``tx_right_clk``  ``link_b_tx.link_reset_sync``         ``tx_right_reset`` or ``core_reset``                              port B transmitter logic
 ``tx_right_clk``  ``link_b_tx.restart_reset_sync``      ``core_reset``                                                    port B restart flag (state ``0x5``)
 ``credit_rx_clk`` ``clocks.credit_sync``                PLL_LL is not locked, or bit 5                                    the credit receiver
-``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity counter and link-up flag
+``credit_rx_clk`` ``credit.diag_reset_sync``            ``core_reset``                                                    the credit receiver's training result, diagnostic answers and clock counter
+``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity and gray clock counters, link-up flag, training results and diagnostic answers
 ``port_a_rx_clk`` ``link_a_rx.link_reset_sync``         ``core_reset`` or the link-loss sequence's reset request           the rest of the receiver and the FIFO write side
 ``port_b_rx_clk`` as port A, in ``link_b_rx``
 ``core_clk``      ``trace.sdram_in_core``               ``sdram_reset``                                                   the ring status registers and the capture's sink level

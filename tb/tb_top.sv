@@ -1045,7 +1045,7 @@ module tb_top #(
     logic [31:0] data;
     logic [7:0] status;
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D03,
+    check(status == 8'h00 && data == 32'h4E56_4D04,
           $sformatf("first register read after the usb_clk reset gave 0x%08h, status 0x%02h", data, status));
   endtask
 

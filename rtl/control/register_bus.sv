@@ -12,6 +12,7 @@ module register_bus
   input  logic [15:0]    access_address,
   input  logic [31:0]    access_write_data,
   output logic           access_done,
+  output logic           access_error,
   output logic [31:0]    access_read_data,
 
   // settings and counters of the engine
@@ -26,10 +27,18 @@ module register_bus
   input  logic           sdram_initialised,
   input  logic [15:0]    sdram_refreshes,
   output logic           trace_enable,
-  output logic           trace_clear
+  output logic           trace_clear,
+
+  // link diagnostics: requests to the three receivers and their answers
+  output logic [2:0]       diag_request_load,
+  output logic [7:0]       diag_request,
+  input  logic [2:0]       diag_request_busy,
+  input  logic [2:0]       diag_answer_valid,
+  input  logic [2:0][35:0] diag_answer,
+  input  link_diagnostics_t link_diagnostics
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h4E56_4D03;
+  localparam logic [31:0] DESIGN_ID = 32'h4E56_4D04;
 
   // register offsets
   localparam logic [15:0] OFFSET_ID                = 16'h000;
@@ -68,6 +77,22 @@ module register_bus
   localparam logic [15:0] OFFSET_SGL_CONTROL       = 16'h098;
   localparam logic [15:0] OFFSET_FILL_BYTES_A      = 16'h0A0;
   localparam logic [15:0] OFFSET_FILL_BYTES_B      = 16'h0A4;
+  localparam logic [15:0] OFFSET_DIAG_SELECT       = 16'h0A8;
+  localparam logic [15:0] OFFSET_LANE_RESULT       = 16'h0AC;
+  localparam logic [15:0] OFFSET_TRAINING_STATUS   = 16'h0B0;
+  localparam logic [15:0] OFFSET_LOSS_CAUSES_A     = 16'h0B4;
+  localparam logic [15:0] OFFSET_LOSS_CAUSES_B     = 16'h0B8;
+  localparam logic [15:0] OFFSET_LOSS_RETRAINS     = 16'h0BC;
+  localparam logic [15:0] OFFSET_CREDIT_LOSSES     = 16'h0C0;
+  localparam logic [15:0] OFFSET_RX_CLOCK_A_KHZ    = 16'h0C4;
+  localparam logic [15:0] OFFSET_RX_CLOCK_B_KHZ    = 16'h0C8;
+  localparam logic [15:0] OFFSET_CREDIT_CLOCK_KHZ  = 16'h0CC;
+  localparam logic [15:0] OFFSET_PLL_LOCK          = 16'h0D0;
+  localparam logic [15:0] OFFSET_DIAG_READS        = 16'h0D4;
+
+  // Clocks that a diagnostic read waits for its answer, counted from the
+  // clock after the access, so that it ends 32 clocks after it arrived
+  localparam int DIAG_WAIT_CLOCKS = 30;
 
   // read-write registers, every bit kept so that a read returns the write
   logic [31:0] control;
@@ -82,6 +107,7 @@ module register_bus
   logic [31:0] ack_timeout;
   logic [31:0] trace_control;
   logic [31:0] sgl_control;
+  logic [31:0] diag_select;
 
   logic [15:0] offset;
   logic        write;
@@ -105,6 +131,7 @@ module register_bus
       ack_timeout       <= ACK_TIMEOUT;
       trace_control     <= 32'h0000_0001;
       sgl_control       <= '0;
+      diag_select       <= '0;
     end else begin
       control[1:0]     <= '0;
       trace_control[1] <= 1'b0;
@@ -122,6 +149,7 @@ module register_bus
           OFFSET_ACK_TIMEOUT:          ack_timeout       <= access_write_data;
           OFFSET_TRACE_CONTROL:        trace_control     <= access_write_data;
           OFFSET_SGL_CONTROL:          sgl_control       <= access_write_data;
+          OFFSET_DIAG_SELECT:          diag_select       <= access_write_data;
           default:                     ;
         endcase
       end
@@ -144,6 +172,9 @@ module register_bus
 
   // read multiplexer
   logic [31:0] read_value;
+  logic [3:0]  read_number;
+  logic [7:0]  diag_discarded;
+  logic [7:0]  diag_timeouts;
 
   always_comb begin
     case (offset)
@@ -184,19 +215,110 @@ module register_bus
       OFFSET_SGL_CONTROL:          read_value = sgl_control;
       OFFSET_FILL_BYTES_A:         read_value = engine_status.fill_bytes[0];
       OFFSET_FILL_BYTES_B:         read_value = engine_status.fill_bytes[1];
+      OFFSET_DIAG_SELECT:          read_value = diag_select;
+      OFFSET_LOSS_CAUSES_A:        read_value = link_diagnostics.loss_causes[0];
+      OFFSET_LOSS_CAUSES_B:        read_value = link_diagnostics.loss_causes[1];
+      OFFSET_LOSS_RETRAINS:        read_value = {link_diagnostics.loss_retrains[1], link_diagnostics.loss_retrains[0]};
+      OFFSET_CREDIT_LOSSES:        read_value = {8'h0, link_diagnostics.credit_losses};
+      OFFSET_RX_CLOCK_A_KHZ:       read_value = link_diagnostics.clock_khz[0];
+      OFFSET_RX_CLOCK_B_KHZ:       read_value = link_diagnostics.clock_khz[1];
+      OFFSET_CREDIT_CLOCK_KHZ:     read_value = link_diagnostics.clock_khz[2];
+      OFFSET_PLL_LOCK:             read_value = {29'h0, link_diagnostics.pll_locked};
+      OFFSET_DIAG_READS:           read_value = {8'h0, diag_timeouts, diag_discarded, 4'h0, read_number};
       default:                     read_value = 32'h0;
     endcase
   end
 
-  // answer one clock after the access
+  // Diagnostic reads of LANE_RESULT and TRAINING_STATUS wait for the
+  // selected receiver. Credit lanes 1 to 7 and receiver 3 answer at once.
+  logic [1:0]  select_receiver;
+  logic [2:0]  select_lane;
+  logic        diag_offset;
+  logic        diag_access;
+  logic        waiting;
+  logic        launched;
+  logic [4:0]  wait_timer;
+  logic [1:0]  wait_receiver;
+  logic [3:0]  wait_request;
+  logic        launch;
+  logic [2:0]  answer_match;
+  logic [2:0]  answer_stale;
+  logic [31:0] answer_value;
+
+  assign select_receiver = diag_select[1:0];
+  assign select_lane     = diag_select[6:4];
+  assign diag_offset     = offset == OFFSET_LANE_RESULT || offset == OFFSET_TRAINING_STATUS;
+  assign diag_access     = access_valid && !access_write && diag_offset && select_receiver != 2'd3
+                        && !(select_receiver == 2'd2 && offset == OFFSET_LANE_RESULT && select_lane != 3'd0);
+
+  assign launch       = waiting && !launched && !diag_request_busy[wait_receiver];
+  assign diag_request = {read_number + 4'd1, wait_request};
+
+  always_comb begin
+    for (int receiver = 0; receiver < 3; receiver++) begin
+      diag_request_load[receiver] = launch && wait_receiver == 2'(receiver);
+      answer_match[receiver]      = diag_answer_valid[receiver] && waiting && launched
+                                 && wait_receiver == 2'(receiver) && diag_answer[receiver][35:32] == read_number;
+    end
+    answer_stale = diag_answer_valid & ~answer_match;
+    answer_value = '0;
+    for (int receiver = 0; receiver < 3; receiver++)
+      if (answer_match[receiver])
+        answer_value = diag_answer[receiver][31:0];
+  end
+
+  // answer one clock after the access, or when the diagnostic read ends
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       access_done      <= 1'b0;
+      access_error     <= 1'b0;
       access_read_data <= '0;
+      waiting          <= 1'b0;
+      launched         <= 1'b0;
+      wait_timer       <= '0;
+      wait_receiver    <= '0;
+      wait_request     <= '0;
+      read_number      <= '0;
+      diag_discarded   <= '0;
+      diag_timeouts    <= '0;
     end else begin
-      access_done <= access_valid;
-      if (access_valid)
-        access_read_data <= access_write ? 32'h0 : read_value;
+      access_done  <= 1'b0;
+      access_error <= 1'b0;
+      if (wait_timer != 5'd0)
+        wait_timer <= wait_timer - 5'd1;
+
+      if (access_valid && !waiting) begin
+        if (diag_access) begin
+          waiting       <= 1'b1;
+          launched      <= 1'b0;
+          wait_timer    <= 5'(DIAG_WAIT_CLOCKS);
+          wait_receiver <= select_receiver;
+          wait_request  <= {offset == OFFSET_TRAINING_STATUS, select_lane};
+        end else begin
+          access_done      <= 1'b1;
+          access_read_data <= access_write ? 32'h0 : read_value;
+        end
+      end
+
+      // launch once the receiver's request side is free
+      if (launch) begin
+        launched    <= 1'b1;
+        read_number <= read_number + 4'd1;
+      end
+
+      if (answer_match != 3'b000) begin
+        waiting          <= 1'b0;
+        access_done      <= 1'b1;
+        access_read_data <= answer_value;
+      end else if (waiting && wait_timer == 5'd0) begin
+        waiting          <= 1'b0;
+        access_done      <= 1'b1;
+        access_error     <= 1'b1;
+        access_read_data <= '0;
+        diag_timeouts    <= diag_timeouts + 8'd1;
+      end
+
+      diag_discarded <= diag_discarded + 8'(answer_stale[0]) + 8'(answer_stale[1]) + 8'(answer_stale[2]);
     end
   end
 

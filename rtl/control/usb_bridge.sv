@@ -25,6 +25,7 @@ module usb_bridge (
   output logic [15:0] access_address,
   output logic [31:0] access_write_data,
   input  logic        access_done,
+  input  logic        access_error,
   input  logic [31:0] access_read_data,
 
   // trace readout
@@ -50,6 +51,7 @@ module usb_bridge (
   localparam logic [7:0] STATUS_DONE       = 8'h00;
   localparam logic [7:0] STATUS_CORE_RESET = 8'h01;
   localparam logic [7:0] STATUS_NO_SDRAM   = 8'h02;
+  localparam logic [7:0] STATUS_NO_ANSWER  = 8'h03;
 
   localparam logic [13:0] INDEX_SOFT_RESET   = 14'h002;
   localparam logic [13:0] INDEX_RESET_STATUS = 14'h003;
@@ -124,6 +126,7 @@ module usb_bridge (
   logic [1:0]  access_tag;
   logic        response_valid;
   logic [1:0]  response_tag;
+  logic        response_error;
   logic [31:0] response_data;
 
   sync_level #(
@@ -180,7 +183,7 @@ module usb_bridge (
   // hold the answer until the crossing is free
   logic        response_pending;
   logic        response_busy;
-  logic [33:0] response_held;
+  logic [34:0] response_held;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -188,14 +191,14 @@ module usb_bridge (
       response_held    <= '0;
     end else if (access_done) begin
       response_pending <= 1'b1;
-      response_held    <= {core_tag, access_read_data};
+      response_held    <= {core_tag, access_error, access_read_data};
     end else if (!response_busy) begin
       response_pending <= 1'b0;
     end
   end
 
   sync_handshake #(
-    .WIDTH (34)
+    .WIDTH (35)
   ) response_crossing (
     .source_clock      (core_clk),
     .source_reset      (core_reset),
@@ -205,7 +208,7 @@ module usb_bridge (
     .destination_clock (usb_clk),
     .destination_reset (usb_reset),
     .destination_valid (response_valid),
-    .destination_data  ({response_tag, response_data})
+    .destination_data  ({response_tag, response_error, response_data})
   );
 
   // response bytes, most significant first
@@ -315,7 +318,8 @@ module usb_bridge (
                 soft_request <= body[7:0];
               phase <= SEND;
             end else if (launched && response_valid && response_tag == access_tag) begin
-              response <= {opcode | 8'h80, STATUS_DONE, opcode == OPCODE_READ ? response_data : 32'h0};
+              response <= {opcode | 8'h80, response_error ? STATUS_NO_ANSWER : STATUS_DONE,
+                           opcode == OPCODE_READ ? response_data : 32'h0};
               phase    <= SEND;
             end else if (core_in_reset) begin
               response <= {opcode | 8'h80, STATUS_CORE_RESET, 32'h0};

@@ -21,7 +21,19 @@ module credit_rx
   output logic [15:0] credit_freed,
   output logic [11:0] credit_acknowledgement,
   output logic [7:0]  credit_rejections,
-  output logic [3:0]  credit_restarts
+  output logic [3:0]  credit_restarts,
+
+  // link diagnostics, core side, with PLL_LL's lock seen in the core and
+  // SOFT_RESET bit 5 as the USB domain drives it
+  input  logic        diag_request_load,
+  input  logic [7:0]  diag_request,
+  output logic        diag_request_busy,
+  output logic        diag_answer_valid,
+  output logic [35:0] diag_answer,
+  input  logic        pll_locked_seen,
+  input  logic        soft_reset,
+  output logic [23:0] credit_losses,
+  output logic [15:0] clock_count_gray
 );
 
   localparam int TAPS        = 128;
@@ -43,6 +55,31 @@ module credit_rx
     .delay_increase (1'b1),
     .data           (sample)
   );
+
+  // The diagnostics survive every credit-domain reset, so they take the
+  // core reset alone.
+  logic diag_reset;
+
+  reset_sync diag_reset_sync (
+    .clock     (credit_clk),
+    .reset_in  (core_reset),
+    .reset_out (diag_reset)
+  );
+
+  // Flag any sample with both bit values, or one that differs from the
+  // sample before it
+  logic [3:0] sample_previous;
+  logic       sample_transition;
+
+  always_ff @(posedge credit_clk or posedge credit_reset) begin
+    if (credit_reset) begin
+      sample_previous   <= '0;
+      sample_transition <= 1'b0;
+    end else begin
+      sample_previous   <= sample;
+      sample_transition <= (sample != 4'h0 && sample != 4'hF) || sample != sample_previous;
+    end
+  end
 
   // Keep 68 bits of history, newest bit in bit 0
   logic [67:0] history;
@@ -207,6 +244,15 @@ module credit_rx
   logic [6:0]   centre;
   logic         locked;
   logic         retried;
+  logic         transition_seen;
+  logic         result_found;
+  logic [6:0]   result_first;
+  logic [6:0]   result_last;
+  logic [6:0]   result_set;
+  logic         attempt_started;
+  logic         result_publish;
+  logic         result_failure;
+  logic [2:0]   result_step;
 
   assign tap_passed = all_stable || good_run == 3'(LOCK_GOOD);
 
@@ -225,10 +271,21 @@ module credit_rx
       delay_move    <= 1'b0;
       align_restart <= 1'b1;
       locked        <= 1'b0;
+      transition_seen <= 1'b0;
+      result_found    <= 1'b0;
+      result_first    <= '0;
+      result_last     <= '0;
+      result_set      <= '0;
+      attempt_started <= 1'b0;
+      result_publish  <= 1'b0;
+      result_failure  <= 1'b0;
+      result_step     <= '0;
     end else begin
-      delay_load    <= 1'b0;
-      delay_move    <= 1'b0;
-      align_restart <= 1'b0;
+      delay_load      <= 1'b0;
+      delay_move      <= 1'b0;
+      align_restart   <= 1'b0;
+      attempt_started <= 1'b0;
+      result_publish  <= 1'b0;
       timer         <= timer + 10'd1;
       case (train_state)
         TRAIN_LOAD: begin
@@ -238,18 +295,24 @@ module credit_rx
           failed_before <= 1'b0;
           locked        <= 1'b0;
           timer         <= '0;
+          transition_seen <= 1'b0;
+          result_found    <= 1'b0;
+          attempt_started <= 1'b1;
           train_state   <= TRAIN_SETTLE;
         end
 
-        TRAIN_SETTLE:
+        TRAIN_SETTLE: begin
+          transition_seen <= transition_seen | sample_transition;
           if (timer == 10'(SETTLE_CLOCKS)) begin
             timer         <= '0;
             all_stable    <= 1'b1;
             align_restart <= 1'b1;
             train_state   <= TRAIN_OBSERVE;
           end
+        end
 
         TRAIN_OBSERVE: begin
+          transition_seen <= transition_seen | sample_transition;
           if (!stable) all_stable <= 1'b0;
           if (timer == 10'(OBSERVE_CLOCKS)) train_state <= TRAIN_STEP;
         end
@@ -265,20 +328,31 @@ module credit_rx
             if (!in_window) window_start <= tap;
             in_window <= 1'b1;
             if (tap == 7'(TAPS - 1)) begin
-              centre      <= 7'(((in_window ? int'(window_start) : int'(tap)) + TAPS - 1) / 2);
-              delay_load  <= 1'b1;
-              train_state <= TRAIN_CENTRE;
+              centre       <= 7'(((in_window ? int'(window_start) : int'(tap)) + TAPS - 1) / 2);
+              result_found <= 1'b1;
+              result_first <= in_window ? window_start : tap;
+              result_last  <= tap;
+              result_set   <= 7'(((in_window ? int'(window_start) : int'(tap)) + TAPS - 1) / 2);
+              delay_load   <= 1'b1;
+              train_state  <= TRAIN_CENTRE;
             end else begin
               tap         <= tap + 7'd1;
               delay_move  <= 1'b1;
               train_state <= TRAIN_SETTLE;
             end
           end else if (in_window && failed_before) begin
-            centre      <= 7'((int'(window_start) + int'(tap) - 1) / 2);
-            delay_load  <= 1'b1;
-            train_state <= TRAIN_CENTRE;
+            centre       <= 7'((int'(window_start) + int'(tap) - 1) / 2);
+            result_found <= 1'b1;
+            result_first <= window_start;
+            result_last  <= tap - 7'd1;
+            result_set   <= 7'((int'(window_start) + int'(tap) - 1) / 2);
+            delay_load   <= 1'b1;
+            train_state  <= TRAIN_CENTRE;
           end else if (tap == 7'(TAPS - 1)) begin
-            train_state <= TRAIN_LOAD;
+            result_publish <= 1'b1;
+            result_failure <= 1'b1;
+            result_step    <= 3'd1;
+            train_state    <= TRAIN_LOAD;
           end else begin
             in_window     <= 1'b0;
             failed_before <= 1'b1;
@@ -304,10 +378,15 @@ module credit_rx
         // The aligner restarts a clock after entry, so skip its old count
         TRAIN_ALIGN:
           if (timer > 10'd1 && good_run == 3'(LOCK_GOOD)) begin
-            locked      <= 1'b1;
-            train_state <= TRAIN_LOCKED;
+            locked         <= 1'b1;
+            result_publish <= 1'b1;
+            result_failure <= 1'b0;
+            train_state    <= TRAIN_LOCKED;
           end else if (timer == 10'(ALIGN_LIMIT)) begin
-            train_state <= TRAIN_LOAD;
+            result_publish <= 1'b1;
+            result_failure <= 1'b1;
+            result_step    <= 3'd2;
+            train_state    <= TRAIN_LOAD;
           end
 
         TRAIN_LOCKED:
@@ -319,6 +398,95 @@ module credit_rx
         default: train_state <= TRAIN_LOAD;
       endcase
     end
+
+  // Publish the attempt's result a clock after it ends, before TRAIN_LOAD
+  // clears its registers
+  logic [25:0] lane_result;
+  logic        result_valid;
+  logic [2:0]  failed_step;
+  logic [15:0] attempts;
+
+  always_ff @(posedge credit_clk or posedge diag_reset) begin
+    if (diag_reset) begin
+      lane_result  <= '0;
+      result_valid <= 1'b0;
+      failed_step  <= '0;
+      attempts     <= '0;
+    end else begin
+      if (attempt_started)
+        attempts <= attempts + 16'd1;
+      if (result_publish) begin
+        lane_result  <= {!result_found, transition_seen, 3'b000,
+                         result_found ? {result_set, result_last, result_first} : 21'd0};
+        result_valid <= 1'b1;
+        if (result_failure)
+          failed_step <= result_step;
+      end
+    end
+  end
+
+  // answer diagnostic reads from the result
+  logic        request_arrived;
+  logic [7:0]  request_seen;
+  logic        answer_pending;
+  logic        answer_busy;
+  logic [35:0] answer_held;
+
+  sync_handshake #(.WIDTH(8)) diag_request_crossing (
+    .source_clock      (core_clk),
+    .source_reset      (core_reset),
+    .source_load       (diag_request_load),
+    .source_data       (diag_request),
+    .source_busy       (diag_request_busy),
+    .destination_clock (credit_clk),
+    .destination_reset (diag_reset),
+    .destination_valid (request_arrived),
+    .destination_data  (request_seen)
+  );
+
+  // A request that arrives while an answer still waits replaces it, which
+  // happens only after the waiting answer's read has timed out.
+  always_ff @(posedge credit_clk or posedge diag_reset) begin
+    if (diag_reset) begin
+      answer_pending <= 1'b0;
+      answer_held    <= '0;
+    end else if (request_arrived) begin
+      answer_pending <= 1'b1;
+      if (request_seen[3])
+        answer_held <= {request_seen[7:4], attempts, 7'd0, failed_step != 3'd0, 5'd0, failed_step};
+      else
+        answer_held <= {request_seen[7:4], result_valid, 2'b00, lane_result[25:21], 1'b0, lane_result[20:14],
+                        1'b0, lane_result[13:7], 1'b0, lane_result[6:0]};
+    end else if (!answer_busy) begin
+      answer_pending <= 1'b0;
+    end
+  end
+
+  sync_handshake #(.WIDTH(36)) diag_answer_crossing (
+    .source_clock      (credit_clk),
+    .source_reset      (diag_reset),
+    .source_load       (answer_pending),
+    .source_data       (answer_held),
+    .source_busy       (answer_busy),
+    .destination_clock (core_clk),
+    .destination_reset (core_reset),
+    .destination_valid (diag_answer_valid),
+    .destination_data  (diag_answer)
+  );
+
+  // Count every credit clock in gray code for the core's frequency
+  // measurement. Only the core reset clears it.
+  logic [15:0] clock_count;
+
+  always_ff @(posedge credit_clk or posedge diag_reset) begin
+    if (diag_reset) begin
+      clock_count      <= '0;
+      clock_count_gray <= '0;
+    end else begin
+      clock_count      <= clock_count + 16'd1;
+      clock_count_gray <= (clock_count + 16'd1) ^ ((clock_count + 16'd1) >> 1);
+    end
+  end
 
   // Cross to core_clk as one held word of every field. It is sent again
   // whenever the handshake is free, so a reset of either side alone is
@@ -369,6 +537,55 @@ module credit_rx
   assign credit_acknowledgement = count_seen[23:12];
   assign credit_rejections      = count_seen[11:4];
   assign credit_restarts        = count_seen[3:0];
+
+  // Count each fall of the lock by one cause, judged over the four clocks
+  // after it, because PLL_LL's lock and the soft reset reach the core by
+  // other synchronizers than the lock itself.
+  logic       soft_reset_seen;
+  logic       locked_last;
+  logic [2:0] loss_timer;
+  logic       loss_pll;
+  logic       loss_soft;
+  logic       loss_pll_now;
+  logic       loss_soft_now;
+  logic [2:0][7:0] loss_counts;
+
+  sync_level soft_reset_sync (
+    .clock    (core_clk),
+    .reset    (core_reset),
+    .data_in  (soft_reset),
+    .data_out (soft_reset_seen)
+  );
+
+  assign loss_pll_now  = loss_pll || !pll_locked_seen;
+  assign loss_soft_now = loss_soft || soft_reset_seen;
+  assign credit_losses = {loss_counts[2], loss_counts[1], loss_counts[0]};
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      locked_last <= 1'b0;
+      loss_timer  <= '0;
+      loss_pll    <= 1'b0;
+      loss_soft   <= 1'b0;
+      loss_counts <= '0;
+    end else begin
+      locked_last <= credit_locked;
+      if (locked_last && !credit_locked) begin
+        loss_timer <= 3'd4;
+        loss_pll   <= !pll_locked_seen;
+        loss_soft  <= soft_reset_seen;
+      end else if (loss_timer != 3'd0) begin
+        loss_timer <= loss_timer - 3'd1;
+        loss_pll   <= loss_pll_now;
+        loss_soft  <= loss_soft_now;
+        if (loss_timer == 3'd1) begin
+          if (loss_pll_now)       loss_counts[1] <= loss_counts[1] + 8'd1;
+          else if (loss_soft_now) loss_counts[2] <= loss_counts[2] + 8'd1;
+          else                    loss_counts[0] <= loss_counts[0] + 8'd1;
+        end
+      end
+    end
+  end
 
 `ifndef SYNTHESIS
   // check that no count lands after two clocks of credit receiver reset

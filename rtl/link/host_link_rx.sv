@@ -29,7 +29,17 @@ module host_link_rx
   output logic [15:0]  dropped_tlps,
 
   output logic [3:0]   receiver_state,
-  output logic [3:0]   peer_state
+  output logic [3:0]   peer_state,
+
+  // link diagnostics, core side
+  input  logic         diag_request_load,
+  input  logic [7:0]   diag_request,
+  output logic         diag_request_busy,
+  output logic         diag_answer_valid,
+  output logic [35:0]  diag_answer,
+  output logic [31:0]  loss_causes,
+  output logic [15:0]  loss_retrains,
+  output logic [15:0]  clock_count_gray
 );
 
   // A tap step reaches the sample register three clocks after the move
@@ -121,6 +131,7 @@ module host_link_rx
   logic [7:0][3:0]      sample_previous;
   logic [7:0][7:0][3:0] sample_history;
   logic [7:0]           sample_changed;
+  logic [7:0]           sample_transition;
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_samples
     always_ff @(posedge link_clock) begin
@@ -128,6 +139,7 @@ module host_link_rx
       sample_previous[lane] <= sample[lane];
       sample_history[lane]  <= {sample_history[lane][6:0], sample[lane]};
       sample_changed[lane]  <= sample[lane] != sample_history[lane][7];
+      sample_transition[lane] <= (sample[lane] != 4'h0 && sample[lane] != 4'hF) || sample[lane] != sample_previous[lane];
     end
   end
 
@@ -226,6 +238,9 @@ module host_link_rx
   logic [7:0][6:0] window_start;
   logic [7:0]      window_found;
   logic [7:0][6:0] window_centre;
+  logic [7:0][6:0] window_end;
+  logic [7:0]      transition_seen;
+  logic            attempt_started;
   logic [7:0]      tap_result;
   logic [7:0]      centre_moves;
   logic [7:0][6:0] centre_distance;
@@ -240,6 +255,7 @@ module host_link_rx
   logic            link_traffic;
   logic            stop_seen;
   logic            framing_error;
+  logic            check_failed;
   logic            training_failed;
 
   // nibble rotation that turns a clean training history into 0001
@@ -281,16 +297,82 @@ module host_link_rx
   // Register every fault a clock before the training state takes it, so the
   // CRC compare and the word checks do not reach the state's wide fanout.
   // The framing stops a clock later, too early to commit another TLP.
-  logic fault_lose;
-  logic fault_restart;
+  logic       fault_lose;
+  logic       fault_restart;
+  logic [2:0] fault_step;
+  logic [7:0] fault_lanes;
+  logic [2:0] framing_cause;
+  logic [2:0] loss_cause;
 
+  // Name the step and lanes of a failure. A word error after alignment
+  // but before link up counts as a failed check of all eight lanes.
+  logic [2:0] failure_step;
+  logic [7:0] failure_lanes;
+  logic [7:0] check_lanes;
+  logic [2:0] state_valid;
+
+  function automatic logic valid_state(input logic [3:0] state);
+    return state == STATE_TRAINING || state == STATE_ALIGNED || state == STATE_UP;
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      case (check_count[2:0])
+        3'd0:    check_lanes[lane] = lane >= 3 && word_data[4*lane +: 4] != WORD_STATUS[4*lane +: 4];
+        3'd7:    check_lanes[lane] = word_data[4*lane +: 4] != WORD_MARKER[4*lane +: 4];
+        default: check_lanes[lane] = word_data[4*lane +: 4] != WORD_TRAINING[4*lane +: 4];
+      endcase
+    end
+    for (int lane = 0; lane < 3; lane++)
+      state_valid[lane] = valid_state(word_data[4*lane +: 4]);
+    if (check_count[2:0] == 3'd0) begin
+      if (state_valid == 3'b111)
+        check_lanes[2:0] = (word_data[3:0] == word_data[7:4] && word_data[7:4] == word_data[11:8]) ? 3'b000 : 3'b111;
+      else
+        check_lanes[2:0] = ~state_valid;
+    end
+
+    failure_step  = 3'd4;
+    failure_lanes = 8'hFF;
+    case (train_state)
+      NIBBLE: begin
+        failure_step  = 3'd2;
+        failure_lanes = ~nibble_found | nibble_conflict;
+      end
+      LANE: begin
+        failure_step  = 3'd3;
+        failure_lanes = marker_waiting ? ~(marker_seen | nibble_marker) : 8'hFF;
+      end
+      CHECK:   failure_lanes = check_marker ? check_lanes : 8'hFF;
+      default: ;
+    endcase
+    if (failure_lanes == 8'h00)
+      failure_lanes = 8'hFF;
+
+    if (check_failed)
+      framing_cause = 3'b010;
+    else if (word_training || word_marker || word_status)
+      framing_cause = 3'b100;
+    else
+      framing_cause = 3'b001;
+  end
+
+  // Latch the first link-side cause two clocks before link_up falls, so the
+  // core reads it settled at the fall.
   always_ff @(posedge link_clock or posedge link_reset) begin
     if (link_reset) begin
       fault_lose    <= 1'b0;
       fault_restart <= 1'b0;
+      fault_step    <= '0;
+      fault_lanes   <= '0;
+      loss_cause    <= '0;
     end else begin
       fault_lose    <= aligned && framing_error && link_up;
       fault_restart <= training_failed || (aligned && framing_error);
+      fault_step    <= failure_step;
+      fault_lanes   <= failure_lanes;
+      if (aligned && framing_error && link_up && loss_cause == 3'b000)
+        loss_cause <= framing_cause;
     end
   end
 
@@ -310,6 +392,9 @@ module host_link_rx
       window_start    <= '0;
       window_found    <= '0;
       window_centre   <= '0;
+      window_end      <= '0;
+      transition_seen <= '0;
+      attempt_started <= 1'b0;
       delay_down      <= '0;
       centre_distance <= '0;
       centre_step     <= '0;
@@ -322,8 +407,9 @@ module host_link_rx
       check_count     <= '0;
       check_marker    <= 1'b0;
     end else begin
-      delay_load <= '0;
-      delay_move <= '0;
+      delay_load      <= '0;
+      delay_move      <= '0;
+      attempt_started <= 1'b0;
       // Keep the timer's zero test in a flop beside the timer. Every load
       // below is of a value above zero, so each one clears it.
       if (timer != 8'd0)
@@ -349,6 +435,8 @@ module host_link_rx
             window_open  <= '0;
             window_found <= '0;
             lane_late    <= '0;
+            transition_seen <= '0;
+            attempt_started <= 1'b1;
             timer        <= 8'(SETTLE_CLOCKS);
             timer_zero   <= 1'b0;
             train_state  <= SETTLE;
@@ -356,7 +444,8 @@ module host_link_rx
 
           // wait for the history to hold only this tap's samples
           SETTLE: begin
-            tap_failed <= '0;
+            tap_failed      <= '0;
+            transition_seen <= transition_seen | sample_transition;
             lanes_done <= window_found == 8'hFF;
             if (window_found == 8'hFF) begin
               train_state <= CENTRE_PLAN;
@@ -372,7 +461,8 @@ module host_link_rx
           // The first window closed on both sides is kept. The test that
           // every lane has failed is formed a clock ahead in lanes_done.
           DWELL: begin
-            tap_failed <= tap_failed | sample_changed;
+            tap_failed      <= tap_failed | sample_changed;
+            transition_seen <= transition_seen | sample_transition;
             lanes_done <= (tap_failed | sample_changed | window_found) == 8'hFF;
             if (timer_zero || lanes_done) begin
               for (int lane = 0; lane < 8; lane++) begin
@@ -385,12 +475,14 @@ module host_link_rx
                     if (tap_last) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
+                      window_end[lane]    <= tap;
                     end
                   end else begin
                     window_open[lane] <= 1'b0;
                     if (window_open[lane] && window_start[lane] != 7'd0) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
+                      window_end[lane]    <= tap - 7'd1;
                     end
                   end
                 end
@@ -452,8 +544,10 @@ module host_link_rx
           end
 
           // pick each lane's rotation from the training run
+          // The rotations stop at the judging clock, so that a failure's lane
+          // mask and the published rotations agree.
           NIBBLE: begin
-            if (timer < 8'(DWELL_CLOCKS - SETTLE_CLOCKS)) begin
+            if (timer < 8'(DWELL_CLOCKS - SETTLE_CLOCKS) && !timer_zero) begin
               for (int lane = 0; lane < 8; lane++) begin
                 logic [2:0] offset;
                 offset = training_offset(sample_previous[lane], sample[lane]);
@@ -511,10 +605,147 @@ module host_link_rx
   end
 
   // ---------------------------------------------------------------------
+  // Training results
+
+  // Decide in the clock in which an attempt ends, and publish a clock later,
+  // before LOAD has cleared any of the attempt's registers. The decision is
+  // a flop that is low in LOST, the only state in which a link reset other
+  // than the core's asserts, so the results never see that reset change it.
+  logic       result_publish;
+  logic       result_failure;
+  logic [2:0] result_step;
+  logic [7:0] result_lanes;
+
+  always_ff @(posedge link_clock or posedge link_reset) begin
+    if (link_reset) begin
+      result_publish  <= 1'b0;
+      result_failure  <= 1'b0;
+      result_step     <= '0;
+      result_lanes    <= '0;
+    end else begin
+      result_publish  <= 1'b0;
+      result_failure  <= fault_restart || train_state == SWEPT;
+      result_step     <= fault_restart ? fault_step : 3'd1;
+      result_lanes    <= fault_restart ? fault_lanes : ~window_found;
+      if (!stop_seen && !fault_lose) begin
+        if (fault_restart)
+          result_publish <= train_state != LOAD;
+        else
+          result_publish <= (train_state == SWEPT && window_found != 8'hFF)
+                  || (train_state == CHECK && check_marker && check_count == 5'd15);
+      end
+    end
+  end
+
+  // Lane result: no window, transition, one clock late, rotation, set,
+  // last and first tap
+  logic [7:0][25:0] lane_result;
+  logic             result_valid;
+  logic [2:0]       failed_step;
+  logic [7:0]       failed_lanes;
+  logic [15:0]      attempts;
+  logic             rotation_known;
+  logic             late_known;
+
+  assign rotation_known = !result_failure || result_step >= 3'd2;
+  assign late_known     = !result_failure || result_step >= 3'd4;
+
+  always_ff @(posedge link_clock or posedge link_domain_reset) begin
+    if (link_domain_reset) begin
+      lane_result  <= '0;
+      result_valid <= 1'b0;
+      failed_step  <= '0;
+      failed_lanes <= '0;
+      attempts     <= '0;
+    end else begin
+      if (attempt_started)
+        attempts <= attempts + 16'd1;
+
+      if (result_publish) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_result[lane] <= {!window_found[lane], transition_seen[lane], late_known && lane_late[lane],
+                                (rotation_known && nibble_found[lane] && !nibble_conflict[lane]) ? nibble_offset[lane] : 2'd0,
+                                window_found[lane] ? {window_centre[lane], window_end[lane], window_start[lane]} : 21'd0};
+        end
+        result_valid <= 1'b1;
+        if (result_failure) begin
+          failed_step  <= result_step;
+          failed_lanes <= result_lanes;
+        end
+      end
+    end
+  end
+
+  // answer diagnostic reads from the results
+  logic        request_arrived;
+  logic [7:0]  request_seen;
+  logic        answer_pending;
+  logic        answer_busy;
+  logic [35:0] answer_held;
+  logic [25:0] selected_result;
+
+  sync_handshake #(.WIDTH(8)) diag_request_crossing (
+    .source_clock      (core_clk),
+    .source_reset      (core_reset),
+    .source_load       (diag_request_load),
+    .source_data       (diag_request),
+    .source_busy       (diag_request_busy),
+    .destination_clock (link_clock),
+    .destination_reset (link_domain_reset),
+    .destination_valid (request_arrived),
+    .destination_data  (request_seen)
+  );
+
+  assign selected_result = lane_result[request_seen[2:0]];
+
+  // A request that arrives while an answer still waits replaces it, which
+  // happens only after the waiting answer's read has timed out.
+  always_ff @(posedge link_clock or posedge link_domain_reset) begin
+    if (link_domain_reset) begin
+      answer_pending <= 1'b0;
+      answer_held    <= '0;
+    end else if (request_arrived) begin
+      answer_pending <= 1'b1;
+      if (request_seen[3])
+        answer_held <= {request_seen[7:4], attempts, failed_lanes, 5'd0, failed_step};
+      else
+        answer_held <= {request_seen[7:4], result_valid, 2'b00, selected_result[25:21], 1'b0, selected_result[20:14],
+                        1'b0, selected_result[13:7], 1'b0, selected_result[6:0]};
+    end else if (!answer_busy) begin
+      answer_pending <= 1'b0;
+    end
+  end
+
+  sync_handshake #(.WIDTH(36)) diag_answer_crossing (
+    .source_clock      (link_clock),
+    .source_reset      (link_domain_reset),
+    .source_load       (answer_pending),
+    .source_data       (answer_held),
+    .source_busy       (answer_busy),
+    .destination_clock (core_clk),
+    .destination_reset (core_reset),
+    .destination_valid (diag_answer_valid),
+    .destination_data  (diag_answer)
+  );
+
+  // Count every receive clock in gray code for the core's frequency
+  // measurement. Only the core reset clears it.
+  logic [15:0] clock_count;
+
+  always_ff @(posedge link_clock or posedge link_domain_reset) begin
+    if (link_domain_reset) begin
+      clock_count      <= '0;
+      clock_count_gray <= '0;
+    end else begin
+      clock_count      <= clock_count + 16'd1;
+      clock_count_gray <= (clock_count + 16'd1) ^ ((clock_count + 16'd1) >> 1);
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // Framing
 
   logic              tlp_active;
-  logic              check_failed;
   logic              fc_busy;
   logic              tlp_is_fc;
   logic [5:0]        tlp_remaining;
@@ -927,15 +1158,16 @@ module host_link_rx
   logic                    link_up_seen;
   logic [3:0]              overflow_seen;
   logic [3:0]              overflow_taken;
+  logic [2:0]              loss_cause_seen;
   logic                    reader_reset;
   logic [POINTER_BITS-1:0] publish_gray_seen;
   logic [POINTER_BITS-1:0] published;
 
-  sync_level #(.WIDTH(8)) status_sync (
+  sync_level #(.WIDTH(11)) status_sync (
     .clock    (core_clk),
     .reset    (core_reset),
-    .data_in  ({activity[2], link_ready, link_lost, link_up, overflow_gray}),
-    .data_out ({activity_seen, link_ready_seen, link_lost_seen, link_up_seen, overflow_seen})
+    .data_in  ({loss_cause, activity[2], link_ready, link_lost, link_up, overflow_gray}),
+    .data_out ({loss_cause_seen, activity_seen, link_ready_seen, link_lost_seen, link_up_seen, overflow_seen})
   );
 
   sync_level #(.WIDTH(POINTER_BITS)) publish_sync (
@@ -1041,6 +1273,37 @@ module host_link_rx
   recovery_state_t recovery;
   logic [2:0]      drain_timer;
   logic            link_up_last;
+
+  // Take the cause of a fall of rx_link_up from the last clock in which it
+  // was up, first match in the specification's order.
+  typedef enum logic [2:0] {
+    CAUSE_TOKEN, CAUSE_CRC, CAUSE_TRAINING, CAUSE_STOP, CAUSE_RETRAIN, CAUSE_RESET
+  } loss_cause_t;
+
+  loss_cause_t     fall_cause;
+  logic [5:0][7:0] cause_counts;
+
+  assign loss_causes   = {cause_counts[CAUSE_STOP], cause_counts[CAUSE_TRAINING], cause_counts[CAUSE_CRC],
+                          cause_counts[CAUSE_TOKEN]};
+  assign loss_retrains = {cause_counts[CAUSE_RESET], cause_counts[CAUSE_RETRAIN]};
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      fall_cause   <= CAUSE_RETRAIN;
+      cause_counts <= '0;
+    end else begin
+      if (rx_link_up) begin
+        if (clock_stopped)           fall_cause <= CAUSE_STOP;
+        else if (soft_reset_seen)    fall_cause <= CAUSE_RESET;
+        else if (loss_cause_seen[0]) fall_cause <= CAUSE_TOKEN;
+        else if (loss_cause_seen[1]) fall_cause <= CAUSE_CRC;
+        else if (loss_cause_seen[2]) fall_cause <= CAUSE_TRAINING;
+        else                         fall_cause <= CAUSE_RETRAIN;
+      end
+      if (link_up_last && !rx_link_up)
+        cause_counts[fall_cause] <= cause_counts[fall_cause] + 8'd1;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin

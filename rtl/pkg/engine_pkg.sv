@@ -105,6 +105,16 @@ package engine_pkg;
     logic [1:0][31:0] fill_bytes;
   } engine_status_t;
 
+  // link diagnostics seen through the registers, index 0 for port A and 1
+  // for port B, and for the clocks 2 for the credit clock
+  typedef struct packed {
+    logic [1:0][31:0] loss_causes;
+    logic [1:0][15:0] loss_retrains;
+    logic [23:0]      credit_losses;
+    logic [2:0][31:0] clock_khz;
+    logic [2:0]       pll_locked;
+  } link_diagnostics_t;
+
   // tag table entry
   typedef enum logic [1:0] {
     TAG_FREE        = 2'd0,

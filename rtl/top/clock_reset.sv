@@ -12,6 +12,7 @@ module clock_reset (
   input  logic       port_b_rx_reset,
   output logic [7:0] domain_in_reset,
   output logic       usb_power_reset,
+  output logic [2:0] pll_locked,
 
   output logic core_clk,
   output logic core_reset,
@@ -186,6 +187,8 @@ module clock_reset (
     .reset_in  (~upper_left_locked),
     .reset_out (usb_power_reset)
   );
+
+  assign pll_locked = {lower_left_locked, upper_right_locked, upper_left_locked};
 
   assign domain_in_reset = {usb_reset, sdram_reset, credit_rx_reset, tx_right_reset, tx_left_reset,
                             port_b_rx_reset, port_a_rx_reset, core_reset};

@@ -50,6 +50,7 @@ module fetch_engine_top
   logic [7:0] domain_in_reset;
   logic       a_link_in_reset, b_link_in_reset;
   logic       usb_power_reset;
+  logic [2:0] pll_locked;
 
   // clocks and resets
   logic core_clk, core_reset;
@@ -69,6 +70,7 @@ module fetch_engine_top
     .port_b_rx_reset      (b_link_in_reset),
     .domain_in_reset      (domain_in_reset),
     .usb_power_reset      (usb_power_reset),
+    .pll_locked           (pll_locked),
     .core_clk             (core_clk),
     .core_reset           (core_reset),
     .sdram_clk            (sdram_clk),
@@ -113,6 +115,15 @@ module fetch_engine_top
 
   logic [15:0]  a_link_losses, b_link_losses;
 
+  // link diagnostics, index 0 port A, 1 port B, 2 credit receiver
+  logic [2:0]       diag_request_load;
+  logic [7:0]       diag_request;
+  logic [2:0]       diag_request_busy;
+  logic [2:0]       diag_answer_valid;
+  logic [2:0][35:0] diag_answer;
+  logic [2:0][15:0] clock_count_gray;
+  link_diagnostics_t link_diagnostics;
+
   logic         frame_valid, frame_ready, frame_sop, frame_eop;
   logic [127:0] frame_data;
   logic         credit_locked, credit_update;
@@ -144,7 +155,15 @@ module fetch_engine_top
     .link_losses        (a_link_losses),
     .dropped_tlps       (),
     .receiver_state     (a_receiver_state),
-    .peer_state         ()
+    .peer_state         (),
+    .diag_request_load  (diag_request_load[0]),
+    .diag_request       (diag_request),
+    .diag_request_busy  (diag_request_busy[0]),
+    .diag_answer_valid  (diag_answer_valid[0]),
+    .diag_answer        (diag_answer[0]),
+    .loss_causes        (link_diagnostics.loss_causes[0]),
+    .loss_retrains      (link_diagnostics.loss_retrains[0]),
+    .clock_count_gray   (clock_count_gray[0])
   );
 
   host_link_tx link_a_tx (
@@ -189,7 +208,15 @@ module fetch_engine_top
     .link_losses        (b_link_losses),
     .dropped_tlps       (),
     .receiver_state     (b_receiver_state),
-    .peer_state         ()
+    .peer_state         (),
+    .diag_request_load  (diag_request_load[1]),
+    .diag_request       (diag_request),
+    .diag_request_busy  (diag_request_busy[1]),
+    .diag_answer_valid  (diag_answer_valid[1]),
+    .diag_answer        (diag_answer[1]),
+    .loss_causes        (link_diagnostics.loss_causes[1]),
+    .loss_retrains      (link_diagnostics.loss_retrains[1]),
+    .clock_count_gray   (clock_count_gray[1])
   );
 
   host_link_tx link_b_tx (
@@ -243,7 +270,28 @@ module fetch_engine_top
     .credit_freed           (credit_freed),
     .credit_acknowledgement (credit_acknowledgement),
     .credit_rejections      (credit_rejections),
-    .credit_restarts        (credit_restarts)
+    .credit_restarts        (credit_restarts),
+    .diag_request_load      (diag_request_load[2]),
+    .diag_request           (diag_request),
+    .diag_request_busy      (diag_request_busy[2]),
+    .diag_answer_valid      (diag_answer_valid[2]),
+    .diag_answer            (diag_answer[2]),
+    .pll_locked_seen        (link_diagnostics.pll_locked[2]),
+    .soft_reset             (soft_reset[5]),
+    .credit_losses          (link_diagnostics.credit_losses),
+    .clock_count_gray       (clock_count_gray[2])
+  );
+
+  // receive clock frequencies and PLL locks
+  clock_monitor monitor (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .port_a_count_gray (clock_count_gray[0]),
+    .port_b_count_gray (clock_count_gray[1]),
+    .credit_count_gray (clock_count_gray[2]),
+    .pll_locked_in     (pll_locked),
+    .clock_khz         (link_diagnostics.clock_khz),
+    .pll_locked        (link_diagnostics.pll_locked)
   );
 
   // port engines and drain arbiter
@@ -381,6 +429,7 @@ module fetch_engine_top
   logic [15:0] access_address;
   logic [31:0] access_write_data;
   logic        access_done;
+  logic        access_error;
   logic [31:0] access_read_data;
 
   register_bus registers (
@@ -391,6 +440,7 @@ module fetch_engine_top
     .access_address      (access_address),
     .access_write_data   (access_write_data),
     .access_done         (access_done),
+    .access_error        (access_error),
     .access_read_data    (access_read_data),
     .engine_config       (engine_config),
     .engine_status       (engine_status),
@@ -401,7 +451,13 @@ module fetch_engine_top
     .sdram_initialised   (sdram_initialised),
     .sdram_refreshes     (sdram_refreshes),
     .trace_enable        (trace_enable),
-    .trace_clear         (trace_clear)
+    .trace_clear         (trace_clear),
+    .diag_request_load   (diag_request_load),
+    .diag_request        (diag_request),
+    .diag_request_busy   (diag_request_busy),
+    .diag_answer_valid   (diag_answer_valid),
+    .diag_answer         (diag_answer),
+    .link_diagnostics    (link_diagnostics)
   );
 
   // USB pins and their I/O cell registers
@@ -459,6 +515,7 @@ module fetch_engine_top
     .access_address        (access_address),
     .access_write_data     (access_write_data),
     .access_done           (access_done),
+    .access_error          (access_error),
     .access_read_data      (access_read_data),
     .readout_request_valid (readout_request_valid),
     .readout_request_ready (readout_request_ready),

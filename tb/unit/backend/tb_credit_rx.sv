@@ -22,6 +22,17 @@ module tb_credit_rx;
   logic [7:0]  credit_rejections;
   logic [3:0]  credit_restarts;
 
+  // diagnostics, idle here
+  logic        diag_request_load = 1'b0;
+  logic [7:0]  diag_request = '0;
+  logic        diag_request_busy;
+  logic        diag_answer_valid;
+  logic [35:0] diag_answer;
+  logic        pll_locked_seen = 1'b1;
+  logic        soft_reset = 1'b0;
+  logic [23:0] credit_losses;
+  logic [15:0] clock_count_gray;
+
   credit_rx dut (.*);
 
   `include "unit_harness.svh"

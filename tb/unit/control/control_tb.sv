@@ -231,7 +231,7 @@ module control_tb;
   endfunction
 
   initial begin
-    add(16'h000, "ID", "RO", 32'h4E56_4D03);
+    add(16'h000, "ID", "RO", 32'h4E56_4D04);
     add(16'h004, "CONTROL", "RW", 32'h0000_0000);
     add(16'h010, "REQUESTER_ID_A", "RW", 32'h0000_0100);
     add(16'h014, "REQUESTER_ID_B", "RW", 32'h0000_0200);
@@ -778,7 +778,7 @@ module control_tb;
         logic [31:0] read_data;
         #(2_000_000);
         chip.register_read(16'h000, read_data, read_status);
-        check(read_status == 8'h00 && read_data == 32'h4E56_4D03, "register read queued behind a readout answered after it");
+        check(read_status == 8'h00 && read_data == 32'h4E56_4D04, "register read queued behind a readout answered after it");
       end
     join
     ok = status == 8'h00 && records.size() == 64;
@@ -858,7 +858,7 @@ module control_tb;
         for (int i = 0; i < 40; i++) begin
           chip.register_read(16'h000, data, status);
           if (status == 8'h01 && data == 0 && normal == 0) in_reset = in_reset + 1;
-          else if (status == 8'h00 && data == 32'h4E56_4D03) normal = normal + 1;
+          else if (status == 8'h00 && data == 32'h4E56_4D04) normal = normal + 1;
           else order_ok = 1'b0;
         end
       join
@@ -940,7 +940,7 @@ module control_tb;
     power_reset[7] = 1'b0;
     #(1_000_000);
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D03, "partial request discarded by a USB domain reset");
+    check(status == 8'h00 && data == 32'h4E56_4D04, "partial request discarded by a USB domain reset");
 
     // USB domain reset in the middle of a response
     fork
@@ -955,7 +955,7 @@ module control_tb;
     join
     #(1_000_000);
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D03, "a response cut by a USB domain reset leaves the bridge waiting for a new request");
+    check(status == 8'h00 && data == 32'h4E56_4D04, "a response cut by a USB domain reset leaves the bridge waiting for a new request");
 
     // SOFT_RESET of the USB domain itself
     chip.register_write(16'h008, 32'h80, status);
@@ -963,7 +963,7 @@ module control_tb;
     #(2_000_000);
     check(pulse_clocks[7] == 16, $sformatf("usb_clk reset pulse of %0d cycles", pulse_clocks[7]));
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D03, "bridge answers after its own soft reset");
+    check(status == 8'h00 && data == 32'h4E56_4D04, "bridge answers after its own soft reset");
 
     // Trace counters, a disabled trace and a clear
     begin

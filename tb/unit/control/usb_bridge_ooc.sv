@@ -19,6 +19,7 @@ module usb_bridge_ooc (
   output logic [15:0] access_address,
   output logic [31:0] access_write_data,
   input  logic        access_done,
+  input  logic        access_error,
   input  logic [31:0] access_read_data,
   output logic        readout_request_valid,
   input  logic        readout_request_ready,

@@ -207,7 +207,7 @@ the access is not taken in that clock or does not come within
 | `port_a_rx_clk`, `port_b_rx_clk` | the bridge's first token after the link trains again | the receiver opens the TLP on the word right after the lane marker and status word that end the bridge's last training block, with no framing error |
 | `tx_left_clk`, `tx_right_clk` | the port transmitter's first word after its training blocks | that word is the flow-control token |
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
-| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D03` with status 0 |
+| `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D04` with status 0 |
 | `sdram_clk` | the SDRAM controller's first command after its power-up wait (`SDRAM_POWER_UP_CLOCKS`, 2000 clocks in the testbench) | the chip stays deselected for exactly the wait, and PRECHARGE ALL with A10 high is taken by the I/O register at the first `sdram_clk` edge after it, edge 2001 after the release |
 
 `make reset-probe-faults` (`tb/reset_probe_faults.py`) runs one reset case on
@@ -510,7 +510,7 @@ read that times out or is not answered with status 0 fails the run:
 | `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
 | `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge since the link came up after the last core restart, because a core restart clears every count and is no link loss |
 | `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
-| `ID` | `0x4E56_4D03` |
+| `ID` | `0x4E56_4D04` |
 | `SGL_CONTROL` | the value last written, with `sgl_control` set |
 | `FILL_BYTES_A`, `FILL_BYTES_B` | see Bit Bucket enable and fill count |
 
