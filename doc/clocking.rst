@@ -198,12 +198,14 @@ reset_sync            ``reset_sync`` stages                the crossing enters t
 A multi-bit ``sync_level`` is allowed only where its bits may be taken apart,
 and each such instance is listed with its reason in ``scripts/cdc_check.py``.
 They are the gray pointers of the FIFOs and of the back end's frame count, the
-receiver's status levels (independent levels and a 4-bit gray overflow count),
-the transmitter's control levels, and the receiver state, which is sent as two
-flags that step through 00, 01, 11 and 10. The check does not prove a gray
+receiver's status levels (independent levels, a one-hot link-loss cause set
+two receive clocks before the link-up level falls, and a 4-bit gray overflow
+count), the transmitter's control levels, the receiver state, which is sent as
+two flags that step through 00, 01, 11 and 10, the clock monitor's three gray
+clock counters and its three PLL lock levels. The check does not prove a gray
 code. The FIFOs assert in simulation that each pointer handed to a
-synchronizer changes by one bit per source clock, and the receiver asserts the
-same of its published pointer and its state flags.
+synchronizer changes by one bit per source clock, and the receivers assert the
+same of their published pointer, their state flags and their clock counters.
 
 The bound of a gray pointer keeps at most one increment in flight, because two
 bits whose delays differ by less than one period of the faster clock are never
@@ -226,134 +228,170 @@ has no allowed synchronizer.
 
 .. crossing table start
 
-==================================================== ===================== ============= ============= ==== ========== =====
-Instance                                             Synchronizer          From          To            Bits Bound (ns) Check
-==================================================== ===================== ============= ============= ==== ========== =====
-``backend_tx.frame_fifo``                            FIFO storage          core_clk      tx_left_clk                   pass
-``backend_tx.frame_fifo.read_pointer_sync``          gray pointer          tx_left_clk   core_clk      10   8.0        pass
-``backend_tx.frame_fifo.read_reset_sync``            reset_sync            tx_left_clk   core_clk      1               pass
-``backend_tx.frame_fifo.write_pointer_sync``         gray pointer          core_clk      tx_left_clk   10   8.0        pass
-``backend_tx.frame_fifo.write_reset_sync``           reset_sync            core_clk      tx_left_clk   1               pass
-``backend_tx.frame_reset_core_sync``                 reset_sync            tx_left_clk   core_clk      1               pass
-``backend_tx.frame_reset_sync``                      reset_sync            core_clk      tx_left_clk   1               pass
-``backend_tx.frames_sync``                           gray pointer          core_clk      tx_left_clk   10   8.0        pass
-``backend_tx.locked_sync``                           level                 core_clk      tx_left_clk   1    8.0        pass
-``clocks.core_sync``                                 reset_sync            PLL lock      core_clk      1               pass
-``clocks.core_sync``                                 reset_sync            usb_clk       core_clk      1               pass
-``clocks.credit_sync``                               reset_sync            PLL lock      credit_rx_clk 1               pass
-``clocks.credit_sync``                               reset_sync            usb_clk       credit_rx_clk 1               pass
-``clocks.sdram_sync``                                reset_sync            PLL lock      sdram_clk     1               pass
-``clocks.sdram_sync``                                reset_sync            usb_clk       sdram_clk     1               pass
-``clocks.tx_left_sync``                              reset_sync            PLL lock      tx_left_clk   1               pass
-``clocks.tx_left_sync``                              reset_sync            usb_clk       tx_left_clk   1               pass
-``clocks.tx_right_sync``                             reset_sync            PLL lock      tx_right_clk  1               pass
-``clocks.tx_right_sync``                             reset_sync            usb_clk       tx_right_clk  1               pass
-``clocks.usb_power_sync``                            reset_sync            PLL lock      usb_clk       1               pass
-``clocks.usb_sync``                                  reset_sync            PLL lock      usb_clk       1               pass
-``credit.count_sync``                                held data             credit_rx_clk core_clk      40   40.0       pass
-``credit.count_sync.acknowledge_sync``               handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
-``credit.count_sync.destination_reset_sync``         reset_sync            core_clk      credit_rx_clk 1               pass
-``credit.count_sync.request_sync``                   handshake request     credit_rx_clk core_clk      1    8.0        pass
-``credit.count_sync.source_reset_sync``              reset_sync            credit_rx_clk core_clk      1               pass
-``credit.locked_sync``                               level                 credit_rx_clk core_clk      1    8.0        pass
-``link_a_rx.domain_reset_sync``                      reset_sync            core_clk      port_a_rx_clk 1               pass
-``link_a_rx.fc_crossing``                            held data             port_a_rx_clk core_clk      32   40.0       pass
-``link_a_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      port_a_rx_clk 1    8.0        pass
-``link_a_rx.fc_crossing.destination_reset_sync``     reset_sync            core_clk      port_a_rx_clk 1               pass
-``link_a_rx.fc_crossing.request_sync``               handshake request     port_a_rx_clk core_clk      1    8.0        pass
-``link_a_rx.fc_crossing.source_reset_sync``          reset_sync            port_a_rx_clk core_clk      1               pass
-``link_a_rx.fetch_pointer_sync``                     gray pointer          core_clk      port_a_rx_clk 10   8.0        pass
-``link_a_rx.fifo_ram``                               FIFO storage          port_a_rx_clk core_clk                      pass
-``link_a_rx.link_reset_sync``                        reset_sync            core_clk      port_a_rx_clk 1               pass
-``link_a_rx.publish_sync``                           gray pointer          port_a_rx_clk core_clk      10   8.0        pass
-``link_a_rx.soft_reset_sync``                        level                 usb_clk       core_clk      1    16.7       pass
-``link_a_rx.status_sync``                            level                 port_a_rx_clk core_clk      8    8.0        pass
-``link_a_rx.stop_sync``                              level                 core_clk      port_a_rx_clk 1    8.0        pass
-``link_a_tx.control_sync``                           level                 core_clk      tx_left_clk   2    8.0        pass
-``link_a_tx.counts_crossing``                        held data             core_clk      tx_left_clk   32   16.0       pass
-``link_a_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_left_clk   core_clk      1    8.0        pass
-``link_a_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_left_clk   core_clk      1               pass
-``link_a_tx.counts_crossing.request_sync``           handshake request     core_clk      tx_left_clk   1    8.0        pass
-``link_a_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      tx_left_clk   1               pass
-``link_a_tx.flush_done_sync``                        level                 tx_left_clk   core_clk      1    8.0        pass
-``link_a_tx.link_reset_sync``                        reset_sync            core_clk      tx_left_clk   1               pass
-``link_a_tx.restart_reset_sync``                     reset_sync            core_clk      tx_left_clk   1               pass
-``link_a_tx.state_sync``                             level                 port_a_rx_clk tx_left_clk   2    8.0        pass
-``link_a_tx.tlp_fifo``                               FIFO storage          core_clk      tx_left_clk                   pass
-``link_a_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_left_clk   core_clk      5    8.0        pass
-``link_a_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_left_clk   core_clk      1               pass
-``link_a_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_left_clk   5    8.0        pass
-``link_a_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_left_clk   1               pass
-``link_b_rx.domain_reset_sync``                      reset_sync            core_clk      port_b_rx_clk 1               pass
-``link_b_rx.fc_crossing``                            held data             port_b_rx_clk core_clk      32   40.0       pass
-``link_b_rx.fc_crossing.acknowledge_sync``           handshake acknowledge core_clk      port_b_rx_clk 1    8.0        pass
-``link_b_rx.fc_crossing.destination_reset_sync``     reset_sync            core_clk      port_b_rx_clk 1               pass
-``link_b_rx.fc_crossing.request_sync``               handshake request     port_b_rx_clk core_clk      1    8.0        pass
-``link_b_rx.fc_crossing.source_reset_sync``          reset_sync            port_b_rx_clk core_clk      1               pass
-``link_b_rx.fetch_pointer_sync``                     gray pointer          core_clk      port_b_rx_clk 10   8.0        pass
-``link_b_rx.fifo_ram``                               FIFO storage          port_b_rx_clk core_clk                      pass
-``link_b_rx.link_reset_sync``                        reset_sync            core_clk      port_b_rx_clk 1               pass
-``link_b_rx.publish_sync``                           gray pointer          port_b_rx_clk core_clk      10   8.0        pass
-``link_b_rx.soft_reset_sync``                        level                 usb_clk       core_clk      1    16.7       pass
-``link_b_rx.status_sync``                            level                 port_b_rx_clk core_clk      8    8.0        pass
-``link_b_rx.stop_sync``                              level                 core_clk      port_b_rx_clk 1    8.0        pass
-``link_b_tx.control_sync``                           level                 core_clk      tx_right_clk  2    8.0        pass
-``link_b_tx.counts_crossing``                        held data             core_clk      tx_right_clk  32   16.0       pass
-``link_b_tx.counts_crossing.acknowledge_sync``       handshake acknowledge tx_right_clk  core_clk      1    8.0        pass
-``link_b_tx.counts_crossing.destination_reset_sync`` reset_sync            tx_right_clk  core_clk      1               pass
-``link_b_tx.counts_crossing.request_sync``           handshake request     core_clk      tx_right_clk  1    8.0        pass
-``link_b_tx.counts_crossing.source_reset_sync``      reset_sync            core_clk      tx_right_clk  1               pass
-``link_b_tx.flush_done_sync``                        level                 tx_right_clk  core_clk      1    8.0        pass
-``link_b_tx.link_reset_sync``                        reset_sync            core_clk      tx_right_clk  1               pass
-``link_b_tx.restart_reset_sync``                     reset_sync            core_clk      tx_right_clk  1               pass
-``link_b_tx.state_sync``                             level                 port_b_rx_clk tx_right_clk  2    8.0        pass
-``link_b_tx.tlp_fifo``                               FIFO storage          core_clk      tx_right_clk                  pass
-``link_b_tx.tlp_fifo.read_pointer_sync``             gray pointer          tx_right_clk  core_clk      5    8.0        pass
-``link_b_tx.tlp_fifo.read_reset_sync``               reset_sync            tx_right_clk  core_clk      1               pass
-``link_b_tx.tlp_fifo.write_pointer_sync``            gray pointer          core_clk      tx_right_clk  5    8.0        pass
-``link_b_tx.tlp_fifo.write_reset_sync``              reset_sync            core_clk      tx_right_clk  1               pass
-``trace.initialised_in_usb``                         level                 sdram_clk     usb_clk       1    10.0       pass
-``trace.readout_fifo``                               FIFO storage          sdram_clk     usb_clk                       pass
-``trace.readout_fifo.read_pointer_sync``             gray pointer          usb_clk       sdram_clk     10   10.0       pass
-``trace.readout_fifo.read_reset_sync``               reset_sync            usb_clk       sdram_clk     1               pass
-``trace.readout_fifo.write_pointer_sync``            gray pointer          sdram_clk     usb_clk       10   10.0       pass
-``trace.readout_fifo.write_reset_sync``              reset_sync            sdram_clk     usb_clk       1               pass
-``trace.record_fifo``                                FIFO storage          core_clk      sdram_clk                     pass
-``trace.record_fifo.read_pointer_sync``              gray pointer          sdram_clk     core_clk      5    10.0       pass
-``trace.record_fifo.read_reset_sync``                reset_sync            sdram_clk     core_clk      1               pass
-``trace.record_fifo.write_pointer_sync``             gray pointer          core_clk      sdram_clk     5    10.0       pass
-``trace.record_fifo.write_reset_sync``               reset_sync            core_clk      sdram_clk     1               pass
-``trace.request_sync``                               held data             usb_clk       sdram_clk     38   20.0       pass
-``trace.request_sync.acknowledge_sync``              handshake acknowledge sdram_clk     usb_clk       1    10.0       pass
-``trace.request_sync.destination_reset_sync``        reset_sync            sdram_clk     usb_clk       1               pass
-``trace.request_sync.request_sync``                  handshake request     usb_clk       sdram_clk     1    10.0       pass
-``trace.request_sync.source_reset_sync``             reset_sync            usb_clk       sdram_clk     1               pass
-``trace.sdram_in_core``                              reset_sync            sdram_clk     core_clk      1               pass
-``trace.sdram_in_usb``                               reset_sync            sdram_clk     usb_clk       1               pass
-``trace.status_sync``                                held data             sdram_clk     core_clk      103  40.0       pass
-``trace.status_sync.acknowledge_sync``               handshake acknowledge core_clk      sdram_clk     1    10.0       pass
-``trace.status_sync.destination_reset_sync``         reset_sync            core_clk      sdram_clk     1               pass
-``trace.status_sync.request_sync``                   handshake request     sdram_clk     core_clk      1    10.0       pass
-``trace.status_sync.source_reset_sync``              reset_sync            sdram_clk     core_clk      1               pass
-``trace.usb_in_sdram``                               reset_sync            usb_clk       sdram_clk     1               pass
-``usb.request_crossing``                             held data             usb_clk       core_clk      49   40.0       pass
-``usb.request_crossing.acknowledge_sync``            handshake acknowledge core_clk      usb_clk       1    16.7       pass
-``usb.request_crossing.destination_reset_sync``      reset_sync            core_clk      usb_clk       1               pass
-``usb.request_crossing.request_sync``                handshake request     usb_clk       core_clk      1    16.7       pass
-``usb.request_crossing.source_reset_sync``           reset_sync            usb_clk       core_clk      1               pass
-``usb.reset_status_sync``                            level                 core_clk      usb_clk       1    16.7       pass
-``usb.reset_status_sync``                            level                 credit_rx_clk usb_clk       1    8.0        pass
-``usb.reset_status_sync``                            level                 port_a_rx_clk usb_clk       1    8.0        pass
-``usb.reset_status_sync``                            level                 port_b_rx_clk usb_clk       1    8.0        pass
-``usb.reset_status_sync``                            level                 sdram_clk     usb_clk       1    10.0       pass
-``usb.reset_status_sync``                            level                 tx_left_clk   usb_clk       1    8.0        pass
-``usb.reset_status_sync``                            level                 tx_right_clk  usb_clk       1    8.0        pass
-``usb.response_crossing``                            held data             core_clk      usb_clk       34   33.3       pass
-``usb.response_crossing.acknowledge_sync``           handshake acknowledge usb_clk       core_clk      1    16.7       pass
-``usb.response_crossing.destination_reset_sync``     reset_sync            usb_clk       core_clk      1               pass
-``usb.response_crossing.request_sync``               handshake request     core_clk      usb_clk       1    16.7       pass
-``usb.response_crossing.source_reset_sync``          reset_sync            core_clk      usb_clk       1               pass
-==================================================== ===================== ============= ============= ==== ========== =====
+========================================================== ===================== ============= ============= ==== ========== =====
+Instance                                                   Synchronizer          From          To            Bits Bound (ns) Check
+========================================================== ===================== ============= ============= ==== ========== =====
+``backend_tx.frame_fifo``                                  FIFO storage          core_clk      tx_left_clk                   pass
+``backend_tx.frame_fifo.read_pointer_sync``                gray pointer          tx_left_clk   core_clk      10   8.0        pass
+``backend_tx.frame_fifo.read_reset_sync``                  reset_sync            tx_left_clk   core_clk      1               pass
+``backend_tx.frame_fifo.write_pointer_sync``               gray pointer          core_clk      tx_left_clk   10   8.0        pass
+``backend_tx.frame_fifo.write_reset_sync``                 reset_sync            core_clk      tx_left_clk   1               pass
+``backend_tx.frame_reset_core_sync``                       reset_sync            tx_left_clk   core_clk      1               pass
+``backend_tx.frame_reset_sync``                            reset_sync            core_clk      tx_left_clk   1               pass
+``backend_tx.frames_sync``                                 gray pointer          core_clk      tx_left_clk   10   8.0        pass
+``backend_tx.locked_sync``                                 level                 core_clk      tx_left_clk   1    8.0        pass
+``clocks.core_sync``                                       reset_sync            PLL lock      core_clk      1               pass
+``clocks.core_sync``                                       reset_sync            usb_clk       core_clk      1               pass
+``clocks.credit_sync``                                     reset_sync            PLL lock      credit_rx_clk 1               pass
+``clocks.credit_sync``                                     reset_sync            usb_clk       credit_rx_clk 1               pass
+``clocks.sdram_sync``                                      reset_sync            PLL lock      sdram_clk     1               pass
+``clocks.sdram_sync``                                      reset_sync            usb_clk       sdram_clk     1               pass
+``clocks.tx_left_sync``                                    reset_sync            PLL lock      tx_left_clk   1               pass
+``clocks.tx_left_sync``                                    reset_sync            usb_clk       tx_left_clk   1               pass
+``clocks.tx_right_sync``                                   reset_sync            PLL lock      tx_right_clk  1               pass
+``clocks.tx_right_sync``                                   reset_sync            usb_clk       tx_right_clk  1               pass
+``clocks.usb_power_sync``                                  reset_sync            PLL lock      usb_clk       1               pass
+``clocks.usb_sync``                                        reset_sync            PLL lock      usb_clk       1               pass
+``credit.count_sync``                                      held data             credit_rx_clk core_clk      40   40.0       pass
+``credit.count_sync.acknowledge_sync``                     handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
+``credit.count_sync.destination_reset_sync``               reset_sync            core_clk      credit_rx_clk 1               pass
+``credit.count_sync.request_sync``                         handshake request     credit_rx_clk core_clk      1    8.0        pass
+``credit.count_sync.source_reset_sync``                    reset_sync            credit_rx_clk core_clk      1               pass
+``credit.diag_answer_crossing``                            held data             credit_rx_clk core_clk      36   40.0       pass
+``credit.diag_answer_crossing.acknowledge_sync``           handshake acknowledge core_clk      credit_rx_clk 1    8.0        pass
+``credit.diag_answer_crossing.destination_reset_sync``     reset_sync            core_clk      credit_rx_clk 1               pass
+``credit.diag_answer_crossing.request_sync``               handshake request     credit_rx_clk core_clk      1    8.0        pass
+``credit.diag_answer_crossing.source_reset_sync``          reset_sync            credit_rx_clk core_clk      1               pass
+``credit.diag_request_crossing``                           held data             core_clk      credit_rx_clk 8    16.0       pass
+``credit.diag_request_crossing.acknowledge_sync``          handshake acknowledge credit_rx_clk core_clk      1    8.0        pass
+``credit.diag_request_crossing.destination_reset_sync``    reset_sync            credit_rx_clk core_clk      1               pass
+``credit.diag_request_crossing.request_sync``              handshake request     core_clk      credit_rx_clk 1    8.0        pass
+``credit.diag_request_crossing.source_reset_sync``         reset_sync            core_clk      credit_rx_clk 1               pass
+``credit.diag_reset_sync``                                 reset_sync            core_clk      credit_rx_clk 1               pass
+``credit.locked_sync``                                     level                 credit_rx_clk core_clk      1    8.0        pass
+``credit.soft_reset_sync``                                 level                 usb_clk       core_clk      1    16.7       pass
+``link_a_rx.diag_answer_crossing``                         held data             port_a_rx_clk core_clk      36   40.0       pass
+``link_a_rx.diag_answer_crossing.acknowledge_sync``        handshake acknowledge core_clk      port_a_rx_clk 1    8.0        pass
+``link_a_rx.diag_answer_crossing.destination_reset_sync``  reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.diag_answer_crossing.request_sync``            handshake request     port_a_rx_clk core_clk      1    8.0        pass
+``link_a_rx.diag_answer_crossing.source_reset_sync``       reset_sync            port_a_rx_clk core_clk      1               pass
+``link_a_rx.diag_request_crossing``                        held data             core_clk      port_a_rx_clk 8    16.0       pass
+``link_a_rx.diag_request_crossing.acknowledge_sync``       handshake acknowledge port_a_rx_clk core_clk      1    8.0        pass
+``link_a_rx.diag_request_crossing.destination_reset_sync`` reset_sync            port_a_rx_clk core_clk      1               pass
+``link_a_rx.diag_request_crossing.request_sync``           handshake request     core_clk      port_a_rx_clk 1    8.0        pass
+``link_a_rx.diag_request_crossing.source_reset_sync``      reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.domain_reset_sync``                            reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.fc_crossing``                                  held data             port_a_rx_clk core_clk      32   40.0       pass
+``link_a_rx.fc_crossing.acknowledge_sync``                 handshake acknowledge core_clk      port_a_rx_clk 1    8.0        pass
+``link_a_rx.fc_crossing.destination_reset_sync``           reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.fc_crossing.request_sync``                     handshake request     port_a_rx_clk core_clk      1    8.0        pass
+``link_a_rx.fc_crossing.source_reset_sync``                reset_sync            port_a_rx_clk core_clk      1               pass
+``link_a_rx.fetch_pointer_sync``                           gray pointer          core_clk      port_a_rx_clk 10   8.0        pass
+``link_a_rx.fifo_ram``                                     FIFO storage          port_a_rx_clk core_clk                      pass
+``link_a_rx.link_reset_sync``                              reset_sync            core_clk      port_a_rx_clk 1               pass
+``link_a_rx.publish_sync``                                 gray pointer          port_a_rx_clk core_clk      10   8.0        pass
+``link_a_rx.soft_reset_sync``                              level                 usb_clk       core_clk      1    16.7       pass
+``link_a_rx.status_sync``                                  level                 port_a_rx_clk core_clk      11   8.0        pass
+``link_a_rx.stop_sync``                                    level                 core_clk      port_a_rx_clk 1    8.0        pass
+``link_a_tx.control_sync``                                 level                 core_clk      tx_left_clk   2    8.0        pass
+``link_a_tx.counts_crossing``                              held data             core_clk      tx_left_clk   32   16.0       pass
+``link_a_tx.counts_crossing.acknowledge_sync``             handshake acknowledge tx_left_clk   core_clk      1    8.0        pass
+``link_a_tx.counts_crossing.destination_reset_sync``       reset_sync            tx_left_clk   core_clk      1               pass
+``link_a_tx.counts_crossing.request_sync``                 handshake request     core_clk      tx_left_clk   1    8.0        pass
+``link_a_tx.counts_crossing.source_reset_sync``            reset_sync            core_clk      tx_left_clk   1               pass
+``link_a_tx.flush_done_sync``                              level                 tx_left_clk   core_clk      1    8.0        pass
+``link_a_tx.link_reset_sync``                              reset_sync            core_clk      tx_left_clk   1               pass
+``link_a_tx.restart_reset_sync``                           reset_sync            core_clk      tx_left_clk   1               pass
+``link_a_tx.state_sync``                                   level                 port_a_rx_clk tx_left_clk   2    8.0        pass
+``link_a_tx.tlp_fifo``                                     FIFO storage          core_clk      tx_left_clk                   pass
+``link_a_tx.tlp_fifo.read_pointer_sync``                   gray pointer          tx_left_clk   core_clk      5    8.0        pass
+``link_a_tx.tlp_fifo.read_reset_sync``                     reset_sync            tx_left_clk   core_clk      1               pass
+``link_a_tx.tlp_fifo.write_pointer_sync``                  gray pointer          core_clk      tx_left_clk   5    8.0        pass
+``link_a_tx.tlp_fifo.write_reset_sync``                    reset_sync            core_clk      tx_left_clk   1               pass
+``link_b_rx.diag_answer_crossing``                         held data             port_b_rx_clk core_clk      36   40.0       pass
+``link_b_rx.diag_answer_crossing.acknowledge_sync``        handshake acknowledge core_clk      port_b_rx_clk 1    8.0        pass
+``link_b_rx.diag_answer_crossing.destination_reset_sync``  reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.diag_answer_crossing.request_sync``            handshake request     port_b_rx_clk core_clk      1    8.0        pass
+``link_b_rx.diag_answer_crossing.source_reset_sync``       reset_sync            port_b_rx_clk core_clk      1               pass
+``link_b_rx.diag_request_crossing``                        held data             core_clk      port_b_rx_clk 8    16.0       pass
+``link_b_rx.diag_request_crossing.acknowledge_sync``       handshake acknowledge port_b_rx_clk core_clk      1    8.0        pass
+``link_b_rx.diag_request_crossing.destination_reset_sync`` reset_sync            port_b_rx_clk core_clk      1               pass
+``link_b_rx.diag_request_crossing.request_sync``           handshake request     core_clk      port_b_rx_clk 1    8.0        pass
+``link_b_rx.diag_request_crossing.source_reset_sync``      reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.domain_reset_sync``                            reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.fc_crossing``                                  held data             port_b_rx_clk core_clk      32   40.0       pass
+``link_b_rx.fc_crossing.acknowledge_sync``                 handshake acknowledge core_clk      port_b_rx_clk 1    8.0        pass
+``link_b_rx.fc_crossing.destination_reset_sync``           reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.fc_crossing.request_sync``                     handshake request     port_b_rx_clk core_clk      1    8.0        pass
+``link_b_rx.fc_crossing.source_reset_sync``                reset_sync            port_b_rx_clk core_clk      1               pass
+``link_b_rx.fetch_pointer_sync``                           gray pointer          core_clk      port_b_rx_clk 10   8.0        pass
+``link_b_rx.fifo_ram``                                     FIFO storage          port_b_rx_clk core_clk                      pass
+``link_b_rx.link_reset_sync``                              reset_sync            core_clk      port_b_rx_clk 1               pass
+``link_b_rx.publish_sync``                                 gray pointer          port_b_rx_clk core_clk      10   8.0        pass
+``link_b_rx.soft_reset_sync``                              level                 usb_clk       core_clk      1    16.7       pass
+``link_b_rx.status_sync``                                  level                 port_b_rx_clk core_clk      11   8.0        pass
+``link_b_rx.stop_sync``                                    level                 core_clk      port_b_rx_clk 1    8.0        pass
+``link_b_tx.control_sync``                                 level                 core_clk      tx_right_clk  2    8.0        pass
+``link_b_tx.counts_crossing``                              held data             core_clk      tx_right_clk  32   16.0       pass
+``link_b_tx.counts_crossing.acknowledge_sync``             handshake acknowledge tx_right_clk  core_clk      1    8.0        pass
+``link_b_tx.counts_crossing.destination_reset_sync``       reset_sync            tx_right_clk  core_clk      1               pass
+``link_b_tx.counts_crossing.request_sync``                 handshake request     core_clk      tx_right_clk  1    8.0        pass
+``link_b_tx.counts_crossing.source_reset_sync``            reset_sync            core_clk      tx_right_clk  1               pass
+``link_b_tx.flush_done_sync``                              level                 tx_right_clk  core_clk      1    8.0        pass
+``link_b_tx.link_reset_sync``                              reset_sync            core_clk      tx_right_clk  1               pass
+``link_b_tx.restart_reset_sync``                           reset_sync            core_clk      tx_right_clk  1               pass
+``link_b_tx.state_sync``                                   level                 port_b_rx_clk tx_right_clk  2    8.0        pass
+``link_b_tx.tlp_fifo``                                     FIFO storage          core_clk      tx_right_clk                  pass
+``link_b_tx.tlp_fifo.read_pointer_sync``                   gray pointer          tx_right_clk  core_clk      5    8.0        pass
+``link_b_tx.tlp_fifo.read_reset_sync``                     reset_sync            tx_right_clk  core_clk      1               pass
+``link_b_tx.tlp_fifo.write_pointer_sync``                  gray pointer          core_clk      tx_right_clk  5    8.0        pass
+``link_b_tx.tlp_fifo.write_reset_sync``                    reset_sync            core_clk      tx_right_clk  1               pass
+``monitor.credit_count_sync``                              level                 credit_rx_clk core_clk      16   8.0        pass
+``monitor.lock_sync``                                      level                 PLL lock      core_clk      3               pass
+``monitor.port_a_count_sync``                              level                 port_a_rx_clk core_clk      16   8.0        pass
+``monitor.port_b_count_sync``                              level                 port_b_rx_clk core_clk      16   8.0        pass
+``trace.initialised_in_usb``                               level                 sdram_clk     usb_clk       1    10.0       pass
+``trace.readout_fifo``                                     FIFO storage          sdram_clk     usb_clk                       pass
+``trace.readout_fifo.read_pointer_sync``                   gray pointer          usb_clk       sdram_clk     10   10.0       pass
+``trace.readout_fifo.read_reset_sync``                     reset_sync            usb_clk       sdram_clk     1               pass
+``trace.readout_fifo.write_pointer_sync``                  gray pointer          sdram_clk     usb_clk       10   10.0       pass
+``trace.readout_fifo.write_reset_sync``                    reset_sync            sdram_clk     usb_clk       1               pass
+``trace.record_fifo``                                      FIFO storage          core_clk      sdram_clk                     pass
+``trace.record_fifo.read_pointer_sync``                    gray pointer          sdram_clk     core_clk      5    10.0       pass
+``trace.record_fifo.read_reset_sync``                      reset_sync            sdram_clk     core_clk      1               pass
+``trace.record_fifo.write_pointer_sync``                   gray pointer          core_clk      sdram_clk     5    10.0       pass
+``trace.record_fifo.write_reset_sync``                     reset_sync            core_clk      sdram_clk     1               pass
+``trace.request_sync``                                     held data             usb_clk       sdram_clk     38   20.0       pass
+``trace.request_sync.acknowledge_sync``                    handshake acknowledge sdram_clk     usb_clk       1    10.0       pass
+``trace.request_sync.destination_reset_sync``              reset_sync            sdram_clk     usb_clk       1               pass
+``trace.request_sync.request_sync``                        handshake request     usb_clk       sdram_clk     1    10.0       pass
+``trace.request_sync.source_reset_sync``                   reset_sync            usb_clk       sdram_clk     1               pass
+``trace.sdram_in_core``                                    reset_sync            sdram_clk     core_clk      1               pass
+``trace.sdram_in_usb``                                     reset_sync            sdram_clk     usb_clk       1               pass
+``trace.status_sync``                                      held data             sdram_clk     core_clk      103  40.0       pass
+``trace.status_sync.acknowledge_sync``                     handshake acknowledge core_clk      sdram_clk     1    10.0       pass
+``trace.status_sync.destination_reset_sync``               reset_sync            core_clk      sdram_clk     1               pass
+``trace.status_sync.request_sync``                         handshake request     sdram_clk     core_clk      1    10.0       pass
+``trace.status_sync.source_reset_sync``                    reset_sync            sdram_clk     core_clk      1               pass
+``trace.usb_in_sdram``                                     reset_sync            usb_clk       sdram_clk     1               pass
+``usb.request_crossing``                                   held data             usb_clk       core_clk      49   40.0       pass
+``usb.request_crossing.acknowledge_sync``                  handshake acknowledge core_clk      usb_clk       1    16.7       pass
+``usb.request_crossing.destination_reset_sync``            reset_sync            core_clk      usb_clk       1               pass
+``usb.request_crossing.request_sync``                      handshake request     usb_clk       core_clk      1    16.7       pass
+``usb.request_crossing.source_reset_sync``                 reset_sync            usb_clk       core_clk      1               pass
+``usb.reset_status_sync``                                  level                 core_clk      usb_clk       1    16.7       pass
+``usb.reset_status_sync``                                  level                 credit_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                                  level                 port_a_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                                  level                 port_b_rx_clk usb_clk       1    8.0        pass
+``usb.reset_status_sync``                                  level                 sdram_clk     usb_clk       1    10.0       pass
+``usb.reset_status_sync``                                  level                 tx_left_clk   usb_clk       1    8.0        pass
+``usb.reset_status_sync``                                  level                 tx_right_clk  usb_clk       1    8.0        pass
+``usb.response_crossing``                                  held data             core_clk      usb_clk       35   33.3       pass
+``usb.response_crossing.acknowledge_sync``                 handshake acknowledge usb_clk       core_clk      1    16.7       pass
+``usb.response_crossing.destination_reset_sync``           reset_sync            usb_clk       core_clk      1               pass
+``usb.response_crossing.request_sync``                     handshake request     core_clk      usb_clk       1    16.7       pass
+``usb.response_crossing.source_reset_sync``                reset_sync            core_clk      usb_clk       1               pass
+========================================================== ===================== ============= ============= ==== ========== =====
 
 .. crossing table end
 
@@ -502,6 +540,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
    * - ``clocks.credit_sync``
      - ``credit`` (credit_rx_clk)
+     - ``attempt_started``, ``result_failure``, ``result_first``, ``result_found``, ``result_last``, ``result_publish``, ``result_set``, ``result_step``, ``transition_seen``
+     - ``credit``
+     - credit.diag_reset_sync
+     - The lane result, failed step and attempt count (cleared only by the diagnostics reset) load from the training registers while ``result_publish`` or ``attempt_started`` is high, and the credit domain's reset clears both pulses and the registers behind them.
+     - Yes, with one residue. Each pulse is high for one clock per attempt, and at any other clock a reset changes only data that no flop takes. A ``SOFT_RESET`` of the credit domain, or a PLL_LL loss whose clock still runs, that asserts in the very clock of a pulse can leave that attempt's result torn or its count one short. The next attempt publishes and counts normally.
+   * - ``clocks.credit_sync``
+     - ``credit`` (credit_rx_clk)
      - ``count_valid``, ``message_fields``
      - ``credit.count_sync``
      - none
@@ -586,11 +631,11 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
    * - ``link_a_rx.link_reset_sync``
      - ``link_a_rx`` (port_a_rx_clk)
-     - ``aligned``, ``link_up``, ``state_aligned``
+     - ``aligned``, ``attempt_started``, ``lane_late``, ``link_up``, ``nibble_conflict``, ``nibble_found``, ``nibble_offset``, ``result_failure``, ``result_lanes``, ``result_publish``, ``result_step``, ``state_aligned``, ``transition_seen``, ``window_centre``, ``window_end``, ``window_found``, ``window_start``
      - ``link_a_rx``
      - link_a_rx.domain_reset_sync
-     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00.
-     - Yes. A link reset with the receive clock running follows a loss in which ``LOST`` cleared ``aligned`` and the flags long before, so the race needs a stopped clock that returns in the few core clocks before the reset. A core reset clears ``state_up`` too. ``state_up`` clears on the next clock, because ``state_aligned`` is held clear, and ``host_link_tx`` decodes each code on its own, 10 and 00 as training. A passing 11 can put 0xF in one status word, as a receiver that came up a clock before the reset does, but the sender stays in training, because ``UP_BLOCKS`` also needs the core's ``link_up``, which the recovery holds low. The outcome is the link loss of the specification's reset table. ``host_link_tx_tb`` sweeps the three sequences over every phase of a training block.
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00. The training results, failed step and attempt count (also reset only by the domain reset) load from the training registers while ``result_publish`` or ``attempt_started`` is high, and the link reset clears both pulses and the registers behind them.
+     - Yes. A link reset with the receive clock running follows a loss in which ``LOST`` cleared ``aligned`` and the flags long before, so the race needs a stopped clock that returns in the few core clocks before the reset. A core reset clears ``state_up`` too. ``state_up`` clears on the next clock, because ``state_aligned`` is held clear, and ``host_link_tx`` decodes each code on its own, 10 and 00 as training. A passing 11 can put 0xF in one status word, as a receiver that came up a clock before the reset does, but the sender stays in training, because ``UP_BLOCKS`` also needs the core's ``link_up``, which the recovery holds low. The outcome is the link loss of the specification's reset table. ``host_link_tx_tb`` sweeps the three sequences over every phase of a training block. Both result pulses are low in ``LOST``, and in a stopped clock no flop takes them, so the results load nothing at that reset. In the same returning-clock race, an attempt that ended in the last clock before the stop can be published torn or not at all.
    * - ``link_a_tx.counts_crossing.destination_reset_sync``
      - ``link_a_tx.counts_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``
@@ -635,11 +680,11 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
    * - ``link_b_rx.link_reset_sync``
      - ``link_b_rx`` (port_b_rx_clk)
-     - ``aligned``, ``link_up``, ``state_aligned``
+     - ``aligned``, ``attempt_started``, ``lane_late``, ``link_up``, ``nibble_conflict``, ``nibble_found``, ``nibble_offset``, ``result_failure``, ``result_lanes``, ``result_publish``, ``result_step``, ``state_aligned``, ``transition_seen``, ``window_centre``, ``window_end``, ``window_found``, ``window_start``
      - ``link_b_rx``
      - link_b_rx.domain_reset_sync
-     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00.
-     - Yes. A link reset with the receive clock running follows a loss in which ``LOST`` cleared ``aligned`` and the flags long before, so the race needs a stopped clock that returns in the few core clocks before the reset. A core reset clears ``state_up`` too. ``state_up`` clears on the next clock, because ``state_aligned`` is held clear, and ``host_link_tx`` decodes each code on its own, 10 and 00 as training. A passing 11 can put 0xF in one status word, as a receiver that came up a clock before the reset does, but the sender stays in training, because ``UP_BLOCKS`` also needs the core's ``link_up``, which the recovery holds low. The outcome is the link loss of the specification's reset table. ``host_link_tx_tb`` sweeps the three sequences over every phase of a training block.
+     - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00. The training results, failed step and attempt count (also reset only by the domain reset) load from the training registers while ``result_publish`` or ``attempt_started`` is high, and the link reset clears both pulses and the registers behind them.
+     - Yes. A link reset with the receive clock running follows a loss in which ``LOST`` cleared ``aligned`` and the flags long before, so the race needs a stopped clock that returns in the few core clocks before the reset. A core reset clears ``state_up`` too. ``state_up`` clears on the next clock, because ``state_aligned`` is held clear, and ``host_link_tx`` decodes each code on its own, 10 and 00 as training. A passing 11 can put 0xF in one status word, as a receiver that came up a clock before the reset does, but the sender stays in training, because ``UP_BLOCKS`` also needs the core's ``link_up``, which the recovery holds low. The outcome is the link loss of the specification's reset table. ``host_link_tx_tb`` sweeps the three sequences over every phase of a training block. Both result pulses are low in ``LOST``, and in a stopped clock no flop takes them, so the results load nothing at that reset. In the same returning-clock race, an attempt that ended in the last clock before the stop can be published torn or not at all.
    * - ``link_b_tx.counts_crossing.destination_reset_sync``
      - ``link_b_tx.counts_crossing`` (core_clk)
      - ``acknowledge_sync.second``, ``request``

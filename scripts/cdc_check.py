@@ -35,11 +35,16 @@ CODED_LEVELS = {
     ("async_fifo", "write_pointer_sync"): "gray pointer, one bit per write clock",
     ("host_link_rx", "publish_sync"): "gray pointer, published one beat per receive clock",
     ("host_link_rx", "fetch_pointer_sync"): "gray pointer, one bit per core clock",
-    ("host_link_rx", "status_sync"): "independent levels and a 4-bit gray overflow count",
+    ("host_link_rx", "status_sync"): "independent levels, a one-hot loss cause set two receive clocks before "
+                                     "link_up falls, and a 4-bit gray overflow count",
     ("host_link_tx", "control_sync"): "two independent levels",
     ("host_link_tx", "state_sync"): "two flags that step in the order 00, 01, 11, 10",
     ("backend_link_tx", "frames_sync"): "gray pointer counting whole frames",
     ("usb_bridge", "reset_status_sync"): "independent reset levels, one per domain",
+    ("clock_monitor", "port_a_count_sync"): "gray clock counter, one bit per receive clock",
+    ("clock_monitor", "port_b_count_sync"): "gray clock counter, one bit per receive clock",
+    ("clock_monitor", "credit_count_sync"): "gray clock counter, one bit per credit clock",
+    ("clock_monitor", "lock_sync"): "independent PLL lock levels, one per PLL",
 }
 
 # Input pads launched by an external chip on one of the planned clocks. Their

@@ -33,6 +33,7 @@ INSTANCE_RATES = [
     (r"^link_[ab]_tx\.tlp_fifo\.(read|write)_pointer_sync$", 7.81, "one 16-byte beat per step at 125 MB/s"),
     (r"^trace\.record_fifo\.(read|write)_pointer_sync$", 10.0, "one 16-byte record per step at 160 MB/s"),
     (r"^trace\.readout_fifo\.(read|write)_pointer_sync$", 15.0, "one 4-byte word per step at 60 MB/s"),
+    (r"^monitor\.(port_a|port_b|credit)_count_sync$", 125.0, "gray clock counter, one bit per 125 MHz clock"),
 ]
 EVENT_RATE = 1.0
 

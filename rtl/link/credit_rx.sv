@@ -600,6 +600,26 @@ module credit_rx
       else $error("credit_rx %m: count taken while the credit receiver is in reset");
   end
   /* verilator lint_on SYNCASYNCNET */
+
+  // check that the clock counter steps one gray bit per clock
+  logic [15:0] clock_count_gray_last;
+  logic [15:0] clock_count_step;
+  logic        clock_count_armed;
+
+  assign clock_count_step = clock_count_gray ^ clock_count_gray_last;
+
+  always @(posedge credit_clk or posedge diag_reset) begin
+    if (diag_reset) begin
+      clock_count_armed <= 1'b0;
+    end else begin
+      clock_count_armed <= 1'b1;
+      if (clock_count_armed && (clock_count_step == 16'h0 || (clock_count_step & (clock_count_step - 16'h1)) != 16'h0))
+        $error("%m: clock counter moved %h to %h in one clock", clock_count_gray_last, clock_count_gray);
+    end
+  end
+
+  always @(posedge credit_clk)
+    clock_count_gray_last <= clock_count_gray;
 `endif
 
 endmodule

@@ -1434,6 +1434,26 @@ module host_link_rx
     if (receiver_state_armed && (receiver_state_step & (receiver_state_step - 1'b1)) != 0)
       $error("host_link_rx %m: receiver state moved %b to %b in one clock", receiver_state_last, receiver_state);
   end
+
+  // check that the clock counter steps one gray bit per clock
+  logic [15:0] clock_count_gray_last;
+  logic [15:0] clock_count_step;
+  logic        clock_count_armed;
+
+  assign clock_count_step = clock_count_gray ^ clock_count_gray_last;
+
+  always @(posedge link_clock or posedge link_domain_reset) begin
+    if (link_domain_reset) begin
+      clock_count_armed <= 1'b0;
+    end else begin
+      clock_count_armed <= 1'b1;
+      if (clock_count_armed && (clock_count_step == 16'h0 || (clock_count_step & (clock_count_step - 16'h1)) != 16'h0))
+        $error("%m: clock counter moved %h to %h in one clock", clock_count_gray_last, clock_count_gray);
+    end
+  end
+
+  always @(posedge link_clock)
+    clock_count_gray_last <= clock_count_gray;
 `endif
 
 endmodule
