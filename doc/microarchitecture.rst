@@ -17,7 +17,7 @@ Folder              Contents
 ``rtl/ecp5``        ECP5 wrappers: I/O cells, PLL, edge clock and divider, clock buffer
 ``rtl/link``        ``host_link_rx``, ``host_link_tx``, ``backend_link_tx``, ``credit_rx``
 ``rtl/core``        per-port units, ``port_engine``, ``drain_arbiter``
-``rtl/control``     ``usb_bridge`` and ``register_bus``
+``rtl/control``     ``usb_bridge``, ``register_bus`` and ``clock_monitor``
 ``rtl/top``         ``fetch_engine_top`` (device top level), ``clock_reset``
 ``constraints``     LPF, arranged by clock and interface
 ``tb``              testbench, ECP5 cell models, bridge, host memory and flash models
@@ -487,6 +487,7 @@ Port                             Bits    Clock     Meaning
 ``access_address``               16      core_clk  byte offset, bits 1:0 zero
 ``access_write_data``            32      core_clk
 ``access_done``                  1       core_clk  one-clock answer
+``access_error``                 1       core_clk  with ``access_done``, a diagnostic read that timed out (status ``0x03``)
 ``access_read_data``             32      core_clk  held with ``access_done``
 ``readout_request_valid``,       1 each  usb_clk   readout request, held until accepted
 ``readout_request_ready``
@@ -514,6 +515,27 @@ one-clock pulse and reads back as 0. The counters come from
 ``trace_wraps``, ``trace_records``, ``trace_dropped``, ``sdram_initialised``,
 ``sdram_refreshes``), all in ``core_clk``, and ``trace_enable`` and
 ``trace_clear`` go back to it.
+
+A read of ``LANE_RESULT`` or ``TRAINING_STATUS`` is the one access that does
+not answer in the next clock. The bus holds it and launches an 8-bit request
+(read number, register, lane) on ``diag_request`` with
+``diag_request_load`` of the selected receiver once that receiver's
+``diag_request_busy`` is low. Each receiver answers on ``diag_answer_valid``
+and ``diag_answer`` (read number in bits 35:32, value in 31:0) through its own
+pair of ``sync_handshake`` instances, ``diag_request_crossing`` and
+``diag_answer_crossing``. The bus takes the answer whose number and receiver
+match, or ends the access with ``access_error`` when its 32-clock timer runs
+out. The cause counters, clock frequencies and lock bits arrive in
+``core_clk`` as ``link_diagnostics``.
+
+``clock_monitor``
+~~~~~~~~~~~~~~~~~
+
+Each receiver keeps a free-running 16-bit gray counter of its own clock under
+its diagnostics reset (``clock_count_gray``). ``clock_monitor`` brings the
+three counters and the three PLL locks into ``core_clk`` through
+``sync_level``, converts each count to binary, and every 2,000 clocks loads
+the difference since the last window, times 50, into ``clock_khz``.
 
 Wrappers
 --------
@@ -650,4 +672,5 @@ Path below ``fetch_engine_top``                                                 
 ``core.drain``                                                                         ``drain_arbiter``, ``credit_held[15:0]``, ``frames_sent[15:0]``, ``frames_unacked[6:0]``, ``replays_started[31:0]``, ``ack_timeouts[31:0]``
 ``link_a_rx``, ``link_a_tx``, ``link_b_rx``, ``link_b_tx``, ``backend_tx``, ``credit`` link units
 ``registers``, ``usb``, ``usb_pins``                                                   ``register_bus``, ``usb_bridge``, ``usb_io``
+``monitor``                                                                            ``clock_monitor``
 ====================================================================================== ===========================================================================================================================================

@@ -167,7 +167,7 @@ Bits    Lane result field
 26      lane delayed one clock in step 3, 0 when the attempt failed before step 3 ended
 27      transition seen
 28      no window found, and bits 22:0 read 0
-31      valid, set once an eye search has ended since the diagnostics reset
+31      valid, set once an attempt has published its results since the diagnostics reset
 ======= ===================================================================================
 
 Bits 23, 30:29 and every other bit not listed read 0. The transition bit is
@@ -897,6 +897,11 @@ results*. Its rotation and one-clock bits read 0. Its failed steps are 1, eye
 search (no window, mask bit 0), and 2, message alignment (no lock within 512
 clocks of reaching the set tap, mask bit 0). A lock loss is not a failed
 attempt. The attempt count moves at the start of every sweep from tap 0.
+The receiver starts no attempt while its diagnostics reset is asserted, so an
+attempt is never lost from the count or the result, even when PLL_LL locks
+before the core leaves reset. An attempt already under way when a core reset
+asserts goes on, and its result is published if it ends after the reset,
+although its start was counted before the reset cleared the count.
 
 The credit domain's only reset is asserted by the loss of PLL_LL, which is
 exactly the event that its diagnostics must survive. The results therefore
@@ -1298,7 +1303,7 @@ arrived completes with ``access_error``, read data 0, and counts in
 So a read whose receive domain is in reset, whose clock has stopped, or whose
 clock is so slow (5 MHz, say) that the round trip exceeds 32 core clocks ends
 after a bounded time and never holds the bus. With both clocks at their
-nominal rates the round trip takes about 10 core clocks.
+nominal rates the round trip takes about seven core clocks.
 
 A receive domain holds at most one answer waiting for its answer handshake.
 A request that arrives while an answer waits replaces it, which happens only

@@ -66,6 +66,12 @@ module credit_rx
     .reset_out (diag_reset)
   );
 
+  logic diag_running;
+
+  always_ff @(posedge credit_clk or posedge diag_reset)
+    if (diag_reset) diag_running <= 1'b0;
+    else            diag_running <= 1'b1;
+
   // Flag any sample with both bit values, or one that differs from the
   // sample before it
   logic [3:0] sample_previous;
@@ -288,17 +294,21 @@ module credit_rx
       result_publish  <= 1'b0;
       timer         <= timer + 10'd1;
       case (train_state)
+        // Start no attempt while the diagnostics are in reset, so that every
+        // attempt is counted and published.
         TRAIN_LOAD: begin
-          delay_load    <= 1'b1;
-          tap           <= '0;
-          in_window     <= 1'b0;
-          failed_before <= 1'b0;
-          locked        <= 1'b0;
-          timer         <= '0;
-          transition_seen <= 1'b0;
-          result_found    <= 1'b0;
-          attempt_started <= 1'b1;
-          train_state   <= TRAIN_SETTLE;
+          locked <= 1'b0;
+          if (diag_running) begin
+            delay_load      <= 1'b1;
+            tap             <= '0;
+            in_window       <= 1'b0;
+            failed_before   <= 1'b0;
+            timer           <= '0;
+            transition_seen <= 1'b0;
+            result_found    <= 1'b0;
+            attempt_started <= 1'b1;
+            train_state     <= TRAIN_SETTLE;
+          end
         end
 
         TRAIN_SETTLE: begin
