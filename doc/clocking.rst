@@ -374,6 +374,7 @@ Instance                                                   Synchronizer         
 ``trace.status_sync.request_sync``                         handshake request     sdram_clk     core_clk      1    10.0       pass
 ``trace.status_sync.source_reset_sync``                    reset_sync            sdram_clk     core_clk      1               pass
 ``trace.usb_in_sdram``                                     reset_sync            usb_clk       sdram_clk     1               pass
+``usb.cancel_sync``                                        reset_sync            usb_clk       core_clk      1               pass
 ``usb.request_crossing``                                   held data             usb_clk       core_clk      49   40.0       pass
 ``usb.request_crossing.acknowledge_sync``                  handshake acknowledge core_clk      usb_clk       1    16.7       pass
 ``usb.request_crossing.destination_reset_sync``            reset_sync            core_clk      usb_clk       1               pass
@@ -595,6 +596,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``soft_start`` and ``soft_start_mask`` (reset by ``usb_reset``) feed ``soft_count`` and ``soft_mask``, which only the power-on reset clears.
      - Yes. Without a PLL loss ``usb_reset`` asserts only through ``soft_mask`` bit 7, just after the edge at which the one-clock ``soft_start`` falls, so ``soft_start_mask`` changes only behind an unselected branch.
    * - ``clocks.usb_sync``
+     - ``usb.cancel_sync`` (core_clk)
+     - ``stages``
+     - ``registers``
+     - clocks.core_sync
+     - ``cancel`` samples the USB reset seen in ``core_clk``, which asserts asynchronously, so it can rise a clock late.
+     - Yes. A diagnostic read that the late cancel leaves waiting for one more clock can only end in that clock, and its response then meets a USB side in reset like the response of any access in flight at a USB reset. The bridge drops it, because it has launched nothing when the response arrives.
+   * - ``clocks.usb_sync``
      - ``usb.response_crossing`` (core_clk)
      - ``destination_reset_sync.stages``
      - ``usb``
@@ -615,6 +623,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync
      - ``capture_registered.capture_held`` (cleared only by the core reset) samples the capture decision, which the credit receiver's reset clears at once.
      - Yes. One flop samples it, and ``destination_valid`` and ``destination_data`` follow that flop a clock later, so the drain's registers all see one decision. ``held`` has no reset and is not loaded again within a core clock of a credit reset, so the counts are always a whole word that was sent, and ``credit_held`` never uses credit that was not sent.
+   * - ``credit.diag_reset_sync``
+     - ``credit`` (credit_rx_clk)
+     - ``diag_running``
+     - ``credit``
+     - clocks.credit_sync
+     - ``TRAIN_LOAD`` reads ``diag_running``, which a core reset clears asynchronously, so an attempt can start a clock earlier or later than the reset.
+     - Yes. The attempt starts whole either way. One that starts in the clock of the reset is not counted, like any attempt under way at a core reset (the specification's *Credit message*).
    * - ``link_a_rx.fc_crossing.source_reset_sync``
      - ``link_a_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
@@ -818,6 +833,27 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - usb.request_hold
      - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``credit.diag_request_crossing``
+     - clocks.core_sync; clocks.core_sync, credit.diag_request_crossing.destination_reset_sync
+     - The diagnostic request (``request`` and ``held``) loads while ``access_valid`` is low, and a USB reset clears ``access_valid`` at once, so in the one clock of an access the request can be launched, missed or loaded with part of its word.
+     - Yes. The same USB reset cancels the waiting access within three clocks. The answer to such a request returns before the request side is free again, because the acknowledge's return through both clocks is longer than the answer's path, so no later access has launched when it arrives, and it is discarded and counted.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``link_a_rx.diag_request_crossing``
+     - clocks.core_sync; clocks.core_sync, link_a_rx.diag_request_crossing.destination_reset_sync
+     - The diagnostic request (``request`` and ``held``) loads while ``access_valid`` is low, and a USB reset clears ``access_valid`` at once, so in the one clock of an access the request can be launched, missed or loaded with part of its word.
+     - Yes. The same USB reset cancels the waiting access within three clocks. The answer to such a request returns before the request side is free again, because the acknowledge's return through both clocks is longer than the answer's path, so no later access has launched when it arrives, and it is discarded and counted.
+   * - ``usb.request_crossing.source_reset_sync``
+     - ``usb.request_crossing`` (core_clk)
+     - ``destination_valid``
+     - ``link_b_rx.diag_request_crossing``
+     - clocks.core_sync; clocks.core_sync, link_b_rx.diag_request_crossing.destination_reset_sync
+     - The diagnostic request (``request`` and ``held``) loads while ``access_valid`` is low, and a USB reset clears ``access_valid`` at once, so in the one clock of an access the request can be launched, missed or loaded with part of its word.
+     - Yes. The same USB reset cancels the waiting access within three clocks. The answer to such a request returns before the request side is free again, because the acknowledge's return through both clocks is longer than the answer's path, so no later access has launched when it arrives, and it is discarded and counted.
    * - ``usb.request_crossing.source_reset_sync``
      - ``usb.request_crossing`` (core_clk)
      - ``destination_valid``

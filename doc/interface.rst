@@ -129,7 +129,7 @@ P and N of a pair swapped           a good window with bit 27 set, and failed st
 two lanes exchanged                 failed step 4 with both lanes in the mask when the exchange reaches lane 7 or
                                     crosses between lanes 2 and 3, which carry different nibbles of the status
                                     word. Two exchanged lanes among 0 to 2 or among 3 to 6 train without a fault,
-                                    and the link then goes down on CRC errors
+                                    and the link then goes down again and again on token or CRC errors
 skewed lane                         within one clock, bit 26 set on the early lanes and the link up. By more than one
                                     clock, failed step 3 with the late lanes in the mask
 lane with no eye                    bit 28 set, and failed step 1 with that lane in the mask

@@ -14,6 +14,7 @@ module register_bus
   output logic           access_done,
   output logic           access_error,
   output logic [31:0]    access_read_data,
+  input  logic           access_cancel,
 
   // settings and counters of the engine
   output engine_config_t engine_config,
@@ -245,19 +246,27 @@ module register_bus
   logic [2:0]  answer_stale;
   logic [31:0] answer_value;
 
+  // Take the USB reset seen in core_clk through a flop of the core's own
+  // reset, so the register file stays in the core's reset domain.
+  logic cancel;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) cancel <= 1'b0;
+    else            cancel <= access_cancel;
+
   assign select_receiver = diag_select[1:0];
   assign select_lane     = diag_select[6:4];
   assign diag_offset     = offset == OFFSET_LANE_RESULT || offset == OFFSET_TRAINING_STATUS;
   assign diag_access     = access_valid && !access_write && diag_offset && select_receiver != 2'd3
                         && !(select_receiver == 2'd2 && offset == OFFSET_LANE_RESULT && select_lane != 3'd0);
 
-  assign launch       = waiting && !launched && !diag_request_busy[wait_receiver];
+  assign launch       = waiting && !launched && !diag_request_busy[wait_receiver] && !access_valid && !cancel;
   assign diag_request = {read_number + 4'd1, wait_request};
 
   always_comb begin
     for (int receiver = 0; receiver < 3; receiver++) begin
       diag_request_load[receiver] = launch && wait_receiver == 2'(receiver);
-      answer_match[receiver]      = diag_answer_valid[receiver] && waiting && launched
+      answer_match[receiver]      = diag_answer_valid[receiver] && waiting && launched && !access_valid
                                  && wait_receiver == 2'(receiver) && diag_answer[receiver][35:32] == read_number;
     end
     answer_stale = diag_answer_valid & ~answer_match;
@@ -287,7 +296,9 @@ module register_bus
       if (wait_timer != 5'd0)
         wait_timer <= wait_timer - 5'd1;
 
-      if (access_valid && !waiting) begin
+      // A new access ends a wait that it finds, which only a USB reset
+      // that the cancel missed can leave behind.
+      if (access_valid) begin
         if (diag_access) begin
           waiting       <= 1'b1;
           launched      <= 1'b0;
@@ -295,6 +306,7 @@ module register_bus
           wait_receiver <= select_receiver;
           wait_request  <= {offset == OFFSET_TRAINING_STATUS, select_lane};
         end else begin
+          waiting          <= 1'b0;
           access_done      <= 1'b1;
           access_read_data <= access_write ? 32'h0 : read_value;
         end
@@ -306,7 +318,12 @@ module register_bus
         read_number <= read_number + 4'd1;
       end
 
-      if (answer_match != 3'b000) begin
+      if (access_valid) begin
+        if (waiting)
+          diag_timeouts <= diag_timeouts + 8'd1;
+      end else if (cancel) begin
+        waiting <= 1'b0;
+      end else if (answer_match != 3'b000) begin
         waiting          <= 1'b0;
         access_done      <= 1'b1;
         access_read_data <= answer_value;

@@ -27,6 +27,7 @@ module usb_bridge (
   input  logic        access_done,
   input  logic        access_error,
   input  logic [31:0] access_read_data,
+  output logic        access_cancel,
 
   // trace readout
   output logic        readout_request_valid,
@@ -179,6 +180,14 @@ module usb_bridge (
   );
 
   assign access_address = {core_index, 2'b00};
+
+  // Cancel a waiting register access while the USB domain is in reset,
+  // because its request is gone and a late answer could meet a new one.
+  reset_sync cancel_sync (
+    .clock     (core_clk),
+    .reset_in  (usb_reset),
+    .reset_out (access_cancel)
+  );
 
   // hold the answer until the crossing is free
   logic        response_pending;

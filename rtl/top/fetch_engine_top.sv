@@ -430,6 +430,7 @@ module fetch_engine_top
   logic [31:0] access_write_data;
   logic        access_done;
   logic        access_error;
+  logic        access_cancel;
   logic [31:0] access_read_data;
 
   register_bus registers (
@@ -441,6 +442,7 @@ module fetch_engine_top
     .access_write_data   (access_write_data),
     .access_done         (access_done),
     .access_error        (access_error),
+    .access_cancel       (access_cancel),
     .access_read_data    (access_read_data),
     .engine_config       (engine_config),
     .engine_status       (engine_status),
@@ -516,6 +518,7 @@ module fetch_engine_top
     .access_write_data     (access_write_data),
     .access_done           (access_done),
     .access_error          (access_error),
+    .access_cancel         (access_cancel),
     .access_read_data      (access_read_data),
     .readout_request_valid (readout_request_valid),
     .readout_request_ready (readout_request_ready),

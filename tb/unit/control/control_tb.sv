@@ -82,6 +82,7 @@ module control_tb;
 
   // Bridge, registers, trace unit
   logic        access_valid, access_write, access_done;
+  logic        access_error, access_cancel;
   logic [15:0] access_address;
   logic [31:0] access_write_data, access_read_data;
   logic        readout_request_valid, readout_request_ready, readout_valid, readout_ready, readout_sdram_ready;
@@ -103,7 +104,7 @@ module control_tb;
     .txe_level(usb_txe_level), .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
     .output_enable_next(usb_output_enable_next), .data_next(usb_data_next), .drive(usb_drive),
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
-    .access_read_data,
+    .access_error, .access_read_data, .access_cancel,
     .readout_request_valid, .readout_request_ready, .readout_first, .readout_count, .readout_valid,
     .readout_ready, .readout_data, .readout_sdram_ready,
     .soft_reset, .domain_in_reset
@@ -111,7 +112,7 @@ module control_tb;
 
   register_bus registers (
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
-    .access_read_data, .engine_config, .engine_status,
+    .access_error, .access_read_data, .access_cancel, .engine_config, .engine_status,
     .trace_write_pointer, .trace_wraps, .trace_records, .trace_dropped, .sdram_initialised, .sdram_refreshes,
     .trace_enable, .trace_clear
   );

@@ -20,6 +20,7 @@ module usb_bridge_ooc (
   output logic [31:0] access_write_data,
   input  logic        access_done,
   input  logic        access_error,
+  output logic        access_cancel,
   input  logic [31:0] access_read_data,
   output logic        readout_request_valid,
   input  logic        readout_request_ready,
