@@ -538,4 +538,5 @@ The USB domain reset                                   A partial request is disc
 A diagnostic read answered after it timed out           The late answer is discarded and counted in ``DIAG_READS`` bits 15:8, and the next diagnostic read of that receiver waits until the earlier request has been taken. Its own answer is matched by read number, so it never returns the earlier lane's value.
 A diagnostic read while the receiver trains             The last published result, old or new, never a mix of the two.
 A diagnostic read and a link loss of its port           Answered normally from the held results, as long as the receive clock runs.
+A USB domain reset while a diagnostic read waits        The read gets no response, and the register bus drops its wait, so its answer is discarded when it arrives.
 ====================================================== =======================================================================

@@ -1376,9 +1376,11 @@ the receiver trains                                     the last published resul
 the port's receive domain is in reset or relinks        the held result with status ``0x00``, because the diagnostics
                                                         side is not in reset, as long as the receive clock runs
 the receive clock has stopped                           status ``0x03`` after 32 core clocks
-the credit domain is in reset by PLL loss, clock        status ``0x03``
-stopped
+PLL loss has stopped the credit clock                   status ``0x03``
 the core is in reset                                    status ``0x01``, as for every core register
+the USB domain is reset while the read waits            no response, as for every request cut by a USB reset. The
+                                                        register bus drops the wait, so no later request can take
+                                                        its answer
 the first clock after a core reset ends                 0 with the valid bit clear, or status ``0x03`` while the
                                                         diagnostics side is still in its synchronized reset. The
                                                         request is held back until that reset ends, so it is never
