@@ -13,7 +13,7 @@ module clock_monitor (
   // PLL_UL, PLL_UR and PLL_LL lock, unsynchronized
   input  logic [2:0]       pll_locked_in,
 
-  output logic [2:0][31:0] clock_khz,
+  output logic [2:0][21:0] clock_khz,
   output logic [2:0]       pll_locked
 );
 
@@ -83,8 +83,8 @@ module clock_monitor (
         window_timer <= 11'(WINDOW_CLOCKS - 1);
         count_start  <= count_now;
         for (int clock = 0; clock < 3; clock++)
-          clock_khz[clock] <= (32'(difference[clock]) << 5) + (32'(difference[clock]) << 4)
-                            + (32'(difference[clock]) << 1);
+          clock_khz[clock] <= (22'(difference[clock]) << 5) + (22'(difference[clock]) << 4)
+                            + (22'(difference[clock]) << 1);
       end else begin
         window_timer <= window_timer - 11'd1;
       end

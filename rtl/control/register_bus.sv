@@ -221,9 +221,9 @@ module register_bus
       OFFSET_LOSS_CAUSES_B:        read_value = link_diagnostics.loss_causes[1];
       OFFSET_LOSS_RETRAINS:        read_value = {link_diagnostics.loss_retrains[1], link_diagnostics.loss_retrains[0]};
       OFFSET_CREDIT_LOSSES:        read_value = {8'h0, link_diagnostics.credit_losses};
-      OFFSET_RX_CLOCK_A_KHZ:       read_value = link_diagnostics.clock_khz[0];
-      OFFSET_RX_CLOCK_B_KHZ:       read_value = link_diagnostics.clock_khz[1];
-      OFFSET_CREDIT_CLOCK_KHZ:     read_value = link_diagnostics.clock_khz[2];
+      OFFSET_RX_CLOCK_A_KHZ:       read_value = 32'(link_diagnostics.clock_khz[0]);
+      OFFSET_RX_CLOCK_B_KHZ:       read_value = 32'(link_diagnostics.clock_khz[1]);
+      OFFSET_CREDIT_CLOCK_KHZ:     read_value = 32'(link_diagnostics.clock_khz[2]);
       OFFSET_PLL_LOCK:             read_value = {29'h0, link_diagnostics.pll_locked};
       OFFSET_DIAG_READS:           read_value = {8'h0, diag_timeouts, diag_discarded, 4'h0, read_number};
       default:                     read_value = 32'h0;
@@ -263,18 +263,19 @@ module register_bus
   assign launch       = waiting && !launched && !diag_request_busy[wait_receiver] && !access_valid && !cancel;
   assign diag_request = {read_number + 4'd1, wait_request};
 
-  always_comb begin
-    for (int receiver = 0; receiver < 3; receiver++) begin
-      diag_request_load[receiver] = launch && wait_receiver == 2'(receiver);
-      answer_match[receiver]      = diag_answer_valid[receiver] && waiting && launched && !access_valid
-                                 && wait_receiver == 2'(receiver) && diag_answer[receiver][35:32] == read_number;
-    end
-    answer_stale = diag_answer_valid & ~answer_match;
-    answer_value = '0;
-    for (int receiver = 0; receiver < 3; receiver++)
-      if (answer_match[receiver])
-        answer_value = diag_answer[receiver][31:0];
+  // Each receiver is its own block, because Icarus takes only constant
+  // indices into these arrays.
+  logic [2:0][31:0] answer_masked;
+
+  for (genvar receiver = 0; receiver < 3; receiver++) begin : answers
+    assign diag_request_load[receiver] = launch && wait_receiver == 2'(receiver);
+    assign answer_match[receiver]      = diag_answer_valid[receiver] && waiting && launched && !access_valid
+                                      && wait_receiver == 2'(receiver) && diag_answer[receiver][35:32] == read_number;
+    assign answer_masked[receiver]     = answer_match[receiver] ? diag_answer[receiver][31:0] : 32'h0;
   end
+
+  assign answer_stale = diag_answer_valid & ~answer_match;
+  assign answer_value = answer_masked[0] | answer_masked[1] | answer_masked[2];
 
   // answer one clock after the access, or when the diagnostic read ends
   always_ff @(posedge core_clk) begin

@@ -106,12 +106,13 @@ package engine_pkg;
   } engine_status_t;
 
   // link diagnostics seen through the registers, index 0 for port A and 1
-  // for port B, and for the clocks 2 for the credit clock
+  // for port B, and for the clocks 2 for the credit clock. A frequency
+  // needs 22 bits, because 65535 counts read 3,276,750 kHz.
   typedef struct packed {
     logic [1:0][31:0] loss_causes;
     logic [1:0][15:0] loss_retrains;
     logic [23:0]      credit_losses;
-    logic [2:0][31:0] clock_khz;
+    logic [2:0][21:0] clock_khz;
     logic [2:0]       pll_locked;
   } link_diagnostics_t;
 
