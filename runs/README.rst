@@ -48,4 +48,5 @@ Record                                Subject                                   
 ``31-overlapping-completion``         Overlapping completion pieces                        ``91cba53``                                   Overlap counted by new blocks. ``port_engine`` 67.15, 61.52, 65.25 MHz
 ``32-release-1.0``                    Release 1.0, one ``make full`` on a clean clone      ``6790838``                                   Full pass. Every clock met with hold on four seeds, full list 20 of 20, coverage 91.6%
 ``33-release-1.1``                    Release 1.1 with SGL Bit Buckets, one ``make full``  ``5168fbe``                                   Full pass. Full list 23 of 23, coverage 91.9%, walker unit 5,322 against 5,457 LUT4
+``34-link-diagnostics-cost``
 ===================================== ==================================================== ============================================= =====================================================================================================
