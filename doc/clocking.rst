@@ -59,7 +59,8 @@ Domain            Synchronizer                          Asserted while          
 ``sdram_clk``     ``clocks.sdram_sync``                 PLL_UL is not locked, or bit 6                                    the trace ring and SDRAM controller (``sdram_reset``)
 ``usb_clk``       ``clocks.usb_sync``                   PLL_UL is not locked, or bit 7                                    the USB bridge and register path (``usb_reset``)
 ``usb_clk``       ``clocks.usb_power_sync``             PLL_UL is not locked                                              the ``SOFT_RESET`` pulse generator of the USB bridge
-``tx_left_clk``   ``clocks.tx_left_sync``               PLL_UL is not locked, or bit 3                                    ``tx_left_reset``: back-end training and lane cells
+``tx_left_clk``   ``clocks.tx_left_sync``               PLL_UL is not locked, or bit 3                                    ``tx_left_reset``: port A lane cells and the synchronizers below
+``tx_left_clk``   ``backend_tx.link_reset_sync``        ``tx_left_reset``                                                 back-end training, lock and lane cells
 ``tx_left_clk``   ``link_a_tx.link_reset_sync``         ``tx_left_reset`` or ``core_reset``                               port A transmitter logic
 ``tx_left_clk``   ``link_a_tx.restart_reset_sync``      ``core_reset``                                                    port A restart flag (state ``0x5``)
 ``tx_left_clk``   ``backend_tx.frame_reset_sync``       ``tx_left_reset`` or ``core_reset``                               back-end frame path and frame FIFO read side
@@ -67,7 +68,8 @@ Domain            Synchronizer                          Asserted while          
 ``tx_right_clk``  ``clocks.tx_right_sync``              PLL_UR is not locked, or bit 4                                    ``tx_right_reset``: port B lane cells
 ``tx_right_clk``  ``link_b_tx.link_reset_sync``         ``tx_right_reset`` or ``core_reset``                              port B transmitter logic
 ``tx_right_clk``  ``link_b_tx.restart_reset_sync``      ``core_reset``                                                    port B restart flag (state ``0x5``)
-``credit_rx_clk`` ``clocks.credit_sync``                PLL_LL is not locked, or bit 5                                    the credit receiver
+``credit_rx_clk`` ``clocks.credit_sync``                PLL_LL is not locked, or bit 5                                    ``credit_rx_reset``: the synchronizer below
+``credit_rx_clk`` ``credit_reset_sync``                 ``credit_rx_reset``                                               the credit receiver
 ``port_a_rx_clk`` ``link_a_rx.domain_reset_sync``       ``core_reset``                                                    clock-activity counter and link-up flag
 ``port_a_rx_clk`` ``link_a_rx.link_reset_sync``         ``core_reset`` or the link-loss sequence's reset request           the rest of the receiver and the FIFO write side
 ``port_b_rx_clk`` as port A, in ``link_b_rx``
@@ -83,6 +85,21 @@ same, and it cascades: once ``link_a_tx.link_reset_sync`` and
 ``backend_tx.frame_reset_sync`` are one pair of flops, the four ``core_clk``
 synchronizers of the port A and back-end resets become one pair too. In seed 1
 the 49 instances are 32 pairs of flops, listed under "Routed delays".
+
+The back-end transmitter takes ``tx_left_reset`` through
+``backend_tx.link_reset_sync``, and the credit receiver takes
+``credit_rx_reset`` through ``credit_reset_sync``, not straight from the clock
+unit. The placer puts the clock unit's synchronizers beside the USB bridge,
+next to the ``SOFT_RESET`` register that feeds their reset inputs and the
+``RESET_STATUS`` synchronizer that reads their outputs. From there one net
+reached 121 back-end flops and twelve output pairs at the lower left in up to
+7.28 ns of routing, and the credit pad's I/O logic in up to 6.50 ns. Each copy
+is placed among its loads. It asserts with the domain reset, asynchronously,
+and releases two edges of its clock (16 ns) after it. The back-end sequencer
+then leaves reset at the same edge as the back-end frame path when no core
+reset is pending, and port A's lane cells still release with
+``tx_left_reset`` itself. Both links train after every release, so the only
+change is that training starts 16 ns later.
 
 Every ``async_fifo`` and ``sync_handshake`` also takes the other side's reset
 through a ``reset_sync`` of its own (``read_reset_sync`` and
@@ -440,7 +457,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``backend_tx`` (tx_left_clk)
      - ``first_load``, ``frame_pending``, ``gear_load``, ``gear_take``, ``queue_count``, ``staged_count``, ``staged_shift``, ``staged_valid``
      - ``backend_tx``
-     - clocks.tx_left_sync; none
+     - backend_tx.link_reset_sync; none
      - Sequencer flops (``send_state``, ``symbol``, ``frames_started`` and others) and the non-reset gear registers sample frame path flops that the frame path reset clears.
      - Yes. The sequencer takes its frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two ``tx_left_clk`` edges. The gear buffer is cleared in ``SEND_IDLE``, which the sequencer enters at the reset, and the head registers are loaded again before ``frame_start``, which needs ``head_valid``. The frame on the wire is cut, as the reset requires.
    * - ``backend_tx.frame_reset_sync``
@@ -468,7 +485,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``backend_tx.frame_reset_sync`` (tx_left_clk)
      - ``stages``
      - ``backend_tx``
-     - clocks.tx_left_sync; none
+     - backend_tx.link_reset_sync; none
      - Sequencer flops in the ``link_reset`` process read ``frame_reset`` (the core reset seen in ``tx_left_clk``) as data.
      - Yes. Every flop takes the frame-reset branch on the next clock, because ``frame_reset`` stays asserted for at least two edges. The frame on the wire is cut, as the reset requires.
    * - ``clocks.core_sync``
@@ -500,19 +517,12 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
    * - ``clocks.credit_sync``
-     - ``credit`` (credit_rx_clk)
-     - ``count_valid``, ``message_fields``
+     - ``credit_reset_sync`` (credit_rx_clk)
+     - ``stages``
      - ``credit.count_sync``
      - none
-     - ``held`` has no reset when the capture is registered, and it loads the credit message fields, which the credit receiver's reset clears, so a load that the reset cuts leaves part of a word.
-     - Yes. The same reset clears ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
-   * - ``clocks.credit_sync``, ``credit.count_sync.destination_reset_sync``
-     - ``credit.count_sync`` (credit_rx_clk)
-     - ``acknowledge_sync.second``, ``request``
-     - ``credit.count_sync``
-     - none
-     - ``held`` samples its load enable through ``source_busy``, which either reset changes at once, so it can load part of a word.
-     - Yes. Both resets clear ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
+     - ``held`` samples its load enable through ``source_busy``, which includes the credit receiver's reset, so it can load part of a word.
+     - Yes. The reset clears ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
    * - ``clocks.sdram_sync``
      - ``trace.request_sync`` (usb_clk)
      - ``destination_reset_sync.stages``
@@ -562,6 +572,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync
      - ``held`` can load part of a word, or miss a load, when the other side's reset cuts a load.
      - Yes, ``held`` is captured only after a request, which the same reset clears, and the next load rewrites it.
+   * - ``credit.count_sync.destination_reset_sync``, ``credit_reset_sync``
+     - ``credit.count_sync`` (credit_rx_clk)
+     - ``acknowledge_sync.second``, ``request``
+     - ``credit.count_sync``
+     - none
+     - ``held`` samples its load enable through ``source_busy``, which either reset changes at once, so it can load part of a word.
+     - Yes. Both resets clear ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
    * - ``credit.count_sync.source_reset_sync``
      - ``credit.count_sync`` (core_clk)
      - ``acknowledge``, ``request_sync.second``
@@ -569,6 +586,13 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync
      - ``capture_registered.capture_held`` (cleared only by the core reset) samples the capture decision, which the credit receiver's reset clears at once.
      - Yes. One flop samples it, and ``destination_valid`` and ``destination_data`` follow that flop a clock later, so the drain's registers all see one decision. ``held`` has no reset and is not loaded again within a core clock of a credit reset, so the counts are always a whole word that was sent, and ``credit_held`` never uses credit that was not sent.
+   * - ``credit_reset_sync``
+     - ``credit`` (credit_rx_clk)
+     - ``count_valid``, ``message_fields``
+     - ``credit.count_sync``
+     - none
+     - ``held`` has no reset when the capture is registered, and it loads the credit message fields, which the credit receiver's reset clears, so a load that the reset cuts leaves part of a word.
+     - Yes. The same reset clears ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
    * - ``link_a_rx.fc_crossing.source_reset_sync``
      - ``link_a_rx.fc_crossing`` (core_clk)
      - ``destination_valid``
@@ -667,13 +691,6 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync; none
      - The RAM can write one word at a wrong address. The registered ``write_ready`` (``ready_register.ready_held``, cleared only by the core reset) samples ``write_active`` and the pointers while the transmit reset of the read side clears them.
      - Yes. Both pointers restart together, so no word written around the reset is read. The command, issuer and multiplexer flops that act on ``tx_ready`` see the FIFO only through the ready flop, so they all take one value. A beat that the flop still accepts at the reset edge is lost with the FIFO's contents.
-   * - ``logic of clocks.lower_left.pll.LOCK``, ``usb.soft_mask``
-     - ``clocks.credit_sync`` (credit_rx_clk)
-     - ``stages``
-     - ``credit.count_sync``
-     - none
-     - ``held`` samples its load enable through ``source_busy``, which includes the credit receiver's reset, so it can load part of a word.
-     - Yes. The reset clears ``request`` at once, so a cut word is never requested. The next request is set in the clock in which a whole word is loaded.
    * - ``trace.readout_fifo.read_reset_sync``, ``trace.usb_in_sdram``
      - ``trace.readout_fifo`` (sdram_clk)
      - ``read_pointer_sync.second``, ``write_active``, ``write_gray``

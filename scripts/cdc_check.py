@@ -1905,8 +1905,8 @@ PLANTED = [
      "assign data_out = second & first;",
      r".", r"first stage drives 2 inputs"),
     ("reset-without-synchronizer", "rtl/link/backend_link_tx.sv",
-     "assign link_reset = tx_reset;",
-     "assign link_reset = tx_reset | core_reset;",
+     "  reset_sync link_reset_sync (\n    .clock     (tx_clk),\n    .reset_in  (tx_reset),\n    .reset_out (link_reset)\n  );",
+     "  assign link_reset = tx_reset | core_reset;",
      r"^clocks\.core_sync\.stages", r"no synchronizer \(ARST input\)"),
 ]
 

@@ -44,7 +44,16 @@ module backend_link_tx
   logic link_reset;
   logic frame_reset;
 
-  assign link_reset = tx_reset;
+  // Reset the sequencer and the twelve lane cells from a synchronizer of
+  // this unit, so that its flop is placed beside them. The domain's own
+  // synchronizer is placed by the USB bridge, and its one net to the left
+  // edge set the tx_left_clk margin. The copy asserts with the domain reset
+  // and releases two clocks after it.
+  reset_sync link_reset_sync (
+    .clock     (tx_clk),
+    .reset_in  (tx_reset),
+    .reset_out (link_reset)
+  );
 
   reset_sync frame_reset_sync (
     .clock     (tx_clk),

@@ -231,10 +231,21 @@ module fetch_engine_top
     .frame_path_reset (frame_path_reset)
   );
 
+  // Reset the credit receiver from a synchronizer of its own, which is
+  // placed beside it and its pad. The domain's synchronizer is placed by the
+  // USB bridge. The copy releases two clocks after the domain reset.
+  logic credit_receiver_reset;
+
+  reset_sync credit_reset_sync (
+    .clock     (credit_rx_clk),
+    .reset_in  (credit_rx_reset),
+    .reset_out (credit_receiver_reset)
+  );
+
   credit_rx credit (
     .credit_clk          (credit_rx_clk),
     .credit_edge_clk     (credit_rx_edge),
-    .credit_reset        (credit_rx_reset),
+    .credit_reset        (credit_receiver_reset),
     .backend_credit_data (backend_credit_data),
     .core_clk            (core_clk),
     .core_reset          (core_reset),
