@@ -167,6 +167,38 @@ module credit_rx
       end
     end
 
+  // Hold the aligner's two results for the training sequencer in flops set
+  // from the aligner's next state. The sequencer is placed beside the pad
+  // and the aligner with the message fields toward the core, so the
+  // sequencer must start from a flop and not from the aligner's compares.
+  // Each flag equals its compare in every clock.
+  logic run_complete;
+  logic alignment_lost;
+
+  always_ff @(posedge credit_clk or posedge credit_reset)
+    if (credit_reset) begin
+      run_complete   <= 1'b0;
+      alignment_lost <= 1'b1;
+    end else if (align_restart) begin
+      run_complete   <= 1'b0;
+      alignment_lost <= 1'b1;
+    end else if (!aligned) begin
+      if (good != 4'b0000) begin
+        run_complete   <= 1'b0;
+        alignment_lost <= misses == 5'(LOSS_MISSES);
+      end
+    end else if (message_due) begin
+      if (message_good) begin
+        run_complete   <= good_run >= 3'(LOCK_GOOD - 1);
+        alignment_lost <= 1'b0;
+      end else if (good_run != 3'(LOCK_GOOD)) begin
+        run_complete   <= 1'b0;
+        alignment_lost <= 1'b1;
+      end else begin
+        alignment_lost <= misses + 5'd1 == 5'(LOSS_MISSES);
+      end
+    end
+
   // Take the fields only from messages at a held alignment
   logic count_valid;
 
@@ -208,7 +240,7 @@ module credit_rx
   logic         locked;
   logic         retried;
 
-  assign tap_passed = all_stable || good_run == 3'(LOCK_GOOD);
+  assign tap_passed = all_stable || run_complete;
 
   always_ff @(posedge credit_clk or posedge credit_reset)
     if (credit_reset) begin
@@ -303,7 +335,7 @@ module credit_rx
 
         // The aligner restarts a clock after entry, so skip its old count
         TRAIN_ALIGN:
-          if (timer > 10'd1 && good_run == 3'(LOCK_GOOD)) begin
+          if (timer > 10'd1 && run_complete) begin
             locked      <= 1'b1;
             train_state <= TRAIN_LOCKED;
           end else if (timer == 10'(ALIGN_LIMIT)) begin
@@ -311,7 +343,7 @@ module credit_rx
           end
 
         TRAIN_LOCKED:
-          if (misses == 5'(LOSS_MISSES) || !aligned) begin
+          if (alignment_lost) begin
             locked      <= 1'b0;
             train_state <= TRAIN_LOAD;
           end
@@ -371,6 +403,12 @@ module credit_rx
   assign credit_restarts        = count_seen[3:0];
 
 `ifndef SYNTHESIS
+  // check the aligner's flags against its state
+  always @(posedge credit_clk)
+    if (!credit_reset)
+      assert (run_complete == (good_run == 3'(LOCK_GOOD)) && alignment_lost == (misses == 5'(LOSS_MISSES) || !aligned))
+        else $error("credit_rx %m: aligner flags differ from its state");
+
   // check that no count lands after two clocks of credit receiver reset
   // A count decided just before the reset lands up to two clocks later. The
   // reset is sampled here only to check it.
