@@ -167,35 +167,42 @@ module credit_rx
       end
     end
 
-  // Hold the aligner's two results for the training sequencer in flops set
-  // from the aligner's next state. The sequencer is placed beside the pad
-  // and the aligner with the message fields toward the core, so the
-  // sequencer must start from a flop and not from the aligner's compares.
-  // Each flag equals its compare in every clock.
+  // Hold the aligner's results in flops set from its next state. The
+  // training sequencer is placed beside the pad and the aligner with the
+  // message fields toward the core, so the sequencer must start from a flop
+  // and not from the aligner's compares. message_ready is a due message at a
+  // held alignment, which leaves only the good flag of the chosen offset
+  // ahead of the 41 load enables of the message fields. Each flag equals its
+  // compare in every clock.
   logic run_complete;
   logic alignment_lost;
+  logic message_ready;
 
   always_ff @(posedge credit_clk or posedge credit_reset)
     if (credit_reset) begin
       run_complete   <= 1'b0;
       alignment_lost <= 1'b1;
-    end else if (align_restart) begin
-      run_complete   <= 1'b0;
-      alignment_lost <= 1'b1;
-    end else if (!aligned) begin
-      if (good != 4'b0000) begin
-        run_complete   <= 1'b0;
-        alignment_lost <= misses == 5'(LOSS_MISSES);
-      end
-    end else if (message_due) begin
-      if (message_good) begin
-        run_complete   <= good_run >= 3'(LOCK_GOOD - 1);
-        alignment_lost <= 1'b0;
-      end else if (good_run != 3'(LOCK_GOOD)) begin
+      message_ready  <= 1'b0;
+    end else begin
+      message_ready <= !align_restart && aligned && align_phase == 4'd14 && good_run >= 3'(LOCK_GOOD - 1);
+      if (align_restart) begin
         run_complete   <= 1'b0;
         alignment_lost <= 1'b1;
-      end else begin
-        alignment_lost <= misses + 5'd1 == 5'(LOSS_MISSES);
+      end else if (!aligned) begin
+        if (good != 4'b0000) begin
+          run_complete   <= 1'b0;
+          alignment_lost <= misses == 5'(LOSS_MISSES);
+        end
+      end else if (message_due) begin
+        if (message_good) begin
+          run_complete   <= good_run >= 3'(LOCK_GOOD - 1);
+          alignment_lost <= 1'b0;
+        end else if (good_run != 3'(LOCK_GOOD)) begin
+          run_complete   <= 1'b0;
+          alignment_lost <= 1'b1;
+        end else begin
+          alignment_lost <= misses + 5'd1 == 5'(LOSS_MISSES);
+        end
       end
     end
 
@@ -206,7 +213,7 @@ module credit_rx
     if (credit_reset) begin
       message_fields <= '0;
       count_valid    <= 1'b0;
-    end else if (message_due && message_good && good_run >= 3'(LOCK_GOOD - 1)) begin
+    end else if (message_ready && message_good) begin
       message_fields <= fields_at[align_offset];
       count_valid    <= 1'b1;
     end
@@ -406,7 +413,8 @@ module credit_rx
   // check the aligner's flags against its state
   always @(posedge credit_clk)
     if (!credit_reset)
-      assert (run_complete == (good_run == 3'(LOCK_GOOD)) && alignment_lost == (misses == 5'(LOSS_MISSES) || !aligned))
+      assert (run_complete == (good_run == 3'(LOCK_GOOD)) && alignment_lost == (misses == 5'(LOSS_MISSES) || !aligned)
+              && message_ready == (message_due && good_run >= 3'(LOCK_GOOD - 1)))
         else $error("credit_rx %m: aligner flags differ from its state");
 
   // check that no count lands after two clocks of credit receiver reset
