@@ -398,6 +398,7 @@ module host_link_tx
   logic [15:0] fc_crc;
   logic [31:0] fc_sent;
   logic [10:0] fc_timer;
+  logic        fc_timer_due;
   logic        link_lost;
   logic [3:0]  block_state;
   logic        restart_pending;
@@ -420,7 +421,7 @@ module host_link_tx
       choice_next = SEND_DATA;
     else if (fc_next)
       choice_next = SEND_FC_WORD;
-    else if (fc_counts != fc_sent || fc_timer >= 11'(FC_INTERVAL))
+    else if (fc_counts != fc_sent || fc_timer_due)
       choice_next = SEND_FC_TOKEN;
     else if (descriptor_count != 3'd0)
       choice_next = SEND_TLP_TOKEN;
@@ -459,6 +460,7 @@ module host_link_tx
       fc_crc         <= crc16_dword(CRC_SEED, 32'h0);
       fc_sent        <= '0;
       fc_timer       <= '0;
+      fc_timer_due   <= 1'b0;
       choice         <= SEND_IDLE;
       pop_armed      <= 1'b0;
       buffer_read    <= '0;
@@ -482,6 +484,12 @@ module host_link_tx
       end
       if (fc_timer != 11'h7FF)
         fc_timer <= fc_timer + 1'b1;
+
+      // Compare the timer a clock ahead, so that the choice reads a flop and
+      // not the timer's carry chain. The flag equals the compare in every
+      // clock, with the restart on a flow-control token below.
+      fc_timer_due <= fc_timer >= 11'(FC_INTERVAL - 1)
+                      && !(byte_index == 2'd3 && !link_lost && send_state == TRAFFIC && choice == SEND_FC_TOKEN);
 
       if (byte_index == 2'd3) begin
         word <= next_word;
@@ -596,6 +604,8 @@ module host_link_tx
     if (!link_reset) begin
       assert (receiver_up == (receiver_status == STATE_UP))
         else $error("host_link_tx %m: receiver_up differs from the receiver status");
+      assert (fc_timer_due == (fc_timer >= 11'(FC_INTERVAL)))
+        else $error("host_link_tx %m: fc_timer_due differs from the timer");
       assert (descriptor_pop == (byte_index == 2'd3 && send_state == TRAFFIC && !link_lost
                                  && choice == SEND_TLP_TOKEN))
         else $error("host_link_tx %m: armed pop differs from the pop on the last byte");
