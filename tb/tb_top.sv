@@ -177,6 +177,7 @@ module tb_top #(
   string       harness_failure = "";
 
   `include "tb_trace_usb.svh"
+  `include "tb_diag.svh"
 
   // Count one harness check
   function automatic void check(input bit ok, input string message);
@@ -602,14 +603,14 @@ module tb_top #(
           if (!parse_number(words[w].substr(2, colon[1] - 1), number))
             check(0, $sformatf("%s: link_loss entry '%s' has a bad time", where, words[w]));
           loss_time_ns.push_back(1000 * number);
-          if (!parse_number(words[w].substr(colon[1] + 1, words[w].len() - 1), number) || number < 0 || number > 2)
+          if (!parse_number(words[w].substr(colon[1] + 1, words[w].len() - 1), number) || number < 0 || number > 3)
             check(0, $sformatf("%s: link_loss entry '%s' has a bad mode", where, words[w]));
           loss_mode.push_back(number);
         end
         return;
       end
       default: begin
-        check(0, $sformatf("%s: unknown key '%s'", where, key));
+        if (!take_diag_setting(where, key, value)) check(0, $sformatf("%s: unknown key '%s'", where, key));
         return;
       end
     endcase
@@ -1045,7 +1046,7 @@ module tb_top #(
     logic [31:0] data;
     logic [7:0] status;
     chip.register_read(16'h000, data, status);
-    check(status == 8'h00 && data == 32'h4E56_4D03,
+    check(status == 8'h00 && data == DESIGN_ID,
           $sformatf("first register read after the usb_clk reset gave 0x%08h, status 0x%02h", data, status));
   endtask
 
@@ -1753,11 +1754,7 @@ module tb_top #(
     flash.free_delay_ns = free_delay_ns;
     configured = 1;
     #1;
-    if (lane_skew_ps >= 0)
-      for (int lane = 0; lane < 8; lane++) begin
-        bridge_a.lane_skew_ps[lane] = $urandom_range(lane_skew_ps, 0);
-        bridge_b.lane_skew_ps[lane] = $urandom_range(lane_skew_ps, 0);
-      end
+    draw_lane_skews();
     foreach (loss_port[i])
       fork
         automatic int index = i;
@@ -1776,6 +1773,9 @@ module tb_top #(
     fork
       serve_port(0);
       serve_port(1);
+    join_none
+    fork
+      run_diag_case();
     join_none
 
     // wait for the links
@@ -1844,8 +1844,11 @@ module tb_top #(
              $time - start < 6 * drain_us * US)
         #(US);
       #(10 * US);
+      while (!diag_done && $time < timeout_us * US) #(US);
+      check(diag_done, $sformatf("diag_case %s not done within %0d us", diag_case, timeout_us));
       check_returns();
       check_returns_over_usb();
+      check_diagnostics_end();
       check_trace();
       score.final_check();
       if (expect_reads_in_flight > 0)
@@ -1869,7 +1872,8 @@ module tb_top #(
       if (host.overlap_piece_rate > 0.0)
         check(host.overlapped > 0, "overlap_piece_rate is set but no overlapping piece was sent");
       // A forced retrain needs a quarantined tag, which only a dropped completion makes.
-      if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0)
+      if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0 &&
+          diag_losses_caused == 0)
         check(link_losses[0] + link_losses[1] == 0,
               $sformatf("host links lost %0d times with no link loss, domain reset or dropped completion in the case",
                         link_losses[0] + link_losses[1]));

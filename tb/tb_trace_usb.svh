@@ -20,7 +20,7 @@
   localparam logic [15:0] REG_FILL_BYTES_A       = 16'h0A0;
   localparam logic [15:0] REG_FILL_BYTES_B       = 16'h0A4;
   localparam logic [15:0] REG_ID                 = 16'h000;
-  localparam logic [31:0] DESIGN_ID              = 32'h4E56_4D03;
+  localparam logic [31:0] DESIGN_ID              = 32'h4E56_4D04;
   // time after a write's response by which the port uses the new setting
   localparam longint SETTING_SETTLE_PS = 100000;
 

@@ -32,6 +32,8 @@ module bridge_model #(
   int   slots_freed = 0;
   int   ppm = PORT == 0 ? 150 : -220;
   int   lane_skew_ps[8];
+  logic [7:0] stuck_lanes = '0;
+  logic [7:0] stuck_level = '0;
 
   // Further counts and settings
   int    drift_limit_ppm = 20;
@@ -101,6 +103,9 @@ module bridge_model #(
   int          flow_control_status = -1;
   bit          corrupt_next_crc = 1'b0;
   bit          bad_token_pending = 1'b0;
+  bit          training_word_pending = 1'b0;
+  real         slow_until = 0.0;
+  real         slow_ui_ps = 0.0;
   bit          completion_turn = 1'b0;
   real         stop_until = 0.0;
   real         drift_ppm = 0.0;
@@ -155,6 +160,7 @@ module bridge_model #(
       end
       1: corrupt_next_crc = 1'b1;
       2: bad_token_pending = 1'b1;
+      3: training_word_pending = 1'b1;
       default: report_error($sformatf("link loss mode %0d unknown", mode));
     endcase
   endtask
@@ -293,6 +299,11 @@ module bridge_model #(
       note("bad token sent");
       return BAD_TOKEN;
     end
+    if (training_word_pending) begin
+      training_word_pending = 1'b0;
+      note("training word sent after link up");
+      return TRAINING;
+    end
     if (commands_sent != flow_control_commands || status_received != flow_control_status
         || words_since_flow_control >= FLOW_CONTROL_INTERVAL)
       queue_flow_control();
@@ -306,6 +317,13 @@ module bridge_model #(
     if (transmit_pending.size() > 0) return transmit_pending.pop_front();
     return IDLE;
   endfunction
+
+  // Run the forwarded clock and the lanes at a bit time of ui_ps for a while
+  task automatic slow_clock(input real ui_ps, input int duration_ns);
+    note($sformatf("bit time %0.0f ps for %0d ns", ui_ps, duration_ns));
+    slow_ui_ps = ui_ps;
+    slow_until = $realtime + 1000.0 * duration_ns;
+  endtask
 
   // Serialize at 500 Mb/s per lane from the bridge's own clock
   logic       clock_line = 1'b0;
@@ -334,7 +352,8 @@ module bridge_model #(
         #(edge_time - $realtime);
         clock_line = ~clock_line;
         for (int lane = 0; lane < 8; lane++) lane_line[lane] = transmit_word[4 * lane + 3 - slot];
-        edge_time = edge_time + NOMINAL_UI_PS / (1.0 + (ppm + drift_ppm) * 1.0e-6);
+        if ($realtime < slow_until) edge_time = edge_time + slow_ui_ps;
+        else edge_time = edge_time + NOMINAL_UI_PS / (1.0 + (ppm + drift_ppm) * 1.0e-6);
       end
     end
   end
@@ -345,7 +364,7 @@ module bridge_model #(
   for (genvar lane = 0; lane < 8; lane++) begin : skew
     logic skewed = 1'b0;
     always @(lane_line[lane]) skewed <= #(lane_skew_ps[lane]) lane_line[lane];
-    assign link_data[lane] = skewed;
+    assign link_data[lane] = stuck_lanes[lane] ? stuck_level[lane] : skewed;
   end
   /* verilator lint_on ZERODLY */
 

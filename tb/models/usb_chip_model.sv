@@ -267,7 +267,7 @@ module usb_chip_model #(
       if (response.kind == 8'hEE) finish_response();
     end else if (response.position == 1) begin
       response.status = value;
-      if (value !== 8'h00 && value !== 8'h01 && value !== 8'h02)
+      if (value !== 8'h00 && value !== 8'h01 && value !== 8'h02 && value !== 8'h03)
         violation("unexpected byte", $sformatf("status 0x%02h in response %0d", value, response.id));
       if (response.kind == 1 || (response.kind == 3 && (value != 8'h00 || response.count == 0)))
         finish_response();
@@ -349,6 +349,35 @@ module usb_chip_model #(
     wait_response(response, response_timeout_ps);
     data = response.data;
     status = response.status;
+  endtask
+
+  // Register requests queued without waiting, each known by its number
+  usb_response queued_requests[int];
+
+  task automatic start_register_write(input logic [15:0] address, input logic [31:0] data, output int id);
+    usb_response response;
+    start_request(1, 0, '{8'h01, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]}, 0,
+                  response);
+    id = response.id;
+    queued_requests[id] = response;
+  endtask
+
+  task automatic start_register_read(input logic [15:0] address, output int id);
+    usb_response response;
+    start_request(2, 0, '{8'h02, address[15:8], address[7:0]}, 0, response);
+    id = response.id;
+    queued_requests[id] = response;
+  endtask
+
+  function automatic bit request_done(input int id);
+    return queued_requests.exists(id) && queued_requests[id].done;
+  endfunction
+
+  task automatic finish_request(input int id, output logic [31:0] data, output logic [7:0] status);
+    wait_response(queued_requests[id], response_timeout_ps);
+    data = queued_requests[id].data;
+    status = queued_requests[id].status;
+    queued_requests.delete(id);
   endtask
 
   // Trace readout of count records from first

@@ -1,0 +1,901 @@
+// Link diagnostics checks
+
+  localparam logic [15:0] REG_CONTROL          = 16'h004;
+  localparam logic [15:0] REG_SOFT_RESET       = 16'h008;
+  localparam logic [15:0] REG_DIAG_SELECT      = 16'h0A8;
+  localparam logic [15:0] REG_LANE_RESULT      = 16'h0AC;
+  localparam logic [15:0] REG_TRAINING_STATUS  = 16'h0B0;
+  localparam logic [15:0] REG_LOSS_CAUSES_A    = 16'h0B4;
+  localparam logic [15:0] REG_LOSS_CAUSES_B    = 16'h0B8;
+  localparam logic [15:0] REG_LOSS_RETRAINS    = 16'h0BC;
+  localparam logic [15:0] REG_CREDIT_LOSSES    = 16'h0C0;
+  localparam logic [15:0] REG_RX_CLOCK_A_KHZ   = 16'h0C4;
+  localparam logic [15:0] REG_RX_CLOCK_B_KHZ   = 16'h0C8;
+  localparam logic [15:0] REG_CREDIT_CLOCK_KHZ = 16'h0CC;
+  localparam logic [15:0] REG_PLL_LOCK         = 16'h0D0;
+  localparam logic [15:0] REG_DIAG_READS       = 16'h0D4;
+
+  localparam logic [7:0] STATUS_NO_ANSWER = 8'h03;
+  localparam int RECEIVER_CREDIT = 2;
+  localparam int RECEIVER_NONE = 3;
+  localparam string RECEIVER_NAMES [4] = '{"port A", "port B", "credit", "none"};
+
+  // DELAYF and IDDRX2F models of tb/cells
+  localparam int DELAY_TAP_PS = 25;
+  localparam int DELAY_TAPS = 128;
+  localparam real HOLD_WINDOW_PS = 60.0;
+  localparam real NOMINAL_UI_PS = 2000.0;
+  // The largest drawn skew stays 50 ps inside 1 UI, so a skewed edge never
+  // passes the next one when a bridge runs fast.
+  localparam int SKEW_LIMIT_PS = 1949;
+  localparam int TAP_TOLERANCE = 1;
+  // A clock measurement reads one count of 50 kHz either way of the true rate.
+  localparam real KHZ_COUNT = 50.0;
+  localparam real NOMINAL_KHZ = 250000.0;
+  localparam longint MEASURE_SETTLE_PS = 90 * US;
+  localparam longint SLOW_UI_PS = 100000;
+
+  // case settings of this part
+  bit     lane_skew_fixed = 0;
+  string  diag_case = "";
+  int     stuck_port = -1;
+  int     stuck_lane = 0;
+  int     stuck_level = 0;
+
+  // run state of this part
+  bit     diag_done = 1;
+  int     diag_losses_caused = 0;
+  longint clock_disturbed_at = 0;
+  longint id_read_ps = 0;
+
+  // Read one key of this part, or give 0 for a key it does not know
+  function automatic bit take_diag_setting(input string where, input string key, input string value);
+    string fields [$];
+    int start;
+    longint number;
+    case (key)
+      "lane_skew": begin
+        if (value != "random" && value != "fixed") check(0, $sformatf("%s: lane_skew must be random or fixed", where));
+        lane_skew_fixed = value == "fixed";
+      end
+      "diag_case": begin
+        if (!(value inside {"stuck_lane", "clock_stop", "slow_clock", "credit_pll_loss", "loss_causes",
+                            "read_while_training", "reset_reads", "counter_wrap"}))
+          check(0, $sformatf("%s: diag_case '%s' is not known", where, value));
+        diag_case = value;
+      end
+      "stuck_lane": begin
+        start = 0;
+        for (int i = 0; i <= value.len(); i++)
+          if (i == value.len() || value.getc(i) == ":") begin
+            fields.push_back(value.substr(start, i - 1));
+            start = i + 1;
+          end
+        if (fields.size() != 3 || !(fields[0] inside {"a", "b"}) || !parse_number(fields[1], number) || number < 0 ||
+            number > 7) begin
+          check(0, $sformatf("%s: stuck_lane takes port:lane:level", where));
+          return 1;
+        end
+        stuck_port = fields[0] == "a" ? 0 : 1;
+        stuck_lane = number;
+        if (!parse_number(fields[2], number) || number < 0 || number > 1)
+          check(0, $sformatf("%s: stuck_lane level must be 0 or 1", where));
+        stuck_level = number;
+      end
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // Draw every lane's skew from the case seed
+  //
+  // The draw keeps its own generator, so the testbench's other random
+  // choices stay those of the fixed skew. With lane_skew_ps the old draw
+  // from the seeded $urandom stays as it was.
+  int unsigned skew_state;
+
+  function automatic int next_skew(input int limit);
+    skew_state ^= skew_state << 13;
+    skew_state ^= skew_state >> 17;
+    skew_state ^= skew_state << 5;
+    return int'(skew_state % (limit + 1));
+  endfunction
+
+  task automatic draw_lane_skews();
+    if (lane_skew_ps >= 0) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        bridge_a.lane_skew_ps[lane] = $urandom_range(lane_skew_ps, 0);
+        bridge_b.lane_skew_ps[lane] = $urandom_range(lane_skew_ps, 0);
+      end
+    end else if (!lane_skew_fixed) begin
+      skew_state = seed * 32'h9E37_79B9 ^ 32'h2545_F491;
+      if (skew_state == 0) skew_state = 1;
+      for (int lane = 0; lane < 8; lane++) begin
+        bridge_a.lane_skew_ps[lane] = next_skew(SKEW_LIMIT_PS);
+        bridge_b.lane_skew_ps[lane] = next_skew(SKEW_LIMIT_PS);
+      end
+    end
+    if (stuck_port >= 0) begin
+      if (stuck_port == 0) begin
+        bridge_a.stuck_lanes[stuck_lane] = 1'b1;
+        bridge_a.stuck_level[stuck_lane] = 1'(stuck_level);
+      end else begin
+        bridge_b.stuck_lanes[stuck_lane] = 1'b1;
+        bridge_b.stuck_level[stuck_lane] = 1'(stuck_level);
+      end
+    end
+    for (int lane = 0; lane < 8; lane++)
+      $display("lane %0d skew: port A %0d ps, port B %0d ps", lane, bridge_a.lane_skew_ps[lane],
+               bridge_b.lane_skew_ps[lane]);
+  endtask
+
+  function automatic int lane_skew_of(input int receiver, input int lane);
+    if (receiver == 0) return bridge_a.lane_skew_ps[lane];
+    if (receiver == 1) return bridge_b.lane_skew_ps[lane];
+    return 0;
+  endfunction
+
+  // Eye prediction
+  //
+  // A data edge leaves the bridge with its forwarded clock edge, which reaches
+  // IDDRX2F with no delay in the cell models, and reaches D after the lane's
+  // skew and the tap delay. A sample is random when the edge comes less than
+  // 60 ps before its clock edge or at most 60 ps after it, so a tap fails
+  // when the edge's phase after the clock edge lies in (-60, 60] ps.
+  function automatic bit tap_fails(input real delay_ps, input real ui_ps);
+    real phase;
+    phase = delay_ps - ui_ps * $floor(delay_ps / ui_ps);
+    return phase <= HOLD_WINDOW_PS || phase > ui_ps - HOLD_WINDOW_PS;
+  endfunction
+
+  // The first window of passing taps with a failing tap on both sides, or
+  // ending at the last tap, as the specification's eye search takes it
+  function automatic bit predict_window(input real skew_ps, input real ui_ps, output int first, output int last);
+    int tap;
+    tap = 0;
+    first = 0;
+    last = 0;
+    while (tap < DELAY_TAPS && !tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
+    if (tap == DELAY_TAPS) begin
+      last = DELAY_TAPS - 1;
+      return 1;
+    end
+    while (tap < DELAY_TAPS && tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
+    if (tap == DELAY_TAPS) return 0;
+    first = tap;
+    while (tap < DELAY_TAPS && !tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
+    last = tap - 1;
+    return 1;
+  endfunction
+
+  // Give the bridge or flash clock's offset and drift bound in ppm
+  function automatic void clock_offset(input int receiver, output real offset_ppm, output real drift_bound_ppm);
+    if (receiver == RECEIVER_CREDIT) begin
+      offset_ppm = flash.ppm;
+      drift_bound_ppm = 0.0;
+    end else begin
+      offset_ppm = receiver == 0 ? bridge_a.ppm : bridge_b.ppm;
+      drift_bound_ppm = receiver == 0 ? bridge_a.drift_limit_ppm : bridge_b.drift_limit_ppm;
+    end
+  endfunction
+
+  // Check one lane's result against the prediction for a lane with a window
+  function automatic void check_lane_result(input int receiver, input int lane, input logic [31:0] value,
+                                            input int skew_ps, input string context_text);
+    int first;
+    int last;
+    int set;
+    int predicted_first;
+    int predicted_last;
+    int best_first;
+    int best_last;
+    bit matched;
+    real offset_ppm;
+    real drift_bound_ppm;
+    string name;
+    name = $sformatf("%s %s lane %0d", context_text, RECEIVER_NAMES[receiver], lane);
+    first = value[6:0];
+    last = value[14:8];
+    set = value[22:16];
+    check(value[31], $sformatf("%s: LANE_RESULT 0x%08h has valid clear", name, value));
+    check(!value[28], $sformatf("%s: LANE_RESULT 0x%08h reports no window", name, value));
+    check(value[27], $sformatf("%s: LANE_RESULT 0x%08h has transition seen clear", name, value));
+    check((value & 32'h6080_8080) == 0, $sformatf("%s: LANE_RESULT 0x%08h has a reserved bit set", name, value));
+    if (receiver == RECEIVER_CREDIT)
+      check(value[26:24] == 0, $sformatf("%s: LANE_RESULT 0x%08h has a rotation or one-clock delay", name, value));
+
+    // any of the bridge's bit times and 1 ps of time rounding
+    clock_offset(receiver, offset_ppm, drift_bound_ppm);
+    matched = 0;
+    best_first = -1;
+    best_last = -1;
+    for (int drift = -1; drift <= 1 && !matched; drift++)
+      for (int rounding = -1; rounding <= 1 && !matched; rounding++)
+        if (predict_window(real'(skew_ps + rounding),
+                           NOMINAL_UI_PS / (1.0 + (offset_ppm + drift * drift_bound_ppm) * 1.0e-6),
+                           predicted_first, predicted_last)) begin
+          if (best_first < 0) begin
+            best_first = predicted_first;
+            best_last = predicted_last;
+          end
+          if (first >= predicted_first - TAP_TOLERANCE && first <= predicted_first + TAP_TOLERANCE &&
+              last >= predicted_last - TAP_TOLERANCE && last <= predicted_last + TAP_TOLERANCE) begin
+            matched = 1;
+            best_first = predicted_first;
+            best_last = predicted_last;
+          end
+        end
+    check(matched, $sformatf("%s (skew %0d ps): window %0d to %0d, predicted %0d to %0d within %0d tap", name, skew_ps,
+                             first, last, best_first, best_last, TAP_TOLERANCE));
+    check(set == (first + last) / 2 || set == (first + last + 1) / 2,
+          $sformatf("%s: set tap %0d is not the centre of its window %0d to %0d", name, set, first, last));
+    $display("[%9.1f us] diag: %s skew %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %0d to %0d)",
+             $time / 1.0e6, name, skew_ps, first, last, set, value[25:24], value[26], best_first, best_last);
+  endfunction
+
+  // Register access
+  task automatic diag_write(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] status;
+    chip.register_write(address, data, status);
+    check(status == 8'h00, $sformatf("USB write of 0x%03h answered status 0x%02h", address, status));
+  endtask
+
+  task automatic diag_select(input int receiver, input int lane);
+    diag_write(REG_DIAG_SELECT, 32'(receiver) | 32'(lane) << 4);
+  endtask
+
+  // Read a waiting register of one receiver and lane, giving its status and time
+  task automatic diag_read(input int receiver, input int lane, input logic [15:0] address, output logic [31:0] data,
+                           output logic [7:0] status, output longint elapsed_ps);
+    longint start;
+    diag_select(receiver, lane);
+    start = $time;
+    chip.register_read(address, data, status);
+    elapsed_ps = $time - start;
+  endtask
+
+  task automatic read_lane(input int receiver, input int lane, output logic [31:0] data);
+    logic [7:0] status;
+    longint elapsed_ps;
+    diag_read(receiver, lane, REG_LANE_RESULT, data, status, elapsed_ps);
+    check(status == 8'h00, $sformatf("LANE_RESULT of %s lane %0d answered status 0x%02h", RECEIVER_NAMES[receiver],
+                                     lane, status));
+  endtask
+
+  task automatic read_training(input int receiver, output logic [31:0] data);
+    logic [7:0] status;
+    longint elapsed_ps;
+    diag_read(receiver, 0, REG_TRAINING_STATUS, data, status, elapsed_ps);
+    check(status == 8'h00, $sformatf("TRAINING_STATUS of %s answered status 0x%02h", RECEIVER_NAMES[receiver],
+                                     status));
+  endtask
+
+  // Read a waiting register whose receive domain cannot answer
+  task automatic expect_no_answer(input int receiver, input int lane, input logic [15:0] address,
+                                  input string context_text);
+    logic [31:0] data;
+    logic [7:0] status;
+    longint elapsed_ps;
+    diag_read(receiver, lane, address, data, status, elapsed_ps);
+    check(status == STATUS_NO_ANSWER && data == 0,
+          $sformatf("%s: read of 0x%03h of %s lane %0d answered status 0x%02h with 0x%08h, expected 0x03 with 0",
+                    context_text, address, RECEIVER_NAMES[receiver], lane, status, data));
+    check(elapsed_ps <= id_read_ps + US,
+          $sformatf("%s: read of 0x%03h took %0d ns, more than 1 us above the %0d ns of an ID read", context_text,
+                    address, elapsed_ps / 1000, id_read_ps / 1000));
+    $display("[%9.1f us] diag: %s: status 0x%02h after %0d ns (ID read %0d ns)", $time / 1.0e6, context_text, status,
+             elapsed_ps / 1000, id_read_ps / 1000);
+  endtask
+
+  // Time a read that never waits, the base of the bound on a read that times out
+  task automatic time_id_read();
+    logic [31:0] data;
+    logic [7:0] status;
+    longint start;
+    start = $time;
+    chip.register_read(REG_ID, data, status);
+    id_read_ps = $time - start;
+    check(status == 8'h00 && data == DESIGN_ID, $sformatf("ID reads 0x%08h with status 0x%02h", data, status));
+  endtask
+
+  // Frequency of a measured clock against the clock's own offset
+  task automatic check_frequency(input int receiver, input string context_text);
+    logic [31:0] khz;
+    real offset_ppm;
+    real drift_bound_ppm;
+    real expected;
+    real tolerance;
+    usb_read(receiver == 0 ? REG_RX_CLOCK_A_KHZ : receiver == 1 ? REG_RX_CLOCK_B_KHZ : REG_CREDIT_CLOCK_KHZ, khz);
+    clock_offset(receiver, offset_ppm, drift_bound_ppm);
+    expected = NOMINAL_KHZ * (1.0 + offset_ppm * 1.0e-6);
+    tolerance = KHZ_COUNT + NOMINAL_KHZ * drift_bound_ppm * 1.0e-6 + 1.0;
+    check(real'(khz) >= expected - tolerance && real'(khz) <= expected + tolerance,
+          $sformatf("%s: %s clock reads %0d kHz, expected %0.0f within %0.0f", context_text, RECEIVER_NAMES[receiver],
+                    khz, expected, tolerance));
+    $display("[%9.1f us] diag: %s clock %0d kHz (expected %0.0f within %0.0f)", $time / 1.0e6,
+             RECEIVER_NAMES[receiver], khz, expected, tolerance);
+  endtask
+
+  // The six link-loss causes of a port, from LOSS_CAUSES_x and LOSS_RETRAINS
+  task automatic read_causes(input int port, output int causes [6]);
+    logic [31:0] value;
+    logic [31:0] retrains;
+    usb_read(port == 0 ? REG_LOSS_CAUSES_A : REG_LOSS_CAUSES_B, value);
+    usb_read(REG_LOSS_RETRAINS, retrains);
+    for (int i = 0; i < 4; i++) causes[i] = value[8 * i +: 8];
+    causes[4] = retrains[16 * port +: 8];
+    causes[5] = retrains[16 * port + 8 +: 8];
+  endtask
+
+  function automatic string causes_text(input int causes [6]);
+    return $sformatf("token %0d, CRC %0d, training word %0d, clock stopped %0d, forced retrain %0d, receive reset %0d",
+                     causes[0], causes[1], causes[2], causes[3], causes[4], causes[5]);
+  endfunction
+
+  // LINK_LOSS_x equals the sum of its port's causes modulo 256
+  task automatic check_cause_sum(input int port, input string context_text);
+    int causes [6];
+    int sum;
+    logic [31:0] losses;
+    read_causes(port, causes);
+    usb_read(port == 0 ? REG_LINK_LOSS_A : REG_LINK_LOSS_B, losses);
+    sum = 0;
+    foreach (causes[i]) sum += causes[i];
+    check(sum % 256 == losses % 256, $sformatf("%s: LINK_LOSS_%s reads %0d, and its causes add up to %0d (%s)",
+                                              context_text, port == 0 ? "A" : "B", losses, sum, causes_text(causes)));
+    $display("[%9.1f us] diag: port %s: LINK_LOSS %0d, %s", $time / 1.0e6, port == 0 ? "A" : "B", losses,
+             causes_text(causes));
+  endtask
+
+  // Note a stopped, slowed or restarted clock, after which a measurement needs two windows
+  function automatic void note_clock_disturbance();
+    clock_disturbed_at = $time;
+  endfunction
+
+  // End-of-run checks of every run
+  task automatic check_diagnostics_end();
+    logic [31:0] value;
+    logic [7:0] status;
+    longint elapsed_ps;
+    bit up [3];
+    up[0] = bridge_a.link_up;
+    up[1] = bridge_b.link_up;
+    up[2] = flash.aligned;
+    time_id_read();
+
+    // lane results and training status of every receiver that trained
+    for (int receiver = 0; receiver < 3; receiver++) begin
+      if (!up[receiver]) begin
+        $display("[%9.1f us] diag: %s not trained at the end, its lanes are not checked here", $time / 1.0e6,
+                 RECEIVER_NAMES[receiver]);
+        continue;
+      end
+      for (int lane = 0; lane < (receiver == RECEIVER_CREDIT ? 1 : 8); lane++) begin
+        read_lane(receiver, lane, value);
+        check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "end of run:");
+      end
+      read_training(receiver, value);
+      check(value[31:16] != 0, $sformatf("end of run: %s counts no training attempt (TRAINING_STATUS 0x%08h)",
+                                         RECEIVER_NAMES[receiver], value));
+      $display("[%9.1f us] diag: %s TRAINING_STATUS 0x%08h", $time / 1.0e6, RECEIVER_NAMES[receiver], value);
+    end
+
+    // credit lanes above 0 and receiver 3 answer 0 at once
+    for (int lane = 1; lane < 8; lane++) begin
+      diag_read(RECEIVER_CREDIT, lane, REG_LANE_RESULT, value, status, elapsed_ps);
+      check(status == 8'h00 && value == 0, $sformatf("credit lane %0d reads 0x%08h with status 0x%02h", lane, value,
+                                                     status));
+    end
+    diag_write(REG_DIAG_SELECT, 32'hFFFF_FFFF);
+    usb_read(REG_DIAG_SELECT, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("DIAG_SELECT reads 0x%08h after writing 0xFFFF_FFFF", value));
+    chip.register_read(REG_LANE_RESULT, value, status);
+    check(status == 8'h00 && value == 0, $sformatf("LANE_RESULT of receiver 3 reads 0x%08h with status 0x%02h", value,
+                                                   status));
+    chip.register_read(REG_TRAINING_STATUS, value, status);
+    check(status == 8'h00 && value == 0, $sformatf("TRAINING_STATUS of receiver 3 reads 0x%08h with status 0x%02h",
+                                                   value, status));
+    diag_write(REG_DIAG_SELECT, 0);
+
+    // clock frequencies after two whole windows without a disturbance, and the PLLs
+    foreach (loss_time_ns[i])
+      if (loss_mode[i] == 0 && 1000 * (loss_time_ns[i] + loss_duration_ns) > clock_disturbed_at)
+        clock_disturbed_at = 1000 * (loss_time_ns[i] + loss_duration_ns);
+    foreach (reset_time_ns[i])
+      if ((reset_at_pin[i] || reset_domain[i] == 0) && 1000 * (reset_time_ns[i] + reset_duration_ns) > clock_disturbed_at)
+        clock_disturbed_at = 1000 * (reset_time_ns[i] + reset_duration_ns);
+    if ($time < clock_disturbed_at + MEASURE_SETTLE_PS) #(clock_disturbed_at + MEASURE_SETTLE_PS - $time);
+    for (int receiver = 0; receiver < 3; receiver++) check_frequency(receiver, "end of run");
+    usb_read(REG_PLL_LOCK, value);
+    check(value == 7, $sformatf("PLL_LOCK reads 0x%08h at the end, expected 7", value));
+
+    // causes add up to the link losses
+    check_cause_sum(0, "end of run");
+    check_cause_sum(1, "end of run");
+    usb_read(REG_DIAG_READS, value);
+    $display("[%9.1f us] diag: DIAG_READS 0x%08h", $time / 1.0e6, value);
+  endtask
+
+  // Directed cases
+  task automatic run_diag_case();
+    if (diag_case == "") return;
+    diag_done = 0;
+    $display("[%9.1f us] diag: case %s", $time / 1.0e6, diag_case);
+    case (diag_case)
+      "stuck_lane":          diag_stuck_lane();
+      "clock_stop":          diag_clock_stop();
+      "slow_clock":          diag_slow_clock();
+      "credit_pll_loss":     diag_credit_pll_loss();
+      "loss_causes":         diag_loss_causes();
+      "read_while_training": diag_read_while_training();
+      "reset_reads":         diag_reset_reads();
+      "counter_wrap":        diag_counter_wrap();
+      default: ;
+    endcase
+    $display("[%9.1f us] diag: case %s done", $time / 1.0e6, diag_case);
+    diag_done = 1;
+  endtask
+
+  task automatic wait_link(input int port, input longint limit_us);
+    longint deadline;
+    deadline = $time + limit_us * US;
+    while (!bridge_link_up(port) && $time < deadline) #(US);
+    check(bridge_link_up(port), $sformatf("diag: port %s link not up within %0d us", port == 0 ? "A" : "B", limit_us));
+  endtask
+
+  task automatic wait_until_us(input longint time_us);
+    if ($time < time_us * US) #(time_us * US - $time);
+  endtask
+
+  // One lane stuck: nibble alignment fails with that lane alone in the mask
+  task automatic diag_stuck_lane();
+    logic [31:0] value;
+    int receiver;
+    receiver = stuck_port;
+    if (receiver < 0) begin
+      check(0, "diag_case stuck_lane needs a stuck_lane setting");
+      return;
+    end
+    wait_until_us(150);
+    time_id_read();
+    read_training(receiver, value);
+    $display("[%9.1f us] diag: %s TRAINING_STATUS 0x%08h", $time / 1.0e6, RECEIVER_NAMES[receiver], value);
+    check(value[2:0] == 3'd2 && value[15:8] == 8'(1 << stuck_lane) && value[7:3] == 0,
+          $sformatf("stuck lane %0d: TRAINING_STATUS 0x%08h, expected failed step 2 with mask 0x%02h", stuck_lane, value,
+                    8'(1 << stuck_lane)));
+    check(value[31:16] >= 2, $sformatf("stuck lane: %0d training attempts after 150 us", value[31:16]));
+    for (int lane = 0; lane < 8; lane++) begin
+      read_lane(receiver, lane, value);
+      if (lane == stuck_lane) begin
+        check(value[31] && !value[28] && !value[27] && value[26:24] == 0 && value[6:0] == 0 && value[14:8] == 127 &&
+              (value[22:16] == 63 || value[22:16] == 64) && (value & 32'h6080_8080) == 0,
+              $sformatf("stuck lane %0d: LANE_RESULT 0x%08h, expected valid, no transition, window 0 to 127 and set tap 63",
+                        lane, value));
+        $display("[%9.1f us] diag: stuck lane %0d LANE_RESULT 0x%08h", $time / 1.0e6, lane, value);
+      end else begin
+        check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "stuck lane case:");
+      end
+    end
+  endtask
+
+  // A receive clock stopped mid-traffic: zero frequency, no answer, the other port runs on
+  task automatic diag_clock_stop();
+    int ended_before;
+    int port;
+    port = loss_port.size() > 0 ? loss_port[0] : 0;
+    if (loss_port.size() == 0 || loss_mode[0] != 0) begin
+      check(0, "diag_case clock_stop needs a link_loss entry of mode 0 first");
+      return;
+    end
+    wait_until_us(loss_time_ns[0] / 1000);
+    note_clock_disturbance();
+    ended_before = score.ended(1 - port);
+    #(85 * US);
+    time_id_read();
+    begin
+      logic [31:0] khz;
+      usb_read(port == 0 ? REG_RX_CLOCK_A_KHZ : REG_RX_CLOCK_B_KHZ, khz);
+      check(khz == 0, $sformatf("stopped clock of %s reads %0d kHz after 85 us", RECEIVER_NAMES[port], khz));
+      $display("[%9.1f us] diag: stopped %s clock reads %0d kHz", $time / 1.0e6, RECEIVER_NAMES[port], khz);
+    end
+    check_frequency(1 - port, "while the other port's clock is stopped");
+    expect_no_answer(port, 2, REG_LANE_RESULT, "lane read with the receive clock stopped");
+    expect_no_answer(port, 0, REG_TRAINING_STATUS, "training status read with the receive clock stopped");
+    begin
+      logic [31:0] value;
+      usb_read(REG_PLL_LOCK, value);
+      check(value == 7, $sformatf("PLL_LOCK reads 0x%08h while a bridge clock is stopped, expected 7", value));
+    end
+    check(score.ended(1 - port) > ended_before,
+          $sformatf("%s ended no command while %s's clock was stopped", RECEIVER_NAMES[1 - port], RECEIVER_NAMES[port]));
+    $display("[%9.1f us] diag: %s ended %0d commands while the clock was stopped", $time / 1.0e6,
+             RECEIVER_NAMES[1 - port], score.ended(1 - port) - ended_before);
+    if ($time < 1000 * (loss_time_ns[0] + loss_duration_ns)) #(1000 * (loss_time_ns[0] + loss_duration_ns) - $time);
+    note_clock_disturbance();
+  endtask
+
+  // Slow a receive clock: one read times out, its late answer is discarded, the next read gets its own value
+  task automatic diag_slow_clock();
+    logic [31:0] lane_three;
+    logic [31:0] lane_five;
+    logic [31:0] reads_before;
+    logic [31:0] reads_after;
+    logic [31:0] losses_before;
+    logic [31:0] losses_after;
+    logic [31:0] value;
+    logic [7:0] status;
+    int select_request;
+    int read_request;
+    logic [31:0] select_data;
+    logic [7:0] select_status;
+    longint start;
+    wait_link(0, 400);
+    #(20 * US);
+    time_id_read();
+    read_lane(0, 3, lane_three);
+    read_lane(0, 5, lane_five);
+    check(lane_three != lane_five, "slow clock case: lanes 3 and 5 of port A hold the same result, pick other skews");
+    usb_read(REG_DIAG_READS, reads_before);
+    usb_read(REG_LINK_LOSS_A, losses_before);
+
+    // run port A's bridge at 5 MHz
+    $display("[%9.1f us] diag: port A forwarded clock slowed to %0d MHz", $time / 1.0e6, 1000000 / (2 * SLOW_UI_PS));
+    bridge_a.slow_clock(real'(SLOW_UI_PS), 1000000);
+    note_clock_disturbance();
+    #(3 * US);
+    expect_no_answer(0, 3, REG_LANE_RESULT, "lane 3 read with the port A clock at 5 MHz");
+
+    // select lane 5 and read it at once, with the clock back once the select is answered
+    chip.start_register_write(REG_DIAG_SELECT, 32'h50, select_request);
+    chip.start_register_read(REG_LANE_RESULT, read_request);
+    start = $time;
+    chip.finish_request(select_request, select_data, select_status);
+    bridge_a.slow_until = 0.0;
+    note_clock_disturbance();
+    $display("[%9.1f us] diag: port A clock restored %0d ns after the lane 5 requests", $time / 1.0e6,
+             ($time - start) / 1000);
+    chip.finish_request(read_request, value, status);
+    check(select_status == 8'h00, $sformatf("DIAG_SELECT write answered status 0x%02h", select_status));
+    check(status == 8'h00 && value == lane_five,
+          $sformatf("lane 5 read after the timed-out lane 3 read answered status 0x%02h with 0x%08h, lane 5 holds 0x%08h and lane 3 0x%08h",
+                    status, value, lane_five, lane_three));
+    $display("[%9.1f us] diag: lane 5 read answered 0x%08h with status 0x%02h after %0d ns", $time / 1.0e6, value,
+             status, ($time - start) / 1000);
+
+    // one timeout, one late answer discarded, two requests launched
+    usb_read(REG_DIAG_READS, reads_after);
+    $display("[%9.1f us] diag: DIAG_READS 0x%08h before, 0x%08h after", $time / 1.0e6, reads_before, reads_after);
+    check(8'(reads_after[23:16] - reads_before[23:16]) == 1,
+          $sformatf("DIAG_READS counts %0d timeouts, expected 1", 8'(reads_after[23:16] - reads_before[23:16])));
+    check(8'(reads_after[15:8] - reads_before[15:8]) == 1,
+          $sformatf("DIAG_READS counts %0d late answers discarded, expected 1",
+                    8'(reads_after[15:8] - reads_before[15:8])));
+    check(4'(reads_after[3:0] - reads_before[3:0]) == 2,
+          $sformatf("DIAG_READS read number moved by %0d, expected 2", 4'(reads_after[3:0] - reads_before[3:0])));
+    check((reads_after & 32'hFF00_00F0) == 0, $sformatf("DIAG_READS 0x%08h has a reserved bit set", reads_after));
+    usb_read(REG_LINK_LOSS_A, losses_after);
+    check(losses_after == losses_before, $sformatf("port A lost its link %0d times while its clock ran slow",
+                                                   losses_after - losses_before));
+    read_lane(0, 3, value);
+    check(value == lane_three, $sformatf("lane 3 reads 0x%08h after the slow clock, 0x%08h before", value,
+                                         lane_three));
+  endtask
+
+  // PLL_LL loses lock: the credit lane result and attempts survive, one clock-stopped loss
+  task automatic diag_credit_pll_loss();
+    logic [31:0] result_before;
+    logic [31:0] training_before;
+    logic [31:0] losses_before;
+    logic [31:0] value;
+    longint reset_ns;
+    longint deadline;
+    reset_ns = -1;
+    foreach (reset_domain[i]) if (reset_domain[i] == 5 && reset_at_pin[i] && reset_ns < 0) reset_ns = reset_time_ns[i];
+    if (reset_ns < 0) begin
+      check(0, "diag_case credit_pll_loss needs a domain_reset entry credit_rx_clk:time:pin");
+      return;
+    end
+    wait_until_us(reset_ns / 1000 - 20);
+    time_id_read();
+    read_lane(RECEIVER_CREDIT, 0, result_before);
+    check_lane_result(RECEIVER_CREDIT, 0, result_before, 0, "before the PLL loss:");
+    read_training(RECEIVER_CREDIT, training_before);
+    usb_read(REG_CREDIT_LOSSES, losses_before);
+    $display("[%9.1f us] diag: credit TRAINING_STATUS 0x%08h, CREDIT_LOSSES 0x%08h before the PLL loss", $time / 1.0e6,
+             training_before, losses_before);
+
+    // no answer while the credit clock is stopped
+    wait_until_us(reset_ns / 1000 + 1);
+    note_clock_disturbance();
+    usb_read(REG_PLL_LOCK, value);
+    check(value == 3, $sformatf("PLL_LOCK reads 0x%08h with the credit clock stopped, expected 3", value));
+    expect_no_answer(RECEIVER_CREDIT, 0, REG_LANE_RESULT, "credit lane read with PLL_LL out of lock");
+
+    // the result survives, read as soon as the lock is back
+    deadline = $time + 100 * US;
+    value = 0;
+    while (value != 7 && $time < deadline) usb_read(REG_PLL_LOCK, value);
+    check(value == 7, $sformatf("PLL_LOCK reads 0x%08h 100 us after the credit clock stopped", value));
+    note_clock_disturbance();
+    read_lane(RECEIVER_CREDIT, 0, value);
+    check(value == result_before, $sformatf("credit LANE_RESULT reads 0x%08h after PLL_LL locked again, 0x%08h before",
+                                            value, result_before));
+
+    // a new training, counted on top of the old attempts
+    deadline = $time + 150 * US;
+    while (!flash.aligned && $time < deadline) #(US);
+    #(10 * US);
+    read_lane(RECEIVER_CREDIT, 0, value);
+    check_lane_result(RECEIVER_CREDIT, 0, value, 0, "after the PLL loss:");
+    read_training(RECEIVER_CREDIT, value);
+    check(16'(value[31:16] - training_before[31:16]) >= 1 && value[31:16] > training_before[31:16],
+          $sformatf("credit attempts read %0d after the PLL loss, %0d before", value[31:16], training_before[31:16]));
+    usb_read(REG_CREDIT_LOSSES, value);
+    $display("[%9.1f us] diag: credit TRAINING_STATUS attempts %0d, CREDIT_LOSSES 0x%08h after the PLL loss",
+             $time / 1.0e6, value[31:16], value);
+    check(value == losses_before + 32'h100,
+          $sformatf("CREDIT_LOSSES reads 0x%08h after one PLL loss, 0x%08h before, expected the clock-stopped count one up",
+                    value, losses_before));
+  endtask
+
+  // Each link-loss cause once on both ports
+  //
+  // The case file gives the token, CRC, training-word and clock-stop losses
+  // (link_loss modes 2, 1, 3 and 0) and the receive-domain resets. The
+  // forced retrains are written to CONTROL here once both links are up again.
+  task automatic diag_loss_causes();
+    int causes [6];
+    longint last_ns;
+    last_ns = 0;
+    foreach (loss_time_ns[i]) if (loss_time_ns[i] > last_ns) last_ns = loss_time_ns[i];
+    foreach (reset_time_ns[i]) if (reset_time_ns[i] > last_ns) last_ns = reset_time_ns[i];
+    wait_until_us(last_ns / 1000 + 5);
+    for (int port = 0; port < 2; port++) begin
+      wait_link(port, 200);
+      #(10 * US);
+      $display("[%9.1f us] diag: forced retrain of %s through CONTROL", $time / 1.0e6, RECEIVER_NAMES[port]);
+      diag_write(REG_CONTROL, 32'(1 << port));
+      diag_losses_caused++;
+    end
+    wait_link(0, 200);
+    wait_link(1, 200);
+    for (int port = 0; port < 2; port++) begin
+      read_causes(port, causes);
+      check(causes[0] == 1 && causes[1] == 1 && causes[2] == 1 && causes[3] == 1 && causes[4] == 1 && causes[5] == 1,
+            $sformatf("%s causes after one of each: %s", RECEIVER_NAMES[port],
+                                                      causes_text(causes)));
+      check_cause_sum(port, "after one loss of each cause");
+    end
+  endtask
+
+  // Reads while a link trains give the old or the new result, never a mix
+  task automatic diag_read_while_training();
+    logic [31:0] old_results [8];
+    logic [31:0] seen [$];
+    logic [31:0] value;
+    logic [31:0] training;
+    int lane;
+    int old_skew [8];
+    int reads_training;
+    wait_link(0, 400);
+    #(20 * US);
+    for (int i = 0; i < 8; i++) read_lane(0, i, old_results[i]);
+    read_training(0, training);
+
+    // move the skew of each lane by 400 ps towards the wider side of its eye
+    lane = -1;
+    for (int i = 0; i < 8; i++) begin
+      int set;
+      int margin_later;
+      int margin_earlier;
+      real phase;
+      old_skew[i] = bridge_a.lane_skew_ps[i];
+      set = old_results[i][22:16];
+      phase = old_skew[i] + DELAY_TAP_PS * set;
+      phase = phase - NOMINAL_UI_PS * $floor(phase / NOMINAL_UI_PS);
+      margin_later = int'(NOMINAL_UI_PS - HOLD_WINDOW_PS - phase);
+      margin_earlier = int'(phase - HOLD_WINDOW_PS);
+      if (margin_later >= margin_earlier && margin_later > 600 && old_skew[i] + 400 <= SKEW_LIMIT_PS)
+        bridge_a.lane_skew_ps[i] = old_skew[i] + 400;
+      else if (margin_earlier > 600 && old_skew[i] >= 400)
+        bridge_a.lane_skew_ps[i] = old_skew[i] - 400;
+      if (bridge_a.lane_skew_ps[i] != old_skew[i] && lane < 0) lane = i;
+      $display("[%9.1f us] diag: port A lane %0d skew %0d ps now %0d ps", $time / 1.0e6, i, old_skew[i],
+               bridge_a.lane_skew_ps[i]);
+    end
+    if (lane < 0) begin
+      check(0, "read while training: no lane of port A could take a new skew, pick another seed");
+      return;
+    end
+
+    // retrain and read the lane until the link is up again
+    #(2 * US);
+    $display("[%9.1f us] diag: forced retrain of port A, reading lane %0d", $time / 1.0e6, lane);
+    diag_write(REG_CONTROL, 1);
+    diag_losses_caused++;
+    diag_select(0, lane);
+    reads_training = 0;
+    while (bridge_a.link_up || !bridge_a.link_up && seen.size() == 0) begin
+      logic [7:0] status;
+      chip.register_read(REG_LANE_RESULT, value, status);
+      check(status == 8'h00 && value == old_results[lane],
+            $sformatf("lane %0d read before the link went down answered status 0x%02h with 0x%08h, held 0x%08h", lane,
+                      status, value, old_results[lane]));
+      if (!bridge_a.link_up) break;
+    end
+    while (!bridge_a.link_up) begin
+      logic [7:0] status;
+      chip.register_read(REG_LANE_RESULT, value, status);
+      check(status == 8'h00, $sformatf("lane %0d read during training answered status 0x%02h", lane, status));
+      seen.push_back(value);
+      reads_training++;
+      if (reads_training > 2000) break;
+    end
+    #(5 * US);
+    read_lane(0, lane, value);
+    check_lane_result(0, lane, value, bridge_a.lane_skew_ps[lane], "after the retrain:");
+    check(value != old_results[lane], $sformatf("lane %0d reads 0x%08h before and after its skew moved", lane, value));
+    begin
+      int old_count;
+      int new_count;
+      old_count = 0;
+      new_count = 0;
+      foreach (seen[i]) begin
+        if (seen[i] == old_results[lane]) old_count++;
+        else if (seen[i] == value) new_count++;
+        else check(0, $sformatf("lane %0d read 0x%08h during training, neither the old 0x%08h nor the new 0x%08h", lane,
+                                seen[i], old_results[lane], value));
+      end
+      check(reads_training >= 10, $sformatf("only %0d lane reads while port A trained", reads_training));
+      $display("[%9.1f us] diag: %0d lane %0d reads while port A trained: %0d old, %0d new", $time / 1.0e6,
+               reads_training, lane, old_count, new_count);
+    end
+    for (int i = 0; i < 8; i++) begin
+      read_lane(0, i, value);
+      check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "after the retrain:");
+    end
+    read_training(0, value);
+    check(value[31:16] != training[31:16], $sformatf("attempts read %0d before and after a retrain", value[31:16]));
+  endtask
+
+  // Reads across each receive-domain reset answer normally with the held result
+  //
+  // The reset is started by a SOFT_RESET write whose response is followed at
+  // once by back-to-back reads queued in the USB model, so that reads reach
+  // the register bus before, during and right after the reset. The reads
+  // are placed by the USB byte timing, at about one read a few hundred ns,
+  // and not at an exact receive clock.
+  task automatic diag_reset_reads();
+    localparam int READS = 12;
+    int receivers [3] = '{0, 1, RECEIVER_CREDIT};
+    int domains [3] = '{1, 2, 5};
+    logic [31:0] held;
+    int requests [$];
+    int request;
+    longint released;
+    longint first_after;
+    wait_link(0, 400);
+    wait_link(1, 400);
+    #(20 * US);
+    foreach (receivers[r]) begin
+      int receiver;
+      int domain;
+      receiver = receivers[r];
+      domain = domains[r];
+      if (receiver == RECEIVER_CREDIT) while (!flash.aligned) #(US);
+      #(10 * US);
+      read_lane(receiver, 0, held);
+      requests.delete();
+
+      // the reset, then the reads, all queued at once
+      $display("[%9.1f us] diag: %s reset by SOFT_RESET with %0d lane reads queued behind it", $time / 1.0e6,
+               DOMAIN_NAMES[domain], READS);
+      if (domain == 5) begin
+        flash.credit_receiver_reset();
+        fork
+          begin
+            repeat (80) @(posedge usb_clock);
+            flash.credit_receiver_reset();
+          end
+        join_none
+      end else begin
+        diag_losses_caused++;
+      end
+      chip.start_register_write(REG_SOFT_RESET, 32'(1 << domain), request);
+      requests.push_back(request);
+      for (int i = 0; i < READS; i++) begin
+        chip.start_register_read(REG_LANE_RESULT, request);
+        requests.push_back(request);
+      end
+      released = -1;
+      first_after = -1;
+      fork
+        begin
+          longint deadline;
+          deadline = $time + 10 * US;
+          while (!dut.domain_in_reset[domain] && $time < deadline) #(1000);
+          while (dut.domain_in_reset[domain] && $time < deadline) #(1000);
+          released = $time;
+        end
+      join_none
+      foreach (requests[i]) begin
+        logic [31:0] data;
+        logic [7:0] status;
+        chip.finish_request(requests[i], data, status);
+        if (i == 0) continue;
+        if (released >= 0 && first_after < 0) first_after = i;
+        check(status == 8'h00 && data == held,
+              $sformatf("%s: lane read %0d of %0d across the reset answered status 0x%02h with 0x%08h, held 0x%08h",
+                        DOMAIN_NAMES[domain], i, READS, status, data, held));
+      end
+      check(released >= 0, $sformatf("%s: RESET_STATUS bit never fell within 10 us", DOMAIN_NAMES[domain]));
+      $display("[%9.1f us] diag: %s released at %0.3f us, read %0d was the first answered after it", $time / 1.0e6,
+               DOMAIN_NAMES[domain], released / 1.0e6, first_after);
+      if (receiver != RECEIVER_CREDIT) wait_link(receiver, 200);
+      else while (!flash.aligned) #(US);
+      #(5 * US);
+      read_lane(receiver, 0, held);
+      check_lane_result(receiver, 0, held, lane_skew_of(receiver, 0), $sformatf("after the %s reset:",
+                                                                                  DOMAIN_NAMES[domain]));
+    end
+  endtask
+
+  // Counters at their wrap
+  //
+  // DIAG_READS wraps by itself: 257 rounds of a read that times out on a
+  // slowed clock and a read that discards its late answer move each 8-bit
+  // count through 256. The 16-bit gray counters wrap every 524 us of their
+  // clock, so the frequency is read across the wrap.
+  task automatic diag_counter_wrap();
+    localparam int ROUNDS = 257;
+    logic [31:0] reads_before;
+    logic [31:0] reads_after;
+    logic [31:0] lane_five;
+    logic [31:0] value;
+    logic [7:0] status;
+    longint elapsed_ps;
+    int timeouts;
+    int good;
+    wait_link(0, 400);
+    #(20 * US);
+    time_id_read();
+    read_lane(0, 5, lane_five);
+    diag_select(0, 5);
+    usb_read(REG_DIAG_READS, reads_before);
+    timeouts = 0;
+    good = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      bridge_a.slow_clock(real'(SLOW_UI_PS), 1000000);
+      #(3 * US);
+      chip.register_read(REG_LANE_RESULT, value, status);
+      if (status == STATUS_NO_ANSWER && value == 0) timeouts++;
+      bridge_a.slow_until = 0.0;
+      #(100000);
+      chip.register_read(REG_LANE_RESULT, value, status);
+      if (status == 8'h00 && value == lane_five) good++;
+    end
+    note_clock_disturbance();
+    usb_read(REG_DIAG_READS, reads_after);
+    $display("[%9.1f us] diag: %0d rounds, %0d timed out and %0d answered right, DIAG_READS 0x%08h before, 0x%08h after",
+             $time / 1.0e6, ROUNDS, timeouts, good, reads_before, reads_after);
+    check(timeouts == ROUNDS && good == ROUNDS,
+          $sformatf("of %0d rounds, %0d slow reads timed out and %0d next reads returned lane 5", ROUNDS, timeouts, good));
+    check(8'(reads_after[23:16] - reads_before[23:16]) == 8'(ROUNDS),
+          $sformatf("DIAG_READS timeouts moved from %0d to %0d in %0d timeouts", reads_before[23:16], reads_after[23:16],
+                    ROUNDS));
+    check(8'(reads_after[15:8] - reads_before[15:8]) == 8'(ROUNDS),
+          $sformatf("DIAG_READS late answers moved from %0d to %0d in %0d rounds", reads_before[15:8], reads_after[15:8],
+                    ROUNDS));
+    check(4'(reads_after[3:0] - reads_before[3:0]) == 4'(2 * ROUNDS),
+          $sformatf("DIAG_READS read number moved from %0d to %0d in %0d requests", reads_before[3:0], reads_after[3:0],
+                    2 * ROUNDS));
+    check(reads_after[23:16] < reads_before[23:16] + ROUNDS, "DIAG_READS timeouts did not wrap");
+
+    // frequency across the gray counters' wrap at 524 us
+    while ($time < clock_disturbed_at + MEASURE_SETTLE_PS) #(US);
+    while ($time < 600 * US) begin
+      check_frequency(0, "across the counter wrap");
+      check_frequency(RECEIVER_CREDIT, "across the counter wrap");
+      #(20 * US);
+    end
+  endtask
