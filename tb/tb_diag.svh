@@ -129,6 +129,13 @@
                bridge_b.lane_skew_ps[lane]);
   endtask
 
+  // Lanes 0 to 2 carry the bridge's status state, and a change of it during
+  // the engine's eye search fails the tap under test on those lanes
+  function automatic bit lane_disturbed(input int receiver, input int lane);
+    if (receiver == RECEIVER_CREDIT || lane > 2) return 0;
+    return receiver == 0 ? bridge_a.state_changed_in_training() : bridge_b.state_changed_in_training();
+  endfunction
+
   function automatic int lane_skew_of(input int receiver, input int lane);
     if (receiver == 0) return bridge_a.lane_skew_ps[lane];
     if (receiver == 1) return bridge_b.lane_skew_ps[lane];
@@ -168,6 +175,23 @@
     return 1;
   endfunction
 
+  // Check that a window lies in one passing run, with at least one edge at the
+  // run's own edge, as when one tap of the run failed on a disturbance
+  function automatic bit window_in_run(input int first, input int last, input real skew_ps, input real ui_ps);
+    int run_start;
+    int tap;
+    tap = 0;
+    while (tap < DELAY_TAPS) begin
+      while (tap < DELAY_TAPS && tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
+      run_start = tap;
+      while (tap < DELAY_TAPS && !tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
+      if (run_start < DELAY_TAPS && first >= run_start - TAP_TOLERANCE && last <= tap - 1 + TAP_TOLERANCE &&
+          first <= last && (first <= run_start + TAP_TOLERANCE || last >= tap - 1 - TAP_TOLERANCE))
+        return 1;
+    end
+    return 0;
+  endfunction
+
   // Give the bridge or flash clock's offset and drift bound in ppm
   function automatic void clock_offset(input int receiver, output real offset_ppm, output real drift_bound_ppm);
     if (receiver == RECEIVER_CREDIT) begin
@@ -181,7 +205,7 @@
 
   // Check one lane's result against the prediction for a lane with a window
   function automatic void check_lane_result(input int receiver, input int lane, input logic [31:0] value,
-                                            input int skew_ps, input string context_text);
+                                            input int skew_ps, input string context_text, input bit disturbed = 0);
     int first;
     int last;
     int set;
@@ -219,7 +243,9 @@
             best_last = predicted_last;
           end
           if (first >= predicted_first - TAP_TOLERANCE && first <= predicted_first + TAP_TOLERANCE &&
-              last >= predicted_last - TAP_TOLERANCE && last <= predicted_last + TAP_TOLERANCE) begin
+              last >= predicted_last - TAP_TOLERANCE && last <= predicted_last + TAP_TOLERANCE ||
+              disturbed && window_in_run(first, last, real'(skew_ps + rounding),
+                                         NOMINAL_UI_PS / (1.0 + (offset_ppm + drift * drift_bound_ppm) * 1.0e-6))) begin
             matched = 1;
             best_first = predicted_first;
             best_last = predicted_last;
@@ -229,8 +255,9 @@
                              first, last, best_first, best_last, TAP_TOLERANCE));
     check(set == (first + last) / 2 || set == (first + last + 1) / 2,
           $sformatf("%s: set tap %0d is not the centre of its window %0d to %0d", name, set, first, last));
-    $display("[%9.1f us] diag: %s skew %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %0d to %0d)",
-             $time / 1.0e6, name, skew_ps, first, last, set, value[25:24], value[26], best_first, best_last);
+    $display("[%9.1f us] diag: %s skew %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %0d to %0d%s)",
+             $time / 1.0e6, name, skew_ps, first, last, set, value[25:24], value[26], best_first, best_last,
+             disturbed ? ", or inside a passing run after a status change" : "");
   endfunction
 
   // Register access
@@ -372,7 +399,8 @@
       end
       for (int lane = 0; lane < (receiver == RECEIVER_CREDIT ? 1 : 8); lane++) begin
         read_lane(receiver, lane, value);
-        check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "end of run:");
+        check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "end of run:",
+                          lane_disturbed(receiver, lane));
       end
       read_training(receiver, value);
       check(value[31:16] != 0, $sformatf("end of run: %s counts no training attempt (TRAINING_STATUS 0x%08h)",
@@ -473,7 +501,8 @@
                         lane, value));
         $display("[%9.1f us] diag: stuck lane %0d LANE_RESULT 0x%08h", $time / 1.0e6, lane, value);
       end else begin
-        check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "stuck lane case:");
+        check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "stuck lane case:",
+                          lane_disturbed(receiver, lane));
       end
     end
   endtask
@@ -733,7 +762,7 @@
     end
     #(5 * US);
     read_lane(0, lane, value);
-    check_lane_result(0, lane, value, bridge_a.lane_skew_ps[lane], "after the retrain:");
+    check_lane_result(0, lane, value, bridge_a.lane_skew_ps[lane], "after the retrain:", lane_disturbed(0, lane));
     check(value != old_results[lane], $sformatf("lane %0d reads 0x%08h before and after its skew moved", lane, value));
     begin
       int old_count;
@@ -752,7 +781,7 @@
     end
     for (int i = 0; i < 8; i++) begin
       read_lane(0, i, value);
-      check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "after the retrain:");
+      check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "after the retrain:", lane_disturbed(0, i));
     end
     read_training(0, value);
     check(value[31:16] != training[31:16], $sformatf("attempts read %0d before and after a retrain", value[31:16]));
@@ -835,8 +864,8 @@
       else while (!flash.aligned) #(US);
       #(5 * US);
       read_lane(receiver, 0, held);
-      check_lane_result(receiver, 0, held, lane_skew_of(receiver, 0), $sformatf("after the %s reset:",
-                                                                                  DOMAIN_NAMES[domain]));
+      check_lane_result(receiver, 0, held, lane_skew_of(receiver, 0),
+                        $sformatf("after the %s reset:", DOMAIN_NAMES[domain]), lane_disturbed(receiver, 0));
     end
   endtask
 

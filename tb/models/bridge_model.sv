@@ -41,6 +41,9 @@ module bridge_model #(
   string last_error = "";
   int    link_ups = 0;
   int    link_losses = 0;
+  real   link_down_time = 0.0;
+  real   link_up_time = 0.0;
+  real   state_change_times[$];
   int    commands_queued = 0;
   int    commands_resent = 0;
   int    completions_sent = 0;
@@ -86,6 +89,7 @@ module bridge_model #(
   receive_state_t  receive_state = RX_TRAINING;
 
   int          block_position = 0;
+  logic [3:0]  sent_state = 4'h0;
   int          closing_blocks = 0;
   logic [31:0] transmit_pending[$];
   logic [31:0] command_words[$];
@@ -172,7 +176,10 @@ module bridge_model #(
 
   // Drop the link on both directions
   function automatic void lose_link(input string reason, input bit restart_receiver);
-    if (link_up) link_losses = link_losses + 1;
+    if (link_up) begin
+      link_losses = link_losses + 1;
+      link_down_time = $realtime;
+    end
     note($sformatf("link lost: %s", reason));
     link_up = 1'b0;
     engine_counts_seen = 1'b0;
@@ -266,6 +273,15 @@ module bridge_model #(
     completions_sent = completions_sent + 1;
   endfunction
 
+  // Give 1 when the status state sent in the lanes of its three low nibbles
+  // changed while the engine's last training ran, which fails one tap of the
+  // engine's eye search on lanes 0 to 2
+  function automatic bit state_changed_in_training();
+    foreach (state_change_times[i])
+      if (state_change_times[i] >= link_down_time && state_change_times[i] <= link_up_time) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Pick the next doubleword to send
   function automatic logic [31:0] next_transmit_word();
     logic [31:0] word;
@@ -275,7 +291,11 @@ module bridge_model #(
     if (transmit_state != TX_TRAFFIC) begin
       case (block_position)
         6: word = MARKER;
-        7: word = STATUS | {20'h0, {3{receive_state_code()}}};
+        7: begin
+          word = STATUS | {20'h0, {3{receive_state_code()}}};
+          if (word[3:0] != sent_state) state_change_times.push_back($realtime);
+          sent_state = word[3:0];
+        end
         default: word = TRAINING;
       endcase
       if (block_position == 7) begin
@@ -535,6 +555,7 @@ module bridge_model #(
           if (peer_ready) begin
             link_up = 1'b1;
             link_ups = link_ups + 1;
+            link_up_time = $realtime;
             peer_in_traffic = 1'b0;
             note("link up");
           end
