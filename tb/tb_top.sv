@@ -1765,10 +1765,16 @@ module tb_top #(
         automatic int index = i;
         inject_credit_loss(credit_loss_time_ns[index], credit_loss_duration_ns[index]);
       join_none
+    // Wait outside inject_domain_reset, because Verilator shares its arguments
+    // between the forked calls, and a later call would change the domain of
+    // an earlier one still waiting.
     foreach (reset_domain[i])
       fork
         automatic int index = i;
-        inject_domain_reset(reset_domain[index], reset_time_ns[index], reset_at_pin[index]);
+        begin
+          #(1000 * reset_time_ns[index] - $time);
+          inject_domain_reset(reset_domain[index], reset_time_ns[index], reset_at_pin[index]);
+        end
       join_none
     fork
       serve_port(0);
