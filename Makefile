@@ -64,7 +64,7 @@ routed-checks:
 
 # unit tests, longest first
 unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate \
-      unit-control-trace-init
+      unit-control-trace-init unit-control-diag
 
 # planted bugs
 planted:

@@ -81,7 +81,7 @@ module control_tb;
   );
 
   // Bridge, registers, trace unit
-  logic        access_valid, access_write, access_done;
+  logic        access_valid, access_write, access_done, access_error;
   logic [15:0] access_address;
   logic [31:0] access_write_data, access_read_data;
   logic        readout_request_valid, readout_request_ready, readout_valid, readout_ready, readout_sdram_ready;
@@ -103,7 +103,7 @@ module control_tb;
     .txe_level(usb_txe_level), .read_strobe_next(usb_read_strobe_next), .write_strobe_next(usb_write_strobe_next),
     .output_enable_next(usb_output_enable_next), .data_next(usb_data_next), .drive(usb_drive),
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
-    .access_read_data,
+    .access_error, .access_read_data,
     .readout_request_valid, .readout_request_ready, .readout_first, .readout_count, .readout_valid,
     .readout_ready, .readout_data, .readout_sdram_ready,
     .soft_reset, .domain_in_reset
@@ -111,10 +111,39 @@ module control_tb;
 
   register_bus registers (
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
-    .access_read_data, .engine_config, .engine_status,
+    .access_error, .access_read_data, .engine_config, .engine_status,
     .trace_write_pointer, .trace_wraps, .trace_records, .trace_dropped, .sdram_initialised, .sdram_refreshes,
-    .trace_enable, .trace_clear
+    .trace_enable, .trace_clear,
+    .diag_request_load, .diag_request, .diag_request_busy, .diag_answer_valid, .diag_answer, .link_diagnostics
   );
+
+  // Stand-in receive domains for the diagnostic reads, with a distinct
+  // value in every diagnostics field
+  logic [2:0]        diag_request_load;
+  logic [7:0]        diag_request;
+  logic [2:0]        diag_request_busy;
+  logic [2:0]        diag_answer_valid;
+  logic [2:0][35:0]  diag_answer;
+  link_diagnostics_t link_diagnostics;
+
+  for (genvar receiver = 0; receiver < 3; receiver++) begin : receivers
+    diag_receiver_model #(.ID(receiver)) model (
+      .clock(core_clk), .load(diag_request_load[receiver]), .request(diag_request),
+      .busy(diag_request_busy[receiver]), .answer_valid(diag_answer_valid[receiver]), .answer(diag_answer[receiver])
+    );
+  end
+
+  initial begin
+    link_diagnostics.loss_causes[0] = 32'h0403_0201;
+    link_diagnostics.loss_causes[1] = 32'h0807_0605;
+    link_diagnostics.loss_retrains[0] = 16'h0A09;
+    link_diagnostics.loss_retrains[1] = 16'h0C0B;
+    link_diagnostics.credit_losses = 24'h0F_0E0D;
+    link_diagnostics.clock_khz[0] = 32'd250000;
+    link_diagnostics.clock_khz[1] = 32'd249950;
+    link_diagnostics.clock_khz[2] = 32'd250050;
+    link_diagnostics.pll_locked = 3'b101;
+  end
 
   trace_unit #(.SOURCES(3)) trace (
     .core_clk, .core_reset, .trace_events, .trace_enable, .trace_clear,
@@ -262,6 +291,16 @@ module control_tb;
     add(16'h098, "SGL_CONTROL", "RW", 32'h0000_0000);
     add(16'h0A0, "FILL_BYTES_A", "RO", 32'h0000_0000);
     add(16'h0A4, "FILL_BYTES_B", "RO", 32'h0000_0000);
+    add(16'h0A8, "DIAG_SELECT", "RW", 32'h0000_0000);
+    add(16'h0B4, "LOSS_CAUSES_A", "RO", 32'h0403_0201);
+    add(16'h0B8, "LOSS_CAUSES_B", "RO", 32'h0807_0605);
+    add(16'h0BC, "LOSS_RETRAINS", "RO", 32'h0C0B_0A09);
+    add(16'h0C0, "CREDIT_LOSSES", "RO", 32'h000F_0E0D);
+    add(16'h0C4, "RX_CLOCK_A_KHZ", "RO", 32'd250000);
+    add(16'h0C8, "RX_CLOCK_B_KHZ", "RO", 32'd249950);
+    add(16'h0CC, "CREDIT_CLOCK_KHZ", "RO", 32'd250050);
+    add(16'h0D0, "PLL_LOCK", "RO", 32'h0000_0005);
+    add(16'h0D4, "DIAG_READS", "RO", 32'h0000_0000);
   end
 
   // Trace registers, whose reset values hold until the SDRAM is initialised
@@ -1016,6 +1055,38 @@ module control_tb;
             start_record[63:56] == TRACE_STARTED,
             $sformatf("TRACE_CONTROL clear: pointer %0d, records %0d, wraps %0d, dropped %0d, record 0 code 0x%02h",
                       cleared[0], cleared[1], cleared[2], cleared[3], start_record[63:56]));
+    end
+
+    // Diagnostic reads through the USB bridge: status 0x03 for no answer
+    begin
+      longint start;
+      longint id_time;
+      start = $time;
+      chip.register_read(16'h000, data, status);
+      id_time = $time - start;
+      receivers[0].model.mute = 1'b1;
+      chip.register_write(16'h0A8, 32'h0000_0020, status);
+      start = $time;
+      chip.register_read(16'h0AC, data, status);
+      check(status == 8'h03 && data == 0 && $time - start <= id_time + 1_000_000,
+            $sformatf("an unanswered LANE_RESULT read gives status 0x%02h with 0x%08h after %0d ns (ID read %0d ns)",
+                      status, data, ($time - start) / 1000, id_time / 1000));
+      chip.register_read(16'h000, data, status);
+      check(status == 8'h00 && data == 32'h4E56_4D04, "an ID read after status 0x03 answers normally");
+      receivers[0].model.mute = 1'b0;
+      chip.register_read(16'h0AC, data, status);
+      check(status == 8'h00 && data == 32'hC000_0002, $sformatf("LANE_RESULT of port A lane 2 reads 0x%08h, status 0x%02h",
+                                                                data, status));
+      chip.register_write(16'h0A8, 32'h0000_0071, status);
+      chip.register_read(16'h0B0, data, status);
+      check(status == 8'h00 && data == 32'hC100_0107,
+            $sformatf("TRAINING_STATUS of port B reads 0x%08h, status 0x%02h", data, status));
+      chip.register_write(16'h0A8, 32'h0000_0013, status);
+      chip.register_read(16'h0AC, data, status);
+      check(status == 8'h00 && data == 0, $sformatf("LANE_RESULT of receiver 3 reads 0x%08h, status 0x%02h", data, status));
+      chip.register_read(16'h0D4, data, status);
+      check(status == 8'h00 && data[23:16] == 8'd1 && data[3:0] == 4'd3,
+            $sformatf("DIAG_READS reads 0x%08h after one timeout and three requests", data));
     end
 
     // Model and SDRAM checks over the whole run
