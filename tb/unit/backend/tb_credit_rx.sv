@@ -22,7 +22,7 @@ module tb_credit_rx;
   logic [7:0]  credit_rejections;
   logic [3:0]  credit_restarts;
 
-  // diagnostics, idle here
+  // diagnostics
   logic        diag_request_load = 1'b0;
   logic [7:0]  diag_request = '0;
   logic        diag_request_busy;
@@ -121,6 +121,44 @@ module tb_credit_rx;
     return sample;
   endfunction
 
+  // Read LANE_RESULT of lane 0, or TRAINING_STATUS, over the diagnostic handshake
+  logic [3:0] read_number = 4'd0;
+
+  task automatic diag_read(input bit training, output logic [31:0] value, output bit answered);
+    int waited;
+    read_number++;
+    @(negedge core_clk);
+    while (diag_request_busy) @(negedge core_clk);
+    diag_request = {read_number, training, 3'd0};
+    diag_request_load = 1'b1;
+    @(negedge core_clk);
+    diag_request_load = 1'b0;
+    waited = 0;
+    answered = 1'b0;
+    value = '0;
+    while (!answered && waited < 2000) begin
+      if (diag_answer_valid) begin
+        answered = diag_answer[35:32] == read_number;
+        value = diag_answer[31:0];
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Count the sweeps from tap 0, each a training attempt
+  int sweeps = 0;
+  always @(posedge credit_clk)
+    if (!credit_reset && !core_reset && dut.train_state == 3'd0) sweeps++;
+
+  // The result of a finished eye search, with its set tap where the lane sits
+  function automatic bit good_result(input logic [31:0] value);
+    return value[31] && value[27] && !value[28] && value[26:24] == 0 && (value & 32'h6080_8080) == 0 &&
+           value[6:0] <= value[14:8] &&
+           (value[22:16] == (value[6:0] + value[14:8]) / 2 || value[22:16] == (value[6:0] + value[14:8] + 1) / 2) &&
+           value[22:16] == dut.lane.tap;
+  endfunction
+
   task automatic wait_lock(input int limit_us, output bit locked_in_time);
     int waited = 0;
     while (!credit_locked && waited < limit_us * 50) begin
@@ -132,6 +170,10 @@ module tb_credit_rx;
 
   initial begin
     bit locked;
+    bit answered;
+    logic [31:0] value;
+    logic [31:0] result_before;
+    logic [31:0] training_before;
     time lost_at;
     time loss_seen;
     $display("credit_rx unit test");
@@ -158,6 +200,20 @@ module tb_credit_rx;
     $display("  delay tap %0d, sampling %.2f ns after the data edge", dut.lane.tap, sample_margin());
     group_check(sample_margin() > 0.5 && sample_margin() < 1.5, "sampling point not near the eye centre");
     close_group("eye search on the training pattern, lock after good messages");
+
+    // The lane result and the attempt count of the first training
+    diag_read(0, result_before, answered);
+    group_check(answered && good_result(result_before),
+                $sformatf("LANE_RESULT 0x%08h (answered %0d) is no finished search at tap %0d", result_before, answered,
+                          dut.lane.tap));
+    diag_read(1, training_before, answered);
+    group_check(answered && (training_before[15:0] == 0 || training_before[15:0] == 16'h0102),
+                $sformatf("TRAINING_STATUS 0x%08h after the first lock", training_before));
+    group_check(training_before[31:16] == sweeps,
+                $sformatf("TRAINING_STATUS counts %0d attempts after %0d sweeps from tap 0", training_before[31:16],
+                          sweeps));
+    $display("  LANE_RESULT 0x%08h, TRAINING_STATUS 0x%08h", result_before, training_before);
+    close_group("lane result and one attempt after the first training");
 
     // Counts follow the flash side
     for (int i = 0; i < 20; i++) begin
@@ -196,6 +252,8 @@ module tb_credit_rx;
     group_check(locked, "no relock on messages");
     #1us;
     group_check(credit_freed == count, "count after relock");
+    group_check(credit_losses == 24'h00_0001, $sformatf("CREDIT_LOSSES 0x%06h after a lock lost by missed messages",
+                                                         credit_losses));
     close_group("credit lane loss and relock on messages alone");
 
     // Another phase, and a reset of the credit domain alone
@@ -204,6 +262,9 @@ module tb_credit_rx;
     phase = 1.6;
     #100ns;
     group_check(!credit_locked, "lock held through a credit domain reset");
+    diag_read(0, value, answered);
+    group_check(answered && value == result_before,
+                $sformatf("LANE_RESULT 0x%08h in the credit domain reset, 0x%08h before", value, result_before));
     mode = SEND_TRAINING;
     credit_reset = 1'b0;
     #120us;
@@ -213,16 +274,49 @@ module tb_credit_rx;
     #1us;
     group_check(credit_freed == count, "count after credit domain reset");
     $display("  delay tap %0d, sampling %.2f ns after the data edge", dut.lane.tap, sample_margin());
-    close_group("credit domain reset alone, retrain at another phase");
+    diag_read(0, value, answered);
+    group_check(answered && good_result(value) && value != result_before,
+                $sformatf("LANE_RESULT 0x%08h after the retrain at another phase, 0x%08h before", value, result_before));
+    diag_read(1, value, answered);
+    group_check(answered && value[31:16] > training_before[31:16],
+                $sformatf("attempts %0d after the credit domain reset, %0d before", value[31:16], training_before[31:16]));
+    group_check(value[31:16] == sweeps, $sformatf("TRAINING_STATUS counts %0d attempts after %0d sweeps from tap 0",
+                                                  value[31:16], sweeps));
+    group_check(credit_losses == 24'h00_0002, $sformatf("CREDIT_LOSSES 0x%06h after a credit domain reset alone",
+                                                         credit_losses));
+    close_group("credit domain reset alone, retrain at another phase, results kept and attempts counted");
 
-    // Core reset alone: withheld until a fresh count arrives
+    // Lock lost with PLL_LL out of lock, and with SOFT_RESET bit 5, one cause each
+    for (int cause = 0; cause < 2; cause++) begin
+      if (cause == 0) pll_locked_seen = 1'b0;
+      else soft_reset = 1'b1;
+      credit_reset = 1'b1;
+      #1us;
+      pll_locked_seen = 1'b1;
+      soft_reset = 1'b0;
+      credit_reset = 1'b0;
+      wait_lock(400, locked);
+      group_check(locked, "no relock after the reset");
+    end
+    group_check(credit_losses == 24'h01_0102,
+                $sformatf("CREDIT_LOSSES 0x%06h after one PLL loss and one SOFT_RESET", credit_losses));
+    diag_read(0, value, answered);
+    group_check(answered && good_result(value), $sformatf("LANE_RESULT 0x%08h after the relocks", value));
+    close_group("credit losses counted by cause");
+
+    // Core reset alone: withheld until a fresh count arrives, diagnostics cleared
     core_reset = 1'b1;
     repeat (2) @(posedge core_clk);
     group_check(!credit_locked, "lock seen in core reset");
     core_reset = 1'b0;
     repeat (40) @(posedge core_clk);
     group_check(credit_locked && credit_freed == count, "no count after core reset");
-    close_group("core reset alone, count restored");
+    diag_read(0, value, answered);
+    group_check(answered && value == 0, $sformatf("LANE_RESULT 0x%08h after a core reset", value));
+    diag_read(1, value, answered);
+    group_check(answered && value == 0, $sformatf("TRAINING_STATUS 0x%08h after a core reset", value));
+    group_check(credit_losses == 0, $sformatf("CREDIT_LOSSES 0x%06h after a core reset", credit_losses));
+    close_group("core reset alone, count restored, diagnostics cleared");
 
     finish_test();
   end

@@ -14,9 +14,10 @@ BACKEND_INCLUDES := tb/unit/common/unit_harness.svh $(BACKEND_UNIT)/drain_bench.
 
 .PHONY: unit-backend
 unit-backend: $(addprefix $(BACKEND_BUILD)/,$(addsuffix .log,$(BACKEND_TESTS)))
-	@for test in $(BACKEND_TESTS); do \
-	  tail -n 1 $(BACKEND_BUILD)/$$test.log | grep -q ' 0 failed$$' || { echo "unit-backend: $$test failed"; exit 1; }; \
-	done
+	@failed=""; for test in $(BACKEND_TESTS); do \
+	  tail -n 1 $(BACKEND_BUILD)/$$test.log | grep -q ' 0 failed$$' || { echo "unit-backend: $$test failed"; failed="$$failed $$test"; }; \
+	done; \
+	if [ -n "$$failed" ]; then exit 1; fi
 	@echo "unit-backend: all tests passed"
 
 # Build one testbench into its own folder
