@@ -37,6 +37,12 @@ module host_link_rx_tb;
   logic [15:0]  dropped_tlps;
   logic [3:0]   receiver_state;
   logic [3:0]   peer_state;
+  logic         diag_request_load = 1'b0;
+  logic [7:0]   diag_request = '0;
+  logic         diag_request_busy;
+  logic         diag_answer_valid;
+  logic [35:0]  diag_answer;
+  logic [7:0]   stuck_lanes = '0;
 
   host_link_rx dut (
     .pad_clock          (bridge_clock),
@@ -59,7 +65,15 @@ module host_link_rx_tb;
     .link_losses        (link_losses),
     .dropped_tlps       (dropped_tlps),
     .receiver_state     (receiver_state),
-    .peer_state         (peer_state)
+    .peer_state         (peer_state),
+    .diag_request_load  (diag_request_load),
+    .diag_request       (diag_request),
+    .diag_request_busy  (diag_request_busy),
+    .diag_answer_valid  (diag_answer_valid),
+    .diag_answer        (diag_answer),
+    .loss_causes        (),
+    .loss_retrains      (),
+    .clock_count_gray   ()
   );
 
   always #(CORE_HALF_PS) core_clk = !core_clk;
@@ -74,7 +88,7 @@ module host_link_rx_tb;
 
   // The lane stand-ins apply the skew, because delayed assignments would
   // not wake their edge monitors.
-  assign pad_data = lane_raw;
+  assign pad_data = lane_raw & ~stuck_lanes;
 
   int skew_version = 0;
 
@@ -317,6 +331,99 @@ module host_link_rx_tb;
   end
 
   // ---------------------------------------------------------------------
+  // Diagnostics
+
+  // Read LANE_RESULT of a lane, or TRAINING_STATUS, over the diagnostic handshake
+  logic [3:0] read_number = 4'd0;
+  int         unanswered = 0;
+
+  task automatic diag_read(input bit training, input int lane, output logic [31:0] value);
+    int waited;
+    bit answered;
+    read_number++;
+    @(negedge core_clk);
+    while (diag_request_busy) @(negedge core_clk);
+    diag_request = {read_number, training, 3'(lane)};
+    diag_request_load = 1'b1;
+    @(negedge core_clk);
+    diag_request_load = 1'b0;
+    waited = 0;
+    answered = 1'b0;
+    value = '0;
+    while (!answered && waited < 200) begin
+      if (diag_answer_valid && diag_answer[35:32] == read_number) begin
+        answered = 1'b1;
+        value = diag_answer[31:0];
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!answered) unanswered++;
+  endtask
+
+  // A tap of the lane stand-in fails when a bit edge lies within 300 ps
+  // before its sampling point
+  function automatic bit stand_in_fails(input int skew, input int tap);
+    real lead;
+    lead = -real'(skew + 25 * tap);
+    lead = lead - UI_PS * $floor(lead / UI_PS);
+    return lead < 300.0 || lead > UI_PS - 0.5;
+  endfunction
+
+  // Check a lane result against the eye search of the specification on the
+  // stand-in. On lanes 0 to 2 the peer's status change may fail one tap, so
+  // there the window need only lie in one passing run with one edge its own.
+  function automatic string lane_problem(input int lane, input logic [31:0] value);
+    int first;
+    int last;
+    int tap;
+    int run_start;
+    int run_end;
+    bit strict_ok;
+    bit loose_ok;
+    first = value[6:0];
+    last = value[14:8];
+    if (!value[31] || !value[27] || value[28] || (value & 32'h6080_8080) != 0)
+      return $sformatf("flags of 0x%08h", value);
+    if (!(value[22:16] == (first + last) / 2 || value[22:16] == (first + last + 1) / 2))
+      return $sformatf("set tap %0d outside the centre of %0d to %0d", value[22:16], first, last);
+    strict_ok = 1'b0;
+    loose_ok = 1'b0;
+    tap = 0;
+    while (tap < 128) begin
+      while (tap < 128 && stand_in_fails(lane_skew[lane], tap)) tap++;
+      run_start = tap;
+      while (tap < 128 && !stand_in_fails(lane_skew[lane], tap)) tap++;
+      run_end = tap - 1;
+      if (run_start > 127) break;
+      if ((run_start > 0 || run_end == 127) && !strict_ok &&
+          first >= run_start - 1 && first <= run_start + 1 && last >= run_end - 1 && last <= run_end + 1)
+        strict_ok = 1'b1;
+      if (first >= run_start - 1 && last <= run_end + 1 && (first <= run_start + 1 || last >= run_end - 1))
+        loose_ok = 1'b1;
+      if (run_start > 0 || run_end == 127) begin
+        if (!strict_ok && lane > 2) return $sformatf("window %0d to %0d, predicted %0d to %0d", first, last, run_start,
+                                                    run_end);
+        break;
+      end
+    end
+    if (!strict_ok && !(lane <= 2 && loose_ok)) return $sformatf("window %0d to %0d in no passing run", first, last);
+    return "";
+  endfunction
+
+  task automatic check_lanes(input string name, output logic [31:0] results [8]);
+    string problems;
+    problems = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      diag_read(0, lane, results[lane]);
+      if (lane_problem(lane, results[lane]) != "")
+        problems = {problems, $sformatf(" lane %0d skew %0d: %s;", lane, lane_skew[lane], lane_problem(lane, results[lane]))};
+      $display("  lane %0d skew %0d ps: LANE_RESULT 0x%08h", lane, lane_skew[lane], results[lane]);
+    end
+    check_at(problems == "" && unanswered == 0, {name, problems});
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sequence
 
   task automatic wait_link_up(input int limit_us, output bit came_up);
@@ -348,6 +455,13 @@ module host_link_rx_tb;
   endtask
 
   bit          result;
+  logic [31:0] old_results [8];
+  logic [31:0] new_results [8];
+  logic [31:0] training_status;
+  logic [31:0] stuck_result;
+  int          attempts_before;
+  int          reads_lane [$];
+  logic [31:0] reads_value [$];
   int          race_offset;
   int          race_trigger;
   int          race_reached [int];
@@ -389,6 +503,12 @@ module host_link_rx_tb;
       $display("lane %0d skew %0d ps, centre tap %0d, sampling %0d ps after its bit edge", lane, lane_skew[lane],
                dut.window_centre[lane], (lane_skew[lane] + 25 * dut.window_centre[lane]) % 2000);
     check_at(dut.peer_state == STATE_UP || dut.peer_state == STATE_ALIGNED, "peer state received");
+    check_lanes("every lane result follows its skew after the first training", old_results);
+    diag_read(1, 0, training_status);
+    $display("  TRAINING_STATUS 0x%08h", training_status);
+    check_at(training_status[31:16] >= 1 && training_status[7:3] == 0, $sformatf("TRAINING_STATUS 0x%08h counts the attempt",
+                                                                                  training_status));
+    attempts_before = training_status[31:16];
 
     // random TLPs with backpressure
     $display("[%0t ns] sending %0d random TLPs", $time / 1000, TLP_COUNT);
@@ -467,10 +587,48 @@ module host_link_rx_tb;
     for (int lane = 0; lane < 8; lane++)
       lane_skew[lane] = 1900 + 10 * lane;
     skew_version++;
+    reads_lane.delete();
+    reads_value.delete();
+    fork
+      begin
+        int lane;
+        lane = 0;
+        while (!rx_link_up) begin
+          logic [31:0] value;
+          diag_read(0, lane, value);
+          reads_lane.push_back(lane);
+          reads_value.push_back(value);
+          lane = (lane + 1) % 8;
+        end
+      end
+    join_none
     wait_link_up(400, result);
     check_at(result, "link retrains after the request");
     check_at(link_losses == losses_before + 1, "requested retrain counted");
     check_at(sweep_end < 100, $sformatf("sweep stops once every window is found (tap %0d)", sweep_end));
+    repeat (20) @(posedge core_clk);
+    check_lanes("every lane result follows its new skew after the retrain", new_results);
+    begin
+      int mixed;
+      int new_seen;
+      int old_after_new;
+      mixed = 0;
+      new_seen = 0;
+      old_after_new = 0;
+      foreach (reads_lane[i]) begin
+        if (reads_value[i] == new_results[reads_lane[i]] && reads_value[i] != old_results[reads_lane[i]]) new_seen++;
+        else if (reads_value[i] == old_results[reads_lane[i]] && reads_value[i] != new_results[reads_lane[i]]) begin
+          if (new_seen > 0) old_after_new++;
+        end else if (reads_value[i] != old_results[reads_lane[i]]) mixed++;
+      end
+      $display("  %0d lane reads during the retrain, %0d new", reads_lane.size(), new_seen);
+      check_at(reads_lane.size() > 20 && mixed == 0 && old_after_new == 0,
+               $sformatf("reads during training give old or new results, all lanes published at once (%0d reads, %0d mixed, %0d old after a new one)",
+                         reads_lane.size(), mixed, old_after_new));
+    end
+    diag_read(1, 0, training_status);
+    check_at(training_status[31:16] > attempts_before,
+             $sformatf("attempts %0d after the retrain, %0d before", training_status[31:16], attempts_before));
 
     // Stall the core behind 60 TLPs of 10 beats. The first 51 fit in the
     // FIFO, and every later one is dropped and counted, with the link up.
@@ -565,6 +723,28 @@ module host_link_rx_tb;
     check_at(race_bad_tlps == 0 && stream_errors == 0, "every TLP around the loss is delivered whole or dropped whole");
     check_at(moved_after_loss == 0,
           $sformatf("no beat published or committed after the link loss (%0d moves)", moved_after_loss));
+
+    // A stuck lane fails nibble alignment with that lane alone in the mask
+    $display("[%0t ns] lane 4 stuck at 0", $time / 1000);
+    stuck_lanes = 8'h10;
+    @(posedge core_clk);
+    retrain_request <= 1'b1;
+    wait_link_down(10, result);
+    retrain_request <= 1'b0;
+    training_status = '0;
+    for (int poll = 0; poll < 400 && training_status[2:0] != 3'd2; poll++) begin
+      #(1us);
+      diag_read(1, 0, training_status);
+    end
+    check_at(training_status[2:0] == 3'd2 && training_status[15:8] == 8'h10,
+             $sformatf("a stuck lane 4 fails step 2 with mask 0x10 (TRAINING_STATUS 0x%08h)", training_status));
+    diag_read(0, 4, stuck_result);
+    check_at(stuck_result[31] && !stuck_result[27] && !stuck_result[28] && stuck_result[6:0] == 0 &&
+             stuck_result[14:8] == 127 && stuck_result[22:16] == 63 && stuck_result[26:24] == 0,
+             $sformatf("stuck lane 4 reads window 0 to 127, set tap 63, no transition (0x%08h)", stuck_result));
+    stuck_lanes = 8'h00;
+    wait_link_up(400, result);
+    check_at(result, "link trains again once the lane is free");
 
     finish_test();
   end
