@@ -1,0 +1,82 @@
+#!/bin/bash
+# Planted faults for the link diagnostics checks
+
+set -u
+
+build=${PLANT_BUILD:-build/diag_planted}
+jobs=${PLANT_JOBS:-2}
+rm -rf "$build/results"
+mkdir -p "$build/results"
+
+# Edit one file of a copy of the tree, run one top-level case or the register
+# bus unit test on it, and look for the expected line.
+# plant <name> <file> <original> <replacement> <case or unit> <expected line>
+plant() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  if [ "$5" = unit ]; then
+    build_command="verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/pkg \
+      -Itb/unit/common --top-module diag_read_tb -Mdir build/obj rtl/pkg/engine_pkg.sv rtl/control/register_bus.sv \
+      tb/unit/control/diag_receiver_model.sv tb/unit/control/diag_read_tb.sv"
+    run_command="build/obj/Vdiag_read_tb"
+  else
+    build_command="python3 tb/run_tests.py --build-only --build-jobs 2"
+    run_command="python3 tb/run_tests.py --no-build $5; cat build/tb/logs/$5.log"
+  fi
+  (
+    python3 scripts/plant.py "$1" "$3" "$4" --work "$build/$1" --file "$2" --copy rtl tb tests \
+      --build "$build_command" --run "$run_command" --timeout 900 --expect "$6" \
+      > "$build/results/$1.log" 2>&1
+    echo $? > "$build/results/$1.status"
+    tail -n 3 "$build/results/$1.log"
+  ) &
+}
+
+# register bus, in its unit test
+plant wait_22_clocks rtl/control/register_bus.sv \
+  'localparam int DIAG_WAIT_CLOCKS = 30;' 'localparam int DIAG_WAIT_CLOCKS = 20;' \
+  unit '^FAIL an unanswered read ends'
+plant no_read_number rtl/control/register_bus.sv \
+  '&& wait_receiver == 2'"'"'(receiver) && diag_answer[receiver][35:32] == read_number;' \
+  '&& wait_receiver == 2'"'"'(receiver);' \
+  unit '^FAIL (the read after a timeout|a read meeting an old read number)'
+plant timeouts_saturate rtl/control/register_bus.sv \
+  'diag_timeouts    <= diag_timeouts + 8'"'"'d1;' \
+  'diag_timeouts    <= diag_timeouts == 8'"'"'hFF ? 8'"'"'hFF : diag_timeouts + 8'"'"'d1;' \
+  unit '^FAIL 257 timeouts wrap'
+
+# top level
+plant first_tap_off rtl/link/host_link_rx.sv \
+  '{window_centre[lane], window_end[lane], window_start[lane]}' \
+  '{window_centre[lane], window_end[lane], 7'"'"'(window_start[lane] + 7'"'"'d2)}' \
+  smoke_a 'window .* predicted .* within 1 tap'
+plant khz_times_49 rtl/control/clock_monitor.sv \
+  '+ (32'"'"'(difference[clock]) << 1);' '+ 32'"'"'(difference[clock]);' \
+  smoke_a 'clock reads .* kHz, expected'
+plant stop_counted_as_reset rtl/link/host_link_rx.sv \
+  'if (clock_stopped)           fall_cause <= CAUSE_STOP;' 'if (clock_stopped)           fall_cause <= CAUSE_RESET;' \
+  diag_loss_causes 'causes after one of each'
+plant credit_diagnostics_reset rtl/link/credit_rx.sv \
+  '.reset_in  (core_reset),' '.reset_in  (core_reset | credit_reset),' \
+  diag_credit_pll_loss 'after PLL_LL locked again'
+plant transition_always_set rtl/link/host_link_rx.sv \
+  '{!window_found[lane], transition_seen[lane],' '{!window_found[lane], 1'"'"'b1,' \
+  diag_stuck_lane 'stuck lane 3: LANE_RESULT'
+plant late_answer_taken rtl/control/register_bus.sv \
+  '&& wait_receiver == 2'"'"'(receiver) && diag_answer[receiver][35:32] == read_number;' \
+  '&& wait_receiver == 2'"'"'(receiver);' \
+  diag_slow_clock 'lane 5 read after the timed-out lane 3 read'
+plant retrains_swapped rtl/control/register_bus.sv \
+  '{link_diagnostics.loss_retrains[1], link_diagnostics.loss_retrains[0]}' \
+  '{link_diagnostics.loss_retrains[0], link_diagnostics.loss_retrains[1]}' \
+  diag_read_while_training 'causes add up to'
+plant pll_bits_rotated rtl/control/register_bus.sv \
+  '{29'"'"'h0, link_diagnostics.pll_locked}' '{29'"'"'h0, link_diagnostics.pll_locked[0], link_diagnostics.pll_locked[2:1]}' \
+  diag_credit_pll_loss 'PLL_LOCK reads'
+
+wait
+missed=0
+for status in "$build"/results/*.status; do
+  [ "$(cat "$status")" = 0 ] || { echo "missed: $(basename "$status" .status)"; missed=$((missed + 1)); }
+done
+echo "$(ls "$build"/results/*.status | wc -l) faults, $missed missed"
+[ "$missed" = 0 ]

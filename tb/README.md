@@ -130,7 +130,10 @@ comment. An unknown key or a value that does not parse fails the run.
 | `drift_ppm` | 20 | bound of each bridge's random drift |
 | `osc_ppm` | 30 | offset of `osc_right` against `osc_left` |
 | `flash_ppm` | 80 | offset of the credit clock |
-| `lane_skew_ps` | | per-lane bridge skew drawn from 0 to this value (below 2000) |
+| `lane_skew_ps` | | per-lane bridge skew drawn from 0 to this value (below 2000) with the seeded `$urandom`, as before the diagnostics |
+| `lane_skew` | `random` | `random` draws each lane's skew from 0 to 1949 ps from the seed, `fixed` keeps the bridge model's 180 ps a lane plus 90 ps on port B, see Link diagnostics |
+| `stuck_lane` | | `port:lane:level` holds one lane of a bridge at 0 or 1 from the start |
+| `diag_case` | | one of the directed diagnostics cases of Link diagnostics |
 | `expect_first_read` | | `address:bytes` that the first data read of the run must have |
 | `expect_reads_in_flight` | | fewest 512-byte reads that must be seen in flight at once on each port |
 | `expect_commands_queued` | | fewest commands sent and not yet freed that must be seen at once on each port |
@@ -168,7 +171,8 @@ comment. An unknown key or a value that does not parse fails the run.
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
-clock, 1 corrupts the CRC of the next TLP, and 2 sends a bad token.
+clock, 1 corrupts the CRC of the next TLP, 2 sends a bad token, and 3 sends
+one training pattern between two TLPs after the link is up.
 
 ## Domain resets
 
@@ -209,6 +213,12 @@ the access is not taken in that clock or does not come within
 | `credit_rx_clk` | the credit message that completes the receiver's lock | the fields of that message are the receiver's fields in the clock that it locks |
 | `usb_clk` | the read of `ID` queued during the reset | the I/O register takes RXF# low at the first `usb_clk` edge and OE# falls at the second, and the read returns `0x4E56_4D04` with status 0 |
 | `sdram_clk` | the SDRAM controller's first command after its power-up wait (`SDRAM_POWER_UP_CLOCKS`, 2000 clocks in the testbench) | the chip stays deselected for exactly the wait, and PRECHARGE ALL with A10 high is taken by the I/O register at the first `sdram_clk` edge after it, edge 2001 after the release |
+
+The testbench waits for each entry's time before it calls the task that
+injects it. Verilator shares the arguments of that task between its forked
+calls, so an entry that waited inside it took the domain of the last entry of
+the list, and a case listing two domains reset the last one twice. No case of
+the CI list named two domains until the diagnostics cases.
 
 `make reset-probe-faults` (`tb/reset_probe_faults.py`) runs one reset case on
 an edited copy of the tree for each planted fault and passes only if the
@@ -519,6 +529,177 @@ from the first command to the last frame. With `target_mbps` set, a lower
 total fails the run. The payload is counted in whole units as the flash side
 accepts them, so the zeros of Bit Buckets count as payload delivered to the
 back end although no host read brought them.
+
+## Link diagnostics
+
+The testbench reads the diagnostics registers over the USB chip model, like
+every other register, and predicts each lane's eye search from the bridge
+model and the cell models of `tb/cells`.
+
+### Lane skew
+
+Each bridge lane gets its own skew, drawn from 0 to 1949 ps from the case
+seed. The draw uses a generator of its own, so the other random choices of a
+case stay those of the old fixed skew. The limit keeps 50 ps below the
+specification's assumed skew of 1 UI, so that a skewed edge never overtakes
+the next edge of its lane when a bridge runs fast and the simulator rounds its
+edges. `lane_skew fixed` keeps the old pattern of 180 ps a lane plus 90 ps on
+port B, and `lane_skew_ps` keeps the old draw from the seeded `$urandom`. Every
+run prints the skews.
+
+### Eye prediction and tolerance
+
+The bridge changes the forwarded clock and the lanes at the same instant, and
+the clock reaches IDDRX2F through cell models with no delay, so a data edge
+reaches the sampling flops `skew + 25 ps x tap` after its clock edge. The
+IDDRX2F model gives a random bit for an edge less than 60 ps before a
+sampling edge or at most 60 ps after it, so a tap fails when the edge's phase
+after the clock edge, modulo the bit time, lies in (-60, 60] ps. A random bit
+passes the specification's tap test (32 clocks of samples equal to the samples
+eight clocks earlier, two edges a clock on the training pattern) with a
+probability of about 2^-64. The prediction then takes the first window of
+passing taps with a failing tap on both sides, or the window that ends at tap
+127, as the specification does, and its centre.
+
+The credit lane has no skew in the flash model, and PLL_LL's edge clock is
+phase aligned to the forwarded credit clock in the PLL model, so its phase is
+`25 ps x tap`. Its window is 3 to 77 and its set tap 40, the same prediction
+with a skew of 0.
+
+A lane passes when its first and last taps lie within one tap of the
+prediction and its set tap is the centre of its own window, rounded either
+way. The tolerance follows from the two places where the model's phase is not
+exact:
+
+| Source | Phase error |
+|---|---|
+| the bridge's bit time differs from 2000 ps by its offset and drift, and the phase of tap 127 is taken up to 2.6 bit times (5124 ps) from its clock edge | 2.6 x 2000 ps x (offset + drift), 0.9 ps at 150 + 20 ppm, 1.8 ps at 300 + 50 ppm |
+| the bridge model and the simulator round every edge to 1 ps | 1 ps |
+
+The error stays below 3 ps against a tap of 25 ps, so a window edge can move
+by one tap, and only when a failing zone's edge falls within 3 ps of a tap.
+The check predicts the window for nine cases, the bit time at the offset less
+the drift bound, at the offset and at the offset plus the drift bound, each
+with the skew 1 ps lower, equal and higher, and accepts a result that matches
+any of them within one tap. This also covers the choice of the first window
+when tap 0 sits at the edge of a failing zone.
+
+Lanes 0 to 2 carry the low nibbles of the status word, which hold the
+sender's receiver state. When the bridge's own receiver aligns during the
+engine's eye search, its state changes from 0x0 to 0x3, and the samples of
+these three lanes differ from those eight clocks earlier for one tap. That
+tap fails, and the window used can start after it or end before it. The
+bridge model records the times at which its state changes. When one falls
+between the bridge's last link loss and its last link-up, a result of lanes
+0 to 2 passes when its window lies inside one predicted run of passing taps,
+with at least one of its edges at the run's own edge within one tap. In the
+runs so far these lanes showed windows such as 3 to 11 with the set tap at 7,
+about 150 ps from a failing zone, see Known misses.
+
+### End-of-run checks
+
+After the end-of-run register checks, every run reads:
+
+| Register | Expected |
+|---|---|
+| `LANE_RESULT` of every lane of each receiver whose link is up | valid, transition seen, no window flag clear, reserved bits 0, the predicted window and set tap, rotation and one-clock bits 0 on the credit lane |
+| `TRAINING_STATUS` of both host receivers that are up | at least one attempt |
+| `LANE_RESULT` of credit lanes 1 to 7, and of receiver 3 with `DIAG_SELECT` written `0xFFFF_FFFF` | 0 with status 0, and `DIAG_SELECT` reads back `0xFFFF_FFFF` |
+| `RX_CLOCK_A_KHZ`, `RX_CLOCK_B_KHZ`, `CREDIT_CLOCK_KHZ` | 250,000 x (1 + offset x 10^-6) within 50 + 250,000 x drift x 10^-6 + 1 kHz, read at least 90 us after the last stopped clock or core reset of the case |
+| `PLL_LOCK` | 7 |
+| `LINK_LOSS_A`, `LINK_LOSS_B` modulo 256 | the sum of the port's four `LOSS_CAUSES_x` fields and its two `LOSS_RETRAINS` fields, modulo 256 |
+
+The frequency tolerance is one count of the 40 us window (50 kHz) plus the
+bridge's drift bound, about the offset that the case sets, so port A reads
+250,038 kHz within 56 kHz and the credit clock 250,020 kHz within 51 kHz by
+default. The credit receiver's attempt count is checked only in
+`diag_credit_pll_loss` and in its unit test, see Known misses.
+
+### Directed cases
+
+Each case sets `diag_case`, which runs beside the case's traffic and is
+awaited before the end-of-run checks. A read that is to end without an answer
+must end with status `0x03` and data 0 no later than 1 us after the time of
+an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
+
+| Case | Wall | Checks |
+|---|---|---|
+| `diag_stuck_lane` | 28 s | port A lane 3 held at 0 while port B runs: after 150 us `TRAINING_STATUS` shows step 2 with mask `0x08` and at least two attempts, lane 3 reads valid with no transition, window 0 to 127 and set tap 63, the other lanes their predicted windows, and `LINK_LOSS_A` stays 0 |
+| `diag_clock_stop` | 73 s | port A's forwarded clock stopped for 100 us at 60 us: 85 us later `RX_CLOCK_A_KHZ` reads 0, `RX_CLOCK_B_KHZ` its rate and `PLL_LOCK` 7, a lane read and a training-status read of port A end with status `0x03`, and port B ends commands while the clock is stopped |
+| `diag_slow_clock` | 44 s | port A's forwarded clock at 10 MHz: a read of lane 3 ends with `0x03`, then a select of lane 5 and its read are queued at once and the clock is restored when the select is answered; the read returns lane 5's value as read before, and `DIAG_READS` moves by one timeout, one discarded answer and two read numbers. A forced retrain then gives a clean eye search for the end-of-run checks |
+| `diag_credit_pll_loss` | 25 s | the credit clock stopped for 5 us, so PLL_LL loses lock: `PLL_LOCK` reads 3 and a credit lane read `0x03`, the lane result read as soon as `PLL_LOCK` is 7 again equals the one before, the retrain's result matches the prediction, the attempts grow, `CREDIT_LOSSES` moves by one in its clock-stopped field alone, and the attempts before the loss are at least one with a valid result |
+| `diag_loss_causes` | 93 s | a TLP CRC error, a bad token, a training word, a stopped clock, a `SOFT_RESET` of the receive domain and a forced retrain through `CONTROL`, each on both ports once both links are up: each bridge sees one loss per cause, and each of the twelve cause fields reads 1 and each `LINK_LOSS_x` 6 |
+| `diag_read_while_training` | 32 s | port A's lane skews moved by 400 ps towards the wider side of each eye and a retrain forced: every lane read during the training returns the old or the new result of its lane, the new results match the new skews, and the attempts grow |
+| `diag_reset_reads` | 41 s | `SOFT_RESET` of `credit_rx_clk`, `port_a_rx_clk` and `port_b_rx_clk` in turn, each followed at once by twelve queued lane reads: every read answers status 0 with the held result, and `CREDIT_LOSSES` or `LOSS_RETRAINS` moves by one in the reset's field |
+| `diag_counter_wrap` | 80 s | 257 rounds of a lane read on port A's clock slowed to 10 MHz and a read after the clock is restored: every slow read ends with `0x03` and every next read with a valid result, and `DIAG_READS` moves by 257 timeouts and 257 discarded answers modulo 256 and 514 read numbers modulo 16. `RX_CLOCK_B_KHZ` and `CREDIT_CLOCK_KHZ` are read every 20 us from 470 to 600 us, across the wrap of their 16-bit gray counters at 524 us |
+
+The wall times are those of one run of each case with four cases at a time.
+
+The slowed clock is 10 MHz, not the 5 MHz of the specification's example.
+The core's stop detection watches bit 2 of a receive-domain counter, which
+changes every four receive clocks, so with a 2.5 MHz receive clock (a 5 MHz
+forwarded clock) it sees no change for 80 core clocks and takes the clock as
+stopped, and the port then retrains at the slow rate. With 10 MHz it sees a
+change every 40 core clocks. Either rate loses the link, because every lane
+then takes its bit one UI sooner than its deskew expects, but the eye search
+at 10 MHz lasts about 1 ms, so no attempt ends during the few microseconds of
+the reads. The round trip at 10 MHz still exceeds 32 core clocks.
+
+`diag_reset_reads` places its reads by the USB byte timing, at about one read
+every 0.6 us, so one of them is the first to arrive after each release, but
+not in the first receive clock. A read whose request reaches the receive
+domain in its first clock after the release is therefore not shown at the top
+level. The diagnostics side of each receiver is not in that reset, which the
+unit test of the credit receiver shows by a read answered during its reset.
+
+The 8-bit cause counts, `LINK_LOSS_x` and the 16-bit attempt counts are not
+taken through their wrap. That needs 256 link losses or 65,536 attempts, or a
+deposit into the receivers' counters, and no deposit was written. The sum
+rule is checked at every end of run, and `DIAG_READS` and the gray counters
+wrap in `diag_counter_wrap` without any deposit.
+
+### Unit tests
+
+| Target | Testbench | Checks |
+|---|---|---|
+| `unit-host-link-rx` | `tb/unit/host_link/host_link_rx_tb.sv` | the lane results after the first training against the lane stand-in's 300 ps window, the attempt count, reads of every lane while the link retrains after a skew change (old or new results only, and no old result after any new one, so every lane is published in one clock), the new results, and lane 4 held at 0: step 2, mask `0x10`, window 0 to 127, set tap 63, no transition |
+| `unit-backend` (`credit_rx`) | `tb/unit/backend/tb_credit_rx.sv` | the lane result's fields with its set tap at the lane model's tap, the attempts against the sweeps from tap 0, the result read during a credit-domain reset, the attempts after it, one `CREDIT_LOSSES` count for a lock lost by messages, by a credit reset alone, by PLL_LL's lock and by `SOFT_RESET` bit 5, and every diagnostic cleared by a core reset |
+| `unit-control-diag` | `tb/unit/control/diag_read_tb.sv` | `register_bus` against three stand-in receivers (`diag_receiver_model.sv`): every receiver, lane and register answered with its own value and read number, an access with no answer ends with `access_error` and data 0 exactly 32 clocks after it arrives, a late answer during the next read is discarded and counted, a read behind a busy request side waits and still gets its own answer, answers of another receiver or with an old read number are discarded, other accesses answer in the next clock and launch nothing, credit lanes 1 to 7 and receiver 3 read 0 at once, and 257 timeouts wrap the 8-bit count |
+| `unit-control` | `tb/unit/control/control_tb.sv` | the diagnostics registers in the register map with a distinct value in every field, and through the USB bridge a read with no answer ending with status `0x03` within 1 us of an `ID` read, followed by normal reads |
+
+### Planted faults
+
+`tb/diag_planted_faults.sh` plants one fault at a time in a copy of the tree
+with `scripts/plant.py` and runs the case or unit test that must catch it. It
+is not part of CI, and each top-level fault builds the testbench again.
+
+| Fault | Check | Result |
+|---|---|---|
+| the diagnostic wait ends after 22 clocks | `unit-control-diag` | RESULT_wait_22_clocks |
+| the register bus takes an answer without comparing its read number | `unit-control-diag` | RESULT_no_read_number |
+| the timeout count saturates at 255 | `unit-control-diag` | RESULT_timeouts_saturate |
+| the first tap of every host lane result 2 taps high | `smoke_a` | RESULT_first_tap_off |
+| the clock frequency taken as 49 kHz a count | `smoke_a` | RESULT_khz_times_49 |
+| a stopped clock counted as a receive-domain reset | `diag_loss_causes` | RESULT_stop_counted_as_reset |
+| the credit diagnostics reset driven by the credit-domain reset too | `diag_credit_pll_loss` | RESULT_credit_diagnostics_reset |
+| the transition bit always set | `diag_stuck_lane` | RESULT_transition_always_set |
+| the register bus takes an answer without comparing its read number | `diag_slow_clock` | RESULT_late_answer_taken |
+| the two ports' fields of `LOSS_RETRAINS` swapped | `diag_read_while_training` | RESULT_retrains_swapped |
+| the bits of `PLL_LOCK` rotated | `diag_credit_pll_loss` | RESULT_pll_bits_rotated |
+
+Every end-of-run diagnostics check also failed on the RTL before the
+diagnostics, whose registers read 0.
+
+### Known misses
+
+`diag_credit_pll_loss` fails its last check, and `unit-backend` fails in
+`credit_rx`, because the credit receiver does not count the sweep that it
+starts when its domain leaves reset together with the core. The credit
+diagnostics reset is the core reset synchronized into `credit_rx_clk`, so it
+is still asserted in the clock in which the sweep starts, and the attempt is
+lost. After power-up the credit lane reads a valid result while
+`TRAINING_STATUS` reads 0 attempts, and in the unit test the count stays one
+below the sweeps (1 after 2, 3 after 4).
 
 ## Bit Bucket enable and fill count
 
