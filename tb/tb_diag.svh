@@ -626,6 +626,85 @@
              losses_after - losses_before);
     if (losses_after != losses_before) diag_losses_caused++;
     clean_retrain(0);
+    #(10 * US);
+    diag_late_answer();
+  endtask
+
+  // Hold port A's forwarded clock while a queued lane read times out and the
+  // next queued read starts, so that the late answer arrives during that
+  // read. The hold stays below the 64 core clocks of the stop detection, but
+  // every lane whose delay exceeds one UI then takes a later bit after it, so
+  // the link is lost on a framing error and trained again afterwards.
+  task automatic diag_late_answer();
+`ifdef NETLIST
+    check(0, "the late-answer part of diag_case slow_clock needs the RTL hierarchy");
+`else
+    logic [31:0] lane_five;
+    logic [31:0] training;
+    logic [31:0] reads_before;
+    logic [31:0] reads_after;
+    logic [31:0] losses_before;
+    logic [31:0] losses_after;
+    logic [31:0] value;
+    logic [7:0] status;
+    int lane_request;
+    int training_request;
+    longint held_at;
+    longint second_at;
+    // The stop detection needs more than 64 core clocks (1.28 us) without a
+    // change of a bit that moves every four receive clocks.
+    localparam longint HOLD_LIMIT_PS = 1200000;
+    read_lane(0, 5, lane_five);
+    read_training(0, training);
+    usb_read(REG_DIAG_READS, reads_before);
+    usb_read(REG_LINK_LOSS_A, losses_before);
+
+    // queue both reads, hold the clock from the first access, and free it soon after the second starts
+    held_at = -1;
+    second_at = -1;
+    chip.start_register_read(REG_LANE_RESULT, lane_request);
+    chip.start_register_read(REG_TRAINING_STATUS, training_request);
+    fork
+      begin
+        while (held_at < 0) begin
+          @(posedge dut.core_clk);
+          if (dut.access_valid) begin
+            bridge_a.clock_held = 1'b1;
+            held_at = $time;
+          end
+        end
+        @(posedge dut.core_clk);
+        while (second_at < 0 && $time < held_at + HOLD_LIMIT_PS) begin
+          @(posedge dut.core_clk);
+          if (dut.access_valid) second_at = $time;
+        end
+        if (second_at >= 0) repeat (2) @(posedge dut.core_clk);
+        bridge_a.clock_held = 1'b0;
+        $display("[%9.1f us] diag: port A clock held for %0d ns, the second read arrived %0d ns after the first",
+                 $time / 1.0e6, ($time - held_at) / 1000, second_at >= 0 ? (second_at - held_at) / 1000 : -1);
+      end
+    join_none
+    chip.finish_request(lane_request, value, status);
+    check(status == STATUS_NO_ANSWER && value == 0,
+          $sformatf("lane 5 read with the clock held answered status 0x%02h with 0x%08h", status, value));
+    chip.finish_request(training_request, value, status);
+    check(second_at >= 0, "the training-status read did not arrive within 1.2 us of the lane read");
+    note_clock_disturbance();
+    check(status == 8'h00 && value == training,
+          $sformatf("TRAINING_STATUS read behind the timed-out lane read answered status 0x%02h with 0x%08h, expected its own 0x%08h (lane 5 holds 0x%08h)",
+                    status, value, training, lane_five));
+    usb_read(REG_DIAG_READS, reads_after);
+    $display("[%9.1f us] diag: DIAG_READS 0x%08h before the hold, 0x%08h after", $time / 1.0e6, reads_before, reads_after);
+    check(8'(reads_after[23:16] - reads_before[23:16]) == 1 && 8'(reads_after[15:8] - reads_before[15:8]) == 1 &&
+          4'(reads_after[3:0] - reads_before[3:0]) == 2,
+          $sformatf("DIAG_READS 0x%08h, then 0x%08h, expected one timeout, one discarded answer and two read numbers",
+                    reads_before, reads_after));
+    usb_read(REG_LINK_LOSS_A, losses_after);
+    $display("[%9.1f us] diag: port A lost its link %0d times in the clock hold", $time / 1.0e6,
+             losses_after - losses_before);
+    diag_losses_caused++;
+    clean_retrain(0);
+`endif
   endtask
 
   // PLL_LL loses lock: the credit lane result and attempts survive, one clock-stopped loss

@@ -109,6 +109,7 @@ module bridge_model #(
   bit          bad_token_pending = 1'b0;
   bit          training_word_pending = 1'b0;
   real         slow_until = 0.0;
+  bit          clock_held = 1'b0;
   real         slow_ui_ps = 0.0;
   bit          completion_turn = 1'b0;
   real         stop_until = 0.0;
@@ -369,6 +370,10 @@ module bridge_model #(
         if (drift_ppm < -drift_limit_ppm) drift_ppm = -drift_limit_ppm;
       end
       for (int slot = 0; slot < 4; slot++) begin
+        if (clock_held) begin
+          wait (!clock_held);
+          if (edge_time < $realtime) edge_time = $realtime;
+        end
         #(edge_time - $realtime);
         clock_line = ~clock_line;
         for (int lane = 0; lane < 8; lane++) lane_line[lane] = transmit_word[4 * lane + 3 - slot];
