@@ -32,6 +32,8 @@ module bridge_model #(
   int   slots_freed = 0;
   int   ppm = PORT == 0 ? 150 : -220;
   int   lane_skew_ps[8];
+  logic [7:0] stuck_lanes = '0;
+  logic [7:0] stuck_level = '0;
 
   // Further counts and settings
   int    drift_limit_ppm = 20;
@@ -39,6 +41,9 @@ module bridge_model #(
   string last_error = "";
   int    link_ups = 0;
   int    link_losses = 0;
+  real   link_down_time = 0.0;
+  real   link_up_time = 0.0;
+  real   state_change_times[$];
   int    commands_queued = 0;
   int    commands_resent = 0;
   int    completions_sent = 0;
@@ -84,6 +89,7 @@ module bridge_model #(
   receive_state_t  receive_state = RX_TRAINING;
 
   int          block_position = 0;
+  logic [3:0]  sent_state = 4'h0;
   int          closing_blocks = 0;
   logic [31:0] transmit_pending[$];
   logic [31:0] command_words[$];
@@ -101,6 +107,10 @@ module bridge_model #(
   int          flow_control_status = -1;
   bit          corrupt_next_crc = 1'b0;
   bit          bad_token_pending = 1'b0;
+  bit          training_word_pending = 1'b0;
+  real         slow_until = 0.0;
+  bit          clock_held = 1'b0;
+  real         slow_ui_ps = 0.0;
   bit          completion_turn = 1'b0;
   real         stop_until = 0.0;
   real         drift_ppm = 0.0;
@@ -155,6 +165,7 @@ module bridge_model #(
       end
       1: corrupt_next_crc = 1'b1;
       2: bad_token_pending = 1'b1;
+      3: training_word_pending = 1'b1;
       default: report_error($sformatf("link loss mode %0d unknown", mode));
     endcase
   endtask
@@ -166,7 +177,10 @@ module bridge_model #(
 
   // Drop the link on both directions
   function automatic void lose_link(input string reason, input bit restart_receiver);
-    if (link_up) link_losses = link_losses + 1;
+    if (link_up) begin
+      link_losses = link_losses + 1;
+      link_down_time = $realtime;
+    end
     note($sformatf("link lost: %s", reason));
     link_up = 1'b0;
     engine_counts_seen = 1'b0;
@@ -260,6 +274,15 @@ module bridge_model #(
     completions_sent = completions_sent + 1;
   endfunction
 
+  // Give 1 when the status state sent in the lanes of its three low nibbles
+  // changed while the engine's last training ran, which fails one tap of the
+  // engine's eye search on lanes 0 to 2
+  function automatic bit state_changed_in_training();
+    foreach (state_change_times[i])
+      if (state_change_times[i] >= link_down_time && state_change_times[i] <= link_up_time) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Pick the next doubleword to send
   function automatic logic [31:0] next_transmit_word();
     logic [31:0] word;
@@ -269,7 +292,11 @@ module bridge_model #(
     if (transmit_state != TX_TRAFFIC) begin
       case (block_position)
         6: word = MARKER;
-        7: word = STATUS | {20'h0, {3{receive_state_code()}}};
+        7: begin
+          word = STATUS | {20'h0, {3{receive_state_code()}}};
+          if (word[3:0] != sent_state) state_change_times.push_back($realtime);
+          sent_state = word[3:0];
+        end
         default: word = TRAINING;
       endcase
       if (block_position == 7) begin
@@ -293,6 +320,11 @@ module bridge_model #(
       note("bad token sent");
       return BAD_TOKEN;
     end
+    if (training_word_pending) begin
+      training_word_pending = 1'b0;
+      note("training word sent after link up");
+      return TRAINING;
+    end
     if (commands_sent != flow_control_commands || status_received != flow_control_status
         || words_since_flow_control >= FLOW_CONTROL_INTERVAL)
       queue_flow_control();
@@ -306,6 +338,13 @@ module bridge_model #(
     if (transmit_pending.size() > 0) return transmit_pending.pop_front();
     return IDLE;
   endfunction
+
+  // Run the forwarded clock and the lanes at a bit time of ui_ps for a while
+  task automatic slow_clock(input real ui_ps, input int duration_ns);
+    note($sformatf("bit time %0.0f ps for %0d ns", ui_ps, duration_ns));
+    slow_ui_ps = ui_ps;
+    slow_until = $realtime + 1000.0 * duration_ns;
+  endtask
 
   // Serialize at 500 Mb/s per lane from the bridge's own clock
   logic       clock_line = 1'b0;
@@ -331,10 +370,15 @@ module bridge_model #(
         if (drift_ppm < -drift_limit_ppm) drift_ppm = -drift_limit_ppm;
       end
       for (int slot = 0; slot < 4; slot++) begin
+        if (clock_held) begin
+          wait (!clock_held);
+          if (edge_time < $realtime) edge_time = $realtime;
+        end
         #(edge_time - $realtime);
         clock_line = ~clock_line;
         for (int lane = 0; lane < 8; lane++) lane_line[lane] = transmit_word[4 * lane + 3 - slot];
-        edge_time = edge_time + NOMINAL_UI_PS / (1.0 + (ppm + drift_ppm) * 1.0e-6);
+        if ($realtime < slow_until) edge_time = edge_time + slow_ui_ps;
+        else edge_time = edge_time + NOMINAL_UI_PS / (1.0 + (ppm + drift_ppm) * 1.0e-6);
       end
     end
   end
@@ -345,7 +389,7 @@ module bridge_model #(
   for (genvar lane = 0; lane < 8; lane++) begin : skew
     logic skewed = 1'b0;
     always @(lane_line[lane]) skewed <= #(lane_skew_ps[lane]) lane_line[lane];
-    assign link_data[lane] = skewed;
+    assign link_data[lane] = stuck_lanes[lane] ? stuck_level[lane] : skewed;
   end
   /* verilator lint_on ZERODLY */
 
@@ -516,6 +560,7 @@ module bridge_model #(
           if (peer_ready) begin
             link_up = 1'b1;
             link_ups = link_ups + 1;
+            link_up_time = $realtime;
             peer_in_traffic = 1'b0;
             note("link up");
           end
