@@ -41,7 +41,7 @@ module diag_read_tb;
 
   register_bus registers (
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
-    .access_error, .access_read_data, .engine_config(), .engine_status,
+    .access_error, .access_read_data, .access_cancel(1'b0), .engine_config(), .engine_status,
     .trace_write_pointer('0), .trace_wraps('0), .trace_records('0), .trace_dropped('0), .sdram_initialised(1'b1),
     .sdram_refreshes('0), .trace_enable(), .trace_clear(),
     .diag_request_load, .diag_request, .diag_request_busy, .diag_answer_valid, .diag_answer, .link_diagnostics
