@@ -194,6 +194,27 @@ module host_link_rx
   logic [15:0] word_crc_term;
   logic [3:0]  word_beats_three;
   logic [3:0]  word_beats_four;
+  logic [7:0]  word_status_lanes;
+  logic [7:0]  word_marker_lanes;
+  logic [7:0]  word_training_lanes;
+
+  function automatic logic valid_state(input logic [3:0] state);
+    return state == STATE_TRAINING || state == STATE_ALIGNED || state == STATE_UP;
+  endfunction
+
+  // Lanes that a status word fails. Lanes 0 to 2 carry one state three
+  // times, so a valid state that differs between them fails all three.
+  function automatic logic [7:0] status_lanes(input logic [31:0] data);
+    logic [2:0] state_valid;
+    for (int lane = 0; lane < 8; lane++)
+      status_lanes[lane] = lane >= 3 && data[4*lane +: 4] != WORD_STATUS[4*lane +: 4];
+    for (int lane = 0; lane < 3; lane++)
+      state_valid[lane] = valid_state(data[4*lane +: 4]);
+    if (state_valid == 3'b111)
+      status_lanes[2:0] = (data[3:0] == data[7:4] && data[7:4] == data[11:8]) ? 3'b000 : 3'b111;
+    else
+      status_lanes[2:0] = ~state_valid;
+  endfunction
 
   // payload beats for either header size, from a token's length
   function automatic logic [3:0] tlp_beat_count(input logic [5:0] length, input logic [2:0] header);
@@ -217,6 +238,11 @@ module host_link_rx
     word_beats_four   <= tlp_beat_count(word[21:16], 3'd4);
     word_crc_term     <= lane_crc_term[0] ^ lane_crc_term[1] ^ lane_crc_term[2] ^ lane_crc_term[3]
                        ^ lane_crc_term[4] ^ lane_crc_term[5] ^ lane_crc_term[6] ^ lane_crc_term[7];
+    word_status_lanes <= status_lanes(word);
+    for (int lane = 0; lane < 8; lane++) begin
+      word_marker_lanes[lane]   <= word[4*lane +: 4] != WORD_MARKER[4*lane +: 4];
+      word_training_lanes[lane] <= word[4*lane +: 4] != WORD_TRAINING[4*lane +: 4];
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -305,32 +331,20 @@ module host_link_rx
   logic [2:0] loss_cause;
 
   // Name the step and lanes of a failure. A word error after alignment
-  // but before link up counts as a failed check of all eight lanes.
+  // but before link up counts as a failed check of all eight lanes. The
+  // word's lane compares are flops beside word_data, and an empty mask is
+  // widened to all eight lanes only as the result is taken, which keeps both
+  // off the path from the training state into fault_lanes.
   logic [2:0] failure_step;
   logic [7:0] failure_lanes;
   logic [7:0] check_lanes;
-  logic [2:0] state_valid;
-
-  function automatic logic valid_state(input logic [3:0] state);
-    return state == STATE_TRAINING || state == STATE_ALIGNED || state == STATE_UP;
-  endfunction
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      case (check_count[2:0])
-        3'd0:    check_lanes[lane] = lane >= 3 && word_data[4*lane +: 4] != WORD_STATUS[4*lane +: 4];
-        3'd7:    check_lanes[lane] = word_data[4*lane +: 4] != WORD_MARKER[4*lane +: 4];
-        default: check_lanes[lane] = word_data[4*lane +: 4] != WORD_TRAINING[4*lane +: 4];
-      endcase
-    end
-    for (int lane = 0; lane < 3; lane++)
-      state_valid[lane] = valid_state(word_data[4*lane +: 4]);
-    if (check_count[2:0] == 3'd0) begin
-      if (state_valid == 3'b111)
-        check_lanes[2:0] = (word_data[3:0] == word_data[7:4] && word_data[7:4] == word_data[11:8]) ? 3'b000 : 3'b111;
-      else
-        check_lanes[2:0] = ~state_valid;
-    end
+    case (check_count[2:0])
+      3'd0:    check_lanes = word_status_lanes;
+      3'd7:    check_lanes = word_marker_lanes;
+      default: check_lanes = word_training_lanes;
+    endcase
 
     failure_step  = 3'd4;
     failure_lanes = 8'hFF;
@@ -346,8 +360,6 @@ module host_link_rx
       CHECK:   failure_lanes = check_marker ? check_lanes : 8'hFF;
       default: ;
     endcase
-    if (failure_lanes == 8'h00)
-      failure_lanes = 8'hFF;
 
     if (check_failed)
       framing_cause = 3'b010;
@@ -626,7 +638,12 @@ module host_link_rx
       result_publish  <= 1'b0;
       result_failure  <= fault_restart || train_state == SWEPT;
       result_step     <= fault_restart ? fault_step : 3'd1;
-      result_lanes    <= fault_restart ? fault_lanes : ~window_found;
+      if (!fault_restart)
+        result_lanes <= ~window_found;
+      else if (fault_lanes == 8'h00)
+        result_lanes <= 8'hFF;
+      else
+        result_lanes <= fault_lanes;
       if (!stop_seen && !fault_lose) begin
         if (fault_restart)
           result_publish <= train_state != LOAD;
@@ -1394,6 +1411,12 @@ module host_link_rx
 
   // check the training flags kept beside the state, the timer and the tap results
   always @(posedge link_clock) begin
+    for (int lane = 0; lane < 8; lane++)
+      if (link_ready && (word_marker_lanes[lane] != (word_data[4*lane +: 4] != WORD_MARKER[4*lane +: 4])
+                         || word_training_lanes[lane] != (word_data[4*lane +: 4] != WORD_TRAINING[4*lane +: 4])))
+        $error("host_link_rx %m: lane %0d compares differ from word %h", lane, word_data);
+    if (link_ready && word_status_lanes != status_lanes(word_data))
+      $error("host_link_rx %m: status lanes %b differ from word %h", word_status_lanes, word_data);
     if (link_ready && timer_zero != (timer == 8'd0))
       $error("host_link_rx %m: timer_zero %b with timer %0d", timer_zero, timer);
     if (link_ready && aligned != (train_state == ALIGNED))

@@ -158,7 +158,10 @@ module trace_capture
   logic               group_pop;
   logic               head_load;
 
-  assign group_push = |event_accept;
+  // The lowest valid event has rank zero, so a group is pushed exactly when
+  // an event is valid and an entry is free. This keeps the ranking chain off
+  // the group counters.
+  assign group_push = |event_valid && !sink_down && free_entries != 5'd0;
 
   ram_distributed #(
     .WIDTH (SOURCES + 32),
@@ -383,5 +386,12 @@ module trace_capture
   end
 
   assign record_data = {clear_select, start_select || marker_select || head_select, record};
+
+`ifndef SYNTHESIS
+  // check the group push against the accepted events
+  always @(posedge clock)
+    if (!reset && group_push != (|event_accept))
+      $error("trace_capture %m: group_push %b with accepted events %b", group_push, event_accept);
+`endif
 
 endmodule
