@@ -162,20 +162,28 @@ Clock (MHz)     Bar    Tree    Seed 1   Seed 2   Seed 3   Seed 4
 =============== ====== ======= ======== ======== ======== ========
 core_clk        52.5   Before  57.75    52.75    *51.14*  58.40
 core_clk        52.5   Round 3 *52.15*  60.04    56.90    54.17
+core_clk        52.5   Round 4 61.82    64.56    63.07    *49.24*
 sdram_clk       105    Before  130.91   121.65   118.08   124.64
 sdram_clk       105    Round 3 139.51   120.47   137.01   131.13
+sdram_clk       105    Round 4 129.47   131.32   127.99   122.50
 usb_clk         63     Before  121.08   131.08   115.37   122.80
 usb_clk         63     Round 3 123.66   110.62   109.13   113.12
+usb_clk         63     Round 4 117.91   118.25   124.80   117.44
 port_a_rx_clk   131.25 Before  161.68   174.31   160.13   165.70
 port_a_rx_clk   131.25 Round 3 142.65   *129.23* *126.42* 139.51
+port_a_rx_clk   131.25 Round 4 154.97   151.03   148.70   154.58
 port_b_rx_clk   131.25 Before  153.26   145.67   151.52   153.40
 port_b_rx_clk   131.25 Round 3 131.68   *129.72* *124.73* *131.08*
+port_b_rx_clk   131.25 Round 4 133.92   150.90   154.92   157.90
 credit_rx_clk   131.25 Before  144.11   *131.16* 142.90   *118.86*
 credit_rx_clk   131.25 Round 3 159.18   167.28   158.05   159.39
+credit_rx_clk   131.25 Round 4 159.85   154.68   154.32   147.58
 tx_left_clk     131.25 Before  136.69   134.41   140.90   *128.67*
 tx_left_clk     131.25 Round 3 155.59   152.51   160.62   141.92
+tx_left_clk     131.25 Round 4 *128.02* 135.70   147.56   *129.02*
 tx_right_clk    131.25 Before  149.72   149.32   143.14   153.85
 tx_right_clk    131.25 Round 3 150.49   167.53   161.39   154.30
+tx_right_clk    131.25 Round 4 162.28   152.91   157.31   164.99
 =============== ====== ======= ======== ======== ======== ========
 
 Figures below the bar are marked. No seed had a hold violation. The credit
@@ -235,17 +243,86 @@ The register of incoming valids sits near its sources, 4.2 ns of routing
 away from the ranking. On seed 2 the worst ``core_clk`` path is a reset
 synchronizer's net (16.655 ns, 60.04 MHz).
 
+Round 4
+~~~~~~~
+
+``host_link_rx`` now keeps the lane compares of each link word in three
+flops beside ``word_data``, loaded from ``word`` in the same clock:
+``word_status_lanes`` (with the state check of lanes 0 to 2),
+``word_marker_lanes`` and ``word_training_lanes``. The failure mask picks
+one of them by the check position. ``fault_lanes`` now holds the mask
+without the widening of an empty mask, and the result register widens it
+as it takes ``fault_lanes``, which is the only reader. Each flop equals its
+old compare in every clock, and the published mask is unchanged. A
+simulation check compares the three flops with compares on ``word_data`` in
+every clock after the link leaves reset.
+
+``trace_capture`` pushes a group when any event of the clock is valid, the
+ring side is up and an entry is free. The lowest valid event has rank zero,
+so this equals the OR of ``event_accept`` in every clock, and the group
+count no longer waits for the ranking and its compare. A simulation check
+compares the two.
+
+Round 4 is ``a9f6926``. Before the commit, ``unit-host-link``
+(with its planted faults), ``unit-trace``, ``make lint`` and ``make cdc``
+passed. ``make test-ci`` passed 47 of 54 cases. The seven that failed
+(``reset_core``, ``restart_sequence``, ``restart_flash_buffers``,
+``bit_bucket_core_restart``, ``backend_credit_lost``, ``credit_lock_runs``
+and ``backend_replay_failing``) fail with the same messages on
+``0f0436f``, where they were run again from a copy of that commit. Six of
+them end on a credit lane result (``LANE_RESULT 0x00000000 has valid
+clear`` after a core restart, or a window away from the predicted one), and
+``backend_replay_failing`` on ``only 2 of 3 requested payload bit flips
+were made``. The round took 32 min 32 s, with ``make test-ci`` running
+beside it.
+
+Every receive clock now clears the bar on every seed, the lowest
+``port_b_rx_clk`` on seed 1 at 133.92 MHz (+7.1%). ``core_clk`` rose to
+61.82 and 63.07 MHz on seeds 1 and 3, where the trace admission had been
+the worst path. Four misses remain::
+
+  margin-check: FAIL seed4: build/flow/seed4/summary.txt missing, the seed did not pass its place-and-route report
+  margin-check: FAIL core_clk seed4: 49.24 MHz, -1.5% against 50 MHz, below 52.50 MHz
+  margin-check: FAIL tx_left_clk seed1: 128.02 MHz, +2.4% against 125 MHz, below 131.25 MHz
+  margin-check: FAIL tx_left_clk seed4: 129.02 MHz, +3.2% against 125 MHz, below 131.25 MHz
+
+On seed 4 the worst ``core_clk`` path is in the drain arbiter, which no
+round changed. It runs from ``head_number`` through the two carry chains of
+``replay_number`` and ``replay_remaining`` (``drain_arbiter.sv`` lines 237
+and 238) and the replay choice into the data of ``stage_start[0]``. The
+choice logic was spread over the die, with one LUT at X101 while the rest
+lies in X27-33::
+
+  clk-to-q  0.395  head_number (27,31)
+  routing   2.141  -> replay_number carry chain (27,61)
+  ...              replay_remaining, replay_left, replay choice (29-33, 32-69)
+  routing   2.975  -> choice LUT (101,71)
+  routing   3.482  -> stage_start[0] data LUT (30,66)
+  setup     0.000  20.310 ns in all, 3.88 ns logic, 16.43 ns routing
+
+On seeds 1 and 4 the worst ``tx_left_clk`` path starts at the output of
+``backend_tx.locked_sync``, the credit lock's synchronizer into the
+transmit clock. The placer puts it toward the core, where the lock comes
+from, and its output travels to the symbol sequencer on the left edge.
+Seed 1::
+
+  clk-to-q  0.395  locked_sync second flop (49,48)
+  routing   3.073  -> sequencer LUT (6,67)
+  ...              five LUTs, X4-6, Y67-72
+  setup     0.000  send_state block (4,72), 7.811 ns in all, 6.16 ns routing
+
 Checks
 ------
 
 Round 3 ran ``make pnr-seeds`` and ``make margin-check`` on a clean build
-folder, so synthesis ran again first. The fixes of rounds 1 to 3 had passed
-their unit tests, ``make lint cdc`` and ``make test-ci`` before they were
-merged.
+folder, so synthesis ran again first. The checks of each later round are
+given with it. No seed of any round had a hold violation.
 
 What failed or went unchecked
 -----------------------------
 
 The figures of rounds 1 and 2 were not kept. ``make routed-checks`` and the
-synchronizer MTBF were not run on round 3, and the reports give only the
-worst path of each clock, so a clock's next path is not known.
+synchronizer MTBF were not run on any round here, and the reports give only
+the worst path of each clock, so a clock's next path is not known. Seven CI
+cases fail on ``0f0436f`` and on every later round, as listed under round 4.
+They were not investigated here.
