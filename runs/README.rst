@@ -50,7 +50,7 @@ Record                                Subject                                   
 ``33-release-1.1``                    Release 1.1 with SGL Bit Buckets, one ``make full``  ``5168fbe``                                   Full pass. Full list 23 of 23, coverage 91.9%, walker unit 5,322 against 5,457 LUT4
 ``34-transmit-path``                  Transmit path margin, port A and the back end        ``8ee6775`` and ``eb2c424``                   ``host_link_tx`` 178.7 MHz at worst against 167. Seed 2 ``tx_left_clk`` 125.36 to 134.41 MHz
 ``35-port-engine-timing``             Port engine out of context at 67 MHz                 ``7948d8d``                                   Met on seeds 1 to 3 at 69.32, 70.44 and 67.81 MHz, by 1.2% on seed 3
-``36-closure-margin``                 Closure margin of every clock, whole design          ``0f0436f`` and ``a9f6926``                   Receive clocks met after round 4. ``core_clk`` missed on seed 4, ``tx_left_clk`` on 1 and 4
+``36-closure-margin``                 Closure margin of every clock, whole design          ``0f0436f``, ``a9f6926`` and an edit          Not met. ``core_clk`` misses on seed 4 and ``tx_left_clk`` on 1 and 4. Receive clocks fixed
 ``37-release-checks``                 Closure margin, growth bar and planted-fault stages  RTL of ``f22df33``, checks of the record      Both releases miss the 5% margin. The planted-fault targets caught 7, 33, 22 and 8 of as many
 ``38-link-diagnostics-cost``          Cost of the link bring-up diagnostics, synthesis     ``f23659a``                                   +1,913 LUT4 and +1,720 flip-flops against release 1.1
 ===================================== ==================================================== ============================================= =====================================================================================================

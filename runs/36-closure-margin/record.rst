@@ -163,27 +163,35 @@ Clock (MHz)     Bar    Tree    Seed 1   Seed 2   Seed 3   Seed 4
 core_clk        52.5   Before  57.75    52.75    *51.14*  58.40
 core_clk        52.5   Round 3 *52.15*  60.04    56.90    54.17
 core_clk        52.5   Round 4 61.82    64.56    63.07    *49.24*
+core_clk        52.5   Round 5 55.23    *48.95*  56.55    58.24
 sdram_clk       105    Before  130.91   121.65   118.08   124.64
 sdram_clk       105    Round 3 139.51   120.47   137.01   131.13
 sdram_clk       105    Round 4 129.47   131.32   127.99   122.50
+sdram_clk       105    Round 5 137.19   128.47   142.47   133.96
 usb_clk         63     Before  121.08   131.08   115.37   122.80
 usb_clk         63     Round 3 123.66   110.62   109.13   113.12
 usb_clk         63     Round 4 117.91   118.25   124.80   117.44
+usb_clk         63     Round 5 118.89   121.48   118.27   116.02
 port_a_rx_clk   131.25 Before  161.68   174.31   160.13   165.70
 port_a_rx_clk   131.25 Round 3 142.65   *129.23* *126.42* 139.51
 port_a_rx_clk   131.25 Round 4 154.97   151.03   148.70   154.58
+port_a_rx_clk   131.25 Round 5 156.32   164.53   160.46   158.00
 port_b_rx_clk   131.25 Before  153.26   145.67   151.52   153.40
 port_b_rx_clk   131.25 Round 3 131.68   *129.72* *124.73* *131.08*
 port_b_rx_clk   131.25 Round 4 133.92   150.90   154.92   157.90
+port_b_rx_clk   131.25 Round 5 142.07   143.39   140.77   151.24
 credit_rx_clk   131.25 Before  144.11   *131.16* 142.90   *118.86*
 credit_rx_clk   131.25 Round 3 159.18   167.28   158.05   159.39
 credit_rx_clk   131.25 Round 4 159.85   154.68   154.32   147.58
+credit_rx_clk   131.25 Round 5 158.03   155.91   155.71   165.40
 tx_left_clk     131.25 Before  136.69   134.41   140.90   *128.67*
 tx_left_clk     131.25 Round 3 155.59   152.51   160.62   141.92
 tx_left_clk     131.25 Round 4 *128.02* 135.70   147.56   *129.02*
+tx_left_clk     131.25 Round 5 141.98   153.00   *129.87* 152.09
 tx_right_clk    131.25 Before  149.72   149.32   143.14   153.85
 tx_right_clk    131.25 Round 3 150.49   167.53   161.39   154.30
 tx_right_clk    131.25 Round 4 162.28   152.91   157.31   164.99
+tx_right_clk    131.25 Round 5 163.72   171.03   159.16   157.36
 =============== ====== ======= ======== ======== ======== ========
 
 Figures below the bar are marked. No seed had a hold violation. The credit
@@ -311,12 +319,55 @@ Seed 1::
   ...              five LUTs, X4-6, Y67-72
   setup     0.000  send_state block (4,72), 7.811 ns in all, 6.16 ns routing
 
+Round 5
+~~~~~~~
+
+Round 5 tried one fix for ``tx_left_clk``. ``backend_link_tx`` copied the
+synchronized lock into a flop of its own, reset with the link, and the
+sequencer and the frame start read the copy. The copy delays the lock by
+one transmit clock, which the specification's rule (training until the
+credit receiver has locked) allows. Before the run, ``unit-backend`` passed
+its transmitter, drain and replay tests and failed two ``credit_rx`` tests
+(``TRAINING_STATUS counts 2 attempts after 5 sweeps``), exactly as it
+does on ``0f0436f``. ``make lint`` and ``make cdc`` passed, and ``make
+test-ci`` passed 47 of 54 with the same seven failures. The round ran on
+``a9f6926`` with this edit in the working tree and took 19 min 50 s.
+
+``tx_left_clk`` rose to 141.98 and 152.09 MHz on seeds 1 and 4, but fell to
+129.87 MHz on seed 3. There the copy was placed at X32, Y38 while all five
+of its loads lie in X7-8, Y72-79, so the long hop only moved to the copy's
+output (2.98 ns, 7.700 ns in all). On seed 2 ``core_clk`` fell to 48.95 MHz
+on the tag loop path that the Before section describes, from the issuer's
+``lookup_granted_last`` at X99 through the reorder's header checks and
+``beat_overlap`` to the command context's ``slot_state``, 20.427 ns with
+16.59 ns of routing::
+
+  margin-check: FAIL seed2: build/flow/seed2/summary.txt missing, the seed did not pass its place-and-route report
+  margin-check: FAIL core_clk seed2: 48.95 MHz, -2.1% against 50 MHz, below 52.50 MHz
+  margin-check: FAIL tx_left_clk seed3: 129.87 MHz, +3.9% against 125 MHz, below 131.25 MHz
+  margin-check: FAIL, 3 misses
+
+The copy did not stay beside its loads on the static placer, so it was not
+committed, and the committed tree is that of round 4.
+
+Remaining misses
+~~~~~~~~~~~~~~~~
+
+The closure rule is not met. On the committed tree (round 4) ``core_clk``
+misses on seed 4 at 49.24 MHz, which also fails that seed's place-and-route
+report, and ``tx_left_clk`` misses on seeds 1 and 4 at 128.02 and 129.02
+MHz. Every ``core_clk`` miss of rounds 4 and 5 is a path of 20.3 to 20.4 ns
+with over 16 ns of routing, in the drain arbiter's replay choice or the tag
+loop between the issuer, the reorder and the command context, and no small
+change was found for either. The ``tx_left_clk`` misses are the credit lock
+reaching the back-end sequencer from a synchronizer placed toward the core.
+
 Checks
 ------
 
 Round 3 ran ``make pnr-seeds`` and ``make margin-check`` on a clean build
 folder, so synthesis ran again first. The checks of each later round are
-given with it. No seed of any round had a hold violation.
+given with it. No seed of rounds 3 to 5 had a hold violation.
 
 What failed or went unchecked
 -----------------------------
