@@ -67,9 +67,13 @@ routed-checks:
 unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate \
       unit-control-trace-init unit-control-diag
 
-# planted bugs
+# planted bugs, all rows at once with six cases each unless limited
+PLANTED_JOBS      ?=
+PLANTED_CASE_JOBS ?= 6
+
 planted:
-	scripts/plant_bugs.py run --work build/planted
+	scripts/plant_bugs.py run --work build/planted $(if $(PLANTED_JOBS),--jobs $(PLANTED_JOBS)) \
+	  --case-jobs $(PLANTED_CASE_JOBS)
 
 # equivalence proofs of the planted bugs noted equivalent, outside CI
 planted-equiv:

@@ -86,7 +86,23 @@ def changed_lines(target, revision):
             if line.startswith("+") and not line.startswith("+++") and line[1:].strip()}
 
 
+def lines_changed_by(target, revision, commits):
+    # lines of the file whose last change since the revision is one of the commits
+    wanted = [subprocess.run(["git", "rev-parse", "--verify", commit + "^{commit}"], check=True,
+                             capture_output=True, text=True).stdout.strip() for commit in commits]
+    blame = subprocess.run(["git", "blame", "-l", "-s", revision + "..HEAD", "--", target],
+                           check=True, capture_output=True, text=True).stdout
+    lines = set()
+    for text in blame.split("\n"):
+        match = re.match(r"^([0-9a-f]{40})\s+\d+\) ?(.*)$", text)
+        if match and match.group(1) in wanted and match.group(2).strip():
+            lines.add(match.group(2).strip())
+    return lines
+
+
 def draw(args):
+    if args.changed_by and not args.changed_since:
+        sys.exit("--changed-by needs --changed-since")
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
     generator = random.Random(args.seed)
@@ -94,6 +110,8 @@ def draw(args):
     for target in args.files:
         lines = open(target).read().split("\n")
         changed = changed_lines(target, args.changed_since) if args.changed_since else None
+        if args.changed_by:
+            changed &= lines_changed_by(target, args.changed_since, args.changed_by)
         choices = []
         for index, line in enumerate(lines):
             operator = candidate(line)
@@ -157,11 +175,12 @@ def mutate(row):
     return edit
 
 
-def check(row, base, timeout):
+def check(row, base, timeout, case_jobs):
     """Plant one row in its own copy and run its check there."""
     started = time.time()
+    build_jobs = min(2, case_jobs)
     caught = plant.plant(row["id"], os.path.join(base, row["id"]), row["file"], mutate(row),
-                         "make -s TB_STOP_ON_FAIL=1 TB_JOBS=6 TB_BUILD_JOBS=2 " + row["check"],
+                         f"make -s TB_STOP_ON_FAIL=1 TB_JOBS={case_jobs} TB_BUILD_JOBS={build_jobs} " + row["check"],
                          timeout=timeout, folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug")
     print(f"{row['id']}: {'caught' if caught else 'MISSED'} by '{row['check']}' ({time.time() - started:.0f} s)",
           flush=True)
@@ -188,10 +207,13 @@ def run(args):
     os.makedirs(base, exist_ok=True)
 
     # Run the checks at once, each in its own copy.
+    started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(selected)) as pool:
-        verdicts = list(pool.map(lambda row: check(row, base, args.timeout), selected))
+        verdicts = list(pool.map(lambda row: check(row, base, args.timeout, args.case_jobs), selected))
     caught = sum(verdicts)
     missed = len(verdicts) - caught
+    print("%d rows in %.0f s, %d at a time with %d cases each" %
+          (len(selected), time.time() - started, args.jobs or len(selected), args.case_jobs))
     print("%d passed, %d failed" % (caught, missed))
     return 1 if missed else 0
 
@@ -204,12 +226,15 @@ def main():
     draw_parser.add_argument("--check", required=True)
     draw_parser.add_argument("--changed-since", metavar="REVISION",
                              help="draw only from lines added or rewritten since the revision")
+    draw_parser.add_argument("--changed-by", metavar="COMMIT", action="append",
+                             help="of those, only lines whose last change is this commit (repeatable)")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--work", default="build/planted")
     run_parser.add_argument("--timeout", type=int, default=3000)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--jobs", type=int, help="checks run at once, all of them if not given")
+    run_parser.add_argument("--case-jobs", type=int, default=6, help="cases or tests of one check run at once")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
