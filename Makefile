@@ -70,10 +70,11 @@ unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-con
 # planted bugs, all rows at once with six cases each unless limited
 PLANTED_JOBS      ?=
 PLANTED_CASE_JOBS ?= 6
+PLANTED_TIMEOUT   ?= 3000
 
 planted:
 	scripts/plant_bugs.py run --work build/planted $(if $(PLANTED_JOBS),--jobs $(PLANTED_JOBS)) \
-	  --case-jobs $(PLANTED_CASE_JOBS)
+	  --case-jobs $(PLANTED_CASE_JOBS) --timeout $(PLANTED_TIMEOUT)
 
 # equivalence proofs of the planted bugs noted equivalent, outside CI
 planted-equiv:
