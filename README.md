@@ -67,7 +67,7 @@ and route or synthesis for that.
 | `make unit` | unit tests of the link units, back end, command path, tag loop, trace unit, USB bridge and register bus (with its readout rate against 40 MB/s, `unit-control-rate`), and testbench models |
 | `make test-ci` | the short top-level cases, in parallel |
 | `make synth`, `make pack` | whole-design synthesis and packing |
-| `make planted` | the planted bugs, each in its own copy of the tree. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision |
+| `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop and the SGL walker |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
