@@ -207,7 +207,7 @@ Findings
      - Lane 3 of port A is read while the bridge clock pauses for 2 us, or runs at 5 MHz. The read times out, the request stays pending in the handshake, and when the clock returns its answer arrives while a read of lane 5 waits. The bus returns lane 3's value as lane 5's with a good status.
      - medium
      - Each request carries a 4-bit read number, which moves by one for every request launched, and the receive domain echoes it with the value. The register bus takes an answer only while the access waits, after its own request has launched, from the receiver that it selected and with the number that it sent. Every other answer is discarded and counted in ``DIAG_READS`` bits 15:8. An access that finds the receiver's request side still busy waits for it within its own 32 clocks, and a receive domain holds at most one answer, which a newer request replaces.
-     - ``diag_slow_clock``: a lane 3 read at 10 MHz times out, a select of lane 5 and its read are queued and the clock is restored once the select is answered, and the read returns lane 5's own value (which differs from lane 3's) with one timeout, one discarded answer and two read numbers counted. Port A's clock is then held from a lane read's arrival until the next queued read arrives, which returns its own ``TRAINING_STATUS``. ``diag_counter_wrap``: 257 timed-out reads, each followed by a read that gets its own result. ``unit-control-diag``: a late answer during the next read, another receiver's answer with the waiting number and an answer with an old number are discarded and counted, and a read behind a busy request side gets its own answer. Not covered: the 2 us pause itself, since a pause of more than 64 core clocks is taken as a stopped clock, so the test holds the clock for less than 1.28 us. The slowed clock is 10 MHz and not 5 MHz for the same reason.
+     - ``diag_slow_clock``: a lane 3 read at 10 MHz times out, a select of lane 5 and its read are queued and the clock is restored once the select is answered, and the read returns lane 5's own value (which differs from lane 3's) with one timeout, one discarded answer and two read numbers counted. Port A's clock is then held from a lane read's arrival until the next queued read arrives, which returns its own ``TRAINING_STATUS``. ``diag_counter_wrap``: 257 timed-out reads of one lane, each followed by a read that returns a valid result, with 257 late answers counted as discarded. ``unit-control-diag``: a late answer during the next read, another receiver's answer with the waiting number and an answer with an old number are discarded and counted, and a read behind a busy request side gets its own answer. Not covered: the 2 us pause itself, since a pause of more than 64 core clocks is taken as a stopped clock, so the test holds the clock for less than 1.28 us. The slowed clock is 10 MHz and not 5 MHz for the same reason.
    * - D3
      - A write of ``CONTROL`` bit 0 with port A up retrains the link, ``LINK_LOSS_A`` moves and no cause does. Forced retrains by quarantined tags and receive-domain soft resets do the same, a lane marker after link up fits two causes, and nothing detects an alignment loss as such.
      - medium
