@@ -3,10 +3,12 @@ Design review
 
 The architecture plan was reviewed before design work by readers who had only
 the requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan and the requirements added cases S1 to S5, and a
+second reading of the plan and the requirements added cases S1 to S5, a
 review of the back-end acknowledgement and core restart added T1 to T6, a
 review of the SGL Bit Bucket change added B1 to B5, and a review of the link
-bring-up diagnostics change added D1 to D5. Rows
+bring-up diagnostics change added D1 to D5. That last reading also had the
+landed specification, clock plan and RTL of the receivers, the register bus
+and the USB bridge. Rows
 C1 to C4 are faults of the landed design, found by tests, by the
 reset-domain check and by working a case through the completion rules, and
 not review findings. Each row
