@@ -224,4 +224,4 @@ Findings
      - The flash board's clock drops, PLL_LL unlocks and the credit domain's only reset clears the lane result and counts, so its clock-stop count never reads above 0. A gray frequency counter in that domain cleared by the reset jumps to 0 and is sampled torn by the core.
      - medium
      - The credit receiver's lane result, failed step, attempt count, diagnostic answer side and clock counter sit under a diagnostics reset, the core reset synchronized into ``credit_rx_clk``, which neither PLL_LL nor ``SOFT_RESET`` bit 5 drives, and no attempt starts while it is asserted. ``CREDIT_LOSSES`` is counted in the core, one cause for each fall of the lock, judged over the next four core clocks: clock stopped (PLL_LL's lock low in the core), credit-domain reset, or missed messages. Each measured clock drives a free-running 16-bit gray counter that only the core reset clears, and the core takes its difference over windows of 2,000 core clocks through two-flop synchronizers.
-     - ``diag_credit_pll_loss``: the credit clock stopped for 5 us gives ``PLL_LOCK`` 3 and a credit lane read ``0x03``, the lane result read once ``PLL_LOCK`` is 7 again equals the one before, the attempts grow, and ``CREDIT_LOSSES`` moves by one in its clock-stopped field alone. ``diag_reset_reads``: a ``SOFT_RESET`` of ``credit_rx_clk`` leaves reads answering the held result and moves the reset field by one. ``unit-backend`` (``credit_rx``): the result read during a credit-domain reset, one count for each cause, and every diagnostic cleared by a core reset. ``diag_counter_wrap`` reads the port B and credit frequencies across the wrap of their counters. A simulation check in each receiver fails a counter that does not move by exactly one bit in a clock, and ``make cdc`` lists the three counter crossings as gray-coded levels and the diagnostics resets in its reset crossing table. Not covered in part: no register read checks a frequency just after a PLL loss, because the end-of-run check waits 90 us after the last disturbance, so a counter cleared by the credit reset would be caught by the simulation check alone.
+     - ``diag_credit_pll_loss``: the credit clock stopped for 5 us gives ``PLL_LOCK`` 3 and a credit lane read ``0x03``, the lane result read once ``PLL_LOCK`` is 7 again equals the one before, the attempts grow, and ``CREDIT_LOSSES`` moves by one in its clock-stopped field alone. ``diag_reset_reads``: a ``SOFT_RESET`` of ``credit_rx_clk`` leaves reads answering the held result and moves the reset field by one. ``unit-backend`` (``credit_rx``): the result read during a credit-domain reset, one count for each cause, and every diagnostic cleared by a core reset. ``diag_counter_wrap`` reads the port B and credit frequencies across the wrap of their counters. A simulation check in each receiver fails a counter that does not move by exactly one bit in a clock, and ``make cdc`` lists the three counter crossings as gray-coded levels and the diagnostics resets in its reset crossing table. Not covered in part: no register read checks a frequency just after a PLL loss, because the end-of-run check waits 90 us after the last disturbance, so a counter cleared by the credit reset would be left to the simulation check and to the reset crossing table of ``make cdc``.
