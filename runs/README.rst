@@ -52,5 +52,5 @@ Record                                Subject                                   
 ``35-port-engine-timing``             Port engine out of context at 67 MHz                 ``7948d8d``                                   Met on seeds 1 to 3 at 69.32, 70.44 and 67.81 MHz, by 1.2% on seed 3
 ``37-release-checks``                 Closure margin, growth bar and planted-fault stages  RTL of ``f22df33``, checks of the record      Both releases miss the 5% margin. The planted-fault targets caught 7, 33, 22 and 8 of as many
 ``38-link-diagnostics-cost``          Cost of the link bring-up diagnostics, synthesis     ``f23659a``                                   +1,913 LUT4 and +1,720 flip-flops against release 1.1
-``39-diagnostics-planted-bugs``       Planted bugs P18 to P22 on the diagnostics lines     ``0f0436f``, table ``601cbd0``                P19, P21, P22 caught. P18, P20 escaped; ``credit_lock_runs`` fails unplanted
+``39-diagnostics-planted-bugs``       Planted bugs P18 to P22 on the diagnostics lines     ``0f0436f``, table ``601cbd0``                P19, P21, P22 caught. P18, P20 escaped. Seven CI cases fail unplanted
 ===================================== ==================================================== ============================================= =====================================================================================================

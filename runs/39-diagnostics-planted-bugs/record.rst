@@ -67,6 +67,7 @@ Run                         Rows run     Caught           Wall
 before the new rows         15           15               922 s
 after the new rows          20           18, two stopped  stopped at 1,452 s
 P18 and P20 alone           2            none, 2 reported 795 s
+rest of the list, P18, P20  2            none             1,563 s
 =========================== ============ ================ ===============
 
 === ===================== ====== ============
@@ -127,8 +128,30 @@ flash model's own check in ``credit_lock_runs`` (``back end sent bcccccccccc
 to leave training after a run of 1 good credit messages, 4 needed``), so
 their catches stand.
 
-The other 36 cases of the list had not been run on P18 or P20 when this
-record was written.
+The 36 cases that the stop had left were then run in both copies without
+stopping (``tb/run_tests.py --no-build --jobs 2``, 1,563 and 1,556 s). In
+each, 30 passed and six failed, with the same cases and messages in both
+copies, and all six fail in the same way on the unplanted RTL:
+
+=========================== =====================================================================
+Case                        Failure, planted copies and unplanted RTL alike
+=========================== =====================================================================
+``restart_flash_buffers``   end of run: credit lane 0: ``LANE_RESULT`` 0x00000000 has valid clear
+``restart_sequence``        the same
+``reset_core``              the same
+``bit_bucket_core_restart`` the same
+``backend_credit_lost``     credit lane 0 window 7 to 77, predicted 3 to 77 within 1 tap
+``backend_replay_failing``  flash: only 2 of 3 requested payload bit flips were made
+=========================== =====================================================================
+
+So no case sees P18 or P20, and both escaped. They are noted in the table as
+missed, which ``make planted`` reports and does not run, and they stay in as
+listed misses. Together with ``credit_lock_runs``, seven of the 54 cases of
+the CI list fail on ``0f0436f``: four with no valid credit lane result after
+a core reset, two on the credit lane's eye prediction, and one in the flash
+model's bit flips. A likely cause of the first four is that the credit
+receiver keeps its lock through a core reset, which clears its results, and
+so starts no attempt that would publish new ones. This was not confirmed.
 
 P18 changes only the lane mask that an attempt failing its check step
 (step 4) at a status word reports in ``TRAINING_STATUS``. Three valid states
@@ -173,6 +196,7 @@ Check                             Result
 ``make unit-control``             59 passed, 0 failed
 ``credit_rx`` of ``unit-backend`` 7 passed, 2 failed
 ``credit_lock_runs``              failed, credit lane window 108 to 127 against 3 to 77
+six cases listed above            failed, each as in the planted copies
 ``make cdc``                      passed, planted 9 faults, 9 caught
 ================================= ======================================================
 
