@@ -56,8 +56,8 @@ belongs to this setting alone.
 
 The run after the new rows was stopped after 1,452 s, when the 18 rows other
 than P18 and P20 had ended and at one case at a time these two would have
-needed about another hour. By then P18 had passed 11 of the 54 cases and P20
-7, every diagnostics case among them. P18 and P20 were then run again alone,
+needed about another hour. By then P18 had passed 11 of the 54 cases, every
+diagnostics case among them, and P20 the first seven diagnostics cases. P18 and P20 were then run again alone,
 two at a time with two cases each (``scripts/plant_bugs.py run --only P18
 P20 --jobs 2 --case-jobs 2 --timeout 7200``).
 
@@ -178,7 +178,9 @@ once and six cases each, the whole ``make planted`` took 219 s.
 
 An escaped ``test-ci`` row runs the whole CI list in its own copy. In CI,
 with six cases at once, that is about as long as ``make test-ci`` itself, and
-it adds a second CI list of simulation load beside it. Rows noted as missed
+it adds a second CI list of simulation load beside it. While
+``credit_lock_runs`` fails, such a row stops there instead and is reported
+caught, as P18 and P20 were. Rows noted as missed
 in the table are not run again, so P18 and P20 cost no CI time once their
 notes are in.
 
