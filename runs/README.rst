@@ -53,4 +53,5 @@ Record                                Subject                                   
 ``36-closure-margin``                 Closure margin of every clock, whole design          ``0f0436f``, ``a9f6926`` and an edit          Not met. ``core_clk`` misses on seed 4 and ``tx_left_clk`` on 1 and 4. Receive clocks fixed
 ``37-release-checks``                 Closure margin, growth bar and planted-fault stages  RTL of ``f22df33``, checks of the record      Both releases miss the 5% margin. The planted-fault targets caught 7, 33, 22 and 8 of as many
 ``38-link-diagnostics-cost``          Cost of the link bring-up diagnostics, synthesis     ``f23659a``                                   +1,913 LUT4 and +1,720 flip-flops against release 1.1
+``39-diagnostics-planted-bugs``       Planted bugs P18 to P22 on the diagnostics lines     ``0f0436f``, table ``601cbd0``                P19, P21, P22 caught. P18, P20 escaped. Seven CI cases fail unplanted
 ===================================== ==================================================== ============================================= =====================================================================================================
