@@ -64,7 +64,7 @@ plant transition_always_set rtl/link/host_link_rx.sv \
 plant late_answer_taken rtl/control/register_bus.sv \
   '&& wait_receiver == 2'"'"'(receiver) && diag_answer[receiver][35:32] == read_number;' \
   '&& wait_receiver == 2'"'"'(receiver);' \
-  diag_slow_clock 'lane 5 read after the timed-out lane 3 read'
+  diag_slow_clock 'ERROR (lane 5 read after the timed-out lane 3 read|TRAINING_STATUS read behind the timed-out lane read|port A.s late answer did not arrive)'
 plant retrains_swapped rtl/control/register_bus.sv \
   '{link_diagnostics.loss_retrains[1], link_diagnostics.loss_retrains[0]}' \
   '{link_diagnostics.loss_retrains[0], link_diagnostics.loss_retrains[1]}' \

@@ -651,6 +651,9 @@
     int training_request;
     longint held_at;
     longint second_at;
+    longint discarded_at;
+    bit discarded_waiting;
+    bit watch_done;
     // The stop detection needs more than 64 core clocks (1.28 us) without a
     // change of a bit that moves every four receive clocks.
     localparam longint HOLD_LIMIT_PS = 1200000;
@@ -662,6 +665,9 @@
     // queue both reads, hold the clock from the first access, and free it soon after the second starts
     held_at = -1;
     second_at = -1;
+    discarded_at = -1;
+    discarded_waiting = 1'b0;
+    watch_done = 1'b0;
     chip.start_register_read(REG_LANE_RESULT, lane_request);
     chip.start_register_read(REG_TRAINING_STATUS, training_request);
     fork
@@ -682,6 +688,20 @@
         bridge_a.clock_held = 1'b0;
         $display("[%9.1f us] diag: port A clock held for %0d ns, the second read arrived %0d ns after the first",
                  $time / 1.0e6, ($time - held_at) / 1000, second_at >= 0 ? (second_at - held_at) / 1000 : -1);
+
+        // Sample the bus between edges, because the discard is a combinational pulse.
+        while (discarded_at < 0 && $time < held_at + 4 * US) begin
+          @(negedge dut.core_clk);
+          if (dut.registers.answer_stale[0]) begin
+            discarded_at = $time;
+            discarded_waiting = dut.registers.waiting && !dut.registers.launched;
+          end
+        end
+        if (discarded_at >= 0)
+          $display("[%9.1f us] diag: port A's late answer discarded %0d ns after the second read arrived, %s",
+                   discarded_at / 1.0e6, second_at >= 0 ? (discarded_at - second_at) / 1000 : -1,
+                   discarded_waiting ? "while that read waited for the request side" : "outside that read's wait");
+        watch_done = 1'b1;
       end
     join_none
     chip.finish_request(lane_request, value, status);
@@ -689,6 +709,9 @@
           $sformatf("lane 5 read with the clock held answered status 0x%02h with 0x%08h", status, value));
     chip.finish_request(training_request, value, status);
     check(second_at >= 0, "the training-status read did not arrive within 1.2 us of the lane read");
+    wait (watch_done);
+    check(discarded_at > second_at && second_at >= 0 && discarded_waiting,
+          "port A's late answer did not arrive while the training-status read waited");
     note_clock_disturbance();
     check(status == 8'h00 && value == training,
           $sformatf("TRAINING_STATUS read behind the timed-out lane read answered status 0x%02h with 0x%08h, expected its own 0x%08h (lane 5 holds 0x%08h)",
