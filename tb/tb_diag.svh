@@ -132,9 +132,11 @@
   endtask
 
   // Lanes 0 to 2 carry the bridge's status state, and a change of it during
-  // the engine's eye search fails the tap under test on those lanes
+  // the engine's eye search fails the tap under test on those lanes. A
+  // spoiled credit message fails the credit receiver's tap in the same way.
   function automatic bit lane_disturbed(input int receiver, input int lane);
-    if (receiver == RECEIVER_CREDIT || lane > 2) return 0;
+    if (receiver == RECEIVER_CREDIT) return flash.spoiled_before_last_exit;
+    if (lane > 2) return 0;
     return receiver == 0 ? bridge_a.state_changed_in_training() : bridge_b.state_changed_in_training();
   endfunction
 
@@ -259,7 +261,7 @@
           $sformatf("%s: set tap %0d is not the centre of its window %0d to %0d", name, set, first, last));
     $display("[%9.1f us] diag: %s skew %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %0d to %0d%s)",
              $time / 1.0e6, name, skew_ps, first, last, set, value[25:24], value[26], best_first, best_last,
-             disturbed ? ", or inside a passing run after a status change" : "");
+             disturbed ? ", or inside a passing run after a status change or a spoiled credit message" : "");
   endfunction
 
   // Register access
@@ -381,9 +383,15 @@
     clock_disturbed_at = $time;
   endfunction
 
+  function automatic bit core_reset_in_case();
+    foreach (reset_domain[i]) if (reset_domain[i] == 0) return 1;
+    return 0;
+  endfunction
+
   // End-of-run checks of every run
   task automatic check_diagnostics_end();
     logic [31:0] value;
+    logic [31:0] training;
     logic [7:0] status;
     longint elapsed_ps;
     bit up [3];
@@ -399,6 +407,28 @@
                  RECEIVER_NAMES[receiver]);
         continue;
       end
+
+      // A core reset clears the credit results, and the credit receiver
+      // trains again only after a loss of its own, so after a core reset it
+      // may hold no attempt and read 0.
+      if (receiver == RECEIVER_CREDIT && core_reset_in_case()) begin
+        read_training(receiver, training);
+        if (training[31:16] == 0) begin
+          read_lane(receiver, 0, value);
+          check(value == 0 || value[31],
+                $sformatf("end of run: credit LANE_RESULT 0x%08h with no attempt since the core reset is neither 0 nor valid",
+                          value));
+          if (value == 0) begin
+            check(training == 0,
+                  $sformatf("end of run: credit TRAINING_STATUS 0x%08h with no attempt since the core reset, expected 0",
+                            training));
+            $display("[%9.1f us] diag: credit receiver made no attempt since the core reset, its lane reads 0",
+                     $time / 1.0e6);
+            continue;
+          end
+        end
+      end
+
       for (int lane = 0; lane < (receiver == RECEIVER_CREDIT ? 1 : 8); lane++) begin
         read_lane(receiver, lane, value);
         check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "end of run:",

@@ -293,6 +293,11 @@ module flash_model (
   real short_runs_until = 0.0;
   int  short_run = 0;
 
+  // Spoiled credit messages before the last training exit, which can fail
+  // taps of the credit receiver's last eye search
+  bit  spoiled_since_exit = 1'b0;
+  bit  spoiled_before_last_exit = 1'b0;
+
   function automatic void credit_receiver_reset();
     receiver_reset_seen = 1'b1;
   endfunction
@@ -308,6 +313,8 @@ module flash_model (
     real margin;
     limit = $realtime - LOCK_LATENCY_PS;
     training_exits = training_exits + 1;
+    spoiled_before_last_exit = spoiled_since_exit;
+    spoiled_since_exit = 1'b0;
 
     // find the run of good messages whose last bit left before the limit
     newest = message_last_bit.size() - 1;
@@ -867,6 +874,7 @@ module flash_model (
         end else if (short_run == LOCK_GOOD - 1) begin
           message[7:0] = ~message[7:0];
           message_good = 1'b0;
+          spoiled_since_exit = 1'b1;
           short_run = 0;
         end else begin
           short_run = short_run + 1;
@@ -874,6 +882,7 @@ module flash_model (
         if (message_good && drop_message()) begin
           message[7:0] = ~message[7:0];
           message_good = 1'b0;
+          spoiled_since_exit = 1'b1;
           note("credit message dropped");
         end
       end
