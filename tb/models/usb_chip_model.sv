@@ -46,6 +46,7 @@ module usb_chip_model #(
     int           position;
     bit           done;
     bit           aborted;
+    logic [15:0]  address;
     logic [7:0]   status;
     logic [31:0]  data;
     logic [127:0] records[$];
@@ -269,11 +270,23 @@ module usb_chip_model #(
       response.status = value;
       if (value !== 8'h00 && value !== 8'h01 && value !== 8'h02 && value !== 8'h03)
         violation("unexpected byte", $sformatf("status 0x%02h in response %0d", value, response.id));
+
+      // Only a read of LANE_RESULT or TRAINING_STATUS waits for a receive domain.
+      if (value === 8'h03 && !(response.kind == 2 && (response.address[15:2] == 14'(16'h00AC >> 2) ||
+                                                      response.address[15:2] == 14'(16'h00B0 >> 2))))
+        violation("status 0x03 outside a diagnostic read",
+                  $sformatf("response %0d to request 0x%02h of address 0x%04h", response.id, response.kind,
+                            response.address));
       if (response.kind == 1 || (response.kind == 3 && (value != 8'h00 || response.count == 0)))
         finish_response();
     end else if (response.kind == 2) begin
       response.data = {response.data[23:0], value};
-      if (response.position == 5) finish_response();
+      if (response.position == 5) begin
+        if ((response.status === 8'h01 || response.status === 8'h03) && response.data !== 32'h0)
+          violation("read data with an error status",
+                    $sformatf("response %0d, status 0x%02h with 0x%08h", response.id, response.status, response.data));
+        finish_response();
+      end
     end else begin
       int offset;
       offset = (response.position - 2) % 16;
@@ -315,6 +328,7 @@ module usb_chip_model #(
     response.aborted = 1'b0;
     response.status = 8'hFF;
     response.data = '0;
+    response.address = kind == 1 || kind == 2 ? {bytes[1], bytes[2]} : 16'h0;
     next_id = next_id + 1;
     requests = requests + 1;
     expected.push_back(response);

@@ -17,7 +17,8 @@ module usb_bridge_standin (
   typedef enum int { RECEIVE, TURN_TO_SEND, SEND, TURN_TO_RECEIVE } state_t;
 
   localparam int NO_FAULT = 0, RD_WITHOUT_OE = 1, WR_WITH_OE = 2, WR_WITHOUT_TXE = 3, NO_TURNAROUND = 4,
-                 LATE_RD = 5, EXTRA_BYTE = 6, WRONG_CODE = 7, NO_RESPONSE = 8, RD_WITHOUT_RXF = 9;
+                 LATE_RD = 5, EXTRA_BYTE = 6, WRONG_CODE = 7, NO_RESPONSE = 8, RD_WITHOUT_RXF = 9,
+                 WRITE_NO_ANSWER = 10, NO_ANSWER_DATA = 11;
 
   state_t      state = RECEIVE;
   logic        read_strobe = 1'b1;
@@ -59,13 +60,19 @@ module usb_bridge_standin (
     case (request[0])
       8'h01: begin
         response.push_back(fault == WRONG_CODE ? 8'h80 : 8'h81);
-        response.push_back(8'h00);
+        response.push_back(fault == WRITE_NO_ANSWER ? 8'h03 : 8'h00);
         registers[request[2][5:2]] = {request[3], request[4], request[5], request[6]};
       end
+      // LANE_RESULT never answers here
       8'h02: begin
         response.push_back(8'h82);
-        response.push_back(8'h00);
-        for (int b = 3; b >= 0; b--) response.push_back(registers[request[2][5:2]][8 * b +: 8]);
+        if ({request[1], request[2]} == 16'h00AC) begin
+          response.push_back(8'h03);
+          for (int b = 3; b >= 0; b--) response.push_back(fault == NO_ANSWER_DATA ? 8'h5A : 8'h00);
+        end else begin
+          response.push_back(8'h00);
+          for (int b = 3; b >= 0; b--) response.push_back(registers[request[2][5:2]][8 * b +: 8]);
+        end
       end
       8'h03: begin
         first = {request[1], request[2], request[3]};
@@ -189,6 +196,7 @@ module usb_chip_model_test;
         chip.trace_readout(24'h10, 8, records, status);
       end
       bridge.NO_RESPONSE: chip.register_read(16'h0008, data, status);
+      bridge.NO_ANSWER_DATA: chip.register_read(16'h00AC, data, status);
       default: chip.register_write(16'h0004, 32'h1234_5678, status);
     endcase
     #(1_000_000);
@@ -237,6 +245,10 @@ module usb_chip_model_test;
     check(status == 8'h00 && records.size() == 4 && read_status == 8'h00 && data == 32'h500,
           "register read behind a readout answered in order");
 
+    // A diagnostic read that its receive domain did not answer
+    chip.register_read(16'h00AC, data, status);
+    check(status == 8'h03 && data == 32'h0, $sformatf("LANE_RESULT read answered status 0x%02h with 0x%08h", status, data));
+
     // Unknown request
     chip.unknown_request(8'h7A, answered);
     check(answered, "unknown request answered with 0xEE");
@@ -253,6 +265,8 @@ module usb_chip_model_test;
     planted(bridge.WRONG_CODE, "unexpected byte");
     planted(bridge.NO_RESPONSE, "no response");
     planted(bridge.RD_WITHOUT_RXF, "RD# while RXF# high");
+    planted(bridge.WRITE_NO_ANSWER, "status 0x03 outside a diagnostic read");
+    planted(bridge.NO_ANSWER_DATA, "read data with an error status");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
