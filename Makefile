@@ -108,7 +108,8 @@ ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check m
 # copies of their own and come last, so that the long stages start first.
 FULL_DIR    ?= build/full
 FULL_STAGES := synth test-full coverage pnr-seeds margin-check routed-checks mtbf-seeds bitstream fourstate \
-               netlist-smoke netlist-planted module-luts reset-probe-faults unit-tagloop-planted context-sgl-planted
+               netlist-smoke netlist-planted module-luts reset-probe-faults unit-tagloop-planted context-sgl-planted \
+               diag-planted
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt

@@ -38,6 +38,7 @@ EXCERPTS = {
     "reset-probe-faults": r"^planted fault .*(caught|FAIL)|passed, \d+ failed$",
     "unit-tagloop-planted": r"^plant: .*(caught|FAIL)|^plant: \d+ caught",
     "context-sgl-planted": r"^planted fault .*(caught|FAIL)|passed, \d+ failed$",
+    "diag-planted": r"^planted fault .*(caught|FAIL)|^missed: |^\d+ faults, \d+ missed$",
 }
 
 # a stage whose log lacks its own verdict line did not finish
@@ -57,6 +58,7 @@ VERDICTS = {
     "reset-probe-faults": r"^[1-9]\d* passed, 0 failed$",
     "unit-tagloop-planted": r"^plant: [1-9]\d* caught, 0 missed$",
     "context-sgl-planted": r"^[1-9]\d* passed, 0 failed$",
+    "diag-planted": r"^[1-9]\d* faults, 0 missed$",
 }
 
 

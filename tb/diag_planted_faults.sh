@@ -5,6 +5,7 @@ set -u
 
 build=${PLANT_BUILD:-build/diag_planted}
 jobs=${PLANT_JOBS:-2}
+planted=0
 rm -rf "$build/results"
 mkdir -p "$build/results"
 
@@ -13,6 +14,8 @@ mkdir -p "$build/results"
 # plant <name> <file> <original> <replacement> <case or unit> <expected line>
 plant() {
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  planted=$((planted + 1))
+  echo "planted fault $1: started in $5 at $(date -u +%H:%M:%S)"
   if [ "$5" = unit ]; then
     build_command="verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/pkg \
       -Itb/unit/common --top-module diag_read_tb -Mdir build/obj rtl/pkg/engine_pkg.sv rtl/control/register_bus.sv \
@@ -48,19 +51,19 @@ plant timeouts_saturate rtl/control/register_bus.sv \
 plant first_tap_off rtl/link/host_link_rx.sv \
   '{window_centre[lane], window_end[lane], window_start[lane]}' \
   '{window_centre[lane], window_end[lane], 7'"'"'(window_start[lane] + 7'"'"'d2)}' \
-  smoke_a 'window .* predicted .* within 1 tap'
+  smoke_a 'ERROR .*window .* predicted .* within 1 tap'
 plant khz_times_49 rtl/control/clock_monitor.sv \
   '+ (32'"'"'(difference[clock]) << 1);' '+ 32'"'"'(difference[clock]);' \
-  smoke_a 'clock reads .* kHz, expected'
+  smoke_a 'ERROR .*clock reads .* kHz, expected'
 plant stop_counted_as_reset rtl/link/host_link_rx.sv \
   'if (clock_stopped)           fall_cause <= CAUSE_STOP;' 'if (clock_stopped)           fall_cause <= CAUSE_RESET;' \
-  diag_loss_causes 'causes after one of each'
+  diag_loss_causes 'ERROR .*causes after one of each'
 plant credit_diagnostics_reset rtl/link/credit_rx.sv \
   '.reset_in  (core_reset),' '.reset_in  (core_reset | credit_reset),' \
-  diag_credit_pll_loss 'after PLL_LL locked again'
+  diag_credit_pll_loss 'ERROR .*after PLL_LL locked again'
 plant transition_always_set rtl/link/host_link_rx.sv \
   '{!window_found[lane], transition_seen[lane],' '{!window_found[lane], 1'"'"'b1,' \
-  diag_stuck_lane 'stuck lane 3: LANE_RESULT'
+  diag_stuck_lane 'ERROR .*stuck lane 3: LANE_RESULT'
 plant late_answer_taken rtl/control/register_bus.sv \
   '&& wait_receiver == 2'"'"'(receiver) && diag_answer[receiver][35:32] == read_number;' \
   '&& wait_receiver == 2'"'"'(receiver);' \
@@ -68,15 +71,22 @@ plant late_answer_taken rtl/control/register_bus.sv \
 plant retrains_swapped rtl/control/register_bus.sv \
   '{link_diagnostics.loss_retrains[1], link_diagnostics.loss_retrains[0]}' \
   '{link_diagnostics.loss_retrains[0], link_diagnostics.loss_retrains[1]}' \
-  diag_read_while_training 'causes add up to'
+  diag_read_while_training 'ERROR .*causes add up to'
 plant pll_bits_rotated rtl/control/register_bus.sv \
   '{29'"'"'h0, link_diagnostics.pll_locked}' '{29'"'"'h0, link_diagnostics.pll_locked[0], link_diagnostics.pll_locked[2:1]}' \
-  diag_credit_pll_loss 'PLL_LOCK reads'
+  diag_credit_pll_loss 'ERROR .*PLL_LOCK reads'
 
+# count a fault without a status as missed
 wait
-missed=0
-for status in "$build"/results/*.status; do
-  [ "$(cat "$status")" = 0 ] || { echo "missed: $(basename "$status" .status)"; missed=$((missed + 1)); }
+caught=0
+for log in "$build"/results/*.log; do
+  name=$(basename "$log" .log)
+  if [ "$(cat "$build/results/$name.status" 2>/dev/null)" = 0 ]; then
+    caught=$((caught + 1))
+  else
+    echo "missed: $name"
+  fi
 done
-echo "$(ls "$build"/results/*.status | wc -l) faults, $missed missed"
+missed=$((planted - caught))
+echo "$planted faults, $missed missed"
 [ "$missed" = 0 ]

@@ -14,7 +14,7 @@ TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
 HOST_UNIT_SOURCES := tb/models/scoreboard_pkg.sv tb/models/host_memory.sv tb/models/scoreboard.sv \
                      tb/unit/host/host_unit_tb.sv
 
-.PHONY: tb-build test-ci test-full test-unit-host fourstate reset-probe-faults
+.PHONY: tb-build test-ci test-full test-unit-host fourstate reset-probe-faults diag-planted
 
 tb-build:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --build-only
@@ -28,6 +28,12 @@ test-full:
 # planted faults that the domain-reset checks must catch, outside CI
 reset-probe-faults:
 	python3 tb/reset_probe_faults.py
+
+# planted faults that the link diagnostics checks must catch, outside CI
+DIAG_PLANT_JOBS ?= 2
+
+diag-planted:
+	PLANT_JOBS=$(DIAG_PLANT_JOBS) tb/diag_planted_faults.sh
 
 # host memory model and scoreboard alone, against a reference walker
 test-unit-host:
