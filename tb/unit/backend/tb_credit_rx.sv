@@ -146,10 +146,15 @@ module tb_credit_rx;
     end
   endtask
 
-  // Count the sweeps from tap 0, each a training attempt
+  // Count the sweeps from tap 0, each a training attempt. A sweep starts
+  // when the receiver leaves TRAIN_LOAD, which it can hold for several clocks
+  // while its diagnostics reset ends.
   int sweeps = 0;
-  always @(posedge credit_clk)
-    if (!credit_reset && !core_reset && dut.train_state == 3'd0) sweeps++;
+  logic [2:0] state_before = 3'd0;
+  always @(posedge credit_clk) begin
+    if (!credit_reset && !core_reset && state_before == 3'd0 && dut.train_state != 3'd0) sweeps++;
+    state_before = dut.train_state;
+  end
 
   // The result of a finished eye search, with its set tap where the lane sits
   function automatic bit good_result(input logic [31:0] value);
