@@ -53,7 +53,7 @@ plant first_tap_off rtl/link/host_link_rx.sv \
   '{window_centre[lane], window_end[lane], 7'"'"'(window_start[lane] + 7'"'"'d2)}' \
   smoke_a 'ERROR .*window .* predicted .* within 1 tap'
 plant khz_times_49 rtl/control/clock_monitor.sv \
-  '+ (32'"'"'(difference[clock]) << 1);' '+ 32'"'"'(difference[clock]);' \
+  '+ (22'"'"'(difference[clock]) << 1);' '+ 22'"'"'(difference[clock]);' \
   smoke_a 'ERROR .*clock reads .* kHz, expected'
 plant stop_counted_as_reset rtl/link/host_link_rx.sv \
   'if (clock_stopped)           fall_cause <= CAUSE_STOP;' 'if (clock_stopped)           fall_cause <= CAUSE_RESET;' \
@@ -67,7 +67,7 @@ plant transition_always_set rtl/link/host_link_rx.sv \
 plant late_answer_taken rtl/control/register_bus.sv \
   '&& wait_receiver == 2'"'"'(receiver) && diag_answer[receiver][35:32] == read_number;' \
   '&& wait_receiver == 2'"'"'(receiver);' \
-  diag_slow_clock 'ERROR (lane 5 read after the timed-out lane 3 read|TRAINING_STATUS read behind the timed-out lane read|port A.s late answer did not arrive)'
+  diag_slow_clock 'ERROR (lane 5 read after the timed-out lane 3 read|TRAINING_STATUS read behind the (timed-out )?lane read)'
 plant retrains_swapped rtl/control/register_bus.sv \
   '{link_diagnostics.loss_retrains[1], link_diagnostics.loss_retrains[0]}' \
   '{link_diagnostics.loss_retrains[0], link_diagnostics.loss_retrains[1]}' \

@@ -658,6 +658,8 @@
     clean_retrain(0);
     #(10 * US);
     diag_late_answer();
+    #(10 * US);
+    diag_late_answer_sweep();
   endtask
 
   // Hold port A's forwarded clock while a queued lane read times out and the
@@ -755,6 +757,91 @@
     usb_read(REG_LINK_LOSS_A, losses_after);
     $display("[%9.1f us] diag: port A lost its link %0d times in the clock hold", $time / 1.0e6,
              losses_after - losses_before);
+    diag_losses_caused++;
+    clean_retrain(0);
+`endif
+  endtask
+
+  // A late answer after the next read has launched
+  //
+  // While the first request's handshake is busy, the next read does not
+  // launch, so the hold above shows only that gate. Here a lane read and a
+  // training-status read are queued with port A's clock slowed and the
+  // clock is restored when the second read arrives. Over the six bit times
+  // the first request's handshake frees before its answer arrives in at
+  // least one round, and then only the read number tells the late answer
+  // from the second read's own.
+  task automatic diag_late_answer_sweep();
+`ifdef NETLIST
+    check(0, "the late-answer sweep of diag_case slow_clock needs the RTL hierarchy");
+`else
+    localparam real BIT_TIMES_PS [6] = '{50000.0, 55000.0, 60000.0, 65000.0, 70000.0, 75000.0};
+    logic [31:0] lane_five;
+    logic [31:0] training;
+    logic [31:0] value;
+    logic [7:0] status;
+    int lane_request;
+    int training_request;
+    int own_answers;
+    int late_lane_reads;
+    int launched_discards;
+    int round_discards;
+    bit watch_done;
+    read_lane(0, 5, lane_five);
+    read_training(0, training);
+    own_answers = 0;
+    late_lane_reads = 0;
+    launched_discards = 0;
+    foreach (BIT_TIMES_PS[round]) begin
+      bridge_a.slow_clock(BIT_TIMES_PS[round], 1000000);
+      note_clock_disturbance();
+      #(2 * US);
+      round_discards = 0;
+      watch_done = 1'b0;
+      chip.start_register_read(REG_LANE_RESULT, lane_request);
+      chip.start_register_read(REG_TRAINING_STATUS, training_request);
+
+      // restore the clock once the second read arrives, then watch the discards
+      fork
+        begin
+          int accesses;
+          longint deadline;
+          accesses = 0;
+          deadline = $time + 5 * US;
+          while (accesses < 2 && $time < deadline) begin
+            @(posedge dut.core_clk);
+            if (dut.access_valid) accesses++;
+          end
+          bridge_a.slow_until = 0.0;
+          deadline = $time + 4 * US;
+          while ($time < deadline) begin
+            @(negedge dut.core_clk);
+            if (dut.registers.answer_stale[0] && dut.registers.waiting && dut.registers.launched)
+              round_discards++;
+          end
+          watch_done = 1'b1;
+        end
+      join_none
+      chip.finish_request(lane_request, value, status);
+      check(status == STATUS_NO_ANSWER && value == 0,
+            $sformatf("lane 5 read at a bit time of %0.0f ps answered status 0x%02h with 0x%08h, expected a timeout",
+                      BIT_TIMES_PS[round], status, value));
+      if (status == STATUS_NO_ANSWER) late_lane_reads++;
+      chip.finish_request(training_request, value, status);
+      check(status == STATUS_NO_ANSWER && value == 0 ||
+            status == 8'h00 && value[31:24] == 0 && value[7:3] == 0 && value[31:16] >= training[31:16],
+            $sformatf("TRAINING_STATUS read behind the lane read at a bit time of %0.0f ps answered status 0x%02h with 0x%08h, lane 5 holds 0x%08h",
+                      BIT_TIMES_PS[round], status, value, lane_five));
+      if (status == 8'h00) own_answers++;
+      wait (watch_done);
+      launched_discards += round_discards;
+      $display("[%9.1f us] diag: bit time %0.0f ps: TRAINING_STATUS read answered status 0x%02h with 0x%08h, %0d answers discarded after it launched",
+               $time / 1.0e6, BIT_TIMES_PS[round], status, value, round_discards);
+    end
+    note_clock_disturbance();
+    check(late_lane_reads == $size(BIT_TIMES_PS) && own_answers > 0 && launched_discards > 0,
+          $sformatf("of %0d rounds, %0d lane reads timed out, %0d training-status reads got their own answer, and %0d late answers came after the next read launched",
+                    $size(BIT_TIMES_PS), late_lane_reads, own_answers, launched_discards));
     diag_losses_caused++;
     clean_retrain(0);
 `endif
