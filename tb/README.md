@@ -619,7 +619,9 @@ The frequency tolerance is one count of the 40 us window (50 kHz) plus the
 bridge's drift bound, about the offset that the case sets, so port A reads
 250,038 kHz within 56 kHz and the credit clock 250,020 kHz within 51 kHz by
 default. The credit receiver's attempt count is checked only in
-`diag_credit_pll_loss` and in its unit test, see Known misses.
+`diag_credit_pll_loss` and in its unit test. After a core reset the credit
+receiver trains again only after a loss of its own, so when it has made no
+attempt since the reset its lane and `TRAINING_STATUS` must read 0.
 
 ### Directed cases
 
@@ -632,7 +634,7 @@ an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
 |---|---|---|
 | `diag_stuck_lane` | 28 s | port A lane 3 held at 0 while port B runs: after 150 us `TRAINING_STATUS` shows step 2 with mask `0x08` and at least two attempts, lane 3 reads valid with no transition, window 0 to 127 and set tap 63, the other lanes their predicted windows, and `LINK_LOSS_A` stays 0 |
 | `diag_clock_stop` | 73 s | port A's forwarded clock stopped for 100 us at 60 us: 85 us later `RX_CLOCK_A_KHZ` reads 0, `RX_CLOCK_B_KHZ` its rate and `PLL_LOCK` 7, a lane read and a training-status read of port A end with status `0x03`, and port B ends commands while the clock is stopped |
-| `diag_slow_clock` | 44 s | port A's forwarded clock at 10 MHz: a read of lane 3 ends with `0x03`, then a select of lane 5 and its read are queued at once and the clock is restored when the select is answered; the read returns lane 5's value as read before, and `DIAG_READS` moves by one timeout, one discarded answer and two read numbers. A forced retrain then gives a clean eye search for the end-of-run checks |
+| `diag_slow_clock` | 66 s | port A's forwarded clock at 10 MHz: a read of lane 3 ends with `0x03`, then a select of lane 5 and its read are queued at once and the clock is restored when the select is answered; the read returns lane 5's value as read before, and `DIAG_READS` moves by one timeout, one discarded answer and two read numbers. After a forced retrain, a lane read and a `TRAINING_STATUS` read are queued at once and port A's clock is held from the lane read's arrival until two clocks after the second read's. The lane read ends with `0x03`, its late answer must be discarded while the second read waits for the request side (seen at the register bus), the second read returns its own value, and `DIAG_READS` again moves by one timeout, one discarded answer and two read numbers. After another forced retrain, six rounds queue the same two reads with port A's bit time at 50 to 75 ns and restore the clock when the second read arrives: every lane read ends with `0x03`, every `TRAINING_STATUS` read ends with `0x03` or its own value, at least one gets its own value, and in at least one round a late answer must arrive after the second read has launched, so that only its read number rejects it. A forced retrain then gives a clean eye search for the end-of-run checks |
 | `diag_credit_pll_loss` | 25 s | the credit clock stopped for 5 us, so PLL_LL loses lock: `PLL_LOCK` reads 3 and a credit lane read `0x03`, the lane result read as soon as `PLL_LOCK` is 7 again equals the one before, the retrain's result matches the prediction, the attempts grow, `CREDIT_LOSSES` moves by one in its clock-stopped field alone, and the attempts before the loss are at least one with a valid result |
 | `diag_loss_causes` | 93 s | a TLP CRC error, a bad token, a training word, a stopped clock, a `SOFT_RESET` of the receive domain and a forced retrain through `CONTROL`, each on both ports once both links are up: each bridge sees one loss per cause, and each of the twelve cause fields reads 1 and each `LINK_LOSS_x` 6 |
 | `diag_read_while_training` | 32 s | port A's lane skews moved by 400 ps towards the wider side of each eye and a retrain forced: every lane read during the training returns the old or the new result of its lane, the new results match the new skews, and the attempts grow |
@@ -676,36 +678,96 @@ wrap in `diag_counter_wrap` without any deposit.
 ### Planted faults
 
 `tb/diag_planted_faults.sh` plants one fault at a time in a copy of the tree
-with `scripts/plant.py` and runs the case or unit test that must catch it. It
-is not part of CI, and each top-level fault builds the testbench again.
+with `scripts/plant.py` and runs the case or unit test that must catch it.
+`make diag-planted` runs it (`DIAG_PLANT_JOBS`, 2 by default), and the full
+run includes it, but CI does not. Each top-level fault builds the testbench
+again. A unit fault is caught by its `FAIL` line and a top-level fault by an
+`ERROR` line of the named check. The script fails when a fault is not caught,
+when its original text is not found exactly once, and when a fault gives no
+status.
 
-| Fault | Check | Result |
+| Fault | Check | Result in the last run |
 |---|---|---|
-| the diagnostic wait ends after 22 clocks | `unit-control-diag` | RESULT_wait_22_clocks |
-| the register bus takes an answer without comparing its read number | `unit-control-diag` | RESULT_no_read_number |
-| the timeout count saturates at 255 | `unit-control-diag` | RESULT_timeouts_saturate |
-| the first tap of every host lane result 2 taps high | `smoke_a` | RESULT_first_tap_off |
-| the clock frequency taken as 49 kHz a count | `smoke_a` | RESULT_khz_times_49 |
-| a stopped clock counted as a receive-domain reset | `diag_loss_causes` | RESULT_stop_counted_as_reset |
-| the credit diagnostics reset driven by the credit-domain reset too | `diag_credit_pll_loss` | RESULT_credit_diagnostics_reset |
-| the transition bit always set | `diag_stuck_lane` | RESULT_transition_always_set |
-| the register bus takes an answer without comparing its read number | `diag_slow_clock` | RESULT_late_answer_taken |
-| the two ports' fields of `LOSS_RETRAINS` swapped | `diag_read_while_training` | RESULT_retrains_swapped |
-| the bits of `PLL_LOCK` rotated | `diag_credit_pll_loss` | RESULT_pll_bits_rotated |
+| the diagnostic wait ends after 22 clocks | `unit-control-diag` | caught, `FAIL an unanswered read ends with access_error 1 and 0x00000000 after 22 clocks` |
+| the register bus takes an answer without comparing its read number | `unit-control-diag` | caught, `FAIL the read after a timeout returns 0xc0000003, its own lane 5 is 0xc0000005` |
+| the timeout count saturates at 255 | `unit-control-diag` | caught, `FAIL 257 timeouts wrap the timeout count` |
+| the first tap of every host lane result 2 taps high | `smoke_a` | caught, port A lane 3 window 64 to 127 against 62 to 127 |
+| the clock frequency taken as 49 kHz a count | `smoke_a` | caught, port A clock reads 245,049 kHz against 250,038 |
+| a stopped clock counted as a receive-domain reset | `diag_loss_causes` | caught, port A clock stopped 0 and receive reset 2 |
+| the credit diagnostics reset driven by the credit-domain reset too | `diag_credit_pll_loss` | caught, credit `LANE_RESULT` reads 0 after PLL_LL locked again |
+| the transition bit always set | `diag_stuck_lane` | caught, stuck lane 3 reads `0x883f7f00` |
+| the register bus takes an answer without comparing its read number | `diag_slow_clock` | caught, `TRAINING_STATUS` read at a bit time of 70 ns answered with a lane result |
+| the two ports' fields of `LOSS_RETRAINS` swapped | `diag_read_while_training` | caught, `LINK_LOSS_A` reads 1 and its causes add up to 0 |
+| the bits of `PLL_LOCK` rotated | `diag_credit_pll_loss` | caught, `PLL_LOCK` reads 5 with the credit clock stopped |
 
 Every end-of-run diagnostics check also failed on the RTL before the
 diagnostics, whose registers read 0.
 
 ### Known misses
 
-`diag_credit_pll_loss` fails its last check, and `unit-backend` fails in
-`credit_rx`, because the credit receiver does not count the sweep that it
-starts when its domain leaves reset together with the core. The credit
-diagnostics reset is the core reset synchronized into `credit_rx_clk`, so it
-is still asserted in the clock in which the sweep starts, and the attempt is
-lost. After power-up the credit lane reads a valid result while
-`TRAINING_STATUS` reads 0 attempts, and in the unit test the count stays one
-below the sweeps (1 after 2, 3 after 4).
+The diagnostics checks have these weaknesses. None of them is counted as a
+pass of what it leaves out.
+
+The window check has a tolerance of one tap (25 ps) on each edge, taken over
+nine predictions. The model's phase error stays below 3 ps, but a failing
+zone's edge that falls within 3 ps of a tap moves the window edge by a whole
+tap, so an exact check would fail on correct RTL. The price is that an RTL
+error that moves a window edge by one tap is not caught. The planted fault
+`first_tap_off` moves the first tap by two. The set tap is checked exactly
+against the window that the lane reports.
+
+The eye check of lanes 0 to 2 accepts a window cut by one failing tap when
+the bridge changed its status state during the engine's eye search. The
+status nibble on those lanes changes from `0x0` to `0x3` when the bridge's
+own receiver aligns, which fails the tap under test, and the eye search then
+takes a window that ends or starts at that tap. This is a weakness of the
+training protocol, because the status lanes are not constant during the eye
+search, and the check's acceptance of such a window is no pass of the eye
+prediction. The check does not tie the cut to the tap that was under test at
+the time of the state change, and it requires no width, so it accepts any
+window inside one predicted passing run with one edge at the run's edge. In
+`diag_slow_clock` (seed 43) port A's lane 2 came up with the window 2 to 2
+and its set tap at 2, one tap from a failing zone, where 8 to 82 was
+predicted, and lane 1 with 2 to 73 against 78 to 127. Such a lane samples
+25 ps from a failing zone and passes only because the IDDRX2F model has no
+jitter.
+
+The credit lane is checked the same way when credit messages were spoiled
+(`credit_drop`, `credit_short_runs_us`) before the back end last left
+training, because each spoiled message can fail a tap of the credit
+receiver's eye search. The flag is set by any spoiled message since the
+previous training exit, also one that came while the lane was locked, so it
+can relax the check of a clean sweep that followed.
+
+When a case resets the core and the credit receiver makes no attempt after
+it, the end-of-run check expects the credit lane and its `TRAINING_STATUS`
+to read 0, and the credit window is not checked in that run. The credit
+window is checked in every run without a core reset and in
+`diag_credit_pll_loss`.
+
+The late-answer parts of `diag_slow_clock` need the RTL hierarchy, so the
+netlist smoke test cannot run them. `DIAG_READS` counts a discarded answer
+whenever it arrives, so the case watches the register bus's discard to show
+when the late answer came. The clock hold shows only the launch gate. While
+the first request's handshake is busy the next read does not launch, and the
+late answer, which arrives before that handshake frees, is discarded without
+its read number. With the hold alone, the planted fault `late_answer_taken`
+escaped (532 checks passed). The bit-time sweep reaches the read number only
+in a narrow phase, one round of six on seeds 43, 5 and 77 (70 ns) and three
+on seed 1234. The case fails if no round reaches it, but a change of the
+handshake's latency or of the link timing can leave the sweep without such a
+round. The read number is also covered by `unit-control-diag`.
+
+`backend_replay_failing` and `bit_bucket_core_restart` keep the bridges' old
+fixed skew. With the skew drawn from the seed, their traffic timing moved, so
+the third payload flip of `backend_replay_failing` fell on a frame that was
+never sent and the core reset of `bit_bucket_core_restart` no longer came
+within 1 us of a fill. Their faults are placed by frame number and time, and
+any change of the link timing can move them off their targets again.
+
+The planted top-level faults of `tb/diag_planted_faults.sh` are judged by an
+`ERROR` line of the case's log that names the check, and the runner's exit
+status is not used.
 
 ## Bit Bucket enable and fill count
 
