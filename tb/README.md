@@ -730,7 +730,15 @@ window inside one predicted passing run with one edge at the run's edge. In
 and its set tap at 2, one tap from a failing zone, where 8 to 82 was
 predicted, and lane 1 with 2 to 73 against 78 to 127. Such a lane samples
 25 ps from a failing zone and passes only because the IDDRX2F model has no
-jitter.
+jitter. The cut is the rule rather than the exception, because the bridge
+usually aligns within the engine's first few taps, so the window is taken
+from the passing run at tap 0 that the eye search is meant to skip. In the
+CI list run after these changes, 295 of the 906 lane results checked at the
+end of a run passed only as a cut window, nearly every result of lanes 0 to
+2, and 9 of them were 3 taps wide or less (1 to 1 in `restart_sequence` and
+`diag_read_while_training`, 3 to 3 in `r11_credit_budget`). The credit
+receiver observes a failing tap once more before it counts, which the host
+receivers' eye search does not do.
 
 The credit lane is checked the same way when credit messages were spoiled
 (`credit_drop`, `credit_short_runs_us`) before the back end last left
