@@ -700,6 +700,12 @@ status.
 | the two ports' fields of `LOSS_RETRAINS` swapped | `diag_read_while_training` | caught, `LINK_LOSS_A` reads 1 and its causes add up to 0 |
 | the bits of `PLL_LOCK` rotated | `diag_credit_pll_loss` | caught, `PLL_LOCK` reads 5 with the credit clock stopped |
 
+The last run (`make diag-planted DIAG_PLANT_JOBS=3`, 8 min 41 s) caught all
+eleven. The run before it missed two. The original text of `khz_times_49`
+had been rewritten to 22 bits, so the fault was not planted, and
+`late_answer_taken` escaped the clock hold, which was then joined by the
+bit-time sweep.
+
 Every end-of-run diagnostics check also failed on the RTL before the
 diagnostics, whose registers read 0.
 
