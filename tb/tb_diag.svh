@@ -132,9 +132,11 @@
   endtask
 
   // Lanes 0 to 2 carry the bridge's status state, and a change of it during
-  // the engine's eye search fails the tap under test on those lanes
+  // the engine's eye search fails the tap under test on those lanes. A
+  // spoiled credit message fails the credit receiver's tap in the same way.
   function automatic bit lane_disturbed(input int receiver, input int lane);
-    if (receiver == RECEIVER_CREDIT || lane > 2) return 0;
+    if (receiver == RECEIVER_CREDIT) return flash.spoiled_before_last_exit;
+    if (lane > 2) return 0;
     return receiver == 0 ? bridge_a.state_changed_in_training() : bridge_b.state_changed_in_training();
   endfunction
 
@@ -259,7 +261,7 @@
           $sformatf("%s: set tap %0d is not the centre of its window %0d to %0d", name, set, first, last));
     $display("[%9.1f us] diag: %s skew %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %0d to %0d%s)",
              $time / 1.0e6, name, skew_ps, first, last, set, value[25:24], value[26], best_first, best_last,
-             disturbed ? ", or inside a passing run after a status change" : "");
+             disturbed ? ", or inside a passing run after a status change or a spoiled credit message" : "");
   endfunction
 
   // Register access
@@ -381,9 +383,15 @@
     clock_disturbed_at = $time;
   endfunction
 
+  function automatic bit core_reset_in_case();
+    foreach (reset_domain[i]) if (reset_domain[i] == 0) return 1;
+    return 0;
+  endfunction
+
   // End-of-run checks of every run
   task automatic check_diagnostics_end();
     logic [31:0] value;
+    logic [31:0] training;
     logic [7:0] status;
     longint elapsed_ps;
     bit up [3];
@@ -399,6 +407,28 @@
                  RECEIVER_NAMES[receiver]);
         continue;
       end
+
+      // A core reset clears the credit results, and the credit receiver
+      // trains again only after a loss of its own, so after a core reset it
+      // may hold no attempt and read 0.
+      if (receiver == RECEIVER_CREDIT && core_reset_in_case()) begin
+        read_training(receiver, training);
+        if (training[31:16] == 0) begin
+          read_lane(receiver, 0, value);
+          check(value == 0 || value[31],
+                $sformatf("end of run: credit LANE_RESULT 0x%08h with no attempt since the core reset is neither 0 nor valid",
+                          value));
+          if (value == 0) begin
+            check(training == 0,
+                  $sformatf("end of run: credit TRAINING_STATUS 0x%08h with no attempt since the core reset, expected 0",
+                            training));
+            $display("[%9.1f us] diag: credit receiver made no attempt since the core reset, its lane reads 0",
+                     $time / 1.0e6);
+            continue;
+          end
+        end
+      end
+
       for (int lane = 0; lane < (receiver == RECEIVER_CREDIT ? 1 : 8); lane++) begin
         read_lane(receiver, lane, value);
         check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "end of run:",
@@ -628,6 +658,8 @@
     clean_retrain(0);
     #(10 * US);
     diag_late_answer();
+    #(10 * US);
+    diag_late_answer_sweep();
   endtask
 
   // Hold port A's forwarded clock while a queued lane read times out and the
@@ -651,6 +683,9 @@
     int training_request;
     longint held_at;
     longint second_at;
+    longint discarded_at;
+    bit discarded_waiting;
+    bit watch_done;
     // The stop detection needs more than 64 core clocks (1.28 us) without a
     // change of a bit that moves every four receive clocks.
     localparam longint HOLD_LIMIT_PS = 1200000;
@@ -662,6 +697,9 @@
     // queue both reads, hold the clock from the first access, and free it soon after the second starts
     held_at = -1;
     second_at = -1;
+    discarded_at = -1;
+    discarded_waiting = 1'b0;
+    watch_done = 1'b0;
     chip.start_register_read(REG_LANE_RESULT, lane_request);
     chip.start_register_read(REG_TRAINING_STATUS, training_request);
     fork
@@ -682,6 +720,20 @@
         bridge_a.clock_held = 1'b0;
         $display("[%9.1f us] diag: port A clock held for %0d ns, the second read arrived %0d ns after the first",
                  $time / 1.0e6, ($time - held_at) / 1000, second_at >= 0 ? (second_at - held_at) / 1000 : -1);
+
+        // Sample the bus between edges, because the discard is a combinational pulse.
+        while (discarded_at < 0 && $time < held_at + 4 * US) begin
+          @(negedge dut.core_clk);
+          if (dut.registers.answer_stale[0]) begin
+            discarded_at = $time;
+            discarded_waiting = dut.registers.waiting && !dut.registers.launched;
+          end
+        end
+        if (discarded_at >= 0)
+          $display("[%9.1f us] diag: port A's late answer discarded %0d ns after the second read arrived, %s",
+                   discarded_at / 1.0e6, second_at >= 0 ? (discarded_at - second_at) / 1000 : -1,
+                   discarded_waiting ? "while that read waited for the request side" : "outside that read's wait");
+        watch_done = 1'b1;
       end
     join_none
     chip.finish_request(lane_request, value, status);
@@ -689,6 +741,9 @@
           $sformatf("lane 5 read with the clock held answered status 0x%02h with 0x%08h", status, value));
     chip.finish_request(training_request, value, status);
     check(second_at >= 0, "the training-status read did not arrive within 1.2 us of the lane read");
+    wait (watch_done);
+    check(discarded_at > second_at && second_at >= 0 && discarded_waiting,
+          "port A's late answer did not arrive while the training-status read waited");
     note_clock_disturbance();
     check(status == 8'h00 && value == training,
           $sformatf("TRAINING_STATUS read behind the timed-out lane read answered status 0x%02h with 0x%08h, expected its own 0x%08h (lane 5 holds 0x%08h)",
@@ -702,6 +757,91 @@
     usb_read(REG_LINK_LOSS_A, losses_after);
     $display("[%9.1f us] diag: port A lost its link %0d times in the clock hold", $time / 1.0e6,
              losses_after - losses_before);
+    diag_losses_caused++;
+    clean_retrain(0);
+`endif
+  endtask
+
+  // A late answer after the next read has launched
+  //
+  // While the first request's handshake is busy, the next read does not
+  // launch, so the hold above shows only that gate. Here a lane read and a
+  // training-status read are queued with port A's clock slowed and the
+  // clock is restored when the second read arrives. Over the six bit times
+  // the first request's handshake frees before its answer arrives in at
+  // least one round, and then only the read number tells the late answer
+  // from the second read's own.
+  task automatic diag_late_answer_sweep();
+`ifdef NETLIST
+    check(0, "the late-answer sweep of diag_case slow_clock needs the RTL hierarchy");
+`else
+    localparam real BIT_TIMES_PS [6] = '{50000.0, 55000.0, 60000.0, 65000.0, 70000.0, 75000.0};
+    logic [31:0] lane_five;
+    logic [31:0] training;
+    logic [31:0] value;
+    logic [7:0] status;
+    int lane_request;
+    int training_request;
+    int own_answers;
+    int late_lane_reads;
+    int launched_discards;
+    int round_discards;
+    bit watch_done;
+    read_lane(0, 5, lane_five);
+    read_training(0, training);
+    own_answers = 0;
+    late_lane_reads = 0;
+    launched_discards = 0;
+    foreach (BIT_TIMES_PS[round]) begin
+      bridge_a.slow_clock(BIT_TIMES_PS[round], 1000000);
+      note_clock_disturbance();
+      #(2 * US);
+      round_discards = 0;
+      watch_done = 1'b0;
+      chip.start_register_read(REG_LANE_RESULT, lane_request);
+      chip.start_register_read(REG_TRAINING_STATUS, training_request);
+
+      // restore the clock once the second read arrives, then watch the discards
+      fork
+        begin
+          int accesses;
+          longint deadline;
+          accesses = 0;
+          deadline = $time + 5 * US;
+          while (accesses < 2 && $time < deadline) begin
+            @(posedge dut.core_clk);
+            if (dut.access_valid) accesses++;
+          end
+          bridge_a.slow_until = 0.0;
+          deadline = $time + 4 * US;
+          while ($time < deadline) begin
+            @(negedge dut.core_clk);
+            if (dut.registers.answer_stale[0] && dut.registers.waiting && dut.registers.launched)
+              round_discards++;
+          end
+          watch_done = 1'b1;
+        end
+      join_none
+      chip.finish_request(lane_request, value, status);
+      check(status == STATUS_NO_ANSWER && value == 0,
+            $sformatf("lane 5 read at a bit time of %0.0f ps answered status 0x%02h with 0x%08h, expected a timeout",
+                      BIT_TIMES_PS[round], status, value));
+      if (status == STATUS_NO_ANSWER) late_lane_reads++;
+      chip.finish_request(training_request, value, status);
+      check(status == STATUS_NO_ANSWER && value == 0 ||
+            status == 8'h00 && value[31:24] == 0 && value[7:3] == 0 && value[31:16] >= training[31:16],
+            $sformatf("TRAINING_STATUS read behind the lane read at a bit time of %0.0f ps answered status 0x%02h with 0x%08h, lane 5 holds 0x%08h",
+                      BIT_TIMES_PS[round], status, value, lane_five));
+      if (status == 8'h00) own_answers++;
+      wait (watch_done);
+      launched_discards += round_discards;
+      $display("[%9.1f us] diag: bit time %0.0f ps: TRAINING_STATUS read answered status 0x%02h with 0x%08h, %0d answers discarded after it launched",
+               $time / 1.0e6, BIT_TIMES_PS[round], status, value, round_discards);
+    end
+    note_clock_disturbance();
+    check(late_lane_reads == $size(BIT_TIMES_PS) && own_answers > 0 && launched_discards > 0,
+          $sformatf("of %0d rounds, %0d lane reads timed out, %0d training-status reads got their own answer, and %0d late answers came after the next read launched",
+                    $size(BIT_TIMES_PS), late_lane_reads, own_answers, launched_discards));
     diag_losses_caused++;
     clean_retrain(0);
 `endif
