@@ -69,7 +69,7 @@ and route or synthesis for that.
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop and the SGL walker |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
 | `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
@@ -79,7 +79,7 @@ and route or synthesis for that.
 | `make routed-checks` | both of the above on each of the four place-and-route seeds |
 | `make mtbf` | the synchronizer MTBF per class on a routed seed, against 100 years at assumed flop figures |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
-| `make reset-probe-faults`, `make context-sgl-planted` | planted faults for the domain-reset probes and for the SGL walker's checks, outside CI |
+| `make reset-probe-faults`, `make context-sgl-planted`, `make diag-planted` | planted faults for the domain-reset probes, for the SGL walker's checks and for the link diagnostics checks, outside CI |
 | `make unit-control-trace-init` | the register bus unit test's check that the trace registers read 0 until the SDRAM is initialised (part of `make unit`) |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
 
@@ -165,6 +165,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `5168fbe`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
+| Link bring-up diagnostics read from the register bus alone (review D1 to D5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew that the testbench drew (open item 19 for lanes 0 to 2); directed cases for a stuck lane, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on four seeds | all eight clocks on all four seeds, hold clean: `core_clk` 53.22 to 58.16 MHz (50), `sdram_clk` 126.12 to 136.72 (100), `usb_clk` 117.04 to 133.73 (60), the five 125 MHz clocks 125.36 to 161.50; 51,444 LUT4 (61.5%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/33-release-1.1`, commit `5168fbe` |
@@ -176,7 +177,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `5168fbe`; 7 planted netlist faults caught on the netlist of release 1.0 | `make netlist-smoke` in `runs/33-release-1.1`, `make netlist-planted` on `6790838`, `runs/17-netlist-smoke` |
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4, the weakest a flop sampling another domain's reset change at 2.56 ns of settling time (1.2e10 years at assumed flop figures); two planted faults caught | `make mtbf-seeds` in `runs/33-release-1.1`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `5168fbe`, `doc/protocol_models.rst` |
-| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, a listed miss (open item 4); P12 was drawn in the place of P09 and P05 in that of P01 | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
+| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, P18 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01 | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `5168fbe` passed in 927 s (15.5 minutes) on 15 cores while `make full` ran beside it | `runs/33-release-1.1` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`); beside them `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts` |
@@ -269,28 +270,16 @@ These are the known issues, each with its reason. Work may land with them.
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
    `LINK_LOSS_B`. No case exercises that window.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
-   3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`). `port_engine` meets 67 MHz on seeds 1 to 3 since
-   `7948d8d`, also by little (69.32, 70.44 and 67.81 MHz,
-   `runs/35-port-engine-timing`). It had missed on some seed since
-   `runs/31-overlapping-completion`, last at 59.93, 65.09 and 62.86 MHz on `f22df33`, where the arriving clock's
-   count of a piece's new bytes behind the issuer's end-gap table was the
-   worst path of every seed and the command context's status queue space
-   the next. Its slowest paths are now the walker's list fetch sizing and
-   the reorder's failure decode in the header clock. No seed beyond the
-   third was run, and the whole design was not placed and routed with the
-   change. In the routed whole design `core_clk` still meets 50 MHz on
-   every seed, at 53.22 MHz at worst in release 1.1. `tx_left_clk` met by
-   0.023 ns on seed 2 of release 1.1 (125.36 MHz), in the port A
-   transmitter's path from its TLP FIFO into its doubleword buffer, which
-   the Bit Bucket change does not touch. On that seed 48 LUT cells, 35 flops
-   and 8 LUT RAM cells of that transmitter lie outside the box that once
-   held it, and whether a region would keep the margin was not tried
-   (`doc/floorplan.rst`). That path now ends its CRC step in a register. One
-   whole-design run of seed 2 after the change gives `tx_left_clk` 134.41
-   MHz, and its worst path is then the `tx_left_clk` domain reset net, from
-   its flop beside the USB bridge to a back-end output pair. Seeds 1, 3 and 4
-   were not run after the change, and on seed 2 `core_clk` fell to 52.75 MHz
-   (`runs/34-transmit-path`).
+   3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`).
+   `port_engine` meets 67 MHz on seeds 1 to 3 since `7948d8d`, by little
+   (69.32, 70.44 and 67.81 MHz, `runs/35-port-engine-timing`). Its slowest
+   paths are the walker's list fetch sizing and the reorder's failure decode
+   in the header clock. No seed beyond the third was run out of context. In
+   the whole design the `core_clk` paths that decide each seed are 20.3 to
+   20.4 ns long with more than 16 ns of routing, in the drain arbiter's
+   replay choice or in the tag loop between the issuer, the reorder and the
+   command context, and which of them is worst moves with the placement
+   (`runs/36-closure-margin`, rounds 4 and 5).
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
@@ -329,20 +318,66 @@ These are the known issues, each with its reason. Work may land with them.
     the case. The same question, repeat against whole payload, holds for a
     piece above 128 bytes.
 16. `make full` runs `make reset-probe-faults`, `make netlist-planted`,
-    `make unit-tagloop-planted` and `make context-sgl-planted` as stages since
-    `runs/37-release-checks`, but no release has yet been made with them. It
-    does not run `make model` or the planted faults of the other unit
-    benches. On release 1.1 the planted-fault targets were run beside the
-    `make full` or after it: the probe faults 8 of 8, the netlist faults 7 of
-    7, the tag-loop faults 22 of 22, the protocol models with all 27 bugs
-    caught, and the SGL walker faults 31 of 33. The two misses were faults of
-    the script itself (an anchor on a rewritten line, and a run stopped by the
-    walker's new assertion), fixed in `4b418f1`, after which the whole run
-    caught 33 of 33 (`runs/33-release-1.1`).
+    `make unit-tagloop-planted`, `make context-sgl-planted` and `make
+    diag-planted` as stages. It does not run `make model` or the planted
+    faults of the other unit benches. `make planted` never runs a check on
+    the unplanted tree, so a check that already fails would count every row
+    that uses it as caught. In CI the same check runs beside it and fails the
+    run, but `make planted` alone does not show it.
 17. The closure margin of the specification (every clock at least 5% above
-    its target on all four seeds) is not met by either release. On release
-    1.1 `tx_left_clk` reaches 125.36 to 129.42 MHz against 131.25 on every
-    seed, and on release 1.0 `tx_left_clk` (130.68 MHz, seed 1) and
-    `credit_rx_clk` (130.16 MHz, seed 3) miss it, so `make margin-check`
-    fails on the reports of both (`runs/37-release-checks`). Both releases
-    meet the requirements' rule of the committed seed and one other.
+    its target on all four seeds) is not met. Five rounds on the release 1.2
+    RTL cleared it for the credit, port A and port B receive clocks and
+    `tx_right_clk` (`runs/36-closure-margin`). On the committed tree
+    (round 4, `a9f6926`) `core_clk` gives 49.24 MHz on seed 4, below its
+    50 MHz target, so that seed fails its place-and-route report, and
+    `tx_left_clk` gives 128.02 and 129.02 MHz on seeds 1 and 4. The
+    `core_clk` paths are those of item 9. The `tx_left_clk` paths start at
+    `backend_tx.locked_sync`, the credit lock's synchronizer into the
+    transmit clock, which the placer puts toward the core, about 3 ns from the
+    back-end sequencer on the left edge. A copy of the lock beside the
+    sequencer was placed away from its loads as well and was not kept. The
+    requirements' rule of the committed seed and one other still holds.
+    Releases 1.0 and 1.1 miss the margin too (`runs/37-release-checks`).
+18. The link bring-up diagnostics add 1,913 LUT4 and 1,720 flip-flops in
+    whole-design synthesis against release 1.1 (`runs/38-link-diagnostics-cost`),
+    which is under 2,000 LUT4 but not well under it. Each host receiver adds
+    542 flip-flops, most of them the working and published lane results.
+19. In the eye search of a host receiver, lanes 0 to 2 carry the bridge's
+    status state, and a change of that state during the search fails a tap
+    of an open eye. The host receivers test a failing tap once, where the
+    credit receiver tests it twice, so such a lane can settle on a window cut
+    short by one tap. The testbench then accepts any window inside one passing
+    run that reaches an edge of that run. In the CI list 295 of 906
+    end-of-run lane results passed only on that rule, nine of them 3 taps
+    wide or less, down to a single tap. Those lanes sample close to a failing
+    zone and pass only because the cell model has no jitter. This is a
+    weakness of the training protocol as specified, not a fault of the RTL
+    against the specification. Every other lane result is checked within one
+    tap of the eye predicted from the skew that the testbench drew, and a
+    one-tap error in a window edge is not caught (`tb/README.md`, Known
+    misses).
+20. Diagnostics that no test reaches (`doc/design_review.rst`, rows D1 to
+    D5): a USB reset while a diagnostic read waits (the unit test ties the
+    cancel input low), the review's 2 us clock pause (a pause of more than 64
+    core clocks is a stopped clock), the priority of link-loss causes that
+    meet at one fall and the wrap of each cause field (the fields are checked
+    through their sum), a lane stuck at 1, the transition bit of a dead credit
+    lane, a frequency read just after a PLL loss, and training failures at
+    steps 1, 3 and 4, whose lane masks are never read. Planted bugs P18 (the
+    lane mask of a step 4 failure at a status word) and P20 (every frequency
+    reading one core clock late, within the one count that the specification
+    allows) escape the CI list and are listed as missed
+    (`runs/39-diagnostics-planted-bugs`). The late answer of a timed-out read
+    is rejected by the read number only in a narrow timing phase, which the
+    bit-time sweep of `diag_slow_clock` reaches in one to three rounds of six,
+    and the read number is 4 bits wide, so an answer sixteen reads late would
+    match. `backend_replay_failing` and `bit_bucket_core_restart` keep a fixed
+    lane skew because their faults are timed to it. A `SOFT_RESET` of the
+    credit domain, or a PLL_LL loss whose clock still runs, in the very clock
+    of a result's publication can leave that result torn or its attempt
+    uncounted (`doc/clocking.rst`).
+21. `host_link_tx_tb` fails its check that a status word carries 0xF at most
+    once during the flag sweep on Verilator seeds 1 and 4 of 12, before and
+    after the transmit path change. The default seed passes. Whether the bound
+    or the transmitter is wrong for those sweep phases was not examined
+    (`runs/34-transmit-path`).
