@@ -282,7 +282,7 @@ module command_context
       // accept a command
       for (int slot = 0; slot < SLOTS; slot++)
         if (intake && free_lowest[slot]) begin
-          slot_state[slot]  <= intake_code == SC_SUCCESS ? SLOT_ACTIVE : SLOT_POST;
+          slot_state[slot]  <= slot_state_t'(intake_code == SC_SUCCESS ? SLOT_ACTIVE : SLOT_POST);
           slot_status[slot] <= intake_code;
           units_left[slot]  <= 11'(intake_nlb[9:0]) + 11'd1;
           walked[slot]      <= 1'b0;
