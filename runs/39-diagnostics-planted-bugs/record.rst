@@ -165,6 +165,20 @@ reading arrives one core clock later, over a window one clock later. Every
 reading still lies within the specification's one count, and no check fixes
 the clock of a reading, so no test can see it. P20 is not equivalent either.
 
+Both rows run again on the merged tree
+--------------------------------------
+
+After the testbench fixes merged in ``f7f6d35``, the CI list passes 54 of 54
+on the unplanted tree (the clean-clone ``.ci/run`` of ``f7f6d35``). P18 and
+P20 were then run on a copy of ``f7f6d35`` with their "missed" notes taken
+out of the table (``scripts/plant_bugs.py run --only P18 P20 --jobs 2
+--case-jobs 4``). Neither was caught by any of the 54 cases::
+
+  P18: MISSED by 'test-ci' (1398 s)
+  P20: MISSED by 'test-ci' (1407 s)
+
+So both escapes are confirmed on a CI list that passes, and the notes stand.
+
 What this means for CI time
 ---------------------------
 
