@@ -15,14 +15,16 @@ FAULTS = [
      "s/            transmit_state = TX_TRAFFIC;/            transmit_state = TX_TRAFFIC; transmit_pending.push_back(IDLE);/",
      "reset_port_b_rx", "first token after the receive reset not taken right after training"),
     ("idle_before_flow_control", "rtl/link/host_link_tx.sv",
-     "s/                fc_sent    <= ~fc_counts;/                fc_sent    <= fc_counts; fc_timer <= 11'd0;/",
+     "s/                fc_sent    <= ~fc_counts;/                fc_sent    <= fc_counts; fc_timer <= 11'd0; fc_timer_due <= 1'b0;/",
      "reset_tx_right", "is not the flow-control token"),
+    # The flags held a clock ahead change with their simulation checks, so
+    # that the probe, not the flag check, has to see each fault.
     ("count_never_taken", "rtl/link/credit_rx.sv",
-     "s/good_run >= 3.(LOCK_GOOD - 1)/good_run >= 3'(LOCK_GOOD + 2)/",
+     "s/\\(4.d14 \\&\\& \\|message_due \\&\\& \\)good_run >= 3.(LOCK_GOOD - 1)/\\1good_run >= 3'(LOCK_GOOD + 2)/",
      "reset_credit_rx", "credit receiver locked with fields"),
     # caught because the case's busy flash buffer is freed during alignment
     ("count_after_lock", "rtl/link/credit_rx.sv",
-     "s/good_run >= 3.(LOCK_GOOD - 1)/good_run >= 3'(LOCK_GOOD)/",
+     "s/\\(4.d14 \\&\\& \\|message_due \\&\\& \\)good_run >= 3.(LOCK_GOOD - 1)/\\1good_run >= 3'(LOCK_GOOD)/",
      "reset_credit_rx", "credit receiver locked with fields"),
     ("status_bits_swapped", "rtl/top/clock_reset.sv",
      "s/credit_rx_reset, tx_right_reset, tx_left_reset,/credit_rx_reset, tx_left_reset, tx_right_reset,/",
