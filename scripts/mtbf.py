@@ -34,6 +34,7 @@ INSTANCE_RATES = [
     (r"^trace\.record_fifo\.(read|write)_pointer_sync$", 10.0, "one 16-byte record per step at 160 MB/s"),
     (r"^trace\.readout_fifo\.(read|write)_pointer_sync$", 15.0, "one 4-byte word per step at 60 MB/s"),
     (r"^monitor\.(port_a|port_b|credit)_count_sync$", 125.0, "gray clock counter, one bit per 125 MHz clock"),
+    (r"^monitor\.lock_sync$", 1.0, "PLL lock, at most once a microsecond (assumed bound)"),
 ]
 EVENT_RATE = 1.0
 
@@ -126,8 +127,10 @@ def classify(flop, kinds, processes):
         if flop["data_driver_type"] == "TRELLIS_FF":
             return None
         return "reset release", names[0].split(".stages")[0]
-    if wrapper != "rtl/lib/sync_level.sv" or flop["data_driver_type"] != "TRELLIS_FF" or flop["enabled"] \
-       or flop["data_driver_clock"] == flop["clock"]:
+    # A PLL's lock output has no clock, so its level synchronizer is counted
+    # like one fed from a flop of another clock.
+    if wrapper != "rtl/lib/sync_level.sv" or flop["data_driver_type"] not in ("TRELLIS_FF", "EHXPLLL") \
+       or flop["enabled"] or flop["data_driver_type"] == "TRELLIS_FF" and flop["data_driver_clock"] == flop["clock"]:
         return None
     for name in names:
         match = FIRST_STAGE.match(name)
