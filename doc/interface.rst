@@ -146,9 +146,9 @@ to 2 of a host port are an exception. They carry the bridge's status state,
 and a change of that state during the eye search fails a tap of an open eye,
 so their windows can end early, down to a single tap, with no fault on the
 board. Retrain the port (``CONTROL`` bit 0 for port A, bit 1 for port B) and
-read them again before you
-judge them. The results survive link losses, receive-domain resets and PLL loss, and only a
-core reset clears them, so you can read them after the fault has passed.
+read them again before you judge them. The results survive link losses,
+receive-domain resets and PLL loss, and only a core reset clears them, so you
+can read them after the fault has passed.
 
 Host port, normal operation
 ---------------------------
