@@ -113,8 +113,9 @@ Simulation and checks
 ---------------------
 
 The full list passed 25 of 25, eight at a time, on a loaded machine. The
-testbench now draws each lane's skew from the case seed, so the cases draw
-other commands than in release 1.1 and their rates moved.
+testbench now draws each lane's skew from the case seed, with a generator of
+its own that leaves the commands' random stream alone, so the links train to
+other taps and the rates moved a little against release 1.1.
 
 ========================== ======== ================================================
 Entry                      Wall     Result
