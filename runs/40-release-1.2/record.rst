@@ -22,7 +22,9 @@ fourstate`` failed to elaborate (below), and ``d090e30`` fixes that.
 A clean-clone ``.ci/run`` of ``d090e30`` ran beside it and passed in 1,906 s
 (31.8 minutes, with the load of the full run, which reached 30). An earlier
 one of ``f7f6d35``, whose RTL differs only by the cast below, passed in
-1,198 s with two planted-bug rows running beside it.
+1,198 s with two planted-bug rows running beside it. After the run, a clean-clone ``.ci/run``
+of ``2673f48`` (this commit with the two script fixes below and this
+record) passed in 1,049 s with nothing beside it.
 
 Place and route
 ---------------
