@@ -5,7 +5,7 @@ RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rt
 export TMPDIR := /tmp
 
 .PHONY: all ci full lint unit planted planted-equiv module-luts module-luts-plant pins-check budget-check doc-check \
-        budget-routed routed-checks coverage margin-check margin-check-plant
+        budget-routed routed-checks coverage margin-check margin-check-plant ooc-release
 
 all: ci
 
@@ -97,6 +97,11 @@ margin-check:
 margin-check-plant:
 	python3 flow/margin_check.py --plant
 
+# port engine and host link units out of context on three seeds, a third
+# above their clocks
+ooc-release:
+	flow/ooc_release.sh
+
 # line coverage of the RTL by the top-level testbench
 coverage:
 	scripts/coverage.py --list tests/ci.list
@@ -114,7 +119,7 @@ ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check m
 FULL_DIR    ?= build/full
 FULL_STAGES := synth test-full coverage pnr-seeds margin-check routed-checks mtbf-seeds bitstream fourstate \
                netlist-smoke netlist-planted module-luts reset-probe-faults unit-tagloop-planted context-sgl-planted \
-               diag-planted
+               diag-planted ooc-release
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt

@@ -73,6 +73,7 @@ and route or synthesis for that.
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
 | `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
+| `make ooc-release` | `port_engine` at 67 MHz and `host_link_rx` and `host_link_tx` at 167 MHz out of context on seeds 1 to 3 side by side, part of `make full` |
 | `make ooc MODULE=m CLOCK=c MHZ=f` | out-of-context timing of one module, on seed 1 or on `OOC_SEED=n`, with its ten slowest paths in `paths.txt` beside the report |
 | `make coverage` | RTL line coverage of the top-level testbench |
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
