@@ -10,6 +10,7 @@ OTHER_SEEDS ?= 2 3 4
 RTL_SOURCES ?= rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 LPF         := constraints/fetch_engine.lpf
 CLOCK_SITES := constraints/clock_sites.py
+LOCK_SITE   := constraints/credit_lock_site.py
 NETLIST     := $(FLOW_DIR)/synth/fetch_engine.json
 
 # Rewrite $@ only when the hash of the listed files and text changes. The
@@ -53,7 +54,7 @@ pack: $(FLOW_DIR)/pack/pack.log
 
 # place and route, one directory per seed
 $(FLOW_DIR)/seed%/pnr.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
 
 $(FLOW_DIR)/seed%/summary.txt: $(FLOW_DIR)/seed%/pnr.inputs
 	@rm -f $@ $(@D)/report.json

@@ -15,6 +15,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" \
   --lpf constraints/fetch_engine.lpf \
   --pre-pack constraints/clock_sites.py \
+  --pre-place constraints/credit_lock_site.py \
   --placer static \
   --seed "$seed" \
   --report "$output/report.json" \
