@@ -114,7 +114,7 @@ ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check m
 FULL_DIR    ?= build/full
 FULL_STAGES := synth test-full coverage pnr-seeds margin-check routed-checks mtbf-seeds bitstream fourstate \
                netlist-smoke netlist-planted module-luts reset-probe-faults unit-tagloop-planted context-sgl-planted \
-               diag-planted
+               diag-planted unit-host-link-tx-seeds
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt

@@ -39,6 +39,7 @@ EXCERPTS = {
     "unit-tagloop-planted": r"^plant: .*(caught|FAIL)|^plant: \d+ caught",
     "context-sgl-planted": r"^planted fault .*(caught|FAIL)|passed, \d+ failed$",
     "diag-planted": r"^planted fault .*(caught|FAIL)|^missed: |^\d+ faults, \d+ missed$",
+    "unit-host-link-tx-seeds": r"^host_link_tx_tb seed \d+: FAIL|FAIL: |^unit-host-link-tx-seeds:",
 }
 
 # a stage whose log lacks its own verdict line did not finish
@@ -59,6 +60,7 @@ VERDICTS = {
     "unit-tagloop-planted": r"^plant: [1-9]\d* caught, 0 missed$",
     "context-sgl-planted": r"^[1-9]\d* passed, 0 failed$",
     "diag-planted": r"^[1-9]\d* faults, 0 missed$",
+    "unit-host-link-tx-seeds": r"^unit-host-link-tx-seeds: PASS",
 }
 
 

@@ -417,8 +417,18 @@ module host_link_tx_tb;
     // A link reset of the receiver can meet the clock in which its up flag
     // would rise. The flags may then step 01, 11, 10, 00 or 01, 00, 10, 00,
     // and the transmit synchronizer can take 01 to 10 in one step. Sweep each
-    // sequence over every phase of a training block while the core holds the
+    // sequence over every clock of a training block while the core holds the
     // link down.
+    //
+    // The core's link stays down, so the sender never sends the two blocks
+    // with 0xF that follow link up, and a 0xF can only come from the status
+    // word of a training block, which reports the receiver flags as the
+    // sender sees them in the clock that loads that word. The flags show 11
+    // for one clock in a pass of the first sequence, and a block carries one
+    // status word in 32 clocks, so that pass sends 0xF at most once. The bound
+    // is per pass. A pass takes 97 transmit clocks (three blocks and one
+    // clock), so the 32 passes start on every clock of the block once, and
+    // exactly one pass of the first sequence sends 0xF.
     $display("[%0t ns] receiver flags stepping out of order during a link loss", $time / 1000);
     link_up = 1'b0;
     resync  = 1'b1;
@@ -428,10 +438,11 @@ module host_link_tx_tb;
     receiver_state = RECEIVER_ALIGNED;
     wait_slow(40);
     begin
-      logic [3:0] sequences [3][$];
-      int         up_before;
-      int         up_words [3];
-      int         not_training [3];
+      logic [3:0]  sequences [3][$];
+      int          up_before;
+      int          up_words [3];
+      int          not_training [3];
+      logic [31:0] block_clocks [3];
       sequences[0] = '{RECEIVER_UP, RECEIVER_LEAVING, RECEIVER_TRAINING};
       sequences[1] = '{RECEIVER_TRAINING, RECEIVER_LEAVING, RECEIVER_TRAINING};
       sequences[2] = '{RECEIVER_LEAVING, RECEIVER_TRAINING};
@@ -439,21 +450,26 @@ module host_link_tx_tb;
       for (int sequence_index = 0; sequence_index < 3; sequence_index++) begin
         up_words[sequence_index]     = 0;
         not_training[sequence_index] = 0;
-        for (int phase = 0; phase < 32; phase++) begin
+        block_clocks[sequence_index] = '0;
+        for (int pass = 0; pass < 32; pass++) begin
           up_before = status_words[STATE_UP];
+          block_clocks[sequence_index][{dut.block_position[2:0], dut.byte_index}] = 1'b1;
           step_flags(sequences[sequence_index]);
           wait_slow(40);
           up_words[sequence_index] += status_words[STATE_UP] - up_before;
           not_training[sequence_index] += last_status != STATE_TRAINING;
           receiver_state = RECEIVER_ALIGNED;
-          wait_slow(41 + phase % 3);
+          wait_slow(57 - sequences[sequence_index].size());
         end
       end
       check_at(up_while_down == 0 && fc_words == fc_before && decode_errors == 0,
                $sformatf("the sender stays in training through 96 flag sequences with the link down (%0d clocks out of it)",
                          up_while_down));
-      check_at(up_words[0] <= 1 && up_words[1] == 0 && up_words[2] == 0,
-               $sformatf("a status word carries 0xF only where the flags showed 11 for a clock (%0d, %0d, %0d of 32)",
+      check_at(block_clocks[0] == '1 && block_clocks[1] == '1 && block_clocks[2] == '1,
+               $sformatf("each flag sequence starts on every clock of a training block (%h, %h, %h)",
+                         block_clocks[0], block_clocks[1], block_clocks[2]));
+      check_at(up_words[0] == 1 && up_words[1] == 0 && up_words[2] == 0,
+               $sformatf("one pass with the flags at 11 for a clock sends 0xF, in one status word (%0d, %0d, %0d of 32)",
                          up_words[0], up_words[1], up_words[2]));
       check_at(not_training[0] + not_training[1] + not_training[2] == 0,
                "training blocks carry 0x0 once the flags have stepped down");

@@ -69,7 +69,7 @@ and route or synthesis for that.
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics, and the host link transmitter's unit test on twelve seeds |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
 | `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
@@ -80,6 +80,7 @@ and route or synthesis for that.
 | `make mtbf` | the synchronizer MTBF per class on a routed seed, against 100 years at assumed flop figures |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
 | `make reset-probe-faults`, `make context-sgl-planted`, `make diag-planted` | planted faults for the domain-reset probes, for the SGL walker's checks and for the link diagnostics checks, outside CI |
+| `make unit-host-link-tx-seeds` | the host link transmitter's unit test on Verilator seeds 1 to 12 (`HOST_LINK_TX_SEEDS`), which move its traffic against the training blocks, in `make full` |
 | `make unit-control-trace-init` | the register bus unit test's check that the trace registers read 0 until the SDRAM is initialised (part of `make unit`) |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
 
@@ -409,8 +410,3 @@ These are the known issues, each with its reason. Work may land with them.
     credit domain, or a PLL_LL loss whose clock still runs, in the very clock
     of a result's publication can leave that result torn or its attempt
     uncounted (`doc/clocking.rst`).
-21. `host_link_tx_tb` fails its check that a status word carries 0xF at most
-    once during the flag sweep on Verilator seeds 1 and 4 of 12, before and
-    after the transmit path change. The default seed passes. Whether the bound
-    or the transmitter is wrong for those sweep phases was not examined
-    (`runs/34-transmit-path`).
