@@ -2,9 +2,10 @@ Floorplan
 =========
 
 The fetch engine fills 60% of the LUTs of the LFE5U-85F, and nextpnr places
-all of its logic without regions. Only the I/O cells and the clock cells sit
-at dedicated sites, and of those the constraints fix only the three PLLs. The
-link units of each host port stay on that
+its logic without regions except for one small box that holds the credit
+lock's synchronizer into the back-end transmit clock. The I/O cells and the
+clock cells sit at dedicated sites, and of those the constraints fix only the
+three PLLs. The link units of each host port stay on that
 port's side of the die, the back end transmitter stays in the lower left
 beside bank 6, and the two port engines share the middle. This document gives
 where every interface, clock cell and unit sits on the release placement, so
@@ -198,10 +199,24 @@ same run and is committed as generated. Each tile is shaded by the number of
 cells placed in it. Logic is blue, block RAM red, I/O cells green and clock
 cells orange. Unused tiles keep a pale tint of their kind, grey for logic.
 
+Credit lock region
+------------------
+
+``constraints/credit_lock_site.py`` keeps both flops of
+``backend_tx.locked_sync`` in columns X4-X9 and rows Y67-Y76, beside the
+back-end symbol sequencer that reads the lock. Without it the placer put the
+pair toward the core, where the lock comes from, and the route from the
+second flop to the sequencer set the ``tx_left_clk`` margin on seeds 1 and 4
+(``runs/42-credit-lock-placement``). The script finds the flops from the net
+between them, which keeps its RTL name, so it is safe from the naming
+problem below, and ``make pack`` runs it on every netlist. If the sequencer
+moves, for example after a change to the back end's pins, move the box with
+it and check the figures of that record again.
+
 Transmitter regions
 -------------------
 
-The flow uses no placement regions. Without regions the cells of
+The flow uses no other placement regions. Without regions the cells of
 ``link_a_tx`` and ``link_b_tx`` lie in the boxes that once held them (X0-44
 and X81-125, Y0-30) on all four seeds of the release 1.0 run, every LUT and
 LUT RAM cell and all but three flops of ``link_a_tx``, and on seeds 1, 3 and

@@ -39,7 +39,7 @@ synth: $(NETLIST)
 
 # packing only, on the real device, package and pins
 $(FLOW_DIR)/pack/pack.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES),nextpnr-ecp5 --version 2>&1)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) flow/pre_place_check.py,nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_DIR)/pack/pack.log: $(FLOW_DIR)/pack/pack.inputs
 	@echo "pack: packing $(NETLIST)"
@@ -47,6 +47,9 @@ $(FLOW_DIR)/pack/pack.log: $(FLOW_DIR)/pack/pack.inputs
 	  --lpf $(LPF) --pre-pack $(CLOCK_SITES) --pack-only -q -l $@.partial
 	@if grep -E "^ERROR|does not exist in design|ignoring" $@.partial; then \
 	  echo "pack: FAIL"; exit 1; fi
+	@echo "pack: placement constraints on the packed design"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(NETLIST) \
+	  --lpf $(LPF) --run flow/pre_place_check.py -q -l $(@D)/pre_place.log || { echo "pack: FAIL"; exit 1; }
 	@mv $@.partial $@
 	@echo "pack: PASS"
 

@@ -406,7 +406,10 @@ def render_doc(pins, spare):
         "bank 6. Without it the router took the PLL_LL output through the bank 7 edge",
         "clock path and left the port A receive clock unroutable. All four CLKDIVF are",
         "used. The PLLs are fixed at their corners by ``constraints/clock_sites.py``.",
-        "The logic is placed without regions. Boxes that kept each transmitter beside",
+        "The logic is placed without regions, except for the two flops of the credit",
+        "lock's synchronizer into the back-end transmit clock, which",
+        "``constraints/credit_lock_site.py`` keeps beside the back-end sequencer",
+        "(``doc/floorplan.rst``). Boxes that kept each transmitter beside",
         "its pins could not be legalised by either placer once the transmitter",
         "changed, and the transmit clocks met without them (``runs/25-release``).",
     ]

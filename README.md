@@ -333,12 +333,13 @@ These are the known issues, each with its reason. Work may land with them.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.
-14. The place and route uses no placement regions. On seed 1 of `d8d5bab`
+14. The place and route uses no placement regions beyond the two flops of the
+    credit lock's synchronizer (item 17). On seed 1 of `d8d5bab`
     five LUT and flop pairs named in both the port A and back-end transmitter
     boxes had no legal site; with them freed the boxes legalise but
     `tx_left_clk` fails on all four seeds (103.98 to 122.04 MHz), while
-    without regions it meets at 128.85 MHz at worst, so no region is used
-    (`runs/27-floorplan-and-regions`, `doc/floorplan.rst`). `sdram_clk` fell
+    without regions it meets at 128.85 MHz at worst, so no transmitter region
+    is used (`runs/27-floorplan-and-regions`, `doc/floorplan.rst`). `sdram_clk` fell
     from 135.85 to 123.43 MHz because review C3's gate in front of the
     SDRAM's access ready deepens the readout FIFO compare; with the gate undone
     it gives 135.83 and 135.59 MHz, and a registered ready did not help
@@ -365,13 +366,16 @@ These are the known issues, each with its reason. Work may land with them.
     (`runs/40-release-1.2`, the same figures as round 4) `core_clk` gives 49.24 MHz on seed 4, below its
     50 MHz target, so that seed fails its place-and-route report, and
     `tx_left_clk` gives 128.02 and 129.02 MHz on seeds 1 and 4. The
-    `core_clk` paths are those of item 9. The `tx_left_clk` paths start at
+    `core_clk` paths are those of item 9. The `tx_left_clk` paths started at
     `backend_tx.locked_sync`, the credit lock's synchronizer into the
-    transmit clock, which the placer puts toward the core, about 3 ns from the
-    back-end sequencer on the left edge. A copy of the lock beside the
-    sequencer was placed away from its loads as well and was not kept. The
-    requirements' rule of the committed seed and one other still holds.
-    Releases 1.0 and 1.1 miss the margin too (`runs/37-release-checks`).
+    transmit clock, which the placer put toward the core, about 3 ns from the
+    back-end sequencer on the left edge. A region now keeps it beside the
+    sequencer (`constraints/credit_lock_site.py`), and one round on
+    `b366698` gives `tx_left_clk` 149.72 to 158.86 MHz on the four seeds,
+    with every clock above the bar except `core_clk` on seed 4 at 50.66 MHz
+    (`runs/42-credit-lock-placement`). The requirements' rule of the committed
+    seed and one other still holds. Releases 1.0 and 1.1 miss the margin too
+    (`runs/37-release-checks`).
 18. The link bring-up diagnostics add 1,913 LUT4 and 1,720 flip-flops in
     whole-design synthesis against release 1.1 (`runs/38-link-diagnostics-cost`),
     which is under 2,000 LUT4 but not well under it. Each host receiver adds
