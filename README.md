@@ -302,7 +302,10 @@ These are the known issues, each with its reason. Work may land with them.
    receive clock that returns in the few core clocks before its link reset
    can still let one training block carry 0xF while the receiver is going
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
-   `LINK_LOSS_B`. No case exercises that window.
+   `LINK_LOSS_B`. No top-level case exercises that window. At the unit level
+   `host_link_tx_tb` steps the flags through 11 for one clock at every clock
+   of a training block, and 0xF leaves in one status word, from exactly one
+   of its 32 passes, on Verilator seeds 1 to 12.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
    3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`).
    `port_engine` meets 67 MHz on seeds 1 to 3 since `7948d8d`, by little
