@@ -10,6 +10,7 @@ OTHER_SEEDS ?= 2 3 4
 RTL_SOURCES ?= rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 LPF         := constraints/fetch_engine.lpf
 CLOCK_SITES := constraints/clock_sites.py
+LOCK_SITE   := constraints/credit_lock_site.py
 NETLIST     := $(FLOW_DIR)/synth/fetch_engine.json
 
 # Rewrite $@ only when the hash of the listed files and text changes. The
@@ -38,7 +39,7 @@ synth: $(NETLIST)
 
 # packing only, on the real device, package and pins
 $(FLOW_DIR)/pack/pack.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES),nextpnr-ecp5 --version 2>&1)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) flow/pre_place_check.py,nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_DIR)/pack/pack.log: $(FLOW_DIR)/pack/pack.inputs
 	@echo "pack: packing $(NETLIST)"
@@ -46,6 +47,9 @@ $(FLOW_DIR)/pack/pack.log: $(FLOW_DIR)/pack/pack.inputs
 	  --lpf $(LPF) --pre-pack $(CLOCK_SITES) --pack-only -q -l $@.partial
 	@if grep -E "^ERROR|does not exist in design|ignoring" $@.partial; then \
 	  echo "pack: FAIL"; exit 1; fi
+	@echo "pack: placement constraints on the packed design"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(NETLIST) \
+	  --lpf $(LPF) --run flow/pre_place_check.py -q -l $(@D)/pre_place.log || { echo "pack: FAIL"; exit 1; }
 	@mv $@.partial $@
 	@echo "pack: PASS"
 
@@ -53,7 +57,7 @@ pack: $(FLOW_DIR)/pack/pack.log
 
 # place and route, one directory per seed
 $(FLOW_DIR)/seed%/pnr.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
 
 $(FLOW_DIR)/seed%/summary.txt: $(FLOW_DIR)/seed%/pnr.inputs
 	@rm -f $@ $(@D)/report.json

@@ -40,6 +40,7 @@ EXCERPTS = {
     "context-sgl-planted": r"^planted fault .*(caught|FAIL)|passed, \d+ failed$",
     "diag-planted": r"^planted fault .*(caught|FAIL)|^missed: |^\d+ faults, \d+ missed$",
     "ooc-release": r"^  \S+: ooc: \S+: [0-9.]+ MHz|^ooc-release: ",
+    "unit-host-link-tx-seeds": r"^host_link_tx_tb seed \d+: FAIL|FAIL: |^unit-host-link-tx-seeds:",
 }
 
 # a stage whose log lacks its own verdict line did not finish
@@ -61,6 +62,7 @@ VERDICTS = {
     "context-sgl-planted": r"^[1-9]\d* passed, 0 failed$",
     "diag-planted": r"^[1-9]\d* faults, 0 missed$",
     "ooc-release": r"^ooc-release: PASS",
+    "unit-host-link-tx-seeds": r"^unit-host-link-tx-seeds: PASS",
 }
 
 

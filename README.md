@@ -69,7 +69,7 @@ and route or synthesis for that.
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics, and the host link transmitter's unit test on twelve seeds |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
 | `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
 | `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
@@ -81,6 +81,7 @@ and route or synthesis for that.
 | `make mtbf` | the synchronizer MTBF per class on a routed seed, against 100 years at assumed flop figures |
 | `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
 | `make reset-probe-faults`, `make context-sgl-planted`, `make diag-planted` | planted faults for the domain-reset probes, for the SGL walker's checks and for the link diagnostics checks, outside CI |
+| `make unit-host-link-tx-seeds` | the host link transmitter's unit test on Verilator seeds 1 to 12 (`HOST_LINK_TX_SEEDS`), which move its traffic against the training blocks, in `make full` |
 | `make unit-control-trace-init` | the register bus unit test's check that the trace registers read 0 until the SDRAM is initialised (part of `make unit`) |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
 
@@ -302,7 +303,10 @@ These are the known issues, each with its reason. Work may land with them.
    receive clock that returns in the few core clocks before its link reset
    can still let one training block carry 0xF while the receiver is going
    down, so the bridge may count one link loss more than `LINK_LOSS_A` or
-   `LINK_LOSS_B`. No case exercises that window.
+   `LINK_LOSS_B`. No top-level case exercises that window. At the unit level
+   `host_link_tx_tb` steps the flags through 11 for one clock at every clock
+   of a training block, and 0xF leaves in one status word, from exactly one
+   of its 32 passes, on Verilator seeds 1 to 12.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
    3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`).
    `port_engine` meets 67 MHz on seeds 1 to 3 since `7948d8d`, by little
@@ -333,12 +337,13 @@ These are the known issues, each with its reason. Work may land with them.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.
-14. The place and route uses no placement regions. On seed 1 of `d8d5bab`
+14. The place and route uses no placement regions beyond the two flops of the
+    credit lock's synchronizer (item 17). On seed 1 of `d8d5bab`
     five LUT and flop pairs named in both the port A and back-end transmitter
     boxes had no legal site; with them freed the boxes legalise but
     `tx_left_clk` fails on all four seeds (103.98 to 122.04 MHz), while
-    without regions it meets at 128.85 MHz at worst, so no region is used
-    (`runs/27-floorplan-and-regions`, `doc/floorplan.rst`). `sdram_clk` fell
+    without regions it meets at 128.85 MHz at worst, so no transmitter region
+    is used (`runs/27-floorplan-and-regions`, `doc/floorplan.rst`). `sdram_clk` fell
     from 135.85 to 123.43 MHz because review C3's gate in front of the
     SDRAM's access ready deepens the readout FIFO compare; with the gate undone
     it gives 135.83 and 135.59 MHz, and a registered ready did not help
@@ -365,13 +370,16 @@ These are the known issues, each with its reason. Work may land with them.
     (`runs/40-release-1.2`, the same figures as round 4) `core_clk` gives 49.24 MHz on seed 4, below its
     50 MHz target, so that seed fails its place-and-route report, and
     `tx_left_clk` gives 128.02 and 129.02 MHz on seeds 1 and 4. The
-    `core_clk` paths are those of item 9. The `tx_left_clk` paths start at
+    `core_clk` paths are those of item 9. The `tx_left_clk` paths started at
     `backend_tx.locked_sync`, the credit lock's synchronizer into the
-    transmit clock, which the placer puts toward the core, about 3 ns from the
-    back-end sequencer on the left edge. A copy of the lock beside the
-    sequencer was placed away from its loads as well and was not kept. The
-    requirements' rule of the committed seed and one other still holds.
-    Releases 1.0 and 1.1 miss the margin too (`runs/37-release-checks`).
+    transmit clock, which the placer put toward the core, about 3 ns from the
+    back-end sequencer on the left edge. A region now keeps it beside the
+    sequencer (`constraints/credit_lock_site.py`), and one round on
+    `b366698` gives `tx_left_clk` 149.72 to 158.86 MHz on the four seeds,
+    with every clock above the bar except `core_clk` on seed 4 at 50.66 MHz
+    (`runs/42-credit-lock-placement`). The requirements' rule of the committed
+    seed and one other still holds. Releases 1.0 and 1.1 miss the margin too
+    (`runs/37-release-checks`).
 18. The link bring-up diagnostics add 1,913 LUT4 and 1,720 flip-flops in
     whole-design synthesis against release 1.1 (`runs/38-link-diagnostics-cost`),
     which is under 2,000 LUT4 but not well under it. Each host receiver adds
@@ -410,8 +418,3 @@ These are the known issues, each with its reason. Work may land with them.
     credit domain, or a PLL_LL loss whose clock still runs, in the very clock
     of a result's publication can leave that result torn or its attempt
     uncounted (`doc/clocking.rst`).
-21. `host_link_tx_tb` fails its check that a status word carries 0xF at most
-    once during the flag sweep on Verilator seeds 1 and 4 of 12, before and
-    after the transmit path change. The default seed passes. Whether the bound
-    or the transmitter is wrong for those sweep phases was not examined
-    (`runs/34-transmit-path`).
