@@ -118,10 +118,10 @@ own link is up:
 A receiver trains in four steps:
 
 1. Eye search. For each lane, the delay is stepped from the minimum to the
-   maximum tap. A tap passes when every 4-bit sample of the lane equals the
-   sample eight clocks earlier for 32 consecutive clocks. The lane's delay is
-   set to the centre of the first window of passing taps that has a failing
-   tap on both sides, or that ends at the last tap.
+   maximum tap, and each tap is judged over a dwell of 32 clocks (*Eye
+   search*). The lane's delay is set to the centre of the first window of
+   passing taps that has a failing tap on both sides, or that ends at the
+   last tap, and that is not narrower than the minimum width.
 2. Nibble alignment. The 4-bit samples of two consecutive clocks form an 8-bit
    history, and the lane picks the rotation that turns the training pattern
    into ``0001``.
@@ -135,13 +135,84 @@ A side's link is up when its own receiver is aligned and it has received a
 status word with state ``0x3`` or ``0xF``. The side then sends two more
 training blocks with state ``0xF``, followed by its flow-control word, and then
 normal traffic. Any failed step restarts training from step 1. The sweep
-stops once every lane has found its window, and training takes below 50 us.
+stops once every lane has found its window, and a training attempt takes
+below 50 us (*Training time*).
 
 A receiver accepts training words after its link is up until the first
 flow-control or TLP token, so the peer's last two blocks do no harm. After
 that token, any training word is a link loss. Errors before the link is up
 restart training without counting a link loss. Token lengths 1 and 2 are
 token errors, because every TLP has a header of at least 3 DW.
+
+Eye search
+^^^^^^^^^^
+
+Each tap takes 13 settle clocks, in which the delay moves and the sample
+history fills with samples of the new tap, and then 32 dwell clocks. Number
+the dwell clocks from 0 and give each one the position of its number modulo
+8, so the 32 clocks visit each of the eight positions of the training block
+four times. A lane fails the tap when the clocks at which its sample differs
+from the sample eight clocks earlier fall in more than two different
+positions. A lane that differs at one or two positions only, however often,
+passes the tap. The tap is judged on the last dwell clock, or on the clock
+after every lane that is still searching has failed it, which ends the dwell
+early.
+
+The rule tolerates a change of the peer's status word during the dwell.
+Lanes 0 to 2 carry the peer's receiver state, and that state changes, for
+example from ``0x0`` to ``0x3`` when the peer's receiver aligns or from
+``0x3`` back to ``0x0`` when its check fails. Before nibble alignment the
+status nibble of a lane lies across at most two consecutive 4-bit samples,
+so any number of status changes makes the samples differ at those two
+positions only. A tap at the edge of the eye, on the other hand, differs at
+nearly every position, because the training nibble (``0001``) and the lane
+marker nibble (``0111``) have a transition in every sample, and an edge that
+reaches the sampling point can show at each of them. Note that a tap at which
+the edge reaches the sampling point in only one or two positions of the 32
+clocks passes, so a window can reach further into the jitter of its edges
+than under a rule that fails a tap on any difference. Lanes 3 to 7, whose
+status nibbles never change, take the same rule.
+
+A window is the run of passing taps between two failing taps, or from a tap
+after a failing tap to the last tap, and its width is its number of taps. A
+window narrower than 11 taps is rejected, and the search goes on to the next
+window. A run that starts at tap 0 and ends before the last tap is not a
+window, whatever its width, because the search cannot see where it starts. A
+run from tap 0 to the last tap is a window, which is what a stuck lane
+shows. The minimum width is derived
+in the link budget (*Minimum window width*). A lane that reaches the last
+tap without a window of the minimum width fails step 1, with that lane in
+the mask, and training restarts.
+
+The credit receiver keeps its own rule and has no minimum width. Its lane
+carries the flash side's training pattern or credit messages and no status
+nibble, a tap also passes on four consecutive good messages (*Credit
+message*), and a failing tap is tested a second time before it counts, so a
+single change from training pattern to messages cannot cut its window.
+
+Training time
+^^^^^^^^^^^^^
+
+The longest training attempt sweeps all 128 taps and then centres, aligns
+and checks. It takes at most the receive clocks below.
+
+================================================= =======
+Part of the attempt                               Clocks
+================================================= =======
+Start of the attempt, delays to tap 0             1
+Sweep, 128 taps of 13 settle and 32 dwell clocks  5,760
+End of the sweep and centring plan                2
+Centring, 63 moves at most, one every two clocks  129
+Nibble alignment                                  32
+Lane alignment, marker within 8 clocks            17
+Check, marker and two blocks                      28
+Total                                             5,969
+================================================= =======
+
+At 125 MHz that is 47.8 us, below the specification's 50 us. An attempt that
+fails step 1 ends after the sweep, at 5,762 clocks (46.1 us). The position
+rule adds no clock to a tap, so the figures are those of a rule that fails a
+tap on any difference.
 
 Training results
 ~~~~~~~~~~~~~~~~
@@ -159,18 +230,27 @@ nothing, and the next attempt is counted.
 ======= ===================================================================================
 Bits    Lane result field
 ======= ===================================================================================
-6:0     first passing tap of the window used
-14:8    last passing tap of the window used, 127 for a window that ends at the last tap
-22:16   set tap, the centre of the window
+6:0     first passing tap of the window used, or of the widest rejected window when bit 29 is set
+14:8    last passing tap of the window used, 127 for a window that ends at the last tap, or of
+        the widest rejected window when bit 29 is set
+22:16   set tap, the centre of the window, 0 when bit 28 is set
 25:24   nibble rotation chosen in step 2, 0 when the attempt failed before step 2 ended or the
         lane found no rotation or two
 26      lane delayed one clock in step 3, 0 when the attempt failed before step 3 ended
 27      transition seen
-28      no window found, and bits 22:0 read 0
+28      no window taken. Bits 22:0 read 0 unless bit 29 is set.
+29      window too narrow. No window was taken, and at least one window was rejected because it
+        was narrower than the minimum width.
 31      valid, set once an attempt has published its results since the diagnostics reset
 ======= ===================================================================================
 
-Bits 23, 30:29 and every other bit not listed read 0. The transition bit is
+Bits 23, 30 and every other bit not listed read 0. When bit 29 is set, bit 28
+is set too, bits 14:0 hold the first and last tap of the widest window that
+the sweep rejected (the first one of that width when two are equally wide),
+and the set tap reads 0, so you can read the eye width of a lane whose eye
+is too narrow to take. A lane that took a window reads bit 29 clear, even when
+the sweep rejected a narrower window before it. The credit receiver never
+sets bit 29. The transition bit is
 set when any sample of the lane during the eye search (the settle and dwell
 clocks of every tap) held both a 0 and a 1 bit, or differed from the sample
 of the clock before it. A stuck or flat lane passes every tap of the eye
@@ -184,7 +264,7 @@ A failed attempt records its step and a mask of the lanes that failed it.
 Step Failed at            Lane mask
 ==== ==================== ==================================================================
 0    no failed attempt    0, until an attempt fails after the diagnostics reset
-1    eye search           lanes that found no window
+1    eye search           lanes that took no window (bit 28 of their lane result set)
 2    nibble alignment     lanes that found no rotation, or two different ones
 3    lane alignment       lanes that had not seen the lane marker by the clock after the first
                           lane saw it, so a spread of more than one clock marks the late lanes.
