@@ -20,6 +20,7 @@ No completion after a link trains for a     none         tag release at relink (
 read issued before it
 Bridge and flash-board clock offset         300 ppm      FIFO depths, testbench drift (*assumed*)
 Unit buffers on the flash side              16           initial back-end credit (*assumed*)
+Largest DELAYF tap step                     40 ps        minimum window width of the eye search (*assumed*)
 =========================================== ============ ==========================================
 
 Rates
@@ -166,6 +167,44 @@ frame times a second, and a rejection replays about four frames (the one
 rejected and those behind it in the FIFO and on the link), so the margin
 absorbs about 2,700 rejections a second. The rate runs must confirm the figure, and
 they have not been run against the acknowledging design yet.
+
+Minimum window width
+--------------------
+
+A host receiver takes a window of its eye search only when it is at least
+11 taps wide (specification, *Eye search*). The figure must stay below the
+narrowest window that a good link can show, or every attempt fails step 1
+with all eight lanes in the mask and the link never comes up.
+
+The narrowest sampling window follows from the receive budget (External
+interface timing budgets, *Host link receive*). The 2000 ps unit interval
+less the bridge's data jitter (150 ps), the clock's duty-cycle distortion
+(100 ps), intersymbol interference and crosstalk (200 ps) and the IDDRX2F
+sampling window (640 ps) leaves 910 ps of passing delay. The DELAYF step is a
+design figure of 25 ps, and no published minimum or maximum of it was found,
+so the largest step is assumed to be 40 ps, 1.6 times the nominal step.
+
+=============================================== ==========
+Item                                            Value
+=============================================== ==========
+Narrowest passing window                        910 ps
+Largest tap step                                40 ps (*assumed*)
+Passing taps in that window, at least           22
+Half of it, the minimum width                   11 taps
+Same window at the nominal 25 ps step           36 taps
+Minimum width at the nominal step               275 ps
+=============================================== ==========
+
+A window of 910 ps holds at least ``floor(910 / 40) = 22`` passing taps
+wherever its edges fall between taps, and the minimum is half of that. A
+window that ends at the last tap starts within one unit interval of tap 0,
+so at 25 ps it holds at least 47 taps and the minimum never rejects it. The
+minimum rejects slivers of passing taps that a good eye does not show, such
+as a few taps that pass inside the jitter of an edge. A real eye narrower
+than 11 taps fails training at step 1 on every attempt, and its lane result
+then reports the widest window that was rejected. A step larger than the
+assumed 40 ps shrinks the margin, and the minimum rejects an eye of 910 ps
+once the step exceeds 910 / 11 = 82 ps.
 
 Trace depth
 -----------
