@@ -49,6 +49,11 @@ module host_link_rx
   localparam int TAPS          = 128;
   localparam int DWELL_CLOCKS  = 32;
   localparam int SETTLE_CLOCKS = 12;
+
+  // Windows narrower than this are skipped, and the widest of them is kept
+  // for the lane result.
+  localparam int MIN_WINDOW_TAPS = 11;
+  localparam int NARROW_BITS     = $clog2(MIN_WINDOW_TAPS);
   localparam int STOP_CLOCKS   = 64;
   localparam int POINTER_BITS  = 10;
 
@@ -260,11 +265,23 @@ module host_link_rx
   logic            lanes_done;
   logic            aligned;
   logic [7:0]      tap_failed;
+  logic [7:0][7:0] change_positions;
+  logic [7:0][1:0] change_count;
+  logic [7:0]      change_new;
   logic [7:0]      window_open;
   logic [7:0][6:0] window_start;
   logic [7:0]      window_found;
   logic [7:0][6:0] window_centre;
   logic [7:0][6:0] window_end;
+  logic [7:0][6:0] window_length;
+  logic [7:0]      closing_wide;
+  logic [7:0]      ending_wide;
+  logic [7:0]      closing_wider;
+  logic [7:0]      ending_wider;
+  logic [7:0]      window_rejected;
+  logic [7:0][6:0] rejected_start;
+  logic [7:0][6:0] rejected_end;
+  logic [7:0][NARROW_BITS-1:0] rejected_width;
   logic [7:0]      transition_seen;
   logic            attempt_started;
   logic [7:0]      tap_result;
@@ -307,7 +324,26 @@ module host_link_rx
     endcase
   endfunction
 
-  assign tap_result = tap_failed | sample_changed;
+  // A tap fails once a lane's differences fall in more than two positions of
+  // the eight-clock block, because a status change touches only the two
+  // samples that its nibble straddles. change_positions rotates once a clock,
+  // so bit 7 always holds the position now under test.
+  for (genvar lane = 0; lane < 8; lane++) begin : tap_judges
+    assign change_new[lane] = sample_changed[lane] && !change_positions[lane][7];
+    assign tap_failed[lane] = change_count[lane] == 2'd3;
+    assign tap_result[lane] = tap_failed[lane] || (change_count[lane] == 2'd2 && change_new[lane]);
+  end
+
+  // Measure each open window a clock ahead, while the tap stands still for
+  // the settle and dwell, so the width tests stay off the judging clock.
+  always_ff @(posedge link_clock)
+    for (int lane = 0; lane < 8; lane++) begin
+      window_length[lane] <= window_open[lane] ? tap - window_start[lane] : 7'd0;
+      closing_wide[lane]  <= window_length[lane] >= 7'(MIN_WINDOW_TAPS);
+      ending_wide[lane]   <= window_length[lane] >= 7'(MIN_WINDOW_TAPS - 1);
+      closing_wider[lane] <= window_length[lane] > 7'(rejected_width[lane]);
+      ending_wider[lane]  <= window_length[lane] >= 7'(rejected_width[lane]);
+    end
 
   // The centre steps come every other clock, so their compare is registered.
   always_ff @(posedge link_clock)
@@ -399,12 +435,17 @@ module host_link_rx
       aligned         <= 1'b0;
       delay_load      <= '0;
       delay_move      <= '0;
-      tap_failed      <= '0;
+      change_positions <= '0;
+      change_count    <= '0;
       window_open     <= '0;
       window_start    <= '0;
       window_found    <= '0;
       window_centre   <= '0;
       window_end      <= '0;
+      window_rejected <= '0;
+      rejected_start  <= '0;
+      rejected_end    <= '0;
+      rejected_width  <= '0;
       transition_seen <= '0;
       attempt_started <= 1'b0;
       delay_down      <= '0;
@@ -446,6 +487,8 @@ module host_link_rx
             tap_last     <= 1'b0;
             window_open  <= '0;
             window_found <= '0;
+            window_rejected <= '0;
+            rejected_width  <= '0;
             lane_late    <= '0;
             transition_seen <= '0;
             attempt_started <= 1'b1;
@@ -456,7 +499,8 @@ module host_link_rx
 
           // wait for the history to hold only this tap's samples
           SETTLE: begin
-            tap_failed      <= '0;
+            change_positions <= '0;
+            change_count    <= '0;
             transition_seen <= transition_seen | sample_transition;
             lanes_done <= window_found == 8'hFF;
             if (window_found == 8'hFF) begin
@@ -470,12 +514,17 @@ module host_link_rx
 
           // Judge the tap on its last dwell clock, or a clock after every lane
           // still searching has failed it, and step to the next tap at once.
-          // The first window closed on both sides is kept. The test that
-          // every lane has failed is formed a clock ahead in lanes_done.
+          // The first window closed on both sides and at least the minimum
+          // wide is kept. The test that every lane has failed is formed a
+          // clock ahead in lanes_done.
           DWELL: begin
-            tap_failed      <= tap_failed | sample_changed;
+            for (int lane = 0; lane < 8; lane++) begin
+              change_positions[lane] <= {change_positions[lane][6:0], change_positions[lane][7] | sample_changed[lane]};
+              if (!tap_failed[lane])
+                change_count[lane] <= change_count[lane] + 2'(change_new[lane]);
+            end
             transition_seen <= transition_seen | sample_transition;
-            lanes_done <= (tap_failed | sample_changed | window_found) == 8'hFF;
+            lanes_done <= (tap_result | window_found) == 8'hFF;
             if (timer_zero || lanes_done) begin
               for (int lane = 0; lane < 8; lane++) begin
                 if (!window_found[lane]) begin
@@ -484,17 +533,31 @@ module host_link_rx
                       window_open[lane]  <= 1'b1;
                       window_start[lane] <= tap;
                     end
-                    if (tap_last) begin
+                    if (tap_last && ending_wide[lane]) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
                       window_end[lane]    <= tap;
+                    end else if (tap_last) begin
+                      window_rejected[lane] <= 1'b1;
+                      if (ending_wider[lane]) begin
+                        rejected_start[lane] <= window_open[lane] ? window_start[lane] : tap;
+                        rejected_end[lane]   <= tap;
+                        rejected_width[lane] <= NARROW_BITS'(window_length[lane]) + 1'b1;
+                      end
                     end
                   end else begin
                     window_open[lane] <= 1'b0;
-                    if (window_open[lane] && window_start[lane] != 7'd0) begin
+                    if (window_open[lane] && window_start[lane] != 7'd0 && closing_wide[lane]) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
                       window_end[lane]    <= tap - 7'd1;
+                    end else if (window_open[lane] && window_start[lane] != 7'd0) begin
+                      window_rejected[lane] <= 1'b1;
+                      if (closing_wider[lane]) begin
+                        rejected_start[lane] <= window_start[lane];
+                        rejected_end[lane]   <= tap - 7'd1;
+                        rejected_width[lane] <= NARROW_BITS'(window_length[lane]);
+                      end
                     end
                   end
                 end
@@ -654,9 +717,9 @@ module host_link_rx
     end
   end
 
-  // Lane result: no window, transition, one clock late, rotation, set,
-  // last and first tap
-  logic [7:0][25:0] lane_result;
+  // Lane result: too narrow, no window, transition, one clock late,
+  // rotation, set, last and first tap
+  logic [7:0][26:0] lane_result;
   logic             result_valid;
   logic [2:0]       failed_step;
   logic [7:0]       failed_lanes;
@@ -680,9 +743,11 @@ module host_link_rx
 
       if (result_publish) begin
         for (int lane = 0; lane < 8; lane++) begin
-          lane_result[lane] <= {!window_found[lane], transition_seen[lane], late_known && lane_late[lane],
+          lane_result[lane] <= {!window_found[lane] && window_rejected[lane], !window_found[lane], transition_seen[lane],
+                                late_known && lane_late[lane],
                                 (rotation_known && nibble_found[lane] && !nibble_conflict[lane]) ? nibble_offset[lane] : 2'd0,
-                                window_found[lane] ? {window_centre[lane], window_end[lane], window_start[lane]} : 21'd0};
+                                window_found[lane]    ? {window_centre[lane], window_end[lane], window_start[lane]} :
+                                window_rejected[lane] ? {7'd0, rejected_end[lane], rejected_start[lane]} : 21'd0};
         end
         result_valid <= 1'b1;
         if (result_failure) begin
@@ -699,7 +764,7 @@ module host_link_rx
   logic        answer_pending;
   logic        answer_busy;
   logic [35:0] answer_held;
-  logic [25:0] selected_result;
+  logic [26:0] selected_result;
 
   sync_handshake #(.WIDTH(8)) diag_request_crossing (
     .source_clock      (core_clk),
@@ -726,7 +791,7 @@ module host_link_rx
       if (request_seen[3])
         answer_held <= {request_seen[7:4], attempts, failed_lanes, 5'd0, failed_step};
       else
-        answer_held <= {request_seen[7:4], result_valid, 2'b00, selected_result[25:21], 1'b0, selected_result[20:14],
+        answer_held <= {request_seen[7:4], result_valid, 1'b0, selected_result[26:21], 1'b0, selected_result[20:14],
                         1'b0, selected_result[13:7], 1'b0, selected_result[6:0]};
     end else if (!answer_busy) begin
       answer_pending <= 1'b0;
