@@ -683,7 +683,9 @@ module host_link_rx_tb;
         push_tlp(3, 32, 1'b0);
         do @(posedge dut.link_clock);
         while (!(dut.tlp_active && !dut.tlp_is_fc && int'(dut.tlp_remaining) == race_trigger));
-        @(posedge core_clk);
+        // Hold every other request back a core clock, two and a half link
+        // clocks, because some landings need the other half-clock phase.
+        repeat (1 + attempt % 2) @(posedge core_clk);
         retrain_request <= 1'b1;
         wait_link_down(10, result);
         retrain_request <= 1'b0;
