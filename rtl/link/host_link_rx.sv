@@ -53,7 +53,7 @@ module host_link_rx
   // Windows narrower than this are skipped, and the widest of them is kept
   // for the lane result.
   localparam int MIN_WINDOW_TAPS = 11;
-  localparam int NARROW_BITS     = $clog2(MIN_WINDOW_TAPS);
+  localparam int RUN_BITS        = $clog2(MIN_WINDOW_TAPS + 1);
   localparam int STOP_CLOCKS   = 64;
   localparam int POINTER_BITS  = 10;
 
@@ -273,15 +273,12 @@ module host_link_rx
   logic [7:0]      window_found;
   logic [7:0][6:0] window_centre;
   logic [7:0][6:0] window_end;
-  logic [7:0][6:0] window_length;
-  logic [7:0]      closing_wide;
-  logic [7:0]      ending_wide;
-  logic [7:0]      closing_wider;
-  logic [7:0]      ending_wider;
-  logic [7:0]      window_rejected;
-  logic [7:0][6:0] rejected_start;
-  logic [7:0][6:0] rejected_end;
-  logic [7:0][NARROW_BITS-1:0] rejected_width;
+  logic [7:0][RUN_BITS-1:0] window_run;
+  logic [7:0][RUN_BITS-1:0] rejected_width;
+  logic [7:0]      take_on_close;
+  logic [7:0]      note_on_close;
+  logic [7:0]      take_on_last;
+  logic [7:0]      note_on_last;
   logic [7:0]      transition_seen;
   logic            attempt_started;
   logic [7:0]      tap_result;
@@ -334,15 +331,20 @@ module host_link_rx
     assign tap_result[lane] = tap_failed[lane] || (change_count[lane] == 2'd2 && change_new[lane]);
   end
 
-  // Measure each open window a clock ahead, while the tap stands still for
-  // the settle and dwell, so the width tests stay off the judging clock.
+  // Decide a clock ahead, while the tap stands still for the settle and
+  // dwell, whether a window that ends at this tap is taken or is the widest
+  // one rejected so far, so the width tests stay off the judging clock.
+  // window_run counts the passing taps of the open window, saturating at the
+  // minimum width, and a rejected width of 0 means no window was rejected.
   always_ff @(posedge link_clock)
     for (int lane = 0; lane < 8; lane++) begin
-      window_length[lane] <= window_open[lane] ? tap - window_start[lane] : 7'd0;
-      closing_wide[lane]  <= window_length[lane] >= 7'(MIN_WINDOW_TAPS);
-      ending_wide[lane]   <= window_length[lane] >= 7'(MIN_WINDOW_TAPS - 1);
-      closing_wider[lane] <= window_length[lane] > 7'(rejected_width[lane]);
-      ending_wider[lane]  <= window_length[lane] >= 7'(rejected_width[lane]);
+      take_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0
+                          && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS);
+      note_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0
+                          && window_run[lane] < RUN_BITS'(MIN_WINDOW_TAPS) && window_run[lane] > rejected_width[lane];
+      take_on_last[lane]  <= tap_last && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS - 1);
+      note_on_last[lane]  <= tap_last && window_run[lane] < RUN_BITS'(MIN_WINDOW_TAPS - 1)
+                          && window_run[lane] >= rejected_width[lane];
     end
 
   // The centre steps come every other clock, so their compare is registered.
@@ -442,9 +444,7 @@ module host_link_rx
       window_found    <= '0;
       window_centre   <= '0;
       window_end      <= '0;
-      window_rejected <= '0;
-      rejected_start  <= '0;
-      rejected_end    <= '0;
+      window_run      <= '0;
       rejected_width  <= '0;
       transition_seen <= '0;
       attempt_started <= 1'b0;
@@ -487,8 +487,8 @@ module host_link_rx
             tap_last     <= 1'b0;
             window_open  <= '0;
             window_found <= '0;
-            window_rejected <= '0;
-            rejected_width  <= '0;
+            window_run   <= '0;
+            rejected_width <= '0;
             lane_late    <= '0;
             transition_seen <= '0;
             attempt_started <= 1'b1;
@@ -533,31 +533,31 @@ module host_link_rx
                       window_open[lane]  <= 1'b1;
                       window_start[lane] <= tap;
                     end
-                    if (tap_last && ending_wide[lane]) begin
+                    if (window_run[lane] != RUN_BITS'(MIN_WINDOW_TAPS))
+                      window_run[lane] <= window_run[lane] + 1'b1;
+                    if (take_on_last[lane]) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
                       window_end[lane]    <= tap;
-                    end else if (tap_last) begin
-                      window_rejected[lane] <= 1'b1;
-                      if (ending_wider[lane]) begin
-                        rejected_start[lane] <= window_open[lane] ? window_start[lane] : tap;
-                        rejected_end[lane]   <= tap;
-                        rejected_width[lane] <= NARROW_BITS'(window_length[lane]) + 1'b1;
-                      end
+                    end
+                    // A rejected window keeps its first tap in window_centre.
+                    if (note_on_last[lane]) begin
+                      rejected_width[lane] <= window_run[lane] + 1'b1;
+                      window_centre[lane]  <= window_open[lane] ? window_start[lane] : tap;
+                      window_end[lane]     <= tap;
                     end
                   end else begin
                     window_open[lane] <= 1'b0;
-                    if (window_open[lane] && window_start[lane] != 7'd0 && closing_wide[lane]) begin
+                    window_run[lane]  <= '0;
+                    if (take_on_close[lane]) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
                       window_end[lane]    <= tap - 7'd1;
-                    end else if (window_open[lane] && window_start[lane] != 7'd0) begin
-                      window_rejected[lane] <= 1'b1;
-                      if (closing_wider[lane]) begin
-                        rejected_start[lane] <= window_start[lane];
-                        rejected_end[lane]   <= tap - 7'd1;
-                        rejected_width[lane] <= NARROW_BITS'(window_length[lane]);
-                      end
+                    end
+                    if (note_on_close[lane]) begin
+                      rejected_width[lane] <= window_run[lane];
+                      window_centre[lane]  <= window_start[lane];
+                      window_end[lane]     <= tap - 7'd1;
                     end
                   end
                 end
@@ -743,11 +743,11 @@ module host_link_rx
 
       if (result_publish) begin
         for (int lane = 0; lane < 8; lane++) begin
-          lane_result[lane] <= {!window_found[lane] && window_rejected[lane], !window_found[lane], transition_seen[lane],
+          lane_result[lane] <= {!window_found[lane] && rejected_width[lane] != '0, !window_found[lane], transition_seen[lane],
                                 late_known && lane_late[lane],
                                 (rotation_known && nibble_found[lane] && !nibble_conflict[lane]) ? nibble_offset[lane] : 2'd0,
-                                window_found[lane]    ? {window_centre[lane], window_end[lane], window_start[lane]} :
-                                window_rejected[lane] ? {7'd0, rejected_end[lane], rejected_start[lane]} : 21'd0};
+                                window_found[lane]          ? {window_centre[lane], window_end[lane], window_start[lane]} :
+                                rejected_width[lane] != '0  ? {7'd0, window_end[lane], window_centre[lane]} : 21'd0};
         end
         result_valid <= 1'b1;
         if (result_failure) begin
