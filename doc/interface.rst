@@ -132,7 +132,10 @@ two lanes exchanged                 failed step 4 with both lanes in the mask wh
                                     and the link then goes down again and again on token or CRC errors
 skewed lane                         within one clock, bit 26 set on the early lanes and the link up. By more than one
                                     clock, failed step 3 with the late lanes in the mask
-lane with no eye                    bit 28 set, and failed step 1 with that lane in the mask
+lane with no eye                    bit 28 set with bit 29 clear and bits 22:0 reading 0, and failed step 1 with that
+                                    lane in the mask
+lane with an eye too narrow         bits 28 and 29 set, bits 6:0 and 14:8 giving the first and last tap of the widest
+                                    window that was rejected, set tap 0, and failed step 1 with that lane in the mask
 framing fault                       every lane trained and the link comes up, but ``LINK_LOSS_A`` or ``_B`` rises
                                     with the token error, CRC error or training-word count of ``LOSS_CAUSES_A`` or
                                     ``_B``. A bad word before the link is up shows as failed step 4 with all eight
@@ -141,14 +144,17 @@ framing fault                       every lane trained and the link comes up, bu
 
 The set taps of the lanes of one receiver differ by the skew between their
 pairs within one bit time, so a lane whose set tap is far from the others,
-or whose window is much narrower, is the one to look at on the board. Lanes 0
-to 2 of a host port are an exception. They carry the bridge's status state,
-and a change of that state during the eye search fails a tap of an open eye,
-so their windows can end early, down to a single tap, with no fault on the
-board. Retrain the port (``CONTROL`` bit 0 for port A, bit 1 for port B) and
-read them again before you judge them. The results survive link losses,
-receive-domain resets and PLL loss, and only a core reset clears them, so you
-can read them after the fault has passed.
+or whose window is much narrower, is the one to look at on the board. The
+width of a lane's eye in taps is bits 14:8 less bits 6:0, plus one. At the
+nominal 25 ps step a good host lane shows about 36 taps or more, and lanes 0
+to 2 read like the others, because the eye search tolerates a change of the
+bridge's status (*Eye search*). A host lane whose eye is narrower than the
+minimum width is never taken, so the port keeps failing step 1 with that
+lane in the mask, and the lane reads bits 28 and 29 with the widest window
+that it saw. Compare that width with the other lanes to tell a marginal pair
+from one with no eye at all, which reads bit 29 clear. The results survive
+link losses, receive-domain resets and PLL loss, and only a core reset
+clears them, so you can read them after the fault has passed.
 
 Host port, normal operation
 ---------------------------
