@@ -375,20 +375,25 @@ These are the known issues, each with its reason. Work may land with them.
     whole-design synthesis against release 1.1 (`runs/38-link-diagnostics-cost`),
     which is under 2,000 LUT4 but not well under it. Each host receiver adds
     542 flip-flops, most of them the working and published lane results.
-19. In the eye search of a host receiver, lanes 0 to 2 carry the bridge's
-    status state, and a change of that state during the search fails a tap
-    of an open eye. The host receivers test a failing tap once, where the
-    credit receiver tests it twice, so such a lane can settle on a window cut
-    short by one tap. The testbench then accepts any window inside one passing
-    run that reaches an edge of that run. In the CI list 295 of 906
-    end-of-run lane results passed only on that rule, nine of them 3 taps
-    wide or less, down to a single tap. Those lanes sample close to a failing
-    zone and pass only because the cell model has no jitter. This is a
-    weakness of the training protocol as specified, not a fault of the RTL
-    against the specification. Every other lane result is checked within one
-    tap of the eye predicted from the skew that the testbench drew, and a
-    one-tap error in a window edge is not caught (`tb/README.md`, Known
-    misses).
+19. The host receivers judge each tap of the eye search by the block positions
+    of its differences and take no window narrower than 11 taps
+    (specification, Eye search), so a change of the bridge's status during the
+    search no longer cuts the windows of lanes 0 to 2. On the same five cases
+    and seeds (`smoke_a`, `smoke_both`, `diag_stuck_lane`, `diag_slow_clock`,
+    `restart_sequence`), 25 of 83 end-of-run lane results passed only on the
+    testbench's passing-run rule with release 1.2's receiver (`f60312c`), down
+    to single-tap windows, and none of 83 with the new receiver (`2ad7ede`),
+    27 of them on lanes whose bridge status changed during the search. The
+    testbench has not caught up with the rule. Its delay model has no jitter,
+    it still accepts a window of lanes 0 to 2 anywhere inside one passing run
+    after a status change, and no case has a narrow eye, a status change
+    inside the eye, two changes two blocks apart or a lane result with bit 29
+    set. The minimum width rests on an assumed largest DELAYF step of 40 ps
+    (link budget, Minimum window width). A tap at which an edge's jitter
+    reaches the sampling point in only one or two block positions passes, so a
+    window can reach into that jitter further than under the old rule. The
+    change costs 379 LUT4 and 288 flip-flops in whole-design synthesis
+    (`runs/41-eye-search-cost`).
 20. Diagnostics that no test reaches (`doc/design_review.rst`, rows D1 to
     D5): a USB reset while a diagnostic read waits (the unit test ties the
     cancel input low), the review's 2 us clock pause (a pause of more than 64
