@@ -670,7 +670,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
    * - ``link_a_rx.link_reset_sync``
      - ``link_a_rx`` (port_a_rx_clk)
-     - ``aligned``, ``attempt_started``, ``lane_late``, ``link_up``, ``nibble_conflict``, ``nibble_found``, ``nibble_offset``, ``result_failure``, ``result_lanes``, ``result_publish``, ``result_step``, ``state_aligned``, ``transition_seen``, ``window_centre``, ``window_end``, ``window_found``, ``window_start``
+     - ``aligned``, ``attempt_started``, ``lane_late``, ``link_up``, ``nibble_conflict``, ``nibble_found``, ``nibble_offset``, ``rejected_width``, ``result_failure``, ``result_lanes``, ``result_publish``, ``result_step``, ``state_aligned``, ``transition_seen``, ``window_centre``, ``window_end``, ``window_found``, ``window_start``
      - ``link_a_rx``
      - link_a_rx.domain_reset_sync
      - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00. The training results, failed step and attempt count (also reset only by the domain reset) load from the training registers while ``result_publish`` or ``attempt_started`` is high, and the link reset clears both pulses and the registers behind them.
@@ -719,7 +719,7 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - Yes. ``rx_status_received`` is used only with ``rx_fc_valid``, which is loaded in the same clock and held clear by the same reset, and ``rx_commands_sent`` is not used.
    * - ``link_b_rx.link_reset_sync``
      - ``link_b_rx`` (port_b_rx_clk)
-     - ``aligned``, ``attempt_started``, ``lane_late``, ``link_up``, ``nibble_conflict``, ``nibble_found``, ``nibble_offset``, ``result_failure``, ``result_lanes``, ``result_publish``, ``result_step``, ``state_aligned``, ``transition_seen``, ``window_centre``, ``window_end``, ``window_found``, ``window_start``
+     - ``aligned``, ``attempt_started``, ``lane_late``, ``link_up``, ``nibble_conflict``, ``nibble_found``, ``nibble_offset``, ``rejected_width``, ``result_failure``, ``result_lanes``, ``result_publish``, ``result_step``, ``state_aligned``, ``transition_seen``, ``window_centre``, ``window_end``, ``window_found``, ``window_start``
      - ``link_b_rx``
      - link_b_rx.domain_reset_sync
      - ``state_up`` (reset only by the domain reset) samples ``aligned``, ``link_up`` and ``state_aligned``, which the link reset clears. If the reset meets the clock in which ``state_up`` would rise, the flags can step 01, 11, 10, 00 or 01, 00, 10, 00, and ``host_link_tx`` can take 01 to 10 through 11 or 00. The training results, failed step and attempt count (also reset only by the domain reset) load from the training registers while ``result_publish`` or ``attempt_started`` is high, and the link reset clears both pulses and the registers behind them.
