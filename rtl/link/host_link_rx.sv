@@ -49,13 +49,13 @@ module host_link_rx
   localparam int TAPS          = 128;
   localparam int DWELL_CLOCKS  = 32;
   localparam int SETTLE_CLOCKS = 12;
+  localparam int STOP_CLOCKS   = 64;
+  localparam int POINTER_BITS  = 10;
 
   // Windows narrower than this are skipped, and the widest of them is kept
   // for the lane result.
   localparam int MIN_WINDOW_TAPS = 11;
   localparam int RUN_BITS        = $clog2(MIN_WINDOW_TAPS + 1);
-  localparam int STOP_CLOCKS   = 64;
-  localparam int POINTER_BITS  = 10;
 
   // FIFO entry sideband above the 128 data bits
   localparam int SB_COUNT = 128;
