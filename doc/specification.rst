@@ -148,11 +148,11 @@ Eye search
 ^^^^^^^^^^
 
 Each tap takes 13 settle clocks, in which the delay moves and the sample
-history fills with samples of the new tap, and then 32 dwell clocks. Number
-the dwell clocks from 0 and give each one the position of its number modulo
-8, so the 32 clocks visit each of the eight positions of the training block
-four times. A lane fails the tap when the clocks at which its sample differs
-from the sample eight clocks earlier fall in more than two different
+history fills with samples of the new tap, and then 32 dwell clocks. The dwell
+clocks are numbered from 0, and each one takes the position of its number
+modulo 8, so the 32 clocks visit each of the eight positions of the training
+block four times. A lane fails the tap when the clocks at which its sample
+differs from the sample eight clocks earlier fall in more than two different
 positions. A lane that differs at one or two positions only, however often,
 passes the tap. The tap is judged on the last dwell clock, or on the clock
 after every lane that is still searching has failed it, which ends the dwell
@@ -178,11 +178,10 @@ after a failing tap to the last tap, and its width is its number of taps. A
 window narrower than 11 taps is rejected, and the search goes on to the next
 window. A run that starts at tap 0 and ends before the last tap is not a
 window, whatever its width, because the search cannot see where it starts. A
-run from tap 0 to the last tap is a window, which is what a stuck lane
-shows. The minimum width is derived
-in the link budget (*Minimum window width*). A lane that reaches the last
-tap without a window of the minimum width fails step 1, with that lane in
-the mask, and training restarts.
+run from tap 0 to the last tap is a window, which is what a stuck lane shows.
+The minimum width is derived in the link budget (*Minimum window width*). A
+lane that reaches the last tap without a window of the minimum width fails
+step 1, with that lane in the mask, and training restarts.
 
 The credit receiver keeps its own rule and has no minimum width. Its lane
 carries the flash side's training pattern or credit messages and no status
@@ -247,16 +246,15 @@ Bits    Lane result field
 Bits 23, 30 and every other bit not listed read 0. When bit 29 is set, bit 28
 is set too, bits 14:0 hold the first and last tap of the widest window that
 the sweep rejected (the first one of that width when two are equally wide),
-and the set tap reads 0, so you can read the eye width of a lane whose eye
-is too narrow to take. A lane that took a window reads bit 29 clear, even when
-the sweep rejected a narrower window before it. The credit receiver never
-sets bit 29. The transition bit is
-set when any sample of the lane during the eye search (the settle and dwell
-clocks of every tap) held both a 0 and a 1 bit, or differed from the sample
-of the clock before it. A stuck or flat lane passes every tap of the eye
-search, because each sample equals the one eight clocks earlier, so its
-window reads 0 to 127 with the set tap at 63. Only its clear transition bit
-tells it from a wide eye, and it fails at step 2.
+and the set tap reads 0, so you can read the eye width of a lane whose eye is
+too narrow to take. A lane that took a window reads bit 29 clear, even when
+the sweep rejected a narrower window before it. The credit receiver never sets
+bit 29. The transition bit is set when any sample of the lane during the eye
+search (the settle and dwell clocks of every tap) held both a 0 and a 1 bit,
+or differed from the sample of the clock before it. A stuck or flat lane
+passes every tap of the eye search, because each sample equals the one eight
+clocks earlier, so its window reads 0 to 127 with the set tap at 63. Only its
+clear transition bit tells it from a wide eye, and it fails at step 2.
 
 A failed attempt records its step and a mask of the lanes that failed it.
 
