@@ -383,17 +383,20 @@ These are the known issues, each with its reason. Work may land with them.
     `restart_sequence`), 25 of 83 end-of-run lane results passed only on the
     testbench's passing-run rule with release 1.2's receiver (`f60312c`), down
     to single-tap windows, and none of 83 with the new receiver (`2ad7ede`),
-    27 of them on lanes whose bridge status changed during the search. The
-    testbench has not caught up with the rule. Its delay model has no jitter,
-    it still accepts a window of lanes 0 to 2 anywhere inside one passing run
-    after a status change, and no case has a narrow eye, a status change
-    inside the eye, two changes two blocks apart or a lane result with bit 29
-    set. The minimum width rests on an assumed largest DELAYF step of 40 ps
-    (link budget, Minimum window width). A tap at which an edge's jitter
-    reaches the sampling point in only one or two block positions passes, so a
-    window can reach into that jitter further than under the old rule. The
-    change costs 379 LUT4 and 288 flip-flops in whole-design synthesis
-    (`runs/41-eye-search-cost`).
+    27 of them on lanes whose bridge status changed during the search. Ten
+    more cases on the new receiver (the other seven `diag_*` cases,
+    `r5_drifting_clocks`, `error_link_loss`, `reset_port_a_rx` and
+    `reset_port_b_rx`) gave 184 more lane results, all within one tap of the
+    predicted eye. The testbench has not caught up with the rule. Its delay
+    model has no jitter, it still accepts a window of lanes 0 to 2 anywhere
+    inside one passing run after a status change, and no case has a narrow
+    eye, a status change inside the eye, two changes two blocks apart or a
+    lane result with bit 29 set. The minimum width rests on an assumed largest
+    DELAYF step of 40 ps (link budget, Minimum window width). A tap at which
+    an edge's jitter reaches the sampling point in only one or two block
+    positions passes, so a window can reach into that jitter further than
+    under the old rule. The change costs 379 LUT4 and 288 flip-flops in whole-
+    design synthesis (`runs/41-eye-search-cost`).
 20. Diagnostics that no test reaches (`doc/design_review.rst`, rows D1 to
     D5): a USB reset while a diagnostic read waits (the unit test ties the
     cancel input low), the review's 2 us clock pause (a pause of more than 64
