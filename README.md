@@ -384,7 +384,7 @@ These are the known issues, each with its reason. Work may land with them.
     testbench's passing-run rule with release 1.2's receiver (`f60312c`), down
     to single-tap windows, and none of 83 with the new receiver (`2ad7ede`),
     27 of them on lanes whose bridge status changed during the search. Ten
-    more cases on the new receiver (the other seven `diag_*` cases,
+    more cases on the new receiver (the other six `diag_*` cases,
     `r5_drifting_clocks`, `error_link_loss`, `reset_port_a_rx` and
     `reset_port_b_rx`) gave 184 more lane results, all within one tap of the
     predicted eye. The testbench has not caught up with the rule. Its delay
