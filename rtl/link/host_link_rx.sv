@@ -52,6 +52,11 @@ module host_link_rx
   localparam int STOP_CLOCKS   = 64;
   localparam int POINTER_BITS  = 10;
 
+  // Windows narrower than this are skipped, and the widest of them is kept
+  // for the lane result.
+  localparam int MIN_WINDOW_TAPS = 11;
+  localparam int RUN_BITS        = $clog2(MIN_WINDOW_TAPS + 1);
+
   // FIFO entry sideband above the 128 data bits
   localparam int SB_COUNT = 128;
   localparam int SB_SOP   = 132;
@@ -260,11 +265,20 @@ module host_link_rx
   logic            lanes_done;
   logic            aligned;
   logic [7:0]      tap_failed;
+  logic [7:0][7:0] change_positions;
+  logic [7:0][1:0] change_count;
+  logic [7:0]      change_new;
   logic [7:0]      window_open;
   logic [7:0][6:0] window_start;
   logic [7:0]      window_found;
   logic [7:0][6:0] window_centre;
   logic [7:0][6:0] window_end;
+  logic [7:0][RUN_BITS-1:0] window_run;
+  logic [7:0][RUN_BITS-1:0] rejected_width;
+  logic [7:0]      take_on_close;
+  logic [7:0]      note_on_close;
+  logic [7:0]      take_on_last;
+  logic [7:0]      note_on_last;
   logic [7:0]      transition_seen;
   logic            attempt_started;
   logic [7:0]      tap_result;
@@ -307,7 +321,31 @@ module host_link_rx
     endcase
   endfunction
 
-  assign tap_result = tap_failed | sample_changed;
+  // A tap fails once a lane's differences fall in more than two positions of
+  // the eight-clock block, because a status change touches only the two
+  // samples that its nibble straddles. change_positions rotates once a clock,
+  // so bit 7 always holds the position now under test.
+  for (genvar lane = 0; lane < 8; lane++) begin : tap_judges
+    assign change_new[lane] = sample_changed[lane] && !change_positions[lane][7];
+    assign tap_failed[lane] = change_count[lane] == 2'd3;
+    assign tap_result[lane] = tap_failed[lane] || (change_count[lane] == 2'd2 && change_new[lane]);
+  end
+
+  // Decide a clock ahead, while the tap stands still for the settle and
+  // dwell, whether a window that ends at this tap is taken or is the widest
+  // one rejected so far, so the width tests stay off the judging clock.
+  // window_run counts the passing taps of the open window, saturating at the
+  // minimum width, and a rejected width of 0 means no window was rejected.
+  always_ff @(posedge link_clock)
+    for (int lane = 0; lane < 8; lane++) begin
+      take_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0
+                          && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS);
+      note_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0
+                          && window_run[lane] < RUN_BITS'(MIN_WINDOW_TAPS) && window_run[lane] > rejected_width[lane];
+      take_on_last[lane]  <= tap_last && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS - 1);
+      note_on_last[lane]  <= tap_last && window_run[lane] < RUN_BITS'(MIN_WINDOW_TAPS - 1)
+                          && window_run[lane] >= rejected_width[lane];
+    end
 
   // The centre steps come every other clock, so their compare is registered.
   always_ff @(posedge link_clock)
@@ -399,12 +437,15 @@ module host_link_rx
       aligned         <= 1'b0;
       delay_load      <= '0;
       delay_move      <= '0;
-      tap_failed      <= '0;
+      change_positions <= '0;
+      change_count    <= '0;
       window_open     <= '0;
       window_start    <= '0;
       window_found    <= '0;
       window_centre   <= '0;
       window_end      <= '0;
+      window_run      <= '0;
+      rejected_width  <= '0;
       transition_seen <= '0;
       attempt_started <= 1'b0;
       delay_down      <= '0;
@@ -446,6 +487,8 @@ module host_link_rx
             tap_last     <= 1'b0;
             window_open  <= '0;
             window_found <= '0;
+            window_run   <= '0;
+            rejected_width <= '0;
             lane_late    <= '0;
             transition_seen <= '0;
             attempt_started <= 1'b1;
@@ -456,7 +499,8 @@ module host_link_rx
 
           // wait for the history to hold only this tap's samples
           SETTLE: begin
-            tap_failed      <= '0;
+            change_positions <= '0;
+            change_count    <= '0;
             transition_seen <= transition_seen | sample_transition;
             lanes_done <= window_found == 8'hFF;
             if (window_found == 8'hFF) begin
@@ -470,12 +514,17 @@ module host_link_rx
 
           // Judge the tap on its last dwell clock, or a clock after every lane
           // still searching has failed it, and step to the next tap at once.
-          // The first window closed on both sides is kept. The test that
-          // every lane has failed is formed a clock ahead in lanes_done.
+          // The first window closed on both sides and at least the minimum
+          // wide is kept. The test that every lane has failed is formed a
+          // clock ahead in lanes_done.
           DWELL: begin
-            tap_failed      <= tap_failed | sample_changed;
+            for (int lane = 0; lane < 8; lane++) begin
+              change_positions[lane] <= {change_positions[lane][6:0], change_positions[lane][7] | sample_changed[lane]};
+              if (!tap_failed[lane])
+                change_count[lane] <= change_count[lane] + 2'(change_new[lane]);
+            end
             transition_seen <= transition_seen | sample_transition;
-            lanes_done <= (tap_failed | sample_changed | window_found) == 8'hFF;
+            lanes_done <= (tap_result | window_found) == 8'hFF;
             if (timer_zero || lanes_done) begin
               for (int lane = 0; lane < 8; lane++) begin
                 if (!window_found[lane]) begin
@@ -484,17 +533,31 @@ module host_link_rx
                       window_open[lane]  <= 1'b1;
                       window_start[lane] <= tap;
                     end
-                    if (tap_last) begin
+                    if (window_run[lane] != RUN_BITS'(MIN_WINDOW_TAPS))
+                      window_run[lane] <= window_run[lane] + 1'b1;
+                    if (take_on_last[lane]) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
                       window_end[lane]    <= tap;
                     end
+                    // A rejected window keeps its first tap in window_centre.
+                    if (note_on_last[lane]) begin
+                      rejected_width[lane] <= window_run[lane] + 1'b1;
+                      window_centre[lane]  <= window_open[lane] ? window_start[lane] : tap;
+                      window_end[lane]     <= tap;
+                    end
                   end else begin
                     window_open[lane] <= 1'b0;
-                    if (window_open[lane] && window_start[lane] != 7'd0) begin
+                    window_run[lane]  <= '0;
+                    if (take_on_close[lane]) begin
                       window_found[lane]  <= 1'b1;
                       window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
                       window_end[lane]    <= tap - 7'd1;
+                    end
+                    if (note_on_close[lane]) begin
+                      rejected_width[lane] <= window_run[lane];
+                      window_centre[lane]  <= window_start[lane];
+                      window_end[lane]     <= tap - 7'd1;
                     end
                   end
                 end
@@ -654,9 +717,9 @@ module host_link_rx
     end
   end
 
-  // Lane result: no window, transition, one clock late, rotation, set,
-  // last and first tap
-  logic [7:0][25:0] lane_result;
+  // Lane result: too narrow, no window, transition, one clock late,
+  // rotation, set, last and first tap
+  logic [7:0][26:0] lane_result;
   logic             result_valid;
   logic [2:0]       failed_step;
   logic [7:0]       failed_lanes;
@@ -680,9 +743,11 @@ module host_link_rx
 
       if (result_publish) begin
         for (int lane = 0; lane < 8; lane++) begin
-          lane_result[lane] <= {!window_found[lane], transition_seen[lane], late_known && lane_late[lane],
+          lane_result[lane] <= {!window_found[lane] && rejected_width[lane] != '0, !window_found[lane], transition_seen[lane],
+                                late_known && lane_late[lane],
                                 (rotation_known && nibble_found[lane] && !nibble_conflict[lane]) ? nibble_offset[lane] : 2'd0,
-                                window_found[lane] ? {window_centre[lane], window_end[lane], window_start[lane]} : 21'd0};
+                                window_found[lane]          ? {window_centre[lane], window_end[lane], window_start[lane]} :
+                                rejected_width[lane] != '0  ? {7'd0, window_end[lane], window_centre[lane]} : 21'd0};
         end
         result_valid <= 1'b1;
         if (result_failure) begin
@@ -699,7 +764,7 @@ module host_link_rx
   logic        answer_pending;
   logic        answer_busy;
   logic [35:0] answer_held;
-  logic [25:0] selected_result;
+  logic [26:0] selected_result;
 
   sync_handshake #(.WIDTH(8)) diag_request_crossing (
     .source_clock      (core_clk),
@@ -726,7 +791,7 @@ module host_link_rx
       if (request_seen[3])
         answer_held <= {request_seen[7:4], attempts, failed_lanes, 5'd0, failed_step};
       else
-        answer_held <= {request_seen[7:4], result_valid, 2'b00, selected_result[25:21], 1'b0, selected_result[20:14],
+        answer_held <= {request_seen[7:4], result_valid, 1'b0, selected_result[26:21], 1'b0, selected_result[20:14],
                         1'b0, selected_result[13:7], 1'b0, selected_result[6:0]};
     end else if (!answer_busy) begin
       answer_pending <= 1'b0;
