@@ -282,6 +282,30 @@ receiver is locked and no replay is queued or running, and it clears when
 the acknowledgement moves, when a replay starts and when no frame is
 outstanding. ``ack_timeout[31:0]`` is the ``ACK_TIMEOUT`` register.
 
+The replay number is the replay pointer, or the head when the head has
+passed the pointer, and the replay continues while frames are left between
+it and the replay end. Both values are held in flops (``replay_number`` and
+``replay_remaining``). In every clock they are loaded with what the same
+arithmetic will give on the pointer, head and end after that clock. Every
+candidate value is computed from flops (the head, the head plus one, the
+number plus one, the pointer, the end and the tail), and the frame choice
+and the retirement only select among them, the retirement last because it
+is the latest input. At reset the flops hold 1 and 4095, which the
+arithmetic gives on the reset registers. The frame choice, the replay
+table's read address and the replayed header therefore start from flops.
+
+The flops equal the direct arithmetic in every clock by induction. They
+agree at reset, and when they agree in one clock, each case of the selection
+gives what the arithmetic gives on the registers of the next. A simulation
+check compares the two in every clock outside reset, and Yosys proved the
+module equivalent to its earlier form with the combinational values
+(``runs/41-drain-replay-timing``). No output or other register of the drain
+arbiter changes in any clock, so the frames are replayed oldest first with
+their own numbers, the same acknowledged frames are skipped, new frames wait
+for the same clock, and retirement, slot release and the acknowledgement
+timer see the same inputs. The frame order and the acknowledgement rules of
+the specification's Acknowledgement and replay section are unchanged.
+
 After a core reset the drain arbiter waits until the credit receiver has
 been locked for 512 core clocks (``RESTART_SETTLE``), notes the restart count
 of the next credit word, and sends restart frames, one per expiry of the

@@ -233,9 +233,6 @@ module drain_arbiter
 
   assign replay_field = replays_started[3:0];
 
-  // Skip frames that were acknowledged while the replay was under way
-  assign replay_number    = (replay_pointer - head_number) >= 12'd2048 ? head_number : replay_pointer;
-  assign replay_remaining = replay_end - replay_number;
   assign replay_left      = replaying && replay_remaining != 12'd0 && !replay_remaining[11];
   assign replay_busy      = replay_queued || replay_left || train_pending;
   assign replay_start     = replay_queued && !sending && active;
@@ -613,6 +610,73 @@ module drain_arbiter
         end
       endcase
     end
+
+  // Replay number and frames left, a clock ahead
+  // Both are loaded with the values that the direct arithmetic will give on
+  // the next pointer, head and end, so that the frame choice starts from
+  // flops. Every candidate is worked out from flops, and the frame choice and
+  // the retirement only select among them. The check below compares both
+  // flops with the direct form in every clock.
+  logic [11:0] head_advanced;
+  logic [11:0] number_advanced;
+  logic        pointer_passed;
+  logic        advanced_passed;
+  logic [11:0] end_less_head;
+  logic [11:0] end_less_pointer;
+  logic [11:0] number_next;
+  logic [11:0] remaining_next;
+
+  assign head_advanced    = head_number + 12'd1;
+  assign number_advanced  = replay_number + 12'd1;
+  assign pointer_passed   = (replay_pointer - head_advanced) >= 12'd2048;
+  assign advanced_passed  = (number_advanced - head_number) >= 12'd2048;
+  assign end_less_head    = replay_end - head_number;
+  assign end_less_pointer = replay_end - replay_pointer;
+
+  // Select the case of the pointer first and the retirement last
+  always_comb
+    if (running && choose_replay) begin
+      // The number is at most 2047 ahead of the head, so an advanced number
+      // can pass only a head that does not move.
+      if (advanced_passed && !retire) begin
+        number_next    = head_number;
+        remaining_next = end_less_head;
+      end else begin
+        number_next    = number_advanced;
+        remaining_next = replay_remaining - 12'd1;
+      end
+    end else if (running && replay_start) begin
+      number_next    = retire ? head_advanced : head_number;
+      remaining_next = retire ? outstanding - 12'd1 : outstanding;
+    end else if (retire) begin
+      number_next    = pointer_passed ? head_advanced : replay_pointer;
+      remaining_next = pointer_passed ? end_less_head - 12'd1 : end_less_pointer;
+    end else begin
+      number_next    = replay_number;
+      remaining_next = replay_remaining;
+    end
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      replay_number    <= 12'd1;
+      replay_remaining <= 12'hFFF;
+    end else begin
+      replay_number    <= number_next;
+      replay_remaining <= remaining_next;
+    end
+
+`ifndef SYNTHESIS
+  // check the replay flops against their direct forms
+  logic [11:0] replay_number_direct;
+
+  assign replay_number_direct = (replay_pointer - head_number) >= 12'd2048 ? head_number : replay_pointer;
+
+  always @(posedge core_clk)
+    if (!core_reset)
+      assert (replay_number == replay_number_direct && replay_remaining == replay_end - replay_number_direct)
+        else $error("drain_arbiter %m: replay number %0d and remaining %0d differ from %0d and %0d",
+                    replay_number, replay_remaining, replay_number_direct, replay_end - replay_number_direct);
+`endif
 
   // Release slots and report units as the acknowledgement retires them
   logic [1:0]      drop_release;
