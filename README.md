@@ -312,7 +312,12 @@ These are the known issues, each with its reason. Work may land with them.
    20.4 ns long with more than 16 ns of routing, in the drain arbiter's
    replay choice or in the tag loop between the issuer, the reorder and the
    command context, and which of them is worst moves with the placement
-   (`runs/36-closure-margin`, rounds 4 and 5).
+   (`runs/36-closure-margin`, rounds 4 and 5). Since `4dba0d2` the drain
+   arbiter keeps its replay number and frames left in flops loaded a clock
+   ahead, so no replay arithmetic lies ahead of the frame choice. Alone it
+   then meets 67 MHz at 97.13, 90.14 and 98.61 MHz on seeds 1 to 3
+   (`runs/41-drain-replay-timing`). The whole design has not been placed
+   and routed with that change.
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
