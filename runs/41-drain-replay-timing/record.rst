@@ -104,9 +104,18 @@ Fifteen cases of the CI list passed on one build, two at a time, in 677 s:
 ``abort_after_last_ack``, ``restart_flash_buffers``, ``restart_sequence``,
 ``smoke_both``, ``reset_core``, ``reset_tx_left`` and ``credit_lock_runs``.
 
+The planted rows on this file were run with ``scripts/plant_bugs.py run
+--only P02 P09 P12 --jobs 1 --case-jobs 2`` in 584 s. P02 was caught by
+``test-ci`` (``bit_bucket_bad``: frame port 1 CID 0x0000 unit 0 belongs to
+no command) and P12 by ``unit-backend`` (``drain_arbiter``: a rejected frame
+is replayed with the frames behind it, 3 errors). P09 is noted equivalent
+and was not run. ``scripts/equiv_planted.py --only P09`` proved it
+equivalent again on the new RTL (``equiv_induct -seq 4``, 7,686 ``$equiv``
+cells proven, 0 unproven, 265 s). ``make fourstate`` passed 7 of 7.
+
 The back-end messages model has no clock and keeps the replay position as an
 offset from the oldest frame, so it does not describe the stage that moved,
 and ``make model`` was not run again.
 
-Not run: the rest of the CI list, the full list, whole-design synthesis,
-place and route and its margin check, and ``make fourstate``.
+Not run: the rest of the CI list on the unplanted RTL, the full list,
+whole-design synthesis, place and route and its margin check.
