@@ -103,6 +103,8 @@ Fifteen cases of the CI list passed on one build, two at a time, in 677 s:
 ``t3_rejection_full_fifo``, ``s3_payload_bit_flip``,
 ``abort_after_last_ack``, ``restart_flash_buffers``, ``restart_sequence``,
 ``smoke_both``, ``reset_core``, ``reset_tx_left`` and ``credit_lock_runs``.
+The other 40 cases of the list, with ``smoke_both`` again, then passed 41 of
+41 in 1,311 s on the same build, so every case of the CI list passed.
 
 The planted rows on this file were run with ``scripts/plant_bugs.py run
 --only P02 P09 P12 --jobs 1 --case-jobs 2`` in 584 s. P02 was caught by
@@ -117,5 +119,5 @@ The back-end messages model has no clock and keeps the replay position as an
 offset from the oldest frame, so it does not describe the stage that moved,
 and ``make model`` was not run again.
 
-Not run: the rest of the CI list on the unplanted RTL, the full list,
-whole-design synthesis, place and route and its margin check.
+Not run: the full list, whole-design synthesis, place and route and its
+margin check.
