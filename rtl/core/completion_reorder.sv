@@ -17,7 +17,10 @@ module completion_reorder
 
   // tag table
   output logic [4:0]   lookup_index,
+  output logic [12:0]  lookup_byte_count,
+  output logic [6:0]   lookup_lower_end,
   input  tag_entry_t   lookup_entry,
+  input  logic         lookup_range_fault,
   output logic [4:0]   arrival_index,
   input  logic [5:0]   arrival_gap,
   output logic         tag_update_valid,
@@ -401,6 +404,11 @@ module completion_reorder
   assign scan_next    = reset ? 5'd0 : header ? scan_index : scan_index + 5'd1;
   assign lookup_index = cpl_valid && cpl_ready && cpl_sop ? cpl_data[76:72] : scan_next;
 
+  // The issuer judges the byte count and lower address against the read
+  // a clock early and returns the result with the entry.
+  assign lookup_byte_count = arriving_byte_count;
+  assign lookup_lower_end  = arriving_lower_end;
+
   // check the header against its tag
   tag_entry_t  entry;
   logic        tag_match;
@@ -413,7 +421,6 @@ module completion_reorder
   logic        fail;
   logic [12:0] length_bytes;
   logic [12:0] remaining_bytes;
-  logic [6:0]  expected_end;
   logic [9:0]  offset_bytes;
   logic        fits;
   logic        place;
@@ -431,11 +438,9 @@ module completion_reorder
     length_bytes    = 13'(entry.length);
     remaining_bytes = 13'(entry.remaining);
     fits            = beat_new_bytes <= remaining_bytes;
-    expected_end    = {entry.address_low, 2'b00} + entry.length[6:0];
     offset_bytes    = entry.length - header_byte_count[9:0];
     unsuccessful    = header_status != 3'b000;
-    other_fault     = beat_header_bad || header_byte_count > length_bytes || !fits
-                      || beat_lower_end != expected_end;
+    other_fault     = beat_header_bad || lookup_range_fault || !fits;
     malformed       = other_fault || beat_overlap;
     fail            = unsuccessful || header_ep || malformed;
     failed_before   = tag_failed[header_index] && tag_failed_generation[header_index] == header_generation;

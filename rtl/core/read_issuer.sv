@@ -49,7 +49,10 @@ module read_issuer
 
   // tag table
   input  logic [4:0]   lookup_index,
+  input  logic [12:0]  lookup_byte_count,
+  input  logic [6:0]   lookup_lower_end,
   output tag_entry_t   lookup_entry,
+  output logic         lookup_range_fault,
   input  logic [4:0]   arrival_index,
   output logic [5:0]   arrival_gap,
   input  logic         tag_update_valid,
@@ -595,6 +598,29 @@ module read_issuer
 
   assign lookup_fields_now = lookup_granted_last ? lookup_fields_granted : lookup_fields_read;
 
+  // Judge the arriving header's byte count and lower address against the
+  // read's length and address in the clock that presents the index, once
+  // against the table and once against this clock's grant, and choose after
+  // the registers as above. The header clock then has one LUT of this check
+  // behind the grant flag, where it had the field mux, an adder and two
+  // compares.
+  function automatic logic range_fault(input grant_fields_t fields, input logic [12:0] byte_count,
+                                       input logic [6:0] lower_end);
+    logic [6:0] expected_end;
+    expected_end = {fields.address_low, 2'b00} + fields.length[6:0];
+    return byte_count > 13'(fields.length) || lower_end != expected_end;
+  endfunction
+
+  logic lookup_fault_read;
+  logic lookup_fault_granted;
+
+  always_ff @(posedge clock) begin
+    lookup_fault_read    <= range_fault(lookup_fields, lookup_byte_count, lookup_lower_end);
+    lookup_fault_granted <= range_fault(grant_fields, lookup_byte_count, lookup_lower_end);
+  end
+
+  assign lookup_range_fault = lookup_granted_last ? lookup_fault_granted : lookup_fault_read;
+
   tag_state_t lookup_state;
   logic [2:0] lookup_generation;
   logic [9:0] lookup_remaining;
@@ -654,6 +680,22 @@ module read_issuer
     if (!reset && !reset_last && lookup_entry !== lookup_expected)
       $error("read_issuer %m: lookup of tag %0d is %h, the table holds %h",
              lookup_index_last, lookup_entry, lookup_expected);
+  end
+
+  // check the early range judgement against the fields that the entry now shows
+  logic [12:0] lookup_byte_count_last;
+  logic [6:0]  lookup_lower_end_last;
+  logic        lookup_range_expected;
+
+  assign lookup_range_expected = range_fault(lookup_fields_now, lookup_byte_count_last, lookup_lower_end_last);
+
+  always @(posedge clock) begin
+    lookup_byte_count_last <= lookup_byte_count;
+    lookup_lower_end_last  <= lookup_lower_end;
+    if (!reset && !reset_last && lookup_range_fault !== lookup_range_expected)
+      $error("read_issuer %m: range fault %b for tag %0d, byte count %0d and lower end %0d give %b",
+             lookup_range_fault, lookup_index_last, lookup_byte_count_last, lookup_lower_end_last,
+             lookup_range_expected);
   end
 `endif
 

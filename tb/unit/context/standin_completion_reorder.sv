@@ -13,7 +13,10 @@ module completion_reorder
   input  logic         cpl_eop,
   input  logic [1:0]   cpl_last_dwords,
   output logic [4:0]   lookup_index,
+  output logic [12:0]  lookup_byte_count,
+  output logic [6:0]   lookup_lower_end,
   input  tag_entry_t   lookup_entry,
+  input  logic         lookup_range_fault,
   output logic [4:0]   arrival_index,
   input  logic [5:0]   arrival_gap,
   output logic         tag_update_valid,
@@ -72,6 +75,8 @@ module completion_reorder
   assign cpl_ready = 1'b1;
   assign trace_completion = '0;
   assign lookup_index = '0;
+  assign lookup_byte_count = '0;
+  assign lookup_lower_end = '0;
   assign arrival_index = '0;
   assign tag_update_valid = 1'b0;
   assign tag_update_index = '0;

@@ -39,7 +39,10 @@ module read_issuer
   output logic [9:0]   slot_allocate_unit,
   output logic         slot_allocate_last,
   input  logic [4:0]   lookup_index,
+  input  logic [12:0]  lookup_byte_count,
+  input  logic [6:0]   lookup_lower_end,
   output tag_entry_t   lookup_entry,
+  output logic         lookup_range_fault,
   input  logic [4:0]   arrival_index,
   output logic [5:0]   arrival_gap,
   input  logic         tag_update_valid,
@@ -82,6 +85,7 @@ module read_issuer
   assign slot_allocate_unit = '0;
   assign slot_allocate_last = 1'b0;
   assign lookup_entry = '0;
+  assign lookup_range_fault = 1'b0;
   assign arrival_gap = '0;
   assign issuer_error_valid = 1'b0;
   assign issuer_error_command = '0;

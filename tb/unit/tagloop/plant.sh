@@ -37,12 +37,12 @@ plant() {
   fi
 }
 
-plant lower_address_from_slot completion_reorder.sv directed \
-  "expected_end    = {entry.address_low, 2'b00}" "expected_end    = {entry.slot_offset[4:0], 2'b00}"
+plant lower_address_from_slot read_issuer.sv directed \
+  "expected_end = {fields.address_low, 2'b00}" "expected_end = {fields.slot_offset[4:0], 2'b00}"
 plant placement_without_offset completion_reorder.sv random \
   "entry.slot_offset + 10'(offset_bytes[9:2])" "entry.slot_offset"
 plant byte_count_against_remaining completion_reorder.sv model \
-  "header_byte_count > length_bytes || !fits" "header_byte_count > length_bytes || !fits || header_byte_count > remaining_bytes"
+  "lookup_range_fault || !fits;" "lookup_range_fault || !fits || header_byte_count > remaining_bytes;"
 plant grant_quarantined_tag read_issuer.sv model \
   "free_kept = relink ? '1 : free_map | released;" "free_kept = relink ? '1 : free_map | released | quarantine_map;"
 plant credit_one_header_short read_issuer.sv directed \

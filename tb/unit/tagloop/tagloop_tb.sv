@@ -41,7 +41,10 @@ module tagloop_tb;
   logic [9:0]   slot_allocate_unit;
   logic         slot_allocate_last;
   logic [4:0]   lookup_index;
+  logic [12:0]  lookup_byte_count;
+  logic [6:0]   lookup_lower_end;
   tag_entry_t   lookup_entry;
+  logic         lookup_range_fault;
   logic [4:0]   arrival_index;
   logic [5:0]   arrival_gap;
   logic         tag_update_valid;
@@ -118,7 +121,8 @@ module tagloop_tb;
     .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
-    .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
+    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
+    .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
     .command_busy,
@@ -132,7 +136,8 @@ module tagloop_tb;
     .clock, .reset,
     .requester_id (REQUESTER),
     .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
-    .lookup_index, .lookup_entry, .arrival_index, .arrival_gap,
+    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
+    .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
