@@ -598,12 +598,10 @@ module read_issuer
 
   assign lookup_fields_now = lookup_granted_last ? lookup_fields_granted : lookup_fields_read;
 
-  // Judge the arriving header's byte count and lower address against the
-  // read's length and address in the clock that presents the index, once
-  // against the table and once against this clock's grant, and choose after
-  // the registers as above. The header clock then has one LUT of this check
-  // behind the grant flag, where it had the field mux, an adder and two
-  // compares.
+  // Check the arriving header's byte count and lower address a clock early,
+  // against the table row and against this clock's grant, and choose after
+  // the registers as above. This keeps the length and address arithmetic out
+  // of the header clock, the slowest clock of the tag loop.
   function automatic logic range_fault(input grant_fields_t fields, input logic [12:0] byte_count,
                                        input logic [6:0] lower_end);
     logic [6:0] expected_end;
