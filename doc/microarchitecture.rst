@@ -132,7 +132,10 @@ Tag table (``read_issuer`` owns it)
 Signal                      Bits  Meaning
 =========================== ===== ==========================================================
 ``lookup_index``            5     from the reorder unit, the tag index of the header (or scan step) of the next clock
+``lookup_byte_count``       13    from the reorder unit, that header's byte count (4096 at zero)
+``lookup_lower_end``        7     from the reorder unit, that header's lower address plus byte count, mod 128
 ``lookup_entry``            63    ``tag_entry_t`` of that index one clock later, registered
+``lookup_range_fault``      1     one clock later, registered: the byte count exceeds the read's length or the lower address is wrong
 ``tag_update_valid``        1     a completion of that tag was accepted or dropped
 ``tag_update_index``        5
 ``tag_update_remaining``    10    bytes still expected after this completion
@@ -143,6 +146,19 @@ The issuer registers the lookup one clock ahead, after applying that clock's
 grant, update, release, retirement and training, so ``lookup_entry`` shows the
 table exactly as a combinational read in the header's own clock would. A
 simulation check compares it with the live table every clock.
+
+The two header checks that need the read's length and host address are made
+in the issuer in the clock that presents the index. The byte count must not
+exceed the length, and the lower address plus the byte count must equal
+``(host address + length) mod 128``. Each check is made twice, against the
+table row and against the grant of that clock, and both results are
+registered. ``lookup_range_fault`` picks one of them with the same
+registered grant flag that picks the entry's fields. The table's fields
+change only at a grant, so the result equals the check made on
+``lookup_entry`` in the header clock, and the header clock is left with one
+LUT of it between the grant flag and the reorder's malformed check. A
+simulation check compares ``lookup_range_fault`` with the check made on the
+entry's fields every clock.
 
 A tag whose remaining bytes reach zero is freed, and its credit returned, in
 the clock after the update. A quarantined tag that reaches zero leaves

@@ -99,6 +99,16 @@ update to the lookup, and none from a pending release to the grant. A
 completion takes at least two beats (header and one payload beat), so
 headers are at least two clocks apart.
 
+The issuer checks a header's byte count and lower address against the read's
+length and host address in the clock before the header clock and registers
+the result (``lookup_range_fault``). This adds no stage to the model. The
+check reads only fields that a grant writes, and it is made against both the
+table and that clock's grant and chosen as ``lookup_entry`` is, so every
+header clock sees the result that a check of ``lookup_entry`` would give. No
+update, release or training changes those fields, and the model has neither
+lengths nor addresses. The model was therefore not changed or run again for
+it.
+
 The inputs of each clock are chosen freely: a completion header for any tag
 with pieces outstanding, a lost piece, a timeout, a read request of one or
 two pieces and the index it would take, link loss and the quarantine timeout.

@@ -55,4 +55,5 @@ Record                                Subject                                   
 ``38-link-diagnostics-cost``          Cost of the link bring-up diagnostics, synthesis     ``f23659a``                                   +1,913 LUT4 and +1,720 flip-flops against release 1.1
 ``39-diagnostics-planted-bugs``       Planted bugs P18 to P22 on the diagnostics lines     ``0f0436f``, table ``601cbd0``                P19, P21, P22 caught. P18, P20 escaped. Seven CI cases fail unplanted
 ``40-release-1.2``                    Release 1.2 with link diagnostics, one ``make full`` ``d090e30``                                   Margin, MTBF and probe faults failed. Full list 25 of 25, coverage 92.6%, seed 4 ``core_clk`` 49.24
+``41-tag-loop-range-check``           Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
 ===================================== ==================================================== ============================================= =====================================================================================================
