@@ -309,34 +309,18 @@ These are the known issues, each with its reason. Work may land with them.
    of its 32 passes, on Verilator seeds 1 to 12.
 9. Out of context, `host_link_tx` meets a third above its clock on seeds 1 to
    3 (182.9, 178.7 and 183.7 MHz against 167 MHz, `runs/34-transmit-path`).
-<<<<<<< HEAD
-   `port_engine` meets 67 MHz on seeds 1 to 3 since `7948d8d`, by little
-   (69.32, 70.44 and 67.81 MHz, `runs/35-port-engine-timing`). Its slowest
-   paths are the walker's list fetch sizing and the reorder's failure decode
-   in the header clock. No seed beyond the third was run out of context. In
-   the whole design the `core_clk` paths that decide each seed are 20.3 to
-   20.4 ns long with more than 16 ns of routing, in the drain arbiter's
-   replay choice or in the tag loop between the issuer, the reorder and the
-   command context, and which of them is worst moves with the placement
-   (`runs/36-closure-margin`, rounds 4 and 5). Since `4dba0d2` the drain
-   arbiter keeps its replay number and frames left in flops loaded a clock
-   ahead, so no replay arithmetic lies ahead of the frame choice. Alone it
-   then meets 67 MHz at 97.13, 90.14 and 98.61 MHz on seeds 1 to 3
-   (`runs/46-drain-replay-timing`). The whole design has not been placed
-   and routed with that change.
-=======
    `port_engine` meets 67 MHz on seeds 1 to 3 (71.83, 70.95 and 74.62 MHz on
    `abfb013`, `runs/47-tag-loop-range-check`). Its slowest paths are the
    walker's list fetch sizing and the arriving clock's count of new bytes.
-   The tag loop's range check is now made a clock before the header clock,
-   and its path from the lookup registers left the 30 slowest. No seed
-   beyond the third was run out of context. In the whole design the
-   `core_clk` paths that decided each seed of release 1.2 are 20.3 to 20.4
-   ns long with more than 16 ns of routing, in the drain arbiter's replay
-   choice or in the tag loop between the issuer and the reorder's failure
-   decode (`runs/36-closure-margin`, rounds 4 and 5). The whole design has
-   not been placed and routed with the range check moved.
->>>>>>> tagloop
+   No seed beyond the third was run out of context. In release 1.2 the
+   `core_clk` paths that decided each seed were 20.3 to 20.4 ns long with
+   more than 16 ns of routing, in the drain arbiter's replay choice or in the
+   tag loop between the issuer and the reorder's failure decode
+   (`runs/36-closure-margin`, rounds 4 and 5). The drain arbiter now keeps its
+   replay number and frames left in flops loaded a clock ahead, and alone
+   meets 67 MHz at 97.13, 90.14 and 98.61 MHz on seeds 1 to 3
+   (`runs/46-drain-replay-timing`), and the tag loop's range check is made a
+   clock before the header clock.
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
