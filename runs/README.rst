@@ -57,4 +57,5 @@ Record                                Subject                                   
 ``40-release-1.2``                    Release 1.2 with link diagnostics, one ``make full`` ``d090e30``                                   Margin, MTBF and probe faults failed. Full list 25 of 25, coverage 92.6%, seed 4 ``core_clk`` 49.24
 ``41-eye-search-cost``                Eye search position rule, unit timing and cost       ``2ad7ede``                                   ``pad_clock`` 167.7 to 171.3 MHz against 167 on seeds 1 to 3. +379 LUT4, +288 flip-flops
 ``42-credit-lock-placement``          Credit lock synchronizer kept beside its loads       ``b366698``                                   ``tx_left_clk`` 149.72 MHz at worst on four seeds. ``core_clk`` misses the bar on seed 4 (50.66)
+``43-prp-chain-rate``                 Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``         Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
 ===================================== ==================================================== ============================================= =====================================================================================================

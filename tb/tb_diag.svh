@@ -91,9 +91,10 @@
 
   // Draw every lane's skew from the case seed
   //
-  // The draw keeps its own generator, so the testbench's other random
-  // choices stay those of the fixed skew. With lane_skew_ps the old draw
-  // from the seeded $urandom stays as it was.
+  // The draw keeps its own generator, but the IDDRX2F model's bits at the
+  // eye search's failing taps come from $urandom, so the commands drawn
+  // after training still move with the skews. With lane_skew_ps the old
+  // draw from the seeded $urandom stays as it was.
   int unsigned skew_state;
 
   function automatic int next_skew(input int limit);
