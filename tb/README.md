@@ -548,11 +548,11 @@ Each bridge lane gets its own skew, drawn from 0 to 1949 ps from the case
 seed. The draw uses a generator of its own, but that does not keep the other
 random choices of a case. The IDDRX2F cell model takes a random bit from the
 shared `$urandom` stream for every edge inside its window, and the eye
-searches of the three receivers meet about 11,000 such edges before the
-first command is built. The commands, their PRP shapes and every later draw
-therefore move with the skews, and also with any RTL change that moves the
-training, so compare the rates of two trees only on the same command stream
-(`runs/43-prp-chain-rate`). The limit keeps 50 ps below the
+searches of the three receivers meet thousands of such edges before the
+first command is built (10,759 to 11,384 in `runs/43-prp-chain-rate`). The
+commands, their PRP shapes and every later draw therefore move with the
+skews, and also with any RTL change that moves the training, so compare the
+rates of two trees only on the same command stream. The limit keeps 50 ps below the
 specification's assumed skew of 1 UI, so that a skewed edge never overtakes
 the next edge of its lane when a bridge runs fast and the simulator rounds its
 edges. `lane_skew fixed` keeps the old pattern of 180 ps a lane plus 90 ps on
