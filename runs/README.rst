@@ -59,4 +59,5 @@ Record                                Subject                                   
 ``42-credit-lock-placement``          Credit lock synchronizer kept beside its loads       ``b366698``                                   ``tx_left_clk`` 149.72 MHz at worst on four seeds. ``core_clk`` misses the bar on seed 4 (50.66)
 ``46-drain-replay-timing``            Drain arbiter replay choice out of context           ``f60312c`` and ``4dba0d2``                   Replay arithmetic off the frame choice, 97.13, 90.14 and 98.61 MHz against 67. Whole design not rerun
 ``47-tag-loop-range-check``           Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
+``43-prp-chain-rate``                 Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``         Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
 ===================================== ==================================================== ============================================= =====================================================================================================
