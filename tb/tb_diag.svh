@@ -39,6 +39,11 @@
 
   // case settings of this part
   bit     lane_skew_fixed = 0;
+  int     jitter_ps = 100;
+  int     set_skews [2][$];
+  int     jitter_port [$];
+  int     jitter_lane [$];
+  int     jitter_lane_ps [$];
   string  diag_case = "";
   int     stuck_port = -1;
   int     stuck_lane = 0;
@@ -62,9 +67,48 @@
       end
       "diag_case": begin
         if (!(value inside {"stuck_lane", "clock_stop", "slow_clock", "credit_pll_loss", "loss_causes",
-                            "read_while_training", "reset_reads", "counter_wrap"}))
+                            "read_while_training", "reset_reads", "counter_wrap", "status_in_eye", "status_at_edge",
+                            "status_twice", "narrow_lane"}))
           check(0, $sformatf("%s: diag_case '%s' is not known", where, value));
         diag_case = value;
+      end
+      "jitter_ps": begin
+        if (!parse_number(value, number) || number < 0 || number > 900)
+          check(0, $sformatf("%s: jitter_ps takes 0 to 900", where));
+        jitter_ps = number;
+      end
+      "lane_skew_a", "lane_skew_b": begin
+        split_words(value, fields);
+        if (fields.size() != 8) check(0, $sformatf("%s: %s takes eight skews in ps", where, key));
+        set_skews[key == "lane_skew_b"].delete();
+        foreach (fields[i]) begin
+          if (!parse_number(fields[i], number) || number < 0 || number > SKEW_LIMIT_PS)
+            check(0, $sformatf("%s: %s skew '%s' is not 0 to %0d", where, key, fields[i], SKEW_LIMIT_PS));
+          set_skews[key == "lane_skew_b"].push_back(number);
+        end
+      end
+      "lane_jitter": begin
+        string entries [$];
+        split_words(value, entries);
+        foreach (entries[e]) begin
+          fields.delete();
+          start = 0;
+          for (int i = 0; i <= entries[e].len(); i++)
+            if (i == entries[e].len() || entries[e].getc(i) == ":") begin
+              fields.push_back(entries[e].substr(start, i - 1));
+              start = i + 1;
+            end
+          if (fields.size() != 3 || !(fields[0] inside {"a", "b"}) || !parse_number(fields[1], number) || number < 0 ||
+              number > 7) begin
+            check(0, $sformatf("%s: lane_jitter takes port:lane:ps entries", where));
+            return 1;
+          end
+          jitter_port.push_back(fields[0] == "a" ? 0 : 1);
+          jitter_lane.push_back(number);
+          if (!parse_number(fields[2], number) || number < 0 || number > 900)
+            check(0, $sformatf("%s: lane_jitter bound must be 0 to 900 ps", where));
+          jitter_lane_ps.push_back(number);
+        end
       end
       "stuck_lane": begin
         start = 0;
@@ -103,6 +147,38 @@
     return int'(skew_state % (limit + 1));
   endfunction
 
+  // Set the jitter bounds before the first edge, each model with a
+  // generator of its own drawn from the case seed
+  function automatic void set_jitter();
+    int largest [2];
+    void'($value$plusargs("jitter_ps=%d", jitter_ps));
+    for (int lane = 0; lane < 8; lane++) begin
+      bridge_a.lane_jitter_ps[lane] = jitter_ps;
+      bridge_b.lane_jitter_ps[lane] = jitter_ps;
+    end
+    foreach (jitter_port[i])
+      if (jitter_port[i] == 0) bridge_a.lane_jitter_ps[jitter_lane[i]] = jitter_lane_ps[i];
+      else bridge_b.lane_jitter_ps[jitter_lane[i]] = jitter_lane_ps[i];
+    largest = '{0, 0};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (bridge_a.lane_jitter_ps[lane] > largest[0]) largest[0] = bridge_a.lane_jitter_ps[lane];
+      if (bridge_b.lane_jitter_ps[lane] > largest[1]) largest[1] = bridge_b.lane_jitter_ps[lane];
+    end
+    bridge_a.clock_delay_ps = largest[0];
+    bridge_b.clock_delay_ps = largest[1];
+    flash.credit_jitter_ps = jitter_ps;
+    bridge_a.jitter_state = seed * 32'h85EB_CA6B ^ 32'h1B87_3593;
+    bridge_b.jitter_state = seed * 32'hC2B2_AE35 ^ 32'h27D4_EB2F;
+    flash.jitter_state = seed * 32'h1656_67B1 ^ 32'h6C8E_9CF5;
+    if (bridge_a.jitter_state == 0) bridge_a.jitter_state = 1;
+    if (bridge_b.jitter_state == 0) bridge_b.jitter_state = 1;
+    if (flash.jitter_state == 0) flash.jitter_state = 1;
+    $display("jitter bound %0d ps on every bridge lane and the credit lane", jitter_ps);
+    foreach (jitter_port[i])
+      $display("jitter bound %0d ps on port %s lane %0d", jitter_lane_ps[i], jitter_port[i] == 0 ? "A" : "B",
+               jitter_lane[i]);
+  endfunction
+
   task automatic draw_lane_skews();
     if (lane_skew_ps >= 0) begin
       for (int lane = 0; lane < 8; lane++) begin
@@ -117,6 +193,11 @@
         bridge_b.lane_skew_ps[lane] = next_skew(SKEW_LIMIT_PS);
       end
     end
+    foreach (set_skews[port])
+      foreach (set_skews[port][lane])
+        if (port == 0) bridge_a.lane_skew_ps[lane] = set_skews[port][lane];
+        else bridge_b.lane_skew_ps[lane] = set_skews[port][lane];
+    set_jitter();
     if (stuck_port >= 0) begin
       if (stuck_port == 0) begin
         bridge_a.stuck_lanes[stuck_lane] = 1'b1;
@@ -131,13 +212,10 @@
                bridge_b.lane_skew_ps[lane]);
   endtask
 
-  // Lanes 0 to 2 carry the bridge's status state, and a change of it during
-  // the engine's eye search fails the tap under test on those lanes. A
-  // spoiled credit message fails the credit receiver's tap in the same way.
+  // A spoiled credit message can fail a tap of the credit receiver's eye
+  // search, which keeps its own rule.
   function automatic bit lane_disturbed(input int receiver, input int lane);
-    if (receiver == RECEIVER_CREDIT) return flash.spoiled_before_last_exit;
-    if (lane > 2) return 0;
-    return receiver == 0 ? bridge_a.state_changed_in_training() : bridge_b.state_changed_in_training();
+    return receiver == RECEIVER_CREDIT && flash.spoiled_before_last_exit;
   endfunction
 
   function automatic int lane_skew_of(input int receiver, input int lane);
@@ -150,50 +228,42 @@
   //
   // A data edge leaves the bridge with its forwarded clock edge, which reaches
   // IDDRX2F with no delay in the cell models, and reaches D after the lane's
-  // skew and the tap delay. A sample is random when the edge comes less than
-  // 60 ps before its clock edge or at most 60 ps after it, so a tap fails
-  // when the edge's phase after the clock edge lies in (-60, 60] ps.
-  function automatic bit tap_fails(input real delay_ps, input real ui_ps);
+  // skew, its jitter and the tap delay. A sample is random when the edge
+  // comes less than 60 ps before its clock edge or at most 60 ps after it.
+  // Half of the edges are shifted by about the jitter bound either way, so a
+  // tap passes every dwell when the bound keeps every edge out of that zone,
+  // fails every dwell when the bound's shift reaches it, and can do either in
+  // the 20 ps between, which only the even part of the jitter reaches.
+  localparam int TAP_PASSES = 0;
+  localparam int TAP_FAILS = 1;
+  localparam int TAP_EITHER = 2;
+  localparam int JITTER_SPREAD_PS = 10;
+  localparam int MIN_WINDOW_TAPS = 11;
+  localparam int MAX_EITHER_TAPS = 10;
+  localparam int EYE_TAKEN = 0;
+  localparam int EYE_NARROW = 1;
+  localparam int EYE_NONE = 2;
+
+  typedef struct {
+    int kind;
+    int first;
+    int last;
+    real centre;
+  } eye_outcome_t;
+
+  function automatic int tap_class(input real delay_ps, input real ui_ps, input int jitter_ps);
     real phase;
+    real spread;
+    real low;
+    real high;
     phase = delay_ps - ui_ps * $floor(delay_ps / ui_ps);
-    return phase <= HOLD_WINDOW_PS || phase > ui_ps - HOLD_WINDOW_PS;
-  endfunction
-
-  // The first window of passing taps with a failing tap on both sides, or
-  // ending at the last tap, as the specification's eye search takes it
-  function automatic bit predict_window(input real skew_ps, input real ui_ps, output int first, output int last);
-    int tap;
-    tap = 0;
-    first = 0;
-    last = 0;
-    while (tap < DELAY_TAPS && !tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
-    if (tap == DELAY_TAPS) begin
-      last = DELAY_TAPS - 1;
-      return 1;
-    end
-    while (tap < DELAY_TAPS && tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
-    if (tap == DELAY_TAPS) return 0;
-    first = tap;
-    while (tap < DELAY_TAPS && !tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
-    last = tap - 1;
-    return 1;
-  endfunction
-
-  // Check that a window lies in one passing run, with at least one edge at the
-  // run's own edge, as when one tap of the run failed on a disturbance
-  function automatic bit window_in_run(input int first, input int last, input real skew_ps, input real ui_ps);
-    int run_start;
-    int tap;
-    tap = 0;
-    while (tap < DELAY_TAPS) begin
-      while (tap < DELAY_TAPS && tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
-      run_start = tap;
-      while (tap < DELAY_TAPS && !tap_fails(skew_ps + DELAY_TAP_PS * tap, ui_ps)) tap++;
-      if (run_start < DELAY_TAPS && first >= run_start - TAP_TOLERANCE && last <= tap - 1 + TAP_TOLERANCE &&
-          first <= last && (first <= run_start + TAP_TOLERANCE || last >= tap - 1 - TAP_TOLERANCE))
-        return 1;
-    end
-    return 0;
+    spread = jitter_ps < JITTER_SPREAD_PS ? jitter_ps : JITTER_SPREAD_PS;
+    low = HOLD_WINDOW_PS + jitter_ps;
+    high = ui_ps - HOLD_WINDOW_PS - jitter_ps;
+    if (phase > low && phase <= high) return TAP_PASSES;
+    if (phase > low - 2 * spread && phase <= low) return TAP_EITHER;
+    if (phase > high && phase <= high + 2 * spread) return TAP_EITHER;
+    return TAP_FAILS;
   endfunction
 
   // Give the bridge or flash clock's offset and drift bound in ppm
@@ -207,61 +277,230 @@
     end
   endfunction
 
-  // Check one lane's result against the prediction for a lane with a window
+  function automatic int lane_jitter_of(input int receiver, input int lane);
+    if (receiver == 0) return bridge_a.lane_jitter_ps[lane];
+    if (receiver == 1) return bridge_b.lane_jitter_ps[lane];
+    return flash.credit_jitter_ps;
+  endfunction
+
+  // Class every tap over the bridge's bit times and 1 ps of time rounding
+  function automatic void classify_taps(input int receiver, input int skew_ps, input int jitter_ps,
+                                        output int classes [DELAY_TAPS]);
+    real offset_ppm;
+    real drift_bound_ppm;
+    real ui_ps;
+    int  found;
+    clock_offset(receiver, offset_ppm, drift_bound_ppm);
+    for (int tap = 0; tap < DELAY_TAPS; tap++) begin
+      classes[tap] = -1;
+      for (int drift = -1; drift <= 1; drift++)
+        for (int rounding = -1; rounding <= 1; rounding++) begin
+          ui_ps = NOMINAL_UI_PS / (1.0 + (offset_ppm + drift * drift_bound_ppm) * 1.0e-6);
+          found = tap_class(real'(skew_ps + rounding + DELAY_TAP_PS * tap), ui_ps, jitter_ps);
+          if (classes[tap] < 0) classes[tap] = found;
+          else if (classes[tap] != found) classes[tap] = TAP_EITHER;
+        end
+    end
+  endfunction
+
+  // The specification's eye search over one set of passing taps
+  function automatic void search_eye(input bit passes [DELAY_TAPS], input int min_width, output int kind,
+                                     output int first, output int last);
+    int tap;
+    int start;
+    int best_first;
+    int best_last;
+    kind = EYE_NONE;
+    first = 0;
+    last = 0;
+    best_first = -1;
+    best_last = -1;
+    tap = 0;
+    while (tap < DELAY_TAPS && passes[tap]) tap++;
+    if (tap == DELAY_TAPS) begin
+      kind = EYE_TAKEN;
+      last = DELAY_TAPS - 1;
+      return;
+    end
+    while (tap < DELAY_TAPS) begin
+      while (tap < DELAY_TAPS && !passes[tap]) tap++;
+      if (tap == DELAY_TAPS) break;
+      start = tap;
+      while (tap < DELAY_TAPS && passes[tap]) tap++;
+      if (tap - start >= min_width) begin
+        kind = EYE_TAKEN;
+        first = start;
+        last = tap - 1;
+        return;
+      end
+      if (best_first < 0 || tap - start > best_last - best_first + 1) begin
+        best_first = start;
+        best_last = tap - 1;
+      end
+    end
+    if (best_first >= 0) begin
+      kind = EYE_NARROW;
+      first = best_first;
+      last = best_last;
+    end
+  endfunction
+
+  // Every result that the eye search can give, each taps that can go either
+  // way taken both ways, with the centre of the taps that always pass inside
+  // its window
+  function automatic void predict_eye(input int receiver, input int lane, input int skew_ps,
+                                      output eye_outcome_t outcomes [$], output int either_taps);
+    int classes [DELAY_TAPS];
+    int either [$];
+    bit passes [DELAY_TAPS];
+    eye_outcome_t outcome;
+    bit known;
+    int sure_first;
+    int sure_last;
+    classify_taps(receiver, skew_ps, lane_jitter_of(receiver, lane), classes);
+    outcomes = {};
+    foreach (classes[tap]) if (classes[tap] == TAP_EITHER) either.push_back(tap);
+    either_taps = either.size();
+    if (either.size() > MAX_EITHER_TAPS) return;
+    for (int combination = 0; combination < 1 << either.size(); combination++) begin
+      foreach (classes[tap]) passes[tap] = classes[tap] == TAP_PASSES;
+      foreach (either[i]) passes[either[i]] = combination[i];
+      search_eye(passes, receiver == RECEIVER_CREDIT ? 1 : MIN_WINDOW_TAPS, outcome.kind, outcome.first, outcome.last);
+      sure_first = -1;
+      sure_last = -1;
+      for (int tap = outcome.first; tap <= outcome.last; tap++)
+        if (classes[tap] == TAP_PASSES) begin
+          if (sure_first < 0) sure_first = tap;
+          sure_last = tap;
+        end
+      outcome.centre = sure_first < 0 ? (outcome.first + outcome.last) / 2.0 : (sure_first + sure_last) / 2.0;
+      known = 0;
+      foreach (outcomes[i])
+        if (outcomes[i].kind == outcome.kind && outcomes[i].first == outcome.first && outcomes[i].last == outcome.last)
+          known = 1;
+      if (!known) outcomes.push_back(outcome);
+    end
+  endfunction
+
+  function automatic string outcomes_text(input eye_outcome_t outcomes [$]);
+    string text;
+    text = "";
+    foreach (outcomes[i]) begin
+      if (i > 0) text = {text, " or "};
+      if (outcomes[i].kind == EYE_NONE) text = {text, "no window"};
+      else if (outcomes[i].kind == EYE_NARROW)
+        text = {text, $sformatf("narrow %0d to %0d", outcomes[i].first, outcomes[i].last)};
+      else text = {text, $sformatf("%0d to %0d (centre %0.1f)", outcomes[i].first, outcomes[i].last, outcomes[i].centre)};
+    end
+    if (outcomes.size() == 0) text = "nothing";
+    return text;
+  endfunction
+
+  // Check that a credit window lies in one run of taps that can pass, with at
+  // least one edge at the run's own edge, as when one tap of the run failed
+  // on a spoiled credit message
+  function automatic bit window_in_run(input int receiver, input int first, input int last, input int skew_ps);
+    int classes [DELAY_TAPS];
+    int run_start;
+    int tap;
+    classify_taps(receiver, skew_ps, lane_jitter_of(receiver, 0), classes);
+    tap = 0;
+    while (tap < DELAY_TAPS) begin
+      while (tap < DELAY_TAPS && classes[tap] == TAP_FAILS) tap++;
+      run_start = tap;
+      while (tap < DELAY_TAPS && classes[tap] != TAP_FAILS) tap++;
+      if (run_start < DELAY_TAPS && first >= run_start && last <= tap - 1 && first <= last &&
+          (first <= run_start + 1 || last >= tap - 2))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Check one lane's result against the prediction for a lane that took a window
+  //
+  // The window must be one that the eye search can take, and the set tap
+  // must be the window's centre and lie within one tap of the centre of the
+  // taps that always pass.
   function automatic void check_lane_result(input int receiver, input int lane, input logic [31:0] value,
                                             input int skew_ps, input string context_text, input bit disturbed = 0);
     int first;
     int last;
     int set;
-    int predicted_first;
-    int predicted_last;
-    int best_first;
-    int best_last;
+    int either_taps;
+    eye_outcome_t outcomes [$];
     bit matched;
-    real offset_ppm;
-    real drift_bound_ppm;
+    real centre;
     string name;
+    string note_text;
     name = $sformatf("%s %s lane %0d", context_text, RECEIVER_NAMES[receiver], lane);
     first = value[6:0];
     last = value[14:8];
     set = value[22:16];
     check(value[31], $sformatf("%s: LANE_RESULT 0x%08h has valid clear", name, value));
     check(!value[28], $sformatf("%s: LANE_RESULT 0x%08h reports no window", name, value));
+    check(!value[29], $sformatf("%s: LANE_RESULT 0x%08h reports a window too narrow", name, value));
     check(value[27], $sformatf("%s: LANE_RESULT 0x%08h has transition seen clear", name, value));
-    check((value & 32'h6080_8080) == 0, $sformatf("%s: LANE_RESULT 0x%08h has a reserved bit set", name, value));
+    check((value & 32'h4080_8080) == 0, $sformatf("%s: LANE_RESULT 0x%08h has a reserved bit set", name, value));
     if (receiver == RECEIVER_CREDIT)
       check(value[26:24] == 0, $sformatf("%s: LANE_RESULT 0x%08h has a rotation or one-clock delay", name, value));
 
-    // any of the bridge's bit times and 1 ps of time rounding
-    clock_offset(receiver, offset_ppm, drift_bound_ppm);
+    predict_eye(receiver, lane, skew_ps, outcomes, either_taps);
+    check(either_taps <= MAX_EITHER_TAPS,
+          $sformatf("%s (skew %0d ps): %0d taps can go either way, too many to predict", name, skew_ps, either_taps));
     matched = 0;
-    best_first = -1;
-    best_last = -1;
-    for (int drift = -1; drift <= 1 && !matched; drift++)
-      for (int rounding = -1; rounding <= 1 && !matched; rounding++)
-        if (predict_window(real'(skew_ps + rounding),
-                           NOMINAL_UI_PS / (1.0 + (offset_ppm + drift * drift_bound_ppm) * 1.0e-6),
-                           predicted_first, predicted_last)) begin
-          if (best_first < 0) begin
-            best_first = predicted_first;
-            best_last = predicted_last;
-          end
-          if (first >= predicted_first - TAP_TOLERANCE && first <= predicted_first + TAP_TOLERANCE &&
-              last >= predicted_last - TAP_TOLERANCE && last <= predicted_last + TAP_TOLERANCE ||
-              disturbed && window_in_run(first, last, real'(skew_ps + rounding),
-                                         NOMINAL_UI_PS / (1.0 + (offset_ppm + drift * drift_bound_ppm) * 1.0e-6))) begin
-            matched = 1;
-            best_first = predicted_first;
-            best_last = predicted_last;
-          end
-        end
-    check(matched, $sformatf("%s (skew %0d ps): window %0d to %0d, predicted %0d to %0d within %0d tap", name, skew_ps,
-                             first, last, best_first, best_last, TAP_TOLERANCE));
+    centre = -1.0;
+    foreach (outcomes[i])
+      if (outcomes[i].kind == EYE_TAKEN && outcomes[i].first == first && outcomes[i].last == last) begin
+        matched = 1;
+        centre = outcomes[i].centre;
+      end
+    if (!matched && disturbed && receiver == RECEIVER_CREDIT) matched = window_in_run(receiver, first, last, skew_ps);
+    if (centre < 0.0)
+      foreach (outcomes[i])
+        if (outcomes[i].kind == EYE_TAKEN && centre < 0.0) centre = outcomes[i].centre;
+    note_text = "";
+    if (disturbed && receiver == RECEIVER_CREDIT) note_text = " or inside a run after a spoiled message";
+    check(matched, $sformatf("%s (skew %0d ps, jitter %0d ps): window %0d to %0d, predicted %s%s", name, skew_ps,
+                             lane_jitter_of(receiver, lane), first, last, outcomes_text(outcomes), note_text));
     check(set == (first + last) / 2 || set == (first + last + 1) / 2,
           $sformatf("%s: set tap %0d is not the centre of its window %0d to %0d", name, set, first, last));
-    $display("[%9.1f us] diag: %s skew %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %0d to %0d%s)",
-             $time / 1.0e6, name, skew_ps, first, last, set, value[25:24], value[26], best_first, best_last,
-             disturbed ? ", or inside a passing run after a status change or a spoiled credit message" : "");
+    check(centre >= 0.0 && set >= centre - 1.0 && set <= centre + 1.0,
+          $sformatf("%s (skew %0d ps, jitter %0d ps): set tap %0d, predicted centre %0.1f within %0d tap", name,
+                    skew_ps, lane_jitter_of(receiver, lane), set, centre, TAP_TOLERANCE));
+    $display("[%9.1f us] diag: %s skew %0d ps jitter %0d ps: window %0d to %0d, set %0d, rotation %0d, one clock %0d (predicted %s%s)",
+             $time / 1.0e6, name, skew_ps, lane_jitter_of(receiver, lane), first, last, set, value[25:24], value[26],
+             outcomes_text(outcomes), note_text);
+  endfunction
+
+  // Check a lane that took no window because every window was too narrow
+  function automatic void check_narrow_result(input int receiver, input int lane, input logic [31:0] value,
+                                              input int skew_ps, input string context_text);
+    eye_outcome_t outcomes [$];
+    int either_taps;
+    bit matched;
+    bit predicted_narrow;
+    string name;
+    name = $sformatf("%s %s lane %0d", context_text, RECEIVER_NAMES[receiver], lane);
+    predict_eye(receiver, lane, skew_ps, outcomes, either_taps);
+    predicted_narrow = outcomes.size() > 0;
+    matched = 0;
+    foreach (outcomes[i]) begin
+      if (outcomes[i].kind != EYE_NARROW) predicted_narrow = 0;
+      if (outcomes[i].kind == EYE_NARROW && outcomes[i].first == value[6:0] && outcomes[i].last == value[14:8])
+        matched = 1;
+    end
+    check(predicted_narrow, $sformatf("%s (skew %0d ps, jitter %0d ps): the prediction %s is not a narrow eye alone",
+                                      name, skew_ps, lane_jitter_of(receiver, lane), outcomes_text(outcomes)));
+    check(value[31] && value[28] && value[29] && value[27] && value[22:16] == 0 && value[26:24] == 0 &&
+          (value & 32'h4080_8080) == 0,
+          $sformatf("%s: LANE_RESULT 0x%08h, expected valid, no window, too narrow, transition seen and set tap 0",
+                    name, value));
+    check(matched, $sformatf("%s (skew %0d ps, jitter %0d ps): rejected window %0d to %0d, predicted %s", name,
+                             skew_ps, lane_jitter_of(receiver, lane), value[6:0], value[14:8],
+                             outcomes_text(outcomes)));
+    $display("[%9.1f us] diag: %s skew %0d ps jitter %0d ps: LANE_RESULT 0x%08h, rejected window %0d to %0d (predicted %s)",
+             $time / 1.0e6, name, skew_ps, lane_jitter_of(receiver, lane), value, value[6:0], value[14:8],
+             outcomes_text(outcomes));
   endfunction
 
   // Register access
@@ -491,6 +730,10 @@
       "read_while_training": diag_read_while_training();
       "reset_reads":         diag_reset_reads();
       "counter_wrap":        diag_counter_wrap();
+      "status_in_eye":       diag_status_change(0);
+      "status_at_edge":      diag_status_change(1);
+      "status_twice":        diag_status_change(2);
+      "narrow_lane":         diag_narrow_lane();
       default: ;
     endcase
     $display("[%9.1f us] diag: case %s done", $time / 1.0e6, diag_case);
@@ -551,6 +794,120 @@
         check_lane_result(receiver, lane, value, lane_skew_of(receiver, lane), "stuck lane case:",
                           lane_disturbed(receiver, lane));
       end
+    end
+  endtask
+
+  // A status change of port A's bridge during the engine's eye search
+  //
+  // The bridge reports state 0x0 until lane 0's search dwells on the chosen
+  // tap, and then its real state, 0x3. Mode 0 picks a tap inside every
+  // lane's eye, mode 1 the tap two below the last of the window shared by
+  // lanes 0 to 2, which needs edges that no tap can meet either way, and
+  // mode 2 also fails the bridge's own check two blocks after the change.
+  // Each mode must leave every lane on its predicted window.
+  task automatic diag_status_change(input int mode);
+`ifdef NETLIST
+    check(0, "the status change cases need the RTL hierarchy");
+`else
+    localparam int DWELL_WAIT_CLOCKS = 14;
+    int target;
+    int classes [DELAY_TAPS];
+    eye_outcome_t outcomes [$];
+    int either_taps;
+    int changes_before;
+    longint deadline;
+    logic [31:0] value;
+    bridge_a.hold_state_report = 1'b1;
+
+    // pick the tap
+    target = 80;
+    if (mode == 1) begin
+      target = -1;
+      for (int lane = 0; lane < 8; lane++) begin
+        predict_eye(0, lane, bridge_a.lane_skew_ps[lane], outcomes, either_taps);
+        check(either_taps == 0 && outcomes.size() == 1 && outcomes[0].kind == EYE_TAKEN,
+              $sformatf("status at edge: port A lane %0d (skew %0d ps, jitter %0d ps) has %0d taps that can go either way and the prediction %s, pick skews whose zones lie 3 ps from every tap",
+                        lane, bridge_a.lane_skew_ps[lane], bridge_a.lane_jitter_ps[lane], either_taps,
+                        outcomes_text(outcomes)));
+        if (lane < 3 && outcomes.size() == 1) begin
+          if (target < 0) target = outcomes[0].last - 2;
+          check(target == outcomes[0].last - 2,
+                $sformatf("status at edge: lanes 0 to 2 of port A do not share the last tap of their windows (%s on lane %0d)",
+                          outcomes_text(outcomes), lane));
+        end
+      end
+    end
+    for (int lane = 0; lane < (mode == 1 ? 3 : 8); lane++) begin
+      classify_taps(0, bridge_a.lane_skew_ps[lane], bridge_a.lane_jitter_ps[lane], classes);
+      check(target >= 0 && classes[target] == TAP_PASSES,
+            $sformatf("status change: tap %0d is not inside the eye of port A lane %0d (skew %0d ps), pick other skews",
+                      target, lane, bridge_a.lane_skew_ps[lane]));
+    end
+    $display("[%9.1f us] diag: port A bridge holds status 0x0 until lane 0 dwells on tap %0d", $time / 1.0e6, target);
+
+    // release the report in the dwell of that tap
+    deadline = $time + 300 * US;
+    while (dut.link_a_rx.lanes[0].receiver.delay.tap != target && $time < deadline)
+      @(posedge dut.link_a_rx.link_clock);
+    check(dut.link_a_rx.lanes[0].receiver.delay.tap == target,
+          $sformatf("status change: port A lane 0 never reached tap %0d", target));
+    repeat (DWELL_WAIT_CLOCKS) @(posedge dut.link_a_rx.link_clock);
+    check(bridge_a.receiver_aligned(), $sformatf("status change: bridge A had not aligned by tap %0d", target));
+    check(dut.link_a_rx.lanes[1].receiver.delay.tap == target && dut.link_a_rx.lanes[2].receiver.delay.tap == target,
+          $sformatf("status change: port A lanes 1 and 2 are at taps %0d and %0d, not %0d",
+                    dut.link_a_rx.lanes[1].receiver.delay.tap, dut.link_a_rx.lanes[2].receiver.delay.tap, target));
+    changes_before = bridge_a.state_change_times.size();
+    if (mode == 2) bridge_a.own_check_fail_blocks = 2;
+    bridge_a.hold_state_report = 1'b0;
+
+    // note each change sent with the tap then under test
+    deadline = $time + 250000;
+    while ($time < deadline) begin
+      @(posedge dut.link_a_rx.link_clock);
+      if (bridge_a.state_change_times.size() > changes_before) begin
+        $display("[%9.1f us] diag: port A bridge sent status %h with lane 0 at tap %0d", $time / 1.0e6,
+                 bridge_a.sent_state, dut.link_a_rx.lanes[0].receiver.delay.tap);
+        check(dut.link_a_rx.lanes[0].receiver.delay.tap == target,
+              $sformatf("status change: sent with lane 0 at tap %0d, not %0d", dut.link_a_rx.lanes[0].receiver.delay.tap,
+                        target));
+        changes_before++;
+      end
+    end
+    check(bridge_a.state_change_times.size() >= (mode == 2 ? 2 : 1),
+          $sformatf("status change: the bridge sent %0d changes at tap %0d", bridge_a.state_change_times.size(), target));
+
+    // every lane on its predicted window once the link is up
+    wait_link(0, 400);
+    for (int lane = 0; lane < 8; lane++) begin
+      read_lane(0, lane, value);
+      check_lane_result(0, lane, value, bridge_a.lane_skew_ps[lane], "status change case:");
+    end
+`endif
+  endtask
+
+  // One lane whose every window is narrower than the minimum width
+  task automatic diag_narrow_lane();
+    logic [31:0] value;
+    int lane;
+    lane = -1;
+    foreach (jitter_port[i]) if (jitter_port[i] == 0 && jitter_lane_ps[i] > jitter_ps) lane = jitter_lane[i];
+    if (lane < 0) begin
+      check(0, "diag_case narrow_lane needs a lane_jitter entry on port A above jitter_ps");
+      return;
+    end
+    wait_until_us(150);
+    time_id_read();
+    read_training(0, value);
+    $display("[%9.1f us] diag: port A TRAINING_STATUS 0x%08h", $time / 1.0e6, value);
+    check(value[2:0] == 3'd1 && value[15:8] == 8'(1 << lane) && value[7:3] == 0,
+          $sformatf("narrow lane %0d: TRAINING_STATUS 0x%08h, expected failed step 1 with mask 0x%02h", lane, value,
+                    8'(1 << lane)));
+    check(value[31:16] >= 2, $sformatf("narrow lane: %0d training attempts after 150 us", value[31:16]));
+    check(!bridge_a.link_up, "narrow lane: port A link came up");
+    for (int i = 0; i < 8; i++) begin
+      read_lane(0, i, value);
+      if (i == lane) check_narrow_result(0, i, value, bridge_a.lane_skew_ps[i], "narrow lane case:");
+      else check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "narrow lane case:");
     end
   endtask
 

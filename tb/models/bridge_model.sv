@@ -32,6 +32,7 @@ module bridge_model #(
   int   slots_freed = 0;
   int   ppm = PORT == 0 ? 150 : -220;
   int   lane_skew_ps[8];
+  int   lane_jitter_ps[8];
   logic [7:0] stuck_lanes = '0;
   logic [7:0] stuck_level = '0;
 
@@ -56,7 +57,10 @@ module bridge_model #(
   bit    verbose = 1'b0;
 
   initial
-    for (int lane = 0; lane < 8; lane++) lane_skew_ps[lane] = 180 * lane + 90 * PORT;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_skew_ps[lane] = 180 * lane + 90 * PORT;
+      lane_jitter_ps[lane] = 0;
+    end
 
   function automatic void report_error(input string message);
     errors = errors + 1;
@@ -114,6 +118,8 @@ module bridge_model #(
   bit          completion_turn = 1'b0;
   real         stop_until = 0.0;
   real         drift_ppm = 0.0;
+  bit          hold_state_report = 1'b0;
+  int          own_check_fail_blocks = -1;
 
   // Queue a command entry
   task automatic send_command(input logic [31:0] tlp[$]);
@@ -171,8 +177,12 @@ module bridge_model #(
   endtask
 
   function automatic logic [3:0] receive_state_code();
-    if (receive_state != RX_ALIGNED) return 4'h0;
+    if (receive_state != RX_ALIGNED || hold_state_report) return 4'h0;
     return link_up ? 4'hF : 4'h3;
+  endfunction
+
+  function automatic bit receiver_aligned();
+    return receive_state == RX_ALIGNED;
   endfunction
 
   // Drop the link on both directions
@@ -274,15 +284,6 @@ module bridge_model #(
     completions_sent = completions_sent + 1;
   endfunction
 
-  // Give 1 when the status state sent in the lanes of its three low nibbles
-  // changed while the engine's last training ran, which fails one tap of the
-  // engine's eye search on lanes 0 to 2
-  function automatic bit state_changed_in_training();
-    foreach (state_change_times[i])
-      if (state_change_times[i] >= link_down_time && state_change_times[i] <= link_up_time) return 1'b1;
-    return 1'b0;
-  endfunction
-
   // Pick the next doubleword to send
   function automatic logic [31:0] next_transmit_word();
     logic [31:0] word;
@@ -293,6 +294,12 @@ module bridge_model #(
       case (block_position)
         6: word = MARKER;
         7: begin
+          // fail the receiver's own check on request, a number of blocks on
+          if (own_check_fail_blocks == 0) begin
+            note("own training check failed on request");
+            restart_receiver_alignment();
+          end
+          if (own_check_fail_blocks >= 0) own_check_fail_blocks = own_check_fail_blocks - 1;
           word = STATUS | {20'h0, {3{receive_state_code()}}};
           if (word[3:0] != sent_state) state_change_times.push_back($realtime);
           sent_state = word[3:0];
@@ -383,13 +390,72 @@ module bridge_model #(
     end
   end
 
-  assign link_clock = clock_line;
+  // Jitter
+  //
+  // Each lane edge is shifted by +/-(bound - 10 ps), the sign drawn at
+  // random, plus an even draw from -10 to +10 ps. The even part gives a
+  // zone of 20 ps at each side of the eye where a tap passes some dwells
+  // and fails others, and keeping it below one tap keeps the found window
+  // within one tap of the eye that the bound leaves. The forwarded clock is
+  // delayed by the largest bound so that no lane delay goes negative. The
+  // draws keep a generator of their own, so the other random choices of a
+  // run stay as they were.
+  localparam int JITTER_SPREAD_PS = 10;
 
-  // Skew each lane on its own
+  int unsigned jitter_state = 1;
+  int          clock_delay_ps = 0;
+  logic        delayed_clock = 1'b0;
+  logic [7:0]  delayed_lanes = '0;
+
+  function automatic int next_jitter_ps(input int bound_ps);
+    int spread;
+    int shift;
+    if (bound_ps <= 0) return 0;
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 17;
+    jitter_state ^= jitter_state << 5;
+    spread = bound_ps < JITTER_SPREAD_PS ? bound_ps : JITTER_SPREAD_PS;
+    shift = int'(jitter_state % (2 * spread + 1)) - spread;
+    if (jitter_state[31]) return shift + bound_ps - spread;
+    return shift - bound_ps + spread;
+  endfunction
+
+  // Each edge waits in a process of its own, so that an edge delayed by
+  // more than one UI does not hide the next one.
+  task automatic place_clock_edge(input logic value, input int delay);
+    #(delay);
+    delayed_clock = value;
+  endtask
+
+  task automatic place_lane_edge(input int lane, input logic value, input int delay);
+    #(delay);
+    delayed_lanes[lane] = value;
+  endtask
+
+  always @(clock_line) begin
+    logic value;
+    value = clock_line;
+    if (clock_delay_ps == 0) delayed_clock = value;
+    else
+      fork
+        place_clock_edge(value, clock_delay_ps);
+      join_none
+  end
+
+  assign link_clock = delayed_clock;
+
+  // Skew and jitter each lane on its own
   for (genvar lane = 0; lane < 8; lane++) begin : skew
-    logic skewed = 1'b0;
-    always @(lane_line[lane]) skewed <= #(lane_skew_ps[lane]) lane_line[lane];
-    assign link_data[lane] = stuck_lanes[lane] ? stuck_level[lane] : skewed;
+    always @(lane_line[lane]) begin
+      logic value;
+      int   delay;
+      value = lane_line[lane];
+      delay = lane_skew_ps[lane] + clock_delay_ps + next_jitter_ps(lane_jitter_ps[lane]);
+      fork
+        place_lane_edge(lane, value, delay);
+      join_none
+    end
+    assign link_data[lane] = stuck_lanes[lane] ? stuck_level[lane] : delayed_lanes[lane];
   end
   /* verilator lint_on ZERODLY */
 

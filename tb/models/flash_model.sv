@@ -35,6 +35,8 @@ module flash_model (
   int  initial_restarts = -1;
   int  short_runs_ns = 0;
   int  busy_buffers = 0;
+  int  credit_jitter_ps = 0;
+  int unsigned jitter_state = 1;
 
   // Faults injected on request. Data and abort frames are counted on the
   // wire from 1, replayed copies included.
@@ -919,7 +921,65 @@ module flash_model (
 
   /* verilator lint_on ZERODLY */
 
-  assign credit_clock = clock_line;
-  assign credit_data = data_line;
+  // Credit lane jitter
+  //
+  // The credit lane takes the bridge lanes' jitter: each edge is shifted by
+  // +/-(bound - 10 ps), the sign drawn at random, plus an even draw from
+  // -10 to +10 ps, and the credit clock is delayed by the bound so that no
+  // delay goes negative. The lane keeps no skew.
+  localparam int JITTER_SPREAD_PS = 10;
+
+  logic delayed_clock = 1'b0;
+  logic delayed_data = 1'b0;
+
+  function automatic int next_jitter_ps(input int bound_ps);
+    int spread;
+    int shift;
+    if (bound_ps <= 0) return 0;
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 17;
+    jitter_state ^= jitter_state << 5;
+    spread = bound_ps < JITTER_SPREAD_PS ? bound_ps : JITTER_SPREAD_PS;
+    shift = int'(jitter_state % (2 * spread + 1)) - spread;
+    if (jitter_state[31]) return shift + bound_ps - spread;
+    return shift - bound_ps + spread;
+  endfunction
+
+  /* verilator lint_off ZERODLY */
+  task automatic place_clock_edge(input logic value, input int delay);
+    #(delay);
+    delayed_clock = value;
+  endtask
+
+  task automatic place_data_edge(input logic value, input int delay);
+    #(delay);
+    delayed_data = value;
+  endtask
+
+  always @(clock_line) begin
+    logic value;
+    value = clock_line;
+    if (credit_jitter_ps == 0) delayed_clock = value;
+    else
+      fork
+        place_clock_edge(value, credit_jitter_ps);
+      join_none
+  end
+
+  always @(data_line) begin
+    logic value;
+    int   delay;
+    value = data_line;
+    delay = credit_jitter_ps + next_jitter_ps(credit_jitter_ps);
+    if (delay == 0) delayed_data = value;
+    else
+      fork
+        place_data_edge(value, delay);
+      join_none
+  end
+  /* verilator lint_on ZERODLY */
+
+  assign credit_clock = delayed_clock;
+  assign credit_data = delayed_data;
 
 endmodule
