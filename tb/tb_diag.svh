@@ -361,6 +361,10 @@
     outcomes = {};
     foreach (classes[tap]) if (classes[tap] == TAP_EITHER) either.push_back(tap);
     either_taps = either.size();
+    for (int i = 1; i < either.size(); i++)
+      check(either[i] != either[i - 1] + 1,
+            $sformatf("%s lane %0d (skew %0d ps): taps %0d and %0d can both go either way, so a window edge can move by two taps",
+                      RECEIVER_NAMES[receiver], lane, skew_ps, either[i - 1], either[i]));
     if (either.size() > MAX_EITHER_TAPS) return;
     for (int combination = 0; combination < 1 << either.size(); combination++) begin
       foreach (classes[tap]) passes[tap] = classes[tap] == TAP_PASSES;

@@ -132,6 +132,9 @@ comment. An unknown key or a value that does not parse fails the run.
 | `flash_ppm` | 80 | offset of the credit clock |
 | `lane_skew_ps` | | per-lane bridge skew drawn from 0 to this value (below 2000) with the seeded `$urandom`, as before the diagnostics |
 | `lane_skew` | `random` | `random` draws each lane's skew from 0 to 1949 ps from the seed, `fixed` keeps the bridge model's 180 ps a lane plus 90 ps on port B, see Link diagnostics |
+| `lane_skew_a`, `lane_skew_b` | | eight skews in ps for lanes 0 to 7 of that bridge, each 0 to 1949, in place of the drawn ones |
+| `jitter_ps` | 100 | jitter bound of every bridge lane and of the credit lane, 0 to 900 ps, see Jitter. `+jitter_ps=<n>` on the simulation's command line replaces it |
+| `lane_jitter` | | list of `port:lane:ps`, a bound of 0 to 900 ps for one bridge lane in place of `jitter_ps` |
 | `stuck_lane` | | `port:lane:level` holds one lane of a bridge at 0 or 1 from the start |
 | `diag_case` | | one of the directed diagnostics cases of Link diagnostics |
 | `expect_first_read` | | `address:bytes` that the first data read of the run must have |
@@ -547,60 +550,87 @@ model and the cell models of `tb/cells`.
 Each bridge lane gets its own skew, drawn from 0 to 1949 ps from the case
 seed. The draw uses a generator of its own, so the other random choices of a
 case stay those of the old fixed skew. The limit keeps 50 ps below the
-specification's assumed skew of 1 UI, so that a skewed edge never overtakes
-the next edge of its lane when a bridge runs fast and the simulator rounds its
-edges. `lane_skew fixed` keeps the old pattern of 180 ps a lane plus 90 ps on
-port B, and `lane_skew_ps` keeps the old draw from the seeded `$urandom`. Every
-run prints the skews.
+specification's assumed skew of 1 UI. `lane_skew fixed` keeps the old
+pattern of 180 ps a lane plus 90 ps on port B, `lane_skew_ps` keeps the old
+draw from the seeded `$urandom`, and `lane_skew_a` or `lane_skew_b` sets all
+eight skews of one bridge. Every run prints the skews.
+
+### Jitter
+
+The bridge model (`tb/models/bridge_model.sv`) shifts every edge of every
+lane on its own, and the flash model (`tb/models/flash_model.sv`) does the
+same on the credit lane, within one bound, 100 ps unless the case sets
+`jitter_ps` or `lane_jitter`. Half of the edges, drawn at random, are shifted
+by `-(bound - 10) ps` and the others by `+(bound - 10) ps`, and every edge
+then gets a further shift drawn evenly from -10 to +10 ps. A bound below
+10 ps is drawn evenly within the bound alone. The cell models of `tb/cells`
+are unchanged.
+
+The forwarded clock (the credit clock on the credit lane) is delayed by the
+largest bound of its lanes, and each lane edge by that delay plus its skew
+and its shift, so that no delay goes negative and the phase of an edge
+against its clock is the skew plus the shift. Each edge waits in a process
+of its own, because a lane delay can then exceed one UI. The draws use a
+generator of each model's own seeded from the case seed, so the other random
+choices of a run do not move. The credit lane has no skew and takes the same
+bound as the bridge lanes, because the external interface timing budgets
+give the flash board the same data jitter as the bridge.
+
+A bound of `J` leaves an eye of `2000 - 120 - 2J` ps in which a tap passes
+every dwell, 1680 ps at the default and 910 ps, the link budget's narrowest
+passing window, at 485 ps (`diag_budget_eye`). The even part of the shift
+reaches 20 ps further towards each edge, so the tap in that zone passes some
+dwells and fails others, and a lane set there takes bit errors in traffic.
+The even part is kept below one tap so that at most one tap at each edge can
+go either way.
 
 ### Eye prediction and tolerance
 
-The bridge changes the forwarded clock and the lanes at the same instant, and
-the clock reaches IDDRX2F through cell models with no delay, so a data edge
-reaches the sampling flops `skew + 25 ps x tap` after its clock edge. The
-IDDRX2F model gives a random bit for an edge less than 60 ps before a
-sampling edge or at most 60 ps after it, so a tap fails when the edge's phase
-after the clock edge, modulo the bit time, lies in (-60, 60] ps. A random bit
-passes the specification's tap test (32 clocks of samples equal to the samples
-eight clocks earlier, two edges a clock on the training pattern) with a
-probability of about 2^-64. The prediction then takes the first window of
-passing taps with a failing tap on both sides, or the window that ends at tap
-127, as the specification does, and its centre.
+The bridge changes its clock and lanes at the same instant, the clock reaches
+IDDRX2F through cell models with no delay, and a data edge reaches the
+sampling flops `skew + shift + 25 ps x tap` after its clock edge. IDDRX2F
+gives a random bit for an edge less than 60 ps before a sampling edge or at
+most 60 ps after it. Take `phase` as the edge's unshifted delay modulo the bit
+time. The check sorts every tap of a lane into one of three classes:
 
-The credit lane has no skew in the flash model, and PLL_LL's edge clock is
-phase aligned to the forwarded credit clock in the PLL model, so its phase is
-`25 ps x tap`. Its window is 3 to 77 and its set tap 40, the same prediction
-with a skew of 0.
+| Class | Phase | Dwell |
+|---|---|---|
+| passes | in (60 + J, UI - 60 - J] | no shifted edge reaches the sampling zone |
+| either | in (60 + J - 20, 60 + J] or (UI - 60 - J, UI - 60 - J + 20] | only the even part of the shift reaches it |
+| fails | elsewhere | half of the edges or more reach it, and a dwell passes with a probability below 10^-8 |
 
-A lane passes when its first and last taps lie within one tap of the
-prediction and its set tap is the centre of its own window, rounded either
-way. The tolerance follows from the two places where the model's phase is not
-exact:
+A tap is also taken as either when its class differs between nine bit times
+and skews, the bridge's offset less the drift bound, the offset and the
+offset plus the drift bound, each with the skew 1 ps lower, equal and higher.
+These cover the model's phase error:
 
 | Source | Phase error |
 |---|---|
 | the bridge's bit time differs from 2000 ps by its offset and drift, and the phase of tap 127 is taken up to 2.6 bit times (5124 ps) from its clock edge | 2.6 x 2000 ps x (offset + drift), 0.9 ps at 150 + 20 ppm, 1.8 ps at 300 + 50 ppm |
 | the bridge model and the simulator round every edge to 1 ps | 1 ps |
 
-The error stays below 3 ps against a tap of 25 ps, so a window edge can move
-by one tap, and only when a failing zone's edge falls within 3 ps of a tap.
-The check predicts the window for nine cases, the bit time at the offset less
-the drift bound, at the offset and at the offset plus the drift bound, each
-with the skew 1 ps lower, equal and higher, and accepts a result that matches
-any of them within one tap. This also covers the choice of the first window
-when tap 0 sits at the edge of a failing zone.
+The prediction then runs the specification's eye search over every choice of
+the either taps, with the minimum width of 11 taps on the host lanes and
+none on the credit lane, and keeps each distinct result. A lane passes when
+its window is one of them, its set tap is the centre of its own window,
+rounded either way, and its set tap lies within one tap of the predicted
+centre, the centre of the taps of its window that always pass.
 
-Lanes 0 to 2 carry the low nibbles of the status word, which hold the
-sender's receiver state. When the bridge's own receiver aligns during the
-engine's eye search, its state changes from 0x0 to 0x3, and the samples of
-these three lanes differ from those eight clocks earlier for one tap. That
-tap fails, and the window used can start after it or end before it. The
-bridge model records the times at which its state changes. When one falls
-between the bridge's last link loss and its last link-up, a result of lanes
-0 to 2 passes when its window lies inside one predicted run of passing taps,
-with at least one of its edges at the run's own edge within one tap. In the
-runs so far these lanes showed windows such as 3 to 11 with the set tap at 7,
-about 150 ps from a failing zone, see Known misses.
+The one-tap tolerance follows from the width of the either zone. The zone of
+an edge is 20 ps of shift plus about 2 ps of spread between the nine
+predictions, less than the 25 ps tap, so at most one tap at each edge of the
+eye can go either way, and the check fails the run when two neighbouring
+taps do. The found window's first tap is therefore the first tap that always
+passes or the one below it, and its last tap the last that always passes or
+the one above it. Its centre lies within half a tap of the predicted centre,
+and the set tap, rounded either way, within one tap. A status change during
+the search cannot widen this, because the specification's position rule
+passes a tap that differs at two positions only.
+
+The credit lane's phase is `25 ps x tap` plus its shift, because PLL_LL's
+edge clock is phase aligned to the forwarded credit clock in the PLL model.
+At the default bound its window is 7 to 73 with 6 and 74 going either way,
+and its set tap 40.
 
 ### End-of-run checks
 
@@ -608,7 +638,7 @@ After the end-of-run register checks, every run reads:
 
 | Register | Expected |
 |---|---|
-| `LANE_RESULT` of every lane of each receiver whose link is up | valid, transition seen, no window flag clear, reserved bits 0, the predicted window and set tap, rotation and one-clock bits 0 on the credit lane |
+| `LANE_RESULT` of every lane of each receiver whose link is up | valid, transition seen, no window and too narrow flags clear, reserved bits 0, a window that the prediction allows, its set tap within one tap of the predicted centre, rotation and one-clock bits 0 on the credit lane |
 | `TRAINING_STATUS` of both host receivers that are up | at least one attempt |
 | `LANE_RESULT` of credit lanes 1 to 7, and of receiver 3 with `DIAG_SELECT` written `0xFFFF_FFFF` | 0 with status 0, and `DIAG_SELECT` reads back `0xFFFF_FFFF` |
 | `RX_CLOCK_A_KHZ`, `RX_CLOCK_B_KHZ`, `CREDIT_CLOCK_KHZ` | 250,000 x (1 + offset x 10^-6) within 50 + 250,000 x drift x 10^-6 + 1 kHz, read at least 90 us after the last stopped clock or core reset of the case |
@@ -640,8 +670,22 @@ an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
 | `diag_read_while_training` | 32 s | port A's lane skews moved by 400 ps towards the wider side of each eye and a retrain forced: every lane read during the training returns the old or the new result of its lane, the new results match the new skews, and the attempts grow |
 | `diag_reset_reads` | 41 s | `SOFT_RESET` of `credit_rx_clk`, `port_a_rx_clk` and `port_b_rx_clk` in turn, each followed at once by twelve queued lane reads: every read answers status 0 with the held result, and `CREDIT_LOSSES` or `LOSS_RETRAINS` moves by one in the reset's field |
 | `diag_counter_wrap` | 80 s | 257 rounds of a lane read on port A's clock slowed to 10 MHz and a read after the clock is restored: every slow read ends with `0x03` and every next read with a valid result, and `DIAG_READS` moves by 257 timeouts and 257 discarded answers modulo 256 and 514 read numbers modulo 16. `RX_CLOCK_B_KHZ` and `CREDIT_CLOCK_KHZ` are read every 20 us from 470 to 600 us, across the wrap of their 16-bit gray counters at 524 us |
+| `diag_status_in_eye` | 38 s | port A's bridge reports state `0x0` until lane 0 of port A dwells on tap 80, which lies inside the eye of every lane (skews 910 to 1090 ps), and then `0x3`: the change must be sent while lanes 0 to 2 sit on that tap, and every lane of port A must then read a predicted window |
+| `diag_status_at_edge` | 28 s | the same change two taps below the last tap of the window that lanes 0 to 2 share, with no jitter and skews whose zone edges lie 15 ps from every tap, so that the prediction has no tap that can go either way and every window is checked exactly |
+| `diag_status_twice` | 36 s | the change of `diag_status_in_eye`, and the bridge's own check fails two blocks later, so lanes 0 to 2 see `0x3` and then `0x0` in the same dwell |
+| `diag_narrow_lane` | 45 s | port A lane 5 with a bound of 850 ps, whose eye of 180 ps is narrower than 11 taps: after 150 us `TRAINING_STATUS` shows step 1 with mask `0x20` and at least two attempts, lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and the widest rejected window of the prediction, the other lanes their predicted windows, and the link stays down |
+| `diag_budget_eye` | 66 s | no directed part. A bound of 485 ps leaves every lane the link budget's narrowest window of 910 ps, and the end-of-run checks must find every lane of both ports and the credit lane on its predicted window |
 
-The wall times are those of one run of each case with four cases at a time.
+The wall times are those of one run of each case with four cases at a time,
+and three at a time for the status change, narrow lane and budget eye cases.
+
+The status change cases follow the DELAYF tap of port A's lane 0 through the
+RTL hierarchy, so the netlist smoke test cannot run them. They release the
+bridge's state 14 receive clocks after lane 0 reaches the tap, one clock into
+its dwell, and the bridge sends the new state with its next status word,
+within eight clocks. On the receiver of release 1.2, which fails a tap on any
+difference, each of the three cuts the window of lanes 0 to 2 at that tap
+(runs/41-eye-search-status-change).
 
 The slowed clock is 10 MHz, not the 5 MHz of the specification's example.
 The core's stop detection watches bit 2 of a receive-domain counter, which
@@ -714,44 +758,36 @@ diagnostics, whose registers read 0.
 The diagnostics checks have these weaknesses. None of them is counted as a
 pass of what it leaves out.
 
-The window check has a tolerance of one tap (25 ps) on each edge, taken over
-nine predictions. The model's phase error stays below 3 ps, but a failing
-zone's edge that falls within 3 ps of a tap moves the window edge by a whole
-tap, so an exact check would fail on correct RTL. The price is that an RTL
-error that moves a window edge by one tap is not caught. The planted fault
-`first_tap_off` moves the first tap by two. The set tap is checked exactly
-against the window that the lane reports.
+The window check allows each tap that can go either way to pass or fail, so
+an RTL error that moves a window edge by one tap onto such a tap is not
+caught. At the default bound about 22 ps of every 25 put a tap of an edge
+there. Only
+`diag_status_at_edge` checks every window edge exactly, and it runs without
+jitter, because a zone of 20 ps and the 3 ps margin on each side of it do not
+fit between two taps. The planted fault `first_tap_off` moves the first tap
+by two and is caught everywhere.
 
-The eye check of lanes 0 to 2 accepts a window cut by one failing tap when
-the bridge changed its status state during the engine's eye search. The
-status nibble on those lanes changes from `0x0` to `0x3` when the bridge's
-own receiver aligns, which fails the tap under test, and the eye search then
-takes a window that ends or starts at that tap. This is a weakness of the
-training protocol, because the status lanes are not constant during the eye
-search, and the check's acceptance of such a window is no pass of the eye
-prediction. The check does not tie the cut to the tap that was under test at
-the time of the state change, and it requires no width, so it accepts any
-window inside one predicted passing run with one edge at the run's edge. In
-`diag_slow_clock` (seed 43) port A's lane 2 came up with the window 2 to 2
-and its set tap at 2, one tap from a failing zone, where 8 to 82 was
-predicted, and lane 1 with 2 to 73 against 78 to 127. Such a lane samples
-25 ps from a failing zone and passes only because the IDDRX2F model has no
-jitter. The cut is the rule rather than the exception, because the bridge
-usually aligns within the engine's first few taps, so the window is taken
-from the passing run at tap 0 that the eye search is meant to skip. In the
-CI list run after these changes, 295 of the 906 lane results checked at the
-end of a run passed only as a cut window, nearly every result of lanes 0 to
-2, and 9 of them were 3 taps wide or less (1 to 1 in `restart_sequence` and
-`diag_read_while_training`, 3 to 3 in `r11_credit_budget`). The credit
-receiver observes a failing tap once more before it counts, which the host
-receivers' eye search does not do.
+The jitter is a model of bounded jitter with most of its weight at the bound,
+not of a measured bridge. Its even part of 20 ps is narrower than a real
+random jitter tail, so a tap two taps outside the eye never passes, and a
+lane set one tap inside its window never takes an error. The testbench shows
+no case in which a lane is set on a tap that can go either way, so the bit
+errors of such a lane are not shown in traffic.
 
-The credit lane is checked the same way when credit messages were spoiled
-(`credit_drop`, `credit_short_runs_us`) before the back end last left
-training, because each spoiled message can fail a tap of the credit
-receiver's eye search. The flag is set by any spoiled message since the
-previous training exit, also one that came while the lane was locked, so it
-can relax the check of a clean sweep that followed.
+The minimum width of 11 taps is copied into the check from the
+specification, and the check shares the specification's reading of a run
+from tap 0, so a wrong minimum or a wrong reading in both would not be seen.
+`diag_narrow_lane` and `diag_budget_eye` place their eyes well away from 11
+taps (7 or 8 and 36 or 37 taps), so a minimum off by one is not caught.
+
+The credit lane's window is also accepted anywhere inside one run of taps
+that can pass, with one edge within one tap of the run's own edge, when
+credit messages were spoiled (`credit_drop`, `credit_short_runs_us`) before
+the back end last left training, because the credit receiver keeps its own
+rule and a spoiled message can fail a tap of its eye search. The flag is set
+by any spoiled message since the previous training exit, also one that came
+while the lane was locked, so it can relax the check of a clean sweep that
+followed. The host lanes have no such rule.
 
 When a case resets the core and the credit receiver makes no attempt after
 it, the end-of-run check expects the credit lane and its `TRAINING_STATUS`
