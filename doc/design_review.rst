@@ -6,9 +6,12 @@ the requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements added cases S1 to S5, a
 review of the back-end acknowledgement and core restart added T1 to T6, a
 review of the SGL Bit Bucket change added B1 to B5, and a review of the link
-bring-up diagnostics change added D1 to D5. That last reading also had the
+bring-up diagnostics change added D1 to D5. That reading also had the
 landed specification, clock plan and RTL of the receivers, the register bus
-and the USB bridge. Rows
+and the USB bridge. A review of the change that keeps the eye search on the
+centre of the eye through a status change of the peer added E1 to E5, and it
+also had the landed specification, link budget, testbench notes and receiver
+RTL. Rows
 C1 to C4 are faults of the landed design, found by tests, by the
 reset-domain check and by working a case through the completion rules, and
 not review findings. Each row
@@ -225,3 +228,28 @@ Findings
      - medium
      - The credit receiver's lane result, failed step, attempt count, diagnostic answer side and clock counter sit under a diagnostics reset, the core reset synchronized into ``credit_rx_clk``, which neither PLL_LL nor ``SOFT_RESET`` bit 5 drives, and no attempt starts while it is asserted. ``CREDIT_LOSSES`` is counted in the core, one cause for each fall of the lock, judged over the next four core clocks: clock stopped (PLL_LL's lock low in the core), credit-domain reset, or missed messages. Each measured clock drives a free-running 16-bit gray counter that only the core reset clears, and the core takes its difference over windows of 2,000 core clocks through two-flop synchronizers.
      - ``diag_credit_pll_loss``: the credit clock stopped for 5 us gives ``PLL_LOCK`` 3 and a credit lane read ``0x03``, the lane result read once ``PLL_LOCK`` is 7 again equals the one before, the attempts grow, and ``CREDIT_LOSSES`` moves by one in its clock-stopped field alone. ``diag_reset_reads``: a ``SOFT_RESET`` of ``credit_rx_clk`` leaves reads answering the held result and moves the reset field by one. ``unit-backend`` (``credit_rx``): the result read during a credit-domain reset, one count for each cause, and every diagnostic cleared by a core reset. ``diag_counter_wrap`` reads the port B and credit frequencies across the wrap of their counters. A simulation check in each receiver fails a counter that does not move by exactly one bit in a clock, and ``make cdc`` lists the three counter crossings as gray-coded levels and the diagnostics resets in its reset crossing table. Not covered in part: no register read checks a frequency just after a PLL loss, because the end-of-run check waits 90 us after the last disturbance, so a counter cleared by the credit reset would be left to the simulation check and to the reset crossing table of ``make cdc``.
+   * - E1
+     - Lanes 0 to 2 carry the peer's receiver state, so a change of it during the eye search fails a tap inside the eye and the lane settles on a window cut at that tap. Retesting each failing tap over a full dwell instead breaks the training time. A sweep of 128 taps of 13 settle and 32 dwell clocks takes 46.08 us, lanes still searching fail a first dwell at about 35 taps a sweep (62 with 100 ps of jitter), so the retests give 57 to 64 us, and every tap retested 80.5 us, against the specification's 50 us.
+     - high
+     - No retest. A lane fails a tap when the clocks at which its samples differ from those eight clocks earlier fall in more than two of the eight positions of the training block, counted from the dwell start. A status change touches at most the two positions that its nibble straddles, and no clock is added, so the longest attempt stays at 5,969 clocks (47.8 us).
+     - ``diag_status_in_eye``: the bridge's change from ``0x0`` to ``0x3`` is sent while every lane of port A dwells on tap 80, inside its eye, and every lane must then read its predicted window. On the receiver of release 1.2 lanes 0 to 2 read 47 to 79 against 47 to 113. Every top-level case checks lanes 0 to 2 against the prediction, with no rule that accepts a cut window. Not covered: no test measures an attempt against the 50 us bound.
+   * - E2
+     - The minimum window width can reject every lane of a good link. The receive budget leaves a sampling window of 910 ps, 36 taps at 25 ps. A minimum of half a UI (40 taps) fails every attempt at step 1 with mask ``0xFF``, and the link never comes up. The testbench eye was 1880 ps, so CI would not show it.
+     - high
+     - The minimum is 11 taps, half of the 22 taps that a 910 ps window holds at a tap step of 40 ps, the largest step that the link budget assumes. One case narrows the testbench eye to that window.
+     - ``diag_budget_eye``: a jitter bound of 485 ps leaves every lane an eye of 910 ps (36 or 37 taps), and every lane of both ports and the credit lane trains on its predicted window. Not covered: the DELAYF model has a fixed 25 ps step, so no test runs with a larger step.
+   * - E3
+     - The bridge shows ``0x3`` at dwell clock 20 and a word error two blocks later sends it back to ``0x0``, seen at clock 4 of a retest. Both dwells fail on lanes 0 to 2 and the window is cut as before. A bridge that keeps failing its own check does this about once an attempt.
+     - medium
+     - The position rule of E1 passes a tap whatever the number of status changes, because every change falls on the same two positions.
+     - ``diag_status_twice``: the bridge model fails its own check two blocks after it aligns, so lanes 0 to 2 see ``0x3`` and then ``0x0`` in the dwell of tap 80, and every lane of port A must read its predicted window. On the receiver of release 1.2 lanes 0 to 2 read 47 to 79.
+   * - E4
+     - The planned testbench cannot show the edge hazard. A change at a window's last passing tap moves that edge by one tap and the set tap by half a tap, which the one-tap tolerance accepts on the old receiver. A fixed zone around each edge makes every dwell exact, so a lane set one tap inside its window never takes an error.
+     - medium
+     - The testbench shifts each lane edge at random per transition within a bound, 100 ps by default, so the tap at each edge of the eye passes some dwells and fails others. A directed case puts the change two taps inside the last edge and checks the edges exactly, with skews whose zones lie at least 3 ps from every tap.
+     - ``diag_status_at_edge``: without jitter and with zone edges 15 ps from every tap, the change is sent while lanes 0 to 2 dwell on tap 115, two below their last tap of 117, and every window must match exactly. On the receiver of release 1.2 lanes 0 to 2 read 43 to 114 with the set tap at 78. Not covered: the edge case runs without jitter, because a zone of 20 ps and 3 ps on each side do not fit between two taps, and no case shows the bit errors of a lane set on a tap that can go either way.
+   * - E5
+     - A lane with a 30-tap eye against a 32-tap minimum and a lane with no eye both read ``0x9800_0000``, step 1 with the lane in the mask, and the eye width that bring-up needs is lost.
+     - low
+     - With no window taken, the lane result gives the first and last taps of the widest rejected window, and bit 29 says that a window was too narrow.
+     - ``diag_narrow_lane``: port A lane 5 with a jitter bound of 850 ps has an eye of 180 ps, and after 150 us ``TRAINING_STATUS`` shows step 1 with mask ``0x20`` and lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and its predicted rejected window. Not covered: the choice between two rejected windows of the same width, because the case has one.
