@@ -458,7 +458,23 @@
         matched = 1;
         centre = outcomes[i].centre;
       end
-    if (!matched && disturbed && receiver == RECEIVER_CREDIT) matched = window_in_run(receiver, first, last, skew_ps);
+    // A window taken inside a run after a spoiled message is centred on the
+    // taps of that window that always pass.
+    if (!matched && disturbed && receiver == RECEIVER_CREDIT && window_in_run(receiver, first, last, skew_ps)) begin
+      int classes [DELAY_TAPS];
+      int sure_first;
+      int sure_last;
+      matched = 1;
+      classify_taps(receiver, skew_ps, lane_jitter_of(receiver, lane), classes);
+      sure_first = -1;
+      sure_last = -1;
+      for (int tap = first; tap <= last; tap++)
+        if (classes[tap] == TAP_PASSES) begin
+          if (sure_first < 0) sure_first = tap;
+          sure_last = tap;
+        end
+      if (sure_first >= 0) centre = (sure_first + sure_last) / 2.0;
+    end
     if (centre < 0.0)
       foreach (outcomes[i])
         if (outcomes[i].kind == EYE_TAKEN && centre < 0.0) centre = outcomes[i].centre;
