@@ -765,7 +765,8 @@ there. Only
 `diag_status_at_edge` checks every window edge exactly, and it runs without
 jitter, because a zone of 20 ps and the 3 ps margin on each side of it do not
 fit between two taps. The planted fault `first_tap_off` moves the first tap
-by two and is caught everywhere.
+by two, which one tap that can go either way cannot hide, but `make
+diag-planted` has not been run since the jitter was added.
 
 The jitter is a model of bounded jitter with most of its weight at the bound,
 not of a measured bridge. Its even part of 20 ps is narrower than a real
