@@ -232,12 +232,12 @@ Findings
      - Lanes 0 to 2 carry the peer's receiver state, so a change of it during the eye search fails a tap inside the eye and the lane settles on a window cut at that tap. Retesting each failing tap over a full dwell instead breaks the training time. A sweep of 128 taps of 13 settle and 32 dwell clocks takes 46.08 us, lanes still searching fail a first dwell at about 35 taps a sweep (62 with 100 ps of jitter), so the retests give 57 to 64 us, and every tap retested 80.5 us, against the specification's 50 us.
      - high
      - No retest. A lane fails a tap when the clocks at which its samples differ from those eight clocks earlier fall in more than two of the eight positions of the training block, counted from the dwell start. A status change touches at most the two positions that its nibble straddles, and no clock is added, so the longest attempt stays at 5,969 clocks (47.8 us).
-     - ``diag_status_in_eye``: the bridge's change from ``0x0`` to ``0x3`` is sent while every lane of port A dwells on tap 80, inside its eye, and every lane must then read its predicted window. On the receiver of release 1.2 lanes 0 to 2 read 47 to 79 against 47 to 113. Every top-level case checks lanes 0 to 2 against the prediction, with no rule that accepts a cut window. Not covered: no test measures an attempt against the 50 us bound.
+     - ``diag_status_in_eye``: the bridge's change from ``0x0`` to ``0x3`` is sent while every lane of port A dwells on tap 80, inside its eye, and every lane must then read its predicted window. On the receiver of release 1.2 lanes 0 to 2 read 47 to 79 against 47 to 113. Every top-level case checks lanes 0 to 2 against the prediction, with no rule that accepts a cut window. Planted row P24, which takes a window only when it starts at tap 0, is caught by ``diag_stuck_lane`` (``runs/41-eye-search-status-change``). Not covered: no test measures an attempt against the 50 us bound.
    * - E2
      - The minimum window width can reject every lane of a good link. The receive budget leaves a sampling window of 910 ps, 36 taps at 25 ps. A minimum of half a UI (40 taps) fails every attempt at step 1 with mask ``0xFF``, and the link never comes up. The testbench eye was 1880 ps, so CI would not show it.
      - high
      - The minimum is 11 taps, half of the 22 taps that a 910 ps window holds at a tap step of 40 ps, the largest step that the link budget assumes. One case narrows the testbench eye to that window.
-     - ``diag_budget_eye``: a jitter bound of 485 ps leaves every lane an eye of 910 ps (36 or 37 taps), and every lane of both ports and the credit lane trains on its predicted window. Not covered: the DELAYF model has a fixed 25 ps step, so no test runs with a larger step.
+     - ``diag_budget_eye``: a jitter bound of 485 ps leaves every lane an eye of 910 ps (36 or 37 taps), and every lane of both ports and the credit lane trains on its predicted window. Planted row P25, which rejects every window closed by a failing tap, is caught, because port B does not come up in ``diag_clock_stop``. Not covered: the DELAYF model has a fixed 25 ps step, so no test runs with a larger step.
    * - E3
      - The bridge shows ``0x3`` at dwell clock 20 and a word error two blocks later sends it back to ``0x0``, seen at clock 4 of a retest. Both dwells fail on lanes 0 to 2 and the window is cut as before. A bridge that keeps failing its own check does this about once an attempt.
      - medium
@@ -252,4 +252,4 @@ Findings
      - A lane with a 30-tap eye against a 32-tap minimum and a lane with no eye both read ``0x9800_0000``, step 1 with the lane in the mask, and the eye width that bring-up needs is lost.
      - low
      - With no window taken, the lane result gives the first and last taps of the widest rejected window, and bit 29 says that a window was too narrow.
-     - ``diag_narrow_lane``: port A lane 5 with a jitter bound of 850 ps has an eye of 180 ps, and after 150 us ``TRAINING_STATUS`` shows step 1 with mask ``0x20`` and lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and its predicted rejected window. Not covered: the choice between two rejected windows of the same width, because the case has one.
+     - ``diag_narrow_lane``: port A lane 5 with a jitter bound of 850 ps has an eye of 180 ps, and after 150 us ``TRAINING_STATUS`` shows step 1 with mask ``0x20`` and lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and its predicted rejected window. Planted row P23, which reports the rejected window from tap 0, is caught by ``diag_narrow_lane``. Not covered: the choice between two rejected windows of the same width, because the case has one.
