@@ -78,7 +78,11 @@ The credit lane had taken 108 to 127 after spoiled credit messages, which
 the relaxed credit rule accepts, and the new centre check measured it against
 the centre of the first window. This was a fault of the check. ``027ca15``
 centres such a window on its own passing taps, and ``credit_lock_runs`` and
-``diag_credit_pll_loss`` then passed.
+``diag_credit_pll_loss`` then passed. The whole list was run again in the
+same way on ``6d15849``, whose testbench is that of ``027ca15``, and passed
+59 of 59 in 1,317 s of simulation wall time after a build of 166 s. The lane
+figures below come from that run and equal those of the first, case for
+case, apart from the credit lane of ``credit_lock_runs``.
 
 The end-of-run and directed checks read 1,035 lane results, 977 of host
 lanes (368 of lanes 0 to 2) and 58 of the credit lane. Every host result
