@@ -26,6 +26,21 @@ include tb/unit/control/unit.mk
 lint:
 	scripts/lint.sh build/lint $(RTL_SOURCES)
 
+# Checks that planted bugs use, run under a lock and stamped with the content
+# they passed on. make planted takes such a stamp instead of running the
+# check again, and a stamped check is not run again on the same content.
+STAMPED_CHECKS   := test-ci pins-check unit-backend unit-context unit-tagloop unit-trace unit-control unit-control-diag
+STAMPED_SETTINGS := $(strip $(filter-out TB_JOBS=% TB_BUILD_JOBS=% TB_STOP_ON_FAIL=% PLANTED_%,$(MAKEOVERRIDES)))
+
+.PHONY: $(addprefix stamped-,$(STAMPED_CHECKS))
+$(addprefix stamped-,$(STAMPED_CHECKS)): stamped-%:
+	+@scripts/check_stamp.py $* --settings "$(STAMPED_SETTINGS)" -- $(MAKE) --no-print-directory $*
+
+# Build the binaries that other targets share before the stamped run, so that
+# its own make finds them made and two makes never write one folder.
+stamped-unit-control: $(CONTROL_BUILD)/obj/Vcontrol_tb
+stamped-unit-control-diag: $(CONTROL_BUILD)/diag/Vdiag_read_tb
+
 # pin plan and constraints against their generator and rules
 pins-check:
 	python3 flow/pinplan.py --check
@@ -64,8 +79,8 @@ routed-checks:
 	echo "routed-checks: PASS on seeds $(SEED) $(OTHER_SEEDS)"
 
 # unit tests, longest first
-unit: unit-host-link unit-models unit-context unit-backend unit-tagloop unit-control unit-trace unit-control-rate \
-      unit-control-trace-init unit-control-diag
+unit: unit-host-link unit-models stamped-unit-context stamped-unit-backend stamped-unit-tagloop stamped-unit-control \
+      stamped-unit-trace unit-control-rate unit-control-trace-init stamped-unit-control-diag
 
 # planted bugs, all rows at once with six cases each unless limited
 PLANTED_JOBS      ?=
@@ -103,7 +118,7 @@ coverage:
 
 # The CI test command. Its stages are independent, and a parallel make
 # starts them in this order, so the longest come first.
-ci: planted test-ci synth pack unit cdc lint pins-check budget-check doc-check margin-check-plant module-luts-plant
+ci: planted stamped-test-ci synth pack unit cdc lint stamped-pins-check budget-check doc-check margin-check-plant module-luts-plant
 
 # Full-size runs, outside CI. Every stage runs to its end with its log in
 # build/full, the stages that read the netlist wait for its synthesis, the

@@ -2,15 +2,19 @@
 # Planted fault in a copy of the tree
 
 import argparse
+import glob
 import os
 import re
 import shutil
 import signal
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUMMARY = re.compile(r"^[0-9]+ passed, [0-9]+ failed$")
+FAILURE = r"^(\[[0-9]+ ns\] )?FAIL\b"
+ASSERTION = re.compile(r"%(Error|Fatal): .*Assertion failed")
 
 
 class NotPlanted(Exception):
@@ -62,52 +66,72 @@ def replace_edit(pairs):
     return edit
 
 
-def run_step(work, command, log_name, timeout):
-    """Run a shell command in the copy and give its exit code, None on a time-out, and its log."""
+def run_step(work, command, log_name, timeout, stop=None):
+    """Run a shell command in the copy and give its exit code, None on a time-out or a stop, and its log."""
     log_path = os.path.join(work, log_name)
     with open(log_path, "w", encoding="utf-8") as log:
         process = subprocess.Popen(command, shell=True, cwd=work, stdout=log, stderr=subprocess.STDOUT,
                                    env=dict(os.environ, TMPDIR="/tmp"), start_new_session=True)
-        try:
-            code = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
+        started = time.time()
+        code = None
+        while code is None and (timeout is None or time.time() - started < timeout):
+            if stop is not None and stop.is_set():
+                break
+            try:
+                code = process.wait(timeout=1)
+            except subprocess.TimeoutExpired:
+                pass
+        if code is None:
             # Stop the whole process group, because a make or a shell leaves its children running.
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            code = None
     with open(log_path, encoding="utf-8", errors="replace") as log:
         return code, [line.rstrip("\n") for line in log]
 
 
 def judge(verdict, pattern, code, lines):
-    """Give (caught, note) for one run."""
+    """Give (caught, note) for one run.
+
+    A run is caught only by a line that the check itself prints on a failure,
+    so a crash, a missing binary or a run that ended early never counts."""
     tally = [line for line in lines if SUMMARY.match(line)]
     last = tally[-1] if tally else ""
+    if code is None:
+        return False, "timed out"
 
-    # exit: caught on a nonzero exit, a time-out is a miss
-    if verdict == "exit":
-        if code is None:
-            return False, "timed out"
-        return code != 0, f"exit {code}"
-
-    # failures: caught unless the last tally has no failure
+    # failures: a failure line of the check, by default a testbench FAIL line, or an assertion error
     if verdict == "failures":
-        return not last.endswith(" 0 failed"), last or "no result line"
+        failure = re.compile(pattern or FAILURE)
+        matches = [line for line in lines if failure.search(line) or ASSERTION.search(line)]
+        if matches:
+            return True, matches[0].strip()[:160]
+        return False, f"no failure line, exit {code}, {last or (lines[-1][:120] if lines else 'no output')}"
 
     # match: caught when a line of the log matches the pattern, failed-match also needs a failing exit
     matches = [line for line in lines if re.search(pattern, line)]
-    if verdict == "failed-match" and (code is None or code == 0):
-        return False, "timed out" if code is None else "exit 0"
+    if verdict == "failed-match" and code == 0:
+        return False, "exit 0"
     if matches:
         return True, matches[0].strip()[:160]
     return False, last or (lines[-1][:160] if lines else "no output")
 
 
-def plant(name, work, path, edit, run, verdict="exit", pattern=None, build=None, timeout=None,
-          folders=("rtl", "tb"), files=(), prefix="planted fault"):
+def read_logs(work, patterns):
+    """Give the lines of the copy's files that match the glob patterns."""
+    lines = []
+    for pattern in patterns:
+        for path in sorted(glob.glob(os.path.join(work, pattern), recursive=True)):
+            with open(path, encoding="utf-8", errors="replace") as log:
+                lines += [line.rstrip("\n") for line in log]
+    return lines
+
+
+def plant(name, work, path, edit, run, verdict="failures", pattern=None, build=None, timeout=None,
+          folders=("rtl", "tb"), files=(), prefix="planted fault", logs=(), stop=None):
     """Copy the tree, apply one fault, build and run in the copy, report and give True when caught.
 
-    The time limit applies to the run alone, and the verdict is one of exit, failures, match or failed-match."""
+    The time limit applies to the run alone, and the verdict is one of failures, match or failed-match.
+    The lines of the copy's files named by the logs patterns are judged with those of the run."""
     copy_tree(work, folders, files)
     try:
         description = edit(work, path)
@@ -124,8 +148,11 @@ def plant(name, work, path, edit, run, verdict="exit", pattern=None, build=None,
                 print(f"    {line[:160]}")
             return False
 
-    code, lines = run_step(work, run, "run.log", timeout)
-    caught, note = judge(verdict, pattern, code, lines)
+    code, lines = run_step(work, run, "run.log", timeout, stop)
+    if stop is not None and stop.is_set():
+        print(f"{prefix} {name}: stopped, FAIL", flush=True)
+        return False
+    caught, note = judge(verdict, pattern, code, lines + read_logs(work, logs))
     if caught:
         print(f"{prefix} {name}: caught ({note})", flush=True)
     else:
@@ -146,21 +173,24 @@ def main():
     parser.add_argument("--run", required=True, help="check command, run in the copy")
     parser.add_argument("--timeout", type=int, help="seconds allowed for the run")
     parser.add_argument("--expect", help="regular expression of a log line that shows the fault was caught")
-    parser.add_argument("--failures", action="store_true", help="caught unless the last tally reports 0 failed")
+    parser.add_argument("--failures", metavar="PATTERN", nargs="?", const="",
+                        help="caught on a failure line (a testbench FAIL line unless PATTERN is given) or an "
+                             "assertion error, the default")
     parser.add_argument("--prefix", default="planted fault", help="start of every progress line")
     arguments = parser.parse_args()
 
     if (arguments.sed is None) == (not arguments.texts) or len(arguments.texts) % 2:
         parser.error("give either --sed or pairs of original text and replacement")
-    if arguments.expect is not None and arguments.failures:
+    if arguments.expect is not None and arguments.failures is not None:
         parser.error("give at most one of --expect and --failures")
     if arguments.sed is not None:
         edit = sed_edit(arguments.sed)
     else:
         edit = replace_edit(list(zip(arguments.texts[0::2], arguments.texts[1::2])))
-    verdict = "match" if arguments.expect is not None else "failures" if arguments.failures else "exit"
+    verdict = "match" if arguments.expect is not None else "failures"
+    pattern = arguments.expect if arguments.expect is not None else arguments.failures or None
     caught = plant(arguments.name, os.path.abspath(arguments.work), arguments.file, edit, arguments.run,
-                   verdict, arguments.expect, arguments.build, arguments.timeout, arguments.copy,
+                   verdict, pattern, arguments.build, arguments.timeout, arguments.copy,
                    prefix=arguments.prefix)
     return 0 if caught else 1
 

@@ -9,14 +9,16 @@ import random
 import re
 import subprocess
 import sys
+import threading
 import time
 
+import check_stamp
 import plant
 
 TABLE = "tests/planted_bugs.tsv"
 COLUMNS = ["id", "file", "occurrence", "operator", "check", "line"]
-COPY_DIRS = ["rtl", "constraints", "tb", "tests", "flow", "scripts", "model"]
-COPY_FILES = ["Makefile"]
+COPY_DIRS = check_stamp.FOLDERS
+COPY_FILES = check_stamp.FILES
 
 # Operators, tried in this order on a drawn line
 OPERATORS = [
@@ -31,6 +33,26 @@ OPERATORS = [
     ("lpf-io-type", re.compile(r"IO_TYPE=LVDS"), lambda s: s.replace("IO_TYPE=LVDS", "IO_TYPE=LVCMOS25", 1)),
     ("lpf-frequency", re.compile(r"FREQUENCY (PORT|NET) .* (\d+(\.\d+)?) MHz"), lambda s: re.sub(r"(\d+(\.\d+)?) MHz", lambda m: "%g MHz" % (float(m.group(1)) / 2), s, count=1)),
 ]
+
+
+# The line by which each check shows a failure, and the copy's logs that are
+# read with its output. An assertion error in any of them counts as well. A
+# line of make or of the case runner alone, such as a build that failed, a
+# crash or a time-out, never counts as a catch.
+CHECK_FAILURES = {
+    "test-ci": (r"^FAIL \S+ seed \d+", ["build/tb/logs/*.log"]),
+    "pins-check": (r"^pinplan: (rule broken|FAIL .* differs from the plan)", []),
+}
+UNIT_FAILURES = (r"^(\[\d+ ns\] )?FAIL\b", ["build/**/*.log"])
+
+
+def failure_lines(check_name):
+    """Give the failure line pattern and log patterns of a check, None for an unknown check."""
+    if check_name in CHECK_FAILURES:
+        return CHECK_FAILURES[check_name]
+    if check_name.startswith("unit-"):
+        return UNIT_FAILURES
+    return None
 
 
 EQUIVALENT = re.compile(r"^# (P\d+) equivalent: (.+)$")
@@ -175,13 +197,63 @@ def mutate(row):
     return edit
 
 
-def check(row, base, timeout, case_jobs):
+def check_command(check_name, case_jobs):
+    return f"make -s TB_STOP_ON_FAIL=1 TB_JOBS={case_jobs} TB_BUILD_JOBS={min(2, case_jobs)} {check_name}"
+
+
+def baseline(check_name, base, timeout, case_jobs, stop):
+    """Run a check once on an unplanted copy, or take its pass stamp for the same content, and give True if it passed.
+
+    The check's lock keeps this run and a make of the same check in the tree apart, and whichever runs first
+    leaves the stamp that the other takes."""
+    started = time.time()
+    key = check_stamp.content_key(plant.ROOT, check_name)
+    with check_stamp.locked(plant.ROOT, check_name, f"baseline {check_name}", stop) as held:
+        if not held:
+            print(f"baseline {check_name}: stopped while waiting, FAIL", flush=True)
+            return False
+        state, note = check_stamp.read_stamp(plant.ROOT, check_name, key)
+        if state == "pass":
+            print(f"baseline {check_name}: passed on this content ({note})", flush=True)
+            return True
+        if state == "fail":
+            print(f"baseline {check_name}: FAIL on the unplanted tree ({note})", flush=True)
+            return False
+
+        # Run the check as a row runs it, in a copy of its own.
+        work = os.path.join(base, "baseline", check_name)
+        plant.copy_tree(work, COPY_DIRS, COPY_FILES)
+        key = check_stamp.content_key(work, check_name)
+        print(f"baseline {check_name}: running on the unplanted tree in {work}", flush=True)
+        code, lines = plant.run_step(work, check_command(check_name, case_jobs), "run.log", timeout, stop)
+        if stop.is_set() and code is None:
+            print(f"baseline {check_name}: stopped, FAIL", flush=True)
+            return False
+        passed = code == 0
+        check_stamp.write_stamp(plant.ROOT, check_name, key, passed,
+                                f"planted-bug baseline, {os.path.relpath(work, plant.ROOT)}/run.log")
+    if passed:
+        print(f"baseline {check_name}: passed ({time.time() - started:.0f} s)", flush=True)
+    else:
+        reason = "timed out" if code is None else f"exit {code}"
+        print(f"baseline {check_name}: FAIL on the unplanted tree ({reason}, {time.time() - started:.0f} s),"
+              f" log {work}/run.log", flush=True)
+        for line in lines[-8:]:
+            print(f"    {line[:160]}")
+    return passed
+
+
+def check(row, base, timeout, case_jobs, stop=None):
     """Plant one row in its own copy and run its check there."""
     started = time.time()
-    build_jobs = min(2, case_jobs)
+    known = failure_lines(row["check"])
+    if known is None:
+        print(f"{row['id']}: no failure line is known for '{row['check']}', FAIL", flush=True)
+        return False
+    pattern, logs = known
     caught = plant.plant(row["id"], os.path.join(base, row["id"]), row["file"], mutate(row),
-                         f"make -s TB_STOP_ON_FAIL=1 TB_JOBS={case_jobs} TB_BUILD_JOBS={build_jobs} " + row["check"],
-                         timeout=timeout, folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug")
+                         check_command(row["check"], case_jobs), "failures", pattern, timeout=timeout,
+                         folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug", logs=logs, stop=stop)
     print(f"{row['id']}: {'caught' if caught else 'MISSED'} by '{row['check']}' ({time.time() - started:.0f} s)",
           flush=True)
     return caught
@@ -206,14 +278,39 @@ def run(args):
     base = os.path.abspath(args.work)
     os.makedirs(base, exist_ok=True)
 
-    # Run the checks at once, each in its own copy.
+    # Run each check once on the unplanted tree, and each row as soon as its
+    # own check has passed there. A check that fails there stops the run.
     started = time.time()
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(selected)) as pool:
-        verdicts = list(pool.map(lambda row: check(row, base, args.timeout, args.case_jobs), selected))
-    caught = sum(verdicts)
+    checks = sorted({row["check"] for row in selected})
+    jobs = args.jobs or len(selected)
+    stop = threading.Event()
+    failing = []
+
+    def judge_baseline(check_name):
+        passed = baseline(check_name, base, args.timeout, args.case_jobs, stop)
+        if not passed and not stop.is_set():
+            failing.append(check_name)
+            stop.set()
+        return passed
+
+    def judge_row(row):
+        if not baselines[row["check"]].result() or stop.is_set():
+            return None
+        return check(row, base, args.timeout, args.case_jobs, stop)
+
+    print(f"baseline: {len(checks)} checks on the unplanted tree: {' '.join(checks)}", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(checks))) as baseline_pool, \
+            concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as row_pool:
+        baselines = {name: baseline_pool.submit(judge_baseline, name) for name in checks}
+        verdicts = list(row_pool.map(judge_row, selected))
+    if failing:
+        print(f"planted bugs: FAIL, {' and '.join(failing)} fails on the unplanted tree, so a row of it cannot be "
+              f"judged; {sum(verdict is None for verdict in verdicts)} of {len(selected)} rows stopped or not run")
+        return 1
+    caught = sum(1 for verdict in verdicts if verdict)
     missed = len(verdicts) - caught
     print("%d rows in %.0f s, %d at a time with %d cases each" %
-          (len(selected), time.time() - started, args.jobs or len(selected), args.case_jobs))
+          (len(selected), time.time() - started, jobs, args.case_jobs))
     print("%d passed, %d failed" % (caught, missed))
     return 1 if missed else 0
 

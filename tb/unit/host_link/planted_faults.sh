@@ -26,7 +26,7 @@ plant() {
     python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
       --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
                $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
-      --run "build/obj/simulation" --expect "$5" > "$build/results/$1.log" 2>&1
+      --run "build/obj/simulation" --timeout 600 --expect "$5" > "$build/results/$1.log" 2>&1
     echo $? > "$build/results/$1.status"
     cat "$build/results/$1.log"
   ) &

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Planted faults for the tag loop unit test
 #
-# Each fault is one text replacement in a copy of the RTL. The run passes
-# only when the testbench group named with the fault reports a failure, or,
-# when expect is set, a failure line that matches it.
+# Each fault is one text replacement in a copy of the RTL. It counts as caught
+# only on a FAIL line or an assertion error of the testbench group named with
+# it, or, when expect is set, on a failure line that matches it. A run that
+# crashes, times out or ends without such a line is a miss.
 
 set -u
 
