@@ -197,8 +197,9 @@ def mutate(row):
     return edit
 
 
-def check_command(check_name, case_jobs):
-    return f"make -s TB_STOP_ON_FAIL=1 TB_JOBS={case_jobs} TB_BUILD_JOBS={min(2, case_jobs)} {check_name}"
+def check_command(check_name, case_jobs, stop_on_fail=True):
+    return (f"make -s TB_STOP_ON_FAIL={int(stop_on_fail)} TB_JOBS={case_jobs} TB_BUILD_JOBS={min(2, case_jobs)} "
+            f"{check_name}")
 
 
 def baseline(check_name, base, timeout, case_jobs, stop):
@@ -225,7 +226,8 @@ def baseline(check_name, base, timeout, case_jobs, stop):
         plant.copy_tree(work, COPY_DIRS, COPY_FILES)
         key = check_stamp.content_key(work, check_name)
         print(f"baseline {check_name}: running on the unplanted tree in {work}", flush=True)
-        code, lines = plant.run_step(work, check_command(check_name, case_jobs), "run.log", timeout, stop)
+        # Run the longest cases first, as make test-ci does, because a passing run is the usual case.
+        code, lines = plant.run_step(work, check_command(check_name, case_jobs, False), "run.log", timeout, stop)
         if stop.is_set() and code is None:
             print(f"baseline {check_name}: stopped, FAIL", flush=True)
             return False
@@ -304,8 +306,9 @@ def run(args):
         baselines = {name: baseline_pool.submit(judge_baseline, name) for name in checks}
         verdicts = list(row_pool.map(judge_row, selected))
     if failing:
-        print(f"planted bugs: FAIL, {' and '.join(failing)} fails on the unplanted tree, so a row of it cannot be "
-              f"judged; {sum(verdict is None for verdict in verdicts)} of {len(selected)} rows stopped or not run")
+        print(f"planted bugs: FAIL, {' and '.join(failing)} fails on the unplanted tree, so no row of it can be "
+              f"judged, and the run was stopped with {sum(1 for verdict in verdicts if verdict)} of "
+              f"{len(selected)} rows caught")
         return 1
     caught = sum(1 for verdict in verdicts if verdict)
     missed = len(verdicts) - caught

@@ -67,7 +67,7 @@ and route or synthesis for that.
 | `make unit` | unit tests of the link units, back end, command path, tag loop, trace unit, USB bridge and register bus (with its readout rate against 40 MB/s, `unit-control-rate`), and testbench models |
 | `make test-ci` | the short top-level cases, in parallel |
 | `make synth`, `make pack` | whole-design synthesis and packing |
-| `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
+| `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. Each check that the rows use first runs once on an unplanted copy, unless it has a pass stamp for the same content, and a row starts once its own check has passed there. A check that fails there stops the run with an error that names it. A row counts as caught only on a failure line of its check (a testbench `FAIL` line, for `test-ci` the case's own `FAIL <case> seed <n>`, a broken pin rule or a constraint file that differs from the plan) or an assertion error, never on a crash, a build failure or a time-out. A `test-ci` row stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail` to `tb/run_tests.py`). `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, and the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
@@ -85,6 +85,19 @@ and route or synthesis for that.
 
 Every stage reruns when the content of its inputs changes, not their dates,
 because `build/` may be kept between checkouts.
+
+The checks that planted bugs use (`test-ci`, `pins-check`, `unit-backend`,
+`unit-context`, `unit-tagloop`, `unit-trace`, `unit-control` and
+`unit-control-diag`) run in `make ci` and `make unit` through `stamped-`
+targets, such as `make stamped-test-ci`. Each runs its check under a lock in
+`build/stamps/` and records whether it passed, keyed by a hash of every file
+that a planted copy holds (`rtl`, `constraints`, `tb`, `tests`, `flow`,
+`scripts`, `model`, `doc` and the `Makefile`) and of any make settings other
+than job counts. A stamped target skips a check that passed on the same
+content, and `make planted` takes the same stamp, so in one `make ci` each of
+these checks runs once, whichever of the two comes first. The plain targets
+(`make test-ci`) always run. Remove `build/stamps/` to run the stamped checks
+again.
 
 ## Status
 
@@ -353,10 +366,17 @@ These are the known issues, each with its reason. Work may land with them.
 16. `make full` runs `make reset-probe-faults`, `make netlist-planted`,
     `make unit-tagloop-planted`, `make context-sgl-planted` and `make
     diag-planted` as stages. It does not run `make model` or the planted
-    faults of the other unit benches. `make planted` never runs a check on
-    the unplanted tree, so a check that already fails would count every row
-    that uses it as caught. In CI the same check runs beside it and fails the
-    run, but `make planted` alone does not show it.
+    faults of the other unit benches. `make planted` now runs each check of
+    its rows on the unplanted tree first and stops if one fails there. In a
+    scratch copy whose pin plan check was broken it stopped with `pins-check
+    fails on the unplanted tree` before any row ran, and on this tree it
+    found that `pins-check` failed in every planted copy, because the copies
+    lacked `doc/pinout.rst`, so P04 had counted as caught whatever its
+    constraint line held (`runs/41-planted-baseline`). The plant scripts of
+    the unit benches and of the reset probes and diagnostics still run no
+    baseline of their own. They judge each fault by a failure line of its own
+    test group or by its expected line, so a test that already fails on the
+    unplanted tree can still count as a catch there.
 17. The closure margin of the specification (every clock at least 5% above
     its target on all four seeds) is not met. Five rounds on the release 1.2
     RTL cleared it for the credit, port A and port B receive clocks and

@@ -1557,18 +1557,26 @@ closing line gives the reads with and without an overlapping piece.
 given with `--copy`) into a fresh work folder, applies one sed expression
 (`--sed`) or text replacements (each original text must occur exactly once),
 runs the `--build` and `--run` commands inside the copy and prints `caught` or
-`not caught`. It exits with 0 only when the fault was caught. An edit that
-changes nothing and a build that fails count as missed. A run that reaches
-`--timeout` is stopped with all its child processes.
+`not caught`. It exits with 0 only when the fault was caught. A fault is
+caught only by a line that the check prints on a failure, so an edit that
+changes nothing, a build that fails, a missing binary, a crash and a run that
+ends without such a line all count as missed. A run that reaches `--timeout`
+is stopped with all its child processes and is missed as well, whatever its
+log shows.
 
 | Verdict | Caught when |
 |---|---|
-| `--expect REGEX` | a line of the run's log matches, even after a time-out |
-| `--failures` | the last `N passed, N failed` line has failures, or there is none |
-| neither | the run exits nonzero within `--timeout` |
+| `--expect REGEX` | a line of the run's log matches |
+| `--failures`, the default | a line of the log starts with `FAIL` (after a `[N ns]` time stamp, if any) or is a Verilator assertion error (`%Error: ...: Assertion failed`) |
+| `--failures REGEX` | a line matches REGEX or is a Verilator assertion error |
 
 The Python scripts import it as a module. There, the verdict `failed-match`
-also needs the run to exit nonzero within the time limit.
+also needs the run to exit nonzero, and further logs of the copy can be judged
+with the run's output. `scripts/plant_bugs.py` judges a `test-ci` row by the
+testbench's own `FAIL <case> seed <n>` line or an assertion error in the case
+logs, never by a line of the case runner, a `pins-check` row by a broken rule
+or a constraint file that differs from the plan, and a unit row by a `FAIL`
+line or an assertion error in its output or logs.
 
 These scripts call it, each with its own list of faults:
 
