@@ -55,4 +55,5 @@ Record                                Subject                                   
 ``38-link-diagnostics-cost``          Cost of the link bring-up diagnostics, synthesis     ``f23659a``                                   +1,913 LUT4 and +1,720 flip-flops against release 1.1
 ``39-diagnostics-planted-bugs``       Planted bugs P18 to P22 on the diagnostics lines     ``0f0436f``, table ``601cbd0``                P19, P21, P22 caught. P18, P20 escaped. Seven CI cases fail unplanted
 ``40-release-1.2``                    Release 1.2 with link diagnostics, one ``make full`` ``d090e30``                                   Margin, MTBF and probe faults failed. Full list 25 of 25, coverage 92.6%, seed 4 ``core_clk`` 49.24
+``41-planted-baseline``               Planted-bug baseline on the unplanted tree           ``57bbc69`` and ``1bbbfa5``                   ``pins-check`` failed in every copy. P02, P04, P16 caught. CI modelled at 20.3 minutes, not measured
 ===================================== ==================================================== ============================================= =====================================================================================================

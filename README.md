@@ -434,3 +434,10 @@ These are the known issues, each with its reason. Work may land with them.
     after the transmit path change. The default seed passes. Whether the bound
     or the transmitter is wrong for those sweep phases was not examined
     (`runs/34-transmit-path`).
+22. The planted-bug baseline makes each row wait for its own check, so the
+    `test-ci` rows start only after the whole CI list has passed once. A
+    model of the CI from earlier stage times puts `make ci` at 20.3 minutes
+    against 17.5 before, above the 20 minutes aimed at, with P10 the longest
+    tail (`runs/41-planted-baseline`). It has not been measured. Rows run
+    beside their baselines and judged after them would give 19.4 minutes in
+    the same model.
