@@ -82,13 +82,19 @@ def write_stamp(root, check, key, passed, note):
 
 
 def run(check, settings, command):
-    """Run the check's command under its lock, unless it passed on this content already, and stamp the result."""
+    """Run the check's command under its lock, unless it ended on this content already, and stamp the result."""
     key = content_key(ROOT, check, settings)
     with locked(ROOT, check, check):
         state, note = read_stamp(ROOT, check, key)
         if state == "pass":
             print(f"{check}: passed on this content already ({note}), not run again", flush=True)
             return 0
+
+        # A failure on the same content stands too, so that make ci does not run a failing check twice.
+        if state == "fail":
+            print(f"{check}: FAIL on this content already ({note}), not run again;"
+                  f" remove build/stamps/{check}.fail to run it again", flush=True)
+            return 1
 
         # Keep the jobserver of the calling make open for the command.
         started = time.time()

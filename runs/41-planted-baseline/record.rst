@@ -36,10 +36,10 @@ its own check has passed there. A check that fails there stops the run,
 ends the rows and baselines still running, and names the check. The checks
 run under a lock in ``build/stamps/`` and leave a stamp of the content they
 passed on (``scripts/check_stamp.py``). ``make ci`` and ``make unit`` run
-these checks through ``stamped-`` targets, which take the same lock and skip
-a check that passed on the same content, so in one ``make ci`` each check
-runs once, whichever of the baseline and the make target reaches the lock
-first. The baseline runs the longest cases first, as ``make test-ci`` does,
+these checks through ``stamped-`` targets, which take the same lock and do
+not run a check again on content that it passed or failed on, so in one
+``make ci`` each check runs once, whichever of the baseline and the make
+target reaches the lock first. The baseline runs the longest cases first, as ``make test-ci`` does,
 and not at the first failure, because a passing run is the usual case.
 
 A run is now caught only by a line that the check prints on a failure: a
@@ -103,6 +103,15 @@ another process it waited and then took it::
 
   pins-check: passed on this content already (planted-bug baseline, build/planted_p04/baseline/pins-check/run.log), not run again
   pins-check: waiting for the run of pins-check that holds its lock
+
+In the scratch copy with the broken pin plan check, a second ``make
+stamped-pins-check`` failed without running the check::
+
+  pins-check: FAIL on this content already (make pins-check at 09:48:23 UTC, 0 s), not run again; remove build/stamps/pins-check.fail to run it again
+
+``make stamped-unit-control`` on the tree built the control testbench in the
+calling make, ran the test (59 passed, 0 failed) and wrote its stamp, and a
+second call took the stamp.
 
 Rows on the tree
 ----------------

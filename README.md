@@ -93,11 +93,11 @@ targets, such as `make stamped-test-ci`. Each runs its check under a lock in
 `build/stamps/` and records whether it passed, keyed by a hash of every file
 that a planted copy holds (`rtl`, `constraints`, `tb`, `tests`, `flow`,
 `scripts`, `model`, `doc` and the `Makefile`) and of any make settings other
-than job counts. A stamped target skips a check that passed on the same
-content, and `make planted` takes the same stamp, so in one `make ci` each of
-these checks runs once, whichever of the two comes first. The plain targets
-(`make test-ci`) always run. Remove `build/stamps/` to run the stamped checks
-again.
+than job counts. A stamped target does not run a check again on content
+that it already passed or failed on, and `make planted` takes the same stamp,
+so in one `make ci` each of these checks runs once, whichever of the two
+comes first. The plain targets (`make test-ci`) always run. Remove
+`build/stamps/` to run the stamped checks again.
 
 ## Status
 
