@@ -61,4 +61,5 @@ Record                                Subject                                   
 ``47-tag-loop-range-check``           Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
 ``43-prp-chain-rate``                 Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``         Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
 ``44-eye-search-status-change``       Eye search through a status change, with jitter      ``429415f`` merged in ``0195d7c``             Directed cases pass, status cases fail on release 1.2. CI 59 of 59, P23 to P25 caught
+``45-planted-baseline``               Planted-bug baseline on the unplanted tree           ``57bbc69`` and ``1bbbfa5``                   ``pins-check`` failed in every copy. P02, P04, P16 caught. CI modelled at 20.3 minutes, not measured
 ===================================== ==================================================== ============================================= =====================================================================================================
