@@ -62,7 +62,7 @@
       end
       "diag_case": begin
         if (!(value inside {"stuck_lane", "clock_stop", "slow_clock", "credit_pll_loss", "loss_causes",
-                            "read_while_training", "reset_reads", "counter_wrap"}))
+                            "read_while_training", "reset_reads", "counter_wrap", "training_failures"}))
           check(0, $sformatf("%s: diag_case '%s' is not known", where, value));
         diag_case = value;
       end
@@ -491,6 +491,7 @@
       "read_while_training": diag_read_while_training();
       "reset_reads":         diag_reset_reads();
       "counter_wrap":        diag_counter_wrap();
+      "training_failures":   diag_training_failures();
       default: ;
     endcase
     $display("[%9.1f us] diag: case %s done", $time / 1.0e6, diag_case);

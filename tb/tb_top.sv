@@ -179,6 +179,7 @@ module tb_top #(
   `include "tb_trace_usb.svh"
   `include "tb_trace_lap.svh"
   `include "tb_diag.svh"
+  `include "tb_diag_failures.svh"
 
   // Count one harness check
   function automatic void check(input bit ok, input string message);

@@ -34,6 +34,8 @@ module bridge_model #(
   int   lane_skew_ps[8];
   logic [7:0] stuck_lanes = '0;
   logic [7:0] stuck_level = '0;
+  // bits inverted in each word of the training block, by block position
+  logic [31:0] block_flip [8] = '{default: '0};
 
   // Further counts and settings
   int    drift_limit_ppm = 20;
@@ -299,6 +301,7 @@ module bridge_model #(
         end
         default: word = TRAINING;
       endcase
+      word = word ^ block_flip[block_position];
       if (block_position == 7) begin
         if (transmit_state == TX_TRAINING && link_up) begin
           transmit_state = TX_CLOSING;

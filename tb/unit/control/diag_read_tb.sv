@@ -39,9 +39,12 @@ module diag_read_tb;
   logic [2:0]  planted_valid = '0;
   logic [35:0] planted_answer = '0;
 
+  // the USB reset seen in the core, as the bridge's cancel gives it
+  logic access_cancel = 1'b0;
+
   register_bus registers (
     .core_clk, .core_reset, .access_valid, .access_write, .access_address, .access_write_data, .access_done,
-    .access_error, .access_read_data, .access_cancel(1'b0), .engine_config(), .engine_status,
+    .access_error, .access_read_data, .access_cancel, .engine_config(), .engine_status,
     .trace_write_pointer('0), .trace_wraps('0), .trace_records('0), .trace_dropped('0), .sdram_initialised(1'b1),
     .sdram_refreshes('0), .trace_enable(), .trace_clear(),
     .diag_request_load, .diag_request, .diag_request_busy, .diag_answer_valid, .diag_answer, .link_diagnostics
@@ -94,6 +97,31 @@ module diag_read_tb;
     end
     read_data = access_read_data;
     error = access_error;
+  endtask
+
+  // Present a read for one clock without waiting for it
+  task automatic start_read(input logic [15:0] address);
+    @(negedge core_clk);
+    access_valid = 1'b1;
+    access_write = 1'b0;
+    access_address = address;
+    @(negedge core_clk);
+    access_valid = 1'b0;
+  endtask
+
+  // Hold the cancel for some clocks, then count the accesses done over the next ones
+  task automatic cancel_and_watch(input int cancel_clocks, input int watch_clocks, output int done_seen);
+    access_cancel = 1'b1;
+    done_seen = 0;
+    repeat (cancel_clocks) begin
+      @(negedge core_clk);
+      if (access_done) done_seen++;
+    end
+    access_cancel = 1'b0;
+    repeat (watch_clocks) begin
+      @(negedge core_clk);
+      if (access_done) done_seen++;
+    end
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
@@ -291,6 +319,49 @@ module diag_read_tb;
     check(reads_after[23:16] == reads_before[23:16] + 8'd1 && reads_after[3:0] == reads_before[3:0] + 4'(257),
           $sformatf("257 timeouts wrap the timeout count: DIAG_READS 0x%08h, then 0x%08h", reads_before, reads_after));
     check((reads_after & 32'hFF00_00F0) == 0, $sformatf("DIAG_READS reserved bits read 0 (0x%08h)", reads_after));
+
+    // a USB reset after the request launched ends the wait with no response, and its answer is discarded
+    set_model(0, 4, 20, 0);
+    select(0, 6);
+    read_register(OFFSET_DIAG_READS, reads_before);
+    loads_before = loads_of(0);
+    start_read(OFFSET_LANE_RESULT);
+    repeat (6) @(negedge core_clk);
+    check(loads_of(0) == loads_before + 1, "the read launched its request before the USB reset");
+    cancel_and_watch(4, 60, clocks);
+    read_register(OFFSET_DIAG_READS, reads_after);
+    check(clocks == 0, $sformatf("a read cut by a USB reset after its launch gives no response (%0d seen)", clocks));
+    check(reads_after[15:8] == reads_before[15:8] + 8'd1 && reads_after[23:16] == reads_before[23:16] &&
+          reads_after[3:0] == reads_before[3:0] + 4'd1,
+          $sformatf("the cut read's answer is discarded and no timeout counted: DIAG_READS 0x%08h, then 0x%08h",
+                    reads_before, reads_after));
+    set_model(0, 4, 8, 0);
+    select(0, 2);
+    access(0, OFFSET_LANE_RESULT, 0, data, error, clocks);
+    check(!error && data == value_of(0, 0, 2),
+          $sformatf("the read after a USB reset returns 0x%08h, its own lane 2 is 0x%08h", data, value_of(0, 0, 2)));
+
+    // a USB reset while the read waits for a busy request side launches nothing
+    set_model(1, 60, 8, 1);
+    select(1, 3);
+    access(0, OFFSET_LANE_RESULT, 0, data, error, clocks);
+    check(error && clocks == TIMEOUT_CLOCKS, "a read of a mute receiver times out");
+    set_model(1, 4, 8, 0);
+    read_register(OFFSET_DIAG_READS, reads_before);
+    loads_before = loads_of(1);
+    start_read(OFFSET_TRAINING_STATUS);
+    repeat (3) @(negedge core_clk);
+    cancel_and_watch(8, 60, clocks);
+    read_register(OFFSET_DIAG_READS, reads_after);
+    check(clocks == 0 && loads_of(1) == loads_before,
+          $sformatf("a read cut by a USB reset before its launch gives no response and sends no request (%0d responses, %0d requests)",
+                    clocks, loads_of(1) - loads_before));
+    check(reads_after == reads_before,
+          $sformatf("a read cut before its launch counts nothing: DIAG_READS 0x%08h, then 0x%08h", reads_before,
+                    reads_after));
+    access(0, OFFSET_TRAINING_STATUS, 0, data, error, clocks);
+    check(!error && data == value_of(1, 1, 3),
+          $sformatf("the read after that USB reset returns 0x%08h, its own value is 0x%08h", data, value_of(1, 1, 3)));
 
     finish_test();
   end
