@@ -43,13 +43,16 @@ module host_link_rx_tb;
   logic         diag_answer_valid;
   logic [35:0]  diag_answer;
   logic [7:0]   stuck_lanes = '0;
+  logic         soft_reset = 1'b0;
+  logic [31:0]  loss_causes;
+  logic [15:0]  loss_retrains;
 
   host_link_rx dut (
     .pad_clock          (bridge_clock),
     .pad_data           (pad_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
-    .soft_reset         (1'b0),
+    .soft_reset         (soft_reset),
     .link_in_reset      (),
     .rx_valid           (rx_valid),
     .rx_ready           (rx_ready),
@@ -71,8 +74,8 @@ module host_link_rx_tb;
     .diag_request_busy  (diag_request_busy),
     .diag_answer_valid  (diag_answer_valid),
     .diag_answer        (diag_answer),
-    .loss_causes        (),
-    .loss_retrains      (),
+    .loss_causes        (loss_causes),
+    .loss_retrains      (loss_retrains),
     .clock_count_gray   ()
   );
 
@@ -424,6 +427,179 @@ module host_link_rx_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Link-loss causes
+
+  localparam string CAUSE_NAMES [6] = '{"token error", "CRC error", "training word", "clock stopped",
+                                        "forced retrain", "receive-domain reset"};
+  localparam int STOP_DETECT_CLOCKS = 64;
+
+  // Record which causes the core saw in the last clock with the link up, in
+  // the specification's order: clock stopped, receive-domain reset, the link
+  // side's cause, forced retrain.
+  logic [3:0] up_present = '0;
+  logic [2:0] up_link_cause = '0;
+  logic       up_last = 1'b0;
+  logic [3:0] fall_present = '0;
+  logic [2:0] fall_link_cause = '0;
+
+  always @(negedge core_clk) begin
+    if (rx_link_up) begin
+      up_present    <= {dut.clock_stopped, dut.soft_reset_seen, dut.loss_cause_seen != 3'b000, retrain_request};
+      up_link_cause <= dut.loss_cause_seen;
+    end else if (up_last) begin
+      fall_present    <= up_present;
+      fall_link_cause <= up_link_cause;
+    end
+    up_last <= rx_link_up;
+  end
+
+  function automatic void read_causes(output int counts [6]);
+    for (int cause = 0; cause < 4; cause++) counts[cause] = loss_causes[8*cause +: 8];
+    counts[4] = loss_retrains[7:0];
+    counts[5] = loss_retrains[15:8];
+  endfunction
+
+  // The first cause present at the fall, as the specification orders them
+  function automatic int first_cause(input logic [3:0] present, input logic [2:0] link_cause);
+    if (present[3]) return 3;
+    if (present[2]) return 5;
+    if (present[1]) return link_cause[0] ? 0 : link_cause[1] ? 1 : 2;
+    return 4;
+  endfunction
+
+  function automatic bit all_counts(input int counts [6], input int value);
+    foreach (counts[cause]) if (counts[cause] != value) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string counts_text(input int counts [6]);
+    return $sformatf("%0d %0d %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3], counts[4], counts[5]);
+  endfunction
+
+  function automatic string present_text(input logic [3:0] present);
+    return $sformatf("%s%s%s%s", present[3] ? "stop " : "", present[2] ? "reset " : "", present[1] ? "link-side " : "",
+                     present[0] ? "retrain" : "");
+  endfunction
+
+  task automatic restart_peer();
+    word_queue.delete();
+    peer_up       = 1'b0;
+    peer_training = 1'b1;
+    peer_status   = STATE_TRAINING;
+    peer_blocks   = 0;
+  endtask
+
+  // Raise causes together, relink, and check that the fall counted exactly
+  // one cause, the first of those present. Stimulus 0 is a CRC error with a
+  // retrain request in the clock in which the core sees the link side's
+  // cause, 1 a CRC error with a soft reset as the link side latches its
+  // cause, 2 a held clock with a soft reset when the stop detection has
+  // counted offset idle clocks. The stimulus 3 to 8 raise one cause alone.
+  task automatic cause_round(input int stimulus, input int offset, output bit met, output int counted);
+    int counts_before [6];
+    int counts_after [6];
+    int losses_then;
+    int moved;
+    int expected;
+    bit result;
+    read_causes(counts_before);
+    losses_then = link_losses;
+    case (stimulus)
+      0, 1, 4: push_tlp(3, 16, 1'b1);
+      3: word_queue.push_back(32'hDEAD_BEEF);
+      5: word_queue.push_back(WORD_TRAINING);
+      default: ;
+    endcase
+    case (stimulus)
+      0: begin
+        do @(negedge core_clk); while (dut.loss_cause_seen == 3'b000);
+        retrain_request = 1'b1;
+      end
+      1: begin
+        @(dut.loss_cause);
+        #(offset * 1ns);
+        soft_reset = 1'b1;
+      end
+      2, 6: begin
+        clock_hold = 1'b1;
+        if (stimulus == 2) begin
+          do @(negedge core_clk); while (dut.idle_clocks != 7'(offset));
+          soft_reset = 1'b1;
+        end
+      end
+      7: retrain_request = 1'b1;
+      8: soft_reset = 1'b1;
+      default: ;
+    endcase
+    wait_link_down(20, result);
+    repeat (20) @(negedge core_clk);
+    retrain_request = 1'b0;
+    soft_reset = 1'b0;
+    if (clock_hold) begin
+      #(5us);
+      restart_peer();
+      clock_hold = 1'b0;
+    end
+    wait_link_up(400, result);
+    check_at(result, "link trains again after the causes");
+    repeat (20) @(negedge core_clk);
+    read_causes(counts_after);
+    expected = first_cause(fall_present, fall_link_cause);
+    moved = 0;
+    counted = -1;
+    for (int cause = 0; cause < 6; cause++)
+      if (counts_after[cause] != counts_before[cause]) begin
+        moved++;
+        counted = cause;
+      end
+    met = fall_present[3] + fall_present[2] + fall_present[1] + fall_present[0] >= 2;
+    $display("[%0t ns] causes at the fall: %s, counted %s", $time / 1000, present_text(fall_present),
+             counted >= 0 ? CAUSE_NAMES[counted] : "none");
+    group_check(moved == 1 && counted == expected && 8'(counts_after[counted] - counts_before[counted]) == 8'd1,
+                $sformatf("causes %s at one fall, expected one count of %s, counts moved from %s to %s",
+                          present_text(fall_present), CAUSE_NAMES[expected], counts_text(counts_before),
+                          counts_text(counts_after)));
+    group_check(link_losses == losses_then + 1, $sformatf("%0d link losses counted at one fall", link_losses - losses_then));
+  endtask
+
+  task automatic cause_checks();
+    bit met;
+    int counted;
+    int counts [6];
+    localparam string PAIRS [3] = '{"a retrain and a CRC error", "a soft reset and a CRC error",
+                                    "a stopped clock and a soft reset"};
+
+    // each pair of neighbours in the order, moved until both meet at one fall
+    for (int pair = 0; pair < 3; pair++) begin
+      bit pair_met;
+      pair_met = 1'b0;
+      for (int attempt = 0; attempt < 4 && !pair_met; attempt++) begin
+        $display("[%0t ns] %s at one fall, try %0d", $time / 1000, PAIRS[pair], attempt);
+        cause_round(pair, pair == 2 ? STOP_DETECT_CLOCKS - 1 + attempt : attempt * 4, met, counted);
+        pair_met = met;
+      end
+      close_group($sformatf("each fall with %s counts one cause, the first in the specification's order", PAIRS[pair]));
+      check_at(pair_met, $sformatf("%s met at one fall", PAIRS[pair]));
+    end
+
+    // Deposit 255 in every count, then raise each cause once: every field
+    // wraps to 0 on its own, with no carry into the next.
+    @(negedge core_clk);
+    dut.cause_counts = {6{8'hFF}};
+    @(negedge core_clk);
+    read_causes(counts);
+    check_at(all_counts(counts, 255), $sformatf("every cause count holds 255 after the deposit (%s)", counts_text(counts)));
+    for (int stimulus = 3; stimulus <= 8; stimulus++) begin
+      cause_round(stimulus, 0, met, counted);
+      $display("[%0t ns] %s alone after the deposit", $time / 1000, counted >= 0 ? CAUSE_NAMES[counted] : "no cause");
+    end
+    close_group("each cause alone counts once");
+    read_causes(counts);
+    check_at(all_counts(counts, 0), $sformatf("each 8-bit cause count wraps from 255 to 0 on its own (%s)",
+                                               counts_text(counts)));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sequence
 
   task automatic wait_link_up(input int limit_us, output bit came_up);
@@ -746,6 +922,9 @@ module host_link_rx_tb;
     wait_link_up(400, result);
     check_at(result, "link trains again once the lane is free");
 
+    $display("[%0t ns] link-loss causes", $time / 1000);
+    cause_checks();
+
     finish_test();
   end
 
@@ -758,7 +937,7 @@ module host_link_rx_tb;
   endfunction
 
   initial begin
-    #(3ms);
+    #(5ms);
     abandon_test({time_stamp(), "FAIL: test timed out"});
   end
 
