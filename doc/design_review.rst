@@ -204,7 +204,7 @@ Findings
      - Port A's receive clock stops and a port A lane is read. The register bus answers every access in the next clock and has no timer or error output, and the USB bridge makes an error status only from the core's reset bit, so the read returns success with stale or zero data, or, with a plain wait added, hangs the bridge.
      - medium
      - Reads of ``LANE_RESULT`` and ``TRAINING_STATUS`` wait for the selected receiver, and every other access still completes in the next clock. An access with no matching answer 32 core clocks after it arrived completes with ``access_error`` and data 0 and is counted in ``DIAG_READS``, and the USB bridge returns status ``0x03`` for it, apart from ``0x01`` for a core in reset. A read during a receive-domain reset is answered with the held result, because the diagnostics side is not in that reset. A USB reset while a read waits cancels the wait.
-     - ``diag_clock_stop`` (a lane read and a ``TRAINING_STATUS`` read of port A end with ``0x03`` and data 0 within 1 us of an ``ID`` read's time), ``diag_credit_pll_loss`` (a credit lane read with PLL_LL out of lock) and ``diag_slow_clock`` (port A's clock at 10 MHz). ``unit-control-diag``: an access with no answer ends with ``access_error`` and data 0 exactly 32 clocks after it arrives and is counted, and other accesses answer in the next clock. ``unit-control``: status ``0x03`` through the USB bridge, ``0x01`` while the core is in reset, and normal reads after both. Not covered: a USB reset while a read waits, because ``unit-control-diag`` ties the cancel input low and no other test resets the USB domain during a wait.
+     - ``diag_clock_stop`` (a lane read and a ``TRAINING_STATUS`` read of port A end with ``0x03`` and data 0 within 1 us of an ``ID`` read's time), ``diag_credit_pll_loss`` (a credit lane read with PLL_LL out of lock) and ``diag_slow_clock`` (port A's clock at 10 MHz). ``unit-control-diag``: an access with no answer ends with ``access_error`` and data 0 exactly 32 clocks after it arrives and is counted, and other accesses answer in the next clock. ``unit-control``: status ``0x03`` through the USB bridge, ``0x01`` while the core is in reset, and normal reads after both. ``unit-control-diag`` also drives the cancel input that the USB bridge raises during a USB reset: a cancel after the request launched ends the wait with no response, its late answer is discarded and no timeout is counted, a cancel while the read waits for a busy request side sends no request and counts nothing, and the next read returns its own value. Not covered: a USB reset during a wait through the USB bridge or at the top level, so the path from the USB reset to the cancel input is not exercised.
    * - D2
      - Lane 3 of port A is read while the bridge clock pauses for 2 us, or runs at 5 MHz. The read times out, the request stays pending in the handshake, and when the clock returns its answer arrives while a read of lane 5 waits. The bus returns lane 3's value as lane 5's with a good status.
      - medium
@@ -214,14 +214,14 @@ Findings
      - A write of ``CONTROL`` bit 0 with port A up retrains the link, ``LINK_LOSS_A`` moves and no cause does. Forced retrains by quarantined tags and receive-domain soft resets do the same, a lane marker after link up fits two causes, and nothing detects an alignment loss as such.
      - medium
      - At each fall of the port's link-up level in the core, ``LINK_LOSS_x`` and exactly one cause are counted. The cause is taken from the last clock in which the link was up, first match in this order: receive clock stopped, receive-domain reset, the cause latched by the link side (token error, CRC error of a TLP or flow-control word, training word after link up), and forced retrain, by ``CONTROL`` or by quarantined tags, for every other fall. A lane marker, or a status word of state ``0x0`` or ``0x3``, after the first token is a training word, a status word of any other state is a token error, and an alignment loss shows as one of these. The counts are 8 bits wide in ``LOSS_CAUSES_A``, ``LOSS_CAUSES_B`` and ``LOSS_RETRAINS`` and wrap, so ``LINK_LOSS_x`` modulo 256 equals the sum of the port's six causes.
-     - ``diag_loss_causes``: a TLP CRC error, a bad token, a training word, a stopped clock, a ``SOFT_RESET`` of the receive domain and a forced retrain through ``CONTROL``, each on both ports once, give one bridge loss each, 1 in each of the twelve fields and the sum in ``LINK_LOSS_A`` and ``LINK_LOSS_B``. ``diag_reset_reads``: a receive-domain ``SOFT_RESET`` moves its ``LOSS_RETRAINS`` field by one. Every top-level case checks the sum at its end. Not covered: a retrain forced by quarantined tags, a flow-control CRC error, a status word of another state and a transmit-domain reset are checked only through the sum and not in their own fields, the order when causes meet is not exercised, and the 8-bit counts are not taken through their wrap.
+     - ``diag_loss_causes``: a TLP CRC error, a bad token, a training word, a stopped clock, a ``SOFT_RESET`` of the receive domain and a forced retrain through ``CONTROL``, each on both ports once, give one bridge loss each, 1 in each of the twelve fields and the sum in ``LINK_LOSS_A`` and ``LINK_LOSS_B``. ``diag_reset_reads``: a receive-domain ``SOFT_RESET`` moves its ``LOSS_RETRAINS`` field by one. Every top-level case checks the sum at its end. ``unit-host-link-rx``: a forced retrain with a CRC error, a receive-domain reset with a CRC error, and a stopped clock with a receive-domain reset each meet at one fall (the conditions present in the core's last clock with the link up are taken from the receiver), and each fall counts only the first cause in the order. With 255 deposited in all six counts, a token error, a CRC error, a training word, a stopped clock, a forced retrain and a receive-domain reset each move their own count to 0 and no other. Not covered: a retrain forced by quarantined tags, a flow-control CRC error, a status word of another state and a transmit-domain reset are checked only through the sum, causes that are not neighbours in the order never meet in a test, and the counts wrap only after a deposit in the unit test, while the top level checks a wrap only through the sum rule.
    * - D4
      - A tap passes when each sample equals the one eight clocks earlier, which a constant lane always does, so a stuck or flat lane reports the window 0 to 127 with its tap at 63 and training fails later, at nibble alignment. The planned case expected a failure at the eye search.
      - medium
      - Each lane result carries a transition bit, set when any sample of the lane during the eye search held both bit values or differed from the sample of the clock before it. A stuck or flat lane reads the window 0 to 127, set tap 63 and the bit clear, and its attempt fails at step 2 with that lane in the mask of ``TRAINING_STATUS``. The credit lane's result has the same bit.
-     - ``diag_stuck_lane``: port A lane 3 held at 0 gives step 2 with mask ``0x08`` and at least two attempts, and the lane reads valid with no transition, window 0 to 127 and set tap 63 or 64, while the other lanes read their predicted windows. ``unit-host-link-rx``: lane 4 held at 0 gives step 2, mask ``0x10``, window 0 to 127, set tap 63 and no transition. Every top-level case checks that each lane of a trained receiver has the bit set. Not covered: a lane stuck at 1, and the bit of a dead credit lane.
+     - ``diag_stuck_lane``: port A lane 3 held at 0 gives step 2 with mask ``0x08`` and at least two attempts, and the lane reads valid with no transition, window 0 to 127 and set tap 63 or 64, while the other lanes read their predicted windows. ``unit-host-link-rx``: lane 4 held at 0 gives step 2, mask ``0x10``, window 0 to 127, set tap 63 and no transition. Every top-level case checks that each lane of a trained receiver has the bit set. ``diag_training_failures``: port A lane 5 held at 1 gives step 2 with mask ``0x20`` and the lane reads ``0x803F_7F00`` (window 0 to 127, set tap 63, no transition), and the credit lane held at 0 by the flash model while its clock runs gives step 2 with mask ``0x01`` and the same result. The case also fails attempts at step 1 (port A lane 6 driven with noise, mask ``0x40``, the lane reads ``0x9800_0000``), at step 3 (port A lane 2 two receive clocks late, mask ``0x04``) and at step 4 (on port B a status word whose lanes 0 to 2 carry two valid states, mask ``0x07``, a status word with no valid state on lane 1 and ``0xD`` on lane 6, mask ``0x42``, and a training pattern with lane 4 at 0, mask ``0x10``), and checks every other lane against its eye. It catches planted bug P18. Not covered: a credit lane held at 1.
    * - D5
      - The flash board's clock drops, PLL_LL unlocks and the credit domain's only reset clears the lane result and counts, so its clock-stop count never reads above 0. A gray frequency counter in that domain cleared by the reset jumps to 0 and is sampled torn by the core.
      - medium
      - The credit receiver's lane result, failed step, attempt count, diagnostic answer side and clock counter sit under a diagnostics reset, the core reset synchronized into ``credit_rx_clk``, which neither PLL_LL nor ``SOFT_RESET`` bit 5 drives, and no attempt starts while it is asserted. ``CREDIT_LOSSES`` is counted in the core, one cause for each fall of the lock, judged over the next four core clocks: clock stopped (PLL_LL's lock low in the core), credit-domain reset, or missed messages. Each measured clock drives a free-running 16-bit gray counter that only the core reset clears, and the core takes its difference over windows of 2,000 core clocks through two-flop synchronizers.
-     - ``diag_credit_pll_loss``: the credit clock stopped for 5 us gives ``PLL_LOCK`` 3 and a credit lane read ``0x03``, the lane result read once ``PLL_LOCK`` is 7 again equals the one before, the attempts grow, and ``CREDIT_LOSSES`` moves by one in its clock-stopped field alone. ``diag_reset_reads``: a ``SOFT_RESET`` of ``credit_rx_clk`` leaves reads answering the held result and moves the reset field by one. ``unit-backend`` (``credit_rx``): the result read during a credit-domain reset, one count for each cause, and every diagnostic cleared by a core reset. ``diag_counter_wrap`` reads the port B and credit frequencies across the wrap of their counters. A simulation check in each receiver fails a counter that does not move by exactly one bit in a clock, and ``make cdc`` lists the three counter crossings as gray-coded levels and the diagnostics resets in its reset crossing table. Not covered in part: no register read checks a frequency just after a PLL loss, because the end-of-run check waits 90 us after the last disturbance, so a counter cleared by the credit reset would be left to the simulation check and to the reset crossing table of ``make cdc``.
+     - ``diag_credit_pll_loss``: the credit clock stopped for 5 us gives ``PLL_LOCK`` 3 and a credit lane read ``0x03``, the lane result read once ``PLL_LOCK`` is 7 again equals the one before, the attempts grow, and ``CREDIT_LOSSES`` moves by one in its clock-stopped field alone. ``diag_reset_reads``: a ``SOFT_RESET`` of ``credit_rx_clk`` leaves reads answering the held result and moves the reset field by one. ``unit-backend`` (``credit_rx``): the result read during a credit-domain reset, one count for each cause, and every diagnostic cleared by a core reset. ``diag_counter_wrap`` reads the port B and credit frequencies across the wrap of their counters. A simulation check in each receiver fails a counter that does not move by exactly one bit in a clock, and ``make cdc`` lists the three counter crossings as gray-coded levels and the diagnostics resets in its reset crossing table. ``diag_training_failures``: the credit clock is stopped for 5 us, 15 us into a clock window. ``PLL_LOCK`` reads 3 and ``CREDIT_CLOCK_KHZ`` the window before 2 us later, and every reading over the next three windows lies within two counts of the ``credit_rx_clk`` edges that the testbench counted in the window it holds, with the windows placed every 2,000 core clocks from the core reset. Not covered: the clock of a reading. A window that ends one core clock late (planted bug P20) reads within the same two counts and is not caught.

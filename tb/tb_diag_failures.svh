@@ -25,8 +25,8 @@
                                      RECEIVER_NAMES[receiver], lane, status));
   endtask
 
-  // Give 1 when the bridge's status state changed since a time, which can
-  // fail one tap of lanes 0 to 2 in an attempt that ran then
+  // Give 1 when the bridge's status state changed after the fault was
+  // raised, which can fail one tap of lanes 0 to 2 in the attempts read
   longint fault_started [2];
 
   function automatic bit status_changed_since(input int receiver, input int lane);

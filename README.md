@@ -198,7 +198,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `5168fbe`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
-| Link bring-up diagnostics read from the register bus alone (review D1 to D5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew that the testbench drew (open item 19 for lanes 0 to 2); directed cases for a stuck lane, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
+| Link bring-up diagnostics read from the register bus alone (review D1 to D5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew that the testbench drew (open item 19 for lanes 0 to 2); directed cases for a stuck lane, training failures at steps 1 to 4 with their lane masks, a lane stuck at 1, a dead credit lane, a frequency read around a PLL loss, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge, and a USB reset during a wait at the register bus; link-loss causes meeting at one fall and the wrap of each cause count in the receiver's unit test; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported | all eight clocks with hold clean on seeds 1 to 3 (seed 1 committed); `core_clk` 61.82 to 64.56 MHz (50), `sdram_clk` 127.99 to 131.32 (100), `usb_clk` 117.91 to 124.80 (60), the five 125 MHz clocks 128.02 to 162.28 on those seeds; seed 4 misses `core_clk` at 49.24 MHz with hold clean (open item 17); 54,083 LUT4 (64.7%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/40-release-1.2`, commit `d090e30` |
@@ -210,7 +210,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `d090e30`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/40-release-1.2`, `runs/17-netlist-smoke` |
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.2 with the script of `3f00448`, the weakest a flop sampling another domain's reset change at 3.36 ns of settling time on seed 4 (9.5e16 years at assumed flop figures); two planted faults caught. In the run itself the check failed on the new PLL lock synchronizer, which the earlier script did not count | `make mtbf-seeds`, `runs/40-release-1.2`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `5168fbe`, `doc/protocol_models.rst` |
-| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01, P18 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01 | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
+| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/41-diagnostics-coverage`) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `2673f48`, release 1.2 with the two script fixes and its record, passed in 1,049 s (17.5 minutes) on 15 cores with nothing beside it; one of `d090e30` took 1,906 s beside `make full` | `runs/40-release-1.2` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at release 1.2 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/40-release-1.2` |
@@ -390,17 +390,22 @@ These are the known issues, each with its reason. Work may land with them.
     one-tap error in a window edge is not caught (`tb/README.md`, Known
     misses).
 20. Diagnostics that no test reaches (`doc/design_review.rst`, rows D1 to
-    D5): a USB reset while a diagnostic read waits (the unit test ties the
-    cancel input low), the review's 2 us clock pause (a pause of more than 64
-    core clocks is a stopped clock), the priority of link-loss causes that
-    meet at one fall and the wrap of each cause field (the fields are checked
-    through their sum), a lane stuck at 1, the transition bit of a dead credit
-    lane, a frequency read just after a PLL loss, and training failures at
-    steps 1, 3 and 4, whose lane masks are never read. Planted bugs P18 (the
-    lane mask of a step 4 failure at a status word) and P20 (every frequency
-    reading one core clock late, within the one count that the specification
-    allows) escape the CI list and are listed as missed
-    (`runs/39-diagnostics-planted-bugs`). The late answer of a timed-out read
+    D5). The lane masks of training failures at steps 1 to 4, a lane stuck
+    at 1, the transition bit of a dead credit lane and a frequency read just
+    after a PLL loss are checked by `diag_training_failures`, which also
+    catches planted bug P18. A USB reset while a diagnostic read waits is
+    checked at the register bus's cancel input (`unit-control-diag`), and
+    `unit-host-link-rx` checks link-loss causes that meet at one fall and
+    the wrap of each cause field (`runs/41-diagnostics-coverage`). Still not
+    reached: a USB reset during a wait through the USB bridge, the review's
+    2 us clock pause (a pause of more than 64 core clocks is a stopped
+    clock), causes that are not neighbours in the specification's order
+    meeting at one fall, a wrap of the cause fields without a deposit into
+    the counts, and the clock at which a frequency reading changes. Planted
+    bug P20 (every frequency reading one core clock late, within the one
+    count that the specification allows) therefore still escapes the CI list
+    and stays listed as missed (`runs/39-diagnostics-planted-bugs`,
+    `runs/41-diagnostics-coverage`). The late answer of a timed-out read
     is rejected by the read number only in a narrow timing phase, which the
     bit-time sweep of `diag_slow_clock` reaches in one to three rounds of six,
     and the read number is 4 bits wide, so an answer sixteen reads late would

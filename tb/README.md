@@ -639,9 +639,24 @@ an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
 | `diag_loss_causes` | 93 s | a TLP CRC error, a bad token, a training word, a stopped clock, a `SOFT_RESET` of the receive domain and a forced retrain through `CONTROL`, each on both ports once both links are up: each bridge sees one loss per cause, and each of the twelve cause fields reads 1 and each `LINK_LOSS_x` 6 |
 | `diag_read_while_training` | 32 s | port A's lane skews moved by 400 ps towards the wider side of each eye and a retrain forced: every lane read during the training returns the old or the new result of its lane, the new results match the new skews, and the attempts grow |
 | `diag_reset_reads` | 41 s | `SOFT_RESET` of `credit_rx_clk`, `port_a_rx_clk` and `port_b_rx_clk` in turn, each followed at once by twelve queued lane reads: every read answers status 0 with the held result, and `CREDIT_LOSSES` or `LOSS_RETRAINS` moves by one in the reset's field |
+| `diag_training_failures` | TIMEFILL | training fails on port A and port B while neither carries traffic, each fault held until two attempts have started: port A lane 6 driven with random bits gives step 1 with mask `0x40` and the lane reads `0x9800_0000`, lane 5 held at 1 gives step 2 with mask `0x20` and the lane reads window 0 to 127, set tap 63 and no transition, and lane 2 two receive clocks late (16 ns more skew) gives step 3 with mask `0x04`. On port B the bridge inverts bits of every training block: lane 1 of the status word moved to another valid state gives step 4 with mask `0x07`, lane 1 at no valid state and lane 6 at `0xD` mask `0x42`, and lane 4 of the third training pattern at 0 mask `0x10`. Every other lane reads its predicted window, with no rotation after a step 1 failure and no one-clock bit before step 3 has ended. At the same time the credit lane is held at 0 while its clock runs, which gives step 2 with mask `0x01` and a flat lane result, and then the credit clock is stopped for 5 us in the middle of a clock window, see below. Both ports then come up and carry their commands |
 | `diag_counter_wrap` | 80 s | 257 rounds of a lane read on port A's clock slowed to 10 MHz and a read after the clock is restored: every slow read ends with `0x03` and every next read with a valid result, and `DIAG_READS` moves by 257 timeouts and 257 discarded answers modulo 256 and 514 read numbers modulo 16. `RX_CLOCK_B_KHZ` and `CREDIT_CLOCK_KHZ` are read every 20 us from 470 to 600 us, across the wrap of their 16-bit gray counters at 524 us |
 
-The wall times are those of one run of each case with four cases at a time.
+The wall times are those of one run of each case with four cases at a time,
+and that of `diag_training_failures` of the CI list run with three at a time
+(`runs/41-diagnostics-coverage`).
+
+The frequency read around a PLL loss places the clock monitor's windows
+every 2,000 core clocks from the core reset, as the specification's first
+window after a core reset implies, and counts the edges of `credit_rx_clk`
+in each window. The credit clock is stopped 15 us into a window, so both
+ends of that window see a running clock. `PLL_LOCK` must read 3 and
+`CREDIT_CLOCK_KHZ` the window before 2 us after the stop. Every reading
+taken over the next three windows, except within 100 core clocks of a window
+end, must then lie within two counts (100 kHz) of the edges of the window
+that it holds. One count is the specification's own tolerance, and the
+other allows for the synchronizers, which move the monitor's windows by a
+few core clocks against the testbench's.
 
 The slowed clock is 10 MHz, not the 5 MHz of the specification's example.
 The core's stop detection watches bit 2 of a receive-domain counter, which
@@ -660,19 +675,32 @@ domain in its first clock after the release is therefore not shown at the top
 level. The diagnostics side of each receiver is not in that reset, which the
 unit test of the credit receiver shows by a read answered during its reset.
 
-The 8-bit cause counts, `LINK_LOSS_x` and the 16-bit attempt counts are not
-taken through their wrap. That needs 256 link losses or 65,536 attempts, or a
-deposit into the receivers' counters, and no deposit was written. The sum
-rule is checked at every end of run, and `DIAG_READS` and the gray counters
-wrap in `diag_counter_wrap` without any deposit.
+The 8-bit cause counts wrap only in `unit-host-link-rx`, after 255 is
+deposited into each of them, and `LINK_LOSS_x` and the 16-bit attempt counts
+are not taken through their wrap. A wrap without a deposit needs 256 link
+losses of each cause or 65,536 attempts. The sum rule is checked at every
+end of run, and `DIAG_READS` and the gray counters wrap in
+`diag_counter_wrap` without any deposit. The unit test reads which causes
+were present at a fall from the receiver's own signals (`clock_stopped`,
+`soft_reset_seen`, `loss_cause_seen` and the retrain request), so it shows
+the order for the three neighbouring pairs that it makes meet, and no other
+pair meets in a test.
+
+`diag_training_failures` holds each fault in every training block, so the
+check step fails at the first damaged word after the marker, and a failure
+after some clean words of the check is not shown. Its frequency check
+places the windows within a few core clocks and allows two counts, so a
+window one core clock late, as planted bug P20 makes it, is not caught.
+Lanes 0 to 2 of each port are checked with the relaxed rule of a status
+change when the bridge's state changed after the fault was raised.
 
 ### Unit tests
 
 | Target | Testbench | Checks |
 |---|---|---|
-| `unit-host-link-rx` | `tb/unit/host_link/host_link_rx_tb.sv` | the lane results after the first training against the lane stand-in's 300 ps window, the attempt count, reads of every lane while the link retrains after a skew change (old or new results only, and no old result after any new one, so every lane is published in one clock), the new results, and lane 4 held at 0: step 2, mask `0x10`, window 0 to 127, set tap 63, no transition |
+| `unit-host-link-rx` | `tb/unit/host_link/host_link_rx_tb.sv` | the lane results after the first training against the lane stand-in's 300 ps window, the attempt count, reads of every lane while the link retrains after a skew change (old or new results only, and no old result after any new one, so every lane is published in one clock), the new results, and lane 4 held at 0: step 2, mask `0x10`, window 0 to 127, set tap 63, no transition. Then link-loss causes at one fall: a retrain request in the clock in which the core sees a CRC error's cause, a soft reset raised as the link side latches a CRC error's cause, and a held clock with a soft reset raised when the stop detection has counted 63 to 66 idle clocks, each moved until both causes are present in the core's last clock with the link up, must count only the first of the specification's order. Last, 255 is deposited in all six cause counts, and a token error, a CRC error, a training word, a held clock, a retrain request and a soft reset, one at a time, must each move only their own count, to 0 |
 | `unit-backend` (`credit_rx`) | `tb/unit/backend/tb_credit_rx.sv` | the lane result's fields with its set tap at the lane model's tap, the attempts against the sweeps from tap 0, the result read during a credit-domain reset, the attempts after it, one `CREDIT_LOSSES` count for a lock lost by messages, by a credit reset alone, by PLL_LL's lock and by `SOFT_RESET` bit 5, and every diagnostic cleared by a core reset |
-| `unit-control-diag` | `tb/unit/control/diag_read_tb.sv` | `register_bus` against three stand-in receivers (`diag_receiver_model.sv`): every receiver, lane and register answered with its own value and read number, an access with no answer ends with `access_error` and data 0 exactly 32 clocks after it arrives, a late answer during the next read is discarded and counted, a read behind a busy request side waits and still gets its own answer, answers of another receiver or with an old read number are discarded, other accesses answer in the next clock and launch nothing, credit lanes 1 to 7 and receiver 3 read 0 at once, and 257 timeouts wrap the 8-bit count |
+| `unit-control-diag` | `tb/unit/control/diag_read_tb.sv` | `register_bus` against three stand-in receivers (`diag_receiver_model.sv`): every receiver, lane and register answered with its own value and read number, an access with no answer ends with `access_error` and data 0 exactly 32 clocks after it arrives, a late answer during the next read is discarded and counted, a read behind a busy request side waits and still gets its own answer, answers of another receiver or with an old read number are discarded, other accesses answer in the next clock and launch nothing, credit lanes 1 to 7 and receiver 3 read 0 at once, 257 timeouts wrap the 8-bit count, and the cancel that a USB reset raises: after the request launched the access gives no response, its answer is discarded and no timeout is counted, and while the access waits for a busy request side it sends no request and counts nothing; the next read gets its own answer in both cases |
 | `unit-control` | `tb/unit/control/control_tb.sv` | the diagnostics registers in the register map with a distinct value in every field, and through the USB bridge a read with no answer ending with status `0x03` within 1 us of an `ID` read, followed by normal reads |
 
 ### Planted faults
