@@ -204,7 +204,7 @@ Findings
      - Port A's receive clock stops and a port A lane is read. The register bus answers every access in the next clock and has no timer or error output, and the USB bridge makes an error status only from the core's reset bit, so the read returns success with stale or zero data, or, with a plain wait added, hangs the bridge.
      - medium
      - Reads of ``LANE_RESULT`` and ``TRAINING_STATUS`` wait for the selected receiver, and every other access still completes in the next clock. An access with no matching answer 32 core clocks after it arrived completes with ``access_error`` and data 0 and is counted in ``DIAG_READS``, and the USB bridge returns status ``0x03`` for it, apart from ``0x01`` for a core in reset. A read during a receive-domain reset is answered with the held result, because the diagnostics side is not in that reset. A USB reset while a read waits cancels the wait.
-     - ``diag_clock_stop`` (a lane read and a ``TRAINING_STATUS`` read of port A end with ``0x03`` and data 0 within 1 us of an ``ID`` read's time), ``diag_credit_pll_loss`` (a credit lane read with PLL_LL out of lock) and ``diag_slow_clock`` (port A's clock at 10 MHz). ``unit-control-diag``: an access with no answer ends with ``access_error`` and data 0 exactly 32 clocks after it arrives and is counted, and other accesses answer in the next clock. ``unit-control``: status ``0x03`` through the USB bridge, ``0x01`` while the core is in reset, and normal reads after both. ``unit-control-diag`` also drives the cancel input that the USB bridge raises during a USB reset: a cancel after the request launched ends the wait with no response, its late answer is discarded and no timeout is counted, a cancel while the read waits for a busy request side sends no request and counts nothing, and the next read returns its own value. Not covered: a USB reset during a wait through the USB bridge or at the top level, so the path from the USB reset to the cancel input is not exercised.
+     - ``diag_clock_stop`` (a lane read and a ``TRAINING_STATUS`` read of port A end with ``0x03`` and data 0 within 1 us of an ``ID`` read's time), ``diag_credit_pll_loss`` (a credit lane read with PLL_LL out of lock) and ``diag_slow_clock`` (port A's clock at 10 MHz). ``unit-control-diag``: an access with no answer ends with ``access_error`` and data 0 exactly 32 clocks after it arrives and is counted, and other accesses answer in the next clock. ``unit-control``: status ``0x03`` through the USB bridge, ``0x01`` while the core is in reset, and normal reads after both. ``unit-control-diag`` also drives the cancel input that the USB bridge raises during a USB reset: a cancel after the request launched ends the wait with no response, its late answer is discarded and no timeout is counted, a cancel while the read waits for a busy request side sends no request and counts nothing, and the next read returns its own value. ``unit-control`` resets the USB domain while a ``LANE_RESULT`` read waits for a stand-in receiver that answers after 25 core clocks: no response byte reaches the host, ``DIAG_READS`` counts the late answer as discarded and no timeout, and the next read returns its own lane. Not covered: a USB reset during a wait at the top level.
    * - D2
      - Lane 3 of port A is read while the bridge clock pauses for 2 us, or runs at 5 MHz. The read times out, the request stays pending in the handshake, and when the clock returns its answer arrives while a read of lane 5 waits. The bus returns lane 3's value as lane 5's with a good status.
      - medium

@@ -1088,6 +1088,40 @@ module control_tb;
       chip.register_read(16'h0D4, data, status);
       check(status == 8'h00 && data[23:16] == 8'd1 && data[3:0] == 4'd3,
             $sformatf("DIAG_READS reads 0x%08h after one timeout and three requests", data));
+
+      // a USB reset while a read waits: no response, its answer discarded, the next read its own
+      begin
+        logic [31:0] reads_before;
+        logic [31:0] reads_after;
+        longint deadline;
+        int errors_before;
+        errors_before = chip.errors;
+        receivers[0].model.answer_clocks = 25;
+        chip.register_write(16'h0A8, 32'h0000_0040, status);
+        chip.register_read(16'h0D4, reads_before, status);
+        chip.send_bytes('{8'h02, 8'h00, 8'hAC}, 0);
+        deadline = $time + 5_000_000;
+        while (!(registers.waiting && registers.launched) && $time < deadline) @(posedge core_clk);
+        check(registers.waiting && registers.launched, "the LANE_RESULT read reached the register bus and launched");
+        usb_reset_after_edge();
+        #(300_000);
+        chip.purge();
+        power_reset[7] = 1'b0;
+        #(2_000_000);
+        check(chip.errors == errors_before,
+              $sformatf("no byte of a response to the cut read reached the host (%s)", chip.first_error));
+        chip.register_read(16'h0D4, reads_after, status);
+        check(status == 8'h00 && reads_after[23:16] == reads_before[23:16] && reads_after[15:8] == reads_before[15:8] + 8'd1 &&
+              reads_after[3:0] == reads_before[3:0] + 4'd1,
+              $sformatf("a read cut by a USB reset counts no timeout and its answer is discarded: DIAG_READS 0x%08h, then 0x%08h",
+                        reads_before, reads_after));
+        receivers[0].model.answer_clocks = 8;
+        chip.register_write(16'h0A8, 32'h0000_0050, status);
+        chip.register_read(16'h0AC, data, status);
+        check(status == 8'h00 && data == 32'hC000_0005,
+              $sformatf("the read after the USB reset returns 0x%08h with status 0x%02h, its own lane 5 is 0xC0000005",
+                        data, status));
+      end
     end
 
     // Model and SDRAM checks over the whole run

@@ -198,7 +198,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `5168fbe`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
-| Link bring-up diagnostics read from the register bus alone (review D1 to D5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew that the testbench drew (open item 19 for lanes 0 to 2); directed cases for a stuck lane, training failures at steps 1 to 4 with their lane masks, a lane stuck at 1, a dead credit lane, a frequency read around a PLL loss, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge, and a USB reset during a wait at the register bus; link-loss causes meeting at one fall and the wrap of each cause count in the receiver's unit test; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
+| Link bring-up diagnostics read from the register bus alone (review D1 to D5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew that the testbench drew (open item 19 for lanes 0 to 2); directed cases for a stuck lane, training failures at steps 1 to 4 with their lane masks, a lane stuck at 1, a dead credit lane, a frequency read around a PLL loss, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge, and a USB reset during a wait at the register bus and through the bridge; link-loss causes meeting at one fall and the wrap of each cause count in the receiver's unit test; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported | all eight clocks with hold clean on seeds 1 to 3 (seed 1 committed); `core_clk` 61.82 to 64.56 MHz (50), `sdram_clk` 127.99 to 131.32 (100), `usb_clk` 117.91 to 124.80 (60), the five 125 MHz clocks 128.02 to 162.28 on those seeds; seed 4 misses `core_clk` at 49.24 MHz with hold clean (open item 17); 54,083 LUT4 (64.7%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/40-release-1.2`, commit `d090e30` |
@@ -394,10 +394,11 @@ These are the known issues, each with its reason. Work may land with them.
     at 1, the transition bit of a dead credit lane and a frequency read just
     after a PLL loss are checked by `diag_training_failures`, which also
     catches planted bug P18. A USB reset while a diagnostic read waits is
-    checked at the register bus's cancel input (`unit-control-diag`), and
+    checked at the register bus (`unit-control-diag`) and through the USB
+    bridge (`unit-control`), and
     `unit-host-link-rx` checks link-loss causes that meet at one fall and
     the wrap of each cause field (`runs/41-diagnostics-coverage`). Still not
-    reached: a USB reset during a wait through the USB bridge, the review's
+    reached: a USB reset during a wait at the top level, the review's
     2 us clock pause (a pause of more than 64 core clocks is a stopped
     clock), causes that are not neighbours in the specification's order
     meeting at one fall, a wrap of the cause fields without a deposit into
