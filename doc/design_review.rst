@@ -214,7 +214,7 @@ Findings
      - A write of ``CONTROL`` bit 0 with port A up retrains the link, ``LINK_LOSS_A`` moves and no cause does. Forced retrains by quarantined tags and receive-domain soft resets do the same, a lane marker after link up fits two causes, and nothing detects an alignment loss as such.
      - medium
      - At each fall of the port's link-up level in the core, ``LINK_LOSS_x`` and exactly one cause are counted. The cause is taken from the last clock in which the link was up, first match in this order: receive clock stopped, receive-domain reset, the cause latched by the link side (token error, CRC error of a TLP or flow-control word, training word after link up), and forced retrain, by ``CONTROL`` or by quarantined tags, for every other fall. A lane marker, or a status word of state ``0x0`` or ``0x3``, after the first token is a training word, a status word of any other state is a token error, and an alignment loss shows as one of these. The counts are 8 bits wide in ``LOSS_CAUSES_A``, ``LOSS_CAUSES_B`` and ``LOSS_RETRAINS`` and wrap, so ``LINK_LOSS_x`` modulo 256 equals the sum of the port's six causes.
-     - ``diag_loss_causes``: a TLP CRC error, a bad token, a training word, a stopped clock, a ``SOFT_RESET`` of the receive domain and a forced retrain through ``CONTROL``, each on both ports once, give one bridge loss each, 1 in each of the twelve fields and the sum in ``LINK_LOSS_A`` and ``LINK_LOSS_B``. ``diag_reset_reads``: a receive-domain ``SOFT_RESET`` moves its ``LOSS_RETRAINS`` field by one. Every top-level case checks the sum at its end. ``unit-host-link-rx``: a forced retrain with a CRC error, a receive-domain reset with a CRC error, and a stopped clock with a receive-domain reset each meet at one fall (the conditions present in the core's last clock with the link up are taken from the receiver), and each fall counts only the first cause in the order. With 255 deposited in all six counts, a token error, a CRC error, a training word, a stopped clock, a forced retrain and a receive-domain reset each move their own count to 0 and no other. Not covered: a retrain forced by quarantined tags, a flow-control CRC error, a status word of another state and a transmit-domain reset are checked only through the sum, causes that are not neighbours in the order never meet in a test, and the counts wrap only after a deposit in the unit test, while the top level checks a wrap only through the sum rule.
+     - ``diag_loss_causes``: a TLP CRC error, a bad token, a training word, a stopped clock, a ``SOFT_RESET`` of the receive domain and a forced retrain through ``CONTROL``, each on both ports once, give one bridge loss each, 1 in each of the twelve fields and the sum in ``LINK_LOSS_A`` and ``LINK_LOSS_B``. ``diag_reset_reads``: a receive-domain ``SOFT_RESET`` moves its ``LOSS_RETRAINS`` field by one. Every top-level case checks the sum at its end. ``unit-host-link-rx``: a forced retrain with a CRC error, a receive-domain reset with a CRC error, and a stopped clock with a receive-domain reset each meet at one fall (the conditions present in the core's last clock with the link up are taken from the receiver), and each fall counts only the first cause in the order. With 255 deposited in all six counts, a token error, a CRC error, a training word, a stopped clock, a forced retrain and a receive-domain reset each move their own count to 0 and no other, and a flow-control word that fails its CRC, a status word of state ``0x5`` and one of state ``0x0`` after link up count as a CRC error, a token error and a training word. Not covered: a retrain forced by quarantined tags and a transmit-domain reset are checked only through the sum (the unit test drives the receiver's retrain input, which both retrain sources share), causes that are not neighbours in the order never meet in a test, and the counts wrap only after a deposit in the unit test, while the top level checks a wrap only through the sum rule.
    * - D4
      - A tap passes when each sample equals the one eight clocks earlier, which a constant lane always does, so a stuck or flat lane reports the window 0 to 127 with its tap at 63 and training fails later, at nibble alignment. The planned case expected a failure at the eye search.
      - medium

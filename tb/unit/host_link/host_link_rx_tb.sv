@@ -494,7 +494,9 @@ module host_link_rx_tb;
   // retrain request in the clock in which the core sees the link side's
   // cause, 1 a CRC error with a soft reset as the link side latches its
   // cause, 2 a held clock with a soft reset when the stop detection has
-  // counted offset idle clocks. The stimulus 3 to 8 raise one cause alone.
+  // counted offset idle clocks. The stimulus 3 to 8 raise one cause alone,
+  // and 9 to 11 a flow-control CRC error and status words of states 0x5 and
+  // 0x0.
   task automatic cause_round(input int stimulus, input int offset, output bit met, output int counted);
     int counts_before [6];
     int counts_after [6];
@@ -508,6 +510,12 @@ module host_link_rx_tb;
       0, 1, 4: push_tlp(3, 16, 1'b1);
       3: word_queue.push_back(32'hDEAD_BEEF);
       5: word_queue.push_back(WORD_TRAINING);
+      9: begin
+        word_queue.push_back({CODE_FC, 8'h01, crc16_dword(CRC_SEED, {fc_sent_commands, fc_sent_status}) ^ 16'h0100});
+        word_queue.push_back({fc_sent_commands, fc_sent_status});
+      end
+      10: word_queue.push_back(WORD_STATUS | 32'h0000_0555);
+      11: word_queue.push_back(WORD_STATUS);
       default: ;
     endcase
     case (stimulus)
@@ -591,12 +599,22 @@ module host_link_rx_tb;
     check_at(all_counts(counts, 255), $sformatf("every cause count holds 255 after the deposit (%s)", counts_text(counts)));
     for (int stimulus = 3; stimulus <= 8; stimulus++) begin
       cause_round(stimulus, 0, met, counted);
-      $display("[%0t ns] %s alone after the deposit", $time / 1000, counted >= 0 ? CAUSE_NAMES[counted] : "no cause");
+      group_check(counted == stimulus - 3, $sformatf("stimulus %0d counted as %s", stimulus,
+                                                     counted >= 0 ? CAUSE_NAMES[counted] : "no cause"));
     end
-    close_group("each cause alone counts once");
+    close_group("each cause alone counts once, in its own field");
     read_causes(counts);
     check_at(all_counts(counts, 0), $sformatf("each 8-bit cause count wraps from 255 to 0 on its own (%s)",
                                                counts_text(counts)));
+
+    // the other words that the specification names under the link side's causes
+    cause_round(9, 0, met, counted);
+    group_check(counted == 1, "a flow-control word that fails its CRC counts as a CRC error");
+    cause_round(10, 0, met, counted);
+    group_check(counted == 0, "a status word of state 0x5 after link up counts as a token error");
+    cause_round(11, 0, met, counted);
+    group_check(counted == 2, "a status word of state 0x0 after the first token counts as a training word");
+    close_group("a flow-control CRC error, a status word of state 0x5 and one of state 0x0 count in their own fields");
   endtask
 
   // ---------------------------------------------------------------------

@@ -698,7 +698,7 @@ change when the bridge's state changed after the fault was raised.
 
 | Target | Testbench | Checks |
 |---|---|---|
-| `unit-host-link-rx` | `tb/unit/host_link/host_link_rx_tb.sv` | the lane results after the first training against the lane stand-in's 300 ps window, the attempt count, reads of every lane while the link retrains after a skew change (old or new results only, and no old result after any new one, so every lane is published in one clock), the new results, and lane 4 held at 0: step 2, mask `0x10`, window 0 to 127, set tap 63, no transition. Then link-loss causes at one fall: a retrain request in the clock in which the core sees a CRC error's cause, a soft reset raised as the link side latches a CRC error's cause, and a held clock with a soft reset raised when the stop detection has counted 63 to 66 idle clocks, each moved until both causes are present in the core's last clock with the link up, must count only the first of the specification's order. Last, 255 is deposited in all six cause counts, and a token error, a CRC error, a training word, a held clock, a retrain request and a soft reset, one at a time, must each move only their own count, to 0 |
+| `unit-host-link-rx` | `tb/unit/host_link/host_link_rx_tb.sv` | the lane results after the first training against the lane stand-in's 300 ps window, the attempt count, reads of every lane while the link retrains after a skew change (old or new results only, and no old result after any new one, so every lane is published in one clock), the new results, and lane 4 held at 0: step 2, mask `0x10`, window 0 to 127, set tap 63, no transition. Then link-loss causes at one fall: a retrain request in the clock in which the core sees a CRC error's cause, a soft reset raised as the link side latches a CRC error's cause, and a held clock with a soft reset raised when the stop detection has counted 63 to 66 idle clocks, each moved until both causes are present in the core's last clock with the link up, must count only the first of the specification's order. Last, 255 is deposited in all six cause counts, and a token error, a CRC error, a training word, a held clock, a retrain request and a soft reset, one at a time, must each move only their own count, to 0. A flow-control word that fails its CRC, a status word of state `0x5` and one of state `0x0` after link up must then count as a CRC error, a token error and a training word |
 | `unit-backend` (`credit_rx`) | `tb/unit/backend/tb_credit_rx.sv` | the lane result's fields with its set tap at the lane model's tap, the attempts against the sweeps from tap 0, the result read during a credit-domain reset, the attempts after it, one `CREDIT_LOSSES` count for a lock lost by messages, by a credit reset alone, by PLL_LL's lock and by `SOFT_RESET` bit 5, and every diagnostic cleared by a core reset |
 | `unit-control-diag` | `tb/unit/control/diag_read_tb.sv` | `register_bus` against three stand-in receivers (`diag_receiver_model.sv`): every receiver, lane and register answered with its own value and read number, an access with no answer ends with `access_error` and data 0 exactly 32 clocks after it arrives, a late answer during the next read is discarded and counted, a read behind a busy request side waits and still gets its own answer, answers of another receiver or with an old read number are discarded, other accesses answer in the next clock and launch nothing, credit lanes 1 to 7 and receiver 3 read 0 at once, 257 timeouts wrap the 8-bit count, and the cancel that a USB reset raises: after the request launched the access gives no response, its answer is discarded and no timeout is counted, and while the access waits for a busy request side it sends no request and counts nothing; the next read gets its own answer in both cases |
 | `unit-control` | `tb/unit/control/control_tb.sv` | the diagnostics registers in the register map with a distinct value in every field, and through the USB bridge a read with no answer ending with status `0x03` within 1 us of an `ID` read, followed by normal reads, and a USB reset while a `LANE_RESULT` read waits for an answer due after 25 core clocks: no response byte reaches the host, `DIAG_READS` counts the late answer as discarded and no timeout, and the next read gets its own lane |
