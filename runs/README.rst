@@ -55,4 +55,5 @@ Record                                Subject                                   
 ``38-link-diagnostics-cost``          Cost of the link bring-up diagnostics, synthesis     ``f23659a``                                   +1,913 LUT4 and +1,720 flip-flops against release 1.1
 ``39-diagnostics-planted-bugs``       Planted bugs P18 to P22 on the diagnostics lines     ``0f0436f``, table ``601cbd0``                P19, P21, P22 caught. P18, P20 escaped. Seven CI cases fail unplanted
 ``40-release-1.2``                    Release 1.2 with link diagnostics, one ``make full`` ``d090e30``                                   Margin, MTBF and probe faults failed. Full list 25 of 25, coverage 92.6%, seed 4 ``core_clk`` 49.24
+``41-diagnostics-coverage``           Link diagnostics that no test reached                RTL ``f60312c``, testbench ``ac2a091``        P18 caught, P20 still missed. CI list 55 of 55 with the new case
 ===================================== ==================================================== ============================================= =====================================================================================================
