@@ -62,4 +62,5 @@ Record                                Subject                                   
 ``43-prp-chain-rate``                 Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``         Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
 ``44-eye-search-status-change``       Eye search through a status change, with jitter      ``429415f`` merged in ``0195d7c``             Directed cases pass, status cases fail on release 1.2. CI 59 of 59, P23 to P25 caught
 ``45-planted-baseline``               Planted-bug baseline on the unplanted tree           ``57bbc69`` and ``1bbbfa5``                   ``pins-check`` failed in every copy. P02, P04, P16 caught. CI modelled at 20.3 minutes, not measured
+``48-diagnostics-coverage``           Link diagnostics that no test reached                RTL ``f60312c``, testbench ``ac2a091``        P18 caught, P20 still missed. CI list 55 of 55 with the new case
 ===================================== ==================================================== ============================================= =====================================================================================================

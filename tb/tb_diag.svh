@@ -67,8 +67,8 @@
       end
       "diag_case": begin
         if (!(value inside {"stuck_lane", "clock_stop", "slow_clock", "credit_pll_loss", "loss_causes",
-                            "read_while_training", "reset_reads", "counter_wrap", "status_in_eye", "status_at_edge",
-                            "status_twice", "narrow_lane"}))
+                            "read_while_training", "reset_reads", "counter_wrap", "training_failures", "status_in_eye",
+                            "status_at_edge", "status_twice", "narrow_lane"}))
           check(0, $sformatf("%s: diag_case '%s' is not known", where, value));
         diag_case = value;
       end
@@ -755,6 +755,7 @@
       "status_at_edge":      diag_status_change(1);
       "status_twice":        diag_status_change(2);
       "narrow_lane":         diag_narrow_lane();
+      "training_failures":   diag_training_failures();
       default: ;
     endcase
     $display("[%9.1f us] diag: case %s done", $time / 1.0e6, diag_case);
