@@ -57,10 +57,10 @@ Record                                Subject                                   
 ``40-release-1.2``                    Release 1.2 with link diagnostics, one ``make full`` ``d090e30``                                   Margin, MTBF and probe faults failed. Full list 25 of 25, coverage 92.6%, seed 4 ``core_clk`` 49.24
 ``41-eye-search-cost``                Eye search position rule, unit timing and cost       ``2ad7ede``                                   ``pad_clock`` 167.7 to 171.3 MHz against 167 on seeds 1 to 3. +379 LUT4, +288 flip-flops
 ``42-credit-lock-placement``          Credit lock synchronizer kept beside its loads       ``b366698``                                   ``tx_left_clk`` 149.72 MHz at worst on four seeds. ``core_clk`` misses the bar on seed 4 (50.66)
-``46-drain-replay-timing``            Drain arbiter replay choice out of context           ``f60312c`` and ``4dba0d2``                   Replay arithmetic off the frame choice, 97.13, 90.14 and 98.61 MHz against 67. Whole design not rerun
-``47-tag-loop-range-check``           Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
 ``43-prp-chain-rate``                 Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``         Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
 ``44-eye-search-status-change``       Eye search through a status change, with jitter      ``429415f`` merged in ``0195d7c``             Directed cases pass, status cases fail on release 1.2. CI 59 of 59, P23 to P25 caught
 ``45-planted-baseline``               Planted-bug baseline on the unplanted tree           ``57bbc69`` and ``1bbbfa5``                   ``pins-check`` failed in every copy. P02, P04, P16 caught. CI modelled at 20.3 minutes, not measured
+``46-drain-replay-timing``            Drain arbiter replay choice out of context           ``f60312c`` and ``4dba0d2``                   Replay arithmetic off the frame choice, 97.13, 90.14 and 98.61 MHz against 67. Whole design not rerun
+``47-tag-loop-range-check``           Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
 ``48-diagnostics-coverage``           Link diagnostics that no test reached                RTL ``f60312c``, testbench ``ac2a091``        P18 caught, P20 still missed. CI list 55 of 55 with the new case
 ===================================== ==================================================== ============================================= =====================================================================================================
