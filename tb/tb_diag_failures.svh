@@ -148,9 +148,19 @@
     $display("[%9.1f us] diag: %s", $time / 1.0e6, fault);
     bridge_a.lane_skew_ps[LATE_LANE] += LATE_PS;
     await_attempts(0, fault, training);
-    expect_failure(0, fault, training, 3, 8'(1 << LATE_LANE));
+
+    // The step can start between the other lanes' marker and the late lane's,
+    // and the late lane is then the first to see one and the others are late.
+    if (training[15:8] == ~8'(1 << LATE_LANE))
+      expect_failure(0, fault, training, 3, ~8'(1 << LATE_LANE));
+    else
+      expect_failure(0, fault, training, 3, 8'(1 << LATE_LANE));
     check_failed_lanes(0, fault, -1, 0, 1);
     bridge_a.lane_skew_ps[LATE_LANE] -= LATE_PS;
+
+    // The skew step falls inside an eye search and can fail the tap under
+    // test, so the end-of-run result comes from a retrain after it.
+    clean_retrain(0);
   endtask
 
   // Port B: the check step failing at a status word and at a training pattern

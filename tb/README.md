@@ -675,7 +675,7 @@ an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
 | `diag_loss_causes` | 93 s | a TLP CRC error, a bad token, a training word, a stopped clock, a `SOFT_RESET` of the receive domain and a forced retrain through `CONTROL`, each on both ports once both links are up: each bridge sees one loss per cause, and each of the twelve cause fields reads 1 and each `LINK_LOSS_x` 6 |
 | `diag_read_while_training` | 32 s | port A's lane skews moved by 400 ps towards the wider side of each eye and a retrain forced: every lane read during the training returns the old or the new result of its lane, the new results match the new skews, and the attempts grow |
 | `diag_reset_reads` | 41 s | `SOFT_RESET` of `credit_rx_clk`, `port_a_rx_clk` and `port_b_rx_clk` in turn, each followed at once by twelve queued lane reads: every read answers status 0 with the held result, and `CREDIT_LOSSES` or `LOSS_RETRAINS` moves by one in the reset's field |
-| `diag_training_failures` | 78 s | training fails on port A and port B while neither carries traffic, each fault held until two attempts have started: port A lane 6 driven with random bits gives step 1 with mask `0x40` and the lane reads `0x9800_0000`, lane 5 held at 1 gives step 2 with mask `0x20` and the lane reads window 0 to 127, set tap 63 and no transition, and lane 2 two receive clocks late (16 ns more skew) gives step 3 with mask `0x04`. On port B the bridge inverts bits of every training block: lane 1 of the status word moved to another valid state gives step 4 with mask `0x07`, lane 1 at no valid state and lane 6 at `0xD` mask `0x42`, and lane 4 of the third training pattern at 0 mask `0x10`. Every other lane reads its predicted window, with no rotation after a step 1 failure and no one-clock bit before step 3 has ended. At the same time the credit lane is held at 0 while its clock runs, which gives step 2 with mask `0x01` and a flat lane result, and then the credit clock is stopped for 5 us in the middle of a clock window, see below. Both ports then come up and carry their commands |
+| `diag_training_failures` | 78 s | training fails on port A and port B while neither carries traffic, each fault held until two attempts have started: port A lane 6 driven with random bits gives step 1 with mask `0x40` and the lane reads `0x9800_0000`, lane 5 held at 1 gives step 2 with mask `0x20` and the lane reads window 0 to 127, set tap 63 and no transition, and lane 2 two receive clocks late (16 ns more skew) gives step 3 with mask `0x04`, or `0xFB` when the step starts between the other lanes' marker and lane 2's. Port A is then retrained through `CONTROL`, because the return of lane 2's skew lands inside an eye search and can fail the tap under test. On port B the bridge inverts bits of every training block: lane 1 of the status word moved to another valid state gives step 4 with mask `0x07`, lane 1 at no valid state and lane 6 at `0xD` mask `0x42`, and lane 4 of the third training pattern at 0 mask `0x10`. Every other lane reads its predicted window, with no rotation after a step 1 failure and no one-clock bit before step 3 has ended. At the same time the credit lane is held at 0 while its clock runs, which gives step 2 with mask `0x01` and a flat lane result, and then the credit clock is stopped for 5 us in the middle of a clock window, see below. Both ports then come up and carry their commands |
 | `diag_counter_wrap` | 80 s | 257 rounds of a lane read on port A's clock slowed to 10 MHz and a read after the clock is restored: every slow read ends with `0x03` and every next read with a valid result, and `DIAG_READS` moves by 257 timeouts and 257 discarded answers modulo 256 and 514 read numbers modulo 16. `RX_CLOCK_B_KHZ` and `CREDIT_CLOCK_KHZ` are read every 20 us from 470 to 600 us, across the wrap of their 16-bit gray counters at 524 us |
 | `diag_status_in_eye` | 38 s | port A's bridge reports state `0x0` until lane 0 of port A dwells on tap 80, which lies inside the eye of every lane (skews 910 to 1090 ps), and then `0x3`: the change must be sent while lanes 0 to 2 sit on that tap, and every lane of port A must then read a predicted window |
 | `diag_status_at_edge` | 28 s | the same change two taps below the last tap of the window that lanes 0 to 2 share, with no jitter and skews whose zone edges lie 15 ps from every tap, so that the prediction has no tap that can go either way and every window is checked exactly |
