@@ -1282,8 +1282,8 @@ slot flop and leaves 2.26 ns. Its class keeps 100 years for any ``tau`` up to
 65 ps, 1.3 times the assumed figure, and the two-flop classes keep it up to
 between 127 and 178 ps. The weakest two-flop synchronizer is the back end's
 lock level, whose second stage was placed 2.9 ns of routing away, because no
-constraint kept the two stages together on that run. Both are now held in one
-box beside the back-end sequencer (``constraints/credit_lock_site.py``,
+constraint kept the two stages together on that run. Both are now fixed in one
+slice beside the back-end sequencer (``constraints/credit_lock_site.py``,
 ``runs/42-credit-lock-placement``), and this table has not been written again
 since. On seeds 2 to 4 the registered
 outputs leave between 4.11 and 4.98 ns. The rates of the resets and event

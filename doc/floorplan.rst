@@ -199,19 +199,23 @@ same run and is committed as generated. Each tile is shaded by the number of
 cells placed in it. Logic is blue, block RAM red, I/O cells green and clock
 cells orange. Unused tiles keep a pale tint of their kind, grey for logic.
 
-Credit lock region
-------------------
+Credit lock site
+----------------
 
-``constraints/credit_lock_site.py`` keeps both flops of
-``backend_tx.locked_sync`` in columns X4-X9 and rows Y67-Y76, beside the
-back-end symbol sequencer that reads the lock. Without it the placer put the
+``constraints/credit_lock_site.py`` fixes both flops of
+``backend_tx.locked_sync`` in the slice at X7/Y72 (``SLICEA``, both flops),
+beside the back-end symbol sequencer that reads the lock. Without it the placer put the
 pair toward the core, where the lock comes from, and the route from the
 second flop to the sequencer set the ``tx_left_clk`` margin on seeds 1 and 4
 (``runs/42-credit-lock-placement``). The script finds the flops from the net
 between them, which keeps its RTL name, so it is safe from the naming
 problem below, and ``make pack`` runs it on every netlist. If the sequencer
-moves, for example after a change to the back end's pins, move the box with
-it and check the figures of that record again.
+moves, for example after a change to the back end's pins, move the site with
+it and check the figures of that record again. A region of X4-X9 and
+Y67-Y76 was tried first, and with it the static placer's strict legaliser
+did not finish one seed of four in 33 minutes, where the same seed without
+it legalised at once (``runs/49-closure-margin-1.3``), so the flops are bound
+to their sites before placement instead.
 
 Transmitter regions
 -------------------

@@ -223,3 +223,10 @@ and the next-worst ``tx_left_clk`` paths are not known beyond the worst. The
 placer's reasons are read from the positions, since nextpnr reports no
 forces. ``make test-ci`` and the bitstream were not run on this round, and
 the constraint changes no RTL.
+
+Later change
+------------
+
+The region of this record stalled the static placer's strict legaliser on
+one seed of a later netlist, and ``869c7a0`` binds the two flops to one slice
+at X7/Y72 instead (``runs/49-closure-margin-1.3``).
