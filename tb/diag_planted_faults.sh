@@ -51,7 +51,7 @@ plant timeouts_saturate rtl/control/register_bus.sv \
 plant first_tap_off rtl/link/host_link_rx.sv \
   '{window_centre[lane], window_end[lane], window_start[lane]}' \
   '{window_centre[lane], window_end[lane], 7'"'"'(window_start[lane] + 7'"'"'d2)}' \
-  smoke_a 'ERROR .*window .* predicted .* within 1 tap'
+  smoke_a 'ERROR .*window [0-9]+ to [0-9]+, predicted '
 plant khz_times_49 rtl/control/clock_monitor.sv \
   '+ (22'"'"'(difference[clock]) << 1);' '+ 22'"'"'(difference[clock]);' \
   smoke_a 'ERROR .*clock reads .* kHz, expected'
@@ -62,7 +62,7 @@ plant credit_diagnostics_reset rtl/link/credit_rx.sv \
   '.reset_in  (core_reset),' '.reset_in  (core_reset | credit_reset),' \
   diag_credit_pll_loss 'ERROR .*after PLL_LL locked again'
 plant transition_always_set rtl/link/host_link_rx.sv \
-  '{!window_found[lane], transition_seen[lane],' '{!window_found[lane], 1'"'"'b1,' \
+  '!window_found[lane], transition_seen[lane],' '!window_found[lane], 1'"'"'b1,' \
   diag_stuck_lane 'ERROR .*stuck lane 3: LANE_RESULT'
 plant late_answer_taken rtl/control/register_bus.sv \
   '&& wait_receiver == 2'"'"'(receiver) && diag_answer[receiver][35:32] == read_number;' \
