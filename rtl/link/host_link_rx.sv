@@ -266,6 +266,7 @@ module host_link_rx
   logic            aligned;
   logic [7:0]      tap_failed;
   logic [7:0][7:0] change_positions;
+  logic [7:0][7:0] change_rotated;
   logic [7:0][1:0] change_count;
   logic [7:0]      change_new;
   logic [7:0]      window_open;
@@ -329,6 +330,7 @@ module host_link_rx
     assign change_new[lane] = sample_changed[lane] && !change_positions[lane][7];
     assign tap_failed[lane] = change_count[lane] == 2'd3;
     assign tap_result[lane] = tap_failed[lane] || (change_count[lane] == 2'd2 && change_new[lane]);
+    assign change_rotated[lane] = {change_positions[lane][6:0], change_positions[lane][7] | sample_changed[lane]};
   end
 
   // Decide a clock ahead, while the tap stands still for the settle and
@@ -338,8 +340,7 @@ module host_link_rx
   // minimum width, and a rejected width of 0 means no window was rejected.
   always_ff @(posedge link_clock)
     for (int lane = 0; lane < 8; lane++) begin
-      take_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0
-                          && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS);
+      take_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0 && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS);
       note_on_close[lane] <= window_open[lane] && window_start[lane] != 7'd0
                           && window_run[lane] < RUN_BITS'(MIN_WINDOW_TAPS) && window_run[lane] > rejected_width[lane];
       take_on_last[lane]  <= tap_last && window_run[lane] >= RUN_BITS'(MIN_WINDOW_TAPS - 1);
@@ -519,7 +520,7 @@ module host_link_rx
           // clock ahead in lanes_done.
           DWELL: begin
             for (int lane = 0; lane < 8; lane++) begin
-              change_positions[lane] <= {change_positions[lane][6:0], change_positions[lane][7] | sample_changed[lane]};
+              change_positions[lane] <= change_rotated[lane];
               if (!tap_failed[lane])
                 change_count[lane] <= change_count[lane] + 2'(change_new[lane]);
             end
