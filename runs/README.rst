@@ -64,4 +64,5 @@ Record                                Subject                                   
 ``47-tag-loop-range-check``           Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
 ``48-diagnostics-coverage``           Link diagnostics that no test reached                RTL ``f60312c``, testbench ``ac2a091``        P18 caught, P20 still missed. CI list 55 of 55 with the new case
 ``49-closure-margin-1.3``             Closure margin of the three timing changes           ``869c7a0`` + ``300fd37`` + ``4340c4e``         Every clock above its bar on four seeds; a region stalled the legaliser, so the flops are bound
+``50-release-1.3``                    Release 1.3 candidate, one ``make full``             ``38b53a7``                                   Margin met on four seeds. Four-state and diagnostics faults failed, fixed after
 ===================================== ==================================================== ============================================= =====================================================================================================
