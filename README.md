@@ -106,12 +106,32 @@ comes first. The plain targets (`make test-ci`) always run. Remove
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
 those of release 1.2, commit `d090e30` (`runs/40-release-1.2`), unless a row
-names another run. The commits after it change documents, run records and
-the scripts of two checks: `62b8233` plants three probe faults of `make
-reset-probe-faults` on the lines that the closure-margin flags moved them to,
-and `3f00448` lets the MTBF check count a level synchronizer fed by a PLL's
-lock output. Neither changes the RTL, and each check passed when run again on
-this RTL after the fix.
+names another run. Release 1.3 is not made yet (open item 17). Its candidate
+`38b53a7` had one `make full` (`runs/50-release-1.3`), whose figures are
+given below, and the tree after it (`f082db1`) fixes the three faults that
+the run and its CI found.
+
+### Release 1.3 candidate
+
+`38b53a7` adds to release 1.2 the eye search's position rule and minimum
+window width of 11 taps with its too-narrow lane result, testbench jitter on
+every lane with an eye check against the predicted centre, the eye search
+and diagnostics cases that no test had reached, the drain arbiter and tag
+loop timing changes, the credit lock synchronizer's fixed slice, the
+planted-bug baseline with catches counted only on a failure line, and the
+transmitter bench's per-pass bound. In its `make full`:
+
+- `make margin-check` passed on all four seeds for the first time, with
+  `core_clk` at 56.79 to 62.28 MHz and the five 125 MHz clocks at 143.91 to
+  162.42 MHz,
+- the full list passed 25 of 25 with 100 ps of jitter, at 433.0 and
+  433.1 MB/s on one port and 681.7 MB/s on both,
+- coverage is 92.6% of 2,516 lines, and the routed checks, MTBF, bitstream,
+  netlist smoke test, `ooc-release`, `unit-host-link-tx-seeds` and the
+  netlist, reset-probe, tag loop and SGL planted faults passed,
+- `make fourstate` failed to elaborate the eye search under Icarus, and
+  `make diag-planted` missed two faults whose lines or messages had moved.
+  Both are fixed after the run (open item 17).
 
 ### Release 1.2
 
@@ -386,23 +406,20 @@ These are the known issues, each with its reason. Work may land with them.
     baseline of their own. They judge each fault by a failure line of its own
     test group or by its expected line, so a test that already fails on the
     unplanted tree can still count as a catch there.
-17. The closure margin of the specification (every clock at least 5% above
-    its target on all four seeds) is not met. Five rounds on the release 1.2
-    RTL cleared it for the credit, port A and port B receive clocks and
-    `tx_right_clk` (`runs/36-closure-margin`). In release 1.2
-    (`runs/40-release-1.2`, the same figures as round 4) `core_clk` gives 49.24 MHz on seed 4, below its
-    50 MHz target, so that seed fails its place-and-route report, and
-    `tx_left_clk` gives 128.02 and 129.02 MHz on seeds 1 and 4. The
-    `core_clk` paths are those of item 9. The `tx_left_clk` paths started at
-    `backend_tx.locked_sync`, the credit lock's synchronizer into the
-    transmit clock, which the placer put toward the core, about 3 ns from the
-    back-end sequencer on the left edge. A region now keeps it beside the
-    sequencer (`constraints/credit_lock_site.py`), and one round on
-    `b366698` gives `tx_left_clk` 149.72 to 158.86 MHz on the four seeds,
-    with every clock above the bar except `core_clk` on seed 4 at 50.66 MHz
-    (`runs/42-credit-lock-placement`). The requirements' rule of the committed
-    seed and one other still holds. Releases 1.0 and 1.1 miss the margin too
-    (`runs/37-release-checks`).
+17. Release 1.3 has not been made. The `make full` of its candidate
+    `38b53a7` met the specification's closure margin on all four seeds
+    (`core_clk` at least 56.79 MHz, every 125 MHz clock at least 143.91 MHz)
+    and passed every other stage except `make fourstate` and `make
+    diag-planted`, and its clean-clone CI failed on planted row P25
+    (`runs/50-release-1.3`). All three are fixed in `9cb5009` and `f082db1`,
+    where `make fourstate` passed 7 of 7 and `make diag-planted` 11 of 11, but
+    no `make full` and no clean-clone CI ran on the fixed commit, and P25 was
+    not run again. The margin comes from the drain arbiter's replay flops,
+    the tag loop's early range check and the credit lock synchronizer's
+    fixed slice (`runs/49-closure-margin-1.3`). A region for that
+    synchronizer stalled the static placer's legaliser on one seed, so the
+    two flops are bound to X7/Y72 before placement, and that site must move
+    with the back end if its logic or pins move.
 18. The link bring-up diagnostics add 1,913 LUT4 and 1,720 flip-flops in
     whole-design synthesis against release 1.1 (`runs/38-link-diagnostics-cost`),
     which is under 2,000 LUT4 but not well under it. Each host receiver adds
@@ -457,4 +474,7 @@ These are the known issues, each with its reason. Work may land with them.
     model of the CI from earlier stage times puts `make ci` at 20.3 minutes
     against 17.5 before, above the 20 minutes aimed at, with P10 the longest
     tail (`runs/45-planted-baseline`). Rows run beside their baselines and
-    judged after them would give 19.4 minutes in the same model.
+    judged after them would give 19.4 minutes in the same model. The only
+    measured figure is 3,137 s for the clean-clone CI of `38b53a7`, beside
+    the release run on a machine loaded above 30 (`runs/50-release-1.3`).
+    The unit benches' own plant scripts still have no baseline.
