@@ -94,5 +94,7 @@ passed. ``make model`` beside the run failed ``slot_pipeline_two_stages``
 with no result within 300 s on the loaded machine; the models did not
 change since ``5168fbe``.
 
-Not run on ``f082db1``: ``make full``, a clean-clone ``.ci/run``, P25 and
-``make model`` on a quiet machine.
+A clean-clone ``.ci/run`` of ``32fcfef`` (``f082db1`` with this record and
+the README) passed in 1,488 s with nothing beside it: the CI list 60 of 60
+and all 21 run planted rows caught, P25 by ``diag_clock_stop``. Not run on
+the fixed commit: ``make full`` and ``make model`` on a quiet machine.

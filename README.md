@@ -246,7 +246,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.2 with the script of `3f00448`, the weakest a flop sampling another domain's reset change at 3.36 ns of settling time on seed 4 (9.5e16 years at assumed flop figures); two planted faults caught. In the run itself the check failed on the new PLL lock synchronizer, which the earlier script did not count | `make mtbf-seeds`, `runs/40-release-1.2`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `5168fbe`, `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
-| CI within the 20 minutes aimed at | a clean-clone `.ci/run` (empty HOME, `env -i`) of `2673f48`, release 1.2 with the two script fixes and its record, passed in 1,049 s (17.5 minutes) on 15 cores with nothing beside it; one of `d090e30` took 1,906 s beside `make full` | `runs/40-release-1.2` |
+| CI within the 20 minutes aimed at | not met since the planted-bug baseline: a clean-clone `.ci/run` (empty HOME, `env -i`) of `32fcfef` passed in 1,488 s (24.8 minutes) on 15 cores with nothing beside it, all 21 run planted rows caught (P25 among them) and the CI list 60 of 60; release 1.2's `2673f48` took 1,049 s (open item 21) | `runs/50-release-1.3`, `runs/40-release-1.2` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at release 1.2 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/40-release-1.2` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
@@ -474,7 +474,9 @@ These are the known issues, each with its reason. Work may land with them.
     model of the CI from earlier stage times puts `make ci` at 20.3 minutes
     against 17.5 before, above the 20 minutes aimed at, with P10 the longest
     tail (`runs/45-planted-baseline`). Rows run beside their baselines and
-    judged after them would give 19.4 minutes in the same model. The only
-    measured figure is 3,137 s for the clean-clone CI of `38b53a7`, beside
-    the release run on a machine loaded above 30 (`runs/50-release-1.3`).
+    judged after them would give 19.4 minutes in the same model. A
+    clean-clone `.ci/run` of `32fcfef` with nothing beside it passed in
+    1,488 s (24.8 minutes), above the aim, where release 1.2's took 1,049 s.
+    One of `38b53a7` beside the release run took 3,137 s
+    (`runs/50-release-1.3`).
     The unit benches' own plant scripts still have no baseline.
