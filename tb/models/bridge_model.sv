@@ -403,25 +403,12 @@ module bridge_model #(
   // delayed by the largest bound so that no lane delay goes negative. The
   // draws keep a generator of their own, so the other random choices of a
   // run stay as they were.
-  localparam int JITTER_SPREAD_PS = 10;
-
   int unsigned jitter_state = 1;
   int          clock_delay_ps = 0;
   logic        delayed_clock = 1'b0;
   logic [7:0]  delayed_lanes = '0;
 
-  function automatic int next_jitter_ps(input int bound_ps);
-    int spread;
-    int shift;
-    if (bound_ps <= 0) return 0;
-    jitter_state ^= jitter_state << 13;
-    jitter_state ^= jitter_state >> 17;
-    jitter_state ^= jitter_state << 5;
-    spread = bound_ps < JITTER_SPREAD_PS ? bound_ps : JITTER_SPREAD_PS;
-    shift = int'(jitter_state % (2 * spread + 1)) - spread;
-    if (jitter_state[31]) return shift + bound_ps - spread;
-    return shift - bound_ps + spread;
-  endfunction
+  `include "edge_jitter.svh"
 
   // Each edge waits in a process of its own, so that an edge delayed by
   // more than one UI does not hide the next one.

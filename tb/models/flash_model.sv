@@ -927,23 +927,11 @@ module flash_model (
   // +/-(bound - 10 ps), the sign drawn at random, plus an even draw from
   // -10 to +10 ps, and the credit clock is delayed by the bound so that no
   // delay goes negative. The lane keeps no skew.
-  localparam int JITTER_SPREAD_PS = 10;
 
   logic delayed_clock = 1'b0;
   logic delayed_data = 1'b0;
 
-  function automatic int next_jitter_ps(input int bound_ps);
-    int spread;
-    int shift;
-    if (bound_ps <= 0) return 0;
-    jitter_state ^= jitter_state << 13;
-    jitter_state ^= jitter_state >> 17;
-    jitter_state ^= jitter_state << 5;
-    spread = bound_ps < JITTER_SPREAD_PS ? bound_ps : JITTER_SPREAD_PS;
-    shift = int'(jitter_state % (2 * spread + 1)) - spread;
-    if (jitter_state[31]) return shift + bound_ps - spread;
-    return shift - bound_ps + spread;
-  endfunction
+  `include "edge_jitter.svh"
 
   /* verilator lint_off ZERODLY */
   task automatic place_clock_edge(input logic value, input int delay);

@@ -9,8 +9,8 @@ BACKEND_CELLS := rtl/ecp5/lvds_tx_lane.sv tb/cells/ecp5_cells.sv
 
 VERILATOR ?= verilator
 BACKEND_VERILATOR_FLAGS := --binary --timing -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME \
-	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --timescale 1ns/1ps -Irtl/pkg -Itb/unit/common -I$(BACKEND_UNIT)
-BACKEND_INCLUDES := tb/unit/common/unit_harness.svh $(BACKEND_UNIT)/drain_bench.svh
+	-Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --timescale 1ns/1ps -Irtl/pkg -Itb/unit/common -Itb/models -I$(BACKEND_UNIT)
+BACKEND_INCLUDES := tb/unit/common/unit_harness.svh $(BACKEND_UNIT)/drain_bench.svh tb/models/edge_jitter.svh
 
 .PHONY: unit-backend
 unit-backend: $(addprefix $(BACKEND_BUILD)/,$(addsuffix .log,$(BACKEND_TESTS)))

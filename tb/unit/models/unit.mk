@@ -38,7 +38,7 @@ $(MODELS_BUILD)/sdram_model_icarus/run: $(sdram_model_icarus_SOURCES) tb/models/
 	@chmod +x $@
 
 # Build each test
-$(MODELS_BUILD)/%/run: $$(%_SOURCES) tb/unit/common/unit_harness.svh tb/models/chip_rules.svh
+$(MODELS_BUILD)/%/run: $$(%_SOURCES) tb/unit/common/unit_harness.svh tb/models/chip_rules.svh tb/models/edge_jitter.svh
 	@echo "unit-models: building $*"
 	@mkdir -p $(MODELS_BUILD)/$*
 	$(MODELS_VERILATOR) -Itb/unit/common -Itb/models $($*_FLAGS) --top-module $* -Mdir $(MODELS_BUILD)/$* -o run $($*_SOURCES) > $(MODELS_BUILD)/$*/build.log 2>&1 \
