@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rtl/*/*.sv)))
 export TMPDIR := /tmp
 
-.PHONY: all ci full lint unit planted planted-equiv module-luts module-luts-plant pins-check budget-check doc-check \
+.PHONY: all ci full lint unit planted planted-record-first planted-equiv module-luts module-luts-plant pins-check budget-check doc-check \
         budget-routed routed-checks coverage margin-check margin-check-plant ooc-release
 
 all: ci
@@ -30,7 +30,7 @@ lint:
 # they passed on. make planted takes such a stamp instead of running the
 # check again, and a stamped check is not run again on the same content.
 STAMPED_CHECKS   := test-ci pins-check unit-backend unit-context unit-tagloop unit-trace unit-control unit-control-diag
-STAMPED_SETTINGS := $(strip $(filter-out TB_JOBS=% TB_BUILD_JOBS=% TB_STOP_ON_FAIL=% PLANTED_%,$(MAKEOVERRIDES)))
+STAMPED_SETTINGS := $(strip $(filter-out TB_JOBS=% TB_BUILD_JOBS=% TB_STOP_ON_FAIL=% TB_FIRST=% TB_NO_BUILD=% PLANTED_%,$(MAKEOVERRIDES)))
 
 .PHONY: $(addprefix stamped-,$(STAMPED_CHECKS))
 $(addprefix stamped-,$(STAMPED_CHECKS)): stamped-%:
@@ -90,6 +90,12 @@ PLANTED_TIMEOUT   ?= 3000
 planted:
 	scripts/plant_bugs.py run --work build/planted $(if $(PLANTED_JOBS),--jobs $(PLANTED_JOBS)) \
 	  --case-jobs $(PLANTED_CASE_JOBS) --timeout $(PLANTED_TIMEOUT)
+
+# the same run, writing the case that caught each test-ci row into
+# tests/planted_first_cases.tsv, outside CI
+planted-record-first:
+	scripts/plant_bugs.py run --work build/planted $(if $(PLANTED_JOBS),--jobs $(PLANTED_JOBS)) \
+	  --case-jobs $(PLANTED_CASE_JOBS) --timeout $(PLANTED_TIMEOUT) --record-first
 
 # equivalence proofs of the planted bugs noted equivalent, outside CI
 planted-equiv:

@@ -127,11 +127,13 @@ def read_logs(work, patterns):
 
 
 def plant(name, work, path, edit, run, verdict="failures", pattern=None, build=None, timeout=None,
-          folders=("rtl", "tb"), files=(), prefix="planted fault", logs=(), stop=None):
+          folders=("rtl", "tb"), files=(), prefix="planted fault", logs=(), stop=None, ready=None):
     """Copy the tree, apply one fault, build and run in the copy, report and give True when caught.
 
     The time limit applies to the run alone, and the verdict is one of failures, match or failed-match.
-    The lines of the copy's files named by the logs patterns are judged with those of the run."""
+    The lines of the copy's files named by the logs patterns are judged with those of the run. When
+    ready is given, the run starts only after the build and once ready() has given True; a False
+    answer ends the fault as not caught."""
     copy_tree(work, folders, files)
     try:
         description = edit(work, path)
@@ -148,6 +150,9 @@ def plant(name, work, path, edit, run, verdict="failures", pattern=None, build=N
                 print(f"    {line[:160]}")
             return False
 
+    if ready is not None and not ready():
+        print(f"{prefix} {name}: not run, its check did not pass on the unplanted tree, FAIL", flush=True)
+        return False
     code, lines = run_step(work, run, "run.log", timeout, stop)
     if stop is not None and stop.is_set():
         print(f"{prefix} {name}: stopped, FAIL", flush=True)

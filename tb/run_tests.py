@@ -164,17 +164,22 @@ def write_times(path, times):
             table.write(f"{name}\t{times[name]:.0f}\n")
 
 
-def schedule(entries, times, stop_on_fail):
+def schedule(entries, times, stop_on_fail, first=()):
     """Order the entries for the pool.
 
-    Cases without a recorded time come first, in list order. The others
+    The cases named in first come before all others, in the order named.
+    Cases without a recorded time come next, in list order. The others
     follow longest first, so that no long case starts near the end of the
     run. When the first failure ends the run, they follow shortest first
     instead, so that a failure is found as early as possible."""
-    unknown = [entry for entry in entries if log_name(*entry) not in times]
-    known = [entry for entry in entries if log_name(*entry) in times]
+    def case_name(entry):
+        return os.path.basename(entry[0])[:-len(".case")]
+    named = [entry for name in first for entry in entries if case_name(entry) == name]
+    rest = [entry for entry in entries if case_name(entry) not in first]
+    unknown = [entry for entry in rest if log_name(*entry) not in times]
+    known = [entry for entry in rest if log_name(*entry) in times]
     known.sort(key=lambda entry: times[log_name(*entry)], reverse=not stop_on_fail)
-    return unknown + known
+    return named + unknown + known
 
 
 def case_path(name):
@@ -248,6 +253,9 @@ def main():
     parser.add_argument("--times", default=TIMES, help="table of recorded wall seconds that orders the cases")
     parser.add_argument("--probes", action="store_true",
                         help="bind the stall probes of tb/probes into a testbench of its own and run the cases on it")
+    parser.add_argument("--first", action="append", default=[], metavar="CASE",
+                        help="run this case, every seed of it in the list, before all others (repeatable); "
+                             "a case that no list names stops the run")
     parser.add_argument("--record-times", action="store_true",
                         help="write the wall seconds of every passing case into the --times table")
     arguments = parser.parse_args()
@@ -277,7 +285,13 @@ def main():
         print(f"{arguments.times} does not exist")
         print("0 passed, 1 failed")
         return 1
-    entries = schedule(entries, times, arguments.stop_on_fail)
+    listed = {os.path.basename(case)[:-len(".case")] for case, _ in entries}
+    unlisted = [name for name in arguments.first if name not in listed]
+    if unlisted:
+        print(f"--first names {', '.join(unlisted)}, which no list or argument holds")
+        print("0 passed, 1 failed")
+        return 1
+    entries = schedule(entries, times, arguments.stop_on_fail, arguments.first)
 
     binaries = build_rings(arguments.build_dir, arguments.build_jobs, rings, arguments.no_build, arguments.probes)
     unbuilt = [(case, seed) for case, seed in entries if binaries[ring_records(case)] is None]
@@ -291,9 +305,10 @@ def main():
     os.makedirs(log_dir, exist_ok=True)
     jobs = max(1, min(arguments.jobs, 10))
     order = "shortest" if arguments.stop_on_fail else "longest"
-    print(f"running {len(entries)} cases, {jobs} at a time, {order} first by {os.path.relpath(arguments.times, ROOT)}"
-          f" ({sum(log_name(*entry) not in times for entry in entries)} without a time), logs in {log_dir}",
-          flush=True)
+    named = f"{', '.join(arguments.first)} first, then " if arguments.first else ""
+    print(f"running {len(entries)} cases, {jobs} at a time, {named}{order} first by "
+          f"{os.path.relpath(arguments.times, ROOT)} ({sum(log_name(*entry) not in times for entry in entries)}"
+          f" without a time), logs in {log_dir}", flush=True)
     passed = 0
     failed = 0
     measured = {}

@@ -5,6 +5,10 @@ TB_BUILD  ?= build/tb
 TB_JOBS   ?= 8
 TB_BUILD_JOBS ?= 4
 TB_STOP_ON_FAIL ?= 0
+# cases that test-ci runs before all others, and 1 to run on the testbench
+# that test-ci-build made instead of building it
+TB_FIRST ?=
+TB_NO_BUILD ?= 0
 UNIT_SEEDS ?= 1 2 3
 
 TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
@@ -14,13 +18,19 @@ TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
 HOST_UNIT_SOURCES := tb/models/scoreboard_pkg.sv tb/models/host_memory.sv tb/models/scoreboard.sv \
                      tb/unit/host/host_unit_tb.sv
 
-.PHONY: tb-build test-ci test-full test-unit-host fourstate reset-probe-faults diag-planted
+.PHONY: tb-build test-ci-build test-ci test-full test-unit-host fourstate reset-probe-faults diag-planted
 
 tb-build:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --build-only
 
+# every testbench that the CI list runs on, built and not run
+test-ci-build:
+	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --build-jobs $(TB_BUILD_JOBS) --build-only --list tests/ci.list
+
 test-ci:
-	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) $(if $(filter 1,$(TB_STOP_ON_FAIL)),--stop-on-fail) --list tests/ci.list
+	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) \
+	  $(if $(filter 1,$(TB_STOP_ON_FAIL)),--stop-on-fail) $(if $(filter 1,$(TB_NO_BUILD)),--no-build) \
+	  $(addprefix --first ,$(TB_FIRST)) --list tests/ci.list
 
 test-full:
 	$(PYTHON) tb/run_tests.py --build-dir $(TB_BUILD) --jobs $(TB_JOBS) --timeout 21600 --list tests/full.list
