@@ -65,4 +65,6 @@ Record                                Subject                                   
 ``48-diagnostics-coverage``           Link diagnostics that no test reached                RTL ``f60312c``, testbench ``ac2a091``        P18 caught, P20 still missed. CI list 55 of 55 with the new case
 ``49-closure-margin-1.3``             Closure margin of the three timing changes           ``869c7a0`` + ``300fd37`` + ``4340c4e``         Every clock above its bar on four seeds; a region stalled the legaliser, so the flops are bound
 ``50-release-1.3``                    Release 1.3 candidate, one ``make full``             ``38b53a7``                                   Margin met on four seeds. Four-state and diagnostics faults failed, fixed after
+``51-release-1.3``                    Release 1.3, one ``make full``                       ``9279721``                                   Margin met on four seeds, ``core_clk`` 52.55 at worst. ``ooc-release`` failed on the receiver alone
+``52-receiver-out-of-context``        Host link receiver out of context, six seeds         ``9279721``, ``38b53a7`` and one change       154.25 to 177.43 MHz against 167 on two equal netlists. The change did not move the spread
 ===================================== ==================================================== ============================================= =====================================================================================================

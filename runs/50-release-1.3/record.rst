@@ -57,8 +57,9 @@ The full list passed 25 of 25 with the testbench's jitter of 100 ps on every
 lane: 433.0 and 433.1 MB/s on one port, 681.7 MB/s on both, 679.6 MB/s on
 both with Bit Buckets, 538.2 MB/s on port A with Bit Buckets, 676.1 MB/s for
 the 4 MB Bit Bucket, and 607.6 MB/s in ``full_mixed``. ``prp_chain_4mb``
-gave 559.5 MB/s with port A's command failing at its first chain pointer,
-which ``runs/43-prp-chain-rate`` explains. Coverage is 92.6% of 2,516 lines.
+gave 559.5 MB/s with port B's command failing at its first chain pointer
+after 505 frames (an earlier form of this record said port A; the case log
+names port 1), which ``runs/43-prp-chain-rate`` explains. Coverage is 92.6% of 2,516 lines.
 The netlist smoke test passed, and 7 of 7 netlist faults, 8 of 8 reset-probe
 faults, 23 of 23 tag loop faults and 34 of 34 SGL faults were caught. The
 walker unit is 5,151 LUT4, and ``unit-host-link-tx-seeds`` passed 12 of 12.

@@ -105,33 +105,49 @@ comes first. The plain targets (`make test-ci`) always run. Remove
 
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
-those of release 1.2, commit `d090e30` (`runs/40-release-1.2`), unless a row
-names another run. Release 1.3 is not made yet (open item 17). Its candidate
-`38b53a7` had one `make full` (`runs/50-release-1.3`), whose figures are
-given below, and the tree after it (`f082db1`) fixes the three faults that
-the run and its CI found.
+those of release 1.3, commit `9279721` (`runs/51-release-1.3`), unless a row
+names another run. The commits after it change the CI's planted-bug run,
+with two options of the case runner, and the documents, not the RTL, the
+testbench's models and cases or the constraints.
 
-### Release 1.3 candidate
+### Release 1.3
 
-`38b53a7` adds to release 1.2 the eye search's position rule and minimum
-window width of 11 taps with its too-narrow lane result, testbench jitter on
-every lane with an eye check against the predicted centre, the eye search
-and diagnostics cases that no test had reached, the drain arbiter and tag
-loop timing changes, the credit lock synchronizer's fixed slice, the
-planted-bug baseline with catches counted only on a failure line, and the
-transmitter bench's per-pass bound. In its `make full`:
+Release 1.3 is commit `9279721`. It adds to release 1.2 the eye search's
+position rule and minimum window width of 11 taps with its too-narrow lane
+result, testbench jitter on every lane with an eye check against the
+predicted centre, the eye search and diagnostics cases that no test had
+reached, the drain arbiter and tag loop timing changes, the credit lock
+synchronizer's fixed slice, the planted-bug baseline with catches counted
+only on a failure line, the transmitter bench's per-pass bound, and the
+full-run stages `ooc-release` and `unit-host-link-tx-seeds`. One `make full`
+on a clean clone of it, with an empty `build/` and no step done by hand,
+ended with one stage failing (`runs/51-release-1.3`):
 
-- `make margin-check` passed on all four seeds for the first time, with
-  `core_clk` at 56.79 to 62.28 MHz and the five 125 MHz clocks at 143.91 to
-  162.42 MHz,
-- the full list passed 25 of 25 with 100 ps of jitter, at 433.0 and
-  433.1 MB/s on one port and 681.7 MB/s on both,
-- coverage is 92.6% of 2,516 lines, and the routed checks, MTBF, bitstream,
-  netlist smoke test, `ooc-release`, `unit-host-link-tx-seeds` and the
-  netlist, reset-probe, tag loop and SGL planted faults passed,
-- `make fourstate` failed to elaborate the eye search under Icarus, and
-  `make diag-planted` missed two faults whose lines or messages had moved.
-  Both are fixed after the run (open item 17).
+- `make ooc-release`: `host_link_rx` alone reaches 154.2, 166.7 and
+  168.7 MHz on seeds 1 to 3 against the 167 MHz aimed at out of context,
+  where the candidate `38b53a7`, whose netlist differs by one LUT4, reached
+  167.7 to 171.3 MHz. Six seeds of each netlist spread from 154.25 to
+  177.43 MHz (`runs/52-receiver-out-of-context`, open item 9).
+  `port_engine` and `host_link_tx` pass.
+
+Every other stage passed:
+
+- `make margin-check` on all four seeds: every clock at least 5% above its
+  target, `core_clk` 52.55 to 63.47 MHz (seed 2 clears the 52.5 MHz bar by
+  0.05 MHz) and the five 125 MHz clocks 134.84 to 166.42 MHz, hold clean,
+- the full list, 25 of 25 with 100 ps of jitter, at 433.0 and 433.1 MB/s on
+  one port and 681.7 MB/s on both,
+- line coverage 92.6% of 2,516 lines against 90%,
+- the routed crossing and I/O budget checks and the MTBF check on each seed,
+- the four-state run, the netlist smoke test and the bitstream,
+- the walker's growth bar, 5,151 LUT4 against 5,457 at release 1.0,
+- the planted faults of the netlist (7 of 7), the reset probes (8 of 8), the
+  tag loop (23 of 23), the SGL walker (34 of 34) and the link diagnostics
+  (11 of 11), and the transmitter bench on 12 of 12 seeds.
+
+`make model` and `make model-check-bugs` passed beside it (27 of 27 planted
+protocol bugs), and the clean-clone `.ci/run` that landed `9279721` passed in
+1,531 s. What is open at release 1.3 is the list under Open below.
 
 ### Release 1.2
 
@@ -170,8 +186,7 @@ Every other stage passed:
   SGL walker (34 of 34) and the link diagnostics (11 of 11).
 
 A clean-clone `.ci/run` of the same commit passed beside it in 1,906 s (the
-CI list 54 of 54, the planted bugs 18 of the 18 that run). What is open at
-release 1.2 is the list under Open below.
+CI list 54 of 54, the planted bugs 18 of the 18 that run).
 
 ### Release 1.1
 
@@ -222,36 +237,36 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 
 | Requirement | Result | Run |
 |---|---|---|
-| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 434.0 MB/s, port B 433.3 MB/s (128-byte completions, random PRP shapes, drifting clocks); port A 582.9 MB/s with Bit Buckets among SGL data blocks, whose bytes do not cross the host link | `full_a_400`, `full_b_400`, `full_a_sgl_bb_400`, `runs/40-release-1.2`, commit `d090e30` |
-| 640 MB/s on both ports together, slots held until acknowledged | 671.8 MB/s (324.3 and 347.5); 674.1 MB/s (353.9 and 320.1) with Bit Buckets in the SGL mix | `full_both_640`, `full_both_sgl_bb_640`, `runs/40-release-1.2`, commit `d090e30` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (54) and all 25 runs of `tests/full.list` | CI list and full list at commit `d090e30` |
+| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.0 MB/s, port B 433.1 MB/s (128-byte completions, random PRP shapes, drifting clocks, 100 ps of jitter on every lane); port A 538.2 MB/s with Bit Buckets among SGL data blocks, whose bytes do not cross the host link | `full_a_400`, `full_b_400`, `full_a_sgl_bb_400`, `runs/51-release-1.3`, commit `9279721` |
+| 640 MB/s on both ports together, slots held until acknowledged | 681.7 MB/s (342.5 and 339.2); 679.6 MB/s (347.9 and 331.7) with Bit Buckets in the SGL mix | `full_both_640`, `full_both_sgl_bb_640`, `runs/51-release-1.3`, commit `9279721` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (60) and all 25 runs of `tests/full.list` | CI list and full list at commit `9279721` (`runs/51-release-1.3`) |
 | Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
-| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/40-release-1.2`, commit `d090e30` |
-| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `5168fbe`, `make reset-probe-faults` (8 of 8 at `6790838`) |
-| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` on the RTL of `d090e30` with release 1.1's skews (`runs/43-prp-chain-rate`), where the release run drew both commands bad; `unit-context` walker with 512-entry pages |
+| A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/51-release-1.3`, commit `9279721` |
+| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `5168fbe`, `make reset-probe-faults` (8 of 8 at `9279721`, `runs/51-release-1.3`) |
+| PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` in `runs/51-release-1.3` (port A's command succeeds with 1,024 frames, port B's fails at its misaligned first chain pointer after 505 frames with one abort frame), and on the RTL of `d090e30` with release 1.1's skews (`runs/43-prp-chain-rate`); `unit-context` walker with 512-entry pages |
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `5168fbe`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` (`runs/43-prp-chain-rate` for the RTL of `d090e30`) |
 | Register bus against the specification's register table | every register's reset value, access type and write-back, settings reaching the engine, retrain and clear pulses, counters at full width and after a wrap, each `SOFT_RESET` bit on its own domain only, `RESET_STATUS` bits, trace enable and clear; all 72 lines of `register_bus` covered by the unit test; the trace registers at 0 until the SDRAM is initialised, which the RTL failed until the SDRAM controller's fix (review C3) | `unit-control` (53 of 53), `unit-control-trace-init` (4 of 4) |
 | Link bring-up diagnostics read from the register bus alone (review D1 to D5, E1 to E5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew and jitter bound that the testbench drew, lanes 0 to 2 included (open item 19); directed cases for a status change of the bridge inside the eye, two taps inside a window edge and twice in one dwell (review E1, E3, E4), a lane whose eye is below the minimum width (E5), the link budget's narrowest eye (E2), a stuck lane, training failures at steps 1 to 4 with their lane masks, a lane stuck at 1, a dead credit lane, a frequency read around a PLL loss, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge, and a USB reset during a wait at the register bus and through the bridge; link-loss causes meeting at one fall and the wrap of each cause count in the receiver's unit test; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
-| Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported | all eight clocks with hold clean on seeds 1 to 3 (seed 1 committed); `core_clk` 61.82 to 64.56 MHz (50), `sdram_clk` 127.99 to 131.32 (100), `usb_clk` 117.91 to 124.80 (60), the five 125 MHz clocks 128.02 to 162.28 on those seeds; seed 4 misses `core_clk` at 49.24 MHz with hold clean (open item 17); 54,083 LUT4 (64.7%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `bitstream`), `runs/40-release-1.2`, commit `d090e30` |
+| Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported, and 5% above it on all four (specification, Closure margin) | all eight clocks with hold clean and at least 5% above their targets on seeds 1 to 4 (seed 1 committed); `core_clk` 52.55 to 63.47 MHz (50, bar 52.5), `sdram_clk` 124.52 to 143.91 (100), `usb_clk` 114.06 to 124.42 (60), the five 125 MHz clocks 134.84 to 166.42 (bar 131.25); 54,544 LUT4 (65.2%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `margin-check`, `bitstream`), `runs/51-release-1.3`, commit `9279721` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
-| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/40-release-1.2`; `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; 133 routed crossing delays within bounds on each of the four seeds (`runs/40-release-1.2`); 61 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
-| Line coverage of the RTL by the testbench at least 90% | 92.6% of the 2,499 measured RTL lines (CI list) | `make coverage`, `runs/40-release-1.2`, commit `d090e30` |
-| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/40-release-1.2`, commit `d090e30` |
-| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `d090e30`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/40-release-1.2`, `runs/17-netlist-smoke` |
-| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.2 with the script of `3f00448`, the weakest a flop sampling another domain's reset change at 3.36 ns of settling time on seed 4 (9.5e16 years at assumed flop figures); two planted faults caught. In the run itself the check failed on the new PLL lock synchronizer, which the earlier script did not count | `make mtbf-seeds`, `runs/40-release-1.2`, `runs/26-mtbf-from-the-timer` |
-| Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `5168fbe`, `doc/protocol_models.rst` |
+| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/51-release-1.3`; `runs/10-routed-io-budgets` |
+| Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/51-release-1.3`); 61 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Line coverage of the RTL by the testbench at least 90% | 92.6% of the 2,516 measured RTL lines (CI list) | `make coverage`, `runs/51-release-1.3`, commit `9279721` |
+| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/51-release-1.3`, commit `9279721` |
+| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `9279721`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/51-release-1.3`, `runs/17-netlist-smoke` |
+| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.3, the weakest a flop sampling another domain's reset change at 4.62 ns of settling time on seed 1 (8.7e27 years at assumed flop figures); two planted faults caught | `make mtbf-seeds`, `runs/51-release-1.3`, `runs/26-mtbf-from-the-timer` |
+| Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `9279721` (`runs/51-release-1.3`), `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | not met since the planted-bug baseline: a clean-clone `.ci/run` (empty HOME, `env -i`) of `32fcfef` passed in 1,488 s (24.8 minutes) on 15 cores with nothing beside it, all 21 run planted rows caught (P25 among them) and the CI list 60 of 60; release 1.2's `2673f48` took 1,049 s (open item 21) | `runs/50-release-1.3`, `runs/40-release-1.2` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
-| The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at release 1.2 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/40-release-1.2` |
+| The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at releases 1.2 and 1.3 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/51-release-1.3` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
-| Every SGL check catches its planted fault | 33 faults, the eight Bit Bucket faults and the saturation test included: 31 caught on release 1.1, and 33 of 33 after the fix of two stale faults of the script in `4b418f1` (same RTL); 34 of 34 in the release 1.2 run with the idle-flag fault added | `make context-sgl-planted`, `runs/33-release-1.1` |
-| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 with the script of `62b8233` on the RTL of release 1.2, `runs/40-release-1.2`), CI list |
+| Every SGL check catches its planted fault | 33 faults, the eight Bit Bucket faults and the saturation test included: 31 caught on release 1.1, and 33 of 33 after the fix of two stale faults of the script in `4b418f1` (same RTL); 34 of 34 in the release 1.2 run with the idle-flag fault added and in the release 1.3 run (`runs/51-release-1.3`) | `make context-sgl-planted`, `runs/33-release-1.1` |
+| The credit probe catches a count taken one message after the lock | a busy flash buffer freed while the receiver aligns makes the lock message differ; `count_after_lock` and `count_never_taken` caught, `reset_credit_rx` passes | `make reset-probe-faults` (8 of 8 in `runs/51-release-1.3`), CI list |
 
 ### Open
 
@@ -354,6 +369,17 @@ These are the known issues, each with its reason. Work may land with them.
    meets 67 MHz at 97.13, 90.14 and 98.61 MHz on seeds 1 to 3
    (`runs/46-drain-replay-timing`), and the tag loop's range check is made a
    clock before the header clock.
+   `host_link_rx` misses the 167 MHz aimed at out of context on its link
+   clock in release 1.3: 154.2, 166.7 and 168.7 MHz on seeds 1 to 3, so
+   `make ooc-release` fails. The candidate's netlist, one LUT4 different,
+   gave 167.7 to 171.3 MHz, and six seeds of each spread from 154.25 to
+   177.43 MHz with six of the twelve at 167 MHz or more: the paths of the
+   training state's enables, the window centre adder and its next-state
+   logic all lie within a few tenths of a nanosecond of 6 ns, four to five
+   of them routing. One change, the dwell judgement and the centres formed a
+   clock ahead, did not move the spread and was not merged; no second or
+   third was made (`runs/52-receiver-out-of-context`). In the whole design
+   the receive clocks keep the 5% margin on all four seeds.
 10. Overlapping completion pieces are counted by their bytes in blocks not yet
     recorded and placed by their byte count (review C4; `unit-tagloop`
     overlap group and `error_overlap_completion` pass). A piece that starts
@@ -406,20 +432,19 @@ These are the known issues, each with its reason. Work may land with them.
     baseline of their own. They judge each fault by a failure line of its own
     test group or by its expected line, so a test that already fails on the
     unplanted tree can still count as a catch there.
-17. Release 1.3 has not been made. The `make full` of its candidate
-    `38b53a7` met the specification's closure margin on all four seeds
-    (`core_clk` at least 56.79 MHz, every 125 MHz clock at least 143.91 MHz)
-    and passed every other stage except `make fourstate` and `make
-    diag-planted`, and its clean-clone CI failed on planted row P25
-    (`runs/50-release-1.3`). All three are fixed in `9cb5009` and `f082db1`,
-    where `make fourstate` passed 7 of 7 and `make diag-planted` 11 of 11, but
-    no `make full` and no clean-clone CI ran on the fixed commit, and P25 was
-    not run again. The margin comes from the drain arbiter's replay flops,
-    the tag loop's early range check and the credit lock synchronizer's
-    fixed slice (`runs/49-closure-margin-1.3`). A region for that
-    synchronizer stalled the static placer's legaliser on one seed, so the
-    two flops are bound to X7/Y72 before placement, and that site must move
-    with the back end if its logic or pins move.
+17. Release 1.3 (`runs/51-release-1.3`) passed every stage of `make full`
+    but `make ooc-release`, which failed on `host_link_rx` alone (open item
+    9). `core_clk` on seed 2 clears the specification's 5% bar by 0.05 MHz
+    (52.55 MHz); its worst path, 19.03 ns with 15.83 ns of routing from port
+    A's completion reorder `current_slot` to its `slot_state`, is new and no
+    round has changed it, so that seed's margin rests on placement. The
+    candidate `38b53a7`, whose netlist differs by one rewrite, gave 56.79 MHz
+    or more (`runs/50-release-1.3`). The margin comes from the drain
+    arbiter's replay flops, the tag loop's early range check and the credit
+    lock synchronizer's fixed slice (`runs/49-closure-margin-1.3`). A region
+    for that synchronizer stalled the static placer's legaliser on one seed,
+    so the two flops are bound to X7/Y72 before placement, and that site must
+    move with the back end if its logic or pins move.
 18. The link bring-up diagnostics add 1,913 LUT4 and 1,720 flip-flops in
     whole-design synthesis against release 1.1 (`runs/38-link-diagnostics-cost`),
     which is under 2,000 LUT4 but not well under it. Each host receiver adds
