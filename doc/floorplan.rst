@@ -1,9 +1,9 @@
 Floorplan
 =========
 
-The fetch engine fills 60% of the LUTs of the LFE5U-85F, and nextpnr places
-its logic without regions except for one small box that holds the credit
-lock's synchronizer into the back-end transmit clock. The I/O cells and the
+The fetch engine fills 65% of the LUTs of the LFE5U-85F, and nextpnr places
+its logic without regions. Only the two flops of the credit lock's
+synchronizer into the back-end transmit clock are bound to one slice. The I/O cells and the
 clock cells sit at dedicated sites, and of those the constraints fix only the
 three PLLs. The link units of each host port stay on that
 port's side of the die, the back end transmitter stays in the lower left
@@ -11,8 +11,8 @@ beside bank 6, and the two port engines share the middle. This document gives
 where every interface, clock cell and unit sits on the release placement, so
 that you can read a timing report or a placement picture against it.
 
-The figures are those of seed 1 of the release 1.1 run, commit ``5168fbe``
-(``runs/33-release-1.1``). The tables between the ``floorplan table`` markers
+The figures are those of seed 1 of the release 1.3 run, commit ``9279721``
+(``runs/51-release-1.3``). The tables between the ``floorplan table`` markers
 are written by ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
 Device grid
@@ -148,41 +148,43 @@ logic cell of the unit, and the quadrant shares are of those cells.
 
 .. floorplan table units
 
-=============== ===== ==== ==== ====== ============== ==== ==== ==== ====
-Unit            COMB  FF   RAMW DP16KD Box            UL % UR % LL % LR %
-=============== ===== ==== ==== ====== ============== ==== ==== ==== ====
-``link_a_rx``   2263  1507 34   4      X2-84, Y9-53   95   1    5    0
-``link_a_tx``   1762  970  98   0      X5-30, Y3-40   100  0    0    0
-``link_b_rx``   2251  1509 34   4      X79-124, Y7-50 0    95   0    5
-``link_b_tx``   1850  1017 98   0      X86-115, Y4-24 0    100  0    0
-``credit``      526   409  0    0      X2-55, Y14-76  76   0    24   0
-``backend_tx``  2130  1258 33   4      X2-83, Y8-68   9    0    91   0
-``core.port_a`` 15607 5833 235  20     X3-114, Y11-93 22   2    62   14
-``core.port_b`` 14908 5993 235  20     X4-124, Y6-92  1    36   1    62
-``core.drain``  2579  1299 113  0      X7-103, Y11-73 30   2    66   2
-``trace``       7267  3181 367  1      X14-114, Y2-93 72   22   3    3
-``registers``   14    418  0    0      X44-82, Y13-32 7    93   0    0
-``usb``         222   433  0    0      X31-85, Y2-23  0    100  0    0
-``usb_pins``    42    25   0    0      X73-80, Y7-12  0    100  0    0
-``clocks``      8     18   0    0      X69-124, Y7-39 0    100  0    0
-top level       13    4    0    0      X21-98, Y2-37  18   82   0    0
-tool-made       2     0    0    0      X16-60, Y11-39 100  0    0    0
-=============== ===== ==== ==== ====== ============== ==== ==== ==== ====
+===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
+Unit                  COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
+===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
+``link_a_rx``         3261  2148 34   4      X2-88, Y2-74    74   1    25   0
+``link_a_tx``         1688  1008 98   0      X2-24, Y31-67   75   0    25   0
+``link_b_rx``         3280  2166 34   4      X66-124, Y3-52  0    94   0    6
+``link_b_tx``         1770  1041 98   0      X94-119, Y16-40 0    100  0    0
+``credit``            816   634  0    0      X25-92, Y2-85   97   2    1    0
+``backend_tx``        2135  1246 33   4      X2-84, Y6-84    3    0    97   0
+``core.port_a``       15099 5817 235  20     X3-124, Y3-93   4    3    42   51
+``core.port_b``       15319 6069 235  20     X3-124, Y2-71   27   20   21   32
+``core.drain``        2750  1322 113  0      X18-98, Y11-84  17   3    78   1
+``trace``             8000  3522 367  1      X22-124, Y2-89  49   44   1    5
+``registers``         94    502  0    0      X42-88, Y3-33   13   87   0    0
+``usb``               207   427  0    0      X37-90, Y2-21   0    100  0    0
+``usb_pins``          45    25   0    0      X83-90, Y5-13   0    100  0    0
+``clocks``            8     17   0    0      X4-124, Y7-41   4    96   0    0
+top level             13    6    0    0      X14-99, Y2-59   11   84   5    0
+tool-made             2     0    0    0      X16-67, Y25-60  50   0    50   0
+``credit_reset_sync`` 0     1    0    0      X49-49, Y21-21  100  0    0    0
+``monitor``           57    152  0    0      X48-93, Y9-25   33   67   0    0
+===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
 
 The transmitters are the most compact units. ``link_a_tx`` and ``link_b_tx``
-each lie in the upper corner of their own side, above their output pairs
-(rows 35 to 41), and ``backend_tx`` has 91% of its cells in the lower-left
-quadrant next to bank 6. Each host port receiver has 90% or more of its cells in
-the quadrant of its own pins. The port engines are the largest units and spread
-over the whole width of the die, port A mostly in the lower left and port B
-mostly in the lower right. The trace unit runs along the top edge to the SDRAM
-pins in banks 0 and 1.
+each lie at their own edge around their output pairs (rows 35 to 41), and
+``backend_tx`` has 97% of its cells in the lower-left quadrant next to
+bank 6. ``link_b_rx`` has 94% of its cells in the quadrant of its pins, and
+``link_a_rx`` 74%, with the rest below it on the same side. The port engines
+are the largest units and spread over the whole width of the die, port A
+mostly in the lower half and port B over all four quadrants. The trace unit
+runs along the top edge to the SDRAM pins in banks 0 and 1.
 
 Two limits apply when you read the unit table. First, synthesis flattens the
 hierarchy and names a cell after a net next to it, so a few cells carry the
-name of a neighbouring unit. On seed 1, for example, 15 flops named
+name of a neighbouring unit. On seed 1 of release 1.1, for example, 15 flops named
 ``backend_tx.*`` come from the source of ``host_link_tx``. Second, nextpnr
 adds a LUT cell at each end of a carry chain (``$nextpnr_CCU2C_*``), and the
 script counts each such cell with the unit of most of its neighbours. The two
