@@ -209,7 +209,9 @@ def check_command(check_name, case_jobs, stop_on_fail=True, first=None, built=Fa
 
 
 # Checks whose build a row makes before its check has passed on the unplanted
-# tree, and runs after, so that the build does not wait for the baseline.
+# tree, and runs after, so that the build does not wait for the baseline. The
+# build runs at a lower priority, so that it takes the cores that the
+# baseline's own build leaves free and does not slow it down.
 SEPARATE_BUILDS = {"test-ci": "test-ci-build"}
 
 
@@ -327,7 +329,7 @@ def check(row, base, timeout, case_jobs, stop=None, ready=None, first=None):
     build = SEPARATE_BUILDS.get(row["check"])
     command = check_command(row["check"], case_jobs, first=first, built=build is not None)
     caught = plant.plant(row["id"], work, row["file"], mutate(row), command, "failures", pattern,
-                         build=f"make -s TB_BUILD_JOBS=2 {build}" if build else None, timeout=timeout,
+                         build=f"nice -n 10 make -s TB_BUILD_JOBS=2 {build}" if build else None, timeout=timeout,
                          folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug", logs=logs, stop=stop, ready=ready)
     case = catching_case(work) if caught and row["check"] == "test-ci" else None
     where = f" in {case}" if case else ""
