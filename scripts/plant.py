@@ -127,13 +127,15 @@ def read_logs(work, patterns):
 
 
 def plant(name, work, path, edit, run, verdict="failures", pattern=None, build=None, timeout=None,
-          folders=("rtl", "tb"), files=(), prefix="planted fault", logs=(), stop=None, ready=None):
+          folders=("rtl", "tb"), files=(), prefix="planted fault", logs=(), stop=None, ready=None,
+          build_ready=None):
     """Copy the tree, apply one fault, build and run in the copy, report and give True when caught.
 
     The time limit applies to the run alone, and the verdict is one of failures, match or failed-match.
     The lines of the copy's files named by the logs patterns are judged with those of the run. When
-    ready is given, the run starts only after the build and once ready() has given True; a False
-    answer ends the fault as not caught."""
+    ready is given, the run starts only after the build and once ready() has given True, and when
+    build_ready is given, the build starts once build_ready() has given True; a False answer of
+    either ends the fault as not caught."""
     copy_tree(work, folders, files)
     try:
         description = edit(work, path)
@@ -142,6 +144,9 @@ def plant(name, work, path, edit, run, verdict="failures", pattern=None, build=N
         return False
     print(f"{prefix} {name}: {description}", flush=True)
 
+    if build_ready is not None and not build_ready():
+        print(f"{prefix} {name}: not built, its check did not pass on the unplanted tree, FAIL", flush=True)
+        return False
     if build is not None:
         code, lines = run_step(work, build, "build.log", None)
         if code != 0:

@@ -209,10 +209,12 @@ def check_command(check_name, case_jobs, stop_on_fail=True, first=None, built=Fa
 
 
 # Checks whose build a row makes before its check has passed on the unplanted
-# tree, and runs after, so that the build does not wait for the baseline. The
-# build runs at a lower priority, so that it takes the cores that the
-# baseline's own build leaves free and does not slow it down.
-SEPARATE_BUILDS = {"test-ci": "test-ci-build"}
+# tree, and runs after, so that the build does not wait for the baseline, with
+# the binary whose build on the unplanted tree the row's build waits for. Nine
+# row builds beside the unplanted build stretched it from 230 s to 466 s in a
+# clean-clone CI, and 495 s at a lower priority, so a row builds once the
+# unplanted binary is written, beside the unplanted tree's cases, at nice 10.
+SEPARATE_BUILDS = {"test-ci": ("test-ci-build", "build/tb/obj/Vtb_top")}
 
 
 def ci_cases():
@@ -315,7 +317,7 @@ def baseline(check_name, base, timeout, case_jobs, stop):
     return passed
 
 
-def check(row, base, timeout, case_jobs, stop=None, ready=None, first=None):
+def check(row, base, timeout, case_jobs, stop=None, ready=None, first=None, build_ready=None):
     """Plant one row in its own copy and run its check there once ready() gives True.
 
     Give (caught, the case of the first failure for a test-ci row or None)."""
@@ -326,11 +328,12 @@ def check(row, base, timeout, case_jobs, stop=None, ready=None, first=None):
         return False, None
     pattern, logs = known
     work = os.path.join(base, row["id"])
-    build = SEPARATE_BUILDS.get(row["check"])
+    build, _ = SEPARATE_BUILDS.get(row["check"], (None, None))
     command = check_command(row["check"], case_jobs, first=first, built=build is not None)
     caught = plant.plant(row["id"], work, row["file"], mutate(row), command, "failures", pattern,
                          build=f"nice -n 10 make -s TB_BUILD_JOBS=2 {build}" if build else None, timeout=timeout,
-                         folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug", logs=logs, stop=stop, ready=ready)
+                         folders=COPY_DIRS, files=COPY_FILES, prefix="planted bug", logs=logs, stop=stop, ready=ready,
+                         build_ready=build_ready)
     case = catching_case(work) if caught and row["check"] == "test-ci" else None
     where = f" in {case}" if case else ""
     order = f", {first} run first" if first else ""
@@ -381,9 +384,21 @@ def run(args):
     def judge_row(row):
         def ready():
             return baselines[row["check"]].result() and not stop.is_set()
-        if row["check"] not in SEPARATE_BUILDS and not ready():
-            return False, None
-        return check(row, base, args.timeout, args.case_jobs, stop, ready, first.get(row["id"]))
+
+        def build_ready():
+            # The unplanted binary is written by the stamped run in the tree
+            # or by the baseline's own copy, whichever holds the check's lock.
+            binary = SEPARATE_BUILDS[row["check"]][1]
+            places = [os.path.join(plant.ROOT, binary), os.path.join(base, "baseline", row["check"], binary)]
+            while not baselines[row["check"]].done() and not stop.is_set():
+                if any(os.path.exists(path) and os.path.getmtime(path) >= started for path in places):
+                    return True
+                time.sleep(5)
+            return not stop.is_set() and (not baselines[row["check"]].done() or baselines[row["check"]].result())
+
+        if row["check"] not in SEPARATE_BUILDS:
+            return check(row, base, args.timeout, args.case_jobs, stop) if ready() else (False, None)
+        return check(row, base, args.timeout, args.case_jobs, stop, ready, first.get(row["id"]), build_ready)
 
     print(f"baseline: {len(checks)} checks on the unplanted tree: {' '.join(checks)}", flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(checks))) as baseline_pool, \

@@ -67,7 +67,7 @@ and route or synthesis for that.
 | `make unit` | unit tests of the link units, back end, command path, tag loop, trace unit, USB bridge and register bus (with its readout rate against 40 MB/s, `unit-control-rate`), and testbench models |
 | `make test-ci` | the short top-level cases, in parallel |
 | `make synth`, `make pack` | whole-design synthesis and packing |
-| `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. Each check that the rows use first runs once on an unplanted copy, unless it has a pass stamp for the same content, and a row starts once its own check has passed there. A check that fails there stops the run with an error that names it. A row counts as caught only on a failure line of its check (a testbench `FAIL` line, for `test-ci` the case's own `FAIL <case> seed <n>`, a broken pin rule or a constraint file that differs from the plan) or an assertion error, never on a crash, a build failure or a time-out. A `test-ci` row builds its testbenches (`make test-ci-build`, at `nice` 10) while the CI list's own run is under way, runs the list once that run has passed, starts with the case that caught it in the run that wrote `tests/planted_first_cases.tsv` (`TB_FIRST`, which passes `--first` to `tb/run_tests.py`), follows with the rest of the list shortest first, and stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail`). A row whose recorded case no longer catches it runs on through the list, and a table line that names no `test-ci` row or a case that the CI list does not hold stops the run. `make planted-record-first` runs the same rows and rewrites that table from the cases that caught them. `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
+| `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. Each check that the rows use first runs once on an unplanted copy, unless it has a pass stamp for the same content, and a row starts once its own check has passed there. A check that fails there stops the run with an error that names it. A row counts as caught only on a failure line of its check (a testbench `FAIL` line, for `test-ci` the case's own `FAIL <case> seed <n>`, a broken pin rule or a constraint file that differs from the plan) or an assertion error, never on a crash, a build failure or a time-out. A `test-ci` row builds its testbenches (`make test-ci-build`, at `nice` 10) once the unplanted tree's testbench is built, while the CI list's own cases run, runs the list once that run has passed, starts with the case that caught it in the run that wrote `tests/planted_first_cases.tsv` (`TB_FIRST`, which passes `--first` to `tb/run_tests.py`), follows with the rest of the list shortest first, and stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail`). A row whose recorded case no longer catches it runs on through the list, and a table line that names no `test-ci` row or a case that the CI list does not hold stops the run. `make planted-record-first` runs the same rows and rewrites that table from the cases that caught them. `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics, and the host link transmitter's unit test on twelve seeds |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
