@@ -15,6 +15,9 @@ import time
 import check_stamp
 import plant
 
+sys.path.insert(0, os.path.join(plant.ROOT, "tb"))
+import run_tests  # noqa: E402
+
 TABLE = "tests/planted_bugs.tsv"
 # The case that caught each test-ci row in the run that wrote the table,
 # which the row runs before the others
@@ -217,24 +220,13 @@ def check_command(check_name, case_jobs, stop_on_fail=True, first=None, built=Fa
 SEPARATE_BUILDS = {"test-ci": ("test-ci-build", "build/tb/obj/Vtb_top")}
 
 
-def ci_cases():
-    """Give the names of the cases that the CI list holds."""
-    names = set()
-    with open(CI_LIST) as listing:
-        for text in listing:
-            words = text.split("#", 1)[0].split()
-            if words:
-                names.add(os.path.basename(words[0]).removesuffix(".case"))
-    return names
-
-
 def read_first(rows):
     """Give the recorded first case of each test-ci row, or stop on a line or case that does not fit."""
     first = {}
     if not os.path.exists(FIRST_TABLE):
         return first
     checks = {row["id"]: row["check"] for row in rows}
-    listed = ci_cases()
+    listed = {run_tests.log_name(case, None) for case, _ in run_tests.read_list(CI_LIST)}
     with open(FIRST_TABLE) as table:
         for number, text in enumerate(table, 1):
             if text.startswith("#") or not text.strip():
@@ -394,7 +386,7 @@ def run(args):
                 if any(os.path.exists(path) and os.path.getmtime(path) >= started for path in places):
                     return True
                 time.sleep(5)
-            return not stop.is_set() and (not baselines[row["check"]].done() or baselines[row["check"]].result())
+            return not stop.is_set() and baselines[row["check"]].result()
 
         if row["check"] not in SEPARATE_BUILDS:
             return check(row, base, args.timeout, args.case_jobs, stop) if ready() else (False, None)
@@ -407,9 +399,9 @@ def run(args):
         results = list(row_pool.map(judge_row, selected))
     verdicts = [caught for caught, _ in results]
     if args.record_first and not failing:
+        ran = {row["id"] for row in selected}
         found = {row["id"]: case for row, (_, case) in zip(selected, results) if case}
-        kept = {identifier: case for identifier, case in first.items() if identifier not in found
-                and identifier not in {row["id"] for row in selected}}
+        kept = {identifier: case for identifier, case in first.items() if identifier not in ran}
         write_first({**kept, **found})
         print(f"recorded the first case of {len(found)} test-ci rows in {FIRST_TABLE}")
     if failing:

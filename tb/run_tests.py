@@ -172,10 +172,8 @@ def schedule(entries, times, stop_on_fail, first=()):
     follow longest first, so that no long case starts near the end of the
     run. When the first failure ends the run, they follow shortest first
     instead, so that a failure is found as early as possible."""
-    def case_name(entry):
-        return os.path.basename(entry[0])[:-len(".case")]
-    named = [entry for name in first for entry in entries if case_name(entry) == name]
-    rest = [entry for entry in entries if case_name(entry) not in first]
+    named = [entry for name in first for entry in entries if log_name(entry[0], None) == name]
+    rest = [entry for entry in entries if log_name(entry[0], None) not in first]
     unknown = [entry for entry in rest if log_name(*entry) not in times]
     known = [entry for entry in rest if log_name(*entry) in times]
     known.sort(key=lambda entry: times[log_name(*entry)], reverse=not stop_on_fail)
@@ -285,7 +283,7 @@ def main():
         print(f"{arguments.times} does not exist")
         print("0 passed, 1 failed")
         return 1
-    listed = {os.path.basename(case)[:-len(".case")] for case, _ in entries}
+    listed = {log_name(case, None) for case, _ in entries}
     unlisted = [name for name in arguments.first if name not in listed]
     if unlisted:
         print(f"--first names {', '.join(unlisted)}, which no list or argument holds")
