@@ -170,7 +170,9 @@ engine does the following, in this order:
   holds, and precede the data reads that depend on them,
 * sends no MRd for the bytes of an SGL Bit Bucket, which reach the back end
   as zeros (*Bit Bucket*),
-* accepts completions in any order,
+* accepts completions in any order, each piece of at most 128 bytes and
+  split only at a 64-byte host address boundary or at an end of its read
+  (*Header fields*),
 * sends the command's units to the back end in unit order,
 * posts one status entry after the flash side has acknowledged the last
   frame of the command, and counts the command slot as freed.
@@ -183,6 +185,20 @@ order, never in data order across commands.
 
 The engine never sends two MRd requests with the same tag while either is
 live or quarantined.
+
+The engine accepts each of these completion shapes for a read:
+
+* one piece, at any doubleword offset and of any length up to 128 bytes,
+  a 1 DW read and a read shorter than 64 bytes that crosses a 64-byte
+  boundary among them,
+* pieces split at 64-byte boundaries, such as a 128-byte piece that starts at
+  a 64-byte boundary that is not a 128-byte boundary, with a first piece that
+  starts at the read's first byte and a last piece that ends at its last byte
+  away from any boundary,
+* reads whose length is not a power of two.
+
+A piece that starts or ends inside a 64-byte block away from the ends of its
+read is malformed, as the table under Errors below gives.
 
 Back end, normal operation
 --------------------------
@@ -223,7 +239,8 @@ aligned
 SGL data blocks and Bit Buckets shorter  0F         every unit may have been sent and acknowledged, and the abort frame then counts
 or longer than the command                          all of them
 Poisoned or unsuccessful CplD            04         abort frame if a unit had been sent
-Malformed CplD                           04         as above
+Malformed CplD                           04         as above. A piece split inside a 64-byte block away from the ends of its read
+                                                    is malformed. Its bytes still count, so its tag returns without a timeout
 Completion timeout                       22         the tag stays out of use until its bytes arrive or the link retrains
 Link loss                                22 or 00   22 for every command that holds a live read when the link goes down. The port's
                                                     other commands wait for the relink and go on, and can end with 00

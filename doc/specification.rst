@@ -412,9 +412,9 @@ Length field does not match its payload, when its payload exceeds 128 bytes
 (the maximum payload size), when its byte count exceeds the read's length,
 when its payload exceeds its byte count, when the bytes that it counts
 (below) exceed the bytes still expected for its tag, when its lower address
-differs from ``(host address + request length - byte count) mod 128``, or
-when it carries a byte of a 64-byte host block that its tag has already
-recorded (below). A completion with a good requester ID whose tag is
+differs from ``(host address + request length - byte count) mod 128``, when
+it is split inside a 64-byte host block (below), or when it carries a byte of
+a 64-byte host block that its tag has already recorded (below). A completion with a good requester ID whose tag is
 not live, or whose generation differs, is dropped and counted. A completion that fails a check other than the tag
 fails the command of its tag.
 
@@ -424,6 +424,38 @@ order, both between tags and between the pieces of one tag. Because the
 pieces of one read may arrive in any order, the byte count is compared with
 the read's length and never with the bytes still expected. A 128-byte read
 answered by byte counts 64 and then 128 is legal.
+
+A piece must start at the first byte of its read or at a 64-byte host
+address boundary, and end at the last byte of its read or at a 64-byte
+boundary. The piece is taken at the place that its byte count gives (its
+first byte is ``BC`` bytes before the end of the read), so with ``A`` the
+host address of that first byte and ``P`` the payload bytes:
+
+========== ================================================================
+Edge       Legal when
+========== ================================================================
+Start      ``BC`` equals the read's length, or ``A mod 64`` is 0
+End        ``P`` equals ``BC``, or ``(A + P) mod 64`` is 0
+========== ================================================================
+
+A piece that fails either test is split inside a block. It is malformed,
+fails its command with SC ``0x04`` and records no block. It still counts the
+bytes that it carries in blocks not yet recorded, so the read's other pieces
+complete it and its tag returns without a timeout. For example, a 128-byte
+read at ``0x1000`` answered by ``[0x1000, 0x1020)`` and then
+``[0x1020, 0x1080)`` gives two malformed pieces. The first ends inside
+block ``0x1000`` and counts 32 bytes, the second starts inside it and counts
+96, and the read completes. The split test is judged with the piece's other
+checks, before the piece could record a block, so the block record never
+holds a block of a piece split inside it. The test does not change the
+outcome of an unsuccessful completion, which frees its tag at once.
+
+These shapes are legal and must be accepted: a read that starts at any
+doubleword offset and is answered in one piece or in pieces split at 64-byte
+boundaries, a 1 DW read, a read shorter than 64 bytes that crosses a 64-byte
+boundary (in one piece), a 128-byte piece that starts at a 64-byte boundary
+that is not a 128-byte boundary, the last piece of a read that ends away
+from a boundary, and reads whose length is not a power of two.
 
 Two legal completions of one read therefore never carry bytes of the same
 64-byte host block, and a 512-byte read touches at most nine blocks. Each tag
@@ -441,7 +473,8 @@ the blocks of its byte count. A completion counts the bytes that it carries
 in blocks not yet recorded. That is its whole payload unless it overlaps,
 and nothing for a repeat, whose blocks are all recorded. A completion whose
 payload exceeds the maximum payload size or its byte count counts its whole
-payload. A completion fits when its
+payload, whatever blocks its byte count gives, and is never taken as a
+repeat. A completion fits when its
 counted bytes do not exceed the bytes remaining, and then they are
 subtracted from the bytes remaining, malformed or not. The fit test uses the
 counted bytes and not the whole payload, because the completer's own piece
@@ -462,11 +495,8 @@ recorded while only good and overlapping pieces arrive, and the read
 completes and frees its tag when the completer's own pieces have all
 arrived, in whatever order an overlapping piece came. The tag neither times
 out nor counts toward a retrain, and the port's other commands keep running.
-This holds for pieces that start and end at a 64-byte boundary or at an end
-of the read. The engine does not check the split itself. A piece that
-starts or ends inside a block, away from the ends of its read, records the
-whole block but counts only its part of it, so the read then waits for
-bytes that never come and times out.
+This holds for every piece, split inside a block or not, because a piece
+split inside a block records no block.
 
 After a poisoned completion, the remaining completions of the same tag are
 counted off and not placed. The tag is freed when they have all arrived, or
