@@ -1,6 +1,7 @@
 # Slowest paths of a routed module
 #
-# Usage: OOC_PATHS=<output text> [OOC_PATH_COUNT=n] [OOC_PATH_STEPS=n] nextpnr-ecp5 ... --post-route scripts/ooc_paths.py
+# Usage: OOC_PATHS=<output text> [OOC_PATH_COUNT=n] [OOC_PATH_STEPS=n] [OOC_PATH_CLOCK=net]
+#        nextpnr-ecp5 ... --post-route scripts/ooc_paths.py
 
 import os
 import re
@@ -18,6 +19,7 @@ sys.setrecursionlimit(100000)
 count = int(os.environ.get("OOC_PATH_COUNT", "10"))
 detailed = int(os.environ.get("OOC_PATH_STEPS", "3"))
 output = os.environ["OOC_PATHS"]
+clock_filter = os.environ.get("OOC_PATH_CLOCK", "")
 
 
 def rtl_line(name):
@@ -26,11 +28,14 @@ def rtl_line(name):
     return ", ".join(sorted({f"{file}:{line}" for file, line in lines})[:3]) or "-"
 
 
-# time every flop's slowest path to its own clock's endpoints
+# Time every flop's slowest path to its own clock's endpoints. OOC_PATH_CLOCK
+# keeps only the flops of one clock net.
 paths = []
 failures = []
 for name, cell in cells.items():
     if cell["type"] != "TRELLIS_FF" or "Q" not in cell["ports"] or "CLK" not in cell["ports"]:
+        continue
+    if clock_filter and cell["ports"]["CLK"][1] != clock_filter:
         continue
     try:
         found = path_from(name)
@@ -45,7 +50,7 @@ with open(output, "w") as handle:
     for rank, (delay, name, found) in enumerate(paths[:count], 1):
         end = found["end"].rsplit(".", 1)[0]
         handle.write(f"{rank:2d} {delay:6.2f} ns {found['cells']:2d} cells "
-                     f"{found['logic']:5.2f} logic {found['route']:5.2f} route\n"
+                     f"{found['logic']:5.2f} logic {found['route']:5.2f} route, clock {cells[name]['ports']['CLK'][1]}\n"
                      f"   from {name} ({rtl_line(name)})\n"
                      f"   to   {found['end']} ({rtl_line(end)})\n")
         if rank <= detailed:
