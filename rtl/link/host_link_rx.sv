@@ -264,6 +264,9 @@ module host_link_rx
   logic            timer_zero;
   logic            lanes_done;
   logic            aligned;
+  logic            search_load;
+  logic            search_settle;
+  logic            search_dwell;
   logic [7:0]      tap_failed;
   logic [7:0][7:0] change_positions;
   logic [7:0][7:0] change_rotated;
@@ -428,8 +431,13 @@ module host_link_rx
   end
 
   always_ff @(posedge link_clock or posedge link_reset) begin
+    train_state_t state_next;
+
     if (link_reset) begin
       train_state     <= LOAD;
+      search_load     <= 1'b1;
+      search_settle   <= 1'b0;
+      search_dwell    <= 1'b0;
       tap             <= '0;
       tap_last        <= 1'b0;
       timer           <= '0;
@@ -438,16 +446,6 @@ module host_link_rx
       aligned         <= 1'b0;
       delay_load      <= '0;
       delay_move      <= '0;
-      change_positions <= '0;
-      change_count    <= '0;
-      window_open     <= '0;
-      window_start    <= '0;
-      window_found    <= '0;
-      window_centre   <= '0;
-      window_end      <= '0;
-      window_run      <= '0;
-      rejected_width  <= '0;
-      transition_seen <= '0;
       attempt_started <= 1'b0;
       delay_down      <= '0;
       centre_distance <= '0;
@@ -464,6 +462,7 @@ module host_link_rx
       delay_load      <= '0;
       delay_move      <= '0;
       attempt_started <= 1'b0;
+      state_next       = train_state;
       // Keep the timer's zero test in a flop beside the timer. Every load
       // below is of a value above zero, so each one clears it.
       if (timer != 8'd0)
@@ -473,10 +472,10 @@ module host_link_rx
       // The aligned state is also kept in its own flop, because the framing
       // and fault logic take it in every clock.
       if (stop_seen || fault_lose) begin
-        train_state <= LOST;
+        state_next  = LOST;
         aligned     <= 1'b0;
       end else if (fault_restart) begin
-        train_state <= LOAD;
+        state_next  = LOAD;
         aligned     <= 1'b0;
       end else begin
         case (train_state)
@@ -486,93 +485,41 @@ module host_link_rx
             delay_down   <= '0;
             tap          <= '0;
             tap_last     <= 1'b0;
-            window_open  <= '0;
-            window_found <= '0;
-            window_run   <= '0;
-            rejected_width <= '0;
             lane_late    <= '0;
-            transition_seen <= '0;
             attempt_started <= 1'b1;
             timer        <= 8'(SETTLE_CLOCKS);
             timer_zero   <= 1'b0;
-            train_state  <= SETTLE;
+            state_next   = SETTLE;
           end
 
           // wait for the history to hold only this tap's samples
           SETTLE: begin
-            change_positions <= '0;
-            change_count    <= '0;
-            transition_seen <= transition_seen | sample_transition;
             lanes_done <= window_found == 8'hFF;
             if (window_found == 8'hFF) begin
-              train_state <= CENTRE_PLAN;
+              state_next  = CENTRE_PLAN;
             end else if (timer_zero) begin
               timer       <= 8'(DWELL_CLOCKS - 1);
               timer_zero  <= 1'b0;
-              train_state <= DWELL;
+              state_next  = DWELL;
             end
           end
 
-          // Judge the tap on its last dwell clock, or a clock after every lane
-          // still searching has failed it, and step to the next tap at once.
-          // The first window closed on both sides and at least the minimum
-          // wide is kept. The test that every lane has failed is formed a
-          // clock ahead in lanes_done.
+          // Step to the next tap on the judging clock, the last dwell clock
+          // or a clock after every lane still searching has failed the tap.
+          // The test that every lane has failed is formed a clock ahead in
+          // lanes_done.
           DWELL: begin
-            for (int lane = 0; lane < 8; lane++) begin
-              change_positions[lane] <= change_rotated[lane];
-              if (!tap_failed[lane])
-                change_count[lane] <= change_count[lane] + 2'(change_new[lane]);
-            end
-            transition_seen <= transition_seen | sample_transition;
             lanes_done <= (tap_result | window_found) == 8'hFF;
             if (timer_zero || lanes_done) begin
-              for (int lane = 0; lane < 8; lane++) begin
-                if (!window_found[lane]) begin
-                  if (!tap_result[lane]) begin
-                    if (!window_open[lane]) begin
-                      window_open[lane]  <= 1'b1;
-                      window_start[lane] <= tap;
-                    end
-                    if (window_run[lane] != RUN_BITS'(MIN_WINDOW_TAPS))
-                      window_run[lane] <= window_run[lane] + 1'b1;
-                    if (take_on_last[lane]) begin
-                      window_found[lane]  <= 1'b1;
-                      window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
-                      window_end[lane]    <= tap;
-                    end
-                    // A rejected window keeps its first tap in window_centre.
-                    if (note_on_last[lane]) begin
-                      rejected_width[lane] <= window_run[lane] + 1'b1;
-                      window_centre[lane]  <= window_open[lane] ? window_start[lane] : tap;
-                      window_end[lane]     <= tap;
-                    end
-                  end else begin
-                    window_open[lane] <= 1'b0;
-                    window_run[lane]  <= '0;
-                    if (take_on_close[lane]) begin
-                      window_found[lane]  <= 1'b1;
-                      window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
-                      window_end[lane]    <= tap - 7'd1;
-                    end
-                    if (note_on_close[lane]) begin
-                      rejected_width[lane] <= window_run[lane];
-                      window_centre[lane]  <= window_start[lane];
-                      window_end[lane]     <= tap - 7'd1;
-                    end
-                  end
-                end
-              end
-
               if (tap_last) begin
-                train_state <= SWEPT;
+                state_next  = SWEPT;
               end else begin
                 delay_move  <= 8'hFF;
                 tap         <= tap + 1'b1;
                 tap_last    <= tap == 7'(TAPS - 2);
                 timer       <= 8'(SETTLE_CLOCKS);
                 timer_zero  <= 1'b0;
-                train_state <= SETTLE;
+                state_next  = SETTLE;
               end
             end
           end
@@ -580,9 +527,9 @@ module host_link_rx
           // start again unless the last tap closed every window
           SWEPT: begin
             if (window_found == 8'hFF)
-              train_state <= CENTRE_PLAN;
+              state_next = CENTRE_PLAN;
             else
-              train_state <= LOAD;
+              state_next = LOAD;
           end
 
           // Reach each centre the shorter way, from the first tap or back
@@ -600,7 +547,7 @@ module host_link_rx
             centre_step <= '0;
             timer       <= 8'd2;
             timer_zero  <= 1'b0;
-            train_state <= CENTRE;
+            state_next  = CENTRE;
           end
 
           // step every lane that has not arrived, one move every two clocks
@@ -614,7 +561,7 @@ module host_link_rx
                 timer           <= 8'(DWELL_CLOCKS - 1);
                 nibble_found    <= '0;
                 nibble_conflict <= '0;
-                train_state     <= NIBBLE;
+                state_next      = NIBBLE;
               end
             end
           end
@@ -639,7 +586,7 @@ module host_link_rx
               timer          <= 8'd31;
               timer_zero     <= 1'b0;
               marker_waiting <= 1'b0;
-              train_state    <= LANE;
+              state_next     = LANE;
             end
           end
 
@@ -656,7 +603,7 @@ module host_link_rx
               timer_zero   <= 1'b0;
               check_marker <= 1'b0;
               check_count  <= '0;
-              train_state  <= CHECK;
+              state_next   = CHECK;
             end
           end
 
@@ -668,7 +615,7 @@ module host_link_rx
             end else begin
               check_count <= check_count + 1'b1;
               if (check_count == 5'd15) begin
-                train_state <= ALIGNED;
+                state_next  = ALIGNED;
                 aligned     <= 1'b1;
               end
             end
@@ -676,6 +623,98 @@ module host_link_rx
 
           default: ;
         endcase
+      end
+
+      // Keep the states of the eye search as flags of their own, so its
+      // enables take no decode of the state.
+      train_state   <= state_next;
+      search_load   <= state_next == LOAD;
+      search_settle <= state_next == SETTLE;
+      search_dwell  <= state_next == DWELL;
+    end
+  end
+
+  // Keep each lane's eye search in a block of its own, enabled by the search
+  // flags alone. The stop, loss and restart terms are left out, because they
+  // fan out to the whole state machine. A loss or restart never comes in
+  // SETTLE or DWELL, a clear in LOAD is repeated until LOAD is left, and after
+  // a stop the state stays LOST until the link reset clears these registers,
+  // while no result is decided in LOAD or LOST. The checks at the end of the
+  // module hold each of these. The first window closed on both sides and at
+  // least the minimum wide is kept.
+  for (genvar lane = 0; lane < 8; lane++) begin : eye_search
+    logic judge;
+
+    assign judge = search_dwell && (timer_zero || lanes_done) && !window_found[lane];
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+      if (link_reset) begin
+        change_positions[lane] <= '0;
+        change_count[lane]     <= '0;
+        transition_seen[lane]  <= 1'b0;
+        window_open[lane]      <= 1'b0;
+        window_start[lane]     <= '0;
+        window_found[lane]     <= 1'b0;
+        window_centre[lane]    <= '0;
+        window_end[lane]       <= '0;
+        window_run[lane]       <= '0;
+        rejected_width[lane]   <= '0;
+      end else begin
+        if (search_load) begin
+          transition_seen[lane] <= 1'b0;
+          window_open[lane]     <= 1'b0;
+          window_found[lane]    <= 1'b0;
+          window_run[lane]      <= '0;
+          rejected_width[lane]  <= '0;
+        end
+
+        if (search_settle) begin
+          change_positions[lane] <= '0;
+          change_count[lane]     <= '0;
+          transition_seen[lane]  <= transition_seen[lane] | sample_transition[lane];
+        end
+
+        if (search_dwell) begin
+          change_positions[lane] <= change_rotated[lane];
+          if (!tap_failed[lane])
+            change_count[lane] <= change_count[lane] + 2'(change_new[lane]);
+          transition_seen[lane] <= transition_seen[lane] | sample_transition[lane];
+        end
+
+        if (judge) begin
+          if (!tap_result[lane]) begin
+            if (!window_open[lane]) begin
+              window_open[lane]  <= 1'b1;
+              window_start[lane] <= tap;
+            end
+            if (window_run[lane] != RUN_BITS'(MIN_WINDOW_TAPS))
+              window_run[lane] <= window_run[lane] + 1'b1;
+            if (take_on_last[lane]) begin
+              window_found[lane]  <= 1'b1;
+              window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
+              window_end[lane]    <= tap;
+            end
+            // A rejected window keeps its first tap in window_centre.
+            if (note_on_last[lane]) begin
+              rejected_width[lane] <= window_run[lane] + 1'b1;
+              window_centre[lane]  <= window_open[lane] ? window_start[lane] : tap;
+              window_end[lane]     <= tap;
+            end
+          end else begin
+            window_open[lane] <= 1'b0;
+            window_run[lane]  <= '0;
+            if (take_on_close[lane]) begin
+              window_found[lane]  <= 1'b1;
+              window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
+              window_end[lane]    <= tap - 7'd1;
+            end
+            if (note_on_close[lane]) begin
+              rejected_width[lane] <= window_run[lane];
+              window_centre[lane]  <= window_start[lane];
+              window_end[lane]     <= tap - 7'd1;
+            end
+          end
+        end
       end
     end
   end
@@ -1487,8 +1526,41 @@ module host_link_rx
       $error("host_link_rx %m: timer_zero %b with timer %0d", timer_zero, timer);
     if (link_ready && aligned != (train_state == ALIGNED))
       $error("host_link_rx %m: aligned %b in training state %0d", aligned, train_state);
+    if (link_ready && (search_load != (train_state == LOAD) || search_settle != (train_state == SETTLE)
+                       || search_dwell != (train_state == DWELL)))
+      $error("host_link_rx %m: search flags %b%b%b in training state %0d", search_load, search_settle, search_dwell,
+             train_state);
     if (link_ready && train_state == DWELL && lanes_done != ((tap_failed | window_found) == 8'hFF))
       $error("host_link_rx %m: lanes_done %b with tap_failed %b, window_found %b", lanes_done, tap_failed, window_found);
+  end
+
+  // Check the grounds on which the eye search ignores stop, loss and restart.
+  // A loss or restart never meets SETTLE or DWELL, LOAD under any of them is
+  // followed by LOAD or LOST, LOST is left only by a link reset, and no
+  // result is decided in LOAD or LOST.
+  train_state_t state_before;
+  logic         halt_before;
+  logic         lost_before;
+
+  always @(posedge link_clock or posedge link_reset) begin
+    if (link_reset) begin
+      lost_before <= 1'b0;
+    end else begin
+      if ((fault_lose || fault_restart) && (train_state == SETTLE || train_state == DWELL))
+        $error("host_link_rx %m: loss or restart in training state %0d", train_state);
+      if (state_before == LOAD && halt_before && train_state != LOAD && train_state != LOST)
+        $error("host_link_rx %m: LOAD left for state %0d under a stop, loss or restart", train_state);
+      if (lost_before && train_state != LOST)
+        $error("host_link_rx %m: LOST left for state %0d without a link reset", train_state);
+      if (result_publish && (state_before == LOAD || state_before == LOST))
+        $error("host_link_rx %m: result decided in training state %0d", state_before);
+      lost_before <= train_state == LOST;
+    end
+  end
+
+  always @(posedge link_clock) begin
+    state_before <= train_state;
+    halt_before  <= stop_seen || fault_lose || fault_restart;
   end
 
   // check that the published pointer steps one gray bit per receive clock
