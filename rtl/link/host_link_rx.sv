@@ -351,6 +351,20 @@ module host_link_rx
                           && window_run[lane] >= rejected_width[lane];
     end
 
+  // Form the centres and the tap before in the same way, so that the judging
+  // clock takes no adder.
+  logic [6:0]      tap_before;
+  logic [7:0][6:0] centre_on_last;
+  logic [7:0][6:0] centre_on_close;
+
+  always_ff @(posedge link_clock) begin
+    tap_before <= tap - 7'd1;
+    for (int lane = 0; lane < 8; lane++) begin
+      centre_on_last[lane]  <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
+      centre_on_close[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
+    end
+  end
+
   // The centre steps come every other clock, so their compare is registered.
   always_ff @(posedge link_clock)
     for (int lane = 0; lane < 8; lane++)
@@ -691,7 +705,7 @@ module host_link_rx
               window_run[lane] <= window_run[lane] + 1'b1;
             if (take_on_last[lane]) begin
               window_found[lane]  <= 1'b1;
-              window_centre[lane] <= window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap;
+              window_centre[lane] <= centre_on_last[lane];
               window_end[lane]    <= tap;
             end
             // A rejected window keeps its first tap in window_centre.
@@ -705,13 +719,13 @@ module host_link_rx
             window_run[lane]  <= '0;
             if (take_on_close[lane]) begin
               window_found[lane]  <= 1'b1;
-              window_centre[lane] <= 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1);
-              window_end[lane]    <= tap - 7'd1;
+              window_centre[lane] <= centre_on_close[lane];
+              window_end[lane]    <= tap_before;
             end
             if (note_on_close[lane]) begin
               rejected_width[lane] <= window_run[lane];
               window_centre[lane]  <= window_start[lane];
-              window_end[lane]     <= tap - 7'd1;
+              window_end[lane]     <= tap_before;
             end
           end
         end
@@ -1532,6 +1546,13 @@ module host_link_rx
              train_state);
     if (link_ready && train_state == DWELL && lanes_done != ((tap_failed | window_found) == 8'hFF))
       $error("host_link_rx %m: lanes_done %b with tap_failed %b, window_found %b", lanes_done, tap_failed, window_found);
+    for (int lane = 0; lane < 8; lane++)
+      if (link_ready && train_state == DWELL && (timer_zero || lanes_done) && !window_found[lane]
+          && (tap_before != tap - 7'd1
+              || centre_on_last[lane] != (window_open[lane] ? 7'((8'(window_start[lane]) + 8'(tap)) >> 1) : tap)
+              || centre_on_close[lane] != 7'((8'(window_start[lane]) + 8'(tap) - 8'd1) >> 1)))
+        $error("host_link_rx %m: lane %0d judged at tap %0d with centres %0d and %0d formed early", lane, tap,
+               centre_on_last[lane], centre_on_close[lane]);
   end
 
   // Check the grounds on which the eye search ignores stop, loss and restart.
