@@ -21,6 +21,7 @@ module completion_reorder
   output logic [6:0]   lookup_lower_end,
   input  tag_entry_t   lookup_entry,
   input  logic         lookup_range_fault,
+  output logic         lookup_start_inside,
   output logic [4:0]   arrival_index,
   input  logic [5:0]   arrival_gap,
   output logic         tag_update_valid,
@@ -111,6 +112,7 @@ module completion_reorder
   logic         beat_overlap;
   logic         beat_repeat;
   logic [12:0]  beat_new_bytes;
+  logic         beat_end_split;
 
   assign cpl_ready = !reset;
 
@@ -119,6 +121,7 @@ module completion_reorder
   logic [12:0] arriving_bytes;
   logic [12:0] arriving_byte_count;
   logic [6:0]  arriving_lower_end;
+  logic        arriving_whole_payload;
   logic        arriving_header_bad;
 
   assign arriving_fmt        = cpl_data[31:29];
@@ -133,10 +136,10 @@ module completion_reorder
       arriving_bytes = {cpl_data[9:0] == 10'h000, cpl_data[9:0], 2'b00};
     else
       arriving_bytes = '0;
-    arriving_header_bad = arriving_fmt != FMT_3DW_DATA || cpl_data[28:24] != TYPE_COMPLETION
-                          || cpl_data[15] || cpl_data[44] || cpl_data[95:80] != requester_id
-                          || arriving_bytes > arriving_byte_count || arriving_bytes > 13'(MAX_PAYLOAD)
-                          || (arriving_bytes != 13'd0 && cpl_eop);
+    arriving_whole_payload = arriving_bytes > arriving_byte_count || arriving_bytes > 13'(MAX_PAYLOAD);
+    arriving_header_bad    = arriving_fmt != FMT_3DW_DATA || cpl_data[28:24] != TYPE_COMPLETION
+                             || cpl_data[15] || cpl_data[44] || cpl_data[95:80] != requester_id
+                             || arriving_whole_payload || (arriving_bytes != 13'd0 && cpl_eop);
   end
 
   // Number the 64-byte host blocks of a read back from the one that holds its
@@ -189,6 +192,14 @@ module completion_reorder
   assign arriving_last_complement = 6'd1 - arriving_count_less_payload[5:0];
   assign arriving_last_start      = ~arrival_gap + arriving_last_complement;
 
+  // Test where the piece is split. The start test is waived for the read's
+  // first piece, which the issuer finds by comparing the byte count with the
+  // read's length, so only the block test goes across. The end test is
+  // waived for the read's last piece (payload equal to the byte count).
+  logic arriving_end_split;
+  assign lookup_start_inside = arriving_first_end != 6'd0;
+  assign arriving_end_split  = arriving_last_start != 6'd0 && arriving_bytes != arriving_byte_count;
+
   // A block number above 15 lies past every block of a read, so each bound
   // is a comparison of four bits with a constant, read from a constant mask
   // so that it maps to one LUT and not to a carry chain.
@@ -239,10 +250,13 @@ module completion_reorder
   // Check against the record a clock early. The header of the same tag before
   // this one was judged at least a clock ago, because every piece that marks
   // blocks has a payload beat. A piece that brings no new block is a repeat
-  // and is not counted.
+  // and is not counted. A piece that counts its whole payload is never a
+  // repeat, because the distance of its last byte can wrap and match it
+  // against blocks that it does not carry.
   assign arriving_received = arriving_record_generation == cpl_data[79:77] ? arriving_record_blocks : '0;
   assign arriving_overlap  = (arriving_received & arriving_blocks) != '0;
-  assign arriving_repeat   = arriving_overlap && (arriving_blocks & ~arriving_received) == '0;
+  assign arriving_repeat   = arriving_overlap && (arriving_blocks & ~arriving_received) == '0
+                             && !arriving_whole_payload;
 
   // Count the bytes that a piece brings in blocks not yet recorded, so that
   // an overlapping piece fits and is subtracted by its new blocks alone. A
@@ -291,7 +305,7 @@ module completion_reorder
     if ((arriving_last_position == 2'd1 && !arriving_position_recorded[1])
         || (arriving_last_position == 2'd2 && !arriving_position_recorded[2]))
       arriving_new_high = arriving_last_bytes;
-    if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD) || arriving_bytes > arriving_byte_count)
+    if (arriving_bytes == 13'd0 || arriving_whole_payload)
       arriving_new_bytes = arriving_bytes;
     else
       arriving_new_bytes = 13'(arriving_new_low) + 13'(arriving_new_high);
@@ -309,6 +323,7 @@ module completion_reorder
   logic [6:0]             direct_first_bytes;
   logic [6:0]             direct_last_bytes;
   logic [12:0]            direct_new_bytes;
+  logic                   direct_repeat;
 
   always_comb begin
     direct_first_distance = 13'(arrival_gap) + arriving_count_less_one;
@@ -332,15 +347,20 @@ module completion_reorder
       direct_new_bytes = direct_new_bytes + 13'(direct_last_position == 2'd1 ? direct_last_bytes : 7'd64);
     if (direct_last_position == 2'd2 && !direct_recorded[2])
       direct_new_bytes = direct_new_bytes + 13'(direct_last_bytes);
+    direct_repeat = (direct_blocks & arriving_received) != '0 && (direct_blocks & ~arriving_received) == '0;
     if (arriving_bytes == 13'd0 || arriving_bytes > 13'(MAX_PAYLOAD) || arriving_bytes > arriving_byte_count)
       direct_new_bytes = arriving_bytes;
+    if (arriving_bytes > 13'(MAX_PAYLOAD) || arriving_bytes > arriving_byte_count)
+      direct_repeat = 1'b0;
   end
 
   always @(posedge clock)
     if (!reset && cpl_valid && cpl_ready && cpl_sop)
-      assert (arriving_blocks == direct_blocks && arriving_new_bytes == direct_new_bytes)
-        else $error("completion_reorder %m: arriving blocks %h and new bytes %0d, the direct sums give %h and %0d",
-                    arriving_blocks, arriving_new_bytes, direct_blocks, direct_new_bytes);
+      assert (arriving_blocks == direct_blocks && arriving_new_bytes == direct_new_bytes
+              && arriving_repeat == direct_repeat)
+        else $error("completion_reorder %m: arriving blocks %h, new bytes %0d and repeat %b, the direct sums give %h, %0d and %b",
+                    arriving_blocks, arriving_new_bytes, arriving_repeat, direct_blocks, direct_new_bytes,
+                    direct_repeat);
 `endif
 
   always_ff @(posedge clock) begin
@@ -361,6 +381,7 @@ module completion_reorder
         beat_overlap     <= arriving_overlap;
         beat_repeat      <= arriving_repeat;
         beat_new_bytes   <= arriving_new_bytes;
+        beat_end_split   <= arriving_end_split;
       end
     end
   end
@@ -440,7 +461,7 @@ module completion_reorder
     fits            = beat_new_bytes <= remaining_bytes;
     offset_bytes    = entry.length - header_byte_count[9:0];
     unsuccessful    = header_status != 3'b000;
-    other_fault     = beat_header_bad || lookup_range_fault || !fits;
+    other_fault     = beat_header_bad || beat_end_split || lookup_range_fault || !fits;
     malformed       = other_fault || beat_overlap;
     fail            = unsuccessful || header_ep || malformed;
     failed_before   = tag_failed[header_index] && tag_failed_generation[header_index] == header_generation;
@@ -452,6 +473,40 @@ module completion_reorder
     count_piece     = tag_match && (unsuccessful || (fits && !beat_repeat));
     mark_blocks     = header && tag_match && !unsuccessful && !other_fault;
   end
+
+`ifndef SYNTHESIS
+  // Check the split test, and the range check that carries its start half,
+  // against the host address of the entry. A tag granted in the clock of its
+  // header's arrival gives that header the previous read's gap, so the
+  // check waits for a gap that agrees with the entry.
+  logic [5:0] beat_gap;
+  logic [6:0] direct_read_end;
+  logic [5:0] direct_start_address;
+  logic [5:0] direct_end_address;
+  logic       direct_start_split;
+  logic       direct_end_split;
+  logic       direct_range_fault;
+
+  always_comb begin
+    direct_read_end      = {entry.address_low, 2'b00} + entry.length[6:0];
+    direct_start_address = direct_read_end[5:0] - header_byte_count[5:0];
+    direct_end_address   = direct_start_address + header_bytes[5:0];
+    direct_start_split   = header_byte_count != length_bytes && direct_start_address != 6'd0;
+    direct_end_split     = header_bytes != header_byte_count && direct_end_address != 6'd0;
+    direct_range_fault   = header_byte_count > length_bytes || beat_lower_end != direct_read_end;
+  end
+
+  always @(posedge clock) begin
+    if (cpl_valid && cpl_ready)
+      beat_gap <= arrival_gap;
+    if (!reset && header && tag_match && beat_gap == 6'd0 - direct_read_end[5:0])
+      assert (beat_end_split == direct_end_split
+              && lookup_range_fault == (direct_range_fault || direct_start_split))
+        else $error("completion_reorder %m: tag %0d split at end %b and range fault %b, the host address gives %b and %b (start split %b)",
+                    header_index, beat_end_split, lookup_range_fault, direct_end_split,
+                    direct_range_fault || direct_start_split, direct_start_split);
+  end
+`endif
 
   // completion being placed
   logic        current_place;

@@ -256,6 +256,7 @@ module port_engine
   logic [6:0]   lookup_lower_end;
   tag_entry_t   lookup_entry;
   logic         lookup_range_fault;
+  logic         lookup_start_inside;
   logic [4:0]   arrival_index;
   logic [5:0]   arrival_gap;
   logic         tag_update_valid;
@@ -279,7 +280,7 @@ module port_engine
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
     .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
-    .arrival_index, .arrival_gap,
+    .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
     .command_busy          (issuer_busy),
@@ -295,7 +296,7 @@ module port_engine
     .requester_id,
     .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
     .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
-    .arrival_index, .arrival_gap,
+    .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,

@@ -53,6 +53,7 @@ module read_issuer
   input  logic [6:0]   lookup_lower_end,
   output tag_entry_t   lookup_entry,
   output logic         lookup_range_fault,
+  input  logic         lookup_start_inside,
   input  logic [4:0]   arrival_index,
   output logic [5:0]   arrival_gap,
   input  logic         tag_update_valid,
@@ -601,20 +602,24 @@ module read_issuer
   // Check the arriving header's byte count and lower address a clock early,
   // against the table row and against this clock's grant, and choose after
   // the registers as above. This keeps the length and address arithmetic out
-  // of the header clock, the slowest clock of the tag loop.
+  // of the header clock, the slowest clock of the tag loop. A piece that
+  // starts inside a 64-byte block fails here too unless its byte count is
+  // the read's length, so the split test's length compare adds no term to
+  // the header clock.
   function automatic logic range_fault(input grant_fields_t fields, input logic [12:0] byte_count,
-                                       input logic [6:0] lower_end);
+                                       input logic [6:0] lower_end, input logic start_inside);
     logic [6:0] expected_end;
     expected_end = {fields.address_low, 2'b00} + fields.length[6:0];
-    return byte_count > 13'(fields.length) || lower_end != expected_end;
+    return byte_count > 13'(fields.length) || lower_end != expected_end
+           || (start_inside && byte_count != 13'(fields.length));
   endfunction
 
   logic lookup_fault_read;
   logic lookup_fault_granted;
 
   always_ff @(posedge clock) begin
-    lookup_fault_read    <= range_fault(lookup_fields, lookup_byte_count, lookup_lower_end);
-    lookup_fault_granted <= range_fault(grant_fields, lookup_byte_count, lookup_lower_end);
+    lookup_fault_read    <= range_fault(lookup_fields, lookup_byte_count, lookup_lower_end, lookup_start_inside);
+    lookup_fault_granted <= range_fault(grant_fields, lookup_byte_count, lookup_lower_end, lookup_start_inside);
   end
 
   assign lookup_range_fault = lookup_granted_last ? lookup_fault_granted : lookup_fault_read;
@@ -683,13 +688,16 @@ module read_issuer
   // check the early range judgement against the fields that the entry now shows
   logic [12:0] lookup_byte_count_last;
   logic [6:0]  lookup_lower_end_last;
+  logic        lookup_start_inside_last;
   logic        lookup_range_expected;
 
-  assign lookup_range_expected = range_fault(lookup_fields_now, lookup_byte_count_last, lookup_lower_end_last);
+  assign lookup_range_expected = range_fault(lookup_fields_now, lookup_byte_count_last, lookup_lower_end_last,
+                                             lookup_start_inside_last);
 
   always @(posedge clock) begin
-    lookup_byte_count_last <= lookup_byte_count;
-    lookup_lower_end_last  <= lookup_lower_end;
+    lookup_byte_count_last   <= lookup_byte_count;
+    lookup_lower_end_last    <= lookup_lower_end;
+    lookup_start_inside_last <= lookup_start_inside;
     if (!reset && !reset_last && lookup_range_fault !== lookup_range_expected)
       $error("read_issuer %m: range fault %b for tag %0d, byte count %0d and lower end %0d give %b",
              lookup_range_fault, lookup_index_last, lookup_byte_count_last, lookup_lower_end_last,

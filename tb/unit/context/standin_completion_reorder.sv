@@ -17,6 +17,7 @@ module completion_reorder
   output logic [6:0]   lookup_lower_end,
   input  tag_entry_t   lookup_entry,
   input  logic         lookup_range_fault,
+  output logic         lookup_start_inside,
   output logic [4:0]   arrival_index,
   input  logic [5:0]   arrival_gap,
   output logic         tag_update_valid,
@@ -77,6 +78,7 @@ module completion_reorder
   assign lookup_index = '0;
   assign lookup_byte_count = '0;
   assign lookup_lower_end = '0;
+  assign lookup_start_inside = 1'b0;
   assign arrival_index = '0;
   assign tag_update_valid = 1'b0;
   assign tag_update_index = '0;

@@ -43,6 +43,7 @@ module read_issuer
   input  logic [6:0]   lookup_lower_end,
   output tag_entry_t   lookup_entry,
   output logic         lookup_range_fault,
+  input  logic         lookup_start_inside,
   input  logic [4:0]   arrival_index,
   output logic [5:0]   arrival_gap,
   input  logic         tag_update_valid,

@@ -45,6 +45,7 @@ module tagloop_tb;
   logic [6:0]   lookup_lower_end;
   tag_entry_t   lookup_entry;
   logic         lookup_range_fault;
+  logic         lookup_start_inside;
   logic [4:0]   arrival_index;
   logic [5:0]   arrival_gap;
   logic         tag_update_valid;
@@ -122,7 +123,7 @@ module tagloop_tb;
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
     .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
-    .arrival_index, .arrival_gap,
+    .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
     .command_busy,
@@ -137,7 +138,7 @@ module tagloop_tb;
     .requester_id (REQUESTER),
     .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
     .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
-    .arrival_index, .arrival_gap,
+    .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
