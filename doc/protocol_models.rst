@@ -107,7 +107,10 @@ table and that clock's grant and chosen as ``lookup_entry`` is, so every
 header clock sees the result that a check of ``lookup_entry`` would give. No
 update, release or training changes those fields, and the model has neither
 lengths nor addresses. The model was therefore not changed or run again for
-it.
+it. The split test is made in the same clock from the header, the arrival
+gap and the read's length, and reaches the header clock inside
+``lookup_range_fault`` and as one registered flag of the header beat, so it
+adds no stage either, and the pipeline model was not changed for it.
 
 The inputs of each clock are chosen freely: a completion header for any tag
 with pieces outstanding, a lost piece, a timeout, a read request of one or
@@ -216,17 +219,35 @@ fails the command. The tag is freed when the bytes remaining reach zero, and
 a piece that arrives after that is dropped. When every piece has arrived the
 model issues the next read, so that no state is stuck.
 
+The variant ``read_blocks_split`` adds pieces split inside a block. The
+completer may end one piece inside a block, at any 16-byte unit, and start
+the next piece there, and the extra piece may start or end inside a block.
+A piece split inside a block fails the command and counts its bytes in
+blocks not yet recorded, but records no block. The variant has one to three
+blocks, because four took about 300 s.
+
 =============================================== ===================================================
 Check                                           Meaning
 =============================================== ===================================================
-command fails only for an extra piece or a      the completer's own pieces alone never fail the
-repeat                                          command
+command fails only for an extra piece, a        the completer's own pieces, split only at block
+repeat or a split piece                         boundaries, never fail the command
+split piece fails the command                   no piece split inside a block is accepted
 bytes remaining equal the blocks not yet        while the tag is live, the bytes remaining are the
-recorded                                        weights of the unrecorded blocks, so the tag is
-                                                freed exactly when every block is recorded
+recorded                                        weights of the unrecorded blocks less the bytes
+                                                that split pieces counted, so the tag is freed
+                                                exactly when every byte is counted once
 tag waits only for the completer's own pieces   once the completer's own pieces have all arrived
                                                 the tag is free, so it never times out for them
 =============================================== ===================================================
+
+The last two checks hold unless both a piece split inside a block and an
+extra piece or a repeat have arrived, and the variant states them so. Checked
+without that exception, the variant fails the last check, and its two
+shortest counterexamples give the directed scenarios ``extra_split_piece``
+and ``split_piece_repeated`` below. A split piece records nothing, so the
+block record cannot show that its bytes were counted, and a later piece that
+carries the same bytes counts them again. The command has already failed
+with SC 0x04 at the split piece, and the tag then waits and times out.
 
 Back-end messages model
 -----------------------
@@ -308,7 +329,9 @@ Results
 The table gives the run of ``make model`` that added the slot model, with
 Rumur v2025.02.02 (the Debian package) and two threads. Run times vary with
 the machine's load. The tag models took 79 s and 81 s, and the back-end model
-187 s, on a busier machine in the run that added the back-end model.
+187 s, on a busier machine in the run that added the back-end model. The
+``read_blocks_split`` row is from the run that added it, in which every
+other model gave the state and rule counts of the table.
 
 ======================== ========= =========== ======== =========================================
 Model                    States    Rules fired Time     Result
@@ -318,6 +341,7 @@ tag_pipeline             41,486    2,167,285   30 s     no error, liveness prove
 slot_pipeline            107,600   454,188     72 s     no error, liveness proved
 slot_pipeline_two_stages 52,560    248,364     35 s     no error, liveness proved
 read_blocks              643,621   2,412,858   10 s     no error
+read_blocks_split        1,384,989 4,359,427   28 s     no error
 backend_messages         8,396,568 36,135,814  98 s     no error, liveness proved
 usb_write                609       2,436       < 1 s    no error, liveness proved
 ======================== ========= =========== ======== =========================================
@@ -328,6 +352,12 @@ times), a row written into an aborted slot (20,608 and 7,552), an aborted
 head waiting for its last write (20,288 and 4,928), a unit handed off in its
 command's abort clock (4,096 and 3,072) and a fill row with a second piece
 queued (2,720 at both).
+
+Every cover point of ``read_blocks_split`` was hit, among them a piece of
+the completer split inside a block and counted (1,241,146 times) and a read
+completed by an overlapping piece (58,535). A trial of the variant at four
+blocks explored 11,144,590 states in 293 s, too close to the limit, so it
+has three.
 
 Every cover point of the back-end model was hit, among them a replay during a
 credit stall (704,448 times), a restart that discards a partial command
@@ -608,7 +638,9 @@ unsuccessful and malformed completions from a faulty bridge, the drain
 arbiter, and time itself (timeouts fire at any moment). A context wants one
 read at a time, so a command of several reads and its failure across them are
 not modelled. The messages model has no clock, and the pipeline model has no
-generations, no data and no splits other than 64-byte pieces.
+generations, no data and no splits other than 64-byte pieces. The read block
+model has no piece whose payload exceeds 128 bytes or its byte count, which
+counts its whole payload and records nothing.
 Liveness is shown as reachability from every state, with no fairness, so a
 schedule that starves one read forever is not excluded.
 
@@ -630,6 +662,32 @@ fit_on_whole_payload
   Issue a 128-byte read at a 64-byte boundary, answered by one 128-byte
   piece. Deliver an extra 64-byte piece of its second block first. The
   128-byte piece fails the command with SC 0x04 and frees the tag.
+
+The split variant gives three more, whose tests are not written yet. The
+first comes from its planted bug ``split_records_blocks``, which is the
+behaviour before the split test. Its counterexample is a read within one
+block answered in two pieces split inside it, given here at the size of the
+specification's example. The other two come from the variant checked
+without its exception.
+
+split_inside_block
+  Issue a 128-byte read at ``0x1000`` and answer it with ``[0x1000,
+  0x1020)`` (byte count 128) and then ``[0x1020, 0x1080)`` (byte count 96).
+  The first piece fails the command with SC 0x04, both pieces are traced as
+  malformed, and the tag and credit return with no timeout.
+
+extra_split_piece
+  Issue a 64-byte read at ``0x1000``, answered by one 64-byte piece. Deliver
+  first an extra piece ``[0x1000, 0x1020)`` with byte count 64. It fails the
+  command with SC 0x04 and counts 32 bytes, the 64-byte piece then does not
+  fit, and the tag times out and is quarantined.
+
+split_piece_repeated
+  Issue a 48-byte read at ``0x1000`` and answer it with ``[0x1000, 0x1020)``
+  (byte count 48) and ``[0x1020, 0x1030)`` (byte count 16). Deliver the
+  second piece twice and then the first. The second piece fails the command
+  with SC 0x04, its copy counts its 16 bytes again, the first piece does not
+  fit, and the tag times out and is quarantined.
 
 Each counterexample is kept as a directed test in ``tests/cases`` under the
 name ``model_<bug>.case``. Register names are the specification's, and a

@@ -5,13 +5,16 @@ const
   PIECE_BLOCKS: 3;
   FULL_BLOCK: 4;
   MAX_PAYLOAD: 2 * FULL_BLOCK;
-  PIECES: BLOCKS + 2;
+  INSIDE_SPLITS: 0;
+  EXTRA_SPLIT: false;
+  PIECES: BLOCKS + INSIDE_SPLITS + 2;
 
 type
   Block: 0..BLOCKS - 1;
   BlockCount: 0..BLOCKS;
   PieceLength: 1..PIECE_BLOCKS;
   Weight: 1..FULL_BLOCK;
+  Cut: 0..FULL_BLOCK - 1;
   Bytes: 0..BLOCKS * FULL_BLOCK;
   PieceIndex: 0..PIECES - 1;
   PieceCount: 0..PIECES;
@@ -19,11 +22,15 @@ type
   PieceKind: enum { PIECE_OWN, PIECE_EXTRA, PIECE_REPEAT };
 
   -- A piece carries the blocks first, first - 1, ... of the read. Block 0
-  -- holds the read's last byte, as in the RTL.
+  -- holds the read's last byte, as in the RTL. A piece split inside a block
+  -- leaves out the read's first start_cut units of its first block, or the
+  -- last end_cut units of its last block.
   Piece: record
     present: boolean;
     first: Block;
     length: PieceLength;
+    start_cut: Cut;
+    end_cut: Cut;
     kind: PieceKind;
   end;
 
@@ -34,6 +41,8 @@ var
   read_blocks: BlockCount;
   weight: array [Block] of Weight;
   split_next: BlockCount;
+  split_cut: Cut;
+  inside_splits: 0..INSIDE_SPLITS;
   pieces: array [PieceIndex] of Piece;
   own_left: PieceCount;
 
@@ -45,11 +54,39 @@ var
   -- ghost: an extra piece or a repeat arrived while the tag was live
   stray_seen: boolean;
 
+  -- ghost: a piece split inside a block arrived while the tag was live, and
+  -- the bytes that such pieces counted
+  split_seen: boolean;
+  split_counted: Bytes;
+
 -- queries
 
 function in_piece(p: Piece; b: Block): boolean;
 begin
   return b <= p.first & b + p.length > p.first;
+end;
+
+function cut_bytes(b: Block; first: Block; length: PieceLength; start_cut: Cut; end_cut: Cut): 0..FULL_BLOCK;
+var units: 0..FULL_BLOCK;
+begin
+  units := weight[b];
+  if b = first then
+    units := units - start_cut;
+  end;
+  if b + length = first + 1 then
+    units := units - end_cut;
+  end;
+  return units;
+end;
+
+function block_bytes(p: Piece; b: Block): 0..FULL_BLOCK;
+begin
+  return cut_bytes(b, p.first, p.length, p.start_cut, p.end_cut);
+end;
+
+function is_split(p: Piece): boolean;
+begin
+  return p.start_cut > 0 | p.end_cut > 0;
 end;
 
 function piece_bytes(p: Piece): Bytes;
@@ -58,19 +95,24 @@ begin
   sum := 0;
   for b: Block do
     if in_piece(p, b) then
-      sum := sum + weight[b];
+      sum := sum + block_bytes(p, b);
     end;
   end;
   return sum;
 end;
 
-function run_bytes(first: Block; length: PieceLength): 0..PIECE_BLOCKS * FULL_BLOCK;
+-- Give the bytes of a run, or 0 when a cut leaves a block of it empty.
+function run_bytes(first: Block; length: PieceLength; start_cut: Cut; end_cut: Cut): 0..PIECE_BLOCKS * FULL_BLOCK;
 var sum: 0..PIECE_BLOCKS * FULL_BLOCK;
 begin
+  if start_cut >= weight[first] | end_cut >= weight[first + 1 - length]
+     | (length = 1 & start_cut + end_cut >= weight[first]) then
+    return 0;
+  end;
   sum := 0;
   for b: Block do
     if b <= first & b + length > first then
-      sum := sum + weight[b];
+      sum := sum + cut_bytes(b, first, length, start_cut, end_cut);
     end;
   end;
   return sum;
@@ -88,15 +130,16 @@ begin
   return sum;
 end;
 
-function same_as_own(first: Block; length: PieceLength): boolean;
+function same_as_own(first: Block; length: PieceLength; start_cut: Cut; end_cut: Cut): boolean;
 begin
   return exists k: PieceIndex do
     pieces[k].present & pieces[k].kind = PIECE_OWN
     & pieces[k].first = first & pieces[k].length = length
+    & pieces[k].start_cut = start_cut & pieces[k].end_cut = end_cut
   end;
 end;
 
-procedure add_piece(first: Block; length: PieceLength; kind: PieceKind);
+procedure add_piece(first: Block; length: PieceLength; start_cut: Cut; end_cut: Cut; kind: PieceKind);
 var placed: boolean;
 begin
   placed := false;
@@ -105,6 +148,8 @@ begin
       pieces[k].present := true;
       pieces[k].first := first;
       pieces[k].length := length;
+      pieces[k].start_cut := start_cut;
+      pieces[k].end_cut := end_cut;
       pieces[k].kind := kind;
       placed := true;
     end;
@@ -117,6 +162,8 @@ begin
   pieces[k].present := false;
   undefine pieces[k].first;
   undefine pieces[k].length;
+  undefine pieces[k].start_cut;
+  undefine pieces[k].end_cut;
   undefine pieces[k].kind;
 end;
 
@@ -125,6 +172,8 @@ begin
   phase := PHASE_SPLIT;
   read_blocks := 0;
   split_next := 0;
+  split_cut := 0;
+  inside_splits := 0;
   for b: Block do
     weight[b] := FULL_BLOCK;
     recorded[b] := false;
@@ -137,6 +186,8 @@ begin
   remaining := 0;
   failed := false;
   stray_seen := false;
+  split_seen := false;
+  split_counted := 0;
 end;
 
 startstate "reset"
@@ -161,17 +212,29 @@ ruleset blocks: 1..BLOCKS; first_weight: Weight; last_weight: Weight do
   end;
 end;
 
--- the completer's own split, from the read's first block down
+-- The completer's own split, from the read's first block down. A piece
+-- that ends inside a block leaves the rest of that block to the next piece.
 
-ruleset length: PieceLength do
+ruleset length: PieceLength; end_cut: Cut do
   rule "completer splits"
     phase = PHASE_SPLIT & split_next >= length
-    & run_bytes(split_next - 1, length) <= MAX_PAYLOAD
+    & (end_cut = 0 | inside_splits < INSIDE_SPLITS)
+    & run_bytes(split_next - 1, length, split_cut, end_cut) > 0
+    & run_bytes(split_next - 1, length, split_cut, end_cut) <= MAX_PAYLOAD
   ==>
+  var last: Block;
   begin
-    add_piece(split_next - 1, length, PIECE_OWN);
+    last := split_next - length;
+    add_piece(split_next - 1, length, split_cut, end_cut, PIECE_OWN);
     own_left := own_left + 1;
-    split_next := split_next - length;
+    if end_cut > 0 then
+      inside_splits := inside_splits + 1;
+      split_cut := weight[last] - end_cut;
+      split_next := last + 1;
+    else
+      split_cut := 0;
+      split_next := last;
+    end;
     if split_next = 0 then
       phase := PHASE_EXTRA;
     end;
@@ -180,14 +243,16 @@ end;
 
 -- one extra piece that overlaps the completer's pieces, or none
 
-ruleset first: Block; length: PieceLength do
+ruleset first: Block; length: PieceLength; start_cut: Cut; end_cut: Cut do
   rule "extra overlapping piece"
     phase = PHASE_EXTRA & first < read_blocks & first + 1 >= length
-    & run_bytes(first, length) <= MAX_PAYLOAD
-    & !same_as_own(first, length)
+    & (EXTRA_SPLIT | (start_cut = 0 & end_cut = 0))
+    & run_bytes(first, length, start_cut, end_cut) > 0
+    & run_bytes(first, length, start_cut, end_cut) <= MAX_PAYLOAD
+    & !same_as_own(first, length, start_cut, end_cut)
   ==>
   begin
-    add_piece(first, length, PIECE_EXTRA);
+    add_piece(first, length, start_cut, end_cut, PIECE_EXTRA);
     phase := PHASE_REPEAT;
   end;
 end;
@@ -206,7 +271,7 @@ ruleset k: PieceIndex do
     phase = PHASE_REPEAT & pieces[k].present & pieces[k].kind = PIECE_OWN
   ==>
   begin
-    add_piece(pieces[k].first, pieces[k].length, PIECE_REPEAT);
+    add_piece(pieces[k].first, pieces[k].length, pieces[k].start_cut, pieces[k].end_cut, PIECE_REPEAT);
     phase := PHASE_RUN;
   end;
 end;
@@ -229,6 +294,7 @@ ruleset k: PieceIndex do
     size: Bytes;
     new_bytes: Bytes;
     overlap: boolean;
+    split: boolean;
     fits: boolean;
   begin
     p := pieces[k];
@@ -246,28 +312,36 @@ ruleset k: PieceIndex do
       size := piece_bytes(p);
       new_bytes := 0;
       overlap := false;
+      split := is_split(p);
       for b: Block do
         if in_piece(p, b) then
           if recorded[b] then
             overlap := true;
           else
-            new_bytes := new_bytes + weight[b];
+            new_bytes := new_bytes + block_bytes(p, b);
           end;
         end;
       end;
 
       -- judge, subtract and record
       fits := new_bytes <= remaining;
-      if overlap then
+      if overlap | split then
         failed := true;
       end;
       if fits then
         remaining := remaining - new_bytes;
-        for b: Block do
-          if in_piece(p, b) then
-            recorded[b] := true;
+        if split then
+          split_counted := split_counted + new_bytes;
+        else
+          for b: Block do
+            if in_piece(p, b) then
+              recorded[b] := true;
+            end;
           end;
         end;
+      end;
+      if split then
+        split_seen := true;
       end;
 
       if overlap & new_bytes > 0 & fits then
@@ -302,13 +376,19 @@ begin
   clear_read();
 end;
 
--- properties
+-- Properties. A piece split inside a block counts its bytes without
+-- recording a block, so once a stray piece has also arrived the record no
+-- longer tells which bytes were counted, and the last two checks then hold
+-- only for reads without such a piece.
 
-invariant "command fails only for an extra piece or a repeat"
-  failed -> stray_seen;
+invariant "command fails only for an extra piece, a repeat or a split piece"
+  failed -> stray_seen | split_seen;
+
+invariant "split piece fails the command"
+  split_seen -> failed;
 
 invariant "bytes remaining equal the blocks not yet recorded"
-  tag_live -> remaining = unrecorded_bytes();
+  tag_live & !(stray_seen & split_seen) -> remaining + split_counted = unrecorded_bytes();
 
 invariant "tag waits only for the completer's own pieces"
-  phase = PHASE_RUN & own_left = 0 -> !tag_live;
+  phase = PHASE_RUN & own_left = 0 & !(stray_seen & split_seen) -> !tag_live;

@@ -13,11 +13,23 @@ import plant  # noqa: E402
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
 MODELS = ["tag_messages", "tag_pipeline", "slot_pipeline", "slot_pipeline_two_stages", "read_blocks",
-          "backend_messages", "usb_write"]
+          "read_blocks_split", "backend_messages", "usb_write"]
+
+# The read block model with pieces split inside a block, at three blocks
+# because four take about 300 s
+SPLIT_EDITS = [("  BLOCKS: 6;\n", "  BLOCKS: 3;\n"), ("  INSIDE_SPLITS: 0;\n", "  INSIDE_SPLITS: 1;\n"),
+               ("  EXTRA_SPLIT: false;\n", "  EXTRA_SPLIT: true;\n")]
 
 # A variant is a model checked again with its constants edited.
 VARIANTS = {
     "slot_pipeline_two_stages": ("slot_pipeline", [("  WRITE_STAGES: 3;\n", "  WRITE_STAGES: 2;\n")]),
+    "read_blocks_split": ("read_blocks", SPLIT_EDITS + [
+        ("      -- free the tag on its last byte\n",
+         "      if split & p.kind = PIECE_OWN & fits then\n"
+         "        cover \"completer's piece split inside a block counted\" true;\n"
+         "      end;\n"
+         "\n"
+         "      -- free the tag on its last byte\n")]),
 }
 TIME_LIMIT = 300
 MODEL_THREADS = 2
@@ -211,7 +223,28 @@ BUGS = [
                "          recorded[b] := true;\n"
                "        end;\n"
                "      end;\n",
-        "expect": 'invariant "command fails only for an extra piece or a repeat" failed',
+        "expect": 'invariant "command fails only for an extra piece, a repeat or a split piece" failed',
+    },
+    {
+        "name": "split_records_blocks",
+        "model": "read_blocks",
+        "old": "        if split then\n"
+               "          split_counted := split_counted + new_bytes;\n"
+               "        else\n",
+        "new": "        if split then\n"
+               "          split_counted := split_counted + new_bytes;\n"
+               "        end;\n"
+               "        if true then\n",
+        "also": SPLIT_EDITS,
+        "expect": 'invariant "bytes remaining equal the blocks not yet recorded" failed',
+    },
+    {
+        "name": "split_not_malformed",
+        "model": "read_blocks",
+        "old": "      if overlap | split then\n",
+        "new": "      if overlap then\n",
+        "also": SPLIT_EDITS,
+        "expect": 'invariant "split piece fails the command" failed',
     },
     {
         "name": "duplicate_counted_as_rejection",
