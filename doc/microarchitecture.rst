@@ -135,7 +135,8 @@ Signal                      Bits  Meaning
 ``lookup_byte_count``       13    from the reorder unit, that header's byte count (4096 at zero)
 ``lookup_lower_end``        7     from the reorder unit, that header's lower address plus byte count, mod 128
 ``lookup_entry``            63    ``tag_entry_t`` of that index one clock later, registered
-``lookup_range_fault``      1     one clock later, registered: the byte count exceeds the read's length or the lower address is wrong
+``lookup_range_fault``      1     one clock later, registered: the byte count exceeds the read's length, the lower address is wrong, or the piece starts inside a 64-byte block and is not the read's first
+``lookup_start_inside``     1     from the reorder unit, the first byte of that header, placed by its byte count, is not at a 64-byte boundary
 ``tag_update_valid``        1     a completion of that tag was accepted or dropped
 ``tag_update_index``        5
 ``tag_update_remaining``    10    bytes still expected after this completion
@@ -159,6 +160,22 @@ change only at a grant, so the result equals the check made on
 LUT of it between the grant flag and the reorder's malformed check. A
 simulation check compares ``lookup_range_fault`` with the check made on the
 entry's fields every clock.
+
+The split test is made in the same clock. A piece must start at its read's
+first byte or at a 64-byte host boundary, and end at its read's last byte or
+at a boundary. The start half is split between the two units. The reorder
+unit raises ``lookup_start_inside`` when the first block's bytes of the
+piece, ``(G + BC) mod 64`` below, are not zero, and the issuer adds the
+compare of the byte count with the read's length to its range check, row
+and grant halves alike, so a piece that starts inside a block and is not
+the read's first reaches the header clock inside ``lookup_range_fault``. The
+end half needs no tag entry. The reorder unit flags a piece whose last
+block's bytes, ``-(G + BC - P) mod 64``, are not zero and whose payload is
+not its byte count, and registers it with the header beat as
+``beat_end_split``. The header clock therefore adds one flop to its
+other-fault term and no step to the tag loop. A split piece is malformed,
+fails its command with SC ``0x04`` and records no block, and it counts its
+new bytes as any other piece does, so the read's other pieces complete it.
 
 A tag whose remaining bytes reach zero is freed, and its credit returned, in
 the clock after the update. A quarantined tag that reaches zero leaves
@@ -190,7 +207,9 @@ of it (or all ``P`` in a single block), a middle block 64 and the last
 ``64 - (G + BC - P) mod 64``. Each position looks up its bit of the row,
 and the bytes of the positions not recorded are added. A longer completion,
 or one whose payload exceeds its byte count, counts its whole payload, which
-keeps the sum to three small terms.
+keeps the sum to three small terms. Such a completion is never a repeat,
+because the 13-bit distance of its last byte can wrap and match it against
+blocks that it does not carry.
 
 Only 6-bit sums follow the ``arrival_gap`` read. Bits 12:6 of ``BC - 1`` and
 ``BC - P`` are taken from the header alone, and the gap adds at most a carry
@@ -200,8 +219,20 @@ carry and chosen by it. The first block's bytes are ``(G + BC) mod 64`` and
 the last block's ``-(G + BC - P) mod 64``, each read as 64 at zero. A
 completion over three blocks has at most 63 bytes in its first, so the
 middle block's 64 go into bit 6 of that term and one 8-bit adder is left. A
-simulation check compares the block mask and the counted bytes with the
-direct sums on every header beat.
+simulation check compares the block mask, the counted bytes and the repeat
+flag with the direct sums on every header beat.
+
+The split test is made on every completion. A completion without data is
+judged with a payload of 0. When it is successful it is malformed by its Fmt
+anyway, and when it is unsuccessful its outcome does not change, because the
+unsuccessful status already fails the command, frees the tag at once, marks
+nothing and takes precedence in the trace. In the clock that grants a tag,
+the gap read for that tag is still the previous read's, for the split test
+as for the block mask and the counted bytes. Only a completion that arrives
+before its read was issued could see it. A second simulation check
+compares ``beat_end_split`` and ``lookup_range_fault`` in every header clock
+of a matching tag with the tests made from the entry's host address and
+length, and skips a header whose gap does not agree with the entry.
 
 The row is written in the header clock of every completion that fits, is not
 unsuccessful and is malformed for no reason but the overlap, with the
