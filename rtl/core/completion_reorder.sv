@@ -250,9 +250,9 @@ module completion_reorder
   // Check against the record a clock early. The header of the same tag before
   // this one was judged at least a clock ago, because every piece that marks
   // blocks has a payload beat. A piece that brings no new block is a repeat
-  // and is not counted. A piece that counts its whole payload is never a
-  // repeat, because the distance of its last byte can wrap and match it
-  // against blocks that it does not carry.
+  // and is not counted. A piece whose payload exceeds its byte count or 128
+  // bytes is never a repeat, because the distance of its last byte can wrap
+  // and match it against blocks that it does not carry.
   assign arriving_received = arriving_record_generation == cpl_data[79:77] ? arriving_record_blocks : '0;
   assign arriving_overlap  = (arriving_received & arriving_blocks) != '0;
   assign arriving_repeat   = arriving_overlap && (arriving_blocks & ~arriving_received) == '0
