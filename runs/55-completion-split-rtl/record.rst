@@ -127,6 +127,23 @@ the overlap group on the direct sums::
   plant: start_split_without_waiver: caught ([1110000] %Error: completion_reorder.sv:505: ... tag 6 split at end 0 and range fault
   plant: repeat_from_recorded_blocks: caught ([2710000] %Error: completion_reorder.sv:361: ... arriving blocks 080, new bytes 0 and
 
+A copy of the tag loop bench, not committed, ran three cases through its
+``test_overlap`` task. The example of the specification, a 128-byte read at
+``0x1000`` answered by ``[0x1000, 0x1020)`` and ``[0x1020, 0x1080)``, failed
+its command with SC 0x04 and freed its tag at the last piece in either
+order, with no timeout, quarantine or retrain and every tag and credit
+returned::
+
+  tagloop: tag 20 seen with bytes remaining 128 96 at its pieces and free after them, ...
+  tagloop: tag 20 seen with bytes remaining 128 32 at its pieces and free after them, ...
+
+The bench's own model of the bytes remaining still records the blocks of a
+split piece, so it gave 96 and 32 where the engine freed the tag, and that
+check failed in both. The model's ``extra_split_piece`` scenario (a 64-byte
+read, an extra ``[0x1000, 0x1020)`` and then the whole read) left the tag
+live with 32 bytes remaining, and it timed out and was quarantined, as the
+model predicts.
+
 A comment of ``completion_reorder.sv`` was reworded after these runs, with
 no change to the logic.
 
@@ -147,10 +164,10 @@ What failed or was not run
   (``doc/protocol_models.rst``, scenarios ``extra_split_piece`` and
   ``split_piece_repeated``). The specification's sentence that the read
   completes for every piece, split or not, does not hold in that case.
-- No top-level or unit case yet splits a read inside a block away from the
-  stretched-piece follower, so the start test's waiver, the end test and
-  the whole-payload count are checked in simulation only by the RTL checks
-  on legal traffic and by ``error_oversize_completion`` on seeds 1 to 3.
+- No committed top-level or unit case splits a read inside a block, apart
+  from the piece after a stretched one, and none sends a whole-payload piece
+  that would have been a repeat. The tag loop bench's model of the bytes
+  remaining (``apply_piece``) predates the split rule.
 - The whole design was not placed and routed, so ``core_clk`` was not
   timed with the change. ``make full``, the netlist smoke test and the
   planted-bug runs were not run.
