@@ -10,9 +10,9 @@ marked "(record)".
 Three records share the number 06. Their folder names tell them apart, and
 other documents cite them by those names.
 
-======================================= ==================================================== ============================================= =====================================================================================================
+======================================= ==================================================== ============================================= =================================================================================================================
 Record                                  Subject                                              RTL or flow                                   Outcome
-======================================= ==================================================== ============================================= =====================================================================================================
+======================================= ==================================================== ============================================= =================================================================================================================
 ``01-first-place-and-route``            First place and route, four seeds                    ``da74ff1`` with an edit in the working tree  Pins and clock sites accepted. ``core_clk`` failed on seeds 1 and 3, ``tx_left_clk`` on seed 1
 ``02-core-clock-closure``               Core clock closure                                   ``f76b9e0``                                   Every built clock met on seeds 1 and 4. ``port_a_rx_clk`` failed on seeds 2 and 3
 ``03-rates-and-coverage``               Payload rates and line coverage                      ``5244bed``                                   433.4, 433.8 and 672.6 MB/s against 400, 400 and 640. Line coverage 94.4%
@@ -57,16 +57,17 @@ Record                                  Subject                                 
 ``40-release-1.2``                      Release 1.2 with link diagnostics, one ``make full`` ``d090e30``                                   Margin, MTBF and probe faults failed. Full list 25 of 25, coverage 92.6%, seed 4 ``core_clk`` 49.24
 ``41-eye-search-cost``                  Eye search position rule, unit timing and cost       ``2ad7ede``                                   ``pad_clock`` 167.7 to 171.3 MHz against 167 on seeds 1 to 3. +379 LUT4, +288 flip-flops
 ``42-credit-lock-placement``            Credit lock synchronizer kept beside its loads       ``b366698``                                   ``tx_left_clk`` 149.72 MHz at worst on four seeds. ``core_clk`` misses the bar on seed 4 (50.66)
-``43-prp-chain-rate``                   Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``         Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
+``43-prp-chain-rate``                   Rate of ``prp_chain_4mb``, 682.0 against 559.3 MB/s  ``5168fbe`` and the RTL of ``d090e30``        Not the RTL: 682.0 and 681.9 MB/s on one command stream. ``175e04c`` and the skews moved the stream
 ``44-eye-search-status-change``         Eye search through a status change, with jitter      ``429415f`` merged in ``0195d7c``             Directed cases pass, status cases fail on release 1.2. CI 59 of 59, P23 to P25 caught
 ``45-planted-baseline``                 Planted-bug baseline on the unplanted tree           ``57bbc69`` and ``1bbbfa5``                   ``pins-check`` failed in every copy. P02, P04, P16 caught. CI modelled at 20.3 minutes, not measured
 ``46-drain-replay-timing``              Drain arbiter replay choice out of context           ``f60312c`` and ``4dba0d2``                   Replay arithmetic off the frame choice, 97.13, 90.14 and 98.61 MHz against 67. Whole design not rerun
 ``47-tag-loop-range-check``             Tag loop range check a clock early, out of context   ``abfb013``                                   ``port_engine`` 71.83, 70.95, 74.62 MHz against 69.32, 70.44, 67.81. Whole design not routed
 ``48-diagnostics-coverage``             Link diagnostics that no test reached                RTL ``f60312c``, testbench ``ac2a091``        P18 caught, P20 still missed. CI list 55 of 55 with the new case
-``49-closure-margin-1.3``               Closure margin of the three timing changes           ``869c7a0`` + ``300fd37`` + ``4340c4e``         Every clock above its bar on four seeds; a region stalled the legaliser, so the flops are bound
+``49-closure-margin-1.3``               Closure margin of the three timing changes           ``869c7a0`` + ``300fd37`` + ``4340c4e``       Every clock above its bar on four seeds; a region stalled the legaliser, so the flops are bound
 ``50-release-1.3``                      Release 1.3 candidate, one ``make full``             ``38b53a7``                                   Margin met on four seeds. Four-state and diagnostics faults failed, fixed after
 ``51-release-1.3``                      Release 1.3, one ``make full``                       ``9279721``                                   Margin met on four seeds, ``core_clk`` 52.55 at worst. ``ooc-release`` failed on the receiver alone
 ``52-receiver-out-of-context``          Host link receiver out of context, six seeds         ``9279721``, ``38b53a7`` and one change       154.25 to 177.43 MHz against 167 on two equal netlists. The change did not move the spread
 ``53-planted-rows-ci-time``             Planted rows' early builds and first cases, CI time  ``b473011``, ``e414ea8`` and ``001cee1``      Clean-clone CI 1,203, 1,276 and 1,217 s against 1,488. The CI list's own run is the longest chain
 ``54-receiver-out-of-context-attempts`` Host link receiver out of context, two more changes  ``f395ba0`` and ``c43bb4d``                   171.61 to 187.69 MHz on seeds 1 to 6 against 154.25 to 168.69. Both changes kept
-======================================= ==================================================== ============================================= =====================================================================================================
+``55-completion-split-rtl``             Completion split check, out of context and cost      ``5bb0d9f``                                   ``port_engine`` 68.94, 69.43, 73.23 MHz against 67. ``error_oversize_completion`` fails its count on seeds 1 to 3
+======================================= ==================================================== ============================================= =================================================================================================================
