@@ -108,6 +108,7 @@ module tagloop_tb;
   logic [127:0] buffer_read_data;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
+  trace_event_t completion_event;
 
   read_issuer issuer (
     .clock, .reset,
@@ -150,6 +151,7 @@ module tagloop_tb;
     .unit_valid, .unit_ready, .unit_slot, .unit_command, .unit_cid, .unit_index, .unit_last,
     .buffer_read_enable, .buffer_read_slot, .buffer_read_beat, .buffer_read_data,
     .slot_release_valid, .slot_release_index,
+    .trace_completion (completion_event),
     .slots_free (), .completions_dropped (), .fill_bytes
   );
 
@@ -771,6 +773,7 @@ module tagloop_tb;
       if (reads_in_flight > max_reads_in_flight)
         max_reads_in_flight = reads_in_flight;
       make_pieces(reads.size() - 1);
+      follow_shape(reads.size() - 1);
       if (hold_all)
         held_reads.push_back(reads.size() - 1);
     end
@@ -1573,6 +1576,7 @@ module tagloop_tb;
     int         bytes;
     int         byte_count;
     logic [6:0] lower;
+    longint     cycle;
   } arrival_t;
 
   bit       tracking = 0;
@@ -1667,7 +1671,7 @@ module tagloop_tb;
   always @(posedge clock) begin
     if (cpl_valid && cpl_ready && cpl_sop)
       arrivals.push_back('{tag: cpl_data[79:72], bytes: 4 * int'(cpl_data[9:0]), byte_count: int'(cpl_data[43:32]),
-                           lower: cpl_data[70:64]});
+                           lower: cpl_data[70:64], cycle: cycle});
     if (!reset && reorder.header) begin
       if (arrivals.size() == 0) begin
         expect_that(0, "header judged with no completion accepted");
@@ -1675,6 +1679,8 @@ module tagloop_tb;
         automatic arrival_t arrival = arrivals.pop_front();
         if (tracking && tracked[arrival.tag[4:0]].valid && tracked[arrival.tag[4:0]].tag == arrival.tag)
           judge_tracked(arrival);
+        if (shape_tracking)
+          judge_shape(arrival);
       end
     end
     if (!reset && tracking) begin
@@ -1930,6 +1936,312 @@ module tagloop_tb;
     tracking = 0;
     $display("tagloop: %0d reads with an overlapping piece, %0d without, %0d draws redrawn, %0d healthy commands",
              planted, plain, redrawn, healthy);
+  endtask
+
+  // Completion shapes -------------------------------------------------------
+
+  // Each read of a shape test is followed by the specification alone. A piece
+  // lies where its byte count puts it. It is split inside a block when it
+  // neither starts at its read's first byte nor at a 64-byte boundary, or
+  // neither ends at its read's last byte nor at a boundary. Above 128 bytes
+  // or its byte count it counts its whole payload, and otherwise its bytes in
+  // blocks not yet recorded. Only a piece that fits and is malformed for no
+  // reason other than an overlap records its blocks.
+  typedef struct {
+    logic [7:0]  tag;
+    logic [63:0] address;
+    int          length;
+    int          remaining;
+    logic [15:0] recorded;
+    int          arrived;
+    int          late;
+    int          planned;
+    int          malformed;
+    int          malformed_seen;
+    int          done_seen;
+    longint      first_malformed;
+    bit          agreed;
+    string       seen;
+    string       after;
+  } shape_t;
+
+  bit          shape_tracking = 0;
+  shape_t      shapes [$];
+  int          shape_of_index [32];
+  longint      shape_error_cycle [32];
+  logic [63:0] plan_address [$];
+  int          plan_first [$];
+  int          plan_count [$];
+  bit          plan_used [$];
+  int          plan_spans [$];
+
+  // Answer the read at an address with these spans, pairs of byte offsets
+  // from and to, in this order and 40 clocks apart.
+  function automatic void add_plan(input logic [63:0] address, input int spans [$]);
+    plan_address.push_back(address);
+    plan_first.push_back(plan_spans.size());
+    plan_count.push_back(spans.size() / 2);
+    plan_used.push_back(0);
+    foreach (spans[i])
+      plan_spans.push_back(spans[i]);
+  endfunction
+
+  // Start following a read as it is issued, and give it its planned pieces.
+  function automatic void follow_shape(input int read);
+    shape_t shape;
+    if (!shape_tracking)
+      return;
+    shape.tag             = reads[read].tag;
+    shape.address         = reads[read].address;
+    shape.length          = reads[read].size;
+    shape.remaining       = reads[read].size;
+    shape.recorded        = '0;
+    shape.arrived         = 0;
+    shape.late            = 0;
+    shape.planned         = 0;
+    shape.malformed       = 0;
+    shape.malformed_seen  = 0;
+    shape.done_seen       = 0;
+    shape.first_malformed = -1;
+    shape.agreed          = 1;
+    shape.seen            = "";
+    shape.after           = "";
+    foreach (plan_address[p])
+      if (!plan_used[p] && plan_address[p] == reads[read].address) begin
+        for (int i = pieces.size() - 1; i >= 0; i--)
+          if (pieces[i].read == read)
+            pieces.delete(i);
+        for (int k = 0; k < plan_count[p]; k++) begin
+          automatic piece_t piece = span_piece(read, plan_spans[plan_first[p] + 2 * k],
+                                               plan_spans[plan_first[p] + 2 * k + 1]);
+          piece.due = cycle + 40 + 40 * longint'(k);
+          pieces.push_back(piece);
+        end
+        plan_used[p] = 1;
+        shape.planned = plan_count[p];
+        break;
+      end
+    shapes.push_back(shape);
+    shape_of_index[reads[read].tag[4:0]] = shapes.size() - 1;
+  endfunction
+
+  // Apply one piece to a followed read and say whether it is malformed.
+  function automatic bit apply_shape(input int k, input int from, input int bytes, input bit bad_lower);
+    logic [63:0] first = shapes[k].address + 64'(from);
+    logic [63:0] past = first + 64'(bytes);
+    bit oversize = bytes > 128 || bytes > shapes[k].length - from;
+    bit split = !((from == 0 || first[5:0] == 6'd0) && (bytes == shapes[k].length - from || past[5:0] == 6'd0));
+    logic [15:0] blocks = oversize ? '0 : span_blocks(shapes[k].address, from, from + bytes);
+    int counted = oversize ? bytes : unrecorded_bytes(shapes[k].address, from, from + bytes, shapes[k].recorded);
+    bit fits = counted <= shapes[k].remaining;
+    bit overlap = (blocks & shapes[k].recorded) != '0;
+    if (fits) begin
+      shapes[k].remaining -= counted;
+      if (!oversize && !split && !bad_lower)
+        shapes[k].recorded |= blocks;
+    end
+    return oversize || split || bad_lower || overlap || !fits;
+  endfunction
+
+  // Check the tag entry that the reorder sees with a header against the
+  // specification, then apply the piece.
+  function automatic void judge_shape(input arrival_t arrival);
+    int k = shape_of_index[arrival.tag[4:0]];
+    int from;
+    bit live;
+    if (k < 0 || shapes[k].tag != arrival.tag)
+      return;
+    from = shapes[k].length - arrival.byte_count;
+    live = lookup_entry.state == TAG_LIVE && lookup_entry.generation == arrival.tag[7:5];
+    shapes[k].seen = {shapes[k].seen, live ? $sformatf(" %0d", lookup_entry.remaining) : " free"};
+    if (shapes[k].agreed && (live != (shapes[k].remaining != 0)
+                             || (live && int'(lookup_entry.remaining) != shapes[k].remaining))) begin
+      shapes[k].agreed = 0;
+      expect_that(0, $sformatf("tag %h at its piece %0d (bytes %0d to %0d) is %s, the specification gives %0d bytes remaining",
+                               arrival.tag, shapes[k].arrived, from, from + arrival.bytes - 1,
+                               live ? $sformatf("live with %0d bytes remaining", lookup_entry.remaining) : "free",
+                               shapes[k].remaining));
+    end
+    if (shapes[k].remaining == 0) begin
+      shapes[k].late++;
+    end else if (apply_shape(k, from, arrival.bytes, arrival.lower != 7'(shapes[k].address + 64'(from)))) begin
+      shapes[k].malformed++;
+      if (shapes[k].first_malformed < 0)
+        shapes[k].first_malformed = arrival.cycle;
+    end
+    shapes[k].after = {shapes[k].after, $sformatf(" %0d", shapes[k].remaining)};
+    shapes[k].arrived++;
+  endfunction
+
+  // Count the malformed and read-done trace events of followed reads, and
+  // the clock of each command's first error.
+  always @(posedge clock)
+    if (!reset && shape_tracking) begin
+      if (completion_event.valid) begin
+        automatic logic [7:0] tag = completion_event.code == TRACE_READ_DONE ? completion_event.field0[31:24]
+                                                                             : completion_event.field0[7:0];
+        automatic int k = shape_of_index[tag[4:0]];
+        if (k >= 0 && shapes[k].tag == tag) begin
+          if (completion_event.code == TRACE_MALFORMED)
+            shapes[k].malformed_seen++;
+          if (completion_event.code == TRACE_READ_DONE)
+            shapes[k].done_seen++;
+        end
+      end
+      if (reorder_error_valid && shape_error_cycle[reorder_error_command] < 0)
+        shape_error_cycle[reorder_error_command] = cycle;
+    end
+
+  task automatic start_shapes(input string name);
+    start_test(name);
+    start_tracking();
+    bridge_in_order = 1;
+    shapes.delete();
+    plan_address.delete();
+    plan_first.delete();
+    plan_count.delete();
+    plan_used.delete();
+    plan_spans.delete();
+    foreach (shape_of_index[i]) begin
+      shape_of_index[i]    = -1;
+      shape_error_cycle[i] = -1;
+    end
+    shape_tracking = 1;
+  endtask
+
+  // Check a read that the specification completes on its own pieces: every
+  // header saw the bytes remaining that it gives, every planned piece was
+  // judged and the tag is free.
+  function automatic void check_shape_complete(input int k);
+    logic [4:0] index = shapes[k].tag[4:0];
+    bit live = issuer.live_map[index] && issuer.generation[index] == shapes[k].tag[7:5];
+    expect_that(shapes[k].remaining == 0 && !live,
+                $sformatf("read of %0d bytes at %h, tag %h %s, seen with bytes remaining%s, the specification gives%s",
+                          shapes[k].length, shapes[k].address, shapes[k].tag, live ? "still live" : "free",
+                          shapes[k].seen, shapes[k].after));
+    expect_that(shapes[k].planned == 0 || shapes[k].arrived == shapes[k].planned,
+                $sformatf("%0d of the %0d planned pieces at %h judged", shapes[k].arrived, shapes[k].planned,
+                          shapes[k].address));
+  endfunction
+
+  // Legal shapes: command 0 moves one unit whose extents are given as
+  // address, length, piece count and that many spans (none for the
+  // completer's own cut), and a last extent that fills the unit. Every read
+  // must complete with no malformed piece and no error.
+  task automatic test_legal(input string name, input int list [$]);
+    int offset = 0;
+    int position = 0;
+    int dropped;
+    start_shapes(name);
+    commands[0] = '{active: 1, failed: 0, aborted: 0, code: 0, units: 1, units_drained: 0, next_unit: 0, cid: 16'h51};
+    unit_extents[0].delete();
+    while (position < list.size()) begin
+      automatic logic [63:0] address = 64'(list[position]);
+      automatic int length = list[position + 1];
+      automatic int count = list[position + 2];
+      automatic int spans [$];
+      automatic extent_t extent = '{address: address, bytes: length, unit: 0, unit_offset: offset, unit_last: 1,
+                                    fill: 0};
+      for (int i = 0; i < 2 * count; i++)
+        spans.push_back(list[position + 3 + i]);
+      if (count != 0)
+        add_plan(address, spans);
+      add_extent(0, extent);
+      offset += length;
+      position += 3 + 2 * count;
+    end
+    if (offset < 4096) begin
+      automatic extent_t extent = '{address: 64'h0000_0000_00F8_0000, bytes: 4096 - offset, unit: 0,
+                                    unit_offset: offset, unit_last: 1, fill: 0};
+      add_extent(0, extent);
+    end
+    dropped = int'(reorder.completions_dropped);
+    wait_idle(100000);
+    clocks(2 * TIMEOUT + 4 * TICK);
+    check_outcome(0, SC_SUCCESS);
+    expect_that(shape_error_cycle[0] < 0, $sformatf("command 0 failed at clock %0d", shape_error_cycle[0]));
+    foreach (plan_used[p])
+      expect_that(plan_used[p], $sformatf("no read at %h", plan_address[p]));
+    foreach (shapes[k]) begin
+      check_shape_complete(k);
+      expect_that(shapes[k].malformed == 0 && shapes[k].malformed_seen == 0,
+                  $sformatf("read of %0d bytes at %h: %0d malformed-completion events, the specification gives %0d",
+                            shapes[k].length, shapes[k].address, shapes[k].malformed_seen, shapes[k].malformed));
+      expect_that(shapes[k].done_seen == 1, $sformatf("read of %0d bytes at %h: %0d read-done events",
+                                                      shapes[k].length, shapes[k].address, shapes[k].done_seen));
+    end
+    expect_that(int'(reorder.completions_dropped) == dropped,
+                $sformatf("%0d completions dropped", int'(reorder.completions_dropped) - dropped));
+    check_port_healthy();
+    check_returned();
+    $display("tagloop: %0d reads, %0d of them with planned pieces, all complete", shapes.size(), plan_used.size());
+    shape_tracking = 0;
+    tracking = 0;
+  endtask
+
+  // Split and oversized pieces: one read of command 0 is answered by the
+  // given spans in this order, beside a healthy 4 KB command 1. Expected
+  // gives the bytes remaining after each span, worked out by hand, and
+  // malformed the malformed pieces among them. The command must fail with
+  // SC 0x04 within four clocks of the first malformed piece's header, the
+  // read must complete at its last span, and nothing may time out.
+  task automatic test_shape(input string name, input logic [63:0] address, input int length, input int spans [$],
+                            input int expected [$], input int malformed);
+    int count = spans.size() / 2;
+    int dropped;
+    int waited = 0;
+    string expected_line = "";
+    start_shapes(name);
+    add_plan(address, spans);
+    start_single(0, address, length);
+    wait_reads(1, 400);
+    expect_that(reads[0].address == address && reads[0].size == length,
+                $sformatf("one read of %0d bytes at %h, got %0d at %h", length, address, reads[0].size,
+                          reads[0].address));
+    dropped = int'(reorder.completions_dropped);
+    start_single(1, 64'h0000_0000_00F0_0000, 4096);
+
+    // the tag must be free right after the last piece
+    while (shapes[0].arrived < count && waited < 40 * count * 40) begin
+      clocks(1);
+      waited++;
+    end
+    clocks(20);
+    check_shape_complete(0);
+    foreach (expected[i])
+      expected_line = {expected_line, $sformatf(" %0d", expected[i])};
+    expect_that(shapes[0].after == expected_line && shapes[0].malformed == malformed,
+                $sformatf("the specification gives bytes remaining%s and %0d malformed pieces, worked by hand%s and %0d",
+                          shapes[0].after, shapes[0].malformed, expected_line, malformed));
+    expect_that(shapes[0].malformed_seen == shapes[0].malformed,
+                $sformatf("%0d malformed-completion events, the specification gives %0d", shapes[0].malformed_seen,
+                          shapes[0].malformed));
+    expect_that(shape_error_cycle[0] >= shapes[0].first_malformed && shapes[0].first_malformed >= 0
+                && shape_error_cycle[0] <= shapes[0].first_malformed + 4,
+                $sformatf("command 0 failed at clock %0d, its first malformed piece was taken at clock %0d",
+                          shape_error_cycle[0], shapes[0].first_malformed));
+    $display("tagloop: tag %h seen with bytes remaining%s at its pieces, %0d malformed-completion events, SC 0x04 %0d clocks after the first malformed piece",
+             shapes[0].tag, shapes[0].seen, shapes[0].malformed_seen, shape_error_cycle[0] - shapes[0].first_malformed);
+
+    // a timeout or a forced retrain would come within two timeouts
+    wait_idle(100000);
+    clocks(2 * TIMEOUT + 4 * TICK);
+    check_outcome(0, SC_DATA_TRANSFER);
+    expect_that(commands[0].units_drained == 0, "failed command hands off no unit");
+    check_outcome(1, SC_SUCCESS);
+    for (int k = 1; k < shapes.size(); k++) begin
+      check_shape_complete(k);
+      expect_that(shapes[k].malformed == 0 && shapes[k].malformed_seen == 0 && shapes[k].done_seen == 1,
+                  $sformatf("read of command 1 at %h: %0d malformed pieces, %0d malformed-completion and %0d read-done events",
+                            shapes[k].address, shapes[k].malformed, shapes[k].malformed_seen, shapes[k].done_seen));
+    end
+    expect_that(int'(reorder.completions_dropped) == dropped && shapes[0].late == 0,
+                $sformatf("%0d completions dropped, %0d pieces after the read completed",
+                          int'(reorder.completions_dropped) - dropped, shapes[0].late));
+    check_port_healthy();
+    check_returned();
+    shape_tracking = 0;
+    tracking = 0;
   endtask
 
   // Murphi counterexamples --------------------------------------------------
@@ -2308,6 +2620,59 @@ module tagloop_tb;
                    '{0, 60, 188, 316, 124, 252, 316, 444, 444, 512, 60, 188},
                    '{452, 324, 260, 132, 64, 64}, -1);
       test_overlap_random(40);
+    end
+    if (only == "all" || only == "legal") begin
+      test_legal("legal: reads at doubleword offsets in one piece and in pieces at 64- and 128-byte boundaries",
+                 '{32'h0101_000C, 120, 1, 0, 120,
+                   32'h0102_0004, 512, 9, 508, 512, 444, 508, 380, 444, 316, 380, 252, 316, 188, 252, 124, 188,
+                   60, 124, 0, 60,
+                   32'h0103_0024, 300, 3, 220, 300, 0, 92, 92, 220});
+      test_legal("legal: 1 DW reads and a 2 DW read across a 64-byte boundary",
+                 '{32'h0104_0008, 4, 1, 0, 4, 32'h0104_103C, 4, 1, 0, 4, 32'h0104_2040, 4, 1, 0, 4,
+                   32'h0104_303C, 8, 1, 0, 8});
+      test_legal("legal: reads shorter than 64 bytes across a 64-byte boundary in one piece",
+                 '{32'h0105_0030, 40, 1, 0, 40, 32'h0105_1008, 60, 1, 0, 60, 32'h0105_27F8, 12, 1, 0, 12,
+                   32'h0105_3F9C, 56, 1, 0, 56});
+      test_legal("legal: 128-byte pieces at 64-byte boundaries that are not 128-byte boundaries",
+                 '{32'h0106_0040, 256, 2, 128, 256, 0, 128,
+                   32'h0106_1040, 200, 2, 0, 128, 128, 200,
+                   32'h0106_2010, 320, 4, 176, 304, 0, 48, 304, 320, 48, 176});
+      test_legal("legal: last pieces ending away from a boundary, sent first",
+                 '{32'h0107_0000, 200, 3, 192, 200, 0, 64, 64, 192,
+                   32'h0107_1000, 100, 2, 64, 100, 0, 64,
+                   32'h0107_2000, 508, 4, 384, 508, 0, 128, 128, 256, 256, 384});
+      test_legal("legal: read lengths that are not a power of two",
+                 '{32'h0108_0100, 12, 1, 0, 12, 32'h0108_1004, 36, 1, 0, 36,
+                   32'h0108_2044, 196, 3, 60, 188, 188, 196, 0, 60,
+                   32'h0108_3000, 388, 0, 32'h0108_4ABC, 452, 0});
+    end
+    if (only == "all" || only == "split") begin
+      test_shape("split: 128-byte read at a page boundary answered by bytes 0 to 31, then 32 to 127",
+                 64'h0000_0000_0110_1000, 128, '{0, 32, 32, 128}, '{96, 0}, 2);
+      test_shape("split: first piece of a read at a doubleword offset ends inside a block",
+                 64'h0000_0000_0111_2010, 256, '{112, 240, 0, 80, 240, 256, 80, 112}, '{128, 48, 32, 0}, 2);
+      test_shape("split: middle pieces of a nine-block read start and end inside blocks",
+                 64'h0000_0000_0112_3004, 512,
+                 '{0, 60, 60, 188, 188, 200, 200, 300, 300, 316, 316, 444, 444, 508, 508, 512},
+                 '{452, 324, 312, 212, 196, 68, 4, 0}, 3);
+      test_shape("split: last piece starts inside a block and arrives first",
+                 64'h0000_0000_0113_4000, 200, '{160, 200, 0, 128, 128, 160}, '{160, 32, 0}, 2);
+      test_shape("split: only piece of a 100-byte read cut inside its first block",
+                 64'h0000_0000_0115_6010, 100, '{0, 40, 40, 100}, '{60, 0}, 2);
+      test_shape("split: a legal piece of a split piece's block is not an overlap",
+                 64'h0000_0000_0114_5000, 160, '{0, 32, 0, 64, 64, 128}, '{128, 64, 0}, 1);
+    end
+    if (only == "all" || only == "oversize") begin
+      test_shape("oversize: 64 bytes over a byte count of 60, end gap 48, the blocks to the read's end received",
+                 64'h0000_0000_0116_5010, 192, '{112, 192, 0, 48, 132, 196}, '{112, 64, 0}, 1);
+      test_shape("oversize: 132-byte piece over received blocks",
+                 64'h0000_0000_0117_7000, 452, '{0, 128, 128, 256, 0, 132, 256, 320}, '{324, 196, 64, 0}, 1);
+      test_shape("oversize: 192-byte piece at block boundaries over received blocks",
+                 64'h0000_0000_0118_8000, 512, '{0, 128, 128, 256, 0, 192, 256, 320}, '{384, 256, 64, 0}, 1);
+      test_shape("oversize: 132-byte first piece, the next piece starts 4 bytes into a block",
+                 64'h0000_0000_0119_9000, 512, '{0, 132, 132, 256, 256, 384, 384, 512}, '{380, 256, 128, 0}, 2);
+      test_shape("oversize: 132-byte first piece ending on a boundary, the next piece legal",
+                 64'h0000_0000_011A_A03C, 452, '{0, 132, 132, 260, 260, 388, 388, 452}, '{320, 192, 64, 0}, 1);
     end
     if (only == "all" || only == "fill") begin
       int handed_off = 0;

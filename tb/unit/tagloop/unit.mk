@@ -25,6 +25,9 @@ unit-tagloop: tagloop-build
 	$(call tagloop_run,model,+test=model +seed=1)
 	$(call tagloop_run,overlap,+test=overlap +seed=1)
 	$(call tagloop_run,fill,+test=fill +seed=1)
+	$(call tagloop_run,legal,+test=legal +seed=1)
+	$(call tagloop_run,split,+test=split +seed=1)
+	$(call tagloop_run,oversize,+test=oversize +seed=1)
 
 tagloop-build:
 	@mkdir -p $(TAGLOOP_BUILD)
