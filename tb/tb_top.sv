@@ -484,7 +484,8 @@ module tb_top #(
         host.directed_prp1 = number;
       end
       "poison_rate", "bad_status_rate", "drop_rate", "bad_pointer_rate", "oversize_rate", "target_mbps", "flip_rate",
-      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate", "bit_bucket_rate", "bit_bucket_bad_rate": begin
+      "max_frames_per_unit", "duplicate_piece_rate", "overlap_piece_rate", "split_piece_rate", "bit_bucket_rate",
+      "bit_bucket_bad_rate": begin
         if (!rate_ok) check(0, $sformatf("%s: %s needs a number, not '%s'", where, key, value));
         case (key)
           "poison_rate":      host.poison_rate = rate;
@@ -494,6 +495,7 @@ module tb_top #(
           "oversize_rate":    host.oversize_rate = rate;
           "duplicate_piece_rate": host.duplicate_piece_rate = rate;
           "overlap_piece_rate": host.overlap_piece_rate = rate;
+          "split_piece_rate": host.split_piece_rate = rate;
           "bit_bucket_rate":  host.bit_bucket_rate = rate;
           "bit_bucket_bad_rate": host.bit_bucket_bad_rate = rate;
           "flip_rate":        flash.flip_rate = rate;
@@ -1885,6 +1887,8 @@ module tb_top #(
         check(host.duplicated > 0, "duplicate_piece_rate is set but no piece was sent twice");
       if (host.overlap_piece_rate > 0.0)
         check(host.overlapped > 0, "overlap_piece_rate is set but no overlapping piece was sent");
+      if (host.split_piece_rate > 0.0)
+        check(host.split_reads > 0, "split_piece_rate is set but no piece was split inside a block");
       // A forced retrain needs a quarantined tag, which only a dropped completion makes.
       if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0 &&
           diag_losses_caused == 0)
@@ -1941,10 +1945,13 @@ module tb_top #(
     $display("injected: %0d poisoned, %0d bad status, %0d dropped (%0d late) completions", host.poisoned,
              host.bad_status, host.dropped, host.late);
     if (host.oversized + host.chain_reads[0] + host.chain_reads[1] + host.bad_chains + host.duplicated +
-        host.overlapped > 0)
-      $display("also: %0d completions above 128 bytes, %0d list fetches holding a chain pointer, %0d bad chain pointers, %0d pieces sent twice, %0d overlapping pieces",
-               host.oversized, host.chain_reads[0] + host.chain_reads[1], host.bad_chains, host.duplicated,
-               host.overlapped);
+        host.overlapped + host.split_reads > 0)
+      $display("also: %0d completions above 128 bytes (%0d followed by a piece that starts inside a block), %0d list fetches holding a chain pointer, %0d bad chain pointers, %0d pieces sent twice, %0d overlapping pieces, %0d pieces split inside a block",
+               host.oversized, host.stretched_next, host.chain_reads[0] + host.chain_reads[1], host.bad_chains,
+               host.duplicated, host.overlapped, host.split_reads);
+    if (host.split_reads > 0)
+      $display("split: %0d at the first piece, %0d at a middle piece, %0d at the last piece, %0d inside the only piece",
+               host.split_places[0], host.split_places[1], host.split_places[2], host.split_places[3]);
     passed = harness_passed + score.passed + host.reads[0] + host.reads[1];
     failed = failures_seen();
     if (failed == 0) begin

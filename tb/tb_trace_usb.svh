@@ -637,7 +637,7 @@
             $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times, %0d of them in a core restart",
                       port, seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port], restart_losses[port]));
       if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains +
-          host.duplicated + host.overlapped == 0 &&
+          host.duplicated + host.overlapped + host.split_reads == 0 &&
           link_losses[0] + link_losses[1] == 0 && host.bad_pointer_rate == 0.0)
         check(seen_count(port, engine_pkg::TRACE_READ_DONE) == host.reads[port],
               $sformatf("port %0d: %0d read-done events, the host answered %0d reads", port,
@@ -650,12 +650,14 @@
       check(seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) + seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL) == host.bad_status,
             $sformatf("%0d unsuccessful-completion events, %0d injected", seen_count(0, engine_pkg::TRACE_UNSUCCESSFUL) +
                       seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL), host.bad_status));
-      // An overlapping piece and the new piece that it repeats are both malformed.
+      // An overlapping piece and the new piece that it repeats are both
+      // malformed, and so are both halves of a split piece and the piece that
+      // starts where a stretched one ends.
       check(seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED) ==
-            host.oversized + host.duplicated + 2 * host.overlapped,
-            $sformatf("%0d malformed-completion events, %0d oversized, %0d repeated and %0d overlapping pieces injected",
+            host.oversized + host.stretched_next + host.duplicated + 2 * host.overlapped + 2 * host.split_reads,
+            $sformatf("%0d malformed-completion events, %0d oversized with %0d next pieces inside a block, %0d repeated, %0d overlapping and %0d split pieces injected",
                       seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED),
-                      host.oversized, host.duplicated, host.overlapped));
+                      host.oversized, host.stretched_next, host.duplicated, host.overlapped, host.split_reads));
       check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,
             $sformatf("%0d completion-timeout events, %0d completions dropped", seen_count(0, engine_pkg::TRACE_TIMEOUT) +
                       seen_count(1, engine_pkg::TRACE_TIMEOUT), host.dropped));

@@ -25,6 +25,7 @@ module host_memory;
   real         oversize_rate      = 0.0;
   real         duplicate_piece_rate = 0.0;
   real         overlap_piece_rate = 0.0;
+  real         split_piece_rate   = 0.0;
   bit          late_after_timeout = 0;
   bit          sgl                = 0;
   bit          sgl_cycle          = 0;
@@ -56,6 +57,9 @@ module host_memory;
   int     credit_in_flight [2];
   int     max_credit_in_flight [2];
   int     poisoned, bad_status, dropped, late, oversized, duplicated, overlapped;
+  int     stretched_next, split_reads;
+  int     split_places [4];
+  int     split_turn;
   int     chain_reads [2];
   int     bad_chains;
   int     sgl_blocks;
@@ -707,6 +711,8 @@ module host_memory;
     int overlap_new;
     int overlap_last;
     int overlap_orders [3];
+    int split_piece;
+    int split_place;
     longint unsigned overlap_start;
     longint unsigned overlap_end;
     bit stretched;
@@ -894,6 +900,13 @@ module host_memory;
       injected_code.push_back(SC_TRANSPORT);
     end
 
+    // The piece after a stretched one starts where the stretch ends, inside a
+    // block unless the stretch happens to end on a boundary, and then breaks
+    // the split rule as well.
+    if (stretched && oversize_piece < pieces - 1 && piece_ends[oversize_piece] % 64 != 0 && status_piece < 0
+        && drop_piece != oversize_piece + 1)
+      stretched_next++;
+
     // Send one piece of a data read twice, the copy ahead of another piece of
     // the read that is held back until after it. Three times in four the held
     // piece has the copy's length where one does, so that a count of bytes
@@ -981,6 +994,46 @@ module host_memory;
       end else begin
         overlap_old = -1;
         overlap_new = -1;
+      end
+    end
+
+    // Cut one piece of a data read in two at a doubleword inside a 64-byte
+    // block, at the read's first, a middle or its last piece in turn, or
+    // inside the only piece. The cut lies away from the read's ends, so the
+    // first half ends inside a block and the second starts inside it, and
+    // both are malformed. Neither records a block, so the read still
+    // completes on its own pieces. The extra header is not part of the credit
+    // reservation, like the copy above. The draw is skipped at a rate of 0.
+    split_piece = -1;
+    split_place = -1;
+    if (!descriptor && poison_piece < 0 && status_piece < 0 && drop_piece < 0 && !stretched && duplicate_piece < 0
+        && overlap_last < 0 && split_piece_rate > 0.0 && chance(split_piece_rate)) begin
+      int places [$];
+      if (pieces == 1)
+        places.push_back(3);
+      else
+        for (int i = 0; i < 3; i++)
+          if ((split_turn + i) % 3 != 1 || pieces > 2) places.push_back((split_turn + i) % 3);
+      foreach (places[i]) begin
+        longint unsigned cuts [$];
+        int piece;
+        piece = places[i] == 0 || places[i] == 3 ? 0 : places[i] == 2 ? pieces - 1 : $urandom_range(pieces - 2, 1);
+        for (longint unsigned cut = piece_start(address, piece_ends, piece) + 4; cut < piece_ends[piece]; cut += 4)
+          if (cut % 64 != 0) cuts.push_back(cut);
+        if (cuts.size() > 0) begin
+          piece_ends.insert(piece, cuts[$urandom_range(cuts.size() - 1, 0)]);
+          split_piece = piece;
+          split_place = places[i];
+          break;
+        end
+      end
+      if (split_piece >= 0) begin
+        pieces = piece_ends.size();
+        split_reads++;
+        split_places[split_place]++;
+        if (split_place == split_turn) split_turn = (split_turn + 1) % 3;
+        injected_key.push_back(first.key);
+        injected_code.push_back(SC_DATA_TRANSFER);
       end
     end
 

@@ -101,6 +101,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `oversize_rate` | 0 | share of reads with one completion of 132 bytes, above the maximum payload size |
 | `duplicate_piece_rate` | 0 | share of split data reads with one piece sent twice while another piece of the read is held back until after the copy |
 | `overlap_piece_rate` | 0 | share of data reads of three or more pieces with one extra piece that repeats a received block and brings the block of a piece not yet sent |
+| `split_piece_rate` | 0 | share of data reads with one piece cut in two inside a 64-byte block, at the read's first, a middle or its last piece, or inside its only piece |
 | `sgl` | 0 | 1 gives every command an SGL |
 | `sgl_cycle` | 0 | 1 gives every SGL command a segment that points back to itself |
 | `sgl_block_bytes` | | `min:max`, every SGL data block has a length drawn evenly from this range in doublewords (the last block of a command is cut to fit), with no limit on the blocks of a command |
@@ -396,8 +397,11 @@ The model fails the run on any MRd that breaks these rules:
 
 Each read is cut into completions at 64-byte or 128-byte host boundaries, and
 every completion gets its own delay. An oversized completion (`oversize_rate`)
-is one piece stretched to 132 bytes with a true byte count and lower address,
-so only its length breaks the rules. A piece sent twice
+is one piece stretched to 132 bytes with a true byte count and lower address.
+The next piece of the read then starts where the stretched one ends, so it
+starts inside a block and breaks the split rule too, unless the stretch
+happens to end on a 64-byte boundary (a stretched first piece of a read that
+starts 60 bytes into a block). A piece sent twice
 (`duplicate_piece_rate`) is an exact copy, due 50 to 400 ns after the
 original, and another piece of the same read is held back until 100 to 400 ns
 after the copy. Three times in four that piece has the copy's length when the
@@ -425,6 +429,23 @@ outstanding reads, and drops every MRd that the bridge received before the
 loss, as the specification's link-loss rules say. It answers every MRd that
 arrives after the relink, so an MRd queued before the loss and sent after the
 relink is answered, and it fails the run once its tag index is granted again.
+
+A piece split inside a block (`split_piece_rate`) is made by cutting one
+piece of a data read at a doubleword that is not on a 64-byte boundary. The
+piece is the read's first, a middle one (reads of three or more pieces) or
+its last, in turn, or the only piece of a one-piece read, and the cut is
+drawn evenly over the piece's doublewords off a boundary. When the place in
+turn has no such piece (no middle piece, or a piece of one doubleword or of
+two across a boundary), the next place is taken and the turn stays, so any
+three cuts in reads of three or more pieces cover all three places. A read
+with no place to cut is left whole.
+The first half ends inside a block and the second starts inside it, so both
+are malformed, and each gets its own delay. Neither records a block, so the
+two halves count all their bytes and the read completes on its own pieces
+with no timeout. The extra header is not part of the credit reservation, and
+a read with another injected error, a stretched piece, a copy or an
+overlapping piece is not split. The run prints how many cuts fell at each
+place.
 
 ### Bit Buckets
 
@@ -460,7 +481,7 @@ these codes:
 | Command | Status accepted |
 |---|---|
 | no injected error | success, with every unit exact and in order |
-| a poisoned, bad-status or oversized completion, a piece sent twice or an overlapping piece | SC 0x04 |
+| a poisoned, bad-status or oversized completion, a piece sent twice, an overlapping piece or a piece split inside a block | SC 0x04 |
 | a dropped completion, late or not | SC 0x22 |
 | a bad PRP pointer, chain pointers included | SC 0x13 |
 | an unknown SGL descriptor type | SC 0x11 |
@@ -503,7 +524,8 @@ that every requested back-end fault was injected, that the host has no read
 outstanding, and that each bridge counted as many status entries as the
 scoreboard. If one of these names does not exist in the RTL, the build fails.
 A case with `duplicate_piece_rate` must have sent at least one piece twice,
-and one with `overlap_piece_rate` at least one overlapping piece.
+one with `overlap_piece_rate` at least one overlapping piece, and one with
+`split_piece_rate` at least one piece split inside a block.
 A case without `link_loss`, `domain_reset`, dropped completions or
 `sgl_late_tail_us` must end with no host link lost, because only a
 quarantined tag makes the engine force a retrain.
@@ -961,9 +983,13 @@ acknowledged` gives the counts and the largest value, and the run fails if
 fewer events were checked than status entries arrived. Without any injected error or link loss, the
 read-done events of each port equal the reads that the host answered, and
 without a link loss the poisoned, unsuccessful and timeout events equal the
-injected poisoned, bad-status and dropped completions, and the malformed
-events equal the oversized pieces plus the pieces sent twice plus two for
-every overlapping piece (the extra piece and the new piece that it repeats).
+injected poisoned, bad-status and dropped completions. The malformed events
+equal the oversized pieces, plus one for each oversized piece whose next
+piece starts inside a block, plus the pieces sent twice, plus two for every
+overlapping piece (the extra piece and the new piece that it repeats), plus
+two for every split piece (its two halves). A stretched read may also draw
+a poisoned, bad-status or dropped piece, and these counts then no longer
+hold, so no case combines `oversize_rate` with those rates.
 With no dropped completion the timeout events must therefore be 0, so a tag
 that waits after its completer's last piece fails the run there, and a
 forced retrain fails it by the link-loss check above.
@@ -1621,6 +1647,88 @@ place, 30 clocks apart. A draw is kept only when both models complete the read
 exactly at its last piece, and up to 100 draws are made. A read with no kept
 draw is answered by its own pieces in order and its command is aborted. The
 closing line gives the reads with and without an overlapping piece.
+
+### Completion shapes
+
+The `legal`, `split` and `oversize` groups of `make unit-tagloop` follow
+every read from its MRd by the specification's rules for a completion piece
+(*Header fields*). A piece lies where its byte count puts it. It is split
+inside a block when it neither starts at its read's first byte nor at a
+64-byte host boundary, or neither ends at its read's last byte nor at a
+boundary. A piece above 128 bytes or its byte count counts its whole
+payload, and any other piece its bytes in blocks not yet recorded. Only a
+piece that fits and is malformed for no reason other than an overlap
+records its blocks. At every header the tag entry that the reorder looks up
+must be live with the bytes remaining that this gives, or free once they
+reach 0. The reorder's trace output is counted too: a malformed-completion
+event for each piece that the rules call malformed, and a read-done event
+for each read of a command that has not failed.
+
+In the `legal` group, command 0 moves one 4 KB unit made of the reads
+below and a last extent that fills the unit, answered by the completer's
+own pieces. The planned pieces of a read go out in the order given, 40
+clocks apart. Each test passes only if the command succeeds with its unit
+exact byte for byte, no piece is malformed and no malformed event is seen,
+every read gives one read-done event and frees its tag, nothing times out
+or asks for a retrain within two timeouts, and every tag, credit beat and
+slot returns.
+
+| Test | Reads, bytes at address | Pieces in order, bytes of the read |
+|---|---|---|
+| doubleword offsets | 120 at `0x101_000C`, 512 at `0x102_0004`, 300 at `0x103_0024` | 0-119 in one piece, the nine 64-byte pieces last first, 220-299, 0-91, 92-219 |
+| 1 DW reads | 4 at `0x104_0008`, `0x104_103C` and `0x104_2040`, 8 at `0x104_303C` | one piece each |
+| short reads across a boundary | 40 at `0x105_0030`, 60 at `0x105_1008`, 12 at `0x105_27F8`, 56 at `0x105_3F9C` | one piece each |
+| 128-byte pieces off a 128-byte boundary | 256 at `0x106_0040`, 200 at `0x106_1040`, 320 at `0x106_2010` | 128-255, 0-127, then 0-127, 128-199, then 176-303, 0-47, 304-319, 48-175 |
+| last pieces sent first | 200 at `0x107_0000`, 100 at `0x107_1000`, 508 at `0x107_2000` | 192-199, 0-63, 64-191, then 64-99, 0-63, then 384-507 and the 128-byte pieces |
+| lengths not a power of two | 12 at `0x108_0100`, 36 at `0x108_1004`, 196 at `0x108_2044`, 388 at `0x108_3000`, 452 at `0x108_4ABC` | one piece, one piece, 60-187, 188-195, 0-59, and the completer's own cut for the last two |
+
+In the `split` and `oversize` groups, one read of command 0 is answered by
+the pieces below in this order, 40 clocks apart, beside a healthy 4 KB
+command 1, as in the overlap group. The bytes remaining after each piece
+and the malformed pieces are worked out by hand and must equal the model's.
+Command 0 must fail with SC 0x04 within four clocks of the acceptance of its
+first malformed piece's header (the error, not a timeout), the read must
+complete at its last piece and free its tag within 20 clocks, its malformed
+events must equal its malformed pieces, and command 1 must succeed with no
+malformed piece. No tag may time out or be quarantined and no retrain be
+requested for two timeouts after the last piece, no completion may be
+dropped, and every tag, credit beat and slot must return.
+
+| Test | Read | Pieces in order, bytes of the read | Bytes remaining after each | Malformed |
+|---|---|---|---|---|
+| both halves of one block | 128 at `0x110_1000` | 0-31, 32-127 | 96, 0 | 2 |
+| first piece ends inside a block | 256 at `0x111_2010` | 112-239, 0-79, 240-255, 80-111 | 128, 48, 32, 0 | 2 |
+| middle pieces inside blocks 3 and 4 | 512 at `0x112_3004` | 0-59, 60-187, 188-199, 200-299, 300-315, 316-443, 444-507, 508-511 | 452, 324, 312, 212, 196, 68, 4, 0 | 3 |
+| last piece first, starting inside a block | 200 at `0x113_4000` | 160-199, 0-127, 128-159 | 160, 32, 0 | 2 |
+| only piece cut in its first block | 100 at `0x115_6010` | 0-39, 40-99 | 60, 0 | 2 |
+| legal piece of a split piece's block | 160 at `0x114_5000` | 0-31, 0-63, 64-127 | 128, 64, 0 | 1 |
+| payload 4 bytes over its byte count | 192 at `0x116_5010` | 112-191, 0-47, then 64 bytes with byte count 60 | 112, 64, 0 | 1 |
+| 132 bytes over received blocks | 452 at `0x117_7000` | 0-127, 128-255, 0-131, 256-319 | 324, 196, 64, 0 | 1 |
+| 192 bytes over received blocks | 512 at `0x118_8000` | 0-127, 128-255, 0-191, 256-319 | 384, 256, 64, 0 | 1 |
+| stretched first piece, next inside a block | 512 at `0x119_9000` | 0-131, 132-255, 256-383, 384-511 | 380, 256, 128, 0 | 2 |
+| stretched first piece ending on a boundary | 452 at `0x11A_A03C` | 0-131, 132-259, 260-387, 388-451 | 320, 192, 64, 0 | 1 |
+
+The sixth split test shows that a split piece records no block. Its legal
+piece 0-63 carries the split piece's block, and is neither an overlap nor a
+repeat, so it counts 64 bytes. The read then completes with 128 bytes
+counted by 64-127, and its last 32 bytes are never sent. Had the split piece
+recorded its block, 0-63 would count nothing and the tag would wait.
+
+The first oversize test is a piece whose payload exceeds its byte count by
+less than the read's end gap (48 bytes), after the blocks from its place to
+the read's end were received. The second and third carry only received
+blocks. Each must count its whole payload, which completes the read, where a
+count by new blocks would take it as a repeat and leave the tag waiting.
+The last two are the top-level oversize fault's shape: a stretched piece is
+followed by a piece that starts where it ends, which is malformed unless
+that is a 64-byte boundary.
+
+The model treats every piece of these groups as the specification reads,
+and the hand-worked columns above check it, but the two share their reading
+of the rules. The groups use only the reorder's and issuer's ports and the
+names that the other groups already read (`issuer.live_map`,
+`issuer.generation`, `reorder.header`), and the trace output
+`trace_completion`.
 
 ## Planted faults
 
