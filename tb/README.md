@@ -430,22 +430,20 @@ loss, as the specification's link-loss rules say. It answers every MRd that
 arrives after the relink, so an MRd queued before the loss and sent after the
 relink is answered, and it fails the run once its tag index is granted again.
 
-A piece split inside a block (`split_piece_rate`) is made by cutting one
-piece of a data read at a doubleword that is not on a 64-byte boundary. The
-piece is the read's first, a middle one (reads of three or more pieces) or
-its last, in turn, or the only piece of a one-piece read, and the cut is
-drawn evenly over the piece's doublewords off a boundary. When the place in
-turn has no such piece (no middle piece, or a piece of one doubleword or of
-two across a boundary), the next place is taken and the turn stays, so any
-three cuts in reads of three or more pieces cover all three places. A read
-with no place to cut is left whole.
-The first half ends inside a block and the second starts inside it, so both
-are malformed, and each gets its own delay. Neither records a block, so the
-two halves count all their bytes and the read completes on its own pieces
-with no timeout. The extra header is not part of the credit reservation, and
-a read with another injected error, a stretched piece, a copy or an
-overlapping piece is not split. The run prints how many cuts fell at each
-place.
+A piece split inside a block (`split_piece_rate`) is made by cutting one piece
+of a data read at a doubleword that is not on a 64-byte boundary. The piece is
+the read's first, a middle one (reads of three or more pieces) or its last, in
+turn, or the only piece of a one-piece read, and the cut is drawn evenly over
+the piece's doublewords off a boundary. When the place in turn has no such
+piece (no middle piece, or a piece of one doubleword or of two across a
+boundary), the next place is taken and the turn stays, so the three places
+come in turn wherever the pieces allow. A read with no place to cut is left
+whole. The first half ends inside a block and the second starts inside it, so
+both are malformed, and each gets its own delay. Neither records a block, so
+the two halves count all their bytes and the read completes on its own pieces
+with no timeout. The extra header is not part of the credit reservation, and a
+read with another injected error, a stretched piece, a copy or an overlapping
+piece is not split. The run prints how many cuts fell at each place.
 
 ### Bit Buckets
 
@@ -1665,8 +1663,8 @@ event for each piece that the rules call malformed, and a read-done event
 for each read of a command that has not failed.
 
 In the `legal` group, command 0 moves one 4 KB unit made of the reads
-below and a last extent that fills the unit, answered by the completer's
-own pieces. The planned pieces of a read go out in the order given, 40
+below and a last extent that fills the unit, whose reads are answered by
+the completer's own pieces. The planned pieces of a read go out in the order given, 40
 clocks apart. Each test passes only if the command succeeds with its unit
 exact byte for byte, no piece is malformed and no malformed event is seen,
 every read gives one read-done event and frees its tag, nothing times out
