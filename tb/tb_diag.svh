@@ -68,7 +68,7 @@
       "diag_case": begin
         if (!(value inside {"stuck_lane", "clock_stop", "slow_clock", "credit_pll_loss", "loss_causes",
                             "read_while_training", "reset_reads", "counter_wrap", "training_failures", "status_in_eye",
-                            "status_at_edge", "status_twice", "narrow_lane"}))
+                            "status_at_edge", "status_twice", "narrow_lane", "minimum_width"}))
           check(0, $sformatf("%s: diag_case '%s' is not known", where, value));
         diag_case = value;
       end
@@ -755,6 +755,7 @@
       "status_at_edge":      diag_status_change(1);
       "status_twice":        diag_status_change(2);
       "narrow_lane":         diag_narrow_lane();
+      "minimum_width":       diag_minimum_width();
       "training_failures":   diag_training_failures();
       default: ;
     endcase
@@ -930,6 +931,66 @@
       read_lane(0, i, value);
       if (i == lane) check_narrow_result(0, i, value, bridge_a.lane_skew_ps[i], "narrow lane case:");
       else check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "narrow lane case:");
+    end
+  endtask
+
+  // One lane whose eye is exactly the minimum width or one tap narrower
+  //
+  // Every tap of port A must pass or fail outright in the prediction, so
+  // the lane's eye is known to the tap and a minimum one tap off in the
+  // receiver changes the outcome.
+  task automatic diag_minimum_width();
+    eye_outcome_t outcomes [$];
+    int either_taps;
+    int lane;
+    int width;
+    logic [31:0] value;
+    lane = -1;
+    foreach (jitter_port[i]) if (jitter_port[i] == 0 && jitter_lane_ps[i] > jitter_ps) lane = jitter_lane[i];
+    if (lane < 0) begin
+      check(0, "diag_case minimum_width needs a lane_jitter entry on port A above jitter_ps");
+      return;
+    end
+
+    // check that no tap of port A can go either way
+    for (int i = 0; i < 8; i++) begin
+      predict_eye(0, i, bridge_a.lane_skew_ps[i], outcomes, either_taps);
+      check(either_taps == 0 && outcomes.size() == 1,
+            $sformatf("minimum width: port A lane %0d (skew %0d ps, jitter %0d ps) has %0d taps that can go either way and the prediction %s, pick skews whose zones lie between two taps",
+                      i, bridge_a.lane_skew_ps[i], bridge_a.lane_jitter_ps[i], either_taps, outcomes_text(outcomes)));
+    end
+
+    // check that the eye is at the boundary
+    predict_eye(0, lane, bridge_a.lane_skew_ps[lane], outcomes, either_taps);
+    width = outcomes.size() == 1 ? outcomes[0].last - outcomes[0].first + 1 : 0;
+    check(outcomes.size() == 1 && (outcomes[0].kind == EYE_NARROW && width == MIN_WINDOW_TAPS - 1 ||
+                                   outcomes[0].kind == EYE_TAKEN && width == MIN_WINDOW_TAPS),
+          $sformatf("minimum width: port A lane %0d (skew %0d ps, jitter %0d ps) is predicted %s, not an eye of %0d or %0d taps",
+                    lane, bridge_a.lane_skew_ps[lane], bridge_a.lane_jitter_ps[lane], outcomes_text(outcomes),
+                    MIN_WINDOW_TAPS - 1, MIN_WINDOW_TAPS));
+    if (outcomes.size() != 1) return;
+    $display("[%9.1f us] diag: port A lane %0d predicted %s, an eye of %0d taps against the minimum of %0d",
+             $time / 1.0e6, lane, outcomes_text(outcomes), width, MIN_WINDOW_TAPS);
+
+    // one tap below the minimum fails step 1 on every attempt
+    if (outcomes[0].kind == EYE_NARROW) begin
+      diag_narrow_lane();
+      return;
+    end
+
+    // at the minimum the window is taken and centred
+    wait_link(0, 400);
+    read_training(0, value);
+    $display("[%9.1f us] diag: port A TRAINING_STATUS 0x%08h", $time / 1.0e6, value);
+    check(value[15:0] == 0 && value[31:16] != 0,
+          $sformatf("minimum width: port A TRAINING_STATUS 0x%08h, expected attempts and no failed step", value));
+    for (int i = 0; i < 8; i++) begin
+      read_lane(0, i, value);
+      check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "minimum width case:");
+      if (i == lane)
+        check(real'(value[22:16]) == outcomes[0].centre,
+              $sformatf("minimum width: port A lane %0d set tap %0d, predicted %0.1f exactly", lane, value[22:16],
+                        outcomes[0].centre));
     end
   endtask
 
