@@ -979,7 +979,10 @@
     end
 
     // at the minimum the window is taken and centred
-    wait_link(0, 400);
+    //
+    // Wait three attempts only, so that a rejected window is still read
+    // back before the run's link-up limit ends the case.
+    wait_link(0, 150);
     read_training(0, value);
     $display("[%9.1f us] diag: port A TRAINING_STATUS 0x%08h", $time / 1.0e6, value);
     check(value[15:0] == 0 && value[31:16] != 0,
