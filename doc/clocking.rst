@@ -138,8 +138,9 @@ of the next, and the frame path starts a frame only when all of it is in the
 FIFO. The TLP FIFOs take at least 15 words, more than the 9 beats of the
 largest TLP, and their core side writes 16 bytes a clock (800 MB/s) against
 a 500 MB/s link, so the link side finds a word whenever the core has one.
-The rate runs of ``tests/full.list`` have not been run with the registered
-ready.
+The rate runs of ``tests/full.list`` pass with the registered ready, at
+433.0 and 433.1 MB/s on one port and 681.7 MB/s on both in release 1.3
+(``runs/51-release-1.3``).
 
 Each of these registers keeps a word or a clock that the general reset rule
 would not. A word that the registered ready accepts at the first write edge

@@ -237,7 +237,7 @@ Findings
      - The minimum window width can reject every lane of a good link. The receive budget leaves a sampling window of 910 ps, 36 taps at 25 ps. A minimum of half a UI (40 taps) fails every attempt at step 1 with mask ``0xFF``, and the link never comes up. The testbench eye was 1880 ps, so CI would not show it.
      - high
      - The minimum is 11 taps, half of the 22 taps that a 910 ps window holds at a tap step of 40 ps, the largest step that the link budget assumes. One case narrows the testbench eye to that window.
-     - ``diag_budget_eye``: a jitter bound of 485 ps leaves every lane an eye of 910 ps (36 or 37 taps), and every lane of both ports and the credit lane trains on its predicted window. Planted row P25, which rejects every window closed by a failing tap, is caught, because port B does not come up in ``diag_clock_stop``. Not covered: the DELAYF model has a fixed 25 ps step, so no test runs with a larger step.
+     - ``diag_budget_eye``: a jitter bound of 485 ps leaves every lane an eye of 910 ps (36 or 37 taps), and every lane of both ports and the credit lane trains on its predicted window. Planted row P25, which rejects every window closed by a failing tap, is caught, because port B does not come up in ``diag_clock_stop``. ``diag_eye_10_taps`` and ``diag_eye_11_taps``: port A lane 5 with an eye of exactly 10 taps fails step 1 and one of exactly 11 taps is taken, and a receiver minimum of 10 or 12 fails one of them (``runs/57-minimum-window-boundary``). Not covered: the DELAYF model has a fixed 25 ps step, so no test runs with a larger step.
    * - E3
      - The bridge shows ``0x3`` at dwell clock 20 and a word error two blocks later sends it back to ``0x0``, seen at clock 4 of a retest. Both dwells fail on lanes 0 to 2 and the window is cut as before. A bridge that keeps failing its own check does this about once an attempt.
      - medium
@@ -252,4 +252,4 @@ Findings
      - A lane with a 30-tap eye against a 32-tap minimum and a lane with no eye both read ``0x9800_0000``, step 1 with the lane in the mask, and the eye width that bring-up needs is lost.
      - low
      - With no window taken, the lane result gives the first and last taps of the widest rejected window, and bit 29 says that a window was too narrow.
-     - ``diag_narrow_lane``: port A lane 5 with a jitter bound of 850 ps has an eye of 180 ps, and after 150 us ``TRAINING_STATUS`` shows step 1 with mask ``0x20`` and lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and its predicted rejected window. Planted row P23, which reports the rejected window from tap 0, is caught by ``diag_narrow_lane``. Not covered: the choice between two rejected windows of the same width, because the case has one.
+     - ``diag_narrow_lane``: port A lane 5 with a jitter bound of 850 ps has an eye of 180 ps, and after 150 us ``TRAINING_STATUS`` shows step 1 with mask ``0x20`` and lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and its predicted rejected window. Planted row P23, which reports the rejected window from tap 0, is caught by ``diag_narrow_lane``. ``diag_eye_10_taps``: a lane with two rejected windows of 10 taps, 38 to 47 and 118 to the last tap, reads the first.

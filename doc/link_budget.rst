@@ -165,8 +165,10 @@ four more frame times (24 us) until its replay is acknowledged. The back
 end's margin over 640 MB/s (683.6 against 640 MB/s, 6.4%) is about 10,600
 frame times a second, and a rejection replays about four frames (the one
 rejected and those behind it in the FIFO and on the link), so the margin
-absorbs about 2,700 rejections a second. The rate runs must confirm the figure, and
-they have not been run against the acknowledging design yet.
+absorbs about 2,700 rejections a second. The rate runs of release 1.3 hold
+every slot until its acknowledgement and reach 433.0 and 433.1 MB/s on one
+port and 681.7 MB/s on both (``runs/51-release-1.3``). None of them rejects
+a frame, so the figure for rejections is not confirmed by a run.
 
 Minimum window width
 --------------------

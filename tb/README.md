@@ -681,12 +681,15 @@ an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
 | `diag_status_at_edge` | 28 s | the same change two taps below the last tap of the window that lanes 0 to 2 share, with no jitter and skews whose zone edges lie 15 ps from every tap, so that the prediction has no tap that can go either way and every window is checked exactly |
 | `diag_status_twice` | 36 s | the change of `diag_status_in_eye`, and the bridge's own check fails two blocks later, so lanes 0 to 2 see `0x3` and then `0x0` in the same dwell |
 | `diag_narrow_lane` | 45 s | port A lane 5 with a bound of 850 ps, whose eye of 180 ps is narrower than 11 taps: after 150 us `TRAINING_STATUS` shows step 1 with mask `0x20` and at least two attempts, lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and the widest rejected window of the prediction, the other lanes their predicted windows, and the link stays down |
+| `diag_eye_10_taps` | 35 s | port A lane 5 with an eye of exactly 10 taps, one below the minimum width, and no tap of port A that can go either way: the checks of `diag_narrow_lane`, with the first of two rejected windows of the same width read back, see Eyes at the minimum width |
+| `diag_eye_11_taps` | 30 s | port A lane 5 with an eye of exactly 11 taps and no tap of port A that can go either way: `TRAINING_STATUS` shows no failed step, lane 5 reads the predicted window with its set tap exactly on the predicted centre, the other lanes their predicted windows, and port A carries its commands |
 | `diag_budget_eye` | 66 s | no directed part. A bound of 485 ps leaves every lane the link budget's narrowest window of 910 ps, and the end-of-run checks must find every lane of both ports and the credit lane on its predicted window |
 
 The wall times are those of one run of each case with four cases at a time,
 and three at a time for the status change, narrow lane and budget eye
 cases, and that of `diag_training_failures` of the CI list run with two at a
-time (`runs/48-diagnostics-coverage`).
+time (`runs/48-diagnostics-coverage`). The two eye width cases were run two
+at a time (`runs/57-minimum-window-boundary`).
 
 The status change cases follow the DELAYF tap of port A's lane 0 through the
 RTL hierarchy, so the netlist smoke test cannot run them. They release the
@@ -744,6 +747,54 @@ window one core clock late, as planted bug P20 makes it, is not caught.
 Lanes 0 to 2 of each port are checked with the relaxed rule of a status
 change when the bridge's state changed after the fault was raised.
 
+### Eyes at the minimum width
+
+`diag_eye_10_taps` and `diag_eye_11_taps` (both with `diag_case
+minimum_width`) narrow port A lane 5 to an eye one tap below the minimum
+width and to one exactly at it. Every other lane has no jitter and a skew
+that is a multiple of 25 ps, so its zone edges at phases of 60 ps and
+UI - 60 ps lie 10 ps from every tap.
+
+With a bound of `J` ps, a tap of phase `p` (skew plus 25 ps a tap, modulo the
+bit time) always passes for `p` in (60 + J, UI - 60 - J], can go either way in
+the 20 ps on each side of that span, and fails beyond. Taps lie 25 ps apart,
+so a 20 ps zone fits between two taps with 5 ps to spare, and in the two
+cases every tap of lane 5 lies at least 1.7 ps from a zone edge (tap 114 of
+`diag_eye_11_taps`, at 850.3 ps). Port A's bit time is 1999.7 ps
+(+150 ppm), so a tap's phase rises by 0.3 ps for each bit time that its
+delay spans.
+
+| | `diag_eye_10_taps` | `diag_eye_11_taps` |
+|---|---|---|
+| Lane 5 skew and bound | 1937 ps, 825 ps | 0 ps, 812 ps |
+| Taps that always pass, by phase | (885, 1114.7] ps | (872, 1127.7] ps |
+| Zones that can go either way | (865, 885] and (1114.7, 1134.7] ps | (852, 872] and (1127.7, 1147.7] ps |
+| Last failing and first passing tap | 37 (862.3 ps) and 38 (887.3 ps) | 34 (850 ps) and 35 (875 ps) |
+| Last passing and first failing tap | 47 (1112.3 ps) and 48 (1137.3 ps) | 45 (1125 ps) and 46 (1150 ps) |
+| Eye | 38 to 47, 10 taps | 35 to 45, 11 taps, centre 40 |
+| Second eye, one bit time later | 118 to 127 | 115 to 125 |
+
+The prediction's nine bit times and skews move a phase by at most 1.1 ps
+(1 ps of rounding and the 20 ppm drift bound over 2.6 bit times), so no tap
+of port A can go either way. The case fails before training when one can, or
+when lane 5's eye is not 10 or 11 taps. In the simulation a data edge lies
+exactly `skew + shift + 25 ps x tap` after its own clock edge, and the next
+sampling edge 1999 or 2000 ps after that clock edge, so the edges of the
+table hold with at least 1 ps to spare.
+
+`diag_eye_10_taps` runs port B alone, because both of lane 5's windows are
+rejected and port A fails step 1 on every attempt. The lane result must give
+the first of the two (38 to 47), which is the rule for rejected windows of
+one width. The second ends at the last tap, so the receiver's width test of
+a window at the last tap is reached too. A window of exactly the minimum
+that ends at the last tap is not reached, because an eye that narrow repeats
+80 taps earlier, where it is taken first.
+
+`diag_eye_11_taps` runs its commands on port A, whose lane 5 samples at
+tap 40, where every edge stays 127 ps outside the sampling zone. A receiver
+minimum of 10 makes `diag_eye_10_taps` fail, and one of 12 makes
+`diag_eye_11_taps` fail (`runs/57-minimum-window-boundary`).
+
 ### Unit tests
 
 | Target | Testbench | Checks |
@@ -764,7 +815,7 @@ again. A unit fault is caught by its `FAIL` line and a top-level fault by an
 when its original text is not found exactly once, and when a fault gives no
 status.
 
-| Fault | Check | Result in the last run |
+| Fault | Check | Result |
 |---|---|---|
 | the diagnostic wait ends after 22 clocks | `unit-control-diag` | caught, `FAIL an unanswered read ends with access_error 1 and 0x00000000 after 22 clocks` |
 | the register bus takes an answer without comparing its read number | `unit-control-diag` | caught, `FAIL the read after a timeout returns 0xc0000003, its own lane 5 is 0xc0000005` |
@@ -778,11 +829,20 @@ status.
 | the two ports' fields of `LOSS_RETRAINS` swapped | `diag_read_while_training` | caught, `LINK_LOSS_A` reads 1 and its causes add up to 0 |
 | the bits of `PLL_LOCK` rotated | `diag_credit_pll_loss` | caught, `PLL_LOCK` reads 5 with the credit clock stopped |
 
-The last run (`make diag-planted DIAG_PLANT_JOBS=3`, 8 min 41 s) caught all
-eleven. The run before it missed two. The original text of `khz_times_49`
-had been rewritten to 22 bits, so the fault was not planted, and
-`late_answer_taken` escaped the clock hold, which was then joined by the
-bit-time sweep.
+The result lines are those of a run before the jitter was added (`make
+diag-planted DIAG_PLANT_JOBS=3`, 8 min 41 s), which caught all eleven. The
+run before that one missed two. The original text of `khz_times_49` had been
+rewritten to 22 bits, so the fault was not planted, and `late_answer_taken`
+escaped the clock hold, which was then joined by the bit-time sweep.
+
+With the jitter testbench, the run of the release 1.3 candidate counted 9 of
+11 (`runs/50-release-1.3`). `transition_always_set` was not planted, because
+its lane result line had gained the too-narrow bit, and `first_tap_off`
+failed with the eye check's new window message, which the script did not
+expect. Both faults now follow those lines, and the release 1.3 run caught
+all eleven (`runs/51-release-1.3`). Its result lines were not kept, so the
+line of `first_tap_off` above still gives the check's message from before
+the jitter.
 
 Every end-of-run diagnostics check also failed on the RTL before the
 diagnostics, whose registers read 0.
@@ -796,11 +856,15 @@ The window check allows each tap that can go either way to pass or fail, so
 an RTL error that moves a window edge by one tap onto such a tap is not
 caught. At the default bound about 22 ps of every 25 put a tap of an edge
 there. Only
-`diag_status_at_edge` checks every window edge exactly, and it runs without
-jitter, because a zone of 20 ps and the 3 ps margin on each side of it do not
-fit between two taps. The planted fault `first_tap_off` moves the first tap
-by two, which one tap that can go either way cannot hide, but `make
-diag-planted` has not been run since the jitter was added.
+`diag_status_at_edge`, `diag_eye_10_taps` and `diag_eye_11_taps` check every
+window edge of port A exactly. The status case runs without jitter, because
+a zone of 20 ps with a margin of 3 ps on each side does not fit between two
+taps. The eye width cases narrow one lane with a bound whose zones lie 1.7 ps
+or more from every tap, and no case checks the edges of lanes at the default
+bound exactly. The planted fault
+`first_tap_off` moves the first tap by two, which one tap that can go either
+way cannot hide, and `make diag-planted` caught it with the jitter testbench
+in the release 1.3 run (`runs/51-release-1.3`).
 
 The jitter is a model of bounded jitter with most of its weight at the bound,
 not of a measured bridge. Its even part of 20 ps is narrower than a real
@@ -813,7 +877,9 @@ The minimum width of 11 taps is copied into the check from the
 specification, and the check shares the specification's reading of a run
 from tap 0, so a wrong minimum or a wrong reading in both would not be seen.
 `diag_narrow_lane` and `diag_budget_eye` place their eyes well away from 11
-taps (7 or 8 and 36 or 37 taps), so a minimum off by one is not caught.
+taps (7 or 8 and 36 or 37 taps). A receiver minimum of 10 or 12 is caught by
+`diag_eye_10_taps` or `diag_eye_11_taps` (`runs/57-minimum-window-boundary`),
+with one eye placement each, on lane 5 of port A alone.
 
 The credit lane's window is also accepted anywhere inside one run of taps
 that can pass, with one edge within one tap of the run's own edge, when
@@ -1269,7 +1335,8 @@ The full-rate runs with Bit Buckets gave these figures:
 | `full_both_sgl_bb_640` | 240, 216 with Bit Buckets | 1,092 | 1,750,484 | 675.2 MB/s (350.0 and 325.2) | 640 MB/s | 6.6 ms | 949 s |
 | `bit_bucket_4mb` | 3 | 1,028 | 4,198,400 | 676.1 MB/s | none | 6.2 ms | 518 s |
 
-`full_a_sgl_bb_400` was not run.
+`full_a_sgl_bb_400` was not run with these. In release 1.3 it gave
+538.2 MB/s on port A (`runs/51-release-1.3`).
 
 `make test-ci TB_JOBS=4` ran the 46 cases of the CI list in 594 s of wall
 time, the build included, and all 46 passed.
