@@ -944,7 +944,9 @@
     int either_taps;
     int lane;
     int width;
+    longint deadline;
     logic [31:0] value;
+    logic [31:0] training;
     lane = -1;
     foreach (jitter_port[i]) if (jitter_port[i] == 0 && jitter_lane_ps[i] > jitter_ps) lane = jitter_lane[i];
     if (lane < 0) begin
@@ -972,6 +974,15 @@
     $display("[%9.1f us] diag: port A lane %0d predicted %s, an eye of %0d taps against the minimum of %0d",
              $time / 1.0e6, lane, outcomes_text(outcomes), width, MIN_WINDOW_TAPS);
 
+    // Show the lane's result before any check, because the run ends soon
+    // after its first failed check. Three attempts fit in the wait.
+    deadline = $time + 150 * US;
+    while (!bridge_link_up(0) && $time < deadline) #(US);
+    read_training(0, training);
+    read_lane(0, lane, value);
+    $display("[%9.1f us] diag: port A TRAINING_STATUS 0x%08h, lane %0d LANE_RESULT 0x%08h", $time / 1.0e6, training,
+             lane, value);
+
     // one tap below the minimum fails step 1 on every attempt
     if (outcomes[0].kind == EYE_NARROW) begin
       diag_narrow_lane();
@@ -979,14 +990,9 @@
     end
 
     // at the minimum the window is taken and centred
-    //
-    // Wait three attempts only, so that a rejected window is still read
-    // back before the run's link-up limit ends the case.
-    wait_link(0, 150);
-    read_training(0, value);
-    $display("[%9.1f us] diag: port A TRAINING_STATUS 0x%08h", $time / 1.0e6, value);
-    check(value[15:0] == 0 && value[31:16] != 0,
-          $sformatf("minimum width: port A TRAINING_STATUS 0x%08h, expected attempts and no failed step", value));
+    check(bridge_link_up(0), "minimum width: port A link not up within 150 us");
+    check(training[15:0] == 0 && training[31:16] != 0,
+          $sformatf("minimum width: port A TRAINING_STATUS 0x%08h, expected attempts and no failed step", training));
     for (int i = 0; i < 8; i++) begin
       read_lane(0, i, value);
       check_lane_result(0, i, value, bridge_a.lane_skew_ps[i], "minimum width case:");
