@@ -681,8 +681,8 @@ an `ID` read, which leaves 32 core clocks (640 ns) and the response's bytes.
 | `diag_status_at_edge` | 28 s | the same change two taps below the last tap of the window that lanes 0 to 2 share, with no jitter and skews whose zone edges lie 15 ps from every tap, so that the prediction has no tap that can go either way and every window is checked exactly |
 | `diag_status_twice` | 36 s | the change of `diag_status_in_eye`, and the bridge's own check fails two blocks later, so lanes 0 to 2 see `0x3` and then `0x0` in the same dwell |
 | `diag_narrow_lane` | 45 s | port A lane 5 with a bound of 850 ps, whose eye of 180 ps is narrower than 11 taps: after 150 us `TRAINING_STATUS` shows step 1 with mask `0x20` and at least two attempts, lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and the widest rejected window of the prediction, the other lanes their predicted windows, and the link stays down |
-| `diag_eye_10_taps` | 35 s | port A lane 5 with an eye of exactly 10 taps, one below the minimum width, and no tap of port A that can go either way: the checks of `diag_narrow_lane`, with the first of two rejected windows of the same width read back, see Eyes at the minimum width |
-| `diag_eye_11_taps` | 30 s | port A lane 5 with an eye of exactly 11 taps and no tap of port A that can go either way: `TRAINING_STATUS` shows no failed step, lane 5 reads the predicted window with its set tap exactly on the predicted centre, the other lanes their predicted windows, and port A carries its commands |
+| `diag_eye_10_taps` | 33 s | port A lane 5 with an eye of exactly 10 taps, one below the minimum width, and no tap of port A that can go either way: the checks of `diag_narrow_lane`, with the first of two rejected windows of the same width read back, see Eyes at the minimum width |
+| `diag_eye_11_taps` | 33 s | port A lane 5 with an eye of exactly 11 taps and no tap of port A that can go either way: `TRAINING_STATUS` shows no failed step, lane 5 reads the predicted window with its set tap exactly on the predicted centre, the other lanes their predicted windows, and port A carries its commands |
 | `diag_budget_eye` | 66 s | no directed part. A bound of 485 ps leaves every lane the link budget's narrowest window of 910 ps, and the end-of-run checks must find every lane of both ports and the credit lane on its predicted window |
 
 The wall times are those of one run of each case with four cases at a time,
