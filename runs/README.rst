@@ -71,4 +71,5 @@ Record                                  Subject                                 
 ``54-receiver-out-of-context-attempts`` Host link receiver out of context, two more changes  ``f395ba0`` and ``c43bb4d``                   171.61 to 187.69 MHz on seeds 1 to 6 against 154.25 to 168.69. Both changes kept
 ``55-completion-split-rtl``             Completion split check, out of context and cost      ``5bb0d9f``                                   ``port_engine`` 68.94, 69.43, 73.23 MHz against 67. ``error_oversize_completion`` fails its count on seeds 1 to 3
 ``56-completion-split-tests``           Completion split rule and whole-payload count tests  RTL ``9279721``, testbench ``9831c71``        Legal shapes pass on release 1.3 RTL. The split and oversize groups and both cases fail there
+``57-minimum-window-boundary``          Eyes of exactly 10 and 11 taps, minimum off by one   RTL ``9279721``, testbench ``1414db7``        Both cases pass on three seeds. A receiver minimum of 10 or 12 fails one of them
 ======================================= ==================================================== ============================================= =================================================================================================================
