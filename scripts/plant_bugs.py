@@ -131,6 +131,29 @@ def lines_changed_by(target, revision, commits):
     return lines
 
 
+def simulation_only(lines):
+    # indices of lines inside `ifndef SYNTHESIS, which synthesis never sees
+    inside, depth, skipped = False, 0, set()
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if not inside and stripped.startswith("`ifndef SYNTHESIS"):
+            inside, depth = True, 0
+            skipped.add(index)
+            continue
+        if inside:
+            skipped.add(index)
+            if stripped.startswith("`ifdef") or stripped.startswith("`ifndef"):
+                depth += 1
+            elif stripped.startswith("`else") and depth == 0:
+                inside = False
+            elif stripped.startswith("`endif"):
+                if depth == 0:
+                    inside = False
+                else:
+                    depth -= 1
+    return skipped
+
+
 def draw(args):
     if args.changed_by and not args.changed_since:
         sys.exit("--changed-by needs --changed-since")
@@ -143,10 +166,13 @@ def draw(args):
         changed = changed_lines(target, args.changed_since) if args.changed_since else None
         if args.changed_by:
             changed &= lines_changed_by(target, args.changed_since, args.changed_by)
+        checks_only = simulation_only(lines)
         choices = []
         for index, line in enumerate(lines):
             operator = candidate(line)
             if changed is not None and line.strip() not in changed:
+                continue
+            if index in checks_only:
                 continue
             if operator and (target, line.strip()) not in taken:
                 occurrence = sum(1 for earlier in lines[:index] if earlier.strip() == line.strip())
