@@ -441,7 +441,8 @@ End        ``P`` equals ``BC``, or ``(A + P) mod 64`` is 0
 A piece that fails either test is split inside a block. It is malformed,
 fails its command with SC ``0x04`` and records no block. It still counts the
 bytes that it carries in blocks not yet recorded, so the read's other pieces
-complete it and its tag returns without a timeout. For example, a 128-byte
+complete it and its tag returns without a timeout, unless an extra piece or
+a repeat carries some of the same bytes (below). For example, a 128-byte
 read at ``0x1000`` answered by ``[0x1000, 0x1020)`` and then
 ``[0x1020, 0x1080)`` gives two malformed pieces. The first ends inside
 block ``0x1000`` and counts 32 bytes, the second starts inside it and counts
@@ -495,8 +496,13 @@ recorded while only good and overlapping pieces arrive, and the read
 completes and frees its tag when the completer's own pieces have all
 arrived, in whatever order an overlapping piece came. The tag neither times
 out nor counts toward a retrain, and the port's other commands keep running.
-This holds for every piece, split inside a block or not, because a piece
-split inside a block records no block.
+This also holds when a piece is split inside a block, because such a piece
+records no block and counts only bytes that are not yet counted. It does not
+hold when a piece split inside a block meets an extra piece or a repeat that
+carries some of the same bytes. The split piece records nothing, so the later
+piece counts those bytes again, the completer's own pieces then leave bytes
+that never arrive, and the tag times out and is quarantined. The command has
+already failed with SC ``0x04`` at the split piece.
 
 After a poisoned completion, the remaining completions of the same tag are
 counted off and not placed. The tag is freed when they have all arrived, or
