@@ -240,7 +240,8 @@ SGL data blocks and Bit Buckets shorter  0F         every unit may have been sen
 or longer than the command                          all of them
 Poisoned or unsuccessful CplD            04         abort frame if a unit had been sent
 Malformed CplD                           04         as above. A piece split inside a 64-byte block away from the ends of its read
-                                                    is malformed. Its bytes still count, so its tag returns without a timeout
+                                                    is malformed. Its bytes still count, so its tag returns without a timeout,
+                                                    unless an extra or repeated piece carries some of the same bytes
 Completion timeout                       22         the tag stays out of use until its bytes arrive or the link retrains
 Link loss                                22 or 00   22 for every command that holds a live read when the link goes down. The port's
                                                     other commands wait for the relink and go on, and can end with 00
