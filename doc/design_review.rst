@@ -11,7 +11,9 @@ landed specification, clock plan and RTL of the receivers, the register bus
 and the USB bridge. A review of the change that keeps the eye search on the
 centre of the eye through a status change of the peer added E1 to E5, and it
 also had the landed specification, link budget, testbench notes and receiver
-RTL. Rows
+RTL. A review of the completion split check and the core clock headroom
+added F1 to F3, with the landed specification, completion reorder and read
+issuer RTL, floorplan and release 1.3 run record. Rows
 C1 to C4 are faults of the landed design, found by tests, by the
 reset-domain check and by working a case through the completion rules, and
 not review findings. Each row
@@ -253,3 +255,13 @@ Findings
      - low
      - With no window taken, the lane result gives the first and last taps of the widest rejected window, and bit 29 says that a window was too narrow.
      - ``diag_narrow_lane``: port A lane 5 with a jitter bound of 850 ps has an eye of 180 ps, and after 150 us ``TRAINING_STATUS`` shows step 1 with mask ``0x20`` and lane 5 reads valid, no window, too narrow, transition seen, set tap 0 and its predicted rejected window. Planted row P23, which reports the rejected window from tap 0, is caught by ``diag_narrow_lane``. ``diag_eye_10_taps``: a lane with two rejected windows of 10 taps, 38 to 47 and 118 to the last tap, reads the first.
+   * - F1
+     - The existing oversize fault now makes a second malformed piece. ``error_oversize_completion`` stretches one piece of a 512-byte read at ``0x1000`` to 132 bytes, and the next piece starts at ``0x1084`` with byte count 380, inside a block and not the read's first byte. The testbench's count (oversized, plus repeated, plus two for each overlapping piece) then fails.
+     - medium
+     - The expected count of malformed trace events adds one for each stretched piece whose next piece starts inside a block, and two for each split that the host model's split fault makes.
+     - ``error_oversize_completion`` and ``error_split_completion`` (CI list) with the new count; the count fails when split pieces' trace events are suppressed (``runs/56-completion-split-tests``). ``unit-tagloop`` ``oversize``: a 132-byte first piece whose next piece starts 4 bytes into a block gives two malformed events, and one that ends on a boundary gives one. The review's "each stretched read that has a next piece" is not exact, because a stretched piece can end on a boundary, and the testbench counts the exact rule. Not covered: a stretched read that also draws a poisoned, bad-status or dropped piece.
+   * - F2
+     - A split test formed later than the arriving clock reopens the tag loop or comes too late. In the header clock the read's length comes from the granted-entry select, the path of release 1.2 seed 4. A clock after the header the blocks are recorded: a 128-byte read answered by ``[0x1000, 0x1020)`` then ``[0x1020, 0x1080)`` records block 0, counts 32 bytes, the second piece overlaps and counts 64, and the read times out with 32 bytes remaining.
+     - medium
+     - The whole test is formed in the arriving clock. The reorder's first-block end and last-block start, zero at a boundary, give the two boundary tests. The start test goes to the issuer, whose range check fails it in both its row and grant halves unless the byte count is the read's length, and the end test is registered as ``beat_end_split``, the one flop added to the header clock's other-fault term.
+     - ``unit-tagloop`` ``split``: the example, pieces split at the first, a middle and the last piece, and a later legal piece of a split block, each with SC 0x04 within four clocks and no timeout; all fail on the release 1.3 RTL (``runs/56-completion-split-tests``). ``error_split_completion`` fails there on tags left waiting. The read block model's split variant and its bug ``split_records_blocks`` (``make model-check-bugs``). A simulation check of the split test against the host address. ``port_engine`` out of context 68.94, 69.43 and 73.23 MHz against 67 (``runs/55-completion-split-rtl``). Not covered: a split piece met by an extra or repeated piece carrying the same bytes times out after its command fails, as the specification states; only the unit tests of the model's two scenarios check it.
