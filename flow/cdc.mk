@@ -10,11 +10,10 @@ RTL_SOURCES  ?= rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard r
 # outlives checkouts.
 cdc:
 	flow/cdc_netlist.sh $(CDC_DIR)/netlist.json $(RTL_SOURCES)
-	@status=0; \
-	scripts/cdc_check.py structural $(CDC_DIR)/netlist.json --out $(CDC_DIR) --doc doc/clocking.rst || status=1; \
-	scripts/cdc_check.py planted --work $(CDC_DIR)/planted --out $(CDC_DIR) --doc doc/clocking.rst \
-	  $(RTL_SOURCES) || status=1; \
-	if [ $$status -ne 0 ]; then echo "cdc: FAIL"; exit 1; fi
+	@scripts/cdc_check.py structural $(CDC_DIR)/netlist.json --out $(CDC_DIR) --doc doc/clocking.rst \
+	  || { echo "cdc: FAIL, the structural check fails on the unplanted design, so no planted fault was run"; exit 1; }
+	@scripts/cdc_check.py planted --work $(CDC_DIR)/planted --out $(CDC_DIR) --doc doc/clocking.rst \
+	  $(RTL_SOURCES) || { echo "cdc: FAIL"; exit 1; }
 
 # routed delays of every crossing from the committed seed
 cdc-routed:

@@ -307,7 +307,11 @@ def main():
         print("doc-check: " + error)
     failed = bool(errors)
 
-    if arguments.plant:
+    # A fault is caught by any error, so none is judged on documents that
+    # already fail.
+    if arguments.plant and failed:
+        print("doc-check: FAIL, the check fails on the unplanted documents, so no planted fault was judged")
+    elif arguments.plant:
         try:
             faults = planted_faults(*texts)
         except CheckError as error:

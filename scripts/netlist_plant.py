@@ -2,6 +2,7 @@
 # Planted faults for the netlist smoke test
 
 import argparse
+import filecmp
 import json
 import os
 import re
@@ -12,6 +13,10 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SMOKE = os.path.join(ROOT, "scripts", "netlist_sim.py")
+sys.path.insert(0, os.path.join(ROOT, "tb"))
+import run_tests  # noqa: E402
+
+CASE = "smoke_a"
 PAD = "trace.pins.data[3].pad"
 # bit 63 of a trace record, which is set in the start record's code
 DRIVEN_PAD = "trace.pins.data[31].pad"
@@ -138,6 +143,54 @@ def plant(name, change, expected, json_path, work, good_build):
     return caught
 
 
+def smoke_passed(json_path, good_build):
+    """Give the note of a passing smoke_a log in the good build when that build holds this netlist, else None.
+
+    The log must be newer than the binary and than the build's copy of the
+    netlist, which must equal the netlist planted here."""
+    copy = os.path.join(good_build, "fetch_engine.json")
+    binary = os.path.join(good_build, "obj", "Vtb_top")
+    log_path = os.path.join(good_build, "logs", CASE + ".log")
+    if not all(os.path.exists(path) for path in (copy, binary, log_path)):
+        return None
+    if not filecmp.cmp(copy, json_path, shallow=False):
+        return None
+    if max(os.path.getmtime(copy), os.path.getmtime(binary)) > os.path.getmtime(log_path):
+        return None
+    with open(log_path, encoding="utf-8", errors="replace") as log:
+        lines = [line.rstrip("\n") for line in log]
+    verdicts = [line for line in lines if run_tests.RESULT.match(line)]
+    tally = [line for line in lines if run_tests.SUMMARY.match(line)]
+    if not verdicts or not verdicts[-1].startswith("PASS") or not tally or not tally[-1].endswith(" 0 failed"):
+        return None
+    return f"{verdicts[-1]}, {os.path.relpath(log_path, ROOT)}"
+
+
+def baseline(json_path, good_build):
+    """Run the smoke test once on the unplanted netlist, unless the good build already passed it, and give True
+    if it passed."""
+    note = smoke_passed(json_path, good_build)
+    if note:
+        print(f"baseline {CASE}: passed on this netlist ({note})", flush=True)
+        return True
+    print(f"baseline {CASE}: running on the unplanted netlist in {good_build}", flush=True)
+    started = time.time()
+    log_path = os.path.join(os.path.dirname(good_build), os.path.basename(good_build) + "_baseline.log")
+    with open(log_path, "w", encoding="utf-8") as log:
+        code = subprocess.run([sys.executable, SMOKE, "--json", json_path, "--build-dir", good_build, CASE], cwd=ROOT,
+                              stdout=log, stderr=subprocess.STDOUT).returncode
+    note = smoke_passed(json_path, good_build)
+    if code == 0 and note:
+        print(f"baseline {CASE}: passed ({time.time() - started:.0f} s, {note})", flush=True)
+        return True
+    with open(log_path, encoding="utf-8", errors="replace") as log:
+        lines = [line.rstrip("\n") for line in log]
+    print(f"baseline {CASE}: FAIL on the unplanted netlist (exit {code}), log {log_path}", flush=True)
+    for line in lines[-5:]:
+        print(f"    {line[:160]}")
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant faults in copies of the synthesized netlist.")
     parser.add_argument("--json", default=os.path.join(ROOT, "build", "flow", "synth", "fetch_engine.json"))
@@ -153,6 +206,14 @@ def main():
             parser.error(f"unknown fault {name}, expected one of {', '.join(names)}")
     if not os.path.exists(arguments.json):
         print(f"netlist_plant: {arguments.json} does not exist, run make synth")
+        print("0 caught, 1 missed")
+        return 1
+
+    # Take the smoke test of the unplanted netlist, or run it, and plant
+    # nothing if it fails there.
+    if not baseline(os.path.abspath(arguments.json), os.path.abspath(arguments.good_build)):
+        print(f"netlist_plant: FAIL, {CASE} fails on the unplanted netlist, so no fault can be judged, "
+              f"and no fault was planted")
         print("0 caught, 1 missed")
         return 1
 

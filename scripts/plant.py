@@ -9,10 +9,12 @@ import shutil
 import signal
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUMMARY = re.compile(r"^[0-9]+ passed, [0-9]+ failed$")
+PASSED = re.compile(r"^[1-9][0-9]* passed, 0 failed$")
 FAILURE = r"^(\[[0-9]+ ns\] )?FAIL\b"
 ASSERTION = re.compile(r"%(Error|Fatal): .*Assertion failed")
 
@@ -168,6 +170,119 @@ def plant(name, work, path, edit, run, verdict="failures", pattern=None, build=N
     else:
         print(f"{prefix} {name}: not caught ({note}), FAIL", flush=True)
     return caught
+
+
+def judge_unplanted(code, lines, patterns):
+    """Give None when an unplanted run passed, else the reason why not.
+
+    It passes only on a clean exit whose tallies all read 0 failed, the last
+    with at least one pass, with no failure line and no line that a fault of
+    the check would be caught by."""
+    if code is None:
+        return "timed out or stopped"
+    failure = re.compile(FAILURE)
+    for line in lines:
+        if failure.search(line) or ASSERTION.search(line):
+            return f"failure line: {line.strip()[:160]}"
+    for line in lines:
+        for pattern in patterns:
+            if re.search(pattern, line):
+                return f"a fault's expected line: {line.strip()[:160]}"
+    tally = [line for line in lines if SUMMARY.match(line)]
+    if code != 0:
+        return f"exit {code}, {tally[-1] if tally else (lines[-1][:120] if lines else 'no output')}"
+    if not tally or not PASSED.match(tally[-1]) or any(not line.endswith(" 0 failed") for line in tally):
+        return f"no passing tally, {tally[-1] if tally else 'none'}"
+    return None
+
+
+def baseline(checks, work, folders=("rtl", "tb"), files=(), jobs=1, timeout=None, prefix="baseline"):
+    """Run each check once on an unplanted copy of the tree and give the names of those that failed there.
+
+    A check is (name, build, run, patterns, logs). Checks with one build
+    share one copy and its build, a check without a build gets a copy of its
+    own, and the runs of one copy may overlap. The patterns are the expected
+    lines of the check's faults, and the logs are globs of the copy's files
+    judged with the run's output. The first failure stops the other runs."""
+    merged = {}
+    for name, build, run, patterns, logs in checks:
+        if name in merged:
+            if (merged[name]["build"], merged[name]["run"]) != (build, run):
+                raise SystemExit(f"{prefix} {name}: run two ways by its faults, '{merged[name]['run']}' and '{run}'")
+            merged[name]["patterns"] |= set(patterns)
+            merged[name]["logs"] |= set(logs)
+        else:
+            merged[name] = {"build": build, "run": run, "patterns": set(patterns), "logs": set(logs)}
+    groups = {}
+    for name, check in merged.items():
+        groups.setdefault(check["build"] or ("own", name), []).append(name)
+    print(f"{prefix}: {len(merged)} checks on the unplanted tree: {' '.join(merged)}", flush=True)
+
+    slots = threading.BoundedSemaphore(max(1, jobs))
+    stop = threading.Event()
+    failing = []
+    lock = threading.Lock()
+
+    def fail(names, reason, log_path, shown=()):
+        with lock:
+            if stop.is_set():
+                return
+            failing.extend(names)
+            stop.set()
+        for name in names:
+            print(f"{prefix} {name}: FAIL on the unplanted tree ({reason}), log {log_path}", flush=True)
+        for line in shown:
+            print(f"    {line[:160]}", flush=True)
+
+    def run_check(copy, name):
+        check = merged[name]
+        log_name = "baseline_" + re.sub(r"[^\w.+=-]+", "_", name) + ".log"
+        with slots:
+            if stop.is_set():
+                return
+            started = time.time()
+            code, lines = run_step(copy, check["run"], log_name, timeout, stop)
+        if stop.is_set() and name not in failing:
+            print(f"{prefix} {name}: stopped", flush=True)
+            return
+        reason = judge_unplanted(code, lines + read_logs(copy, sorted(check["logs"])), sorted(check["patterns"]))
+        if reason is None:
+            tally = [line for line in lines if SUMMARY.match(line)]
+            print(f"{prefix} {name}: passed ({time.time() - started:.0f} s, {tally[-1]})", flush=True)
+        else:
+            fail([name], reason, os.path.join(copy, log_name))
+
+    def run_group(key, names):
+        copy = os.path.join(work, re.sub(r"[^\w.+=-]+", "_", names[0]))
+        copy_tree(copy, folders, files)
+        build = merged[names[0]]["build"]
+        if build:
+            with slots:
+                if stop.is_set():
+                    return
+                started = time.time()
+                code, lines = run_step(copy, build, "build.log", None, stop)
+            if code != 0:
+                if not stop.is_set():
+                    fail(names, "does not build", os.path.join(copy, "build.log"),
+                         [line for line in lines if "rror" in line][:5])
+                return
+            print(f"{prefix}: built for {' '.join(names)} in {time.time() - started:.0f} s", flush=True)
+        threads = [threading.Thread(target=run_check, args=(copy, name)) for name in names]
+        for thread in threads:
+            thread.start()
+        for thread in threads:
+            thread.join()
+
+    threads = [threading.Thread(target=run_group, args=item) for item in groups.items()]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    if failing:
+        print(f"{prefix}: FAIL, {' and '.join(failing)} fails on the unplanted tree, so no fault of it can be "
+              f"judged, and no fault was planted", flush=True)
+    return failing
 
 
 def main():

@@ -6,17 +6,18 @@ set -u
 build=${PLANT_BUILD:-build/diag_planted}
 jobs=${PLANT_JOBS:-2}
 planted=0
-rm -rf "$build/results"
-mkdir -p "$build/results"
+if [ -z "${PLANT_LISTING:-}" ]; then
+  rm -rf "$build/results"
+  mkdir -p "$build/results"
+fi
 
 # Edit one file of a copy of the tree, run one top-level case or the register
 # bus unit test on it, and look for the expected line.
 # plant <name> <file> <original> <replacement> <case or unit> <expected line>
 plant() {
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  planted=$((planted + 1))
-  echo "planted fault $1: started in $5 at $(date -u +%H:%M:%S)"
+  check=$5
   if [ "$5" = unit ]; then
+    check=diag_read_tb
     build_command="verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl/pkg \
       -Itb/unit/common --top-module diag_read_tb -Mdir build/obj rtl/pkg/engine_pkg.sv rtl/control/register_bus.sv \
       tb/unit/control/diag_receiver_model.sv tb/unit/control/diag_read_tb.sv"
@@ -25,6 +26,13 @@ plant() {
     build_command="python3 tb/run_tests.py --build-only --build-jobs 2"
     run_command="python3 tb/run_tests.py --no-build $5; cat build/tb/logs/$5.log"
   fi
+  if [ -n "${PLANT_LISTING:-}" ]; then
+    printf '%s\t%s\t%s\t%s\t\n' "$check" "$build_command" "$run_command" "$6"
+    return
+  fi
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  planted=$((planted + 1))
+  echo "planted fault $1: started in $5 at $(date -u +%H:%M:%S)"
   (
     python3 scripts/plant.py "$1" "$3" "$4" --work "$build/$1" --file "$2" --copy rtl tb tests \
       --build "$build_command" --run "$run_command" --timeout 900 --expect "$6" \
@@ -33,6 +41,14 @@ plant() {
     tail -n 3 "$build/results/$1.log"
   ) &
 }
+
+# Run each case and the unit test that the faults name once on the unplanted
+# tree, and plant nothing if one fails there.
+if [ -z "${PLANT_LISTING:-}" ]; then
+  PLANT_LISTING=1 bash "$0" > "$build/checks.tsv" || exit 1
+  python3 scripts/plant_baseline.py --work "$build/baseline" --checks "$build/checks.tsv" --copy rtl tb tests \
+    --jobs "$jobs" --timeout 900 || exit 1
+fi
 
 # register bus, in its unit test
 plant wait_22_clocks rtl/control/register_bus.sv \
@@ -75,6 +91,8 @@ plant retrains_swapped rtl/control/register_bus.sv \
 plant pll_bits_rotated rtl/control/register_bus.sv \
   '{29'"'"'h0, link_diagnostics.pll_locked}' '{29'"'"'h0, link_diagnostics.pll_locked[0], link_diagnostics.pll_locked[2:1]}' \
   diag_credit_pll_loss 'ERROR .*PLL_LOCK reads'
+
+[ -n "${PLANT_LISTING:-}" ] && exit 0
 
 # count a fault without a status as missed
 wait

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "reset_faults"), help="folder of the copies")
     parser.add_argument("--build-jobs", type=int, default=3, help="compiler jobs of each testbench build")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds allowed for each case")
+    parser.add_argument("--jobs", type=int, default=3, help="cases run at once on the unplanted tree")
     arguments = parser.parse_args()
 
     unknown = set(arguments.names) - {fault[0] for fault in FAULTS}
@@ -54,8 +55,21 @@ def main():
         parser.error(f"no fault named {', '.join(sorted(unknown))}")
     selected = [fault for fault in FAULTS if not arguments.names or fault[0] in arguments.names]
 
-    # Plant each fault in its own copy and run its case there
+    # Run each case once on the unplanted tree, on one build, and plant
+    # nothing if one fails there.
     os.chdir(ROOT)
+    cases = list(dict.fromkeys(fault[3] for fault in selected))
+    build = (f"python3 tb/run_tests.py --build-dir build --build-jobs {arguments.build_jobs} --build-only"
+             f" {' '.join(cases)}")
+    checks = [(case, build, f"python3 tb/run_tests.py --build-dir build --no-build --jobs 1 {case};"
+                            f" cat build/logs/{case}.log", [expected], [])
+              for _, _, _, case, expected in selected]
+    if plant.baseline(checks, os.path.join(os.path.abspath(arguments.work), "baseline"), ("rtl", "tb", "tests"),
+                      jobs=arguments.jobs, timeout=arguments.timeout):
+        print(f"0 passed, {len(selected)} failed")
+        return 1
+
+    # Plant each fault in its own copy and run its case there
     caught = 0
     for name, path, expression, case, expected in selected:
         run = (f"python3 tb/run_tests.py --build-dir build --build-jobs {arguments.build_jobs} --jobs 1 {case};"

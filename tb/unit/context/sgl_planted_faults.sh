@@ -19,16 +19,30 @@ plant() {
   if [ -n "$only" ] && [ "$only" != "$name" ]; then
     return
   fi
+  compile="verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -Itb/unit/common -Itb/unit/context -j 2 \
+           --top-module sgl_tb -Mdir build/obj -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -GSEGMENT_LIMIT=16 -GCOMMANDS=300 \
+           $common rtl/core/prp_sgl_walker.sv tb/unit/context/sgl_tb.sv"
+  run="build/obj/Vsgl_tb +seed=1 ${run_arguments:-}"
+  if [ -n "${PLANT_LISTING:-}" ]; then
+    printf '%s\t%s\t%s\t%s\t\n' "sgl_tb +seed=1${run_arguments:+ $run_arguments}" "$compile" "$run" "$expect"
+    return
+  fi
   if python3 scripts/plant.py --work "$build/$name" --file rtl/core/prp_sgl_walker.sv \
-       --build "verilator --binary --timing -Wno-lint -Wno-style -Irtl/pkg -Itb/unit/common -Itb/unit/context -j 2 \
-                --top-module sgl_tb -Mdir build/obj -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -GSEGMENT_LIMIT=16 -GCOMMANDS=300 \
-                $common rtl/core/prp_sgl_walker.sv tb/unit/context/sgl_tb.sv" \
-       --run "build/obj/Vsgl_tb +seed=1 ${run_arguments:-}" --timeout 600 --expect "$expect" -- "$name" "$@"; then
+       --build "$compile" --run "$run" --timeout 600 --expect "$expect" -- "$name" "$@"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
 }
+
+# Run the SGL test as each fault runs it once on the unplanted tree, and plant
+# nothing if one run fails there.
+if [ -z "${PLANT_LISTING:-}" ]; then
+  mkdir -p "$build"
+  PLANT_LISTING=1 sh "$0" "$@" > "$build/checks.tsv" || exit 1
+  python3 scripts/plant_baseline.py --work "$build/baseline" --checks "$build/checks.tsv" --jobs 2 --timeout 600 \
+    || exit 1
+fi
 
 # extent cut at the unit end
 plant unit_cut 'FAIL command .*: extent [0-9]+ is' \
@@ -198,6 +212,7 @@ plant idle_after_list 'prp_sgl_walker .*idle flag 0' \
           idle  <= 1'b1;" "SGL_END: begin
           state <= IDLE;"
 
+[ -n "${PLANT_LISTING:-}" ] && exit 0
 echo "$passed passed, $failed failed"
 
 # fail a run that planted nothing, such as one given an unknown name

@@ -8,8 +8,10 @@ jobs=${PLANT_JOBS:-4}
 flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps \
        -Itb/unit/common"
 common="rtl/pkg/engine_pkg.sv rtl/link/host_link_crc.sv tb/unit/host_link/ecp5_stand_ins.sv"
-rm -rf "$build/results"
-mkdir -p "$build/results"
+if [ -z "${PLANT_LISTING:-}" ]; then
+  rm -rf "$build/results"
+  mkdir -p "$build/results"
+fi
 
 # Edit one source in a copy of the tree, run the unit test on it and look for
 # the expected line. Up to $jobs faults run at once, each printing its lines
@@ -21,16 +23,27 @@ plant() {
     host_link_tx_tb) unit=rtl/link/host_link_tx.sv ;;
     *)               unit= ;;
   esac
+  compile="verilator $flags -Mdir build/obj --top-module $4 -o simulation $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv"
+  if [ -n "${PLANT_LISTING:-}" ]; then
+    printf '%s\t%s\t%s\t%s\t\n' "$4" "$compile" build/obj/simulation "$5"
+    return
+  fi
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   (
     python3 scripts/plant.py "$1" --work "$build/$1" --file "$2" --sed "$3" \
-      --build "verilator $flags -Mdir build/obj --top-module $4 -o simulation \
-               $common rtl/lib/*.sv $unit tb/unit/host_link/$4.sv" \
-      --run "build/obj/simulation" --timeout 600 --expect "$5" > "$build/results/$1.log" 2>&1
+      --build "$compile" --run "build/obj/simulation" --timeout 600 --expect "$5" > "$build/results/$1.log" 2>&1
     echo $? > "$build/results/$1.status"
     cat "$build/results/$1.log"
   ) &
 }
+
+# Run each testbench that the faults name once on the unplanted tree, and
+# plant nothing if one fails there.
+if [ -z "${PLANT_LISTING:-}" ]; then
+  PLANT_LISTING=1 bash "$0" > "$build/checks.tsv" || exit 1
+  python3 scripts/plant_baseline.py --work "$build/baseline" --checks "$build/checks.tsv" --jobs "$jobs" \
+    --timeout 600 || exit 1
+fi
 
 plant whole_tlp_publish rtl/link/host_link_rx.sv \
   's/publish_gray    <= to_gray(publish_pointer + 1.b1);/publish_gray    <= to_gray(commit_pointer);/; s/publish_pointer <= publish_pointer + 1.b1;/publish_pointer <= commit_pointer;/' \
@@ -139,6 +152,8 @@ plant output_cleared_by_other_reset rtl/lib/async_fifo.sv \
 plant capture_valid_unregistered rtl/lib/sync_handshake.sv \
   's/else                   destination_valid <= capture_held;/else                   destination_valid <= capture;/' \
   registered_outputs_tb 'FAIL: registered handshake: the word'
+
+[ -n "${PLANT_LISTING:-}" ] && exit 0
 
 # Count a fault whose run left no status as missed.
 wait

@@ -23,20 +23,34 @@ plant() {
   if [ -n "$only" ] && [ "$only" != "$name" ]; then
     return
   fi
+  compile="verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg \
+           -Itb/unit/common -j 2 --top-module tagloop_tb -Mdir build/sim $sources"
+  run="build/sim/Vtagloop_tb +test=$group +seed=1"
+  if [ -n "${PLANT_LISTING:-}" ]; then
+    printf '%s\t%s\t%s\t%s\t\n' "$group" "$compile" "$run" "$expect"
+    return
+  fi
   if [ -n "$expect" ]; then
     verdict="--expect"
   else
     verdict="--failures"
   fi
   if python3 scripts/plant.py --prefix plant: --work "$build/$name" --file "rtl/core/$file" \
-       --build "verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg \
-                -Itb/unit/common -j 2 --top-module tagloop_tb -Mdir build/sim $sources" \
-       --run "build/sim/Vtagloop_tb +test=$group +seed=1" --timeout 1200 $verdict ${expect:+"$expect"} -- "$name" "$@"; then
+       --build "$compile" --run "$run" --timeout 1200 $verdict ${expect:+"$expect"} -- "$name" "$@"; then
     caught=$((caught + 1))
   else
     missed=$((missed + 1))
   fi
 }
+
+# Run each group that the faults name once on the unplanted tree, and plant
+# nothing if one fails there.
+if [ -z "${PLANT_LISTING:-}" ]; then
+  mkdir -p "$build"
+  PLANT_LISTING=1 sh "$0" "$@" > "$build/checks.tsv" || exit 1
+  python3 scripts/plant_baseline.py --prefix "plant: baseline" --work "$build/baseline" --checks "$build/checks.tsv" \
+    --jobs 2 --timeout 1200 || exit 1
+fi
 
 plant lower_address_from_slot read_issuer.sv directed \
   "expected_end = {fields.address_low, 2'b00}" "expected_end = {fields.slot_offset[4:0], 2'b00}"
@@ -137,6 +151,7 @@ plant fill_without_allocation read_issuer.sv fill \
   "assign slot_allocate         = grant && request_unit_start;"
 expect=
 
+[ -n "${PLANT_LISTING:-}" ] && exit 0
 echo "plant: $caught caught, $missed missed"
 
 # fail a run that planted nothing, such as one given an unknown name

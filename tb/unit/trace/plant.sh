@@ -15,6 +15,12 @@ missed=0
 # name, test (trace or control), file, expected FAIL text, original, replacement
 plant() {
   name=$1 test=$2 file=$3 expect=$4 original=$5 replacement=$6
+  upper=$(echo "$test" | tr a-z A-Z)
+  if [ -n "${PLANT_LISTING:-}" ]; then
+    printf '%s\t\t%s\t%s\t%s\n' "unit-$test" "make -f tb/unit/$test/unit.mk unit-$test ${upper}_BUILD=build" \
+      "^FAIL .*$expect" build/run.log
+    return
+  fi
   work=$build/$name
   rm -rf "$work"
   mkdir -p "$work"
@@ -28,7 +34,6 @@ if text.count(original) != 1:
 open(path, "w").write(text.replace(original, replacement))
 PYTHON
   echo "plant: $name: building and running unit-$test"
-  upper=$(echo "$test" | tr a-z A-Z)
   (cd "$work" && make -f "tb/unit/$test/unit.mk" "unit-$test" "${upper}_BUILD=build" > make.log 2>&1)
   if grep -q "^FAIL .*$expect" "$work/build/run.log" 2>/dev/null; then
     echo "plant: $name: caught by \"$(grep -m 1 "^FAIL .*$expect" "$work/build/run.log")\""
@@ -38,6 +43,14 @@ PYTHON
     missed=$((missed + 1))
   fi
 }
+
+# Run each test that the faults name once on the unplanted tree, and plant
+# nothing if one fails there.
+if [ -z "${PLANT_LISTING:-}" ]; then
+  PLANT_LISTING=1 sh "$0" > "$build/checks.tsv" || exit 1
+  python3 scripts/plant_baseline.py --prefix "plant: baseline" --work "$build/baseline" --checks "$build/checks.tsv" \
+    --jobs 2 || exit 1
+fi
 
 plant rate_four trace rtl/trace/trace_capture.sv "flood writes" \
   "spacing <= 3'(RECORD_CLOCKS - 1);" "spacing <= 3'(RECORD_CLOCKS - 2);"
@@ -54,5 +67,6 @@ plant decision_registered_txe control rtl/control/usb_bridge.sv "usb_txe_n high 
 plant core_reset_status control rtl/control/usb_bridge.sv "read while the core is in reset" \
   "response <= {opcode | 8'h80, STATUS_CORE_RESET, 32'h0};" "response <= {opcode | 8'h80, STATUS_DONE, 32'h0};"
 
+[ -n "${PLANT_LISTING:-}" ] && exit 0
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]
