@@ -216,7 +216,7 @@ def baseline(checks, work, folders=("rtl", "tb"), files=(), jobs=1, timeout=None
     groups = {}
     for name, check in merged.items():
         groups.setdefault(check["build"] or ("own", name), []).append(name)
-    print(f"{prefix}: {len(merged)} checks on the unplanted tree: {' '.join(merged)}", flush=True)
+    print(f"{prefix}: {len(merged)} check{'s' if len(merged) > 1 else ''} on the unplanted tree: {' '.join(merged)}", flush=True)
 
     slots = threading.BoundedSemaphore(max(1, jobs))
     stop = threading.Event()

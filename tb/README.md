@@ -1649,18 +1649,56 @@ logs, never by a line of the case runner, a `pins-check` row by a broken rule
 or a constraint file that differs from the plan, and a unit row by a `FAIL`
 line or an assertion error in its output or logs.
 
-These scripts call it, each with its own list of faults:
+### Unplanted run
 
-| Script | Check |
-|---|---|
-| `tb/fourstate/planted_x.sh` | the four-state run names the affected pin |
-| `tb/unit/host_link/planted_faults.sh` | the host link and FIFO unit tests (part of `make unit`) |
-| `tb/unit/context/sgl_planted_faults.sh` | the SGL unit test (`make context-sgl-planted`) |
-| `tb/unit/tagloop/plant.sh` | a tag loop test group (`make unit-tagloop-planted`) |
-| `tb/reset_probe_faults.py` | the top-level reset case of each fault shows the expected failure (`make reset-probe-faults`) |
-| `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) |
-| `model/run_models.py bugs` | the Murphi model run reports the expected invariant (`make model-check-bugs`) |
-| `scripts/cdc_check.py planted` | the crossing check of the copy's netlist (`make cdc`), which takes only the copy and the edit from `plant.py` and judges inside the script |
+A fault can only be judged by a check that passes without it. Every script
+below therefore runs each check that its faults use once on an unplanted copy
+of the tree before it plants anything, and stops with an error that names the
+check if one fails there:
+
+```
+baseline <check>: FAIL on the unplanted tree (<reason>), log <path>
+```
+
+`baseline()` in `scripts/plant.py` does this for the scripts that call
+`plant.py`. Checks that share a build command share one copy and one build,
+so the baseline costs one build of each testbench and one run of each check.
+A check passes there only when its run exits with 0, every tally reads
+`0 failed` and the last one counts at least one pass, no line is a failure
+line, and no line matches the expected line of any of its faults. The first
+failure stops the other runs. A shell script lists its checks by running
+itself with `PLANT_LISTING=1`, in which its `plant` function prints the
+check's name, build and run commands and expected line instead of planting
+(`scripts/plant_baseline.py` reads that list), so a fault added with `plant`
+is covered without further change. A run with one fault name (for example
+`tb/unit/tagloop/plant.sh no_block_check`) checks only that fault's check.
+
+| Script | Check of a fault | Run on the unplanted tree first |
+|---|---|---|
+| `tb/unit/tagloop/plant.sh` | a tag loop test group (`make unit-tagloop-planted`) | each group that a fault names, on one build |
+| `tb/unit/context/sgl_planted_faults.sh` | the SGL unit test (`make context-sgl-planted`) | the test with each set of run arguments that a fault uses (three), on one build |
+| `tb/unit/host_link/planted_faults.sh` | the host link and FIFO unit tests (part of `make unit`) | each testbench that a fault names, `PLANT_JOBS` at a time |
+| `tb/unit/trace/plant.sh` | the named check of `unit-trace` or `unit-control` | each of the two, in a copy of its own |
+| `tb/fourstate/planted_x.sh` | the four-state run names the affected pin | the four-state run |
+| `tb/diag_planted_faults.sh` | a top-level case or the register bus unit test (`make diag-planted`) | each case on one build of the testbench, and `diag_read_tb` |
+| `tb/reset_probe_faults.py` | the top-level reset case of each fault shows the expected failure (`make reset-probe-faults`) | each case on one build of the testbench (`--jobs`, 3 cases at a time) |
+| `scripts/netlist_plant.py` | the netlist smoke test with its expected line (`make netlist-planted`) | `smoke_a` on the unplanted netlist, taken from the build of `make netlist-smoke` when that build holds the same netlist and its log passed after it was built |
+| `scripts/plant_bugs.py run` | the make target of each row of `tests/planted_bugs.tsv` (`make planted`) | each check, once, or its pass stamp for the same content |
+| `scripts/cdc_check.py planted` | the crossing check of the copy's netlist (`make cdc`), which takes only the copy and the edit from `plant.py` and judges inside the script | the structural check, in the same make recipe, which runs no planted fault if it fails |
+| `scripts/doc_check.py --plant` | any error of the document check on a copy of the texts (`make doc-check`) | the check on the unplanted texts, in the same run, which judges no planted fault if it fails |
+| `model/run_models.py bugs` | the Murphi model run reports the expected invariant (`make model-check-bugs`) | none; `make model` runs the unplanted models on its own |
+
+The checks that only read written reports or figures judge their planted
+inputs in the same run as the unplanted one. `flow/margin_check.py --plant`
+and `scripts/module_luts.py --plant` judge written inputs of which some must
+pass. `scripts/mtbf_plant.py` builds a test design of its own and requires
+the timer to agree on its unscaled routes before the shortened routes count.
+`flow/floorplan_report.py --plant` stops before its faults when the routed
+design does not parse. `scripts/cdc_check.py routed --plant` and
+`scripts/budget_routed.py --plant` catch a fault only by an error that names
+its own crossing, pin or figure, and fail when the unplanted check fails,
+but still plant and count their faults then. `make unit-backend-reference`
+runs the reference back end without a fault first and stops if it fails.
 
 ## Back-end replay test
 
