@@ -114,9 +114,11 @@ plant one_sided_read_reset rtl/lib/async_fifo.sv \
   's/assign read_side_reset  = read_reset | write_reset_seen;/assign read_side_reset  = read_reset;/' \
   async_fifo_tb 'read accepted while the write side is in reset'
 
+# The testbench's passing line also reads "no load accepted while the
+# destination is in reset", so only its FAIL line or the assertion counts.
 plant load_into_reset rtl/lib/sync_handshake.sv \
   's/assign source_side_reset      = source_reset | destination_reset_seen;/assign source_side_reset      = source_reset;/' \
-  sync_handshake_tb 'load accepted while the destination is in reset'
+  sync_handshake_tb '(FAIL: no|sync_handshake [^ ]+:) load accepted while the destination is in reset'
 
 plant capture_from_reset rtl/lib/sync_handshake.sv \
   's/assign destination_side_reset = destination_reset | source_reset_seen;/assign destination_side_reset = destination_reset;/' \

@@ -231,8 +231,9 @@ the CI list named two domains until the diagnostics cases.
 
 `make reset-probe-faults` (`tb/reset_probe_faults.py`) runs one reset case on
 an edited copy of the tree for each planted fault and passes only if the
-run's log shows the expected failure. It takes about two minutes a fault and
-is not part of CI.
+run's log shows the expected failure. It first runs each of the five cases
+once on one unplanted build and plants nothing if one fails there. It takes
+about two minutes a fault and is not part of CI.
 
 | Fault | Case | Caught by |
 |---|---|---|
@@ -761,8 +762,9 @@ with `scripts/plant.py` and runs the case or unit test that must catch it.
 run includes it, but CI does not. Each top-level fault builds the testbench
 again. A unit fault is caught by its `FAIL` line and a top-level fault by an
 `ERROR` line of the named check. The script fails when a fault is not caught,
-when its original text is not found exactly once, and when a fault gives no
-status.
+when its original text is not found exactly once, when a fault gives no
+status, and before any fault when one of its checks fails on the unplanted
+tree (Planted faults, Unplanted run).
 
 | Fault | Check | Result in the last run |
 |---|---|---|
@@ -1511,7 +1513,10 @@ bidirectional, the testbench does not build, or a case ends without its
 `PASS` line (a crash or the `--timeout` wall-clock limit, 7200 s by
 default). `make netlist-planted` runs the smoke test on faults planted in
 copies of the netlist by `scripts/netlist_plant.py` and passes only if each
-fault fails it with the expected line:
+fault fails it with the expected line. It first takes `smoke_a` of the
+unplanted netlist from the build of `make netlist-smoke`, when that build
+holds the same netlist and its log passed after it was built, or runs it
+there, and plants nothing if it fails:
 
 | Fault | Expected failure |
 |---|---|
