@@ -10,9 +10,9 @@ marked "(record)".
 Three records share the number 06. Their folder names tell them apart, and
 other documents cite them by those names.
 
-======================================= ==================================================== ============================================= =================================================================================================================
+======================================= ==================================================== ============================================= =============================================================================================================================
 Record                                  Subject                                              RTL or flow                                   Outcome
-======================================= ==================================================== ============================================= =================================================================================================================
+======================================= ==================================================== ============================================= =============================================================================================================================
 ``01-first-place-and-route``            First place and route, four seeds                    ``da74ff1`` with an edit in the working tree  Pins and clock sites accepted. ``core_clk`` failed on seeds 1 and 3, ``tx_left_clk`` on seed 1
 ``02-core-clock-closure``               Core clock closure                                   ``f76b9e0``                                   Every built clock met on seeds 1 and 4. ``port_a_rx_clk`` failed on seeds 2 and 3
 ``03-rates-and-coverage``               Payload rates and line coverage                      ``5244bed``                                   433.4, 433.8 and 672.6 MB/s against 400, 400 and 640. Line coverage 94.4%
@@ -72,4 +72,5 @@ Record                                  Subject                                 
 ``55-completion-split-rtl``             Completion split check, out of context and cost      ``5bb0d9f``                                   ``port_engine`` 68.94, 69.43, 73.23 MHz against 67. ``error_oversize_completion`` fails its count on seeds 1 to 3
 ``56-completion-split-tests``           Completion split rule and whole-payload count tests  RTL ``9279721``, testbench ``9831c71``        Legal shapes pass on release 1.3 RTL. The split and oversize groups and both cases fail there
 ``57-minimum-window-boundary``          Eyes of exactly 10 and 11 taps, minimum off by one   RTL ``9279721``, testbench ``1414db7``        Both cases pass on three seeds. A receiver minimum of 10 or 12 fails one of them
-======================================= ==================================================== ============================================= =================================================================================================================
+``58-plant-script-baselines``           Plant scripts' checks run once on the unplanted tree RTL of ``474c79e``, scripts of ``ac5d98a``    Each script stopped on a check broken in a copy, and every catch count held. ``load_into_reset`` was caught by a passing line
+======================================= ==================================================== ============================================= =============================================================================================================================
