@@ -742,20 +742,23 @@
     if (diag_case == "") return;
     diag_done = 0;
     $display("[%9.1f us] diag: case %s", $time / 1.0e6, diag_case);
+    // Run each case in a fork of its own. Verilator inlines every task with
+    // its USB accesses into the calling process, and as one function the
+    // cases took the C++ compiler about three minutes alone.
     case (diag_case)
-      "stuck_lane":          diag_stuck_lane();
-      "clock_stop":          diag_clock_stop();
-      "slow_clock":          diag_slow_clock();
-      "credit_pll_loss":     diag_credit_pll_loss();
-      "loss_causes":         diag_loss_causes();
-      "read_while_training": diag_read_while_training();
-      "reset_reads":         diag_reset_reads();
-      "counter_wrap":        diag_counter_wrap();
-      "status_in_eye":       diag_status_change(0);
-      "status_at_edge":      diag_status_change(1);
-      "status_twice":        diag_status_change(2);
-      "narrow_lane":         diag_narrow_lane();
-      "training_failures":   diag_training_failures();
+      "stuck_lane":          fork diag_stuck_lane(); join
+      "clock_stop":          fork diag_clock_stop(); join
+      "slow_clock":          fork diag_slow_clock(); join
+      "credit_pll_loss":     fork diag_credit_pll_loss(); join
+      "loss_causes":         fork diag_loss_causes(); join
+      "read_while_training": fork diag_read_while_training(); join
+      "reset_reads":         fork diag_reset_reads(); join
+      "counter_wrap":        fork diag_counter_wrap(); join
+      "status_in_eye":       fork diag_status_change(0); join
+      "status_at_edge":      fork diag_status_change(1); join
+      "status_twice":        fork diag_status_change(2); join
+      "narrow_lane":         fork diag_narrow_lane(); join
+      "training_failures":   fork diag_training_failures(); join
       default: ;
     endcase
     $display("[%9.1f us] diag: case %s done", $time / 1.0e6, diag_case);
