@@ -62,12 +62,13 @@ def run_case(binary, build_dir, name, seed, timeout):
 
 
 def annotate(build_dir, data_files):
-    merged = os.path.join(build_dir, "merged.dat")
-    subprocess.run(["verilator_coverage", "--write", merged] + data_files, check=True,
-                   stdout=subprocess.DEVNULL)
-    annotated = os.path.join(build_dir, "annotated")
+    # The testbench names its sources relative to the tree, so the annotation runs there.
+    merged = os.path.abspath(os.path.join(build_dir, "merged.dat"))
+    subprocess.run(["verilator_coverage", "--write", merged] + [os.path.abspath(name) for name in data_files],
+                   check=True, stdout=subprocess.DEVNULL, cwd=ROOT)
+    annotated = os.path.abspath(os.path.join(build_dir, "annotated"))
     subprocess.run(["verilator_coverage", "--annotate", annotated, "--annotate-all", "--annotate-min", "1", merged],
-                   check=True, stdout=subprocess.DEVNULL)
+                   check=True, stdout=subprocess.DEVNULL, cwd=ROOT)
     return annotated
 
 

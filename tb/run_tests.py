@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 import threading
@@ -37,24 +38,48 @@ def source_files(folders=RTL_FOLDERS + TB_FOLDERS, extra=()):
     return packages + [name for name in files if name not in packages] + list(extra) + [os.path.join(ROOT, "tb", "tb_top.sv")]
 
 
+def compiler_cache(environment):
+    """Compile through ccache where it is installed, and give the note for the build line.
+
+    The cache is build/ccache of the tree unless CCACHE_DIR names another, and
+    the planted copies share the one that they are given. Verilator's
+    precompiled header needs the two sloppiness settings."""
+    if environment.get("OBJCACHE"):
+        return f"compiler cache {environment['OBJCACHE']}"
+    if not shutil.which("ccache"):
+        return "no ccache found, every file compiled"
+    environment["OBJCACHE"] = "ccache"
+    environment.setdefault("CCACHE_DIR", os.path.join(ROOT, "build", "ccache"))
+    environment.setdefault("CCACHE_SLOPPINESS", "pch_defines,time_macros")
+    return f"ccache in {environment['CCACHE_DIR']}"
+
+
 def build(build_dir, jobs, extra_flags=(), sources=None, variant=""):
     """Verilate tb_top into build_dir/obj<variant> and give the binary path, None if the build failed."""
     object_dir = os.path.join(build_dir, "obj" + variant)
     os.makedirs(object_dir, exist_ok=True)
     sources = source_files() if sources is None else list(sources)
+
+    # Name the sources relative to the tree, because Verilator writes their
+    # paths into the C++, and a planted copy must give the same text for its
+    # unchanged files to be found in the compiler cache. Every generated file
+    # is compiled alone for the same reason, since a group of files misses the
+    # cache when one of them changes.
+    sources = [os.path.relpath(name, ROOT) if name.startswith(ROOT + os.sep) else name for name in sources]
     command = ["verilator", "--binary", "--timing", "--assert", "--no-skip-identical", "--top-module", "tb_top",
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
-               "-j", str(jobs), "-Mdir", object_dir, "-o", "Vtb_top", "-I" + os.path.join(ROOT, "tb"),
-               "-I" + os.path.join(ROOT, "tb", "models")] + list(extra_flags) + sources
+               "-j", str(jobs), "--output-groups", "0", "-Mdir", object_dir, "-o", "Vtb_top", "-Itb",
+               "-Itb/models"] + list(extra_flags) + sources
+    environment = dict(os.environ, TMPDIR="/tmp")
+    cache = compiler_cache(environment)
     log_path = os.path.join(build_dir, f"build{variant}.log")
     print(f"building the testbench into {object_dir} ({len(sources)} sources{', ' if extra_flags else ''}"
-          f"{' '.join(extra_flags)})", flush=True)
+          f"{' '.join(extra_flags)}, {jobs} compiler jobs, {cache})", flush=True)
     started = time.time()
     with open(log_path, "w", encoding="utf-8") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
-        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
-                                env=dict(os.environ, TMPDIR="/tmp"))
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, env=environment)
     binary = os.path.join(object_dir, "Vtb_top")
     if result.returncode != 0 or not os.path.exists(binary):
         with open(log_path, encoding="utf-8", errors="replace") as log:

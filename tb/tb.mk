@@ -2,14 +2,17 @@
 
 PYTHON    ?= python3
 TB_BUILD  ?= build/tb
-TB_JOBS   ?= 8
-TB_BUILD_JOBS ?= 4
+TB_JOBS   ?= 10
+TB_BUILD_JOBS ?= 8
 TB_STOP_ON_FAIL ?= 0
 # cases that test-ci runs before all others, and 1 to run on the testbench
 # that test-ci-build made instead of building it
 TB_FIRST ?=
 TB_NO_BUILD ?= 0
 UNIT_SEEDS ?= 1 2 3
+
+# compiler cache of the testbench builds, which the planted copies share
+export CCACHE_DIR ?= $(CURDIR)/build/ccache
 
 TB_RTL_SOURCES := rtl/pkg/engine_pkg.sv \
                $(filter-out rtl/pkg/engine_pkg.sv,$(wildcard rtl/pkg/*.sv)) \
