@@ -128,8 +128,11 @@ coverage:
 	scripts/coverage.py --list tests/ci.list
 
 # The CI test command. Its stages are independent, and a parallel make
-# starts them in this order, so the longest come first.
-ci: planted stamped-test-ci synth pack unit cdc lint stamped-pins-check budget-check doc-check margin-check-plant module-luts-plant
+# starts them in this order, so the longest come first. stamped-test-ci comes
+# last because it waits for the run of the CI list that make planted starts,
+# and it would hold a job slot of make meanwhile.
+ci: planted synth pack unit cdc lint stamped-pins-check budget-check doc-check margin-check-plant module-luts-plant \
+    stamped-test-ci
 
 # Full-size runs, outside CI. Every stage runs to its end with its log in
 # build/full, the stages that read the netlist wait for its synthesis, the

@@ -206,8 +206,10 @@ def mutate(row):
     return edit
 
 
-def check_command(check_name, case_jobs, stop_on_fail=True, first=None, built=False):
-    return (f"make -s TB_STOP_ON_FAIL={int(stop_on_fail)} TB_JOBS={case_jobs} TB_BUILD_JOBS={min(2, case_jobs)} "
+def check_command(check_name, case_jobs=None, stop_on_fail=True, first=None, built=False):
+    """Give the make command of a check, with make's own job counts when case_jobs is None."""
+    jobs = f"TB_JOBS={case_jobs} TB_BUILD_JOBS={min(2, case_jobs)} " if case_jobs else ""
+    return (f"make -s TB_STOP_ON_FAIL={int(stop_on_fail)} {jobs}"
             f"{f'TB_FIRST={first} ' if first else ''}{'TB_NO_BUILD=1 ' if built else ''}{check_name}")
 
 
@@ -266,7 +268,7 @@ def catching_case(work):
     return None
 
 
-def baseline(check_name, base, timeout, case_jobs, stop):
+def baseline(check_name, base, timeout, stop):
     """Run a check once on an unplanted copy, or take its pass stamp for the same content, and give True if it passed.
 
     The check's lock keeps this run and a make of the same check in the tree apart, and whichever runs first
@@ -290,8 +292,9 @@ def baseline(check_name, base, timeout, case_jobs, stop):
         plant.copy_tree(work, COPY_DIRS, COPY_FILES)
         key = check_stamp.content_key(work, check_name)
         print(f"baseline {check_name}: running on the unplanted tree in {work}", flush=True)
-        # Run the longest cases first, as make test-ci does, because a passing run is the usual case.
-        code, lines = plant.run_step(work, check_command(check_name, case_jobs, False), "run.log", timeout, stop)
+        # Run the check exactly as make test-ci does, longest cases first and with its job counts, because it
+        # is the CI list's own run and a passing run is the usual case.
+        code, lines = plant.run_step(work, check_command(check_name, stop_on_fail=False), "run.log", timeout, stop)
         if stop.is_set() and code is None:
             print(f"baseline {check_name}: stopped, FAIL", flush=True)
             return False
@@ -367,7 +370,7 @@ def run(args):
     failing = []
 
     def judge_baseline(check_name):
-        passed = baseline(check_name, base, args.timeout, args.case_jobs, stop)
+        passed = baseline(check_name, base, args.timeout, stop)
         if not passed and not stop.is_set():
             failing.append(check_name)
             stop.set()
@@ -433,7 +436,8 @@ def main():
     run_parser.add_argument("--timeout", type=int, default=3000)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--jobs", type=int, help="checks run at once, all of them if not given")
-    run_parser.add_argument("--case-jobs", type=int, default=6, help="cases or tests of one check run at once")
+    run_parser.add_argument("--case-jobs", type=int, default=6,
+                            help="cases of one planted row run at once (the unplanted run takes make's own)")
     run_parser.add_argument("--record-first", action="store_true",
                             help=f"write the case that caught each test-ci row that ran into {FIRST_TABLE}")
     args = parser.parse_args()
