@@ -72,6 +72,12 @@ def build(build_dir, jobs, extra_flags=(), sources=None, variant=""):
                "-Itb/models"] + list(extra_flags) + sources
     environment = dict(os.environ, TMPDIR="/tmp")
     cache = compiler_cache(environment)
+
+    # Leave the job server of a calling make, because Verilator's make joins
+    # it and ignores --build-jobs. Under make ci its four slots are shared by
+    # every stage, and the compiles of the CI list's build waited for them.
+    for name in ("MAKEFLAGS", "MFLAGS"):
+        environment.pop(name, None)
     log_path = os.path.join(build_dir, f"build{variant}.log")
     print(f"building the testbench into {object_dir} ({len(sources)} sources{', ' if extra_flags else ''}"
           f"{' '.join(extra_flags)}, {jobs} compiler jobs, {cache})", flush=True)
