@@ -60,6 +60,8 @@ Changes
    file 72 s of it. In a copy with P10 planted, 88 of 89 compiles then came
    from the cache and the build took 21 s of CPU time.
    ``scripts/coverage.py`` now annotates in the tree for the relative paths.
+   Its build and annotation on ``smoke_a`` alone gave 3,232 of 3,858 lines
+   in 27 files on ``474c79e`` and on this change alike.
 3. ``f81f819``: the CI list's own run in ``make planted`` uses ``make
    test-ci``'s job counts, now 10 cases (the runner's most) and 8 compiler
    jobs, and ``stamped-test-ci``, which only waits for that run, is listed
@@ -102,6 +104,7 @@ Figure                    Before                      After (``8e30842``)
 ========================= =========================== ==========================
 Clean-clone CI            1,203 to 1,276 s, quiet     1,379 s, load 17 to 38
 CI list build in CI       315 to 495 s, 2 jobs        362 s, 8 jobs
+Build alone, 4 jobs       193 s, 377 CPU-s            107 s, 352 CPU-s, no cache
 CI list cases in CI       628 to 820 s, 6 at a time   914 s, 10 at a time
 Last row after the list   82 to 94 s                  101 s (P24)
 Row builds                whole build (422 CPU-s)     22 to 32 s each, nice 10
@@ -111,8 +114,10 @@ Rows caught, CI list      21 of 21, 60 of 60          21 of 21, 60 of 60
 ========================= =========================== ==========================
 
 The "before" CI figures are those of ``runs/53-planted-rows-ci-time``, on a
-quiet machine. The nine row builds finished 24 to 36 s after the list's
-binary was written. ``ccache`` took 789 of its 890 compiles from the cache.
+quiet machine. The two builds alone ran one after the other at ``nice`` 5
+with the load average at 11 to 13, ``474c79e`` first, the after build with
+an empty cache of its own. The nine row builds finished 24 to 36 s after the
+list's binary was written. ``ccache`` took 789 of its 890 compiles from the cache.
 The 101 misses were the 89 of the list's own build and 12 over the nine rows.
 
 What was not checked
@@ -120,14 +125,13 @@ What was not checked
 
 - The CI was not timed on a quiet machine, so this record does not show it
   within 1,200 s. From the figures above, a quiet run of the chain would
-  take about 10 s of Verilator, then at least the 72 s of the largest file
-  (timed at load 25 to 30) or 373 CPU-s over eight jobs, and at least 416 s
-  of cases (4,156 s over 10 processes) before the rows. That is an estimate,
-  not a measurement.
+  take at most about 107 s to build (four jobs at load 11 to 13, CI gives
+  it eight) and at least 416 s of cases (4,156 CPU-s over 10 processes)
+  before the rows. That is an estimate, not a measurement.
 - Other ``-O`` levels and ``--output-split`` settings were not tried.
-- ``make coverage``, ``make netlist-smoke`` and the reset-probe and
-  diagnostics plant scripts, which build through the same runner, were not
-  run with the relative paths.
+- ``make coverage`` (beyond ``smoke_a`` above), ``make netlist-smoke`` and
+  the reset-probe and diagnostics plant scripts, which build through the same
+  runner, were not run with the relative paths.
 - Each ``test-ci`` row still runs six cases at a time, 54 simulations at once
   after the list passes. A smaller count was not tried.
 - The unit benches still build inside make's job server and without
