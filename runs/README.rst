@@ -68,5 +68,5 @@ Record                                Subject                                   
 ``51-release-1.3``                    Release 1.3, one ``make full``                       ``9279721``                                   Margin met on four seeds, ``core_clk`` 52.55 at worst. ``ooc-release`` failed on the receiver alone
 ``52-receiver-out-of-context``        Host link receiver out of context, six seeds         ``9279721``, ``38b53a7`` and one change       154.25 to 177.43 MHz against 167 on two equal netlists. The change did not move the spread
 ``53-planted-rows-ci-time``           Planted rows' early builds and first cases, CI time  ``b473011``, ``e414ea8`` and ``001cee1``      Clean-clone CI 1,203, 1,276 and 1,217 s against 1,488. The CI list's own run is the longest chain
-``59-ci-list-chain``                  CI list's own build and cases, CI time               ``8e30842``                                   CI 1,379 s under load 17 to 38, not quiet. List build 362 s, cases 914 s, rows caught 21 of 21
+``59-ci-list-chain``                  CI list's own build and cases, CI time               ``8e30842``                                   CI 1,379 and 1,410 s at load 17 to 38, not quiet. List build 362 and 352 s, 21 of 21 rows caught
 ===================================== ==================================================== ============================================= =====================================================================================================

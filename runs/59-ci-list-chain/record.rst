@@ -90,28 +90,29 @@ Clean-clone CI
 --------------
 
 ``.ci/run`` ran on a clean clone of ``8e30842`` under ``env -i`` with an
-empty HOME. Other work kept the machine busy: the load average was about 21
-before it started and 17 to 38 (mean 28) during it, on 15 cores, so its time
-is an upper bound::
+empty HOME, and again on ``f0a1fac``, which adds only this record. Other work
+kept the machine busy: the load average was about 21 and 13 before they
+started and 17 to 38 (mean 28 and 30) during them, on 15 cores, so their
+times are upper bounds. The first run ended::
 
     baseline test-ci: passed (1277 s)
     P24: caught by 'test-ci' in diag_narrow_lane (1378 s, diag_narrow_lane run first)
     21 rows in 1378 s, 21 at a time with 6 cases each
     exit 0 after 1379 s
 
-========================= =========================== ==========================
-Figure                    Before                      After (``8e30842``)
-========================= =========================== ==========================
-Clean-clone CI            1,203 to 1,276 s, quiet     1,379 s, load 17 to 38
-CI list build in CI       315 to 495 s, 2 jobs        362 s, 8 jobs
+========================= =========================== ===============================
+Figure                    Before                      After
+========================= =========================== ===============================
+Clean-clone CI            1,203 to 1,276 s, quiet     1,379 and 1,410 s, load 17 to 38
+CI list build in CI       315 to 495 s, 2 jobs        362 and 352 s, 8 jobs
 Build alone, 4 jobs       193 s, 377 CPU-s            107 s, 352 CPU-s, no cache
-CI list cases in CI       628 to 820 s, 6 at a time   914 s, 10 at a time
-Last row after the list   82 to 94 s                  101 s (P24)
-Row builds                whole build (422 CPU-s)     22 to 32 s each, nice 10
+CI list cases in CI       628 to 820 s, 6 at a time   914 and 953 s, 10 at a time
+Last row after the list   82 to 94 s                  101 and 104 s (P24, P23)
+Row builds                whole build (422 CPU-s)     22 to 40 s each, nice 10
 Largest C++ function      99,897 lines                24,331 lines
-Case CPU time, 60 cases   4,085 s                     4,156 s
-Rows caught, CI list      21 of 21, 60 of 60          21 of 21, 60 of 60
-========================= =========================== ==========================
+Case CPU time, 60 cases   4,085 s                     4,156 and 4,155 s
+Rows caught, CI list      21 of 21, 60 of 60          21 of 21, 60 of 60, both runs
+========================= =========================== ===============================
 
 The "before" CI figures are those of ``runs/53-planted-rows-ci-time``, on a
 quiet machine. The two builds alone ran one after the other at ``nice`` 5
@@ -124,10 +125,12 @@ What was not checked
 --------------------
 
 - The CI was not timed on a quiet machine, so this record does not show it
-  within 1,200 s. From the figures above, a quiet run of the chain would
-  take at most about 107 s to build (four jobs at load 11 to 13, CI gives
-  it eight) and at least 416 s of cases (4,156 CPU-s over 10 processes)
-  before the rows. That is an estimate, not a measurement.
+  within 1,200 s. In both runs the CI list's build took about 350 s at eight
+  jobs, against 107 s at four jobs alone, because every stage compiles at
+  the start of ``make ci`` and other work ran beside it. The chain needs at
+  least that 107 s of build and 416 s of cases (4,156 CPU-s over 10
+  processes) before the rows. How far the other stages stretch it on a quiet
+  machine was not measured.
 - Other ``-O`` levels and ``--output-split`` settings were not tried.
 - ``make coverage`` (beyond ``smoke_a`` above), ``make netlist-smoke`` and
   the reset-probe and diagnostics plant scripts, which build through the same
@@ -136,5 +139,8 @@ What was not checked
   after the list passes. A smaller count was not tried.
 - The unit benches still build inside make's job server and without
   ``ccache``.
-- In the CI run P11 and P03 were caught by ``diag_status_twice`` and
-  ``diag_status_at_edge``, shorter cases that ran beside their recorded case.
+- In the two CI runs P11 was caught by ``diag_status_twice`` and
+  ``diag_status_at_edge``, and P03 by ``diag_status_at_edge`` and
+  ``r3_prp1_offset``, shorter cases that ran beside their recorded case
+  ``diag_stuck_lane``. The second run's logs also equal those before (60 of
+  60).
