@@ -73,4 +73,5 @@ Record                                  Subject                                 
 ``56-completion-split-tests``           Completion split rule and whole-payload count tests  RTL ``9279721``, testbench ``9831c71``        Legal shapes pass on release 1.3 RTL. The split and oversize groups and both cases fail there
 ``57-minimum-window-boundary``          Eyes of exactly 10 and 11 taps, minimum off by one   RTL ``9279721``, testbench ``1414db7``        Both cases pass on three seeds. A receiver minimum of 10 or 12 fails one of them
 ``58-plant-script-baselines``           Plant scripts' checks run once on the unplanted tree RTL of ``474c79e``, scripts of ``ac5d98a``    Each script stopped on a check broken in a copy, and every catch count held. ``load_into_reset`` was caught by a passing line
+``59-ci-list-chain``                    CI list's own build and cases, CI time               ``8e30842``                                   CI 1,379 and 1,410 s at load 17 to 38, not quiet. List build 362 and 352 s, 21 of 21 rows caught
 ======================================= ==================================================== ============================================= =============================================================================================================================
