@@ -65,7 +65,7 @@ and route or synthesis for that.
 |---|---|
 | `make lint` | Verilator and `read_slang` lint of the RTL |
 | `make unit` | unit tests of the link units, back end, command path, tag loop, trace unit, USB bridge and register bus (with its readout rate against 40 MB/s, `unit-control-rate`), and testbench models |
-| `make test-ci` | the short top-level cases, in parallel |
+| `make test-ci` | the short top-level cases, ten at a time, after a testbench build with eight compiler jobs outside make's job server, through `ccache` where it is installed (cache in `build/ccache`, shared by the planted copies) |
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. Each check that the rows use first runs once on an unplanted copy, unless it has a pass stamp for the same content, and a row starts once its own check has passed there. A check that fails there stops the run with an error that names it. A row counts as caught only on a failure line of its check (a testbench `FAIL` line, for `test-ci` the case's own `FAIL <case> seed <n>`, a broken pin rule or a constraint file that differs from the plan) or an assertion error, never on a crash, a build failure or a time-out. A `test-ci` row builds its testbenches (`make test-ci-build`, at `nice` 10) once the unplanted tree's testbench is built, while the CI list's own cases run, runs the list once that run has passed, starts with the case that caught it in the run that wrote `tests/planted_first_cases.tsv` (`TB_FIRST`, which passes `--first` to `tb/run_tests.py`), follows with the rest of the list shortest first, and stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail`). A row whose recorded case no longer catches it runs on through the list, and a table line that names no `test-ci` row or a case that the CI list does not hold stops the run. `make planted-record-first` runs the same rows and rewrites that table from the cases that caught them. `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
@@ -79,8 +79,8 @@ and route or synthesis for that.
 | `make cdc-routed`, `make budget-routed SEED=n` | clock-crossing delays, and the SDRAM and USB I/O registers and routed delays against the timing budget, on a routed seed |
 | `make routed-checks` | both of the above on each of the four place-and-route seeds |
 | `make mtbf` | the synchronizer MTBF per class on a routed seed, against 100 years at assumed flop figures |
-| `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it |
-| `make reset-probe-faults`, `make context-sgl-planted`, `make diag-planted` | planted faults for the domain-reset probes, for the SGL walker's checks and for the link diagnostics checks, outside CI |
+| `make netlist-smoke`, `make netlist-planted` | the top-level testbench on the synthesized netlist (`NETLIST_CASES`, default `smoke_a`), and faults planted in copies of the netlist that must each fail it, once `smoke_a` has passed on the unplanted netlist |
+| `make reset-probe-faults`, `make context-sgl-planted`, `make diag-planted` | planted faults for the domain-reset probes, for the SGL walker's checks and for the link diagnostics checks, outside CI. Each first runs every check of its faults once on the unplanted tree and stops with an error that names a check that fails there, as do the other plant scripts |
 | `make unit-host-link-tx-seeds` | the host link transmitter's unit test on Verilator seeds 1 to 12 (`HOST_LINK_TX_SEEDS`), which move its traffic against the training blocks, in `make full` |
 | `make unit-control-trace-init` | the register bus unit test's check that the trace registers read 0 until the SDRAM is initialised (part of `make unit`) |
 | `python3 tb/run_tests.py --list tests/ci.list --record-times` | refresh `tests/case_times.tsv`, by which the runner starts the longest cases first |
@@ -369,24 +369,35 @@ These are the known issues, each with its reason. Work may land with them.
    meets 67 MHz at 97.13, 90.14 and 98.61 MHz on seeds 1 to 3
    (`runs/46-drain-replay-timing`), and the tag loop's range check is made a
    clock before the header clock.
-   `host_link_rx` misses the 167 MHz aimed at out of context on its link
-   clock in release 1.3: 154.2, 166.7 and 168.7 MHz on seeds 1 to 3, so
-   `make ooc-release` fails. The candidate's netlist, one LUT4 different,
-   gave 167.7 to 171.3 MHz, and six seeds of each spread from 154.25 to
-   177.43 MHz with six of the twelve at 167 MHz or more: the paths of the
-   training state's enables, the window centre adder and its next-state
-   logic all lie within a few tenths of a nanosecond of 6 ns, four to five
-   of them routing. One change, the dwell judgement and the centres formed a
-   clock ahead, did not move the spread and was not merged; no second or
-   third was made (`runs/52-receiver-out-of-context`). In the whole design
-   the receive clocks keep the 5% margin on all four seeds.
-10. Overlapping completion pieces are counted by their bytes in blocks not yet
-    recorded and placed by their byte count (review C4; `unit-tagloop`
-    overlap group and `error_overlap_completion` pass). A piece that starts
-    or ends inside a 64-byte block, away from the ends of its read, still
-    records the whole block but counts only its part, so its read times out:
-    the engine does not check where a piece is split (specification,
-    Completions).
+   `host_link_rx` missed the 167 MHz aimed at out of context on its link
+   clock in release 1.3: 154.2, 166.7 and 168.7 MHz on seeds 1 to 3, with
+   six seeds of two equal netlists spreading from 154.25 to 177.43 MHz
+   (`runs/52-receiver-out-of-context`). A first change, the dwell judgement
+   formed a clock ahead, did not move the spread. Two more followed and
+   were kept: the eye search's registers are enabled without the stop, loss
+   and restart terms, whose one enable net had about 160 loads, and the
+   window centres are formed a clock ahead. The receiver alone now gives
+   172.50, 171.61 and 175.47 MHz on seeds 1 to 3, and 167.17 to 187.69 MHz
+   over seeds 1 to 12, at a cost of 161 LUT4 and 122 flip-flops per
+   receiver (`runs/54-receiver-out-of-context-attempts`). Its slowest paths
+   are now the framing error into the fault flops' enable, 5.70 to 5.83 ns
+   with about 4 ns of routing. Equal logic still spreads by several MHz, so
+   a later change can move a seed below 167 MHz again. `port_engine` with
+   the completion split check gives 68.94, 69.43 and 73.23 MHz on seeds 1
+   to 3 (`runs/55-completion-split-rtl`), 1.4 to 2.9 MHz below release 1.3,
+   with no slow path through the new logic.
+10. A completion piece that starts or ends inside a 64-byte block, away
+    from the ends of its read, is malformed: it fails its command with SC
+    0x04 at once, records no block and counts its new bytes, so the read's
+    other pieces complete it (specification, Header fields; review F2;
+    `unit-tagloop` split group and `error_split_completion`,
+    `runs/55-completion-split-rtl`, `runs/56-completion-split-tests`).
+    A piece split inside a block that meets an extra or repeated piece
+    carrying some of the same bytes still lets those bytes count twice, so
+    the tag times out and is quarantined after its command has failed, as
+    the read block model's split variant shows and the specification
+    states. The model's split variant has one to three blocks, because four
+    took about 300 s.
 11. A command that fails after all its units have left is aborted after the
     flash side has seen its last unit. If a core restart falls between that
     unit and the abort frame, the flash side keeps the data of a command that
@@ -410,14 +421,14 @@ These are the known issues, each with its reason. Work may land with them.
     SDRAM's access ready deepens the readout FIFO compare; with the gate undone
     it gives 135.83 and 135.59 MHz, and a registered ready did not help
     (`runs/28-sdram-clock`). It still meets 100 MHz and was left as it is.
-15. A malformed completion piece whose payload exceeds its byte count by
-    less than the read's end gap makes the reorder's 13-bit distance of its
-    last byte wrap, so the piece is matched against the read's lowest
-    blocks. If those blocks were already received it is judged a repeat and
-    not counted, although the specification counts such a piece's whole
-    payload. The command fails with SC 0x04 either way, and no test covers
-    the case. The same question, repeat against whole payload, holds for a
-    piece above 128 bytes.
+15. A completion piece whose payload exceeds its byte count or 128 bytes
+    counts its whole payload and is never judged a repeat, also when its
+    byte count places it over blocks already received (`unit-tagloop`
+    oversize group, which fails on release 1.3, `runs/56-completion-split-tests`).
+    The testbench's count of malformed trace events follows review F1, one
+    more for a stretched piece whose next piece starts inside a block. It
+    would be wrong for a stretched read that also draws a poisoned,
+    unsuccessful or dropped piece, which no case combines.
 16. `make full` runs `make reset-probe-faults`, `make netlist-planted`,
     `make unit-tagloop-planted`, `make context-sgl-planted` and `make
     diag-planted` as stages. It does not run `make model` or the planted
@@ -427,11 +438,19 @@ These are the known issues, each with its reason. Work may land with them.
     fails on the unplanted tree` before any row ran, and on this tree it
     found that `pins-check` failed in every planted copy, because the copies
     lacked `doc/pinout.rst`, so P04 had counted as caught whatever its
-    constraint line held (`runs/45-planted-baseline`). The plant scripts of
-    the unit benches and of the reset probes and diagnostics still run no
-    baseline of their own. They judge each fault by a failure line of its own
-    test group or by its expected line, so a test that already fails on the
-    unplanted tree can still count as a catch there.
+    constraint line held (`runs/45-planted-baseline`). Every other plant
+    script (the tag loop, trace, SGL walker, host link, four-state,
+    diagnostics, reset probe and netlist faults, and the planted inputs of
+    `make doc-check` and `make cdc`) now also runs each check of its faults
+    once on an unplanted copy first, and stops with an error that names a
+    check that fails there. Each stopped so on a scratch copy with one of
+    its checks broken. The new run found that the host link fault
+    `load_into_reset` had counted a passing line as its catch, and its
+    expected line now takes only the failure line or the assertion
+    (`runs/58-plant-script-baselines`). `make model-check-bugs` runs no such
+    check, and `make cdc-routed` and `make budget-routed` still count their
+    planted catches when the unplanted check fails, although the target
+    then fails.
 17. Release 1.3 (`runs/51-release-1.3`) passed every stage of `make full`
     but `make ooc-release`, which failed on `host_link_rx` alone (open item
     9). `core_clk` on seed 2 clears the specification's 5% bar by 0.05 MHz
@@ -459,10 +478,18 @@ These are the known issues, each with its reason. Work may land with them.
     the predicted centre (`runs/44-eye-search-status-change`). What stays
     open: an RTL error that moves a window edge by one tap onto a tap that can
     go either way is not caught, the edge case with exact windows runs without
-    jitter, no case shows the bit errors of a lane set on such a tap, the
-    credit lane still accepts a window inside a passing run after spoiled
-    credit messages, and the full list has not been run with jitter
-    (`tb/README.md`, Known misses). The minimum width rests on an assumed
+    jitter and the two eye width cases jitter one lane only, no case shows the
+    bit errors of a lane set on such a tap, and the credit lane still accepts
+    a window inside a passing run after spoiled credit messages (`tb/README.md`,
+    Known misses). The full list passed 25 of 25 with 100 ps of jitter on
+    every lane in release 1.3 (`runs/51-release-1.3`). `diag_eye_10_taps` and
+    `diag_eye_11_taps` put one lane's eye at exactly 10 and 11 taps, with
+    every tap of port A at least 1.7 ps from a zone edge: the 10-tap eye is
+    rejected with the too-narrow bit and the 11-tap eye is taken on its
+    predicted centre, and a receiver minimum of 10 or 12 taps fails one of
+    them (`runs/57-minimum-window-boundary`). The eyes are narrowed by a
+    jitter bound on that lane alone, because the cell model's 60 ps sampling
+    zone leaves an eye of 75 taps without it. The minimum width rests on an assumed
     largest DELAYF step of 40 ps (link budget, Minimum window width). A tap at
     which an edge's jitter reaches the sampling point in only one or two block
     positions passes, so a window can reach into that jitter further than
@@ -505,4 +532,3 @@ These are the known issues, each with its reason. Work may land with them.
     the row builds slow either its build (to 466 s, or 495 s at `nice` 10)
     or its cases (to 820 s), and three changes to the rows left the figure
     there.
-    The unit benches' own plant scripts still have no baseline.
