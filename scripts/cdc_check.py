@@ -970,7 +970,9 @@ def instance_of(name, suffix):
 
 
 def strip_index(name):
-    return re.sub(r"\[\d+\]$", "", name)
+    # drop every trailing index or part-select, so that the flops of a per-lane
+    # block (window_found[3:3], rejected_width[3][2]) name their array
+    return re.sub(r"(\[\d+(:\d+)?\])+$", "", name)
 
 
 def classify(analysis):
