@@ -110,6 +110,7 @@ module tagloop_tb;
   logic         slot_release_valid = 1'b0;
   logic [2:0]   slot_release_index = '0;
   trace_event_t completion_event;
+  trace_event_t timeout_event;
 
   read_issuer issuer (
     .clock, .reset,
@@ -131,6 +132,7 @@ module tagloop_tb;
     .command_abort_valid, .command_abort_slot,
     .mrd_valid, .mrd_ready, .mrd_data, .mrd_last_dwords,
     .rx_link_up, .retrain_request,
+    .trace_timeout (timeout_event),
     .tags_free (), .credit_free ()
   );
 
@@ -1960,6 +1962,7 @@ module tagloop_tb;
     int          malformed;
     int          malformed_seen;
     int          done_seen;
+    int          timeout_seen;
     longint      first_malformed;
     bit          agreed;
     string       seen;
@@ -2003,6 +2006,7 @@ module tagloop_tb;
     shape.malformed       = 0;
     shape.malformed_seen  = 0;
     shape.done_seen       = 0;
+    shape.timeout_seen    = 0;
     shape.first_malformed = -1;
     shape.agreed          = 1;
     shape.seen            = "";
@@ -2074,8 +2078,8 @@ module tagloop_tb;
     shapes[k].arrived++;
   endfunction
 
-  // Count the malformed and read-done trace events of followed reads, and
-  // the clock of each command's first error.
+  // Count the malformed, read-done and timeout trace events of followed
+  // reads, and the clock of each command's first error.
   always @(posedge clock)
     if (!reset && shape_tracking) begin
       if (completion_event.valid) begin
@@ -2088,6 +2092,11 @@ module tagloop_tb;
           if (completion_event.code == TRACE_READ_DONE)
             shapes[k].done_seen++;
         end
+      end
+      if (timeout_event.valid && timeout_event.code == TRACE_TIMEOUT) begin
+        automatic int k = shape_of_index[timeout_event.field0[4:0]];
+        if (k >= 0 && shapes[k].tag == timeout_event.field0[7:0])
+          shapes[k].timeout_seen++;
       end
       if (reorder_error_valid && shape_error_cycle[reorder_error_command] < 0)
         shape_error_cycle[reorder_error_command] = cycle;
@@ -2180,6 +2189,27 @@ module tagloop_tb;
     tracking = 0;
   endtask
 
+  // Check the pieces of command 0's read against the bytes remaining and
+  // malformed pieces worked out by hand, its malformed events, and SC 0x04
+  // within four clocks of its first malformed piece's header.
+  function automatic void check_shape_pieces(input int expected [$], input int malformed);
+    string expected_line = "";
+    foreach (expected[i])
+      expected_line = {expected_line, $sformatf(" %0d", expected[i])};
+    expect_that(shapes[0].after == expected_line && shapes[0].malformed == malformed,
+                $sformatf("the specification gives bytes remaining%s and %0d malformed pieces, worked by hand%s and %0d",
+                          shapes[0].after, shapes[0].malformed, expected_line, malformed));
+    expect_that(shapes[0].malformed_seen == shapes[0].malformed,
+                $sformatf("%0d malformed-completion events, the specification gives %0d", shapes[0].malformed_seen,
+                          shapes[0].malformed));
+    expect_that(shape_error_cycle[0] >= shapes[0].first_malformed && shapes[0].first_malformed >= 0
+                && shape_error_cycle[0] <= shapes[0].first_malformed + 4,
+                $sformatf("command 0 failed at clock %0d, its first malformed piece was taken at clock %0d",
+                          shape_error_cycle[0], shapes[0].first_malformed));
+    $display("tagloop: tag %h seen with bytes remaining%s at its pieces, %0d malformed-completion events, SC 0x04 %0d clocks after the first malformed piece",
+             shapes[0].tag, shapes[0].seen, shapes[0].malformed_seen, shape_error_cycle[0] - shapes[0].first_malformed);
+  endfunction
+
   // Split and oversized pieces: one read of command 0 is answered by the
   // given spans in this order, beside a healthy 4 KB command 1. Expected
   // gives the bytes remaining after each span, worked out by hand, and
@@ -2191,7 +2221,6 @@ module tagloop_tb;
     int count = spans.size() / 2;
     int dropped;
     int waited = 0;
-    string expected_line = "";
     start_shapes(name);
     add_plan(address, spans);
     start_single(0, address, length);
@@ -2209,20 +2238,7 @@ module tagloop_tb;
     end
     clocks(20);
     check_shape_complete(0);
-    foreach (expected[i])
-      expected_line = {expected_line, $sformatf(" %0d", expected[i])};
-    expect_that(shapes[0].after == expected_line && shapes[0].malformed == malformed,
-                $sformatf("the specification gives bytes remaining%s and %0d malformed pieces, worked by hand%s and %0d",
-                          shapes[0].after, shapes[0].malformed, expected_line, malformed));
-    expect_that(shapes[0].malformed_seen == shapes[0].malformed,
-                $sformatf("%0d malformed-completion events, the specification gives %0d", shapes[0].malformed_seen,
-                          shapes[0].malformed));
-    expect_that(shape_error_cycle[0] >= shapes[0].first_malformed && shapes[0].first_malformed >= 0
-                && shape_error_cycle[0] <= shapes[0].first_malformed + 4,
-                $sformatf("command 0 failed at clock %0d, its first malformed piece was taken at clock %0d",
-                          shape_error_cycle[0], shapes[0].first_malformed));
-    $display("tagloop: tag %h seen with bytes remaining%s at its pieces, %0d malformed-completion events, SC 0x04 %0d clocks after the first malformed piece",
-             shapes[0].tag, shapes[0].seen, shapes[0].malformed_seen, shape_error_cycle[0] - shapes[0].first_malformed);
+    check_shape_pieces(expected, malformed);
 
     // a timeout or a forced retrain would come within two timeouts
     wait_idle(100000);
@@ -2240,6 +2256,107 @@ module tagloop_tb;
                 $sformatf("%0d completions dropped, %0d pieces after the read completed",
                           int'(reorder.completions_dropped) - dropped, shapes[0].late));
     check_port_healthy();
+    check_returned();
+    shape_tracking = 0;
+    tracking = 0;
+  endtask
+
+  // A split piece met by an extra piece or a repeat of its bytes: one read
+  // of command 0 is answered by the given spans as in test_shape, but its
+  // bytes remaining never reach 0. The tag must stay live after the last
+  // span, time out once, and then stay quarantined with its credit, never
+  // freed or granted again, until the retrain that the port forces one
+  // timeout later. Command 0 keeps SC 0x04, and command 1 beside it and
+  // command 2 issued during the quarantine must succeed.
+  task automatic test_split_quarantine(input string name, input logic [63:0] address, input int length,
+                                       input int spans [$], input int expected [$], input int malformed);
+    int count = spans.size() / 2;
+    int credit = reservation(address, length);
+    int dropped;
+    int waited = 0;
+    logic [7:0] tag;
+    logic [4:0] index;
+    start_shapes(name);
+    add_plan(address, spans);
+    start_single(0, address, length);
+    wait_reads(1, 400);
+    expect_that(reads[0].address == address && reads[0].size == length,
+                $sformatf("one read of %0d bytes at %h, got %0d at %h", length, address, reads[0].size,
+                          reads[0].address));
+    tag = reads[0].tag;
+    index = tag[4:0];
+    dropped = int'(reorder.completions_dropped);
+    start_single(1, 64'h0000_0000_00F0_0000, 4096);
+
+    // send every span, then check the pieces
+    while (shapes[0].arrived < count && waited < 40 * count * 40) begin
+      clocks(1);
+      waited++;
+    end
+    clocks(20);
+    expect_that(shapes[0].arrived == count, $sformatf("%0d of %0d pieces judged", shapes[0].arrived, count));
+    expect_that(issuer.live_map[index] && issuer.generation[index] == tag[7:5] && shapes[0].remaining != 0,
+                $sformatf("tag %h is %s after its last piece, the specification gives %0d bytes remaining", tag,
+                          issuer.live_map[index] ? "live" : "not live", shapes[0].remaining));
+    check_shape_pieces(expected, malformed);
+
+    // wait for the timeout
+    waited = 0;
+    while (!issuer.quarantine_map[index] && waited < 2 * TIMEOUT) begin
+      clocks(1);
+      waited++;
+    end
+    clocks(4);
+    expect_that(issuer.quarantine_map[index] && issuer.quarantined == 6'd1,
+                $sformatf("tag %h not quarantined, %0d tags quarantined", tag, issuer.quarantined));
+    expect_that(shapes[0].timeout_seen == 1 && timeouts_seen == 1,
+                $sformatf("%0d timeout events for tag %h, %0d tags retired on the port", shapes[0].timeout_seen, tag,
+                          timeouts_seen));
+    expect_that(issuer.tags_free == 6'd31 && issuer.credit_free == 10'(352 - credit),
+                $sformatf("tags_free %0d and credit_free %0d with tag %h quarantined, expected 31 and %0d",
+                          issuer.tags_free, issuer.credit_free, tag, 352 - credit));
+    $display("tagloop: tag %h quarantined %0d clocks after its last piece, holding %0d credit beats", tag,
+             waited + 20, credit);
+
+    // issue a command during the quarantine
+    start_single(2, 64'h0000_0000_00F4_0000, 4096);
+    wait_idle(100000);
+    expect_that(!retrain_request && issuer.quarantine_map[index] && issuer.quarantined == 6'd1
+                && timeouts_seen == 1, "quarantine unchanged while commands 1 and 2 complete");
+    check_outcome(0, SC_DATA_TRANSFER);
+    expect_that(commands[0].units_drained == 0, "failed command hands off no unit");
+    check_outcome(1, SC_SUCCESS);
+    check_outcome(2, SC_SUCCESS);
+    for (int k = 1; k < shapes.size(); k++) begin
+      expect_that(shapes[k].tag[4:0] != index, $sformatf("quarantined index %0d granted to the read at %h", index,
+                                                         shapes[k].address));
+      check_shape_complete(k);
+      expect_that(shapes[k].malformed == 0 && shapes[k].malformed_seen == 0 && shapes[k].done_seen == 1
+                  && shapes[k].timeout_seen == 0,
+                  $sformatf("read at %h: %0d malformed pieces, %0d malformed-completion, %0d read-done and %0d timeout events",
+                            shapes[k].address, shapes[k].malformed, shapes[k].malformed_seen, shapes[k].done_seen,
+                            shapes[k].timeout_seen));
+    end
+    expect_that(shapes[0].done_seen == 0, $sformatf("%0d read-done events for tag %h", shapes[0].done_seen, tag));
+
+    // the quarantine ends only at the forced retrain
+    waited = 0;
+    while (!retrain_request && waited < 2 * TIMEOUT) begin
+      clocks(1);
+      waited++;
+    end
+    expect_that(retrain_request, "no retrain requested for the quarantined tag");
+    expect_that(issuer.quarantine_map[index] && issuer.live_map == '0,
+                $sformatf("tag %h %s at the retrain request", tag,
+                          issuer.quarantine_map[index] ? "quarantined beside a live read" : "left quarantine"));
+    $display("tagloop: retrain requested with tag %h quarantined, %0d reads completed beside it", tag,
+             shapes.size() - 1);
+    relink(60);
+    clocks(40);
+    expect_that(int'(reorder.completions_dropped) == dropped && shapes[0].late == 0,
+                $sformatf("%0d completions dropped, %0d pieces after the read completed",
+                          int'(reorder.completions_dropped) - dropped, shapes[0].late));
+    expect_that(timeouts_seen == 1, $sformatf("%0d tags retired on the port", timeouts_seen));
     check_returned();
     shape_tracking = 0;
     tracking = 0;
@@ -2648,8 +2765,12 @@ module tagloop_tb;
                    32'h0108_3000, 388, 0, 32'h0108_4ABC, 452, 0});
     end
     if (only == "all" || only == "split") begin
-      test_shape("split: 128-byte read at a page boundary answered by bytes 0 to 31, then 32 to 127",
-                 64'h0000_0000_0110_1000, 128, '{0, 32, 32, 128}, '{96, 0}, 2);
+      test_shape("split: model split_inside_block, 128-byte read at 0x1000 answered by bytes 0 to 31, then 32 to 127",
+                 64'h0000_0000_0000_1000, 128, '{0, 32, 32, 128}, '{96, 0}, 2);
+      test_split_quarantine("split: model extra_split_piece, 64-byte read at 0x1000, extra bytes 0 to 31 with byte count 64 ahead of its 64-byte piece",
+                            64'h0000_0000_0000_1000, 64, '{0, 32, 0, 64}, '{32, 32}, 2);
+      test_split_quarantine("split: model split_piece_repeated, 48-byte read at 0x1000, bytes 32 to 47 twice, then 0 to 31",
+                            64'h0000_0000_0000_1000, 48, '{32, 48, 32, 48, 0, 32}, '{32, 16, 16}, 3);
       test_shape("split: first piece of a read at a doubleword offset ends inside a block",
                  64'h0000_0000_0111_2010, 256, '{112, 240, 0, 80, 240, 256, 80, 112}, '{128, 48, 32, 0}, 2);
       test_shape("split: middle pieces of a nine-block read start and end inside blocks",
