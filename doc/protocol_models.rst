@@ -663,8 +663,8 @@ fit_on_whole_payload
   piece. Deliver an extra 64-byte piece of its second block first. The
   128-byte piece fails the command with SC 0x04 and frees the tag.
 
-The split variant gives three more, whose tests are not written yet. The
-first comes from its planted bug ``split_records_blocks``, which is the
+The split variant gives three more, which the ``unit-tagloop`` split tests
+named after them follow. The first comes from its planted bug ``split_records_blocks``, which is the
 behaviour before the split test. Its counterexample is a read within one
 block answered in two pieces split inside it, given here at the size of the
 specification's example. The other two come from the variant checked

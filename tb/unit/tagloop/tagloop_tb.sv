@@ -2297,7 +2297,7 @@ module tagloop_tb;
     expect_that(shapes[0].arrived == count, $sformatf("%0d of %0d pieces judged", shapes[0].arrived, count));
     expect_that(issuer.live_map[index] && issuer.generation[index] == tag[7:5] && shapes[0].remaining != 0,
                 $sformatf("tag %h is %s after its last piece, the specification gives %0d bytes remaining", tag,
-                          issuer.live_map[index] ? "live" : "not live", shapes[0].remaining));
+                          issuer.live_map[index] ? string'("live") : string'("not live"), shapes[0].remaining));
     check_shape_pieces(expected, malformed);
 
     // wait for the timeout
@@ -2347,8 +2347,9 @@ module tagloop_tb;
     end
     expect_that(retrain_request, "no retrain requested for the quarantined tag");
     expect_that(issuer.quarantine_map[index] && issuer.live_map == '0,
-                $sformatf("tag %h %s at the retrain request", tag,
-                          issuer.quarantine_map[index] ? "quarantined beside a live read" : "left quarantine"));
+                $sformatf("tag %h %s and %0d reads live at the retrain request", tag,
+                          issuer.quarantine_map[index] ? string'("quarantined") : string'("out of quarantine"),
+                          $countones(issuer.live_map)));
     $display("tagloop: retrain requested with tag %h quarantined, %0d reads completed beside it", tag,
              shapes.size() - 1);
     relink(60);

@@ -1727,7 +1727,8 @@ records its blocks. At every header the tag entry that the reorder looks up
 must be live with the bytes remaining that this gives, or free once they
 reach 0. The reorder's trace output is counted too: a malformed-completion
 event for each piece that the rules call malformed, and a read-done event
-for each read of a command that has not failed.
+for each read of a command that has not failed. So are the issuer's timeout
+events, by tag.
 
 In the `legal` group, command 0 moves one 4 KB unit made of the reads
 below and a last extent that fills the unit, whose reads are answered by
@@ -1761,7 +1762,7 @@ dropped, and every tag, credit beat and slot must return.
 
 | Test | Read | Pieces in order, bytes of the read | Bytes remaining after each | Malformed |
 |---|---|---|---|---|
-| both halves of one block | 128 at `0x110_1000` | 0-31, 32-127 | 96, 0 | 2 |
+| both halves of one block (`split_inside_block`) | 128 at `0x1000` | 0-31, 32-127 | 96, 0 | 2 |
 | first piece ends inside a block | 256 at `0x111_2010` | 112-239, 0-79, 240-255, 80-111 | 128, 48, 32, 0 | 2 |
 | middle pieces inside blocks 3 and 4 | 512 at `0x112_3004` | 0-59, 60-187, 188-199, 200-299, 300-315, 316-443, 444-507, 508-511 | 452, 324, 312, 212, 196, 68, 4, 0 | 3 |
 | last piece first, starting inside a block | 200 at `0x113_4000` | 160-199, 0-127, 128-159 | 160, 32, 0 | 2 |
@@ -1773,9 +1774,35 @@ dropped, and every tag, credit beat and slot must return.
 | stretched first piece, next inside a block | 512 at `0x119_9000` | 0-131, 132-255, 256-383, 384-511 | 380, 256, 128, 0 | 2 |
 | stretched first piece ending on a boundary | 452 at `0x11A_A03C` | 0-131, 132-259, 260-387, 388-451 | 320, 192, 64, 0 | 1 |
 
-The sixth split test shows that a split piece records no block. Its legal
-piece 0-63 carries the split piece's block, and is neither an overlap nor a
-repeat, so it counts 64 bytes. The read then completes with 128 bytes
+Two more split tests follow the read block model's scenarios
+`extra_split_piece` and `split_piece_repeated` (*Directed scenarios* in the
+protocol models document), in which a split piece meets a piece that carries
+some of the same bytes. The bytes remaining never reach 0, so these tests
+differ from the rest of the group after the last piece. The tag must still
+be live 20 clocks after it, and must then time out with exactly one timeout
+event on the port, for its own tag. It must stay quarantined with its
+credit (31 tags free, and 352 beats less the read's reservation) while
+command 1 and a 4 KB command 2 issued during the quarantine succeed, and no
+read of command 2 may be granted the quarantined index. Command 0 keeps
+SC 0x04, because the timeout comes after its first error. The port must then
+request a retrain with the tag still quarantined and no read live. After the
+relink every tag, credit beat and slot must return, with no completion
+dropped.
+
+| Test | Read | Pieces in order, bytes of the read | Bytes remaining after each | Malformed |
+|---|---|---|---|---|
+| `extra_split_piece` | 64 at `0x1000` | 0-31 with byte count 64, 0-63 | 32, 32 | 2 |
+| `split_piece_repeated` | 48 at `0x1000` | 32-47, 32-47, 0-31 | 32, 16, 16 | 3 |
+
+In `split_piece_repeated` the completer's piece 0-31 (byte count 48) ends
+inside its block too, so it is malformed as well as not fitting. Both
+tests were seen to fail when they were built with the tag expected to be
+free after its last piece and out of quarantine at the retrain request,
+each on those two checks.
+
+The test of a legal piece of a split piece's block shows that a split piece
+records no block. Its legal piece 0-63 carries the split piece's block, and
+is neither an overlap nor a repeat, so it counts 64 bytes. The read then completes with 128 bytes
 counted by 64-127, and its last 32 bytes are never sent. Had the split piece
 recorded its block, 0-63 would count nothing and the tag would wait.
 
