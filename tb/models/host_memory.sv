@@ -713,6 +713,7 @@ module host_memory;
     int overlap_orders [3];
     int split_piece;
     int split_place;
+    bit split_drawn;
     longint unsigned overlap_start;
     longint unsigned overlap_end;
     bit stretched;
@@ -1006,8 +1007,11 @@ module host_memory;
     // reservation, like the copy above. The draw is skipped at a rate of 0.
     split_piece = -1;
     split_place = -1;
+    split_drawn = 0;
+    if (split_piece_rate > 0.0)
+      split_drawn = chance(split_piece_rate);
     if (!descriptor && poison_piece < 0 && status_piece < 0 && drop_piece < 0 && !stretched && duplicate_piece < 0
-        && overlap_last < 0 && split_piece_rate > 0.0 && chance(split_piece_rate)) begin
+        && overlap_last < 0 && split_drawn) begin
       int places [$];
       if (pieces == 1)
         places.push_back(3);
