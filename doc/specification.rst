@@ -1577,19 +1577,21 @@ Closure margin
 A release is placed and routed on the committed seed and three others. The
 requirements' rule stays as it is: every clock meets its frequency, hold
 included, on the committed seed and on at least one other seed. On top of
-that, every clock of the whole design must reach at least 5% above its
-frequency on all four seeds, and each seed must pass its own place-and-route
-report. The margin leaves room for the spread between placements and for
-small changes made after a release.
+that, every clock of the whole design must reach the least frequency below on
+all four seeds, and each seed must pass its own place-and-route report. The
+margin leaves room for the spread between placements and for small changes
+made after a release. ``core_clk`` must reach 10% above its frequency and
+every other clock 5%, because each later change of the core spends some of
+the core clock's headroom.
 
-=================== ========== ==========================
-Clock               Frequency  Least on every seed
-=================== ========== ==========================
-``core_clk``        50 MHz     52.5 MHz
-``sdram_clk``       100 MHz    105 MHz
-``usb_clk``         60 MHz     63 MHz
-Each 125 MHz clock  125 MHz    131.25 MHz
-=================== ========== ==========================
+=================== ========== ======= ==========================
+Clock               Frequency  Margin  Least on every seed
+=================== ========== ======= ==========================
+``core_clk``        50 MHz     10%     55 MHz
+``sdram_clk``       100 MHz    5%      105 MHz
+``usb_clk``         60 MHz     5%      63 MHz
+Each 125 MHz clock  125 MHz    5%      131.25 MHz
+=================== ========== ======= ==========================
 
 ``make margin-check`` applies this rule to the reports of the four seeds, and
 ``make full`` runs it after the place and route.

@@ -13,9 +13,17 @@ from pnr_report import DOMAINS
 MARGIN = 0.05
 SEEDS_NEEDED = 4
 
+# The core clock carries 10%, because each later change of the core spends
+# some of its headroom.
+DOMAIN_MARGINS = {"core_clk": 0.10}
 
-def least(target):
-    return target * (1.0 + MARGIN)
+
+def margin(domain):
+    return DOMAIN_MARGINS.get(domain, MARGIN)
+
+
+def least(domain, target):
+    return target * (1.0 + margin(domain))
 
 
 def seed_name(directory):
@@ -69,9 +77,9 @@ def check(directories):
             achieved = min(values)
             above = 100.0 * (achieved / target - 1.0)
             cells.append(f"{achieved:.2f} {above:+.1f}%")
-            if achieved < least(target):
+            if achieved < least(domain, target):
                 failures.append(f"FAIL {domain} {seed_name(directory)}: {achieved:.2f} MHz, {above:+.1f}% "
-                                f"against {target:g} MHz, below {least(target):.2f} MHz")
+                                f"against {target:g} MHz, below {least(domain, target):.2f} MHz")
         rows.append((domain, target, cells))
     return rows, failures
 
@@ -79,10 +87,11 @@ def check(directories):
 def report(directories):
     rows, failures = check(directories)
     names = [seed_name(directory) for directory in directories]
-    print(f"margin-check: each clock at least {100 * MARGIN:.0f}% above its target on every seed")
+    print(f"margin-check: core_clk at least {100 * margin('core_clk'):.0f}% and every other clock "
+          f"{100 * MARGIN:.0f}% above its target on every seed")
     print(f"{'domain':<16} {'target':>7} {'least':>7}  " + "  ".join(f"{name:>15}" for name in names))
     for domain, target, cells in rows:
-        print(f"{domain:<16} {target:>7.1f} {least(target):>7.2f}  " + "  ".join(f"{cell:>15}" for cell in cells))
+        print(f"{domain:<16} {target:>7.1f} {least(domain, target):>7.2f}  " + "  ".join(f"{cell:>15}" for cell in cells))
     for line in failures:
         print(f"margin-check: {line}")
     if failures:
@@ -114,7 +123,7 @@ def write_seed(folder, name, factors, summary=True, drop=None):
         if domain == drop:
             continue
         net = NETS[domain]
-        fmax[net] = {"achieved": target * factors.get(domain, 1.10), "constraint": target}
+        fmax[net] = {"achieved": target * factors.get(domain, 1.15), "constraint": target}
     with open(os.path.join(directory, "report.json"), "w") as handle:
         json.dump({"fmax": fmax, "utilization": {}, "critical_paths": []}, handle)
     if summary:
@@ -126,8 +135,11 @@ def write_seed(folder, name, factors, summary=True, drop=None):
 def planted():
     """Run the check on written seed folders and give 0 when each case is judged as it should be."""
     cases = [
-        ("every clock 10% above", [{}] * 4, {}, True),
-        ("core_clk exactly 5% above", [{"core_clk": 1.05}] + [{}] * 3, {}, True),
+        ("every clock 15% above", [{}] * 4, {}, True),
+        ("core_clk exactly 10% above", [{"core_clk": 1.10}] + [{}] * 3, {}, True),
+        ("core_clk 54.99 MHz", [{}, {}, {"core_clk": 54.99 / 50}, {}], {}, False),
+        ("core_clk as release 1.3 seed 2", [{}, {"core_clk": 52.55 / 50}, {}, {}], {}, False),
+        ("sdram_clk exactly 5% above", [{}, {}, {}, {"sdram_clk": 1.05}], {}, True),
         ("tx_left_clk 5% above less 0.01 MHz", [{}, {"tx_left_clk": 1.05 - 0.01 / 125}, {}, {}], {}, False),
         ("tx_left_clk as release 1.1 seed 2", [{}, {"tx_left_clk": 125.36 / 125}, {}, {}], {}, False),
         ("usb_clk missing from one report", [{}] * 4, {"drop": ("seed3", "usb_clk")}, False),
