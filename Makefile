@@ -5,7 +5,7 @@ RTL_SOURCES := rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rt
 export TMPDIR := /tmp
 
 .PHONY: all ci full lint unit planted planted-record-first planted-equiv module-luts module-luts-plant pins-check budget-check doc-check \
-        budget-routed routed-checks coverage margin-check margin-check-plant ooc-release
+        budget-routed routed-checks coverage margin-check margin-check-plant ooc-release reorder-proof
 
 all: ci
 
@@ -118,6 +118,10 @@ margin-check:
 margin-check-plant:
 	python3 flow/margin_check.py --plant
 
+# induction proof of the reorder's early finish owner flag, with its planted faults
+reorder-proof:
+	scripts/reorder_proof.sh --plant
+
 # port engine and host link units out of context on three seeds, a third
 # above their clocks
 ooc-release:
@@ -140,7 +144,7 @@ ci: planted stamped-test-ci synth pack unit cdc lint stamped-pins-check budget-c
 FULL_DIR    ?= build/full
 FULL_STAGES := synth test-full coverage pnr-seeds margin-check routed-checks mtbf-seeds bitstream fourstate \
                netlist-smoke netlist-planted module-luts reset-probe-faults unit-tagloop-planted context-sgl-planted \
-               diag-planted ooc-release unit-host-link-tx-seeds
+               diag-planted ooc-release unit-host-link-tx-seeds reorder-proof
 
 full:
 	@mkdir -p $(FULL_DIR) && rm -f $(FULL_DIR)/*.status $(FULL_DIR)/summary.txt

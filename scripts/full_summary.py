@@ -41,6 +41,7 @@ EXCERPTS = {
     "diag-planted": r"^planted fault .*(caught|FAIL)|^missed: |^\d+ faults, \d+ missed$",
     "ooc-release": r"^  \S+: ooc: \S+: [0-9.]+ MHz|^ooc-release: ",
     "unit-host-link-tx-seeds": r"^host_link_tx_tb seed \d+: FAIL|FAIL: |^unit-host-link-tx-seeds:",
+    "reorder-proof": r"^reorder-proof: ",
 }
 
 # a stage whose log lacks its own verdict line did not finish
@@ -63,6 +64,7 @@ VERDICTS = {
     "diag-planted": r"^[1-9]\d* faults, 0 missed$",
     "ooc-release": r"^ooc-release: PASS",
     "unit-host-link-tx-seeds": r"^unit-host-link-tx-seeds: PASS",
+    "reorder-proof": r"^reorder-proof: 3 of 3 planted faults caught$",
 }
 
 

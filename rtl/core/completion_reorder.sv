@@ -477,6 +477,8 @@ module completion_reorder
   logic [12:0] finish_bytes;
   logic        finish_done;
   logic        finish_done_error;
+  logic        finish_owner;
+  logic        finish_owner_next;
 
   // write stage
   logic         write_valid;
@@ -805,6 +807,7 @@ module completion_reorder
         finish_bytes      <= current_bytes;
         finish_done       <= current_done;
         finish_done_error <= current_done_error || length_error;
+        finish_owner      <= finish_owner_next;
       end
 
       // report descriptor completions, and retired fetches found by the scan
@@ -890,9 +893,27 @@ module completion_reorder
   assign handed    = unit_valid && unit_ready;
   assign order_pop = head_dead || handed;
 
+  // Judge a clock ahead whether the finishing slot still belongs to its
+  // command and that command has not failed, from the state of the load clock
+  // and that clock's allocation, clear and header failure. The command flags
+  // sit by the command contexts, which can be placed across the die from the
+  // slots. An abort or a length error in that clock clears finish_place.
+  logic finish_slot_taken;
+  logic finish_command_cleared;
+  logic finish_command_failing;
+
+  assign finish_slot_taken      = slot_allocate && slot_allocate_index == current_slot;
+  assign finish_command_cleared = slot_allocate && slot_allocate_unit == 10'd0
+                                  && slot_allocate_command == current_command;
+  assign finish_command_failing = header && tag_live && fail && !failed_before && !entry.descriptor
+                                  && entry.command == current_command;
+  assign finish_owner_next = (finish_slot_taken ? slot_allocate_command == current_command
+                                                : slot_command[current_slot] == current_command)
+                             && (finish_command_cleared
+                                 || !(command_failed[current_command] || finish_command_failing));
+
   logic finish_counts;
-  assign finish_counts = finish_valid && finish_place && slot_state[finish_slot] == SLOT_FILLING
-                         && slot_command[finish_slot] == finish_command && !command_failed[finish_command];
+  assign finish_counts = finish_valid && finish_place && slot_state[finish_slot] == SLOT_FILLING && finish_owner;
 
   // A fill row counts as it is written. When a completion finishes in the
   // same slot in the same clock, both go into one sum.
@@ -976,5 +997,13 @@ module completion_reorder
         slot_state[slot_release_index] <= SLOT_FREE;
     end
   end
+
+`ifndef SYNTHESIS
+  // check the early owner flag against its direct form
+  always @(posedge clock)
+    if (!reset && finish_valid && finish_place)
+      finish_owner_check: assert (finish_owner == (slot_command[finish_slot] == finish_command && !command_failed[finish_command]))
+        else $error("completion_reorder %m: finish owner flag differs from the slot's command and failure flag");
+`endif
 
 endmodule

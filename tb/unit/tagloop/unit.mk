@@ -1,7 +1,7 @@
 # Tag loop unit tests
 
 TAGLOOP_BUILD     := build/tagloop
-TAGLOOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg \
+TAGLOOP_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Irtl/pkg \
                      -Itb/unit/common -j 2
 TAGLOOP_SOURCES   := rtl/pkg/engine_pkg.sv rtl/lib/ram_block.sv rtl/lib/ram_distributed.sv \
                      rtl/core/read_issuer.sv rtl/core/completion_reorder.sv tb/unit/tagloop/tagloop_tb.sv
