@@ -597,6 +597,31 @@ def plant(device, module, args):
     return caught == total
 
 
+def spread_report(device, cells, prefix):
+    """Log where the logic of each instance one level below a prefix lies."""
+    groups = collections.defaultdict(list)
+    for name, cell in cells.items():
+        if cell["type"] not in LOGIC_TYPES or not name.startswith(prefix):
+            continue
+        instance = re.split(r"[.\[]|_TRELLIS|_LUT4|_CCU2|_DPR16X4", name[len(prefix):])[0]
+        groups[instance].append((cell["x"], cell["y"]))
+    if not groups:
+        raise ReportError("no logic cells below " + prefix)
+    log("spread below %s: instance, logic cells, median site, left half %%, upper half %%, X and Y of the middle 80%%"
+        % prefix)
+    for instance, sites in sorted(groups.items(), key=lambda item: -len(item[1])):
+        if len(sites) < 100:
+            continue
+        columns = sorted(x for x, _ in sites)
+        rows = sorted(y for _, y in sites)
+        pick = lambda values, share: values[int(share * (len(values) - 1))]
+        left = 100 * sum(1 for x in columns if x <= device["split_x"]) // len(sites)
+        upper = 100 * sum(1 for y in rows if y <= device["split_y"]) // len(sites)
+        log("spread %-28s %6d  X%d/Y%d  %3d %3d  X%d-%d, Y%d-%d"
+            % (prefix + instance, len(sites), pick(columns, 0.5), pick(rows, 0.5), left, upper,
+               pick(columns, 0.1), pick(columns, 0.9), pick(rows, 0.1), pick(rows, 0.9)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report the placement of a routed design by unit and interface")
     parser.add_argument("routed", help="routed.json written by nextpnr-ecp5")
@@ -606,6 +631,8 @@ def main():
     parser.add_argument("--doc", default=DOC_PATH, help="document with the generated tables")
     parser.add_argument("--box", action="append", type=parse_box, default=[],
                         help="UNIT=X0,Y0,X1,Y1: count the unit's cells and other cells in a box")
+    parser.add_argument("--spread", action="append", default=[],
+                        help="PREFIX: where the logic of each instance one level below it lies")
     parser.add_argument("--plant", action="store_true", help="also run the planted faults")
     args = parser.parse_args()
 
@@ -623,6 +650,8 @@ def main():
             print("\n.. floorplan table %s\n\n%s\n" % (name, blocks[name]))
         for unit, box in args.box:
             box_report(device, cells, units, unit, box)
+        for prefix in args.spread:
+            spread_report(device, cells, prefix)
         errors = []
         if args.check or args.update_doc:
             with open(args.doc) as handle:

@@ -68,4 +68,6 @@ Record                                Subject                                   
 ``51-release-1.3``                    Release 1.3, one ``make full``                       ``9279721``                                   Margin met on four seeds, ``core_clk`` 52.55 at worst. ``ooc-release`` failed on the receiver alone
 ``52-receiver-out-of-context``        Host link receiver out of context, six seeds         ``9279721``, ``38b53a7`` and one change       154.25 to 177.43 MHz against 167 on two equal netlists. The change did not move the spread
 ``53-planted-rows-ci-time``           Planted rows' early builds and first cases, CI time  ``b473011``, ``e414ea8`` and ``001cee1``      Clean-clone CI 1,203, 1,276 and 1,217 s against 1,488. The CI list's own run is the longest chain
+``60-core-clock-seed-2-cause``        Why release 1.3 seed 2 gave 52.55 MHz                ``9279721``                                   Port A's engine split across the die. The slot update crossed it twice, 8.83 of 19.03 ns
+``61-core-clock-slot-path``           Reorder's finish owner a clock early, four seeds     ``e5ee193``                                   ``core_clk`` 59.92, 59.92, 54.48, 61.58 MHz. Seed 3 misses 55 on a reset path across the die
 ===================================== ==================================================== ============================================= =====================================================================================================
