@@ -11,6 +11,7 @@ RTL_SOURCES ?= rtl/pkg/engine_pkg.sv $(sort $(filter-out rtl/pkg/%,$(wildcard rt
 LPF         := constraints/fetch_engine.lpf
 CLOCK_SITES := constraints/clock_sites.py
 LOCK_SITE   := constraints/credit_lock_site.py
+REGIONS     := constraints/port_engine_regions.py
 NETLIST     := $(FLOW_DIR)/synth/fetch_engine.json
 
 # Rewrite $@ only when the hash of the listed files and text changes. The
@@ -39,7 +40,7 @@ synth: $(NETLIST)
 
 # packing only, on the real device, package and pins
 $(FLOW_DIR)/pack/pack.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) flow/pre_place_check.py,nextpnr-ecp5 --version 2>&1)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) $(REGIONS) flow/pre_place_check.py,nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_DIR)/pack/pack.log: $(FLOW_DIR)/pack/pack.inputs
 	@echo "pack: packing $(NETLIST)"
@@ -57,7 +58,7 @@ pack: $(FLOW_DIR)/pack/pack.log
 
 # place and route, one directory per seed
 $(FLOW_DIR)/seed%/pnr.inputs: $(NETLIST) flow-force
-	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
+	$(call update_hash,$(NETLIST) $(LPF) $(CLOCK_SITES) $(LOCK_SITE) $(REGIONS) flow/pnr.sh,nextpnr-ecp5 --version 2>&1; echo seed $*)
 
 $(FLOW_DIR)/seed%/summary.txt: $(FLOW_DIR)/seed%/pnr.inputs
 	@rm -f $@ $(@D)/report.json

@@ -10,12 +10,17 @@ output=$2
 seed=$3
 mkdir -p "$output"
 
-echo "pnr: seed $seed, log in $output/nextpnr.log"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# The static placer's strict legaliser has stalled on a region before, so a
+# run that passes the time limit is stopped and fails.
+limit=${PNR_TIME_LIMIT:-5400}
+
+echo "pnr: seed $seed, log in $output/nextpnr.log, stopped after $limit s"
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" \
   --lpf constraints/fetch_engine.lpf \
   --pre-pack constraints/clock_sites.py \
   --pre-place constraints/credit_lock_site.py \
+  --pre-place constraints/port_engine_regions.py \
   --placer static \
   --seed "$seed" \
   --report "$output/report.json" \
