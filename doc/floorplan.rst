@@ -1,18 +1,19 @@
 Floorplan
 =========
 
-The fetch engine fills 65% of the LUTs of the LFE5U-85F, and nextpnr places
-its logic without regions. Only the two flops of the credit lock's
-synchronizer into the back-end transmit clock are bound to one slice. The I/O cells and the
-clock cells sit at dedicated sites, and of those the constraints fix only the
-three PLLs. The link units of each host port stay on that
-port's side of the die, the back end transmitter stays in the lower left
-beside bank 6, and the two port engines share the middle. This document gives
-where every interface, clock cell and unit sits on the release placement, so
-that you can read a timing report or a placement picture against it.
+The fetch engine fills 65% of the LUTs of the LFE5U-85F. Three placement
+regions hold each port engine on its own half of the die and the back end in
+the lower left, and the two flops of the credit lock's synchronizer into the
+back-end transmit clock are bound to one slice. nextpnr places the rest of
+the logic freely. The I/O cells and the clock cells sit at dedicated sites,
+and of those the constraints fix only the three PLLs. This document gives
+where every interface, clock cell and unit sits on the placement proposed for
+release, so that you can read a timing report or a placement picture against
+it.
 
-The figures are those of seed 1 of the release 1.3 run, commit ``9279721``
-(``runs/51-release-1.3``). The tables between the ``floorplan table`` markers
+The figures are those of seed 1 of the regions round of
+``runs/62-port-engine-regions``, on the netlist of ``e5ee193`` with the
+regions of ``4c9447d``. The tables between the ``floorplan table`` markers
 are written by ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
 Device grid
@@ -151,36 +152,38 @@ logic cell of the unit, and the quadrant shares are of those cells.
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 Unit                  COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``         3261  2148 34   4      X2-88, Y2-74    74   1    25   0
-``link_a_tx``         1688  1008 98   0      X2-24, Y31-67   75   0    25   0
-``link_b_rx``         3280  2166 34   4      X66-124, Y3-52  0    94   0    6
-``link_b_tx``         1770  1041 98   0      X94-119, Y16-40 0    100  0    0
-``credit``            816   634  0    0      X25-92, Y2-85   97   2    1    0
-``backend_tx``        2135  1246 33   4      X2-84, Y6-84    3    0    97   0
-``core.port_a``       15099 5817 235  20     X3-124, Y3-93   4    3    42   51
-``core.port_b``       15319 6069 235  20     X3-124, Y2-71   27   20   21   32
-``core.drain``        2750  1322 113  0      X18-98, Y11-84  17   3    78   1
-``trace``             8000  3522 367  1      X22-124, Y2-89  49   44   1    5
-``registers``         94    502  0    0      X42-88, Y3-33   13   87   0    0
-``usb``               207   427  0    0      X37-90, Y2-21   0    100  0    0
-``usb_pins``          45    25   0    0      X83-90, Y5-13   0    100  0    0
-``clocks``            8     17   0    0      X4-124, Y7-41   4    96   0    0
-top level             13    6    0    0      X14-99, Y2-59   11   84   5    0
-tool-made             2     0    0    0      X16-67, Y25-60  50   0    50   0
-``credit_reset_sync`` 0     1    0    0      X49-49, Y21-21  100  0    0    0
-``monitor``           57    152  0    0      X48-93, Y9-25   33   67   0    0
+``link_a_rx``         3274  2158 34   4      X2-98, Y2-76    89   2    9    0
+``link_a_tx``         1710  1003 98   0      X2-28, Y40-93   0    0    100  0
+``link_b_rx``         3252  2150 34   4      X68-124, Y2-62  0    92   0    8
+``link_b_tx``         1774  1041 98   0      X93-111, Y5-40  0    100  0    0
+``credit``            731   614  0    0      X28-73, Y60-93  0    0    100  0
+``backend_tx``        2108  1256 33   4      X2-66, Y67-91   0    0    100  0
+``core.port_a``       14737 5784 235  20     X18-70, Y7-69   70   0    29   0
+``core.port_b``       15198 6028 235  20     X62-124, Y39-93 0    12   0    88
+``core.drain``        3308  1402 113  0      X22-82, Y51-93  0    0    100  0
+``trace``             7673  3442 367  1      X13-118, Y2-93  23   41   31   5
+``registers``         143   521  0    0      X56-92, Y13-74  0    96   2    2
+``usb``               205   430  0    0      X40-94, Y2-75   0    100  0    0
+``usb_pins``          45    25   0    0      X78-90, Y9-14   0    100  0    0
+``clocks``            8     17   0    0      X14-124, Y12-76 0    24   48   28
+top level             13    6    0    0      X16-105, Y2-68  5    79   11   5
+tool-made             2     0    0    0      X76-80, Y8-16   0    100  0    0
+``credit_reset_sync`` 0     1    0    0      X61-61, Y79-79  0    0    100  0
+``monitor``           348   223  0    0      X48-98, Y21-79  6    87   5    2
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
 
-The transmitters are the most compact units. ``link_a_tx`` and ``link_b_tx``
-each lie at their own edge around their output pairs (rows 35 to 41), and
-``backend_tx`` has 97% of its cells in the lower-left quadrant next to
-bank 6. ``link_b_rx`` has 94% of its cells in the quadrant of its pins, and
-``link_a_rx`` 74%, with the rest below it on the same side. The port engines
-are the largest units and spread over the whole width of the die, port A
-mostly in the lower half and port B over all four quadrants. The trace unit
-runs along the top edge to the SDRAM pins in banks 0 and 1.
+Port A's engine lies in its region on the left (X18-67, Y11-68) and port
+B's in its region on the right (X68-124, Y42-93). The few cells outside a
+region's box are cells that share a slice with another unit's cell and were
+left free. The drain arbiter, ``backend_tx`` and ``credit`` lie in the lower
+left beside bank 6. ``link_a_tx`` and ``link_b_tx`` each lie at their own
+edge, ``link_a_tx`` now below its output pairs (rows 35 to 41) and
+``link_b_tx`` around them. ``link_b_rx`` has 92% of its cells in the quadrant
+of its pins and ``link_a_rx`` 89%. The trace unit fills the space that the
+regions leave, along the top edge to the SDRAM pins in banks 0 and 1 and
+down the middle of the die.
 
 Two limits apply when you read the unit table. First, synthesis flattens the
 hierarchy and names a cell after a net next to it, so a few cells carry the
@@ -219,10 +222,47 @@ did not finish one seed of four in 33 minutes, where the same seed without
 it legalised at once (``runs/49-closure-margin-1.3``), so the flops are bound
 to their sites before placement instead.
 
+Port engine regions
+-------------------
+
+``constraints/port_engine_regions.py`` runs before placement, after the
+credit lock site, and holds every logic cell whose name begins with a unit's
+prefix in that unit's box:
+
+============= ============================================= =============== =========
+Region        Cells named                                   Box             LUT sites
+============= ============================================= =============== =========
+port_a_engine ``core.port_a.``                              X18-67, Y11-68  21,600
+port_b_engine ``core.port_b.``                              X68-124, Y42-93 21,888
+back_end      ``core.drain.``, ``backend_tx.``, ``credit.`` X2-67, Y69-93   12,144
+============= ============================================= =============== =========
+
+Each port engine fills about 70% of its box, and the back end about 47%.
+Without the regions the placer split one port engine across the die on some
+seeds, for example port A's command contexts at the lower right and its
+slots at the left, and the ``core_clk`` paths between the parts set the
+figure of those seeds (``runs/60-core-clock-seed-2-cause``,
+``runs/61-core-clock-slot-path``). With the port boxes alone the credit
+receiver was pushed out of the upper left and split, which is why it has a
+box of its own with the drain arbiter and the back-end transmitter. The
+gain and the cost are in ``runs/62-port-engine-regions``: the lowest
+``core_clk`` of four seeds rose from 54.48 to 59.74 MHz, and ``sdram_clk``
+fell by 18 to 23 MHz.
+
+A LUT and the flop on its output, a carry chain and a LUT RAM with its write
+port must share a slice. The script joins such cells and leaves a group free
+when its names ask for two regions, so no cell is held by two boxes
+(``runs/27-floorplan-and-regions`` shows what that does). Cells bound before
+placement, the credit lock flops, are skipped. ``make pack`` runs the script
+on every netlist, and it fails when a region gets no cell. Because the
+static placer's strict legaliser has stalled on a region before,
+``flow/pnr.sh`` stops a place and route after ``PNR_TIME_LIMIT`` seconds
+(5,400 unless set) and the seed fails.
+
 Transmitter regions
 -------------------
 
-The flow uses no other placement regions. Without regions the cells of
+The transmitters have no regions. Without regions the cells of
 ``link_a_tx`` and ``link_b_tx`` lie in the boxes that once held them (X0-44
 and X81-125, Y0-30) on all four seeds of the release 1.0 run, every LUT and
 LUT RAM cell and all but three flops of ``link_a_tx``, and on seeds 1, 3 and
@@ -237,13 +277,17 @@ path was later cut at the transmitter's CRC step, and the worst
 ``tx_left_clk`` path of seed 2 is then the domain reset net
 (``runs/34-transmit-path``).
 
-Regions are also unsafe on this netlist. A region has to take its cells by
-name, and synthesis names some cells after a neighbouring unit's nets. The
-boxes of ``1c05132`` gave five LUT and flop pairs two boxes at once, which no
-placer can legalise. With those pairs left free, the port A transmitter
-logic that carries ``backend_tx`` names is pulled into the back-end box, and
-``tx_left_clk`` fails on all four seeds (103.98 to 122.04 MHz).
-``runs/27-floorplan-and-regions`` gives the figures.
+Transmitter boxes are also unsafe on this netlist. A region has to take its
+cells by name, and synthesis names some cells after a neighbouring unit's
+nets. The boxes of ``1c05132`` gave five LUT and flop pairs two boxes at
+once, which no placer can legalise. With those pairs left free, the port A
+transmitter logic that carries ``backend_tx`` names is pulled into the
+back-end box, and ``tx_left_clk`` fails on all four seeds (103.98 to
+122.04 MHz). ``runs/27-floorplan-and-regions`` gives the figures. The
+back-end region above also holds such cells, but its box reaches up to row
+69 beside port A's transmit pins, ``link_a_tx`` lies just above and beside
+it, and ``tx_left_clk`` gave 152.81 MHz or more on the four seeds of
+``runs/62-port-engine-regions``.
 
 If you add a region, check it first with ``--box`` on the routed runs
 without regions. The report counts the unit's cells outside the box, the
@@ -267,5 +311,7 @@ check, use::
 The script fails when a table differs from the run, when a cell has a type or
 site that it cannot read, or when a pad disagrees with the pin plan.
 ``--box UNIT=X0,Y0,X1,Y1`` also counts a unit's cells in and out of a box
-and the other cells that share it, and ``--plant`` runs the script's own
-planted faults.
+and the other cells that share it, ``--spread PREFIX`` gives where the logic
+of each instance below a prefix lies, and ``--plant`` runs the script's own
+planted faults. ``flow/placement_png.py --unit PREFIX --box X0,Y0,X1,Y1``
+colours a unit's logic and outlines a box.

@@ -70,4 +70,5 @@ Record                                Subject                                   
 ``53-planted-rows-ci-time``           Planted rows' early builds and first cases, CI time  ``b473011``, ``e414ea8`` and ``001cee1``      Clean-clone CI 1,203, 1,276 and 1,217 s against 1,488. The CI list's own run is the longest chain
 ``60-core-clock-seed-2-cause``        Why release 1.3 seed 2 gave 52.55 MHz                ``9279721``                                   Port A's engine split across the die. The slot update crossed it twice, 8.83 of 19.03 ns
 ``61-core-clock-slot-path``           Reorder's finish owner a clock early, four seeds     ``e5ee193``                                   ``core_clk`` 59.92, 59.92, 54.48, 61.58 MHz. Seed 3 misses 55 on a reset path across the die
+``62-port-engine-regions``            Port engine and back-end regions, four seeds         ``e5ee193`` with regions of ``4c9447d``       ``core_clk`` 64.24, 64.91, 59.74, 61.63 MHz, margin met. ``sdram_clk`` 105.81 at worst
 ===================================== ==================================================== ============================================= =====================================================================================================
