@@ -41,7 +41,7 @@ between X32-37/Y73-78 and X69-75/Y16-24. ``credit_rx_clk`` missed its
 X38/Y69 to X71/Y21) and the bar on seed 3, so the lower-left region was
 added, as the plan describes.
 
-Each place and route ran with a time limit (``PNR_TIME_LIMIT``, 5,400 s by
+Each place and route with regions ran with a time limit (``PNR_TIME_LIMIT``, 5,400 s by
 default in ``flow/pnr.sh``). No run stalled in the strict legaliser. In the
 first round the limit was set to 2,700 s and stopped all four seeds in the
 router, under a load average of about 33 on 15 cores, and the round was run
