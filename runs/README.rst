@@ -74,4 +74,7 @@ Record                                  Subject                                 
 ``57-minimum-window-boundary``          Eyes of exactly 10 and 11 taps, minimum off by one   RTL ``9279721``, testbench ``1414db7``        Both cases pass on three seeds. A receiver minimum of 10 or 12 fails one of them
 ``58-plant-script-baselines``           Plant scripts' checks run once on the unplanted tree RTL of ``474c79e``, scripts of ``ac5d98a``    Each script stopped on a check broken in a copy, and every catch count held. ``load_into_reset`` was caught by a passing line
 ``59-ci-list-chain``                    CI list's own build and cases, CI time               ``8e30842``                                   CI 1,379 and 1,410 s at load 17 to 38, not quiet. List build 362 and 352 s, 21 of 21 rows caught
+``60-core-clock-seed-2-cause``          Why release 1.3 seed 2 gave 52.55 MHz                ``9279721``                                   Port A's engine split across the die. The slot update crossed it twice, 8.83 of 19.03 ns
+``61-core-clock-slot-path``             Reorder's finish owner a clock early, four seeds     ``e5ee193``                                   ``core_clk`` 59.92, 59.92, 54.48, 61.58 MHz. Seed 3 misses 55 on a reset path across the die
+``62-port-engine-regions``              Port engine and back-end regions, four seeds         ``e5ee193`` with regions of ``4c9447d``       ``core_clk`` 64.24, 64.91, 59.74, 61.63 MHz, margin met. ``sdram_clk`` 105.81 at worst
 ======================================= ==================================================== ============================================= =============================================================================================================================
