@@ -11,9 +11,9 @@ where every interface, clock cell and unit sits on the placement proposed for
 release, so that you can read a timing report or a placement picture against
 it.
 
-The figures are those of seed 1 of the regions round of
-``runs/62-port-engine-regions``, on the netlist of ``e5ee193`` with the
-regions of ``4c9447d``. The tables between the ``floorplan table`` markers
+The figures are those of seed 1 of the first round of
+``runs/63-merged-core-clock-round``, on the netlist of ``66015ab`` with the
+regions of ``runs/62-port-engine-regions``. The tables between the ``floorplan table`` markers
 are written by ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
 Device grid
@@ -152,24 +152,24 @@ logic cell of the unit, and the quadrant shares are of those cells.
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 Unit                  COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``         3274  2158 34   4      X2-98, Y2-76    89   2    9    0
-``link_a_tx``         1710  1003 98   0      X2-28, Y40-93   0    0    100  0
-``link_b_rx``         3252  2150 34   4      X68-124, Y2-62  0    92   0    8
-``link_b_tx``         1774  1041 98   0      X93-111, Y5-40  0    100  0    0
-``credit``            731   614  0    0      X28-73, Y60-93  0    0    100  0
-``backend_tx``        2108  1256 33   4      X2-66, Y67-91   0    0    100  0
-``core.port_a``       14737 5784 235  20     X18-70, Y7-69   70   0    29   0
-``core.port_b``       15198 6028 235  20     X62-124, Y39-93 0    12   0    88
-``core.drain``        3308  1402 113  0      X22-82, Y51-93  0    0    100  0
-``trace``             7673  3442 367  1      X13-118, Y2-93  23   41   31   5
-``registers``         143   521  0    0      X56-92, Y13-74  0    96   2    2
-``usb``               205   430  0    0      X40-94, Y2-75   0    100  0    0
-``usb_pins``          45    25   0    0      X78-90, Y9-14   0    100  0    0
-``clocks``            8     17   0    0      X14-124, Y12-76 0    24   48   28
-top level             13    6    0    0      X16-105, Y2-68  5    79   11   5
-tool-made             2     0    0    0      X76-80, Y8-16   0    100  0    0
-``credit_reset_sync`` 0     1    0    0      X61-61, Y79-79  0    0    100  0
-``monitor``           348   223  0    0      X48-98, Y21-79  6    87   5    2
+``link_a_rx``         3434  2280 34   4      X2-81, Y2-75    93   2    4    0
+``link_a_tx``         1669  991  98   0      X13-32, Y9-93   0    0    100  0
+``link_b_rx``         3442  2270 34   4      X66-124, Y2-60  0    92   0    8
+``link_b_tx``         1761  1035 98   0      X93-115, Y12-43 0    100  0    0
+``credit``            765   630  0    0      X32-77, Y47-93  0    0    100  0
+``backend_tx``        2128  1260 33   4      X2-60, Y67-93   0    0    100  0
+``core.port_a``       15213 5840 235  20     X16-71, Y9-79   65   0    35   0
+``core.port_b``       15397 6076 235  20     X45-124, Y37-93 0    11   0    88
+``core.drain``        2814  1296 113  0      X14-78, Y57-93  0    0    100  0
+``trace``             7727  3482 367  1      X15-119, Y2-86  24   47   23   6
+``registers``         88    499  0    0      X37-89, Y2-76   4    87   3    6
+``usb``               208   432  0    0      X49-94, Y2-75   1    99   0    0
+``usb_pins``          43    26   0    0      X78-86, Y3-9    0    100  0    0
+``clocks``            8     17   0    0      X10-124, Y23-76 0    12   52   36
+top level             13    6    0    0      X29-106, Y2-65  5    84   11   0
+tool-made             2     0    0    0      X55-89, Y7-13   50   50   0    0
+``credit_reset_sync`` 0     1    0    0      X60-60, Y81-81  0    0    100  0
+``monitor``           254   206  0    0      X56-93, Y13-75  0    93   7    0
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
@@ -181,7 +181,7 @@ left free. The drain arbiter, ``backend_tx`` and ``credit`` lie in the lower
 left beside bank 6. ``link_a_tx`` and ``link_b_tx`` each lie at their own
 edge, ``link_a_tx`` now below its output pairs (rows 35 to 41) and
 ``link_b_tx`` around them. ``link_b_rx`` has 92% of its cells in the quadrant
-of its pins and ``link_a_rx`` 89%. The trace unit fills the space that the
+of its pins and ``link_a_rx`` 93%. The trace unit fills the space that the
 regions leave, along the top edge to the SDRAM pins in banks 0 and 1 and
 down the middle of the die.
 
@@ -247,7 +247,13 @@ receiver was pushed out of the upper left and split, which is why it has a
 box of its own with the drain arbiter and the back-end transmitter. The
 gain and the cost are in ``runs/62-port-engine-regions``: the lowest
 ``core_clk`` of four seeds rose from 54.48 to 59.74 MHz, and ``sdram_clk``
-fell by 18 to 23 MHz.
+fell by 18 to 23 MHz. On the merged tree of ``runs/63-merged-core-clock-round``
+the lowest figures are 55.28 and 105.13 MHz, and the register bus's trace
+enable into the trace stores, which lie along the top edge and in the column
+between the two engine boxes, decides ``core_clk`` on every seed. A fourth
+region for the SDRAM controller at the top edge raised ``sdram_clk`` to
+119.60 MHz or more but cost ``core_clk`` its bar on one seed, and was not
+adopted.
 
 A LUT and the flop on its output, a carry chain and a LUT RAM with its write
 port must share a slice. The script joins such cells and leaves a group free

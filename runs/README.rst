@@ -77,4 +77,5 @@ Record                                  Subject                                 
 ``60-core-clock-seed-2-cause``          Why release 1.3 seed 2 gave 52.55 MHz                ``9279721``                                   Port A's engine split across the die. The slot update crossed it twice, 8.83 of 19.03 ns
 ``61-core-clock-slot-path``             Reorder's finish owner a clock early, four seeds     ``e5ee193``                                   ``core_clk`` 59.92, 59.92, 54.48, 61.58 MHz. Seed 3 misses 55 on a reset path across the die
 ``62-port-engine-regions``              Port engine and back-end regions, four seeds         ``e5ee193`` with regions of ``4c9447d``       ``core_clk`` 64.24, 64.91, 59.74, 61.63 MHz, margin met. ``sdram_clk`` 105.81 at worst
+``63-merged-core-clock-round``          Core clock round on the merged netlist               ``66015ab``                                   Margin met on four seeds, ``core_clk`` 55.28 and ``sdram_clk`` 105.13 at worst. An SDRAM region cost ``core_clk`` a seed
 ======================================= ==================================================== ============================================= =============================================================================================================================
