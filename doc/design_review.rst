@@ -265,3 +265,8 @@ Findings
      - medium
      - The whole test is formed in the arriving clock. The reorder's first-block end and last-block start, zero at a boundary, give the two boundary tests. The start test goes to the issuer, whose range check fails it in both its row and grant halves unless the byte count is the read's length, and the end test is registered as ``beat_end_split``, the one flop added to the header clock's other-fault term.
      - ``unit-tagloop`` ``split``: the example, pieces split at the first, a middle and the last piece, and a later legal piece of a split block, each with SC 0x04 within four clocks and no timeout; all fail on the release 1.3 RTL (``runs/56-completion-split-tests``). ``error_split_completion`` fails there on tags left waiting. The read block model's split variant and its bug ``split_records_blocks`` (``make model-check-bugs``). A simulation check of the split test against the host address. ``port_engine`` out of context 68.94, 69.43 and 73.23 MHz against 67 (``runs/55-completion-split-rtl``). Not covered: a split piece met by an extra or repeated piece carrying the same bytes times out after its command fails, as the specification states; only the unit tests of the model's two scenarios check it.
+   * - F3
+     - The figures did not support the headroom plan's cause or first measure. Release 1.3 seed 2 misses 55 MHz at 52.55 MHz on a path inside port A's reorder, not in port B's spread engine, and two of the three path families cited no longer appear. Only two of seven release runs had every seed at 55 MHz or above, the only regions ever measured moved ``core_clk`` by -1.24 to +1.51 MHz, and two RTL changes raised the slowest seed from 49.24 to 56.79 MHz.
+     - medium
+     - The 55 MHz figure stays, fixed before the work. The first measure is RTL on the reorder's slot path, and port-engine regions are adopted only after a four-seed round on the same netlist shows their gain. A miss after three measures is listed.
+     - ``make margin-check`` asks 55 MHz of ``core_clk`` and fails a planted report at 54.99 MHz. The cause on release 1.3 seed 2 was port A's engine split across the die, its command flags at X108-117 and its slots at X22-32 (``runs/60-core-clock-seed-2-cause``). The reorder's finish owner decided a clock early, with ``make reorder-proof``, left seed 3 at 54.48 MHz (``runs/61-core-clock-slot-path``). The regions on the same netlist raised the four seeds to 59.74 MHz or more (``runs/62-port-engine-regions``), and the merged tree meets the margin on four seeds at 55.28 MHz at worst (``runs/63-merged-core-clock-round``). Not covered: the margin on the merged tree is thin, its deciding path (the trace enable into the trace stores) is not changed, and ``sdram_clk`` clears its bar by 0.13 MHz on one seed. No release ``make full`` has run on the tree.

@@ -106,9 +106,18 @@ comes first. The plain targets (`make test-ci`) always run. Remove
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
 those of release 1.3, commit `9279721` (`runs/51-release-1.3`), unless a row
-names another run. The commits after it change the CI's planted-bug run,
-with two options of the case runner, and the documents, not the RTL, the
-testbench's models and cases or the constraints.
+names another run. The commits after it change the RTL, the testbench, the
+constraints and the flow: the completion split check and the whole-payload
+count (`runs/55-completion-split-rtl`, `runs/56-completion-split-tests`),
+the host receiver's two timing changes
+(`runs/54-receiver-out-of-context-attempts`), the reorder's finish owner and
+the port engine regions (`runs/61-core-clock-slot-path`,
+`runs/62-port-engine-regions`, `runs/63-merged-core-clock-round`), the eye
+width cases (`runs/57-minimum-window-boundary`), the plant scripts' first
+runs (`runs/58-plant-script-baselines`) and the CI list's build
+(`runs/59-ci-list-chain`). No `make full` has run on them, so release 1.4 is
+not made, and the rows that name those records give figures of the current
+tree that no release run has confirmed.
 
 ### Release 1.3
 
@@ -240,7 +249,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.0 MB/s, port B 433.1 MB/s (128-byte completions, random PRP shapes, drifting clocks, 100 ps of jitter on every lane); port A 538.2 MB/s with Bit Buckets among SGL data blocks, whose bytes do not cross the host link | `full_a_400`, `full_b_400`, `full_a_sgl_bb_400`, `runs/51-release-1.3`, commit `9279721` |
 | 640 MB/s on both ports together, slots held until acknowledged | 681.7 MB/s (342.5 and 339.2); 679.6 MB/s (347.9 and 331.7) with Bit Buckets in the SGL mix | `full_both_640`, `full_both_sgl_bb_640`, `runs/51-release-1.3`, commit `9279721` |
 | Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (60) and all 25 runs of `tests/full.list` | CI list and full list at commit `9279721` (`runs/51-release-1.3`) |
-| Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*`, `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
+| Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, pieces split inside a 64-byte block (SC 0x04 at once, no timeout), late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged | `error_*` (`error_split_completion` with `runs/56-completion-split-tests`), `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `unit-backend`, back-end Murphi model |
 | A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/51-release-1.3`, commit `9279721` |
 | Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `5168fbe`, `make reset-probe-faults` (8 of 8 at `9279721`, `runs/51-release-1.3`) |
@@ -251,7 +260,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Link bring-up diagnostics read from the register bus alone (review D1 to D5, E1 to E5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew and jitter bound that the testbench drew, lanes 0 to 2 included (open item 19); directed cases for a status change of the bridge inside the eye, two taps inside a window edge and twice in one dwell (review E1, E3, E4), a lane whose eye is below the minimum width (E5), the link budget's narrowest eye (E2), a stuck lane, training failures at steps 1 to 4 with their lane masks, a lane stuck at 1, a dead credit lane, a frequency read around a PLL loss, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge, and a USB reset during a wait at the register bus and through the bridge; link-loss causes meeting at one fall and the wrap of each cause count in the receiver's unit test; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
-| Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported, and 5% above it on all four (specification, Closure margin) | all eight clocks with hold clean and at least 5% above their targets on seeds 1 to 4 (seed 1 committed); `core_clk` 52.55 to 63.47 MHz (50, bar 52.5), `sdram_clk` 124.52 to 143.91 (100), `usb_clk` 114.06 to 124.42 (60), the five 125 MHz clocks 134.84 to 166.42 (bar 131.25); 54,544 LUT4 (65.2%), 53 DP16KD on seed 1; bitstream written | `make full` (`pnr-seeds`, `margin-check`, `bitstream`), `runs/51-release-1.3`, commit `9279721` |
+| Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported, and the closure margin on all four: `core_clk` 10% and every other clock 5% above its target (specification, Closure margin) | on the tree of `66015ab` every clock with hold clean on seeds 1 to 4 (seed 1 committed): `core_clk` 55.28 to 58.28 MHz (50, bar 55), `sdram_clk` 105.13 to 111.46 (100, bar 105), `usb_clk` 109.08 to 121.29 (60), the five 125 MHz clocks 145.43 to 169.18 (bar 131.25); 54,966 LUT4 (65.7%), 53 DP16KD on seed 1. This is place and route alone, not a release `make full`, and the margins of `core_clk` and `sdram_clk` are thin (open items 14 and 17). Release 1.3 met the 5% rule then in force with `core_clk` 52.55 MHz at worst, and its bitstream was written | `make pnr-seeds` and `flow/margin_check.py`, `runs/63-merged-core-clock-round`; `runs/51-release-1.3`, commit `9279721` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
 | SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/51-release-1.3`; `runs/10-routed-io-budgets` |
 | Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/51-release-1.3`); 61 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
@@ -259,8 +268,8 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/51-release-1.3`, commit `9279721` |
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `9279721`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/51-release-1.3`, `runs/17-netlist-smoke` |
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.3, the weakest a flop sampling another domain's reset change at 4.62 ns of settling time on seed 1 (8.7e27 years at assumed flop figures); two planted faults caught | `make mtbf-seeds`, `runs/51-release-1.3`, `runs/26-mtbf-from-the-timer` |
-| Protocol models | the two tag models, the read block model, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 27 planted protocol bugs are caught | `make model`, `make model-check-bugs` on `9279721` (`runs/51-release-1.3`), `doc/protocol_models.rst` |
-| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`) | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
+| Protocol models | the two tag models, the read block model with its variant of pieces split inside a block, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 30 planted protocol bugs are caught; each counterexample of the split variant is a `unit-tagloop` test | `make model`, `make model-check-bugs` on `c808970` (`runs/55-completion-split-rtl`), 27 of 27 on `9279721` (`runs/51-release-1.3`), `doc/protocol_models.rst` |
+| Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`); P26 to P28, drawn from the lines of the completion split check, are caught by `unit-tagloop` | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
 | CI within the 20 minutes aimed at | not met, by up to 76 s: clean-clone `.ci/run`s (empty HOME, `env -i`) on 15 cores with nothing beside them passed in 1,203 s on `b473011`, 1,276 s on `e414ea8` and 1,217 s on `001cee1`, all 21 run planted rows caught and the CI list 60 of 60 in each, against 1,488 s on `32fcfef` before the planted rows' early builds and recorded first cases; release 1.2's `2673f48` took 1,049 s (open item 21) | `runs/53-planted-rows-ci-time` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at releases 1.2 and 1.3 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/51-release-1.3` |
@@ -410,8 +419,19 @@ These are the known issues, each with its reason. Work may land with them.
 13. The netlist smoke test runs `smoke_a` and `smoke_both` only. It keeps the
     full SDRAM power-up wait, so most trace events of those short cases are
     dropped, and trace records are not compared with the engine's events.
-14. The place and route uses no placement regions beyond the two flops of the
-    credit lock's synchronizer (item 17). On seed 1 of `d8d5bab`
+14. The place and route holds each port engine on its own half of the die
+    and the drain arbiter, back-end transmitter and credit receiver in the
+    lower left with three placement regions (`runs/62-port-engine-regions`,
+    `doc/floorplan.rst`), and binds the two flops of the credit lock's
+    synchronizer (item 17). The regions take cells by their names, and a
+    group of cells that must share a slice across two regions is left free
+    (184 cells on the merged tree). They cost `sdram_clk` 18 to 23 MHz on
+    the netlist of `runs/62-port-engine-regions`, and on the merged tree it
+    clears its 105 MHz bar by 0.13 MHz on seed 3
+    (`runs/63-merged-core-clock-round`). A fourth region for the SDRAM
+    controller raised it to 119.60 MHz or more but left `core_clk` at
+    54.01 MHz on one seed, and was not adopted. No transmitter region is
+    used: on seed 1 of `d8d5bab`
     five LUT and flop pairs named in both the port A and back-end transmitter
     boxes had no legal site; with them freed the boxes legalise but
     `tx_left_clk` fails on all four seeds (103.98 to 122.04 MHz), while
@@ -451,16 +471,24 @@ These are the known issues, each with its reason. Work may land with them.
     check, and `make cdc-routed` and `make budget-routed` still count their
     planted catches when the unplanted check fails, although the target
     then fails.
-17. Release 1.3 (`runs/51-release-1.3`) passed every stage of `make full`
-    but `make ooc-release`, which failed on `host_link_rx` alone (open item
-    9). `core_clk` on seed 2 clears the specification's 5% bar by 0.05 MHz
-    (52.55 MHz); its worst path, 19.03 ns with 15.83 ns of routing from port
-    A's completion reorder `current_slot` to its `slot_state`, is new and no
-    round has changed it, so that seed's margin rests on placement. The
-    candidate `38b53a7`, whose netlist differs by one rewrite, gave 56.79 MHz
-    or more (`runs/50-release-1.3`). The margin comes from the drain
-    arbiter's replay flops, the tag loop's early range check and the credit
-    lock synchronizer's fixed slice (`runs/49-closure-margin-1.3`). A region
+17. The specification's closure margin now asks 55 MHz (10% above target)
+    of `core_clk` on all four seeds and 5% of every other clock, and `make
+    margin-check` fails a planted report at 54.99 MHz. Release 1.3
+    (`runs/51-release-1.3`) gave 52.55 MHz on seed 2, because the placer
+    split port A's engine across the die and the reorder's slot update read
+    the command flags at the far side (`runs/60-core-clock-seed-2-cause`).
+    Two measures followed. The reorder's finish owner is decided a clock
+    early, proved by induction (`make reorder-proof`), which left one seed
+    at 54.48 MHz (`runs/61-core-clock-slot-path`), and the port engine
+    regions of item 14 raised the four seeds of the same netlist to 59.74
+    MHz or more (`runs/62-port-engine-regions`). On the merged tree of
+    `66015ab`, with the completion split check and the receiver's timing
+    changes, the four seeds give `core_clk` 55.28, 56.45, 56.49 and 58.28
+    MHz and `make margin-check` passes (`runs/63-merged-core-clock-round`).
+    The margin is thin: every seed's deciding path now runs from the
+    register bus's trace enable or clear to the trace stores, 17.2 to 18.1
+    ns with 13.7 to 14.7 ns of routing, and it is not changed yet. No `make
+    full` has run on this tree, so no release 1.4 is made. A region
     for that synchronizer stalled the static placer's legaliser on one seed,
     so the two flops are bound to X7/Y72 before placement, and that site must
     move with the back end if its logic or pins move.
