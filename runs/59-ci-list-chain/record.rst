@@ -144,3 +144,28 @@ What was not checked
   ``r3_prp1_offset``, shorter cases that ran beside their recorded case
   ``diag_stuck_lane``. The second run's logs also equal those before (60 of
   60).
+
+Quiet clean-clone runs
+----------------------
+
+After the merge of every change of the release 1.4 work, two clean-clone
+runs of ``.ci/run`` (``env -i``, an empty HOME, an empty ``build/``) were
+made on 15 cores with nothing beside them:
+
+=========== ========== ================= ================= ============ ===============
+Commit      CI         CI list build     CI list cases     Rows caught  CI list
+=========== ========== ================= ================= ============ ===============
+``66015ab`` 697 s      115 s             518 s             24 of 24     63 of 63
+``b40d64e`` 715 s      107 s             536 s             24 of 24     63 of 63
+=========== ========== ================= ================= ============ ===============
+
+Both are within the 1,200 s aimed at, with the CI list grown from 60 to 63
+cases and the planted rows from 21 to 24 run. The CI list's own run in
+``make planted`` ended at 636 s and 655 s, and the last ``test-ci`` row 60 s
+after it. The two runs made beside other work earlier in this record
+(1,379 and 1,410 s) and a clean-clone run of ``e829b69`` beside two rounds
+of place and route (992 s) show how much of the earlier figure was load.
+Between the two quiet runs, ``tests/planted_first_cases.tsv`` was rewritten
+by ``make planted-record-first``, and in the second run four of the nine
+``test-ci`` rows were caught by their recorded case. A third quiet run, of
+the commit that lands these records, is the landing CI itself.
