@@ -161,7 +161,7 @@ Commit      CI         CI list build     CI list cases     Rows caught  CI list
 
 Both are within the 1,200 s aimed at, with the CI list grown from 60 to 63
 cases and the planted rows from 21 to 24 run. The CI list's own run in
-``make planted`` ended at 636 s and 655 s, and the last ``test-ci`` row 60 s
+``make planted`` ended at 636 s and 645 s, and the last ``test-ci`` row 60 and 70 s
 after it. The two runs made beside other work earlier in this record
 (1,379 and 1,410 s) and a clean-clone run of ``e829b69`` beside two rounds
 of place and route (992 s) show how much of the earlier figure was load.
