@@ -88,6 +88,24 @@ of routing), and ``port_a_rx_clk`` falls to 133.53 MHz on seed 1. The
 region was not adopted, and the tree keeps the three regions of
 ``runs/62-port-engine-regions``.
 
+Units out of context
+--------------------
+
+``make ooc-release`` on ``b40d64e``, whose RTL is that of ``66015ab``,
+passed on seeds 1 to 3 (MHz against 67 for ``port_engine`` and 167 for the
+link clocks)::
+
+  port_engine_seed1: ooc: clock: 73.69 MHz against 67.00 MHz, PASS
+  host_link_seed1: ooc: pad_clock: 172.5 MHz against 167 MHz, PASS
+  host_link_seed1: ooc: slow_clock: 179.5 MHz against 167 MHz, PASS
+  port_engine_seed2: ooc: clock: 71.89 MHz against 67.00 MHz, PASS
+  host_link_seed2: ooc: pad_clock: 171.6 MHz against 167 MHz, PASS
+  host_link_seed2: ooc: slow_clock: 189.9 MHz against 167 MHz, PASS
+  port_engine_seed3: ooc: clock: 74.57 MHz against 67.00 MHz, PASS
+  host_link_seed3: ooc: pad_clock: 175.5 MHz against 167 MHz, PASS
+  host_link_seed3: ooc: slow_clock: 179.4 MHz against 167 MHz, PASS
+  ooc-release: PASS on seeds 1 2 3
+
 What was not run
 ----------------
 

@@ -392,9 +392,12 @@ These are the known issues, each with its reason. Work may land with them.
    are now the framing error into the fault flops' enable, 5.70 to 5.83 ns
    with about 4 ns of routing. Equal logic still spreads by several MHz, so
    a later change can move a seed below 167 MHz again. `port_engine` with
-   the completion split check gives 68.94, 69.43 and 73.23 MHz on seeds 1
-   to 3 (`runs/55-completion-split-rtl`), 1.4 to 2.9 MHz below release 1.3,
-   with no slow path through the new logic.
+   the completion split check gave 68.94, 69.43 and 73.23 MHz on seeds 1
+   to 3 (`runs/55-completion-split-rtl`), with no slow path through the new
+   logic. On the merged tree `make ooc-release` passes on seeds 1 to 3:
+   `port_engine` 73.69, 71.89 and 74.57 MHz, `host_link_rx` 172.5, 171.6
+   and 175.5 MHz and `host_link_tx` 179.5, 189.9 and 179.4 MHz
+   (`runs/63-merged-core-clock-round`).
 10. A completion piece that starts or ends inside a 64-byte block, away
     from the ends of its read, is malformed: it fails its command with SC
     0x04 at once, records no block and counts its new bytes, so the read's
