@@ -218,4 +218,5 @@ holds 0.42 s at the peak. At the rated 640 MB/s both ports issue about
 unit records gives about 1.5 million records a second (24 MB/s), so the ring
 holds about 2.8 s of traffic at the rated rate. Capture at the peak and a
 USB readout of 40 MB/s together use 200 MB/s of the SDRAM's 280 MB/s usable
-bandwidth. The trace unit is not built yet.
+bandwidth. The specification gives the depths that the top-level runs
+measured at the host rate.
