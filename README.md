@@ -69,8 +69,9 @@ and route or synthesis for that.
 | `make synth`, `make pack` | whole-design synthesis and packing |
 | `make planted` | the planted bugs, each in its own copy of the tree, all rows at once with six cases each unless `PLANTED_JOBS` and `PLANTED_CASE_JOBS` limit them, and 3000 s a row unless `PLANTED_TIMEOUT` says otherwise. Each check that the rows use first runs once on an unplanted copy, unless it has a pass stamp for the same content, and a row starts once its own check has passed there. A check that fails there stops the run with an error that names it. A row counts as caught only on a failure line of its check (a testbench `FAIL` line, for `test-ci` the case's own `FAIL <case> seed <n>`, a broken pin rule or a constraint file that differs from the plan) or an assertion error, never on a crash, a build failure or a time-out. A `test-ci` row builds its testbenches (`make test-ci-build`, at `nice` 10) once the unplanted tree's testbench is built, while the CI list's own cases run, runs the list once that run has passed, starts with the case that caught it in the run that wrote `tests/planted_first_cases.tsv` (`TB_FIRST`, which passes `--first` to `tb/run_tests.py`), follows with the rest of the list shortest first, and stops at its first failing case (`TB_STOP_ON_FAIL=1`, which passes `--stop-on-fail`). A row whose recorded case no longer catches it runs on through the list, and a table line that names no `test-ci` row or a case that the CI list does not hold stops the run. `make planted-record-first` runs the same rows and rewrites that table from the cases that caught them. `scripts/plant_bugs.py draw --changed-since REV` adds rows drawn from the lines changed since a revision, and `--changed-by COMMIT` keeps only the lines whose last change is that commit |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics, and the host link transmitter's unit test on twelve seeds |
-| `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
+| `make full` | the full-size runs outside CI: long top-level runs at the stated rates, line coverage, place and route on four seeds with the closure margin on each, routed crossing delays and routed SDRAM and USB I/O budgets on each seed, the synchronizer MTBF on the committed seed, the bitstream, the four-state run, the netlist smoke test, the walker unit's growth bar, the planted faults of the reset probes, the netlist, the tag loop, the SGL walker and the link diagnostics, the host link transmitter's unit test on twelve seeds, and the induction proof of the reorder's early finish owner |
+| `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side, with the credit lock site and the port engine regions (`constraints/port_engine_regions.py`) applied before placement; a seed that runs longer than `PNR_TIME_LIMIT` seconds (5,400) fails |
+| `make reorder-proof` | the induction proof that the reorder's finish owner flop equals the slot and command terms that it replaces, and its three planted faults, in `make full` |
 | `make margin-check` | every clock at least 5% above its target on each of the four seeds (specification, Closure margin); `make margin-check-plant` runs the check on written reports with planted misses |
 | `make module-luts` | cell counts of the command-path modules synthesized alone, and the walker unit (`command_context` and `prp_sgl_walker`) against 110% of its release 1.0 count of 5,457 LUT4; `make module-luts-plant` judges planted counts, and `scripts/module_luts.py --counts SUMMARY --baseline N` judges an earlier summary against another baseline |
 | `make ooc-release` | `port_engine` at 67 MHz and `host_link_rx` and `host_link_tx` at 167 MHz out of context on seeds 1 to 3 side by side, part of `make full` |
