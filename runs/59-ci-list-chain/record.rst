@@ -157,6 +157,7 @@ Commit      CI         CI list build     CI list cases     Rows caught  CI list
 =========== ========== ================= ================= ============ ===============
 ``66015ab`` 697 s      115 s             518 s             24 of 24     63 of 63
 ``b40d64e`` 715 s      107 s             536 s             24 of 24     63 of 63
+``6ad9dca`` 768 s      see below         see below         25 of 25     63 of 63
 =========== ========== ================= ================= ============ ===============
 
 Both are within the 1,200 s aimed at, with the CI list grown from 60 to 63
@@ -167,5 +168,9 @@ after it. The two runs made beside other work earlier in this record
 of place and route (992 s) show how much of the earlier figure was load.
 Between the two quiet runs, ``tests/planted_first_cases.tsv`` was rewritten
 by ``make planted-record-first``, and in the second run four of the nine
-``test-ci`` rows were caught by their recorded case. A third quiet run, of
-the commit that lands these records, is the landing CI itself.
+``test-ci`` rows were caught by their recorded case. The third quiet run, of
+``6ad9dca``, also runs planted row P18 again, and its last row ended 768 s
+after the start, 25 of 25 caught. A first attempt at that run failed after
+144 s because the disk was full of earlier clones and build folders
+(``No space left on device`` in the unit builds). Each clean-clone CI run
+leaves about 12 GB in its ``build/``.
