@@ -2216,10 +2216,9 @@ module tagloop_tb;
   // malformed the malformed pieces among them. The command must fail with
   // SC 0x04 within four clocks of the first malformed piece's header, the
   // read must complete at its last span, and nothing may time out.
-  task automatic test_shape(input string name, input logic [63:0] address, input int length, input int spans [$],
-                            input int expected [$], input int malformed);
+  task automatic send_shape(input string name, input logic [63:0] address, input int length, input int spans [$],
+                            output int dropped);
     int count = spans.size() / 2;
-    int dropped;
     int waited = 0;
     start_shapes(name);
     add_plan(address, spans);
@@ -2231,12 +2230,20 @@ module tagloop_tb;
     dropped = int'(reorder.completions_dropped);
     start_single(1, 64'h0000_0000_00F0_0000, 4096);
 
-    // the tag must be free right after the last piece
+    // wait for every span to be judged
     while (shapes[0].arrived < count && waited < 40 * count * 40) begin
       clocks(1);
       waited++;
     end
     clocks(20);
+  endtask
+
+  task automatic test_shape(input string name, input logic [63:0] address, input int length, input int spans [$],
+                            input int expected [$], input int malformed);
+    int dropped;
+    send_shape(name, address, length, spans, dropped);
+
+    // the tag must be free right after the last piece
     check_shape_complete(0);
     check_shape_pieces(expected, malformed);
 
@@ -2276,24 +2283,11 @@ module tagloop_tb;
     int waited = 0;
     logic [7:0] tag;
     logic [4:0] index;
-    start_shapes(name);
-    add_plan(address, spans);
-    start_single(0, address, length);
-    wait_reads(1, 400);
-    expect_that(reads[0].address == address && reads[0].size == length,
-                $sformatf("one read of %0d bytes at %h, got %0d at %h", length, address, reads[0].size,
-                          reads[0].address));
+    send_shape(name, address, length, spans, dropped);
     tag = reads[0].tag;
     index = tag[4:0];
-    dropped = int'(reorder.completions_dropped);
-    start_single(1, 64'h0000_0000_00F0_0000, 4096);
 
-    // send every span, then check the pieces
-    while (shapes[0].arrived < count && waited < 40 * count * 40) begin
-      clocks(1);
-      waited++;
-    end
-    clocks(20);
+    // check the pieces
     expect_that(shapes[0].arrived == count, $sformatf("%0d of %0d pieces judged", shapes[0].arrived, count));
     expect_that(issuer.live_map[index] && issuer.generation[index] == tag[7:5] && shapes[0].remaining != 0,
                 $sformatf("tag %h is %s after its last piece, the specification gives %0d bytes remaining", tag,
