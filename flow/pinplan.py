@@ -312,18 +312,22 @@ def render_lpf(pins):
             lines.append(frequency_line("NET", name, mhz))
 
     groups = [
-        ("oscillators", lambda port: port.startswith("osc")),
-        ("port A, bank 7", lambda port: port.startswith("port_a_")),
-        ("back end, bank 6", lambda port: port.startswith("backend_")),
-        ("port B, bank 2", lambda port: port.startswith("port_b_")),
-        ("SDRAM, banks 0 and 1", lambda port: port.startswith("sdram_")),
-        ("USB FIFO bridge, bank 4", lambda port: port.startswith("usb_")),
+        ("oscillators", ("osc",)),
+        ("port A", ("port_a_",)),
+        ("back end", ("backend_",)),
+        ("port B", ("port_b_",)),
+        ("SDRAM", ("sdram_",)),
+        ("USB FIFO bridge", ("usb_",)),
     ]
-    for title, selected in groups:
+    for title, prefixes in groups:
+        selected = [pin for pin in pins if pin["port"].startswith(prefixes)]
+
+        # name the banks from the balls placed, not by hand
+        banks = sorted({pin["ball"]["bank"] for pin in selected})
+        if title != "oscillators":
+            title += ", bank" + ("s " if len(banks) > 1 else " ") + " and ".join(str(bank) for bank in banks)
         lines += ["", f"# {title}"]
-        for pin in pins:
-            if not selected(pin["port"]):
-                continue
+        for pin in selected:
             lines.append(f'LOCATE COMP "{pin["port"]}" SITE "{pin["ball"]["ball"]}";')
             settings = f"IO_TYPE={pin['standard']}"
             if pin["standard"] == "LVDS" and pin["direction"] == "in":
@@ -357,13 +361,18 @@ def render_doc(pins, spare):
         "LVDS pairs. The SDRAM, the two oscillator copies and the USB FIFO bridge use",
         "the top banks 0 and 1 at 3.3 V. Bank 4 at the bottom is not used.",
         "",
-        "The pinout is frozen. The first routed run accepted every pin, bank, I/O",
-        "standard and clock site. The timing budgets confirm the SDRAM on banks 0 and",
-        "1, and showed that the USB clock cannot reach its global buffer through",
-        "general routing from bank 4 within the bridge's timing. The pinout therefore",
-        "changed once, as the plan provides: the USB bridge moved to the 14 balls of",
-        "bank 1 beside PCLKT1_0, which takes ``usb_clock``, and the SDRAM clock enable",
-        "is tied high on the board to free a ball, so ``sdram_cke`` is not a pin.",
+        "The pinout is frozen, and every pin, bank, I/O standard and clock site is",
+        "accepted by place and route. It departs from the requirements in one point.",
+        "They place the SDRAM and the USB bridge on the top and bottom edges, but the",
+        "USB bridge sits on the top edge beside the SDRAM. Bank 4 has no",
+        "clock-capable input, and the timing budgets (USB synchronous FIFO) cannot",
+        "show that ``usb_clock`` reaches its global buffer through general routing",
+        "from bank 4 within the bridge's timing. The bridge therefore uses the 14",
+        "balls of bank 1 beside PCLKT1_0, which takes ``usb_clock``.",
+        "",
+        "The SDRAM clock enable is not a pin, so the board must tie the SDRAM's CKE",
+        "high. The controller never uses power-down or self refresh, the only",
+        "commands that take CKE low.",
         "",
         "Rules",
         "-----",
@@ -387,7 +396,7 @@ def render_doc(pins, spare):
         ["Clock", "Source", "Sites", "Drives"],
         [
             ["``port_a_rx_clock``", "N6/N5 (PCLKT7_0)", "ECLKSYNC1_BK7, CLKDIV1 left, bank 7 ECLK1", "``port_a_rx_clk``"],
-            ["``osc_left``", "A2 (ULC_GPLL1T_IN)", "EHXPLL_UL", "250, 100 and 50 MHz, shifted 100 MHz"],
+            ["``osc_left``", "A2 (ULC_GPLL1T_IN)", "EHXPLL_UL", "250, 100 and 50 MHz"],
             ["PLL_UL 250 MHz", "EHXPLL_UL CLKOP", "ECLKSYNC0_BK6, CLKDIV0 left, bank 6 and 7 ECLK0", "``tx_left_clk``"],
             ["``backend_credit_clock``", "W2/W3 (LLC_GPLL0T_IN)", "EHXPLL_LL, ECLKSYNC1_BK6, bank 6 ECLK1", "``credit_rx_clk``"],
             ["``port_b_rx_clock``", "N21/N22 (PCLKT2_0)", "ECLKSYNC1_BK2, CLKDIV1 right, bank 2 ECLK1", "``port_b_rx_clk``"],

@@ -262,7 +262,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
 | Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported, and the closure margin on all four: `core_clk` 10% and every other clock 5% above its target (specification, Closure margin) | on the tree of `66015ab` every clock with hold clean on seeds 1 to 4 (seed 1 committed): `core_clk` 55.28 to 58.28 MHz (50, bar 55), `sdram_clk` 105.13 to 111.46 (100, bar 105), `usb_clk` 109.08 to 121.29 (60), the five 125 MHz clocks 145.43 to 169.18 (bar 131.25); 54,966 LUT4 (65.7%), 53 DP16KD on seed 1. This is place and route alone, not a release `make full`, and the margins of `core_clk` and `sdram_clk` are thin (open items 14 and 17). Release 1.3 met the 5% rule then in force with `core_clk` 52.55 MHz at worst, and its bitstream was written | `make pnr-seeds` and `flow/margin_check.py`, `runs/63-merged-core-clock-round`; `runs/51-release-1.3`, commit `9279721` |
-| Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
+| Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py`, with the SDRAM and the USB bridge both on the top edge, not on the top and bottom edges that the requirements give, and no `sdram_cke` pin (open item 22) | `doc/pinout.rst` |
 | SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/51-release-1.3`; `runs/10-routed-io-budgets` |
 | Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/51-release-1.3`); 61 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
 | Line coverage of the RTL by the testbench at least 90% | 92.6% of the 2,516 measured RTL lines (CI list) | `make coverage`, `runs/51-release-1.3`, commit `9279721` |
@@ -565,3 +565,19 @@ These are the known issues, each with its reason. Work may land with them.
     the CI list grown to 63 cases and all 24, and then 25, planted rows
     caught. A run beside other work took up to 1,410 s. Each run leaves
     about 12 GB in its `build/`.
+22. The requirements place the SDRAM and the USB FIFO bridge on the top and
+    bottom edges at 3.3 V. Both sit on the top edge (banks 0 and 1), and
+    bank 4 at the bottom is not used. Bank 4 has no clock-capable input, so
+    `usb_clock` would reach its global buffer through general routing (2.00
+    ns in a routed probe from ball AA22), and the USB budget closes there
+    only for a global insertion delay between 0.12 and 2.39 ns, which the
+    open timing model does not give (`doc/timing_budgets.rst`, USB
+    synchronous FIFO, `runs/10-routed-io-budgets`). On bank 1 beside
+    PCLKT1_0 it closes for any insertion delay below 4.14 ns. Feeding
+    `usb_clock` through PLL_LR, whose feedback from the global network would
+    cancel the insertion delay, was not tried, and PLL_LR's own reference
+    input is in bank 3 on the right edge. To free a ball for the bridge the
+    SDRAM clock enable is not a pin: the board must tie CKE high, which the
+    controller allows because it never uses power-down or self refresh. A
+    board laid out from the requirements alone would put the FT232H on the
+    bottom edge and route CKE to the FPGA, and neither matches the image.
