@@ -232,13 +232,16 @@ aligned
 SGL descriptor of an unknown type        11         MRd for the data before the descriptor may already be out. A Bit Bucket is of
                                                     an unknown type while the walk's sampled ``SGL_CONTROL`` bit 0 is 0
 SGL segment or data block misaligned, a  0D         as above. With ``SGL_SEGMENT_LIMIT`` at 0 every Segment descriptor fails
-Segment inside a Last Segment, more
+Segment inside a Last Segment, a
+Segment or Last Segment descriptor that
+is not the last of its segment, more
 segments than ``SGL_SEGMENT_LIMIT``,
 or a Bit Bucket whose length is not DW
 aligned
 SGL data blocks and Bit Buckets shorter  0F         every unit may have been sent and acknowledged, and the abort frame then counts
 or longer than the command                          all of them
-Poisoned or unsuccessful CplD            04         abort frame if a unit had been sent
+Poisoned CplD, or unsuccessful           04         abort frame if a unit had been sent
+completion with or without data
 Malformed CplD                           04         as above. A piece split inside a 64-byte block away from the ends of its read
                                                     is malformed. Its bytes still count, so its tag returns without a timeout,
                                                     unless an extra or repeated piece carries some of the same bytes
@@ -247,7 +250,7 @@ Link loss                                22 or 00   22 for every command that ho
                                                     other commands wait for the relink and go on, and can end with 00
 ======================================== ========== ==================================================================================
 
-A TLP from the bridge that is neither a CplD nor a command MWr (an MWr of
+A TLP from the bridge that is neither a completion (Type ``01010``) nor a command MWr (an MWr of
 16 DW to the command window) is dropped. The port counts the dropped MWr
 requests internally, but no register shows that count.
 

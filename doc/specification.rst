@@ -132,14 +132,15 @@ A receiver trains in four steps:
    eight lanes. The receiver is then aligned and reports state ``0x3``.
 
 A side's link is up when its own receiver is aligned and it has received a
-status word with state ``0x3`` or ``0xF``. The side then sends two more
-training blocks with state ``0xF``, followed by its flow-control word, and then
+status word with state ``0x3`` or ``0xF``. The side sends state ``0xF`` in its
+training blocks from then on and, once its core has taken the link up, two
+more blocks, at most four in all, followed by its flow-control word and then
 normal traffic. Any failed step restarts training from step 1. The sweep
 stops once every lane has found its window, and a training attempt takes
 below 50 us (*Training time*).
 
 A receiver accepts training words after its link is up until the first
-flow-control or TLP token, so the peer's last two blocks do no harm. After
+flow-control or TLP token, so the peer's last blocks do no harm. After
 that token, any training word is a link loss. Errors before the link is up
 restart training without counting a link loss. Token lengths 1 and 2 are
 token errors, because every TLP has a header of at least 3 DW.
@@ -407,16 +408,21 @@ DW, bits  Field                 Check
 2 6:0     Lower address         low 7 bits of the first byte's address
 ========= ===================== ==================================================
 
-A completion is malformed when its Fmt, Type, TD or BCM is wrong, when its
-Length field does not match its payload, when its payload exceeds 128 bytes
-(the maximum payload size), when its byte count exceeds the read's length,
-when its payload exceeds its byte count, when the bytes that it counts
-(below) exceed the bytes still expected for its tag, when its lower address
-differs from ``(host address + request length - byte count) mod 128``, when
-it is split inside a 64-byte host block (below), or when it carries a byte of
-a 64-byte host block that its tag has already recorded (below). A completion with a good requester ID whose tag is
-not live, or whose generation differs, is dropped and counted. A completion that fails a check other than the tag
-fails the command of its tag.
+A TLP from the bridge that is not an MWr (Commands) and whose Type is not
+``01010`` is no completion and is dropped uncounted. A completion is
+malformed when its Fmt, TD or BCM is wrong, when its Length field does not
+match its payload, when its payload exceeds 128 bytes (the maximum payload
+size), when its byte count exceeds the read's length, when its payload
+exceeds its byte count, when the bytes that it counts (below) exceed the
+bytes still expected for its tag, when its lower address differs from
+``(host address + request length - byte count) mod 128``, when it is split
+inside a 64-byte host block (below), or when it carries a byte of a 64-byte
+host block that its tag has already recorded (below). A completion
+whose tag is not live, or whose generation differs, is dropped and counted,
+whatever its requester ID. A completion that fails a check other than the tag
+fails the command of its tag. An unsuccessful completion, with or without
+data, fails its command with SC ``0x04`` and frees its tag at once. A
+completion without data and with a successful status is malformed.
 
 Completions may be split at any 64-byte host address boundary and carry at
 most 128 bytes of payload (the maximum payload size). They arrive in any
@@ -562,12 +568,15 @@ SC    Name                         Cause
 0x01  Invalid opcode               opcode other than ``0x01``
 0x02  Invalid field                PSDT ``10`` or ``11``, NLB above 1023
 0x04  Data transfer error          poisoned, unsuccessful or malformed completion
-0x0D  Invalid SGL segment          misaligned segment or data block, segment limit exceeded
+0x0D  Invalid SGL segment          misaligned segment or data block, a Segment not last in its segment, segment limit exceeded
 0x0F  Invalid data SGL length      SGL data blocks shorter or longer than the command
 0x11  Invalid SGL descriptor type  unknown SGL descriptor type
 0x13  Invalid PRP offset           PRP1 not DW aligned, later entry or list pointer not 4 KB aligned
 0x22  Transient transport error    completion timeout, or link loss with a read of the command outstanding
 ===== ============================ ==========================================================
+
+When a command fails several checks of its own fields, the first in this
+order gives the code: opcode, PSDT or NLB, PRP1.
 
 PRP and SGL rules
 -----------------
@@ -598,7 +607,7 @@ bytes 0 to 7, length in bytes 8 to 11, and type in bits 7:4 of byte 15.
 ====== =================== ==================================================
 Type   Descriptor          Rule
 ====== =================== ==================================================
-0x0    Data Block          address and length must be DW aligned, length 0 is skipped
+0x0    Data Block          address and length must be DW aligned, length 0 is skipped whatever its address
 0x1    Bit Bucket          length must be DW aligned, length 0 is skipped, address ignored,
                            invalid type (SC ``0x11``) while Bit Buckets are disabled
 0x2    Segment             points to a segment of ``length / 16`` descriptors
@@ -607,9 +616,10 @@ others                     invalid type (SC ``0x11``)
 ====== =================== ==================================================
 
 A segment address must be 16-byte aligned and its length a non-zero multiple
-of 16. A Segment descriptor may only be the last descriptor of a segment. The
-number of segments walked per command may not exceed the segment limit
-register (default 16), which ends a chain that loops back on itself. The
+of 16. A Segment or Last Segment descriptor that is not the last descriptor
+of its segment is SC ``0x0D``. The number of segments walked per command may
+not exceed the segment limit register (default 16), which ends a chain that
+loops back on itself. The
 command's own descriptor, when it points to a segment, starts segment 1, so a
 Segment that points to itself is fetched 16 times before SC ``0x0D``. The data
 blocks must add up to exactly the command's length.
@@ -1017,13 +1027,13 @@ before the core leaves reset. An attempt already under way when a core reset
 asserts goes on, and its result is published if it ends after the reset,
 although its start was counted before the reset cleared the count.
 
-The credit domain's only reset is asserted by the loss of PLL_LL, which is
-exactly the event that its diagnostics must survive. The results therefore
-sit under a diagnostics reset of their own, the core reset synchronized into
-``credit_rx_clk``, which neither PLL_LL nor ``SOFT_RESET`` bit 5 drives.
-Every fall of the core's view of the lock is counted in ``CREDIT_LOSSES`` by
-one cause, decided in the core over the four core clocks after the fall, in
-this order:
+The credit domain's reset is asserted by the loss of PLL_LL or by
+``SOFT_RESET`` bit 5, and the loss is exactly the event that its diagnostics
+must survive. The results therefore sit under a diagnostics reset of their
+own, the core reset synchronized into ``credit_rx_clk``, which neither PLL_LL
+nor ``SOFT_RESET`` bit 5 drives. Every fall of the core's view of the lock is
+counted in ``CREDIT_LOSSES`` by one cause, decided in the core over the four
+core clocks after the fall, in this order:
 
 1. credit clock stopped, PLL_LL's lock seen low in the core,
 2. credit-domain reset, ``SOFT_RESET`` bit 5 seen in the core,
@@ -1072,7 +1082,7 @@ Code Event                        DW2                                  DW3
 0x07 back-end credit stall ends   data frames sent                     0
 0x08 credit receiver lost lock    data frames sent                     0
 0x09 credit receiver locked       freed count                          0
-0x0A queued units withdrawn       units withdrawn                      units sent before the withdrawal
+0x0A queued units withdrawn       units withdrawn                      units sent before the withdrawal, written for every failed command, with 0 units withdrawn when none was queued
 0x10 poisoned completion          tag                                  0
 0x11 unsuccessful completion      tag                                  completion status
 0x12 malformed completion         tag                                  0
