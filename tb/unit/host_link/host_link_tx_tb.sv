@@ -269,6 +269,20 @@ module host_link_tx_tb;
     if (!link_up && !core_reset && tx_ready && tx_valid && tx_sop)
       ready_while_down <= 1'b1;
 
+  // Count the beats that the core writes while the link side is in reset,
+  // at the first core_clk edge after the reset asserts and at later edges.
+  int  reset_edge_beats = 0;
+  int  later_reset_beats = 0;
+  bit  link_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.write_beat && dut.link_reset) begin
+      if (link_reset_seen) later_reset_beats++;
+      else                 reset_edge_beats++;
+    end
+    link_reset_seen <= dut.link_reset;
+  end
+
   // The sender must stay in training while the core holds the link down.
   // The core's link-up level reaches it two transmit clocks late, and the
   // sender leaves traffic only on the last byte of its word, up to four
@@ -533,6 +547,61 @@ module host_link_tx_tb;
     check_at(fc_words > fc_before && decode_errors == 0, "the link comes up again after both transmitter resets");
     check_at(restart_after_up == 0,
              $sformatf("no status word carries 0x5 after a 0xF without a core reset between (%0d)", restart_after_up));
+
+    // Reset the transmitter just before a core_clk edge at which the core
+    // writes a beat. The registered ready still shows room at that edge, so
+    // the beat is taken and lost with the FIFO's contents, and the TLP that
+    // it belongs to is cut. The last beat of a TLP is skipped, because the
+    // driver would count that TLP as sent.
+    $display("[%0t ns] transmitter resets at a written beat", $time / 1000);
+    for (int round = 0; round < 4; round++) begin
+      int edge_before;
+      int later_before;
+      edge_before  = reset_edge_beats;
+      later_before = later_reset_beats;
+      fork
+        begin
+          for (int index = 0; index < 12; index++) begin
+            int header_dwords;
+            header_dwords = ($urandom_range(1) != 0) ? 4 : 3;
+            send_tlp(header_dwords, $urandom_range(MAX_TLP_DWORDS - header_dwords));
+          end
+        end
+        begin
+          wait_clocks(40 + 7 * round);
+          #2;
+          while (!(tx_valid && tx_ready && !tx_eop)) begin
+            @(negedge core_clk);
+            #2;
+          end
+          #(CORE_HALF_PS - 1000);
+          epoch++;
+          resync     = 1'b1;
+          slow_reset = 1'b1;
+          expected_words.delete();
+          expected_lengths.delete();
+
+          // the core sees the link loss that the bridge reports
+          wait_clocks(30);
+          link_up = 1'b0;
+          wait_clocks(20);
+          release_into_training();
+          receiver_state = RECEIVER_ALIGNED;
+          wait_clocks(40);
+          received_before = tlps_received;
+          expected_words.delete();
+          expected_lengths.delete();
+          receiver_state = RECEIVER_UP;
+          link_up        = 1'b1;
+        end
+      join
+      wait_clocks(2000);
+      check_at(reset_edge_beats == edge_before + 1 && later_reset_beats == later_before,
+               $sformatf("round %0d: one beat taken at the first edge of the link reset, none later (%0d, %0d)",
+                         round, reset_edge_beats - edge_before, later_reset_beats - later_before));
+      check_at(tlps_received > received_before && expected_lengths.size() == 0 && decode_errors == 0,
+               $sformatf("round %0d: only TLPs accepted after the relink reach the bridge, whole", round));
+    end
 
     finish_test();
   end

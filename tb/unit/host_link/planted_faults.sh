@@ -140,6 +140,12 @@ plant held_descriptor_kept rtl/link/host_link_tx.sv \
   's/      finished_valid <= descriptor_push;/      finished_valid <= descriptor_push || finished_valid;/' \
   host_link_tx_tb 'descriptor pushed while the last one is still held'
 
+# Only the first core_clk edge of a link reset may take a beat. A core side
+# that keeps writing into the reset must meet the transmitter's assertion.
+plant beat_into_reset rtl/link/host_link_tx.sv \
+  's/ && tx_valid && fifo_write_ready;/ \&\& tx_valid \&\& (fifo_write_ready || link_reset);/; s/!swallow_beat && fifo_write_ready) || swallow_beat;/!swallow_beat \&\& (fifo_write_ready || link_reset)) || swallow_beat;/' \
+  host_link_tx_tb 'beat accepted while the link side is in reset'
+
 # The registered outputs depart from the reset rule by exactly one word or
 # one clock. Clearing a register by the other side's reset, or presenting the
 # capture unregistered, changes that and must be seen.
