@@ -55,7 +55,7 @@ module drain_arbiter
   input  logic [3:0]        credit_restarts,
   input  logic [31:0]       ack_timeout,
 
-  // the transmitter's frame path has been reset, and its FIFO emptied
+  // the transmitter's frame path is in reset, a core_clk level
   input  logic              frame_path_reset,
 
   // counters and trace
@@ -129,6 +129,15 @@ module drain_arbiter
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) active <= 1'b0;
     else            active <= 1'b1;
+
+  // Start no frame while the transmitter's frame path is in reset. The
+  // flop follows the level a clock late, and a frame chosen in that clock
+  // is flushed with the rest.
+  logic path_open;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) path_open <= 1'b0;
+    else            path_open <= !frame_path_reset;
 
   // Restart handshake. Wait for lock and then long enough for any frame
   // sent before the reset to have landed, so that the restart count noted
@@ -235,7 +244,7 @@ module drain_arbiter
 
   assign replay_left      = replaying && replay_remaining != 12'd0 && !replay_remaining[11];
   assign replay_busy      = replay_queued || replay_left || train_pending;
-  assign replay_start     = replay_queued && !sending && active;
+  assign replay_start     = replay_queued && !sending && path_open;
 
   // Retained frames in sequence order, one copy read at the head and one at
   // the replay pointer
@@ -279,7 +288,7 @@ module drain_arbiter
   logic [1:0]  eligible;
   logic        issue_free;
 
-  assign issue_free     = !sending && issue_room && active;
+  assign issue_free     = !sending && issue_room && path_open;
   assign eligible       = head_live & ~head_blocked & {2{credit_available}};
   assign choose_restart = issue_free && restart_due;
   assign choose_train   = issue_free && !restart_due && train_pending;
@@ -404,11 +413,20 @@ module drain_arbiter
         send_beat        <= send_beat + 8'd1;
         if (send_beat == 8'd255) sending <= 1'b0;
       end
+
+      // Drop the frame being read out while the frame path is in reset,
+      // because the beats that reach the FIFO after the release would
+      // otherwise put a frame ahead of the replay. Every frame started is
+      // retained, so the replay sends it again. A frame chosen in the first
+      // clock of the reset leaves stage 0 in the next, which the reset
+      // still covers.
+      if (frame_path_reset) sending <= 1'b0;
+
       stage_slot[0]    <= choose_unit ? head_unit[unit_port].slot : send_slot;
       stage_command[0] <= choose_unit ? head_unit[unit_port].command : send_command;
 
       for (int stage = 1; stage < 3; stage++) begin
-        stage_valid[stage]   <= stage_valid[stage-1];
+        stage_valid[stage]   <= stage_valid[stage-1] && !frame_path_reset;
         stage_payload[stage] <= stage_payload[stage-1];
         stage_port[stage]    <= stage_port[stage-1];
         stage_slot[stage]    <= stage_slot[stage-1];
@@ -426,9 +444,13 @@ module drain_arbiter
     assign buffer_read_beat[port]   = read_beat;
   end
 
-  // Catch stage 2 in the skid buffer
+  // Catch stage 2 in the skid buffer, and empty it with the frame FIFO
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
+      skid_head  <= '0;
+      skid_tail  <= '0;
+      skid_count <= '0;
+    end else if (frame_path_reset) begin
       skid_head  <= '0;
       skid_tail  <= '0;
       skid_count <= '0;
@@ -478,16 +500,6 @@ module drain_arbiter
   assign ack_moved         = credit_update && credit_current && ack_valid && credit_acknowledgement != ack_target;
   assign rejection_changed = credit_update && credit_current && credit_rejections != rejections_acted;
 
-  // Replay once when the transmitter's frame path leaves reset, because the
-  // frames in its FIFO were lost and the next new frame would skip them.
-  logic frame_path_reset_last;
-  logic frame_path_released;
-
-  always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) frame_path_reset_last <= 1'b0;
-    else            frame_path_reset_last <= frame_path_reset;
-
-  assign frame_path_released = frame_path_reset_last && !frame_path_reset;
   assign retire_wanted     = running && ack_target != head_number && outstanding != 12'd0
                           && (ack_target - head_number) <= outstanding;
 
@@ -583,8 +595,10 @@ module drain_arbiter
           end
           if (rejection_changed) rejections_acted <= credit_rejections;
 
-          // Queue a replay on a new rejection or an expired timer
-          if ((rejection_changed || timer_expired || frame_path_released) && outstanding != 12'd0)
+          // Queue a replay on a new rejection, an expired timer or a frame
+          // path reset, which empties the frame FIFO. The replay starts
+          // once the frame path is out of reset, ahead of any new frame.
+          if ((rejection_changed || timer_expired || frame_path_reset) && outstanding != 12'd0)
             replay_queued <= 1'b1;
           if (timer_expired && !rejection_changed) ack_timeouts <= ack_timeouts + 32'd1;
 

@@ -81,7 +81,9 @@ module backend_link_tx
 
   // Read the frame path reset as data only through two more flops, and
   // take no beat into the FIFO while they show it, so that the frame flags
-  // see every accepted beat on the same side of the reset.
+  // see every accepted beat on the same side of the reset. The drain reads
+  // the same level, so it flushes its pipeline in exactly the clocks in
+  // which no start beat is taken.
   sync_level frame_reset_level_sync (
     .clock    (core_clk),
     .reset    (core_reset),
@@ -90,7 +92,7 @@ module backend_link_tx
   );
 
   assign count_reset      = core_reset | frame_reset_seen;
-  assign frame_path_reset = frame_reset_seen;
+  assign frame_path_reset = frame_reset_level;
   assign discard_beat     = discarding && !frame_sop;
   assign fifo_write_valid = frame_valid && !discard_beat && !frame_reset_level;
   assign frame_ready      = discard_beat || (fifo_write_ready && !frame_reset_level);

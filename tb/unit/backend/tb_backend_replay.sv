@@ -25,6 +25,7 @@ module tb_backend_replay;
 
   logic core_clk, core_reset;
   logic tx_left_edge, tx_left_clk, tx_left_reset;
+  logic [7:0] soft_reset = '0;
   logic credit_rx_edge, credit_rx_clk, credit_rx_reset;
 
   clock_reset clocks (
@@ -32,7 +33,7 @@ module tb_backend_replay;
     .osc_right            (osc_right),
     .backend_credit_clock (backend_credit_clock),
     .usb_clock            (usb_clock),
-    .soft_reset           (8'd0),
+    .soft_reset           (soft_reset),
     .port_a_rx_reset      (1'b0),
     .port_b_rx_reset      (1'b0),
     .domain_in_reset      (),
@@ -88,6 +89,7 @@ module tb_backend_replay;
   logic [11:0]  credit_acknowledgement;
   logic [7:0]   credit_rejections;
   logic [3:0]   credit_restarts;
+  logic         frame_path_reset;
 
   drain_arbiter drain (
     .core_clk, .core_reset,
@@ -98,7 +100,7 @@ module tb_backend_replay;
     .command_start_valid (2'b00), .command_start_slot ('0),
     .frame_valid, .frame_ready, .frame_data, .frame_sop, .frame_eop,
     .credit_locked, .credit_update, .credit_freed, .credit_acknowledgement, .credit_rejections, .credit_restarts,
-    .ack_timeout (32'd1600),
+    .ack_timeout (32'd1600), .frame_path_reset,
     .credit_held (), .frames_sent (), .frames_unacked (), .replays_started (), .rejection_count (),
     .ack_timeouts (), .restart_count (), .backend_trace_events ()
   );
@@ -117,7 +119,8 @@ module tb_backend_replay;
     .credit_locked    (credit_locked),
     .backend_tx_clock (backend_tx_clock),
     .backend_tx_data  (backend_tx_data),
-    .underrun         ()
+    .underrun         (),
+    .frame_path_reset (frame_path_reset)
   );
 
   credit_rx credit (
@@ -471,6 +474,39 @@ module tb_backend_replay;
     group_check(sent && accepted_aborts[0] == 1 && flash.aborts_corrupted == 1,
                 $sformatf("withdrawal sent %0d, %0d abort frames accepted", sent, accepted_aborts[0]));
     finish_group("a corrupted abort frame is replayed");
+
+`ifndef REFERENCE_BACKEND
+    // A tx_left_clk reset cuts the data frame on the wire and empties the
+    // frame FIFO. Reset the domain for 16 usb_clk cycles, as SOFT_RESET
+    // does, while the drain reads out a frame late, at its last beat and in
+    // its middle, and check that the first frame on the wire after each
+    // reset starts a replay.
+    flash.allow_cut_frames = 1'b1;
+    begin
+      int beats [4] = '{250, 255, 120, 253};
+      int starts;
+      for (int round = 0; round < 4; round++) begin
+        replays = flash.replays;
+        traffic(16'h0A00 + 16'(round), 4, 4);
+        #(20 * US);
+        wait (drain.sending && drain.send_beat == 8'(beats[round]));
+        starts = flash.data_frames_on_wire + flash.abort_frames_on_wire;
+        @(posedge usb_clock);
+        soft_reset[3] = 1'b1;
+        repeat (16) @(posedge usb_clock);
+        soft_reset[3] = 1'b0;
+        wait (flash.data_frames_on_wire + flash.abort_frames_on_wire > starts);
+        #(200000);
+        group_check(flash.replays == replays + 1,
+                    $sformatf("round %0d, reset at beat %0d: the first frame after the reset starts %0d replays",
+                              round, beats[round], flash.replays - replays));
+        wait_delivered(600);
+      end
+      #(20 * US);
+    end
+    flash.allow_cut_frames = 1'b0;
+    finish_group("after a tx_left_clk reset the first frame starts a replay of every unacknowledged frame");
+`endif
 
     // End of run
     flash.final_check();

@@ -20,7 +20,7 @@ module tb_drain_arbiter;
   logic [1:0]        command_start_valid = '0;
   logic [1:0][4:0]   command_start_slot = '0;
   logic              frame_valid;
-  logic              frame_ready = 1'b1;
+  logic              frame_ready;
   logic [127:0]      frame_data;
   logic              frame_sop;
   logic              frame_eop;
@@ -56,6 +56,16 @@ module tb_drain_arbiter;
   int          reject_next = 0;
   int          lose_next = 0;
 
+  // Frames that the frame FIFO holds when its path is reset are lost, so
+  // while fifo_holding is set the stand-in takes data and abort frames
+  // without acting on them. The first frame after a release is noted.
+  bit          fifo_holding = 1'b0;
+  bit          watch_first = 1'b0;
+  bit          first_seen = 1'b0;
+  logic [11:0] first_number;
+  logic [3:0]  first_field;
+  logic [11:0] first_expected;
+
   assign credit_acknowledgement = flash_expected;
   assign credit_rejections      = flash_rejections;
   assign credit_restarts        = flash_restarts;
@@ -69,6 +79,13 @@ module tb_drain_arbiter;
 
   always @(posedge core_clk) begin
     credit_update <= credit_locked && $time / 20ns % 8 == 0;
+    if (frame_valid && frame_ready && frame_sop && watch_first) begin
+      watch_first    = 1'b0;
+      first_seen     = 1'b1;
+      first_number   = frame_data[42:31];
+      first_field    = frame_data[51:48];
+      first_expected = flash_expected;
+    end
     if (frame_valid && frame_ready && frame_sop) begin
       if (frame_data[47:44] == 4'd0) begin
         training_requests++;
@@ -77,6 +94,7 @@ module tb_drain_arbiter;
         flash_expected = 12'd1;
         counted_pair   = 16'hFFFF;
         restart_frames++;
+      end else if (fifo_holding) begin
       end else if (frame_data[42:31] == flash_expected && lose_next > 0) begin
         lose_next--;
       end else if (frame_data[42:31] == flash_expected && reject_next > 0) begin
@@ -163,9 +181,30 @@ module tb_drain_arbiter;
   unit_record_t first_sent [int];
   int           replayed_frames = 0;
 
+  // Frame path stand-in, as the transmitter's core side: while the path is
+  // in reset only the tail of a frame cut by it is taken, and dropped up
+  // to the next start beat.
+  logic ready_drawn = 1'b1;
+  logic path_writing = 1'b0;
+  logic path_discarding = 1'b0;
+  logic path_drop;
+
+  assign path_drop   = path_discarding && !frame_sop;
+  assign frame_ready = path_drop || (ready_drawn && !frame_path_reset);
+
+  always @(posedge core_clk)
+    if (frame_path_reset) begin
+      path_discarding <= path_discarding || path_writing;
+      path_writing    <= 1'b0;
+    end else if (frame_valid && frame_ready) begin
+      if (path_discarding && frame_sop) path_discarding <= 1'b0;
+      if (!path_drop) path_writing <= !frame_eop;
+    end
+
   always @(posedge core_clk) begin
-    frame_ready <= $urandom_range(99) < ready_percent;
-    if (frame_valid && frame_ready) begin
+    ready_drawn <= $urandom_range(99) < ready_percent;
+    if (frame_path_reset) beat_count = -1;
+    if (frame_valid && frame_ready && !path_drop) begin
       if (frame_sop) begin
         group_check(beat_count < 0, "start beat inside a frame");
         header     = frame_data[43:0];
@@ -536,6 +575,56 @@ module tb_drain_arbiter;
       group_check(released[1] == handed_off[1], "slot not released");
     end
     close_group("training requested after four replays without progress");
+
+    // A frame path reset loses the frames in the frame FIFO. Hold every frame
+    // of a round there, reset the path at a beat of the round's second
+    // frame (256 is just after its last beat), and check that the first
+    // frame after the release starts a replay at the oldest lost frame.
+    // Late in a frame the drain reads out the rest during the reset, and
+    // just after its end the next start beat is already in the pipeline.
+    credit_freed = frames_sent + 16'd64;
+    ready_percent = 100;
+    begin
+      int targets [6] = '{250, 256, 100, 254, 256, 252};
+      int frames_before, rejections_before;
+      logic [3:0] field_before;
+      for (int round = 0; round < 6; round++) begin
+        automatic int port = round % 2;
+        automatic logic [15:0] cid = 16'(16'h0300 + round);
+        frames_before     = data_frames[port];
+        rejections_before = flash_rejections;
+        field_before      = replays_started[3:0];
+        fifo_holding      = 1'b1;
+        fork
+          for (int i = 0; i < 4; i++) hand_off(port, 5'(25 + round), cid, 10'(i), i == 3);
+        join_none
+        wait (data_frames[port] == frames_before + 2 && beat_count == (targets[round] == 256 ? 255 : targets[round]));
+        if (targets[round] == 256) wait (beat_count < 0);
+        @(negedge core_clk);
+        frame_path_reset = 1'b1;
+        fifo_holding     = 1'b0;
+        repeat (16) @(negedge core_clk);
+        frame_path_reset = 1'b0;
+        first_seen       = 1'b0;
+        watch_first      = 1'b1;
+        for (int waited = 0; waited < 2000 && !first_seen; waited++) @(posedge core_clk);
+        group_check(first_seen && first_field != field_before && first_number == first_expected,
+                    $sformatf("round %0d, reset at beat %0d: first frame after the release is %0d with replay field %0d, want a replay at %0d with a field other than %0d",
+                              round, targets[round], first_number, first_field, first_expected, field_before));
+        wait fork;
+        wait_idle(20000);
+        repeat (200) @(posedge core_clk);
+        group_check(flash_rejections == rejections_before,
+                    $sformatf("round %0d: %0d rejections", round, flash_rejections - rejections_before));
+        group_check(frames_unacked == 0, $sformatf("round %0d: frames left unacknowledged", round));
+      end
+      for (int port = 0; port < 2; port++) begin
+        group_check(released[port] == handed_off[port], $sformatf("port %0d released %0d of %0d slots",
+                                                                  port, released[port], handed_off[port]));
+        group_check(sent_reports[port] == data_frames[port], "sent reports differ from data frames");
+      end
+    end
+    close_group("a frame path reset replays from the oldest lost frame before any new frame");
 
     // Random traffic with withdrawals and stalls on both ports
     ready_percent = 60;
