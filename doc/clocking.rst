@@ -515,13 +515,6 @@ the reset lines of ``port_dispatch``. ``read_issuer``, the rest of
      - clocks.core_sync
      - ``frame_reset_level_sync.first`` samples the frame path reset seen in ``core_clk``.
      - Yes, this is the two-flop level synchronizer meant for it. ``discarding`` and ``writing_frame`` read only its second stage, and no beat enters the FIFO while it is high, so both flags see every accepted beat on the same side of the reset.
-   * - ``backend_tx.frame_reset_sync``
-     - ``backend_tx.frame_reset_core_sync`` (core_clk)
-     - ``stages``
-     - ``core``
-     - clocks.core_sync
-     - ``frame_path_reset_last`` and ``replay_queued`` (through ``frame_path_released``) sample the frame path reset.
-     - Yes. ``frame_path_released`` is low on both sides of an assertion, and a reset that asserts in the clock after a release is released again later, which queues the replay then.
    * - ``clocks.core_sync``
      - ``backend_tx.frame_reset_sync`` (tx_left_clk)
      - ``stages``

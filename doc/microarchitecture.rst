@@ -324,6 +324,18 @@ A replay is queued on a change of the rejection count or an expired
 acknowledgement timer, starts when no data frame is being read out, and
 sends the retained frames from the oldest with their own numbers, skipping
 any that are acknowledged meanwhile. New frames wait until it has been sent.
+
+A reset of the transmitter's frame path empties the frame FIFO.
+``backend_link_tx`` gives the drain arbiter that reset as
+``frame_path_reset``, a ``core_clk`` level taken through the same two flops
+that stop beats entering the FIFO. While it is high the drain arbiter starts
+no frame, empties its read pipeline and skid buffer, stops the frame being
+read out and queues a replay. The flop that holds the frame choice follows
+the level a clock late, so a frame chosen in the first clock of the reset
+is flushed in the next. Every frame started is retained, so the replay sends
+the flushed frames again, and it starts once the level has dropped, ahead of
+any new frame. A start beat that was in the pipeline or skid buffer when the
+reset asserted therefore never reaches the FIFO before the replay.
 The timer counts core clocks while frames are outstanding, the credit
 receiver is locked and no replay is queued or running, and it clears when
 the acknowledgement moves, when a replay starts and when no frame is

@@ -264,7 +264,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported, and the closure margin on all four: `core_clk` 10% and every other clock 5% above its target (specification, Closure margin) | on the tree of `66015ab` every clock with hold clean on seeds 1 to 4 (seed 1 committed): `core_clk` 55.28 to 58.28 MHz (50, bar 55), `sdram_clk` 105.13 to 111.46 (100, bar 105), `usb_clk` 109.08 to 121.29 (60), the five 125 MHz clocks 145.43 to 169.18 (bar 131.25); 54,966 LUT4 (65.7%), 53 DP16KD on seed 1. This is place and route alone, not a release `make full`, and the margins of `core_clk` and `sdram_clk` are thin (open items 14 and 17). Release 1.3 met the 5% rule then in force with `core_clk` 52.55 MHz at worst, and its bitstream was written | `make pnr-seeds` and `flow/margin_check.py`, `runs/63-merged-core-clock-round`; `runs/51-release-1.3`, commit `9279721` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py` | `doc/pinout.rst` |
 | SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on each of the four seeds | `make routed-checks` in `make full`, `runs/51-release-1.3`; `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/51-release-1.3`); 61 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/51-release-1.3`); 60 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
 | Line coverage of the RTL by the testbench at least 90% | 92.6% of the 2,516 measured RTL lines (CI list) | `make coverage`, `runs/51-release-1.3`, commit `9279721` |
 | Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/51-release-1.3`, commit `9279721` |
 | Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `9279721`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/51-release-1.3`, `runs/17-netlist-smoke` |
