@@ -57,7 +57,11 @@ Signal              Bits  Meaning
 
 Completions (``port_dispatch`` to ``completion_reorder``): ``cpl_valid``,
 ``cpl_ready``, ``cpl_data[127:0]``, ``cpl_sop``, ``cpl_eop``,
-``cpl_last_dwords[1:0]``, in the receive-stream beat format.
+``cpl_last_dwords[1:0]`` and ``cpl_payload_dwords[5:0]``, in the
+receive-stream beat format. The reorder unit takes a completion's payload from
+``cpl_payload_dwords``, which the receiver fills from the TLP token, and never
+from the Length field. A completion whose Length field differs is malformed in
+its header clock, and it still counts the bytes that it carries.
 
 Walk start (``command_context`` to ``prp_sgl_walker``)
 
@@ -135,6 +139,7 @@ Signal                      Bits  Meaning
 ``lookup_byte_count``       13    from the reorder unit, that header's byte count (4096 at zero)
 ``lookup_lower_end``        7     from the reorder unit, that header's lower address plus byte count, mod 128
 ``lookup_entry``            63    ``tag_entry_t`` of that index one clock later, registered
+``lookup_header_state``     2     one clock later, registered: that index's state after the retirement of that clock
 ``lookup_range_fault``      1     one clock later, registered: the byte count exceeds the read's length, the lower address is wrong, or the piece starts inside a 64-byte block and is not the read's first
 ``lookup_start_inside``     1     from the reorder unit, the first byte of that header, placed by its byte count, is not at a 64-byte boundary
 ``tag_update_valid``        1     a completion of that tag was accepted or dropped
@@ -147,6 +152,20 @@ The issuer registers the lookup one clock ahead, after applying that clock's
 grant, update, release, retirement and training, so ``lookup_entry`` shows the
 table exactly as a combinational read in the header's own clock would. A
 simulation check compares it with the live table every clock.
+
+A timeout or a link-loss retirement in the header's own clock wins over the
+completion, so the reorder unit judges a header as live or quarantined from
+``lookup_header_state``, which also applies the retirement of the header's
+clock. The issuer finds that retirement a clock early. The timeout comes from
+the scan flags that the clock before loads for the next tag, and the link loss
+from the link state that it loads. A header met by its tag's timeout or by the
+first clock of a link loss is therefore dropped and counted, and its bytes
+count toward the quarantined tag's release. The timeout is held off only by
+an update of its tag in the same clock, which comes from the header before,
+so the early result relies on the tag loop rule that no two headers of a tag
+arrive in consecutive clocks. A simulation check compares
+``lookup_header_state`` with the table after the clock's retirement whenever
+no update of the tag is in that clock.
 
 The two header checks that need the read's length and host address are made
 in the issuer in the clock that presents the index. The byte count must not

@@ -751,6 +751,9 @@ The tag loop obeys these rules, which the protocol models assume:
   the earliest and sees it.
 * A live tag whose remaining bytes are zero is neither timed out nor retired.
   It is freed in the next clock.
+* A header is judged against its tag after the timeout or link-loss
+  retirement of the header's own clock, so the completion is dropped and
+  counted, and its bytes count toward the quarantined tag's release.
 * While the link is down, every live tag with bytes outstanding is retired in
   every clock, so a tag granted in the clock the link is lost is retired
   too. A grant needs the link up at the start of its clock.
@@ -1271,6 +1274,7 @@ Signal                    Bits  Meaning
 ``rx_sop``                1     header beat
 ``rx_eop``                1     last beat of the TLP
 ``rx_last_dwords``        2     valid DW in this beat less one
+``rx_payload_dwords``     6     with ``rx_sop``, payload DW of the TLP, from its token
 ========================= ===== ==========================================
 
 Only whole TLPs that passed their CRC are presented. A TLP is published one

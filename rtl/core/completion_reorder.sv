@@ -14,12 +14,14 @@ module completion_reorder
   input  logic         cpl_sop,
   input  logic         cpl_eop,
   input  logic [1:0]   cpl_last_dwords,
+  input  logic [5:0]   cpl_payload_dwords,
 
   // tag table
   output logic [4:0]   lookup_index,
   output logic [12:0]  lookup_byte_count,
   output logic [6:0]   lookup_lower_end,
   input  tag_entry_t   lookup_entry,
+  input  tag_state_t   lookup_header_state,
   input  logic         lookup_range_fault,
   output logic         lookup_start_inside,
   output logic [4:0]   arrival_index,
@@ -103,7 +105,6 @@ module completion_reorder
   logic [127:0] beat_data;
   logic         beat_sop;
   logic         beat_eop;
-  logic [1:0]   beat_last_dwords;
   logic [12:0]  beat_bytes;
   logic [6:0]   beat_lower_end;
   logic         beat_header_bad;
@@ -131,15 +132,25 @@ module completion_reorder
   // header clock has only the entry's own sum behind the tag lookup.
   assign arriving_lower_end  = cpl_data[70:64] + arriving_byte_count[6:0];
 
+  // Take the payload from the TLP token, which frames the stream, and not
+  // from the Length field. A piece whose Length field differs is malformed
+  // but still counts the bytes that it carries, so that the read's other
+  // pieces complete its tag.
+  logic [12:0] arriving_payload_bytes;
+  logic        arriving_length_bad;
+
+  assign arriving_payload_bytes = {5'd0, cpl_payload_dwords, 2'b00};
+  assign arriving_length_bad    = {cpl_data[9:0] == 10'h000, cpl_data[9:0]} != 11'(cpl_payload_dwords);
+
   always_comb begin
     if (arriving_fmt == FMT_3DW_DATA)
-      arriving_bytes = {cpl_data[9:0] == 10'h000, cpl_data[9:0], 2'b00};
+      arriving_bytes = arriving_payload_bytes;
     else
       arriving_bytes = '0;
     arriving_whole_payload = arriving_bytes > arriving_byte_count || arriving_bytes > 13'(MAX_PAYLOAD);
     arriving_header_bad    = arriving_fmt != FMT_3DW_DATA || cpl_data[28:24] != TYPE_COMPLETION
                              || cpl_data[15] || cpl_data[44] || cpl_data[95:80] != requester_id
-                             || arriving_whole_payload || (arriving_bytes != 13'd0 && cpl_eop);
+                             || arriving_whole_payload || arriving_length_bad;
   end
 
   // Number the 64-byte host blocks of a read back from the one that holds its
@@ -173,7 +184,7 @@ module completion_reorder
 
   assign arrival_index               = cpl_data[76:72];
   assign arriving_count_less_one     = arriving_byte_count - 13'd1;
-  assign arriving_count_less_data    = arriving_byte_count - {cpl_data[9:0] == 10'h000, cpl_data[9:0], 2'b00};
+  assign arriving_count_less_data    = arriving_byte_count - arriving_payload_bytes;
   assign arriving_count_less_payload = arriving_fmt == FMT_3DW_DATA ? arriving_count_less_data : arriving_byte_count;
   assign arriving_first_base         = arriving_count_less_one[12:6];
   assign arriving_last_base          = arriving_count_less_payload[12:6];
@@ -372,7 +383,6 @@ module completion_reorder
         beat_data        <= cpl_data;
         beat_sop         <= cpl_sop;
         beat_eop         <= cpl_eop;
-        beat_last_dwords <= cpl_last_dwords;
         beat_bytes       <= arriving_bytes;
         beat_lower_end   <= arriving_lower_end;
         beat_header_bad  <= arriving_header_bad;
@@ -454,8 +464,8 @@ module completion_reorder
 
   always_comb begin
     tag_match       = entry.state != TAG_FREE && entry.generation == header_generation;
-    tag_live        = tag_match && entry.state == TAG_LIVE;
-    tag_quarantined = tag_match && entry.state == TAG_QUARANTINED;
+    tag_live        = entry.generation == header_generation && lookup_header_state == TAG_LIVE;
+    tag_quarantined = entry.generation == header_generation && lookup_header_state == TAG_QUARANTINED;
     length_bytes    = 13'(entry.length);
     remaining_bytes = 13'(entry.remaining);
     fits            = beat_new_bytes <= remaining_bytes;
@@ -517,7 +527,6 @@ module completion_reorder
   logic [8:0]  current_dwords;
   logic [12:0] current_bytes;
   logic [5:0]  current_beat;
-  logic        current_live;
   logic        current_done;
   logic        current_done_error;
   logic        header_only_finish;
@@ -552,7 +561,6 @@ module completion_reorder
   logic         row_write;
   logic         flush;
   logic         payload_end;
-  logic         length_error;
   logic         place_now;
 
   assign rotate    = current_destination[1:0];
@@ -667,14 +675,7 @@ module completion_reorder
     end
   end
 
-  // Check the payload length at its last beat, because the receive stream
-  // frames the TLP by its token and not by the header's length field.
-  logic [5:0] expected_beats;
-  assign expected_beats = 6'((current_dwords + 9'd3) >> 2);
-  assign payload_end    = payload && beat_eop;
-  assign length_error   = payload_end && current_live
-                          && (current_beat + 6'd1 != expected_beats
-                              || beat_last_dwords != 2'(current_dwords - 9'd1));
+  assign payload_end = payload && beat_eop;
 
   // scan for retired descriptor fetches
   logic scan_report;
@@ -750,7 +751,6 @@ module completion_reorder
       header_only_finish    <= 1'b0;
       flush_pending         <= 1'b0;
       current_place         <= 1'b0;
-      current_live          <= 1'b0;
       current_beat          <= '0;
       scan_index            <= '0;
       reported              <= '0;
@@ -795,7 +795,6 @@ module completion_reorder
         if (tag_match)
           tag_failed_generation[header_index] <= header_generation;
         current_place       <= place;
-        current_live        <= tag_live && !fail;
         current_descriptor  <= entry.descriptor;
         current_slot        <= entry.buffer_slot;
         current_command     <= entry.command;
@@ -815,17 +814,6 @@ module completion_reorder
         if (entry.state == TAG_FREE)
           tag_failed[scan_index] <= 1'b0;
         scan_index <= scan_index + 5'd1;
-      end
-
-      // a bad payload length fails the command at the last beat
-      if (length_error) begin
-        reorder_error_valid   <= 1'b1;
-        reorder_error_command <= current_command;
-        reorder_error_code    <= SC_DATA_TRANSFER;
-        if (!current_descriptor)
-          command_failed[current_command] <= 1'b1;
-        current_place      <= 1'b0;
-        current_done_error <= 1'b1;
       end
 
       // Rotate payload rows into the write stage, or a fill row in a clock
@@ -855,13 +843,13 @@ module completion_reorder
       // finish after the last write
       if ((payload_end && rotate == 2'd0) || flush || header_only_finish) begin
         finish_valid      <= 1'b1;
-        finish_place      <= current_place && !current_descriptor && !length_error
+        finish_place      <= current_place && !current_descriptor
                              && !(command_abort_valid && command_abort_slot == current_command);
         finish_slot       <= current_slot;
         finish_command    <= current_command;
         finish_bytes      <= current_bytes;
         finish_done       <= current_done;
-        finish_done_error <= current_done_error || length_error;
+        finish_done_error <= current_done_error;
         finish_owner      <= finish_owner_next;
       end
 
@@ -952,7 +940,7 @@ module completion_reorder
   // command and that command has not failed, from the state of the load clock
   // and that clock's allocation, clear and header failure. The command flags
   // sit by the command contexts, which can be placed across the die from the
-  // slots. An abort or a length error in that clock clears finish_place.
+  // slots. An abort in that clock clears finish_place.
   logic finish_slot_taken;
   logic finish_command_cleared;
   logic finish_command_failing;

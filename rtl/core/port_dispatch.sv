@@ -13,6 +13,7 @@ module port_dispatch
   input  logic         rx_sop,
   input  logic         rx_eop,
   input  logic [1:0]   rx_last_dwords,
+  input  logic [5:0]   rx_payload_dwords,
 
   input  logic [63:0]  command_window,
 
@@ -28,6 +29,7 @@ module port_dispatch
   output logic         cpl_sop,
   output logic         cpl_eop,
   output logic [1:0]   cpl_last_dwords,
+  output logic [5:0]   cpl_payload_dwords,
 
   output logic [15:0]  requests_dropped
 );
@@ -40,7 +42,7 @@ module port_dispatch
 
   // Hold two beats, so that rx_ready comes from a register and the
   // completion path's ready never reaches the receive FIFO in one cycle.
-  logic [132:0] beat [2];
+  logic [138:0] beat [2];
   logic         write_select;
   logic         read_select;
   logic [1:0]   held;
@@ -54,8 +56,9 @@ module port_dispatch
   logic         head_sop;
   logic         head_eop;
   logic [1:0]   head_last_dwords;
+  logic [5:0]   head_payload_dwords;
   logic         head_completion_type;
-  assign {head_data, head_sop, head_eop, head_last_dwords, head_completion_type} = beat[read_select];
+  assign {head_data, head_sop, head_eop, head_last_dwords, head_payload_dwords, head_completion_type} = beat[read_select];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -66,7 +69,8 @@ module port_dispatch
       // Compare the type as the beat is stored, because cpl_valid feeds the
       // tag lookup address and must leave the beat store through one LUT.
       if (rx_valid && rx_ready) begin
-        beat[write_select] <= {rx_data, rx_sop, rx_eop, rx_last_dwords, rx_data[28:24] == TYPE_COMPLETION};
+        beat[write_select] <= {rx_data, rx_sop, rx_eop, rx_last_dwords, rx_payload_dwords,
+                               rx_data[28:24] == TYPE_COMPLETION};
         write_select       <= !write_select;
       end
       if (pop)
@@ -108,11 +112,12 @@ module port_dispatch
   end
 
   // completions pass through whole
-  assign cpl_valid       = head_valid && (head_sop ? head_completion_type : kind_q == KIND_COMPLETION);
-  assign cpl_data        = head_data;
-  assign cpl_sop         = head_sop;
-  assign cpl_eop         = head_eop;
-  assign cpl_last_dwords = head_last_dwords;
+  assign cpl_valid          = head_valid && (head_sop ? head_completion_type : kind_q == KIND_COMPLETION);
+  assign cpl_data           = head_data;
+  assign cpl_sop            = head_sop;
+  assign cpl_eop            = head_eop;
+  assign cpl_last_dwords    = head_last_dwords;
+  assign cpl_payload_dwords = head_payload_dwords;
 
   // commands collect into the entry register
   logic       entry_full;

@@ -24,6 +24,7 @@ module port_engine
   input  logic         rx_sop,
   input  logic         rx_eop,
   input  logic [1:0]   rx_last_dwords,
+  input  logic [5:0]   rx_payload_dwords,
 
   // link state and bridge counts
   input  logic         rx_link_up,
@@ -103,14 +104,15 @@ module port_engine
   logic         cpl_sop;
   logic         cpl_eop;
   logic [1:0]   cpl_last_dwords;
+  logic [5:0]   cpl_payload_dwords;
   logic [15:0]  requests_dropped;
 
   port_dispatch dispatch (
     .clock, .reset,
-    .rx_valid, .rx_ready, .rx_data, .rx_sop, .rx_eop, .rx_last_dwords,
+    .rx_valid, .rx_ready, .rx_data, .rx_sop, .rx_eop, .rx_last_dwords, .rx_payload_dwords,
     .command_window,
     .cmd_valid, .cmd_ready, .cmd_entry,
-    .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
+    .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords, .cpl_payload_dwords,
     .requests_dropped
   );
 
@@ -255,6 +257,7 @@ module port_engine
   logic [12:0]  lookup_byte_count;
   logic [6:0]   lookup_lower_end;
   tag_entry_t   lookup_entry;
+  tag_state_t   lookup_header_state;
   logic         lookup_range_fault;
   logic         lookup_start_inside;
   logic [4:0]   arrival_index;
@@ -279,7 +282,8 @@ module port_engine
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
     .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
-    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
+    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_header_state,
+    .lookup_range_fault,
     .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
@@ -294,8 +298,9 @@ module port_engine
   completion_reorder reorder (
     .clock, .reset,
     .requester_id,
-    .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
-    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
+    .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords, .cpl_payload_dwords,
+    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_header_state,
+    .lookup_range_fault,
     .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,

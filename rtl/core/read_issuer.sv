@@ -52,6 +52,7 @@ module read_issuer
   input  logic [12:0]  lookup_byte_count,
   input  logic [6:0]   lookup_lower_end,
   output tag_entry_t   lookup_entry,
+  output tag_state_t   lookup_header_state,
   output logic         lookup_range_fault,
   input  logic         lookup_start_inside,
   input  logic [4:0]   arrival_index,
@@ -478,7 +479,10 @@ module read_issuer
   assign following_granted  = grant && pick[4:0] == scan_following;
   assign following_updated  = update_write && tag_update_index == scan_following;
   assign following_released = release_valid && release_index == scan_following;
+  logic       following_expired;
+
   assign now_next           = tick_count >= tick_last ? now + 8'd1 : now;
+  assign following_expired  = !following_granted && 8'(now_next - stamp[scan_following]) >= EXPIRED_TICKS;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -486,7 +490,7 @@ module read_issuer
       scan_live        <= 1'b0;
       scan_outstanding <= 1'b0;
     end else begin
-      scan_expired     <= !following_granted && 8'(now_next - stamp[scan_following]) >= EXPIRED_TICKS;
+      scan_expired     <= following_expired;
       scan_live        <= following_granted
                           || (live_map[scan_following] && !following_released
                               && !(!link_up && remaining[scan_following] != 10'd0));
@@ -584,6 +588,23 @@ module read_issuer
   assign lookup_quarantined = !relink && !lookup_released
                               && (quarantine_map[lookup_index] || retire_now[lookup_index]);
 
+  // A timeout or link-loss retirement in the header's own clock wins over
+  // the completion, so the header is also given the state after that
+  // clock's retirement. Both are known here a clock early: the timeout from
+  // the scan flags that this clock loads for the next tag, and the link loss
+  // from the link state that it loads. The update that holds off a timeout
+  // comes from the header before, and no header of the same tag is in that
+  // clock (see the tag loop rules).
+  logic link_up_next;
+  logic lookup_outstanding;
+  logic lookup_retiring;
+
+  assign link_up_next       = rx_link_up && (link_up || relink);
+  assign lookup_outstanding = lookup_granted ? request_length != 10'd0
+                            : lookup_updated ? tag_update_remaining != 10'd0 : outstanding[lookup_index];
+  assign lookup_retiring    = lookup_live && lookup_outstanding
+                              && (!link_up_next || (lookup_index == scan_following && following_expired));
+
   // Register the read data and the grant apart and choose between them after
   // the registers. A forwarding mux ahead of one register is taken by synthesis
   // as a transparent read, which it builds by registering the LUT RAM address
@@ -631,14 +652,18 @@ module read_issuer
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      lookup_state      <= TAG_FREE;
-      lookup_generation <= '0;
-      lookup_remaining  <= '0;
-      lookup_issue_time <= '0;
+      lookup_state        <= TAG_FREE;
+      lookup_header_state <= TAG_FREE;
+      lookup_generation   <= '0;
+      lookup_remaining    <= '0;
+      lookup_issue_time   <= '0;
     end else begin
       if (lookup_live)             lookup_state <= TAG_LIVE;
       else if (lookup_quarantined) lookup_state <= TAG_QUARANTINED;
       else                         lookup_state <= TAG_FREE;
+      if (lookup_live && !lookup_retiring)       lookup_header_state <= TAG_LIVE;
+      else if (lookup_quarantined || lookup_live) lookup_header_state <= TAG_QUARANTINED;
+      else                                       lookup_header_state <= TAG_FREE;
       lookup_generation <= generation[lookup_index] + 3'(lookup_granted);
       lookup_remaining  <= lookup_granted ? request_length
                          : lookup_updated ? tag_update_remaining : remaining[lookup_index];
@@ -684,6 +709,27 @@ module read_issuer
       $error("read_issuer %m: lookup of tag %0d is %h, the table holds %h",
              lookup_index_last, lookup_entry, lookup_expected);
   end
+
+  // Check the header state against the table after this clock's
+  // retirement. An update of the same tag in this clock can hold off its
+  // timeout, and only a scan step or a header right behind a header-only
+  // completion of that tag meets one, so the check skips that clock.
+  tag_state_t lookup_header_expected;
+
+  always_comb begin
+    if (live_map[lookup_index_last] && !retire_now[lookup_index_last])
+      lookup_header_expected = TAG_LIVE;
+    else if (quarantine_map[lookup_index_last] || retire_now[lookup_index_last])
+      lookup_header_expected = TAG_QUARANTINED;
+    else
+      lookup_header_expected = TAG_FREE;
+  end
+
+  always @(posedge clock)
+    if (!reset && !reset_last && !(tag_update_valid && tag_update_index == lookup_index_last)
+        && lookup_header_state !== lookup_header_expected)
+      $error("read_issuer %m: header state of tag %0d is %s, the table after this clock's retirement gives %s",
+             lookup_index_last, lookup_header_state.name(), lookup_header_expected.name());
 
   // check the early range judgement against the fields that the entry now shows
   logic [12:0] lookup_byte_count_last;

@@ -18,6 +18,7 @@ module host_link_rx
   output logic         rx_sop,
   output logic         rx_eop,
   output logic [1:0]   rx_last_dwords,
+  output logic [5:0]   rx_payload_dwords,
 
   output logic         rx_fc_valid,
   output logic [15:0]  rx_commands_sent,
@@ -58,10 +59,11 @@ module host_link_rx
   localparam int RUN_BITS        = $clog2(MIN_WINDOW_TAPS + 1);
 
   // FIFO entry sideband above the 128 data bits
-  localparam int SB_COUNT = 128;
-  localparam int SB_SOP   = 132;
-  localparam int SB_EOP   = 133;
-  localparam int SB_LAST  = 134;
+  localparam int SB_COUNT   = 128;
+  localparam int SB_SOP     = 132;
+  localparam int SB_EOP     = 133;
+  localparam int SB_LAST    = 134;
+  localparam int SB_PAYLOAD = 136;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
     return binary ^ (binary >> 1);
@@ -199,6 +201,8 @@ module host_link_rx
   logic [15:0] word_crc_term;
   logic [3:0]  word_beats_three;
   logic [3:0]  word_beats_four;
+  logic [5:0]  word_payload_three;
+  logic [5:0]  word_payload_four;
   logic [7:0]  word_status_lanes;
   logic [7:0]  word_marker_lanes;
   logic [7:0]  word_training_lanes;
@@ -221,11 +225,13 @@ module host_link_rx
       status_lanes[2:0] = ~state_valid;
   endfunction
 
-  // payload beats for either header size, from a token's length
+  // payload doublewords and beats for either header size, from a token's length
+  function automatic logic [5:0] tlp_payload_dwords(input logic [5:0] length, input logic [2:0] header);
+    return (length > 6'(header)) ? length - 6'(header) : 6'd0;
+  endfunction
+
   function automatic logic [3:0] tlp_beat_count(input logic [5:0] length, input logic [2:0] header);
-    logic [5:0] payload;
-    payload = (length > 6'(header)) ? length - 6'(header) : 6'd0;
-    return 4'd1 + 4'((payload + 6'd3) >> 2);
+    return 4'd1 + 4'((tlp_payload_dwords(length, header) + 6'd3) >> 2);
   endfunction
 
   always_ff @(posedge link_clock) begin
@@ -241,6 +247,8 @@ module host_link_rx
     word_data         <= word;
     word_beats_three  <= tlp_beat_count(word[21:16], 3'd3);
     word_beats_four   <= tlp_beat_count(word[21:16], 3'd4);
+    word_payload_three <= tlp_payload_dwords(word[21:16], 3'd3);
+    word_payload_four  <= tlp_payload_dwords(word[21:16], 3'd4);
     word_crc_term     <= lane_crc_term[0] ^ lane_crc_term[1] ^ lane_crc_term[2] ^ lane_crc_term[3]
                        ^ lane_crc_term[4] ^ lane_crc_term[5] ^ lane_crc_term[6] ^ lane_crc_term[7];
     word_status_lanes <= status_lanes(word);
@@ -894,6 +902,9 @@ module host_link_rx
   logic [3:0]        beats_three;
   logic [3:0]        beats_four;
   logic [3:0]        tlp_beats;
+  logic [5:0]        payload_three;
+  logic [5:0]        payload_four;
+  logic [5:0]        tlp_payload;
   logic [15:0]       tlp_crc_expected;
   logic [15:0]       tlp_crc;
   logic [1:0]        beat_slot;
@@ -906,8 +917,10 @@ module host_link_rx
   logic              pack_eop;
   logic [1:0]        pack_last;
   logic [3:0]        pack_beats;
+  logic [5:0]        pack_payload;
   logic [127:0]      beat_data;
   logic [3:0]        beat_count;
+  logic [5:0]        beat_payload;
   logic              beat_write;
   logic              beat_sop;
   logic              beat_eop;
@@ -983,6 +996,9 @@ module host_link_rx
       beats_three      <= '0;
       beats_four       <= '0;
       tlp_beats        <= '0;
+      payload_three    <= '0;
+      payload_four     <= '0;
+      tlp_payload      <= '0;
       tlp_crc_expected <= '0;
       tlp_crc          <= CRC_SEED;
       beat_slot        <= '0;
@@ -995,6 +1011,7 @@ module host_link_rx
       pack_eop         <= 1'b0;
       pack_last        <= '0;
       pack_beats       <= '0;
+      pack_payload     <= '0;
       tlp_end          <= 1'b0;
       tlp_end_fc       <= 1'b0;
       fc_word          <= '0;
@@ -1027,6 +1044,8 @@ module host_link_rx
           header_active    <= 1'b1;
           beats_three      <= word_beats_three;
           beats_four       <= word_beats_four;
+          payload_three    <= word_payload_three;
+          payload_four     <= word_payload_four;
           tlp_crc_expected <= word_data[15:0];
           tlp_crc          <= CRC_SEED;
         end
@@ -1049,8 +1068,9 @@ module host_link_rx
           fc_word <= word_data;
         end else begin
           if (tlp_first) begin
-            tlp_four  <= word_data[29];
-            tlp_beats <= word_data[29] ? beats_four : beats_three;
+            tlp_four    <= word_data[29];
+            tlp_beats   <= word_data[29] ? beats_four : beats_three;
+            tlp_payload <= word_data[29] ? payload_four : payload_three;
           end
 
           // Plan the doubleword's place in the beat a clock ahead of the
@@ -1065,6 +1085,7 @@ module host_link_rx
           pack_eop   <= tlp_last;
           pack_sop   <= header_active;
           pack_beats <= tlp_beats;
+          pack_payload <= tlp_payload;
           if (tlp_last || header_last || beat_slot == 2'd3) begin
             pack_write <= 1'b1;
             beat_slot  <= '0;
@@ -1079,25 +1100,27 @@ module host_link_rx
   // pack the header beat, then payload from doubleword 0
   always_ff @(posedge link_clock or posedge link_reset) begin
     if (link_reset) begin
-      beat_data  <= '0;
-      beat_write <= 1'b0;
-      beat_sop   <= 1'b0;
-      beat_eop   <= 1'b0;
-      beat_last  <= '0;
-      beat_count <= '0;
-      crc_good   <= 1'b0;
-      check_end  <= 1'b0;
-      check_fc   <= 1'b0;
+      beat_data    <= '0;
+      beat_write   <= 1'b0;
+      beat_sop     <= 1'b0;
+      beat_eop     <= 1'b0;
+      beat_last    <= '0;
+      beat_count   <= '0;
+      beat_payload <= '0;
+      crc_good     <= 1'b0;
+      check_end    <= 1'b0;
+      check_fc     <= 1'b0;
     end else begin
       for (int slot = 0; slot < 4; slot++)
         if (pack_enable[slot])
           beat_data[32*slot +: 32] <= pack_load[slot] ? pack_data : 32'h0;
       beat_write <= pack_write;
       if (pack_valid) begin
-        beat_last  <= pack_last;
-        beat_eop   <= pack_eop;
-        beat_sop   <= pack_sop;
-        beat_count <= pack_beats;
+        beat_last    <= pack_last;
+        beat_eop     <= pack_eop;
+        beat_sop     <= pack_sop;
+        beat_count   <= pack_beats;
+        beat_payload <= pack_payload;
       end
 
       // Register the CRC compare, which also brings the check in line with
@@ -1191,6 +1214,7 @@ module host_link_rx
     write_entry[SB_SOP]                  = beat_sop;
     write_entry[SB_EOP]                  = beat_eop;
     write_entry[SB_LAST +: 2]            = beat_last;
+    write_entry[SB_PAYLOAD +: 6]         = beat_sop ? beat_payload : 6'd0;
   end
 
   ram_block #(
@@ -1363,6 +1387,7 @@ module host_link_rx
   assign rx_sop     = head[SB_SOP];
   assign rx_eop     = head[SB_EOP];
   assign rx_last_dwords = head[SB_LAST +: 2];
+  assign rx_payload_dwords = head[SB_PAYLOAD +: 6];
   assign pop        = rx_valid && rx_ready;
   assign fetch      = fetch_pointer != published
                    && (3'(held_count) + 3'(in_flight[0]) + 3'(in_flight[1]) - 3'(pop) < 3'(SKID));

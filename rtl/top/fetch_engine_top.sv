@@ -92,6 +92,7 @@ module fetch_engine_top
   logic         a_rx_valid, a_rx_ready, a_rx_sop, a_rx_eop;
   logic [127:0] a_rx_data;
   logic [1:0]   a_rx_last_dwords;
+  logic [5:0]   a_rx_payload_dwords;
   logic         a_rx_fc_valid;
   logic [15:0]  a_rx_status_received;
   logic         a_rx_link_up, a_retrain_request;
@@ -104,6 +105,7 @@ module fetch_engine_top
   logic         b_rx_valid, b_rx_ready, b_rx_sop, b_rx_eop;
   logic [127:0] b_rx_data;
   logic [1:0]   b_rx_last_dwords;
+  logic [5:0]   b_rx_payload_dwords;
   logic         b_rx_fc_valid;
   logic [15:0]  b_rx_status_received;
   logic         b_rx_link_up, b_retrain_request;
@@ -147,6 +149,7 @@ module fetch_engine_top
     .rx_sop             (a_rx_sop),
     .rx_eop             (a_rx_eop),
     .rx_last_dwords     (a_rx_last_dwords),
+    .rx_payload_dwords  (a_rx_payload_dwords),
     .rx_fc_valid        (a_rx_fc_valid),
     .rx_commands_sent   (),
     .rx_status_received (a_rx_status_received),
@@ -200,6 +203,7 @@ module fetch_engine_top
     .rx_sop             (b_rx_sop),
     .rx_eop             (b_rx_eop),
     .rx_last_dwords     (b_rx_last_dwords),
+    .rx_payload_dwords  (b_rx_payload_dwords),
     .rx_fc_valid        (b_rx_fc_valid),
     .rx_commands_sent   (),
     .rx_status_received (b_rx_status_received),
@@ -324,6 +328,7 @@ module fetch_engine_top
     .a_rx_sop                  (a_rx_sop),
     .a_rx_eop                  (a_rx_eop),
     .a_rx_last_dwords          (a_rx_last_dwords),
+    .a_rx_payload_dwords       (a_rx_payload_dwords),
     .a_rx_fc_valid             (a_rx_fc_valid),
     .a_rx_status_received      (a_rx_status_received),
     .a_rx_link_up              (a_rx_link_up),
@@ -342,6 +347,7 @@ module fetch_engine_top
     .b_rx_sop                  (b_rx_sop),
     .b_rx_eop                  (b_rx_eop),
     .b_rx_last_dwords          (b_rx_last_dwords),
+    .b_rx_payload_dwords       (b_rx_payload_dwords),
     .b_rx_fc_valid             (b_rx_fc_valid),
     .b_rx_status_received      (b_rx_status_received),
     .b_rx_link_up              (b_rx_link_up),

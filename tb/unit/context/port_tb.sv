@@ -24,6 +24,7 @@ module port_tb;
   logic         rx_sop = 1'b0;
   logic         rx_eop = 1'b0;
   logic [1:0]   rx_last_dwords = '0;
+  logic [5:0]   rx_payload_dwords = '0;
   logic         rx_link_up = 1'b0;
   logic         rx_fc_valid = 1'b0;
   logic [15:0]  rx_status_received = '0;
@@ -81,8 +82,10 @@ module port_tb;
       if (beat == 0) begin
         rx_data = header;
         rx_last_dwords = 2'(header_dwords - 1);
+        rx_payload_dwords = 6'(payload.size());
       end else begin
         rx_data = '0;
+        rx_payload_dwords = '0;
         for (int lane = 0; lane < 4; lane++)
           if ((beat - 1) * 4 + lane < payload.size())
             rx_data[32*lane +: 32] = payload[(beat - 1) * 4 + lane];

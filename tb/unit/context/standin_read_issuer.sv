@@ -42,6 +42,7 @@ module read_issuer
   input  logic [12:0]  lookup_byte_count,
   input  logic [6:0]   lookup_lower_end,
   output tag_entry_t   lookup_entry,
+  output tag_state_t   lookup_header_state,
   output logic         lookup_range_fault,
   input  logic         lookup_start_inside,
   input  logic [4:0]   arrival_index,
@@ -86,6 +87,7 @@ module read_issuer
   assign slot_allocate_unit = '0;
   assign slot_allocate_last = 1'b0;
   assign lookup_entry = '0;
+  assign lookup_header_state = TAG_FREE;
   assign lookup_range_fault = 1'b0;
   assign arrival_gap = '0;
   assign issuer_error_valid = 1'b0;
