@@ -28,6 +28,7 @@ module host_link_rx_tb;
   logic         rx_sop;
   logic         rx_eop;
   logic [1:0]   rx_last_dwords;
+  logic [5:0]   rx_payload_dwords;
   logic         rx_fc_valid;
   logic [15:0]  rx_commands_sent;
   logic [15:0]  rx_status_received;
@@ -60,6 +61,7 @@ module host_link_rx_tb;
     .rx_sop             (rx_sop),
     .rx_eop             (rx_eop),
     .rx_last_dwords     (rx_last_dwords),
+    .rx_payload_dwords  (rx_payload_dwords),
     .rx_fc_valid        (rx_fc_valid),
     .rx_commands_sent   (rx_commands_sent),
     .rx_status_received (rx_status_received),
@@ -225,6 +227,8 @@ module host_link_rx_tb;
   endtask
 
   int          tlp_dwords = 0;
+  int          header_dwords = 3;
+  int          announced_dwords = 0;
   bit          in_tlp = 1'b0;
   int          stream_errors = 0;
   logic [31:0] received_dword;
@@ -245,8 +249,11 @@ module host_link_rx_tb;
         stream_errors++;
         $display("[%0t ns] stream error: header beat holds %0d doublewords", $time / 1000, rx_last_dwords + 1);
       end
-      if (rx_sop)
-        tlp_dwords = 0;
+      if (rx_sop) begin
+        tlp_dwords       = 0;
+        header_dwords    = rx_data[29] ? 4 : 3;
+        announced_dwords = int'(rx_payload_dwords);
+      end
       for (int slot = 0; slot <= int'(rx_last_dwords); slot++) begin
         received_dword = rx_data[32*slot +: 32];
         if (expected_words.size() == 0) begin
@@ -263,6 +270,11 @@ module host_link_rx_tb;
         if (expected_lengths.size() == 0 || expected_lengths.pop_front() != tlp_dwords) begin
           stream_errors++;
           $display("[%0t ns] stream error: TLP of %0d doublewords", $time / 1000, tlp_dwords);
+        end
+        if (announced_dwords != (tlp_dwords > header_dwords ? tlp_dwords - header_dwords : 0)) begin
+          stream_errors++;
+          $display("[%0t ns] stream error: payload of %0d doublewords announced for a TLP of %0d", $time / 1000,
+                   announced_dwords, tlp_dwords);
         end
         delivered++;
       end

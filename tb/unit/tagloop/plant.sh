@@ -80,6 +80,12 @@ plant abort_keeps_slots completion_reorder.sv directed \
   "slot_state[slot] <= SLOT_DEAD;" "slot_state[slot] <= slot_state[slot];"
 plant no_block_check completion_reorder.sv directed \
   "malformed       = other_fault || beat_overlap;" "malformed       = other_fault;"
+plant length_from_field completion_reorder.sv header \
+  "arriving_bytes = arriving_payload_bytes;" "arriving_bytes = {cpl_data[9:0] == 10'h000, cpl_data[9:0], 2'b00};"
+plant header_misses_timeout read_issuer.sv header \
+  "(!link_up_next || (lookup_index == scan_following && following_expired));" "!link_up_next;"
+plant header_misses_link_loss read_issuer.sv header \
+  "(!link_up_next || (lookup_index == scan_following" "(1'b0 || (lookup_index == scan_following"
 plant repeat_counted completion_reorder.sv directed \
   "(unsuccessful || (fits && !beat_repeat))" "(unsuccessful || fits)" \
   "10'(remaining_bytes - beat_new_bytes)" "10'(remaining_bytes - header_bytes)"

@@ -44,6 +44,7 @@ module tagloop_tb;
   logic [12:0]  lookup_byte_count;
   logic [6:0]   lookup_lower_end;
   tag_entry_t   lookup_entry;
+  tag_state_t   lookup_header_state;
   logic         lookup_range_fault;
   logic         lookup_start_inside;
   logic [4:0]   arrival_index;
@@ -82,6 +83,7 @@ module tagloop_tb;
   logic         cpl_sop = 1'b0;
   logic         cpl_eop = 1'b0;
   logic [1:0]   cpl_last_dwords = '0;
+  logic [5:0]   cpl_payload_dwords = '0;
   logic         rx_link_up = 1'b0;
   logic         retrain_request;
 
@@ -124,7 +126,7 @@ module tagloop_tb;
     .fill_valid, .fill_ready, .fill_command, .fill_slot, .fill_offset, .fill_dwords,
     .slot_available, .slot_allocate_index,
     .slot_allocate, .slot_allocate_command, .slot_allocate_cid, .slot_allocate_unit, .slot_allocate_last,
-    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
+    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_header_state, .lookup_range_fault,
     .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .issuer_error_valid, .issuer_error_command, .issuer_error_code,
@@ -139,8 +141,8 @@ module tagloop_tb;
   completion_reorder reorder (
     .clock, .reset,
     .requester_id (REQUESTER),
-    .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords,
-    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_range_fault,
+    .cpl_valid, .cpl_ready, .cpl_data, .cpl_sop, .cpl_eop, .cpl_last_dwords, .cpl_payload_dwords,
+    .lookup_index, .lookup_byte_count, .lookup_lower_end, .lookup_entry, .lookup_header_state, .lookup_range_fault,
     .lookup_start_inside, .arrival_index, .arrival_gap,
     .tag_update_valid, .tag_update_index, .tag_update_remaining, .tag_update_error,
     .slot_available, .slot_allocate_index,
@@ -678,6 +680,7 @@ module tagloop_tb;
     bit          poisoned;
     logic [2:0]  status;
     bit          bad_lower;
+    int          length_offset;
     longint      due;
   } piece_t;
 
@@ -732,6 +735,7 @@ module tagloop_tb;
       piece.poisoned   = 0;
       piece.status     = 3'b000;
       piece.bad_lower  = 0;
+      piece.length_offset = 0;
       piece.due        = cycle + longint'($urandom_range(delay_min, delay_max));
       if ($urandom_range(0, 999) < poison_permille)
         piece.poisoned = 1;
@@ -830,7 +834,8 @@ module tagloop_tb;
     if (piece.bad_lower)
       lower = lower ^ 7'h04;
     dw.push_back({piece.status == 0 ? FMT_3DW_DATA : FMT_3DW_NODATA, TYPE_COMPLETION, 1'b0, 3'b000, 4'h0,
-                  1'b0, piece.poisoned, 2'b00, 2'b00, piece.status == 0 ? 10'(payload_dwords) : 10'd0});
+                  1'b0, piece.poisoned, 2'b00, 2'b00,
+                  piece.status == 0 ? 10'(payload_dwords + piece.length_offset) : 10'd0});
     dw.push_back({16'h0001, piece.status, 1'b0, 12'(piece.byte_count)});
     dw.push_back({REQUESTER, piece.tag, 1'b0, lower});
     cpl_valid       <= 1'b1;
@@ -838,6 +843,7 @@ module tagloop_tb;
     cpl_data        <= {32'h0, dw[2], dw[1], dw[0]};
     cpl_eop         <= piece.status != 0;
     cpl_last_dwords <= 2'd2;
+    cpl_payload_dwords <= piece.status == 0 ? 6'(payload_dwords) : 6'd0;
     @(posedge clock iff cpl_ready);
     #1;
     if (last && reads[piece.read].length != 0) begin
@@ -1728,6 +1734,7 @@ module tagloop_tb;
     piece.poisoned   = 0;
     piece.status     = 3'b000;
     piece.bad_lower  = 0;
+    piece.length_offset = 0;
     piece.due        = cycle;
     return piece;
   endfunction
@@ -2357,6 +2364,239 @@ module tagloop_tb;
     tracking = 0;
   endtask
 
+
+  // Header outcomes ----------------------------------------------------------
+
+  // Count the trace records of one tag: read done, dropped and malformed
+  // completions, and timeouts.
+  logic [7:0] watched_tag;
+  bit         watching = 0;
+  int         watched_done;
+  int         watched_dropped;
+  int         watched_malformed;
+  int         watched_timeouts;
+  int         timeouts_any;
+  int         own_clock_hits;
+
+  always @(posedge clock)
+    if (watching && !reset) begin
+      if (completion_event.valid) begin
+        automatic logic [7:0] tag = completion_event.code == TRACE_READ_DONE ? completion_event.field0[31:24]
+                                                                             : completion_event.field0[7:0];
+        if (tag == watched_tag) begin
+          if (completion_event.code == TRACE_READ_DONE) watched_done++;
+          if (completion_event.code == TRACE_DROPPED)   watched_dropped++;
+          if (completion_event.code == TRACE_MALFORMED) watched_malformed++;
+        end
+      end
+      if (timeout_event.valid && timeout_event.code == TRACE_TIMEOUT) begin
+        timeouts_any++;
+        if (timeout_event.field0[7:0] == watched_tag)
+          watched_timeouts++;
+      end
+      if (reorder.header && reorder.header_index == watched_tag[4:0] && issuer.retire_now[watched_tag[4:0]])
+        own_clock_hits++;
+    end
+
+  task automatic watch_tag(input logic [7:0] tag);
+    watched_tag       = tag;
+    watched_done      = 0;
+    watched_dropped   = 0;
+    watched_malformed = 0;
+    watched_timeouts  = 0;
+    timeouts_any      = 0;
+    own_clock_hits    = 0;
+    watching          = 1;
+  endtask
+
+  // A header is judged against its tag as it stands after the retirements of
+  // its own clock, so a timeout or a link loss in that clock wins.
+  always @(posedge clock)
+    if (!reset && reorder.header && reorder.tag_match) begin
+      automatic int index = int'(reorder.header_index);
+      automatic bit retired = issuer.retire_now[index];
+      expect_that(reorder.tag_live == (issuer.live_map[index] && !retired)
+                  && reorder.tag_quarantined == (issuer.quarantine_map[index] || retired),
+                  $sformatf("header of tag %0d judged %s with the tag %s in its own clock", index,
+                            reorder.tag_live ? string'("live") : string'("quarantined"),
+                            retired ? string'("retired")
+                                    : issuer.live_map[index] ? string'("live") : string'("quarantined")));
+    end
+
+  // A piece whose Length field differs from the payload that it carries is
+  // malformed, but it counts its real payload, so the read's other pieces
+  // complete its tag and free it with no timeout and no retrain. The read is
+  // a command's first 512-byte read or a descriptor fetch, answered in 64-byte
+  // pieces, and the second piece of the read carries the wrong Length field.
+  task automatic test_length_field(input int offset, input bit fetch);
+    int read_pieces [$];
+    int dropped;
+    start_test($sformatf("%s piece with a Length field of %0d doublewords over 16",
+                         fetch ? "descriptor fetch" : "data read", 16 + offset));
+    split_mode = 1;
+    hold_all = 1;
+    if (fetch) begin
+      fetch_t request;
+      commands[3] = '{active: 1, failed: 0, aborted: 0, code: 0, units: 0, units_drained: 0, next_unit: 0,
+                      cid: 16'h3};
+      request = '{command: 3, address: 64'h0000_0000_0125_0000, bytes: 512, buffer: 0};
+      fetch_queue.push_back(request);
+    end else begin
+      start_single(0, 64'h0000_0000_0124_0000, 4096);
+    end
+    start_single(1, 64'h0000_0000_0126_0000, 4096);
+    wait_reads(fetch ? 2 : 8, 800);
+    foreach (pieces[i])
+      if (pieces[i].read == 0)
+        read_pieces.push_back(i);
+    expect_that(read_pieces.size() == 8, $sformatf("first read in %0d pieces, expected 8", read_pieces.size()));
+    foreach (read_pieces[k])
+      if (pieces[read_pieces[k]].address == reads[0].address + 64)
+        pieces[read_pieces[k]].length_offset = offset;
+    watch_tag(reads[0].tag);
+    dropped = int'(reorder.completions_dropped);
+    hold_all = 0;
+    foreach (reads[i])
+      release_read(i);
+    wait_idle(100000);
+    clocks(2 * TIMEOUT + 4 * TICK);
+    if (fetch) begin
+      expect_that(fetches_failed == 1 && fetches_done == 0, $sformatf("fetch reported %0d done and %0d failed",
+                  fetches_done, fetches_failed));
+      expect_that(fetch_pending[0] == 0, "the fetch got its done");
+      check_outcome(3, SC_DATA_TRANSFER);
+    end else begin
+      check_outcome(0, SC_DATA_TRANSFER);
+      expect_that(commands[0].units_drained == 0, "failed command hands off no unit");
+    end
+    check_outcome(1, SC_SUCCESS);
+    expect_that(watched_malformed == 1, $sformatf("%0d malformed records for the read", watched_malformed));
+    expect_that(timeouts_any == 0, $sformatf("%0d timeouts", timeouts_any));
+    expect_that(!retrain_request, "retrain requested");
+    expect_that(int'(reorder.completions_dropped) == dropped, "completions dropped");
+    close_commands();
+    check_returned();
+    watching = 0;
+  endtask
+
+  // Sweep the last piece of a read across its tag's timeout, so that one run
+  // brings its header in the timeout's own clock. The timeout must win: the
+  // piece is dropped and counted, and its bytes release the quarantined tag.
+  // A piece before the timeout completes the read instead.
+  task automatic test_timeout_meets_header();
+    longint start;
+    longint timeout_clock = -1;
+    int hits = 0;
+    int earlier = 0;
+    int later = 0;
+    start_test("completion in its tag's timeout clock: locate the timeout");
+    start = cycle;
+    hold_all = 1;
+    gap_percent = 0;
+    start_single(0, 64'h0000_0000_0128_0000, 64);
+    wait_reads(1, 400);
+    while (timeout_clock < 0 && cycle - start < 4 * TIMEOUT) begin
+      clocks(1);
+      if (issuer.timeout && issuer.scan_index == reads[0].tag[4:0])
+        timeout_clock = cycle - start;
+    end
+    expect_that(timeout_clock > 0, "the held read timed out");
+    foreach (reads[i])
+      discard_read(i);
+    close_commands();
+    for (int shift = -12; shift <= 6; shift++) begin
+      int dropped;
+      start_test("completion in its tag's timeout clock");
+      start = cycle;
+      hold_all = 1;
+      gap_percent = 0;
+      start_single(0, 64'h0000_0000_0128_0000, 64);
+      wait_reads(1, 400);
+      watch_tag(reads[0].tag);
+      dropped = int'(reorder.completions_dropped);
+      while (cycle - start < timeout_clock + longint'(shift))
+        clocks(1);
+      release_read(0);
+      clocks(40);
+      if (own_clock_hits != 0)
+        hits++;
+      if (watched_timeouts != 0) begin
+        later++;
+        check_outcome(0, SC_TRANSPORT);
+        expect_that(watched_dropped == 1 && watched_done == 0,
+                    $sformatf("shift %0d: timed-out read has %0d dropped and %0d read-done records", shift,
+                              watched_dropped, watched_done));
+        expect_that(int'(reorder.completions_dropped) == dropped + 1,
+                    $sformatf("shift %0d: DROPPED_CPL rose by %0d", shift, int'(reorder.completions_dropped) - dropped));
+      end else begin
+        earlier++;
+        expect_that(watched_done == 1 && watched_dropped == 0,
+                    $sformatf("shift %0d: read has %0d read-done and %0d dropped records", shift, watched_done,
+                              watched_dropped));
+        expect_that(!commands[0].failed, $sformatf("shift %0d: command failed with %h", shift, commands[0].code));
+      end
+      expect_that(issuer.quarantined == 6'd0 && issuer.tags_free == 6'd32,
+                  $sformatf("shift %0d: %0d quarantined and %0d free after the last piece", shift, issuer.quarantined,
+                            issuer.tags_free));
+      watching = 0;
+      close_commands();
+      check_returned();
+    end
+    $display("tagloop: timeout sweep, %0d pieces before the timeout, %0d after, %0d in its clock", earlier, later, hits);
+    expect_that(hits > 0, "no piece arrived in its tag's timeout clock");
+    expect_that(earlier > 0 && later > 0, "sweep missed one side of the timeout");
+  endtask
+
+  // Drop the link at every clock around the header of a read's only piece.
+  // The retirement of the first clock with the link down must win over a
+  // header in that clock, as the timeout does, and a header in a later clock
+  // finds its tag retired. A receive-domain reset drops rx_link_up the same
+  // way. A header just before the loss is taken, and its tag can still be
+  // retired while the header's update is written.
+  task automatic test_link_loss_meets_header();
+    int hits = 0;
+    int taken = 0;
+    int dropped_runs = 0;
+    for (int shift = 0; shift < 12; shift++) begin
+      int dropped;
+      start_test("completion in the first clock of a link loss");
+      hold_all = 1;
+      gap_percent = 0;
+      start_single(0, 64'h0000_0000_0129_0000, 64);
+      wait_reads(1, 400);
+      clocks(20);
+      watch_tag(reads[0].tag);
+      dropped = int'(reorder.completions_dropped);
+      release_read(0);
+      clocks(shift);
+      rx_link_up <= 1'b0;
+      clocks(30);
+      expect_that(watched_done + watched_dropped == 1,
+                  $sformatf("shift %0d: read has %0d read-done and %0d dropped records", shift, watched_done,
+                            watched_dropped));
+      if (own_clock_hits != 0) begin
+        hits++;
+        expect_that(watched_dropped == 1, $sformatf("shift %0d: header in the first clock of the loss taken", shift));
+      end
+      if (watched_dropped != 0) begin
+        dropped_runs++;
+        check_outcome(0, SC_TRANSPORT);
+        expect_that(int'(reorder.completions_dropped) == dropped + 1,
+                    $sformatf("shift %0d: DROPPED_CPL rose by %0d", shift, int'(reorder.completions_dropped) - dropped));
+      end else begin
+        taken++;
+      end
+      watching = 0;
+      relink(20);
+      close_commands();
+      check_returned();
+    end
+    $display("tagloop: link loss sweep, %0d reads taken, %0d dropped, %0d headers in the first clock of the loss",
+             taken, dropped_runs, hits);
+    expect_that(hits > 0, "no header arrived in the first clock of the loss");
+    expect_that(taken > 0 && dropped_runs > 0, "sweep missed one side of the loss");
+  endtask
+
   // Murphi counterexamples --------------------------------------------------
 
   task automatic model_timeout_frees_tag();
@@ -2801,6 +3041,14 @@ module tagloop_tb;
       for (int delay = 1; delay <= 4; delay++)
         test_abort_after_fill(255, delay, handed_off);
       $display("tagloop: the aborted unit was handed off ahead of its abort in %0d of 12 runs", handed_off);
+    end
+    if (only == "all" || only == "header") begin
+      test_length_field(-1, 0);
+      test_length_field(1, 0);
+      test_length_field(-1, 1);
+      test_length_field(1, 1);
+      test_timeout_meets_header();
+      test_link_loss_meets_header();
     end
     if (only == "r11")
       test_eight_reads();

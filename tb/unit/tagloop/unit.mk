@@ -28,6 +28,7 @@ unit-tagloop: tagloop-build
 	$(call tagloop_run,legal,+test=legal +seed=1)
 	$(call tagloop_run,split,+test=split +seed=1)
 	$(call tagloop_run,oversize,+test=oversize +seed=1)
+	$(call tagloop_run,header,+test=header +seed=1)
 
 tagloop-build:
 	@mkdir -p $(TAGLOOP_BUILD)
