@@ -473,16 +473,24 @@ module read_issuer
   logic       following_granted;
   logic       following_updated;
   logic       following_released;
-  logic [7:0] now_next;
+  logic       tick_due;
+  logic [7:0] following_age;
+  logic       following_expired;
 
   assign scan_following     = scan_index + 5'd1;
   assign following_granted  = grant && pick[4:0] == scan_following;
   assign following_updated  = update_write && tag_update_index == scan_following;
   assign following_released = release_valid && release_index == scan_following;
-  logic       following_expired;
 
-  assign now_next           = tick_count >= tick_last ? now + 8'd1 : now;
-  assign following_expired  = !following_granted && 8'(now_next - stamp[scan_following]) >= EXPIRED_TICKS;
+  // Age the next tag from the present tick beside the tick compare, and let
+  // the compare only pick the result, because the expiry also feeds the
+  // header state of the registered lookup. A tick adds one to the age, so an
+  // age of 255 wraps to 0.
+  assign tick_due           = tick_count >= tick_last;
+  assign following_age      = now - stamp[scan_following];
+  assign following_expired  = !following_granted
+                              && (tick_due ? following_age >= EXPIRED_TICKS - 8'd1 && following_age != 8'hFF
+                                           : following_age >= EXPIRED_TICKS);
 
   always_ff @(posedge clock) begin
     if (reset) begin
