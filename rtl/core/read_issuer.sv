@@ -475,6 +475,7 @@ module read_issuer
   logic       following_released;
   logic       tick_due;
   logic [7:0] following_age;
+  logic       following_aged;
   logic       following_expired;
 
   assign scan_following     = scan_index + 5'd1;
@@ -488,9 +489,9 @@ module read_issuer
   // age of 255 wraps to 0.
   assign tick_due           = tick_count >= tick_last;
   assign following_age      = now - stamp[scan_following];
-  assign following_expired  = !following_granted
-                              && (tick_due ? following_age >= EXPIRED_TICKS - 8'd1 && following_age != 8'hFF
-                                           : following_age >= EXPIRED_TICKS);
+  assign following_aged     = tick_due ? following_age >= EXPIRED_TICKS - 8'd1 && following_age != 8'hFF
+                                       : following_age >= EXPIRED_TICKS;
+  assign following_expired  = !following_granted && following_aged;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -602,16 +603,19 @@ module read_issuer
   // the scan flags that this clock loads for the next tag, and the link loss
   // from the link state that it loads. The update that holds off a timeout
   // comes from the header before, and no header of the same tag is in that
-  // clock (see the tag loop rules).
+  // clock (see the tag loop rules). A tag granted in this clock is neither,
+  // because its stamp is new and a grant needs the link up, so the grant
+  // stays out of these terms.
   logic link_up_next;
+  logic lookup_kept;
   logic lookup_outstanding;
   logic lookup_retiring;
 
   assign link_up_next       = rx_link_up && (link_up || relink);
-  assign lookup_outstanding = lookup_granted ? request_length != 10'd0
-                            : lookup_updated ? tag_update_remaining != 10'd0 : outstanding[lookup_index];
-  assign lookup_retiring    = lookup_live && lookup_outstanding
-                              && (!link_up_next || (lookup_index == scan_following && following_expired));
+  assign lookup_kept        = live_map[lookup_index] && !retire_now[lookup_index] && !lookup_released;
+  assign lookup_outstanding = lookup_updated ? tag_update_remaining != 10'd0 : outstanding[lookup_index];
+  assign lookup_retiring    = lookup_kept && lookup_outstanding
+                              && (!link_up_next || (lookup_index == scan_following && following_aged));
 
   // Register the read data and the grant apart and choose between them after
   // the registers. A forwarding mux ahead of one register is taken by synthesis

@@ -83,7 +83,7 @@ plant no_block_check completion_reorder.sv directed \
 plant length_from_field completion_reorder.sv header \
   "arriving_bytes = arriving_payload_bytes;" "arriving_bytes = {cpl_data[9:0] == 10'h000, cpl_data[9:0], 2'b00};"
 plant header_misses_timeout read_issuer.sv header \
-  "(!link_up_next || (lookup_index == scan_following && following_expired));" "!link_up_next;"
+  "(!link_up_next || (lookup_index == scan_following && following_aged));" "!link_up_next;"
 plant header_misses_link_loss read_issuer.sv header \
   "(!link_up_next || (lookup_index == scan_following" "(1'b0 || (lookup_index == scan_following"
 plant repeat_counted completion_reorder.sv directed \
