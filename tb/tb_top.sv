@@ -180,6 +180,7 @@ module tb_top #(
   `include "tb_trace_lap.svh"
   `include "tb_diag.svh"
   `include "tb_diag_failures.svh"
+  `include "tb_rounds.svh"
 
   // Count one harness check
   function automatic void check(input bit ok, input string message);
@@ -620,7 +621,8 @@ module tb_top #(
         return;
       end
       default: begin
-        if (!take_diag_setting(where, key, value)) check(0, $sformatf("%s: unknown key '%s'", where, key));
+        if (!take_diag_setting(where, key, value) && !take_round_setting(where, key, value))
+          check(0, $sformatf("%s: unknown key '%s'", where, key));
         return;
       end
     endcase
@@ -797,7 +799,7 @@ module tb_top #(
       if (bridge_commands_queued(port) > max_commands_queued[port]) max_commands_queued[port] = bridge_commands_queued(port);
       take_bridge_failures(port);
       while (bridge_receive(port, tlp)) take_outbound(port, tlp, up);
-      while (host.pop_completion(port, tlp)) if (up) bridge_send_completion(port, tlp);
+      while (host.pop_completion(port, tlp)) if (up) send_host_completion(port, tlp);
     end
   endtask
 
@@ -808,6 +810,10 @@ module tb_top #(
     int units;
     int key;
     int cid;
+    if (round_case != "") begin
+      run_rounds(port);
+      return;
+    end
     cid = $urandom_range(16'hFF00, 0);
     for (int number = 1; number <= commands; number++) begin
       while (built[port] - score.ended(port) >= window) #(POLL_PS * 8);
@@ -1866,6 +1872,7 @@ module tb_top #(
       check_returns_over_usb();
       check_diagnostics_end();
       check_trace();
+      check_rounds();
       score.final_check();
       if (expect_reads_in_flight > 0)
         for (int port = 0; port < 2; port++)
@@ -1891,7 +1898,7 @@ module tb_top #(
         check(host.split_reads > 0, "split_piece_rate is set but no piece was split inside a block");
       // A forced retrain needs a quarantined tag, which only a dropped completion makes.
       if (loss_port.size() == 0 && reset_domain.size() == 0 && host.dropped == 0 && host.sgl_late_tail_ns == 0 &&
-          diag_losses_caused == 0)
+          diag_losses_caused == 0 && round_losses == 0)
         check(link_losses[0] + link_losses[1] == 0,
               $sformatf("host links lost %0d times with no link loss, domain reset or dropped completion in the case",
                         link_losses[0] + link_losses[1]));

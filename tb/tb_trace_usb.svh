@@ -637,7 +637,7 @@
             $sformatf("port %0d: %0d link-down events, the bridge lost its link %0d times, %0d of them in a core restart",
                       port, seen_count(port, engine_pkg::TRACE_LINK_DOWN), link_losses[port], restart_losses[port]));
       if (use_port[port] && host.poisoned + host.bad_status + host.dropped + host.oversized + host.bad_chains +
-          host.duplicated + host.overlapped + host.split_reads == 0 &&
+          host.duplicated + host.overlapped + host.split_reads + host.length_mismatched + host.timed_reads == 0 &&
           link_losses[0] + link_losses[1] == 0 && host.bad_pointer_rate == 0.0)
         check(seen_count(port, engine_pkg::TRACE_READ_DONE) == host.reads[port],
               $sformatf("port %0d: %0d read-done events, the host answered %0d reads", port,
@@ -654,11 +654,15 @@
       // malformed, and so are both halves of a split piece and the piece that
       // starts where a stretched one ends.
       check(seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED) ==
-            host.oversized + host.stretched_next + host.duplicated + 2 * host.overlapped + 2 * host.split_reads,
-            $sformatf("%0d malformed-completion events, %0d oversized with %0d next pieces inside a block, %0d repeated, %0d overlapping and %0d split pieces injected",
+            host.oversized + host.stretched_next + host.duplicated + 2 * host.overlapped + 2 * host.split_reads +
+            host.length_mismatched,
+            $sformatf("%0d malformed-completion events, %0d oversized with %0d next pieces inside a block, %0d repeated, %0d overlapping, %0d split pieces and %0d wrong Length fields injected",
                       seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED),
-                      host.oversized, host.stretched_next, host.duplicated, host.overlapped, host.split_reads));
-      check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,
+                      host.oversized, host.stretched_next, host.duplicated, host.overlapped, host.split_reads,
+                      host.length_mismatched));
+      // reads sent near their timeout are checked read by read instead
+      if (host.timed_reads == 0)
+        check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,
             $sformatf("%0d completion-timeout events, %0d completions dropped", seen_count(0, engine_pkg::TRACE_TIMEOUT) +
                       seen_count(1, engine_pkg::TRACE_TIMEOUT), host.dropped));
     end
@@ -677,7 +681,7 @@
     // a core restart clears the counts
     usb_expect(REG_LINK_LOSS_A, "LINK_LOSS_A", link_losses[0] - losses_before_restart[0]);
     usb_expect(REG_LINK_LOSS_B, "LINK_LOSS_B", link_losses[1] - losses_before_restart[1]);
-    if (host.late == 0 && link_losses[0] + link_losses[1] == 0) begin
+    if (host.late + host.timed_reads == 0 && link_losses[0] + link_losses[1] == 0) begin
       usb_expect(REG_DROPPED_CPL_A, "DROPPED_CPL_A", 0);
       usb_expect(REG_DROPPED_CPL_B, "DROPPED_CPL_B", 0);
     end else begin

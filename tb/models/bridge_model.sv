@@ -51,6 +51,7 @@ module bridge_model #(
   int    commands_resent = 0;
   int    completions_sent = 0;
   int    completions_discarded = 0;
+  int    trainings_behind = 0;
   int    tlps_received = 0;
   int    retrains_seen = 0;
   int    restarts = 0;
@@ -108,6 +109,7 @@ module bridge_model #(
   bit          engine_counts_seen = 1'b0;
   logic [31:0] completion_words[$];
   int          completion_length[$];
+  int          completion_training[$];
   int          words_since_flow_control = 0;
   int          flow_control_commands = -1;
   int          flow_control_status = -1;
@@ -138,6 +140,12 @@ module bridge_model #(
 
   // Queue a completion while the link is up
   task automatic send_completion(input logic [31:0] tlp[$]);
+    send_completion_then_training(tlp, -1);
+  endtask
+
+  // Queue a completion with a training pattern behind its last word after
+  // that many idle words, none when negative
+  task automatic send_completion_then_training(input logic [31:0] tlp[$], input int idle_words);
     if (tlp.size() < 3 || tlp.size() > MAX_TLP_WORDS) begin
       report_error($sformatf("completion of %0d DW cannot be sent", tlp.size()));
       return;
@@ -147,6 +155,7 @@ module bridge_model #(
       return;
     end
     completion_length.push_back(tlp.size());
+    completion_training.push_back(idle_words);
     foreach (tlp[index]) completion_words.push_back(tlp[index]);
   endtask
 
@@ -202,6 +211,7 @@ module bridge_model #(
     completions_discarded = completions_discarded + completion_length.size();
     completion_words.delete();
     completion_length.delete();
+    completion_training.delete();
     if (restart_receiver) restart_receiver_alignment();
   endfunction
 
@@ -280,10 +290,20 @@ module bridge_model #(
   function automatic void queue_completion();
     logic [31:0] words[$];
     int length;
+    int idle_words;
     length = completion_length.pop_front();
+    idle_words = completion_training.pop_front();
     repeat (length) words.push_back(completion_words.pop_front());
     queue_tlp(words);
     completions_sent = completions_sent + 1;
+
+    // a training pattern after link up is a link loss
+    if (idle_words >= 0) begin
+      repeat (idle_words) transmit_pending.push_back(IDLE);
+      transmit_pending.push_back(TRAINING);
+      trainings_behind = trainings_behind + 1;
+      note($sformatf("training pattern %0d idle words behind a completion", idle_words));
+    end
   endfunction
 
   // Pick the next doubleword to send

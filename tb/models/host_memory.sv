@@ -45,6 +45,17 @@ module host_memory;
   bit          expect_first_read_valid = 0;
   longint unsigned expect_first_read_address = 0;
   int          expect_first_read_bytes = 0;
+  bit          fetch_training     = 0;
+  bit          fetch_hold         = 0;
+  int          fetch_delay_min_ns = -1;
+  int          fetch_delay_max_ns = -1;
+  int          last_piece_min_ns  = -1;
+  int          last_piece_max_ns  = -1;
+
+  // shapes of single commands, by key, set before the command is built
+  int          forced_units [int];
+  int          forced_offset [int];
+  int          wrong_length [int];
 
   // statistics
   int     reads [2];
@@ -69,6 +80,28 @@ module host_memory;
   int     bucket_commands;
   int     bucket_reads_refused;
   int     first_read_seen [2];
+  int     fetches_seen [2];
+  int     trainings_sent;
+  int     length_mismatched;
+  int     timed_reads;
+  int     reads_of_key [int];
+  bit     misaligned_prp1 [int];
+
+  // every read as the host took it, for the timeout check
+  typedef struct {
+    int     port;
+    int     tag;
+    int     key;
+    longint taken_at;
+    bit     descriptor;
+    int     late_pieces;
+  } read_log_t;
+
+  read_log_t read_log [$];
+  int        timed_key [$];
+
+  // idle words between a completion and the training pattern behind it, -1 for none
+  int     training_after [2] = '{-1, -1};
 
   // failures
   int     errors = 0;
@@ -134,6 +167,8 @@ module host_memory;
     logic [31:0]       header1;
     logic [31:0]       header2;
     logic [5:0]        words;
+    logic [2:0]        training;
+    logic              held;
     logic [35:0][31:0] payload;
   } completion_t;
 
@@ -232,6 +267,7 @@ module host_memory;
     total = units * UNIT_BYTES;
     offset = prp_offset_random ? 4 * $urandom_range(1023, 0) : 0;
     if (directed_prp1_valid && key == 0) offset = int'(directed_prp1 & 64'hFFF);
+    if (forced_offset.exists(key)) offset = forced_offset[key] & 32'hFFC;
     entries = units + (offset != 0 ? 1 : 0);
 
     // count the chain pointers, 511 entries a page until the rest fit in one
@@ -265,9 +301,17 @@ module host_memory;
     if (bad_kind == 0) begin
       entry[0] = entry[0] | longint'($urandom_range(3, 1));
       mask[SC_PRP_OFFSET] = 1'b1;
+      misaligned_prp1[key] = 1'b1;
     end else if (bad_kind == 1) begin
       entry[$urandom_range(entries - 1, 1)] = unowned_address();
       mask[SC_PRP_OFFSET] = 1'b1;
+    end
+
+    // spoil bits 1:0 of a forced PRP1, whose data lies at the aligned offset
+    if (forced_offset.exists(key) && forced_offset[key] % 4 != 0) begin
+      entry[0] = entry[0] | longint'(forced_offset[key] % 4);
+      mask[SC_PRP_OFFSET] = 1'b1;
+      misaligned_prp1[key] = 1'b1;
     end
 
     prp1 = entry[0];
@@ -633,6 +677,7 @@ module host_memory;
     if (list_chain >= 1 && max_units >= 3 && units < 3) units = 3;
     if (list_chain >= 2 && max_units >= 514 && units < 514) units = 514;
     if (directed_prp1_valid && key == 0 && units < 2) units = 2;
+    if (forced_units.exists(key)) units = forced_units[key];
     bad = chance(bad_pointer_rate);
     if (sgl && sgl_layout.size() > 0) begin
       units = 0;
@@ -814,6 +859,10 @@ module host_memory;
       fail($sformatf("port %0d: MRd 0x%0h reads a command of the other port", port, address));
       return;
     end
+    if (misaligned_prp1.exists(first.key)) begin
+      fail($sformatf("port %0d: MRd 0x%0h + %0d for a command whose PRP1 is not DW aligned", port, address, bytes));
+      return;
+    end
     if (!descriptor && first.offset / UNIT_WORDS >= command_units[first.key]) begin
       fail($sformatf("port %0d: MRd 0x%0h reads data beyond the command's length", port, address));
       return;
@@ -841,6 +890,10 @@ module host_memory;
     // record the read
     reads[port]++;
     if (descriptor) descriptor_reads[port]++;
+    if (descriptor) fetches_seen[port]++;
+    reads_of_key[first.key] = reads_of_key.exists(first.key) ? reads_of_key[first.key] + 1 : 1;
+    read_log.push_back('{port: port, tag: int'(tag), key: int'(first.key), taken_at: $time, descriptor: descriptor,
+                         late_pieces: 0});
     for (int i = 0; i < words; i++)
       if (chain_word.exists((address >> 2) + i)) chain_reads[port]++;
     credit_in_flight[port] += credit;
@@ -1080,6 +1133,36 @@ module host_memory;
       if (descriptor && late_region.exists(first.key) && first.region == (DESCRIPTOR_REGION | late_region[first.key]))
         due = due + 1000 * longint'(sgl_late_tail_ns);
       if (!reorder && due < last_due[port]) due = last_due[port];
+
+      // send a descriptor fetch late, or hold it until a link loss forgets it
+      if (descriptor && fetch_hold) begin
+        due = longint'($time) + 64'd1_000_000_000_000;
+        completion.held = 1'b1;
+      end
+      if (descriptor && fetch_delay_min_ns >= 0) begin
+        due = longint'($time) + 1000 * longint'($urandom_range(fetch_delay_max_ns, fetch_delay_min_ns));
+        read_log[$].late_pieces++;
+      end
+
+      // send the last piece of a data read late
+      if (!descriptor && last_piece_min_ns >= 0 && piece == pieces - 1) begin
+        due = longint'($time) + 1000 * longint'($urandom_range(last_piece_max_ns, last_piece_min_ns));
+        read_log[$].late_pieces++;
+      end
+
+      // put a training pattern behind the last piece of a descriptor fetch
+      if (descriptor && fetch_training && piece == pieces - 1) begin
+        completion.training = 3'(trainings_sent % 4 + 1);
+        trainings_sent++;
+      end
+
+      // give the second piece of a command's first data read a Length field that differs from its payload
+      if (!descriptor && wrong_length.exists(first.key) && piece == 1 && data_reads_of_key(first.key) == 1) begin
+        completion.header0[9:0] = 10'(wrong_length[first.key]);
+        length_mismatched++;
+        injected_key.push_back(first.key);
+        injected_code.push_back(SC_DATA_TRANSFER);
+      end
       if (piece == drop_piece) begin
         if (late_after_timeout) begin
           due = longint'($time) + 1000 * (timeout_ns + timeout_ns / 8 +
@@ -1111,6 +1194,11 @@ module host_memory;
         if (!reorder && completion.due > last_due[port]) last_due[port] = completion.due;
       end
       position = piece_end;
+    end
+
+    if (read_log[$].late_pieces > 0) begin
+      timed_reads++;
+      timed_key.push_back(first.key);
     end
 
     // hold the other piece back until after the copy
@@ -1196,8 +1284,30 @@ module host_memory;
       outstanding[slot].pieces_left--;
       if (outstanding[slot].pieces_left == 0) release_read(port, slot);
     end
+    training_after[port] = pending[best].training == 0 ? -1 : int'(pending[best].training) - 1;
     pending.delete(best);
     return 1;
+  endfunction
+
+  // Send the held fetch answers of a port now
+  function automatic int release_held(input int port);
+    int count;
+    count = 0;
+    foreach (pending[i])
+      if (pending[i].port == 1'(port) && pending[i].held) begin
+        pending[i].due = longint'($time);
+        pending[i].held = 1'b0;
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Give the data reads taken so far for a command
+  function automatic int data_reads_of_key(input int key);
+    int count;
+    count = 0;
+    foreach (read_log[i]) if (read_log[i].key == key && !read_log[i].descriptor) count++;
+    return count;
   endfunction
 
   // Drop the bookkeeping of a finished read
