@@ -179,6 +179,13 @@ comment. An unknown key or a value that does not parse fails the run.
 | `expect_aborts` | 0 | fewest abort frames that the flash side must accept |
 | `expect_aborts_after_last` | 0 | fewest accepted abort frames whose command's last data frame the flash side had already acknowledged |
 | `max_frames_per_unit` | | data frames on the wire must stay below this many times the units delivered |
+| `round_case` | | runs the port's commands in rounds of two, see Directed rounds |
+| `rounds` | 0 | rounds of a `round_case`, which sets `commands` to twice this |
+| `fetch_delay_ns` | | `first:last`, every descriptor fetch is answered this long after its MRd, drawn evenly |
+| `last_piece_delay_ns` | | `first:last`, the last piece of every data read is sent this long after its MRd, drawn evenly |
+| `expect_retired_fetches` | 0 | fewest descriptor fetches of a round case that a link loss must retire |
+| `expect_late_timeouts` | 0 | fewest reads that must time out before their late piece arrives |
+| `expect_timeout_meets` | 0 | fewest timeouts met by their late piece within 2 core clocks |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, 2 sends a bad token, and 3 sends
@@ -525,8 +532,8 @@ scoreboard. If one of these names does not exist in the RTL, the build fails.
 A case with `duplicate_piece_rate` must have sent at least one piece twice,
 one with `overlap_piece_rate` at least one overlapping piece, and one with
 `split_piece_rate` at least one piece split inside a block.
-A case without `link_loss`, `domain_reset`, dropped completions or
-`sgl_late_tail_us` must end with no host link lost, because only a
+A case without `link_loss`, `domain_reset`, dropped completions,
+`sgl_late_tail_us` or the losses of a round case must end with no host link lost, because only a
 quarantined tag makes the engine force a retrain.
 
 The back-end line gives the data frames on the wire against the units
@@ -549,7 +556,7 @@ read that times out or is not answered with status 0 fails the run:
 | `SLOTS_FREE` | `0x0808` |
 | `COMMANDS_ACTIVE`, `FRAMES_UNACKED` | 0 |
 | `LINK_LOSS_A`, `LINK_LOSS_B` | the link losses that the testbench saw at each bridge since the link came up after the last core restart, because a core restart clears every count and is no link loss |
-| `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, else only printed |
+| `DROPPED_CPL_A`, `DROPPED_CPL_B` | 0 when no completion was sent late and no link was lost, the late pieces of the timed-out reads with `fetch_delay_ns` or `last_piece_delay_ns`, else only printed |
 | `ID` | `0x4E56_4D04` |
 | `SGL_CONTROL` | the value last written, with `sgl_control` set |
 | `FILL_BYTES_A`, `FILL_BYTES_B` | see Bit Bucket enable and fill count |
@@ -560,7 +567,78 @@ total fails the run. The payload is counted in whole units as the flash side
 accepts them, so the zeros of Bit Buckets count as payload delivered to the
 back end although no host read brought them.
 
-## Link diagnostics
+## Directed rounds
+
+With `round_case` set, each port sends its commands in rounds of two and
+waits for both statuses before the next round. The first command meets the
+case's event and the second needs no descriptor (one unit, PRP1 page
+aligned, or an SGL command whose own descriptor holds its data). The
+testbench builds the commands with a fixed shape through the host model
+(`forced_units`, `forced_offset` and `wrong_length`, by command key).
+
+| `round_case` | First command | Event | Checked in each round |
+|---|---|---|---|
+| `list_fetch_loss` | PRP, 2 units, PRP1 at page offset `0x100`, a 16-byte list | the list fetch is answered by one CplD, and the bridge sends a training pattern right behind its last doubleword after 0 to 3 idle words, in turn | the link was lost, the first command fails with SC 0x22 when its fetch had no read-done event by the loss, and the second command succeeds when the host took none of its reads before the loss |
+| `segment_fetch_loss` | SGL, two 4 KB blocks in one segment | as above, behind the segment fetch | as above |
+| `list_fetch_reset` | as `list_fetch_loss` | the list fetch is held, a `SOFT_RESET` of the port's receive domain is written, and the fetch is answered 100 to 400 ns after the write begins, swept over the rounds | as above, and the domain-reset probes |
+| `list_fetch_timeout` | as `list_fetch_loss` | with `fetch_delay_ns`, the list fetch answered near its timeout | the timeout check below, and the second command succeeds |
+| `misaligned_prp1` | PRP, 2 to 4 units, PRP1 at page offset `0x101` to `0x103`, so PRP2 is a list pointer | none | SC 0x13, and the host fails the run on any MRd of the command |
+| `length_field` | PRP, one unit, whose first read's second piece carries 64 bytes with a Length field of 15 or 17 doublewords, in turn | none | SC 0x04, then `TAGS_FREE` 32 and `CREDIT_FREE` 352 over USB before the second command is sent |
+
+The host model fails the run on any MRd of a command whose PRP1 is not
+doubleword aligned, in every case, because the interface document allows no
+MRd for such a command. A wrong Length field counts as one malformed
+completion in the trace comparison. At the end a round case fails unless
+every round ran, every requested training pattern was sent, every Length
+field was spoiled and checked, and at least `expect_retired_fetches`
+fetches had no read-done event by the loss.
+
+### Timeout check
+
+With `fetch_delay_ns` or `last_piece_delay_ns`, the testbench matches every
+read-done, timeout and dropped event of the trace input with the read that
+the host took last for that tag index before the event, and fails the run
+when its tag differs. For each read:
+
+* a read with a timeout event has no read-done event, before or after it,
+  and exactly one dropped event for each late piece,
+* a read without a timeout event has no dropped event,
+* a command with a timed-out read ends with SC 0x22, and one without with
+  success,
+* `DROPPED_CPL_A` and `DROPPED_CPL_B` equal the late pieces of the timed-out
+  reads of the port.
+
+A completion that arrives in the clock of its tag's timeout, or later, is
+therefore dropped and counted, and its bytes release the quarantined tag,
+because the run must also end with no link lost and every tag and credit
+back. The run prints, for each timed-out read, the core clocks from the
+timeout event to the event of its late piece, and counts a meet when that is
+2 clocks or less. `expect_late_timeouts` and `expect_timeout_meets` make the
+check fail when too few reads met their timeout.
+
+### Round cases
+
+| Case | List | Rounds | Wall on `53534f2` | Fails on `53534f2` |
+|---|---|---|---|---|
+| `walk_list_fetch_loss` | full | 4 | 53 to 71 s | seeds 21, 2 and 3: time limit with the second command of round 0 or 1 never walked |
+| `walk_list_fetch_loss_short` | CI | 2 | 29 s | seed 21, as above |
+| `walk_segment_fetch_loss` | full | 4 | 49 to 73 s | seeds 22, 2 and 3: time limit with the second command of round 0, 1 or 2 never walked |
+| `walk_segment_fetch_loss_short` | CI | 2 | 32 s | seed 22, as above |
+| `walk_list_fetch_reset` | full | 12 | 168 to 172 s | seeds 23, 2 and 3: time limit with the second command of round 0 or 1 never walked |
+| `walk_list_fetch_reset_short` | CI | 4 | 67 s | seed 23: time limit with the second command of round 1 never walked |
+| `walk_list_fetch_timeout` | full | 16 | 115 to 173 s | seeds 24 and 2 (rounds 5 and 3), time limit. Seed 3 passed |
+| `walk_list_fetch_timeout_short` | CI | 4 | 45 s | passed with seed 24 |
+| `error_prp1_misaligned_list` | CI | 4 | 6 to 8 s | seeds 25, 2 and 3: the host model sees the list fetch of round 0 |
+| `error_length_field` | CI | 4 | 11 to 12 s | seeds 26, 2 and 3: 31 tags and 312 credit beats free after the status of round 0 |
+| `error_timeout_meets_completion` | full | 24 commands a port, both ports | 109 to 151 s | seeds 27, 2 and 3: 2, 5 and 3 of 384 reads timed out and were then taken as done |
+| `error_timeout_meets_completion_short` | CI | 8 commands | 51 s | passed with seed 27 |
+
+The wall times are those of the failing runs, three at a time, and a
+failing round case runs on to its time limit. No run of these cases has
+passed yet, so the wall time of a whole passing run is not known. The short
+cases of the CI list take the first rounds of the full ones. The timeout and
+meet cases hit only on some draws, so their short cases passed on
+`53534f2`, and the check of a meet is asked for in the full case alone.
 
 The testbench reads the diagnostics registers over the USB chip model, like
 every other register, and predicts each lane's eye search from the bridge
@@ -1056,7 +1134,9 @@ overlapping piece (the extra piece and the new piece that it repeats), plus
 two for every split piece (its two halves). A stretched read may also draw
 a poisoned, bad-status or dropped piece, and these counts then no longer
 hold, so no case combines `oversize_rate` with those rates.
-With no dropped completion the timeout events must therefore be 0, so a tag
+With `fetch_delay_ns` or `last_piece_delay_ns` the timeout events are
+checked read by read instead (Directed rounds), and the read-done count is
+not compared. With no dropped completion the timeout events must therefore be 0, so a tag
 that waits after its completer's last piece fails the run there, and a
 forced retrain fails it by the link-loss check above.
 
