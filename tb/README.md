@@ -640,6 +640,13 @@ cases of the CI list take the first rounds of the full ones. The timeout and
 meet cases hit only on some draws, so their short cases passed on
 `53534f2`, and the check of a meet is asked for in the full case alone.
 
+`make test-ci TB_JOBS=3 TB_BUILD_JOBS=3` on `53534f2` with these cases ran
+70 cases in 2092 s of simulation wall time: 64 passed and 6 failed. Five of
+the failures are the new cases above. The sixth is `error_bad_pointer`
+(seed 14), whose random bad-pointer command has PRP1 not DW aligned and a
+list, and whose list fetch the host model now refuses, the same fault as
+`error_prp1_misaligned_list`.
+
 The testbench reads the diagnostics registers over the USB chip model, like
 every other register, and predicts each lane's eye search from the bridge
 model and the cell models of `tb/cells`.
