@@ -121,6 +121,7 @@ module prp_sgl_walker
   logic                  chain_wait;
   logic                  fetch_select;
   logic                  fetch_valid_q;
+  logic                  pointer1_checked;
 
   // prefetch buffers
   buffer_state_t buffer_state [2];
@@ -228,7 +229,9 @@ module prp_sgl_walker
     chunk_data   = chunk - 7'(chunk_chain);
   end
 
-  assign fetch_start = list_mode && !halted && state != IDLE && state != SETTLE
+  // Hold the list fetch until CHECK has passed PRP1, because a command with a
+  // bad PRP1 must send no MRd at all.
+  assign fetch_start = list_mode && !halted && state != IDLE && state != SETTLE && pointer1_checked
                        && fetch_remaining != 0 && !chain_wait && !fetch_valid_q
                        && buffer_state[fetch_select] == BUFFER_EMPTY;
 
@@ -333,6 +336,7 @@ module prp_sgl_walker
       walker_error_valid <= 1'b0;
       halted             <= 1'b0;
       chain_wait         <= 1'b0;
+      pointer1_checked   <= 1'b0;
       fetch_remaining    <= '0;
       list_mode          <= 1'b0;
       sgl_mode           <= 1'b0;
@@ -421,6 +425,7 @@ module prp_sgl_walker
             fetch_index     <= '0;
             fetch_remaining <= list_mode ? entry_count - 11'd1 : 11'd0;
             chain_wait      <= 1'b0;
+            pointer1_checked <= 1'b0;
             fetch_select    <= 1'b0;
             consume_select  <= 1'b0;
             consume_index   <= '0;
@@ -486,6 +491,7 @@ module prp_sgl_walker
           extent_fill    <= 1'b0;
           extent_command <= command;
           extent_cid     <= cid;
+          pointer1_checked <= 1'b1;
           if (need_a) begin
             extent_address     <= {entry_value[63:12], 12'h000};
             extent_bytes       <= {1'b0, offset};

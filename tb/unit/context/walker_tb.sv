@@ -357,6 +357,9 @@ module walker_tb;
       if (errors_seen != 1 || error_code_seen != SC_PRP_OFFSET || error_command_seen != current_command) begin
         ok = 1'b0;
         problem = $sformatf("expected one error 0x13, saw %0d code %h", errors_seen, error_code_seen);
+      end else if (kind == BAD_PRP1 && fetches_seen != 0) begin
+        ok = 1'b0;
+        problem = $sformatf("bad PRP1, yet %0d list fetches were sent", fetches_seen);
       end
       pulse_abort(current_command);
     end else if (kind == SGL_REJECT) begin
@@ -465,6 +468,10 @@ module walker_tb;
       endcase
       run_command(index, random_units(), random_offset(), kind);
     end
+
+    // a bad PRP1 with a list pointer behind it
+    for (int shape = 0; shape < 8; shape++)
+      run_command(COMMANDS + shape, 2 + shape % 4, shape < 4 ? 256 : 4, BAD_PRP1);
 
     foreach (kind_count[kind])
       $display("%s: %0d commands", kind.name(), kind_count[kind]);
