@@ -99,6 +99,11 @@ Descriptor fetch (``prp_sgl_walker`` to ``read_issuer``): ``fetch_valid``,
 ``fetch_bytes[9:0]`` (4 to 512, DW multiple, within one host page) and
 ``fetch_buffer`` (which half of the walker's two 512-byte prefetch buffers).
 
+The walker starts a PRP list fetch at the earliest in the clock after
+``CHECK`` has passed PRP1, so a command with a bad PRP1 sends no MRd. A
+segment fetch starts only from a Segment descriptor that ``SGL_DECODE`` has
+passed, or from a peeked one that will pass.
+
 Descriptor data (``completion_reorder`` to ``prp_sgl_walker``):
 ``descriptor_write_valid``, ``descriptor_write_buffer``,
 ``descriptor_write_beat[4:0]``, ``descriptor_write_data[127:0]``,
@@ -270,9 +275,17 @@ Command abort (``command_context`` to the walker, issuer and reorder unit):
 walker holds its extent and fetch outputs low in that clock, the issuer stops
 the command's reads and fill pieces, and the reorder unit stops the command's
 fill rows and marks its filling and complete slots aborted (*Fill path*).
-Every accepted descriptor fetch gets exactly one ``descriptor_done``, also when
-its tag times out or is retired, because the reorder unit scans the tag table
-in clocks without a header.
+Every accepted descriptor fetch gets exactly one ``descriptor_done``. A live
+fetch reports it at its last piece or at its first failing piece. A fetch
+whose tag a timeout or a link loss has retired reports it, failed, at the
+first of two events: the first late piece that arrives for the quarantined
+tag, or the reorder unit's scan of the tag table, which reads one tag in
+every clock without a header. The late piece must report it, because its
+bytes can free the tag before the scan comes round. A per-tag flag with the
+generation keeps the second event from reporting again. Training also frees
+quarantined tags, but only after the receive side has drained and trained
+again, which takes at least the 11 taps of 45 receive clocks of an eye
+search, so the scan has passed every tag long before.
 
 Withdrawal (``command_context`` to ``drain_arbiter``, one per port):
 ``withdraw_valid`` and ``withdraw_command[4:0]`` are held until a one-clock

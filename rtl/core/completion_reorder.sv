@@ -452,6 +452,8 @@ module completion_reorder
 
   assign entry = lookup_entry;
 
+  // A late piece of a retired descriptor fetch reports the fetch's done as
+  // failed, because its bytes can free the tag before the scan reaches it.
   always_comb begin
     tag_match       = entry.state != TAG_FREE && entry.generation == header_generation;
     tag_live        = tag_match && entry.state == TAG_LIVE;
@@ -468,7 +470,7 @@ module completion_reorder
     place           = tag_live && !fail && !failed_before
                       && (entry.descriptor || !command_failed[entry.command]);
     last_piece      = unsuccessful || (fits && beat_new_bytes == remaining_bytes);
-    report_done     = tag_live && entry.descriptor && (fail || last_piece)
+    report_done     = entry.descriptor && (tag_quarantined || (tag_live && (fail || last_piece)))
                       && !(reported[header_index] && reported_generation[header_index] == header_generation);
     count_piece     = tag_match && (unsuccessful || (fits && !beat_repeat));
     mark_blocks     = header && tag_match && !unsuccessful && !other_fault;
@@ -803,7 +805,7 @@ module completion_reorder
         current_dwords      <= 9'(header_bytes[12:2]);
         current_bytes       <= header_bytes;
         current_done        <= report_done;
-        current_done_error  <= fail || !fits;
+        current_done_error  <= fail || !fits || tag_quarantined;
         current_beat        <= '0;
       end else if (scan_take) begin
         reported[scan_index]            <= 1'b1;

@@ -76,6 +76,8 @@ plant retire_on_link_loss_edge read_issuer.sv model \
   "link_up && rx_link_up && !retrain_pending" "link_up && !retrain_pending"
 plant no_retired_fetch_done completion_reorder.sv directed \
   "assign scan_report = !header &&" "assign scan_report = 1'b0 &&"
+plant no_late_piece_fetch_done completion_reorder.sv directed \
+  "(tag_quarantined || (tag_live && (fail || last_piece)))" "(tag_live && (fail || last_piece))"
 plant abort_keeps_slots completion_reorder.sv directed \
   "slot_state[slot] <= SLOT_DEAD;" "slot_state[slot] <= slot_state[slot];"
 plant no_block_check completion_reorder.sv directed \

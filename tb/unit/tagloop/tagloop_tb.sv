@@ -1394,6 +1394,71 @@ module tagloop_tb;
     check_returned();
   endtask
 
+  // Count the dones of retired fetches by their source: a late piece, whose
+  // done leaves at the end of the piece, or the reorder's scan.
+  int dones_by_piece;
+  int dones_by_scan;
+
+  always @(posedge clock)
+    if (!reset) begin
+      if (reorder.finish_valid && reorder.finish_done)
+        dones_by_piece++;
+      else if (reorder.scan_take)
+        dones_by_scan++;
+    end
+
+  // A descriptor fetch retired by a link loss or a timeout, whose one piece
+  // arrives some clocks after the loss or the timeout, gets exactly one done,
+  // failed, whether the piece or the scan reaches the tag first.
+  function automatic string retire_cause(input bit lose);
+    if (lose)
+      return "link loss";
+    return "timeout";
+  endfunction
+
+  task automatic test_retired_fetch(input bit lose, input int delay);
+    fetch_t fetch;
+    int waited = 0;
+    start_test($sformatf("retired fetch, its piece %0d clocks after the %s", delay, retire_cause(lose)));
+    commands[5] = '{active: 1, failed: 0, aborted: 0, code: 0, units: 0, units_drained: 0, next_unit: 0, cid: 16'h5};
+    fetch = '{command: 5, address: 64'h0000_0000_0234_5100, bytes: 16, buffer: 1'(delay)};
+    fetch_queue.push_back(fetch);
+    hold_all = 1;
+    wait_reads(1, 400);
+    clocks(delay % 7);
+
+    // lose the link, or wait for the timeout
+    if (lose)
+      rx_link_up <= 1'b0;
+    else
+      while (issuer.quarantined == 6'd0 && waited < TIMEOUT + 4 * TICK) begin
+        clocks(1);
+        waited++;
+      end
+    clocks(delay);
+    release_read(0);
+    clocks(60);
+    expect_that(issuer.quarantined == 6'd0, "late piece released the quarantined tag");
+    if (lose)
+      relink(1);
+    clocks(40);
+    expect_that(fetches_failed == 1 && fetches_done == 0,
+                $sformatf("%0d fetches done and %0d failed, expected one failed", fetches_done, fetches_failed));
+    expect_that(fetch_pending[0] == 0 && fetch_pending[1] == 0, "the retired fetch got its done");
+    check_outcome(5, SC_TRANSPORT);
+    check_returned();
+  endtask
+
+  task automatic test_retired_fetches(input bit lose);
+    dones_by_piece = 0;
+    dones_by_scan  = 0;
+    for (int delay = 0; delay < 40; delay++)
+      test_retired_fetch(lose, delay);
+    $display("tagloop: retired fetches after a %s, %0d dones at the late piece, %0d from the scan",
+             retire_cause(lose), dones_by_piece, dones_by_scan);
+    expect_that(dones_by_piece != 0 && dones_by_scan != 0, "both orders of late piece and scan reached");
+  endtask
+
   // Fill pieces --------------------------------------------------------------
 
   // Start a command from a list of extents, each given as unit, unit offset,
@@ -2692,6 +2757,8 @@ module tagloop_tb;
       test_repeated_piece(128, 4, 0);
       test_fetches(0);
       test_fetches(1);
+      test_retired_fetches(1);
+      test_retired_fetches(0);
     end
     if (only == "all" || only == "faults")
       test_random_faults(60);
