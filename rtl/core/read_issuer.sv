@@ -140,30 +140,50 @@ module read_issuer
   // of the completion timeout, rounded up.
   logic [9:0]  read_bytes;
   logic [28:0] tick_last;
+  logic [28:0] tick_before_last;
   logic [28:0] tick_clocks;
 
   assign tick_clocks = 29'(({1'b0, completion_timeout} + 33'd15) >> 4);
 
   always_ff @(posedge clock) begin
-    read_bytes <= (mrrs > 32'd512 || mrrs < 32'd4) ? 10'd512 : {mrrs[9:2], 2'b00};
-    tick_last  <= tick_clocks > 29'd1 ? tick_clocks - 29'd1 : 29'd0;
+    read_bytes       <= (mrrs > 32'd512 || mrrs < 32'd4) ? 10'd512 : {mrrs[9:2], 2'b00};
+    tick_last        <= tick_clocks > 29'd1 ? tick_clocks - 29'd1 : 29'd0;
+    tick_before_last <= tick_clocks > 29'd2 ? tick_clocks - 29'd2 : 29'd0;
   end
 
-  // coarse timestamps
+  // Coarse timestamps. Whether a clock ends its tick is decided a clock
+  // ahead, so that the timeout scan's look-ahead on the next stamp starts at
+  // a flop and not at the 29-bit compare.
   logic [28:0] tick_count;
+  logic        tick_end;
   logic [7:0]  now;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       tick_count <= '0;
+      tick_end   <= tick_last == 29'd0;
       now        <= '0;
-    end else if (tick_count >= tick_last) begin
+    end else if (tick_end) begin
       tick_count <= '0;
+      tick_end   <= tick_last == 29'd0;
       now        <= now + 8'd1;
     end else begin
       tick_count <= tick_count + 29'd1;
+      tick_end   <= tick_count >= tick_before_last;
     end
   end
+
+`ifndef SYNTHESIS
+  // check the early tick end against the count while the tick length holds
+  logic [28:0] tick_last_before;
+
+  always @(posedge clock) begin
+    tick_last_before <= tick_last;
+    if (!reset && tick_last == tick_last_before)
+      assert (tick_end == (tick_count >= tick_last))
+        else $error("read_issuer %m: tick end %b at count %0d of %0d", tick_end, tick_count, tick_last);
+  end
+`endif
 
   // extent cursor
   logic        extent_held;
@@ -478,7 +498,7 @@ module read_issuer
   assign following_granted  = grant && pick[4:0] == scan_following;
   assign following_updated  = update_write && tag_update_index == scan_following;
   assign following_released = release_valid && release_index == scan_following;
-  assign now_next           = tick_count >= tick_last ? now + 8'd1 : now;
+  assign now_next           = tick_end ? now + 8'd1 : now;
 
   always_ff @(posedge clock) begin
     if (reset) begin
