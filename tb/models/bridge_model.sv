@@ -23,6 +23,7 @@ module bridge_model #(
   localparam int FLOW_CONTROL_INTERVAL = 1024 - MAX_TLP_WORDS - 4;
   localparam int CHECK_BLOCKS = 2;
   localparam int FAULT_WINDOW_WORDS = 16;
+  localparam real CLOCK_STOP_PS = 20000.0;
 
   // Live counts and settings of the model API
   logic link_up = 1'b0;
@@ -466,10 +467,14 @@ module bridge_model #(
   int          fault_words = 0;
   string       fault_reason = "";
   int          timing_errors_seen = 0;
+  int          timing_errors_pending = 0;
+  real         timing_error_time = -1.0;
   bit          was_locked = 1'b0;
 
   function automatic void restart_receiver_alignment();
     receive_state = RX_TRAINING;
+    timing_errors_pending = 0;
+    timing_error_time = -1.0;
     peer_ready = 1'b0;
     peer_in_traffic = 1'b0;
     tlp_remaining = 0;
@@ -600,8 +605,8 @@ module bridge_model #(
       end
       RX_ALIGNED: begin
         if (deserializer.timing_errors != timing_errors_seen) begin
-          report_error($sformatf("%0d outbound data edges near the sampling point",
-                                 deserializer.timing_errors - timing_errors_seen));
+          if (timing_error_time < 0.0) timing_error_time = $realtime;
+          timing_errors_pending = timing_errors_pending + deserializer.timing_errors - timing_errors_seen;
           timing_errors_seen = deserializer.timing_errors;
         end
         if (!link_up) begin
@@ -647,6 +652,17 @@ module bridge_model #(
       check_position = 6;
       check_blocks = 0;
       receive_state = RX_CHECK;
+    end
+
+    // A transmit reset stops the engine's forwarded clock, and the edges
+    // around the stop are not the link's timing, so an edge near a sample
+    // counts only once the clock has run on for the stop time after it.
+    if (was_locked && deserializer.locked && $realtime - deserializer.last_sample > CLOCK_STOP_PS)
+      lose_link("engine's forwarded clock stopped", 1'b1);
+    if (timing_error_time >= 0.0 && deserializer.last_sample > timing_error_time + CLOCK_STOP_PS) begin
+      report_error($sformatf("%0d outbound data edges near the sampling point", timing_errors_pending));
+      timing_errors_pending = 0;
+      timing_error_time = -1.0;
     end
     while (deserializer.words.size() > 0) begin
       assembled = {assembled[23:0], deserializer.words.pop_front()};

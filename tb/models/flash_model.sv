@@ -23,6 +23,8 @@ module flash_model (
   localparam int TYPE_ABORT = 2;
   localparam int TYPE_RESTART = 3;
   localparam real NOMINAL_UI_PS = 2000.0;
+  localparam real CLOCK_STOP_PS = 20000.0;
+  localparam real REFRAME_LIMIT_PS = 2000000.0;
 
   // Settings of the model API
   int  buffers = 16;
@@ -61,6 +63,8 @@ module flash_model (
   int    largest_abort = 0;
   int    frames_bad_crc = 0;
   int    frames_cut = 0;
+  int    data_frames_cut = 0;
+  int    clock_stops = 0;
   int    data_frames = 0;
   int    data_frames_on_wire = 0;
   int    abort_frames_on_wire = 0;
@@ -90,6 +94,8 @@ module flash_model (
   int    messages_sent = 0;
   int    messages_dropped = 0;
   int    ack_holds_done = 0;
+
+  initial if ($test$plusargs("flash_verbose")) verbose = 1'b1;
 
   function automatic void report_error(input string message);
     errors = errors + 1;
@@ -340,6 +346,25 @@ module flash_model (
     end
   endfunction
 
+  // Resets of the engine's frame path (tx_left_clk), each followed by the
+  // check of the first data or abort frame after it
+  int  path_resets = 0;
+  int  path_resets_cut = 0;
+  int  path_resets_outstanding = 0;
+  bit  path_in_reset = 1'b0;
+  bit  path_check_due = 1'b0;
+  int  path_cuts_before = 0;
+  real path_reset_time = 0.0;
+
+  function automatic void frame_path_reset(input bit asserted);
+    path_in_reset = asserted;
+    if (!asserted) return;
+    path_resets = path_resets + 1;
+    if (!path_check_due) path_cuts_before = data_frames_cut;
+    path_check_due = 1'b1;
+    path_reset_time = $realtime;
+  endfunction
+
   // Back-end receiver
   link_deserializer #(.LANES(11)) deserializer (.clock(link_clock), .data(link_data));
 
@@ -507,9 +532,28 @@ module flash_model (
                    header[42:31], port, cid, unit, last));
   endfunction
 
+  // A frame that is not acknowledged in a credit message that left before
+  // this frame started cannot have been acknowledged when the frame path
+  // left reset, so a replay must go first.
+  function automatic void check_after_path_reset(input int number);
+    int oldest;
+    if (!path_check_due || path_in_reset || !restarted) return;
+    path_check_due = 1'b0;
+    if (data_frames_cut != path_cuts_before) path_resets_cut = path_resets_cut + 1;
+    oldest = published_expected;
+    if (oldest == distance(0, highest + 1)) return;
+    path_resets_outstanding = path_resets_outstanding + 1;
+    if (frame_replay == last_replay)
+      report_error($sformatf("frame %0d is the first frame after the tx_left_clk reset at %0.3f us and is not a replay (replay field %0d unchanged), while %s unacknowledged",
+                             number, path_reset_time / 1.0e6, frame_replay,
+                             oldest == highest ? $sformatf("frame %0d was", oldest)
+                                               : $sformatf("frames %0d to %0d were", oldest, highest)));
+  endfunction
+
   // Check the engine's numbering and replay rules on the frame as sent
   function automatic void check_sequence(input int number, input bit abort);
     int gap;
+    check_after_path_reset(number);
 
     // first frame of a replay
     if (frame_replay != last_replay) begin
@@ -717,6 +761,7 @@ module flash_model (
     // A training symbol inside a frame means the frame was cut.
     if ((symbol == TRAINING || symbol == MARKER) && frame_state inside {FRAME_HEADER, FRAME_PAYLOAD, FRAME_CRC}) begin
       frames_cut = frames_cut + 1;
+      if (frame_type == TYPE_DATA) data_frames_cut = data_frames_cut + 1;
       if (!allow_cut_frames) report_error($sformatf("frame cut by a training symbol in state %s", frame_state.name()));
       if (!hidden) reject("cut by training");
       frame_state = FRAME_IDLE;
@@ -759,6 +804,31 @@ module flash_model (
     endcase
   endfunction
 
+  // A stopped forwarded clock cuts the frame on the wire. The lanes keep
+  // their deskew, so the word phase is taken again from the next lane
+  // marker, and the credit lane keeps sending messages meanwhile.
+  real reframe_start = 0.0;
+
+  function automatic void clock_stopped();
+    clock_stops = clock_stops + 1;
+    if (!aligned) begin
+      realign("forwarded clock stopped");
+      return;
+    end
+    if (frame_state != FRAME_IDLE) begin
+      frames_cut = frames_cut + 1;
+      if (frame_type == TYPE_DATA) data_frames_cut = data_frames_cut + 1;
+      if (!allow_cut_frames) report_error($sformatf("frame cut by a forwarded clock stop in state %s", frame_state.name()));
+      if (!hidden) reject("cut by a clock stop");
+      frame_state = FRAME_IDLE;
+    end
+    training_run = 0;
+    unknown_symbols = 0;
+    reframe_start = $realtime;
+    deserializer.reframe();
+    note("forwarded clock stopped, framing again on the next lane marker");
+  endfunction
+
   always begin
     #(8000);
     if (deserializer.locked && !was_locked) begin
@@ -768,6 +838,9 @@ module flash_model (
       check_blocks = 0;
     end
     while (deserializer.words.size() > 0) take_symbol(deserializer.words.pop_front());
+    if (was_locked && deserializer.locked && $realtime - deserializer.last_sample > CLOCK_STOP_PS) clock_stopped();
+    else if (deserializer.reframing && $realtime - reframe_start > REFRAME_LIMIT_PS)
+      realign("no lane marker after the forwarded clock stopped");
   end
 
   // Free unit buffers after their delay

@@ -17,6 +17,7 @@ module link_deserializer #(
   // Aligned words, the first one after lock being the lane marker
   logic [WIDTH-1:0] words[$];
   bit               locked = 1'b0;
+  bit               reframing = 1'b0;
   int               restarts = 0;
   int               timing_errors = 0;
   int               lane_delay[LANES];
@@ -40,9 +41,17 @@ module link_deserializer #(
     restarts = 0;
   end
 
+  // Keep the lane delays and take the word phase again from the next lane marker
+  function automatic void reframe();
+    locked = 1'b0;
+    reframing = 1'b1;
+    words.delete();
+  endfunction
+
   // Drop alignment and search again
   function automatic void restart();
     locked = 1'b0;
+    reframing = 1'b0;
     searching_marker = 1'b0;
     words.delete();
     restarts = restarts + 1;
@@ -74,6 +83,20 @@ module link_deserializer #(
 
     if (locked) begin
       if ((bit_count - word_phase) % 4 == 0) words.push_back(aligned_word());
+      return;
+    end
+
+    // A lane marker on every lane at its own delay gives the word phase
+    if (reframing) begin
+      bit marker;
+      marker = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) marker = marker && nibble(lane, lane_delay[lane]) == 4'b0111;
+      if (marker) begin
+        reframing = 1'b0;
+        locked = 1'b1;
+        word_phase = bit_count;
+        words.push_back(aligned_word());
+      end
       return;
     end
 
