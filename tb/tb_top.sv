@@ -180,6 +180,7 @@ module tb_top #(
   `include "tb_trace_lap.svh"
   `include "tb_diag.svh"
   `include "tb_diag_failures.svh"
+  `include "tb_reset_rounds.svh"
 
   // Count one harness check
   function automatic void check(input bit ok, input string message);
@@ -620,7 +621,8 @@ module tb_top #(
         return;
       end
       default: begin
-        if (!take_diag_setting(where, key, value)) check(0, $sformatf("%s: unknown key '%s'", where, key));
+        if (!take_diag_setting(where, key, value) && !take_round_setting(where, key, value))
+          check(0, $sformatf("%s: unknown key '%s'", where, key));
         return;
       end
     endcase
@@ -743,6 +745,7 @@ module tb_top #(
     end
     key = score.check_status(port, tlp);
     if (key >= 0) begin
+      check_no_stale_read(port, key);
       check_acknowledged(port, key);
       host.retire(key);
       if ((score.ended(0) + score.ended(1)) % progress_every == 0) show_progress();
@@ -1818,6 +1821,8 @@ module tb_top #(
                cpl_timeout_us);
     end
 
+    if (failures_seen() == 0 && mrrs_setting >= 0) write_mrrs();
+
     // enable Bit Buckets, and change the enable while traffic runs
     if (failures_seen() == 0 && sgl_control >= 0) write_sgl_control(32'(sgl_control));
     foreach (control_write_time_ns[i])
@@ -1908,6 +1913,7 @@ module tb_top #(
 `ifndef NETLIST
       report_write_port();
 `endif
+      check_reset_rounds();
       check(probes_open == 0, $sformatf("%0d domain-reset probes did not finish by the end of the run", probes_open));
       for (int port = 0; port < 2; port++)
         if (use_port[port])

@@ -45,6 +45,7 @@ module host_memory;
   bit          expect_first_read_valid = 0;
   longint unsigned expect_first_read_address = 0;
   int          expect_first_read_bytes = 0;
+  int          data_read_limit    = MRRS;
 
   // statistics
   int     reads [2];
@@ -69,6 +70,7 @@ module host_memory;
   int     bucket_commands;
   int     bucket_reads_refused;
   int     first_read_seen [2];
+  longint last_read_time [int];
 
   // failures
   int     errors = 0;
@@ -818,6 +820,12 @@ module host_memory;
       fail($sformatf("port %0d: MRd 0x%0h reads data beyond the command's length", port, address));
       return;
     end
+    if (!descriptor && bytes > data_read_limit) begin
+      fail($sformatf("port %0d: data MRd 0x%0h + %0d above the MRRS setting of %0d bytes", port, address, bytes,
+                     data_read_limit));
+      return;
+    end
+    last_read_time[int'(first.key)] = $time;
 
     // check the directed first read
     if (expect_first_read_valid && !descriptor && first_read_seen[0] + first_read_seen[1] == 0) begin

@@ -265,6 +265,76 @@ A `tx_left_clk` entry probes port A's transmitter. The back-end
 transmitter shares the domain, and its first frame after the reset is checked
 only by the flash model and the scoreboard.
 
+### Transmit reset rounds
+
+A case with `reset_rounds` resets `tx_left_clk` or `tx_right_clk` through
+`SOFT_RESET` many times while traffic runs (`tb/tb_reset_rounds.svh`). Each
+reset goes through the same task as a `domain_reset` entry, so the
+`RESET_STATUS` check and the transmit probe apply to it. The rounds start
+with the first command, and the run fails if the traffic ends before all of
+them were made.
+
+| Key | Default | Meaning |
+|---|---|---|
+| `reset_rounds` | | list of `domain:count`, with `tx_left_clk` or `tx_right_clk` |
+| `reset_round_gap_us` | `5:20` | `min:max`, random wait before each reset once its domain may be reset |
+| `reset_round_aim` | `reads` | `reads` resets a domain only while its port's link is up with reads at the host, and `frames` places each reset at a random symbol of a back-end data frame |
+| `mrrs` | | value written to `MRRS` over USB after `CPL_TIMEOUT`, which the host model then takes as the limit of every data read |
+| `expect_reset_beats` | 0 | fewest resets at which the core wrote a TLP beat at the first `core_clk` edge after the transmitter's link reset asserted |
+| `expect_cut_frames` | 0 | fewest `tx_left_clk` resets that cut a data frame on the wire |
+
+The testbench samples `a_tx_valid` and `a_tx_ready` (`b_` for port B) on
+every falling edge of `core_clk`, and counts a beat when the first rising
+edge after `tx_left_reset` (`tx_right_reset`) rises takes one. The Resets
+table of the specification says that this beat is taken and lost. A reset
+of a port whose link was up must be followed by a link loss and a relink at
+the bridge within `link_up_timeout_us`.
+
+With `frames`, a round waits for the start symbol of a data frame at the
+flash model, draws a point evenly over the frame's 5,984 ns, and writes
+`SOFT_RESET` that long after the start less the latency of the previous
+write, from the call to the rise of `tx_left_reset` (about 330 ns). A point
+within the latency lands in the next frame when that one follows at once.
+The run prints where each reset asserted, as the flash model sees the wire a
+few symbols late, and counts the resets in each third of a frame.
+
+At every `tx_left_reset` after the first restart frame, the flash model
+checks the first data or abort frame after the reset ends. When a frame up to
+the newest one was not acknowledged by a credit message that left before
+that frame started, the engine cannot have known it acknowledged, so the
+frame must start a replay (a new replay field). Where the replay starts is
+checked by the rules above. Otherwise the run fails with
+`frame N is the first frame after the tx_left_clk reset at T us and is not a
+replay`. A reset counts as cutting a data frame when the model saw a data
+frame cut between the reset and that first frame.
+
+The transmitter's forwarded clock stops while its domain is in reset. The
+flash model and the bridge model take a clock with no sample for 20 ns as
+stopped. The flash model then ends the frame on the wire as cut, keeps its
+lane deskew and takes the word phase again from the next lane marker, and
+sends credit messages meanwhile, so the credit receiver keeps its lock. It
+aligns again from the start if no marker comes within 2 us. Without this the
+model read the rest of a cut frame as payload and aligned again 2.4 us later,
+so the credit receiver lost its lock and searched its eye again for about
+80 us. The bridge model takes the stopped clock as a link loss, and counts an
+outbound edge near its sampling point only once the clock has run for 20 ns
+after it, because the edges of an asynchronous reset at the stop are not the
+link's timing.
+
+In every run without dropped completions or late SGL tails, a command that
+was active at a link loss and ends with SC 0x22 must have sent no MRd after
+the last relink before its status, because a failed command sends no
+further MRd and no TLP queued before a loss leaves after the relink. A
+command that failed at one loss and got its status only after a second
+relink is checked against the second relink alone.
+
+| Case | List | Drives | Checks besides the usual |
+|---|---|---|---|
+| `reset_tx_small_reads` | full, seeds 41 to 43 | `MRRS` 16 and one-unit commands on both ports, 30 resets of each transmit domain while reads are at the host | at least one beat written at the first edge, a relink after every reset, no stale MRd |
+| `reset_tx_small_reads_short` | CI | the same with 4 resets of each domain | a relink after every reset, no stale MRd |
+| `reset_tx_left_replay` | full, seeds 52 to 54 | four-unit commands on port B, 60 `tx_left_clk` resets at random points of data frames | a replay first after every reset that left frames unacknowledged, at least 30 resets that cut a data frame |
+| `reset_tx_left_replay_short` | CI | the same with 12 resets | as above, at least 5 resets that cut a data frame |
+
 ## Core restart
 
 After a core reset the engine sends state `0x5` in its training blocks until
@@ -363,6 +433,10 @@ acknowledged-command check with it, while the flash side goes on accepting,
 so a hold longer than `ACK_TIMEOUT` makes the engine replay frames that were
 accepted. A requested fault that never found its frame or message fails the
 run at its end.
+
+With `+flash_verbose` on the simulation's command line, the flash model
+prints a note for every accepted frame, rejection, replay, alignment and
+clock stop.
 
 ## Host memory model
 
