@@ -333,7 +333,7 @@ relink is checked against the second relink alone.
 | `reset_tx_small_reads` | full, seeds 41 to 43 | `MRRS` 16 and one-unit commands on both ports, 30 resets of each transmit domain while reads are at the host | at least one beat written at the first edge, a relink after every reset, no stale MRd |
 | `reset_tx_small_reads_short` | CI | the same with 4 resets of each domain | a relink after every reset, no stale MRd |
 | `reset_tx_left_replay` | full, seeds 52 to 54 | four-unit commands on port B, 60 `tx_left_clk` resets at random points of data frames | a replay first after every reset that left frames unacknowledged, at least 30 resets that cut a data frame |
-| `reset_tx_left_replay_short` | CI | the same with 12 resets | as above, at least 5 resets that cut a data frame |
+| `reset_tx_left_replay_short` | CI | the same with 10 resets | as above, at least 4 resets that cut a data frame |
 
 ## Core restart
 
