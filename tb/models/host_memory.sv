@@ -56,6 +56,7 @@ module host_memory;
   int          forced_units [int];
   int          forced_offset [int];
   int          wrong_length [int];
+  int          data_read_limit    = MRRS;
 
   // statistics
   int     reads [2];
@@ -102,6 +103,7 @@ module host_memory;
 
   // idle words between a completion and the training pattern behind it, -1 for none
   int     training_after [2] = '{-1, -1};
+  longint last_read_time [int];
 
   // failures
   int     errors = 0;
@@ -867,6 +869,12 @@ module host_memory;
       fail($sformatf("port %0d: MRd 0x%0h reads data beyond the command's length", port, address));
       return;
     end
+    if (!descriptor && bytes > data_read_limit) begin
+      fail($sformatf("port %0d: data MRd 0x%0h + %0d above the MRRS setting of %0d bytes", port, address, bytes,
+                     data_read_limit));
+      return;
+    end
+    last_read_time[int'(first.key)] = $time;
 
     // check the directed first read
     if (expect_first_read_valid && !descriptor && first_read_seen[0] + first_read_seen[1] == 0) begin
