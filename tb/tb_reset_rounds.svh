@@ -4,7 +4,7 @@
 
   // settings
   int     round_domain [$];
-  int     round_count [$];
+  int     reset_round_counts [$];
   longint round_gap_min_ns = 5000;
   longint round_gap_max_ns = 20000;
   bit     round_aim_frames = 0;
@@ -14,7 +14,7 @@
 
   // results
   int     rounds_total = 0;
-  int     rounds_done = 0;
+  int     reset_rounds_made = 0;
   bit     round_injecting = 0;
   int     round_position = -1;
   int     reset_beats [2];
@@ -31,7 +31,7 @@
   endfunction
 
   // Read one key of the rounds, and tell whether it was one
-  function automatic bit take_round_setting(input string where, input string key, input string value);
+  function automatic bit take_reset_round_setting(input string where, input string key, input string value);
     string words [$];
     longint number;
     longint first;
@@ -54,7 +54,7 @@
             continue;
           end
           round_domain.push_back(domain_index(words[w].substr(0, colon - 1)));
-          round_count.push_back(number);
+          reset_round_counts.push_back(number);
           rounds_total += number;
         end
       end
@@ -99,12 +99,14 @@
   endtask
 
   // A command that failed at a link loss sends no MRd after the relink.
-  // Timeouts also end commands with SC 0x22, so runs with dropped or late
-  // completions are left out.
+  // Timeouts also end commands with SC 0x22, so runs with dropped, late or
+  // held completions are left out, and so are ports that never lost the link.
   function automatic void check_no_stale_read(input int port, input int key);
     real relink;
     if (score.status_code[key] != SC_TRANSPORT || !score.tolerant[key] || !host.last_read_time.exists(key) ||
-        host.drop_rate > 0.0 || host.sgl_late_tail_ns > 0)
+        host.drop_rate > 0.0 || host.sgl_late_tail_ns > 0 || host.last_piece_min_ns >= 0 ||
+        host.fetch_delay_min_ns >= 0 || host.fetch_hold ||
+        (port == 0 ? bridge_a.link_losses : bridge_b.link_losses) == 0)
       return;
     relink = port == 0 ? bridge_a.link_up_time : bridge_b.link_up_time;
     stale_checked++;
@@ -197,9 +199,9 @@
     longint write_start;
     wait (configured);
     #1;
-    remaining = round_count;
+    remaining = reset_round_counts;
     if (rounds_total > 0) wait (first_command_time >= 0);
-    while (rounds_done < rounds_total && !traffic_done) begin
+    while (reset_rounds_made < rounds_total && !traffic_done) begin
 
       // pick a domain whose port carries reads, or whose back end runs
       ready.delete();
@@ -219,13 +221,13 @@
       // reset on a whole ns, as inject_domain_reset waits for its time
       #((1000 - $time % 1000) % 1000);
       remaining[entry]--;
-      rounds_done++;
+      reset_rounds_made++;
       was_up = bridge_link_up(port);
       losses = port == 0 ? bridge_a.link_losses : bridge_b.link_losses;
       reset_domain.push_back(domain);
       reset_time_ns.push_back($time / 1000);
       reset_at_pin.push_back(1'b0);
-      $display("[%0t ps] tb: reset round %0d of %0d, %s", $time, rounds_done, rounds_total, tx_domain_name(domain));
+      $display("[%0t ps] tb: reset round %0d of %0d, %s", $time, reset_rounds_made, rounds_total, tx_domain_name(domain));
       write_start = $time;
       tx_reset_rise[port] = -1;
       round_position = -1;
@@ -256,15 +258,15 @@
       $display("stale reads: %0d commands that failed at a link loss checked for MRds after the relink", stale_checked);
     if (rounds_total == 0) return;
     $display("reset rounds: %0d of %0d made, %0d relinks checked, transmitter link resets %0d on port a and %0d on port b",
-             rounds_done, rounds_total, relinks_checked, tx_resets_seen[0], tx_resets_seen[1]);
+             reset_rounds_made, rounds_total, relinks_checked, tx_resets_seen[0], tx_resets_seen[1]);
     $display("reset rounds: core TLP beat written at the first core_clk edge after the reset %0d times on port a, %0d on port b",
              reset_beats[0], reset_beats[1]);
     $display("reset rounds: tx_left_clk resets at symbols 0-249, 250-499 and 500-747 of a data frame %0d, %0d and %0d, between frames %0d",
              landing[0], landing[1], landing[2], landing[3]);
     $display("reset rounds: %0d frame path resets, %0d cut a data frame, %0d left frames unacknowledged, %0d forwarded clock stops",
              flash.path_resets, flash.path_resets_cut, flash.path_resets_outstanding, flash.clock_stops);
-    check(rounds_done == rounds_total,
-          $sformatf("only %0d of %0d reset rounds were made before the traffic ended", rounds_done, rounds_total));
+    check(reset_rounds_made == rounds_total,
+          $sformatf("only %0d of %0d reset rounds were made before the traffic ended", reset_rounds_made, rounds_total));
     check(reset_beats[0] + reset_beats[1] >= expect_reset_beats,
           $sformatf("the core wrote a TLP beat at the first core_clk edge after a transmitter reset %0d times, expected at least %0d",
                     reset_beats[0] + reset_beats[1], expect_reset_beats));

@@ -622,7 +622,8 @@ module tb_top #(
         return;
       end
       default: begin
-        if (!take_diag_setting(where, key, value) && !take_round_setting(where, key, value))
+        if (!take_diag_setting(where, key, value) && !take_round_setting(where, key, value)
+            && !take_reset_round_setting(where, key, value))
           check(0, $sformatf("%s: unknown key '%s'", where, key));
         return;
       end
