@@ -78,4 +78,6 @@ Record                                   Subject                                
 ``61-core-clock-slot-path``              Reorder's finish owner a clock early, four seeds      ``e5ee193``                                    ``core_clk`` 59.92, 59.92, 54.48, 61.58 MHz. Seed 3 misses 55 on a reset path across the die
 ``62-port-engine-regions``               Port engine and back-end regions, four seeds          ``e5ee193`` with regions of ``4c9447d``        ``core_clk`` 64.24, 64.91, 59.74, 61.63 MHz, margin met. ``sdram_clk`` 105.81 at worst
 ``63-merged-core-clock-round``           Core clock round on the merged netlist                ``66015ab``                                    Margin met on four seeds, ``core_clk`` 55.28 and ``sdram_clk`` 105.13 at worst. An SDRAM region cost ``core_clk`` a seed
+``64-top-level-faults``                  Six faults seen at the pins, causes and tests         ``c76b446``, testbench at ``ae00179``          Each fault mended, its new cases fail on ``53534f2`` and pass. ``port_engine`` 68.88 MHz at worst out of context
+``65-sdram-controller-region``           SDRAM controller region on the merged netlist         ``93f2773``, region of ``0082ab5``             Without it ``sdram_clk`` fails seed 2 (96.92 MHz). With it every target met, ``sdram_clk`` 104.89 and ``port_b_rx_clk`` 128.24 below their bars
 ======================================== ===================================================== ============================================== =============================================================================================================================
