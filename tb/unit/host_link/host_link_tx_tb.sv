@@ -254,6 +254,13 @@ module host_link_tx_tb;
     end
   endtask
 
+  // Send one TLP of a random header form and payload length
+  task automatic send_random_tlp();
+    int header_dwords;
+    header_dwords = ($urandom_range(1) != 0) ? 4 : 3;
+    send_tlp(header_dwords, $urandom_range(MAX_TLP_DWORDS - header_dwords));
+  endtask
+
   // end on a falling edge, so every input the caller changes next is settled at the rising edge
   task automatic wait_clocks(input int count);
     repeat (count) @(negedge core_clk);
@@ -353,9 +360,7 @@ module host_link_tx_tb;
     // random TLPs
     $display("[%0t ns] sending %0d TLPs", $time / 1000, TLP_COUNT);
     for (int index = 0; index < TLP_COUNT; index++) begin
-      int header_dwords;
-      header_dwords = ($urandom_range(1) != 0) ? 4 : 3;
-      send_tlp(header_dwords, $urandom_range(MAX_TLP_DWORDS - header_dwords));
+      send_random_tlp();
       if (index % 40 == 20)
         tx_commands_committed = tx_commands_committed + 16'd1;
       if (index % 50 == 49)
@@ -373,9 +378,7 @@ module host_link_tx_tb;
     fork
       begin
         for (int index = 0; index < 20; index++) begin
-          int header_dwords;
-          header_dwords = ($urandom_range(1) != 0) ? 4 : 3;
-          send_tlp(header_dwords, $urandom_range(MAX_TLP_DWORDS - header_dwords));
+          send_random_tlp();
         end
       end
       begin
@@ -562,9 +565,7 @@ module host_link_tx_tb;
       fork
         begin
           for (int index = 0; index < 12; index++) begin
-            int header_dwords;
-            header_dwords = ($urandom_range(1) != 0) ? 4 : 3;
-            send_tlp(header_dwords, $urandom_range(MAX_TLP_DWORDS - header_dwords));
+            send_random_tlp();
           end
         end
         begin
