@@ -1,20 +1,20 @@
 Floorplan
 =========
 
-The fetch engine fills 65% of the LUTs of the LFE5U-85F. Three placement
-regions hold each port engine on its own half of the die and the back end in
-the lower left, and the two flops of the credit lock's synchronizer into the
-back-end transmit clock are bound to one slice. nextpnr places the rest of
-the logic freely. The I/O cells and the clock cells sit at dedicated sites,
-and of those the constraints fix only the three PLLs. This document gives
-where every interface, clock cell and unit sits on the placement proposed for
-release, so that you can read a timing report or a placement picture against
-it.
+The fetch engine fills 65% of the LUTs of the LFE5U-85F. Four placement
+regions hold each port engine on its own half of the die, the back end in the
+lower left and the SDRAM controller on the top edge, and the two flops of the
+credit lock's synchronizer into the back-end transmit clock are bound to one
+slice. nextpnr places the rest of the logic freely. The I/O cells and the
+clock cells sit at dedicated sites, and of those the constraints fix only the
+three PLLs. This document gives where every interface, clock cell and unit
+sits on the placement proposed for release, so that you can read a timing
+report or a placement picture against it.
 
-The figures are those of seed 1 of the first round of
-``runs/63-merged-core-clock-round``, on the netlist of ``66015ab`` with the
-regions of ``runs/62-port-engine-regions``. The tables between the ``floorplan table`` markers
-are written by ``flow/floorplan_report.py`` from that run's ``routed.json``.
+The figures are those of seed 1 of the release 1.4 run
+(``runs/66-release-1.4``), on the netlist of ``0082ab5`` with its four
+regions. The tables between the ``floorplan table`` markers are written by
+``flow/floorplan_report.py`` from that run's ``routed.json``.
 
 Device grid
 -----------
@@ -152,24 +152,24 @@ logic cell of the unit, and the quadrant shares are of those cells.
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 Unit                  COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``         3434  2280 34   4      X2-81, Y2-75    93   2    4    0
-``link_a_tx``         1669  991  98   0      X13-32, Y9-93   0    0    100  0
-``link_b_rx``         3442  2270 34   4      X66-124, Y2-60  0    92   0    8
-``link_b_tx``         1761  1035 98   0      X93-115, Y12-43 0    100  0    0
-``credit``            765   630  0    0      X32-77, Y47-93  0    0    100  0
-``backend_tx``        2128  1260 33   4      X2-60, Y67-93   0    0    100  0
-``core.port_a``       15213 5840 235  20     X16-71, Y9-79   65   0    35   0
-``core.port_b``       15397 6076 235  20     X45-124, Y37-93 0    11   0    88
-``core.drain``        2814  1296 113  0      X14-78, Y57-93  0    0    100  0
-``trace``             7727  3482 367  1      X15-119, Y2-86  24   47   23   6
-``registers``         88    499  0    0      X37-89, Y2-76   4    87   3    6
-``usb``               208   432  0    0      X49-94, Y2-75   1    99   0    0
-``usb_pins``          43    26   0    0      X78-86, Y3-9    0    100  0    0
-``clocks``            8     17   0    0      X10-124, Y23-76 0    12   52   36
-top level             13    6    0    0      X29-106, Y2-65  5    84   11   0
-tool-made             2     0    0    0      X55-89, Y7-13   50   50   0    0
-``credit_reset_sync`` 0     1    0    0      X60-60, Y81-81  0    0    100  0
-``monitor``           254   206  0    0      X56-93, Y13-75  0    93   7    0
+``link_a_rx``         3470  2325 36   4      X2-57, Y2-71    94   0    6    0
+``link_a_tx``         1666  988  98   0      X13-32, Y32-93  0    0    100  0
+``link_b_rx``         3475  2329 36   4      X54-124, Y2-81  0    92   2    6
+``link_b_tx``         1765  1035 98   0      X94-119, Y6-42  0    100  0    0
+``credit``            782   640  0    0      X33-70, Y64-93  0    0    100  0
+``backend_tx``        2166  1283 33   4      X2-67, Y68-93   0    0    100  0
+``core.port_a``       14974 5775 236  20     X17-73, Y11-69  63   0    37   0
+``core.port_b``       15425 6096 236  20     X45-124, Y41-93 0    11   0    89
+``core.drain``        2966  1310 113  0      X18-67, Y60-93  0    0    100  0
+``trace``             7725  3463 367  1      X15-118, Y2-83  28   50   17   5
+``registers``         93    499  0    0      X47-91, Y12-75  1    11   67   22
+``usb``               235   445  0    0      X40-101, Y2-75  0    99   0    0
+``usb_pins``          46    26   0    0      X76-80, Y5-12   0    100  0    0
+``clocks``            8     17   0    0      X8-124, Y41-77  0    4    60   36
+top level             13    6    0    0      X32-102, Y2-68  5    84   11   0
+tool-made             2     0    0    0      X88-110, Y14-53 0    50   0    50
+``credit_reset_sync`` 0     1    0    0      X60-60, Y77-77  0    0    100  0
+``monitor``           188   197  0    0      X46-75, Y12-80  1    4    95   0
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
@@ -181,9 +181,9 @@ left free. The drain arbiter, ``backend_tx`` and ``credit`` lie in the lower
 left beside bank 6. ``link_a_tx`` and ``link_b_tx`` each lie at their own
 edge, ``link_a_tx`` now below its output pairs (rows 35 to 41) and
 ``link_b_tx`` around them. ``link_b_rx`` has 92% of its cells in the quadrant
-of its pins and ``link_a_rx`` 93%. The trace unit fills the space that the
-regions leave, along the top edge to the SDRAM pins in banks 0 and 1 and
-down the middle of the die.
+of its pins and ``link_a_rx`` 94%. The SDRAM controller lies in its box on
+the top edge, and the rest of the trace unit fills the space that the
+regions leave, along the top edge and down the middle of the die.
 
 Two limits apply when you read the unit table. First, synthesis flattens the
 hierarchy and names a cell after a net next to it, so a few cells carry the
@@ -235,6 +235,7 @@ Region        Cells named                                   Box             LUT 
 port_a_engine ``core.port_a.``                              X18-67, Y11-68  21,600
 port_b_engine ``core.port_b.``                              X68-124, Y42-93 21,888
 back_end      ``core.drain.``, ``backend_tx.``, ``credit.`` X2-67, Y69-93   12,144
+sdram_side    ``trace.controller.``                         X44-91, Y2-10   3,072
 ============= ============================================= =============== =========
 
 Each port engine fills about 70% of its box, and the back end about 47%.
@@ -248,12 +249,17 @@ box of its own with the drain arbiter and the back-end transmitter. The
 gain and the cost are in ``runs/62-port-engine-regions``: the lowest
 ``core_clk`` of four seeds rose from 54.48 to 59.74 MHz, and ``sdram_clk``
 fell by 18 to 23 MHz. On the merged tree of ``runs/63-merged-core-clock-round``
-the lowest figures are 55.28 and 105.13 MHz, and the register bus's trace
+the lowest figures were 55.28 and 105.13 MHz, and the register bus's trace
 enable into the trace stores, which lie along the top edge and in the column
-between the two engine boxes, decides ``core_clk`` on every seed. A fourth
-region for the SDRAM controller at the top edge raised ``sdram_clk`` to
-119.60 MHz or more but cost ``core_clk`` its bar on one seed, and was not
-adopted.
+between the two engine boxes, decided ``core_clk`` on every seed.
+
+The SDRAM pins take columns 4 to 121 of the top edge, so without a box the
+controller spreads along it. On the netlist of ``0082ab5`` without the
+``sdram_side`` box, ``sdram_clk`` failed its 100 MHz target on one seed of
+four (96.92 MHz) on a path over 45 columns, and with the box it meets its
+target on all four (``runs/65-sdram-controller-region``). The trace ring
+and the rest of the trace unit stay outside it, and a path from the ring to
+the controller and back now sets the lowest ``sdram_clk`` figure.
 
 A LUT and the flop on its output, a carry chain and a LUT RAM with its write
 port must share a slice. The script joins such cells and leaves a group free

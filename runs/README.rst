@@ -80,4 +80,5 @@ Record                                   Subject                                
 ``63-merged-core-clock-round``           Core clock round on the merged netlist                ``66015ab``                                    Margin met on four seeds, ``core_clk`` 55.28 and ``sdram_clk`` 105.13 at worst. An SDRAM region cost ``core_clk`` a seed
 ``64-top-level-faults``                  Six faults seen at the pins, causes and tests         ``c76b446``, testbench at ``ae00179``          Each fault mended, its new cases fail on ``53534f2`` and pass. ``port_engine`` 68.88 MHz at worst out of context
 ``65-sdram-controller-region``           SDRAM controller region on the merged netlist         ``93f2773``, region of ``0082ab5``             Without it ``sdram_clk`` fails seed 2 (96.92 MHz). With it every target met, ``sdram_clk`` 104.89 and ``port_b_rx_clk`` 128.24 below their bars
+``66-release-1.4``                       Release 1.4 run                                       ``0082ab5``                                    Every stage passed but ``margin-check``: ``sdram_clk`` 104.89 and ``port_b_rx_clk`` 128.24 MHz below their 5% bars, ``core_clk`` 60.22 MHz at worst
 ======================================== ===================================================== ============================================== =============================================================================================================================

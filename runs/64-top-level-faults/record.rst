@@ -66,9 +66,9 @@ Case                               List     Failure on ``53534f2``              
 ``error_prp1_misaligned_list``     CI       MRd for a command whose PRP1 is not DW aligned (3 of 3)      pass
 ``error_length_field``             CI       31 tags and 312 credit beats free after the status (3 of 3)  pass
 ``error_timeout_meets_completion`` full     a tag timed out after its read was done (3 of 3)             pass
-``reset_tx_small_reads``           full     assertion "beat accepted while the link side is in reset"    not run yet
+``reset_tx_small_reads``           full     assertion "beat accepted while the link side is in reset"    pass       
                                             (3 of 3)
-``reset_tx_left_replay``           full     frame N+2 first after the reset while frame N was            not run yet
+``reset_tx_left_replay``           full     frame N+2 first after the reset while frame N was            pass       
                                             unacknowledged (6 of 6)
 ================================== ======== ============================================================ ==================
 
