@@ -61,7 +61,9 @@ Completions (``port_dispatch`` to ``completion_reorder``): ``cpl_valid``,
 receive-stream beat format. The reorder unit takes a completion's payload from
 ``cpl_payload_dwords``, which the receiver fills from the TLP token, and never
 from the Length field. A completion whose Length field differs is malformed in
-its header clock, and it still counts the bytes that it carries.
+its header clock, and it still counts the bytes that it carries. The reorder
+unit lowers ``cpl_ready`` for one clock after a completion that ends in its
+header beat, and at no other time except reset.
 
 Walk start (``command_context`` to ``prp_sgl_walker``)
 
@@ -166,9 +168,12 @@ the scan flags that the clock before loads for the next tag, and the link loss
 from the link state that it loads. A header met by its tag's timeout or by the
 first clock of a link loss is therefore dropped and counted, and its bytes
 count toward the quarantined tag's release. The timeout is held off only by
-an update of its tag in the same clock, which comes from the header before,
-so the early result relies on the tag loop rule that no two headers of a tag
-arrive in consecutive clocks. A simulation check compares
+an update of its tag in the same clock, which comes from the header of the
+clock before. The reorder unit takes no beat in the clock after a completion
+that ends in its header beat (an unsuccessful completion or a completion
+without data), so no header is judged in the clock of an update and the early
+result needs no term for the hold-off. A simulation check in the reorder unit
+flags a header in the clock of an update, and one in the issuer compares
 ``lookup_header_state`` with the table after the clock's retirement whenever
 no update of the tag is in that clock.
 

@@ -609,8 +609,9 @@ yet, and the RTL must follow them.
    bytes still expected.
 2. A completion's tag update is written into the tag table in the clock after
    its header beat, so that the next header of the same tag (two beats later
-   at the earliest) sees it. A later write needs a bypass from the pending
-   update to the lookup.
+   at the earliest) sees it. A completion that ends in its header beat is
+   followed by a clock without a beat for this reason. A later write needs a
+   bypass from the pending update to the lookup.
 3. A live tag whose remaining bytes are zero is neither timed out nor retired
    by link loss. It is freed in the next clock as usual.
 4. While the link is down, every live tag with bytes outstanding is retired

@@ -757,8 +757,12 @@ ends that case, and the port can stall for up to one completion timeout.
 The tag loop obeys these rules, which the protocol models assume:
 
 * A completion's tag update is written into the tag table in the clock after
-  its header beat. The next header of the same tag comes two beats later at
-  the earliest and sees it.
+  its header beat. The reorder unit takes no beat in that clock when the
+  completion ends in its header beat, so no header is judged in the clock of
+  an update, and the next header of the same tag comes two beats later at the
+  earliest and sees it.
+* A timeout is held off in the clock of an update of its tag. The tag is
+  scanned again 32 clocks later.
 * A live tag whose remaining bytes are zero is neither timed out nor retired.
   It is freed in the next clock.
 * A header is judged against its tag after the timeout or link-loss

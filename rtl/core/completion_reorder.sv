@@ -115,7 +115,11 @@ module completion_reorder
   logic [12:0]  beat_new_bytes;
   logic         beat_end_split;
 
-  assign cpl_ready = !reset;
+  // Take no beat in the clock after a completion that ends in its header
+  // beat. Its tag update is written in that clock, so the next header, even
+  // of the same tag, is judged against the table with the update applied,
+  // and no header shares a clock with an update that can hold off a timeout.
+  assign cpl_ready = !reset && !(beat_valid && beat_sop && beat_eop);
 
   // check the fields that need no tag entry a clock early
   logic [2:0]  arriving_fmt;
@@ -740,6 +744,15 @@ module completion_reorder
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check that no header meets a tag update
+  always @(posedge clock)
+    if (!reset)
+      assert (!(header && tag_update_valid))
+        else $error("completion_reorder %m: header of tag %0d in the clock of the update of tag %0d",
+                    header_index, tag_update_index);
+`endif
 
   always_ff @(posedge clock) begin
     if (reset) begin

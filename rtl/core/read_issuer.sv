@@ -619,8 +619,8 @@ module read_issuer
   // clock's retirement. Both are known here a clock early: the timeout from
   // the scan flags that this clock loads for the next tag, and the link loss
   // from the link state that it loads. The update that holds off a timeout
-  // comes from the header before, and no header of the same tag is in that
-  // clock (see the tag loop rules). A tag granted in this clock is neither,
+  // comes from the header of the clock before, and the reorder unit takes no
+  // header in the clock of an update. A tag granted in this clock is neither,
   // because its stamp is new and a grant needs the link up, so the grant
   // stays out of these terms.
   logic link_up_next;
@@ -741,8 +741,9 @@ module read_issuer
 
   // Check the header state against the table after this clock's
   // retirement. An update of the same tag in this clock can hold off its
-  // timeout, and only a scan step or a header right behind a header-only
-  // completion of that tag meets one, so the check skips that clock.
+  // timeout, which the early state does not see. The reorder unit takes no
+  // header in the clock of an update and checks that it does not, so only
+  // a scan step meets one, and the check skips that clock.
   tag_state_t lookup_header_expected;
 
   always_comb begin
