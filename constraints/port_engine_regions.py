@@ -4,9 +4,10 @@
 # site. Each port engine is held on its own half of the die, port A's beside
 # its link on the left and port B's on the right, so that no path inside one
 # engine crosses the die. The drain arbiter, the back-end transmitter and the
-# credit receiver share the lower left beside bank 6. The SDRAM controller is
-# held on the top edge between its pins in banks 0 and 1, which span the whole
-# edge and would otherwise spread it. The left edge stays free for port A's
+# credit receiver share the lower left beside bank 6. The SDRAM controller and
+# the trace ring, which feeds it in its own clock, are held on the top edge
+# between the SDRAM pins in banks 0 and 1, which span the whole edge and would
+# otherwise spread them. The left edge stays free for port A's
 # link and the upper right for port B's link and the rest of the trace unit.
 #
 # A region takes its cells by name, and synthesis names some cells after a
@@ -22,6 +23,7 @@ REGIONS = {
     "backend_tx.": ("back_end", 2, 69, 67, 93),
     "credit.": ("back_end", 2, 69, 67, 93),
     "trace.controller.": ("sdram_side", 44, 2, 91, 10),
+    "trace.ring.": ("sdram_side", 44, 2, 91, 10),
 }
 
 CONSTRAINED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
