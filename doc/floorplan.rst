@@ -3,9 +3,9 @@ Floorplan
 
 The fetch engine fills 65% of the LUTs of the LFE5U-85F. Four placement
 regions hold each port engine on its own half of the die, the back end in the
-lower left and the SDRAM controller on the top edge, and the two flops of the
-credit lock's synchronizer into the back-end transmit clock are bound to one
-slice. nextpnr places the rest of the logic freely. The I/O cells and the
+lower left and the SDRAM controller with the trace ring on the top edge, and
+the two flops of the credit lock's synchronizer into the back-end transmit
+clock are bound to one slice. nextpnr places the rest of the logic freely. The I/O cells and the
 clock cells sit at dedicated sites, and of those the constraints fix only the
 three PLLs. This document gives where every interface, clock cell and unit
 sits on the placement proposed for release, so that you can read a timing
@@ -235,7 +235,7 @@ Region        Cells named                                   Box             LUT 
 port_a_engine ``core.port_a.``                              X18-67, Y11-68  21,600
 port_b_engine ``core.port_b.``                              X68-124, Y42-93 21,888
 back_end      ``core.drain.``, ``backend_tx.``, ``credit.`` X2-67, Y69-93   12,144
-sdram_side    ``trace.controller.``                         X44-91, Y2-10   3,072
+sdram_side    ``trace.controller.``, ``trace.ring.``        X44-91, Y2-10   3,072
 ============= ============================================= =============== =========
 
 Each port engine fills about 70% of its box, and the back end about 47%.
@@ -258,8 +258,10 @@ controller spreads along it. On the netlist of ``0082ab5`` without the
 ``sdram_side`` box, ``sdram_clk`` failed its 100 MHz target on one seed of
 four (96.92 MHz) on a path over 45 columns, and with the box it meets its
 target on all four (``runs/65-sdram-controller-region``). The trace ring
-and the rest of the trace unit stay outside it, and a path from the ring to
-the controller and back now sets the lowest ``sdram_clk`` figure.
+works in ``sdram_clk`` alone and feeds the controller's burst data. Outside
+the box it spread from X25 to X96, and a path from the ring to the controller
+and back missed the 105 MHz bar on one seed, so it shares the box
+(``runs/67-trace-ring-region``). The rest of the trace unit stays outside.
 
 A LUT and the flop on its output, a carry chain and a LUT RAM with its write
 port must share a slice. The script joins such cells and leaves a group free
