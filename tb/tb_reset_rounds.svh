@@ -104,7 +104,7 @@
   function automatic void check_no_stale_read(input int port, input int key);
     real relink;
     if (score.status_code[key] != SC_TRANSPORT || !score.tolerant[key] || !host.last_read_time.exists(key) ||
-        host.drop_rate > 0.0 || host.sgl_late_tail_ns > 0 || host.last_piece_min_ns >= 0 ||
+        host.drop_rate > 0.0 || host.sgl_late_tail_ns > 0 || host.last_piece_min_ns >= 0 || host.late_empty_min_ns >= 0 ||
         host.fetch_delay_min_ns >= 0 || host.fetch_hold ||
         (port == 0 ? bridge_a.link_losses : bridge_b.link_losses) == 0)
       return;

@@ -6,6 +6,7 @@
   int          expect_retired_fetches = 0;
   int          expect_late_timeouts = 0;
   int          expect_timeout_meets = 0;
+  int          expect_empty_meets = 0;
 
   // run state of this part
   int          round_losses = 0;
@@ -14,6 +15,7 @@
   int          length_rounds_checked = 0;
   int          late_timeouts = 0;
   int          timeout_meets = 0;
+  int          empty_meets = 0;
   int          round_cid [2];
 
   // read-done, timeout and dropped events of the ports, with their time
@@ -33,7 +35,7 @@
     longint number;
     longint first;
     int colon;
-    if (key == "fetch_delay_ns" || key == "last_piece_delay_ns") begin
+    if (key == "fetch_delay_ns" || key == "last_piece_delay_ns" || key == "late_empty_ns") begin
       colon = -1;
       for (int i = 0; i < value.len(); i++) if (value.getc(i) == ":") colon = i;
       if (colon < 1 || !parse_number(value.substr(0, colon - 1), first) ||
@@ -41,9 +43,14 @@
         check(0, $sformatf("%s: %s takes first:last in ns", where, key));
         return 1;
       end
+      if ((key == "late_empty_ns" && host.last_piece_min_ns >= 0) || (key == "last_piece_delay_ns" && host.late_empty_min_ns >= 0))
+        check(0, $sformatf("%s: late_empty_ns and last_piece_delay_ns cannot be combined", where));
       if (key == "fetch_delay_ns") begin
         host.fetch_delay_min_ns = first;
         host.fetch_delay_max_ns = number;
+      end else if (key == "late_empty_ns") begin
+        host.late_empty_min_ns = first;
+        host.late_empty_max_ns = number;
       end else begin
         host.last_piece_min_ns = first;
         host.last_piece_max_ns = number;
@@ -59,7 +66,8 @@
       host.fetch_hold = value == "list_fetch_reset";
       return 1;
     end
-    if (!(key inside {"rounds", "expect_retired_fetches", "expect_late_timeouts", "expect_timeout_meets"})) return 0;
+    if (!(key inside {"rounds", "expect_retired_fetches", "expect_late_timeouts", "expect_timeout_meets",
+                      "expect_empty_meets"})) return 0;
     if (!parse_number(value, number) || number < 0) begin
       check(0, $sformatf("%s: %s needs a count, not '%s'", where, key, value));
       return 1;
@@ -71,6 +79,7 @@
       end
       "expect_retired_fetches": expect_retired_fetches = number;
       "expect_late_timeouts":   expect_late_timeouts = number;
+      "expect_empty_meets":     expect_empty_meets = number;
       default:                  expect_timeout_meets = number;
     endcase
     return 1;
@@ -97,15 +106,17 @@
   end
 
 `ifndef NETLIST
-  // Record the tag events at the trace unit's input
+  // Record the tag events at the trace unit's input, malformed completions
+  // too when the host sends completions without data
   always @(posedge dut.core_clk) begin : tag_event_probe
     engine_pkg::trace_event_t event_entry;
     if (!dut.core_reset) begin
       tag_event_clock <= tag_event_clock + 1;
       for (int source = 0; source < 2 * engine_pkg::PORT_TRACE_SOURCES; source++) begin
         event_entry = dut.trace_events[source];
-        if (event_entry.valid && event_entry.code inside {engine_pkg::TRACE_READ_DONE, engine_pkg::TRACE_TIMEOUT,
-                                                          engine_pkg::TRACE_DROPPED})
+        if (event_entry.valid && (event_entry.code inside {engine_pkg::TRACE_READ_DONE, engine_pkg::TRACE_TIMEOUT,
+                                                           engine_pkg::TRACE_DROPPED} ||
+                                  (host.late_empty_min_ns >= 0 && event_entry.code == engine_pkg::TRACE_MALFORMED)))
           tag_events.push_back('{port: int'(event_entry.port), code: int'(event_entry.code),
                                  tag: event_entry.code == engine_pkg::TRACE_READ_DONE ? int'(event_entry.field0[31:24])
                                                                                       : int'(event_entry.field0[7:0]),
@@ -263,19 +274,29 @@
   // host took for its tag, and check the timeout rules of the reads sent
   // near their timeout: a timed-out read is never also taken as done, its
   // late pieces are dropped and counted, and its command ends with SC 0x22.
+  // A read with a completion without data has three late pieces, and those
+  // judged before the timeout are taken, so its malformed events are
+  // matched too and its command ends with the code of its first error.
   task automatic check_timeouts();
     int issue_of [$];
     int done [int];
     int timeouts [int];
     int dropped [int];
+    int malformed [int];
     longint timeout_clock [int];
     longint piece_clock [int];
+    longint dropped_clock [int];
+    longint malformed_clock [int];
+    longint first_timeout [int];
+    longint first_malformed [int];
     bit command_timed_out [int];
     int dropped_expected [2];
+    int empty_reads;
     int errors;
     logic [31:0] counted;
     if (host.timed_reads == 0) return;
     errors = 0;
+    empty_reads = 0;
     dropped_expected = '{0, 0};
 
     // assign each event to the last read of its tag index before it
@@ -311,9 +332,14 @@
                                tag_events[e].tag, tag_events[e].clock));
           end
         end
+        engine_pkg::TRACE_MALFORMED: begin
+          malformed[issue] = malformed.exists(issue) ? malformed[issue] + 1 : 1;
+          if (!malformed_clock.exists(issue)) malformed_clock[issue] = tag_events[e].clock;
+        end
         default: begin
           dropped[issue] = dropped.exists(issue) ? dropped[issue] + 1 : 1;
           if (!piece_clock.exists(issue)) piece_clock[issue] = tag_events[e].clock;
+          dropped_clock[issue] = tag_events[e].clock;
         end
       endcase
     end
@@ -321,11 +347,30 @@
     // check each read that the host sent late
     foreach (host.read_log[i]) begin
       int got;
+      int bad;
+      int key;
       got = dropped.exists(i) ? dropped[i] : 0;
-      if (!command_timed_out.exists(host.read_log[i].key)) command_timed_out[host.read_log[i].key] = 0;
+      bad = malformed.exists(i) ? malformed[i] : 0;
+      key = host.read_log[i].key;
+      if (!command_timed_out.exists(key)) command_timed_out[key] = 0;
+      if (bad > 0 && (!first_malformed.exists(key) || malformed_clock[i] < first_malformed[key]))
+        first_malformed[key] = malformed_clock[i];
+
+      // the last piece dropped in the clock after the completion without data
+      if (host.read_log[i].empty) begin
+        empty_reads++;
+        if (bad == 1 && got >= 1 && dropped_clock[i] == malformed_clock[i] + 1) begin
+          empty_meets++;
+          $display("rounds: port %0d tag 0x%02h: completion without data malformed at core clock %0d, last piece dropped at %0d, %s",
+                   host.read_log[i].port, host.read_log[i].tag, malformed_clock[i], dropped_clock[i],
+                   timeouts.exists(i) ? $sformatf("timeout at %0d", timeout_clock[i]) : "no timeout");
+        end
+      end
+
       if (timeouts.exists(i)) begin
-        command_timed_out[host.read_log[i].key] = 1;
-        dropped_expected[host.read_log[i].port] += host.read_log[i].late_pieces;
+        command_timed_out[key] = 1;
+        if (!first_timeout.exists(key) || timeout_clock[i] < first_timeout[key]) first_timeout[key] = timeout_clock[i];
+        dropped_expected[host.read_log[i].port] += host.read_log[i].empty ? got : host.read_log[i].late_pieces;
         late_timeouts++;
         if (piece_clock.exists(i)) begin
           $display("rounds: port %0d tag 0x%02h%s timed out at core clock %0d, its late piece %s %0d clocks later",
@@ -333,7 +378,15 @@
                    timeout_clock[i], done.exists(i) ? "taken as done" : "dropped", piece_clock[i] - timeout_clock[i]);
           if (piece_clock[i] - timeout_clock[i] <= 2) timeout_meets++;
         end
-        if (timeouts[i] != 1 || got != host.read_log[i].late_pieces) begin
+        // A completion without data taken before the timeout leaves the
+        // last piece alone to be dropped. Otherwise it is dropped with the
+        // last piece, and so is the piece ahead of them when it came late.
+        if (host.read_log[i].empty && (timeouts[i] != 1 || !(bad == 1 && got == 1 || bad == 0 && got >= 2 && got <= 3))) begin
+          errors++;
+          check(0, $sformatf("port %0d tag 0x%02h: %0d timeout events, %0d malformed and %0d dropped events for a read whose last two pieces and completion without data came near its timeout",
+                             host.read_log[i].port, host.read_log[i].tag, timeouts[i], bad, got));
+        end
+        if (!host.read_log[i].empty && (timeouts[i] != 1 || got != host.read_log[i].late_pieces)) begin
           errors++;
           check(0, $sformatf("port %0d tag 0x%02h: %0d timeout events and %0d dropped events for a read whose %0d late pieces came after its timeout",
                              host.read_log[i].port, host.read_log[i].tag, timeouts[i], got, host.read_log[i].late_pieces));
@@ -342,16 +395,39 @@
         errors++;
         check(0, $sformatf("port %0d tag 0x%02h: %0d pieces dropped of a read that did not time out", host.read_log[i].port,
                            host.read_log[i].tag, got));
+      end else if (host.read_log[i].empty && bad != 1) begin
+        errors++;
+        check(0, $sformatf("port %0d tag 0x%02h: %0d malformed events for a read whose completion without data was taken",
+                           host.read_log[i].port, host.read_log[i].tag, bad));
       end
     end
 
-    // every command with a timed-out read fails with SC 0x22, and no other
+    // Every command with a timed-out read fails with SC 0x22, and no other.
+    // With completions without data the first error decides, and either code
+    // passes when the two came within 2 clocks, because the records and the
+    // errors leave their units at different depths.
     foreach (command_timed_out[key])
       if (score.has_status[key] && (command_timed_out[key] || score.tolerant[key])) begin
-        if (score.status_code[key] != (command_timed_out[key] ? SC_TRANSPORT : SC_SUCCESS)) errors++;
-        check(score.status_code[key] == (command_timed_out[key] ? SC_TRANSPORT : SC_SUCCESS),
-              $sformatf("port %0d CID 0x%04h ended with SC 0x%02h, and %0s of its reads timed out", score.port_of[key],
-                        score.cid_of[key], score.status_code[key], command_timed_out[key] ? "one" : "none"));
+        bit ok;
+        string expected;
+        if (host.late_empty_min_ns < 0 || !first_malformed.exists(key)) begin
+          ok = score.status_code[key] == (command_timed_out[key] ? SC_TRANSPORT : SC_SUCCESS);
+          expected = command_timed_out[key] ? "SC 0x22" : "success";
+        end else if (!first_timeout.exists(key) || first_timeout[key] > first_malformed[key] + 2) begin
+          ok = score.status_code[key] == SC_DATA_TRANSFER;
+          expected = "SC 0x04";
+        end else if (first_timeout[key] < first_malformed[key] - 2) begin
+          ok = score.status_code[key] == SC_TRANSPORT;
+          expected = "SC 0x22";
+        end else begin
+          ok = score.status_code[key] inside {SC_DATA_TRANSFER, SC_TRANSPORT};
+          expected = "SC 0x04 or SC 0x22";
+        end
+        if (!ok) errors++;
+        check(ok, $sformatf("port %0d CID 0x%04h ended with SC 0x%02h, expected %s: first timeout at core clock %0d, first malformed completion at %0d",
+                            score.port_of[key], score.cid_of[key], score.status_code[key], expected,
+                            first_timeout.exists(key) ? first_timeout[key] : -1,
+                            first_malformed.exists(key) ? first_malformed[key] : -1));
       end
 
     // DROPPED_CPL counts exactly the late pieces of the timed-out reads
@@ -363,6 +439,9 @@
     end
     $display("rounds: %0d reads sent near their timeout, %0d timed out, %0d of them met by their late piece within 2 clocks, %0d errors",
              host.timed_reads, late_timeouts, timeout_meets, errors);
+    if (empty_reads > 0)
+      $display("rounds: %0d reads with a completion without data, %0d of them with the last piece dropped in the next clock",
+               empty_reads, empty_meets);
   endtask
 
   // End-of-run checks of this part
@@ -374,6 +453,9 @@
     check(timeout_meets >= expect_timeout_meets,
           $sformatf("%0d timeouts met by their late piece within 2 clocks, expected at least %0d", timeout_meets,
                     expect_timeout_meets));
+    check(empty_meets >= expect_empty_meets,
+          $sformatf("%0d last pieces dropped in the clock after their completion without data, expected at least %0d",
+                    empty_meets, expect_empty_meets));
     if (round_case == "") return;
     $display("rounds: %s, %0d of %0d rounds done, %0d fetches retired, %0d trainings behind a fetch, %0d Length fields spoiled",
              round_case, rounds_done, round_count, retired_fetches, host.trainings_sent, host.length_mismatched);

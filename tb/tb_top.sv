@@ -518,8 +518,12 @@ module tb_top #(
         return;
       end
       "prp_offset": begin
-        if (value != "random" && value != "zero") check(0, $sformatf("%s: prp_offset must be random or zero", where));
         host.prp_offset_random = value == "random";
+        if (value == "zero") host.prp_offset_fixed = 0;
+        else if (value != "random" && number_ok && number >= 0 && number < PAGE_BYTES && number % 4 == 0)
+          host.prp_offset_fixed = number;
+        else if (value != "random")
+          check(0, $sformatf("%s: prp_offset must be random, zero or a doubleword offset below %0d", where, PAGE_BYTES));
         return;
       end
       "split": begin

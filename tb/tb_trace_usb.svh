@@ -652,14 +652,16 @@
                       seen_count(1, engine_pkg::TRACE_UNSUCCESSFUL), host.bad_status));
       // An overlapping piece and the new piece that it repeats are both
       // malformed, and so are both halves of a split piece and the piece that
-      // starts where a stretched one ends.
-      check(seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED) ==
-            host.oversized + host.stretched_next + host.duplicated + 2 * host.overlapped + 2 * host.split_reads +
-            host.length_mismatched,
-            $sformatf("%0d malformed-completion events, %0d oversized with %0d next pieces inside a block, %0d repeated, %0d overlapping, %0d split pieces and %0d wrong Length fields injected",
-                      seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED),
-                      host.oversized, host.stretched_next, host.duplicated, host.overlapped, host.split_reads,
-                      host.length_mismatched));
+      // starts where a stretched one ends. Completions without data are
+      // matched read by read instead (Directed rounds).
+      if (host.empties_sent == 0)
+        check(seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED) ==
+              host.oversized + host.stretched_next + host.duplicated + 2 * host.overlapped + 2 * host.split_reads +
+              host.length_mismatched,
+              $sformatf("%0d malformed-completion events, %0d oversized with %0d next pieces inside a block, %0d repeated, %0d overlapping, %0d split pieces and %0d wrong Length fields injected",
+                        seen_count(0, engine_pkg::TRACE_MALFORMED) + seen_count(1, engine_pkg::TRACE_MALFORMED),
+                        host.oversized, host.stretched_next, host.duplicated, host.overlapped, host.split_reads,
+                        host.length_mismatched));
       // reads sent near their timeout are checked read by read instead
       if (host.timed_reads == 0)
         check(seen_count(0, engine_pkg::TRACE_TIMEOUT) + seen_count(1, engine_pkg::TRACE_TIMEOUT) == host.dropped,

@@ -10,6 +10,7 @@ module host_memory;
   int          min_units          = 1;
   int          max_units          = 4;
   bit          prp_offset_random  = 1;
+  int          prp_offset_fixed   = 0;
   int          list_chain         = 0;
   int          split              = 0;
   int          min_delay_ns       = 100;
@@ -51,6 +52,8 @@ module host_memory;
   int          fetch_delay_max_ns = -1;
   int          last_piece_min_ns  = -1;
   int          last_piece_max_ns  = -1;
+  int          late_empty_min_ns  = -1;
+  int          late_empty_max_ns  = -1;
 
   // shapes of single commands, by key, set before the command is built
   int          forced_units [int];
@@ -85,6 +88,7 @@ module host_memory;
   int     trainings_sent;
   int     length_mismatched;
   int     timed_reads;
+  int     empties_sent;
   int     reads_of_key [int];
   bit     misaligned_prp1 [int];
 
@@ -96,6 +100,7 @@ module host_memory;
     longint taken_at;
     bit     descriptor;
     int     late_pieces;
+    bit     empty;
   } read_log_t;
 
   read_log_t read_log [$];
@@ -267,7 +272,7 @@ module host_memory;
     logic [63:0] prp1;
 
     total = units * UNIT_BYTES;
-    offset = prp_offset_random ? 4 * $urandom_range(1023, 0) : 0;
+    offset = prp_offset_random ? 4 * $urandom_range(1023, 0) : prp_offset_fixed;
     if (directed_prp1_valid && key == 0) offset = int'(directed_prp1 & 64'hFFF);
     if (forced_offset.exists(key)) offset = forced_offset[key] & 32'hFFC;
     entries = units + (offset != 0 ? 1 : 0);
@@ -764,6 +769,8 @@ module host_memory;
     longint unsigned overlap_start;
     longint unsigned overlap_end;
     bit stretched;
+    bit empty_late;
+    longint unsigned empty_due;
     int held_piece;
     int held_order;
     int boundary;
@@ -901,7 +908,7 @@ module host_memory;
     if (descriptor) fetches_seen[port]++;
     reads_of_key[first.key] = reads_of_key.exists(first.key) ? reads_of_key[first.key] + 1 : 1;
     read_log.push_back('{port: port, tag: int'(tag), key: int'(first.key), taken_at: $time, descriptor: descriptor,
-                         late_pieces: 0});
+                         late_pieces: 0, empty: 0});
     for (int i = 0; i < words; i++)
       if (chain_word.exists((address >> 2) + i)) chain_reads[port]++;
     credit_in_flight[port] += credit;
@@ -1102,13 +1109,28 @@ module host_memory;
       end
     end
 
+    // Send the last two pieces of a data read late and back to back, with a
+    // successful completion without data between them. It carries the last
+    // piece's byte count and lower address, so it is malformed only for its
+    // missing data. Like the copy, it is not part of the credit reservation,
+    // and a read with another injected error gets none.
+    empty_late = !descriptor && pieces > 1 && late_empty_min_ns >= 0 && poison_piece < 0 && status_piece < 0
+                 && drop_piece < 0 && !stretched && duplicate_piece < 0 && overlap_last < 0 && split_piece < 0;
+    empty_due = 0;
+    if (empty_late) begin
+      empty_due = longint'($time) + 1000 * longint'($urandom_range(late_empty_max_ns, late_empty_min_ns));
+      read_log[$].empty = 1'b1;
+      injected_key.push_back(first.key);
+      injected_code.push_back(SC_DATA_TRANSFER);
+    end
+
     // A dropped piece that never comes keeps pieces_left above zero, so the read stays
     // outstanding, as its tag stays quarantined in the engine, until the link is lost.
     // A completer that answers with an unsuccessful status sends nothing more for the
     // read, so such a read is answered by its status piece alone.
     outstanding[slot] = '{address: address, bytes: bytes, key: first.key, tag: tag, credit: credit,
                           pieces_left: status_piece >= 0 ? 1 : pieces + (duplicate_piece >= 0 ? 1 : 0)
-                                       + (overlap_last >= 0 ? 1 : 0),
+                                       + (overlap_last >= 0 ? 1 : 0) + (empty_late ? 1 : 0),
                           full: bytes == MRRS};
     outstanding_valid[slot] = 1'b1;
 
@@ -1158,6 +1180,12 @@ module host_memory;
         read_log[$].late_pieces++;
       end
 
+      // send the last two pieces at the time drawn for the completion without data
+      if (empty_late && piece >= pieces - 2) begin
+        due = empty_due;
+        read_log[$].late_pieces++;
+      end
+
       // put a training pattern behind the last piece of a descriptor fetch
       if (descriptor && fetch_training && piece == pieces - 1) begin
         completion.training = 3'(trainings_sent % 4 + 1);
@@ -1181,6 +1209,19 @@ module host_memory;
         end
       end else if (!reorder) begin
         last_due[port] = due;
+      end
+
+      // queue the completion without data right ahead of the last piece
+      if (empty_late && piece == pieces - 1) begin
+        completion_t empty;
+        empty = completion;
+        empty.words = 6'd0;
+        empty.header0 = {FMT_3DW_NODATA, TYPE_COMPLETION, 1'b0, 3'b000, 4'h0, 1'b0, 1'b0, 2'b00, 2'b00, 10'd0};
+        empty.due = due;
+        empty.order = order_counter++;
+        pending.push_back(empty);
+        read_log[$].late_pieces++;
+        empties_sent++;
       end
 
       if (due != 0) begin

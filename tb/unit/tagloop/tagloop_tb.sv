@@ -681,6 +681,7 @@ module tagloop_tb;
     logic [2:0]  status;
     bit          bad_lower;
     int          length_offset;
+    bit          empty;
     longint      due;
   } piece_t;
 
@@ -736,6 +737,7 @@ module tagloop_tb;
       piece.status     = 3'b000;
       piece.bad_lower  = 0;
       piece.length_offset = 0;
+      piece.empty      = 0;
       piece.due        = cycle + longint'($urandom_range(delay_min, delay_max));
       if ($urandom_range(0, 999) < poison_permille)
         piece.poisoned = 1;
@@ -828,29 +830,30 @@ module tagloop_tb;
   task automatic send_piece(input piece_t piece, input bit last);
     logic [31:0] dw [$];
     int payload_dwords = piece.bytes / 4;
+    bit no_data = piece.status != 0 || piece.empty;
     logic [6:0] lower;
     sending = 1;
     lower = piece.address[6:0];
     if (piece.bad_lower)
       lower = lower ^ 7'h04;
-    dw.push_back({piece.status == 0 ? FMT_3DW_DATA : FMT_3DW_NODATA, TYPE_COMPLETION, 1'b0, 3'b000, 4'h0,
+    dw.push_back({no_data ? FMT_3DW_NODATA : FMT_3DW_DATA, TYPE_COMPLETION, 1'b0, 3'b000, 4'h0,
                   1'b0, piece.poisoned, 2'b00, 2'b00,
-                  piece.status == 0 ? 10'(payload_dwords + piece.length_offset) : 10'd0});
+                  no_data ? 10'd0 : 10'(payload_dwords + piece.length_offset)});
     dw.push_back({16'h0001, piece.status, 1'b0, 12'(piece.byte_count)});
     dw.push_back({REQUESTER, piece.tag, 1'b0, lower});
     cpl_valid       <= 1'b1;
     cpl_sop         <= 1'b1;
     cpl_data        <= {32'h0, dw[2], dw[1], dw[0]};
-    cpl_eop         <= piece.status != 0;
+    cpl_eop         <= no_data;
     cpl_last_dwords <= 2'd2;
-    cpl_payload_dwords <= piece.status == 0 ? 6'(payload_dwords) : 6'd0;
+    cpl_payload_dwords <= no_data ? 6'd0 : 6'(payload_dwords);
     @(posedge clock iff cpl_ready);
     #1;
     if (last && reads[piece.read].length != 0) begin
       reads[piece.read].length = 0;
       reads_in_flight--;
     end
-    if (piece.status == 0) begin
+    if (!no_data) begin
       for (int beat = 0; beat < (payload_dwords + 3) / 4; beat++) begin
         logic [127:0] data = '0;
         int count = 0;
@@ -1800,6 +1803,7 @@ module tagloop_tb;
     piece.status     = 3'b000;
     piece.bad_lower  = 0;
     piece.length_offset = 0;
+    piece.empty      = 0;
     piece.due        = cycle;
     return piece;
   endfunction
@@ -2442,9 +2446,21 @@ module tagloop_tb;
   int         watched_timeouts;
   int         timeouts_any;
   int         own_clock_hits;
+  longint     watched_headers [$];
+  longint     watched_retire_clock;
+  int         watched_quarantine_clocks;
+  int         quarantined_most;
 
   always @(posedge clock)
     if (watching && !reset) begin
+      if (reorder.header && reorder.header_index == watched_tag[4:0])
+        watched_headers.push_back(cycle);
+      if (issuer.retire_now[watched_tag[4:0]] && watched_retire_clock < 0)
+        watched_retire_clock = cycle;
+      if (issuer.quarantine_map[watched_tag[4:0]] && issuer.generation[watched_tag[4:0]] == watched_tag[7:5])
+        watched_quarantine_clocks++;
+      if (int'(issuer.quarantined) > quarantined_most)
+        quarantined_most = int'(issuer.quarantined);
       if (completion_event.valid) begin
         automatic logic [7:0] tag = completion_event.code == TRACE_READ_DONE ? completion_event.field0[31:24]
                                                                              : completion_event.field0[7:0];
@@ -2471,6 +2487,10 @@ module tagloop_tb;
     watched_timeouts  = 0;
     timeouts_any      = 0;
     own_clock_hits    = 0;
+    watched_headers.delete();
+    watched_retire_clock      = -1;
+    watched_quarantine_clocks = 0;
+    quarantined_most          = 0;
     watching          = 1;
   endtask
 
@@ -2660,6 +2680,175 @@ module tagloop_tb;
              taken, dropped_runs, hits);
     expect_that(hits > 0, "no header arrived in the first clock of the loss");
     expect_that(taken > 0 && dropped_runs > 0, "sweep missed one side of the loss");
+  endtask
+
+  // Start one read of command 0 at 4 bytes past a 64-byte boundary, whose
+  // first piece (60 bytes) is sent at once. The rest waits for release_read:
+  // a successful completion without data that carries the byte count and
+  // lower address of the last 4 bytes, then those 4 bytes, and with ahead a
+  // 128-byte piece in front of the two, as a bridge sent them in the field.
+  task automatic start_empty_pair(input string name, input bit ahead, output longint start);
+    logic [63:0] address = ahead ? 64'h0000_0000_012A_0004 : 64'h0000_0000_012B_0004;
+    int length = ahead ? 192 : 64;
+    piece_t piece;
+    start_test(name);
+    mrd_ready_percent = 100;
+    gap_percent = 0;
+    bridge_in_order = 1;
+    hold_all = 1;
+    start = cycle;
+    start_single(0, address, length);
+    wait_reads(1, 400);
+    expect_that(reads[0].address == address && reads[0].size == length,
+                $sformatf("one read of %0d bytes at %h, got %0d at %h", length, address, reads[0].size,
+                          reads[0].address));
+    watch_tag(reads[0].tag);
+
+    // replace the completer's own cut
+    for (int i = pieces.size() - 1; i >= 0; i--)
+      if (pieces[i].read == 0)
+        pieces.delete(i);
+    pieces.push_back(span_piece(0, 0, 60));
+    if (ahead) begin
+      piece = span_piece(0, 60, length - 4);
+      piece.due = cycle + 100 * TIMEOUT;
+      pieces.push_back(piece);
+    end
+    piece = span_piece(0, length - 4, length);
+    piece.due = cycle + 100 * TIMEOUT;
+    piece.empty = 1;
+    pieces.push_back(piece);
+    piece.empty = 0;
+    pieces.push_back(piece);
+    held_reads.delete();
+    hold_all = 0;
+  endtask
+
+  // Sweep a completion without data and the next piece of its tag, judged in
+  // consecutive clocks, across the tag's timeout clock. A header before the
+  // timeout is taken and one in the timeout clock or later is dropped, so the
+  // completion without data fails the command with SC 0x04 when it comes
+  // first. A tag update written in the timeout clock (a header in the clock
+  // before) may hold the timeout off, and the tag then stays live. Either
+  // way every header must be judged as the tag ends up: dropped and counted
+  // only with a timeout record and a quarantine that the tag's own bytes
+  // end, and taken otherwise.
+  task automatic test_empty_pair_meets_timeout(input bit ahead);
+    string name = ahead ? "completion without data behind a 128-byte piece, across its tag's timeout"
+                        : "completion without data and the next piece, across its tag's timeout";
+    int headers = ahead ? 4 : 3;
+    longint start;
+    longint timeout_clock;
+    int earlier = 0;
+    int later = 0;
+    int met = 0;
+    int met_timed_out = 0;
+    int held_off = 0;
+
+    // locate the timeout clock with the held pieces never sent
+    start_empty_pair(name, ahead, start);
+    while (watched_retire_clock < 0 && cycle - start < 4 * TIMEOUT)
+      clocks(1);
+    clocks(4);
+    timeout_clock = watched_retire_clock - start;
+    expect_that(watched_retire_clock >= 0 && watched_timeouts == 1 && watched_quarantine_clocks > 0,
+                $sformatf("held read retired at clock %0d with %0d timeout records, quarantined for %0d clocks",
+                          timeout_clock, watched_timeouts, watched_quarantine_clocks));
+    foreach (reads[i])
+      discard_read(i);
+    watching = 0;
+    close_commands();
+    if (watched_retire_clock < 0)
+      return;
+
+    for (int shift = -22; shift <= 6; shift++) begin
+      int dropped;
+      int expected_dropped = 0;
+      longint empty_header;
+      longint last_header;
+      bit timed_out;
+      bit update_in_timeout = 0;
+      string point;
+      start_empty_pair(name, ahead, start);
+      dropped = int'(reorder.completions_dropped);
+      while (cycle - start < timeout_clock + longint'(shift))
+        clocks(1);
+      release_read(0);
+      clocks(40 + 2 * TICK);
+
+      // place the pair against the timeout
+      if (watched_headers.size() != headers
+          || watched_headers[headers - 1] != watched_headers[headers - 2] + 1) begin
+        string seen = "";
+        foreach (watched_headers[k])
+          seen = {seen, $sformatf(" %0d", watched_headers[k] - start)};
+        expect_that(0, $sformatf("shift %0d: headers of the tag at clocks%s, expected %0d with the last two adjacent",
+                                 shift, seen, headers));
+        watching = 0;
+        close_commands();
+        continue;
+      end
+      empty_header = watched_headers[headers - 2] - start;
+      last_header = watched_headers[headers - 1] - start;
+      foreach (watched_headers[k]) begin
+        if (watched_headers[k] - start >= timeout_clock)
+          expected_dropped++;
+        if (watched_headers[k] - start == timeout_clock - 1)
+          update_in_timeout = 1;
+      end
+      point = $sformatf("last piece %0d clocks from its tag's timeout", last_header - timeout_clock);
+      timed_out = watched_timeouts != 0 || watched_quarantine_clocks != 0;
+      if (last_header == timeout_clock) begin
+        met++;
+        if (timed_out)
+          met_timed_out++;
+      end else if (last_header < timeout_clock) begin
+        earlier++;
+      end else begin
+        later++;
+      end
+      if (!timed_out && last_header >= timeout_clock)
+        held_off++;
+
+      // the judgement and the timeout agree
+      expect_that(timed_out || last_header < timeout_clock || update_in_timeout,
+                  $sformatf("%s: no timeout, and no update of the tag was written in the timeout clock", point));
+      expect_that(!timed_out || last_header >= timeout_clock,
+                  $sformatf("%s: timed out although the read completed before it", point));
+      expect_that(watched_done == 0, $sformatf("%s: %0d read-done records for a failed command's read", point,
+                                               watched_done));
+      if (timed_out) begin
+        expect_that(watched_timeouts == 1 && watched_quarantine_clocks > 0 && watched_retire_clock - start == timeout_clock,
+                    $sformatf("%s: %0d timeout records, quarantined for %0d clocks, retired at clock %0d, expected %0d",
+                              point, watched_timeouts, watched_quarantine_clocks, watched_retire_clock - start,
+                              timeout_clock));
+        expect_that(watched_dropped == expected_dropped && int'(reorder.completions_dropped) - dropped == expected_dropped,
+                    $sformatf("%s: %0d dropped records and DROPPED_CPL up by %0d, %0d headers at or after the timeout",
+                              point, watched_dropped, int'(reorder.completions_dropped) - dropped, expected_dropped));
+        expect_that(watched_malformed == (empty_header < timeout_clock ? 1 : 0),
+                    $sformatf("%s: %0d malformed records for a timed-out read", point, watched_malformed));
+        expect_that(quarantined_most == 1, $sformatf("%s: at most %0d tags quarantined", point, quarantined_most));
+        check_outcome(0, empty_header < timeout_clock ? SC_DATA_TRANSFER : SC_TRANSPORT);
+      end else begin
+        expect_that(watched_dropped == 0 && int'(reorder.completions_dropped) == dropped,
+                    $sformatf("%s: %0d dropped records and DROPPED_CPL up by %0d for a tag neither timed out nor quarantined",
+                              point, watched_dropped, int'(reorder.completions_dropped) - dropped));
+        expect_that(watched_malformed == 1, $sformatf("%s: %0d malformed records for a read that did not time out",
+                                                      point, watched_malformed));
+        expect_that(quarantined_most == 0, $sformatf("%s: %0d tags quarantined", point, quarantined_most));
+        check_outcome(0, SC_DATA_TRANSFER);
+      end
+      expect_that(issuer.quarantined == 6'd0 && issuer.tags_free == 6'd32 && issuer.credit_free == 10'd352,
+                  $sformatf("%s: %0d quarantined, %0d tags and %0d credit beats free after the last piece", point,
+                            issuer.quarantined, issuer.tags_free, issuer.credit_free));
+      watching = 0;
+      close_commands();
+      check_returned();
+    end
+    $display("tagloop: %s: %0d points before the timeout, %0d after, %0d in its clock (%0d of them timed out), %0d held off by an update",
+             name, earlier, later, met, met_timed_out, held_off);
+    expect_that(met > 0, "no last piece arrived in its tag's timeout clock");
+    expect_that(earlier > 0 && later > 0, "sweep missed one side of the timeout");
   endtask
 
   // Murphi counterexamples --------------------------------------------------
@@ -3115,6 +3304,8 @@ module tagloop_tb;
       test_length_field(-1, 1);
       test_length_field(1, 1);
       test_timeout_meets_header();
+      test_empty_pair_meets_timeout(0);
+      test_empty_pair_meets_timeout(1);
       test_link_loss_meets_header();
     end
     if (only == "r11")

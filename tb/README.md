@@ -85,7 +85,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `ports` | `a` | `a`, `b` or `both` |
 | `commands` | 8 | commands on each port in use |
 | `min_units`, `max_units` | 1, 4 | units per command drawn from this range, 1 to 1024 |
-| `prp_offset` | `random` | PRP1 at a random doubleword offset of its page, or `zero` |
+| `prp_offset` | `random` | PRP1 at a random doubleword offset of its page, `zero`, or this byte offset of its page (a multiple of 4 below 4096) for every command |
 | `list_chain` | 0 | 1 gives every command at least three PRP entries, so PRP2 is a list pointer, and 2 gives it at least 514 units, so its list chains to a second page |
 | `prp1` | | PRP1 of the first command of the run |
 | `split` | `mixed` | completions split at 64-byte or 128-byte host boundaries, or either at random |
@@ -183,9 +183,11 @@ comment. An unknown key or a value that does not parse fails the run.
 | `rounds` | 0 | rounds of a `round_case`, which sets `commands` to twice this |
 | `fetch_delay_ns` | | `first:last`, every descriptor fetch is answered this long after its MRd, drawn evenly |
 | `last_piece_delay_ns` | | `first:last`, the last piece of every data read is sent this long after its MRd, drawn evenly |
+| `late_empty_ns` | | `first:last`, the last two pieces of every data read of two or more pieces are sent this long after its MRd, drawn evenly, back to back with a successful completion without data between them, see Host memory model. Not with `last_piece_delay_ns` |
 | `expect_retired_fetches` | 0 | fewest descriptor fetches of a round case that a link loss must retire |
 | `expect_late_timeouts` | 0 | fewest reads that must time out before their late piece arrives |
 | `expect_timeout_meets` | 0 | fewest timeouts met by their late piece within 2 core clocks |
+| `expect_empty_meets` | 0 | fewest reads with a completion without data whose last piece is dropped in the core clock after the malformed event of that completion, see Timeout check |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, 2 sends a bad token, and 3 sends
@@ -527,6 +529,19 @@ with no timeout. The extra header is not part of the credit reservation, and a
 read with another injected error, a stretched piece, a copy or an overlapping
 piece is not split. The run prints how many cuts fell at each place.
 
+With `late_empty_ns`, a data read of two or more pieces keeps its last two
+pieces back and sends them together at the drawn time, with a completion
+without data between them (Fmt `000`, Length 0, status successful), which
+carries the byte count and lower address of the last piece. It is malformed
+for its missing data alone, so its command fails with SC 0x04 when it is
+taken before the tag's timeout. The three TLPs are queued in one clock, and
+the piece in front keeps the reorder busy while the other two arrive, so
+their headers reach the reorder in consecutive core clocks. A read of one
+piece is answered like any other, so that no more than eight reads of a
+port wait at once and no quarantine forces a retrain. The completion without
+data is not part of the credit reservation, and a read with another injected
+error gets none.
+
 ### Bit Buckets
 
 With `bit_bucket_rate` set, each SGL block is drawn as a Bit Bucket (type
@@ -682,6 +697,33 @@ when its tag differs. For each read:
 * `DROPPED_CPL_A` and `DROPPED_CPL_B` equal the late pieces of the timed-out
   reads of the port.
 
+With `late_empty_ns` the malformed events are matched to the reads as
+well, and a read with a completion without data is checked by these rules
+instead:
+
+* a read with a timeout event has no read-done event, and either one
+  malformed event (the completion without data, taken before the timeout)
+  and one dropped event (the last piece), or no malformed event and two or
+  three dropped events (the completion without data, the last piece and the
+  piece ahead of them when it came after the timeout),
+* a read without a timeout event has no dropped event and exactly one
+  malformed event,
+* a command ends with the code of the first of its reads' malformed and
+  timeout events, either code when they are within 2 clocks,
+* `DROPPED_CPL_A` and `DROPPED_CPL_B` equal the dropped events of the
+  timed-out reads of the port.
+
+A dropped event of a read that had no timeout event and no link loss is the
+fault that the two `error_timeout_meets_empty_completion` cases look for:
+the last piece judged in its tag's timeout clock right behind the completion
+without data, dropped and counted while the tag was never timed out and was
+then freed by those bytes. The run prints every read whose last piece is
+dropped in the clock after its completion without data was found malformed,
+and `expect_empty_meets` fails the run when too few did. An engine that
+holds the timeout off in that clock and takes the piece against the live tag
+shows no such read, because a failed command's read writes no read-done
+record, so this count then sees no meet.
+
 A completion that arrives in the clock of its tag's timeout, or later, is
 therefore dropped and counted, and its bytes release the quarantined tag,
 because the run must also end with no link lost and every tag and credit
@@ -706,6 +748,8 @@ check fail when too few reads met their timeout.
 | `error_length_field` | CI | 4 | 11 to 12 s | seeds 26, 2 and 3: 31 tags and 312 credit beats free after the status of round 0 |
 | `error_timeout_meets_completion` | full | 24 commands a port, both ports | 109 to 151 s | seeds 27, 2 and 3: 2, 5 and 3 of 384 reads timed out and were then taken as done |
 | `error_timeout_meets_completion_short` | CI | 8 commands | 51 s | passed with seed 27 |
+| `error_timeout_meets_empty_completion` | full | 100 commands a port, both ports | 596 s | seed 31 on `7462be4`: 7 of 1,588 reads met their timeout clock, each with a dropped event and no timeout event |
+| `error_timeout_meets_empty_completion_short` | CI | 10 commands a port, both ports | 77 s | seed 7 on `7462be4`: 1 of 160 reads, as above |
 
 The wall times are those of the failing runs, three at a time, and a
 failing round case runs on to its time limit. No run of these cases has
@@ -1215,9 +1259,9 @@ overlapping piece (the extra piece and the new piece that it repeats), plus
 two for every split piece (its two halves). A stretched read may also draw
 a poisoned, bad-status or dropped piece, and these counts then no longer
 hold, so no case combines `oversize_rate` with those rates.
-With `fetch_delay_ns` or `last_piece_delay_ns` the timeout events are
-checked read by read instead (Directed rounds), and the read-done count is
-not compared. With no dropped completion the timeout events must therefore be 0, so a tag
+With `fetch_delay_ns`, `last_piece_delay_ns` or `late_empty_ns` the timeout
+events are checked read by read instead (Directed rounds), and the read-done
+count is not compared. With `late_empty_ns` so are the malformed events. With no dropped completion the timeout events must therefore be 0, so a tag
 that waits after its completer's last piece fails the run there, and a
 forced retrain fails it by the link-loss check above.
 
@@ -1987,6 +2031,33 @@ of the rules. The groups use only the reorder's and issuer's ports and the
 names that the other groups already read (`issuer.live_map`,
 `issuer.generation`, `reorder.header`), and the trace output
 `trace_completion`.
+
+### Completions in the timeout clock
+
+The `header` group of `make unit-tagloop` also sweeps a completion without
+data and the next piece of its tag across the tag's timeout clock. One read
+of 64 bytes at `0x12B_0004` is answered by its first 60 bytes at once, and
+later by a successful completion without data with byte count 4 and then the
+last 4 bytes, whose headers the reorder judges in consecutive clocks. A
+second sweep puts a 128-byte piece in front of the two, a read of 192 bytes
+at `0x12A_0004`, as a bridge sent them in the field. A first run with the
+held pieces never sent gives the clock in which the tag is retired
+(`issuer.retire_now`), and 29 runs then release the held pieces from 22
+clocks before it to 6 after, so that the last header falls before, in and
+after that clock. Each run must give its headers in consecutive clocks and
+then the outcome below.
+
+| Tag | Checked |
+|---|---|
+| timed out | the last header in the timeout clock or later, one timeout event in the clock found first, the tag quarantined with at most one tag quarantined, one dropped event and one `completions_dropped` count for every header in the timeout clock or later, a malformed event when the completion without data came before, and SC 0x04 then, otherwise SC 0x22 |
+| not timed out | the last header before the timeout clock, or an update of the tag written in it, no dropped event and no count, one malformed event, never quarantined, and SC 0x04 |
+
+Either way no read-done event is written, because the command has failed,
+and the tag and its credit are free after the last piece with no relink. At
+least one run must put the last header in the timeout clock and others
+before and after it. On `7462be4` the run with the last header in the
+timeout clock dropped and counted the piece with no timeout and no
+quarantine, in both sweeps.
 
 ## Planted faults
 
