@@ -356,10 +356,10 @@
       if (bad > 0 && (!first_malformed.exists(key) || malformed_clock[i] < first_malformed[key]))
         first_malformed[key] = malformed_clock[i];
 
-      // the last piece dropped in the clock after the completion without data
+      // the last piece dropped one or two clocks after the completion without data
       if (host.read_log[i].empty) begin
         empty_reads++;
-        if (bad == 1 && got >= 1 && dropped_clock[i] == malformed_clock[i] + 1) begin
+        if (bad == 1 && got >= 1 && dropped_clock[i] > malformed_clock[i] && dropped_clock[i] <= malformed_clock[i] + 2) begin
           empty_meets++;
           $display("rounds: port %0d tag 0x%02h: completion without data malformed at core clock %0d, last piece dropped at %0d, %s",
                    host.read_log[i].port, host.read_log[i].tag, malformed_clock[i], dropped_clock[i],
@@ -440,7 +440,7 @@
     $display("rounds: %0d reads sent near their timeout, %0d timed out, %0d of them met by their late piece within 2 clocks, %0d errors",
              host.timed_reads, late_timeouts, timeout_meets, errors);
     if (empty_reads > 0)
-      $display("rounds: %0d reads with a completion without data, %0d of them with the last piece dropped in the next clock",
+      $display("rounds: %0d reads with a completion without data, %0d of them with the last piece dropped within two clocks",
                empty_reads, empty_meets);
   endtask
 
@@ -454,7 +454,7 @@
           $sformatf("%0d timeouts met by their late piece within 2 clocks, expected at least %0d", timeout_meets,
                     expect_timeout_meets));
     check(empty_meets >= expect_empty_meets,
-          $sformatf("%0d last pieces dropped in the clock after their completion without data, expected at least %0d",
+          $sformatf("%0d last pieces dropped within two clocks of their completion without data, expected at least %0d",
                     empty_meets, expect_empty_meets));
     if (round_case == "") return;
     $display("rounds: %s, %0d of %0d rounds done, %0d fetches retired, %0d trainings behind a fetch, %0d Length fields spoiled",

@@ -99,6 +99,12 @@ plant new_bytes_without_carry completion_reorder.sv overlap \
   "arriving_position_recorded = arriving_base_recorded[3:1];"
 expect=
 
+# the next header taken in the clock after a completion without payload
+expect='completion_reorder .*in the clock of the update of tag|FAIL completion without data.*(neither timed out nor quarantined|no timeout, and no update)'
+plant header_only_no_gap completion_reorder.sv header \
+  "assign cpl_ready = !reset && !(beat_valid && beat_sop && beat_eop);" "assign cpl_ready = !reset;"
+expect=
+
 # Fill pieces. The fill group keeps its own listed failures, so each of
 # these faults must show a failure line of its own kind.
 

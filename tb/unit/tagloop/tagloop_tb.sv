@@ -2724,8 +2724,9 @@ module tagloop_tb;
     hold_all = 0;
   endtask
 
-  // Sweep a completion without data and the next piece of its tag, judged in
-  // consecutive clocks, across the tag's timeout clock. A header before the
+  // Sweep a completion without data and the next piece of its tag, sent back
+  // to back and judged one or two clocks apart, across the tag's timeout
+  // clock. A header before the
   // timeout is taken and one in the timeout clock or later is dropped, so the
   // completion without data fails the command with SC 0x04 when it comes
   // first. A tag update written in the timeout clock (a header in the clock
@@ -2778,11 +2779,12 @@ module tagloop_tb;
 
       // place the pair against the timeout
       if (watched_headers.size() != headers
-          || watched_headers[headers - 1] != watched_headers[headers - 2] + 1) begin
+          || watched_headers[headers - 1] - watched_headers[headers - 2] > 2
+          || watched_headers[headers - 1] == watched_headers[headers - 2]) begin
         string seen = "";
         foreach (watched_headers[k])
           seen = {seen, $sformatf(" %0d", watched_headers[k] - start)};
-        expect_that(0, $sformatf("shift %0d: headers of the tag at clocks%s, expected %0d with the last two adjacent",
+        expect_that(0, $sformatf("shift %0d: headers of the tag at clocks%s, expected %0d with the last two one or two clocks apart",
                                  shift, seen, headers));
         watching = 0;
         close_commands();

@@ -187,7 +187,7 @@ comment. An unknown key or a value that does not parse fails the run.
 | `expect_retired_fetches` | 0 | fewest descriptor fetches of a round case that a link loss must retire |
 | `expect_late_timeouts` | 0 | fewest reads that must time out before their late piece arrives |
 | `expect_timeout_meets` | 0 | fewest timeouts met by their late piece within 2 core clocks |
-| `expect_empty_meets` | 0 | fewest reads with a completion without data whose last piece is dropped in the core clock after the malformed event of that completion, see Timeout check |
+| `expect_empty_meets` | 0 | fewest reads with a completion without data whose last piece is dropped one or two core clocks after the malformed event of that completion, see Timeout check |
 
 The link loss modes are those of the bridge model: 0 stops the forwarded
 clock, 1 corrupts the CRC of the next TLP, 2 sends a bad token, and 3 sends
@@ -717,12 +717,14 @@ A dropped event of a read that had no timeout event and no link loss is the
 fault that the two `error_timeout_meets_empty_completion` cases look for:
 the last piece judged in its tag's timeout clock right behind the completion
 without data, dropped and counted while the tag was never timed out and was
-then freed by those bytes. The run prints every read whose last piece is
-dropped in the clock after its completion without data was found malformed,
-and `expect_empty_meets` fails the run when too few did. An engine that
-holds the timeout off in that clock and takes the piece against the live tag
-shows no such read, because a failed command's read writes no read-done
-record, so this count then sees no meet.
+then freed by those bytes. The reorder unit takes no beat in the clock after
+a completion that ends in its header beat, so the last piece is judged one or
+two clocks after the completion without data. The run prints every read whose
+last piece is dropped one or two clocks after its completion without data was
+found malformed, and `expect_empty_meets` fails the run when too few did. A
+read whose timeout is held off in that clock and whose piece is taken against
+the live tag shows no such read, because a failed command's read writes no
+read-done record, so this count sees only the meets that time out.
 
 A completion that arrives in the clock of its tag's timeout, or later, is
 therefore dropped and counted, and its bytes release the quarantined tag,
