@@ -82,4 +82,5 @@ Record                                   Subject                                
 ``65-sdram-controller-region``           SDRAM controller region on the merged netlist         ``93f2773``, region of ``0082ab5``             Without it ``sdram_clk`` fails seed 2 (96.92 MHz). With it every target met, ``sdram_clk`` 104.89 and ``port_b_rx_clk`` 128.24 below their bars
 ``66-release-1.4``                       Release 1.4 run                                       ``0082ab5``                                    Every stage passed but ``margin-check``: ``sdram_clk`` 104.89 and ``port_b_rx_clk`` 128.24 MHz below their 5% bars, ``core_clk`` 60.22 MHz at worst
 ``67-trace-ring-region``                 Trace ring held beside the SDRAM controller           ``fe0557f``, region of ``053d891``             Margin met on four seeds, ``sdram_clk`` 114.89 MHz at worst, ``port_a_rx_clk`` 134.28 and ``port_b_rx_clk`` 135.89 at worst
+``68-receiver-depth-trial``              Receiver training logic cut, four seeds               ``d488307`` with the trial's patch             Receive clocks 134.99 MHz or more, but ``core_clk`` 54.95 and 53.52 on two seeds. Not taken
 ======================================== ===================================================== ============================================== =============================================================================================================================
