@@ -536,7 +536,9 @@ carries the byte count and lower address of the last piece. It is malformed
 for its missing data alone, so its command fails with SC 0x04 when it is
 taken before the tag's timeout. The three TLPs are queued in one clock, and
 the piece in front keeps the reorder busy while the other two arrive, so
-their headers reach the reorder in consecutive core clocks. A read of one
+their headers reach the reorder back to back. It judges them two core clocks
+apart, because it takes no beat in the clock after a completion that ends in
+its header beat. A read of one
 piece is answered like any other, so that no more than eight reads of a
 port wait at once and no quarantine forces a retrain. The completion without
 data is not part of the credit reservation, and a read with another injected
@@ -750,8 +752,6 @@ check fail when too few reads met their timeout.
 | `error_length_field` | CI | 4 | 11 to 12 s | seeds 26, 2 and 3: 31 tags and 312 credit beats free after the status of round 0 |
 | `error_timeout_meets_completion` | full | 24 commands a port, both ports | 109 to 151 s | seeds 27, 2 and 3: 2, 5 and 3 of 384 reads timed out and were then taken as done |
 | `error_timeout_meets_completion_short` | CI | 8 commands | 51 s | passed with seed 27 |
-| `error_timeout_meets_empty_completion` | full | 100 commands a port, both ports | 596 s | seed 31 on `7462be4`: 7 of 1,588 reads met their timeout clock, each with a dropped event and no timeout event |
-| `error_timeout_meets_empty_completion_short` | CI | 10 commands a port, both ports | 77 s | seed 7 on `7462be4`: 1 of 160 reads, as above |
 
 The wall times are those of the failing runs, three at a time, and a
 failing round case runs on to its time limit. No run of these cases has
@@ -759,6 +759,15 @@ passed yet, so the wall time of a whole passing run is not known. The short
 cases of the CI list take the first rounds of the full ones. The timeout and
 meet cases hit only on some draws, so their short cases passed on
 `53534f2`, and the check of a meet is asked for in the full case alone.
+
+The two cases of a completion without data fail on `7462be4`, whose reorder
+unit judged the next header in the clock after such a completion, and pass
+on `6f1361c`.
+
+| Case | List | Size | Fails on `7462be4` | Passes on `6f1361c` |
+|---|---|---|---|---|
+| `error_timeout_meets_empty_completion` | full | 100 commands a port, both ports | seed 31 (596 s): 7 of 1,588 reads met their timeout clock, each with a dropped event and no timeout event | seeds 31, 2 and 3 (667 to 692 s), with 9, 7 and 8 last pieces dropped two clocks after their completion without data, each with a timeout event |
+| `error_timeout_meets_empty_completion_short` | CI | 10 commands a port, both ports | seed 7 (77 s): 1 of 160 reads, as above | seed 7 (90 s), with no meet that a record shows |
 
 `make test-ci TB_JOBS=3 TB_BUILD_JOBS=3` on `53534f2` with these cases ran
 70 cases in 2092 s of simulation wall time: 64 passed and 6 failed. Five of
@@ -2040,14 +2049,15 @@ The `header` group of `make unit-tagloop` also sweeps a completion without
 data and the next piece of its tag across the tag's timeout clock. One read
 of 64 bytes at `0x12B_0004` is answered by its first 60 bytes at once, and
 later by a successful completion without data with byte count 4 and then the
-last 4 bytes, whose headers the reorder judges in consecutive clocks. A
+last 4 bytes, sent back to back, whose headers the reorder judges one or two
+clocks apart. A
 second sweep puts a 128-byte piece in front of the two, a read of 192 bytes
 at `0x12A_0004`, as a bridge sent them in the field. A first run with the
 held pieces never sent gives the clock in which the tag is retired
 (`issuer.retire_now`), and 29 runs then release the held pieces from 22
 clocks before it to 6 after, so that the last header falls before, in and
-after that clock. Each run must give its headers in consecutive clocks and
-then the outcome below.
+after that clock. Each run must give the last two headers one or two clocks
+apart and then the outcome below.
 
 | Tag | Checked |
 |---|---|
@@ -2058,8 +2068,11 @@ Either way no read-done event is written, because the command has failed,
 and the tag and its credit are free after the last piece with no relink. At
 least one run must put the last header in the timeout clock and others
 before and after it. On `7462be4` the run with the last header in the
-timeout clock dropped and counted the piece with no timeout and no
-quarantine, in both sweeps.
+timeout clock, right behind the completion without data, dropped and
+counted the piece with no timeout and no quarantine, in both sweeps. On
+`6f1361c` the two headers are two clocks apart, the header group passes, and
+each sweep has one run with the last header in the timeout clock, timed out,
+and one or two runs after it whose timeout was held off by the tag update.
 
 ## Planted faults
 
