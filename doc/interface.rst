@@ -266,6 +266,7 @@ A command abort while a fill piece of the command is written    The fill stops i
 An ``SGL_CONTROL`` write and a walk start in one clock          Either value may be sampled. The command-started trace record shows which.
 Two completions covering the same bytes of one read             The second to arrive carries a byte of a 64-byte host block that the first brought, so it is malformed and the command fails with SC 04, also while other pieces of the read are missing. If it brings no new block it is not counted, so the read's missing pieces still complete it and its tag returns without a timeout. A first completion that was itself malformed has already failed the command and records no block.
 A completion and the timeout of its tag in the same clock       The timeout wins. The completion is dropped and counted, and its bytes count toward the quarantined tag's release.
+The timeout of a tag in the clock after a completion's header   The timeout waits for the tag's next scan, 32 clocks later, so that the completion's update is written first. A completion that ends in its header beat is followed by a clock without a completion, so the next completion of the tag is judged after that update.
 A completion for a quarantined tag                              Dropped and counted. When the tag's last bytes have arrived it leaves quarantine and its credit returns.
 A completion after the link has trained again                   The tag was released at relink. It is dropped if its generation differs, otherwise it would be accepted, which is why the specification assumes that the bridge returns no completion for a read issued before the relink.
 A status entry and a new command for one command slot            The slot is freed when the status entry is posted. The bridge learns it only from the next flow-control word, so a new command cannot meet the old status. The order is free.
