@@ -11,8 +11,8 @@ three PLLs. This document gives where every interface, clock cell and unit
 sits on the placement proposed for release, so that you can read a timing
 report or a placement picture against it.
 
-The figures are those of seed 1 of the release 1.4 run
-(``runs/66-release-1.4``), on the netlist of ``0082ab5`` with its four
+The figures are those of seed 1 of the release 1.5 run
+(``runs/69-release-1.5``), on the netlist of ``df39072`` with its four
 regions. The tables between the ``floorplan table`` markers are written by
 ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
@@ -152,24 +152,24 @@ logic cell of the unit, and the quadrant shares are of those cells.
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 Unit                  COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``         3470  2325 36   4      X2-57, Y2-71    94   0    6    0
-``link_a_tx``         1666  988  98   0      X13-32, Y32-93  0    0    100  0
-``link_b_rx``         3475  2329 36   4      X54-124, Y2-81  0    92   2    6
-``link_b_tx``         1765  1035 98   0      X94-119, Y6-42  0    100  0    0
-``credit``            782   640  0    0      X33-70, Y64-93  0    0    100  0
-``backend_tx``        2166  1283 33   4      X2-67, Y68-93   0    0    100  0
-``core.port_a``       14974 5775 236  20     X17-73, Y11-69  63   0    37   0
-``core.port_b``       15425 6096 236  20     X45-124, Y41-93 0    11   0    89
-``core.drain``        2966  1310 113  0      X18-67, Y60-93  0    0    100  0
-``trace``             7725  3463 367  1      X15-118, Y2-83  28   50   17   5
-``registers``         93    499  0    0      X47-91, Y12-75  1    11   67   22
-``usb``               235   445  0    0      X40-101, Y2-75  0    99   0    0
-``usb_pins``          46    26   0    0      X76-80, Y5-12   0    100  0    0
-``clocks``            8     17   0    0      X8-124, Y41-77  0    4    60   36
-top level             13    6    0    0      X32-102, Y2-68  5    84   11   0
-tool-made             2     0    0    0      X88-110, Y14-53 0    50   0    50
-``credit_reset_sync`` 0     1    0    0      X60-60, Y77-77  0    0    100  0
-``monitor``           188   197  0    0      X46-75, Y12-80  1    4    95   0
+``link_a_rx``         3476  2327 36   4      X2-103, Y2-76   95   1    5    0
+``link_a_tx``         1749  1011 98   0      X2-32, Y31-93   0    0    100  0
+``link_b_rx``         3452  2330 36   4      X53-124, Y2-77  0    90   1    9
+``link_b_tx``         1760  1035 98   0      X95-117, Y16-41 0    100  0    0
+``credit``            770   640  0    0      X30-76, Y64-93  0    0    100  0
+``backend_tx``        2094  1256 33   4      X2-60, Y69-93   0    0    100  0
+``core.port_a``       15319 5817 236  20     X16-73, Y9-74   63   0    36   0
+``core.port_b``       15316 6087 236  20     X41-124, Y39-93 0    11   0    89
+``core.drain``        2755  1287 113  0      X26-68, Y60-93  0    0    100  0
+``trace``             7898  3489 367  1      X15-120, Y2-84  28   51   15   6
+``registers``         106   508  0    0      X52-94, Y15-77  1    9    75   14
+``usb``               229   445  0    0      X39-93, Y2-78   1    98   0    1
+``usb_pins``          46    26   0    0      X78-84, Y7-12   0    100  0    0
+``clocks``            8     17   0    0      X17-124, Y28-73 12   4    84   0
+top level             13    6    0    0      X35-105, Y2-66  16   74   11   0
+tool-made             2     0    0    0      X48-68, Y3-11   50   50   0    0
+``credit_reset_sync`` 0     1    0    0      X59-59, Y80-80  0    0    100  0
+``monitor``           52    153  0    0      X43-76, Y60-78  0    0    69   31
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
@@ -180,10 +180,11 @@ region's box are cells that share a slice with another unit's cell and were
 left free. The drain arbiter, ``backend_tx`` and ``credit`` lie in the lower
 left beside bank 6. ``link_a_tx`` and ``link_b_tx`` each lie at their own
 edge, ``link_a_tx`` now below its output pairs (rows 35 to 41) and
-``link_b_tx`` around them. ``link_b_rx`` has 92% of its cells in the quadrant
-of its pins and ``link_a_rx`` 94%. The SDRAM controller lies in its box on
-the top edge, and the rest of the trace unit fills the space that the
-regions leave, along the top edge and down the middle of the die.
+``link_b_tx`` around them. ``link_b_rx`` has 90% of its cells in the quadrant
+of its pins and ``link_a_rx`` 95%. The SDRAM controller and the trace ring
+lie in their box on the top edge, and the rest of the trace unit fills the
+space that the regions leave, along the top edge and down the middle of the
+die.
 
 Two limits apply when you read the unit table. First, synthesis flattens the
 hierarchy and names a cell after a net next to it, so a few cells carry the

@@ -741,7 +741,9 @@ Timeout and quarantine
 A live tag whose read has not completed within the completion timeout
 (register, default 64 us) times out. The timer counts in sixteenths of the
 timeout, so a read times out between 1 and 17/16 of the timeout after issue,
-plus up to 32 clocks for the scan of the tag table. Its command fails with SC ``0x22``. The
+plus up to 32 clocks for the scan of the tag table, and 32 clocks more for
+each scan of the tag that meets an update of the tag (a completion's header
+in the clock before). Its command fails with SC ``0x22``. The
 tag is quarantined with its credit. A quarantined tag leaves quarantine, and
 returns its credit, when its remaining bytes have arrived and been dropped, or
 when the port's link trains again.
