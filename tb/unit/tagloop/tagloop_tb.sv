@@ -2726,10 +2726,9 @@ module tagloop_tb;
 
   // Sweep a completion without data and the next piece of its tag, sent back
   // to back and judged one or two clocks apart, across the tag's timeout
-  // clock. A header before the
-  // timeout is taken and one in the timeout clock or later is dropped, so the
-  // completion without data fails the command with SC 0x04 when it comes
-  // first. A tag update written in the timeout clock (a header in the clock
+  // clock. A header before the timeout is taken and one in the timeout clock
+  // or later is dropped, so the completion without data fails the command
+  // with SC 0x04 when it comes first. A tag update written in the timeout clock (a header in the clock
   // before) may hold the timeout off, and the tag then stays live. Either
   // way every header must be judged as the tag ends up: dropped and counted
   // only with a timeout record and a quarantine that the tag's own bytes
@@ -2779,8 +2778,7 @@ module tagloop_tb;
 
       // place the pair against the timeout
       if (watched_headers.size() != headers
-          || watched_headers[headers - 1] - watched_headers[headers - 2] > 2
-          || watched_headers[headers - 1] == watched_headers[headers - 2]) begin
+          || !(watched_headers[headers - 1] - watched_headers[headers - 2] inside {1, 2})) begin
         string seen = "";
         foreach (watched_headers[k])
           seen = {seen, $sformatf(" %0d", watched_headers[k] - start)};

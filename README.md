@@ -107,7 +107,8 @@ comes first. The plain targets (`make test-ci`) always run. Remove
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
 those of release 1.5, commit `df39072` (`runs/69-release-1.5`), unless a row
-names another run. The commits after it change documents only.
+names another run. The commits after it change documents, and the tag loop
+sweep's test of its header spacing, written as one range test.
 
 ### Release 1.5
 
