@@ -7,7 +7,9 @@
 # credit receiver share the lower left beside bank 6. The SDRAM controller and
 # the trace ring, which feeds it in its own clock, are held on the top edge
 # between the SDRAM pins in banks 0 and 1, which span the whole edge and would
-# otherwise spread them. The left edge stays free for port A's
+# otherwise spread them. The packer's output-enable LUTs of the USB data pads
+# end no timed path, so they are held beside their pads, where the I/O budget
+# assumes them. The left edge stays free for port A's
 # link and the upper right for port B's link and the rest of the trace unit.
 #
 # A region takes its cells by name, and synthesis names some cells after a
@@ -24,6 +26,7 @@ REGIONS = {
     "credit.": ("back_end", 2, 69, 67, 93),
     "trace.controller.": ("sdram_side", 44, 2, 91, 10),
     "trace.ring.": ("sdram_side", 44, 2, 91, 10),
+    "usb_data[": ("usb_enables", 66, 1, 82, 3),
 }
 
 CONSTRAINED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
