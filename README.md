@@ -718,11 +718,14 @@ These are the known issues, each with its reason. Work may land with them.
     unsuccessful completion of its tag. A timeout held off by an update
     waits for the tag's next scan, 32 clocks later, so a tag whose counted
     pieces keep meeting its scan times out up to 32 clocks later per piece.
-    `error_timeout_meets_empty_completion_short` catches the fault on its
-    seed on `7462be4`, but on the mended reorder its seed shows no timed-out
-    meet, so it asks for none; the full case asks for two and met 7 to 9 on
-    seeds 31, 2 and 3. `tag_pipeline.m` assumes the rule that the clock
-    now enforces and was not run again.
+    Such a meet comes in about one read of 250: seeds 1 to 20 of
+    `error_timeout_meets_empty_completion_short` (160 reads each) showed 13
+    in all, 11 seeds one to three, so the short case runs seed 1, which shows two, fails on
+    the RTL of `7462be4` and asks for at least one, and the full case asks
+    for two and met 7 to 9 on seeds 31, 2 and 3 (`tb/README.md`). A later
+    change of the engine's timing can move the short case's meets off its
+    seed, and the case then fails on the fewest meets, not silently.
+    `tag_pipeline.m` assumes the rule that the clock now enforces.
 25. The release 1.5 layout misses one routed I/O budget figure on one seed
     (`runs/69-release-1.5`): on seed 3 the USB data bus's output enable
     reaches `usb_data[2]` in 4.164 ns against the 4.00 ns allowance of

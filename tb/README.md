@@ -762,12 +762,19 @@ meet cases hit only on some draws, so their short cases passed on
 
 The two cases of a completion without data fail on `7462be4`, whose reorder
 unit judged the next header in the clock after such a completion, and pass
-on `6f1361c`.
+on `6f1361c`. The short case's seed was chosen by running seeds 1 to 20 of
+it on the testbench of `9913f6d` with the mended RTL, where 11 of the 20
+seeds dropped one to three last pieces two clocks after their completion
+without data, each with a timeout event, and seeds 1 to 6 with the RTL of
+`7462be4`, where seeds 1, 4 and 5 failed as above. With
+`expect_empty_meets 1` the case passes seed 1 on the mended RTL, fails it on
+the RTL of `7462be4`, and fails seed 4 of the mended RTL, which shows no
+such meet, on the fewest meets asked for.
 
 | Case | List | Size | Fails on `7462be4` | Passes on `6f1361c` |
 |---|---|---|---|---|
 | `error_timeout_meets_empty_completion` | full | 100 commands a port, both ports | seed 31 (596 s): 7 of 1,588 reads met their timeout clock, each with a dropped event and no timeout event | seeds 31, 2 and 3 (667 to 692 s), with 9, 7 and 8 last pieces dropped two clocks after their completion without data, each with a timeout event |
-| `error_timeout_meets_empty_completion_short` | CI | 10 commands a port, both ports | seed 7 (77 s): 1 of 160 reads, as above | seed 7 (90 s), with no meet that a record shows |
+| `error_timeout_meets_empty_completion_short` | CI | 10 commands a port, both ports | seed 1: 1 of 160 reads, as above | seed 1, with 2 last pieces dropped two clocks after their completion without data, each with a timeout event, and at least 1 asked for |
 
 `make test-ci TB_JOBS=3 TB_BUILD_JOBS=3` on `53534f2` with these cases ran
 70 cases in 2092 s of simulation wall time: 64 passed and 6 failed. Five of
