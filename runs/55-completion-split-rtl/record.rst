@@ -149,8 +149,9 @@ no change to the logic.
 
 ``make model`` passed every model, with the new variant
 ``read_blocks_split`` at 1,384,989 states in 28 s and every other model at
-its earlier state count. ``make model-check-bugs`` caught 30 of 30 planted
-bugs, the two new ones included.
+its earlier state count. ``make model-check-bugs`` caught 29 of 29 planted
+bugs, the two new ones included (27 before them). This line first gave 30
+of 30, a miscount.
 
 What failed or was not run
 --------------------------

@@ -95,6 +95,6 @@ Not run
 -------
 
 ``make model`` and ``make model-check-bugs`` were not run. No model file
-changed after ``c808970``, where they passed with 30 of 30 planted protocol
-bugs caught, and the models do not cover what the six fixes change
-(``runs/64-top-level-faults``).
+changed after ``c808970``, where they passed with 29 of 29 planted protocol
+bugs caught (first given here as 30 of 30, a miscount), and the models do
+not cover what the six fixes change (``runs/64-top-level-faults``).

@@ -116,9 +116,12 @@ is in ``runs/70-usb-enable-lut-region``.
 Other stages
 ------------
 
-``make mtbf-seeds`` passed on all four seeds, the weakest class a flop
-sampling another domain's reset change, ``trace.record_fifo.skid_valid`` at
-4.75 ns of settling time on seed 1 (6.0e28 years at assumed flop figures).
+``make mtbf-seeds`` passed on all four seeds. The weakest class is the
+two-flop level synchronizers on seed 2, whose worst,
+``link_a_tx.state_sync.first`` in ``tx_left_clk``, keeps 3.84 ns of
+settling time (6.3e20 years at assumed flop figures). On seed 1 the weakest
+is a flop sampling another domain's reset change,
+``trace.record_fifo.skid_valid``, at 4.75 ns (6.0e28 years).
 The bitstream packed.
 
 * The full list passed 37 of 37: 433.0 MB/s on port A, 433.1 MB/s on port B

@@ -43,12 +43,15 @@ constraint change moves it: ``core_clk`` is 60.02 MHz at worst (59.42 in
 the release), and the thinnest clock is now ``port_b_rx_clk`` at 134.90 MHz
 on seed 3. ``placement-seed3.png`` is seed 3.
 
-``make mtbf-seeds`` passed on the four seeds, the weakest class again a
-flop sampling another domain's reset change, at 4.32 ns of settling time on
-seed 1 (1.1e25 years at assumed flop figures).
+``make mtbf-seeds`` passed on the four seeds. Its logs were not kept; the
+release 1.6 run (``runs/71-release-1.6``), whose netlist, constraints and
+timing figures equal this trial's, gives the weakest class as the two-flop
+level synchronizers on seed 3, ``link_a_tx.state_sync.first`` in
+``tx_left_clk`` at 4.19 ns of settling time (6.2e23 years at assumed flop
+figures), and on seed 1 a flop sampling another domain's reset change at
+4.32 ns.
 
-Not run: this is not a release. The patch is not in the tree's
-constraints, because no ``make full`` has run with it; the release layout
-of ``df39072`` is the one the README describes. Taking it needs the patch,
-one ``make full`` on a clean clone, and the README and floorplan figures of
-that run.
+This trial is not a release. The patch went into ``constraints/`` in
+``9913f6d``, and one ``make full`` on a clean clone of that commit is the
+release 1.6 run (``runs/71-release-1.6``). The patch stays here as it was
+tried, against ``df39072``.
