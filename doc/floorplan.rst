@@ -1,18 +1,19 @@
 Floorplan
 =========
 
-The fetch engine fills 65% of the LUTs of the LFE5U-85F. Four placement
+The fetch engine fills 65% of the LUTs of the LFE5U-85F. Five placement
 regions hold each port engine on its own half of the die, the back end in the
-lower left and the SDRAM controller with the trace ring on the top edge, and
-the two flops of the credit lock's synchronizer into the back-end transmit
-clock are bound to one slice. nextpnr places the rest of the logic freely. The I/O cells and the
-clock cells sit at dedicated sites, and of those the constraints fix only the
-three PLLs. This document gives where every interface, clock cell and unit
-sits on the placement proposed for release, so that you can read a timing
-report or a placement picture against it.
+lower left, the SDRAM controller with the trace ring on the top edge and the
+USB data pads' enable LUTs beside their pads, and the two flops of the credit
+lock's synchronizer into the back-end transmit clock are bound to one slice.
+nextpnr places the rest of the logic freely. The I/O cells and the clock cells
+sit at dedicated sites, and of those the constraints fix only the three PLLs.
+This document gives where every interface, clock cell and unit sits on the
+placement proposed for release, so that you can read a timing report or a
+placement picture against it.
 
-The figures are those of seed 1 of the release 1.5 run
-(``runs/69-release-1.5``), on the netlist of ``df39072`` with its four
+The figures are those of seed 1 of the release 1.6 run
+(``runs/71-release-1.6``), on the netlist of ``9913f6d`` with its five
 regions. The tables between the ``floorplan table`` markers are written by
 ``flow/floorplan_report.py`` from that run's ``routed.json``.
 
@@ -152,24 +153,24 @@ logic cell of the unit, and the quadrant shares are of those cells.
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 Unit                  COMB  FF   RAMW DP16KD Box             UL % UR % LL % LR %
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
-``link_a_rx``         3476  2327 36   4      X2-103, Y2-76   95   1    5    0
-``link_a_tx``         1749  1011 98   0      X2-32, Y31-93   0    0    100  0
-``link_b_rx``         3452  2330 36   4      X53-124, Y2-77  0    90   1    9
-``link_b_tx``         1760  1035 98   0      X95-117, Y16-41 0    100  0    0
-``credit``            770   640  0    0      X30-76, Y64-93  0    0    100  0
-``backend_tx``        2094  1256 33   4      X2-60, Y69-93   0    0    100  0
-``core.port_a``       15319 5817 236  20     X16-73, Y9-74   63   0    36   0
-``core.port_b``       15316 6087 236  20     X41-124, Y39-93 0    11   0    89
-``core.drain``        2755  1287 113  0      X26-68, Y60-93  0    0    100  0
-``trace``             7898  3489 367  1      X15-120, Y2-84  28   51   15   6
-``registers``         106   508  0    0      X52-94, Y15-77  1    9    75   14
-``usb``               229   445  0    0      X39-93, Y2-78   1    98   0    1
-``usb_pins``          46    26   0    0      X78-84, Y7-12   0    100  0    0
-``clocks``            8     17   0    0      X17-124, Y28-73 12   4    84   0
-top level             13    6    0    0      X35-105, Y2-66  16   74   11   0
-tool-made             2     0    0    0      X48-68, Y3-11   50   50   0    0
-``credit_reset_sync`` 0     1    0    0      X59-59, Y80-80  0    0    100  0
-``monitor``           52    153  0    0      X43-76, Y60-78  0    0    69   31
+``link_a_rx``         3476  2327 36   4      X2-103, Y2-78   94   1    5    0
+``link_a_tx``         1749  1011 98   0      X2-33, Y25-93   0    0    100  0
+``link_b_rx``         3452  2330 36   4      X55-124, Y2-77  0    90   1    9
+``link_b_tx``         1760  1035 98   0      X90-116, Y15-41 0    100  0    0
+``credit``            770   640  0    0      X29-71, Y63-93  0    0    100  0
+``backend_tx``        2094  1256 33   4      X2-65, Y69-92   0    0    100  0
+``core.port_a``       15319 5817 236  20     X17-74, Y11-73  63   0    37   0
+``core.port_b``       15316 6087 236  20     X48-124, Y41-93 0    11   0    89
+``core.drain``        2755  1287 113  0      X26-71, Y60-93  0    0    100  0
+``trace``             7898  3489 367  1      X15-118, Y2-86  28   50   15   6
+``registers``         106   508  0    0      X52-94, Y15-77  1    10   71   18
+``usb``               229   445  0    0      X40-92, Y3-76   1    98   0    1
+``usb_pins``          46    26   0    0      X79-83, Y5-11   0    100  0    0
+``clocks``            8     17   0    0      X17-124, Y21-76 12   4    80   4
+top level             13    6    0    0      X33-102, Y2-69  5    84   11   0
+tool-made             2     0    0    0      X53-68, Y2-9    50   50   0    0
+``credit_reset_sync`` 0     1    0    0      X58-58, Y80-80  0    0    100  0
+``monitor``           52    153  0    0      X45-84, Y51-78  0    0    69   31
 ===================== ===== ==== ==== ====== =============== ==== ==== ==== ====
 
 .. end floorplan table
@@ -237,6 +238,7 @@ port_a_engine ``core.port_a.``                              X18-67, Y11-68  21,6
 port_b_engine ``core.port_b.``                              X68-124, Y42-93 21,888
 back_end      ``core.drain.``, ``backend_tx.``, ``credit.`` X2-67, Y69-93   12,144
 sdram_side    ``trace.controller.``, ``trace.ring.``        X44-91, Y2-10   3,072
+usb_enables   ``usb_data[``                                 X66-82, Y1-3    272
 ============= ============================================= =============== =========
 
 Each port engine fills about 70% of its box, and the back end about 47%.
@@ -263,6 +265,17 @@ works in ``sdram_clk`` alone and feeds the controller's burst data. Outside
 the box it spread from X25 to X96, and a path from the ring to the controller
 and back missed the 105 MHz bar on one seed, so it shares the box
 (``runs/67-trace-ring-region``). The rest of the trace unit stays outside.
+
+The ``usb_enables`` box holds eight cells that the synthesis does not make:
+nextpnr's packer puts one LUT in front of the output enable of each USB data
+pad (``usb_data[n]$tr_io$invert_T``), which turns the netlist's output enable
+into the I/O cell's tristate input. No timed path ends at a pad's enable, so
+the placer does not pull these LUTs toward their pads, and on seed 3 of the
+release 1.5 run three of them sat at X44/Y3, 25 columns from their pads, and
+the enable route missed the I/O budget's 4.00 ns allowance
+(``runs/69-release-1.5``). The box covers the tiles beside the data pads in
+bank 1, and its two logic rows give 272 LUT sites for the eight cells
+(``runs/70-usb-enable-lut-region``).
 
 A LUT and the flop on its output, a carry chain and a LUT RAM with its write
 port must share a slice. The script joins such cells and leaves a group free

@@ -505,7 +505,13 @@ What was not checked
   release run of ``d451f8e`` routed it in 2.45 ns on seed 1 and 2.50 ns on
   seed 3. It is general routing that moves with every placement, so it is
   now an allowance of 4.00 ns, which leaves the two enable paths 17.00 ns
-  and 12.44 ns of slack.
+  and 12.44 ns of slack. The LUT on that route is one that nextpnr's packer
+  adds in front of each pad's tristate input, and no timed path ends at the
+  pad, so the placer does not bound its place. On one seed of release 1.5 it
+  lay 25 columns from its pad and the route took 4.164 ns
+  (``runs/69-release-1.5``), so a placement region now holds the eight LUTs
+  beside their pads (``doc/floorplan.rst``, ``usb_enables``), and the route
+  takes 2.775 ns at worst on the four seeds of ``runs/71-release-1.6``.
 * The figures marked PR come from a probe routed on one seed on an otherwise
   empty device, for placements that the design does not use.
 * Output-enable turnaround on the SDRAM data bus is not budgeted.

@@ -84,5 +84,6 @@ Record                                   Subject                                
 ``67-trace-ring-region``                 Trace ring held beside the SDRAM controller           ``fe0557f``, region of ``053d891``             Margin met on four seeds, ``sdram_clk`` 114.89 MHz at worst, ``port_a_rx_clk`` 134.28 and ``port_b_rx_clk`` 135.89 at worst
 ``68-receiver-depth-trial``              Receiver training logic cut, four seeds               ``d488307`` with the trial's patch             Receive clocks 134.99 MHz or more, but ``core_clk`` 54.95 and 53.52 on two seeds. Not taken
 ``69-release-1.5``                       Release 1.5 run                                       ``df39072``                                    Margin met on four seeds, ``core_clk`` 59.42 MHz at worst. ``routed-checks`` fails seed 3's USB enable route, 4.164 ns against 4.00
-``70-usb-enable-lut-region``             USB enable LUTs beside their pads, four seeds         ``df39072`` with the trial's patch             Margin, routed and MTBF checks pass on four seeds, USB enable route 2.775 ns at worst. Not yet a release
+``70-usb-enable-lut-region``             USB enable LUTs beside their pads, four seeds         ``df39072`` with the trial's patch             Margin, routed and MTBF checks pass on four seeds, USB enable route 2.775 ns at worst. Taken in release 1.6
+``71-release-1.6``                       Release 1.6 run                                       ``9913f6d``                                    Every stage passed: margin met on four seeds, ``core_clk`` 60.02 and ``port_b_rx_clk`` 134.90 MHz at worst, USB enable route 2.775 ns at worst
 ======================================== ===================================================== ============================================== =============================================================================================================================

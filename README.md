@@ -106,9 +106,48 @@ comes first. The plain targets (`make test-ci`) always run. Remove
 
 Each figure names the run that made it. The run records are in `runs/`, the
 simulation logs come from `tb/run_tests.py`. The release figures below are
-those of release 1.5, commit `df39072` (`runs/69-release-1.5`), unless a row
-names another run. The commits after it change documents, and the tag loop
-sweep's test of its header spacing, written as one range test.
+those of release 1.6, commit `9913f6d` (`runs/71-release-1.6`), unless a row
+names another run. The commits after it change documents and run records,
+and the CI list's case of a completion without data in front of its tag's
+last piece, which now runs seed 1 and asks for a timed-out meet.
+
+### Release 1.6
+
+Release 1.6 is commit `9913f6d`. It adds to release 1.5 one placement
+region, `usb_enables`, that holds the eight LUTs that nextpnr's packer puts
+in front of the USB data pads' output enables beside their pads
+(`runs/70-usb-enable-lut-region`); the RTL and the netlist are those of
+release 1.5. One `make full` on a clean clone of it, with an empty `build/`
+and no step done by hand, passed every stage (`runs/71-release-1.6`):
+
+- `make margin-check` on all four seeds: `core_clk` 60.02 to 61.90 MHz
+  against its 55 MHz bar, `sdram_clk` 124.33 to 137.70 MHz against 105,
+  the five 125 MHz clocks 134.90 to 168.69 MHz against 131.25, and
+  `usb_clk` 104.30 to 112.94 MHz against 63, every clock meeting its target
+  with hold clean,
+- `make routed-checks` on all four seeds: the routed crossings, and the
+  I/O budgets on 70 pins with the USB enable route at 1.934 to 2.775 ns
+  against its 4.00 ns allowance,
+- the full list, 37 of 37 with 100 ps of jitter, at 433.0 and 433.1 MB/s on
+  one port and 681.7 MB/s on both,
+- line coverage 93.1% of 2,532 lines against 90%,
+- the MTBF check on each seed, the weakest class the two-flop level
+  synchronizers at 4.19 ns of settling time on seed 3,
+- the four-state run, the netlist smoke test and the bitstream,
+- `make ooc-release`: `port_engine` 70.16, 69.73 and 70.41 MHz against 67
+  MHz, `host_link_rx` 175.9, 187.3 and 178.4 MHz and `host_link_tx` 179.5,
+  189.9 and 179.4 MHz against 167 MHz,
+- the walker's growth bar, 5,129 LUT4 against 5,457 at release 1.0,
+- the induction proof of the reorder's finish owner, and the planted faults
+  of the netlist (7 of 7), the reset probes (8 of 8), the tag loop
+  (28 of 28), the SGL walker (34 of 34), the link diagnostics (11 of 11)
+  and the proof (3 of 3), and the transmitter bench on 12 of 12 seeds.
+
+A clean-clone `.ci/run` of `111303f`, with the constraints, RTL and
+testbench of `9913f6d` and the CI case's new seed, passed in 1,563 s beside
+it, with the CI list 73 of 73 and all 25 run planted rows caught. `make
+model` and `make model-check-bugs` (29 of 29) passed on `111303f`. What is
+open at release 1.6 is the list under Open below.
 
 ### Release 1.5
 
@@ -128,8 +167,8 @@ by hand, ended with one stage failing (`runs/69-release-1.5`):
   closes with 12.28 ns of slack on that path. The routed crossing check and
   the other three seeds' budget checks passed. A trial layout with those
   LUTs held beside their pads passes the margin, routed and MTBF checks on
-  all four seeds (`runs/70-usb-enable-lut-region`), but no `make full` has
-  run with it.
+  all four seeds (`runs/70-usb-enable-lut-region`), and release 1.6 takes
+  it.
 
 Every other stage passed:
 
@@ -141,8 +180,8 @@ Every other stage passed:
 - the full list, 37 of 37 with 100 ps of jitter, at 433.0 and 433.1 MB/s on
   one port and 681.7 MB/s on both,
 - line coverage 93.1% of 2,532 lines against 90%,
-- the MTBF check on each seed, the weakest class at 4.75 ns of settling
-  time on seed 1,
+- the MTBF check on each seed, the weakest class the two-flop level
+  synchronizers at 3.84 ns of settling time on seed 2,
 - the four-state run, the netlist smoke test and the bitstream,
 - `make ooc-release`: `port_engine` 70.16, 69.73 and 70.41 MHz against 67
   MHz, `host_link_rx` 175.9, 187.3 and 178.4 MHz and `host_link_tx` 179.5,
@@ -157,11 +196,10 @@ A clean-clone `.ci/run` of `df39072` beside it passed in 2,840 s (load
 average 20 to 42), with all 25 run planted rows caught. `make test-ci` on
 `6f1361c`, whose RTL and testbench are those of `df39072`, passed the CI
 list's 73 cases. `make model` was not run for this release; no model file changed
-after `c808970`, where it and `make model-check-bugs` (30 of 30) passed.
+after `c808970`, where it and `make model-check-bugs` (29 of 29) passed.
 A cut of the receivers' training logic was tried and left out, because on
 its netlist `core_clk` fell to 54.95 and 53.52 MHz on two seeds
-(`runs/68-receiver-depth-trial`). What is open at release 1.5 is the list
-under Open below.
+(`runs/68-receiver-depth-trial`). Release 1.6 mends its failing stage.
 
 ### Release 1.4
 
@@ -205,7 +243,7 @@ Every other stage passed:
 A clean-clone `.ci/run` of `0082ab5` beside it passed in 3,140 s, with the
 CI list 72 of 72 and all 25 run planted rows caught. `make model` was not
 run for this release; no model file changed after `c808970`, where it and
-`make model-check-bugs` (30 of 30) passed. Release 1.5 mends its failing
+`make model-check-bugs` (29 of 29) passed. Release 1.5 mends its failing
 stage.
 
 ### Release 1.3
@@ -335,13 +373,13 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 
 | Requirement | Result | Run |
 |---|---|---|
-| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.0 MB/s, port B 433.1 MB/s (128-byte completions, random PRP shapes, drifting clocks, 100 ps of jitter on every lane); port A 538.2 MB/s with Bit Buckets among SGL data blocks, whose bytes do not cross the host link | `full_a_400`, `full_b_400`, `full_a_sgl_bb_400`, `runs/69-release-1.5`, commit `df39072` |
-| 640 MB/s on both ports together, slots held until acknowledged | 681.7 MB/s (342.5 and 339.2); 679.6 MB/s (347.9 and 331.7) with Bit Buckets in the SGL mix | `full_both_640`, `full_both_sgl_bb_640`, `runs/69-release-1.5`, commit `df39072` |
-| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (73) and all 37 runs of `tests/full.list` | CI list at `6f1361c` and full list at commit `df39072` (`runs/69-release-1.5`) |
-| Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, pieces split inside a 64-byte block (SC 0x04 at once, no timeout), late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged, a link loss or receive-domain reset right behind a list or segment fetch and a list fetch around its timeout (the next command walked after each), a PRP1 off its doubleword with a PRP list behind it (no MRd), a Length field that differs from the payload (tag freed by the other pieces) completions in their tag's timeout clock (dropped and counted), and a tag's last piece right behind a completion without data around the tag's timeout (timed out and dropped, or taken, never dropped without a timeout) | `error_*` (`error_split_completion` with `runs/56-completion-split-tests`), `walk_*`, `error_prp1_misaligned_list`, `error_length_field`, `error_timeout_meets_completion` (`runs/64-top-level-faults`), `error_timeout_meets_empty_completion` and the tag loop's header group (`runs/69-release-1.5`), `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
+| 400 MB/s of write payload per port alone, slots held until the flash side acknowledges | port A 433.0 MB/s, port B 433.1 MB/s (128-byte completions, random PRP shapes, drifting clocks, 100 ps of jitter on every lane); port A 538.2 MB/s with Bit Buckets among SGL data blocks, whose bytes do not cross the host link | `full_a_400`, `full_b_400`, `full_a_sgl_bb_400`, `runs/71-release-1.6`, commit `9913f6d` |
+| 640 MB/s on both ports together, slots held until acknowledged | 681.7 MB/s (342.5 and 339.2); 679.6 MB/s (347.9 and 331.7) with Bit Buckets in the SGL mix | `full_both_640`, `full_both_sgl_bb_640`, `runs/71-release-1.6`, commit `9913f6d` |
+| Back-end stream equal to the host model byte for byte on every command, all tags, credits and slots returned, read over the USB model | every case of `tests/ci.list` (73) and all 37 runs of `tests/full.list` | CI list at `111303f` and full list at commit `9913f6d` (`runs/71-release-1.6`) |
+| Errors end the command with a status, never a hang | poisoned, unsuccessful, oversized, repeated and dropped completions, pieces split inside a 64-byte block (SC 0x04 at once, no timeout), late completions after a timeout, bad PRP pointers and chain pointers, SGL errors, link loss on both ports, credit stalls, credit-lane loss, rejected and lost back-end frames, commands that fail after their last unit is acknowledged, a link loss or receive-domain reset right behind a list or segment fetch and a list fetch around its timeout (the next command walked after each), a PRP1 off its doubleword with a PRP list behind it (no MRd), a Length field that differs from the payload (tag freed by the other pieces) completions in their tag's timeout clock (dropped and counted), and a tag's last piece right behind a completion without data around the tag's timeout (timed out and dropped, or taken, never dropped without a timeout) | `error_*` (`error_split_completion` with `runs/56-completion-split-tests`), `walk_*`, `error_prp1_misaligned_list`, `error_length_field`, `error_timeout_meets_completion` (`runs/64-top-level-faults`), `error_timeout_meets_empty_completion` and its short case and the tag loop's header group (`runs/69-release-1.5`, `runs/71-release-1.6`), `sgl_bad`, `r10_sgl_cycle`, `stalls`, `abort_after_last_ack`, the back-end cases, `full_mixed` |
 | A back-end frame that the flash side rejects is replayed, and success is posted only after acknowledgement (review S3, T1 to T4) | corrupted payload bit, destroyed start symbol, corrupted abort frame, lost credit messages, duplicates, a rejection behind a full frame FIFO, replays while commands fail, four replays without progress, and tx_left_clk resets that cut data frames, each followed by a replay of the oldest unacknowledged frame before any new frame | `s3_payload_bit_flip`, `backend_*`, `t3_rejection_full_fifo`, `t1_duplicate_frames`, `reset_tx_left_replay`, `unit-backend`, back-end Murphi model |
 | A 1024-unit command aborted after every unit has left (review T5) | all 1024 units sent and acknowledged before the late last segment fails the command with SC 0x0F, and the abort frame counts 1024 units | `t5_abort_1024_units` (full list), `runs/16-abort-of-1024-units`, `runs/51-release-1.3`, commit `9279721` |
-| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), transmit-domain resets at random moments under reads of MRRS 16 with a beat at the first `core_clk` edge after the reset (`reset_tx_small_reads`), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `5168fbe`, `make reset-probe-faults` (8 of 8 at `df39072`, `runs/69-release-1.5`) |
+| Core restart (review S5, T2, T4) and each domain reset alone in mid-traffic with an access in its first clock after | `reset_core`, `restart_sequence`, `restart_flash_buffers`, `reset_port_a_rx`, `reset_port_b_rx`, `reset_tx_left`, `reset_tx_right`, `reset_credit_rx` (CI list), transmit-domain resets at random moments under reads of MRRS 16 with a beat at the first `core_clk` edge after the reset (`reset_tx_small_reads`), `reset_usb_clk`, `reset_sdram_clk` (full list), each with a first-access probe; each of the eight planted probe faults caught | CI list and full list at `5168fbe`, `make reset-probe-faults` (8 of 8 at `9913f6d`, `runs/71-release-1.6`) |
 | PRP lists chain at the top level | a 1024-unit command over three list pages succeeds with all 1024 frames, and one with a misaligned chain pointer fails with SC 0x13 and an abort frame | `prp_chain_4mb` in `runs/51-release-1.3` (port A's command succeeds with 1,024 frames, port B's fails at its misaligned first chain pointer after 505 frames with one abort frame), and on the RTL of `d090e30` with release 1.1's skews (`runs/43-prp-chain-rate`); `unit-context` walker with 512-entry pages |
 | Trace capture, SDRAM controller, USB bridge and register bus at full function | the ring is compared record by record with the engine's events in every run; R12 at line rate with 64-byte completions: 2,872 records at 1.545 M/s (24.7 MB/s), no drop, writer at least five core clocks apart; a ring of 256 records wrapped 12 times under both ports at 669 MB/s, with all 3,205 records read during capture and compared, and the wrapped ring read again at the end | `r12_trace_rate`, `trace_readout_live`, `sdram_refresh_capture`, `trace_ring_wrap` (full list, commit `5168fbe`), `unit-trace`, `unit-control` |
 | The trace's count of units acknowledged at a command's end equals what the flash side acknowledged, with the wide bits of 1024-unit commands | every command-ended event against the frames of its command that the flash model accepted and acknowledged: 609 events in the CI list (533 successful and 76 failed commands, 21 of them with units sent), none wrong; 1024 units for the failed command of `t5_abort_1024_units` and the successful 4 MB command of `prp_chain_4mb` | CI list, `t5_abort_1024_units`, `prp_chain_4mb` (`runs/43-prp-chain-rate` for the RTL of `d090e30`) |
@@ -349,17 +387,17 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Link bring-up diagnostics read from the register bus alone (review D1 to D5, E1 to E5) | every case that trains a link reads each lane's result over USB and checks its window and set tap against the eye predicted from the lane skew and jitter bound that the testbench drew, lanes 0 to 2 included (open item 19); directed cases for a status change of the bridge inside the eye, two taps inside a window edge and twice in one dwell (review E1, E3, E4), a lane whose eye is below the minimum width (E5), the link budget's narrowest eye (E2), a stuck lane, training failures at steps 1 to 4 with their lane masks, a lane stuck at 1, a dead credit lane, a frequency read around a PLL loss, a receive clock stopped in mid-traffic, a slowed clock whose late answer is discarded, a PLL loss of the credit domain, each link-loss cause once, a lane read while the link trains, a read in the first clock after each receive-domain reset and counters at wrap; the register bus wait, timer, read number and status 0x03 alone and through the USB bridge, and a USB reset during a wait at the register bus and through the bridge; link-loss causes meeting at one fall and the wrap of each cause count in the receiver's unit test; 11 planted diagnostics faults caught | `diag_*` (CI list), `unit-host-link`, `unit-backend`, `unit-control-diag`, `unit-control`, `make diag-planted`, `doc/design_review.rst` |
 | USB trace readout of about 40 MB/s | one byte per clock while TXE# is low, 59.6 MB/s in a 256-record readout, 39.3 MB/s with a host that takes a byte every 25 ns | `make unit-control-rate`, `runs/14-usb-write-rate` |
 | Trace depth stated | 0.42 s at the 160 MB/s peak, 2.72 s at the record rate of `r12_trace_rate` and 4.11 s at that of `full_b_400` | specification, Trace |
-| Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported | at release 1.5 every clock with hold clean on seeds 1 to 4 (seed 1 committed): `core_clk` 59.42 to 62.58 MHz (50), `sdram_clk` 114.89 to 133.42 (100), `usb_clk` 110.23 to 121.02 (60), the five 125 MHz clocks 134.28 to 166.31; 55,045 LUT4 (65.8%), 53 DP16KD on seed 1. The specification's closure margin (`core_clk` 10%, every other clock 5%) is met by every clock on all four seeds, the thinnest `port_a_rx_clk` at 134.28 MHz on seed 3 against 131.25 (open item 17) | `make pnr-seeds` and `make margin-check` in `make full`, `runs/69-release-1.5`, commit `df39072` |
+| Every clock meets its target with hold, on the committed seed and at least one of three others, all four reported | at release 1.6 every clock with hold clean on seeds 1 to 4 (seed 1 committed): `core_clk` 60.02 to 61.90 MHz (50), `sdram_clk` 124.33 to 137.70 (100), `usb_clk` 104.30 to 112.94 (60), the five 125 MHz clocks 134.90 to 168.69; 55,045 LUT4 (65.8%), 53 DP16KD on seed 1. The specification's closure margin (`core_clk` 10%, every other clock 5%) is met by every clock on all four seeds, the thinnest `port_b_rx_clk` at 134.90 MHz on seed 3 against 131.25 (open item 17) | `make pnr-seeds` and `make margin-check` in `make full`, `runs/71-release-1.6`, commit `9913f6d` |
 | Every port has its pin and I/O standard, and the pinout is frozen | 110 ports, generated and checked by `flow/pinplan.py`, with the SDRAM and the USB bridge both on the top edge, not on the top and bottom edges that the requirements give, and no `sdram_cke` pin (open item 22) | `doc/pinout.rst` |
-| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on seeds 1, 2 and 4; on seed 3 the USB output-enable route takes 4.164 ns against its 4.00 ns allowance (open item 25) | `make routed-checks` in `make full`, `runs/69-release-1.5`; `runs/10-routed-io-budgets` |
-| Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/69-release-1.5`); 60 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
-| Line coverage of the RTL by the testbench at least 90% | 93.1% of the 2,532 measured RTL lines (CI list) | `make coverage`, `runs/69-release-1.5`, commit `df39072` |
-| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/69-release-1.5`, commit `df39072` |
-| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `df39072`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/69-release-1.5`, `runs/17-netlist-smoke` |
-| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.5, the weakest a flop sampling another domain's reset change at 4.75 ns of settling time on seed 1 (6.0e28 years at assumed flop figures); two planted faults caught | `make mtbf-seeds`, `runs/69-release-1.5`, `runs/26-mtbf-from-the-timer` |
-| Protocol models | the two tag models, the read block model with its variant of pieces split inside a block, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 30 planted protocol bugs are caught; each counterexample of the split variant is a `unit-tagloop` test | `make model`, `make model-check-bugs` on `c808970` (`runs/55-completion-split-rtl`), 27 of 27 on `9279721` (`runs/51-release-1.3`), `doc/protocol_models.rst` |
+| SDRAM and USB timing budgets tied to the routed design | every SDRAM and USB register in the I/O cell beside its pad, and every routed I/O delay, the USB write decision path and the data bus enable route within the budget's figures, on 70 pins, on all four seeds; the data bus enable route at 2.775 ns at worst against its 4.00 ns allowance, with the packer's enable LUTs held beside their pads (open item 25) | `make routed-checks` in `make full`, `runs/71-release-1.6`; `runs/10-routed-io-budgets` |
+| Every clock crossing listed and synchronized | 161 crossings, structural check clean, 9 planted faults caught; the routed crossing delays within bounds on each of the four seeds (`runs/71-release-1.6`); 60 reset-domain crossings listed, none a hazard or left unshown, five tolerated only because of where their resets come from | `make cdc`, `make cdc-routed`, `runs/12-routed-crossings`, `runs/18-reset-domain-crossings` |
+| Line coverage of the RTL by the testbench at least 90% | 93.1% of the 2,532 measured RTL lines (CI list) | `make coverage`, `runs/71-release-1.6`, commit `9913f6d` |
+| Four-state run shows no unknown control output after reset | 7 of 7 checks | `make fourstate`, `runs/71-release-1.6`, commit `9913f6d` |
+| Smoke test on the synthesized netlist | `smoke_a` and `smoke_both` pass on the netlist of `9913f6d`, and 7 planted netlist faults are caught on it | `make netlist-smoke` and `make netlist-planted` in `runs/71-release-1.6`, `runs/17-netlist-smoke` |
+| Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.6, the weakest the two-flop level synchronizers, whose worst keeps 4.19 ns of settling time on seed 3 (6.2e23 years at assumed flop figures); two planted faults caught | `make mtbf-seeds`, `runs/71-release-1.6`, `runs/26-mtbf-from-the-timer` |
+| Protocol models | the two tag models, the read block model with its variant of pieces split inside a block, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 29 planted protocol bugs are caught; each counterexample of the split variant is a `unit-tagloop` test | `make model`, `make model-check-bugs` on `111303f` (`runs/71-release-1.6`) and on `c808970` (`runs/55-completion-split-rtl`), `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`), and its missed note, which had come back into the table after that record removed it, is removed again, so CI runs it; P26 to P28, drawn from the lines of the completion split check, are caught by `unit-tagloop` | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
-| CI within the 20 minutes aimed at | clean-clone `.ci/run`s (empty HOME, `env -i`) on 15 cores with nothing beside them passed in 697 s on `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca`, every run planted row caught (24, then 25 with P18) and the CI list 63 of 63 in each; clean-clone runs beside the release `make full` passed in 3,140 s on `0082ab5` (72 cases) and 2,840 s on `df39072` (73 cases), all 25 run rows caught in each, not quietly; before the CI list's build changes, 1,203 to 1,276 s (open item 21) | `runs/59-ci-list-chain`, `runs/53-planted-rows-ci-time` |
+| CI within the 20 minutes aimed at | clean-clone `.ci/run`s (empty HOME, `env -i`) on 15 cores with nothing beside them passed in 697 s on `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca`, every run planted row caught (24, then 25 with P18) and the CI list 63 of 63 in each; clean-clone runs beside the release `make full` passed in 3,140 s on `0082ab5` (72 cases) 2,840 s on `df39072` (73 cases) and 1,563 s on `111303f` (73 cases), all 25 run rows caught in each, not quietly; before the CI list's build changes, 1,203 to 1,276 s (open item 21) | `runs/59-ci-list-chain`, `runs/53-planted-rows-ci-time` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at releases 1.2 and 1.3 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/51-release-1.3` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
@@ -519,12 +557,13 @@ These are the known issues, each with its reason. Work may land with them.
 14. The place and route holds each port engine on its own half of the die,
     the drain arbiter, back-end transmitter and credit receiver in the
     lower left, and the SDRAM controller and trace ring on the top edge
-    between the SDRAM pins,
-    with four placement regions (`runs/62-port-engine-regions`,
-    `runs/65-sdram-controller-region`, `doc/floorplan.rst`), and binds the
+    between the SDRAM pins, with four placement regions
+    (`runs/62-port-engine-regions`, `runs/65-sdram-controller-region`,
+    `doc/floorplan.rst`), and a fifth holds the packer's USB enable LUTs
+    beside their pads (item 25). It also binds the
     two flops of the credit lock's synchronizer (item 17). The regions take
     cells by their names, and a group of cells that must share a slice
-    across two regions is left free (158 cells at release 1.5). The port
+    across two regions is left free (158 cells at release 1.6). The port
     engine regions cost `sdram_clk` 18 to 23 MHz on the netlist of
     `runs/62-port-engine-regions`. On the netlist of the fault fixes
     `sdram_clk` then failed its 100 MHz target on one seed (96.92 MHz),
@@ -576,11 +615,12 @@ These are the known issues, each with its reason. Work may land with them.
     then fails.
 17. The specification's closure margin asks 55 MHz (10% above target) of
     `core_clk` on all four seeds and 5% of every other clock, and `make
-    margin-check` fails a planted report at 54.99 MHz. Release 1.5 meets it
-    on all four seeds (`runs/69-release-1.5`): `core_clk` 59.42 MHz at
-    worst, `sdram_clk` 114.89, `port_a_rx_clk` 134.28 and `port_b_rx_clk`
-    135.89. Release 1.3 had given 52.55 MHz on seed 2, because the placer
-    split port A's engine across the die (`runs/60-core-clock-seed-2-cause`).
+    margin-check` fails a planted report at 54.99 MHz. Release 1.6 meets it
+    on all four seeds (`runs/71-release-1.6`): `core_clk` 60.02 MHz at
+    worst, `sdram_clk` 124.33, `port_a_rx_clk` 135.30 and `port_b_rx_clk`
+    134.90, and so did release 1.5 (`runs/69-release-1.5`). Release 1.3
+    had given 52.55 MHz on seed 2, because the placer split port A's engine
+    across the die (`runs/60-core-clock-seed-2-cause`).
     The reorder's finish owner, decided a clock early and proved by
     induction (`make reorder-proof`, `runs/61-core-clock-slot-path`), and
     the port engine regions of item 14 (`runs/62-port-engine-regions`)
@@ -589,10 +629,11 @@ These are the known issues, each with its reason. Work may land with them.
     controller and back, and `port_b_rx_clk` on seed 3 (128.24 MHz) inside
     port B's receiver. The ring now shares the controller's region
     (`runs/67-trace-ring-region`). The receive clocks pass on placement
-    alone: their slowest paths still run eight LUT4 levels through the
-    training logic (seed 3's `port_a_rx_clk`) or route a diagnostics
-    request across the receiver (seed 2's `port_b_rx_clk`), so the margin
-    of those two clocks is 2.3% and 3.5%, and the `core_clk` figure still
+    alone: in release 1.6 their slowest paths run eight LUT4 levels through
+    the training logic (seed 2's `port_a_rx_clk`, 7.39 ns) or route a
+    diagnostics request across the receiver (seed 3's `port_b_rx_clk`, 6.30
+    of 7.41 ns in routing), so the margin of those two clocks is 3.1% and
+    2.8%, and the `core_clk` figure still
     moves by several MHz with any change of the netlist. A cut of that
     training logic raised the receive clocks by 9 to 33 MHz on three seeds,
     but its netlist put `core_clk` at 54.95 and 53.52 MHz on two seeds, on
@@ -703,9 +744,9 @@ These are the known issues, each with its reason. Work may land with them.
     full-list cases catch them on every seed run. The testbench's check that
     a command failed at a link loss sends no MRd after the relink skips runs
     with late, held or dropped completions, and the flash model's replay
-    check sets no bound on where a replay starts. `make model` was not run
-    for these changes: `tag_pipeline.m` counts a header met by its timeout
-    toward the quarantined tag but does not model whether the piece is
+    check sets no bound on where a replay starts. `make model` passes on
+    `111303f`, but `tag_pipeline.m` counts a header met by its timeout
+    toward the quarantined tag without modelling whether the piece is
     taken, and `backend_messages.m` has no frame path reset.
 24. What the reorder's clock after a completion that ends in its header
     beat leaves open (`runs/69-release-1.5`). The clock costs one beat after
@@ -720,26 +761,25 @@ These are the known issues, each with its reason. Work may land with them.
     pieces keep meeting its scan times out up to 32 clocks later per piece.
     Such a meet comes in about one read of 250: seeds 1 to 20 of
     `error_timeout_meets_empty_completion_short` (160 reads each) showed 13
-    in all, 11 seeds one to three, so the short case runs seed 1, which shows two, fails on
-    the RTL of `7462be4` and asks for at least one, and the full case asks
-    for two and met 7 to 9 on seeds 31, 2 and 3 (`tb/README.md`). A later
-    change of the engine's timing can move the short case's meets off its
-    seed, and the case then fails on the fewest meets, not silently.
-    `tag_pipeline.m` assumes the rule that the clock now enforces.
-25. The release 1.5 layout misses one routed I/O budget figure on one seed
-    (`runs/69-release-1.5`): on seed 3 the USB data bus's output enable
-    reaches `usb_data[2]` in 4.164 ns against the 4.00 ns allowance of
-    `doc/timing_budgets.rst`, so `make routed-checks`, and with it `make
-    full`, fails. The enable passes through one LUT per pad that nextpnr's
-    packer makes (`usb_data[n]$tr_io$invert_T`), no timed path ends at a
-    pad's enable, and on seed 3 the placer left the LUTs of `usb_data[0]` to
-    `[2]` at X44/Y3, the far end of the SDRAM region, 25 columns from their
-    pads. The FT232H timing still closes (12.28 ns of slack on that path
-    with the routed figure), and the allowance was not raised. Holding the
-    eight LUTs in a small box beside their pads is the measure; it needs a
-    new layout and a new `make full`, which this release does not have. A
-    four-seed trial of that box on the release netlist passes `make
-    margin-check`, `make routed-checks` and `make mtbf-seeds` on all four
-    seeds, with the enable route at 2.775 ns at worst and `core_clk` at
-    60.02 MHz (`runs/70-usb-enable-lut-region`, whose patch is not yet in
-    `constraints/`).
+    in all, 11 seeds one to three, so the short case runs seed 1, which
+    shows two, fails on the RTL of `7462be4` and asks for at least one, and
+    the full case asks for two and met 7 to 9 on seeds 31, 2 and 3
+    (`tb/README.md`). A later change of the engine's timing can move the
+    short case's meets off its seed, and the case then fails on the fewest
+    meets, not silently. `tag_pipeline.m` assumes the rule that the clock
+    now enforces, and does not model the clock itself.
+25. nextpnr's packer puts one LUT in front of the output enable of each USB
+    data pad (`usb_data[n]$tr_io$invert_T`), and no timed path ends at a
+    pad's enable, so the placer sets no bound on where those LUTs go. On
+    seed 3 of release 1.5 it left three of them 25 columns from their pads,
+    and the enable route took 4.164 ns against the 4.00 ns allowance of
+    `doc/timing_budgets.rst`, so `make routed-checks` failed
+    (`runs/69-release-1.5`). Since release 1.6 a fifth region,
+    `usb_enables` (X66-82, Y1-3), holds the eight LUTs beside their pads,
+    and the route takes 1.934 to 2.775 ns on the four seeds
+    (`runs/71-release-1.6`). The region takes the cells by the packer's
+    name, which a new nextpnr could change; the region script then fails
+    for want of a cell, and `make routed-checks` still checks the route
+    itself. The SDRAM data pads take their output enable from a register
+    in their own I/O cell, which the same check requires, so the USB data
+    pads are the only pads whose enable crosses the fabric.
