@@ -397,7 +397,7 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.6, the weakest the two-flop level synchronizers, whose worst keeps 4.19 ns of settling time on seed 3 (6.2e23 years at assumed flop figures); two planted faults caught | `make mtbf-seeds`, `runs/71-release-1.6`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the read block model with its variant of pieces split inside a block, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 29 planted protocol bugs are caught; each counterexample of the split variant is a `unit-tagloop` test | `make model`, `make model-check-bugs` on `111303f` (`runs/71-release-1.6`) and on `c808970` (`runs/55-completion-split-rtl`), `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`), and its missed note, which had come back into the table after that record removed it, is removed again, so CI runs it; P26 to P28, drawn from the lines of the completion split check, are caught by `unit-tagloop` | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
-| CI within the 20 minutes aimed at | clean-clone `.ci/run`s (empty HOME, `env -i`) on 15 cores with nothing beside them passed in 697 s on `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca`, every run planted row caught (24, then 25 with P18) and the CI list 63 of 63 in each; clean-clone runs beside the release `make full` passed in 3,140 s on `0082ab5` (72 cases) 2,840 s on `df39072` (73 cases) and 1,563 s on `111303f` (73 cases), all 25 run rows caught in each, not quietly; before the CI list's build changes, 1,203 to 1,276 s (open item 21) | `runs/59-ci-list-chain`, `runs/53-planted-rows-ci-time` |
+| CI within the 20 minutes aimed at | clean-clone `.ci/run`s (empty HOME, `env -i`) on 15 cores with nothing beside them passed in 697 s on `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca`, every run planted row caught (24, then 25 with P18) and the CI list 63 of 63 in each; clean-clone runs beside the release `make full` passed in 3,140 s on `0082ab5` (72 cases), 2,840 s on `df39072` (73 cases) and 1,563 s on `111303f` (73 cases), all 25 run rows caught in each, not quietly; before the CI list's build changes, 1,203 to 1,276 s (open item 21) | `runs/59-ci-list-chain`, `runs/53-planted-rows-ci-time` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at releases 1.2 and 1.3 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/51-release-1.3` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
@@ -529,7 +529,8 @@ These are the known issues, each with its reason. Work may land with them.
    `port_engine` 68.88, 70.30 and 75.49 MHz, `host_link_rx` 175.9, 187.3
    and 178.4 MHz and `host_link_tx` 179.5, 189.9 and 179.4 MHz, and in the
    release 1.5 run with the reorder's clock after a header-only completion:
-   `port_engine` 70.16, 69.73 and 70.41 MHz, the link units unchanged.
+   `port_engine` 70.16, 69.73 and 70.41 MHz, the link units unchanged,
+   figures that the release 1.6 run, on the same RTL, repeats.
 10. A completion piece that starts or ends inside a 64-byte block, away
     from the ends of its read, is malformed: it fails its command with SC
     0x04 at once, records no block and counts its new bytes, so the read's
@@ -612,7 +613,10 @@ These are the known issues, each with its reason. Work may land with them.
     (`runs/58-plant-script-baselines`). `make model-check-bugs` runs no such
     check, and `make cdc-routed` and `make budget-routed` still count their
     planted catches when the unplanted check fails, although the target
-    then fails.
+    then fails. `make full` took 183 minutes at release 1.6
+    (`runs/71-release-1.6`) and 204 at release 1.5, and in both its stage
+    `make unit-tagloop-planted`, whose 28 faults each rebuild the unit bench
+    one after another, ran from the start to the end.
 17. The specification's closure margin asks 55 MHz (10% above target) of
     `core_clk` on all four seeds and 5% of every other clock, and `make
     margin-check` fails a planted report at 54.99 MHz. Release 1.6 meets it
