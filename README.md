@@ -397,7 +397,6 @@ above its budget figure, now an allowance (`runs/32-release-1.0`).
 | Synchronizer MTBF on the routed design | every class passes on seeds 1 to 4 of release 1.6, the weakest the two-flop level synchronizers, whose worst keeps 4.19 ns of settling time on seed 3 (6.2e23 years at assumed flop figures); two planted faults caught | `make mtbf-seeds`, `runs/71-release-1.6`, `runs/26-mtbf-from-the-timer` |
 | Protocol models | the two tag models, the read block model with its variant of pieces split inside a block, the slot pipeline model at three and at two write stages, the back-end model and the USB write model pass, and all 29 planted protocol bugs are caught; each counterexample of the split variant is a `unit-tagloop` test | `make model`, `make model-check-bugs` on `111303f` (`runs/71-release-1.6`) and on `c808970` (`runs/55-completion-split-rtl`), `doc/protocol_models.rst` |
 | Planted bugs caught by CI | every row except P09, proved equivalent on its module alone, and P01 and P20, listed misses (open items 4 and 20); P12 was drawn in the place of P09 and P05 in that of P01; P18 is caught by `diag_training_failures` (`runs/48-diagnostics-coverage`), and its missed note, which had come back into the table after that record removed it, is removed again, so CI runs it; P26 to P28, drawn from the lines of the completion split check, are caught by `unit-tagloop` | `make planted` in `.ci/run`, `make planted-equiv`, `runs/30-planted-equivalence` |
-| CI within the 20 minutes aimed at | clean-clone `.ci/run`s (empty HOME, `env -i`) on 15 cores with nothing beside them passed in 697 s on `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca`, every run planted row caught (24, then 25 with P18) and the CI list 63 of 63 in each; clean-clone runs beside the release `make full` passed in 3,140 s on `0082ab5` (72 cases), 2,840 s on `df39072` (73 cases) and 1,563 s on `111303f` (73 cases), all 25 run rows caught in each, not quietly; before the CI list's build changes, 1,203 to 1,276 s (open item 21) | `runs/59-ci-list-chain`, `runs/53-planted-rows-ci-time` |
 | SGL Bit Bucket descriptors walked, filled and checked at the top level (review B1 to B5) | Bit Buckets of every shape drawn among the data blocks of random SGLs, zeros expected in the stream and no read of their bytes; a write-port check in every case that each doubleword of a unit handed off is written exactly once after its slot was allocated; directed cases for an abort in a fill's last row (17 of 80 aborts in the window), a 20-byte block behind a long fill, the enable cleared and set over USB with each outcome predicted from the command-started record, a misaligned Bit Bucket, one past the end and one while disabled, link loss and a core restart with fills running, and a 4 MB command that is one Bit Bucket; `FILL_BYTES_A` and `_B` checked over USB | `sgl_bit_bucket`, `bit_bucket_*` (CI list, `bit_bucket_4mb` in the full list), `unit-context` walker and SGL benches, `unit-tagloop` fill group, slot pipeline model (`make model`) |
 | The walker grows by under a tenth with Bit Buckets | `command_context` and `prp_sgl_walker` alone 5,322 LUT4 against 5,457 at release 1.0 (the walker 1,448 against 1,583, a drop that comes from ABC's LUT mapping, not from less logic, `runs/33-release-1.1`), and 5,151 at releases 1.2 and 1.3 after the port engine's timing change; beside them at release 1.1 `read_issuer` 4,182 against 4,120 and `completion_reorder` 2,509 against 2,093 | `make module-luts`, `runs/51-release-1.3` |
 | `SGL_SEGMENT_LIMIT` above 511 acts as 511 | at `0xFFFF_FFFF`, `0x8000_0010` and `0x200` a 511-segment chain completes and a 512-segment chain ends with SC 0x0D, and at `0x1FF` and `0x1FE` the bound is 511 and 510 | `unit-context` (`context-sgl-saturation`, 15 of 15) |
@@ -704,18 +703,28 @@ These are the known issues, each with its reason. Work may land with them.
     credit domain, or a PLL_LL loss whose clock still runs, in the very clock
     of a result's publication can leave that result torn or its attempt
     uncounted (`doc/clocking.rst`).
-21. The CI took 1,203 to 1,276 s in clean-clone runs of release 1.3's
-    successors (`runs/53-planted-rows-ci-time`), with the CI list's own
-    build and cases as the longest chain. That build now compiles outside
+21. The CI misses the 20 minutes aimed at. A clean-clone `.ci/run` of
+    `9cd4dfb` (empty HOME, `env -i`) with nothing beside it passed in
+    1,427 s on 15 cores, and the landing CI of `11b8080` took 1,510 s. The
+    longest chain is the CI list's own run, which the planted rows wait
+    for: 295 s of build and 853 s of cases ten at a time (73 cases), the
+    longest `restart_flash_buffers`, `restart_sequence`,
+    `bit_bucket_abort_fill` and `reset_core` at 302 to 354 s each.
+    `bit_bucket_abort_fill` alone took 228 s, against the 121 s that
+    `tests/case_times.tsv` recorded for it earlier; whether the cases grew
+    or this machine is slower was not found. The CI had taken 1,203 to
+    1,276 s in clean-clone runs of release 1.3's successors
+    (`runs/53-planted-rows-ci-time`). Its list's build then moved outside
     make's job server with eight jobs, through `ccache` (cache in
     `build/ccache`, shared by the planted copies, whose builds then take
     all but one or two compiles from it), and without the diagnostics
     cases' one 99,897-line C++ function, and the list runs ten cases at a
-    time (`runs/59-ci-list-chain`). Two quiet clean-clone runs passed in
-    697 s on `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca`, with
-    the CI list grown to 63 cases and all 24, and then 25, planted rows
-    caught. A run beside other work took up to 1,410 s. Each run leaves
-    about 12 GB in its `build/`.
+    time (`runs/59-ci-list-chain`). Quiet runs then passed in 697 s on
+    `66015ab`, 715 s on `b40d64e` and 768 s on `6ad9dca` with 63 cases.
+    Runs beside a release `make full` passed in 3,140 s on `0082ab5`,
+    2,840 s on `df39072` and 1,563 s on `111303f` (`runs/71-release-1.6`),
+    every run planted row caught in each. Each run leaves about 12 GB in
+    its `build/`.
 22. The requirements place the SDRAM and the USB FIFO bridge on the top and
     bottom edges at 3.3 V. Both sit on the top edge (banks 0 and 1), and
     bank 4 at the bottom is not used. Bank 4 has no clock-capable input, so
